@@ -1,0 +1,22 @@
+# vilaine-bvm build and test
+
+BUILD ?= build
+PYTHON ?= python3
+export BUILD
+
+.PHONY: all test release model clean
+
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+# CI suite, short frames
+test: lint model-test lib-test slot-test capture-test sdram-test usb-test host-test \
+      block-test top-test constraints-check synth pack planted-bugs
+	@echo "CI suite finished"
+
+# Full-size runs, outside CI
+release: model block-test-full top-test-full pnr-seeds coverage gate-smoke four-state bitstream release-report
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,228 @@
+Banding-visibility block prototype: interface
+==============================================
+
+This document gives what you see at the ports and registers of the block and of the
+FPGA, and on the host link. The behaviour behind them is in the Specification. A
+"cycle" is a cycle of the clock named for the port.
+
+Block ports
+-----------
+
+Every block port is on clk_core. The reset is active high, asserted asynchronously
+and released synchronously outside the block.
+
+===========  ====  =====  ===========  ==========================================================
+Port         Dir   Width  Reset value  Meaning
+===========  ====  =====  ===========  ==========================================================
+clk          in    1                   clk_core, 50 MHz
+rst          in    1                   block reset
+pix_valid    in    1                   a pixel or an abort is offered
+pix_ready    out   1      0            the block takes it; low in reset and during the frame barrier
+pix_code     in    10                  luma code
+pix_sof      in    1                   first pixel of a frame
+pix_eol      in    1                   last pixel of a line
+pix_abort    in    1                   abort transfer, no pixel
+pix_tag      in    16                  recording attempt [15:8] and slot [7:0], taken with pix_sof
+psel         in    1                   APB3
+penable      in    1                   APB3
+pwrite       in    1                   APB3
+paddr        in    16                  byte address, word aligned, block range 0x0000 to 0x0FFF
+pwdata       in    32                  APB3
+prdata       out   32     0            APB3
+pready       out   1      1            high in reset
+pslverr      out   1      1            high in reset; also for the errors listed under Block registers
+res_valid    out   1      0            a result word is offered
+res_ready    in    1                   the result sink takes it
+res_data     out   32     0            result word
+res_sor      out   1      0            first word of a record
+res_eor      out   1      0            last word of a record
+res_space    in    13                  free words in the sink, never more than the truth
+dbg_probe    out   64     0            probe bus chosen by PROBE_SELECT
+dbg_phase    out   5      0            bit s high in a cycle that is an edge of clk_scale[s]
+dbg_mark     out   3      0            end of frame, end of line, start of frame of the pixel taken this cycle
+===========  ====  =====  ===========  ==========================================================
+
+A transfer on the pixel port or the result port happens on a rising edge with valid
+and ready both high. valid never waits for ready. While the block is in reset,
+pix_ready and res_valid are low and every APB access completes at once with
+PSLVERR. In the first cycle after the reset ends, the APB port answers normally.
+After the reset the block fills every contrast table with the default table, because
+reset does not clear storage, and pix_ready stays low until the fill has finished
+(STATUS bit 10). A reset returns every block register to its reset value.
+
+Block registers
+---------------
+
+Addresses are byte addresses of 32-bit registers. A shadowed register is written
+into a shadow copy and takes effect at the next commit (Specification, Frame barrier
+and parameter commit). Every other writable register takes effect in the cycle after
+the write.
+
+=======  ================  ======  ==============  ====  =========================================================
+Address  Name              Access  Reset           Sh.   Fields
+=======  ================  ======  ==============  ====  =========================================================
+0x000    BLOCK_ID          RO      0x42564D01      no
+0x004    RECORD_VERSION    RO      1               no    record format version
+0x008    CONTROL           RW      1               no    bit 0 enable. While 0, pix_ready is high and every pixel is dropped
+0x00C    COMMIT            RW      0               no    write 1 to arm. Reads 1 while armed or while the table copy runs
+0x010    STATUS            RO      0               no    [7:0] active generation, [8] in frame, [9] at the frame barrier, [10] table fill after reset
+0x014    FRAME_COUNT       RO      0               no    frames started
+0x018    DROPPED_FRAMES    RO      0               no
+0x01C    DROPPED_RECORDS   RO      0               no
+0x020    DROPPED_PIXELS    RO      0               no
+0x024    FORMAT_ERRORS     RO      0               no
+0x028    FORMAT            RW      0x04380780      yes   [15:0] width, [31:16] height
+0x02C    SCALE_ENABLE      RW      0x1F            yes   bit s enables scale s. A bit of a scale that the build lacks reads 0
+0x030    PERCENTILE        RW      655             yes   q, [15:0]
+0x034    PROBE_SELECT      RW      0               no    probe bus selection
+0x040    GRAD_THRESHOLD0   RW      12              yes   T_0, [12:0]. Scale s at 0x040 + 4s
+0x060    SCALE_WEIGHT0     RW      1               yes   wt_0, [7:0]. Scale s at 0x060 + 4s
+0x080    DECIM_H0          RW      0x01030301      yes   h[0] in [7:0] to h[3] in [31:24], stage 0 to 1. Stage k at 0x080 + 8k
+0x084    DECIM_V0          RW      0x01030301      yes   v[0] to v[3], stage 0 to 1. Stage k at 0x084 + 8k
+0x0A0    DECIM_SHIFT       RW      0x4444          yes   sh of stage k in bits [4k+3:4k]
+0x100    CONTRAST_ADDR     RW      0               no    [9:0] entry, [14:12] scale (7 writes every scale)
+0x104    CONTRAST_DATA     RW      0               yes   [15:0] shadow table entry at CONTRAST_ADDR, which then increments
+=======  ================  ======  ==============  ====  =========================================================
+
+PSLVERR is returned for an address that is not in the table, a write to a read-only
+register, a write to a shadowed register or to CONTRAST_DATA while COMMIT reads 1,
+and a FORMAT value outside the Specification's frame formats. A refused write
+changes nothing. A read of CONTRAST_DATA returns the shadow table entry.
+
+FPGA registers
+--------------
+
+The FPGA registers sit at 0x8000 to 0x8FFF on the same APB bus, in clk_core. Only
+the board reset resets them, so a host reset of the core domain leaves the mode and
+the formats in place. Status that comes from another domain is taken by a snapshot
+handshake, and a read while that domain is in reset returns the last snapshot.
+
+=======  ================  ======  ==========  ==========================================================
+Address  Name              Access  Reset       Fields
+=======  ================  ======  ==========  ==========================================================
+0x8000   FPGA_ID           RO      0x42564D46
+0x8004   MODE              RW      0           [1:0] 0 idle, 1 continuous, 2 clip record, 3 clip replay. [15:8] replay count, 0 repeats without end
+0x8008   SOFT_RESET        RW      0           write 1 to bit 0 video, bit 1 SDRAM, bit 2 core. A bit reads 1 until its reset has finished
+0x800C   VIDEO_FORMAT      RW      0x04380780  [15:0] active width, [31:16] active height
+0x8010   VIDEO_TIMING      RW      0x04650898  [15:0] clocks per line (2200), [31:16] lines per frame (1125)
+0x8014   VIDEO_RATE        RW      1485        clk_video edges expected per 10 us
+0x8018   VIDEO_STATUS      RO/W1C  0           sticky: bit 0 clock unhealthy, 1 line length, 2 line count, 3 sync error, 4 sync time-out, 5 FIFO overflow. Bit 8 (RO) video healthy now
+0x801C   VIDEO_ABORTS      RO      0           frames aborted by capture
+0x8020   FRAMES_CAPTURED   RO      0           whole frames captured
+0x8024   FRAMES_STORED     RO      0           frames written to the SDRAM
+0x8028   FRAMES_READ       RO      0           frames delivered to the block
+0x802C   STORE_STATUS      RO      0           Frame store protocol, Status
+0x8030   DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
+0x8100   TRACE             various             trace buffer, 0x8100 to 0x81FF (Trace buffer below)
+=======  ================  ======  ==========  ==========================================================
+
+Any other address in 0x1000 to 0xFFFF returns PSLVERR.
+
+Result records
+--------------
+
+The record formats are in the Specification, Result records. The result FIFO between
+clk_core and clk_usb holds 4,096 words. Ahead of each record it stores one frame
+word, {sequence[15:0], 0xA55A}, where the sequence numbers records as they enter the
+FIFO. Only the board reset clears the sequence counter. The FIFO makes a record
+visible to the USB side only once its last word is written, and a core reset
+discards the unfinished record while keeping its sequence number, so the host sees
+only whole records and a gap where one was cut.
+
+Host protocol
+-------------
+
+The host talks to the FPGA in 16-bit words over the FT600-style synchronous FIFO at
+100 MHz. A command starts with c0 = {op[3:0], 0000, tag[7:0]}. Every response starts
+with r0 = {op[3:0], status[3:0], tag[7:0]} and carries the command's tag. 32-bit
+values travel low half first.
+
+==  ================  =====================================  =========================================================
+op  Command           Words after c0                         Response
+==  ================  =====================================  =========================================================
+1   REG_READ          address                                r0, data[15:0], data[31:16]
+2   REG_WRITE         address, data[15:0], data[31:16]       r0
+3   RESULT_READ       max_words                              r0, zero or more result frames, end word 0x5AA5
+4   REG_READ_REPEAT   address, n                             r0, then n times data[15:0], data[31:16]
+==  ================  =====================================  =========================================================
+
+======  =====================================================================
+Status  Meaning
+======  =====================================================================
+0       done
+1       PSLVERR from the register bus. A refused write changed nothing
+2       the core domain was in reset, and the access was not attempted
+3       unknown op. Only the command word is dropped
+======  =====================================================================
+
+A result frame is 0xA55A, sequence[15:0] and then each word of one whole record, low
+half first, 2 + 2L words for a record of L words. RESULT_READ sends a record only
+when its frame and the end word still fit in max_words, and sends no part of a
+record that is not yet whole. You parse the frames by their lengths, so a data word
+of 0x5AA5 is never taken for the end word. The Host protocol document gives the bus
+timing of the FT600 interface.
+
+Trace buffer
+------------
+
+The trace buffer samples the block's 64-bit probe bus, dbg_phase and dbg_mark into
+2,048 entries of 72 bits every clk_core cycle, stops a programmed number of samples
+after a trigger, and is read through the register bus. The trace buffer is not built
+in this version. Its registers are reserved at 0x8100 to 0x81FF and return PSLVERR.
+
+Where requests meet
+-------------------
+
+=====================================================  ===============================================================
+Requests that meet                                     Outcome
+=====================================================  ===============================================================
+register write and the frame-start commit              a write before the COMMIT write goes into the shadow and takes effect with that commit; a write while the commit is pending is refused with PSLVERR
+contrast table load and the engine's table reads       the engine reads only the active table and the host writes only the shadow table, so they never meet
+COMMIT written twice before the barrier                the second write is accepted and changes nothing, one swap
+COMMIT and a discarded frame                           the swap still happens at the next barrier
+register access while the core domain is in reset      status 2 at once, nothing attempted
+register access while the video or SDRAM domain is in reset  served; status of that domain reads its last snapshot
+result FIFO full                                       the block drops the whole record that does not fit and counts it; records already in the FIFO are kept
+RESULT_READ with no whole record                       r0 and the end word only
+two host commands                                      served in order; one command at a time
+SOFT_RESET write while a reset of that domain runs     the bit stays 1 and the running reset is not lengthened
+=====================================================  ===============================================================
+
+FPGA ports
+----------
+
+=============  ====  =====  ===========  =================================================
+Port           Dir   Width  Standard     Meaning
+=============  ====  =====  ===========  =================================================
+osc_clk25      in    1      LVCMOS33     25 MHz reference
+vid_clk        in    1      LVCMOS18     receiver pixel clock, 148.5 MHz
+vid_y          in    10     LVCMOS18     luma samples and timing reference codes
+vid_c          in    10     LVCMOS18     chroma samples and timing reference codes
+vid_lock       in    1      LVCMOS18     receiver locked
+vid_rst_n      out   1      LVCMOS18     receiver reset
+sdr_clk        out   1      LVCMOS33     SDRAM clock, 133.33 MHz
+sdr_cke        out   1      LVCMOS33
+sdr_cs_n       out   1      LVCMOS33
+sdr_ras_n      out   1      LVCMOS33
+sdr_cas_n      out   1      LVCMOS33
+sdr_we_n       out   1      LVCMOS33
+sdr_ba         out   2      LVCMOS33
+sdr_a          out   13     LVCMOS33
+sdr_dqm        out   4      LVCMOS33
+sdr_dq         io    32     LVCMOS33
+usb_clk        in    1      LVCMOS33     FT600 clock, 100 MHz
+usb_data       io    16     LVCMOS33
+usb_be         io    2      LVCMOS33
+usb_txe_n      in    1      LVCMOS33
+usb_rxf_n      in    1      LVCMOS33
+usb_wr_n       out   1      LVCMOS33
+usb_rd_n       out   1      LVCMOS33
+usb_oe_n       out   1      LVCMOS33
+usb_reset_n    out   1      LVCMOS33
+usb_wakeup_n   in    1      LVCMOS33     not used
+usb_gpio       in    2      LVCMOS33     not used
+btn_rst_n      in    1      LVCMOS33     board reset button
+led            out   4      LVCMOS33     see the User guide
+=============  ====  =====  ===========  =================================================
+
+Sites and banks are in the Pin and bank plan.

@@ -1,0 +1,290 @@
+Banding-visibility block prototype: specification
+==================================================
+
+Design
+------
+
+The prototype scores a live 1080p60 luma feed for banding visibility. Video from a
+1.8 V BT.1120 receiver is captured at 148.5 MHz, reduced to its luma samples and
+stored in an SDR SDRAM. A speed bridge reads stored frames back and feeds them to
+the banding-visibility block (the block) at one pixel per 50 MHz core clock. The
+block builds a five-scale luma pyramid, counts how often codes next to each pixel's
+own code occur in a large window around it, weights the count by a contrast table,
+masks steep areas, and pools each frame into per-scale percentile scores, a frame
+score and per-block maps. The results travel to the host over a 16-bit synchronous
+USB FIFO bridge, which also carries the register bus and the trace buffer readout.
+
+The block RTL is written once, in ASIC style, and is the silicon source. Everything
+technology-specific inside it sits behind four wrappers (SRAM, clock gate, clock
+divider and synchronizer), each with an FPGA view and a silicon view. Every result
+of the block must match the fixed-point model in ``model/`` bit for bit, because the
+prototype is how the arithmetic gets signed off.
+
+This document gives the exact behaviour. The ports, registers and the host protocol
+are in the Interface document. The units outside the block are specified in their
+own documents: Video capture, SDRAM controller and speed bridge, Frame store
+protocol, Host protocol, Resets and Clock crossings. The block's micro-architecture
+is in Block micro-architecture.
+
+Frame formats
+-------------
+
+The block and the capture unit accept progressive frames within these limits.
+
+================  ==========================  ==========================
+Quantity          Range                       Reason
+================  ==========================  ==========================
+Width W           240 to 1920, multiple of 48 scale 4 keeps a 15-pixel window; three samples per word
+Height H          240 to 1080                 scale 4 keeps a 15-row window
+Frame rate        60 Hz or 59.94 Hz           clk_video 148.5 MHz or 148.35 MHz
+Luma code         10 bits, 0 to 1023
+================  ==========================  ==========================
+
+Scale s (0 to 4) has width W_s = W >> s and height H_s = H >> s, so every halving
+rounds down. At 1920 x 1080 the scales are 1920 x 1080, 960 x 540, 480 x 270,
+240 x 135 and 120 x 67.
+
+Internal word stream
+--------------------
+
+Captured luma travels through the capture FIFO, the SDRAM and the pixel FIFO as
+36-bit words, a 4-bit tag beside 32 data bits. A pixel word holds three samples in
+bits 29:0, the first (leftmost) in bits 9:0. A line of W samples is exactly W/3
+words, and a 1080p frame is 691,200 words.
+
+=====  ======================================  ===========================================
+Tag    Meaning                                 Data
+=====  ======================================  ===========================================
+0x0    pixel word                              three samples
+0x1    pixel word, first word of a frame       three samples
+0x2    pixel word, last word of a line         three samples
+0x3    pixel word, last word of the frame      three samples
+0x4    frame information (pixel FIFO only)     attempt[31:24], slot[23:16], frame number[15:0]
+0x8    abort marker                            cause[7:0]
+=====  ======================================  ===========================================
+
+A frame is one tag-1 word, pixel words with a tag-2 word at each line end, and a
+tag-3 word last. A tag-8 word cuts a frame short. In the pixel FIFO a tag-4 word
+comes immediately before each tag-1 word. Any other tag is treated as an abort with
+cause 0xFF.
+
+================  =====  ==================================================
+Abort cause       Code   Raised by
+================  =====  ==================================================
+line length       1      capture: active samples per line differ from W
+line count        2      capture: active lines per frame differ from H
+sync error        3      capture: uncorrectable timing reference or bad F/V sequence
+sync time-out     4      capture: no EAV for two programmed line periods
+clock unhealthy   5      video clock monitor
+video reset       6      video-domain reset
+FIFO overflow     7      capture FIFO full when a word must be written
+SDRAM reset       8      SDRAM-domain reset
+core reset        9      core-domain reset or pixel FIFO reset
+mode change       10     host mode change in mid-frame
+================  =====  ==================================================
+
+The block
+---------
+
+Pixel port behaviour
+~~~~~~~~~~~~~~~~~~~~
+
+The block takes at most one pixel per clk_core cycle. A frame starts with a pixel
+that has pix_sof set. The block checks every line end against the committed width:
+pix_eol must be set on pixel W-1 of each line and on no other pixel. The frame ends
+with the end of line H-1. The value of pix_tag is sampled with pix_sof and carried
+into the frame's records.
+
+=====================================  ================================================
+Event                                  Outcome
+=====================================  ================================================
+pixel before the first start of frame  dropped, DROPPED_PIXELS + 1
+pixel after a frame's last pixel       dropped, DROPPED_PIXELS + 1
+pix_sof inside a frame                 partial frame discarded, DROPPED_FRAMES + 1, new frame starts
+pix_abort                              partial frame discarded, DROPPED_FRAMES + 1
+pix_eol at the wrong column or missing frame discarded, FORMAT_ERRORS + 1, DROPPED_FRAMES + 1
+pix_abort with no frame open           ignored
+=====================================  ================================================
+
+A discarded frame emits no record. The block then waits for the next pix_sof.
+
+Decimation
+~~~~~~~~~~
+
+Scale s + 1 is made from scale s (s = 0 to 3) by a separable 4-tap filter with
+unsigned 8-bit coefficients h[0..3] and v[0..3] (default 1, 3, 3, 1) and a shift sh
+(default 4). Sample indices are clamped into the image. For output (x, y):
+
+.. code-block:: text
+
+   hsum(r, x) = h[0]*P[r][c(2x-1)] + h[1]*P[r][c(2x)] + h[2]*P[r][c(2x+1)] + h[3]*P[r][c(2x+2)]
+   hmid(r, x) = hsum(r, x) >> 2
+   vsum(y, x) = v[0]*hmid(c(2y-1), x) + v[1]*hmid(c(2y), x) + v[2]*hmid(c(2y+1), x) + v[3]*hmid(c(2y+2), x)
+   Q[y][x]    = min(1023, (vsum + round) >> sh),   round = 1 << (sh-1), or 0 when sh = 0
+
+hsum needs 20 bits, hmid 18 bits and vsum 28 bits. The truncation in hmid keeps each
+product within one 18 x 18 multiplier. With the default coefficients the filter has
+unity gain.
+
+Scale pipeline
+~~~~~~~~~~~~~~
+
+Every scale keeps two words per column. The column word holds the column's last 15
+pixels. The column histogram holds 32 bins of 4 bits, and code c falls in bin
+c mod 32. When pixel (x, y) arrives, column x is read, the new pixel is shifted into
+its column word and its bin is incremented. Row 0 of a frame overwrites the column
+histogram with a single count in the new pixel's bin, rows 1 to 14 add without
+subtracting, and from row 15 on the bin of the pixel that leaves (row y - 15) is
+decremented. Nothing is cleared between frames, and a column histogram holding
+random contents (as silicon storage does at power-up) is correct again after row 0.
+
+The window vector holds 32 counts of 8 bits for the current row. At column 0 it is
+loaded with the updated column histogram of column 0. At columns 1 to 14 the column
+histogram is added. From column 15 on the column histogram is added and the one from
+15 columns back is subtracted. The window vector is never carried from one row to
+the next, so a mismatch between it and its delay line (after a reset in mid-frame,
+or random storage at power-up) lasts at most to the end of the row. For x >= 14 the
+window vector is the histogram of the 15 x 15 window of rows max(0, y-14) to y and
+columns x-14 to x. The smallest and largest code of the same window (mn and mx) are
+tracked the same way, by a minimum and maximum over each column word and a sliding
+minimum and maximum over 15 columns.
+
+A pixel with x >= 14 and y >= 14 scores the window centre (cx, cy) = (x-7, y-7).
+Centres cover columns 7 to W_s-8 and rows 7 to H_s-8, so each scale leaves a border
+of 7 of its own pixels unscored. The scored count is N_s = (W_s - 14)(H_s - 14).
+
+Score engine
+~~~~~~~~~~~~
+
+Let v be the centre code, w the window vector, mn and mx the window's smallest and
+largest code, and C_s the contrast table of scale s.
+
+.. code-block:: text
+
+   n_minus = 0 if v == mn, else w[(v-1) mod 32]
+   n_plus  = 0 if v == mx, else w[(v+1) mod 32]
+   gx = (P[cy-1][cx+1] + 2 P[cy][cx+1] + P[cy+1][cx+1]) - (P[cy-1][cx-1] + 2 P[cy][cx-1] + P[cy+1][cx-1])
+   gy = (P[cy+1][cx-1] + 2 P[cy+1][cx] + P[cy+1][cx+1]) - (P[cy-1][cx-1] + 2 P[cy-1][cx] + P[cy-1][cx+1])
+   g  = |gx| + |gy|
+   masked = (mx - mn >= 32) or (g > T_s)
+   vis = 0 if masked, else min(255, ((n_minus + n_plus) * C_s[v] + 2048) >> 12)
+
+The folded bins are exact code counts only while the window spans fewer than 32
+codes, so a window spanning 32 codes or more is masked (the window range guard).
+Inside an unmasked window a bin can still alias one code outside the window's range:
+with mn = 100 and mx = 131, bin 4 holds code 100 and would be read as the count of
+code 132 for a centre at 131. Because every code of the window lies within
+[mn, mx], the count of v + 1 is zero exactly when v = mx and that of v - 1 is zero
+exactly when v = mn, and the engine forces those two counts to zero. The same rule
+covers v = 0 and v = 1023. The model counts full 10-bit codes independently and
+asserts that every count it uses equals the exact count.
+
+g needs 13 bits (at most 8,184) and T_s is a 13-bit register per scale (default 12,
+three times the g of a one-code step). The product needs 24 bits.
+
+Default contrast table
+~~~~~~~~~~~~~~~~~~~~~~
+
+The default table is C[v] = min(65535, floor(2376704 / (v + 256))) for v = 0 to
+1023, loaded into every scale. The constant 2,376,704 is 4,642 x 512, where 4,642
+maps a full neighbour count of 225 to a visibility of about 255 at code 256, and the
+fall-off in 1 / (v + 256) weights a one-code step in dark areas more than in bright
+ones. C[0] = 9284, C[256] = 4642 and C[1023] = 1858. ``tools/contrast_table.py``
+prints the same table.
+
+Pooling
+~~~~~~~
+
+Each scale builds a histogram of vis over the frame's scored centres (256 bins of 24
+bits) and counts its masked centres M_s. After the scale's last row:
+
+.. code-block:: text
+
+   K_s = max(1, (N_s * q) >> 16)
+   P_s = the largest t in 0..255 with (number of centres with vis >= t) >= K_s
+   S   = sum over enabled scales of wt_s * P_s
+
+q is the 16-bit PERCENTILE register (default 655, about the worst 1%) and wt_s the
+8-bit SCALE_WEIGHT of scale s (default 1).
+
+The block map of scale s divides the scale into blocks of B_s = 64 >> s of its own
+pixels, which is 64 x 64 full-resolution pixels. It has nbx_s = ceil(W_s / B_s)
+columns and nby_s = ceil(H_s / B_s) rows (30 x 17 at 1080p for every scale). Each
+entry is the largest vis of the scored centres (cx, cy) with
+(cx >> (6-s), cy >> (6-s)) = (bx, by), or 0 where the block has no scored centre.
+
+Frame barrier and parameter commit
+----------------------------------
+
+After the last pixel of a frame the block drains every scale, finds each percentile,
+emits the frame's records and clears its pooling state. A pix_sof that arrives
+before this has finished waits, with pix_ready low, until it has (the frame
+barrier). At 1080p the barrier lasts at most a few thousand core cycles (Block
+micro-architecture gives the exact count), less than 0.2% of a frame.
+
+Parameters are written into shadow copies. A write of 1 to COMMIT arms a swap, which
+is applied at the barrier in the cycle before the next pix_sof is taken: every
+shadowed register and the contrast tables change at once and the generation counter
+increments. Frame N is therefore scored entirely with the parameters of the
+generation that its records name, even when frames follow each other without a gap,
+as they do in clip replay. While a commit is pending, a write to a shadowed register
+or to the contrast table is refused with PSLVERR and changes nothing. After the swap
+the block copies the new active contrast table into the shadow table, so that the
+host can change single entries. COMMIT reads 1 until that copy has finished (1,024
+cycles).
+
+Result records
+--------------
+
+The block sends, for every frame that is not discarded, one map record per enabled
+scale in scale order and then one frame record. A record starts only if res_ready is
+high and res_space is at least its length. Otherwise it is dropped, DROPPED_RECORDS
+increments and, for a map record, the frame record's flag bit of that scale is set.
+Once a record has started, every word waits for res_ready.
+
+All records begin with the same header.
+
+=====  ===========  ===========================================================
+Word   Bits         Field
+=====  ===========  ===========================================================
+w0     31:24        0xB5
+w0     23:20        record format version, 1
+w0     19:16        type: 1 frame record, 2 map record
+w0     15:12        scale (0 to 4), 0xF in a frame record
+w0     11:0         length in words, header included
+w1     31:0         frame number: frames started since block reset, from 0
+w2     31:24        parameter generation
+w2     23:16        recording attempt (from pix_tag)
+w2     15:8         slot (from pix_tag)
+w2     7:0          flags: bit s set in a frame record when the map record of scale s was dropped
+w3     31:16, 15:0  frame record: height, width. Map record: nby, nbx
+=====  ===========  ===========================================================
+
+A map record carries nbx x nby entries in row-major order, each as
+{16'b0, persistence[7:0], max_vis[7:0]}, so its length is 4 + nbx x nby (514 at
+1080p). The persistence field is 0 in this version and is reserved for the
+temporal-persistence count of the later block drop.
+
+A frame record is 15 words long. After the header come two words per scale,
+{P_s[7:0], N_s[23:0]} and {8'b0, M_s[23:0]}, zero for a scale that is disabled, and
+then the frame score S.
+
+Modes, errors and resets
+------------------------
+
+The modes (idle, continuous, clip record and clip replay), the slot rules and every
+transition between them are specified in Frame store protocol. The resets of each
+clock domain alone, in mid-traffic and in the first cycle after they end, are
+specified in Resets. The summary below gives what the host sees.
+
+=============================  ==================================================================
+Event                          Outcome
+=============================  ==================================================================
+lost video clock, pulled cable frame in progress aborted, slot freed, VIDEO_STATUS flag and VIDEO_ABORTS set; capture resumes on the next whole frame
+video-domain reset             the same, with cause 6
+SDRAM-domain reset             SDRAM re-initialized, every slot invalid (a recorded clip too); the reader resumes at the next stored frame
+core-domain reset              the block abandons its frame and any record in progress; the result FIFO rewinds to the last whole record, so the host sees only whole records and a gap in the sequence; the reader restarts at the next frame start
+=============================  ==================================================================
+
+None of these needs any action from the host to resume. A host core reset does not
+reset the FPGA registers, so the mode and the formats survive it.
