@@ -1,0 +1,269 @@
+Host protocol
+=============
+
+The host reaches the FPGA through an FT600 in 245 synchronous FIFO mode. The FT600
+supplies ``clk_usb`` (100 MHz) and moves 16-bit words in both directions. The USB
+bridge (``bvm_usb_bridge``) runs on ``clk_usb``. It decodes the host's commands,
+passes register accesses to ``clk_core`` through a four-phase handshake and an APB3
+master (``bvm_apb_master``), and streams result records out of the result FIFO.
+Commands are served one at a time and in the order they arrive, so responses come
+back in command order.
+
+Commands and responses
+----------------------
+
+A command starts with ``c0 = {op[3:0], 4'h0, tag[7:0]}``. The bridge ignores bits
+11:8. Every response starts with ``r0 = {op[3:0], status[3:0], tag[7:0]}``, which
+repeats the command's op and tag. A 32-bit value travels as two words, low half
+first. On the USB the low byte of each word is assumed to come first, which is
+how the FT600 is taken to order the two bytes of a 16-bit bus word.
+
+==  ================  =================================  ====================================================  ================
+op  Command           Words after c0                     Response                                              Response words
+==  ================  =================================  ====================================================  ================
+1   REG_READ          address                            r0, data[15:0], data[31:16]                           3
+2   REG_WRITE         address, data[15:0], data[31:16]   r0                                                    1
+3   RESULT_READ       max_words                          r0, zero or more result frames, end word 0x5AA5       2 to max_words
+4   REG_READ_REPEAT   address, n                         r0, then n pairs data[15:0], data[31:16]              1 + 2n
+==  ================  =================================  ====================================================  ================
+
+The length of every response except RESULT_READ follows from the command alone. A
+REG_READ that fails still carries its two data words, as zeros.
+
+======  ====================  ==================================================================
+Status  Meaning               What was done
+======  ====================  ==================================================================
+0       ok                    the access was made
+1       slave error           PSLVERR on the register bus. A refused write changed nothing
+2       core domain in reset  the access was not attempted (see Resets below for one exception)
+3       unknown op            nothing. Only the command word is dropped, and the next word is read as a new command
+======  ====================  ==================================================================
+
+REG_READ_REPEAT reads one address n times, which is how you read a data port such
+as the contrast table (``CONTRAST_DATA`` increments its address on each access) or
+the trace buffer. Because r0 goes out before the later reads are made, r0 carries
+the status of the first read. If the first read fails, no further reads are made and
+the n pairs are sent as zeros. If a later read fails (only a core reset can cause
+that after a good first read), that pair and all following pairs are zeros. Read
+``DOMAIN_STATUS`` afterwards when a burst may have met a core reset. With n = 0 the
+response is r0 alone and no read is made.
+
+Result frames
+-------------
+
+RESULT_READ sends whole records only. Each record travels as a result frame:
+
+.. code-block:: text
+
+   0xA55A, sequence[15:0], w0[15:0], w0[31:16], w1[15:0], ... , w(L-1)[31:16]
+
+A record of L words takes 2 + 2L words. The record formats are in the
+Specification, Result records, and L is the length field of the header ``w0``. The
+bridge holds the frame word and the header of the next record before it commits to
+a frame, so it knows L in advance.
+
+``max_words`` counts every word of the response, r0 and the end word included. A
+record is sent only if its frame and the end word still fit, and the response is
+never shorter than r0 and the end word, so a ``max_words`` below 2 acts as 2. The
+largest record is a scale-0 map record of 514 words (1,030 words framed), so pass at
+least 1,032 when you want every record to be able to pass. A record that does not
+fit stays in the FIFO for the next RESULT_READ.
+
+You must parse the frames by their lengths. A data half equal to 0x5AA5 or 0xA55A
+is common, and only its position tells it apart from the end word or a frame mark.
+
+The sequence number counts records as they enter the result FIFO and wraps at
+65,536. Only the board reset clears it. Check it for gaps: a gap means the FIFO
+discarded a record that a core reset cut short. A record that the block dropped
+because the FIFO was full never entered the FIFO, so it leaves no gap. Such a
+record is counted in ``DROPPED_RECORDS`` and flagged in its frame record.
+
+Register access path
+--------------------
+
+The bridge raises ``reg_req`` with the address, write data and write flag held in
+registers, and holds them until it has seen ``reg_ack``. The APB master in
+``clk_core`` synchronizes ``reg_req`` through ``bvm_sync``, takes the held values,
+runs one APB3 transfer, and raises ``reg_ack`` with the read data and PSLVERR held
+until ``reg_req`` falls. ``reg_ack`` returns through ``bvm_sync``, and a new request
+starts only after ``reg_ack`` has been seen low. The held buses cross without a
+synchronizer, which is safe because they are stable for at least two ``clk_core``
+cycles before they are sampled. The testbench asserts that they never change while
+``reg_req`` is high.
+
+The APB decoder (``bvm_apb_decoder``) splits the 16-bit address space as follows.
+
+===============  ====================================  ========================================
+Address          Target                                Notes
+===============  ====================================  ========================================
+0x0000-0x0FFF    block register port (``bvm_block``)   the block answers PSLVERR while in reset
+0x8000-0x80FF    FPGA registers (``bvm_fpga_regs``)    board reset only
+0x8100-0x81FF    trace buffer APB port                 passed on unchanged
+0x8200-0x8FFF    FPGA registers                        PSLVERR, no register is mapped here
+any other        none                                  PSLVERR at once
+===============  ====================================  ========================================
+
+An address with bit 1 or bit 0 set is refused with PSLVERR wherever it points. The
+FPGA registers answer without wait states. While their own reset is asserted they
+answer every access with PSLVERR and change nothing.
+
+A REG_READ of an FPGA register takes 29 ``clk_usb`` cycles in the unit testbench,
+from the command being offered to the last response word, with the FT600 never
+stalling.
+
+Ordering and limits
+-------------------
+
+=======================================================  =========================================================================
+Case                                                     Outcome
+=======================================================  =========================================================================
+two commands                                             served one at a time, and answered, in the order sent
+register write and the frame-start commit                each write is one APB transfer, and the block decides. A write to a shadowed register before the COMMIT write takes effect with that commit. A write while the commit is pending returns status 1 and changes nothing
+access while the core domain is in reset                 status 2 at once, nothing attempted, and the bridge never waits for the reset to end
+core reset that begins while an access is in flight      status 2 at once, but the access may already have been made (see Resets)
+result FIFO full                                         the block drops whole records and counts them, with no sequence gap
+RESULT_READ with no whole record in the FIFO             r0 and the end word at once, without waiting for a record
+RESULT_READ with a record still being written            the record is not visible yet, so the case above applies
+core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
+TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
+=======================================================  =========================================================================
+
+Resets
+------
+
+The bridge and the read side of the result FIFO are reset by the board reset only.
+A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from the reset control,
+does not touch the bridge. The input ``core_bus_in_reset`` tells the bridge that the
+register bus is in reset, and the bridge answers every register command with status
+2 while it is high. Until its synchronizer has seen the real value after a board
+reset, the bridge treats the core as in reset, so the first command after a board
+reset can be answered with status 2.
+
+An access that is waiting for ``reg_ack`` when the core reset begins is answered
+with status 2 as soon as the bridge sees ``core_bus_in_reset``. The access may have
+been made just before the reset, which is the normal case for a write of 1 to
+``SOFT_RESET`` bit 2: the write takes effect and starts the very reset that may cut
+its own response. Read back any register whose write was answered with status 2
+if you need to know the outcome.
+
+A board reset cuts any response in progress. After one, discard what you have
+received of the open response, start your parser afresh and expect the sequence
+numbers to restart at 0.
+
+The bridge synchronizes ``core_bus_in_reset`` itself, so you connect the
+register-bus reset (or a level that covers it) directly. It must rise no later
+than the register-bus reset, stay high until that reset has ended, and last at
+least three ``clk_usb`` cycles (30 ns), so that the two-flop synchronizer cannot
+miss it. If it were missed, an access in flight would be made a second time after
+the reset, because the APB master serves any request that it finds raised when its
+reset ends.
+
+FT600 interface
+---------------
+
+Every FT600 pin is registered in its I/O cell (``bvm_io_in_reg``,
+``bvm_io_out_reg``, ``bvm_io_oe_reg``), so the bridge sees each input one cycle
+after the FT600 drives it and its outputs reach the FT600 one cycle after it
+decides them.
+
+============  ====  =====  ==============================================================
+Pin           Dir   Width  Use
+============  ====  =====  ==============================================================
+usb_data      io    16     data, driven by the FPGA only while it writes
+usb_be        io    2      driven 11 with every written word, ignored on received words
+usb_txe_n     in    1      low while the FT600 can take a word
+usb_rxf_n     in    1      low while the FT600 has a word for the FPGA
+usb_wr_n      out   1      write strobe
+usb_rd_n      out   1      read strobe
+usb_oe_n      out   1      asks the FT600 to drive usb_data
+usb_reset_n   out   1      held high at all times
+usb_wakeup_n  in    1      not used
+usb_gpio      in    2      not used
+============  ====  =====  ==============================================================
+
+``usb_reset_n`` stays high even while the FPGA is in reset, because ``clk_usb``
+comes from the FT600 and resetting it would stop the clock of the bridge itself.
+The host must send whole 16-bit words.
+
+The 245 mode timing below is the bridge's model of the FT600 and is assumed, not
+taken from a measurement. The FT600 model in ``tb/bfm/ft600_host.h`` follows it and
+checks the bridge against it.
+
+==============================================================================  ========
+Rule                                                                            Status
+==============================================================================  ========
+the FT600 samples WR#, RD#, OE# and usb_data on the rising edge of clk_usb      assumed
+a word is written on an edge where WR# and TXE# are both low                    assumed
+once TXE# has risen it stays high for at least two clock edges                  assumed
+a word is read on an edge where OE#, RD# and RXF# are all low                   assumed
+the FT600 drives usb_data from the cycle after it samples OE# low               assumed
+the FT600 releases usb_data within one cycle after it samples OE# high          assumed
+usb_data holds the next word to be read while RXF# is low                       assumed
+==============================================================================  ========
+
+Reading works as follows. When RXF# is low and the receive buffer has room, the
+bridge drives OE# low for one cycle, then RD# low as well. A received word is one
+sampled on an edge where the bridge had RD# low and RXF# was low. Because of the
+register at each end, up to three words can still arrive after the bridge decides to
+stop, so it stops at 12 of its 16 words.
+
+Writing works as follows. The bridge drives usb_data and WR# low when it has a word
+and last saw TXE# low. It learns one cycle later whether the FT600 took the word.
+Every word stays in the bridge's 16-word transmit buffer until it has been taken,
+and a refused word is sent again, followed by the ones after it. The two-edge rule
+for TXE# is what keeps the order: the word behind a refused one is always refused
+too. The testbench shows that one-cycle TXE# pulses corrupt the stream.
+
+Between reading and writing, the bridge leaves two cycles after OE# rises before it
+drives usb_data, and one cycle after it stops driving before OE# falls. It turns
+around only when nothing is in flight. It reads while it has nothing to send, and
+writes as soon as it has a response and TXE# is low. While TXE# stays high it
+returns to reading whenever commands are waiting.
+
+Verification
+------------
+
+The unit testbench (``make usb-test``) builds the bridge, the APB master, the
+decoder, the FPGA registers, an APB model of the block port with random wait
+states, a trace port model and the result FIFO under Verilator, with ``clk_usb`` at
+100 MHz and ``clk_core`` at 50 MHz with drift. Its FT600 model checks every
+strobe rule above, bus contention and the turnaround, and its host side checks
+tags, response lengths, framing, ``max_words``, sequence gaps and every record word.
+The last run gave 18 passed, 0 failed. ``make usb-coverage`` runs it with line
+coverage: 247 of 251 lines of the bridge, 30 of 32 of the APB master and 50 of 51
+of the FPGA registers are reached, and the lines missed are unreachable ``default``
+branches.
+
+=====================================  =====================================================================
+Test                                   Shows
+=====================================  =====================================================================
+model_checks                           each FT600 and host check fails on a bad input
+read_pending_at_reset_release          a command waiting at the end of the board reset is served
+fpga_registers                         reset values, outputs, W1C, self-clearing SOFT_RESET, every PSLVERR case
+block_window                           reads and writes through APB wait states, block PSLVERR passed on
+reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
+unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
+result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
+result_stream_rate                     0.995 words per clk_usb cycle for six 514-word records
+result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
+core_reset_answers_status_2            four commands answered within 54 cycles during a core reset, and the write was not made
+access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
+core_reset_during_access               a stalled APB write hit by a core reset gets status 2 at once and is not made, and a burst cut by a reset ends in zeros
+core_reset_mid_record_gap              a record cut by a core reset gives a gap of one
+soft_core_reset_round_trip             SOFT_RESET bit 2 write, reset and self-clear, with MODE kept
+heavy_back_pressure_mixed_traffic      1,500 mixed commands with TXE# and RXF# stalls
+fpga_regs_first_cycle_after_reset      an APB access in the first cycle after the register reset is served
+board_reset_mid_stream                 a board reset in mid-stream, then normal service from sequence 0
+short_txe_pulse_is_detected            breaking the TXE# rule is caught
+=====================================  =====================================================================
+
+A short four-state run in Icarus (``make usb-xcheck``) checks that no control
+output of the same assembly is unknown in reset, after the board reset and after
+the core reset (3 passed, 0 failed). Icarus treats an unknown ``case`` or ``if``
+selector optimistically, so this run finds only unreset registers that reach an
+output directly. It caught a ``mode`` register whose reset had been removed.
+
+Not covered: the real FT600 and its driver, the I/O timing of the pins (the
+assumed rules above are not checked against a datasheet), the bridge with the real
+result FIFO until ``rtl/lib`` has it (a behavioural stand-in is used meanwhile), and
+a board reset of the bridge alone while the core side keeps running.

@@ -1,0 +1,151 @@
+"""Result records."""
+
+from dataclasses import dataclass, field
+from typing import List, Optional, Tuple
+
+MAGIC = 0xB5
+VERSION = 1
+TYPE_FRAME = 1
+TYPE_MAP = 2
+SCALES = 5
+HEADER_WORDS = 4
+FRAME_RECORD_LENGTH = HEADER_WORDS + 2 * SCALES + 1
+MAP_RECORD_MAX_LENGTH = 514
+
+
+class RecordError(Exception):
+    """A record that breaks the format."""
+
+
+@dataclass
+class ScaleResult:
+    percentile: int
+    scored: int
+    masked: int
+
+
+@dataclass
+class Record:
+    words: List[int]
+    type: int
+    scale: int
+    length: int
+    frame_number: int
+    generation: int
+    attempt: int
+    slot: int
+    flags: int
+    high: int
+    low: int
+    sequence: Optional[int] = None
+    scales: List[ScaleResult] = field(default_factory=list)
+    score: int = 0
+    blocks: List[List[int]] = field(default_factory=list)
+    persistence: List[List[int]] = field(default_factory=list)
+
+    @property
+    def is_frame(self) -> bool:
+        return self.type == TYPE_FRAME
+
+    @property
+    def width(self) -> int:
+        return self.low
+
+    @property
+    def height(self) -> int:
+        return self.high
+
+    @property
+    def dropped_maps(self) -> List[int]:
+        return [s for s in range(SCALES) if self.flags >> s & 1]
+
+    def describe(self) -> str:
+        head = (f"frame {self.frame_number}, generation {self.generation}, attempt {self.attempt}, "
+                f"slot {self.slot}, length {self.length}")
+        prefix = "" if self.sequence is None else f"sequence {self.sequence}: "
+        if self.is_frame:
+            lines = [f"{prefix}frame record: {head}",
+                     f"  size {self.width} x {self.height}, dropped maps 0x{self.flags:x}"]
+            for s, result in enumerate(self.scales):
+                lines.append(f"  scale {s}: P {result.percentile}, scored {result.scored}, "
+                             f"masked {result.masked}")
+            lines.append(f"  score {self.score}")
+            return "\n".join(lines)
+        lines = [f"{prefix}map record scale {self.scale}: {head}", f"  blocks {self.low} x {self.high}"]
+        for row in self.blocks:
+            lines.append("  " + " ".join(f"{v:3d}" for v in row))
+        return "\n".join(lines)
+
+
+def decode_record(words: List[int], sequence: Optional[int] = None) -> Record:
+    if len(words) < HEADER_WORDS:
+        raise RecordError(f"record of {len(words)} words is shorter than its header")
+    w0, w1, w2, w3 = words[:HEADER_WORDS]
+    if w0 >> 24 != MAGIC:
+        raise RecordError(f"header 0x{w0:08x} lacks 0xB5")
+    version = w0 >> 20 & 0xF
+    if version != VERSION:
+        raise RecordError(f"record version {version}, this decoder knows {VERSION}")
+    length = w0 & 0xFFF
+    if length != len(words):
+        raise RecordError(f"header length {length}, record holds {len(words)} words")
+
+    record = Record(
+        words=list(words), type=w0 >> 16 & 0xF, scale=w0 >> 12 & 0xF, length=length,
+        frame_number=w1, generation=w2 >> 24, attempt=w2 >> 16 & 0xFF, slot=w2 >> 8 & 0xFF,
+        flags=w2 & 0xFF, high=w3 >> 16, low=w3 & 0xFFFF, sequence=sequence)
+
+    if record.type == TYPE_FRAME:
+        if record.scale != 0xF:
+            raise RecordError(f"frame record with scale field {record.scale}")
+        if length != FRAME_RECORD_LENGTH:
+            raise RecordError(f"frame record of length {length}")
+        for s in range(SCALES):
+            a, b = words[HEADER_WORDS + 2 * s], words[HEADER_WORDS + 2 * s + 1]
+            record.scales.append(ScaleResult(percentile=a >> 24, scored=a & 0xFFFFFF, masked=b & 0xFFFFFF))
+        record.score = words[-1]
+    elif record.type == TYPE_MAP:
+        if record.scale >= SCALES:
+            raise RecordError(f"map record of scale {record.scale}")
+        nbx, nby = record.low, record.high
+        if length != HEADER_WORDS + nbx * nby or length > MAP_RECORD_MAX_LENGTH:
+            raise RecordError(f"map record of {nbx} x {nby} blocks with length {length}")
+        payload = words[HEADER_WORDS:]
+        record.blocks = [[w & 0xFF for w in payload[y * nbx:(y + 1) * nbx]] for y in range(nby)]
+        record.persistence = [[w >> 8 & 0xFF for w in payload[y * nbx:(y + 1) * nbx]] for y in range(nby)]
+    else:
+        raise RecordError(f"record type {record.type}")
+    return record
+
+
+def split_records(words: List[int]) -> List[Record]:
+    records = []
+    index = 0
+    while index < len(words):
+        length = words[index] & 0xFFF
+        if length == 0 or index + length > len(words):
+            raise RecordError(f"record at word {index} runs past the end")
+        records.append(decode_record(words[index:index + length]))
+        index += length
+    return records
+
+
+class SequenceTracker:
+    """Checks that record sequence numbers follow on without gaps."""
+
+    def __init__(self) -> None:
+        self.next: Optional[int] = None
+        self.gaps: List[Tuple[int, int]] = []
+        self.records = 0
+
+    def feed(self, sequence: int) -> int:
+        missing = 0
+        if self.next is not None and sequence != self.next:
+            missing = (sequence - self.next) & 0xFFFF
+            self.gaps.append((self.next, sequence))
+        self.next = (sequence + 1) & 0xFFFF
+        self.records += 1
+        return missing
+
+    def reset(self) -> None:
+        self.next = None

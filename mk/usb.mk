@@ -1,0 +1,77 @@
+# USB host bridge, register bus and host tool
+
+BUILD ?= build
+USB_BUILD := $(BUILD)/usb
+
+USB_RTL := rtl/fpga/usb/bvm_usb_bridge.sv \
+           rtl/fpga/regs/bvm_apb_master.sv \
+           rtl/fpga/regs/bvm_apb_decoder.sv \
+           rtl/fpga/regs/bvm_fpga_regs.sv
+USB_WAIVERS := rtl/fpga/usb/bvm_usb.vlt rtl/fpga/regs/bvm_regs.vlt tb/unit/usb/usb_unit.vlt
+USB_SEARCH := -y rtl/lib -y rtl/wrap/fpga -y rtl/fpga/io
+
+# Take the result FIFO from rtl/lib once it exists, else the testbench stand-in
+USB_RECORD_FIFO := $(if $(wildcard rtl/lib/bvm_record_fifo.sv),,tb/unit/usb/record_fifo_standin.sv)
+
+USB_TB_SOURCES := tb/unit/usb/usb_unit_top.sv $(USB_RECORD_FIFO)
+USB_TB := $(USB_BUILD)/obj/tb_usb
+
+.PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc
+
+usb-lint:
+	verilator --lint-only -Wall $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
+	    --top-module usb_unit_top
+
+$(USB_TB): $(USB_RTL) $(USB_TB_SOURCES) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
+	@mkdir -p $(USB_BUILD)/obj
+	verilator --cc --exe --build -Wall -j 4 $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
+	    --top-module usb_unit_top -Mdir $(USB_BUILD)/obj -o tb_usb \
+	    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" $(CURDIR)/tb/unit/usb/tb_usb.cpp
+
+usb-tb: $(USB_TB)
+
+usb-test: $(USB_TB)
+	$(USB_TB)
+
+# Line coverage of the same testbench
+usb-coverage:
+	@mkdir -p $(USB_BUILD)/coverage
+	verilator --cc --exe --build -Wall -j 4 --coverage-line $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) \
+	    $(USB_TB_SOURCES) --top-module usb_unit_top -Mdir $(USB_BUILD)/coverage/obj -o tb_usb \
+	    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" $(CURDIR)/tb/unit/usb/tb_usb.cpp
+	cd $(USB_BUILD)/coverage && ./obj/tb_usb
+	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-min 1 \
+	    $(USB_BUILD)/coverage/coverage.dat
+
+# Look for unknown control outputs around reset with four-state Icarus
+usb-xcheck:
+	@mkdir -p $(USB_BUILD)/xcheck
+	iverilog -g2012 -Y .sv $(USB_SEARCH) -o $(USB_BUILD)/xcheck/usb_xcheck.vvp -s usb_xcheck \
+	    $(USB_RTL) $(USB_TB_SOURCES) tb/unit/usb/usb_xcheck.sv
+	vvp -n $(USB_BUILD)/xcheck/usb_xcheck.vvp
+
+# The host tests decode records that the model tools write
+MODEL_BUILD ?= $(BUILD)/model
+
+host-test: $(MODEL_BUILD)/bvm_gen $(MODEL_BUILD)/bvm_model
+	cd host && PYTHONDONTWRITEBYTECODE=1 BVM_MODEL_BUILD=$(abspath $(MODEL_BUILD)) python3 -m tests
+
+# Time the bridge alone, a third above its 100 MHz clock. The I/O flops stay
+# in the fabric here, because an out-of-context run has no pads.
+USB_OOC := $(USB_BUILD)/ooc
+USB_OOC_FREQ ?= 133.33
+USB_OOC_SEED ?= 1
+
+usb-ooc:
+	@mkdir -p $(USB_OOC)
+	printf '%s\n' flow/ecp5_prims.sv rtl/wrap/fpga/bvm_sync.sv rtl/fpga/io/bvm_io_in_reg.sv \
+	    rtl/fpga/io/bvm_io_out_reg.sv rtl/fpga/io/bvm_io_oe_reg.sv rtl/fpga/usb/bvm_usb_bridge.sv \
+	    > $(USB_OOC)/bridge.f
+	yosys -q -l $(USB_OOC)/yosys.log -p "read_slang -f $(USB_OOC)/bridge.f --top bvm_usb_bridge; \
+	    hierarchy -top bvm_usb_bridge; synth_ecp5 -nowidelut -top bvm_usb_bridge; \
+	    setattr -unset syn_useioff; setattr -unset ioff_dir; \
+	    write_json $(USB_OOC)/bridge.json; tee -o $(USB_OOC)/utilization.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	    --json $(USB_OOC)/bridge.json --freq $(USB_OOC_FREQ) --seed $(USB_OOC_SEED) \
+	    --report $(USB_OOC)/report.json -l $(USB_OOC)/nextpnr.log > /dev/null
+	grep -E 'Total LUT4s|Total DFFs|(TRELLIS_COMB|TRELLIS_RAMW|DP16KD):|Max frequency for clock' $(USB_OOC)/nextpnr.log

@@ -1,0 +1,142 @@
+// FPGA register file
+
+`default_nettype none
+
+module bvm_fpga_regs (
+    input  wire logic        clk_core,
+    input  wire logic        rst_board,
+
+    input  wire logic        psel,
+    input  wire logic        penable,
+    input  wire logic        pwrite,
+    input  wire logic [11:0] paddr,
+    input  wire logic [31:0] pwdata,
+    output logic      [31:0] prdata,
+    output logic             pready,
+    output logic             pslverr,
+
+    output logic      [1:0]  mode,
+    output logic      [7:0]  replay_count,
+    output logic      [15:0] video_width,
+    output logic      [15:0] video_height,
+    output logic      [15:0] line_clocks,
+    output logic      [15:0] frame_lines,
+    output logic      [15:0] video_rate,
+    output logic      [2:0]  soft_reset_req,
+    input  wire logic [2:0]  soft_reset_done,
+
+    input  wire logic [5:0]  video_events,
+    input  wire logic        video_healthy,
+    input  wire logic [31:0] video_aborts,
+    input  wire logic [31:0] frames_captured,
+    input  wire logic [31:0] frames_stored,
+    input  wire logic [31:0] frames_read,
+    input  wire logic [31:0] store_status,
+    input  wire logic [3:0]  domain_status
+);
+
+    localparam logic [31:0] FPGA_ID = 32'h4256_4D46;
+
+    localparam logic [7:0] ADDR_FPGA_ID         = 8'h00;
+    localparam logic [7:0] ADDR_MODE            = 8'h04;
+    localparam logic [7:0] ADDR_SOFT_RESET      = 8'h08;
+    localparam logic [7:0] ADDR_VIDEO_FORMAT    = 8'h0C;
+    localparam logic [7:0] ADDR_VIDEO_TIMING    = 8'h10;
+    localparam logic [7:0] ADDR_VIDEO_RATE      = 8'h14;
+    localparam logic [7:0] ADDR_VIDEO_STATUS    = 8'h18;
+    localparam logic [7:0] ADDR_VIDEO_ABORTS    = 8'h1C;
+    localparam logic [7:0] ADDR_FRAMES_CAPTURED = 8'h20;
+    localparam logic [7:0] ADDR_FRAMES_STORED   = 8'h24;
+    localparam logic [7:0] ADDR_FRAMES_READ     = 8'h28;
+    localparam logic [7:0] ADDR_STORE_STATUS    = 8'h2C;
+    localparam logic [7:0] ADDR_DOMAIN_STATUS   = 8'h30;
+
+    logic [5:0] video_sticky;
+    logic [2:0] done_last;
+    logic       access, write, known, writable;
+    logic [7:0] offset;
+
+    assign offset = paddr[7:0];
+    assign access = psel && penable;
+
+    // Decode the offset within 0x8000-0x80FF
+    always_comb begin
+        known    = paddr[11:8] == 4'h0 && paddr[1:0] == 2'b00;
+        writable = 1'b0;
+        prdata   = '0;
+        case (offset)
+            ADDR_FPGA_ID:         prdata = FPGA_ID;
+            ADDR_MODE:            begin prdata = {16'h0, replay_count, 6'h0, mode}; writable = 1'b1; end
+            ADDR_SOFT_RESET:      begin prdata = {29'h0, soft_reset_req};          writable = 1'b1; end
+            ADDR_VIDEO_FORMAT:    begin prdata = {video_height, video_width};       writable = 1'b1; end
+            ADDR_VIDEO_TIMING:    begin prdata = {frame_lines, line_clocks};        writable = 1'b1; end
+            ADDR_VIDEO_RATE:      begin prdata = {16'h0, video_rate};               writable = 1'b1; end
+            ADDR_VIDEO_STATUS:    begin prdata = {23'h0, video_healthy, 2'b00, video_sticky}; writable = 1'b1; end
+            ADDR_VIDEO_ABORTS:    prdata = video_aborts;
+            ADDR_FRAMES_CAPTURED: prdata = frames_captured;
+            ADDR_FRAMES_STORED:   prdata = frames_stored;
+            ADDR_FRAMES_READ:     prdata = frames_read;
+            ADDR_STORE_STATUS:    prdata = store_status;
+            ADDR_DOMAIN_STATUS:   prdata = {28'h0, domain_status};
+            default:              known = 1'b0;
+        endcase
+        if (!known)
+            prdata = '0;
+    end
+
+    // Refuse everything while in reset, as the block does
+    assign pready  = 1'b1;
+    assign pslverr = access && (rst_board || !known || (pwrite && !writable));
+    assign write   = access && pwrite && !rst_board && known && writable;
+
+    always_ff @(posedge clk_core) begin
+        if (rst_board) begin
+            mode           <= 2'd0;
+            replay_count   <= 8'd0;
+            video_width    <= 16'd1920;
+            video_height   <= 16'd1080;
+            line_clocks    <= 16'd2200;
+            frame_lines    <= 16'd1125;
+            video_rate     <= 16'd1485;
+            soft_reset_req <= 3'b000;
+            video_sticky   <= 6'b000000;
+            done_last      <= 3'b000;
+        end else begin
+            done_last <= soft_reset_done;
+
+            // Clear a request on the rising edge of its done flag
+            soft_reset_req <= soft_reset_req & ~(soft_reset_done & ~done_last);
+
+            // Keep events sticky, set winning over a clear in the same cycle
+            video_sticky <= video_sticky | video_events;
+
+            if (write) begin
+                case (offset)
+                    ADDR_MODE: begin
+                        mode         <= pwdata[1:0];
+                        replay_count <= pwdata[15:8];
+                    end
+                    ADDR_SOFT_RESET:
+                        soft_reset_req <= (soft_reset_req & ~(soft_reset_done & ~done_last))
+                                        | pwdata[2:0];
+                    ADDR_VIDEO_FORMAT: begin
+                        video_width  <= pwdata[15:0];
+                        video_height <= pwdata[31:16];
+                    end
+                    ADDR_VIDEO_TIMING: begin
+                        line_clocks <= pwdata[15:0];
+                        frame_lines <= pwdata[31:16];
+                    end
+                    ADDR_VIDEO_RATE:
+                        video_rate <= pwdata[15:0];
+                    ADDR_VIDEO_STATUS:
+                        video_sticky <= (video_sticky & ~pwdata[5:0]) | video_events;
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

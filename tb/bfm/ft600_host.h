@@ -1,0 +1,413 @@
+// FT600 host model
+
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <random>
+#include <string>
+#include <utility>
+#include <vector>
+
+namespace bvm_tb {
+
+struct Ft600Config {
+    uint32_t seed = 1;
+    unsigned txe_busy_percent = 0;
+    unsigned txe_busy_min = 2;
+    unsigned txe_busy_max = 6;
+    unsigned rxf_gap_percent = 0;
+};
+
+struct ResultRecord {
+    uint16_t sequence = 0;
+    std::vector<uint32_t> words;
+};
+
+struct Response {
+    uint8_t op = 0;
+    uint8_t status = 0;
+    uint8_t tag = 0;
+    uint16_t max_words = 0;
+    uint16_t count = 0;
+    std::vector<uint32_t> data;
+    std::vector<ResultRecord> records;
+    unsigned words = 0;
+    bool done = false;
+    uint64_t issue_cycle = 0;
+    uint64_t header_cycle = 0;
+    uint64_t done_cycle = 0;
+};
+
+struct Ft600Pins {
+    bool wr_n = true;
+    bool rd_n = true;
+    bool oe_n = true;
+    uint16_t data_o = 0;
+    uint16_t data_oe = 0;
+    uint8_t be_o = 0;
+    uint8_t be_oe = 0;
+};
+
+struct Ft600Drive {
+    uint16_t data_i = 0;
+    uint8_t be_i = 0;
+    bool txe_n = true;
+    bool rxf_n = true;
+};
+
+// The FT600 chip side follows the 245 synchronous FIFO timing as modelled in
+// the host protocol document: a word moves on a rising edge where WR# (or RD#
+// with OE#) is low and TXE# (or RXF#) is low, and the chip drives the data
+// bus in the cycle after an edge where it sampled OE# low, releasing it one
+// cycle after OE# rises.
+class Ft600Host {
+  public:
+    static constexpr uint16_t kFrameMark = 0xA55A;
+    static constexpr uint16_t kEndWord = 0x5AA5;
+
+    explicit Ft600Host(const Ft600Config& config = Ft600Config())
+        : config_(config), random_(config.seed) {
+        if (config_.txe_busy_min < 2) config_.txe_busy_min = 2;
+        if (config_.txe_busy_max < config_.txe_busy_min) config_.txe_busy_max = config_.txe_busy_min;
+    }
+
+    void configure(const Ft600Config& config) {
+        unsigned min = config.txe_busy_min < 2 ? 2 : config.txe_busy_min;
+        config_ = config;
+        config_.txe_busy_min = min;
+        if (config_.txe_busy_max < min) config_.txe_busy_max = min;
+    }
+
+    // Allow a TXE# high run of one cycle, which breaks the modelled timing
+    void allow_short_txe(bool allow) { short_txe_ = allow; }
+
+    // Ignore the FPGA pins while its board reset is asserted, because they
+    // take their reset values only at the first clock edge in reset
+    void set_device_reset(bool in_reset) { device_reset_ = in_reset; }
+
+    // Chip side, at each clk_usb rising edge before the clock is raised
+    void sample(const Ft600Pins& pins) {
+        if (device_reset_) {
+            oe_n_before_ = true;
+            oe_n_last_ = true;
+            chip_drove_ = false;
+            ++cycle_;
+            return;
+        }
+
+        bool bridge_drives = pins.data_oe != 0 || pins.be_oe != 0;
+
+        if (pins.data_oe != 0 && pins.data_oe != 0xFFFF) fail("data output enables disagree");
+        if ((pins.be_oe != 0) != (pins.data_oe != 0)) fail("BE and data output enables disagree");
+        if (bridge_drives && chip_drove_) fail("bus contention: FPGA and FT600 both drive DATA");
+
+        if (!pins.wr_n) {
+            if (!bridge_drives) fail("WR# low while the FPGA does not drive DATA");
+            if (!pins.oe_n) fail("WR# and OE# low together");
+            if (!txe_n_) {
+                if (pins.be_o != 0x3) fail("written word with BE other than 11");
+                receive(pins.data_o);
+            }
+        }
+
+        if (!pins.rd_n) {
+            if (pins.oe_n) fail("RD# low while OE# is high");
+            if (oe_n_last_) fail("RD# low in the first OE# cycle");
+            if (!rxf_n_) {
+                if (to_device_.empty()) fail("model error: RXF# low with no word");
+                else to_device_.pop_front();
+            }
+        }
+
+        oe_n_before_ = oe_n_last_;
+        oe_n_last_ = pins.oe_n;
+        ++cycle_;
+    }
+
+    // Chip side, after the rising edge has been evaluated
+    Ft600Drive drive(const Ft600Pins& pins) {
+        Ft600Drive out;
+        bool chip_drives = !oe_n_last_;
+        chip_drove_ = chip_drives || !oe_n_before_;
+
+        if (txe_busy_left_ > 0) {
+            --txe_busy_left_;
+            txe_n_ = true;
+        } else if (percent(config_.txe_busy_percent) || hold_responses_) {
+            unsigned min = short_txe_ ? 1 : config_.txe_busy_min;
+            std::uniform_int_distribution<unsigned> run(min, config_.txe_busy_max);
+            txe_busy_left_ = hold_responses_ ? 0 : run(random_) - 1;
+            txe_n_ = true;
+        } else {
+            txe_n_ = false;
+        }
+
+        rxf_n_ = to_device_.empty() || hold_commands_ || percent(config_.rxf_gap_percent);
+
+        uint16_t junk = static_cast<uint16_t>(random_());
+        if (pins.data_oe != 0) {
+            out.data_i = pins.data_o;
+            out.be_i = pins.be_o;
+        } else if (chip_drives) {
+            out.data_i = to_device_.empty() ? junk : to_device_.front();
+            out.be_i = 0x3;
+        } else {
+            out.data_i = junk;
+            out.be_i = static_cast<uint8_t>(junk >> 14);
+        }
+        out.txe_n = txe_n_;
+        out.rxf_n = rxf_n_;
+        return out;
+    }
+
+    template <class Top>
+    void sample(const Top* top) {
+        sample(pins_of(top));
+    }
+
+    template <class Top>
+    void drive(Top* top) {
+        Ft600Drive out = drive(pins_of(top));
+        top->usb_data_i = out.data_i;
+        top->usb_be_i = out.be_i;
+        top->usb_txe_n = out.txe_n;
+        top->usb_rxf_n = out.rxf_n;
+    }
+
+    template <class Top>
+    static Ft600Pins pins_of(const Top* top) {
+        Ft600Pins pins;
+        pins.wr_n = top->usb_wr_n;
+        pins.rd_n = top->usb_rd_n;
+        pins.oe_n = top->usb_oe_n;
+        pins.data_o = top->usb_data_o;
+        pins.data_oe = top->usb_data_oe;
+        pins.be_o = top->usb_be_o;
+        pins.be_oe = top->usb_be_oe;
+        return pins;
+    }
+
+    // Host side commands; each returns a handle for response()
+    int reg_read(uint16_t address) {
+        int id = open(1);
+        send({command_word(1, id), address});
+        return id;
+    }
+
+    int reg_write(uint16_t address, uint32_t value) {
+        int id = open(2);
+        send({command_word(2, id), address, low(value), high(value)});
+        return id;
+    }
+
+    int result_read(uint16_t max_words) {
+        int id = open(3);
+        responses_[id].max_words = max_words;
+        send({command_word(3, id), max_words});
+        return id;
+    }
+
+    int reg_read_repeat(uint16_t address, uint16_t count) {
+        int id = open(4);
+        responses_[id].count = count;
+        send({command_word(4, id), address, count});
+        return id;
+    }
+
+    // A command word with an op that the bridge does not know
+    int unknown_op(uint8_t op) {
+        int id = open(op);
+        send({command_word(op, id)});
+        return id;
+    }
+
+    // Words that are not a command, for checking the parser
+    void send_raw(const std::vector<uint16_t>& words) { send(words); }
+
+    const Response& response(int id) const { return responses_.at(static_cast<size_t>(id)); }
+    bool done(int id) const { return responses_.at(static_cast<size_t>(id)).done; }
+    bool idle() const { return pending_.empty() && to_device_.empty(); }
+    size_t queued_words() const { return to_device_.size(); }
+
+    void hold_commands(bool hold) { hold_commands_ = hold; }
+    void hold_responses(bool hold) { hold_responses_ = hold; }
+
+    // Forget everything in flight, as after a board reset
+    void flush() {
+        to_device_.clear();
+        pending_.clear();
+        parse_ = Parse::Header;
+        have_sequence_ = false;
+    }
+
+    uint64_t cycle() const { return cycle_; }
+    const std::vector<std::string>& errors() const { return errors_; }
+    void clear_errors() { errors_.clear(); }
+    const std::vector<std::pair<uint16_t, uint16_t>>& gaps() const { return gaps_; }
+    void clear_gaps() { gaps_.clear(); }
+    uint64_t words_to_host() const { return words_to_host_; }
+
+    void fail(const std::string& what) {
+        char where[48];
+        std::snprintf(where, sizeof where, "cycle %llu: ", static_cast<unsigned long long>(cycle_));
+        errors_.push_back(where + what);
+    }
+
+  private:
+    enum class Parse { Header, Fixed, Mark, Sequence, RecordLow, RecordHigh };
+
+    static uint16_t low(uint32_t value) { return static_cast<uint16_t>(value); }
+    static uint16_t high(uint32_t value) { return static_cast<uint16_t>(value >> 16); }
+
+    uint16_t command_word(uint8_t op, int id) const {
+        return static_cast<uint16_t>((op & 0xF) << 12 | (responses_[id].tag));
+    }
+
+    int open(uint8_t op) {
+        Response response;
+        response.op = op;
+        response.tag = next_tag_++;
+        response.issue_cycle = cycle_;
+        responses_.push_back(response);
+        int id = static_cast<int>(responses_.size() - 1);
+        pending_.push_back(id);
+        return id;
+    }
+
+    void send(const std::vector<uint16_t>& words) {
+        for (uint16_t word : words) to_device_.push_back(word);
+    }
+
+    bool percent(unsigned chance) {
+        if (chance == 0) return false;
+        return random_() % 100 < chance;
+    }
+
+    void finish(Response& response) {
+        response.done = true;
+        response.done_cycle = cycle_;
+        pending_.pop_front();
+        parse_ = Parse::Header;
+    }
+
+    // Parse one word from the FPGA against the oldest open command
+    void receive(uint16_t word) {
+        ++words_to_host_;
+        if (pending_.empty()) {
+            char text[64];
+            std::snprintf(text, sizeof text, "word 0x%04x with no command open", word);
+            fail(text);
+            return;
+        }
+        Response& response = responses_[pending_.front()];
+        ++response.words;
+
+        switch (parse_) {
+            case Parse::Header: {
+                uint8_t op = word >> 12;
+                uint8_t tag = word & 0xFF;
+                response.status = (word >> 8) & 0xF;
+                response.header_cycle = cycle_;
+                if (op != response.op || tag != response.tag) {
+                    char text[96];
+                    std::snprintf(text, sizeof text, "header 0x%04x, expected op %u tag 0x%02x", word,
+                                  response.op, response.tag);
+                    fail(text);
+                }
+                if (response.op < 1 || response.op > 4) {
+                    if (response.status != 3) fail("unknown op not answered with status 3");
+                    finish(response);
+                } else if (response.op == 2) {
+                    finish(response);
+                } else if (response.op == 3) {
+                    parse_ = Parse::Mark;
+                } else {
+                    fixed_left_ = response.op == 1 ? 2u : 2u * response.count;
+                    if (fixed_left_ == 0) finish(response);
+                    else parse_ = Parse::Fixed;
+                }
+                break;
+            }
+            case Parse::Fixed:
+                if (fixed_left_ % 2 == 0) response.data.push_back(word);
+                else response.data.back() |= static_cast<uint32_t>(word) << 16;
+                if (--fixed_left_ == 0) finish(response);
+                break;
+            case Parse::Mark:
+                if (word == kEndWord) {
+                    unsigned limit = response.max_words < 2 ? 2u : response.max_words;
+                    if (response.words > limit) fail("RESULT_READ response longer than max_words");
+                    finish(response);
+                } else if (word == kFrameMark) {
+                    parse_ = Parse::Sequence;
+                } else {
+                    char text[64];
+                    std::snprintf(text, sizeof text, "result framing lost at word 0x%04x", word);
+                    fail(text);
+                }
+                break;
+            case Parse::Sequence:
+                check_sequence(word);
+                response.records.push_back(ResultRecord{word, {}});
+                record_left_ = 1;
+                parse_ = Parse::RecordLow;
+                break;
+            case Parse::RecordLow:
+                response.records.back().words.push_back(word);
+                parse_ = Parse::RecordHigh;
+                break;
+            case Parse::RecordHigh: {
+                ResultRecord& record = response.records.back();
+                record.words.back() |= static_cast<uint32_t>(word) << 16;
+                if (record.words.size() == 1) {
+                    uint32_t header = record.words[0];
+                    record_left_ = header & 0xFFF;
+                    if ((header >> 24) != 0xB5) fail("record header without 0xB5");
+                    if (record_left_ == 0) fail("record of length 0");
+                }
+                if (--record_left_ == 0) parse_ = Parse::Mark;
+                else parse_ = Parse::RecordLow;
+                break;
+            }
+        }
+    }
+
+    void check_sequence(uint16_t sequence) {
+        if (have_sequence_ && sequence != next_sequence_) gaps_.push_back({next_sequence_, sequence});
+        have_sequence_ = true;
+        next_sequence_ = static_cast<uint16_t>(sequence + 1);
+    }
+
+    Ft600Config config_;
+    std::mt19937 random_;
+    bool short_txe_ = false;
+    bool device_reset_ = false;
+
+    std::deque<uint16_t> to_device_;
+    bool hold_commands_ = false;
+    bool hold_responses_ = false;
+    bool txe_n_ = true;
+    bool rxf_n_ = true;
+    unsigned txe_busy_left_ = 0;
+    bool oe_n_last_ = true;
+    bool oe_n_before_ = true;
+    bool chip_drove_ = false;
+
+    std::vector<Response> responses_;
+    std::deque<int> pending_;
+    uint8_t next_tag_ = 0x10;
+    Parse parse_ = Parse::Header;
+    unsigned fixed_left_ = 0;
+    unsigned record_left_ = 0;
+    bool have_sequence_ = false;
+    uint16_t next_sequence_ = 0;
+    std::vector<std::pair<uint16_t, uint16_t>> gaps_;
+
+    uint64_t cycle_ = 0;
+    uint64_t words_to_host_ = 0;
+    std::vector<std::string> errors_;
+};
+
+}  // namespace bvm_tb

@@ -1,0 +1,1209 @@
+// USB bridge unit testbench
+
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vusb_unit_top.h"
+#include "ft600_host.h"
+#include "verilated.h"
+
+namespace {
+
+using bvm_tb::Ft600Config;
+using bvm_tb::Ft600Host;
+using bvm_tb::ResultRecord;
+using bvm_tb::Response;
+
+constexpr uint64_t kUsbHalfPeriod = 5000;
+constexpr uint64_t kCoreHalfPeriod = 10000;
+
+constexpr uint32_t kFpgaId = 0x42564D46;
+constexpr uint32_t kBlockId = 0x42564D01;
+
+struct ExpectedRecord {
+    uint16_t sequence;
+    std::vector<uint32_t> words;
+};
+
+class Bench {
+  public:
+    Bench() : top_(std::make_unique<Vusb_unit_top>(&context_)), random_(7) {
+        top_->clk_usb = 0;
+        top_->clk_core = 0;
+        top_->rst_usb = 1;
+        top_->rst_core = 1;
+        top_->rst_board_core = 1;
+        top_->core_bus_in_reset = 1;
+        top_->usb_txe_n = 1;
+        top_->usb_rxf_n = 1;
+        top_->counter_base = 0x1000;
+        top_->eval();
+    }
+
+    ~Bench() {
+        top_->final();
+#if VM_COVERAGE
+        context_.coveragep()->write("coverage.dat");
+#endif
+    }
+
+    Vusb_unit_top* top() { return top_.get(); }
+    Ft600Host& host() { return host_; }
+    uint64_t usb_cycle() const { return usb_cycle_; }
+    uint64_t core_cycle() const { return core_cycle_; }
+
+    // Advance to the next clock edge of either domain
+    void step() {
+        uint64_t next = usb_next_ < core_next_ ? usb_next_ : core_next_;
+        now_ = next;
+        if (usb_next_ == next) {
+            if (!top_->clk_usb) usb_rise();
+            else {
+                top_->clk_usb = 0;
+                top_->eval();
+            }
+            usb_next_ += kUsbHalfPeriod;
+        }
+        if (core_next_ == next) {
+            if (!top_->clk_core) core_rise();
+            else {
+                top_->clk_core = 0;
+                top_->eval();
+            }
+            // Let clk_core drift around its nominal period
+            core_next_ += kCoreHalfPeriod + (drift_(random_) ? 7 : 0);
+        }
+    }
+
+    void run_usb(uint64_t cycles) {
+        uint64_t end = usb_cycle_ + cycles;
+        while (usb_cycle_ < end) step();
+    }
+
+    void run_core(uint64_t cycles) {
+        uint64_t end = core_cycle_ + cycles;
+        while (core_cycle_ < end) step();
+    }
+
+    bool run_until(const std::function<bool()>& done, uint64_t usb_cycles) {
+        uint64_t end = usb_cycle_ + usb_cycles;
+        while (usb_cycle_ < end) {
+            if (done()) return true;
+            step();
+        }
+        return done();
+    }
+
+    bool wait_idle(uint64_t usb_cycles = 200000) {
+        return run_until([this] { return host_.idle(); }, usb_cycles);
+    }
+
+    // Reset controls, applied at the next clock edge of their domain
+    void set_usb_reset(bool value) { top_->rst_usb = value; }
+    void set_core_reset(bool value) { top_->rst_core = value; }
+    void set_board_core_reset(bool value) { top_->rst_board_core = value; }
+    void set_core_in_reset(bool value) { top_->core_bus_in_reset = value; }
+
+    void release_all_resets() {
+        set_usb_reset(false);
+        set_core_reset(false);
+        set_board_core_reset(false);
+        set_core_in_reset(false);
+    }
+
+    // Result writer on the clk_core side, behaving as the block does
+    void queue_record(const std::vector<uint32_t>& words) { to_write_.push_back(words); }
+    size_t records_waiting() const { return to_write_.size() + (writing_ ? 1 : 0); }
+    std::deque<ExpectedRecord>& expected() { return expected_; }
+    unsigned dropped_records() const { return dropped_; }
+    unsigned cut_records() const { return cut_; }
+    void set_writer_stall(unsigned percent) { writer_stall_ = percent; }
+    void hold_writer(bool hold) { writer_hold_ = hold; }
+
+    // Forget the writer state, as a board reset does to the block and the FIFO
+    void board_reset_writer() {
+        to_write_.clear();
+        expected_.clear();
+        writing_ = false;
+        position_ = 0;
+        sequence_ = 0;
+    }
+
+    // Emulated reset controller for SOFT_RESET bit 2
+    void enable_soft_core_reset(bool enable) { soft_core_reset_ = enable; }
+    unsigned soft_core_resets() const { return soft_core_resets_done_; }
+
+    // Cycle at which an event was last seen
+    uint64_t core_release_cycle() const { return core_release_cycle_; }
+    bool request_at_core_release() const { return request_at_core_release_; }
+    bool fpga_setup_after_release() const { return fpga_setup_after_release_; }
+
+  private:
+    void usb_rise() {
+        // The request bus crosses to clk_core unsynchronized, so it must hold while reg_req is high
+        uint64_t bus = top_->monitor_reg_bus;
+        if (top_->monitor_reg_req && bus != request_bus_last_) host_.fail("request bus changed while reg_req was high");
+        request_bus_last_ = bus;
+
+        host_.set_device_reset(top_->rst_usb);
+        host_.sample(top_.get());
+        top_->clk_usb = 1;
+        top_->eval();
+        host_.drive(top_.get());
+        top_->eval();
+        ++usb_cycle_;
+    }
+
+    void core_rise() {
+        // Sample what the last cycle did
+        bool accepted = top_->res_valid && top_->res_ready;
+        bool core_reset = top_->rst_core;
+        bool board_core_reset = top_->rst_board_core;
+        bool request = top_->monitor_reg_req;
+        bool fpga_setup = top_->monitor_fpga_setup;
+
+        if (board_core_reset_last_ && !board_core_reset && fpga_setup) fpga_setup_after_release_ = true;
+        if (core_reset_last_ && !core_reset) {
+            core_release_cycle_ = core_cycle_;
+            request_at_core_release_ = request;
+        }
+        board_core_reset_last_ = board_core_reset;
+
+        top_->clk_core = 1;
+        top_->eval();
+        ++core_cycle_;
+
+        if (accepted) advance_writer();
+        if (core_reset && writing_) abandon_record();
+        core_reset_last_ = core_reset;
+
+        drive_writer();
+        drive_soft_reset();
+        top_->eval();
+    }
+
+    void advance_writer() {
+        if (!writing_) return;
+        if (position_ == 0) {
+            current_sequence_ = sequence_++;
+        }
+        ++position_;
+        if (position_ == current_.size()) {
+            expected_.push_back(ExpectedRecord{current_sequence_, current_});
+            writing_ = false;
+        }
+    }
+
+    // A core reset abandons the record; the FIFO keeps its sequence number
+    void abandon_record() {
+        if (position_ > 0) ++cut_;
+        writing_ = false;
+        position_ = 0;
+    }
+
+    void drive_writer() {
+        top_->res_valid = 0;
+        top_->res_sor = 0;
+        top_->res_eor = 0;
+        if (top_->rst_core || writer_hold_) return;
+        if (!writing_ && !to_write_.empty()) {
+            const std::vector<uint32_t>& next = to_write_.front();
+            if (top_->res_ready && top_->res_space >= next.size()) {
+                current_ = next;
+                writing_ = true;
+                position_ = 0;
+            } else if (top_->res_ready) {
+                ++dropped_;
+            } else {
+                return;
+            }
+            to_write_.pop_front();
+        }
+        if (!writing_) return;
+        if (writer_stall_ && random_() % 100 < writer_stall_) return;
+        top_->res_valid = 1;
+        top_->res_data = current_[position_];
+        top_->res_sor = position_ == 0;
+        top_->res_eor = position_ + 1 == current_.size();
+    }
+
+    void drive_soft_reset() {
+        bool request = top_->soft_reset_req & 0x4;
+        if (!soft_core_reset_) return;
+        top_->soft_reset_done = 0;
+        if (request && soft_phase_ == 0) {
+            soft_phase_ = 1;
+            soft_count_ = 0;
+        }
+        if (soft_phase_ == 0) return;
+        ++soft_count_;
+        if (soft_phase_ == 1 && soft_count_ == 6) {
+            top_->rst_core = 1;
+            top_->core_bus_in_reset = 1;
+            soft_phase_ = 2;
+            soft_count_ = 0;
+        } else if (soft_phase_ == 2 && soft_count_ == 40) {
+            top_->rst_core = 0;
+            top_->core_bus_in_reset = 0;
+            soft_phase_ = 3;
+            soft_count_ = 0;
+        } else if (soft_phase_ == 3 && soft_count_ == 3) {
+            top_->soft_reset_done = 0x4;
+            ++soft_core_resets_done_;
+            soft_phase_ = request ? 4 : 0;
+        } else if (soft_phase_ == 4 && !request) {
+            soft_phase_ = 0;
+        }
+    }
+
+    VerilatedContext context_;
+    std::unique_ptr<Vusb_unit_top> top_;
+    Ft600Host host_;
+    std::mt19937 random_;
+    std::bernoulli_distribution drift_{0.3};
+
+    uint64_t now_ = 0;
+    uint64_t usb_next_ = kUsbHalfPeriod;
+    uint64_t core_next_ = kCoreHalfPeriod + 1300;
+    uint64_t usb_cycle_ = 0;
+    uint64_t core_cycle_ = 0;
+
+    std::deque<std::vector<uint32_t>> to_write_;
+    std::vector<uint32_t> current_;
+    bool writing_ = false;
+    size_t position_ = 0;
+    uint16_t sequence_ = 0;
+    uint16_t current_sequence_ = 0;
+    unsigned dropped_ = 0;
+    unsigned cut_ = 0;
+    unsigned writer_stall_ = 0;
+    bool writer_hold_ = false;
+    std::deque<ExpectedRecord> expected_;
+
+    bool soft_core_reset_ = false;
+    unsigned soft_phase_ = 0;
+    unsigned soft_count_ = 0;
+    unsigned soft_core_resets_done_ = 0;
+
+    uint64_t request_bus_last_ = 0;
+    bool core_reset_last_ = true;
+    bool board_core_reset_last_ = true;
+    uint64_t core_release_cycle_ = 0;
+    bool request_at_core_release_ = false;
+    bool fpga_setup_after_release_ = false;
+};
+
+// Test bookkeeping
+
+int passed = 0;
+int failed = 0;
+
+struct Check {
+    std::string name;
+    std::vector<std::string> problems;
+
+    explicit Check(const std::string& test) : name(test) { std::printf("test %s\n", name.c_str()); }
+
+    void expect(bool condition, const std::string& what) {
+        if (!condition) problems.push_back(what);
+    }
+
+    template <class... Args>
+    void expectf(bool condition, const char* format, Args... args) {
+        if (condition) return;
+        char text[256];
+        std::snprintf(text, sizeof text, format, args...);
+        problems.push_back(text);
+    }
+
+    void host_clean(Ft600Host& host) {
+        for (const std::string& error : host.errors()) problems.push_back("host: " + error);
+        host.clear_errors();
+    }
+
+    void finish() {
+        if (problems.empty()) {
+            ++passed;
+            std::printf("PASS %s\n", name.c_str());
+        } else {
+            ++failed;
+            size_t shown = 0;
+            for (const std::string& problem : problems) {
+                if (shown++ == 12) {
+                    std::printf("  ... %zu more\n", problems.size() - 12);
+                    break;
+                }
+                std::printf("  %s\n", problem.c_str());
+            }
+            std::printf("FAIL %s\n", name.c_str());
+        }
+        std::fflush(stdout);
+    }
+};
+
+// Record builders in the block's formats
+
+std::vector<uint32_t> frame_record(std::mt19937& random, uint32_t frame) {
+    std::vector<uint32_t> words;
+    words.push_back(0xB5000000u | 1u << 20 | 1u << 16 | 0xFu << 12 | 15u);
+    words.push_back(frame);
+    words.push_back(random() & 0xFF00FF00u);
+    words.push_back(240u << 16 | 480u);
+    for (int i = 0; i < 10; ++i) words.push_back(random());
+    words.push_back(0x5AA5A55Au);
+    return words;
+}
+
+std::vector<uint32_t> map_record(std::mt19937& random, uint32_t frame, unsigned scale, unsigned nbx,
+                                 unsigned nby) {
+    std::vector<uint32_t> words;
+    unsigned length = 4 + nbx * nby;
+    words.push_back(0xB5000000u | 1u << 20 | 2u << 16 | scale << 12 | length);
+    words.push_back(frame);
+    words.push_back(random() & 0xFFFFFF00u);
+    words.push_back(nby << 16 | nbx);
+    for (unsigned i = 0; i < nbx * nby; ++i) {
+        uint32_t pick = random() % 4;
+        words.push_back(pick == 0 ? 0x00005AA5u : pick == 1 ? 0x0000A55Au : random() & 0xFFu);
+    }
+    return words;
+}
+
+// Drain the FIFO into the host with RESULT_READ until every expected record arrived
+std::vector<ResultRecord> read_results(Bench& bench, size_t count, uint16_t max_words, Check& check) {
+    std::vector<ResultRecord> got;
+    for (int attempt = 0; attempt < 400 && got.size() < count; ++attempt) {
+        int id = bench.host().result_read(max_words);
+        if (!bench.run_until([&] { return bench.host().done(id); }, 100000)) {
+            check.expect(false, "RESULT_READ did not finish");
+            break;
+        }
+        const Response& response = bench.host().response(id);
+        check.expectf(response.status == 0, "RESULT_READ status %u", response.status);
+        for (const ResultRecord& record : response.records) got.push_back(record);
+        if (response.records.empty()) bench.run_core(50);
+    }
+    return got;
+}
+
+void compare_records(Bench& bench, const std::vector<ResultRecord>& got, Check& check) {
+    auto& expected = bench.expected();
+    check.expectf(got.size() == expected.size(), "got %zu records, expected %zu", got.size(),
+                  expected.size());
+    size_t count = got.size() < expected.size() ? got.size() : expected.size();
+    for (size_t i = 0; i < count; ++i) {
+        check.expectf(got[i].sequence == expected[i].sequence, "record %zu sequence %u, expected %u", i,
+                      got[i].sequence, expected[i].sequence);
+        check.expectf(got[i].words == expected[i].words, "record %zu (sequence %u) content differs", i,
+                      got[i].sequence);
+    }
+    expected.clear();
+}
+
+// First data value of a response, or a marker when there is none
+uint32_t first(const Response& response) { return response.data.empty() ? 0xDEADBEEF : response.data[0]; }
+
+uint32_t read_register(Bench& bench, uint16_t address, uint8_t* status = nullptr) {
+    int id = bench.host().reg_read(address);
+    bench.run_until([&] { return bench.host().done(id); }, 20000);
+    const Response& response = bench.host().response(id);
+    if (status) *status = response.done ? response.status : 0xFF;
+    return first(response);
+}
+
+uint8_t write_register(Bench& bench, uint16_t address, uint32_t value) {
+    int id = bench.host().reg_write(address, value);
+    bench.run_until([&] { return bench.host().done(id); }, 20000);
+    const Response& response = bench.host().response(id);
+    return response.done ? response.status : 0xFF;
+}
+
+// Tests
+
+void test_model_checks() {
+    Check check("model_checks");
+    auto expect_error = [&](const char* name, const std::function<void(Ft600Host&)>& steps,
+                            const char* fragment) {
+        Ft600Host host;
+        steps(host);
+        bool found = false;
+        for (const std::string& error : host.errors())
+            if (error.find(fragment) != std::string::npos) found = true;
+        check.expectf(found, "%s: no '%s' error", name, fragment);
+        std::printf("  bad input %-22s -> %s\n", name,
+                    host.errors().empty() ? "no error" : host.errors()[0].c_str());
+    };
+    bvm_tb::Ft600Pins idle;
+
+    expect_error("contention", [&](Ft600Host& host) {
+        bvm_tb::Ft600Pins pins = idle;
+        pins.oe_n = false;
+        host.sample(pins);
+        host.drive(pins);
+        bvm_tb::Ft600Pins drive = idle;
+        drive.data_oe = 0xFFFF;
+        drive.be_oe = 0x3;
+        host.sample(drive);
+        host.drive(drive);
+        host.sample(drive);
+    }, "contention");
+
+    expect_error("read_before_oe", [&](Ft600Host& host) {
+        bvm_tb::Ft600Pins pins = idle;
+        pins.oe_n = false;
+        pins.rd_n = false;
+        host.sample(pins);
+    }, "first OE#");
+
+    expect_error("write_undriven", [&](Ft600Host& host) {
+        bvm_tb::Ft600Pins pins = idle;
+        pins.wr_n = false;
+        host.sample(pins);
+    }, "does not drive");
+
+    expect_error("wrong_tag", [&](Ft600Host& host) {
+        host.reg_write(0x8004, 1);
+        bvm_tb::Ft600Pins pins = idle;
+        pins.data_oe = 0xFFFF;
+        pins.be_oe = 0x3;
+        pins.be_o = 0x3;
+        for (int i = 0; i < 4; ++i) host.drive(pins);
+        pins.wr_n = false;
+        pins.data_o = 0x20FF;
+        host.sample(pins);
+    }, "expected op");
+
+    expect_error("sequence_gap", [&](Ft600Host& host) {
+        host.result_read(100);
+        bvm_tb::Ft600Pins pins = idle;
+        pins.data_oe = 0xFFFF;
+        pins.be_oe = 0x3;
+        pins.be_o = 0x3;
+        for (int i = 0; i < 4; ++i) host.drive(pins);
+        pins.wr_n = false;
+        std::vector<uint16_t> words = {0x3010, 0xA55A, 7, 0x0001, 0xB510, 0xA55A, 9, 0x0001, 0xB510, 0x5AA5};
+        for (uint16_t word : words) {
+            pins.data_o = word;
+            host.sample(pins);
+        }
+        if (host.gaps().size() == 1) host.fail("sequence gap 8 missing");
+    }, "gap");
+
+    expect_error("framing", [&](Ft600Host& host) {
+        host.result_read(100);
+        bvm_tb::Ft600Pins pins = idle;
+        pins.data_oe = 0xFFFF;
+        pins.be_oe = 0x3;
+        pins.be_o = 0x3;
+        for (int i = 0; i < 4; ++i) host.drive(pins);
+        pins.wr_n = false;
+        for (uint16_t word : {0x3010, 0x1234}) {
+            pins.data_o = word;
+            host.sample(pins);
+        }
+    }, "framing");
+
+    check.finish();
+}
+
+void test_read_after_reset(Bench& bench) {
+    Check check("read_pending_at_reset_release");
+    bench.host().hold_commands(false);
+    int id = bench.host().reg_read(0x8000);
+    bench.run_usb(40);
+    bench.release_all_resets();
+    bench.run_until([&] { return bench.host().done(id); }, 20000);
+    const Response& response = bench.host().response(id);
+    check.expect(response.done, "no response");
+    // The bridge treats the core as in reset until its synchronizer has settled
+    check.expectf(response.status == 0 || response.status == 2, "status %u", response.status);
+    if (response.status == 2) {
+        std::printf("  first read answered with status 2 (core bus not yet seen out of reset)\n");
+        uint8_t status;
+        uint32_t value = read_register(bench, 0x8000, &status);
+        check.expectf(status == 0 && value == kFpgaId, "retry status %u value 0x%08x", status, value);
+    } else {
+        check.expectf(!response.data.empty() && first(response) == kFpgaId, "FPGA_ID 0x%08x",
+                      first(response));
+    }
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_fpga_registers(Bench& bench) {
+    Check check("fpga_registers");
+    Vusb_unit_top* top = bench.top();
+    uint8_t status = 0;
+
+    struct Reset { uint16_t address; uint32_t value; };
+    for (Reset item : {Reset{0x8000, kFpgaId}, Reset{0x8004, 0}, Reset{0x8008, 0},
+                       Reset{0x800C, 0x04380780}, Reset{0x8010, 0x04650898}, Reset{0x8014, 1485},
+                       Reset{0x8018, 0}, Reset{0x801C, 0x1000}, Reset{0x8020, 0x1001},
+                       Reset{0x8024, 0x1002}, Reset{0x8028, 0x1003}, Reset{0x802C, 0x1004}}) {
+        uint32_t value = read_register(bench, item.address, &status);
+        check.expectf(status == 0 && value == item.value, "0x%04x read 0x%08x status %u, expected 0x%08x",
+                      item.address, value, status, item.value);
+    }
+
+    check.expect(write_register(bench, 0x8004, 0xFFFFFFFF) == 0, "MODE write");
+    uint32_t mode = read_register(bench, 0x8004, &status);
+    check.expectf(mode == 0x0000FF03, "MODE reads 0x%08x", mode);
+    check.expect(top->mode == 3 && top->replay_count == 0xFF, "MODE outputs");
+    write_register(bench, 0x8004, 0x00000502);
+    check.expect(top->mode == 2 && top->replay_count == 5, "MODE outputs after second write");
+
+    write_register(bench, 0x800C, 0x00F00140);
+    write_register(bench, 0x8010, 0x01060320);
+    write_register(bench, 0x8014, 0xABCD0594);
+    check.expect(top->video_width == 0x140 && top->video_height == 0xF0, "VIDEO_FORMAT outputs");
+    check.expect(top->line_clocks == 0x320 && top->frame_lines == 0x106, "VIDEO_TIMING outputs");
+    check.expect(top->video_rate == 0x594, "VIDEO_RATE output");
+    check.expectf(read_register(bench, 0x8014) == 0x594, "VIDEO_RATE keeps only [15:0]");
+
+    top->domain_status = 0xA;
+    check.expect(read_register(bench, 0x8030) == 0xA, "DOMAIN_STATUS");
+
+    // Sticky events and write-one-to-clear
+    top->video_events = 0x08;
+    bench.run_core(1);
+    top->video_events = 0;
+    top->video_healthy = 1;
+    uint32_t video = read_register(bench, 0x8018);
+    check.expectf(video == 0x108, "VIDEO_STATUS 0x%08x after event", video);
+    write_register(bench, 0x8018, 0x00000008);
+    video = read_register(bench, 0x8018);
+    check.expectf(video == 0x100, "VIDEO_STATUS 0x%08x after clear", video);
+    top->video_healthy = 0;
+
+    // Self-clearing reset requests
+    write_register(bench, 0x8008, 0x1);
+    check.expect(read_register(bench, 0x8008) == 0x1, "SOFT_RESET bit 0 set");
+    check.expect(top->soft_reset_req == 0x1, "soft_reset_req output");
+    top->soft_reset_done = 0x2;
+    bench.run_core(2);
+    write_register(bench, 0x8008, 0x2);
+    check.expect(read_register(bench, 0x8008) == 0x3, "a held done flag does not clear a new request");
+    top->soft_reset_done = 0x3;
+    bench.run_core(2);
+    top->soft_reset_done = 0x0;
+    uint32_t soft = read_register(bench, 0x8008);
+    check.expectf(soft == 0x2, "SOFT_RESET 0x%x after done edge on bit 0 only", soft);
+    top->soft_reset_done = 0x2;
+    bench.run_core(2);
+    top->soft_reset_done = 0x0;
+    check.expect(read_register(bench, 0x8008) == 0, "SOFT_RESET cleared");
+
+    // Errors
+    struct Bad { uint16_t address; bool write; };
+    for (Bad item : {Bad{0x8000, true}, Bad{0x801C, true}, Bad{0x8034, false}, Bad{0x80FC, false},
+                     Bad{0x8200, false}, Bad{0x8FFC, true}, Bad{0x9000, false}, Bad{0x1000, false},
+                     Bad{0x4000, true}, Bad{0x8002, false}, Bad{0x0006, true}, Bad{0xFFFC, false}}) {
+        uint8_t got = 0xFF;
+        if (item.write) got = write_register(bench, item.address, 0x12345678);
+        else read_register(bench, item.address, &got);
+        check.expectf(got == 1, "%s 0x%04x status %u, expected 1", item.write ? "write" : "read",
+                      item.address, got);
+    }
+    check.expect(read_register(bench, 0x8000) == kFpgaId, "FPGA_ID unchanged after refused write");
+
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_block_window(Bench& bench) {
+    Check check("block_window");
+    std::mt19937 random(11);
+    std::map<uint16_t, uint32_t> written;
+    for (int i = 0; i < 24; ++i) {
+        uint16_t address = static_cast<uint16_t>(4 + 4 * (random() % 255));
+        uint32_t value = random();
+        written[address] = value;
+        check.expectf(write_register(bench, address, value) == 0, "write 0x%04x", address);
+    }
+    for (auto& item : written) {
+        uint8_t status;
+        uint32_t value = read_register(bench, item.first, &status);
+        check.expectf(status == 0 && value == item.second, "0x%04x read 0x%08x, expected 0x%08x",
+                      item.first, value, item.second);
+    }
+    uint8_t status;
+    uint64_t total = 0;
+    for (int i = 0; i < 16; ++i) {
+        int id = bench.host().reg_read(0x8000);
+        bench.run_until([&] { return bench.host().done(id); }, 5000);
+        total += bench.host().response(id).done_cycle - bench.host().response(id).issue_cycle;
+    }
+    std::printf("  REG_READ of an FPGA register: %.1f clk_usb cycles from command to last response word\n",
+                static_cast<double>(total) / 16.0);
+    check.expect(read_register(bench, 0x0000, &status) == kBlockId && status == 0, "BLOCK_ID");
+    check.expect(write_register(bench, 0x0000, 1) == 1, "write to BLOCK_ID refused");
+    read_register(bench, 0x0400, &status);
+    check.expect(status == 1, "block PSLVERR passed on");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_read_repeat(Bench& bench) {
+    Check check("reg_read_repeat");
+    write_register(bench, 0x8100, 0x00050000);
+    int id = bench.host().reg_read_repeat(0x8104, 40);
+    bench.run_until([&] { return bench.host().done(id); }, 50000);
+    const Response& burst = bench.host().response(id);
+    check.expectf(burst.done && burst.status == 0, "status %u", burst.status);
+    check.expectf(burst.data.size() == 40, "%zu values", burst.data.size());
+    for (size_t i = 0; i < burst.data.size(); ++i)
+        check.expectf(burst.data[i] == 0x00050000u + 0x00010001u * i, "value %zu is 0x%08x", i,
+                      burst.data[i]);
+
+    int none = bench.host().reg_read_repeat(0x8104, 0);
+    bench.run_until([&] { return bench.host().done(none); }, 5000);
+    check.expect(bench.host().response(none).done && bench.host().response(none).words == 1,
+                 "n = 0 gives r0 only");
+    check.expect(read_register(bench, 0x8104) == 0x00050000u + 0x00010001u * 40, "no read for n = 0");
+
+    int bad = bench.host().reg_read_repeat(0x8108, 3);
+    bench.run_until([&] { return bench.host().done(bad); }, 5000);
+    const Response& refused = bench.host().response(bad);
+    check.expectf(refused.status == 1 && refused.data.size() == 3, "refused burst status %u, %zu values",
+                  refused.status, refused.data.size());
+    for (uint32_t value : refused.data) check.expect(value == 0, "refused burst sends zeros");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_unknown_op(Bench& bench) {
+    Check check("unknown_op");
+    std::vector<int> unknown, reads;
+    for (uint8_t op : {0, 5, 9, 15}) {
+        unknown.push_back(bench.host().unknown_op(op));
+        reads.push_back(bench.host().reg_read(0x8000));
+    }
+    bench.wait_idle();
+    for (int id : unknown) {
+        const Response& response = bench.host().response(id);
+        check.expectf(response.done && response.status == 3 && response.words == 1,
+                      "op %u: status %u, %u words", response.op, response.status, response.words);
+    }
+    for (int id : reads) {
+        const Response& response = bench.host().response(id);
+        check.expect(response.done && response.status == 0 && first(response) == kFpgaId,
+                     "command after an unknown op");
+    }
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_core_reset_status(Bench& bench) {
+    Check check("core_reset_answers_status_2");
+    write_register(bench, 0x0010, 0x11110000);
+
+    bench.set_core_in_reset(true);
+    bench.set_core_reset(true);
+    bench.run_usb(20);
+    uint64_t start = bench.usb_cycle();
+    int read = bench.host().reg_read(0x8000);
+    int write = bench.host().reg_write(0x0010, 0x22220000);
+    int burst = bench.host().reg_read_repeat(0x8104, 4);
+    int block = bench.host().reg_read(0x0010);
+    bench.run_until([&] { return bench.host().idle(); }, 3000);
+    uint64_t answered = bench.usb_cycle();
+    check.expectf(bench.host().idle(), "not answered within 3000 cycles of core reset");
+    check.expectf(answered - start < 200, "answers took %llu cycles", (unsigned long long)(answered - start));
+    std::printf("  four commands answered in %llu clk_usb cycles while the core stayed in reset\n",
+                (unsigned long long)(answered - start));
+    for (int id : {read, write, burst, block}) {
+        const Response& response = bench.host().response(id);
+        check.expectf(response.done && response.status == 2, "op %u status %u during reset", response.op,
+                      response.status);
+    }
+    check.expect(bench.host().response(burst).data.size() == 4, "burst still sends n pairs");
+    bench.run_usb(500);
+    check.expect(bench.top()->monitor_reg_req == 0, "no request raised while the core is in reset");
+
+    bench.set_core_reset(false);
+    bench.set_core_in_reset(false);
+    bench.run_usb(10);
+    uint8_t status;
+    uint32_t value = read_register(bench, 0x0010, &status);
+    check.expectf(status == 0 && value == 0x11110000, "write during reset took effect (0x%08x)", value);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Hit accesses with a core reset while the APB transfer is still open
+void test_core_reset_in_flight(Bench& bench) {
+    Check check("core_reset_during_access");
+    write_register(bench, 0x0030, 0x0A0A0A0A);
+    for (int i = 0; i < 8; ++i) write_register(bench, static_cast<uint16_t>(0x0040 + 4 * i), 0x100u + i);
+
+    auto reset_pulse = [&] {
+        bench.set_core_in_reset(true);
+        bench.set_core_reset(true);
+        bench.run_core(30);
+        bench.set_core_reset(false);
+        bench.set_core_in_reset(false);
+        bench.run_usb(10);
+    };
+
+    // Write held in its access phase by the slave
+    bench.top()->block_stall = 1;
+    int write = bench.host().reg_write(0x0030, 0x0B0B0B0B);
+    bench.run_until([&] { return bench.top()->monitor_block_setup; }, 2000);
+    bench.run_core(5);
+    uint64_t start = bench.usb_cycle();
+    bench.set_core_in_reset(true);
+    bench.set_core_reset(true);
+    bench.run_until([&] { return bench.host().done(write); }, 2000);
+    uint64_t took = bench.usb_cycle() - start;
+    bench.top()->block_stall = 0;
+    bench.run_core(30);
+    bench.set_core_reset(false);
+    bench.set_core_in_reset(false);
+    bench.run_usb(10);
+    check.expectf(bench.host().response(write).status == 2, "stalled write status %u",
+                  bench.host().response(write).status);
+    check.expectf(took < 40, "stalled write answered after %llu cycles", (unsigned long long)took);
+    std::printf("  write stalled at the slave answered %llu clk_usb cycles after the core reset began\n",
+                (unsigned long long)took);
+    uint8_t status;
+    uint32_t value = read_register(bench, 0x0030, &status);
+    check.expectf(status == 0 && value == 0x0A0A0A0A, "stalled write changed the register (0x%08x)", value);
+
+    // Burst cut in the middle: r0 carries the first read, the rest turn to zeros
+    for (unsigned offset = 0; offset < 12; ++offset) {
+        int burst = bench.host().reg_read_repeat(0x0040, 40);
+        bench.run_until([&] { return bench.host().response(burst).header_cycle != 0; }, 2000);
+        bench.run_usb(40 + offset);
+        reset_pulse();
+        bench.run_until([&] { return bench.host().done(burst); }, 5000);
+        const Response& cut = bench.host().response(burst);
+        size_t good = 0;
+        while (good < cut.data.size() && cut.data[good] == 0x100u) ++good;
+        size_t zeros = 0;
+        for (size_t i = good; i < cut.data.size(); ++i) zeros += cut.data[i] == 0;
+        if (offset == 0) std::printf("  burst of 40 cut by a core reset: %zu values read, %zu zeros\n", good, zeros);
+        check.expectf(cut.status == 0 && cut.data.size() == 40, "offset %u: burst status %u with %zu values",
+                      offset, cut.status, cut.data.size());
+        check.expectf(good > 0 && good < 40 && good + zeros == 40, "offset %u: burst split %zu read, %zu zeros",
+                      offset, good, zeros);
+    }
+
+    value = read_register(bench, 0x0044, &status);
+    check.expectf(status == 0 && value == 0x101, "access after the reset: 0x%08x status %u", value, status);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Offer commands around the end of a core reset and require a correct outcome
+void test_access_after_core_reset(Bench& bench) {
+    Check check("access_first_cycle_after_core_reset");
+    unsigned served = 0, refused = 0;
+    uint64_t quickest = ~0ull;
+    for (unsigned offset = 0; offset < 14; ++offset) {
+        uint32_t value = 0x3000 + offset;
+        bench.set_core_in_reset(true);
+        bench.set_core_reset(true);
+        bench.run_usb(30);
+        int write = bench.host().reg_write(0x0020, value);
+        int read = bench.host().reg_read(0x0020);
+        bench.run_usb(13 - offset);
+        bench.set_core_reset(false);
+        bench.set_core_in_reset(false);
+        uint64_t release = bench.usb_cycle();
+        uint64_t raised = 0;
+        bench.run_until([&] {
+            if (!raised && bench.top()->monitor_reg_req) raised = bench.usb_cycle();
+            return bench.host().idle();
+        }, 20000);
+        const Response& w = bench.host().response(write);
+        const Response& r = bench.host().response(read);
+        check.expectf(w.done && r.done, "offset %u: unanswered", offset);
+        if (w.status == 0) {
+            ++served;
+            check.expectf(r.status == 0 && first(r) == value, "offset %u: read back 0x%08x status %u",
+                          offset, first(r), r.status);
+            if (raised && raised - release < quickest) quickest = raised - release;
+        } else {
+            ++refused;
+            check.expectf(w.status == 2, "offset %u: write status %u", offset, w.status);
+        }
+        bench.run_usb(50);
+    }
+    std::printf("  %u served, %u refused, earliest request %llu cycles after the reset input fell\n", served,
+                refused, (unsigned long long)quickest);
+    check.expect(served > 0 && refused > 0, "sweep did not cross the end of the reset");
+    // Two synchronizer flops and one state step are the least possible
+    check.expectf(quickest <= 4, "earliest request %llu cycles after the reset", (unsigned long long)quickest);
+
+    // A request raised while the core is still in reset is served after it
+    unsigned at_release = 0;
+    for (unsigned lead = 0; lead < 6; ++lead) {
+        bench.set_core_in_reset(true);
+        bench.set_core_reset(true);
+        bench.run_usb(30);
+        bench.set_core_in_reset(false);
+        bench.run_usb(4 + lead);
+        int read = bench.host().reg_read(0x8000);
+        bench.run_until([&] { return bench.top()->monitor_reg_req; }, 200);
+        bench.run_core(lead % 3);
+        bench.set_core_reset(false);
+        bench.run_until([&] { return bench.host().done(read); }, 5000);
+        const Response& response = bench.host().response(read);
+        check.expectf(response.done && response.status == 0 && first(response) == kFpgaId,
+                      "lead %u: status %u", lead, response.status);
+        if (bench.request_at_core_release()) ++at_release;
+    }
+    check.expectf(at_release > 0, "no request was waiting in the first cycle after the core reset");
+    std::printf("  %u requests waiting at the core reset release, all served\n", at_release);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_fpga_regs_first_cycle(Bench& bench) {
+    Check check("fpga_regs_first_cycle_after_reset");
+    bool hit = false;
+    for (unsigned offset = 0; offset < 24 && !hit; ++offset) {
+        bench.set_board_core_reset(true);
+        bench.run_core(4);
+        std::vector<int> reads;
+        for (int i = 0; i < 12; ++i) reads.push_back(bench.host().reg_read(0x8000));
+        bench.run_usb(30 + offset);
+        bench.set_board_core_reset(false);
+        bench.wait_idle();
+        bool seen_ok = false;
+        for (int id : reads) {
+            const Response& response = bench.host().response(id);
+            if (response.status == 0) {
+                seen_ok = true;
+                check.expect(first(response) == kFpgaId, "FPGA_ID after reset");
+            } else {
+                check.expectf(response.status == 1 && !seen_ok, "status %u in order", response.status);
+            }
+        }
+        check.expect(seen_ok, "no read served after the reset");
+        hit = bench.fpga_setup_after_release();
+    }
+    check.expect(hit, "no access landed in the first cycle after the register reset");
+    std::printf("  access in the first cycle after reset: %s\n", hit ? "seen and served" : "not seen");
+    // The register reset also restores the defaults
+    check.expect(read_register(bench, 0x8004) == 0, "MODE back to 0 after board reset");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_results(Bench& bench) {
+    Check check("result_read_whole_records");
+    std::mt19937 random(21);
+    int empty = bench.host().result_read(4096);
+    bench.run_until([&] { return bench.host().done(empty); }, 5000);
+    check.expect(bench.host().response(empty).words == 2, "empty FIFO gives r0 and the end word");
+
+    for (uint32_t frame = 0; frame < 3; ++frame) {
+        bench.queue_record(map_record(random, frame, 3, 8, 5));
+        bench.queue_record(map_record(random, frame, 4, 4, 3));
+        bench.queue_record(frame_record(random, frame));
+    }
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+    std::vector<ResultRecord> got = read_results(bench, 9, 4096, check);
+    compare_records(bench, got, check);
+
+    // Budget exactly one frame record, then one word short
+    bench.queue_record(frame_record(random, 7));
+    bench.queue_record(frame_record(random, 8));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+    int exact = bench.host().result_read(1 + 32 + 1);
+    int short_budget = bench.host().result_read(1 + 32);
+    int tiny = bench.host().result_read(0);
+    int rest = bench.host().result_read(1000);
+    bench.wait_idle();
+    check.expectf(bench.host().response(exact).records.size() == 1, "exact budget gave %zu records",
+                  bench.host().response(exact).records.size());
+    check.expect(bench.host().response(short_budget).records.empty(), "short budget sent a record");
+    check.expect(bench.host().response(tiny).words == 2, "max_words 0 gives r0 and the end word");
+    check.expect(bench.host().response(rest).records.size() == 1, "held record sent on the next read");
+    std::vector<ResultRecord> both = bench.host().response(exact).records;
+    for (const ResultRecord& record : bench.host().response(rest).records) both.push_back(record);
+    compare_records(bench, both, check);
+    check.expect(bench.host().gaps().empty(), "sequence gap without a reset");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_result_fifo_full(Bench& bench) {
+    Check check("result_fifo_full_drops_whole_records");
+    std::mt19937 random(31);
+    unsigned dropped_before = bench.dropped_records();
+    for (uint32_t frame = 0; frame < 12; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 200000);
+    unsigned dropped = bench.dropped_records() - dropped_before;
+    std::printf("  %u of 12 map records of 514 words dropped at the full FIFO\n", dropped);
+    check.expect(dropped > 0, "FIFO never filled");
+    size_t kept = bench.expected().size();
+    std::vector<ResultRecord> got = read_results(bench, kept, 8192, check);
+    compare_records(bench, got, check);
+    check.expect(bench.host().gaps().empty(), "dropped records must leave no sequence gap");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_core_reset_gap(Bench& bench) {
+    Check check("core_reset_mid_record_gap");
+    std::mt19937 random(41);
+    bench.host().clear_gaps();
+    bench.set_writer_stall(60);
+    unsigned cut_before = bench.cut_records();
+
+    bench.queue_record(map_record(random, 1, 0, 30, 17));
+    bench.queue_record(map_record(random, 1, 1, 15, 9));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 50000);
+    int reading = bench.host().result_read(8192);
+    bench.queue_record(map_record(random, 2, 0, 30, 17));
+    bench.run_core(300);
+    bench.set_core_in_reset(true);
+    bench.set_core_reset(true);
+    bench.run_core(20);
+    bench.set_core_reset(false);
+    bench.set_core_in_reset(false);
+    bench.queue_record(frame_record(random, 3));
+    bench.queue_record(frame_record(random, 4));
+    bench.run_until([&] { return bench.records_waiting() == 0 && bench.host().done(reading); }, 100000);
+    bench.set_writer_stall(0);
+
+    std::vector<ResultRecord> got = bench.host().response(reading).records;
+    size_t want = bench.expected().size();
+    std::vector<ResultRecord> more = read_results(bench, want - got.size(), 8192, check);
+    got.insert(got.end(), more.begin(), more.end());
+    check.expectf(bench.cut_records() - cut_before == 1, "%u records cut", bench.cut_records() - cut_before);
+    compare_records(bench, got, check);
+    check.expectf(bench.host().gaps().size() == 1, "%zu gaps reported", bench.host().gaps().size());
+    if (bench.host().gaps().size() == 1) {
+        auto gap = bench.host().gaps()[0];
+        std::printf("  gap reported: expected sequence %u, got %u\n", gap.first, gap.second);
+        check.expect(static_cast<uint16_t>(gap.second - gap.first) == 1, "gap of one record");
+    }
+    bench.host().clear_gaps();
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_soft_core_reset(Bench& bench) {
+    Check check("soft_core_reset_round_trip");
+    write_register(bench, 0x8004, 0x00000301);
+    bench.enable_soft_core_reset(true);
+    uint8_t status = write_register(bench, 0x8008, 0x4);
+    check.expectf(status == 0 || status == 2, "SOFT_RESET write status %u", status);
+    std::printf("  SOFT_RESET core write answered with status %u\n", status);
+    uint32_t soft = 0xFFFFFFFF;
+    for (int poll = 0; poll < 50; ++poll) {
+        soft = read_register(bench, 0x8008, &status);
+        if (status == 0 && soft == 0) break;
+        bench.run_usb(100);
+    }
+    check.expectf(soft == 0, "SOFT_RESET reads 0x%x", soft);
+    check.expect(bench.soft_core_resets() == 1, "one core reset ran");
+    check.expect(read_register(bench, 0x8004) == 0x301, "MODE kept through a core reset");
+    bench.enable_soft_core_reset(false);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_back_pressure(Bench& bench) {
+    Check check("heavy_back_pressure_mixed_traffic");
+    Ft600Config config;
+    config.seed = 5;
+    config.txe_busy_percent = 35;
+    config.txe_busy_min = 2;
+    config.txe_busy_max = 9;
+    config.rxf_gap_percent = 40;
+    bench.host().configure(config);
+    bench.set_writer_stall(30);
+
+    std::mt19937 random(51);
+    std::map<uint16_t, uint32_t> memory;
+    std::vector<std::pair<int, uint32_t>> reads;
+    std::vector<int> results;
+    uint32_t frame = 100;
+    uint32_t sample_value = 0x00090000;
+    write_register(bench, 0x8100, sample_value);
+    std::vector<std::pair<int, uint32_t>> bursts;
+
+    for (int i = 0; i < 1500; ++i) {
+        unsigned pick = random() % 10;
+        uint16_t address = static_cast<uint16_t>(0x100 + 4 * (random() % 32));
+        if (pick < 3) {
+            uint32_t value = random();
+            memory[address] = value;
+            bench.host().reg_write(address, value);
+        } else if (pick < 6) {
+            auto known = memory.find(address);
+            reads.push_back({bench.host().reg_read(address), known == memory.end() ? 0xFFFFFFFF : known->second});
+        } else if (pick < 8) {
+            if (random() % 2) bench.queue_record(frame_record(random, frame++));
+            else bench.queue_record(map_record(random, frame++, 2, 1 + random() % 8, 1 + random() % 5));
+            results.push_back(bench.host().result_read(static_cast<uint16_t>(40 + random() % 300)));
+        } else {
+            uint16_t count = static_cast<uint16_t>(1 + random() % 12);
+            bursts.push_back({bench.host().reg_read_repeat(0x8104, count), sample_value});
+            sample_value += 0x00010001u * count;
+        }
+        if (random() % 4 == 0) bench.run_usb(random() % 60);
+    }
+    bool finished = bench.wait_idle(400000);
+    check.expect(finished, "traffic did not finish");
+
+    for (auto& item : reads) {
+        const Response& response = bench.host().response(item.first);
+        if (item.second == 0xFFFFFFFF) continue;
+        check.expectf(response.status == 0 && first(response) == item.second, "read got 0x%08x, expected 0x%08x",
+                      first(response), item.second);
+    }
+    for (auto& item : bursts) {
+        const Response& response = bench.host().response(item.first);
+        for (size_t i = 0; i < response.data.size(); ++i)
+            check.expectf(response.data[i] == item.second + 0x00010001u * i, "burst value 0x%08x",
+                          response.data[i]);
+    }
+    std::vector<ResultRecord> got;
+    for (int id : results)
+        for (const ResultRecord& record : bench.host().response(id).records) got.push_back(record);
+    bench.set_writer_stall(0);
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 50000);
+    size_t want = bench.expected().size();
+    if (got.size() < want) {
+        std::vector<ResultRecord> more = read_results(bench, want - got.size(), 8192, check);
+        got.insert(got.end(), more.begin(), more.end());
+    }
+    compare_records(bench, got, check);
+    check.expect(bench.host().gaps().empty(), "sequence gap under back-pressure");
+    std::printf("  %llu words to the host in %llu clk_usb cycles\n",
+                (unsigned long long)bench.host().words_to_host(), (unsigned long long)bench.usb_cycle());
+    bench.host().configure(Ft600Config());
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Throughput of one large RESULT_READ without back-pressure
+void test_stream_rate(Bench& bench) {
+    Check check("result_stream_rate");
+    std::mt19937 random(61);
+    for (uint32_t frame = 0; frame < 6; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
+    bench.run_usb(200);
+    uint64_t before = bench.host().words_to_host();
+    int id = bench.host().result_read(65535);
+    bench.run_until([&] { return bench.host().done(id); }, 100000);
+    const Response& response = bench.host().response(id);
+    uint64_t words = bench.host().words_to_host() - before;
+    uint64_t cycles = response.done_cycle - response.header_cycle + 1;
+    double rate = static_cast<double>(words - 1) / static_cast<double>(cycles);
+    std::printf("  %zu records, %llu words in %llu cycles after r0: %.3f words per clk_usb cycle\n",
+                response.records.size(), (unsigned long long)words, (unsigned long long)cycles, rate);
+    check.expect(response.records.size() == 6, "six records");
+    check.expectf(rate > 0.95, "stream rate %.3f", rate);
+    compare_records(bench, response.records, check);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+void test_board_reset_mid_traffic(Bench& bench) {
+    Check check("board_reset_mid_stream");
+    std::mt19937 random(71);
+    write_register(bench, 0x8004, 0x00000001);
+    for (uint32_t frame = 0; frame < 4; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
+    int stream = bench.host().result_read(65535);
+    bench.run_until([&] { return bench.host().response(stream).records.size() >= 1; }, 20000);
+    bench.run_usb(300);
+
+    bench.set_usb_reset(true);
+    bench.set_core_reset(true);
+    bench.set_board_core_reset(true);
+    bench.set_core_in_reset(true);
+    bench.run_usb(40);
+    bench.host().flush();
+    bench.board_reset_writer();
+    bench.release_all_resets();
+    bench.run_usb(20);
+    std::printf("  stream cut after %u words\n", bench.host().response(stream).words);
+
+    uint8_t status;
+    uint32_t value = read_register(bench, 0x8000, &status);
+    check.expectf(status == 0 && value == kFpgaId, "FPGA_ID 0x%08x status %u after board reset", value, status);
+    check.expect(read_register(bench, 0x8004) == 0, "MODE back to 0");
+    bench.queue_record(frame_record(random, 9));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+    std::vector<ResultRecord> got = read_results(bench, 1, 4096, check);
+    check.expect(got.size() == 1 && got[0].sequence == 0, "sequence restarts at 0 after a board reset");
+    compare_records(bench, got, check);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Break the modelled TXE# timing on purpose and require the checks to notice
+void test_short_txe_detected(Bench& bench) {
+    Check check("short_txe_pulse_is_detected");
+    Ft600Config config;
+    config.seed = 9;
+    config.txe_busy_percent = 30;
+    config.txe_busy_max = 3;
+    bench.host().configure(config);
+    bench.host().allow_short_txe(true);
+    std::mt19937 random(81);
+    for (uint32_t frame = 0; frame < 4; ++frame) bench.queue_record(map_record(random, frame, 1, 15, 9));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
+    bench.run_usb(100);
+    int id = bench.host().result_read(8192);
+    bench.run_until([&] { return bench.host().done(id); }, 50000);
+    const std::vector<ResultRecord>& got = bench.host().response(id).records;
+    bool noticed = !bench.host().done(id) || !bench.host().errors().empty() || got.size() != bench.expected().size();
+    size_t count = got.size() < bench.expected().size() ? got.size() : bench.expected().size();
+    for (size_t i = 0; i < count; ++i)
+        if (got[i].words != bench.expected()[i].words) noticed = true;
+    std::printf("  %zu host errors, %zu of %zu records received\n", bench.host().errors().size(), got.size(),
+                bench.expected().size());
+    check.expect(noticed, "one-cycle TXE# pulses went unnoticed");
+    bench.host().clear_errors();
+    bench.host().allow_short_txe(false);
+    bench.host().configure(Ft600Config());
+    check.finish();
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+
+    test_model_checks();
+
+    Bench bench;
+    test_read_after_reset(bench);
+    test_fpga_registers(bench);
+    test_block_window(bench);
+    test_read_repeat(bench);
+    test_unknown_op(bench);
+    test_results(bench);
+    test_stream_rate(bench);
+    test_result_fifo_full(bench);
+    test_core_reset_status(bench);
+    test_access_after_core_reset(bench);
+    test_core_reset_in_flight(bench);
+    test_core_reset_gap(bench);
+    test_soft_core_reset(bench);
+    test_back_pressure(bench);
+    test_fpga_regs_first_cycle(bench);
+    test_board_reset_mid_traffic(bench);
+    test_short_txe_detected(bench);
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}

@@ -1,0 +1,232 @@
+// USB bridge unit testbench top
+
+`default_nettype none
+
+module usb_unit_top (
+    input  wire logic        clk_usb,
+    input  wire logic        clk_core,
+    input  wire logic        rst_usb,
+    input  wire logic        rst_core,
+    input  wire logic        rst_board_core,
+    input  wire logic        core_bus_in_reset,
+    input  wire logic        block_stall,
+
+    input  wire logic [15:0] usb_data_i,
+    output logic      [15:0] usb_data_o,
+    output logic      [15:0] usb_data_oe,
+    input  wire logic [1:0]  usb_be_i,
+    output logic      [1:0]  usb_be_o,
+    output logic      [1:0]  usb_be_oe,
+    input  wire logic        usb_txe_n,
+    input  wire logic        usb_rxf_n,
+    output logic             usb_wr_n,
+    output logic             usb_rd_n,
+    output logic             usb_oe_n,
+    output logic             usb_reset_n,
+    input  wire logic        usb_wakeup_n,
+    input  wire logic [1:0]  usb_gpio,
+
+    input  wire logic        res_valid,
+    output logic             res_ready,
+    input  wire logic [31:0] res_data,
+    input  wire logic        res_sor,
+    input  wire logic        res_eor,
+    output logic      [12:0] res_space,
+
+    output logic      [1:0]  mode,
+    output logic      [7:0]  replay_count,
+    output logic      [15:0] video_width,
+    output logic      [15:0] video_height,
+    output logic      [15:0] line_clocks,
+    output logic      [15:0] frame_lines,
+    output logic      [15:0] video_rate,
+    output logic      [2:0]  soft_reset_req,
+    input  wire logic [2:0]  soft_reset_done,
+    input  wire logic [5:0]  video_events,
+    input  wire logic        video_healthy,
+    input  wire logic [31:0] counter_base,
+    input  wire logic [3:0]  domain_status,
+
+    output logic             monitor_reg_req,
+    output logic             monitor_reg_ack,
+    output logic      [48:0] monitor_reg_bus,
+    output logic             monitor_fpga_setup,
+    output logic             monitor_block_setup
+);
+
+    logic        reg_req, reg_write, reg_ack, reg_err;
+    logic [15:0] reg_addr;
+    logic [31:0] reg_wdata, reg_rdata;
+
+    logic        fifo_valid, fifo_ready, fifo_sor, fifo_eor;
+    logic [31:0] fifo_data;
+
+    logic        psel, penable, pwrite, pready, pslverr;
+    logic [15:0] paddr;
+    logic [31:0] pwdata, prdata;
+
+    logic        block_psel, block_pready, block_pslverr;
+    logic [31:0] block_prdata;
+    logic        fpga_psel, fpga_pready, fpga_pslverr;
+    logic [31:0] fpga_prdata;
+    logic        trace_psel, trace_pready, trace_pslverr;
+    logic [31:0] trace_prdata;
+
+    bvm_usb_bridge bridge (
+        .clk_usb, .rst_usb,
+        .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
+        .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
+        .usb_wakeup_n, .usb_gpio,
+        .core_bus_in_reset,
+        .reg_req, .reg_addr, .reg_wdata, .reg_write, .reg_ack, .reg_rdata, .reg_err,
+        .fifo_valid, .fifo_ready, .fifo_data, .fifo_sor, .fifo_eor
+    );
+
+    bvm_apb_master master (
+        .clk_core, .rst_core,
+        .reg_req, .reg_addr, .reg_wdata, .reg_write, .reg_ack, .reg_rdata, .reg_err,
+        .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr
+    );
+
+    bvm_apb_decoder decoder (
+        .psel, .penable, .paddr, .prdata, .pready, .pslverr,
+        .block_psel, .block_prdata, .block_pready, .block_pslverr,
+        .fpga_psel, .fpga_prdata, .fpga_pready, .fpga_pslverr,
+        .trace_psel, .trace_prdata, .trace_pready, .trace_pslverr
+    );
+
+    bvm_fpga_regs fpga_regs (
+        .clk_core, .rst_board (rst_board_core),
+        .psel (fpga_psel), .penable, .pwrite, .paddr (paddr[11:0]), .pwdata,
+        .prdata (fpga_prdata), .pready (fpga_pready), .pslverr (fpga_pslverr),
+        .mode, .replay_count, .video_width, .video_height, .line_clocks, .frame_lines,
+        .video_rate, .soft_reset_req, .soft_reset_done,
+        .video_events, .video_healthy,
+        .video_aborts    (counter_base),
+        .frames_captured (counter_base + 32'd1),
+        .frames_stored   (counter_base + 32'd2),
+        .frames_read     (counter_base + 32'd3),
+        .store_status    (counter_base + 32'd4),
+        .domain_status
+    );
+
+    block_apb_model block_model (
+        .clk (clk_core), .rst (rst_core), .stall (block_stall),
+        .psel (block_psel), .penable, .pwrite, .paddr, .pwdata,
+        .prdata (block_prdata), .pready (block_pready), .pslverr (block_pslverr)
+    );
+
+    trace_apb_model trace_model (
+        .clk (clk_core), .rst (rst_core),
+        .psel (trace_psel), .penable, .pwrite, .paddr (paddr[7:0]), .pwdata,
+        .prdata (trace_prdata), .pready (trace_pready), .pslverr (trace_pslverr)
+    );
+
+    bvm_record_fifo result_fifo (
+        .wr_clk (clk_core), .wr_rst (rst_core),
+        .wr_valid (res_valid), .wr_ready (res_ready), .wr_data (res_data),
+        .wr_sor (res_sor), .wr_eor (res_eor), .wr_space (res_space),
+        .rd_clk (clk_usb), .rd_rst (rst_usb),
+        .rd_valid (fifo_valid), .rd_ready (fifo_ready), .rd_data (fifo_data),
+        .rd_sor (fifo_sor), .rd_eor (fifo_eor)
+    );
+
+    assign monitor_reg_req     = reg_req;
+    assign monitor_reg_ack     = reg_ack;
+    assign monitor_reg_bus     = {reg_write, reg_addr, reg_wdata};
+    assign monitor_fpga_setup  = fpga_psel && !penable;
+    assign monitor_block_setup = block_psel && !penable;
+
+endmodule
+
+// Block register port model with wait states and errors
+module block_apb_model (
+    input  wire logic        clk,
+    input  wire logic        rst,
+    input  wire logic        stall,
+    input  wire logic        psel,
+    input  wire logic        penable,
+    input  wire logic        pwrite,
+    input  wire logic [15:0] paddr,
+    input  wire logic [31:0] pwdata,
+    output logic      [31:0] prdata,
+    output logic             pready,
+    output logic             pslverr
+);
+
+    logic [31:0] memory [256];
+    logic [7:0]  lfsr;
+    logic [1:0]  wait_left;
+    logic        mapped, read_only;
+
+    assign mapped    = paddr[11:10] == 2'b00;
+    assign read_only = paddr[9:2] == 8'h00;
+
+    always_comb begin
+        prdata  = '0;
+        pready  = 1'b1;
+        pslverr = 1'b0;
+        if (rst) begin
+            pslverr = psel && penable;
+        end else if (psel && penable) begin
+            pready  = wait_left == 2'd0 && !stall;
+            pslverr = pready && (!mapped || (pwrite && read_only));
+            prdata  = !pready || !mapped ? 32'h0 : read_only ? 32'h4256_4D01 : memory[paddr[9:2]];
+        end
+    end
+
+    // Draw a new wait count in each setup phase
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lfsr      <= 8'hA5;
+            wait_left <= 2'd0;
+        end else begin
+            lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
+            if (psel && !penable)
+                wait_left <= lfsr[1:0];
+            else if (psel && penable && wait_left != 2'd0)
+                wait_left <= wait_left - 1'b1;
+            if (psel && penable && pready && pwrite && mapped && !read_only)
+                memory[paddr[9:2]] <= pwdata;
+        end
+    end
+
+endmodule
+
+// Trace window model with a self-incrementing data port at offset 0x04
+module trace_apb_model (
+    input  wire logic        clk,
+    input  wire logic        rst,
+    input  wire logic        psel,
+    input  wire logic        penable,
+    input  wire logic        pwrite,
+    input  wire logic [7:0]  paddr,
+    input  wire logic [31:0] pwdata,
+    output logic      [31:0] prdata,
+    output logic             pready,
+    output logic             pslverr
+);
+
+    logic [31:0] control, sample;
+
+    assign pready  = 1'b1;
+    assign pslverr = psel && penable && !(paddr == 8'h00 || (paddr == 8'h04 && !pwrite));
+    assign prdata  = paddr == 8'h00 ? control : sample;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            control <= '0;
+            sample  <= 32'h7000_0000;
+        end else if (psel && penable) begin
+            if (paddr == 8'h00 && pwrite) begin
+                control <= pwdata;
+                sample  <= pwdata;
+            end
+            if (paddr == 8'h04 && !pwrite)
+                sample <= sample + 32'h0001_0001;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

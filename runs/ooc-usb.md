@@ -1,0 +1,54 @@
+# USB bridge out of context
+
+The USB bridge (`bvm_usb_bridge`) was placed and routed alone to check that `clk_usb` has room above 100 MHz. The target was 133.33 MHz, a third above the FT600 clock. Synthesis was Yosys 0.69 `synth_ecp5 -nowidelut` through `read_slang`, with the real `bvm_sync` and I/O register modules. An out-of-context run has no pads, so `syn_useioff` was removed from the I/O flops after synthesis and they were placed in the fabric. Place and route was nextpnr-ecp5 0.11 with `--85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 133.33`.
+
+```
+make usb-ooc USB_OOC_SEED=N      # N = 1 to 4, results in build/usb/ooc
+```
+
+## Record length compare in the decision cycle
+
+The first version decided whether a held record fits the RESULT_READ budget in the same cycle as it loaded the response registers. The compare (header length times two plus two, against the remaining budget) sat in front of the load enables of `out_word`, and seed 1 missed the target:
+
+```
+Info:   clk-to-q  0.40  0.40 Source held_header_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  7.72 Source out_word[2]_TRELLIS_FF_Q_5.CE
+ERROR: Max frequency for clock 'clk_usb': 129.53 MHz (FAIL at 133.33 MHz)
+```
+
+## Fix
+
+The fit is now computed into a register every cycle, and the sequencer spends one cycle in a new state (`CMD_RESULT_FIT`) between seeing a held record and deciding on it. The held header and the budget cannot change in that cycle, so the registered result is exact. This costs one `clk_usb` cycle per record, which the unit testbench sees as a stream rate of 0.995 words per cycle for 514-word records. The same seed then passed at 150.35 MHz. The final version, which also carries the core reset state inverted through its synchronizer and gates the FIFO read with the reset, was run on four seeds.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| Fit compared in the decision cycle | 129.53 | | | | 783 (TRELLIS_COMB) | 476 |
+| Fit registered one cycle ahead | 150.35 | | | | 751 | 477 |
+| Final | 145.16 | 147.69 | 140.61 | 139.00 | 749 | 477 |
+
+Figures are post-route fmax in MHz for `clk_usb`. The seeds not run for the first two rows are left empty. LUT4 is nextpnr's count before packing, which counts a CCU2C as two (final: 555 logic, 146 carry, 32 RAM and 16 RAMW LUTs). The two 16-word buffers map to 8 TRELLIS_DPR16X4. No block RAM is used.
+
+The worst path of the final version, seed 1, runs from the transmit buffer's write pointer through the send decision into the enables of `send_ptr`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tx_wr_ptr_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  6.89 Source tx_send_ptr_TRELLIS_FF_Q.CE
+Info: 1.84 ns logic, 5.05 ns routing
+Info: Max frequency for clock 'clk_usb': 145.16 MHz (PASS at 133.33 MHz)
+```
+
+The lowest seed (139.00 MHz) leaves 4% over the target.
+
+## Register side
+
+The `clk_core` side was synthesized the same way on seed 1 at 66.67 MHz (a third above 50 MHz). `bvm_apb_master` takes 11 LUT4 and 91 FF and reached 520.83 MHz. `bvm_fpga_regs` takes 312 LUT4 and 102 FF, most of them in the read multiplexer, and reached 560.85 MHz. `bvm_apb_decoder` is combinational and takes 114 LUT4 in Yosys.
+
+## Against the estimate
+
+The requirements give 3,000 LUTs and 16 EBR for the USB host bridge, registers and trace buffer. The bridge and the register side together take about 1,190 LUT4 (749 + 11 + 312 + 114). The trace buffer is not built yet, and the result FIFO belongs to the library, so neither is counted. The 16 EBR match the 4096 x 34 result FIFO (8 DP16KD at 512 x 36) and the 2048 x 72 trace buffer (8 DP16KD), and this unit adds none.
+
+## Not checked
+
+The out-of-context run does not time the pins, so the paths through the I/O cell flops, the FT600 setup and hold and the board delays are timed only in the full design. The FT600 timing that the bridge relies on is assumed (see the Host protocol document). nextpnr printed no hold figures, so hold was not checked. The `clk_usb` to `clk_core` request bus is not timed here, because only one clock exists in each run. The register side was run on one seed only.
