@@ -1,0 +1,200 @@
+// Synthetic content
+
+#include "bvm/generate.h"
+
+#include <algorithm>
+#include <functional>
+#include <set>
+
+namespace bvm {
+
+namespace {
+
+struct Generator {
+    const char* name;
+    std::set<std::string> options;
+    std::function<uint16_t(const CaseSpec&, Random&, unsigned x, unsigned y)> code;
+};
+
+unsigned option(const CaseSpec& spec, const std::string& key, unsigned fallback)
+{
+    auto it = spec.options.find(key);
+    if (it == spec.options.end())
+        return fallback;
+    uint64_t value = parse_number(key, it->second);
+    if (value > 0xFFFF)
+        throw FormatError("generator option " + key + " = " + it->second + " is too large");
+    return unsigned(value);
+}
+
+// Return a ramp position in 1/65536 steps of code
+uint64_t ramp_position(const CaseSpec& spec, unsigned x, unsigned y, unsigned low, unsigned high)
+{
+    const bool vertical = option(spec, "vertical", 0) != 0;
+    const unsigned along = vertical ? y : x;
+    const unsigned length = vertical ? spec.height : spec.width;
+    return (uint64_t(low) << 16) + (uint64_t(high - std::min(high, low)) << 16) * along / std::max(1u, length - 1);
+}
+
+const std::vector<Generator>& generators()
+{
+    static const std::vector<Generator> table = {
+        {"flat", {"code"}, [](const CaseSpec& s, Random&, unsigned, unsigned) { return uint16_t(option(s, "code", 512)); }},
+
+        {"ramp", {"low", "high", "vertical"},
+         [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
+             const unsigned low = option(s, "low", 200), high = option(s, "high", 215);
+             const bool vertical = option(s, "vertical", 0) != 0;
+             const unsigned along = vertical ? y : x, length = vertical ? s.height : s.width;
+             return uint16_t(low + (high - std::min(high, low) + 1) * along / length);
+         }},
+
+        {"dither", {"low", "high", "vertical"},
+         [](const CaseSpec& s, Random& random, unsigned x, unsigned y) {
+             const uint64_t position = ramp_position(s, x, y, option(s, "low", 300), option(s, "high", 340));
+             return uint16_t((position + (random.next() & 0xFFFF)) >> 16);
+         }},
+
+        {"noise", {"mean", "amplitude"},
+         [](const CaseSpec& s, Random& random, unsigned, unsigned) {
+             const int mean = int(option(s, "mean", 512)), amplitude = int(option(s, "amplitude", 8));
+             return uint16_t(mean - amplitude + int(random.below(unsigned(2 * amplitude + 1))));
+         }},
+
+        {"edges", {"low", "high", "period"},
+         [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
+             const unsigned period = std::max(1u, option(s, "period", 40));
+             return uint16_t((x / period + y / period) & 1 ? option(s, "high", 700) : option(s, "low", 100));
+         }},
+
+        {"split", {"left", "right", "column", "dither"},
+         [](const CaseSpec& s, Random& random, unsigned x, unsigned) {
+             if (x >= option(s, "column", s.width / 2))
+                 return uint16_t(option(s, "right", 433));
+             return uint16_t(option(s, "left", 400) + (option(s, "dither", 0) ? random.below(2) : 0));
+         }},
+
+        // Tiles of 15 x 15 whose centre window holds 100 low and 125 high codes, with a high 3 x 3 centre
+        {"end_of_range", {"low", "high"},
+         [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
+             const unsigned u = x % 15, v = y % 15;
+             const bool low = v < 6 || (v == 6 && (u < 6 || (u >= 9 && u < 13)));
+             return uint16_t(low ? option(s, "low", 100) : option(s, "high", 131));
+         }},
+
+        {"mixed", {"low", "high"},
+         [](const CaseSpec& s, Random& random, unsigned x, unsigned y) {
+             if (y < s.height / 2) {
+                 const unsigned low = option(s, "low", 180), high = option(s, "high", 196);
+                 return uint16_t(low + (high - low + 1) * x / s.width);
+             }
+             if (x < s.width / 2)
+                 return uint16_t((((uint64_t(520) << 16) + (uint64_t(24) << 16) * y / s.height) + (random.next() & 0xFFFF)) >> 16);
+             const bool inside = x > s.width * 5 / 8 && x < s.width * 7 / 8 && y > s.height * 5 / 8 && y < s.height * 7 / 8;
+             return uint16_t(inside ? 900 : 600 - 40 + int(random.below(81)));
+         }},
+    };
+    return table;
+}
+
+const Generator& find_generator(const std::string& name)
+{
+    for (const Generator& g : generators())
+        if (name == g.name)
+            return g;
+    throw FormatError("unknown generator '" + name + "'");
+}
+
+}  // namespace
+
+uint64_t Random::next()
+{
+    uint64_t z = (state_ += 0x9E3779B97F4A7C15ull);
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    return z ^ (z >> 31);
+}
+
+std::vector<std::string> generator_names()
+{
+    std::vector<std::string> names;
+    for (const Generator& g : generators())
+        names.push_back(g.name);
+    return names;
+}
+
+CaseSpec make_case(const std::string& generator, uint64_t seed, unsigned width, unsigned height,
+                   const KeyValues& options)
+{
+    CaseSpec spec;
+    spec.name = generator;
+    spec.generator = generator;
+    spec.seed = seed;
+    spec.width = spec.params.width = width;
+    spec.height = spec.params.height = height;
+
+    const Generator& g = find_generator(generator);
+    for (const auto& [key, value] : options) {
+        if (key == "step") {
+            spec.options[key] = value;
+            continue;
+        }
+        if (!g.options.count(key))
+            throw FormatError("generator " + generator + " takes no option '" + key + "'");
+        spec.options[key] = value;
+    }
+    return spec;
+}
+
+CaseSpec read_case(const std::string& path)
+{
+    const KeyValues values = read_key_values(path);
+    const std::string folder = path.find('/') == std::string::npos ? "." : path.substr(0, path.rfind('/'));
+    auto take = [&](const char* key, uint64_t fallback) {
+        auto it = values.find(key);
+        return it == values.end() ? fallback : parse_number(key, it->second);
+    };
+    if (!values.count("generator"))
+        throw FormatError(path + ": no generator given");
+
+    KeyValues options;
+    KeyValues expect;
+    Params params;
+    for (const auto& [key, value] : values) {
+        if (key == "generator" || key == "seed" || key == "frames" || key == "width" || key == "height")
+            continue;
+        if (key.rfind("expect.", 0) == 0) {
+            expect[key.substr(7)] = value;
+            continue;
+        }
+        if (!apply_param(params, key, value, folder))
+            options[key] = value;
+    }
+
+    CaseSpec spec = make_case(values.at("generator"), take("seed", 1), unsigned(take("width", 240)),
+                              unsigned(take("height", 240)), options);
+    const std::string file = path.substr(path.rfind('/') + 1);
+    spec.name = file.substr(0, file.find('.'));
+    spec.frames = unsigned(take("frames", 1));
+    spec.expect = expect;
+    params.width = spec.width;
+    params.height = spec.height;
+    spec.params = params;
+    if (!format_is_valid(spec.width, spec.height))
+        throw FormatError(path + ": frame size outside the block's formats");
+    return spec;
+}
+
+Image generate_frame(const CaseSpec& spec, unsigned index)
+{
+    const Generator& g = find_generator(spec.generator);
+    Random random(spec.seed * 0x100000001B3ull + index);
+    const unsigned step = option(spec, "step", 0);
+    Image image(spec.width, spec.height);
+    for (unsigned y = 0; y < spec.height; ++y)
+        for (unsigned x = 0; x < spec.width; ++x)
+            image.at(x, y) = uint16_t(std::min<unsigned>(kCodeMax, g.code(spec, random, x, y) + index * step));
+    return image;
+}
+
+}  // namespace bvm

@@ -1,0 +1,870 @@
+// Model unit tests
+
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <dirent.h>
+#include <functional>
+#include <iostream>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "bvm/algorithm.h"
+#include "bvm/block.h"
+#include "bvm/generate.h"
+#include "bvm/io.h"
+#include "bvm/record.h"
+
+using namespace bvm;
+
+namespace {
+
+struct Failure {
+    std::string text;
+};
+
+#define CHECK(cond)                                                                                     \
+    do {                                                                                                \
+        if (!(cond))                                                                                    \
+            throw Failure{std::string(__FILE__ ":") + std::to_string(__LINE__) + ": " #cond};           \
+    } while (0)
+
+#define CHECK_EQ(a, b)                                                                                  \
+    do {                                                                                                \
+        const auto value_a = (a);                                                                       \
+        const auto value_b = (b);                                                                       \
+        if (!(value_a == value_b)) {                                                                    \
+            std::ostringstream text;                                                                    \
+            text << __FILE__ << ":" << __LINE__ << ": " #a " == " #b " (" << value_a << " vs " << value_b \
+                 << ")";                                                                                \
+            throw Failure{text.str()};                                                                  \
+        }                                                                                               \
+    } while (0)
+
+struct Options {
+    std::string cases = "tests/cases";
+    std::string tools;
+    std::string contrast_script = "tools/contrast_table.py";
+    std::string build = "build/model";
+};
+
+Options options;
+
+struct Test {
+    std::string name;
+    std::function<void()> body;
+};
+
+std::vector<Test>& tests()
+{
+    static std::vector<Test> list;
+    return list;
+}
+
+struct Register {
+    Register(const char* name, std::function<void()> body) { tests().push_back({name, std::move(body)}); }
+};
+
+#define TEST(name)                                  \
+    void test_##name();                             \
+    Register register_##name(#name, test_##name);   \
+    void test_##name()
+
+Image image_from(unsigned width, unsigned height, const std::vector<uint16_t>& codes)
+{
+    Image image(width, height);
+    image.pixels = codes;
+    return image;
+}
+
+void send_frame(Block& block, const Image& frame, uint16_t tag)
+{
+    for (unsigned y = 0; y < frame.height; ++y)
+        for (unsigned x = 0; x < frame.width; ++x)
+            block.pixel(frame.at(x, y), x == 0 && y == 0, x + 1 == frame.width, false, tag);
+}
+
+void configure(Block& block, const Params& params)
+{
+    CHECK(block.reg_write(reg::kControl, 1));
+    for (const RegWrite& w : param_writes(params, true))
+        CHECK(block.reg_write(w.addr, w.data));
+    CHECK(block.reg_write(reg::kCommit, 1));
+}
+
+Params small_params(unsigned width = 240, unsigned height = 240)
+{
+    Params params;
+    params.width = width;
+    params.height = height;
+    return params;
+}
+
+unsigned folded_count(const Image& image, unsigned x, unsigned y, unsigned bin)
+{
+    unsigned count = 0;
+    for (unsigned r = y >= 14 ? y - 14 : 0; r <= y; ++r)
+        for (unsigned c = x >= 14 ? x - 14 : 0; c <= x; ++c)
+            count += (image.at(c, r) & 31) == bin;
+    return count;
+}
+
+std::string run_command(const std::string& command, int* status)
+{
+    std::string output;
+    FILE* pipe = popen(command.c_str(), "r");
+    if (!pipe)
+        throw Failure{"cannot run: " + command};
+    char buffer[4096];
+    size_t got;
+    while ((got = fread(buffer, 1, sizeof buffer, pipe)) > 0)
+        output.append(buffer, got);
+    int raw = pclose(pipe);
+    *status = WIFEXITED(raw) ? WEXITSTATUS(raw) : -1;
+    return output;
+}
+
+std::vector<std::string> case_files()
+{
+    std::vector<std::string> files;
+    DIR* dir = opendir(options.cases.c_str());
+    if (!dir)
+        throw Failure{"cannot open case folder " + options.cases};
+    while (dirent* entry = readdir(dir)) {
+        std::string name = entry->d_name;
+        if (name.size() > 5 && name.substr(name.size() - 5) == ".case")
+            files.push_back(options.cases + "/" + name);
+    }
+    closedir(dir);
+    std::sort(files.begin(), files.end());
+    if (files.empty())
+        throw Failure{"no case files in " + options.cases};
+    return files;
+}
+
+// Decimation
+
+TEST(decimate_clamps_edges_and_rounds)
+{
+    const Image input = image_from(4, 2, {100, 200, 300, 400, 0, 0, 0, 1023});
+    const Image out = decimate(input, {1, 3, 3, 1}, {1, 3, 3, 1}, 4);
+    CHECK_EQ(out.width, 2u);
+    CHECK_EQ(out.height, 1u);
+    CHECK_EQ(out.at(0, 0), 81);
+    CHECK_EQ(out.at(1, 0), 425);
+}
+
+TEST(decimate_truncates_row_sum)
+{
+    const Image input = image_from(4, 2, {1, 1, 1, 1, 1, 1, 1, 1});
+    const Image out = decimate(input, {0, 0, 0, 3}, {1, 0, 0, 0}, 0);
+    CHECK_EQ(out.at(0, 0), 0);
+    CHECK_EQ(out.at(1, 0), 0);
+}
+
+TEST(decimate_rounds_half_up)
+{
+    const Image input = image_from(4, 4, {3, 2, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9});
+    const Image out = decimate(input, {4, 0, 0, 0}, {1, 0, 0, 0}, 1);
+    CHECK_EQ(out.at(0, 0), 2);
+    CHECK_EQ(out.at(1, 0), 1);
+}
+
+TEST(decimate_saturates)
+{
+    const Image input(8, 8, 1023);
+    const Image out = decimate(input, {255, 255, 255, 255}, {255, 255, 255, 255}, 4);
+    CHECK_EQ(out.at(3, 3), 1023);
+    const Image flat = decimate(Image(8, 8, 1023), {1, 3, 3, 1}, {1, 3, 3, 1}, 4);
+    CHECK_EQ(flat.at(0, 0), 1023);
+}
+
+TEST(decimate_odd_sizes_floor)
+{
+    const Image out = decimate(Image(15, 67, 10), {1, 3, 3, 1}, {1, 3, 3, 1}, 4);
+    CHECK_EQ(out.width, 7u);
+    CHECK_EQ(out.height, 33u);
+    CHECK_EQ(out.at(6, 32), 10);
+}
+
+// Scale pipeline
+
+TEST(column_histogram_overwrites_at_row_zero)
+{
+    ScalePipeline pipeline(32);
+    pipeline.start_frame(15, 20);
+    for (unsigned i = 0; i < 15 * 20; ++i)
+        pipeline.push(7, nullptr);
+    CHECK_EQ(unsigned(pipeline.column_histogram(0)[7]), 15u);
+
+    pipeline.start_frame(15, 40);
+    for (unsigned x = 0; x < 15; ++x)
+        pipeline.push(uint16_t(100 + x), nullptr);
+    const Bins& bins = pipeline.column_histogram(0);
+    CHECK_EQ(unsigned(bins[100 & 31]), 1u);
+    CHECK_EQ(unsigned(bins[7]), 0u);
+    unsigned total = 0;
+    for (uint8_t count : bins)
+        total += count;
+    CHECK_EQ(total, 1u);
+}
+
+TEST(column_histogram_subtracts_from_row_fifteen)
+{
+    ScalePipeline pipeline(32);
+    pipeline.start_frame(15, 40);
+    auto push_row = [&](unsigned y) {
+        for (unsigned x = 0; x < 15; ++x)
+            pipeline.push(uint16_t(x == 0 ? 100 + y : 7), nullptr);
+    };
+    for (unsigned y = 0; y < 15; ++y)
+        push_row(y);
+    for (unsigned y = 0; y < 15; ++y)
+        CHECK_EQ(unsigned(pipeline.column_histogram(0)[(100 + y) & 31]), 1u);
+    CHECK_EQ(unsigned(pipeline.column_histogram(3)[7]), 15u);
+
+    push_row(15);
+    CHECK_EQ(unsigned(pipeline.column_histogram(0)[100 & 31]), 0u);
+    CHECK_EQ(unsigned(pipeline.column_histogram(0)[115 & 31]), 1u);
+    CHECK_EQ(unsigned(pipeline.column_histogram(3)[7]), 15u);
+
+    push_row(16);
+    CHECK_EQ(unsigned(pipeline.column_histogram(0)[101 & 31]), 0u);
+    CHECK_EQ(unsigned(pipeline.column_histogram(0)[116 & 31]), 1u);
+}
+
+TEST(window_reloads_at_column_zero)
+{
+    ScalePipeline pipeline(64);
+    CaseSpec spec = make_case("noise", 11, 40, 30, {{"mean", "500"}, {"amplitude", "40"}});
+    spec.width = 40;
+    spec.height = 30;
+    const Image image = generate_frame(spec, 0);
+    pipeline.start_frame(40, 30);
+    for (unsigned y = 0; y < 30; ++y) {
+        for (unsigned x = 0; x < 40; ++x) {
+            pipeline.push(image.at(x, y), nullptr);
+            if (x == 0)
+                CHECK(pipeline.window_bins() == pipeline.column_histogram(0));
+            for (unsigned b = 0; b < 32; ++b)
+                CHECK_EQ(unsigned(pipeline.window_bins()[b]), folded_count(image, x, y, b));
+        }
+    }
+}
+
+TEST(window_min_max_slides)
+{
+    Image image(40, 40, 500);
+    image.at(20, 20) = 530;
+    image.at(5, 30) = 480;
+    ScalePipeline pipeline(64);
+    pipeline.start_frame(40, 40);
+    std::vector<Window> windows(40 * 40);
+    Window window;
+    for (unsigned y = 0; y < 40; ++y)
+        for (unsigned x = 0; x < 40; ++x)
+            if (pipeline.push(image.at(x, y), &window))
+                windows[window.cy * 40 + window.cx] = window;
+    auto at = [&](unsigned cx, unsigned cy) { return windows[cy * 40 + cx]; };
+    CHECK_EQ(at(13, 13).max, 530u);
+    CHECK_EQ(at(12, 13).max, 500u);
+    CHECK_EQ(at(27, 27).max, 530u);
+    CHECK_EQ(at(28, 27).max, 500u);
+    CHECK_EQ(at(27, 28).max, 500u);
+    CHECK_EQ(at(12, 23).min, 480u);
+    CHECK_EQ(at(13, 23).min, 500u);
+    CHECK_EQ(at(7, 32).min, 480u);
+    CHECK_EQ(at(7, 22).min, 500u);
+}
+
+// Score engine
+
+TEST(range_guard_at_span_31_and_32)
+{
+    CHECK(!is_masked(400, 431, 0, 12));
+    CHECK(is_masked(400, 432, 0, 12));
+    CHECK(is_masked(400, 433, 0, 12));
+    CHECK(!is_masked(0, 31, 12, 12));
+    CHECK(is_masked(0, 31, 13, 12));
+}
+
+TEST(end_of_range_rule)
+{
+    Bins window{};
+    window[100 & 31] = 100;
+    window[131 & 31] = 125;
+    const Neighbours high = neighbour_counts(131, window, 100, 131);
+    CHECK_EQ(high.minus, 0u);
+    CHECK_EQ(high.plus, 0u);
+    CHECK_EQ(unsigned(window[132 & 31]), 100u);
+
+    const Neighbours low = neighbour_counts(100, window, 100, 131);
+    CHECK_EQ(low.minus, 0u);
+    CHECK_EQ(unsigned(window[99 & 31]), 125u);
+
+    const Neighbours zero = neighbour_counts(0, window, 0, 20);
+    CHECK_EQ(zero.minus, 0u);
+    const Neighbours top = neighbour_counts(1023, window, 1000, 1023);
+    CHECK_EQ(top.plus, 0u);
+}
+
+TEST(folded_count_check_catches_missing_rule)
+{
+    ExactCounts exact;
+    exact.minus = 0;
+    exact.centre = 125;
+    exact.plus = 0;
+    exact.min = 100;
+    exact.max = 131;
+    Bins window{};
+    window[100 & 31] = 100;
+    window[131 & 31] = 125;
+    const Location where{0, 7, 7};
+
+    check_folded_counts(131, window, 100, 131, Neighbours{0, 0}, exact, where);
+
+    bool caught = false;
+    try {
+        check_folded_counts(131, window, 100, 131, Neighbours{0, window[132 & 31]}, exact, where);
+    } catch (const CountMismatch& error) {
+        caught = true;
+        std::cout << "    expected: " << error.what() << "\n";
+    }
+    CHECK(caught);
+
+    caught = false;
+    try {
+        check_window_range(100, 130, exact, where);
+    } catch (const CountMismatch&) {
+        caught = true;
+    }
+    CHECK(caught);
+}
+
+TEST(end_of_range_frame)
+{
+    CaseSpec spec = make_case("end_of_range", 1, 240, 240);
+    const Image image = generate_frame(spec, 0);
+    unsigned low = 0, high = 0;
+    for (unsigned y = 0; y < 15; ++y)
+        for (unsigned x = 0; x < 15; ++x)
+            (image.at(x, y) == 100 ? low : high) += 1;
+    CHECK_EQ(low, 100u);
+    CHECK_EQ(high, 125u);
+    CHECK_EQ(sobel_magnitude(image, 7, 7), 0u);
+
+    FrameScorer scorer;
+    const ScaleResult result = scorer.score_scale(image, 0, spec.params);
+    CHECK(result.checked_windows > 0);
+    const Image top = generate_frame(spec, 0);
+    ScalePipeline pipeline(240);
+    pipeline.start_frame(240, 240);
+    Window window;
+    for (unsigned y = 0; y < 15; ++y)
+        for (unsigned x = 0; x < 240; ++x)
+            if (pipeline.push(top.at(x, y), &window) && window.cx == 7 && window.cy == 7) {
+                CHECK_EQ(window.min, 100u);
+                CHECK_EQ(window.max, 131u);
+                CHECK_EQ(unsigned(window.bins[132 & 31]), 100u);
+                const Neighbours n = neighbour_counts(131, window.bins, window.min, window.max);
+                CHECK_EQ(n.minus + n.plus, 0u);
+            }
+}
+
+TEST(sobel_hand_values)
+{
+    const Image image = image_from(3, 3, {1, 2, 3, 4, 5, 6, 7, 8, 10});
+    CHECK_EQ(sobel_magnitude(image, 1, 1), 34u);
+    const Image corner = image_from(3, 3, {0, 0, 0, 0, 1023, 1023, 0, 1023, 1023});
+    CHECK_EQ(sobel_magnitude(corner, 1, 1), 6138u);
+    CHECK_EQ(sobel_magnitude(Image(3, 3, 777), 1, 1), 0u);
+}
+
+TEST(visibility_rounds_and_saturates)
+{
+    CHECK_EQ(visibility(false, {1, 0}, 2048), 1u);
+    CHECK_EQ(visibility(false, {1, 0}, 2047), 0u);
+    CHECK_EQ(visibility(false, {112, 113}, 4642), 255u);
+    CHECK_EQ(visibility(false, {100, 100}, 4642), 227u);
+    CHECK_EQ(visibility(false, {225, 0}, 65535), 255u);
+    CHECK_EQ(visibility(true, {225, 0}, 65535), 0u);
+}
+
+TEST(default_contrast_table)
+{
+    const ContrastTable table = default_contrast_table();
+    CHECK_EQ(table[0], 9284);
+    CHECK_EQ(table[256], 4642);
+    CHECK_EQ(table[1023], 1858);
+    CHECK_EQ(table[300], 4274);
+}
+
+TEST(contrast_script_matches)
+{
+    int status = 0;
+    const std::string text = run_command("python3 " + options.contrast_script, &status);
+    CHECK_EQ(status, 0);
+    std::istringstream in(text);
+    std::vector<long> values;
+    std::string line;
+    while (std::getline(in, line)) {
+        if (line.empty() || line[0] == '#')
+            continue;
+        std::istringstream fields(line);
+        long value;
+        while (fields >> value)
+            values.push_back(value);
+    }
+    CHECK_EQ(values.size(), size_t(kContrastEntries));
+    const ContrastTable table = default_contrast_table();
+    for (int v = 0; v < kContrastEntries; ++v)
+        CHECK_EQ(values[v], long(table[v]));
+}
+
+// Pooling
+
+TEST(percentile_rank_and_level)
+{
+    CHECK_EQ(percentile_rank(1000, 655), 9u);
+    CHECK_EQ(percentile_rank(1, 655), 1u);
+    CHECK_EQ(percentile_rank(1000, 0), 1u);
+    std::array<uint32_t, kVisLevels> histogram{};
+    histogram[255] = 2;
+    histogram[200] = 5;
+    histogram[100] = 3;
+    histogram[0] = 990;
+    CHECK_EQ(percentile_level(histogram, 9), 100u);
+    CHECK_EQ(percentile_level(histogram, 10), 100u);
+    CHECK_EQ(percentile_level(histogram, 7), 200u);
+    CHECK_EQ(percentile_level(histogram, 1), 255u);
+    CHECK_EQ(percentile_level(histogram, 11), 0u);
+}
+
+TEST(block_map_partial_last_block)
+{
+    Image image(100, 80, 300);
+    image.at(90, 70) = 301;
+    FrameScorer scorer;
+    const ScaleResult result = scorer.score_scale(image, 0, small_params());
+    CHECK_EQ(result.nbx, 2u);
+    CHECK_EQ(result.nby, 2u);
+    CHECK_EQ(result.scored, 86u * 66u);
+    CHECK_EQ(result.masked, 0u);
+    CHECK_EQ(unsigned(result.map[0]), 0u);
+    CHECK_EQ(unsigned(result.map[1]), 1u);
+    CHECK_EQ(unsigned(result.map[2]), 0u);
+    CHECK_EQ(unsigned(result.map[3]), 233u);
+    CHECK_EQ(result.histogram[233], 1u);
+    CHECK_EQ(result.histogram[1], 99u);
+    CHECK_EQ(blocks_down(1080, 0), 17u);
+    CHECK_EQ(blocks_across(1920, 4), 30u);
+    CHECK_EQ(blocks_down(1080, 4), 17u);
+    CHECK_EQ(blocks_across(240, 0), 4u);
+}
+
+TEST(review_case_flat_400_beside_433)
+{
+    CaseSpec spec = make_case("split", 1, 240, 240, {{"left", "400"}, {"right", "433"}, {"column", "120"}});
+    FrameScorer scorer;
+    const ScaleResult result = scorer.score_scale(generate_frame(spec, 0), 0, spec.params);
+    CHECK_EQ(result.scored, 226u * 226u);
+    CHECK_EQ(result.masked, 14u * 226u);
+    CHECK_EQ(result.percentile, 0u);
+}
+
+// Records
+
+TEST(frame_record_bits)
+{
+    FrameScore score;
+    score.enabled = 0x01;
+    score.scales[0].percentile = 100;
+    score.scales[0].scored = 51076;
+    score.scales[0].masked = 452;
+    score.scales[1].percentile = 9;
+    score.scales[1].scored = 777;
+    score.score = 100;
+    const FrameIdentity id{5, 2, 3, 4};
+    const Record record = frame_record(id, 0x02, 240, 240, score);
+    const std::vector<uint32_t> expected = {0xB511F00F, 5, 0x02030402, 0x00F000F0, 0x6400C784, 0x000001C4,
+                                            0, 0, 0, 0, 0, 0, 0, 0, 100};
+    CHECK(record.words == expected);
+    CHECK_EQ(record.header().length, 15u);
+}
+
+TEST(map_record_bits)
+{
+    ScaleResult result;
+    result.nbx = 2;
+    result.nby = 2;
+    result.map = {0, 1, 0, 233};
+    const Record record = map_record(FrameIdentity{7, 1, 0xAB, 0xCD}, 3, result);
+    const std::vector<uint32_t> expected = {0xB5123008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233};
+    CHECK(record.words == expected);
+
+    const std::vector<Record> split = split_records({0xB5123008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233});
+    CHECK_EQ(split.size(), size_t(1));
+    bool caught = false;
+    try {
+        split_records({0xB5123009, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233});
+    } catch (const RecordError&) {
+        caught = true;
+    }
+    CHECK(caught);
+}
+
+// Frame-level behaviour
+
+TEST(block_registers_reset_and_errors)
+{
+    Block block(0x01);
+    CHECK_EQ(block.reg_read(reg::kBlockId).data, 0x42564D01u);
+    CHECK_EQ(block.reg_read(reg::kRecordVersion).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kFormat).data, (1080u << 16) | 1920u);
+    CHECK_EQ(block.reg_read(reg::kScaleEnable).data, 0x01u);
+    CHECK_EQ(block.reg_read(reg::kPercentile).data, 655u);
+    CHECK_EQ(block.reg_read(reg::decim_h(2)).data, 0x01030301u);
+    CHECK_EQ(block.reg_read(reg::kDecimShift).data, 0x4444u);
+    CHECK_EQ(block.reg_read(reg::grad_threshold(4)).data, 12u);
+    CHECK(block.reg_read(0x038).error);
+    CHECK(block.reg_read(0x054).error);
+    CHECK(!block.reg_write(reg::kFrameCount, 1));
+    CHECK(!block.reg_write(0x200, 1));
+    CHECK(!block.reg_write(reg::kFormat, (240u << 16) | 250u));
+    CHECK(!block.reg_write(reg::kFormat, (239u << 16) | 240u));
+    CHECK(!block.reg_write(reg::kFormat, (1080u << 16) | 1968u));
+    CHECK(block.reg_write(reg::kFormat, (1080u << 16) | 1872u));
+    CHECK(block.reg_write(reg::kScaleEnable, 0x1F));
+    CHECK_EQ(block.reg_read(reg::kScaleEnable).data, 0x01u);
+    CHECK_EQ(Block(0x1F).reg_read(reg::kScaleEnable).data, 0x1Fu);
+}
+
+TEST(contrast_port_auto_increments)
+{
+    Block block(0x1F);
+    CHECK(block.reg_write(reg::kContrastAddr, (2u << 12) | 1022));
+    CHECK(block.reg_write(reg::kContrastData, 11));
+    CHECK(block.reg_write(reg::kContrastData, 22));
+    CHECK(block.reg_write(reg::kContrastData, 33));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, (2u << 12) | 1u);
+    CHECK_EQ(block.shadow().contrast[2][1022], 11);
+    CHECK_EQ(block.shadow().contrast[2][1023], 22);
+    CHECK_EQ(block.shadow().contrast[2][0], 33);
+    CHECK_EQ(block.shadow().contrast[1][0], 9284);
+    CHECK(block.reg_write(reg::kContrastAddr, (2u << 12) | 1023));
+    CHECK_EQ(block.reg_read(reg::kContrastData).data, 22u);
+    CHECK_EQ(block.reg_read(reg::kContrastData).data, 33u);
+    CHECK(block.reg_write(reg::kContrastAddr, (7u << 12) | 5));
+    CHECK(block.reg_write(reg::kContrastData, 44));
+    for (int s = 0; s < kScales; ++s)
+        CHECK_EQ(block.shadow().contrast[s][5], 44);
+    CHECK_EQ(block.active().contrast[0][5], default_contrast_table()[5]);
+}
+
+TEST(commit_at_barrier_and_generation)
+{
+    Block block(0x01);
+    Params params = small_params();
+    configure(block, params);
+    CHECK_EQ(block.reg_read(reg::kCommit).data, 1u);
+    CHECK(!block.reg_write(reg::kPercentile, 100));
+    CHECK(!block.reg_write(reg::kContrastData, 100));
+    CHECK_EQ(block.reg_read(reg::kStatus).data & 0xFF, 0u);
+
+    const Image frame = generate_frame(make_case("mixed", 3, 240, 240), 0);
+    send_frame(block, frame, 0x0102);
+    std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK_EQ(unsigned(records[0].header().generation), 1u);
+    CHECK_EQ(unsigned(records[1].header().attempt), 1u);
+    CHECK_EQ(unsigned(records[1].header().slot), 2u);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 1u);
+
+    block.clock(kTableCopyCycles - 1);
+    CHECK_EQ(block.reg_read(reg::kCommit).data, 1u);
+    block.clock(1);
+    CHECK_EQ(block.reg_read(reg::kCommit).data, 0u);
+
+    // Arm mid-frame so that only the next frame changes
+    CHECK(block.reg_write(reg::kPercentile, 30000));
+    CHECK(block.reg_write(reg::grad_threshold(0), 0));
+    for (unsigned y = 0; y < 240; ++y) {
+        for (unsigned x = 0; x < 240; ++x) {
+            if (y == 239 && x == 200)
+                CHECK(block.reg_write(reg::kCommit, 1));
+            block.pixel(frame.at(x, y), x == 0 && y == 0, x == 239, false, 0);
+        }
+    }
+    records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK_EQ(unsigned(records[1].header().generation), 1u);
+    FrameScorer reference;
+    const FrameScore old_score = reference.score(frame, params, 0x01, 0x01);
+    CHECK_EQ(records[1].words[4] >> 24, old_score.scales[0].percentile);
+    CHECK_EQ(records[1].words[5], old_score.scales[0].masked);
+
+    send_frame(block, frame, 0);
+    records = block.take_records();
+    CHECK_EQ(unsigned(records[1].header().generation), 2u);
+    CHECK_EQ(records[1].header().frame_number, 2u);
+    params.percentile = 30000;
+    params.grad_threshold[0] = 0;
+    const FrameScore new_score = reference.score(frame, params, 0x01, 0x01);
+    CHECK_EQ(records[1].words[4] >> 24, new_score.scales[0].percentile);
+    CHECK_EQ(records[1].words[5], new_score.scales[0].masked);
+    CHECK(old_score.scales[0].masked != new_score.scales[0].masked);
+}
+
+TEST(frame_errors_and_drops)
+{
+    Block block(0x01);
+    configure(block, small_params());
+    const Image frame = generate_frame(make_case("ramp", 1, 240, 240), 0);
+
+    // Drop pixels ahead of the first start of frame
+    for (int i = 0; i < 5; ++i)
+        block.pixel(10, false, false, false, 0);
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 5u);
+
+    // Abort mid-frame
+    for (unsigned i = 0; i < 1000; ++i)
+        block.pixel(frame.pixels[i], i == 0, i % 240 == 239, false, 0);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 0x101u);
+    block.pixel(0, false, false, true, 0);
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 0x001u);
+
+    // Restart early with a second start of frame
+    for (unsigned i = 0; i < 500; ++i)
+        block.pixel(frame.pixels[i], i == 0, i % 240 == 239, false, 0);
+    send_frame(block, frame, 0x0300);
+    std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK_EQ(records[1].header().frame_number, 2u);
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 2u);
+    CHECK_EQ(block.reg_read(reg::kFrameCount).data, 3u);
+
+    // End a line at the wrong column
+    for (unsigned i = 0; i < 300; ++i)
+        block.pixel(frame.pixels[i], i == 0, i == 100, false, 0);
+    CHECK_EQ(block.reg_read(reg::kFormatErrors).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 3u);
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 5u + 199u);
+
+    // Miss a line end
+    for (unsigned i = 0; i < 241; ++i)
+        block.pixel(frame.pixels[i], i == 0, false, false, 0);
+    CHECK_EQ(block.reg_read(reg::kFormatErrors).data, 2u);
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 4u);
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 5u + 199u + 1u);
+
+    // Recover on the next whole frame
+    send_frame(block, frame, 0);
+    records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK_EQ(records[1].header().frame_number, 5u);
+    FrameScorer reference;
+    const FrameScore expected = reference.score(frame, small_params(), 0x01, 0x01);
+    CHECK(records[0] == map_record(FrameIdentity{5, 1, 0, 0}, 0, expected.scales[0]));
+    CHECK(records[1] == frame_record(FrameIdentity{5, 1, 0, 0}, 0, 240, 240, expected));
+    CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 0u);
+}
+
+TEST(records_dropped_on_short_space)
+{
+    Block block(0x1F);
+    configure(block, small_params());
+    const Image frame = generate_frame(make_case("dither", 5, 240, 240), 0);
+
+    block.set_result_port(17, true);
+    send_frame(block, frame, 0);
+    std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(1));
+    CHECK_EQ(records[0].header().type, kTypeFrame);
+    CHECK_EQ(unsigned(records[0].header().flags), 0x1Fu);
+    CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 5u);
+
+    block.set_result_port(20, true);
+    send_frame(block, frame, 0);
+    records = block.take_records();
+    CHECK_EQ(records.size(), size_t(6));
+    CHECK_EQ(unsigned(records[5].header().flags), 0u);
+    for (int s = 0; s < kScales; ++s)
+        CHECK_EQ(records[s].header().scale, unsigned(s));
+
+    block.set_result_port(14, true);
+    send_frame(block, frame, 0);
+    CHECK(block.take_records().empty());
+    CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 11u);
+
+    block.set_result_port(0x1FFF, false);
+    send_frame(block, frame, 0);
+    CHECK(block.take_records().empty());
+    CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 17u);
+}
+
+TEST(window_recovers_after_flat_frame)
+{
+    const CaseSpec flat = make_case("flat", 1, 240, 240, {{"code", "4"}});
+    const CaseSpec mixed = make_case("mixed", 9, 240, 240);
+    FrameScorer used, fresh;
+    used.score(generate_frame(flat, 0), flat.params, 0x1F, 0x1F);
+    const FrameScore a = used.score(generate_frame(mixed, 0), mixed.params, 0x1F, 0x1F);
+    const FrameScore b = fresh.score(generate_frame(mixed, 0), mixed.params, 0x1F, 0x1F);
+    for (int s = 0; s < kScales; ++s) {
+        CHECK(a.scales[s].map == b.scales[s].map);
+        CHECK(a.scales[s].histogram == b.scales[s].histogram);
+    }
+}
+
+TEST(all_scales_on_smallest_frame)
+{
+    const CaseSpec spec = make_case("mixed", 2, 240, 240);
+    FrameScorer scorer;
+    const FrameScore score = scorer.score(generate_frame(spec, 0), spec.params, 0x1F, 0x1F);
+    const unsigned sizes[kScales] = {240, 120, 60, 30, 15};
+    for (int s = 0; s < kScales; ++s) {
+        CHECK_EQ(score.scales[s].width, sizes[s]);
+        CHECK_EQ(score.scales[s].scored, (sizes[s] - 14) * (sizes[s] - 14));
+        CHECK_EQ(score.scales[s].nbx, 4u);
+    }
+    CHECK_EQ(score.scales[4].rank, 1u);
+}
+
+// Committed cases
+
+TEST(committed_cases)
+{
+    for (const std::string& file : case_files()) {
+        const CaseSpec spec = read_case(file);
+        Block block(0x1F);
+        block.set_compute_all(true);
+        configure(block, spec.params);
+        unsigned checked = 0;
+        for (unsigned f = 0; f < spec.frames; ++f) {
+            send_frame(block, generate_frame(spec, f), uint16_t(f));
+            block.clock(kTableCopyCycles);
+            const FrameScore& score = block.last_score();
+            for (const auto& [key, value] : spec.expect) {
+                const uint64_t want = parse_number(key, value);
+                uint64_t got = 0;
+                const int s = key.back() - '0';
+                if (key == "score")
+                    got = score.score;
+                else if (key.rfind("masked", 0) == 0)
+                    got = score.scales[s].masked;
+                else if (key.rfind("scored", 0) == 0)
+                    got = score.scales[s].scored;
+                else if (key.rfind("percentile", 0) == 0)
+                    got = score.scales[s].percentile;
+                else if (key.rfind("map_max", 0) == 0)
+                    got = *std::max_element(score.scales[s].map.begin(), score.scales[s].map.end());
+                else
+                    throw Failure{file + ": unknown expectation " + key};
+                if (got != want)
+                    throw Failure{file + ": frame " + std::to_string(f) + " " + key + " is " + std::to_string(got) +
+                                  ", expected " + value};
+                ++checked;
+            }
+            for (int s = 0; s < kScales; ++s)
+                checked += score.scales[s].checked_windows > 0;
+        }
+        const size_t maps = size_t(__builtin_popcount(spec.params.scale_enable & 0x1F));
+        CHECK_EQ(block.take_records().size(), (maps + 1) * spec.frames);
+        std::cout << "    " << spec.name << ": " << spec.frames << " frame(s), " << checked << " checks\n";
+    }
+}
+
+// Command-line tools
+
+TEST(tools_end_to_end)
+{
+    if (options.tools.empty())
+        throw Failure{"no --tools folder given"};
+    const std::string work = options.build + "/tools_test";
+    int status = 0;
+    run_command("mkdir -p " + work, &status);
+    CHECK_EQ(status, 0);
+
+    const std::string case_file = options.cases + "/smoke_mixed.case";
+    run_command(options.tools + "/bvm_gen --case " + case_file + " -o " + work + "/frames.raw", &status);
+    CHECK_EQ(status, 0);
+    run_command(options.tools + "/bvm_model --params " + case_file + " --frames " + work + "/frames.raw -o " + work +
+                    "/records.bin",
+                &status);
+    CHECK_EQ(status, 0);
+
+    const CaseSpec spec = read_case(case_file);
+    Block block(0x01);
+    configure(block, spec.params);
+    std::vector<uint32_t> expected;
+    for (unsigned f = 0; f < spec.frames; ++f) {
+        send_frame(block, generate_frame(spec, f), uint16_t(f));
+        for (const Record& r : block.take_records())
+            expected.insert(expected.end(), r.words.begin(), r.words.end());
+    }
+    CHECK(read_words(work + "/records.bin") == expected);
+
+    const std::string dump = run_command(options.tools + "/bvm_dump " + work + "/records.bin", &status);
+    CHECK_EQ(status, 0);
+    CHECK(dump.find("frame record") != std::string::npos);
+
+    // Reject a truncated frame file
+    run_command("head -c 1000 " + work + "/frames.raw > " + work + "/short.raw", &status);
+    run_command(options.tools + "/bvm_model --params " + case_file + " --frames " + work + "/short.raw -o " + work +
+                    "/bad.bin 2>&1",
+                &status);
+    CHECK(status != 0);
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    std::vector<std::string> selected;
+    for (int i = 1; i < argc; ++i) {
+        const std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) {
+                std::cerr << arg << " needs a value\n";
+                std::exit(2);
+            }
+            return argv[++i];
+        };
+        if (arg == "--cases")
+            options.cases = value();
+        else if (arg == "--tools")
+            options.tools = value();
+        else if (arg == "--contrast-script")
+            options.contrast_script = value();
+        else if (arg == "--build")
+            options.build = value();
+        else
+            selected.push_back(arg);
+    }
+
+    int passed = 0, failed = 0;
+    for (const Test& test : tests()) {
+        if (!selected.empty() && std::find(selected.begin(), selected.end(), test.name) == selected.end())
+            continue;
+        std::cout << "test " << test.name << std::endl;
+        try {
+            test.body();
+            std::cout << "  pass" << std::endl;
+            ++passed;
+        } catch (const Failure& failure) {
+            std::cout << "  FAIL " << failure.text << std::endl;
+            ++failed;
+        } catch (const std::exception& error) {
+            std::cout << "  FAIL exception: " << error.what() << std::endl;
+            ++failed;
+        }
+    }
+    if (!selected.empty() && passed + failed != int(selected.size())) {
+        std::cout << "unknown test name among the arguments" << std::endl;
+        ++failed;
+    }
+    std::cout << passed << " passed, " << failed << " failed" << std::endl;
+    return failed ? 1 : 0;
+}

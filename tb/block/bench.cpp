@@ -1,0 +1,603 @@
+// Block testbench harness
+
+#include "bench.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <iostream>
+#include <sstream>
+
+#include "Vbvm_block.h"
+#include "verilated.h"
+
+using namespace bvm;
+
+namespace {
+
+constexpr uint64_t kCommitGuard = 1;
+constexpr uint64_t kSettle = 64;
+constexpr int kReportLimit = 12;
+
+std::string hex(uint32_t value)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08x", value);
+    return text;
+}
+
+std::string field_name(const Record& record, size_t index)
+{
+    static const char* header[] = {"header", "frame number", "generation/attempt/slot/flags", "size"};
+    if (index < kHeaderWords)
+        return header[index];
+    const unsigned type = record.words[0] >> 16 & 0xF;
+    if (type == kTypeMap) {
+        const unsigned nbx = record.words[3] & 0xFFFF;
+        const size_t block = index - kHeaderWords;
+        return "block (" + std::to_string(nbx ? block % nbx : 0) + ", " + std::to_string(nbx ? block / nbx : 0) + ")";
+    }
+    if (index == kFrameRecordLength - 1)
+        return "frame score";
+    const size_t s = (index - kHeaderWords) / 2;
+    return "scale " + std::to_string(s) + ((index - kHeaderWords) % 2 ? " masked" : " P/scored");
+}
+
+std::string describe(const Record& record)
+{
+    if (record.words.size() < kHeaderWords)
+        return "short record";
+    const RecordHeader h = record.header();
+    std::ostringstream text;
+    text << (h.type == kTypeFrame ? "frame record" : "map record scale " + std::to_string(h.scale)) << " of frame "
+         << h.frame_number << " (generation " << unsigned(h.generation) << ")";
+    return text.str();
+}
+
+}  // namespace
+
+Bench::Bench(const std::string& view, uint64_t seed, std::FILE* transcript)
+    : context_(new VerilatedContext), view_(view), random_(seed), transcript_(transcript), model_(0x01)
+{
+    dut_.reset(new Vbvm_block(context_.get()));
+    dut_->clk = 0;
+    dut_->rst = 1;
+    dut_->eval();
+    generations_[0] = Params();
+    reset_block(8);
+}
+
+Bench::~Bench()
+{
+    dut_->final();
+}
+
+void Bench::note(const std::string& text)
+{
+    std::cout << "    " << text << std::endl;
+}
+
+void Bench::error(const std::string& text)
+{
+    ++errors_;
+    if (reported_++ < kReportLimit)
+        std::cout << "    MISMATCH cycle " << cycle_ << ": " << text << std::endl;
+    else if (reported_ == kReportLimit + 1)
+        std::cout << "    further mismatches not shown" << std::endl;
+}
+
+// Stimulus
+
+void Bench::queue_frame(const Image& frame, uint16_t tag, const ResultPolicy* policy)
+{
+    for (unsigned y = 0; y < frame.height; ++y)
+        for (unsigned x = 0; x < frame.width; ++x) {
+            PixelOp op;
+            op.code = frame.at(x, y);
+            op.sof = x == 0 && y == 0;
+            op.eol = x + 1 == frame.width;
+            op.tag = tag;
+            if (op.sof && policy) {
+                op.has_policy = true;
+                op.policy = *policy;
+            }
+            pixels_.push_back(op);
+        }
+}
+
+void Bench::queue_partial(const Image& frame, unsigned count, uint16_t tag)
+{
+    for (unsigned i = 0; i < count && i < frame.pixels.size(); ++i) {
+        PixelOp op;
+        op.code = frame.pixels[i];
+        op.sof = i == 0;
+        op.eol = i % frame.width == frame.width - 1;
+        op.tag = tag;
+        pixels_.push_back(op);
+    }
+}
+
+ApbResult Bench::write(uint16_t addr, uint32_t data)
+{
+    apb_request_ = true;
+    apb_write_ = true;
+    apb_addr_ = addr;
+    apb_data_ = data;
+    apb_mask_ = 0;
+    apb_done_ = false;
+    run_until([&] { return apb_done_; }, 2000000, "register write to " + hex(addr));
+    return apb_result_;
+}
+
+ApbResult Bench::read(uint16_t addr, uint32_t compare_mask)
+{
+    apb_request_ = true;
+    apb_write_ = false;
+    apb_addr_ = addr;
+    apb_data_ = 0;
+    apb_mask_ = compare_mask;
+    apb_done_ = false;
+    run_until([&] { return apb_done_; }, 2000000, "register read of " + hex(addr));
+    return apb_result_;
+}
+
+void Bench::idle_apb(unsigned cycles)
+{
+    for (unsigned i = 0; i < cycles; ++i)
+        step();
+}
+
+void Bench::configure(const Params& params, bool tables)
+{
+    if (model_.commit_pending())
+        wait_commit_done();
+    write(reg::kControl, 1);
+    for (const RegWrite& w : param_writes(params, tables))
+        write(w.addr, w.data);
+    write(reg::kCommit, 1);
+}
+
+void Bench::wait_commit_done()
+{
+    run_until([&] { return !model_.commit_pending(); }, 4000000, "parameter commit");
+    idle_apb(unsigned(kSettle));
+    read(reg::kCommit);
+}
+
+void Bench::reset_block(unsigned cycles)
+{
+    rst_ = true;
+
+    // Access the registers while in reset
+    step();
+    write(reg::kControl, 1);
+    for (unsigned i = 0; i < cycles; ++i)
+        step();
+
+    // Access in the first cycle after release
+    rst_ = false;
+    seen_reset_ = true;
+    read(reg::kBlockId);
+}
+
+// Progress
+
+void Bench::step()
+{
+    const bool in_reset = dut_->rst;
+
+    // Sample outputs ahead of the edge
+    const bool pix_accept = dut_->pix_valid && dut_->pix_ready && !in_reset;
+    const bool apb_complete = dut_->psel && dut_->penable && dut_->pready;
+    const uint32_t prdata = dut_->prdata;
+    const bool pslverr = dut_->pslverr;
+    const bool result_take = dut_->res_valid && dut_->res_ready;
+    const uint32_t res_data = dut_->res_data;
+    const bool res_sor = dut_->res_sor, res_eor = dut_->res_eor;
+    const unsigned mark = dut_->dbg_mark;
+
+    if (in_reset && dut_->pix_ready)
+        error("pix_ready high in reset");
+    if (in_reset && dut_->res_valid)
+        error("res_valid high in reset");
+    if (seen_reset_ && !in_reset) {
+        unsigned expected_phase = 0;
+        for (int s = 0; s < kScales; ++s)
+            expected_phase |= (cycles_since_reset_ % (1u << s) == 0) << s;
+        if ((dut_->dbg_phase & 0x1F) != expected_phase)
+            error("dbg_phase " + hex(dut_->dbg_phase) + ", expected " + hex(expected_phase) + " in cycle " +
+                  std::to_string(cycles_since_reset_) + " after reset");
+    }
+
+    context_->timeInc(1);
+    dut_->clk = 1;
+    dut_->eval();
+
+    // Register transfer
+    if (apb_complete) {
+        ApbResult got{prdata, pslverr};
+        std::string what = (apb_write_ ? "write " + hex(apb_data_) + " to " : "read of ") + hex(apb_addr_);
+        if (in_reset) {
+            if (!pslverr)
+                error(what + " in reset: PSLVERR low");
+        } else if (apb_write_) {
+            const bool ok = model_.reg_write(apb_addr_, apb_data_);
+            if (got.error == ok)
+                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(!ok));
+            if (apb_addr_ == reg::kCommit) {
+                last_commit_cycle_ = cycle_;
+                commit_seen_ = true;
+            }
+        } else {
+            const RegRead want = model_.reg_read(apb_addr_);
+            if (got.error != want.error)
+                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(want.error));
+            else if (!want.error && (got.data & apb_mask_) != (want.data & apb_mask_))
+                error(what + ": RTL " + hex(got.data) + ", model " + hex(want.data) + " (mask " + hex(apb_mask_) +
+                      ")");
+            if (transcript_ && apb_mask_)
+                std::fprintf(transcript_, "read %04x %08x %d\n", apb_addr_, got.data & apb_mask_, got.error);
+        }
+        apb_result_ = got;
+        apb_done_ = true;
+        apb_request_ = false;
+        apb_state_ = ApbState::idle;
+    }
+
+    // Pixel transfer
+    if (pix_accept) {
+        const PixelOp op = current_;
+        presenting_ = false;
+        ++accepted_;
+        if (op.sof && !op.abort) {
+            last_sof_cycle_ = cycle_;
+            if (op.has_policy)
+                policy_ = op.policy;
+            model_.set_result_port(policy_.space_low, policy_.ready);
+        }
+        const uint64_t finished = model_.frames_finished();
+        const bool framed = !op.abort && (op.sof || model_.in_frame());
+        const uint32_t format_errors = model_.counters().format_errors;
+        model_.pixel(op.code, op.sof, op.eol, op.abort, op.tag);
+        const unsigned want_mark =
+            unsigned(model_.frames_finished() != finished) << 2 | unsigned(op.eol) << 1 | unsigned(op.sof);
+        // The mark of a pixel that breaks the line format is not specified, so it is not checked
+        const bool format_fault = model_.counters().format_errors != format_errors;
+        if (framed && !format_fault && model_.enabled() && mark != want_mark)
+            error("dbg_mark " + std::to_string(mark) + ", expected " + std::to_string(want_mark));
+        if (model_.generation() != model_generation_) {
+            model_generation_ = model_.generation();
+            generations_[model_generation_] = model_.active();
+            last_swap_cycle_ = cycle_;
+        }
+        std::vector<Record> records = model_.take_records();
+        if (model_.frames_finished() != finished) {
+            // Check that the result policy decides every record the same way
+            const FrameScore& score = model_.last_score();
+            std::vector<unsigned> lengths{kFrameRecordLength};
+            for (int s = 0; s < kScales; ++s)
+                if (score.enabled >> s & 1)
+                    lengths.push_back(kHeaderWords + score.scales[s].nbx * score.scales[s].nby);
+            for (unsigned length : lengths)
+                if ((length <= policy_.space_low) != (length <= policy_.space_high))
+                    error("testbench: res_space range " + std::to_string(policy_.space_low) + ".." +
+                          std::to_string(policy_.space_high) + " straddles record length " + std::to_string(length));
+        }
+        for (Record& record : records) {
+            ExpectedRecord entry;
+            if (record.header().type == kTypeFrame)
+                entry.frame = std::make_shared<Image>(model_.last_frame());
+            entry.record = std::move(record);
+            expected_.push_back(std::move(entry));
+        }
+    }
+
+    if (!pix_accept && mark != 0)
+        error("dbg_mark " + std::to_string(mark) + " with no pixel accepted");
+
+    // Result transfer
+    if (result_take) {
+        if (res_sor) {
+            if (in_record_)
+                error("res_sor inside a record after " + std::to_string(words_.size()) + " words");
+            words_.clear();
+            in_record_ = true;
+        }
+        if (!in_record_) {
+            error("result word " + hex(res_data) + " outside a record");
+        } else {
+            words_.push_back(res_data);
+            const size_t length = words_[0] & 0xFFF;
+            if (res_eor && words_.size() != length)
+                error("res_eor at word " + std::to_string(words_.size()) + " of a record of length " +
+                      std::to_string(length));
+            if (res_eor || words_.size() == length) {
+                if (!res_eor)
+                    error("res_eor missing at the last word of a record of length " + std::to_string(length));
+                finish_record();
+            }
+        }
+    }
+
+    drive();
+    dut_->eval();
+
+    context_->timeInc(1);
+    dut_->clk = 0;
+    dut_->eval();
+
+    ++cycle_;
+    model_.clock(1);
+    if (!in_reset)
+        ++cycles_since_reset_;
+}
+
+void Bench::enter_reset()
+{
+    pixels_.clear();
+    presenting_ = false;
+    in_record_ = false;
+    words_.clear();
+    if (!expected_.empty())
+        note(std::to_string(expected_.size()) + " expected record(s) abandoned by the reset");
+    expected_.clear();
+    model_.reset();
+    generations_.clear();
+    generations_[0] = Params();
+    model_generation_ = 0;
+}
+
+void Bench::drive()
+{
+    // Reset the model in the cycle that the block enters reset
+    if (rst_ && !dut_->rst)
+        enter_reset();
+    dut_->rst = rst_;
+    if (rst_)
+        cycles_since_reset_ = 0;
+
+    // Register port
+    const bool commit_request = apb_request_ && apb_write_ && apb_addr_ == reg::kCommit;
+    if (apb_state_ == ApbState::idle && apb_request_) {
+        if (!(commit_request && presenting_ && current_.sof)) {
+            dut_->psel = 1;
+            dut_->penable = 0;
+            dut_->pwrite = apb_write_;
+            dut_->paddr = apb_addr_;
+            dut_->pwdata = apb_data_;
+            apb_state_ = ApbState::setup;
+        }
+    } else if (apb_state_ == ApbState::setup) {
+        dut_->penable = 1;
+        apb_state_ = ApbState::access;
+    } else if (apb_state_ == ApbState::idle) {
+        dut_->psel = 0;
+        dut_->penable = 0;
+        dut_->pwrite = 0;
+        dut_->paddr = uint16_t(random_.next());
+        dut_->pwdata = uint32_t(random_.next());
+    }
+
+    // Pixel port, keeping a start of frame clear of a commit write
+    const bool commit_busy = commit_request || (commit_seen_ && cycle_ - last_commit_cycle_ < kCommitGuard);
+    if (rst_) {
+        presenting_ = false;
+    } else if (!presenting_ && !pixels_.empty() && !hold_pixels_) {
+        const PixelOp& next = pixels_.front();
+        const bool gap = double(random_.next() >> 11) * 0x1.0p-53 < gap_probability_;
+        if (!(next.sof && commit_busy) && !gap) {
+            current_ = next;
+            pixels_.pop_front();
+            presenting_ = true;
+        }
+    }
+    dut_->pix_valid = presenting_;
+    dut_->pix_code = presenting_ ? current_.code : uint16_t(random_.next() & 0x3FF);
+    dut_->pix_sof = presenting_ && current_.sof;
+    dut_->pix_eol = presenting_ && current_.eol;
+    dut_->pix_abort = presenting_ && current_.abort;
+    dut_->pix_tag = presenting_ ? current_.tag : 0;
+
+    // Result port
+    if (in_record_)
+        dut_->res_ready = double(random_.next() >> 11) * 0x1.0p-53 >= ready_gap_probability_;
+    else
+        dut_->res_ready = policy_.ready;
+    dut_->res_space = uint16_t(policy_.space_low + random_.below(policy_.space_high - policy_.space_low + 1));
+}
+
+bool Bench::run_until(const std::function<bool()>& done, uint64_t timeout, const std::string& what)
+{
+    for (uint64_t i = 0; i < timeout; ++i) {
+        if (done())
+            return true;
+        step();
+    }
+    if (done())
+        return true;
+    error("timeout after " + std::to_string(timeout) + " cycles waiting for " + what);
+    return false;
+}
+
+bool Bench::wait_accepted(uint64_t count, const std::string& what)
+{
+    return run_until([&] { return accepted_ >= count; }, 4000000 + count * 4, what);
+}
+
+bool Bench::wait_idle(uint64_t timeout)
+{
+    const uint64_t outstanding = pixels_.size();
+    const bool ok = run_until(
+        [&] { return pixels_.empty() && !presenting_ && expected_.empty() && !in_record_; },
+        timeout + outstanding * 4, "pixels and records to drain");
+    if (!ok) {
+        if (!expected_.empty())
+            error(std::to_string(expected_.size()) + " expected record(s) never came, first " +
+                  describe(expected_.front().record));
+        if (!pixels_.empty() || presenting_)
+            error(std::to_string(pixels_.size() + presenting_) + " pixel(s) never accepted");
+        pixels_.clear();
+        presenting_ = false;
+        expected_.clear();
+    }
+    idle_apb(unsigned(kSettle));
+    return ok;
+}
+
+void Bench::check_registers(bool counters)
+{
+    read(reg::kBlockId);
+    read(reg::kRecordVersion);
+    read(reg::kControl);
+    read(reg::kStatus, 0x1FF);
+    read(reg::kFormat);
+    read(reg::kScaleEnable);
+    read(reg::kPercentile);
+    for (int s = 0; s < kScales; ++s) {
+        read(reg::grad_threshold(s));
+        read(reg::scale_weight(s));
+    }
+    for (int k = 0; k < kScales - 1; ++k) {
+        read(reg::decim_h(k));
+        read(reg::decim_v(k));
+    }
+    read(reg::kDecimShift);
+    read(reg::kContrastAddr);
+    read(0x038);
+    read(0x200);
+
+    // Compare COMMIT only where the model is certain
+    const bool certain = model_.commit_armed() ||
+                         (!model_.commit_pending() && cycle_ - last_swap_cycle_ > kTableCopyCycles + kSettle);
+    read(reg::kCommit, certain ? 1u : 0u);
+
+    if (!counters)
+        return;
+    read(reg::kFrameCount);
+    read(reg::kDroppedFrames);
+    read(reg::kDroppedRecords);
+    read(reg::kDroppedPixels);
+    read(reg::kFormatErrors);
+}
+
+void Bench::check_expectations(const CaseSpec& spec, unsigned frames)
+{
+    // Walk back over the last frames received
+    unsigned seen = 0;
+    for (size_t i = received_.size(); i-- > 0 && seen < frames;) {
+        const Record& frame = received_[i];
+        if (frame.header().type != kTypeFrame)
+            continue;
+        ++seen;
+        const Record* map0 = nullptr;
+        if (i > 0 && received_[i - 1].header().type == kTypeMap && received_[i - 1].header().scale == 0 &&
+            received_[i - 1].header().frame_number == frame.header().frame_number)
+            map0 = &received_[i - 1];
+        for (const auto& [key, value] : spec.expect) {
+            const uint64_t want = parse_number(key, value);
+            uint64_t got = 0;
+            if (key == "score")
+                got = frame.words[kFrameRecordLength - 1];
+            else if (key == "scored0")
+                got = frame.words[4] & 0xFFFFFF;
+            else if (key == "percentile0")
+                got = frame.words[4] >> 24;
+            else if (key == "masked0")
+                got = frame.words[5] & 0xFFFFFF;
+            else if (key == "map_max0" && map0) {
+                for (size_t w = kHeaderWords; w < map0->words.size(); ++w)
+                    got = std::max<uint64_t>(got, map0->words[w] & 0xFF);
+            } else {
+                note("expectation " + key + " not checked at block level");
+                continue;
+            }
+            if (got != want)
+                error(spec.name + ": RTL " + key + " = " + std::to_string(got) + ", case expects " + value);
+        }
+    }
+    if (seen < frames)
+        error(spec.name + ": only " + std::to_string(seen) + " frame record(s) received");
+}
+
+// Records
+
+void Bench::finish_record()
+{
+    in_record_ = false;
+    Record got{words_};
+    words_.clear();
+    received_.push_back(got);
+    if (transcript_) {
+        std::fprintf(transcript_, "record");
+        for (uint32_t w : got.words)
+            std::fprintf(transcript_, " %08x", w);
+        std::fprintf(transcript_, "\n");
+    }
+    if (expected_.empty()) {
+        error("unexpected " + describe(got) + ", header " + hex(got.words[0]));
+        return;
+    }
+
+    // Resynchronize on a later record with the same header and frame number
+    auto same_record = [&](const ExpectedRecord& e) {
+        return e.record.words.size() >= 2 && got.words.size() >= 2 && e.record.words[0] == got.words[0] &&
+               e.record.words[1] == got.words[1];
+    };
+    if (!same_record(expected_.front())) {
+        auto match = std::find_if(expected_.begin(), expected_.end(), same_record);
+        if (match != expected_.end()) {
+            for (auto it = expected_.begin(); it != match; ++it)
+                error("model " + describe(it->record) + " missing from the RTL");
+            expected_.erase(expected_.begin(), match);
+        }
+    }
+
+    const ExpectedRecord expected = expected_.front();
+    expected_.pop_front();
+    compare_record(expected, got);
+}
+
+void Bench::compare_record(const ExpectedRecord& expected, const Record& got)
+{
+    const Record& want = expected.record;
+    if (got != want) {
+        std::ostringstream text;
+        text << describe(want) << " differs, " << got.words.size() << " words from RTL, " << want.words.size()
+             << " from model:";
+        int shown = 0;
+        for (size_t i = 0; i < std::max(got.words.size(), want.words.size()) && shown < 4; ++i) {
+            const bool have_got = i < got.words.size(), have_want = i < want.words.size();
+            if (have_got && have_want && got.words[i] == want.words[i])
+                continue;
+            text << " word " << i << " (" << field_name(want, std::min(i, want.words.size() - 1)) << ") model "
+                 << (have_want ? hex(want.words[i]) : "none") << " RTL " << (have_got ? hex(got.words[i]) : "none")
+                 << ";";
+            ++shown;
+        }
+        error(text.str());
+        return;
+    }
+    if (want.header().type == kTypeFrame && expected.frame) {
+        check_generation(got, expected);
+        note("frame " + std::to_string(want.header().frame_number) + ": records match, generation " +
+             std::to_string(want.header().generation) + ", score " + std::to_string(want.words.back()));
+    }
+}
+
+void Bench::check_generation(const Record& got, const ExpectedRecord& expected)
+{
+    // Score the frame afresh with the parameters of the generation the record names
+    const RecordHeader h = got.header();
+    auto it = generations_.find(h.generation);
+    if (it == generations_.end()) {
+        error("frame record names generation " + std::to_string(h.generation) + ", which was never committed");
+        return;
+    }
+    const Params& params = it->second;
+    FrameScorer scorer;
+    const uint8_t enabled = params.scale_enable & model_.scales_built();
+    const FrameScore score = scorer.score(*expected.frame, params, enabled, enabled);
+    const FrameIdentity id{h.frame_number, h.generation, h.attempt, h.slot};
+    if (frame_record(id, h.flags, params.width, params.height, score) != got)
+        error("frame record of frame " + std::to_string(h.frame_number) +
+              " does not match a model run with the generation it names (" + std::to_string(h.generation) + ")");
+}

@@ -1,0 +1,433 @@
+// Block-level testbench
+
+#include <algorithm>
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <iostream>
+#include <string>
+#include <vector>
+
+#include "bench.h"
+#include "verilated.h"
+
+using namespace bvm;
+
+namespace {
+
+std::string cases_folder = "tests/cases";
+std::string view = "fpga";
+
+CaseSpec load(const std::string& name)
+{
+    return read_case(cases_folder + "/" + name + ".case");
+}
+
+unsigned frame_pixels(const CaseSpec& spec)
+{
+    return spec.width * spec.height;
+}
+
+std::vector<unsigned> generations_of_frames(const Bench& bench)
+{
+    std::vector<unsigned> generations;
+    for (const Record& r : bench.received())
+        if (r.header().type == kTypeFrame)
+            generations.push_back(r.header().generation);
+    return generations;
+}
+
+void expect_generations(Bench& bench, const std::vector<unsigned>& want)
+{
+    const std::vector<unsigned> got = generations_of_frames(bench);
+    std::string text;
+    for (unsigned g : got)
+        text += " " + std::to_string(g);
+    if (got != want)
+        bench.error("frame record generations:" + text);
+    else
+        bench.note("frame record generations:" + text);
+}
+
+void run_spec(Bench& bench, const CaseSpec& spec, bool check_expect)
+{
+    bench.note(spec.name + ": " + std::to_string(spec.frames) + " frame(s) of " + std::to_string(spec.width) + " x " +
+               std::to_string(spec.height));
+    bench.configure(spec.params);
+    for (unsigned f = 0; f < spec.frames; ++f)
+        bench.queue_frame(generate_frame(spec, f), uint16_t(0x0100 | f));
+    bench.wait_idle();
+    if (check_expect)
+        bench.check_expectations(spec, spec.frames);
+    bench.check_registers();
+}
+
+// Cases
+
+void case_smoke(Bench& bench)
+{
+    bench.check_registers();
+
+    // Provoke error responses
+    bench.write(reg::kBlockId, 0);
+    bench.write(reg::kFrameCount, 5);
+    bench.write(0x03C, 1);
+    bench.write(0x0FFC, 1);
+    bench.write(reg::kFormat, 250u | 240u << 16);
+    bench.write(reg::kFormat, 240u | 1081u << 16);
+    bench.write(reg::kFormat, 1968u | 240u << 16);
+    bench.read(0x0A4);
+    run_spec(bench, load("smoke_mixed"), false);
+    run_spec(bench, load("smoke_wide"), false);
+}
+
+void case_range_guard(Bench& bench)
+{
+    for (const char* name : {"review_400_433", "span31", "span32", "end_of_range"})
+        run_spec(bench, load(name), true);
+}
+
+void case_table_commit(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    for (unsigned f = 0; f < 3; ++f)
+        bench.queue_frame(generate_frame(spec, f), uint16_t(f));
+    bench.wait_accepted(100, "first frame to start");
+    bench.run_until([&] { return !bench.model().commit_pending(); }, 100000, "table copy");
+
+    // Load a new table slowly enough to cross a frame start
+    ContrastTable table = default_contrast_table();
+    for (unsigned v = 0; v < table.size(); ++v)
+        table[v] = uint16_t(std::min<unsigned>(65535, table[v] * 3 / 2 + (v & 7)));
+    Random random(99);
+    const uint32_t started = bench.model().counters().frames_started;
+    bench.write(reg::kContrastAddr, reg::kContrastAllScales << 12);
+    for (uint16_t c : table) {
+        bench.write(reg::kContrastData, c);
+        bench.idle_apb(50 + random.below(60));
+    }
+    bench.write(reg::kPercentile, 1300);
+    const uint32_t crossed = bench.model().counters().frames_started - started;
+    if (crossed == 0)
+        bench.error("testbench: the table load crossed no frame start");
+    bench.note("table load crossed " + std::to_string(crossed) + " frame start(s)");
+
+    // Commit, then check that shadow writes are refused while pending
+    bench.write(reg::kCommit, 1);
+    bench.write(reg::kContrastData, 1);
+    bench.write(reg::kPercentile, 5);
+    bench.read(reg::kCommit);
+    bench.wait_idle();
+    expect_generations(bench, {1, 1, 2});
+    bench.check_registers();
+
+    // Read back the copied table across the entry wrap
+    bench.write(reg::kContrastAddr, 1000);
+    for (int i = 0; i < 40; ++i)
+        bench.read(reg::kContrastData);
+    bench.read(reg::kContrastAddr);
+}
+
+void case_commit_back_to_back(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    const unsigned pixels = frame_pixels(spec);
+    bench.set_gap(0);
+    bench.configure(spec.params);
+    for (unsigned f = 0; f < 4; ++f)
+        bench.queue_frame(generate_frame(spec, f), uint16_t(f));
+    bench.wait_accepted(100, "first frame to start");
+    bench.run_until([&] { return !bench.model().commit_pending(); }, 100000, "table copy");
+
+    // Arm in the last row of frame 1
+    bench.write(reg::kPercentile, 6000);
+    bench.write(reg::grad_threshold(0), 30);
+    bench.wait_accepted(2 * pixels - 60, "last row of frame 1");
+    bench.write(reg::kCommit, 1);
+
+    // Arm after the last pixel of frame 3, before frame 4 starts
+    bench.wait_accepted(3 * pixels + 1000, "frame 3");
+    bench.write(reg::kPercentile, 300);
+    bench.write(reg::scale_weight(0), 3);
+    bench.wait_accepted(4 * pixels, "end of frame 3");
+    bench.write(reg::kCommit, 1);
+    bench.queue_frame(generate_frame(spec, 4), 4);
+    bench.wait_idle();
+
+    // Arm on an idle block and start the next frame at once
+    bench.wait_commit_done();
+    bench.write(reg::kPercentile, 655);
+    bench.write(reg::kCommit, 1);
+    const uint64_t armed = bench.cycle();
+    bench.queue_frame(generate_frame(spec, 5), 5);
+    bench.wait_accepted(5 * pixels + 1, "start of frame 5");
+    bench.note("frame 5 started " + std::to_string(bench.last_sof_cycle() - armed) + " cycle(s) after the commit");
+    bench.wait_idle();
+    expect_generations(bench, {1, 1, 2, 2, 3, 4});
+    bench.check_registers();
+}
+
+void case_early_sof(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    bench.queue_partial(generate_frame(spec, 0), 100 * spec.width + 17, 0);
+    bench.queue_frame(generate_frame(spec, 1), 1);
+    bench.queue_partial(generate_frame(spec, 2), 5, 2);
+    bench.queue_frame(generate_frame(spec, 2), 3);
+    bench.wait_idle();
+    bench.check_registers();
+}
+
+void case_abort(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    PixelOp abort;
+    abort.abort = true;
+    bench.configure(spec.params);
+    bench.queue_op(abort);
+    bench.queue_partial(generate_frame(spec, 0), 120 * spec.width + 3, 0);
+    bench.queue_op(abort);
+    bench.queue_frame(generate_frame(spec, 1), 1);
+    bench.queue_op(abort);
+    bench.queue_frame(generate_frame(spec, 2), 2);
+    bench.wait_idle();
+    bench.check_registers();
+}
+
+void case_eol_error(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    auto queue_with_eol_fault = [&](const Image& frame, unsigned row, unsigned column, bool missing) {
+        for (unsigned y = 0; y < frame.height; ++y)
+            for (unsigned x = 0; x < frame.width; ++x) {
+                PixelOp op;
+                op.code = frame.at(x, y);
+                op.sof = x == 0 && y == 0;
+                op.eol = x + 1 == frame.width;
+                if (y == row && x == column)
+                    op.eol = !missing;
+                bench.queue_op(op);
+            }
+    };
+    queue_with_eol_fault(generate_frame(spec, 0), 5, 100, false);
+    bench.queue_frame(generate_frame(spec, 1), 1);
+    queue_with_eol_fault(generate_frame(spec, 2), 7, spec.width - 1, true);
+    bench.queue_frame(generate_frame(spec, 2), 2);
+    bench.wait_idle();
+    bench.check_registers();
+}
+
+void case_reset_mid_frame(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    bench.queue_frame(generate_frame(spec, 0), 0);
+    bench.queue_frame(generate_frame(spec, 1), 1);
+    bench.wait_accepted(frame_pixels(spec) + 100 * spec.width, "row 100 of frame 1");
+    bench.note("reset in row 100 of frame 1");
+    bench.reset_block(10);
+    bench.check_registers();
+    bench.configure(spec.params);
+    bench.queue_frame(generate_frame(spec, 2), 2);
+    bench.queue_frame(generate_frame(spec, 1), 3);
+    bench.wait_idle();
+    bench.check_registers();
+}
+
+void case_reset_after_flat(Bench& bench)
+{
+    run_spec(bench, load("flat4"), true);
+    bench.note("reset after the flat frame");
+    bench.reset_block(10);
+    run_spec(bench, load("smoke_mixed"), false);
+    run_spec(bench, load("ramp_banding"), true);
+}
+
+void case_pixels_before_sof(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.write(reg::kControl, 1);
+    auto stray = [&](unsigned count) {
+        for (unsigned i = 0; i < count; ++i) {
+            PixelOp op;
+            op.code = uint16_t(i * 7 & 0x3FF);
+            op.eol = i % spec.width == spec.width - 1;
+            bench.queue_op(op);
+        }
+    };
+    stray(500);
+    bench.wait_idle();
+    bench.check_registers();
+    bench.configure(spec.params);
+    bench.queue_frame(generate_frame(spec, 0), 0);
+    stray(37);
+    bench.queue_frame(generate_frame(spec, 1), 1);
+    bench.wait_idle();
+    bench.check_registers();
+}
+
+void case_record_drop(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    const ResultPolicy map_short{15, 19, true};
+    const ResultPolicy all_short{0, 14, true};
+    const ResultPolicy not_ready{520, 8191, false};
+    const ResultPolicy ample{20, 8191, true};
+    const ResultPolicy frame_exact{15, 15, true};
+    const ResultPolicy map_exact{20, 20, true};
+    bench.queue_frame(generate_frame(spec, 0), 0, &map_short);
+    bench.queue_frame(generate_frame(spec, 1), 1, &all_short);
+    bench.queue_frame(generate_frame(spec, 2), 2, &not_ready);
+    bench.queue_frame(generate_frame(spec, 0), 3, &ample);
+    bench.queue_frame(generate_frame(spec, 1), 4, &frame_exact);
+    bench.queue_frame(generate_frame(spec, 2), 5, &map_exact);
+    bench.wait_idle();
+    bench.check_registers();
+
+    std::string kinds;
+    for (const Record& r : bench.received())
+        kinds += r.header().type == kTypeFrame ? "F" + std::to_string(r.header().flags) + " " : "M ";
+    bench.note("records received: " + kinds);
+    if (kinds != "F1 M F0 F1 M F0 ")
+        bench.error("records received: " + kinds + ", expected F1 M F0 F1 M F0");
+}
+
+void case_random_params(Bench& bench)
+{
+    Random random(bench.cycle() + 7);
+    const char* generators[] = {"mixed", "dither", "noise", "ramp", "edges"};
+    for (int round = 0; round < 3; ++round) {
+        CaseSpec spec = make_case(generators[random.below(5)], random.next(), 240 + 48 * random.below(4),
+                                  240 + random.below(64));
+        spec.frames = 2;
+        spec.name = "random " + spec.generator;
+        spec.params.percentile = uint16_t(random.below(4) ? random.below(3000) : random.next());
+        spec.params.grad_threshold[0] = uint16_t(random.below(64));
+        spec.params.scale_weight[0] = uint8_t(random.next());
+        for (uint16_t& c : spec.params.contrast[0])
+            c = uint16_t(random.next());
+        run_spec(bench, spec, false);
+    }
+}
+
+void case_full_hd(Bench& bench)
+{
+    CaseSpec spec = make_case("mixed", 5, 1920, 1080);
+    spec.name = "full_hd";
+    run_spec(bench, spec, false);
+}
+
+struct Case {
+    const char* name;
+    bool ci;
+    void (*body)(Bench&);
+};
+
+const Case cases[] = {
+    {"smoke", true, case_smoke},
+    {"range_guard", true, case_range_guard},
+    {"table_commit", true, case_table_commit},
+    {"commit_back_to_back", true, case_commit_back_to_back},
+    {"early_sof", true, case_early_sof},
+    {"abort", true, case_abort},
+    {"eol_error", true, case_eol_error},
+    {"reset_mid_frame", true, case_reset_mid_frame},
+    {"reset_after_flat", true, case_reset_after_flat},
+    {"pixels_before_sof", true, case_pixels_before_sof},
+    {"record_drop", true, case_record_drop},
+    {"random_params", true, case_random_params},
+    {"full_hd", false, case_full_hd},
+};
+
+uint64_t seed_of(const std::string& name, uint64_t seed)
+{
+    for (char c : name)
+        seed = seed * 131 + uint8_t(c);
+    return seed;
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    Verilated::commandArgs(argc, argv);
+    std::vector<std::string> selected;
+    std::string transcript_path;
+    uint64_t seed = 1;
+    bool full = false;
+    for (int i = 1; i < argc; ++i) {
+        const std::string arg = argv[i];
+        if (arg == "--cases" && i + 1 < argc)
+            cases_folder = argv[++i];
+        else if (arg == "--view" && i + 1 < argc)
+            view = argv[++i];
+        else if (arg == "--transcript" && i + 1 < argc)
+            transcript_path = argv[++i];
+        else if (arg == "--seed" && i + 1 < argc)
+            seed = std::stoull(argv[++i]);
+        else if (arg == "--full")
+            full = true;
+        else if (arg == "--list") {
+            for (const Case& c : cases)
+                std::cout << c.name << (c.ci ? "" : " (outside CI)") << "\n";
+            return 0;
+        } else if (arg[0] == '+')
+            continue;
+        else
+            selected.push_back(arg);
+    }
+
+    std::FILE* transcript = nullptr;
+    if (!transcript_path.empty()) {
+        transcript = std::fopen(transcript_path.c_str(), "w");
+        if (!transcript) {
+            std::cerr << "cannot write " << transcript_path << "\n";
+            return 1;
+        }
+    }
+
+    int passed = 0, failed = 0;
+    for (const std::string& name : selected) {
+        bool known = false;
+        for (const Case& c : cases)
+            known = known || name == c.name;
+        if (!known) {
+            std::cout << "unknown case " << name << "\n";
+            ++failed;
+        }
+    }
+    for (const Case& c : cases) {
+        const bool wanted = selected.empty() ? (c.ci || full) : std::find(selected.begin(), selected.end(), c.name) != selected.end();
+        if (!wanted)
+            continue;
+        std::cout << "case " << c.name << " (" << view << " view)" << std::endl;
+        if (transcript)
+            std::fprintf(transcript, "case %s\n", c.name);
+        int errors = 0;
+        try {
+            Bench bench(view, seed_of(c.name, seed), transcript);
+            c.body(bench);
+            errors = bench.errors();
+            std::cout << "  " << bench.cycle() << " cycles, " << bench.received().size() << " records compared"
+                      << std::endl;
+        } catch (const std::exception& error) {
+            std::cout << "  exception: " << error.what() << std::endl;
+            errors = errors ? errors : 1;
+        }
+        if (errors) {
+            std::cout << "  FAIL (" << errors << " mismatches)" << std::endl;
+            ++failed;
+        } else {
+            std::cout << "  pass" << std::endl;
+            ++passed;
+        }
+    }
+    if (transcript)
+        std::fclose(transcript);
+    std::cout << passed << " passed, " << failed << " failed" << std::endl;
+    return failed ? 1 : 0;
+}

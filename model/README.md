@@ -1,0 +1,95 @@
+# Fixed-point model
+
+The model is the bit-exact reference for the banding-visibility block. It is a C++17 static library (namespace `bvm`, standard library only) with three command-line tools and one unit-test program. The block-level testbench links the same library, so a result that the model and the RTL agree on has been computed twice from the interface specification.
+
+## Design
+
+The library follows the block's data path one stage at a time.
+
+| Stage | Function or class | Header |
+|---|---|---|
+| Decimation to the next scale | `decimate` | `bvm/algorithm.h` |
+| Column words, column histograms, window vector, window range | `ScalePipeline` | `bvm/algorithm.h` |
+| Neighbour counts, Sobel gradient, mask, visibility | `neighbour_counts`, `sobel_magnitude`, `is_masked`, `visibility` | `bvm/algorithm.h` |
+| Percentile and block maps | `FrameScorer::score_scale`, `percentile_rank`, `percentile_level` | `bvm/algorithm.h` |
+| Result records | `map_record`, `frame_record`, `split_records` | `bvm/record.h` |
+| Registers, frame barrier, commit, drops | `Block` | `bvm/block.h` |
+
+`ScalePipeline` keeps the hardware's incremental state rather than recounting each window. Column histograms hold 4-bit counts, are overwritten with a one-hot count at row 0 and persist between frames, and the window vector holds 8-bit counts that are reloaded at column 0. Every scored window is also counted directly from the image. The model throws `CountMismatch` when the window range differs from the direct count, and, in every window that spans fewer than 32 codes, when a folded bin or a neighbour count used by the score differs from the exact code count. A model that left out the end-of-range rule would fail this check on the first window whose span is exactly 31 codes with the centre at one end.
+
+`FrameScorer` computes any subset of the five scales. `Block` is built with the set of scales that the RTL has (`Block(0x01)` for a scale-0 build), reads 0 in `SCALE_ENABLE` for missing scales, and emits records only for scales that are both built and enabled. Call `set_compute_all(true)` to score the other scales as well, so that later builds can be checked against the same code.
+
+## Building and testing
+
+| Target | Result |
+|---|---|
+| `make model-lib` | `build/model/libbvm_model.a` |
+| `make model-tools` | `build/model/bvm_model`, `bvm_gen`, `bvm_dump` |
+| `make model-test` | runs `build/model/model_test`, which ends with `N passed, N failed` |
+
+The rules are in `mk/model_cpp.mk` and use `g++ -std=c++17 -O2 -Wall -Wextra -Werror`. To run a single unit test, pass its name, for example `build/model/model_test end_of_range_rule`.
+
+The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, and record drops on a short `res_space`. The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` with the model's default table, and run the three tools end to end.
+
+## Tools
+
+`bvm_gen` writes frames of synthetic content. You can give it a case file or a generator with its options.
+
+```
+build/model/bvm_gen --case tests/cases/review_400_433.case -o frames.raw
+build/model/bvm_gen --generator dither --seed 3 --width 480 --height 270 --frames 4 --option low=300 -o frames.raw
+build/model/bvm_gen --list
+```
+
+`bvm_model` scores raw frames with a parameter file (or a case file) and writes the records as the block sends them. With `--dump` it also prints them. `--scales-built MASK` sets the scales of the build (default 1), `--compute-all` scores every scale, and `--space WORDS` sets a constant `res_space` so that you can see which records are dropped.
+
+```
+build/model/bvm_model --params frame.params --frames frames.raw -o records.bin --dump
+build/model/bvm_dump records.bin
+```
+
+| Generator | Options | Content |
+|---|---|---|
+| `flat` | `code` | one code everywhere |
+| `ramp` | `low`, `high`, `vertical` | quantized gradient, one step of code per `width / (high - low + 1)` columns |
+| `dither` | `low`, `high`, `vertical` | smooth gradient with random dither, so it does not band |
+| `noise` | `mean`, `amplitude` | uniform noise |
+| `edges` | `low`, `high`, `period` | checkerboard of two codes with sharp edges |
+| `split` | `left`, `right`, `column`, `dither` | two flat fields side by side, the left one optionally dithered by one code |
+| `end_of_range` | `low`, `high` | 15 x 15 tiles in which every window holds 100 `low` and 125 `high` codes and each tile centre has a flat 3 x 3 of `high` |
+| `mixed` | `low`, `high` | banded ramp, dithered ramp, noise and a sharp-edged box |
+
+Every generator also takes `step`, which adds `step` codes per frame index. Random content comes from a SplitMix64 generator seeded from the case, so a case gives the same frames on every machine.
+
+## File formats
+
+Raw frames are 10-bit codes stored as little-endian 16-bit words, `width x height` per frame, frames back to back. Record files are little-endian 32-bit words, records back to back. A parameter file has one `key = value` per line, and `#` starts a comment.
+
+| Key | Meaning |
+|---|---|
+| `width`, `height` | scale-0 frame size, which must be a legal format |
+| `scale_enable` | `SCALE_ENABLE` mask |
+| `percentile` | q |
+| `grad_threshold`, `grad_thresholdS` | threshold for every scale, or for scale S |
+| `scale_weight`, `scale_weightS` | weight for every scale, or for scale S |
+| `decim_hK`, `decim_vK` | four comma-separated taps of stage K |
+| `decim_shift`, `decim_shiftK` | shift of every stage, or of stage K |
+| `contrast`, `contrastS` | `default`, `constant:N`, or a file of 1024 numbers |
+
+A case file in `tests/cases/` holds `generator`, `seed`, `width`, `height` and `frames`, the generator's options, any parameter keys, and expectations of the form `expect.KEY = VALUE`. The keys `scored0`, `masked0`, `percentile0`, `map_max0` and `score` are checked against every frame of the case, both by the unit tests and, for the range-guard cases, by the block testbench against the RTL's records.
+
+## Choices where the interface is silent
+
+The interface specification leaves the following behaviour open, and the model makes these choices. The block testbench compares each of these with the RTL, and both currently agree.
+
+| Situation | Model behaviour |
+|---|---|
+| Read of a shadowed register | returns the shadow value |
+| Refused `CONTRAST_DATA` write | `CONTRAST_ADDR` does not advance |
+| `CONTRAST_DATA` read with scale 5 to 7 | reads the scale-0 table |
+| Abort outside a frame | no counter changes |
+| Pixel that breaks the line format | counted in `FORMAT_ERRORS` and `DROPPED_FRAMES`, not in `DROPPED_PIXELS` |
+| Pixels with `CONTROL.enable` low | counted in `DROPPED_PIXELS` |
+| Clearing `CONTROL.enable` inside a frame | the frame is discarded |
+| Contrast tables after reset | the default table |
+| `STATUS[9]` (at barrier) | always 0, because the model has no drain time |

@@ -1,0 +1,49 @@
+# Block testbench
+
+The block testbench drives `bvm_block` directly on one clock and checks every record word and every register read against the model in `model/`. It is built twice with Verilator, once with the FPGA wrapper view (`rtl/wrap/fpga`) and once with the ASIC view (`rtl/wrap/asic`), and both runs must pass and produce identical transcripts.
+
+## Running
+
+| Target | Content |
+|---|---|
+| `make block-test` | every CI case in both views, then a comparison of the two transcripts |
+| `make block-test-full` | one 1920 x 1080 frame in both views, outside CI |
+| `make block-test-mutants` | planted faults in copies of the block RTL, each of which must fail a case |
+
+To run single cases, call the binary with their names, for example `build/model/tb-fpga/Vbvm_block --view fpga range_guard abort`. `--list` prints the cases. Each run ends with `N passed, N failed`, and a case that cannot run (a missing build, a time-out or an exception) counts as failed.
+
+## Stimulus and checks
+
+The pixel driver presents one transfer at a time and keeps `pix_valid` high until it is taken, with random gaps (10% by default). The register driver runs APB3 setup and access phases. The result sink holds `res_ready` high between records and drops it at random inside a record, and it drives a random `res_space` from a range chosen per frame. The range is always chosen so that every record of the frame fits, or fails to fit, for every value in it, so the drop decision does not depend on the cycle in which the block makes it. A frame can also be run with `res_ready` low between records, in which case every record of that frame must be dropped.
+
+A start of frame is never presented while a COMMIT write is in progress or in the cycle after it completes, and a COMMIT write never starts while a start of frame is waiting. The commit is applied in the cycle before the start of frame is taken, so this is the closest pair with a single correct outcome, and `commit_back_to_back` reaches it.
+
+| Check | When |
+|---|---|
+| Every record word equals the model's, in order | at each `res_eor` |
+| `res_sor` and `res_eor` sit on the first and last word of each record | every word |
+| A frame record equals a fresh model run with the parameters of the generation it names | every frame record |
+| `PSLVERR` equals the model's, and `PRDATA` equals the model's where the model is certain | every APB access |
+| `PSLVERR` is high, and `pix_ready` and `res_valid` are low, while `rst` is high | every cycle in reset |
+| `dbg_phase` bit s is high exactly when the cycle count since reset is a multiple of 2^s | every cycle |
+| `dbg_mark` matches the pixel taken in that cycle | every cycle, except the pixel that breaks the line format |
+
+Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared only when the model is sure of its value, which excludes 64 cycles around the end of the 1024-cycle table copy. `STATUS[9]` and `PROBE_SELECT` are not compared.
+
+## Cases
+
+| Case | Content |
+|---|---|
+| `smoke` | reset values, error responses, 3 frames of 240 x 240 and 2 of 288 x 264 |
+| `range_guard` | flat 400 beside flat 433, span 31, span 32 and the end-of-range tiles, with their case expectations checked on the RTL's records |
+| `table_commit` | a contrast table load slow enough to cross a frame start, a commit, refused writes while pending, and a read-back of the copied table |
+| `commit_back_to_back` | frames without gaps, a commit in the last row of a frame, one between frames, and one on an idle block followed at once by a start of frame |
+| `early_sof` | a start of frame in row 100 and another at pixel 5 |
+| `abort` | aborts before, inside and right after frames |
+| `eol_error` | an end of line at column 100 and a missing one |
+| `reset_mid_frame` | `rst` in row 100, an access in the first cycle after it, then two whole frames |
+| `reset_after_flat` | a flat frame of code 4, `rst`, then banded frames |
+| `pixels_before_sof` | stray pixels before the first and between frames |
+| `record_drop` | map records too long for `res_space`, every record too long, `res_ready` low, and `res_space` equal to a record's length |
+| `random_params` | random sizes, thresholds, weights, percentiles and contrast tables |
+| `full_hd` | one 1920 x 1080 frame (outside CI) |
