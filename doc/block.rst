@@ -1,0 +1,398 @@
+Block micro-architecture
+========================
+
+The block scores one pixel per ``clk_core`` cycle at scale 0. Pixels enter through the frame
+control, which tracks the frame position and the frame barrier. Each scale (``bvm_scale``) holds a
+scale pipeline, a score engine, a double-buffered contrast table and a pooling unit. A record
+writer turns the pooled results into records on the result port, and a register file holds the
+host registers, their shadow copies and the commit logic. This build contains scale 0 only
+(``SCALES_BUILT = 1``). The scale modules take the scale index as a parameter, so scales 1 to 4
+are added as further ``bvm_scale`` instances behind their decimator stages without a change to
+the ports, registers or records.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``bvm_frame_ctrl``
+     - ``clk_core``
+     - pixel port, frame position, counters, barrier sequence
+   * - ``bvm_block_regs``
+     - ``clk_core``
+     - APB register file, shadow copies, commit, table access and copy
+   * - ``bvm_scale_pipe``
+     - ``clk_scale[s]``
+     - column-word store, column histograms, window vector, window range
+   * - ``bvm_score_engine``
+     - ``clk_scale[s]``
+     - neighbour counts, range guard, Sobel mask, contrast weight
+   * - ``bvm_contrast_table``
+     - ``clk_scale[s]``
+     - two 1024 x 16 banks (``bvm_sram_2p``)
+   * - ``bvm_pool``
+     - ``clk_scale[s]`` behind a clock gate
+     - visibility histogram, percentile scan, block map
+   * - ``bvm_record_writer``
+     - ``clk_core``
+     - map and frame records, record drop rule
+
+Clocks and enables
+------------------
+
+``bvm_clock_divider`` makes the five scale clocks and their phases. Every register of scale s is
+clocked by ``clk_scale[s]`` and is enabled by ``phase[s]``, and every SRAM enable of the scale is
+qualified the same way. The pooling unit sits behind a ``bvm_clock_gate`` that is enabled from the
+start of a frame to the end of its barrier, and its registers take the gate's enable as well. In
+the FPGA wrapper view every clock is ``clk_core``, so the enables alone carry the function and both
+views compute the same results. Scale 0 has ``phase[0] = 1``.
+
+Signals that cross between ``clk_core`` and a scale are qualified with the slower phase. The
+register file reaches the contrast tables only in cycles where ``phase[SCALES_BUILT-1]`` is high,
+which are cycles where every built phase is high. The record writer issues map reads on the phase
+of the scale that it reads.
+
+Scale pipeline
+--------------
+
+The pipeline has a fixed latency and no stall. A valid bit travels with each pixel, and every
+delay line shifts only on a valid pixel. The edge column counts clock edges from the edge at
+which the pixel port accepts the pixel, and an SRAM access in the table is the edge at which the
+SRAM samples its address.
+
+.. list-table:: Pipeline stages of scale 0
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - input
+     - pixel accepted and registered by the frame control
+   * - 1
+     - s1
+     - column and row counted
+   * - 2
+     - s2
+     - both column stores read at column x
+   * - 3
+     - s3
+     - read data registered
+   * - 4
+     - s4
+     - new column word and column histogram registered
+   * - 5
+     - s5
+     - column stores written, window vector updated, centre and 3 x 3 neighbourhood taken from the Sobel delay line
+   * - 6
+     - s6
+     - counts of bins v-1 and v+1 read from the window vector, column minimum and maximum
+   * - 7
+     - s7
+     - column range pushed into the range delay line, first half of the window range
+   * - 8
+     - s8
+     - window minimum and maximum, output to the score engine
+   * - 9
+     - e2
+     - end-of-range rule, neighbour sum, range guard, Sobel column and row sums, contrast table read
+   * - 10
+     - e3
+     - gx, gy and the contrast weight registered
+   * - 11
+     - e4
+     - weighted count (one multiplier), gradient magnitude
+   * - 12
+     - out
+     - mask, rounding and saturation, vis registered
+   * - 13
+     - p1
+     - visibility histogram read, block accumulator updated
+   * - 14
+     - p2
+     - histogram read data registered
+   * - 15
+     - p3
+     - incremented count registered
+   * - 16
+     - 
+     - histogram written
+
+The column-word store holds 150 bits per column, the last 15 codes with the newest in bits 9:0.
+Row 0 of a frame writes the new code into all 15 places, so the 15-input minimum and maximum over
+the word are correct in rows 1 to 14 without a row mask. The Sobel rows y-6, y-7 and y-8 are
+bits 89:60 of the new word. Because a centre is scored only from row 14 on, those rows always
+belong to the frame.
+
+The column histograms hold 32 bins of 4 bits. Row 0 writes a one-hot count, rows 1 to 14 add one
+to the new code's bin, and from row 15 on the bin of the leaving code (bits 144:140 of the stored
+word, row y-15) is also decremented.
+
+Column store read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column is read at edge 2 and written at edge 5, so the store loop is three cycles deep. The same
+column is next read one row later, which is at least 240 pixel cycles later at the smallest legal
+width, so the read always sees the written word. In a cycle where column x is read, the write in
+progress belongs to the pixel that was read three cycles earlier. With gaps on the pixel port that
+pixel lies one to three pixels back, in columns x-3 to x-1 or at the end of the previous row, and
+never in column x, because a row holds at least 240 pixels. A read and a write of one address
+therefore never meet in one cycle, and the wrappers' unknown read data for that case cannot occur.
+
+A simulation check in ``bvm_scale_pipe``, left out of synthesis, stops the simulation if the two
+ports of the column stores ever carry one address in one cycle. A similar check in ``bvm_pool``
+covers the percentile scan, where the read and the clear of one bin must never meet.
+
+Window
+~~~~~~
+
+The window vector holds 32 counts of 8 bits. At column 0 it is loaded with the new column
+histogram, at columns 1 to 14 the new histogram is added, and from column 15 on the histogram of
+column x-15 is also subtracted. That histogram comes from a 15-deep register delay line of column
+histograms. The window range uses a second delay line that holds the minimum and maximum of the
+last 14 columns. Early in a row both delay lines still hold data of the previous row. That data is
+never used, because the histogram delay line is read from column 15 on and the range is used only
+for centres, which start at column 14.
+
+Score engine
+------------
+
+The engine applies the end-of-range rule (``n_minus = 0`` when ``v`` equals the window minimum,
+``n_plus = 0`` when it equals the maximum), masks the centre when the window spans 32 codes or more
+or when ``|gx| + |gy|`` exceeds the scale's ``GRAD_THRESHOLD``, and forms
+``vis = min(255, ((n_minus + n_plus) * C[v] + 2048) >> 12)``. The contrast weight is read from the
+active bank of the scale's table at edge 9 and registered at edge 10.
+
+Pooling
+-------
+
+Visibility histogram
+~~~~~~~~~~~~~~~~~~~~
+
+The histogram has 256 bins of 24 bits in one ``bvm_sram_1r1w``. A scored centre reads its bin at
+edge 13 and writes the incremented count at edge 16. The loop is three cycles deep, and
+consecutive centres can hit the same bin in every cycle. The three writes that a read cannot see
+are held in the stages p3, p4 and p5, and the newest one with a matching bin replaces the read
+data.
+
+.. list-table:: Histogram forwarding
+   :header-rows: 1
+
+   * - Earlier centre
+     - Its write
+     - Count taken from
+   * - one cycle earlier
+     - two cycles after this read
+     - p3 (the count being written)
+   * - two cycles earlier
+     - one cycle after this read
+     - p4
+   * - three cycles earlier
+     - the same cycle as this read (read data unknown)
+     - p5
+   * - four or more cycles earlier
+     - before this read
+     - RAM
+
+The bin comparisons are made one stage early and registered, so the loop from the p3 count
+through the selection and the 24-bit increment back to p3 contains no comparator.
+
+Block map
+~~~~~~~~~
+
+A row of 30 block accumulators (8 bits each) takes the maximum vis of each block in the current
+block row. When the first centre of the next block row arrives, or at the barrier, the accumulators
+are copied into a 30-entry drain register and cleared, and the drain register is written to the
+map RAM at ``{block row, block column}``, one block per cycle. Two drains are at least one block
+row of pixels apart, which is at least 60 pixel cycles (four rows of 15 pixels at scale 4 of the
+smallest frame), while a drain takes at most 30 cycles. A 17-bit mask records which block rows
+were written in the frame, and the record writer reads a block of an unwritten row as 0, so the map
+RAM is never cleared. The map RAM is 1024 x 16 so that a later 8-bit count per block fits beside
+the maximum.
+
+Percentile
+~~~~~~~~~~
+
+At the barrier the unit computes ``K = max(1, (N * q) >> 16)`` by shift and add in 16 cycles, from
+its own count of scored centres. It then reads bins 255 down to 0, one per cycle, adds each to a
+running sum, and keeps the first bin at which the sum reaches K. Each bin is written to zero one
+cycle after its read, so a read and a write never share an address. A discarded frame runs the
+same scan only to clear the histogram. After reset the block runs this clearing scan once before
+it accepts a frame.
+
+Frame control and barrier
+-------------------------
+
+The frame control accepts pixels, counts the column and row, and checks the end of line against
+the active ``FORMAT``. ``pix_ready`` follows these rules.
+
+.. list-table:: pix_ready
+   :header-rows: 1
+
+   * - Transfer offered
+     - State
+     - pix_ready
+   * - any
+     - reset
+     - 0
+   * - pixel with ``pix_sof``
+     - waiting for a frame, enabled, no commit armed
+     - 1, the frame starts
+   * - pixel with ``pix_sof``
+     - any other state
+     - 0
+   * - pixel without ``pix_sof``, or ``pix_abort``
+     - any state
+     - 1
+
+A pixel without ``pix_sof`` outside a frame is dropped and counted in ``DROPPED_PIXELS``. A
+``pix_sof`` inside a frame holds ``pix_ready`` low, discards the frame and is accepted after the
+barrier as the first pixel of the next frame. An abort transfer inside a frame discards the frame,
+and outside a frame it has no effect. A wrong or missing end of line discards the frame and counts
+it in ``FORMAT_ERRORS`` and ``DROPPED_FRAMES``. The pixel that carries the error belongs to the
+discarded frame, and the pixels after it are dropped and counted until the next ``pix_sof``. When
+``CONTROL.enable`` is 0, a frame in progress runs to its end but no new frame starts.
+
+After the last pixel of a frame, or after a discard, the barrier runs these steps.
+
+.. list-table:: Barrier sequence
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - drain
+     - wait until no pixel is left in any scale
+   * - flush
+     - write the last block row to the map RAM (nbx cycles)
+   * - quantile
+     - form K from N and q (16 cycles)
+   * - scan
+     - find the percentile and clear the histogram (256 reads)
+   * - records
+     - send the map record of every enabled scale, then the frame record
+   * - release
+     - clear the pooling state
+   * - commit
+     - swap the shadow registers and tables in the cycle before the ``pix_sof`` is accepted, when armed
+
+The smoke test measures the time from the last pixel to the next accepted ``pix_sof`` with
+``res_ready`` high and no commit armed. It is 350 cycles at 240 x 240 (nbx = nby = 4) and 870
+cycles at 1920 x 1080 (nbx = 30, nby = 17), which is 330 + nbx + nbx * nby in both cases. A
+discarded frame skips the flush, the quantile and the records. Every result word waits on
+``res_ready``, so a slow sink lengthens the records step, and an armed commit adds one cycle.
+
+Registers and commit
+--------------------
+
+Register accesses complete without wait states, because the read data and the response are
+registered in the setup cycle. A ``CONTRAST_DATA`` write takes one wait state and a read two, and
+both wait longer until every built phase is high, which is up to ``2^s`` cycles for the slowest
+built scale. A read that meets the table copy after a commit waits for the copy to end (1025
+cycles at scale 0 in the smoke test). Reads of shadowed registers return the shadow copy.
+
+The following choices are not fixed by the register map.
+
+* ``CONTRAST_ADDR`` increments only on an access that completes without error.
+* A table write with scale 5 or 6 in ``CONTRAST_ADDR``, or with a scale that is not built, is
+  accepted and changes nothing. A read with scale 5, 6 or 7 returns the scale 0 entry, and a read
+  from a scale that is not built returns 0.
+* A ``COMMIT`` write of 1 arms the commit also while the table copy of the previous one runs. The
+  swap then waits for the copy to end.
+* The active bank of every table toggles at each commit, and the copy reads the new active bank
+  through port B while the engine reads it through port A.
+
+Debug probe
+-----------
+
+``dbg_probe`` is registered one cycle behind the selected source. Selections other than those
+below read 0. The fields of selection 2 come from successive engine stages, so they belong to
+different centres. The pooling states are 0 idle, 1 flush, 2 flush wait, 3 quantile, 4 scan and
+5 done. The record writer states are 0 idle, 1 select, 2 map size, 3 map start, 4 map header,
+5 map payload, 6 frame start, 7 frame record and 8 done.
+
+.. list-table:: Probe selections
+   :header-rows: 1
+
+   * - PROBE_SELECT
+     - Bits
+     - Signal
+   * - 0
+     - 63:59
+     - ``pix_valid``, ``pix_ready``, ``pix_sof``, ``pix_eol``, ``pix_abort``
+   * - 0
+     - 58:56
+     - frame control state (0 waiting, 1 in frame, 2 drain, 3 finish, 4 records, 5 release)
+   * - 0
+     - 55:45, 44:34
+     - column and row of the offered pixel
+   * - 0
+     - 33:24
+     - ``pix_code``
+   * - 0
+     - 23:8, 2:0
+     - frame number (low 16 bits), ``dbg_mark``
+   * - 1
+     - 63, 62
+     - scale 0 stage s8 valid, centre scored
+   * - 1
+     - 61:51, 50:40
+     - column and row of the pixel at s8
+   * - 1
+     - 39:30, 29:20
+     - window minimum and maximum
+   * - 1
+     - 19:12, 11:4
+     - counts of bins v-1 and v+1
+   * - 2
+     - 63, 62, 61:54
+     - vis valid, masked, vis
+   * - 2
+     - 53:41
+     - gradient magnitude
+   * - 2
+     - 40:32, 31:16, 15:6
+     - neighbour sum, contrast weight, centre code
+   * - 3
+     - 63:61, 60, 59, 58, 57
+     - pooling state, done, map drain active, histogram write, percentile found
+   * - 3
+     - 56:49, 48:41, 40:33
+     - histogram write bin, scan address, percentile
+   * - 3
+     - 32:24
+     - low bits of the histogram write count
+   * - 3
+     - 23:20, 19:17, 16:13
+     - record writer state, scale, word index
+   * - 3
+     - 12:8, 7:3
+     - ``res_valid``, ``res_ready``, ``res_sor``, ``res_eor``, map read pending, dropped-map flags
+
+Sizes
+-----
+
+.. list-table:: Block RAM of scale 0
+   :header-rows: 1
+
+   * - Store
+     - Words x bits
+     - EBR
+   * - column words
+     - 1920 x 150
+     - 17 (2048 x 9 mode, 150 / 9 rounded up)
+   * - column histograms
+     - 1920 x 128
+     - 15
+   * - visibility histogram
+     - 256 x 24
+     - 1
+   * - block map
+     - 1024 x 16
+     - 1
+   * - contrast table, two banks
+     - 2 x 1024 x 16
+     - 2
+
+The window vector, the histogram delay line (15 x 128 bits), the Sobel delay line and the range
+delay lines are registers, because the block has no memory outside the SRAM wrappers.

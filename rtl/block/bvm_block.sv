@@ -1,0 +1,172 @@
+// Banding-visibility block
+`default_nettype none
+
+module bvm_block #(
+  parameter int SCALES_BUILT = 1
+) (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire         pix_valid,
+  output logic        pix_ready,
+  input  wire [9:0]   pix_code,
+  input  wire         pix_sof,
+  input  wire         pix_eol,
+  input  wire         pix_abort,
+  input  wire [15:0]  pix_tag,
+
+  input  wire         psel,
+  input  wire         penable,
+  input  wire         pwrite,
+  input  wire [15:0]  paddr,
+  input  wire [31:0]  pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  output logic        res_valid,
+  input  wire         res_ready,
+  output logic [31:0] res_data,
+  output logic        res_sor,
+  output logic        res_eor,
+  input  wire [12:0]  res_space,
+
+  output logic [63:0] dbg_probe,
+  output logic [4:0]  dbg_phase,
+  output logic [2:0]  dbg_mark
+);
+
+  // Refuse builds with scales that have no decimator yet
+  if (SCALES_BUILT != 1) begin : g_scales_check
+    $error("bvm_block: SCALES_BUILT must be 1 until the decimator stages are built");
+  end
+
+  // Derive the scale clocks
+  logic [4:0] scale_clk, phase;
+
+  bvm_clock_divider #(.SCALES(5)) u_divider (
+    .clk_in(clk), .rst(rst), .clk_out(scale_clk), .phase(phase)
+  );
+
+  assign dbg_phase = phase;
+
+  // Hold the host registers
+  logic        enable, commit_armed, copy_busy, commit_apply, table_active;
+  logic [31:0] probe_select;
+  logic [7:0]  generation;
+  logic [10:0] width, height;
+  logic [4:0]  scale_enable;
+  logic [15:0] quantile;
+  logic [SCALES_BUILT-1:0][12:0] threshold;
+  logic [SCALES_BUILT-1:0][7:0]  weight;
+  logic [SCALES_BUILT-1:0]       table_en;
+  logic [SCALES_BUILT-1:0][15:0] table_rdata;
+  logic        table_we, copy_read, copy_write;
+  logic [9:0]  table_addr, copy_raddr, copy_waddr;
+  logic [15:0] table_wdata;
+  logic        in_frame, at_barrier;
+  logic [31:0] frame_count, dropped_frames, dropped_records, dropped_pixels, format_errors;
+
+  bvm_block_regs #(.SCALES_BUILT(SCALES_BUILT)) u_regs (
+    .clk(clk), .rst(rst),
+    .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr), .pwdata(pwdata),
+    .prdata(prdata), .pready(pready), .pslverr(pslverr),
+    .phase_all(phase[SCALES_BUILT-1]), .in_frame(in_frame), .at_barrier(at_barrier),
+    .frame_count(frame_count), .dropped_frames(dropped_frames), .dropped_records(dropped_records),
+    .dropped_pixels(dropped_pixels), .format_errors(format_errors),
+    .commit_apply(commit_apply), .commit_armed(commit_armed), .copy_busy(copy_busy),
+    .enable(enable), .probe_select(probe_select), .generation(generation),
+    .width(width), .height(height), .scale_enable(scale_enable), .quantile(quantile),
+    .threshold(threshold), .weight(weight),
+    .table_active(table_active), .table_en(table_en), .table_we(table_we), .table_addr(table_addr),
+    .table_wdata(table_wdata), .table_rdata(table_rdata),
+    .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr)
+  );
+
+  // Track frames and the barrier
+  logic        scale_valid, scale_first;
+  logic [9:0]  scale_code;
+  logic        pipe_busy, pool_done, pool_idle, pool_finish, pool_discard, pool_gate;
+  logic        records_start, records_done;
+  logic [31:0] frame_number;
+  logic [15:0] frame_tag;
+  logic [39:0] frame_probe;
+
+  bvm_frame_ctrl u_frame (
+    .clk(clk), .rst(rst),
+    .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_code(pix_code), .pix_sof(pix_sof),
+    .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag),
+    .enable(enable), .width(width), .height(height),
+    .commit_armed(commit_armed), .copy_busy(copy_busy), .commit_apply(commit_apply),
+    .scale_valid(scale_valid), .scale_first(scale_first), .scale_code(scale_code),
+    .pipe_busy(pipe_busy), .pool_done(pool_done), .pool_idle(pool_idle),
+    .pool_finish(pool_finish), .pool_discard(pool_discard), .pool_gate(pool_gate),
+    .records_start(records_start), .records_done(records_done),
+    .frame_count(frame_count), .dropped_frames(dropped_frames), .dropped_pixels(dropped_pixels),
+    .format_errors(format_errors), .frame_number(frame_number), .frame_tag(frame_tag),
+    .in_frame(in_frame), .at_barrier(at_barrier),
+    .mark(dbg_mark), .probe(frame_probe)
+  );
+
+  // Score scale 0
+  logic [SCALES_BUILT-1:0]       scale_done, scale_busy, map_ren;
+  logic [SCALES_BUILT-1:0][7:0]  percentile;
+  logic [SCALES_BUILT-1:0][15:0] map_rdata;
+  logic [SCALES_BUILT-1:0][23:0] scored, masked;
+  logic [SCALES_BUILT-1:0][5:0]  map_columns, map_rows;
+  logic [9:0]  map_raddr;
+  logic [63:0] window_probe, score_probe;
+  logic [39:0] pool_probe;
+
+  bvm_scale #(.SCALE(0)) u_scale0 (
+    .clk(scale_clk[0]), .rst(rst), .phase(phase[0]), .pool_gate(pool_gate),
+    .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[0]),
+    .in_valid(scale_valid), .in_first(scale_first), .in_code(scale_code),
+    .table_active(table_active), .table_en(table_en[0]), .table_we(table_we), .table_addr(table_addr),
+    .table_wdata(table_wdata), .table_rdata(table_rdata[0]),
+    .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
+    .finish(pool_finish), .discard(pool_discard), .done(scale_done[0]), .busy(scale_busy[0]),
+    .percentile(percentile[0]), .scored(scored[0]), .masked(masked[0]),
+    .map_columns(map_columns[0]), .map_rows(map_rows[0]),
+    .map_ren(map_ren[0]), .map_raddr(map_raddr), .map_rdata(map_rdata[0]),
+    .window_probe(window_probe), .score_probe(score_probe), .pool_probe(pool_probe)
+  );
+
+  assign pipe_busy = |scale_busy;
+  assign pool_done = &scale_done;
+  assign pool_idle = ~|scale_done;
+
+  // Write the records
+  logic [23:0] writer_probe;
+
+  bvm_record_writer #(.SCALES_BUILT(SCALES_BUILT)) u_writer (
+    .clk(clk), .rst(rst),
+    .start(records_start), .done(records_done),
+    .frame_number(frame_number), .generation(generation), .frame_tag(frame_tag),
+    .width(width), .height(height), .scale_enable(scale_enable), .phase(phase),
+    .weight(weight), .percentile(percentile), .scored(scored), .masked(masked),
+    .map_columns(map_columns), .map_rows(map_rows),
+    .map_ren(map_ren), .map_raddr(map_raddr), .map_rdata(map_rdata),
+    .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),
+    .res_sor(res_sor), .res_eor(res_eor), .res_space(res_space),
+    .dropped_records(dropped_records), .probe(writer_probe)
+  );
+
+  // Register the selected probe
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      dbg_probe <= '0;
+    end else begin
+      case (probe_select)
+        32'd0: dbg_probe <= {frame_probe, frame_number[15:0], 5'd0, dbg_mark};
+        32'd1: dbg_probe <= window_probe;
+        32'd2: dbg_probe <= score_probe;
+        32'd3: dbg_probe <= {pool_probe, writer_probe};
+        default: dbg_probe <= '0;
+      endcase
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,579 @@
+// Block smoke test
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vbvm_block.h"
+#include "verilated.h"
+
+namespace {
+
+struct Pixel {
+    uint16_t code = 0;
+    bool sof = false;
+    bool eol = false;
+    bool abort = false;
+    uint16_t tag = 0;
+};
+
+struct Word {
+    uint32_t data;
+    bool sor;
+    bool eor;
+};
+
+struct Reference {
+    unsigned width = 0, height = 0;
+    uint32_t scored = 0, masked = 0;
+    unsigned percentile = 0;
+    unsigned nbx = 0, nby = 0;
+    std::vector<uint8_t> map;
+};
+
+int passed = 0;
+int failed = 0;
+bool planted = false;
+
+void check(bool ok, const std::string& what) {
+    if (ok) {
+        passed++;
+    } else {
+        failed++;
+        std::printf("%s: %s\n", planted ? "caught" : "FAIL", what.c_str());
+    }
+}
+
+uint16_t contrast(unsigned v) {
+    unsigned c = 2376704u / (v + 256u);
+    return c > 65535u ? 65535u : c;
+}
+
+// Direct evaluation of every window, independent of the incremental hardware method
+Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned threshold,
+                      unsigned quantile) {
+    Reference ref;
+    ref.width = w;
+    ref.height = h;
+    ref.nbx = (w + 63) / 64;
+    ref.nby = (h + 63) / 64;
+    ref.map.assign(ref.nbx * ref.nby, 0);
+    std::vector<uint32_t> hist(256, 0);
+    auto p = [&](unsigned y, unsigned x) { return int(image[y * w + x]); };
+    for (unsigned cy = 7; cy + 8 <= h; cy++) {
+        for (unsigned cx = 7; cx + 8 <= w; cx++) {
+            unsigned bins[32] = {};
+            int mn = 1023, mx = 0;
+            for (unsigned y = cy - 7; y <= cy + 7; y++)
+                for (unsigned x = cx - 7; x <= cx + 7; x++) {
+                    int c = p(y, x);
+                    bins[c & 31]++;
+                    mn = std::min(mn, c);
+                    mx = std::max(mx, c);
+                }
+            int v = p(cy, cx);
+            unsigned nm = (v == mn) ? 0 : bins[(v - 1) & 31];
+            unsigned np = (v == mx) ? 0 : bins[(v + 1) & 31];
+            int gx = (p(cy - 1, cx + 1) + 2 * p(cy, cx + 1) + p(cy + 1, cx + 1)) -
+                     (p(cy - 1, cx - 1) + 2 * p(cy, cx - 1) + p(cy + 1, cx - 1));
+            int gy = (p(cy + 1, cx - 1) + 2 * p(cy + 1, cx) + p(cy + 1, cx + 1)) -
+                     (p(cy - 1, cx - 1) + 2 * p(cy - 1, cx) + p(cy - 1, cx + 1));
+            unsigned g = std::abs(gx) + std::abs(gy);
+            bool masked = (mx - mn >= 32) || (g > threshold);
+            unsigned vis = 0;
+            if (!masked) {
+                uint64_t t = (uint64_t(nm + np) * contrast(v) + 2048) >> 12;
+                vis = t > 255 ? 255 : unsigned(t);
+            }
+            hist[vis]++;
+            ref.scored++;
+            if (masked) ref.masked++;
+            uint8_t& cell = ref.map[(cy / 64) * ref.nbx + cx / 64];
+            if (vis > cell) cell = uint8_t(vis);
+        }
+    }
+    uint64_t k = (uint64_t(ref.scored) * quantile) >> 16;
+    if (k == 0) k = 1;
+    uint64_t sum = 0;
+    for (int t = 255; t >= 0; t--) {
+        sum += hist[t];
+        if (sum >= k) {
+            ref.percentile = unsigned(t);
+            break;
+        }
+    }
+    return ref;
+}
+
+// Ramps with steps (banding), low-level noise, both ends of the code range, a noisy strip, a hard edge
+std::vector<uint16_t> make_frame(unsigned w, unsigned h, unsigned seed) {
+    std::mt19937 rng(seed);
+    int base = 200 + int(rng() % 500);
+    int step_x = 20 + int(rng() % 60);
+    int step_y = 30 + int(rng() % 80);
+    unsigned edge_x = w / 3 + rng() % (w / 3);
+    std::vector<uint16_t> image(w * h);
+    for (unsigned y = 0; y < h; y++)
+        for (unsigned x = 0; x < w; x++) {
+            int v = base + int(x) / step_x + int(y) / step_y;
+            if (x > w / 2 && y > h / 2) v += int(rng() % 5) - 2;
+            if (x < w / 4 && y > (3 * h) / 4) v = int(rng() % 3);
+            if (x > (3 * w) / 4 && y > (3 * h) / 4) v = 1023 - int(rng() % 3);
+            if (x == edge_x && y < h / 2) v += 200;
+            if (x > (2 * w) / 3 && y < h / 3) v = 900 + int((x + y) % 64 == 0);
+            if (y > h - 30) v = int(rng() % 1024);
+            image[y * w + x] = uint16_t(std::min(1023, std::max(0, v)));
+        }
+    return image;
+}
+
+class Bench {
+public:
+    Bench() : context_(std::make_unique<VerilatedContext>()), top_(std::make_unique<Vbvm_block>(context_.get())) {
+        top_->clk = 0;
+        top_->rst = 1;
+        top_->res_space = 4000;
+        top_->res_ready = 1;
+        top_->eval();
+    }
+
+    Vbvm_block& top() { return *top_; }
+    uint64_t cycles() const { return cycles_; }
+
+    // Advance one clk_core cycle: sample, rising edge, drive, falling edge
+    void step() {
+        bool pixel_taken = top_->pix_valid && top_->pix_ready;
+        if (top_->res_valid && top_->res_ready) words.push_back({top_->res_data, bool(top_->res_sor), bool(top_->res_eor)});
+        if (top_->pix_valid && !top_->pix_ready && top_->rst == 0) ready_low_cycles++;
+        if (top_->rst && top_->pix_ready) reset_ready_seen = true;
+        probe_states |= 1u << ((top_->dbg_probe >> 56) & 7);
+        if (top_->dbg_mark & 4) end_cycle = cycles_;
+        if ((top_->dbg_mark & 1) && end_cycle) barrier_cycles = cycles_ - end_cycle;
+        if (top_->dbg_mark & 1) starts++;
+        top_->clk = 1;
+        top_->eval();
+        cycles_++;
+        if (pixel_taken) pixels.pop_front();
+        drive_pixel();
+        top_->eval();
+        // Stall only words already offered, so that every record start sees res_ready high
+        top_->res_ready = (res_stall && top_->res_valid) ? ((rng_() % 4) != 0) : 1;
+        top_->eval();
+        top_->clk = 0;
+        top_->eval();
+    }
+
+    void run(unsigned n) {
+        for (unsigned i = 0; i < n; i++) step();
+    }
+
+    void reset() {
+        top_->rst = 1;
+        top_->eval();
+        run(4);
+        top_->rst = 0;
+        top_->eval();
+        run(2);
+    }
+
+    bool apb(bool write, uint16_t addr, uint32_t wdata, uint32_t* rdata) {
+        top_->psel = 1;
+        top_->penable = 0;
+        top_->pwrite = write;
+        top_->paddr = addr;
+        top_->pwdata = wdata;
+        top_->eval();
+        step();
+        top_->penable = 1;
+        top_->eval();
+        unsigned wait = 0;
+        while (!top_->pready && wait < 100000) {
+            step();
+            wait++;
+        }
+        bool error = top_->pslverr;
+        if (rdata) *rdata = top_->prdata;
+        step();
+        top_->psel = 0;
+        top_->penable = 0;
+        top_->eval();
+        return !error && wait < 100000;
+    }
+
+    bool write(uint16_t addr, uint32_t data) { return apb(true, addr, data, nullptr); }
+
+    uint32_t read(uint16_t addr, bool* ok = nullptr) {
+        uint32_t data = 0;
+        bool good = apb(false, addr, 0, &data);
+        if (ok) *ok = good;
+        return data;
+    }
+
+    void queue_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, uint16_t tag, unsigned rows = 0) {
+        unsigned last_row = rows ? rows : h;
+        for (unsigned y = 0; y < last_row; y++)
+            for (unsigned x = 0; x < w; x++) {
+                Pixel p;
+                p.code = image[y * w + x];
+                p.sof = (x == 0 && y == 0);
+                p.eol = (x == w - 1);
+                p.tag = tag;
+                pixels.push_back(p);
+            }
+    }
+
+    // Run until the pixel queue is empty and the block waits for a frame with no result pending
+    bool drain(uint64_t limit = 2000000) {
+        uint64_t start = cycles_;
+        while (cycles_ - start < limit) {
+            run(64);
+            if (!pixels.empty() || top_->res_valid) continue;
+            if ((read(0x010) & 0x300) == 0) return true;
+        }
+        return false;
+    }
+
+    std::deque<Pixel> pixels;
+    std::vector<Word> words;
+    bool bubbles = false;
+    bool res_stall = false;
+    uint64_t ready_low_cycles = 0;
+    bool reset_ready_seen = false;
+    uint64_t end_cycle = 0;
+    unsigned probe_states = 0;
+    unsigned starts = 0;
+    uint64_t barrier_cycles = 0;
+
+  private:
+    void drive_pixel() {
+        bool gap = bubbles && (rng_() % 5 == 0);
+        if (pixels.empty() || gap) {
+            top_->pix_valid = 0;
+            return;
+        }
+        const Pixel& p = pixels.front();
+        top_->pix_valid = 1;
+        top_->pix_code = p.code;
+        top_->pix_sof = p.sof;
+        top_->pix_eol = p.eol;
+        top_->pix_abort = p.abort;
+        top_->pix_tag = p.tag;
+    }
+
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vbvm_block> top_;
+    uint64_t cycles_ = 0;
+    std::mt19937 rng_{12345};
+};
+
+std::vector<std::vector<Word>> split_records(const std::vector<Word>& words) {
+    std::vector<std::vector<Word>> records;
+    for (const Word& w : words) {
+        if (w.sor) records.emplace_back();
+        if (!records.empty()) records.back().push_back(w);
+    }
+    return records;
+}
+
+// Compare one frame's records with the reference
+void check_records(const std::vector<std::vector<Word>>& records, size_t first, const Reference& ref,
+                   uint32_t frame_number, uint8_t generation, uint16_t tag, const std::string& label) {
+    check(records.size() >= first + 2, label + ": two records present");
+    if (records.size() < first + 2) return;
+    const auto& map = records[first];
+    const auto& frame = records[first + 1];
+    unsigned map_len = 4 + ref.nbx * ref.nby;
+    check(map.size() == map_len, label + ": map record length");
+    check(map[0].data == ((0xB5u << 24) | (1u << 20) | (2u << 16) | (0u << 12) | map_len), label + ": map header");
+    check(map[1].data == frame_number, label + ": map frame number");
+    check(map[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), label + ": map generation and tag");
+    check(map[3].data == ((ref.nby << 16) | ref.nbx), label + ": map size");
+    check(map.back().eor, label + ": map end of record");
+    unsigned map_errors = 0;
+    for (size_t i = 0; i < ref.map.size() && 4 + i < map.size(); i++)
+        if (map[4 + i].data != ref.map[i]) {
+            if (map_errors < 5)
+                std::printf("  map[%zu] block got %u want %u\n", i, map[4 + i].data, ref.map[i]);
+            map_errors++;
+        }
+    check(map_errors == 0, label + ": map payload equals the reference");
+    check(frame.size() == 15, label + ": frame record length");
+    if (frame.size() != 15) return;
+    check(frame[0].data == 0xB511F00Fu, label + ": frame header");
+    check(frame[1].data == frame_number, label + ": frame number");
+    check(frame[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), label + ": frame flags");
+    check(frame[3].data == ((ref.height << 16) | ref.width), label + ": frame size");
+    uint32_t want4 = (ref.percentile << 24) | ref.scored;
+    if (frame[4].data != want4)
+        std::printf("  scale 0 got P=%u N=%u want P=%u N=%u\n", frame[4].data >> 24, frame[4].data & 0xFFFFFF,
+                    ref.percentile, ref.scored);
+    check(frame[4].data == want4, label + ": percentile and scored count");
+    if (frame[5].data != ref.masked) std::printf("  masked got %u want %u\n", frame[5].data, ref.masked);
+    check(frame[5].data == ref.masked, label + ": masked count");
+    bool zeros = true;
+    for (int i = 6; i < 14; i++) zeros = zeros && frame[i].data == 0;
+    check(zeros, label + ": scales 1 to 4 read zero");
+    check(frame[14].data == ref.percentile, label + ": frame score");
+    check(frame[14].eor && !frame[13].eor, label + ": frame end of record");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    Bench bench;
+
+    std::printf("reset: ports while in reset\n");
+    bench.run(3);
+    check(!bench.top().pix_ready, "pix_ready low in reset");
+    check(bench.top().pready && bench.top().pslverr, "APB error response in reset");
+    bench.reset();
+
+    std::printf("registers: identity, defaults and errors\n");
+    check(bench.read(0x000) == 0x42564D01u, "BLOCK_ID");
+    check(bench.read(0x004) == 1u, "RECORD_VERSION");
+    check(bench.read(0x028) == ((1080u << 16) | 1920u), "FORMAT reset value");
+    check(bench.read(0x02C) == 1u, "SCALE_ENABLE reads only scale 0");
+    check(bench.read(0x030) == 655u, "PERCENTILE reset value");
+    check(bench.read(0x0A0) == 0x4444u, "DECIM_SHIFT reset value");
+    check(bench.read(0x088) == 0x01030301u, "DECIM_H[1] reset value");
+    check(bench.read(0x044) == 12u, "GRAD_THRESHOLD[1] reset value");
+    check(!bench.write(0x000, 5), "write to BLOCK_ID refused");
+    check(!bench.write(0x038, 5), "unmapped address refused");
+    bool ok = true;
+    bench.read(0x1000, &ok);
+    check(!ok, "address above the block range refused");
+    check(!bench.write(0x028, (240u << 16) | 250u), "FORMAT width not a multiple of 48 refused");
+    check(!bench.write(0x028, (1081u << 16) | 240u), "FORMAT height above 1080 refused");
+    check(bench.read(0x028) == ((1080u << 16) | 1920u), "refused FORMAT left unchanged");
+    check(bench.write(0x02C, 0x1F) && bench.read(0x02C) == 1u, "SCALE_ENABLE bits 1 to 4 read 0");
+
+    std::printf("registers: contrast table load and commit\n");
+    const unsigned width = 288, height = 250, threshold = 40;
+    check(bench.write(0x100, 7u << 12), "CONTRAST_ADDR all scales");
+    bool table_ok = true;
+    for (unsigned v = 0; v < 1024; v++) table_ok = bench.write(0x104, contrast(v)) && table_ok;
+    check(table_ok, "contrast table written");
+    check(bench.read(0x100) == (7u << 12), "CONTRAST_ADDR wrapped after 1024 writes");
+    check(bench.write(0x100, 0u << 12) && bench.write(0x100, 300u), "CONTRAST_ADDR set");
+    check(bench.read(0x104) == contrast(300) && bench.read(0x104) == contrast(301), "shadow table read back");
+    check(bench.read(0x100) == 302u, "CONTRAST_ADDR auto-increment on reads");
+    check(bench.write(0x100, (6u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read above scale 4 reads scale 0");
+    check(bench.write(0x100, (5u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 5 accepted");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, 7), "table write to an unbuilt scale accepted");
+    check(bench.write(0x100, 300u) && bench.read(0x104) == contrast(300), "scale 0 table unchanged by those writes");
+    check(bench.write(0x100, 302u), "CONTRAST_ADDR restored");
+    check(bench.write(0x034, 0x12345678u) && bench.read(0x034) == 0x12345678u, "PROBE_SELECT reads back");
+    check(bench.write(0x034, 0), "PROBE_SELECT 0");
+    check(bench.write(0x028, (height << 16) | width), "FORMAT write");
+    check(bench.write(0x040, threshold), "GRAD_THRESHOLD[0] write");
+    check(bench.write(0x00C, 1), "COMMIT arm");
+    check(bench.read(0x00C) == 1u, "COMMIT reads pending");
+    check(!bench.write(0x030, 100), "shadow write refused while pending");
+    check(!bench.write(0x104, 5), "table write refused while pending");
+    check(bench.read(0x030) == 655u, "refused shadow write left unchanged");
+    check((bench.read(0x010) & 0xFF) == 0, "generation 0 before the commit");
+
+    std::printf("frame 0: dropped pixels before the first start of frame\n");
+    for (int i = 0; i < 7; i++) bench.pixels.push_back(Pixel{100, false, false, false, 0});
+    bench.run(20);
+    check(bench.read(0x020) == 7u, "DROPPED_PIXELS counts pixels before a frame");
+
+    std::printf("frame 0: start held while the block is disabled\n");
+    auto image0 = make_frame(width, height, 1);
+    bench.queue_frame(image0, width, height, 0x0102);
+    bench.run(50);
+    check(bench.read(0x014) == 0u, "no frame started while disabled");
+    check(bench.write(0x008, 1), "CONTROL enable");
+
+    std::printf("frame 0: %ux%u, bubbles on the pixel port, result stalls\n", width, height);
+    bench.bubbles = true;
+    bench.res_stall = true;
+    uint64_t frame_start = bench.cycles();
+    check(bench.drain(), "frame 0 finished");
+    std::printf("  %llu cycles\n", (unsigned long long)(bench.cycles() - frame_start));
+    check((bench.read(0x010) & 0xFF) == 1, "generation 1 after the commit");
+    check(bench.read(0x00C) == 0u, "COMMIT clear after the table copy");
+    check(bench.read(0x104) == contrast(302), "table copy reached the shadow bank");
+    Reference ref0 = score_frame(image0, width, height, threshold, 655);
+    auto records = split_records(bench.words);
+    check(records.size() == 2, "two records for frame 0");
+    check_records(records, 0, ref0, 0, 1, 0x0102, "frame 0");
+    std::printf("  reference P=%u N=%u M=%u\n", ref0.percentile, ref0.scored, ref0.masked);
+
+    std::printf("checker: a reference with one map block changed must be rejected\n");
+    {
+        int saved_passed = passed, saved_failed = failed;
+        Reference wrong = ref0;
+        wrong.map[3] ^= 1;
+        planted = true;
+        check_records(records, 0, wrong, 0, 1, 0x0102, "planted");
+        planted = false;
+        int caught = failed - saved_failed;
+        passed = saved_passed;
+        failed = saved_failed;
+        check(caught == 1, "checker rejects the planted map difference");
+    }
+
+    std::printf("frame 1: abort after 1000 pixels, then frame 2 whole\n");
+    bench.bubbles = false;
+    bench.res_stall = false;
+    auto image1 = make_frame(width, height, 2);
+    bench.queue_frame(image1, width, height, 0x0203);
+    bench.pixels.resize(1000);
+    bench.pixels.push_back(Pixel{0, false, false, true, 0});
+    auto image2 = make_frame(width, height, 3);
+    bench.queue_frame(image2, width, height, 0x0304);
+    frame_start = bench.cycles();
+    check(bench.drain(), "frame 2 finished");
+    std::printf("  %llu cycles\n", (unsigned long long)(bench.cycles() - frame_start));
+    check(bench.read(0x018) == 1u, "DROPPED_FRAMES after abort");
+    records = split_records(bench.words);
+    check(records.size() == 4, "no records for the aborted frame");
+    check_records(records, 2, score_frame(image2, width, height, threshold, 655), 2, 1, 0x0304, "frame 2");
+
+    std::printf("frame 3: early start of frame, frame 4: wrong end of line, frame 5 whole at 240x240\n");
+    bench.queue_frame(image1, width, height, 0x0405, 3);
+    auto bad = make_frame(width, height, 4);
+    size_t before = bench.pixels.size();
+    bench.queue_frame(bad, width, height, 0x0506);
+    bench.pixels[before + 100].eol = true;
+    for (size_t i = before + 101; i < bench.pixels.size();) {
+        if (bench.pixels[i].sof) break;
+        bench.pixels.erase(bench.pixels.begin() + long(i));
+        if (i >= before + 150) break;
+    }
+    check(bench.write(0x028, (240u << 16) | 240u) && bench.write(0x00C, 1), "FORMAT 240x240 and commit");
+    bench.run(1);
+    // Drop the remainder of the bad frame up to the next start of frame
+    size_t keep = before + 150;
+    if (bench.pixels.size() > keep) bench.pixels.resize(keep);
+    auto image5 = make_frame(240, 240, 5);
+    bench.queue_frame(image5, 240, 240, 0x0607);
+    check(bench.drain(), "frame 5 finished");
+    check(bench.read(0x024) == 1u, "FORMAT_ERRORS after a wrong end of line");
+    check(bench.read(0x018) == 3u, "DROPPED_FRAMES after early start and wrong end of line");
+    check(bench.read(0x014) == 6u, "FRAME_COUNT counts every start");
+    records = split_records(bench.words);
+    check(records.size() == 6, "records for frame 5 only");
+    check_records(records, 4, score_frame(image5, 240, 240, threshold, 655), 5, 2, 0x0607, "frame 5");
+
+    std::printf("frame 6: result space too small for the map record\n");
+    bench.top().res_space = 14;
+    auto image6 = make_frame(240, 240, 6);
+    bench.queue_frame(image6, 240, 240, 0x0708);
+    check(bench.drain(), "frame 6 finished");
+    check(bench.read(0x01C) == 2u, "DROPPED_RECORDS counts the map and the frame record");
+    bench.top().res_space = 19;
+    auto image7 = make_frame(240, 240, 7);
+    bench.queue_frame(image7, 240, 240, 0x0809);
+    check(bench.drain(), "frame 7 finished");
+    check(bench.read(0x01C) == 3u, "DROPPED_RECORDS counts the map record");
+    records = split_records(bench.words);
+    check(records.size() == 7, "frame 7 sends its frame record only");
+    if (records.size() == 7) {
+        Reference ref7 = score_frame(image7, 240, 240, threshold, 655);
+        check(records[6].size() == 15 && (records[6][2].data & 0xFF) == 0x01, "frame record flags the dropped map");
+        check(records[6].size() == 15 && records[6][4].data == ((ref7.percentile << 24) | ref7.scored),
+              "frame 7 percentile");
+    }
+    std::printf("frames 8 and 9: back to back at 240x240, barrier length\n");
+    bench.top().res_space = 4000;
+    auto image8 = make_frame(240, 240, 8);
+    bench.queue_frame(image8, 240, 240, 0x0A0B);
+    bench.queue_frame(make_frame(240, 240, 9), 240, 240, 0x0B0C);
+    bench.end_cycle = 0;
+    bench.probe_states = 0;
+    check(bench.drain(), "frame 9 finished");
+    check(bench.probe_states == 0x3F, "probe selection 0 shows every frame control state");
+    std::printf("  barrier %llu cycles from the last pixel to the next start of frame\n",
+                (unsigned long long)bench.barrier_cycles);
+    check(bench.barrier_cycles > 300 && bench.barrier_cycles < 500, "barrier length at 240x240");
+    records = split_records(bench.words);
+    check(records.size() == 11, "records for frames 8 and 9");
+    check_records(records, 7, score_frame(image8, 240, 240, threshold, 655), 8, 2, 0x0A0B, "frame 8");
+
+    if (argc > 1 && std::string(argv[1]) == "full") {
+        std::printf("frame 10: 1920x1080\n");
+        check(bench.write(0x028, (1080u << 16) | 1920u) && bench.write(0x00C, 1), "FORMAT 1920x1080 and commit");
+        auto image10 = make_frame(1920, 1080, 10);
+        bench.queue_frame(image10, 1920, 1080, 0x0C0D);
+        bench.queue_frame(image10, 1920, 1080, 0x0D0E, 1);
+        bench.pixels.resize(bench.pixels.size() - 1919);
+        bench.end_cycle = 0;
+        bench.barrier_cycles = 0;
+        uint64_t begin = bench.cycles();
+        while (bench.barrier_cycles == 0 && bench.cycles() - begin < 3000000) bench.run(1000);
+        std::printf("  barrier %llu cycles from the last pixel to the next start of frame\n",
+                    (unsigned long long)bench.barrier_cycles);
+        records = split_records(bench.words);
+        check(records.size() == 13, "records for frame 10");
+        check_records(records, 11, score_frame(image10, 1920, 1080, threshold, 655), 10, 3, 0x0C0D, "frame 10");
+        bench.pixels.push_back(Pixel{0, false, false, true, 0});
+        check(bench.drain(), "frame 11 aborted after its first pixel");
+    }
+
+    std::printf("abort outside a frame, start of frame with end of line\n");
+    uint32_t frames_before = bench.read(0x014), dropped_before = bench.read(0x018);
+    uint32_t errors_before = bench.read(0x024);
+    size_t records_before = split_records(bench.words).size();
+    bench.pixels.push_back(Pixel{0, false, false, true, 0});
+    check(bench.drain(), "abort outside a frame taken");
+    check(bench.read(0x018) == dropped_before && bench.read(0x014) == frames_before, "abort outside a frame ignored");
+    bench.pixels.push_back(Pixel{5, true, true, false, 0});
+    check(bench.drain(), "one-pixel frame taken");
+    check(bench.read(0x014) == frames_before + 1, "one-pixel frame counted as started");
+    check(bench.read(0x024) == errors_before + 1 && bench.read(0x018) == dropped_before + 1,
+          "one-pixel frame is a format error and a dropped frame");
+    check(split_records(bench.words).size() == records_before, "no records for discarded frames");
+
+    std::printf("table read while the copy runs after a commit\n");
+    check(bench.write(0x028, (240u << 16) | 240u) && bench.write(0x100, 77u) && bench.write(0x00C, 1),
+          "FORMAT 240x240, CONTRAST_ADDR 77, commit");
+    uint32_t generation = (bench.read(0x010) & 0xFF) + 1;
+    uint32_t frame_number = bench.read(0x014);
+    auto image12 = make_frame(240, 240, 12);
+    bench.queue_frame(image12, 240, 240, 0x0E0F);
+    bench.starts = 0;
+    for (int i = 0; i < 10000 && bench.starts == 0; i++) bench.step();
+    check(bench.read(0x00C) == 1u, "COMMIT pending while the copy runs");
+    uint64_t read_start = bench.cycles();
+    check(bench.read(0x104) == contrast(77), "table read waits for the copy and returns the entry");
+    std::printf("  table read took %llu cycles\n", (unsigned long long)(bench.cycles() - read_start));
+    check(bench.cycles() - read_start > 100, "table read held in wait states");
+    check(bench.drain(), "frame after the commit finished");
+    records = split_records(bench.words);
+    check(records.size() == records_before + 2, "records for the frame after the commit");
+    check_records(records, records_before, score_frame(image12, 240, 240, threshold, 655), frame_number,
+                  uint8_t(generation), 0x0E0F, "frame after the commit");
+
+    std::printf("CONTROL enable cleared in a frame: the frame ends, the next start waits\n");
+    frame_number = bench.read(0x014);
+    generation = bench.read(0x010) & 0xFF;
+    records_before = split_records(bench.words).size();
+    auto image13 = make_frame(240, 240, 13);
+    bench.queue_frame(image13, 240, 240, 0x1011);
+    bench.queue_frame(make_frame(240, 240, 14), 240, 240, 0x1112);
+    bench.run(1000);
+    check(bench.write(0x008, 0), "CONTROL disable");
+    for (int i = 0; i < 200000 && bench.pixels.size() > 240 * 240; i++) bench.step();
+    bench.run(2000);
+    check(bench.pixels.size() == 240 * 240 && bench.pixels.front().sof && !bench.top().pix_ready,
+          "next start of frame held while disabled");
+    records = split_records(bench.words);
+    check(records.size() == records_before + 2, "frame in progress sent its records");
+    check_records(records, records_before, score_frame(image13, 240, 240, threshold, 655), frame_number,
+                  uint8_t(generation), 0x1011, "frame ended after disable");
+    check(bench.write(0x008, 1) && bench.drain(), "next frame taken after enable");
+    check(bench.read(0x014) == frame_number + 2, "both frames started");
+
+    check(bench.ready_low_cycles > 0, "pix_ready held low at a start of frame");
+    check(!bench.reset_ready_seen, "pix_ready never high in reset");
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}

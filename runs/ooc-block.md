@@ -1,0 +1,92 @@
+# Block out-of-context timing and size
+
+The block (`bvm_block`, scale 0 built, FPGA wrapper view) was synthesized alone with `synth_ecp5 -nowidelut`
+and placed and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 67
+--placer static`, which is a third above the 50 MHz `clk_core`. The commands are in `mk/block.mk`
+(`make -f mk/block.mk block-ooc`, about 2.5 minutes). The per-unit figures come from
+`make -f mk/block.mk block-area`, which synthesizes each unit alone.
+
+## Runs
+
+The first run met 67 MHz with 75.7 MHz. Its worst path was not in the histogram loops but in the record
+writer, where the map size went from the pool's combinational block count (width plus block size, shifted)
+through the shift-and-add multiply into the record length register:
+
+```
+Info: Max frequency for clock 'clk': 75.69 MHz (PASS at 67.00 MHz)
+Source u_writer.map_rows_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF.Q
+Sink   u_writer.length_TRELLIS_FF_Q_9   (13.21 ns)
+```
+
+The pool now registers its block counts, and the writer spends one extra cycle per map record to add the
+header length, so the barrier grew by one cycle. The next two runs moved the worst path into the frame
+control, from the state register through `pix_ready`, the start decision and the end-of-line compare to the
+enables of the position registers (10.65 ns, then 12.94 ns after an equivalent rewrite of two state
+assignments for Icarus). The frame control now compares the position one pixel ahead and keeps
+`last_column` and `last_row` in registers, so the end-of-line check starts from registers.
+
+The last run followed two register-file changes (`PROBE_SELECT` kept at 32 bits, table reads above scale 4
+routed to scale 0) and a rewrite of the column store ports as named wires.
+
+```
+Info: Max frequency for clock 'clk': 102.69 MHz (PASS at 67.00 MHz)
+Source u_scale0.u_pool.map_rows_TRELLIS_FF_Q
+Sink   u_writer.entries_TRELLIS_FF_Q_5   (9.74 ns: 3.60 logic, 5.72 routing, 0.40 clock to output)
+```
+
+The worst path is now the map size multiply, which is used only at the barrier. nextpnr reports only the
+worst path of a clock, so the histogram read-modify-write loops of the scale pipeline and the pooling are
+known only to be shorter than 9.74 ns.
+
+| Run | Change | Fmax (MHz) | Worst path |
+|---|---|---|---|
+| 1 | first build | 75.69 | map size into record length, 13.21 ns |
+| 2 | block counts registered, length one cycle later | 93.93 | frame control start and end-of-line check, 10.65 ns |
+| 3 | equivalent state assignments for Icarus | 77.25 | same path, other placement, 12.94 ns |
+| 4 | end of line and last row compared one pixel ahead | 99.93 | map size multiply at the barrier, 10.01 ns |
+| 5 | register file changes, column store port wires | 102.69 | map size multiply at the barrier, 9.74 ns |
+
+## Resources
+
+Run 5, whole block (nextpnr counts a CCU2C as two LUT4):
+
+| Resource | Used | Device |
+|---|---|---|
+| LUT4 | 7,143 | 83,640 |
+| DFF | 6,875 | 83,640 |
+| DP16KD (EBR) | 36 | 208 |
+| MULT18X18D | 2 | 156 |
+
+Each unit synthesized alone (`block-area`):
+
+| Unit | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|
+| `bvm_scale_pipe` | 3,283 | 4,421 | 32 | 0 |
+| `bvm_minmax15` (two in each scale pipeline) | 560 | 100 | 0 | 0 |
+| `bvm_score_engine` | 334 | 249 | 0 | 1 |
+| `bvm_contrast_table` | 100 | 0 | 2 | 0 |
+| `bvm_pool` | 1,550 | 874 | 2 | 0 |
+| `bvm_frame_ctrl` | 277 | 216 | 0 | 0 |
+| `bvm_block_regs` | 820 | 602 | 0 | 0 |
+| `bvm_record_writer` | 464 | 164 | 0 | 1 |
+
+Against the customer's estimates, divided evenly over five scales:
+
+| Unit | Estimate, five scales | Estimate per scale | Scale 0 here |
+|---|---|---|---|
+| Scale pipeline | 16,000 LUT, 84 EBR | 3,200 LUT | 3,283 LUT, 32 EBR |
+| Score engine | 16,500 LUT, 5 EBR, 60 multipliers | 3,300 LUT, 1 EBR, 12 multipliers | 434 LUT (engine and table), 2 EBR, 1 multiplier |
+| Pooling | 3,500 LUT, 10 EBR | 700 LUT, 2 EBR | 1,550 LUT, 2 EBR |
+
+The two 1920-column stores take 17 EBR (column words, 150 bits) and 15 EBR (column histograms, 128 bits),
+the architecture's figures. Yosys maps both in the 2048 x 9 mode. The contrast table takes two EBR per scale
+because it is double-buffered, which is the architecture's figure and twice the customer's one EBR per
+engine. The pooling unit is above its share because of the 30 block accumulators, each with its own
+comparator, and the 30-entry drain register. The score engine is far below its share because it needs one
+multiplier and the window range, which the architecture counts separately, sits in the scale pipeline
+(two 15-input minimum and maximum units of 560 LUT each).
+
+## Not checked
+
+The ASIC wrapper view was not synthesized. Scales 1 to 4 are not built, so their figures and their
+cross-scale paths are not measured. Every run used nextpnr's default seed, and no other seed was tried.
