@@ -39,7 +39,7 @@ res_eor      out   1      0            last word of a record
 res_space    in    13                  free words in the sink, never more than the truth
 dbg_probe    out   64     0            probe bus chosen by PROBE_SELECT
 dbg_phase    out   5      0            bit s high in a cycle that is an edge of clk_scale[s]
-dbg_mark     out   3      0            end of frame, end of line, start of frame of the pixel taken this cycle
+dbg_mark     out   3      0            end of frame, end of line, start of frame of a pixel taken into a frame this cycle (0 for a dropped pixel or one that breaks the line format)
 ===========  ====  =====  ===========  ==========================================================
 
 A transfer on the pixel port or the result port happens on a rising edge with valid
@@ -87,7 +87,10 @@ Address  Name              Access  Reset           Sh.   Fields
 PSLVERR is returned for an address that is not in the table, a write to a read-only
 register, a write to a shadowed register or to CONTRAST_DATA while COMMIT reads 1,
 and a FORMAT value outside the Specification's frame formats. A refused write
-changes nothing. A read of CONTRAST_DATA returns the shadow table entry.
+changes nothing, and a refused CONTRAST_DATA write leaves CONTRAST_ADDR where it
+was. A read of a shadowed register returns the shadow value, and a read of
+CONTRAST_DATA returns the shadow table entry (of scale 0 when CONTRAST_ADDR selects
+scale 7).
 
 FPGA registers
 --------------

@@ -106,7 +106,8 @@ pix_eol at the wrong column or missing frame discarded, FORMAT_ERRORS + 1, DROPP
 pix_abort with no frame open           ignored
 =====================================  ================================================
 
-A discarded frame emits no record. The block then waits for the next pix_sof.
+A discarded frame emits no record. The block then waits for the next pix_sof. The
+pixel that breaks the line format is not counted in DROPPED_PIXELS.
 
 Decimation
 ~~~~~~~~~~

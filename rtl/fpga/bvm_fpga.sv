@@ -1,0 +1,633 @@
+// FPGA core level
+
+`default_nettype none
+
+module bvm_fpga #(
+    parameter int SDRAM_INIT_CYCLES = 26667,
+    parameter int VIDEO_HOLD_CYCLES = 2500,
+    parameter int RESET_HOLD_CYCLES = 16
+) (
+    input  wire logic        clk_ref,
+    input  wire logic        clk_video,
+    input  wire logic        clk_sdram,
+    input  wire logic        clk_core,
+    input  wire logic        clk_usb,
+    input  wire logic        pll_video_lock,
+    input  wire logic        pll_sys_lock,
+    input  wire logic        pll_usb_lock,
+    input  wire logic        btn_rst_n,
+
+    input  wire logic [9:0]  vid_y,
+    input  wire logic [9:0]  vid_c,
+    input  wire logic        vid_lock,
+    output logic             vid_rst_n,
+
+    output logic             sdr_cke,
+    output logic             sdr_cs_n,
+    output logic             sdr_ras_n,
+    output logic             sdr_cas_n,
+    output logic             sdr_we_n,
+    output logic [1:0]       sdr_ba,
+    output logic [12:0]      sdr_a,
+    output logic [3:0]       sdr_dqm,
+    output logic [31:0]      sdr_dq_o,
+    output logic [31:0]      sdr_dq_oe,
+    input  wire logic [31:0] sdr_dq_i,
+
+    input  wire logic [15:0] usb_data_i,
+    output logic [15:0]      usb_data_o,
+    output logic [15:0]      usb_data_oe,
+    input  wire logic [1:0]  usb_be_i,
+    output logic [1:0]       usb_be_o,
+    output logic [1:0]       usb_be_oe,
+    input  wire logic        usb_txe_n,
+    input  wire logic        usb_rxf_n,
+    output logic             usb_wr_n,
+    output logic             usb_rd_n,
+    output logic             usb_oe_n,
+    output logic             usb_reset_n,
+    input  wire logic        usb_wakeup_n,
+    input  wire logic [1:0]  usb_gpio,
+
+    output logic [3:0]       led,
+
+    output logic             mon_pix_valid,
+    output logic             mon_pix_ready,
+    output logic [9:0]       mon_pix_code,
+    output logic             mon_pix_sof,
+    output logic             mon_pix_eol,
+    output logic             mon_pix_abort,
+    output logic [15:0]      mon_pix_tag,
+    output logic             mon_block_rst
+);
+
+    // Resets
+    logic rst_ref;
+    logic rst_video;
+    logic rst_sdram;
+    logic rst_core;
+    logic rst_core_board;
+    logic rst_usb;
+    logic video_healthy;
+    logic [2:0] soft_reset_req_core;
+    logic [2:0] soft_reset_done_core;
+    logic [2:0] domain_status_core;
+    logic       sdram_init_done_core;
+    logic       warn_video_sdram;
+    logic       warn_sdram_video;
+    logic       warn_sdram_core;
+    logic       warn_core_sdram;
+    logic [15:0] video_rate_core;
+    logic [15:0] video_rate_ref;
+
+    bvm_reset_ctrl #(
+        .RESET_HOLD_CYCLES (RESET_HOLD_CYCLES),
+        .VIDEO_HOLD_CYCLES (VIDEO_HOLD_CYCLES)
+    ) u_reset_ctrl (
+        .clk_ref         (clk_ref),
+        .btn_rst_n       (btn_rst_n),
+        .pll_sys_lock    (pll_sys_lock),
+        .pll_usb_lock    (pll_usb_lock),
+        .video_healthy   (video_healthy),
+        .clk_video       (clk_video),
+        .clk_sdram       (clk_sdram),
+        .clk_core        (clk_core),
+        .clk_usb         (clk_usb),
+        .soft_reset_req  (soft_reset_req_core),
+        .soft_reset_done (soft_reset_done_core),
+        .domain_status   (domain_status_core),
+        .rst_ref         (rst_ref),
+        .rst_video       (rst_video),
+        .rst_sdram       (rst_sdram),
+        .rst_core        (rst_core),
+        .rst_core_board  (rst_core_board),
+        .rst_usb         (rst_usb),
+        .warn_video_sdram (warn_video_sdram),
+        .warn_sdram_video (warn_sdram_video),
+        .warn_sdram_core  (warn_sdram_core),
+        .warn_core_sdram  (warn_core_sdram),
+        .warn_core_usb    ()
+    );
+
+    assign vid_rst_n = !rst_ref;
+
+    // Video clock health
+    bvm_toggle_bundle #(.WIDTH(16)) u_rate_bundle (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_data  (video_rate_core),
+        .dst_clk   (clk_ref),
+        .dst_rst   (rst_ref),
+        .dst_data  (video_rate_ref),
+        .dst_valid ()
+    );
+
+    bvm_video_monitor u_video_monitor (
+        .clk_ref        (clk_ref),
+        .rst_ref        (rst_ref),
+        .clk_video      (clk_video),
+        .video_rate     (video_rate_ref),
+        .pll_video_lock (pll_video_lock),
+        .vid_lock       (vid_lock),
+        .video_healthy  (video_healthy),
+        .window_count   ()
+    );
+
+    // Controls from the FPGA registers
+    logic [1:0]  mode_core;
+    logic [7:0]  replay_count_core;
+    logic [15:0] video_width_core;
+    logic [15:0] video_height_core;
+    logic [15:0] line_clocks_core;
+    logic [15:0] frame_lines_core;
+
+    logic [15:0] video_width;
+    logic [15:0] video_height;
+    logic [15:0] line_clocks;
+    logic        capture_enable;
+    logic        video_cfg_valid;
+
+    bvm_toggle_bundle #(.WIDTH(49)) u_video_bundle (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_data  ({mode_core != 2'd0, line_clocks_core, video_height_core, video_width_core}),
+        .dst_clk   (clk_video),
+        .dst_rst   (rst_video),
+        .dst_data  ({capture_enable, line_clocks, video_height, video_width}),
+        .dst_valid (video_cfg_valid)
+    );
+
+    logic [1:0]  mode_sdram;
+    logic [7:0]  replay_count_sdram;
+    logic [15:0] width_sdram;
+    logic [15:0] height_sdram;
+
+    bvm_toggle_bundle #(.WIDTH(42)) u_sdram_bundle (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_data  ({mode_core, replay_count_core, video_height_core, video_width_core}),
+        .dst_clk   (clk_sdram),
+        .dst_rst   (rst_sdram),
+        .dst_data  ({mode_sdram, replay_count_sdram, height_sdram, width_sdram}),
+        .dst_valid ()
+    );
+
+    // Video capture
+    logic        cap_wr_valid;
+    logic        cap_wr_ready;
+    logic [35:0] cap_wr_data;
+    logic        cap_wr_other_in_reset;
+    logic        frame_captured;
+    logic        frame_aborted;
+    logic [5:0]  video_event;
+
+    bvm_capture u_capture (
+        .clk_video         (clk_video),
+        .rst_video         (rst_video),
+        .vid_y             (vid_y),
+        .vid_c             (vid_c),
+        .width             (video_width),
+        .height            (video_height),
+        .line_total        (line_clocks),
+        .cfg_valid         (video_cfg_valid),
+        .capture_enable    (capture_enable),
+        .wr_valid          (cap_wr_valid),
+        .wr_ready          (cap_wr_ready),
+        .wr_data           (cap_wr_data),
+        .wr_other_in_reset (cap_wr_other_in_reset),
+        .in_frame          (),
+        .frame_captured    (frame_captured),
+        .frame_aborted     (frame_aborted),
+        .err_line_length   (video_event[1]),
+        .err_line_count    (video_event[2]),
+        .err_sync          (video_event[3]),
+        .err_timeout       (video_event[4]),
+        .err_overflow      (video_event[5])
+    );
+
+    assign video_event[0] = 1'b0;
+
+    // Count video events
+    logic [31:0] video_aborts;
+    logic [31:0] frames_captured;
+    logic [5:0]  video_event_toggle;
+
+    always_ff @(posedge clk_video or posedge rst_video) begin
+        if (rst_video) begin
+            video_aborts       <= '0;
+            frames_captured    <= '0;
+            video_event_toggle <= '0;
+        end else begin
+            video_aborts       <= video_aborts + {31'd0, frame_aborted};
+            frames_captured    <= frames_captured + {31'd0, frame_captured};
+            video_event_toggle <= video_event_toggle ^ video_event;
+        end
+    end
+
+    // Capture FIFO
+    logic        cap_rd_valid;
+    logic        cap_rd_ready;
+    logic [35:0] cap_rd_data;
+    logic        cap_rd_other_in_reset;
+
+    bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) u_capture_fifo (
+        .wr_clk            (clk_video),
+        .wr_rst            (rst_video),
+        .wr_flush_req      (warn_sdram_video),
+        .wr_valid          (cap_wr_valid),
+        .wr_ready          (cap_wr_ready),
+        .wr_data           (cap_wr_data),
+        .wr_level          (),
+        .wr_other_in_reset (cap_wr_other_in_reset),
+        .rd_clk            (clk_sdram),
+        .rd_rst            (rst_sdram),
+        .rd_flush_req      (warn_video_sdram),
+        .rd_valid          (cap_rd_valid),
+        .rd_ready          (cap_rd_ready),
+        .rd_data           (cap_rd_data),
+        .rd_level          (),
+        .rd_other_in_reset (cap_rd_other_in_reset)
+    );
+
+    // SDRAM speed bridge
+    logic        pix_wr_valid;
+    logic        pix_wr_ready;
+    logic [35:0] pix_wr_data;
+    logic        pix_wr_other_in_reset;
+    logic [31:0] frames_stored;
+    logic [31:0] frames_read;
+    logic [31:0] store_status;
+    logic        sdram_init_done;
+
+    bvm_speed_bridge #(
+        .INIT_CYCLES (SDRAM_INIT_CYCLES)
+    ) u_speed_bridge (
+        .clk                (clk_sdram),
+        .rst                (rst_sdram),
+        .mode               (mode_sdram),
+        .replay_count       (replay_count_sdram),
+        .width              (width_sdram),
+        .height             (height_sdram),
+        .cap_valid          (cap_rd_valid),
+        .cap_ready          (cap_rd_ready),
+        .cap_data           (cap_rd_data),
+        .cap_fifo_reset_req (cap_rd_other_in_reset || warn_video_sdram),
+        .pix_valid          (pix_wr_valid),
+        .pix_ready          (pix_wr_ready),
+        .pix_data           (pix_wr_data),
+        .pix_fifo_reset_req (pix_wr_other_in_reset || warn_core_sdram),
+        .frames_stored      (frames_stored),
+        .frames_read        (frames_read),
+        .store_status       (store_status),
+        .init_done          (sdram_init_done),
+        .sdr_cke            (sdr_cke),
+        .sdr_cs_n           (sdr_cs_n),
+        .sdr_ras_n          (sdr_ras_n),
+        .sdr_cas_n          (sdr_cas_n),
+        .sdr_we_n           (sdr_we_n),
+        .sdr_ba             (sdr_ba),
+        .sdr_a              (sdr_a),
+        .sdr_dqm            (sdr_dqm),
+        .sdr_dq_o           (sdr_dq_o),
+        .sdr_dq_oe          (sdr_dq_oe),
+        .sdr_dq_i           (sdr_dq_i)
+    );
+
+    // Pixel FIFO
+    logic        pix_rd_valid;
+    logic        pix_rd_ready;
+    logic [35:0] pix_rd_data;
+    logic        pix_rd_other_in_reset;
+
+    bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) u_pixel_fifo (
+        .wr_clk            (clk_sdram),
+        .wr_rst            (rst_sdram),
+        .wr_flush_req      (warn_core_sdram),
+        .wr_valid          (pix_wr_valid),
+        .wr_ready          (pix_wr_ready),
+        .wr_data           (pix_wr_data),
+        .wr_level          (),
+        .wr_other_in_reset (pix_wr_other_in_reset),
+        .rd_clk            (clk_core),
+        .rd_rst            (rst_core),
+        .rd_flush_req      (warn_sdram_core),
+        .rd_valid          (pix_rd_valid),
+        .rd_ready          (pix_rd_ready),
+        .rd_data           (pix_rd_data),
+        .rd_level          (),
+        .rd_other_in_reset (pix_rd_other_in_reset)
+    );
+
+    // Unpacker
+    logic        pix_valid;
+    logic        pix_ready;
+    logic [9:0]  pix_code;
+    logic        pix_sof;
+    logic        pix_eol;
+    logic        pix_abort;
+    logic [15:0] pix_tag;
+
+    bvm_unpacker u_unpacker (
+        .clk          (clk_core),
+        .rst          (rst_core),
+        .word_valid   (pix_rd_valid),
+        .word_ready   (pix_rd_ready),
+        .word_data    (pix_rd_data),
+        .fifo_flushed (pix_rd_other_in_reset || warn_sdram_core),
+        .pix_valid    (pix_valid),
+        .pix_ready    (pix_ready),
+        .pix_code     (pix_code),
+        .pix_sof      (pix_sof),
+        .pix_eol      (pix_eol),
+        .pix_abort    (pix_abort),
+        .pix_tag      (pix_tag)
+    );
+
+    // Register bus
+    logic        reg_req;
+    logic [15:0] reg_addr;
+    logic [31:0] reg_wdata;
+    logic        reg_write;
+    logic        reg_ack;
+    logic [31:0] reg_rdata;
+    logic        reg_err;
+
+    logic        psel;
+    logic        penable;
+    logic        pwrite;
+    logic [15:0] paddr;
+    logic [31:0] pwdata;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+
+    bvm_apb_master u_apb_master (
+        .clk_core  (clk_core),
+        .rst_core  (rst_core_board),
+        .reg_req   (reg_req),
+        .reg_addr  (reg_addr),
+        .reg_wdata (reg_wdata),
+        .reg_write (reg_write),
+        .reg_ack   (reg_ack),
+        .reg_rdata (reg_rdata),
+        .reg_err   (reg_err),
+        .psel      (psel),
+        .penable   (penable),
+        .pwrite    (pwrite),
+        .paddr     (paddr),
+        .pwdata    (pwdata),
+        .prdata    (prdata),
+        .pready    (pready),
+        .pslverr   (pslverr)
+    );
+
+    logic        block_psel;
+    logic [31:0] block_prdata;
+    logic        block_pready;
+    logic        block_pslverr;
+    logic        fpga_psel;
+    logic [31:0] fpga_prdata;
+    logic        fpga_pready;
+    logic        fpga_pslverr;
+
+    bvm_apb_decoder u_apb_decoder (
+        .psel          (psel),
+        .penable       (penable),
+        .paddr         (paddr),
+        .prdata        (prdata),
+        .pready        (pready),
+        .pslverr       (pslverr),
+        .block_psel    (block_psel),
+        .block_prdata  (block_prdata),
+        .block_pready  (block_pready),
+        .block_pslverr (block_pslverr),
+        .fpga_psel     (fpga_psel),
+        .fpga_prdata   (fpga_prdata),
+        .fpga_pready   (fpga_pready),
+        .fpga_pslverr  (fpga_pslverr),
+        .trace_psel    (),
+        .trace_prdata  (32'd0),
+        .trace_pready  (1'b1),
+        .trace_pslverr (1'b1)
+    );
+
+    // Status into clk_core
+    logic [63:0] video_counts_core;
+    logic [95:0] sdram_status_core;
+    logic [5:0]  video_event_sync;
+    logic [5:0]  video_event_seen;
+    logic [5:0]  video_event_core;
+    logic        video_healthy_core;
+    logic        video_healthy_seen;
+    logic        video_unhealthy_core_pulse;
+
+    bvm_snapshot #(.WIDTH(64)) u_video_snapshot (
+        .src_clk  (clk_video),
+        .src_rst  (rst_video),
+        .src_data ({frames_captured, video_aborts}),
+        .dst_clk  (clk_core),
+        .dst_rst  (rst_core_board),
+        .dst_data (video_counts_core)
+    );
+
+    bvm_snapshot #(.WIDTH(96)) u_sdram_snapshot (
+        .src_clk  (clk_sdram),
+        .src_rst  (rst_sdram),
+        .src_data ({store_status, frames_read, frames_stored}),
+        .dst_clk  (clk_core),
+        .dst_rst  (rst_core_board),
+        .dst_data (sdram_status_core)
+    );
+
+    bvm_sync #(.WIDTH(6)) u_video_event_sync (
+        .clk (clk_core),
+        .rst (rst_core_board),
+        .d   (video_event_toggle),
+        .q   (video_event_sync)
+    );
+
+    // Turn event toggles into pulses
+    always_ff @(posedge clk_core or posedge rst_core_board) begin
+        if (rst_core_board)
+            video_event_seen <= '0;
+        else
+            video_event_seen <= video_event_sync;
+    end
+
+    assign video_event_core = (video_event_sync ^ video_event_seen) | {5'd0, video_unhealthy_core_pulse};
+
+    bvm_sync u_healthy_sync (
+        .clk (clk_core),
+        .rst (rst_core_board),
+        .d   (video_healthy),
+        .q   (video_healthy_core)
+    );
+
+    always_ff @(posedge clk_core or posedge rst_core_board) begin
+        if (rst_core_board)
+            video_healthy_seen <= 1'b0;
+        else
+            video_healthy_seen <= video_healthy_core;
+    end
+
+    assign video_unhealthy_core_pulse = video_healthy_seen && !video_healthy_core;
+
+    bvm_sync u_init_done_sync (
+        .clk (clk_core),
+        .rst (rst_core_board),
+        .d   (sdram_init_done),
+        .q   (sdram_init_done_core)
+    );
+
+    bvm_fpga_regs u_fpga_regs (
+        .clk_core        (clk_core),
+        .rst_board       (rst_core_board),
+        .psel            (fpga_psel),
+        .penable         (penable),
+        .pwrite          (pwrite),
+        .paddr           (paddr[11:0]),
+        .pwdata          (pwdata),
+        .prdata          (fpga_prdata),
+        .pready          (fpga_pready),
+        .pslverr         (fpga_pslverr),
+        .mode            (mode_core),
+        .replay_count    (replay_count_core),
+        .video_width     (video_width_core),
+        .video_height    (video_height_core),
+        .line_clocks     (line_clocks_core),
+        .frame_lines     (frame_lines_core),
+        .video_rate      (video_rate_core),
+        .soft_reset_req  (soft_reset_req_core),
+        .soft_reset_done (soft_reset_done_core),
+        .video_events    (video_event_core),
+        .video_healthy   (video_healthy_core),
+        .video_aborts    (video_counts_core[31:0]),
+        .frames_captured (video_counts_core[63:32]),
+        .frames_stored   (sdram_status_core[31:0]),
+        .frames_read     (sdram_status_core[63:32]),
+        .store_status    (sdram_status_core[95:64]),
+        .domain_status   ({sdram_init_done_core, domain_status_core})
+    );
+
+    // Banding-visibility block
+    logic        res_valid;
+    logic        res_ready;
+    logic [31:0] res_data;
+    logic        res_sor;
+    logic        res_eor;
+    logic [12:0] res_space;
+    logic [63:0] dbg_probe;
+    logic [4:0]  dbg_phase;
+    logic [2:0]  dbg_mark;
+
+    bvm_block #(.SCALES_BUILT(1)) u_block (
+        .clk       (clk_core),
+        .rst       (rst_core),
+        .pix_valid (pix_valid),
+        .pix_ready (pix_ready),
+        .pix_code  (pix_code),
+        .pix_sof   (pix_sof),
+        .pix_eol   (pix_eol),
+        .pix_abort (pix_abort),
+        .pix_tag   (pix_tag),
+        .psel      (block_psel),
+        .penable   (penable),
+        .pwrite    (pwrite),
+        .paddr     (paddr),
+        .pwdata    (pwdata),
+        .prdata    (block_prdata),
+        .pready    (block_pready),
+        .pslverr   (block_pslverr),
+        .res_valid (res_valid),
+        .res_ready (res_ready),
+        .res_data  (res_data),
+        .res_sor   (res_sor),
+        .res_eor   (res_eor),
+        .res_space (res_space),
+        .dbg_probe (dbg_probe),
+        .dbg_phase (dbg_phase),
+        .dbg_mark  (dbg_mark)
+    );
+
+    assign mon_pix_valid = pix_valid;
+    assign mon_pix_ready = pix_ready;
+    assign mon_pix_code  = pix_code;
+    assign mon_pix_sof   = pix_sof;
+    assign mon_pix_eol   = pix_eol;
+    assign mon_pix_abort = pix_abort;
+    assign mon_pix_tag   = pix_tag;
+    assign mon_block_rst = rst_core;
+
+    // Result FIFO
+    logic        fifo_valid;
+    logic        fifo_ready;
+    logic [31:0] fifo_data;
+    logic        fifo_sor;
+    logic        fifo_eor;
+
+    bvm_record_fifo u_result_fifo (
+        .wr_clk   (clk_core),
+        .wr_rst   (rst_core),
+        .wr_valid (res_valid),
+        .wr_ready (res_ready),
+        .wr_data  (res_data),
+        .wr_sor   (res_sor),
+        .wr_eor   (res_eor),
+        .wr_space (res_space),
+        .rd_clk   (clk_usb),
+        .rd_rst   (rst_usb),
+        .rd_valid (fifo_valid),
+        .rd_ready (fifo_ready),
+        .rd_data  (fifo_data),
+        .rd_sor   (fifo_sor),
+        .rd_eor   (fifo_eor)
+    );
+
+    // USB host bridge
+    bvm_usb_bridge u_usb_bridge (
+        .clk_usb           (clk_usb),
+        .rst_usb           (rst_usb),
+        .usb_data_i        (usb_data_i),
+        .usb_data_o        (usb_data_o),
+        .usb_data_oe       (usb_data_oe),
+        .usb_be_i          (usb_be_i),
+        .usb_be_o          (usb_be_o),
+        .usb_be_oe         (usb_be_oe),
+        .usb_txe_n         (usb_txe_n),
+        .usb_rxf_n         (usb_rxf_n),
+        .usb_wr_n          (usb_wr_n),
+        .usb_rd_n          (usb_rd_n),
+        .usb_oe_n          (usb_oe_n),
+        .usb_reset_n       (usb_reset_n),
+        .usb_wakeup_n      (usb_wakeup_n),
+        .usb_gpio          (usb_gpio),
+        .core_bus_in_reset (rst_core),
+        .reg_req           (reg_req),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_write         (reg_write),
+        .reg_ack           (reg_ack),
+        .reg_rdata         (reg_rdata),
+        .reg_err           (reg_err),
+        .fifo_valid        (fifo_valid),
+        .fifo_ready        (fifo_ready),
+        .fifo_data         (fifo_data),
+        .fifo_sor          (fifo_sor),
+        .fifo_eor          (fifo_eor)
+    );
+
+    // Status lights
+    logic [25:0] core_heartbeat;
+
+    always_ff @(posedge clk_core or posedge rst_core_board) begin
+        if (rst_core_board)
+            core_heartbeat <= '0;
+        else
+            core_heartbeat <= core_heartbeat + 26'd1;
+    end
+
+    assign led = {video_counts_core[32], sdram_status_core[64], video_healthy_core, core_heartbeat[25]};
+
+endmodule
+
+`default_nettype wire
