@@ -1,0 +1,381 @@
+Frame store protocol
+====================
+
+The frame store holds captured frames in the SDRAM between the capture FIFO and
+the pixel FIFO. It is divided into 24 slots of 691,200 words. The frame writer
+stores frames from the capture FIFO into slots, and the frame reader reads stored
+frames back and sends them to the block. Neither of them chooses a slot. The slot
+manager (``bvm_slot_manager``, ``clk_sdram``) decides which frame is stored, in
+which slot, and which stored frame is read next, and it owns every slot rule in
+this document.
+
+============  ==========================================================
+Slots         Use
+============  ==========================================================
+0 to 19       the clip, slot k holding frame k of a recording
+20 to 22      the continuous-mode ring
+23            not used
+============  ==========================================================
+
+A recorded clip survives continuous mode, because the two never share a slot.
+
+Modes
+-----
+
+You select the mode in the MODE register. The value reaches ``clk_sdram`` through
+a quasi-static bundle, and the manager applies a new value in the cycle it
+arrives.
+
+=====  ===============  =============================================================
+MODE   Mode             Operation
+=====  ===============  =============================================================
+0      idle             nothing is stored and nothing is read
+1      continuous       every third frame is stored in the ring, and the reader takes the newest one it has not taken yet
+2      clip record      20 consecutive frames are recorded into slots 0 to 19, and the replay follows the recording
+3      clip replay      a complete clip is replayed, and nothing is stored
+=====  ===============  =============================================================
+
+MODE[15:8] is the replay count, the number of passes over the clip in modes 2
+and 3. A count of 0 replays without end. When the passes are done the reader
+waits until you write MODE again. A new count takes effect one ``clk_sdram``
+cycle after it arrives, and it is compared with the passes already made, so
+lowering it below them ends the replay.
+
+Continuous
+~~~~~~~~~~
+
+The manager counts frame starts and stores the first frame start after entering
+the mode, then every third one. A frame is stored in a ring slot that is neither
+under read nor the newest stored frame, and the lowest such slot is used. With
+three slots one is always free. The reader is granted the newest stored frame if
+it has not been granted before, so a frame is delivered at most once and frames
+are delivered in capture order. A frame that the reader does not reach before a
+newer one is stored is skipped.
+
+When a stored frame is aborted, the next frame start is stored and the count of
+three starts again from it. The same happens after an abort reported between
+frames.
+
+Clip record
+~~~~~~~~~~~
+
+Entering clip record starts a new recording attempt. The attempt number is
+incremented (from 255 it wraps to 1), the clip is emptied and the replay is set to
+slot 0 of the new attempt. Every frame start is then stored, frame k of the
+attempt in slot k. After the frame in slot 19 is written whole the clip is
+complete and further frame starts are refused until you change the mode.
+
+The replay runs during the recording. Slot k is granted only after the frame in
+slot k is written whole, and the slots are granted in order. Since the reader
+takes about 42 ms per frame and the writer 16.7 ms, the replay falls behind the
+recording and then runs on from the stored clip.
+
+Any abort during the recording, whether of the frame being written or reported
+between frames, starts a new attempt at once. The replay restarts at slot 0 of
+the new attempt, and a frame of the old attempt that is under read at that moment
+is finished but no longer moves the replay on. The clip is therefore complete
+only after 20 consecutive frames, each written whole, in one attempt.
+
+The first frame of a new attempt is stored only when the reader holds no clip
+slot. The writer needs one frame time per slot and the reader about three, so a
+writer that started while the reader held slot j of the old attempt would reach
+slot j while it is still under read. Refusing that first frame costs up to three
+frame times and is never needed again within the attempt.
+
+Clip replay
+~~~~~~~~~~~
+
+Clip replay plays a complete clip from slot 0, in order, as many passes as the
+replay count asks. If the clip is not complete nothing is read. Leaving clip
+record before the clip is complete empties the clip, so an unfinished recording
+is never replayed.
+
+Frame information
+-----------------
+
+Every granted frame carries three values, which the reader sends to the block in
+the frame information word.
+
+==============  ============================================================
+Field           Value
+==============  ============================================================
+attempt         recording attempt, 1 to 255, or 0 for a continuous frame
+slot            the slot the frame is read from
+frame number    number of the frame start, counted from 0 after an SDRAM-domain reset, modulo 65,536
+==============  ============================================================
+
+The frames of a complete clip have consecutive frame numbers.
+
+Mode changes
+------------
+
+A mode change takes effect for the next frame start and the next grant. A frame
+that the writer or the reader has in progress is finished by its owner, and its
+slot stays protected until then.
+
+.. list-table:: Mode changes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Effect of a mode change
+   * - frame being written
+     - finished, but never published. A ring frame is not offered to the reader and a clip frame does not count.
+   * - frame being read
+     - finished and delivered, but it no longer moves the replay on
+   * - ring
+     - emptied, so after a return to continuous mode only new frames are read
+   * - clip
+     - kept if complete, emptied if not
+   * - replay
+     - restarts at slot 0 with no passes made
+
+These effects are the same for every change between two modes. The new mode then
+starts as its own section describes, so entering clip record starts a new attempt
+and entering continuous mode stores the next frame start.
+
+The frame written across the change is not published because its mode and
+attempt are no longer current. The writer needs no notice of the change, and the
+slot is free again when it reports the frame's end.
+
+Aborts and resets
+-----------------
+
+.. list-table:: Aborts and resets
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Event
+     - Outcome
+     - Resumes without host action
+   * - capture abort (tag 8) or capture FIFO reset
+     - the writer reports ``wr_abort`` and its slot is freed. In clip record the recording restarts.
+     - at the next frame start
+   * - video-domain reset, lost video clock
+     - the same, through the capture FIFO reset
+     - at the next frame start
+   * - pixel FIFO reset, core-domain reset
+     - the reader reports ``rd_abort`` and its slot is freed
+     - in continuous mode at the next stored frame, in clip modes by reading the same slot again
+   * - SDRAM-domain reset
+     - every slot is invalid, the clip too. Attempt and frame numbers restart.
+     - in the mode you set, recording a new clip in clip record
+
+After an SDRAM-domain reset the manager starts idle and the bundle sends the mode
+again, so the manager enters your mode as if you had just written it. In clip
+record this starts attempt 1 and a new recording, in continuous mode the next
+frame start is stored, and in clip replay nothing is read until you record a clip
+again.
+
+An aborted replay read is repeated so that every pass delivers every slot to the
+block. An aborted continuous read is not repeated, because a newer frame follows
+within three frame times.
+
+Writer and reader interface
+---------------------------
+
+=====================  ====  =====  ============================================================
+Port                   Dir   Width  Meaning
+=====================  ====  =====  ============================================================
+``clk``, ``rst``       in    1      ``clk_sdram`` and its reset
+``mode``               in    2      MODE[1:0], valid at any time
+``replay_count``       in    8      MODE[15:8], valid at any time
+``wr_start``           in    1      pulse, a tag-1 word is at the capture FIFO head
+``wr_decision``        out   1      pulse one cycle after ``wr_start``
+``wr_accept``          out   1      with ``wr_decision``, the frame is to be stored
+``wr_slot``            out   5      with ``wr_decision``
+``wr_attempt``         out   8      with ``wr_decision``
+``wr_frame_number``    out   16     with ``wr_decision``, also for a refused frame
+``wr_done``            in    1      pulse, the accepted frame is written whole
+``wr_abort``           in    1      pulse, the accepted frame is cut short, or a frame was lost while no slot was held
+``rd_req``             in    1      level, the reader is idle and the pixel FIFO is out of reset
+``rd_grant``           out   1      pulse, a frame is granted
+``rd_slot``            out   5      with ``rd_grant``
+``rd_attempt``         out   8      with ``rd_grant``
+``rd_frame_number``    out   16     with ``rd_grant``
+``rd_done``            in    1      pulse, the granted frame is read whole
+``rd_abort``           in    1      pulse, the granted frame is dropped
+``status``             out   32     STORE_STATUS
+``frames_stored``      out   1      pulse per ``wr_done`` of a held slot
+``frames_read``        out   1      pulse per ``rd_done`` of a held slot
+=====================  ====  =====  ============================================================
+
+The writer must follow these rules:
+
+* ``wr_start`` only while it holds no slot and has no decision pending,
+* after an accepted decision, exactly one ``wr_done`` or ``wr_abort``,
+* after a refused decision, skip the frame, and pulse ``wr_abort`` if the
+  skipped frame is cut short,
+* pulse ``wr_abort`` for a capture abort or a capture FIFO reset seen while it
+  holds no slot, because the frame sequence is broken even though no slot is
+  lost.
+
+The reader raises ``rd_req`` while it is idle. A grant can arrive one cycle after
+``rd_req`` falls, and the reader must then take it and answer ``rd_abort``. After
+every grant the reader sends exactly one ``rd_done`` or ``rd_abort``.
+
+The manager makes every decision in one cycle. Events that arrive in the same
+cycle are taken in the order grant, mode change, writer end, reader end, writer
+start, and each sees the result of the ones before it. The grant therefore sees
+the state at the start of the cycle, and a grant can name the attempt that an
+abort in the same cycle ends. That frame is whole and is delivered, and the
+replay then restarts with the new attempt. A ``wr_start`` while a slot is held
+closes that frame as aborted before the start is decided, and like a ``wr_done``
+or ``rd_done`` without a slot, it sets the protocol error flag.
+
+Status
+------
+
+STORE_STATUS is read from ``status``.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+1:0      mode in force
+2        clip complete
+3        replay finished (the replay count is not 0 and the passes reached it)
+4        the writer holds a slot
+5        the reader holds a slot
+6        protocol error seen since the SDRAM-domain reset
+7        0
+15:8     current attempt
+20:16    slots recorded in the current attempt, 0 to 20
+25:21    next slot to replay
+31:26    passes made, held at 63
+=======  ====================================================================
+
+FRAMES_STORED counts ``frames_stored`` and FRAMES_READ counts ``frames_read``.
+
+Model check
+-----------
+
+The protocol was model-checked in Murphi before the RTL was written, and
+``make model`` runs the check again outside CI. It needs the Debian package rumur
+(``apt-get install rumur``) and takes about three minutes on 15 cores. The model
+``model/proto/frame_store.m`` has the writer, the reader and the manager as
+agents that exchange messages over one-place channels, with the host and the
+resets acting at any time. A message that the receiving state does not expect
+fails an assertion. The manager is one cycle deep, so no separate pipeline model
+is needed.
+
+These properties are checked in every reachable state:
+
+* never read while written, counting a decision or grant still in flight,
+* a granted slot holds a whole frame of the attempt that the grant names,
+* the ring grant is the newest stored frame and newer than the last one granted,
+* the replay grants slot 0 of a new attempt first, then the next slot, or the
+  same slot after an aborted read,
+* no grant or new recording uses an attempt after the manager has taken its
+  abort, and a new attempt begins at slot 0,
+* the clip is complete only when every slot holds a whole frame of the current
+  attempt, each following the one before it with no frame between them,
+* in clip record the replay never passes the recording,
+* no deadlock, which means that once the host and the environment go quiet, a
+  further grant and a complete recording can still be reached, unless nothing is
+  left to do. This is shown as reachability from every quiet state, not for
+  every schedule.
+
+The model is smaller than the design in these ways:
+
+.. list-table:: Model sizes
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Item
+     - Model
+     - Left out
+   * - clip
+     - 3 slots
+     - nothing that depends on the slot count
+   * - ring
+     - 3 slots
+     - nothing
+   * - attempt numbers
+     - 1 to 3
+     - the wrap after 255, covered by a named test
+   * - replay count
+     - 0, 1 and 2
+     - counts above 2
+   * - frame numbers
+     - not modelled
+     - checked by the testbench
+   * - frame contents and timing
+     - a frame is one step
+     - SDRAM bursts and rates
+   * - channels
+     - one message each way
+     - nothing, since each agent waits for the answer
+
+The ghost state that checks the data is dropped whenever the manager drops the
+slots it describes, which keeps the state count near twelve million.
+
+Findings
+~~~~~~~~
+
+Writing and running the model settled these rules.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case found
+     - Rule
+     - Test
+   * - a grant crosses the writer's abort of the same attempt
+     - allowed, since the frame is whole, and the replay then restarts with the new attempt
+     - ``model_grant_crosses_abort``
+   * - a frame end from an earlier attempt arrives after the attempt number has wrapped back to its value
+     - staleness is a flag on the held slot, never an attempt compare
+     - ``model_attempt_wrap_stale_done``
+   * - a ring frame ends while the previous newest frame is being granted
+     - the newest frame is the newest whose end the manager has taken
+     - random runs
+   * - a frame is in progress across a mode change, and the first model explored over 264 million states without finishing
+     - the frame is not published, the ring is emptied and an unfinished clip is dropped
+     - ``mode_change_mid_frame``
+
+Each planted bug gave a counterexample, and each counterexample is a named test.
+
+.. list-table:: Planted bugs
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Bug
+     - Caught by
+     - Test
+   * - a new attempt starts while the reader holds a clip slot
+     - never read while written
+     - ``cex_new_attempt_overruns_reader``
+   * - a frame lost between recorded frames does not restart the recording
+     - clip complete only after consecutive whole frames
+     - ``cex_lost_frame_restarts_recording``
+   * - the ring writer ignores the slot under read
+     - never read while written
+     - ``cex_ring_writer_avoids_reader``
+   * - a new attempt also waits while the reader only requests
+     - recording completes (liveness)
+     - ``cex_new_attempt_ignores_request``
+   * - a stale read moves the replay on
+     - replay never passes the recording
+     - ``cex_stale_read_keeps_replay``
+
+Verification
+------------
+
+``make slot-test`` builds the testbench in Verilator and runs it, in about ten
+seconds together. A reference of these rules, written separately in C++, runs
+beside the RTL, and every output is compared in every cycle. Independent checks
+of the properties above run on the ports at the same time. The named tests cover
+normal operation of each mode, the findings above, an abort at frame 7 of a
+recording, a video loss during recording with the replay running, a mode change
+mid-frame on each side, each reset, a lowered replay count and two protocol
+errors. Six random runs of 84,000 cycles each mix frame starts, ends, aborts,
+mode changes, replay counts, pixel FIFO resets and SDRAM-domain resets, with
+quiet windows in which the recording must complete and the reader must receive
+frames. Before the Verilator run, ``make slot-test`` also runs the manager for
+600 cycles in Icarus and fails on any unknown output after reset, then repeats
+the run on a copy with one reset value removed, which must fail.
+
+``make slot-test-mutants`` builds four copies of the manager, each with one rule
+broken, and requires the testbench to fail on each with the reference comparison
+turned off.

@@ -1,0 +1,358 @@
+SDRAM controller and speed bridge
+=================================
+
+The speed bridge (``bvm_speed_bridge``) runs on ``clk_sdram`` at 133.33 MHz. It
+takes whole frames from the read port of the capture FIFO, stores them in frame
+slots of the 512 Mbit x32 SDR SDRAM, and reads stored frames back into the write
+port of the pixel FIFO at the rate the block takes them. The slot manager decides
+which frames are kept and which slot is read next. The bridge contains five units.
+
+======================  ============================================================
+Unit                    Job
+======================  ============================================================
+``bvm_frame_writer``    checks each captured frame, asks the slot manager for a slot and writes the frame in 64-word bursts
+``bvm_frame_reader``    asks the slot manager for a stored frame, reads it in bursts and sends it to the pixel FIFO with its tags
+``bvm_slot_manager``    slot ownership, continuous and clip modes (Frame store protocol)
+``bvm_sdram_arbiter``   chooses the next burst, with refresh ahead of the writer and the writer ahead of the reader
+``bvm_sdram_ctrl``      initialization, bank state, command timing and the pin registers
+======================  ============================================================
+
+Ports
+-----
+
+Every port is on ``clk_sdram``. The mode and format inputs are quasi-static and
+come from the register bundle.
+
+======================  ======  =====  ==================================================
+Port                    Dir     Width  Meaning
+======================  ======  =====  ==================================================
+clk                     in      1      ``clk_sdram``
+rst                     in      1      SDRAM-domain reset, asynchronous assert
+mode                    in      2      MODE[1:0]: 0 idle, 1 continuous, 2 clip record, 3 clip replay
+replay_count            in      8      MODE[15:8], 0 replays for ever
+width                   in      16     active samples per line, a legal format
+height                  in      16     active lines per frame
+cap_valid, cap_ready    in,out  1      capture FIFO read port
+cap_data                in      36     {tag, data}
+cap_fifo_reset_req      in      1      level, the capture FIFO is being emptied by a reset
+pix_valid, pix_ready    out,in  1      pixel FIFO write port
+pix_data                out     36     {tag, data}
+pix_fifo_reset_req      in      1      level, the pixel FIFO is being emptied by a reset
+frames_stored           out     32     FRAMES_STORED
+frames_read             out     32     FRAMES_READ
+store_status            out     32     STORE_STATUS, from the slot manager
+init_done               out     1      DOMAIN_STATUS bit 3
+sdr_cke .. sdr_dqm      out            SDRAM command, address and mask pins
+sdr_dq_o, sdr_dq_oe     out     32     write data and a per-pin output enable
+sdr_dq_i                in      32     read data from the pad
+======================  ======  =====  ==================================================
+
+``cap_ready`` is low in reset and in the first cycle after it, and ``pix_valid`` is
+low in reset. Every SDRAM pin is registered in its I/O cell through
+``bvm_io_out_reg``, ``bvm_io_oe_reg`` and ``bvm_io_in_reg``. The output enable has
+one register per DQ pin so that each lands in its own I/O cell.
+
+Address and slot map
+--------------------
+
+The SDRAM holds 16M words of 32 bits in four banks of 8192 rows by 512 columns.
+A word address splits as follows, so consecutive 512-word rows fall in
+consecutive banks.
+
+==============  ============  ==========================
+Field           Bits          Range
+==============  ============  ==========================
+column          addr[8:0]     0 to 511
+bank            addr[10:9]    0 to 3
+row             addr[23:11]   0 to 8191
+==============  ============  ==========================
+
+Slot k starts at word k x 691,200, which is exactly 1350 rows of 512 words, so a
+1080p frame fills its slot. In units of 64-word bursts slot k starts at
+k x 10,800. Its first row is in bank 0 for even k and in bank 2 for odd k.
+
+==========  ==========================  ==========================
+Slots       Words                       Use
+==========  ==========================  ==========================
+0 to 19     0 to 13,823,999             clip
+20 to 22    13,824,000 to 16,588,799    continuous-mode ring
+23          16,588,800 onwards          not used (188,416 words)
+==========  ==========================  ==========================
+
+A smaller format uses the first W/3 x H words of its slot. When W/3 x H is not a
+multiple of 64, the writer writes the last burst in full and the words past the
+frame end hold stale buffer contents. The reader drops them.
+
+Frame writer
+------------
+
+The writer keeps a two-word input stage and a burst buffer of four 64-word slots
+in one block RAM. It checks a word in one cycle and stores it in the next, so it
+takes at most one word in two cycles (66.7 Mword/s), above the 49.5 Mword/s of an
+active line. It drops every word outside a frame and every word before the
+SDRAM has finished its initialization. At a tag-1 word it pulses ``wr_start`` and
+waits for ``wr_decision``. A refused frame is dropped up to the next tag-1 word.
+An accepted frame is checked word by word against the format: tag 1 on the first
+word, tag 2 on the last word of each line of W/3 words, tag 3 on the last word of
+line H-1, tag 0 elsewhere. A full burst slot, or the last partial one, is queued
+as one burst request.
+
+``wr_done`` is pulsed after the last burst of the frame has been handed to the
+controller. ``wr_abort`` is pulsed instead, after the bursts already queued have
+gone out, in these cases:
+
+* a tag-8 word or any tag other than the expected one (the word is consumed),
+* a tag-1 word inside the frame (the word starts the next frame),
+* ``cap_fifo_reset_req`` while the frame is being written.
+
+Frame reader
+------------
+
+While it is idle and ``pix_fifo_reset_req`` is low the reader holds ``rd_req``.
+On ``rd_grant`` it sends the frame information word {attempt, slot, frame number}
+with tag 4, then requests the slot's bursts in order as its four-slot burst
+buffer has room, and sends the frame's W/3 x H words with their tags regenerated
+from the format, at most one word in three cycles (44 Mword/s, against the block's
+16.7 Mword/s). ``rd_done`` is pulsed when the tag-3 word has left and every
+requested burst has returned. If ``pix_fifo_reset_req`` rises during a frame, the
+reader empties its output queue at once, withdraws its burst request, waits for
+bursts already granted, pulses ``rd_abort`` and starts again with the next grant,
+which begins with a tag-4 word.
+
+Burst scheme
+------------
+
+A transfer is 64 words within one row, sent as eight BL=8 READ or WRITE commands
+one every eighth cycle, so the data bus runs without gaps. BL=8 with sequential
+order, CAS latency 3 and burst writes are set in the mode register (0x033).
+Fixed BL=8 commands were chosen over a full-page burst because no burst terminate
+has to be timed against the CAS latency, and the seven free command slots between
+column commands carry the precharge and activate of the next transfer.
+
+Rows stay open after a transfer. A transfer to an open row starts at once, and a
+transfer to another row of the same bank first precharges that bank. While a
+transfer runs, the controller looks at the next request from the arbiter and, when
+it is for another bank, precharges and activates that bank in the free slots.
+Because consecutive rows of a frame sit in consecutive banks, the activate for the
+next row is hidden behind the current burst.
+
+The controller keeps a count-down timer per bank for activate, column command and
+precharge, and global timers for activate to activate and for the data bus. The
+issue conditions are computed from the timers in two register stages, so they
+see a command three cycles after it was issued. For this reason no command other
+than a scheduled column command is issued in the two cycles after a command or
+after a new transfer is taken. Each timer is loaded with its spacing less three.
+
+==========================  ======  ===========================================
+Spacing                     Cycles  Rule
+==========================  ======  ===========================================
+ACT to READ or WRITE        3       tRCD
+PRE to ACT or REF           3       tRP
+ACT to PRE                  6       tRAS
+ACT to ACT, same bank       9       tRC
+ACT to ACT, other bank      3       tRRD, and the two-cycle pause
+REF to ACT or REF           10      tRFC
+MRS to any command          3       tMRD, and the two-cycle pause
+WRITE to PRE                10      7 data cycles after the command, then tWR
+READ to PRE                 8       no read data is cut
+column command to column    8       one BL=8 burst on the bus
+READ to WRITE               12      read data and a turnaround cycle clear the bus
+==========================  ======  ===========================================
+
+Initialization and refresh
+--------------------------
+
+After reset the controller raises CKE, keeps DQM high and issues only NOP for
+26,667 cycles (200 us). It then issues PRE all, two REF and the mode register
+set, with the spacings above, and raises ``init_done``. The same sequence runs
+after every SDRAM-domain reset. A reset stops the refresh, so the contents of the
+SDRAM are lost. This is consistent with the slot manager, which invalidates every
+slot on the same reset.
+
+The arbiter raises a refresh request every 900 cycles (6.75 us), so 8192
+refreshes take 55.3 ms of the allowed 64 ms. A refresh request waits at most for
+the transfer that the controller has just taken. In the worst case that transfer
+first precharges a bank 10 cycles after a write and ends 72 cycles after it was
+taken, and PRE all and REF follow 13 cycles later, so REF is issued at most 85
+cycles after the request. The longest interval between two REF commands is
+therefore 985 cycles (7.39 us), within the 7.8125 us of 8192 refreshes per 64 ms.
+
+Arbitration and the capture FIFO
+--------------------------------
+
+The arbiter holds one request in a register. Refresh goes first, then the writer,
+because the capture FIFO must never overflow, then the reader. A waiting request
+is replaced when a higher one arrives. Grants reach the writer and reader one
+cycle after the controller takes the request.
+
+The longest time the writer waits, from its request to its first WRITE command,
+is built from one read transfer that has just been taken and one refresh:
+
+===================================================  ==========
+Step                                                 Cycle
+===================================================  ==========
+writer request, a read transfer taken                0
+read transfer precharges after an earlier write      10
+ACT, first READ                                      13, 16
+last READ, refresh taken                             72
+PRE all (READ to PRE), REF                           80, 83
+writer request taken                                 84
+ACT after tRFC, first WRITE                          93, 96
+===================================================  ==========
+
+The worst bus denial is 96 cycles (0.72 us). At the active-line rate of
+49.5 Mword/s, 36 words arrive in that time. The writer requests a burst only when
+64 words are in its buffer, so up to 63 words of a partial burst wait as well, and
+at most 99 words are captured but not yet written. The writer's four-slot burst
+buffer holds them all, so the capture FIFO fills only if the writer is denied for
+longer than about 3 us, and its 1024 words cover a denial of 20 us.
+
+Read data capture
+-----------------
+
+``sdr_clk`` is driven by an ODDRX1F from ``clk_sdram_pin``, which lags
+``clk_sdram`` by the phase set in the clock plan. The command, address and write
+data leave from I/O cell registers on ``clk_sdram``, and the SDRAM samples each
+command on the ``sdr_clk`` edge that follows it by that lag. Read data is taken
+by the I/O cell input registers on ``clk_sdram`` at the fourth edge (CAS latency
+plus one) after the edge that loads the READ into the output register, and the
+controller registers it once more before the reader sees it. The parameter
+``CAPTURE_EDGE`` (default 4) moves the capture by whole cycles if a board needs
+it.
+
+The margins below use these figures. The I/O cell figures are from the Trellis
+timing database for speed grade 8 (typical column). The board and SDRAM figures
+are assumed.
+
+=============================================  ============
+Figure                                         Value
+=============================================  ============
+output register, clock to pad driver           1.018 ns
+ODDRX1F, clock to pad driver                   0.741 ns
+LVCMOS33 output buffer                         2.006 ns
+LVCMOS33 input buffer                          0.945 ns
+input register setup, hold                     0.317 ns, 0.258 ns
+board trace, each way (assumed)                0.5 ns
+clock tree and pin skew allowance (assumed)    0.5 ns
+SDRAM tAC, tOH (assumed)                       5.4 ns, 2.7 ns
+SDRAM tIS, tIH (assumed)                       1.5 ns, 0.8 ns
+=============================================  ============
+
+With a lag of phi nanoseconds, the command reaches the SDRAM 0.28 ns later than
+the clock edge would without the lag, and word 0 of a read is valid at the input
+register from 25.1 ns + phi to 29.9 ns + phi after the edge that loaded the READ.
+
+==========================  ===============  ===========  ===========
+Margin                      Formula          phi 3.125    phi 3.75
+==========================  ===============  ===========  ===========
+command setup at SDRAM      phi - 2.28       0.85 ns      1.47 ns
+command hold at SDRAM       6.48 - phi       3.36 ns      2.73 ns
+read setup at capture       4.09 - phi       0.96 ns      0.34 ns
+read hold at capture        phi - 0.86       2.26 ns      2.89 ns
+==========================  ===============  ===========  ===========
+
+Every margin is positive for a lag between 2.3 ns and 4.1 ns. A lag of 20 phase
+steps (3.125 ns) balances the two setup margins. The clock plan's 24 steps
+(3.75 ns, 180 degrees) also closes, with 0.34 ns of read setup. These margins are
+computed, not measured. The testbench checks only the cycle alignment, with zero
+delays.
+
+SDRAM timing figures
+--------------------
+
+The controller and the SDRAM model use these figures. They are assumed typical
+figures for a 133 MHz, CAS latency 3 part, and must be checked against the data
+sheet of the part that is fitted.
+
+==========  ==============  ===============================================
+Figure      Value           Rule
+==========  ==============  ===============================================
+tCK         7.5 ns          clock period
+CL          3 tCK           READ to first data
+tRCD        20 ns           ACT to READ or WRITE, same bank
+tRP         20 ns           PRE to ACT or REF
+tRAS        45 ns, 100 us   ACT to PRE, minimum and maximum
+tRC         67.5 ns         ACT to ACT, same bank
+tRRD        15 ns           ACT to ACT, other bank
+tWR         15 ns           last write data to PRE
+tRFC        70 ns           REF to ACT or REF
+tMRD        2 tCK           MRS to next command
+tREFI       7.8125 us       8192 REF per 64 ms
+power-up    100 us          stable clock and CKE before PRE all
+==========  ==============  ===============================================
+
+Bandwidth
+---------
+
+The data bus carries one word per cycle, 133.33 Mword/s or 533 MB/s. A 1080p
+frame is 691,200 words.
+
+==============================================  =======  ==========
+Flow                                            Mword/s  Bus cycles
+==============================================  =======  ==========
+continuous, every third frame written           13.8     10.4%
+clip record, every frame written                41.5     31.1%
+reader at the block's full rate (50 Mpixel/s)   16.7     12.5%
+reader at 41.5 Mpixel/s (every third frame)     13.8     10.4%
+continuous, writes and full-rate reads          30.5     22.9%
+clip record with replay at full rate            58.1     43.6%
+==============================================  =======  ==========
+
+The overheads come on top. Refresh costs 13 of every 900 cycles (1.4%). Each
+change from reads to writes costs 4 cycles, and a transfer to another row of the
+bank that was just written costs up to 16 cycles before its first command. Even if
+every burst paid both, the bus would carry 64 words in 84 cycles, 76% of its peak,
+well above the 43.6% that clip record with replay needs.
+
+Resets
+------
+
+=================================  ========================================================
+Event                              Outcome
+=================================  ========================================================
+SDRAM-domain reset                 the controller initializes the SDRAM again, every slot is invalid, the writer waits for the next tag-1 word after ``init_done`` and the reader for the next grant
+``pix_fifo_reset_req``             the reader drops its frame with ``rd_abort`` and starts again at the next frame
+``cap_fifo_reset_req``             the writer drops its frame with ``wr_abort`` and waits for the next tag-1 word
+=================================  ========================================================
+
+Verification
+------------
+
+``make sdram-test`` lints the bridge, runs the SDRAM model's own checks and the
+bridge testbench (``tb/unit/sdram``), and runs the testbench once more on a
+controller with two planted faults, which must fail. The testbench connects the
+bridge and the slot manager to the C++ SDRAM model in ``tb/bfm/sdram.h``, which
+checks every figure in the table above, the initialization sequence, access to a
+closed row, the CAS latency in the mode register and bus contention. It checks:
+
+* every word and tag of several 240 x 240 frames with random gaps and random pixel
+  back-pressure, in continuous mode,
+* that only the frames the slot manager takes are delivered (every third, counted
+  again from an aborted frame), that every stored frame is delivered and the
+  aborted frame is not,
+* FRAMES_STORED and FRAMES_READ, and at least 128 refreshes in every 1 ms window,
+* a pixel FIFO reset, a capture FIFO reset and an SDRAM-domain reset in
+  mid-frame, after which frames resume from a frame start, and no frame stored
+  before an SDRAM-domain reset is delivered after it,
+* that no port is open in reset and that words offered in the first cycle after
+  reset, and during the initialization that follows, are dropped,
+* zero SDRAM timing violations,
+* clip record at the full 1080p line rate with the reader at the block's rate,
+  reporting bus occupancy, the capture FIFO peak and the longest writer wait.
+
+The clip record case runs four 1080p frame periods (8,888,888 cycles) with the
+reader draining one word in eight cycles, the block's rate. It gave these
+figures, against the derived ones above.
+
+=======================================  ==========  ==========================
+Figure                                   Measured    Derived
+=======================================  ==========  ==========================
+data bus occupancy                       40.6%       43.6% with reads from the start
+capture FIFO peak                        1 word      0 while the writer keeps up
+captured but not yet written, peak       99 words    99 words
+longest wait for a writer grant          77 cycles   85 cycles
+longest interval between REF commands    7.32 us     7.39 us
+=======================================  ==========  ==========================
+
+The analog margins of the read capture and the figures of the real part are not
+checked by simulation.

@@ -1,0 +1,95 @@
+# Frame-store protocol model and slot manager test
+
+BUILD ?= build
+PROTO_BUILD := $(BUILD)/proto
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model slot-test
+
+model:
+	MODEL_TIMEOUT=$(MODEL_TIMEOUT) model/proto/check.sh model/proto/frame_store.m $(PROTO_BUILD)/model
+
+SLOT_TB_DIR := tb/unit/slot_manager
+SLOT_RTL := rtl/fpga/sdram/bvm_slot_manager.sv
+SLOT_TB_SRC := $(SLOT_TB_DIR)/tb_slot_manager.cpp $(SLOT_TB_DIR)/reference.h
+SLOT_BIN := $(PROTO_BUILD)/slot_test/Vbvm_slot_manager
+
+SLOT_VERILATOR = verilator --cc --exe --build -j 4 -Wall --top-module bvm_slot_manager \
+    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/$(SLOT_TB_DIR)"
+
+$(SLOT_BIN): $(SLOT_RTL) $(SLOT_TB_SRC)
+	@echo "slot-test: building the testbench"
+	@mkdir -p $(PROTO_BUILD)/slot_test
+	$(SLOT_VERILATOR) --Mdir $(PROTO_BUILD)/slot_test $(SLOT_RTL) $(CURDIR)/$(SLOT_TB_DIR)/tb_slot_manager.cpp \
+	    > $(PROTO_BUILD)/slot_test/verilator.log 2>&1 || { tail -40 $(PROTO_BUILD)/slot_test/verilator.log; exit 1; }
+
+slot-test: $(SLOT_BIN) slot-4state
+	@echo "slot-test: running"
+	$(SLOT_BIN)
+
+# Each mutant breaks one rule of the manager, and the testbench must catch it
+# from its own checks with the reference comparison turned off.
+SLOT_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances
+SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_kept && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
+SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/if \(!\(clip_empty && reader_on_clip\)\) begin/if (1'b1) begin/
+SLOT_MUTANT_RULE_lost-frame-kept := s/mode == mode_q && mode_q == MODE_RECORD && recorded != '0/1'b0/
+SLOT_MUTANT_RULE_stale-read-advances := s/if \(reader_slot < CLIP_FULL && !reader_stale_n\) begin/if (reader_slot < CLIP_FULL) begin/
+
+.PHONY: slot-test-mutants
+slot-test-mutants:
+	@set -e; for mutant in $(SLOT_MUTANTS); do \
+	    dir=$(PROTO_BUILD)/mutants/$$mutant; mkdir -p $$dir; \
+	    case $$mutant in \
+	        ring-ignores-reader) rule="$(SLOT_MUTANT_RULE_ring-ignores-reader)";; \
+	        new-attempt-overruns-reader) rule="$(SLOT_MUTANT_RULE_new-attempt-overruns-reader)";; \
+	        lost-frame-kept) rule="$(SLOT_MUTANT_RULE_lost-frame-kept)";; \
+	        stale-read-advances) rule="$(SLOT_MUTANT_RULE_stale-read-advances)";; \
+	    esac; \
+	    sed -E "$$rule" $(SLOT_RTL) > $$dir/bvm_slot_manager.sv; \
+	    if cmp -s $(SLOT_RTL) $$dir/bvm_slot_manager.sv; then echo "FAIL $$mutant: rule did not apply"; exit 1; fi; \
+	    echo "slot-test-mutants: $$mutant"; \
+	    $(SLOT_VERILATOR) -Wno-fatal --Mdir $$dir/obj $$dir/bvm_slot_manager.sv $(CURDIR)/$(SLOT_TB_DIR)/tb_slot_manager.cpp \
+	        > $$dir/verilator.log 2>&1 || { tail -20 $$dir/verilator.log; exit 1; }; \
+	    if $$dir/obj/Vbvm_slot_manager --no-reference > $$dir/run.log 2>&1; then \
+	        echo "FAIL $$mutant: not caught"; exit 1; fi; \
+	    grep -E "^FAIL|^    cycle" $$dir/run.log | head -4; \
+	done; echo "slot-test-mutants: every mutant caught"
+
+# Out-of-context timing of the slot manager at about a third above clk_sdram
+SLOT_OOC := $(PROTO_BUILD)/ooc
+
+.PHONY: slot-ooc
+slot-ooc:
+	@mkdir -p $(SLOT_OOC)
+	@echo "slot-ooc: synthesis"
+	yosys -q -l $(SLOT_OOC)/yosys.log -p "read_slang $(SLOT_RTL); synth_ecp5 -top bvm_slot_manager -json $(SLOT_OOC)/slot_manager.json"
+	@for seed in 1 2 3; do \
+	    echo "slot-ooc: place and route, seed $$seed"; \
+	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SLOT_OOC)/slot_manager.json \
+	        --out-of-context --placer static --freq 177 --seed $$seed > $(SLOT_OOC)/nextpnr_$$seed.log 2>&1; \
+	    line=$$(grep -E "Max frequency for clock 'clk'" $(SLOT_OOC)/nextpnr_$$seed.log | tail -1); \
+	    test -n "$$line" || { echo "slot-ooc: no timing report for seed $$seed"; exit 1; }; \
+	    echo "$$line"; \
+	    echo "$$line" | awk '{ if ($$7 + 0 < 133.33) exit 1 }' \
+	        || { echo "slot-ooc: seed $$seed below the 133.33 MHz of clk_sdram"; exit 1; }; \
+	done
+
+# Four-state run in Icarus, then once more on a copy with one reset value
+# removed, which must fail
+SLOT_4STATE := $(PROTO_BUILD)/4state
+SLOT_4STATE_TB := $(SLOT_TB_DIR)/tb_slot_manager_4state.sv
+
+.PHONY: slot-4state
+slot-4state:
+	@mkdir -p $(SLOT_4STATE)
+	@echo "slot-4state: Icarus run"
+	iverilog -g2012 -o $(SLOT_4STATE)/tb $(SLOT_RTL) $(SLOT_4STATE_TB)
+	vvp -n $(SLOT_4STATE)/tb
+	@echo "slot-4state: copy without the reset of recorded, must fail"
+	@sed -E "s/^            recorded        <= '0;//" $(SLOT_RTL) > $(SLOT_4STATE)/unreset.sv
+	@if cmp -s $(SLOT_RTL) $(SLOT_4STATE)/unreset.sv; then echo "slot-4state: reset line not found"; exit 1; fi
+	iverilog -g2012 -o $(SLOT_4STATE)/tb_unreset $(SLOT_4STATE)/unreset.sv $(SLOT_4STATE_TB)
+	@if vvp -n $(SLOT_4STATE)/tb_unreset > $(SLOT_4STATE)/unreset.log 2>&1; then \
+	    echo "slot-4state: unknown outputs not caught"; exit 1; fi
+	@grep -E "unknown output" $(SLOT_4STATE)/unreset.log
+	@echo "slot-4state: caught"

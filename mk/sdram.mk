@@ -1,0 +1,91 @@
+# SDRAM controller and speed bridge
+
+BUILD ?= build
+SDRAM_BUILD := $(BUILD)/sdram
+
+SDRAM_IO_RTL := rtl/fpga/io/bvm_io_in_reg.sv rtl/fpga/io/bvm_io_out_reg.sv rtl/fpga/io/bvm_io_oe_reg.sv
+SDRAM_RTL := rtl/fpga/sdram/bvm_sdram_ctrl.sv rtl/fpga/sdram/bvm_sdram_arbiter.sv \
+             rtl/fpga/sdram/bvm_frame_writer.sv rtl/fpga/sdram/bvm_frame_reader.sv \
+             rtl/fpga/sdram/bvm_speed_bridge.sv
+
+# Another slot manager can be given for timing runs
+SDRAM_MANAGER ?= rtl/fpga/sdram/bvm_slot_manager.sv
+
+SDRAM_TB_DIR := tb/unit/sdram
+SDRAM_TB_BIN := $(SDRAM_BUILD)/obj/Vbvm_speed_bridge
+
+.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-ooc
+
+sdram-lint:
+	@test -f $(SDRAM_MANAGER) || { echo "sdram-lint: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
+	@echo "sdram-lint: verilator -Wall"
+	verilator --lint-only -Wall rtl/fpga/sdram/lint.vlt $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(SDRAM_RTL) \
+	    --top-module bvm_speed_bridge
+
+SDRAM_VERILATOR = verilator --cc --exe --build -j 4 -Wall -Wno-fatal --top-module bvm_speed_bridge \
+    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" rtl/fpga/sdram/lint.vlt $(SDRAM_TB_DIR)/public.vlt \
+    $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(SDRAM_RTL) $(CURDIR)/$(SDRAM_TB_DIR)/tb_sdram.cpp
+SDRAM_TB_DEPS := $(SDRAM_IO_RTL) $(SDRAM_RTL) $(SDRAM_MANAGER) $(SDRAM_TB_DIR)/tb_sdram.cpp \
+                 $(SDRAM_TB_DIR)/public.vlt tb/bfm/sdram.h rtl/fpga/sdram/lint.vlt
+
+$(SDRAM_TB_BIN): $(SDRAM_TB_DEPS)
+	@test -f $(SDRAM_MANAGER) || { echo "sdram-test: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
+	@echo "sdram-test: building the testbench"
+	@mkdir -p $(SDRAM_BUILD)
+	$(SDRAM_VERILATOR) --Mdir $(SDRAM_BUILD)/obj > $(SDRAM_BUILD)/verilator.log 2>&1 \
+	    || { tail -40 $(SDRAM_BUILD)/verilator.log; exit 1; }
+
+# Same testbench on a controller that takes read data one edge late and refreshes too rarely
+$(SDRAM_BUILD)/obj_bad/Vbvm_speed_bridge: $(SDRAM_TB_DEPS)
+	@echo "sdram-test: building the planted-fault testbench"
+	@mkdir -p $(SDRAM_BUILD)
+	$(SDRAM_VERILATOR) -GCAPTURE_EDGE=5 -GREFRESH_CYCLES=1100 --Mdir $(SDRAM_BUILD)/obj_bad \
+	    > $(SDRAM_BUILD)/verilator_bad.log 2>&1 || { tail -40 $(SDRAM_BUILD)/verilator_bad.log; exit 1; }
+
+$(SDRAM_BUILD)/sdram_model_test: $(SDRAM_TB_DIR)/sdram_model_test.cpp tb/bfm/sdram.h
+	@mkdir -p $(SDRAM_BUILD)
+	g++ -std=c++17 -O2 -Wall -Wextra -Itb/bfm $< -o $@
+
+sdram-model-test: $(SDRAM_BUILD)/sdram_model_test
+	@echo "sdram-test: SDRAM model checks"
+	$(SDRAM_BUILD)/sdram_model_test
+
+sdram-negative: $(SDRAM_BUILD)/obj_bad/Vbvm_speed_bridge
+	@echo "sdram-test: planted faults, the run must fail"
+	@if $(SDRAM_BUILD)/obj_bad/Vbvm_speed_bridge > $(SDRAM_BUILD)/negative.log 2>&1; then \
+	    echo "sdram-negative: the planted faults were not caught"; exit 1; fi
+	@grep -E "FAIL|passed" $(SDRAM_BUILD)/negative.log
+	@grep -q "FAIL  every word and tag matches" $(SDRAM_BUILD)/negative.log \
+	    && grep -q "FAIL  at least 128 refreshes" $(SDRAM_BUILD)/negative.log \
+	    && grep -q "FAIL  no SDRAM timing violations" $(SDRAM_BUILD)/negative.log \
+	    || { echo "sdram-negative: an expected check did not fail"; exit 1; }
+	@echo "sdram-negative: planted faults caught"
+
+sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative
+	@echo "sdram-test: running 288x241 frames, whose last burst is partial"
+	$(SDRAM_TB_BIN) --width=288 --height=241 --seed=3
+	@echo "sdram-test: running 240x240 frames and the 1080p bandwidth case"
+	$(SDRAM_TB_BIN) --bandwidth --frames=4
+
+# Out-of-context timing of the controller and bridge. The pin registers are
+# built as fabric flops here (SYNTHESIS undefined), because I/O cell flops
+# cannot be packed without I/O buffers.
+SDRAM_OOC ?= $(SDRAM_BUILD)/ooc
+SDRAM_OOC_MHZ ?= 177
+SDRAM_OOC_SEED ?= 1
+
+sdram-ooc:
+	@test -f $(SDRAM_MANAGER) || { echo "sdram-ooc: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
+	@mkdir -p $(SDRAM_OOC)
+	@echo "sdram-ooc: synthesizing bvm_speed_bridge"
+	yosys -q -l $(SDRAM_OOC)/yosys.log -p "read_slang -U SYNTHESIS --top bvm_speed_bridge \
+	    $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(SDRAM_RTL); hierarchy -top bvm_speed_bridge; \
+	    synth_ecp5 -nowidelut -top bvm_speed_bridge -json $(SDRAM_OOC)/bvm_speed_bridge.json; \
+	    tee -o $(SDRAM_OOC)/utilization.txt stat"
+	@echo "sdram-ooc: placing and routing at $(SDRAM_OOC_MHZ) MHz, seed $(SDRAM_OOC_SEED)"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	    --json $(SDRAM_OOC)/bvm_speed_bridge.json --freq $(SDRAM_OOC_MHZ) \
+	    --placer static --seed $(SDRAM_OOC_SEED) \
+	    --report $(SDRAM_OOC)/report.json --detailed-timing-report \
+	    --log $(SDRAM_OOC)/pnr.log --quiet
+	@grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW" $(SDRAM_OOC)/pnr.log | tail -6

@@ -1,0 +1,676 @@
+-- Frame-store slot protocol
+
+-- SEED 0 is the design. SEED 1 to 5 each plant one known bug, so that the
+-- checks can be seen to fail. check.sh rewrites this line for those runs.
+const
+  SEED: 0;
+
+  CLIP: 3;
+  RING: 3;
+  SLOTS: 6;
+  LAST_ATTEMPT: 3;
+  MAX_COUNT: 2;
+
+type
+  slot_t: 0..SLOTS-1;
+  clip_t: 0..CLIP-1;
+  fill_t: 0..CLIP;
+  ring_t: 0..RING-1;
+  age_t: 0..RING;
+  attempt_t: 0..LAST_ATTEMPT;
+  count_t: 0..MAX_COUNT;
+  phase_t: 0..2;
+  mode_t: enum { M_IDLE, M_CONTINUOUS, M_RECORD, M_REPLAY };
+
+  writer_msg_t: enum { W_NONE, W_START, W_DONE, W_ABORT };
+  reader_msg_t: enum { R_NONE, R_DONE, R_ABORT };
+  writer_state_t: enum { W_IDLE, W_WAIT, W_WRITING, W_SKIPPING };
+  reader_state_t: enum { R_IDLE, R_REQUEST, R_READING };
+  data_t: enum { D_EMPTY, D_PARTIAL, D_WHOLE };
+
+  decision_t: record
+    valid: boolean;
+    accept: boolean;
+    slot: slot_t;
+    attempt: attempt_t;
+  end;
+
+  grant_t: record
+    valid: boolean;
+    slot: slot_t;
+    attempt: attempt_t;
+  end;
+
+var
+  -- host and register bundle
+  mode_in: mode_t;
+  replay_count: count_t;
+
+  -- channels
+  writer_msg: writer_msg_t;
+  decision: decision_t;
+  rd_req: boolean;
+  reader_msg: reader_msg_t;
+  grant: grant_t;
+
+  -- writer and reader
+  writer_state: writer_state_t;
+  writer_slot: slot_t;
+  writer_attempt: attempt_t;
+  reader_state: reader_state_t;
+  reader_slot: slot_t;
+
+  -- slot manager
+  mode_q: mode_t;
+  attempt: attempt_t;
+  recorded: fill_t;
+  replay_slot: clip_t;
+  passes: count_t;
+  phase: phase_t;
+  newest: ring_t;
+  newest_valid: boolean;
+  newest_fresh: boolean;
+  wr_busy: boolean;
+  wr_slot: slot_t;
+  wr_attempt: attempt_t;
+  wr_stale: boolean;
+  rd_busy: boolean;
+  rd_slot: slot_t;
+  rd_stale: boolean;
+
+  -- ghost state for the checks
+  data: array [slot_t] of data_t;
+  data_attempt: array [clip_t] of attempt_t;
+  chained: array [clip_t] of boolean;
+  last_clip: clip_t;
+  gap: boolean;
+  blocked: attempt_t;
+  age: array [ring_t] of age_t;
+  newer: array [ring_t] of boolean;
+  prev_valid: boolean;
+  prev_slot: clip_t;
+  prev_attempt: attempt_t;
+  prev_aborted: boolean;
+  quiet: boolean;
+  progressed: boolean;
+
+-- helpers
+
+function next_attempt(a: attempt_t): attempt_t;
+begin
+  if a = LAST_ATTEMPT then return 1; else return a + 1; end;
+end;
+
+function replay_done(): boolean;
+begin
+  return replay_count != 0 & passes >= replay_count;
+end;
+
+function clip_complete(): boolean;
+begin
+  return recorded = CLIP;
+end;
+
+function is_clip(s: slot_t): boolean;
+begin
+  return s < CLIP;
+end;
+
+-- The ghost history is dropped whenever the manager itself drops the slots
+-- it covers. Nothing is lost by this, because a later grant of such a slot
+-- then fails the data checks, and it keeps the state count down.
+procedure forget_replay();
+begin
+  prev_valid := false;
+  undefine prev_slot;
+  undefine prev_attempt;
+  undefine prev_aborted;
+end;
+
+procedure forget_clip();
+begin
+  for k: clip_t do
+    if !(wr_busy & wr_slot = k) then
+      data[k] := D_EMPTY;
+    end;
+    undefine data_attempt[k];
+    chained[k] := false;
+  end;
+  undefine last_clip;
+  gap := true;
+end;
+
+procedure forget_ring();
+begin
+  for r: ring_t do
+    if !(wr_busy & wr_slot = CLIP + r) then
+      data[CLIP + r] := D_EMPTY;
+      age[r] := RING;
+      newer[r] := false;
+    end;
+  end;
+end;
+
+-- Mark the read in progress as stale and rewind the replay.
+procedure restart_replay();
+begin
+  if rd_busy then rd_stale := true; end;
+  if mode_q = M_RECORD | mode_q = M_REPLAY then
+    replay_slot := 0;
+    passes := 0;
+  else
+    undefine replay_slot;
+    undefine passes;
+  end;
+  forget_replay();
+end;
+
+-- Attempt numbers wrap, so the ghost forgets a blocked attempt once its
+-- number is handed out again.
+procedure new_attempt();
+begin
+  if wr_busy then wr_stale := true; end;
+  attempt := next_attempt(attempt);
+  recorded := 0;
+  if attempt = blocked then blocked := 0; end;
+  forget_clip();
+end;
+
+procedure restart_recording();
+begin
+  new_attempt();
+  restart_replay();
+end;
+
+procedure reset_manager();
+begin
+  mode_q := M_IDLE;
+  attempt := 0;
+  recorded := 0;
+  undefine replay_slot;
+  undefine passes;
+  undefine phase;
+  undefine newest;
+  newest_valid := false;
+  newest_fresh := false;
+  wr_busy := false;
+  undefine wr_slot;
+  undefine wr_attempt;
+  undefine wr_stale;
+  rd_busy := false;
+  undefine rd_slot;
+  undefine rd_stale;
+end;
+
+procedure reset_agents();
+begin
+  writer_msg := W_NONE;
+  decision.valid := false;
+  decision.accept := false;
+  undefine decision.slot;
+  undefine decision.attempt;
+  rd_req := false;
+  reader_msg := R_NONE;
+  grant.valid := false;
+  undefine grant.slot;
+  undefine grant.attempt;
+  writer_state := W_IDLE;
+  undefine writer_slot;
+  undefine writer_attempt;
+  reader_state := R_IDLE;
+  undefine reader_slot;
+end;
+
+-- The SDRAM keeps its contents, but nothing written before a reset may be
+-- delivered, so the ghost data is marked empty.
+procedure reset_ghost();
+begin
+  for s: slot_t do data[s] := D_EMPTY; end;
+  for k: clip_t do undefine data_attempt[k]; chained[k] := false; end;
+  for r: ring_t do age[r] := RING; newer[r] := false; end;
+  undefine last_clip;
+  gap := true;
+  blocked := 0;
+  forget_replay();
+end;
+
+-- A frame in progress when the mode changes is finished by its owner but
+-- never published, the ring is emptied, and a clip is kept only if whole.
+procedure apply_mode();
+begin
+  if wr_busy then wr_stale := true; end;
+  if mode_q = M_RECORD & !clip_complete() then
+    recorded := 0;
+    forget_clip();
+  end;
+  blocked := 0;
+  mode_q := mode_in;
+  restart_replay();
+  newest_valid := false;
+  newest_fresh := false;
+  undefine newest;
+  forget_ring();
+  if mode_q = M_CONTINUOUS then phase := 0; else undefine phase; end;
+  if mode_q = M_RECORD then new_attempt(); end;
+end;
+
+startstate "power up"
+begin
+  mode_in := M_IDLE;
+  replay_count := 0;
+  reset_agents();
+  reset_manager();
+  reset_ghost();
+  quiet := false;
+  progressed := false;
+end;
+
+-- host
+
+ruleset m: mode_t do
+  rule "host writes MODE"
+    !quiet & mode_in != m & mode_q = mode_in
+  ==>
+  begin
+    mode_in := m;
+    apply_mode();
+  end;
+end;
+
+ruleset c: count_t do
+  rule "host writes replay count"
+    !quiet & replay_count != c
+  ==>
+  begin
+    replay_count := c;
+  end;
+end;
+
+-- From here on no host write, abort or reset happens, so the liveness
+-- properties below ask whether work still gets done.
+rule "environment goes quiet"
+  !quiet
+==>
+begin
+  quiet := true;
+  progressed := false;
+end;
+
+rule "SDRAM-domain reset"
+  !quiet
+==>
+begin
+  reset_agents();
+  reset_manager();
+  reset_ghost();
+end;
+
+-- writer
+
+rule "writer sees a frame start"
+  writer_state = W_IDLE & writer_msg = W_NONE
+==>
+begin
+  writer_msg := W_START;
+  writer_state := W_WAIT;
+end;
+
+rule "writer takes decision"
+  decision.valid
+==>
+var s: slot_t;
+begin
+  assert writer_state = W_WAIT "decision the writer did not ask for";
+  if decision.accept then
+    s := decision.slot;
+    data[s] := D_PARTIAL;
+    if is_clip(s) then
+      assert decision.attempt != blocked "aborted attempt continued";
+      if blocked != 0 then
+        assert s = 0 "new attempt not started at slot 0";
+        blocked := 0;
+      end;
+      chained[s] := s = 0 | (!gap & !isundefined(last_clip) & last_clip = s - 1);
+      if s < CLIP - 1 then chained[s + 1] := false; end;
+      undefine data_attempt[s];
+      last_clip := s;
+      gap := false;
+    else
+      age[s - CLIP] := RING;
+      newer[s - CLIP] := false;
+      gap := true;
+    end;
+    writer_state := W_WRITING;
+    writer_slot := s;
+    writer_attempt := decision.attempt;
+  else
+    gap := true;
+    writer_state := W_SKIPPING;
+  end;
+  decision.valid := false;
+  decision.accept := false;
+  undefine decision.slot;
+  undefine decision.attempt;
+end;
+
+rule "writer finishes frame"
+  writer_state = W_WRITING & writer_msg = W_NONE
+==>
+var s: slot_t;
+begin
+  s := writer_slot;
+  data[s] := D_WHOLE;
+  if is_clip(s) then
+    data_attempt[s] := writer_attempt;
+  else
+    for r: ring_t do
+      if age[r] < RING then age[r] := age[r] + 1; end;
+    end;
+    age[s - CLIP] := 0;
+    newer[s - CLIP] := true;
+  end;
+  writer_msg := W_DONE;
+  writer_state := W_IDLE;
+  undefine writer_slot;
+  undefine writer_attempt;
+end;
+
+rule "writer aborts frame"
+  !quiet & writer_state = W_WRITING & writer_msg = W_NONE
+==>
+begin
+  writer_msg := W_ABORT;
+  writer_state := W_IDLE;
+  undefine writer_slot;
+  undefine writer_attempt;
+end;
+
+rule "skipped frame ends"
+  writer_state = W_SKIPPING
+==>
+begin
+  writer_state := W_IDLE;
+end;
+
+-- A capture abort or capture FIFO reset outside a stored frame (a skipped
+-- frame cut short, or video lost in vertical blanking) is still reported,
+-- because it breaks the run of consecutive frames.
+rule "writer reports lost frame"
+  !quiet & (writer_state = W_IDLE | writer_state = W_SKIPPING) & writer_msg = W_NONE
+==>
+begin
+  gap := true;
+  writer_msg := W_ABORT;
+  writer_state := W_IDLE;
+end;
+
+-- reader
+
+rule "reader raises request"
+  reader_state = R_IDLE
+==>
+begin
+  rd_req := true;
+  reader_state := R_REQUEST;
+end;
+
+rule "reader drops request"
+  !quiet & reader_state = R_REQUEST
+==>
+begin
+  rd_req := false;
+  reader_state := R_IDLE;
+end;
+
+rule "reader takes grant"
+  grant.valid
+==>
+begin
+  assert reader_state != R_READING "grant while reading";
+  rd_req := false;
+  reader_state := R_READING;
+  reader_slot := grant.slot;
+  grant.valid := false;
+  undefine grant.slot;
+  undefine grant.attempt;
+end;
+
+rule "reader finishes frame"
+  reader_state = R_READING & reader_msg = R_NONE
+==>
+begin
+  if is_clip(reader_slot) & prev_valid then prev_aborted := false; end;
+  reader_msg := R_DONE;
+  reader_state := R_IDLE;
+  undefine reader_slot;
+end;
+
+rule "reader aborts frame"
+  !quiet & reader_state = R_READING & reader_msg = R_NONE
+==>
+begin
+  if is_clip(reader_slot) & prev_valid then prev_aborted := true; end;
+  reader_msg := R_ABORT;
+  reader_state := R_IDLE;
+  undefine reader_slot;
+end;
+
+-- slot manager
+
+-- The RTL applies a new MODE value in the cycle it arrives, so a host write
+-- and its application are one step. After an SDRAM-domain reset the
+-- manager starts idle and picks the host's mode up again on its own.
+rule "manager applies mode"
+  mode_q != mode_in
+==>
+begin
+  apply_mode();
+end;
+
+rule "manager takes writer start"
+  writer_msg = W_START
+==>
+var found: boolean; pick: ring_t;
+begin
+  assert !wr_busy "start while the writer holds a slot";
+  assert !decision.valid "start with a decision pending";
+  decision.valid := true;
+  decision.accept := false;
+
+  if mode_q = M_CONTINUOUS then
+    if phase = 0 then
+      found := false;
+      for r: ring_t do
+        if !found
+           & !(SEED != 3 & rd_busy & rd_slot = CLIP + r)
+           & !(newest_valid & newest = r) then
+          found := true;
+          pick := r;
+        end;
+      end;
+      assert found "no free ring slot";
+      decision.accept := true;
+      decision.slot := CLIP + pick;
+      decision.attempt := 0;
+      phase := 1;
+    else
+      phase := (phase + 1) % 3;
+    end;
+  elsif mode_q = M_RECORD & recorded < CLIP then
+    -- A new attempt waits for the reader to let go of any clip slot,
+    -- because the writer will pass over every slot before the reader does.
+    if !(SEED != 1 & recorded = 0 & rd_busy & is_clip(rd_slot))
+       & !(SEED = 4 & recorded = 0 & rd_req) then
+      decision.accept := true;
+      decision.slot := recorded;
+      decision.attempt := attempt;
+    end;
+  end;
+
+  if decision.accept then
+    wr_busy := true;
+    wr_slot := decision.slot;
+    wr_attempt := decision.attempt;
+    wr_stale := false;
+  end;
+  writer_msg := W_NONE;
+end;
+
+rule "manager takes writer done"
+  writer_msg = W_DONE
+==>
+begin
+  assert wr_busy "done without a slot";
+  if is_clip(wr_slot) then
+    if !wr_stale then
+      assert wr_slot = recorded "clip slot out of order";
+      recorded := recorded + 1;
+    end;
+  elsif !wr_stale then
+    newest := wr_slot - CLIP;
+    newest_valid := true;
+    newest_fresh := true;
+  end;
+  wr_busy := false;
+  undefine wr_slot;
+  undefine wr_attempt;
+  undefine wr_stale;
+  writer_msg := W_NONE;
+end;
+
+rule "manager takes writer abort"
+  writer_msg = W_ABORT
+==>
+begin
+  if mode_q = M_CONTINUOUS then phase := 0; end;
+  if wr_busy then
+    -- A grant already on its way may still name the aborted attempt, so
+    -- the ghost blocks it only from here on.
+    if is_clip(wr_slot) & !wr_stale then
+      blocked := wr_attempt;
+      restart_recording();
+    end;
+    wr_busy := false;
+    undefine wr_slot;
+    undefine wr_attempt;
+    undefine wr_stale;
+  elsif SEED != 2 & mode_q = M_RECORD & recorded > 0 & recorded < CLIP then
+    restart_recording();
+  end;
+  writer_msg := W_NONE;
+end;
+
+rule "manager takes reader done"
+  reader_msg = R_DONE
+==>
+begin
+  assert rd_busy "reader done without a slot";
+  if is_clip(rd_slot)
+     & (!rd_stale | (SEED = 5 & (mode_q = M_RECORD | mode_q = M_REPLAY))) then
+    if replay_slot = CLIP - 1 then
+      replay_slot := 0;
+      if passes < MAX_COUNT then passes := passes + 1; end;
+    else
+      replay_slot := replay_slot + 1;
+    end;
+  end;
+  rd_busy := false;
+  undefine rd_slot;
+  undefine rd_stale;
+  reader_msg := R_NONE;
+end;
+
+rule "manager takes reader abort"
+  reader_msg = R_ABORT
+==>
+begin
+  assert rd_busy "reader abort without a slot";
+  rd_busy := false;
+  undefine rd_slot;
+  undefine rd_stale;
+  reader_msg := R_NONE;
+end;
+
+rule "manager grants ring slot"
+  rd_req & !rd_busy & mode_q = M_CONTINUOUS & newest_valid & newest_fresh
+==>
+var s: slot_t;
+begin
+  assert !grant.valid "grant pending while idle";
+  s := CLIP + newest;
+  assert data[s] = D_WHOLE "ring slot not whole";
+  assert age[newest] = 0 | (writer_msg = W_DONE & age[newest] = 1)
+    "ring grant not the newest frame";
+  assert newer[newest] "ring frame delivered out of order";
+  for r: ring_t do
+    newer[r] := newer[r] & age[r] < age[newest];
+  end;
+  newest_fresh := false;
+  rd_busy := true;
+  rd_slot := s;
+  rd_stale := false;
+  grant.valid := true;
+  grant.slot := s;
+  grant.attempt := 0;
+  if quiet then progressed := true; end;
+end;
+
+rule "manager grants clip slot"
+  rd_req & !rd_busy
+  & ((mode_q = M_RECORD & replay_slot < recorded)
+     | (mode_q = M_REPLAY & clip_complete()))
+  & !replay_done()
+==>
+var k: clip_t;
+begin
+  assert !grant.valid "grant pending while idle";
+  k := replay_slot;
+  assert data[k] = D_WHOLE "clip slot not whole";
+  assert data_attempt[k] = attempt "clip slot from another attempt";
+  assert attempt != blocked "replay of an aborted attempt";
+  if !prev_valid | prev_attempt != attempt then
+    assert k = 0 "replay not restarted at slot 0";
+  elsif prev_aborted then
+    assert k = prev_slot "aborted replay frame not retried";
+  else
+    assert k = (prev_slot + 1) % CLIP "replay out of order";
+  end;
+  prev_valid := true;
+  prev_slot := k;
+  prev_attempt := attempt;
+  undefine prev_aborted;
+  rd_busy := true;
+  rd_slot := k;
+  rd_stale := false;
+  grant.valid := true;
+  grant.slot := k;
+  grant.attempt := attempt;
+  if quiet then progressed := true; end;
+end;
+
+-- properties
+
+invariant "never read while written"
+  forall s: slot_t do
+    !(((writer_state = W_WRITING & writer_slot = s)
+       | (decision.valid & decision.accept & decision.slot = s))
+      & ((reader_state = R_READING & reader_slot = s)
+         | (grant.valid & grant.slot = s)))
+  end;
+
+invariant "clip complete only after consecutive whole frames"
+  clip_complete() ->
+    forall k: clip_t do
+      data[k] = D_WHOLE & data_attempt[k] = attempt & chained[k]
+    end;
+
+-- The RTL grants in record mode on replay_slot != recorded, which needs this.
+invariant "replay never passes the recording"
+  mode_q = M_RECORD -> replay_slot <= recorded;
+
+liveness "reader keeps delivering"
+  !quiet | progressed | mode_q = M_IDLE
+  | (mode_q = M_REPLAY & !clip_complete()) | (mode_q != M_CONTINUOUS & replay_done());
+
+liveness "recording completes"
+  !quiet | mode_q != M_RECORD | clip_complete();

@@ -1,0 +1,310 @@
+// Frame writer
+
+`default_nettype none
+
+module bvm_frame_writer (
+    input  wire logic        clk,
+    input  wire logic        rst,
+    input  wire logic        init_done,
+
+    input  wire logic [9:0]  words_per_line,
+    input  wire logic [10:0] frame_lines,
+
+    input  wire logic        cap_valid,
+    output logic             cap_ready,
+    input  wire logic [35:0] cap_data,
+    input  wire logic        cap_fifo_reset_req,
+
+    output logic             wr_start,
+    input  wire logic        wr_decision,
+    input  wire logic        wr_accept,
+    input  wire logic [4:0]  wr_slot,
+    output logic             wr_done,
+    output logic             wr_abort,
+
+    output logic             burst_valid,
+    input  wire logic        burst_ready,
+    output logic [23:6]      burst_addr,
+
+    input  wire logic        wdata_req,
+    output logic [31:0]      wdata
+);
+
+    localparam logic [3:0] TAG_PIXEL = 4'h0;
+    localparam logic [3:0] TAG_SOF   = 4'h1;
+    localparam logic [3:0] TAG_EOL   = 4'h2;
+    localparam logic [3:0] TAG_EOF   = 4'h3;
+
+    typedef enum logic [2:0] {IDLE, DECIDE, WRITE, FINISH, ABORT} state_t;
+
+    state_t state;
+
+    // Hold the port closed in reset and in the cycle after it
+    logic running;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) running <= 1'b0;
+        else     running <= 1'b1;
+    end
+
+    // Input stage of a head word and one spare, with tags decoded on entry
+    logic [31:0] head_data;
+    logic [3:0]  head_class;
+    logic        head_valid;
+    logic [31:0] spare_data;
+    logic [3:0]  spare_class;
+    logic        spare_valid;
+    logic        pop;
+
+    assign cap_ready = running && !spare_valid;
+
+    wire push = cap_valid && cap_ready;
+
+    // Class bits {last of frame, last of line, plain pixel, first of frame}
+    wire [3:0] cap_class = {cap_data[35:32] == TAG_EOF, cap_data[35:32] == TAG_EOL,
+                            cap_data[35:32] == TAG_PIXEL, cap_data[35:32] == TAG_SOF};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (cap_fifo_reset_req) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!head_valid || pop) begin
+            head_valid  <= spare_valid || push;
+            spare_valid <= spare_valid && push;
+        end else if (push) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!head_valid || pop) begin
+            head_data  <= spare_valid ? spare_data : cap_data[31:0];
+            head_class <= spare_valid ? spare_class : cap_class;
+        end
+        if (push && (spare_valid || (head_valid && !pop))) begin
+            spare_data  <= cap_data[31:0];
+            spare_class <= cap_class;
+        end
+    end
+
+    // Position in the frame, as flags for the word expected next
+    logic [3:0]  expect_class;
+    logic        at_line_end;
+    logic        on_last_line;
+    logic [9:0]  columns_left;
+    logic [10:0] lines_left;
+
+    wire expect_first = expect_class[0];
+    wire at_frame_end = expect_class[3];
+    wire head_sof     = head_class[0];
+    wire tag_ok       = (head_class & expect_class) != 4'b0;
+
+    // Burst buffer of four 64-word slots
+    logic [31:0] buffer [256];
+    logic [1:0]  fill_slot;
+    logic [5:0]  fill_index;
+    logic [2:0]  slots_full;
+    logic [2:0]  slots_pending;
+    logic [1:0]  request_slot;
+    logic [7:0]  drain_ptr;
+    logic [23:6] fill_addr;
+    logic [1:0]  closed_slot;
+    logic [23:6] slot_addr [4];
+
+    // Slot counts take a closed slot a cycle late
+    logic closed;
+
+    // A flush while the manager decides means the frame's first word is gone
+    logic flushed;
+
+    // Allow a store only with a slot to spare after a close this cycle
+    logic slot_free;
+
+    // Judge the head in one cycle and act on it in the next. A word then
+    // takes two cycles, which is above the capture rate and keeps the tag
+    // check off the paths to the wide register enables.
+    logic acting;
+    logic do_store;
+    logic do_close;
+
+    wire buffer_empty = (slots_full == 0) && !closed;
+    wire judge        = (state == WRITE) && !acting && !cap_fifo_reset_req;
+    wire early_sof    = judge && head_valid && head_sof && !expect_first;
+    wire store_next   = judge && head_valid && tag_ok && slot_free;
+    wire reject_next  = judge && head_valid && !early_sof && !tag_ok;
+    wire store        = acting && do_store && !cap_fifo_reset_req;
+    wire mismatch     = acting && !do_store;
+    wire close        = store && do_close;
+    wire drained      = wdata_req && (drain_ptr[5:0] == 6'd63);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            acting   <= 1'b0;
+            do_store <= 1'b0;
+            do_close <= 1'b0;
+        end else begin
+            acting   <= store_next || reject_next;
+            do_store <= store_next;
+            do_close <= (fill_index == 6'd63) || at_frame_end;
+        end
+    end
+
+    // Take the head when it is stored, refused with its frame, or outside a frame
+    always_comb begin
+        case (state)
+            IDLE:    pop = head_valid && (!init_done || !head_sof);
+            DECIDE:  pop = wr_decision && !wr_accept && !flushed && head_valid && head_sof;
+            WRITE:   pop = store || mismatch;
+            default: pop = 1'b0;
+        endcase
+    end
+
+    // Slot base in 64-word bursts (slot x 10800)
+    wire [17:0] slot_base = ({13'd0, wr_slot} << 13) + ({13'd0, wr_slot} << 11) +
+                            ({13'd0, wr_slot} << 9)  + ({13'd0, wr_slot} << 5) +
+                            ({13'd0, wr_slot} << 4);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state        <= IDLE;
+            wr_start     <= 1'b0;
+            wr_done      <= 1'b0;
+            wr_abort     <= 1'b0;
+            expect_class <= '0;
+            flushed      <= 1'b0;
+            at_line_end  <= 1'b0;
+            on_last_line <= 1'b0;
+            columns_left <= '0;
+            lines_left   <= '0;
+            fill_slot    <= '0;
+            fill_index   <= '0;
+            fill_addr    <= '0;
+            closed_slot  <= '0;
+        end else begin
+            wr_start <= 1'b0;
+            wr_done  <= 1'b0;
+            wr_abort <= 1'b0;
+
+            if (closed) begin
+                fill_addr   <= fill_addr + 18'd1;
+                closed_slot <= closed_slot + 2'd1;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (init_done && head_valid && head_sof) begin
+                        wr_start <= 1'b1;
+                        state    <= DECIDE;
+                    end
+                end
+
+                DECIDE: begin
+                    if (cap_fifo_reset_req)
+                        flushed <= 1'b1;
+                    if (wr_decision) begin
+                        flushed <= 1'b0;
+                        if (wr_accept && (flushed || cap_fifo_reset_req)) state <= ABORT;
+                        else if (wr_accept)                               state <= WRITE;
+                        else                                              state <= IDLE;
+                        expect_class <= 4'b0001;
+                        at_line_end  <= 1'b0;
+                        on_last_line <= 1'b0;
+                        columns_left <= words_per_line - 10'd1;
+                        lines_left   <= frame_lines - 11'd1;
+                        fill_addr    <= slot_base;
+                        closed_slot  <= fill_slot;
+                    end
+                end
+
+                WRITE: begin
+                    if (cap_fifo_reset_req || early_sof || mismatch) begin
+                        state      <= ABORT;
+                        fill_index <= '0;
+                    end else if (store) begin
+                        fill_index   <= fill_index + 6'd1;
+                        if (at_line_end) begin
+                            columns_left <= words_per_line - 10'd1;
+                            lines_left   <= lines_left - 11'd1;
+                            at_line_end  <= 1'b0;
+                            on_last_line <= (lines_left == 11'd1);
+                            expect_class <= 4'b0010;
+                        end else begin
+                            columns_left <= columns_left - 10'd1;
+                            at_line_end  <= (columns_left == 10'd1);
+                            if (columns_left != 10'd1) expect_class <= 4'b0010;
+                            else if (on_last_line)     expect_class <= 4'b1000;
+                            else                       expect_class <= 4'b0100;
+                        end
+                        if (close) begin
+                            fill_slot  <= fill_slot + 2'd1;
+                            fill_index <= '0;
+                        end
+                        if (at_frame_end)
+                            state <= FINISH;
+                    end
+                end
+
+                FINISH: begin
+                    if (buffer_empty) begin
+                        wr_done <= 1'b1;
+                        state   <= IDLE;
+                    end
+                end
+
+                default: begin
+                    if (buffer_empty) begin
+                        wr_abort <= 1'b1;
+                        state    <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Count burst slots
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            closed        <= 1'b0;
+            slot_free     <= 1'b1;
+            slots_full    <= '0;
+            slots_pending <= '0;
+            request_slot  <= '0;
+            drain_ptr     <= '0;
+        end else begin
+            closed        <= close;
+            slots_full    <= slots_full + 3'(closed) - 3'(drained);
+            slot_free     <= (slots_full + 3'(closed) - 3'(drained)) <= 3'd2;
+            slots_pending <= slots_pending + 3'(closed) - 3'(burst_ready);
+            if (burst_ready)
+                request_slot <= request_slot + 2'd1;
+            if (wdata_req)
+                drain_ptr <= drain_ptr + 8'd1;
+        end
+    end
+
+    // Record a closed slot's address a cycle after the close
+    always_ff @(posedge clk) begin
+        if (closed)
+            slot_addr[closed_slot] <= fill_addr;
+    end
+
+    assign burst_valid = (slots_pending != 0);
+    assign burst_addr  = slot_addr[request_slot];
+
+    // Buffer ports
+    logic [31:0] buffer_q;
+
+    always_ff @(posedge clk) begin
+        if (store)
+            buffer[{fill_slot, fill_index}] <= head_data;
+        if (wdata_req)
+            buffer_q <= buffer[drain_ptr];
+        wdata <= buffer_q;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,261 @@
+// Speed bridge
+
+`default_nettype none
+
+module bvm_speed_bridge #(
+    parameter int INIT_CYCLES    = 26667,
+    parameter int REFRESH_CYCLES = 900,
+    parameter int CAPTURE_EDGE   = 4
+) (
+    input  wire logic        clk,
+    input  wire logic        rst,
+
+    input  wire logic [1:0]  mode,
+    input  wire logic [7:0]  replay_count,
+    input  wire logic [15:0] width,
+    input  wire logic [15:0] height,
+
+    input  wire logic        cap_valid,
+    output logic             cap_ready,
+    input  wire logic [35:0] cap_data,
+    input  wire logic        cap_fifo_reset_req,
+
+    output logic             pix_valid,
+    input  wire logic        pix_ready,
+    output logic [35:0]      pix_data,
+    input  wire logic        pix_fifo_reset_req,
+
+    output logic [31:0]      frames_stored,
+    output logic [31:0]      frames_read,
+    output logic [31:0]      store_status,
+    output logic             init_done,
+
+    output logic             sdr_cke,
+    output logic             sdr_cs_n,
+    output logic             sdr_ras_n,
+    output logic             sdr_cas_n,
+    output logic             sdr_we_n,
+    output logic [1:0]       sdr_ba,
+    output logic [12:0]      sdr_a,
+    output logic [3:0]       sdr_dqm,
+    output logic [31:0]      sdr_dq_o,
+    output logic [31:0]      sdr_dq_oe,
+    input  wire logic [31:0] sdr_dq_i
+);
+
+    // Format words from the quasi-static width and height
+    logic [9:0]  words_per_line;
+    logic [10:0] frame_lines;
+    logic [13:0] frame_bursts;
+
+    // Divide width by 48 as (width / 16) * 171 >> 9, exact for legal widths
+    wire [11:0] sixteenths = width[15:4];
+    wire [19:0] scaled = ({8'd0, sixteenths} << 7) + ({8'd0, sixteenths} << 5) +
+                         ({8'd0, sixteenths} << 3) + ({8'd0, sixteenths} << 1) +
+                         {8'd0, sixteenths};
+
+    always_ff @(posedge clk) begin
+        words_per_line <= {scaled[14:9], 4'b0000};
+        frame_lines    <= height[10:0];
+    end
+
+    // Multiply words per line by lines, one bit per cycle
+    logic [3:0]  multiply_step;
+    logic [20:0] multiply_sum;
+    logic [20:0] multiply_term;
+    logic [10:0] multiply_bits;
+    wire  [20:0] frame_words_padded = multiply_sum + 21'd63;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            multiply_step <= '0;
+            multiply_sum  <= '0;
+            multiply_term <= '0;
+            multiply_bits <= '0;
+            frame_bursts  <= '0;
+        end else if (multiply_step == 4'd0) begin
+            multiply_step <= 4'd1;
+            multiply_sum  <= '0;
+            multiply_term <= {11'd0, words_per_line};
+            multiply_bits <= frame_lines;
+        end else begin
+            multiply_step <= (multiply_step == 4'd12) ? 4'd0 : multiply_step + 4'd1;
+            if (multiply_step == 4'd12) begin
+                frame_bursts <= frame_words_padded[19:6];
+            end else begin
+                if (multiply_bits[0])
+                    multiply_sum <= multiply_sum + multiply_term;
+                multiply_term <= multiply_term << 1;
+                multiply_bits <= multiply_bits >> 1;
+            end
+        end
+    end
+
+    // Slot manager
+    logic        wr_start;
+    logic        wr_decision;
+    logic        wr_accept;
+    logic [4:0]  wr_slot;
+    logic [7:0]  wr_attempt;
+    logic [15:0] wr_frame_number;
+    logic        wr_done;
+    logic        wr_abort;
+    logic        rd_req;
+    logic        rd_grant;
+    logic [4:0]  rd_slot;
+    logic [7:0]  rd_attempt;
+    logic [15:0] rd_frame_number;
+    logic        rd_done;
+    logic        rd_abort;
+    logic        frame_stored;
+    logic        frame_read;
+
+    bvm_slot_manager u_manager (
+        .clk             (clk),
+        .rst             (rst),
+        .mode            (mode),
+        .replay_count    (replay_count),
+        .wr_start        (wr_start),
+        .wr_decision     (wr_decision),
+        .wr_accept       (wr_accept),
+        .wr_slot         (wr_slot),
+        .wr_attempt      (wr_attempt),
+        .wr_frame_number (wr_frame_number),
+        .wr_done         (wr_done),
+        .wr_abort        (wr_abort),
+        .rd_req          (rd_req),
+        .rd_grant        (rd_grant),
+        .rd_slot         (rd_slot),
+        .rd_attempt      (rd_attempt),
+        .rd_frame_number (rd_frame_number),
+        .rd_done         (rd_done),
+        .rd_abort        (rd_abort),
+        .status          (store_status),
+        .frames_stored   (frame_stored),
+        .frames_read     (frame_read)
+    );
+
+    // Writer and reader
+    logic        write_valid;
+    logic        write_ready;
+    logic [23:6] write_addr;
+    logic        read_valid;
+    logic        read_ready;
+    logic [23:6] read_addr;
+    logic        wdata_req;
+    logic [31:0] wdata;
+    logic        rdata_valid;
+    logic [31:0] rdata;
+
+    bvm_frame_writer u_writer (
+        .clk                (clk),
+        .rst                (rst),
+        .init_done          (init_done),
+        .words_per_line     (words_per_line),
+        .frame_lines        (frame_lines),
+        .cap_valid          (cap_valid),
+        .cap_ready          (cap_ready),
+        .cap_data           (cap_data),
+        .cap_fifo_reset_req (cap_fifo_reset_req),
+        .wr_start           (wr_start),
+        .wr_decision        (wr_decision),
+        .wr_accept          (wr_accept),
+        .wr_slot            (wr_slot),
+        .wr_done            (wr_done),
+        .wr_abort           (wr_abort),
+        .burst_valid        (write_valid),
+        .burst_ready        (write_ready),
+        .burst_addr         (write_addr),
+        .wdata_req          (wdata_req),
+        .wdata              (wdata)
+    );
+
+    bvm_frame_reader u_reader (
+        .clk                (clk),
+        .rst                (rst),
+        .words_per_line     (words_per_line),
+        .frame_lines        (frame_lines),
+        .frame_bursts       (frame_bursts),
+        .pix_valid          (pix_valid),
+        .pix_ready          (pix_ready),
+        .pix_data           (pix_data),
+        .pix_fifo_reset_req (pix_fifo_reset_req),
+        .rd_req             (rd_req),
+        .rd_grant           (rd_grant),
+        .rd_slot            (rd_slot),
+        .rd_attempt         (rd_attempt),
+        .rd_frame_number    (rd_frame_number),
+        .rd_done            (rd_done),
+        .rd_abort           (rd_abort),
+        .burst_valid        (read_valid),
+        .burst_ready        (read_ready),
+        .burst_addr         (read_addr),
+        .rdata_valid        (rdata_valid),
+        .rdata              (rdata)
+    );
+
+    // Arbiter and controller
+    logic        req_valid;
+    logic        req_ready;
+    logic [1:0]  req_kind;
+    logic [23:6] req_addr;
+
+    bvm_sdram_arbiter #(.REFRESH_CYCLES(REFRESH_CYCLES)) u_arbiter (
+        .clk             (clk),
+        .rst             (rst),
+        .init_done       (init_done),
+        .write_valid     (write_valid),
+        .write_ready     (write_ready),
+        .write_addr      (write_addr),
+        .read_valid      (read_valid),
+        .read_ready      (read_ready),
+        .read_addr       (read_addr),
+        .req_valid       (req_valid),
+        .req_ready       (req_ready),
+        .req_kind        (req_kind),
+        .req_addr        (req_addr)
+    );
+
+    bvm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .CAPTURE_EDGE(CAPTURE_EDGE)) u_ctrl (
+        .clk         (clk),
+        .rst         (rst),
+        .req_valid   (req_valid),
+        .req_ready   (req_ready),
+        .req_kind    (req_kind),
+        .req_addr    (req_addr),
+        .init_done   (init_done),
+        .wdata_req   (wdata_req),
+        .wdata       (wdata),
+        .rdata_valid (rdata_valid),
+        .rdata       (rdata),
+        .sdr_cke     (sdr_cke),
+        .sdr_cs_n    (sdr_cs_n),
+        .sdr_ras_n   (sdr_ras_n),
+        .sdr_cas_n   (sdr_cas_n),
+        .sdr_we_n    (sdr_we_n),
+        .sdr_ba      (sdr_ba),
+        .sdr_a       (sdr_a),
+        .sdr_dqm     (sdr_dqm),
+        .sdr_dq_o    (sdr_dq_o),
+        .sdr_dq_oe   (sdr_dq_oe),
+        .sdr_dq_i    (sdr_dq_i)
+    );
+
+    wire unused_inputs = &{1'b0, width[3:0], height[15:11], scaled[19:15], scaled[8:0],
+                           frame_words_padded[20], frame_words_padded[5:0],
+                           wr_attempt, wr_frame_number};
+
+    // Frame counters
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            frames_stored <= '0;
+            frames_read   <= '0;
+        end else begin
+            frames_stored <= frames_stored + 32'(frame_stored);
+            frames_read   <= frames_read + 32'(frame_read);
+        end
+    end
+
+endmodule
+
+`default_nettype wire

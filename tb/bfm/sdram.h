@@ -1,0 +1,443 @@
+// SDR SDRAM model
+
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace bfm {
+
+// Assumed typical figures for a 133 MHz, CAS latency 3, 512 Mbit x32 part
+//
+// | Figure | Value      | Rule                                   |
+// |--------|------------|----------------------------------------|
+// | tCK    | 7.5 ns     | clock period                           |
+// | CL     | 3 tCK      | READ to first data                     |
+// | tRCD   | 20 ns      | ACT to READ or WRITE, same bank        |
+// | tRP    | 20 ns      | PRE to ACT or REF                      |
+// | tRAS   | 45 ns      | ACT to PRE, minimum                    |
+// | tRASmax| 100 us     | ACT to PRE, maximum                    |
+// | tRC    | 67.5 ns    | ACT to ACT, same bank                  |
+// | tRRD   | 15 ns      | ACT to ACT, other bank                 |
+// | tWR    | 15 ns      | last write data to PRE                 |
+// | tRFC   | 70 ns      | REF to ACT or REF                      |
+// | tMRD   | 2 tCK      | MRS to next command                    |
+// | tREFI  | 7.8125 us  | REF to REF (8192 per 64 ms)            |
+// | tINIT  | 100 us     | stable clock and CKE before PRE all    |
+struct SdramTiming {
+    uint64_t tck_ps     = 7500;
+    int      cas        = 3;
+    uint64_t trcd_ps    = 20000;
+    uint64_t trp_ps     = 20000;
+    uint64_t tras_ps    = 45000;
+    uint64_t tras_max_ps = 100000000;
+    uint64_t trc_ps     = 67500;
+    uint64_t trrd_ps    = 15000;
+    uint64_t twr_ps     = 15000;
+    uint64_t trfc_ps    = 70000;
+    int      tmrd_ck    = 2;
+    uint64_t trefi_ps   = 7812500;
+    uint64_t tinit_ps   = 100000000;
+};
+
+struct SdramPins {
+    bool     cke   = false;
+    bool     cs_n  = true;
+    bool     ras_n = true;
+    bool     cas_n = true;
+    bool     we_n  = true;
+    uint32_t ba    = 0;
+    uint32_t a     = 0;
+    uint32_t dqm   = 0xF;
+    uint32_t dq    = 0;
+    uint32_t dq_oe = 0;
+};
+
+// Read the pins of any Verilated top with the sdr_* port names
+template <class Top>
+SdramPins sdram_pins(const Top* top) {
+    SdramPins p;
+    p.cke   = top->sdr_cke;
+    p.cs_n  = top->sdr_cs_n;
+    p.ras_n = top->sdr_ras_n;
+    p.cas_n = top->sdr_cas_n;
+    p.we_n  = top->sdr_we_n;
+    p.ba    = top->sdr_ba;
+    p.a     = top->sdr_a;
+    p.dqm   = top->sdr_dqm;
+    p.dq    = top->sdr_dq_o;
+    p.dq_oe = top->sdr_dq_oe;
+    return p;
+}
+
+class SdramModel {
+public:
+    static constexpr uint32_t WORDS = 1u << 24;
+    static constexpr int BANKS = 4;
+
+    explicit SdramModel(const SdramTiming& timing = SdramTiming(), uint32_t seed = 1)
+        : t_(timing), memory_(WORDS, 0), random_(seed ? seed : 1) {
+        restart(0);
+    }
+
+    // Take the pins as the DUT drives them, at step 1 of a rising edge
+    void sample(const SdramPins& p, uint64_t now_ps) {
+        now_ = now_ps;
+        ++edge_;
+
+        if (!p.cke) {
+            cke_since_ = UNSET;
+            return;
+        }
+        if (cke_since_ == UNSET) cke_since_ = now_;
+        dqm_prev_ = dqm_now_;
+        dqm_now_ = p.dqm;
+
+        check_open_rows();
+        check_refresh_gap();
+        take_write_data(p);
+        check_contention(p);
+
+        if (p.cs_n) return;
+        unsigned cmd = (p.ras_n << 2) | (p.cas_n << 1) | p.we_n;
+        switch (cmd) {
+            case 0b111: break;
+            case 0b011: command_activate(p); break;
+            case 0b101: command_read(p); break;
+            case 0b100: command_write(p); break;
+            case 0b010: command_precharge(p); break;
+            case 0b001: command_refresh(); break;
+            case 0b000: command_mode(p); break;
+            default:    violation("burst terminate", "not supported by this controller"); break;
+        }
+    }
+
+    // Give the value the DUT input register takes at the next edge, at step 3
+    uint32_t drive() {
+        uint64_t next = edge_ + 1;
+        auto it = read_out_.find(next);
+        driving_prev_ = driving_now_;
+        driving_now_ = false;
+        // Idle bus and masked bytes read as noise, so a capture at the wrong edge is caught
+        bus_ = next_random();
+        if (it != read_out_.end()) {
+            uint32_t keep = 0;
+            for (int i = 0; i < 4; ++i)
+                if (!(dqm_prev_ & (1u << i))) keep |= 0xFFu << (8 * i);
+            bus_ = (it->second.value & keep) | (bus_ & ~keep);
+            driving_now_ = (keep != 0);
+            read_out_.erase(it);
+        }
+        return bus_;
+    }
+
+    // Check the initialization again after a controller reset, which loses the contents
+    void controller_reset() { restart(now_); }
+
+    // Direct access for testbench checks
+    uint32_t peek(uint32_t word_address) const { return memory_[word_address & (WORDS - 1)]; }
+
+    uint64_t violations() const { return violation_count_; }
+    const std::map<std::string, uint64_t>& violation_kinds() const { return kinds_; }
+    uint64_t refreshes() const { return refresh_count_; }
+    uint64_t data_edges() const { return data_edges_; }
+    uint64_t read_words() const { return read_words_; }
+    uint64_t write_words() const { return write_words_; }
+    uint64_t activates() const { return activate_count_; }
+    bool initialized() const { return init_step_ == INIT_DONE; }
+    uint64_t longest_refresh_gap_ps() const { return longest_gap_; }
+    const std::vector<uint64_t>& refresh_times() const { return refresh_times_; }
+
+    // Print the first few violations as they happen
+    int verbose_limit = 10;
+
+private:
+    static constexpr uint64_t UNSET = ~0ull;
+    enum InitStep { INIT_WAIT, INIT_PRECHARGED, INIT_REFRESHED, INIT_DONE };
+
+    struct Bank {
+        bool     open = false;
+        uint32_t row = 0;
+        uint64_t t_act = UNSET;
+        uint64_t t_pre = UNSET;
+        uint64_t t_write_end = UNSET;
+        bool     ras_max_flagged = false;
+    };
+
+    struct ReadWord {
+        uint32_t value;
+    };
+
+    SdramTiming t_;
+    std::vector<uint32_t> memory_;
+    uint32_t random_;
+    std::array<Bank, BANKS> bank_{};
+    std::map<uint64_t, ReadWord> read_out_;
+
+    uint64_t now_ = 0;
+    uint64_t edge_ = 0;
+    uint64_t cke_since_ = UNSET;
+    uint64_t wait_from_ = 0;
+    InitStep init_step_ = INIT_WAIT;
+    int      init_refreshes_ = 0;
+    int      burst_length_ = 0;
+
+    uint64_t t_act_any_ = UNSET;
+    uint64_t t_ref_ = UNSET;
+    uint64_t t_mrs_edge_ = UNSET;
+    bool     gap_flagged_ = false;
+
+    // Bursts in progress
+    int      write_left_ = 0;
+    uint32_t write_bank_ = 0;
+    uint32_t write_row_ = 0;
+    uint32_t write_col_ = 0;
+    uint64_t read_end_edge_ = 0;
+    uint32_t read_bank_ = 0;
+    bool     read_active_ = false;
+
+    uint32_t dqm_now_ = 0xF;
+    uint32_t dqm_prev_ = 0xF;
+    bool     driving_now_ = false;
+    bool     driving_prev_ = false;
+    uint32_t bus_ = 0;
+
+    uint64_t violation_count_ = 0;
+    std::map<std::string, uint64_t> kinds_;
+    uint64_t refresh_count_ = 0;
+    uint64_t data_edges_ = 0;
+    uint64_t read_words_ = 0;
+    uint64_t write_words_ = 0;
+    uint64_t activate_count_ = 0;
+    uint64_t longest_gap_ = 0;
+    std::vector<uint64_t> refresh_times_;
+
+    uint32_t next_random() {
+        random_ ^= random_ << 13;
+        random_ ^= random_ >> 17;
+        random_ ^= random_ << 5;
+        return random_;
+    }
+
+    void restart(uint64_t at) {
+        for (auto& b : bank_) b = Bank();
+        read_out_.clear();
+        init_step_ = INIT_WAIT;
+        init_refreshes_ = 0;
+        wait_from_ = at;
+        t_act_any_ = t_ref_ = t_mrs_edge_ = UNSET;
+        gap_flagged_ = false;
+        write_left_ = 0;
+        read_active_ = false;
+    }
+
+    void violation(const std::string& kind, const std::string& detail) {
+        ++violation_count_;
+        ++kinds_[kind];
+        if (violation_count_ <= static_cast<uint64_t>(verbose_limit))
+            std::printf("sdram model: %s at %.3f us: %s\n", kind.c_str(), now_ / 1e6, detail.c_str());
+    }
+
+    bool since(uint64_t then, uint64_t min_ps) const { return then == UNSET || now_ - then >= min_ps; }
+
+    void check_min(uint64_t then, uint64_t min_ps, const char* kind) {
+        if (!since(then, min_ps)) {
+            char text[96];
+            std::snprintf(text, sizeof text, "%.1f ns, needs %.1f ns", (now_ - then) / 1e3, min_ps / 1e3);
+            violation(kind, text);
+        }
+    }
+
+    void check_mrd() {
+        if (t_mrs_edge_ != UNSET && edge_ - t_mrs_edge_ < static_cast<uint64_t>(t_.tmrd_ck))
+            violation("tMRD", "command too soon after mode register set");
+    }
+
+    bool require_init(const char* command) {
+        if (init_step_ == INIT_DONE) return true;
+        violation("initialization", std::string(command) + " before the mode register is set");
+        return false;
+    }
+
+    void check_open_rows() {
+        for (int b = 0; b < BANKS; ++b) {
+            Bank& k = bank_[b];
+            if (k.open && !k.ras_max_flagged && now_ - k.t_act > t_.tras_max_ps) {
+                k.ras_max_flagged = true;
+                violation("tRAS max", "row open too long in bank " + std::to_string(b));
+            }
+        }
+    }
+
+    void check_refresh_gap() {
+        if (init_step_ != INIT_DONE || t_ref_ == UNSET || gap_flagged_) return;
+        if (now_ - t_ref_ > t_.trefi_ps) {
+            gap_flagged_ = true;
+            violation("refresh interval", "no refresh within 7.8125 us");
+        }
+    }
+
+    void check_contention(const SdramPins& p) {
+        if (p.dq_oe != 0 && (driving_now_ || driving_prev_))
+            violation("bus contention", "DQ driven while read data is on the bus");
+    }
+
+    void take_write_data(const SdramPins& p) {
+        if (write_left_ == 0) return;
+        uint32_t address = (write_row_ << 11) | (write_bank_ << 9) | write_col_;
+        uint32_t keep = 0;
+        for (int i = 0; i < 4; ++i)
+            if (p.dqm & (1u << i)) keep |= 0xFFu << (8 * i);
+        if ((p.dq_oe | keep) != 0xFFFFFFFFu) violation("write data", "DQ not driven during a write burst");
+        memory_[address] = (memory_[address] & keep) | (p.dq & ~keep);
+        ++write_words_;
+        ++data_edges_;
+        write_col_ = (write_col_ & ~7u) | ((write_col_ + 1) & 7u);
+        if (--write_left_ == 0) bank_[write_bank_].t_write_end = now_;
+    }
+
+    void end_bursts(const char* by) {
+        if (write_left_ != 0) {
+            violation("burst interrupted", std::string("write burst cut by ") + by);
+            bank_[write_bank_].t_write_end = now_ - t_.tck_ps;
+            write_left_ = 0;
+        }
+        if (read_active_ && read_end_edge_ > edge_ + t_.cas - 1) {
+            violation("burst interrupted", std::string("read burst cut by ") + by);
+        }
+    }
+
+    void command_activate(const SdramPins& p) {
+        if (!require_init("ACT")) return;
+        Bank& k = bank_[p.ba];
+        if (k.open) violation("activate open bank", "bank " + std::to_string(p.ba));
+        check_min(k.t_pre, t_.trp_ps, "tRP");
+        check_min(k.t_act, t_.trc_ps, "tRC");
+        check_min(t_act_any_, t_.trrd_ps, "tRRD");
+        check_min(t_ref_, t_.trfc_ps, "tRFC");
+        check_mrd();
+        k.open = true;
+        k.row = p.a & 0x1FFF;
+        k.t_act = now_;
+        k.ras_max_flagged = false;
+        t_act_any_ = now_;
+        ++activate_count_;
+    }
+
+    bool column_checks(const SdramPins& p, const char* command) {
+        if (!require_init(command)) return false;
+        Bank& k = bank_[p.ba];
+        if (!k.open) {
+            violation("closed row", std::string(command) + " to idle bank " + std::to_string(p.ba));
+            return false;
+        }
+        check_min(k.t_act, t_.trcd_ps, "tRCD");
+        check_mrd();
+        if (p.a & (1u << 10)) violation("auto precharge", "not supported by this controller");
+        end_bursts(command);
+        return true;
+    }
+
+    void command_read(const SdramPins& p) {
+        if (!column_checks(p, "READ")) return;
+        Bank& k = bank_[p.ba];
+        uint32_t col = p.a & 0x1FF;
+        for (int i = 0; i < burst_length_; ++i) {
+            uint32_t c = (col & ~7u) | ((col + i) & 7u);
+            uint32_t address = (k.row << 11) | (p.ba << 9) | c;
+            uint64_t at = edge_ + t_.cas + i;
+            read_out_[at] = ReadWord{memory_[address]};
+            ++read_words_;
+            ++data_edges_;
+        }
+        read_active_ = true;
+        read_bank_ = p.ba;
+        read_end_edge_ = edge_ + t_.cas + burst_length_ - 1;
+    }
+
+    void command_write(const SdramPins& p) {
+        if (!column_checks(p, "WRITE")) return;
+        write_left_ = burst_length_;
+        write_bank_ = p.ba;
+        write_row_ = bank_[p.ba].row;
+        write_col_ = p.a & 0x1FF;
+        take_write_data(p);
+    }
+
+    void precharge_bank(int b) {
+        Bank& k = bank_[b];
+        if (k.open) {
+            check_min(k.t_act, t_.tras_ps, "tRAS");
+            if (k.t_write_end != UNSET) check_min(k.t_write_end, t_.twr_ps, "tWR");
+        }
+        if (write_left_ != 0 && static_cast<int>(write_bank_) == b)
+            violation("burst interrupted", "write burst cut by PRE");
+        if (read_active_ && static_cast<int>(read_bank_) == b && read_end_edge_ > edge_ + t_.cas - 1)
+            violation("burst interrupted", "read burst cut by PRE");
+        k.open = false;
+        k.t_pre = now_;
+        k.t_write_end = UNSET;
+    }
+
+    void command_precharge(const SdramPins& p) {
+        bool all = p.a & (1u << 10);
+        check_mrd();
+        if (init_step_ == INIT_WAIT) {
+            if (!all) violation("initialization", "first command is not PRE all");
+            if (cke_since_ == UNSET || now_ - std::max(cke_since_, wait_from_) < t_.tinit_ps)
+                violation("initialization", "PRE all before the power-up wait");
+            init_step_ = INIT_PRECHARGED;
+        }
+        if (all) {
+            for (int b = 0; b < BANKS; ++b) precharge_bank(b);
+        } else {
+            precharge_bank(p.ba);
+        }
+    }
+
+    void command_refresh() {
+        check_mrd();
+        for (int b = 0; b < BANKS; ++b) {
+            if (bank_[b].open) violation("refresh open bank", "bank " + std::to_string(b));
+            check_min(bank_[b].t_pre, t_.trp_ps, "tRP");
+        }
+        check_min(t_ref_, t_.trfc_ps, "tRFC");
+        if (init_step_ == INIT_WAIT) violation("initialization", "REF before PRE all");
+        if (init_step_ == INIT_PRECHARGED && ++init_refreshes_ >= 2) init_step_ = INIT_REFRESHED;
+        if (init_step_ == INIT_DONE) {
+            ++refresh_count_;
+            refresh_times_.push_back(now_);
+            if (t_ref_ != UNSET && now_ - t_ref_ > longest_gap_) longest_gap_ = now_ - t_ref_;
+        }
+        t_ref_ = now_;
+        gap_flagged_ = false;
+    }
+
+    void command_mode(const SdramPins& p) {
+        check_mrd();
+        for (int b = 0; b < BANKS; ++b) {
+            if (bank_[b].open) violation("mode register", "MRS with an open bank");
+            check_min(bank_[b].t_pre, t_.trp_ps, "tRP");
+        }
+        check_min(t_ref_, t_.trfc_ps, "tRFC");
+        if (init_step_ != INIT_REFRESHED && init_step_ != INIT_DONE)
+            violation("initialization", "MRS before PRE all and two REF");
+
+        unsigned length = p.a & 7, type = (p.a >> 3) & 1, latency = (p.a >> 4) & 7, write_mode = (p.a >> 9) & 1;
+        if (latency != static_cast<unsigned>(t_.cas))
+            violation("CAS latency", "mode register sets CL " + std::to_string(latency));
+        if (length != 3 || type != 0 || write_mode != 0 || ((p.a >> 7) & 3) != 0)
+            violation("mode register", "only sequential BL 8 with burst writes is modelled");
+        burst_length_ = 8;
+        t_mrs_edge_ = edge_;
+        if (init_step_ == INIT_REFRESHED) init_step_ = INIT_DONE;
+    }
+};
+
+}  // namespace bfm

@@ -1,0 +1,696 @@
+// Speed bridge testbench
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vbvm_speed_bridge.h"
+#include "Vbvm_speed_bridge___024root.h"
+#include "sdram.h"
+#include "verilated.h"
+
+namespace {
+
+constexpr uint64_t PERIOD_PS = 7500;
+constexpr uint32_t TAG_PIXEL = 0x0, TAG_SOF = 0x1, TAG_EOL = 0x2, TAG_EOF = 0x3, TAG_INFO = 0x4,
+                   TAG_ABORT = 0x8;
+constexpr size_t FIFO_DEPTH = 1024;
+constexpr uint64_t CYCLES_PER_MS = 133333;
+
+int passed = 0;
+int failed = 0;
+
+void check(bool ok, const std::string& name) {
+    if (ok) {
+        ++passed;
+        std::printf("  pass  %s\n", name.c_str());
+    } else {
+        ++failed;
+        std::printf("  FAIL  %s\n", name.c_str());
+    }
+}
+
+uint32_t mix(uint32_t i) {
+    uint32_t x = i * 0x9E3779B1u + 0x7F4A7C15u;
+    x ^= x >> 15;
+    x *= 0x2C1B3C6Du;
+    x ^= x >> 12;
+    return x;
+}
+
+// Make pixel word i of a frame whose id can be read back from word 0
+uint32_t pixel_data(uint32_t id, uint32_t i) { return ((id & 0xFFF) << 20 | i) ^ mix(i); }
+uint32_t frame_id_of(uint32_t word0) { return ((word0 ^ mix(0)) >> 20) & 0xFFF; }
+
+uint32_t position_tag(uint32_t i, uint32_t words_per_line, uint32_t lines) {
+    uint32_t total = words_per_line * lines;
+    if (i == 0) return TAG_SOF;
+    if (i == total - 1) return TAG_EOF;
+    if ((i + 1) % words_per_line == 0) return TAG_EOL;
+    return TAG_PIXEL;
+}
+
+struct FrameRecord {
+    uint32_t width = 0;
+    uint32_t height = 0;
+    int64_t  abort_at = -1;
+    int      manager_number = -1;
+    bool     lost = false;
+    bool     delivered = false;
+};
+
+enum class Pace { RANDOM, LINE_RATE };
+
+class Bench {
+public:
+    Bench(uint32_t seed, const char* name) : random_(seed), model_(bfm::SdramTiming(), seed) {
+        context_ = std::make_unique<VerilatedContext>();
+        top_ = std::make_unique<Vbvm_speed_bridge>(context_.get(), name);
+        top_->clk = 0;
+        top_->rst = 1;
+        top_->mode = 1;
+        top_->replay_count = 0;
+        top_->width = 240;
+        top_->height = 240;
+        top_->cap_valid = 0;
+        top_->cap_data = 0;
+        top_->cap_fifo_reset_req = 0;
+        top_->pix_ready = 0;
+        top_->pix_fifo_reset_req = 0;
+        top_->sdr_dq_i = 0;
+        top_->eval();
+    }
+
+    ~Bench() { top_->final(); }
+
+    Vbvm_speed_bridge* top() { return top_.get(); }
+    bfm::SdramModel& model() { return model_; }
+    uint64_t cycle() const { return cycle_; }
+
+    // Capture side settings
+    Pace pace = Pace::RANDOM;
+    double word_chance = 0.5;
+    int gap_min = 200, gap_max = 2000;
+    uint32_t width = 240, height = 240;
+    int64_t next_abort_frame = -1;
+    int64_t abort_word = 0;
+
+    // Pixel side settings
+    double ready_chance = 0.75;
+    int drain_period = 0;
+
+    // Start the source only once the SDRAM is ready
+    bool hold_until_init = true;
+
+    // Slots and attempt the frame information word must carry
+    uint32_t slot_low = 20, slot_high = 22, attempt = 0;
+
+    // Results
+    std::vector<FrameRecord> frames;
+    std::vector<uint32_t> delivered;
+    uint64_t errors = 0;
+    size_t capture_max = 0;
+    uint64_t backlog_max = 0;
+    bool capture_overflow = false;
+    bool port_in_reset_error = false;
+    uint64_t writer_wait_max = 0;
+    uint64_t pushed_words = 0;
+    uint64_t written_base = 0;
+
+    void reset(bool on) {
+        if (on && !top_->rst) {
+            model_reset_pending_ = true;
+            capture_fifo_.clear();
+            pixel_fifo_.clear();
+            top_->cap_valid = 0;
+            abandon_frame();
+            check_state_ = EXPECT_INFO;
+            tag1_count_ = 0;
+            for (auto& f : frames)
+                if (!f.delivered) f.lost = true;
+        }
+        top_->rst = on;
+        top_->eval();
+    }
+
+    void pixel_fifo_reset(bool on) {
+        if (on && !top_->pix_fifo_reset_req) {
+            pixel_fifo_.clear();
+            if (check_state_ != EXPECT_INFO && current_ >= 0) frames[current_].lost = true;
+            check_state_ = EXPECT_INFO;
+        }
+        top_->pix_fifo_reset_req = on;
+        top_->pix_ready = 0;
+        top_->eval();
+    }
+
+    // Empty the capture FIFO as its reset would, cutting the frame being sent
+    void capture_fifo_reset(bool on) {
+        if (on && !top_->cap_fifo_reset_req) {
+            capture_fifo_.clear();
+            abandon_frame();
+            top_->cap_valid = 0;
+        }
+        top_->cap_fifo_reset_req = on;
+        top_->eval();
+    }
+
+    int64_t source_frame() const { return source_frame_; }
+
+    void run(uint64_t cycles) {
+        for (uint64_t n = 0; n < cycles; ++n) step();
+    }
+
+    void step() {
+        auto* t = top_.get();
+
+        // Sample outputs and complete transfers
+        bfm::SdramPins pins = bfm::sdram_pins(t);
+        bool cap_taken = t->cap_valid && t->cap_ready;
+        bool pix_taken = t->pix_valid && t->pix_ready;
+        uint64_t pix_word = t->pix_data;
+        bool frame_asked = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__wr_start;
+        uint32_t asked_word = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__head_data;
+        if (t->rst && (t->cap_ready || t->pix_valid)) port_in_reset_error = true;
+        track_writer_wait();
+
+        model_.sample(pins, cycle_ * PERIOD_PS);
+
+        // The pin registers reset synchronously, so the command they hold still reaches the SDRAM
+        if (model_reset_pending_) {
+            model_.controller_reset();
+            model_reset_pending_ = false;
+        }
+        t->clk = 1;
+        t->eval();
+        ++cycle_;
+
+        if (cap_taken) take_capture();
+        if (frame_asked) number_frame(asked_word);
+        if (pix_taken) {
+            if (drain_period > 0) {
+                pixel_fifo_.push_back(pix_word);
+            } else {
+                check_word(pix_word);
+            }
+        }
+
+        // Drive new inputs
+        produce_capture();
+        if (drain_period > 0 && !pixel_fifo_.empty() && cycle_ % drain_period == 0) {
+            check_word(pixel_fifo_.front());
+            pixel_fifo_.pop_front();
+        }
+        if (capture_fifo_.empty()) {
+            t->cap_valid = 0;
+        } else {
+            t->cap_valid = 1;
+            t->cap_data = capture_fifo_.front();
+        }
+        if (drain_period > 0)
+            t->pix_ready = pixel_fifo_.size() < FIFO_DEPTH && !t->pix_fifo_reset_req;
+        else
+            t->pix_ready = uniform_() < ready_chance && !t->pix_fifo_reset_req;
+        t->sdr_dq_i = model_.drive();
+        t->eval();
+
+        t->clk = 0;
+        t->eval();
+    }
+
+    void report_errors() const {
+        if (errors) std::printf("  %llu data or tag errors\n", (unsigned long long)errors);
+    }
+
+private:
+    enum CheckState { EXPECT_INFO, EXPECT_FIRST, IN_FRAME };
+
+    std::mt19937 random_;
+    std::uniform_real_distribution<double> uniform_dist_{0.0, 1.0};
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vbvm_speed_bridge> top_;
+    bfm::SdramModel model_;
+    uint64_t cycle_ = 0;
+    bool model_reset_pending_ = false;
+
+    std::deque<uint64_t> capture_fifo_;
+    std::deque<uint64_t> pixel_fifo_;
+
+    // Source state
+    int64_t  source_frame_ = -1;
+    uint32_t source_index_ = 0;
+    int64_t  source_gap_ = 100;
+    uint64_t video_phase_ = 0;
+    uint32_t video_clock_ = 0;
+    uint32_t video_line_ = 0;
+
+    // Checker state
+    CheckState check_state_ = EXPECT_INFO;
+    int64_t  current_ = -1;
+    uint32_t check_index_ = 0;
+    uint32_t info_slot_ = 0;
+    uint32_t info_number_ = 0;
+    int      tag1_count_ = 0;
+    uint64_t writer_wait_ = 0;
+
+    double uniform_() { return uniform_dist_(random_); }
+
+    void error(const std::string& text) {
+        if (++errors <= 10) std::printf("  error at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
+    }
+
+    void track_writer_wait() {
+        auto* root = top_->rootp;
+        bool valid = root->bvm_speed_bridge__DOT__write_valid;
+        bool ready = root->bvm_speed_bridge__DOT__write_ready;
+        if (valid && !ready) {
+            ++writer_wait_;
+            if (writer_wait_ > writer_wait_max) writer_wait_max = writer_wait_;
+        } else {
+            writer_wait_ = 0;
+        }
+    }
+
+    void abandon_frame() {
+        if (source_frame_ >= 0 && source_index_ > 0) frames[source_frame_].lost = true;
+        source_frame_ = -1;
+        source_gap_ = 0;
+    }
+
+    void push_capture(uint64_t word) {
+        if (capture_fifo_.size() >= FIFO_DEPTH) {
+            capture_overflow = true;
+            return;
+        }
+        capture_fifo_.push_back(word);
+        ++pushed_words;
+        if (capture_fifo_.size() > capture_max) capture_max = capture_fifo_.size();
+        uint64_t written = model_.write_words() - written_base;
+        if (pushed_words > written && pushed_words - written > backlog_max) backlog_max = pushed_words - written;
+    }
+
+    void start_frame() {
+        FrameRecord f;
+        f.width = width;
+        f.height = height;
+        if (next_abort_frame == static_cast<int64_t>(frames.size())) f.abort_at = abort_word;
+        frames.push_back(f);
+        source_frame_ = frames.size() - 1;
+        source_index_ = 0;
+    }
+
+    // Emit the next word of the current frame
+    void emit_word() {
+        FrameRecord& f = frames[source_frame_];
+        uint32_t words_per_line = f.width / 3;
+        uint32_t total = words_per_line * f.height;
+        if (f.abort_at >= 0 && source_index_ == f.abort_at) {
+            push_capture(static_cast<uint64_t>(TAG_ABORT) << 32 | 2);
+            source_frame_ = -1;
+            source_gap_ = gap_min + random_() % (gap_max - gap_min + 1);
+            return;
+        }
+        uint64_t tag = position_tag(source_index_, words_per_line, f.height);
+        push_capture(tag << 32 | pixel_data(source_frame_, source_index_));
+        if (++source_index_ == total) {
+            source_frame_ = -1;
+            source_gap_ = gap_min + random_() % (gap_max - gap_min + 1);
+        }
+    }
+
+    void produce_capture() {
+        if (top_->rst || top_->cap_fifo_reset_req) return;
+        if (hold_until_init) {
+            if (!top_->init_done) return;
+            hold_until_init = false;
+        }
+        if (pace == Pace::RANDOM) {
+            if (source_frame_ < 0) {
+                if (source_gap_ > 0) {
+                    --source_gap_;
+                    return;
+                }
+                start_frame();
+            }
+            if (uniform_() < word_chance) emit_word();
+            return;
+        }
+
+        // Advance the 148.5 MHz video timing by 7.5 ns (891/800 video clocks)
+        video_phase_ += 891;
+        while (video_phase_ >= 800) {
+            video_phase_ -= 800;
+            if (video_clock_ == 0 && video_line_ == 0) start_frame();
+            if (video_line_ < height && video_clock_ < width && video_clock_ % 3 == 2 && source_frame_ >= 0)
+                emit_word();
+            if (++video_clock_ == 2200) {
+                video_clock_ = 0;
+                if (++video_line_ == 1125) video_line_ = 0;
+            }
+        }
+    }
+
+    void take_capture() { capture_fifo_.pop_front(); }
+
+    // The slot manager numbers every frame the writer asks about
+    void number_frame(uint32_t first_word) {
+        uint32_t id = frame_id_of(first_word);
+        if (id < frames.size()) frames[id].manager_number = tag1_count_;
+        ++tag1_count_;
+    }
+
+    void check_word(uint64_t word) {
+        uint32_t tag = word >> 32;
+        uint32_t data = static_cast<uint32_t>(word);
+        switch (check_state_) {
+            case EXPECT_INFO:
+                if (tag != TAG_INFO) {
+                    error("expected a frame information word, got tag " + std::to_string(tag));
+                    return;
+                }
+                info_slot_ = (data >> 16) & 0xFF;
+                info_number_ = data & 0xFFFF;
+                if ((data >> 24) != attempt) error("attempt " + std::to_string(data >> 24));
+                check_state_ = EXPECT_FIRST;
+                return;
+            case EXPECT_FIRST: {
+                if (tag != TAG_SOF) {
+                    error("expected the first word of a frame, got tag " + std::to_string(tag));
+                    check_state_ = EXPECT_INFO;
+                    return;
+                }
+                uint32_t id = frame_id_of(data);
+                if (id >= frames.size()) {
+                    error("unknown frame id " + std::to_string(id));
+                    check_state_ = EXPECT_INFO;
+                    return;
+                }
+                FrameRecord& f = frames[id];
+                if (f.abort_at >= 0) error("aborted frame " + std::to_string(id) + " delivered");
+                if (f.manager_number < 0 || static_cast<uint32_t>(f.manager_number) != info_number_)
+                    error("frame number " + std::to_string(info_number_) + " for frame " + std::to_string(id));
+                if (info_slot_ < slot_low || info_slot_ > slot_high) error("slot " + std::to_string(info_slot_));
+                if (!delivered.empty() && delivered.back() >= id) error("frames out of order");
+                current_ = id;
+                check_index_ = 0;
+                check_state_ = IN_FRAME;
+                break;
+            }
+            case IN_FRAME:
+                break;
+        }
+
+        FrameRecord& f = frames[current_];
+        uint32_t words_per_line = f.width / 3;
+        uint32_t expected_tag = position_tag(check_index_, words_per_line, f.height);
+        uint32_t expected = pixel_data(current_, check_index_);
+        if (tag != expected_tag || data != expected) {
+            char text[160];
+            std::snprintf(text, sizeof text, "frame %lld word %u: tag %u data %08x, expected tag %u data %08x",
+                          (long long)current_, check_index_, tag, data, expected_tag, expected);
+            error(text);
+        }
+        if (++check_index_ == words_per_line * f.height) {
+            f.delivered = true;
+            delivered.push_back(current_);
+            check_state_ = EXPECT_INFO;
+        }
+    }
+};
+
+// Count refreshes in each whole 1 ms window between two times
+bool refresh_windows(const std::vector<uint64_t>& times, uint64_t from_ps, uint64_t to_ps, uint64_t& worst) {
+    uint64_t window = CYCLES_PER_MS * PERIOD_PS;
+    worst = ~0ull;
+    for (uint64_t start = from_ps; start + window <= to_ps; start += window) {
+        uint64_t count = 0;
+        for (uint64_t at : times)
+            if (at >= start && at < start + window) ++count;
+        if (count < worst) worst = count;
+    }
+    return worst != ~0ull && worst >= 128;
+}
+
+void wait_for_init(Bench& bench, const char* label) {
+    uint64_t start = bench.cycle();
+    while (!bench.top()->init_done && bench.cycle() - start < 40000) bench.step();
+    std::printf("%s: SDRAM initialized after %llu cycles\n", label, (unsigned long long)(bench.cycle() - start));
+}
+
+void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
+    std::printf("continuous mode, %ux%u frames, seed %u\n", width, height, seed);
+    Bench bench(seed, "continuous");
+    auto* top = bench.top();
+    top->width = width;
+    top->height = height;
+    bench.width = width;
+    bench.height = height;
+    bench.next_abort_frame = 6;
+    bench.abort_word = 9000;
+
+    bench.reset(true);
+    bench.run(20);
+    check(bench.top()->cap_ready == 0 && bench.top()->pix_valid == 0, "ports closed in reset");
+    bench.reset(false);
+    wait_for_init(bench, "continuous");
+    check(top->init_done, "initialization finishes");
+    uint64_t refresh_from = bench.cycle() * PERIOD_PS;
+
+    // Run frames with gaps and one aborted frame
+    std::printf("continuous: streaming frames\n");
+    // Leave time to read the last frame at about one word in three cycles
+    uint64_t frame_words = width / 3 * height;
+    while (bench.frames.size() < 18) bench.step();
+    bench.run(5 * frame_words);
+    uint64_t refresh_to = bench.cycle() * PERIOD_PS;
+    std::printf("continuous: %zu frames sent, %zu delivered, %llu cycles\n", bench.frames.size(),
+                bench.delivered.size(), (unsigned long long)bench.cycle());
+
+    // The manager takes a frame when its phase is 0, counts three starts per
+    // phase cycle, and returns to phase 0 after an aborted frame.
+    std::vector<int> by_number(bench.frames.size() + 1, -1);
+    for (size_t id = 0; id < bench.frames.size(); ++id)
+        if (bench.frames[id].manager_number >= 0 && bench.frames[id].manager_number < (int)by_number.size())
+            by_number[bench.frames[id].manager_number] = id;
+    size_t expected = 0, missing = 0;
+    bool third_rule = true;
+    int phase = 0;
+    for (int id : by_number) {
+        if (id < 0) break;
+        const FrameRecord& f = bench.frames[id];
+        bool taken = (phase == 0);
+        phase = taken ? 1 : (phase == 2 ? 0 : phase + 1);
+        if (taken && f.abort_at >= 0) phase = 0;
+        if (f.delivered && !taken) third_rule = false;
+        bool complete = f.abort_at < 0 && !f.lost && static_cast<size_t>(id) + 1 < bench.frames.size();
+        if (taken && complete) {
+            ++expected;
+            if (!f.delivered) {
+                ++missing;
+                std::printf("  frame %d (number %d) stored but not delivered\n", id, f.manager_number);
+            }
+        }
+    }
+    bench.report_errors();
+    check(bench.errors == 0, "every word and tag matches");
+    check(third_rule, "only every third frame is delivered, counted from the last abort");
+    check(expected >= 4 && missing == 0,
+          "every stored frame delivered (" + std::to_string(expected) + " expected)");
+    check(!bench.frames[6].delivered && bench.frames[6].manager_number == 6, "aborted frame not delivered");
+    check(top->frames_stored == bench.delivered.size() || top->frames_stored == bench.delivered.size() + 1,
+          "FRAMES_STORED " + std::to_string(top->frames_stored));
+    check(top->frames_read == bench.delivered.size(), "FRAMES_READ " + std::to_string(top->frames_read));
+
+    uint64_t worst = 0;
+    bool windows = refresh_windows(bench.model().refresh_times(), refresh_from, refresh_to, worst);
+    std::printf("continuous: %llu refreshes, fewest per 1 ms window %llu, longest gap %.3f us\n",
+                (unsigned long long)bench.model().refreshes(), (unsigned long long)worst,
+                bench.model().longest_refresh_gap_ps() / 1e6);
+    check(windows, "at least 128 refreshes in every 1 ms window");
+
+    // Reset the pixel FIFO side in mid-frame
+    std::printf("continuous: pixel FIFO reset in mid-frame\n");
+    size_t before = bench.delivered.size();
+    uint64_t limit = bench.cycle() + 400000;
+    while (bench.cycle() < limit) {
+        bench.step();
+        if (top->pix_valid && top->frames_read == before && (top->pix_data >> 32) == TAG_PIXEL &&
+            (top->rootp->bvm_speed_bridge__DOT__u_reader__DOT__lines_left < 150))
+            break;
+    }
+    bench.pixel_fifo_reset(true);
+    bench.run(40);
+    bench.pixel_fifo_reset(false);
+    uint64_t errors_before = bench.errors;
+    size_t delivered_before = bench.delivered.size();
+    bench.run(300000);
+    check(bench.errors == errors_before && bench.delivered.size() > delivered_before,
+          "reader restarts at a frame start after a pixel FIFO reset");
+
+    // Reset the capture FIFO while the writer is in a frame
+    std::printf("continuous: capture FIFO reset in mid-frame\n");
+    limit = bench.cycle() + 400000;
+    while (bench.cycle() < limit) {
+        bench.step();
+        if (top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state == 2 && bench.source_frame() >= 0)
+            break;
+    }
+    int64_t cut_frame = bench.source_frame();
+    bench.capture_fifo_reset(true);
+    bench.run(50);
+    bench.capture_fifo_reset(false);
+    errors_before = bench.errors;
+    delivered_before = bench.delivered.size();
+    bench.run(300000);
+    check(cut_frame >= 0 && !bench.frames[cut_frame].delivered && bench.errors == errors_before &&
+              bench.delivered.size() > delivered_before,
+          "frame cut by a capture FIFO reset is dropped and the next ones delivered");
+
+    // Reset the capture FIFO while the slot manager decides on three frame starts in a row
+    std::printf("continuous: capture FIFO resets during frame decisions\n");
+    int decisions = 0, aborts = 0;
+    limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && decisions < 3) {
+        bench.step();
+        if (top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state == 4) ++aborts;
+        if (top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state == 1) {
+            bench.capture_fifo_reset(true);
+            for (int n = 0; n < 20; ++n) {
+                bench.step();
+                if (top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state == 4) ++aborts;
+            }
+            bench.capture_fifo_reset(false);
+            ++decisions;
+        }
+    }
+    errors_before = bench.errors;
+    delivered_before = bench.delivered.size();
+    bench.run(400000);
+    check(decisions == 3 && aborts > 0 && bench.errors == errors_before &&
+              bench.delivered.size() > delivered_before,
+          "an accepted frame flushed during its decision is aborted, and frames resume");
+
+    // Reset the SDRAM domain in mid-frame, with a slow pixel side so that reads overlap writes
+    std::printf("continuous: SDRAM-domain reset in mid-frame\n");
+    bench.ready_chance = 0.15;
+    limit = bench.cycle() + 400000;
+    while (bench.cycle() < limit) {
+        bench.step();
+        if (top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state == 2 &&
+            top->rootp->bvm_speed_bridge__DOT__u_reader__DOT__state == 2)
+            break;
+    }
+    bool both_busy = bench.cycle() < limit;
+    bench.reset(true);
+    bench.run(30);
+    bench.reset(false);
+    bench.ready_chance = 0.75;
+    size_t first_after_reset = bench.frames.size();
+    delivered_before = bench.delivered.size();
+    errors_before = bench.errors;
+    bench.capture_max = 0;
+    wait_for_init(bench, "continuous");
+    check(bench.capture_max <= 2, "capture words drained while the SDRAM initializes (peak " +
+                                      std::to_string(bench.capture_max) + ")");
+    size_t frames_before = bench.frames.size();
+    while (bench.frames.size() < frames_before + 10) bench.step();
+    bench.run(5 * frame_words);
+    check(both_busy, "reset lands while the writer and reader are both in a frame");
+    check(bench.errors == errors_before && bench.delivered.size() >= delivered_before + 2,
+          "frames resume after an SDRAM-domain reset (" +
+              std::to_string(bench.delivered.size() - delivered_before) + " delivered)");
+    bool only_new = true;
+    for (size_t k = delivered_before; k < bench.delivered.size(); ++k)
+        if (bench.delivered[k] < first_after_reset) only_new = false;
+    check(only_new, "no frame stored before the reset is delivered after it");
+    check(top->frames_read == bench.delivered.size() - delivered_before, "FRAMES_READ restarts from 0");
+    check(!bench.port_in_reset_error, "no port open while in reset");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    for (const auto& kind : bench.model().violation_kinds())
+        std::printf("  %s: %llu\n", kind.first.c_str(), (unsigned long long)kind.second);
+}
+
+void bandwidth_test(int frames_wanted) {
+    std::printf("clip record at 1080p line rate, reader at the block rate\n");
+    Bench bench(11, "bandwidth");
+    auto* top = bench.top();
+    top->mode = 2;
+    bench.slot_low = 0;
+    bench.slot_high = 19;
+    bench.attempt = 1;
+    top->width = 1920;
+    top->height = 1080;
+    bench.width = 1920;
+    bench.height = 1080;
+    bench.pace = Pace::LINE_RATE;
+    bench.hold_until_init = true;
+    bench.drain_period = 8;
+
+    bench.reset(true);
+    bench.run(20);
+    bench.reset(false);
+    wait_for_init(bench, "bandwidth");
+
+    bench.written_base = bench.model().write_words();
+    bench.pushed_words = 0;
+    uint64_t start = bench.cycle();
+    uint64_t edges_start = bench.model().data_edges();
+    uint64_t cycles = static_cast<uint64_t>(frames_wanted) * 2200 * 1125 * 800 / 891;
+    std::printf("bandwidth: running %llu cycles\n", (unsigned long long)cycles);
+    for (uint64_t n = 0; n < cycles; ++n) {
+        bench.step();
+        if (n % 2000000 == 0 && n)
+            std::printf("bandwidth: %llu cycles, %zu frames delivered\n", (unsigned long long)n,
+                        bench.delivered.size());
+    }
+    uint64_t span = bench.cycle() - start;
+    double occupancy = double(bench.model().data_edges() - edges_start) / span;
+    std::printf("bandwidth: %zu frames captured, %zu delivered, %llu stored\n", bench.frames.size(),
+                bench.delivered.size(), (unsigned long long)top->frames_stored);
+    std::printf("bandwidth: data bus occupancy %.1f%% of %llu cycles\n", occupancy * 100,
+                (unsigned long long)span);
+    std::printf("bandwidth: peak words in the capture FIFO %zu, captured but not yet written %llu\n",
+                bench.capture_max, (unsigned long long)bench.backlog_max);
+    std::printf("bandwidth: longest writer burst wait %llu cycles (%.2f us)\n",
+                (unsigned long long)bench.writer_wait_max, bench.writer_wait_max * 7.5e-3);
+    std::printf("bandwidth: %llu refreshes, longest gap %.3f us\n", (unsigned long long)bench.model().refreshes(),
+                bench.model().longest_refresh_gap_ps() / 1e6);
+    bench.report_errors();
+    check(!bench.capture_overflow, "capture FIFO never overflows");
+    check(bench.errors == 0, "every word and tag matches at 1080p");
+    check(bench.delivered.size() >= 1, "a whole 1080p frame delivered");
+    check(top->frames_stored >= static_cast<uint32_t>(frames_wanted) - 1, "every frame stored");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    bool bandwidth = false;
+    int frames = 3;
+    uint32_t seed = 7;
+    uint32_t width = 240, height = 240;
+    for (int i = 1; i < argc; ++i) {
+        if (!std::strncmp(argv[i], "--width=", 8)) width = std::strtoul(argv[i] + 8, nullptr, 10);
+        if (!std::strncmp(argv[i], "--height=", 9)) height = std::strtoul(argv[i] + 9, nullptr, 10);
+        if (!std::strncmp(argv[i], "--seed=", 7)) seed = std::strtoul(argv[i] + 7, nullptr, 10);
+        if (!std::strcmp(argv[i], "--bandwidth")) bandwidth = true;
+        if (!std::strncmp(argv[i], "--frames=", 9)) frames = std::atoi(argv[i] + 9);
+    }
+
+    continuous_test(seed, width, height);
+    if (bandwidth) bandwidth_test(frames);
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}

@@ -1,0 +1,241 @@
+// Slot manager reference
+#pragma once
+
+#include <cstdint>
+
+namespace slot_test {
+
+constexpr int kClipSlots = 20;
+constexpr int kRingBase = 20;
+
+enum Mode { kIdle = 0, kContinuous = 1, kRecord = 2, kReplay = 3 };
+
+struct Inputs {
+    bool rst = false;
+    int mode = kIdle;
+    int replay_count = 0;
+    bool wr_start = false;
+    bool wr_done = false;
+    bool wr_abort = false;
+    bool rd_req = false;
+    bool rd_done = false;
+    bool rd_abort = false;
+};
+
+struct Outputs {
+    bool wr_decision = false;
+    bool wr_accept = false;
+    int wr_slot = 0;
+    int wr_attempt = 0;
+    int wr_frame_number = 0;
+    bool rd_grant = false;
+    int rd_slot = 0;
+    int rd_attempt = 0;
+    int rd_frame_number = 0;
+    uint32_t status = 0;
+    bool frames_stored = false;
+    bool frames_read = false;
+};
+
+// Step the frame store rules once per clk_sdram cycle
+class Reference {
+public:
+    void reset() { *this = Reference(); }
+
+    const Outputs& outputs() const { return out_; }
+
+    void step(const Inputs& in) {
+        if (in.rst) {
+            reset();
+            return;
+        }
+        Outputs next = out_;
+        next.wr_decision = false;
+        next.rd_grant = false;
+        const bool was_reading = reader_busy_;
+
+        // Grant the reader a slot
+        if (in.rd_req && !reader_busy_) {
+            bool grant = false;
+            int slot = 0;
+            int attempt = 0;
+            int frame = 0;
+            if (mode_ == kContinuous) {
+                if (newest_valid_ && newest_fresh_) {
+                    grant = true;
+                    slot = kRingBase + newest_;
+                    frame = ring_frame_[newest_];
+                    newest_fresh_ = false;
+                }
+            } else if (!replay_done_
+                       && ((mode_ == kRecord && replay_slot_ < recorded_)
+                           || (mode_ == kReplay && recorded_ == kClipSlots))) {
+                grant = true;
+                slot = replay_slot_;
+                attempt = attempt_;
+                frame = (clip_first_ + replay_slot_) & 0xFFFF;
+            }
+            if (grant) {
+                reader_busy_ = true;
+                reader_slot_ = slot;
+                reader_stale_ = false;
+                next.rd_grant = true;
+                next.rd_slot = slot;
+                next.rd_attempt = attempt;
+                next.rd_frame_number = frame;
+            }
+        }
+
+        // Apply a new mode
+        if (in.mode != mode_) {
+            if (writer_busy_) writer_stale_ = true;
+            if (reader_busy_) reader_stale_ = true;
+            if (mode_ == kRecord && recorded_ != kClipSlots) recorded_ = 0;
+            mode_ = in.mode;
+            replay_slot_ = 0;
+            passes_ = 0;
+            phase_ = 0;
+            newest_valid_ = false;
+            newest_fresh_ = false;
+            if (mode_ == kRecord) {
+                attempt_ = next_attempt(attempt_);
+                recorded_ = 0;
+            }
+        }
+
+        // Close the writer's frame
+        const bool was_writing = writer_busy_;
+        if (in.wr_start && writer_busy_ && !in.wr_done && !in.wr_abort) error_ = true;
+        if (in.wr_done && !writer_busy_) error_ = true;
+        if (in.wr_done && in.wr_abort) error_ = true;
+        bool restart = false;
+        if (in.wr_abort || (in.wr_start && writer_busy_ && !in.wr_done)) {
+            if (mode_ == kContinuous) phase_ = 0;
+            if (writer_busy_) {
+                restart = writer_slot_ < kClipSlots && !writer_stale_;
+            } else {
+                restart = mode_ == kRecord && recorded_ != 0 && recorded_ != kClipSlots;
+            }
+            writer_busy_ = false;
+        } else if (in.wr_done && writer_busy_) {
+            if (!writer_stale_) {
+                if (writer_slot_ < kClipSlots) {
+                    recorded_++;
+                } else {
+                    newest_ = writer_slot_ - kRingBase;
+                    newest_valid_ = true;
+                    newest_fresh_ = true;
+                }
+            }
+            writer_busy_ = false;
+        }
+        if (restart) {
+            attempt_ = next_attempt(attempt_);
+            recorded_ = 0;
+            replay_slot_ = 0;
+            passes_ = 0;
+            if (reader_busy_) reader_stale_ = true;
+        }
+
+        // Close the reader's frame
+        if ((in.rd_done || in.rd_abort) && !was_reading) error_ = true;
+        if (in.rd_done && in.rd_abort) error_ = true;
+        if (in.rd_abort && was_reading) {
+            reader_busy_ = false;
+        } else if (in.rd_done && was_reading) {
+            if (reader_slot_ < kClipSlots && !reader_stale_) {
+                if (replay_slot_ == kClipSlots - 1) {
+                    replay_slot_ = 0;
+                    if (passes_ < 255) passes_++;
+                } else {
+                    replay_slot_++;
+                }
+            }
+            reader_busy_ = false;
+        }
+
+        // Decide on a frame start
+        if (in.wr_start) {
+            bool accept = false;
+            int slot = 0;
+            int attempt = 0;
+            if (mode_ == kContinuous) {
+                if (phase_ == 0) {
+                    for (int r = 0; r < 3 && !accept; r++) {
+                        const bool read = reader_busy_ && reader_slot_ == kRingBase + r;
+                        const bool newest = newest_valid_ && newest_ == r;
+                        if (!read && !newest) {
+                            accept = true;
+                            slot = kRingBase + r;
+                            ring_frame_[r] = frame_count_;
+                        }
+                    }
+                    phase_ = 1;
+                } else {
+                    phase_ = (phase_ + 1) % 3;
+                }
+            } else if (mode_ == kRecord && recorded_ != kClipSlots) {
+                if (!(recorded_ == 0 && reader_busy_ && reader_slot_ < kClipSlots)) {
+                    accept = true;
+                    slot = recorded_;
+                    attempt = attempt_;
+                    if (recorded_ == 0) clip_first_ = frame_count_;
+                }
+            }
+            if (accept) {
+                writer_busy_ = true;
+                writer_slot_ = slot;
+                writer_stale_ = false;
+            }
+            next.wr_decision = true;
+            next.wr_accept = accept;
+            next.wr_slot = slot;
+            next.wr_attempt = attempt;
+            next.wr_frame_number = frame_count_;
+            frame_count_ = (frame_count_ + 1) & 0xFFFF;
+        }
+
+        next.frames_stored = in.wr_done && was_writing && !in.wr_abort;
+        next.frames_read = in.rd_done && was_reading && !in.rd_abort;
+        // A new replay count takes effect one cycle late.
+        replay_done_ = in.replay_count != 0 && passes_ >= in.replay_count;
+        out_ = next;
+        out_.status = status();
+    }
+
+private:
+    static int next_attempt(int value) { return value == 255 ? 1 : value + 1; }
+
+    uint32_t status() const {
+        const uint32_t shown = passes_ > 63 ? 63 : passes_;
+        return uint32_t(mode_) | uint32_t(recorded_ == kClipSlots) << 2
+               | uint32_t(replay_done_) << 3 | uint32_t(writer_busy_) << 4
+               | uint32_t(reader_busy_) << 5 | uint32_t(error_) << 6
+               | uint32_t(attempt_) << 8 | uint32_t(recorded_) << 16
+               | uint32_t(replay_slot_) << 21 | shown << 26;
+    }
+
+    int mode_ = kIdle;
+    int attempt_ = 0;
+    int recorded_ = 0;
+    int clip_first_ = 0;
+    int replay_slot_ = 0;
+    int passes_ = 0;
+    bool replay_done_ = false;
+    int phase_ = 0;
+    int newest_ = 0;
+    bool newest_valid_ = false;
+    bool newest_fresh_ = false;
+    int ring_frame_[3] = {0, 0, 0};
+    int frame_count_ = 0;
+    bool writer_busy_ = false;
+    int writer_slot_ = 0;
+    bool writer_stale_ = false;
+    bool reader_busy_ = false;
+    int reader_slot_ = 0;
+    bool reader_stale_ = false;
+    bool error_ = false;
+    Outputs out_;
+};
+
+}  // namespace slot_test

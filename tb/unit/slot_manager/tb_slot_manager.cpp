@@ -1,0 +1,883 @@
+// Slot manager testbench
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vbvm_slot_manager.h"
+#include "reference.h"
+#include "verilated.h"
+
+using namespace slot_test;
+
+namespace {
+
+bool use_reference = true;
+
+struct Content {
+    bool whole = false;
+    int frame = 0;
+    int attempt = 0;
+    uint64_t capture = 0;
+    uint64_t breaks = 0;
+};
+
+struct Write {
+    int slot = -1;
+    int frame = 0;
+    int attempt = 0;
+    uint64_t capture = 0;
+    uint64_t breaks = 0;
+    bool stale = false;
+};
+
+struct Read {
+    int slot = -1;
+    uint64_t epoch = 0;
+};
+
+struct Previous {
+    bool valid = false;
+    int slot = 0;
+    int attempt = 0;
+    bool aborted = false;
+};
+
+class Bench {
+public:
+    Bench() {
+        context_ = std::make_unique<VerilatedContext>();
+        dut_ = std::make_unique<Vbvm_slot_manager>(context_.get());
+        in.rst = true;
+        tick();
+        tick();
+        in.rst = false;
+    }
+
+    Inputs in;
+    Outputs out;
+    uint64_t cycle = 0;
+    int failures = 0;
+
+    // Fail the test with a message, printing only the first few
+    void check(bool condition, const char* rule, const std::string& detail = "") {
+        if (condition) return;
+        failures++;
+        if (failures == 1) print_history();
+        if (failures <= 5)
+            std::printf("    cycle %llu: %s%s%s\n", (unsigned long long)cycle, rule,
+                        detail.empty() ? "" : ": ", detail.c_str());
+    }
+
+    void tick() {
+        history_[cycle % history_.size()] = in;
+        ref_.step(in);
+        dut_->mode = in.mode;
+        dut_->replay_count = in.replay_count;
+        dut_->wr_start = in.wr_start;
+        dut_->wr_done = in.wr_done;
+        dut_->wr_abort = in.wr_abort;
+        dut_->rd_req = in.rd_req;
+        dut_->rd_done = in.rd_done;
+        dut_->rd_abort = in.rd_abort;
+        dut_->rst = in.rst;
+        dut_->clk = 0;
+        dut_->eval();
+        dut_->clk = 1;
+        dut_->eval();
+        cycle++;
+
+        // Check in the order the manager works: grant, then the input events,
+        // then the decision.
+        read_outputs();
+        if (!in.rst) observe_grant();
+        observe_inputs();
+        if (!in.rst) observe_decision();
+        if (use_reference && !in.rst) compare();
+
+        in.wr_start = in.wr_done = in.wr_abort = false;
+        in.rd_done = in.rd_abort = false;
+        dut_->clk = 0;
+        dut_->eval();
+    }
+
+    void run(int cycles) {
+        for (int i = 0; i < cycles; i++) tick();
+    }
+
+    int status_attempt() const { return (out.status >> 8) & 0xFF; }
+    int status_recorded() const { return (out.status >> 16) & 0x1F; }
+    bool clip_complete() const { return out.status & 4; }
+    bool replay_finished() const { return out.status & 8; }
+    bool protocol_error() const { return out.status & 64; }
+    int grants() const { return grants_; }
+    int accepts() const { return accepts_; }
+    int completions() const { return completions_; }
+
+    // Writer and reader steps for directed tests
+    Outputs start_frame() {
+        in.wr_start = true;
+        tick();
+        check(out.wr_decision, "decision one cycle after the start");
+        return out;
+    }
+
+    Outputs store_frame(int length = 4) {
+        Outputs decision = start_frame();
+        run(length);
+        if (decision.wr_accept) {
+            in.wr_done = true;
+            tick();
+        }
+        return decision;
+    }
+
+    void end_frame(bool abort) {
+        (abort ? in.wr_abort : in.wr_done) = true;
+        tick();
+    }
+
+    void lost_frame() {
+        in.wr_abort = true;
+        tick();
+    }
+
+    Outputs request(int limit = 50) {
+        in.rd_req = true;
+        for (int i = 0; i < limit; i++) {
+            tick();
+            if (out.rd_grant) break;
+        }
+        in.rd_req = false;
+        Outputs grant = out;
+        if (!grant.rd_grant) grant.rd_slot = -1;
+        return grant;
+    }
+
+    void end_read(bool abort) {
+        (abort ? in.rd_abort : in.rd_done) = true;
+        tick();
+    }
+
+    void set_mode(int mode, int count = 0) {
+        in.mode = mode;
+        in.replay_count = count;
+        tick();
+    }
+
+    void sdram_reset(int cycles = 3) {
+        in.rst = true;
+        run(cycles);
+        in.rst = false;
+    }
+
+private:
+    // Print the inputs of the last few edges
+    void print_history() const {
+        const uint64_t depth = std::min<uint64_t>(cycle, history_.size());
+        for (uint64_t i = cycle - depth; i < cycle; i++) {
+            const Inputs& h = history_[i % history_.size()];
+            std::printf("    edge %llu: rst %d mode %d count %d start %d done %d abort %d req %d "
+                        "rd_done %d rd_abort %d\n",
+                        (unsigned long long)(i + 1), h.rst, h.mode, h.replay_count, h.wr_start,
+                        h.wr_done, h.wr_abort, h.rd_req, h.rd_done, h.rd_abort);
+        }
+    }
+
+    void read_outputs() {
+        out.wr_decision = dut_->wr_decision;
+        out.wr_accept = dut_->wr_accept;
+        out.wr_slot = dut_->wr_slot;
+        out.wr_attempt = dut_->wr_attempt;
+        out.wr_frame_number = dut_->wr_frame_number;
+        out.rd_grant = dut_->rd_grant;
+        out.rd_slot = dut_->rd_slot;
+        out.rd_attempt = dut_->rd_attempt;
+        out.rd_frame_number = dut_->rd_frame_number;
+        out.status = dut_->status;
+        out.frames_stored = dut_->frames_stored;
+        out.frames_read = dut_->frames_read;
+    }
+
+    void compare() {
+        const Outputs& expect = ref_.outputs();
+        char text[256];
+        std::snprintf(text, sizeof text,
+                      "dut dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d status %08x, "
+                      "ref dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d status %08x",
+                      out.wr_decision, out.wr_accept, out.wr_slot, out.wr_attempt, out.wr_frame_number,
+                      out.rd_grant, out.rd_slot, out.rd_attempt, out.rd_frame_number, out.status,
+                      expect.wr_decision, expect.wr_accept, expect.wr_slot, expect.wr_attempt,
+                      expect.wr_frame_number, expect.rd_grant, expect.rd_slot, expect.rd_attempt,
+                      expect.rd_frame_number, expect.status);
+        bool same = out.wr_decision == expect.wr_decision && out.rd_grant == expect.rd_grant
+                    && out.status == expect.status && out.frames_stored == expect.frames_stored
+                    && out.frames_read == expect.frames_read;
+        if (out.wr_decision)
+            same = same && out.wr_accept == expect.wr_accept && out.wr_frame_number == expect.wr_frame_number
+                   && (!out.wr_accept
+                       || (out.wr_slot == expect.wr_slot && out.wr_attempt == expect.wr_attempt));
+        if (out.rd_grant)
+            same = same && out.rd_slot == expect.rd_slot && out.rd_attempt == expect.rd_attempt
+                   && out.rd_frame_number == expect.rd_frame_number;
+        check(same, "outputs match the reference", text);
+    }
+
+    // Track what the inputs do at this edge
+    void observe_inputs() {
+        if (in.rst) {
+            for (auto& c : content_) c = Content{};
+            write_ = Write{};
+            read_ = Read{};
+            applied_mode_ = kIdle;
+            starts_ = 0;
+            ring_newest_ = 0;
+            ring_newest_valid_ = false;
+            blocked_ = 0;
+            previous_ = Previous{};
+            epoch_++;
+            return;
+        }
+
+        // Follow a mode change
+        if (in.mode != applied_mode_) {
+            applied_mode_ = in.mode;
+            if (write_.slot >= 0) write_.stale = true;
+            ring_newest_valid_ = false;
+            blocked_ = 0;
+            previous_ = Previous{};
+            epoch_++;
+        }
+
+        // Close the writer's frame, taking a start while a slot is held as an abort
+        const bool abort = in.wr_abort || (in.wr_start && write_.slot >= 0 && !in.wr_done);
+        if (abort) {
+            if (write_.slot >= 0) {
+                if (write_.slot < kClipSlots && !write_.stale) {
+                    blocked_ = write_.attempt;
+                    previous_ = Previous{};
+                    epoch_++;
+                }
+                write_ = Write{};
+            } else {
+                breaks_++;
+            }
+        } else if (in.wr_done && write_.slot >= 0) {
+            Content& c = content_[write_.slot];
+            c.whole = true;
+            c.frame = write_.frame;
+            c.attempt = write_.attempt;
+            c.capture = write_.capture;
+            c.breaks = write_.breaks;
+            if (write_.slot >= kRingBase && !write_.stale) {
+                ring_newest_ = write_.capture;
+                ring_newest_valid_ = true;
+            }
+            write_ = Write{};
+        }
+
+        // Close the reader's frame
+        if ((in.rd_done || in.rd_abort) && read_.slot >= 0) {
+            if (read_.slot < kClipSlots && read_.epoch == epoch_ && previous_.valid)
+                previous_.aborted = in.rd_abort;
+            read_ = Read{};
+        }
+
+        if (in.wr_start) {
+            captures_++;
+            starts_++;
+            pending_capture_ = captures_;
+        }
+    }
+
+    // Check a grant made at this edge against the state before the edge
+    void observe_grant() {
+        if (out.rd_grant) {
+            const int s = out.rd_slot;
+            grants_++;
+            check(read_.slot < 0, "reader granted a second slot");
+            check(s < kRingBase + 3, "slot in range");
+            const Content& c = content_[s];
+            check(c.whole, "granted slot holds a whole frame", "slot " + std::to_string(s));
+            check(c.frame == out.rd_frame_number, "granted frame number is the one stored",
+                  std::to_string(c.frame) + " stored, " + std::to_string(out.rd_frame_number) + " granted");
+            if (s >= kRingBase) {
+                check(out.rd_attempt == 0, "ring frames carry attempt 0");
+                check(ring_newest_valid_ && c.capture == ring_newest_, "ring grant is the newest frame");
+                check(c.capture > ring_delivered_, "ring frames delivered in capture order");
+                ring_delivered_ = c.capture;
+                ring_newest_valid_ = false;
+            } else {
+                check(c.attempt == out.rd_attempt, "granted clip slot is from the named attempt");
+                check(blocked_ == 0 || out.rd_attempt != blocked_, "no replay of an aborted attempt");
+                int expect = 0;
+                if (previous_.valid && previous_.attempt == out.rd_attempt)
+                    expect = previous_.aborted ? previous_.slot : (previous_.slot + 1) % kClipSlots;
+                check(s == expect, "replay order",
+                      "slot " + std::to_string(s) + ", expected " + std::to_string(expect));
+                previous_ = Previous{true, s, out.rd_attempt, false};
+            }
+            read_ = Read{s, epoch_};
+        }
+    }
+
+    // Check the decision made at this edge and the state after it
+    void observe_decision() {
+        if (out.wr_decision) {
+            check(out.wr_frame_number == int((starts_ - 1) & 0xFFFF), "frame number counts frame starts");
+            if (out.wr_accept) {
+                accepts_++;
+                check(write_.slot < 0, "writer granted a second slot");
+                const int s = out.wr_slot;
+                check(s < kRingBase + 3, "slot in range");
+                content_[s].whole = false;
+                write_ = Write{s, out.wr_frame_number, out.wr_attempt, pending_capture_, breaks_, false};
+                if (s < kClipSlots) {
+                    check(blocked_ == 0 || out.wr_attempt != blocked_, "aborted attempt not continued");
+                    if (blocked_ != 0) {
+                        check(s == 0, "new attempt starts at slot 0");
+                        blocked_ = 0;
+                    }
+                } else {
+                    check(out.wr_attempt == 0, "ring frames carry attempt 0");
+                }
+            }
+        }
+
+        check(!(write_.slot >= 0 && write_.slot == read_.slot), "never read while written",
+              "slot " + std::to_string(write_.slot));
+
+        // Check a clip as it completes
+        const bool complete = clip_complete();
+        if (complete && !was_complete_) {
+            const Content& first = content_[0];
+            bool consecutive = true;
+            for (int k = 0; k < kClipSlots; k++) {
+                const Content& c = content_[k];
+                consecutive = consecutive && c.whole && c.attempt == status_attempt()
+                              && c.capture == first.capture + k && c.breaks == first.breaks
+                              && c.frame == ((first.frame + k) & 0xFFFF);
+            }
+            check(consecutive, "clip complete only after consecutive whole frames");
+            completions_++;
+        }
+        was_complete_ = complete;
+    }
+
+    std::array<Inputs, 12> history_{};
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vbvm_slot_manager> dut_;
+    Reference ref_;
+
+    std::array<Content, kRingBase + 3> content_{};
+    Write write_;
+    Read read_;
+    Previous previous_;
+    int applied_mode_ = kIdle;
+    uint64_t captures_ = 0;
+    uint64_t starts_ = 0;
+    uint64_t pending_capture_ = 0;
+    uint64_t breaks_ = 0;
+    uint64_t ring_newest_ = 0;
+    bool ring_newest_valid_ = false;
+    uint64_t ring_delivered_ = 0;
+    int blocked_ = 0;
+    uint64_t epoch_ = 0;
+    bool was_complete_ = false;
+    int grants_ = 0;
+    int accepts_ = 0;
+    int completions_ = 0;
+};
+
+// Random traffic
+class Traffic {
+public:
+    Traffic(Bench& bench, uint32_t seed) : bench_(bench), random_(seed) {}
+
+    bool quiet = false;
+
+    void cycle() {
+        Inputs& in = bench_.in;
+        const Outputs& out = bench_.out;
+
+        // Drive the host and resets
+        if (!quiet && chance(0.004)) {
+            in.mode = pick(0, 3);
+            in.replay_count = pick(0, 3);
+        }
+        if (!quiet && chance(0.0005)) {
+            bench_.sdram_reset(pick(1, 4));
+            writer_ = Writer::Idle;
+            reader_ = Reader::Idle;
+            count_ = pick(0, 3);
+            read_count_ = 0;
+            return;
+        }
+
+        // Drive the writer
+        switch (writer_) {
+        case Writer::Idle:
+            if (!quiet && chance(0.01)) {
+                in.wr_abort = true;
+            } else if (count_-- <= 0) {
+                in.wr_start = true;
+                writer_ = Writer::Wait;
+            }
+            break;
+        case Writer::Wait:
+            break;
+        case Writer::Writing:
+            if (count_-- <= 0) {
+                (!quiet && chance(0.08) ? in.wr_abort : in.wr_done) = true;
+                writer_ = Writer::Idle;
+                count_ = pick(0, 3);
+            }
+            break;
+        case Writer::Skipping:
+            if (count_-- <= 0) {
+                if (!quiet && chance(0.05)) in.wr_abort = true;
+                writer_ = Writer::Idle;
+                count_ = pick(0, 3);
+            }
+            break;
+        }
+
+        // Drive the reader
+        if (!quiet && fifo_reset_ == 0 && chance(0.003)) fifo_reset_ = pick(1, 20);
+        if (fifo_reset_ > 0) fifo_reset_--;
+        if (reader_ == Reader::Reading) {
+            if (fifo_reset_ > 0 || read_count_-- <= 0) {
+                (fifo_reset_ > 0 || (!quiet && chance(0.05)) ? in.rd_abort : in.rd_done) = true;
+                reader_ = Reader::Idle;
+            }
+        }
+        in.rd_req = reader_ == Reader::Idle && fifo_reset_ == 0 && !in.rd_done && !in.rd_abort;
+
+        bench_.tick();
+
+        // Take decisions and grants seen after the edge
+        if (writer_ == Writer::Wait && out.wr_decision) {
+            writer_ = out.wr_accept ? Writer::Writing : Writer::Skipping;
+            count_ = pick(2, 12);
+        }
+        if (out.rd_grant) {
+            reader_ = Reader::Reading;
+            read_count_ = pick(2, 24);
+        }
+    }
+
+private:
+    enum class Writer { Idle, Wait, Writing, Skipping };
+    enum class Reader { Idle, Reading };
+
+    bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
+    int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random_); }
+
+    Bench& bench_;
+    std::mt19937 random_;
+    Writer writer_ = Writer::Idle;
+    Reader reader_ = Reader::Idle;
+    int count_ = 0;
+    int read_count_ = 0;
+    int fifo_reset_ = 0;
+};
+
+// Directed tests
+
+void continuous_every_third_frame(Bench& b) {
+    b.set_mode(kContinuous);
+    std::vector<int> accepted;
+    for (int i = 0; i < 9; i++) accepted.push_back(b.store_frame().wr_accept);
+    b.check(accepted == std::vector<int>{1, 0, 0, 1, 0, 0, 1, 0, 0}, "one frame in three stored");
+    Outputs grant = b.request();
+    b.check(grant.rd_grant && grant.rd_frame_number == 6, "reader takes the newest frame",
+            "frame " + std::to_string(grant.rd_frame_number));
+    b.end_read(false);
+    b.check(b.request(20).rd_slot < 0, "a frame is delivered once");
+}
+
+void continuous_abort_takes_next_start(Bench& b) {
+    b.set_mode(kContinuous);
+    Outputs first = b.start_frame();
+    b.run(3);
+    b.end_frame(true);
+    Outputs next = b.store_frame();
+    b.check(first.wr_accept && next.wr_accept, "the start after an aborted stored frame is taken");
+    b.check(!b.store_frame().wr_accept && !b.store_frame().wr_accept && b.store_frame().wr_accept,
+            "one in three again after it");
+}
+
+void cex_ring_writer_avoids_reader(Bench& b) {
+    b.set_mode(kContinuous);
+    b.store_frame();
+    b.store_frame();
+    b.store_frame();
+    Outputs grant = b.request();
+    b.store_frame();
+    b.store_frame();
+    b.store_frame();
+    Outputs next = b.start_frame();
+    b.check(grant.rd_grant && next.wr_accept, "frames stored and read");
+    b.check(next.wr_slot != grant.rd_slot, "writer avoids the slot under read");
+    b.end_frame(false);
+    b.end_read(false);
+}
+
+void record_then_replay(Bench& b) {
+    b.set_mode(kRecord, 2);
+    int delivered = 0;
+    bool writing = false;
+    int reading = 0;
+    for (int i = 0; i < 6000 && !b.replay_finished(); i++) {
+        // Start a frame every 7 cycles and read each for 5.
+        b.in.wr_start = i % 7 == 0;
+        if (i % 7 == 4 && writing) {
+            b.in.wr_done = true;
+            writing = false;
+        }
+        if (reading > 0 && --reading == 0) b.in.rd_done = true;
+        b.in.rd_req = reading == 0 && !b.in.rd_done;
+        b.tick();
+        if (b.out.wr_decision && b.out.wr_accept) writing = true;
+        if (b.out.rd_grant) {
+            reading = 5;
+            delivered++;
+        }
+    }
+    b.in.rd_req = false;
+    b.check(b.clip_complete(), "clip complete");
+    b.check(delivered == 2 * kClipSlots, "two passes delivered", std::to_string(delivered));
+    b.check(b.replay_finished(), "replay finished after two passes");
+    b.check(!b.store_frame().wr_accept, "no frame stored after the clip is complete");
+
+    b.set_mode(kReplay, 1);
+    for (int k = 0; k < kClipSlots; k++) {
+        Outputs grant = b.request();
+        b.check(grant.rd_slot == k, "replay mode plays the clip in order");
+        b.end_read(false);
+    }
+    b.check(b.request(20).rd_slot < 0, "replay stops after the count");
+}
+
+void review_abort_at_clip_frame_7(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 7; k++) b.store_frame();
+    const int attempt = b.status_attempt();
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 0 && grant.rd_attempt == attempt, "replay overlaps recording");
+    b.end_read(false);
+    Outputs seventh = b.start_frame();
+    b.check(seventh.wr_slot == 7, "frame 7 goes to slot 7");
+    b.run(3);
+    b.end_frame(true);
+    b.check(b.status_attempt() != attempt && b.status_recorded() == 0, "abort starts a new attempt");
+    Outputs next = b.store_frame();
+    b.check(next.wr_slot == 0 && next.wr_attempt == b.status_attempt(), "recording restarts at slot 0");
+    grant = b.request();
+    b.check(grant.rd_slot == 0 && grant.rd_attempt == next.wr_attempt, "replay restarts with the new attempt");
+    b.end_read(false);
+    for (int k = 1; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete(), "clip complete after 20 good frames");
+}
+
+void review_video_loss_with_replay(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 5; k++) b.store_frame();
+    const int attempt = b.status_attempt();
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 0, "replay running");
+    b.end_read(false);
+    grant = b.request();
+    b.check(grant.rd_slot == 1, "replay running");
+
+    // Lose the video between frames, then keep it out.
+    b.lost_frame();
+    b.check(b.status_attempt() != attempt && b.status_recorded() == 0, "video loss starts a new attempt");
+    b.run(5);
+    b.end_read(false);
+    b.check(b.request(200).rd_slot < 0, "replay waits while the video is out");
+
+    for (int k = 0; k < 3; k++) b.store_frame();
+    grant = b.request();
+    b.check(grant.rd_slot == 0 && grant.rd_attempt == b.status_attempt(), "replay follows the new attempt");
+    b.end_read(false);
+
+    // Lose it again inside a recorded frame.
+    const int second = b.status_attempt();
+    b.start_frame();
+    b.run(2);
+    b.end_frame(true);
+    b.check(b.status_attempt() != second, "abort inside a frame starts a new attempt");
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete(), "clip complete after video returns");
+}
+
+void cex_new_attempt_overruns_reader(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    b.store_frame();
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 0, "reader holds slot 0");
+    b.set_mode(kIdle);
+    b.set_mode(kRecord, 0);
+    Outputs refused = b.start_frame();
+    b.check(!refused.wr_accept, "new attempt waits for the reader");
+    b.run(4);
+    b.end_read(false);
+    Outputs next = b.start_frame();
+    b.check(next.wr_accept && next.wr_slot == 0, "new attempt starts once the reader lets go");
+    b.end_frame(false);
+}
+
+void cex_lost_frame_restarts_recording(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    const int attempt = b.status_attempt();
+    b.lost_frame();
+    Outputs next = b.store_frame();
+    b.check(next.wr_slot == 0 && next.wr_attempt != attempt, "lost frame restarts the recording");
+}
+
+void cex_new_attempt_ignores_request(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.in.rd_req = true;
+    Outputs first = b.start_frame();
+    b.check(first.wr_accept && first.wr_slot == 0, "first frame taken while the reader waits");
+    b.end_frame(false);
+    b.in.rd_req = false;
+}
+
+void cex_stale_read_keeps_replay(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    for (int k = 0; k < 3; k++) {
+        b.request();
+        b.end_read(false);
+    }
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 3, "reader on slot 3");
+    b.set_mode(kReplay, 0);
+    b.end_read(false);
+    grant = b.request();
+    b.check(grant.rd_slot == 0, "replay mode starts at slot 0 after a stale read");
+    b.end_read(false);
+}
+
+void model_grant_crosses_abort(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    const int attempt = b.status_attempt();
+    b.start_frame();
+    b.run(2);
+
+    // Grant slot 0 in the cycle before the writer's abort arrives.
+    b.in.rd_req = true;
+    b.tick();
+    Outputs grant = b.out;
+    b.in.rd_req = false;
+    b.in.wr_abort = true;
+    b.tick();
+    b.check(grant.rd_grant && grant.rd_slot == 0 && grant.rd_attempt == attempt,
+            "a grant already made names the old attempt");
+    b.check(b.status_attempt() != attempt, "the abort starts a new attempt");
+
+    b.check(!b.start_frame().wr_accept, "new attempt waits for the stale read");
+    b.run(3);
+    b.end_read(false);
+    Outputs next = b.store_frame();
+    b.check(next.wr_accept && next.wr_slot == 0, "new attempt starts at slot 0");
+    grant = b.request();
+    b.check(grant.rd_slot == 0 && grant.rd_attempt == next.wr_attempt, "replay restarts with the new attempt");
+    b.end_read(false);
+}
+
+void model_attempt_wrap_stale_done(Bench& b) {
+    b.set_mode(kRecord, 0);
+    Outputs first = b.start_frame();
+    for (int i = 0; i < 255; i++) {
+        b.set_mode(kIdle);
+        b.set_mode(kRecord, 0);
+    }
+    b.check(b.status_attempt() == first.wr_attempt, "attempt number wrapped to the held frame's");
+    b.end_frame(false);
+    b.check(b.status_recorded() == 0, "a frame from before the wrap is not counted");
+    Outputs next = b.store_frame();
+    b.check(next.wr_slot == 0, "recording starts at slot 0");
+}
+
+void mode_change_mid_frame(Bench& b) {
+    b.set_mode(kContinuous);
+    b.start_frame();
+    b.set_mode(kIdle);
+    b.set_mode(kContinuous);
+    b.end_frame(false);
+    b.check(b.request(20).rd_slot < 0, "a ring frame written across a mode change is not published");
+
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots - 1; k++) b.store_frame();
+    b.start_frame();
+    b.set_mode(kReplay, 0);
+    b.end_frame(false);
+    b.check(!b.clip_complete() && b.status_recorded() == 0, "an unfinished clip is dropped on leaving record");
+    b.check(b.request(20).rd_slot < 0, "nothing to replay");
+}
+
+void sdram_reset_resumes_mode(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete(), "clip complete");
+    b.start_frame();
+    b.sdram_reset();
+    b.tick();
+    b.check(!b.clip_complete() && (b.out.status & 3) == kRecord, "reset drops the clip and keeps the mode");
+    Outputs next = b.store_frame();
+    b.check(next.wr_accept && next.wr_slot == 0 && next.wr_attempt == 1, "recording resumes by itself");
+
+    b.set_mode(kContinuous);
+    b.store_frame();
+    b.sdram_reset();
+    b.tick();
+    b.check((b.out.status & 3) == kContinuous, "continuous mode resumes after reset");
+    b.check(b.request(20).rd_slot < 0, "no frame from before the reset is read");
+    b.check(b.store_frame().wr_accept, "first frame start after reset is stored");
+    b.check(b.request().rd_grant, "and read");
+    b.end_read(false);
+}
+
+void core_reset_drops_read(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 4; k++) b.store_frame();
+    b.request();
+    b.end_read(false);
+    Outputs grant = b.request();
+    b.end_read(true);
+    Outputs again = b.request();
+    b.check(grant.rd_slot == 1 && again.rd_slot == 1, "an aborted replay read is read again");
+    b.end_read(false);
+
+    b.set_mode(kContinuous);
+    b.store_frame();
+    grant = b.request();
+    b.end_read(true);
+    b.check(b.request(20).rd_slot < 0, "an aborted continuous read is not repeated");
+    b.store_frame();
+    b.store_frame();
+    b.store_frame();
+    b.check(b.request().rd_grant, "the reader resumes on the next stored frame");
+    b.end_read(false);
+}
+
+void bad_input_sets_protocol_error(Bench& b) {
+    b.set_mode(kContinuous);
+    b.check(!b.protocol_error(), "no protocol error after reset");
+    b.in.wr_done = true;
+    b.tick();
+    b.tick();
+    b.check(b.protocol_error(), "a done without a slot is flagged");
+}
+
+void start_while_holding_aborts_frame(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    b.start_frame();
+    const int attempt = b.status_attempt();
+    Outputs next = b.start_frame();
+    b.check(b.protocol_error(), "a start while a slot is held is flagged");
+    b.check(b.status_attempt() != attempt, "the held clip frame counts as aborted");
+    b.check(next.wr_accept && next.wr_slot == 0, "the new start begins the new attempt");
+    b.end_frame(false);
+}
+
+void replay_count_lowered(Bench& b) {
+    b.set_mode(kRecord, 3);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    for (int pass = 0; pass < 2; pass++) {
+        for (int k = 0; k < kClipSlots; k++) {
+            b.request();
+            b.end_read(false);
+        }
+    }
+    b.check(!b.replay_finished(), "two passes of three made");
+    b.in.replay_count = 1;
+    b.run(2);
+    b.check(b.replay_finished(), "lowering the count below the passes ends the replay");
+    b.check(b.request(20).rd_slot < 0, "nothing more is read");
+}
+
+void random_traffic(Bench& b, uint32_t seed) {
+    Traffic traffic(b, seed);
+    for (int round = 0; round < 12; round++) {
+        traffic.quiet = false;
+        for (int i = 0; i < 4000; i++) traffic.cycle();
+
+        // Run a quiet window with no host writes, aborts or resets, in which work must progress.
+        traffic.quiet = true;
+        const int grants = b.grants();
+        for (int i = 0; i < 3000; i++) traffic.cycle();
+        const int mode = b.out.status & 3;
+        if (mode == kRecord) b.check(b.clip_complete(), "recording completes when left alone");
+        const bool idle = mode == kIdle || (mode == kReplay && !b.clip_complete())
+                          || (mode != kContinuous && b.replay_finished());
+        b.check(idle || b.grants() > grants, "reader keeps delivering when left alone",
+                "mode " + std::to_string(mode));
+        b.check(!b.protocol_error(), "no protocol error from well-behaved agents");
+    }
+    std::printf("    seed %u: %d frames stored, %d grants, %d clips completed\n", seed, b.accepts(),
+                b.grants(), b.completions());
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    int runs = 6;
+    for (int i = 1; i < argc; i++) {
+        if (!std::strcmp(argv[i], "--no-reference")) use_reference = false;
+        else if (!std::strcmp(argv[i], "--seeds") && i + 1 < argc) runs = std::atoi(argv[++i]);
+    }
+    Verilated::commandArgs(argc, argv);
+
+    std::vector<std::pair<std::string, std::function<void(Bench&)>>> tests = {
+        {"continuous_every_third_frame", continuous_every_third_frame},
+        {"continuous_abort_takes_next_start", continuous_abort_takes_next_start},
+        {"cex_ring_writer_avoids_reader", cex_ring_writer_avoids_reader},
+        {"record_then_replay", record_then_replay},
+        {"review_abort_at_clip_frame_7", review_abort_at_clip_frame_7},
+        {"review_video_loss_with_replay", review_video_loss_with_replay},
+        {"cex_new_attempt_overruns_reader", cex_new_attempt_overruns_reader},
+        {"cex_lost_frame_restarts_recording", cex_lost_frame_restarts_recording},
+        {"cex_new_attempt_ignores_request", cex_new_attempt_ignores_request},
+        {"cex_stale_read_keeps_replay", cex_stale_read_keeps_replay},
+        {"model_grant_crosses_abort", model_grant_crosses_abort},
+        {"model_attempt_wrap_stale_done", model_attempt_wrap_stale_done},
+        {"mode_change_mid_frame", mode_change_mid_frame},
+        {"sdram_reset_resumes_mode", sdram_reset_resumes_mode},
+        {"core_reset_drops_read", core_reset_drops_read},
+        {"bad_input_sets_protocol_error", bad_input_sets_protocol_error},
+        {"start_while_holding_aborts_frame", start_while_holding_aborts_frame},
+        {"replay_count_lowered", replay_count_lowered},
+    };
+    for (int seed = 1; seed <= runs; seed++)
+        tests.push_back({"random_traffic_seed" + std::to_string(seed),
+                         [seed](Bench& b) { random_traffic(b, seed); }});
+
+    int passed = 0;
+    int failed = 0;
+    for (auto& [name, body] : tests) {
+        Bench bench;
+        body(bench);
+        const bool ok = bench.failures == 0;
+        std::printf("%s %s (%llu cycles)\n", ok ? "PASS" : "FAIL", name.c_str(),
+                    (unsigned long long)bench.cycle);
+        std::fflush(stdout);
+        (ok ? passed : failed)++;
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}

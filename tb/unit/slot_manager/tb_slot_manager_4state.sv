@@ -1,0 +1,91 @@
+// Slot manager four-state check
+`default_nettype none
+
+module tb_slot_manager_4state;
+
+    logic        clk = 1'b0;
+    logic        rst = 1'b1;
+    logic [1:0]  mode = 2'd0;
+    logic [7:0]  replay_count = 8'd0;
+    logic        wr_start = 1'b0;
+    logic        wr_done = 1'b0;
+    logic        wr_abort = 1'b0;
+    logic        rd_req = 1'b0;
+    logic        rd_done = 1'b0;
+    logic        rd_abort = 1'b0;
+
+    logic        wr_decision;
+    logic        wr_accept;
+    logic [4:0]  wr_slot;
+    logic [7:0]  wr_attempt;
+    logic [15:0] wr_frame_number;
+    logic        rd_grant;
+    logic [4:0]  rd_slot;
+    logic [7:0]  rd_attempt;
+    logic [15:0] rd_frame_number;
+    logic [31:0] status;
+    logic        frames_stored;
+    logic        frames_read;
+
+    bvm_slot_manager dut (.*);
+
+    always #5 clk = ~clk;
+
+    int unknown_cycles = 0;
+    int cycles = 0;
+    bit writing = 1'b0;
+    bit reading = 1'b0;
+
+    // Check every output after each edge
+    always @(posedge clk) begin
+        #1;
+        if (!rst) begin
+            cycles++;
+            if ($isunknown({wr_decision, wr_accept, wr_slot, wr_attempt, wr_frame_number, rd_grant,
+                            rd_slot, rd_attempt, rd_frame_number, status, frames_stored,
+                            frames_read})) begin
+                unknown_cycles++;
+                if (unknown_cycles <= 5)
+                    $display("    cycle %0d: unknown output", cycles);
+            end
+        end
+    end
+
+    // Drive a recording with replay, then continuous mode
+    initial begin
+        $display("slot manager four-state run");
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
+        @(negedge clk);
+        if ($isunknown({wr_decision, rd_grant, status}))
+            unknown_cycles++;
+
+        mode = 2'd2;
+        replay_count = 8'd1;
+        for (int i = 0; i < 600; i++) begin
+            @(negedge clk);
+            wr_start = (i % 8 == 0) && !writing;
+            wr_done  = (i % 8 == 5) && writing;
+            rd_req   = !reading;
+            rd_done  = reading && (i % 6 == 0);
+            if (wr_decision && wr_accept) writing = 1'b1;
+            if (wr_done) writing = 1'b0;
+            if (rd_grant) reading = 1'b1;
+            if (rd_done) reading = 1'b0;
+            if (i == 400) mode = 2'd1;
+        end
+        @(negedge clk);
+        wr_start = 1'b0;
+        wr_done  = 1'b0;
+        rd_done  = 1'b0;
+
+        $display("    %0d cycles, recorded %0d, attempt %0d", cycles, status[20:16], status[15:8]);
+        if (unknown_cycles == 0) $display("1 passed, 0 failed");
+        else $display("0 passed, 1 failed");
+        if (unknown_cycles != 0) $fatal(1, "unknown outputs after reset");
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire

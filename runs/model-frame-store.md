@@ -1,0 +1,162 @@
+# Frame-store protocol, model check and slot manager
+
+The frame-store protocol was model-checked with rumur 2025.02.02 (Debian) before
+`bvm_slot_manager` was written. `make model` generates the verifier from
+`model/proto/frame_store.m`, compiles it with `gcc -std=c11 -O2 -mcx16` and runs
+it under a 300 s limit, then does the same for five copies with one planted bug
+each, which must fail on the expected property. The machine has 15 cores and the
+verifier uses all of them.
+
+## Final run
+
+```
+== design: running (limit 300 s)
+   exit 0 after 56 s: 12210612 states, 69191688 rules fired in 56s.
+PASS design
+...
+6 passed, 0 failed
+```
+
+The state is 144 bits and the whole target took about two and a half minutes.
+Over earlier runs of the same model with a replay count of at most 1 the time
+varied from 34 s to 49 s with the same state count, the difference coming from
+thread scheduling and other load on the machine.
+
+| Run | Result | States | Property that failed |
+|---|---|---|---|
+| design | no error, liveness proved | 12,210,612 | |
+| seed 1, new attempt does not wait for the reader | error | 36,232 | never read while written |
+| seed 2, a lost frame between recorded frames is ignored | error | 184,611 | clip complete only after consecutive whole frames |
+| seed 3, ring writer ignores the slot under read | error | 1,420 | never read while written |
+| seed 4, new attempt also waits on a bare request | error | 12,251,220 | liveness "recording completes" |
+| seed 5, a stale read moves the replay on | error | 25,522 | replay never passes the recording |
+
+The counterexample of seed 1, as the verifier printed it, with only the rule
+lines kept:
+
+```
+	invariant "never read while written" failed
+Rule "reader raises request"
+Rule "host writes MODE", m: M_RECORD
+Rule "writer sees a frame start"
+Rule "manager takes writer start"
+Rule "writer takes decision"
+Rule "writer finishes frame"
+Rule "manager takes writer done"
+Rule "writer sees a frame start"
+Rule "manager grants clip slot"
+Rule "host writes MODE", m: M_IDLE
+Rule "host writes MODE", m: M_RECORD
+Rule "manager takes writer start"
+```
+
+Slot 0 is granted to the reader, the host leaves and re-enters clip record, and
+the first frame of the new attempt is given slot 0 while the grant is still on its
+way. The testbench repeats it as `cex_new_attempt_overruns_reader`.
+
+## What the model found
+
+The first runs stopped on these errors, each of which changed the protocol or
+the model:
+
+* "ring grant not the newest frame": the writer had finished a newer ring frame
+  whose end the manager had not yet taken. The newest frame is now defined as
+  the newest whose end the manager has taken.
+* "replay of an aborted attempt": a grant of slot 0 crossed the writer's abort of
+  the same attempt. The frame is whole, so this is allowed, and the replay then
+  restarts with the new attempt (`model_grant_crosses_abort`).
+* "clip slot out of order": after enough mode changes the attempt number
+  wrapped to the value of a frame still being written, and its end was counted.
+  The manager now marks a held slot stale instead of comparing attempt numbers
+  (`model_attempt_wrap_stale_done`).
+* "aborted attempt continued", twice: the ghost check itself was wrong when the
+  small attempt counter of the model wrapped. It now forgets a blocked attempt
+  once the number is handed out again, and blocks only an abort of the current
+  attempt.
+
+The model then ran past the limit and was cut down as below.
+
+| Model version | States | Time | Result |
+|---|---|---|---|
+| first complete version | over 264 million | cut at 300 s | time-out |
+| replay count 0 and 1, ghost history dropped with the slots | over 74 million | cut at 120 s | time-out |
+| the same with a clip of 2 slots | over 93 million | cut at 120 s | time-out |
+| host write applied at once, frame across a mode change not published, ring and unfinished clip emptied on a mode change | 14,222,164 | 71 s | pass |
+| the reader's retry flag kept only while it matters | 8,083,456 | 34 s to 49 s | pass |
+| replay count 0, 1 and 2 (final) | 12,210,612 | 56 s | pass |
+
+The first three rows count states explored when the run was cut, the 120 s runs
+sharing the machine with each other. The changes in the fourth row are protocol
+rules as well as reductions, and the RTL follows them. The clip stays at 3 slots.
+The model leaves out attempt numbers above 3, replay counts above 2, frame
+numbers, frame contents and SDRAM timing. Its liveness check proves that from
+every reachable state, once the host and the environment are quiet, a grant and
+a complete recording can still be reached. It does not prove that every fair
+schedule reaches them.
+
+## Slot manager timing
+
+`make slot-ooc` runs Yosys `synth_ecp5` and `nextpnr-ecp5 --85k --package
+CABGA756 --speed 8 --out-of-context --placer static --freq 177` on seeds 1 to 3.
+The first RTL made every decision in one sequential step, and the grant came last
+and depended on everything before it:
+
+```
+Info:      logic  0.18  8.34 Source grant_LUT4_Z.F
+Info:                          Sink rd_slot_TRELLIS_FF_Q_2.CE
+ERROR: Max frequency for clock 'clk': 109.41 MHz (FAIL at 177.00 MHz)
+```
+
+| Change | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| first version | 109.41 MHz | | |
+| grant first in the cycle, from registers only | 133.55 | 142.67 | 128.63 |
+| newest frame number held in a register, replay-done flag registered | 131.87 | 124.12 | 133.46 |
+| replay-done flag computed from registered passes | 153.85 | 152.21 | 147.80 |
+| `replay_slot != recorded` in place of `<` in record mode | 161.37 | 161.21 | 160.51 |
+| clip empty and full flags from registered counts | 174.37 | 177.62 | 174.28 |
+| slot released by a same-cycle reader end (correction, see below) | 174.64 | 169.52 | 180.80 |
+| attempt stepped from the register, at most once a cycle | 177.30 | 188.15 | 178.16 |
+
+The `!=` compare relies on the replay never passing the recording, which was
+added to the model as an invariant and holds. The final build uses 471
+TRELLIS_COMB and 156 TRELLIS_FF.
+
+## Testbench
+
+`make slot-test` builds the Verilator testbench in about 10 s and runs 18 named
+tests and 6 random runs of 84,000 cycles in about 1 s:
+
+```
+    seed 1: 1190 frames stored, 1527 grants, 8 clips completed
+...
+24 passed, 0 failed
+```
+
+During the timing work the reference comparison failed in all six random runs. A
+reader end and a frame start in the same cycle left the start refused, because
+the new clip-slot check read the registered reader state. The reader's own end
+is now taken into account (`reader_kept`). The invariant checks alone would not
+have caught it, because a refused frame breaks no property.
+
+`make slot-test-mutants` builds four copies of the RTL with one rule broken each,
+and runs the testbench on them with the reference comparison off. Every mutant
+failed: ring writer ignoring the reader (2 of 24 tests failed), new attempt
+overrunning the reader (8), lost frame ignored (6), stale read moving the replay
+on (9).
+
+`make slot-test` first runs the manager in Icarus for 600 cycles and fails on
+any unknown output after reset (1 passed, 0 failed). A copy without the reset of
+`recorded` fails it at cycle 1, as it must.
+
+The SDRAM bridge testbench of `tb/unit/sdram` was also built against this
+manager in a scratch folder and passed (19 passed, 0 failed).
+
+## Not checked
+
+* The frame writer does not yet pulse `wr_abort` for a capture abort or FIFO reset
+  seen while it holds no slot, so in the integrated design a video loss in
+  vertical blanking during a recording is not yet seen by the manager.
+* The four-state run in Icarus covers one recording, its replay and a switch
+  to continuous mode (600 cycles), not the random traffic.
+* `make model` is not part of CI and needs the rumur package installed.
