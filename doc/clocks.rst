@@ -1,0 +1,202 @@
+Clock plan
+==========
+
+The prototype runs on five clocks from three PLLs, plus the 25 MHz reference
+that clocks the reset sequencer and the clock monitors. Each external clock
+enters on a dedicated PLL input pin at the corner of its PLL (see the pin and
+bank plan), and every PLL output drives a global clock network. The banding
+block sees only ``clk_core``. Its scale clocks are ``clk_core`` itself in the
+FPGA view of the wrappers, so they use no network of their own.
+
+Clocks
+------
+
+The clock table is read by ``tools/check_constraints.py``. Every ``FREQUENCY``
+line of ``constr/bvm_top.lpf`` must name a clock in this table with the same
+frequency, and every clock in the table must have one.
+
+.. list-table:: Clock table
+   :header-rows: 1
+   :widths: 16 14 24 24 8
+
+   * - Clock
+     - Frequency (MHz)
+     - Source
+     - PLL
+     - Global
+   * - osc_clk25
+     - 25
+     - oscillator, pin AD32
+     - none
+     - no
+   * - clk_ref
+     - 25
+     - osc_clk25
+     - none
+     - no
+   * - vid_clk
+     - 148.5
+     - video receiver, pin AD1
+     - none
+     - no
+   * - clk_video
+     - 148.5
+     - vid_clk
+     - lower left, CLKOS
+     - yes
+   * - clk_sdram
+     - 133.333333
+     - clk_ref
+     - lower right, CLKOS
+     - yes
+   * - clk_sdram_pin
+     - 133.333333
+     - clk_ref
+     - lower right, CLKOS2
+     - yes
+   * - clk_core
+     - 50
+     - clk_ref
+     - lower right, CLKOP
+     - yes
+   * - usb_clk
+     - 100
+     - FT600, pin C28
+     - none
+     - no
+   * - clk_usb
+     - 100
+     - usb_clk
+     - upper right, CLKOS
+     - yes
+
+At 59.94 Hz the receiver clock is 148.35 MHz. The constraint stays at
+148.5 MHz, the faster of the two rates.
+
+``clk_sdram`` and ``clk_core`` come from one PLL but are treated as unrelated,
+and every path between them goes through a synchronizer. ``clk_sdram_pin``
+drives only the output DDR cell of ``sdr_clk``.
+
+PLL settings
+------------
+
+Each PLL uses CLKOP as its feedback path. The VCO runs at
+f\ :sub:`in` x CLKFB_DIV x CLKOP_DIV / CLKI_DIV, and each output divides the
+VCO by its own divider.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+   :widths: 12 18 10 10 10 12 30
+
+   * - PLL
+     - Site
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - VCO (MHz)
+     - Outputs
+   * - pll_video
+     - X2/Y94/EHXPLL_LL
+     - 1
+     - 1
+     - 4
+     - 594
+     - CLKOS /4 = clk_video
+   * - pll_sys
+     - X124/Y94/EHXPLL_LR
+     - 1
+     - 2
+     - 16
+     - 800
+     - CLKOP /16 = clk_core, CLKOS /6 = clk_sdram, CLKOS2 /6 = clk_sdram_pin
+   * - pll_usb
+     - X125/Y4/EHXPLL_UR
+     - 1
+     - 1
+     - 8
+     - 800
+     - CLKOS /8 = clk_usb
+
+The phase-frequency detector of the system PLL runs at 25 MHz and those of the
+video and USB PLLs at their input rate. The lock outputs reach ``bvm_fpga`` as
+``pll_video_lock``, ``pll_sys_lock`` and ``pll_usb_lock``.
+
+Output phases
+~~~~~~~~~~~~~
+
+Three outputs carry an adjustable phase, set by a parameter of ``bvm_top`` in
+eighths of a VCO period:
+
+.. list-table:: Phase parameters
+   :header-rows: 1
+   :widths: 26 14 12 12 30
+
+   * - Parameter
+     - Output
+     - Step (ps)
+     - Default
+     - Default phase
+   * - VIDEO_PHASE_STEPS
+     - clk_video
+     - 210
+     - 27
+     - 5.682 ns, 1.052 ns short of a full period
+   * - SDRAM_PIN_PHASE_STEPS
+     - clk_sdram_pin
+     - 156
+     - 20
+     - 3.125 ns (150 degrees)
+   * - USB_PHASE_STEPS
+     - clk_usb
+     - 156
+     - 53
+     - 8.281 ns, 1.719 ns short of a full period
+
+The coarse phase (CPHASE) counts whole VCO periods and the fine phase (FPHASE)
+eighths of one. CLKOP_CPHASE is (CLKOP_DIV - 1) / 2, rounded down, as
+``ecppll`` sets it, and every other output adds its own offset to that value.
+For example, ``clk_sdram_pin`` at 20 steps gets CPHASE 7 + 2 = 9 and FPHASE 4.
+The I/O timing document derives each default and says how to adjust it on
+the bench.
+
+Global networks
+---------------
+
+nextpnr promotes a net to a global network when it clocks five or more flops
+(I/O flops count ten each) and inserts a DCC in front of it. It then gives a
+global index 0 to 7 to every clock that also reaches block RAM, multipliers or
+fabric logic, and skips a clock silently when these eight are used up. This
+design needs five: ``clk_video``, ``clk_sdram``, ``clk_sdram_pin``,
+``clk_core`` and ``clk_usb``. ``tools/pnr_report.py`` reads the
+``routing clock net ... using global N`` lines of each place-and-route log and
+fails if one of them is missing.
+
+Keeping clk_ref off the global network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_ref`` must stay on general routing so that the system PLL keeps its
+dedicated input path from pin AD32. When nextpnr promotes a clock it moves
+every user that is not a logic input onto the DCC output, and the PLL CLKI
+input is such a user, so the PLL would then be fed from the global network.
+The ECP5 global promoter of nextpnr (``ecp5/globals.cc``, ``promote_globals``)
+skips any clock net that carries the ``noglobal`` attribute. ``bvm_top``
+therefore declares the wire as ``(* noglobal *) logic clk_ref``. Yosys keeps
+the attribute and nextpnr merges it onto the pin net
+(``osc_clk25$TRELLIS_IO_IN``).
+
+A small placed design showed both cases. With the attribute, the log has no
+``promoting clock net`` line for the oscillator, and the routed net runs from
+the pad through ``JPADDIC_PIO``, ``JREFCLK0_3`` and ``PLLCSOUT_PLLREFCS`` to
+``CLKI_PLL`` of the lower-right PLL. Without it, the same design logged
+``promoting clock net osc_clk25$TRELLIS_IO_IN to global network`` and took
+global 0.
+
+General routing gives the ``clk_ref`` flops a clock skew that a global network
+would not. In a full-design trial placement in which they spread over the
+lower right quarter of the die, nextpnr reported a hold violation of 0.04 ns
+on a ``clk_ref`` path with 0.91 ns of clock skew. ``flow/place_regions.py``,
+which the place-and-route script passes to nextpnr with ``--pre-place``,
+therefore keeps every flop clocked by the oscillator net inside X 100 to 125,
+Y 86 to 93, next to pin AD32. It found 216 such flops in the trial design, and
+the four seeds run with it reported no hold violation. ``tools/pnr_report.py``
+fails any run that reports one.

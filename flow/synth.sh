@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Full-design synthesis
+set -euo pipefail
+
+out=${1:?usage: flow/synth.sh <output dir> [extra sources...]}
+shift
+mkdir -p "$out"
+
+# Collect the FPGA view sources
+{
+    echo flow/ecp5_prims.sv
+    find rtl/lib rtl/block rtl/wrap/fpga rtl/fpga -name '*.sv' | sort
+    find rtl/wrap -maxdepth 1 -name '*.sv' | sort
+    for extra in "$@"; do echo "$extra"; done
+} > "$out/rtl.f"
+echo "synth: $(wc -l < "$out/rtl.f") source files listed in $out/rtl.f"
+
+# Elaborate, synthesize and write the netlist
+yosys -q -l "$out/yosys.log" -p "
+    read_slang -f $out/rtl.f --top bvm_top
+    hierarchy -top bvm_top
+    synth_ecp5 -nowidelut -top bvm_top -json $out/bvm_top.json
+    tee -o $out/utilization.txt stat
+"
+echo "synth: netlist $out/bvm_top.json"
