@@ -178,6 +178,7 @@ module bvm_fpga #(
     logic [35:0] cap_wr_data;
     logic        cap_wr_other_in_reset;
     logic        frame_captured;
+    logic        capture_in_frame;
     logic        frame_aborted;
     logic [5:0]  video_event;
 
@@ -194,8 +195,8 @@ module bvm_fpga #(
         .wr_valid          (cap_wr_valid),
         .wr_ready          (cap_wr_ready),
         .wr_data           (cap_wr_data),
-        .wr_other_in_reset (cap_wr_other_in_reset),
-        .in_frame          (),
+        .wr_other_in_reset (cap_wr_other_in_reset || warn_sdram_video),
+        .in_frame          (capture_in_frame),
         .frame_captured    (frame_captured),
         .frame_aborted     (frame_aborted),
         .err_line_length   (video_event[1]),
@@ -207,18 +208,49 @@ module bvm_fpga #(
 
     assign video_event[0] = 1'b0;
 
-    // Count video events
+    // Count video events across video-domain resets
+    logic        rst_video_board;
+    logic        video_in_reset;
+    logic        frame_open;
+    logic [1:0]  idle_cycles;
     logic [31:0] video_aborts;
     logic [31:0] frames_captured;
     logic [5:0]  video_event_toggle;
 
-    always_ff @(posedge clk_video or posedge rst_video) begin
-        if (rst_video) begin
+    bvm_reset_sync u_video_board_reset (
+        .clk     (clk_video),
+        .arst_in (rst_core_board),
+        .rst_out (rst_video_board)
+    );
+
+    bvm_sync u_video_reset_sync (
+        .clk (clk_video),
+        .rst (rst_video_board),
+        .d   (rst_video),
+        .q   (video_in_reset)
+    );
+
+    // Count a frame cut by a video-domain reset once. The capture unit clears
+    // in_frame at once, so a frame is held open for three idle cycles, which
+    // covers the two-cycle delay of the reset synchronizer.
+    always_ff @(posedge clk_video or posedge rst_video_board) begin
+        if (rst_video_board) begin
+            frame_open         <= 1'b0;
+            idle_cycles        <= '0;
             video_aborts       <= '0;
             frames_captured    <= '0;
             video_event_toggle <= '0;
         end else begin
-            video_aborts       <= video_aborts + {31'd0, frame_aborted};
+            idle_cycles <= capture_in_frame ? 2'd0 : (idle_cycles == 2'd3 ? idle_cycles : idle_cycles + 2'd1);
+
+            if (video_in_reset && frame_open)
+                frame_open <= 1'b0;
+            else if (capture_in_frame)
+                frame_open <= 1'b1;
+            else if (idle_cycles == 2'd3)
+                frame_open <= 1'b0;
+
+            video_aborts       <= video_aborts + {31'd0, frame_aborted || (video_in_reset && frame_open)};
             frames_captured    <= frames_captured + {31'd0, frame_captured};
             video_event_toggle <= video_event_toggle ^ video_event;
         end
@@ -423,7 +455,7 @@ module bvm_fpga #(
 
     bvm_snapshot #(.WIDTH(64)) u_video_snapshot (
         .src_clk  (clk_video),
-        .src_rst  (rst_video),
+        .src_rst  (rst_video_board),
         .src_data ({frames_captured, video_aborts}),
         .dst_clk  (clk_core),
         .dst_rst  (rst_core_board),

@@ -37,8 +37,10 @@ module bvm_unpacker (
     wire pixel_word = (tag == TAG_PIXEL) || (tag == TAG_SOF) || (tag == TAG_EOL) || (tag == TAG_EOF);
     wire pixel_taken = pix_valid && pix_ready;
 
-    // Take a word only when the previous one is used up
-    assign word_ready = (remaining == 2'd0) && !abort_pending;
+    // Take the next word in the cycle that the last pixel of this one goes
+    wire last_taken = (remaining == 2'd1) && pixel_taken;
+    assign word_ready = ((remaining == 2'd0) || last_taken) && !abort_pending;
+    wire word_taken = word_valid && word_ready;
 
     assign pix_valid = (remaining != 2'd0) || abort_pending;
     assign pix_abort = abort_pending;
@@ -65,21 +67,23 @@ module bvm_unpacker (
             end else if (abort_pending) begin
                 if (pixel_taken)
                     abort_pending <= 1'b0;
-            end else if (remaining != 2'd0) begin
+            end else begin
                 if (pixel_taken) begin
                     samples   <= {10'd0, samples[29:10]};
                     remaining <= remaining - 2'd1;
                 end
-            end else if (word_valid) begin
-                if (pixel_word) begin
-                    samples        <= word_data[29:0];
-                    remaining      <= 2'd3;
-                    first_of_frame <= (tag == TAG_SOF);
-                    last_of_line   <= (tag == TAG_EOL) || (tag == TAG_EOF);
-                end else if (tag == TAG_INFO) begin
-                    pix_tag <= word_data[31:16];
-                end else begin
-                    abort_pending <= 1'b1;
+
+                if (word_taken) begin
+                    if (pixel_word) begin
+                        samples        <= word_data[29:0];
+                        remaining      <= 2'd3;
+                        first_of_frame <= (tag == TAG_SOF);
+                        last_of_line   <= (tag == TAG_EOL) || (tag == TAG_EOF);
+                    end else if (tag == TAG_INFO) begin
+                        pix_tag <= word_data[31:16];
+                    end else begin
+                        abort_pending <= 1'b1;
+                    end
                 end
             end
         end

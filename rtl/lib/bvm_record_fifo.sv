@@ -1,0 +1,269 @@
+// Result record FIFO
+
+`default_nettype none
+
+module bvm_record_fifo #(
+    parameter int DEPTH_LOG2 = 12
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst,
+    input  wire                  wr_valid,
+    output wire                  wr_ready,
+    input  wire [31:0]           wr_data,
+    input  wire                  wr_sor,
+    input  wire                  wr_eor,
+    output wire [DEPTH_LOG2:0]   wr_space,
+
+    input  wire                  rd_clk,
+    input  wire                  rd_rst,
+    output wire                  rd_valid,
+    input  wire                  rd_ready,
+    output wire [31:0]           rd_data,
+    output wire                  rd_sor,
+    output wire                  rd_eor
+);
+
+    localparam int A = DEPTH_LOG2;
+    localparam int BANK_DEPTH = 2 ** (A - 1);
+    localparam logic [15:0] FRAME_MARK = 16'hA55A;
+
+    function automatic logic [A:0] gray_to_bin(input logic [A:0] gray);
+        logic [A:0] bin;
+        bin[A] = gray[A];
+        for (int i = A - 1; i >= 0; i--)
+            bin[i] = bin[i+1] ^ gray[i];
+        return bin;
+    endfunction
+
+    // Slots alternate between two banks, so that the frame word and the
+    // first record word can be written in the same cycle.
+    logic [33:0] bank0 [BANK_DEPTH];
+    logic [33:0] bank1 [BANK_DEPTH];
+
+    logic [A:0] pub_gray;
+    logic [A:0] rd_gray;
+
+    // Board reset in clk_core. The read side reset is the board reset, so
+    // the sequence counter and the published pointer survive a core reset.
+    wire board_rst;
+
+    bvm_reset_sync board_rst_sync (.clk(wr_clk), .arst_in(rd_rst), .rst_out(board_rst));
+
+    // read pointer seen from the write side
+    wire [A:0] wr_rd_gray;
+
+    bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(board_rst), .d(rd_gray), .q(wr_rd_gray));
+
+    // write side state
+    logic [A:0]  wr_ptr;
+    logic [A:0]  pub_end;
+    logic [A:0]  pub_ptr;
+    logic [15:0] sequence_count;
+    logic        in_record;
+
+    wire [A:0] used = wr_ptr - gray_to_bin(wr_rd_gray);
+    wire [A:0] free = (A + 1)'(2 ** A) - used;
+
+`ifdef BVM_PLANT_RECORD_NO_FULL
+    assign wr_ready = !wr_rst && !board_rst;
+`else
+    assign wr_ready = !wr_rst && !board_rst && (in_record ? free >= 1 : free >= 2);
+`endif
+    assign wr_space = (wr_rst || board_rst || free == '0) ? '0 : free - 1'b1;
+
+    wire wr_take  = wr_valid && wr_ready;
+    wire start    = wr_take && wr_sor;
+    wire continue_record = wr_take && !wr_sor && in_record;
+
+    // A new record always starts at the last published end, which also
+    // drops a record left open by a missing end of record.
+    wire [A-1:0] frame_slot = pub_end[A-1:0];
+    wire [A:0] data_slot  = start ? pub_end + 1'b1 : wr_ptr;
+    wire [A:0] after_data = data_slot + 1'b1;
+    wire       write_data = start || continue_record;
+
+    // record pointers
+    always_ff @(posedge wr_clk or posedge board_rst)
+        if (board_rst) begin
+            wr_ptr         <= '0;
+            pub_end        <= '0;
+            sequence_count <= '0;
+            in_record      <= 1'b0;
+        end else if (wr_rst) begin
+            wr_ptr    <= pub_end;
+            in_record <= 1'b0;
+        end else begin
+            if (write_data)
+                wr_ptr <= after_data;
+            if (start)
+                sequence_count <= sequence_count + 1'b1;
+`ifdef BVM_PLANT_RECORD_EARLY_PUBLISH
+            if (write_data)
+                pub_end <= after_data;
+`endif
+            if (write_data && wr_eor) begin
+                pub_end   <= after_data;
+                in_record <= 1'b0;
+            end else if (start) begin
+                in_record <= 1'b1;
+            end
+        end
+
+    // bank writes
+    wire [33:0] frame_entry = {1'b0, 1'b1, sequence_count, FRAME_MARK};
+    wire [33:0] data_entry  = {wr_eor, 1'b0, wr_data};
+    wire        bank0_write = (start && !frame_slot[0]) || (write_data && !data_slot[0]);
+    wire        bank1_write = (start && frame_slot[0]) || (write_data && data_slot[0]);
+    wire [A-2:0] bank0_addr = (start && !frame_slot[0]) ? frame_slot[A-1:1] : data_slot[A-1:1];
+    wire [A-2:0] bank1_addr = (start && frame_slot[0]) ? frame_slot[A-1:1] : data_slot[A-1:1];
+    wire [33:0] bank0_entry = (start && !frame_slot[0]) ? frame_entry : data_entry;
+    wire [33:0] bank1_entry = (start && frame_slot[0]) ? frame_entry : data_entry;
+
+    always_ff @(posedge wr_clk) begin
+        if (bank0_write)
+            bank0[bank0_addr] <= bank0_entry;
+        if (bank1_write)
+            bank1[bank1_addr] <= bank1_entry;
+    end
+
+    // Step the published pointer one slot per cycle up to the last record
+    // end, so that its Gray code never changes more than one bit. Only the
+    // board reset stops it.
+`ifdef BVM_PLANT_RECORD_JUMP
+    wire [A:0] pub_next = pub_end;
+`else
+    wire [A:0] pub_next = (pub_ptr != pub_end) ? pub_ptr + 1'b1 : pub_ptr;
+`endif
+
+    always_ff @(posedge wr_clk or posedge board_rst)
+        if (board_rst) begin
+            pub_ptr  <= '0;
+            pub_gray <= '0;
+        end else begin
+            pub_ptr  <= pub_next;
+            pub_gray <= pub_next ^ (pub_next >> 1);
+        end
+
+`ifndef SYNTHESIS
+    // check the published Gray pointer
+    always_ff @(posedge wr_clk)
+        if ($countones(pub_gray ^ (pub_next ^ (pub_next >> 1))) > 1)
+            $error("bvm_record_fifo: published Gray pointer changes %0d bits",
+                   $countones(pub_gray ^ (pub_next ^ (pub_next >> 1))));
+`endif
+
+    // read side
+    wire [A:0] rd_pub_gray;
+
+    bvm_sync #(.WIDTH(A + 1)) rd_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(pub_gray), .q(rd_pub_gray));
+
+    logic [A:0]  rd_ptr;
+    logic        out_valid;
+    logic        out_bank;
+    logic [33:0] bank0_q;
+    logic [33:0] bank1_q;
+
+    wire [A:0] rd_ptr_next = rd_ptr + 1'b1;
+`ifdef BVM_PLANT_RECORD_READ_EMPTY
+    wire rd_empty = 1'b0;
+`else
+    wire rd_empty = rd_gray == rd_pub_gray;
+`endif
+    wire rd_fetch = !rd_empty && (!out_valid || rd_ready);
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
+            rd_ptr    <= '0;
+            rd_gray   <= '0;
+            out_valid <= 1'b0;
+            out_bank  <= 1'b0;
+        end else begin
+            if (rd_fetch) begin
+                rd_ptr   <= rd_ptr_next;
+                rd_gray  <= rd_ptr_next ^ (rd_ptr_next >> 1);
+                out_bank <= rd_ptr[0];
+            end
+            if (rd_fetch)
+                out_valid <= 1'b1;
+            else if (rd_ready)
+                out_valid <= 1'b0;
+        end
+
+    always_ff @(posedge rd_clk) begin
+        if (rd_fetch && !rd_ptr[0])
+            bank0_q <= bank0[rd_ptr[A-1:1]];
+        if (rd_fetch && rd_ptr[0])
+            bank1_q <= bank1[rd_ptr[A-1:1]];
+    end
+
+    wire [33:0] out_entry = out_bank ? bank1_q : bank0_q;
+
+    assign rd_valid = out_valid;
+    assign rd_data  = out_entry[31:0];
+    assign rd_sor   = out_entry[32];
+    assign rd_eor   = out_entry[33];
+
+`ifdef FORMAL
+    // formal checks: Gray steps, no overflow, no read beyond the published
+    // pointer, and every slot read belongs to a record that was completed
+    localparam int SLOTS = 2 ** A;
+
+    logic [A:0]       f_pub_gray_prev;
+    logic [A:0]       f_rd_gray_prev;
+    logic             f_wr_prev_valid;
+    logic             f_rd_prev_valid;
+    logic [A-1:0]     f_record_start;
+    logic [SLOTS-1:0] f_complete;
+
+    always_ff @(posedge wr_clk or posedge board_rst)
+        if (board_rst) begin
+            f_wr_prev_valid <= 1'b0;
+            f_complete      <= '0;
+            f_record_start  <= '0;
+        end else begin
+            f_wr_prev_valid <= 1'b1;
+            f_pub_gray_prev <= pub_gray;
+            if (start)
+                f_record_start <= frame_slot;
+            for (int i = 0; i < SLOTS; i++) begin
+                logic [A-1:0] first;
+                logic [A-1:0] offset;
+                logic [A-1:0] last;
+                first  = start ? frame_slot : f_record_start;
+                offset = A'(i) - first;
+                last   = data_slot[A-1:0] - first;
+                if (write_data && wr_eor && offset <= last)
+                    f_complete[i] <= 1'b1;
+                else if ((start && A'(i) == frame_slot) || (write_data && A'(i) == data_slot[A-1:0]))
+                    f_complete[i] <= 1'b0;
+            end
+        end
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
+            f_rd_prev_valid <= 1'b0;
+        end else begin
+            f_rd_prev_valid <= 1'b1;
+            f_rd_gray_prev  <= rd_gray;
+        end
+
+    wire [A:0] f_published = pub_ptr - rd_ptr;
+    wire [A:0] f_written   = after_data - rd_ptr;
+
+    always_comb begin
+        if (f_wr_prev_valid)
+            assert ($countones(pub_gray ^ f_pub_gray_prev) <= 1);
+        if (f_rd_prev_valid)
+            assert ($countones(rd_gray ^ f_rd_gray_prev) <= 1);
+        if (!board_rst && !rd_rst && write_data)
+            assert (f_written <= (A + 1)'(SLOTS));
+        if (rd_fetch) begin
+            assert (f_published >= 1 && f_published <= (A + 1)'(SLOTS));
+            assert (f_complete[rd_ptr[A-1:0]]);
+        end
+    end
+`endif
+
+endmodule
+
+`default_nettype wire

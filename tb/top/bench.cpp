@@ -1,0 +1,1232 @@
+// Top-level testbench harness
+
+#include "bench.h"
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <iostream>
+#include <sstream>
+
+#include "Vbvm_fpga.h"
+#include "verilated.h"
+#include "verilated_syms.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+using namespace bvm;
+
+namespace top {
+
+namespace {
+
+constexpr double kUs = 1e6;
+constexpr double kRefPs = 40000.0;
+constexpr double kSdramPs = 7500.0;
+constexpr double kCorePs = 20000.0;
+constexpr double kUsbPs = 10000.0;
+constexpr double kRegisterTimeout = 3000 * kUs;
+constexpr int kReportLimit = 25;
+constexpr uint8_t kRingFirstSlot = 20;
+constexpr uint8_t kRingSlots = 3;
+constexpr uint8_t kClipSlots = 20;
+
+std::string hex(uint32_t value, int digits = 8)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%0*x", digits, value);
+    return text;
+}
+
+std::string describe(const Record& record)
+{
+    if (record.words.size() < kHeaderWords)
+        return "short record of " + std::to_string(record.words.size()) + " words";
+    const RecordHeader h = record.header();
+    std::ostringstream text;
+    if (h.type == kTypeFrame)
+        text << "frame record";
+    else
+        text << "map record of scale " << h.scale;
+    text << " of frame " << h.frame_number << " (generation " << unsigned(h.generation) << ")";
+    return text.str();
+}
+
+std::string field_name(const Record& record, size_t index)
+{
+    static const char* header[] = {"header", "frame number", "generation/attempt/slot/flags", "size"};
+    if (index < kHeaderWords)
+        return header[index];
+    if ((record.words[0] >> 16 & 0xF) == kTypeMap) {
+        const unsigned nbx = std::max(1u, record.words[3] & 0xFFFF);
+        const size_t block = index - kHeaderWords;
+        return "block (" + std::to_string(block % nbx) + ", " + std::to_string(block / nbx) + ")";
+    }
+    if (index == kFrameRecordLength - 1)
+        return "frame score";
+    const size_t s = (index - kHeaderWords) / 2;
+    return "scale " + std::to_string(s) + ((index - kHeaderWords) % 2 ? " masked count" : " percentile/scored");
+}
+
+bool is_block_counter(uint16_t addr)
+{
+    return addr == reg::kFrameCount || addr == reg::kDroppedFrames || addr == reg::kDroppedRecords ||
+           addr == reg::kDroppedPixels || addr == reg::kFormatErrors || addr == reg::kStatus;
+}
+
+}  // namespace
+
+Bench::Bench(const Options& options)
+    : options_(options),
+      context_(new VerilatedContext),
+      receiver_(Bt1120Format(), [this](int frame, int row, int column) { return luma(frame, row, column); }),
+      sdram_(options.plant == "sdram" ? [] {
+          bfm::SdramTiming strict;
+          strict.trcd_ps = 30000;
+          return strict;
+      }() : bfm::SdramTiming(), uint32_t(options.seed)),
+      host_(bvm_tb::Ft600Config())
+{
+    context_->randReset(2);
+    context_->randSeed(int(options.seed & 0x7FFFFFFF));
+    top_.reset(new Vbvm_fpga(context_.get()));
+
+    // Stagger the first edges by the seed, so that every seed meets the crossings in another phase
+    Random phase(options.seed);
+    auto start = [&](double period) { return 100.0 + double(phase.below(unsigned(period) - 200)); };
+    clocks_[kRef] = {"clk_ref", kRefPs / 2, start(kRefPs), false, true};
+    clocks_[kVideo] = {"clk_video", receiver_.period_ps() / 2, start(receiver_.period_ps()), false, true};
+    clocks_[kSdram] = {"clk_sdram", kSdramPs / 2, start(kSdramPs), false, true};
+    clocks_[kCore] = {"clk_core", kCorePs / 2, start(kCorePs), false, true};
+    clocks_[kUsb] = {"clk_usb", kUsbPs / 2, start(kUsbPs), false, true};
+
+    // Light back-pressure on the host by default
+    bvm_tb::Ft600Config host;
+    host.seed = uint32_t(options.seed);
+    host.txe_busy_percent = 10;
+    host.rxf_gap_percent = 10;
+    host_.configure(host);
+
+    receiver_.on_line([this](int frame, int line, int row) { on_line(frame, line, row); });
+    sdram_.verbose_limit = 5;
+
+    top_->clk_ref = 0;
+    top_->clk_video = 0;
+    top_->clk_sdram = 0;
+    top_->clk_core = 0;
+    top_->clk_usb = 0;
+    top_->btn_rst_n = 0;
+    top_->pll_video_lock = 0;
+    top_->pll_sys_lock = 0;
+    top_->pll_usb_lock = 0;
+    top_->vid_lock = 1;
+    top_->vid_y = Bt1120Rx::kBlankY;
+    top_->vid_c = Bt1120Rx::kBlankC;
+    top_->usb_txe_n = 1;
+    top_->usb_rxf_n = 1;
+    top_->usb_wakeup_n = 1;
+    top_->usb_gpio = 3;
+    top_->eval();
+    find_probe();
+
+    fpga_mirror_[kMode] = 0;
+    fpga_mirror_[kVideoFormat] = 0x04380780;
+    fpga_mirror_[kVideoTiming] = 0x04650898;
+    fpga_mirror_[kVideoRate] = 1485;
+}
+
+Bench::~Bench()
+{
+    top_->final();
+}
+
+// Find the block's own ports among the public scopes
+void Bench::find_probe()
+{
+    const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
+    if (!scopes)
+        return;
+    for (const auto& entry : *scopes) {
+        const VerilatedScope* scope = entry.second;
+        VerilatedVar* res_space = scope->varFind("res_space");
+        VerilatedVar* pix_tag = scope->varFind("pix_tag");
+        if (!res_space || !pix_tag)
+            continue;
+        auto bit = [&](const char* name) -> const uint8_t* {
+            VerilatedVar* var = scope->varFind(name);
+            return var ? static_cast<const uint8_t*>(var->datap()) : nullptr;
+        };
+        probe_rst_ = bit("rst");
+        probe_psel_ = bit("psel");
+        probe_penable_ = bit("penable");
+        probe_pready_ = bit("pready");
+        probe_res_valid_ = bit("res_valid");
+        probe_res_ready_ = bit("res_ready");
+        probe_res_sor_ = bit("res_sor");
+        probe_res_eor_ = bit("res_eor");
+        if (probe_rst_ && probe_psel_ && probe_penable_ && probe_pready_ && probe_res_valid_ && probe_res_ready_ &&
+            probe_res_sor_ && probe_res_eor_)
+            return;
+    }
+    probe_rst_ = nullptr;
+}
+
+void Bench::note(const std::string& text) const
+{
+    if (!options_.quiet)
+        std::cout << "    " << text << std::endl;
+}
+
+void Bench::error(const std::string& text)
+{
+    ++errors_;
+    if (reported_++ < kReportLimit)
+        std::printf("    FAIL at %.3f us (core cycle %" PRIu64 "): %s\n", now_ / kUs, cycles_[kCore], text.c_str());
+    else if (reported_ == kReportLimit + 1)
+        std::printf("    further failures not shown\n");
+    std::fflush(stdout);
+}
+
+// Scheduler
+
+void Bench::after(double ps, std::function<void()> action)
+{
+    timed_.push(Timed{now_ + ps, timed_order_++, std::move(action)});
+}
+
+void Bench::at_line(int frame, int row, std::function<void()> action)
+{
+    line_actions_.push_back({frame, row, std::move(action)});
+}
+
+void Bench::step()
+{
+    // Follow the receiver's clock hooks
+    Clock& video = clocks_[kVideo];
+    if (!video.running && receiver_.clock_running()) {
+        video.running = true;
+        video.next_ps = now_ + receiver_.period_ps() / 2;
+    } else if (video.running && !receiver_.clock_running()) {
+        video.running = false;
+    }
+
+    int next = -1;
+    for (int k = 0; k < kClockCount; ++k)
+        if (clocks_[k].running && (next < 0 || clocks_[k].next_ps < clocks_[next].next_ps))
+            next = k;
+
+    if (!timed_.empty() && timed_.top().at <= clocks_[next].next_ps) {
+        Timed action = timed_.top();
+        timed_.pop();
+        now_ = std::max(now_, action.at);
+        action.action();
+        return;
+    }
+
+    Clock& clock = clocks_[next];
+    now_ = clock.next_ps;
+    context_->time(uint64_t(now_));
+    top_->pll_video_lock = pll_video_lock_;
+    top_->pll_sys_lock = pll_sys_lock_;
+    top_->pll_usb_lock = pll_usb_lock_;
+    top_->btn_rst_n = !btn_;
+    top_->vid_lock = receiver_.lock();
+    if (!clock.level)
+        rise(next);
+    else
+        fall(next);
+    clock.level = !clock.level;
+    clock.next_ps += next == kVideo ? receiver_.period_ps() / 2 : clock.half_ps;
+}
+
+void Bench::rise(int clock)
+{
+    ++cycles_[clock];
+    switch (clock) {
+    case kRef:
+        top_->clk_ref = 1;
+        top_->eval();
+        break;
+
+    case kVideo:
+        top_->clk_video = 1;
+        top_->eval();
+        receiver_.step();
+        top_->vid_y = receiver_.y();
+        top_->vid_c = receiver_.c();
+        top_->eval();
+        break;
+
+    case kSdram: {
+        const bfm::SdramPins pins = bfm::sdram_pins(top_.get());
+        // A controller reset drops CKE, and the part must then be initialized again
+        if (cke_seen_ && !pins.cke)
+            sdram_.controller_reset();
+        cke_seen_ = pins.cke;
+        const uint64_t violations = sdram_.violations();
+        sdram_.sample(pins, uint64_t(now_));
+        if (sdram_.violations() != violations)
+            error("SDRAM timing violation (see the model's line above)");
+        if (sdram_.refreshes() != refreshes_seen_) {
+            refreshes_seen_ = sdram_.refreshes();
+            if (assembly_.open)
+                ++refreshes_in_frames_;
+        }
+        top_->clk_sdram = 1;
+        top_->eval();
+        top_->sdr_dq_i = sdram_.drive();
+        top_->eval();
+        break;
+    }
+
+    case kCore:
+        core_sample();
+        top_->clk_core = 1;
+        top_->eval();
+        if (model_)
+            model_->clock(1);
+        break;
+
+    case kUsb:
+        host_.sample(top_.get());
+        top_->clk_usb = 1;
+        top_->eval();
+        host_.drive(top_.get());
+        top_->eval();
+        usb_after_edge();
+        break;
+    }
+}
+
+void Bench::fall(int clock)
+{
+    switch (clock) {
+    case kRef: top_->clk_ref = 0; break;
+    case kVideo: top_->clk_video = 0; break;
+    case kSdram: top_->clk_sdram = 0; break;
+    case kCore: top_->clk_core = 0; break;
+    case kUsb: top_->clk_usb = 0; break;
+    }
+    top_->eval();
+}
+
+void Bench::run_for(double ps)
+{
+    const double end = now_ + ps;
+    while (now_ < end)
+        step();
+}
+
+void Bench::run_until(const std::function<bool()>& done, double timeout_ps, const std::string& what)
+{
+    const double deadline = now_ + timeout_ps;
+    while (!done()) {
+        if (now_ > deadline) {
+            char text[64];
+            std::snprintf(text, sizeof text, " not reached within %.0f us", timeout_ps / kUs);
+            error(what + text + "; " + state());
+            throw CaseStop("time-out waiting for " + what);
+        }
+        step();
+    }
+}
+
+std::string Bench::state() const
+{
+    std::ostringstream text;
+    text << "so far " << pixels_ << " pixel transfers, " << frame_starts_ << " frame starts, " << processed_.size()
+         << " whole frames, " << records_received_ << " records received, " << expected_.size()
+         << " expected records waiting, " << epoch_ << " block resets, source frame " << receiver_.frame();
+    return text.str();
+}
+
+// Video source
+
+std::shared_ptr<Image> Bench::source_frame(int frame)
+{
+    auto it = sources_.find(frame);
+    if (it != sources_.end())
+        return it->second;
+    const Bt1120Format& format = receiver_.format();
+    CaseSpec spec = make_case("mixed", options_.seed, unsigned(format.active_width), unsigned(format.active_height));
+    auto image = std::make_shared<Image>(generate_frame(spec, unsigned(frame)));
+    for (uint16_t& code : image->pixels)
+        code = std::clamp<uint16_t>(code, 4, 1019);
+    sources_[frame] = image;
+    return image;
+}
+
+uint16_t Bench::luma(int frame, int row, int column)
+{
+    const std::shared_ptr<Image>& image = source_frame(frame);
+    if (column >= int(image->width) || row >= int(image->height))
+        return 0x200;
+    uint16_t code = image->at(unsigned(column), unsigned(row));
+    if (options_.plant == "source" && frame >= 2 && row == 10 && column == 10)
+        code ^= 1;
+    return code;
+}
+
+void Bench::on_line(int frame, int line, int row)
+{
+    if (line == 0) {
+        source_frame(frame);
+        // Keep enough frames for a whole clip to be replayed
+        const int kept = receiver_.format().active_width * receiver_.format().active_height > 1000000 ? 12 : 160;
+        while (!sources_.empty() && sources_.begin()->first < frame - kept)
+            sources_.erase(sources_.begin());
+        while (!source_end_.empty() && source_end_.begin()->first < frame - kept)
+            source_end_.erase(source_end_.begin());
+    }
+    // Note when each frame has been sent whole
+    if (row < 0 && last_row_ >= 0 && last_row_ + 1 == receiver_.format().active_height)
+        source_end_[frame] = cycles_[kCore] + (options_.plant == "slot" ? 100000000 : 0);
+    last_row_ = row;
+    if (row < 0)
+        return;
+    for (auto it = line_actions_.begin(); it != line_actions_.end();) {
+        if (it->frame == frame && it->row == row) {
+            std::function<void()> action = std::move(it->action);
+            it = line_actions_.erase(it);
+            action();
+        } else {
+            ++it;
+        }
+    }
+}
+
+// Board
+
+void Bench::set_btn(bool pressed)
+{
+    btn_ = pressed;
+    host_.set_device_reset(pressed);
+    if (pressed)
+        host_.flush();
+}
+
+void Bench::power_up()
+{
+    note("power-up: board reset held, PLLs locking");
+    set_btn(true);
+    run_for(2 * kUs);
+    pll_sys_lock_ = true;
+    pll_usb_lock_ = true;
+    pll_video_lock_ = true;
+    run_for(3 * kUs);
+    set_btn(false);
+}
+
+void Bench::create_model(uint8_t scales_built)
+{
+    scales_built_ = scales_built;
+    model_.reset(new Block(scales_built));
+    generations_.clear();
+    generations_[0] = model_->active();
+    model_generation_ = 0;
+    for (const Transfer& t : early_)
+        feed_model(t);
+    early_.clear();
+}
+
+void Bench::bring_up(const Geometry& geometry)
+{
+    geometry_ = geometry;
+    Bt1120Format format;
+    format.active_width = int(geometry.width);
+    format.active_height = int(geometry.height);
+    format.total_width = int(geometry.line_total);
+    format.total_lines = int(geometry.frame_lines);
+    format.vblank_top = int(geometry.vblank_top);
+    receiver_.set_format(format);
+
+    power_up();
+
+    // Wait for every domain, including the SDRAM initialization
+    note("waiting for DOMAIN_STATUS to show every domain running and the SDRAM initialized");
+    wait_domains("power-up");
+    note("domains up at " + std::to_string(int(now_ / kUs)) + " us");
+
+    read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID");
+    const RegResult built = read(reg::kScaleEnable);
+    if (built.status != kStatusOk)
+        error("SCALE_ENABLE read returned status " + std::to_string(built.status));
+    create_model(uint8_t(built.data & 0x1F));
+    note("block reports scales " + hex(scales_built_, 2) + " built");
+    check_table_fill("at power-up");
+    read(reg::kBlockId);
+    read(reg::kRecordVersion);
+    read(reg::kControl);
+    if (!probe_rst_)
+        error("block port probe not found: build with tb/top/probe.vlt");
+
+    // Program capture and the block, then start continuous mode
+    write_ok(kVideoFormat, geometry.height << 16 | geometry.width);
+    write_ok(kVideoTiming, geometry.frame_lines << 16 | geometry.line_total);
+    Params params;
+    params.width = geometry.width;
+    params.height = geometry.height;
+    program_block(params, options_.load_tables);
+    write_ok(kMode, 1);
+    polling_ = true;
+    note("continuous mode on, " + std::to_string(geometry.width) + " x " + std::to_string(geometry.height) +
+         " in " + std::to_string(geometry.line_total) + " x " + std::to_string(geometry.frame_lines));
+}
+
+void Bench::change_format(const Geometry& geometry)
+{
+    // Stop the stream, change every format, then restart
+    write_ok(kMode, 0);
+    disturb("mode change");
+    const uint64_t quiet = uint64_t(2 * 1e12 / 148.5e6 * geometry_.line_total * geometry_.frame_lines / kCorePs);
+    run_until([&] { return cycles_[kCore] - last_transfer_cycle_ > quiet; }, 20000 * kUs, "a quiet pixel port");
+    drain("records before the format change");
+    geometry_ = geometry;
+    Bt1120Format format = receiver_.format();
+    format.active_width = int(geometry.width);
+    format.active_height = int(geometry.height);
+    format.total_width = int(geometry.line_total);
+    format.total_lines = int(geometry.frame_lines);
+    format.vblank_top = int(geometry.vblank_top);
+    receiver_.set_format(format);
+    write_ok(kVideoFormat, geometry.height << 16 | geometry.width);
+    write_ok(kVideoTiming, geometry.frame_lines << 16 | geometry.line_total);
+    wait_commit_idle();
+    write_ok(reg::kFormat, geometry.height << 16 | geometry.width);
+    write_ok(reg::kCommit, 1);
+    last_source_ = -1;
+    write_ok(kMode, 1);
+    disturb("mode change");
+}
+
+// Register access
+
+int Bench::issue_read(uint16_t addr)
+{
+    const int id = host_.reg_read(addr);
+    accesses_[id] = {false, addr, 0, epoch_, model_counter(addr)};
+    return id;
+}
+
+int Bench::issue_write(uint16_t addr, uint32_t data)
+{
+    const int id = host_.reg_write(addr, data);
+    accesses_[id] = {true, addr, data, epoch_, 0};
+    return id;
+}
+
+RegResult Bench::finish(int id)
+{
+    run_until([&] { return host_.done(id); }, kRegisterTimeout, "register access response");
+    const bvm_tb::Response& response = host_.response(id);
+    RegResult got{response.status, response.data.empty() ? 0u : response.data[0]};
+    const Access access = accesses_[id];
+    accesses_.erase(id);
+
+    if (got.status > kStatusInReset)
+        error("register access to " + hex(access.addr, 4) + " answered with status " + std::to_string(got.status));
+    if (access.addr < 0x1000) {
+        if (got.status != kStatusInReset && model_ && access.epoch == epoch_) {
+            if (access.write) {
+                const bool accepted = model_->reg_write(access.addr, access.data);
+                if (accepted != (got.status == kStatusOk))
+                    error("write of " + hex(access.data) + " to block register " + hex(access.addr, 4) +
+                          ": status " + std::to_string(got.status) + ", model " + (accepted ? "accepts" : "refuses"));
+            } else if (is_block_counter(access.addr)) {
+                const uint32_t high = model_counter(access.addr);
+                const uint32_t value = access.addr == reg::kStatus ? got.data & 0xFF : got.data;
+                if (got.status != kStatusOk || value < access.low || value > high)
+                    error("block register " + hex(access.addr, 4) + " reads " + hex(got.data) + " (status " +
+                          std::to_string(got.status) + "), model " + std::to_string(access.low) + " to " +
+                          std::to_string(high) + " during the access");
+            } else {
+                const RegRead want = model_->reg_read(access.addr);
+                bool certain = true;
+                if (access.addr == reg::kCommit)
+                    certain = model_->commit_armed() ||
+                              (!model_->commit_pending() && cycles_[kCore] - last_swap_cycle_ > kTableCopyCycles + 400);
+                const bool slave_error = got.status == kStatusSlaveError;
+                if (slave_error != want.error)
+                    error("read of block register " + hex(access.addr, 4) + ": status " + std::to_string(got.status) +
+                          ", model " + (want.error ? "refuses" : "answers"));
+                else if (!want.error && certain && got.data != want.data)
+                    error("block register " + hex(access.addr, 4) + " reads " + hex(got.data) + ", model " +
+                          hex(want.data));
+            }
+        } else if (got.status != kStatusInReset && model_) {
+            note("access to " + hex(access.addr, 4) + " met a block reset and is not compared");
+        }
+    } else if (access.write && got.status == kStatusOk && fpga_mirror_.count(access.addr)) {
+        fpga_mirror_[access.addr] = access.addr == kMode ? access.data & 0xFF03 : access.data;
+    }
+    return got;
+}
+
+RegResult Bench::read(uint16_t addr)
+{
+    return finish(issue_read(addr));
+}
+
+RegResult Bench::write(uint16_t addr, uint32_t data)
+{
+    return finish(issue_write(addr, data));
+}
+
+RegResult Bench::read_expect(uint16_t addr, uint32_t want, const std::string& what)
+{
+    RegResult got = read(addr);
+    if (got.status != kStatusOk || got.data != want)
+        error(what + " reads " + hex(got.data) + " with status " + std::to_string(got.status) + ", expected " +
+              hex(want));
+    return got;
+}
+
+void Bench::write_ok(uint16_t addr, uint32_t data)
+{
+    RegResult got = write(addr, data);
+    if (got.status != kStatusOk)
+        error("write of " + hex(data) + " to " + hex(addr, 4) + " answered with status " + std::to_string(got.status));
+}
+
+uint32_t Bench::model_counter(uint16_t addr) const
+{
+    if (!model_)
+        return 0;
+    const Counters& c = model_->counters();
+    switch (addr) {
+    case reg::kFrameCount: return c.frames_started;
+    case reg::kDroppedFrames: return c.dropped_frames;
+    case reg::kDroppedRecords: return c.dropped_records;
+    case reg::kDroppedPixels: return c.dropped_pixels;
+    case reg::kFormatErrors: return c.format_errors;
+    case reg::kStatus: return model_->generation();
+    default: return 0;
+    }
+}
+
+// Wait until no domain is in reset and the SDRAM is initialized. Carry on without
+// bit 3 once the domains have been out of reset for longer than the SDRAM wait.
+void Bench::wait_domains(const std::string& after)
+{
+    const double deadline = now_ + 3000 * kUs;
+    double running_since = -1;
+    for (;;) {
+        const RegResult r = read(kDomainStatus);
+        if (r.status == kStatusOk && (r.data & 0xF) == 0x8)
+            return;
+        if (r.status == kStatusOk && (r.data & 0x7) == 0) {
+            if (running_since < 0)
+                running_since = now_;
+            if (now_ - running_since > 400 * kUs) {
+                error("DOMAIN_STATUS reads " + hex(r.data) + " 400 us after " + after +
+                      ": bit 3 (SDRAM initialized) is not set");
+                return;
+            }
+        }
+        if (now_ > deadline) {
+            error("DOMAIN_STATUS still " + hex(r.data) + " (status " + std::to_string(r.status) + ") after " + after);
+            throw CaseStop("domains never came out of reset");
+        }
+        run_for(5 * kUs);
+    }
+}
+
+// The block fills its contrast tables for about 15,000 cycles after a reset, with STATUS bit 10 set
+void Bench::check_table_fill(const std::string& when)
+{
+    const uint64_t since = cycles_[kCore] - last_release_cycle_;
+    const RegResult status = read(reg::kStatus);
+    const uint64_t after = cycles_[kCore] - last_release_cycle_;
+    if (status.status != kStatusOk)
+        return;
+    const bool filling = status.data >> 10 & 1;
+    if (after < 10000 && !filling)
+        error("STATUS " + hex(status.data) + " " + std::to_string(since) + " to " + std::to_string(after) +
+              " cycles after the block reset " + when + ": bit 10 (table fill) is clear");
+    else if (since > 40000 && filling)
+        error("STATUS " + hex(status.data) + " " + std::to_string(since) + " cycles after the block reset " + when +
+              ": bit 10 (table fill) still set");
+    else
+        note("STATUS " + hex(status.data, 3) + " " + std::to_string(since) + " cycles after the block reset " + when);
+}
+
+void Bench::program_block(const Params& params, bool tables)
+{
+    write_ok(reg::kControl, 1);
+    for (const RegWrite& w : param_writes(params, tables))
+        write_ok(w.addr, w.data);
+    write_ok(reg::kCommit, 1);
+}
+
+void Bench::wait_commit_idle()
+{
+    const double deadline = now_ + 20000 * kUs;
+    while (model_ && model_->commit_pending()) {
+        if (now_ > deadline) {
+            error("model commit still pending");
+            throw CaseStop("commit never applied");
+        }
+        run_for(20 * kUs);
+    }
+    run_for(10 * kUs);
+    const RegResult got = read(reg::kCommit);
+    if (got.status != kStatusOk || got.data != 0)
+        error("COMMIT reads " + hex(got.data) + " after the model finished its commit");
+}
+
+// Keep the COMMIT write clear of a frame start, so that the model swaps at the same frame
+void Bench::commit_mid_frame()
+{
+    const unsigned latest = geometry_.height > 60 ? geometry_.height - 60 : 1;
+    run_until([&] { return assembly_.open && assembly_.y >= 2 && assembly_.y < latest; }, 20000 * kUs,
+              "a frame in the block for the commit");
+    const uint64_t starts = frame_starts_;
+    write_ok(reg::kCommit, 1);
+    if (frame_starts_ != starts)
+        error("testbench: the COMMIT write met a frame start, so the model cannot tell which frame it applies to");
+}
+
+void Bench::soft_reset(unsigned mask, bool wait_done)
+{
+    const uint64_t epoch = epoch_;
+    write_ok(kSoftReset, mask);
+    if (mask & (kResetVideo | kResetSdram))
+        disturb(mask & kResetVideo ? "video reset" : "SDRAM reset");
+    if (!wait_done)
+        return;
+
+    bool seen_domain = false;
+    const double deadline = now_ + 3000 * kUs;
+    for (;;) {
+        const RegResult status = read(kDomainStatus);
+        if (status.status == kStatusOk && ((status.data & mask & 7) != 0 || ((mask & kResetSdram) && !(status.data & 8))))
+            seen_domain = true;
+        if (status.status == kStatusInReset)
+            seen_domain = true;
+        const RegResult r = read(kSoftReset);
+        if (r.status == kStatusOk && (r.data & mask) == 0)
+            break;
+        if (now_ > deadline) {
+            error("SOFT_RESET " + hex(mask, 1) + " still reads " + hex(r.data) + " (status " +
+                  std::to_string(r.status) + ")");
+            throw CaseStop("soft reset never finished");
+        }
+        run_for(2 * kUs);
+    }
+    if ((mask & kResetSdram) && !seen_domain)
+        error("the SDRAM reset and its initialization never showed in DOMAIN_STATUS");
+    if ((mask & kResetCore) && epoch_ == epoch)
+        error("SOFT_RESET core finished without a block reset on the monitor");
+
+    // The SDRAM must be initialized again before the domain counts as running
+    if (mask & kResetSdram)
+        wait_domains("the SDRAM reset");
+    note("SOFT_RESET " + hex(mask, 1) + " finished" +
+         (seen_domain ? ", reset seen in DOMAIN_STATUS or as status 2" : ", too short to be seen in DOMAIN_STATUS"));
+}
+
+// Result stream
+
+void Bench::usb_after_edge()
+{
+    if (host_.errors().size() != host_errors_seen_) {
+        const std::vector<std::string>& errors = host_.errors();
+        while (host_errors_seen_ < errors.size())
+            error("FT600: " + errors[host_errors_seen_++]);
+    }
+
+    while (!result_reads_.empty() && host_.done(result_reads_.front())) {
+        process_result(host_.response(result_reads_.front()));
+        result_reads_.pop_front();
+    }
+    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_) {
+        const unsigned span = result_high_ - result_low_ + 1;
+        const unsigned words = result_low_ + unsigned(cycles_[kUsb] * 2654435761u % span);
+        result_reads_.push_back(host_.result_read(uint16_t(words)));
+    }
+}
+
+void Bench::process_result(const bvm_tb::Response& response)
+{
+    if (response.status != kStatusOk)
+        error("RESULT_READ answered with status " + std::to_string(response.status));
+    for (const bvm_tb::ResultRecord& record : response.records)
+        check_record(record);
+}
+
+void Bench::check_record(const bvm_tb::ResultRecord& record)
+{
+    ++records_received_;
+    if (options_.plant == "sequence" && records_received_ == 3)
+        return;
+    const Record got{record.words};
+
+    // Sequence numbers run on except where a core reset cut a record
+    if (!have_sequence_) {
+        if (record.sequence != 0)
+            error("first record after power-up has sequence " + std::to_string(record.sequence) + ", expected 0");
+    } else if (record.sequence != next_sequence_) {
+        const unsigned gap = uint16_t(record.sequence - next_sequence_);
+        if (gap <= pending_cuts_) {
+            pending_cuts_ -= gap;
+            cuts_seen_ += gap;
+            note("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
+                 ", where a core reset cut a record");
+        } else {
+            error("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
+                  " with " + std::to_string(pending_cuts_) + " record(s) cut by a core reset");
+            pending_cuts_ = 0;
+        }
+    }
+    have_sequence_ = true;
+    next_sequence_ = uint16_t(record.sequence + 1);
+
+    if (expected_.empty()) {
+        error("host received " + describe(got) + " (sequence " + std::to_string(record.sequence) +
+              "), which the model never sent");
+        return;
+    }
+    Expected want = expected_.front();
+    expected_.pop_front();
+    if (options_.plant == "record" && want.record.header().type == kTypeFrame)
+        want.record.words.back() ^= 1;
+
+    if (want.record.header().type == kTypeFrame)
+        ++frame_records_;
+    if (got != want.record) {
+        std::ostringstream text;
+        text << "record " << records_received_ << " (sequence " << record.sequence << "), " << describe(want.record)
+             << " sent by the model at core cycle " << want.core_cycle << ", differs: " << got.words.size()
+             << " words from the design, " << want.record.words.size() << " from the model;";
+        int shown = 0;
+        for (size_t i = 0; i < std::max(got.words.size(), want.record.words.size()) && shown < 4; ++i) {
+            const bool have_got = i < got.words.size(), have_want = i < want.record.words.size();
+            if (have_got && have_want && got.words[i] == want.record.words[i])
+                continue;
+            text << " word " << i << " (" << field_name(want.record, std::min(i, want.record.words.size() - 1))
+                 << ") model " << (have_want ? hex(want.record.words[i]) : "none") << " design "
+                 << (have_got ? hex(got.words[i]) : "none") << ";";
+            ++shown;
+        }
+        error(text.str());
+        return;
+    }
+    if (want.record.header().type == kTypeFrame) {
+        check_generation(got, want);
+        const RecordHeader h = got.header();
+        last_generation_ = h.generation;
+        note("frame " + std::to_string(h.frame_number) + " records match the model (generation " +
+             std::to_string(h.generation) + ", slot " + std::to_string(h.slot) + ", score " +
+             std::to_string(got.words.back()) + ")");
+    }
+}
+
+// Score the frame again with the parameters of the generation that its record names
+void Bench::check_generation(const Record& got, const Expected& expected)
+{
+    if (!expected.frame || expected.epoch != epoch_)
+        return;
+    const RecordHeader h = got.header();
+    auto it = generations_.find(h.generation);
+    if (it == generations_.end()) {
+        error("frame record names generation " + std::to_string(h.generation) + ", which was never committed");
+        return;
+    }
+    const Params& params = it->second;
+    FrameScorer scorer;
+    const uint8_t enabled = params.scale_enable & scales_built_;
+    const FrameScore score = scorer.score(*expected.frame, params, enabled, enabled);
+    const FrameIdentity id{h.frame_number, h.generation, h.attempt, h.slot};
+    if (frame_record(id, h.flags, params.width, params.height, score) != got)
+        error("frame record of frame " + std::to_string(h.frame_number) +
+              " differs from a model run with the parameters of generation " + std::to_string(h.generation));
+}
+
+void Bench::wait_records(unsigned count, const std::string& what)
+{
+    const double frame_ps = 1e12 / 148.5e6 * geometry_.line_total * geometry_.frame_lines;
+    const unsigned more = count > frame_records_ ? count - frame_records_ : 0;
+    run_until([&] { return frame_records_ >= count; }, (more + 2) * 4 * frame_ps + 2000 * kUs, what);
+}
+
+void Bench::drain(const std::string& what)
+{
+    // Wait for every record that the model has sent so far
+    const uint64_t epoch = epoch_;
+    const size_t index = epoch_emitted_;
+    run_until(
+        [&] {
+            return expected_.empty() || expected_.front().epoch > epoch ||
+                   (expected_.front().epoch == epoch && expected_.front().index >= index);
+        },
+        6000 * kUs, what);
+}
+
+// Pixel port
+
+void Bench::core_sample()
+{
+    const bool rst = top_->mon_block_rst;
+    if (rst && !block_rst_)
+        on_block_reset();
+    if (!rst && block_rst_)
+        on_block_release();
+    block_rst_ = rst;
+
+    if (rst) {
+        if (top_->mon_pix_ready)
+            error("pix_ready high while the block is in reset");
+    } else if (top_->mon_pix_valid && top_->mon_pix_ready) {
+        last_transfer_cycle_ = cycles_[kCore];
+        take_pixel({uint16_t(top_->mon_pix_code), bool(top_->mon_pix_sof), bool(top_->mon_pix_eol),
+                    bool(top_->mon_pix_abort), uint16_t(top_->mon_pix_tag)});
+    }
+
+    if (!probe_rst_)
+        return;
+    const bool probe_rst = *probe_rst_;
+    if (*probe_psel_ && !*probe_penable_)
+        last_select_cycle_ = cycles_[kCore];
+    if (*probe_psel_) {
+        if (probe_rst && *probe_penable_ && *probe_pready_)
+            ++apb_in_reset_;
+        if (!probe_rst && await_first_access_) {
+            first_access_gaps_.push_back(cycles_[kCore] - last_release_cycle_);
+            await_first_access_ = false;
+        }
+    }
+    if (!probe_rst && *probe_res_valid_ && *probe_res_ready_) {
+        if (*probe_res_sor_) {
+            if (last_sor_cycle_ < last_eof_cycle_)
+                record_delay_ = cycles_[kCore] - last_eof_cycle_;
+            record_open_ = true;
+            record_open_cycle_ = cycles_[kCore];
+            last_sor_cycle_ = cycles_[kCore];
+        }
+        if (*probe_res_eor_) {
+            record_open_ = false;
+            ++records_done_;
+        }
+    }
+}
+
+void Bench::on_block_reset()
+{
+    last_reset_cycle_ = cycles_[kCore];
+    last_reset_usb_cycle_ = host_.cycle();
+
+    // Records the block had not finished writing are gone, and a cut one leaves a sequence gap
+    for (auto it = expected_.begin(); it != expected_.end();) {
+        if (it->epoch == epoch_ && it->index >= records_done_)
+            it = expected_.erase(it);
+        else
+            ++it;
+    }
+    if (record_open_) {
+        ++pending_cuts_;
+        ++cut_at_reset_;
+        note("core reset cut a record that the block started at core cycle " + std::to_string(record_open_cycle_));
+    }
+    record_open_ = false;
+    records_done_ = 0;
+    ++epoch_;
+    epoch_emitted_ = 0;
+    if (assembly_.open)
+        note("core reset in row " + std::to_string(assembly_.y) + " of a frame");
+    assembly_.open = false;
+    await_first_access_ = false;
+
+    if (model_) {
+        model_->reset();
+        generations_.clear();
+        generations_[0] = model_->active();
+        model_generation_ = 0;
+    }
+}
+
+void Bench::on_block_release()
+{
+    last_release_cycle_ = cycles_[kCore];
+    await_first_access_ = true;
+}
+
+void Bench::take_pixel(const Transfer& t)
+{
+    ++pixels_;
+    assemble(t);
+    feed_model(t);
+}
+
+void Bench::feed_model(const Transfer& t)
+{
+    if (!model_) {
+        early_.push_back(t);
+        return;
+    }
+    const uint64_t finished = model_->frames_finished();
+    model_->pixel(t.code, t.sof, t.eol, t.abort, t.tag);
+    if (model_->generation() != model_generation_) {
+        model_generation_ = model_->generation();
+        generations_[model_generation_] = model_->active();
+        last_swap_cycle_ = cycles_[kCore];
+    }
+    std::vector<Record> records = model_->take_records();
+    std::shared_ptr<Image> frame;
+    if (model_->frames_finished() != finished)
+        frame = std::make_shared<Image>(model_->last_frame());
+    for (Record& record : records)
+        expected_.push_back({std::move(record), epoch_, epoch_emitted_++, cycles_[kCore], frame});
+}
+
+void Bench::assemble(const Transfer& t)
+{
+    Assembly& a = assembly_;
+    if (t.abort) {
+        if (a.open)
+            note("abort on the pixel port in row " + std::to_string(a.y) + ", frame discarded");
+        a.open = false;
+        return;
+    }
+    if (t.sof) {
+        if (a.open)
+            error("frame start in row " + std::to_string(a.y) + " of an open frame, with no abort before it");
+        a.open = true;
+        a.x = 0;
+        a.y = 0;
+        a.tag = t.tag;
+        a.sof_cycle = cycles_[kCore];
+        a.image = Image(geometry_.width, geometry_.height);
+        ++frame_starts_;
+    } else if (!a.open) {
+        error("pixel outside a frame on the pixel port");
+        return;
+    }
+    const bool last_column = a.x + 1 == geometry_.width;
+    if (t.eol != last_column) {
+        error("line end flag " + std::to_string(t.eol) + " at column " + std::to_string(a.x) + " of row " +
+              std::to_string(a.y) + ", width " + std::to_string(geometry_.width));
+        a.open = false;
+        return;
+    }
+    a.image.at(a.x, a.y) = t.code;
+    if (!last_column) {
+        ++a.x;
+        return;
+    }
+    a.x = 0;
+    if (++a.y == geometry_.height) {
+        a.open = false;
+        last_eof_cycle_ = cycles_[kCore];
+        whole_frame(a);
+    }
+}
+
+void Bench::whole_frame(const Assembly& frame)
+{
+    // A clip replays older frames, so search every frame still kept
+    const uint8_t slot = uint8_t(frame.tag), attempt = uint8_t(frame.tag >> 8);
+    const bool clip = slot < kRingFirstSlot;
+    int found = -1;
+    const int after = clip ? INT32_MIN : last_source_;
+    for (auto it = sources_.upper_bound(after); it != sources_.end(); ++it)
+        if (*it->second == frame.image) {
+            found = it->first;
+            break;
+        }
+    if (found < 0) {
+        // Name the nearest candidate to help debugging
+        std::string nearest;
+        size_t best = SIZE_MAX;
+        for (auto it = sources_.upper_bound(after); it != sources_.end(); ++it) {
+            if (it->second->pixels.size() != frame.image.pixels.size())
+                continue;
+            size_t differ = 0, first = 0;
+            for (size_t i = 0; i < frame.image.pixels.size(); ++i)
+                if (frame.image.pixels[i] != it->second->pixels[i] && differ++ == 0)
+                    first = i;
+            if (differ < best) {
+                best = differ;
+                nearest = "nearest is source frame " + std::to_string(it->first) + " with " + std::to_string(differ) +
+                          " pixel(s) different, first at (" + std::to_string(first % frame.image.width) + ", " +
+                          std::to_string(first / frame.image.width) + ") design " +
+                          std::to_string(frame.image.pixels[first]) + " source " +
+                          std::to_string(it->second->pixels[first]);
+            }
+        }
+        error("whole frame delivered at core cycle " + std::to_string(frame.sof_cycle) +
+              " equals no source frame" + (clip ? std::string() : " sent after frame " + std::to_string(last_source_)) +
+              "; " + nearest);
+        return;
+    }
+
+    if (clip) {
+        // Slots of one attempt hold consecutive source frames
+        if (slot >= kClipSlots || attempt == 0)
+            error("clip frame tagged attempt " + std::to_string(attempt) + " slot " + std::to_string(slot));
+        std::map<uint8_t, int>& slots = clip_sources_[attempt];
+        for (const auto& [other, source] : slots)
+            if (found - source != int(slot) - int(other))
+                error("clip attempt " + std::to_string(attempt) + " slot " + std::to_string(slot) + " holds source frame " +
+                      std::to_string(found) + ", but slot " + std::to_string(other) + " holds source frame " +
+                      std::to_string(source));
+        slots[slot] = found;
+    } else {
+        // Continuous mode stores every third frame start, so undisturbed frames are three apart
+        if (last_source_ >= 0) {
+            bool disturbed = false;
+            for (int f : disturbed_)
+                disturbed = disturbed || (f >= last_source_ && f <= found);
+            if (!disturbed && (found - last_source_) % 3 != 0)
+                error("block received source frame " + std::to_string(found) + " after frame " +
+                      std::to_string(last_source_) + " with no disturbance between, which breaks every third frame");
+        }
+        if (attempt != 0 || slot < kRingFirstSlot || slot >= kRingFirstSlot + kRingSlots)
+            error("continuous-mode frame tagged attempt " + std::to_string(attempt) + " slot " + std::to_string(slot));
+    }
+    // A slot is read only once it holds a whole frame
+    auto end = source_end_.find(found);
+    if (end == source_end_.end() || frame.sof_cycle < end->second)
+        error("block started source frame " + std::to_string(found) + " at core cycle " +
+              std::to_string(frame.sof_cycle) + ", before capture had it whole" +
+              (end == source_end_.end() ? std::string() : " (core cycle " + std::to_string(end->second) + ")"));
+    if (clip && !clip_)
+        error("clip frame from slot " + std::to_string(slot) + " outside the clip modes");
+    processed_.push_back({found, frame.tag, frame.sof_cycle, cycles_[kCore]});
+    note("block received source frame " + std::to_string(found) + " whole from attempt " + std::to_string(attempt) +
+         " slot " + std::to_string(slot) + " in " + std::to_string(cycles_[kCore] - frame.sof_cycle) + " core cycles");
+    last_source_ = found;
+}
+
+void Bench::wait_block_row(unsigned row, const std::string& what)
+{
+    run_until([&] { return assembly_.open && assembly_.y == row; }, 20000 * kUs, what);
+}
+
+void Bench::disturb(const std::string& why, int frame)
+{
+    if (frame < 0) {
+        frame = receiver_.frame();
+        disturbed_.insert(frame + 1);
+    }
+    disturbed_.insert(frame);
+    note(why + ", source frame " + std::to_string(frame));
+}
+
+int Bench::next_stored_frame(int margin) const
+{
+    if (last_source_ < 0)
+        return receiver_.frame() + margin;
+    int f = last_source_;
+    while (f < receiver_.frame() + margin)
+        f += 3;
+    return f;
+}
+
+// Register checks
+
+Counts Bench::read_counts()
+{
+    Counts c;
+    c.aborts = read(kVideoAborts).data;
+    c.captured = read(kFramesCaptured).data;
+    c.stored = read(kFramesStored).data;
+    c.read = read(kFramesRead).data;
+    return c;
+}
+
+void Bench::check_video(const Counts& before, int sticky, int aborts, const std::string& what)
+{
+    const RegResult status = read(kVideoStatus);
+    const uint32_t mask = sticky < 0 ? 0x100 : 0x13F;
+    if (options_.plant == "status")
+        sticky ^= 1 << 3;
+    if (status.status != kStatusOk || (status.data & mask) != ((sticky < 0 ? 0 : uint32_t(sticky)) | 0x100))
+        error(what + ": VIDEO_STATUS " + hex(status.data) + ", expected sticky bits " + hex(sticky, 2) +
+              " and bit 8 (healthy)");
+    const Counts after = read_counts();
+    if (aborts >= 0 && after.aborts - before.aborts != uint32_t(aborts))
+        error(what + ": VIDEO_ABORTS went from " + std::to_string(before.aborts) + " to " +
+              std::to_string(after.aborts) + ", expected " + std::to_string(aborts) + " more");
+    note(what + ": VIDEO_STATUS " + hex(status.data, 3) + ", VIDEO_ABORTS " + std::to_string(after.aborts) +
+         ", FRAMES_CAPTURED " + std::to_string(after.captured) + ", FRAMES_STORED " + std::to_string(after.stored) +
+         ", FRAMES_READ " + std::to_string(after.read));
+
+    // Clear the sticky bits
+    write_ok(kVideoStatus, 0x3F);
+    const RegResult cleared = read(kVideoStatus);
+    if ((cleared.data & 0x3F) != 0)
+        error(what + ": VIDEO_STATUS " + hex(cleared.data) + " after writing 1s to clear");
+}
+
+void Bench::check_registers()
+{
+    read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID");
+    for (const auto& [addr, value] : fpga_mirror_)
+        read_expect(addr, value, "FPGA register " + hex(addr, 4));
+    read_expect(kSoftReset, 0, "SOFT_RESET");
+    read_expect(kDomainStatus, 0x8, "DOMAIN_STATUS");
+
+    // Every block register against the model
+    for (uint16_t addr : {reg::kBlockId, reg::kRecordVersion, reg::kControl, reg::kStatus, reg::kFrameCount,
+                          reg::kDroppedFrames, reg::kDroppedRecords, reg::kDroppedPixels, reg::kFormatErrors,
+                          reg::kFormat, reg::kScaleEnable, reg::kPercentile, reg::kProbeSelect, reg::kDecimShift,
+                          reg::kContrastAddr, reg::kCommit})
+        read(addr);
+    for (int s = 0; s < kScales; ++s) {
+        read(reg::grad_threshold(s));
+        read(reg::scale_weight(s));
+    }
+    for (int k = 0; k < kScales - 1; ++k) {
+        read(reg::decim_h(k));
+        read(reg::decim_v(k));
+    }
+
+    // Unmapped and read-only addresses
+    read(0x038);
+    write(reg::kBlockId, 0);
+    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x8034), uint16_t(0x8100)}) {
+        const RegResult got = read(addr);
+        if (got.status != kStatusSlaveError)
+            error("read of unmapped address " + hex(addr, 4) + " answered with status " + std::to_string(got.status));
+    }
+    const RegResult ro = write(kFpgaId, 0);
+    if (ro.status != kStatusSlaveError)
+        error("write to FPGA_ID answered with status " + std::to_string(ro.status));
+
+    // An unknown op is answered with status 3, and the next command is served as usual
+    const int unknown = host_.unknown_op(7);
+    run_until([&] { return host_.done(unknown); }, kRegisterTimeout, "the answer to an unknown op");
+    if (host_.response(unknown).status != 3)
+        error("unknown op 7 answered with status " + std::to_string(host_.response(unknown).status));
+    read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after an unknown op");
+}
+
+void Bench::check_end()
+{
+    drain("the last records");
+    run_for(100 * kUs);
+    if (pending_cuts_ != 0)
+        error(std::to_string(pending_cuts_) + " record(s) cut by a core reset but no sequence gap seen");
+    if (sdram_.violations() != 0) {
+        std::string kinds;
+        for (const auto& [kind, count] : sdram_.violation_kinds())
+            kinds += " " + kind + " x" + std::to_string(count);
+        error("SDRAM timing violations:" + kinds);
+    }
+    if (probe_rst_ && apb_in_reset_ != 0)
+        error(std::to_string(apb_in_reset_) + " APB access(es) reached the block while it was in reset");
+    note("SDRAM: " + std::to_string(sdram_.refreshes()) + " refreshes, " + std::to_string(refreshes_in_frames_) +
+         " of them while a frame was read, " + std::to_string(sdram_.violations()) + " violations; host: " +
+         std::to_string(records_received_) + " records, " + std::to_string(host_.words_to_host()) + " words");
+}
+
+void Bench::finish_coverage()
+{
+#if VM_COVERAGE
+    if (!options_.coverage_file.empty())
+        context_->coveragep()->write(options_.coverage_file.c_str());
+#endif
+}
+
+}  // namespace top

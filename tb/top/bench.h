@@ -1,0 +1,347 @@
+// Top-level testbench harness
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <queue>
+#include <set>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "bt1120_rx.h"
+#include "bvm/block.h"
+#include "bvm/generate.h"
+#include "ft600_host.h"
+#include "sdram.h"
+
+class Vbvm_fpga;
+class VerilatedContext;
+
+namespace top {
+
+enum ClockId { kRef, kVideo, kSdram, kCore, kUsb, kClockCount };
+
+constexpr uint16_t kFpgaId = 0x8000;
+constexpr uint16_t kMode = 0x8004;
+constexpr uint16_t kSoftReset = 0x8008;
+constexpr uint16_t kVideoFormat = 0x800C;
+constexpr uint16_t kVideoTiming = 0x8010;
+constexpr uint16_t kVideoRate = 0x8014;
+constexpr uint16_t kVideoStatus = 0x8018;
+constexpr uint16_t kVideoAborts = 0x801C;
+constexpr uint16_t kFramesCaptured = 0x8020;
+constexpr uint16_t kFramesStored = 0x8024;
+constexpr uint16_t kFramesRead = 0x8028;
+constexpr uint16_t kStoreStatus = 0x802C;
+constexpr uint16_t kDomainStatus = 0x8030;
+
+constexpr uint32_t kFpgaIdValue = 0x42564D46;
+constexpr unsigned kResetVideo = 1, kResetSdram = 2, kResetCore = 4;
+constexpr uint8_t kStatusOk = 0, kStatusSlaveError = 1, kStatusInReset = 2;
+
+struct Geometry {
+    unsigned width = 240;
+    unsigned height = 240;
+    unsigned line_total = 276;
+    unsigned frame_lines = 252;
+    unsigned vblank_top = 6;
+};
+
+struct Options {
+    uint64_t seed = 1;
+    std::string plant;
+    std::string coverage_file;
+    bool quiet = false;
+    bool load_tables = false;
+};
+
+// Thrown when a case cannot go on
+class CaseStop : public std::runtime_error {
+public:
+    using std::runtime_error::runtime_error;
+};
+
+struct RegResult {
+    uint8_t status = 0;
+    uint32_t data = 0;
+};
+
+struct Expected {
+    bvm::Record record;
+    uint64_t epoch = 0;
+    size_t index = 0;
+    uint64_t core_cycle = 0;
+    std::shared_ptr<bvm::Image> frame;
+};
+
+struct Processed {
+    int source = -1;
+    uint16_t tag = 0;
+    uint64_t sof_cycle = 0;
+    uint64_t last_cycle = 0;
+};
+
+struct Counts {
+    uint32_t aborts = 0;
+    uint32_t captured = 0;
+    uint32_t stored = 0;
+    uint32_t read = 0;
+};
+
+class Bench {
+public:
+    explicit Bench(const Options& options);
+    ~Bench();
+
+    // Simulation time
+    double now_ps() const { return now_; }
+    uint64_t core_cycle() const { return cycles_[kCore]; }
+    uint64_t cycles(ClockId clock) const { return cycles_[clock]; }
+    void step();
+    void run_for(double ps);
+    void run_until(const std::function<bool()>& done, double timeout_ps, const std::string& what);
+    void after(double ps, std::function<void()> action);
+    void at_line(int frame, int row, std::function<void()> action);
+
+    // Board
+    void power_up();
+    void bring_up(const Geometry& geometry);
+    void set_pll_video_lock(bool lock) { pll_video_lock_ = lock; }
+    void set_btn(bool pressed);
+    bvm::Bt1120Rx& receiver() { return receiver_; }
+    bfm::SdramModel& sdram() { return sdram_; }
+    bvm_tb::Ft600Host& host() { return host_; }
+    const Geometry& geometry() const { return geometry_; }
+    void change_format(const Geometry& geometry);
+
+    // Host register access, waiting for the response
+    RegResult read(uint16_t addr);
+    RegResult write(uint16_t addr, uint32_t data);
+    RegResult read_expect(uint16_t addr, uint32_t want, const std::string& what);
+    void write_ok(uint16_t addr, uint32_t data);
+    int issue_read(uint16_t addr);
+    int issue_write(uint16_t addr, uint32_t data);
+    RegResult finish(int id);
+    void program_block(const bvm::Params& params, bool tables);
+    void commit_mid_frame();
+    void wait_commit_idle();
+    void soft_reset(unsigned mask, bool wait_done = true);
+    void wait_domains(const std::string& after);
+    void check_table_fill(const std::string& when);
+
+    // Result stream
+    void set_polling(bool on) { polling_ = on; }
+    void set_clip(bool on) { clip_ = on; }
+    int queue_result_read(uint16_t words)
+    {
+        const int id = host_.result_read(words);
+        result_reads_.push_back(id);
+        return id;
+    }
+    void set_result_words(unsigned low, unsigned high) { result_low_ = low; result_high_ = high; }
+    unsigned processed() const { return unsigned(processed_.size()); }
+    const std::vector<Processed>& processed_frames() const { return processed_; }
+    unsigned frame_records() const { return frame_records_; }
+    void wait_records(unsigned frame_records, const std::string& what);
+    void drain(const std::string& what);
+
+    // Pixel port view
+    bool block_in_frame() const { return assembly_.open; }
+    unsigned block_row() const { return assembly_.y; }
+    uint64_t block_resets() const { return epoch_; }
+    uint64_t frame_starts() const { return frame_starts_; }
+    void wait_block_row(unsigned row, const std::string& what);
+
+    // Disturbances that may break the every-third-frame rule
+    void disturb(const std::string& why, int frame = -1);
+    int next_stored_frame(int after_frames) const;
+
+    // Checks
+    void error(const std::string& text);
+    void note(const std::string& text) const;
+    int errors() const { return errors_; }
+    Counts read_counts();
+    void check_video(const Counts& before, int sticky, int aborts, const std::string& what);
+    void check_registers();
+    void check_end();
+    unsigned cuts_seen() const { return cuts_seen_; }
+    unsigned cut_at_reset() const { return cut_at_reset_; }
+    uint64_t block_apb_in_reset() const { return apb_in_reset_; }
+    const std::vector<uint64_t>& first_access_gaps() const { return first_access_gaps_; }
+    uint64_t block_records_done() const { return records_done_; }
+    uint64_t last_eof_cycle() const { return last_eof_cycle_; }
+    uint64_t last_record_start_cycle() const { return last_sor_cycle_; }
+    uint64_t record_delay() const { return record_delay_; }
+    uint64_t last_select_cycle() const { return last_select_cycle_; }
+    uint8_t last_generation() const { return last_generation_; }
+    uint64_t last_reset_cycle() const { return last_reset_cycle_; }
+    uint64_t last_reset_usb_cycle() const { return last_reset_usb_cycle_; }
+    uint64_t last_release_cycle() const { return last_release_cycle_; }
+    uint64_t refreshes_in_frames() const { return refreshes_in_frames_; }
+    const Options& options() const { return options_; }
+    void finish_coverage();
+
+private:
+    struct Clock {
+        const char* name;
+        double half_ps;
+        double next_ps;
+        bool level;
+        bool running;
+    };
+    struct Timed {
+        double at;
+        uint64_t order;
+        std::function<void()> action;
+        bool operator>(const Timed& other) const { return at != other.at ? at > other.at : order > other.order; }
+    };
+    struct LineAction {
+        int frame;
+        int row;
+        std::function<void()> action;
+    };
+    struct Assembly {
+        bool open = false;
+        unsigned x = 0;
+        unsigned y = 0;
+        uint16_t tag = 0;
+        uint64_t sof_cycle = 0;
+        bvm::Image image;
+    };
+    struct Access {
+        bool write;
+        uint16_t addr;
+        uint32_t data;
+        uint64_t epoch;
+        uint32_t low;
+    };
+    struct Transfer {
+        uint16_t code;
+        bool sof, eol, abort;
+        uint16_t tag;
+    };
+
+    void rise(int clock);
+    void fall(int clock);
+    void core_sample();
+    void usb_after_edge();
+    void on_line(int frame, int line, int row);
+    uint16_t luma(int frame, int row, int column);
+    std::shared_ptr<bvm::Image> source_frame(int frame);
+
+    void on_block_reset();
+    void on_block_release();
+    void take_pixel(const Transfer& t);
+    void feed_model(const Transfer& t);
+    void assemble(const Transfer& t);
+    void whole_frame(const Assembly& frame);
+    void create_model(uint8_t scales_built);
+
+    void process_result(const bvm_tb::Response& response);
+    void check_record(const bvm_tb::ResultRecord& record);
+    void check_generation(const bvm::Record& got, const Expected& expected);
+    void mirror_block_access(bool write, uint16_t addr, uint32_t data, const RegResult& got, uint64_t issue_epoch);
+    uint32_t model_counter(uint16_t addr) const;
+    std::string state() const;
+    void find_probe();
+
+    Options options_;
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vbvm_fpga> top_;
+    Clock clocks_[kClockCount];
+    uint64_t cycles_[kClockCount] = {};
+    double now_ = 0;
+    uint64_t timed_order_ = 0;
+    std::priority_queue<Timed, std::vector<Timed>, std::greater<Timed>> timed_;
+    std::vector<LineAction> line_actions_;
+    bool pll_video_lock_ = false;
+    bool pll_sys_lock_ = false;
+    bool pll_usb_lock_ = false;
+    bool btn_ = true;
+
+    // Bus-functional models
+    Geometry geometry_;
+    bvm::CaseSpec content_;
+    std::map<int, std::shared_ptr<bvm::Image>> sources_;
+    std::map<int, uint64_t> source_end_;
+    int last_row_ = -1;
+    bvm::Bt1120Rx receiver_;
+    bfm::SdramModel sdram_;
+    bool cke_seen_ = false;
+    bvm_tb::Ft600Host host_;
+
+    // Model and expected records
+    std::unique_ptr<bvm::Block> model_;
+    uint8_t scales_built_ = 0;
+    std::vector<Transfer> early_;
+    std::deque<Expected> expected_;
+    uint64_t epoch_ = 0;
+    size_t epoch_emitted_ = 0;
+    std::map<uint8_t, bvm::Params> generations_;
+    uint8_t model_generation_ = 0;
+    unsigned frame_records_ = 0;
+    unsigned records_received_ = 0;
+    bool have_sequence_ = false;
+    uint16_t next_sequence_ = 0;
+    size_t gaps_checked_ = 0;
+    unsigned pending_cuts_ = 0;
+    unsigned cuts_seen_ = 0;
+    unsigned cut_at_reset_ = 0;
+
+    // Pixel port
+    bool block_rst_ = true;
+    Assembly assembly_;
+    std::vector<Processed> processed_;
+    int last_source_ = -1;
+    uint64_t frame_starts_ = 0;
+    uint64_t last_transfer_cycle_ = 0;
+    uint64_t pixels_ = 0;
+    uint64_t last_eof_cycle_ = 0;
+    uint64_t last_reset_cycle_ = 0;
+    uint64_t last_reset_usb_cycle_ = 0;
+    uint64_t last_release_cycle_ = 0;
+    std::set<int> disturbed_;
+    bool clip_ = false;
+    std::map<uint8_t, std::map<uint8_t, int>> clip_sources_;
+    uint64_t refreshes_in_frames_ = 0;
+    size_t refreshes_seen_ = 0;
+
+    // Block port probe
+    const uint8_t* probe_rst_ = nullptr;
+    const uint8_t* probe_psel_ = nullptr;
+    const uint8_t* probe_penable_ = nullptr;
+    const uint8_t* probe_pready_ = nullptr;
+    const uint8_t* probe_res_valid_ = nullptr;
+    const uint8_t* probe_res_ready_ = nullptr;
+    const uint8_t* probe_res_sor_ = nullptr;
+    const uint8_t* probe_res_eor_ = nullptr;
+    bool record_open_ = false;
+    uint64_t record_open_cycle_ = 0;
+    uint64_t records_done_ = 0;
+    uint64_t last_sor_cycle_ = 0;
+    uint64_t record_delay_ = 0;
+    uint64_t last_select_cycle_ = 0;
+    uint64_t last_swap_cycle_ = 0;
+    uint8_t last_generation_ = 0;
+    uint64_t apb_in_reset_ = 0;
+    bool await_first_access_ = false;
+    std::vector<uint64_t> first_access_gaps_;
+
+    // Host side
+    bool polling_ = false;
+    unsigned result_low_ = 64;
+    unsigned result_high_ = 4096;
+    std::deque<int> result_reads_;
+    size_t host_errors_seen_ = 0;
+    std::map<uint16_t, uint32_t> fpga_mirror_;
+    std::map<int, Access> accesses_;
+
+    int errors_ = 0;
+    int reported_ = 0;
+};
+
+}  // namespace top

@@ -1,0 +1,79 @@
+#!/bin/sh
+# Run the top-level cases in parallel
+#
+# usage: run_top_test.sh TESTBENCH LOG_DIR JOBS [planted|coverage]
+#
+# A case that runs past CASE_TIMEOUT seconds (default 1200) is stopped and fails.
+
+set -u
+bench=$1
+logs=$2
+jobs=$3
+mode=${4:-}
+limit=${CASE_TIMEOUT:-1200}
+
+test -x "$bench" || { echo "run_top_test: $bench missing"; echo "0 passed, 1 failed"; exit 1; }
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# Planted runs must each fail with their own message. They load the contrast table
+# through the host, so that a block without its reset fill cannot hide the plant.
+if [ "$mode" = planted ]; then
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke"
+    expect_record="word 14 (frame score) model"
+    expect_source="equals no source frame"
+    expect_sdram="SDRAM timing violation"
+    expect_sequence="sequence gap"
+    expect_status="VIDEO_STATUS 0x00000100, expected sticky bits 0x08"
+    expect_slot="before capture had it whole"
+else
+    runs=$("$bench" --list | grep -v 'outside CI')
+fi
+
+echo "run_top_test: $(echo $runs | wc -w) run(s), $jobs at a time, logs in $logs"
+for run in $runs; do
+    echo "$run"
+done | xargs -P "$jobs" -I{} sh -c '
+    run={}
+    bench='"$bench"'
+    logs='"$logs"'
+    mode='"$mode"'
+    limit='"$limit"'
+    case "$mode" in
+        planted) plant=${run%%:*}; name=${run#*:}; log=$logs/$plant.log
+                 timeout "$limit" "$bench" "$name" --plant "$plant" --load-tables > "$log" 2>&1; echo $? > "$log.rc" ;;
+        coverage) log=$logs/$run.log
+                  timeout "$limit" "$bench" "$run" --coverage "$logs/$run.dat" > "$log" 2>&1; echo $? > "$log.rc" ;;
+        *) log=$logs/$run.log
+           timeout "$limit" "$bench" "$run" > "$log" 2>&1; echo $? > "$log.rc" ;;
+    esac
+    echo "  $(tail -2 "$log" | head -1)"
+'
+
+# Add up the results
+passed=0
+failed=0
+for rc in "$logs"/*.rc; do
+    log=${rc%.rc}
+    code=$(cat "$rc")
+    name=$(basename "$log" .log)
+    if [ "$mode" = planted ]; then
+        eval "pattern=\$expect_$name"
+        if [ "$code" != 0 ] && grep "FAIL at" "$log" | grep -q "$pattern"; then
+            echo "planted $name: caught, $(grep 'FAIL at' "$log" | grep -m1 "$pattern" | sed 's/^ *//' | cut -c1-200)"
+            passed=$((passed + 1))
+        else
+            echo "planted $name: NOT caught"
+            failed=$((failed + 1))
+        fi
+    elif [ "$code" = 0 ] && grep -q "^1 passed, 0 failed" "$log"; then
+        passed=$((passed + 1))
+    else
+        echo "case $name failed, see $log:"
+        [ "$code" = 124 ] && echo "    stopped after $limit s"
+        grep -m5 "FAIL\|stopped" "$log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ] && [ "$passed" -gt 0 ]

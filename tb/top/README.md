@@ -1,0 +1,72 @@
+# Top-level testbench
+
+The testbench drives `bvm_fpga` in Verilator with the five clocks, the PLL lock inputs and the board reset, and connects the three bus-functional models in `tb/bfm/`: the BT.1120 receiver on the video pins, the SDR SDRAM on the memory pins and the FT600 chip with its host on the USB pins. The host does everything through the FT600. It programs the FPGA and block registers, turns on continuous mode and keeps issuing RESULT_READ while frames run, under random TXE# and RXF# back-pressure.
+
+The fixed-point model in `model/` is linked in and runs beside the design. Every transfer on the block's pixel port, and every block reset, is taken from the `mon_` outputs and fed to the model, so the model sees exactly what the block saw. Each record the host receives must equal the model's next record word for word.
+
+## Scheduler
+
+Each clock has its own period in picoseconds, and the scheduler always takes the earliest edge. At a rising edge the models on that clock first sample the design's outputs, then the clock rises and the design is evaluated, then the models drive their new inputs and the design is evaluated again. The video clock takes its period from the receiver model at every edge, so it can drift, change frequency and stop.
+
+| Clock | Period | Model on it |
+|---|---|---|
+| `clk_ref` | 40 ns | none |
+| `clk_video` | 6.734 ns, from the receiver | BT.1120 receiver |
+| `clk_sdram` | 7.5 ns | SDRAM, with its timing checks |
+| `clk_core` | 20 ns | pixel port monitor and model |
+| `clk_usb` | 10 ns | FT600 chip and host |
+
+The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block processes one frame every 1.4 ms. The design keeps its board figures for the SDRAM power-up wait, the video hold and the reset hold. Every flop and memory starts at zero, as after FPGA configuration, and Verilator's two-state simulation cannot show unknown values, so the four-state Icarus run is the place for those.
+
+## Checks
+
+| Check | Rule |
+|---|---|
+| Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
+| Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 22, and clip frames an attempt from 1 and a slot below 20, where slots of one attempt hold consecutive source frames. |
+| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. |
+| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
+| Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
+
+The testbench also watches the block's own reset, APB and result ports through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, and to aim accesses and resets in time.
+
+## Cases
+
+| Case | What happens |
+|---|---|
+| `smoke` | three processed frames |
+| `stalls` | heavy TXE# and RXF# back-pressure, short RESULT_READs, host stops reading for 3 ms |
+| `drift` | video clock drifting within 0.4% |
+| `sync_error`, `line_length` | an uncorrectable SAV or a line 3 samples short in the middle of a stored frame |
+| `clock_stop`, `clock_wrong_rate`, `receiver_lock_drop` | the receiver clock stops for 60 us (with PLL lock lost), runs 5% fast for 60 us, or the lock pin drops for 30 us, in the middle of a stored frame |
+| `core_reset_mid_frame` | SOFT_RESET of the core domain while the block is in row 120 |
+| `sdram_reset_mid_frame` | SOFT_RESET of the SDRAM domain while the block reads a frame and capture writes one, both between rows 60 and 180 |
+| `core_reset_mid_record` | a core reset aimed at the middle of a record, with a RESULT_READ right behind it |
+| `sdram_reset_keeps_mode` | change to 288 x 240, then an SDRAM reset and a video reset alone |
+| `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
+| `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
+| `clip_record_replay` | clip record with a replay count of 1, until all 20 slots have reached the block |
+| `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
+
+In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
+
+## Running
+
+| Target | Result |
+|---|---|
+| `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
+| `make top-selftest` | six runs of `smoke` with a planted fault each, which must all be caught by their own check |
+| `make top-test-full` | the `full_hd` case, with its figures |
+| `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
+| `make top-lint` | Verilator `-Wall` lint of `bvm_fpga` |
+
+You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test.
+
+| Plant | Fault | Caught by |
+|---|---|---|
+| `record` | the last word of each expected frame record flipped | record comparison |
+| `source` | one pixel of every source frame from frame 2 on changed on the video pins only | data path |
+| `sdram` | the SDRAM model checks tRCD against 30 ns | SDRAM timing |
+| `sequence` | the third record received is thrown away | sequence gap |
+| `status` | VIDEO_STATUS expected with bit 3 set | register check |
+| `slot` | every source frame taken as sent whole 2 s late | whole-slot rule |
