@@ -21,7 +21,7 @@ the ports, registers or records.
      - pixel port, frame position, counters, barrier sequence
    * - ``bvm_block_regs``
      - ``clk_core``
-     - APB register file, shadow copies, commit, table access and copy
+     - APB register file, shadow copies, commit, table access, copy and fill
    * - ``bvm_scale_pipe``
      - ``clk_scale[s]``
      - column-word store, column histograms, window vector, window range
@@ -219,7 +219,8 @@ its own count of scored centres. It then reads bins 255 down to 0, one per cycle
 running sum, and keeps the first bin at which the sum reaches K. Each bin is written to zero one
 cycle after its read, so a read and a write never share an address. A discarded frame runs the
 same scan only to clear the histogram. After reset the block runs this clearing scan once before
-it accepts a frame.
+it accepts a frame. The scan ends long before the contrast table fill, so it never delays the first
+frame.
 
 Frame control and barrier
 -------------------------
@@ -234,10 +235,13 @@ the active ``FORMAT``. ``pix_ready`` follows these rules.
      - State
      - pix_ready
    * - any
-     - reset
+     - reset, or the table fill after reset
      - 0
+   * - any
+     - ``CONTROL.enable`` is 0
+     - 1, a pixel is dropped
    * - pixel with ``pix_sof``
-     - waiting for a frame, enabled, no commit armed
+     - waiting for a frame, no commit armed
      - 1, the frame starts
    * - pixel with ``pix_sof``
      - any other state
@@ -251,8 +255,13 @@ A pixel without ``pix_sof`` outside a frame is dropped and counted in ``DROPPED_
 barrier as the first pixel of the next frame. An abort transfer inside a frame discards the frame,
 and outside a frame it has no effect. A wrong or missing end of line discards the frame and counts
 it in ``FORMAT_ERRORS`` and ``DROPPED_FRAMES``. The pixel that carries the error belongs to the
-discarded frame, and the pixels after it are dropped and counted until the next ``pix_sof``. When
-``CONTROL.enable`` is 0, a frame in progress runs to its end but no new frame starts.
+discarded frame, and the pixels after it are dropped and counted until the next ``pix_sof``.
+
+``CONTROL.enable`` resets to 1. While it is 0 the block takes every transfer, so the pixel FIFO
+never backs up, and drops and counts every pixel, a ``pix_sof`` included. Clearing it inside a frame
+discards the frame in the next cycle (``DROPPED_FRAMES`` + 1), and the barrier then runs as for any
+other discard. A pixel taken in the same cycle as the ``CONTROL`` write still sees the old value.
+An armed commit waits until a frame starts after ``enable`` is set again.
 
 After the last pixel of a frame, or after a discard, the barrier runs these steps.
 
@@ -289,7 +298,9 @@ Register accesses complete without wait states, because the read data and the re
 registered in the setup cycle. A ``CONTRAST_DATA`` write takes one wait state and a read two, and
 both wait longer until every built phase is high, which is up to ``2^s`` cycles for the slowest
 built scale. A read that meets the table copy after a commit waits for the copy to end (1025
-cycles at scale 0 in the smoke test). Reads of shadowed registers return the shadow copy.
+cycles at scale 0 in the smoke test). A ``CONTRAST_DATA`` access during the table fill after reset
+waits the same way, with ``PREADY`` low, until the fill has finished. Reads of shadowed registers
+return the shadow copy.
 
 The following choices are not fixed by the register map.
 
@@ -297,10 +308,38 @@ The following choices are not fixed by the register map.
 * A table write with scale 5 or 6 in ``CONTRAST_ADDR``, or with a scale that is not built, is
   accepted and changes nothing. A read with scale 5, 6 or 7 returns the scale 0 entry, and a read
   from a scale that is not built returns 0.
+* A ``CONTRAST_DATA`` write that is refused because a commit is pending completes at once with
+  ``PSLVERR``, also during the table fill.
 * A ``COMMIT`` write of 1 arms the commit also while the table copy of the previous one runs. The
   swap then waits for the copy to end.
 * The active bank of every table toggles at each commit, and the copy reads the new active bank
   through port B while the engine reads it through port A.
+
+Contrast table fill
+~~~~~~~~~~~~~~~~~~~
+
+Reset does not clear the contrast tables, because silicon RAM powers up with random contents. When
+``rst`` is released the register file writes the default table
+``C[v] = min(65535, floor(2376704 / (v + 256)))`` into both banks of every built scale at once,
+through port B of each bank. ``STATUS`` bit 10 reads 1 and ``pix_ready`` is low while the fill
+runs. The clamp at 65535 never applies, because the largest entry is ``C[0] = 9284``.
+
+The fill needs no divider. It starts from ``C[0] = 9284`` with remainder 0 and keeps
+``2376704 = C * (v + 256) + r`` exact at every step. Writing entry ``v`` moves to the next divisor
+with ``r = r - C``. While ``r`` is negative, each cycle adds the divisor ``v + 257`` back and lowers
+``C`` by one. An entry is written only when ``r`` is not negative, and ``r`` is then below the
+divisor, because either it was already below the previous divisor or it has just had one divisor
+added to a negative value. So every written ``C`` is the exact quotient. The model repeats the same
+steps in ``stepped_contrast_table`` and its unit test compares all 1024 entries with the formula
+and with ``tools/contrast_table.py``.
+
+Each entry takes one write cycle plus one cycle for every step down of ``C``, so the fill takes
+``1024 + C[0] - C[1023] = 1024 + 9284 - 1858 = 8450`` cycles in this build, 169 us at 50 MHz. A
+write waits for ``phase[SCALES_BUILT-1]``, so a build with coarser scales takes longer. The block
+testbench and the smoke test both measure the 8450 cycles from the release of ``rst`` to the first
+cycle with ``pix_ready`` high. The smoke test reads back all 1024 entries of the shadow bank. It then
+loads a table of 7 into both banks, resets the block and scores a 1920 x 1080 frame with no register
+access, which uses the bank that is active at reset.
 
 Debug probe
 -----------

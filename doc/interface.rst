@@ -48,7 +48,10 @@ pix_ready and res_valid are low and every APB access completes at once with
 PSLVERR. In the first cycle after the reset ends, the APB port answers normally.
 After the reset the block fills every contrast table with the default table, because
 reset does not clear storage, and pix_ready stays low until the fill has finished
-(STATUS bit 10). A reset returns every block register to its reset value.
+(STATUS bit 10). The fill takes 8,450 cycles in a build with scale 0 only. A
+CONTRAST_DATA read or write during the fill is held with PREADY low until the fill
+has finished and then completes normally. A reset returns every block register to
+its reset value.
 
 Block registers
 ---------------
@@ -87,10 +90,10 @@ Address  Name              Access  Reset           Sh.   Fields
 PSLVERR is returned for an address that is not in the table, a write to a read-only
 register, a write to a shadowed register or to CONTRAST_DATA while COMMIT reads 1,
 and a FORMAT value outside the Specification's frame formats. A refused write
-changes nothing, and a refused CONTRAST_DATA write leaves CONTRAST_ADDR where it
-was. A read of a shadowed register returns the shadow value, and a read of
-CONTRAST_DATA returns the shadow table entry (of scale 0 when CONTRAST_ADDR selects
-scale 7).
+changes nothing and completes at once, and a refused CONTRAST_DATA write leaves
+CONTRAST_ADDR where it was. A read of a shadowed register returns the shadow value,
+and a read of CONTRAST_DATA returns the shadow table entry. It returns 0 for a scale
+that the build lacks, and scales 5 to 7 read scale 0.
 
 FPGA registers
 --------------
@@ -189,6 +192,7 @@ result FIFO full                                       the block drops the whole
 RESULT_READ with no whole record                       r0 and the end word only
 two host commands                                      served in order; one command at a time
 SOFT_RESET write while a reset of that domain runs     the bit stays 1 and the running reset is not lengthened
+CONTROL write and a pixel transfer in one cycle        the pixel is handled with the old value of enable
 =====================================================  ===============================================================
 
 FPGA ports

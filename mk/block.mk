@@ -79,7 +79,7 @@ BLOCK_PLANTED := $(BLOCK_BUILD)/planted
 
 block-smoke-planted:
 	@rm -rf $(BLOCK_PLANTED) && mkdir -p $(BLOCK_PLANTED)
-	@for fault in hit3 hit5 leave window collide; do \
+	@for fault in hit3 hit5 leave window collide fillend bank disable; do \
 	  dir=$(BLOCK_PLANTED)/$$fault; mkdir -p $$dir/rtl; cp rtl/block/*.sv rtl/block/*.vlt $$dir/rtl/; \
 	  case $$fault in \
 	    hit3)   sed -i 's/p2_hit3 <= p2_valid \&\&/p2_hit3 <= 1'"'"'b0 \&\&/' $$dir/rtl/bvm_pool.sv ;; \
@@ -87,14 +87,17 @@ block-smoke-planted:
 	    leave)  sed -i 's/if (s3_row_sub \&\& leaving_bin/if (1'"'"'b0 \&\& leaving_bin/' $$dir/rtl/bvm_scale_pipe.sv ;; \
 	    window) sed -i 's/s1_col_sub <= (cur_x >= 11'"'"'d15)/s1_col_sub <= (cur_x >= 11'"'"'d14)/' $$dir/rtl/bvm_scale_pipe.sv ;; \
 	    collide) sed -i 's/wire \[AW-1:0\] column_waddr = s4_x/wire [AW-1:0] column_waddr = s1_x/' $$dir/rtl/bvm_scale_pipe.sv ;; \
+	    fillend) sed -i "s/if (fill_entry == 10'd1023) filling/if (fill_entry == 10'd1022) filling/" $$dir/rtl/bvm_block_regs.sv ;; \
+	    bank)   sed -i 's/wire host_side = !is_active || fill;/wire host_side = !is_active;/' $$dir/rtl/bvm_contrast_table.sv ;; \
+	    disable) sed -i 's/wire abandon = (state == ST_FRAME) \&\& (!enable ||/wire abandon = (state == ST_FRAME) \&\& (1'"'"'b0 ||/' $$dir/rtl/bvm_frame_ctrl.sv ;; \
 	  esac; \
-	  if cmp -s rtl/block/bvm_pool.sv $$dir/rtl/bvm_pool.sv && cmp -s rtl/block/bvm_scale_pipe.sv $$dir/rtl/bvm_scale_pipe.sv; then \
+	  if diff -q rtl/block $$dir/rtl >/dev/null; then \
 	    echo "block-smoke-planted: fault $$fault did not apply"; exit 1; fi; \
 	  echo "block-smoke-planted: building fault $$fault"; \
 	  verilator --cc --exe --build -j 8 -Wno-fatal --top-module bvm_block -Mdir $$dir/obj \
 	    -CFLAGS "-std=c++17 -O2" $$dir/rtl/bvm_block.vlt $$dir/rtl/*.sv $(BLOCK_WRAP_FPGA) \
 	    $(abspath $(BLOCK_SMOKE_SRC)) -o Vbvm_block >$$dir/build.log || exit 1; \
-	  if $$dir/obj/Vbvm_block >$$dir/run.log 2>&1; then \
+	  if $$dir/obj/Vbvm_block full >$$dir/run.log 2>&1; then \
 	    echo "block-smoke-planted: fault $$fault was not caught"; exit 1; fi; \
 	  echo "block-smoke-planted: fault $$fault caught, $$(grep -m1 -E '^[0-9]+ passed|Error' $$dir/run.log)"; \
 	done
@@ -106,6 +109,14 @@ block-smoke-planted:
 	  if vvp -n $$dir/xcheck.vvp >$$dir/run.log 2>&1; then \
 	    echo "block-smoke-planted: fault noreset was not caught"; exit 1; fi; \
 	  echo "block-smoke-planted: fault noreset caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
+	@dir=$(BLOCK_PLANTED)/nofill; mkdir -p $$dir/rtl; cp rtl/block/*.sv $$dir/rtl/; \
+	  sed -i "s/assign fill_write = filling \&\& !fill_negative \&\& phase_all;/assign fill_write = 1'b0;/" $$dir/rtl/bvm_block_regs.sv; \
+	  if cmp -s rtl/block/bvm_block_regs.sv $$dir/rtl/bvm_block_regs.sv; then \
+	    echo "block-smoke-planted: fault nofill did not apply"; exit 1; fi; \
+	  iverilog -g2012 -o $$dir/xcheck.vvp -s block_xcheck $(BLOCK_XCHECK_SRC) $$dir/rtl/*.sv $(BLOCK_WRAP_FPGA) 2>/dev/null || exit 1; \
+	  if vvp -n $$dir/xcheck.vvp >$$dir/run.log 2>&1; then \
+	    echo "block-smoke-planted: fault nofill was not caught"; exit 1; fi; \
+	  echo "block-smoke-planted: fault nofill caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
 
 # Synthesize each unit alone and count a CCU2C as two LUT4
 BLOCK_UNITS := bvm_scale_pipe bvm_minmax15 bvm_score_engine bvm_contrast_table bvm_pool bvm_frame_ctrl bvm_block_regs bvm_record_writer

@@ -93,7 +93,6 @@ std::vector<Record> score_frames(const std::vector<Image>& frames, const Params&
     block.set_result_port(options.result_space, true);
 
     // Configure through the registers as a host would
-    block.reg_write(reg::kControl, 1);
     for (const RegWrite& w : param_writes(params, true))
         if (!block.reg_write(w.addr, w.data))
             throw std::invalid_argument("register write refused at address " + std::to_string(w.addr));
@@ -128,7 +127,8 @@ void Block::reset()
     generation_ = 0;
     armed_ = false;
     copy_left_ = 0;
-    control_ = 0;
+    fill_left_ = kTableFillCycles;
+    control_ = 1;
     probe_select_ = 0;
     contrast_addr_ = 0;
     counters_ = Counters();
@@ -146,6 +146,7 @@ void Block::set_result_port(unsigned space, bool ready)
 void Block::clock(uint64_t cycles)
 {
     copy_left_ = cycles >= copy_left_ ? 0 : copy_left_ - uint32_t(cycles);
+    fill_left_ = cycles >= fill_left_ ? 0 : fill_left_ - uint32_t(cycles);
 }
 
 std::vector<Record> Block::take_records()
@@ -207,6 +208,8 @@ bool Block::write_shadow(uint16_t addr, uint32_t data)
         for (int k = 0; k < kScales - 1; ++k)
             shadow_.decim_shift[k] = uint8_t(data >> (4 * k) & 0xF);
     } else if (addr == reg::kContrastData) {
+        // An accepted table access waits for the fill, so it completes after it
+        fill_left_ = 0;
         const unsigned scale = contrast_addr_ >> 12 & 7;
         const unsigned entry = contrast_addr_ & 0x3FF;
         for (int s = 0; s < kScales; ++s)
@@ -237,7 +240,7 @@ RegRead Block::reg_read(uint16_t addr)
     case reg::kCommit:
         return {commit_pending() ? 1u : 0u, false};
     case reg::kStatus:
-        return {uint32_t(generation_) | uint32_t(in_frame_) << 8, false};
+        return {uint32_t(generation_) | uint32_t(in_frame_) << 8 | uint32_t(table_fill_running()) << 10, false};
     case reg::kFrameCount:
         return {counters_.frames_started, false};
     case reg::kDroppedFrames:
@@ -256,7 +259,10 @@ RegRead Block::reg_read(uint16_t addr)
         const unsigned scale = contrast_addr_ >> 12 & 7;
         const unsigned entry = contrast_addr_ & 0x3FF;
         const unsigned table = scale < unsigned(kScales) ? scale : 0;
+        fill_left_ = 0;
         contrast_addr_ = (contrast_addr_ & 0x7000) | ((entry + 1) & 0x3FF);
+        if (!(scales_built_ >> table & 1))
+            return {0, false};
         return {shadow_.contrast[table][entry], false};
     }
     default:
@@ -287,6 +293,9 @@ RegRead Block::read_shadow(uint16_t addr) const
 
 void Block::pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag)
 {
+    // Hold the transfer until the table fill has finished
+    fill_left_ = 0;
+
     if (abort) {
         if (in_frame_)
             discard_frame();

@@ -14,6 +14,34 @@ ContrastTable default_contrast_table()
     return table;
 }
 
+ContrastTable stepped_contrast_table(uint32_t* cycles)
+{
+    // Start from C[0] = 2376704 / 256 with no remainder
+    ContrastTable table{};
+    int32_t quotient = 9284;
+    int32_t remainder = 0;
+    uint32_t count = 0;
+    unsigned entry = 0;
+    while (entry < unsigned(kContrastEntries)) {
+        ++count;
+
+        // Take one divisor back while the remainder is negative
+        if (remainder < 0) {
+            remainder += int32_t(entry) + 256;
+            --quotient;
+            continue;
+        }
+
+        // Write the entry and move to the next divisor
+        table[entry] = uint16_t(quotient);
+        remainder -= quotient;
+        ++entry;
+    }
+    if (cycles)
+        *cycles = count;
+    return table;
+}
+
 Params::Params()
 {
     contrast.fill(default_contrast_table());

@@ -418,8 +418,22 @@ TEST(contrast_script_matches)
     }
     CHECK_EQ(values.size(), size_t(kContrastEntries));
     const ContrastTable table = default_contrast_table();
-    for (int v = 0; v < kContrastEntries; ++v)
+    const ContrastTable stepped = stepped_contrast_table(nullptr);
+    for (int v = 0; v < kContrastEntries; ++v) {
         CHECK_EQ(values[v], long(table[v]));
+        CHECK_EQ(values[v], long(stepped[v]));
+    }
+}
+
+TEST(stepped_contrast_table_is_exact)
+{
+    uint32_t cycles = 0;
+    const ContrastTable stepped = stepped_contrast_table(&cycles);
+    const ContrastTable table = default_contrast_table();
+    for (int v = 0; v < kContrastEntries; ++v)
+        CHECK_EQ(stepped[v], table[v]);
+    CHECK_EQ(cycles, kTableFillCycles);
+    CHECK_EQ(cycles, uint32_t(kContrastEntries) + table[0] - table[kContrastEntries - 1]);
 }
 
 // Pooling
@@ -521,6 +535,7 @@ TEST(block_registers_reset_and_errors)
     Block block(0x01);
     CHECK_EQ(block.reg_read(reg::kBlockId).data, 0x42564D01u);
     CHECK_EQ(block.reg_read(reg::kRecordVersion).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kControl).data, 1u);
     CHECK_EQ(block.reg_read(reg::kFormat).data, (1080u << 16) | 1920u);
     CHECK_EQ(block.reg_read(reg::kScaleEnable).data, 0x01u);
     CHECK_EQ(block.reg_read(reg::kPercentile).data, 655u);
@@ -560,6 +575,73 @@ TEST(contrast_port_auto_increments)
     for (int s = 0; s < kScales; ++s)
         CHECK_EQ(block.shadow().contrast[s][5], 44);
     CHECK_EQ(block.active().contrast[0][5], default_contrast_table()[5]);
+}
+
+TEST(table_fill_after_reset)
+{
+    Block block(0x01);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 0x400u);
+    block.clock(kTableFillCycles - 1);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 0x400u);
+    block.clock(1);
+    CHECK_EQ(block.reg_read(reg::kStatus).data, 0u);
+
+    // End the fill early with a transfer or an accepted table access, not with a refused one
+    block.reset();
+    CHECK(block.reg_write(reg::kCommit, 1));
+    CHECK(!block.reg_write(reg::kContrastData, 5));
+    CHECK(block.table_fill_running());
+    block.pixel(0, false, false, true, 0);
+    CHECK(!block.table_fill_running());
+    block.reset();
+    CHECK_EQ(block.reg_read(reg::kContrastData).data, 9284u);
+    CHECK(!block.table_fill_running());
+    CHECK(block.active() == Params());
+}
+
+TEST(unbuilt_scale_table_reads_zero)
+{
+    Block block(0x01);
+    for (unsigned scale = 0; scale < 8; ++scale) {
+        CHECK(block.reg_write(reg::kContrastAddr, scale << 12 | 256));
+        const uint32_t want = (scale == 0 || scale > 4) ? 4642u : 0u;
+        CHECK_EQ(block.reg_read(reg::kContrastData).data, want);
+    }
+    Block two(0x03);
+    CHECK(two.reg_write(reg::kContrastAddr, 1u << 12 | 256));
+    CHECK_EQ(two.reg_read(reg::kContrastData).data, 4642u);
+}
+
+TEST(disable_drops_pixels_and_frame)
+{
+    Block block(0x01);
+    configure(block, small_params());
+    const Image frame = generate_frame(make_case("ramp", 2, 240, 240), 0);
+
+    // Clear enable inside a frame
+    for (unsigned i = 0; i < 1000; ++i)
+        block.pixel(frame.pixels[i], i == 0, i % 240 == 239, false, 0);
+    CHECK(block.in_frame());
+    CHECK(block.reg_write(reg::kControl, 0));
+    CHECK(!block.in_frame());
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kFrameCount).data, 1u);
+
+    // Drop every pixel while disabled, starts of frame too
+    send_frame(block, frame, 0);
+    CHECK(block.take_records().empty());
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 240u * 240u);
+    CHECK_EQ(block.reg_read(reg::kFrameCount).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 1u);
+    CHECK_EQ(unsigned(block.generation()), 1u);
+
+    // Score the next whole frame once enabled
+    CHECK(block.reg_write(reg::kControl, 1));
+    send_frame(block, frame, 0);
+    const std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK_EQ(records[1].header().frame_number, 1u);
+    CHECK_EQ(unsigned(records[1].header().generation), 1u);
 }
 
 TEST(commit_at_barrier_and_generation)

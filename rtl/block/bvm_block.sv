@@ -51,7 +51,7 @@ module bvm_block #(
   assign dbg_phase = phase;
 
   // Hold the host registers
-  logic        enable, commit_armed, copy_busy, commit_apply, table_active;
+  logic        enable, commit_armed, copy_busy, commit_apply, table_active, filling;
   logic [31:0] probe_select;
   logic [7:0]  generation;
   logic [10:0] width, height;
@@ -74,7 +74,7 @@ module bvm_block #(
     .phase_all(phase[SCALES_BUILT-1]), .in_frame(in_frame), .at_barrier(at_barrier),
     .frame_count(frame_count), .dropped_frames(dropped_frames), .dropped_records(dropped_records),
     .dropped_pixels(dropped_pixels), .format_errors(format_errors),
-    .commit_apply(commit_apply), .commit_armed(commit_armed), .copy_busy(copy_busy),
+    .commit_apply(commit_apply), .commit_armed(commit_armed), .copy_busy(copy_busy), .filling(filling),
     .enable(enable), .probe_select(probe_select), .generation(generation),
     .width(width), .height(height), .scale_enable(scale_enable), .quantile(quantile),
     .threshold(threshold), .weight(weight),
@@ -96,7 +96,7 @@ module bvm_block #(
     .clk(clk), .rst(rst),
     .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_code(pix_code), .pix_sof(pix_sof),
     .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag),
-    .enable(enable), .width(width), .height(height),
+    .enable(enable), .filling(filling), .width(width), .height(height),
     .commit_armed(commit_armed), .copy_busy(copy_busy), .commit_apply(commit_apply),
     .scale_valid(scale_valid), .scale_first(scale_first), .scale_code(scale_code),
     .pipe_busy(pipe_busy), .pool_done(pool_done), .pool_idle(pool_idle),
@@ -122,8 +122,8 @@ module bvm_block #(
     .clk(scale_clk[0]), .rst(rst), .phase(phase[0]), .pool_gate(pool_gate),
     .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[0]),
     .in_valid(scale_valid), .in_first(scale_first), .in_code(scale_code),
-    .table_active(table_active), .table_en(table_en[0]), .table_we(table_we), .table_addr(table_addr),
-    .table_wdata(table_wdata), .table_rdata(table_rdata[0]),
+    .table_active(table_active), .table_fill(filling), .table_en(table_en[0]), .table_we(table_we),
+    .table_addr(table_addr), .table_wdata(table_wdata), .table_rdata(table_rdata[0]),
     .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
     .finish(pool_finish), .discard(pool_discard), .done(scale_done[0]), .busy(scale_busy[0]),
     .percentile(percentile[0]), .scored(scored[0]), .masked(masked[0]),

@@ -28,6 +28,7 @@ module bvm_block_regs #(
   input  wire         commit_apply,
   output logic        commit_armed,
   output logic        copy_busy,
+  output logic        filling,
 
   output logic        enable,
   output logic [31:0] probe_select,
@@ -94,7 +95,7 @@ module bvm_block_regs #(
       12'h004: begin read_only = 1'b1; read_value = 32'd1; end
       12'h008: read_value = {31'd0, enable};
       12'h00C: read_value = {31'd0, pending};
-      12'h010: begin read_only = 1'b1; read_value = {22'd0, at_barrier, in_frame, generation}; end
+      12'h010: begin read_only = 1'b1; read_value = {21'd0, filling, at_barrier, in_frame, generation}; end
       12'h014: begin read_only = 1'b1; read_value = frame_count; end
       12'h018: begin read_only = 1'b1; read_value = dropped_frames; end
       12'h01C: begin read_only = 1'b1; read_value = dropped_records; end
@@ -143,12 +144,16 @@ module bvm_block_regs #(
   assign pslverr = rst || pslverr_q;
   assign prdata = prdata_q;
 
-  // Reach the tables only when every built phase is high and no copy runs
-  assign table_go = (apb_state == AP_TABLE) && phase_all && !copy_busy;
-  assign table_en = table_go ? table_target : '0;
-  assign table_we = pwrite;
-  assign table_addr = contrast_entry;
-  assign table_wdata = pwdata[15:0];
+  // Reach the tables only when every built phase is high and neither the fill nor a copy runs
+  logic        fill_write;
+  logic [9:0]  fill_entry;
+  logic [13:0] fill_value;
+
+  assign table_go = (apb_state == AP_TABLE) && phase_all && !copy_busy && !filling;
+  assign table_en = filling ? {SCALES_BUILT{fill_write}} : table_go ? table_target : '0;
+  assign table_we = filling || pwrite;
+  assign table_addr = filling ? fill_entry : contrast_entry;
+  assign table_wdata = filling ? {2'd0, fill_value} : pwdata[15:0];
 
   wire complete = (apb_state == AP_ACCESS) && psel && penable;
   wire do_write = complete && pwrite && !pslverr_q;
@@ -206,7 +211,7 @@ module bvm_block_regs #(
   // Apply register writes
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      enable <= 1'b0;
+      enable <= 1'b1;
       probe_select <= '0;
       sh_width <= 16'd1920;
       sh_height <= 16'd1080;
@@ -308,6 +313,34 @@ module bvm_block_regs #(
       if (copy_reading) begin
         copy_index <= copy_index + 10'd1;
         if (copy_index == 10'd1023) copy_reading <= 1'b0;
+      end
+    end
+  end
+
+  // Fill both banks with the default table after reset, because reset does not clear the RAMs.
+  // The quotient steps down from C[0] = 9284 keeping 2376704 = C * (v + 256) + remainder exact. A
+  // negative remainder takes the divisor back one cycle at a time, and an entry is written once it is not.
+  logic [14:0] fill_remainder;
+
+  wire [14:0] fill_divisor = 15'd256 + 15'(fill_entry);
+  wire        fill_negative = fill_remainder[14];
+
+  assign fill_write = filling && !fill_negative && phase_all;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      filling <= 1'b1;
+      fill_entry <= '0;
+      fill_value <= 14'd9284;
+      fill_remainder <= '0;
+    end else if (filling) begin
+      if (fill_negative) begin
+        fill_remainder <= fill_remainder + fill_divisor;
+        fill_value <= fill_value - 14'd1;
+      end else if (phase_all) begin
+        fill_entry <= fill_entry + 10'd1;
+        fill_remainder <= fill_remainder - 15'(fill_value);
+        if (fill_entry == 10'd1023) filling <= 1'b0;
       end
     end
   end

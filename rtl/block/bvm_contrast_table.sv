@@ -4,6 +4,7 @@
 module bvm_contrast_table (
   input  wire         clk,
   input  wire         active,
+  input  wire         fill,
 
   input  wire         engine_en,
   input  wire [9:0]   engine_addr,
@@ -26,9 +27,11 @@ module bvm_contrast_table (
 
   wire [15:0] copy_data = b_rdata[active];
 
-  // Give the active bank to the engine and the copy read, the shadow bank to the host and the copy write
+  // Give the active bank to the engine and the copy read, the shadow bank to the host and the copy write.
+  // The fill after reset writes both banks through the host port.
   for (genvar k = 0; k < 2; k++) begin : g_bank
     wire is_active = (active == 1'(k));
+    wire host_side = !is_active || fill;
 
     bvm_sram_2p #(.WIDTH(16), .DEPTH(1024)) u_bank (
       .clk(clk),
@@ -37,9 +40,9 @@ module bvm_contrast_table (
       .a_addr(engine_addr),
       .a_wdata(16'd0),
       .a_rdata(a_rdata[k]),
-      .b_en(is_active ? copy_read : (host_en || copy_write)),
-      .b_we(!is_active && (host_we || copy_write)),
-      .b_addr(is_active ? copy_raddr : (copy_write ? copy_waddr : host_addr)),
+      .b_en(host_side ? (host_en || copy_write) : copy_read),
+      .b_we(host_side && (host_we || copy_write)),
+      .b_addr(host_side ? (copy_write ? copy_waddr : host_addr) : copy_raddr),
       .b_wdata(copy_write ? copy_data : host_wdata),
       .b_rdata(b_rdata[k])
     );

@@ -14,6 +14,7 @@ module bvm_frame_ctrl (
   input  wire [15:0]  pix_tag,
 
   input  wire         enable,
+  input  wire         filling,
   input  wire [10:0]  width,
   input  wire [10:0]  height,
   input  wire         commit_armed,
@@ -53,26 +54,27 @@ module bvm_frame_ctrl (
   logic        last_column, last_row;
   logic        discard;
 
-  // Classify the transfer
+  // Classify the transfer. While disabled every transfer is taken and every pixel dropped.
   wire transfer = pix_valid && pix_ready;
   wire is_abort = pix_abort;
   wire is_start = !pix_abort && pix_sof;
-  wire may_start = (state == ST_WAIT) && enable && !commit_armed;
+  wire waiting = (state == ST_WAIT) && enable && !filling;
+  wire may_start = waiting && !commit_armed;
 
-  assign pix_ready = !rst && (!is_start || may_start);
-  assign commit_apply = (state == ST_WAIT) && pix_valid && is_start && enable && commit_armed && !copy_busy;
+  assign pix_ready = !rst && !filling && (!enable || !is_start || may_start);
+  assign commit_apply = waiting && pix_valid && is_start && commit_armed && !copy_busy;
 
   wire start = pix_valid && is_start && may_start;
   wire [10:0] pixel_column = start ? 11'd0 : column;
   wire [10:0] pixel_row = start ? 11'd0 : row;
-  wire take = start || (pix_valid && !is_abort && !is_start && state == ST_FRAME);
+  wire take = start || (pix_valid && !is_abort && !is_start && enable && state == ST_FRAME);
 
   // Compare the position one pixel ahead, so that the end-of-line check starts from registers
   wire line_end = !start && last_column;
   wire format_bad = take && (pix_eol != line_end);
   wire accept = take && !format_bad;
   wire last = accept && line_end && !start && last_row;
-  wire abandon = (state == ST_FRAME) && pix_valid && (is_abort || is_start);
+  wire abandon = (state == ST_FRAME) && (!enable || (pix_valid && (is_abort || is_start)));
   wire drop = transfer && !is_abort && !take;
 
   assign mark = accept ? {last, pix_eol, start} : 3'd0;

@@ -209,6 +209,13 @@ module bvm_pool #(
       sc1_valid <= 1'b0;
       sc2_valid <= 1'b0;
       percentile <= '0;
+      scan_addr <= '0;
+      step <= '0;
+      product <= '0;
+      multiplicand <= '0;
+      multiplier <= '0;
+      found <= 1'b0;
+      suffix <= '0;
     end else if (en) begin
       sc1_valid <= scan_issue;
       sc2_valid <= sc1_valid;

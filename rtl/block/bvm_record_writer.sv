@@ -118,11 +118,23 @@ module bvm_record_writer #(
     if (rst) begin
       state <= W_IDLE;
       res_valid <= 1'b0;
+      res_data <= '0;
       res_sor <= 1'b0;
       res_eor <= 1'b0;
       read_full <= 1'b0;
       dropped_records <= '0;
       done <= 1'b0;
+      scale <= '0;
+      flags <= '0;
+      word <= '0;
+      length <= '0;
+      columns <= '0;
+      rows <= '0;
+      entries <= '0;
+      issued <= '0;
+      moved <= '0;
+      read_column <= '0;
+      read_row <= '0;
     end else begin
       done <= 1'b0;
       if (res_valid && res_ready) res_valid <= 1'b0;

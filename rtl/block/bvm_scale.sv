@@ -18,6 +18,7 @@ module bvm_scale #(
   input  wire [9:0]   in_code,
 
   input  wire         table_active,
+  input  wire         table_fill,
   input  wire         table_en,
   input  wire         table_we,
   input  wire [9:0]   table_addr,
@@ -84,7 +85,7 @@ module bvm_scale #(
   );
 
   bvm_contrast_table u_table (
-    .clk(clk), .active(table_active),
+    .clk(clk), .active(table_active), .fill(table_fill),
     .engine_en(engine_table_en), .engine_addr(engine_table_addr), .engine_data(engine_table_data),
     .host_en(table_en), .host_we(table_we), .host_addr(table_addr), .host_wdata(table_wdata),
     .host_rdata(table_rdata),

@@ -151,7 +151,10 @@ void Bench::configure(const Params& params, bool tables)
     if (model_.commit_pending())
         wait_commit_done();
     write(reg::kControl, 1);
-    for (const RegWrite& w : param_writes(params, tables))
+
+    // Load the tables only where they differ from the shadow tables
+    const bool load = tables && params.contrast != model_.shadow().contrast;
+    for (const RegWrite& w : param_writes(params, load))
         write(w.addr, w.data);
     write(reg::kCommit, 1);
 }
@@ -163,7 +166,7 @@ void Bench::wait_commit_done()
     read(reg::kCommit);
 }
 
-void Bench::reset_block(unsigned cycles)
+void Bench::reset_block(unsigned cycles, bool wait_fill)
 {
     rst_ = true;
 
@@ -177,6 +180,30 @@ void Bench::reset_block(unsigned cycles)
     rst_ = false;
     seen_reset_ = true;
     read(reg::kBlockId);
+    if (wait_fill)
+        wait_table_fill();
+}
+
+void Bench::wait_table_fill()
+{
+    // Poll STATUS bit 10 as a host would
+    for (int poll = 0; poll < 1000; ++poll) {
+        const ApbResult status = read(reg::kStatus, status_mask());
+        if (status.error || !(status.data & 0x400))
+            break;
+        idle_apb(100);
+    }
+    note("table fill over " + std::to_string(cycles_since_reset_) + " cycles after reset");
+    if (model_.table_fill_running())
+        error("STATUS bit 10 low " + std::to_string(model_.fill_cycles_left()) + " cycles before the fill ends");
+}
+
+uint32_t Bench::status_mask() const
+{
+    // Compare bit 10 only away from the end of the fill
+    const uint64_t left = model_.fill_cycles_left();
+    const bool certain = left > kSettle || (left == 0 && cycles_since_reset_ > kTableFillCycles + kSettle);
+    return certain ? 0x5FFu : 0x1FFu;
 }
 
 // Progress
@@ -199,6 +226,17 @@ void Bench::step()
         error("pix_ready high in reset");
     if (in_reset && dut_->res_valid)
         error("res_valid high in reset");
+
+    // Hold pixels through the table fill and take them at once afterwards
+    const bool filling = model_.table_fill_running();
+    if (!in_reset && filling && dut_->pix_ready)
+        error("pix_ready high " + std::to_string(model_.fill_cycles_left()) + " cycles before the table fill ends");
+    if (!in_reset && !filling && fill_was_running_ && !dut_->pix_sof && !dut_->pix_ready)
+        error("pix_ready low in the first cycle after the table fill");
+    fill_was_running_ = !in_reset && filling;
+    if (!in_reset && !filling && !model_.enabled() && !dut_->pix_ready)
+        error("pix_ready low while CONTROL.enable is 0");
+
     if (seen_reset_ && !in_reset) {
         unsigned expected_phase = 0;
         for (int s = 0; s < kScales; ++s)
@@ -212,38 +250,7 @@ void Bench::step()
     dut_->clk = 1;
     dut_->eval();
 
-    // Register transfer
-    if (apb_complete) {
-        ApbResult got{prdata, pslverr};
-        std::string what = (apb_write_ ? "write " + hex(apb_data_) + " to " : "read of ") + hex(apb_addr_);
-        if (in_reset) {
-            if (!pslverr)
-                error(what + " in reset: PSLVERR low");
-        } else if (apb_write_) {
-            const bool ok = model_.reg_write(apb_addr_, apb_data_);
-            if (got.error == ok)
-                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(!ok));
-            if (apb_addr_ == reg::kCommit) {
-                last_commit_cycle_ = cycle_;
-                commit_seen_ = true;
-            }
-        } else {
-            const RegRead want = model_.reg_read(apb_addr_);
-            if (got.error != want.error)
-                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(want.error));
-            else if (!want.error && (got.data & apb_mask_) != (want.data & apb_mask_))
-                error(what + ": RTL " + hex(got.data) + ", model " + hex(want.data) + " (mask " + hex(apb_mask_) +
-                      ")");
-            if (transcript_ && apb_mask_)
-                std::fprintf(transcript_, "read %04x %08x %d\n", apb_addr_, got.data & apb_mask_, got.error);
-        }
-        apb_result_ = got;
-        apb_done_ = true;
-        apb_request_ = false;
-        apb_state_ = ApbState::idle;
-    }
-
-    // Pixel transfer
+    // Pixel transfer, ahead of a register write in the same edge, which the pixel does not see yet
     if (pix_accept) {
         const PixelOp op = current_;
         presenting_ = false;
@@ -291,6 +298,39 @@ void Bench::step()
         }
     }
 
+    // Register transfer
+    if (apb_complete) {
+        ApbResult got{prdata, pslverr};
+        std::string what = (apb_write_ ? "write " + hex(apb_data_) + " to " : "read of ") + hex(apb_addr_);
+        if (in_reset) {
+            if (!pslverr)
+                error(what + " in reset: PSLVERR low");
+        } else if (apb_write_) {
+            const bool ok = model_.reg_write(apb_addr_, apb_data_);
+            if (got.error == ok)
+                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(!ok));
+            if (apb_addr_ == reg::kCommit) {
+                last_commit_cycle_ = cycle_;
+                commit_seen_ = true;
+            }
+            if (apb_addr_ == reg::kContrastData && ok)
+                ++table_writes_;
+        } else {
+            const RegRead want = model_.reg_read(apb_addr_);
+            if (got.error != want.error)
+                error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(want.error));
+            else if (!want.error && (got.data & apb_mask_) != (want.data & apb_mask_))
+                error(what + ": RTL " + hex(got.data) + ", model " + hex(want.data) + " (mask " + hex(apb_mask_) +
+                      ")");
+            if (transcript_ && apb_mask_)
+                std::fprintf(transcript_, "read %04x %08x %d\n", apb_addr_, got.data & apb_mask_, got.error);
+        }
+        apb_result_ = got;
+        apb_done_ = true;
+        apb_request_ = false;
+        apb_state_ = ApbState::idle;
+    }
+
     if (!pix_accept && mark != 0)
         error("dbg_mark " + std::to_string(mark) + " with no pixel accepted");
 
@@ -325,8 +365,10 @@ void Bench::step()
     dut_->clk = 0;
     dut_->eval();
 
+    // Clock the model only on edges outside reset, so that its fill ends with the block's
     ++cycle_;
-    model_.clock(1);
+    if (!in_reset && !dut_->rst)
+        model_.clock(1);
     if (!in_reset)
         ++cycles_since_reset_;
 }
@@ -448,7 +490,7 @@ void Bench::check_registers(bool counters)
     read(reg::kBlockId);
     read(reg::kRecordVersion);
     read(reg::kControl);
-    read(reg::kStatus, 0x1FF);
+    read(reg::kStatus, status_mask());
     read(reg::kFormat);
     read(reg::kScaleEnable);
     read(reg::kPercentile);

@@ -60,7 +60,9 @@ public:
 
     void configure(const bvm::Params& params, bool tables = true);
     void wait_commit_done();
-    void reset_block(unsigned cycles);
+    void reset_block(unsigned cycles, bool wait_fill = true);
+    void wait_table_fill();
+    uint32_t status_mask() const;
 
     // Progress
     void step();
@@ -77,6 +79,8 @@ public:
     uint64_t accepted() const { return accepted_; }
     uint64_t queued_total() const { return accepted_ + pixels_.size() + (presenting_ ? 1 : 0); }
     uint64_t last_sof_cycle() const { return last_sof_cycle_; }
+    uint64_t table_writes() const { return table_writes_; }
+    uint64_t cycles_since_reset() const { return cycles_since_reset_; }
     bvm::Block& model() { return model_; }
     const std::vector<bvm::Record>& received() const { return received_; }
     void note(const std::string& text);
@@ -104,6 +108,7 @@ private:
     bool rst_ = true;
     bool seen_reset_ = false;
     uint64_t cycles_since_reset_ = 0;
+    bool fill_was_running_ = false;
 
     // Pixel port
     std::deque<PixelOp> pixels_;
@@ -127,6 +132,7 @@ private:
     uint64_t last_commit_cycle_ = 0;
     bool commit_seen_ = false;
     uint64_t last_swap_cycle_ = 0;
+    uint64_t table_writes_ = 0;
 
     // Result port
     ResultPolicy policy_;

@@ -269,6 +269,128 @@ void case_pixels_before_sof(Bench& bench)
     bench.check_registers();
 }
 
+void case_table_after_reset(Bench& bench)
+{
+    // Score a frame with a table of its own in place
+    const CaseSpec spec = load("smoke_mixed");
+    Params custom = spec.params;
+    for (ContrastTable& table : custom.contrast)
+        table.fill(65535);
+    bench.configure(custom);
+    bench.queue_frame(generate_frame(spec, 0), 0);
+    bench.wait_idle();
+
+    // Reset and offer pixels while the fill runs
+    bench.note("reset with the loaded table in place");
+    bench.reset_block(10, false);
+    for (unsigned i = 0; i < 20; ++i) {
+        PixelOp op;
+        op.code = uint16_t(i);
+        bench.queue_op(op);
+    }
+    const ApbResult status = bench.read(reg::kStatus, bench.status_mask());
+    if (!(status.data & 0x400))
+        bench.error("STATUS bit 10 low during the table fill");
+
+    // Arm a commit during the fill, so that a table write is refused at once
+    const uint64_t writes = bench.table_writes();
+    bench.write(reg::kFormat, spec.params.height << 16 | spec.params.width);
+    bench.write(reg::kCommit, 1);
+    if (!bench.write(reg::kContrastData, 1234).error)
+        bench.error("table write accepted while a commit is pending");
+    if (bench.cycles_since_reset() >= kTableFillCycles)
+        bench.error("refused table write waited for the fill");
+    bench.read(reg::kStatus, bench.status_mask());
+
+    // Read an entry during the fill, which waits for its end
+    bench.write(reg::kContrastAddr, 0);
+    bench.read(reg::kContrastData);
+    bench.note("table read during the fill completed " + std::to_string(bench.cycles_since_reset()) +
+               " cycles after reset");
+    if (bench.cycles_since_reset() <= kTableFillCycles)
+        bench.error("table read completed before the fill ended");
+
+    // Read back every entry, then the other scale fields
+    bench.write(reg::kContrastAddr, 0);
+    for (int v = 0; v < kContrastEntries; ++v)
+        bench.read(reg::kContrastData);
+    for (unsigned scale = 1; scale < 8; ++scale) {
+        bench.write(reg::kContrastAddr, scale << 12 | 300);
+        bench.read(reg::kContrastData);
+    }
+    bench.wait_idle();
+    bench.check_registers();
+
+    // Score the same frame with no table load, the commit armed during the fill applying at its start
+    if (bench.table_writes() != writes)
+        bench.error("testbench loaded a table after the reset");
+    bench.queue_frame(generate_frame(spec, 0), 1);
+    bench.queue_frame(generate_frame(spec, 1), 2);
+    bench.wait_idle();
+    bench.check_registers();
+
+    // Insist that the two tables gave different maps for the same frame
+    std::vector<const Record*> maps;
+    for (const Record& r : bench.received())
+        if (r.header().type == kTypeMap)
+            maps.push_back(&r);
+    if (maps.size() != 3)
+        bench.error("expected 3 map records, got " + std::to_string(maps.size()));
+    else if (maps[0]->words == maps[1]->words)
+        bench.error("testbench: the loaded table and the default table gave the same map");
+}
+
+void case_disable(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    const unsigned pixels = frame_pixels(spec);
+    bench.configure(spec.params);
+    for (unsigned f = 0; f < 3; ++f)
+        bench.queue_frame(generate_frame(spec, f), uint16_t(f));
+
+    // Clear enable in the middle of frame 0 while pixels flow, enable again inside frame 1
+    bench.wait_accepted(pixels / 2, "middle of frame 0");
+    bench.write(reg::kControl, 0);
+    bench.wait_accepted(pixels + 300, "start of frame 1");
+    bench.write(reg::kControl, 1);
+    bench.wait_idle();
+    bench.check_registers();
+
+    // Clear enable while a start of frame waits at the barrier
+    bench.set_gap(0);
+    const uint64_t first = bench.accepted();
+    bench.queue_frame(generate_frame(spec, 3), 3);
+    bench.queue_frame(generate_frame(spec, 4), 4);
+    bench.wait_accepted(first + pixels, "end of frame 3");
+    bench.write(reg::kControl, 0);
+    bench.wait_idle();
+    bench.write(reg::kControl, 1);
+    bench.queue_frame(generate_frame(spec, 5), 5);
+    bench.wait_idle();
+    bench.check_registers();
+
+    // Clear enable and set it again inside one frame, which stays discarded
+    bench.set_gap(0.1);
+    const uint64_t next = bench.accepted();
+    bench.queue_frame(generate_frame(spec, 6), 6);
+    bench.queue_frame(generate_frame(spec, 7), 7);
+    bench.wait_accepted(next + pixels / 3, "first third of frame 6");
+    bench.write(reg::kControl, 0);
+    bench.read(reg::kStatus, 0x100);
+    bench.read(reg::kDroppedFrames);
+    bench.write(reg::kControl, 1);
+    bench.wait_idle();
+    bench.check_registers();
+
+    std::string frames;
+    for (const Record& r : bench.received())
+        if (r.header().type == kTypeFrame)
+            frames += " " + std::to_string(r.header().slot);
+    bench.note("frame records for tags" + frames);
+    if (frames != " 2 3 5 7")
+        bench.error("frame records for tags" + frames + ", expected 2 3 5 7");
+}
+
 void case_record_drop(Bench& bench)
 {
     const CaseSpec spec = load("smoke_mixed");
@@ -316,9 +438,12 @@ void case_random_params(Bench& bench)
 
 void case_full_hd(Bench& bench)
 {
+    // Score straight after reset with no register write, so the frame uses the bank that was active at reset
     CaseSpec spec = make_case("mixed", 5, 1920, 1080);
-    spec.name = "full_hd";
-    run_spec(bench, spec, false);
+    bench.note("full_hd: 1 frame of 1920 x 1080 at the reset values");
+    bench.queue_frame(generate_frame(spec, 0), 0);
+    bench.wait_idle();
+    bench.check_registers();
 }
 
 struct Case {
@@ -338,6 +463,8 @@ const Case cases[] = {
     {"reset_mid_frame", true, case_reset_mid_frame},
     {"reset_after_flat", true, case_reset_after_flat},
     {"pixels_before_sof", true, case_pixels_before_sof},
+    {"table_after_reset", true, case_table_after_reset},
+    {"disable", true, case_disable},
     {"record_drop", true, case_record_drop},
     {"random_params", true, case_random_params},
     {"full_hd", false, case_full_hd},

@@ -14,6 +14,9 @@ namespace bvm {
 
 constexpr uint32_t kTableCopyCycles = 1024;
 
+// Cycles of the contrast table fill after reset in a build whose slowest phase is always high
+constexpr uint32_t kTableFillCycles = 8450;
+
 struct RegWrite {
     uint16_t addr = 0;
     uint32_t data = 0;
@@ -68,6 +71,8 @@ public:
     bool commit_armed() const { return armed_; }
     bool commit_pending() const { return armed_ || copy_left_ > 0; }
     uint32_t copy_cycles_left() const { return copy_left_; }
+    bool table_fill_running() const { return fill_left_ > 0; }
+    uint32_t fill_cycles_left() const { return fill_left_; }
     bool enabled() const { return control_ & 1; }
     const Counters& counters() const { return counters_; }
     unsigned column() const { return x_; }
@@ -92,7 +97,8 @@ private:
     uint8_t generation_ = 0;
     bool armed_ = false;
     uint32_t copy_left_ = 0;
-    uint32_t control_ = 0;
+    uint32_t fill_left_ = 0;
+    uint32_t control_ = 1;
     uint32_t probe_select_ = 0;
     uint32_t contrast_addr_ = 0;
     Counters counters_;

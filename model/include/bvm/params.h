@@ -24,6 +24,9 @@ using Taps = std::array<uint8_t, 4>;
 
 ContrastTable default_contrast_table();
 
+// The default table built the way the block fills it after reset, and the cycles that takes
+ContrastTable stepped_contrast_table(uint32_t* cycles);
+
 struct Params {
     unsigned width = kMaxWidth;
     unsigned height = kMaxHeight;

@@ -150,6 +150,7 @@ public:
         if (top_->res_valid && top_->res_ready) words.push_back({top_->res_data, bool(top_->res_sor), bool(top_->res_eor)});
         if (top_->pix_valid && !top_->pix_ready && top_->rst == 0) ready_low_cycles++;
         if (top_->rst && top_->pix_ready) reset_ready_seen = true;
+        if (!top_->rst && top_->pix_ready && fill_cycles == 0) fill_cycles = cycles_ - release_cycle;
         probe_states |= 1u << ((top_->dbg_probe >> 56) & 7);
         if (top_->dbg_mark & 4) end_cycle = cycles_;
         if ((top_->dbg_mark & 1) && end_cycle) barrier_cycles = cycles_ - end_cycle;
@@ -177,6 +178,8 @@ public:
         run(4);
         top_->rst = 0;
         top_->eval();
+        release_cycle = cycles_;
+        fill_cycles = 0;
         run(2);
     }
 
@@ -241,7 +244,10 @@ public:
     std::vector<Word> words;
     bool bubbles = false;
     bool res_stall = false;
+    bool hold = false;
     uint64_t ready_low_cycles = 0;
+    uint64_t release_cycle = 0;
+    uint64_t fill_cycles = 0;
     bool reset_ready_seen = false;
     uint64_t end_cycle = 0;
     unsigned probe_states = 0;
@@ -251,7 +257,7 @@ public:
   private:
     void drive_pixel() {
         bool gap = bubbles && (rng_() % 5 == 0);
-        if (pixels.empty() || gap) {
+        if (pixels.empty() || gap || hold) {
             top_->pix_valid = 0;
             return;
         }
@@ -333,6 +339,20 @@ int main(int argc, char** argv) {
     check(bench.top().pready && bench.top().pslverr, "APB error response in reset");
     bench.reset();
 
+    std::printf("table fill: pixel held, STATUS bit 10, a table read waits\n");
+    bench.pixels.push_back(Pixel{100, false, false, false, 0});
+    check((bench.read(0x010) & 0x400) != 0, "STATUS bit 10 set while the fill runs");
+    check(bench.read(0x008) == 1u, "CONTROL resets to enabled");
+    check(bench.write(0x100, 0), "CONTRAST_ADDR entry 0");
+    uint32_t first_entry = bench.read(0x104);
+    uint64_t read_done = bench.cycles() - bench.release_cycle;
+    std::printf("  fill %llu cycles, table read completed %llu cycles after release\n",
+                (unsigned long long)bench.fill_cycles, (unsigned long long)read_done);
+    check(bench.fill_cycles == 8450, "pix_ready low for the 8450 cycles of the fill");
+    check(read_done > bench.fill_cycles && first_entry == contrast(0), "table read waits for the fill, returns C[0]");
+    check((bench.read(0x010) & 0x400) == 0, "STATUS bit 10 clear after the fill");
+    check(bench.pixels.empty() && bench.read(0x020) == 1u, "pixel held through the fill, then dropped");
+
     std::printf("registers: identity, defaults and errors\n");
     check(bench.read(0x000) == 0x42564D01u, "BLOCK_ID");
     check(bench.read(0x004) == 1u, "RECORD_VERSION");
@@ -352,17 +372,27 @@ int main(int argc, char** argv) {
     check(bench.read(0x028) == ((1080u << 16) | 1920u), "refused FORMAT left unchanged");
     check(bench.write(0x02C, 0x1F) && bench.read(0x02C) == 1u, "SCALE_ENABLE bits 1 to 4 read 0");
 
-    std::printf("registers: contrast table load and commit\n");
+    std::printf("registers: default table after reset, no host load\n");
     const unsigned width = 288, height = 250, threshold = 40;
-    check(bench.write(0x100, 7u << 12), "CONTRAST_ADDR all scales");
-    bool table_ok = true;
-    for (unsigned v = 0; v < 1024; v++) table_ok = bench.write(0x104, contrast(v)) && table_ok;
-    check(table_ok, "contrast table written");
-    check(bench.read(0x100) == (7u << 12), "CONTRAST_ADDR wrapped after 1024 writes");
-    check(bench.write(0x100, 0u << 12) && bench.write(0x100, 300u), "CONTRAST_ADDR set");
+    check(bench.write(0x100, 0), "CONTRAST_ADDR scale 0");
+    unsigned table_errors = 0;
+    for (unsigned v = 0; v < 1024; v++) {
+        uint32_t entry = bench.read(0x104);
+        if (entry != contrast(v)) {
+            if (table_errors < 5) std::printf("  entry %u got %u want %u\n", v, entry, contrast(v));
+            table_errors++;
+        }
+    }
+    check(table_errors == 0, "every entry equals floor(2376704 / (v + 256))");
+    check(bench.read(0x100) == 0u, "CONTRAST_ADDR wrapped after 1024 reads");
+    check(bench.write(0x100, (7u << 12) | 300u) && bench.write(0x104, contrast(300)), "table write to every scale");
+    check(bench.write(0x100, 300u), "CONTRAST_ADDR set");
     check(bench.read(0x104) == contrast(300) && bench.read(0x104) == contrast(301), "shadow table read back");
     check(bench.read(0x100) == 302u, "CONTRAST_ADDR auto-increment on reads");
     check(bench.write(0x100, (6u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read above scale 4 reads scale 0");
+    check(bench.write(0x100, (7u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 7 reads scale 0");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == 0u, "table read of unbuilt scale 1 reads 0");
+    check(bench.write(0x100, (4u << 12) | 300u) && bench.read(0x104) == 0u, "table read of unbuilt scale 4 reads 0");
     check(bench.write(0x100, (5u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 5 accepted");
     check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, 7), "table write to an unbuilt scale accepted");
     check(bench.write(0x100, 300u) && bench.read(0x104) == contrast(300), "scale 0 table unchanged by those writes");
@@ -381,14 +411,20 @@ int main(int argc, char** argv) {
     std::printf("frame 0: dropped pixels before the first start of frame\n");
     for (int i = 0; i < 7; i++) bench.pixels.push_back(Pixel{100, false, false, false, 0});
     bench.run(20);
-    check(bench.read(0x020) == 7u, "DROPPED_PIXELS counts pixels before a frame");
+    check(bench.read(0x020) == 8u, "DROPPED_PIXELS counts pixels before a frame");
 
-    std::printf("frame 0: start held while the block is disabled\n");
+    std::printf("frame 0: pixels taken and dropped while the block is disabled\n");
     auto image0 = make_frame(width, height, 1);
-    bench.queue_frame(image0, width, height, 0x0102);
-    bench.run(50);
-    check(bench.read(0x014) == 0u, "no frame started while disabled");
+    check(bench.write(0x008, 0), "CONTROL disable");
+    uint64_t low_before = bench.ready_low_cycles;
+    bench.queue_frame(image0, width, height, 0x0102, 1);
+    bench.run(2 * width);
+    check(bench.pixels.empty() && bench.ready_low_cycles == low_before, "pix_ready high while disabled");
+    check(bench.read(0x020) == 8u + width, "DROPPED_PIXELS counts a start of frame and its row while disabled");
+    check(bench.read(0x014) == 0u && bench.read(0x018) == 0u, "no frame started or dropped while disabled");
+    check((bench.read(0x010) & 0xFF) == 0, "commit not applied while disabled");
     check(bench.write(0x008, 1), "CONTROL enable");
+    bench.queue_frame(image0, width, height, 0x0102);
 
     std::printf("frame 0: %ux%u, bubbles on the pixel port, result stalls\n", width, height);
     bench.bubbles = true;
@@ -497,26 +533,6 @@ int main(int argc, char** argv) {
     check(records.size() == 11, "records for frames 8 and 9");
     check_records(records, 7, score_frame(image8, 240, 240, threshold, 655), 8, 2, 0x0A0B, "frame 8");
 
-    if (argc > 1 && std::string(argv[1]) == "full") {
-        std::printf("frame 10: 1920x1080\n");
-        check(bench.write(0x028, (1080u << 16) | 1920u) && bench.write(0x00C, 1), "FORMAT 1920x1080 and commit");
-        auto image10 = make_frame(1920, 1080, 10);
-        bench.queue_frame(image10, 1920, 1080, 0x0C0D);
-        bench.queue_frame(image10, 1920, 1080, 0x0D0E, 1);
-        bench.pixels.resize(bench.pixels.size() - 1919);
-        bench.end_cycle = 0;
-        bench.barrier_cycles = 0;
-        uint64_t begin = bench.cycles();
-        while (bench.barrier_cycles == 0 && bench.cycles() - begin < 3000000) bench.run(1000);
-        std::printf("  barrier %llu cycles from the last pixel to the next start of frame\n",
-                    (unsigned long long)bench.barrier_cycles);
-        records = split_records(bench.words);
-        check(records.size() == 13, "records for frame 10");
-        check_records(records, 11, score_frame(image10, 1920, 1080, threshold, 655), 10, 3, 0x0C0D, "frame 10");
-        bench.pixels.push_back(Pixel{0, false, false, true, 0});
-        check(bench.drain(), "frame 11 aborted after its first pixel");
-    }
-
     std::printf("abort outside a frame, start of frame with end of line\n");
     uint32_t frames_before = bench.read(0x014), dropped_before = bench.read(0x018);
     uint32_t errors_before = bench.read(0x024);
@@ -551,25 +567,71 @@ int main(int argc, char** argv) {
     check_records(records, records_before, score_frame(image12, 240, 240, threshold, 655), frame_number,
                   uint8_t(generation), 0x0E0F, "frame after the commit");
 
-    std::printf("CONTROL enable cleared in a frame: the frame ends, the next start waits\n");
+    std::printf("CONTROL enable cleared in a frame: the frame is discarded, every pixel dropped\n");
     frame_number = bench.read(0x014);
     generation = bench.read(0x010) & 0xFF;
+    uint32_t dropped_frames = bench.read(0x018), dropped_pixels = bench.read(0x020);
     records_before = split_records(bench.words).size();
     auto image13 = make_frame(240, 240, 13);
+    auto image14 = make_frame(240, 240, 14);
     bench.queue_frame(image13, 240, 240, 0x1011);
-    bench.queue_frame(make_frame(240, 240, 14), 240, 240, 0x1112);
+    bench.queue_frame(image14, 240, 240, 0x1112);
     bench.run(1000);
+    bench.hold = true;
+    bench.run(4);
+    size_t left = bench.pixels.size();
+    low_before = bench.ready_low_cycles;
     check(bench.write(0x008, 0), "CONTROL disable");
-    for (int i = 0; i < 200000 && bench.pixels.size() > 240 * 240; i++) bench.step();
-    bench.run(2000);
-    check(bench.pixels.size() == 240 * 240 && bench.pixels.front().sof && !bench.top().pix_ready,
-          "next start of frame held while disabled");
+    bench.run(2);
+    check((bench.read(0x010) & 0x100) == 0 && bench.read(0x018) == dropped_frames + 1,
+          "frame discarded as soon as enable is cleared");
+    bench.hold = false;
+    check(bench.drain(), "pixels drained while disabled");
+    check(bench.ready_low_cycles == low_before, "pix_ready high while disabled");
+    check(bench.read(0x018) == dropped_frames + 1, "DROPPED_FRAMES counts the frame cut by the disable");
+    check(bench.read(0x020) == dropped_pixels + left, "DROPPED_PIXELS counts every pixel while disabled");
+    check(bench.read(0x014) == frame_number + 1, "only the cut frame started");
+    check(split_records(bench.words).size() == records_before, "no records for the cut frame");
+    check(bench.write(0x008, 1), "CONTROL enable");
+    bench.queue_frame(image14, 240, 240, 0x1213);
+    check(bench.drain(), "next frame taken after enable");
     records = split_records(bench.words);
-    check(records.size() == records_before + 2, "frame in progress sent its records");
-    check_records(records, records_before, score_frame(image13, 240, 240, threshold, 655), frame_number,
-                  uint8_t(generation), 0x1011, "frame ended after disable");
-    check(bench.write(0x008, 1) && bench.drain(), "next frame taken after enable");
-    check(bench.read(0x014) == frame_number + 2, "both frames started");
+    check(records.size() == records_before + 2, "records for the frame after enable");
+    check_records(records, records_before, score_frame(image14, 240, 240, threshold, 655), frame_number + 1,
+                  uint8_t(generation), 0x1213, "frame after enable");
+
+    if (argc > 1 && std::string(argv[1]) == "full") {
+        std::printf("table of 7 in both banks, then a new reset\n");
+        check(bench.write(0x100, 7u << 12), "CONTRAST_ADDR all scales");
+        bool table_ok = true;
+        for (unsigned v = 0; v < 1024; v++) table_ok = bench.write(0x104, 7) && table_ok;
+        check(table_ok && bench.write(0x00C, 1), "table of 7 written and committed");
+        bench.queue_frame(make_frame(240, 240, 15), 240, 240, 0x1314);
+        check(bench.drain(), "frame with the table of 7 finished");
+        for (int i = 0; i < 100 && bench.read(0x00C) != 0u; i++) bench.run(100);
+        check(bench.write(0x100, 500u) && bench.read(0x104) == 7u, "table copy put 7 into the other bank");
+
+        std::printf("frame 0 after the reset: 1920x1080 with no register access\n");
+        bench.reset();
+        records_before = split_records(bench.words).size();
+        auto image10 = make_frame(1920, 1080, 10);
+        bench.queue_frame(image10, 1920, 1080, 0x0C0D);
+        bench.queue_frame(image10, 1920, 1080, 0x0D0E, 1);
+        bench.pixels.resize(bench.pixels.size() - 1919);
+        bench.end_cycle = 0;
+        bench.barrier_cycles = 0;
+        uint64_t begin = bench.cycles();
+        while (bench.barrier_cycles == 0 && bench.cycles() - begin < 3000000) bench.run(1000);
+        std::printf("  fill %llu cycles, barrier %llu cycles from the last pixel to the next start of frame\n",
+                    (unsigned long long)bench.fill_cycles, (unsigned long long)bench.barrier_cycles);
+        check(bench.fill_cycles == 8450, "fill after the second reset");
+        records = split_records(bench.words);
+        check(records.size() == records_before + 2, "records for the 1920x1080 frame");
+        check_records(records, records_before, score_frame(image10, 1920, 1080, 12, 655), 0, 0, 0x0C0D,
+                      "1920x1080 frame on the reset table bank");
+        bench.pixels.push_back(Pixel{0, false, false, true, 0});
+        check(bench.drain(), "frame 1 aborted after its first pixel");
+    }
 
     check(bench.ready_low_cycles > 0, "pix_ready held low at a start of frame");
     check(!bench.reset_ready_seen, "pix_ready never high in reset");

@@ -109,17 +109,20 @@ module block_xcheck;
     pix_sof = 1'b1;
     repeat (2000) @(posedge clk);
     check(unknown == 0, "no unknown control output after reset");
+    check(pix_ready === 1'b0, "start of frame held during the table fill");
+    @(negedge clk);
+    pix_valid = 1'b0;
+    pix_sof = 1'b0;
 
-    $display("register read after reset");
+    $display("register read after reset, wait for the table fill");
     apb(1'b0, 16'h0010, 32'd0, rdata, error);
-    check(!error && (^rdata) !== 1'bx, "STATUS read completes with known data");
+    check(!error && (^rdata) !== 1'bx && rdata[10] === 1'b1, "STATUS read known, fill running");
+    while (rdata[10] === 1'b1 && !error) apb(1'b0, 16'h0010, 32'd0, rdata, error);
+    check(!error && rdata[10] === 1'b0, "table fill finished");
 
-    $display("contrast table, format 240x240, commit, enable");
-    apb(1'b1, 16'h0100, 32'h7000, rdata, error);
-    for (int v = 0; v < 1024; v++) apb(1'b1, 16'h0104, 2376704 / (v + 256), rdata, error);
+    $display("format 240x240 and commit, no table load");
     apb(1'b1, 16'h0028, {16'd240, 16'd240}, rdata, error);
     apb(1'b1, 16'h000C, 32'd1, rdata, error);
-    apb(1'b1, 16'h0008, 32'd1, rdata, error);
     check(!error, "setup writes accepted");
 
     $display("one 240x240 frame");

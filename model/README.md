@@ -17,7 +17,9 @@ The library follows the block's data path one stage at a time.
 
 `ScalePipeline` keeps the hardware's incremental state rather than recounting each window. Column histograms hold 4-bit counts, are overwritten with a one-hot count at row 0 and persist between frames, and the window vector holds 8-bit counts that are reloaded at column 0. Every scored window is also counted directly from the image. The model throws `CountMismatch` when the window range differs from the direct count, and, in every window that spans fewer than 32 codes, when a folded bin or a neighbour count used by the score differs from the exact code count. A model that left out the end-of-range rule would fail this check on the first window whose span is exactly 31 codes with the centre at one end.
 
-`FrameScorer` computes any subset of the five scales. `Block` is built with the set of scales that the RTL has (`Block(0x01)` for a scale-0 build), reads 0 in `SCALE_ENABLE` for missing scales, and emits records only for scales that are both built and enabled. Call `set_compute_all(true)` to score the other scales as well, so that later builds can be checked against the same code.
+`FrameScorer` computes any subset of the five scales. `Block` is built with the set of scales that the RTL has (`Block(0x01)` for a scale-0 build), reads 0 in `SCALE_ENABLE` and in `CONTRAST_DATA` for missing scales, and emits records only for scales that are both built and enabled. Call `set_compute_all(true)` to score the other scales as well, so that later builds can be checked against the same code.
+
+`Block` starts, and restarts on `reset()`, with `CONTROL.enable` set and the default contrast table in both copies of every scale, as the block is after its table fill. The fill itself is modelled only as far as the block testbench compares it. `STATUS` bit 10 reads 1 until `clock()` has counted `kTableFillCycles` (8,450) cycles, which is the length of the fill in a build whose slowest phase is always high. A pixel transfer or an accepted `CONTRAST_DATA` access ends the fill at once, because the block holds either until the fill has finished. `stepped_contrast_table` builds the default table with the block's own incremental steps and returns the number of cycles they take.
 
 ## Building and testing
 
@@ -29,7 +31,7 @@ The library follows the block's data path one stage at a time.
 
 The rules are in `mk/model_cpp.mk` and use `g++ -std=c++17 -O2 -Wall -Wextra -Werror`. To run a single unit test, pass its name, for example `build/model/model_test end_of_range_rule`.
 
-The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, and record drops on a short `res_space`. The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` with the model's default table, and run the three tools end to end.
+The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, clearing `CONTROL.enable` inside a frame, the table fill and `STATUS` bit 10, table reads of missing scales, and record drops on a short `res_space`. The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` and the stepped table with the model's default table in all 1024 entries, check the fill length, and run the three tools end to end.
 
 ## Tools
 
@@ -87,9 +89,10 @@ The interface specification leaves the following behaviour open, and the model m
 | Read of a shadowed register | returns the shadow value |
 | Refused `CONTRAST_DATA` write | `CONTRAST_ADDR` does not advance |
 | `CONTRAST_DATA` read with scale 5 to 7 | reads the scale-0 table |
+| `CONTRAST_DATA` read of a scale that is not built | returns 0 |
 | Abort outside a frame | no counter changes |
 | Pixel that breaks the line format | counted in `FORMAT_ERRORS` and `DROPPED_FRAMES`, not in `DROPPED_PIXELS` |
-| Pixels with `CONTROL.enable` low | counted in `DROPPED_PIXELS` |
-| Clearing `CONTROL.enable` inside a frame | the frame is discarded |
-| Contrast tables after reset | the default table |
+| Pixels with `CONTROL.enable` low | counted in `DROPPED_PIXELS`, a start of frame included |
+| Clearing `CONTROL.enable` inside a frame | the frame is discarded and counted in `DROPPED_FRAMES` |
+| Refused `CONTRAST_DATA` write during the table fill | refused at once, and the fill goes on |
 | `STATUS[9]` (at barrier) | always 0, because the model has no drain time |

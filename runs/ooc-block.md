@@ -38,6 +38,21 @@ The worst path is now the map size multiply, which is used only at the barrier. 
 worst path of a clock, so the histogram read-modify-write loops of the scale pipeline and the pooling are
 known only to be shorter than 9.74 ns.
 
+Run 6 followed three changes: `CONTROL` resets to 1 and a cleared enable drops pixels and discards the
+frame, the register file fills both contrast table banks with the default table after reset (an
+incremental quotient with a 15-bit remainder, no divider), and every register in an asynchronously reset
+process of the pool and the record writer got a reset value. Before the last change the `read_slang`
+front end warned "asynchronous load value missing" for 19 such registers, and after it the front end
+reports 0 warnings for the block. The only warning left in the log is ABC's "The network
+is combinational" from its `&scorr` step. The worst path still starts at the pool's block count and runs
+through the carry chains of the map size multiply. It grew by 0.28 ns with the new placement.
+
+```
+Info: Max frequency for clock 'clk': 99.79 MHz (PASS at 67.00 MHz)
+Source u_scale0.u_pool.map_rows_TRELLIS_FF_Q
+Sink   res_ready_LUT4_D_Z_LUT4_Z_B_TRELLIS_FF_Q   (10.02 ns: 4.07 logic, 5.95 routing, sink name as Yosys left it)
+```
+
 | Run | Change | Fmax (MHz) | Worst path |
 |---|---|---|---|
 | 1 | first build | 75.69 | map size into record length, 13.21 ns |
@@ -45,38 +60,44 @@ known only to be shorter than 9.74 ns.
 | 3 | equivalent state assignments for Icarus | 77.25 | same path, other placement, 12.94 ns |
 | 4 | end of line and last row compared one pixel ahead | 99.93 | map size multiply at the barrier, 10.01 ns |
 | 5 | register file changes, column store port wires | 102.69 | map size multiply at the barrier, 9.74 ns |
+| 6 | enable rules, table fill after reset, reset values for 19 registers | 99.79 | map size multiply at the barrier, 10.02 ns |
 
 ## Resources
 
-Run 5, whole block (nextpnr counts a CCU2C as two LUT4):
+Whole block (nextpnr counts a CCU2C as two LUT4):
 
-| Resource | Used | Device |
-|---|---|---|
-| LUT4 | 7,143 | 83,640 |
-| DFF | 6,875 | 83,640 |
-| DP16KD (EBR) | 36 | 208 |
-| MULT18X18D | 2 | 156 |
+| Resource | Run 5 | Run 6 | Device |
+|---|---|---|---|
+| LUT4 | 7,143 | 7,265 | 83,640 |
+| DFF | 6,875 | 6,573 | 83,640 |
+| DP16KD (EBR) | 36 | 36 | 208 |
+| MULT18X18D | 2 | 2 | 156 |
 
-Each unit synthesized alone (`block-area`):
+Each unit synthesized alone (`block-area`), run 6:
 
 | Unit | LUT4 | FF | EBR | MULT18X18D |
 |---|---|---|---|---|
 | `bvm_scale_pipe` | 3,283 | 4,421 | 32 | 0 |
 | `bvm_minmax15` (two in each scale pipeline) | 560 | 100 | 0 | 0 |
 | `bvm_score_engine` | 334 | 249 | 0 | 1 |
-| `bvm_contrast_table` | 100 | 0 | 2 | 0 |
-| `bvm_pool` | 1,550 | 874 | 2 | 0 |
-| `bvm_frame_ctrl` | 277 | 216 | 0 | 0 |
-| `bvm_block_regs` | 820 | 602 | 0 | 0 |
-| `bvm_record_writer` | 464 | 164 | 0 | 1 |
+| `bvm_contrast_table` | 102 | 0 | 2 | 0 |
+| `bvm_pool` | 1,635 | 874 | 2 | 0 |
+| `bvm_frame_ctrl` | 282 | 216 | 0 | 0 |
+| `bvm_block_regs` | 954 | 642 | 0 | 0 |
+| `bvm_record_writer` | 499 | 164 | 0 | 1 |
+
+Against run 5 the table fill added 134 LUT4 and 40 FF to the register file, and the reset values added
+85 LUT4 to the pool and 35 to the record writer while leaving their flip-flop counts unchanged. The
+whole-block flip-flop count of run 5 is older than its last changes. Synthesis of the RTL just before
+run 6 gave 6,533 TRELLIS_FF, and run 6 adds the 40 of the fill.
 
 Against the customer's estimates, divided evenly over five scales:
 
 | Unit | Estimate, five scales | Estimate per scale | Scale 0 here |
 |---|---|---|---|
 | Scale pipeline | 16,000 LUT, 84 EBR | 3,200 LUT | 3,283 LUT, 32 EBR |
-| Score engine | 16,500 LUT, 5 EBR, 60 multipliers | 3,300 LUT, 1 EBR, 12 multipliers | 434 LUT (engine and table), 2 EBR, 1 multiplier |
-| Pooling | 3,500 LUT, 10 EBR | 700 LUT, 2 EBR | 1,550 LUT, 2 EBR |
+| Score engine | 16,500 LUT, 5 EBR, 60 multipliers | 3,300 LUT, 1 EBR, 12 multipliers | 436 LUT (engine and table), 2 EBR, 1 multiplier |
+| Pooling | 3,500 LUT, 10 EBR | 700 LUT, 2 EBR | 1,635 LUT, 2 EBR |
 
 The two 1920-column stores take 17 EBR (column words, 150 bits) and 15 EBR (column histograms, 128 bits),
 the architecture's figures. Yosys maps both in the 2048 x 9 mode. The contrast table takes two EBR per scale
@@ -88,5 +109,6 @@ multiplier and the window range, which the architecture counts separately, sits 
 
 ## Not checked
 
-The ASIC wrapper view was not synthesized. Scales 1 to 4 are not built, so their figures and their
-cross-scale paths are not measured. Every run used nextpnr's default seed, and no other seed was tried.
+The ASIC wrapper view was not placed and routed. `synth_ecp5` stops on its latch-based clock gate
+("is a latch of type $_DLATCH_N_" in `check -assert`), which is expected for that view.
+Scales 1 to 4 are not built, so their figures and their cross-scale paths are not measured. Every run used nextpnr's default seed, and no other seed was tried.

@@ -16,7 +16,9 @@ To run single cases, call the binary with their names, for example `build/model/
 
 The pixel driver presents one transfer at a time and keeps `pix_valid` high until it is taken, with random gaps (10% by default). The register driver runs APB3 setup and access phases. The result sink holds `res_ready` high between records and drops it at random inside a record, and it drives a random `res_space` from a range chosen per frame. The range is always chosen so that every record of the frame fits, or fails to fit, for every value in it, so the drop decision does not depend on the cycle in which the block makes it. A frame can also be run with `res_ready` low between records, in which case every record of that frame must be dropped.
 
-A start of frame is never presented while a COMMIT write is in progress or in the cycle after it completes, and a COMMIT write never starts while a start of frame is waiting. The commit is applied in the cycle before the start of frame is taken, so this is the closest pair with a single correct outcome, and `commit_back_to_back` reaches it.
+A start of frame is never presented while a COMMIT write is in progress or in the cycle after it completes, and a COMMIT write never starts while a start of frame is waiting. The commit is applied in the cycle before the start of frame is taken, so this is the closest pair with a single correct outcome, and `commit_back_to_back` reaches it. When a pixel and a register write complete on the same edge, the model takes the pixel first, because the block applies the write one cycle later. This matters for `CONTROL`.
+
+After every reset the testbench polls `STATUS` until the contrast table fill has finished, and it loads a contrast table only where the wanted table differs from the model's shadow table. After a reset the model holds the default table, so the frames after a reset are scored with the table that the block filled itself. The model is clocked only on edges outside reset, so its 8,450-cycle fill ends on the same edge as the block's.
 
 | Check | When |
 |---|---|
@@ -25,10 +27,12 @@ A start of frame is never presented while a COMMIT write is in progress or in th
 | A frame record equals a fresh model run with the parameters of the generation it names | every frame record |
 | `PSLVERR` equals the model's, and `PRDATA` equals the model's where the model is certain | every APB access |
 | `PSLVERR` is high, and `pix_ready` and `res_valid` are low, while `rst` is high | every cycle in reset |
+| `pix_ready` is low while the model's table fill runs, and high in the first cycle after it unless a start of frame is offered | every cycle after reset |
+| `pix_ready` is high while `CONTROL.enable` is 0 | every cycle outside reset and the fill |
 | `dbg_phase` bit s is high exactly when the cycle count since reset is a multiple of 2^s | every cycle |
 | `dbg_mark` matches the pixel taken in that cycle | every cycle, except the pixel that breaks the line format |
 
-Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared only when the model is sure of its value, which excludes 64 cycles around the end of the 1024-cycle table copy. `STATUS[9]` and `PROBE_SELECT` are not compared.
+Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared only when the model is sure of its value, which excludes 64 cycles around the end of the 1024-cycle table copy, and `STATUS[10]` likewise excludes 64 cycles around the end of the table fill. `STATUS[9]` and `PROBE_SELECT` are not compared.
 
 ## Cases
 
@@ -44,6 +48,8 @@ Counters, `STATUS[8:0]` and the shadowed registers are read when the block is id
 | `reset_mid_frame` | `rst` in row 100, an access in the first cycle after it, then two whole frames |
 | `reset_after_flat` | a flat frame of code 4, `rst`, then banded frames |
 | `pixels_before_sof` | stray pixels before the first and between frames |
+| `table_after_reset` | a frame with a table of all 65535, `rst`, pixels offered during the fill, a refused table write and a waiting table read during the fill, a read-back of all 1024 entries and of scales 1 to 7, then the same frame with no table load, whose map must differ from the first |
+| `disable` | `CONTROL.enable` cleared in the middle of a frame while pixels flow and set again inside the next frame, then cleared while a start of frame waits at the barrier |
 | `record_drop` | map records too long for `res_space`, every record too long, `res_ready` low, and `res_space` equal to a record's length |
 | `random_params` | random sizes, thresholds, weights, percentiles and contrast tables |
-| `full_hd` | one 1920 x 1080 frame (outside CI) |
+| `full_hd` | one 1920 x 1080 frame straight after reset with no register write, so that it uses the table bank that is active at reset (outside CI) |
