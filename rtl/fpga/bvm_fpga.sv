@@ -177,6 +177,13 @@ module bvm_fpga #(
     logic        cap_wr_ready;
     logic [35:0] cap_wr_data;
     logic        cap_wr_other_in_reset;
+    logic        capture_valid;
+    logic        capture_ready;
+    logic [35:0] capture_data;
+    logic        capture_flush;
+    logic        stage_valid;
+    logic        stage_ready;
+    logic [35:0] stage_data;
     logic        frame_captured;
     logic        capture_in_frame;
     logic        frame_aborted;
@@ -192,10 +199,10 @@ module bvm_fpga #(
         .line_total        (line_clocks),
         .cfg_valid         (video_cfg_valid),
         .capture_enable    (capture_enable),
-        .wr_valid          (cap_wr_valid),
-        .wr_ready          (cap_wr_ready),
-        .wr_data           (cap_wr_data),
-        .wr_other_in_reset (cap_wr_other_in_reset || warn_sdram_video),
+        .wr_valid          (capture_valid),
+        .wr_ready          (capture_ready),
+        .wr_data           (capture_data),
+        .wr_other_in_reset (capture_flush),
         .in_frame          (capture_in_frame),
         .frame_captured    (frame_captured),
         .frame_aborted     (frame_aborted),
@@ -207,6 +214,33 @@ module bvm_fpga #(
     );
 
     assign video_event[0] = 1'b0;
+
+    // Two stages from the capture unit at the video pins to the capture FIFO
+    assign capture_flush = cap_wr_other_in_reset || warn_sdram_video;
+
+    bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_near (
+        .clk       (clk_video),
+        .rst       (rst_video),
+        .flush     (capture_flush),
+        .in_valid  (capture_valid),
+        .in_ready  (capture_ready),
+        .in_data   (capture_data),
+        .out_valid (stage_valid),
+        .out_ready (stage_ready),
+        .out_data  (stage_data)
+    );
+
+    bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_far (
+        .clk       (clk_video),
+        .rst       (rst_video),
+        .flush     (capture_flush),
+        .in_valid  (stage_valid),
+        .in_ready  (stage_ready),
+        .in_data   (stage_data),
+        .out_valid (cap_wr_valid),
+        .out_ready (cap_wr_ready),
+        .out_data  (cap_wr_data)
+    );
 
     // Count video events across video-domain resets
     logic        rst_video_board;

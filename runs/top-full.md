@@ -36,3 +36,27 @@ Both frames matched the model word for word (two 514-word map records and two fr
 ## Not checked
 
 The rate figure covers scale 0 only, because the block is built without scales 1 to 4. Only two processed frames were run, so the case does not show how the reader skips stored frames when the block is slower than every third frame. The SDRAM occupancy counts data cycles on the bus and leaves out command-only cycles.
+
+## After the unpacker fix
+
+`bvm_unpacker` now takes the next word in the cycle that the last pixel of the current word is accepted. The same case was run again from the same command.
+
+```
+    source frame 0: 2073599 core cycles from first to last pixel
+    core cycles per processed frame, first pixel to first record: 2073930 (last pixel to first record 331)
+    implied processed rate at 50 MHz: 24.11 frames/s, target 20
+    frame start to frame start at the block: 2500000 core cycles
+    SDRAM data cycles 1382400 of 6666673 clk_sdram cycles between the two frame records, occupancy 20.7%
+PASS full_hd: 0 failure(s), 108.22 ms simulated, 49 s
+```
+
+| Figure | Before | After |
+|---|---|---|
+| Core cycles, first to last pixel | 2,764,798 | 2,073,599 |
+| Core cycles, first pixel to first record | 2,765,129 | 2,073,930 |
+| Processed frame rate the block can take at 50 MHz | 18.08 frames/s | 24.11 frames/s |
+| Frame start to frame start at the block | 2,765,668 | 2,500,000 (every third frame at 60 Hz, 20 frames/s) |
+| SDRAM data-bus occupancy | 18.7% | 20.7% |
+| Result | FAIL | PASS, both frames bit-exact |
+
+The block now scores every third 1080p60 frame, 20 frames per second, with 17% of the core cycles between frames to spare. The block has scale 0 only in this build, so the figure does not yet include scales 1 to 4.
