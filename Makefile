@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
-.PHONY: all test release model clean
+.PHONY: all test release clean planted-bugs
 
 all: test
 
@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
 test: lint model-test lib-test slot-test capture-test sdram-test usb-test host-test \
-      block-test top-test constraints-check synth pack planted-bugs
+      block-test top-test flow-test synth pack planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI
@@ -20,3 +20,7 @@ release: model block-test-full top-test-full pnr-seeds coverage gate-smoke four-
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Planted bugs, each must be caught by its check
+planted-bugs:
+	$(PYTHON) tools/mutate.py run --work $(BUILD)/bugs

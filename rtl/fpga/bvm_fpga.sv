@@ -77,6 +77,10 @@ module bvm_fpga #(
     logic       warn_sdram_video;
     logic       warn_sdram_core;
     logic       warn_core_sdram;
+    logic       flush_video;
+    logic       flush_capture_read;
+    logic       flush_pixel_write;
+    logic       flush_pixel_read;
     logic [15:0] video_rate_core;
     logic [15:0] video_rate_ref;
 
@@ -110,6 +114,26 @@ module bvm_fpga #(
     );
 
     assign vid_rst_n = !rst_ref;
+
+    // Retime the reset warnings next to the FIFO sides that they block. The
+    // reset control waits for their echo over two clk_ref cycles, far longer
+    // than the extra cycle.
+    always_ff @(posedge clk_video or posedge rst_video)
+        if (rst_video) flush_video <= 1'b1;
+        else           flush_video <= warn_sdram_video;
+
+    always_ff @(posedge clk_sdram or posedge rst_sdram)
+        if (rst_sdram) begin
+            flush_capture_read <= 1'b1;
+            flush_pixel_write  <= 1'b1;
+        end else begin
+            flush_capture_read <= warn_video_sdram;
+            flush_pixel_write  <= warn_core_sdram;
+        end
+
+    always_ff @(posedge clk_core or posedge rst_core)
+        if (rst_core) flush_pixel_read <= 1'b1;
+        else          flush_pixel_read <= warn_sdram_core;
 
     // Video clock health
     bvm_toggle_bundle #(.WIDTH(16)) u_rate_bundle (
@@ -216,7 +240,9 @@ module bvm_fpga #(
     assign video_event[0] = 1'b0;
 
     // Two stages from the capture unit at the video pins to the capture FIFO
-    assign capture_flush = cap_wr_other_in_reset || warn_sdram_video;
+    always_ff @(posedge clk_video or posedge rst_video)
+        if (rst_video) capture_flush <= 1'b1;
+        else           capture_flush <= cap_wr_other_in_reset || flush_video;
 
     bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_near (
         .clk       (clk_video),
@@ -299,7 +325,7 @@ module bvm_fpga #(
     bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) u_capture_fifo (
         .wr_clk            (clk_video),
         .wr_rst            (rst_video),
-        .wr_flush_req      (warn_sdram_video),
+        .wr_flush_req      (flush_video),
         .wr_valid          (cap_wr_valid),
         .wr_ready          (cap_wr_ready),
         .wr_data           (cap_wr_data),
@@ -307,7 +333,7 @@ module bvm_fpga #(
         .wr_other_in_reset (cap_wr_other_in_reset),
         .rd_clk            (clk_sdram),
         .rd_rst            (rst_sdram),
-        .rd_flush_req      (warn_video_sdram),
+        .rd_flush_req      (flush_capture_read),
         .rd_valid          (cap_rd_valid),
         .rd_ready          (cap_rd_ready),
         .rd_data           (cap_rd_data),
@@ -337,11 +363,11 @@ module bvm_fpga #(
         .cap_valid          (cap_rd_valid),
         .cap_ready          (cap_rd_ready),
         .cap_data           (cap_rd_data),
-        .cap_fifo_reset_req (cap_rd_other_in_reset || warn_video_sdram),
+        .cap_fifo_reset_req (cap_rd_other_in_reset || flush_capture_read),
         .pix_valid          (pix_wr_valid),
         .pix_ready          (pix_wr_ready),
         .pix_data           (pix_wr_data),
-        .pix_fifo_reset_req (pix_wr_other_in_reset || warn_core_sdram),
+        .pix_fifo_reset_req (pix_wr_other_in_reset || flush_pixel_write),
         .frames_stored      (frames_stored),
         .frames_read        (frames_read),
         .store_status       (store_status),
@@ -368,7 +394,7 @@ module bvm_fpga #(
     bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) u_pixel_fifo (
         .wr_clk            (clk_sdram),
         .wr_rst            (rst_sdram),
-        .wr_flush_req      (warn_core_sdram),
+        .wr_flush_req      (flush_pixel_write),
         .wr_valid          (pix_wr_valid),
         .wr_ready          (pix_wr_ready),
         .wr_data           (pix_wr_data),
@@ -376,7 +402,7 @@ module bvm_fpga #(
         .wr_other_in_reset (pix_wr_other_in_reset),
         .rd_clk            (clk_core),
         .rd_rst            (rst_core),
-        .rd_flush_req      (warn_sdram_core),
+        .rd_flush_req      (flush_pixel_read),
         .rd_valid          (pix_rd_valid),
         .rd_ready          (pix_rd_ready),
         .rd_data           (pix_rd_data),
@@ -399,7 +425,7 @@ module bvm_fpga #(
         .word_valid   (pix_rd_valid),
         .word_ready   (pix_rd_ready),
         .word_data    (pix_rd_data),
-        .fifo_flushed (pix_rd_other_in_reset || warn_sdram_core),
+        .fifo_flushed (pix_rd_other_in_reset || flush_pixel_read),
         .pix_valid    (pix_valid),
         .pix_ready    (pix_ready),
         .pix_code     (pix_code),
