@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Figures of a release run, collected from the build folder."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+RESULT = re.compile(r"^(\d+) passed, (\d+) failed\s*$")
+CLOCK = re.compile(r"^\s+(\S+)\s+([0-9.]+) MHz\s+target\s+([0-9.]+) MHz\s+setup slack\s+(-?[0-9.]+) ns\s+(PASS|FAIL)")
+USE = re.compile(r"^\s+(LUT4|FF|EBR DP16KD|MULT18X18D)\s+(\d+) /\s*(\d+)")
+TOTAL = re.compile(r"^total\s+(\d+)\s+(\d+)\s+([0-9.]+)%")
+RATE = re.compile(r"implied processed rate at 50 MHz: ([0-9.]+) frames/s")
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+        self.failures = 0
+
+    def add(self, check, ok, figure):
+        self.rows.append((check, "pass" if ok else "FAIL", figure))
+        if not ok:
+            self.failures += 1
+
+    def show(self):
+        width = max(len(row[0]) for row in self.rows)
+        print(f"{'check':<{width}}  {'result':<6}  figure")
+        for check, result, figure in self.rows:
+            print(f"{check:<{width}}  {result:<6}  {figure}")
+
+
+def read(path):
+    try:
+        return Path(path).read_text(errors="replace")
+    except OSError:
+        return None
+
+
+def last_result(text):
+    """The final 'N passed, N failed' line of a transcript."""
+    for line in reversed(text.splitlines()):
+        match = RESULT.match(line)
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    return None
+
+
+def test_log(table, check, path, must_contain=None):
+    text = read(path)
+    if text is None:
+        table.add(check, False, f"{path} missing")
+        return None
+    if must_contain and must_contain not in text:
+        table.add(check, False, f"{path} has no '{must_contain}'")
+        return text
+    result = last_result(text)
+    if result is None:
+        table.add(check, False, f"{path} has no result line")
+    else:
+        table.add(check, result[1] == 0 and result[0] > 0, f"{result[0]} passed, {result[1]} failed")
+    return text
+
+
+def seed_summary(table, flow, seed):
+    path = Path(flow) / f"seed-{seed}" / "summary.txt"
+    text = read(path)
+    if text is None:
+        table.add(f"place and route, seed {seed}", False, f"{path} missing")
+        return False
+    clocks = [CLOCK.match(line) for line in text.splitlines()]
+    clocks = [match for match in clocks if match]
+    use = {match.group(1): (int(match.group(2)), int(match.group(3)))
+           for match in map(USE.match, text.splitlines()) if match}
+    met = "pnr_report: all clocks met" in text and "FAIL" not in text and clocks
+    worst = min(clocks, key=lambda match: float(match.group(4))) if clocks else None
+    figure = (f"worst setup slack {float(worst.group(4)):.3f} ns on {worst.group(1)}" if worst
+              else "no clock lines")
+    if "LUT4" in use:
+        figure += f", LUT4 {use['LUT4'][0]}/{use['LUT4'][1]}"
+    if "EBR DP16KD" in use:
+        figure += f", EBR {use['EBR DP16KD'][0]}"
+    table.add(f"place and route, seed {seed}", bool(met), figure)
+    return bool(met)
+
+
+def write_good_run(build):
+    """A release run in which every check passed."""
+    for seed in range(1, 5):
+        summary = build / "flow" / f"seed-{seed}" / "summary.txt"
+        summary.parent.mkdir(parents=True)
+        summary.write_text("Utilization\n  LUT4               51234 / 83640    61.3%\n"
+                           "  EBR DP16KD           141 / 208      67.8%\n\nClocks (after routing)\n"
+                           "  clk_core            61.00 MHz  target    50.00 MHz  setup slack   3.607 ns  PASS\n"
+                           "  clk_video          150.20 MHz  target   148.50 MHz  setup slack   0.076 ns  PASS\n"
+                           "pnr_report: all clocks met, hold clean, globals as planned\n")
+    (build / "flow" / "bvm_top.bit").write_bytes(b"\xff" * 64)
+    logs = {
+        "top/full.log": "case full_hd (seed 1)\n    implied processed rate at 50 MHz: 23.80 frames/s (target 20)\n"
+                        "PASS full_hd\n1 passed, 0 failed\n",
+        "model/tb-fpga/run.log": "case full_hd (fpga view)\n  pass\n1 passed, 0 failed\n",
+        "model/tb-asic/run.log": "case full_hd (asic view)\n  pass\n1 passed, 0 failed\n",
+        "release/coverage/summary.txt": "total      1000    950   95.0%\ncoverage: total line coverage 95.0% meets 90%\n",
+        "release/gate/gate-smoke.log": "gate-smoke: netlist and RTL agree\n3 passed, 0 failed\n",
+        "release/fourstate/four-state.log": "four-state: reset passed\n1 passed, 0 failed\n",
+    }
+    for name, text in logs.items():
+        (build / name).parent.mkdir(parents=True, exist_ok=True)
+        (build / name).write_text(text)
+
+
+def selftest():
+    """The report must pass a good run and fail each planted fault."""
+    plants = {
+        "none": lambda build: None,
+        "committed seed misses timing": lambda build: (build / "flow/seed-1/summary.txt").write_text(
+            (build / "flow/seed-1/summary.txt").read_text().replace("all clocks met", "FAILED (1 problems)")),
+        "one seed missing": lambda build: shutil.rmtree(build / "flow/seed-3"),
+        "bitstream missing": lambda build: (build / "flow/bvm_top.bit").unlink(),
+        "coverage below 90%": lambda build: (build / "release/coverage/summary.txt").write_text(
+            "total      1000    890   89.0%\n"),
+        "gate-smoke failed": lambda build: (build / "release/gate/gate-smoke.log").write_text("2 passed, 1 failed\n"),
+        "four-state without a result": lambda build: (build / "release/fourstate/four-state.log").write_text(
+            "four-state: running the reset check\n"),
+        "full-size rate below target": lambda build: (build / "top/full.log").write_text(
+            "case full_hd\n    implied processed rate at 50 MHz: 19.10 frames/s\n1 passed, 0 failed\n"),
+        "bitstream older than the RTL": lambda build: os.utime(build / "flow/bvm_top.bit", (0, 0)),
+    }
+    passed = failed = 0
+    for name, plant in plants.items():
+        with tempfile.TemporaryDirectory() as folder:
+            build = Path(folder) / "build"
+            write_good_run(build)
+            plant(build)
+            run = subprocess.run([sys.executable, __file__, "--build", str(build)], capture_output=True, text=True)
+            expected = 0 if name == "none" else 1
+            if run.returncode == expected:
+                print(f"release-report-selftest: {name}: {'passes' if expected == 0 else 'caught'}")
+                passed += 1
+            else:
+                print(f"release-report-selftest: {name}: exit {run.returncode}, expected {expected}")
+                print(run.stdout)
+                failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--seeds", default="1 2 3 4", help="seeds of the release place and route")
+    parser.add_argument("--committed-seed", default="1", help="seed of the committed constraints")
+    parser.add_argument("--selftest", action="store_true", help="check the report on planted faults")
+    args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    build = Path(args.build)
+    table = Table()
+    print(f"release-report: reading {build}")
+
+    # Place and route: the committed seed and at least one other must meet timing
+    seeds = args.seeds.split()
+    met = {seed: seed_summary(table, build / "flow", seed) for seed in seeds}
+    others = [seed for seed in seeds if seed != args.committed_seed]
+    if args.committed_seed not in seeds or len(seeds) < 4:
+        table.add("seeds reported", False, f"need four seeds including {args.committed_seed}, have {len(seeds)}")
+    else:
+        table.add("timing on the committed seed and one other", met[args.committed_seed] and any(met[s] for s in others),
+                  f"met on seed(s) {' '.join(s for s in seeds if met[s]) or 'none'}")
+
+    # Bitstream
+    bitstream = build / "flow" / "bvm_top.bit"
+    size = bitstream.stat().st_size if bitstream.is_file() else 0
+    table.add("bitstream", size > 0, f"{bitstream}, {size} bytes" if size else f"{bitstream} missing")
+
+    # Full-size testbenches
+    text = test_log(table, "full-size top-level testbench", build / "top" / "full.log", "full_hd")
+    rate = RATE.search(text or "")
+    if rate:
+        table.add("processed frame rate", float(rate.group(1)) >= 20.0, f"{rate.group(1)} frames/s at 1920 x 1080")
+    else:
+        table.add("processed frame rate", False, "no rate line in the full-size log")
+    for view in ("fpga", "asic"):
+        test_log(table, f"full-size block testbench, {view} view", build / "model" / f"tb-{view}" / "run.log",
+                 "case full_hd")
+
+    # Release checks of this fragment
+    coverage = read(build / "release" / "coverage" / "summary.txt")
+    total = None
+    for line in (coverage or "").splitlines():
+        total = TOTAL.match(line) or total
+    if total is None:
+        table.add("line coverage", False, "coverage summary missing or without a total")
+    else:
+        share = float(total.group(3))
+        table.add("line coverage", share >= 90.0 and "FAIL" not in coverage,
+                  f"{share:.1f}% of {total.group(1)} RTL lines")
+    test_log(table, "gate-level smoke test", build / "release" / "gate" / "gate-smoke.log")
+    test_log(table, "four-state run", build / "release" / "fourstate" / "four-state.log")
+
+    # Every figure must come from the sources as they are now
+    root = Path(__file__).resolve().parent.parent
+    sources = [path for folder in ("rtl", "constr") for path in (root / folder).rglob("*") if path.is_file()]
+    newest = max((path.stat().st_mtime for path in sources), default=0.0)
+    inputs = [build / "flow" / f"seed-{seed}" / "summary.txt" for seed in seeds]
+    inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run.log",
+               build / "model" / "tb-asic" / "run.log", build / "release" / "coverage" / "summary.txt",
+               build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log"]
+    stale = [str(path) for path in inputs if path.is_file() and path.stat().st_mtime < newest]
+    table.add("results newer than rtl/ and constr/", not stale,
+              f"{len(stale)} older: {', '.join(stale[:3])}" if stale else f"{len(inputs)} inputs checked")
+
+    table.show()
+    print(f"{len(table.rows) - table.failures} passed, {table.failures} failed")
+    return 1 if table.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
