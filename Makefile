@@ -11,8 +11,8 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
-test: lint model-test lib-test slot-test capture-test sdram-test usb-test host-test \
-      block-test top-test flow-test synth pack planted-bugs
+test: lint model-test lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
+      block-test top-test four-state flow-test synth pack planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI

@@ -39,11 +39,13 @@ module bvm_async_fifo #(
     logic [A:0]       wr_gray;
     logic [A:0]       rd_gray;
 
-    // Each side leaves reset through a four-phase exchange with the other:
-    // its request stays up until the other side has echoed it, and it
-    // moves no data until the echo has dropped again. The side that sees
-    // the request clears its own pointers synchronously, so a running
-    // domain is never reset asynchronously from the other one.
+    // Each side leaves reset through a four-phase exchange with the other.
+    // Its request stays up until the other side has echoed it, and it moves
+    // no data until the echo has dropped again. The side that sees the
+    // request clears its own pointers synchronously, so a running domain is
+    // never reset asynchronously from the other one. Do not reset a side
+    // again before its exchange has finished, because an echo left over from
+    // the earlier exchange would end the new one early.
 
     // write side handshake
     logic wr_req;
@@ -59,8 +61,10 @@ module bvm_async_fifo #(
         else if (wr_echo)
             wr_req <= 1'b0;
 
-    bvm_sync wr_ack_sync  (.clk(wr_clk), .rst(wr_rst), .d(rd_req), .q(wr_ack));
-    bvm_sync wr_echo_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_ack), .q(wr_echo));
+    // The handshake synchronizers are never reset. A reset would drop an
+    // acknowledge that the other side is still waiting to see fall.
+    bvm_sync wr_ack_sync  (.clk(wr_clk), .rst(1'b0), .d(rd_req), .q(wr_ack));
+    bvm_sync wr_echo_sync (.clk(wr_clk), .rst(1'b0), .d(rd_ack), .q(wr_echo));
 
 `ifdef BVM_PLANT_FIFO_NO_ECHO
     wire wr_hold = wr_req || wr_ack || wr_flush_req;
@@ -75,7 +79,11 @@ module bvm_async_fifo #(
 
     bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(wr_rd_gray));
 
+`ifdef BVM_PLANT_FIFO_NO_FULL
+    wire wr_full = 1'b0;
+`else
     wire wr_full = wr_gray == {~wr_rd_gray[A:A-1], wr_rd_gray[A-2:0]};
+`endif
     assign wr_ready = !wr_hold && !wr_full;
     wire wr_take = wr_valid && wr_ready;
 
@@ -109,10 +117,10 @@ module bvm_async_fifo #(
         else if (rd_echo)
             rd_req <= 1'b0;
 
-    bvm_sync rd_ack_sync  (.clk(rd_clk), .rst(rd_rst), .d(wr_req), .q(rd_ack));
-    bvm_sync rd_echo_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_ack), .q(rd_echo));
+    bvm_sync rd_ack_sync  (.clk(rd_clk), .rst(1'b0), .d(wr_req), .q(rd_ack));
+    bvm_sync rd_echo_sync (.clk(rd_clk), .rst(1'b0), .d(wr_ack), .q(rd_echo));
 
-`ifdef BVM_PLANT_FIFO_NO_ECHO
+`ifdef BVM_PLANT_FIFO_NO_READ_ECHO
     wire rd_hold = rd_req || rd_ack || rd_flush_req;
 `else
     wire rd_hold = rd_req || rd_echo || rd_ack || rd_flush_req;
@@ -147,7 +155,11 @@ module bvm_async_fifo #(
         end else begin
             if (rd_fetch) begin
                 rd_bin  <= rd_bin_next;
+`ifdef BVM_PLANT_FIFO_READ_BINARY
+                rd_gray <= rd_bin_next;
+`else
                 rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+`endif
             end
             if (rd_fetch)
                 out_valid <= 1'b1;

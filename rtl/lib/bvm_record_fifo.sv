@@ -64,12 +64,22 @@ module bvm_record_fifo #(
     wire [A:0] used = wr_ptr - gray_to_bin(wr_rd_gray);
     wire [A:0] free = (A + 1)'(2 ** A) - used;
 
+    // Register the core reset before the rewind uses it. wr_rst also resets
+    // other logic asynchronously, and the flop keeps that net asynchronous only.
+    logic core_reset;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
+            core_reset <= 1'b1;
+        else
+            core_reset <= 1'b0;
+
 `ifdef BVM_PLANT_RECORD_NO_FULL
-    assign wr_ready = !wr_rst && !board_rst;
+    assign wr_ready = !wr_rst && !core_reset && !board_rst;
 `else
-    assign wr_ready = !wr_rst && !board_rst && (in_record ? free >= 1 : free >= 2);
+    assign wr_ready = !wr_rst && !core_reset && !board_rst && (in_record ? free >= 1 : free >= 2);
 `endif
-    assign wr_space = (wr_rst || board_rst || free == '0) ? '0 : free - 1'b1;
+    assign wr_space = (wr_rst || core_reset || board_rst || free == '0) ? '0 : free - 1'b1;
 
     wire wr_take  = wr_valid && wr_ready;
     wire start    = wr_take && wr_sor;
@@ -89,7 +99,7 @@ module bvm_record_fifo #(
             pub_end        <= '0;
             sequence_count <= '0;
             in_record      <= 1'b0;
-        end else if (wr_rst) begin
+        end else if (core_reset) begin
             wr_ptr    <= pub_end;
             in_record <= 1'b0;
         end else begin
@@ -146,10 +156,13 @@ module bvm_record_fifo #(
 
 `ifndef SYNTHESIS
     // check the published Gray pointer
-    always_ff @(posedge wr_clk)
-        if ($countones(pub_gray ^ (pub_next ^ (pub_next >> 1))) > 1)
-            $error("bvm_record_fifo: published Gray pointer changes %0d bits",
-                   $countones(pub_gray ^ (pub_next ^ (pub_next >> 1))));
+    // Name the step, because Icarus evaluates the inline expression wrongly
+    // in the first cycles after reset
+    wire [A:0] pub_gray_step = pub_gray ^ (pub_next ^ (pub_next >> 1));
+
+    always @(posedge wr_clk)
+        if (!board_rst && $countones(pub_gray_step) > 1)
+            $error("bvm_record_fifo: published Gray pointer changes %0d bits", $countones(pub_gray_step));
 `endif
 
     // read side
@@ -180,7 +193,11 @@ module bvm_record_fifo #(
         end else begin
             if (rd_fetch) begin
                 rd_ptr   <= rd_ptr_next;
+`ifdef BVM_PLANT_RECORD_READ_BINARY
+                rd_gray  <= rd_ptr_next;
+`else
                 rd_gray  <= rd_ptr_next ^ (rd_ptr_next >> 1);
+`endif
                 out_bank <= rd_ptr[0];
             end
             if (rd_fetch)

@@ -1,0 +1,280 @@
+// Result record FIFO unit test
+
+#include <cstdio>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <vector>
+
+#include "Vbvm_record_fifo.h"
+#include "lib_clocks.h"
+#include "verilated.h"
+
+namespace {
+
+constexpr size_t WR = 0;
+constexpr size_t RD = 1;
+constexpr uint32_t FRAME_MARK = 0xA55A;
+
+struct Record {
+    uint32_t sequence;
+    std::vector<uint32_t> words;
+};
+
+struct Bench {
+    std::unique_ptr<VerilatedContext> context{new VerilatedContext};
+    std::unique_ptr<Vbvm_record_fifo> dut{new Vbvm_record_fifo{context.get()}};
+    libtb::Scheduler sched{4242};
+    libtb::Tally tally;
+    std::mt19937 rng{99};
+
+    double valid_chance = 0.8;
+    double ready_chance = 0.6;
+    int max_length = 20;
+
+    // writer, acting as the block
+    bool in_record = false;
+    bool holding = false;
+    std::vector<uint32_t> current;
+    size_t position = 0;
+    uint32_t next_id = 1;
+    uint32_t sequence = 0;
+    bool core_rst_release = false;
+    uint64_t first_cycle_starts = 0;
+    bool forced = false;
+    uint64_t dropped = 0;
+    std::deque<Record> completed;
+    std::set<uint32_t> cut;
+
+    // reader, acting as the USB bridge
+    bool expect_frame = true;
+    Record receiving;
+    long last_sequence = -1;
+    uint64_t records_read = 0;
+    uint64_t gaps = 0;
+
+    bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng) < p; }
+    bool assertion_seen = false;
+
+    // Count an RTL assertion as a failure of the running case.
+    void eval() {
+        dut->eval();
+        if (context->gotError() && !assertion_seen) {
+            assertion_seen = true;
+            tally.fail("RTL assertion (published Gray pointer)", sched.now());
+        }
+    }
+    void run(size_t k, uint64_t n) { sched.run_cycles(k, n, [this] { eval(); }); }
+
+    void wr_sample() {
+        if (!dut->wr_valid)
+            return;
+        if (in_record && !dut->wr_ready && !dut->wr_rst && !(forced && position == 0))
+            tally.fail("record stalled although wr_space allowed it", sched.now());
+        if (!dut->wr_ready)
+            return;
+        holding = false;
+        if (position == 0)
+            ++sequence;
+        ++position;
+        if (position == current.size()) {
+            completed.push_back({sequence - 1, current});
+            in_record = false;
+        }
+    }
+
+    void wr_drive() {
+        bool first = false;
+        if (core_rst_release) {
+            dut->wr_rst = 0;
+            core_rst_release = false;
+            first = true;
+            ++first_cycle_starts;
+        }
+        if (dut->wr_rst) {
+            dut->wr_valid = 0;
+            return;
+        }
+        // Offer a record start in the first cycle after a core reset, without
+        // looking at wr_space, and hold it until it is taken.
+        if (!in_record && (first || chance(valid_chance * 0.3))) {
+            int length = std::uniform_int_distribution<int>(1, max_length)(rng);
+            forced = first;
+            if (!first && (dut->wr_space < static_cast<uint32_t>(length) || !dut->wr_ready)) {
+                ++dropped;
+            } else {
+                current.clear();
+                for (int i = 0; i < length; ++i)
+                    current.push_back((next_id << 16) | static_cast<uint32_t>(i));
+                ++next_id;
+                position = 0;
+                in_record = true;
+                holding = true;
+            }
+        } else if (in_record && !holding && chance(valid_chance)) {
+            holding = true;
+        }
+        dut->wr_valid = holding;
+        if (holding) {
+            dut->wr_data = current[position];
+            dut->wr_sor = position == 0;
+            dut->wr_eor = position + 1 == current.size();
+        }
+    }
+
+    void rd_sample() {
+        if (!(dut->rd_valid && dut->rd_ready))
+            return;
+        uint32_t data = dut->rd_data;
+        if (expect_frame) {
+            if (!dut->rd_sor || dut->rd_eor || (data & 0xFFFF) != FRAME_MARK) {
+                tally.fail("record does not begin with a frame word", sched.now());
+                return;
+            }
+            receiving.sequence = data >> 16;
+            receiving.words.clear();
+            expect_frame = false;
+            return;
+        }
+        if (dut->rd_sor) {
+            tally.fail("start of record flag inside a record", sched.now());
+            return;
+        }
+        receiving.words.push_back(data);
+        if (dut->rd_eor) {
+            expect_frame = true;
+            check_record();
+        }
+    }
+
+    void check_record() {
+        if (completed.empty()) {
+            tally.fail("record read that was never completed", sched.now());
+            return;
+        }
+        Record expected = completed.front();
+        completed.pop_front();
+        if (receiving.sequence != (expected.sequence & 0xFFFF) || receiving.words != expected.words) {
+            tally.fail("record differs from the one written", sched.now());
+            return;
+        }
+        for (long s = last_sequence + 1; s < static_cast<long>(expected.sequence); ++s) {
+            if (!cut.count(static_cast<uint32_t>(s)))
+                tally.fail("sequence gap without a cut record", sched.now());
+            ++gaps;
+        }
+        last_sequence = expected.sequence;
+        ++records_read;
+    }
+
+    void rd_drive() { dut->rd_ready = chance(ready_chance); }
+
+    void setup() {
+        auto &w = sched.add("clk_core", 20000.0, 0.03, 0.0);
+        w.set = [this](bool v) { dut->wr_clk = v; };
+        w.sample = [this] { wr_sample(); };
+        w.drive = [this] { wr_drive(); };
+        auto &r = sched.add("clk_usb", 10000.0, 0.03, 3100.0);
+        r.set = [this](bool v) { dut->rd_clk = v; };
+        r.sample = [this] { rd_sample(); };
+        r.drive = [this] { rd_drive(); };
+        dut->rd_rst = 0;
+        dut->wr_rst = 0;
+        eval();
+        dut->rd_rst = 1;
+        dut->wr_rst = 1;
+        eval();
+        run(RD, 4);
+        dut->rd_rst = 0;
+        run(WR, 4);
+        core_rst_release = true;
+        run(WR, 4);
+    }
+
+    // Cut the record in progress, if any, with a core reset.
+    void core_reset(int cycles) {
+        if (in_record && position > 0)
+            cut.insert(sequence - 1);
+        in_record = false;
+        holding = false;
+        dut->wr_rst = 1;
+        eval();
+        run(WR, cycles);
+        core_rst_release = true;
+        run(WR, 1);
+    }
+
+    void drain(const char *label) {
+        double saved = valid_chance;
+        valid_chance = 0.0;
+        ready_chance = 1.0;
+        while (in_record)
+            run(WR, 1), valid_chance = 1.0;
+        valid_chance = 0.0;
+        run(RD, 400);
+        if (!completed.empty())
+            tally.fail("completed records not delivered", sched.now());
+        char detail[128];
+        std::snprintf(detail, sizeof detail, "(%s, %llu records, %llu gaps, %llu dropped)", label,
+                      static_cast<unsigned long long>(records_read),
+                      static_cast<unsigned long long>(gaps), static_cast<unsigned long long>(dropped));
+        tally.end(detail);
+        valid_chance = saved;
+        ready_chance = 0.6;
+    }
+};
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    Bench b;
+    b.context->fatalOnError(false);
+    b.setup();
+
+    b.tally.begin("records_steady");
+    b.run(WR, 20000);
+    b.drain("random valid and ready");
+
+    b.tally.begin("records_reader_slow");
+    b.ready_chance = 0.1;
+    b.run(WR, 20000);
+    b.drain("reader takes one word in ten");
+
+    b.tally.begin("core_reset_mid_record");
+    std::uniform_int_distribution<int> gap(20, 300);
+    std::uniform_int_distribution<int> length(1, 10);
+    int cuts = 0;
+    for (int i = 0; i < 200; ++i) {
+        b.run(WR, gap(b.rng));
+        if (b.in_record && b.position > 0)
+            ++cuts;
+        b.core_reset(length(b.rng));
+    }
+    b.drain("200 core resets");
+    std::printf("  %llu record starts offered in the first cycle after a core reset\n",
+                static_cast<unsigned long long>(b.first_cycle_starts));
+    std::printf("  %d resets fell inside a record\n", cuts);
+
+    b.tally.begin("core_reset_after_record_end");
+    for (int i = 0; i < 100; ++i) {
+        while (!(b.in_record && b.position + 1 == b.current.size()))
+            b.run(WR, 1);
+        while (b.in_record)
+            b.run(WR, 1);
+        b.core_reset(length(b.rng));
+    }
+    b.drain("reset while the published pointer steps");
+
+    b.tally.begin("long_records_reader_fast");
+    b.max_length = 60;
+    b.ready_chance = 1.0;
+    b.sched.set_nominal(RD, 7000.0);
+    b.run(WR, 20000);
+    b.drain("records up to 60 words");
+
+    b.dut->final();
+    return b.tally.finish();
+}
