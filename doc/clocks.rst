@@ -1,8 +1,8 @@
 Clock plan
 ==========
 
-The prototype runs on five clocks from three PLLs, plus the 25 MHz reference
-that clocks the reset sequencer and the clock monitors. Each external clock
+The prototype runs on six clocks from three PLLs, one of them the 25 MHz
+reference that clocks the reset sequencer and the clock monitors. Each external clock
 enters on a dedicated PLL input pin at the corner of its PLL (see the pin and
 bank plan), and every PLL output drives a global clock network. The banding
 block sees only ``clk_core``. Its scale clocks are ``clk_core`` itself in the
@@ -32,8 +32,8 @@ frequency, and every clock in the table must have one.
    * - clk_ref
      - 25
      - osc_clk25
-     - none
-     - no
+     - lower right, CLKOS3
+     - yes
    * - vid_clk
      - 148.5
      - video receiver, pin AD1
@@ -166,37 +166,32 @@ nextpnr promotes a net to a global network when it clocks five or more flops
 (I/O flops count ten each) and inserts a DCC in front of it. It then gives a
 global index 0 to 7 to every clock that also reaches block RAM, multipliers or
 fabric logic, and skips a clock silently when these eight are used up. This
-design needs five: ``clk_video``, ``clk_sdram``, ``clk_sdram_pin``,
+design needs six: ``clk_ref``, ``clk_video``, ``clk_sdram``, ``clk_sdram_pin``,
 ``clk_core`` and ``clk_usb``. ``tools/pnr_report.py`` reads the
 ``routing clock net ... using global N`` lines of each place-and-route log and
 fails if one of them is missing.
 
-Keeping clk_ref off the global network
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The reference clock
+~~~~~~~~~~~~~~~~~~~
 
-``clk_ref`` must stay on general routing so that the system PLL keeps its
-dedicated input path from pin AD32. When nextpnr promotes a clock it moves
-every user that is not a logic input onto the DCC output, and the PLL CLKI
-input is such a user, so the PLL would then be fed from the global network.
-The ECP5 global promoter of nextpnr (``ecp5/globals.cc``, ``promote_globals``)
-skips any clock net that carries the ``noglobal`` attribute. ``bvm_top``
-therefore declares the wire as ``(* noglobal *) logic clk_ref``. Yosys keeps
-the attribute and nextpnr merges it onto the pin net
-(``osc_clk25$TRELLIS_IO_IN``).
+The oscillator pin AD32 feeds only the system PLL, on its dedicated input path
+(pad, ``JPADDIC_PIO``, ``JREFCLK0_3``, ``CLKI_PLL``). ``clk_ref`` is the PLL's
+CLKOS3 output divided to 25 MHz, on a global network, which departs from the
+architecture's plan of clocking the reset sequencer and monitors from the pin on
+general routing.
 
-A small placed design showed both cases. With the attribute, the log has no
-``promoting clock net`` line for the oscillator, and the routed net runs from
-the pad through ``JPADDIC_PIO``, ``JREFCLK0_3`` and ``PLLCSOUT_PLLREFCS`` to
-``CLKI_PLL`` of the lower-right PLL. Without it, the same design logged
-``promoting clock net osc_clk25$TRELLIS_IO_IN to global network`` and took
-global 0.
+The plan was built first. It needed a ``noglobal`` attribute on the pin net, and a
+placement region beside the pin for every flop on it, because general routing gives
+a clock skew that a global network does not. Even so, the second of two seeds of
+the first full design with the capture stages reported 12 hold violations on
+``clk_ref``, the worst -0.23 ns with 1.33 ns of clock skew between two flops six
+columns apart. nextpnr does not repair hold, so the clock moved to the PLL. The
+PLL output runs while the PLL is locked, and the reset control asserts every
+domain reset asynchronously whenever the system PLL loses lock, so it needs no
+clock to enter reset. The video clock monitor measures ``clk_video`` against this
+clock, which has the oscillator's accuracy.
 
-General routing gives the ``clk_ref`` flops a clock skew that a global network
-would not. In a full-design trial placement in which they spread over the
-lower right quarter of the die, nextpnr reported a hold violation of 0.04 ns
-on a ``clk_ref`` path with 0.91 ns of clock skew. ``flow/place_regions.py``,
-which the place-and-route script passes to nextpnr with ``--pre-place``,
-therefore keeps every flop clocked by the oscillator net inside X 100 to 125,
-Y 86 to 93, next to pin AD32. It found 216 such flops in the trial design, and
-the four seeds run with it reported no hold violation. ``tools/pnr_report.py``
-fails any run that reports one.
+This makes six global clocks. ``clk_ref`` reaches no block RAM or multiplier, so
+it does not compete for global networks 0 to 7. ``tools/pnr_report.py`` fails a
+run in which any of the six is not on a global network, or in which the oscillator
+pin net is.

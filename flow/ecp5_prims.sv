@@ -19,7 +19,11 @@ module EHXPLLL #(
     parameter CLKOS2_ENABLE = "DISABLED",
     parameter CLKOS2_DIV    = 8,
     parameter CLKOS2_CPHASE = 0,
-    parameter CLKOS2_FPHASE = 0
+    parameter CLKOS2_FPHASE = 0,
+    parameter CLKOS3_ENABLE = "DISABLED",
+    parameter CLKOS3_DIV    = 8,
+    parameter CLKOS3_CPHASE = 0,
+    parameter CLKOS3_FPHASE = 0
 ) (
     input  CLKI, CLKFB, RST, STDBY, PLLWAKESYNC,
     input  PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,

@@ -27,8 +27,8 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 HISTOGRAM_BUCKET = re.compile(r"^Info: \[\s*(-?\d+),\s*(-?\d+)\)\s*\|(.*)$")
 
 
-# The oscillator pin net carries clk_ref after packing
-ALIASES = {"osc_clk25": "clk_ref"}
+# The oscillator pin net is named after its pin buffer after packing
+ALIASES = {}
 
 
 def clock_name(net):
@@ -106,9 +106,9 @@ def main():
     parser.add_argument("report", type=Path, help="nextpnr --report JSON")
     parser.add_argument("--ooc", action="store_true", help="out-of-context run, no global routing")
     parser.add_argument("--summary", help="also write the summary to this file")
-    parser.add_argument("--off-global", default="clk_ref,osc_clk25",
+    parser.add_argument("--off-global", default="osc_clk25",
                         help="clock nets that must stay off the global network")
-    parser.add_argument("--expect-global", default="clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb",
+    parser.add_argument("--expect-global", default="clk_ref,clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb",
                         help="clock nets that must be routed on a global network")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to list")
     args = parser.parse_args()

@@ -11,8 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 REPORTER = ROOT / "tools/pnr_report.py"
 
 CLOCKS = {"clk_video": (171.2, 148.5), "clk_sdram": (150.3, 133.33), "clk_core": (61.0, 50.0),
-          "clk_usb": (120.4, 100.0)}
-GLOBALS = ["clk_sdram_pin", "clk_core", "clk_video", "clk_usb", "clk_sdram"]
+          "clk_usb": (120.4, 100.0), "clk_ref": (310.0, 25.0)}
+GLOBALS = ["clk_sdram_pin", "clk_core", "clk_video", "clk_usb", "clk_sdram", "clk_ref"]
 
 
 def good_log():
@@ -21,7 +21,7 @@ def good_log():
               for index, name in enumerate(GLOBALS)]
     lines += [f"Info: Max frequency for clock '$glbnet${name}': {achieved:.2f} MHz (PASS at {target:.2f} MHz)"
               for name, (achieved, target) in CLOCKS.items()]
-    lines += ["Info: Max frequency for clock 'osc_clk25$TRELLIS_IO_IN': 300.00 MHz (PASS at 25.00 MHz)", "",
+    lines += ["",
               "Info: Slack histogram:", "Info:  legend: * represents 1 endpoint(s)",
               "Info: [   412,   2000) |**", "Info: [  2000,   4000) |*****", "",
               "Info: Program finished normally."]
@@ -57,9 +57,9 @@ FAULTS = [
     ("clock left off the global network",
      lambda t: replace_once(t, "Info:     routing clock net $glbnet$clk_usb using global 3\n", ""),
      None, "clock clk_usb is not routed on a global network"),
-    ("reference clock promoted",
-     lambda t: t + "Info:     routing clock net $glbnet$osc_clk25$TRELLIS_IO_IN using global 5\n",
-     None, "clk_ref is on global 5 but must stay off"),
+    ("oscillator pin promoted",
+     lambda t: t + "Info:     routing clock net $glbnet$osc_clk25$TRELLIS_IO_IN using global 6\n",
+     None, "osc_clk25 is on global 6 but must stay off"),
     ("slack histogram missing",
      lambda t: replace_once(t, "Info: Slack histogram:\n", ""),
      None, "log has no slack histogram"),

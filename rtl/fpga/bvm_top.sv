@@ -43,11 +43,10 @@ module bvm_top #(
     output logic [3:0]       led
 );
 
-    // The oscillator pin feeds the system PLL on its dedicated path and also
-    // clocks the reset sequencer and clock monitors. Keep it off the global
-    // network, because nextpnr would otherwise move the PLL input behind a DCC.
-    (* noglobal *) logic clk_ref;
-    assign clk_ref = osc_clk25;
+    // The oscillator pin feeds only the system PLL, on its dedicated path. The
+    // reset sequencer and clock monitors take a 25 MHz PLL output on a global
+    // network, because general clock routing gave them hold violations.
+    logic clk_ref;
 
     logic clk_video;
     logic clk_sdram;
@@ -81,17 +80,18 @@ module bvm_top #(
     // System PLL, 25 MHz in, VCO 800 MHz
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50" *)
-    (* FREQUENCY_PIN_CLKOS = "133.333333", FREQUENCY_PIN_CLKOS2 = "133.333333" *)
+    (* FREQUENCY_PIN_CLKOS = "133.333333", FREQUENCY_PIN_CLKOS2 = "133.333333", FREQUENCY_PIN_CLKOS3 = "25" *)
     (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(16), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
         .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6),
-        .CLKOS2_CPHASE(7 + SDRAM_PIN_PHASE_STEPS / 8), .CLKOS2_FPHASE(SDRAM_PIN_PHASE_STEPS % 8)
+        .CLKOS2_CPHASE(7 + SDRAM_PIN_PHASE_STEPS / 8), .CLKOS2_FPHASE(SDRAM_PIN_PHASE_STEPS % 8),
+        .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(32), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(0)
     ) pll_sys (
-        .CLKI(clk_ref), .CLKFB(clk_core),
-        .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(),
+        .CLKI(osc_clk25), .CLKFB(clk_core),
+        .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(clk_ref),
         .LOCK(pll_sys_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(),
         .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
