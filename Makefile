@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
-.PHONY: all test release clean planted-bugs
+.PHONY: all test release clean planted-bugs docs-check
 
 all: test
 
@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
 test: lint model-test lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
-      block-test top-test four-state flow-test synth pack planted-bugs
+      block-test top-test four-state flow-test docs-check synth pack planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI
@@ -24,3 +24,7 @@ clean:
 # Planted bugs, each must be caught by its check
 planted-bugs:
 	$(PYTHON) tools/mutate.py run --work $(BUILD)/bugs
+
+# Documents parse without a warning
+docs-check:
+	$(PYTHON) tools/check_docs.py

@@ -119,7 +119,7 @@ Address  Name              Access  Reset       Fields
 0x8028   FRAMES_READ       RO      0           frames delivered to the block
 0x802C   STORE_STATUS      RO      0           Frame store protocol, Status
 0x8030   DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
-0x8100   TRACE             various             trace buffer, 0x8100 to 0x81FF (Trace buffer below)
+0x8100   TRACE             -       -           trace buffer, 0x8100 to 0x81FF (Trace buffer below)
 =======  ================  ======  ==========  ==========================================================
 
 Any other address in 0x1000 to 0xFFFF returns PSLVERR.
@@ -179,21 +179,21 @@ in this version. Its registers are reserved at 0x8100 to 0x81FF and return PSLVE
 Where requests meet
 -------------------
 
-=====================================================  ===============================================================
-Requests that meet                                     Outcome
-=====================================================  ===============================================================
-register write and the frame-start commit              a write before the COMMIT write goes into the shadow and takes effect with that commit; a write while the commit is pending is refused with PSLVERR
-contrast table load and the engine's table reads       the engine reads only the active table and the host writes only the shadow table, so they never meet
-COMMIT written twice before the barrier                the second write is accepted and changes nothing, one swap
-COMMIT and a discarded frame                           the swap still happens at the next barrier
-register access while the core domain is in reset      status 2 at once, nothing attempted
-register access while the video or SDRAM domain is in reset  served; status of that domain reads its last snapshot
-result FIFO full                                       the block drops the whole record that does not fit and counts it; records already in the FIFO are kept
-RESULT_READ with no whole record                       r0 and the end word only
-two host commands                                      served in order; one command at a time
-SOFT_RESET write while a reset of that domain runs     the bit stays 1 and the running reset is not lengthened
-CONTROL write and a pixel transfer in one cycle        the pixel is handled with the old value of enable
-=====================================================  ===============================================================
+================================================================  ===============================================================
+Requests that meet                                                Outcome
+================================================================  ===============================================================
+register write and the frame-start commit                         a write before the COMMIT write goes into the shadow and takes effect with that commit; a write while the commit is pending is refused with PSLVERR
+contrast table load and the engine's table reads                  the engine reads only the active table and the host writes only the shadow table, so they never meet
+COMMIT written twice before the barrier                           the second write is accepted and changes nothing, one swap
+COMMIT and a discarded frame                                      the swap still happens at the next barrier
+register access while the core domain is in reset                 status 2 at once, nothing attempted, except an access already in flight when the reset began, which may have been made
+register access while the video or SDRAM domain is in reset       served; status of that domain reads its last snapshot
+result FIFO full                                                  the block drops the whole record that does not fit and counts it; records already in the FIFO are kept
+RESULT_READ with no whole record                                  r0 and the end word only
+two host commands                                                 served in order; one command at a time
+SOFT_RESET write while a reset of that domain runs                the bit stays 1 and the running reset is not lengthened
+CONTROL write and a pixel transfer in one cycle                   the pixel is handled with the old value of enable
+================================================================  ===============================================================
 
 FPGA ports
 ----------

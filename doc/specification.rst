@@ -31,14 +31,14 @@ Frame formats
 
 The block and the capture unit accept progressive frames within these limits.
 
-================  ==========================  ==========================
-Quantity          Range                       Reason
-================  ==========================  ==========================
-Width W           240 to 1920, multiple of 48 scale 4 keeps a 15-pixel window; three samples per word
-Height H          240 to 1080                 scale 4 keeps a 15-row window
-Frame rate        60 Hz or 59.94 Hz           clk_video 148.5 MHz or 148.35 MHz
-Luma code         10 bits, 0 to 1023
-================  ==========================  ==========================
+============  ==============================  ========================================================
+Quantity      Range                           Reason
+============  ==============================  ========================================================
+Width W       240 to 1920, multiple of 48     scale 4 keeps a 15-pixel window, three samples per word
+Height H      240 to 1080                     scale 4 keeps a 15-row window
+Frame rate    60 Hz or 59.94 Hz               clk_video 148.5 MHz or 148.35 MHz
+Luma code     10 bits, 0 to 1023
+============  ==============================  ========================================================
 
 Scale s (0 to 4) has width W_s = W >> s and height H_s = H >> s, so every halving
 rounds down. At 1920 x 1080 the scales are 1920 x 1080, 960 x 540, 480 x 270,
@@ -95,16 +95,16 @@ pix_eol must be set on pixel W-1 of each line and on no other pixel. The frame e
 with the end of line H-1. The value of pix_tag is sampled with pix_sof and carried
 into the frame's records.
 
-=====================================  ================================================
-Event                                  Outcome
-=====================================  ================================================
-pixel before the first start of frame  dropped, DROPPED_PIXELS + 1
-pixel after a frame's last pixel       dropped, DROPPED_PIXELS + 1
-pix_sof inside a frame                 partial frame discarded, DROPPED_FRAMES + 1, new frame starts
-pix_abort                              partial frame discarded, DROPPED_FRAMES + 1
-pix_eol at the wrong column or missing frame discarded, FORMAT_ERRORS + 1, DROPPED_FRAMES + 1
-pix_abort with no frame open           ignored
-=====================================  ================================================
+==========================================  ================================================
+Event                                       Outcome
+==========================================  ================================================
+pixel before the first start of frame       dropped, DROPPED_PIXELS + 1
+pixel after a frame's last pixel            dropped, DROPPED_PIXELS + 1
+pix_sof inside a frame                      partial frame discarded, DROPPED_FRAMES + 1, new frame starts
+pix_abort                                   partial frame discarded, DROPPED_FRAMES + 1
+pix_eol at the wrong column or missin       frame discarded, FORMAT_ERRORS + 1, DROPPED_FRAMES + 1
+pix_abort with no frame open                ignored
+==========================================  ================================================
 
 A discarded frame emits no record. The block then waits for the next pix_sof. The
 pixel that breaks the line format is not counted in DROPPED_PIXELS.
@@ -278,14 +278,50 @@ transition between them are specified in Frame store protocol. The resets of eac
 clock domain alone, in mid-traffic and in the first cycle after they end, are
 specified in Resets. The summary below gives what the host sees.
 
-=============================  ==================================================================
-Event                          Outcome
-=============================  ==================================================================
-lost video clock, pulled cable frame in progress aborted, slot freed, VIDEO_STATUS flag and VIDEO_ABORTS set; capture resumes on the next whole frame
-video-domain reset             the same, with cause 6
-SDRAM-domain reset             SDRAM re-initialized, every slot invalid (a recorded clip too); the reader resumes at the next stored frame
-core-domain reset              the block abandons its frame and any record in progress; the result FIFO rewinds to the last whole record, so the host sees only whole records and a gap in the sequence; the reader restarts at the next frame start
-=============================  ==================================================================
+================================  ==================================================================
+Event                             Outcome
+================================  ==================================================================
+lost video clock, pulled cable    frame in progress aborted, slot freed, VIDEO_STATUS flag and VIDEO_ABORTS set; capture resumes on the next whole frame
+video-domain reset                the same, with cause 6
+SDRAM-domain reset                SDRAM re-initialized, every slot invalid (a recorded clip too); the reader resumes at the next stored frame
+core-domain reset                 the block abandons its frame and any record in progress; the result FIFO rewinds to the last whole record, so the host sees only whole records and a gap in the sequence; the reader restarts at the next frame start
+================================  ==================================================================
 
 None of these needs any action from the host to resume. A host core reset does not
 reset the FPGA registers, so the mode and the formats survive it.
+
+Departures from the architecture
+--------------------------------
+
+The architecture left the exact arithmetic to this document. Where the design now
+differs from it, the reason is given below.
+
+=========================================  ==================================================================
+Change                                     Reason
+=========================================  ==================================================================
+A parameter commit is applied at the       A swap carried with the frame-start marker through each scale would
+frame barrier, with pix_ready held low     let a scale finish frame N with the parameters of frame N + 1 when
+until the previous frame has emitted its   frames follow without a gap (clip replay). Holding the next frame for
+records                                    the barrier costs 331 core cycles at 1080p, 0.02% of a frame.
+The window vector is reloaded at column 0  A window vector carried across rows never recovers from a mismatch
+of every row                               with its delay line, after a reset in mid-frame or from random
+                                           storage at power-up.
+The counts of v - 1 and v + 1 are forced   Inside a window spanning 31 codes a bin can still alias a code just
+to zero at the window's smallest and       outside the window (Score engine).
+largest code
+pix_tag on the pixel port                  The records must name the recording attempt and the slot, which only
+                                           the speed bridge knows.
+The block fills its contrast tables with   Reset does not clear storage, and silicon RAM powers up random, so a
+the default table after every reset        block that resumes without host action needs a defined table.
+A core-domain reset returns every block    The block has one reset. The FPGA registers (mode, formats) survive a
+register to its reset value                core reset, but block parameters other than the defaults must be
+                                           loaded again by the host.
+The result FIFO stores a frame word        The sequence number is given as a record enters the FIFO, so that a
+(0xA55A, sequence) ahead of each record    record cut by a core reset leaves a gap that the host sees.
+clk_ref comes from the system PLL on a     On general routing from the oscillator pin it gave hold violations
+global network                             that a placement region did not cure (Clock plan, The reference
+                                           clock).
+Two pipeline stages between the capture    The capture unit is kept beside the video pins on the left edge, and
+unit and the capture FIFO                  the capture FIFO beside the SDRAM logic, so the path across the die
+                                           needs flops at both ends.
+=========================================  ==================================================================

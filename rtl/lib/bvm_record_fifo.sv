@@ -161,7 +161,7 @@ module bvm_record_fifo #(
     wire [A:0] pub_gray_step = pub_gray ^ (pub_next ^ (pub_next >> 1));
 
     always @(posedge wr_clk)
-        if (!board_rst && $countones(pub_gray_step) > 1)
+        if ($countones(pub_gray_step) > 1)
             $error("bvm_record_fifo: published Gray pointer changes %0d bits", $countones(pub_gray_step));
 `endif
 
