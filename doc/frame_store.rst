@@ -23,8 +23,8 @@ Modes
 -----
 
 You select the mode in the MODE register. The value reaches ``clk_sdram`` through
-a quasi-static bundle, and the manager applies a new value in the cycle it
-arrives.
+a quasi-static bundle, and the manager registers it and applies a new value one
+cycle after it arrives.
 
 =====  ===============  =============================================================
 MODE   Mode             Operation
@@ -37,8 +37,8 @@ MODE   Mode             Operation
 
 MODE[15:8] is the replay count, the number of passes over the clip in modes 2
 and 3. A count of 0 replays without end. When the passes are done the reader
-waits until you write MODE again. A new count takes effect one ``clk_sdram``
-cycle after it arrives, and it is compared with the passes already made, so
+waits until you write MODE again. A new count takes effect two ``clk_sdram``
+cycles after it arrives, and it is compared with the passes already made, so
 lowering it below them ends the replay.
 
 Continuous
@@ -181,7 +181,7 @@ Port                   Dir   Width  Meaning
 ``mode``               in    2      MODE[1:0], valid at any time
 ``replay_count``       in    8      MODE[15:8], valid at any time
 ``wr_start``           in    1      pulse, a tag-1 word is at the capture FIFO head
-``wr_decision``        out   1      pulse one cycle after ``wr_start``
+``wr_decision``        out   1      pulse two cycles after ``wr_start``
 ``wr_accept``          out   1      with ``wr_decision``, the frame is to be stored
 ``wr_slot``            out   5      with ``wr_decision``
 ``wr_attempt``         out   8      with ``wr_decision``
@@ -214,14 +214,40 @@ The reader raises ``rd_req`` while it is idle. A grant can arrive one cycle afte
 ``rd_req`` falls, and the reader must then take it and answer ``rd_abort``. After
 every grant the reader sends exactly one ``rd_done`` or ``rd_abort``.
 
-The manager makes every decision in one cycle. Events that arrive in the same
-cycle are taken in the order grant, mode change, writer end, reader end, writer
-start, and each sees the result of the ones before it. The grant therefore sees
-the state at the start of the cycle, and a grant can name the attempt that an
-abort in the same cycle ends. That frame is whole and is delivered, and the
-replay then restarts with the new attempt. A ``wr_start`` while a slot is held
-closes that frame as aborted before the start is decided, and like a ``wr_done``
-or ``rd_done`` without a slot, it sets the protocol error flag.
+Timing
+~~~~~~
+
+The manager registers ``wr_start`` and decides the frame in the next cycle from
+its registers alone, ahead of every other event of that cycle. The decision is
+therefore the one the start would get if it were taken last in its own cycle,
+and ``wr_decision`` follows two cycles after ``wr_start``. The other events of a
+cycle are taken in the order grant, mode change, writer end, reader end, and
+each sees the result of the ones before it. A grant needs only the registered
+state.
+
+=========================  ===================================================
+Input                      Taken by the manager
+=========================  ===================================================
+``mode``                   one cycle after it changes
+``replay_count``           two cycles after it changes
+``wr_start``               decided in the next cycle, ``wr_decision`` one cycle later
+``wr_done``, ``wr_abort``  in the cycle they arrive
+``rd_req``                 granted in the cycle it is seen, ``rd_grant`` one cycle later
+``rd_done``, ``rd_abort``  in the cycle they arrive
+=========================  ===================================================
+
+A grant can name the attempt that an abort in the same cycle ends. That frame is
+whole and is delivered, and the replay then restarts with the new attempt. A
+decision is likewise taken before a mode change of the same cycle, so it follows
+the old mode, and a frame accepted that way is stale at once and is never
+published.
+
+A ``wr_start`` while a slot is held closes that frame as aborted in the cycle of
+the start, and sets the protocol error flag. A second ``wr_start`` while a
+decision is pending, and a ``wr_done`` or ``rd_done`` without a slot, set it too.
+A ``wr_abort`` while a decision is pending is taken as a lost frame while no slot
+is held. If it restarts the recording in the cycle that the pending frame is
+accepted, that frame is stale at once.
 
 Status
 ------
@@ -255,8 +281,10 @@ The protocol was model-checked in Murphi before the RTL was written, and
 ``model/proto/frame_store.m`` has the writer, the reader and the manager as
 agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
-fails an assertion. The manager is one cycle deep, so no separate pipeline model
-is needed.
+fails an assertion. The manager keeps no pipeline. A frame start waits one cycle
+in a register, which the model's one-place writer channel already covers, and
+the registered mode and replay count only lengthen the bundle's delay, so no
+separate pipeline model is needed.
 
 These properties are checked in every reachable state:
 
@@ -375,6 +403,10 @@ quiet windows in which the recording must complete and the reader must receive
 frames. Before the Verilator run, ``make slot-test`` also runs the manager for
 600 cycles in Icarus and fails on any unknown output after reset, then repeats
 the run on a copy with one reset value removed, which must fail.
+
+The speed bridge testbench repeats a video loss between two recorded frames with
+the real frame writer, and requires the clip to restart and never to be reported
+complete with a gap (SDRAM controller and speed bridge, Verification).
 
 ``make slot-test-mutants`` builds four copies of the manager, each with one rule
 broken, and requires the testbench to fail on each with the reference comparison

@@ -91,7 +91,7 @@ in one block RAM. It checks a word in one cycle and stores it in the next, so it
 takes at most one word in two cycles (66.7 Mword/s), above the 49.5 Mword/s of an
 active line. It drops every word outside a frame and every word before the
 SDRAM has finished its initialization. At a tag-1 word it pulses ``wr_start`` and
-waits for ``wr_decision``. A refused frame is dropped up to the next tag-1 word.
+waits for ``wr_decision``. A refused frame is dropped up to its tag-3 word.
 An accepted frame is checked word by word against the format: tag 1 on the first
 word, tag 2 on the last word of each line of W/3 words, tag 3 on the last word of
 line H-1, tag 0 elsewhere. A full burst slot, or the last partial one, is queued
@@ -104,6 +104,22 @@ gone out, in these cases:
 * a tag-8 word or any tag other than the expected one (the word is consumed),
 * a tag-1 word inside the frame (the word starts the next frame),
 * ``cap_fifo_reset_req`` while the frame is being written.
+
+The writer also pulses ``wr_abort`` while it holds no slot, so that the slot
+manager sees every break in the frame sequence. In clip record this restarts the
+clip, and in continuous mode the next frame start is stored.
+
+=======================================  ===================================================
+Writer state                             Lost frame reported with ``wr_abort``
+=======================================  ===================================================
+idle                                     a tag-8 or reserved tag, or the rising edge of ``cap_fifo_reset_req``
+skipping a refused frame                 a tag-8 or reserved tag, a tag-1 word, or ``cap_fifo_reset_req``
+waiting for a refused decision           ``cap_fifo_reset_req`` seen while waiting, reported with the decision
+draining a whole frame                   the rising edge of ``cap_fifo_reset_req``, reported after ``wr_done``
+=======================================  ===================================================
+
+A capture FIFO reset that cuts the frame being written is covered by that
+frame's own ``wr_abort``, and is not reported again.
 
 Frame reader
 ------------
@@ -320,7 +336,8 @@ Verification
 
 ``make sdram-test`` lints the bridge, runs the SDRAM model's own checks and the
 bridge testbench (``tb/unit/sdram``), and runs the testbench once more on a
-controller with two planted faults, which must fail. The testbench connects the
+controller with two planted faults and once on a frame writer that reports no
+frame lost while it holds no slot. Both runs must fail. The testbench connects the
 bridge and the slot manager to the C++ SDRAM model in ``tb/bfm/sdram.h``, which
 checks every figure in the table above, the initialization sequence, access to a
 closed row, the CAS latency in the mode register and bus contention. It checks:
@@ -328,8 +345,9 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
 * every word and tag of several 240 x 240 frames with random gaps and random pixel
   back-pressure, in continuous mode,
 * that only the frames the slot manager takes are delivered (every third, counted
-  again from an aborted frame), that every stored frame is delivered and the
-  aborted frame is not,
+  again from every aborted frame, whether it was stored or refused), that every
+  stored frame is delivered and the aborted frames are not. The refused frames
+  are cut by a tag-8 word, by a reserved tag and by the next tag-1 word,
 * FRAMES_STORED and FRAMES_READ, and at least 128 refreshes in every 1 ms window,
 * a pixel FIFO reset, a capture FIFO reset and an SDRAM-domain reset in
   mid-frame, after which frames resume from a frame start, and no frame stored
@@ -337,6 +355,9 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
 * that no port is open in reset and that words offered in the first cycle after
   reset, and during the initialization that follows, are dropped,
 * zero SDRAM timing violations,
+* a video loss in clip record between two recorded frames, after which the clip
+  must restart with a new attempt, must never be reported complete with a gap in
+  its frames, and must replay its 20 consecutive frames in slot order,
 * clip record at the full 1080p line rate with the reader at the block's rate,
   reporting bus occupancy, the capture FIFO peak and the longest writer wait.
 

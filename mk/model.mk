@@ -30,10 +30,10 @@ slot-test: $(SLOT_BIN) slot-4state
 # Each mutant breaks one rule of the manager, and the testbench must catch it
 # from its own checks with the reference comparison turned off.
 SLOT_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances
-SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_kept && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
-SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/if \(!\(clip_empty && reader_on_clip\)\) begin/if (1'b1) begin/
-SLOT_MUTANT_RULE_lost-frame-kept := s/mode == mode_q && mode_q == MODE_RECORD && recorded != '0/1'b0/
-SLOT_MUTANT_RULE_stale-read-advances := s/if \(reader_slot < CLIP_FULL && !reader_stale_n\) begin/if (reader_slot < CLIP_FULL) begin/
+SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
+SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/
+SLOT_MUTANT_RULE_lost-frame-kept := s/: recording_n;/: 1'b0;/
+SLOT_MUTANT_RULE_stale-read-advances := s/rd_done && !rd_abort && read_counts && !rewind;/rd_done \&\& !rd_abort \&\& reader_busy \&\& reader_on_clip;/
 
 .PHONY: slot-test-mutants
 slot-test-mutants:
@@ -55,18 +55,20 @@ slot-test-mutants:
 	    grep -E "^FAIL|^    cycle" $$dir/run.log | head -4; \
 	done; echo "slot-test-mutants: every mutant caught"
 
-# Out-of-context timing of the slot manager at about a third above clk_sdram
+# Out-of-context timing of the slot manager, synthesized as in the whole-design flow
 SLOT_OOC := $(PROTO_BUILD)/ooc
+SLOT_OOC_MHZ ?= 190
 
 .PHONY: slot-ooc
 slot-ooc:
 	@mkdir -p $(SLOT_OOC)
 	@echo "slot-ooc: synthesis"
-	yosys -q -l $(SLOT_OOC)/yosys.log -p "read_slang $(SLOT_RTL); synth_ecp5 -top bvm_slot_manager -json $(SLOT_OOC)/slot_manager.json"
-	@for seed in 1 2 3; do \
-	    echo "slot-ooc: place and route, seed $$seed"; \
+	yosys -q -l $(SLOT_OOC)/yosys.log -p "read_slang $(SLOT_RTL); \
+	    synth_ecp5 -nowidelut -top bvm_slot_manager -json $(SLOT_OOC)/slot_manager.json"
+	@for seed in 1 2 3 4; do \
+	    echo "slot-ooc: place and route at $(SLOT_OOC_MHZ) MHz, seed $$seed"; \
 	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SLOT_OOC)/slot_manager.json \
-	        --out-of-context --placer static --freq 177 --seed $$seed > $(SLOT_OOC)/nextpnr_$$seed.log 2>&1; \
+	        --out-of-context --placer static --freq $(SLOT_OOC_MHZ) --seed $$seed > $(SLOT_OOC)/nextpnr_$$seed.log 2>&1; \
 	    line=$$(grep -E "Max frequency for clock 'clk'" $(SLOT_OOC)/nextpnr_$$seed.log | tail -1); \
 	    test -n "$$line" || { echo "slot-ooc: no timing report for seed $$seed"; exit 1; }; \
 	    echo "$$line"; \

@@ -14,7 +14,7 @@ SDRAM_MANAGER ?= rtl/fpga/sdram/bvm_slot_manager.sv
 SDRAM_TB_DIR := tb/unit/sdram
 SDRAM_TB_BIN := $(SDRAM_BUILD)/obj/Vbvm_speed_bridge
 
-.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-ooc
+.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-negative-writer sdram-ooc
 
 sdram-lint:
 	@test -f $(SDRAM_MANAGER) || { echo "sdram-lint: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
@@ -22,9 +22,10 @@ sdram-lint:
 	verilator --lint-only -Wall rtl/fpga/sdram/lint.vlt $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(SDRAM_RTL) \
 	    --top-module bvm_speed_bridge
 
-SDRAM_VERILATOR = verilator --cc --exe --build -j 4 -Wall -Wno-fatal --top-module bvm_speed_bridge \
+SDRAM_VERILATOR_BASE = verilator --cc --exe --build -j 4 -Wall -Wno-fatal --top-module bvm_speed_bridge \
     -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" rtl/fpga/sdram/lint.vlt $(SDRAM_TB_DIR)/public.vlt \
-    $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(SDRAM_RTL) $(CURDIR)/$(SDRAM_TB_DIR)/tb_sdram.cpp
+    $(SDRAM_IO_RTL) $(SDRAM_MANAGER) $(CURDIR)/$(SDRAM_TB_DIR)/tb_sdram.cpp
+SDRAM_VERILATOR = $(SDRAM_VERILATOR_BASE) $(SDRAM_RTL)
 SDRAM_TB_DEPS := $(SDRAM_IO_RTL) $(SDRAM_RTL) $(SDRAM_MANAGER) $(SDRAM_TB_DIR)/tb_sdram.cpp \
                  $(SDRAM_TB_DIR)/public.vlt tb/bfm/sdram.h rtl/fpga/sdram/lint.vlt
 
@@ -61,11 +62,38 @@ sdram-negative: $(SDRAM_BUILD)/obj_bad/Vbvm_speed_bridge
 	    || { echo "sdram-negative: an expected check did not fail"; exit 1; }
 	@echo "sdram-negative: planted faults caught"
 
-sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative
+# Same testbench on a writer that reports no frame lost while it holds no slot,
+# made by clearing its wr_abort pulses when idle, skipping and refused
+SDRAM_WRITER := rtl/fpga/sdram/bvm_frame_writer.sv
+SDRAM_WRITER_BAD := $(SDRAM_BUILD)/writer_bad/bvm_frame_writer.sv
+SDRAM_WRITER_BAD_RULE := -e '/^ {16}(IDLE|SKIP): begin/,/^ {16}end$$/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/' \
+                         -e '/Report a refused frame/,/wr_abort/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/'
+
+$(SDRAM_BUILD)/obj_writer_bad/Vbvm_speed_bridge: $(SDRAM_TB_DEPS)
+	@echo "sdram-test: building the testbench on a writer that ignores a lost frame"
+	@mkdir -p $(dir $(SDRAM_WRITER_BAD))
+	sed -E $(SDRAM_WRITER_BAD_RULE) $(SDRAM_WRITER) > $(SDRAM_WRITER_BAD)
+	@if cmp -s $(SDRAM_WRITER) $(SDRAM_WRITER_BAD); then echo "sdram-negative-writer: rule did not apply"; exit 1; fi
+	$(SDRAM_VERILATOR_BASE) $(filter-out $(SDRAM_WRITER),$(SDRAM_RTL)) $(SDRAM_WRITER_BAD) \
+	    --Mdir $(SDRAM_BUILD)/obj_writer_bad > $(SDRAM_BUILD)/verilator_writer_bad.log 2>&1 \
+	    || { tail -40 $(SDRAM_BUILD)/verilator_writer_bad.log; exit 1; }
+
+sdram-negative-writer: $(SDRAM_BUILD)/obj_writer_bad/Vbvm_speed_bridge
+	@echo "sdram-test: writer that ignores a lost frame, the run must fail"
+	@if $(SDRAM_BUILD)/obj_writer_bad/Vbvm_speed_bridge --clip > $(SDRAM_BUILD)/negative_writer.log 2>&1; then \
+	    echo "sdram-negative-writer: the ignored loss was not caught"; exit 1; fi
+	@grep -E "FAIL|passed" $(SDRAM_BUILD)/negative_writer.log
+	@grep -q "FAIL  the start after a refused frame cut by a tag-8 word is stored" $(SDRAM_BUILD)/negative_writer.log \
+	    && grep -q "FAIL  video loss between two recorded frames restarts the clip" $(SDRAM_BUILD)/negative_writer.log \
+	    && grep -q "FAIL  clip never reported complete with a gap" $(SDRAM_BUILD)/negative_writer.log \
+	    || { echo "sdram-negative-writer: an expected check did not fail"; exit 1; }
+	@echo "sdram-negative-writer: ignored loss caught"
+
+sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer
 	@echo "sdram-test: running 288x241 frames, whose last burst is partial"
 	$(SDRAM_TB_BIN) --width=288 --height=241 --seed=3
-	@echo "sdram-test: running 240x240 frames and the 1080p bandwidth case"
-	$(SDRAM_TB_BIN) --bandwidth --frames=4
+	@echo "sdram-test: running 240x240 frames, a clip with a video loss and the 1080p bandwidth case"
+	$(SDRAM_TB_BIN) --clip --bandwidth --frames=4
 
 # Out-of-context timing of the controller and bridge. The pin registers are
 # built as fabric flops here (SYNTHESIS undefined), because I/O cell flops

@@ -255,9 +255,22 @@ module bvm_frame_reader (
     always_ff @(posedge clk) begin
         if (rdata_valid)
             buffer[fill_ptr[7:0]] <= rdata;
-        if (read_word)
-            buffer_q <= buffer[out_ptr[7:0]];
+    end
+
+    // Read X on a same-address write, so that Yosys puts no bypass mux after
+    // the block RAM output. A word is read only after it has been written.
+    always_ff @(posedge clk) begin
+        if (read_word) begin
+            if (rdata_valid && fill_ptr[7:0] == out_ptr[7:0])
+                buffer_q <= 'x;
+            else
+                buffer_q <= buffer[out_ptr[7:0]];
+        end
         buffer_word <= buffer_q;
+    end
+
+    // Write the output queue
+    always_ff @(posedge clk) begin
         if (push_info)
             queue[queue_tail] <= {TAG_INFO, info_word};
         else if (read_inflight[1])

@@ -35,7 +35,7 @@ module bvm_frame_writer (
     localparam logic [3:0] TAG_EOL   = 4'h2;
     localparam logic [3:0] TAG_EOF   = 4'h3;
 
-    typedef enum logic [2:0] {IDLE, DECIDE, WRITE, FINISH, ABORT} state_t;
+    typedef enum logic [2:0] {IDLE, DECIDE, WRITE, FINISH, ABORT, SKIP} state_t;
 
     state_t state;
 
@@ -47,22 +47,18 @@ module bvm_frame_writer (
         else     running <= 1'b1;
     end
 
-    // Input stage of a head word and one spare, with tags decoded on entry
+    // Input stage of a head word and one spare
     logic [31:0] head_data;
-    logic [3:0]  head_class;
+    logic [3:0]  head_tag;
     logic        head_valid;
     logic [31:0] spare_data;
-    logic [3:0]  spare_class;
+    logic [3:0]  spare_tag;
     logic        spare_valid;
     logic        pop;
 
     assign cap_ready = running && !spare_valid;
 
     wire push = cap_valid && cap_ready;
-
-    // Class bits {last of frame, last of line, plain pixel, first of frame}
-    wire [3:0] cap_class = {cap_data[35:32] == TAG_EOF, cap_data[35:32] == TAG_EOL,
-                            cap_data[35:32] == TAG_PIXEL, cap_data[35:32] == TAG_SOF};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -81,12 +77,12 @@ module bvm_frame_writer (
 
     always_ff @(posedge clk) begin
         if (!head_valid || pop) begin
-            head_data  <= spare_valid ? spare_data : cap_data[31:0];
-            head_class <= spare_valid ? spare_class : cap_class;
+            head_data <= spare_valid ? spare_data : cap_data[31:0];
+            head_tag  <= spare_valid ? spare_tag : cap_data[35:32];
         end
         if (push && (spare_valid || (head_valid && !pop))) begin
-            spare_data  <= cap_data[31:0];
-            spare_class <= cap_class;
+            spare_data <= cap_data[31:0];
+            spare_tag  <= cap_data[35:32];
         end
     end
 
@@ -97,9 +93,17 @@ module bvm_frame_writer (
     logic [9:0]  columns_left;
     logic [10:0] lines_left;
 
+    // Decode the head's tag after its register, so that the only logic after
+    // the capture FIFO's block RAM output is the head and spare mux. Class
+    // bits are {last of frame, last of line, plain pixel, first of frame}.
+    wire [3:0] head_class = {head_tag == TAG_EOF, head_tag == TAG_EOL,
+                             head_tag == TAG_PIXEL, head_tag == TAG_SOF};
+
     wire expect_first = expect_class[0];
     wire at_frame_end = expect_class[3];
     wire head_sof     = head_class[0];
+    wire head_eof     = head_class[3];
+    wire head_abort   = head_class == 4'b0000;
     wire tag_ok       = (head_class & expect_class) != 4'b0;
 
     // Burst buffer of four 64-word slots
@@ -119,6 +123,15 @@ module bvm_frame_writer (
 
     // A flush while the manager decides means the frame's first word is gone
     logic flushed;
+
+    // Report a lost frame while no slot is held. A capture FIFO reset counts
+    // once at its rising edge, and one seen while a whole frame drains is
+    // reported after wr_done.
+    logic flush_seen;
+    logic loss_pending;
+
+    wire flush_edge = cap_fifo_reset_req && !flush_seen;
+    wire idle_loss  = flush_edge || loss_pending || (head_valid && head_abort);
 
     // Allow a store only with a slot to spare after a close this cycle
     logic slot_free;
@@ -152,12 +165,15 @@ module bvm_frame_writer (
         end
     end
 
-    // Take the head when it is stored, refused with its frame, or outside a frame
+    // Take the head when it is stored, refused with its frame, or outside a frame.
+    // While the manager decides, the head is the frame's first word unless a
+    // flush has been seen.
     always_comb begin
         case (state)
             IDLE:    pop = head_valid && (!init_done || !head_sof);
-            DECIDE:  pop = wr_decision && !wr_accept && !flushed && head_valid && head_sof;
+            DECIDE:  pop = wr_decision && !wr_accept && !flushed;
             WRITE:   pop = store || mismatch;
+            SKIP:    pop = head_valid && !head_sof;
             default: pop = 1'b0;
         endcase
     end
@@ -175,6 +191,8 @@ module bvm_frame_writer (
             wr_abort     <= 1'b0;
             expect_class <= '0;
             flushed      <= 1'b0;
+            flush_seen   <= 1'b0;
+            loss_pending <= 1'b0;
             at_line_end  <= 1'b0;
             on_last_line <= 1'b0;
             columns_left <= '0;
@@ -184,9 +202,10 @@ module bvm_frame_writer (
             fill_addr    <= '0;
             closed_slot  <= '0;
         end else begin
-            wr_start <= 1'b0;
-            wr_done  <= 1'b0;
-            wr_abort <= 1'b0;
+            wr_start   <= 1'b0;
+            wr_done    <= 1'b0;
+            wr_abort   <= 1'b0;
+            flush_seen <= cap_fifo_reset_req;
 
             if (closed) begin
                 fill_addr   <= fill_addr + 18'd1;
@@ -195,7 +214,10 @@ module bvm_frame_writer (
 
             case (state)
                 IDLE: begin
-                    if (init_done && head_valid && head_sof) begin
+                    if (idle_loss) begin
+                        wr_abort     <= 1'b1;
+                        loss_pending <= 1'b0;
+                    end else if (init_done && head_valid && head_sof && !cap_fifo_reset_req) begin
                         wr_start <= 1'b1;
                         state    <= DECIDE;
                     end
@@ -208,7 +230,11 @@ module bvm_frame_writer (
                         flushed <= 1'b0;
                         if (wr_accept && (flushed || cap_fifo_reset_req)) state <= ABORT;
                         else if (wr_accept)                               state <= WRITE;
-                        else                                              state <= IDLE;
+                        else if (flushed || cap_fifo_reset_req)           state <= IDLE;
+                        else                                              state <= SKIP;
+                        // Report a refused frame that was flushed before its decision
+                        if (!wr_accept && (flushed || cap_fifo_reset_req))
+                            wr_abort <= 1'b1;
                         expect_class <= 4'b0001;
                         at_line_end  <= 1'b0;
                         on_last_line <= 1'b0;
@@ -248,9 +274,21 @@ module bvm_frame_writer (
                 end
 
                 FINISH: begin
+                    if (flush_edge)
+                        loss_pending <= 1'b1;
                     if (buffer_empty) begin
                         wr_done <= 1'b1;
                         state   <= IDLE;
+                    end
+                end
+
+                // Drop a refused frame up to its last word, and report it if it is cut short
+                SKIP: begin
+                    if (cap_fifo_reset_req || (head_valid && (head_abort || head_sof))) begin
+                        wr_abort <= 1'b1;
+                        state    <= IDLE;
+                    end else if (head_valid && head_eof) begin
+                        state <= IDLE;
                     end
                 end
 
@@ -300,8 +338,17 @@ module bvm_frame_writer (
     always_ff @(posedge clk) begin
         if (store)
             buffer[{fill_slot, fill_index}] <= head_data;
-        if (wdata_req)
-            buffer_q <= buffer[drain_ptr];
+    end
+
+    // Read X on a same-address write, so that Yosys puts no bypass mux after
+    // the block RAM output. The slot being filled is never the one drained.
+    always_ff @(posedge clk) begin
+        if (wdata_req) begin
+            if (store && {fill_slot, fill_index} == drain_ptr)
+                buffer_q <= 'x;
+            else
+                buffer_q <= buffer[drain_ptr];
+        end
         wdata <= buffer_q;
     end
 

@@ -40,264 +40,194 @@ module bvm_slot_manager #(
     localparam logic [4:0] CLIP_FULL = 5'(CLIP_SLOTS);
     localparam logic [4:0] RING_BASE = 5'(CLIP_SLOTS);
 
-    // Manager state
-    logic [1:0]  mode_q;
+    // Register the quasi-static inputs so that they feed no deep logic. The
+    // mode comparison is made a cycle ahead, so a new mode is applied one
+    // cycle after it arrives and a new replay count counts two cycles after.
+    logic [1:0] mode_new;
+    logic       new_continuous;
+    logic       new_record;
+    logic       mode_change;
+    logic [7:0] count;
+
+    // Mode in force, decoded
+    logic [1:0] mode_q;
+    logic       in_continuous;
+    logic       in_record;
+    logic       in_replay;
+
+    // Clip and replay state, with flags kept beside each count
     logic [7:0]  attempt;
     logic [4:0]  recorded;
+    logic        clip_zero;
+    logic        clip_last;
+    logic        clip_full;
     logic [15:0] clip_first;
     logic [4:0]  replay_slot;
+    logic        replay_last;
+    logic        replay_behind;
     logic [7:0]  passes;
+    logic [7:0]  passes_next;
     logic        replay_done;
+
+    // Ring state
     logic [1:0]  phase;
     logic [1:0]  newest;
     logic        newest_valid;
     logic        newest_fresh;
     logic [15:0] newest_frame;
     logic [15:0] frame_count;
+
+    // Slots held by the writer and the reader
     logic        writer_busy;
     logic [4:0]  writer_slot;
+    logic        writer_on_clip;
     logic        writer_stale;
+    logic        restart_ready;
     logic        reader_busy;
     logic [4:0]  reader_slot;
-    logic        reader_stale;
-    logic        protocol_error;
-
-    // Next state
-    logic [1:0]  mode_n;
-    logic [7:0]  attempt_n;
-    logic [4:0]  recorded_n;
-    logic [15:0] clip_first_n;
-    logic [4:0]  replay_slot_n;
-    logic [7:0]  passes_n;
-    logic [1:0]  phase_n;
-    logic [1:0]  newest_n;
-    logic        newest_valid_n;
-    logic        newest_fresh_n;
-    logic [15:0] newest_frame_n;
-    logic        writer_busy_n;
-    logic [4:0]  writer_slot_n;
-    logic        writer_stale_n;
-    logic        reader_busy_n;
-    logic [4:0]  reader_slot_n;
-    logic        reader_stale_n;
-    logic        error_n;
-    logic        restart;
-    logic        ring_found;
-    logic [1:0]  ring_pick;
-    logic        accept;
-    logic [4:0]  accept_slot;
-    logic [7:0]  accept_attempt;
     logic        reader_on_clip;
-    logic        passes_cleared;
-    logic        recorded_cleared;
-    logic        recorded_stepped;
-    logic        clip_empty;
-    logic        clip_full;
-    logic        pass_ended;
+    logic        read_counts;
+    logic        protocol_error;
 
     // Attempt numbers wrap from 255 to 1, and 0 marks a continuous frame.
     wire [7:0] attempt_next = (attempt == 8'hFF) ? 8'd1 : attempt + 8'd1;
+    wire [7:0] passes_after = (passes_next == 8'hFF) ? passes_next : passes_next + 8'd1;
+    wire [4:0] replay_plus  = replay_slot + 5'd1;
+    wire [4:0] recorded_plus = recorded + 5'd1;
 
-    // Decide grants from registers only
+    // Compare the replay count on registers
+    wire done_now     = (count != 8'd0) && (passes >= count);
+    wire done_at_next = (count != 8'd0) && (passes_next >= count);
+
+    // Grant from registers only
     wire reader_free = rd_req && !reader_busy;
-    wire ring_grant  = reader_free && mode_q == MODE_CONTINUOUS && newest_valid && newest_fresh;
-    // In record mode the replay never passes the recording, so an inequality
-    // stands in for the slower replay_slot < recorded.
+    wire ring_grant  = reader_free && in_continuous && newest_valid && newest_fresh;
     wire clip_grant  = reader_free && !replay_done
-                       && ((mode_q == MODE_RECORD && replay_slot != recorded)
-                           || (mode_q == MODE_REPLAY && recorded == CLIP_FULL));
+                       && ((in_record && replay_behind) || (in_replay && clip_full));
     wire grant       = ring_grant || clip_grant;
     wire reader_kept = reader_busy && !rd_done && !rd_abort;
     wire [4:0] grant_slot = ring_grant ? RING_BASE + {3'd0, newest} : replay_slot;
 
-    // Compare the replay count on registers
-    wire [7:0] passes_next  = (passes == 8'hFF) ? passes : passes + 8'd1;
-    wire       done_now     = (replay_count != 8'd0) && (passes >= replay_count);
-    wire       done_at_next = (replay_count != 8'd0) && (passes_next >= replay_count);
+    // A frame start is decided in the cycle after it arrives, from registers
+    // only, so the decision is the same as one taken last in the cycle of
+    // the start. The other events of a cycle follow in the order grant, mode
+    // change, writer end, reader end, each seeing the result of the ones
+    // before it. Each is decoded straight from the inputs and registered
+    // flags, so that no event waits on the next-state value of another.
+    logic start_pending;
 
-    // The protocol step runs in one cycle, in the order grant, mode change,
-    // writer end, reader end, writer start. Each step sees the result of the
-    // ones before it, which is one interleaving of the checked model. The
-    // grant goes first so that it depends on registers alone.
+    // Decide the pending frame start
+    logic       ring_found;
+    logic [1:0] ring_pick;
+
     always_comb begin
-        mode_n         = mode_q;
-        attempt_n      = attempt;
-        recorded_n     = recorded;
-        clip_first_n   = clip_first;
-        replay_slot_n  = replay_slot;
-        passes_n       = passes;
-        phase_n        = phase;
-        newest_n       = newest;
-        newest_valid_n = newest_valid;
-        newest_fresh_n = newest_fresh && !ring_grant;
-        newest_frame_n = newest_frame;
-        writer_busy_n  = writer_busy;
-        writer_slot_n  = writer_slot;
-        writer_stale_n = writer_stale;
-        reader_busy_n  = reader_busy || grant;
-        reader_slot_n  = grant ? grant_slot : reader_slot;
-        reader_stale_n = reader_stale && !grant;
-        error_n        = protocol_error;
-        restart        = 1'b0;
-        ring_found     = 1'b0;
-        ring_pick      = 2'd0;
-        accept         = 1'b0;
-        accept_slot    = '0;
-        accept_attempt = '0;
-
-        passes_cleared   = 1'b0;
-        pass_ended       = 1'b0;
-        recorded_cleared = 1'b0;
-        recorded_stepped = 1'b0;
-
-        // Apply a new mode
-        if (mode != mode_q) begin
-            if (writer_busy_n)
-                writer_stale_n = 1'b1;
-            if (reader_busy_n)
-                reader_stale_n = 1'b1;
-            if (mode_q == MODE_RECORD && recorded != CLIP_FULL) begin
-                recorded_n       = '0;
-                recorded_cleared = 1'b1;
-            end
-            mode_n         = mode;
-            replay_slot_n  = '0;
-            passes_n       = '0;
-            passes_cleared = 1'b1;
-            phase_n        = '0;
-            newest_valid_n = 1'b0;
-            newest_fresh_n = 1'b0;
-            if (mode == MODE_RECORD) begin
-                attempt_n        = attempt_next;
-                recorded_n       = '0;
-                recorded_cleared = 1'b1;
-            end
-        end
-
-        // Flag writer protocol errors
-        if ((wr_start && writer_busy && !wr_done && !wr_abort) || (wr_done && !writer_busy)
-            || (wr_done && wr_abort))
-            error_n = 1'b1;
-
-        // Close the writer's frame
-        // A start while a slot is held closes that frame as aborted. At a
-        // frame end wr_frame_number still holds that frame's number, because
-        // no decision is made while a slot is held.
-        if (wr_abort || (wr_start && writer_busy && !wr_done)) begin
-            if (mode_n == MODE_CONTINUOUS)
-                phase_n = '0;
-            if (writer_busy) begin
-                if (writer_slot < CLIP_FULL && !writer_stale_n)
-                    restart = 1'b1;
-            end else if (mode == mode_q && mode_q == MODE_RECORD && recorded != '0
-                         && recorded != CLIP_FULL) begin
-                restart = 1'b1;
-            end
-            writer_busy_n = 1'b0;
-        end else if (wr_done && writer_busy) begin
-            if (!writer_stale_n) begin
-                if (writer_slot < CLIP_FULL) begin
-                    recorded_n       = recorded + 5'd1;
-                    recorded_stepped = 1'b1;
-                    if (writer_slot == '0)
-                        clip_first_n = wr_frame_number;
-                end else begin
-                    newest_n       = 2'(writer_slot - RING_BASE);
-                    newest_valid_n = 1'b1;
-                    newest_fresh_n = 1'b1;
-                    newest_frame_n = wr_frame_number;
-                end
-            end
-            writer_busy_n = 1'b0;
-        end
-
-        // Restart the recording after an abort
-        // A mode change in the same cycle leaves the writer stale and the
-        // idle abort ignored, so the attempt steps at most once per cycle.
-        if (restart) begin
-            attempt_n        = attempt_next;
-            recorded_n       = '0;
-            recorded_cleared = 1'b1;
-            replay_slot_n    = '0;
-            passes_n         = '0;
-            passes_cleared   = 1'b1;
-            if (reader_busy_n)
-                reader_stale_n = 1'b1;
-        end
-
-        // Flag reader protocol errors
-        if (((rd_done || rd_abort) && !reader_busy) || (rd_done && rd_abort))
-            error_n = 1'b1;
-
-        // Close the reader's frame
-        if (rd_abort && reader_busy) begin
-            reader_busy_n = 1'b0;
-        end else if (rd_done && reader_busy) begin
-            // A read that is not stale saw no mode change or restart in
-            // this cycle, so the registered position is still current.
-            if (reader_slot < CLIP_FULL && !reader_stale_n) begin
-                if (replay_slot == CLIP_FULL - 5'd1) begin
-                    replay_slot_n = '0;
-                    passes_n      = passes_next;
-                    pass_ended    = 1'b1;
-                end else begin
-                    replay_slot_n = replay_slot + 5'd1;
-                end
-            end
-            reader_busy_n = 1'b0;
-        end
-
-        // Decide on a frame start
-        // The slot under read is either the one the reader keeps or the one
-        // granted in this cycle, which in continuous mode is the newest.
-        reader_on_clip = (reader_kept && reader_slot < CLIP_FULL) || clip_grant;
-        clip_empty     = recorded_cleared || (!recorded_stepped && recorded == '0);
-        clip_full      = !recorded_cleared && (recorded_stepped ? recorded == CLIP_FULL - 5'd1
-                                                                : recorded == CLIP_FULL);
-        if (wr_start) begin
-            if (mode_n == MODE_CONTINUOUS) begin
-                for (int r = 2; r >= 0; r--) begin
-                    if (!(reader_kept && reader_slot == RING_BASE + 5'(r))
-                        && !(ring_grant && newest == 2'(r))
-                        && !(newest_valid_n && newest_n == 2'(r))) begin
-                        ring_found = 1'b1;
-                        ring_pick  = 2'(r);
-                    end
-                end
-                if (phase_n == 2'd0) begin
-                    accept         = ring_found;
-                    accept_slot    = RING_BASE + {3'd0, ring_pick};
-                    accept_attempt = 8'd0;
-                    phase_n        = 2'd1;
-                end else begin
-                    phase_n = (phase_n == 2'd2) ? 2'd0 : phase_n + 2'd1;
-                end
-            end else if (mode_n == MODE_RECORD && !clip_full) begin
-                // A new attempt waits until the reader lets go of every clip
-                // slot, because the writer then overtakes the reader.
-                if (!(clip_empty && reader_on_clip)) begin
-                    accept         = 1'b1;
-                    accept_slot    = recorded_n;
-                    accept_attempt = attempt_n;
-                end
-            end
-            if (accept) begin
-                writer_busy_n  = 1'b1;
-                writer_slot_n  = accept_slot;
-                writer_stale_n = 1'b0;
+        ring_found = 1'b0;
+        ring_pick  = 2'd0;
+        for (int r = 2; r >= 0; r--) begin
+            if (!(reader_busy && reader_slot == RING_BASE + 5'(r))
+                && !(newest_valid && newest == 2'(r))) begin
+                ring_found = 1'b1;
+                ring_pick  = 2'(r);
             end
         end
     end
 
+    // A new attempt waits until the reader lets go of every clip slot,
+    // because the writer then overtakes the reader.
+    wire ring_accept = in_continuous && phase == 2'd0 && ring_found;
+    wire clip_accept = in_record && !clip_full && !(clip_zero && reader_busy && reader_on_clip);
+    wire accept      = start_pending && (ring_accept || clip_accept);
+    wire [4:0] accept_slot    = in_continuous ? RING_BASE + {3'd0, ring_pick} : recorded;
+    wire [7:0] accept_attempt = in_continuous ? 8'd0 : attempt;
+
+    wire [1:0] phase_started = !(start_pending && in_continuous) ? phase
+                             : (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+
+    // Close the writer's frame, held from before this cycle's decision. A
+    // start while a slot is held closes that frame as aborted. A mode change
+    // in the same cycle makes the frame stale first, so the attempt steps at
+    // most once a cycle.
+    wire writer_cut   = wr_abort || (wr_start && writer_busy && !wr_done);
+    wire writer_whole = wr_done && writer_busy && !wr_abort;
+    wire writer_valid = !writer_stale && !mode_change;
+    wire restart      = writer_cut && restart_ready && !mode_change;
+    wire clip_stored  = writer_whole && writer_valid && writer_on_clip;
+    wire ring_stored  = writer_whole && writer_valid && !writer_on_clip;
+
+    // Rewind the replay and empty the clip
+    wire rewind       = mode_change || restart;
+    wire clip_cleared = restart || (mode_change && (new_record || (in_record && !clip_full)));
+    wire step_attempt = restart || (mode_change && new_record);
+
+    // Move the replay on at the end of a current clip read
+    wire advance    = rd_done && !rd_abort && read_counts && !rewind;
+    wire pass_ended = advance && replay_last;
+
+    // Next clip state
+    wire [4:0] recorded_n  = clip_cleared ? 5'd0 : clip_stored ? recorded_plus : recorded;
+    wire       clip_zero_n = clip_cleared || (!clip_stored && clip_zero);
+    wire       clip_full_n = !clip_cleared && (clip_stored ? clip_last : clip_full);
+    wire       clip_last_n = !clip_cleared && (clip_stored ? recorded == CLIP_FULL - 5'd2 : clip_last);
+    wire [7:0] attempt_n   = step_attempt ? attempt_next : attempt;
+
+    wire [4:0] replay_slot_n = rewind ? 5'd0 : !advance ? replay_slot : replay_last ? 5'd0 : replay_plus;
+    wire       replay_last_n = !rewind && (advance ? !replay_last && replay_slot == CLIP_FULL - 5'd2
+                                                   : replay_last);
+
+    // Track replay_slot != recorded as a flag. In record mode the replay
+    // never passes the recording, so the flag sets when a frame is recorded,
+    // and clears when the replay reaches the slot the writer fills next.
+    wire replay_behind_n = rewind ? 1'b0
+                         : clip_stored ? (advance ? replay_behind : 1'b1)
+                         : advance ? (replay_last ? !clip_zero : replay_plus != recorded)
+                         : replay_behind;
+
+    // Next abort and read flags. restart_ready holds whether an abort would
+    // restart the recording, because the held frame is a current clip frame
+    // or no frame is held while a recording is under way. read_counts holds
+    // whether the reader's slot is a clip slot that is not stale.
+    wire writer_held = writer_busy && !wr_abort && !wr_done && !wr_start;
+    wire recording_n = !mode_change && in_record && !restart
+                       && (clip_stored ? !clip_last : !clip_zero && !clip_full);
+    wire restart_ready_n = accept ? !in_continuous && !rewind
+                         : writer_held ? writer_on_clip && writer_valid
+                         : recording_n;
+    wire read_counts_n = !rewind && (clip_grant || (reader_kept && read_counts));
+
+    // Next ring state
+    wire       newest_valid_n = !mode_change && (newest_valid || ring_stored);
+    wire [1:0] newest_n       = ring_stored ? 2'(writer_slot - RING_BASE) : newest;
+    wire [1:0] phase_n        = (mode_change || (writer_cut && in_continuous)) ? 2'd0 : phase_started;
+
+    // Flag protocol errors
+    wire error_now = (wr_start && writer_busy && !wr_done && !wr_abort) || (wr_start && start_pending)
+                     || (wr_done && !writer_busy)
+                     || (wr_done && wr_abort) || ((rd_done || rd_abort) && !reader_busy)
+                     || (rd_done && rd_abort);
+
     // Register state and outputs
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            mode_new        <= MODE_IDLE;
+            new_continuous  <= 1'b0;
+            new_record      <= 1'b0;
+            mode_change     <= 1'b0;
+            count           <= '0;
             mode_q          <= MODE_IDLE;
+            in_continuous   <= 1'b0;
+            in_record       <= 1'b0;
+            in_replay       <= 1'b0;
             attempt         <= '0;
             recorded        <= '0;
+            clip_zero       <= 1'b1;
+            clip_last       <= 1'b0;
+            clip_full       <= 1'b0;
             clip_first      <= '0;
             replay_slot     <= '0;
+            replay_last     <= 1'b0;
+            replay_behind   <= 1'b0;
             passes          <= '0;
+            passes_next     <= 8'd1;
             replay_done     <= 1'b0;
             phase           <= '0;
             newest          <= '0;
@@ -305,12 +235,16 @@ module bvm_slot_manager #(
             newest_fresh    <= 1'b0;
             newest_frame    <= '0;
             frame_count     <= '0;
+            start_pending   <= 1'b0;
             writer_busy     <= 1'b0;
             writer_slot     <= '0;
+            writer_on_clip  <= 1'b0;
             writer_stale    <= 1'b0;
+            restart_ready   <= 1'b0;
             reader_busy     <= 1'b0;
             reader_slot     <= '0;
-            reader_stale    <= 1'b0;
+            reader_on_clip  <= 1'b0;
+            read_counts     <= 1'b0;
             protocol_error  <= 1'b0;
             wr_decision     <= 1'b0;
             wr_accept       <= 1'b0;
@@ -324,30 +258,79 @@ module bvm_slot_manager #(
             frames_stored   <= 1'b0;
             frames_read     <= 1'b0;
         end else begin
-            mode_q         <= mode_n;
-            attempt        <= attempt_n;
-            recorded       <= recorded_n;
-            clip_first     <= clip_first_n;
-            replay_slot    <= replay_slot_n;
-            passes         <= passes_n;
-            phase          <= phase_n;
-            newest         <= newest_n;
-            newest_valid   <= newest_valid_n;
-            newest_fresh   <= newest_fresh_n;
-            newest_frame   <= newest_frame_n;
-            writer_busy    <= writer_busy_n;
-            writer_slot    <= writer_slot_n;
-            writer_stale   <= writer_stale_n;
-            reader_busy    <= reader_busy_n;
-            reader_slot    <= reader_slot_n;
-            reader_stale   <= reader_stale_n;
-            protocol_error <= error_n;
+            // Take the inputs
+            mode_new       <= mode;
+            new_continuous <= mode == MODE_CONTINUOUS;
+            new_record     <= mode == MODE_RECORD;
+            mode_change    <= mode != (mode_change ? mode_new : mode_q);
+            count          <= replay_count;
 
-            // A new replay count takes effect one cycle late.
-            replay_done <= !passes_cleared && (pass_ended ? done_at_next : done_now);
+            // Apply a new mode
+            if (mode_change) begin
+                mode_q        <= mode_new;
+                in_continuous <= new_continuous;
+                in_record     <= new_record;
+                in_replay     <= mode_new == MODE_REPLAY;
+            end
 
-            wr_decision <= wr_start;
-            if (wr_start) begin
+            // Step the clip and the replay
+            attempt       <= attempt_n;
+            recorded      <= recorded_n;
+            clip_zero     <= clip_zero_n;
+            clip_last     <= clip_last_n;
+            clip_full     <= clip_full_n;
+            replay_slot   <= replay_slot_n;
+            replay_last   <= replay_last_n;
+            replay_behind <= replay_behind_n;
+            if (clip_stored && writer_slot == 5'd0)
+                clip_first <= wr_frame_number;
+
+            // Count passes, keeping the saturated count of the next pass ready
+            if (rewind) begin
+                passes      <= '0;
+                passes_next <= 8'd1;
+            end else if (pass_ended) begin
+                passes      <= passes_next;
+                passes_next <= passes_after;
+            end
+
+            // Compare a new replay count one cycle after it is taken
+            replay_done <= !rewind && (pass_ended ? done_at_next : done_now);
+
+            // Step the ring
+            phase        <= phase_n;
+            newest       <= newest_n;
+            newest_valid <= newest_valid_n;
+            newest_fresh <= !mode_change && ((newest_fresh && !ring_grant) || ring_stored);
+            if (ring_stored)
+                newest_frame <= wr_frame_number;
+
+            // Track the writer's slot
+            start_pending <= wr_start;
+            if (accept) begin
+                writer_busy    <= 1'b1;
+                writer_slot    <= accept_slot;
+                writer_on_clip <= !in_continuous;
+                writer_stale   <= mode_change || restart;
+            end else begin
+                writer_busy  <= writer_held;
+                writer_stale <= writer_stale || (mode_change && writer_busy);
+            end
+            restart_ready <= restart_ready_n;
+
+            // Track the reader's slot
+            reader_busy  <= grant || reader_kept;
+            read_counts  <= read_counts_n;
+            if (grant) begin
+                reader_slot    <= grant_slot;
+                reader_on_clip <= clip_grant;
+            end
+
+            protocol_error <= protocol_error || error_now;
+
+            // Answer the writer
+            wr_decision <= start_pending;
+            if (start_pending) begin
                 frame_count     <= frame_count + 16'd1;
                 wr_accept       <= accept;
                 wr_slot         <= accept_slot;
@@ -355,6 +338,7 @@ module bvm_slot_manager #(
                 wr_frame_number <= frame_count;
             end
 
+            // Answer the reader
             rd_grant <= grant;
             if (grant) begin
                 rd_slot         <= grant_slot;
@@ -362,7 +346,7 @@ module bvm_slot_manager #(
                 rd_frame_number <= ring_grant ? newest_frame : clip_first + {11'd0, replay_slot};
             end
 
-            frames_stored <= wr_done && writer_busy && !wr_abort;
+            frames_stored <= writer_whole;
             frames_read   <= rd_done && reader_busy && !rd_abort;
         end
     end
@@ -371,7 +355,7 @@ module bvm_slot_manager #(
     wire [5:0] passes_shown = (passes > 8'd63) ? 6'd63 : passes[5:0];
 
     assign status = {passes_shown, replay_slot, recorded, attempt, 1'b0, protocol_error,
-                     reader_busy, writer_busy, replay_done, (recorded == CLIP_FULL), mode_q};
+                     reader_busy, writer_busy, replay_done, clip_full, mode_q};
 
 endmodule
 

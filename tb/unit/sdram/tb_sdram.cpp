@@ -8,6 +8,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -20,7 +21,7 @@ namespace {
 
 constexpr uint64_t PERIOD_PS = 7500;
 constexpr uint32_t TAG_PIXEL = 0x0, TAG_SOF = 0x1, TAG_EOL = 0x2, TAG_EOF = 0x3, TAG_INFO = 0x4,
-                   TAG_ABORT = 0x8;
+                   TAG_RESERVED = 0x5, TAG_ABORT = 0x8, TAG_NONE = 0xFF;
 constexpr size_t FIFO_DEPTH = 1024;
 constexpr uint64_t CYCLES_PER_MS = 133333;
 
@@ -61,9 +62,11 @@ struct FrameRecord {
     uint32_t width = 0;
     uint32_t height = 0;
     int64_t  abort_at = -1;
+    uint32_t abort_tag = TAG_ABORT;
     int      manager_number = -1;
     bool     lost = false;
     bool     delivered = false;
+    bool     stored = false;
 };
 
 enum class Pace { RANDOM, LINE_RATE };
@@ -99,8 +102,13 @@ public:
     double word_chance = 0.5;
     int gap_min = 200, gap_max = 2000;
     uint32_t width = 240, height = 240;
-    int64_t next_abort_frame = -1;
+    // Frames cut short at abort_word by a tag-8 word, by a reserved tag, or by
+    // the next frame's tag-1 word with no marker at all
+    std::set<int64_t> abort_frames;
+    std::set<int64_t> reserved_tag_frames;
+    std::set<int64_t> unmarked_frames;
     int64_t abort_word = 0;
+    size_t max_frames = SIZE_MAX;
 
     // Pixel side settings
     double ready_chance = 0.75;
@@ -109,12 +117,16 @@ public:
     // Start the source only once the SDRAM is ready
     bool hold_until_init = true;
 
-    // Slots and attempt the frame information word must carry
-    uint32_t slot_low = 20, slot_high = 22, attempt = 0;
+    // Slots and attempt the frame information word must carry (attempt -1 takes any)
+    uint32_t slot_low = 20, slot_high = 22;
+    int attempt = 0;
 
     // Results
     std::vector<FrameRecord> frames;
     std::vector<uint32_t> delivered;
+    std::vector<uint32_t> delivered_slot;
+    std::vector<uint32_t> delivered_attempt;
+    std::vector<int64_t> slot_frame = std::vector<int64_t>(24, -1);
     uint64_t errors = 0;
     size_t capture_max = 0;
     uint64_t backlog_max = 0;
@@ -162,6 +174,19 @@ public:
         top_->eval();
     }
 
+    // Lose the video between frames: the capture FIFO is reset and one whole
+    // frame of the source goes by uncaptured
+    void lose_video(uint64_t cycles) {
+        capture_fifo_reset(true);
+        FrameRecord missed;
+        missed.width = width;
+        missed.height = height;
+        missed.lost = true;
+        frames.push_back(missed);
+        run(cycles);
+        capture_fifo_reset(false);
+    }
+
     int64_t source_frame() const { return source_frame_; }
 
     void run(uint64_t cycles) {
@@ -178,6 +203,7 @@ public:
         uint64_t pix_word = t->pix_data;
         bool frame_asked = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__wr_start;
         uint32_t asked_word = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__head_data;
+        track_slots();
         if (t->rst && (t->cap_ready || t->pix_valid)) port_in_reset_error = true;
         track_writer_wait();
 
@@ -257,6 +283,7 @@ private:
     uint32_t check_index_ = 0;
     uint32_t info_slot_ = 0;
     uint32_t info_number_ = 0;
+    uint32_t info_attempt_ = 0;
     int      tag1_count_ = 0;
     uint64_t writer_wait_ = 0;
 
@@ -276,6 +303,27 @@ private:
         } else {
             writer_wait_ = 0;
         }
+    }
+
+    // Follow which source frame each slot holds, from the writer's side of the manager
+    int64_t asked_id_ = -1;
+    int64_t writing_id_ = -1;
+    uint32_t writing_slot_ = 0;
+
+    void track_slots() {
+        auto* root = top_->rootp;
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_decision &&
+            root->bvm_speed_bridge__DOT__u_writer__DOT__wr_accept) {
+            writing_id_ = asked_id_;
+            writing_slot_ = root->bvm_speed_bridge__DOT__u_writer__DOT__wr_slot;
+            slot_frame[writing_slot_] = -1;
+        }
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_done && writing_id_ >= 0) {
+            if (writing_id_ < static_cast<int64_t>(frames.size())) frames[writing_id_].stored = true;
+            slot_frame[writing_slot_] = writing_id_;
+            writing_id_ = -1;
+        }
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_abort) writing_id_ = -1;
     }
 
     void abandon_frame() {
@@ -300,7 +348,10 @@ private:
         FrameRecord f;
         f.width = width;
         f.height = height;
-        if (next_abort_frame == static_cast<int64_t>(frames.size())) f.abort_at = abort_word;
+        const int64_t id = static_cast<int64_t>(frames.size());
+        if (abort_frames.count(id)) f.abort_at = abort_word;
+        if (reserved_tag_frames.count(id)) f.abort_at = abort_word, f.abort_tag = TAG_RESERVED;
+        if (unmarked_frames.count(id)) f.abort_at = abort_word, f.abort_tag = TAG_NONE;
         frames.push_back(f);
         source_frame_ = frames.size() - 1;
         source_index_ = 0;
@@ -312,7 +363,7 @@ private:
         uint32_t words_per_line = f.width / 3;
         uint32_t total = words_per_line * f.height;
         if (f.abort_at >= 0 && source_index_ == f.abort_at) {
-            push_capture(static_cast<uint64_t>(TAG_ABORT) << 32 | 2);
+            if (f.abort_tag != TAG_NONE) push_capture(static_cast<uint64_t>(f.abort_tag) << 32 | 2);
             source_frame_ = -1;
             source_gap_ = gap_min + random_() % (gap_max - gap_min + 1);
             return;
@@ -333,6 +384,7 @@ private:
         }
         if (pace == Pace::RANDOM) {
             if (source_frame_ < 0) {
+                if (frames.size() >= max_frames) return;
                 if (source_gap_ > 0) {
                     --source_gap_;
                     return;
@@ -363,6 +415,7 @@ private:
     void number_frame(uint32_t first_word) {
         uint32_t id = frame_id_of(first_word);
         if (id < frames.size()) frames[id].manager_number = tag1_count_;
+        asked_id_ = id;
         ++tag1_count_;
     }
 
@@ -377,7 +430,9 @@ private:
                 }
                 info_slot_ = (data >> 16) & 0xFF;
                 info_number_ = data & 0xFFFF;
-                if ((data >> 24) != attempt) error("attempt " + std::to_string(data >> 24));
+                info_attempt_ = data >> 24;
+                if (attempt >= 0 && info_attempt_ != static_cast<uint32_t>(attempt))
+                    error("attempt " + std::to_string(info_attempt_));
                 check_state_ = EXPECT_FIRST;
                 return;
             case EXPECT_FIRST: {
@@ -420,6 +475,8 @@ private:
         if (++check_index_ == words_per_line * f.height) {
             f.delivered = true;
             delivered.push_back(current_);
+            delivered_slot.push_back(info_slot_);
+            delivered_attempt.push_back(info_attempt_);
             check_state_ = EXPECT_INFO;
         }
     }
@@ -452,7 +509,10 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     top->height = height;
     bench.width = width;
     bench.height = height;
-    bench.next_abort_frame = 6;
+    // Frame 6 is stored when it is cut short, and frames 8, 10 and 12 are refused
+    bench.abort_frames = {6, 8};
+    bench.unmarked_frames = {10};
+    bench.reserved_tag_frames = {12};
     bench.abort_word = 9000;
 
     bench.reset(true);
@@ -463,18 +523,19 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     check(top->init_done, "initialization finishes");
     uint64_t refresh_from = bench.cycle() * PERIOD_PS;
 
-    // Run frames with gaps and one aborted frame
+    // Send 20 frames with gaps and two aborted frames, then leave time to
+    // read the last one at about one word in four cycles
     std::printf("continuous: streaming frames\n");
-    // Leave time to read the last frame at about one word in three cycles
     uint64_t frame_words = width / 3 * height;
-    while (bench.frames.size() < 18) bench.step();
-    bench.run(5 * frame_words);
+    bench.max_frames = 20;
+    while (bench.frames.size() < 20 || bench.source_frame() >= 0) bench.step();
+    bench.run(6 * frame_words);
     uint64_t refresh_to = bench.cycle() * PERIOD_PS;
     std::printf("continuous: %zu frames sent, %zu delivered, %llu cycles\n", bench.frames.size(),
                 bench.delivered.size(), (unsigned long long)bench.cycle());
 
     // The manager takes a frame when its phase is 0, counts three starts per
-    // phase cycle, and returns to phase 0 after an aborted frame.
+    // phase cycle, and returns to phase 0 after an aborted frame, stored or not.
     std::vector<int> by_number(bench.frames.size() + 1, -1);
     for (size_t id = 0; id < bench.frames.size(); ++id)
         if (bench.frames[id].manager_number >= 0 && bench.frames[id].manager_number < (int)by_number.size())
@@ -487,9 +548,9 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
         const FrameRecord& f = bench.frames[id];
         bool taken = (phase == 0);
         phase = taken ? 1 : (phase == 2 ? 0 : phase + 1);
-        if (taken && f.abort_at >= 0) phase = 0;
+        if (f.abort_at >= 0) phase = 0;
         if (f.delivered && !taken) third_rule = false;
-        bool complete = f.abort_at < 0 && !f.lost && static_cast<size_t>(id) + 1 < bench.frames.size();
+        bool complete = f.abort_at < 0 && !f.lost;
         if (taken && complete) {
             ++expected;
             if (!f.delivered) {
@@ -504,6 +565,12 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     check(expected >= 4 && missing == 0,
           "every stored frame delivered (" + std::to_string(expected) + " expected)");
     check(!bench.frames[6].delivered && bench.frames[6].manager_number == 6, "aborted frame not delivered");
+    check(!bench.frames[8].stored && bench.frames[9].stored,
+          "the start after a refused frame cut by a tag-8 word is stored");
+    check(!bench.frames[10].stored && bench.frames[11].stored,
+          "the start after a refused frame cut with no marker is stored");
+    check(!bench.frames[12].stored && bench.frames[13].stored,
+          "the start after a refused frame cut by a reserved tag is stored");
     check(top->frames_stored == bench.delivered.size() || top->frames_stored == bench.delivered.size() + 1,
           "FRAMES_STORED " + std::to_string(top->frames_stored));
     check(top->frames_read == bench.delivered.size(), "FRAMES_READ " + std::to_string(top->frames_read));
@@ -514,6 +581,7 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
                 (unsigned long long)bench.model().refreshes(), (unsigned long long)worst,
                 bench.model().longest_refresh_gap_ps() / 1e6);
     check(windows, "at least 128 refreshes in every 1 ms window");
+    bench.max_frames = SIZE_MAX;
 
     // Reset the pixel FIFO side in mid-frame
     std::printf("continuous: pixel FIFO reset in mid-frame\n");
@@ -618,6 +686,104 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
         std::printf("  %s: %llu\n", kind.first.c_str(), (unsigned long long)kind.second);
 }
 
+uint32_t status_attempt(uint32_t status) { return (status >> 8) & 0xFF; }
+uint32_t status_recorded(uint32_t status) { return (status >> 16) & 0x1F; }
+bool status_complete(uint32_t status) { return status & 4; }
+bool status_replay_finished(uint32_t status) { return status & 8; }
+
+// Check that slots 0 to 19 hold consecutive whole source frames
+bool clip_consecutive(const Bench& bench, int64_t& first) {
+    first = bench.slot_frame[0];
+    if (first < 0) return false;
+    for (int64_t k = 0; k < 20; ++k) {
+        int64_t id = first + k;
+        if (bench.slot_frame[k] != id || id >= static_cast<int64_t>(bench.frames.size())) return false;
+        const FrameRecord& f = bench.frames[id];
+        if (f.lost || f.abort_at >= 0 || !f.stored) return false;
+    }
+    return true;
+}
+
+void clip_loss_test(uint32_t seed) {
+    std::printf("clip record, video loss between two recorded frames\n");
+    Bench bench(seed, "clip");
+    auto* top = bench.top();
+    top->mode = 2;
+    top->replay_count = 1;
+    bench.slot_low = 0;
+    bench.slot_high = 19;
+    bench.attempt = -1;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 600;
+    bench.ready_chance = 1.0;
+
+    bench.reset(true);
+    bench.run(20);
+    bench.reset(false);
+    wait_for_init(bench, "clip");
+
+    // Record five frames, then lose the video in the gap before the sixth
+    std::printf("clip: recording five frames\n");
+    uint64_t limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && status_recorded(top->store_status) < 5) bench.step();
+    while (bench.cycle() < limit &&
+           (bench.source_frame() >= 0 || top->rootp->bvm_speed_bridge__DOT__u_writer__DOT__state != 0))
+        bench.step();
+    uint32_t first_attempt = status_attempt(top->store_status);
+    uint32_t recorded = status_recorded(top->store_status);
+    bool between = recorded > 0 && recorded < 20 && bench.cycle() < limit;
+    size_t delivered_before = bench.delivered.size();
+    std::printf("clip: video lost after %u frames of attempt %u, %zu delivered\n", recorded, first_attempt,
+                delivered_before);
+    bench.lose_video(60);
+    bench.run(10);
+    uint32_t status = top->store_status;
+    check(between && status_attempt(status) == first_attempt + 1 && status_recorded(status) == 0,
+          "video loss between two recorded frames restarts the clip");
+
+    // Record on, watching every cycle for a clip reported complete
+    std::printf("clip: recording attempt %u\n", status_attempt(status));
+    bool completed = false, gapless = true;
+    int64_t first = -1;
+    bool was_complete = false;
+    limit = bench.cycle() + 2000000;
+    while (bench.cycle() < limit && !completed) {
+        bench.step();
+        bool complete = status_complete(top->store_status);
+        if (complete && !was_complete) {
+            completed = true;
+            if (!clip_consecutive(bench, first)) gapless = false;
+        }
+        was_complete = complete;
+    }
+    std::printf("clip: complete at cycle %llu, slot 0 holds frame %lld\n", (unsigned long long)bench.cycle(),
+                (long long)first);
+    check(completed && status_attempt(top->store_status) == first_attempt + 1,
+          "clip complete in the new attempt");
+    check(gapless, "clip never reported complete with a gap");
+
+    // Let the single replay pass finish
+    limit = bench.cycle() + 2000000;
+    while (bench.cycle() < limit && !status_replay_finished(top->store_status)) bench.step();
+    bench.run(1000);
+    std::vector<uint32_t> replayed;
+    bool in_order = true;
+    for (size_t k = 0; k < bench.delivered.size(); ++k) {
+        if (bench.delivered_attempt[k] != first_attempt + 1) continue;
+        if (bench.delivered_slot[k] != replayed.size() ||
+            static_cast<int64_t>(bench.delivered[k]) != first + static_cast<int64_t>(replayed.size()))
+            in_order = false;
+        replayed.push_back(bench.delivered[k]);
+    }
+    std::printf("clip: %zu frames of the new attempt replayed\n", replayed.size());
+    bench.report_errors();
+    check(replayed.size() == 20 && in_order, "replay delivers the 20 consecutive frames in slot order");
+    check(bench.errors == 0, "every word and tag matches in clip record");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+}
+
 void bandwidth_test(int frames_wanted) {
     std::printf("clip record at 1080p line rate, reader at the block rate\n");
     Bench bench(11, "bandwidth");
@@ -677,6 +843,8 @@ void bandwidth_test(int frames_wanted) {
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     bool bandwidth = false;
+    bool clip = false;
+    bool continuous = true;
     int frames = 3;
     uint32_t seed = 7;
     uint32_t width = 240, height = 240;
@@ -685,10 +853,13 @@ int main(int argc, char** argv) {
         if (!std::strncmp(argv[i], "--height=", 9)) height = std::strtoul(argv[i] + 9, nullptr, 10);
         if (!std::strncmp(argv[i], "--seed=", 7)) seed = std::strtoul(argv[i] + 7, nullptr, 10);
         if (!std::strcmp(argv[i], "--bandwidth")) bandwidth = true;
+        if (!std::strcmp(argv[i], "--clip")) clip = true;
+        if (!std::strcmp(argv[i], "--clip-only")) clip = true, continuous = false;
         if (!std::strncmp(argv[i], "--frames=", 9)) frames = std::atoi(argv[i] + 9);
     }
 
-    continuous_test(seed, width, height);
+    if (continuous) continuous_test(seed, width, height);
+    if (clip) clip_loss_test(seed);
     if (bandwidth) bandwidth_test(frames);
 
     std::printf("%d passed, %d failed\n", passed, failed);

@@ -53,6 +53,52 @@ public:
         next.wr_decision = false;
         next.rd_grant = false;
         const bool was_reading = reader_busy_;
+        const bool was_writing = writer_busy_;
+        const int held_slot = writer_slot_;
+        bool held_stale = writer_stale_;
+
+        // Decide the frame start of the previous cycle, ahead of every other event
+        const bool start = start_pending_;
+        start_pending_ = in.wr_start;
+        bool accepted = false;
+        if (start) {
+            int slot = 0;
+            int attempt = 0;
+            if (mode_ == kContinuous) {
+                if (phase_ == 0) {
+                    for (int r = 0; r < 3 && !accepted; r++) {
+                        const bool read = reader_busy_ && reader_slot_ == kRingBase + r;
+                        const bool newest = newest_valid_ && newest_ == r;
+                        if (!read && !newest) {
+                            accepted = true;
+                            slot = kRingBase + r;
+                            ring_frame_[r] = frame_count_;
+                        }
+                    }
+                    phase_ = 1;
+                } else {
+                    phase_ = (phase_ + 1) % 3;
+                }
+            } else if (mode_ == kRecord && recorded_ != kClipSlots) {
+                if (!(recorded_ == 0 && reader_busy_ && reader_slot_ < kClipSlots)) {
+                    accepted = true;
+                    slot = recorded_;
+                    attempt = attempt_;
+                    if (recorded_ == 0) clip_first_ = frame_count_;
+                }
+            }
+            if (accepted) {
+                writer_busy_ = true;
+                writer_slot_ = slot;
+                writer_stale_ = false;
+            }
+            next.wr_decision = true;
+            next.wr_accept = accepted;
+            next.wr_slot = slot;
+            next.wr_attempt = attempt;
+            next.wr_frame_number = frame_count_;
+            frame_count_ = (frame_count_ + 1) & 0xFFFF;
+        }
 
         // Grant the reader a slot
         if (in.rd_req && !reader_busy_) {
@@ -86,12 +132,15 @@ public:
             }
         }
 
-        // Apply a new mode
-        if (in.mode != mode_) {
+        // Apply a new mode, taken one cycle after it arrives
+        const int mode = mode_input_;
+        mode_input_ = in.mode;
+        if (mode != mode_) {
             if (writer_busy_) writer_stale_ = true;
+            held_stale = true;
             if (reader_busy_) reader_stale_ = true;
             if (mode_ == kRecord && recorded_ != kClipSlots) recorded_ = 0;
-            mode_ = in.mode;
+            mode_ = mode;
             replay_slot_ = 0;
             passes_ = 0;
             phase_ = 0;
@@ -103,33 +152,34 @@ public:
             }
         }
 
-        // Close the writer's frame
-        const bool was_writing = writer_busy_;
-        if (in.wr_start && writer_busy_ && !in.wr_done && !in.wr_abort) error_ = true;
-        if (in.wr_done && !writer_busy_) error_ = true;
+        // Close the writer's frame, the one held before this cycle's decision
+        if (in.wr_start && was_writing && !in.wr_done && !in.wr_abort) error_ = true;
+        if (in.wr_start && start) error_ = true;
+        if (in.wr_done && !was_writing) error_ = true;
         if (in.wr_done && in.wr_abort) error_ = true;
         bool restart = false;
-        if (in.wr_abort || (in.wr_start && writer_busy_ && !in.wr_done)) {
+        if (in.wr_abort || (in.wr_start && was_writing && !in.wr_done)) {
             if (mode_ == kContinuous) phase_ = 0;
-            if (writer_busy_) {
-                restart = writer_slot_ < kClipSlots && !writer_stale_;
+            if (was_writing) {
+                restart = held_slot < kClipSlots && !held_stale;
             } else {
                 restart = mode_ == kRecord && recorded_ != 0 && recorded_ != kClipSlots;
             }
-            writer_busy_ = false;
-        } else if (in.wr_done && writer_busy_) {
-            if (!writer_stale_) {
-                if (writer_slot_ < kClipSlots) {
+            if (!accepted) writer_busy_ = false;
+        } else if (in.wr_done && was_writing) {
+            if (!held_stale) {
+                if (held_slot < kClipSlots) {
                     recorded_++;
                 } else {
-                    newest_ = writer_slot_ - kRingBase;
+                    newest_ = held_slot - kRingBase;
                     newest_valid_ = true;
                     newest_fresh_ = true;
                 }
             }
-            writer_busy_ = false;
+            if (!accepted) writer_busy_ = false;
         }
         if (restart) {
+            if (accepted) writer_stale_ = true;
             attempt_ = next_attempt(attempt_);
             recorded_ = 0;
             replay_slot_ = 0;
@@ -154,51 +204,11 @@ public:
             reader_busy_ = false;
         }
 
-        // Decide on a frame start
-        if (in.wr_start) {
-            bool accept = false;
-            int slot = 0;
-            int attempt = 0;
-            if (mode_ == kContinuous) {
-                if (phase_ == 0) {
-                    for (int r = 0; r < 3 && !accept; r++) {
-                        const bool read = reader_busy_ && reader_slot_ == kRingBase + r;
-                        const bool newest = newest_valid_ && newest_ == r;
-                        if (!read && !newest) {
-                            accept = true;
-                            slot = kRingBase + r;
-                            ring_frame_[r] = frame_count_;
-                        }
-                    }
-                    phase_ = 1;
-                } else {
-                    phase_ = (phase_ + 1) % 3;
-                }
-            } else if (mode_ == kRecord && recorded_ != kClipSlots) {
-                if (!(recorded_ == 0 && reader_busy_ && reader_slot_ < kClipSlots)) {
-                    accept = true;
-                    slot = recorded_;
-                    attempt = attempt_;
-                    if (recorded_ == 0) clip_first_ = frame_count_;
-                }
-            }
-            if (accept) {
-                writer_busy_ = true;
-                writer_slot_ = slot;
-                writer_stale_ = false;
-            }
-            next.wr_decision = true;
-            next.wr_accept = accept;
-            next.wr_slot = slot;
-            next.wr_attempt = attempt;
-            next.wr_frame_number = frame_count_;
-            frame_count_ = (frame_count_ + 1) & 0xFFFF;
-        }
-
         next.frames_stored = in.wr_done && was_writing && !in.wr_abort;
         next.frames_read = in.rd_done && was_reading && !in.rd_abort;
-        // A new replay count takes effect one cycle late.
-        replay_done_ = in.replay_count != 0 && passes_ >= in.replay_count;
+        // Compare a new replay count two cycles after it arrives
+        replay_done_ = count_input_ != 0 && passes_ >= count_input_;
+        count_input_ = in.replay_count;
         out_ = next;
         out_.status = status();
     }
@@ -215,6 +225,8 @@ private:
                | uint32_t(replay_slot_) << 21 | shown << 26;
     }
 
+    int mode_input_ = kIdle;
+    int count_input_ = 0;
     int mode_ = kIdle;
     int attempt_ = 0;
     int recorded_ = 0;
@@ -228,6 +240,7 @@ private:
     bool newest_fresh_ = false;
     int ring_frame_[3] = {0, 0, 0};
     int frame_count_ = 0;
+    bool start_pending_ = false;
     bool writer_busy_ = false;
     int writer_slot_ = 0;
     bool writer_stale_ = false;

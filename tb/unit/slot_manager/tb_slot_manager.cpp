@@ -125,7 +125,8 @@ public:
     Outputs start_frame() {
         in.wr_start = true;
         tick();
-        check(out.wr_decision, "decision one cycle after the start");
+        tick();
+        check(out.wr_decision, "decision two cycles after the start");
         return out;
     }
 
@@ -237,6 +238,7 @@ private:
             write_ = Write{};
             read_ = Read{};
             applied_mode_ = kIdle;
+            arriving_mode_ = kIdle;
             starts_ = 0;
             ring_newest_ = 0;
             ring_newest_valid_ = false;
@@ -246,9 +248,11 @@ private:
             return;
         }
 
-        // Follow a mode change
-        if (in.mode != applied_mode_) {
-            applied_mode_ = in.mode;
+        // Follow a mode change, which the manager applies one edge after it arrives
+        const int mode = arriving_mode_;
+        arriving_mode_ = in.mode;
+        if (mode != applied_mode_) {
+            applied_mode_ = mode;
             if (write_.slot >= 0) write_.stale = true;
             ring_newest_valid_ = false;
             blocked_ = 0;
@@ -381,6 +385,7 @@ private:
     Read read_;
     Previous previous_;
     int applied_mode_ = kIdle;
+    int arriving_mode_ = kIdle;
     uint64_t captures_ = 0;
     uint64_t starts_ = 0;
     uint64_t pending_capture_ = 0;
@@ -705,6 +710,7 @@ void model_attempt_wrap_stale_done(Bench& b) {
         b.set_mode(kIdle);
         b.set_mode(kRecord, 0);
     }
+    b.tick();
     b.check(b.status_attempt() == first.wr_attempt, "attempt number wrapped to the held frame's");
     b.end_frame(false);
     b.check(b.status_recorded() == 0, "a frame from before the wrap is not counted");
@@ -735,7 +741,7 @@ void sdram_reset_resumes_mode(Bench& b) {
     b.check(b.clip_complete(), "clip complete");
     b.start_frame();
     b.sdram_reset();
-    b.tick();
+    b.run(2);
     b.check(!b.clip_complete() && (b.out.status & 3) == kRecord, "reset drops the clip and keeps the mode");
     Outputs next = b.store_frame();
     b.check(next.wr_accept && next.wr_slot == 0 && next.wr_attempt == 1, "recording resumes by itself");
@@ -743,7 +749,7 @@ void sdram_reset_resumes_mode(Bench& b) {
     b.set_mode(kContinuous);
     b.store_frame();
     b.sdram_reset();
-    b.tick();
+    b.run(2);
     b.check((b.out.status & 3) == kContinuous, "continuous mode resumes after reset");
     b.check(b.request(20).rd_slot < 0, "no frame from before the reset is read");
     b.check(b.store_frame().wr_accept, "first frame start after reset is stored");

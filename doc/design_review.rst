@@ -1,0 +1,126 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in
+it, and a second set of cases was later worked through the plan. Each row gives the
+failing case, its severity, the fix and the test or run that covers it. The Status
+column says whether that test has run on the design as it stands and what it gave.
+Every test named here is part of the CI suite unless the row says otherwise.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - Modulo-32 bins alias codes 32 apart. A flat sky at code 400 beside a flat roof at 433 reads a neighbour count of 75 where the true count is 0.
+     - critical
+     - The scale pipeline tracks each window's smallest and largest code and masks a window spanning 32 codes or more. The model counts exact codes and asserts that they equal the folded counts in every unmasked window.
+     - block testbench case range_guard (case files review_400_433, span31 and span32, both wrapper views); the model's exact-count check in every unmasked window
+     - passes
+   * - 2
+     - A gated scale clock on a DCCA is mistimed by nextpnr, which models the DCCA arc as zero delay and leaves its CE untimed.
+     - major
+     - The FPGA view of the clock gate and divider passes clk_core through, and every register in a scale takes the scale phase as its enable, so the gate never decides function. The silicon view gates for real.
+     - block testbench, every case in both wrapper views, transcripts compared line by line
+     - passes, views identical
+   * - 3
+     - Too few global networks for the clocks that reach block RAM, so a ninth clock is left unrouted without an error.
+     - critical
+     - With the FPGA view of finding 2 the design has five global clocks, and clk_ref stays off the global network.
+     - whole-design place and route read by tools/pnr_report.py, which fails unless every clock net is on a global network (outside CI)
+     - six clocks on globals 0 to 5 in the recorded runs
+   * - 4
+     - A constraints fault (clk_core at 40 MHz, a video input at LVCMOS33) passes every CI step, because pack-only reads no timing and no bank voltage.
+     - major
+     - A CI check compares the LPF with the pin, bank and clock tables and the Trellis package database.
+     - constraints check with 14 planted faults (clk_core at 40 MHz, a video pin at LVCMOS33 among them); row 4 of the planted-bug table
+     - passes, every fault caught
+   * - 5
+     - A lost video clock is judged from the PLL output, which keeps running when its input stops.
+     - major
+     - Clock health is PLL lock, the receiver's lock pin and a clk_video edge count in clk_ref within 1% over each 10 us. The video domain stays in reset until all three have held for longer than the PLL lock time.
+     - capture testbench monitor cases; top-level cases clock_stop, clock_wrong_rate and receiver_lock_drop
+     - passes
+   * - 6
+     - A core reset cuts a result record in mid-stream and the host loses record framing.
+     - major
+     - The result FIFO publishes its write pointer only at record ends and rewinds its write side on a core reset. Its read side is not reset by the core.
+     - record FIFO unit test; top-level case core_reset_mid_record
+     - passes
+   * - 7
+     - A reset on one side of the pixel FIFO leaves the other side mid-frame, and the block scores parts of two frames as one.
+     - major
+     - A reset of either side makes the frame reader drop its slot and restart at the next frame start, and the unpacker sends an abort. The block drops pixels before the first start of frame and discards a frame cut by an abort or an early start of frame.
+     - top-level cases core_reset_mid_frame and sdram_reset_mid_frame
+     - passes
+   * - 8
+     - An abort during clip recording leaves a gap in the clip, or stalls an overlapping replay.
+     - major
+     - Any abort during recording restarts the clip at slot 0 with a new attempt, and replay restarts with it. The clip is complete only after 20 consecutive good frames, and every record names the attempt and the slot.
+     - frame-store protocol model (make model, outside CI); slot manager cases review_abort_at_clip_frame_7 and review_video_loss_with_replay
+     - passes
+   * - 9
+     - A parameter load that spans a frame start splits one frame's parameters.
+     - major
+     - Writes go to shadow copies, a commit swaps them at the frame barrier, and every record names its parameter generation. The contrast table is double-buffered.
+     - block testbench case table_commit; top-level case table_load_spans_frame
+     - passes
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A window of 100 pixels at code 100 and 125 at code 131 spans 31 codes and is not masked. For a centre at 131 the count of 132 reads bin 4, which holds code 100.
+     - critical
+     - The engine forces the count of v + 1 to zero when v is the window's largest code and the count of v - 1 to zero when v is its smallest. The model counts full 10-bit codes and asserts that every count it uses is exact.
+     - block testbench case range_guard (case file end_of_range); model unit test folded_count_check_catches_missing_rule
+     - fixed, passes
+   * - R2
+     - The result FIFO's published Gray pointer jumps by a whole record, so the USB side can sample a false value.
+     - major
+     - The published pointer steps one count per clk_core cycle up to the record end and keeps stepping through a core reset.
+     - record FIFO proof (one bit per cycle, unbounded on a four-slot copy), its simulation assertion and unit test
+     - fixed, passes
+   * - R3
+     - A parameter swap at frame start changes the scoring of the previous frame's last pixels when frames follow without a gap.
+     - major
+     - The swap happens at the frame barrier, after every scale has finished the previous frame and emitted its records. The next frame's first pixel waits for it.
+     - block testbench case commit_back_to_back
+     - fixed, passes
+   * - R4
+     - The sliding window histogram never recovers from a mismatch with its delay line, for example after a core reset in a flat frame.
+     - major
+     - The window vector is loaded at column 0 of every row, adds without subtracting for columns 1 to 14, and subtracts from column 15 on.
+     - block testbench case reset_after_flat; model unit test window_recovers_after_flat_frame
+     - fixed, passes
+   * - R5
+     - A domain reset loses the mode or format that reached it through a toggle handshake, depending on how many updates were sent.
+     - major
+     - After a reset of either side the bundle reinitializes both ends and resends its current value. A status read of a domain in reset returns the last snapshot.
+     - toggle bundle cases with two updates then a reset of either side; top-level case sdram_reset_keeps_mode; slot manager case sdram_reset_resumes_mode
+     - fixed, passes
+   * - R6
+     - A single-domain reset asserts asynchronously into logic that keeps running, corrupting a surviving FIFO pointer.
+     - major
+     - The reset request is synchronized into the domains that stay running, which block transfers and clear their FIFO sides synchronously before the target domain's reset is asserted.
+     - async FIFO cases with a reset of each side in mid-traffic; reset sequencer cases
+     - fixed, passes

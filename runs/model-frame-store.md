@@ -119,8 +119,25 @@ ERROR: Max frequency for clock 'clk': 109.41 MHz (FAIL at 177.00 MHz)
 | attempt stepped from the register, at most once a cycle | 177.30 | 188.15 | 178.16 |
 
 The `!=` compare relies on the replay never passing the recording, which was
-added to the model as an invariant and holds. The final build uses 471
-TRELLIS_COMB and 156 TRELLIS_FF.
+added to the model as an invariant and holds. This build used 471 TRELLIS_COMB
+and 156 TRELLIS_FF.
+
+In the whole design the same manager limited `clk_sdram` to 129.10 MHz, so it was
+reworked. The quasi-static `mode` and `replay_count` are now registered, flags
+are kept beside the counts, and a frame start is decided in the cycle after it
+arrives from registers alone, ahead of the other events of that cycle, so
+`wr_decision` follows `wr_start` by two cycles. `make slot-ooc` was changed at the
+same time to synthesize with `-nowidelut`, as the whole-design flow does, and to
+run seeds 1 to 4 at 190 MHz:
+
+| Manager (`make slot-ooc`, new settings) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| the version above | 173.61 MHz | 168.58 MHz | 175.72 MHz | 177.43 MHz |
+| reworked | 250.56 MHz | 248.08 MHz | 249.75 MHz | 254.32 MHz |
+
+The reworked manager uses 277 TRELLIS_COMB and 189 TRELLIS_FF. The steps and the
+figures of the bridge around it are in the record "SDRAM controller and speed
+bridge, out-of-context timing", section "Second pass".
 
 ## Testbench
 
@@ -139,11 +156,17 @@ the new clip-slot check read the registered reader state. The reader's own end
 is now taken into account (`reader_kept`). The invariant checks alone would not
 have caught it, because a refused frame breaks no property.
 
+The reference was changed with the rework: it takes the mode and the replay
+count one cycle later, and decides a frame start at the beginning of the next
+cycle. The testbench's own checks follow a mode change one edge after it arrives,
+and its directed tests wait two cycles for a decision.
+
 `make slot-test-mutants` builds four copies of the RTL with one rule broken each,
 and runs the testbench on them with the reference comparison off. Every mutant
-failed: ring writer ignoring the reader (2 of 24 tests failed), new attempt
-overrunning the reader (8), lost frame ignored (6), stale read moving the replay
-on (9).
+failed. Before the rework: ring writer ignoring the reader (2 of 24 tests
+failed), new attempt overrunning the reader (8), lost frame ignored (6), stale
+read moving the replay on (9). After it, with the rules moved to the new lines:
+2, 8, 8 and 8.
 
 `make slot-test` first runs the manager in Icarus for 600 cycles and fails on
 any unknown output after reset (1 passed, 0 failed). A copy without the reset of
@@ -154,9 +177,14 @@ manager in a scratch folder and passed (19 passed, 0 failed).
 
 ## Not checked
 
-* The frame writer does not yet pulse `wr_abort` for a capture abort or FIFO reset
-  seen while it holds no slot, so in the integrated design a video loss in
-  vertical blanking during a recording is not yet seen by the manager.
+* The frame writer now pulses `wr_abort` for a capture abort or capture FIFO reset
+  seen while it holds no slot. The bridge testbench checks a video loss between
+  two recorded frames, but a loss in the cycles around a decision is covered only
+  by the bridge's directed flush tests in continuous mode.
+* The comment in `model/proto/frame_store.m` on the manager rule that applies the
+  mode still says that the RTL applies a new value in the cycle it arrives. The
+  RTL now registers it first, which only lengthens the bundle's delay, and the
+  model was not changed or run again.
 * The four-state run in Icarus covers one recording, its replay and a switch
   to continuous mode (600 cycles), not the random traffic.
 * `make model` is not part of CI and needs the rumur package installed.
