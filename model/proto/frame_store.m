@@ -457,9 +457,10 @@ end;
 
 -- slot manager
 
--- The RTL applies a new MODE value in the cycle it arrives, so a host write
--- and its application are one step. After an SDRAM-domain reset the
--- manager starts idle and picks the host's mode up again on its own.
+-- The RTL applies a new MODE value one cycle after it arrives. Nothing else
+-- acts on the mode in between, so a host write and its application are one
+-- step here. After an SDRAM-domain reset the manager starts idle and picks
+-- the host's mode up again on its own.
 rule "manager applies mode"
   mode_q != mode_in
 ==>
