@@ -18,6 +18,14 @@ if [ "$mode" = "--pack-only" ]; then
     exit 0
 fi
 
+# Skip when the same netlist, constraints and scripts were routed with this seed
+inputs=$( (cat "$netlist" constr/bvm_top.lpf flow/place_regions.py "$0"; echo "$seed") | sha256sum | cut -d' ' -f1)
+if [ -f "$out/bvm_top.config" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$inputs" ]; then
+    echo "pnr: seed $seed inputs unchanged since the last run, results in $out kept"
+    exit 0
+fi
+rm -f "$out/inputs.sha256"
+
 # Place, route and time with the given seed
 echo "pnr: seed $seed, log $out/pnr.log"
 nextpnr-ecp5 "${device[@]}" --json "$netlist" \
@@ -28,4 +36,5 @@ nextpnr-ecp5 "${device[@]}" --json "$netlist" \
     --write "$out/routed.json" \
     --textcfg "$out/bvm_top.config" \
     --log "$out/pnr.log" --quiet
+echo "$inputs" > "$out/inputs.sha256"
 echo "pnr: seed $seed finished, config $out/bvm_top.config"

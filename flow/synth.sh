@@ -15,6 +15,15 @@ mkdir -p "$out"
 } > "$out/rtl.f"
 echo "synth: $(wc -l < "$out/rtl.f") source files listed in $out/rtl.f"
 
+# Skip when the netlist was made from the same content, whatever the file dates
+inputs=$( { cat "$out/rtl.f"; xargs -d '\n' cat "$0" < "$out/rtl.f"; } | sha256sum | cut -d' ' -f1)
+if [ -f "$out/bvm_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$inputs" ]; then
+    echo "synth: inputs unchanged since the last run, netlist $out/bvm_top.json kept"
+    touch "$out/bvm_top.json"
+    exit 0
+fi
+rm -f "$out/inputs.sha256"
+
 # Elaborate, synthesize and write the netlist
 yosys -q -l "$out/yosys.log" -p "
     read_slang -f $out/rtl.f --top bvm_top
@@ -22,4 +31,5 @@ yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -nowidelut -top bvm_top -json $out/bvm_top.json
     tee -o $out/utilization.txt stat
 "
+echo "$inputs" > "$out/inputs.sha256"
 echo "synth: netlist $out/bvm_top.json"
