@@ -9,6 +9,13 @@ master (``bvm_apb_master``), and streams result records out of the result FIFO.
 Commands are served one at a time and in the order they arrive, so responses come
 back in command order.
 
+The bridge is built in two parts that meet only at two 16-word FIFOs. The pin
+engine (``bvm_usb_pins``) sits beside the FT600 pins and only moves words between
+the pins and the FIFOs under TXE# and RXF#. The command sequencer in
+``bvm_usb_bridge`` reads commands from the receive FIFO and writes responses into
+the transmit FIFO. Every flag that one part reads from the other (words waiting,
+room left) is registered, so no combinational path runs between the two.
+
 Commands and responses
 ----------------------
 
@@ -107,9 +114,10 @@ An address with bit 1 or bit 0 set is refused with PSLVERR wherever it points. T
 FPGA registers answer without wait states. While their own reset is asserted they
 answer every access with PSLVERR and change nothing.
 
-A REG_READ of an FPGA register takes 29 ``clk_usb`` cycles in the unit testbench,
+A REG_READ of an FPGA register takes 33 ``clk_usb`` cycles in the unit testbench,
 from the command being offered to the last response word, with the FT600 never
-stalling.
+stalling. That is four cycles more than before the flags between the pin engine and
+the command sequencer were registered.
 
 Ordering and limits
 -------------------
@@ -205,10 +213,13 @@ Reading works as follows. When RXF# is low and the receive buffer has room, the
 bridge drives OE# low for one cycle, then RD# low as well. A received word is one
 sampled on an edge where the bridge had RD# low and RXF# was low. Because of the
 register at each end, up to three words can still arrive after the bridge decides to
-stop, so it stops at 12 of its 16 words.
+stop. The room flag is registered, so it is one cycle old when RD# is decided, and
+the bridge stops reading once it holds 11 of its 16 words.
 
 Writing works as follows. The bridge drives usb_data and WR# low when it has a word
 and last saw TXE# low. It learns one cycle later whether the FT600 took the word.
+The flag that says a word is waiting is registered, so a new word reaches WR# one
+cycle later than it would with a combinational flag.
 Every word stays in the bridge's 16-word transmit buffer until it has been taken,
 and a refused word is sent again, followed by the ones after it. The two-edge rule
 for TXE# is what keeps the order: the word behind a refused one is always refused
@@ -220,6 +231,13 @@ around only when nothing is in flight. It reads while it has nothing to send, an
 writes as soon as it has a response and TXE# is low. While TXE# stays high it
 returns to reading whenever commands are waiting.
 
+WR# and RD# depend only on the registered bus mode and on TXE# and RXF# as sampled
+at the last edge, so each is one LUT away from its I/O register. A change of bus
+mode reaches the pins one cycle after it is decided. Note that the bridge can
+therefore take one more word from the FT600 in the cycle after it decides to turn
+around for writing. The turnaround gaps above are counted at the pins, so the extra
+cycle does not shorten them.
+
 Verification
 ------------
 
@@ -230,9 +248,9 @@ states, a trace port model and the result FIFO under Verilator, with ``clk_usb``
 strobe rule above, bus contention and the turnaround, and its host side checks
 tags, response lengths, framing, ``max_words``, sequence gaps and every record word.
 The last run gave 18 passed, 0 failed. ``make usb-coverage`` runs it with line
-coverage: 247 of 251 lines of the bridge, 30 of 32 of the APB master and 50 of 51
-of the FPGA registers are reached, and the lines missed are unreachable ``default``
-branches.
+coverage: 162 of 162 lines of the command sequencer, 70 of 70 of the pin engine, 30
+of 32 of the APB master and 50 of 51 of the FPGA registers are reached, and the
+lines missed are unreachable ``default`` branches.
 
 =====================================  =====================================================================
 Test                                   Shows
@@ -244,9 +262,9 @@ block_window                           reads and writes through APB wait states,
 reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
 unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
-result_stream_rate                     0.995 words per clk_usb cycle for six 514-word records
+result_stream_rate                     0.996 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
-core_reset_answers_status_2            four commands answered within 54 cycles during a core reset, and the write was not made
+core_reset_answers_status_2            four commands answered within 46 cycles during a core reset, and the write was not made
 access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
 core_reset_during_access               a stalled APB write hit by a core reset gets status 2 at once and is not made, and a burst cut by a reset ends in zeros
 core_reset_mid_record_gap              a record cut by a core reset gives a gap of one
@@ -264,6 +282,7 @@ selector optimistically, so this run finds only unreset registers that reach an
 output directly. It caught a ``mode`` register whose reset had been removed.
 
 Not covered: the real FT600 and its driver, the I/O timing of the pins (the
-assumed rules above are not checked against a datasheet), the bridge with the real
-result FIFO until ``rtl/lib`` has it (a behavioural stand-in is used meanwhile), and
-a board reset of the bridge alone while the core side keeps running.
+assumed rules above are not checked against a datasheet), and a board reset of the
+bridge alone while the core side keeps running. The testbench takes the result FIFO
+from ``rtl/lib`` and falls back to a behavioural stand-in only when that file is
+missing.

@@ -4,6 +4,7 @@ BUILD ?= build
 USB_BUILD := $(BUILD)/usb
 
 USB_RTL := rtl/fpga/usb/bvm_usb_bridge.sv \
+           rtl/fpga/usb/bvm_usb_pins.sv \
            rtl/fpga/regs/bvm_apb_master.sv \
            rtl/fpga/regs/bvm_apb_decoder.sv \
            rtl/fpga/regs/bvm_fpga_regs.sv
@@ -40,7 +41,7 @@ usb-coverage:
 	    $(USB_TB_SOURCES) --top-module usb_unit_top -Mdir $(USB_BUILD)/coverage/obj -o tb_usb \
 	    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" $(CURDIR)/tb/unit/usb/tb_usb.cpp
 	cd $(USB_BUILD)/coverage && ./obj/tb_usb
-	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-min 1 \
+	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 \
 	    $(USB_BUILD)/coverage/coverage.dat
 
 # Look for unknown control outputs around reset with four-state Icarus
@@ -56,18 +57,18 @@ MODEL_BUILD ?= $(BUILD)/model
 host-test: $(MODEL_BUILD)/bvm_gen $(MODEL_BUILD)/bvm_model
 	cd host && PYTHONDONTWRITEBYTECODE=1 BVM_MODEL_BUILD=$(abspath $(MODEL_BUILD)) python3 -m tests
 
-# Time the bridge alone, a third above its 100 MHz clock. The I/O flops stay
+# Time the bridge alone, half again above its 100 MHz clock. The I/O flops stay
 # in the fabric here, because an out-of-context run has no pads.
-USB_OOC := $(USB_BUILD)/ooc
-USB_OOC_FREQ ?= 133.33
+USB_OOC_FREQ ?= 150
 USB_OOC_SEED ?= 1
+USB_OOC := $(USB_BUILD)/ooc/seed-$(USB_OOC_SEED)
 
 usb-ooc:
 	@mkdir -p $(USB_OOC)
 	printf '%s\n' flow/ecp5_prims.sv rtl/wrap/fpga/bvm_sync.sv rtl/fpga/io/bvm_io_in_reg.sv \
-	    rtl/fpga/io/bvm_io_out_reg.sv rtl/fpga/io/bvm_io_oe_reg.sv rtl/fpga/usb/bvm_usb_bridge.sv \
-	    > $(USB_OOC)/bridge.f
-	yosys -q -l $(USB_OOC)/yosys.log -p "read_slang -f $(USB_OOC)/bridge.f --top bvm_usb_bridge; \
+	    rtl/fpga/io/bvm_io_out_reg.sv rtl/fpga/io/bvm_io_oe_reg.sv rtl/fpga/usb/bvm_usb_pins.sv \
+	    rtl/fpga/usb/bvm_usb_bridge.sv > $(USB_OOC)/bridge.f
+	yosys -q -l $(USB_OOC)/yosys.log -p "read_slang -D BVM_OOC -f $(USB_OOC)/bridge.f --top bvm_usb_bridge; \
 	    hierarchy -top bvm_usb_bridge; synth_ecp5 -nowidelut -top bvm_usb_bridge; \
 	    setattr -unset syn_useioff; setattr -unset ioff_dir; \
 	    write_json $(USB_OOC)/bridge.json; tee -o $(USB_OOC)/utilization.txt stat"

@@ -49,192 +49,22 @@ module bvm_usb_bridge (
 
     localparam logic [15:0] END_WORD           = 16'h5AA5;
 
-    // Leave room for three words in flight between a RD# decision and the push
-    localparam int RX_DEPTH_LOG2 = 4;
-    localparam int RX_DEPTH      = 1 << RX_DEPTH_LOG2;
-    localparam int RX_LIMIT      = RX_DEPTH - 4;
-    localparam int TX_DEPTH_LOG2 = 4;
-    localparam int TX_DEPTH      = 1 << TX_DEPTH_LOG2;
+    // Move words at the pins
 
-    // Pin registers
+    logic        rx_valid, rx_pop;
+    logic [15:0] rx_word;
+    logic        tx_room, tx_push;
+    logic [15:0] tx_push_word;
 
-    logic [15:0] data_in;
-    logic        txe_in_n;
-    logic        rxf_in_n;
-
-    bvm_io_in_reg #(.WIDTH(18)) pins_in (
-        .clk (clk_usb),
-        .pad ({usb_data_i, usb_txe_n, usb_rxf_n}),
-        .q   ({data_in, txe_in_n, rxf_in_n})
+    bvm_usb_pins pins (
+        .clk_usb, .rst_usb,
+        .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_o, .usb_be_oe,
+        .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
+        .rx_valid, .rx_word, .rx_pop,
+        .tx_room, .tx_push, .tx_word (tx_push_word)
     );
 
-    logic        wr_n_next, rd_n_next, oe_n_next, drive_next;
-    logic [15:0] data_next;
-
-    // Keep RESET# high even in reset. clk_usb comes from the FT600, so
-    // resetting it would stop the clock that this logic runs on.
-    bvm_io_out_reg #(.WIDTH(4), .RESET_VALUE(4'b1111)) pins_control (
-        .clk (clk_usb),
-        .rst (rst_usb),
-        .d   ({wr_n_next, rd_n_next, oe_n_next, 1'b1}),
-        .pad ({usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n})
-    );
-
-    bvm_io_out_reg #(.WIDTH(18)) pins_data (
-        .clk (clk_usb),
-        .rst (rst_usb),
-        .d   ({2'b11, data_next}),
-        .pad ({usb_be_o, usb_data_o})
-    );
-
-    bvm_io_oe_reg #(.WIDTH(18)) pins_enable (
-        .clk    (clk_usb),
-        .rst    (rst_usb),
-        .oe     (drive_next),
-        .pad_oe ({usb_be_oe, usb_data_oe})
-    );
-
-    // Fabric copies of the pin state
-    logic wr_n_pin, rd_n_pin;
-    logic wr_n_last, rd_n_last;
-
-    always_ff @(posedge clk_usb) begin
-        if (rst_usb) begin
-            wr_n_pin  <= 1'b1;
-            rd_n_pin  <= 1'b1;
-            wr_n_last <= 1'b1;
-            rd_n_last <= 1'b1;
-        end else begin
-            wr_n_pin  <= wr_n_next;
-            rd_n_pin  <= rd_n_next;
-            wr_n_last <= wr_n_pin;
-            rd_n_last <= rd_n_pin;
-        end
-    end
-
-    // Receive FIFO
-
-    logic [15:0]              rx_mem [RX_DEPTH];
-    logic [RX_DEPTH_LOG2:0]   rx_wr_ptr, rx_rd_ptr;
-    logic [RX_DEPTH_LOG2:0]   rx_level;
-    logic                     rx_push, rx_pop, rx_avail, rx_room;
-    logic [15:0]              rx_word;
-
-    // A word sampled at the last edge was taken from the FT600 if RD# was low
-    // on that edge and RXF# was still low
-    assign rx_push  = !rd_n_last && !rxf_in_n;
-    assign rx_level = rx_wr_ptr - rx_rd_ptr;
-    assign rx_avail = rx_wr_ptr != rx_rd_ptr;
-    assign rx_room  = rx_level <= (RX_DEPTH_LOG2 + 1)'(RX_LIMIT);
-    assign rx_word  = rx_mem[rx_rd_ptr[RX_DEPTH_LOG2-1:0]];
-
-    always_ff @(posedge clk_usb) begin
-        if (rx_push)
-            rx_mem[rx_wr_ptr[RX_DEPTH_LOG2-1:0]] <= data_in;
-    end
-
-    always_ff @(posedge clk_usb) begin
-        if (rst_usb) begin
-            rx_wr_ptr <= '0;
-            rx_rd_ptr <= '0;
-        end else begin
-            if (rx_push) rx_wr_ptr <= rx_wr_ptr + 1'b1;
-            if (rx_pop)  rx_rd_ptr <= rx_rd_ptr + 1'b1;
-        end
-    end
-
-    // Transmit FIFO
-    //
-    // A word stays in the FIFO until the FT600 has taken it. send_ptr runs
-    // ahead of commit_ptr by the words still in the pin pipeline, and falls
-    // back to commit_ptr when a word is refused.
-
-    logic [15:0]              tx_mem [TX_DEPTH];
-    logic [TX_DEPTH_LOG2:0]   tx_wr_ptr, tx_send_ptr, tx_commit_ptr;
-    logic                     tx_push, tx_room, tx_unsent;
-    logic [15:0]              tx_push_word;
-    logic                     tx_accepted, tx_refused, tx_present;
-
-    assign tx_room   = (tx_wr_ptr - tx_commit_ptr) != (TX_DEPTH_LOG2 + 1)'(TX_DEPTH);
-    assign tx_unsent = tx_send_ptr != tx_wr_ptr;
-
-    assign tx_accepted = !wr_n_last && !txe_in_n;
-    assign tx_refused  = !wr_n_last && txe_in_n;
-
-    always_ff @(posedge clk_usb) begin
-        if (tx_push)
-            tx_mem[tx_wr_ptr[TX_DEPTH_LOG2-1:0]] <= tx_push_word;
-    end
-
-    assign data_next = tx_mem[tx_send_ptr[TX_DEPTH_LOG2-1:0]];
-
-    always_ff @(posedge clk_usb) begin
-        if (rst_usb) begin
-            tx_wr_ptr     <= '0;
-            tx_send_ptr   <= '0;
-            tx_commit_ptr <= '0;
-        end else begin
-            if (tx_push)
-                tx_wr_ptr <= tx_wr_ptr + 1'b1;
-
-            if (tx_accepted)
-                tx_commit_ptr <= tx_commit_ptr + 1'b1;
-
-            if (tx_refused)
-                tx_send_ptr <= tx_commit_ptr;
-            else if (tx_present)
-                tx_send_ptr <= tx_send_ptr + 1'b1;
-        end
-    end
-
-    // Bus direction
-
-    typedef enum logic [2:0] {
-        BUS_IDLE, BUS_TURN, BUS_READ_OE, BUS_READ, BUS_WRITE
-    } bus_state_t;
-
-    bus_state_t bus_state, bus_state_next;
-    logic       want_write, want_read, write_quiet;
-
-    assign want_write  = tx_unsent && !txe_in_n;
-    assign want_read   = !rxf_in_n && rx_room;
-    assign write_quiet = wr_n_pin && wr_n_last;
-
-    always_comb begin
-        bus_state_next = bus_state;
-        case (bus_state)
-            BUS_IDLE:
-                if (want_write)     bus_state_next = BUS_WRITE;
-                else if (want_read) bus_state_next = BUS_READ_OE;
-            BUS_TURN:
-                bus_state_next = BUS_IDLE;
-            BUS_READ_OE:
-                bus_state_next = BUS_READ;
-            BUS_READ:
-                if (want_write)     bus_state_next = BUS_TURN;
-            BUS_WRITE:
-                if (write_quiet && want_read && (!tx_unsent || txe_in_n))
-                    bus_state_next = BUS_IDLE;
-            default:
-                bus_state_next = BUS_IDLE;
-        endcase
-    end
-
-    // A refused word shows TXE# high, so no word is presented in the cycle
-    // that rewinds send_ptr
-    assign tx_present = bus_state_next == BUS_WRITE && want_write;
-
-    assign drive_next = bus_state_next == BUS_WRITE;
-    assign wr_n_next  = !tx_present;
-    assign oe_n_next  = !(bus_state_next == BUS_READ_OE || bus_state_next == BUS_READ);
-    assign rd_n_next  = !(bus_state_next == BUS_READ && want_read);
-
-    always_ff @(posedge clk_usb) begin
-        if (rst_usb) bus_state <= BUS_IDLE;
-        else         bus_state <= bus_state_next;
-    end
-
-    // Synchronizers from clk_core
+    // Synchronize the core state and the acknowledge
 
     logic core_running, core_in_reset;
     logic ack_seen;
@@ -250,10 +80,10 @@ module bvm_usb_bridge (
 
     assign core_in_reset = !core_running;
 
-    // Result lookahead
+    // Hold the next record's frame word and header
     //
-    // The frame word and the record header are held here, so that the
-    // record length is known before the record is committed to a response.
+    // The record length is then known before the record is committed to a
+    // response.
 
     logic [31:0] held_frame, held_header;
     logic        held_frame_valid, held_header_valid;
@@ -263,8 +93,8 @@ module bvm_usb_bridge (
     logic        take_record;
 
     // Take nothing from the FIFO while this side is in reset
-    assign prefetch_pop = !rst_usb && !streaming && fifo_valid && !(held_frame_valid && held_header_valid);
-    assign fifo_ready   = prefetch_pop || body_pop;
+    assign prefetch_pop = !streaming && fifo_valid && !(held_frame_valid && held_header_valid);
+    assign fifo_ready   = !rst_usb && (prefetch_pop || body_pop);
 
     always_ff @(posedge clk_usb) begin
         if (rst_usb) begin
@@ -285,287 +115,333 @@ module bvm_usb_bridge (
         end
     end
 
-    // Command sequencer
+    // Sequence the commands
+    //
+    // Each state has its own flop, so that every enable below is a state bit
+    // and a few registered conditions.
 
-    typedef enum logic [3:0] {
-        CMD_OPCODE, CMD_ARGUMENT, CMD_EXECUTE, CMD_REQUEST, CMD_WAIT_ACK,
-        CMD_ACCESS_DONE, CMD_SEND, CMD_ZERO_FILL, CMD_RESULT, CMD_RESULT_FIT,
-        CMD_BODY_LOW, CMD_BODY_HIGH, CMD_END
-    } cmd_state_t;
+    localparam int CMD_OPCODE      = 0;
+    localparam int CMD_ARGUMENT    = 1;
+    localparam int CMD_REJECT      = 2;
+    localparam int CMD_EXECUTE     = 3;
+    localparam int CMD_REQUEST     = 4;
+    localparam int CMD_WAIT_ACK    = 5;
+    localparam int CMD_ACCESS_DONE = 6;
+    localparam int CMD_SEND        = 7;
+    localparam int CMD_ZERO_FILL   = 8;
+    localparam int CMD_RESULT      = 9;
+    localparam int CMD_RESULT_FIT  = 10;
+    localparam int CMD_BODY_FETCH  = 11;
+    localparam int CMD_BODY_LOW    = 12;
+    localparam int CMD_BODY_HIGH   = 13;
+    localparam int CMD_END         = 14;
+    localparam int CMD_STATES      = 15;
 
-    cmd_state_t  state, after_send;
+    logic [CMD_STATES-1:0] state, state_next, after_send;
+
     logic [3:0]  op;
     logic [7:0]  tag;
+    logic        op_read, op_write, op_result, op_repeat;
     logic [15:0] argument [3];
     logic [1:0]  argument_index, argument_last;
+    logic        count_zero;
     logic [3:0]  access_status;
     logic [31:0] access_data;
-    logic        repeat_first;
+    logic        repeat_first, repeat_last;
     logic [15:0] repeat_left;
-    logic [16:0] zero_left;
+    logic [17:0] zero_left;
     logic [16:0] budget;
     logic [11:0] body_left;
-    logic [15:0] body_high;
+    logic        body_more;
+    logic [15:0] body_low, body_high;
     logic [15:0] out_word [4];
-    logic [2:0]  out_count;
+    logic [3:0]  out_mask;
 
     logic [11:0] record_length;
-    logic [13:0] record_words;
+    logic [13:0] record_words, record_cost;
     logic        record_fits;
 
     assign record_length = held_header[11:0];
     assign record_words  = {1'b0, record_length, 1'b0} + 14'd2;
 
-    function automatic logic [15:0] header_word(input logic [3:0] status);
-        return {op, status, tag};
-    endfunction
-
-    assign rx_pop = (state == CMD_OPCODE || state == CMD_ARGUMENT) && rx_avail;
-
-    assign take_record = state == CMD_RESULT_FIT && record_fits;
-
     // Compare one cycle ahead of the decision to keep the adder off the
     // enables of the response registers
-    always_ff @(posedge clk_usb)
+    always_ff @(posedge clk_usb) begin
         record_fits <= {3'b000, record_words} <= budget;
+        record_cost <= record_words;
+    end
 
-    assign body_pop = !rst_usb && state == CMD_BODY_LOW && fifo_valid && tx_room && body_left != '0;
+    // Keep the counter tests off the enables. Each flag is exact by the
+    // time its state reads it, because a state change lies in between.
+    always_ff @(posedge clk_usb) begin
+        repeat_last <= repeat_left == 16'd1;
+        body_more   <= body_left != '0;
+    end
 
+    // Decide the steps
+    logic known_op, last_argument, execute_send, execute_refuse, execute_request;
+    logic send_done, zero_done, access_end, request_end;
+    logic result_ready, result_empty;
+
+    assign known_op        = rx_word[15:12] != 4'd0 && rx_word[15:12] <= OP_REG_READ_REPEAT;
+    assign last_argument   = rx_valid && argument_index == argument_last;
+    assign execute_send    = op_result || (op_repeat && (count_zero || core_in_reset));
+    assign execute_refuse  = !op_result && !op_repeat && core_in_reset;
+    assign execute_request = !execute_send && !execute_refuse;
+    assign send_done       = tx_room && !out_mask[1];
+    assign zero_done       = tx_room && zero_left[17];
+    assign access_end      = ack_seen || core_in_reset;
+    assign request_end     = core_in_reset || !ack_seen;
+    assign result_ready    = held_frame_valid && held_header_valid;
+    assign result_empty    = !held_frame_valid && !fifo_valid;
+    assign take_record     = state[CMD_RESULT_FIT] && record_fits;
+
+    assign rx_pop   = (state[CMD_OPCODE] || state[CMD_ARGUMENT]) && rx_valid;
+
+    // Take record words into body_low and body_high before pushing them, so
+    // that the result FIFO's block RAM output never reaches the transmit FIFO
+    // in the same cycle
+    assign body_pop = fifo_valid && body_more && (state[CMD_BODY_FETCH] || (state[CMD_BODY_HIGH] && tx_room));
+
+    // Step to the next state
     always_comb begin
-        tx_push      = 1'b0;
-        tx_push_word = out_word[0];
-        case (state)
-            CMD_SEND: begin
-                tx_push = tx_room;
-            end
-            CMD_ZERO_FILL: begin
-                tx_push      = tx_room;
-                tx_push_word = 16'h0000;
-            end
-            CMD_BODY_LOW: begin
-                tx_push      = body_pop;
-                tx_push_word = fifo_data[15:0];
-            end
-            CMD_BODY_HIGH: begin
-                tx_push      = tx_room;
-                tx_push_word = body_high;
-            end
-            CMD_END: begin
-                tx_push      = tx_room;
-                tx_push_word = END_WORD;
-            end
-            default: ;
-        endcase
+        state_next = '0;
+
+        state_next[CMD_OPCODE] = (state[CMD_OPCODE] && !rx_valid)
+                              || (state[CMD_SEND] && send_done && after_send[CMD_OPCODE])
+                              || (state[CMD_ZERO_FILL] && zero_done)
+                              || (state[CMD_END] && tx_room);
+
+        state_next[CMD_ARGUMENT] = (state[CMD_OPCODE] && rx_valid && known_op)
+                                || (state[CMD_ARGUMENT] && !last_argument);
+
+        state_next[CMD_REJECT] = state[CMD_OPCODE] && rx_valid && !known_op;
+
+        state_next[CMD_EXECUTE] = state[CMD_ARGUMENT] && last_argument;
+
+        state_next[CMD_REQUEST] = (state[CMD_EXECUTE] && execute_request)
+                               || (state[CMD_REQUEST] && !request_end)
+                               || (state[CMD_SEND] && send_done && after_send[CMD_REQUEST]);
+
+        state_next[CMD_WAIT_ACK] = (state[CMD_REQUEST] && !core_in_reset && !ack_seen)
+                                || (state[CMD_WAIT_ACK] && !access_end);
+
+        state_next[CMD_ACCESS_DONE] = (state[CMD_EXECUTE] && execute_refuse)
+                                   || (state[CMD_REQUEST] && core_in_reset)
+                                   || (state[CMD_WAIT_ACK] && access_end);
+
+        state_next[CMD_SEND] = state[CMD_REJECT]
+                            || (state[CMD_EXECUTE] && execute_send)
+                            || state[CMD_ACCESS_DONE]
+                            || take_record
+                            || (state[CMD_SEND] && !send_done);
+
+        state_next[CMD_ZERO_FILL] = (state[CMD_SEND] && send_done && after_send[CMD_ZERO_FILL])
+                                 || (state[CMD_ZERO_FILL] && !zero_done);
+
+        state_next[CMD_RESULT] = (state[CMD_SEND] && send_done && after_send[CMD_RESULT])
+                              || (state[CMD_RESULT] && !result_ready && !result_empty)
+                              || (state[CMD_BODY_FETCH] && !body_more)
+                              || (state[CMD_BODY_HIGH] && tx_room && !body_more);
+
+        state_next[CMD_RESULT_FIT] = state[CMD_RESULT] && result_ready;
+
+        state_next[CMD_BODY_FETCH] = (state[CMD_SEND] && send_done && after_send[CMD_BODY_FETCH])
+                                  || (state[CMD_BODY_FETCH] && body_more && !fifo_valid)
+                                  || (state[CMD_BODY_HIGH] && tx_room && body_more && !fifo_valid);
+
+        state_next[CMD_BODY_LOW] = body_pop || (state[CMD_BODY_LOW] && !tx_room);
+
+        state_next[CMD_BODY_HIGH] = (state[CMD_BODY_LOW] && tx_room) || (state[CMD_BODY_HIGH] && !tx_room);
+
+        state_next[CMD_END] = (state[CMD_RESULT] && !result_ready && result_empty)
+                           || (state[CMD_RESULT_FIT] && !record_fits)
+                           || (state[CMD_END] && !tx_room);
     end
 
     always_ff @(posedge clk_usb) begin
         if (rst_usb) begin
-            state          <= CMD_OPCODE;
-            after_send     <= CMD_OPCODE;
-            reg_req        <= 1'b0;
-            streaming      <= 1'b0;
-            out_count      <= '0;
+            state             <= '0;
+            state[CMD_OPCODE] <= 1'b1;
+        end else begin
+            state <= state_next;
+        end
+    end
+
+    // Push response words
+    assign tx_push = tx_room && (state[CMD_SEND] || state[CMD_ZERO_FILL] || state[CMD_BODY_LOW]
+                                 || state[CMD_BODY_HIGH] || state[CMD_END]);
+
+    always_comb begin
+        tx_push_word = out_word[0];
+        if (state[CMD_ZERO_FILL]) tx_push_word = 16'h0000;
+        if (state[CMD_BODY_LOW])  tx_push_word = body_low;
+        if (state[CMD_BODY_HIGH]) tx_push_word = body_high;
+        if (state[CMD_END])       tx_push_word = END_WORD;
+    end
+
+    // Take the command words
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
             argument_index <= '0;
         end else begin
-            case (state)
+            if (state[CMD_OPCODE] && rx_valid) begin
+                op             <= rx_word[15:12];
+                op_read        <= rx_word[15:12] == OP_REG_READ;
+                op_write       <= rx_word[15:12] == OP_REG_WRITE;
+                op_result      <= rx_word[15:12] == OP_RESULT_READ;
+                op_repeat      <= rx_word[15:12] == OP_REG_READ_REPEAT;
+                tag            <= rx_word[7:0];
+                argument_index <= '0;
+                argument_last  <= rx_word[15:12] == OP_REG_WRITE ? 2'd2
+                                : rx_word[15:12] == OP_REG_READ_REPEAT ? 2'd1 : 2'd0;
+            end
 
-                // Decode the command word
-                CMD_OPCODE:
-                    if (rx_avail) begin
-                        op             <= rx_word[15:12];
-                        tag            <= rx_word[7:0];
-                        argument_index <= '0;
-                        case (rx_word[15:12])
-                            OP_REG_READ:        begin argument_last <= 2'd0; state <= CMD_ARGUMENT; end
-                            OP_REG_WRITE:       begin argument_last <= 2'd2; state <= CMD_ARGUMENT; end
-                            OP_RESULT_READ:     begin argument_last <= 2'd0; state <= CMD_ARGUMENT; end
-                            OP_REG_READ_REPEAT: begin argument_last <= 2'd1; state <= CMD_ARGUMENT; end
-                            default: begin
-                                out_word[0] <= {rx_word[15:12], STATUS_UNKNOWN_OP, rx_word[7:0]};
-                                out_count   <= 3'd1;
-                                after_send  <= CMD_OPCODE;
-                                state       <= CMD_SEND;
-                            end
-                        endcase
-                    end
+            if (state[CMD_ARGUMENT] && rx_valid) begin
+                argument[argument_index] <= rx_word;
+                argument_index           <= argument_index + 1'b1;
+                count_zero               <= rx_word == '0;
+            end
+        end
+    end
 
-                // Collect the argument words
-                CMD_ARGUMENT:
-                    if (rx_avail) begin
-                        argument[argument_index] <= rx_word;
-                        argument_index           <= argument_index + 1'b1;
-                        if (argument_index == argument_last)
-                            state <= CMD_EXECUTE;
-                    end
+    // Run the register access
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            reg_req <= 1'b0;
+        end else begin
+            if (state[CMD_EXECUTE]) begin
+                reg_addr  <= argument[0];
+                reg_wdata <= {argument[2], argument[1]};
+                reg_write <= op_write;
+            end
 
-                CMD_EXECUTE: begin
-                    reg_addr      <= argument[0];
-                    reg_wdata     <= {argument[2], argument[1]};
-                    reg_write     <= op == OP_REG_WRITE;
-                    repeat_left   <= argument[1];
-                    repeat_first  <= 1'b1;
-                    after_send    <= CMD_OPCODE;
-                    case (op)
-                        OP_RESULT_READ: begin
-                            budget      <= (argument[0] < 16'd2) ? 17'd0 : {1'b0, argument[0]} - 17'd2;
-                            out_word[0] <= header_word(STATUS_OK);
-                            out_count   <= 3'd1;
-                            after_send  <= CMD_RESULT;
-                            state       <= CMD_SEND;
-                        end
-                        OP_REG_READ_REPEAT:
-                            if (argument[1] == '0) begin
-                                out_word[0] <= header_word(core_in_reset ? STATUS_IN_RESET : STATUS_OK);
-                                out_count   <= 3'd1;
-                                state       <= CMD_SEND;
-                            end else if (core_in_reset) begin
-                                out_word[0] <= header_word(STATUS_IN_RESET);
-                                out_count   <= 3'd1;
-                                zero_left   <= {argument[1], 1'b0};
-                                after_send  <= CMD_ZERO_FILL;
-                                state       <= CMD_SEND;
-                            end else begin
-                                state <= CMD_REQUEST;
-                            end
-                        default:
-                            if (core_in_reset) begin
-                                access_status <= STATUS_IN_RESET;
-                                access_data   <= '0;
-                                state         <= CMD_ACCESS_DONE;
-                            end else begin
-                                state <= CMD_REQUEST;
-                            end
-                    endcase
+            // Start the four-phase handshake once the last one has closed
+            if (state[CMD_REQUEST] && !core_in_reset && !ack_seen)
+                reg_req <= 1'b1;
+
+            // Give up at once if the core bus goes into reset while waiting
+            if (state[CMD_WAIT_ACK] && access_end)
+                reg_req <= 1'b0;
+        end
+    end
+
+    // Record the outcome in every cycle. Only the access step reads it, and
+    // the cycle before that step is the one that decided the outcome.
+    always_ff @(posedge clk_usb) begin
+        access_status <= !(state[CMD_WAIT_ACK] && ack_seen) ? STATUS_IN_RESET
+                       : reg_err ? STATUS_SLAVE_ERROR : STATUS_OK;
+        access_data   <= state[CMD_WAIT_ACK] && ack_seen && !reg_err ? reg_rdata : 32'h0;
+    end
+
+    // Count the burst and the zero fill. zero_left starts at the word count
+    // less two, so that its sign bit marks the last word without a compare.
+    always_ff @(posedge clk_usb) begin
+        if (state[CMD_EXECUTE]) begin
+            repeat_left  <= argument[1];
+            repeat_first <= 1'b1;
+            zero_left    <= {1'b0, argument[1], 1'b0} - 18'd2;
+        end
+
+        // Later reads of a failed burst are not attempted
+        if (state[CMD_ACCESS_DONE]) begin
+            repeat_left  <= repeat_left - 1'b1;
+            repeat_first <= 1'b0;
+            zero_left    <= {1'b0, repeat_left, 1'b0} - 18'd4;
+        end
+
+        if (state[CMD_ZERO_FILL] && tx_room)
+            zero_left <= zero_left - 1'b1;
+    end
+
+    // Choose the state after the queued words
+    always_ff @(posedge clk_usb) begin
+        if (state[CMD_REJECT])
+            after_send <= CMD_STATES'(1) << CMD_OPCODE;
+
+        if (state[CMD_EXECUTE])
+            after_send <= CMD_STATES'(1) << (op_result ? CMD_RESULT : core_in_reset && !count_zero ? CMD_ZERO_FILL
+                                                                                                 : CMD_OPCODE);
+
+        if (state[CMD_ACCESS_DONE])
+            after_send <= CMD_STATES'(1) << (!op_repeat || repeat_last ? CMD_OPCODE
+                                             : access_status != STATUS_OK ? CMD_ZERO_FILL : CMD_REQUEST);
+
+        if (state[CMD_RESULT_FIT])
+            after_send <= CMD_STATES'(1) << CMD_BODY_FETCH;
+    end
+
+    // Queue the response words
+    logic [3:0] header_status;
+
+    assign header_status = state[CMD_REJECT] ? STATUS_UNKNOWN_OP
+                         : state[CMD_EXECUTE] ? (op_repeat && core_in_reset ? STATUS_IN_RESET : STATUS_OK)
+                         : access_status;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            out_mask <= '0;
+        end else begin
+            if (state[CMD_REJECT] || (state[CMD_EXECUTE] && execute_send)) begin
+                out_word[0] <= {op, header_status, tag};
+                out_mask    <= 4'b0001;
+            end
+
+            if (state[CMD_ACCESS_DONE]) begin
+                if (op_write) begin
+                    out_word[0] <= {op, header_status, tag};
+                    out_mask    <= 4'b0001;
+                end else if (op_read || repeat_first) begin
+                    out_word[0] <= {op, header_status, tag};
+                    out_word[1] <= access_data[15:0];
+                    out_word[2] <= access_data[31:16];
+                    out_mask    <= 4'b0111;
+                end else begin
+                    out_word[0] <= access_data[15:0];
+                    out_word[1] <= access_data[31:16];
+                    out_mask    <= 4'b0011;
                 end
+            end
 
-                // Start the four-phase handshake once the last one has closed
-                CMD_REQUEST:
-                    if (core_in_reset) begin
-                        access_status <= STATUS_IN_RESET;
-                        access_data   <= '0;
-                        state         <= CMD_ACCESS_DONE;
-                    end else if (!ack_seen) begin
-                        reg_req <= 1'b1;
-                        state   <= CMD_WAIT_ACK;
-                    end
+            if (state[CMD_SEND] && tx_room) begin
+                out_word[0] <= out_word[1];
+                out_word[1] <= out_word[2];
+                out_word[2] <= out_word[3];
+                out_mask    <= out_mask >> 1;
+            end
 
-                // Give up at once if the core bus goes into reset while waiting
-                CMD_WAIT_ACK:
-                    if (ack_seen) begin
-                        reg_req       <= 1'b0;
-                        access_status <= reg_err ? STATUS_SLAVE_ERROR : STATUS_OK;
-                        access_data   <= reg_err ? 32'h0 : reg_rdata;
-                        state         <= CMD_ACCESS_DONE;
-                    end else if (core_in_reset) begin
-                        reg_req       <= 1'b0;
-                        access_status <= STATUS_IN_RESET;
-                        access_data   <= '0;
-                        state         <= CMD_ACCESS_DONE;
-                    end
+            if (take_record) begin
+                out_word[0] <= held_frame[15:0];
+                out_word[1] <= held_frame[31:16];
+                out_word[2] <= held_header[15:0];
+                out_word[3] <= held_header[31:16];
+                out_mask    <= 4'b1111;
+            end
+        end
+    end
 
-                CMD_ACCESS_DONE: begin
-                    state <= CMD_SEND;
-                    case (op)
-                        OP_REG_READ: begin
-                            out_word[0] <= header_word(access_status);
-                            out_word[1] <= access_data[15:0];
-                            out_word[2] <= access_data[31:16];
-                            out_count   <= 3'd3;
-                        end
-                        OP_REG_WRITE: begin
-                            out_word[0] <= header_word(access_status);
-                            out_count   <= 3'd1;
-                        end
-                        default: begin
-                            // Later reads of a failed burst are not attempted
-                            repeat_left  <= repeat_left - 1'b1;
-                            repeat_first <= 1'b0;
-                            if (repeat_first) begin
-                                out_word[0] <= header_word(access_status);
-                                out_word[1] <= access_data[15:0];
-                                out_word[2] <= access_data[31:16];
-                                out_count   <= 3'd3;
-                            end else begin
-                                out_word[0] <= access_data[15:0];
-                                out_word[1] <= access_data[31:16];
-                                out_count   <= 3'd2;
-                            end
-                            if (repeat_left == 16'd1) begin
-                                after_send <= CMD_OPCODE;
-                            end else if (access_status != STATUS_OK) begin
-                                zero_left  <= {repeat_left - 1'b1, 1'b0};
-                                after_send <= CMD_ZERO_FILL;
-                            end else begin
-                                after_send <= CMD_REQUEST;
-                            end
-                        end
-                    endcase
-                end
+    // Stream the record body
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            streaming <= 1'b0;
+        end else begin
+            if (state[CMD_EXECUTE] && op_result)
+                budget <= (argument[0] < 16'd2) ? 17'd0 : {1'b0, argument[0]} - 17'd2;
 
-                // Push the queued response words
-                CMD_SEND:
-                    if (tx_room) begin
-                        out_word[0] <= out_word[1];
-                        out_word[1] <= out_word[2];
-                        out_word[2] <= out_word[3];
-                        out_count   <= out_count - 1'b1;
-                        if (out_count == 3'd1)
-                            state <= after_send;
-                    end
+            if (take_record) begin
+                budget    <= budget - {3'b000, record_cost};
+                body_left <= (record_length == '0) ? 12'd0 : record_length - 1'b1;
+                streaming <= 1'b1;
+            end
 
-                CMD_ZERO_FILL:
-                    if (tx_room) begin
-                        zero_left <= zero_left - 1'b1;
-                        if (zero_left == 17'd1)
-                            state <= CMD_OPCODE;
-                    end
+            if ((state[CMD_BODY_FETCH] || (state[CMD_BODY_HIGH] && tx_room)) && !body_more)
+                streaming <= 1'b0;
 
-                // Wait for a held record, or stop when none is waiting
-                CMD_RESULT:
-                    if (held_frame_valid && held_header_valid)
-                        state <= CMD_RESULT_FIT;
-                    else if (!held_frame_valid && !fifo_valid)
-                        state <= CMD_END;
-
-                // Send the held record if it and the end word fit the budget
-                CMD_RESULT_FIT:
-                    if (take_record) begin
-                        budget      <= budget - {3'b000, record_words};
-                        out_word[0] <= held_frame[15:0];
-                        out_word[1] <= held_frame[31:16];
-                        out_word[2] <= held_header[15:0];
-                        out_word[3] <= held_header[31:16];
-                        out_count   <= 3'd4;
-                        body_left   <= (record_length == '0) ? 12'd0 : record_length - 1'b1;
-                        streaming   <= 1'b1;
-                        after_send  <= CMD_BODY_LOW;
-                        state       <= CMD_SEND;
-                    end else begin
-                        state <= CMD_END;
-                    end
-
-                CMD_BODY_LOW:
-                    if (body_left == '0) begin
-                        streaming <= 1'b0;
-                        state     <= CMD_RESULT;
-                    end else if (body_pop) begin
-                        body_high <= fifo_data[31:16];
-                        state     <= CMD_BODY_HIGH;
-                    end
-
-                CMD_BODY_HIGH:
-                    if (tx_room) begin
-                        body_left <= body_left - 1'b1;
-                        state     <= CMD_BODY_LOW;
-                    end
-
-                CMD_END:
-                    if (tx_room)
-                        state <= CMD_OPCODE;
-
-                default:
-                    state <= CMD_OPCODE;
-            endcase
+            if (body_pop) begin
+                body_low  <= fifo_data[15:0];
+                body_high <= fifo_data[31:16];
+                body_left <= body_left - 1'b1;
+            end
         end
     end
 

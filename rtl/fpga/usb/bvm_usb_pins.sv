@@ -1,0 +1,235 @@
+// USB pin-side bus engine
+
+`default_nettype none
+
+module bvm_usb_pins (
+    input  wire logic        clk_usb,
+    input  wire logic        rst_usb,
+
+    input  wire logic [15:0] usb_data_i,
+    output logic      [15:0] usb_data_o,
+    output logic      [15:0] usb_data_oe,
+    output logic      [1:0]  usb_be_o,
+    output logic      [1:0]  usb_be_oe,
+    input  wire logic        usb_txe_n,
+    input  wire logic        usb_rxf_n,
+    output logic             usb_wr_n,
+    output logic             usb_rd_n,
+    output logic             usb_oe_n,
+    output logic             usb_reset_n,
+
+    output logic             rx_valid,
+    output logic      [15:0] rx_word,
+    input  wire logic        rx_pop,
+
+    output logic             tx_room,
+    input  wire logic        tx_push,
+    input  wire logic [15:0] tx_word
+);
+
+    localparam int DEPTH_LOG2 = 4;
+    localparam int DEPTH      = 1 << DEPTH_LOG2;
+
+    // Stop reading at 11 words. The room flag is one cycle old when RD# is
+    // decided, and up to three more words arrive after RD# is released.
+    localparam int RX_LIMIT   = DEPTH - 5;
+
+    // Keep one slot spare, because the room flag does not see this cycle's push
+    localparam int TX_LIMIT   = DEPTH - 1;
+
+    // Register the pins in their I/O cells
+
+    logic [15:0] data_in;
+    logic        txe_in_n;
+    logic        rxf_in_n;
+
+    bvm_io_in_reg #(.WIDTH(18)) pins_in (
+        .clk (clk_usb),
+        .pad ({usb_data_i, usb_txe_n, usb_rxf_n}),
+        .q   ({data_in, txe_in_n, rxf_in_n})
+    );
+
+    logic        wr_n_next, rd_n_next, oe_n_next, drive_next;
+    logic [15:0] data_next;
+
+    // Keep RESET# high even in reset. clk_usb comes from the FT600, so
+    // resetting it would stop the clock that this logic runs on.
+    bvm_io_out_reg #(.WIDTH(4), .RESET_VALUE(4'b1111)) pins_control (
+        .clk (clk_usb),
+        .rst (rst_usb),
+        .d   ({wr_n_next, rd_n_next, oe_n_next, 1'b1}),
+        .pad ({usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n})
+    );
+
+    bvm_io_out_reg #(.WIDTH(18)) pins_data (
+        .clk (clk_usb),
+        .rst (rst_usb),
+        .d   ({2'b11, data_next}),
+        .pad ({usb_be_o, usb_data_o})
+    );
+
+    bvm_io_oe_reg #(.WIDTH(18)) pins_enable (
+        .clk    (clk_usb),
+        .rst    (rst_usb),
+        .oe     (drive_next),
+        .pad_oe ({usb_be_oe, usb_data_oe})
+    );
+
+    // Keep fabric copies of the strobes
+    logic wr_n_pin, rd_n_pin;
+    logic wr_n_last, rd_n_last;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            wr_n_pin  <= 1'b1;
+            rd_n_pin  <= 1'b1;
+            wr_n_last <= 1'b1;
+            rd_n_last <= 1'b1;
+        end else begin
+            wr_n_pin  <= wr_n_next;
+            rd_n_pin  <= rd_n_next;
+            wr_n_last <= wr_n_pin;
+            rd_n_last <= rd_n_pin;
+        end
+    end
+
+    // Buffer received words
+
+    logic [15:0]           rx_mem [DEPTH];
+    logic [DEPTH_LOG2:0]   rx_wr_ptr, rx_rd_ptr, rx_rd_next;
+    logic [DEPTH_LOG2:0]   rx_level;
+    logic                  rx_push, rx_room;
+
+    // A word sampled at the last edge was taken from the FT600 if RD# was low
+    // on that edge and RXF# was still low
+    assign rx_push    = !rd_n_last && !rxf_in_n;
+    assign rx_level   = rx_wr_ptr - rx_rd_ptr;
+    assign rx_word    = rx_mem[rx_rd_ptr[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge clk_usb) begin
+        if (rx_push)
+            rx_mem[rx_wr_ptr[DEPTH_LOG2-1:0]] <= data_in;
+    end
+
+    // Register the level decisions. rx_valid ignores this cycle's push, so it
+    // can only be late. rx_room is one cycle old, which RX_LIMIT allows for.
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            rx_wr_ptr  <= '0;
+            rx_rd_ptr  <= '0;
+            rx_rd_next <= (DEPTH_LOG2 + 1)'(1);
+            rx_valid   <= 1'b0;
+            rx_room    <= 1'b0;
+        end else begin
+            if (rx_push) rx_wr_ptr <= rx_wr_ptr + 1'b1;
+            if (rx_pop) begin
+                rx_rd_ptr  <= rx_rd_next;
+                rx_rd_next <= rx_rd_next + 1'b1;
+            end
+            rx_valid <= rx_pop ? rx_wr_ptr != rx_rd_next : rx_wr_ptr != rx_rd_ptr;
+            rx_room  <= rx_level < (DEPTH_LOG2 + 1)'(RX_LIMIT);
+        end
+    end
+
+    // Buffer response words
+    //
+    // A word stays in the FIFO until the FT600 has taken it. send_ptr runs
+    // ahead of commit_ptr by the words still in the pin pipeline, and falls
+    // back to commit_ptr when a word is refused.
+
+    logic [15:0]           tx_mem [DEPTH];
+    logic [DEPTH_LOG2:0]   tx_wr_ptr, tx_wr_last, tx_send_ptr, tx_commit_ptr, tx_send_next;
+    logic                  tx_unsent, unsent_if_ready, unsent_if_busy;
+    logic                  tx_present, tx_accepted, tx_refused;
+    logic                  write_mode, read_mode, oe_mode;
+
+    assign tx_send_next = tx_send_ptr + 1'b1;
+    assign tx_accepted  = !wr_n_last && !txe_in_n;
+    assign tx_refused   = !wr_n_last && txe_in_n;
+    assign tx_present   = write_mode && tx_unsent && !txe_in_n;
+
+    always_ff @(posedge clk_usb) begin
+        if (tx_push)
+            tx_mem[tx_wr_ptr[DEPTH_LOG2-1:0]] <= tx_word;
+    end
+
+    assign data_next = tx_mem[tx_send_ptr[DEPTH_LOG2-1:0]];
+
+    // Work out the next unsent flag for either TXE# level, so that the late
+    // TXE# input only selects between two results. tx_wr_ptr is compared one
+    // cycle old, which delays a new word by one cycle, and tx_wr_last
+    // (tx_wr_ptr - 1) keeps an incrementer out of the compare.
+    assign unsent_if_ready = (write_mode && tx_unsent) ? tx_wr_last != tx_send_ptr
+                                                       : tx_wr_ptr != tx_send_ptr;
+    assign unsent_if_busy  = !wr_n_last ? tx_wr_ptr != tx_commit_ptr
+                                        : tx_wr_ptr != tx_send_ptr;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            tx_wr_ptr     <= '0;
+            tx_wr_last    <= '1;
+            tx_send_ptr   <= '0;
+            tx_commit_ptr <= '0;
+            tx_unsent     <= 1'b0;
+            tx_room       <= 1'b0;
+        end else begin
+            if (tx_push) begin
+                tx_wr_ptr  <= tx_wr_ptr + 1'b1;
+                tx_wr_last <= tx_wr_ptr;
+            end
+
+            if (tx_accepted)
+                tx_commit_ptr <= tx_commit_ptr + 1'b1;
+
+            if (tx_refused)
+                tx_send_ptr <= tx_commit_ptr;
+            else if (tx_present)
+                tx_send_ptr <= tx_send_next;
+
+            tx_unsent <= txe_in_n ? unsent_if_busy : unsent_if_ready;
+            tx_room   <= tx_wr_ptr - tx_commit_ptr < (DEPTH_LOG2 + 1)'(TX_LIMIT);
+        end
+    end
+
+    // Choose the bus direction
+    //
+    // The strobes follow the registered mode and the sampled TXE# and RXF#
+    // only, so every pin decision is one LUT deep. A mode change therefore
+    // reaches the pins one cycle after it is decided. Each mode has its own
+    // flop to keep the next-state logic shallow.
+
+    logic bus_idle, bus_turn, bus_read_oe;
+    logic want_write, want_read, leave_write;
+
+    assign want_write  = tx_unsent && !txe_in_n;
+    assign want_read   = !rxf_in_n && rx_room;
+    assign leave_write = wr_n_pin && wr_n_last && want_read && (!tx_unsent || txe_in_n);
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            bus_idle    <= 1'b1;
+            bus_turn    <= 1'b0;
+            bus_read_oe <= 1'b0;
+            read_mode   <= 1'b0;
+            write_mode  <= 1'b0;
+            oe_mode     <= 1'b0;
+        end else begin
+            bus_idle    <= (bus_idle && !want_write && !want_read) || bus_turn || (write_mode && leave_write);
+            bus_turn    <= read_mode && want_write;
+            bus_read_oe <= bus_idle && !want_write && want_read;
+            read_mode   <= bus_read_oe || (read_mode && !want_write);
+            write_mode  <= (bus_idle && want_write) || (write_mode && !leave_write);
+            oe_mode     <= (bus_idle && !want_write && want_read) || bus_read_oe || (read_mode && !want_write);
+        end
+    end
+
+    // Drive the strobes. A refused word shows TXE# high, so no word is
+    // presented in the cycle that rewinds send_ptr.
+    assign drive_next = write_mode;
+    assign wr_n_next  = !tx_present;
+    assign oe_n_next  = !oe_mode;
+    assign rd_n_next  = !(read_mode && want_read);
+
+endmodule
+
+`default_nettype wire

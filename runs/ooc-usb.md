@@ -1,9 +1,9 @@
 # USB bridge out of context
 
-The USB bridge (`bvm_usb_bridge`) was placed and routed alone to check that `clk_usb` has room above 100 MHz. The target was 133.33 MHz, a third above the FT600 clock. Synthesis was Yosys 0.69 `synth_ecp5 -nowidelut` through `read_slang`, with the real `bvm_sync` and I/O register modules. An out-of-context run has no pads, so `syn_useioff` was removed from the I/O flops after synthesis and they were placed in the fabric. Place and route was nextpnr-ecp5 0.11 with `--85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 133.33`.
+The USB bridge (`bvm_usb_bridge`) was placed and routed alone to check that `clk_usb` has room above 100 MHz. The target was first 133.33 MHz, a third above the FT600 clock, and is 150 MHz since the pin engine split below, because 133 MHz alone did not hold in the whole design. Synthesis was Yosys 0.69 `synth_ecp5 -nowidelut` through `read_slang`, with the real `bvm_sync` and I/O register modules. An out-of-context run has no pads, so `syn_useioff` was removed from the I/O flops after synthesis and they were placed in the fabric. Place and route was nextpnr-ecp5 0.11 with `--85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 133.33`.
 
 ```
-make usb-ooc USB_OOC_SEED=N      # N = 1 to 4, results in build/usb/ooc
+make usb-ooc USB_OOC_SEED=N      # N = 1 to 4, results in build/usb/ooc/seed-N
 ```
 
 ## Record length compare in the decision cycle
@@ -47,8 +47,43 @@ The `clk_core` side was synthesized the same way on seed 1 at 66.67 MHz (a third
 
 ## Against the estimate
 
-The requirements give 3,000 LUTs and 16 EBR for the USB host bridge, registers and trace buffer. The bridge and the register side together take about 1,190 LUT4 (749 + 11 + 312 + 114). The trace buffer is not built yet, and the result FIFO belongs to the library, so neither is counted. The 16 EBR match the 4096 x 34 result FIFO (8 DP16KD at 512 x 36) and the 2048 x 72 trace buffer (8 DP16KD), and this unit adds none.
+The requirements give 3,000 LUTs and 16 EBR for the USB host bridge, registers and trace buffer. The bridge and the register side together take about 1,120 LUT4 (680 + 11 + 312 + 114, with the bridge as it is after the pin engine split below). The trace buffer is not built yet, and the result FIFO belongs to the library, so neither is counted. The 16 EBR match the 4096 x 34 result FIFO (8 DP16KD at 512 x 36) and the 2048 x 72 trace buffer (8 DP16KD), and this unit adds none.
 
 ## Not checked
 
 The out-of-context run does not time the pins, so the paths through the I/O cell flops, the FT600 setup and hold and the board delays are timed only in the full design. The FT600 timing that the bridge relies on is assumed (see the Host protocol document). nextpnr printed no hold figures, so hold was not checked. The `clk_usb` to `clk_core` request bus is not timed here, because only one clock exists in each run. The register side was run on one seed only.
+
+## Pin engine split
+
+In the whole design the bridge reached only 94.53 MHz and 93.59 MHz on seeds 1 and 2 against 100 MHz. Its worst path ran from the FIFO pointers through the receive room compare, the RXF# and TXE# decode, the next bus state and WR# into the enable of `tx_send_ptr`, about ten LUTs, with hops between the FT600 pins at X 126 and the command logic near X 106. The record "USB bridge in the whole design" has those runs.
+
+The bridge is now built in two parts that meet only at registered flags. The pin engine (`bvm_usb_pins`) holds the I/O registers, both 16-word FIFOs and the bus mode. The command sequencer stays in `bvm_usb_bridge`. The changes are these:
+
+- The transmit FIFO's words-waiting flag (`tx_unsent`) is worked out for both TXE# levels and registered, so WR# is one LUT from the sampled TXE#. A new word waits one cycle longer before it can go out.
+- The room and valid flags of both FIFOs are registered. The receive side now stops at 11 words instead of 12, to allow for the older room flag.
+- Each bus mode has its own flop and the strobes follow the registered mode, so a turnaround reaches the pins one cycle after it is decided. The gaps at the pins did not change.
+- The command sequencer has one flop per state. The operation is decoded when the command word is taken, unknown operations are answered from a state of their own, and the counter tests are registered or read from a sign bit.
+- Record words pass through `body_low` and `body_high`, so the result FIFO's block RAM output no longer reaches the transmit FIFO's write port.
+
+The unit testbench gave 18 passed, 0 failed after the change. A REG_READ of an FPGA register now takes 33 `clk_usb` cycles instead of 29, and the result stream runs at 0.996 words per cycle (0.995 before).
+
+Both rows below were run with the same make rule at `--freq 150`, with `BVM_OOC` defined so that the I/O flops are plain fabric flops. The first row is the bridge as it was before the split.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | Most LUT levels |
+|---|---|---|---|---|---|---|---|
+| Before the split | 155.45 | 145.79 | 144.47 | 142.07 | 708 | 456 | 8 |
+| After the split | 203.17 | 207.90 | 212.68 | 181.00 | 680 | 517 | 5 |
+
+Figures are post-route fmax in MHz for `clk_usb`. LUT levels are counted on the Yosys netlist from flop to flop, with a carry chain counted as one level, by a scratch script that is not part of the repository. Before the split 129 flop inputs sat 6 to 8 levels deep. After it none is deeper than 5, and the 41 inputs at 5 levels all belong to the command sequencer's response words and to `tx_unsent`, because ABC did not keep the four-level structure of the source there.
+
+The lowest seed, 4, now ends in the command sequencer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source op_write_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  5.53 Source out_word[1]_TRELLIS_FF_Q_7.CE
+Info: 1.29 ns logic, 4.23 ns routing
+Info: Max frequency for clock 'clk_usb': 181.00 MHz (PASS at 150.00 MHz)
+```
+
+Not checked here, as before: pin timing, hold, and the `clk_usb` to `clk_core` request bus. The LUT4 and FF counts are nextpnr's figures from seed 1.
