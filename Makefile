@@ -12,7 +12,8 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
 test: lint model-test lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
-      block-test top-test four-state flow-test docs-check synth pack planted-bugs
+      trace-lint trace-test trace-synth block-test top-test four-state flow-test docs-check synth pack \
+      planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI

@@ -119,7 +119,7 @@ Address  Name              Access  Reset       Fields
 0x8028   FRAMES_READ       RO      0           frames delivered to the block
 0x802C   STORE_STATUS      RO      0           Frame store protocol, Status
 0x8030   DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
-0x8100   TRACE             -       -           trace buffer, 0x8100 to 0x81FF (Trace buffer below)
+0x8100   TRACE_*           -       -           trace buffer registers, 0x8100 to 0x81FF (Trace buffer below)
 =======  ================  ======  ==========  ==========================================================
 
 Any other address in 0x1000 to 0xFFFF returns PSLVERR.
@@ -171,10 +171,38 @@ timing of the FT600 interface.
 Trace buffer
 ------------
 
-The trace buffer samples the block's 64-bit probe bus, dbg_phase and dbg_mark into
-2,048 entries of 72 bits every clk_core cycle, stops a programmed number of samples
-after a trigger, and is read through the register bus. The trace buffer is not built
-in this version. Its registers are reserved at 0x8100 to 0x81FF and return PSLVERR.
+The trace buffer samples ``{dbg_mark, dbg_phase, dbg_probe}`` every clk_core cycle
+into 2,048 entries of 72 bits, with dbg_probe in bits 63:0, dbg_phase in 68:64 and
+dbg_mark in 71:69. Only the board reset resets it, as for the FPGA registers. A
+sample matches when ``(probe & mask) == (value & mask)``. In level mode the trigger is
+the first matching sample. In edge mode it is the first matching sample whose
+previous sample, taken one cycle earlier and possibly before the arming write, did
+not match. The first sample kept is the one on the debug port in the setup cycle of
+the arming write. With a pre-trigger count P, a capture keeps the last P samples
+before the trigger, the trigger sample and the 2047 - P samples after it, and then
+stops with DONE set, so a finished capture always holds 2,048 samples.
+
+=======  ==================  ======  =====  ==================================================================
+Address  Name                Access  Reset  Fields
+=======  ==================  ======  =====  ==================================================================
+0x8100   TRACE_CONTROL       RW      0      [0] ARM, write 1 to clear the previous capture and arm. [1] TRIGGER, write 1 for a software trigger. [2] EDGE, 1 edge mode, 0 level mode. ARM and TRIGGER read 0, and every write sets EDGE
+0x8104   TRACE_STATUS        RO      0      [0] ARMED, a capture runs. [1] TRIGGERED. [2] DONE. [3] SOFTWARE, the trigger came from TRIGGER. [26:16] TRIGGER_INDEX, the position of the trigger sample in the readout
+0x8108   TRACE_PRETRIGGER    RW      0      [10:0] samples to keep before the trigger, 0 to 2047. Taken when you arm
+0x810C   TRACE_READ_POINTER  RW      0      [10:0] next sample to read, 0 is the oldest. [17:16] next word of that sample (RO), 0 low, 1 middle, 2 high. A write sets the sample and word 0, and ARM sets both to 0
+0x8110   TRACE_MATCH_LOW     RW      0      match value, probe bits 31:0
+0x8114   TRACE_MATCH_HIGH    RW      0      match value, probe bits 63:32
+0x8118   TRACE_MASK_LOW      RW      0      match mask, probe bits 31:0
+0x811C   TRACE_MASK_HIGH     RW      0      match mask, probe bits 63:32
+0x8120   TRACE_DATA          RO      -      one word of the sample at the read pointer, in the order low [31:0], middle [63:32], high {24'b0, [71:64]}. The pointer moves to the next sample after the high word, from 2047 to 0
+=======  ==================  ======  =====  ==================================================================
+
+PSLVERR is returned, with nothing changed, for any other address in 0x8100 to 0x81FF,
+for a write to TRACE_STATUS or TRACE_DATA, and for a TRACE_DATA read while DONE is 0
+or in the first cycle with DONE set. A TRACE_CONTROL write with TRIGGER set while the
+capture waits for its trigger makes the sample on the debug port in the setup cycle
+of that write the trigger sample. With ARM and TRIGGER in one write, the first sample
+kept is the trigger. After DONE, a REG_READ_REPEAT of 6,144 reads on 0x8120 returns
+the whole capture, oldest first, with the trigger sample at TRIGGER_INDEX.
 
 Where requests meet
 -------------------
@@ -193,6 +221,13 @@ RESULT_READ with no whole record                                  r0 and the end
 two host commands                                                 served in order; one command at a time
 SOFT_RESET write while a reset of that domain runs                the bit stays 1 and the running reset is not lengthened
 CONTROL write and a pixel transfer in one cycle                   the pixel is handled with the old value of enable
+TRACE_CONTROL ARM while a trace capture runs                      the running capture is abandoned and a new one starts from the setup cycle of the write
+TRACE_DATA read while DONE is 0                                   refused with PSLVERR, never stale data. The read pointer does not move
+trace trigger before the pre-trigger count has filled             the capture keeps the k samples it has, fills 2047 - k after the trigger and reads k in TRIGGER_INDEX
+trace software trigger and a matching sample                      the earlier sample is the trigger. On the same sample, SOFTWARE reads 1
+trace software trigger while no capture waits for its trigger     ignored
+trace match, mask or EDGE write during a capture                  applies to the samples compared after the write, within two samples. TRACE_PRETRIGGER applies from the next ARM
+core-domain reset and the trace buffer                            the trace is in the board-reset domain of the register bus, so it keeps capturing and can record the block's reset. Register commands return status 2 until the core reset ends
 ================================================================  ===============================================================
 
 FPGA ports

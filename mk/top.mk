@@ -4,7 +4,7 @@ BUILD ?= build
 TOP_BUILD := $(BUILD)/top
 TOP_MODEL_LIB := $(BUILD)/model/libbvm_model.a
 
-TOP_RTL_DIRS := rtl/fpga rtl/fpga/capture rtl/fpga/sdram rtl/fpga/usb rtl/fpga/regs rtl/fpga/io \
+TOP_RTL_DIRS := rtl/fpga rtl/fpga/capture rtl/fpga/sdram rtl/fpga/usb rtl/fpga/regs rtl/fpga/trace rtl/fpga/io \
                 rtl/lib rtl/wrap/fpga rtl/block
 TOP_RTL := $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv))
 TOP_WAIVERS := $(wildcard rtl/block/*.vlt rtl/fpga/*.vlt rtl/fpga/*/*.vlt rtl/lib/*.vlt)
@@ -19,12 +19,12 @@ TOP_JOBS ?= 8
 
 TOP_VERILATE = verilator --cc --exe --build -j 8 -Wno-fatal --top-module bvm_fpga \
     --x-assign unique --x-initial 0 \
-    $(addprefix -y ,$(TOP_RTL_DIRS)) \
+    $(TOP_SEARCH) $(addprefix -y ,$(TOP_RTL_DIRS)) \
     -CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath tb/bfm) -I$(abspath tb/top)" \
     -LDFLAGS "$(abspath $(TOP_MODEL_LIB))" \
     tb/top/probe.vlt $(TOP_WAIVERS) rtl/fpga/bvm_fpga.sv $(abspath $(TOP_TB_SOURCES)) -o top_tb
 
-.PHONY: top-lint top-build top-test top-test-full top-selftest top-coverage
+.PHONY: top-lint top-build top-test top-test-full top-selftest top-coverage top-test-mutants
 
 top-lint:
 	@test -f rtl/fpga/bvm_fpga.sv || { echo "top-lint: rtl/fpga/bvm_fpga.sv missing"; exit 1; }
@@ -68,3 +68,50 @@ top-coverage: $(TOP_BUILD)/coverage/top_tb
 	figure=$$?; \
 	cat $(TOP_BUILD)/coverage/summary.txt; \
 	[ $$status = 0 ] && [ $$figure = 0 ]
+
+# Design copies with one frame-store rule broken. Each copy is built with its own folder
+# ahead of the RTL folders, so that Verilator takes the broken module from there.
+TOP_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
+               new-attempt-waits-on-request stale-frame-counted held-abort-kept writer-loss-unreported
+TOP_MANAGER := rtl/fpga/sdram/bvm_slot_manager.sv
+TOP_WRITER := rtl/fpga/sdram/bvm_frame_writer.sv
+
+TOP_MUTANT_RULE_ring-ignores-reader := -e "s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/"
+TOP_MUTANT_RULE_new-attempt-overruns-reader := -e "s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/"
+TOP_MUTANT_RULE_lost-frame-kept := -e "s/: recording_n;/: 1'b0;/"
+TOP_MUTANT_RULE_stale-read-advances := \
+    -e "s/rd_done && !rd_abort && read_counts && !rewind;/rd_done \&\& !rd_abort \&\& reader_busy \&\& reader_on_clip;/"
+TOP_MUTANT_RULE_new-attempt-waits-on-request := \
+    -e "s/!\(clip_zero && reader_busy && reader_on_clip\)/!(clip_zero \&\& (rd_req || reader_busy \&\& reader_on_clip))/"
+TOP_MUTANT_RULE_stale-frame-counted := -e "s/writer_valid = !writer_stale && !mode_change;/writer_valid = !mode_change;/"
+TOP_MUTANT_RULE_held-abort-kept := -e "s/accept \? !in_continuous && !rewind/accept ? 1'b0/" \
+    -e "s/writer_held \? writer_on_clip && writer_valid/writer_held ? 1'b0/"
+TOP_MUTANT_RULE_writer-loss-unreported := -e "/^ {16}(IDLE|SKIP): begin/,/^ {16}end$$/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/" \
+    -e "/Report a refused frame/,/wr_abort/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/"
+TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(TOP_MANAGER))
+
+# Each case must fail on the copies named beside it
+TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
+    new-attempt-overruns-reader:cex_new_attempt_overruns_reader \
+    new-attempt-overruns-reader:model_grant_crosses_abort \
+    lost-frame-kept:cex_lost_frame_restarts_recording \
+    lost-frame-kept:finding8_video_loss_with_replay \
+    stale-read-advances:cex_stale_read_keeps_replay \
+    new-attempt-waits-on-request:cex_new_attempt_ignores_request \
+    stale-frame-counted:model_attempt_wrap_stale_done \
+    held-abort-kept:finding8_abort_at_clip_frame_7 \
+    writer-loss-unreported:cex_lost_frame_restarts_recording \
+    writer-loss-unreported:finding8_video_loss_with_replay
+
+$(TOP_BUILD)/mutants/%/top_tb: TOP_SEARCH = -y $(@D)/rtl
+$(TOP_BUILD)/mutants/%/top_tb: $(TOP_TB_DEPS)
+	@mkdir -p $(@D)/rtl
+	@echo "top: building the testbench on the $* copy"
+	sed -E $(TOP_MUTANT_RULE_$*) $(call TOP_MUTANT_SOURCE,$*) > $(@D)/rtl/$(notdir $(call TOP_MUTANT_SOURCE,$*))
+	@if cmp -s $(call TOP_MUTANT_SOURCE,$*) $(@D)/rtl/$(notdir $(call TOP_MUTANT_SOURCE,$*)); then \
+	    echo "top-test-mutants: the $* rule did not apply"; exit 1; fi
+	$(TOP_VERILATE) $(TOP_PARAMS) -Mdir $(@D) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+top-test-mutants: $(foreach mutant,$(TOP_MUTANTS),$(TOP_BUILD)/mutants/$(mutant)/top_tb)
+	TOP_MUTANT_RUNS="$(TOP_MUTANT_RUNS)" sh tb/top/run_top_test.sh $(TOP_BUILD)/mutants $(TOP_BUILD)/mutants/logs \
+	    $(TOP_JOBS) mutants

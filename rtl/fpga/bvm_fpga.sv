@@ -481,6 +481,10 @@ module bvm_fpga #(
     logic [31:0] fpga_prdata;
     logic        fpga_pready;
     logic        fpga_pslverr;
+    logic        trace_psel;
+    logic [31:0] trace_prdata;
+    logic        trace_pready;
+    logic        trace_pslverr;
 
     bvm_apb_decoder u_apb_decoder (
         .psel          (psel),
@@ -497,10 +501,10 @@ module bvm_fpga #(
         .fpga_prdata   (fpga_prdata),
         .fpga_pready   (fpga_pready),
         .fpga_pslverr  (fpga_pslverr),
-        .trace_psel    (),
-        .trace_prdata  (32'd0),
-        .trace_pready  (1'b1),
-        .trace_pslverr (1'b1)
+        .trace_psel    (trace_psel),
+        .trace_prdata  (trace_prdata),
+        .trace_pready  (trace_pready),
+        .trace_pslverr (trace_pslverr)
     );
 
     // Status into clk_core
@@ -639,6 +643,23 @@ module bvm_fpga #(
         .dbg_probe (dbg_probe),
         .dbg_phase (dbg_phase),
         .dbg_mark  (dbg_mark)
+    );
+
+    // Trace buffer
+    bvm_trace u_trace (
+        .clk_core       (clk_core),
+        .rst_core_board (rst_core_board),
+        .dbg_probe      (dbg_probe),
+        .dbg_phase      (dbg_phase),
+        .dbg_mark       (dbg_mark),
+        .psel           (trace_psel),
+        .penable        (penable),
+        .pwrite         (pwrite),
+        .paddr          (paddr[7:0]),
+        .pwdata         (pwdata),
+        .prdata         (trace_prdata),
+        .pready         (trace_pready),
+        .pslverr        (trace_pslverr)
     );
 
     assign mon_pix_valid = pix_valid;

@@ -1,8 +1,6 @@
 `verilator_config
 // Unused outputs are left open on purpose
 lint_off -rule PINCONNECTEMPTY -file "*rtl/fpga/bvm_fpga.sv"
-// The trace buffer that takes the debug port is not built yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/fpga/bvm_fpga.sv" -match "*dbg_*"
 // Capture checks the active line count only, so the total line count is not used
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fpga/bvm_fpga.sv" -match "*frame_lines_core*"
 // Domain resets are asynchronous in the fabric and synchronous in the I/O register cells

@@ -1185,7 +1185,7 @@ void Bench::check_registers()
     // Unmapped and read-only addresses
     read(0x038);
     write(reg::kBlockId, 0);
-    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x8034), uint16_t(0x8100)}) {
+    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x8034), uint16_t(0x8200)}) {
         const RegResult got = read(addr);
         if (got.status != kStatusSlaveError)
             error("read of unmapped address " + hex(addr, 4) + " answered with status " + std::to_string(got.status));
