@@ -70,8 +70,7 @@ Units
        RAM rows and the three multiplier rows
    * - reset sequencer and clock monitors
      - clk_ref
-     - near the lower-right PLL, because clk_ref runs on general routing from
-       pin AD32
+     - left to the placer, because clk_ref is on a global network
    * - board reset and LEDs
      - asynchronous
      - top edge, bank 0 (X 6 to 11, Y 0)
@@ -97,8 +96,10 @@ a long route only eats into the settling time of the first synchronizer stage.
 
 nextpnr has no region constraint in the LPF. Regions are set instead by
 ``flow/place_regions.py``, which the place-and-route script passes to nextpnr
-with ``--pre-place``. It holds one region so far, which keeps the clk_ref flops
-next to the oscillator pin (see the clock plan).
+with ``--pre-place``. It holds one region, which keeps the capture unit and the
+first of its two pipeline stages in X 1 to 24, Y 66 to 93, beside the video pins.
+The second stage and the capture FIFO are left to the placer, so the path across
+the die runs from flop to flop.
 
 Viewing a placement
 -------------------
@@ -116,14 +117,14 @@ count, centre and extent of each unit:
 Placement so far
 ----------------
 
-The first full-design trial placements used the tree as it stood early on,
-with only scale 0 of the block (about 12,400 LUT4, 9,900 flops and 50 block
-RAMs). All of them placed the three PLLs at X 2 Y 94, X 124 Y 94 and X 125
-Y 4, put 91 I/O registers into IOLOGIC sites next to their pins, and routed
-five global networks (clk_sdram_pin, clk_video, clk_usb, clk_sdram and
-clk_core). With seed 1 the units landed as follows:
+The first whole-design placements (Whole-design place and route, first runs)
+pulled the capture unit to the right, next to the capture FIFO and the SDRAM side,
+far from its pins at X 0, and clk_video failed. The capture unit is now held on the
+left by the region above, with two registered-ready stages (``bvm_pipe_stage``)
+between it and the capture FIFO. The placement of seed 1 of the four-seed run
+(Four seeds after the USB bridge split, scale 0 only, no trace buffer) is below.
 
-.. list-table:: Unit positions, trial placement, seed 1
+.. list-table:: Unit positions, four-seed run, seed 1
    :header-rows: 1
    :widths: 34 10 12 14 14
 
@@ -133,41 +134,38 @@ clk_core). With seed 1 the units landed as follows:
      - X range
      - Y range
    * - u_block
-     - 13088
-     - 83, 39
-     - 31 to 123
-     - 18 to 60
+     - 13315
+     - 62, 39
+     - 10 to 101
+     - 20 to 68
    * - u_speed_bridge
-     - 3017
-     - 109, 68
-     - 97 to 124
+     - 2836
+     - 88, 73
+     - 60 to 124
      - 47 to 89
    * - u_usb_bridge
-     - 1136
-     - 117, 21
-     - 105 to 124
-     - 15 to 30
+     - 1161
+     - 94, 51
+     - 81 to 124
+     - 23 to 67
    * - u_capture
-     - 742
-     - 109, 61
-     - 44 to 124
-     - 50 to 86
+     - 657
+     - 18, 71
+     - 5 to 24
+     - 66 to 89
    * - u_result_fifo
-     - 550
-     - 106, 19
-     - 97 to 114
-     - 15 to 27
-   * - u_capture_fifo
-     - 237
-     - 115, 72
-     - 112 to 119
-     - 66 to 85
+     - 576
+     - 90, 45
+     - 80 to 100
+     - 39 to 52
+   * - u_pixel_fifo
+     - 275
+     - 85, 67
+     - 79 to 90
+     - 65 to 74
 
-The SDRAM and USB units sit next to their pins as planned, but the placer
-pulled the video capture to the right, next to the capture FIFO and the SDRAM
-side, far from its pins at X 0. Its worst path then ran 4.7 to 6.5 ns of
-routing and clk_video failed on most seeds. Constraining the capture and its
-FIFO to the left (X 1 to 30, Y 56 to 94) in one trial met clk_video but moved
-the long route into the SDRAM side of the FIFO, which then failed at
-126.18 MHz. The capture path therefore needs a pipeline stage where it crosses
-the die, on either side of the FIFO, before a region constraint can help.
+The three PLLs sit at X 2 Y 94, X 124 Y 94 and X 125 Y 4, 91 I/O registers are in
+IOLOGIC sites next to their pins, and six clocks are on global networks. The USB
+bridge spreads from its pins at X 126 toward the middle of the die, which the split
+into a pin engine and a command sequencer tolerates. This placement has the block
+with scale 0 only, so it will change when scales 1 to 4 are built.
