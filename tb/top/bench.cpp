@@ -129,6 +129,7 @@ Bench::Bench(const Options& options)
     top_->usb_gpio = 3;
     top_->eval();
     find_probe();
+    find_manager();
 
     fpga_mirror_[kMode] = 0;
     fpga_mirror_[kVideoFormat] = 0x04380780;
@@ -170,6 +171,56 @@ void Bench::find_probe()
             return;
     }
     probe_rst_ = nullptr;
+}
+
+// Find the slot manager's slot registers, for the never-read-while-written check
+void Bench::find_manager()
+{
+    const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
+    if (!scopes)
+        return;
+    for (const auto& entry : *scopes) {
+        const VerilatedScope* scope = entry.second;
+        if (!scope->varFind("writer_busy") || !scope->varFind("reader_slot"))
+            continue;
+        auto bits = [&](const char* name) -> const uint8_t* {
+            VerilatedVar* var = scope->varFind(name);
+            return var ? static_cast<const uint8_t*>(var->datap()) : nullptr;
+        };
+        manager_writer_busy_ = bits("writer_busy");
+        manager_writer_slot_ = bits("writer_slot");
+        manager_reader_busy_ = bits("reader_busy");
+        manager_reader_slot_ = bits("reader_slot");
+        manager_newest_ = bits("newest");
+        manager_newest_valid_ = bits("newest_valid");
+        manager_in_continuous_ = bits("in_continuous");
+        manager_wr_decision_ = bits("wr_decision");
+        manager_wr_accept_ = bits("wr_accept");
+        manager_wr_slot_ = bits("wr_slot");
+        manager_found_ = manager_writer_busy_ && manager_writer_slot_ && manager_reader_busy_ &&
+                         manager_reader_slot_ && manager_newest_ && manager_newest_valid_ &&
+                         manager_in_continuous_ && manager_wr_decision_ && manager_wr_accept_ && manager_wr_slot_;
+        return;
+    }
+}
+
+// Sample the manager before a clk_sdram edge
+void Bench::check_manager()
+{
+    if (!manager_found_)
+        return;
+    const bool writer = *manager_writer_busy_, reader = *manager_reader_busy_;
+    if (writer && reader && *manager_writer_slot_ == *manager_reader_slot_ && shared_slot_reports_++ < 3)
+        error("slot manager: slot " + std::to_string(*manager_writer_slot_) + " held by the writer and the reader");
+
+    // Count ring choices made while the reader holds a ring slot other than the newest
+    if (*manager_wr_decision_ && *manager_wr_accept_ && *manager_in_continuous_ && reader &&
+        *manager_reader_slot_ >= kRingFirstSlot && *manager_newest_valid_ &&
+        *manager_newest_ + kRingFirstSlot != *manager_reader_slot_) {
+        ++ring_choices_beside_reader_;
+        if (*manager_wr_slot_ == *manager_reader_slot_)
+            error("slot manager: ring slot " + std::to_string(*manager_wr_slot_) + " given to the writer under read");
+    }
 }
 
 void Bench::note(const std::string& text) const
@@ -264,6 +315,7 @@ void Bench::rise(int clock)
         if (cke_seen_ && !pins.cke)
             sdram_.controller_reset();
         cke_seen_ = pins.cke;
+        check_manager();
         const uint64_t violations = sdram_.violations();
         sdram_.sample(pins, uint64_t(now_));
         if (sdram_.violations() != violations)
@@ -378,7 +430,11 @@ void Bench::on_line(int frame, int line, int row)
             sources_.erase(sources_.begin());
         while (!source_end_.empty() && source_end_.begin()->first < frame - kept)
             source_end_.erase(source_end_.begin());
+        while (!source_start_.empty() && source_start_.begin()->first < frame - kept)
+            source_start_.erase(source_start_.begin());
     }
+    if (row == 0)
+        source_start_[frame] = cycles_[kCore];
     // Note when each frame has been sent whole
     if (row < 0 && last_row_ >= 0 && last_row_ + 1 == receiver_.format().active_height)
         source_end_[frame] = cycles_[kCore] + (options_.plant == "slot" ? 100000000 : 0);
@@ -460,6 +516,8 @@ void Bench::bring_up(const Geometry& geometry)
     read(reg::kControl);
     if (!probe_rst_)
         error("block port probe not found: build with tb/top/probe.vlt");
+    if (!manager_found_)
+        error("slot manager probe not found: build with tb/top/probe.vlt");
 
     // Program capture and the block, then start continuous mode
     write_ok(kVideoFormat, geometry.height << 16 | geometry.width);
@@ -1121,6 +1179,36 @@ int Bench::next_stored_frame(int margin) const
     while (f < receiver_.frame() + margin)
         f += 3;
     return f;
+}
+
+int64_t Bench::source_start(int frame) const
+{
+    auto it = source_start_.find(frame);
+    return it == source_start_.end() ? -1 : int64_t(it->second);
+}
+
+// Compare a slot in the SDRAM model with every source frame still kept
+int Bench::stored_source(unsigned slot) const
+{
+    constexpr uint32_t kSlotWords = 691200;
+    const unsigned width = geometry_.width, height = geometry_.height;
+    std::vector<uint32_t> words(width / 3 * height);
+    for (size_t i = 0; i < words.size(); ++i)
+        words[i] = sdram_.peek(uint32_t(slot * kSlotWords + i)) & 0x3FFFFFFF;
+    for (auto it = sources_.rbegin(); it != sources_.rend(); ++it) {
+        const Image& image = *it->second;
+        if (image.width != width || image.height != height)
+            continue;
+        bool same = true;
+        for (size_t i = 0; i < words.size() && same; ++i) {
+            const size_t p = 3 * i;
+            same = words[i] == (uint32_t(image.pixels[p]) | uint32_t(image.pixels[p + 1]) << 10 |
+                                uint32_t(image.pixels[p + 2]) << 20);
+        }
+        if (same)
+            return it->first;
+    }
+    return -1;
 }
 
 // Register checks

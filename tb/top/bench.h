@@ -102,6 +102,7 @@ public:
     uint64_t core_cycle() const { return cycles_[kCore]; }
     uint64_t cycles(ClockId clock) const { return cycles_[clock]; }
     void step();
+    void set_period(ClockId clock, double ps) { clocks_[clock].half_ps = ps / 2; }
     void run_for(double ps);
     void run_until(const std::function<bool()>& done, double timeout_ps, const std::string& what);
     void after(double ps, std::function<void()> action);
@@ -152,6 +153,8 @@ public:
     // Pixel port view
     bool block_in_frame() const { return assembly_.open; }
     unsigned block_row() const { return assembly_.y; }
+    uint16_t block_tag() const { return assembly_.tag; }
+    uint64_t last_transfer_cycle() const { return last_transfer_cycle_; }
     uint64_t block_resets() const { return epoch_; }
     uint64_t frame_starts() const { return frame_starts_; }
     void wait_block_row(unsigned row, const std::string& what);
@@ -159,6 +162,11 @@ public:
     // Disturbances that may break the every-third-frame rule
     void disturb(const std::string& why, int frame = -1);
     int next_stored_frame(int after_frames) const;
+
+    // Frame store view
+    int64_t source_start(int frame) const;
+    int stored_source(unsigned slot) const;
+    unsigned ring_choices_beside_reader() const { return ring_choices_beside_reader_; }
 
     // Checks
     void error(const std::string& text);
@@ -248,6 +256,8 @@ private:
     uint32_t model_counter(uint16_t addr) const;
     std::string state() const;
     void find_probe();
+    void find_manager();
+    void check_manager();
 
     Options options_;
     std::unique_ptr<VerilatedContext> context_;
@@ -268,6 +278,7 @@ private:
     bvm::CaseSpec content_;
     std::map<int, std::shared_ptr<bvm::Image>> sources_;
     std::map<int, uint64_t> source_end_;
+    std::map<int, uint64_t> source_start_;
     int last_row_ = -1;
     bvm::Bt1120Rx receiver_;
     bfm::SdramModel sdram_;
@@ -330,6 +341,21 @@ private:
     uint64_t apb_in_reset_ = 0;
     bool await_first_access_ = false;
     std::vector<uint64_t> first_access_gaps_;
+
+    // Slot manager probe
+    const uint8_t* manager_writer_busy_ = nullptr;
+    const uint8_t* manager_writer_slot_ = nullptr;
+    const uint8_t* manager_reader_busy_ = nullptr;
+    const uint8_t* manager_reader_slot_ = nullptr;
+    const uint8_t* manager_newest_ = nullptr;
+    const uint8_t* manager_newest_valid_ = nullptr;
+    const uint8_t* manager_in_continuous_ = nullptr;
+    const uint8_t* manager_wr_decision_ = nullptr;
+    const uint8_t* manager_wr_accept_ = nullptr;
+    const uint8_t* manager_wr_slot_ = nullptr;
+    bool manager_found_ = false;
+    unsigned shared_slot_reports_ = 0;
+    unsigned ring_choices_beside_reader_ = 0;
 
     // Host side
     bool polling_ = false;

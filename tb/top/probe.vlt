@@ -11,3 +11,15 @@ public_flat_rd -module "bvm_block" -var "res_ready"
 public_flat_rd -module "bvm_block" -var "res_sor"
 public_flat_rd -module "bvm_block" -var "res_eor"
 public_flat_rd -module "bvm_block" -var "res_space"
+
+// Let it watch the slot manager's held slots, so that a slot held by the writer and the reader at once fails the case
+public_flat_rd -module "bvm_slot_manager" -var "writer_busy"
+public_flat_rd -module "bvm_slot_manager" -var "writer_slot"
+public_flat_rd -module "bvm_slot_manager" -var "reader_busy"
+public_flat_rd -module "bvm_slot_manager" -var "reader_slot"
+public_flat_rd -module "bvm_slot_manager" -var "newest"
+public_flat_rd -module "bvm_slot_manager" -var "newest_valid"
+public_flat_rd -module "bvm_slot_manager" -var "in_continuous"
+public_flat_rd -module "bvm_slot_manager" -var "wr_decision"
+public_flat_rd -module "bvm_slot_manager" -var "wr_accept"
+public_flat_rd -module "bvm_slot_manager" -var "wr_slot"

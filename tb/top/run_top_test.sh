@@ -2,6 +2,7 @@
 # Run the top-level cases in parallel
 #
 # usage: run_top_test.sh TESTBENCH LOG_DIR JOBS [planted|coverage]
+#        run_top_test.sh MUTANT_DIR LOG_DIR JOBS mutants   (runs from TOP_MUTANT_RUNS)
 #
 # A case that runs past CASE_TIMEOUT seconds (default 1200) is stopped and fails.
 
@@ -12,20 +13,29 @@ jobs=$3
 mode=${4:-}
 limit=${CASE_TIMEOUT:-1200}
 
-test -x "$bench" || { echo "run_top_test: $bench missing"; echo "0 passed, 1 failed"; exit 1; }
+if [ "$mode" = mutants ]; then
+    test -d "$bench" || { echo "run_top_test: $bench missing"; echo "0 passed, 1 failed"; exit 1; }
+else
+    test -x "$bench" || { echo "run_top_test: $bench missing"; echo "0 passed, 1 failed"; exit 1; }
+fi
 rm -rf "$logs"
 mkdir -p "$logs"
 
 # Planted runs must each fail with their own message. They load the contrast table
 # through the host, so that a block without its reset fill cannot hide the plant.
 if [ "$mode" = planted ]; then
-    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke"
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader"
     expect_record="word 14 (frame score) model"
     expect_source="equals no source frame"
     expect_sdram="SDRAM timing violation"
     expect_sequence="sequence gap"
     expect_status="VIDEO_STATUS 0x00000100, expected sticky bits 0x08"
     expect_slot="before capture had it whole"
+    expect_replay="reached the block first with slot 1"
+elif [ "$mode" = mutants ]; then
+    # Each design copy breaks one frame-store rule, and every case named with it must fail
+    runs=${TOP_MUTANT_RUNS:-}
+    test -n "$runs" || { echo "run_top_test: TOP_MUTANT_RUNS is empty"; echo "0 passed, 1 failed"; exit 1; }
 else
     runs=$("$bench" --list | grep -v 'outside CI')
 fi
@@ -42,6 +52,8 @@ done | xargs -P "$jobs" -I{} sh -c '
     case "$mode" in
         planted) plant=${run%%:*}; name=${run#*:}; log=$logs/$plant.log
                  timeout "$limit" "$bench" "$name" --plant "$plant" --load-tables > "$log" 2>&1; echo $? > "$log.rc" ;;
+        mutants) copy=${run%%:*}; name=${run#*:}; log=$logs/$copy.$name.log
+                 timeout "$limit" "$bench/$copy/top_tb" "$name" > "$log" 2>&1; echo $? > "$log.rc" ;;
         coverage) log=$logs/$run.log
                   timeout "$limit" "$bench" "$run" --coverage "$logs/$run.dat" > "$log" 2>&1; echo $? > "$log.rc" ;;
         *) log=$logs/$run.log
@@ -64,6 +76,14 @@ for rc in "$logs"/*.rc; do
             passed=$((passed + 1))
         else
             echo "planted $name: NOT caught"
+            failed=$((failed + 1))
+        fi
+    elif [ "$mode" = mutants ]; then
+        if [ "$code" != 0 ] && [ "$code" != 124 ] && grep -q "FAIL at" "$log"; then
+            echo "mutant $name: caught, $(grep -m1 'FAIL at' "$log" | sed 's/^ *//' | cut -c1-220)"
+            passed=$((passed + 1))
+        else
+            echo "mutant $name: NOT caught (exit $code)"
             failed=$((failed + 1))
         fi
     elif [ "$code" = 0 ] && grep -q "^1 passed, 0 failed" "$log"; then

@@ -501,6 +501,604 @@ void clip_record_replay(Bench& bench)
     bench.check_end();
 }
 
+constexpr unsigned kClipSlots = 20;
+constexpr double kFramePs = 1e12 / 148.5e6 * 276 * 252;
+
+// The reader lets go of its slot before the block takes the frame's last pixel, by at most the
+// pixel FIFO (3072 pixels). A frame start can wait up to the capture FIFO (1024 words) before the
+// writer sees it. Both are allowed for when the start of a new attempt is compared with a read.
+constexpr int64_t kReadOverlapCycles = 4500;
+
+struct Store {
+    unsigned mode = 0;
+    bool complete = false;
+    bool writer = false;
+    bool reader = false;
+    bool error = false;
+    unsigned attempt = 0;
+    unsigned recorded = 0;
+    unsigned replay_slot = 0;
+};
+
+std::string describe(const Store& s)
+{
+    return "mode " + std::to_string(s.mode) + ", attempt " + std::to_string(s.attempt) + ", " +
+           std::to_string(s.recorded) + " slot(s) recorded, replay at slot " + std::to_string(s.replay_slot) +
+           (s.complete ? ", complete" : "") + (s.writer ? ", writer holds a slot" : "") +
+           (s.reader ? ", reader holds a slot" : "");
+}
+
+std::string tag_name(uint16_t tag)
+{
+    return "attempt " + std::to_string(tag >> 8) + " slot " + std::to_string(tag & 0xFF);
+}
+
+unsigned next_attempt(unsigned attempt)
+{
+    return attempt == 255 ? 1 : attempt + 1;
+}
+
+Store read_store(Bench& bench)
+{
+    const RegResult got = bench.read(kStoreStatus);
+    if (got.status != kStatusOk)
+        bench.error("STORE_STATUS answered with status " + std::to_string(got.status));
+    Store s;
+    s.mode = got.data & 3;
+    s.complete = got.data >> 2 & 1;
+    s.writer = got.data >> 4 & 1;
+    s.reader = got.data >> 5 & 1;
+    s.error = got.data >> 6 & 1;
+    s.attempt = got.data >> 8 & 0xFF;
+    s.recorded = got.data >> 16 & 0x1F;
+    s.replay_slot = got.data >> 21 & 0x1F;
+    if (s.error)
+        bench.error("STORE_STATUS " + hex(got.data) + " shows a protocol error");
+    return s;
+}
+
+Store wait_store(Bench& bench, const std::function<bool(const Store&)>& done, double timeout_ps,
+                 const std::string& what, double poll_ps = 50 * kUs)
+{
+    const double deadline = bench.now_ps() + timeout_ps;
+    for (;;) {
+        const Store s = read_store(bench);
+        if (done(s))
+            return s;
+        if (bench.now_ps() > deadline) {
+            bench.error(what + " not seen in STORE_STATUS, which reads " + describe(s));
+            throw CaseStop("time-out waiting for " + what);
+        }
+        bench.run_for(poll_ps);
+    }
+}
+
+void set_mode(Bench& bench, unsigned mode, unsigned count)
+{
+    bench.set_clip(true);
+    bench.write_ok(kMode, mode | count << 8);
+    bench.disturb("MODE " + std::to_string(mode) + " with replay count " + std::to_string(count));
+}
+
+// Write MODE in mid-frame, so that the next frame start is the first one the new mode sees
+int set_mode_mid_frame(Bench& bench, unsigned mode, unsigned count)
+{
+    bench.run_until([&] { return bench.receiver().row() == 100; }, 2 * kFramePs, "capture in row 100");
+    const int next = bench.receiver().frame() + 1;
+    set_mode(bench, mode, count);
+    return next;
+}
+
+int start_recording(Bench& bench, unsigned count)
+{
+    bench.bring_up(small_format());
+    bench.wait_records(1, "the first continuous-mode frame record");
+    return set_mode_mid_frame(bench, 2, count);
+}
+
+// Stop the pixel stream and let the reader go idle with its request raised
+void idle_reader(Bench& bench)
+{
+    set_mode(bench, 0, 0);
+    const uint64_t quiet = uint64_t(2 * kFramePs / 20000.0);
+    bench.run_until([&] { return !bench.block_in_frame() && bench.core_cycle() - bench.last_transfer_cycle() > quiet; },
+                    10 * kFramePs, "a quiet pixel port");
+    const Store idle = read_store(bench);
+    if (idle.reader || idle.mode != 0)
+        bench.error("STORE_STATUS in idle mode with the pixel port quiet: " + describe(idle));
+}
+
+// Wait for a clip frame to reach the block whole, and return its index
+size_t wait_delivered(Bench& bench, unsigned attempt, unsigned slot, size_t from, double timeout_ps)
+{
+    const uint16_t tag = uint16_t(attempt << 8 | slot);
+    size_t index = from;
+    bench.run_until(
+        [&] {
+            const std::vector<Processed>& frames = bench.processed_frames();
+            for (; index < frames.size(); ++index)
+                if (frames[index].tag == tag)
+                    return true;
+            return false;
+        },
+        timeout_ps, tag_name(tag) + " at the block");
+    return index;
+}
+
+// Wait for the next clip frame to reach the block whole, and return its index
+size_t wait_next_clip(Bench& bench, size_t from, double timeout_ps, const std::string& what)
+{
+    size_t index = from;
+    bench.run_until(
+        [&] {
+            const std::vector<Processed>& frames = bench.processed_frames();
+            for (; index < frames.size(); ++index)
+                if ((frames[index].tag >> 8) != 0)
+                    return true;
+            return false;
+        },
+        timeout_ps, what);
+    return index;
+}
+
+// Stop the receiver clock for a while, dropping the PLL lock as a pulled cable does
+void stop_video(Bench& bench, double length_ps, bool& back)
+{
+    bench.note("receiver clock stops in source frame " + std::to_string(bench.receiver().frame()) + " row " +
+               std::to_string(bench.receiver().row()));
+    bench.receiver().stop_clock();
+    bench.after(2 * kUs, [&bench] { bench.set_pll_video_lock(false); });
+    bench.after(length_ps, [&bench, &back] {
+        bench.note("receiver clock restarts");
+        bench.receiver().start_clock();
+        bench.after(10 * kUs, [&bench, &back] {
+            bench.set_pll_video_lock(true);
+            back = true;
+        });
+    });
+}
+
+// A complete clip holds 20 consecutive whole source frames, all captured after the given one
+void check_clip_store(Bench& bench, int after, const std::string& what)
+{
+    const int first = bench.stored_source(0);
+    bool consecutive = first >= 0;
+    if (first < 0)
+        bench.error(what + ": slot 0 holds no whole source frame");
+    for (unsigned k = 1; k < kClipSlots && consecutive; ++k) {
+        const int source = bench.stored_source(k);
+        if (source != first + int(k)) {
+            bench.error(what + ": the clip is complete, but slot " + std::to_string(k) + " holds source frame " +
+                        std::to_string(source) + " and slot 0 holds source frame " + std::to_string(first));
+            consecutive = false;
+        }
+    }
+    if (first >= 0 && first <= after)
+        bench.error(what + ": the clip begins with source frame " + std::to_string(first) + ", not after frame " +
+                    std::to_string(after));
+    else if (consecutive)
+        bench.note(what + ": slots 0 to 19 hold source frames " + std::to_string(first) + " to " +
+                   std::to_string(first + 19));
+}
+
+Store wait_complete(Bench& bench, int after, const std::string& what, double frame_ps = kFramePs)
+{
+    const Store s = wait_store(bench, [](const Store& s) { return s.complete; }, 40 * frame_ps, what);
+    bench.note(what + ": STORE_STATUS " + describe(s));
+    check_clip_store(bench, after, what);
+    return s;
+}
+
+// Check the order of the clip frames that reached the block. Every attempt starts at slot 0 and
+// never comes back after a newer one. Within an attempt the slots follow each other, and start
+// again from 0 after a MODE write.
+void check_replay(Bench& bench, size_t from, const std::vector<uint64_t>& rewinds, const std::string& what)
+{
+    const std::vector<Processed>& frames = bench.processed_frames();
+    std::set<int> ended;
+    int attempt = -1;
+    int slot = -1;
+    uint64_t sof = 0;
+    std::string order;
+    for (size_t i = from; i < frames.size(); ++i) {
+        const Processed& p = frames[i];
+        const int a = p.tag >> 8;
+        int s = p.tag & 0xFF;
+        if (a == 0)
+            continue;
+        if (bench.options().plant == "replay" && a != attempt)
+            s = (s + 1) % int(kClipSlots);
+        order += " " + std::to_string(a) + "/" + std::to_string(s);
+        bool rewound = false;
+        for (uint64_t r : rewinds)
+            rewound = rewound || (r > sof && r < p.sof_cycle);
+        if (a != attempt) {
+            if (ended.count(a))
+                bench.error(what + ": attempt " + std::to_string(a) + " reached the block again after attempt " +
+                            std::to_string(attempt));
+            if (s != 0)
+                bench.error(what + ": attempt " + std::to_string(a) + " reached the block first with slot " +
+                            std::to_string(s));
+            if (attempt >= 0)
+                ended.insert(attempt);
+        } else {
+            const int expect = rewound ? 0 : (slot + 1) % int(kClipSlots);
+            if (s != expect)
+                bench.error(what + ": attempt " + std::to_string(a) + " slot " + std::to_string(s) +
+                            " reached the block after slot " + std::to_string(slot) + ", expected slot " +
+                            std::to_string(expect));
+        }
+        attempt = a;
+        slot = s;
+        sof = p.sof_cycle;
+    }
+    bench.note(what + ": clip frames at the block (attempt/slot)" + order);
+}
+
+// The first frame of a new attempt must not be captured while the reader still holds an old slot
+void check_waits_for_reader(Bench& bench, const Processed& old, int source, const std::string& what)
+{
+    const int64_t start = bench.source_start(source);
+    if (start < 0)
+        bench.error(what + ": no start time kept for source frame " + std::to_string(source));
+    else if (start + kReadOverlapCycles < int64_t(old.last_cycle))
+        bench.error(what + ": source frame " + std::to_string(source) + ", first of the new attempt, began at core cycle " +
+                    std::to_string(start) + ", while the block read " + tag_name(old.tag) + " until core cycle " +
+                    std::to_string(old.last_cycle));
+    else
+        bench.note(what + ": source frame " + std::to_string(source) + " began " +
+                   std::to_string(start - int64_t(old.last_cycle)) + " core cycles after the last pixel of " +
+                   tag_name(old.tag));
+}
+
+void cex_new_attempt_overruns_reader(Bench& bench)
+{
+    const int first = start_recording(bench, 0);
+    const size_t from = bench.processed();
+
+    // Leave and enter clip record again while the block reads slot 0
+    bench.run_until(
+        [&] {
+            return bench.block_in_frame() && bench.block_tag() == (bench.block_tag() & 0xFF00) &&
+                   (bench.block_tag() >> 8) != 0 && bench.block_row() >= 20;
+        },
+        10 * kFramePs, "the block reading clip slot 0");
+    const unsigned attempt = bench.block_tag() >> 8;
+    const size_t reading = bench.processed();
+    set_mode(bench, 0, 0);
+    bench.run_for(20 * kUs);
+    set_mode(bench, 2, 0);
+    const uint64_t rewind = bench.core_cycle();
+    const Store again = read_store(bench);
+    const unsigned fresh = next_attempt(attempt);
+    if (again.attempt != fresh || again.recorded != 0)
+        bench.error("after leaving and entering clip record, STORE_STATUS reads " + describe(again) +
+                    ", expected attempt " + std::to_string(fresh) + " with nothing recorded");
+
+    // Check that the old slot is read whole and the new attempt waits for it
+    const size_t old = wait_delivered(bench, attempt, 0, reading, 4 * kFramePs);
+    const size_t zero = wait_delivered(bench, fresh, 0, old + 1, 20 * kFramePs);
+    wait_delivered(bench, fresh, 1, zero + 1, 10 * kFramePs);
+    const Processed old_frame = bench.processed_frames()[old];
+    const Processed new_frame = bench.processed_frames()[zero];
+    if (old_frame.source != first)
+        bench.error("slot 0 of attempt " + std::to_string(attempt) + " held source frame " +
+                    std::to_string(old_frame.source) + ", expected " + std::to_string(first));
+    check_waits_for_reader(bench, old_frame, new_frame.source, "new attempt");
+    check_replay(bench, from, {rewind}, "replay");
+    bench.check_end();
+}
+
+void cex_lost_frame_restarts_recording(Bench& bench)
+{
+    const Geometry g = small_format();
+    const int first = start_recording(bench, 0);
+    const size_t from = bench.processed();
+    const Store running = wait_store(bench, [](const Store& s) { return s.recorded >= 3; }, 10 * kFramePs,
+                                     "three recorded slots");
+    const Counts before = bench.read_counts();
+
+    // Stop the video clock in the blanking after a recorded frame, about one line after its last row
+    const int lost_after = bench.receiver().frame() + 1;
+    bool back = false;
+    bench.at_line(lost_after, int(g.height) - 1,
+                  [&] { bench.after(4 * kUs, [&] { stop_video(bench, 60 * kUs, back); }); });
+    bench.disturb("video loss planned", lost_after + 1);
+    bench.run_until([&] { return back; }, 4 * kFramePs, "the video loss");
+    if (bench.stored_source(unsigned(lost_after - first)) != lost_after)
+        bench.error("source frame " + std::to_string(lost_after) + " was not recorded whole before the video loss");
+
+    // Check that the loss restarts the recording
+    bench.run_for(300 * kUs);
+    const Store after = read_store(bench);
+    bench.note("after the video loss: " + describe(after));
+    if (after.attempt == running.attempt)
+        bench.error("a video loss between recorded frames left attempt " + std::to_string(running.attempt) +
+                    " running (" + describe(after) + ")");
+    const Store done = wait_complete(bench, lost_after, "clip after the video loss");
+    wait_delivered(bench, done.attempt, 1, from, 20 * kFramePs);
+    check_replay(bench, from, {}, "replay");
+    bench.check_video(before, 1, -1, "video loss between recorded frames");
+    bench.check_end();
+}
+
+void cex_ring_writer_avoids_reader(Bench& bench)
+{
+    bench.bring_up(small_format());
+    bench.wait_records(1, "the first frame record");
+    const Counts before = bench.read_counts();
+
+    // Slow the reader to a third, so that it holds its ring slot while two more frames are stored
+    bench.note("clk_core slowed from 50 to 16.7 MHz");
+    bench.set_period(kCore, 60000.0);
+    for (int k = 0; k < 3; ++k)
+        bench.wait_records(bench.frame_records() + 1, "a frame record with the slow core clock");
+    const unsigned choices = bench.ring_choices_beside_reader();
+    if (choices == 0)
+        bench.error("no ring frame was stored while the reader held a ring slot other than the newest");
+    else
+        bench.note(std::to_string(choices) + " ring frame(s) stored while the reader held an older ring slot");
+    bench.set_period(kCore, 20000.0);
+    bench.check_video(before, 0, 0, "slow reader");
+    bench.check_end();
+}
+
+void cex_new_attempt_ignores_request(Bench& bench)
+{
+    bench.bring_up(small_format());
+    bench.wait_records(1, "the first frame record");
+    idle_reader(bench);
+    const size_t from = bench.processed();
+
+    // Enter clip record while the reader waits with its request raised
+    const int first = set_mode_mid_frame(bench, 2, 0);
+    const Store started = wait_store(bench, [](const Store& s) { return s.recorded >= 1; }, 4 * kFramePs,
+                                     "the first recorded slot");
+    const int stored = bench.stored_source(0);
+    if (stored != first)
+        bench.error("slot 0 holds source frame " + std::to_string(stored) + ", expected " + std::to_string(first) +
+                    ", the first frame start after MODE was written");
+    wait_complete(bench, first - 1, "clip recorded with the reader waiting");
+    wait_delivered(bench, started.attempt, 1, from, 10 * kFramePs);
+    check_replay(bench, from, {}, "replay");
+    bench.check_end();
+}
+
+void cex_stale_read_keeps_replay(Bench& bench)
+{
+    const int first = start_recording(bench, 0);
+    const size_t from = bench.processed();
+    const Store done = wait_complete(bench, first - 1, "recorded clip");
+
+    // Change to clip replay while the block reads a slot past 0
+    bench.run_until(
+        [&] {
+            const uint16_t tag = bench.block_tag();
+            return bench.block_in_frame() && (tag >> 8) == done.attempt && (tag & 0xFF) >= 1 &&
+                   bench.block_row() >= 20 && bench.block_row() < 200;
+        },
+        10 * kFramePs, "the block reading a clip slot past 0");
+    const unsigned stale = bench.block_tag() & 0xFF;
+    const size_t reading = bench.processed();
+    bench.note("MODE changes to clip replay while the block reads slot " + std::to_string(stale));
+    set_mode(bench, 3, 0);
+    const uint64_t rewind = bench.core_cycle();
+
+    // Check that the stale read finishes and the replay starts again from slot 0
+    const size_t old = wait_delivered(bench, done.attempt, stale, reading, 4 * kFramePs);
+    const size_t next = wait_next_clip(bench, old + 1, 4 * kFramePs, "the clip frame after the stale read");
+    const uint16_t tag = bench.processed_frames()[next].tag;
+    if (tag != (done.attempt << 8))
+        bench.error("after the stale read of slot " + std::to_string(stale) + " the block received " + tag_name(tag) +
+                    ", expected slot 0");
+    wait_next_clip(bench, next + 1, 4 * kFramePs, "the second clip frame after the stale read");
+    const Store replay = read_store(bench);
+    if (replay.mode != 3 || !replay.complete || replay.attempt != done.attempt)
+        bench.error("STORE_STATUS in clip replay reads " + describe(replay));
+    check_replay(bench, from, {rewind}, "replay");
+    bench.check_end();
+}
+
+void model_grant_crosses_abort(Bench& bench)
+{
+    bench.bring_up(small_format());
+    bench.wait_records(1, "the first frame record");
+    idle_reader(bench);
+    const size_t from = bench.processed();
+    const Counts before = bench.read_counts();
+
+    // Cut the frame after slot 0 in its second row, about 13 lines after the reader takes slot 0
+    bench.run_until([&] { return bench.receiver().row() == 100; }, 2 * kFramePs, "capture in row 100");
+    const int first = bench.receiver().frame() + 1;
+    const int aborted = first + 1;
+    bench.receiver().corrupt_sav(aborted, 1, 0x0C);
+    bench.disturb("sync error planned in row 1", aborted);
+    set_mode(bench, 2, 0);
+    const Store start = read_store(bench);
+    const Store restart = wait_store(bench, [&](const Store& s) { return s.attempt != start.attempt; },
+                                     4 * kFramePs, "a new attempt after the abort");
+    if (restart.attempt != next_attempt(start.attempt))
+        bench.error("attempt " + std::to_string(restart.attempt) + " after the abort, expected " +
+                    std::to_string(next_attempt(start.attempt)));
+
+    // Check that the granted frame is read whole, and that the new attempt waits for it
+    const size_t old = wait_delivered(bench, start.attempt, 0, from, 4 * kFramePs);
+    const size_t zero = wait_delivered(bench, restart.attempt, 0, old + 1, 10 * kFramePs);
+    wait_delivered(bench, restart.attempt, 1, zero + 1, 10 * kFramePs);
+    const Processed old_frame = bench.processed_frames()[old];
+    const Processed new_frame = bench.processed_frames()[zero];
+    if (old_frame.source != first)
+        bench.error("slot 0 held source frame " + std::to_string(old_frame.source) + ", expected " +
+                    std::to_string(first));
+    const int64_t abort_row = bench.source_start(aborted);
+    if (abort_row < 0 || int64_t(old_frame.sof_cycle) >= abort_row)
+        bench.error("testbench: the block did not start slot 0 before source frame " + std::to_string(aborted) +
+                    " began, so the grant did not come before the abort");
+    else
+        bench.note("the block started slot 0 " + std::to_string(abort_row - int64_t(old_frame.sof_cycle)) +
+                   " core cycles before the aborted frame began");
+    check_waits_for_reader(bench, old_frame, new_frame.source, "new attempt");
+    check_replay(bench, from, {}, "replay");
+    bench.check_video(before, 1 << 3, 1, "abort crossing a grant");
+    bench.check_end();
+}
+
+void model_attempt_wrap_stale_done(Bench& bench)
+{
+    const double frame_ps = kFramePs;
+    bench.bring_up(small_format());
+    bench.wait_records(1, "the first frame record");
+    const size_t from = bench.processed();
+    bench.run_until([&] { return bench.receiver().row() == 100; }, 2 * frame_ps, "capture in row 100");
+    const int held = bench.receiver().frame() + 1;
+    set_mode(bench, 2, 0);
+    const Store start = read_store(bench);
+
+    // Step the attempt 255 times while the writer holds slot 0. Leave record for clip replay,
+    // because idle mode would stop capture and abort the held frame.
+    bench.run_until([&] { return bench.receiver().frame() == held && bench.receiver().row() == 5; }, 2 * frame_ps,
+                    "capture in row 5 of the held frame");
+    const Store holding = read_store(bench);
+    if (!holding.writer || holding.recorded != 0)
+        bench.error("STORE_STATUS reads " + describe(holding) + " in row 5 of the first recorded frame");
+    for (int k = 0; k < 255; ++k) {
+        bench.write_ok(kMode, 3);
+        bench.write_ok(kMode, 2);
+        if (k % 64 == 63)
+            bench.note(std::to_string(k + 1) + " mode changes, capture in row " + std::to_string(bench.receiver().row()));
+    }
+    const int64_t last_write = int64_t(bench.core_cycle());
+    bench.disturb("255 mode changes", held);
+    const Store wrapped = read_store(bench);
+    bench.note("after 255 mode changes: " + describe(wrapped));
+    if (bench.receiver().frame() != held)
+        bench.error("testbench: the mode changes ended in source frame " + std::to_string(bench.receiver().frame()) +
+                    ", after the held frame " + std::to_string(held));
+    if (wrapped.attempt != start.attempt || !wrapped.writer)
+        bench.error("after 255 mode changes STORE_STATUS reads " + describe(wrapped) + ", expected attempt " +
+                    std::to_string(start.attempt) + " again with the writer holding its slot");
+
+    // Check that the held frame does not count, and the recording starts after it
+    const Store two = wait_store(bench, [](const Store& s) { return s.recorded >= 2; }, 5 * frame_ps,
+                                 "two recorded slots");
+    const int zero = bench.stored_source(0);
+    const int one = bench.stored_source(1);
+    if (zero <= held || one != zero + 1)
+        bench.error("slots 0 and 1 hold source frames " + std::to_string(zero) + " and " + std::to_string(one) +
+                    ", expected two consecutive frames after the held frame " + std::to_string(held));
+    else if (bench.source_start(zero) <= last_write)
+        bench.error("slot 0 holds source frame " + std::to_string(zero) + ", which began before the last MODE write");
+    else
+        bench.note("slots 0 and 1 hold source frames " + std::to_string(zero) + " and " + std::to_string(one) +
+                   ", after the held frame " + std::to_string(held));
+    const size_t index = wait_delivered(bench, two.attempt, 0, from, 3 * frame_ps);
+    if (bench.processed_frames()[index].source != zero)
+        bench.error("slot 0 reached the block as source frame " + std::to_string(bench.processed_frames()[index].source) +
+                    ", expected " + std::to_string(zero));
+    check_replay(bench, from, {}, "replay");
+    bench.check_end();
+}
+
+void finding8_abort_at_clip_frame_7(Bench& bench)
+{
+    const Geometry g = small_format();
+    const int first = start_recording(bench, 0);
+    const size_t from = bench.processed();
+    const Store start = wait_store(bench, [](const Store& s) { return s.recorded >= 1; }, 4 * kFramePs,
+                                   "the first recorded slot");
+    if (bench.stored_source(0) != first)
+        bench.error("slot 0 holds source frame " + std::to_string(bench.stored_source(0)) + ", expected " +
+                    std::to_string(first));
+
+    // Cut frame 7 of the recording with an uncorrectable SAV
+    const int aborted = first + 7;
+    if (bench.receiver().frame() >= aborted)
+        throw CaseStop("testbench: frame 7 of the recording has already started");
+    const Counts before = bench.read_counts();
+    bench.receiver().corrupt_sav(aborted, int(g.height / 2), 0x0C);
+    bench.disturb("sync error planned in frame 7 of the clip", aborted);
+    const Store seven = wait_store(bench, [&](const Store& s) { return s.recorded >= 7 || s.attempt != start.attempt; },
+                                   10 * kFramePs, "seven recorded slots", 20 * kUs);
+    if (seven.recorded != 7 || seven.attempt != start.attempt)
+        bench.error("STORE_STATUS reads " + describe(seven) + " before frame 7, expected 7 slots of attempt " +
+                    std::to_string(start.attempt));
+    bench.run_until([&] { return bench.receiver().frame() > aborted; }, 3 * kFramePs, "the end of frame 7");
+    const Store restart = read_store(bench);
+    bench.note("after the abort: " + describe(restart));
+    if (restart.attempt == start.attempt)
+        bench.error("the abort of frame 7 left attempt " + std::to_string(start.attempt) + " running (" +
+                    describe(restart) + ")");
+
+    // Check that the clip completes only after 20 consecutive good frames of the new attempt
+    const Store done = wait_complete(bench, aborted, "clip after the abort");
+    if (done.attempt != restart.attempt)
+        bench.error("the clip completed in attempt " + std::to_string(done.attempt) + ", expected " +
+                    std::to_string(restart.attempt));
+    wait_delivered(bench, done.attempt, 1, from, 20 * kFramePs);
+    check_replay(bench, from, {}, "replay");
+    bench.check_video(before, 1 << 3, 1, "abort at clip frame 7");
+    bench.check_end();
+}
+
+void finding8_video_loss_with_replay(Bench& bench)
+{
+    const Geometry g = small_format();
+    start_recording(bench, 0);
+    const size_t from = bench.processed();
+    const Store first = wait_store(bench, [](const Store& s) { return s.recorded >= 5; }, 10 * kFramePs,
+                                   "five recorded slots");
+    bench.run_until(
+        [&] { return bench.block_in_frame() && (bench.block_tag() >> 8) == first.attempt && (bench.block_tag() & 0xFF) >= 1; },
+        10 * kFramePs, "the replay past slot 0");
+    const Counts before = bench.read_counts();
+
+    // Lose the video in the blanking after a recorded frame and keep it out for 3 ms
+    const int lost_after = bench.receiver().frame() + 1;
+    bool back = false;
+    bench.at_line(lost_after, int(g.height) - 1,
+                  [&] { bench.after(4 * kUs, [&] { stop_video(bench, 3000 * kUs, back); }); });
+    bench.disturb("video loss planned", lost_after + 1);
+    bench.run_until([&] { return !bench.receiver().clock_running(); }, 4 * kFramePs, "the video loss");
+
+    // Check that the recording restarts and the replay waits while the video is out
+    bench.run_for(1500 * kUs);
+    const Store out = read_store(bench);
+    bench.note("video out: " + describe(out));
+    if (out.attempt == first.attempt || out.recorded != 0)
+        bench.error("STORE_STATUS reads " + describe(out) + " with the video out, expected a new attempt with nothing recorded");
+    const uint64_t starts = bench.frame_starts();
+    bench.run_until([&] { return back; }, 4 * kFramePs, "the video to return");
+    if (bench.frame_starts() != starts)
+        bench.error("the block started a frame while the video was out");
+
+    // Check that the replay follows the new attempt from slot 0
+    const Store second = wait_store(bench, [](const Store& s) { return s.recorded >= 2; }, 10 * kFramePs,
+                                    "two recorded slots after the video returned");
+    if (second.attempt != out.attempt)
+        bench.error("attempt " + std::to_string(second.attempt) + " after the video returned, expected " +
+                    std::to_string(out.attempt));
+    if (bench.stored_source(0) <= lost_after)
+        bench.error("slot 0 holds source frame " + std::to_string(bench.stored_source(0)) +
+                    " after the video loss, expected one after frame " + std::to_string(lost_after));
+    wait_delivered(bench, second.attempt, 0, from, 10 * kFramePs);
+
+    // Lose it again inside a recorded frame
+    const int cut = bench.receiver().frame() + 1;
+    back = false;
+    bench.at_line(cut, int(g.height / 2), [&] { stop_video(bench, 60 * kUs, back); });
+    bench.disturb("video loss planned", cut);
+    const Store third = wait_store(bench, [&](const Store& s) { return s.attempt != second.attempt; }, 4 * kFramePs,
+                                   "a new attempt after the loss inside a frame");
+    const Store done = wait_complete(bench, cut, "clip after the second video loss");
+    if (done.attempt != third.attempt)
+        bench.error("the clip completed in attempt " + std::to_string(done.attempt) + ", expected " +
+                    std::to_string(third.attempt));
+    wait_delivered(bench, done.attempt, 1, from, 20 * kFramePs);
+    check_replay(bench, from, {}, "replay");
+    bench.check_video(before, 1, -1, "video loss during recording");
+    bench.check_end();
+}
+
 void full_hd(Bench& bench)
 {
     Geometry g;
@@ -569,6 +1167,15 @@ const std::vector<Case>& cases()
         {"table_load_spans_frame", table_load_spans_frame, true},
         {"first_cycle_access", first_cycle_access, true},
         {"clip_record_replay", clip_record_replay, true},
+        {"cex_new_attempt_overruns_reader", cex_new_attempt_overruns_reader, true},
+        {"cex_lost_frame_restarts_recording", cex_lost_frame_restarts_recording, true},
+        {"cex_ring_writer_avoids_reader", cex_ring_writer_avoids_reader, true},
+        {"cex_new_attempt_ignores_request", cex_new_attempt_ignores_request, true},
+        {"cex_stale_read_keeps_replay", cex_stale_read_keeps_replay, true},
+        {"model_grant_crosses_abort", model_grant_crosses_abort, true},
+        {"model_attempt_wrap_stale_done", model_attempt_wrap_stale_done, true},
+        {"finding8_abort_at_clip_frame_7", finding8_abort_at_clip_frame_7, true},
+        {"finding8_video_loss_with_replay", finding8_video_loss_with_replay, true},
         {"full_hd", full_hd, false},
     };
     return table;

@@ -26,9 +26,10 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 22, and clip frames an attempt from 1 and a slot below 20, where slots of one attempt hold consecutive source frames. |
 | Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
+| Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
 
-The testbench also watches the block's own reset, APB and result ports through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, and to aim accesses and resets in time.
+The testbench also watches the block's own reset, APB and result ports and the slot manager's held slots through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, and to aim accesses and resets in time.
 
 ## Cases
 
@@ -46,18 +47,30 @@ The testbench also watches the block's own reset, APB and result ports through p
 | `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
 | `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
 | `clip_record_replay` | clip record with a replay count of 1, until all 20 slots have reached the block |
+| `cex_new_attempt_overruns_reader` | MODE written to idle and back to clip record while the block reads slot 0 |
+| `cex_lost_frame_restarts_recording` | the receiver clock stops for 60 us in the blanking after a recorded frame, once three slots are recorded |
+| `cex_ring_writer_avoids_reader` | continuous mode with `clk_core` at 16.7 MHz, so that the reader holds a ring slot while two frames are stored |
+| `cex_new_attempt_ignores_request` | clip record entered while the reader is idle with its request raised |
+| `cex_stale_read_keeps_replay` | MODE written to clip replay while the block reads a slot past 0 of a complete clip |
+| `model_grant_crosses_abort` | the reader takes slot 0 about 13 lines before a sync error cuts the frame going to slot 1 |
+| `model_attempt_wrap_stale_done` | 255 changes between clip replay and clip record while the writer holds slot 0, so that the attempt number wraps back to the held frame's |
+| `finding8_abort_at_clip_frame_7` | a sync error in frame 7 of a clip recording |
+| `finding8_video_loss_with_replay` | with the replay running, the receiver clock stops for 3 ms between recorded frames, and later for 60 us inside a recorded frame |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
+
+The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
 ## Running
 
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | six runs of `smoke` with a planted fault each, which must all be caught by their own check |
+| `make top-selftest` | six runs of `smoke` and one of `cex_new_attempt_overruns_reader` with a planted fault each, which must all be caught by their own check |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
+| `make top-test-mutants` | builds eight design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
 | `make top-lint` | Verilator `-Wall` lint of `bvm_fpga` |
 
 You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test.
@@ -70,3 +83,17 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `sequence` | the third record received is thrown away | sequence gap |
 | `status` | VIDEO_STATUS expected with bit 3 set | register check |
 | `slot` | every source frame taken as sent whole 2 s late | whole-slot rule |
+| `replay` | the first slot of every attempt taken as one higher | replay order |
+
+The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
+
+| Copy | Broken rule | Cases that must fail |
+|---|---|---|
+| `ring-ignores-reader` | the ring writer may take the slot under read | `cex_ring_writer_avoids_reader` |
+| `new-attempt-overruns-reader` | a new attempt does not wait for the reader to let go of a clip slot | `cex_new_attempt_overruns_reader`, `model_grant_crosses_abort` |
+| `lost-frame-kept` | a frame lost while no slot is held does not restart the recording | `cex_lost_frame_restarts_recording`, `finding8_video_loss_with_replay` |
+| `stale-read-advances` | a stale clip read moves the replay on | `cex_stale_read_keeps_replay` |
+| `new-attempt-waits-on-request` | a new attempt also waits while the reader only requests | `cex_new_attempt_ignores_request` |
+| `stale-frame-counted` | a frame written across a mode change counts in the new attempt | `model_attempt_wrap_stale_done` |
+| `held-abort-kept` | an abort of a held clip frame does not restart the recording | `finding8_abort_at_clip_frame_7` |
+| `writer-loss-unreported` | the frame writer reports no frame lost while it holds no slot | `cex_lost_frame_restarts_recording`, `finding8_video_loss_with_replay` |
