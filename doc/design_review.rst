@@ -66,7 +66,7 @@ Architecture review
      - An abort during clip recording leaves a gap in the clip, or stalls an overlapping replay.
      - major
      - Any abort during recording restarts the clip at slot 0 with a new attempt, and replay restarts with it. The clip is complete only after 20 consecutive good frames, and every record names the attempt and the slot.
-     - frame-store protocol model (make model, outside CI); slot manager cases review_abort_at_clip_frame_7 and review_video_loss_with_replay
+     - frame-store protocol model (make model, outside CI); slot manager cases review_abort_at_clip_frame_7 and review_video_loss_with_replay; top-level cases finding8_abort_at_clip_frame_7 and finding8_video_loss_with_replay
      - passes
    * - 9
      - A parameter load that spans a frame start splits one frame's parameters.
