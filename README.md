@@ -10,8 +10,8 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This version builds the whole data path with scale 0 of the block. Scales 1 to 4,
-their decimators and the trace buffer are not built yet (see Known issues).
+This version builds the whole data path and the trace buffer, with scale 0 of the
+block. Scales 1 to 4 and their decimators are not built yet (see Known issues).
 
 ## Layout
 
