@@ -3,12 +3,14 @@ Block micro-architecture
 
 The block scores one pixel per ``clk_core`` cycle at scale 0. Pixels enter through the frame
 control, which tracks the frame position and the frame barrier. Each scale (``bvm_scale``) holds a
-scale pipeline, a score engine, a double-buffered contrast table and a pooling unit. A record
-writer turns the pooled results into records on the result port, and a register file holds the
-host registers, their shadow copies and the commit logic. This build contains scale 0 only
-(``SCALES_BUILT = 1``). The scale modules take the scale index as a parameter, so scales 1 to 4
-are added as further ``bvm_scale`` instances behind their decimator stages without a change to
-the ports, registers or records.
+scale pipeline, a score engine, a double-buffered contrast table and a pooling unit. Scale 0 takes
+the pixels from the frame control, and scales 1 to 4 each take them from a decimator stage
+(``bvm_decimator``) that halves the scale above. A record writer turns the pooled results into
+records on the result port, and a register file holds the host registers, their shadow copies
+and the commit logic.
+
+The default build contains all five scales (``SCALES_BUILT = 5``). A smaller value leaves out the
+coarsest scales with their decimator stages, and ``SCALE_ENABLE`` then reads 0 for them.
 
 .. list-table:: Units
    :header-rows: 1
@@ -19,6 +21,9 @@ the ports, registers or records.
    * - ``bvm_frame_ctrl``
      - ``clk_core``
      - pixel port, frame position, counters, barrier sequence
+   * - ``bvm_decimator``
+     - ``clk_scale[s]``, output on ``clk_scale[s+1]``
+     - stage s to s+1: 4-tap filters, line buffer, output queue
    * - ``bvm_block_regs``
      - ``clk_core``
      - APB register file, shadow copies, commit, table access, copy and fill
@@ -29,7 +34,7 @@ the ports, registers or records.
      - ``clk_scale[s]``
      - neighbour counts, range guard, Sobel mask, contrast weight
    * - ``bvm_contrast_table``
-     - ``clk_scale[s]``
+     - ``clk_core``, engine reads on ``phase[s]``
      - two 1024 x 16 banks (``bvm_sram_2p``)
    * - ``bvm_pool``
      - ``clk_scale[s]`` behind a clock gate
@@ -48,10 +53,98 @@ start of a frame to the end of its barrier, and its registers take the gate's en
 the FPGA wrapper view every clock is ``clk_core``, so the enables alone carry the function and both
 views compute the same results. Scale 0 has ``phase[0] = 1``.
 
-Signals that cross between ``clk_core`` and a scale are qualified with the slower phase. The
-register file reaches the contrast tables only in cycles where ``phase[SCALES_BUILT-1]`` is high,
-which are cycles where every built phase is high. The record writer issues map reads on the phase
-of the scale that it reads.
+Signals that cross between two clocks are qualified with the phase of the slower one. A
+decimator stage hands each pixel to the next scale from a register on ``clk_scale[s+1]``, so the
+pixel is held for one whole period of the slower clock. The record writer issues map reads on the
+phase of the scale that it reads.
+
+The contrast tables are the exception. Their RAMs are clocked by ``clk_core``, and the engine's
+read enable is ``phase[s]`` with a valid centre. The read data holds until the next engine read,
+which comes at the earliest one scale period later, so the engine register on ``clk_scale[s]``
+takes it at its next edge. The register file, the fill after reset and the copy after a commit
+then reach every table on every ``clk_core`` cycle, and the fill and the copy take the same
+number of cycles in every build.
+
+Decimator
+---------
+
+Each stage ``bvm_decimator #(STAGE = s)`` computes scale s + 1 from the pixel stream of scale s
+with the arithmetic of the Specification (Decimation). It runs on ``clk_scale[s]`` with
+``phase[s]`` as enable, except for its output register, which runs on ``clk_scale[s+1]`` with
+``phase[s+1]``. It counts the input column and row itself and restarts at every first pixel, so a
+discarded frame needs no clearing.
+
+Output pixel (x, y) needs input columns 2x-1 to 2x+2 and rows 2y-1 to 2y+2. The stage forms the
+output when the last of them arrives. That is input column 2x+2, or the last column when W_s is
+even, and input row 2y+2, or the last row when H_s is even. At the left and top edges (column 2,
+row 2) the first tap takes index 0 in place of -1. At an even width the last output column takes
+taps c-2, c-1, c, c at the last input column c, and at an even height the last output row takes
+rows r-2, r-1, r, r during the last input row r, which is input row H_s-1 used twice. The last
+output row of every stage is therefore made while the last input row streams in, and the frame
+needs no extra drain row at any scale. Heights that round down (H_s odd) use the regular rule,
+because the last output row then ends at 2y+2 = H_s-1, and odd widths would do the same. A legal
+width is a multiple of 48, so W_0 to W_3 are always even and the odd-width case never occurs.
+
+.. list-table:: Decimator pipeline, edges of ``clk_scale[s]``
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - a
+     - position counted, horizontal taps chosen from the last three codes and the new one
+   * - 1
+     - b
+     - line buffer read at output column x, four products h[i] * P (10 x 8 bits)
+   * - 2
+     - c
+     - ``hsum`` (20 bits) truncated to ``hmid = hsum >> 2`` (18 bits), line buffer data (rows
+       r-1, r-2 and r-3) registered
+   * - 3
+     - d
+     - line buffer written, vertical taps chosen, four products v[j] * hmid (18 x 8 bits)
+   * - 4
+     - e
+     - ``vsum`` (28 bits)
+   * - 5
+     - queue
+     - rounding, shift by ``sh`` and saturation at 1023, value written into the output queue
+   * - next ``phase[s+1]`` edge
+     - out
+     - ``out_valid``, ``out_first`` and ``out_code`` to scale s+1 and to the next stage
+
+Only output columns pass edge 0 with a valid bit, and only output rows pass edge 3, so scale s+1
+receives one pixel for every two input pixels of an output row and none in the other rows. The
+eight products are plain ``*``, which Yosys maps to eight ``MULT18X18D`` per stage.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds, for every output column, ``hmid`` of the three rows above the current
+one in one 54-bit word (row r-1 in bits 53:36, r-2 in 35:18, r-3 in 17:0). It is a
+``bvm_sram_1r1w`` of W_{s+1} words, 960 at stage 0. Each output column reads its word at edge 1
+and writes back ``{hmid(r), r-1, r-2}`` at edge 3, in every input row. The next access to the same
+column comes one row later, so the read and the write never meet on one address, and a
+simulation check in the stage stops the simulation if they do. Rows 0 and 1 of a frame write the
+word without using it, and row 2 uses rows 0 and 1 only, so the words left by the previous frame
+are never read.
+
+Storing ``hmid`` rather than raw codes departs from the architecture, which packs three rows of
+10-bit codes into a 30-bit word per input column. With raw codes each output needs the horizontal
+sum of four rows again, sixteen products instead of four, because ``hmid`` is truncated before
+the vertical sum and the two filters cannot be swapped. The 54-bit words are half as many, take
+one EBR more over the four stages (9 against 8) and keep the stage at eight multipliers.
+
+Output queue
+~~~~~~~~~~~~
+
+The stage writes each output into a four-entry queue on ``clk_scale[s]`` and the output register
+takes one entry on every ``phase[s+1]`` edge. Outputs arrive at most one per two input edges,
+except at the end of a row of even width, where the last two output columns follow each other,
+and between rows the first output comes three input edges after the last one. Four entries
+therefore leave room to spare, and a simulation check stops the simulation if a fifth would be
+written.
 
 Scale pipeline
 --------------
@@ -285,20 +378,43 @@ After the last pixel of a frame, or after a discard, the barrier runs these step
    * - commit
      - swap the shadow registers and tables in the cycle before the ``pix_sof`` is accepted, when armed
 
+The drain waits for every decimator stage, every scale pipeline, every score engine and every
+pooling unit to be empty. Each pooling unit then runs its flush, quantile and scan on its own
+phase, so scale 4 takes 16 core cycles per step and finishes last, about
+``16 * (nbx + 16 + 256)`` cycles after the drain. The record writer reads each map entry on the
+phase of its scale, which costs ``nbx * nby * (1 + 2 + 4 + 8 + 16)`` cycles for the five map
+records.
+
 The smoke test measures the time from the last pixel to the next accepted ``pix_sof`` with
-``res_ready`` high and no commit armed. It is 350 cycles at 240 x 240 (nbx = nby = 4) and 870
-cycles at 1920 x 1080 (nbx = 30, nby = 17), which is 330 + nbx + nbx * nby in both cases. A
-discarded frame skips the flush, the quantile and the records. Every result word waits on
-``res_ready``, so a slow sink lengthens the records step, and an armed commit adds one cycle.
+``res_ready`` high, no commit armed and every scale enabled.
+
+.. list-table:: Barrier length, five scales
+   :header-rows: 1
+
+   * - Frame
+     - Map size (every scale)
+     - Cycles
+     - Share of the frame's pixel cycles
+   * - 240 x 240
+     - 4 x 4
+     - 5,461
+     - 9.5%
+   * - 1920 x 1080
+     - 30 x 17
+     - 21,185
+     - 1.0%
+
+At 1920 x 1080 the map reads account for 510 x 31 = 15,810 of the 21,185 cycles. A discarded frame skips the flush,
+the quantile and the records. Every result word waits on ``res_ready``, so a slow sink lengthens
+the records step, and an armed commit adds one cycle.
 
 Registers and commit
 --------------------
 
 Register accesses complete without wait states, because the read data and the response are
-registered in the setup cycle. A ``CONTRAST_DATA`` write takes one wait state and a read two, and
-both wait longer until every built phase is high, which is up to ``2^s`` cycles for the slowest
-built scale. A read that meets the table copy after a commit waits for the copy to end (1025
-cycles at scale 0 in the smoke test). A ``CONTRAST_DATA`` access during the table fill after reset
+registered in the setup cycle. A ``CONTRAST_DATA`` write takes one wait state and a read two. A
+read that meets the table copy after a commit waits for the copy to end (1025 cycles in the smoke
+test). A ``CONTRAST_DATA`` access during the table fill after reset
 waits the same way, with ``PREADY`` low, until the fill has finished. Reads of shadowed registers
 return the shadow copy.
 
@@ -334,21 +450,22 @@ steps in ``stepped_contrast_table`` and its unit test compares all 1024 entries 
 and with ``tools/contrast_table.py``.
 
 Each entry takes one write cycle plus one cycle for every step down of ``C``, so the fill takes
-``1024 + C[0] - C[1023] = 1024 + 9284 - 1858 = 8450`` cycles in this build, 169 us at 50 MHz. A
-write waits for ``phase[SCALES_BUILT-1]``, so a build with coarser scales takes longer. The block
-testbench and the smoke test both measure the 8450 cycles from the release of ``rst`` to the first
-cycle with ``pix_ready`` high. The smoke test reads back all 1024 entries of the shadow bank. It then
+``1024 + C[0] - C[1023] = 1024 + 9284 - 1858 = 8450`` cycles, 169 us at 50 MHz. The tables are
+clocked by ``clk_core``, so the fill writes all ten banks of the five scales at once and takes
+8450 cycles in the five-scale build as in any smaller one. The block testbench and the smoke test
+both measure the 8450 cycles from the release of ``rst`` to the first cycle with ``pix_ready``
+high. The smoke test reads back all 1024 entries of the shadow bank. It then
 loads a table of 7 into both banks, resets the block and scores a 1920 x 1080 frame with no register
 access, which uses the bank that is active at reset.
 
 Debug probe
 -----------
 
-``dbg_probe`` is registered one cycle behind the selected source. Selections other than those
-below read 0. The fields of selection 2 come from successive engine stages, so they belong to
-different centres. The pooling states are 0 idle, 1 flush, 2 flush wait, 3 quantile, 4 scan and
-5 done. The record writer states are 0 idle, 1 select, 2 map size, 3 map start, 4 map header,
-5 map payload, 6 frame start, 7 frame record and 8 done.
+``dbg_probe`` is registered one cycle behind the selected source. Selections other than those below
+read 0. The window, engine and pooling selections show scale 0 only. The fields of selection 2 come
+from successive engine stages, so they belong to different centres. The pooling states are 0 idle, 1
+flush, 2 flush wait, 3 quantile, 4 scan and 5 done. The record writer states are 0 idle, 1 select, 2
+map size, 3 map start, 4 map header, 5 map payload, 6 frame start, 7 frame record and 8 done.
 
 .. list-table:: Probe selections
    :header-rows: 1
@@ -435,3 +552,30 @@ Sizes
 
 The window vector, the histogram delay line (15 x 128 bits), the Sobel delay line and the range
 delay lines are registers, because the block has no memory outside the SRAM wrappers.
+
+Scales 1 to 4 have the same stores with ``1920 >> s`` columns. Yosys maps the two column stores of
+scale 1 to 17 EBR and those of scales 2 to 4 to 9 EBR each (the 512 x 36 mode).
+
+.. list-table:: Block RAM of the decimator stages
+   :header-rows: 1
+
+   * - Stage
+     - Line buffer, words x bits
+     - EBR
+   * - 0 to 1
+     - 960 x 54
+     - 3 (1024 x 18 mode)
+   * - 1 to 2
+     - 480 x 54
+     - 2
+   * - 2 to 3
+     - 240 x 54
+     - 2
+   * - 3 to 4
+     - 120 x 54
+     - 2
+
+The output queue of each stage (4 x 11 bits) maps to three ``TRELLIS_DPR16X4`` LUT RAMs. The whole
+five-scale block uses 105 EBR and 44 multipliers: 32 in the decimators, one in each score engine
+and seven in the record writer, five of which weight the percentiles and two form the map size
+and the record length.

@@ -79,7 +79,7 @@ BLOCK_PLANTED := $(BLOCK_BUILD)/planted
 
 block-smoke-planted:
 	@rm -rf $(BLOCK_PLANTED) && mkdir -p $(BLOCK_PLANTED)
-	@for fault in hit3 hit5 leave window collide fillend bank disable; do \
+	@for fault in hit3 hit5 leave window collide fillend bank disable vclamp hclamp queue; do \
 	  dir=$(BLOCK_PLANTED)/$$fault; mkdir -p $$dir/rtl; cp rtl/block/*.sv rtl/block/*.vlt $$dir/rtl/; \
 	  case $$fault in \
 	    hit3)   sed -i 's/p2_hit3 <= p2_valid \&\&/p2_hit3 <= 1'"'"'b0 \&\&/' $$dir/rtl/bvm_pool.sv ;; \
@@ -90,6 +90,10 @@ block-smoke-planted:
 	    fillend) sed -i "s/if (fill_entry == 10'd1023) filling/if (fill_entry == 10'd1022) filling/" $$dir/rtl/bvm_block_regs.sv ;; \
 	    bank)   sed -i 's/wire host_side = !is_active || fill;/wire host_side = !is_active;/' $$dir/rtl/bvm_contrast_table.sv ;; \
 	    disable) sed -i 's/wire abandon = (state == ST_FRAME) \&\& (!enable ||/wire abandon = (state == ST_FRAME) \&\& (1'"'"'b0 ||/' $$dir/rtl/bvm_frame_ctrl.sv ;; \
+	    vclamp) sed -i 's/wire v_bottom = last_row \&\& cur_y\[0\];/wire v_bottom = 1'"'"'b0;/' $$dir/rtl/bvm_decimator.sv ;; \
+	    hclamp) sed -i 's/wire h_left = (cur_x == 11'"'"'d2);/wire h_left = 1'"'"'b0;/' $$dir/rtl/bvm_decimator.sv ;; \
+	    queue)  sed -i 's/out_valid <= queue_ready;/out_valid <= queue_ready \&\& !out_valid;/; s/if (queue_ready) read_count/if (queue_ready \&\& !out_valid) read_count/' \
+	              $$dir/rtl/bvm_decimator.sv ;; \
 	  esac; \
 	  if diff -q rtl/block $$dir/rtl >/dev/null; then \
 	    echo "block-smoke-planted: fault $$fault did not apply"; exit 1; fi; \
@@ -110,7 +114,7 @@ block-smoke-planted:
 	    echo "block-smoke-planted: fault noreset was not caught"; exit 1; fi; \
 	  echo "block-smoke-planted: fault noreset caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
 	@dir=$(BLOCK_PLANTED)/nofill; mkdir -p $$dir/rtl; cp rtl/block/*.sv $$dir/rtl/; \
-	  sed -i "s/assign fill_write = filling \&\& !fill_negative \&\& phase_all;/assign fill_write = 1'b0;/" $$dir/rtl/bvm_block_regs.sv; \
+	  sed -i "s/assign fill_write = filling \&\& !fill_negative;/assign fill_write = 1'b0;/" $$dir/rtl/bvm_block_regs.sv; \
 	  if cmp -s rtl/block/bvm_block_regs.sv $$dir/rtl/bvm_block_regs.sv; then \
 	    echo "block-smoke-planted: fault nofill did not apply"; exit 1; fi; \
 	  iverilog -g2012 -o $$dir/xcheck.vvp -s block_xcheck $(BLOCK_XCHECK_SRC) $$dir/rtl/*.sv $(BLOCK_WRAP_FPGA) 2>/dev/null || exit 1; \
@@ -119,7 +123,7 @@ block-smoke-planted:
 	  echo "block-smoke-planted: fault nofill caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
 
 # Synthesize each unit alone and count a CCU2C as two LUT4
-BLOCK_UNITS := bvm_scale_pipe bvm_minmax15 bvm_score_engine bvm_contrast_table bvm_pool bvm_frame_ctrl bvm_block_regs bvm_record_writer
+BLOCK_UNITS := bvm_decimator bvm_scale_pipe bvm_minmax15 bvm_score_engine bvm_contrast_table bvm_pool bvm_frame_ctrl bvm_block_regs bvm_record_writer
 
 $(BLOCK_BUILD)/area/%.txt: $(BLOCK_RTL) $(BLOCK_WRAP_FPGA)
 	@mkdir -p $(@D)

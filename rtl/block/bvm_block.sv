@@ -2,7 +2,7 @@
 `default_nettype none
 
 module bvm_block #(
-  parameter int SCALES_BUILT = 1
+  parameter int SCALES_BUILT = 5
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -36,9 +36,9 @@ module bvm_block #(
   output logic [2:0]  dbg_mark
 );
 
-  // Refuse builds with scales that have no decimator yet
-  if (SCALES_BUILT != 1) begin : g_scales_check
-    $error("bvm_block: SCALES_BUILT must be 1 until the decimator stages are built");
+  // Refuse builds outside scales 0 to 4
+  if (SCALES_BUILT < 1 || SCALES_BUILT > 5) begin : g_scales_check
+    $error("bvm_block: SCALES_BUILT must be 1 to 5");
   end
 
   // Derive the scale clocks
@@ -59,6 +59,8 @@ module bvm_block #(
   logic [15:0] quantile;
   logic [SCALES_BUILT-1:0][12:0] threshold;
   logic [SCALES_BUILT-1:0][7:0]  weight;
+  logic [3:0][31:0] decim_h, decim_v;
+  logic [15:0] decim_shift;
   logic [SCALES_BUILT-1:0]       table_en;
   logic [SCALES_BUILT-1:0][15:0] table_rdata;
   logic        table_we, copy_read, copy_write;
@@ -71,13 +73,14 @@ module bvm_block #(
     .clk(clk), .rst(rst),
     .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr), .pwdata(pwdata),
     .prdata(prdata), .pready(pready), .pslverr(pslverr),
-    .phase_all(phase[SCALES_BUILT-1]), .in_frame(in_frame), .at_barrier(at_barrier),
+    .in_frame(in_frame), .at_barrier(at_barrier),
     .frame_count(frame_count), .dropped_frames(dropped_frames), .dropped_records(dropped_records),
     .dropped_pixels(dropped_pixels), .format_errors(format_errors),
     .commit_apply(commit_apply), .commit_armed(commit_armed), .copy_busy(copy_busy), .filling(filling),
     .enable(enable), .probe_select(probe_select), .generation(generation),
     .width(width), .height(height), .scale_enable(scale_enable), .quantile(quantile),
     .threshold(threshold), .weight(weight),
+    .decim_h(decim_h), .decim_v(decim_v), .decim_shift(decim_shift),
     .table_active(table_active), .table_en(table_en), .table_we(table_we), .table_addr(table_addr),
     .table_wdata(table_wdata), .table_rdata(table_rdata),
     .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr)
@@ -110,18 +113,24 @@ module bvm_block #(
 
   // Score scale 0
   logic [SCALES_BUILT-1:0]       scale_done, scale_busy, map_ren;
+  logic [SCALES_BUILT-1:0]       stream_valid, stream_first;
+  logic [SCALES_BUILT-1:0][9:0]  stream_code;
   logic [SCALES_BUILT-1:0][7:0]  percentile;
   logic [SCALES_BUILT-1:0][15:0] map_rdata;
   logic [SCALES_BUILT-1:0][23:0] scored, masked;
   logic [SCALES_BUILT-1:0][5:0]  map_columns, map_rows;
   logic [9:0]  map_raddr;
-  logic [63:0] window_probe, score_probe;
-  logic [39:0] pool_probe;
+  logic [SCALES_BUILT-1:0][63:0] window_probe, score_probe;
+  logic [SCALES_BUILT-1:0][39:0] pool_probe;
+
+  assign stream_valid[0] = scale_valid;
+  assign stream_first[0] = scale_first;
+  assign stream_code[0] = scale_code;
 
   bvm_scale #(.SCALE(0)) u_scale0 (
-    .clk(scale_clk[0]), .rst(rst), .phase(phase[0]), .pool_gate(pool_gate),
+    .clk(scale_clk[0]), .clk_core(clk), .rst(rst), .phase(phase[0]), .pool_gate(pool_gate),
     .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[0]),
-    .in_valid(scale_valid), .in_first(scale_first), .in_code(scale_code),
+    .in_valid(stream_valid[0]), .in_first(stream_first[0]), .in_code(stream_code[0]),
     .table_active(table_active), .table_fill(filling), .table_en(table_en[0]), .table_we(table_we),
     .table_addr(table_addr), .table_wdata(table_wdata), .table_rdata(table_rdata[0]),
     .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
@@ -129,10 +138,41 @@ module bvm_block #(
     .percentile(percentile[0]), .scored(scored[0]), .masked(masked[0]),
     .map_columns(map_columns[0]), .map_rows(map_rows[0]),
     .map_ren(map_ren[0]), .map_raddr(map_raddr), .map_rdata(map_rdata[0]),
-    .window_probe(window_probe), .score_probe(score_probe), .pool_probe(pool_probe)
+    .window_probe(window_probe[0]), .score_probe(score_probe[0]), .pool_probe(pool_probe[0])
   );
 
-  assign pipe_busy = |scale_busy;
+  // Decimate into scales 1 to 4, each stage handing its pixels over on the slower phase
+  logic [SCALES_BUILT-1:0] decim_busy;
+
+  assign decim_busy[0] = 1'b0;
+
+  for (genvar s = 1; s < SCALES_BUILT; s++) begin : g_scale
+    bvm_decimator #(.STAGE(s - 1)) u_decim (
+      .clk_in(scale_clk[s-1]), .clk_out(scale_clk[s]), .rst(rst),
+      .phase_in(phase[s-1]), .phase_out(phase[s]),
+      .width(width >> (s - 1)), .height(height >> (s - 1)),
+      .taps_h(decim_h[s-1]), .taps_v(decim_v[s-1]), .shift(decim_shift[4*(s-1) +: 4]),
+      .in_valid(stream_valid[s-1]), .in_first(stream_first[s-1]), .in_code(stream_code[s-1]),
+      .out_valid(stream_valid[s]), .out_first(stream_first[s]), .out_code(stream_code[s]),
+      .busy(decim_busy[s])
+    );
+
+    bvm_scale #(.SCALE(s)) u_scale (
+      .clk(scale_clk[s]), .clk_core(clk), .rst(rst), .phase(phase[s]), .pool_gate(pool_gate),
+      .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[s]),
+      .in_valid(stream_valid[s]), .in_first(stream_first[s]), .in_code(stream_code[s]),
+      .table_active(table_active), .table_fill(filling), .table_en(table_en[s]), .table_we(table_we),
+      .table_addr(table_addr), .table_wdata(table_wdata), .table_rdata(table_rdata[s]),
+      .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
+      .finish(pool_finish), .discard(pool_discard), .done(scale_done[s]), .busy(scale_busy[s]),
+      .percentile(percentile[s]), .scored(scored[s]), .masked(masked[s]),
+      .map_columns(map_columns[s]), .map_rows(map_rows[s]),
+      .map_ren(map_ren[s]), .map_raddr(map_raddr), .map_rdata(map_rdata[s]),
+      .window_probe(window_probe[s]), .score_probe(score_probe[s]), .pool_probe(pool_probe[s])
+    );
+  end
+
+  assign pipe_busy = |scale_busy || |decim_busy;
   assign pool_done = &scale_done;
   assign pool_idle = ~|scale_done;
 
@@ -159,9 +199,9 @@ module bvm_block #(
     end else begin
       case (probe_select)
         32'd0: dbg_probe <= {frame_probe, frame_number[15:0], 5'd0, dbg_mark};
-        32'd1: dbg_probe <= window_probe;
-        32'd2: dbg_probe <= score_probe;
-        32'd3: dbg_probe <= {pool_probe, writer_probe};
+        32'd1: dbg_probe <= window_probe[0];
+        32'd2: dbg_probe <= score_probe[0];
+        32'd3: dbg_probe <= {pool_probe[0], writer_probe};
         default: dbg_probe <= '0;
       endcase
     end

@@ -16,7 +16,6 @@ module bvm_block_regs #(
   output logic        pready,
   output logic        pslverr,
 
-  input  wire         phase_all,
   input  wire         in_frame,
   input  wire         at_barrier,
   input  wire [31:0]  frame_count,
@@ -39,6 +38,9 @@ module bvm_block_regs #(
   output logic [15:0] quantile,
   output logic [SCALES_BUILT-1:0][12:0] threshold,
   output logic [SCALES_BUILT-1:0][7:0]  weight,
+  output logic [3:0][31:0] decim_h,
+  output logic [3:0][31:0] decim_v,
+  output logic [15:0] decim_shift,
 
   output logic        table_active,
   output logic [SCALES_BUILT-1:0]       table_en,
@@ -144,12 +146,12 @@ module bvm_block_regs #(
   assign pslverr = rst || pslverr_q;
   assign prdata = prdata_q;
 
-  // Reach the tables only when every built phase is high and neither the fill nor a copy runs
+  // Reach the tables only when neither the fill nor a copy runs
   logic        fill_write;
   logic [9:0]  fill_entry;
   logic [13:0] fill_value;
 
-  assign table_go = (apb_state == AP_TABLE) && phase_all && !copy_busy && !filling;
+  assign table_go = (apb_state == AP_TABLE) && !copy_busy && !filling;
   assign table_en = filling ? {SCALES_BUILT{fill_write}} : table_go ? table_target : '0;
   assign table_we = filling || pwrite;
   assign table_addr = filling ? fill_entry : contrast_entry;
@@ -256,7 +258,7 @@ module bvm_block_regs #(
     end
   end
 
-  // Apply a commit. The decimator settings have no active copy until a decimator stage is built.
+  // Apply a commit
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       commit_armed <= 1'b0;
@@ -270,6 +272,11 @@ module bvm_block_regs #(
         threshold[s] <= 13'd12;
         weight[s] <= 8'd1;
       end
+      for (int k = 0; k < 4; k++) begin
+        decim_h[k] <= 32'h0103_0301;
+        decim_v[k] <= 32'h0103_0301;
+      end
+      decim_shift <= 16'h4444;
     end else begin
       if (commit_apply) begin
         commit_armed <= 1'b0;
@@ -283,6 +290,11 @@ module bvm_block_regs #(
           threshold[s] <= sh_threshold[s];
           weight[s] <= sh_weight[s];
         end
+        for (int k = 0; k < 4; k++) begin
+          decim_h[k] <= sh_decim_h[k];
+          decim_v[k] <= sh_decim_v[k];
+        end
+        decim_shift <= sh_decim_shift;
       end else if (do_write && offset == 12'h00C && pwdata[0]) begin
         commit_armed <= 1'b1;
       end
@@ -294,9 +306,9 @@ module bvm_block_regs #(
   logic [9:0] copy_index;
 
   assign copy_busy = copy_reading || copy_pending;
-  assign copy_read = copy_reading && phase_all;
+  assign copy_read = copy_reading;
   assign copy_raddr = copy_index;
-  assign copy_write = copy_pending && phase_all;
+  assign copy_write = copy_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -307,7 +319,7 @@ module bvm_block_regs #(
     end else if (commit_apply) begin
       copy_reading <= 1'b1;
       copy_index <= '0;
-    end else if (phase_all) begin
+    end else begin
       copy_pending <= copy_reading;
       copy_waddr <= copy_index;
       if (copy_reading) begin
@@ -325,7 +337,7 @@ module bvm_block_regs #(
   wire [14:0] fill_divisor = 15'd256 + 15'(fill_entry);
   wire        fill_negative = fill_remainder[14];
 
-  assign fill_write = filling && !fill_negative && phase_all;
+  assign fill_write = filling && !fill_negative;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -337,7 +349,7 @@ module bvm_block_regs #(
       if (fill_negative) begin
         fill_remainder <= fill_remainder + fill_divisor;
         fill_value <= fill_value - 14'd1;
-      end else if (phase_all) begin
+      end else begin
         fill_entry <= fill_entry + 10'd1;
         fill_remainder <= fill_remainder - 15'(fill_value);
         if (fill_entry == 10'd1023) filling <= 1'b0;

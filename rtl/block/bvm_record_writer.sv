@@ -57,22 +57,17 @@ module bvm_record_writer #(
   wire [2:0] scale_index = (scale < 3'(SCALES_BUILT)) ? scale : 3'd0;
   wire scale_phase = phase[scale_index];
 
-  // Multiply the map size by shift and add
-  function automatic logic [9:0] area(input logic [5:0] a, input logic [5:0] b);
-    logic [11:0] sum;
-    sum = '0;
-    for (int i = 0; i < 6; i++) if (b[i]) sum = sum + (12'(a) << i);
-    return 10'(sum);
-  endfunction
-
-  // Sum the frame score
-  logic [31:0] frame_score;
+  // Sum the frame score and register it, which keeps the five-way sum out of the result word path.
+  // The weighted percentiles are ready at start, well before the frame record.
+  logic [31:0] frame_sum, frame_score;
 
   always_comb begin
-    frame_score = '0;
+    frame_sum = '0;
     for (int s = 0; s < SCALES_BUILT; s++)
-      if (scale_enable[s]) frame_score = frame_score + 32'(product[s]);
+      if (scale_enable[s]) frame_sum = frame_sum + 32'(product[s]);
   end
+
+  always_ff @(posedge clk) frame_score <= frame_sum;
 
   wire [31:0] common_w2 = {generation, frame_tag, 8'd0};
 
@@ -154,15 +149,16 @@ module bvm_record_writer #(
             state <= W_MAP_SIZE;
             columns <= map_columns[scale_index];
             rows <= map_rows[scale_index];
-            entries <= area(map_columns[scale_index], map_rows[scale_index]);
           end else begin
             scale <= scale + 3'd1;
           end
         end
 
+        // Multiply the registered block counts, so that the scale multiplexer stays out of the product
         W_MAP_SIZE: begin
           state <= W_MAP_START;
-          length <= 12'd4 + 12'(entries);
+          entries <= 10'(columns * rows);
+          length <= 12'd4 + 12'(columns * rows);
         end
 
         W_MAP_START: if (!res_valid) begin

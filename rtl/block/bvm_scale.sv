@@ -5,6 +5,7 @@ module bvm_scale #(
   parameter int SCALE = 0
 ) (
   input  wire         clk,
+  input  wire         clk_core,
   input  wire         rst,
   input  wire         phase,
   input  wire         pool_gate,
@@ -84,8 +85,10 @@ module bvm_scale #(
     .busy(engine_busy), .probe(score_probe)
   );
 
+  // Clock the table with clk_core, so that the fill and the copy write one entry per core cycle in every
+  // scale. The engine port carries the scale phase in its enable and its data holds until the next read.
   bvm_contrast_table u_table (
-    .clk(clk), .active(table_active), .fill(table_fill),
+    .clk(clk_core), .active(table_active), .fill(table_fill),
     .engine_en(engine_table_en), .engine_addr(engine_table_addr), .engine_data(engine_table_data),
     .host_en(table_en), .host_we(table_we), .host_addr(table_addr), .host_wdata(table_wdata),
     .host_rdata(table_rdata),

@@ -616,7 +616,7 @@ module bvm_fpga #(
     logic [4:0]  dbg_phase;
     logic [2:0]  dbg_mark;
 
-    bvm_block #(.SCALES_BUILT(1)) u_block (
+    bvm_block #(.SCALES_BUILT(5)) u_block (
         .clk       (clk_core),
         .rst       (rst_core),
         .pix_valid (pix_valid),

@@ -56,7 +56,7 @@ std::string describe(const Record& record)
 }  // namespace
 
 Bench::Bench(const std::string& view, uint64_t seed, std::FILE* transcript)
-    : context_(new VerilatedContext), view_(view), random_(seed), transcript_(transcript), model_(0x01)
+    : context_(new VerilatedContext), view_(view), random_(seed), transcript_(transcript), model_(kScalesBuilt)
 {
     dut_.reset(new Vbvm_block(context_.get()));
     dut_->clk = 0;

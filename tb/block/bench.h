@@ -15,6 +15,10 @@
 class Vbvm_block;
 class VerilatedContext;
 
+// Scales built into bvm_block (its SCALES_BUILT parameter), as a SCALE_ENABLE mask
+constexpr uint8_t kScalesBuilt = 0x1F;
+constexpr unsigned kScalesBuiltCount = 5;
+
 struct ResultPolicy {
     unsigned space_low = 520;
     unsigned space_high = 8191;

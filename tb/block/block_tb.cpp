@@ -334,9 +334,10 @@ void case_table_after_reset(Bench& bench)
     for (const Record& r : bench.received())
         if (r.header().type == kTypeMap)
             maps.push_back(&r);
-    if (maps.size() != 3)
-        bench.error("expected 3 map records, got " + std::to_string(maps.size()));
-    else if (maps[0]->words == maps[1]->words)
+    if (maps.size() != 3 * kScalesBuiltCount)
+        bench.error("expected " + std::to_string(3 * kScalesBuiltCount) + " map records, got " +
+                    std::to_string(maps.size()));
+    else if (maps[0]->words == maps[kScalesBuiltCount]->words)
         bench.error("testbench: the loaded table and the default table gave the same map");
 }
 
@@ -414,8 +415,13 @@ void case_record_drop(Bench& bench)
     for (const Record& r : bench.received())
         kinds += r.header().type == kTypeFrame ? "F" + std::to_string(r.header().flags) + " " : "M ";
     bench.note("records received: " + kinds);
-    if (kinds != "F1 M F0 F1 M F0 ")
-        bench.error("records received: " + kinds + ", expected F1 M F0 F1 M F0");
+    std::string maps_sent;
+    for (unsigned s = 0; s < kScalesBuiltCount; ++s)
+        maps_sent += "M ";
+    const std::string dropped = "F" + std::to_string(kScalesBuilt) + " ";
+    const std::string expected = dropped + maps_sent + "F0 " + dropped + maps_sent + "F0 ";
+    if (kinds != expected)
+        bench.error("records received: " + kinds + ", expected " + expected);
 }
 
 void case_random_params(Bench& bench)

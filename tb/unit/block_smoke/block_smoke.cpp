@@ -1,4 +1,5 @@
 // Block smoke test
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -55,12 +56,12 @@ uint16_t contrast(unsigned v) {
 
 // Direct evaluation of every window, independent of the incremental hardware method
 Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned threshold,
-                      unsigned quantile) {
+                      unsigned quantile, unsigned block = 64) {
     Reference ref;
     ref.width = w;
     ref.height = h;
-    ref.nbx = (w + 63) / 64;
-    ref.nby = (h + 63) / 64;
+    ref.nbx = (w + block - 1) / block;
+    ref.nby = (h + block - 1) / block;
     ref.map.assign(ref.nbx * ref.nby, 0);
     std::vector<uint32_t> hist(256, 0);
     auto p = [&](unsigned y, unsigned x) { return int(image[y * w + x]); };
@@ -92,7 +93,7 @@ Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h
             hist[vis]++;
             ref.scored++;
             if (masked) ref.masked++;
-            uint8_t& cell = ref.map[(cy / 64) * ref.nbx + cx / 64];
+            uint8_t& cell = ref.map[(cy / block) * ref.nbx + cx / block];
             if (vis > cell) cell = uint8_t(vis);
         }
     }
@@ -128,6 +129,18 @@ std::vector<uint16_t> make_frame(unsigned w, unsigned h, unsigned seed) {
             if (y > h - 30) v = int(rng() % 1024);
             image[y * w + x] = uint16_t(std::min(1023, std::max(0, v)));
         }
+    return image;
+}
+
+// A flat field with a dark row and three brighter rows at the bottom. Scale 1 then holds a code one
+// above the field in its last row only when that row takes input row H-1 twice, and the windows of the
+// bottom centres count it.
+std::vector<uint16_t> make_bottom_rows(unsigned w, unsigned h) {
+    std::vector<uint16_t> image(w * h, 500);
+    for (unsigned x = 0; x < w; x++) {
+        image[(h - 4) * w + x] = 496;
+        for (unsigned y = h - 3; y < h; y++) image[y * w + x] = 501;
+    }
     return image;
 }
 
@@ -285,45 +298,117 @@ std::vector<std::vector<Word>> split_records(const std::vector<Word>& words) {
     return records;
 }
 
-// Compare one frame's records with the reference
-void check_records(const std::vector<std::vector<Word>>& records, size_t first, const Reference& ref,
-                   uint32_t frame_number, uint8_t generation, uint16_t tag, const std::string& label) {
-    check(records.size() >= first + 2, label + ": two records present");
-    if (records.size() < first + 2) return;
-    const auto& map = records[first];
-    const auto& frame = records[first + 1];
-    unsigned map_len = 4 + ref.nbx * ref.nby;
-    check(map.size() == map_len, label + ": map record length");
-    check(map[0].data == ((0xB5u << 24) | (1u << 20) | (2u << 16) | (0u << 12) | map_len), label + ": map header");
-    check(map[1].data == frame_number, label + ": map frame number");
-    check(map[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), label + ": map generation and tag");
-    check(map[3].data == ((ref.nby << 16) | ref.nbx), label + ": map size");
-    check(map.back().eor, label + ": map end of record");
-    unsigned map_errors = 0;
-    for (size_t i = 0; i < ref.map.size() && 4 + i < map.size(); i++)
-        if (map[4 + i].data != ref.map[i]) {
-            if (map_errors < 5)
-                std::printf("  map[%zu] block got %u want %u\n", i, map[4 + i].data, ref.map[i]);
-            map_errors++;
+struct Taps {
+    uint32_t h = 0x01030301, v = 0x01030301;
+    unsigned shift = 4;
+};
+
+// Halve an image with the separable 4-tap filter, clamped at every edge
+std::vector<uint16_t> decimate(const std::vector<uint16_t>& image, unsigned w, unsigned h, const Taps& taps) {
+    const unsigned ow = w / 2, oh = h / 2;
+    auto tap = [](uint32_t packed, int i) { return (packed >> (8 * i)) & 0xFF; };
+    auto clamp = [](int i, unsigned n) { return unsigned(std::min(int(n) - 1, std::max(0, i))); };
+    std::vector<uint32_t> mid(h * ow);
+    for (unsigned r = 0; r < h; r++)
+        for (unsigned x = 0; x < ow; x++) {
+            uint32_t sum = 0;
+            for (int i = 0; i < 4; i++) sum += tap(taps.h, i) * image[r * w + clamp(int(2 * x) - 1 + i, w)];
+            mid[r * ow + x] = sum >> 2;
         }
-    check(map_errors == 0, label + ": map payload equals the reference");
+    std::vector<uint16_t> out(ow * oh);
+    for (unsigned y = 0; y < oh; y++)
+        for (unsigned x = 0; x < ow; x++) {
+            uint64_t sum = 0;
+            for (int j = 0; j < 4; j++) sum += uint64_t(tap(taps.v, j)) * mid[clamp(int(2 * y) - 1 + j, h) * ow + x];
+            const uint64_t round = taps.shift ? uint64_t(1) << (taps.shift - 1) : 0;
+            out[y * ow + x] = uint16_t(std::min<uint64_t>(1023, (sum + round) >> taps.shift));
+        }
+    return out;
+}
+
+struct Pyramid {
+    unsigned mask = 1;
+    unsigned width = 0, height = 0;
+    Reference scale[5];
+};
+
+// Score the enabled scales, threshold0 at scale 0 and the reset threshold elsewhere
+Pyramid score_pyramid(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned threshold0,
+                      unsigned quantile, unsigned mask, const Taps* stages = nullptr) {
+    Pyramid ref;
+    ref.mask = mask;
+    ref.width = w;
+    ref.height = h;
+    std::vector<uint16_t> level = image;
+    unsigned lw = w, lh = h;
+    for (unsigned s = 0; s < 5; s++) {
+        if (mask >> s & 1) ref.scale[s] = score_frame(level, lw, lh, s == 0 ? threshold0 : 12, quantile, 64u >> s);
+        if (s < 4 && (mask >> (s + 1))) {
+            level = decimate(level, lw, lh, stages ? stages[s] : Taps());
+            lw /= 2;
+            lh /= 2;
+        }
+    }
+    return ref;
+}
+
+unsigned records_per_frame(unsigned mask) {
+    unsigned count = 1;
+    for (unsigned s = 0; s < 5; s++) count += mask >> s & 1;
+    return count;
+}
+
+// Compare one frame's records with the reference
+void check_records(const std::vector<std::vector<Word>>& records, size_t first, const Pyramid& ref,
+                   uint32_t frame_number, uint8_t generation, uint16_t tag, const std::string& label) {
+    const size_t count = records_per_frame(ref.mask);
+    check(records.size() >= first + count, label + ": " + std::to_string(count) + " records present");
+    if (records.size() < first + count) return;
+    size_t index = first;
+    for (unsigned s = 0; s < 5; s++) {
+        if (!(ref.mask >> s & 1)) continue;
+        const Reference& scale = ref.scale[s];
+        const std::string name = label + " scale " + std::to_string(s);
+        const auto& map = records[index++];
+        unsigned map_len = 4 + scale.nbx * scale.nby;
+        check(map.size() == map_len, name + ": map record length");
+        if (map.size() < 4) continue;
+        check(map[0].data == ((0xB5u << 24) | (1u << 20) | (2u << 16) | (s << 12) | map_len), name + ": map header");
+        check(map[1].data == frame_number, name + ": map frame number");
+        check(map[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), name + ": map generation and tag");
+        check(map[3].data == ((scale.nby << 16) | scale.nbx), name + ": map size");
+        check(map.back().eor, name + ": map end of record");
+        unsigned map_errors = 0;
+        for (size_t i = 0; i < scale.map.size() && 4 + i < map.size(); i++)
+            if (map[4 + i].data != scale.map[i]) {
+                if (map_errors < 5)
+                    std::printf("  scale %u map[%zu] block got %u want %u\n", s, i, map[4 + i].data, scale.map[i]);
+                map_errors++;
+            }
+        check(map_errors == 0, name + ": map payload equals the reference");
+    }
+    const auto& frame = records[index];
     check(frame.size() == 15, label + ": frame record length");
     if (frame.size() != 15) return;
     check(frame[0].data == 0xB511F00Fu, label + ": frame header");
     check(frame[1].data == frame_number, label + ": frame number");
     check(frame[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), label + ": frame flags");
     check(frame[3].data == ((ref.height << 16) | ref.width), label + ": frame size");
-    uint32_t want4 = (ref.percentile << 24) | ref.scored;
-    if (frame[4].data != want4)
-        std::printf("  scale 0 got P=%u N=%u want P=%u N=%u\n", frame[4].data >> 24, frame[4].data & 0xFFFFFF,
-                    ref.percentile, ref.scored);
-    check(frame[4].data == want4, label + ": percentile and scored count");
-    if (frame[5].data != ref.masked) std::printf("  masked got %u want %u\n", frame[5].data, ref.masked);
-    check(frame[5].data == ref.masked, label + ": masked count");
-    bool zeros = true;
-    for (int i = 6; i < 14; i++) zeros = zeros && frame[i].data == 0;
-    check(zeros, label + ": scales 1 to 4 read zero");
-    check(frame[14].data == ref.percentile, label + ": frame score");
+    uint32_t score = 0;
+    for (unsigned s = 0; s < 5; s++) {
+        const Reference& scale = ref.scale[s];
+        const bool on = ref.mask >> s & 1;
+        uint32_t want_p = on ? (scale.percentile << 24) | scale.scored : 0;
+        uint32_t want_m = on ? scale.masked : 0;
+        if (frame[4 + 2 * s].data != want_p || frame[5 + 2 * s].data != want_m)
+            std::printf("  scale %u got P=%u N=%u M=%u want P=%u N=%u M=%u\n", s, frame[4 + 2 * s].data >> 24,
+                        frame[4 + 2 * s].data & 0xFFFFFF, frame[5 + 2 * s].data, want_p >> 24, want_p & 0xFFFFFF,
+                        want_m);
+        check(frame[4 + 2 * s].data == want_p && frame[5 + 2 * s].data == want_m,
+              label + ": scale " + std::to_string(s) + " percentile, scored and masked counts");
+        if (on) score += scale.percentile;
+    }
+    check(frame[14].data == score, label + ": frame score");
     check(frame[14].eor && !frame[13].eor, label + ": frame end of record");
 }
 
@@ -357,7 +442,7 @@ int main(int argc, char** argv) {
     check(bench.read(0x000) == 0x42564D01u, "BLOCK_ID");
     check(bench.read(0x004) == 1u, "RECORD_VERSION");
     check(bench.read(0x028) == ((1080u << 16) | 1920u), "FORMAT reset value");
-    check(bench.read(0x02C) == 1u, "SCALE_ENABLE reads only scale 0");
+    check(bench.read(0x02C) == 0x1Fu, "SCALE_ENABLE resets to all five scales");
     check(bench.read(0x030) == 655u, "PERCENTILE reset value");
     check(bench.read(0x0A0) == 0x4444u, "DECIM_SHIFT reset value");
     check(bench.read(0x088) == 0x01030301u, "DECIM_H[1] reset value");
@@ -370,7 +455,7 @@ int main(int argc, char** argv) {
     check(!bench.write(0x028, (240u << 16) | 250u), "FORMAT width not a multiple of 48 refused");
     check(!bench.write(0x028, (1081u << 16) | 240u), "FORMAT height above 1080 refused");
     check(bench.read(0x028) == ((1080u << 16) | 1920u), "refused FORMAT left unchanged");
-    check(bench.write(0x02C, 0x1F) && bench.read(0x02C) == 1u, "SCALE_ENABLE bits 1 to 4 read 0");
+    check(bench.write(0x02C, 0x01) && bench.read(0x02C) == 1u, "SCALE_ENABLE set to scale 0 alone");
 
     std::printf("registers: default table after reset, no host load\n");
     const unsigned width = 288, height = 250, threshold = 40;
@@ -391,10 +476,12 @@ int main(int argc, char** argv) {
     check(bench.read(0x100) == 302u, "CONTRAST_ADDR auto-increment on reads");
     check(bench.write(0x100, (6u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read above scale 4 reads scale 0");
     check(bench.write(0x100, (7u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 7 reads scale 0");
-    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == 0u, "table read of unbuilt scale 1 reads 0");
-    check(bench.write(0x100, (4u << 12) | 300u) && bench.read(0x104) == 0u, "table read of unbuilt scale 4 reads 0");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 1");
+    check(bench.write(0x100, (4u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 4");
     check(bench.write(0x100, (5u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 5 accepted");
-    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, 7), "table write to an unbuilt scale accepted");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 1 alone");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == 7u, "scale 1 entry read back");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, contrast(300)), "scale 1 entry restored");
     check(bench.write(0x100, 300u) && bench.read(0x104) == contrast(300), "scale 0 table unchanged by those writes");
     check(bench.write(0x100, 302u), "CONTRAST_ADDR restored");
     check(bench.write(0x034, 0x12345678u) && bench.read(0x034) == 0x12345678u, "PROBE_SELECT reads back");
@@ -435,17 +522,17 @@ int main(int argc, char** argv) {
     check((bench.read(0x010) & 0xFF) == 1, "generation 1 after the commit");
     check(bench.read(0x00C) == 0u, "COMMIT clear after the table copy");
     check(bench.read(0x104) == contrast(302), "table copy reached the shadow bank");
-    Reference ref0 = score_frame(image0, width, height, threshold, 655);
+    Pyramid ref0 = score_pyramid(image0, width, height, threshold, 655, 0x01);
     auto records = split_records(bench.words);
     check(records.size() == 2, "two records for frame 0");
     check_records(records, 0, ref0, 0, 1, 0x0102, "frame 0");
-    std::printf("  reference P=%u N=%u M=%u\n", ref0.percentile, ref0.scored, ref0.masked);
+    std::printf("  reference P=%u N=%u M=%u\n", ref0.scale[0].percentile, ref0.scale[0].scored, ref0.scale[0].masked);
 
     std::printf("checker: a reference with one map block changed must be rejected\n");
     {
         int saved_passed = passed, saved_failed = failed;
-        Reference wrong = ref0;
-        wrong.map[3] ^= 1;
+        Pyramid wrong = ref0;
+        wrong.scale[0].map[3] ^= 1;
         planted = true;
         check_records(records, 0, wrong, 0, 1, 0x0102, "planted");
         planted = false;
@@ -470,7 +557,7 @@ int main(int argc, char** argv) {
     check(bench.read(0x018) == 1u, "DROPPED_FRAMES after abort");
     records = split_records(bench.words);
     check(records.size() == 4, "no records for the aborted frame");
-    check_records(records, 2, score_frame(image2, width, height, threshold, 655), 2, 1, 0x0304, "frame 2");
+    check_records(records, 2, score_pyramid(image2, width, height, threshold, 655, 0x01), 2, 1, 0x0304, "frame 2");
 
     std::printf("frame 3: early start of frame, frame 4: wrong end of line, frame 5 whole at 240x240\n");
     bench.queue_frame(image1, width, height, 0x0405, 3);
@@ -496,7 +583,7 @@ int main(int argc, char** argv) {
     check(bench.read(0x014) == 6u, "FRAME_COUNT counts every start");
     records = split_records(bench.words);
     check(records.size() == 6, "records for frame 5 only");
-    check_records(records, 4, score_frame(image5, 240, 240, threshold, 655), 5, 2, 0x0607, "frame 5");
+    check_records(records, 4, score_pyramid(image5, 240, 240, threshold, 655, 0x01), 5, 2, 0x0607, "frame 5");
 
     std::printf("frame 6: result space too small for the map record\n");
     bench.top().res_space = 14;
@@ -517,21 +604,58 @@ int main(int argc, char** argv) {
         check(records[6].size() == 15 && records[6][4].data == ((ref7.percentile << 24) | ref7.scored),
               "frame 7 percentile");
     }
-    std::printf("frames 8 and 9: back to back at 240x240, barrier length\n");
+    std::printf("frames 8 and 9: all five scales, back to back at 240x240, barrier length\n");
     bench.top().res_space = 4000;
+    check(bench.write(0x02C, 0x1F) && bench.write(0x00C, 1), "SCALE_ENABLE all five scales and commit");
     auto image8 = make_frame(240, 240, 8);
+    auto image9 = make_frame(240, 240, 9);
     bench.queue_frame(image8, 240, 240, 0x0A0B);
-    bench.queue_frame(make_frame(240, 240, 9), 240, 240, 0x0B0C);
+    bench.queue_frame(image9, 240, 240, 0x0B0C);
     bench.end_cycle = 0;
     bench.probe_states = 0;
     check(bench.drain(), "frame 9 finished");
     check(bench.probe_states == 0x3F, "probe selection 0 shows every frame control state");
     std::printf("  barrier %llu cycles from the last pixel to the next start of frame\n",
                 (unsigned long long)bench.barrier_cycles);
-    check(bench.barrier_cycles > 300 && bench.barrier_cycles < 500, "barrier length at 240x240");
+    check(bench.barrier_cycles > 5000 && bench.barrier_cycles < 6000, "barrier length at 240x240");
     records = split_records(bench.words);
-    check(records.size() == 11, "records for frames 8 and 9");
-    check_records(records, 7, score_frame(image8, 240, 240, threshold, 655), 8, 2, 0x0A0B, "frame 8");
+    check(records.size() == 19, "records for frames 8 and 9");
+    check_records(records, 7, score_pyramid(image8, 240, 240, threshold, 655, 0x1F), 8, 3, 0x0A0B, "frame 8");
+    check_records(records, 13, score_pyramid(image9, 240, 240, threshold, 655, 0x1F), 9, 3, 0x0B0C, "frame 9");
+
+    std::printf("frame 10: asymmetric decimator taps, shift 0 and saturation\n");
+    const Taps stages[4] = {{0x010D'C807, 0x00FA'0903, 11}, {0xFFFF'FFFF, 0xFFFF'FFFF, 15},
+                            {0x0400'0000, 0x0000'0100, 0}, {0x0000'0001, 0x0100'0000, 1}};
+    bool taps_ok = true;
+    for (unsigned k = 0; k < 4; k++)
+        taps_ok = bench.write(uint16_t(0x080 + 8 * k), stages[k].h) &&
+                  bench.write(uint16_t(0x084 + 8 * k), stages[k].v) && taps_ok;
+    taps_ok = bench.write(0x0A0, 0x10F0 | 11u) && taps_ok;
+    check(taps_ok && bench.read(0x080) == stages[0].h && bench.read(0x09C) == stages[3].v && bench.read(0x0A0) == 0x10FBu,
+          "DECIM_H, DECIM_V and DECIM_SHIFT written and read back");
+    check(bench.write(0x00C, 1), "commit of the decimator settings");
+    auto image_taps = make_frame(240, 240, 10);
+    bench.queue_frame(image_taps, 240, 240, 0x0C0D);
+    check(bench.drain(), "frame 10 finished");
+    records = split_records(bench.words);
+    check(records.size() == 25, "records for frame 10");
+    check_records(records, 19, score_pyramid(image_taps, 240, 240, threshold, 655, 0x1F, stages), 10, 4, 0x0C0D,
+                  "frame 10");
+    taps_ok = true;
+    for (unsigned k = 0; k < 4; k++)
+        taps_ok = bench.write(uint16_t(0x080 + 8 * k), 0x01030301) && bench.write(uint16_t(0x084 + 8 * k), 0x01030301) &&
+                  taps_ok;
+    check(taps_ok && bench.write(0x0A0, 0x4444) && bench.write(0x00C, 1), "default decimator settings committed");
+
+    std::printf("frame 11: bottom rows that only the row clamp of stage 0 carries into scale 1\n");
+    auto image_rows = make_bottom_rows(240, 240);
+    bench.queue_frame(image_rows, 240, 240, 0x0D0E);
+    check(bench.drain(), "frame 11 finished");
+    records = split_records(bench.words);
+    check(records.size() == 31, "records for frame 11");
+    Pyramid ref_rows = score_pyramid(image_rows, 240, 240, threshold, 655, 0x1F);
+    check(ref_rows.scale[1].percentile > 0, "reference scores the bottom rows of scale 1");
+    check_records(records, 25, ref_rows, 11, 5, 0x0D0E, "frame 11");
 
     std::printf("abort outside a frame, start of frame with end of line\n");
     uint32_t frames_before = bench.read(0x014), dropped_before = bench.read(0x018);
@@ -563,8 +687,8 @@ int main(int argc, char** argv) {
     check(bench.cycles() - read_start > 100, "table read held in wait states");
     check(bench.drain(), "frame after the commit finished");
     records = split_records(bench.words);
-    check(records.size() == records_before + 2, "records for the frame after the commit");
-    check_records(records, records_before, score_frame(image12, 240, 240, threshold, 655), frame_number,
+    check(records.size() == records_before + 6, "records for the frame after the commit");
+    check_records(records, records_before, score_pyramid(image12, 240, 240, threshold, 655, 0x1F), frame_number,
                   uint8_t(generation), 0x0E0F, "frame after the commit");
 
     std::printf("CONTROL enable cleared in a frame: the frame is discarded, every pixel dropped\n");
@@ -596,8 +720,8 @@ int main(int argc, char** argv) {
     bench.queue_frame(image14, 240, 240, 0x1213);
     check(bench.drain(), "next frame taken after enable");
     records = split_records(bench.words);
-    check(records.size() == records_before + 2, "records for the frame after enable");
-    check_records(records, records_before, score_frame(image14, 240, 240, threshold, 655), frame_number + 1,
+    check(records.size() == records_before + 6, "records for the frame after enable");
+    check_records(records, records_before, score_pyramid(image14, 240, 240, threshold, 655, 0x1F), frame_number + 1,
                   uint8_t(generation), 0x1213, "frame after enable");
 
     if (argc > 1 && std::string(argv[1]) == "full") {
@@ -626,8 +750,8 @@ int main(int argc, char** argv) {
                     (unsigned long long)bench.fill_cycles, (unsigned long long)bench.barrier_cycles);
         check(bench.fill_cycles == 8450, "fill after the second reset");
         records = split_records(bench.words);
-        check(records.size() == records_before + 2, "records for the 1920x1080 frame");
-        check_records(records, records_before, score_frame(image10, 1920, 1080, 12, 655), 0, 0, 0x0C0D,
+        check(records.size() == records_before + 6, "records for the 1920x1080 frame");
+        check_records(records, records_before, score_pyramid(image10, 1920, 1080, 12, 655, 0x1F), 0, 0, 0x0C0D,
                       "1920x1080 frame on the reset table bank");
         bench.pixels.push_back(Pixel{0, false, false, true, 0});
         check(bench.drain(), "frame 1 aborted after its first pixel");

@@ -138,8 +138,9 @@ module block_xcheck;
       end
     @(negedge clk);
     pix_valid = 1'b0;
-    repeat (2000) @(posedge clk);
-    check(words == 35, "map and frame records sent");
+    for (int wait_cycles = 0; wait_cycles < 20000 && words < 115; wait_cycles++) @(posedge clk);
+    repeat (100) @(posedge clk);
+    check(words == 115, "five map records and the frame record sent");
     check(unknown_words == 0, "record words known");
     check(unknown == 0, "no unknown control output during the frame");
     $display("  %0d result words", words);

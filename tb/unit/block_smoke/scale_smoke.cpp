@@ -126,8 +126,10 @@ public:
         top_->phase = (cycle_ % kPeriod) == 0;
         top_->eval();
         top_->clk = 1;
+        top_->clk_core = 1;
         top_->eval();
         top_->clk = 0;
+        top_->clk_core = 0;
         top_->eval();
         cycle_++;
     }
