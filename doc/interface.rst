@@ -48,7 +48,7 @@ pix_ready and res_valid are low and every APB access completes at once with
 PSLVERR. In the first cycle after the reset ends, the APB port answers normally.
 After the reset the block fills every contrast table with the default table, because
 reset does not clear storage, and pix_ready stays low until the fill has finished
-(STATUS bit 10). The fill takes 8,450 cycles in a build with scale 0 only. A
+(STATUS bit 10). The fill takes 8,450 cycles in every build. A
 CONTRAST_DATA read or write during the fill is held with PREADY low until the fill
 has finished and then completes normally. A reset returns every block register to
 its reset value.

@@ -220,8 +220,10 @@ Frame barrier and parameter commit
 After the last pixel of a frame the block drains every scale, finds each percentile,
 emits the frame's records and clears its pooling state. A pix_sof that arrives
 before this has finished waits, with pix_ready low, until it has (the frame
-barrier). At 1080p the barrier lasts at most a few thousand core cycles (Block
-micro-architecture gives the exact count), less than 0.2% of a frame.
+barrier). With five scales the barrier lasts 21,185 core cycles at 1080p, 1.0% of
+the frame's pixel cycles (Block micro-architecture gives the sequence). Most of it
+is the record writer reading each map entry on the phase of its scale and the
+percentile scan of scale 4, which steps once in 16 cycles.
 
 Parameters are written into shadow copies. A write of 1 to COMMIT arms a swap, which
 is applied at the barrier in the cycle before the next pix_sof is taken: every
@@ -302,7 +304,9 @@ Change                                     Reason
 A parameter commit is applied at the       A swap carried with the frame-start marker through each scale would
 frame barrier, with pix_ready held low     let a scale finish frame N with the parameters of frame N + 1 when
 until the previous frame has emitted its   frames follow without a gap (clip replay). Holding the next frame for
-records                                    the barrier costs 331 core cycles at 1080p, 0.02% of a frame.
+records                                    the barrier costs 21,185 core cycles at 1080p with five scales, and
+                                           pixel cycles plus barrier still take only 84% of the 2,500,000 cycles
+                                           between every third frame.
 The window vector is reloaded at column 0  A window vector carried across rows never recovers from a mismatch
 of every row                               with its delay line, after a reset in mid-frame or from random
                                            storage at power-up.
@@ -318,6 +322,13 @@ register to its reset value                core reset, but block parameters othe
                                            loaded again by the host.
 The result FIFO stores a frame word        The sequence number is given as a record enters the FIFO, so that a
 (0xA55A, sequence) ahead of each record    record cut by a core reset leaves a gap that the host sees.
+The decimator line buffers hold three      The horizontal sum is truncated before the vertical sum, so raw codes
+rows of the truncated horizontal sum       would need sixteen horizontal products for each output instead of four.
+(18 bits) per output column                Each stage uses 8 multipliers and 3, 2, 2 and 2 block RAMs, against
+                                           4, 2, 1 and 1 in the architecture.
+The contrast tables run on clk_core with   On the scale clock the fill after reset and the copy after a commit would
+each scale's phase as the read enable      wait for the slowest phase and take up to 16 times longer in one build
+                                           than in another.
 clk_ref comes from the system PLL on a     On general routing from the oscillator pin it gave hold violations
 global network                             that a placement region did not cure (Clock plan, The reference
                                            clock).

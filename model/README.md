@@ -17,7 +17,7 @@ The library follows the block's data path one stage at a time.
 
 `ScalePipeline` keeps the hardware's incremental state rather than recounting each window. Column histograms hold 4-bit counts, are overwritten with a one-hot count at row 0 and persist between frames, and the window vector holds 8-bit counts that are reloaded at column 0. Every scored window is also counted directly from the image. The model throws `CountMismatch` when the window range differs from the direct count, and, in every window that spans fewer than 32 codes, when a folded bin or a neighbour count used by the score differs from the exact code count. A model that left out the end-of-range rule would fail this check on the first window whose span is exactly 31 codes with the centre at one end.
 
-`FrameScorer` computes any subset of the five scales. `Block` is built with the set of scales that the RTL has (`Block(0x01)` for a scale-0 build), reads 0 in `SCALE_ENABLE` and in `CONTRAST_DATA` for missing scales, and emits records only for scales that are both built and enabled. Call `set_compute_all(true)` to score the other scales as well, so that later builds can be checked against the same code.
+`FrameScorer` computes any subset of the five scales. `Block` is built with the set of scales that the RTL has (`Block(0x1F)` for the five-scale build, `Block(0x01)` for a scale-0 build), reads 0 in `SCALE_ENABLE` and in `CONTRAST_DATA` for missing scales, and emits records only for scales that are both built and enabled. Call `set_compute_all(true)` to score the other scales as well, so that later builds can be checked against the same code.
 
 `Block` starts, and restarts on `reset()`, with `CONTROL.enable` set and the default contrast table in both copies of every scale, as the block is after its table fill. The fill itself is modelled only as far as the block testbench compares it. `STATUS` bit 10 reads 1 until `clock()` has counted `kTableFillCycles` (8,450) cycles, which is the length of the fill in a build whose slowest phase is always high. A pixel transfer or an accepted `CONTRAST_DATA` access ends the fill at once, because the block holds either until the fill has finished. `stepped_contrast_table` builds the default table with the block's own incremental steps and returns the number of cycles they take.
 
