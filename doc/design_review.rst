@@ -124,3 +124,40 @@ Second review of the plan
      - The reset request is synchronized into the domains that stay running, which block transfers and clear their FIFO sides synchronously before the target domain's reset is asserted.
      - async FIFO cases with a reset of each side in mid-traffic; reset sequencer cases
      - fixed, passes
+
+Review of later changes
+-----------------------
+
+The changes listed in the Specification under Departures from the architecture,
+with the five-scale barrier, the decimator line buffers, the contrast tables on
+clk_core, clk_ref from the system PLL and the resource totals, were given to a
+reviewer who had no part in them, with the requirements and the original plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - The FT600 stops its clock in USB suspend or when it fails to enumerate. The USB PLL loses lock, and the reset sequencer reset every domain: the SDRAM reset invalidated a recorded clip, the core reset dropped the frame in the block and its parameters, and the video reset aborted a good frame and counted it as a video fault.
+     - major
+     - Loss of the USB PLL lock now resets only the USB link (rst_usb_link). The result FIFO's read side, the video, SDRAM and core domains are untouched, the bridge drops result words up to the next record start after its reset, and FT600 RESET# stays high.
+     - reset sequencer case for the USB lock; top-level case usb_clock_loss
+     - fixed
+   * - L2
+     - With the host stalled for one frame, three map records of the next frame do not fit in the result FIFO and are dropped, and the sequence numbers of the records kept show no gap.
+     - minor
+     - None. The sequence numbers show records lost after they entered the FIFO. Records dropped for space are counted in DROPPED_RECORDS and flagged, scale by scale, in the frame record, and a frame whose frame record is dropped shows as a gap in the frame numbers of the records that follow.
+     - block testbench case record_drop
+     - passes, no change
+   * - L3
+     - The change was described as reusing input row H_s-1 for rows 2y+1 and 2y+2 of the last output row. At an odd height (scale 3 at 1080p, 135 rows) row 2y+1 = 133 is a real row, and reusing row 134 would move 3/8 of the weight.
+     - minor
+     - None in the design, which clamps each tap into the image and reuses row H_s-1 only at an even height (Block micro-architecture, Decimator). The description given to the review was wrong.
+     - block testbench 1920 x 1080 case (scale 3 has 135 rows), model-exact in both views; smoke test frame with bottom rows that reach the scores
+     - passes, no change

@@ -42,7 +42,7 @@ BLOCK_TB_HEADERS := tb/block/bench.h
 BLOCK_TB_RTL := $(wildcard rtl/block/*.sv)
 BLOCK_TB_WAIVERS := $(wildcard rtl/block/*.vlt)
 
-.PHONY: block-test block-test-full block-test-build
+.PHONY: block-test block-test-smoke block-test-full block-test-build
 
 $(MODEL_BUILD)/tb-%/Vbvm_block: $(BLOCK_TB_SOURCES) $(BLOCK_TB_HEADERS) $(BLOCK_TB_RTL) $(wildcard rtl/wrap/*/*.sv) $(MODEL_LIB)
 	@mkdir -p $(@D)
@@ -61,6 +61,10 @@ block-test-build:
 
 block-test: $(MODEL_LIB) block-test-build
 	sh tb/block/run_block_test.sh $(MODEL_BUILD)
+
+# The smoke case alone, for the planted-bug rows in the block
+block-test-smoke: $(MODEL_LIB) block-test-build
+	sh tb/block/run_block_test.sh $(MODEL_BUILD) smoke
 
 block-test-full: $(MODEL_LIB) block-test-build
 	sh tb/block/run_block_test.sh $(MODEL_BUILD) full_hd

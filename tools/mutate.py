@@ -17,7 +17,7 @@ FIELDS = ["id", "file", "occurrence", "operator", "original", "mutated", "check"
 
 # Checks that catch a fault, by the area of the file that holds it
 CHECKS = [
-    ("rtl/block/", "block-test"),
+    ("rtl/block/", "block-test-smoke"),
     ("rtl/lib/", "lib-test"),
     ("rtl/wrap/", "lib-test"),
     ("rtl/fpga/capture/", "capture-test"),
