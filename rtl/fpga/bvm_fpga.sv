@@ -68,6 +68,7 @@ module bvm_fpga #(
     logic rst_core;
     logic rst_core_board;
     logic rst_usb;
+    logic rst_usb_link;
     logic video_healthy;
     logic [2:0] soft_reset_req_core;
     logic [2:0] soft_reset_done_core;
@@ -106,6 +107,7 @@ module bvm_fpga #(
         .rst_core        (rst_core),
         .rst_core_board  (rst_core_board),
         .rst_usb         (rst_usb),
+        .rst_usb_link    (rst_usb_link),
         .warn_video_sdram (warn_video_sdram),
         .warn_sdram_video (warn_sdram_video),
         .warn_sdram_core  (warn_sdram_core),
@@ -699,7 +701,7 @@ module bvm_fpga #(
     // USB host bridge
     bvm_usb_bridge u_usb_bridge (
         .clk_usb           (clk_usb),
-        .rst_usb           (rst_usb),
+        .rst_usb           (rst_usb_link),
         .usb_data_i        (usb_data_i),
         .usb_data_o        (usb_data_o),
         .usb_data_oe       (usb_data_oe),

@@ -29,6 +29,7 @@ module bvm_reset_ctrl #(
     output wire        rst_core,
     output wire        rst_core_board,
     output wire        rst_usb,
+    output wire        rst_usb_link,
 
     output wire        warn_video_sdram,
     output wire        warn_sdram_video,
@@ -50,7 +51,10 @@ module bvm_reset_ctrl #(
     } state_t;
 
     // board reset and lock
-    wire global_arst = !btn_rst_n || !pll_sys_lock || !pll_usb_lock;
+    // Loss of the USB PLL lock resets the USB link only. The FT600 stops its
+    // clock in suspend or when it fails to enumerate, which must not cost a
+    // recorded clip or a frame in the block.
+    wire global_arst = !btn_rst_n || !pll_sys_lock;
 
     bvm_reset_sync ref_sync (.clk(clk_ref), .arst_in(global_arst), .rst_out(rst_ref));
 
@@ -70,6 +74,7 @@ module bvm_reset_ctrl #(
     wire global_request = global_arst || global_hold;
 
     bvm_reset_sync usb_sync        (.clk(clk_usb),  .arst_in(global_request), .rst_out(rst_usb));
+    bvm_reset_sync usb_link_sync   (.clk(clk_usb),  .arst_in(global_request || !pll_usb_lock), .rst_out(rst_usb_link));
     bvm_reset_sync core_board_sync (.clk(clk_core), .arst_in(global_request), .rst_out(rst_core_board));
 
     // host requests into clk_ref

@@ -298,6 +298,13 @@ void Bench::rise(int clock)
     case kRef:
         top_->clk_ref = 1;
         top_->eval();
+        if (vid_rst_n_ && !top_->vid_rst_n)
+            ++ref_resets_;
+        vid_rst_n_ = top_->vid_rst_n;
+        if (link_down_ && !top_->usb_reset_n && !usb_reset_low_seen_) {
+            usb_reset_low_seen_ = true;
+            error("FT600 RESET# driven low while the USB link is down");
+        }
         break;
 
     case kVideo:
@@ -312,8 +319,10 @@ void Bench::rise(int clock)
     case kSdram: {
         const bfm::SdramPins pins = bfm::sdram_pins(top_.get());
         // A controller reset drops CKE, and the part must then be initialized again
-        if (cke_seen_ && !pins.cke)
+        if (cke_seen_ && !pins.cke) {
             sdram_.controller_reset();
+            ++sdram_restarts_;
+        }
         cke_seen_ = pins.cke;
         check_manager();
         const uint64_t violations = sdram_.violations();
@@ -798,11 +807,101 @@ void Bench::usb_after_edge()
         process_result(host_.response(result_reads_.front()));
         result_reads_.pop_front();
     }
-    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_) {
+    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_) {
         const unsigned span = result_high_ - result_low_ + 1;
         const unsigned words = result_low_ + unsigned(cycles_[kUsb] * 2654435761u % span);
         result_reads_.push_back(host_.result_read(uint16_t(words)));
     }
+}
+
+// USB link loss
+
+void Bench::stop_usb_link()
+{
+    note("clk_usb stops, USB PLL lock drops 1 us later");
+    clocks_[kUsb].running = false;
+    link_down_ = true;
+    cut_result_reads();
+
+    // Ignore the bridge pins until its reset has been released, because its flops reset only on a clk_usb edge
+    host_.set_device_reset(true);
+    host_.hold_commands(true);
+    after(1 * kUs, [this] { pll_usb_lock_ = false; });
+}
+
+void Bench::start_usb_link()
+{
+    note("clk_usb restarts, USB PLL lock returns 10 us later");
+    Clock& usb = clocks_[kUsb];
+    usb.running = true;
+    usb.next_ps = now_ + usb.half_ps;
+    after(10 * kUs, [this] {
+        pll_usb_lock_ = true;
+        after(1 * kUs, [this] {
+            host_.flush();
+            result_reads_.clear();
+            host_.set_device_reset(false);
+            host_.hold_commands(false);
+            link_down_ = false;
+            note("USB link up, host starts again with no command open");
+        });
+    });
+}
+
+// Words of a record that the open RESULT_READ has only partly received, counting its frame mark
+unsigned Bench::partly_received_words() const
+{
+    if (result_reads_.empty())
+        return 0;
+    const bvm_tb::Response& r = host_.response(result_reads_.front());
+    if (r.done || r.words == 0)
+        return 0;
+    unsigned consumed = 1;
+    for (const bvm_tb::ResultRecord& record : r.records) {
+        if (record.words.empty())
+            return r.words - consumed;
+        const unsigned whole = 2 + 2 * (record.words[0] & 0xFFF);
+        if (consumed + whole > r.words)
+            return r.words - consumed;
+        consumed += whole;
+    }
+    return r.words - consumed;
+}
+
+// Check the whole records of a RESULT_READ cut by the link loss. The record that the host had
+// only partly received is the one loss allowed, and it must be the model's next record.
+void Bench::cut_result_reads()
+{
+    if (result_reads_.empty())
+        return;
+    const bvm_tb::Response& r = host_.response(result_reads_.front());
+    const unsigned partial = partly_received_words();
+    size_t whole = r.records.size();
+    if (partial >= 2)
+        --whole;
+    for (size_t i = 0; i < whole; ++i)
+        check_record(r.records[i]);
+    if (partial != 0) {
+        if (expected_.empty()) {
+            error("the host had part of a record when the link dropped, but the model sent none");
+        } else {
+            const Record& want = expected_.front().record;
+            if (whole < r.records.size()) {
+                const std::vector<uint32_t>& got = r.records[whole].words;
+                for (size_t i = 0; i + 1 < got.size() && i < want.words.size(); ++i)
+                    if (got[i] != want.words[i])
+                        error("word " + std::to_string(i) + " of the record cut by the link loss is " + hex(got[i]) +
+                              ", the model's next record has " + hex(want.words[i]));
+            }
+            note("link dropped after " + std::to_string(partial) + " words of " + describe(want) +
+                 ", which the host gives up");
+            expected_.pop_front();
+        }
+        ++link_losses_;
+        ++pending_link_gaps_;
+    }
+    note("RESULT_READ cut by the link loss with " + std::to_string(r.words) + " words in, " +
+         std::to_string(whole) + " whole record(s) checked");
 }
 
 void Bench::process_result(const bvm_tb::Response& response)
@@ -818,6 +917,10 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
     ++records_received_;
     if (options_.plant == "sequence" && records_received_ == 3)
         return;
+    if (options_.plant == "link" && link_losses_ != 0 && !link_plant_used_) {
+        link_plant_used_ = true;
+        return;
+    }
     const Record got{record.words};
 
     // Sequence numbers run on except where a core reset cut a record
@@ -826,7 +929,11 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
             error("first record after power-up has sequence " + std::to_string(record.sequence) + ", expected 0");
     } else if (record.sequence != next_sequence_) {
         const unsigned gap = uint16_t(record.sequence - next_sequence_);
-        if (gap <= pending_cuts_) {
+        if (gap <= pending_link_gaps_) {
+            pending_link_gaps_ -= gap;
+            note("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
+                 ", where the link loss cut a record");
+        } else if (gap <= pending_cuts_) {
             pending_cuts_ -= gap;
             cuts_seen_ += gap;
             note("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
@@ -1296,6 +1403,8 @@ void Bench::check_end()
     run_for(100 * kUs);
     if (pending_cuts_ != 0)
         error(std::to_string(pending_cuts_) + " record(s) cut by a core reset but no sequence gap seen");
+    if (pending_link_gaps_ != 0)
+        error(std::to_string(pending_link_gaps_) + " record(s) cut by the link loss but no sequence gap seen");
     if (sdram_.violations() != 0) {
         std::string kinds;
         for (const auto& [kind, count] : sdram_.violation_kinds())

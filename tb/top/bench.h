@@ -113,6 +113,9 @@ public:
     void bring_up(const Geometry& geometry);
     void set_pll_video_lock(bool lock) { pll_video_lock_ = lock; }
     void set_btn(bool pressed);
+    void stop_usb_link();
+    void start_usb_link();
+    bool usb_link_up() const { return !link_down_; }
     bvm::Bt1120Rx& receiver() { return receiver_; }
     bfm::SdramModel& sdram() { return sdram_; }
     bvm_tb::Ft600Host& host() { return host_; }
@@ -147,6 +150,8 @@ public:
     unsigned processed() const { return unsigned(processed_.size()); }
     const std::vector<Processed>& processed_frames() const { return processed_; }
     unsigned frame_records() const { return frame_records_; }
+    unsigned partly_received_words() const;
+    unsigned link_losses() const { return link_losses_; }
     void wait_records(unsigned frame_records, const std::string& what);
     void drain(const std::string& what);
 
@@ -190,6 +195,8 @@ public:
     uint64_t last_reset_usb_cycle() const { return last_reset_usb_cycle_; }
     uint64_t last_release_cycle() const { return last_release_cycle_; }
     uint64_t refreshes_in_frames() const { return refreshes_in_frames_; }
+    uint64_t sdram_restarts() const { return sdram_restarts_; }
+    uint64_t ref_resets() const { return ref_resets_; }
     const Options& options() const { return options_; }
     void finish_coverage();
 
@@ -250,6 +257,7 @@ private:
     void create_model(uint8_t scales_built);
 
     void process_result(const bvm_tb::Response& response);
+    void cut_result_reads();
     void check_record(const bvm_tb::ResultRecord& record);
     void check_generation(const bvm::Record& got, const Expected& expected);
     void mirror_block_access(bool write, uint16_t addr, uint32_t data, const RegResult& got, uint64_t issue_epoch);
@@ -272,6 +280,10 @@ private:
     bool pll_sys_lock_ = false;
     bool pll_usb_lock_ = false;
     bool btn_ = true;
+    bool link_down_ = false;
+    bool usb_reset_low_seen_ = false;
+    bool vid_rst_n_ = false;
+    uint64_t ref_resets_ = 0;
 
     // Bus-functional models
     Geometry geometry_;
@@ -283,6 +295,7 @@ private:
     bvm::Bt1120Rx receiver_;
     bfm::SdramModel sdram_;
     bool cke_seen_ = false;
+    uint64_t sdram_restarts_ = 0;
     bvm_tb::Ft600Host host_;
 
     // Model and expected records
@@ -302,6 +315,9 @@ private:
     unsigned pending_cuts_ = 0;
     unsigned cuts_seen_ = 0;
     unsigned cut_at_reset_ = 0;
+    unsigned link_losses_ = 0;
+    unsigned pending_link_gaps_ = 0;
+    bool link_plant_used_ = false;
 
     // Pixel port
     bool block_rst_ = true;

@@ -24,7 +24,7 @@ mkdir -p "$logs"
 # Planted runs must each fail with their own message. They load the contrast table
 # through the host, so that a block without its reset fill cannot hide the plant.
 if [ "$mode" = planted ]; then
-    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader"
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss"
     expect_record="word 14 (frame score) model"
     expect_source="equals no source frame"
     expect_sdram="SDRAM timing violation"
@@ -32,6 +32,7 @@ if [ "$mode" = planted ]; then
     expect_status="VIDEO_STATUS 0x00000100, expected sticky bits 0x08"
     expect_slot="before capture had it whole"
     expect_replay="reached the block first with slot 1"
+    expect_link="sequence gap"
 elif [ "$mode" = mutants ]; then
     # Each design copy breaks one frame-store rule, and every case named with it must fail
     runs=${TOP_MUTANT_RUNS:-}

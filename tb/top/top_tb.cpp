@@ -1099,6 +1099,78 @@ void finding8_video_loss_with_replay(Bench& bench)
     bench.check_end();
 }
 
+void usb_clock_loss(Bench& bench, unsigned depth)
+{
+    const int first_recorded = start_recording(bench, 0);
+    const size_t from = bench.processed();
+    const Store recording = wait_store(bench, [](const Store& s) { return s.recorded >= 4; }, 10 * kFramePs,
+                                       "four recorded slots");
+    const Counts before = bench.read_counts();
+    const RegResult status = bench.read(kVideoStatus);
+
+    // Let a record wait in the result FIFO until the block is in the middle of the next frame
+    bench.wait_block_row(20, "the block in row 20");
+    bench.set_polling(false);
+    const unsigned records = bench.frame_records();
+    const uint64_t held_from = bench.frame_starts();
+    bench.run_until([&] { return bench.frame_starts() > held_from && bench.block_in_frame() && bench.block_row() >= 90; },
+                    4 * kFramePs, "the block in row 90 of the next frame");
+    bench.set_result_words(1024, 4096);
+    bench.set_polling(true);
+    bench.run_until([&] { return bench.partly_received_words() >= depth; }, 200 * kUs,
+                    "the host " + std::to_string(depth) + " words into a record");
+
+    // Stop clk_usb for 1 ms in the middle of a frame and of a record
+    const uint64_t resets = bench.block_resets();
+    const uint64_t sdram_restarts = bench.sdram_restarts();
+    const uint64_t ref_resets = bench.ref_resets();
+    const unsigned processed = bench.processed();
+    bench.note("link loss with the block in row " + std::to_string(bench.block_row()) + " and " +
+               std::to_string(bench.partly_received_words()) + " words of a record received");
+    bench.stop_usb_link();
+    bench.run_for(1000 * kUs);
+    bench.start_usb_link();
+    bench.run_until([&] { return bench.usb_link_up(); }, 100 * kUs, "the USB link to return");
+
+    // Check that only the USB link was reset
+    bench.read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after the link loss");
+    bench.read_expect(kDomainStatus, 0x8, "DOMAIN_STATUS after the link loss");
+    if (bench.block_resets() != resets)
+        bench.error("the block was reset during the link loss");
+    if (bench.sdram_restarts() != sdram_restarts)
+        bench.error("the SDRAM controller was reset during the link loss");
+    if (bench.ref_resets() != ref_resets)
+        bench.error("the board reset was asserted during the link loss");
+    if (bench.processed() == processed)
+        bench.error("the frame in the block did not finish while the link was down");
+    const RegResult status_after = bench.read(kVideoStatus);
+    if (status_after.data != status.data)
+        bench.error("VIDEO_STATUS went from " + hex(status.data) + " to " + hex(status_after.data) +
+                    " over the link loss");
+    const Store kept = read_store(bench);
+    if (kept.attempt != recording.attempt || kept.recorded < recording.recorded)
+        bench.error("STORE_STATUS reads " + describe(kept) + " after the link loss, expected attempt " +
+                    std::to_string(recording.attempt) + " with at least " + std::to_string(recording.recorded) +
+                    " slots recorded");
+    bench.note("after the link loss: " + describe(kept));
+
+    // Check that the clip completes in the same attempt and that records keep coming
+    const Store done = wait_complete(bench, first_recorded - 1, "clip after the link loss");
+    if (done.attempt != recording.attempt)
+        bench.error("the clip completed in attempt " + std::to_string(done.attempt) + ", expected " +
+                    std::to_string(recording.attempt));
+    bench.wait_records(bench.frame_records() + 3, "three more frame records after the link loss");
+    if (bench.frame_records() <= records)
+        bench.error("no frame record reached the host after the link loss");
+    if (bench.link_losses() > 1)
+        bench.error(std::to_string(bench.link_losses()) + " records lost at the link loss, at most 1 allowed");
+    bench.note(std::to_string(bench.link_losses()) + " partly received record given up at the link loss");
+    check_replay(bench, from, {}, "replay");
+    bench.check_video(before, 0, 0, "USB link loss");
+    bench.check_registers();
+    bench.check_end();
+}
+
 void full_hd(Bench& bench)
 {
     Geometry g;
@@ -1176,6 +1248,9 @@ const std::vector<Case>& cases()
         {"model_attempt_wrap_stale_done", model_attempt_wrap_stale_done, true},
         {"finding8_abort_at_clip_frame_7", finding8_abort_at_clip_frame_7, true},
         {"finding8_video_loss_with_replay", finding8_video_loss_with_replay, true},
+        // Vary the cut with the seed between a lone frame mark and 26 words into a record
+        {"usb_clock_loss", [](Bench& b) { usb_clock_loss(b, unsigned(1 + (b.options().seed + 4) % 27)); }, true},
+        {"usb_clock_loss_record_tail", [](Bench& b) { usb_clock_loss(b, 40); }, false},
         {"full_hd", full_hd, false},
     };
     return table;

@@ -36,12 +36,13 @@ module reset_ctrl_tb;
     // clocks in ps
     logic clk_ref = 0, clk_video = 0, clk_sdram = 0, clk_core = 0, clk_usb = 0;
     bit   sdram_running = 1;
+    bit   usb_running = 1;
 
     always #(REF_PERIOD / 2) clk_ref = !clk_ref;
     always #3367 clk_video = !clk_video;
     always #3750 if (sdram_running) clk_sdram = !clk_sdram;
     always #10000 clk_core = !clk_core;
-    always #5000 clk_usb = !clk_usb;
+    always #5000 if (usb_running) clk_usb = !clk_usb;
 
     logic       btn_rst_n = 1;
     logic       pll_sys_lock = 1;
@@ -50,7 +51,7 @@ module reset_ctrl_tb;
     logic [2:0] soft_reset_req = 0;
     wire  [2:0] soft_reset_done;
     wire  [2:0] domain_status;
-    wire        rst_ref, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb;
+    wire        rst_ref, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb, rst_usb_link;
     wire        warn_video_sdram, warn_sdram_video, warn_sdram_core, warn_core_sdram, warn_core_usb;
 
     bvm_reset_ctrl #(
@@ -61,27 +62,30 @@ module reset_ctrl_tb;
     ) dut (.*);
 
     // edge times of every output
-    wire [12:0] watched = {soft_reset_done, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb,
+    wire [13:0] watched = {rst_usb_link, soft_reset_done, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb,
                            warn_video_sdram, warn_sdram_video, warn_sdram_core, warn_core_sdram, warn_core_usb};
-    time rise [13];
-    time fall [13];
-    int  rises [13];
+    time rise [14];
+    time fall [14];
+    int  rises [14];
+    int  usb_edges;
 
     localparam int W_USB = 0, W_CORE_SDRAM = 1, W_SDRAM_CORE = 2, W_SDRAM_VIDEO = 3, W_VIDEO_SDRAM = 4;
     localparam int R_USB = 5, R_BOARD = 6, R_CORE = 7, R_SDRAM = 8, R_VIDEO = 9;
-    localparam int D_FIRST = 10;
+    localparam int D_FIRST = 10, R_LINK = 13;
 
-    for (genvar i = 0; i < 13; i++) begin : gen_watch
+    for (genvar i = 0; i < 14; i++) begin : gen_watch
         always @(posedge watched[i]) begin rise[i] = $time; rises[i]++; end
         always @(negedge watched[i]) fall[i] = $time;
     end
+
+    always @(posedge clk_usb) usb_edges++;
 
     function automatic real ref_cycles(input time t);
         return real'(t) / REF_PERIOD;
     endfunction
 
     task automatic clear_counts();
-        for (int i = 0; i < 13; i++) rises[i] = 0;
+        for (int i = 0; i < 14; i++) rises[i] = 0;
     endtask
 
     // Run one host reset and check its order against the neighbours.
@@ -108,6 +112,7 @@ module reset_ctrl_tb;
         for (int r = R_USB; r <= R_VIDEO; r++)
             if (r != reset_index)
                 check(rises[r] == 0, "no other domain reset");
+        check(rises[R_LINK] == 0, "USB link not reset");
         check(domain_status == 0, "domain status clear afterwards");
         $display("  request to reset %0.1f, reset held %0.1f, release to warning drop %0.1f clk_ref cycles",
                  ref_cycles(rise[reset_index] - t0), ref_cycles(fall[reset_index] - rise[reset_index]),
@@ -121,14 +126,14 @@ module reset_ctrl_tb;
         $display("case board_reset ...");
         #100 btn_rst_n = 0;
         #1000;
-        check(rst_video && rst_sdram && rst_core && rst_core_board && rst_usb && rst_ref,
+        check(rst_video && rst_sdram && rst_core && rst_core_board && rst_usb && rst_usb_link && rst_ref,
               "every domain in reset while the button is pressed");
         repeat (5) @(posedge clk_ref);
         #3000 btn_rst_n = 1;
         t0 = $time;
         wait (!rst_video);
         repeat (20) @(posedge clk_ref);
-        check(!rst_sdram && !rst_core && !rst_core_board && !rst_usb, "every domain released");
+        check(!rst_sdram && !rst_core && !rst_core_board && !rst_usb && !rst_usb_link, "every domain released");
         check(fall[R_VIDEO] - t0 >= VIDEO_HOLD * REF_PERIOD, "video held until health has lasted");
         check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
               "warnings dropped after start-up");
@@ -191,15 +196,44 @@ module reset_ctrl_tb;
         check(!rst_sdram && !rst_core, "both released");
         finish_case("two_host_resets");
 
+        $display("case usb_lock_loss ...");
+        clear_counts();
+        #9000 pll_usb_lock = 0;
+        #100 check(rst_usb_link, "USB lock loss resets the USB link at once");
+        repeat (3) @(posedge clk_usb);
+        #1 usb_running = 0;
+        repeat (100) @(posedge clk_ref);
+        check(rst_usb_link, "USB link held in reset while the lock is low");
+        pll_usb_lock = 1;
+        repeat (10) @(posedge clk_ref);
+        check(rst_usb_link, "USB link not released while clk_usb is stopped");
+        usb_running = 1;
+        t0 = $time;
+        usb_edges = 0;
+        wait (!rst_usb_link);
+        check(usb_edges == 2, "USB link released on the second clk_usb edge");
+        repeat (20) @(posedge clk_ref);
+        for (int r = R_USB; r <= R_VIDEO; r++)
+            check(rises[r] == 0, "no domain reset other than the USB link");
+        check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
+              "every domain running after the USB lock returns");
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+              "no warning raised");
+        check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
+        check(rises[R_LINK] == 1, "USB link reset asserted once");
+        $display("  clk_usb restart to link release %0.1f ns", real'(fall[R_LINK] - t0) / 1000);
+        finish_case("usb_lock_loss");
+
         $display("case pll_lock_loss ...");
         #13000 pll_sys_lock = 0;
-        #100 check(rst_video && rst_sdram && rst_core && rst_core_board && rst_usb,
-                   "lock loss resets every domain at once");
+        #100 check(rst_video && rst_sdram && rst_core && rst_core_board && rst_usb && rst_usb_link && rst_ref,
+                   "system lock loss resets every domain at once");
         repeat (4) @(posedge clk_ref);
         pll_sys_lock = 1;
         wait (!rst_video);
         repeat (20) @(posedge clk_ref);
-        check(!rst_sdram && !rst_core && !rst_core_board && !rst_usb, "every domain released after lock");
+        check(!rst_sdram && !rst_core && !rst_core_board && !rst_usb && !rst_usb_link,
+              "every domain released after lock");
         finish_case("pll_lock_loss");
 
         $display("%0d passed, %0d failed", passed, failed);

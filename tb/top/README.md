@@ -24,7 +24,7 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 |---|---|
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 22, and clip frames an attempt from 1 and a slot below 20, where slots of one attempt hold consecutive source frames. |
-| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. |
+| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it, and one for the record that a USB link loss cut. |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
@@ -56,9 +56,15 @@ The testbench also watches the block's own reset, APB and result ports and the s
 | `model_attempt_wrap_stale_done` | 255 changes between clip replay and clip record while the writer holds slot 0, so that the attempt number wraps back to the held frame's |
 | `finding8_abort_at_clip_frame_7` | a sync error in frame 7 of a clip recording |
 | `finding8_video_loss_with_replay` | with the replay running, the receiver clock stops for 3 ms between recorded frames, and later for 60 us inside a recorded frame |
+| `usb_clock_loss` | with four clip slots recorded and the replay running, `clk_usb` stops and the USB PLL lock drops for 1 ms while the block is in row 90 and the host is 1 to 27 words into a record, chosen by the seed (6 with seed 1) |
+| `usb_clock_loss_record_tail` | the same with the host 40 of 42 words into a record, outside CI because it fails (see below) |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
+
+In `usb_clock_loss` the host gives up the RESULT_READ in flight when the clock stops. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came and is then written off. That is the only loss allowed. The next record must carry a sequence number exactly one higher than it would otherwise, and any further missing or extra record fails the record or sequence check. The host waits until 1 us after the lock has returned before it issues a new command. The case then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
+
+The link loss case fails when the host has received 28 or more of the 42 words of a 20-word map record (tried with cuts at 28, 29, 30, 32 to 36, 38 and 40 words, and passing at 1, 2, 6, 13, 20, 26 and 27). The sequence then jumps by two, so the next record is lost as well, although the host received none of it. The likely cause is that the bridge pops the last body word of a record from the result FIFO while the tail is still in the output buffer of `bvm_usb_pins`, and then prefetches the frame word and header of the next record. After the link reset it discards up to the following record start. `usb_clock_loss_record_tail` reproduces this with `build/top/sim/top_tb usb_clock_loss_record_tail`.
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
@@ -67,7 +73,7 @@ The `cex_` and `model_` cases repeat, through the whole design, the counterexamp
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | six runs of `smoke` and one of `cex_new_attempt_overruns_reader` with a planted fault each, which must all be caught by their own check |
+| `make top-selftest` | six runs of `smoke`, one of `cex_new_attempt_overruns_reader` and one of `usb_clock_loss` with a planted fault each, which must all be caught by their own check |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
 | `make top-test-mutants` | builds eight design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
@@ -84,6 +90,7 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `status` | VIDEO_STATUS expected with bit 3 set | register check |
 | `slot` | every source frame taken as sent whole 2 s late | whole-slot rule |
 | `replay` | the first slot of every attempt taken as one higher | replay order |
+| `link` | the first whole record after the link loss is thrown away, so two records are lost | sequence gap |
 
 The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
 
@@ -97,3 +104,14 @@ The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manage
 | `stale-frame-counted` | a frame written across a mode change counts in the new attempt | `model_attempt_wrap_stale_done` |
 | `held-abort-kept` | an abort of a held clip frame does not restart the recording | `finding8_abort_at_clip_frame_7` |
 | `writer-loss-unreported` | the frame writer reports no frame lost while it holds no slot | `cex_lost_frame_restarts_recording`, `finding8_video_loss_with_replay` |
+
+A copy of `bvm_reset_ctrl.sv` in which the USB PLL lock is part of the board reset again can be built and run the same way, although it is not in the `make top-test-mutants` list:
+
+```
+make BUILD=build TOP_MUTANT_SOURCE=rtl/lib/bvm_reset_ctrl.sv \
+  'TOP_MUTANT_RULE_usb-lock-global=-e "s/!btn_rst_n \|\| !pll_sys_lock;/!btn_rst_n || !pll_sys_lock || !pll_usb_lock;/"' \
+  build/top/mutants/usb-lock-global/top_tb
+build/top/mutants/usb-lock-global/top_tb usb_clock_loss
+```
+
+`usb_clock_loss` must fail on it. The first failure is DOMAIN_STATUS reading 0x1 after the link loss, followed by the block, SDRAM and board reset checks.
