@@ -10,8 +10,9 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This version builds the whole data path and the trace buffer, with scale 0 of the
-block. Scales 1 to 4 and their decimators are not built yet (see Known issues).
+This version builds the whole prototype: capture, the speed bridge in continuous and
+clip modes, the block with all five scales and their decimators, the USB bridge with
+the registers, and the trace buffer.
 
 ## Layout
 
@@ -75,7 +76,7 @@ used. The release run of b0c05ba was made from a clean clone with `make release`
 | Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-b0c05ba.md` | b0c05ba |
 | Bitstream | packs | 640,090 bytes from seed 1 | `runs/release-b0c05ba.md` | b0c05ba |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
-| Block (scale 0) alone, a third above its clock | 67 MHz | 99.79 MHz | `runs/ooc-block.md` | eba79f2 |
+| Block (five scales) alone, a third above its clock | 67 MHz | 78.31 MHz | `runs/ooc-block.md` | 89e1961 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
 | USB bridge alone | 133 MHz | 181.00 to 212.68 MHz on four seeds | `runs/ooc-usb.md` | e97e625 |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
@@ -87,55 +88,65 @@ used. The release run of b0c05ba was made from a clean clone with `make release`
 | RTL line coverage | 90% | 93.8% of 2,543 RTL lines (top-level and block testbenches merged) | `runs/release-b0c05ba.md` | b0c05ba |
 | Smoke test on the synthesized netlist | passes | three frames, identical to the RTL | `runs/release-b0c05ba.md` | b0c05ba |
 | No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-b0c05ba.md` | b0c05ba |
-| LUTs | about 48,000 (estimate) | 13,364 LUT4 with scale 0 only | `runs/release-b0c05ba.md` | b0c05ba |
-| Block RAM | about 137 (estimate) | 58 DP16KD with scale 0 only | `runs/release-b0c05ba.md` | b0c05ba |
-| Multipliers | about 92 (estimate) | 3 MULT18X18D with scale 0 only | `runs/release-b0c05ba.md` | b0c05ba |
-| CI time | about 20 minutes | 10 min 18 s for `.ci/run` on a fresh clone with an empty HOME, before the trace buffer and the counterexample cases | `.ci/run` | ea349dd |
+| LUTs | about 48,000 (estimate) | 40,772 LUT4 | `runs/pnr-five-scales.md` | 89e1961 |
+| Block RAM | about 137 (estimate) | 127 DP16KD | `runs/pnr-five-scales.md` | 89e1961 |
+| Multipliers | about 92 (estimate) | 45 MULT18X18D | `runs/pnr-five-scales.md` | 89e1961 |
+| CI time | about 20 minutes | 16 min 2 s for `.ci/run` on a fresh clone with an empty HOME | `.ci/run` | 31eacd2 |
 
 ## Known issues
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
 
-1. Scales 1 to 4 of the block and their decimators are not built. The block has
-   scale 0 only (`SCALES_BUILT = 1`). The model computes all five scales, and the
-   scale modules are parameterized and were simulated alone at every scale, but the
-   records of this build carry zeros for scales 1 to 4. The LUT, block RAM and
-   multiplier figures above are therefore far below the customer's estimates, which
-   count all five scales, and the timing figures will change when they are built.
-2. A core-domain reset returns every block register to its reset value, because the
+1. The top-level case `usb_clock_loss_record_tail` fails and is kept outside CI. When
+   the USB link is lost after the host has received 28 or more of the 42 words of a
+   20-word record, the next record is lost too (a sequence gap of two), because the
+   bridge has already taken that record's first words from the result FIFO and drops
+   them with its link reset. The CI case `usb_clock_loss` cuts a record at 27 words
+   or fewer, where only the cut record is lost. A first fix, which kept the taken
+   words through the link reset, did not cure it and was put back.
+2. The block testbench never programs `DECIM_H`, `DECIM_V` or `DECIM_SHIFT`, so the
+   model-exact runs cover the default filter only. The other settings are covered by
+   the block smoke test against its own reference, and a reversed tap order passes
+   `make block-test`.
+3. The five-scale design has small margins in the whole device: clk_video 3.1% and
+   clk_sdram 4.4% above their targets on their worst seeds (Four seeds with five
+   scales), against the third that every unit was given out of context.
+4. A core-domain reset returns every block register to its reset value, because the
    block has one reset. Scoring resumes on the next whole frame without host action
    with the default parameters (1080p, default contrast table), but a host that uses
    other parameters must load them again.
-3. After a core-domain reset, the first register access that reaches the block
+5. After a core-domain reset, the first register access that reaches the block
    arrives about 8 core cycles after the reset ends, because the USB side learns of
    the release through a synchronizer. An access in the very first cycle after the
    reset is tested at block level only.
-4. The I/O timing budgets are hand arithmetic. nextpnr does not time the paths into
+6. The I/O timing budgets are hand arithmetic. nextpnr does not time the paths into
    and out of the I/O cells and gives the global network no delay, and the receiver,
    SDRAM, FT600 and board figures are assumed, as marked in I/O timing. The PLL phase
    settings need a bench sweep.
-5. nextpnr 0.11 prints no worst hold slack when no path violates hold, so hold is
+7. nextpnr 0.11 prints no worst hold slack when no path violates hold, so hold is
    known only to have no violation.
-6. The routed delays of the clock crossings have not been extracted, so the bounds
+8. The routed delays of the clock crossings have not been extracted, so the bounds
    in Clock crossings are not checked against a routed design.
-7. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
+9. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
    not checked against a datasheet. No FT600 driver exists on this machine, so the
    host tool runs over files or pipes.
-8. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
-   counts 0 to 2) and leaves out frame numbers and SDRAM timing. After an SDRAM
-   reset the recording attempt restarts at 1, so the host can see attempt 1 twice.
-9. Verilator is two-state, so unknown values are checked only in the short Icarus
-   four-state runs.
-10. Capture raises no flag for an error outside a frame and does not check the
+10. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
+    counts 0 to 2) and leaves out frame numbers and SDRAM timing. After an SDRAM
+    reset the recording attempt restarts at 1, so the host can see attempt 1 twice.
+11. Verilator is two-state, so unknown values are checked only in the short Icarus
+    four-state runs.
+12. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-11. The pooling unit takes about twice its share of the customer's LUT estimate,
-    because of the 30 block accumulators of the block map.
-12. clk_video has the smallest margin, 9.5% above 148.5 MHz on its worst seed in the
-    release run, against the third that the units were given out of context.
-13. The USB bridge's planted fault that removes the commit pointer from the refused
+13. Against the customer's estimates, pooling takes 8,172 LUTs against 3,500, because
+    of the block-map accumulators, and the score engines 2,180 LUTs and 5 multipliers
+    against 16,500 and 60, because the formula needs one product a pixel. The
+    estimates are not targets and the design was neither padded nor cut.
+14. The USB bridge's planted fault that removes the commit pointer from the refused
     word flag is not caught, because it behaves identically while TXE# stays high for
     two edges, which the design assumes.
-14. In the top-level counterexample cases, a grant and an abort cannot be aimed at
+15. In the top-level counterexample cases, a grant and an abort cannot be aimed at
     one cycle, so that case is reached about 13 lines apart, and the source frames
     are alike enough that the data check alone is weak for "read while written"; the
     slot-manager probe and the SDRAM read-back carry that check.
+16. Records dropped for lack of room in the result FIFO leave no gap in the sequence
+    numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
