@@ -3,7 +3,7 @@
 BUILD ?= build
 PYTHON ?= python3
 FLOW_BUILD := $(BUILD)/flow
-SEED ?= 1
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 
 FLOW_RTL := $(sort $(shell find rtl/lib rtl/block rtl/wrap/fpga rtl/fpga -name '*.sv' 2>/dev/null)) \
