@@ -61,19 +61,20 @@ The full-size runs are outside CI:
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. The release run of b0c05ba was made from a clean clone with `make release`.
+used. The release runs were made from clean clones (`runs/release-31eacd2.md` for
+the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before it).
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored, bit-exact; 2,073,599 core cycles a frame, 24.1 frames/s of capacity at 50 MHz | `runs/release-b0c05ba.md`, `runs/top-full.md` | b0c05ba |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,918 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-31eacd2.md` | 31eacd2 |
 | Scores and maps bit for bit with the model | every record | every record of every CI case and of the 1080p run matched | `make top-test` (24 passed), `make block-test` (14 passed a view), `runs/release-b0c05ba.md` | a9e7054, b0c05ba |
-| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-b0c05ba.md` | b0c05ba |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 163.43, 167.64, 162.55, 165.07 MHz on seeds 1 to 4, no hold violation | `runs/release-b0c05ba.md` | b0c05ba |
-| clk_sdram | 133.33 MHz | 152.91, 164.15, 167.11, 166.25 MHz | `runs/release-b0c05ba.md` | b0c05ba |
-| clk_core | 50 MHz | 74.04, 71.62, 75.22, 75.19 MHz | `runs/release-b0c05ba.md` | b0c05ba |
-| clk_usb | 100 MHz | 137.23, 140.83, 126.69, 136.43 MHz | `runs/release-b0c05ba.md` | b0c05ba |
-| clk_ref | 25 MHz | 72.86, 78.82, 76.68, 78.31 MHz | `runs/release-b0c05ba.md` | b0c05ba |
-| Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-b0c05ba.md` | b0c05ba |
+| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 with five scales | `make block-test`, `runs/release-31eacd2.md` | 31eacd2 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 146.56 (missed), 160.54, 184.30, 152.44 MHz on seeds 1 to 4, committed seed 2, no hold violation | `runs/release-31eacd2.md` | 31eacd2 |
+| clk_sdram | 133.33 MHz | 159.44, 163.99, 152.39, 171.47 MHz | `runs/release-31eacd2.md` | 31eacd2 |
+| clk_core | 50 MHz | 72.29, 73.72, 69.75, 70.77 MHz | `runs/release-31eacd2.md` | 31eacd2 |
+| clk_usb | 100 MHz | 129.67, 139.65, 125.66, 137.19 MHz | `runs/release-31eacd2.md` | 31eacd2 |
+| clk_ref | 25 MHz | 80.31, 79.31, 75.94, 80.15 MHz | `runs/release-31eacd2.md` | 31eacd2 |
+| Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-31eacd2.md` | 31eacd2 |
 | Bitstream | packs | 640,090 bytes from seed 1 | `runs/release-b0c05ba.md` | b0c05ba |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block (five scales) alone, a third above its clock | 67 MHz | 78.31 MHz | `runs/ooc-block.md` | 89e1961 |
