@@ -75,7 +75,7 @@ the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before i
 | clk_usb | 100 MHz | 129.67, 139.65, 125.66, 137.19 MHz | `runs/release-31eacd2.md` | 31eacd2 |
 | clk_ref | 25 MHz | 80.31, 79.31, 75.94, 80.15 MHz | `runs/release-31eacd2.md` | 31eacd2 |
 | Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-31eacd2.md` | 31eacd2 |
-| Bitstream | packs | 640,090 bytes from seed 1 | `runs/release-b0c05ba.md` | b0c05ba |
+| Bitstream | packs | 1,246,659 bytes from seed 2 | `runs/release-31eacd2.md` | 31eacd2 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block (five scales) alone, a third above its clock | 67 MHz | 78.31 MHz | `runs/ooc-block.md` | 89e1961 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
@@ -86,9 +86,9 @@ the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before i
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | a9e7054 |
 | Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,210,612 states, no error, liveness holds, five planted model bugs caught; every counterexample also a top-level case | `runs/model-frame-store.md`, `runs/release-b0c05ba.md` | b0c05ba |
-| RTL line coverage | 90% | 93.8% of 2,543 RTL lines (top-level and block testbenches merged) | `runs/release-b0c05ba.md` | b0c05ba |
-| Smoke test on the synthesized netlist | passes | three frames, identical to the RTL | `runs/release-b0c05ba.md` | b0c05ba |
-| No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-b0c05ba.md` | b0c05ba |
+| RTL line coverage | 90% | 93.8% of 2,543 RTL lines on the scale-0 design (top-level and block testbenches merged); not yet measured with five scales | `runs/release-b0c05ba.md` | b0c05ba |
+| Smoke test on the synthesized netlist | passes | three frames, identical to the RTL, on the scale-0 design; not yet run with five scales | `runs/release-b0c05ba.md` | b0c05ba |
+| No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-31eacd2.md` | 31eacd2 |
 | LUTs | about 48,000 (estimate) | 40,772 LUT4 | `runs/pnr-five-scales.md` | 89e1961 |
 | Block RAM | about 137 (estimate) | 127 DP16KD | `runs/pnr-five-scales.md` | 89e1961 |
 | Multipliers | about 92 (estimate) | 45 MULT18X18D | `runs/pnr-five-scales.md` | 89e1961 |
