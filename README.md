@@ -86,7 +86,7 @@ the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before i
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | a9e7054 |
 | Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,210,612 states, no error, liveness holds, five planted model bugs caught; every counterexample also a top-level case | `runs/model-frame-store.md`, `runs/release-b0c05ba.md` | b0c05ba |
-| RTL line coverage | 90% | 93.8% of 2,543 RTL lines on the scale-0 design (top-level and block testbenches merged); not yet measured with five scales | `runs/release-b0c05ba.md` | b0c05ba |
+| RTL line coverage | 90% | 94.7% of 2,637 RTL lines (top-level and block testbenches merged) | `runs/release-31eacd2.md` | 31eacd2 |
 | Smoke test on the synthesized netlist | passes | three frames, identical to the RTL, on the scale-0 design; not yet run with five scales | `runs/release-b0c05ba.md` | b0c05ba |
 | No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-31eacd2.md` | 31eacd2 |
 | LUTs | about 48,000 (estimate) | 40,772 LUT4 | `runs/pnr-five-scales.md` | 89e1961 |
