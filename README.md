@@ -87,7 +87,7 @@ the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before i
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | a9e7054 |
 | Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,210,612 states, no error, liveness holds, five planted model bugs caught; every counterexample also a top-level case | `runs/model-frame-store.md`, `runs/release-b0c05ba.md` | b0c05ba |
 | RTL line coverage | 90% | 94.7% of 2,637 RTL lines (top-level and block testbenches merged) | `runs/release-31eacd2.md` | 31eacd2 |
-| Smoke test on the synthesized netlist | passes | three frames, identical to the RTL, on the scale-0 design; not yet run with five scales | `runs/release-b0c05ba.md` | b0c05ba |
+| Smoke test on the synthesized netlist | passes | **fails** with five scales on a harness check (the slot-manager probe is not in a netlist), although every record matched the model and the netlist and RTL transcripts agreed; passed on the scale-0 design (b0c05ba) | `runs/release-31eacd2.md` | 31eacd2 |
 | No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-31eacd2.md` | 31eacd2 |
 | LUTs | about 48,000 (estimate) | 40,772 LUT4 | `runs/pnr-five-scales.md` | 89e1961 |
 | Block RAM | about 137 (estimate) | 127 DP16KD | `runs/pnr-five-scales.md` | 89e1961 |
@@ -105,55 +105,60 @@ Each item gives its reason. A target that is missed stays here until a run meets
    them with its link reset. The CI case `usb_clock_loss` cuts a record at 27 words
    or fewer, where only the cut record is lost. A first fix, which kept the taken
    words through the link reset, did not cure it and was put back.
-2. The block testbench never programs `DECIM_H`, `DECIM_V` or `DECIM_SHIFT`, so the
+2. `make gate-smoke` fails on the five-scale netlist: the top-level bench's probe of
+   the slot manager's internal signals, added for the frame-store cases, finds no
+   such signals in a flattened netlist. The records matched the model and the netlist
+   and RTL transcripts agreed, but the check is failed until the probe is optional in
+   the gate build. `make release-report` therefore fails on this run as well.
+3. The block testbench never programs `DECIM_H`, `DECIM_V` or `DECIM_SHIFT`, so the
    model-exact runs cover the default filter only. The other settings are covered by
    the block smoke test against its own reference, and a reversed tap order passes
    `make block-test`.
-3. On seed 1 of the release run, clk_video reached 146.56 MHz against 148.5 MHz
+4. On seed 1 of the release run, clk_video reached 146.56 MHz against 148.5 MHz
    (-0.089 ns). Seeds 2, 3 and 4 met every clock, so the committed seed was moved
    from 1 to 2 after that run. The path runs from the capture FIFO's write-side
    handshake flags through its combinational ready into the far pipeline stage's
    enables, placed 32 columns apart. Registering the FIFO's write ready is the fix
    that follows, and it is not made yet.
-4. The five-scale design has small margins in the whole device: clk_video 3.1% and
+5. The five-scale design has small margins in the whole device: clk_video 3.1% and
    clk_sdram 4.4% above their targets on their worst seeds (Four seeds with five
    scales), against the third that every unit was given out of context.
-5. A core-domain reset returns every block register to its reset value, because the
+6. A core-domain reset returns every block register to its reset value, because the
    block has one reset. Scoring resumes on the next whole frame without host action
    with the default parameters (1080p, default contrast table), but a host that uses
    other parameters must load them again.
-6. After a core-domain reset, the first register access that reaches the block
+7. After a core-domain reset, the first register access that reaches the block
    arrives about 8 core cycles after the reset ends, because the USB side learns of
    the release through a synchronizer. An access in the very first cycle after the
    reset is tested at block level only.
-7. The I/O timing budgets are hand arithmetic. nextpnr does not time the paths into
+8. The I/O timing budgets are hand arithmetic. nextpnr does not time the paths into
    and out of the I/O cells and gives the global network no delay, and the receiver,
    SDRAM, FT600 and board figures are assumed, as marked in I/O timing. The PLL phase
    settings need a bench sweep.
-8. nextpnr 0.11 prints no worst hold slack when no path violates hold, so hold is
+9. nextpnr 0.11 prints no worst hold slack when no path violates hold, so hold is
    known only to have no violation.
-9. The routed delays of the clock crossings have not been extracted, so the bounds
-   in Clock crossings are not checked against a routed design.
-10. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
+10. The routed delays of the clock crossings have not been extracted, so the bounds
+    in Clock crossings are not checked against a routed design.
+11. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
     not checked against a datasheet. No FT600 driver exists on this machine, so the
     host tool runs over files or pipes.
-11. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
+12. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
     counts 0 to 2) and leaves out frame numbers and SDRAM timing. After an SDRAM
     reset the recording attempt restarts at 1, so the host can see attempt 1 twice.
-12. Verilator is two-state, so unknown values are checked only in the short Icarus
+13. Verilator is two-state, so unknown values are checked only in the short Icarus
     four-state runs.
-13. Capture raises no flag for an error outside a frame and does not check the
+14. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-14. Against the customer's estimates, pooling takes 8,172 LUTs against 3,500, because
+15. Against the customer's estimates, pooling takes 8,172 LUTs against 3,500, because
     of the block-map accumulators, and the score engines 2,180 LUTs and 5 multipliers
     against 16,500 and 60, because the formula needs one product a pixel. The
     estimates are not targets and the design was neither padded nor cut.
-15. The USB bridge's planted fault that removes the commit pointer from the refused
+16. The USB bridge's planted fault that removes the commit pointer from the refused
     word flag is not caught, because it behaves identically while TXE# stays high for
     two edges, which the design assumes.
-16. In the top-level counterexample cases, a grant and an abort cannot be aimed at
+17. In the top-level counterexample cases, a grant and an abort cannot be aimed at
     one cycle, so that case is reached about 13 lines apart, and the source frames
     are alike enough that the data check alone is weak for "read while written"; the
     slot-manager probe and the SDRAM read-back carry that check.
-17. Records dropped for lack of room in the result FIFO leave no gap in the sequence
+18. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.

@@ -50,7 +50,17 @@ in the known issues.
 
 The placement of seed 2 is in `release-31eacd2-seed2.png`.
 
-Not covered by this record when it was written: the gate-level smoke test of the
-five-scale netlist was still running, and its result for this design is not in it;
-the last recorded result (a pass) is that of the scale-0 release run of b0c05ba. The I/O paths are not timed by
+The gate-level smoke test (`make gate-smoke`) failed, `2 passed, 1 failed`. On the
+five-scale netlist (34,627 flip-flops) the case ran for 184 s, every frame's records
+matched the model, and the host transcripts of the netlist and the RTL agreed (7
+lines), but the case failed on its own harness check:
+
+```
+        FAIL at 213.642 us (core cycle 10682): slot manager probe not found: build with tb/top/probe.vlt
+gate-smoke: netlist and RTL agree (7 transcript lines)
+```
+
+The top-level bench gained a probe of the slot manager's internal signals for the
+frame-store cases, and a flattened netlist has no such signals. The probe must be
+made optional in the gate build; until then the check stays failed and listed. The I/O paths are not timed by
 nextpnr, and nextpnr 0.11 prints no worst hold slack when no path violates hold.
