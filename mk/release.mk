@@ -45,7 +45,7 @@ gate-netlist: $(GATE_BUILD)/synth/netlist.v
 # Build with --x-initial 0, because Verilator starts an open cell input at
 # the X-initial value and the I/O input flops leave LSR open, which the
 # device ties low. Every cell flop has its own initial value anyway.
-GATE_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp
+GATE_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp $(sort $(wildcard tb/top/cases_*.cpp))
 GATE_TB_DEPS := $(GATE_TB_SOURCES) tb/top/bench.h tb/top/probe.vlt tb/bfm/bt1120_rx.h tb/bfm/sdram.h tb/bfm/ft600_host.h \
                 tb/gate/ecp5_models.sv tb/gate/bvm_fpga_gate.sv $(GATE_MODEL_LIB) mk/release.mk
 GATE_VERILATE = verilator --cc --exe --build -j 8 -Wno-fatal --top-module bvm_fpga \

@@ -8,7 +8,7 @@ TOP_RTL_DIRS := rtl/fpga rtl/fpga/capture rtl/fpga/sdram rtl/fpga/usb rtl/fpga/r
                 rtl/lib rtl/wrap/fpga rtl/block
 TOP_RTL := $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv))
 TOP_WAIVERS := $(wildcard rtl/block/*.vlt rtl/fpga/*.vlt rtl/fpga/*/*.vlt rtl/lib/*.vlt)
-TOP_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp
+TOP_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp $(sort $(wildcard tb/top/cases_*.cpp))
 TOP_TB_DEPS := $(TOP_TB_SOURCES) tb/top/bench.h tb/top/probe.vlt tb/bfm/bt1120_rx.h tb/bfm/sdram.h \
                tb/bfm/ft600_host.h mk/top.mk $(wildcard model/include/bvm/*.h) $(TOP_RTL) $(TOP_WAIVERS) \
                $(TOP_MODEL_LIB)

@@ -1426,4 +1426,10 @@ void Bench::finish_coverage()
 #endif
 }
 
+std::vector<CaseEntry>& registered_cases()
+{
+    static std::vector<CaseEntry> table;
+    return table;
+}
+
 }  // namespace top

@@ -386,4 +386,20 @@ private:
     int reported_ = 0;
 };
 
+// Cases kept in files of their own register themselves here
+struct CaseEntry {
+    const char* name;
+    std::function<void(Bench&)> run;
+    bool ci;
+};
+
+std::vector<CaseEntry>& registered_cases();
+
+struct RegisterCase {
+    RegisterCase(const char* name, std::function<void(Bench&)> run, bool ci)
+    {
+        registered_cases().push_back({name, std::move(run), ci});
+    }
+};
+
 }  // namespace top

@@ -1215,15 +1215,11 @@ void full_hd(Bench& bench)
     std::printf("    simulated %.3f ms, wall time %.0f s\n", bench.now_ps() / 1e9, wall);
 }
 
-struct Case {
-    const char* name;
-    std::function<void(Bench&)> run;
-    bool ci;
-};
+using Case = CaseEntry;
 
 const std::vector<Case>& cases()
 {
-    static const std::vector<Case> table = {
+    static std::vector<Case> table = {
         {"smoke", smoke, true},
         {"stalls", stalls, true},
         {"drift", drift, true},
@@ -1253,6 +1249,12 @@ const std::vector<Case>& cases()
         {"usb_clock_loss_record_tail", [](Bench& b) { usb_clock_loss(b, 40); }, false},
         {"full_hd", full_hd, false},
     };
+    static const bool merged = [] {
+        for (const Case& c : registered_cases())
+            table.push_back(c);
+        return true;
+    }();
+    (void)merged;
     return table;
 }
 
