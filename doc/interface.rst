@@ -46,11 +46,12 @@ A transfer on the pixel port or the result port happens on a rising edge with va
 and ready both high. valid never waits for ready. While the block is in reset,
 pix_ready and res_valid are low and every APB access completes at once with
 PSLVERR. In the first cycle after the reset ends, the APB port answers normally.
-After the reset the block fills every contrast table with the default table, because
-reset does not clear storage, and pix_ready stays low until the fill has finished
-(STATUS bit 10). The fill takes 8,450 cycles in every build. A
-CONTRAST_DATA read or write during the fill is held with PREADY low until the fill
-has finished and then completes normally. A reset returns every block register to
+After the reset the block fills both banks of every contrast table (four steps in
+each scale) with the default tables, because reset does not clear storage, and
+pix_ready stays low until the fill has finished (STATUS bit 10). The four steps are
+filled side by side, and the fill takes 8,450 cycles in every build. A CONTRAST_DATA
+read or write during the fill is held with PREADY low until the fill has finished
+and then completes normally. A reset returns every block register to
 its reset value.
 
 Block registers
@@ -78,13 +79,13 @@ Address  Name              Access  Reset           Sh.   Fields
 0x02C    SCALE_ENABLE      RW      0x1F            yes   bit s enables scale s. A bit of a scale that the build lacks reads 0
 0x030    PERCENTILE        RW      655             yes   q, [15:0]
 0x034    PROBE_SELECT      RW      0               no    probe bus selection
-0x040    GRAD_THRESHOLD0   RW      12              yes   T_0, [12:0]. Scale s at 0x040 + 4s
+0x040    GRAD_THRESHOLD0   RW      48              yes   T_0, [12:0]. Scale s at 0x040 + 4s
 0x060    SCALE_WEIGHT0     RW      1               yes   wt_0, [7:0]. Scale s at 0x060 + 4s
 0x080    DECIM_H0          RW      0x01030301      yes   h[0] in [7:0] to h[3] in [31:24], stage 0 to 1. Stage k at 0x080 + 8k
 0x084    DECIM_V0          RW      0x01030301      yes   v[0] to v[3], stage 0 to 1. Stage k at 0x084 + 8k
 0x0A0    DECIM_SHIFT       RW      0x4444          yes   sh of stage k in bits [4k+3:4k]
-0x100    CONTRAST_ADDR     RW      0               no    [9:0] entry, [14:12] scale (7 writes every scale)
-0x104    CONTRAST_DATA     RW      0               yes   [15:0] shadow table entry at CONTRAST_ADDR, which then increments
+0x100    CONTRAST_ADDR     RW      0               no    [9:0] entry v, [11:10] step k - 1, [14:12] scale (7 writes every scale)
+0x104    CONTRAST_DATA     RW      0               yes   [15:0] shadow entry C_s[k][v] at CONTRAST_ADDR, whose bits [11:0] then increment
 =======  ================  ======  ==============  ====  =========================================================
 
 PSLVERR is returned for an address that is not in the table, a write to a read-only
@@ -94,6 +95,13 @@ changes nothing and completes at once, and a refused CONTRAST_DATA write leaves
 CONTRAST_ADDR where it was. A read of a shadowed register returns the shadow value,
 and a read of CONTRAST_DATA returns the shadow table entry. It returns 0 for a scale
 that the build lacks, and scales 5 to 7 read scale 0.
+
+The entry address in CONTRAST_ADDR bits [11:0] counts through the four step tables
+of a scale, entries 0 to 1023 of step 1 first, then steps 2, 3 and 4, and wraps from
+the last entry of step 4 to the first of step 1. A host therefore loads all four
+tables of a scale (or of every scale) with one CONTRAST_ADDR write and 4,096
+CONTRAST_DATA writes, or one step with 1,024. A table write changes only the shadow
+bank and takes effect at the next commit with every other shadowed register.
 
 FPGA registers
 --------------

@@ -8,8 +8,9 @@ The prototype scores a live 1080p60 luma feed for banding visibility. Video from
 1.8 V BT.1120 receiver is captured at 148.5 MHz, reduced to its luma samples and
 stored in an SDR SDRAM. A speed bridge reads stored frames back and feeds them to
 the banding-visibility block (the block) at one pixel per 50 MHz core clock. The
-block builds a five-scale luma pyramid, counts how often codes next to each pixel's
-own code occur in a large window around it, weights the count by a contrast table,
+block builds a five-scale luma pyramid, counts how often the codes one to four steps
+from each pixel's own code occur in a large window around it, weights each count by
+a contrast table,
 masks steep areas, and pools each frame into per-scale percentile scores, a frame
 score and per-block maps. The results travel to the host over a 16-bit synchronous
 USB FIFO bridge, which also carries the register bus and the trace buffer readout.
@@ -158,40 +159,69 @@ Score engine
 ~~~~~~~~~~~~
 
 Let v be the centre code, w the window vector, mn and mx the window's smallest and
-largest code, and C_s the contrast table of scale s.
+largest code, and C_s[k] the contrast table of scale s for a step of k codes. The
+engine looks at steps of 1 to 4 codes on either side of the centre. All comparisons
+with v - k and v + k are made at 11 bits, so v - k never wraps to a high code and
+v + k never wraps to a low one.
 
 .. code-block:: text
 
-   n_minus = 0 if v == mn, else w[(v-1) mod 32]
-   n_plus  = 0 if v == mx, else w[(v+1) mod 32]
+   for k = 1 to 4:
+       n_minus[k] = 0 if v - k < mn, else w[(v-k) mod 32]
+       n_plus[k]  = 0 if v + k > mx, else w[(v+k) mod 32]
+       p[k]       = (n_minus[k] + n_plus[k]) * C_s[k][v]
    gx = (P[cy-1][cx+1] + 2 P[cy][cx+1] + P[cy+1][cx+1]) - (P[cy-1][cx-1] + 2 P[cy][cx-1] + P[cy+1][cx-1])
    gy = (P[cy+1][cx-1] + 2 P[cy+1][cx] + P[cy+1][cx+1]) - (P[cy-1][cx-1] + 2 P[cy-1][cx] + P[cy-1][cx+1])
    g  = |gx| + |gy|
    masked = (mx - mn >= 32) or (g > T_s)
-   vis = 0 if masked, else min(255, ((n_minus + n_plus) * C_s[v] + 2048) >> 12)
+   vis = 0 if masked, else min(255, (max(p[1], p[2], p[3], p[4]) + 2048) >> 12)
+
+Steps up to 4 codes matter because most encoder output is 8-bit content carried in
+10-bit codes, where one visible band is a step of 4 codes, and because coarsely
+quantized 10-bit gradients step by 2 or 3 codes. The pixel's visibility is the
+strongest of its four steps, not their sum, so a window that holds one band edge
+scores the same whatever the other steps hold.
 
 The folded bins are exact code counts only while the window spans fewer than 32
 codes, so a window spanning 32 codes or more is masked (the window range guard).
 Inside an unmasked window a bin can still alias one code outside the window's range:
 with mn = 100 and mx = 131, bin 4 holds code 100 and would be read as the count of
-code 132 for a centre at 131. Because every code of the window lies within
-[mn, mx], the count of v + 1 is zero exactly when v = mx and that of v - 1 is zero
-exactly when v = mn, and the engine forces those two counts to zero. The same rule
-covers v = 0 and v = 1023. The model counts full 10-bit codes independently and
-asserts that every count it uses equals the exact count.
+code 132 for a centre at 131. Every code of the window lies within [mn, mx], so the
+count of v - k or v + k is forced to zero when that code lies outside the range (the
+end-of-range rule), and every count that remains is exact. The same rule covers the
+ends of the code range. With v = 2 the codes v - 3 and v - 4 are negative at 11 bits
+and lie below every mn, so a window holding codes 0, 1, 2 and 30 never reads bin 30
+(the bin of code 1022 at 10 bits) as the count of v - 4. With v = 1021 the codes
+1024 and 1025 lie above every mx. The model counts full 10-bit codes independently
+and asserts that each of the eight counts it uses equals the exact count.
 
-g needs 13 bits (at most 8,184) and T_s is a 13-bit register per scale (default 12,
-three times the g of a one-code step). The product needs 24 bits.
+Each count is at most 224 and their sum fits 9 bits, the table entries are 16 bits
+and each product p[k] fits 24 bits. The largest product is rounded by adding 2048
+and shifting right by 12, and the result saturates at 255. g needs 13 bits (at most
+8,184) and T_s is a 13-bit register per scale. Its default, 48, is three times the g
+of a four-code step, so the edge of a single band is not taken for a steep gradient.
 
-Default contrast table
-~~~~~~~~~~~~~~~~~~~~~~
+Default contrast tables
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The default table is C[v] = min(65535, floor(2376704 / (v + 256))) for v = 0 to
-1023, loaded into every scale. The constant 2,376,704 is 4,642 x 512, where 4,642
-maps a full neighbour count of 225 to a visibility of about 255 at code 256, and the
-fall-off in 1 / (v + 256) weights a one-code step in dark areas more than in bright
-ones. C[0] = 9284, C[256] = 4642 and C[1023] = 1858. ``tools/contrast_table.py``
-prints the same table.
+The default tables are the same in every scale:
+
+.. code-block:: text
+
+   C[k][v] = floor(k * 594176 / (v + 256)),   k = 1 to 4,   v = 0 to 1023
+
+594,176 is 2,321 x 256, so C[k][0] = 2321 k exactly. The weight falls off as
+1 / (v + 256), which weights a step in dark areas more than the same step in bright
+ones, and grows in proportion to k. C[4][256] = 4642 maps a full neighbour count of
+225 at a four-code step to a visibility of 255 at code 256. Every entry is at most
+9,284, so none saturates. C[4][0] = 9284, C[4][1023] = 1858, C[1][0] = 2321 and
+C[1][1023] = 464.
+
+The rule behind the defaults is that a larger step at the same level never weighs
+less than a smaller one, C[k+1][v] >= C[k][v] for every v. The block accepts any
+table that the host loads. The host tool refuses a set of tables that breaks the
+rule unless you ask it to load them anyway. ``tools/contrast_table.py`` prints the
+default tables.
 
 Pooling
 ~~~~~~~
@@ -231,10 +261,12 @@ shadowed register and the contrast tables change at once and the generation coun
 increments. Frame N is therefore scored entirely with the parameters of the
 generation that its records name, even when frames follow each other without a gap,
 as they do in clip replay. While a commit is pending, a write to a shadowed register
-or to the contrast table is refused with PSLVERR and changes nothing. After the swap
-the block copies the new active contrast table into the shadow table, so that the
-host can change single entries. COMMIT reads 1 until that copy has finished (1,024
-cycles).
+or to a contrast table is refused with PSLVERR and changes nothing. After the swap
+the block copies every new active table (four steps in each scale) into its shadow
+bank, so that the shadow bank never holds an older generation and the host can
+change single entries of one step in one scale. The tables are copied side by side,
+and COMMIT reads 1 until the copy has finished (1,024 cycles). Table accesses wait
+for the copy as described in the Interface document.
 
 Result records
 --------------
@@ -310,13 +342,14 @@ records                                    the barrier costs 21,185 core cycles 
 The window vector is reloaded at column 0  A window vector carried across rows never recovers from a mismatch
 of every row                               with its delay line, after a reset in mid-frame or from random
                                            storage at power-up.
-The counts of v - 1 and v + 1 are forced   Inside a window spanning 31 codes a bin can still alias a code just
-to zero at the window's smallest and       outside the window (Score engine).
-largest code
+The counts of v - k and v + k are forced   Inside a window spanning 31 codes a bin can still alias a code just
+to zero outside the window's range, at     outside the window (Score engine).
+11 bits
 pix_tag on the pixel port                  The records must name the recording attempt and the slot, which only
                                            the speed bridge knows.
-The block fills its contrast tables with   Reset does not clear storage, and silicon RAM powers up random, so a
-the default table after every reset        block that resumes without host action needs a defined table.
+The block fills both banks of its four    Reset does not clear storage, and silicon RAM powers up random, so a
+step tables with the default tables after  block that resumes without host action needs defined tables in every
+every reset                                bank, and the FPGA and silicon views must agree.
 A core-domain reset returns every block    The block has one reset. The FPGA registers (mode, formats) survive a
 register to its reset value                core reset, but block parameters other than the defaults must be
                                            loaded again by the host.
