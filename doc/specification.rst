@@ -347,9 +347,9 @@ to zero outside the window's range, at     outside the window (Score engine).
 11 bits
 pix_tag on the pixel port                  The records must name the recording attempt and the slot, which only
                                            the speed bridge knows.
-The block fills both banks of its four    Reset does not clear storage, and silicon RAM powers up random, so a
-step tables with the default tables after  block that resumes without host action needs defined tables in every
-every reset                                bank, and the FPGA and silicon views must agree.
+The block fills both banks of its four     Reset does not clear storage, and silicon RAM powers up random, so a
+step tables with the default tables        block that resumes without host action needs defined tables in every
+after every reset                          bank, and the FPGA and silicon views must agree.
 A core-domain reset returns every block    The block has one reset. The FPGA registers (mode, formats) survive a
 register to its reset value                core reset, but block parameters other than the defaults must be
                                            loaded again by the host.
