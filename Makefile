@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
 test: lint model-test lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
-      trace-lint trace-test trace-synth block-test top-test four-state flow-test docs-check synth pack \
+      trace-lint trace-test trace-synth block-test top-test four-state flow-test routed-selftest docs-check synth pack \
       planted-bugs
 	@echo "CI suite finished"
 

@@ -195,3 +195,41 @@ This makes six global clocks. ``clk_ref`` reaches no block RAM or multiplier, so
 it does not compete for global networks 0 to 7. ``tools/pnr_report.py`` fails a
 run in which any of the six is not on a global network, or in which the oscillator
 pin net is.
+
+Hold slack
+----------
+
+nextpnr-ecp5 0.11 prints a hold line only when a path violates hold, so its log
+gives no worst hold slack for a clean run. ``tools/hold_report.py`` computes it
+from the routed design. nextpnr writes an SDF file of the routed netlist
+without placing or routing it again (``--no-pack --no-place --no-route --sdf``
+on ``routed.json``), which holds its own figures for every arc: the
+clock-to-out of each flop and block RAM port, each LUT arc, each routed
+connection and the hold time of each register input, as minimum, typical and
+maximum. The script finds the earliest arrival at every register input from
+each launch clock, adding the minimum of every arc, and subtracts the maximum
+hold time and the capture clock's network delay. You can run it on every seed
+with ``make hold-report``, which writes any missing SDF first (about two
+minutes a seed).
+
+Only paths launched and captured by the same clock are counted. Paths between
+clocks all end in a synchronizer or in handshake data held stable, which the
+clock crossings document bounds. nextpnr gives the global clock networks no
+delay in its SDF, so the slack on a global clock assumes no skew between two
+flops. The real skew of the ECP5 global network is not modelled by any figure
+here.
+
+The JSON report of nextpnr also gives an earliest arrival at each register
+input (``--detailed-timing-report``), but nextpnr takes the maximum routing
+delay for it, so it is later than the SDF arrival by the spread of the routed
+connections. The script prints that figure beside its own. On the clock
+synchronizer stage ``u_video_snapshot.req_sync`` of seed 1 of the release run,
+for example, the SDF gives 0.329 ns clock-to-out, 0.261 ns routing and a hold
+time of 0.231 ns, so 0.359 ns of slack, while the report's arrival of 0.639
+ns (0.329 + 0.310) gives 0.408 ns.
+
+The check fails when any clock has negative slack, when a clock of the design
+has no register input, or when the SDF, the routed netlist or the report
+cannot be read. ``make hold-report-selftest`` runs it on two small designs
+whose slack is computed by hand (0.138 ns, and -0.071 ns with a planted hold
+time of 0.400 ns and no routing delay) and on an unreadable SDF.

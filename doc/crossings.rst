@@ -119,18 +119,483 @@ output is a few cycles old and never waits for a read.
 Routed delay bounds
 -------------------
 
-Gray pointers and handshake flags rely on every bit of a crossing arriving
-within one period of the faster of its two clocks, counted from the source flop
-to the first synchronizer stage. The bound for each crossing is therefore the
-period of its faster clock: 6.7 ns between ``clk_video`` and ``clk_sdram``, 7.5
-ns between ``clk_sdram`` and ``clk_core``, 10 ns between ``clk_core`` and
-``clk_usb``, 20 ns for ``clk_core`` and ``clk_ref`` (the faster of the two),
-and the period of the destination for the resets and warnings out of
-``clk_ref``. Note that nextpnr ignores ``set_false_path``, so these paths are
-not cut from its report, and it does not check them against these bounds
-either. No routed figure exists yet. The release place-and-route record must
-list the worst routed delay of each crossing against its bound, and until it
-does, the bounds above are unchecked.
+A crossing is bounded from the clock-to-out of its source flop, through any
+routing and logic, to the input of the first flop in the destination clock.
+Each bound follows from the crossing's method, with the periods of the
+constraints file (6.734 ns for ``clk_video``, 7.500 ns for ``clk_sdram``, 20
+ns for ``clk_core``, 10 ns for ``clk_usb`` and 40 ns for ``clk_ref``):
+
+- A Gray pointer changes one bit per source cycle. If every bit arrives within
+  one source period, the changes arrive in order and the destination never
+  samples two bits in flight. The bound is the smaller of the two periods, so
+  that the pointer is also never more than one destination cycle staler than
+  the synchronizer stages make it.
+- A single flag (a handshake request, acknowledge or echo, a reset warning, a
+  status level or an event toggle) has no partner bit. Its bound, one
+  destination period, keeps the flag's latency at the number of destination
+  cycles that the handshakes and the reset timeouts count on.
+- The data of a four-phase handshake (a bundle, a snapshot, a register access)
+  is held stable from the edge that raises the request until the acknowledge
+  returns. The destination loads it two destination edges after the request
+  first reaches its synchronizer, so the data path is bounded by two
+  destination periods, without credit for the request's own delay.
+- A domain reset is asserted asynchronously and released through a two-flop
+  ``bvm_reset_sync``, whose flops both take the release on their LSR input. The
+  sequencer reports a reset done 8 ``clk_ref`` cycles (320 ns) after it
+  releases it, so the release must reach both flops within 320 ns less the two
+  destination cycles of the synchronizer. The board resets, which no sequencer
+  waits for, are given the same bound.
+
+The table gives every crossing that the routed check must find, with the
+netlist names it is found by. A synchronizer is named by its instance, and its
+first stage is the flop whose input comes from another clock. Handshake data
+is named by its source register, because synthesis renames the destination
+flops. The bits column is the number of first-stage flop inputs that the
+netlist must contain (two per reset synchronizer, whose flops both take the
+release), or ``any`` for data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 10 9 6 5 12 8
+
+   * - Crossing
+     - Netlist names
+     - From
+     - To
+     - Kind
+     - Bits
+     - Rule
+     - Bound (ns)
+   * - Capture FIFO write pointer
+     - ``u_fpga.u_capture_fifo.rd_ptr_sync``
+     - clk_video
+     - clk_sdram
+     - gray
+     - 11
+     - smaller period
+     - 6.734
+   * - Capture FIFO read pointer
+     - ``u_fpga.u_capture_fifo.wr_ptr_sync``
+     - clk_sdram
+     - clk_video
+     - gray
+     - 11
+     - smaller period
+     - 6.734
+   * - Pixel FIFO write pointer
+     - ``u_fpga.u_pixel_fifo.rd_ptr_sync``
+     - clk_sdram
+     - clk_core
+     - gray
+     - 11
+     - smaller period
+     - 7.500
+   * - Pixel FIFO read pointer
+     - ``u_fpga.u_pixel_fifo.wr_ptr_sync``
+     - clk_core
+     - clk_sdram
+     - gray
+     - 11
+     - smaller period
+     - 7.500
+   * - Result FIFO published pointer
+     - ``u_fpga.u_result_fifo.rd_ptr_sync``
+     - clk_core
+     - clk_usb
+     - gray
+     - 13
+     - smaller period
+     - 10.000
+   * - Result FIFO read pointer
+     - ``u_fpga.u_result_fifo.wr_ptr_sync``
+     - clk_usb
+     - clk_core
+     - gray
+     - 13
+     - smaller period
+     - 10.000
+   * - Video clock edge count
+     - ``u_fpga.u_video_monitor.u_gray_sync``
+     - clk_video
+     - clk_ref
+     - gray
+     - 16
+     - smaller period
+     - 6.734
+   * - Capture FIFO write-side reset flags
+     - ``u_fpga.u_capture_fifo.rd_ack_sync, u_fpga.u_capture_fifo.rd_echo_sync``
+     - clk_video
+     - clk_sdram
+     - flag
+     - 2
+     - destination period
+     - 7.500
+   * - Capture FIFO read-side reset flags
+     - ``u_fpga.u_capture_fifo.wr_ack_sync, u_fpga.u_capture_fifo.wr_echo_sync``
+     - clk_sdram
+     - clk_video
+     - flag
+     - 2
+     - destination period
+     - 6.734
+   * - Pixel FIFO write-side reset flags
+     - ``u_fpga.u_pixel_fifo.rd_ack_sync, u_fpga.u_pixel_fifo.rd_echo_sync``
+     - clk_sdram
+     - clk_core
+     - flag
+     - 2
+     - destination period
+     - 20.000
+   * - Pixel FIFO read-side reset flags
+     - ``u_fpga.u_pixel_fifo.wr_ack_sync, u_fpga.u_pixel_fifo.wr_echo_sync``
+     - clk_core
+     - clk_sdram
+     - flag
+     - 2
+     - destination period
+     - 7.500
+   * - Register request
+     - ``u_fpga.u_apb_master.request_sync``
+     - clk_usb
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Register acknowledge and core state
+     - ``u_fpga.u_usb_bridge.core_status_sync``
+     - clk_core
+     - clk_usb
+     - flag
+     - 2
+     - destination period
+     - 10.000
+   * - Video bundle request
+     - ``u_fpga.u_video_bundle.req_sync``
+     - clk_core
+     - clk_video
+     - flag
+     - 1
+     - destination period
+     - 6.734
+   * - Video bundle acknowledge and resend
+     - ``u_fpga.u_video_bundle.ack_sync, u_fpga.u_video_bundle.need_sync``
+     - clk_video
+     - clk_core
+     - flag
+     - 2
+     - destination period
+     - 20.000
+   * - SDRAM bundle request
+     - ``u_fpga.u_sdram_bundle.req_sync``
+     - clk_core
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
+   * - SDRAM bundle acknowledge and resend
+     - ``u_fpga.u_sdram_bundle.ack_sync, u_fpga.u_sdram_bundle.need_sync``
+     - clk_sdram
+     - clk_core
+     - flag
+     - 2
+     - destination period
+     - 20.000
+   * - Rate bundle request
+     - ``u_fpga.u_rate_bundle.req_sync``
+     - clk_core
+     - clk_ref
+     - flag
+     - 1
+     - destination period
+     - 40.000
+   * - Rate bundle acknowledge and resend
+     - ``u_fpga.u_rate_bundle.ack_sync, u_fpga.u_rate_bundle.need_sync``
+     - clk_ref
+     - clk_core
+     - flag
+     - 2
+     - destination period
+     - 20.000
+   * - Video snapshot request
+     - ``u_fpga.u_video_snapshot.req_sync``
+     - clk_core
+     - clk_video
+     - flag
+     - 1
+     - destination period
+     - 6.734
+   * - Video snapshot acknowledge
+     - ``u_fpga.u_video_snapshot.ack_sync``
+     - clk_video
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - SDRAM snapshot request
+     - ``u_fpga.u_sdram_snapshot.req_sync``
+     - clk_core
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
+   * - SDRAM snapshot acknowledge
+     - ``u_fpga.u_sdram_snapshot.ack_sync``
+     - clk_sdram
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Reset warnings into clk_sdram
+     - ``u_fpga.u_reset_ctrl.warn0_sync, u_fpga.u_reset_ctrl.warn3_sync``
+     - clk_ref
+     - clk_sdram
+     - flag
+     - 2
+     - destination period
+     - 7.500
+   * - Reset warning into clk_video
+     - ``u_fpga.u_reset_ctrl.warn1_sync``
+     - clk_ref
+     - clk_video
+     - flag
+     - 1
+     - destination period
+     - 6.734
+   * - Reset warning into clk_core
+     - ``u_fpga.u_reset_ctrl.warn2_sync``
+     - clk_ref
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Reset warning into clk_usb
+     - ``u_fpga.u_reset_ctrl.warn4_sync``
+     - clk_ref
+     - clk_usb
+     - flag
+     - 1
+     - destination period
+     - 10.000
+   * - Reset warning echoes
+     - ``u_fpga.u_reset_ctrl.echo_sync``
+     - clk_video, clk_sdram, clk_core, clk_usb
+     - clk_ref
+     - flag
+     - 5
+     - destination period
+     - 40.000
+   * - Host reset requests
+     - ``u_fpga.u_reset_ctrl.request_sync``
+     - clk_core
+     - clk_ref
+     - flag
+     - 3
+     - destination period
+     - 40.000
+   * - Reset done flags and domain status
+     - ``u_fpga.u_reset_ctrl.status_sync``
+     - clk_ref
+     - clk_core
+     - flag
+     - 6
+     - destination period
+     - 20.000
+   * - Video clock health
+     - ``u_fpga.u_healthy_sync``
+     - clk_ref
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - SDRAM initialization done
+     - ``u_fpga.u_init_done_sync``
+     - clk_sdram
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Capture event toggles
+     - ``u_fpga.u_video_event_sync``
+     - clk_video
+     - clk_core
+     - flag
+     - 5
+     - destination period
+     - 20.000
+   * - Video domain reset
+     - ``u_fpga.u_reset_ctrl.video_sync``
+     - clk_ref
+     - clk_video
+     - reset
+     - 2
+     - settle window
+     - 306.532
+   * - SDRAM domain reset
+     - ``u_fpga.u_reset_ctrl.sdram_sync``
+     - clk_ref
+     - clk_sdram
+     - reset
+     - 2
+     - settle window
+     - 305.000
+   * - Core domain reset
+     - ``u_fpga.u_reset_ctrl.core_sync``
+     - clk_ref
+     - clk_core
+     - reset
+     - 2
+     - settle window
+     - 280.000
+   * - Core board reset
+     - ``u_fpga.u_reset_ctrl.core_board_sync``
+     - clk_ref
+     - clk_core
+     - reset
+     - 2
+     - settle window
+     - 280.000
+   * - USB and USB link resets
+     - ``u_fpga.u_reset_ctrl.usb_sync, u_fpga.u_reset_ctrl.usb_link_sync``
+     - clk_ref
+     - clk_usb
+     - reset
+     - 4
+     - settle window
+     - 300.000
+   * - Video board reset
+     - ``u_fpga.u_video_board_reset``
+     - clk_core
+     - clk_video
+     - reset
+     - 2
+     - settle window
+     - 306.532
+   * - Video edge counter reset
+     - ``u_fpga.u_video_monitor.u_count_reset``
+     - clk_ref
+     - clk_video
+     - reset
+     - 2
+     - settle window
+     - 306.532
+   * - Result FIFO board reset
+     - ``u_fpga.u_result_fifo.board_rst_sync``
+     - clk_usb
+     - clk_core
+     - reset
+     - 2
+     - settle window
+     - 280.000
+   * - Video bundle data
+     - ``u_fpga.u_video_bundle.held``
+     - clk_core
+     - clk_video
+     - data
+     - any
+     - two destination periods
+     - 13.468
+   * - SDRAM bundle data
+     - ``u_fpga.u_sdram_bundle.held``
+     - clk_core
+     - clk_sdram
+     - data
+     - any
+     - two destination periods
+     - 15.000
+   * - Rate bundle data
+     - ``u_fpga.u_rate_bundle.held``
+     - clk_core
+     - clk_ref
+     - data
+     - any
+     - two destination periods
+     - 80.000
+   * - Video snapshot data
+     - ``u_fpga.u_video_snapshot.held``
+     - clk_video
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
+   * - SDRAM snapshot data
+     - ``u_fpga.u_sdram_snapshot.held``
+     - clk_sdram
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
+   * - Register request data
+     - ``u_fpga.u_usb_bridge.reg_addr, u_fpga.u_usb_bridge.reg_wdata, u_fpga.u_usb_bridge.reg_write``
+     - clk_usb
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
+   * - Register response data
+     - ``u_fpga.u_apb_master.reg_rdata, u_fpga.u_apb_master.reg_err``
+     - clk_core
+     - clk_usb
+     - data
+     - any
+     - two destination periods
+     - 20.000
+
+One of the six capture event toggles is never raised, so synthesis removes
+its synchronizer flops and the table counts five. The lock inputs of the video
+clock monitor (PLL lock and the receiver's lock pin) and the board reset button
+also pass through synchronizers, but they come from pins, not from a clock of
+the design, so they have no routed bound. The ``clk_video`` level of
+``u_video_reset_sync`` is synchronized into its own clock and is not a
+crossing either.
+
+Routed check
+------------
+
+``tools/crossing_delays.py`` checks a routed design against the table above.
+It reads the routed netlist (``routed.json``) and nextpnr's JSON report, which
+``flow/pnr.sh`` writes with ``--detailed-timing-report``. You can run it on
+every seed of a release run with ``make crossing-check``, or on a single
+folder::
+
+    python3 tools/crossing_delays.py build/flow/seed-2
+
+The check traces the input of every flop in the routed netlist back through
+logic to its startpoints. Each input that is fed from another clock must
+belong to a row of the table, either as a first synchronizer stage of a named
+instance or as a capture of named handshake data, and every row must find its
+count of bits. The figure of each input is nextpnr's own maximum arrival time
+at that pin from the detailed report. This arrival is the clock-to-out of the
+source flop plus every routing and LUT arc up to the pin, so a path through
+logic (the inverted acknowledge of ``bvm_toggle_bundle``, the inverted core
+state in ``core_status_sync``) is summed by nextpnr and marked "through logic"
+in the output. nextpnr models the global clock networks with no delay, so the
+figure leaves out clock skew between the two domains.
+
+The detailed report names one launch clock per net, not per pin. Where an
+input is reached from two launch clocks (a reset synchronizer fed from a
+``clk_ref`` flop and from the board reset pin), the check takes the larger
+arrival and says so.
+
+The check fails, with a ``FAIL`` line, when a crossing in the table is not
+found or has a different number of bits, an input has no figure in the report
+or a figure that cannot be read, an input is fed from a clock that the table
+does not give, a bound does not follow its rule with the periods of the
+report, a figure exceeds its bound, or an input fed from another clock is in
+no row. ``make crossing-check-selftest`` builds a small routed design and
+plants each of these faults, and each must fail. Given real seed folders, the
+selftest also adds 8 ns to one capture FIFO pointer bit of each design and
+requires the check to fail.
 
 Timing of the FIFOs alone
 -------------------------
@@ -203,6 +668,10 @@ Verification
      - updates, resets of either side after one to four updates, reset in
        mid-transfer, snapshot while the source is in reset
      - ``lib-test``
+   * - every crossing of the table above
+     - routed delay against its bound on each seed, every flop input fed
+       from another clock listed
+     - ``crossing-check``
 
 The proofs use PDR (``abc pdr``), so a pass holds for every depth. They run on
 small copies: four slots and 4-bit data for ``bvm_async_fifo``, four slots for

@@ -20,7 +20,7 @@ OOC_MHZ_bvm_block := 67
 OOC_MHZ_bvm_fpga_regs := 67
 OOC_MHZ ?= $(OOC_MHZ_$*)
 
-.PHONY: synth pack pnr pnr-seeds bitstream constraints-check constraints-check-test pnr-report-test flow-test
+.PHONY: synth pack pnr pnr-seeds pnr-release bitstream constraints-check constraints-check-test pnr-report-test flow-test
 
 synth: $(FLOW_NETLIST)
 
@@ -44,6 +44,19 @@ pnr-seed-%: $(FLOW_NETLIST) constr/bvm_top.lpf flow/place_regions.py
 	$(PYTHON) tools/placement_png.py --netlist $(FLOW_BUILD)/seed-$*/routed.json \
 		$(FLOW_BUILD)/seed-$*/placed.svg $(FLOW_BUILD)/seed-$*/placed.png || status=1; \
 	exit $$status
+
+# Release place and route: every seed runs and is reported, and only a failure of the
+# committed seed stops the release here. The release report judges the other seeds.
+pnr-release: $(FLOW_NETLIST)
+	-$(MAKE) --no-print-directory -k -j $(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
+	@for seed in $(SEEDS); do \
+	    summary=$(FLOW_BUILD)/seed-$$seed/summary.txt; \
+	    if [ ! -s $$summary ]; then echo "pnr-release: seed $$seed: no summary"; \
+	    elif grep -q FAIL $$summary; then echo "pnr-release: seed $$seed: FAIL, $$(grep -m1 '^FAIL' $$summary)"; \
+	    else echo "pnr-release: seed $$seed: every clock met"; fi; \
+	done
+	@test -s $(FLOW_BUILD)/seed-$(SEED)/summary.txt || { echo "pnr-release: no summary for the committed seed $(SEED)"; exit 1; }
+	@! grep -q FAIL $(FLOW_BUILD)/seed-$(SEED)/summary.txt || { echo "pnr-release: the committed seed $(SEED) failed"; exit 1; }
 
 bitstream: pnr
 	flow/bitstream.sh $(FLOW_BUILD)/seed-$(SEED)/bvm_top.config $(FLOW_BUILD)/bvm_top.bit
