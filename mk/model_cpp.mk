@@ -36,6 +36,43 @@ model-tools: $(MODEL_TOOLS)
 model-test: $(MODEL_TEST) $(MODEL_TOOLS)
 	$(MODEL_TEST) --cases tests/cases --tools $(MODEL_BUILD) --build $(MODEL_BUILD) --contrast-script tools/contrast_table.py
 
+# Score-engine mutants: each copy of algorithm.cpp must fail the hand-worked engine tests,
+# which must pass on the model as it is
+MODEL_MUTANT_TESTS := four_code_band_edge end_of_range_rule_each_step eleven_bit_limits maximum_over_steps \
+    visibility_rounds_and_saturates folded_count_check_catches_missing_rule end_of_range_frame block_map_partial_last_block
+MODEL_MUTANTS := no-end-rule-step4 sum-of-steps
+MODEL_MUTANT_RULE_no-end-rule-step4 := s/(n\.(minus|plus)\[k - 1\] = (below < int\(min\)|above > int\(max\))) \?/\1 \&\& k < 4 ?/
+MODEL_MUTANT_RULE_sum-of-steps := s/strongest = std::max\(strongest, product\);/strongest += product;/
+
+$(MODEL_BUILD)/mutants/model_test.o: model/test/model_test.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -c $< -o $@
+
+.PHONY: model-test-mutants
+model-test-mutants: $(MODEL_TEST) $(MODEL_LIB) $(MODEL_BUILD)/mutants/model_test.o
+	@echo "model-test-mutants: engine tests on the model"
+	@$(MODEL_TEST) --build $(MODEL_BUILD) $(MODEL_MUTANT_TESTS) > $(MODEL_BUILD)/mutant_baseline.log 2>&1 \
+	    || { grep -E "FAIL|passed" $(MODEL_BUILD)/mutant_baseline.log; echo "model-test-mutants: engine tests fail on the model"; exit 1; }
+	@tail -1 $(MODEL_BUILD)/mutant_baseline.log
+	@caught=0; missed=0; for mutant in $(MODEL_MUTANTS); do \
+	    dir=$(MODEL_BUILD)/mutants/$$mutant; mkdir -p $$dir; \
+	    case $$mutant in \
+	        no-end-rule-step4) rule='$(MODEL_MUTANT_RULE_no-end-rule-step4)';; \
+	        sum-of-steps) rule='$(MODEL_MUTANT_RULE_sum-of-steps)';; \
+	    esac; \
+	    echo "model-test-mutants: $$mutant"; \
+	    sed -E "$$rule" model/src/algorithm.cpp > $$dir/algorithm.cpp; \
+	    if cmp -s model/src/algorithm.cpp $$dir/algorithm.cpp; then \
+	        echo "FAIL $$mutant: rule did not apply"; missed=$$((missed + 1)); continue; fi; \
+	    if ! $(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_BUILD)/mutants/model_test.o $$dir/algorithm.cpp \
+	        $(filter-out %/algorithm.o,$(MODEL_OBJECTS)) -o $$dir/model_test; then \
+	        echo "FAIL $$mutant: does not build"; missed=$$((missed + 1)); continue; fi; \
+	    if $$dir/model_test --build $$dir $(MODEL_MUTANT_TESTS) > $$dir/run.log 2>&1; then \
+	        echo "FAIL $$mutant: not caught"; missed=$$((missed + 1)); continue; fi; \
+	    grep -E "^test |FAIL" $$dir/run.log | grep -B1 FAIL | grep -v "^--"; tail -1 $$dir/run.log; \
+	    caught=$$((caught + 1)); \
+	done; echo "model-test-mutants: $$caught passed, $$missed failed"; test $$missed -eq 0
+
 # Block testbench, one Verilator build per wrapper view
 BLOCK_TB_SOURCES := tb/block/block_tb.cpp tb/block/bench.cpp
 BLOCK_TB_HEADERS := tb/block/bench.h

@@ -46,9 +46,34 @@ def command_results(device: Device, args: argparse.Namespace) -> None:
 
 
 def command_contrast(device: Device, args: argparse.Namespace) -> None:
-    table = contrast.read_table_file(args.file) if args.file else contrast.default_table()
-    contrast.load_table(device, table, scale=args.scale, commit=not args.no_commit)
-    print(f"loaded {len(table)} entries into scale {args.scale}" + ("" if args.no_commit else ", commit armed"))
+    if args.step is None:
+        step = 1
+        tables = contrast.read_table_file(args.file, contrast.STEPS) if args.file else contrast.default_tables()
+    else:
+        step = args.step
+        contrast.check_step(step)
+        tables = contrast.read_table_file(args.file, 1) if args.file else [contrast.default_table(step)]
+    violation = contrast.order_violation(tables, step)
+    if violation and not args.any_order:
+        raise ValueError(f"{violation}, and a larger step must never weigh less. Give --any-order to load it anyway")
+    contrast.load_tables(device, tables, scale=args.scale, step=step, commit=not args.no_commit, any_order=True)
+    steps = f"step {step}" if len(tables) == 1 else f"steps {step} to {step + len(tables) - 1}"
+    scales = "every scale" if args.scale == contrast.ALL_SCALES else f"scale {args.scale}"
+    print(f"loaded {steps} of {scales}" + (", order not checked" if violation else "") +
+          ("" if args.no_commit else ", commit armed"))
+
+
+def command_contrast_read(device: Device, args: argparse.Namespace) -> None:
+    step = 1 if args.step is None else args.step
+    count = contrast.STEPS if args.step is None else 1
+    tables = contrast.read_tables(device, args.scale, step=step, count=count)
+    text = f"# shadow contrast tables of scale {args.scale}\n" + contrast.format_tables(tables, step)
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(text)
+        print(f"wrote {count * contrast.TABLE_SIZE} entries to {args.output}")
+    else:
+        sys.stdout.write(text)
 
 
 def command_trace(device: Device, args: argparse.Namespace) -> None:
@@ -68,7 +93,7 @@ def command_decode(args: argparse.Namespace) -> None:
     print(f"{len(records)} records")
 
 
-def main(argv: Optional[List[str]] = None) -> int:
+def build_parser() -> argparse.ArgumentParser:
     parser = argparse.ArgumentParser(prog="python3 -m bvm_host")
     parser.add_argument("--write", help="file or pipe that carries words to the device")
     parser.add_argument("--read", help="file or pipe that carries words from the device")
@@ -88,16 +113,28 @@ def main(argv: Optional[List[str]] = None) -> int:
     p.add_argument("--count", type=int)
     p.add_argument("--max-words", type=number, default=0xFFFF)
     p.add_argument("--idle-reads", type=int, default=1)
-    p = sub.add_parser("contrast", help="load a contrast table and arm the commit")
-    p.add_argument("--scale", type=int, default=contrast.ALL_SCALES)
-    p.add_argument("--file", help="1024 entries, one a line (default: the built-in table)")
-    p.add_argument("--no-commit", action="store_true")
+    p = sub.add_parser("contrast", help="load contrast tables and arm the commit")
+    p.add_argument("--scale", type=int, default=contrast.ALL_SCALES, help="0 to 4, or 7 for every scale (default)")
+    p.add_argument("--step", type=int, help="load step 1 to 4 alone, from a one-step file")
+    p.add_argument("--file", help="four-step file of 4,096 entries, or one-step file of 1,024 with --step "
+                                  "(default: the default tables)")
+    p.add_argument("--no-commit", action="store_true", help="leave the commit unarmed")
+    p.add_argument("--any-order", action="store_true", help="load tables in which a larger step weighs less")
+    p = sub.add_parser("contrast-read", help="read back shadow contrast tables in the table file format")
+    p.add_argument("--scale", type=int, default=0, help="0 to 4 (default 0)")
+    p.add_argument("--step", type=int, help="read step 1 to 4 alone (default: all four)")
+    p.add_argument("--output", help="file to write (default: standard output)")
     p = sub.add_parser("trace", help="read trace samples from a data port")
     p.add_argument("address", type=number)
     p.add_argument("samples", type=number)
     p = sub.add_parser("decode", help="decode a file of 32-bit record words, no device needed")
     p.add_argument("file")
 
+    return parser
+
+
+def main(argv: Optional[List[str]] = None) -> int:
+    parser = build_parser()
     args = parser.parse_args(argv)
     if getattr(args, "max_words", MIN_RESULT_WORDS) < MIN_RESULT_WORDS:
         parser.error(f"--max-words must be at least {MIN_RESULT_WORDS}")
@@ -107,7 +144,8 @@ def main(argv: Optional[List[str]] = None) -> int:
             return 0
         device = open_device(args)
         handlers = {"read": command_read, "write": command_write, "repeat": command_repeat,
-                    "results": command_results, "contrast": command_contrast, "trace": command_trace}
+                    "results": command_results, "contrast": command_contrast,
+                    "contrast-read": command_contrast_read, "trace": command_trace}
         handlers[args.command](device, args)
     except (DeviceError, TransportError, RecordError, ValueError, TimeoutError, OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)

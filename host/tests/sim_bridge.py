@@ -16,7 +16,7 @@ class SimBridge:
         self.core_in_reset = False
         self.commit_pending = False
         self.contrast_address = 0
-        self.shadow = [[0] * 1024 for _ in range(5)]
+        self.shadow = [[0] * 4096 for _ in range(5)]
         self.fifo: Deque[Tuple[int, List[int]]] = deque()
         self.sequence = 0
         self.writes: List[Tuple[int, int]] = []
@@ -44,16 +44,16 @@ class SimBridge:
                 self.contrast_address = value & 0x7FFF
             return protocol.STATUS_OK, self.contrast_address
         if address == 0x104:
-            entry, scale = self.contrast_address & 0x3FF, self.contrast_address >> 12 & 7
+            entry, scale = self.contrast_address & 0xFFF, self.contrast_address >> 12 & 7
             if write and self.commit_pending:
                 return protocol.STATUS_SLAVE_ERROR, 0
             if write:
-                for s in (range(5) if scale == 7 else [scale]):
+                for s in (range(5) if scale == 7 else [scale] if scale < 5 else []):
                     self.shadow[s][entry] = value & 0xFFFF
                 result = 0
             else:
-                result = self.shadow[min(scale, 4)][entry]
-            self.contrast_address = (self.contrast_address & ~0x3FF) | ((entry + 1) & 0x3FF)
+                result = self.shadow[scale if scale < 5 else 0][entry]
+            self.contrast_address = (self.contrast_address & 0x7000) | ((entry + 1) & 0xFFF)
             return protocol.STATUS_OK, result
         if address not in self.registers or (write and address in self.read_only):
             return protocol.STATUS_SLAVE_ERROR, 0

@@ -1,12 +1,16 @@
 import io
 import os
+import subprocess
+import sys
 import tempfile
 import threading
 import unittest
 from contextlib import redirect_stderr, redirect_stdout
 
-from bvm_host import protocol
-from bvm_host.__main__ import main
+from bvm_host import contrast, protocol
+from bvm_host.__main__ import build_parser, command_contrast, command_contrast_read, main
+from bvm_host.device import Device
+from bvm_host.transport import MemoryTransport
 
 from .records_data import frame_record, map_record
 from .sim_bridge import FPGA_ID, SimBridge
@@ -84,5 +88,125 @@ class CliTest(unittest.TestCase):
                 code, out, err = run_cli(base + ["results"])
                 self.assertEqual(code, 0, err)
                 self.assertIn("sequence 5: frame record: frame 3", out)
+            finally:
+                os.close(fd_in)
+
+
+def run_contrast(device, args):
+    parsed = build_parser().parse_args(args)
+    handler = command_contrast if parsed.command == "contrast" else command_contrast_read
+    out = io.StringIO()
+    with redirect_stdout(out):
+        handler(device, parsed)
+    return out.getvalue()
+
+
+class ContrastCliTest(unittest.TestCase):
+    def setUp(self):
+        self.bridge = SimBridge()
+        self.device = Device(MemoryTransport(self.bridge), timeout=0.01)
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+
+    def write_file(self, name, values, comment="# table\n"):
+        path = os.path.join(self.folder.name, name)
+        with open(path, "w") as handle:
+            handle.write(comment + "\n".join(" ".join(str(v) for v in values[i:i + 8])
+                                             for i in range(0, len(values), 8)) + "\n")
+        return path
+
+    def test_default_tables(self):
+        out = run_contrast(self.device, ["contrast"])
+        self.assertIn("loaded steps 1 to 4 of every scale, commit armed", out)
+        self.assertEqual(self.bridge.shadow[3], sum(contrast.default_tables(), []))
+        self.assertTrue(self.bridge.commit_pending)
+
+    def test_four_step_file_and_read_back(self):
+        tables = [[(k + 1) * 1000 + v % 3 for v in range(1024)] for k in range(4)]
+        path = self.write_file("four.txt", sum(tables, []))
+        out = run_contrast(self.device, ["contrast", "--scale", "1", "--file", path, "--no-commit"])
+        self.assertEqual(out.strip(), "loaded steps 1 to 4 of scale 1")
+        self.assertFalse(self.bridge.commit_pending)
+        self.assertEqual(self.bridge.shadow[1], sum(tables, []))
+
+        # Read back, then load what was read into another scale
+        saved = os.path.join(self.folder.name, "saved.txt")
+        run_contrast(self.device, ["contrast-read", "--scale", "1", "--output", saved])
+        self.assertEqual(contrast.read_table_file(saved, 4), tables)
+        run_contrast(self.device, ["contrast", "--scale", "4", "--file", saved])
+        self.assertEqual(self.bridge.shadow[4], sum(tables, []))
+        out = run_contrast(self.device, ["contrast-read", "--scale", "4", "--step", "2"])
+        self.assertTrue(out.startswith("# shadow contrast tables of scale 4\n# step 2"))
+        self.assertEqual(contrast.parse_table_text(out), tables[1])
+
+    def test_one_step(self):
+        path = self.write_file("one.txt", [7] * 1024)
+        out = run_contrast(self.device, ["contrast", "--step", "3", "--file", path])
+        self.assertIn("loaded step 3 of every scale", out)
+        self.assertEqual(self.bridge.shadow[0][2048:3072], [7] * 1024)
+        self.assertEqual(self.bridge.shadow[0][:2048], [0] * 2048)
+        self.bridge.barrier()
+
+        # A lone step below the others is loaded, because only the loaded data are checked
+        run_contrast(self.device, ["contrast", "--step", "2", "--scale", "0", "--no-commit"])
+        self.assertEqual(self.bridge.shadow[0][1024:2048], contrast.default_table(2))
+
+    def test_order_refused_unless_any_order(self):
+        tables = contrast.default_tables()
+        tables[3][1023] = tables[2][1023] - 1
+        path = self.write_file("broken.txt", sum(tables, []))
+        with self.assertRaisesRegex(ValueError, r"C\[4\]\[1023\] = 1392 is below C\[3\]\[1023\] = 1393.*--any-order"):
+            run_contrast(self.device, ["contrast", "--file", path])
+        self.assertEqual(self.bridge.shadow[0], [0] * 4096)
+        out = run_contrast(self.device, ["contrast", "--file", path, "--any-order"])
+        self.assertIn("order not checked", out)
+        self.assertEqual(self.bridge.shadow[2][4095], 1392)
+
+    def test_bad_files(self):
+        short = self.write_file("short.txt", [1] * 1024)
+        with self.assertRaisesRegex(ValueError, "1024 entries, a four-step file has 4096"):
+            run_contrast(self.device, ["contrast", "--file", short])
+        with self.assertRaisesRegex(ValueError, "4096 entries, a one-step file has 1024"):
+            run_contrast(self.device, ["contrast", "--step", "1", "--file",
+                                       self.write_file("long.txt", [1] * 4096)])
+        with self.assertRaisesRegex(ValueError, "not a decimal entry"):
+            run_contrast(self.device, ["contrast", "--step", "1", "--file",
+                                       self.write_file("hex.txt", ["0x10"] * 1024)])
+        with self.assertRaisesRegex(ValueError, "outside 0..65535"):
+            run_contrast(self.device, ["contrast", "--step", "1", "--file",
+                                       self.write_file("big.txt", [65536] * 1024)])
+        with self.assertRaisesRegex(ValueError, "step 5 outside"):
+            run_contrast(self.device, ["contrast", "--step", "5"])
+        with self.assertRaisesRegex(ValueError, "scale 6 outside"):
+            run_contrast(self.device, ["contrast", "--scale", "6"])
+        self.assertEqual(self.bridge.shadow, [[0] * 4096 for _ in range(5)])
+
+    def test_default_table_script(self):
+        script = os.path.join(os.path.dirname(__file__), "..", "..", "tools", "contrast_table.py")
+        result = subprocess.run([sys.executable, script], capture_output=True, text=True, check=True)
+        self.assertEqual(contrast.parse_table_text(result.stdout), sum(contrast.default_tables(), []))
+        path = os.path.join(self.folder.name, "default.txt")
+        with open(path, "w") as handle:
+            handle.write(result.stdout)
+        run_contrast(self.device, ["contrast", "--file", path, "--scale", "2"])
+        self.assertEqual(self.bridge.shadow[2], sum(contrast.default_tables(), []))
+
+    def test_over_named_pipes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            commands, responses = os.path.join(folder, "to_device"), os.path.join(folder, "from_device")
+            os.mkfifo(commands)
+            os.mkfifo(responses)
+            relay = PipeRelay(commands, responses, self.bridge)
+            relay.start()
+            base = ["--write", commands, "--read", responses]
+            fd_in = os.open(responses, os.O_RDONLY | os.O_NONBLOCK)
+            try:
+                code, out, err = run_cli(base + ["contrast", "--scale", "3", "--step", "4"])
+                self.assertEqual(code, 0, err)
+                self.assertIn("loaded step 4 of scale 3, commit armed", out)
+                self.assertEqual(self.bridge.shadow[3][3072:], contrast.default_table(4))
+                code, out, err = run_cli(base + ["contrast", "--step", "1"])
+                self.assertEqual(code, 1)
+                self.assertIn("COMMIT still pending", err)
             finally:
                 os.close(fd_in)

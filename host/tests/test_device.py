@@ -69,31 +69,90 @@ class ResultTest(unittest.TestCase):
 
 
 class ContrastTest(unittest.TestCase):
-    def test_default_table(self):
-        table = contrast.default_table()
-        self.assertEqual((table[0], table[256], table[1023]), (9284, 4642, 1858))
+    def test_default_tables(self):
+        tables = contrast.default_tables()
+        self.assertEqual(len(tables), 4)
+        self.assertEqual((tables[3][0], tables[3][256], tables[3][1023]), (9284, 4642, 1858))
+        self.assertEqual((tables[0][0], tables[0][1023]), (2321, 464))
+        self.assertEqual([t[0] for t in tables], [2321, 4642, 6963, 9284])
+        self.assertIsNone(contrast.order_violation(tables))
 
-    def test_load_and_read_back(self):
+    def test_address_fields(self):
+        self.assertEqual(contrast.address(7, 1, 0), 0x7000)
+        self.assertEqual(contrast.address(2, 4, 1023), 0x2FFF)
+        self.assertEqual(contrast.address(0, 3, 5), 0x0805)
+
+    def test_load_four_steps_and_read_back(self):
         device, bridge = device_with_bridge()
-        table = [(v * 7) & 0xFFFF for v in range(1024)]
-        contrast.load_table(device, table, scale=2)
+        tables = [[k * 10000 + (v * 7) % 5000 for v in range(1024)] for k in range(4)]
+        contrast.load_tables(device, tables, scale=2)
         self.assertTrue(bridge.commit_pending)
+        self.assertEqual(bridge.shadow[2], sum(tables, []))
+        self.assertEqual(bridge.shadow[1], [0] * 4096)
+        self.assertEqual(bridge.contrast_address, 0x2000)
         bridge.barrier()
-        self.assertEqual(contrast.read_table(device, 2), table)
-        self.assertEqual(bridge.shadow[1], [0] * 1024)
+        self.assertEqual(contrast.read_tables(device, 2), tables)
+        self.assertEqual(contrast.read_tables(device, 2, step=3, count=1), [tables[2]])
+
+    def test_load_one_step_every_scale(self):
+        device, bridge = device_with_bridge()
+        contrast.load_tables(device, [contrast.default_table(3)], step=3, commit=False)
+        self.assertFalse(bridge.commit_pending)
+        for scale in range(5):
+            self.assertEqual(bridge.shadow[scale][2048:3072], contrast.default_table(3))
+            self.assertEqual(bridge.shadow[scale][:2048], [0] * 2048)
+            self.assertEqual(bridge.shadow[scale][3072:], [0] * 1024)
+
+    def test_order_rule(self):
+        device, bridge = device_with_bridge()
+        tables = contrast.default_tables()
+        tables[2][600] = tables[1][600] - 1
+        self.assertEqual(contrast.order_violation(tables), f"C[3][600] = {tables[2][600]} is below C[2][600] = "
+                                                           f"{tables[1][600]}")
+        with self.assertRaises(ValueError):
+            contrast.load_tables(device, tables)
+        self.assertEqual(bridge.shadow[0], [0] * 4096)
+        self.assertFalse(bridge.commit_pending)
+        contrast.load_tables(device, tables, any_order=True)
+        self.assertEqual(bridge.shadow[4][2048 + 600], tables[2][600])
+
+        # Equal steps keep the rule, and a lone step has nothing to compare with
+        equal = [[500] * 1024 for _ in range(4)]
+        self.assertIsNone(contrast.order_violation(equal))
+        self.assertIsNone(contrast.order_violation([[0] * 1024], first_step=4))
 
     def test_load_waits_for_pending_commit(self):
         device, bridge = device_with_bridge()
         bridge.commit_pending = True
         with self.assertRaises(TimeoutError):
-            contrast.load_table(device, contrast.default_table(), wait_before=0.01)
-        self.assertEqual(bridge.shadow[0], [0] * 1024)
+            contrast.load_tables(device, contrast.default_tables(), wait_before=0.01)
+        self.assertEqual(bridge.shadow[0], [0] * 4096)
 
-    def test_bad_tables(self):
+    def test_bad_arguments(self):
+        device, _ = device_with_bridge()
         with self.assertRaises(ValueError):
             contrast.check_table([0] * 1023)
         with self.assertRaises(ValueError):
             contrast.check_table([0] * 1023 + [65536])
+        with self.assertRaises(ValueError):
+            contrast.load_tables(device, contrast.default_tables(), step=2)
+        with self.assertRaises(ValueError):
+            contrast.load_tables(device, [contrast.default_table(1)], scale=5)
+        with self.assertRaises(ValueError):
+            contrast.load_tables(device, [contrast.default_table(1)], step=0)
+        with self.assertRaises(ValueError):
+            contrast.read_tables(device, 7)
+        with self.assertRaises(ValueError):
+            contrast.default_table(5)
+
+    def test_table_text(self):
+        text = "# head\n1 2 3   # three\n\t4\n0010\n"
+        self.assertEqual(contrast.parse_table_text(text), [1, 2, 3, 4, 10])
+        for bad in ("0x10", "-1", "1.5", "12a"):
+            with self.assertRaises(ValueError):
+                contrast.parse_table_text(bad)
+        tables = contrast.default_tables()
+        self.assertEqual(contrast.parse_table_text(contrast.format_tables(tables)), sum(tables, []))
 
 
 class TraceTest(unittest.TestCase):

@@ -57,10 +57,23 @@ Image decimate(const Image& input, const Taps& h, const Taps& v, unsigned shift)
 
 Neighbours neighbour_counts(unsigned v, const Bins& window, unsigned min, unsigned max)
 {
+    // Compare at 11 bits so that v - k and v + k never wrap
     Neighbours n;
-    n.minus = v == min ? 0 : window[(v - 1) & (kBins - 1)];
-    n.plus = v == max ? 0 : window[(v + 1) & (kBins - 1)];
+    for (unsigned k = 1; k <= unsigned(kSteps); ++k) {
+        const int below = int(v) - int(k);
+        const int above = int(v) + int(k);
+        n.minus[k - 1] = below < int(min) ? 0 : window[unsigned(below) & (kBins - 1)];
+        n.plus[k - 1] = above > int(max) ? 0 : window[unsigned(above) & (kBins - 1)];
+    }
     return n;
+}
+
+StepWeights step_weights(const ContrastSteps& tables, unsigned v)
+{
+    StepWeights weights{};
+    for (int k = 0; k < kSteps; ++k)
+        weights[k] = tables[k][v & kCodeMax];
+    return weights;
 }
 
 unsigned sobel_magnitude(const Image& image, unsigned cx, unsigned cy)
@@ -76,12 +89,16 @@ bool is_masked(unsigned min, unsigned max, unsigned gradient, unsigned threshold
     return max - min >= 32 || gradient > threshold;
 }
 
-unsigned visibility(bool masked, const Neighbours& n, uint16_t contrast)
+unsigned visibility(bool masked, const Neighbours& n, const StepWeights& contrast)
 {
     if (masked)
         return 0;
-    uint32_t weighted = (uint32_t(n.minus + n.plus) * contrast + 2048u) >> 12;
-    return std::min<uint32_t>(255, weighted);
+    uint32_t strongest = 0;
+    for (int k = 0; k < kSteps; ++k) {
+        const uint32_t product = uint32_t(n.minus[k] + n.plus[k]) * contrast[k];
+        strongest = std::max(strongest, product);
+    }
+    return std::min<uint32_t>(255, (strongest + 2048u) >> 12);
 }
 
 ExactCounts exact_counts(const Image& image, unsigned cx, unsigned cy, unsigned v)
@@ -91,12 +108,16 @@ ExactCounts exact_counts(const Image& image, unsigned cx, unsigned cy, unsigned 
     exact.max = 0;
     for (unsigned y = cy - kHalfWindow; y <= cy + kHalfWindow; ++y) {
         for (unsigned x = cx - kHalfWindow; x <= cx + kHalfWindow; ++x) {
-            unsigned c = image.at(x, y);
+            const unsigned c = image.at(x, y);
             exact.min = std::min(exact.min, c);
             exact.max = std::max(exact.max, c);
-            exact.minus += c + 1 == v;
-            exact.centre += c == v;
-            exact.plus += c == v + 1;
+            const int offset = int(c) - int(v);
+            if (offset == 0)
+                ++exact.centre;
+            else if (offset < 0 && offset >= -kSteps)
+                ++exact.minus[-offset - 1];
+            else if (offset > 0 && offset <= kSteps)
+                ++exact.plus[offset - 1];
         }
     }
     return exact;
@@ -126,21 +147,25 @@ void check_folded_counts(unsigned v, const Bins& window, unsigned min, unsigned 
     };
 
     // Compare every folded bin in range
-    const int codes[3] = {int(v) - 1, int(v), int(v) + 1};
-    const unsigned truths[3] = {exact.minus, exact.centre, exact.plus};
-    for (int i = 0; i < 3; ++i) {
-        if (codes[i] < int(min) || codes[i] > int(max))
+    for (int offset = -kSteps; offset <= kSteps; ++offset) {
+        const int code = int(v) + offset;
+        if (code < int(min) || code > int(max))
             continue;
-        unsigned folded = window[unsigned(codes[i]) & (kBins - 1)];
-        if (folded != truths[i])
-            fail("bin of", codes[i], folded, truths[i]);
+        const unsigned truth = offset == 0  ? exact.centre
+                               : offset < 0 ? exact.minus[-offset - 1]
+                                            : exact.plus[offset - 1];
+        const unsigned folded = window[unsigned(code) & (kBins - 1)];
+        if (folded != truth)
+            fail("bin of", code, folded, truth);
     }
 
-    // Compare the counts the score used
-    if (used.minus != exact.minus)
-        fail("n_minus for", int(v) - 1, used.minus, exact.minus);
-    if (used.plus != exact.plus)
-        fail("n_plus for", int(v) + 1, used.plus, exact.plus);
+    // Compare the eight counts the score used
+    for (int k = 1; k <= kSteps; ++k) {
+        if (used.minus[k - 1] != exact.minus[k - 1])
+            fail("n_minus for", int(v) - k, used.minus[k - 1], exact.minus[k - 1]);
+        if (used.plus[k - 1] != exact.plus[k - 1])
+            fail("n_plus for", int(v) + k, used.plus[k - 1], exact.plus[k - 1]);
+    }
 }
 
 ScalePipeline::ScalePipeline(unsigned max_width)
@@ -284,7 +309,7 @@ ScaleResult FrameScorer::score_scale(const Image& image, int s, const Params& pa
     pipeline.start_frame(image.width, image.height);
     const unsigned block_shift = 6 - s;
     const unsigned threshold = params.grad_threshold[s] & 0x1FFF;
-    const ContrastTable& contrast = params.contrast[s];
+    const ContrastSteps& contrast = params.contrast[s];
 
     Window window;
     for (unsigned y = 0; y < image.height; ++y) {
@@ -297,7 +322,7 @@ ScaleResult FrameScorer::score_scale(const Image& image, int s, const Params& pa
             const Neighbours n = neighbour_counts(v, window.bins, window.min, window.max);
             const unsigned g = sobel_magnitude(image, window.cx, window.cy);
             const bool masked = is_masked(window.min, window.max, g, threshold);
-            const unsigned vis = visibility(masked, n, contrast[v]);
+            const unsigned vis = visibility(masked, n, step_weights(contrast, v));
 
             // Check against exact counts
             const Location where{s, window.cx, window.cy};

@@ -72,14 +72,15 @@ std::vector<RegWrite> param_writes(const Params& params, bool tables)
     if (!tables)
         return writes;
 
-    // Load one table for every scale when they agree
+    // Load the four steps of every scale at once when the scales agree
     bool same = true;
     for (int s = 1; s < kScales; ++s)
         same = same && params.contrast[s] == params.contrast[0];
     for (int s = 0; s < kScales; ++s) {
         writes.push_back({reg::kContrastAddr, uint32_t(same ? reg::kContrastAllScales : s) << 12});
-        for (uint16_t c : params.contrast[s])
-            writes.push_back({reg::kContrastData, c});
+        for (const ContrastTable& table : params.contrast[s])
+            for (uint16_t c : table)
+                writes.push_back({reg::kContrastData, c});
         if (same)
             break;
     }
@@ -122,12 +123,16 @@ Block::Block(uint8_t scales_built) : scales_built_(scales_built & 0x1F)
 
 void Block::reset()
 {
+    // Fill both banks with the stepped dividers
+    uint32_t fill = 0;
+    const ContrastSteps filled = stepped_contrast_tables(&fill);
     active_ = Params();
-    shadow_ = Params();
+    active_.contrast.fill(filled);
+    shadow_ = active_;
     generation_ = 0;
     armed_ = false;
     copy_left_ = 0;
-    fill_left_ = kTableFillCycles;
+    fill_left_ = fill;
     control_ = 1;
     probe_select_ = 0;
     contrast_addr_ = 0;
@@ -174,7 +179,7 @@ bool Block::reg_write(uint16_t addr, uint32_t data)
         return true;
     }
     if (addr == reg::kContrastAddr) {
-        contrast_addr_ = data & 0x73FF;
+        contrast_addr_ = data & reg::kContrastAddrMask;
         return true;
     }
     if (is_counter_or_id(addr))
@@ -210,12 +215,11 @@ bool Block::write_shadow(uint16_t addr, uint32_t data)
     } else if (addr == reg::kContrastData) {
         // An accepted table access waits for the fill, so it completes after it
         fill_left_ = 0;
-        const unsigned scale = contrast_addr_ >> 12 & 7;
-        const unsigned entry = contrast_addr_ & 0x3FF;
+        const ContrastAddress at = contrast_address();
         for (int s = 0; s < kScales; ++s)
-            if (scale == reg::kContrastAllScales || scale == unsigned(s))
-                shadow_.contrast[s][entry] = uint16_t(data);
-        contrast_addr_ = (contrast_addr_ & 0x7000) | ((entry + 1) & 0x3FF);
+            if (at.scale == reg::kContrastAllScales || at.scale == unsigned(s))
+                shadow_.contrast[s][at.step][at.entry] = uint16_t(data);
+        advance_contrast_address();
     } else if (threshold >= 0) {
         shadow_.grad_threshold[threshold] = uint16_t(data & 0x1FFF);
     } else if (weight >= 0) {
@@ -256,18 +260,28 @@ RegRead Block::reg_read(uint16_t addr)
     case reg::kContrastAddr:
         return {contrast_addr_, false};
     case reg::kContrastData: {
-        const unsigned scale = contrast_addr_ >> 12 & 7;
-        const unsigned entry = contrast_addr_ & 0x3FF;
-        const unsigned table = scale < unsigned(kScales) ? scale : 0;
+        const ContrastAddress at = contrast_address();
+        const unsigned table = at.scale < unsigned(kScales) ? at.scale : 0;
         fill_left_ = 0;
-        contrast_addr_ = (contrast_addr_ & 0x7000) | ((entry + 1) & 0x3FF);
+        advance_contrast_address();
         if (!(scales_built_ >> table & 1))
             return {0, false};
-        return {shadow_.contrast[table][entry], false};
+        return {shadow_.contrast[table][at.step][at.entry], false};
     }
     default:
         return read_shadow(addr);
     }
+}
+
+Block::ContrastAddress Block::contrast_address() const
+{
+    return {contrast_addr_ >> 12 & 7, contrast_addr_ >> 10 & 3, contrast_addr_ & 0x3FF};
+}
+
+void Block::advance_contrast_address()
+{
+    // Count through entries and steps together, wrapping from step 4 to step 1
+    contrast_addr_ = (contrast_addr_ & 0x7000) | ((contrast_addr_ + 1) & 0xFFF);
 }
 
 RegRead Block::read_shadow(uint16_t addr) const

@@ -82,6 +82,26 @@ const std::vector<Generator>& generators()
              return uint16_t(low ? option(s, "low", 100) : option(s, "high", 131));
          }},
 
+        // Bands of a few codes each, 64 pixels wide, or four horizontal strips with bands of 1 to 4 codes
+        {"bands", {"low", "codes", "band", "strips", "vertical"},
+         [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
+             const bool vertical = option(s, "vertical", 0) != 0;
+             const unsigned along = vertical ? y : x, across = vertical ? x : y;
+             const unsigned codes = option(s, "strips", 0) ? 1 + 4 * across / (vertical ? s.width : s.height)
+                                                           : option(s, "codes", 4);
+             return uint16_t(option(s, "low", 400) + codes * (along / std::max(1u, option(s, "band", 64))));
+         }},
+
+        // Tiles of 15 x 15 made of nine 5 x 5 blocks, so that every window holds each block once. The
+        // blocks default to the four lowest and four highest codes of a window spanning 'span' codes.
+        {"tiles", {"low", "span", "c0", "c1", "c2", "c3", "c4", "c5", "c6", "c7", "c8"},
+         [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
+             const unsigned low = option(s, "low", 400), high = low + option(s, "span", 31);
+             const unsigned defaults[9] = {low, low + 1, low + 2, low + 3, high - 3, high - 2, high - 1, high, low};
+             const unsigned block = (y % 15) / 5 * 3 + (x % 15) / 5;
+             return uint16_t(option(s, "c" + std::to_string(block), defaults[block]));
+         }},
+
         {"mixed", {"low", "high"},
          [](const CaseSpec& s, Random& random, unsigned x, unsigned y) {
              if (y < s.height / 2) {
@@ -159,10 +179,15 @@ CaseSpec read_case(const std::string& path)
 
     KeyValues options;
     KeyValues expect;
+    KeyValues expect_min;
     Params params;
     for (const auto& [key, value] : values) {
         if (key == "generator" || key == "seed" || key == "frames" || key == "width" || key == "height")
             continue;
+        if (key.rfind("expect.min.", 0) == 0) {
+            expect_min[key.substr(11)] = value;
+            continue;
+        }
         if (key.rfind("expect.", 0) == 0) {
             expect[key.substr(7)] = value;
             continue;
@@ -177,6 +202,7 @@ CaseSpec read_case(const std::string& path)
     spec.name = file.substr(0, file.find('.'));
     spec.frames = unsigned(take("frames", 1));
     spec.expect = expect;
+    spec.expect_min = expect_min;
     params.width = spec.width;
     params.height = spec.height;
     spec.params = params;

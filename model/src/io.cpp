@@ -2,6 +2,7 @@
 
 #include "bvm/io.h"
 
+#include <algorithm>
 #include <cctype>
 #include <fstream>
 #include <sstream>
@@ -60,22 +61,74 @@ Taps parse_taps(const std::string& key, const std::string& value)
     return taps;
 }
 
-ContrastTable parse_table(const std::string& key, const std::string& value, const std::string& folder)
+std::string table_path(const std::string& value, const std::string& folder)
+{
+    if (!value.empty() && value[0] != '/' && !folder.empty())
+        return folder + "/" + value;
+    return value;
+}
+
+ContrastSteps parse_steps(const std::string& key, const std::string& value, const std::string& folder)
 {
     if (value == "default")
-        return default_contrast_table();
+        return default_contrast_tables();
+    if (value.rfind("constant:", 0) == 0) {
+        ContrastSteps tables{};
+        for (ContrastTable& table : tables)
+            table.fill(uint16_t(limited(key, value.substr(9), 65535)));
+        return tables;
+    }
+    return read_contrast_file(table_path(value, folder));
+}
+
+ContrastTable parse_step(const std::string& key, const std::string& value, const std::string& folder, int step)
+{
+    if (value == "default")
+        return default_contrast_table(unsigned(step));
     if (value.rfind("constant:", 0) == 0) {
         ContrastTable table{};
         table.fill(uint16_t(limited(key, value.substr(9), 65535)));
         return table;
     }
-    std::string path = value;
-    if (!path.empty() && path[0] != '/' && !folder.empty())
-        path = folder + "/" + path;
-    return read_contrast_file(path);
+    return read_contrast_step_file(table_path(value, folder));
+}
+
+// Decode contrast, contrast<s>, contrast_step<k> and contrast<s>_step<k>, with -1 for every
+bool contrast_key(const std::string& key, int* scale, int* step)
+{
+    const std::string stem = "contrast";
+    if (key.compare(0, stem.size(), stem) != 0)
+        return false;
+    size_t at = stem.size();
+    *scale = -1;
+    *step = -1;
+    if (at < key.size() && key[at] >= '0' && key[at] < char('0' + kScales))
+        *scale = key[at++] - '0';
+    const std::string suffix = "_step";
+    if (key.compare(at, suffix.size(), suffix) == 0) {
+        at += suffix.size();
+        if (at >= key.size() || key[at] < '1' || key[at] > char('0' + kSteps))
+            return false;
+        *step = key[at++] - '0';
+    }
+    return at == key.size();
+}
+
+int key_rank(const std::string& key)
+{
+    int scale = 0, step = 0;
+    if (!contrast_key(key, &scale, &step))
+        return 0;
+    return (scale >= 0 ? 1 : 0) + (step >= 0 ? 2 : 0);
 }
 
 }  // namespace
+
+bool KeyOrder::operator()(const std::string& a, const std::string& b) const
+{
+    const int rank_a = key_rank(a), rank_b = key_rank(b);
+    return rank_a != rank_b ? rank_a < rank_b : a < b;
+}
 
 KeyValues read_key_values(const std::string& path)
 {
@@ -138,10 +191,15 @@ bool apply_param(Params& params, const std::string& key, const std::string& valu
         params.decim_shift.fill(uint8_t(limited(key, value, 15)));
     } else if (indexed_key(key, "decim_shift", kScales - 1, &index)) {
         params.decim_shift[index] = uint8_t(limited(key, value, 15));
-    } else if (key == "contrast") {
-        params.contrast.fill(parse_table(key, value, folder));
-    } else if (indexed_key(key, "contrast", kScales, &index)) {
-        params.contrast[index] = parse_table(key, value, folder);
+    } else if (int scale = 0, step = 0; contrast_key(key, &scale, &step)) {
+        for (int s = 0; s < kScales; ++s) {
+            if (scale >= 0 && s != scale)
+                continue;
+            if (step < 0)
+                params.contrast[s] = parse_steps(key, value, folder);
+            else
+                params.contrast[s][step - 1] = parse_step(key, value, folder, step);
+        }
     } else {
         return false;
     }
@@ -161,25 +219,47 @@ Params read_params(const std::string& path)
     return params;
 }
 
-ContrastTable read_contrast_file(const std::string& path)
+std::vector<uint16_t> read_table_entries(const std::string& path, size_t entries)
 {
     std::ifstream in(path);
     if (!in)
         throw FormatError("cannot open contrast table " + path);
-    ContrastTable table{};
-    std::string token;
-    size_t count = 0;
-    while (in >> token) {
-        if (token[0] == '#') {
-            std::getline(in, token);
-            continue;
+    std::vector<uint16_t> values;
+    std::string line;
+    for (int number = 1; std::getline(in, line); ++number) {
+        std::istringstream tokens(line.substr(0, line.find('#')));
+        std::string token;
+        while (tokens >> token) {
+            if (values.size() == entries)
+                throw FormatError(path + ":" + std::to_string(number) + ": more than " + std::to_string(entries) +
+                                  " entries");
+            const bool digits = token.size() <= 5 && token.find_first_not_of("0123456789") == std::string::npos;
+            if (!digits || std::stoul(token) > 65535)
+                throw FormatError(path + ":" + std::to_string(number) + ": '" + token +
+                                  "' is not a decimal entry from 0 to 65535");
+            values.push_back(uint16_t(std::stoul(token)));
         }
-        if (count == table.size())
-            throw FormatError(path + ": more than 1024 entries");
-        table[count++] = uint16_t(limited(path, token, 65535));
     }
-    if (count != table.size())
-        throw FormatError(path + ": " + std::to_string(count) + " entries, expected 1024");
+    if (values.size() != entries)
+        throw FormatError(path + ": " + std::to_string(values.size()) + " entries, expected " +
+                          std::to_string(entries));
+    return values;
+}
+
+ContrastSteps read_contrast_file(const std::string& path)
+{
+    const std::vector<uint16_t> values = read_table_entries(path, size_t(kSteps) * kContrastEntries);
+    ContrastSteps tables{};
+    for (int k = 0; k < kSteps; ++k)
+        std::copy_n(values.begin() + k * kContrastEntries, kContrastEntries, tables[k].begin());
+    return tables;
+}
+
+ContrastTable read_contrast_step_file(const std::string& path)
+{
+    const std::vector<uint16_t> values = read_table_entries(path, kContrastEntries);
+    ContrastTable table{};
+    std::copy(values.begin(), values.end(), table.begin());
     return table;
 }
 

@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <dirent.h>
+#include <fstream>
 #include <functional>
 #include <iostream>
 #include <sstream>
@@ -280,41 +281,197 @@ TEST(window_min_max_slides)
 
 // Score engine
 
-TEST(range_guard_at_span_31_and_32)
+using CodeCounts = std::vector<std::pair<uint16_t, unsigned>>;
+
+Bins bins_of(const CodeCounts& counts)
 {
-    CHECK(!is_masked(400, 431, 0, 12));
-    CHECK(is_masked(400, 432, 0, 12));
-    CHECK(is_masked(400, 433, 0, 12));
-    CHECK(!is_masked(0, 31, 12, 12));
-    CHECK(is_masked(0, 31, 13, 12));
+    Bins bins{};
+    for (const auto& [code, count] : counts)
+        bins[code & 31] = uint8_t(bins[code & 31] + count);
+    return bins;
 }
 
-TEST(end_of_range_rule)
+// A 15 x 15 frame holding the counts, with a flat 3 x 3 of the centre code so that g = 0
+Image window_frame(const CodeCounts& counts, uint16_t centre)
 {
-    Bins window{};
-    window[100 & 31] = 100;
-    window[131 & 31] = 125;
-    const Neighbours high = neighbour_counts(131, window, 100, 131);
-    CHECK_EQ(high.minus, 0u);
-    CHECK_EQ(high.plus, 0u);
-    CHECK_EQ(unsigned(window[132 & 31]), 100u);
+    std::vector<uint16_t> codes;
+    unsigned total = 0;
+    for (const auto& [code, count] : counts) {
+        unsigned left = code == centre ? count - 9 : count;
+        codes.insert(codes.end(), left, code);
+        total += count;
+    }
+    CHECK_EQ(total, 225u);
+    Image image(15, 15);
+    size_t next = 0;
+    for (unsigned y = 0; y < 15; ++y)
+        for (unsigned x = 0; x < 15; ++x)
+            image.at(x, y) = (x >= 6 && x <= 8 && y >= 6 && y <= 8) ? centre : codes[next++];
+    return image;
+}
 
-    const Neighbours low = neighbour_counts(100, window, 100, 131);
-    CHECK_EQ(low.minus, 0u);
-    CHECK_EQ(unsigned(window[99 & 31]), 125u);
+// Score the one centre of a window frame through the pipeline and the count check
+unsigned score_window(const CodeCounts& counts, uint16_t centre, Params params = Params())
+{
+    FrameScorer scorer;
+    const ScaleResult result = scorer.score_scale(window_frame(counts, centre), 0, params);
+    CHECK_EQ(result.scored, 1u);
+    CHECK_EQ(result.masked, 0u);
+    CHECK_EQ(result.checked_windows, uint64_t(1));
+    return result.map[0];
+}
 
-    const Neighbours zero = neighbour_counts(0, window, 0, 20);
-    CHECK_EQ(zero.minus, 0u);
-    const Neighbours top = neighbour_counts(1023, window, 1000, 1023);
-    CHECK_EQ(top.plus, 0u);
+TEST(range_guard_at_span_31_and_32)
+{
+    CHECK(!is_masked(400, 431, 0, 48));
+    CHECK(is_masked(400, 432, 0, 48));
+    CHECK(is_masked(400, 433, 0, 48));
+    CHECK(!is_masked(0, 31, 48, 48));
+    CHECK(is_masked(0, 31, 49, 48));
+}
+
+TEST(four_code_band_edge)
+{
+    // 120 of 400 and 105 of 404: only k = 4 sees a count, 105 * C[4][400] = 105 * 3623 = 380415
+    const CodeCounts counts = {{400, 120}, {404, 105}};
+    const Neighbours n = neighbour_counts(400, bins_of(counts), 400, 404);
+    for (int k = 0; k < 3; ++k) {
+        CHECK_EQ(n.minus[k], 0u);
+        CHECK_EQ(n.plus[k], 0u);
+    }
+    CHECK_EQ(n.minus[3], 0u);
+    CHECK_EQ(n.plus[3], 105u);
+    const StepWeights weights = step_weights(default_contrast_tables(), 400);
+    CHECK_EQ(weights[3], 3623);
+    CHECK_EQ(visibility(false, n, weights), 93u);
+
+    // The same edge in a frame: left 8 columns 400, right 7 columns 404, g = 16
+    Image image(15, 15, 400);
+    for (unsigned y = 0; y < 15; ++y)
+        for (unsigned x = 8; x < 15; ++x)
+            image.at(x, y) = 404;
+    CHECK_EQ(sobel_magnitude(image, 7, 7), 16u);
+    FrameScorer scorer;
+    const ScaleResult result = scorer.score_scale(image, 0, Params());
+    CHECK_EQ(result.masked, 0u);
+    CHECK_EQ(unsigned(result.map[0]), 93u);
+}
+
+TEST(end_of_range_rule_each_step)
+{
+    // Codes mn..mn+3 and mx-3..mx with mn = 100 and mx = 128 to 131. Past either end every
+    // count is zero, although bins (v + k) mod 32 and (v - k) mod 32 hold codes at the other end.
+    const unsigned low[4] = {40, 30, 20, 10};
+    const unsigned high[4] = {50, 35, 25, 15};
+    // Hand-worked visibility at the top (v = mx) and bottom (v = mn) end
+    // top: max(35 C[1][mx], 25 C[2][mx], 15 C[3][mx]) = 25 C[2][mx], 76750 to 77350, gives 19
+    // bottom: max(30 C[1][100], 20 C[2][100], 10 C[3][100]) = 20 * 3338 = 66760, gives 16
+    const unsigned top_vis = 19, bottom_vis = 16;
+    for (unsigned span = 28; span <= 31; ++span) {
+        const uint16_t mn = 100, mx = uint16_t(100 + span);
+        CodeCounts counts;
+        for (int j = 0; j < 4; ++j) {
+            counts.push_back({uint16_t(mn + j), low[j]});
+            counts.push_back({uint16_t(mx - j), high[j]});
+        }
+        const Bins bins = bins_of(counts);
+
+        const Neighbours top = neighbour_counts(mx, bins, mn, mx);
+        const Neighbours bottom = neighbour_counts(mn, bins, mn, mx);
+        for (unsigned k = 1; k <= 4; ++k) {
+            CHECK_EQ(top.plus[k - 1], 0u);
+            CHECK_EQ(top.minus[k - 1], k < 4 ? high[k] : 0u);
+            CHECK_EQ(bottom.minus[k - 1], 0u);
+            CHECK_EQ(bottom.plus[k - 1], k < 4 ? low[k] : 0u);
+
+            // The bin past the end holds a code of the other end from k = 32 - span on
+            const unsigned alias_top = bins[(mx + k) & 31];
+            const unsigned alias_bottom = bins[(mn - k) & 31];
+            CHECK_EQ(alias_top, k >= 32 - span ? low[span + k - 32] : 0u);
+            CHECK_EQ(alias_bottom, k >= 32 - span ? high[span + k - 32] : 0u);
+        }
+        CHECK_EQ(score_window(counts, mx), top_vis);
+        CHECK_EQ(score_window(counts, mn), bottom_vis);
+        std::cout << "    span " << span << ": top " << top_vis << ", bottom " << bottom_vis << "\n";
+    }
+
+    // At span 28 the rule alone keeps k = 4 off the other end: 40 C[4][128] would give 60
+    const CodeCounts span28 = {{100, 40}, {101, 30}, {102, 20}, {103, 10},
+                               {128, 50}, {127, 35}, {126, 25}, {125, 15}};
+    CHECK_EQ(unsigned(bins_of(span28)[132 & 31]), 40u);
+    CHECK_EQ(default_contrast_table(4)[128], 6189);
+}
+
+TEST(eleven_bit_limits)
+{
+    // Codes 0, 1, 2 and 30, centre 2: v - 3 and v - 4 are -1 and -2, below every mn.
+    // At 10 bits v - 4 would be 1022, bin 30, and read the 35 codes of 30.
+    const CodeCounts bottom = {{0, 40}, {1, 50}, {2, 100}, {30, 35}};
+    const Neighbours low = neighbour_counts(2, bins_of(bottom), 0, 30);
+    const std::array<unsigned, 4> low_minus = {50, 40, 0, 0};
+    CHECK(low.minus == low_minus);
+    CHECK(low.plus == (std::array<unsigned, 4>{}));
+    CHECK_EQ(unsigned(bins_of(bottom)[1022 & 31]), 35u);
+
+    // max(50 * 2303, 40 * 4606) = 184240 gives 45, where 35 * C[4][2] = 35 * 9212 would give 79
+    const StepWeights low_weights = step_weights(default_contrast_tables(), 2);
+    CHECK(low_weights == (StepWeights{2303, 4606, 6909, 9212}));
+    CHECK_EQ(visibility(false, low, low_weights), 45u);
+    CHECK_EQ(score_window(bottom, 2), 45u);
+
+    // Codes 993 and 1021 to 1023, centre 1021: v + 3 and v + 4 are 1024 and 1025, above every mx.
+    // At 10 bits v + 4 would be 1, bin 1, and read the 35 codes of 993.
+    const CodeCounts top = {{993, 35}, {1021, 100}, {1022, 50}, {1023, 40}};
+    const Neighbours high = neighbour_counts(1021, bins_of(top), 993, 1023);
+    const std::array<unsigned, 4> high_plus = {50, 40, 0, 0};
+    CHECK(high.plus == high_plus);
+    CHECK(high.minus == (std::array<unsigned, 4>{}));
+    CHECK_EQ(unsigned(bins_of(top)[1025 & 31]), 35u);
+
+    // max(50 * 465, 40 * 930) = 37200 gives 9, where 35 * C[4][1021] = 35 * 1861 would give 16
+    const StepWeights high_weights = step_weights(default_contrast_tables(), 1021);
+    CHECK(high_weights == (StepWeights{465, 930, 1395, 1861}));
+    CHECK_EQ(visibility(false, high, high_weights), 9u);
+    CHECK_EQ(score_window(top, 1021), 9u);
+}
+
+TEST(maximum_over_steps)
+{
+    // Weighted counts 10 * 1000, 20 * 2000, 30 * 1000 and 5 * 4000: the largest is 40000, giving 10.
+    // Their sum, 100000, would give 24.
+    Neighbours n;
+    n.minus = {4, 20, 0, 5};
+    n.plus = {6, 0, 30, 0};
+    CHECK_EQ(visibility(false, n, StepWeights{1000, 2000, 1000, 4000}), 10u);
+
+    // The largest wins even where a smaller step has more codes
+    n.minus = {200, 0, 0, 0};
+    n.plus = {0, 0, 0, 1};
+    CHECK_EQ(visibility(false, n, StepWeights{100, 100, 100, 30000}), 7u);
+    CHECK_EQ(visibility(false, n, StepWeights{300, 100, 100, 30000}), 15u);
+}
+
+TEST(visibility_rounds_and_saturates)
+{
+    auto one_step = [](unsigned k, unsigned minus, unsigned plus) {
+        Neighbours n;
+        n.minus[k - 1] = minus;
+        n.plus[k - 1] = plus;
+        return n;
+    };
+    const StepWeights flat = {2048, 2048, 2048, 2048};
+    CHECK_EQ(visibility(false, one_step(1, 1, 0), flat), 1u);
+    CHECK_EQ(visibility(false, one_step(4, 0, 1), StepWeights{0, 0, 0, 2047}), 0u);
+    CHECK_EQ(visibility(false, one_step(4, 112, 113), StepWeights{0, 0, 0, 4642}), 255u);
+    CHECK_EQ(visibility(false, one_step(4, 100, 100), StepWeights{0, 0, 0, 4642}), 227u);
+    CHECK_EQ(visibility(false, one_step(2, 225, 0), StepWeights{0, 65535, 0, 0}), 255u);
+    CHECK_EQ(visibility(true, one_step(2, 225, 0), StepWeights{0, 65535, 0, 0}), 0u);
 }
 
 TEST(folded_count_check_catches_missing_rule)
 {
     ExactCounts exact;
-    exact.minus = 0;
     exact.centre = 125;
-    exact.plus = 0;
     exact.min = 100;
     exact.max = 131;
     Bins window{};
@@ -322,18 +479,24 @@ TEST(folded_count_check_catches_missing_rule)
     window[131 & 31] = 125;
     const Location where{0, 7, 7};
 
-    check_folded_counts(131, window, 100, 131, Neighbours{0, 0}, exact, where);
+    check_folded_counts(131, window, 100, 131, Neighbours{}, exact, where);
+
+    // A count read past mx for any step is caught
+    for (int k = 0; k < kSteps; ++k) {
+        Neighbours wrong;
+        wrong.plus[k] = 100;
+        bool caught = false;
+        try {
+            check_folded_counts(131 - k, window, 100, 131, wrong, exact, where);
+        } catch (const CountMismatch& error) {
+            caught = true;
+            if (k == 0)
+                std::cout << "    expected: " << error.what() << "\n";
+        }
+        CHECK(caught);
+    }
 
     bool caught = false;
-    try {
-        check_folded_counts(131, window, 100, 131, Neighbours{0, window[132 & 31]}, exact, where);
-    } catch (const CountMismatch& error) {
-        caught = true;
-        std::cout << "    expected: " << error.what() << "\n";
-    }
-    CHECK(caught);
-
-    caught = false;
     try {
         check_window_range(100, 130, exact, where);
     } catch (const CountMismatch&) {
@@ -357,18 +520,18 @@ TEST(end_of_range_frame)
     FrameScorer scorer;
     const ScaleResult result = scorer.score_scale(image, 0, spec.params);
     CHECK(result.checked_windows > 0);
-    const Image top = generate_frame(spec, 0);
     ScalePipeline pipeline(240);
     pipeline.start_frame(240, 240);
     Window window;
     for (unsigned y = 0; y < 15; ++y)
         for (unsigned x = 0; x < 240; ++x)
-            if (pipeline.push(top.at(x, y), &window) && window.cx == 7 && window.cy == 7) {
+            if (pipeline.push(image.at(x, y), &window) && window.cx == 7 && window.cy == 7) {
                 CHECK_EQ(window.min, 100u);
                 CHECK_EQ(window.max, 131u);
                 CHECK_EQ(unsigned(window.bins[132 & 31]), 100u);
                 const Neighbours n = neighbour_counts(131, window.bins, window.min, window.max);
-                CHECK_EQ(n.minus + n.plus, 0u);
+                for (int k = 0; k < kSteps; ++k)
+                    CHECK_EQ(n.minus[k] + n.plus[k], 0u);
             }
 }
 
@@ -381,59 +544,121 @@ TEST(sobel_hand_values)
     CHECK_EQ(sobel_magnitude(Image(3, 3, 777), 1, 1), 0u);
 }
 
-TEST(visibility_rounds_and_saturates)
-{
-    CHECK_EQ(visibility(false, {1, 0}, 2048), 1u);
-    CHECK_EQ(visibility(false, {1, 0}, 2047), 0u);
-    CHECK_EQ(visibility(false, {112, 113}, 4642), 255u);
-    CHECK_EQ(visibility(false, {100, 100}, 4642), 227u);
-    CHECK_EQ(visibility(false, {225, 0}, 65535), 255u);
-    CHECK_EQ(visibility(true, {225, 0}, 65535), 0u);
-}
+// Contrast tables
 
-TEST(default_contrast_table)
+TEST(default_contrast_tables)
 {
-    const ContrastTable table = default_contrast_table();
-    CHECK_EQ(table[0], 9284);
-    CHECK_EQ(table[256], 4642);
-    CHECK_EQ(table[1023], 1858);
-    CHECK_EQ(table[300], 4274);
+    const ContrastSteps tables = default_contrast_tables();
+    CHECK_EQ(tables[3][0], 9284);
+    CHECK_EQ(tables[3][256], 4642);
+    CHECK_EQ(tables[3][1023], 1858);
+    CHECK_EQ(tables[0][0], 2321);
+    CHECK_EQ(tables[0][1023], 464);
+    for (unsigned k = 1; k <= 4; ++k)
+        CHECK_EQ(tables[k - 1][0], 2321 * k);
+    CHECK(Params().contrast[4] == tables);
+    CHECK_EQ(Params().grad_threshold[2], 48);
+
+    // Check the rule that a larger step never weighs less
+    CHECK(contrast_steps_ordered(tables));
+    ContrastSteps broken = tables;
+    broken[1][700] = uint16_t(broken[0][700] - 1);
+    CHECK(!contrast_steps_ordered(broken));
+    broken = tables;
+    broken[3][0] = uint16_t(broken[2][0]);
+    CHECK(contrast_steps_ordered(broken));
 }
 
 TEST(contrast_script_matches)
 {
     int status = 0;
-    const std::string text = run_command("python3 " + options.contrast_script, &status);
+    const std::string text = run_command("python3 " + options.contrast_script + " 2>/dev/null", &status);
     CHECK_EQ(status, 0);
-    std::istringstream in(text);
-    std::vector<long> values;
-    std::string line;
-    while (std::getline(in, line)) {
-        if (line.empty() || line[0] == '#')
-            continue;
-        std::istringstream fields(line);
-        long value;
-        while (fields >> value)
-            values.push_back(value);
+    const std::string path = options.build + "/default_tables.txt";
+    {
+        std::ofstream out(path);
+        out << text;
     }
-    CHECK_EQ(values.size(), size_t(kContrastEntries));
-    const ContrastTable table = default_contrast_table();
-    const ContrastTable stepped = stepped_contrast_table(nullptr);
-    for (int v = 0; v < kContrastEntries; ++v) {
-        CHECK_EQ(values[v], long(table[v]));
-        CHECK_EQ(values[v], long(stepped[v]));
-    }
+    const ContrastSteps tables = read_contrast_file(path);
+    const ContrastSteps stepped = stepped_contrast_tables(nullptr);
+    CHECK(tables == default_contrast_tables());
+    CHECK(tables == stepped);
 }
 
-TEST(stepped_contrast_table_is_exact)
+TEST(stepped_contrast_tables_and_fill_length)
 {
-    uint32_t cycles = 0;
-    const ContrastTable stepped = stepped_contrast_table(&cycles);
-    const ContrastTable table = default_contrast_table();
-    for (int v = 0; v < kContrastEntries; ++v)
-        CHECK_EQ(stepped[v], table[v]);
-    CHECK_EQ(cycles, kTableFillCycles);
-    CHECK_EQ(cycles, uint32_t(kContrastEntries) + table[0] - table[kContrastEntries - 1]);
+    const ContrastSteps tables = default_contrast_tables();
+    const uint32_t hand[kSteps] = {2881, 4737, 6594, 8450};
+    for (unsigned k = 1; k <= 4; ++k) {
+        uint32_t cycles = 0;
+        CHECK(stepped_contrast_table(k, &cycles) == tables[k - 1]);
+        CHECK_EQ(cycles, uint32_t(kContrastEntries) + tables[k - 1][0] - tables[k - 1][kContrastEntries - 1]);
+        CHECK_EQ(cycles, hand[k - 1]);
+    }
+    uint32_t fill = 0;
+    CHECK(stepped_contrast_tables(&fill) == tables);
+    CHECK_EQ(fill, kTableFillCycles);
+    CHECK_EQ(kTableFillCycles, 8450u);
+}
+
+TEST(table_files_and_keys)
+{
+    const std::string folder = options.build + "/table_keys";
+    int status = 0;
+    run_command("mkdir -p " + folder, &status);
+    CHECK_EQ(status, 0);
+
+    // Write a four-step file with comments and a one-step file
+    {
+        std::ofstream four(folder + "/four.txt");
+        four << "# four steps\n";
+        for (int k = 0; k < kSteps; ++k)
+            for (int v = 0; v < kContrastEntries; ++v)
+                four << 1000 * (k + 1) + v % 10 << (v % 8 == 7 ? "  # row\n" : " ");
+        std::ofstream one(folder + "/one.txt");
+        for (int v = 0; v < kContrastEntries; ++v)
+            one << "0" << 20 + v << "\n";
+        std::ofstream bad(folder + "/short.txt");
+        for (int v = 0; v < 1023; ++v)
+            bad << v << "\n";
+    }
+    std::ofstream(folder + "/keys.params") << "width = 240\nheight = 240\n"
+                                              "contrast2_step3 = constant:8\n"
+                                              "contrast_step3 = constant:7\n"
+                                              "contrast2 = constant:6\n"
+                                              "contrast = constant:5\n"
+                                              "contrast1 = four.txt\n"
+                                              "contrast_step4 = default\n"
+                                              "contrast0_step2 = one.txt\n";
+    const Params params = read_params(folder + "/keys.params");
+    CHECK_EQ(params.contrast[0][0][9], 5);
+    CHECK_EQ(params.contrast[0][1][9], 29);
+    CHECK_EQ(params.contrast[0][2][9], 7);
+    CHECK_EQ(params.contrast[0][3][9], default_contrast_table(4)[9]);
+    CHECK_EQ(params.contrast[1][0][9], 1009);
+    CHECK_EQ(params.contrast[1][1][1023], 2003);
+    CHECK_EQ(params.contrast[1][2][9], 7);
+    CHECK_EQ(params.contrast[2][0][9], 6);
+    CHECK_EQ(params.contrast[2][2][9], 8);
+    CHECK_EQ(params.contrast[3][2][9], 7);
+    CHECK_EQ(params.contrast[4][1][9], 5);
+
+    // Refuse a file of the wrong length
+    bool caught = false;
+    try {
+        read_contrast_step_file(folder + "/short.txt");
+    } catch (const FormatError& error) {
+        caught = true;
+        std::cout << "    expected: " << error.what() << "\n";
+    }
+    CHECK(caught);
+    caught = false;
+    try {
+        read_contrast_file(folder + "/one.txt");
+    } catch (const FormatError&) {
+        caught = true;
+    }
+    CHECK(caught);
 }
 
 // Pooling
@@ -457,8 +682,10 @@ TEST(percentile_rank_and_level)
 
 TEST(block_map_partial_last_block)
 {
+    // One code 304 in a field of 300: 224 * C[4][304] = 224 * 4244 at the centre gives 232,
+    // and 1 * 4244 gives 1 in the 99 other windows that hold it
     Image image(100, 80, 300);
-    image.at(90, 70) = 301;
+    image.at(90, 70) = 304;
     FrameScorer scorer;
     const ScaleResult result = scorer.score_scale(image, 0, small_params());
     CHECK_EQ(result.nbx, 2u);
@@ -468,8 +695,8 @@ TEST(block_map_partial_last_block)
     CHECK_EQ(unsigned(result.map[0]), 0u);
     CHECK_EQ(unsigned(result.map[1]), 1u);
     CHECK_EQ(unsigned(result.map[2]), 0u);
-    CHECK_EQ(unsigned(result.map[3]), 233u);
-    CHECK_EQ(result.histogram[233], 1u);
+    CHECK_EQ(unsigned(result.map[3]), 232u);
+    CHECK_EQ(result.histogram[232], 1u);
     CHECK_EQ(result.histogram[1], 99u);
     CHECK_EQ(blocks_down(1080, 0), 17u);
     CHECK_EQ(blocks_across(1920, 4), 30u);
@@ -541,7 +768,7 @@ TEST(block_registers_reset_and_errors)
     CHECK_EQ(block.reg_read(reg::kPercentile).data, 655u);
     CHECK_EQ(block.reg_read(reg::decim_h(2)).data, 0x01030301u);
     CHECK_EQ(block.reg_read(reg::kDecimShift).data, 0x4444u);
-    CHECK_EQ(block.reg_read(reg::grad_threshold(4)).data, 12u);
+    CHECK_EQ(block.reg_read(reg::grad_threshold(4)).data, 48u);
     CHECK(block.reg_read(0x038).error);
     CHECK(block.reg_read(0x054).error);
     CHECK(!block.reg_write(reg::kFrameCount, 1));
@@ -558,33 +785,122 @@ TEST(block_registers_reset_and_errors)
 TEST(contrast_port_auto_increments)
 {
     Block block(0x1F);
-    CHECK(block.reg_write(reg::kContrastAddr, (2u << 12) | 1022));
+    const ContrastSteps tables = default_contrast_tables();
+
+    // Run from step 1 into step 2
+    CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(2, 1, 1022)));
     CHECK(block.reg_write(reg::kContrastData, 11));
     CHECK(block.reg_write(reg::kContrastData, 22));
     CHECK(block.reg_write(reg::kContrastData, 33));
-    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, (2u << 12) | 1u);
-    CHECK_EQ(block.shadow().contrast[2][1022], 11);
-    CHECK_EQ(block.shadow().contrast[2][1023], 22);
-    CHECK_EQ(block.shadow().contrast[2][0], 33);
-    CHECK_EQ(block.shadow().contrast[1][0], 9284);
-    CHECK(block.reg_write(reg::kContrastAddr, (2u << 12) | 1023));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, (2u << 12) | (1u << 10) | 1u);
+    CHECK_EQ(block.shadow().contrast[2][0][1022], 11);
+    CHECK_EQ(block.shadow().contrast[2][0][1023], 22);
+    CHECK_EQ(block.shadow().contrast[2][1][0], 33);
+    CHECK_EQ(block.shadow().contrast[1][1][0], tables[1][0]);
+    CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(2, 1, 1023)));
     CHECK_EQ(block.reg_read(reg::kContrastData).data, 22u);
     CHECK_EQ(block.reg_read(reg::kContrastData).data, 33u);
-    CHECK(block.reg_write(reg::kContrastAddr, (7u << 12) | 5));
+    CHECK_EQ(block.reg_read(reg::kContrastData).data, uint32_t(tables[1][1]));
+
+    // Wrap from the last entry of step 4 to the first of step 1, keeping the scale
+    CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(3, 4, 1023)));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, 0x3FFFu);
     CHECK(block.reg_write(reg::kContrastData, 44));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, 3u << 12);
+    CHECK(block.reg_write(reg::kContrastData, 55));
+    CHECK_EQ(block.shadow().contrast[3][3][1023], 44);
+    CHECK_EQ(block.shadow().contrast[3][0][0], 55);
+
+    // Count 4,096 accesses back to the start
+    CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(1, 3, 5)));
+    for (int i = 0; i < 4096; ++i)
+        block.reg_read(reg::kContrastData);
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, uint32_t(reg::contrast_addr(1, 3, 5)));
+
+    // Write every scale with scale 7, and drop bit 15
+    CHECK(block.reg_write(reg::kContrastAddr, 0x8000u | reg::contrast_addr(7, 3, 5)));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, uint32_t(reg::contrast_addr(7, 3, 5)));
+    CHECK(block.reg_write(reg::kContrastData, 66));
     for (int s = 0; s < kScales; ++s)
-        CHECK_EQ(block.shadow().contrast[s][5], 44);
-    CHECK_EQ(block.active().contrast[0][5], default_contrast_table()[5]);
+        CHECK_EQ(block.shadow().contrast[s][2][5], 66);
+    CHECK_EQ(block.active().contrast[0][2][5], tables[2][5]);
+
+    // Refuse a write while the commit is pending and leave the address
+    CHECK(block.reg_write(reg::kCommit, 1));
+    CHECK(!block.reg_write(reg::kContrastData, 77));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, uint32_t(reg::contrast_addr(7, 3, 6)));
+    CHECK_EQ(block.shadow().contrast[0][2][6], tables[2][6]);
+}
+
+TEST(parameter_writes_load_four_steps)
+{
+    // Equal scales load once through scale 7
+    Params params = small_params();
+    params.contrast.fill(default_contrast_tables());
+    params.contrast[0][2][17] = 3;
+    for (int s = 1; s < kScales; ++s)
+        params.contrast[s] = params.contrast[0];
+    std::vector<RegWrite> writes = param_writes(params, true);
+    auto data_writes = [&] {
+        return size_t(std::count_if(writes.begin(), writes.end(),
+                                    [](const RegWrite& w) { return w.addr == reg::kContrastData; }));
+    };
+    auto address_writes = [&] {
+        std::vector<uint32_t> found;
+        for (const RegWrite& w : writes)
+            if (w.addr == reg::kContrastAddr)
+                found.push_back(w.data);
+        return found;
+    };
+    CHECK_EQ(data_writes(), size_t(4096));
+    CHECK(address_writes() == std::vector<uint32_t>{7u << 12});
+
+    // Different scales load one by one
+    params.contrast[3][3][1023] = 5;
+    writes = param_writes(params, true);
+    CHECK_EQ(data_writes(), size_t(5 * 4096));
+    CHECK(address_writes() == (std::vector<uint32_t>{0u, 1u << 12, 2u << 12, 3u << 12, 4u << 12}));
+
+    Block block(0x1F);
+    for (const RegWrite& w : writes)
+        CHECK(block.reg_write(w.addr, w.data));
+    CHECK(block.shadow().contrast == params.contrast);
+    CHECK(block.reg_write(reg::kCommit, 1));
+    send_frame(block, Image(240, 240, 500), 0);
+    CHECK(block.active().contrast == params.contrast);
+    CHECK_EQ(block.copy_cycles_left(), kTableCopyCycles);
+
+    // Retune one step of one scale after two commits, the rest stays as loaded
+    block.clock(kTableCopyCycles);
+    CHECK(block.reg_write(reg::kCommit, 1));
+    send_frame(block, Image(240, 240, 500), 0);
+    block.clock(kTableCopyCycles);
+    CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(1, 2, 40)));
+    CHECK(block.reg_write(reg::kContrastData, 9));
+    CHECK(block.reg_write(reg::kCommit, 1));
+    send_frame(block, Image(240, 240, 500), 0);
+    Params expected = params;
+    expected.contrast[1][1][40] = 9;
+    CHECK(block.active().contrast == expected.contrast);
+    CHECK_EQ(unsigned(block.generation()), 3u);
 }
 
 TEST(table_fill_after_reset)
 {
     Block block(0x01);
+    CHECK_EQ(block.fill_cycles_left(), 8450u);
     CHECK_EQ(block.reg_read(reg::kStatus).data, 0x400u);
     block.clock(kTableFillCycles - 1);
     CHECK_EQ(block.reg_read(reg::kStatus).data, 0x400u);
     block.clock(1);
     CHECK_EQ(block.reg_read(reg::kStatus).data, 0u);
+
+    // Read all four filled steps back
+    CHECK(block.reg_write(reg::kContrastAddr, 0));
+    const ContrastSteps tables = default_contrast_tables();
+    for (int k = 0; k < kSteps; ++k)
+        for (int v = 0; v < kContrastEntries; ++v)
+            CHECK_EQ(block.reg_read(reg::kContrastData).data, uint32_t(tables[k][v]));
 
     // End the fill early with a transfer or an accepted table access, not with a refused one
     block.reset();
@@ -594,22 +910,23 @@ TEST(table_fill_after_reset)
     block.pixel(0, false, false, true, 0);
     CHECK(!block.table_fill_running());
     block.reset();
-    CHECK_EQ(block.reg_read(reg::kContrastData).data, 9284u);
+    CHECK_EQ(block.reg_read(reg::kContrastData).data, 2321u);
     CHECK(!block.table_fill_running());
     CHECK(block.active() == Params());
+    CHECK(block.shadow() == Params());
 }
 
 TEST(unbuilt_scale_table_reads_zero)
 {
     Block block(0x01);
     for (unsigned scale = 0; scale < 8; ++scale) {
-        CHECK(block.reg_write(reg::kContrastAddr, scale << 12 | 256));
+        CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(scale, 4, 256)));
         const uint32_t want = (scale == 0 || scale > 4) ? 4642u : 0u;
         CHECK_EQ(block.reg_read(reg::kContrastData).data, want);
     }
     Block two(0x03);
-    CHECK(two.reg_write(reg::kContrastAddr, 1u << 12 | 256));
-    CHECK_EQ(two.reg_read(reg::kContrastData).data, 4642u);
+    CHECK(two.reg_write(reg::kContrastAddr, reg::contrast_addr(1, 2, 256)));
+    CHECK_EQ(two.reg_read(reg::kContrastData).data, 2321u);
 }
 
 TEST(disable_drops_pixels_and_frame)
@@ -828,25 +1145,34 @@ TEST(committed_cases)
             send_frame(block, generate_frame(spec, f), uint16_t(f));
             block.clock(kTableCopyCycles);
             const FrameScore& score = block.last_score();
-            for (const auto& [key, value] : spec.expect) {
-                const uint64_t want = parse_number(key, value);
-                uint64_t got = 0;
+            auto measure = [&](const std::string& key) -> uint64_t {
                 const int s = key.back() - '0';
                 if (key == "score")
-                    got = score.score;
-                else if (key.rfind("masked", 0) == 0)
-                    got = score.scales[s].masked;
-                else if (key.rfind("scored", 0) == 0)
-                    got = score.scales[s].scored;
-                else if (key.rfind("percentile", 0) == 0)
-                    got = score.scales[s].percentile;
-                else if (key.rfind("map_max", 0) == 0)
-                    got = *std::max_element(score.scales[s].map.begin(), score.scales[s].map.end());
-                else
-                    throw Failure{file + ": unknown expectation " + key};
-                if (got != want)
+                    return score.score;
+                if (key.rfind("masked", 0) == 0)
+                    return score.scales[s].masked;
+                if (key.rfind("scored", 0) == 0)
+                    return score.scales[s].scored;
+                if (key.rfind("percentile", 0) == 0)
+                    return score.scales[s].percentile;
+                if (key.rfind("map_max", 0) == 0)
+                    return *std::max_element(score.scales[s].map.begin(), score.scales[s].map.end());
+                throw Failure{file + ": unknown expectation " + key};
+            };
+
+            // Check exact values, then lower bounds
+            for (const auto& [key, value] : spec.expect) {
+                const uint64_t got = measure(key);
+                if (got != parse_number(key, value))
                     throw Failure{file + ": frame " + std::to_string(f) + " " + key + " is " + std::to_string(got) +
                                   ", expected " + value};
+                ++checked;
+            }
+            for (const auto& [key, value] : spec.expect_min) {
+                const uint64_t got = measure(key);
+                if (got < parse_number(key, value))
+                    throw Failure{file + ": frame " + std::to_string(f) + " " + key + " is " + std::to_string(got) +
+                                  ", expected at least " + value};
                 ++checked;
             }
             for (int s = 0; s < kScales; ++s)

@@ -17,16 +17,19 @@ using Bins = std::array<uint8_t, kBins>;
 // Decimation
 Image decimate(const Image& input, const Taps& h, const Taps& v, unsigned shift);
 
-// Score engine
+// Score engine, with step k at index k - 1
 struct Neighbours {
-    unsigned minus = 0;
-    unsigned plus = 0;
+    std::array<unsigned, kSteps> minus{};
+    std::array<unsigned, kSteps> plus{};
 };
 
+using StepWeights = std::array<uint16_t, kSteps>;
+
 Neighbours neighbour_counts(unsigned v, const Bins& window, unsigned min, unsigned max);
+StepWeights step_weights(const ContrastSteps& tables, unsigned v);
 unsigned sobel_magnitude(const Image& image, unsigned cx, unsigned cy);
 bool is_masked(unsigned min, unsigned max, unsigned gradient, unsigned threshold);
-unsigned visibility(bool masked, const Neighbours& n, uint16_t contrast);
+unsigned visibility(bool masked, const Neighbours& n, const StepWeights& contrast);
 
 // Folded count check
 class CountMismatch : public std::logic_error {
@@ -34,10 +37,11 @@ public:
     using std::logic_error::logic_error;
 };
 
+// Counts of v - k and v + k taken from the full 10-bit codes of the window
 struct ExactCounts {
-    unsigned minus = 0;
+    std::array<unsigned, kSteps> minus{};
+    std::array<unsigned, kSteps> plus{};
     unsigned centre = 0;
-    unsigned plus = 0;
     unsigned min = 0;
     unsigned max = 0;
 };

@@ -14,7 +14,7 @@ namespace bvm {
 
 constexpr uint32_t kTableCopyCycles = 1024;
 
-// Cycles of the contrast table fill after reset in a build whose slowest phase is always high
+// Cycles of the contrast table fill after reset, set by the step-4 divider
 constexpr uint32_t kTableFillCycles = 8450;
 
 struct RegWrite {
@@ -87,6 +87,14 @@ private:
     void finish_frame();
     bool write_shadow(uint16_t addr, uint32_t data);
     RegRead read_shadow(uint16_t addr) const;
+
+    struct ContrastAddress {
+        unsigned scale = 0;
+        unsigned step = 0;
+        unsigned entry = 0;
+    };
+    ContrastAddress contrast_address() const;
+    void advance_contrast_address();
 
     uint8_t scales_built_;
     bool compute_all_ = false;

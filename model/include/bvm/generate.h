@@ -20,6 +20,7 @@ struct CaseSpec {
     unsigned frames = 1;
     KeyValues options;
     KeyValues expect;
+    KeyValues expect_min;
     Params params;
 };
 

@@ -31,6 +31,13 @@ constexpr uint16_t kContrastData = 0x104;
 constexpr uint32_t kBlockIdValue = 0x42564D01;
 constexpr uint32_t kRecordVersionValue = 1;
 constexpr unsigned kContrastAllScales = 7;
+constexpr uint32_t kContrastAddrMask = 0x7FFF;
+
+// CONTRAST_ADDR of entry v of step k (1 to 4) in a scale, 7 for every scale
+inline uint32_t contrast_addr(unsigned scale, unsigned step, unsigned entry)
+{
+    return (scale & 7) << 12 | ((step - 1) & 3) << 10 | (entry & 0x3FF);
+}
 
 inline uint16_t grad_threshold(int s) { return uint16_t(kGradThreshold + 4 * s); }
 inline uint16_t scale_weight(int s) { return uint16_t(kScaleWeight + 4 * s); }
