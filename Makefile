@@ -11,7 +11,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames
-test: lint model-test lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
+test: lint model-test model-test-mutants lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
       trace-lint trace-test trace-synth block-test top-test four-state flow-test routed-selftest docs-check synth pack \
       planted-bugs
 	@echo "CI suite finished"
