@@ -8,217 +8,318 @@ tristate flop, and ``sdr_clk`` is forwarded by an output DDR cell. The delay
 from each flop to its ball is therefore fixed by the device and does not
 depend on placement, and the budgets below hold for every seed.
 
-The budgets combine three kinds of figures:
-
-* device figures from the Trellis timing database for speed grade 8
-  (``timing/speed_8/cells.json``), listed in the next table,
-* the delay of the clock from its pin or PLL to the I/O flops, which neither
-  the tools nor the database give (see `Clock insertion delay`_),
-* figures of the external parts and the board, each marked *assumed* in the
-  tables. They come from no data sheet of a chosen part and must be replaced
-  when the parts are chosen.
-
-A margin is the slack left after the requirement, and every margin below is
-positive with the default phase settings.
+Three interfaces have a budget: the video input at 148.5 MHz, the SDRAM at
+133.33 MHz and the FT600 at 100 MHz. Each budget combines device figures from
+the Trellis timing database, the phase settings of the PLLs in ``bvm_top``,
+and figures of the external parts, the board and the clock network that are
+assumed. A margin is the slack left after the requirement. With the default
+phase settings every margin is positive. ``tools/io_budget.py`` recomputes
+them all (see `Checking the budgets`_).
 
 Device figures
 --------------
 
-.. list-table:: Trellis timing figures, speed grade 8 (ns)
-   :header-rows: 1
-   :widths: 34 30 12 12
+The device figures come from the Trellis database installed with the tools,
+``/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json``. Its
+entries are in picoseconds with three corners, and Min and Max below are the
+first and the last corner. Setup and hold are taken against the rising edge
+of CLK.
 
-   * - Cell
+.. list-table:: Device figures, speed grade 8, from cells.json (ns)
+   :header-rows: 1
+   :widths: 26 24 18 8 8
+
+   * - Figure
+     - Cell type
      - Arc
      - Min
      - Max
-   * - IOLOGIC input flop (IREG)
-     - setup of DI before CLK
+   * - input flop setup
+     - IOLOGIC:MODE=IREG
+     - setup of DI
      - 0.317
      - 0.317
-   * - IOLOGIC input flop (IREG)
-     - hold of DI after CLK
+   * - input flop hold
+     - IOLOGIC:MODE=IREG
+     - hold of DI
      - 0.258
      - 0.258
-   * - IOLOGIC output flop (OREG)
+   * - output flop, clock to output
+     - IOLOGIC:MODE=OREG
      - CLK to IOLDO
      - 1.018
      - 1.018
-   * - IOLOGIC tristate flop (TSREG)
+   * - tristate flop, clock to enable
+     - IOLOGIC:MODE=TSREG
      - CLK to IOLTO
      - 0.763
      - 0.763
-   * - IOLOGIC output DDR (ODDRX1F)
+   * - output DDR, clock to output
+     - IOLOGIC:MODE=ODDRX1F
      - CLK to IOLDO
      - 0.739
      - 0.743
-   * - PIO, LVCMOS18
+   * - 1.8 V input buffer
+     - PIO:IOTYPE=LVCMOS18
      - PAD to PADDI
      - 1.145
      - 1.237
-   * - PIO, LVCMOS33
+   * - 3.3 V input buffer
+     - PIO:IOTYPE=LVCMOS33
      - PAD to PADDI
      - 0.921
      - 0.970
-   * - PIO, LVCMOS33
+   * - 3.3 V output buffer
+     - PIO:IOTYPE=LVCMOS33
      - PADDO to PAD
      - 1.819
      - 2.193
-   * - PIO, LVCMOS33
+   * - 3.3 V output enable
+     - PIO:IOTYPE=LVCMOS33
      - PADDT to PAD
      - 2.113
      - 2.542
 
-From these, a 3.3 V output flop drives its ball 2.837 to 3.211 ns after its
-clock edge, a tristate flop enables its ball 2.876 to 3.305 ns after the edge,
-and ``sdr_clk`` leaves the DDR cell 2.558 to 2.936 ns after its edge.
+What the database lacks
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock insertion delay
----------------------
+The database has no figure for three parts of the paths:
 
-nextpnr gives the global clock network zero delay. A post-route script that
-read ``getNetinfoRouteDelay`` for every global clock net of a placed trial
-design returned 0.000 ns to every I/O flop, and the Trellis database holds no
-delay for the global network or for the PLL. The delay from a clock ball
-through its PLL and global network to the I/O flops, called D\ :sub:`clk`
-below, is therefore *assumed* to lie between 1.0 and 2.5 ns. The PLL feedback
-runs from CLKOP inside the PLL, so it does not cancel the global network, and
-nextpnr keeps CLKFB off the global network in any case.
+* the PLL (``cells.json`` has no EHXPLLL cell),
+* the global clock network (``cells.json`` has no DCCA cell, and
+  ``interconnect.json`` in the same folder holds only the fabric's routing
+  arcs, such as ``span2he_to_a``, with no global, PLL or I/O wire),
+* the dedicated wires between a PIO and its IOLOGIC.
 
-The video and USB budgets depend on D\ :sub:`clk` and are centred with the
-phase parameters of ``bvm_top`` (see the clock plan). The SDRAM budget hardly
-depends on it, because the data flops and the ``sdr_clk`` DDR cell are clocked
-by two outputs of one PLL over two global networks. Only the skew between the
-two networks counts there, *assumed* to be at most 0.3 ns.
+nextpnr does not fill the gap. A routed trial of the video PLL driving one
+input flop on ``vid_y[0]`` and one output flop on ``led[0]``, read back with a
+post-route script through ``getNetinfoRouteDelay``, gave 0 ns on the global
+network from the DCCA to every flop, 0.15 ns from CLKOS to the DCCA, 0.25 ns
+from the ``vid_clk`` buffer to CLKI, and 0.05 ns and 0.10 ns on the PIO to
+IOLOGIC wires. These are the router's nominal figures, not characterised
+delays.
 
-BT.1120 receiver input
-----------------------
+The budgets treat the gaps as follows. The delay from a clock ball to the I/O
+flops, D\ :sub:`clk`, is split into the clock ball's own input buffer, which
+is taken from the database, and D\ :sub:`net`, the PLL's static offset and
+the global network together, which is *assumed* to lie between 0.0 and
+1.5 ns. Each PLL feeds back from CLKOP inside the PLL, so the feedback does
+not cancel the global network, and nextpnr keeps CLKFB off the global network
+in any case. The SDRAM budget does not depend on D\ :sub:`net`, because its
+data flops and the ``sdr_clk`` DDR cell are clocked by two outputs of one PLL
+over two global networks, so only the skew between the two networks counts,
+*assumed* to be at most 0.3 ns. The PIO to IOLOGIC wires are taken as 0 ns.
+An input wire of d ns takes d from each input setup margin. An output wire
+of d ns takes d from the FT600 output setup margins, and cancels in the SDRAM
+command and write data checks, because ``sdr_clk`` leaves through the same
+kind of wire.
 
-The receiver drives ``vid_y``, ``vid_c`` and ``vid_clk`` at 148.5 MHz
-(period 6.734 ns) in bank 6. The video PLL runs its VCO at 594 MHz, so one
-phase step is 0.210 ns. The default of 27 steps (5.682 ns) delays the capture
-clock by 1.052 ns less than a full period.
+Assumed figures
+---------------
 
-.. list-table:: Receiver input budget (ns)
+These figures come from no data sheet of a chosen part. They must be replaced
+when the parts and the board are chosen.
+
+.. list-table:: Assumed figures (ns)
    :header-rows: 1
-   :widths: 50 14 36
+   :widths: 50 10 10 30
 
-   * - Term
-     - Value
-     - Note
+   * - Figure
+     - Min
+     - Max
+     - Source
    * - receiver data valid before its clock edge
+     - 2.0
      - 2.0
      - *assumed*
    * - receiver data valid after its clock edge
      - 1.0
+     - 1.0
      - *assumed*
-   * - board skew, data to clock
+   * - board skew, receiver data to clock
+     - 0.1
      - 0.1
      - *assumed*
-   * - PAD to PADDI, LVCMOS18
-     - 1.145 to 1.237
-     - Trellis
-   * - input flop setup and hold
-     - 0.317, 0.258
-     - Trellis
-   * - D\ :sub:`clk`
-     - 1.0 to 2.5
+   * - PLL and global network delay
+     - 0.0
+     - 1.5
+     - *assumed*, D\ :sub:`net`
+   * - SDRAM access time from clock, CL 3 (tAC)
+     - 5.4
+     - 5.4
      - *assumed*
-   * - phase offset, 27 steps
-     - -1.052
-     - ``VIDEO_PHASE_STEPS``
-   * - allowed D\ :sub:`clk` + phase
-     - -0.346 to 1.787
-     - from the rows above
-   * - actual D\ :sub:`clk` + phase
-     - -0.052 to 1.448
-     -
-   * - setup margin
-     - 0.294
-     -
-   * - hold margin
-     - 0.339
-     -
+   * - SDRAM output hold from clock (tOH)
+     - 2.7
+     - 2.7
+     - *assumed*
+   * - SDRAM input setup (tIS)
+     - 1.5
+     - 1.5
+     - *assumed*, address, command, data and DQM
+   * - SDRAM input hold (tIH)
+     - 0.8
+     - 0.8
+     - *assumed*
+   * - board flight time to or from the SDRAM
+     - 0.4
+     - 0.6
+     - *assumed*, matched traces
+   * - skew between two global networks of one PLL
+     - 0.3
+     - 0.3
+     - *assumed*
+   * - FT600 output valid after its clock edge
+     - 1.0
+     - 7.0
+     - *assumed*
+   * - FT600 input setup before its clock edge
+     - 1.0
+     - 1.0
+     - *assumed*
+   * - FT600 input hold after its clock edge
+     - 0.0
+     - 0.0
+     - *assumed*
+   * - board skew, FT600 data to clock
+     - 0.1
+     - 0.1
+     - *assumed*
 
-The allowed range follows from the setup requirement
-D\ :sub:`clk` + phase >= -2.0 + 0.1 + 1.237 + 0.317 and the hold requirement
-D\ :sub:`clk` + phase <= 1.0 - 0.1 + 1.145 - 0.258. The window is 2.13 ns
-wide and the assumed spread of D\ :sub:`clk` is 1.5 ns, so the budget closes
-only if the insertion delay is as assumed. Sweep ``VIDEO_PHASE_STEPS`` on the
-bench (see `Bench adjustment`_).
+Phase settings
+--------------
+
+Each budget relies on one phase parameter of ``bvm_top``. A parameter counts
+steps of an eighth of a VCO period, and sets the output's CPHASE to the
+reference output's CPHASE plus steps / 8 and its FPHASE to steps mod 8. The
+offset is measured from the reference output: CLKOP, the feedback, for the
+video and USB PLLs, and ``clk_sdram`` (CLKOS) for ``clk_sdram_pin``.
+
+.. list-table:: Phase settings in bvm_top
+   :header-rows: 1
+   :widths: 16 12 9 9 9 22 9 9 9
+
+   * - Clock
+     - PLL
+     - VCO (MHz)
+     - Output divider
+     - Step (ns)
+     - Parameter
+     - Steps
+     - Offset (ns)
+     - Period (ns)
+   * - clk_video
+     - pll_video
+     - 594
+     - 4
+     - 0.210
+     - VIDEO_PHASE_STEPS
+     - 27
+     - 5.682
+     - 6.734
+   * - clk_sdram_pin
+     - pll_sys
+     - 800
+     - 6
+     - 0.156
+     - SDRAM_PIN_PHASE_STEPS
+     - 20
+     - 3.125
+     - 7.5
+   * - clk_usb
+     - pll_usb
+     - 800
+     - 8
+     - 0.156
+     - USB_PHASE_STEPS
+     - 53
+     - 8.281
+     - 10.0
+
+A video offset of 27 steps places the capture edge 1.052 ns ahead of the next
+edge of ``vid_clk`` at the PLL, and 53 steps place the ``clk_usb`` edge
+1.719 ns ahead of the next ``usb_clk`` edge. The ``sdr_clk`` offset of
+20 steps is 150 degrees.
+
+BT.1120 receiver input
+----------------------
+
+The receiver drives ``vid_y``, ``vid_c`` and ``vid_clk`` at 148.5 MHz in
+bank 6, with LVCMOS18 buffers. The capture edge reaches the input flops
+D\ :sub:`net` plus the ``vid_clk`` buffer delay after the ball's edge, less
+the 1.052 ns lead of the phase setting. This budget relies on
+``VIDEO_PHASE_STEPS`` = 27.
+
+.. list-table:: Receiver input budget (ns)
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - receiver data setup at the input flop
+     - 2.0 - 0.1 - 1.237 + 1.145 + 0.0 - 1.052 - 0.317
+     - 0.439
+   * - receiver data hold at the input flop
+     - 1.0 - 0.1 + 1.145 - (1.237 + 1.5 - 1.052) - 0.258
+     - 0.102
+
+The setup check takes the latest data (largest input buffer delay) against
+the earliest capture edge (smallest clock buffer delay and D\ :sub:`net`), and
+the hold check the reverse. The window between the two requirements is
+2.133 ns wide, against a spread of 1.592 ns in the capture edge. The budget
+holds for a D\ :sub:`net` up to 0.102 ns above the assumed range or 0.439 ns
+below it. Because that is the smallest margin of the design, sweep
+``VIDEO_PHASE_STEPS`` on the bench (see `Bench adjustment`_).
 
 SDRAM at 133 MHz, CAS latency 3
 -------------------------------
 
 The SDRAM runs from ``clk_sdram`` (period 7.5 ns) in bank 3. ``sdr_clk`` is
-``clk_sdram_pin``, which the system PLL delays by 20 steps of 0.156 ns
-(3.125 ns, 150 degrees). That delay sets the write setup margin against the
-read setup margin, and 20 steps balances the two.
-
-.. list-table:: SDRAM and board figures (ns)
-   :header-rows: 1
-   :widths: 50 14 36
-
-   * - Term
-     - Value
-     - Note
-   * - access time from clock, CL 3 (tAC)
-     - 5.4
-     - *assumed*
-   * - output hold from clock (tOH)
-     - 2.7
-     - *assumed*
-   * - input setup (tIS, address, command, data, DQM)
-     - 1.5
-     - *assumed*
-   * - input hold (tIH)
-     - 0.8
-     - *assumed*
-   * - board flight time, each way
-     - 0.4 to 0.6
-     - *assumed*, matched traces
-   * - skew between the two global networks
-     - 0.3
-     - *assumed*
+``clk_sdram_pin`` forwarded by the DDR cell, 3.125 ns after ``clk_sdram``.
+That offset sets the write setup margin against the read setup margin, and
+this budget relies on ``SDRAM_PIN_PHASE_STEPS`` = 20.
 
 .. list-table:: SDRAM budget (ns)
    :header-rows: 1
-   :widths: 40 44 16
+   :widths: 34 50 16
 
    * - Check
      - Arithmetic
      - Margin
    * - command and write data setup
-     - 3.125 + 2.558 - 0.3 - 3.211 - 1.5
+     - 3.125 + 0.739 + 1.819 - 0.3 - (1.018 + 2.193) - 1.5
      - 0.672
    * - first write data after a read, setup
-     - 3.125 + 2.558 - 0.3 - 3.305 - 1.5
+     - 3.125 + 0.739 + 1.819 - 0.3 - (0.763 + 2.542) - 1.5
      - 0.578
    * - command and write data hold
-     - 7.5 + 2.837 - (3.125 + 2.936 + 0.3) - 0.8
+     - 7.5 + 1.018 + 1.819 - (3.125 + 0.743 + 2.193 + 0.3) - 0.8
      - 3.176
    * - read data setup at the input flop
-     - 15.0 - 0.317 - (3.125 + 2.936 + 0.3 + 0.6 + 5.4 + 0.6 + 0.970)
+     - 2 * 7.5 - 0.317 - (3.125 + 0.743 + 2.193 + 0.3 + 2 * 0.6 + 5.4 + 0.970)
      - 0.752
    * - read data hold at the input flop
-     - (7.5 + 3.125 + 2.558 - 0.3 + 0.8 + 2.7 + 0.921) - 15.0 - 0.258
+     - 3.125 + 0.739 + 1.819 - 0.3 + 2 * 0.4 + 2.7 + 0.921 - 7.5 - 0.258
      - 2.046
 
 The flight time cancels for commands and write data, because the clock and
 the data travel the same way. For read data it counts twice, once for the
-clock going out and once for the data coming back.
+clock going out and once for the data coming back. The first write after a
+read is limited by the tristate flop and the output enable buffer, which turn
+the DQ pins on later than the data flop drives them.
 
 Read latency
 ~~~~~~~~~~~~
 
 The SDRAM registers a command that leaves the output flops at ``clk_sdram``
-edge n on its own clock edge 3.125 ns plus the DDR delay later, before edge
-n + 1. With CAS latency 3 it drives the data after its edge n + 2, and the
-data reach the input flops in time for ``clk_sdram`` edge n + 4. The SDRAM
-controller must therefore take read data from the input register outputs
-CL + 1 = 4 cycles after the edge that launches READ from the output register,
-and the DQ output enable must be released so that the tristate flop turns the
-pins off before the SDRAM drives them.
+edge n on its own clock edge 3.125 ns plus the DDR and buffer delays later,
+before edge n + 1. With CAS latency 3 it drives the data after its edge
+n + 2, and the data reach the input flops in time for ``clk_sdram`` edge
+n + 4, which the two read checks above measure. The SDRAM controller must
+therefore take read data from the input register outputs CL + 1 = 4 cycles
+after the edge that launches READ from the output register, and the DQ output
+enable must be released so that the tristate flop turns the pins off before
+the SDRAM drives them.
 
 FT600 at 100 MHz
 ----------------
@@ -226,55 +327,33 @@ FT600 at 100 MHz
 The FT600 drives ``usb_clk`` and, in 245 synchronous FIFO mode, launches
 ``usb_data``, ``usb_be``, ``usb_txe_n`` and ``usb_rxf_n`` on its rising edge
 and samples ``usb_data``, ``usb_be``, ``usb_wr_n``, ``usb_rd_n`` and
-``usb_oe_n`` on the next one (period 10 ns, bank 2). The USB PLL runs its VCO
-at 800 MHz, so one phase step is 0.156 ns. The default of 53 steps (8.281 ns)
-makes ``clk_usb`` 1.719 ns earlier than a full period.
-
-.. list-table:: FT600 figures (ns)
-   :header-rows: 1
-   :widths: 50 14 36
-
-   * - Term
-     - Value
-     - Note
-   * - FT600 output valid after its clock edge
-     - 1.0 to 7.0
-     - *assumed*
-   * - FT600 input setup before its clock edge
-     - 1.0
-     - *assumed*
-   * - FT600 input hold after its clock edge
-     - 0.0
-     - *assumed*
-   * - board skew, data to clock
-     - 0.1
-     - *assumed*
-   * - D\ :sub:`clk` + phase, 53 steps
-     - -0.719 to 0.781
-     - D\ :sub:`clk` *assumed* 1.0 to 2.5
+``usb_oe_n`` on the next one (period 10 ns, bank 2). The ``clk_usb`` edge
+reaches the I/O flops D\ :sub:`net` plus the ``usb_clk`` buffer delay after
+the ball's edge, less the 1.719 ns lead of the phase setting. This budget
+relies on ``USB_PHASE_STEPS`` = 53.
 
 .. list-table:: FT600 budget (ns)
    :header-rows: 1
-   :widths: 40 44 16
+   :widths: 34 50 16
 
    * - Check
      - Arithmetic
      - Margin
-   * - input setup at the FPGA input flop
-     - 10.0 - 0.719 - 0.317 - (7.0 + 0.970 + 0.1)
-     - 0.894
-   * - input hold at the FPGA input flop
-     - (10.0 + 1.0 + 0.921 - 0.1) - (10.0 + 0.781 + 0.258)
-     - 0.782
+   * - FT600 data setup at the input flop
+     - 10.0 - 1.719 + 0.921 + 0.0 - 0.317 - (7.0 + 0.1 + 0.970)
+     - 0.815
+   * - FT600 data hold at the input flop
+     - 1.0 - 0.1 + 0.921 - (0.970 + 1.5 - 1.719) - 0.258
+     - 0.812
    * - output setup at the FT600
-     - 10.0 - 1.0 - (0.781 + 3.211 + 0.1)
-     - 4.908
+     - 10.0 - 1.0 - (0.970 + 1.5 - 1.719 + 1.018 + 2.193 + 0.1)
+     - 4.938
    * - bus turn-on setup at the FT600
-     - 10.0 - 1.0 - (0.781 + 3.305 + 0.1)
-     - 4.814
+     - 10.0 - 1.0 - (0.970 + 1.5 - 1.719 + 0.763 + 2.542 + 0.1)
+     - 4.844
    * - output hold at the FT600
-     - -0.719 + 2.837 - 0.1 - 0.0
-     - 2.018
+     - 0.921 + 0.0 - 1.719 + 1.018 + 1.819 - 0.1 - 0.0
+     - 1.939
 
 The input side is the tight one, so the phase is chosen to centre it. Every
 FT600 signal is taken or launched by the edge that follows the FT600 edge
@@ -287,10 +366,47 @@ Asynchronous pins
 ``usb_wakeup_n``, ``usb_gpio`` and ``led`` have no timing budget. Inputs among
 them pass through a synchronizer before any use.
 
+Checking the budgets
+--------------------
+
+``python3 tools/io_budget.py`` reads ``cells.json`` and ``interconnect.json``,
+the PLL parameters and phase parameters in ``bvm_top.sv`` and this document.
+It keeps the assumed figures in a table of its own, marked as assumed. It
+prints one line for each database figure, phase setting and budget, and then
+compares every device figure, assumed figure, phase setting, arithmetic and
+margin in the tables above with what it computed. It fails if a margin is
+negative, a database figure cannot be found, the database gains a PLL, global
+or PIO entry, a phase parameter does not give the steps it names, or the
+document quotes anything else. For example:
+
+.. code-block:: text
+
+   budget receiver data hold at the input flop: 1.0 - 0.1 + 1.145 - (1.237 + 1.5 - 1.052) - 0.258 = 0.102 ns, with VIDEO_PHASE_STEPS = 27 ok
+   ...
+   64 passed, 0 failed
+
+``--assume NAME=MIN[:MAX]`` changes an assumed figure for one run, so that you
+can see what a part's real figure does to the margins. With a receiver that
+holds its data valid only 1.5 ns before its clock edge, the video setup check
+fails:
+
+.. code-block:: text
+
+   $ python3 tools/io_budget.py --no-document --assume rx_before=1.5
+   ...
+   budget receiver data setup at the input flop: 1.5 - 0.1 - 1.237 + 1.145 + 0.0 - 1.052 - 0.317 = -0.061 ns, with VIDEO_PHASE_STEPS = 27 FAILED
+   ...
+   25 passed, 1 failed
+
+``--selftest`` plants five faults one at a time (that receiver figure, the
+IREG entry for DI removed from the database, ``USB_PHASE_STEPS`` changed to 45,
+a wrong device figure in the document and a stale margin in the document) and
+passes only if each run fails.
+
 Bench adjustment
 ----------------
 
-The three phase parameters of ``bvm_top`` exist because D\ :sub:`clk` and the
+The three phase parameters of ``bvm_top`` exist because D\ :sub:`net` and the
 external figures are assumed. On the bench you can sweep each one over a full
 period (32 steps for ``VIDEO_PHASE_STEPS``, 48 for
 ``SDRAM_PIN_PHASE_STEPS``, 64 for ``USB_PHASE_STEPS``), note the range of
@@ -303,7 +419,9 @@ setting in a run record.
 What was not checked
 --------------------
 
-Neither nextpnr nor any other tool here checks these budgets. nextpnr times
-the paths between flops inside the device only, and the LPF carries no input
-or output delay. The figures in this document are hand arithmetic from the
-Trellis database and the assumptions above.
+nextpnr times the paths between flops inside the device only, and the LPF
+carries no input or output delay, so no tool here checks these budgets
+against a routed design. The script checks the arithmetic against the
+database and the assumptions, not against silicon. D\ :sub:`net`, the PIO to
+IOLOGIC wires and every external figure are assumed, and the phase settings
+have not been swept on a board.

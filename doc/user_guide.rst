@@ -1,102 +1,452 @@
 User guide
 ==========
 
+You run the prototype from a host computer over the USB link. The FPGA captures
+the 1080p60 feed, stores frames in the SDRAM and feeds every third frame (in
+continuous mode) or a recorded clip (in clip mode) to the banding-visibility block.
+The block sends one map record per scale and one frame record for every frame it
+scores. Everything you do goes through the registers of the Interface document and
+the result stream, and the host tool ``bvm_host`` gives you both from a shell or
+from Python.
+
 Host tool
 ---------
 
-The host tool is a Python 3 package, ``bvm_host``, in ``host/``. It uses the
-standard library only, so you run it from that folder (or put the folder on
-``PYTHONPATH``) with no installation step. It speaks the protocol of the Host
-protocol document: it encodes commands, checks every response against the command
-that caused it, reads the result stream with its sequence check, decodes records,
-loads contrast tables and reads the trace buffer.
+``bvm_host`` is a Python 3 package in ``host/`` that uses the standard library
+only. You run it from that folder (or put the folder on ``PYTHONPATH``) with no
+installation step. It speaks the Host protocol: it encodes commands, checks every
+response against the command that caused it, reads the result stream with its
+sequence check, decodes records, loads and reads back contrast tables and reads
+the trace buffer.
 
 The FT600 vendor driver is not available on this machine, so the tool has no
 working FT600 transport. It talks through two files or named pipes instead, one for
-words to the FPGA and one for words from it, with the low byte of each 16-bit word
-first. A relay program on a machine with the driver, or a simulation, sits at the
-other end. ``--ft600`` exists only to say that the driver is missing.
+words to the FPGA (``--write``) and one for words from it (``--read``), with the low
+byte of each 16-bit word first. A relay program on a machine with the driver, or a
+simulation, sits at the other end. ``--ft600`` exists only to say that the driver
+is missing. ``--timeout`` sets how long the tool waits for each response (default
+1 s).
 
-Command line
-~~~~~~~~~~~~
+The examples below set the link once:
 
 .. code-block:: text
 
    cd host
-   python3 -m bvm_host --write TO_DEVICE --read FROM_DEVICE COMMAND ...
+   LINK="--write to_device --read from_device"
+   python3 -m bvm_host $LINK COMMAND ...
 
-============================================  ==============================================================
-Command                                       Does
-============================================  ==============================================================
-``read ADDRESS``                              one REG_READ, prints the value
-``write ADDRESS VALUE``                       one REG_WRITE
-``repeat ADDRESS COUNT``                      REG_READ_REPEAT, one value a line
-``results [--count N] [--max-words N]``       reads records until the FIFO is empty (or N records), prints each and the sequence gaps
-``contrast [--scale S] [--file F]``           loads a contrast table into the shadow and writes COMMIT
-``trace ADDRESS SAMPLES``                     reads 72-bit trace samples from a data port
-``decode FILE``                               decodes a file of 32-bit record words, such as ``bvm_model -o`` writes, without a device
-============================================  ==============================================================
+==========================================================================  ====================================================================
+Command                                                                     Does
+==========================================================================  ====================================================================
+``read ADDRESS``                                                            one REG_READ, prints the value
+``write ADDRESS VALUE``                                                     one REG_WRITE, echoes it
+``repeat ADDRESS COUNT``                                                    REG_READ_REPEAT, one value a line
+``results [--count N] [--max-words N] [--idle-reads N]``                    reads and prints records, then the record count and sequence gaps
+``contrast [--scale S] [--step K] [--file F] [--no-commit] [--any-order]``  loads contrast tables into the shadow bank and arms the commit
+``contrast-read [--scale S] [--step K] [--output F]``                       reads shadow contrast tables back in the table file format
+``trace ADDRESS SAMPLES``                                                   reads 72-bit trace samples from a data port, three words each
+``decode FILE``                                                             decodes a file of 32-bit record words without a device
+==========================================================================  ====================================================================
 
-Numbers take a ``0x`` prefix for hex. The tool exits with status 1 and a one-line
-message on a protocol, transport or register error. For example, a write to a
-read-only register prints ``write 0x8000: slave error (PSLVERR)``.
+Numbers are decimal, or hex with a ``0x`` prefix. The tool exits with status 0 on
+success, 1 with a one-line message starting ``bvm_host:`` on a protocol, transport,
+register, file or table error, and 2 on a usage error.
 
-``results`` refuses a ``--max-words`` below 1,032, because a smaller budget could
-hold back the largest record for good.
+The sessions in this guide were run against ``SimBridge``, the protocol-level
+stand-in for the bridge, register bus and result FIFO in ``host/tests``, with the
+trace buffer stand-in of the trace tests and plain storage added for the registers
+that ``SimBridge`` does not model. Their command lines and output are as the tool
+printed them, with long output cut at ``...``. A value read from a status or counter
+register in those sessions is only what the stand-in was given, so it is marked as an
+illustration.
 
-``contrast`` takes a text file of 1,024 entries, one a line, decimal or hex, with
-``#`` comments. Without ``--file`` it loads the default table of the Specification.
-``--scale 7`` (the default) writes every scale at once. The load first waits up to
-one second for ``COMMIT`` to read 0, because the block refuses shadow writes while
-a commit is pending, and a commit completes only when a frame passes the frame
-barrier. Add ``--no-commit`` to load without arming the swap.
+Bring-up
+--------
 
-The trace buffer is not built in this version, so ``trace`` has no fixed data port
-address. It reads three words per sample and assembles them low word first, taking
-the probe word from bits 63:0, ``dbg_phase`` from bits 68:64 and ``dbg_mark`` from
-bits 71:69. That layout is assumed until the trace buffer's registers are defined.
+Release the board reset (``btn_rst_n``). Every domain then leaves reset, the
+SDRAM is initialized, and the block fills its contrast tables with the defaults.
+The LEDs show the state without the host.
+
+=======  ===================================================================
+LED      Lit or blinking
+=======  ===================================================================
+led[0]   blinks (toggles every 2\ :sup:`25` ``clk_core`` cycles, 0.67 s) while ``clk_core`` runs
+led[1]   the video clock is healthy (VIDEO_STATUS bit 8)
+led[2]   STORE_STATUS bit 0, lit in continuous mode and in clip replay
+led[3]   toggles with every captured frame, so it looks half lit while video arrives
+=======  ===================================================================
+
+Then check the link and the IDs, and that the SDRAM is initialized and the video
+healthy:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK read 0x8000
+   0x8000: 0x42564d46
+   $ python3 -m bvm_host $LINK read 0x0000
+   0x0000: 0x42564d01
+   $ python3 -m bvm_host $LINK read 0x8030
+   0x8030: 0x00000008
+   $ python3 -m bvm_host $LINK read 0x8018
+   0x8018: 0x00000100
+
+FPGA_ID and BLOCK_ID are fixed. DOMAIN_STATUS (0x8030) and VIDEO_STATUS (0x8018)
+are illustrations: 0x8 says that no domain is in reset and the SDRAM is
+initialized, and 0x100 that the video is healthy with no sticky error.
+
+The reset values of VIDEO_FORMAT, VIDEO_TIMING, VIDEO_RATE and the block's FORMAT
+describe 1080p60, so a 1080p60 feed needs no format writes. For another active
+size within the Specification's frame formats, write VIDEO_FORMAT as the Video
+capture document describes, write the block's FORMAT with the same value, write 1
+to COMMIT, and let a frame pass so that the block takes it.
+
+Continuous mode
+---------------
+
+Write 1 to MODE. Every third frame is stored and scored, and FRAMES_READ counts
+the frames delivered to the block:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK write 0x8004 1
+   0x8004 <- 0x00000001
+   $ python3 -m bvm_host $LINK repeat 0x8028 3
+   0x0000019a
+   0x0000019a
+   0x0000019a
+
+The FRAMES_READ values are an illustration. Write 0 to MODE to stop.
+
+Reading results
+---------------
+
+``results`` sends RESULT_READ commands and prints every record that arrives, then
+a line with the number of records and sequence gaps. It stops after
+``--idle-reads`` reads in a row (default 1) bring no record, or once ``--count``
+records have arrived. One read can bring several records, and all of them are
+printed, so ``--count 6`` can print more than six. ``--max-words`` is the word
+budget of each RESULT_READ (default 65,535), and the tool refuses a budget below
+1,032, because a smaller one could hold back the largest record for good.
+
+A map record prints the block maximum of ``vis`` for each 64 x 64 block, and a
+frame record the percentile P, the scored and masked centres of each scale and
+the frame score S. The session below read the records that the C++ model wrote for
+the ``bands4`` case (240 x 240, bands four codes apart), after they had been queued
+in the stand-in with sequence numbers from 100:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK results
+   sequence 100: map record scale 0: frame 0, generation 1, attempt 0, slot 0, length 20
+     blocks 4 x 4
+     190 188 186 183
+     190 188 186 183
+     190 188 186 183
+     190 188 186 183
+   sequence 101: map record scale 1: frame 0, generation 1, attempt 0, slot 0, length 20
+   ...
+   sequence 105: frame record: frame 0, generation 1, attempt 0, slot 0, length 15
+     size 240 x 240, dropped maps 0x0
+     scale 0: P 188, scored 51076, masked 0
+     scale 1: P 161, scored 11236, masked 0
+     scale 2: P 163, scored 2116, masked 0
+     scale 3: P 161, scored 256, masked 0
+     scale 4: P 60, scored 1, masked 0
+     score 733
+   6 records, 0 sequence gaps
+   $ python3 -m bvm_host $LINK results
+   0 records, 0 sequence gaps
+
+The sequence check runs within one ``results`` command, so keep one command
+running (or use the library) when you need to see gaps across a long capture.
+
+``decode`` reads a file of 32-bit little-endian record words, such as ``bvm_model
+-o`` writes, and prints the records without a device. You can compare its output
+line for line with the model's ``--dump``:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host decode bands4.bin
+   map record scale 0: frame 0, generation 1, attempt 0, slot 0, length 20
+     blocks 4 x 4
+     190 188 186 183
+   ...
+   18 records
+
+Clip record and replay
+----------------------
+
+Clip record stores 20 consecutive frames in slots 0 to 19 and replays them while
+it records. MODE[1:0] = 2 selects it, and MODE[15:8] is the number of replay
+passes (0 replays without end). Every record names the recording attempt and the
+slot, so you can tell which frame of which recording a score belongs to. Once the
+clip is complete, MODE[1:0] = 3 replays it without recording (here with a count of
+0, without end):
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK write 0x8004 0x0302
+   0x8004 <- 0x00000302
+   $ python3 -m bvm_host $LINK read 0x802c
+   0x802c: 0x00f40126
+   $ python3 -m bvm_host $LINK write 0x8004 0x0003
+   0x8004 <- 0x00000003
+
+The STORE_STATUS value is an illustration. It reads as mode 2 in force, clip
+complete, the reader holding a slot, attempt 1, 20 slots recorded and slot 7 next
+to replay (Frame store protocol, Status). An abort during the recording starts a
+new attempt from slot 0, so a complete clip always holds 20 frames in a row.
+Leaving clip record before the clip is complete empties it, and an SDRAM-domain
+reset loses it.
+
+Contrast tables and the commit
+------------------------------
+
+Each scale has four contrast tables, one for each code step k = 1 to 4, with
+1,024 entries of 16 bits indexed by the centre code v. At reset every table holds
+the Specification's default, C[k][v] = floor(k * 594176 / (v + 256)).
+
+You write tables into the shadow bank through CONTRAST_ADDR and CONTRAST_DATA.
+CONTRAST_ADDR holds the entry in bits [9:0], the step k - 1 in bits [11:10] and the
+scale in bits [14:12], where scale 7 writes every scale at once. Each
+CONTRAST_DATA access moves the entry on through step 1, then steps 2, 3 and 4, so
+one address write and 4,096 data writes load a whole scale. A write of 1 to COMMIT
+then arms the swap, which happens at the next frame barrier together with every
+other shadowed register. COMMIT reads 1 until the swap and the copy of the new
+tables into the shadow bank have finished, and while it does the block refuses
+table and shadowed-register writes.
+
+A table file is text, with decimal entries separated by white space and ``#``
+starting a comment to the end of the line. A four-step file holds 4,096 entries,
+step 1 entries 0 to 1023 first and then steps 2, 3 and 4. A one-step file holds
+1,024 entries. ``tools/contrast_table.py`` prints the default tables in the
+four-step format.
+
+``contrast`` loads the four default tables (no ``--file``), a four-step file, or
+with ``--step K`` one step, from a one-step file or its default. ``--scale`` takes
+0 to 4, or 7 for every scale (the default). The tool first waits up to 1 s for
+COMMIT to read 0, then writes the tables and, unless you give ``--no-commit``,
+writes COMMIT. It refuses tables in which a larger step weighs less than a smaller
+one, C[k+1][v] < C[k][v], checked within the tables it loads, unless you give
+``--any-order``. ``contrast-read`` reads the shadow tables of one scale back in the
+file format, so that you can save, edit and load them again.
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK contrast
+   loaded steps 1 to 4 of every scale, commit armed
+   $ python3 -m bvm_host $LINK read 0x00c
+   0x000c: 0x00000001
+   $ python3 -m bvm_host $LINK read 0x00c
+   0x000c: 0x00000000
+   $ python3 -m bvm_host $LINK contrast --scale 2 --step 4 --file step4.txt --no-commit
+   loaded step 4 of scale 2
+   $ python3 -m bvm_host $LINK contrast-read --scale 2 --step 4
+   # shadow contrast tables of scale 2
+   # step 4, entries 0 to 1023
+   11605 11558 11515 11470 11426 11382 11338 11295
+   11252 11210 11167 11126 11085 11043 11002 10962
+   ...
+   $ python3 -m bvm_host $LINK contrast-read --scale 2 --output scale2.txt
+   wrote 4096 entries to scale2.txt
+
+Between the two COMMIT reads a frame passed the barrier in the stand-in.
+``step4.txt`` held the default step-4 table plus a quarter. A file with the steps in
+reverse order is refused unless you insist:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK contrast --scale 0 --file reversed.txt
+   bvm_host: C[2][0] = 6963 is below C[1][0] = 9284, and a larger step must never weigh less. Give --any-order to load it anyway
+   $ python3 -m bvm_host $LINK contrast --scale 0 --file reversed.txt --any-order
+   loaded steps 1 to 4 of scale 0, order not checked, commit armed
+
+The other block parameters (FORMAT, SCALE_ENABLE, PERCENTILE, GRAD_THRESHOLD,
+SCALE_WEIGHT and the decimator registers) are shadowed the same way. Write them
+with ``write``, then write 1 to COMMIT. Every record carries the parameter
+generation that scored it, so you can tell which records follow the change.
+
+Trace captures
+--------------
+
+The trace buffer records the block's debug port, ``{dbg_mark, dbg_phase,
+dbg_probe}``, every ``clk_core`` cycle into 2,048 samples of 72 bits, around a
+trigger that you set. Its registers are at 0x8100 to 0x81FF, and the Trace buffer
+document gives their fields and rules. A capture runs as follows:
+
+#. Select the probe bus with the block's PROBE_SELECT (0x034).
+#. Write the match value and mask (TRACE_MATCH_LOW and HIGH, TRACE_MASK_LOW and
+   HIGH) and the number of samples to keep before the trigger (TRACE_PRETRIGGER).
+#. Write TRACE_CONTROL with ARM (bit 0), and EDGE (bit 2) for an edge trigger.
+#. Poll TRACE_STATUS until DONE (bit 2) is set. TRIGGER_INDEX in bits [26:16]
+   gives the trigger sample's place in the readout.
+#. Write TRACE_READ_POINTER to the first sample you want and read samples with
+   ``trace 0x8120 N``.
+
+``trace`` takes the data port address and a number of samples. It reads three
+words per sample with REG_READ_REPEAT, assembles them low word first and prints
+each sample with its index counted from the read pointer where it started. The
+session below triggers on the low 16 bits of the probe reading 0xBEEF, keeps 1,024
+samples before it and reads five samples around the trigger:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK write 0x8110 0x0000beef
+   0x8110 <- 0x0000beef
+   $ python3 -m bvm_host $LINK write 0x8118 0x0000ffff
+   0x8118 <- 0x0000ffff
+   $ python3 -m bvm_host $LINK write 0x8108 1024
+   0x8108 <- 0x00000400
+   $ python3 -m bvm_host $LINK write 0x8100 0x5
+   0x8100 <- 0x00000005
+   $ python3 -m bvm_host $LINK read 0x8104
+   0x8104: 0x04000006
+   $ python3 -m bvm_host $LINK write 0x810c 1022
+   0x810c <- 0x000003fe
+   $ python3 -m bvm_host $LINK trace 0x8120 5
+       0 probe 0xd06bd15e781e75dc phase 0x1d mark 111
+       1 probe 0x26059e08b2008837 phase 0x19 mark 111
+       2 probe 0x9d88490bdac2beef phase 0x12 mark 010
+       3 probe 0x2c3d510c503dc89f phase 0x1a mark 101
+       4 probe 0xd942170fbea784ed phase 0x17 mark 010
+
+TRACE_STATUS reads TRIGGERED and DONE with TRIGGER_INDEX 1024, and sample 2 of the
+readout (capture sample 1024) is the trigger. The stand-in was fed pseudo-random
+samples, so the other probe values mean nothing. To read the whole capture, write 0
+to TRACE_READ_POINTER and read 2,048 samples.
+
+The library wraps the same steps (``trace.arm``, ``trace.wait_done``,
+``trace.read_capture`` and ``trace.software_trigger``, see `Library`_). A
+TRACE_DATA read before DONE is refused with PSLVERR and does not move the read
+pointer.
+
+Resets
+------
+
+You reset one clock domain by writing its bit in SOFT_RESET (0x8008): bit 0
+video, bit 1 SDRAM, bit 2 core. The bit reads 1 until the reset has finished. None
+of them needs any further action to resume scoring, with the exceptions in the
+table.
+
+===============================  ==============================================================================
+Reset                            What you see
+===============================  ==============================================================================
+video (bit 0)                    the frame in capture is aborted and counted in VIDEO_ABORTS, capture resumes on the next whole frame
+SDRAM (bit 1)                    every slot is invalid, so a recorded clip is lost and must be recorded again
+core (bit 2)                     the block abandons its frame, a record in progress is discarded and leaves a sequence gap, and every block register returns to its reset value, so load your contrast tables and other parameters again
+board (``btn_rst_n``)            every register returns to its reset value, the sequence numbers and the attempt number start again, and any trace capture is lost
+USB link (USB PLL lock lost)     commands in flight are lost, and a record that you had partly received leaves a sequence gap (the README's known issues give a case with a gap of two)
+===============================  ==============================================================================
+
+The FPGA registers and the trace buffer are reset only by the board reset, so MODE,
+the formats and a trace capture survive a core reset. A trace armed to trigger on
+the block's reset records it. While the core domain is in reset the bridge answers
+every register access with status 2 and attempts nothing:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK read 0x0028
+   bvm_host: read 0x0028: core domain in reset
+   $ python3 -m bvm_host $LINK write 0x0030 655
+   bvm_host: write 0x0030: core domain in reset
+   $ python3 -m bvm_host $LINK read 0x0028
+   0x0028: 0x04380780
+
+A refused write was not made, except when the core reset began while the write was
+in flight (for example the SOFT_RESET write itself), so read the register back when
+the outcome matters.
+
+Errors
+------
+
+=============================================  ===================================================================
+Message                                        Cause
+=============================================  ===================================================================
+``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
+``core domain in reset``                       status 2, the access was not attempted
+``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``
+``COMMIT still pending``                       a table load found COMMIT at 1 for 1 s, because no frame reached the barrier
+``give --write and --read``                    no link was given
+table file messages                            wrong number of entries, an entry that is not decimal or is above 65,535
+=============================================  ===================================================================
+
+For example:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK write 0x0000 1
+   bvm_host: write 0x0000: slave error (PSLVERR)
+   $ python3 -m bvm_host $LINK read 0x8120
+   bvm_host: read 0x8120: slave error (PSLVERR)
+   $ python3 -m bvm_host $LINK write 0x00c 1
+   0x000c <- 0x00000001
+   $ python3 -m bvm_host $LINK contrast --step 1
+   bvm_host: COMMIT still pending; is a frame passing through the block?
+   $ python3 -m bvm_host $LINK results --max-words 512
+   ...
+   python3 -m bvm_host: error: --max-words must be at least 1032
+   $ python3 -m bvm_host read 0x8000
+   bvm_host: give --write and --read, because the FT600 driver is not available on this machine
+
+A lost record shows as a gap in the sequence numbers. Here the records of two
+frames were queued with sequence 106 missing:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK results
+   sequence 100: map record scale 0: frame 0, generation 1, attempt 0, slot 0, length 20
+   ...
+   sequence 112: frame record: frame 1, generation 1, attempt 0, slot 1, length 15
+   ...
+     score 317
+   12 records, 1 sequence gaps
+     gap: expected 106, got 107
 
 Library
-~~~~~~~
+-------
 
 .. code-block:: python
 
    from bvm_host import Device, FileTransport
-   from bvm_host import contrast
+   from bvm_host import contrast, trace
 
    device = Device(FileTransport("to_device", "from_device"), timeout=1.0)
    print(hex(device.read(0x8000)))
    device.write(0x8004, 0x0001)
-   contrast.load_table(device, contrast.default_table(), scale=7)
+   contrast.load_tables(device, contrast.default_tables(), scale=7)
    for record in device.results(max_words=4096):
        print(record.describe())
    print(device.sequence.gaps)
 
-============================  ===================================================================
-Name                          Use
-============================  ===================================================================
-``Device.read``, ``write``    one register access, raising ``SlaveError`` (status 1) or ``CoreInReset`` (status 2)
-``Device.read_repeat``        n reads of one address, split into commands of at most 65,535
-``Device.result_read``        one RESULT_READ, returns decoded ``Record`` objects
-``Device.results``            iterates over records until the FIFO is empty
-``Device.sequence``           ``SequenceTracker`` with the gaps seen so far, as (expected, received)
-``decode_record``             decodes one record and checks its magic, version, type and length
-``split_records``             splits a word list into records by their lengths
-``ResponseDecoder``           the protocol parser, for your own transport loop
-``MemoryTransport``           answers commands with a Python function, for tests and replays
-============================  ===================================================================
+   trace.arm(device, value=0xBEEF, mask=0xFFFF, pretrigger=1024, edge=True)
+   trace.wait_done(device, timeout=5.0)
+   capture = trace.read_capture(device)
+   print(capture.trigger_index, capture.trigger)
 
-A ``CoreInReset`` error on a write means the write was not made, except when the
-core reset began while the write was in flight (for example a write to
-``SOFT_RESET`` bit 2). Read the register back when the outcome matters.
+======================================  ===================================================================
+Name                                    Use
+======================================  ===================================================================
+``Device.read``, ``write``              one register access, raising ``SlaveError`` (status 1) or ``CoreInReset`` (status 2)
+``Device.read_repeat``                  n reads of one address, split into commands of at most 65,535
+``Device.result_read``                  one RESULT_READ, returns decoded ``Record`` objects
+``Device.results``                      iterates over records until the FIFO is empty
+``Device.sequence``                     ``SequenceTracker`` with the gaps seen so far, as (expected, received)
+``contrast.load_tables``                writes steps from ``step`` on of one scale or every scale, checks the order, arms the commit
+``contrast.read_tables``                reads shadow tables of one scale back
+``contrast.read_table_file``            reads a four-step or one-step file
+``trace.arm``, ``wait_done``            set the match and arm, then wait for DONE
+``trace.read_capture``                  reads a finished capture from sample 0, with its trigger index
+``trace.software_trigger``              TRIGGER write that keeps the current EDGE bit
+``decode_record``, ``split_records``    decode one record, or split a word list into records by their lengths
+``MemoryTransport``                     answers commands with a Python function, for tests and replays
+======================================  ===================================================================
 
 Tests
-~~~~~
+-----
 
-``make host-test`` runs the host tests and ends with a line such as
-``32 passed, 0 failed``. They need the model tools (``bvm_gen`` and ``bvm_model``),
-because one group decodes the records that the C++ model writes for a test case
-and requires the text to match the model's own dump line for line. A missing tool
-fails the run rather than skipping it. The other tests run against ``SimBridge``,
-a protocol-level stand-in for the bridge, register bus and result FIFO in
-``host/tests``, and one test runs the command line over two named pipes.
+``make host-test`` runs the host tests and ends with a line ``N passed, M failed``.
+They need the model tools (``bvm_gen`` and ``bvm_model``), because one group decodes
+the records that the C++ model writes for a test case and requires the text to
+match the model's own dump line for line. A missing tool fails the run rather than
+skipping it. The other tests run against ``SimBridge``, and two of them run the
+command line over named pipes.

@@ -20,7 +20,7 @@ OOC_MHZ_bvm_block := 67
 OOC_MHZ_bvm_fpga_regs := 67
 OOC_MHZ ?= $(OOC_MHZ_$*)
 
-.PHONY: synth pack pnr pnr-seeds pnr-release bitstream constraints-check constraints-check-test pnr-report-test flow-test
+.PHONY: synth pack pnr pnr-seeds pnr-release bitstream io-budget io-budget-selftest constraints-check constraints-check-test pnr-report-test flow-test
 
 synth: $(FLOW_NETLIST)
 
@@ -79,4 +79,11 @@ constraints-check-test:
 pnr-report-test:
 	$(PYTHON) tools/test_pnr_report.py
 
-flow-test: constraints-check constraints-check-test pnr-report-test
+# I/O budgets recomputed from the device database and the assumed external figures
+io-budget:
+	$(PYTHON) tools/io_budget.py
+
+io-budget-selftest:
+	$(PYTHON) tools/io_budget.py --selftest
+
+flow-test: constraints-check constraints-check-test pnr-report-test io-budget io-budget-selftest
