@@ -3,11 +3,11 @@ Block micro-architecture
 
 The block scores one pixel per ``clk_core`` cycle at scale 0. Pixels enter through the frame
 control, which tracks the frame position and the frame barrier. Each scale (``bvm_scale``) holds a
-scale pipeline, a score engine, a double-buffered contrast table and a pooling unit. Scale 0 takes
-the pixels from the frame control, and scales 1 to 4 each take them from a decimator stage
-(``bvm_decimator``) that halves the scale above. A record writer turns the pooled results into
-records on the result port, and a register file holds the host registers, their shadow copies
-and the commit logic.
+scale pipeline, a score engine, four double-buffered contrast tables (one for each code step) and a
+pooling unit. Scale 0 takes the pixels from the frame control, and scales 1 to 4 each take them
+from a decimator stage (``bvm_decimator``) that halves the scale above. A record writer turns the
+pooled results into records on the result port, and a register file holds the host registers,
+their shadow copies and the commit logic.
 
 The default build contains all five scales (``SCALES_BUILT = 5``). A smaller value leaves out the
 coarsest scales with their decimator stages, and ``SCALE_ENABLE`` then reads 0 for them.
@@ -32,10 +32,10 @@ coarsest scales with their decimator stages, and ``SCALE_ENABLE`` then reads 0 f
      - column-word store, column histograms, window vector, window range
    * - ``bvm_score_engine``
      - ``clk_scale[s]``
-     - neighbour counts, range guard, Sobel mask, contrast weight
+     - end-of-range rule for steps 1 to 4, range guard, Sobel mask, four weighted counts, maximum
    * - ``bvm_contrast_table``
      - ``clk_core``, engine reads on ``phase[s]``
-     - two 1024 x 16 banks (``bvm_sram_2p``)
+     - one step table, two 1024 x 16 banks (``bvm_sram_2p``), four in each scale
    * - ``bvm_pool``
      - ``clk_scale[s]`` behind a clock gate
      - visibility histogram, percentile scan, block map
@@ -51,7 +51,11 @@ clocked by ``clk_scale[s]`` and is enabled by ``phase[s]``, and every SRAM enabl
 qualified the same way. The pooling unit sits behind a ``bvm_clock_gate`` that is enabled from the
 start of a frame to the end of its barrier, and its registers take the gate's enable as well. In
 the FPGA wrapper view every clock is ``clk_core``, so the enables alone carry the function and both
-views compute the same results. Scale 0 has ``phase[0] = 1``.
+views compute the same results. Scale 0 has ``phase[0] = 1``. The FPGA view of the divider
+takes every phase from a flop (the phase of the next count, registered), because each phase
+enables the registers of a whole scale across the die and a phase decoded after the counter
+limited the block to 64 MHz out of context. The silicon view decodes the phases from its counter
+for its clock gates.
 
 Signals that cross between two clocks are qualified with the phase of the slower one. A
 decimator stage hands each pixel to the next scale from a register on ``clk_scale[s+1]``, so the
@@ -177,10 +181,10 @@ SRAM samples its address.
      - new column word and column histogram registered
    * - 5
      - s5
-     - column stores written, window vector updated, centre and 3 x 3 neighbourhood taken from the Sobel delay line
+     - column stores written, window vector updated, centre and 3 x 3 neighbourhood taken from the Sobel delay line, bin of v-4 formed
    * - 6
      - s6
-     - counts of bins v-1 and v+1 read from the window vector, column minimum and maximum
+     - counts of bins v-k and v+k (k = 1 to 4) read from the window vector, column minimum and maximum
    * - 7
      - s7
      - column range pushed into the range delay line, first half of the window range
@@ -189,26 +193,32 @@ SRAM samples its address.
      - window minimum and maximum, output to the score engine
    * - 9
      - e2
-     - end-of-range rule, neighbour sum, range guard, Sobel column and row sums, contrast table read
+     - v-k and v+k compared with the window range at 11 bits, range guard, Sobel column and row sums, the four contrast tables read at v
    * - 10
      - e3
-     - gx, gy and the contrast weight registered
+     - counts outside the range zeroed, ``n_minus + n_plus`` of each step, gx, gy and the four weights registered
    * - 11
      - e4
-     - weighted count (one multiplier), gradient magnitude
+     - four weighted counts (one multiplier each), gradient magnitude
    * - 12
-     - out
-     - mask, rounding and saturation, vis registered
+     - e5
+     - each weighted count rounded and saturated to 8 bits, mask decided
    * - 13
+     - e6
+     - larger of steps 1 and 2, larger of steps 3 and 4
+   * - 14
+     - out
+     - largest of the four, mask applied, vis registered
+   * - 15
      - p1
      - visibility histogram read, block accumulator updated
-   * - 14
+   * - 16
      - p2
      - histogram read data registered
-   * - 15
+   * - 17
      - p3
      - incremented count registered
-   * - 16
+   * - 18
      - 
      - histogram written
 
@@ -248,14 +258,29 @@ last 14 columns. Early in a row both delay lines still hold data of the previous
 never used, because the histogram delay line is read from column 15 on and the range is used only
 for centres, which start at column 14.
 
+The engine needs the eight counts of bins ``(v-k) mod 32`` and ``(v+k) mod 32`` for k = 1 to 4, which
+are nine consecutive bins without the centre. At edge 5 the pipeline registers the rotation
+``r = (v - 4) mod 32``, and at edge 6 it rotates the window vector down by ``r`` in five stages of
+two-way multiplexers, by 16, 8, 4, 2 and 1 bins. Each stage keeps only the bins that the later stages
+can still reach (24, 16, 12, 10 and finally 8), so the eight reads cost 70 multiplexers per count bit
+rather than the 248 of eight separate 32-way reads, with the same five levels of logic.
+
 Score engine
 ------------
 
-The engine applies the end-of-range rule (``n_minus = 0`` when ``v`` equals the window minimum,
-``n_plus = 0`` when it equals the maximum), masks the centre when the window spans 32 codes or more
-or when ``|gx| + |gy|`` exceeds the scale's ``GRAD_THRESHOLD``, and forms
-``vis = min(255, ((n_minus + n_plus) * C[v] + 2048) >> 12)``. The contrast weight is read from the
-active bank of the scale's table at edge 9 and registered at edge 10.
+The engine scores a centre in six stages with the arithmetic of the Specification (Score engine).
+At edge 9 it compares ``v - k`` and ``v + k`` with the window minimum and maximum for every step,
+extended to 11 bits so that neither wraps (``v < mn + k`` and ``v + k > mx``), and it reads the
+four step tables of its scale at address ``v``. At edge 10 a count whose code lies outside the range
+is replaced by 0, and each step's ``n_minus + n_plus`` (9 bits) and weight are registered. Edge 11
+forms the four products of up to 25 bits, one ``MULT18X18D`` each.
+
+The largest product is not formed directly. Rounding (``+ 2048``, ``>> 12``) and saturation at 255
+are monotonic, so the engine rounds and saturates each product at edge 12 and takes the maximum of
+the four 8-bit levels over edges 13 and 14, which gives exactly
+``min(255, (max(p[1..4]) + 2048) >> 12)`` with 8-bit comparators in place of 25-bit ones. The mask
+(window span of 32 codes or more, or ``|gx| + |gy|`` above the scale's ``GRAD_THRESHOLD``) is decided
+at edge 12 and applied at edge 14.
 
 Pooling
 -------
@@ -264,7 +289,7 @@ Visibility histogram
 ~~~~~~~~~~~~~~~~~~~~
 
 The histogram has 256 bins of 24 bits in one ``bvm_sram_1r1w``. A scored centre reads its bin at
-edge 13 and writes the incremented count at edge 16. The loop is three cycles deep, and
+edge 15 and writes the incremented count at edge 18. The loop is three cycles deep, and
 consecutive centres can hit the same bin in every cycle. The three writes that a read cannot see
 are held in the stages p3, p4 and p5, and the newest one with a matching bin replaces the read
 data.
@@ -397,14 +422,14 @@ The smoke test measures the time from the last pixel to the next accepted ``pix_
      - Share of the frame's pixel cycles
    * - 240 x 240
      - 4 x 4
-     - 5,461
+     - 5,487
      - 9.5%
    * - 1920 x 1080
      - 30 x 17
-     - 21,185
+     - 21,217
      - 1.0%
 
-At 1920 x 1080 the map reads account for 510 x 31 = 15,810 of the 21,185 cycles. A discarded frame skips the flush,
+At 1920 x 1080 the map reads account for 510 x 31 = 15,810 of the 21,217 cycles. A discarded frame skips the flush,
 the quantile and the records. Every result word waits on ``res_ready``, so a slow sink lengthens
 the records step, and an armed commit adds one cycle.
 
@@ -431,39 +456,76 @@ The following choices are not fixed by the register map.
 * The active bank of every table toggles at each commit, and the copy reads the new active bank
   through port B while the engine reads it through port A.
 
+``CONTRAST_ADDR`` bits [11:10] select the step table and bits [9:0] the entry. The register file
+keeps the two fields as one 12-bit counter, so a run of ``CONTRAST_DATA`` accesses passes from
+entry 1023 of one step to entry 0 of the next, and from step 4 back to step 1. A write enables
+only the selected step table of the selected scale (of every scale with scale 7), and a read takes
+port B of the selected table through a multiplexer over the built scales and the four steps.
+
+The copy after a swap runs one index over all tables at once. Every step table of every scale
+reads entry i of its new active bank and writes it into its shadow bank one cycle later, so the copy
+takes 1,024 cycles whatever the number of scales, as with one table.
+
 Contrast table fill
 ~~~~~~~~~~~~~~~~~~~
 
 Reset does not clear the contrast tables, because silicon RAM powers up with random contents. When
-``rst`` is released the register file writes the default table
-``C[v] = min(65535, floor(2376704 / (v + 256)))`` into both banks of every built scale at once,
+``rst`` is released the register file writes the default tables
+``C[k][v] = floor(k * 594176 / (v + 256))`` into both banks of every step table of every built scale,
 through port B of each bank. ``STATUS`` bit 10 reads 1 and ``pix_ready`` is low while the fill
-runs. The clamp at 65535 never applies, because the largest entry is ``C[0] = 9284``.
+runs.
 
-The fill needs no divider. It starts from ``C[0] = 9284`` with remainder 0 and keeps
-``2376704 = C * (v + 256) + r`` exact at every step. Writing entry ``v`` moves to the next divisor
+The fill needs no divider. Each step k has its own stepped quotient, and the four run side by side.
+Step k starts from ``C = C[k][0] = 2321 k`` with remainder 0 and keeps
+``k * 594176 = C * (v + 256) + r`` exact at every step. Writing entry ``v`` moves to the next divisor
 with ``r = r - C``. While ``r`` is negative, each cycle adds the divisor ``v + 257`` back and lowers
 ``C`` by one. An entry is written only when ``r`` is not negative, and ``r`` is then below the
 divisor, because either it was already below the previous divisor or it has just had one divisor
-added to a negative value. So every written ``C`` is the exact quotient. The model repeats the same
-steps in ``stepped_contrast_table`` and its unit test compares all 1024 entries with the formula
-and with ``tools/contrast_table.py``.
+added to a negative value. So every written ``C`` is the exact quotient. The remainder stays
+within 15 bits (from ``-9284`` to ``1278``) and ``C`` within 14 bits. The model repeats the same
+steps, and its unit test compares every entry with the formula and with ``tools/contrast_table.py``.
 
-Each entry takes one write cycle plus one cycle for every step down of ``C``, so the fill takes
-``1024 + C[0] - C[1023] = 1024 + 9284 - 1858 = 8450`` cycles, 169 us at 50 MHz. The tables are
-clocked by ``clk_core``, so the fill writes all ten banks of the five scales at once and takes
-8450 cycles in the five-scale build as in any smaller one. The block testbench and the smoke test
-both measure the 8450 cycles from the release of ``rst`` to the first cycle with ``pix_ready``
-high. The smoke test reads back all 1024 entries of the shadow bank. It then
-loads a table of 7 into both banks, resets the block and scores a 1920 x 1080 frame with no register
-access, which uses the bank that is active at reset.
+Each entry takes one write cycle plus one cycle for every step down of ``C``, so step k takes
+``1024 + C[k][0] - C[k][1023]`` cycles.
+
+.. list-table:: Fill length of each step table
+   :header-rows: 1
+
+   * - Step
+     - ``C[k][0]``
+     - ``C[k][1023]``
+     - Cycles
+   * - 1
+     - 2,321
+     - 464
+     - 2,881
+   * - 2
+     - 4,642
+     - 929
+     - 4,737
+   * - 3
+     - 6,963
+     - 1,393
+     - 6,594
+   * - 4
+     - 9,284
+     - 1,858
+     - 8,450
+
+A step whose quotient has finished stops writing, and the fill ends when step 4 ends, after 8,450
+cycles (169 us at 50 MHz). The tables are clocked by ``clk_core``, so the fill writes the banks of
+all scales at once and takes 8,450 cycles in the five-scale build as in any smaller one. The block
+testbench and the smoke test both measure the 8,450 cycles from the release of ``rst`` to the first
+cycle with ``pix_ready`` high.
 
 Debug probe
 -----------
 
 ``dbg_probe`` is registered one cycle behind the selected source. Selections other than those below
-read 0. The window, engine and pooling selections show scale 0 only. The fields of selection 2 come
-from successive engine stages, so they belong to different centres. The pooling states are 0 idle, 1
+read 0. The window, engine and pooling selections show scale 0 only. Every field of selection 2
+belongs to the centre whose vis is on the bus, because the engine delays the earlier fields to its
+output stage. The step levels are ``min(255, (p[k] + 2048) >> 12)`` before the mask, so vis equals
+the largest of them unless the centre is masked. The pooling states are 0 idle, 1
 flush, 2 flush wait, 3 quantile, 4 scan and 5 done. The record writer states are 0 idle, 1 select, 2
 map size, 3 map start, 4 map header, 5 map payload, 6 frame start, 7 frame record and 8 done.
 
@@ -504,11 +566,17 @@ map size, 3 map start, 4 map header, 5 map payload, 6 frame start, 7 frame recor
      - 63, 62, 61:54
      - vis valid, masked, vis
    * - 2
-     - 53:41
+     - 53:46, 45:38, 37:30, 29:22
+     - level of steps 4, 3, 2 and 1
+   * - 2
+     - 21:9
      - gradient magnitude
    * - 2
-     - 40:32, 31:16, 15:6
-     - neighbour sum, contrast weight, centre code
+     - 8:5, 4:1
+     - count of v+k forced to 0, count of v-k forced to 0 (bit for k = 4 first)
+   * - 2
+     - 0
+     - window spans 32 codes or more
    * - 3
      - 63:61, 60, 59, 58, 57
      - pooling state, done, map drain active, histogram write, percentile found
@@ -546,9 +614,9 @@ Sizes
    * - block map
      - 1024 x 16
      - 1
-   * - contrast table, two banks
-     - 2 x 1024 x 16
-     - 2
+   * - contrast tables, four steps of two banks
+     - 8 x 1024 x 16
+     - 8
 
 The window vector, the histogram delay line (15 x 128 bits), the Sobel delay line and the range
 delay lines are registers, because the block has no memory outside the SRAM wrappers.
@@ -576,6 +644,7 @@ scale 1 to 17 EBR and those of scales 2 to 4 to 9 EBR each (the 512 x 36 mode).
      - 2
 
 The output queue of each stage (4 x 11 bits) maps to three ``TRELLIS_DPR16X4`` LUT RAMs. The whole
-five-scale block uses 105 EBR and 44 multipliers: 32 in the decimators, one in each score engine
+five-scale block uses 135 EBR and 59 multipliers: 32 in the decimators, four in each score engine
 and seven in the record writer, five of which weight the percentiles and two form the map size
-and the record length.
+and the record length. A step table entry needs 14 bits for the default tables but 16 bits for
+the tables that the host may load, so two step tables do not share one EBR.

@@ -250,7 +250,7 @@ Frame barrier and parameter commit
 After the last pixel of a frame the block drains every scale, finds each percentile,
 emits the frame's records and clears its pooling state. A pix_sof that arrives
 before this has finished waits, with pix_ready low, until it has (the frame
-barrier). With five scales the barrier lasts 21,185 core cycles at 1080p, 1.0% of
+barrier). With five scales the barrier lasts 21,217 core cycles at 1080p, 1.0% of
 the frame's pixel cycles (Block micro-architecture gives the sequence). Most of it
 is the record writer reading each map entry on the phase of its scale and the
 percentile scan of scale 4, which steps once in 16 cycles.
@@ -336,7 +336,7 @@ Change                                     Reason
 A parameter commit is applied at the       A swap carried with the frame-start marker through each scale would
 frame barrier, with pix_ready held low     let a scale finish frame N with the parameters of frame N + 1 when
 until the previous frame has emitted its   frames follow without a gap (clip replay). Holding the next frame for
-records                                    the barrier costs 21,185 core cycles at 1080p with five scales, and
+records                                    the barrier costs 21,217 core cycles at 1080p with five scales, and
                                            pixel cycles plus barrier still take only 84% of the 2,500,000 cycles
                                            between every third frame.
 The window vector is reloaded at column 0  A window vector carried across rows never recovers from a mismatch

@@ -61,11 +61,12 @@ module bvm_block #(
   logic [SCALES_BUILT-1:0][7:0]  weight;
   logic [3:0][31:0] decim_h, decim_v;
   logic [15:0] decim_shift;
-  logic [SCALES_BUILT-1:0]       table_en;
-  logic [SCALES_BUILT-1:0][15:0] table_rdata;
+  logic [SCALES_BUILT-1:0][3:0]       table_en;
+  logic [SCALES_BUILT-1:0][3:0][15:0] table_rdata;
   logic        table_we, copy_read, copy_write;
-  logic [9:0]  table_addr, copy_raddr, copy_waddr;
-  logic [15:0] table_wdata;
+  logic [3:0][9:0]  table_addr;
+  logic [3:0][15:0] table_wdata;
+  logic [9:0]  copy_raddr, copy_waddr;
   logic        in_frame, at_barrier;
   logic [31:0] frame_count, dropped_frames, dropped_records, dropped_pixels, format_errors;
 

@@ -43,11 +43,11 @@ module bvm_block_regs #(
   output logic [15:0] decim_shift,
 
   output logic        table_active,
-  output logic [SCALES_BUILT-1:0]       table_en,
+  output logic [SCALES_BUILT-1:0][3:0] table_en,
   output logic        table_we,
-  output logic [9:0]  table_addr,
-  output logic [15:0] table_wdata,
-  input  wire  [SCALES_BUILT-1:0][15:0] table_rdata,
+  output logic [3:0][9:0]  table_addr,
+  output logic [3:0][15:0] table_wdata,
+  input  wire  [SCALES_BUILT-1:0][3:0][15:0] table_rdata,
   output logic        copy_read,
   output logic [9:0]  copy_raddr,
   output logic        copy_write,
@@ -66,7 +66,7 @@ module bvm_block_regs #(
   logic [31:0] sh_decim_v [4];
   logic [15:0] sh_decim_shift;
   logic [2:0]  contrast_scale;
-  logic [9:0]  contrast_entry;
+  logic [11:0] contrast_entry;
 
   // Decode the address
   wire [11:0] offset = paddr[11:0];
@@ -108,7 +108,7 @@ module bvm_block_regs #(
       12'h030: begin shadowed = 1'b1; read_value = {16'd0, sh_quantile}; end
       12'h034: read_value = probe_select;
       12'h0A0: begin shadowed = 1'b1; read_value = {16'd0, sh_decim_shift}; end
-      12'h100: read_value = {17'd0, contrast_scale, 2'd0, contrast_entry};
+      12'h100: read_value = {17'd0, contrast_scale, contrast_entry};
       12'h104: shadowed = 1'b1;
       default: begin
         if (is_threshold && offset[1:0] == 2'd0) begin
@@ -139,6 +139,7 @@ module bvm_block_regs #(
   logic        pready_q, pslverr_q;
   logic [31:0] prdata_q;
   logic [SCALES_BUILT-1:0] table_target;
+  logic [3:0]              step_target;
   logic        table_go;
 
   // Answer every transfer with an error while in reset
@@ -147,15 +148,28 @@ module bvm_block_regs #(
   assign prdata = prdata_q;
 
   // Reach the tables only when neither the fill nor a copy runs
-  logic        fill_write;
-  logic [9:0]  fill_entry;
-  logic [13:0] fill_value;
+  logic [3:0]       fill_write;
+  logic [3:0][9:0]  fill_entry;
+  logic [3:0][13:0] fill_value;
 
   assign table_go = (apb_state == AP_TABLE) && !copy_busy && !filling;
-  assign table_en = filling ? {SCALES_BUILT{fill_write}} : table_go ? table_target : '0;
   assign table_we = filling || pwrite;
-  assign table_addr = filling ? fill_entry : contrast_entry;
-  assign table_wdata = filling ? {2'd0, fill_value} : pwdata[15:0];
+
+  always_comb begin
+    for (int s = 0; s < SCALES_BUILT; s++)
+      table_en[s] = filling ? fill_write : (table_go && table_target[s]) ? step_target : 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      table_addr[k] = filling ? fill_entry[k] : contrast_entry[9:0];
+      table_wdata[k] = filling ? {2'd0, fill_value[k]} : pwdata[15:0];
+    end
+  end
+
+  // Select the step in each scale first, because Icarus refuses two variable indices in one select
+  logic [SCALES_BUILT-1:0][15:0] step_rdata;
+
+  for (genvar s = 0; s < SCALES_BUILT; s++) begin : g_step_rdata
+    assign step_rdata[s] = table_rdata[s][contrast_entry[11:10]];
+  end
 
   wire complete = (apb_state == AP_ACCESS) && psel && penable;
   wire do_write = complete && pwrite && !pslverr_q;
@@ -187,9 +201,9 @@ module bvm_block_regs #(
           end
         end
         AP_TABLE_DATA: begin
-          prdata_q <= (contrast_scale > 3'd4) ? {16'd0, table_rdata[0]} : '0;
+          prdata_q <= (contrast_scale > 3'd4) ? {16'd0, table_rdata[0][contrast_entry[11:10]]} : '0;
           for (int s = 0; s < SCALES_BUILT; s++)
-            if (contrast_scale == 3'(s)) prdata_q <= {16'd0, table_rdata[s]};
+            if (contrast_scale == 3'(s)) prdata_q <= {16'd0, step_rdata[s]};
           apb_state <= AP_ACCESS;
           pready_q <= 1'b1;
         end
@@ -203,11 +217,13 @@ module bvm_block_regs #(
     end
   end
 
-  // Pick the banks: a write with scale 7 reaches every scale, a read above scale 4 reads scale 0
+  // Pick the tables: a write with scale 7 reaches every scale, a read above scale 4 reads scale 0
   always_comb begin
     for (int s = 0; s < SCALES_BUILT; s++)
       table_target[s] = (contrast_scale == 3'(s))
                      || (pwrite ? (contrast_scale == 3'd7) : (contrast_scale > 3'd4 && s == 0));
+    for (int k = 0; k < 4; k++)
+      step_target[k] = (contrast_entry[11:10] == 2'(k));
   end
 
   // Apply register writes
@@ -220,7 +236,7 @@ module bvm_block_regs #(
       sh_scale_enable <= BUILT_MASK;
       sh_quantile <= 16'd655;
       for (int s = 0; s < 5; s++) begin
-        sh_threshold[s] <= 13'd12;
+        sh_threshold[s] <= 13'd48;
         sh_weight[s] <= 8'd1;
       end
       for (int k = 0; k < 4; k++) begin
@@ -243,9 +259,9 @@ module bvm_block_regs #(
         12'h0A0: sh_decim_shift <= pwdata[15:0];
         12'h100: begin
           contrast_scale <= pwdata[14:12];
-          contrast_entry <= pwdata[9:0];
+          contrast_entry <= pwdata[11:0];
         end
-        12'h104: contrast_entry <= contrast_entry + 10'd1;
+        12'h104: contrast_entry <= contrast_entry + 12'd1;
         default: begin
           if (is_threshold) sh_threshold[index] <= pwdata[12:0];
           if (is_weight) sh_weight[index] <= pwdata[7:0];
@@ -254,7 +270,7 @@ module bvm_block_regs #(
         end
       endcase
     end else if (complete && !pslverr_q && is_table) begin
-      contrast_entry <= contrast_entry + 10'd1;
+      contrast_entry <= contrast_entry + 12'd1;
     end
   end
 
@@ -269,7 +285,7 @@ module bvm_block_regs #(
       scale_enable <= BUILT_MASK;
       quantile <= 16'd655;
       for (int s = 0; s < SCALES_BUILT; s++) begin
-        threshold[s] <= 13'd12;
+        threshold[s] <= 13'd48;
         weight[s] <= 8'd1;
       end
       for (int k = 0; k < 4; k++) begin
@@ -329,30 +345,45 @@ module bvm_block_regs #(
     end
   end
 
-  // Fill both banks with the default table after reset, because reset does not clear the RAMs.
-  // The quotient steps down from C[0] = 9284 keeping 2376704 = C * (v + 256) + remainder exact. A
-  // negative remainder takes the divisor back one cycle at a time, and an entry is written once it is not.
-  logic [14:0] fill_remainder;
+  // Fill both banks of every step table with the default tables after reset, because reset does not clear
+  // the RAMs. Step k runs its own quotient from C[k][0] = 2321 k, keeping k * 594176 = C * (v + 256) +
+  // remainder exact. A negative remainder takes the divisor back one cycle at a time, and an entry is
+  // written once it is not. Step 4 steps down furthest and sets the length of the fill.
+  logic [3:0] fill_busy;
 
-  wire [14:0] fill_divisor = 15'd256 + 15'(fill_entry);
-  wire        fill_negative = fill_remainder[14];
+  assign filling = |fill_busy;
 
-  assign fill_write = filling && !fill_negative;
+  for (genvar k = 0; k < 4; k++) begin : g_fill
+    localparam logic [13:0] FIRST_VALUE = 14'(2321 * (k + 1));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      filling <= 1'b1;
-      fill_entry <= '0;
-      fill_value <= 14'd9284;
-      fill_remainder <= '0;
-    end else if (filling) begin
-      if (fill_negative) begin
-        fill_remainder <= fill_remainder + fill_divisor;
-        fill_value <= fill_value - 14'd1;
-      end else begin
-        fill_entry <= fill_entry + 10'd1;
-        fill_remainder <= fill_remainder - 15'(fill_value);
-        if (fill_entry == 10'd1023) filling <= 1'b0;
+    logic        busy;
+    logic [9:0]  entry;
+    logic [13:0] value;
+    logic [14:0] remainder;
+
+    wire [14:0] divisor = 15'd256 + 15'(entry);
+    wire        negative = remainder[14];
+
+    assign fill_busy[k] = busy;
+    assign fill_entry[k] = entry;
+    assign fill_value[k] = value;
+    assign fill_write[k] = busy && !negative;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        busy <= 1'b1;
+        entry <= '0;
+        value <= FIRST_VALUE;
+        remainder <= '0;
+      end else if (busy) begin
+        if (negative) begin
+          remainder <= remainder + divisor;
+          value <= value - 14'd1;
+        end else begin
+          entry <= entry + 10'd1;
+          remainder <= remainder - 15'(value);
+          if (entry == 10'd1023) busy <= 1'b0;
+        end
       end
     end
   end

@@ -1,4 +1,4 @@
-// One scale: pipeline, score engine, contrast table and pooling
+// One scale: pipeline, score engine, contrast tables and pooling
 `default_nettype none
 
 module bvm_scale #(
@@ -20,11 +20,11 @@ module bvm_scale #(
 
   input  wire         table_active,
   input  wire         table_fill,
-  input  wire         table_en,
-  input  wire         table_we,
-  input  wire [9:0]   table_addr,
-  input  wire [15:0]  table_wdata,
-  output logic [15:0] table_rdata,
+  input  wire  [3:0]       table_en,
+  input  wire               table_we,
+  input  wire  [3:0][9:0]  table_addr,
+  input  wire  [3:0][15:0] table_wdata,
+  output logic [3:0][15:0] table_rdata,
   input  wire         copy_read,
   input  wire [9:0]   copy_raddr,
   input  wire         copy_write,
@@ -56,7 +56,7 @@ module bvm_scale #(
   logic [10:0] win_cx, win_cy;
   logic [9:0]  win_code, win_min, win_max;
   logic [89:0] win_nbhd;
-  logic [7:0]  win_minus, win_plus;
+  logic [3:0][7:0] win_minus, win_plus;
   logic        pipe_busy;
 
   bvm_scale_pipe #(.SCALE(SCALE)) u_pipe (
@@ -71,7 +71,7 @@ module bvm_scale #(
   // Score the centre
   logic        engine_table_en;
   logic [9:0]  engine_table_addr;
-  logic [15:0] engine_table_data;
+  logic [3:0][15:0] engine_table_data;
   logic        vis_valid, vis_masked, engine_busy;
   logic [7:0]  vis;
   logic [10:0] vis_cx, vis_cy;
@@ -85,15 +85,17 @@ module bvm_scale #(
     .busy(engine_busy), .probe(score_probe)
   );
 
-  // Clock the table with clk_core, so that the fill and the copy write one entry per core cycle in every
+  // Clock the tables with clk_core, so that the fill and the copy write one entry per core cycle in every
   // scale. The engine port carries the scale phase in its enable and its data holds until the next read.
-  bvm_contrast_table u_table (
-    .clk(clk_core), .active(table_active), .fill(table_fill),
-    .engine_en(engine_table_en), .engine_addr(engine_table_addr), .engine_data(engine_table_data),
-    .host_en(table_en), .host_we(table_we), .host_addr(table_addr), .host_wdata(table_wdata),
-    .host_rdata(table_rdata),
-    .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr)
-  );
+  for (genvar k = 0; k < 4; k++) begin : g_step
+    bvm_contrast_table u_table (
+      .clk(clk_core), .active(table_active), .fill(table_fill),
+      .engine_en(engine_table_en), .engine_addr(engine_table_addr), .engine_data(engine_table_data[k]),
+      .host_en(table_en[k]), .host_we(table_we), .host_addr(table_addr[k]), .host_wdata(table_wdata[k]),
+      .host_rdata(table_rdata[k]),
+      .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr)
+    );
+  end
 
   // Pool the frame, gated between frames
   logic pool_clk, pool_busy;

@@ -18,8 +18,8 @@ module bvm_scale_pipe #(
   output logic [10:0] out_cy,
   output logic [9:0]  out_code,
   output logic [89:0] out_nbhd,
-  output logic [7:0]  out_minus,
-  output logic [7:0]  out_plus,
+  output logic [3:0][7:0] out_minus,
+  output logic [3:0][7:0] out_plus,
   output logic [9:0]  out_min,
   output logic [9:0]  out_max,
 
@@ -189,8 +189,9 @@ module bvm_scale_pipe #(
   logic        s5_score, s6_score, s7_score, s8_score;
   logic [10:0] s5_x, s5_y, s6_x, s6_y, s7_x, s7_y, s8_x, s8_y;
   logic [9:0]  s5_code, s6_code, s7_code, s8_code;
+  logic [4:0]  s5_rotate;
   logic [89:0] s5_nbhd, s6_nbhd, s7_nbhd, s8_nbhd;
-  logic [7:0]  s6_minus, s6_plus, s7_minus, s7_plus, s8_minus, s8_plus;
+  logic [3:0][7:0] s6_minus, s6_plus, s7_minus, s7_plus, s8_minus, s8_plus;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -213,6 +214,7 @@ module bvm_scale_pipe #(
       s5_x <= s4_x;
       s5_y <= s4_y;
       s5_code <= column_delay[6][19:10];
+      s5_rotate <= column_delay[6][14:10] - 5'd4;
       s5_nbhd <= {column_delay[7], column_delay[6], column_delay[5]};
     end
   end
@@ -225,10 +227,28 @@ module bvm_scale_pipe #(
     .min_out(column_min), .max_out(column_max)
   );
 
-  // Look up the neighbour counts of the centre
-  wire [4:0] minus_bin = s5_code[4:0] - 5'd1;
-  wire [4:0] plus_bin = s5_code[4:0] + 5'd1;
+  // Rotate the window vector down to the bin of v-4, one stage per bit of the rotation. Each stage keeps
+  // only the bins that the later stages can still reach, so the eight reads of bins v-4 to v+4 share
+  // 70 two-way multiplexers per count bit instead of 248.
+  logic [7:0] by16 [24];
+  logic [7:0] by8 [16];
+  logic [7:0] by4 [12];
+  logic [7:0] by2 [10];
+  logic [3:0][7:0] near_minus, near_plus;
 
+  always_comb begin
+    for (int i = 0; i < 24; i++)
+      by16[i] = s5_rotate[4] ? window[8*((i + 16) % 32) +: 8] : window[8*i +: 8];
+    for (int i = 0; i < 16; i++) by8[i] = s5_rotate[3] ? by16[i + 8] : by16[i];
+    for (int i = 0; i < 12; i++) by4[i] = s5_rotate[2] ? by8[i + 4] : by8[i];
+    for (int i = 0; i < 10; i++) by2[i] = s5_rotate[1] ? by4[i + 2] : by4[i];
+    for (int k = 1; k <= 4; k++) begin
+      near_minus[k-1] = s5_rotate[0] ? by2[5 - k] : by2[4 - k];
+      near_plus[k-1] = s5_rotate[0] ? by2[5 + k] : by2[4 + k];
+    end
+  end
+
+  // Register the counts of bins v-k and v+k
   always_ff @(posedge clk) begin
     if (en) begin
       s6_score <= s5_score;
@@ -236,8 +256,8 @@ module bvm_scale_pipe #(
       s6_y <= s5_y;
       s6_code <= s5_code;
       s6_nbhd <= s5_nbhd;
-      s6_minus <= window[8*minus_bin +: 8];
-      s6_plus <= window[8*plus_bin +: 8];
+      s6_minus <= near_minus;
+      s6_plus <= near_plus;
     end
   end
 
@@ -291,7 +311,7 @@ module bvm_scale_pipe #(
              || s5_valid || s6_valid || s7_valid || s8_valid;
 
   // Show the window state
-  assign probe = {s8_valid, s8_score, s8_x, s8_y, window_min, window_max, s8_minus, s8_plus, 4'd0};
+  assign probe = {s8_valid, s8_score, s8_x, s8_y, window_min, window_max, s8_minus[0], s8_plus[0], 4'd0};
 
 endmodule
 
