@@ -81,7 +81,8 @@ is common, and only its position tells it apart from the end word or a frame mar
 
 The sequence number counts records as they enter the result FIFO and wraps at
 65,536. Only the board reset clears it. Check it for gaps: a gap means the FIFO
-discarded a record that a core reset cut short. A record that the block dropped
+discarded a record that a core reset cut short, or that a USB link loss cut
+(see USB link loss below). A record that the block dropped
 because the FIFO was full never entered the FIFO, so it leaves no gap. Such a
 record is counted in ``DROPPED_RECORDS`` and flagged in its frame record.
 
@@ -133,19 +134,22 @@ result FIFO full                                         the block drops whole r
 RESULT_READ with no whole record in the FIFO             r0 and the end word at once, without waiting for a record
 RESULT_READ with a record still being written            the record is not visible yet, so the case above applies
 core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
+USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one. Every other record follows, whatever the cut point
 TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
 =======================================================  =========================================================================
 
 Resets
 ------
 
-The bridge and the read side of the result FIFO are reset by the board reset only.
-A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from the reset control,
-does not touch the bridge. The input ``core_bus_in_reset`` tells the bridge that the
-register bus is in reset, and the bridge answers every register command with status
-2 while it is high. Until its synchronizer has seen the real value after a board
-reset, the bridge treats the core as in reset, so the first command after a board
-reset can be answered with status 2.
+The read side of the result FIFO is reset by the board reset only. The bridge is
+reset by the USB link reset (``rst_usb_link``), which the board reset and a lost
+USB PLL lock assert, and takes the board reset (``rst_board``) as well for the
+record it holds. A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from
+the reset control, does not touch the bridge. The input ``core_bus_in_reset``
+tells the bridge that the register bus is in reset, and the bridge answers every
+register command with status 2 while it is high. Until its synchronizer has seen
+the real value after a board reset, the bridge treats the core as in reset, so the
+first command after a board reset can be answered with status 2.
 
 An access that is waiting for ``reg_ack`` when the core reset begins is answered
 with status 2 as soon as the bridge sees ``core_bus_in_reset``. The access may have
@@ -165,6 +169,47 @@ least three ``clk_usb`` cycles (30 ns), so that the two-flop synchronizer cannot
 miss it. If it were missed, an access in flight would be made a second time after
 the reset, because the APB master serves any request that it finds raised when its
 reset ends.
+
+USB link loss
+-------------
+
+The FT600 stops ``clk_usb`` in USB suspend and when it fails to enumerate, and the
+USB PLL then loses its lock. The link reset that follows clears the bridge, its
+receive and transmit buffers and every command in flight, but not the result FIFO
+or the record that the bridge holds. After the lock returns, discard what you have
+received of the open response and issue a new command.
+
+Words that the bridge has taken from the result FIFO live in its own registers and
+in the 16-word transmit buffer until the FT600 takes them, and the link reset
+clears those. The bridge therefore keeps two rules, so that only the record that
+you had partly received can be among them:
+
+* The frame word and the header of the next record are held in registers that
+  only the board reset clears. They are given up on the edge after the FT600 has
+  taken the record's first word (the low half of the frame word).
+* No body word of a record leaves the result FIFO before that edge.
+
+If the clock stops right after the FT600 took that first word, the pins still hold
+the outcome, and the bridge gives the held words up on the first edge of the link
+reset. After the reset, the bridge sends the held record whole and otherwise
+discards result FIFO words up to the next record start, which are the rest of the
+record that was cut.
+
+=====================================================  ==============================================================
+Where the link is lost                                 What you see after the link returns
+=====================================================  ==============================================================
+no RESULT_READ open, or between two records            nothing lost, the sequence numbers run on
+after the first word of a record, up to its last word  that record lost, a sequence gap of one
+=====================================================  ==============================================================
+
+The record that the bridge had taken but not yet started on the pins is kept, so
+it is not lost even when the cut falls at the end of a long record and the next
+record was already in the transmit buffer. Waiting for the first word costs a few
+cycles at the start of each record, and a RESULT_READ still streams 0.995 words
+per ``clk_usb`` cycle. Note that the rules assume the clock stops before the reset
+is asserted, as it does on a link loss. A link reset asserted while ``clk_usb``
+keeps running could let the FT600 take one more word in the first cycle of the
+reset, and the record that word starts would then be sent again whole.
 
 FT600 interface
 ---------------
@@ -247,10 +292,18 @@ states, a trace port model and the result FIFO under Verilator, with ``clk_usb``
 100 MHz and ``clk_core`` at 50 MHz with drift. Its FT600 model checks every
 strobe rule above, bus contention and the turnaround, and its host side checks
 tags, response lengths, framing, ``max_words``, sequence gaps and every record word.
-The last run gave 18 passed, 0 failed. ``make usb-coverage`` runs it with line
-coverage: 162 of 162 lines of the command sequencer, 70 of 70 of the pin engine, 30
+The last run gave 20 passed, 0 failed. ``make usb-coverage`` runs it with line
+coverage: 170 of 170 lines of the command sequencer, 77 of 77 of the pin engine, 30
 of 32 of the APB master and 50 of 51 of the FPGA registers are reached, and the
 lines missed are unreachable ``default`` branches.
+
+The unit testbench emulates a link loss by asserting the link reset on the edge
+after the host received its last word and by letting the FT600 model ignore the
+pins from that edge on, as a stopped ``clk_usb`` does. The link reset case fails on
+the bridge as it was before the rules of USB link loss (36 of its 141 cuts lose a
+second record) and on a bridge that only keeps its held words through the reset
+(30 cuts). Both lose the next record when the link drops past word 28 of a 42-word
+record, because by then the bridge has taken that record into its transmit buffer.
 
 =====================================  =====================================================================
 Test                                   Shows
@@ -262,7 +315,7 @@ block_window                           reads and writes through APB wait states,
 reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
 unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
-result_stream_rate                     0.996 words per clk_usb cycle for six 514-word records
+result_stream_rate                     0.995 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
 core_reset_answers_status_2            four commands answered within 46 cycles during a core reset, and the write was not made
 access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
@@ -271,6 +324,8 @@ core_reset_mid_record_gap              a record cut by a core reset gives a gap 
 soft_core_reset_round_trip             SOFT_RESET bit 2 write, reset and self-clear, with MODE kept
 heavy_back_pressure_mixed_traffic      1,500 mixed commands with TXE# and RXF# stalls
 fpga_regs_first_cycle_after_reset      an APB access in the first cycle after the register reset is served
+link_reset_loses_only_cut_record       a link reset after each of the 140 record words of a response of five records (42, 12, 32, 42 and 12 words framed), and one with no response open, half of them under TXE# stalls, loses only the record partly received
+board_reset_drops_held_record          a board reset drops the record that the bridge holds, and the next record comes with sequence 0
 board_reset_mid_stream                 a board reset in mid-stream, then normal service from sequence 0
 short_txe_pulse_is_detected            breaking the TXE# rule is caught
 =====================================  =====================================================================

@@ -197,6 +197,27 @@ The planted faults are an edge trigger that ignores the previous sample, a captu
 that stops one sample early, a read pointer that moves after the middle word, and a
 data port that answers in the first cycle with DONE set.
 
+The top-level case ``trace_capture`` (``make top-test``) runs the trace buffer in
+the whole design, with every access made by the FT600 host model. The testbench
+records ``dbg_probe``, ``dbg_phase`` and ``dbg_mark`` at the block's ports in every
+``clk_core`` cycle, and the setup cycles of the trace register writes. From those
+alone it works out the trigger sample, TRIGGER_INDEX and SOFTWARE of each capture,
+then reads the capture with one REG_READ_REPEAT of 6,144 reads and compares all
+2,048 samples with the recorded ones. It makes three captures:
+
+==========================  ================  ===========================================================================
+Capture                     PROBE_SELECT      Trigger
+==========================  ================  ===========================================================================
+position match              0                 level match on the pixel taken at column 100 of row 57, armed in row 40, P = 1000, so the memory wraps
+software trigger            3                 TRIGGER write 10 us after ARM, P = 2047, so the trigger comes before P samples are kept
+re-armed edge match         0                 edge match on the frame control entering its record state, P = 100, armed again 5 us after the first ARM
+==========================  ================  ===========================================================================
+
+Two planted faults in the testbench's own prediction show that the comparison can
+fail: ``--plant trace_index`` expects TRIGGER_INDEX one higher and ``--plant
+trace_sample`` flips one bit of sample 1,234. Both make the case fail, on every
+capture.
+
 The timing of a match, mask or EDGE change during a capture is not checked by the
 testbench. The host library's trace helpers are tested against a register-level
 stand-in in ``host/tests/test_trace.py`` (``make host-test``).

@@ -702,6 +702,7 @@ module bvm_fpga #(
     bvm_usb_bridge u_usb_bridge (
         .clk_usb           (clk_usb),
         .rst_usb           (rst_usb_link),
+        .rst_board         (rst_usb),
         .usb_data_i        (usb_data_i),
         .usb_data_o        (usb_data_o),
         .usb_data_oe       (usb_data_oe),

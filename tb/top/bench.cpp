@@ -342,6 +342,8 @@ void Bench::rise(int clock)
     }
 
     case kCore:
+        if (core_watcher_)
+            core_watcher_();
         core_sample();
         top_->clk_core = 1;
         top_->eval();

@@ -119,6 +119,10 @@ public:
     bvm::Bt1120Rx& receiver() { return receiver_; }
     bfm::SdramModel& sdram() { return sdram_; }
     bvm_tb::Ft600Host& host() { return host_; }
+    VerilatedContext* context() const { return context_.get(); }
+
+    // Watch public signals just before every clk_core edge
+    void on_core_edge(std::function<void()> watcher) { core_watcher_ = std::move(watcher); }
     const Geometry& geometry() const { return geometry_; }
     void change_format(const Geometry& geometry);
 
@@ -270,6 +274,7 @@ private:
     Options options_;
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vbvm_fpga> top_;
+    std::function<void()> core_watcher_;
     Clock clocks_[kClockCount];
     uint64_t cycles_[kClockCount] = {};
     double now_ = 0;

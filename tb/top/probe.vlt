@@ -12,6 +12,16 @@ public_flat_rd -module "bvm_block" -var "res_sor"
 public_flat_rd -module "bvm_block" -var "res_eor"
 public_flat_rd -module "bvm_block" -var "res_space"
 
+// Let the trace case record the debug port and the setup cycles of trace register writes
+public_flat_rd -module "bvm_block" -var "dbg_probe"
+public_flat_rd -module "bvm_block" -var "dbg_phase"
+public_flat_rd -module "bvm_block" -var "dbg_mark"
+public_flat_rd -module "bvm_trace" -var "psel"
+public_flat_rd -module "bvm_trace" -var "penable"
+public_flat_rd -module "bvm_trace" -var "pwrite"
+public_flat_rd -module "bvm_trace" -var "paddr"
+public_flat_rd -module "bvm_trace" -var "pwdata"
+
 // Let it watch the slot manager's held slots, so that a slot held by the writer and the reader at once fails the case
 public_flat_rd -module "bvm_slot_manager" -var "writer_busy"
 public_flat_rd -module "bvm_slot_manager" -var "writer_slot"

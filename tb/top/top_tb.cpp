@@ -360,10 +360,10 @@ void table_load_spans_frame(Bench& bench)
     bench.wait_records(1, "the first frame record");
     bench.wait_commit_idle();
 
-    // Load a new table and thresholds with single writes, slowly enough to span frame starts
+    // Load a new step-1 table and thresholds with single writes, slowly enough to span frame starts
     const uint64_t starts = bench.frame_starts();
     bench.write_ok(bvm::reg::kContrastAddr, bvm::reg::kContrastAllScales << 12);
-    const bvm::ContrastTable base = bvm::default_contrast_table();
+    const bvm::ContrastTable base = bvm::default_contrast_table(1);
     for (unsigned v = 0; v < 1024; ++v) {
         bench.write_ok(bvm::reg::kContrastData, std::min(65535u, base[v] * 5u / 4u + v % 7u));
         bench.run_for(1.5 * kUs);
@@ -1099,7 +1099,13 @@ void finding8_video_loss_with_replay(Bench& bench)
     bench.check_end();
 }
 
-void usb_clock_loss(Bench& bench, unsigned depth)
+// A link loss cut, in words of a record that the host has received, counting its frame mark
+struct LinkCut {
+    unsigned depth;
+    bool after_whole_record;
+};
+
+void usb_clock_loss(Bench& bench, const std::vector<LinkCut>& cuts)
 {
     const int first_recorded = start_recording(bench, 0);
     const size_t from = bench.processed();
@@ -1107,52 +1113,62 @@ void usb_clock_loss(Bench& bench, unsigned depth)
                                        "four recorded slots");
     const Counts before = bench.read_counts();
     const RegResult status = bench.read(kVideoStatus);
-
-    // Let a record wait in the result FIFO until the block is in the middle of the next frame
-    bench.wait_block_row(20, "the block in row 20");
-    bench.set_polling(false);
     const unsigned records = bench.frame_records();
-    const uint64_t held_from = bench.frame_starts();
-    bench.run_until([&] { return bench.frame_starts() > held_from && bench.block_in_frame() && bench.block_row() >= 90; },
-                    4 * kFramePs, "the block in row 90 of the next frame");
-    bench.set_result_words(1024, 4096);
-    bench.set_polling(true);
-    bench.run_until([&] { return bench.partly_received_words() >= depth; }, 200 * kUs,
-                    "the host " + std::to_string(depth) + " words into a record");
 
-    // Stop clk_usb for 1 ms in the middle of a frame and of a record
-    const uint64_t resets = bench.block_resets();
-    const uint64_t sdram_restarts = bench.sdram_restarts();
-    const uint64_t ref_resets = bench.ref_resets();
-    const unsigned processed = bench.processed();
-    bench.note("link loss with the block in row " + std::to_string(bench.block_row()) + " and " +
-               std::to_string(bench.partly_received_words()) + " words of a record received");
-    bench.stop_usb_link();
-    bench.run_for(1000 * kUs);
-    bench.start_usb_link();
-    bench.run_until([&] { return bench.usb_link_up(); }, 100 * kUs, "the USB link to return");
+    for (const LinkCut& cut : cuts) {
+        // Let a record wait in the result FIFO until the block is in the middle of the next frame
+        bench.wait_block_row(20, "the block in row 20");
+        bench.set_polling(false);
+        const uint64_t held_from = bench.frame_starts();
+        bench.run_until([&] { return bench.frame_starts() > held_from && bench.block_in_frame() && bench.block_row() >= 90; },
+                        4 * kFramePs, "the block in row 90 of the next frame");
+        bench.set_result_words(1024, 4096);
+        const uint64_t words_before = bench.host().words_to_host();
+        bench.set_polling(true);
 
-    // Check that only the USB link was reset
-    bench.read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after the link loss");
-    bench.read_expect(kDomainStatus, 0x8, "DOMAIN_STATUS after the link loss");
-    if (bench.block_resets() != resets)
-        bench.error("the block was reset during the link loss");
-    if (bench.sdram_restarts() != sdram_restarts)
-        bench.error("the SDRAM controller was reset during the link loss");
-    if (bench.ref_resets() != ref_resets)
-        bench.error("the board reset was asserted during the link loss");
-    if (bench.processed() == processed)
-        bench.error("the frame in the block did not finish while the link was down");
-    const RegResult status_after = bench.read(kVideoStatus);
-    if (status_after.data != status.data)
-        bench.error("VIDEO_STATUS went from " + hex(status.data) + " to " + hex(status_after.data) +
-                    " over the link loss");
-    const Store kept = read_store(bench);
-    if (kept.attempt != recording.attempt || kept.recorded < recording.recorded)
-        bench.error("STORE_STATUS reads " + describe(kept) + " after the link loss, expected attempt " +
-                    std::to_string(recording.attempt) + " with at least " + std::to_string(recording.recorded) +
-                    " slots recorded");
-    bench.note("after the link loss: " + describe(kept));
+        // For a cut after a whole record, let r0 and the first record go by
+        const uint64_t skip = cut.after_whole_record ? 1 + 42 : 0;
+        bench.run_until([&] { return bench.host().words_to_host() - words_before > skip &&
+                                     bench.partly_received_words() >= cut.depth; },
+                        200 * kUs,
+                        "the host " + std::to_string(cut.depth) + " words into a record" +
+                            (cut.after_whole_record ? " after a whole one" : ""));
+
+        // Stop clk_usb for 1 ms in the middle of a frame and of a record
+        const uint64_t resets = bench.block_resets();
+        const uint64_t sdram_restarts = bench.sdram_restarts();
+        const uint64_t ref_resets = bench.ref_resets();
+        const unsigned processed = bench.processed();
+        bench.note("link loss with the block in row " + std::to_string(bench.block_row()) + " and " +
+                   std::to_string(bench.partly_received_words()) + " words of a record received, " +
+                   std::to_string(bench.host().words_to_host() - words_before) + " words since polling resumed");
+        bench.stop_usb_link();
+        bench.run_for(1000 * kUs);
+        bench.start_usb_link();
+        bench.run_until([&] { return bench.usb_link_up(); }, 100 * kUs, "the USB link to return");
+
+        // Check that only the USB link was reset
+        bench.read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after the link loss");
+        bench.read_expect(kDomainStatus, 0x8, "DOMAIN_STATUS after the link loss");
+        if (bench.block_resets() != resets)
+            bench.error("the block was reset during the link loss");
+        if (bench.sdram_restarts() != sdram_restarts)
+            bench.error("the SDRAM controller was reset during the link loss");
+        if (bench.ref_resets() != ref_resets)
+            bench.error("the board reset was asserted during the link loss");
+        if (bench.processed() == processed)
+            bench.error("the frame in the block did not finish while the link was down");
+        const RegResult status_after = bench.read(kVideoStatus);
+        if (status_after.data != status.data)
+            bench.error("VIDEO_STATUS went from " + hex(status.data) + " to " + hex(status_after.data) +
+                        " over the link loss");
+        const Store kept = read_store(bench);
+        if (kept.attempt != recording.attempt || kept.recorded < recording.recorded)
+            bench.error("STORE_STATUS reads " + describe(kept) + " after the link loss, expected attempt " +
+                        std::to_string(recording.attempt) + " with at least " +
+                        std::to_string(recording.recorded) + " slots recorded");
+        bench.note("after the link loss: " + describe(kept));
+    }
 
     // Check that the clip completes in the same attempt and that records keep coming
     const Store done = wait_complete(bench, first_recorded - 1, "clip after the link loss");
@@ -1162,13 +1178,21 @@ void usb_clock_loss(Bench& bench, unsigned depth)
     bench.wait_records(bench.frame_records() + 3, "three more frame records after the link loss");
     if (bench.frame_records() <= records)
         bench.error("no frame record reached the host after the link loss");
-    if (bench.link_losses() > 1)
-        bench.error(std::to_string(bench.link_losses()) + " records lost at the link loss, at most 1 allowed");
-    bench.note(std::to_string(bench.link_losses()) + " partly received record given up at the link loss");
+    if (bench.link_losses() != cuts.size())
+        bench.error(std::to_string(bench.link_losses()) + " partly received records given up at " +
+                    std::to_string(cuts.size()) + " link losses, expected one each");
+    bench.note(std::to_string(bench.link_losses()) + " partly received record(s) given up at the link losses");
     check_replay(bench, from, {}, "replay");
     bench.check_video(before, 0, 0, "USB link loss");
     bench.check_registers();
     bench.check_end();
+}
+
+// Cut at the first word, the middle and the last body word of a 20-word map record, and at the
+// frame word of the record after a whole one
+void usb_clock_loss_record_tail(Bench& bench)
+{
+    usb_clock_loss(bench, {{1, false}, {21, false}, {41, false}, {2, true}});
 }
 
 void full_hd(Bench& bench)
@@ -1245,8 +1269,8 @@ const std::vector<Case>& cases()
         {"finding8_abort_at_clip_frame_7", finding8_abort_at_clip_frame_7, true},
         {"finding8_video_loss_with_replay", finding8_video_loss_with_replay, true},
         // Vary the cut with the seed between a lone frame mark and 26 words into a record
-        {"usb_clock_loss", [](Bench& b) { usb_clock_loss(b, unsigned(1 + (b.options().seed + 4) % 27)); }, true},
-        {"usb_clock_loss_record_tail", [](Bench& b) { usb_clock_loss(b, 40); }, false},
+        {"usb_clock_loss", [](Bench& b) { usb_clock_loss(b, {{unsigned(1 + (b.options().seed + 4) % 27), false}}); }, true},
+        {"usb_clock_loss_record_tail", usb_clock_loss_record_tail, true},
         {"full_hd", full_hd, false},
     };
     static const bool merged = [] {

@@ -5,6 +5,7 @@
 module bvm_usb_bridge (
     input  wire logic        clk_usb,
     input  wire logic        rst_usb,
+    input  wire logic        rst_board,
 
     input  wire logic [15:0] usb_data_i,
     output logic      [15:0] usb_data_o,
@@ -55,13 +56,14 @@ module bvm_usb_bridge (
     logic [15:0] rx_word;
     logic        tx_room, tx_push;
     logic [15:0] tx_push_word;
+    logic        tx_first, tx_first_taken;
 
     bvm_usb_pins pins (
         .clk_usb, .rst_usb,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .rx_valid, .rx_word, .rx_pop,
-        .tx_room, .tx_push, .tx_word (tx_push_word)
+        .tx_room, .tx_push, .tx_word (tx_push_word), .tx_first, .tx_first_taken
     );
 
     // Synchronize the core state and the acknowledge
@@ -83,24 +85,41 @@ module bvm_usb_bridge (
     // Hold the next record's frame word and header
     //
     // The record length is then known before the record is committed to a
-    // response.
+    // response. Only the board reset clears the held words, and they are let
+    // go only once the FT600 has taken the record's first word. No body word
+    // leaves the result FIFO before that, so a link reset never loses a record
+    // of which the host has received nothing.
 
     logic [31:0] held_frame, held_header;
     logic        held_frame_valid, held_header_valid;
+    logic        held_sent, first_taken;
     logic        streaming;
     logic        body_pop;
     logic        prefetch_pop;
     logic        take_record;
 
     // Take nothing from the FIFO while this side is in reset
-    assign prefetch_pop = !streaming && fifo_valid && !(held_frame_valid && held_header_valid);
-    assign fifo_ready   = !rst_usb && (prefetch_pop || body_pop);
+    assign prefetch_pop = !rst_usb && !streaming && fifo_valid && !(held_frame_valid && held_header_valid);
+    assign fifo_ready   = prefetch_pop || (!rst_usb && body_pop);
+
+    // Let the held words go on the first edge of a link reset too, because
+    // the pins still show the outcome of the last edge before the clock stopped
+    assign first_taken  = held_sent && tx_first_taken;
 
     always_ff @(posedge clk_usb) begin
-        if (rst_usb) begin
+        if (rst_usb)
+            held_sent <= 1'b0;
+        else if (take_record)
+            held_sent <= 1'b1;
+        else if (tx_first_taken)
+            held_sent <= 1'b0;
+    end
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_board) begin
             held_frame_valid  <= 1'b0;
             held_header_valid <= 1'b0;
-        end else if (take_record) begin
+        end else if (first_taken) begin
             held_frame_valid  <= 1'b0;
             held_header_valid <= 1'b0;
         end else if (prefetch_pop) begin
@@ -181,7 +200,7 @@ module bvm_usb_bridge (
     // Decide the steps
     logic known_op, last_argument, execute_send, execute_refuse, execute_request;
     logic send_done, zero_done, access_end, request_end;
-    logic result_ready, result_empty;
+    logic result_ready, result_empty, body_fetch;
 
     assign known_op        = rx_word[15:12] != 4'd0 && rx_word[15:12] <= OP_REG_READ_REPEAT;
     assign last_argument   = rx_valid && argument_index == argument_last;
@@ -200,8 +219,9 @@ module bvm_usb_bridge (
 
     // Take record words into body_low and body_high before pushing them, so
     // that the result FIFO's block RAM output never reaches the transmit FIFO
-    // in the same cycle
-    assign body_pop = fifo_valid && body_more && (state[CMD_BODY_FETCH] || (state[CMD_BODY_HIGH] && tx_room));
+    // in the same cycle. The first fetch waits for the held words to go.
+    assign body_fetch = state[CMD_BODY_FETCH] && !held_frame_valid;
+    assign body_pop   = fifo_valid && body_more && (body_fetch || (state[CMD_BODY_HIGH] && tx_room));
 
     // Step to the next state
     always_comb begin
@@ -241,13 +261,13 @@ module bvm_usb_bridge (
 
         state_next[CMD_RESULT] = (state[CMD_SEND] && send_done && after_send[CMD_RESULT])
                               || (state[CMD_RESULT] && !result_ready && !result_empty)
-                              || (state[CMD_BODY_FETCH] && !body_more)
+                              || (body_fetch && !body_more)
                               || (state[CMD_BODY_HIGH] && tx_room && !body_more);
 
         state_next[CMD_RESULT_FIT] = state[CMD_RESULT] && result_ready;
 
         state_next[CMD_BODY_FETCH] = (state[CMD_SEND] && send_done && after_send[CMD_BODY_FETCH])
-                                  || (state[CMD_BODY_FETCH] && body_more && !fifo_valid)
+                                  || (state[CMD_BODY_FETCH] && (held_frame_valid || (body_more && !fifo_valid)))
                                   || (state[CMD_BODY_HIGH] && tx_room && body_more && !fifo_valid);
 
         state_next[CMD_BODY_LOW] = body_pop || (state[CMD_BODY_LOW] && !tx_room);
@@ -271,6 +291,9 @@ module bvm_usb_bridge (
     // Push response words
     assign tx_push = tx_room && (state[CMD_SEND] || state[CMD_ZERO_FILL] || state[CMD_BODY_LOW]
                                  || state[CMD_BODY_HIGH] || state[CMD_END]);
+
+    // Mark a record's first word, which only a taken record's four-word mask leads
+    assign tx_first = state[CMD_SEND] && out_mask[3];
 
     always_comb begin
         tx_push_word = out_word[0];
@@ -434,7 +457,7 @@ module bvm_usb_bridge (
                 streaming <= 1'b1;
             end
 
-            if ((state[CMD_BODY_FETCH] || (state[CMD_BODY_HIGH] && tx_room)) && !body_more)
+            if ((body_fetch || (state[CMD_BODY_HIGH] && tx_room)) && !body_more)
                 streaming <= 1'b0;
 
             if (body_pop) begin

@@ -24,7 +24,9 @@ module bvm_usb_pins (
 
     output logic             tx_room,
     input  wire logic        tx_push,
-    input  wire logic [15:0] tx_word
+    input  wire logic [15:0] tx_word,
+    input  wire logic        tx_first,
+    output logic             tx_first_taken
 );
 
     localparam int DEPTH_LOG2 = 4;
@@ -137,7 +139,7 @@ module bvm_usb_pins (
     // ahead of commit_ptr by the words still in the pin pipeline, and falls
     // back to commit_ptr when a word is refused.
 
-    logic [15:0]           tx_mem [DEPTH];
+    logic [16:0]           tx_mem [DEPTH];
     logic [DEPTH_LOG2:0]   tx_wr_ptr, tx_wr_last, tx_send_ptr, tx_commit_ptr, tx_send_next;
     logic                  tx_unsent, unsent_if_ready, unsent_if_busy;
     logic                  tx_present, tx_accepted, tx_refused;
@@ -150,10 +152,28 @@ module bvm_usb_pins (
 
     always_ff @(posedge clk_usb) begin
         if (tx_push)
-            tx_mem[tx_wr_ptr[DEPTH_LOG2-1:0]] <= tx_word;
+            tx_mem[tx_wr_ptr[DEPTH_LOG2-1:0]] <= {tx_first, tx_word};
     end
 
-    assign data_next = tx_mem[tx_send_ptr[DEPTH_LOG2-1:0]];
+    logic first_next, first_pin, first_last;
+
+    assign {first_next, data_next} = tx_mem[tx_send_ptr[DEPTH_LOG2-1:0]];
+
+    // Follow the marked word through the pins beside WR#
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            first_pin  <= 1'b0;
+            first_last <= 1'b0;
+        end else begin
+            first_pin  <= first_next;
+            first_last <= first_pin;
+        end
+    end
+
+    // Flag a marked word that the FT600 took at the last edge. The flag holds
+    // the outcome of the last edge before a clock stop into the first edge of
+    // the reset that follows, so the bridge still hears of that word.
+    assign tx_first_taken = tx_accepted && first_last;
 
     // Work out the next unsent flag for either TXE# level, so that the late
     // TXE# input only selects between two results. tx_wr_ptr is compared one

@@ -107,6 +107,7 @@ class Bench {
 
     // Reset controls, applied at the next clock edge of their domain
     void set_usb_reset(bool value) { top_->rst_usb = value; }
+    void set_link_reset(bool value) { top_->rst_link = value; }
     void set_core_reset(bool value) { top_->rst_core = value; }
     void set_board_core_reset(bool value) { top_->rst_board_core = value; }
     void set_core_in_reset(bool value) { top_->core_bus_in_reset = value; }
@@ -152,7 +153,7 @@ class Bench {
         if (top_->monitor_reg_req && bus != request_bus_last_) host_.fail("request bus changed while reg_req was high");
         request_bus_last_ = bus;
 
-        host_.set_device_reset(top_->rst_usb);
+        host_.set_device_reset(top_->rst_usb || top_->rst_link);
         host_.sample(top_.get());
         top_->clk_usb = 1;
         top_->eval();
@@ -1149,6 +1150,109 @@ void test_board_reset_mid_traffic(Bench& bench) {
     check.finish();
 }
 
+// Cut the link after every word of a response, as a stopped clk_usb does, and
+// require that only the record the host had partly received is lost
+void test_link_reset_loses_cut_record(Bench& bench) {
+    Check check("link_reset_loses_only_cut_record");
+    std::mt19937 random(91);
+    unsigned cuts = 0, partial_cuts = 0;
+    std::string failing;
+    for (unsigned cut = 0; cut <= 140; ++cut) {
+        Ft600Config config;
+        config.seed = 100 + cut;
+        config.txe_busy_percent = cut % 2 ? 25 : 0;
+        bench.host().configure(config);
+
+        // Queue records of 42, 12, 32, 42 and 12 words framed, so that short ones sit whole in the pins
+        bench.queue_record(map_record(random, cut, 3, 4, 4));
+        bench.queue_record(map_record(random, cut, 4, 1, 1));
+        bench.queue_record(frame_record(random, cut));
+        bench.queue_record(map_record(random, cut, 3, 4, 4));
+        bench.queue_record(map_record(random, cut, 4, 1, 1));
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+        bench.run_usb(50);
+
+        // Cut the response once the host has the chosen number of words, or before any read
+        std::vector<ResultRecord> got;
+        unsigned partial = 0;
+        if (cut > 0) {
+            int id = bench.host().result_read(65535);
+            bench.run_until([&] { return bench.host().response(id).words >= cut + 1 || bench.host().done(id); },
+                            20000);
+            const Response& response = bench.host().response(id);
+            if (response.done) {
+                check.expectf(false, "cut %u: the response ended at %u words before the cut", cut, response.words);
+                break;
+            }
+            unsigned consumed = 1;
+            for (const ResultRecord& record : response.records) {
+                if (record.words.empty()) break;
+                unsigned whole = 2 + 2 * (record.words[0] & 0xFFF);
+                if (consumed + whole > response.words) break;
+                consumed += whole;
+                got.push_back(record);
+            }
+            partial = response.words - consumed;
+        }
+        bench.set_link_reset(true);
+        bench.run_usb(20);
+        bench.host().flush();
+        bench.set_link_reset(false);
+        bench.run_usb(10);
+
+        // Write off the partly received record, which is the one after the whole ones
+        auto& expected = bench.expected();
+        if (partial != 0 && got.size() < expected.size()) {
+            expected.erase(expected.begin() + static_cast<long>(got.size()));
+            ++partial_cuts;
+        }
+        std::vector<ResultRecord> rest = read_results(bench, expected.size() - got.size(), 4096, check);
+        got.insert(got.end(), rest.begin(), rest.end());
+        size_t problems = check.problems.size();
+        compare_records(bench, got, check);
+        if (check.problems.size() != problems) {
+            check.expectf(false, "cut %u after %u words of a record", cut, partial);
+            failing += " " + std::to_string(cut);
+        }
+        bench.host().clear_gaps();
+        ++cuts;
+    }
+    std::printf("  %u cuts, %u of them inside a record, which alone was lost\n", cuts, partial_cuts);
+    if (!failing.empty()) std::printf("  cuts that lost more:%s\n", failing.c_str());
+    check.expect(partial_cuts > 100, "too few cuts inside a record");
+    bench.host().configure(Ft600Config());
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// A board reset must drop the record that the bridge holds, as it empties the FIFO
+void test_board_reset_drops_held_record(Bench& bench) {
+    Check check("board_reset_drops_held_record");
+    std::mt19937 random(95);
+    bench.queue_record(frame_record(random, 1));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+
+    bench.set_usb_reset(true);
+    bench.set_core_reset(true);
+    bench.set_board_core_reset(true);
+    bench.set_core_in_reset(true);
+    bench.run_usb(40);
+    bench.host().flush();
+    bench.board_reset_writer();
+    bench.release_all_resets();
+    bench.run_usb(20);
+
+    bench.queue_record(frame_record(random, 2));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+    std::vector<ResultRecord> got = read_results(bench, 1, 4096, check);
+    check.expect(got.size() == 1 && got[0].sequence == 0, "one record with sequence 0 after the board reset");
+    compare_records(bench, got, check);
+    check.host_clean(bench.host());
+    check.finish();
+}
+
 // Break the modelled TXE# timing on purpose and require the checks to notice
 void test_short_txe_detected(Bench& bench) {
     Check check("short_txe_pulse_is_detected");
@@ -1201,6 +1305,8 @@ int main(int argc, char** argv) {
     test_soft_core_reset(bench);
     test_back_pressure(bench);
     test_fpga_regs_first_cycle(bench);
+    test_link_reset_loses_cut_record(bench);
+    test_board_reset_drops_held_record(bench);
     test_board_reset_mid_traffic(bench);
     test_short_txe_detected(bench);
 

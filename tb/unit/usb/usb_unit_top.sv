@@ -6,6 +6,7 @@ module usb_unit_top (
     input  wire logic        clk_usb,
     input  wire logic        clk_core,
     input  wire logic        rst_usb,
+    input  wire logic        rst_link,
     input  wire logic        rst_core,
     input  wire logic        rst_board_core,
     input  wire logic        core_bus_in_reset,
@@ -72,8 +73,13 @@ module usb_unit_top (
     logic        trace_psel, trace_pready, trace_pslverr;
     logic [31:0] trace_prdata;
 
+    // Reset the bridge alone on a link loss, as the USB PLL lock does
+    logic rst_bridge;
+
+    assign rst_bridge = rst_usb || rst_link;
+
     bvm_usb_bridge bridge (
-        .clk_usb, .rst_usb,
+        .clk_usb, .rst_usb (rst_bridge), .rst_board (rst_usb),
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n, .usb_gpio,

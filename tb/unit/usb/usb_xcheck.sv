@@ -21,7 +21,7 @@ module usb_xcheck;
     integer passed = 0, failed = 0;
 
     usb_unit_top dut (
-        .clk_usb, .clk_core, .rst_usb, .rst_core, .rst_board_core, .core_bus_in_reset, .block_stall (1'b0),
+        .clk_usb, .clk_core, .rst_usb, .rst_link (1'b0), .rst_core, .rst_board_core, .core_bus_in_reset, .block_stall (1'b0),
         .usb_data_i (16'h0000), .usb_data_o, .usb_data_oe, .usb_be_i (2'b00), .usb_be_o, .usb_be_oe,
         .usb_txe_n (1'b1), .usb_rxf_n (1'b1), .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n (1'b1), .usb_gpio (2'b00),
