@@ -60,8 +60,8 @@ Clip record
 ~~~~~~~~~~~
 
 Entering clip record starts a new recording attempt. The attempt number is
-incremented (from 255 it wraps to 1), the clip is emptied and the replay is set to
-slot 0 of the new attempt. Every frame start is then stored, frame k of the
+incremented, the clip is emptied and the replay is set to slot 0 of the new
+attempt (Attempt numbers gives the rules for the number). Every frame start is then stored, frame k of the
 attempt in slot k. After the frame in slot 19 is written whole the clip is
 complete and further frame starts are refused until you change the mode.
 
@@ -82,6 +82,36 @@ writer that started while the reader held slot j of the old attempt would reach
 slot j while it is still under read. Refusing that first frame costs up to three
 frame times and is never needed again within the attempt.
 
+Attempt numbers
+~~~~~~~~~~~~~~~
+
+The attempt number counts recording attempts from the last board reset. It is
+held in two registers that only the board reset clears (``rst_board``), so an
+SDRAM-domain reset and a core-domain reset leave it as it was. The first attempt
+after a board reset is 1, and every later attempt is one higher than the one
+before, whether it was started by entering clip record, by an abort during the
+recording or by the manager entering clip record again after an SDRAM-domain
+reset. Continuous frames always carry attempt 0, so 0 is never used for a
+recording.
+
+The number is 8 bits wide and wraps from 255 to 1. Records of two recordings
+can therefore carry the same attempt and slot only when 255 or more attempts
+have started between them. Every abort during a recording starts an attempt, so
+with video lost once per frame the number can come round again after about
+4.2 s (255 frames at 60 Hz). If you must tell recordings apart over a longer
+time, read the attempt in STORE_STATUS at least once every 254 attempts and
+extend it in the host, or use the record sequence numbers, which run on across
+the SDRAM-domain reset.
+
+``rst`` asserts asynchronously and can cut the logic that steps the attempt
+close to a clock edge. To keep the number from being corrupted, the step is
+first taken into a flop of its own (``attempt_stepped``) and the count
+(``attempt_held``) is updated from it in the next cycle. The rules read the sum
+of the two, so they see no extra cycle. Only ``attempt_stepped`` can go
+metastable, at the edge where the reset asserts, and it has the rest of that
+7.5 ns cycle, less the increment, to settle to a step or none. Both keep the
+numbers unique.
+
 Clip replay
 ~~~~~~~~~~~
 
@@ -99,7 +129,7 @@ the frame information word.
 ==============  ============================================================
 Field           Value
 ==============  ============================================================
-attempt         recording attempt, 1 to 255, or 0 for a continuous frame
+attempt         recording attempt, 1 to 255 from the board reset, or 0 for a continuous frame
 slot            the slot the frame is read from
 frame number    number of the frame start, counted from 0 after an SDRAM-domain reset, modulo 65,536
 ==============  ============================================================
@@ -158,14 +188,15 @@ Aborts and resets
      - the reader reports ``rd_abort`` and its slot is freed
      - in continuous mode at the next stored frame, in clip modes by reading the same slot again
    * - SDRAM-domain reset
-     - every slot is invalid, the clip too. Attempt and frame numbers restart.
+     - every slot is invalid, the clip too. Frame numbers restart, and the attempt number is kept.
      - in the mode you set, recording a new clip in clip record
 
 After an SDRAM-domain reset the manager starts idle and the bundle sends the mode
 again, so the manager enters your mode as if you had just written it. In clip
-record this starts attempt 1 and a new recording, in continuous mode the next
-frame start is stored, and in clip replay nothing is read until you record a clip
-again.
+record this starts the next attempt and a new recording, in continuous mode the
+next frame start is stored, and in clip replay nothing is read until you record a
+clip again. A core-domain reset does not reach the manager, so it changes
+neither the attempt nor the clip.
 
 An aborted replay read is repeated so that every pass delivers every slot to the
 block. An aborted continuous read is not repeated, because a newer frame follows
@@ -178,6 +209,7 @@ Writer and reader interface
 Port                   Dir   Width  Meaning
 =====================  ====  =====  ============================================================
 ``clk``, ``rst``       in    1      ``clk_sdram`` and its reset
+``rst_board``          in    1      board reset in ``clk_sdram``, clears only the attempt
 ``mode``               in    2      MODE[1:0], valid at any time
 ``replay_count``       in    8      MODE[15:8], valid at any time
 ``wr_start``           in    1      pulse, a tag-1 word is at the capture FIFO head
@@ -277,7 +309,7 @@ Model check
 
 The protocol was model-checked in Murphi before the RTL was written, and
 ``make model`` runs the check again outside CI. It needs the Debian package rumur
-(``apt-get install rumur``) and takes about three minutes on 15 cores. The model
+(``apt-get install rumur``) and takes three to five minutes on 15 cores. The model
 ``model/proto/frame_store.m`` has the writer, the reader and the manager as
 agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
@@ -295,6 +327,8 @@ These properties are checked in every reachable state:
   same slot after an aborted read,
 * no grant or new recording uses an attempt after the manager has taken its
   abort, and a new attempt begins at slot 0,
+* the first attempt after an SDRAM-domain reset has another number than the
+  one in use when the reset came,
 * the clip is complete only when every slot holds a whole frame of the current
   attempt, each following the one before it with no frame between them,
 * in clip record the replay never passes the recording,
@@ -335,7 +369,10 @@ The model is smaller than the design in these ways:
      - nothing, since each agent waits for the answer
 
 The ghost state that checks the data is dropped whenever the manager drops the
-slots it describes, which keeps the state count near twelve million.
+slots it describes, which keeps the state count near twelve million. The ghost
+that holds the attempt in use at an SDRAM-domain reset equals the attempt until
+the next one starts, and is then cleared, so it adds few states (12,553,308
+against 12,210,612 before it).
 
 Findings
 ~~~~~~~~
@@ -386,6 +423,9 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
    * - a stale read moves the replay on
      - replay never passes the recording
      - ``cex_stale_read_keeps_replay``
+   * - an SDRAM-domain reset sets the attempt back to 0
+     - first attempt after the reset has another number
+     - ``attempt_survives_sdram_reset``, ``clip_attempt_survives_resets``
 
 Verification
 ------------
@@ -400,14 +440,26 @@ mid-frame on each side, each reset, a lowered replay count and two protocol
 errors. Six random runs of 84,000 cycles each mix frame starts, ends, aborts,
 mode changes, replay counts, pixel FIFO resets and SDRAM-domain resets, with
 quiet windows in which the recording must complete and the reader must receive
-frames. Before the Verilator run, ``make slot-test`` also runs the manager for
-600 cycles in Icarus and fails on any unknown output after reset, then repeats
-the run on a copy with one reset value removed, which must fail.
+frames. In every cycle the attempt in STORE_STATUS must equal the one before or
+the next one, and after an SDRAM-domain reset no decision or grant may name an
+attempt used before it until the number has wrapped. A board reset must clear
+it (``attempt_survives_sdram_reset``). Before the Verilator run,
+``make slot-test`` also runs the manager for 600 cycles in Icarus and fails on
+any unknown output after reset, then repeats the run on a copy with one reset
+value removed, which must fail.
+
+The top-level case ``clip_attempt_survives_resets`` records a 240 x 240 clip with
+the replay running, resets the SDRAM domain in mid-recording, then the core
+domain alone, then the SDRAM domain again once the clip is complete. After each
+SDRAM-domain reset every record that the host receives must name an attempt
+above every attempt in the records before the reset, and the core reset must
+leave the attempt in STORE_STATUS unchanged.
 
 The speed bridge testbench repeats a video loss between two recorded frames with
 the real frame writer, and requires the clip to restart and never to be reported
 complete with a gap (SDRAM controller and speed bridge, Verification).
 
-``make slot-test-mutants`` builds four copies of the manager, each with one rule
+``make slot-test-mutants`` builds five copies of the manager, each with one rule
 broken, and requires the testbench to fail on each with the reference comparison
-turned off.
+turned off. The fifth resets the attempt with ``rst``, as the design did before
+the attempt was kept.

@@ -28,6 +28,7 @@ Port                    Dir     Width  Meaning
 ======================  ======  =====  ==================================================
 clk                     in      1      ``clk_sdram``
 rst                     in      1      SDRAM-domain reset, asynchronous assert
+rst_board               in      1      board reset in ``clk_sdram``, for the slot manager's attempt number only
 mode                    in      2      MODE[1:0]: 0 idle, 1 continuous, 2 clip record, 3 clip replay
 replay_count            in      8      MODE[15:8], 0 replays for ever
 width                   in      16     active samples per line, a legal format
@@ -377,3 +378,49 @@ longest interval between REF commands    7.32 us     7.39 us
 
 The analog margins of the read capture and the figures of the real part are not
 checked by simulation.
+
+Full-size clip run
+------------------
+
+``make top-test-clip`` runs the top-level case ``clip_full_hd`` outside CI. It
+uses the full-size testbench of ``make top-test-full``, from the same build
+folder and with the same parameters. The receiver sends 1920 x 1080 frames at
+60 Hz, the block is built with all five scales, and the host writes clip record
+with a replay count of 2 in row 100 of a frame. The 20 frames that follow are
+recorded, the first pass replays them while the recording runs, and the second
+pass replays the stored clip. The case fails unless:
+
+* every record matches the model,
+* the clip is complete in the attempt that entering clip record started, and
+  slots 0 to 19 hold the 20 source frames that follow the MODE write,
+* 40 clip frames reach the block whole, slots 0 to 19 twice in order, with
+  VIDEO_ABORTS unchanged,
+* the SDRAM model reports no timing violation,
+* the replay reaches the block at 20 frames/s or more, first pixel to first
+  pixel.
+
+The SDRAM model counts two kinds of busy edge. A data edge carries a word on
+DQ. A busy edge carries a data word or a command, or falls inside the tRCD of an
+activate, the tRP of a precharge, the tRFC of a refresh or the tMRD of a mode
+register set. The case prints each figure on a line that begins with
+``figure``, for two windows: ``record_with_replay`` runs from the first replayed
+pixel at the block to the end of the recording, and ``replay_only`` from there
+to the end of the second pass.
+
+=====================================  ==========================================================
+Line                                   Figure
+=====================================  ==========================================================
+``sdram_data_occupancy``               data edges over all ``clk_sdram`` edges of the window
+``sdram_busy_occupancy``               busy edges over all edges
+``sdram_data_rate``                    the data edges in MB/s, and as a share of 372 MB/s
+``sdram_words``, ``sdram_commands``    words written and read, activates, precharges and refreshes
+``spec_clip_budget``                   221 MB/s, which is 59.4% of 372 MB/s and 41.4% of the bus
+``replay_core_cycles_per_frame``       core cycles from the first pixel of a clip frame to the next
+``replay_frames_per_s``                50 MHz over the mean of those cycles
+=====================================  ==========================================================
+
+The specification's budget (Bandwidth) counts the reads at every third frame,
+55 MB/s. In clip record with replay the reader runs at the block's full rate,
+about 66 MB/s, so the data edges are expected near 43.6% of the bus rather than
+41.4%. The run and its figures are recorded in the clip-mode full-size run
+record.

@@ -72,7 +72,8 @@ top-coverage: $(TOP_BUILD)/coverage/top_tb
 # Design copies with one frame-store rule broken. Each copy is built with its own folder
 # ahead of the RTL folders, so that Verilator takes the broken module from there.
 TOP_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
-               new-attempt-waits-on-request stale-frame-counted held-abort-kept writer-loss-unreported
+               new-attempt-waits-on-request stale-frame-counted held-abort-kept writer-loss-unreported \
+               attempt-cleared-by-sdram-reset
 TOP_MANAGER := rtl/fpga/sdram/bvm_slot_manager.sv
 TOP_WRITER := rtl/fpga/sdram/bvm_frame_writer.sv
 
@@ -88,6 +89,8 @@ TOP_MUTANT_RULE_held-abort-kept := -e "s/accept \? !in_continuous && !rewind/acc
     -e "s/writer_held \? writer_on_clip && writer_valid/writer_held ? 1'b0/"
 TOP_MUTANT_RULE_writer-loss-unreported := -e "/^ {16}(IDLE|SKIP): begin/,/^ {16}end$$/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/" \
     -e "/Report a refused frame/,/wr_abort/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/"
+TOP_MUTANT_RULE_attempt-cleared-by-sdram-reset := -e "s/posedge rst_board\)/posedge rst_board or posedge rst)/" \
+    -e "s/if \(rst_board\) begin/if (rst_board || rst) begin/"
 TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(TOP_MANAGER))
 
 # Each case must fail on the copies named beside it
@@ -101,7 +104,8 @@ TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
     stale-frame-counted:model_attempt_wrap_stale_done \
     held-abort-kept:finding8_abort_at_clip_frame_7 \
     writer-loss-unreported:cex_lost_frame_restarts_recording \
-    writer-loss-unreported:finding8_video_loss_with_replay
+    writer-loss-unreported:finding8_video_loss_with_replay \
+    attempt-cleared-by-sdram-reset:clip_attempt_survives_resets
 
 $(TOP_BUILD)/mutants/%/top_tb: TOP_SEARCH = -y $(@D)/rtl
 $(TOP_BUILD)/mutants/%/top_tb: $(TOP_TB_DEPS)

@@ -69,6 +69,7 @@ run seed-gap-keeps-recording 2 'invariant "clip complete only after consecutive 
 run seed-ring-writer-ignores-reader 3 'invariant "never read while written" failed'
 run seed-new-attempt-waits-on-request 4 'liveness property "recording completes" violated'
 run seed-stale-read-advances-replay 5 'invariant "replay never passes the recording" failed'
+run seed-reset-restarts-attempt 6 'attempt in use before an SDRAM-domain reset started again'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

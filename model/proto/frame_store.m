@@ -1,6 +1,6 @@
 -- Frame-store slot protocol
 
--- SEED 0 is the design. SEED 1 to 5 each plant one known bug, so that the
+-- SEED 0 is the design. SEED 1 to 6 each plant one known bug, so that the
 -- checks can be seen to fail. check.sh rewrites this line for those runs.
 const
   SEED: 0;
@@ -85,6 +85,7 @@ var
   last_clip: clip_t;
   gap: boolean;
   blocked: attempt_t;
+  retired: attempt_t;
   age: array [ring_t] of age_t;
   newer: array [ring_t] of boolean;
   prev_valid: boolean;
@@ -171,6 +172,8 @@ procedure new_attempt();
 begin
   if wr_busy then wr_stale := true; end;
   attempt := next_attempt(attempt);
+  assert attempt != retired "attempt in use before an SDRAM-domain reset started again";
+  retired := 0;
   recorded := 0;
   if attempt = blocked then blocked := 0; end;
   forget_clip();
@@ -182,10 +185,11 @@ begin
   restart_replay();
 end;
 
+-- The attempt survives the reset, and only power-up clears it.
 procedure reset_manager();
 begin
   mode_q := M_IDLE;
-  attempt := 0;
+  if SEED = 6 then attempt := 0; end;
   recorded := 0;
   undefine replay_slot;
   undefine passes;
@@ -258,6 +262,8 @@ startstate "power up"
 begin
   mode_in := M_IDLE;
   replay_count := 0;
+  attempt := 0;
+  retired := 0;
   reset_agents();
   reset_manager();
   reset_ghost();
@@ -296,10 +302,13 @@ begin
   progressed := false;
 end;
 
+-- The attempt in use is retired until the next one starts, which must have
+-- another number. Until then retired equals attempt, so it adds one bit of state.
 rule "SDRAM-domain reset"
   !quiet
 ==>
 begin
+  retired := attempt;
   reset_agents();
   reset_manager();
   reset_ghost();

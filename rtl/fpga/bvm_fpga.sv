@@ -352,12 +352,20 @@ module bvm_fpga #(
     logic [31:0] frames_read;
     logic [31:0] store_status;
     logic        sdram_init_done;
+    logic        rst_sdram_board;
+
+    bvm_reset_sync u_sdram_board_reset (
+        .clk     (clk_sdram),
+        .arst_in (rst_core_board),
+        .rst_out (rst_sdram_board)
+    );
 
     bvm_speed_bridge #(
         .INIT_CYCLES (SDRAM_INIT_CYCLES)
     ) u_speed_bridge (
         .clk                (clk_sdram),
         .rst                (rst_sdram),
+        .rst_board          (rst_sdram_board),
         .mode               (mode_sdram),
         .replay_count       (replay_count_sdram),
         .width              (width_sdram),

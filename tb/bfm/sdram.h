@@ -88,6 +88,7 @@ public:
 
     // Take the pins as the DUT drives them, at step 1 of a rising edge
     void sample(const SdramPins& p, uint64_t now_ps) {
+        close_edge();
         now_ = now_ps;
         ++edge_;
 
@@ -106,6 +107,7 @@ public:
 
         if (p.cs_n) return;
         unsigned cmd = (p.ras_n << 2) | (p.cas_n << 1) | p.we_n;
+        if (cmd != 0b111) mark_busy(edge_, 1);
         switch (cmd) {
             case 0b111: break;
             case 0b011: command_activate(p); break;
@@ -150,6 +152,10 @@ public:
     uint64_t read_words() const { return read_words_; }
     uint64_t write_words() const { return write_words_; }
     uint64_t activates() const { return activate_count_; }
+    uint64_t precharges() const { return precharge_count_; }
+    uint64_t edges() const { return edge_; }
+    // Edges with data on DQ, a command, or an activate, precharge or refresh not yet complete
+    uint64_t busy_edges() const { return busy_edges_; }
     bool initialized() const { return init_step_ == INIT_DONE; }
     uint64_t longest_refresh_gap_ps() const { return longest_gap_; }
     const std::vector<uint64_t>& refresh_times() const { return refresh_times_; }
@@ -215,8 +221,24 @@ private:
     uint64_t read_words_ = 0;
     uint64_t write_words_ = 0;
     uint64_t activate_count_ = 0;
+    uint64_t precharge_count_ = 0;
+    uint64_t busy_edges_ = 0;
+    std::array<bool, 32> busy_mark_{};
     uint64_t longest_gap_ = 0;
     std::vector<uint64_t> refresh_times_;
+
+    // Count the edge just ended as busy if anything marked it
+    void close_edge() {
+        bool& mark = busy_mark_[edge_ % busy_mark_.size()];
+        if (mark) ++busy_edges_;
+        mark = false;
+    }
+
+    void mark_busy(uint64_t from, uint64_t count) {
+        for (uint64_t e = from; e < from + count; ++e) busy_mark_[e % busy_mark_.size()] = true;
+    }
+
+    uint64_t window(uint64_t ps) const { return (ps + t_.tck_ps - 1) / t_.tck_ps; }
 
     uint32_t next_random() {
         random_ ^= random_ << 13;
@@ -298,6 +320,7 @@ private:
         memory_[address] = (memory_[address] & keep) | (p.dq & ~keep);
         ++write_words_;
         ++data_edges_;
+        mark_busy(edge_, 1);
         write_col_ = (write_col_ & ~7u) | ((write_col_ + 1) & 7u);
         if (--write_left_ == 0) bank_[write_bank_].t_write_end = now_;
     }
@@ -328,6 +351,7 @@ private:
         k.ras_max_flagged = false;
         t_act_any_ = now_;
         ++activate_count_;
+        mark_busy(edge_, window(t_.trcd_ps));
     }
 
     bool column_checks(const SdramPins& p, const char* command) {
@@ -355,6 +379,7 @@ private:
             read_out_[at] = ReadWord{memory_[address]};
             ++read_words_;
             ++data_edges_;
+            mark_busy(at, 1);
         }
         read_active_ = true;
         read_bank_ = p.ba;
@@ -388,6 +413,8 @@ private:
     void command_precharge(const SdramPins& p) {
         bool all = p.a & (1u << 10);
         check_mrd();
+        ++precharge_count_;
+        mark_busy(edge_, window(t_.trp_ps));
         if (init_step_ == INIT_WAIT) {
             if (!all) violation("initialization", "first command is not PRE all");
             if (cke_since_ == UNSET || now_ - std::max(cke_since_, wait_from_) < t_.tinit_ps)
@@ -417,6 +444,7 @@ private:
         }
         t_ref_ = now_;
         gap_flagged_ = false;
+        mark_busy(edge_, window(t_.trfc_ps));
     }
 
     void command_mode(const SdramPins& p) {
@@ -436,6 +464,7 @@ private:
             violation("mode register", "only sequential BL 8 with burst writes is modelled");
         burst_length_ = 8;
         t_mrs_edge_ = edge_;
+        mark_busy(edge_, t_.tmrd_ck);
         if (init_step_ == INIT_REFRESHED) init_step_ = INIT_DONE;
     }
 };

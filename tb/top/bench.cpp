@@ -436,7 +436,8 @@ void Bench::on_line(int frame, int line, int row)
     if (line == 0) {
         source_frame(frame);
         // Keep enough frames for a whole clip to be replayed
-        const int kept = receiver_.format().active_width * receiver_.format().active_height > 1000000 ? 12 : 160;
+        const int kept =
+            receiver_.format().active_width * receiver_.format().active_height > 1000000 ? full_size_kept_ : 160;
         while (!sources_.empty() && sources_.begin()->first < frame - kept)
             sources_.erase(sources_.begin());
         while (!source_end_.empty() && source_end_.begin()->first < frame - kept)
@@ -979,6 +980,7 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
         error(text.str());
         return;
     }
+    matched_headers_.push_back(got.header());
     if (want.record.header().type == kTypeFrame) {
         check_generation(got, want);
         const RecordHeader h = got.header();

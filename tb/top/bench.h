@@ -154,6 +154,8 @@ public:
     unsigned processed() const { return unsigned(processed_.size()); }
     const std::vector<Processed>& processed_frames() const { return processed_; }
     unsigned frame_records() const { return frame_records_; }
+    const std::vector<bvm::RecordHeader>& matched_headers() const { return matched_headers_; }
+    void keep_full_size_sources(int frames) { full_size_kept_ = frames; }
     unsigned partly_received_words() const;
     unsigned link_losses() const { return link_losses_; }
     void wait_records(unsigned frame_records, const std::string& what);
@@ -314,6 +316,8 @@ private:
     uint8_t model_generation_ = 0;
     unsigned frame_records_ = 0;
     unsigned records_received_ = 0;
+    std::vector<bvm::RecordHeader> matched_headers_;
+    int full_size_kept_ = 12;
     bool have_sequence_ = false;
     uint16_t next_sequence_ = 0;
     size_t gaps_checked_ = 0;

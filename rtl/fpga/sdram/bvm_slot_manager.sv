@@ -6,6 +6,7 @@ module bvm_slot_manager #(
 ) (
     input  wire logic        clk,
     input  wire logic        rst,
+    input  wire logic        rst_board,
 
     input  wire logic [1:0]  mode,
     input  wire logic [7:0]  replay_count,
@@ -57,6 +58,8 @@ module bvm_slot_manager #(
 
     // Clip and replay state, with flags kept beside each count
     logic [7:0]  attempt;
+    logic [7:0]  attempt_held;
+    logic        attempt_stepped;
     logic [4:0]  recorded;
     logic        clip_zero;
     logic        clip_last;
@@ -90,7 +93,7 @@ module bvm_slot_manager #(
     logic        protocol_error;
 
     // Attempt numbers wrap from 255 to 1, and 0 marks a continuous frame.
-    wire [7:0] attempt_next = (attempt == 8'hFF) ? 8'd1 : attempt + 8'd1;
+    wire [7:0] held_next    = (attempt_held == 8'hFF) ? 8'd1 : attempt_held + 8'd1;
     wire [7:0] passes_after = (passes_next == 8'hFF) ? passes_next : passes_next + 8'd1;
     wire [4:0] replay_plus  = replay_slot + 5'd1;
     wire [4:0] recorded_plus = recorded + 5'd1;
@@ -168,7 +171,6 @@ module bvm_slot_manager #(
     wire       clip_zero_n = clip_cleared || (!clip_stored && clip_zero);
     wire       clip_full_n = !clip_cleared && (clip_stored ? clip_last : clip_full);
     wire       clip_last_n = !clip_cleared && (clip_stored ? recorded == CLIP_FULL - 5'd2 : clip_last);
-    wire [7:0] attempt_n   = step_attempt ? attempt_next : attempt;
 
     wire [4:0] replay_slot_n = rewind ? 5'd0 : !advance ? replay_slot : replay_last ? 5'd0 : replay_plus;
     wire       replay_last_n = !rewind && (advance ? !replay_last && replay_slot == CLIP_FULL - 5'd2
@@ -217,7 +219,6 @@ module bvm_slot_manager #(
             in_continuous   <= 1'b0;
             in_record       <= 1'b0;
             in_replay       <= 1'b0;
-            attempt         <= '0;
             recorded        <= '0;
             clip_zero       <= 1'b1;
             clip_last       <= 1'b0;
@@ -274,7 +275,6 @@ module bvm_slot_manager #(
             end
 
             // Step the clip and the replay
-            attempt       <= attempt_n;
             recorded      <= recorded_n;
             clip_zero     <= clip_zero_n;
             clip_last     <= clip_last_n;
@@ -350,6 +350,23 @@ module bvm_slot_manager #(
             frames_read   <= rd_done && reader_busy && !rd_abort;
         end
     end
+
+    // Keep the attempt through SDRAM-domain and core resets, so that no two
+    // recordings before a board reset share a number. rst asserts
+    // asynchronously and can drop step_attempt close to an edge, so the step
+    // is first taken into one flop and the count moves a cycle later. attempt
+    // adds that pending step back, so the rules see no extra cycle.
+    always_ff @(posedge clk or posedge rst_board) begin
+        if (rst_board) begin
+            attempt_held    <= '0;
+            attempt_stepped <= 1'b0;
+        end else begin
+            attempt_held    <= attempt;
+            attempt_stepped <= step_attempt;
+        end
+    end
+
+    assign attempt = attempt_stepped ? held_next : attempt_held;
 
     // Pack STORE_STATUS
     wire [5:0] passes_shown = (passes > 8'd63) ? 6'd63 : passes[5:0];

@@ -9,6 +9,7 @@ module bvm_speed_bridge #(
 ) (
     input  wire logic        clk,
     input  wire logic        rst,
+    input  wire logic        rst_board,
 
     input  wire logic [1:0]  mode,
     input  wire logic [7:0]  replay_count,
@@ -113,6 +114,7 @@ module bvm_speed_bridge #(
     bvm_slot_manager u_manager (
         .clk             (clk),
         .rst             (rst),
+        .rst_board       (rst_board),
         .mode            (mode),
         .replay_count    (replay_count),
         .wr_start        (wr_start),

@@ -12,6 +12,7 @@ enum Mode { kIdle = 0, kContinuous = 1, kRecord = 2, kReplay = 3 };
 
 struct Inputs {
     bool rst = false;
+    bool rst_board = false;
     int mode = kIdle;
     int replay_count = 0;
     bool wr_start = false;
@@ -40,13 +41,18 @@ struct Outputs {
 // Step the frame store rules once per clk_sdram cycle
 class Reference {
 public:
-    void reset() { *this = Reference(); }
+    // Keep the attempt unless the board is reset
+    void reset(bool board) {
+        const int attempt = attempt_;
+        *this = Reference();
+        if (!board) attempt_ = attempt;
+    }
 
     const Outputs& outputs() const { return out_; }
 
     void step(const Inputs& in) {
-        if (in.rst) {
-            reset();
+        if (in.rst || in.rst_board) {
+            reset(in.rst_board);
             return;
         }
         Outputs next = out_;

@@ -56,9 +56,11 @@ public:
         context_ = std::make_unique<VerilatedContext>();
         dut_ = std::make_unique<Vbvm_slot_manager>(context_.get());
         in.rst = true;
+        in.rst_board = true;
         tick();
         tick();
         in.rst = false;
+        in.rst_board = false;
     }
 
     Inputs in;
@@ -88,6 +90,7 @@ public:
         dut_->rd_done = in.rd_done;
         dut_->rd_abort = in.rd_abort;
         dut_->rst = in.rst;
+        dut_->rst_board = in.rst_board;
         dut_->clk = 0;
         dut_->eval();
         dut_->clk = 1;
@@ -97,10 +100,12 @@ public:
         // Check in the order the manager works: grant, then the input events,
         // then the decision.
         read_outputs();
-        if (!in.rst) observe_grant();
+        const bool reset = in.rst || in.rst_board;
+        if (!reset) observe_attempt();
+        if (!reset) observe_grant();
         observe_inputs();
-        if (!in.rst) observe_decision();
-        if (use_reference && !in.rst) compare();
+        if (!reset) observe_decision();
+        if (use_reference && !reset) compare();
 
         in.wr_start = in.wr_done = in.wr_abort = false;
         in.rd_done = in.rd_abort = false;
@@ -179,6 +184,14 @@ public:
         in.rst = false;
     }
 
+    void board_reset(int cycles = 3) {
+        in.rst = true;
+        in.rst_board = true;
+        run(cycles);
+        in.rst = false;
+        in.rst_board = false;
+    }
+
 private:
     // Print the inputs of the last few edges
     void print_history() const {
@@ -233,7 +246,16 @@ private:
 
     // Track what the inputs do at this edge
     void observe_inputs() {
-        if (in.rst) {
+        if (in.rst || in.rst_board) {
+            // Retire every attempt used before an SDRAM-domain reset, until the number wraps
+            if (in.rst_board) {
+                used_.fill(false);
+                retired_.fill(false);
+                last_attempt_ = 0;
+            } else {
+                used_[status_attempt()] = true;
+                for (int a = 1; a < 256; a++) retired_[a] = retired_[a] || used_[a];
+            }
             for (auto& c : content_) c = Content{};
             write_ = Write{};
             read_ = Read{};
@@ -301,6 +323,19 @@ private:
         }
     }
 
+    // Follow the attempt in STORE_STATUS, which steps by one and survives an SDRAM-domain reset
+    void observe_attempt() {
+        const int attempt = status_attempt();
+        if (attempt != last_attempt_) {
+            const int next = last_attempt_ == 255 ? 1 : last_attempt_ + 1;
+            check(attempt == next, "attempt steps by one, and never back",
+                  std::to_string(last_attempt_) + " to " + std::to_string(attempt));
+            if (attempt < last_attempt_) retired_.fill(false);
+            last_attempt_ = attempt;
+        }
+        used_[attempt] = true;
+    }
+
     // Check a grant made at this edge against the state before the edge
     void observe_grant() {
         if (out.rd_grant) {
@@ -320,6 +355,7 @@ private:
                 ring_newest_valid_ = false;
             } else {
                 check(c.attempt == out.rd_attempt, "granted clip slot is from the named attempt");
+                check(!retired_[out.rd_attempt], "no grant names an attempt from before an SDRAM-domain reset");
                 check(blocked_ == 0 || out.rd_attempt != blocked_, "no replay of an aborted attempt");
                 int expect = 0;
                 if (previous_.valid && previous_.attempt == out.rd_attempt)
@@ -345,6 +381,7 @@ private:
                 write_ = Write{s, out.wr_frame_number, out.wr_attempt, pending_capture_, breaks_, false};
                 if (s < kClipSlots) {
                     check(blocked_ == 0 || out.wr_attempt != blocked_, "aborted attempt not continued");
+                    check(!retired_[out.wr_attempt], "no recording uses an attempt from before an SDRAM-domain reset");
                     if (blocked_ != 0) {
                         check(s == 0, "new attempt starts at slot 0");
                         blocked_ = 0;
@@ -394,6 +431,9 @@ private:
     bool ring_newest_valid_ = false;
     uint64_t ring_delivered_ = 0;
     int blocked_ = 0;
+    int last_attempt_ = 0;
+    std::array<bool, 256> used_{};
+    std::array<bool, 256> retired_{};
     uint64_t epoch_ = 0;
     bool was_complete_ = false;
     int grants_ = 0;
@@ -739,12 +779,14 @@ void sdram_reset_resumes_mode(Bench& b) {
     b.set_mode(kRecord, 0);
     for (int k = 0; k < kClipSlots; k++) b.store_frame();
     b.check(b.clip_complete(), "clip complete");
+    const int attempt = b.status_attempt();
     b.start_frame();
     b.sdram_reset();
     b.run(2);
     b.check(!b.clip_complete() && (b.out.status & 3) == kRecord, "reset drops the clip and keeps the mode");
     Outputs next = b.store_frame();
-    b.check(next.wr_accept && next.wr_slot == 0 && next.wr_attempt == 1, "recording resumes by itself");
+    b.check(next.wr_accept && next.wr_slot == 0 && next.wr_attempt == attempt + 1,
+            "recording resumes by itself with the next attempt", std::to_string(next.wr_attempt));
 
     b.set_mode(kContinuous);
     b.store_frame();
@@ -755,6 +797,45 @@ void sdram_reset_resumes_mode(Bench& b) {
     b.check(b.store_frame().wr_accept, "first frame start after reset is stored");
     b.check(b.request().rd_grant, "and read");
     b.end_read(false);
+}
+
+// Attempts run on through SDRAM-domain resets in every mode, and only a board reset clears them
+void attempt_survives_sdram_reset(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 3; k++) b.store_frame();
+    const int first = b.status_attempt();
+    b.check(b.request().rd_attempt == first, "replay of the first attempt");
+    b.sdram_reset(1);
+    b.check(b.status_attempt() == first, "attempt kept in reset");
+    b.end_read(true);
+    b.run(3);
+    const int second = b.status_attempt();
+    b.check(second == first + 1, "the mode entered again after reset starts the next attempt",
+            std::to_string(second));
+    Outputs frame = b.store_frame();
+    b.check(frame.wr_slot == 0 && frame.wr_attempt == second, "recording restarts at slot 0");
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 0 && grant.rd_attempt == second, "replay of the second attempt");
+    b.end_read(false);
+
+    // Reset in idle and replay modes, where no attempt starts
+    b.set_mode(kIdle);
+    b.sdram_reset();
+    b.run(3);
+    b.check(b.status_attempt() == second, "attempt kept through a reset in idle mode");
+    b.set_mode(kReplay, 0);
+    b.sdram_reset();
+    b.run(3);
+    b.check(b.status_attempt() == second && b.request(20).rd_slot < 0, "nothing replayed after a reset");
+    b.set_mode(kRecord, 0);
+    b.run(2);
+    b.check(b.status_attempt() == second + 1, "next attempt after the resets");
+
+    b.board_reset();
+    b.run(3);
+    b.check(b.status_attempt() == 1, "a board reset clears the attempt, and clip record starts attempt 1",
+            std::to_string(b.status_attempt()));
+    b.check(b.store_frame().wr_attempt == 1, "first recording after the board reset is attempt 1");
 }
 
 void core_reset_drops_read(Bench& b) {
@@ -864,6 +945,7 @@ int main(int argc, char** argv) {
         {"model_attempt_wrap_stale_done", model_attempt_wrap_stale_done},
         {"mode_change_mid_frame", mode_change_mid_frame},
         {"sdram_reset_resumes_mode", sdram_reset_resumes_mode},
+        {"attempt_survives_sdram_reset", attempt_survives_sdram_reset},
         {"core_reset_drops_read", core_reset_drops_read},
         {"bad_input_sets_protocol_error", bad_input_sets_protocol_error},
         {"start_while_holding_aborts_frame", start_while_holding_aborts_frame},

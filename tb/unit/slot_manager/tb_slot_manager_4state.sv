@@ -5,6 +5,7 @@ module tb_slot_manager_4state;
 
     logic        clk = 1'b0;
     logic        rst = 1'b1;
+    logic        rst_board = 1'b1;
     logic [1:0]  mode = 2'd0;
     logic [7:0]  replay_count = 8'd0;
     logic        wr_start = 1'b0;
@@ -56,6 +57,7 @@ module tb_slot_manager_4state;
         $display("slot manager four-state run");
         repeat (3) @(negedge clk);
         rst = 1'b0;
+        rst_board = 1'b0;
         @(negedge clk);
         if ($isunknown({wr_decision, rd_grant, status}))
             unknown_cycles++;

@@ -57,14 +57,17 @@ The testbench also watches the block's own reset, APB and result ports and the s
 | `finding8_abort_at_clip_frame_7` | a sync error in frame 7 of a clip recording |
 | `finding8_video_loss_with_replay` | with the replay running, the receiver clock stops for 3 ms between recorded frames, and later for 60 us inside a recorded frame |
 | `usb_clock_loss` | with four clip slots recorded and the replay running, `clk_usb` stops and the USB PLL lock drops for 1 ms while the block is in row 90 and the host is 1 to 27 words into a record, chosen by the seed (6 with seed 1) |
-| `usb_clock_loss_record_tail` | the same with the host 40 of 42 words into a record, outside CI because it fails (see below) |
+| `usb_clock_loss_record_tail` | the same four times in one run, with the host 1, 21 and 41 words into a 42-word record and 2 words (the frame word) into the record after a whole one |
+| `trace_capture` | three trace captures read through the FT600, each compared word for word with the block's debug port as the testbench recorded it: a level match at a known pixel that wraps the memory, a software trigger before the pre-trigger count fills, and an edge match armed twice (see Trace buffer in the documents) |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
+| `clip_attempt_survives_resets` | clip record, an SDRAM reset in mid-recording, a core reset with the block in row 120, and an SDRAM reset of the complete clip. The records after each SDRAM reset must name attempts above every one before it, and the core reset must leave the attempt as it was (about 21 s of wall time) |
+| `clip_full_hd` | 1920 x 1080 at 60 Hz, a clip recorded with a replay count of 2, so that one pass overlaps the recording and one replays the stored clip, with SDRAM occupancy and replay rate, outside CI (`make top-test-clip`) |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
 
 In `usb_clock_loss` the host gives up the RESULT_READ in flight when the clock stops. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came and is then written off. That is the only loss allowed. The next record must carry a sequence number exactly one higher than it would otherwise, and any further missing or extra record fails the record or sequence check. The host waits until 1 us after the lock has returned before it issues a new command. The case then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
 
-The link loss case fails when the host has received 28 or more of the 42 words of a 20-word map record (tried with cuts at 28, 29, 30, 32 to 36, 38 and 40 words, and passing at 1, 2, 6, 13, 20, 26 and 27). The sequence then jumps by two, so the next record is lost as well, although the host received none of it. The likely cause is that the bridge pops the last body word of a record from the result FIFO while the tail is still in the output buffer of `bvm_usb_pins`, and then prefetches the frame word and header of the next record. After the link reset it discards up to the following record start. `usb_clock_loss_record_tail` reproduces this with `build/top/sim/top_tb usb_clock_loss_record_tail`.
+`usb_clock_loss_record_tail` cuts the link four times in one run and requires one written-off record and a sequence gap of one at each cut. With the bridge as it was before the link-loss rules of the Host protocol document, it fails at the cut after 41 words: by then the bridge had taken the next record (frame word, header and four body words) into its transmit buffer, and the link reset lost it as well.
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
@@ -76,7 +79,7 @@ The `cex_` and `model_` cases repeat, through the whole design, the counterexamp
 | `make top-selftest` | six runs of `smoke`, one of `cex_new_attempt_overruns_reader` and one of `usb_clock_loss` with a planted fault each, which must all be caught by their own check |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
-| `make top-test-mutants` | builds eight design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
+| `make top-test-mutants` | builds nine design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
 | `make top-lint` | Verilator `-Wall` lint of `bvm_fpga` |
 
 You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test.
@@ -104,6 +107,7 @@ The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manage
 | `stale-frame-counted` | a frame written across a mode change counts in the new attempt | `model_attempt_wrap_stale_done` |
 | `held-abort-kept` | an abort of a held clip frame does not restart the recording | `finding8_abort_at_clip_frame_7` |
 | `writer-loss-unreported` | the frame writer reports no frame lost while it holds no slot | `cex_lost_frame_restarts_recording`, `finding8_video_loss_with_replay` |
+| `attempt-cleared-by-sdram-reset` | an SDRAM-domain reset sets the recording attempt back to 0 | `clip_attempt_survives_resets` |
 
 A copy of `bvm_reset_ctrl.sv` in which the USB PLL lock is part of the board reset again can be built and run the same way, although it is not in the `make top-test-mutants` list:
 
