@@ -478,6 +478,14 @@ release), or ``any`` for data.
      - 2
      - settle window
      - 306.532
+   * - SDRAM board reset
+     - ``u_fpga.u_sdram_board_reset``
+     - clk_core
+     - clk_sdram
+     - reset
+     - 2
+     - settle window
+     - 305.000
    * - Video edge counter reset
      - ``u_fpga.u_video_monitor.u_count_reset``
      - clk_ref
