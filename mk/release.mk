@@ -45,17 +45,22 @@ gate-netlist: $(GATE_BUILD)/synth/netlist.v
 # Build with --x-initial 0, because Verilator starts an open cell input at
 # the X-initial value and the I/O input flops leave LSR open, which the
 # device ties low. Every cell flop has its own initial value anyway.
+# BVM_GATE_BENCH lets the bench run without the slot manager scope, which
+# a flat netlist lacks, and print the checks it leaves out.
 GATE_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp $(sort $(wildcard tb/top/cases_*.cpp))
 GATE_TB_DEPS := $(GATE_TB_SOURCES) tb/top/bench.h tb/top/probe.vlt tb/bfm/bt1120_rx.h tb/bfm/sdram.h tb/bfm/ft600_host.h \
                 tb/gate/ecp5_models.sv tb/gate/bvm_fpga_gate.sv $(GATE_MODEL_LIB) mk/release.mk
 GATE_VERILATE = verilator --cc --exe --build -j 8 -Wno-fatal --top-module bvm_fpga \
     --x-assign unique --x-initial 0 -I$(GATE_CELLS) \
-    -CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath tb/bfm) -I$(abspath tb/top)" \
+    -CFLAGS "-std=c++17 -O2 -DBVM_GATE_BENCH -I$(abspath model/include) -I$(abspath tb/bfm) -I$(abspath tb/top)" \
     -LDFLAGS "$(abspath $(GATE_MODEL_LIB))" \
     tb/top/probe.vlt tb/gate/ecp5_models.sv $(GATE_CELLS)/cells_sim.v
 
 $(GATE_BUILD)/%/top_tb: $(GATE_BUILD)/%/netlist.v $(GATE_TB_DEPS)
 	@echo "gate: building the testbench on $<"
+	@# Start from an empty folder, because Verilator skips a model it finds up to
+	@# date and then prints none of the duplicate-module warnings checked below
+	rm -rf $(@D)/obj
 	$(GATE_VERILATE) $< tb/gate/bvm_fpga_gate.sv $(abspath $(GATE_TB_SOURCES)) -Mdir $(@D)/obj -o top_tb \
 	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 	@if grep '^%Warning-MODDUP' $(@D)/build.log | grep -v "module: 'DP16KD'" | grep -v 'cells_ff.vh\|cells_io.vh'; then \
@@ -81,18 +86,35 @@ $(GATE_BUILD)/planted/netlist.v: $(GATE_BUILD)/synth/netlist.v tb/gate/plant_lut
 	@mkdir -p $(@D)
 	$(PYTHON) tb/gate/plant_lut.py $< $@ $(GATE_PLANT_LUT)
 
-gate-smoke-selftest: $(GATE_RTL_TB) $(GATE_BUILD)/sim/top_tb $(GATE_BUILD)/planted/top_tb
-	@status=0; \
+# The RTL testbench built without the slot manager probe must still fail,
+# because only the gate build may leave those checks out
+$(GATE_BUILD)/noprobe/top_tb: $(GATE_RTL_TB)
+	@mkdir -p $(@D)
+	grep -v bvm_slot_manager tb/top/probe.vlt > $(@D)/probe.vlt
+	$(subst tb/top/probe.vlt,$(@D)/probe.vlt,$(TOP_VERILATE)) $(TOP_PARAMS) -Mdir $(@D)/obj > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/top_tb $@
+
+gate-smoke-selftest: $(GATE_RTL_TB) $(GATE_BUILD)/sim/top_tb $(GATE_BUILD)/planted/top_tb $(GATE_BUILD)/noprobe/top_tb
+	@caught=0; missed=0; \
 	echo "gate-smoke-selftest: record plant on the netlist"; \
 	if $(GATE_BUILD)/sim/top_tb smoke --plant record > $(GATE_BUILD)/plant-record.log 2>&1; then \
-	    echo "gate-smoke-selftest: record plant NOT caught"; status=1; \
-	else echo "gate-smoke-selftest: record plant caught, $$(grep -m1 'FAIL at' $(GATE_BUILD)/plant-record.log | cut -c1-120)"; fi; \
+	    echo "gate-smoke-selftest: record plant NOT caught"; missed=$$((missed + 1)); \
+	else echo "gate-smoke-selftest: record plant caught, $$(grep -m1 'FAIL at' $(GATE_BUILD)/plant-record.log | cut -c1-120)"; \
+	    caught=$$((caught + 1)); fi; \
 	echo "gate-smoke-selftest: netlist with an inverted LUT"; \
 	if sh tb/gate/run_gate_smoke.sh $(GATE_RTL_TB) $(GATE_BUILD)/planted/top_tb $(GATE_BUILD)/planted/logs \
 	    > $(GATE_BUILD)/plant-lut.log 2>&1; then \
-	    echo "gate-smoke-selftest: inverted LUT NOT caught"; status=1; \
-	else echo "gate-smoke-selftest: inverted LUT caught, $$(grep -m1 'DIFFER\|FAILED' $(GATE_BUILD)/plant-lut.log)"; fi; \
-	if [ $$status = 0 ]; then echo "2 passed, 0 failed"; else echo "planted faults missed"; fi; exit $$status
+	    echo "gate-smoke-selftest: inverted LUT NOT caught"; missed=$$((missed + 1)); \
+	else echo "gate-smoke-selftest: inverted LUT caught, $$(grep -m1 'DIFFER\|FAILED' $(GATE_BUILD)/plant-lut.log)"; \
+	    caught=$$((caught + 1)); fi; \
+	echo "gate-smoke-selftest: RTL testbench without the slot manager probe"; \
+	$(GATE_BUILD)/noprobe/top_tb smoke > $(GATE_BUILD)/noprobe.log 2>&1; \
+	if [ $$? != 0 ] && grep -q 'slot manager probe not found' $(GATE_BUILD)/noprobe.log; then \
+	    echo "gate-smoke-selftest: missing probe caught, $$(grep -m1 'FAIL at' $(GATE_BUILD)/noprobe.log | cut -c1-120)"; \
+	    caught=$$((caught + 1)); \
+	else echo "gate-smoke-selftest: missing probe NOT caught"; missed=$$((missed + 1)); fi; \
+	echo "$$caught passed, $$missed failed"; [ $$missed = 0 ]
 
 # Line coverage of the top-level testbench and of the block testbench in both views
 COVERAGE_BUILD := $(RELEASE_BUILD)/coverage

@@ -15,6 +15,8 @@ CLOCK = re.compile(r"^\s+(\S+)\s+([0-9.]+) MHz\s+target\s+([0-9.]+) MHz\s+setup 
 USE = re.compile(r"^\s+(LUT4|FF|EBR DP16KD|MULT18X18D)\s+(\d+) /\s*(\d+)")
 TOTAL = re.compile(r"^total\s+(\d+)\s+(\d+)\s+([0-9.]+)%")
 RATE = re.compile(r"implied processed rate at 50 MHz: ([0-9.]+) frames/s")
+HOLD_SLACK = re.compile(r"^(pass|FAIL)\s+\S+\s+(\S+)\s+worst hold slack\s+(-?[0-9.]+) ns")
+LEFT_OUT = re.compile(r"^gate-smoke: left out in the gate build: (.+)$")
 
 
 class Table:
@@ -88,6 +90,19 @@ def seed_summary(table, flow, seed):
     return bool(met)
 
 
+def routed_checks(table, flow, seed):
+    """Crossing delays and hold slack of one seed's routed design."""
+    crossings = flow / f"seed-{seed}" / "crossings.txt"
+    test_log(table, f"crossing delays, seed {seed}", crossings)
+    text = read(flow / f"seed-{seed}" / "hold.txt")
+    clocks = [match for match in map(HOLD_SLACK.match, (text or "").splitlines()) if match]
+    result = last_result(text or "")
+    figure = ", ".join(f"{match.group(2)} {match.group(3)}" for match in clocks) + " ns" if clocks else \
+        f"{flow / f'seed-{seed}' / 'hold.txt'} missing or without clock lines"
+    table.add(f"worst hold slack, seed {seed}", bool(clocks) and result is not None and result[1] == 0
+              and all(match.group(1) == "pass" for match in clocks), figure)
+
+
 def write_good_run(build):
     """A release run in which every check passed."""
     for seed in range(1, 5):
@@ -98,6 +113,11 @@ def write_good_run(build):
                            "  clk_core            61.00 MHz  target    50.00 MHz  setup slack   3.607 ns  PASS\n"
                            "  clk_video          150.20 MHz  target   148.50 MHz  setup slack   0.076 ns  PASS\n"
                            "pnr_report: all clocks met, hold clean, globals as planned\n")
+        (summary.parent / "crossings.txt").write_text("pass  seed-1  Capture FIFO write pointer  1.170 ns\n"
+                                                      "48 passed, 0 failed\n")
+        (summary.parent / "hold.txt").write_text("pass  seed-1  clk_core   worst hold slack  0.359 ns\n"
+                                                 "pass  seed-1  clk_video  worst hold slack  0.317 ns\n"
+                                                 "2 passed, 0 failed\n")
     (build / "flow" / "bvm_top.bit").write_bytes(b"\xff" * 64)
     logs = {
         "top/full.log": "case full_hd (seed 1)\n    implied processed rate at 50 MHz: 23.80 frames/s (target 20)\n"
@@ -105,7 +125,8 @@ def write_good_run(build):
         "model/tb-fpga/run.log": "case full_hd (fpga view)\n  pass\n1 passed, 0 failed\n",
         "model/tb-asic/run.log": "case full_hd (asic view)\n  pass\n1 passed, 0 failed\n",
         "release/coverage/summary.txt": "total      1000    950   95.0%\ncoverage: total line coverage 95.0% meets 90%\n",
-        "release/gate/gate-smoke.log": "gate-smoke: netlist and RTL agree\n3 passed, 0 failed\n",
+        "release/gate/gate-smoke.log": "gate-smoke: netlist and RTL agree\n"
+                                       "gate-smoke: left out in the gate build: slot manager checks\n3 passed, 0 failed\n",
         "release/fourstate/four-state.log": "four-state: reset passed\n1 passed, 0 failed\n",
     }
     for name, text in logs.items():
@@ -124,11 +145,19 @@ def selftest():
         "coverage below 90%": lambda build: (build / "release/coverage/summary.txt").write_text(
             "total      1000    890   89.0%\n"),
         "gate-smoke failed": lambda build: (build / "release/gate/gate-smoke.log").write_text("2 passed, 1 failed\n"),
+        "gate-smoke without its left-out line": lambda build: (build / "release/gate/gate-smoke.log").write_text(
+            "gate-smoke: netlist and RTL agree\n3 passed, 0 failed\n"),
         "four-state without a result": lambda build: (build / "release/fourstate/four-state.log").write_text(
             "four-state: running the reset check\n"),
         "full-size rate below target": lambda build: (build / "top/full.log").write_text(
             "case full_hd\n    implied processed rate at 50 MHz: 19.10 frames/s\n1 passed, 0 failed\n"),
         "bitstream older than the RTL": lambda build: os.utime(build / "flow/bvm_top.bit", (0, 0)),
+        "crossing delay over its bound": lambda build: (build / "flow/seed-3/crossings.txt").write_text(
+            "FAIL: seed-3: Capture FIFO write pointer: worst 9.170 ns exceeds the bound 6.734 ns\n"
+            "47 passed, 1 failed\n"),
+        "hold report missing": lambda build: (build / "flow/seed-4/hold.txt").unlink(),
+        "hold violated": lambda build: (build / "flow/seed-2/hold.txt").write_text(
+            "FAIL  seed-2  clk_core   worst hold slack -0.012 ns\n0 passed, 1 failed\n"),
     }
     passed = failed = 0
     for name, plant in plants.items():
@@ -165,6 +194,8 @@ def main():
     # Place and route: the committed seed and at least one other must meet timing
     seeds = args.seeds.split()
     met = {seed: seed_summary(table, build / "flow", seed) for seed in seeds}
+    for seed in seeds:
+        routed_checks(table, build / "flow", seed)
     others = [seed for seed in seeds if seed != args.committed_seed]
     if args.committed_seed not in seeds or len(seeds) < 4:
         table.add("seeds reported", False, f"need four seeds including {args.committed_seed}, have {len(seeds)}")
@@ -199,14 +230,19 @@ def main():
         share = float(total.group(3))
         table.add("line coverage", share >= 90.0 and "FAIL" not in coverage,
                   f"{share:.1f}% of {total.group(1)} RTL lines")
-    test_log(table, "gate-level smoke test", build / "release" / "gate" / "gate-smoke.log")
+    gate = test_log(table, "gate-level smoke test", build / "release" / "gate" / "gate-smoke.log")
+    if gate is not None:
+        left_out = [match.group(1) for match in map(LEFT_OUT.match, gate.splitlines()) if match]
+        table.add("checks left out at gate level", bool(left_out),
+                  "; ".join(left_out) if left_out else "gate-smoke log does not name them")
     test_log(table, "four-state run", build / "release" / "fourstate" / "four-state.log")
 
     # Every figure must come from the sources as they are now
     root = Path(__file__).resolve().parent.parent
     sources = [path for folder in ("rtl", "constr") for path in (root / folder).rglob("*") if path.is_file()]
     newest = max((path.stat().st_mtime for path in sources), default=0.0)
-    inputs = [build / "flow" / f"seed-{seed}" / "summary.txt" for seed in seeds]
+    inputs = [build / "flow" / f"seed-{seed}" / name for seed in seeds
+              for name in ("summary.txt", "crossings.txt", "hold.txt")]
     inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run.log",
                build / "model" / "tb-asic" / "run.log", build / "release" / "coverage" / "summary.txt",
                build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log"]

@@ -61,6 +61,23 @@ else
     failed=$((failed + 1))
 fi
 
+# Name the checks that each build left out, and require none in the RTL
+for view in rtl gate; do
+    grep -h "^ *left out:" "$logs/$view.log" 2>/dev/null | sed -E 's/^ *left out: *//' > "$logs/$view.left-out"
+done
+if [ -s "$logs/rtl.left-out" ]; then
+    echo "gate-smoke: the RTL build left out checks"
+    sed 's/^/    /' "$logs/rtl.left-out"
+    failed=$((failed + 1))
+fi
+if [ -s "$logs/gate.left-out" ]; then
+    while read -r line; do
+        echo "gate-smoke: left out in the gate build: $line"
+    done < "$logs/gate.left-out"
+else
+    echo "gate-smoke: left out in the gate build: none"
+fi
+
 # Timing of the frames may differ where flops start from other values, so it is shown, not compared
 for view in rtl gate; do
     grep -E "block received source frame" "$logs/$view.log" 2>/dev/null | head -3 | sed "s/^ */    $view: /"

@@ -528,8 +528,15 @@ void Bench::bring_up(const Geometry& geometry)
     read(reg::kControl);
     if (!probe_rst_)
         error("block port probe not found: build with tb/top/probe.vlt");
+#ifdef BVM_GATE_BENCH
+    // A flat netlist keeps no slot manager scope, so the gate build names the checks it leaves out
+    if (!manager_found_)
+        std::printf("    left out: slot manager checks (slot held by the writer and the reader at once, "
+                    "ring slot given to the writer under read), no slot manager scope in the netlist\n");
+#else
     if (!manager_found_)
         error("slot manager probe not found: build with tb/top/probe.vlt");
+#endif
 
     // Program capture and the block, then start continuous mode
     write_ok(kVideoFormat, geometry.height << 16 | geometry.width);

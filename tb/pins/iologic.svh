@@ -1,0 +1,3 @@
+// IOLOGIC mapping of the I/O registers
+
+`define BVM_IOLOGIC
