@@ -17,6 +17,8 @@ TOTAL = re.compile(r"^total\s+(\d+)\s+(\d+)\s+([0-9.]+)%")
 RATE = re.compile(r"implied processed rate at 50 MHz: ([0-9.]+) frames/s")
 HOLD_SLACK = re.compile(r"^(pass|FAIL)\s+\S+\s+(\S+)\s+worst hold slack\s+(-?[0-9.]+) ns")
 LEFT_OUT = re.compile(r"^gate-smoke: left out in the gate build: (.+)$")
+REPLAY_RATE = re.compile(r"^\s+figure replay_frames_per_s ([0-9.]+)")
+OCCUPANCY = re.compile(r"^\s+figure sdram_data_rate record_with_replay ([0-9.]+) MB/s, ([0-9.]+) % of")
 
 
 class Table:
@@ -128,6 +130,12 @@ def write_good_run(build):
         "release/gate/gate-smoke.log": "gate-smoke: netlist and RTL agree\n"
                                        "gate-smoke: left out in the gate build: slot manager checks\n3 passed, 0 failed\n",
         "release/fourstate/four-state.log": "four-state: reset passed\n1 passed, 0 failed\n",
+        "top/clip/clip_full_hd.log": "case clip_full_hd (seed 1)\n"
+                                     "  figure sdram_data_rate record_with_replay 231.9 MB/s, 62.3 % of 372 MB/s\n"
+                                     "  figure replay_frames_per_s 23.87 target 20\nPASS clip_full_hd\n"
+                                     "1 passed, 0 failed\n",
+        "pins/pin-smoke.log": "pin-smoke: a frame reached the block\n1 passed, 0 failed\n",
+        "release/model.log": "check: frame_store.m, no error found\n7 passed, 0 failed\n",
     }
     for name, text in logs.items():
         (build / name).parent.mkdir(parents=True, exist_ok=True)
@@ -156,6 +164,10 @@ def selftest():
             "FAIL: seed-3: Capture FIFO write pointer: worst 9.170 ns exceeds the bound 6.734 ns\n"
             "47 passed, 1 failed\n"),
         "hold report missing": lambda build: (build / "flow/seed-4/hold.txt").unlink(),
+        "clip run without its replay rate": lambda build: (build / "top/clip/clip_full_hd.log").write_text(
+            "case clip_full_hd\n1 passed, 0 failed\n"),
+        "pin-level smoke failed": lambda build: (build / "pins/pin-smoke.log").write_text("0 passed, 1 failed\n"),
+        "protocol model log missing": lambda build: (build / "release/model.log").unlink(),
         "hold violated": lambda build: (build / "flow/seed-2/hold.txt").write_text(
             "FAIL  seed-2  clk_core   worst hold slack -0.012 ns\n0 passed, 1 failed\n"),
     }
@@ -236,6 +248,21 @@ def main():
         table.add("checks left out at gate level", bool(left_out),
                   "; ".join(left_out) if left_out else "gate-smoke log does not name them")
     test_log(table, "four-state run", build / "release" / "fourstate" / "four-state.log")
+    test_log(table, "pin-level smoke test", build / "pins" / "pin-smoke.log")
+    test_log(table, "frame-store protocol model", build / "release" / "model.log")
+
+    # Clip mode at full size
+    clip = test_log(table, "full-size clip record and replay", build / "top" / "clip" / "clip_full_hd.log",
+                    "clip_full_hd")
+    lines = (clip or "").splitlines()
+    replay = [match for match in map(REPLAY_RATE.match, lines) if match]
+    occupancy = [match for match in map(OCCUPANCY.match, lines) if match]
+    if replay and occupancy:
+        table.add("clip replay rate and SDRAM use", float(replay[0].group(1)) >= 20.0,
+                  f"replay {replay[0].group(1)} frames/s at the block, recording with replay "
+                  f"{occupancy[0].group(1)} MB/s ({occupancy[0].group(2)}% of 372 MB/s)")
+    else:
+        table.add("clip replay rate and SDRAM use", False, "no replay rate or occupancy line in the clip log")
 
     # Every figure must come from the sources as they are now
     root = Path(__file__).resolve().parent.parent
@@ -245,7 +272,9 @@ def main():
               for name in ("summary.txt", "crossings.txt", "hold.txt")]
     inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run.log",
                build / "model" / "tb-asic" / "run.log", build / "release" / "coverage" / "summary.txt",
-               build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log"]
+               build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log",
+               build / "top" / "clip" / "clip_full_hd.log", build / "pins" / "pin-smoke.log",
+               build / "release" / "model.log"]
     stale = [str(path) for path in inputs if path.is_file() and path.stat().st_mtime < newest]
     table.add("results newer than rtl/ and constr/", not stale,
               f"{len(stale)} older: {', '.join(stale[:3])}" if stale else f"{len(inputs)} inputs checked")
