@@ -161,3 +161,57 @@ reviewer who had no part in them, with the requirements and the original plan on
      - None in the design, which clamps each tap into the image and reuses row H_s-1 only at an even height (Block micro-architecture, Decimator). The description given to the review was wrong.
      - block testbench 1920 x 1080 case (scale 3 has 135 rows), model-exact in both views; smoke test frame with bottom rows that reach the scores
      - passes, no change
+
+Score engine over code steps 1 to 4
+-----------------------------------
+
+Reading the first full build against the requirements gave row 10. The change that
+fixes it was then given to one reviewer with the requirements and the changed plan
+only, and rows 10a to 10e are that reviewer's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 10
+     - A horizontal ramp of 8-bit content in 10-bit codes has bands 64 pixels wide at codes 400, 404, 408 and so on. Every window across a band edge holds only v and v + 4, and the engine read only the counts of v - 1 and v + 1, so every centre, the percentile, the frame score and the map were 0. Bands of 2 or 3 codes scored 0 the same way.
+     - critical
+     - For every step k from 1 to 4 the engine reads the counts of v - k and v + k, zeroes a count outside [mn, mx], weights it by C_s[k][v] and takes the largest weighted count.
+     - block testbench case step_bands (bands of 1 to 4 codes at codes 64, 488 and 912, each frame with P_0 of at least 1) and case code_ends (windows spanning 28 to 31 codes with centres at the four lowest and four highest codes), model-exact in both views; mutants no_end_rule_step4 and sum_of_steps (make block-test-mutants, outside CI)
+     - passes; both mutants caught, and the code_ends expectations alone catch the one for k = 4
+   * - 10a
+     - After two commits a swap leaves the shadow bank holding the generation before last, so retuning one scale scores the others with stale tables.
+     - major
+     - After every swap the block copies all four step tables of every scale into the shadow bank, and table writes are refused until the copy has finished.
+     - block testbench case shadow_generation: two commits that each change every table, then step 3 of scale 2 alone, model-exact, and a read-back of every shadow table
+     - passes; mutant copy_step1_only, which copies step 1 only, is caught by this case (make block-test-mutants, outside CI)
+   * - 10b
+     - The tables are undefined after power-on and after a core reset (zeros in the FPGA view, unknown in silicon), so the views disagree and a reset does not resume with defined tables.
+     - major
+     - After every reset the block fills both banks of all four step tables of every scale with the default tables. Table accesses are held with PREADY low until the fill ends.
+     - block testbench case reset_tables (the first frame after power-on and after two resets over tables of 65535, a table write and then a table read in the first cycle after reset, a read-back of every table) and case table_after_reset, both views; block smoke test 1920 x 1080 frame on the bank active at reset (make block-smoke, outside CI)
+     - passes, and the block smoke test passes in both views; mutant fill_step1_only, which fills step 1 only, is caught by the first frame after power-on (make block-test-mutants, outside CI)
+   * - 10c
+     - The window vector keeps a permanent offset after a core reset, which the engine now reads at eight bins.
+     - major
+     - Already fixed by R4. The window vector is loaded at column 0 of every row.
+     - block testbench case reset_after_flat, ending with a frame of 4-code bands after the reset and its case expectations
+     - passes
+   * - 10d
+     - The budget was not recomputed. The engines' tables bring the block RAMs to about 160, the eight neighbour reads add about 5,300 LUT4, and the multipliers come to about 52.
+     - minor
+     - The budget lines of the architecture are restated. Two tables can share a block RAM if their entries fit 9 bits.
+     - the block alone out of context (make block-ooc) and the whole design, each reported against these lines (outside CI)
+     - no run recorded yet against the restated lines
+   * - 10e
+     - v - k and v + k must not wrap at 10 bits. In a window of codes 0, 1, 2 and 30 with centre 2, v - 4 wraps to 1022, which is not below mn = 0, so the count is not zeroed and reads bin 30, which holds code 30.
+     - minor
+     - v - k and v + k are compared with the window range at 11 bits.
+     - block testbench case code_ends, case files code_ends_low and code_ends_high (codes 993 and 1021 to 1023, centre 1021), model-exact in both views. P_0 and the largest scale-0 map entry must be 28 and 6, where an engine that wraps gives 255 and 68.
+     - passes; mutant wrap_at_10_bits, which compares at 10 bits, gives 255 and 68 and is caught (make block-test-mutants, outside CI)

@@ -87,7 +87,7 @@ block-smoke-planted:
 	    leave)  sed -i 's/if (s3_row_sub \&\& leaving_bin/if (1'"'"'b0 \&\& leaving_bin/' $$dir/rtl/bvm_scale_pipe.sv ;; \
 	    window) sed -i 's/s1_col_sub <= (cur_x >= 11'"'"'d15)/s1_col_sub <= (cur_x >= 11'"'"'d14)/' $$dir/rtl/bvm_scale_pipe.sv ;; \
 	    collide) sed -i 's/wire \[AW-1:0\] column_waddr = s4_x/wire [AW-1:0] column_waddr = s1_x/' $$dir/rtl/bvm_scale_pipe.sv ;; \
-	    fillend) sed -i "s/if (fill_entry == 10'd1023) filling/if (fill_entry == 10'd1022) filling/" $$dir/rtl/bvm_block_regs.sv ;; \
+	    fillend) sed -i "s/if (entry == 10'd1023) busy <= 1'b0;/if (entry == 10'd1022) busy <= 1'b0;/" $$dir/rtl/bvm_block_regs.sv ;; \
 	    bank)   sed -i 's/wire host_side = !is_active || fill;/wire host_side = !is_active;/' $$dir/rtl/bvm_contrast_table.sv ;; \
 	    disable) sed -i 's/wire abandon = (state == ST_FRAME) \&\& (!enable ||/wire abandon = (state == ST_FRAME) \&\& (1'"'"'b0 ||/' $$dir/rtl/bvm_frame_ctrl.sv ;; \
 	    vclamp) sed -i 's/wire v_bottom = last_row \&\& cur_y\[0\];/wire v_bottom = 1'"'"'b0;/' $$dir/rtl/bvm_decimator.sv ;; \
@@ -114,7 +114,7 @@ block-smoke-planted:
 	    echo "block-smoke-planted: fault noreset was not caught"; exit 1; fi; \
 	  echo "block-smoke-planted: fault noreset caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
 	@dir=$(BLOCK_PLANTED)/nofill; mkdir -p $$dir/rtl; cp rtl/block/*.sv $$dir/rtl/; \
-	  sed -i "s/assign fill_write = filling \&\& !fill_negative;/assign fill_write = 1'b0;/" $$dir/rtl/bvm_block_regs.sv; \
+	  sed -i "s/assign fill_write\[k\] = busy \&\& !negative;/assign fill_write[k] = 1'b0;/" $$dir/rtl/bvm_block_regs.sv; \
 	  if cmp -s rtl/block/bvm_block_regs.sv $$dir/rtl/bvm_block_regs.sv; then \
 	    echo "block-smoke-planted: fault nofill did not apply"; exit 1; fi; \
 	  iverilog -g2012 -o $$dir/xcheck.vvp -s block_xcheck $(BLOCK_XCHECK_SRC) $$dir/rtl/*.sv $(BLOCK_WRAP_FPGA) 2>/dev/null || exit 1; \

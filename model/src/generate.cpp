@@ -96,7 +96,7 @@ const std::vector<Generator>& generators()
         // blocks default to the four lowest and four highest codes of a window spanning 'span' codes.
         {"tiles", {"low", "span", "c0", "c1", "c2", "c3", "c4", "c5", "c6", "c7", "c8"},
          [](const CaseSpec& s, Random&, unsigned x, unsigned y) {
-             const unsigned low = option(s, "low", 400), high = low + option(s, "span", 31);
+             const unsigned low = option(s, "low", 400), high = low + std::max(3u, option(s, "span", 31));
              const unsigned defaults[9] = {low, low + 1, low + 2, low + 3, high - 3, high - 2, high - 1, high, low};
              const unsigned block = (y % 15) / 5 * 3 + (x % 15) / 5;
              return uint16_t(option(s, "c" + std::to_string(block), defaults[block]));

@@ -166,7 +166,7 @@ void Bench::wait_commit_done()
     read(reg::kCommit);
 }
 
-void Bench::reset_block(unsigned cycles, bool wait_fill)
+void Bench::reset_block(unsigned cycles, bool wait_fill, const std::function<void()>& first_access)
 {
     rst_ = true;
 
@@ -179,7 +179,10 @@ void Bench::reset_block(unsigned cycles, bool wait_fill)
     // Access in the first cycle after release
     rst_ = false;
     seen_reset_ = true;
-    read(reg::kBlockId);
+    if (first_access)
+        first_access();
+    else
+        read(reg::kBlockId);
     if (wait_fill)
         wait_table_fill();
 }
@@ -530,30 +533,46 @@ void Bench::check_expectations(const CaseSpec& spec, unsigned frames)
         if (frame.header().type != kTypeFrame)
             continue;
         ++seen;
+        // Find the frame's scale-0 map record among the map records just before it
         const Record* map0 = nullptr;
-        if (i > 0 && received_[i - 1].header().type == kTypeMap && received_[i - 1].header().scale == 0 &&
-            received_[i - 1].header().frame_number == frame.header().frame_number)
-            map0 = &received_[i - 1];
-        for (const auto& [key, value] : spec.expect) {
-            const uint64_t want = parse_number(key, value);
-            uint64_t got = 0;
+        for (size_t j = i; j > 0; --j) {
+            const RecordHeader h = received_[j - 1].header();
+            if (h.type != kTypeMap || h.frame_number != frame.header().frame_number)
+                break;
+            if (h.scale == 0)
+                map0 = &received_[j - 1];
+        }
+
+        // Read one expected field from the records, and fail on a field that they do not hold
+        auto field = [&](const std::string& key, uint64_t* got) {
+            *got = 0;
             if (key == "score")
-                got = frame.words[kFrameRecordLength - 1];
+                *got = frame.words[kFrameRecordLength - 1];
             else if (key == "scored0")
-                got = frame.words[4] & 0xFFFFFF;
+                *got = frame.words[4] & 0xFFFFFF;
             else if (key == "percentile0")
-                got = frame.words[4] >> 24;
+                *got = frame.words[4] >> 24;
             else if (key == "masked0")
-                got = frame.words[5] & 0xFFFFFF;
+                *got = frame.words[5] & 0xFFFFFF;
             else if (key == "map_max0" && map0) {
                 for (size_t w = kHeaderWords; w < map0->words.size(); ++w)
-                    got = std::max<uint64_t>(got, map0->words[w] & 0xFF);
+                    *got = std::max<uint64_t>(*got, map0->words[w] & 0xFF);
             } else {
-                note("expectation " + key + " not checked at block level");
-                continue;
+                error(spec.name + ": expectation " + key + " cannot be checked on the block's records");
+                return false;
             }
-            if (got != want)
-                error(spec.name + ": RTL " + key + " = " + std::to_string(got) + ", case expects " + value);
+            return true;
+        };
+        const std::string label = spec.name + " frame " + std::to_string(frame.header().frame_number) + ": RTL ";
+        for (const auto& [key, value] : spec.expect) {
+            uint64_t got = 0;
+            if (field(key, &got) && got != parse_number(key, value))
+                error(label + key + " = " + std::to_string(got) + ", case expects " + value);
+        }
+        for (const auto& [key, value] : spec.expect_min) {
+            uint64_t got = 0;
+            if (field(key, &got) && got < parse_number(key, value))
+                error(label + key + " = " + std::to_string(got) + ", case expects at least " + value);
         }
     }
     if (seen < frames)

@@ -64,7 +64,7 @@ public:
 
     void configure(const bvm::Params& params, bool tables = true);
     void wait_commit_done();
-    void reset_block(unsigned cycles, bool wait_fill = true);
+    void reset_block(unsigned cycles, bool wait_fill = true, const std::function<void()>& first_access = {});
     void wait_table_fill();
     uint32_t status_mask() const;
 

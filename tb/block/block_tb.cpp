@@ -49,6 +49,24 @@ void expect_generations(Bench& bench, const std::vector<unsigned>& want)
         bench.note("frame record generations:" + text);
 }
 
+// Read every entry of the four step tables of one scale, ending where CONTRAST_ADDR wraps
+void read_back_tables(Bench& bench, unsigned scale)
+{
+    bench.write(reg::kContrastAddr, reg::contrast_addr(scale, 1, 0));
+    for (int i = 0; i < kSteps * kContrastEntries; ++i)
+        bench.read(reg::kContrastData);
+    bench.read(reg::kContrastAddr);
+}
+
+std::vector<const Record*> map_records(const Bench& bench, unsigned scale)
+{
+    std::vector<const Record*> maps;
+    for (const Record& r : bench.received())
+        if (r.header().type == kTypeMap && r.header().scale == scale)
+            maps.push_back(&r);
+    return maps;
+}
+
 void run_spec(Bench& bench, const CaseSpec& spec, bool check_expect)
 {
     bench.note(spec.name + ": " + std::to_string(spec.frames) + " frame(s) of " + std::to_string(spec.width) + " x " +
@@ -97,7 +115,7 @@ void case_table_commit(Bench& bench)
     bench.run_until([&] { return !bench.model().commit_pending(); }, 100000, "table copy");
 
     // Load a new table slowly enough to cross a frame start
-    ContrastTable table = default_contrast_table();
+    ContrastTable table = default_contrast_table(1);
     for (unsigned v = 0; v < table.size(); ++v)
         table[v] = uint16_t(std::min<unsigned>(65535, table[v] * 3 / 2 + (v & 7)));
     Random random(99);
@@ -122,11 +140,13 @@ void case_table_commit(Bench& bench)
     expect_generations(bench, {1, 1, 2});
     bench.check_registers();
 
-    // Read back the copied table across the entry wrap
-    bench.write(reg::kContrastAddr, 1000);
-    for (int i = 0; i < 40; ++i)
-        bench.read(reg::kContrastData);
-    bench.read(reg::kContrastAddr);
+    // Read back the copied table into step 2, then across the wrap from step 4 to step 1
+    for (unsigned step : {1u, 4u}) {
+        bench.write(reg::kContrastAddr, reg::contrast_addr(0, step, 1000));
+        for (int i = 0; i < 40; ++i)
+            bench.read(reg::kContrastData);
+        bench.read(reg::kContrastAddr);
+    }
 }
 
 void case_commit_back_to_back(Bench& bench)
@@ -244,6 +264,9 @@ void case_reset_after_flat(Bench& bench)
     bench.reset_block(10);
     run_spec(bench, load("smoke_mixed"), false);
     run_spec(bench, load("ramp_banding"), true);
+    CaseSpec bands = load("bands4");
+    bands.frames = 1;
+    run_spec(bench, bands, true);
 }
 
 void case_pixels_before_sof(Bench& bench)
@@ -274,8 +297,9 @@ void case_table_after_reset(Bench& bench)
     // Score a frame with a table of its own in place
     const CaseSpec spec = load("smoke_mixed");
     Params custom = spec.params;
-    for (ContrastTable& table : custom.contrast)
-        table.fill(65535);
+    for (ContrastSteps& steps : custom.contrast)
+        for (ContrastTable& table : steps)
+            table.fill(65535);
     bench.configure(custom);
     bench.queue_frame(generate_frame(spec, 0), 0);
     bench.wait_idle();
@@ -310,10 +334,8 @@ void case_table_after_reset(Bench& bench)
     if (bench.cycles_since_reset() <= kTableFillCycles)
         bench.error("table read completed before the fill ended");
 
-    // Read back every entry, then the other scale fields
-    bench.write(reg::kContrastAddr, 0);
-    for (int v = 0; v < kContrastEntries; ++v)
-        bench.read(reg::kContrastData);
+    // Read back every entry of the four steps, then the other scale fields
+    read_back_tables(bench, 0);
     for (unsigned scale = 1; scale < 8; ++scale) {
         bench.write(reg::kContrastAddr, scale << 12 | 300);
         bench.read(reg::kContrastData);
@@ -436,10 +458,147 @@ void case_random_params(Bench& bench)
         spec.params.percentile = uint16_t(random.below(4) ? random.below(3000) : random.next());
         spec.params.grad_threshold[0] = uint16_t(random.below(64));
         spec.params.scale_weight[0] = uint8_t(random.next());
-        for (uint16_t& c : spec.params.contrast[0])
-            c = uint16_t(random.next());
+        for (ContrastTable& table : spec.params.contrast[0])
+            for (uint16_t& c : table)
+                c = uint16_t(random.next());
         run_spec(bench, spec, false);
     }
+}
+
+void case_step_bands(Bench& bench)
+{
+    for (const char* name : {"bands1", "bands2", "bands3", "bands4", "bands_strips"})
+        run_spec(bench, load(name), true);
+}
+
+void case_code_ends(Bench& bench)
+{
+    for (const char* name :
+         {"ends_span28", "ends_span29", "ends_span30", "ends_span31", "code_ends_low", "code_ends_high"})
+        run_spec(bench, load(name), true);
+}
+
+void case_shadow_generation(Bench& bench)
+{
+    const CaseSpec spec = load("bands_strips");
+    Params first = spec.params, second = spec.params;
+    for (unsigned s = 0; s < kScalesBuiltCount; ++s)
+        for (unsigned k = 1; k <= kSteps; ++k) {
+            const ContrastTable defaults = default_contrast_table(k);
+            for (unsigned v = 0; v < kContrastEntries; ++v) {
+                first.contrast[s][k - 1][v] = uint16_t(std::min<unsigned>(65535, defaults[v] * 3 / 2 + (v & 7)));
+                second.contrast[s][k - 1][v] = uint16_t(defaults[v] + 7 * s + k);
+            }
+        }
+
+    // Two commits, each with every table changed
+    bench.configure(first);
+    bench.queue_frame(generate_frame(spec, 0), 0x0200);
+    bench.wait_idle();
+    bench.configure(second);
+    bench.queue_frame(generate_frame(spec, 0), 0x0201);
+    bench.wait_idle();
+
+    // Retune step 3 of scale 2 alone, so that every other table comes from the copy after the last swap
+    bench.wait_commit_done();
+    bench.write(reg::kContrastAddr, reg::contrast_addr(2, 3, 0));
+    for (unsigned v = 0; v < kContrastEntries; ++v)
+        bench.write(reg::kContrastData, 2000 + 2 * v);
+    bench.write(reg::kCommit, 1);
+    bench.queue_frame(generate_frame(spec, 0), 0x0202);
+    bench.wait_idle();
+    expect_generations(bench, {1, 2, 3});
+
+    // Read back the shadow bank of every scale after the copy
+    bench.wait_commit_done();
+    for (unsigned s = 0; s < kScalesBuiltCount; ++s)
+        read_back_tables(bench, s);
+    bench.check_registers();
+
+    // Insist that each table change reached the records
+    const std::vector<const Record*> maps0 = map_records(bench, 0), maps2 = map_records(bench, 2);
+    if (maps0.size() != 3 || maps2.size() != 3)
+        bench.error("expected three map records of scales 0 and 2");
+    else if (maps0[0]->words == maps0[1]->words || maps2[1]->words == maps2[2]->words)
+        bench.error("testbench: a table change left the maps unchanged");
+}
+
+void case_reset_tables(Bench& bench)
+{
+    const CaseSpec spec = load("bands_strips");
+    bench.note("first frame after power-on");
+    bench.configure(spec.params, false);
+    bench.queue_frame(generate_frame(spec, 0), 0x0300);
+    bench.wait_idle();
+
+    // Put a table of 65535 into both banks of every step
+    Params custom = spec.params;
+    for (ContrastSteps& steps : custom.contrast)
+        for (ContrastTable& table : steps)
+            table.fill(65535);
+    bench.configure(custom);
+    bench.queue_frame(generate_frame(spec, 0), 0x0301);
+    bench.wait_idle();
+    bench.wait_commit_done();
+
+    // Reset with a table write, then a table read, in the first cycle after release
+    for (bool write : {true, false}) {
+        uint64_t completed = 0;
+        bench.note(std::string("reset with a table ") + (write ? "write" : "read") + " in the first cycle after it");
+        bench.reset_block(10, true, [&] {
+            if (write)
+                bench.write(reg::kContrastData, 4321);
+            else
+                bench.read(reg::kContrastData);
+            completed = bench.cycles_since_reset();
+        });
+        bench.note("table access completed " + std::to_string(completed) + " cycles after reset");
+        if (completed <= kTableFillCycles)
+            bench.error("table access in the first cycle after reset completed before the fill ended");
+        for (unsigned s = 0; s < kScalesBuiltCount; ++s)
+            read_back_tables(bench, s);
+
+        // Score the first frame with the tables of the fill
+        bench.configure(spec.params, false);
+        bench.queue_frame(generate_frame(spec, 0), write ? 0x0302 : 0x0303);
+        bench.wait_idle();
+        bench.check_registers();
+    }
+    const std::vector<const Record*> maps = map_records(bench, 0);
+    if (maps.size() != 4 || maps[1]->words == maps[2]->words)
+        bench.error("testbench: the table of 65535 and the filled tables gave the same map");
+}
+
+uint32_t pack(const Taps& taps)
+{
+    return uint32_t(taps[0]) | uint32_t(taps[1]) << 8 | uint32_t(taps[2]) << 16 | uint32_t(taps[3]) << 24;
+}
+
+void case_decimator_taps(Bench& bench)
+{
+    const CaseSpec asymmetric = load("decim_asym"), box = load("decim_box");
+    run_spec(bench, asymmetric, false);
+
+    // Commit other taps while a frame runs, so that the next frame, queued without a gap, takes them
+    bench.set_gap(0);
+    bench.configure(asymmetric.params);
+    bench.queue_frame(generate_frame(asymmetric, 0), 0x0400);
+    bench.queue_frame(generate_frame(asymmetric, 1), 0x0401);
+    bench.wait_accepted(bench.accepted() + 1000, "frame under way");
+    bench.wait_commit_done();
+    for (unsigned k = 0; k + 1 < kScales; ++k) {
+        bench.write(reg::decim_h(k), pack(box.params.decim_h[k]));
+        bench.write(reg::decim_v(k), pack(box.params.decim_v[k]));
+    }
+    uint32_t shifts = 0;
+    for (unsigned k = 0; k + 1 < kScales; ++k)
+        shifts |= uint32_t(box.params.decim_shift[k]) << (4 * k);
+    bench.write(reg::kDecimShift, shifts);
+    bench.write(reg::kCommit, 1);
+    bench.wait_idle();
+    bench.set_gap(0.1);
+    run_spec(bench, box, false);
+    expect_generations(bench, {1, 1, 2, 3, 4});
 }
 
 void case_full_hd(Bench& bench)
@@ -473,6 +632,11 @@ const Case cases[] = {
     {"disable", true, case_disable},
     {"record_drop", true, case_record_drop},
     {"random_params", true, case_random_params},
+    {"step_bands", true, case_step_bands},
+    {"code_ends", true, case_code_ends},
+    {"shadow_generation", true, case_shadow_generation},
+    {"reset_tables", true, case_reset_tables},
+    {"decimator_taps", true, case_decimator_taps},
     {"full_hd", false, case_full_hd},
 };
 
@@ -492,6 +656,7 @@ int main(int argc, char** argv)
     std::string transcript_path;
     uint64_t seed = 1;
     bool full = false;
+    bool fail_fast = false;
     for (int i = 1; i < argc; ++i) {
         const std::string arg = argv[i];
         if (arg == "--cases" && i + 1 < argc)
@@ -504,6 +669,8 @@ int main(int argc, char** argv)
             seed = std::stoull(argv[++i]);
         else if (arg == "--full")
             full = true;
+        else if (arg == "--fail-fast")
+            fail_fast = true;
         else if (arg == "--list") {
             for (const Case& c : cases)
                 std::cout << c.name << (c.ci ? "" : " (outside CI)") << "\n";
@@ -554,6 +721,8 @@ int main(int argc, char** argv)
         if (errors) {
             std::cout << "  FAIL (" << errors << " mismatches)" << std::endl;
             ++failed;
+            if (fail_fast)
+                break;
         } else {
             std::cout << "  pass" << std::endl;
             ++passed;

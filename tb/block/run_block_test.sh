@@ -5,11 +5,22 @@
 
 build=$1
 shift
-status=0
 passed=0
 failed=0
 
-# Run each view and keep its transcript
+# Run the two views side by side, each keeping its log and transcript
+echo "block-test: running the fpga and asic views side by side"
+for view in fpga asic; do
+    binary=$build/tb-$view/Vbvm_block
+    rm -f "$build/tb-$view/run.log" "$build/tb-$view/transcript.txt"
+    if [ -x "$binary" ]; then
+        "$binary" --view $view --cases tests/cases --transcript "$build/tb-$view/transcript.txt" "$@" \
+            > "$build/tb-$view/run.log" 2>&1 &
+    fi
+done
+wait
+
+# Collect each view's result line
 for view in fpga asic; do
     binary=$build/tb-$view/Vbvm_block
     log=$build/tb-$view/run.log
@@ -17,10 +28,9 @@ for view in fpga asic; do
     if [ ! -x "$binary" ]; then
         echo "block-test: $binary was not built"
         failed=$((failed + 1))
-        status=1
         continue
     fi
-    "$binary" --view $view --cases tests/cases --transcript "$build/tb-$view/transcript.txt" "$@" | tee "$log"
+    cat "$log"
     result=$(tail -n 1 "$log")
     case $result in
     *" passed, "*" failed")

@@ -49,9 +49,9 @@ void check(bool ok, const std::string& what) {
     }
 }
 
-uint16_t contrast(unsigned v) {
-    unsigned c = 2376704u / (v + 256u);
-    return c > 65535u ? 65535u : c;
+// Default table of a k-code step
+uint16_t contrast(unsigned k, unsigned v) {
+    return uint16_t(k * 594176u / (v + 256u));
 }
 
 // Direct evaluation of every window, independent of the incremental hardware method
@@ -76,9 +76,14 @@ Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h
                     mn = std::min(mn, c);
                     mx = std::max(mx, c);
                 }
+            // Take the strongest step, with codes outside the window range counted as absent
             int v = p(cy, cx);
-            unsigned nm = (v == mn) ? 0 : bins[(v - 1) & 31];
-            unsigned np = (v == mx) ? 0 : bins[(v + 1) & 31];
+            uint64_t strongest = 0;
+            for (int k = 1; k <= 4; k++) {
+                unsigned nm = (v - k < mn) ? 0 : bins[(v - k) & 31];
+                unsigned np = (v + k > mx) ? 0 : bins[(v + k) & 31];
+                strongest = std::max<uint64_t>(strongest, uint64_t(nm + np) * contrast(unsigned(k), unsigned(v)));
+            }
             int gx = (p(cy - 1, cx + 1) + 2 * p(cy, cx + 1) + p(cy + 1, cx + 1)) -
                      (p(cy - 1, cx - 1) + 2 * p(cy, cx - 1) + p(cy + 1, cx - 1));
             int gy = (p(cy + 1, cx - 1) + 2 * p(cy + 1, cx) + p(cy + 1, cx + 1)) -
@@ -87,7 +92,7 @@ Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h
             bool masked = (mx - mn >= 32) || (g > threshold);
             unsigned vis = 0;
             if (!masked) {
-                uint64_t t = (uint64_t(nm + np) * contrast(v) + 2048) >> 12;
+                uint64_t t = (strongest + 2048) >> 12;
                 vis = t > 255 ? 255 : unsigned(t);
             }
             hist[vis]++;
@@ -342,7 +347,7 @@ Pyramid score_pyramid(const std::vector<uint16_t>& image, unsigned w, unsigned h
     std::vector<uint16_t> level = image;
     unsigned lw = w, lh = h;
     for (unsigned s = 0; s < 5; s++) {
-        if (mask >> s & 1) ref.scale[s] = score_frame(level, lw, lh, s == 0 ? threshold0 : 12, quantile, 64u >> s);
+        if (mask >> s & 1) ref.scale[s] = score_frame(level, lw, lh, s == 0 ? threshold0 : 48, quantile, 64u >> s);
         if (s < 4 && (mask >> (s + 1))) {
             level = decimate(level, lw, lh, stages ? stages[s] : Taps());
             lw /= 2;
@@ -434,7 +439,7 @@ int main(int argc, char** argv) {
     std::printf("  fill %llu cycles, table read completed %llu cycles after release\n",
                 (unsigned long long)bench.fill_cycles, (unsigned long long)read_done);
     check(bench.fill_cycles == 8450, "pix_ready low for the 8450 cycles of the fill");
-    check(read_done > bench.fill_cycles && first_entry == contrast(0), "table read waits for the fill, returns C[0]");
+    check(read_done > bench.fill_cycles && first_entry == contrast(1, 0), "table read waits for the fill, returns C[1][0]");
     check((bench.read(0x010) & 0x400) == 0, "STATUS bit 10 clear after the fill");
     check(bench.pixels.empty() && bench.read(0x020) == 1u, "pixel held through the fill, then dropped");
 
@@ -446,7 +451,7 @@ int main(int argc, char** argv) {
     check(bench.read(0x030) == 655u, "PERCENTILE reset value");
     check(bench.read(0x0A0) == 0x4444u, "DECIM_SHIFT reset value");
     check(bench.read(0x088) == 0x01030301u, "DECIM_H[1] reset value");
-    check(bench.read(0x044) == 12u, "GRAD_THRESHOLD[1] reset value");
+    check(bench.read(0x044) == 48u, "GRAD_THRESHOLD[1] reset value");
     check(!bench.write(0x000, 5), "write to BLOCK_ID refused");
     check(!bench.write(0x038, 5), "unmapped address refused");
     bool ok = true;
@@ -461,28 +466,35 @@ int main(int argc, char** argv) {
     const unsigned width = 288, height = 250, threshold = 40;
     check(bench.write(0x100, 0), "CONTRAST_ADDR scale 0");
     unsigned table_errors = 0;
-    for (unsigned v = 0; v < 1024; v++) {
-        uint32_t entry = bench.read(0x104);
-        if (entry != contrast(v)) {
-            if (table_errors < 5) std::printf("  entry %u got %u want %u\n", v, entry, contrast(v));
-            table_errors++;
+    for (unsigned k = 1; k <= 4; k++)
+        for (unsigned v = 0; v < 1024; v++) {
+            uint32_t entry = bench.read(0x104);
+            if (entry != contrast(k, v)) {
+                if (table_errors < 5) std::printf("  step %u entry %u got %u want %u\n", k, v, entry, contrast(k, v));
+                table_errors++;
+            }
         }
-    }
-    check(table_errors == 0, "every entry equals floor(2376704 / (v + 256))");
-    check(bench.read(0x100) == 0u, "CONTRAST_ADDR wrapped after 1024 reads");
-    check(bench.write(0x100, (7u << 12) | 300u) && bench.write(0x104, contrast(300)), "table write to every scale");
+    check(table_errors == 0, "every entry equals floor(k * 594176 / (v + 256))");
+    check(bench.read(0x100) == 0u, "CONTRAST_ADDR wrapped after 4096 reads");
+    check(bench.write(0x100, (3u << 10) | 1023u) && bench.read(0x104) == contrast(4, 1023) && bench.read(0x100) == 0u,
+          "CONTRAST_ADDR wraps from step 4 to step 1");
+    check(bench.write(0x100, 1023u) && bench.read(0x104) == contrast(1, 1023) && bench.read(0x100) == 0x400u,
+          "CONTRAST_ADDR runs from step 1 into step 2");
+    check(bench.write(0x100, (2u << 12) | (1u << 10) | 600u) && bench.read(0x104) == contrast(2, 600),
+          "step 2 of scale 2 reads its own default");
+    check(bench.write(0x100, (7u << 12) | 300u) && bench.write(0x104, contrast(1, 300)), "table write to every scale");
     check(bench.write(0x100, 300u), "CONTRAST_ADDR set");
-    check(bench.read(0x104) == contrast(300) && bench.read(0x104) == contrast(301), "shadow table read back");
+    check(bench.read(0x104) == contrast(1, 300) && bench.read(0x104) == contrast(1, 301), "shadow table read back");
     check(bench.read(0x100) == 302u, "CONTRAST_ADDR auto-increment on reads");
-    check(bench.write(0x100, (6u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read above scale 4 reads scale 0");
-    check(bench.write(0x100, (7u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 7 reads scale 0");
-    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 1");
-    check(bench.write(0x100, (4u << 12) | 300u) && bench.read(0x104) == contrast(300), "table read of scale 4");
+    check(bench.write(0x100, (6u << 12) | 300u) && bench.read(0x104) == contrast(1, 300), "table read above scale 4 reads scale 0");
+    check(bench.write(0x100, (7u << 12) | 300u) && bench.read(0x104) == contrast(1, 300), "table read of scale 7 reads scale 0");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == contrast(1, 300), "table read of scale 1");
+    check(bench.write(0x100, (4u << 12) | 300u) && bench.read(0x104) == contrast(1, 300), "table read of scale 4");
     check(bench.write(0x100, (5u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 5 accepted");
     check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, 7), "table write to scale 1 alone");
     check(bench.write(0x100, (1u << 12) | 300u) && bench.read(0x104) == 7u, "scale 1 entry read back");
-    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, contrast(300)), "scale 1 entry restored");
-    check(bench.write(0x100, 300u) && bench.read(0x104) == contrast(300), "scale 0 table unchanged by those writes");
+    check(bench.write(0x100, (1u << 12) | 300u) && bench.write(0x104, contrast(1, 300)), "scale 1 entry restored");
+    check(bench.write(0x100, 300u) && bench.read(0x104) == contrast(1, 300), "scale 0 table unchanged by those writes");
     check(bench.write(0x100, 302u), "CONTRAST_ADDR restored");
     check(bench.write(0x034, 0x12345678u) && bench.read(0x034) == 0x12345678u, "PROBE_SELECT reads back");
     check(bench.write(0x034, 0), "PROBE_SELECT 0");
@@ -521,7 +533,7 @@ int main(int argc, char** argv) {
     std::printf("  %llu cycles\n", (unsigned long long)(bench.cycles() - frame_start));
     check((bench.read(0x010) & 0xFF) == 1, "generation 1 after the commit");
     check(bench.read(0x00C) == 0u, "COMMIT clear after the table copy");
-    check(bench.read(0x104) == contrast(302), "table copy reached the shadow bank");
+    check(bench.read(0x104) == contrast(1, 302), "table copy reached the shadow bank");
     Pyramid ref0 = score_pyramid(image0, width, height, threshold, 655, 0x01);
     auto records = split_records(bench.words);
     check(records.size() == 2, "two records for frame 0");
@@ -682,7 +694,7 @@ int main(int argc, char** argv) {
     for (int i = 0; i < 10000 && bench.starts == 0; i++) bench.step();
     check(bench.read(0x00C) == 1u, "COMMIT pending while the copy runs");
     uint64_t read_start = bench.cycles();
-    check(bench.read(0x104) == contrast(77), "table read waits for the copy and returns the entry");
+    check(bench.read(0x104) == contrast(1, 77), "table read waits for the copy and returns the entry");
     std::printf("  table read took %llu cycles\n", (unsigned long long)(bench.cycles() - read_start));
     check(bench.cycles() - read_start > 100, "table read held in wait states");
     check(bench.drain(), "frame after the commit finished");
@@ -728,12 +740,13 @@ int main(int argc, char** argv) {
         std::printf("table of 7 in both banks, then a new reset\n");
         check(bench.write(0x100, 7u << 12), "CONTRAST_ADDR all scales");
         bool table_ok = true;
-        for (unsigned v = 0; v < 1024; v++) table_ok = bench.write(0x104, 7) && table_ok;
+        for (unsigned i = 0; i < 4096; i++) table_ok = bench.write(0x104, 7) && table_ok;
         check(table_ok && bench.write(0x00C, 1), "table of 7 written and committed");
         bench.queue_frame(make_frame(240, 240, 15), 240, 240, 0x1314);
         check(bench.drain(), "frame with the table of 7 finished");
         for (int i = 0; i < 100 && bench.read(0x00C) != 0u; i++) bench.run(100);
-        check(bench.write(0x100, 500u) && bench.read(0x104) == 7u, "table copy put 7 into the other bank");
+        check(bench.write(0x100, 500u) && bench.read(0x104) == 7u && bench.write(0x100, (3u << 10) | 500u) &&
+                  bench.read(0x104) == 7u, "table copy put 7 into the other bank of steps 1 and 4");
 
         std::printf("frame 0 after the reset: 1920x1080 with no register access\n");
         bench.reset();
@@ -751,7 +764,7 @@ int main(int argc, char** argv) {
         check(bench.fill_cycles == 8450, "fill after the second reset");
         records = split_records(bench.words);
         check(records.size() == records_before + 6, "records for the 1920x1080 frame");
-        check_records(records, records_before, score_pyramid(image10, 1920, 1080, 12, 655, 0x1F), 0, 0, 0x0C0D,
+        check_records(records, records_before, score_pyramid(image10, 1920, 1080, 48, 655, 0x1F), 0, 0, 0x0C0D,
                       "1920x1080 frame on the reset table bank");
         bench.pixels.push_back(Pixel{0, false, false, true, 0});
         check(bench.drain(), "frame 1 aborted after its first pixel");

@@ -29,9 +29,9 @@ void check(bool ok, const std::string& what) {
     }
 }
 
-uint16_t contrast(unsigned v) {
-    unsigned c = 2376704u / (v + 256u);
-    return c > 65535u ? 65535u : c;
+// Default table of a k-code step
+uint16_t contrast(unsigned k, unsigned v) {
+    return uint16_t(k * 594176u / (v + 256u));
 }
 
 struct Reference {
@@ -60,9 +60,14 @@ Reference score(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsi
                     mn = std::min(mn, p(y, x));
                     mx = std::max(mx, p(y, x));
                 }
+            // Take the strongest step, with codes outside the window range counted as absent
             int v = p(cy, cx);
-            unsigned nm = (v == mn) ? 0 : bins[(v - 1) & 31];
-            unsigned np = (v == mx) ? 0 : bins[(v + 1) & 31];
+            uint64_t strongest = 0;
+            for (int k = 1; k <= 4; k++) {
+                unsigned nm = (v - k < mn) ? 0 : bins[(v - k) & 31];
+                unsigned np = (v + k > mx) ? 0 : bins[(v + k) & 31];
+                strongest = std::max<uint64_t>(strongest, uint64_t(nm + np) * contrast(unsigned(k), unsigned(v)));
+            }
             int gx = (p(cy - 1, cx + 1) + 2 * p(cy, cx + 1) + p(cy + 1, cx + 1)) -
                      (p(cy - 1, cx - 1) + 2 * p(cy, cx - 1) + p(cy + 1, cx - 1));
             int gy = (p(cy + 1, cx - 1) + 2 * p(cy + 1, cx) + p(cy + 1, cx + 1)) -
@@ -70,7 +75,7 @@ Reference score(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsi
             bool masked = (mx - mn >= 32) || (unsigned(std::abs(gx) + std::abs(gy)) > threshold);
             unsigned vis = 0;
             if (!masked) {
-                uint64_t t = (uint64_t(nm + np) * contrast(v) + 2048) >> 12;
+                uint64_t t = (strongest + 2048) >> 12;
                 vis = t > 255 ? 255 : unsigned(t);
             }
             hist[vis]++;
@@ -143,10 +148,14 @@ public:
         top_->table_active = 1;
         for (unsigned v = 0; v < 1024; v++) {
             to_phase();
-            top_->table_en = 1;
+            top_->table_en = 0xF;
             top_->table_we = 1;
-            top_->table_addr = v;
-            top_->table_wdata = contrast(v);
+            top_->table_addr = 0;
+            top_->table_wdata = 0;
+            for (unsigned k = 0; k < 4; k++) {
+                top_->table_addr |= uint64_t(v) << (10 * k);
+                top_->table_wdata |= uint64_t(contrast(k + 1, v)) << (16 * k);
+            }
             step();
             top_->table_en = 0;
         }

@@ -60,6 +60,8 @@ build/model/bvm_dump records.bin
 | `split` | `left`, `right`, `column`, `dither` | two flat fields side by side, the left one optionally dithered by one code |
 | `end_of_range` | `low`, `high` | 15 x 15 tiles in which every window holds 100 `low` and 125 `high` codes and each tile centre has a flat 3 x 3 of `high` |
 | `mixed` | `low`, `high` | banded ramp, dithered ramp, noise and a sharp-edged box |
+| `bands` | `low`, `codes`, `band`, `strips`, `vertical` | bands `codes` apart and `band` pixels wide from `low`; with `strips` four strips with steps of 1 to 4 codes |
+| `tiles` | `low`, `span`, `c0` to `c8` | 15 x 15 tiles of nine 5 x 5 blocks, so every window holds each block once; the blocks default to the four lowest and four highest codes of a window spanning `span` codes from `low` |
 
 Every generator also takes `step`, which adds `step` codes per frame index. Random content comes from a SplitMix64 generator seeded from the case, so a case gives the same frames on every machine.
 
@@ -78,7 +80,7 @@ Raw frames are 10-bit codes stored as little-endian 16-bit words, `width x heigh
 | `decim_shift`, `decim_shiftK` | shift of every stage, or of stage K |
 | `contrast`, `contrastS` | `default`, `constant:N`, or a file of 1024 numbers |
 
-A case file in `tests/cases/` holds `generator`, `seed`, `width`, `height` and `frames`, the generator's options, any parameter keys, and expectations of the form `expect.KEY = VALUE`. The keys `scored0`, `masked0`, `percentile0`, `map_max0` and `score` are checked against every frame of the case, both by the unit tests and, for the range-guard cases, by the block testbench against the RTL's records.
+A case file in `tests/cases/` holds `generator`, `seed`, `width`, `height` and `frames`, the generator's options, any parameter keys, and expectations of the form `expect.KEY = VALUE`. The keys `scored0`, `masked0`, `percentile0`, `map_max0` and `score` are checked against every frame of the case, both by the unit tests and, for the cases that the block testbench runs with their expectations (the range-guard, step-band and code-end cases among them), by the block testbench against the RTL's records. A key of the form `expect.min.KEY = VALUE` is a lower bound, which the block testbench checks against the RTL's records.
 
 ## Choices where the interface is silent
 

@@ -8,9 +8,11 @@ The block testbench drives `bvm_block` directly on one clock and checks every re
 |---|---|
 | `make block-test` | every CI case in both views, then a comparison of the two transcripts |
 | `make block-test-full` | one 1920 x 1080 frame in both views, outside CI |
-| `make block-test-mutants` | planted faults in copies of the block RTL, each of which must fail a case |
+| `make block-test-mutants` | planted faults in copies of the block RTL (`tb/block/mutants.txt`), each of which must fail a case (outside CI) |
 
-To run single cases, call the binary with their names, for example `build/model/tb-fpga/Vbvm_block --view fpga range_guard abort`. `--list` prints the cases. Each run ends with `N passed, N failed`, and a case that cannot run (a missing build, a time-out or an exception) counts as failed.
+To run single cases, call the binary with their names, for example `build/model/tb-fpga/Vbvm_block --view fpga range_guard abort`. `--list` prints the cases, and `--fail-fast` stops at the first failing case. Each run ends with `N passed, N failed`, and a case that cannot run (a missing build, a time-out or an exception) counts as failed. `make block-test` runs the two views side by side.
+
+The mutant runner plants each fault with its sed expression, builds the FPGA view and runs every CI case with `--fail-fast`, three mutants at a time. A mutant whose expression no longer changes its file counts as missed, as does one that does not build, so a line rewritten in the RTL must have its mutant carried to the new line.
 
 ## Stimulus and checks
 
@@ -31,6 +33,7 @@ After every reset the testbench polls `STATUS` until the contrast table fill has
 | `pix_ready` is high while `CONTROL.enable` is 0 | every cycle outside reset and the fill |
 | `dbg_phase` bit s is high exactly when the cycle count since reset is a multiple of 2^s | every cycle |
 | `dbg_mark` matches the pixel taken in that cycle | every cycle, except the pixel that breaks the line format |
+| Each `expect.KEY` of the case file equals the RTL's field, and each `expect.min.KEY` is at most that field (`score`, `scored0`, `percentile0`, `masked0`, `map_max0`, any other key fails) | every frame of the cases that check expectations |
 
 Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared only when the model is sure of its value, which excludes 64 cycles around the end of the 1024-cycle table copy, and `STATUS[10]` likewise excludes 64 cycles around the end of the table fill. `STATUS[9]` and `PROBE_SELECT` are not compared.
 
@@ -40,16 +43,21 @@ Counters, `STATUS[8:0]` and the shadowed registers are read when the block is id
 |---|---|
 | `smoke` | reset values, error responses, 3 frames of 240 x 240 and 2 of 288 x 264 |
 | `range_guard` | flat 400 beside flat 433, span 31, span 32 and the end-of-range tiles, with their case expectations checked on the RTL's records |
-| `table_commit` | a contrast table load slow enough to cross a frame start, a commit, refused writes while pending, and a read-back of the copied table |
+| `table_commit` | a load of step 1 of every table slow enough to cross a frame start, a commit, refused writes while pending, and a read-back of the copied table into step 2 and across the wrap from step 4 to step 1 |
 | `commit_back_to_back` | frames without gaps, a commit in the last row of a frame, one between frames, and one on an idle block followed at once by a start of frame |
 | `early_sof` | a start of frame in row 100 and another at pixel 5 |
 | `abort` | aborts before, inside and right after frames |
 | `eol_error` | an end of line at column 100 and a missing one |
 | `reset_mid_frame` | `rst` in row 100, an access in the first cycle after it, then two whole frames |
-| `reset_after_flat` | a flat frame of code 4, `rst`, then banded frames |
+| `reset_after_flat` | a flat frame of code 4, `rst`, then banded frames, the last with 4-code bands |
 | `pixels_before_sof` | stray pixels before the first and between frames |
-| `table_after_reset` | a frame with a table of all 65535, `rst`, pixels offered during the fill, a refused table write and a waiting table read during the fill, a read-back of all 1024 entries and of scales 1 to 7, then the same frame with no table load, whose map must differ from the first |
+| `table_after_reset` | a frame with a table of all 65535, `rst`, pixels offered during the fill, a refused table write and a waiting table read during the fill, a read-back of all 4,096 entries and of scales 1 to 7, then the same frame with no table load, whose map must differ from the first |
 | `disable` | `CONTROL.enable` cleared in the middle of a frame while pixels flow and set again inside the next frame, then cleared while a start of frame waits at the barrier |
 | `record_drop` | map records too long for `res_space`, every record too long, `res_ready` low, and `res_space` equal to a record's length |
 | `random_params` | random sizes, thresholds, weights, percentiles and contrast tables |
+| `step_bands` | bands of 1, 2, 3 and 4 codes, 64 pixels wide, at codes 64, 488 and 912, and four strips holding all four steps |
+| `code_ends` | windows spanning 28 to 31 codes with centres at the four lowest and four highest codes, and the windows of codes 0, 1, 2 and 30 and of 993 and 1021 to 1023 |
+| `shadow_generation` | two commits that each change every table, then step 3 of scale 2 alone, and a read-back of every shadow table |
+| `reset_tables` | the first frame after power-on and after two resets over tables of 65535, a table write and then a table read in the first cycle after reset, each held until the fill ends, and a read-back of every table |
+| `decimator_taps` | asymmetric taps in every stage, a tap change committed while a frame runs and taken by the next frame with no gap, and box filters with other shifts |
 | `full_hd` | one 1920 x 1080 frame straight after reset with no register write, so that it uses the table bank that is active at reset (outside CI) |
