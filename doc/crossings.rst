@@ -94,18 +94,37 @@ Methods
 -------
 
 In ``bvm_async_fifo`` each side keeps a binary and a Gray pointer, and only the
-Gray pointer crosses. The write side compares its pointer with the
-synchronized read pointer for full, and the read side compares for empty, so
-each side is conservative by the synchronizer delay. A Gray pointer changes by
-at most one bit in each cycle of its own clock, except when its side clears
-the pointer while the other side is held, and the formal proof checks both
-rules. The FIFO memory is inferred as DP16KD with the write port on the write
-clock and the read port on the read clock (two EBR for 1024 x 36).
+Gray pointer crosses. The read side compares its pointer with the
+synchronized write pointer for empty, so it is conservative by the
+synchronizer delay. A Gray pointer changes by at most one bit in each cycle of
+its own clock, except when its side clears the pointer while the other side is
+held, and the formal proof checks both rules. The FIFO memory is inferred as
+DP16KD with the write port on the write clock and the read port on the read
+clock (two EBR for 1024 x 36).
+
+Both flags that leave the FIFO, ``wr_ready`` and ``rd_valid``, come straight
+from flops, so no synchronizer output reaches the logic beside the FIFO
+through gates. Each handshake synchronizer feeds one more flop, and the FIFO
+acts on that flop, so the flag flops can see every handshake change one cycle
+ahead. The write side converts the synchronized read pointer to binary into a
+register, and raises ``wr_ready`` for the next cycle only while at most the
+depth less two words are stored, counted before the current cycle's write.
+That one word in reserve covers the write that the current cycle may still
+make, so a write in the next cycle always finds a free slot. The formal proof checks that a raised ready never meets a full
+memory, and it fails when the reserve is planted out (``plant_no_slack``). A
+reset of the other side now closes ``wr_ready`` three write cycles after it
+starts instead of two, and a word taken in the extra cycle is discarded with
+the rest of the FIFO.
 
 ``bvm_record_fifo`` publishes its write pointer only when a record ends. The
 published pointer then steps one slot per ``clk_core`` cycle until it reaches
 the record end, so its Gray code also changes by one bit at most, and only the
-board reset stops it. The memory is split into even and odd slots, so that the
+board reset stops it. Its ``wr_ready`` and ``wr_space`` are registered from
+the registered read pointer of the cycle before, in which a record start can
+take two slots. Ready therefore needs four free slots and space reports the
+free slots less six, so a record that fits the reported space never sees ready
+fall. The unit test fails when the space reserve is planted down to one slot
+(``BVM_PLANT_RECORD_SHORT_SPACE`` in ``lib-test-planted``). The memory is split into even and odd slots, so that the
 frame word and the first record word are written in one cycle (eight EBR for
 4096 x 34).
 
@@ -662,7 +681,8 @@ Verification
      - ``lib-test``
    * - ``bvm_async_fifo``
      - Gray steps, pointer cleared only while the other side holds, no
-       overflow, no read of an unwritten slot
+       overflow, a raised ``wr_ready`` always has a free slot, no read of an
+       unwritten slot
      - ``lib-formal``
    * - ``bvm_record_fifo``
      - core resets in mid-record and while the published pointer steps, whole

@@ -40,6 +40,7 @@ pnr-seed-%: $(FLOW_NETLIST) constr/bvm_top.lpf flow/place_regions.py
 	status=0; \
 	flow/pnr.sh $(FLOW_NETLIST) $(FLOW_BUILD)/seed-$* $* || status=$$?; \
 	$(PYTHON) tools/pnr_report.py --summary $(FLOW_BUILD)/seed-$*/summary.txt \
+		--netlist $(FLOW_BUILD)/seed-$*/routed.json \
 		$(FLOW_BUILD)/seed-$*/pnr.log $(FLOW_BUILD)/seed-$*/report.json || status=1; \
 	$(PYTHON) tools/placement_png.py --netlist $(FLOW_BUILD)/seed-$*/routed.json \
 		$(FLOW_BUILD)/seed-$*/placed.svg $(FLOW_BUILD)/seed-$*/placed.png || status=1; \

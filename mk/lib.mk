@@ -82,6 +82,7 @@ LIB_PLANTS := \
   async_fifo:async_fifo_tb:BVM_PLANT_FIFO_NO_READ_ECHO \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_JUMP \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_EARLY_PUBLISH \
+  record_fifo:record_fifo_tb:BVM_PLANT_RECORD_SHORT_SPACE \
   divider_verilator:divider_tb:BVM_PLANT_DIVIDER_FLOP
 
 lib-test-planted:

@@ -41,6 +41,78 @@ def clock_name(net):
     return prefix + ALIASES.get(name, name)
 
 
+def place(end, cell=True):
+    """Cell and tile of one end of a path step."""
+    location = end.get("loc")
+    where = f"X {location[0]} Y {location[1]}" if location else "no location"
+    return f"{end.get('cell', '?')}.{end.get('port', '?')} ({where})" if cell else f"({where})"
+
+
+def synchronizer_fanout(netlist):
+    """Each synchronizer output flop, the LUT levels behind it and its farthest endpoint."""
+    module = next(iter(netlist["modules"].values()))
+    cells = module["cells"]
+    driver = {}
+    sinks = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, str):
+                    continue
+                if directions.get(port) == "output":
+                    driver[bit] = name
+                else:
+                    sinks.setdefault(bit, []).append((name, port))
+
+    def location(name):
+        match = re.match(r"X(\d+)/Y(\d+)/", cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
+        return (int(match.group(1)), int(match.group(2))) if match else None
+
+    def clock(name):
+        return cells[name]["connections"].get("CLK", [None])[0]
+
+    def data_inputs(name):
+        ports = cells[name]["connections"]
+        return [ports[port][0] for port in ("M", "DI") if ports.get(port) and not isinstance(ports[port][0], str)]
+
+    flops = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"]
+    first = {name for name in flops if "sync" in name and any(
+        bit in driver and cells[driver[bit]]["type"] == "TRELLIS_FF" and clock(driver[bit]) != clock(name)
+        for bit in data_inputs(name))}
+    outputs = set()
+    for name in first:
+        for sink, port in sinks.get(cells[name]["connections"]["Q"][0], []):
+            if cells[sink]["type"] == "TRELLIS_FF" and port in ("M", "DI") and clock(sink) == clock(name):
+                outputs.add(sink)
+
+    results = []
+    for name in outputs:
+        origin = location(name)
+        frontier = [(cells[name]["connections"]["Q"][0], 0)]
+        seen = set()
+        farthest = None
+        while frontier:
+            bit, levels = frontier.pop()
+            for sink, port in sinks.get(bit, []):
+                if cells[sink]["type"] == "TRELLIS_COMB":
+                    if (sink, levels) in seen:
+                        continue
+                    seen.add((sink, levels))
+                    for out in ("F", "OFX", "FCO"):
+                        out_bits = cells[sink]["connections"].get(out)
+                        if out_bits and not isinstance(out_bits[0], str):
+                            frontier.append((out_bits[0], levels + 1))
+                elif levels > 0 and origin and location(sink):
+                    end = location(sink)
+                    distance = abs(end[0] - origin[0]) + abs(end[1] - origin[1])
+                    if farthest is None or (distance, levels) > farthest[:2]:
+                        farthest = (distance, levels, f"{sink}.{port}", end)
+        if farthest:
+            results.append((farthest[0], farthest[1], name, origin, farthest[2], farthest[3]))
+    return sorted(results, reverse=True)
+
+
 class Report:
     def __init__(self, summary):
         self.lines = []
@@ -111,6 +183,8 @@ def main():
     parser.add_argument("--expect-global", default="clk_ref,clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb",
                         help="clock nets that must be routed on a global network")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to list")
+    parser.add_argument("--netlist", type=Path,
+                        help="routed JSON (nextpnr --write), to list synchronizer outputs that reach far through logic")
     args = parser.parse_args()
     report = Report(args.summary)
 
@@ -213,6 +287,48 @@ def main():
             kind = "" if source == sink else "  (cross-domain)"
             report.say(f"  {total:7.3f} ns  {clock_name(source)} -> {clock_name(sink)}{kind}")
             report.say(f"             {start} -> {end}")
+
+    # Critical path of each clock, with its ends and its longest route
+    if data is not None and "critical_paths" in data:
+        report.say("")
+        report.say("Critical path of each clock")
+        for path in sorted(data["critical_paths"], key=lambda entry: clock_name(entry["from"])):
+            if path["from"] != path["to"] or "<async>" in path["from"]:
+                continue
+            steps = path.get("path", [])
+            if not steps:
+                continue
+            total = sum(step.get("delay", 0.0) for step in steps)
+            routing = sum(step.get("delay", 0.0) for step in steps if step.get("type") == "routing")
+            report.say(f"  {clock_name(path['from']):<24} {total:7.3f} ns, logic {total - routing:.3f} ns, "
+                       f"routing {routing:.3f} ns, {sum(step.get('type') == 'logic' for step in steps)} LUT levels")
+            report.say(f"    from {place(steps[0]['from'])}")
+            report.say(f"    to   {place(steps[-1]['to'])}")
+            hops = [step for step in steps if step.get("type") == "routing"]
+            if hops:
+                longest = max(hops, key=lambda step: step.get("delay", 0.0))
+                report.say(f"    longest route {longest['delay']:.3f} ns, {place(longest['from'], cell=False)} "
+                           f"to {place(longest['to'])}")
+
+    # Synchronizer outputs that reach far logic through LUTs
+    if args.netlist:
+        report.say("")
+        report.say("Synchronizer outputs through logic, farthest endpoint first")
+        try:
+            fanout = synchronizer_fanout(json.loads(args.netlist.read_text()))
+        except (OSError, ValueError, KeyError) as error:
+            report.fail(f"cannot read routed netlist: {error}")
+            fanout = None
+        if fanout == []:
+            report.fail("no synchronizer output found in the routed netlist")
+        # List each endpoint once, under its farthest synchronizer
+        listed = []
+        for entry in fanout or []:
+            if entry[4] not in [other[4] for other in listed]:
+                listed.append(entry)
+        for distance, levels, name, origin, end, end_location in listed[:args.paths]:
+            report.say(f"  {distance:4d} tiles, {levels:2d} LUT levels  {name} (X {origin[0]} Y {origin[1]})")
+            report.say(f"             -> {end} (X {end_location[0]} Y {end_location[1]})")
 
     # Errors and completion
     for line in found["errors"]:

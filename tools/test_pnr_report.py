@@ -38,6 +38,23 @@ def good_report():
     }
 
 
+def good_netlist(sync_name="u_x.flag_sync.stage_TRELLIS_FF_Q"):
+    """A flag from clk_a through a two-flop synchronizer and one LUT to a flop 40 columns away."""
+    def cell(kind, x, **ports):
+        outputs = {"Q", "F"}
+        return {"type": kind, "attributes": {"NEXTPNR_BEL": f"X{x}/Y10/{kind}"},
+                "port_directions": {port: "output" if port in outputs else "input" for port in ports},
+                "connections": {port: [bit] for port, bit in ports.items()}}
+    cells = {
+        "u_x.flag_TRELLIS_FF_Q": cell("TRELLIS_FF", 10, CLK=10, Q=1),
+        sync_name: cell("TRELLIS_FF", 20, CLK=11, M=1, Q=2),
+        "u_x.flag_seen_TRELLIS_FF_Q": cell("TRELLIS_FF", 21, CLK=11, M=2, Q=3),
+        "u_x.take_LUT4_Z": cell("TRELLIS_COMB", 30, A=3, F=4),
+        "u_y.enable_TRELLIS_FF_Q": cell("TRELLIS_FF", 61, CLK=11, DI=4, Q=5),
+    }
+    return {"modules": {"bvm_top": {"cells": cells, "netnames": {}}}}
+
+
 def replace_once(text, old, new):
     if text.count(old) != 1:
         raise RuntimeError(f"anchor found {text.count(old)} times: {old!r}")
@@ -74,8 +91,8 @@ FAULTS = [
 ]
 
 
-def run(log, report):
-    result = subprocess.run([sys.executable, str(REPORTER), str(log), str(report)],
+def run(log, report, *options):
+    result = subprocess.run([sys.executable, str(REPORTER), *options, str(log), str(report)],
                             capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -111,6 +128,29 @@ def main():
             else:
                 print(f"  FAIL  exit {code}, expected '{expected}'\n{output}")
                 failed += 1
+
+        # Synchronizer outputs from a routed netlist
+        netlist = Path(scratch) / "routed.json"
+        log.write_text(good_log())
+        report.write_text(json.dumps(good_report()))
+        print("test: synchronizer output through one LUT, 40 tiles")
+        netlist.write_text(json.dumps(good_netlist()))
+        code, output = run(log, report, "--netlist", str(netlist))
+        if code == 0 and "40 tiles,  1 LUT levels  u_x.flag_seen_TRELLIS_FF_Q" in output:
+            print("  PASS  listed")
+            passed += 1
+        else:
+            print(f"  FAIL  exit {code}, synchronizer not listed\n{output}")
+            failed += 1
+        print("test: netlist without a synchronizer")
+        netlist.write_text(json.dumps(good_netlist("u_x.flag_copy_TRELLIS_FF_Q")))
+        code, output = run(log, report, "--netlist", str(netlist))
+        if code != 0 and "no synchronizer output found" in output:
+            print("  PASS  caught: no synchronizer output found")
+            passed += 1
+        else:
+            print(f"  FAIL  exit {code}, expected 'no synchronizer output found'\n{output}")
+            failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

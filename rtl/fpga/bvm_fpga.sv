@@ -241,7 +241,8 @@ module bvm_fpga #(
 
     assign video_event[0] = 1'b0;
 
-    // Two stages from the capture unit at the video pins to the capture FIFO
+    // Three stages from the capture unit at the video pins to the capture FIFO
+    // beside the SDRAM, the middle one halfway across the die
     always_ff @(posedge clk_video or posedge rst_video)
         if (rst_video) capture_flush <= 1'b1;
         else           capture_flush <= cap_wr_other_in_reset || flush_video;
@@ -258,13 +259,29 @@ module bvm_fpga #(
         .out_data  (stage_data)
     );
 
-    bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_far (
+    logic        stage_mid_valid;
+    logic        stage_mid_ready;
+    logic [35:0] stage_mid_data;
+
+    bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_mid (
         .clk       (clk_video),
         .rst       (rst_video),
         .flush     (capture_flush),
         .in_valid  (stage_valid),
         .in_ready  (stage_ready),
         .in_data   (stage_data),
+        .out_valid (stage_mid_valid),
+        .out_ready (stage_mid_ready),
+        .out_data  (stage_mid_data)
+    );
+
+    bvm_pipe_stage #(.WIDTH(36)) u_capture_stage_far (
+        .clk       (clk_video),
+        .rst       (rst_video),
+        .flush     (capture_flush),
+        .in_valid  (stage_mid_valid),
+        .in_ready  (stage_mid_ready),
+        .in_data   (stage_mid_data),
         .out_valid (cap_wr_valid),
         .out_ready (cap_wr_ready),
         .out_data  (cap_wr_data)
@@ -275,6 +292,7 @@ module bvm_fpga #(
     logic        video_in_reset;
     logic        frame_open;
     logic [1:0]  idle_cycles;
+    logic        abort_seen;
     logic [31:0] video_aborts;
     logic [31:0] frames_captured;
     logic [5:0]  video_event_toggle;
@@ -299,6 +317,7 @@ module bvm_fpga #(
         if (rst_video_board) begin
             frame_open         <= 1'b0;
             idle_cycles        <= '0;
+            abort_seen         <= 1'b0;
             video_aborts       <= '0;
             frames_captured    <= '0;
             video_event_toggle <= '0;
@@ -312,7 +331,10 @@ module bvm_fpga #(
             else if (idle_cycles == 2'd3)
                 frame_open <= 1'b0;
 
-            video_aborts       <= video_aborts + {31'd0, frame_aborted || (video_in_reset && frame_open)};
+            // Register the abort before the counter, so the reset synchronizer
+            // drives one flop and not the carry chain
+            abort_seen         <= frame_aborted || (video_in_reset && frame_open);
+            video_aborts       <= video_aborts + {31'd0, abort_seen};
             frames_captured    <= frames_captured + {31'd0, frame_captured};
             video_event_toggle <= video_event_toggle ^ video_event;
         end

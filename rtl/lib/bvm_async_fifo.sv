@@ -27,11 +27,13 @@ module bvm_async_fifo #(
 
     localparam int A = DEPTH_LOG2;
 
+    // Fold the Gray code by doubling shifts, so the conversion is log2(A)
+    // levels of XOR deep rather than a chain of A
     function automatic logic [A:0] gray_to_bin(input logic [A:0] gray);
         logic [A:0] bin;
-        bin[A] = gray[A];
-        for (int i = A - 1; i >= 0; i--)
-            bin[i] = bin[i+1] ^ gray[i];
+        bin = gray;
+        for (int shift = 1; shift <= A; shift = shift * 2)
+            bin = bin ^ (bin >> shift);
         return bin;
     endfunction
 
@@ -49,11 +51,14 @@ module bvm_async_fifo #(
 
     // write side handshake
     logic wr_req;
-    wire  wr_ack;
-    wire  wr_echo;
+    logic wr_ack;
+    logic wr_echo;
     logic rd_req;
-    wire  rd_ack;
-    wire  rd_echo;
+    logic rd_ack;
+    logic rd_echo;
+    logic rd_flush;
+    wire  wr_ack_early;
+    wire  wr_echo_early;
 
     always_ff @(posedge wr_clk or posedge wr_rst)
         if (wr_rst)
@@ -63,28 +68,55 @@ module bvm_async_fifo #(
 
     // The handshake synchronizers are never reset. A reset would drop an
     // acknowledge that the other side is still waiting to see fall.
-    bvm_sync wr_ack_sync  (.clk(wr_clk), .rst(1'b0), .d(rd_req), .q(wr_ack));
-    bvm_sync wr_echo_sync (.clk(wr_clk), .rst(1'b0), .d(rd_ack), .q(wr_echo));
+    bvm_sync wr_ack_sync  (.clk(wr_clk), .rst(1'b0), .d(rd_req), .q(wr_ack_early));
+    bvm_sync wr_echo_sync (.clk(wr_clk), .rst(1'b0), .d(rd_ack), .q(wr_echo_early));
+
+    // Act on the handshake one cycle after the synchronizers, so the
+    // registered ready can see each change a cycle ahead
+    always_ff @(posedge wr_clk) begin
+        wr_ack  <= wr_ack_early;
+        wr_echo <= wr_echo_early;
+    end
 
 `ifdef BVM_PLANT_FIFO_NO_ECHO
-    wire wr_hold = wr_req || wr_ack || wr_flush_req;
+    wire wr_hold_next = (wr_req && !wr_echo) || wr_ack_early || wr_flush_req;
 `else
-    wire wr_hold = wr_req || wr_echo || wr_ack || wr_flush_req;
+    wire wr_hold_next = (wr_req && !wr_echo) || wr_echo_early || wr_ack_early || wr_flush_req;
 `endif
 
     // write pointer
     logic [A:0] wr_bin;
     wire  [A:0] wr_rd_gray;
+    logic [A:0] wr_rd_bin;
     wire  [A:0] wr_bin_next = wr_bin + 1'b1;
+    logic       wr_ready_q;
 
     bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(wr_rd_gray));
 
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
+            wr_rd_bin <= '0;
+        else
+            wr_rd_bin <= gray_to_bin(wr_rd_gray);
+
+    // The ready flop looks at the level before this cycle's write and at a
+    // read pointer up to four cycles old, so it keeps one word in reserve.
+    // A write in the cycle after it rises then still finds a free slot.
 `ifdef BVM_PLANT_FIFO_NO_FULL
-    wire wr_full = 1'b0;
+    wire wr_room_next = 1'b1;
+`elsif BVM_PLANT_FIFO_NO_SLACK
+    wire wr_room_next = wr_bin - wr_rd_bin < (A + 1)'(2 ** A);
 `else
-    wire wr_full = wr_gray == {~wr_rd_gray[A:A-1], wr_rd_gray[A-2:0]};
+    wire wr_room_next = wr_bin - wr_rd_bin < (A + 1)'(2 ** A - 1);
 `endif
-    assign wr_ready = !wr_hold && !wr_full;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
+            wr_ready_q <= 1'b0;
+        else
+            wr_ready_q <= !wr_hold_next && wr_room_next;
+
+    assign wr_ready = wr_ready_q;
     wire wr_take = wr_valid && wr_ready;
 
     always_ff @(posedge wr_clk or posedge wr_rst)
@@ -111,19 +143,30 @@ module bvm_async_fifo #(
     assign wr_other_in_reset = wr_ack;
 
     // read side handshake
+    wire rd_ack_early;
+    wire rd_echo_early;
+
     always_ff @(posedge rd_clk or posedge rd_rst)
         if (rd_rst)
             rd_req <= 1'b1;
         else if (rd_echo)
             rd_req <= 1'b0;
 
-    bvm_sync rd_ack_sync  (.clk(rd_clk), .rst(1'b0), .d(wr_req), .q(rd_ack));
-    bvm_sync rd_echo_sync (.clk(rd_clk), .rst(1'b0), .d(wr_ack), .q(rd_echo));
+    bvm_sync rd_ack_sync  (.clk(rd_clk), .rst(1'b0), .d(wr_req), .q(rd_ack_early));
+    bvm_sync rd_echo_sync (.clk(rd_clk), .rst(1'b0), .d(wr_ack), .q(rd_echo_early));
+
+    always_ff @(posedge rd_clk) begin
+        rd_ack   <= rd_ack_early;
+        rd_echo  <= rd_echo_early;
+        rd_flush <= rd_flush_req;
+    end
 
 `ifdef BVM_PLANT_FIFO_NO_READ_ECHO
-    wire rd_hold = rd_req || rd_ack || rd_flush_req;
+    wire rd_hold      = rd_req || rd_ack || rd_flush;
+    wire rd_hold_next = (rd_req && !rd_echo) || rd_ack_early || rd_flush_req;
 `else
-    wire rd_hold = rd_req || rd_echo || rd_ack || rd_flush_req;
+    wire rd_hold      = rd_req || rd_echo || rd_ack || rd_flush;
+    wire rd_hold_next = (rd_req && !rd_echo) || rd_echo_early || rd_ack_early || rd_flush_req;
 `endif
 
     // read pointer and output register
@@ -131,6 +174,8 @@ module bvm_async_fifo #(
     wire  [A:0]       rd_wr_gray;
     wire  [A:0]       rd_bin_next = rd_bin + 1'b1;
     logic             out_valid;
+    logic             out_valid_next;
+    logic             rd_valid_q;
     logic [WIDTH-1:0] out_data;
 
     bvm_sync #(.WIDTH(A + 1)) rd_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(rd_wr_gray));
@@ -140,20 +185,34 @@ module bvm_async_fifo #(
 `else
     wire rd_empty = rd_gray == rd_wr_gray;
 `endif
-    assign rd_valid = out_valid && !rd_hold;
+    assign rd_valid = rd_valid_q;
     wire rd_fetch = !rd_hold && !rd_empty && (!out_valid || rd_ready);
 
+    always_comb
+        if (rd_ack)
+            out_valid_next = 1'b0;
+        else if (rd_fetch)
+            out_valid_next = 1'b1;
+        else if (rd_valid && rd_ready)
+            out_valid_next = 1'b0;
+        else
+            out_valid_next = out_valid;
+
+    // Register the offered flag so that no synchronizer output reaches the
+    // reader's logic through gates
     always_ff @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
-            rd_bin    <= '0;
-            rd_gray   <= '0;
-            out_valid <= 1'b0;
-        end else if (rd_ack) begin
-            rd_bin    <= '0;
-            rd_gray   <= '0;
-            out_valid <= 1'b0;
+            rd_bin     <= '0;
+            rd_gray    <= '0;
+            out_valid  <= 1'b0;
+            rd_valid_q <= 1'b0;
         end else begin
-            if (rd_fetch) begin
+            out_valid  <= out_valid_next;
+            rd_valid_q <= out_valid_next && !rd_hold_next;
+            if (rd_ack) begin
+                rd_bin  <= '0;
+                rd_gray <= '0;
+            end else if (rd_fetch) begin
                 rd_bin  <= rd_bin_next;
 `ifdef BVM_PLANT_FIFO_READ_BINARY
                 rd_gray <= rd_bin_next;
@@ -161,10 +220,6 @@ module bvm_async_fifo #(
                 rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
 `endif
             end
-            if (rd_fetch)
-                out_valid <= 1'b1;
-            else if (rd_valid && rd_ready)
-                out_valid <= 1'b0;
         end
 
     always_ff @(posedge rd_clk)
@@ -177,7 +232,8 @@ module bvm_async_fifo #(
 
 `ifdef FORMAL
     // formal checks: Gray steps, a pointer cleared only while the other
-    // side holds, no overflow, no read of a slot that is not written
+    // side holds, a raised ready always has a free slot, no read of a
+    // slot that is not written
     logic [A:0] f_wr_gray_prev;
     logic [A:0] f_rd_gray_prev;
     logic       f_wr_prev_valid;
@@ -203,6 +259,14 @@ module bvm_async_fifo #(
             f_rd_cleared    <= rd_ack;
         end
 
+    // write side hold as the ready flop must have predicted it
+    logic f_wr_flush;
+
+    always_ff @(posedge wr_clk)
+        f_wr_flush <= wr_flush_req;
+
+    wire wr_hold = wr_req || wr_echo || wr_ack || f_wr_flush;
+
     wire [A:0] f_distance = wr_bin - rd_bin;
 
     always_comb begin
@@ -216,6 +280,12 @@ module bvm_async_fifo #(
             assert (wr_hold);
         if (wr_take && !rd_req)
             assert (f_distance < (A + 1)'(2 ** A));
+        if (wr_ready && !rd_req)
+            assert (f_distance < (A + 1)'(2 ** A));
+        if (wr_ready && f_wr_prev_valid)
+            assert (!wr_hold);
+        if (rd_valid)
+            assert (out_valid && !rd_hold);
         if (rd_fetch && !wr_req)
             assert (f_distance >= 1 && f_distance <= (A + 1)'(2 ** A));
     end

@@ -29,9 +29,9 @@ module bvm_record_fifo #(
 
     function automatic logic [A:0] gray_to_bin(input logic [A:0] gray);
         logic [A:0] bin;
-        bin[A] = gray[A];
-        for (int i = A - 1; i >= 0; i--)
-            bin[i] = bin[i+1] ^ gray[i];
+        bin = gray;
+        for (int shift = 1; shift <= A; shift = shift * 2)
+            bin = bin ^ (bin >> shift);
         return bin;
     endfunction
 
@@ -61,7 +61,15 @@ module bvm_record_fifo #(
     logic [15:0] sequence_count;
     logic        in_record;
 
-    wire [A:0] used = wr_ptr - gray_to_bin(wr_rd_gray);
+    logic [A:0] wr_rd_ptr;
+
+    always_ff @(posedge wr_clk or posedge board_rst)
+        if (board_rst)
+            wr_rd_ptr <= '0;
+        else
+            wr_rd_ptr <= gray_to_bin(wr_rd_gray);
+
+    wire [A:0] used = wr_ptr - wr_rd_ptr;
     wire [A:0] free = (A + 1)'(2 ** A) - used;
 
     // Register the core reset before the rewind uses it. wr_rst also resets
@@ -74,12 +82,34 @@ module bvm_record_fifo #(
         else
             core_reset <= 1'b0;
 
+    // Register ready and space, so that the synchronized read pointer never
+    // reaches the block through gates. Both come from the cycle before, in
+    // which a record start can take two slots, so ready keeps four slots in
+    // reserve and space another two. A record that fits the space then
+    // never sees ready fall.
+    logic       ready_q;
+    logic [A:0] space_q;
+
+    always_ff @(posedge wr_clk or posedge board_rst)
+        if (board_rst) begin
+            ready_q <= 1'b0;
+            space_q <= '0;
+        end else begin
 `ifdef BVM_PLANT_RECORD_NO_FULL
-    assign wr_ready = !wr_rst && !core_reset && !board_rst;
+            ready_q <= 1'b1;
 `else
-    assign wr_ready = !wr_rst && !core_reset && !board_rst && (in_record ? free >= 1 : free >= 2);
+            ready_q <= free >= (A + 1)'(4);
 `endif
-    assign wr_space = (wr_rst || core_reset || board_rst || free == '0) ? '0 : free - 1'b1;
+`ifdef BVM_PLANT_RECORD_SHORT_SPACE
+            space_q <= free >= (A + 1)'(1) ? free - (A + 1)'(1) : '0;
+`else
+            space_q <= free >= (A + 1)'(6) ? free - (A + 1)'(6) : '0;
+`endif
+        end
+
+    // core_reset is set at once by wr_rst, so it also closes the port in reset
+    assign wr_ready = ready_q && !core_reset;
+    assign wr_space = core_reset ? '0 : space_q;
 
     wire wr_take  = wr_valid && wr_ready;
     wire start    = wr_take && wr_sor;

@@ -60,6 +60,16 @@ struct Bench {
         accepted_time.push_back(sched.now());
     }
 
+    // The write side takes words until the other side's reset has crossed
+    // its synchronizers, and the reset discards them.
+    bool lost_in_reset(size_t first_lost, double now) {
+        double lost_time = accepted_time[first_lost];
+        for (double t : reset_events)
+            if (lost_time <= t + 4 * wr_period_max() && t <= now)
+                return true;
+        return false;
+    }
+
     void on_deliver(uint32_t value) {
         double now = sched.now();
         auto it = accepted_index.find(value);
@@ -73,15 +83,8 @@ struct Bench {
             return;
         }
         // a gap needs a reset after the first lost word was written
-        if (index != last_index + 1) {
-            double lost_time = accepted_time[last_index + 1];
-            bool justified = false;
-            for (double t : reset_events)
-                if (lost_time <= t + 4 * wr_period_max() && t <= now)
-                    justified = true;
-            if (!justified)
-                tally.fail("words lost without a reset", now);
-        }
+        if (index != last_index + 1 && !lost_in_reset(static_cast<size_t>(last_index + 1), now))
+            tally.fail("words lost without a reset", now);
         // a word written before a reset must not come out once the reader has cleared
         for (double t : reset_events)
             if (accepted_time[index] < t && t < now - 4 * rd_period_max())
@@ -229,7 +232,8 @@ struct Bench {
         run(RD, 80);
         if (holding)
             run(WR, 40), run(RD, 80);
-        if (!accepted.empty() && last_index != static_cast<long>(accepted.size()) - 1)
+        if (!accepted.empty() && last_index != static_cast<long>(accepted.size()) - 1 &&
+            !lost_in_reset(static_cast<size_t>(last_index + 1), sched.now()))
             tally.fail("written words not delivered after drain", sched.now());
         char detail[96];
         std::snprintf(detail, sizeof detail, "(%s, %llu words delivered)", label,
