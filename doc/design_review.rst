@@ -162,6 +162,42 @@ reviewer who had no part in them, with the requirements and the original plan on
      - block testbench 1920 x 1080 case (scale 3 has 135 rows), model-exact in both views; smoke test frame with bottom rows that reach the scores
      - passes, no change
 
+A second round covered the changes made for timing closure and for the later
+fixes: the registered flags of the asynchronous and result FIFOs, the held record
+across a USB link loss, the recording attempt kept through SDRAM-domain and core
+resets, the third capture pipeline stage and the registered abort count, and the
+score engine over code steps 1 to 4 with its fill, its copy and the registered
+phases of the FPGA clock divider. It was given to a reviewer who had no part in
+them, with the requirements, the plan and the changed sources. The reviewer worked
+the FIFOs at exactly full and a reset of either side mid-transfer, an attempt step
+in the cycle an SDRAM reset asserts and the wrap from 255, an abort followed at once
+by a clock stop, the window rotation and the 11-bit limits at codes 0 to 3 and 1020
+to 1023, a table access in the cycle the fill ends and a commit during the copy,
+and found no fault in them. Two faults were found elsewhere in the changed units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L4
+     - ``clk_usb`` comes from the USB PLL, which keeps running for a while after the FT600 clock stops, and ``rst_usb_link`` asserts only when its lock falls. With a RESULT_READ open and the next record held, the FT600 takes the last word of record R and stops its clock with TXE# still low. In the cycles before the lock falls the pin engine drives WR# for the first word of record R + 1 and reports it taken, the held frame word and header are released and body words leave the result FIFO, and none of them reaches the host. R + 1 is lost although the host received R whole, and the sequence shows a gap.
+     - major
+     - Not fixed. A word may count as taken only once the FT600 clock has been seen running for the lock-loss delay after it, for example by a monitor of the raw FT600 clock in clk_ref, or words not yet confirmed are treated as refused when the clock stops.
+     - none yet. The top-level bench stops clk_usb itself and the unit bench stops the FT600 model on the reset edge, so neither reaches the window. A case that stops the PLL input with TXE# held low is needed, for example in the pin-level bench, which has PLL and FT600 models.
+     - open, listed in the known issues
+   * - L5
+     - A CONTRAST_DATA read whose table cycle falls in the cycle of the commit swap returns the port-B register of the bank that was not read, because the read data is selected with the bank select of the next cycle. After the first commit following a reset the read returns an unwritten entry, after a later one the last word that the previous copy read. Scores are not affected, and the read completes without an error.
+     - minor
+     - Not fixed. Register the bank select with the read, or keep table reads off the swap cycle, and state the outcome in the Interface document.
+     - none yet; a block-level read timed so that the swap lands in its table cycle shows it (a testbench outside the repository gave 1 passed, 1 failed)
+     - open, listed in the known issues
+
 Score engine over code steps 1 to 4
 -----------------------------------
 
