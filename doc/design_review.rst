@@ -243,8 +243,8 @@ only, and rows 10a to 10e are that reviewer's cases.
      - The budget was not recomputed. The engines' tables bring the block RAMs to about 160, the eight neighbour reads add about 5,300 LUT4, and the multipliers come to about 52.
      - minor
      - The budget lines of the architecture are restated. Two tables can share a block RAM if their entries fit 9 bits.
-     - the block alone out of context (make block-ooc) and the whole design, each reported against these lines (outside CI)
-     - no run recorded yet against the restated lines
+     - the block alone out of context and the whole design, each reported against these lines (outside CI)
+     - the block alone uses 35,949 LUT4, 135 block RAMs and 59 multipliers, with the eight reads, engines and table ports adding 5,177 LUT4 (Block out-of-context timing and size, score engine over code steps 1 to 4). The whole design of release 1.0 uses 45,713 LUT4 (54.7%), 157 block RAMs (75.5%) and 60 multipliers (38.5%), the multipliers above the restated 52 by the record writer's 7 and one outside the block
    * - 10e
      - v - k and v + k must not wrap at 10 bits. In a window of codes 0, 1, 2 and 30 with centre 2, v - 4 wraps to 1022, which is not below mn = 0, so the count is not zeroed and reads bin 30, which holds code 30.
      - minor

@@ -10,9 +10,12 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This version builds the whole prototype: capture, the speed bridge in continuous and
-clip modes, the block with all five scales and their decimators, the USB bridge with
-the registers, and the trace buffer.
+This is release 1.0. It builds the whole prototype: capture, the speed bridge in
+continuous and clip modes, the block with all five scales, their decimators and the
+score engines over code steps 1 to 4, the USB bridge with the registers, and the
+trace buffer. Every figure of the release comes from one run of `make release` on a
+clean clone of commit 6042303, recorded in `runs/release-1.0.md`. Later commits
+change only documents and run records.
 
 ## Layout
 
@@ -41,124 +44,158 @@ python3. The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It lints the design, runs the model's unit tests, the library, capture, slot
-manager, SDRAM and USB unit tests, the host tool's tests, the block testbench in
-both wrapper views, the top-level testbench on short frames, synthesizes the whole
-design, packs it for the device, checks the constraints and runs the planted-bug
-table. Outputs go under `build/`.
+It lints the design, runs the model's unit tests and its mutants, the library,
+capture, slot manager, SDRAM and USB unit tests, the host tool's tests, the block
+testbench in both wrapper views, the top-level testbench on short frames, the
+planted-fault selftests of the routed-design checks and of the I/O budget script,
+synthesizes the whole design, packs it for the device, checks the constraints and
+runs the planted-bug table. Outputs go under `build/`.
 
 The full-size runs are outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size run below, from a clean checkout |
+| `make release` | every full-size run below, from a clean checkout, then the release report (`make -j8 release` runs them side by side) |
 | `make top-test-full` | 1920 x 1080 through capture, SDRAM and block, two processed frames, bit-exact |
+| `make top-test-clip` | a 20-frame 1080p60 clip recorded with the replay running and replayed twice, bit-exact, with SDRAM occupancy and replay rate |
 | `make block-test-full` | a 1920 x 1080 frame through the block in both wrapper views |
-| `make pnr-seeds` | place and route on seeds 1 to 4 (`make -j4` runs them side by side) |
+| `make pnr-seeds` | place and route on seeds 1 to 4 (`make -j4` runs them side by side); `make pnr-release` runs them all and stops only on the committed seed |
+| `make crossing-check`, `make hold-report` | routed delay of every clock crossing against its bound, and the worst hold slack per clock, from each seed's routed design |
+| `make coverage` | line coverage of the top-level and block testbenches, merged |
+| `make gate-smoke` | the top-level smoke case on the synthesized netlist, compared with the RTL |
+| `make four-state`, `make pin-smoke` | four-state Icarus runs after reset: the core level, and `bvm_top` with its PLLs and I/O cells |
 | `make model` | the Murphi frame-store model (needs Debian's rumur) |
-| `make bitstream` | the bitstream of the committed seed |
+| `make bitstream` | the bitstream of the committed seed (2) |
+| `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
+| `make release-report` | the table of release figures, which fails on any missing, failed or stale result |
 
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. The release runs were made from clean clones (`runs/release-31eacd2.md` for
-the five-scale design, `runs/release-b0c05ba.md` for the scale-0 design before it).
+used. Release 1.0 is `runs/release-1.0.md`, one `make -j8 release` on a clean clone
+of commit 6042303. CI figures are from `.ci/run` on a fresh clone of the commit
+named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,918 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-31eacd2.md` | 31eacd2 |
-| Scores and maps bit for bit with the model | every record | every record of every CI case and of the 1080p run matched | `make top-test` (24 passed), `make block-test` (14 passed a view), `runs/release-b0c05ba.md` | a9e7054, b0c05ba |
-| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 with five scales | `make block-test`, `runs/release-31eacd2.md` | 31eacd2 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 146.56 (missed), 160.54, 184.30, 152.44 MHz on seeds 1 to 4, committed seed 2, no hold violation | `runs/release-31eacd2.md` | 31eacd2 |
-| clk_sdram | 133.33 MHz | 159.44, 163.99, 152.39, 171.47 MHz | `runs/release-31eacd2.md` | 31eacd2 |
-| clk_core | 50 MHz | 72.29, 73.72, 69.75, 70.77 MHz | `runs/release-31eacd2.md` | 31eacd2 |
-| clk_usb | 100 MHz | 129.67, 139.65, 125.66, 137.19 MHz | `runs/release-31eacd2.md` | 31eacd2 |
-| clk_ref | 25 MHz | 80.31, 79.31, 75.94, 80.15 MHz | `runs/release-31eacd2.md` | 31eacd2 |
-| Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-31eacd2.md` | 31eacd2 |
-| Bitstream | packs | 1,246,659 bytes from seed 2 | `runs/release-31eacd2.md` | 31eacd2 |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.0.md` | 6042303 |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.0.md` | 6042303 |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.49% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.0.md` | 6042303 |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (28 passed), `make block-test` (19 passed a view), `runs/release-1.0.md` | 04d7216, 6042303 |
+| Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
+| Both wrapper views agree | identical | identical transcripts in every block case (69,520 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.0.md` | 8adc785, 6042303 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.72, 193.24, 185.46, 178.95 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.0.md` | 6042303 |
+| clk_sdram | 133.33 MHz | 180.67, 178.48, 171.79, 171.73 MHz | `runs/release-1.0.md` | 6042303 |
+| clk_core | 50 MHz | 78.25, 82.80, 71.33, 74.99 MHz | `runs/release-1.0.md` | 6042303 |
+| clk_usb | 100 MHz | 135.80, 123.89, 126.02, 126.37 MHz | `runs/release-1.0.md` | 6042303 |
+| clk_ref | 25 MHz | 78.12, 76.33, 77.26, 75.86 MHz | `runs/release-1.0.md` | 6042303 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 2), 0.359 ns or more on every other clock and seed | `runs/release-1.0.md` | 6042303 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 49 of 49 crossings on every seed; largest share 3.481 ns of a 10 ns bound | `runs/release-1.0.md` | 6042303 |
+| Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-1.0.md` | 6042303 |
+| Bitstream | packs | 1,414,120 bytes from seed 2 | `runs/release-1.0.md` | 6042303 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
-| Block (five scales) alone, a third above its clock | 67 MHz | 78.31 MHz | `runs/ooc-block.md` | 89e1961 |
+| Block alone, a third above its clock | 67 MHz | 79.29 to 88.72 MHz on four seeds with the four-step engines | `runs/ooc-block-engine.md` | 028f484 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
-| USB bridge alone | 133 MHz | 181.00 to 212.68 MHz on four seeds | `runs/ooc-usb.md` | e97e625 |
+| USB bridge alone | 133 MHz | 181.00 to 212.68 MHz on four seeds before the link-loss change | `runs/ooc-usb.md` | e97e625 |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
-| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 9949d8c |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 40.6% of data-bus cycles measured, 43.6% derived | `runs/ooc-sdram.md` | df08249 |
+| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 04d7216 |
+| I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | 04d7216 |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
-| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | a9e7054 |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,210,612 states, no error, liveness holds, five planted model bugs caught; every counterexample also a top-level case | `runs/model-frame-store.md`, `runs/release-b0c05ba.md` | b0c05ba |
-| RTL line coverage | 90% | 94.7% of 2,637 RTL lines (top-level and block testbenches merged) | `runs/release-31eacd2.md` | 31eacd2 |
-| Smoke test on the synthesized netlist | passes | **fails** with five scales on a harness check (the slot-manager probe is not in a netlist), although every record matched the model and the netlist and RTL transcripts agreed; passed on the scale-0 design (b0c05ba) | `runs/release-31eacd2.md` | 31eacd2 |
-| No unknown control output after reset (Icarus) | none | none, 18 checks passed | `runs/release-31eacd2.md` | 31eacd2 |
-| LUTs | about 48,000 (estimate) | 40,772 LUT4 | `runs/pnr-five-scales.md` | 89e1961 |
-| Block RAM | about 137 (estimate) | 127 DP16KD | `runs/pnr-five-scales.md` | 89e1961 |
-| Multipliers | about 92 (estimate) | 45 MULT18X18D | `runs/pnr-five-scales.md` | 89e1961 |
-| CI time | about 20 minutes | 16 min 2 s for `.ci/run` on a fresh clone with an empty HOME | `.ci/run` | 31eacd2 |
+| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 04d7216 |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, six planted model bugs caught | `runs/release-1.0.md` | 6042303 |
+| RTL line coverage | 90% | 97.1% of 2,738 RTL lines (top-level and block testbenches merged) | `runs/release-1.0.md` | 6042303 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-1.0.md` | 6042303 |
+| No unknown control output after reset (Icarus) | none | none at the core level (18 checks) and at the pins of `bvm_top` (42 checks) | `runs/release-1.0.md` | 6042303 |
+| LUTs | about 48,000 (estimate) | 45,713 LUT4 | `runs/release-1.0.md` | 6042303 |
+| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.0.md` | 6042303 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.0.md` | 6042303 |
+| CI time | about 20 minutes | CI_FIGURE | `.ci/run` | CI_COMMIT |
 
 ## Known issues
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
 
-1. The top-level case `usb_clock_loss_record_tail` fails and is kept outside CI. When
-   the USB link is lost after the host has received 28 or more of the 42 words of a
-   20-word record, the next record is lost too (a sequence gap of two), because the
-   bridge has already taken that record's first words from the result FIFO and drops
-   them with its link reset. The CI case `usb_clock_loss` cuts a record at 27 words
-   or fewer, where only the cut record is lost. A first fix, which kept the taken
-   words through the link reset, did not cure it and was put back.
-2. `make gate-smoke` fails on the five-scale netlist: the top-level bench's probe of
-   the slot manager's internal signals, added for the frame-store cases, finds no
-   such signals in a flattened netlist. The records matched the model and the netlist
-   and RTL transcripts agreed, but the check is failed until the probe is optional in
-   the gate build. `make release-report` therefore fails on this run as well.
-3. The block testbench never programs `DECIM_H`, `DECIM_V` or `DECIM_SHIFT`, so the
-   model-exact runs cover the default filter only. The other settings are covered by
-   the block smoke test against its own reference, and a reversed tap order passes
-   `make block-test`.
-4. On seed 1 of the release run, clk_video reached 146.56 MHz against 148.5 MHz
-   (-0.089 ns). Seeds 2, 3 and 4 met every clock, so the committed seed was moved
-   from 1 to 2 after that run. The path runs from the capture FIFO's write-side
-   handshake flags through its combinational ready into the far pipeline stage's
-   enables, placed 32 columns apart. Registering the FIFO's write ready is the fix
-   that follows, and it is not made yet.
-5. The five-scale design has small margins in the whole device: clk_video 3.1% and
-   clk_sdram 4.4% above their targets on their worst seeds (Four seeds with five
-   scales), against the third that every unit was given out of context.
-6. A core-domain reset returns every block register to its reset value, because the
+1. A USB link loss can lose the record after the one that was cut (design review
+   L4, open). `clk_usb` comes from the USB PLL, which keeps running for a while
+   after the FT600 clock stops, and the link reset asserts only when its lock falls.
+   In that window the pin engine can drive WR# for the next record's first word and
+   count it as taken, so that record is lost although the host received the one
+   before it whole. The CI case `usb_clock_loss_record_tail` stops `clk_usb` itself,
+   so it does not reach this window. A fix needs a monitor of the raw FT600 clock,
+   and a test that stops the PLL input with TXE# held low.
+2. A CONTRAST_DATA read whose table cycle falls in the cycle of the commit swap
+   returns an entry of the other bank (design review L5, open). Scores are not
+   affected. The Interface document gives no outcome for this meeting yet.
+3. The block testbench checks the decimator against the model with the default
+   filter and three other settings (case `decimator_taps`, which catches a reversed
+   tap order). Any other setting is checked only by the block smoke test against its
+   own reference, which is outside CI. The table bank that is active at reset is
+   scored only in the 1920 x 1080 runs, because in CI the first commit copies over
+   it before any frame uses it.
+4. The block mutants (`make block-test-mutants`, about 8 minutes) run outside CI,
+   while the model mutants run in CI. The planted-bug rows in the block are checked
+   by the block testbench's `smoke` case (`block-test-smoke`).
+5. A core-domain reset returns every block register to its reset value, because the
    block has one reset. Scoring resumes on the next whole frame without host action
-   with the default parameters (1080p, default contrast table), but a host that uses
+   with the default parameters (1080p, default contrast tables), but a host that uses
    other parameters must load them again.
-7. After a core-domain reset, the first register access that reaches the block
+6. After a core-domain reset, the first register access that reaches the block
    arrives about 8 core cycles after the reset ends, because the USB side learns of
    the release through a synchronizer. An access in the very first cycle after the
    reset is tested at block level only.
-8. The I/O timing budgets are hand arithmetic. nextpnr does not time the paths into
-   and out of the I/O cells and gives the global network no delay, and the receiver,
-   SDRAM, FT600 and board figures are assumed, as marked in I/O timing. The PLL phase
-   settings need a bench sweep.
-9. nextpnr 0.11 prints no worst hold slack when no path violates hold, so hold is
-   known only to have no violation.
-10. The routed delays of the clock crossings have not been extracted, so the bounds
-    in Clock crossings are not checked against a routed design.
-11. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
+7. No tool times the I/O budgets against a routed design. nextpnr does not time the
+   paths into and out of the I/O cells and gives the global network no delay, and the
+   Trellis database has no figure for the PLL, the global network or the wires between
+   a PIO and its IOLOGIC. `tools/io_budget.py` recomputes every margin in I/O timing
+   from the database's I/O cell figures, the PLL parameters of `bvm_top` and the
+   assumed figures, and fails if the document differs. The receiver, SDRAM, FT600,
+   board and clock-network figures are assumed, the smallest margin is 0.102 ns (video
+   input hold), and the PLL phase settings need a bench sweep.
+8. The hold report sums nextpnr's own minimum arc delays from its SDF, which gives
+   the global clock networks no delay, so clock skew is not in the hold slack. Hold
+   between two clocks is not reported, because every such path ends in a
+   synchronizer or in data held stable. nextpnr's SDF ties the hold check of a block
+   RAM's port-B data to port A's clock.
+9. The crossing check takes nextpnr's launch clock per net. Where one synchronizer
+   input is reached from two clocks it takes the larger arrival, and the reset rows
+   are dominated by the board-reset pin path. The settle window of the reset rows is
+   fixed at 8 `clk_ref` cycles in the tool.
+10. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
     not checked against a datasheet. No FT600 driver exists on this machine, so the
     host tool runs over files or pipes.
-12. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
-    counts 0 to 2) and leaves out frame numbers and SDRAM timing. After an SDRAM
-    reset the recording attempt restarts at 1, so the host can see attempt 1 twice.
-13. Verilator is two-state, so unknown values are checked only in the short Icarus
-    four-state runs.
-14. Capture raises no flag for an error outside a frame and does not check the
+11. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
+    counts 0 to 2) and leaves out frame numbers and SDRAM timing. The 8-bit
+    recording attempt survives SDRAM-domain and core resets but wraps from 255 to 1,
+    so records of two clips can carry the same attempt after 255 attempts.
+12. Verilator is two-state, so unknown values are checked only in the short Icarus
+    four-state runs. The pin-level run's PLL model has no insertion delay and a 10 us
+    lock time, and its clock frequency and phase checks, pixel compare and SDRAM bus
+    checks have not been seen to fail on a planted fault (its selftest plants a PLL
+    that never locks and an unknown WR#).
+13. The gate-level smoke test leaves out the slot manager checks, because a flat
+    netlist has no slot manager scope. Every other check of the case runs.
+14. The checks of the full-size clip case (clip contents, replay order, the 20 frames/s
+    bound) have not been seen to fail at full size. The SDRAM unit testbench does not
+    drive the slot manager's board reset and passes only because Verilator starts
+    every flop at zero.
+15. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-15. Against the customer's estimates, pooling takes 8,172 LUTs against 3,500, because
-    of the block-map accumulators, and the score engines 2,180 LUTs and 5 multipliers
-    against 16,500 and 60, because the formula needs one product a pixel. The
-    estimates are not targets and the design was neither padded nor cut.
-16. The USB bridge's planted fault that removes the commit pointer from the refused
+16. Against the customer's estimates, which are not targets, the design uses 45,713
+    LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
+    Pooling takes 8,237 LUT4 against 3,500, because of the block-map accumulators, and
+    the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
+    formula needs four products a pixel. The 40 step tables cost 2,480 LUT4 of port
+    multiplexers, and the register file's table read multiplexer and fill dividers
+    1,620. The design was neither padded nor cut.
+17. The USB bridge's planted fault that removes the commit pointer from the refused
     word flag is not caught, because it behaves identically while TXE# stays high for
     two edges, which the design assumes.
-17. In the top-level counterexample cases, a grant and an abort cannot be aimed at
+18. In the top-level counterexample cases, a grant and an abort cannot be aimed at
     one cycle, so that case is reached about 13 lines apart, and the source frames
     are alike enough that the data check alone is weak for "read while written"; the
     slot-manager probe and the SDRAM read-back carry that check.
-18. Records dropped for lack of room in the result FIFO leave no gap in the sequence
+19. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
+20. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
+    trace buffer are in no placement region. The host tool's `results --count N` can
+    print more than N records, and its sequence-gap check spans one command only.
