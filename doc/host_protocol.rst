@@ -211,6 +211,14 @@ is asserted, as it does on a link loss. A link reset asserted while ``clk_usb``
 keeps running could let the FT600 take one more word in the first cycle of the
 reset, and the record that word starts would then be sent again whole.
 
+On the board the rules do not yet hold in one case (Design review, L4).
+``clk_usb`` comes from the USB PLL, which keeps running for a while after the
+FT600 clock stops, and the link reset follows only when its lock falls. If the
+FT600 stops right after the last word of a record with TXE# still low, the pins
+can drive WR# for the first word of the next record in that time and count it as
+taken, so the next record is lost as well, with a sequence gap. The testbenches
+stop ``clk_usb`` itself and do not reach this case.
+
 FT600 interface
 ---------------
 
