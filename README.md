@@ -109,7 +109,7 @@ named.
 | LUTs | about 48,000 (estimate) | 45,713 LUT4 | `runs/release-1.0.md` | 6042303 |
 | Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.0.md` | 6042303 |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.0.md` | 6042303 |
-| CI time | about 20 minutes | CI_FIGURE | `.ci/run` | CI_COMMIT |
+| CI time | about 20 minutes | 23 min 42 s for `.ci/run` on a fresh clone with an empty HOME on an otherwise idle machine, passed | `.ci/run` | 816f1b4 |
 
 ## Known issues
 
@@ -196,6 +196,9 @@ Each item gives its reason. A target that is missed stays here until a run meets
     slot-manager probe and the SDRAM read-back carry that check.
 19. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
-20. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
+20. CI takes 23 min 42 s on an idle machine, above the twenty minutes it aims at. The
+    five planted-bug rows (about 5 minutes, three of them through the block
+    testbench), synthesis (about 5 minutes) and the top-level cases take most of it.
+21. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
     trace buffer are in no placement region. The host tool's `results --count N` can
     print more than N records, and its sequence-gap check spans one command only.
