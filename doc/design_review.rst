@@ -194,9 +194,9 @@ and found no fault in them. Two faults were found elsewhere in the changed units
    * - L5
      - A CONTRAST_DATA read whose table cycle falls in the cycle of the commit swap returns the port-B register of the bank that was not read, because the read data is selected with the bank select of the next cycle. After the first commit following a reset the read returns an unwritten entry, after a later one the last word that the previous copy read. Scores are not affected, and the read completes without an error.
      - minor
-     - Not fixed. Register the bank select with the read, or keep table reads off the swap cycle, and state the outcome in the Interface document.
-     - none yet; a block-level read timed so that the swap lands in its table cycle shows it (a testbench outside the repository gave 1 passed, 1 failed)
-     - open, listed in the known issues
+     - The table cycle is held off the swap cycle, and the copy that starts in the next cycle holds the read until it ends. The read then returns the shadow entry (Interface, Where requests meet).
+     - block testbench case contrast_read_swap, both views: reads swept from 3 cycles before to 3 after the swap, after the first commit following power-on and each of six resets and after seven later commits. The block mutant read_in_swap, which removes the hold, fails it as the failing case describes.
+     - fixed
 
 Score engine over code steps 1 to 4
 -----------------------------------

@@ -220,7 +220,7 @@ Requests that meet                                                Outcome
 ================================================================  ===============================================================
 register write and the frame-start commit                         a write before the COMMIT write goes into the shadow and takes effect with that commit; a write while the commit is pending is refused with PSLVERR
 contrast table load and the engine's table reads                  the engine reads only the active table and the host writes only the shadow table, so they never meet
-CONTRAST_DATA read in the cycle of the commit swap                 the read returns the entry of the other bank, which is a fault of this version (Design review, L5). Read tables back only while COMMIT reads 0
+CONTRAST_DATA read in the cycle of the commit swap                 the read is held with PREADY low until the table copy after the swap has finished, and then returns the shadow entry, which the copy has just made equal to the newly active one
 COMMIT written twice before the barrier                           the second write is accepted and changes nothing, one swap
 COMMIT and a discarded frame                                      the swap still happens at the next barrier
 register access while the core domain is in reset                 status 2 at once, nothing attempted, except an access already in flight when the reset began, which may have been made

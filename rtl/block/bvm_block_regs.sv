@@ -147,12 +147,13 @@ module bvm_block_regs #(
   assign pslverr = rst || pslverr_q;
   assign prdata = prdata_q;
 
-  // Reach the tables only when neither the fill nor a copy runs
+  // Reach the tables only when neither the fill nor a copy runs. A read is also held off the swap cycle,
+  // because its data would come back through the bank select of the next cycle.
   logic [3:0]       fill_write;
   logic [3:0][9:0]  fill_entry;
   logic [3:0][13:0] fill_value;
 
-  assign table_go = (apb_state == AP_TABLE) && !copy_busy && !filling;
+  assign table_go = (apb_state == AP_TABLE) && !copy_busy && !filling && !commit_apply;
   assign table_we = filling || pwrite;
 
   always_comb begin

@@ -569,6 +569,209 @@ void case_reset_tables(Bench& bench)
         bench.error("testbench: the table of 65535 and the filled tables gave the same map");
 }
 
+// A commit whose swap is timed against a host access
+struct TimedSwap {
+    unsigned scale = 0;
+    unsigned step = 1;
+    unsigned entry = 0;
+    uint16_t value = 0;
+    uint16_t last_copied = 0;
+    unsigned stray = 0;
+    uint64_t start_of_frame = 0;
+    uint64_t release = 0;
+};
+
+constexpr uint64_t kReadCycles = 5;
+constexpr uint64_t kTableWriteCycles = 4;
+
+// Load one table entry, commit, and queue a start of frame behind some stray pixels, held back until release
+TimedSwap arm_swap(Bench& bench, unsigned trial, unsigned stray)
+{
+    TimedSwap swap;
+    swap.scale = trial % kScalesBuiltCount;
+    swap.step = trial % kSteps + 1;
+    swap.entry = (trial * 131 + 17) % 1000;
+    swap.value = uint16_t(0x9000 + trial * 0x0123);
+    swap.stray = stray;
+
+    // Keep the word that the last copy read from the bank that the swap makes the shadow
+    swap.last_copied = bench.model().active().contrast[swap.scale][swap.step - 1][kContrastEntries - 1];
+    if (swap.value == swap.last_copied || swap.value == 0)
+        bench.error("testbench: entry value " + std::to_string(swap.value) + " cannot tell the banks apart");
+
+    if (bench.model().commit_pending())
+        bench.wait_commit_done();
+
+    // Wait for the block to leave the barrier of the last frame, so that the start of frame meets the commit at once
+    bool at_barrier = true;
+    for (int poll = 0; poll < 200 && at_barrier; ++poll) {
+        at_barrier = bench.read(reg::kStatus, 0).data & 0x300;
+        if (at_barrier)
+            bench.idle_apb(50);
+    }
+    if (at_barrier)
+        bench.error("testbench: the block stayed at the barrier");
+
+    const uint32_t address = reg::contrast_addr(swap.scale, swap.step, swap.entry);
+    bench.write(reg::kContrastAddr, address);
+    bench.write(reg::kContrastData, swap.value);
+    bench.write(reg::kContrastAddr, address);
+    bench.write(reg::kCommit, 1);
+
+    // Queue the stray pixels, a start of frame and an abort, all held back
+    bench.set_gap(0);
+    bench.hold_pixels(true);
+    for (unsigned i = 0; i < stray; ++i) {
+        PixelOp op;
+        op.code = uint16_t(3 * i);
+        bench.queue_op(op);
+    }
+    for (unsigned i = 0; i < 4; ++i) {
+        PixelOp op;
+        op.code = uint16_t(500 + i);
+        op.sof = i == 0;
+        bench.queue_op(op);
+    }
+    PixelOp abort;
+    abort.abort = true;
+    bench.queue_op(abort);
+    swap.start_of_frame = bench.accepted() + stray + 1;
+    return swap;
+}
+
+void release_swap(Bench& bench, TimedSwap& swap)
+{
+    bench.hold_pixels(false);
+    swap.release = bench.cycle();
+}
+
+// Return the swap cycle, in which the block refuses the start of frame once to apply the commit
+uint64_t swap_cycle(Bench& bench, const TimedSwap& swap)
+{
+    bench.wait_accepted(swap.start_of_frame, "start of frame that applies the commit");
+    const uint64_t offered = swap.release + swap.stray + 1;
+    if (bench.last_sof_cycle() != offered + 1)
+        bench.error("testbench: start of frame offered in cycle " + std::to_string(offered) + " was taken in cycle " +
+                    std::to_string(bench.last_sof_cycle()) + ", not one cycle later at the swap");
+    return offered;
+}
+
+// Start a CONTRAST_DATA read whose table cycle lies offset cycles after the swap cycle
+void read_across_swap(Bench& bench, unsigned trial, int offset)
+{
+    const unsigned stray = offset < 1 ? unsigned(1 - offset) : 0;
+    const unsigned delay = offset > 1 ? unsigned(offset - 1) : 0;
+    TimedSwap swap = arm_swap(bench, trial, stray);
+    release_swap(bench, swap);
+    bench.idle_apb(delay);
+
+    // Read, the table cycle coming two cycles after the call
+    const uint64_t called = bench.cycle();
+    const uint64_t table_cycle = called + 2;
+    const ApbResult got = bench.read(reg::kContrastData);
+    const uint64_t latency = bench.cycle() - called;
+    const uint32_t copy_left = bench.model().copy_cycles_left();
+    const uint64_t swap_at = swap_cycle(bench, swap);
+    const int64_t landed = int64_t(table_cycle) - int64_t(swap_at);
+
+    // Log the outcome, naming the source of a wrong value
+    char text[240];
+    std::snprintf(text, sizeof text, "table cycle at swap %+lld%s: read 0x%04x after %llu cycles, written 0x%04x",
+                  (long long)landed, landed == 0 ? " (swap cycle)" : "", got.data, (unsigned long long)latency,
+                  swap.value);
+    std::string line = text;
+    const bool later = bench.model().generation() > 1;
+    if (later) {
+        std::snprintf(text, sizeof text, ", last word of the previous copy 0x%04x", swap.last_copied);
+        line += text;
+    }
+    if (got.data != swap.value)
+        line += later && got.data == swap.last_copied ? ", read the last word of the previous copy"
+                                                      : ", read a word that is not the written entry";
+    bench.note(line);
+    if (landed != offset)
+        bench.error("testbench: read aimed at swap " + std::to_string(offset) + " landed at " +
+                    std::to_string(landed));
+
+    // A read that meets the swap or the copy waits for the end of the copy
+    if (landed >= 0 && (copy_left != 0 || latency <= kTableCopyCycles))
+        bench.error("read with its table cycle at swap " + std::to_string(landed) + " completed after " +
+                    std::to_string(latency) + " cycles, " + std::to_string(copy_left) +
+                    " cycles before the copy ended");
+    if (landed < 0 && latency != kReadCycles)
+        bench.error("read with its table cycle before the swap completed after " + std::to_string(latency) +
+                    " cycles");
+    bench.wait_idle();
+}
+
+// Start one access with its setup phase in the given cycle after the swap, and return its latency
+template <typename Access>
+uint64_t access_after_swap(Bench& bench, unsigned trial, uint64_t setup_after_swap, Access access)
+{
+    TimedSwap swap = arm_swap(bench, trial, 0);
+    release_swap(bench, swap);
+    const uint64_t swap_at = swap_cycle(bench, swap);
+    const uint64_t call = swap_at + setup_after_swap - 1;
+    if (bench.cycle() > call)
+        bench.error("testbench: cycle " + std::to_string(bench.cycle()) + " is past the access");
+    else
+        bench.idle_apb(unsigned(call - bench.cycle()));
+    access(swap);
+    const uint64_t latency = bench.cycle() - call;
+    bench.wait_idle();
+    return latency;
+}
+
+void case_contrast_read_swap(Bench& bench)
+{
+    unsigned trial = 0;
+
+    // Sweep the read across the first commit after each reset
+    bench.note("first commit after reset");
+    for (int offset = -3; offset <= 3; ++offset) {
+        if (offset != -3)
+            bench.reset_block(10);
+        read_across_swap(bench, trial++, offset);
+    }
+
+    // Sweep the read across later commits, the first of them after one plain commit
+    bench.note("later commits");
+    bench.reset_block(10);
+    access_after_swap(bench, trial++, 10, [](const TimedSwap&) {});
+    for (int offset = -3; offset <= 3; ++offset)
+        read_across_swap(bench, trial++, offset);
+
+    // Read COMMIT in the last cycle of the copy and in the first cycle after it
+    const uint64_t copy_end = kTableCopyCycles + 2;
+    for (uint64_t setup : {copy_end - 1, copy_end}) {
+        ApbResult commit;
+        access_after_swap(bench, trial++, setup, [&](const TimedSwap&) { commit = bench.read(reg::kCommit, 0); });
+        bench.note("COMMIT read with setup at swap +" + std::to_string(setup) + ": " + std::to_string(commit.data));
+        if (commit.data != (setup < copy_end ? 1u : 0u))
+            bench.error("COMMIT read " + std::to_string(commit.data) + " with setup at swap +" + std::to_string(setup));
+    }
+
+    // Write and read the table in the first cycle after the copy
+    uint32_t written = 0;
+    const uint64_t write_latency = access_after_swap(bench, trial++, copy_end, [&](const TimedSwap& swap) {
+        if (bench.write(reg::kContrastData, uint16_t(~swap.value)).error)
+            bench.error("table write in the first cycle after the copy refused");
+        written = reg::contrast_addr(swap.scale, swap.step, swap.entry);
+    });
+    bench.write(reg::kContrastAddr, written);
+    bench.read(reg::kContrastData);
+    const uint64_t read_latency = access_after_swap(bench, trial++, copy_end, [&](const TimedSwap&) {
+        bench.read(reg::kContrastData);
+    });
+    bench.note("first cycle after the copy: table write after " + std::to_string(write_latency) +
+               " cycles, table read after " + std::to_string(read_latency));
+    if (write_latency != kTableWriteCycles)
+        bench.error("table write in the first cycle after the copy took " + std::to_string(write_latency) + " cycles");
+    if (read_latency != kReadCycles)
+        bench.error("table read in the first cycle after the copy took " + std::to_string(read_latency) + " cycles");
+    bench.check_registers();
+}
+
 uint32_t pack(const Taps& taps)
 {
     return uint32_t(taps[0]) | uint32_t(taps[1]) << 8 | uint32_t(taps[2]) << 16 | uint32_t(taps[3]) << 24;
@@ -636,6 +839,7 @@ const Case cases[] = {
     {"code_ends", true, case_code_ends},
     {"shadow_generation", true, case_shadow_generation},
     {"reset_tables", true, case_reset_tables},
+    {"contrast_read_swap", true, case_contrast_read_swap},
     {"decimator_taps", true, case_decimator_taps},
     {"full_hd", false, case_full_hd},
 };
