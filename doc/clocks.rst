@@ -77,6 +77,13 @@ At 59.94 Hz the receiver clock is 148.35 MHz. The constraint stays at
 and every path between them goes through a synchronizer. ``clk_sdram_pin``
 drives only the output DDR cell of ``sdr_clk``.
 
+Besides the USB PLL, the FT600 clock pin ``usb_clk`` clocks the four flops of
+the FT600 clock monitor's divider (Reset plan, USB link reset), on general
+routing. nextpnr promotes a clock net to a global network only with five or more
+flop clock loads, and promotion would move the PLL input off its dedicated path,
+so the divider must stay at four flops. The place-and-route report fails if
+``usb_clk`` is found on a global network.
+
 PLL settings
 ------------
 

@@ -188,9 +188,9 @@ and found no fault in them. Two faults were found elsewhere in the changed units
    * - L4
      - ``clk_usb`` comes from the USB PLL, which keeps running for a while after the FT600 clock stops, and ``rst_usb_link`` asserts only when its lock falls. With a RESULT_READ open and the next record held, the FT600 takes the last word of record R and stops its clock with TXE# still low. In the cycles before the lock falls the pin engine drives WR# for the first word of record R + 1 and reports it taken, the held frame word and header are released and body words leave the result FIFO, and none of them reaches the host. R + 1 is lost although the host received R whole, and the sequence shows a gap.
      - major
-     - Not fixed. A word may count as taken only once the FT600 clock has been seen running for the lock-loss delay after it, for example by a monitor of the raw FT600 clock in clk_ref, or words not yet confirmed are treated as refused when the clock stops.
-     - none yet. The top-level bench stops clk_usb itself and the unit bench stops the FT600 model on the reset edge, so neither reaches the window. A case that stops the PLL input with TXE# held low is needed, for example in the pin-level bench, which has PLL and FT600 models.
-     - open, listed in the known issues
+     - The FT600 clock monitor divides the FT600 clock pin by 16. In ``clk_ref`` it asserts the link reset when the divided clock stops for 320 ns, and in ``clk_usb`` it gives a beat for each of its edges. The pin engine counts a word only at the second beat after it, so a received word reaches the command sequencer, and a record's first word releases the held words, only once an FT600 edge has followed it (Host protocol, USB link loss).
+     - top-level case usb_clock_runout (FT600 clock stopped while ``clk_usb`` runs on, eight cuts including the one above and a frozen command word); usb_clock_loss_record_tail; unit case link_reset_loses_only_cut_record; pin-level link-loss run in make pin-smoke (PLL input stopped with TXE# low after a record's last word); make usb-formal on the pin engine. The three testbench checks fail on a pin engine that counts a first word at once, and the formal check on one that counts a word at the first beat.
+     - fixed
    * - L5
      - A CONTRAST_DATA read whose table cycle falls in the cycle of the commit swap returns the port-B register of the bank that was not read, because the read data is selected with the bank select of the next cycle. After the first commit following a reset the read returns an unwritten entry, after a later one the last word that the previous copy read. Scores are not affected, and the read completes without an error.
      - minor

@@ -2,7 +2,8 @@ Host protocol
 =============
 
 The host reaches the FPGA through an FT600 in 245 synchronous FIFO mode. The FT600
-supplies ``clk_usb`` (100 MHz) and moves 16-bit words in both directions. The USB
+supplies the 100 MHz clock from which the USB PLL makes ``clk_usb``, and moves
+16-bit words in both directions. The USB
 bridge (``bvm_usb_bridge``) runs on ``clk_usb``. It decodes the host's commands,
 passes register accesses to ``clk_core`` through a four-phase handshake and an APB3
 master (``bvm_apb_master``), and streams result records out of the result FIFO.
@@ -134,7 +135,7 @@ result FIFO full                                         the block drops whole r
 RESULT_READ with no whole record in the FIFO             r0 and the end word at once, without waiting for a record
 RESULT_READ with a record still being written            the record is not visible yet, so the case above applies
 core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
-USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one. Every other record follows, whatever the cut point
+USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one, or sent again whole (see USB link loss). Every other record follows, whatever the cut point
 TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
 =======================================================  =========================================================================
 
@@ -173,11 +174,27 @@ reset ends.
 USB link loss
 -------------
 
-The FT600 stops ``clk_usb`` in USB suspend and when it fails to enumerate, and the
-USB PLL then loses its lock. The link reset that follows clears the bridge, its
-receive and transmit buffers and every command in flight, but not the result FIFO
-or the record that the bridge holds. After the lock returns, discard what you have
-received of the open response and issue a new command.
+``clk_usb`` is an output of the USB PLL, whose input is the FT600's own clock pin
+``usb_clk``. The FT600 stops that clock in USB suspend and when it fails to
+enumerate. The PLL runs on for a while before its lock falls, and in that time the
+FT600's TXE# and RXF# stay at their last levels, so the pins look like a bus that
+takes and gives a word in every cycle. The FT600 clock monitor
+(``bvm_usb_clock_monitor``) therefore watches ``usb_clk`` itself. It divides the
+pin clock by 16, and when ``clk_ref`` has seen no edge of the divided clock for 8
+cycles (320 ns) it asserts the link reset, as a lost PLL lock does. The link reset
+is released once the FT600 clock has run without such a gap for
+``USB_HOLD_CYCLES`` (2,500 ``clk_ref`` cycles, 100 us) and the PLL is locked.
+
+The link reset clears the bridge, its receive and transmit buffers and every
+command in flight, but not the result FIFO or the record that the bridge holds.
+After the link returns, discard what you have received of the open response and
+issue a new command.
+
+In ``clk_usb`` the monitor gives a beat for every edge of the divided clock, one
+every 8 FT600 cycles and at most 4 ``clk_usb`` cycles late. The pin engine counts
+a word as moved only at the second beat after it, which proves an FT600 clock edge
+after the word. A received word reaches the command sequencer only then, so a
+command word frozen on the pins after the clock has stopped is never executed.
 
 Words that the bridge has taken from the result FIFO live in its own registers and
 in the 16-word transmit buffer until the FT600 takes them, and the link reset
@@ -185,39 +202,31 @@ clears those. The bridge therefore keeps two rules, so that only the record that
 you had partly received can be among them:
 
 * The frame word and the header of the next record are held in registers that
-  only the board reset clears. They are given up on the edge after the FT600 has
-  taken the record's first word (the low half of the frame word).
-* No body word of a record leaves the result FIFO before that edge.
+  only the board reset clears. They are given up when the FT600 has taken the
+  record's first word (the low half of the frame word) and the pins have counted
+  it as moved.
+* No body word of a record leaves the result FIFO before then.
 
-If the clock stops right after the FT600 took that first word, the pins still hold
-the outcome, and the bridge gives the held words up on the first edge of the link
-reset. After the reset, the bridge sends the held record whole and otherwise
-discards result FIFO words up to the next record start, which are the rest of the
-record that was cut.
+After the reset, the bridge sends the held record whole and otherwise discards
+result FIFO words up to the next record start, which are the rest of the record
+that was cut.
 
-=====================================================  ==============================================================
-Where the link is lost                                 What you see after the link returns
-=====================================================  ==============================================================
-no RESULT_READ open, or between two records            nothing lost, the sequence numbers run on
-after the first word of a record, up to its last word  that record lost, a sequence gap of one
-=====================================================  ==============================================================
+=======================================================  ===================================================================
+Where the link is lost                                   What you see after the link returns
+=======================================================  ===================================================================
+no RESULT_READ open, or between two records              nothing lost, the sequence numbers run on
+after the first word of a record, before it is counted   that record again, whole, as the first record of the next RESULT_READ
+after the first word of a record is counted, up to the   that record lost, a sequence gap of one
+end of the record
+=======================================================  ===================================================================
 
-The record that the bridge had taken but not yet started on the pins is kept, so
-it is not lost even when the cut falls at the end of a long record and the next
-record was already in the transmit buffer. Waiting for the first word costs a few
-cycles at the start of each record, and a RESULT_READ still streams 0.995 words
-per ``clk_usb`` cycle. Note that the rules assume the clock stops before the reset
-is asserted, as it does on a link loss. A link reset asserted while ``clk_usb``
-keeps running could let the FT600 take one more word in the first cycle of the
-reset, and the record that word starts would then be sent again whole.
-
-On the board the rules do not yet hold in one case (Design review, L4).
-``clk_usb`` comes from the USB PLL, which keeps running for a while after the
-FT600 clock stops, and the link reset follows only when its lock falls. If the
-FT600 stops right after the last word of a record with TXE# still low, the pins
-can drive WR# for the first word of the next record in that time and count it as
-taken, so the next record is lost as well, with a sequence gap. The testbenches
-stop ``clk_usb`` itself and do not reach this case.
+Whichever applies, a record that you have received only in part is never
+completed later, so you discard it and keep whole records only. A whole record
+is never sent twice. Counting the first word takes 9 to 20 cycles, in which the
+frame word and header go out and the body waits, so a RESULT_READ streams fewer
+words per cycle than the pins allow (see the unit tests below). The monitor does
+not see a stop of the FT600 clock shorter than its 320 ns timeout, which the PLL
+can ride through without losing its lock. Words moved in such a gap can be lost.
 
 FT600 interface
 ---------------
@@ -294,24 +303,31 @@ cycle does not shorten them.
 Verification
 ------------
 
-The unit testbench (``make usb-test``) builds the bridge, the APB master, the
-decoder, the FPGA registers, an APB model of the block port with random wait
-states, a trace port model and the result FIFO under Verilator, with ``clk_usb`` at
-100 MHz and ``clk_core`` at 50 MHz with drift. Its FT600 model checks every
+The unit testbench (``make usb-test``) builds the bridge, the FT600 clock monitor,
+the APB master, the decoder, the FPGA registers, an APB model of the block port
+with random wait states, a trace port model and the result FIFO under Verilator,
+with ``clk_usb`` and the FT600 clock at 100 MHz and ``clk_core`` at 50 MHz with
+drift. Its FT600 model checks every
 strobe rule above, bus contention and the turnaround, and its host side checks
 tags, response lengths, framing, ``max_words``, sequence gaps and every record word.
 The last run gave 20 passed, 0 failed. ``make usb-coverage`` runs it with line
-coverage: 170 of 170 lines of the command sequencer, 77 of 77 of the pin engine, 30
-of 32 of the APB master and 50 of 51 of the FPGA registers are reached, and the
-lines missed are unreachable ``default`` branches.
+coverage: 170 of 170 lines of the command sequencer, 94 of 94 of the pin engine, 25
+of 25 of the FT600 clock monitor, 30 of 32 of the APB master and 55 of 56 of the
+FPGA registers are reached, and the lines missed are unreachable ``default``
+branches.
 
 The unit testbench emulates a link loss by asserting the link reset on the edge
 after the host received its last word and by letting the FT600 model ignore the
-pins from that edge on, as a stopped ``clk_usb`` does. The link reset case fails on
-the bridge as it was before the rules of USB link loss (36 of its 141 cuts lose a
-second record) and on a bridge that only keeps its held words through the reset
-(30 cuts). Both lose the next record when the link drops past word 28 of a 42-word
-record, because by then the bridge has taken that record into its transmit buffer.
+pins from that edge on, as a stopped ``clk_usb`` does. In the last run 19 of the
+135 cuts inside a record came before the record's first word was counted, and that
+record was sent again whole, and the case requires both outcomes to occur. The case
+fails on the bridge as it was before the rules of USB link loss (36 of its 141 cuts
+lose a second record), on a bridge that only keeps its held words through the reset
+(30 cuts), and on a pin engine that counts a record's first word as taken at once.
+
+The rule that only confirmed words count is proved on the pin engine by
+``make usb-formal`` (Formal check below), and the top-level case
+``usb_clock_runout`` stops the FT600 clock while ``clk_usb`` runs on.
 
 =====================================  =====================================================================
 Test                                   Shows
@@ -323,7 +339,7 @@ block_window                           reads and writes through APB wait states,
 reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
 unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
-result_stream_rate                     0.995 words per clk_usb cycle for six 514-word records
+result_stream_rate                     0.983 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
 core_reset_answers_status_2            four commands answered within 46 cycles during a core reset, and the write was not made
 access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
@@ -332,11 +348,43 @@ core_reset_mid_record_gap              a record cut by a core reset gives a gap 
 soft_core_reset_round_trip             SOFT_RESET bit 2 write, reset and self-clear, with MODE kept
 heavy_back_pressure_mixed_traffic      1,500 mixed commands with TXE# and RXF# stalls
 fpga_regs_first_cycle_after_reset      an APB access in the first cycle after the register reset is served
-link_reset_loses_only_cut_record       a link reset after each of the 140 record words of a response of five records (42, 12, 32, 42 and 12 words framed), and one with no response open, half of them under TXE# stalls, loses only the record partly received
+link_reset_loses_only_cut_record       a link reset after each of the 140 record words of a response of five records (42, 12, 32, 42 and 12 words framed), and one with no response open, half of them under TXE# stalls, loses only the record partly received or sends it again whole
 board_reset_drops_held_record          a board reset drops the record that the bridge holds, and the next record comes with sequence 0
 board_reset_mid_stream                 a board reset in mid-stream, then normal service from sequence 0
 short_txe_pulse_is_detected            breaking the TXE# rule is caught
 =====================================  =====================================================================
+
+Formal check
+~~~~~~~~~~~~
+
+``make usb-formal`` checks the pin engine's word confirmation with sby, in
+``formal/usb``. The harness runs the pin engine on ``clk_usb`` and models the FT600
+clock in ``clk_usb`` cycles: one FT600 edge a cycle until the clock stops for good,
+TXE# and RXF# frozen from then on, the divider's top bit toggling on every eighth
+edge, and the beat reaching the pins 2 or 3 cycles after the toggle, chosen afresh
+for each toggle, which covers every phase of the PLL and a synchronizer that
+resolves late. TXE# stays high for at least two edges once it rises. The bridge
+side pushes and pops freely, with one first word waiting at a time. Two properties
+are checked, each with the other direction idle: the receive pointer that the
+command sequencer sees never passes the words that an FT600 edge has followed, and
+a first word is never reported taken while no FT600 edge has followed it.
+
+=================  =================================================================================
+Task               Result
+=================  =================================================================================
+bounded_rx         no failure within 48 cycles of reset (six beats)
+bounded_tx         no failure within 32 cycles of reset (four beats)
+reach_rx           covers reached: three words counted, and eight words held back after a stop
+reach_tx           covers reached: two first words confirmed, and one waiting after a stop
+plant_rx_one_beat  fails as required: received words counted at the first beat (``BVM_PLANT_RX_ONE_BEAT``)
+plant_tx_one_beat  fails as required: a first word reported taken at the first beat (``BVM_PLANT_TX_ONE_BEAT``)
+=================  =================================================================================
+
+The checks are bounded. The unbounded proofs of the same two properties with PDR
+run outside CI (``make usb-formal-proof``), and their outcome is recorded in
+``runs/usb-formal.md``. The monitor's own path from the divider to the beat is not in the harness. Its latency
+rests on its two synchronizer flops and the edge flop, and on the routed bound of
+the FT600 clock beat crossing (Clock crossings).
 
 A short four-state run in Icarus (``make usb-xcheck``) checks that no control
 output of the same assembly is unknown in reset, after the board reset and after

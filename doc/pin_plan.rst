@@ -660,7 +660,7 @@ Bus bits are listed one per row, as they appear in the constraints file.
      - 2
      - LVCMOS33
      - in
-     - URC_GPLL0T_IN, USB PLL input
+     - URC_GPLL0T_IN, USB PLL input and FT600 clock monitor
    * - usb_data[0]
      - C29
      - 2

@@ -5,6 +5,7 @@ USB_BUILD := $(BUILD)/usb
 
 USB_RTL := rtl/fpga/usb/bvm_usb_bridge.sv \
            rtl/fpga/usb/bvm_usb_pins.sv \
+           rtl/fpga/usb/bvm_usb_clock_monitor.sv \
            rtl/fpga/regs/bvm_apb_master.sv \
            rtl/fpga/regs/bvm_apb_decoder.sv \
            rtl/fpga/regs/bvm_fpga_regs.sv
@@ -17,7 +18,29 @@ USB_RECORD_FIFO := $(if $(wildcard rtl/lib/bvm_record_fifo.sv),,tb/unit/usb/reco
 USB_TB_SOURCES := tb/unit/usb/usb_unit_top.sv $(USB_RECORD_FIFO)
 USB_TB := $(USB_BUILD)/obj/tb_usb
 
-.PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc
+.PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc usb-formal usb-formal-proof
+
+# Formal check of the pin engine's word confirmation, one target a task so
+# that make -j runs them side by side. The planted tasks expect a failure, and
+# sby returns non-zero for any other outcome. The unbounded proofs run
+# outside CI.
+USB_FORMAL_TASKS := bounded_rx bounded_tx reach_rx reach_tx plant_rx_one_beat plant_tx_one_beat
+
+usb-formal: $(addprefix usb-formal-,$(USB_FORMAL_TASKS))
+
+usb-formal-proof: usb-formal-proof_rx usb-formal-proof_tx
+
+usb-formal-proof_%: USB_FORMAL_TIMEOUT := 7200
+
+USB_FORMAL_TIMEOUT ?= 1500
+
+usb-formal-%:
+	@mkdir -p $(USB_BUILD)/formal
+	@echo "usb-formal: $*"
+	@(cd formal/usb && timeout $(USB_FORMAL_TIMEOUT) sby -f --prefix $(abspath $(USB_BUILD))/formal/$* usb_confirm.sby $* \
+	    >$(abspath $(USB_BUILD))/formal/$*.log 2>&1); status=$$?; \
+	  grep -E "DONE \(" $(USB_BUILD)/formal/$*.log | sed 's/.*formal\//  /'; \
+	  test $$status -eq 0 || { echo "usb-formal: $* failed (status $$status)"; exit 1; }
 
 usb-lint:
 	verilator --lint-only -Wall $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \

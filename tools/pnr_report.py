@@ -178,8 +178,8 @@ def main():
     parser.add_argument("report", type=Path, help="nextpnr --report JSON")
     parser.add_argument("--ooc", action="store_true", help="out-of-context run, no global routing")
     parser.add_argument("--summary", help="also write the summary to this file")
-    parser.add_argument("--off-global", default="osc_clk25",
-                        help="clock nets that must stay off the global network")
+    parser.add_argument("--off-global", default="osc_clk25,usb_clk",
+                        help="clock nets that must stay off the global network (PLL input pins)")
     parser.add_argument("--expect-global", default="clk_ref,clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb",
                         help="clock nets that must be routed on a global network")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to list")

@@ -5,6 +5,7 @@
 module bvm_fpga #(
     parameter int SDRAM_INIT_CYCLES = 26667,
     parameter int VIDEO_HOLD_CYCLES = 2500,
+    parameter int USB_HOLD_CYCLES   = 2500,
     parameter int RESET_HOLD_CYCLES = 16
 ) (
     input  wire logic        clk_ref,
@@ -12,6 +13,7 @@ module bvm_fpga #(
     input  wire logic        clk_sdram,
     input  wire logic        clk_core,
     input  wire logic        clk_usb,
+    input  wire logic        usb_clk,
     input  wire logic        pll_video_lock,
     input  wire logic        pll_sys_lock,
     input  wire logic        pll_usb_lock,
@@ -70,6 +72,8 @@ module bvm_fpga #(
     logic rst_usb;
     logic rst_usb_link;
     logic video_healthy;
+    logic usb_clock_running;
+    logic usb_clock_beat;
     logic [2:0] soft_reset_req_core;
     logic [2:0] soft_reset_done_core;
     logic [2:0] domain_status_core;
@@ -93,6 +97,7 @@ module bvm_fpga #(
         .btn_rst_n       (btn_rst_n),
         .pll_sys_lock    (pll_sys_lock),
         .pll_usb_lock    (pll_usb_lock),
+        .usb_clock_running (usb_clock_running),
         .video_healthy   (video_healthy),
         .clk_video       (clk_video),
         .clk_sdram       (clk_sdram),
@@ -136,6 +141,17 @@ module bvm_fpga #(
     always_ff @(posedge clk_core or posedge rst_core)
         if (rst_core) flush_pixel_read <= 1'b1;
         else          flush_pixel_read <= warn_sdram_core;
+
+    // FT600 clock health
+    bvm_usb_clock_monitor #(.HOLD_CYCLES(USB_HOLD_CYCLES)) u_usb_monitor (
+        .usb_clk           (usb_clk),
+        .clk_ref           (clk_ref),
+        .rst_ref           (rst_ref),
+        .usb_clock_running (usb_clock_running),
+        .clk_usb           (clk_usb),
+        .rst_usb           (rst_usb),
+        .usb_clock_beat    (usb_clock_beat)
+    );
 
     // Video clock health
     bvm_toggle_bundle #(.WIDTH(16)) u_rate_bundle (
@@ -733,6 +749,7 @@ module bvm_fpga #(
         .clk_usb           (clk_usb),
         .rst_usb           (rst_usb_link),
         .rst_board         (rst_usb),
+        .clock_beat        (usb_clock_beat),
         .usb_data_i        (usb_data_i),
         .usb_data_o        (usb_data_o),
         .usb_data_oe       (usb_data_oe),

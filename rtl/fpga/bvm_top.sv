@@ -144,6 +144,7 @@ module bvm_top #(
         .clk_sdram      (clk_sdram),
         .clk_core       (clk_core),
         .clk_usb        (clk_usb),
+        .usb_clk        (usb_clk),
         .pll_video_lock (pll_video_lock),
         .pll_sys_lock   (pll_sys_lock),
         .pll_usb_lock   (pll_usb_lock),

@@ -12,6 +12,7 @@ module bvm_reset_ctrl #(
     input  wire        btn_rst_n,
     input  wire        pll_sys_lock,
     input  wire        pll_usb_lock,
+    input  wire        usb_clock_running,
     input  wire        video_healthy,
 
     input  wire        clk_video,
@@ -51,9 +52,9 @@ module bvm_reset_ctrl #(
     } state_t;
 
     // board reset and lock
-    // Loss of the USB PLL lock resets the USB link only. The FT600 stops its
-    // clock in suspend or when it fails to enumerate, which must not cost a
-    // recorded clip or a frame in the block.
+    // A stopped FT600 clock or a lost USB PLL lock resets the USB link only.
+    // The FT600 stops its clock in suspend or when it fails to enumerate,
+    // which must not cost a recorded clip or a frame in the block.
     wire global_arst = !btn_rst_n || !pll_sys_lock;
 
     bvm_reset_sync ref_sync (.clk(clk_ref), .arst_in(global_arst), .rst_out(rst_ref));
@@ -74,7 +75,8 @@ module bvm_reset_ctrl #(
     wire global_request = global_arst || global_hold;
 
     bvm_reset_sync usb_sync        (.clk(clk_usb),  .arst_in(global_request), .rst_out(rst_usb));
-    bvm_reset_sync usb_link_sync   (.clk(clk_usb),  .arst_in(global_request || !pll_usb_lock), .rst_out(rst_usb_link));
+    bvm_reset_sync usb_link_sync   (.clk(clk_usb),  .arst_in(global_request || !pll_usb_lock || !usb_clock_running),
+                                    .rst_out(rst_usb_link));
     bvm_reset_sync core_board_sync (.clk(clk_core), .arst_in(global_request), .rst_out(rst_core_board));
 
     // host requests into clk_ref

@@ -67,6 +67,7 @@ module fourstate_tb;
     bvm_fpga #(
         .SDRAM_INIT_CYCLES (200),
         .VIDEO_HOLD_CYCLES (250),
+        .USB_HOLD_CYCLES   (250),
         .RESET_HOLD_CYCLES (16)
     ) dut (
         .clk_ref        (clk_ref),
@@ -74,6 +75,7 @@ module fourstate_tb;
         .clk_sdram      (clk_sdram),
         .clk_core       (clk_core),
         .clk_usb        (clk_usb),
+        .usb_clk        (clk_usb),
         .pll_video_lock (pll_video_lock),
         .pll_sys_lock   (pll_sys_lock),
         .pll_usb_lock   (pll_usb_lock),

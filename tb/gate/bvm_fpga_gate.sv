@@ -8,6 +8,7 @@ module bvm_fpga (
     input  wire logic        clk_sdram,
     input  wire logic        clk_core,
     input  wire logic        clk_usb,
+    input  wire logic        usb_clk,
     input  wire logic        pll_video_lock,
     input  wire logic        pll_sys_lock,
     input  wire logic        pll_usb_lock,

@@ -9,9 +9,9 @@
 // and rises a fixed delay after the measurement (+pll_lock_ps=N, default
 // 10 us). While locked, the model follows the CLKI period and re-aligns the
 // outputs on CLKI whenever all output dividers restart together. LOCK falls
-// when CLKI stops for four periods or its period moves by more than 1%, and
-// the outputs then run on at the locked rate, as a VCO does without a
-// reference, until the model locks again.
+// when CLKI stops for four periods (+pll_unlock_periods=N) or its period
+// moves by more than 1%, and the outputs then run on at the locked rate, as a
+// VCO does without a reference, until the model locks again.
 //
 // Left out: the device's lock time (far longer than the default), loop
 // dynamics, jitter and frequency overshoot while locking, the global clock
@@ -122,6 +122,7 @@ module EHXPLLL #(
     string  plant;
     string  instance_name;
     longint lock_ps;
+    integer unlock_periods = 4;
     integer errors = 0;
     integer lock_losses = 0;
 
@@ -132,6 +133,8 @@ module EHXPLLL #(
         instance_name = $sformatf("%m");
         if ($value$plusargs("pll_lock_ps=%d", lock_ps))
             lock_delay = lock_ps;
+        if ($value$plusargs("pll_unlock_periods=%d", unlock_periods))
+            $display("EHXPLLL %s: LOCK falls %0d periods after CLKI stops", instance_name, unlock_periods);
         if ($value$plusargs("pll_never_lock=%s", plant) && instance_name.len() >= plant.len() &&
             instance_name.substr(instance_name.len() - plant.len(), instance_name.len() - 1) == plant) begin
             never_lock = 1'b1;
@@ -204,7 +207,7 @@ module EHXPLLL #(
     // Drop lock when CLKI stops
     always begin
         #(locked_period > 0.0 ? locked_period : 1000.0);
-        if (LOCK && $realtime - last_edge > 4.0 * locked_period) begin
+        if (LOCK && $realtime - last_edge > unlock_periods * locked_period) begin
             $display("EHXPLLL %s: CLKI stopped at %0t ps, lock lost", instance_name, $time);
             LOCK = 1'b0;
             lock_losses = lock_losses + 1;

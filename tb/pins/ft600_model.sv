@@ -1,8 +1,9 @@
 // FT600 model, 245 synchronous FIFO mode, 16-bit bus
 //
 // The chip drives the bus from the cycle after it samples OE# low, never
-// stalls TXE#, and sends the words of its queue under RXF#. Left out: the USB
-// side, BE other than 11, TXE# busy periods and the wakeup and GPIO pins.
+// stalls TXE#, and sends the words of its queue under RXF#. Its clock can be
+// stopped. Left out: the USB side, BE other than 11, TXE# busy periods and
+// the wakeup and GPIO pins.
 
 `default_nettype none
 
@@ -31,11 +32,19 @@ module ft600_model #(
     integer      errors = 0;
     logic [7:0]  tag = 8'h10;
 
+    // Set stopped to hold the clock low, as the chip does in suspend. Its outputs then keep their levels.
+    bit stopped = 1'b0;
+
     initial begin
         real rise;
         rise = 2500.0;
         forever begin
-            #(rise - $realtime) clk = 1'b1;
+            #(rise - $realtime);
+            while (stopped) begin
+                #(PERIOD_PS);
+                rise = rise + PERIOD_PS;
+            end
+            clk = 1'b1;
             #(rise + PERIOD_PS / 2.0 - $realtime) clk = 1'b0;
             rise = rise + PERIOD_PS;
         end
@@ -93,6 +102,23 @@ module ft600_model #(
             data_out <= #(T_CO) to_device.size() != 0 ? to_device[0] : 16'h0000;
         end
     end
+
+    // Queue words for the FPGA and look at the words it wrote
+    task automatic send(input [15:0] word);
+        to_device.push_back(word);
+    endtask
+
+    function automatic int received();
+        return from_device.size();
+    endfunction
+
+    function automatic logic [15:0] received_word(input int index);
+        return index < from_device.size() ? from_device[index] : 16'hxxxx;
+    endfunction
+
+    task automatic clear_received();
+        from_device.delete();
+    endtask
 
     // Send one command and wait for a response of known length
     logic [15:0] response [$];

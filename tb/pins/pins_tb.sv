@@ -26,8 +26,11 @@ module pins_tb;
     localparam real LOCK_TIMEOUT = 200.0e6;
     localparam real DOMAIN_TIMEOUT = 1500.0e6;
     localparam real FRAME_TIMEOUT = 2500.0e6;
+    localparam real RECORD_TIMEOUT = 3000.0e6;
+    localparam real USB_OUTAGE = 50.0e6;
 
     int rows_checked = 8;
+    bit usb_cut = 1'b0;
 
     // Board pins
     wire        osc_clk25;
@@ -320,6 +323,80 @@ module pins_tb;
         end
     end
 
+    // Records written by the block into the result FIFO
+    int records_written = 0;
+
+    always @(posedge dut.clk_core)
+        if (dut.u_fpga.u_block.res_valid === 1'b1 && dut.u_fpga.u_block.res_ready === 1'b1 &&
+            dut.u_fpga.u_block.res_eor === 1'b1)
+            records_written++;
+
+    // Wait until the host has a whole record after the RESULT_READ header, and return its length in words
+    task automatic wait_record(input real timeout, output int words);
+        real deadline;
+        logic [15:0] header;
+        deadline = $realtime + timeout;
+        words = 0;
+        while ($realtime < deadline) begin
+            @(posedge usb_clk);
+            #1;
+            header = host.received_word(3);
+            if (host.received() >= 5)
+                words = 2 + 2 * header[11:0];
+            if (words != 0 && host.received() >= 1 + words)
+                return;
+        end
+        words = 0;
+    endtask
+
+    // Stop the FT600 clock right after a record's last word, with TXE# low, and require the next record whole
+    task automatic cut_at_record_end();
+        real deadline;
+        int words;
+        logic [15:0] mark, first_sequence, next_sequence, high;
+
+        deadline = $realtime + RECORD_TIMEOUT;
+        while (records_written < 3 && $realtime < deadline)
+            #1000000;
+        judge(records_written >= 3, $sformatf("%0d records written by the block at %0.1f us", records_written,
+                                              $realtime / 1.0e6));
+        if (records_written < 3)
+            return;
+
+        // Stop the clock on the edge that took the first record's last word
+        host.clear_received();
+        host.send({4'h3, 4'h0, 8'h40});
+        host.send(16'd4096);
+        wait_record(200.0e6, words);
+        first_sequence = host.received_word(2);
+        host.stopped = 1'b1;
+        judge(words != 0 && host.received() == 1 + words && host.received_word(1) == 16'hA55A && !usb_txe_n,
+              $sformatf("FT600 clock stopped at %0.1f us after record %0d (%0d words), TXE# %b", $realtime / 1.0e6,
+                        first_sequence, words, usb_txe_n));
+        #(USB_OUTAGE);
+        host.stopped = 1'b0;
+        $display("pins: FT600 clock restarts at %0.1f us", $realtime / 1.0e6);
+
+        // Read one record, which must be the next one, whole
+        host.clear_received();
+        host.send({4'h3, 4'h0, 8'h41});
+        host.send(16'd44);
+        wait_record(400.0e6, words);
+        mark = host.received_word(1);
+        next_sequence = host.received_word(2);
+        high = host.received_word(4);
+        deadline = $realtime + 1.0e6;
+        while (words != 0 && host.received() < 2 + words && $realtime < deadline)
+            @(posedge usb_clk);
+        repeat (4) @(posedge usb_clk);
+        judge(words != 0 && host.received_word(0) == 16'h3041 && mark == 16'hA55A && high[15:8] == 8'hB5 &&
+              next_sequence == first_sequence + 16'd1 && host.received() == 2 + words &&
+              host.received_word(1 + words) == 16'h5AA5,
+              $sformatf("after the link loss the host received record %0d whole (%0d words, %0d in the response) at %0.1f us",
+                        next_sequence, words, host.received(), $realtime / 1.0e6));
+        host.clear_received();
+    endtask
+
     // Host register access with a check of the status
     task automatic write_register(input [15:0] address, input [31:0] value, input string name);
         int status;
@@ -343,6 +420,7 @@ module pins_tb;
             rows_checked = 8;
         if (!$value$plusargs("plant=%s", plant))
             plant = "";
+        usb_cut = $test$plusargs("usb_cut");
         $display("pins: board reset held for 4 us, %0d x %0d frames in %0d x %0d clocks", WIDTH, HEIGHT, LINE_TOTAL,
                  FRAME_LINES);
         // Power up with the button held, after time 0 so that every asynchronous reset sees the edge
@@ -385,6 +463,13 @@ module pins_tb;
             check_clock("clk_video", probe_video.period, probe_video.lag, 1.0e6 / 148.5, 27 * 1.0e6 / 594.0 / 8.0);
             check_clock("clk_usb", probe_usb.period, probe_usb.lag, 10000.0, 53 * 1250.0 / 8.0);
         end
+
+        // Wait for the USB link, which the clock monitor releases 100 us after the FT600 clock starts
+        deadline = $realtime + LOCK_TIMEOUT;
+        while (locked && dut.u_fpga.rst_usb_link !== 1'b0 && $realtime < deadline)
+            #1000000;
+        if (locked)
+            $display("pins: USB link out of reset at %0.1f us", $realtime / 1.0e6);
 
         // Wait for every domain out of reset and the SDRAM initialized
         value = 'x;
@@ -432,6 +517,10 @@ module pins_tb;
               $sformatf("%0d rows of %0d pixels at the block match the source, %0d pixel errors", rows_seen, WIDTH,
                         pixel_errors));
 
+        // Link loss at a record end
+        if (usb_cut && sof_seen)
+            cut_at_record_end();
+
         // Counters of the FPGA
         if (locked) begin
             read_register(16'h8020, value, status);
@@ -447,8 +536,9 @@ module pins_tb;
         checking = 1'b0;
 
         // Models
+        // The USB PLL loses its lock once in the link-loss run, when its input stops
         judge(dut.pll_video.errors + dut.pll_sys.errors + dut.pll_usb.errors == 0 &&
-              dut.pll_video.lock_losses + dut.pll_sys.lock_losses + dut.pll_usb.lock_losses == 0,
+              dut.pll_video.lock_losses + dut.pll_sys.lock_losses == 0 && dut.pll_usb.lock_losses == int'(usb_cut),
               $sformatf("PLL models, %0d CLKFB errors, %0d losses of lock",
                         dut.pll_video.errors + dut.pll_sys.errors + dut.pll_usb.errors,
                         dut.pll_video.lock_losses + dut.pll_sys.lock_losses + dut.pll_usb.lock_losses));

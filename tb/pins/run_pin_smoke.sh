@@ -89,6 +89,7 @@ if [ "$mode" = selftest ]; then
     run wr-unknown fail '^pins: FAIL usb_wr_n .*unknown' +plant=wr_n
 else
     run smoke pass '' +rows=8
+    run usb-cut pass '' +rows=8 +usb_cut +pll_unlock_periods=2000
 fi
 echo "pins: $(( $(date +%s) - started )) s in all"
 echo "$passed passed, $failed failed"

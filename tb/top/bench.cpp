@@ -32,6 +32,9 @@ constexpr uint8_t kRingFirstSlot = 20;
 constexpr uint8_t kRingSlots = 3;
 constexpr uint8_t kClipSlots = 20;
 
+// Two beats of the FT600 clock, 8 cycles apart and up to 4 cycles late, confirm a word within 24 cycles
+constexpr uint64_t kConfirmCycles = 24;
+
 std::string hex(uint32_t value, int digits = 8)
 {
     char text[16];
@@ -116,6 +119,7 @@ Bench::Bench(const Options& options)
     top_->clk_sdram = 0;
     top_->clk_core = 0;
     top_->clk_usb = 0;
+    top_->usb_clk = 0;
     top_->btn_rst_n = 0;
     top_->pll_video_lock = 0;
     top_->pll_sys_lock = 0;
@@ -130,6 +134,7 @@ Bench::Bench(const Options& options)
     top_->eval();
     find_probe();
     find_manager();
+    find_bridge();
 
     fpga_mirror_[kMode] = 0;
     fpga_mirror_[kVideoFormat] = 0x04380780;
@@ -200,6 +205,25 @@ void Bench::find_manager()
         manager_found_ = manager_writer_busy_ && manager_writer_slot_ && manager_reader_busy_ &&
                          manager_reader_slot_ && manager_newest_ && manager_newest_valid_ &&
                          manager_in_continuous_ && manager_wr_decision_ && manager_wr_accept_ && manager_wr_slot_;
+        return;
+    }
+}
+
+// Find the USB bridge's confirmation of a record's first word and its link reset
+void Bench::find_bridge()
+{
+    const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
+    if (!scopes)
+        return;
+    for (const auto& entry : *scopes) {
+        const VerilatedScope* scope = entry.second;
+        VerilatedVar* first_taken = scope->varFind("first_taken");
+        VerilatedVar* held_sent = scope->varFind("held_sent");
+        VerilatedVar* rst = scope->varFind("rst_usb");
+        if (!first_taken || !held_sent || !rst)
+            continue;
+        bridge_first_taken_ = static_cast<const uint8_t*>(first_taken->datap());
+        bridge_rst_ = static_cast<const uint8_t*>(rst->datap());
         return;
     }
 }
@@ -352,11 +376,23 @@ void Bench::rise(int clock)
         break;
 
     case kUsb:
-        host_.sample(top_.get());
+        // Count confirmations, and settle a cut record's outcome at the first edge of the link reset
+        if (bridge_first_taken_ && *bridge_first_taken_)
+            ++first_taken_count_;
+        if (link_cut_open_ && link_cut_confirmed_ < 0 && bridge_rst_ && *bridge_rst_)
+            link_cut_confirmed_ = first_taken_count_ > link_cut_taken_before_;
+
+        // A stopped FT600 clock freezes the chip's pins while clk_usb runs on from the PLL
+        if (ft600_running_) {
+            host_.sample(top_.get());
+            top_->usb_clk = 1;
+        }
         top_->clk_usb = 1;
         top_->eval();
-        host_.drive(top_.get());
-        top_->eval();
+        if (ft600_running_) {
+            host_.drive(top_.get());
+            top_->eval();
+        }
         usb_after_edge();
         break;
     }
@@ -369,7 +405,11 @@ void Bench::fall(int clock)
     case kVideo: top_->clk_video = 0; break;
     case kSdram: top_->clk_sdram = 0; break;
     case kCore: top_->clk_core = 0; break;
-    case kUsb: top_->clk_usb = 0; break;
+    case kUsb:
+        top_->clk_usb = 0;
+        if (ft600_running_)
+            top_->usb_clk = 0;
+        break;
     }
     top_->eval();
 }
@@ -533,9 +573,14 @@ void Bench::bring_up(const Geometry& geometry)
     if (!manager_found_)
         std::printf("    left out: slot manager checks (slot held by the writer and the reader at once, "
                     "ring slot given to the writer under read), no slot manager scope in the netlist\n");
+    if (!bridge_first_taken_)
+        std::printf("    left out: outcome of a record cut by a link loss against the bridge's confirmation, "
+                    "no bridge scope in the netlist\n");
 #else
     if (!manager_found_)
         error("slot manager probe not found: build with tb/top/probe.vlt");
+    if (!bridge_first_taken_)
+        error("USB bridge probe not found: build with tb/top/probe.vlt");
 #endif
 
     // Program capture and the block, then start continuous mode
@@ -813,6 +858,15 @@ void Bench::usb_after_edge()
             error("FT600: " + errors[host_errors_seen_++]);
     }
 
+    // Note the FT600 cycle of each record's first word, for the link-loss check
+    if (host_.words_to_host() != words_seen_) {
+        words_seen_ = host_.words_to_host();
+        if (partly_received_words() == 1) {
+            first_word_cycle_ = host_.cycle();
+            first_word_taken_before_ = first_taken_count_;
+        }
+    }
+
     while (!result_reads_.empty() && host_.done(result_reads_.front())) {
         process_result(host_.response(result_reads_.front()));
         result_reads_.pop_front();
@@ -828,23 +882,39 @@ void Bench::usb_after_edge()
 
 void Bench::stop_usb_link()
 {
-    note("clk_usb stops, USB PLL lock drops 1 us later");
+    note("FT600 clock and clk_usb stop, USB PLL lock drops 1 us later");
+    stop_ft600_clock();
     clocks_[kUsb].running = false;
+    after(1 * kUs, [this] { pll_usb_lock_ = false; });
+}
+
+void Bench::stop_ft600_clock()
+{
+    ft600_running_ = false;
     link_down_ = true;
     cut_result_reads();
 
     // Ignore the bridge pins until its reset has been released, because its flops reset only on a clk_usb edge
     host_.set_device_reset(true);
     host_.hold_commands(true);
-    after(1 * kUs, [this] { pll_usb_lock_ = false; });
+}
+
+void Bench::stop_usb_pll()
+{
+    note("USB PLL lock drops and clk_usb stops");
+    pll_usb_lock_ = false;
+    clocks_[kUsb].running = false;
 }
 
 void Bench::start_usb_link()
 {
-    note("clk_usb restarts, USB PLL lock returns 10 us later");
+    note("FT600 clock restarts, USB PLL lock returns 10 us later");
+    ft600_running_ = true;
     Clock& usb = clocks_[kUsb];
-    usb.running = true;
-    usb.next_ps = now_ + usb.half_ps;
+    if (!usb.running) {
+        usb.running = true;
+        usb.next_ps = now_ + usb.half_ps;
+    }
     after(10 * kUs, [this] {
         pll_usb_lock_ = true;
         after(1 * kUs, [this] {
@@ -879,7 +949,7 @@ unsigned Bench::partly_received_words() const
 }
 
 // Check the whole records of a RESULT_READ cut by the link loss. The record that the host had
-// only partly received is the one loss allowed, and it must be the model's next record.
+// only partly received must be the model's next record, and it is either lost or sent again.
 void Bench::cut_result_reads()
 {
     if (result_reads_.empty())
@@ -903,12 +973,16 @@ void Bench::cut_result_reads()
                         error("word " + std::to_string(i) + " of the record cut by the link loss is " + hex(got[i]) +
                               ", the model's next record has " + hex(want.words[i]));
             }
-            note("link dropped after " + std::to_string(partial) + " words of " + describe(want) +
-                 ", which the host gives up");
-            expected_.pop_front();
+            link_cut_open_ = true;
+            link_cut_sequence_ = partial >= 2 ? r.records[whole].sequence : next_sequence_;
+            link_cut_after_ = host_.cycle() - first_word_cycle_;
+            link_cut_taken_before_ = first_word_taken_before_;
+            link_cut_confirmed_ = -1;
+            note("link dropped after " + std::to_string(partial) + " words of " + describe(want) + " (sequence " +
+                 std::to_string(link_cut_sequence_) + "), " + std::to_string(link_cut_after_) +
+                 " FT600 cycles after its first word, which the host gives up");
         }
         ++link_losses_;
-        ++pending_link_gaps_;
     }
     note("RESULT_READ cut by the link loss with " + std::to_string(r.words) + " words in, " +
          std::to_string(whole) + " whole record(s) checked");
@@ -932,6 +1006,34 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
         return;
     }
     const Record got{record.words};
+
+    // After a link loss in a record, that record comes again whole or is lost with a gap of one
+    if (link_cut_open_) {
+        link_cut_open_ = false;
+        const bool again = record.sequence == link_cut_sequence_;
+        const bool lost = record.sequence == uint16_t(link_cut_sequence_ + 1);
+        const std::string cut = "record " + std::to_string(link_cut_sequence_) + " cut by the link loss " +
+                                std::to_string(link_cut_after_) + " FT600 cycles after its first word";
+        if (!again && !lost)
+            error("sequence gap " + std::to_string(link_cut_sequence_) + " to " + std::to_string(record.sequence) +
+                  " after the " + cut + ", expected that record again or the one after it");
+        else if (link_cut_confirmed_ >= 0 && lost != (link_cut_confirmed_ != 0))
+            error("sequence gap " + std::to_string(link_cut_sequence_) + " to " + std::to_string(record.sequence) +
+                  " after the " + cut + ", but the bridge " + (lost ? "never confirmed" : "had confirmed") +
+                  " its first word");
+        else if (lost && link_cut_after_ == 0)
+            error(cut + " was lost, although the FT600 clock stopped at its first word");
+        else if (again && link_cut_after_ >= kConfirmCycles)
+            error(cut + " was sent again, although the FT600 clock ran long enough to confirm its first word");
+        if (lost && !expected_.empty()) {
+            expected_.pop_front();
+            ++pending_link_gaps_;
+            ++link_records_lost_;
+        } else if (again) {
+            ++link_resends_;
+            note(cut + " comes again whole");
+        }
+    }
 
     // Sequence numbers run on except where a core reset cut a record
     if (!have_sequence_) {
@@ -1416,6 +1518,8 @@ void Bench::check_end()
         error(std::to_string(pending_cuts_) + " record(s) cut by a core reset but no sequence gap seen");
     if (pending_link_gaps_ != 0)
         error(std::to_string(pending_link_gaps_) + " record(s) cut by the link loss but no sequence gap seen");
+    if (link_cut_open_)
+        error("no record reached the host after the link loss that cut record " + std::to_string(link_cut_sequence_));
     if (sdram_.violations() != 0) {
         std::string kinds;
         for (const auto& [kind, count] : sdram_.violation_kinds())

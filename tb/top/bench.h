@@ -115,7 +115,10 @@ public:
     void set_btn(bool pressed);
     void stop_usb_link();
     void start_usb_link();
+    void stop_ft600_clock();
+    void stop_usb_pll();
     bool usb_link_up() const { return !link_down_; }
+    Vbvm_fpga* design() const { return top_.get(); }
     bvm::Bt1120Rx& receiver() { return receiver_; }
     bfm::SdramModel& sdram() { return sdram_; }
     bvm_tb::Ft600Host& host() { return host_; }
@@ -158,6 +161,8 @@ public:
     void keep_full_size_sources(int frames) { full_size_kept_ = frames; }
     unsigned partly_received_words() const;
     unsigned link_losses() const { return link_losses_; }
+    unsigned link_resends() const { return link_resends_; }
+    unsigned link_records_lost() const { return link_records_lost_; }
     void wait_records(unsigned frame_records, const std::string& what);
     void drain(const std::string& what);
 
@@ -271,6 +276,7 @@ private:
     std::string state() const;
     void find_probe();
     void find_manager();
+    void find_bridge();
     void check_manager();
 
     Options options_;
@@ -327,6 +333,22 @@ private:
     unsigned link_losses_ = 0;
     unsigned pending_link_gaps_ = 0;
     bool link_plant_used_ = false;
+    bool ft600_running_ = true;
+
+    // Record cut by a link loss, either lost or sent again whole
+    bool link_cut_open_ = false;
+    uint16_t link_cut_sequence_ = 0;
+    uint64_t link_cut_after_ = 0;
+    uint64_t link_cut_taken_before_ = 0;
+    int link_cut_confirmed_ = -1;
+    unsigned link_resends_ = 0;
+    unsigned link_records_lost_ = 0;
+    uint64_t words_seen_ = 0;
+    uint64_t first_word_cycle_ = 0;
+    uint64_t first_word_taken_before_ = 0;
+    uint64_t first_taken_count_ = 0;
+    const uint8_t* bridge_first_taken_ = nullptr;
+    const uint8_t* bridge_rst_ = nullptr;
 
     // Pixel port
     bool block_rst_ = true;

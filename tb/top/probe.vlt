@@ -33,3 +33,13 @@ public_flat_rd -module "bvm_slot_manager" -var "in_continuous"
 public_flat_rd -module "bvm_slot_manager" -var "wr_decision"
 public_flat_rd -module "bvm_slot_manager" -var "wr_accept"
 public_flat_rd -module "bvm_slot_manager" -var "wr_slot"
+
+// Let the link-loss checks see the USB bridge confirm a record's first word, its resets and its register
+// requests, and the FT600 clock monitor's verdict
+public_flat_rd -module "bvm_usb_bridge" -var "first_taken"
+public_flat_rd -module "bvm_usb_bridge" -var "held_sent"
+public_flat_rd -module "bvm_usb_bridge" -var "rst_usb"
+public_flat_rd -module "bvm_usb_bridge" -var "rst_board"
+public_flat_rd -module "bvm_usb_bridge" -var "reg_req"
+public_flat_rd -module "bvm_usb_clock_monitor" -var "usb_clock_running"
+public_flat_rd -module "bvm_usb_clock_monitor" -var "divider"

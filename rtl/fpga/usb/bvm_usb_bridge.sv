@@ -6,6 +6,7 @@ module bvm_usb_bridge (
     input  wire logic        clk_usb,
     input  wire logic        rst_usb,
     input  wire logic        rst_board,
+    input  wire logic        clock_beat,
 
     input  wire logic [15:0] usb_data_i,
     output logic      [15:0] usb_data_o,
@@ -59,7 +60,7 @@ module bvm_usb_bridge (
     logic        tx_first, tx_first_taken;
 
     bvm_usb_pins pins (
-        .clk_usb, .rst_usb,
+        .clk_usb, .rst_usb, .clock_beat,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .rx_valid, .rx_word, .rx_pop,
@@ -86,9 +87,9 @@ module bvm_usb_bridge (
     //
     // The record length is then known before the record is committed to a
     // response. Only the board reset clears the held words, and they are let
-    // go only once the FT600 has taken the record's first word. No body word
-    // leaves the result FIFO before that, so a link reset never loses a record
-    // of which the host has received nothing.
+    // go only once the pins have confirmed that the FT600 took the record's
+    // first word. No body word leaves the result FIFO before that, so a link
+    // reset never loses a record of which the host has received nothing.
 
     logic [31:0] held_frame, held_header;
     logic        held_frame_valid, held_header_valid;
@@ -102,8 +103,6 @@ module bvm_usb_bridge (
     assign prefetch_pop = !rst_usb && !streaming && fifo_valid && !(held_frame_valid && held_header_valid);
     assign fifo_ready   = prefetch_pop || (!rst_usb && body_pop);
 
-    // Let the held words go on the first edge of a link reset too, because
-    // the pins still show the outcome of the last edge before the clock stopped
     assign first_taken  = held_sent && tx_first_taken;
 
     always_ff @(posedge clk_usb) begin

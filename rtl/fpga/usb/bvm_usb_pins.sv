@@ -5,6 +5,7 @@
 module bvm_usb_pins (
     input  wire logic        clk_usb,
     input  wire logic        rst_usb,
+    input  wire logic        clock_beat,
 
     input  wire logic [15:0] usb_data_i,
     output logic      [15:0] usb_data_o,
@@ -95,10 +96,20 @@ module bvm_usb_pins (
         end
     end
 
+    // Confirm the words moved at the pins
+    //
+    // clk_usb comes from the USB PLL, which runs on for a while after the
+    // FT600 stops its clock, and the frozen TXE# and RXF# then look like a bus
+    // that takes and gives a word in every cycle. A word therefore counts only
+    // once a beat of the FT600 clock has been seen after it. A beat is 8 FT600
+    // cycles after the one before and reaches clk_usb at most 4 cycles late,
+    // so the second beat after a word proves an FT600 edge after that word.
+
     // Buffer received words
 
     logic [15:0]           rx_mem [DEPTH];
     logic [DEPTH_LOG2:0]   rx_wr_ptr, rx_rd_ptr, rx_rd_next;
+    logic [DEPTH_LOG2:0]   rx_beat_ptr, rx_sure_ptr;
     logic [DEPTH_LOG2:0]   rx_level;
     logic                  rx_push, rx_room;
 
@@ -113,22 +124,33 @@ module bvm_usb_pins (
             rx_mem[rx_wr_ptr[DEPTH_LOG2-1:0]] <= data_in;
     end
 
-    // Register the level decisions. rx_valid ignores this cycle's push, so it
-    // can only be late. rx_room is one cycle old, which RX_LIMIT allows for.
+    // Register the level decisions. rx_valid shows confirmed words only and
+    // ignores this cycle's confirmation, so it can only be late. rx_room is
+    // one cycle old, which RX_LIMIT allows for.
     always_ff @(posedge clk_usb) begin
         if (rst_usb) begin
-            rx_wr_ptr  <= '0;
-            rx_rd_ptr  <= '0;
-            rx_rd_next <= (DEPTH_LOG2 + 1)'(1);
-            rx_valid   <= 1'b0;
-            rx_room    <= 1'b0;
+            rx_wr_ptr   <= '0;
+            rx_rd_ptr   <= '0;
+            rx_rd_next  <= (DEPTH_LOG2 + 1)'(1);
+            rx_beat_ptr <= '0;
+            rx_sure_ptr <= '0;
+            rx_valid    <= 1'b0;
+            rx_room     <= 1'b0;
         end else begin
             if (rx_push) rx_wr_ptr <= rx_wr_ptr + 1'b1;
             if (rx_pop) begin
                 rx_rd_ptr  <= rx_rd_next;
                 rx_rd_next <= rx_rd_next + 1'b1;
             end
-            rx_valid <= rx_pop ? rx_wr_ptr != rx_rd_next : rx_wr_ptr != rx_rd_ptr;
+            if (clock_beat) begin
+                rx_beat_ptr <= rx_wr_ptr;
+`ifdef BVM_PLANT_RX_ONE_BEAT
+                rx_sure_ptr <= rx_wr_ptr;
+`else
+                rx_sure_ptr <= rx_beat_ptr;
+`endif
+            end
+            rx_valid <= rx_pop ? rx_sure_ptr != rx_rd_next : rx_sure_ptr != rx_rd_ptr;
             rx_room  <= rx_level < (DEPTH_LOG2 + 1)'(RX_LIMIT);
         end
     end
@@ -170,10 +192,31 @@ module bvm_usb_pins (
         end
     end
 
-    // Flag a marked word that the FT600 took at the last edge. The flag holds
-    // the outcome of the last edge before a clock stop into the first edge of
-    // the reset that follows, so the bridge still hears of that word.
-    assign tx_first_taken = tx_accepted && first_last;
+    // Confirm a marked word that the FT600 took. Only one is ever waiting,
+    // because the bridge sends the next record's first word only after it has
+    // heard of this one.
+    logic first_waiting, first_beat;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            first_waiting <= 1'b0;
+            first_beat    <= 1'b0;
+        end else if (tx_first_taken) begin
+            first_waiting <= 1'b0;
+            first_beat    <= 1'b0;
+        end else begin
+            if (tx_accepted && first_last)
+                first_waiting <= 1'b1;
+            if (clock_beat)
+                first_beat <= first_waiting;
+        end
+    end
+
+`ifdef BVM_PLANT_TX_ONE_BEAT
+    assign tx_first_taken = clock_beat && (first_beat || first_waiting);
+`else
+    assign tx_first_taken = clock_beat && first_beat;
+`endif
 
     // Work out the next unsent flag for either TXE# level, so that the late
     // TXE# input only selects between two results. tx_wr_ptr is compared one

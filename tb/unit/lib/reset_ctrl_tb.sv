@@ -47,6 +47,7 @@ module reset_ctrl_tb;
     logic       btn_rst_n = 1;
     logic       pll_sys_lock = 1;
     logic       pll_usb_lock = 1;
+    logic       usb_clock_running = 1;
     logic       video_healthy = 1;
     logic [2:0] soft_reset_req = 0;
     wire  [2:0] soft_reset_done;
@@ -223,6 +224,30 @@ module reset_ctrl_tb;
         check(rises[R_LINK] == 1, "USB link reset asserted once");
         $display("  clk_usb restart to link release %0.1f ns", real'(fall[R_LINK] - t0) / 1000);
         finish_case("usb_lock_loss");
+
+        $display("case usb_clock_stop ...");
+        clear_counts();
+        #9000 usb_clock_running = 0;
+        #100 check(rst_usb_link, "stopped FT600 clock resets the USB link at once");
+        repeat (50) @(posedge clk_ref);
+        check(rst_usb_link, "USB link held in reset while the FT600 clock is stopped");
+        @(posedge clk_usb);
+        #1 usb_clock_running = 1;
+        t0 = $time;
+        usb_edges = 0;
+        wait (!rst_usb_link);
+        check(usb_edges == 2, "USB link released on the second clk_usb edge");
+        repeat (20) @(posedge clk_ref);
+        for (int r = R_USB; r <= R_VIDEO; r++)
+            check(rises[r] == 0, "no domain reset other than the USB link");
+        check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
+              "every domain running after the FT600 clock returns");
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+              "no warning raised");
+        check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
+        check(rises[R_LINK] == 1, "USB link reset asserted once");
+        $display("  FT600 clock back to link release %0.1f ns", real'(fall[R_LINK] - t0) / 1000);
+        finish_case("usb_clock_stop");
 
         $display("case pll_lock_loss ...");
         #13000 pll_sys_lock = 0;

@@ -36,6 +36,7 @@ class Bench {
   public:
     Bench() : top_(std::make_unique<Vusb_unit_top>(&context_)), random_(7) {
         top_->clk_usb = 0;
+        top_->usb_clk = 0;
         top_->clk_core = 0;
         top_->rst_usb = 1;
         top_->rst_core = 1;
@@ -67,6 +68,7 @@ class Bench {
             if (!top_->clk_usb) usb_rise();
             else {
                 top_->clk_usb = 0;
+                top_->usb_clk = 0;
                 top_->eval();
             }
             usb_next_ += kUsbHalfPeriod;
@@ -156,6 +158,7 @@ class Bench {
         host_.set_device_reset(top_->rst_usb || top_->rst_link);
         host_.sample(top_.get());
         top_->clk_usb = 1;
+        top_->usb_clk = 1;
         top_->eval();
         host_.drive(top_.get());
         top_->eval();
@@ -807,14 +810,17 @@ void test_access_after_core_reset(Bench& bench) {
     Check check("access_first_cycle_after_core_reset");
     unsigned served = 0, refused = 0;
     uint64_t quickest = ~0ull;
-    for (unsigned offset = 0; offset < 14; ++offset) {
+    // Received words reach the decoder only at a beat of the FT600 clock, 8 to 20 cycles after the pins,
+    // so the commands start at a beat and the release sweeps a wider window
+    for (unsigned offset = 0; offset < 28; ++offset) {
         uint32_t value = 0x3000 + offset;
         bench.set_core_in_reset(true);
         bench.set_core_reset(true);
         bench.run_usb(30);
+        bench.run_until([&] { return bench.top()->monitor_clock_beat; }, 20);
         int write = bench.host().reg_write(0x0020, value);
         int read = bench.host().reg_read(0x0020);
-        bench.run_usb(13 - offset);
+        bench.run_usb(33 - offset);
         bench.set_core_reset(false);
         bench.set_core_in_reset(false);
         uint64_t release = bench.usb_cycle();
@@ -1151,11 +1157,12 @@ void test_board_reset_mid_traffic(Bench& bench) {
 }
 
 // Cut the link after every word of a response, as a stopped clk_usb does, and
-// require that only the record the host had partly received is lost
+// require that the record the host had partly received is either lost alone or
+// sent again whole as the first record after the cut
 void test_link_reset_loses_cut_record(Bench& bench) {
     Check check("link_reset_loses_only_cut_record");
     std::mt19937 random(91);
-    unsigned cuts = 0, partial_cuts = 0;
+    unsigned cuts = 0, partial_cuts = 0, resent = 0;
     std::string failing;
     for (unsigned cut = 0; cut <= 140; ++cut) {
         Ft600Config config;
@@ -1200,13 +1207,22 @@ void test_link_reset_loses_cut_record(Bench& bench) {
         bench.set_link_reset(false);
         bench.run_usb(10);
 
-        // Write off the partly received record, which is the one after the whole ones
+        // Take the partly received record as sent again if it comes first, else write it off
         auto& expected = bench.expected();
-        if (partial != 0 && got.size() < expected.size()) {
-            expected.erase(expected.begin() + static_cast<long>(got.size()));
+        const size_t cut_index = got.size();
+        const bool inside = partial != 0 && cut_index < expected.size();
+        std::vector<ResultRecord> rest =
+            read_results(bench, expected.size() - cut_index - (inside ? 1 : 0), 4096, check);
+        int last = bench.host().result_read(4096);
+        bench.run_until([&] { return bench.host().done(last); }, 20000);
+        for (const ResultRecord& record : bench.host().response(last).records) rest.push_back(record);
+        if (inside) {
             ++partial_cuts;
+            if (!rest.empty() && rest[0].sequence == expected[cut_index].sequence)
+                ++resent;
+            else
+                expected.erase(expected.begin() + static_cast<long>(cut_index));
         }
-        std::vector<ResultRecord> rest = read_results(bench, expected.size() - got.size(), 4096, check);
         got.insert(got.end(), rest.begin(), rest.end());
         size_t problems = check.problems.size();
         compare_records(bench, got, check);
@@ -1217,9 +1233,11 @@ void test_link_reset_loses_cut_record(Bench& bench) {
         bench.host().clear_gaps();
         ++cuts;
     }
-    std::printf("  %u cuts, %u of them inside a record, which alone was lost\n", cuts, partial_cuts);
+    std::printf("  %u cuts, %u of them inside a record, which alone was lost or, %u times, sent again whole\n",
+                cuts, partial_cuts, resent);
     if (!failing.empty()) std::printf("  cuts that lost more:%s\n", failing.c_str());
     check.expect(partial_cuts > 100, "too few cuts inside a record");
+    check.expect(resent > 0 && resent < partial_cuts, "cuts did not give both outcomes");
     bench.host().configure(Ft600Config());
     check.host_clean(bench.host());
     check.finish();

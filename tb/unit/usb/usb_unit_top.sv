@@ -4,6 +4,7 @@
 
 module usb_unit_top (
     input  wire logic        clk_usb,
+    input  wire logic        usb_clk,
     input  wire logic        clk_core,
     input  wire logic        rst_usb,
     input  wire logic        rst_link,
@@ -52,7 +53,9 @@ module usb_unit_top (
     output logic             monitor_reg_ack,
     output logic      [48:0] monitor_reg_bus,
     output logic             monitor_fpga_setup,
-    output logic             monitor_block_setup
+    output logic             monitor_block_setup,
+    output logic             monitor_usb_clock_running,
+    output logic             monitor_clock_beat
 );
 
     logic        reg_req, reg_write, reg_ack, reg_err;
@@ -78,8 +81,23 @@ module usb_unit_top (
 
     assign rst_bridge = rst_usb || rst_link;
 
+    // Time the FT600 clock with clk_core in place of clk_ref
+    logic clock_beat;
+
+    assign monitor_clock_beat = clock_beat;
+
+    bvm_usb_clock_monitor #(.HOLD_CYCLES(16)) clock_monitor (
+        .usb_clk,
+        .clk_ref           (clk_core),
+        .rst_ref           (rst_usb),
+        .usb_clock_running (monitor_usb_clock_running),
+        .clk_usb,
+        .rst_usb,
+        .usb_clock_beat    (clock_beat)
+    );
+
     bvm_usb_bridge bridge (
-        .clk_usb, .rst_usb (rst_bridge), .rst_board (rst_usb),
+        .clk_usb, .rst_usb (rst_bridge), .rst_board (rst_usb), .clock_beat,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n, .usb_gpio,

@@ -21,7 +21,7 @@ module usb_xcheck;
     integer passed = 0, failed = 0;
 
     usb_unit_top dut (
-        .clk_usb, .clk_core, .rst_usb, .rst_link (1'b0), .rst_core, .rst_board_core, .core_bus_in_reset, .block_stall (1'b0),
+        .clk_usb, .usb_clk (clk_usb), .clk_core, .rst_usb, .rst_link (1'b0), .rst_core, .rst_board_core, .core_bus_in_reset, .block_stall (1'b0),
         .usb_data_i (16'h0000), .usb_data_o, .usb_data_oe, .usb_be_i (2'b00), .usb_be_o, .usb_be_oe,
         .usb_txe_n (1'b1), .usb_rxf_n (1'b1), .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n (1'b1), .usb_gpio (2'b00),
@@ -29,7 +29,8 @@ module usb_xcheck;
         .mode, .replay_count, .video_width, .video_height, .line_clocks, .frame_lines, .video_rate,
         .soft_reset_req, .soft_reset_done (3'b000), .video_events (6'b000000), .video_healthy (1'b0),
         .counter_base (32'h0), .domain_status (4'h0),
-        .monitor_reg_req, .monitor_reg_ack, .monitor_reg_bus, .monitor_fpga_setup, .monitor_block_setup
+        .monitor_reg_req, .monitor_reg_ack, .monitor_reg_bus, .monitor_fpga_setup, .monitor_block_setup,
+        .monitor_usb_clock_running (), .monitor_clock_beat ()
     );
 
     always #5  clk_usb  = !clk_usb;

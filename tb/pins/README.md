@@ -14,23 +14,28 @@ SDRAM and the FT600 are models in this folder.
 You run it with
 
 ```
-make pin-smoke              # about 4 minutes
+make pin-smoke              # about 18 minutes, two runs
 make pin-smoke-selftest     # under a minute
 ```
 
 Outputs go to `$(BUILD)/pins`. The smoke run takes about 220 s, almost all of it
 simulating 0.72 ms of the design, so it is too slow for the CI suite as it
 stands. The 200 us SDRAM power-up wait and one whole captured frame set that
-time, because the frame reader starts only on a complete slot.
+time, because the frame reader starts only on a complete slot. The link-loss
+run (`+usb_cut`) goes on until the block has scored that frame and takes 10 to
+14 minutes for 2.1 ms.
 
 ## What the run does
 
 The testbench holds the board reset button for 4 us from power-up while the
 25 MHz oscillator, the 148.5 MHz receiver clock and the 100 MHz FT600 clock run.
-Each PLL model locks 10 us after it has measured its input. The receiver sends
-240 x 240 active samples in 276 x 252 clocks with embedded sync, a luma ramp
-that moves with the frame number, and starts in the middle of a frame so that
-the first whole frame begins shortly after the SDRAM is ready. The host polls
+Each PLL model locks 10 us after it has measured its input. The testbench waits
+for the USB link reset to fall, which the FT600 clock monitor holds for 100 us
+after the FT600 clock starts, because register reads sent earlier would time
+out in the host model and their late answers would be taken for the next read.
+The receiver sends 240 x 240 active samples in 276 x 252 clocks with embedded
+sync, a luma ramp that moves with the frame number, and starts in the middle of
+a frame so that the first whole frame begins shortly after the SDRAM is ready. The host polls
 `DOMAIN_STATUS` over the FT600 pins until every domain runs and the SDRAM is
 initialized, reads `FPGA_ID` and `BLOCK_ID`, writes `VIDEO_FORMAT`,
 `VIDEO_TIMING`, the block's `FORMAT` and `COMMIT`, and sets `MODE` to continuous.
@@ -46,7 +51,8 @@ first accepted start of frame and compares the first 8 rows with the source
 | Registers | `FPGA_ID` and `BLOCK_ID` read their values, and every write returns status 0 |
 | Frame at the block | a pixel with start of frame is accepted, its code identifies a source frame, and the first rows match that frame pixel for pixel with end of line on the last column |
 | Capture | `VIDEO_STATUS` shows the video healthy and no sticky capture error |
-| PLL models | no CLKFB mismatch and no loss of lock after the first lock |
+| PLL models | no CLKFB mismatch and no loss of lock after the first lock, except exactly one of the USB PLL in the link-loss run |
+| Link loss (`+usb_cut` only) | once the block has written three records, the FT600 clock stops on the edge that took the first record's last word, with TXE# low. After 50 us it restarts, and a RESULT_READ of at most 44 words returns the record with the next sequence number whole, followed by the end word |
 | SDRAM | the model saw BL=8 and CAS latency 3, no protocol or timing error, no unknown byte in a write burst, and no read of an unwritten word |
 | DQ bus | the FPGA and the SDRAM never drive DQ at the same time at the balls |
 | FT600 | the model saw no protocol error and no unknown word written |
@@ -91,11 +97,21 @@ removed.
 
 | Model | Leaves out |
 |---|---|
-| EHXPLLL (`ehxplll_model.sv`) | the device's lock time (10 us here, `+pll_lock_ps=N`), loop dynamics, jitter, the global clock insertion delay, outputs before lock (held low), the dynamic phase ports, the ENCLKOx enables, STDBY timing, duty cycles other than 50%, and the VCO and PFD range checks. CLKFB is only checked to follow the feedback output |
+| EHXPLLL (`ehxplll_model.sv`) | the device's lock time (10 us here, `+pll_lock_ps=N`) and the time to lose the lock (4 input periods here, `+pll_unlock_periods=N`), loop dynamics, jitter, the global clock insertion delay, outputs before lock (held low), the dynamic phase ports, the ENCLKOx enables, STDBY timing, duty cycles other than 50%, and the VCO and PFD range checks. CLKFB is only checked to follow the feedback output |
 | ODDRX1F (`oddrx1f_model.sv`) | the cell delay (added by the board model) and GSR |
 | SDRAM (`sdram_model.sv`) | interleaved bursts, full-page bursts and burst terminate, auto precharge, DQM on reads, clock suspend and power-down, self refresh, the refresh interval and data loss, and input setup and hold checks. It stores at most 512 rows |
-| FT600 (`ft600_model.sv`) | the USB side, BE other than 11, TXE# busy periods, and the wakeup and GPIO pins |
+| FT600 (`ft600_model.sv`) | the USB side, BE other than 11, TXE# busy periods, and the wakeup and GPIO pins. Its clock can be stopped, and its outputs then keep their levels |
 | BT.1120 source (`bt1120_source.sv`) | chroma content, interlace, and clock drift or loss |
+
+In the link-loss run the USB PLL model keeps `clk_usb` running at the locked
+rate after its input stops, as a VCO does. The run sets
+`+pll_unlock_periods=2000`, so that the lock falls 20 us after the input stops
+instead of after the default 4 periods (40 ns). The FT600 clock monitor then
+resets the link while the lock is still high, and until then the bridge sees
+TXE# frozen low. With the default, the lock resets the link before the bridge
+has presented the next record's first word, and a copy of `bvm_usb_pins.sv`
+that counts a first word as taken at once passed the run. With 2000 periods
+that copy fails it, because the host receives record 2 after record 0.
 
 The global clock insertion delay is zero in the PLL model, so `clk_video` and
 `clk_usb` sample their inputs 1.0 to 2.5 ns earlier than the I/O timing

@@ -15,6 +15,9 @@ Each clock has its own period in picoseconds, and the scheduler always takes the
 | `clk_sdram` | 7.5 ns | SDRAM, with its timing checks |
 | `clk_core` | 20 ns | pixel port monitor and model |
 | `clk_usb` | 10 ns | FT600 chip and host |
+| `usb_clk` | the edges of `clk_usb` | none (the FT600 clock pin, into the USB clock monitor) |
+
+`usb_clk` stands for the FT600's own clock, which feeds the USB PLL that makes `clk_usb`. It normally has exactly the edges of `clk_usb`. When the testbench stops the FT600 clock, `usb_clk` holds its level and the FT600 model is neither sampled nor driven, so TXE#, RXF# and the data pins keep the levels of the last edge. `clk_usb` then runs on until the case stops it with the PLL lock, as the PLL does after its input stops.
 
 The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block processes one frame every 1.4 ms. The design keeps its board figures for the SDRAM power-up wait, the video hold and the reset hold. Every flop and memory starts at zero, as after FPGA configuration, and Verilator's two-state simulation cannot show unknown values, so the four-state Icarus run is the place for those.
 
@@ -24,12 +27,12 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 |---|---|
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 22, and clip frames an attempt from 1 and a slot below 20, where slots of one attempt hold consecutive source frames. |
-| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it, and one for the record that a USB link loss cut. |
+| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is either lost, with a gap of one, or sent again whole as the first record after the link returns (see Link loss). |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
 
-The testbench also watches the block's own reset, APB and result ports and the slot manager's held slots through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, and to aim accesses and resets in time.
+The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
 
 ## Cases
 
@@ -56,8 +59,9 @@ The testbench also watches the block's own reset, APB and result ports and the s
 | `model_attempt_wrap_stale_done` | 255 changes between clip replay and clip record while the writer holds slot 0, so that the attempt number wraps back to the held frame's |
 | `finding8_abort_at_clip_frame_7` | a sync error in frame 7 of a clip recording |
 | `finding8_video_loss_with_replay` | with the replay running, the receiver clock stops for 3 ms between recorded frames, and later for 60 us inside a recorded frame |
-| `usb_clock_loss` | with four clip slots recorded and the replay running, `clk_usb` stops and the USB PLL lock drops for 1 ms while the block is in row 90 and the host is 1 to 27 words into a record, chosen by the seed (6 with seed 1) |
+| `usb_clock_loss` | with four clip slots recorded and the replay running, the FT600 clock and `clk_usb` stop together and the USB PLL lock drops for 1 ms while the block is in row 90 and the host is 1 to 27 words into a record, chosen by the seed (6 with seed 1) |
 | `usb_clock_loss_record_tail` | the same four times in one run, with the host 1, 21 and 41 words into a 42-word record and 2 words (the frame word) into the record after a whole one |
+| `usb_clock_runout` | in continuous mode, the FT600 clock stops while `clk_usb` runs on for 20 us, then the lock drops and `clk_usb` stops for 60 us. Eight cuts: the host 1, 21 and 41 words into a record, right after a record's last word with TXE# low, 2 words into the record after a whole one, RXF# low with a register write's command word on the data pins, on the edge that took a register write's last word, and once more after a record's last word with the lock kept high for the whole outage |
 | `trace_capture` | three trace captures read through the FT600, each compared word for word with the block's debug port as the testbench recorded it: a level match at a known pixel that wraps the memory, a software trigger before the pre-trigger count fills, and an edge match armed twice (see Trace buffer in the documents) |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
 | `clip_attempt_survives_resets` | clip record, an SDRAM reset in mid-recording, a core reset with the block in row 120, and an SDRAM reset of the complete clip. The records after each SDRAM reset must name attempts above every one before it, and the core reset must leave the attempt as it was (about 21 s of wall time) |
@@ -65,9 +69,19 @@ The testbench also watches the block's own reset, APB and result ports and the s
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
 
-In `usb_clock_loss` the host gives up the RESULT_READ in flight when the clock stops. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came and is then written off. That is the only loss allowed. The next record must carry a sequence number exactly one higher than it would otherwise, and any further missing or extra record fails the record or sequence check. The host waits until 1 us after the lock has returned before it issues a new command. The case then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
+### Link loss
 
-`usb_clock_loss_record_tail` cuts the link four times in one run and requires one written-off record and a sequence gap of one at each cut. With the bridge as it was before the link-loss rules of the Host protocol document, it fails at the cut after 41 words: by then the bridge had taken the next record (frame word, header and four body words) into its transmit buffer, and the link reset lost it as well.
+When the FT600 clock stops, the host gives up the RESULT_READ in flight. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came. The first record after the link returns must then be either that record again, whole and with the same sequence number, or the record after it, with a gap of one. Any other missing, extra or repeated record fails the record or sequence check.
+
+Which of the two outcomes is right depends on whether the bridge had confirmed the cut record's first word before the link reset. The testbench watches that confirmation (`first_taken` of the bridge, made public by `tb/top/probe.vlt`) up to the first `clk_usb` edge of the link reset, and the outcome must agree with it. It also holds the outcome to the FT600 cycles that the host saw after the record's first word. A record cut with no FT600 edge after its first word must come again, and one whose first word was followed by 24 or more FT600 cycles must be lost, because two beats of the clock monitor confirm a word within that time. The gate-level build has no bridge scope, so it checks the FT600 cycles only and says so.
+
+The host starts again 1 us after the lock has returned, with no command open. The link reset is released only once the FT600 clock has run for 2,500 `clk_ref` cycles (100 us), so the host's first command waits in the FT600 until then. `usb_clock_loss` then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
+
+`usb_clock_loss_record_tail` cuts the link four times in one run. With seed 1 the record cut after 1 word comes again and the records cut after 21 and 41 words are lost. With the bridge as it was before the link-loss rules of the Host protocol document, it fails at the cut after 41 words: by then the bridge had taken the next record (frame word, header and four body words) into its transmit buffer, and the link reset lost it as well.
+
+`usb_clock_runout` stops the FT600 clock while `clk_usb` runs on, so that the bridge sees frozen TXE# and RXF# levels, which look like a bus that takes and gives a word in every cycle. After each cut the bridge's link reset must be seen within the 20 us run-out, and no register request may leave the bridge between the cut and the host's restart. The link must then return with no host action beyond starting again. FPGA_ID and DOMAIN_STATUS (0x8) must read correctly, and the block, the SDRAM controller and the board reset must be untouched. After each of the two register writes, PROBE_SELECT must still hold its old value, and in the cut with the lock kept the FT600 clock monitor must have reported the stopped clock. Two frame records must arrive between cuts. The case takes about 27 s of wall time for 25 ms of simulated time. With seed 1 it cuts four records, of which the ones cut at the first word and at the frame word come again whole and the two others are lost.
+
+A beat of the clock monitor reaches `clk_usb` up to 4 cycles after the divider steps, so a beat can still be on its way when the FT600 clock stops. The cuts at a first word, at a record end and on the taken register write are therefore aimed at a divider step, which the testbench reads from the monitor (`divider`). A bridge that takes the first beat after a word as its confirmation then fails these cuts. The write is aimed by timing a write of the unchanged value first, with RXF# gaps switched off.
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
@@ -93,7 +107,7 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `status` | VIDEO_STATUS expected with bit 3 set | register check |
 | `slot` | every source frame taken as sent whole 2 s late | whole-slot rule |
 | `replay` | the first slot of every attempt taken as one higher | replay order |
-| `link` | the first whole record after the link loss is thrown away, so two records are lost | sequence gap |
+| `link` | the first whole record after the link loss is thrown away, so the cut record never comes again, or a second record is lost | sequence gap |
 
 The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
 
@@ -119,3 +133,23 @@ build/top/mutants/usb-lock-global/top_tb usb_clock_loss
 ```
 
 `usb_clock_loss` must fail on it. The first failure is DOMAIN_STATUS reading 0x1 after the link loss, followed by the block, SDRAM and board reset checks.
+
+Two copies of `bvm_usb_pins.sv` bring back the behaviour from before the FT600 clock monitor, one for each direction, and `usb_clock_runout` must fail on both:
+
+```
+make BUILD=build TOP_MUTANT_SOURCE=rtl/fpga/usb/bvm_usb_pins.sv \
+  'TOP_MUTANT_RULE_first-taken-at-once=-e "s/assign tx_first_taken = clock_beat && first_beat;/assign tx_first_taken = tx_accepted \&\& first_last;/"' \
+  build/top/mutants/first-taken-at-once/top_tb
+make BUILD=build TOP_MUTANT_SOURCE=rtl/fpga/usb/bvm_usb_pins.sv \
+  'TOP_MUTANT_RULE_words-count-at-once=-e "s/rx_valid <= rx_pop \? rx_sure_ptr != rx_rd_next : rx_sure_ptr != rx_rd_ptr;/rx_valid <= rx_pop ? rx_wr_ptr != rx_rd_next : rx_wr_ptr != rx_rd_ptr;/"' \
+  build/top/mutants/words-count-at-once/top_tb
+build/top/mutants/first-taken-at-once/top_tb usb_clock_runout
+build/top/mutants/words-count-at-once/top_tb usb_clock_runout
+```
+
+| Copy | First failure in `usb_clock_runout` |
+|---|---|
+| `first-taken-at-once` | the record cut at its first word is lost although the FT600 clock stopped there, and at the next cut the record after the cut one is lost too (sequence gap 24 to 26) |
+| `words-count-at-once` | two register requests leave the bridge after the frozen command word |
+
+`usb_clock_loss_record_tail` also fails on `first-taken-at-once`, at the cut after 1 word. The bridge's own plants `BVM_PLANT_TX_ONE_BEAT` and `BVM_PLANT_RX_ONE_BEAT` in `bvm_usb_pins.sv`, which confirm on one beat, fail `usb_clock_runout` too: the first loses the record cut at its first word, and the second lets the register write taken as the clock stops reach the register bus.
