@@ -10,10 +10,11 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# CI suite, short frames
-test: lint model-test model-test-mutants lib-test lib-formal slot-test capture-test sdram-test usb-test host-test \
-      trace-lint trace-test trace-synth block-test top-test four-state flow-test routed-selftest docs-check synth pack \
-      planted-bugs
+# CI suite, short frames. Synthesis is the longest step, so it comes first
+# and starts at once under make -j.
+test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal slot-test capture-test sdram-test \
+      usb-test host-test trace-lint trace-test trace-synth block-test top-test four-state flow-test routed-selftest \
+      docs-check pack planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI. Every run goes ahead when another fails, and the
@@ -36,9 +37,23 @@ release-flow: pnr-release
 clean:
 	rm -rf $(BUILD)/*
 
-# Planted bugs, each must be caught by its check
-planted-bugs:
-	$(PYTHON) tools/mutate.py run --work $(BUILD)/bugs
+# Planted bugs, each must be caught by its check. Each row is a target of its
+# own, so that make -j runs the rows side by side.
+PLANTED_TABLE := tests/cases/planted_bugs.tsv
+PLANTED_ROWS := $(shell awk -F'\t' '$$1 ~ /^[0-9]+$$/ && $$8 != "equivalent" {print $$1}' $(PLANTED_TABLE))
+
+planted-bugs: $(addprefix planted-bug-,$(PLANTED_ROWS))
+	@test -n "$(PLANTED_ROWS)" || { echo "planted-bugs: no rows read from $(PLANTED_TABLE)"; echo "0 passed, 1 failed"; exit 1; }
+	@caught=$$(cat $(foreach row,$(PLANTED_ROWS),$(BUILD)/bugs/row-$(row).log) | grep -c '^1 passed, 0 failed$$'); \
+	echo "planted-bugs: $$caught of $(words $(PLANTED_ROWS)) rows caught"; \
+	echo "$$caught passed, $$(($(words $(PLANTED_ROWS)) - caught)) failed"; \
+	test $$caught -eq $(words $(PLANTED_ROWS))
+
+planted-bug-%:
+	@mkdir -p $(BUILD)/bugs && rm -f $(BUILD)/bugs/row-$*.rc
+	@{ $(PYTHON) tools/mutate.py run --work $(BUILD)/bugs $*; echo $$? > $(BUILD)/bugs/row-$*.rc; } 2>&1 \
+	    | tee $(BUILD)/bugs/row-$*.log
+	@status=$$(cat $(BUILD)/bugs/row-$*.rc) && exit $$status
 
 # Documents parse without a warning
 docs-check:

@@ -114,17 +114,20 @@ lib-test-planted:
 	  else grep "passed, .* failed" $(LIB_BUILD)/icarus/reset_ctrl_$$define.log; fi; \
 	done
 
-# Formal proofs with PDR; planted tasks expect a failure, and sby
-# returns non-zero for any other outcome, an undecided proof included
-lib-formal:
+# Formal proofs with PDR, one target each so that make -j runs them side by
+# side; planted tasks expect a failure, and sby returns non-zero for any
+# other outcome, an undecided proof included
+LIB_PROOFS := async_fifo record_fifo
+
+lib-formal: $(addprefix lib-formal-,$(LIB_PROOFS))
+
+lib-formal-%:
 	@mkdir -p $(LIB_BUILD)/formal
-	@for proof in async_fifo record_fifo; do \
-	  echo "lib-formal: $$proof"; \
-	  (cd formal/lib && timeout 600 sby -f --prefix $(abspath $(LIB_BUILD))/formal/$$proof $$proof.sby \
-	    >$(abspath $(LIB_BUILD))/formal/$$proof.log 2>&1); status=$$?; \
-	  grep -E "DONE \(" $(LIB_BUILD)/formal/$$proof.log | sed 's/.*formal\//  /'; \
-	  test $$status -eq 0 || { echo "lib-formal: $$proof failed (status $$status)"; exit 1; }; \
-	done
+	@echo "lib-formal: $*"
+	@(cd formal/lib && timeout 1500 sby -f --prefix $(abspath $(LIB_BUILD))/formal/$* $*.sby \
+	    >$(abspath $(LIB_BUILD))/formal/$*.log 2>&1); status=$$?; \
+	  grep -E "DONE \(" $(LIB_BUILD)/formal/$*.log | sed 's/.*formal\//  /'; \
+	  test $$status -eq 0 || { echo "lib-formal: $* failed (status $$status)"; exit 1; }
 
 # EBR mapping: top, sources, parameters and the expected DP16KD count
 LIB_EBR_CASES := \

@@ -92,9 +92,11 @@ $(MODEL_BUILD)/tb-%/Vbvm_block: $(BLOCK_TB_SOURCES) $(BLOCK_TB_HEADERS) $(BLOCK_
 	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(BLOCK_TB_WAIVERS) $(BLOCK_TB_RTL) $(wildcard rtl/wrap/$*/*.sv) \
 	  $(abspath $(BLOCK_TB_SOURCES)) -o Vbvm_block > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-block-test-build:
-	-$(MAKE) -f mk/model_cpp.mk BUILD=$(BUILD) $(MODEL_BUILD)/tb-fpga/Vbvm_block
-	-$(MAKE) -f mk/model_cpp.mk BUILD=$(BUILD) $(MODEL_BUILD)/tb-asic/Vbvm_block
+# Build both views in one sub-make, which gets the model library ready-made
+# so that it never rebuilds the library beside another target. A view that
+# fails to build leaves no binary, and the run script reports it.
+block-test-build: $(MODEL_LIB)
+	-$(MAKE) -k -f mk/model_cpp.mk BUILD=$(BUILD) $(MODEL_BUILD)/tb-fpga/Vbvm_block $(MODEL_BUILD)/tb-asic/Vbvm_block
 
 block-test: $(MODEL_LIB) block-test-build
 	sh tb/block/run_block_test.sh $(MODEL_BUILD)

@@ -38,13 +38,18 @@ change only documents and run records.
 
 The suite needs the tools of the chip machine image (Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11 with ecppack, Verilator 5.046, Icarus 13, sby) and g++ and
-python3. The test command, which CI runs through `.ci/run`, is:
+python3. The test command, which CI runs through `.ci/run` with one job a core
+and at most 16, is:
 
 ```
-make test
+make -j$(nproc) --output-sync --no-print-directory test
 ```
 
-It lints the design, runs the model's unit tests and its mutants, the library,
+Every prerequisite of `test` can run beside the others, and `--output-sync` keeps
+the lines of each target together. A plain `make test` runs the same checks one
+after another.
+
+The suite lints the design, runs the model's unit tests and its mutants, the library,
 capture, slot manager, SDRAM and USB unit tests, the host tool's tests, the block
 testbench in both wrapper views, the top-level testbench on short frames, the
 planted-fault selftests of the routed-design checks and of the I/O budget script,
