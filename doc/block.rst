@@ -438,8 +438,8 @@ Registers and commit
 
 Register accesses complete without wait states, because the read data and the response are
 registered in the setup cycle. A ``CONTRAST_DATA`` write takes one wait state and a read two. A
-read that meets the table copy after a commit waits for the copy to end (1025 cycles in the smoke
-test). A ``CONTRAST_DATA`` access during the table fill after reset
+read that meets the table copy after a commit waits for the copy to end (Interface, Block
+registers, gives the cycles). A ``CONTRAST_DATA`` access during the table fill after reset
 waits the same way, with ``PREADY`` low, until the fill has finished. Reads of shadowed registers
 return the shadow copy.
 
@@ -464,7 +464,8 @@ port B of the selected table through a multiplexer over the built scales and the
 
 The copy after a swap runs one index over all tables at once. Every step table of every scale
 reads entry i of its new active bank and writes it into its shadow bank one cycle later, so the copy
-takes 1,024 cycles whatever the number of scales, as with one table.
+reads for 1,024 cycles and writes its last entry in the 1,025th cycle after the swap whatever the
+number of scales, as with one table.
 
 Contrast table fill
 ~~~~~~~~~~~~~~~~~~~

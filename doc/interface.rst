@@ -103,6 +103,16 @@ tables of a scale (or of every scale) with one CONTRAST_ADDR write and 4,096
 CONTRAST_DATA writes, or one step with 1,024. A table write changes only the shadow
 bank and takes effect at the next commit with every other shadowed register.
 
+A commit is applied in the swap cycle, which is the cycle in which the block refuses
+the start of frame that it takes in the next cycle. The block then copies the new
+active tables into the shadow bank, and COMMIT reads 1 until the copy has finished.
+The block decides a register access in its setup cycle. Counting from the swap cycle,
+a COMMIT read set up in swap + 1025 or earlier returns 1, and a write to a shadowed
+register or to CONTRAST_DATA set up in those cycles is refused. From a setup cycle of
+swap + 1026 on, COMMIT reads 0 and these writes are accepted. A CONTRAST_DATA read set
+up between swap - 1 and swap + 1024 is held with PREADY low and completes in
+swap + 1028, and a read set up in swap + 1025 or later is not held.
+
 FPGA registers
 --------------
 
@@ -221,6 +231,7 @@ Requests that meet                                                Outcome
 register write and the frame-start commit                         a write before the COMMIT write goes into the shadow and takes effect with that commit; a write while the commit is pending is refused with PSLVERR
 contrast table load and the engine's table reads                  the engine reads only the active table and the host writes only the shadow table, so they never meet
 CONTRAST_DATA read in the cycle of the commit swap                 the read is held with PREADY low until the table copy after the swap has finished, and then returns the shadow entry, which the copy has just made equal to the newly active one
+register access at the end of the table copy                      decided in its setup cycle, as given under Block registers
 COMMIT written twice before the barrier                           the second write is accepted and changes nothing, one swap
 COMMIT and a discarded frame                                      the swap still happens at the next barrier
 register access while the core domain is in reset                 status 2 at once, nothing attempted, except an access already in flight when the reset began, which may have been made

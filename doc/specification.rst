@@ -264,9 +264,11 @@ as they do in clip replay. While a commit is pending, a write to a shadowed regi
 or to a contrast table is refused with PSLVERR and changes nothing. After the swap
 the block copies every new active table (four steps in each scale) into its shadow
 bank, so that the shadow bank never holds an older generation and the host can
-change single entries of one step in one scale. The tables are copied side by side,
-and COMMIT reads 1 until the copy has finished (1,024 cycles). Table accesses wait
-for the copy as described in the Interface document.
+change single entries of one step in one scale. The tables are copied side by side.
+The copy reads one entry of every table in each of the 1,024 cycles after the swap
+and writes it one cycle later, so it ends with the write in the 1,025th cycle after
+the swap. COMMIT reads 1 until the copy has finished, and the Interface document
+(Block registers) gives the cycles in which table accesses are refused or held.
 
 Result records
 --------------

@@ -107,7 +107,7 @@ std::vector<Record> score_frames(const std::vector<Image>& frames, const Params&
         for (unsigned y = 0; y < frame.height; ++y)
             for (unsigned x = 0; x < frame.width; ++x)
                 block.pixel(frame.at(x, y), x == 0 && y == 0, x + 1 == frame.width, false, uint16_t(f));
-        block.clock(kTableCopyCycles);
+        block.clock(kCopyPendingCycles);
         for (Record& record : block.take_records())
             records.push_back(std::move(record));
         if (options.scores)
@@ -353,7 +353,7 @@ void Block::start_frame(uint16_t tag)
         active_ = shadow_;
         ++generation_;
         armed_ = false;
-        copy_left_ = kTableCopyCycles;
+        copy_left_ = kCopyPendingCycles;
     }
 
     identity_.frame_number = counters_.frames_started++;

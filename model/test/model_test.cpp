@@ -868,13 +868,13 @@ TEST(parameter_writes_load_four_steps)
     CHECK(block.reg_write(reg::kCommit, 1));
     send_frame(block, Image(240, 240, 500), 0);
     CHECK(block.active().contrast == params.contrast);
-    CHECK_EQ(block.copy_cycles_left(), kTableCopyCycles);
+    CHECK_EQ(block.copy_cycles_left(), kCopyPendingCycles);
 
     // Retune one step of one scale after two commits, the rest stays as loaded
-    block.clock(kTableCopyCycles);
+    block.clock(kCopyPendingCycles);
     CHECK(block.reg_write(reg::kCommit, 1));
     send_frame(block, Image(240, 240, 500), 0);
-    block.clock(kTableCopyCycles);
+    block.clock(kCopyPendingCycles);
     CHECK(block.reg_write(reg::kContrastAddr, reg::contrast_addr(1, 2, 40)));
     CHECK(block.reg_write(reg::kContrastData, 9));
     CHECK(block.reg_write(reg::kCommit, 1));
@@ -980,10 +980,15 @@ TEST(commit_at_barrier_and_generation)
     CHECK_EQ(unsigned(records[1].header().slot), 2u);
     CHECK_EQ(block.reg_read(reg::kStatus).data, 1u);
 
-    block.clock(kTableCopyCycles - 1);
+    // Hold COMMIT and refuse table writes as the block does for accesses set up through swap + 1025
+    block.clock(kTableCopyCycles + 1);
     CHECK_EQ(block.reg_read(reg::kCommit).data, 1u);
+    CHECK(!block.reg_write(reg::kContrastData, 100));
     block.clock(1);
     CHECK_EQ(block.reg_read(reg::kCommit).data, 0u);
+    CHECK(block.reg_write(reg::kContrastAddr, 0));
+    CHECK(block.reg_write(reg::kContrastData, block.shadow().contrast[0][0][0]));
+    CHECK_EQ(block.reg_read(reg::kContrastAddr).data, 1u);
 
     // Arm mid-frame so that only the next frame changes
     CHECK(block.reg_write(reg::kPercentile, 30000));

@@ -277,7 +277,6 @@ void Bench::step()
         if (model_.generation() != model_generation_) {
             model_generation_ = model_.generation();
             generations_[model_generation_] = model_.active();
-            last_swap_cycle_ = cycle_;
         }
         std::vector<Record> records = model_.take_records();
         if (model_.frames_finished() != finished) {
@@ -510,10 +509,7 @@ void Bench::check_registers(bool counters)
     read(0x038);
     read(0x200);
 
-    // Compare COMMIT only where the model is certain
-    const bool certain = model_.commit_armed() ||
-                         (!model_.commit_pending() && cycle_ - last_swap_cycle_ > kTableCopyCycles + kSettle);
-    read(reg::kCommit, certain ? 1u : 0u);
+    read(reg::kCommit);
 
     if (!counters)
         return;

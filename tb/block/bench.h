@@ -135,7 +135,6 @@ private:
     ApbResult apb_result_;
     uint64_t last_commit_cycle_ = 0;
     bool commit_seen_ = false;
-    uint64_t last_swap_cycle_ = 0;
     uint64_t table_writes_ = 0;
 
     // Result port

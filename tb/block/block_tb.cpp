@@ -583,6 +583,7 @@ struct TimedSwap {
 
 constexpr uint64_t kReadCycles = 5;
 constexpr uint64_t kTableWriteCycles = 4;
+constexpr uint64_t kRefusedWriteCycles = 3;
 
 // Load one table entry, commit, and queue a start of frame behind some stray pixels, held back until release
 TimedSwap arm_swap(Bench& bench, unsigned trial, unsigned stray)
@@ -741,34 +742,48 @@ void case_contrast_read_swap(Bench& bench)
     for (int offset = -3; offset <= 3; ++offset)
         read_across_swap(bench, trial++, offset);
 
-    // Read COMMIT in the last cycle of the copy and in the first cycle after it
+    // Sweep COMMIT reads, table writes and table reads over the end of the copy, set up from 3 cycles before
+    // the first cycle after the copy to 3 cycles after it
     const uint64_t copy_end = kTableCopyCycles + 2;
-    for (uint64_t setup : {copy_end - 1, copy_end}) {
-        ApbResult commit;
-        access_after_swap(bench, trial++, setup, [&](const TimedSwap&) { commit = bench.read(reg::kCommit, 0); });
-        bench.note("COMMIT read with setup at swap +" + std::to_string(setup) + ": " + std::to_string(commit.data));
-        if (commit.data != (setup < copy_end ? 1u : 0u))
-            bench.error("COMMIT read " + std::to_string(commit.data) + " with setup at swap +" + std::to_string(setup));
-    }
+    for (uint64_t setup = copy_end - 3; setup <= copy_end + 3; ++setup) {
+        const bool pending = setup < copy_end;
+        const std::string at = "set up at swap +" + std::to_string(setup);
 
-    // Write and read the table in the first cycle after the copy
-    uint32_t written = 0;
-    const uint64_t write_latency = access_after_swap(bench, trial++, copy_end, [&](const TimedSwap& swap) {
-        if (bench.write(reg::kContrastData, uint16_t(~swap.value)).error)
-            bench.error("table write in the first cycle after the copy refused");
-        written = reg::contrast_addr(swap.scale, swap.step, swap.entry);
-    });
-    bench.write(reg::kContrastAddr, written);
-    bench.read(reg::kContrastData);
-    const uint64_t read_latency = access_after_swap(bench, trial++, copy_end, [&](const TimedSwap&) {
-        bench.read(reg::kContrastData);
-    });
-    bench.note("first cycle after the copy: table write after " + std::to_string(write_latency) +
-               " cycles, table read after " + std::to_string(read_latency));
-    if (write_latency != kTableWriteCycles)
-        bench.error("table write in the first cycle after the copy took " + std::to_string(write_latency) + " cycles");
-    if (read_latency != kReadCycles)
-        bench.error("table read in the first cycle after the copy took " + std::to_string(read_latency) + " cycles");
+        // Read COMMIT, compared with the model
+        ApbResult commit;
+        access_after_swap(bench, trial++, setup, [&](const TimedSwap&) { commit = bench.read(reg::kCommit); });
+        if (commit.data != (pending ? 1u : 0u))
+            bench.error("COMMIT read " + at + " returned " + std::to_string(commit.data));
+
+        // Write the swapped entry, then read it back
+        ApbResult write;
+        TimedSwap written;
+        const uint64_t write_latency = access_after_swap(bench, trial++, setup, [&](const TimedSwap& swap) {
+            write = bench.write(reg::kContrastData, uint16_t(~swap.value));
+            written = swap;
+        });
+        bench.write(reg::kContrastAddr, reg::contrast_addr(written.scale, written.step, written.entry));
+        const uint16_t entry = uint16_t(bench.read(reg::kContrastData).data);
+        const uint16_t want_entry = pending ? written.value : uint16_t(~written.value);
+        if (write.error != pending || entry != want_entry)
+            bench.error("table write " + at + (write.error ? " refused" : " accepted") + ", entry reads " +
+                        std::to_string(entry));
+        if (write_latency != (pending ? kRefusedWriteCycles : kTableWriteCycles))
+            bench.error("table write " + at + " took " + std::to_string(write_latency) + " cycles");
+
+        // Read the table, held until the copy ends if its table cycle meets the copy
+        const uint64_t read_latency = access_after_swap(bench, trial++, setup, [&](const TimedSwap&) {
+            bench.read(reg::kContrastData);
+        });
+        const uint64_t want_read = setup + 1 < copy_end ? copy_end + kReadCycles - 1 - setup : kReadCycles;
+        if (read_latency != want_read)
+            bench.error("table read " + at + " took " + std::to_string(read_latency) + " cycles, expected " +
+                        std::to_string(want_read));
+
+        bench.note(at + ": COMMIT " + std::to_string(commit.data) + ", table write " +
+                   (write.error ? "refused" : "accepted") + " after " + std::to_string(write_latency) +
+                   " cycles, table read after " + std::to_string(read_latency));
+    }
     bench.check_registers();
 }
 

@@ -12,7 +12,13 @@
 
 namespace bvm {
 
+// Read cycles of the table copy after a commit swap, one entry a cycle
 constexpr uint32_t kTableCopyCycles = 1024;
+
+// Keep a commit pending for 1,026 clock() cycles from the start of frame that applies it. The block
+// decides an access in its setup cycle and writes the last copied entry in swap + 1025, while the model
+// takes the start of frame one cycle after the swap and an access when it completes, one cycle after setup.
+constexpr uint32_t kCopyPendingCycles = kTableCopyCycles + 2;
 
 // Cycles of the contrast table fill after reset, set by the step-4 divider
 constexpr uint32_t kTableFillCycles = 8450;

@@ -21,6 +21,8 @@ The library follows the block's data path one stage at a time.
 
 `Block` starts, and restarts on `reset()`, with `CONTROL.enable` set and the default contrast table in both copies of every scale, as the block is after its table fill. The fill itself is modelled only as far as the block testbench compares it. `STATUS` bit 10 reads 1 until `clock()` has counted `kTableFillCycles` (8,450) cycles, which is the length of the fill in a build whose slowest phase is always high. A pixel transfer or an accepted `CONTRAST_DATA` access ends the fill at once, because the block holds either until the fill has finished. `stepped_contrast_table` builds the default table with the block's own incremental steps and returns the number of cycles they take.
 
+You call `pixel()` in the cycle in which the block takes the pixel, a register access in the cycle in which it completes, and `clock()` once at the end of every cycle. After the start of frame that applies a commit, `COMMIT` reads 1 and writes to shadowed registers are refused until `clock()` has counted `kCopyPendingCycles` (1,026) cycles. The block applies the commit one cycle before it takes the start of frame and decides an access in its setup cycle, one cycle before completion, so the count ends with the block's last refused setup cycle, swap + 1025.
+
 ## Building and testing
 
 | Target | Result |

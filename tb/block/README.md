@@ -37,7 +37,7 @@ After every reset the testbench polls `STATUS` until the contrast table fill has
 | `dbg_mark` matches the pixel taken in that cycle | every cycle, except the pixel that breaks the line format |
 | Each `expect.KEY` of the case file equals the RTL's field, and each `expect.min.KEY` is at most that field (`score`, `scored0`, `percentile0`, `masked0`, `map_max0`, any other key fails) | every frame of the cases that check expectations |
 
-Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared only when the model is sure of its value, which excludes 64 cycles around the end of the 1024-cycle table copy, and `STATUS[10]` likewise excludes 64 cycles around the end of the table fill. `STATUS[9]` and `PROBE_SELECT` are not compared.
+Counters, `STATUS[8:0]` and the shadowed registers are read when the block is idle. `COMMIT` is compared on every read, because the model keeps a commit pending in the same cycles as the block. `STATUS[10]` is not compared within 64 cycles of the end of the table fill. `STATUS[9]` and `PROBE_SELECT` are not compared.
 
 ## Cases
 
@@ -61,6 +61,6 @@ Counters, `STATUS[8:0]` and the shadowed registers are read when the block is id
 | `code_ends` | windows spanning 28 to 31 codes with centres at the four lowest and four highest codes, and the windows of codes 0, 1, 2 and 30 and of 993 and 1021 to 1023 |
 | `shadow_generation` | two commits that each change every table, then step 3 of scale 2 alone, and a read-back of every shadow table |
 | `reset_tables` | the first frame after power-on and after two resets over tables of 65535, a table write and then a table read in the first cycle after reset, each held until the fill ends, and a read-back of every table |
-| `contrast_read_swap` | a CONTRAST_DATA read with its table cycle 3 cycles before to 3 cycles after the commit swap, over the first commit after power-on and after each of six resets and over seven later commits, each returning the entry written before the commit and held until the table copy ends when it meets the swap or the copy, then a COMMIT read in the last cycle of the copy and a table write and a table read in the first cycle after it |
+| `contrast_read_swap` | a CONTRAST_DATA read with its table cycle 3 cycles before to 3 cycles after the commit swap, over the first commit after power-on and after each of six resets and over seven later commits, each returning the entry written before the commit and held until the table copy ends when it meets the swap or the copy, then a COMMIT read, a table write with a read-back and a table read, each set up in every cycle from swap + 1023 to swap + 1029 around the end of the copy, with the outcome and latency of each checked against the Interface document |
 | `decimator_taps` | asymmetric taps in every stage, a tap change committed while a frame runs and taken by the next frame with no gap, and box filters with other shifts |
 | `full_hd` | one 1920 x 1080 frame straight after reset with no register write, so that it uses the table bank that is active at reset (outside CI) |
