@@ -353,6 +353,10 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
 * a pixel FIFO reset, a capture FIFO reset and an SDRAM-domain reset in
   mid-frame, after which frames resume from a frame start, and no frame stored
   before an SDRAM-domain reset is delivered after it,
+* a board reset in mid-traffic while recording with the replay running, after
+  which the next recording is attempt 1 and only its frames are delivered, and a
+  record mode that arrives one cycle before the board reset ends, which must
+  start attempt 1 in the first cycle after the release,
 * that no port is open in reset and that words offered in the first cycle after
   reset, and during the initialization that follows, are dropped,
 * zero SDRAM timing violations,
@@ -361,6 +365,10 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
   its frames, and must replay its 20 consecutive frames in slot order,
 * clip record at the full 1080p line rate with the reader at the block's rate,
   reporting bus occupancy, the capture FIFO peak and the longest writer wait.
+
+The testbench drives the board reset of the slot manager as ``bvm_fpga`` does,
+and ``make sdram-test`` runs it a third time with every flop starting at a random
+value, so that no check depends on Verilator's zero start.
 
 The clip record case runs four 1080p frame periods (8,888,888 cycles) with the
 reader draining one word in eight cycles, the block's rate. It gave these

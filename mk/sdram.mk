@@ -92,8 +92,10 @@ sdram-negative-writer: $(SDRAM_BUILD)/obj_writer_bad/Vbvm_speed_bridge
 sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer
 	@echo "sdram-test: running 288x241 frames, whose last burst is partial"
 	$(SDRAM_TB_BIN) --width=288 --height=241 --seed=3
-	@echo "sdram-test: running 240x240 frames, a clip with a video loss and the 1080p bandwidth case"
+	@echo "sdram-test: running 240x240 frames, a clip with a video loss, mid-traffic resets and the 1080p bandwidth case"
 	$(SDRAM_TB_BIN) --clip --bandwidth --frames=4
+	@echo "sdram-test: running 240x240 frames and the clip cases with every flop and input starting at a random value"
+	$(SDRAM_TB_BIN) --clip --seed=5 +verilator+rand+reset+2 +verilator+seed+5
 
 # Out-of-context timing of the controller and bridge. The pin registers are
 # built as fabric flops here (SYNTHESIS undefined), because I/O cell flops

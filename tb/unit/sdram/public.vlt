@@ -13,3 +13,4 @@ public_flat_rd -module "bvm_frame_writer" -var "wr_accept"
 public_flat_rd -module "bvm_frame_writer" -var "wr_slot"
 public_flat_rd -module "bvm_frame_writer" -var "wr_done"
 public_flat_rd -module "bvm_frame_writer" -var "wr_abort"
+public_flat_rd -module "bvm_slot_manager" -var "attempt_stepped"

@@ -28,6 +28,10 @@ constexpr uint64_t CYCLES_PER_MS = 133333;
 int passed = 0;
 int failed = 0;
 
+// Command line, for the context of every bench
+int argument_count = 0;
+char** arguments = nullptr;
+
 void check(bool ok, const std::string& name) {
     if (ok) {
         ++passed;
@@ -74,11 +78,21 @@ enum class Pace { RANDOM, LINE_RATE };
 class Bench {
 public:
     Bench(uint32_t seed, const char* name) : random_(seed), model_(bfm::SdramTiming(), seed) {
+        // Pass the +verilator+ options to this context, because the model takes
+        // its initial values from the context that it is built in.
         context_ = std::make_unique<VerilatedContext>();
+        context_->commandArgs(argument_count, arguments);
         top_ = std::make_unique<Vbvm_speed_bridge>(context_.get(), name);
+        const int fill = context_->randReset();
+        std::printf("%s: flops and inputs start at %s\n", name,
+                    fill == 0 ? "zero" : fill == 1 ? "all ones" :
+                    ("random values, seed " + std::to_string(context_->randSeed())).c_str());
+
+        // Drive the inputs with the SDRAM bundle in reset
         top_->clk = 0;
-        top_->rst = 1;
-        top_->mode = 1;
+        top_->rst = 0;
+        top_->rst_board = 0;
+        top_->mode = 0;
         top_->replay_count = 0;
         top_->width = 240;
         top_->height = 240;
@@ -88,6 +102,12 @@ public:
         top_->pix_ready = 0;
         top_->pix_fifo_reset_req = 0;
         top_->sdr_dq_i = 0;
+        top_->eval();
+
+        // Raise both resets from low, because Verilator applies an asynchronous
+        // reset at once only on its edge
+        top_->rst = 1;
+        top_->rst_board = 1;
         top_->eval();
     }
 
@@ -116,6 +136,20 @@ public:
 
     // Start the source only once the SDRAM is ready
     bool hold_until_init = true;
+
+    // Mode and replay count as programmed. In bvm_fpga they come through the
+    // SDRAM bundle, whose destination reads zero from rst until it has sent
+    // them again.
+    uint32_t mode = 1;
+    uint32_t replay_count = 0;
+
+    // Board reset release in clk_sdram cycles after rst. rst_board follows
+    // rst_core_board (two clk_core edges) through its own synchronizer, and
+    // the bundle resends only after rst_core_board has ended. After an
+    // SDRAM-domain reset alone the bundle request is already waiting.
+    int board_release_lag = 5;
+    int board_mode_lag = 14;
+    int sdram_mode_lag = 3;
 
     // Slots and attempt the frame information word must carry (attempt -1 takes any)
     uint32_t slot_low = 20, slot_high = 22;
@@ -148,7 +182,25 @@ public:
             for (auto& f : frames)
                 if (!f.delivered) f.lost = true;
         }
+        if (!on && top_->rst) mode_wait_ = sdram_mode_lag;
         top_->rst = on;
+        top_->eval();
+    }
+
+    // Assert rst and rst_board together, as the board reset does
+    void board_reset(bool on) {
+        if (on) {
+            reset(true);
+            top_->rst_board = 1;
+            top_->eval();
+            return;
+        }
+
+        // Release rst, then rst_board
+        reset(false);
+        mode_wait_ = board_mode_lag;
+        run(board_release_lag);
+        top_->rst_board = 0;
         top_->eval();
     }
 
@@ -245,6 +297,12 @@ public:
         else
             t->pix_ready = uniform_() < ready_chance && !t->pix_fifo_reset_req;
         t->sdr_dq_i = model_.drive();
+
+        // Deliver the mode and replay count as the SDRAM bundle does
+        if (mode_wait_ > 0) --mode_wait_;
+        bool bundle_valid = !t->rst && mode_wait_ == 0;
+        t->mode = bundle_valid ? mode : 0;
+        t->replay_count = bundle_valid ? replay_count : 0;
         t->eval();
 
         t->clk = 0;
@@ -265,6 +323,7 @@ private:
     bfm::SdramModel model_;
     uint64_t cycle_ = 0;
     bool model_reset_pending_ = false;
+    int mode_wait_ = 0;
 
     std::deque<uint64_t> capture_fifo_;
     std::deque<uint64_t> pixel_fifo_;
@@ -316,11 +375,11 @@ private:
             root->bvm_speed_bridge__DOT__u_writer__DOT__wr_accept) {
             writing_id_ = asked_id_;
             writing_slot_ = root->bvm_speed_bridge__DOT__u_writer__DOT__wr_slot;
-            slot_frame[writing_slot_] = -1;
+            slot_frame.at(writing_slot_) = -1;
         }
         if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_done && writing_id_ >= 0) {
             if (writing_id_ < static_cast<int64_t>(frames.size())) frames[writing_id_].stored = true;
-            slot_frame[writing_slot_] = writing_id_;
+            slot_frame.at(writing_slot_) = writing_id_;
             writing_id_ = -1;
         }
         if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_abort) writing_id_ = -1;
@@ -515,10 +574,10 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     bench.reserved_tag_frames = {12};
     bench.abort_word = 9000;
 
-    bench.reset(true);
+    bench.board_reset(true);
     bench.run(20);
     check(bench.top()->cap_ready == 0 && bench.top()->pix_valid == 0, "ports closed in reset");
-    bench.reset(false);
+    bench.board_reset(false);
     wait_for_init(bench, "continuous");
     check(top->init_done, "initialization finishes");
     uint64_t refresh_from = bench.cycle() * PERIOD_PS;
@@ -708,8 +767,8 @@ void clip_loss_test(uint32_t seed) {
     std::printf("clip record, video loss between two recorded frames\n");
     Bench bench(seed, "clip");
     auto* top = bench.top();
-    top->mode = 2;
-    top->replay_count = 1;
+    bench.mode = 2;
+    bench.replay_count = 1;
     bench.slot_low = 0;
     bench.slot_high = 19;
     bench.attempt = -1;
@@ -718,9 +777,9 @@ void clip_loss_test(uint32_t seed) {
     bench.gap_max = 600;
     bench.ready_chance = 1.0;
 
-    bench.reset(true);
+    bench.board_reset(true);
     bench.run(20);
-    bench.reset(false);
+    bench.board_reset(false);
     wait_for_init(bench, "clip");
 
     // Record five frames, then lose the video in the gap before the sixth
@@ -784,11 +843,107 @@ void clip_loss_test(uint32_t seed) {
           "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
 }
 
+// Record until the writer and the reader are both in a frame
+bool reach_mid_traffic(Bench& bench, uint64_t cycles) {
+    auto* root = bench.top()->rootp;
+    uint64_t limit = bench.cycle() + cycles;
+    while (bench.cycle() < limit) {
+        bench.step();
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__state == 2 &&
+            root->bvm_speed_bridge__DOT__u_reader__DOT__state == 2 &&
+            status_recorded(bench.top()->store_status) >= 2)
+            return true;
+    }
+    return false;
+}
+
+void board_reset_test(uint32_t seed) {
+    std::printf("clip record, SDRAM-domain and board resets in mid-traffic\n");
+    Bench bench(seed, "board");
+    auto* top = bench.top();
+    auto* root = top->rootp;
+    bench.mode = 2;
+    bench.slot_low = 0;
+    bench.slot_high = 19;
+    bench.attempt = -1;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 600;
+    bench.ready_chance = 0.15;
+
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+    wait_for_init(bench, "board");
+
+    // Reset the SDRAM domain alone while recording and replaying
+    bool busy = reach_mid_traffic(bench, 1000000);
+    uint32_t first_attempt = status_attempt(top->store_status);
+    std::printf("board: SDRAM-domain reset in attempt %u with %u frames recorded\n", first_attempt,
+                status_recorded(top->store_status));
+    bench.reset(true);
+    bench.run(30);
+    bench.reset(false);
+    wait_for_init(bench, "board");
+    bool busy_again = reach_mid_traffic(bench, 1000000);
+    uint32_t second_attempt = status_attempt(top->store_status);
+    check(busy && busy_again && first_attempt == 1 && second_attempt == 2,
+          "an SDRAM-domain reset in mid-traffic keeps the attempt count (attempt " + std::to_string(first_attempt) +
+              ", then " + std::to_string(second_attempt) + ")");
+
+    // Reset the board while recording and replaying
+    std::printf("board: board reset in attempt %u with %u frames recorded\n", second_attempt,
+                status_recorded(top->store_status));
+    size_t first_after_reset = bench.frames.size();
+    size_t delivered_before = bench.delivered.size();
+    uint64_t errors_before = bench.errors;
+    bench.board_reset(true);
+    bench.run(30);
+    bool closed = top->cap_ready == 0 && top->pix_valid == 0;
+    bench.board_reset(false);
+    wait_for_init(bench, "board");
+    bool busy_after = reach_mid_traffic(bench, 1000000);
+    uint32_t third_attempt = status_attempt(top->store_status);
+    bench.ready_chance = 0.75;
+    uint64_t limit = bench.cycle() + 600000;
+    while (bench.cycle() < limit && bench.delivered.size() < delivered_before + 3) bench.step();
+    check(closed, "ports closed in board reset");
+    check(busy_after && third_attempt == 1,
+          "a board reset in mid-traffic starts the attempt count again (attempt " + std::to_string(third_attempt) + ")");
+    bool only_new = true;
+    for (size_t k = delivered_before; k < bench.delivered.size(); ++k)
+        if (bench.delivered[k] < first_after_reset || bench.delivered_attempt[k] != 1) only_new = false;
+    bench.report_errors();
+    check(bench.errors == errors_before && bench.delivered.size() >= delivered_before + 3,
+          "frames resume after a board reset (" + std::to_string(bench.delivered.size() - delivered_before) +
+              " delivered)");
+    check(only_new, "only frames of attempt 1 recorded after the board reset are delivered");
+
+    // Apply record mode one cycle before rst_board ends, so that the attempt
+    // steps in the first cycle after the board reset
+    std::printf("board: record mode in the first cycle after the board reset\n");
+    bench.board_mode_lag = bench.board_release_lag - 1;
+    bench.board_reset(true);
+    bench.run(30);
+    bench.board_reset(false);
+    bench.step();
+    bool stepped = root->bvm_speed_bridge__DOT__u_manager__DOT__attempt_stepped;
+    wait_for_init(bench, "board");
+    bool busy_last = reach_mid_traffic(bench, 1000000);
+    check(stepped && busy_last && status_attempt(top->store_status) == 1,
+          "the attempt steps in the first cycle after the board reset (attempt " +
+              std::to_string(status_attempt(top->store_status)) + ")");
+
+    check(!bench.port_in_reset_error, "no port open while in reset");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+}
+
 void bandwidth_test(int frames_wanted) {
     std::printf("clip record at 1080p line rate, reader at the block rate\n");
     Bench bench(11, "bandwidth");
     auto* top = bench.top();
-    top->mode = 2;
+    bench.mode = 2;
     bench.slot_low = 0;
     bench.slot_high = 19;
     bench.attempt = 1;
@@ -800,9 +955,9 @@ void bandwidth_test(int frames_wanted) {
     bench.hold_until_init = true;
     bench.drain_period = 8;
 
-    bench.reset(true);
+    bench.board_reset(true);
     bench.run(20);
-    bench.reset(false);
+    bench.board_reset(false);
     wait_for_init(bench, "bandwidth");
 
     bench.written_base = bench.model().write_words();
@@ -842,6 +997,8 @@ void bandwidth_test(int frames_wanted) {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
+    argument_count = argc;
+    arguments = argv;
     bool bandwidth = false;
     bool clip = false;
     bool continuous = true;
@@ -859,7 +1016,10 @@ int main(int argc, char** argv) {
     }
 
     if (continuous) continuous_test(seed, width, height);
-    if (clip) clip_loss_test(seed);
+    if (clip) {
+        clip_loss_test(seed);
+        board_reset_test(seed);
+    }
     if (bandwidth) bandwidth_test(frames);
 
     std::printf("%d passed, %d failed\n", passed, failed);
