@@ -241,6 +241,7 @@ RESULT_READ with no whole record                                  r0 and the end
 two host commands                                                 served in order; one command at a time
 SOFT_RESET write while a reset of that domain runs                the bit stays 1 and the running reset is not lengthened
 CONTROL write and a pixel transfer in one cycle                   the pixel is handled with the old value of enable
+CONTROL write of 0 and the commit swap                            counted from the cycle in which the swap falls with enable set. Set up in swap - 2 or earlier, the start of frame is dropped and the commit stays armed. Set up in swap - 1, the commit is applied in the swap cycle and the start of frame is dropped in the next. Set up in swap or later, the commit is applied and the frame is taken and then discarded
 TRACE_CONTROL ARM while a trace capture runs                      the running capture is abandoned and a new one starts from the setup cycle of the write
 TRACE_DATA read while DONE is 0                                   refused with PSLVERR, never stale data. The read pointer does not move
 trace trigger before the pre-trigger count has filled             the capture keeps the k samples it has, fills 2047 - k after the trigger and reads k in TRIGGER_INDEX

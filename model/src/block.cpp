@@ -136,6 +136,7 @@ void Block::reset()
     control_ = 1;
     probe_select_ = 0;
     contrast_addr_ = 0;
+    refused_start_ = false;
     counters_ = Counters();
     in_frame_ = false;
     x_ = 0;
@@ -152,6 +153,7 @@ void Block::clock(uint64_t cycles)
 {
     copy_left_ = cycles >= copy_left_ ? 0 : copy_left_ - uint32_t(cycles);
     fill_left_ = cycles >= fill_left_ ? 0 : fill_left_ - uint32_t(cycles);
+    refused_start_ = false;
 }
 
 std::vector<Record> Block::take_records()
@@ -164,9 +166,15 @@ std::vector<Record> Block::take_records()
 bool Block::reg_write(uint16_t addr, uint32_t data)
 {
     if (addr == reg::kControl) {
+        const bool was_enabled = enabled();
         control_ = data & 1;
         if (!enabled() && in_frame_)
             discard_frame();
+
+        // Apply the commit when enable is cleared in the swap cycle, because the block swaps before the write takes
+        // effect. copy_left_ outlasts the block's copy by one cycle, so 1 already counts as idle.
+        if (was_enabled && !enabled() && refused_start_ && armed_ && !in_frame_ && copy_left_ <= 1 && fill_left_ == 0)
+            apply_commit(kCopyPendingCycles + 1);
         return true;
     }
     if (addr == reg::kCommit) {
@@ -346,15 +354,24 @@ void Block::pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag)
         finish_frame();
 }
 
+void Block::start_refused()
+{
+    refused_start_ = true;
+}
+
+void Block::apply_commit(uint32_t pending_cycles)
+{
+    active_ = shadow_;
+    ++generation_;
+    armed_ = false;
+    copy_left_ = pending_cycles;
+}
+
 void Block::start_frame(uint16_t tag)
 {
     // Swap parameters at the barrier
-    if (armed_) {
-        active_ = shadow_;
-        ++generation_;
-        armed_ = false;
-        copy_left_ = kCopyPendingCycles;
-    }
+    if (armed_)
+        apply_commit(kCopyPendingCycles);
 
     identity_.frame_number = counters_.frames_started++;
     identity_.generation = generation_;

@@ -1020,6 +1020,88 @@ TEST(commit_at_barrier_and_generation)
     CHECK(old_score.scales[0].masked != new_score.scales[0].masked);
 }
 
+TEST(disable_in_swap_cycle)
+{
+    const Image frame = generate_frame(make_case("mixed", 3, 240, 240), 0);
+    Params params = small_params();
+    FrameScorer reference;
+
+    // Complete the CONTROL write from two cycles before to two cycles after the swap cycle S
+    for (int offset = -2; offset <= 2; ++offset) {
+        Block block(0x01);
+        block.clock(kTableFillCycles);
+        configure(block, params);
+        send_frame(block, frame, 0);
+        block.take_records();
+        block.clock(kCopyPendingCycles);
+        CHECK(block.reg_write(reg::kPercentile, 20000));
+        CHECK(block.reg_write(reg::kCommit, 1));
+
+        // Offer the start of frame from S, refused once while enable is set
+        bool taken = false;
+        unsigned next = 0;
+        for (int cycle = -3; cycle <= 2; ++cycle) {
+            if (cycle == 0 && block.enabled()) {
+                block.start_refused();
+            } else if (cycle >= 0) {
+                block.pixel(frame.pixels[next], next == 0, false, false, 0);
+                ++next;
+                taken = true;
+            }
+            if (cycle == offset)
+                CHECK(block.reg_write(reg::kControl, 0));
+            block.clock(1);
+        }
+        CHECK(taken);
+
+        const bool swapped = offset >= 0;
+        CHECK_EQ(unsigned(block.generation()), swapped ? 2u : 1u);
+        CHECK_EQ(block.reg_read(reg::kFrameCount).data, offset >= 1 ? 2u : 1u);
+        CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, offset >= 1 ? 1u : 0u);
+        CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, offset >= 1 ? 2u - unsigned(offset) : 3u - unsigned(swapped));
+
+        // Hold COMMIT through an access completing in S + 1026 and release it in S + 1027
+        block.clock(kTableCopyCycles - 1);
+        CHECK_EQ(block.reg_read(reg::kCommit).data, 1u);
+        CHECK(!block.reg_write(reg::kPercentile, 40000));
+        block.clock(1);
+        CHECK_EQ(block.reg_read(reg::kCommit).data, swapped ? 0u : 1u);
+        CHECK_EQ(block.reg_write(reg::kPercentile, 40000), swapped);
+
+        // Enable, commit again and score a whole frame
+        CHECK(block.reg_write(reg::kControl, 1));
+        CHECK(block.reg_write(reg::kCommit, 1));
+        send_frame(block, frame, 0);
+        const std::vector<Record> records = block.take_records();
+        CHECK_EQ(records.size(), size_t(2));
+        CHECK_EQ(unsigned(records[1].header().generation), swapped ? 3u : 2u);
+        Params used = params;
+        used.percentile = swapped ? 40000 : 20000;
+        const FrameScore score = reference.score(frame, used, 0x01, 0x01);
+        CHECK_EQ(records[1].words[4] >> 24, score.scales[0].percentile);
+    }
+}
+
+TEST(disable_at_end_of_copy)
+{
+    const Image frame = generate_frame(make_case("mixed", 3, 240, 240), 0);
+
+    // Refuse the start of frame while the copy of the last swap runs, and in the first cycle after it
+    for (uint32_t left = 2; left >= 1; --left) {
+        Block block(0x01);
+        block.clock(kTableFillCycles);
+        configure(block, small_params());
+        send_frame(block, frame, 0);
+        CHECK(block.reg_write(reg::kCommit, 1));
+        block.clock(kCopyPendingCycles - left);
+        CHECK_EQ(block.copy_cycles_left(), left);
+        block.start_refused();
+        CHECK(block.reg_write(reg::kControl, 0));
+        CHECK_EQ(unsigned(block.generation()), left == 1 ? 2u : 1u);
+        CHECK_EQ(block.commit_armed(), left != 1);
+    }
+}
+
 TEST(frame_errors_and_drops)
 {
     Block block(0x01);

@@ -217,6 +217,7 @@ void Bench::step()
 
     // Sample outputs ahead of the edge
     const bool pix_accept = dut_->pix_valid && dut_->pix_ready && !in_reset;
+    const bool start_refused = dut_->pix_valid && dut_->pix_sof && !dut_->pix_abort && !dut_->pix_ready && !in_reset;
     const bool apb_complete = dut_->psel && dut_->penable && dut_->pready;
     const uint32_t prdata = dut_->prdata;
     const bool pslverr = dut_->pslverr;
@@ -253,6 +254,10 @@ void Bench::step()
     dut_->clk = 1;
     dut_->eval();
 
+    // Report a refused start of frame, which a CONTROL write can meet in the swap cycle
+    if (start_refused)
+        model_.start_refused();
+
     // Pixel transfer, ahead of a register write in the same edge, which the pixel does not see yet
     if (pix_accept) {
         const PixelOp op = current_;
@@ -260,6 +265,7 @@ void Bench::step()
         ++accepted_;
         if (op.sof && !op.abort) {
             last_sof_cycle_ = cycle_;
+            barrier_left_ = false;
             if (op.has_policy)
                 policy_ = op.policy;
             model_.set_result_port(policy_.space_low, policy_.ready);
@@ -308,6 +314,12 @@ void Bench::step()
             if (!pslverr)
                 error(what + " in reset: PSLVERR low");
         } else if (apb_write_) {
+            // The model has no drain time, so enable must not meet a waiting start of frame before STATUS shows
+            // that the block has left the barrier
+            const bool meets_swap = apb_addr_ == reg::kControl && !(apb_data_ & 1) && start_refused &&
+                                    model_.enabled() && model_.commit_armed() && !model_.in_frame();
+            if (meets_swap && !barrier_left_)
+                error("testbench: enable cleared beside a waiting start of frame before STATUS showed the barrier over");
             const bool ok = model_.reg_write(apb_addr_, apb_data_);
             if (got.error == ok)
                 error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(!ok));
@@ -319,6 +331,8 @@ void Bench::step()
                 ++table_writes_;
         } else {
             const RegRead want = model_.reg_read(apb_addr_);
+            if (apb_addr_ == reg::kStatus && !got.error && !(got.data & 0x300) && last_sof_cycle_ + 1 < cycle_)
+                barrier_left_ = true;
             if (got.error != want.error)
                 error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(want.error));
             else if (!want.error && (got.data & apb_mask_) != (want.data & apb_mask_))
@@ -385,6 +399,7 @@ void Bench::enter_reset()
         note(std::to_string(expected_.size()) + " expected record(s) abandoned by the reset");
     expected_.clear();
     model_.reset();
+    barrier_left_ = false;
     generations_.clear();
     generations_[0] = Params();
     model_generation_ = 0;

@@ -122,6 +122,7 @@ private:
     bool hold_pixels_ = false;
     uint64_t accepted_ = 0;
     uint64_t last_sof_cycle_ = 0;
+    bool barrier_left_ = false;
 
     // Register port
     enum class ApbState { idle, setup, access };

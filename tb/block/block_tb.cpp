@@ -787,6 +787,83 @@ void case_contrast_read_swap(Bench& bench)
     bench.check_registers();
 }
 
+// Clear enable with the write completing offset cycles from the swap cycle, write PERCENTILE set up in
+// swap + setup, then enable, commit again and score a frame
+void disable_across_swap(Bench& bench, const CaseSpec& spec, unsigned trial, int offset, uint64_t setup)
+{
+    constexpr unsigned kStray = 4;
+    TimedSwap swap = arm_swap(bench, trial, kStray);
+    const unsigned before = bench.read(reg::kStatus, 0).data & 0xFF;
+    release_swap(bench, swap);
+    const uint64_t swap_at = swap.release + kStray + 1;
+    const std::string at = "enable cleared at swap " + std::string(offset < 0 ? "" : "+") + std::to_string(offset);
+
+    // Call the write two cycles ahead of its completion
+    bench.idle_apb(unsigned(int(kStray) + offset - 1));
+    bench.write(reg::kControl, 0);
+    const int64_t completed = int64_t(bench.cycle() - 1) - int64_t(swap_at);
+    if (completed != offset)
+        bench.error("testbench: CONTROL write aimed at swap " + std::to_string(offset) + " completed at " +
+                    std::to_string(completed));
+
+    // Expect the start of frame taken in the swap cycle when enable is already 0 there, else one cycle later
+    bench.wait_accepted(swap.start_of_frame, "start of frame at the swap");
+    const uint64_t want_start = offset < 0 ? swap_at : swap_at + 1;
+    if (bench.last_sof_cycle() != want_start)
+        bench.error(at + ": start of frame taken at swap +" + std::to_string(bench.last_sof_cycle() - swap_at));
+
+    // Write a shadowed register around the end of the copy
+    const uint64_t call = swap_at + setup - 1;
+    if (bench.cycle() > call)
+        bench.error("testbench: cycle " + std::to_string(bench.cycle()) + " is past the PERCENTILE write");
+    else
+        bench.idle_apb(unsigned(call - bench.cycle()));
+    const ApbResult write = bench.write(reg::kPercentile, 30000 + 1000 * trial);
+    bench.wait_idle();
+    const unsigned generation = bench.read(reg::kStatus, bench.status_mask()).data & 0xFF;
+    const unsigned commit = bench.read(reg::kCommit).data;
+    bench.check_registers();
+
+    // Compare with the outcome that the Interface document gives
+    const bool swapped = offset >= 0;
+    const bool accepted = swapped && setup >= kTableCopyCycles + 2;
+    const unsigned want_generation = (before + (swapped ? 1 : 0)) & 0xFF;
+    std::string line = at + ", PERCENTILE set up at swap +" + std::to_string(setup) + ": generation " +
+                       std::to_string(before) + " to " + std::to_string(generation) + ", COMMIT " +
+                       std::to_string(commit) + ", write " + (write.error ? "refused" : "accepted");
+    bench.note(line);
+    if (generation != want_generation || commit != (swapped ? 0u : 1u) || write.error == accepted)
+        bench.error(at + ": expected generation " + std::to_string(want_generation) + ", COMMIT " +
+                    std::to_string(swapped ? 0 : 1) + ", write " + (accepted ? "accepted" : "refused"));
+
+    // Enable, commit again and score one frame with the generation after it
+    bench.write(reg::kControl, 1);
+    bench.write(reg::kCommit, 1);
+    bench.set_gap(0.1);
+    bench.queue_frame(generate_frame(spec, trial % spec.frames), uint16_t(0x0600 | trial));
+    bench.wait_idle();
+    const std::vector<unsigned> generations = generations_of_frames(bench);
+    if (generations.empty() || generations.back() != ((want_generation + 1) & 0xFF))
+        bench.error(at + ": frame scored with generation " +
+                    (generations.empty() ? std::string("none") : std::to_string(generations.back())) +
+                    ", expected " + std::to_string((want_generation + 1) & 0xFF));
+    bench.check_registers();
+}
+
+void case_disable_swap(Bench& bench)
+{
+    const CaseSpec spec = load("smoke_mixed");
+    bench.configure(spec.params);
+    bench.queue_frame(generate_frame(spec, 0), 0x0600);
+    bench.wait_idle();
+
+    // Sweep the write from two cycles before the swap cycle to two after, then the last refused setup cycle
+    unsigned trial = 1;
+    for (int offset = -2; offset <= 2; ++offset)
+        disable_across_swap(bench, spec, trial++, offset, kTableCopyCycles + 2);
+    disable_across_swap(bench, spec, trial++, 0, kTableCopyCycles + 1);
+}
+
 uint32_t pack(const Taps& taps)
 {
     return uint32_t(taps[0]) | uint32_t(taps[1]) << 8 | uint32_t(taps[2]) << 16 | uint32_t(taps[3]) << 24;
@@ -855,6 +932,7 @@ const Case cases[] = {
     {"shadow_generation", true, case_shadow_generation},
     {"reset_tables", true, case_reset_tables},
     {"contrast_read_swap", true, case_contrast_read_swap},
+    {"disable_swap", true, case_disable_swap},
     {"decimator_taps", true, case_decimator_taps},
     {"full_hd", false, case_full_hd},
 };

@@ -63,6 +63,7 @@ public:
     RegRead reg_read(uint16_t addr);
 
     void pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag);
+    void start_refused();
     void set_result_port(unsigned space, bool ready);
     void clock(uint64_t cycles = 1);
 
@@ -89,6 +90,7 @@ public:
 
 private:
     void start_frame(uint16_t tag);
+    void apply_commit(uint32_t pending_cycles);
     void discard_frame();
     void finish_frame();
     bool write_shadow(uint16_t addr, uint32_t data);
@@ -115,6 +117,7 @@ private:
     uint32_t control_ = 1;
     uint32_t probe_select_ = 0;
     uint32_t contrast_addr_ = 0;
+    bool refused_start_ = false;
     Counters counters_;
 
     bool in_frame_ = false;

@@ -23,6 +23,8 @@ The library follows the block's data path one stage at a time.
 
 You call `pixel()` in the cycle in which the block takes the pixel, a register access in the cycle in which it completes, and `clock()` once at the end of every cycle. After the start of frame that applies a commit, `COMMIT` reads 1 and writes to shadowed registers are refused until `clock()` has counted `kCopyPendingCycles` (1,026) cycles. The block applies the commit one cycle before it takes the start of frame and decides an access in its setup cycle, one cycle before completion, so the count ends with the block's last refused setup cycle, swap + 1025.
 
+Call `start_refused()` in every cycle in which the block refuses an offered start of frame. A `CONTROL` write that clears enable in such a cycle, with a commit armed, no frame running and the copy and the fill over, applies the commit there, as the block does in its swap cycle, and the start of frame that follows is dropped. The model has no drain time, so it cannot tell the swap cycle from an earlier cycle of the barrier. Before you clear enable beside a waiting start of frame with a commit armed, `STATUS` bits 9 and 8 must have read 0 since the last start of frame.
+
 ## Building and testing
 
 | Target | Result |
@@ -33,7 +35,7 @@ You call `pixel()` in the cycle in which the block takes the pixel, a register a
 
 The rules are in `mk/model_cpp.mk` and use `g++ -std=c++17 -O2 -Wall -Wextra -Werror`. To run a single unit test, pass its name, for example `build/model/model_test end_of_range_rule`.
 
-The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, clearing `CONTROL.enable` inside a frame, the table fill and `STATUS` bit 10, table reads of missing scales, and record drops on a short `res_space`. The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` and the stepped table with the model's default table in all 1024 entries, check the fill length, and run the three tools end to end.
+The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, clearing `CONTROL.enable` inside a frame and from two cycles before to two cycles after the commit swap, the table fill and `STATUS` bit 10, table reads of missing scales, and record drops on a short `res_space`. The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` and the stepped table with the model's default table in all 1024 entries, check the fill length, and run the three tools end to end.
 
 ## Tools
 

@@ -20,6 +20,8 @@ The pixel driver presents one transfer at a time and keeps `pix_valid` high unti
 
 A start of frame is never presented while a COMMIT write is in progress or in the cycle after it completes, and a COMMIT write never starts while a start of frame is waiting. The commit is applied in the cycle before the start of frame is taken, so this is the closest pair with a single correct outcome, and `commit_back_to_back` reaches it. When a pixel and a register write complete on the same edge, the model takes the pixel first, because the block applies the write one cycle later. This matters for `CONTROL`.
 
+The testbench tells the model of every start of frame that the block refuses, so that the model applies the commit, as the block does, when a `CONTROL` write clears enable in the swap cycle. Such a write fails the case as a testbench error unless a `STATUS` read has shown bits 9 and 8 at 0 since the last start of frame, because the model cannot time the end of the barrier.
+
 `contrast_read_swap` holds a start of frame back behind a few stray pixels and then releases it with no gaps, so the cycle in which it is first offered is known. With a commit armed, the block refuses it in exactly that cycle, which is the swap cycle, and takes it in the next. The case checks both cycles and logs the offset of each read's table cycle from the swap. The model needs no timing for these reads, because the shadow entry that it returns does not change at the swap.
 
 After every reset the testbench polls `STATUS` until the contrast table fill has finished, and it loads a contrast table only where the wanted table differs from the model's shadow table. After a reset the model holds the default table, so the frames after a reset are scored with the table that the block filled itself. The model is clocked only on edges outside reset, so its 8,450-cycle fill ends on the same edge as the block's.
@@ -62,5 +64,6 @@ Counters, `STATUS[8:0]` and the shadowed registers are read when the block is id
 | `shadow_generation` | two commits that each change every table, then step 3 of scale 2 alone, and a read-back of every shadow table |
 | `reset_tables` | the first frame after power-on and after two resets over tables of 65535, a table write and then a table read in the first cycle after reset, each held until the fill ends, and a read-back of every table |
 | `contrast_read_swap` | a CONTRAST_DATA read with its table cycle 3 cycles before to 3 cycles after the commit swap, over the first commit after power-on and after each of six resets and over seven later commits, each returning the entry written before the commit and held until the table copy ends when it meets the swap or the copy, then a COMMIT read, a table write with a read-back and a table read, each set up in every cycle from swap + 1023 to swap + 1029 around the end of the copy, with the outcome and latency of each checked against the Interface document |
+| `disable_swap` | `CONTROL.enable` cleared by a write completing from 2 cycles before to 2 cycles after the commit swap, each followed by a PERCENTILE write set up at swap + 1026 and, for the swap cycle once more, at swap + 1025, with the start-of-frame cycle, STATUS, COMMIT and the write's outcome checked against the Interface document, then enable set, a second commit and a scored frame |
 | `decimator_taps` | asymmetric taps in every stage, a tap change committed while a frame runs and taken by the next frame with no gap, and box filters with other shifts |
 | `full_hd` | one 1920 x 1080 frame straight after reset with no register write, so that it uses the table bank that is active at reset (outside CI) |
