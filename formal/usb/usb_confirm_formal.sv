@@ -144,6 +144,36 @@ module usb_confirm_formal (
             assert (!tx_first_taken || !first_unreal);
         end
 
+    // Give the unbounded proof its lemmas
+    //
+    // A toggle travels alone, because the next one is eight FT600 edges
+    // behind. After a beat, the next one needs the clock to run again, and by
+    // then every word sampled before that beat is real.
+    logic ran_since_beat;
+
+    always_ff @(posedge clk_usb)
+        if (rst)         ran_since_beat <= 1'b1;
+        else if (beat)   ran_since_beat <= 1'b0;
+        else if (running) ran_since_beat <= 1'b1;
+
+    wire beat_ahead = toggle_delay[0] || toggle_delay[1] || (toggle_delay[2] && late_delay[2]);
+
+    always_comb
+        if (!rst) begin
+            assert ((toggle_delay & (toggle_delay - 3'd1)) == 3'd0);
+            assert (!toggle_delay[0] || divider <= 3'd0);
+            assert (!toggle_delay[1] || divider <= 3'd1);
+            assert (!toggle_delay[2] || divider <= 3'd2);
+            assert (ran_since_beat || !beat_ahead);
+            assert (!ran_since_beat || 5'(sampled - pins.rx_beat_ptr) >= 5'(sampled - real_received));
+            assert (5'(sampled - pins.rx_sure_ptr) >= 5'(sampled - pins.rx_beat_ptr));
+            assert (5'(sampled - pins.rx_sure_ptr) <= 5'(sampled - pins.rx_rd_ptr));
+            assert (5'(sampled - pins.rx_rd_ptr) <= 5'd17);
+            assert (!first_unreal || stopped);
+            assert (!pins.first_beat || pins.first_waiting);
+            assert (!(first_unreal && pins.first_beat) || !beat_ahead);
+        end
+
     // Show that words do count while the clock runs
     always_comb
         if (!rst) begin
