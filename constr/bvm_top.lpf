@@ -178,6 +178,7 @@ IOBUF PORT "sdr_dq[31]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 # FT600 bridge, bank 2 (clk_usb)
 FREQUENCY PORT "usb_clk" 100 MHZ;
 FREQUENCY NET "clk_usb" 100 MHZ;
+FREQUENCY NET "usb_clk_monitor" 100 MHZ;
 LOCATE COMP "usb_clk" SITE "C28";
 LOCATE COMP "usb_data[0]" SITE "C29";
 LOCATE COMP "usb_data[1]" SITE "C30";

@@ -2,7 +2,8 @@ Clock plan
 ==========
 
 The prototype runs on six clocks from three PLLs, one of them the 25 MHz
-reference that clocks the reset sequencer and the clock monitors. Each external clock
+reference that clocks the reset sequencer and the clock monitors, and on the
+buffered FT600 clock of the FT600 clock monitor's divider. Each external clock
 enters on a dedicated PLL input pin at the corner of its PLL (see the pin and
 bank plan), and every PLL output drives a global clock network. The banding
 block sees only ``clk_core``. Its scale clocks are ``clk_core`` itself in the
@@ -69,6 +70,11 @@ frequency, and every clock in the table must have one.
      - usb_clk
      - upper right, CLKOS
      - yes
+   * - usb_clk_monitor
+     - 100
+     - usb_clk, through a DCCA
+     - none
+     - yes
 
 At 59.94 Hz the receiver clock is 148.35 MHz. The constraint stays at
 148.5 MHz, the faster of the two rates.
@@ -77,12 +83,12 @@ At 59.94 Hz the receiver clock is 148.35 MHz. The constraint stays at
 and every path between them goes through a synchronizer. ``clk_sdram_pin``
 drives only the output DDR cell of ``sdr_clk``.
 
-Besides the USB PLL, the FT600 clock pin ``usb_clk`` clocks the four flops of
-the FT600 clock monitor's divider (Reset plan, USB link reset), on general
-routing. nextpnr promotes a clock net to a global network only with five or more
-flop clock loads, and promotion would move the PLL input off its dedicated path,
-so the divider must stay at four flops. The place-and-route report fails if
-``usb_clk`` is found on a global network.
+Besides the USB PLL, the FT600 clock pin ``usb_clk`` drives a DCCA in
+``bvm_top``, whose output ``usb_clk_monitor`` clocks the divider of the FT600
+clock monitor (Reset plan, USB link reset) on a global network of its own. The pin
+net then has no flop load, so nextpnr never promotes it to a global network, which
+would move the PLL input off its dedicated path. The place-and-route report fails
+if ``usb_clk`` is found on a global network.
 
 PLL settings
 ------------

@@ -3,9 +3,9 @@ Clock crossings
 
 Every signal that passes between two of the clocks ``clk_ref``,
 ``clk_video``, ``clk_sdram``, ``clk_core`` and ``clk_usb`` goes through one of
-the library primitives below. The FT600 clock pin ``usb_clk`` also clocks the
-four flops of the FT600 clock monitor's divider, whose top bit crosses into
-``clk_ref`` and ``clk_usb``. The clocks are treated as unrelated, even
+the library primitives below. The FT600 clock, buffered as
+``usb_clk_monitor``, also clocks the four flops of the FT600 clock monitor's
+divider, whose top bit crosses into ``clk_ref`` and ``clk_usb``. The clocks are treated as unrelated, even
 ``clk_sdram`` and ``clk_core``, which come from one PLL. Each synchronizer is a
 chain of ``bvm_sync`` flops, two stages unless the table says otherwise, and
 the first stage is the only flop that can go metastable. The scale clocks of
@@ -74,7 +74,7 @@ Crossing table
      - video clock monitor, with ``bvm_sync``
      - 16-bit count
    * - FT600 clock activity
-     - ``usb_clk``
+     - ``usb_clk_monitor``
      - ``clk_ref``, ``clk_usb``
      - clock divided by 16, level through ``bvm_sync``
      - ``bvm_usb_clock_monitor``
@@ -587,7 +587,7 @@ release), or ``any`` for data.
      - 20.000
    * - FT600 clock activity
      - ``u_fpga.u_usb_monitor.u_ref_sync``
-     - usb_clk
+     - usb_clk_monitor
      - clk_ref
      - flag
      - 1
@@ -595,7 +595,7 @@ release), or ``any`` for data.
      - 40.000
    * - FT600 clock beat
      - ``u_fpga.u_usb_monitor.u_usb_sync``
-     - usb_clk
+     - usb_clk_monitor
      - clk_usb
      - flag
      - 1
@@ -604,17 +604,16 @@ release), or ``any`` for data.
    * - FT600 clock divider reset
      - ``u_fpga.rst_ref``
      - clk_ref
-     - usb_clk
+     - usb_clk_monitor
      - data
      - any
      - destination period
      - 10.000
 
 The divider of the FT600 clock monitor takes the board reset ``rst_ref``
-without a synchronizer in ``usb_clk``. A release that meets a ``usb_clk`` edge
+without a synchronizer in ``usb_clk_monitor``. A release that meets a clock edge
 can only shift the divider's phase by one cycle, which no consumer of the
-divided clock depends on. The row bounds the path with one ``usb_clk`` period
-all the same.
+divided clock depends on. The row bounds the path with one period all the same.
 
 One of the six capture event toggles is never raised, so synthesis removes
 its synchronizer flops and the table counts five. The lock inputs of the video

@@ -41,6 +41,10 @@ module ODDRX1F (input D0, input D1, input SCLK, input RST, output Q);
 endmodule
 
 (* blackbox *)
+module DCCA (input CLKI, input CE, output CLKO);
+endmodule
+
+(* blackbox *)
 module OFS1P3IX #(parameter GSR = "ENABLED") (input D, input SP, input SCLK, input CD, output Q);
 endmodule
 

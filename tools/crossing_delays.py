@@ -28,7 +28,7 @@ class CheckError(Exception):
 
 
 def clock_name(net):
-    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "") if net else net
+    return net.replace("$glbnet$", "") if net else net
 
 
 # Bound table of doc/crossings.rst

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from crossing_delays import CheckError, Netlist, read_arrivals  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-CLOCKS = ("clk_video", "clk_sdram", "clk_core", "clk_usb", "clk_ref", "usb_clk")
+CLOCKS = ("clk_video", "clk_sdram", "clk_core", "clk_usb", "clk_ref", "usb_clk_monitor")
 TRIPLE = r"\(([-0-9.]+):([-0-9.]+):([-0-9.]+)\)"
 INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)")
 IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) " + TRIPLE + r"(?: " + TRIPLE + r")?\)")
@@ -80,17 +80,6 @@ class MinArrival:
                     if cell["port_directions"].get(port) == "output" and port != "LOCK":
                         for bit in bits:
                             self.clock_nets[bit] = netlist.clock_net(cell_name, port)
-
-        # Take a pin that clocks flops on general routing as a clock too
-        flop_clocks = {netlist.net_of(name, "CLK") for name, cell in netlist.cells.items()
-                       if cell["type"] == "TRELLIS_FF"}
-        for cell_name, cell in netlist.cells.items():
-            if cell["type"] == "TRELLIS_IO":
-                for port, bits in cell["connections"].items():
-                    if cell["port_directions"].get(port) == "output":
-                        for bit in bits:
-                            if bit in flop_clocks:
-                                self.clock_nets[bit] = netlist.clock_net(cell_name, port)
         self.memo = {}
 
     def sink_arrival(self, cell_name, pin):
@@ -240,8 +229,7 @@ def make_sdf(seed_dir, sdf, lpf):
 # Planted faults
 
 def synthetic_design(folder, route_ps=40, hold_ps=231):
-    """Two flops on clk_core with one route between them, and the other clocks with one flop pair each.
-    usb_clk comes from a pin on general routing, as the FT600 clock does."""
+    """Two flops on clk_core with one route between them, and the other clocks with one flop pair each."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     cells = {}
@@ -252,14 +240,9 @@ def synthetic_design(folder, route_ps=40, hold_ps=231):
     arrivals = []
     for clock in CLOCKS:
         clock_bit = next(bit)
-        if clock == "usb_clk":
-            cells["usb_clk$tr_io"] = {"type": "TRELLIS_IO", "attributes": {}, "port_directions": {"O": "output"},
-                                      "connections": {"O": [clock_bit]}}
-            netnames["usb_clk$TRELLIS_IO_IN"] = {"bits": [clock_bit]}
-        else:
-            cells[f"$gbuf${clock}"] = {"type": "DCCA", "attributes": {}, "port_directions": {"CLKO": "output"},
-                                       "connections": {"CLKO": [clock_bit]}}
-            netnames[f"$glbnet${clock}"] = {"bits": [clock_bit]}
+        cells[f"$gbuf${clock}"] = {"type": "DCCA", "attributes": {}, "port_directions": {"CLKO": "output"},
+                                   "connections": {"CLKO": [clock_bit]}}
+        netnames[f"$glbnet${clock}"] = {"bits": [clock_bit]}
         launch, capture, data = f"{clock}_a", f"{clock}_b", next(bit)
         for name, q in ((launch, data), (capture, next(bit))):
             cells[name] = {"type": "TRELLIS_FF", "attributes": {},

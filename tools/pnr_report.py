@@ -180,7 +180,7 @@ def main():
     parser.add_argument("--summary", help="also write the summary to this file")
     parser.add_argument("--off-global", default="osc_clk25,usb_clk",
                         help="clock nets that must stay off the global network (PLL input pins)")
-    parser.add_argument("--expect-global", default="clk_ref,clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb",
+    parser.add_argument("--expect-global", default="clk_ref,clk_video,clk_sdram,clk_sdram_pin,clk_core,clk_usb,usb_clk_monitor",
                         help="clock nets that must be routed on a global network")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to list")
     parser.add_argument("--netlist", type=Path,

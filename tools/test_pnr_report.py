@@ -11,8 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 REPORTER = ROOT / "tools/pnr_report.py"
 
 CLOCKS = {"clk_video": (171.2, 148.5), "clk_sdram": (150.3, 133.33), "clk_core": (61.0, 50.0),
-          "clk_usb": (120.4, 100.0), "clk_ref": (310.0, 25.0)}
-GLOBALS = ["clk_sdram_pin", "clk_core", "clk_video", "clk_usb", "clk_sdram", "clk_ref"]
+          "clk_usb": (120.4, 100.0), "clk_ref": (310.0, 25.0), "usb_clk_monitor": (650.0, 100.0)}
+GLOBALS = ["clk_sdram_pin", "clk_core", "clk_video", "clk_usb", "clk_sdram", "clk_ref", "usb_clk_monitor"]
 
 
 def good_log():

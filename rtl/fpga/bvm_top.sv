@@ -116,6 +116,12 @@ module bvm_top #(
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
     );
 
+    // Buffer the FT600 clock for its monitor on a global network of its own, so
+    // that the pin net drives only the USB PLL and this buffer
+    logic usb_clk_monitor;
+
+    DCCA usb_clk_buffer (.CLKI(usb_clk), .CE(1'b1), .CLKO(usb_clk_monitor));
+
     // Forward the SDRAM clock through an output DDR cell
     ODDRX1F sdr_clk_ddr (
         .SCLK(clk_sdram_pin), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdr_clk)
@@ -144,7 +150,7 @@ module bvm_top #(
         .clk_sdram      (clk_sdram),
         .clk_core       (clk_core),
         .clk_usb        (clk_usb),
-        .usb_clk        (usb_clk),
+        .usb_clk        (usb_clk_monitor),
         .pll_video_lock (pll_video_lock),
         .pll_sys_lock   (pll_sys_lock),
         .pll_usb_lock   (pll_usb_lock),

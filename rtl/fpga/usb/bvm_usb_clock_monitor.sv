@@ -17,11 +17,9 @@ module bvm_usb_clock_monitor #(
     output logic      usb_clock_beat
 );
 
-    // Divide the pin clock by 16
+    // Divide the FT600 clock by 16
     //
-    // Four flops only, so that nextpnr never promotes the pin net to a global
-    // network, which would take the PLL input off its dedicated path. The
-    // board reset is released without a synchronizer here, because it can
+    // The board reset is released without a synchronizer here, because it can
     // only move the phase of the divider.
     logic [3:0] divider;
 
