@@ -380,9 +380,10 @@ plant_rx_one_beat  fails as required: received words counted at the first beat (
 plant_tx_one_beat  fails as required: a first word reported taken at the first beat (``BVM_PLANT_TX_ONE_BEAT``)
 =================  =================================================================================
 
-The checks are bounded. The unbounded proofs of the same two properties with PDR
-run outside CI (``make usb-formal-proof``), and their outcome is recorded in
-``runs/usb-formal.md``. The monitor's own path from the divider to the beat is not in the harness. Its latency
+The checks in CI are bounded. ``make usb-formal-proof`` proves the same two
+properties unbounded with PDR, outside CI, helped by lemmas on the beat timing that
+it proves as well. The receive proof takes about a minute and the transmit proof
+about two hours (``runs/usb-formal.md``). The monitor's own path from the divider to the beat is not in the harness. Its latency
 rests on its two synchronizer flops and the edge flop, and on the routed bound of
 the FT600 clock beat crossing (Clock crossings).
 

@@ -10,12 +10,12 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 1.0. It builds the whole prototype: capture, the speed bridge in
+This is release 1.1. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
-score engines over code steps 1 to 4, the USB bridge with the registers, and the
-trace buffer. Every figure of the release comes from one run of `make release` on a
-clean clone of commit 6042303, recorded in `runs/release-1.0.md`. Later commits
-change only documents and run records.
+score engines over code steps 1 to 4, the USB bridge with the registers and the FT600
+clock monitor, and the trace buffer. Every figure of the release comes from one run
+of `make release` on a clean clone of commit 3460862, recorded in
+`runs/release-1.1.md`. Later commits change only documents and run records.
 
 ## Layout
 
@@ -50,7 +50,8 @@ the lines of each target together. A plain `make test` runs the same checks one
 after another.
 
 The suite lints the design, runs the model's unit tests and its mutants, the library,
-capture, slot manager, SDRAM and USB unit tests, the host tool's tests, the block
+capture, slot manager, SDRAM and USB unit tests, the formal checks of the library
+FIFOs and of the USB word confirmation, the host tool's tests, the block
 testbench in both wrapper views, the top-level testbench on short frames, the
 planted-fault selftests of the routed-design checks and of the I/O budget script,
 synthesizes the whole design, packs it for the device, checks the constraints and
@@ -72,65 +73,73 @@ The full-size runs are outside CI:
 | `make model` | the Murphi frame-store model (needs Debian's rumur) |
 | `make bitstream` | the bitstream of the committed seed (2) |
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
+| `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation (CI runs the bounded checks) |
 | `make release-report` | the table of release figures, which fails on any missing, failed or stale result |
 
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 1.0 is `runs/release-1.0.md`, one `make -j8 release` on a clean clone
-of commit 6042303. CI figures are from `.ci/run` on a fresh clone of the commit
+used. Release 1.1 is `runs/release-1.1.md`, one `make -j8 release` on a clean clone
+of commit 3460862. CI figures are from `.ci/run` on a fresh clone of the commit
 named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.0.md` | 6042303 |
-| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.0.md` | 6042303 |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.49% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.0.md` | 6042303 |
-| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (28 passed), `make block-test` (19 passed a view), `runs/release-1.0.md` | 04d7216, 6042303 |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.1.md` | 3460862 |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.1.md` | 3460862 |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.49% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.1.md` | 3460862 |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.1.md` | 3460862 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
-| Both wrapper views agree | identical | identical transcripts in every block case (69,520 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.0.md` | 8adc785, 6042303 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.72, 193.24, 185.46, 178.95 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.0.md` | 6042303 |
-| clk_sdram | 133.33 MHz | 180.67, 178.48, 171.79, 171.73 MHz | `runs/release-1.0.md` | 6042303 |
-| clk_core | 50 MHz | 78.25, 82.80, 71.33, 74.99 MHz | `runs/release-1.0.md` | 6042303 |
-| clk_usb | 100 MHz | 135.80, 123.89, 126.02, 126.37 MHz | `runs/release-1.0.md` | 6042303 |
-| clk_ref | 25 MHz | 78.12, 76.33, 77.26, 75.86 MHz | `runs/release-1.0.md` | 6042303 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 2), 0.359 ns or more on every other clock and seed | `runs/release-1.0.md` | 6042303 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 49 of 49 crossings on every seed; largest share 3.481 ns of a 10 ns bound | `runs/release-1.0.md` | 6042303 |
-| Global clock networks | every clock on one | six clocks on globals 0 to 5 on every seed | `runs/release-1.0.md` | 6042303 |
-| Bitstream | packs | 1,414,120 bytes from seed 2 | `runs/release-1.0.md` | 6042303 |
+| Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.1.md` | 3460862 |
+| USB link loss | only the record that was cut is lost, whatever the cut point | `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts) and `usb_clock_loss_record_tail` pass, the unit link-loss case passes 141 cuts, the pin-level run stops the USB PLL input after a record's last word and gets the next record whole; a record cut before its first word is counted comes again whole; the one-beat plants fail the bounded formal checks, and both properties are proved unbounded | `make top-test`, `make usb-test`, `make usb-formal`, `runs/release-1.1.md`, `runs/usb-formal.md` | 3460862 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.93, 190.08, 186.39, 185.32 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.1.md` | 3460862 |
+| clk_sdram | 133.33 MHz | 177.75, 173.82, 180.80, 184.37 MHz | `runs/release-1.1.md` | 3460862 |
+| clk_core | 50 MHz | 80.93, 71.18, 69.12, 77.14 MHz | `runs/release-1.1.md` | 3460862 |
+| clk_usb | 100 MHz | 144.78, 127.08, 138.48, 125.88 MHz | `runs/release-1.1.md` | 3460862 |
+| clk_ref | 25 MHz | 79.55, 78.49, 76.63, 76.69 MHz | `runs/release-1.1.md` | 3460862 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 736.38, 667.56, 705.72, 702.25 MHz | `runs/release-1.1.md` | 3460862 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_core, seed 4), 0.359 ns or more on every other clock and seed | `runs/release-1.1.md` | 3460862 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.475 ns of a 10 ns bound | `runs/release-1.1.md` | 3460862 |
+| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-1.1.md` | 3460862 |
+| Bitstream | packs | 1,412,149 bytes from seed 2 | `runs/release-1.1.md` | 3460862 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
-| Block alone, a third above its clock | 67 MHz | 79.29 to 88.72 MHz on four seeds with the four-step engines | `runs/ooc-block-engine.md` | 028f484 |
+| Block alone, a third above its clock | 67 MHz | 82.16, 74.13, 83.24, 80.33 MHz on seeds 1 to 4 with the four-step engines | `runs/ooc-block-engine.md` | 3532b24 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
-| USB bridge alone | 133 MHz | 181.00 to 212.68 MHz on four seeds before the link-loss change | `runs/ooc-usb.md` | e97e625 |
+| USB bridge alone | 133 MHz | 200.76 to 210.08 MHz on four seeds with the word confirmation | `runs/ooc-usb.md` | 3532b24 |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
-| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 04d7216 |
-| I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | 04d7216 |
+| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 3460862 |
+| I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | 3460862 |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
-| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 04d7216 |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, six planted model bugs caught | `runs/release-1.0.md` | 6042303 |
-| RTL line coverage | 90% | 97.1% of 2,738 RTL lines (top-level and block testbenches merged) | `runs/release-1.0.md` | 6042303 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-1.0.md` | 6042303 |
-| No unknown control output after reset (Icarus) | none | none at the core level (18 checks) and at the pins of `bvm_top` (42 checks) | `runs/release-1.0.md` | 6042303 |
-| LUTs | about 48,000 (estimate) | 45,713 LUT4 | `runs/release-1.0.md` | 6042303 |
-| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.0.md` | 6042303 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.0.md` | 6042303 |
-| CI time | about 20 minutes | 23 min 42 s for `.ci/run` on a fresh clone with an empty HOME on an otherwise idle machine, passed | `.ci/run` | 816f1b4 |
+| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 3460862 |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, six planted model bugs caught | `runs/release-1.1.md` | 3460862 |
+| RTL line coverage | 90% | 97.1% of 2,780 RTL lines (top-level and block testbenches merged) | `runs/release-1.1.md` | 3460862 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-1.1.md` | 3460862 |
+| No unknown control output after reset (Icarus) | none | none at the core level (18 checks) and at the pins of `bvm_top` (42 checks) | `runs/release-1.1.md` | 3460862 |
+| LUTs | about 48,000 (estimate) | 45,729 LUT4 | `runs/release-1.1.md` | 3460862 |
+| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.1.md` | 3460862 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.1.md` | 3460862 |
+| CI time | about 20 minutes | 8 min 6 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while the release run and two place-and-route runs shared the machine; 6 min 11 s on commit 3532b24 with less load | `.ci/run` | 3460862, 3532b24 |
 
 ## Known issues
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
 
-1. A USB link loss can lose the record after the one that was cut (design review
-   L4, open). `clk_usb` comes from the USB PLL, which keeps running for a while
-   after the FT600 clock stops, and the link reset asserts only when its lock falls.
-   In that window the pin engine can drive WR# for the next record's first word and
-   count it as taken, so that record is lost although the host received the one
-   before it whole. The CI case `usb_clock_loss_record_tail` stops `clk_usb` itself,
-   so it does not reach this window. A fix needs a monitor of the raw FT600 clock,
-   and a test that stops the PLL input with TXE# held low.
-2. A CONTRAST_DATA read whose table cycle falls in the cycle of the commit swap
-   returns an entry of the other bank (design review L5, open). Scores are not
-   affected. The Interface document gives no outcome for this meeting yet.
+1. The FT600 clock monitor does not see a stop of the FT600 clock shorter than its
+   320 ns timeout, which the USB PLL can ride through without losing its lock, and
+   words moved in such a gap can be lost. Counting a record's first word costs 9 to
+   20 `clk_usb` cycles per record, so a RESULT_READ of six 514-word records streams
+   0.983 words per cycle (0.995 before the change). Between 1 and 23 FT600 cycles
+   after a record's first word, the top-level link-loss check takes the expected
+   outcome (lost or sent again) from the bridge's own probe. Only the bounds at 0
+   and at 24 or more cycles are independent of the RTL.
+2. The formal check of the word confirmation models the FT600 clock and the
+   monitor's beat in `clk_usb` cycles, with the beat 2 or 3 cycles behind its
+   toggle. The monitor's own divider and synchronizers are outside the harness, and
+   their latency rests on their structure and on the routed bound of the FT600 clock
+   beat crossing. CI runs the checks bounded to 48 cycles (receive) and 32 cycles
+   (transmit) from reset. PDR proves both unbounded outside CI (`make
+   usb-formal-proof`), the transmit property in 7,009 s of the 7,200 s allowed, so a
+   change to the pin engine can leave that proof undecided (`runs/usb-formal.md`).
 3. The block testbench checks the decimator against the model with the default
    filter and three other settings (case `decimator_taps`, which catches a reversed
    tap order). Any other setting is checked only by the block smoke test against its
@@ -174,18 +183,23 @@ Each item gives its reason. A target that is missed stays here until a run meets
     so records of two clips can carry the same attempt after 255 attempts.
 12. Verilator is two-state, so unknown values are checked only in the short Icarus
     four-state runs. The pin-level run's PLL model has no insertion delay and a 10 us
-    lock time, and its clock frequency and phase checks, pixel compare and SDRAM bus
-    checks have not been seen to fail on a planted fault (its selftest plants a PLL
-    that never locks and an unknown WR#).
-13. The gate-level smoke test leaves out the slot manager checks, because a flat
-    netlist has no slot manager scope. Every other check of the case runs.
+    lock time, and by default drops its lock 4 input periods after its input stops.
+    The link-loss run sets 2,000 periods, because with the default the lock resets the
+    link before the window that it tests. Its clock frequency and phase checks, pixel
+    compare and SDRAM bus checks have not been seen to fail on a planted fault (its
+    selftest plants a PLL that never locks and an unknown WR#).
+13. The gate-level smoke test leaves out the slot manager checks and the check of a
+    link-loss outcome against the bridge's confirmation, because a flat netlist has
+    no slot manager or bridge scope. Every other check of the case runs.
 14. The checks of the full-size clip case (clip contents, replay order, the 20 frames/s
-    bound) have not been seen to fail at full size. The SDRAM unit testbench does not
-    drive the slot manager's board reset and passes only because Verilator starts
-    every flop at zero.
+    bound) have not been seen to fail at full size. The slot manager does not count a
+    recording attempt that starts while its board reset is still asserted, so a
+    record mode that reached it before the release would record the clip as attempt
+    0. In `bvm_fpga` the SDRAM bundle sends the mode about 8 `clk_sdram` cycles after
+    that release, and no top-level case tests the margin.
 15. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-16. Against the customer's estimates, which are not targets, the design uses 45,713
+16. Against the customer's estimates, which are not targets, the design uses 45,729
     LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
     Pooling takes 8,237 LUT4 against 3,500, because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
@@ -201,9 +215,11 @@ Each item gives its reason. A target that is missed stays here until a run meets
     slot-manager probe and the SDRAM read-back carry that check.
 19. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
-20. CI takes 23 min 42 s on an idle machine, above the twenty minutes it aims at. The
-    five planted-bug rows (about 5 minutes, three of them through the block
-    testbench), synthesis (about 5 minutes) and the top-level cases take most of it.
+20. The model has no drain time at the frame barrier, so it cannot tell the swap
+    cycle from an earlier cycle of the barrier. The block testbench therefore clears
+    CONTROL.enable beside a waiting start of frame with a commit armed only after a
+    STATUS read has shown the block idle, and fails on itself otherwise. The
+    top-level testbench never clears enable.
 21. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
     trace buffer are in no placement region. The host tool's `results --count N` can
     print more than N records, and its sequence-gap check spans one command only.

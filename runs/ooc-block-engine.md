@@ -98,3 +98,21 @@ Hold was not examined, and only the FPGA wrapper view was placed and routed (`sy
 the silicon clock gate, as before). Run A's netlist predates an equivalent rewrite of the table read multiplexer
 in `bvm_block_regs` for Icarus, which run B includes. The whole design was not placed and routed with the new
 block here.
+
+## The contrast table read held off the commit swap
+
+The table cycle of a CONTRAST_DATA read is now held off the commit swap cycle (Design review, L5), which adds
+`commit_apply` to the table enables. The block was run alone again with the same flow on the tree of commit
+3532b24, whose block RTL is the one of release 1.1, seeds 1 to 4 side by side:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 82.16 | scale 3 step 1 table read data through the read multiplexer into `prdata`, 12.17 ns |
+| 2 | 74.13 | the step 1 fill's busy flag into the enable of a scale 0 step 3 table bank, 13.49 ns |
+| 3 | 83.24 | |
+| 4 | 80.33 | |
+
+Every seed met 67 MHz. Seed 2 is the lowest seen for the block with the four-step engines, and its worst path runs
+through the table enable that the change touched. The worst paths of seeds 3 and 4 were not read. The block
+packs into 35,896 LUT4 (nextpnr's count, a CCU2C as two), 32,757 FF, 135 EBR and 59 multipliers, against 35,949,
+32,757, 135 and 59 in run B.

@@ -87,3 +87,17 @@ Info: Max frequency for clock 'clk_usb': 181.00 MHz (PASS at 150.00 MHz)
 ```
 
 Not checked here, as before: pin timing, hold, and the `clk_usb` to `clk_core` request bus. The LUT4 and FF counts are nextpnr's figures from seed 1.
+
+## Word confirmation
+
+The pin engine now counts a received word and a record's first word only at the second beat of the FT600 clock
+monitor after it (Host protocol, USB link loss), which adds two snapshot pointers, two flags and the beat input.
+The same `make usb-ooc USB_OOC_SEED=N` ran on the tree of commit 3532b24, four seeds side by side, with the beat a
+plain input of the out-of-context design:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| After the split | 203.17 | 207.90 | 212.68 | 181.00 | 680 | 517 |
+| With the word confirmation | 210.08 | 202.02 | 206.87 | 200.76 | 694 | 532 |
+
+Every seed passed 150 MHz. The monitor itself sits in `bvm_fpga` and is timed only in the whole design.

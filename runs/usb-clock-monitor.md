@@ -58,3 +58,16 @@ posedge clk_video  5.627 ns, logic 0.682 ns, routing 4.945 ns, 0 LUT levels
 In release 1.0 the same flop sat at X92/Y83 and X102/Y77, so the reset control moved right by 8 to 18 columns,
 towards the monitor and the USB bridge that it now also feeds. The path keeps 1.1 ns of slack, so nothing was
 changed for it. The four seeds of the next release run show the spread.
+
+## The divider on a global network
+
+The release run of commit ff629b9, with the divider still on the pin net, passed every check, but it left one
+timed clock off the global networks, against the rule that every clock net is on one, and the divider's four
+flops saw the spread of a 40-row general route as clock skew. The hold report, which counted that route, gave
+`usb_clk` 0.192, 0.225, 0.075 and 0.054 ns on seeds 1 to 4, against 0.317 ns or more on every global clock.
+
+A DCCA in `bvm_top` now buffers the pin for the divider as `usb_clk_monitor`. The pin net then drives only the
+USB PLL and the buffer, with no flop load, so nextpnr still never promotes it, and the buffer's output is routed
+on a global network of its own. The place-and-route report expects `usb_clk_monitor` on a global network and
+`usb_clk` off it, the hold report and the crossing table name the new clock, and the clock table and the
+constraints file give it 100 MHz. The figures of this version are in the release 1.1 record.
