@@ -198,6 +198,45 @@ and found no fault in them. Two faults were found elsewhere in the changed units
      - block testbench case contrast_read_swap, both views: reads swept from 3 cycles before to 3 after the swap, after the first commit following power-on and each of six resets and after seven later commits. The block mutant read_in_swap, which removes the hold, fails it as the failing case describes.
      - fixed
 
+A third round covered the FT600 clock monitor, its divider on a global network and
+the confirmed words of the pin engine. It was given to a reviewer who had no part
+in them, with the requirements and the changed sources and documents. The reviewer
+worked a stop at every phase of the divider, a stop during the release of a reset,
+the board and link resets meeting, the beat synchronizer's reset, a first word
+accepted or refused around a stop, the budget of a response that sends a record
+again and a lock loss while the FT600 clock runs, with a copy of the unit
+testbench that stops the FT600 clock while ``clk_usb`` runs on, and found no fault
+in them. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L6
+     - The host sends REG_WRITE to 0x0020 with 0x00102001 (c0, 0x0020, 0x2001, 0x0010). The link reset is asserted after the bridge has read c0 and the address, with the FT600 clock still running, as in a USB PLL lock loss. The last two words stay in the FT600, and after the release the bridge reads 0x2001 as a REG_WRITE with tag 01 and 0x0010 as its address. The host's next command, REG_READ 0x0010, becomes its write data, so 0x0010 is written with 0x00101012 and the host sees a header it did not expect. A board reset in mid-command does the same.
+     - major
+     - Not fixed. After a link or board reset the bridge should discard received words until it has seen RXF# high, and the host must flush the FT600's OUT pipe before its first new command.
+     - none yet; a reviewer's copy of the unit testbench shows it when the FT600 model keeps its words over the reset (the unit case flushes them)
+     - open, listed in the known issues
+   * - L7
+     - The FT600 clock stops while RD# is low for 1 to 20 cycles, shorter than the monitor's timeout, and the PLL keeps its lock. The frozen word is read again in every stopped cycle, and the beats after the clock returns count the copies. Of six queued REG_WRITEs, register 0x0014 is written with 0x00140014 and the host sees 5 to 13 errors. On the transmit side, words that the frozen TXE# appears to take are dropped without a gap, and a record's first word among them releases the held words.
+     - major
+     - Not fixed. In ``clk_usb``, assert the link reset when two beats are more than 9 cycles apart (normally 8), which fires before any copied word is counted for a stop of 2 or more FT600 cycles, and state that a stop of one cycle is not detected.
+     - none yet; a reviewer's copy of the unit testbench shows it for stops of 1, 2, 4, 12 and 20 cycles
+     - open, listed in the known issues
+   * - L8
+     - Host protocol gave 33 ``clk_usb`` cycles for a REG_READ of an FPGA register and 46 cycles for four commands during a core reset, but the confirmation wait makes them 47 and 60. The test checks the second figure against 200 only.
+     - minor
+     - The document gives the measured figures and the cost of the confirmation.
+     - ``make usb-test`` (47.0 and 60 cycles printed)
+     - fixed in the document; the test bound is not tightened
+
 Score engine over code steps 1 to 4
 -----------------------------------
 

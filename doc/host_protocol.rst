@@ -116,10 +116,11 @@ An address with bit 1 or bit 0 set is refused with PSLVERR wherever it points. T
 FPGA registers answer without wait states. While their own reset is asserted they
 answer every access with PSLVERR and change nothing.
 
-A REG_READ of an FPGA register takes 33 ``clk_usb`` cycles in the unit testbench,
+A REG_READ of an FPGA register takes 47 ``clk_usb`` cycles in the unit testbench,
 from the command being offered to the last response word, with the FT600 never
-stalling. That is four cycles more than before the flags between the pin engine and
-the command sequencer were registered.
+stalling. Registering the flags between the pin engine and the command sequencer
+added four cycles, and counting each command word only once it is confirmed (USB
+link loss) adds 9 to 20 cycles to each.
 
 Ordering and limits
 -------------------
@@ -188,13 +189,17 @@ is released once the FT600 clock has run without such a gap for
 The link reset clears the bridge, its receive and transmit buffers and every
 command in flight, but not the result FIFO or the record that the bridge holds.
 After the link returns, discard what you have received of the open response and
-issue a new command.
+issue a new command. Note that the FT600 keeps the words of a command that the
+bridge had not yet read, and this version reads them after the release as the
+start of a new command (Design review, L6, open). Until that is fixed, a command
+that the link reset cut can leave the bridge out of step with the host.
 
 In ``clk_usb`` the monitor gives a beat for every edge of the divided clock, one
 every 8 FT600 cycles and at most 4 ``clk_usb`` cycles late. The pin engine counts
 a word as moved only at the second beat after it, which proves an FT600 clock edge
 after the word. A received word reaches the command sequencer only then, so a
-command word frozen on the pins after the clock has stopped is never executed.
+command word frozen on the pins after the clock has stopped is not executed,
+provided that the stop lasts until the link reset (Design review, L7).
 
 Words that the bridge has taken from the result FIFO live in its own registers and
 in the 16-word transmit buffer until the FT600 takes them, and the link reset
@@ -225,8 +230,11 @@ completed later, so you discard it and keep whole records only. A whole record
 is never sent twice. Counting the first word takes 9 to 20 cycles, in which the
 frame word and header go out and the body waits, so a RESULT_READ streams fewer
 words per cycle than the pins allow (see the unit tests below). The monitor does
-not see a stop of the FT600 clock shorter than its 320 ns timeout, which the PLL
-can ride through without losing its lock. Words moved in such a gap can be lost.
+not see a stop of the FT600 clock shorter than about 240 to 320 ns, which the PLL
+can ride through without losing its lock. In such a gap a received word that is
+frozen on the pins is read again and counted by the beats after the clock returns,
+and a word that the frozen TXE# appears to take is dropped (Design review, L7,
+open).
 
 FT600 interface
 ---------------
@@ -341,7 +349,7 @@ unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
 result_stream_rate                     0.983 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
-core_reset_answers_status_2            four commands answered within 46 cycles during a core reset, and the write was not made
+core_reset_answers_status_2            four commands answered within 60 cycles during a core reset, and the write was not made
 access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
 core_reset_during_access               a stalled APB write hit by a core reset gets status 2 at once and is not made, and a burst cut by a reset ends in zeros
 core_reset_mid_record_gap              a record cut by a core reset gives a gap of one

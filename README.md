@@ -91,7 +91,7 @@ named.
 | Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.1.md` | 3460862 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
 | Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.1.md` | 3460862 |
-| USB link loss | only the record that was cut is lost, whatever the cut point | `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts) and `usb_clock_loss_record_tail` pass, the unit link-loss case passes 141 cuts, the pin-level run stops the USB PLL input after a record's last word and gets the next record whole; a record cut before its first word is counted comes again whole; the one-beat plants fail the bounded formal checks, and both properties are proved unbounded | `make top-test`, `make usb-test`, `make usb-formal`, `runs/release-1.1.md`, `runs/usb-formal.md` | 3460862 |
+| USB link loss | only the record that was cut is lost, whatever the cut point | `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts) and `usb_clock_loss_record_tail` pass, the unit link-loss case passes 141 cuts, the pin-level run stops the USB PLL input after a record's last word and gets the next record whole; a record cut before its first word is counted comes again whole; the one-beat plants fail the bounded formal checks, and both properties are proved unbounded. Not met for a stop shorter than the monitor's timeout, and a cut command can be misread after the reset (known issues 1 and 2) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/release-1.1.md`, `runs/usb-formal.md` | 3460862 |
 | clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.93, 190.08, 186.39, 185.32 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.1.md` | 3460862 |
 | clk_sdram | 133.33 MHz | 177.75, 173.82, 180.80, 184.37 MHz | `runs/release-1.1.md` | 3460862 |
 | clk_core | 50 MHz | 80.93, 71.18, 69.12, 77.14 MHz | `runs/release-1.1.md` | 3460862 |
@@ -124,15 +124,27 @@ named.
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
 
-1. The FT600 clock monitor does not see a stop of the FT600 clock shorter than its
-   320 ns timeout, which the USB PLL can ride through without losing its lock, and
-   words moved in such a gap can be lost. Counting a record's first word costs 9 to
-   20 `clk_usb` cycles per record, so a RESULT_READ of six 514-word records streams
+1. A stop of the FT600 clock shorter than the monitor's timeout (about 240 to
+   320 ns), which the USB PLL can ride through without losing its lock, is not
+   detected (design review L7, major, open). A received word frozen on the pins is
+   read again in every stopped cycle and the beats after the clock returns count the
+   copies, so a register write can take its address as data, and words that the
+   frozen TXE# appears to take are dropped without a sequence gap. A reviewer's copy
+   of the unit testbench shows it for stops of 1 to 20 cycles. The proposed fix, a
+   link reset from `clk_usb` when two beats are more than 9 cycles apart, was not
+   made in time for this release.
+2. After a link reset with the FT600 clock still running (a USB PLL lock loss) or a
+   board reset, the words of a cut command that are still in the FT600 are read as
+   a new command, so the host's next command can become write data (design review
+   L6, major, open). The unit link-loss case flushes the FT600 model at the reset and
+   does not reach this. The bridge should discard received words until RXF# is seen
+   high, and the host tool has no way to flush the FT600 yet.
+3. Counting a record's first word costs 9 to 20 `clk_usb` cycles per record, so a RESULT_READ of six 514-word records streams
    0.983 words per cycle (0.995 before the change). Between 1 and 23 FT600 cycles
    after a record's first word, the top-level link-loss check takes the expected
    outcome (lost or sent again) from the bridge's own probe. Only the bounds at 0
    and at 24 or more cycles are independent of the RTL.
-2. The formal check of the word confirmation models the FT600 clock and the
+4. The formal check of the word confirmation models the FT600 clock and the
    monitor's beat in `clk_usb` cycles, with the beat 2 or 3 cycles behind its
    toggle. The monitor's own divider and synchronizers are outside the harness, and
    their latency rests on their structure and on the routed bound of the FT600 clock
@@ -140,24 +152,24 @@ Each item gives its reason. A target that is missed stays here until a run meets
    (transmit) from reset. PDR proves both unbounded outside CI (`make
    usb-formal-proof`), the transmit property in 7,009 s of the 7,200 s allowed, so a
    change to the pin engine can leave that proof undecided (`runs/usb-formal.md`).
-3. The block testbench checks the decimator against the model with the default
+5. The block testbench checks the decimator against the model with the default
    filter and three other settings (case `decimator_taps`, which catches a reversed
    tap order). Any other setting is checked only by the block smoke test against its
    own reference, which is outside CI. The table bank that is active at reset is
    scored only in the 1920 x 1080 runs, because in CI the first commit copies over
    it before any frame uses it.
-4. The block mutants (`make block-test-mutants`, about 8 minutes) run outside CI,
+6. The block mutants (`make block-test-mutants`, about 8 minutes) run outside CI,
    while the model mutants run in CI. The planted-bug rows in the block are checked
    by the block testbench's `smoke` case (`block-test-smoke`).
-5. A core-domain reset returns every block register to its reset value, because the
+7. A core-domain reset returns every block register to its reset value, because the
    block has one reset. Scoring resumes on the next whole frame without host action
    with the default parameters (1080p, default contrast tables), but a host that uses
    other parameters must load them again.
-6. After a core-domain reset, the first register access that reaches the block
+8. After a core-domain reset, the first register access that reaches the block
    arrives about 8 core cycles after the reset ends, because the USB side learns of
    the release through a synchronizer. An access in the very first cycle after the
    reset is tested at block level only.
-7. No tool times the I/O budgets against a routed design. nextpnr does not time the
+9. No tool times the I/O budgets against a routed design. nextpnr does not time the
    paths into and out of the I/O cells and gives the global network no delay, and the
    Trellis database has no figure for the PLL, the global network or the wires between
    a PIO and its IOLOGIC. `tools/io_budget.py` recomputes every margin in I/O timing
@@ -165,61 +177,61 @@ Each item gives its reason. A target that is missed stays here until a run meets
    assumed figures, and fails if the document differs. The receiver, SDRAM, FT600,
    board and clock-network figures are assumed, the smallest margin is 0.102 ns (video
    input hold), and the PLL phase settings need a bench sweep.
-8. The hold report sums nextpnr's own minimum arc delays from its SDF, which gives
+10. The hold report sums nextpnr's own minimum arc delays from its SDF, which gives
    the global clock networks no delay, so clock skew is not in the hold slack. Hold
    between two clocks is not reported, because every such path ends in a
    synchronizer or in data held stable. nextpnr's SDF ties the hold check of a block
    RAM's port-B data to port A's clock.
-9. The crossing check takes nextpnr's launch clock per net. Where one synchronizer
+11. The crossing check takes nextpnr's launch clock per net. Where one synchronizer
    input is reached from two clocks it takes the larger arrival, and the reset rows
    are dominated by the board-reset pin path. The settle window of the reset rows is
    fixed at 8 `clk_ref` cycles in the tool.
-10. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
+12. The FT600 245-mode timing and the SDRAM timing figures are assumed typical values,
     not checked against a datasheet. No FT600 driver exists on this machine, so the
     host tool runs over files or pipes.
-11. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
+13. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
     counts 0 to 2) and leaves out frame numbers and SDRAM timing. The 8-bit
     recording attempt survives SDRAM-domain and core resets but wraps from 255 to 1,
     so records of two clips can carry the same attempt after 255 attempts.
-12. Verilator is two-state, so unknown values are checked only in the short Icarus
+14. Verilator is two-state, so unknown values are checked only in the short Icarus
     four-state runs. The pin-level run's PLL model has no insertion delay and a 10 us
     lock time, and by default drops its lock 4 input periods after its input stops.
     The link-loss run sets 2,000 periods, because with the default the lock resets the
     link before the window that it tests. Its clock frequency and phase checks, pixel
     compare and SDRAM bus checks have not been seen to fail on a planted fault (its
     selftest plants a PLL that never locks and an unknown WR#).
-13. The gate-level smoke test leaves out the slot manager checks and the check of a
+15. The gate-level smoke test leaves out the slot manager checks and the check of a
     link-loss outcome against the bridge's confirmation, because a flat netlist has
     no slot manager or bridge scope. Every other check of the case runs.
-14. The checks of the full-size clip case (clip contents, replay order, the 20 frames/s
+16. The checks of the full-size clip case (clip contents, replay order, the 20 frames/s
     bound) have not been seen to fail at full size. The slot manager does not count a
     recording attempt that starts while its board reset is still asserted, so a
     record mode that reached it before the release would record the clip as attempt
     0. In `bvm_fpga` the SDRAM bundle sends the mode about 8 `clk_sdram` cycles after
     that release, and no top-level case tests the margin.
-15. Capture raises no flag for an error outside a frame and does not check the
+17. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-16. Against the customer's estimates, which are not targets, the design uses 45,729
+18. Against the customer's estimates, which are not targets, the design uses 45,729
     LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
     Pooling takes 8,237 LUT4 against 3,500, because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
     formula needs four products a pixel. The 40 step tables cost 2,480 LUT4 of port
     multiplexers, and the register file's table read multiplexer and fill dividers
     1,620. The design was neither padded nor cut.
-17. The USB bridge's planted fault that removes the commit pointer from the refused
+19. The USB bridge's planted fault that removes the commit pointer from the refused
     word flag is not caught, because it behaves identically while TXE# stays high for
     two edges, which the design assumes.
-18. In the top-level counterexample cases, a grant and an abort cannot be aimed at
+20. In the top-level counterexample cases, a grant and an abort cannot be aimed at
     one cycle, so that case is reached about 13 lines apart, and the source frames
     are alike enough that the data check alone is weak for "read while written"; the
     slot-manager probe and the SDRAM read-back carry that check.
-19. Records dropped for lack of room in the result FIFO leave no gap in the sequence
+21. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
-20. The model has no drain time at the frame barrier, so it cannot tell the swap
+22. The model has no drain time at the frame barrier, so it cannot tell the swap
     cycle from an earlier cycle of the barrier. The block testbench therefore clears
     CONTROL.enable beside a waiting start of frame with a commit armed only after a
     STATUS read has shown the block idle, and fails on itself otherwise. The
     top-level testbench never clears enable.
-21. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
+23. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
     trace buffer are in no placement region. The host tool's `results --count N` can
     print more than N records, and its sequence-gap check spans one command only.
