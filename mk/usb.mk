@@ -6,6 +6,7 @@ USB_BUILD := $(BUILD)/usb
 USB_RTL := rtl/fpga/usb/bvm_usb_bridge.sv \
            rtl/fpga/usb/bvm_usb_pins.sv \
            rtl/fpga/usb/bvm_usb_clock_monitor.sv \
+           rtl/fpga/usb/bvm_usb_beat_check.sv \
            rtl/fpga/regs/bvm_apb_master.sv \
            rtl/fpga/regs/bvm_apb_decoder.sv \
            rtl/fpga/regs/bvm_fpga_regs.sv
@@ -18,17 +19,30 @@ USB_RECORD_FIFO := $(if $(wildcard rtl/lib/bvm_record_fifo.sv),,tb/unit/usb/reco
 USB_TB_SOURCES := tb/unit/usb/usb_unit_top.sv $(USB_RECORD_FIFO)
 USB_TB := $(USB_BUILD)/obj/tb_usb
 
-.PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc usb-formal usb-formal-proof
+.PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc usb-formal usb-formal-proof usb-test-plants
 
 # Formal check of the pin engine's word confirmation, one target a task so
 # that make -j runs them side by side. The planted tasks expect a failure, and
 # sby returns non-zero for any other outcome. The unbounded proofs run
 # outside CI.
-USB_FORMAL_TASKS := bounded_rx bounded_tx reach_rx reach_tx plant_rx_one_beat plant_tx_one_beat
+USB_FORMAL_TASKS := bounded_rx bounded_tx reach_rx reach_tx plant_rx_one_beat plant_tx_one_beat \
+                    pause_rx pause_tx pause_reach_rx pause_reach_tx beat_rules \
+                    plant_tx_no_late_check plant_rx_no_late_reset plant_no_drain \
+                    plant_rx_pause_2 plant_tx_pause_2 plant_beat_rules
 
-usb-formal: $(addprefix usb-formal-,$(USB_FORMAL_TASKS))
+USB_FORMAL_RESULTS = $(addprefix $(USB_BUILD)/formal/,$(addsuffix .result,$(USB_FORMAL_TASKS)))
 
-usb-formal-proof: usb-formal-proof_rx usb-formal-proof_tx
+# Run every task, then count them. A task that leaves no result counts as failed.
+usb-formal:
+	@rm -f $(USB_FORMAL_RESULTS)
+	@$(MAKE) --no-print-directory -k $(addprefix usb-formal-,$(USB_FORMAL_TASKS)); \
+	  passed=$$(cat $(USB_FORMAL_RESULTS) 2>/dev/null | grep -c '^pass$$'); \
+	  echo "usb-formal: $$passed passed, $$(( $(words $(USB_FORMAL_TASKS)) - passed )) failed"; \
+	  test $$passed -eq $(words $(USB_FORMAL_TASKS))
+
+usb-formal-proof: usb-formal-proof_rx usb-formal-proof_tx usb-formal-pause_proof_rx usb-formal-pause_proof_tx
+
+usb-formal-pause_proof_%: USB_FORMAL_TIMEOUT := 7200
 
 usb-formal-proof_%: USB_FORMAL_TIMEOUT := 7200
 
@@ -40,6 +54,7 @@ usb-formal-%:
 	@(cd formal/usb && timeout $(USB_FORMAL_TIMEOUT) sby -f --prefix $(abspath $(USB_BUILD))/formal/$* usb_confirm.sby $* \
 	    >$(abspath $(USB_BUILD))/formal/$*.log 2>&1); status=$$?; \
 	  grep -E "DONE \(" $(USB_BUILD)/formal/$*.log | sed 's/.*formal\//  /'; \
+	  if [ $$status -eq 0 ]; then echo pass; else echo fail; fi >$(USB_BUILD)/formal/$*.result; \
 	  test $$status -eq 0 || { echo "usb-formal: $* failed (status $$status)"; exit 1; }
 
 usb-lint:
@@ -66,6 +81,43 @@ usb-coverage:
 	cd $(USB_BUILD)/coverage && ./obj/tb_usb
 	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 \
 	    $(USB_BUILD)/coverage/coverage.dat
+
+# Planted faults of the link-loss fixes, each built in a folder of its own. A
+# plant passes only if every case named after it fails. BVM_PLANT_NO_LATE_RESET
+# is planted in the testbench top and stands for a reset control that ignores
+# the late flag. The transmit case is not named, because it fails on the design.
+USB_PLANTS := BVM_PLANT_NO_DRAIN:read_pending_at_reset_release,link_reset_drops_cut_command,board_reset_drops_cut_command \
+              BVM_PLANT_NO_LATE_RESET:clock_stop_during_receive
+
+# Passing beats on while the late flag is high changes nothing at the bridge,
+# because the flag holds the bridge in reset through the same cycles and the
+# pin engine's reset wins over a beat. This plant is equivalent and is not run.
+USB_PLANTS_EQUIVALENT := BVM_PLANT_NO_LATE_CHECK
+
+$(USB_BUILD)/plant-%/obj/tb_usb: $(USB_RTL) $(USB_TB_SOURCES) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
+	@mkdir -p $(@D)
+	@verilator --cc --exe --build -Wall -Wno-fatal -j 4 -D$* $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
+	    --top-module usb_unit_top -Mdir $(@D) -o tb_usb \
+	    -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/bfm" $(CURDIR)/tb/unit/usb/tb_usb.cpp \
+	    >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+usb-test-plants: $(foreach plant,$(USB_PLANTS),$(USB_BUILD)/plant-$(firstword $(subst :, ,$(plant)))/obj/tb_usb)
+	@passed=0; failed=0; \
+	for plant in $(USB_PLANTS); do \
+	  define=$${plant%%:*}; cases=$$(echo $${plant#*:} | tr , ' '); \
+	  dir=$(USB_BUILD)/plant-$$define; \
+	  echo "usb-test-plants: $$define"; \
+	  timeout 600 $$dir/obj/tb_usb $$cases >$$dir/run.log 2>&1; \
+	  for case in $$cases; do \
+	    if grep -qx "FAIL $$case" $$dir/run.log; then \
+	      echo "  $$case fails as required"; passed=$$((passed + 1)); \
+	    else \
+	      echo "  $$case did not fail"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	for define in $(USB_PLANTS_EQUIVALENT); do echo "usb-test-plants: $$define is equivalent, not run"; done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Look for unknown control outputs around reset with four-state Icarus
 usb-xcheck:

@@ -74,6 +74,7 @@ module bvm_fpga #(
     logic video_healthy;
     logic usb_clock_running;
     logic usb_clock_beat;
+    logic usb_clock_late;
     logic [2:0] soft_reset_req_core;
     logic [2:0] soft_reset_done_core;
     logic [2:0] domain_status_core;
@@ -98,6 +99,7 @@ module bvm_fpga #(
         .pll_sys_lock    (pll_sys_lock),
         .pll_usb_lock    (pll_usb_lock),
         .usb_clock_running (usb_clock_running),
+        .usb_clock_late  (usb_clock_late),
         .video_healthy   (video_healthy),
         .clk_video       (clk_video),
         .clk_sdram       (clk_sdram),
@@ -150,7 +152,8 @@ module bvm_fpga #(
         .usb_clock_running (usb_clock_running),
         .clk_usb           (clk_usb),
         .rst_usb           (rst_usb),
-        .usb_clock_beat    (usb_clock_beat)
+        .usb_clock_beat    (usb_clock_beat),
+        .usb_clock_late    (usb_clock_late)
     );
 
     // Video clock health

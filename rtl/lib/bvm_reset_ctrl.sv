@@ -13,6 +13,7 @@ module bvm_reset_ctrl #(
     input  wire        pll_sys_lock,
     input  wire        pll_usb_lock,
     input  wire        usb_clock_running,
+    input  wire        usb_clock_late,
     input  wire        video_healthy,
 
     input  wire        clk_video,
@@ -53,6 +54,8 @@ module bvm_reset_ctrl #(
 
     // board reset and lock
     // A stopped FT600 clock or a lost USB PLL lock resets the USB link only.
+    // usb_clock_late comes from a clk_usb flop, so it asserts the link reset
+    // from the domain that it resets.
     // The FT600 stops its clock in suspend or when it fails to enumerate,
     // which must not cost a recorded clip or a frame in the block.
     wire global_arst = !btn_rst_n || !pll_sys_lock;
@@ -75,7 +78,7 @@ module bvm_reset_ctrl #(
     wire global_request = global_arst || global_hold;
 
     bvm_reset_sync usb_sync        (.clk(clk_usb),  .arst_in(global_request), .rst_out(rst_usb));
-    bvm_reset_sync usb_link_sync   (.clk(clk_usb),  .arst_in(global_request || !pll_usb_lock || !usb_clock_running),
+    bvm_reset_sync usb_link_sync   (.clk(clk_usb),  .arst_in(global_request || !pll_usb_lock || !usb_clock_running || usb_clock_late),
                                     .rst_out(rst_usb_link));
     bvm_reset_sync core_board_sync (.clk(clk_core), .arst_in(global_request), .rst_out(rst_core_board));
 

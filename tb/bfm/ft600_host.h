@@ -18,12 +18,25 @@ struct Ft600Config {
     unsigned txe_busy_min = 2;
     unsigned txe_busy_max = 6;
     unsigned rxf_gap_percent = 0;
+    // Raise RXF# only in front of a command's first word, as at a USB packet
+    // boundary when every command travels in a packet of its own
+    bool rxf_gaps_between_commands = false;
 };
 
 struct ResultRecord {
     uint16_t sequence = 0;
     std::vector<uint32_t> words;
+    bool complete = false;  // the check word arrived
+    bool check_ok = false;  // and matched the words
 };
+
+// CRC-16 CCITT (0x1021) of one 16-bit word, as the bridge closes a record
+inline uint16_t record_crc_step(uint16_t crc, uint16_t word) {
+    uint16_t value = crc ^ word;
+    for (int bit = 0; bit < 16; ++bit)
+        value = static_cast<uint16_t>(value & 0x8000 ? (value << 1) ^ 0x1021 : value << 1);
+    return value;
+}
 
 struct Response {
     uint8_t op = 0;
@@ -117,7 +130,10 @@ class Ft600Host {
             if (oe_n_last_) fail("RD# low in the first OE# cycle");
             if (!rxf_n_) {
                 if (to_device_.empty()) fail("model error: RXF# low with no word");
-                else to_device_.pop_front();
+                else {
+                    to_device_.pop_front();
+                    command_starts_.pop_front();
+                }
             }
         }
 
@@ -144,7 +160,10 @@ class Ft600Host {
             txe_n_ = false;
         }
 
-        rxf_n_ = to_device_.empty() || hold_commands_ || percent(config_.rxf_gap_percent);
+        bool gap = percent(config_.rxf_gap_percent);
+        if (gap && config_.rxf_gaps_between_commands && !to_device_.empty() && !command_starts_.front())
+            gap = false;
+        rxf_n_ = to_device_.empty() || hold_commands_ || gap;
 
         uint16_t junk = static_cast<uint16_t>(random_());
         if (pins.data_oe != 0) {
@@ -234,9 +253,29 @@ class Ft600Host {
     void hold_commands(bool hold) { hold_commands_ = hold; }
     void hold_responses(bool hold) { hold_responses_ = hold; }
 
+    // Forget the open commands and responses but leave the words that the FT600
+    // already holds, as a host that flushes its own side of the pipe does
+    void abandon() {
+        pending_.clear();
+        parse_ = Parse::Header;
+        have_sequence_ = false;
+    }
+
+    // Give up one open command, as a host that matches responses by tag does
+    // when a link loss has dropped it
+    void forget(int id) {
+        for (auto it = pending_.begin(); it != pending_.end(); ++it) {
+            if (*it != id) continue;
+            if (it == pending_.begin()) parse_ = Parse::Header;
+            pending_.erase(it);
+            return;
+        }
+    }
+
     // Forget everything in flight, as after a board reset
     void flush() {
         to_device_.clear();
+        command_starts_.clear();
         pending_.clear();
         parse_ = Parse::Header;
         have_sequence_ = false;
@@ -249,6 +288,11 @@ class Ft600Host {
     void clear_gaps() { gaps_.clear(); }
     uint64_t words_to_host() const { return words_to_host_; }
 
+    // A record whose check word fails, or framing lost after it, is expected
+    // where a short clock stop cuts a response. The parser then drops the rest.
+    void allow_check_failures(bool allow) { allow_check_failures_ = allow; }
+    unsigned check_failures() const { return check_failures_; }
+
     void fail(const std::string& what) {
         char where[48];
         std::snprintf(where, sizeof where, "cycle %llu: ", static_cast<unsigned long long>(cycle_));
@@ -256,7 +300,7 @@ class Ft600Host {
     }
 
   private:
-    enum class Parse { Header, Fixed, Mark, Sequence, RecordLow, RecordHigh };
+    enum class Parse { Header, Fixed, Mark, Sequence, RecordLow, RecordHigh, Check, Broken };
 
     static uint16_t low(uint32_t value) { return static_cast<uint16_t>(value); }
     static uint16_t high(uint32_t value) { return static_cast<uint16_t>(value >> 16); }
@@ -277,7 +321,12 @@ class Ft600Host {
     }
 
     void send(const std::vector<uint16_t>& words) {
-        for (uint16_t word : words) to_device_.push_back(word);
+        bool start = true;
+        for (uint16_t word : words) {
+            to_device_.push_back(word);
+            command_starts_.push_back(start);
+            start = false;
+        }
     }
 
     bool percent(unsigned chance) {
@@ -341,7 +390,11 @@ class Ft600Host {
                     if (response.words > limit) fail("RESULT_READ response longer than max_words");
                     finish(response);
                 } else if (word == kFrameMark) {
+                    record_crc_ = record_crc_step(0xFFFF, word);
                     parse_ = Parse::Sequence;
+                } else if (allow_check_failures_) {
+                    ++check_failures_;
+                    parse_ = Parse::Broken;
                 } else {
                     char text[64];
                     std::snprintf(text, sizeof text, "result framing lost at word 0x%04x", word);
@@ -349,28 +402,57 @@ class Ft600Host {
                 }
                 break;
             case Parse::Sequence:
+                record_crc_ = record_crc_step(record_crc_, word);
                 check_sequence(word);
                 response.records.push_back(ResultRecord{word, {}});
                 record_left_ = 1;
                 parse_ = Parse::RecordLow;
                 break;
             case Parse::RecordLow:
+                record_crc_ = record_crc_step(record_crc_, word);
                 response.records.back().words.push_back(word);
                 parse_ = Parse::RecordHigh;
                 break;
             case Parse::RecordHigh: {
                 ResultRecord& record = response.records.back();
+                record_crc_ = record_crc_step(record_crc_, word);
                 record.words.back() |= static_cast<uint32_t>(word) << 16;
                 if (record.words.size() == 1) {
                     uint32_t header = record.words[0];
                     record_left_ = header & 0xFFF;
-                    if ((header >> 24) != 0xB5) fail("record header without 0xB5");
-                    if (record_left_ == 0) fail("record of length 0");
+                    if ((header >> 24) != 0xB5 || record_left_ == 0) {
+                        if (allow_check_failures_) {
+                            ++check_failures_;
+                            parse_ = Parse::Broken;
+                            break;
+                        }
+                        fail((header >> 24) != 0xB5 ? "record header without 0xB5" : "record of length 0");
+                    }
                 }
-                if (--record_left_ == 0) parse_ = Parse::Mark;
+                if (--record_left_ == 0) parse_ = Parse::Check;
                 else parse_ = Parse::RecordLow;
                 break;
             }
+            case Parse::Check: {
+                ResultRecord& record = response.records.back();
+                record.complete = true;
+                record.check_ok = word == record_crc_;
+                parse_ = Parse::Mark;
+                if (!record.check_ok) {
+                    // The words after a failed check cannot be framed until the command is abandoned
+                    ++check_failures_;
+                    parse_ = Parse::Broken;
+                    if (!allow_check_failures_) {
+                        char text[96];
+                        std::snprintf(text, sizeof text, "record %u: check word 0x%04x, expected 0x%04x",
+                                      record.sequence, word, record_crc_);
+                        fail(text);
+                    }
+                }
+                break;
+            }
+            case Parse::Broken:
+                break;
         }
     }
 
@@ -380,12 +462,17 @@ class Ft600Host {
         next_sequence_ = static_cast<uint16_t>(sequence + 1);
     }
 
+    uint16_t record_crc_ = 0xFFFF;
+    unsigned check_failures_ = 0;
+    bool allow_check_failures_ = false;
+
     Ft600Config config_;
     std::mt19937 random_;
     bool short_txe_ = false;
     bool device_reset_ = false;
 
     std::deque<uint16_t> to_device_;
+    std::deque<bool> command_starts_;
     bool hold_commands_ = false;
     bool hold_responses_ = false;
     bool txe_n_ = true;

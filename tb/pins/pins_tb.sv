@@ -342,7 +342,7 @@ module pins_tb;
             #1;
             header = host.received_word(3);
             if (host.received() >= 5)
-                words = 2 + 2 * header[11:0];
+                words = 3 + 2 * header[11:0];
             if (words != 0 && host.received() >= 1 + words)
                 return;
         end
@@ -352,7 +352,8 @@ module pins_tb;
     // Stop the FT600 clock right after a record's last word, with TXE# low, and require the next record whole
     task automatic cut_at_record_end();
         real deadline;
-        int words;
+        int words, attempts, status;
+        logic [31:0] value;
         logic [15:0] mark, first_sequence, next_sequence, high;
 
         deadline = $realtime + RECORD_TIMEOUT;
@@ -377,10 +378,23 @@ module pins_tb;
         host.stopped = 1'b0;
         $display("pins: FT600 clock restarts at %0.1f us", $realtime / 1.0e6);
 
+        // Follow the host procedure of a link loss: after a quiet wait, read FPGA_ID until it is answered
+        attempts = 0;
+        status = -1;
+        while (status < 0 && attempts < 20) begin
+            #20000000;
+            host.clear_received();
+            host.reg_read(16'h8000, value, status);
+            attempts++;
+        end
+        judge(status >= 0 && value == 32'h42564d46,
+              $sformatf("FPGA_ID 0x%08h read back after the link loss, %0d unanswered attempt(s) before it",
+                        value, attempts - 1));
+
         // Read one record, which must be the next one, whole
         host.clear_received();
         host.send({4'h3, 4'h0, 8'h41});
-        host.send(16'd44);
+        host.send(16'd45);
         wait_record(400.0e6, words);
         mark = host.received_word(1);
         next_sequence = host.received_word(2);

@@ -109,7 +109,7 @@ Bench::Bench(const Options& options)
     host.seed = uint32_t(options.seed);
     host.txe_busy_percent = 10;
     host.rxf_gap_percent = 10;
-    host_.configure(host);
+    configure_host(host);
 
     receiver_.on_line([this](int frame, int line, int row) { on_line(frame, line, row); });
     sdram_.verbose_limit = 5;
@@ -135,7 +135,11 @@ Bench::Bench(const Options& options)
     find_probe();
     find_manager();
     find_bridge();
+    reset_fpga_mirror();
+}
 
+void Bench::reset_fpga_mirror()
+{
     fpga_mirror_[kMode] = 0;
     fpga_mirror_[kVideoFormat] = 0x04380780;
     fpga_mirror_[kVideoTiming] = 0x04650898;
@@ -379,17 +383,30 @@ void Bench::rise(int clock)
         // Count confirmations, and settle a cut record's outcome at the first edge of the link reset
         if (bridge_first_taken_ && *bridge_first_taken_)
             ++first_taken_count_;
+
+        // Count link resets, and mark the first edge of one that the host did not stop for
+        if (bridge_rst_) {
+            if (*bridge_rst_ && !bridge_rst_last_) {
+                ++link_resets_;
+                cut_due_ = cut_at_link_reset_;
+                cut_at_link_reset_ = false;
+            }
+            bridge_rst_last_ = *bridge_rst_;
+        }
         if (link_cut_open_ && link_cut_confirmed_ < 0 && bridge_rst_ && *bridge_rst_)
             link_cut_confirmed_ = first_taken_count_ > link_cut_taken_before_;
 
         // A stopped FT600 clock freezes the chip's pins while clk_usb runs on from the PLL
-        if (ft600_running_) {
+        const bool ft600 = ft600_running_ && ft600_skip_ == 0;
+        if (ft600_running_ && ft600_skip_ > 0)
+            --ft600_skip_;
+        if (ft600) {
             host_.sample(top_.get());
             top_->usb_clk = 1;
         }
         top_->clk_usb = 1;
         top_->eval();
-        if (ft600_running_) {
+        if (ft600) {
             host_.drive(top_.get());
             top_->eval();
         }
@@ -407,7 +424,7 @@ void Bench::fall(int clock)
     case kCore: top_->clk_core = 0; break;
     case kUsb:
         top_->clk_usb = 0;
-        if (ft600_running_)
+        if (ft600_running_ && ft600_skip_ == 0)
             top_->usb_clk = 0;
         break;
     }
@@ -510,8 +527,28 @@ void Bench::set_btn(bool pressed)
 {
     btn_ = pressed;
     host_.set_device_reset(pressed);
-    if (pressed)
-        host_.flush();
+
+    // The FT600 is not reset with the board, so it keeps the words of a cut command
+    if (pressed) {
+        host_.abandon();
+        result_reads_.clear();
+        host_waits_ = true;
+        quiet_host();
+        words_at_link_reset_ = int64_t(host_.words_to_host());
+        return;
+    }
+
+    // Start the record and register view afresh, because the board reset clears the result FIFO and the FPGA registers
+    if (powered_) {
+        expected_.clear();
+        have_sequence_ = false;
+        pending_cuts_ = 0;
+        pending_link_gaps_ = 0;
+        link_cut_open_ = false;
+        last_source_ = -1;
+        reset_fpga_mirror();
+    }
+    powered_ = true;
 }
 
 void Bench::power_up()
@@ -524,6 +561,7 @@ void Bench::power_up()
     pll_video_lock_ = true;
     run_for(3 * kUs);
     set_btn(false);
+    resync("power-up");
 }
 
 void Bench::create_model(uint8_t scales_built)
@@ -867,11 +905,21 @@ void Bench::usb_after_edge()
         }
     }
 
+    // Give up the open response after the FT600 has taken the word that the bridge drove into the reset edge
+    if (cut_due_) {
+        cut_due_ = false;
+        cut_result_reads();
+        result_reads_.clear();
+        words_at_link_reset_ = int64_t(host_.words_to_host());
+        if (link_cut_open_ && link_cut_confirmed_ < 0)
+            link_cut_confirmed_ = first_taken_count_ > link_cut_taken_before_;
+    }
+
     while (!result_reads_.empty() && host_.done(result_reads_.front())) {
         process_result(host_.response(result_reads_.front()));
         result_reads_.pop_front();
     }
-    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_) {
+    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_ && !host_waits_) {
         const unsigned span = result_high_ - result_low_ + 1;
         const unsigned words = result_low_ + unsigned(cycles_[kUsb] * 2654435761u % span);
         result_reads_.push_back(host_.result_read(uint16_t(words)));
@@ -893,10 +941,41 @@ void Bench::stop_ft600_clock()
     ft600_running_ = false;
     link_down_ = true;
     cut_result_reads();
+    words_at_link_reset_ = int64_t(host_.words_to_host());
+    host_waits_ = true;
+    quiet_host();
 
     // Ignore the bridge pins until its reset has been released, because its flops reset only on a clk_usb edge
     host_.set_device_reset(true);
     host_.hold_commands(true);
+}
+
+// Stop the FT600 clock for a few cycles while clk_usb runs on and the PLL keeps its lock. The chip and
+// the host know nothing of it, so the open response is given up only at the link reset that follows.
+void Bench::pause_ft600_clock(unsigned cycles)
+{
+    note("FT600 clock stops for " + std::to_string(cycles) + " cycles, clk_usb and the USB PLL lock run on");
+    ft600_skip_ = cycles;
+    cut_at_link_reset_ = true;
+    host_waits_ = true;
+    quiet_host();
+
+    // The words that the frozen TXE# appears to take are lost, so the frame that they belong to fails its check
+    paused_cut_ = true;
+    partial_at_pause_ = partly_received_words();
+    host_.allow_check_failures(true);
+}
+
+// Drop or restore the USB PLL lock with the FT600 clock and clk_usb still running
+void Bench::set_pll_usb_lock(bool lock)
+{
+    note(std::string("USB PLL lock ") + (lock ? "returns" : "drops with the FT600 clock running"));
+    pll_usb_lock_ = lock;
+    if (!lock) {
+        cut_at_link_reset_ = true;
+        host_waits_ = true;
+        quiet_host();
+    }
 }
 
 void Bench::stop_usb_pll()
@@ -918,14 +997,83 @@ void Bench::start_usb_link()
     after(10 * kUs, [this] {
         pll_usb_lock_ = true;
         after(1 * kUs, [this] {
-            host_.flush();
+            host_.abandon();
             result_reads_.clear();
             host_.set_device_reset(false);
             host_.hold_commands(false);
             link_down_ = false;
-            note("USB link up, host starts again with no command open");
+            note("FT600 clock and USB PLL back, host starts again with no command open");
         });
     });
+}
+
+// Follow the host procedure of a link loss: flush the host side only, so that the FT600 keeps
+// whatever it holds, then read FPGA_ID, again after every time-out, until it is answered
+unsigned Bench::resync(const std::string& after)
+{
+    constexpr double kAttemptPs = 20 * kUs;
+    constexpr unsigned kAttempts = 40;
+
+    if (!result_reads_.empty()) {
+        cut_result_reads();
+        result_reads_.clear();
+    }
+    if (words_at_link_reset_ >= 0 && host_.words_to_host() != uint64_t(words_at_link_reset_))
+        error(std::to_string(host_.words_to_host() - uint64_t(words_at_link_reset_)) +
+              " word(s) reached the host after the reset cut its open commands, before " + after);
+    words_at_link_reset_ = -1;
+    cut_at_link_reset_ = false;
+    host_.abandon();
+
+    // Send FPGA_ID reads until one is answered
+    unsigned missed = 0;
+    for (;;) {
+        // Time out only an attempt of which no word has come back, and let a slow answer finish
+        const int id = host_.reg_read(kFpgaId);
+        const double deadline = now_ + kAttemptPs;
+        while (!host_.done(id) && (now_ < deadline || (host_.response(id).words != 0 && now_ < deadline + kAttemptPs)))
+            step();
+        if (host_.done(id)) {
+            const bvm_tb::Response& response = host_.response(id);
+            if (response.status == kStatusOk && (response.data.empty() || response.data[0] != kFpgaIdValue))
+                error("FPGA_ID reads " + hex(response.data.empty() ? 0 : response.data[0]) + " in the resync after " +
+                      after);
+            else if (response.status != kStatusOk && response.status != kStatusInReset)
+                error("FPGA_ID answered with status " + std::to_string(response.status) + " in the resync after " +
+                      after);
+            break;
+        }
+        if (++missed == kAttempts) {
+            error("no answer to FPGA_ID in " + std::to_string(kAttempts) + " attempts after " + after);
+            throw CaseStop("host never back in step after " + after);
+        }
+        host_.abandon();
+    }
+    host_waits_ = false;
+    paused_cut_ = false;
+    host_.allow_check_failures(false);
+    host_.configure(host_config_);
+    note("host back in step after " + after + ", " + std::to_string(missed) + " FPGA_ID read(s) unanswered");
+    return missed;
+}
+
+void Bench::configure_host(const bvm_tb::Ft600Config& config)
+{
+    host_config_ = config;
+    if (host_waits_)
+        quiet_host();
+    else
+        host_.configure(config);
+}
+
+// The FT600 model may raise RXF# between any two words, where the chip does so only between USB
+// packets. Switch the gaps off until the host is back in step, so that the bridge's drain after a
+// reset cannot end inside a command, which the host protocol rules out by keeping a command in one packet.
+void Bench::quiet_host()
+{
+    bvm_tb::Ft600Config quiet = host_config_;
+    quiet.rxf_gap_percent = 0;
+    host_.configure(quiet);
 }
 
 // Words of a record that the open RESULT_READ has only partly received, counting its frame mark
@@ -938,12 +1086,9 @@ unsigned Bench::partly_received_words() const
         return 0;
     unsigned consumed = 1;
     for (const bvm_tb::ResultRecord& record : r.records) {
-        if (record.words.empty())
+        if (!record.complete || !record.check_ok)
             return r.words - consumed;
-        const unsigned whole = 2 + 2 * (record.words[0] & 0xFFF);
-        if (consumed + whole > r.words)
-            return r.words - consumed;
-        consumed += whole;
+        consumed += 3 + 2 * (record.words[0] & 0xFFF);
     }
     return r.words - consumed;
 }
@@ -956,9 +1101,12 @@ void Bench::cut_result_reads()
         return;
     const bvm_tb::Response& r = host_.response(result_reads_.front());
     const unsigned partial = partly_received_words();
-    size_t whole = r.records.size();
-    if (partial >= 2)
-        --whole;
+
+    // A hole left by a short clock stop can follow a whole record without a frame mark, so count the records
+    // that passed their check word rather than assume that the last one is the cut one
+    size_t whole = 0;
+    while (whole < r.records.size() && r.records[whole].complete && r.records[whole].check_ok)
+        ++whole;
     for (size_t i = 0; i < whole; ++i)
         check_record(r.records[i]);
     if (partial != 0) {
@@ -967,14 +1115,17 @@ void Bench::cut_result_reads()
         } else {
             const Record& want = expected_.front().record;
             if (whole < r.records.size()) {
+                // A short clock stop leaves a hole in the words, so compare only those that came before it
                 const std::vector<uint32_t>& got = r.records[whole].words;
                 for (size_t i = 0; i + 1 < got.size() && i < want.words.size(); ++i)
-                    if (got[i] != want.words[i])
+                    if (got[i] != want.words[i] && (!paused_cut_ || 4 + 2 * i <= partial_at_pause_))
                         error("word " + std::to_string(i) + " of the record cut by the link loss is " + hex(got[i]) +
                               ", the model's next record has " + hex(want.words[i]));
             }
             link_cut_open_ = true;
-            link_cut_sequence_ = partial >= 2 ? r.records[whole].sequence : next_sequence_;
+            const bool sequence_known =
+                whole < r.records.size() && partial >= 2 && (!paused_cut_ || partial_at_pause_ >= 2);
+            link_cut_sequence_ = sequence_known ? r.records[whole].sequence : next_sequence_;
             link_cut_after_ = host_.cycle() - first_word_cycle_;
             link_cut_taken_before_ = first_word_taken_before_;
             link_cut_confirmed_ = -1;
@@ -1545,6 +1696,19 @@ std::vector<CaseEntry>& registered_cases()
 {
     static std::vector<CaseEntry> table;
     return table;
+}
+
+void run_to_ft600_edge(Bench& bench, const std::function<bool()>& done, const std::string& what)
+{
+    uint64_t cycle = bench.host().cycle();
+    bench.run_until(
+        [&] {
+            if (bench.host().cycle() == cycle)
+                return false;
+            cycle = bench.host().cycle();
+            return done();
+        },
+        400 * kUs, what);
 }
 
 }  // namespace top

@@ -116,8 +116,13 @@ public:
     void stop_usb_link();
     void start_usb_link();
     void stop_ft600_clock();
+    void pause_ft600_clock(unsigned cycles);
     void stop_usb_pll();
+    void set_pll_usb_lock(bool lock);
     bool usb_link_up() const { return !link_down_; }
+    unsigned resync(const std::string& after);
+    uint64_t link_resets() const { return link_resets_; }
+    void configure_host(const bvm_tb::Ft600Config& config);
     Vbvm_fpga* design() const { return top_.get(); }
     bvm::Bt1120Rx& receiver() { return receiver_; }
     bfm::SdramModel& sdram() { return sdram_; }
@@ -278,6 +283,8 @@ private:
     void find_manager();
     void find_bridge();
     void check_manager();
+    void reset_fpga_mirror();
+    void quiet_host();
 
     Options options_;
     std::unique_ptr<VerilatedContext> context_;
@@ -334,6 +341,19 @@ private:
     unsigned pending_link_gaps_ = 0;
     bool link_plant_used_ = false;
     bool ft600_running_ = true;
+    unsigned ft600_skip_ = 0;
+    bool powered_ = false;
+
+    // Host procedure after a link loss or a board reset
+    bvm_tb::Ft600Config host_config_;
+    bool host_waits_ = false;
+    bool cut_at_link_reset_ = false;
+    bool cut_due_ = false;
+    bool paused_cut_ = false;
+    unsigned partial_at_pause_ = 0;
+    bool bridge_rst_last_ = false;
+    uint64_t link_resets_ = 0;
+    int64_t words_at_link_reset_ = -1;
 
     // Record cut by a link loss, either lost or sent again whole
     bool link_cut_open_ = false;
@@ -432,5 +452,8 @@ struct RegisterCase {
         registered_cases().push_back({name, std::move(run), ci});
     }
 };
+
+// Run until the FT600 edge after which the condition holds
+void run_to_ft600_edge(Bench& bench, const std::function<bool()>& done, const std::string& what);
 
 }  // namespace top

@@ -151,20 +151,6 @@ uint32_t run_to_command_cut(Bench& bench, uint32_t& written)
     return before.data;
 }
 
-// Run until the FT600 edge after which the condition holds
-void run_to_ft600_edge(Bench& bench, const std::function<bool()>& done, const std::string& what)
-{
-    uint64_t cycle = bench.host().cycle();
-    bench.run_until(
-        [&] {
-            if (bench.host().cycle() == cycle)
-                return false;
-            cycle = bench.host().cycle();
-            return done();
-        },
-        400 * kUs, what);
-}
-
 // Stop the FT600 clock on the edge that took a register write's last word, just as the clock
 // monitor's divider steps, so that a beat is still on its way to clk_usb. That beat must not
 // count the write as confirmed.
@@ -173,7 +159,7 @@ uint32_t run_to_taken_command(Bench& bench, const LinkProbe& probe, uint32_t& wr
     bvm_tb::Ft600Config steady;
     steady.seed = uint32_t(bench.options().seed);
     steady.txe_busy_percent = 10;
-    bench.host().configure(steady);
+    bench.configure_host(steady);
     bench.run_until([&] { return bench.host().idle(); }, 400 * kUs, "the host idle before the command cut");
     const RegResult before = bench.read(bvm::reg::kProbeSelect);
     written = before.data ^ 1;
@@ -198,7 +184,7 @@ uint32_t run_to_taken_command(Bench& bench, const LinkProbe& probe, uint32_t& wr
 
     bvm_tb::Ft600Config usual = steady;
     usual.rxf_gap_percent = 10;
-    bench.host().configure(usual);
+    bench.configure_host(usual);
     return before.data;
 }
 
@@ -271,6 +257,7 @@ void usb_clock_runout(Bench& bench)
         bench.start_usb_link();
         bench.run_until([&] { return bench.usb_link_up(); }, 100 * kUs, "the host to start again");
         watching = false;
+        bench.resync(std::string("the ") + cut.name + " cut");
         bench.read_expect(kFpgaId, kFpgaIdValue, std::string("FPGA_ID after the ") + cut.name + " cut");
 
         // Check that the link alone was reset and that nothing of a frozen command ran

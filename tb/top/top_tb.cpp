@@ -75,7 +75,7 @@ void stalls(Bench& bench)
     config.txe_busy_min = 2;
     config.txe_busy_max = 40;
     config.rxf_gap_percent = 50;
-    bench.host().configure(config);
+    bench.configure_host(config);
     bench.set_result_words(8, 300);
     bench.bring_up(small_format());
     const Counts before = bench.read_counts();
@@ -244,7 +244,7 @@ void core_reset_mid_record(Bench& bench)
     config.txe_busy_percent = 10;
     config.txe_busy_min = 2;
     config.txe_busy_max = 6;
-    bench.host().configure(config);
+    bench.configure_host(config);
     const Geometry g = small_format();
     bench.bring_up(g);
     bench.wait_records(2, "two frame records");
@@ -1126,8 +1126,8 @@ void usb_clock_loss(Bench& bench, const std::vector<LinkCut>& cuts)
         const uint64_t words_before = bench.host().words_to_host();
         bench.set_polling(true);
 
-        // For a cut after a whole record, let r0 and the first record go by
-        const uint64_t skip = cut.after_whole_record ? 1 + 42 : 0;
+        // For a cut after a whole record, let r0 and the first record with its check word go by
+        const uint64_t skip = cut.after_whole_record ? 1 + 43 : 0;
         bench.run_until([&] { return bench.host().words_to_host() - words_before > skip &&
                                      bench.partly_received_words() >= cut.depth; },
                         200 * kUs,
@@ -1146,6 +1146,7 @@ void usb_clock_loss(Bench& bench, const std::vector<LinkCut>& cuts)
         bench.run_for(1000 * kUs);
         bench.start_usb_link();
         bench.run_until([&] { return bench.usb_link_up(); }, 100 * kUs, "the USB link to return");
+        bench.resync("the link loss");
 
         // Check that only the USB link was reset
         bench.read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after the link loss");

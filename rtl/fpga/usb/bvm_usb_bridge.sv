@@ -153,7 +153,8 @@ module bvm_usb_bridge (
     localparam int CMD_BODY_LOW    = 12;
     localparam int CMD_BODY_HIGH   = 13;
     localparam int CMD_END         = 14;
-    localparam int CMD_STATES      = 15;
+    localparam int CMD_CHECK       = 15;
+    localparam int CMD_STATES      = 16;
 
     logic [CMD_STATES-1:0] state, state_next, after_send;
 
@@ -172,6 +173,7 @@ module bvm_usb_bridge (
     logic [11:0] body_left;
     logic        body_more;
     logic [15:0] body_low, body_high;
+    logic [15:0] record_check;
     logic [15:0] out_word [4];
     logic [3:0]  out_mask;
 
@@ -180,7 +182,7 @@ module bvm_usb_bridge (
     logic        record_fits;
 
     assign record_length = held_header[11:0];
-    assign record_words  = {1'b0, record_length, 1'b0} + 14'd2;
+    assign record_words  = {1'b0, record_length, 1'b0} + 14'd3;
 
     // Compare one cycle ahead of the decision to keep the adder off the
     // enables of the response registers
@@ -260,8 +262,7 @@ module bvm_usb_bridge (
 
         state_next[CMD_RESULT] = (state[CMD_SEND] && send_done && after_send[CMD_RESULT])
                               || (state[CMD_RESULT] && !result_ready && !result_empty)
-                              || (body_fetch && !body_more)
-                              || (state[CMD_BODY_HIGH] && tx_room && !body_more);
+                              || (state[CMD_CHECK] && tx_room);
 
         state_next[CMD_RESULT_FIT] = state[CMD_RESULT] && result_ready;
 
@@ -272,6 +273,10 @@ module bvm_usb_bridge (
         state_next[CMD_BODY_LOW] = body_pop || (state[CMD_BODY_LOW] && !tx_room);
 
         state_next[CMD_BODY_HIGH] = (state[CMD_BODY_LOW] && tx_room) || (state[CMD_BODY_HIGH] && !tx_room);
+
+        state_next[CMD_CHECK] = (body_fetch && !body_more)
+                             || (state[CMD_BODY_HIGH] && tx_room && !body_more)
+                             || (state[CMD_CHECK] && !tx_room);
 
         state_next[CMD_END] = (state[CMD_RESULT] && !result_ready && result_empty)
                            || (state[CMD_RESULT_FIT] && !record_fits)
@@ -289,7 +294,7 @@ module bvm_usb_bridge (
 
     // Push response words
     assign tx_push = tx_room && (state[CMD_SEND] || state[CMD_ZERO_FILL] || state[CMD_BODY_LOW]
-                                 || state[CMD_BODY_HIGH] || state[CMD_END]);
+                                 || state[CMD_BODY_HIGH] || state[CMD_CHECK] || state[CMD_END]);
 
     // Mark a record's first word, which only a taken record's four-word mask leads
     assign tx_first = state[CMD_SEND] && out_mask[3];
@@ -299,7 +304,36 @@ module bvm_usb_bridge (
         if (state[CMD_ZERO_FILL]) tx_push_word = 16'h0000;
         if (state[CMD_BODY_LOW])  tx_push_word = body_low;
         if (state[CMD_BODY_HIGH]) tx_push_word = body_high;
+        if (state[CMD_CHECK])     tx_push_word = record_check;
         if (state[CMD_END])       tx_push_word = END_WORD;
+    end
+
+    // Close each record with a CRC-16 of its words
+    //
+    // A short stop of the FT600 clock can drop words that the frozen TXE#
+    // appeared to take, while the FT600 takes the words after them once its
+    // clock returns and before the link reset follows. The check word lets
+    // the host tell such a record from a whole one. The CRC is CCITT
+    // (0x1021, preset 0xFFFF), one 16-bit word a step, from the frame mark to
+    // the last body word.
+    function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [15:0] word);
+        logic [15:0] value;
+        value = crc ^ word;
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            value = value[15] ? {value[14:0], 1'b0} ^ 16'h1021 : {value[14:0], 1'b0};
+        return value;
+    endfunction
+
+    logic record_word_push;
+
+    assign record_word_push = tx_push && ((state[CMD_SEND] && after_send[CMD_BODY_FETCH])
+                                          || state[CMD_BODY_LOW] || state[CMD_BODY_HIGH]);
+
+    always_ff @(posedge clk_usb) begin
+        if (take_record)
+            record_check <= 16'hFFFF;
+        else if (record_word_push)
+            record_check <= crc_step(record_check, tx_push_word);
     end
 
     // Take the command words

@@ -4,7 +4,8 @@
 
 module bvm_usb_clock_monitor #(
     parameter int TIMEOUT_CYCLES = 8,
-    parameter int HOLD_CYCLES    = 2500
+    parameter int HOLD_CYCLES    = 2500,
+    parameter int HOLD_BEATS     = 16
 ) (
     input  wire logic usb_clk,
 
@@ -14,7 +15,8 @@ module bvm_usb_clock_monitor #(
 
     input  wire logic clk_usb,
     input  wire logic rst_usb,
-    output logic      usb_clock_beat
+    output logic      usb_clock_beat,
+    output logic      usb_clock_late
 );
 
     // Divide the FT600 clock by 16
@@ -75,7 +77,7 @@ module bvm_usb_clock_monitor #(
 
     // Mark each beat in clk_usb
 
-    logic beat_usb, beat_usb_last;
+    logic beat_usb, beat_usb_last, beat_raw;
 
     bvm_sync #(.WIDTH(1), .STAGES(2)) u_usb_sync (
         .clk (clk_usb),
@@ -88,7 +90,16 @@ module bvm_usb_clock_monitor #(
         if (rst_usb) beat_usb_last <= 1'b0;
         else         beat_usb_last <= beat_usb;
 
-    assign usb_clock_beat = beat_usb ^ beat_usb_last;
+    assign beat_raw = beat_usb ^ beat_usb_last;
+
+    // Catch a short stop in clk_usb
+    bvm_usb_beat_check #(.HOLD_BEATS(HOLD_BEATS)) u_beat_check (
+        .clk_usb        (clk_usb),
+        .rst_usb        (rst_usb),
+        .beat_raw       (beat_raw),
+        .usb_clock_beat (usb_clock_beat),
+        .usb_clock_late (usb_clock_late)
+    );
 
 endmodule
 

@@ -113,9 +113,28 @@ module bvm_usb_pins (
     logic [DEPTH_LOG2:0]   rx_level;
     logic                  rx_push, rx_room;
 
+    // Discard what a reset cut
+    //
+    // A link or board reset can cut a command that the FT600 has only partly
+    // given. The rest of it stays in the FT600 and would read as a new
+    // command, so after a reset the pins read and drop words until they have
+    // seen RXF# high, which means that the FT600 has no word left.
+    logic rx_drain;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb)
+            rx_drain <= 1'b1;
+        else if (rxf_in_n)
+            rx_drain <= 1'b0;
+    end
+
     // A word sampled at the last edge was taken from the FT600 if RD# was low
     // on that edge and RXF# was still low
+`ifdef BVM_PLANT_NO_DRAIN
     assign rx_push    = !rd_n_last && !rxf_in_n;
+`else
+    assign rx_push    = !rd_n_last && !rxf_in_n && !rx_drain;
+`endif
     assign rx_level   = rx_wr_ptr - rx_rd_ptr;
     assign rx_word    = rx_mem[rx_rd_ptr[DEPTH_LOG2-1:0]];
 

@@ -48,6 +48,7 @@ module reset_ctrl_tb;
     logic       pll_sys_lock = 1;
     logic       pll_usb_lock = 1;
     logic       usb_clock_running = 1;
+    logic       usb_clock_late = 0;
     logic       video_healthy = 1;
     logic [2:0] soft_reset_req = 0;
     wire  [2:0] soft_reset_done;
@@ -248,6 +249,31 @@ module reset_ctrl_tb;
         check(rises[R_LINK] == 1, "USB link reset asserted once");
         $display("  FT600 clock back to link release %0.1f ns", real'(fall[R_LINK] - t0) / 1000);
         finish_case("usb_clock_stop");
+
+        $display("case usb_clock_late ...");
+        clear_counts();
+        @(posedge clk_usb);
+        #1 usb_clock_late = 1;
+        #100 check(rst_usb_link, "late FT600 beat resets the USB link at once");
+        repeat (30) @(posedge clk_usb);
+        check(rst_usb_link, "USB link held in reset while the late flag is high");
+        @(posedge clk_usb);
+        #1 usb_clock_late = 0;
+        t0 = $time;
+        usb_edges = 0;
+        wait (!rst_usb_link);
+        check(usb_edges == 2, "USB link released on the second clk_usb edge after the late flag falls");
+        repeat (20) @(posedge clk_ref);
+        for (int r = R_USB; r <= R_VIDEO; r++)
+            check(rises[r] == 0, "no domain reset other than the USB link");
+        check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
+              "every domain running through the late flag");
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+              "no warning raised");
+        check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
+        check(rises[R_LINK] == 1, "USB link reset asserted once");
+        $display("  late flag low to link release %0.1f ns", real'(fall[R_LINK] - t0) / 1000);
+        finish_case("usb_clock_late");
 
         $display("case pll_lock_loss ...");
         #13000 pll_sys_lock = 0;

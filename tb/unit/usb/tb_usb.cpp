@@ -7,6 +7,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -65,8 +66,10 @@ class Bench {
         uint64_t next = usb_next_ < core_next_ ? usb_next_ : core_next_;
         now_ = next;
         if (usb_next_ == next) {
-            if (!top_->clk_usb) usb_rise();
-            else {
+            if (!top_->clk_usb) {
+                if (stop_left_ > 0) stopped_rise();
+                else usb_rise();
+            } else {
                 top_->clk_usb = 0;
                 top_->usb_clk = 0;
                 top_->eval();
@@ -106,6 +109,17 @@ class Bench {
     bool wait_idle(uint64_t usb_cycles = 200000) {
         return run_until([this] { return host_.idle(); }, usb_cycles);
     }
+
+    // Stop the FT600 clock for a number of cycles while clk_usb runs on. The
+    // FT600 model neither samples nor drives, so its pins hold their levels.
+    void stop_ft600(unsigned cycles) { stop_left_ = cycles; }
+    bool ft600_stopped() const { return stop_left_ > 0; }
+
+    // Rising edges of the late flag seen so far
+    unsigned late_rises() const { return late_rises_; }
+    bool bridge_in_reset() const { return top_->monitor_bridge_reset; }
+    bool clock_late() const { return top_->monitor_usb_clock_late; }
+    uint64_t since_beat() const { return usb_cycle_ - last_beat_; }
 
     // Reset controls, applied at the next clock edge of their domain
     void set_usb_reset(bool value) { top_->rst_usb = value; }
@@ -155,14 +169,34 @@ class Bench {
         if (top_->monitor_reg_req && bus != request_bus_last_) host_.fail("request bus changed while reg_req was high");
         request_bus_last_ = bus;
 
-        host_.set_device_reset(top_->rst_usb || top_->rst_link);
+        host_.set_device_reset(top_->monitor_bridge_reset);
         host_.sample(top_.get());
         top_->clk_usb = 1;
         top_->usb_clk = 1;
         top_->eval();
         host_.drive(top_.get());
         top_->eval();
+        count_late();
         ++usb_cycle_;
+    }
+
+    void stopped_rise() {
+        uint64_t bus = top_->monitor_reg_bus;
+        if (top_->monitor_reg_req && bus != request_bus_last_) host_.fail("request bus changed while reg_req was high");
+        request_bus_last_ = bus;
+
+        --stop_left_;
+        top_->clk_usb = 1;
+        top_->eval();
+        count_late();
+        ++usb_cycle_;
+    }
+
+    void count_late() {
+        if (top_->monitor_clock_beat) last_beat_ = usb_cycle_;
+        bool late = top_->monitor_usb_clock_late;
+        if (late && !late_last_) ++late_rises_;
+        late_last_ = late;
     }
 
     void core_rise() {
@@ -296,6 +330,11 @@ class Bench {
     unsigned soft_count_ = 0;
     unsigned soft_core_resets_done_ = 0;
 
+    unsigned stop_left_ = 0;
+    unsigned late_rises_ = 0;
+    bool late_last_ = true;
+    uint64_t last_beat_ = 0;
+
     uint64_t request_bus_last_ = 0;
     bool core_reset_last_ = true;
     bool board_core_reset_last_ = true;
@@ -313,7 +352,9 @@ struct Check {
     std::string name;
     std::vector<std::string> problems;
 
-    explicit Check(const std::string& test) : name(test) { std::printf("test %s\n", name.c_str()); }
+    explicit Check(const std::string& test) : name(test) {
+        if (!name.empty()) std::printf("test %s\n", name.c_str());
+    }
 
     void expect(bool condition, const std::string& what) {
         if (!condition) problems.push_back(what);
@@ -429,6 +470,27 @@ uint8_t write_register(Bench& bench, uint16_t address, uint32_t value) {
     return response.done ? response.status : 0xFF;
 }
 
+// Follow the host procedure after a board or link reset: forget the open
+// commands, leave the words that the FT600 already holds, and read FPGA_ID
+// again after each timeout until it is answered. Returns the attempts missed.
+constexpr uint64_t kResyncTimeout = 600;
+constexpr int kResyncAttempts = 12;
+
+int resync(Bench& bench, Check& check, const char* where) {
+    for (int attempt = 0; attempt < kResyncAttempts; ++attempt) {
+        bench.host().abandon();
+        int id = bench.host().reg_read(0x8000);
+        if (!bench.run_until([&] { return bench.host().done(id); }, kResyncTimeout)) continue;
+        const Response& response = bench.host().response(id);
+        check.expectf(response.status == 2 || (response.status == 0 && first(response) == kFpgaId),
+                      "%s: FPGA_ID read 0x%08x status %u", where, first(response), response.status);
+        return attempt;
+    }
+    check.expectf(false, "%s: FPGA_ID unanswered after %d attempts", where, kResyncAttempts);
+    bench.host().abandon();
+    return -1;
+}
+
 // Tests
 
 void test_model_checks() {
@@ -492,7 +554,16 @@ void test_model_checks() {
         pins.be_o = 0x3;
         for (int i = 0; i < 4; ++i) host.drive(pins);
         pins.wr_n = false;
-        std::vector<uint16_t> words = {0x3010, 0xA55A, 7, 0x0001, 0xB510, 0xA55A, 9, 0x0001, 0xB510, 0x5AA5};
+        std::vector<uint16_t> words = {0x3010};
+        for (uint16_t sequence : {7, 9}) {
+            uint16_t crc = 0xFFFF;
+            for (uint16_t word : {uint16_t(0xA55A), sequence, uint16_t(0x0001), uint16_t(0xB510)}) {
+                words.push_back(word);
+                crc = bvm_tb::record_crc_step(crc, word);
+            }
+            words.push_back(crc);
+        }
+        words.push_back(0x5AA5);
         for (uint16_t word : words) {
             pins.data_o = word;
             host.sample(pins);
@@ -517,26 +588,29 @@ void test_model_checks() {
     check.finish();
 }
 
+// A command waiting in the FT600 when the board reset ends is dropped whole
 void test_read_after_reset(Bench& bench) {
     Check check("read_pending_at_reset_release");
     bench.host().hold_commands(false);
     int id = bench.host().reg_read(0x8000);
     bench.run_usb(40);
     bench.release_all_resets();
-    bench.run_until([&] { return bench.host().done(id); }, 20000);
-    const Response& response = bench.host().response(id);
-    check.expect(response.done, "no response");
+    uint64_t release = bench.usb_cycle();
+    check.expect(bench.run_until([&] { return !bench.bridge_in_reset(); }, 2000), "bridge still in reset");
+    std::printf("  bridge out of reset %llu clk_usb cycles after the board reset\n",
+                (unsigned long long)(bench.usb_cycle() - release));
+    bench.run_until([&] { return bench.host().done(id); }, kResyncTimeout);
+    check.expect(!bench.host().done(id), "the command waiting at the release was answered");
+    check.expectf(bench.host().queued_words() == 0, "%zu words left in the FT600", bench.host().queued_words());
+
+    int missed = resync(bench, check, "after the board reset");
+    std::printf("  waiting command dropped without a response, FPGA_ID answered after %d missed attempts\n",
+                missed);
+
     // The bridge treats the core as in reset until its synchronizer has settled
-    check.expectf(response.status == 0 || response.status == 2, "status %u", response.status);
-    if (response.status == 2) {
-        std::printf("  first read answered with status 2 (core bus not yet seen out of reset)\n");
-        uint8_t status;
-        uint32_t value = read_register(bench, 0x8000, &status);
-        check.expectf(status == 0 && value == kFpgaId, "retry status %u value 0x%08x", status, value);
-    } else {
-        check.expectf(!response.data.empty() && first(response) == kFpgaId, "FPGA_ID 0x%08x",
-                      first(response));
-    }
+    uint8_t status;
+    uint32_t value = read_register(bench, 0x8000, &status);
+    check.expectf(status == 0 && value == kFpgaId, "FPGA_ID 0x%08x status %u", value, status);
     check.host_clean(bench.host());
     check.finish();
 }
@@ -927,8 +1001,8 @@ void test_results(Bench& bench) {
     bench.queue_record(frame_record(random, 8));
     bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
     bench.run_usb(100);
-    int exact = bench.host().result_read(1 + 32 + 1);
-    int short_budget = bench.host().result_read(1 + 32);
+    int exact = bench.host().result_read(1 + 33 + 1);
+    int short_budget = bench.host().result_read(1 + 33);
     int tiny = bench.host().result_read(0);
     int rest = bench.host().result_read(1000);
     bench.wait_idle();
@@ -1136,10 +1210,10 @@ void test_board_reset_mid_traffic(Bench& bench) {
     bench.set_board_core_reset(true);
     bench.set_core_in_reset(true);
     bench.run_usb(40);
-    bench.host().flush();
+    bench.host().abandon();
     bench.board_reset_writer();
     bench.release_all_resets();
-    bench.run_usb(20);
+    resync(bench, check, "after the board reset");
     std::printf("  stream cut after %u words\n", bench.host().response(stream).words);
 
     uint8_t status;
@@ -1156,6 +1230,28 @@ void test_board_reset_mid_traffic(Bench& bench) {
     check.finish();
 }
 
+// Queue records of 43, 13, 33, 43 and 13 words framed, so that short ones sit whole in the pins
+void queue_five_records(Bench& bench, std::mt19937& random, uint32_t frame) {
+    bench.queue_record(map_record(random, frame, 3, 4, 4));
+    bench.queue_record(map_record(random, frame, 4, 1, 1));
+    bench.queue_record(frame_record(random, frame));
+    bench.queue_record(map_record(random, frame, 3, 4, 4));
+    bench.queue_record(map_record(random, frame, 4, 1, 1));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(50);
+}
+
+// Take the records of a cut response that passed their check word, and count the words they used with r0
+unsigned keep_whole_records(const Response& response, std::vector<ResultRecord>& got) {
+    unsigned consumed = 1;
+    for (const ResultRecord& record : response.records) {
+        if (!record.complete || !record.check_ok) break;
+        consumed += 3 + 2 * (record.words[0] & 0xFFF);
+        got.push_back(record);
+    }
+    return consumed;
+}
+
 // Cut the link after every word of a response, as a stopped clk_usb does, and
 // require that the record the host had partly received is either lost alone or
 // sent again whole as the first record after the cut
@@ -1164,20 +1260,13 @@ void test_link_reset_loses_cut_record(Bench& bench) {
     std::mt19937 random(91);
     unsigned cuts = 0, partial_cuts = 0, resent = 0;
     std::string failing;
-    for (unsigned cut = 0; cut <= 140; ++cut) {
+    for (unsigned cut = 0; cut <= 145; ++cut) {
         Ft600Config config;
         config.seed = 100 + cut;
         config.txe_busy_percent = cut % 2 ? 25 : 0;
         bench.host().configure(config);
 
-        // Queue records of 42, 12, 32, 42 and 12 words framed, so that short ones sit whole in the pins
-        bench.queue_record(map_record(random, cut, 3, 4, 4));
-        bench.queue_record(map_record(random, cut, 4, 1, 1));
-        bench.queue_record(frame_record(random, cut));
-        bench.queue_record(map_record(random, cut, 3, 4, 4));
-        bench.queue_record(map_record(random, cut, 4, 1, 1));
-        bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
-        bench.run_usb(50);
+        queue_five_records(bench, random, cut);
 
         // Cut the response once the host has the chosen number of words, or before any read
         std::vector<ResultRecord> got;
@@ -1191,21 +1280,13 @@ void test_link_reset_loses_cut_record(Bench& bench) {
                 check.expectf(false, "cut %u: the response ended at %u words before the cut", cut, response.words);
                 break;
             }
-            unsigned consumed = 1;
-            for (const ResultRecord& record : response.records) {
-                if (record.words.empty()) break;
-                unsigned whole = 2 + 2 * (record.words[0] & 0xFFF);
-                if (consumed + whole > response.words) break;
-                consumed += whole;
-                got.push_back(record);
-            }
-            partial = response.words - consumed;
+            partial = response.words - keep_whole_records(response, got);
         }
         bench.set_link_reset(true);
         bench.run_usb(20);
-        bench.host().flush();
+        bench.host().abandon();
         bench.set_link_reset(false);
-        bench.run_usb(10);
+        resync(bench, check, "after the link reset");
 
         // Take the partly received record as sent again if it comes first, else write it off
         auto& expected = bench.expected();
@@ -1256,10 +1337,10 @@ void test_board_reset_drops_held_record(Bench& bench) {
     bench.set_board_core_reset(true);
     bench.set_core_in_reset(true);
     bench.run_usb(40);
-    bench.host().flush();
+    bench.host().abandon();
     bench.board_reset_writer();
     bench.release_all_resets();
-    bench.run_usb(20);
+    resync(bench, check, "after the board reset");
 
     bench.queue_record(frame_record(random, 2));
     bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
@@ -1300,33 +1381,388 @@ void test_short_txe_detected(Bench& bench) {
     check.finish();
 }
 
+// Values that the host has written to each register, the reset value included
+using WrittenValues = std::map<uint16_t, std::set<uint32_t>>;
+
+void write_known(Bench& bench, Check& check, WrittenValues& written, uint16_t address, uint32_t value) {
+    written[address].insert(value);
+    check.expectf(write_register(bench, address, value) == 0, "write 0x%04x", address);
+}
+
+// Read every register back and require a value that the host wrote to it
+unsigned check_registers(Bench& bench, Check& check, const WrittenValues& written, const std::string& where,
+                         bool required = true) {
+    unsigned foreign = 0;
+    for (const auto& item : written) {
+        uint8_t status;
+        uint32_t value = read_register(bench, item.first, &status);
+        if (status == 0 && item.second.count(value)) continue;
+        ++foreign;
+        if (required)
+            check.expectf(false, "%s: 0x%04x reads 0x%08x status %u, a value never written", where.c_str(),
+                          item.first, value, status);
+    }
+    return foreign;
+}
+
+// Cut a command after each of its words with a link reset while the FT600
+// clock runs, as a USB PLL lock loss does, or with a board reset. The rest of
+// the command stays in the FT600, followed by the host's next command.
+struct CutCommand {
+    const char* name;
+    unsigned words;
+    std::function<int(Ft600Host&)> send;
+};
+
+void test_cut_command(Bench& bench, bool board) {
+    Check check(board ? "board_reset_drops_cut_command" : "link_reset_drops_cut_command");
+    std::mt19937 random(board ? 103 : 101);
+    WrittenValues written;
+    write_known(bench, check, written, 0x0010, 0x0A0A0010);
+    write_known(bench, check, written, 0x0020, 0x0A0A0020);
+
+    std::vector<CutCommand> commands = {
+        {"REG_WRITE", 4, [](Ft600Host& host) { return host.reg_write(0x0020, 0x00102001); }},
+        {"REG_READ", 2, [](Ft600Host& host) { return host.reg_read(0x0020); }},
+        {"REG_READ_REPEAT", 3, [](Ft600Host& host) { return host.reg_read_repeat(0x0020, 2); }},
+        {"RESULT_READ", 2, [](Ft600Host& host) { return host.result_read(0x1000); }},
+    };
+    written[0x0020].insert(0x00102001);
+
+    unsigned trials = 0, next_served = 0, next_dropped = 0;
+    for (const CutCommand& command : commands) {
+        for (unsigned taken = 1; taken <= command.words; ++taken) {
+            for (unsigned gaps = 0; gaps < 2; ++gaps) {
+                Ft600Config config;
+                config.seed = 200 + trials;
+                config.rxf_gap_percent = gaps ? 30 : 0;
+                config.rxf_gaps_between_commands = true;
+                bench.host().configure(config);
+                bool results = std::string(command.name) == "RESULT_READ";
+                if (results) {
+                    bench.queue_record(frame_record(random, trials));
+                    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+                    bench.run_usb(50);
+                }
+
+                // Cut once the bridge has taken the chosen number of words
+                int cut = command.send(bench.host());
+                int next = bench.host().reg_read(0x0010);
+                size_t queued = bench.host().queued_words();
+                bool reached = bench.run_until(
+                    [&] { return bench.host().queued_words() + taken <= queued; }, 2000);
+                check.expectf(reached, "%s: the bridge never took %u words", command.name, taken);
+                size_t left = bench.host().queued_words();
+                if (board) {
+                    bench.set_usb_reset(true);
+                    bench.set_core_reset(true);
+                    bench.set_board_core_reset(true);
+                    bench.set_core_in_reset(true);
+                    bench.run_usb(40);
+                    bench.board_reset_writer();
+                    bench.release_all_resets();
+                } else {
+                    bench.set_link_reset(true);
+                    bench.run_usb(20);
+                    bench.set_link_reset(false);
+                }
+                bench.host().forget(cut);
+
+                // The next command is dropped with the rest, unless RXF# rose at its packet boundary
+                bench.run_until([&] { return bench.host().done(next); }, kResyncTimeout + 200);
+                const Response& answer = bench.host().response(next);
+                if (answer.done) {
+                    ++next_served;
+                    check.expectf(answer.status == 0 && first(answer) == 0x0A0A0010,
+                                  "%s cut after %u: REG_READ 0x0010 gave 0x%08x status %u", command.name, taken,
+                                  first(answer), answer.status);
+                } else {
+                    ++next_dropped;
+                }
+                check.expectf(!bench.host().response(cut).done, "%s cut after %u words was answered",
+                              command.name, taken);
+                if (std::string(command.name) == "REG_WRITE" && taken == 2 && gaps == 0)
+                    std::printf("  REG_WRITE 0x0020 cut after c0 and the address, %zu words left: the next "
+                                "REG_READ was %s\n", left, answer.done ? "served" : "dropped");
+                resync(bench, check, command.name);
+                check.expectf(bench.host().queued_words() == 0, "%s: %zu words left in the FT600", command.name,
+                              bench.host().queued_words());
+                check_registers(bench, check, written, std::string(command.name) + " cut");
+                if (results) {
+                    std::vector<ResultRecord> got = read_results(bench, bench.expected().size(), 4096, check);
+                    compare_records(bench, got, check);
+                }
+                size_t problems = check.problems.size();
+                check.host_clean(bench.host());
+                if (check.problems.size() != problems)
+                    check.expectf(false, "%s cut after %u words, RXF# gaps %s: host saw the errors above",
+                                  command.name, taken, gaps ? "on" : "off");
+                bench.host().clear_gaps();
+                ++trials;
+            }
+        }
+    }
+    std::printf("  %u cuts, the next command served %u times at a packet boundary and dropped %u times\n",
+                trials, next_served, next_dropped);
+    check.expect(next_dropped > 0, "the next command was never dropped");
+    bench.host().configure(Ft600Config());
+    check.finish();
+}
+
+// Outcome of one stop of the FT600 clock
+struct StopTally {
+    unsigned trials = 0;
+    unsigned caught = 0;
+    unsigned faulty = 0;
+    unsigned foreign = 0;
+    std::set<uint64_t> phases;
+};
+
+// Stop the FT600 clock, then wait for the link reset that the late flag
+// asserts. A stop that goes unnoticed gets a link reset from the testbench, so
+// that the next trial starts clean. Returns whether the flag rose.
+bool stop_and_recover(Bench& bench, unsigned cycles, StopTally& tally) {
+    unsigned late_before = bench.late_rises();
+    tally.phases.insert(bench.since_beat() % 8);
+    bench.stop_ft600(cycles);
+    bench.run_until([&] { return !bench.ft600_stopped(); }, 100);
+    bench.run_usb(12);
+    bool caught = bench.late_rises() != late_before;
+    ++tally.trials;
+    if (caught) {
+        ++tally.caught;
+        bench.run_until([&] { return !bench.clock_late() && !bench.bridge_in_reset(); }, 1000);
+    } else {
+        bench.run_usb(400);
+        bench.set_link_reset(true);
+        bench.run_usb(20);
+        bench.set_link_reset(false);
+    }
+    return caught;
+}
+
+void print_tally(const char* what, unsigned stop, const StopTally& tally) {
+    std::printf("  %s, stop of %2u cycles: %3u trials, %3u caught, %3u with a wrong outcome, phases %zu of 8\n",
+                what, stop, tally.trials, tally.caught, tally.faulty, tally.phases.size());
+}
+
+// Stop the FT600 clock while the bridge reads six queued REG_WRITEs
+void test_clock_stop_receive(Bench& bench) {
+    Check check("clock_stop_during_receive");
+    Ft600Config config;
+    config.seed = 301;
+    bench.host().configure(config);
+    WrittenValues written;
+    std::map<uint16_t, uint32_t> current;
+    for (unsigned i = 0; i < 6; ++i) {
+        uint16_t address = static_cast<uint16_t>(0x0010 + 4 * i);
+        current[address] = 0x0B0B0000u | address;
+        write_known(bench, check, written, address, current[address]);
+    }
+
+    for (unsigned stop = 1; stop <= 20; ++stop) {
+        StopTally tally;
+        for (unsigned offset = 0; offset < 24; ++offset) {
+            Check trial("");
+            std::map<uint16_t, uint32_t> values;
+            for (auto& item : current) {
+                values[item.first] = 0xC0000000u | stop << 16 | offset << 8 | item.first;
+                written[item.first].insert(values[item.first]);
+                bench.host().reg_write(item.first, values[item.first]);
+            }
+
+            // Stop in a cycle where RD# is low, at every phase of the divider
+            bench.run_until([&] { return !bench.top()->usb_rd_n; }, 500);
+            bench.run_usb(offset / 8 * 5);
+            bench.run_until([&] { return !bench.top()->usb_rd_n && bench.since_beat() % 8 == offset % 8; }, 200);
+            bool caught = stop_and_recover(bench, stop, tally);
+            unsigned errors = static_cast<unsigned>(bench.host().errors().size());
+            int missed = resync(bench, trial, "after the stop");
+
+            // Every register holds its value from before or the new one
+            unsigned foreign = 0;
+            for (auto& item : current) {
+                uint8_t status;
+                uint32_t value = read_register(bench, item.first, &status);
+                if (status == 0 && (value == item.second || value == values[item.first])) {
+                    item.second = value;
+                    continue;
+                }
+                ++foreign;
+                trial.expectf(false, "stop %u offset %u: 0x%04x reads 0x%08x", stop, offset, item.first, value);
+            }
+            trial.host_clean(bench.host());
+            bool wrong = !caught || !trial.problems.empty() || missed < 0;
+            if (wrong) ++tally.faulty;
+            if (foreign) ++tally.foreign;
+            if (stop >= 3) {
+                check.expectf(caught, "stop %u offset %u not caught", stop, offset);
+                for (const std::string& problem : trial.problems) check.problems.push_back(problem);
+            } else if (wrong && tally.faulty <= 2) {
+                std::printf("  stop %u offset %u %s: %u host errors, %u registers with a value never written%s\n",
+                            stop, offset, caught ? "caught" : "missed", errors, foreign,
+                            missed < 0 ? ", resync failed" : "");
+            }
+
+            // Write known values again after a missed stop
+            if (foreign) {
+                for (auto& item : current) {
+                    item.second = 0x0D0D0000u | stop << 8 | offset;
+                    write_known(bench, trial, written, item.first, item.second);
+                }
+                bench.host().clear_errors();
+            }
+        }
+        print_tally("receive", stop, tally);
+        if (tally.foreign) std::printf("    %u trials left a register with a value never written\n", tally.foreign);
+        if (stop >= 3) check.expectf(tally.phases.size() == 8, "stop %u met %zu phases", stop, tally.phases.size());
+    }
+    bench.host().configure(Ft600Config());
+    check.finish();
+}
+
+// Stop the FT600 clock while records of a RESULT_READ go out, around every
+// record's first word and elsewhere, with TXE# low and with TXE# stalls
+void test_clock_stop_transmit(Bench& bench) {
+    Check check("clock_stop_during_transmit");
+    std::mt19937 random(311);
+    bench.host().allow_check_failures(true);
+    // Words received before the stop: r0, then records of 43, 13, 33, 43 and 13 words framed
+    std::vector<unsigned> cuts;
+    for (unsigned start : {2u, 45u, 58u, 91u, 134u})
+        for (unsigned near = start - 2; near <= start + 2; ++near) cuts.push_back(near);
+    for (unsigned cut = 6; cut < 145; cut += 9) cuts.push_back(cut);
+
+    // The cut points leave the divider phase to chance, so every phase must be met over the stops that count
+    std::set<uint64_t> phases;
+    for (unsigned stop = 1; stop <= 20; ++stop) {
+        StopTally tally;
+        unsigned resent = 0, lost = 0;
+        for (size_t index = 0; index < cuts.size(); ++index) {
+            unsigned cut = cuts[index];
+            Check trial("");
+            Ft600Config config;
+            config.seed = 400 + stop * 64 + static_cast<unsigned>(index);
+            config.txe_busy_percent = index % 2 ? 25 : 0;
+            bench.host().configure(config);
+            queue_five_records(bench, random, cut);
+
+            int id = bench.host().result_read(65535);
+            bench.run_until([&] { return bench.host().response(id).words >= cut || bench.host().done(id); },
+                            20000);
+            bool caught = stop_and_recover(bench, stop, tally);
+
+            // Keep the whole records of the cut response
+            const Response& response = bench.host().response(id);
+            std::vector<ResultRecord> got;
+            unsigned consumed = keep_whole_records(response, got);
+            unsigned partial = response.words > consumed ? response.words - consumed : 0;
+            bool finished = response.done;
+            unsigned errors = static_cast<unsigned>(bench.host().errors().size());
+            trial.host_clean(bench.host());
+            int missed = resync(bench, trial, "after the stop");
+
+            // A record partly received comes again whole first, or is lost with a gap of one
+            auto& expected = bench.expected();
+            const size_t cut_index = got.size();
+            const bool inside = !finished && partial != 0 && cut_index < expected.size();
+            std::vector<ResultRecord> rest = read_results(
+                bench, expected.size() > cut_index ? expected.size() - cut_index - (inside ? 1 : 0) : 0, 4096, trial);
+            int last = bench.host().result_read(4096);
+            bench.run_until([&] { return bench.host().done(last); }, 20000);
+            for (const ResultRecord& record : bench.host().response(last).records) rest.push_back(record);
+            if (inside) {
+                if (!rest.empty() && rest[0].sequence == expected[cut_index].sequence) {
+                    ++resent;
+                } else {
+                    ++lost;
+                    expected.erase(expected.begin() + static_cast<long>(cut_index));
+                }
+            }
+            got.insert(got.end(), rest.begin(), rest.end());
+            compare_records(bench, got, trial);
+            trial.host_clean(bench.host());
+            bench.host().clear_gaps();
+
+            bool wrong = !caught || !trial.problems.empty() || missed < 0;
+            if (wrong) ++tally.faulty;
+            if (stop >= 3) {
+                check.expectf(caught, "stop %u after %u words not caught", stop, cut);
+                if (!trial.problems.empty())
+                    check.expectf(false, "stop %u after %u words (%u into a record, TXE# stalls %s):", stop, cut,
+                                  partial, index % 2 ? "on" : "off");
+                for (const std::string& problem : trial.problems) check.problems.push_back("  " + problem);
+            } else if (wrong && tally.faulty <= 2) {
+                std::printf("  stop %u after %u words %s: %u host errors before the resync, %zu problems%s\n", stop,
+                            cut, caught ? "caught" : "missed", errors, trial.problems.size(),
+                            trial.problems.empty() ? "" : (": " + trial.problems[0]).c_str());
+            }
+        }
+        print_tally("transmit", stop, tally);
+        std::printf("    cut records sent again whole %u, lost with a gap %u\n", resent, lost);
+        if (stop >= 3) phases.insert(tally.phases.begin(), tally.phases.end());
+    }
+    check.expectf(phases.size() == 8, "stops of 3 cycles or more met %zu phases", phases.size());
+    std::printf("  %u records failed their check word and were taken as cut\n", bench.host().check_failures());
+    bench.host().allow_check_failures(false);
+    bench.host().configure(Ft600Config());
+    check.finish();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
 
-    test_model_checks();
+    // Take case names from the command line, or run every case
+    std::set<std::string> only;
+    for (int i = 1; i < argc; ++i)
+        if (argv[i][0] != '+') only.insert(argv[i]);
 
+    struct Case {
+        const char* name;
+        std::function<void(Bench&)> run;
+    };
+    std::vector<Case> cases = {
+        {"fpga_registers", test_fpga_registers},
+        {"block_window", test_block_window},
+        {"reg_read_repeat", test_read_repeat},
+        {"unknown_op", test_unknown_op},
+        {"result_read_whole_records", test_results},
+        {"result_stream_rate", test_stream_rate},
+        {"result_fifo_full_drops_whole_records", test_result_fifo_full},
+        {"core_reset_answers_status_2", test_core_reset_status},
+        {"access_first_cycle_after_core_reset", test_access_after_core_reset},
+        {"core_reset_during_access", test_core_reset_in_flight},
+        {"core_reset_mid_record_gap", test_core_reset_gap},
+        {"soft_core_reset_round_trip", test_soft_core_reset},
+        {"heavy_back_pressure_mixed_traffic", test_back_pressure},
+        {"fpga_regs_first_cycle_after_reset", test_fpga_regs_first_cycle},
+        {"link_reset_loses_only_cut_record", test_link_reset_loses_cut_record},
+        {"board_reset_drops_held_record", test_board_reset_drops_held_record},
+        {"board_reset_mid_stream", test_board_reset_mid_traffic},
+        {"link_reset_drops_cut_command", [](Bench& bench) { test_cut_command(bench, false); }},
+        {"board_reset_drops_cut_command", [](Bench& bench) { test_cut_command(bench, true); }},
+        {"clock_stop_during_receive", test_clock_stop_receive},
+        {"clock_stop_during_transmit", test_clock_stop_transmit},
+        {"short_txe_pulse_is_detected", test_short_txe_detected},
+    };
+    for (const std::string& name : only) {
+        bool known = name == "model_checks" || name == "read_pending_at_reset_release";
+        for (const Case& item : cases) known = known || name == item.name;
+        if (!known) {
+            std::printf("unknown case %s\n", name.c_str());
+            ++failed;
+        }
+    }
+
+    if (only.empty() || only.count("model_checks")) test_model_checks();
+
+    // The first case brings the bench out of its board reset, so it always runs
     Bench bench;
     test_read_after_reset(bench);
-    test_fpga_registers(bench);
-    test_block_window(bench);
-    test_read_repeat(bench);
-    test_unknown_op(bench);
-    test_results(bench);
-    test_stream_rate(bench);
-    test_result_fifo_full(bench);
-    test_core_reset_status(bench);
-    test_access_after_core_reset(bench);
-    test_core_reset_in_flight(bench);
-    test_core_reset_gap(bench);
-    test_soft_core_reset(bench);
-    test_back_pressure(bench);
-    test_fpga_regs_first_cycle(bench);
-    test_link_reset_loses_cut_record(bench);
-    test_board_reset_drops_held_record(bench);
-    test_board_reset_mid_traffic(bench);
-    test_short_txe_detected(bench);
+    for (const Case& item : cases)
+        if (only.empty() || only.count(item.name)) item.run(bench);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

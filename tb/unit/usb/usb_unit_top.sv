@@ -55,7 +55,9 @@ module usb_unit_top (
     output logic             monitor_fpga_setup,
     output logic             monitor_block_setup,
     output logic             monitor_usb_clock_running,
-    output logic             monitor_clock_beat
+    output logic             monitor_clock_beat,
+    output logic             monitor_usb_clock_late,
+    output logic             monitor_bridge_reset
 );
 
     logic        reg_req, reg_write, reg_ack, reg_err;
@@ -76,10 +78,28 @@ module usb_unit_top (
     logic        trace_psel, trace_pready, trace_pslverr;
     logic [31:0] trace_prdata;
 
-    // Reset the bridge alone on a link loss, as the USB PLL lock does
+    // Reset the bridge alone on a link loss, as the USB PLL lock or a late
+    // FT600 beat does through the reset control, which releases it on the
+    // second clk_usb edge
     logic rst_bridge;
+    logic clock_late;
 
-    assign rst_bridge = rst_usb || rst_link;
+    logic link_request;
+
+`ifdef BVM_PLANT_NO_LATE_RESET
+    assign link_request = rst_usb || rst_link;
+`else
+    assign link_request = rst_usb || rst_link || clock_late;
+`endif
+
+    bvm_reset_sync link_sync (
+        .clk     (clk_usb),
+        .arst_in (link_request),
+        .rst_out (rst_bridge)
+    );
+
+    assign monitor_usb_clock_late = clock_late;
+    assign monitor_bridge_reset   = rst_bridge;
 
     // Time the FT600 clock with clk_core in place of clk_ref
     logic clock_beat;
@@ -93,7 +113,8 @@ module usb_unit_top (
         .usb_clock_running (monitor_usb_clock_running),
         .clk_usb,
         .rst_usb,
-        .usb_clock_beat    (clock_beat)
+        .usb_clock_beat    (clock_beat),
+        .usb_clock_late    (clock_late)
     );
 
     bvm_usb_bridge bridge (

@@ -62,6 +62,10 @@ The testbench also watches the block's own reset, APB and result ports, the slot
 | `usb_clock_loss` | with four clip slots recorded and the replay running, the FT600 clock and `clk_usb` stop together and the USB PLL lock drops for 1 ms while the block is in row 90 and the host is 1 to 27 words into a record, chosen by the seed (6 with seed 1) |
 | `usb_clock_loss_record_tail` | the same four times in one run, with the host 1, 21 and 41 words into a 42-word record and 2 words (the frame word) into the record after a whole one |
 | `usb_clock_runout` | in continuous mode, the FT600 clock stops while `clk_usb` runs on for 20 us, then the lock drops and `clk_usb` stops for 60 us. Eight cuts: the host 1, 21 and 41 words into a record, right after a record's last word with TXE# low, 2 words into the record after a whole one, RXF# low with a register write's command word on the data pins, on the edge that took a register write's last word, and once more after a record's last word with the lock kept high for the whole outage |
+| `usb_glitch_commands` | the FT600 clock stops for 3, 5 and 20 cycles while `clk_usb` runs on and the USB PLL keeps its lock, each time with RD# low while the bridge reads six queued REG_WRITEs to PROBE_SELECT (after 6, 9 and 14 of the 24 words) |
+| `usb_glitch_records_short`, `usb_glitch_records_long` | the same stops, of 3 and 5 cycles or of 20 cycles, while the bridge sends a RESULT_READ: right after a record's last word with TXE# low, after a record's first word, 21 words into a record and 38 words into a 42-word record |
+| `usb_lock_loss_mid_command` | the USB PLL lock drops for 2 us, with the FT600 clock and `clk_usb` running, after the bridge has read two words of a REG_WRITE. The first write is 0x00102001 to 0x0020, followed by a REG_READ of 0x0010 (design review L6), and the second is 0x00342001 to PROBE_SELECT |
+| `usb_board_reset_mid_command` | the board reset button is held for 10 us after the bridge has read two words of a REG_WRITE of 0x00342001 to PROBE_SELECT, and the host then programs the design again |
 | `trace_capture` | three trace captures read through the FT600, each compared word for word with the block's debug port as the testbench recorded it: a level match at a known pixel that wraps the memory, a software trigger before the pre-trigger count fills, and an edge match armed twice (see Trace buffer in the documents) |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
 | `clip_attempt_survives_resets` | clip record, an SDRAM reset in mid-recording, a core reset with the block in row 120, and an SDRAM reset of the complete clip. The records after each SDRAM reset must name attempts above every one before it, and the core reset must leave the attempt as it was (about 21 s of wall time) |
@@ -75,13 +79,23 @@ When the FT600 clock stops, the host gives up the RESULT_READ in flight. Its who
 
 Which of the two outcomes is right depends on whether the bridge had confirmed the cut record's first word before the link reset. The testbench watches that confirmation (`first_taken` of the bridge, made public by `tb/top/probe.vlt`) up to the first `clk_usb` edge of the link reset, and the outcome must agree with it. It also holds the outcome to the FT600 cycles that the host saw after the record's first word. A record cut with no FT600 edge after its first word must come again, and one whose first word was followed by 24 or more FT600 cycles must be lost, because two beats of the clock monitor confirm a word within that time. The gate-level build has no bridge scope, so it checks the FT600 cycles only and says so.
 
-The host starts again 1 us after the lock has returned, with no command open. The link reset is released only once the FT600 clock has run for 2,500 `clk_ref` cycles (100 us), so the host's first command waits in the FT600 until then. `usb_clock_loss` then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
+The host starts again 1 us after the lock has returned, with no command open, and follows the procedure of USB link loss in the Host protocol document (`Bench::resync`). The same procedure runs after every board reset, power-up included. The host forgets its open commands and its response parser (`abandon()` of the FT600 model) but leaves the words that the FT600 already holds, then sends a REG_READ of FPGA_ID, again after every 20 us without an answer, up to 40 times. The link reset is released only once the FT600 clock has run for 2,500 `clk_ref` cycles (100 us), and the bridge then drops whatever the FT600 holds, so 5 or 6 of these reads go unanswered at power-up and after a stopped FT600 clock. The host sends no RESULT_READ from the link loss until FPGA_ID is answered, and no word may reach it between the reset that cut its commands and the resync. `usb_clock_loss` then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
 
 `usb_clock_loss_record_tail` cuts the link four times in one run. With seed 1 the record cut after 1 word comes again and the records cut after 21 and 41 words are lost. With the bridge as it was before the link-loss rules of the Host protocol document, it fails at the cut after 41 words: by then the bridge had taken the next record (frame word, header and four body words) into its transmit buffer, and the link reset lost it as well.
 
 `usb_clock_runout` stops the FT600 clock while `clk_usb` runs on, so that the bridge sees frozen TXE# and RXF# levels, which look like a bus that takes and gives a word in every cycle. After each cut the bridge's link reset must be seen within the 20 us run-out, and no register request may leave the bridge between the cut and the host's restart. The link must then return with no host action beyond starting again. FPGA_ID and DOMAIN_STATUS (0x8) must read correctly, and the block, the SDRAM controller and the board reset must be untouched. After each of the two register writes, PROBE_SELECT must still hold its old value, and in the cut with the lock kept the FT600 clock monitor must have reported the stopped clock. Two frame records must arrive between cuts. The case takes about 27 s of wall time for 25 ms of simulated time. With seed 1 it cuts four records, of which the ones cut at the first word and at the frame word come again whole and the two others are lost.
 
 A beat of the clock monitor reaches `clk_usb` up to 4 cycles after the divider steps, so a beat can still be on its way when the FT600 clock stops. The cuts at a first word, at a record end and on the taken register write are therefore aimed at a divider step, which the testbench reads from the monitor (`divider`). A bridge that takes the first beat after a word as its confirmation then fails these cuts. The write is aimed by timing a write of the unchanged value first, with RXF# gaps switched off.
+
+### Short clock stops and resets in a command
+
+The glitch cases stop the FT600 clock for a few cycles (`Bench::pause_ft600_clock`) while `clk_usb` runs on and the lock stays high, as a PLL that rides through a short stop does. The FT600 model is neither sampled nor driven in those cycles, so the bridge sees frozen TXE#, RXF# and data. Neither the host nor the FT600 model is told of the stop. The testbench gives up the open RESULT_READ at the first `clk_usb` edge of the link reset that follows, after the FT600 has taken the word that the bridge drove into that edge, and the host waits 30 us, its time-out, before the resync. Words that the frozen TXE# appeared to take are lost, so the frame that the host was receiving can have a hole and fail its check word. From the stop to the resync the FT600 model accepts a failed check, and the testbench compares the cut record with the model only in the words that came before the stop.
+
+Every stop must be followed by a link reset within the 30 us. In `usb_glitch_commands` the writes that were answered must be the first ones of the batch, and PROBE_SELECT must then read a value of the batch no older than the last write answered, or its old value when none was answered. The testbench reads it past the model and then writes the last value again through the model, as a host that issues its commands again. In the record cases the cut record must follow the table of USB link loss in the Host protocol document. A record cut after its first word must come again whole, one cut 21 or 38 words in must be lost with a gap of one, and every record after it must match the model.
+
+In `usb_lock_loss_mid_command` the cut write must get no answer. After the resync the register that it named must read its old value or the value written, the read that follows must match the model, and the FT600 model must see no header that it did not expect. `usb_board_reset_mid_command` requires PROBE_SELECT to read its reset value 0 after the resync, and the records to start again at sequence 0 once the host has programmed the design again. The board reset clears the result FIFO and the FPGA registers, so the testbench drops the records it still expected and starts its register mirror afresh when the button is released.
+
+The FT600 model can raise RXF# between any two words, whereas the chip does so only between USB packets, and the host protocol keeps every command within one packet. The testbench therefore switches the model's RXF# gaps off from a link loss, a clock stop or a board reset until FPGA_ID has been answered, so that the bridge's drop after a reset cannot end inside a command. Note also that the host of `usb_glitch_commands` queues six writes and the FT600 model checks every response header against the oldest open command. The Host protocol document allows a response that a stop cut to take its last words from the next one, so a stop in the middle of the responses would fail this case although the design behaves as documented. With seed 1 no write of the batch is answered before the link reset at any of the three stops.
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
@@ -153,3 +167,24 @@ build/top/mutants/words-count-at-once/top_tb usb_clock_runout
 | `words-count-at-once` | two register requests leave the bridge after the frozen command word |
 
 `usb_clock_loss_record_tail` also fails on `first-taken-at-once`, at the cut after 1 word. The bridge's own plants `BVM_PLANT_TX_ONE_BEAT` and `BVM_PLANT_RX_ONE_BEAT` in `bvm_usb_pins.sv`, which confirm on one beat, fail `usb_clock_runout` too: the first loses the record cut at its first word, and the second lets the register write taken as the clock stops reach the register bus.
+
+The short-stop and drop rules of the bridge each have a plant, and a copy of `bvm_reset_ctrl.sv` takes `usb_clock_late` out of the link reset. You build the benches with the define or the copy in folders of your own:
+
+```
+P="-GSDRAM_INIT_CYCLES=26667 -GVIDEO_HOLD_CYCLES=2500 -GRESET_HOLD_CYCLES=16"
+make BUILD=build/plant-no-drain TOP_MODEL_LIB=build/model/libbvm_model.a \
+  TOP_PARAMS="$P -DBVM_PLANT_NO_DRAIN" build/plant-no-drain/top/sim/top_tb
+make BUILD=build/plant-no-late-check TOP_MODEL_LIB=build/model/libbvm_model.a \
+  TOP_PARAMS="$P -DBVM_PLANT_NO_LATE_CHECK" build/plant-no-late-check/top/sim/top_tb
+make BUILD=build TOP_MUTANT_SOURCE=rtl/lib/bvm_reset_ctrl.sv \
+  'TOP_MUTANT_RULE_late-not-reset=-e "s/ \|\| usb_clock_late\)/)/"' \
+  build/top/mutants/late-not-reset/top_tb
+```
+
+| Bench | Cases that fail | First failure |
+|---|---|---|
+| `BVM_PLANT_NO_DRAIN` | every case, already at power-up, and in particular `usb_lock_loss_mid_command`, `usb_board_reset_mid_command` and `usb_glitch_commands` | the FPGA_ID reads that waited in the FT600 during the power-up link reset are answered after it. In the lock-loss case the rest of the cut write then answers as REG_WRITE tag 01 (header 0x2101 where the REG_READ of FPGA_ID was expected), and PROBE_SELECT reads 0x8000106c, made of the resync read's words |
+| `BVM_PLANT_NO_LATE_CHECK` | none | identical transcripts. The flag asserts the link reset in the cycle in which it rises, before the late beat, so passing that beat on is not seen at the ports |
+| `late-not-reset` | `usb_glitch_commands`, `usb_glitch_records_short`, `usb_glitch_records_long` | no link reset after the stop, then response headers out of step (0x0302 where a REG_WRITE header was expected) and framing lost |
+
+A stop can leave a hole right after a whole record, so that the words after it carry no frame mark. The cut check therefore counts the records that passed their check word, and takes the cut record's sequence number from the model when the host never saw its frame mark. An earlier version of the check took the last record that the host parser had opened as the cut one and failed `usb_glitch_records_short` on the design's correct outcome (`runs/usb-link-glitch.md`).
