@@ -81,6 +81,11 @@ def command_trace(device: Device, args: argparse.Namespace) -> None:
         print(f"{index:5d} probe 0x{sample.probe:016x} phase 0x{sample.phase:02x} mark {sample.mark:03b}")
 
 
+def command_resync(device: Device, args: argparse.Namespace) -> None:
+    missed = device.resync(attempts=args.attempts)
+    print(f"FPGA_ID answered after {missed} unanswered attempts")
+
+
 def command_decode(args: argparse.Namespace) -> None:
     with open(args.file, "rb") as handle:
         data = handle.read()
@@ -127,6 +132,9 @@ def build_parser() -> argparse.ArgumentParser:
     p = sub.add_parser("trace", help="read trace samples from a data port")
     p.add_argument("address", type=number)
     p.add_argument("samples", type=number)
+    p = sub.add_parser("resync", help="after a link loss or a board reset, flush the link and read FPGA_ID "
+                                      "until it answers")
+    p.add_argument("--attempts", type=int, default=10, help="FPGA_ID reads before giving up (default 10)")
     p = sub.add_parser("decode", help="decode a file of 32-bit record words, no device needed")
     p.add_argument("file")
 
@@ -138,6 +146,8 @@ def main(argv: Optional[List[str]] = None) -> int:
     args = parser.parse_args(argv)
     if getattr(args, "max_words", MIN_RESULT_WORDS) < MIN_RESULT_WORDS:
         parser.error(f"--max-words must be at least {MIN_RESULT_WORDS}")
+    if getattr(args, "attempts", 1) < 1:
+        parser.error("--attempts must be at least 1")
     try:
         if args.command == "decode":
             command_decode(args)
@@ -145,7 +155,8 @@ def main(argv: Optional[List[str]] = None) -> int:
         device = open_device(args)
         handlers = {"read": command_read, "write": command_write, "repeat": command_repeat,
                     "results": command_results, "contrast": command_contrast,
-                    "contrast-read": command_contrast_read, "trace": command_trace}
+                    "contrast-read": command_contrast_read, "trace": command_trace,
+                    "resync": command_resync}
         handlers[args.command](device, args)
     except (DeviceError, TransportError, RecordError, ValueError, TimeoutError, OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)

@@ -7,8 +7,10 @@ from .protocol import Response, ResponseDecoder
 from .records import Record, SequenceTracker, decode_record
 from .transport import Transport, TransportError
 
-# The largest record (514 words) framed, plus r0 and the end word
-MIN_RESULT_WORDS = 2 + 2 * 514 + 2
+FPGA_ID_ADDRESS = 0x8000
+
+# The largest record (514 words) framed with its check word, plus r0 and the end word
+MIN_RESULT_WORDS = 2 + 2 * 514 + 3
 
 
 class DeviceError(Exception):
@@ -43,8 +45,14 @@ class Device:
         while not response.done:
             got = self.transport.read_words(256, self.timeout)
             if not got:
-                raise TransportError(f"no answer to op {op} tag 0x{tag:02x} within {self.timeout} s")
-            self.decoder.feed(got)
+                error = TransportError(f"no answer to op {op} tag 0x{tag:02x} within {self.timeout} s")
+                error.response = response
+                raise error
+            try:
+                self.decoder.feed(got)
+            except protocol.ProtocolError as error:
+                error.response = response
+                raise
         return response
 
     @staticmethod
@@ -57,6 +65,32 @@ class Device:
         if response.status == protocol.STATUS_CORE_IN_RESET:
             raise CoreInReset(f"{what}: {text}", response.status)
         raise DeviceError(f"{what}: {text}", response.status)
+
+    def resync(self, attempts: int = 10) -> int:
+        """Bring the host back in step with the bridge after a link loss or a board reset.
+
+        The bridge drops whatever the FT600 held when its reset ended, so a
+        command can vanish without an answer, while a late answer to an older
+        command can still arrive. Each attempt therefore flushes the host side,
+        drops words until one timeout passes without any, and reads FPGA_ID.
+        The first answer of any status ends the wait. Returns the number of
+        attempts that went unanswered.
+        """
+        for missed in range(attempts):
+            self._settle()
+            tag = self._next_tag()
+            try:
+                self._run(protocol.encode_reg_read(tag, FPGA_ID_ADDRESS), protocol.OP_REG_READ, tag)
+            except (TransportError, protocol.ProtocolError):
+                continue
+            return missed
+        raise TransportError(f"no answer to FPGA_ID in {attempts} attempts of {self.timeout} s")
+
+    def _settle(self) -> None:
+        self.transport.flush()
+        while self.transport.read_words(256, self.timeout):
+            pass
+        self.decoder = ResponseDecoder()
 
     def read(self, address: int) -> int:
         tag = self._next_tag()
@@ -82,13 +116,29 @@ class Device:
         return values
 
     def result_read(self, max_words: int = 0xFFFF) -> List[Record]:
-        """One RESULT_READ. Returns the whole records it carried."""
+        """One RESULT_READ. Returns the whole records it carried.
+
+        A read that the link cuts raises TransportError, or ProtocolError where
+        a record fails its check word, with the whole records that came before
+        in its records attribute, and they are counted by the sequence check
+        as usual.
+        """
         tag = self._next_tag()
-        response = self._run(protocol.encode_result_read(tag, max_words), protocol.OP_RESULT_READ, tag,
-                             max_words=max_words)
+        try:
+            response = self._run(protocol.encode_result_read(tag, max_words), protocol.OP_RESULT_READ, tag,
+                                 max_words=max_words)
+        except (TransportError, protocol.ProtocolError) as error:
+            cut = getattr(error, "response", None)
+            error.records = self._whole_records(cut.frames) if cut is not None else []
+            raise
         self._check(response, "result read")
+        return self._whole_records(response.frames)
+
+    def _whole_records(self, frames: List[protocol.ResultFrame]) -> List[Record]:
         records = []
-        for frame in response.frames:
+        for frame in frames:
+            if not frame.checked:
+                break
             self.sequence.feed(frame.sequence)
             records.append(decode_record(frame.words, sequence=frame.sequence))
         return records

@@ -30,6 +30,15 @@ class ProtocolError(Exception):
     """A response word that does not fit the protocol."""
 
 
+def record_crc(words: List[int], crc: int = 0xFFFF) -> int:
+    """CRC-16 CCITT (0x1021) over 16-bit words, as the bridge closes each record."""
+    for word in words:
+        crc ^= word
+        for _ in range(16):
+            crc = (crc << 1 ^ 0x1021 if crc & 0x8000 else crc << 1) & 0xFFFF
+    return crc
+
+
 def _word(value: int, name: str) -> int:
     if not 0 <= value <= 0xFFFF:
         raise ValueError(f"{name} 0x{value:x} does not fit 16 bits")
@@ -76,6 +85,7 @@ def bytes_to_words(data: bytes) -> List[int]:
 class ResultFrame:
     sequence: int
     words: List[int] = field(default_factory=list)
+    checked: bool = False
 
 
 @dataclass
@@ -103,6 +113,7 @@ class ResponseDecoder:
         self._state = "header"
         self._left = 0
         self._partial = 0
+        self._crc = 0xFFFF
 
     def expect(self, op: int, tag: int, count: int = 0, max_words: int = 0) -> Response:
         response = Response(op=op, tag=tag, count=count, max_words=max_words)
@@ -177,10 +188,21 @@ class ResponseDecoder:
 
         if self._state == "sequence":
             response.frames.append(ResultFrame(sequence=word))
+            self._crc = record_crc([FRAME_MARK, word])
             self._left = 1
             self._state = "record_low"
             return None
 
+        if self._state == "check":
+            expected = self._crc
+            if word != expected:
+                raise ProtocolError(f"record {response.frames[-1].sequence}: check word 0x{word:04x}, "
+                                    f"expected 0x{expected:04x}")
+            response.frames[-1].checked = True
+            self._state = "mark"
+            return None
+
+        self._crc = record_crc([word], self._crc)
         if self._state == "record_low":
             self._partial = word
             self._state = "record_high"
@@ -197,5 +219,5 @@ class ResponseDecoder:
             if self._left == 0:
                 raise ProtocolError("record of length 0")
         self._left -= 1
-        self._state = "mark" if self._left == 0 else "record_low"
+        self._state = "check" if self._left == 0 else "record_low"
         return None

@@ -2,6 +2,7 @@
 
 import os
 import select
+import stat
 import time
 from collections import deque
 from typing import Callable, Deque, List, Optional
@@ -20,6 +21,9 @@ class Transport:
     def read_words(self, count: int, timeout: float) -> List[int]:
         raise NotImplementedError
 
+    def flush(self) -> None:
+        """Drop every word waiting in either direction on the host side."""
+
     def close(self) -> None:
         pass
 
@@ -32,6 +36,7 @@ class FileTransport(Transport):
     """
 
     def __init__(self, write_path: str, read_path: str) -> None:
+        self._write_path = write_path
         self._out = os.open(write_path, os.O_WRONLY | os.O_CREAT | os.O_APPEND, 0o644)
         self._in = os.open(read_path, os.O_RDONLY | os.O_NONBLOCK)
         self._spare = b""
@@ -64,6 +69,26 @@ class FileTransport(Transport):
         self._spare = data[whole:]
         return bytes_to_words(data[:whole])
 
+    def flush(self) -> None:
+        self._spare = b""
+        while select.select([self._in], [], [], 0)[0]:
+            if not os.read(self._in, 4096):
+                break
+
+        # Take back what the relay has not yet read, which only a pipe allows
+        if not stat.S_ISFIFO(os.fstat(self._out).st_mode):
+            return
+        unread = os.open(self._write_path, os.O_RDONLY | os.O_NONBLOCK)
+        try:
+            while True:
+                try:
+                    if not os.read(unread, 4096):
+                        break
+                except BlockingIOError:
+                    break
+        finally:
+            os.close(unread)
+
     def close(self) -> None:
         os.close(self._out)
         os.close(self._in)
@@ -84,6 +109,9 @@ class MemoryTransport(Transport):
         while self._queue and len(words) < count:
             words.append(self._queue.popleft())
         return words
+
+    def flush(self) -> None:
+        self._queue.clear()
 
 
 class Ft600Transport(Transport):

@@ -107,12 +107,13 @@ class SimBridge:
             out = [self._header(op, 0, tag)]
             while self.fifo:
                 sequence, record = self.fifo[0]
-                if 2 + 2 * len(record) > budget:
+                if 3 + 2 * len(record) > budget:
                     break
                 self.fifo.popleft()
-                budget -= 2 + 2 * len(record)
-                out += [protocol.FRAME_MARK, sequence]
+                budget -= 3 + 2 * len(record)
+                framed = [protocol.FRAME_MARK, sequence]
                 for word in record:
-                    out += [word & 0xFFFF, word >> 16]
+                    framed += [word & 0xFFFF, word >> 16]
+                out += framed + [protocol.record_crc(framed)]
             return out + [protocol.END_WORD]
         return [self._header(op, protocol.STATUS_UNKNOWN_OP, tag)]

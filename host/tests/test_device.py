@@ -58,8 +58,8 @@ class ResultTest(unittest.TestCase):
         device, bridge = device_with_bridge()
         bridge.add_record(frame_record())
         bridge.add_record(frame_record())
-        self.assertEqual(len(device.result_read(1 + 32 + 1)), 1)
-        self.assertEqual(len(device.result_read(1 + 32)), 0)
+        self.assertEqual(len(device.result_read(1 + 33 + 1)), 1)
+        self.assertEqual(len(device.result_read(1 + 33)), 0)
         self.assertEqual(len(device.result_read(1000)), 1)
 
     def test_small_budget_refused_for_streaming(self):

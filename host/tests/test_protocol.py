@@ -10,7 +10,7 @@ def frame_words(sequence, record):
     words = [protocol.FRAME_MARK, sequence]
     for word in record:
         words += [word & 0xFFFF, word >> 16]
-    return words
+    return words + [protocol.record_crc(words)]
 
 
 class EncodeTest(unittest.TestCase):
