@@ -615,6 +615,12 @@ without a synchronizer in ``usb_clk_monitor``. A release that meets a clock edge
 can only shift the divider's phase by one cycle, which no consumer of the
 divided clock depends on. The row bounds the path with one period all the same.
 
+The USB link reset synchronizer ``usb_link_sync`` is also set from ``clk_usb``
+itself, by the monitor's ``usb_clock_late`` flop (Reset plan, USB link reset).
+That input starts and ends in ``clk_usb``, so it is not a crossing. Its release
+is synchronized like the others, and its assertion is asynchronous as for every
+source of a domain reset.
+
 One of the six capture event toggles is never raised, so synthesis removes
 its synchronizer flops and the table counts five. The lock inputs of the video
 clock monitor (PLL lock and the receiver's lock pin) and the board reset button

@@ -221,21 +221,66 @@ in them. Three faults were found.
    * - L6
      - The host sends REG_WRITE to 0x0020 with 0x00102001 (c0, 0x0020, 0x2001, 0x0010). The link reset is asserted after the bridge has read c0 and the address, with the FT600 clock still running, as in a USB PLL lock loss. The last two words stay in the FT600, and after the release the bridge reads 0x2001 as a REG_WRITE with tag 01 and 0x0010 as its address. The host's next command, REG_READ 0x0010, becomes its write data, so 0x0010 is written with 0x00101012 and the host sees a header it did not expect. A board reset in mid-command does the same.
      - major
-     - Not fixed. After a link or board reset the bridge should discard received words until it has seen RXF# high, and the host must flush the FT600's OUT pipe before its first new command.
-     - none yet; a reviewer's copy of the unit testbench shows it when the FT600 model keeps its words over the reset (the unit case flushes them)
-     - open, listed in the known issues
+     - After every link or board reset the pin engine reads words and drops them until it has seen RXF# high. The host flushes its own side of the pipe and reads ``FPGA_ID`` until it is answered, after a quiet timeout each time (Host protocol, USB link loss). A command that waited in the FT600 over the reset is dropped with no response.
+     - unit cases link_reset_drops_cut_command and board_reset_drops_cut_command (a cut after every word of every command type, the FT600 model keeping its words); top-level cases usb_lock_loss_mid_command (this case, through a USB PLL lock loss) and usb_board_reset_mid_command; host tests of ``Device.resync``. The unit cases, the top-level cases and a formal plant fail with ``BVM_PLANT_NO_DRAIN``.
+     - fixed
    * - L7
      - The FT600 clock stops while RD# is low for 1 to 20 cycles, shorter than the monitor's timeout, and the PLL keeps its lock. The frozen word is read again in every stopped cycle, and the beats after the clock returns count the copies. Of six queued REG_WRITEs, register 0x0014 is written with 0x00140014 and the host sees 5 to 13 errors. On the transmit side, words that the frozen TXE# appears to take are dropped without a gap, and a record's first word among them releases the held words.
      - major
-     - Not fixed. In ``clk_usb``, assert the link reset when two beats are more than 9 cycles apart (normally 8), which fires before any copied word is counted for a stop of 2 or more FT600 cycles, and state that a stop of one cycle is not detected.
-     - none yet; a reviewer's copy of the unit testbench shows it for stops of 1, 2, 4, 12 and 20 cycles
-     - open, listed in the known issues
+     - ``bvm_usb_beat_check`` raises ``usb_clock_late`` in ``clk_usb`` when 9 cycles pass without a beat (normally 8), which asserts the link reset and passes no beat to the pin engine until 16 beats in a row have come in time, so a word moved during the stop is never counted. A stop of three or more FT600 cycles is always caught. One of one cycle, and one of two when the synchronizer resolves unfavourably, is not (Host protocol, USB link loss). The transmit side needed the record check word of L12 as well.
+     - unit cases clock_stop_during_receive and clock_stop_during_transmit (stops of 1 to 20 cycles at every divider phase, six queued REG_WRITEs and five records around their first words); top-level cases usb_glitch_commands, usb_glitch_records_short and usb_glitch_records_long; reset control case usb_clock_late; formal tasks of the pause harness (Formal check). The unit receive case fails when the flag does not reset the bridge, and the top-level cases fail on a reset control without the flag.
+     - fixed for stops of three cycles or more; a stop of one or two cycles is a listed limit
    * - L8
      - Host protocol gave 33 ``clk_usb`` cycles for a REG_READ of an FPGA register and 46 cycles for four commands during a core reset, but the confirmation wait makes them 47 and 60. The test checks the second figure against 200 only.
      - minor
      - The document gives the measured figures and the cost of the confirmation.
-     - ``make usb-test`` (47.0 and 60 cycles printed)
+     - ``make usb-test`` (47.0 and 60 cycles printed; 46.8 and 62 after the fourth round)
      - fixed in the document; the test bound is not tightened
+
+A fourth round covered the fixes of L6 and L7, the late-beat check, the drop after
+a reset and the host tool's resync. It was given to a reviewer who had no part in
+them, with the requirements and the changed sources and documents. The reviewer ran
+a copy of the unit testbench that stops the FT600 clock while ``clk_usb`` runs on
+(stops of 2 to 20 cycles at 16 phases of the divider gave no wrong or repeated
+access) and a testbench of the beat check alone with chosen gap sequences, and
+worked the flag against the board reset, the link reset, the ``clk_ref`` timeout
+and the PLL lock without finding a fault there. The unit testbench written for the
+fix found L12. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L9
+     - Gaps of 8, one of 12, then gaps of 8. The late flag is high for 16 beats with the late one counted among them, so only 15 beats in time pass before it falls, where the documents say 16.
+     - minor
+     - A beat counts towards the hold only when it came within 9 cycles of the one before.
+     - the reviewer's beat-check testbench (23 passed, 1 failed before the fix); the pause harness's ``beat_rules`` proof (Formal check)
+     - fixed
+   * - L10
+     - ``Device.resync`` with a 1 s timeout and a link that answers the first attempt 1.0004 s late and every later one in 0.5 ms. The late answer arrives during the second attempt, which then fails on its tag, and the third attempt flushes before the second answer has come, so all ten attempts fail although the bridge answers every command.
+     - minor
+     - Before each attempt, resync drops words until one timeout passes without any, then reads ``FPGA_ID``.
+     - host test ``test_resync_latency`` (fails on the old resync)
+     - fixed
+   * - L11
+     - The host protocol said that a command waiting in the FT600 at the end of a reset is dropped whole, and also that the drop can end at a packet boundary, where later commands are served. The host procedure discarded every word of an open response, including the whole records of a cut RESULT_READ. The Clock crossings document named only ``clk_ref`` as a source of ``rst_usb_link``, and rows L6 and L7 were still open.
+     - minor
+     - The documents give both outcomes of the drop and keep the whole records of a cut RESULT_READ, the host tool returns them with the error, and the documents name the ``clk_usb`` source of the link reset.
+     - host test ``test_cut_result_read_loses_only_the_cut_record``; ``make docs-check``
+     - fixed
+   * - L12
+     - A stop of 3 to 10 FT600 cycles while the bridge sends records, with TXE# low. The words that the frozen TXE# appeared to take are lost, the clock returns before the late flag, and the FT600 takes the words after them, so the host receives a record with a hole in it. Where the hole is near the record's end, the record is completed with words of the next one and taken as whole with wrong contents. In the unit case 28 of 720 stops of 3 to 20 cycles gave such a stream.
+     - major
+     - Every result frame ends in a CRC-16 check word of its words (Host protocol, Result frames). The host treats a frame whose check word fails as cut and drops the rest of the response, and the link reset that follows within a few words ends it. A hole in a register response leaves it short, so it ends in a timeout when the host waits for each response, as the host tool does.
+     - unit case clock_stop_during_transmit (no wrong outcome for any stop of 2 to 20 cycles, 74 frames failing their check word and taken as cut); top-level case usb_glitch_records_short, which took a record with a hole as whole on the bridge without the check word
+     - fixed
 
 Score engine over code steps 1 to 4
 -----------------------------------

@@ -63,18 +63,25 @@ RESULT_READ sends whole records only. Each record travels as a result frame:
 
 .. code-block:: text
 
-   0xA55A, sequence[15:0], w0[15:0], w0[31:16], w1[15:0], ... , w(L-1)[31:16]
+   0xA55A, sequence[15:0], w0[15:0], w0[31:16], w1[15:0], ... , w(L-1)[31:16], check
 
-A record of L words takes 2 + 2L words. The record formats are in the
+A record of L words takes 3 + 2L words. The record formats are in the
 Specification, Result records, and L is the length field of the header ``w0``. The
 bridge holds the frame word and the header of the next record before it commits to
 a frame, so it knows L in advance.
 
+The check word is the CRC-16 of the frame's other words, 0xA55A first, with the
+polynomial 0x1021 and the register preset to 0xFFFF. Each 16-bit word is taken
+whole, most significant bit first: XOR it into the register, then shift the
+register left 16 times, XORing in 0x1021 whenever the bit shifted out is 1. A
+frame whose check word differs is not a record that you can use (see USB link
+loss). Treat it as cut, and drop the rest of that response.
+
 ``max_words`` counts every word of the response, r0 and the end word included. A
 record is sent only if its frame and the end word still fit, and the response is
 never shorter than r0 and the end word, so a ``max_words`` below 2 acts as 2. The
-largest record is a scale-0 map record of 514 words (1,030 words framed), so pass at
-least 1,032 when you want every record to be able to pass. A record that does not
+largest record is a scale-0 map record of 514 words (1,031 words framed), so pass at
+least 1,033 when you want every record to be able to pass. A record that does not
 fit stays in the FIFO for the next RESULT_READ.
 
 You must parse the frames by their lengths. A data half equal to 0x5AA5 or 0xA55A
@@ -144,8 +151,8 @@ Resets
 ------
 
 The read side of the result FIFO is reset by the board reset only. The bridge is
-reset by the USB link reset (``rst_usb_link``), which the board reset and a lost
-USB PLL lock assert, and takes the board reset (``rst_board``) as well for the
+reset by the USB link reset (``rst_usb_link``), which the board reset, a lost
+USB PLL lock and the FT600 clock monitor assert (USB link loss), and takes the board reset (``rst_board``) as well for the
 record it holds. A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from
 the reset control, does not touch the bridge. The input ``core_bus_in_reset``
 tells the bridge that the register bus is in reset, and the bridge answers every
@@ -186,20 +193,67 @@ cycles (320 ns) it asserts the link reset, as a lost PLL lock does. The link res
 is released once the FT600 clock has run without such a gap for
 ``USB_HOLD_CYCLES`` (2,500 ``clk_ref`` cycles, 100 us) and the PLL is locked.
 
+The monitor also times the beats in ``clk_usb`` (see below). When 9 ``clk_usb``
+cycles pass without a beat it raises ``usb_clock_late``, which asserts the link
+reset through the reset control at once, and lowers it after 16 beats in a row
+that came in time, not counting the late one.
+
 The link reset clears the bridge, its receive and transmit buffers and every
 command in flight, but not the result FIFO or the record that the bridge holds.
-After the link returns, discard what you have received of the open response and
-issue a new command. Note that the FT600 keeps the words of a command that the
-bridge had not yet read, and this version reads them after the release as the
-start of a new command (Design review, L6, open). Until that is fixed, a command
-that the link reset cut can leave the bridge out of step with the host.
+The FT600 keeps the words of a command that the bridge had not yet read. After
+every link reset and every board reset the pin engine therefore reads words and
+drops them until it has seen RXF# high, which means that the FT600 holds no word,
+and only then passes words to the command sequencer. A command that was waiting
+in the FT600 when the reset ended is dropped with them, and you get no response
+to it. Note that the FT600 can raise RXF# for a few cycles between two USB packets
+while it holds more words, so the drop can end at a packet boundary, and the
+commands after that boundary are then served and answered in order. Keep every
+command within one USB packet, as the host tool does by sending each command in a
+write of its own, so that such a boundary is also a command boundary. After a
+link loss or a board reset you therefore:
+
+#. stop sending, and flush the host side of the FT600's OUT pipe, so that no old
+   word reaches the FT600 later;
+#. wait until no word has arrived for one timeout, discarding what does arrive,
+   then send a REG_READ of ``FPGA_ID``, and repeat both until it is answered. The
+   answer shows that the link is back and that the bridge has dropped or served
+   what was left;
+#. keep the whole records that an open RESULT_READ carried before the cut, discard
+   the rest of the open response, and issue your commands again.
+   A REG_WRITE that got no response may or may not have been made, so read the
+   register back where it matters.
+
+The host tool does the first two steps in ``Device.resync`` (User guide).
 
 In ``clk_usb`` the monitor gives a beat for every edge of the divided clock, one
 every 8 FT600 cycles and at most 4 ``clk_usb`` cycles late. The pin engine counts
 a word as moved only at the second beat after it, which proves an FT600 clock edge
 after the word. A received word reaches the command sequencer only then, so a
-command word frozen on the pins after the clock has stopped is not executed,
-provided that the stop lasts until the link reset (Design review, L7).
+command word frozen on the pins after the clock has stopped is not executed.
+
+``clk_usb`` and the FT600 clock have one frequency, so the beats come 8 cycles
+apart, or 7 or 9 when the synchronizer takes one toggle a cycle later than the one
+before. A stop of the FT600 clock that the PLL rides through stretches the gap by
+its length. The monitor raises ``usb_clock_late`` in the cycle after the ninth
+without a beat, so the late beat itself is never passed to the pin engine, and
+passes no beat until the flag falls. Whatever the pins moved during the stop is
+therefore never counted, and the link reset clears it. On the transmit side the
+words that the frozen TXE# appeared to take during the stop are lost, and when the
+clock returns before the link reset the FT600 takes the words after them, so the
+response that you receive has a hole and then ends. A hole in a result frame makes
+its check word fail, and you treat that frame as cut. A hole in a register
+response leaves it short, so it ends in a timeout as long as you wait for each
+response before you send the next command, as the host tool does. If you queue
+several commands, a response can instead take its last words from the next one,
+so discard the register responses that came in the last 16 words before a
+timeout. A stop of three or more
+FT600 cycles is always caught this way. A stop of one cycle gives a gap of 8 to
+10 cycles and is caught only when the synchronizer resolves late after it, and a
+stop of two cycles (a gap of 9 to 11) is missed when the synchronizer resolves
+late before it and early after it. A stop that is missed while RD# is low reads
+the frozen word twice, and one while WR# is low loses the word that the frozen
+TXE# appeared to take (Design review, L7). These figures assume that the PLL keeps
+its phase through the stop.
 
 Words that the bridge has taken from the result FIFO live in its own registers and
 in the 16-word transmit buffer until the FT600 takes them, and the link reset
@@ -229,12 +283,7 @@ Whichever applies, a record that you have received only in part is never
 completed later, so you discard it and keep whole records only. A whole record
 is never sent twice. Counting the first word takes 9 to 20 cycles, in which the
 frame word and header go out and the body waits, so a RESULT_READ streams fewer
-words per cycle than the pins allow (see the unit tests below). The monitor does
-not see a stop of the FT600 clock shorter than about 240 to 320 ns, which the PLL
-can ride through without losing its lock. In such a gap a received word that is
-frozen on the pins is read again and counted by the beats after the clock returns,
-and a word that the frozen TXE# appears to take is dropped (Design review, L7,
-open).
+words per cycle than the pins allow (see the unit tests below).
 
 FT600 interface
 ---------------
@@ -315,23 +364,39 @@ The unit testbench (``make usb-test``) builds the bridge, the FT600 clock monito
 the APB master, the decoder, the FPGA registers, an APB model of the block port
 with random wait states, a trace port model and the result FIFO under Verilator,
 with ``clk_usb`` and the FT600 clock at 100 MHz and ``clk_core`` at 50 MHz with
-drift. Its FT600 model checks every
+drift. The bridge takes its link reset through ``bvm_reset_sync`` from the board
+reset, the testbench's link reset input and ``usb_clock_late``, so it leaves reset
+on the second ``clk_usb`` edge as in the design. Its FT600 model checks every
 strobe rule above, bus contention and the turnaround, and its host side checks
 tags, response lengths, framing, ``max_words``, sequence gaps and every record word.
-The last run gave 20 passed, 0 failed. ``make usb-coverage`` runs it with line
-coverage: 170 of 170 lines of the command sequencer, 94 of 94 of the pin engine, 25
-of 25 of the FT600 clock monitor, 30 of 32 of the APB master and 55 of 56 of the
-FPGA registers are reached, and the lines missed are unreachable ``default``
-branches.
+The FT600 model ignores the pins while the bridge is in reset and keeps the words
+that it holds. After every board or link reset the testbench follows the steps of
+USB link loss. It forgets its open commands but not the FT600's words, and reads
+``FPGA_ID`` again after each 600-cycle timeout until it is answered.
 
-The unit testbench emulates a link loss by asserting the link reset on the edge
-after the host received its last word and by letting the FT600 model ignore the
-pins from that edge on, as a stopped ``clk_usb`` does. In the last run 19 of the
-135 cuts inside a record came before the record's first word was counted, and that
-record was sent again whole, and the case requires both outcomes to occur. The case
-fails on the bridge as it was before the rules of USB link loss (36 of its 141 cuts
-lose a second record), on a bridge that only keeps its held words through the reset
-(30 cuts), and on a pin engine that counts a record's first word as taken at once.
+The last run gave 24 passed, 0 failed. ``make usb-coverage`` runs the same
+testbench with line coverage: 184 of 184 lines of the command sequencer, 99 of 99
+of the pin engine, 25 of 25 of the FT600 clock monitor, 17 of 17 of the beat check,
+30 of 32 of the APB master and 55 of 56 of the FPGA registers are reached, and the
+lines missed are unreachable ``default`` branches.
+
+The testbench emulates a link loss in two ways. A link reset with the FT600 clock
+running, as a lost USB PLL lock gives, is asserted on the edge after the host has
+received a chosen word, or after the bridge has taken a chosen word of a command. A
+stop of the FT600 clock holds ``usb_clk`` low and freezes the FT600 model for 1 to
+20 cycles, so that it neither samples nor drives and its pins keep their levels,
+while ``clk_usb`` runs on. The two clocks share their edges, so the beat
+synchronizer never resolves late and every stop adds exactly its length to the gap
+between beats. A stop of one cycle is therefore never caught here, and a stop of two
+always is.
+
+In the last run of ``link_reset_loses_only_cut_record`` 19 of the 140 link resets
+inside a record came before the record's first word was counted, and that record
+was sent again whole, and the case requires both outcomes to occur. On the bridge
+as it was before the rules of USB link loss the case failed (36 of its 141 cuts
+lost a second record, on the framing of that time), as it did on a bridge that only
+kept its held words through the reset (30 cuts) and on a pin engine that counted a
+record's first word as taken at once.
 
 The rule that only confirmed words count is proved on the pin engine by
 ``make usb-formal`` (Formal check below), and the top-level case
@@ -341,41 +406,76 @@ The rule that only confirmed words count is proved on the pin engine by
 Test                                   Shows
 =====================================  =====================================================================
 model_checks                           each FT600 and host check fails on a bad input
-read_pending_at_reset_release          a command waiting at the end of the board reset is served
+read_pending_at_reset_release          a command waiting at the end of the board reset is dropped whole with no response, and the first ``FPGA_ID`` read after it is answered. The bridge left reset 141 cycles after the board reset
 fpga_registers                         reset values, outputs, W1C, self-clearing SOFT_RESET, every PSLVERR case
 block_window                           reads and writes through APB wait states, block PSLVERR passed on
 reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
 unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
-result_stream_rate                     0.983 words per clk_usb cycle for six 514-word records
+result_stream_rate                     0.984 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
-core_reset_answers_status_2            four commands answered within 60 cycles during a core reset, and the write was not made
+core_reset_answers_status_2            four commands answered within 62 cycles during a core reset, and the write was not made
 access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
 core_reset_during_access               a stalled APB write hit by a core reset gets status 2 at once and is not made, and a burst cut by a reset ends in zeros
 core_reset_mid_record_gap              a record cut by a core reset gives a gap of one
 soft_core_reset_round_trip             SOFT_RESET bit 2 write, reset and self-clear, with MODE kept
 heavy_back_pressure_mixed_traffic      1,500 mixed commands with TXE# and RXF# stalls
 fpga_regs_first_cycle_after_reset      an APB access in the first cycle after the register reset is served
-link_reset_loses_only_cut_record       a link reset after each of the 140 record words of a response of five records (42, 12, 32, 42 and 12 words framed), and one with no response open, half of them under TXE# stalls, loses only the record partly received or sends it again whole
+link_reset_loses_only_cut_record       a link reset after each of the 145 record words of a response of five records (43, 13, 33, 43 and 13 words framed), and one with no response open, half of them under TXE# stalls, loses only the record partly received or sends it again whole
 board_reset_drops_held_record          a board reset drops the record that the bridge holds, and the next record comes with sequence 0
 board_reset_mid_stream                 a board reset in mid-stream, then normal service from sequence 0
+link_reset_drops_cut_command           a link reset after each word of REG_WRITE (0x00102001 to 0x0020), REG_READ, REG_READ_REPEAT and RESULT_READ, each followed by REG_READ 0x0010, with RXF# never high and with RXF# high only between commands (22 cuts). The cut command is never answered, no register takes a value that the host did not write, the host sees no unexpected header, and the next command is answered only when RXF# rose in front of it
+board_reset_drops_cut_command          the same 22 cuts with a board reset
+clock_stop_during_receive              stops of 1 to 20 cycles while RD# is low and the bridge reads six queued REG_WRITEs, 24 of each length at all 8 phases of the divider. Every stop of 2 cycles or more raises ``usb_clock_late``, each register keeps its value or takes the new one, and the resync works. Stops of 1 cycle are never caught, and 15 of the 24 leave a register with a value never written
+clock_stop_during_transmit             stops of 1 to 20 cycles during a RESULT_READ of five records, 41 of each length, 25 of them within two words of a record's first word, half under TXE# stalls. Every stop of 2 cycles or more raises ``usb_clock_late``, and each gives an outcome of the USB link loss table, with a record that fails its check word taken as cut
 short_txe_pulse_is_detected            breaking the TXE# rule is caught
 =====================================  =====================================================================
+
+While the FT600 clock is stopped, the pin engine takes the frozen TXE# as accepting
+every word that it writes. When the clock returns before the late flag has asserted
+the link reset, 10 cycles after the last beat, the FT600 takes the words after
+those, and the host receives the response with a hole in it. Before the record
+check word, 28 of the 720 stops of 3 to 20 cycles in ``clock_stop_during_transmit``
+gave such a stream, and where the hole came just before a record's end the host
+completed the record with the words that followed and took it as whole with wrong
+contents. With the check word, every such record fails its check and is taken as
+cut (74 in the last run), and no stop of 2 to 20 cycles gives an outcome outside
+the USB link loss table. Stops of 1 cycle, which are never caught here, lose or
+repeat words.
+
+``make usb-test-plants`` builds the testbench in folders of its own with a planted
+fault and runs only the cases named for it, each of which must fail (4 passed, 0
+failed in the last run).
+
+===========================  ===========================================  ==============================================================
+Plant                        Fault                                        Cases that must fail
+===========================  ===========================================  ==============================================================
+``BVM_PLANT_NO_DRAIN``       the pin engine never drops received words    read_pending_at_reset_release, link_reset_drops_cut_command, board_reset_drops_cut_command
+``BVM_PLANT_NO_LATE_RESET``  the late flag does not reset the bridge      clock_stop_during_receive
+===========================  ===========================================  ==============================================================
+
+``BVM_PLANT_NO_LATE_RESET`` is planted in the testbench top and stands for a reset
+control that ignores ``usb_clock_late``. ``BVM_PLANT_NO_LATE_CHECK``, which passes
+beats on while ``usb_clock_late`` is high, is equivalent and is not run. The flag
+asserts the link reset in the cycle in which it would hold the late beat back and
+keeps it asserted until two edges after it falls, and the pin engine's reset takes
+priority over a beat, so the bridge behaves the same with and without it.
 
 Formal check
 ~~~~~~~~~~~~
 
 ``make usb-formal`` checks the pin engine's word confirmation with sby, in
-``formal/usb``. The harness runs the pin engine on ``clk_usb`` and models the FT600
-clock in ``clk_usb`` cycles: one FT600 edge a cycle until the clock stops for good,
-TXE# and RXF# frozen from then on, the divider's top bit toggling on every eighth
-edge, and the beat reaching the pins 2 or 3 cycles after the toggle, chosen afresh
-for each toggle, which covers every phase of the PLL and a synchronizer that
-resolves late. TXE# stays high for at least two edges once it rises. The bridge
-side pushes and pops freely, with one first word waiting at a time. Two properties
-are checked, each with the other direction idle: the receive pointer that the
-command sequencer sees never passes the words that an FT600 edge has followed, and
-a first word is never reported taken while no FT600 edge has followed it.
+``formal/usb``. The first harness (``usb_confirm_formal.sv``) runs the pin engine
+on ``clk_usb`` and models the FT600 clock in ``clk_usb`` cycles: one FT600 edge a
+cycle until the clock stops for good, TXE# and RXF# frozen from then on, the
+divider's top bit toggling on every eighth edge, and the beat reaching the pins 2
+or 3 cycles after the toggle, chosen afresh for each toggle, which covers every
+phase of the PLL and a synchronizer that resolves late. TXE# stays high for at
+least two edges once it rises. The bridge side pushes and pops freely, with one
+first word waiting at a time. Two properties are checked, each with the other
+direction idle: the receive pointer that the command sequencer sees never passes
+the words that an FT600 edge has followed, and a first word is never reported
+taken while no FT600 edge has followed it.
 
 =================  =================================================================================
 Task               Result
@@ -388,12 +488,86 @@ plant_rx_one_beat  fails as required: received words counted at the first beat (
 plant_tx_one_beat  fails as required: a first word reported taken at the first beat (``BVM_PLANT_TX_ONE_BEAT``)
 =================  =================================================================================
 
-The checks in CI are bounded. ``make usb-formal-proof`` proves the same two
-properties unbounded with PDR, outside CI, helped by lemmas on the beat timing that
-it proves as well. The receive proof takes about a minute and the transmit proof
-about two hours (``runs/usb-formal.md``). The monitor's own path from the divider to the beat is not in the harness. Its latency
-rests on its two synchronizer flops and the edge flop, and on the routed bound of
-the FT600 clock beat crossing (Clock crossings).
+The second harness (``usb_pause_formal.sv``) lets the FT600 clock pause and run
+again with the PLL keeping its lock and phase. The clock can pause at any cycle,
+for any number of cycles and any number of times, but a pause that ends must have
+lasted at least 3 cycles, because the beat check can miss shorter ones (USB link
+loss). The edges, the divider and the beat are modelled as in the first harness,
+and TXE# and RXF# are frozen while the clock is paused. The beat passes through
+``bvm_usb_beat_check``. The pin engine and the bridge model are reset by a
+``bvm_reset_sync`` whose input is the board reset or ``usb_clock_late``, as in the
+reset control. A word that the pins move in a paused cycle is a copy: a frozen
+word read again, or a word that the frozen TXE# only appears to take. Three
+properties are checked:
+
+* ``rx_sure_ptr`` never passes a received copy before the link reset clears it.
+* ``tx_first_taken`` is never raised for a first word accepted in a paused cycle.
+  This also holds in the cycle in which the link reset asserts, because the held
+  record survives the link reset and is released by ``tx_first_taken``.
+* After every reset, no received word is pushed before RXF# has been sampled high.
+
+The task ``beat_rules`` checks the beat check itself against the rules in USB link
+loss: ``usb_clock_late`` rises in the cycle after the ninth without a beat and at
+no other time, it falls after 16 beats in a row that came in time (a gap of 9
+cycles or less), it has fallen once 16 such beats have come, and no beat reaches
+the pin engine while it is high.
+
+The bounded tasks set the hold of the beat check to 2 beats (``-G HOLD_BEATS=2``),
+so that the link first comes up about 25 cycles after reset rather than about
+135. The hold only sets how long the link stays in reset, and the pin engine
+leaves that reset in the same state whatever its length. The unbounded proofs and
+``beat_rules`` keep the 16 beats of the design.
+
+======================  ======================================================================================
+Task                    Result
+======================  ======================================================================================
+pause_rx                no failure within 80 cycles of reset (receive and drain properties)
+pause_tx                no failure within 60 cycles of reset (about 6 minutes), past the steps at which the transmit plants fail
+pause_reach_rx          covers reached: a pause caught with a copy in the receive buffer (step 30), and two words counted after the link came back (step 72)
+pause_reach_tx          covers reached: a pause caught after a copied first word (step 30), and a first word confirmed after the link came back (step 73)
+beat_rules              proved unbounded with PDR in about 20 s
+plant_tx_no_late_check  fails as required at step 55: the late beat confirms a copied first word in the cycle in which the link reset asserts (``BVM_PLANT_NO_LATE_CHECK``)
+plant_rx_no_late_reset  fails as required at step 48: ``usb_clock_late`` left out of the link reset in the harness (``BVM_PLANT_NO_LATE_RESET``)
+plant_no_drain          fails as required at step 28: a word pushed before RXF# was seen high (``BVM_PLANT_NO_DRAIN``)
+plant_rx_pause_2        fails at step 39, as USB link loss predicts: a pause of 2 cycles between a beat 3 cycles behind its toggle and one 2 cycles behind gives a gap of 9, and the copy is counted
+plant_tx_pause_2        fails at step 54: the same for a copied first word
+plant_beat_rules        fails as required at step 12: a beat passed on while the flag is high (``BVM_PLANT_NO_LATE_CHECK``)
+======================  ======================================================================================
+
+``beat_rules`` first failed at step 133, because ``bvm_usb_beat_check`` counted
+the beat that ends a late gap, and the first beat after a reset, as the first of
+its 16, so the flag fell after 15 beats that came in time (Design review, L9). The
+beat check now counts only beats within 9 cycles of the one before, and leaves its
+reset with the gap count that a beat leaves, and the rules are proved. The two
+transmit plants then failed only beyond the 48 cycles that they had been given, so
+they run to 64.
+
+``BVM_PLANT_NO_LATE_CHECK`` cannot fail on the receive side. The flag resets the
+pin engine in the cycle in which it rises, and ``rx_sure_ptr`` is a register that
+this reset clears, so the late beat that the plant passes on is lost. On the
+transmit side ``tx_first_taken`` is combinational, and the plant fails.
+
+The checks in CI are bounded. ``make usb-formal-proof`` runs the unbounded proofs
+with PDR, outside CI, each allowed 7,200 s. The lemmas of the first harness on the
+beat timing are proved with it. The tasks below are run one at a time with
+``make usb-formal-<task>``.
+
+======================  ===============================================================================
+Task                    Result
+======================  ===============================================================================
+proof_rx                proved in about a minute (``runs/usb-formal.md``)
+proof_tx                proved in about two hours (``runs/usb-formal.md``)
+pause_proof_rx          proved in 103 s: receive and drain properties, hold of 16 beats, without lemmas
+pause_proof_tx          not decided: stopped after 4,500 s with a hold of 16 beats, and again with a hold of 2, so the transmit side rests on the bounded tasks
+equiv_rx_no_late_check  proved in 100 s with ``BVM_PLANT_NO_LATE_CHECK`` and a hold of 16 beats, so the plant is equivalent on the receive side
+plant_tx_no_late_reset  fails as required at step 39, the transmit side of ``BVM_PLANT_NO_LATE_RESET``, after 821 s of ``abc bmc3``, which is too long for CI
+======================  ===============================================================================
+
+The monitor's own path from the divider to the beat is not in either harness. Its
+latency rests on its two synchronizer flops and the edge flop, and on the routed
+bound of the FT600 clock beat crossing (Clock crossings). The pause harness also
+assumes that the PLL keeps its phase through a pause, and the reset control
+appears in it only as the synchronizer of the link reset.
 
 A short four-state run in Icarus (``make usb-xcheck``) checks that no control
 output of the same assembly is unknown in reset, after the board reset and after

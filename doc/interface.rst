@@ -179,8 +179,9 @@ Status  Meaning
 3       unknown op. Only the command word is dropped
 ======  =====================================================================
 
-A result frame is 0xA55A, sequence[15:0] and then each word of one whole record, low
-half first, 2 + 2L words for a record of L words. RESULT_READ sends a record only
+A result frame is 0xA55A, sequence[15:0], each word of one whole record, low half
+first, and a CRC-16 check word, 3 + 2L words for a record of L words. The Host
+protocol document defines the check word. RESULT_READ sends a record only
 when its frame and the end word still fit in max_words, and sends no part of a
 record that is not yet whole. You parse the frames by their lengths, so a data word
 of 0x5AA5 is never taken for the end word. The Host protocol document gives the bus

@@ -45,6 +45,7 @@ Command                                                                     Does
 ``contrast [--scale S] [--step K] [--file F] [--no-commit] [--any-order]``  loads contrast tables into the shadow bank and arms the commit
 ``contrast-read [--scale S] [--step K] [--output F]``                       reads shadow contrast tables back in the table file format
 ``trace ADDRESS SAMPLES``                                                   reads 72-bit trace samples from a data port, three words each
+``resync [--attempts N]``                                                   after a link loss or a board reset, brings the host back in step with the bridge
 ``decode FILE``                                                             decodes a file of 32-bit record words without a device
 ==========================================================================  ====================================================================
 
@@ -126,7 +127,7 @@ a line with the number of records and sequence gaps. It stops after
 records have arrived. One read can bring several records, and all of them are
 printed, so ``--count 6`` can print more than six. ``--max-words`` is the word
 budget of each RESULT_READ (default 65,535), and the tool refuses a budget below
-1,032, because a smaller one could hold back the largest record for good.
+1,033, because a smaller one could hold back the largest record for good.
 
 A map record prints the block maximum of ``vis`` for each 64 x 64 block, and a
 frame record the percentile P, the scored and masked centres of each scale and
@@ -335,7 +336,7 @@ video (bit 0)                    the frame in capture is aborted and counted in 
 SDRAM (bit 1)                    every slot is invalid, so a recorded clip is lost and must be recorded again
 core (bit 2)                     the block abandons its frame, a record in progress is discarded and leaves a sequence gap, and every block register returns to its reset value, so load your contrast tables and other parameters again
 board (``btn_rst_n``)            every register returns to its reset value, the sequence numbers and the attempt number start again, and any trace capture is lost
-USB link (USB PLL lock lost)     commands in flight are lost, and a record that you had partly received leaves a sequence gap (the README's known issues give a case with a gap of two)
+USB link                         commands in flight are lost without an answer, and a record that you had partly received is lost with a sequence gap of one, or comes again whole. Run ``resync`` (see `Link loss and board reset`_)
 ===============================  ==============================================================================
 
 The FPGA registers and the trace buffer are reset only by the board reset, so MODE,
@@ -356,6 +357,70 @@ A refused write was not made, except when the core reset began while the write w
 in flight (for example the SOFT_RESET write itself), so read the register back when
 the outcome matters.
 
+Link loss and board reset
+-------------------------
+
+The USB link reset clears the USB bridge and every command in flight. It is
+asserted by a board reset, by a lost USB PLL lock and by the FT600 clock monitor
+when the FT600 clock stops (Reset plan, USB link reset). A link reset alone keeps
+the clip, the frame in the block and the registers, and the result stream goes on
+with at most the record that was cut missing (Host protocol, USB link loss). You
+notice it as a timeout (``no answer to op ...``) or as a response that does not
+fit its command.
+
+After every link reset and every board reset the bridge reads the words that the
+FT600 still holds and drops them until the FT600 is empty. This keeps the rest of
+a cut command from being read as a new command, but a command that you send while
+the bridge is still dropping is lost whole and never answered. The tool sends each
+command in a write of its own, so that the drop always ends at a command boundary.
+After a link loss or a board reset you therefore:
+
+#. stop every program that sends commands on the link;
+#. run ``resync``, which drops the words waiting on ``--read`` until none has
+   arrived for one ``--timeout``, sends a REG_READ of FPGA_ID, and repeats both
+   until one is answered;
+#. issue your commands again. A REG_WRITE that got no answer may or may not have
+   been made, so read the register back where the outcome matters.
+
+An answer of any status ends ``resync``, because the first command after a board
+reset can be answered with status 2. An answer that arrives late, after its own
+attempt has timed out, counts as unanswered. ``resync`` gives up after
+``--attempts`` reads (default 10) of ``--timeout`` each and exits with status 1,
+which means that the link has not come back. In Python, ``Device.resync`` does the
+same, returns the number of unanswered attempts and raises ``TransportError`` when
+none was answered.
+
+The session below was run against the link stand-in of the resync tests
+(``LinkBridge`` in ``host/tests/test_resync.py``, a ``SimBridge`` whose link can
+be cut). It made the write but lost its answer, then lost the next two commands as
+a bridge that is still dropping words does. The last ``resync`` met a link that
+did not come back within three attempts:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK write 0x8004 0x0302
+   bvm_host: no answer to op 2 tag 0x01 within 1.0 s
+   $ python3 -m bvm_host $LINK resync
+   FPGA_ID answered after 2 unanswered attempts
+   $ python3 -m bvm_host $LINK read 0x8004
+   0x8004: 0x00000302
+   $ python3 -m bvm_host $LINK resync --attempts 3
+   bvm_host: no answer to FPGA_ID in 3 attempts of 1.0 s
+
+Here the write had been made. After a board reset MODE would read 0 instead,
+because the board reset returns every register to its reset value, and the
+sequence numbers start again at 0. With the library, call
+``device.sequence.reset()`` after a board reset so that the restart is not
+counted as a gap.
+
+``resync`` takes back the words that the tool wrote to a ``--write`` pipe and
+that your relay has not yet read. It cannot do that for a regular file, so a relay
+that reads a file must drop its unread words itself when the link is lost. A
+RESULT_READ that the link loss cuts ends in a timeout. The library then raises
+``TransportError`` with the whole records that came before the cut in its
+``records`` attribute, and counts them in the sequence check as usual, so that
+only the cut record is missing.
+
 Errors
 ------
 
@@ -364,7 +429,8 @@ Message                                        Cause
 =============================================  ===================================================================
 ``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
 ``core domain in reset``                       status 2, the access was not attempted
-``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``
+``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``. Run ``resync``
+``no answer to FPGA_ID in 10 attempts``        ``resync`` found the link still down
 ``COMMIT still pending``                       a table load found COMMIT at 1 for 1 s, because no frame reached the barrier
 ``give --write and --read``                    no link was given
 table file messages                            wrong number of entries, an entry that is not decimal or is above 65,535
@@ -384,7 +450,7 @@ For example:
    bvm_host: COMMIT still pending; is a frame passing through the block?
    $ python3 -m bvm_host $LINK results --max-words 512
    ...
-   python3 -m bvm_host: error: --max-words must be at least 1032
+   python3 -m bvm_host: error: --max-words must be at least 1033
    $ python3 -m bvm_host read 0x8000
    bvm_host: give --write and --read, because the FT600 driver is not available on this machine
 
@@ -431,6 +497,8 @@ Name                                    Use
 ``Device.result_read``                  one RESULT_READ, returns decoded ``Record`` objects
 ``Device.results``                      iterates over records until the FIFO is empty
 ``Device.sequence``                     ``SequenceTracker`` with the gaps seen so far, as (expected, received)
+``Device.resync``                       after a link loss, flushes and reads FPGA_ID until answered, returns the unanswered attempts
+``Transport.flush``                     drops the words from the bridge that wait on the host side, unread
 ``contrast.load_tables``                writes steps from ``step`` on of one scale or every scale, checks the order, arms the commit
 ``contrast.read_tables``                reads shadow tables of one scale back
 ``contrast.read_table_file``            reads a four-step or one-step file
@@ -448,5 +516,8 @@ Tests
 They need the model tools (``bvm_gen`` and ``bvm_model``), because one group decodes
 the records that the C++ model writes for a test case and requires the text to
 match the model's own dump line for line. A missing tool fails the run rather than
-skipping it. The other tests run against ``SimBridge``, and two of them run the
-command line over named pipes.
+skipping it. The other tests run against ``SimBridge`` or its link stand-in, and
+some of them run the command line over named pipes. Two resync tests fail in this
+version, one for each limit in `Link loss and board reset`_
+(``test_output_words_not_yet_taken_dropped`` and
+``test_cut_result_read_loses_only_the_cut_record``).

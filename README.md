@@ -91,7 +91,7 @@ named.
 | Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.1.md` | 3460862 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
 | Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.1.md` | 3460862 |
-| USB link loss | only the record that was cut is lost, whatever the cut point | `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts) and `usb_clock_loss_record_tail` pass, the unit link-loss case passes 141 cuts, the pin-level run stops the USB PLL input after a record's last word and gets the next record whole; a record cut before its first word is counted comes again whole; the one-beat plants fail the bounded formal checks, and both properties are proved unbounded. Not met for a stop shorter than the monitor's timeout, and a cut command can be misread after the reset (known issues 1 and 2) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/release-1.1.md`, `runs/usb-formal.md` | 3460862 |
+| USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md` | working tree on a0efb1c |
 | clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.93, 190.08, 186.39, 185.32 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.1.md` | 3460862 |
 | clk_sdram | 133.33 MHz | 177.75, 173.82, 180.80, 184.37 MHz | `runs/release-1.1.md` | 3460862 |
 | clk_core | 50 MHz | 80.93, 71.18, 69.12, 77.14 MHz | `runs/release-1.1.md` | 3460862 |
@@ -124,23 +124,28 @@ named.
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
 
-1. A stop of the FT600 clock shorter than the monitor's timeout (about 240 to
-   320 ns), which the USB PLL can ride through without losing its lock, is not
-   detected (design review L7, major, open). A received word frozen on the pins is
-   read again in every stopped cycle and the beats after the clock returns count the
-   copies, so a register write can take its address as data, and words that the
-   frozen TXE# appears to take are dropped without a sequence gap. A reviewer's copy
-   of the unit testbench shows it for stops of 1 to 20 cycles. The proposed fix, a
-   link reset from `clk_usb` when two beats are more than 9 cycles apart, was not
-   made in time for this release.
-2. After a link reset with the FT600 clock still running (a USB PLL lock loss) or a
-   board reset, the words of a cut command that are still in the FT600 are read as
-   a new command, so the host's next command can become write data (design review
-   L6, major, open). The unit link-loss case flushes the FT600 model at the reset and
-   does not reach this. The bridge should discard received words until RXF# is seen
-   high, and the host tool has no way to flush the FT600 yet.
-3. Counting a record's first word costs 9 to 20 `clk_usb` cycles per record, so a RESULT_READ of six 514-word records streams
-   0.983 words per cycle (0.995 before the change). Between 1 and 23 FT600 cycles
+1. A stop of the FT600 clock of one cycle is never detected, and one of two cycles
+   is missed when the beat synchronizer resolves late before it and early after
+   it (design review L7, limit of the fix). Such a stop while RD# is low reads the
+   frozen word twice, so a register write can take a wrong value, and one while
+   WR# is low loses a response word, which a result frame's check word then shows
+   and which leaves a register response short. In the unit testbench, whose clocks
+   share their edges, every 1-cycle stop goes undetected and 15 of 24 during a batch
+   of writes leave a register with a value never written. The detection figures
+   assume that the USB PLL keeps its phase through a stop, which no test models. A
+   host that queues several commands can receive a register response completed with
+   words of the next one after a caught stop, and must discard the responses of the
+   last 16 words before a timeout; the host tool sends one command at a time.
+2. After every link or board reset the bridge drops the words that the FT600 holds
+   until it sees RXF# high, so a command sent while the link was down is lost and
+   the host must resync (`Device.resync`, the `resync` command). The drop can end
+   where the FT600 raises RXF# between two USB packets, so the documents require
+   every command to travel within one packet. That the FT600 raises RXF# only
+   between packets is an assumption, not checked against a datasheet, and the
+   testbenches' FT600 model raises it only between commands in these cases.
+3. Counting a record's first word costs 9 to 20 `clk_usb` cycles per record, and
+   each result frame carries a check word, so a RESULT_READ of six 514-word records
+   streams 0.984 words per cycle (0.995 before the confirmation). Between 1 and 23 FT600 cycles
    after a record's first word, the top-level link-loss check takes the expected
    outcome (lost or sent again) from the bridge's own probe. Only the bounds at 0
    and at 24 or more cycles are independent of the RTL.
