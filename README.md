@@ -105,7 +105,7 @@ named.
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.16, 74.13, 83.24, 80.33 MHz on seeds 1 to 4 with the four-step engines | `runs/ooc-block-engine.md` | 3532b24 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
-| USB bridge alone | 133 MHz | 200.76 to 210.08 MHz on four seeds with the word confirmation | `runs/ooc-usb.md` | 3532b24 |
+| USB bridge alone | 133 MHz | 186.32 to 204.67 MHz on four seeds with the drop after reset and the record check word | `runs/ooc-usb.md` | f08a29c |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
 | I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 3460862 |
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | 3460862 |
@@ -118,7 +118,7 @@ named.
 | LUTs | about 48,000 (estimate) | 45,729 LUT4 | `runs/release-1.1.md` | 3460862 |
 | Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.1.md` | 3460862 |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.1.md` | 3460862 |
-| CI time | about 20 minutes | 8 min 6 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while the release run and two place-and-route runs shared the machine; 6 min 11 s on commit 3532b24 with less load | `.ci/run` | 3460862, 3532b24 |
+| CI time | about 20 minutes | 6 min 39 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while three formal runs shared the machine | `.ci/run` | a4614c6 |
 
 ## Known issues
 

@@ -101,3 +101,27 @@ plain input of the out-of-context design:
 | With the word confirmation | 210.08 | 202.02 | 206.87 | 200.76 | 694 | 532 |
 
 Every seed passed 150 MHz. The monitor itself sits in `bvm_fpga` and is timed only in the whole design.
+
+## Drop after reset and record check word
+
+The pin engine now drops received words after a reset until RXF# is seen high (one flag), and the command
+sequencer closes each result frame with a CRC-16 check word (a state, a 16-bit register and the CRC step on the
+word being pushed). The same `make usb-ooc USB_OOC_SEED=N` ran on the tree of commit f08a29c, four seeds side by
+side:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| With the word confirmation | 210.08 | 202.02 | 206.87 | 200.76 | 694 | 532 |
+| With the drop and the check word | 188.22 | 199.84 | 204.67 | 186.32 | 761 | 550 |
+
+Every seed passed 150 MHz, the lowest by 24%. On seeds 1 and 4, which lost about 20 MHz, the worst path is the
+record fit compare, whose frame length is now 2L + 3, through its carry chain into `record_fits`, not the CRC
+step:
+
+```
+Info:      setup  0.00  5.37 Source record_fits_TRELLIS_FF_Q.DI
+Info: 1.97 ns logic, 3.40 ns routing
+Info: Max frequency for clock 'clk_usb': 186.32 MHz (PASS at 150.00 MHz)
+```
+
+The beat check is in the FT600 clock monitor and is timed only in the whole design.

@@ -48,3 +48,38 @@ because PDR had to find the facts about the transmit buffer itself (one first wo
 taken, and where the words at the pins sit in it). Both proofs ran on the tree of commit 3532b24, whose pin
 engine and harness are those of release 1.1. The transmit proof is too long for CI and close to its own time
 limit, so a change to the pin engine can leave it undecided.
+
+## Pause harness: a clock that stops and runs again
+
+The late-beat check (`bvm_usb_beat_check`) and the drop after a reset were added to catch a stop of the FT600
+clock that the USB PLL rides through (design review L6 and L7). A second harness, `usb_pause_formal.sv`, lets the
+FT600 clock pause at any cycle for any number of cycles and any number of times, and run again with the PLL
+keeping its lock and phase. A pause that ends must have lasted at least 3 cycles, because the specification
+allows the check to miss shorter ones. The beat passes through `bvm_usb_beat_check`, and the pin engine is reset
+by a `bvm_reset_sync` fed by the board reset or `usb_clock_late`, as in the reset control. The properties: no
+received copy is counted before the reset clears it, no first word accepted in a paused cycle is reported taken,
+no word is pushed after a reset before RXF# has been sampled high, and the beat check's rules (`beat_rules`).
+
+| Task | Engine | Result | Time |
+|---|---|---|---|
+| `pause_rx`, 80 cycles | abc bmc3 | pass | 47 s |
+| `pause_tx`, first at 48 cycles | abc bmc3 | pass, but the transmit plants fail only at steps 54 and 55 | 40 s |
+| `pause_tx`, 60 cycles | abc bmc3 | pass | 380 s in CI |
+| `pause_reach_rx`, `pause_reach_tx` | smtbmc | a pause caught with a copy held, and words counted after the link returned | 12 s, 20 s |
+| `beat_rules`, first version of the check | abc pdr | fails at step 133: the flag fell after 15 beats in time | 18 s |
+| `beat_rules`, check counting only beats in time | abc pdr | proved | 16 s |
+| `plant_no_drain` | abc bmc3 | fails as required, step 28 | 1 s |
+| `plant_rx_no_late_reset` | abc bmc3 | fails as required, step 48 | 4 s |
+| `plant_tx_no_late_check`, 64 cycles | abc bmc3 | fails as required, step 55 | 14 s |
+| `plant_rx_pause_2` | abc bmc3 | fails at step 39, as the specification predicts for a 2-cycle pause | 1 s |
+| `plant_tx_pause_2`, 64 cycles | abc bmc3 | fails at step 54 | 23 s |
+| `plant_beat_rules` | abc bmc3 | fails as required, step 12 | 1 s |
+| `pause_proof_rx` | abc pdr | proved, with the check counting only beats in time | about 100 s |
+| `equiv_rx_no_late_check` | abc pdr | proved: passing the late beat on changes nothing on the receive side | 100 s |
+| `plant_tx_no_late_reset` | abc bmc3 | fails as required, step 39, outside CI | 821 s |
+
+CI runs the bounded tasks with a hold of 2 beats, so that the link first comes up about 25 cycles after reset
+rather than about 135. The hold sets only how long the link stays in reset. The proofs and `beat_rules` keep
+the design's 16 beats. The two transmit plants first failed only beyond the 48 cycles that `pause_tx` had, so the
+plants and `pause_tx` now run to 64 and 60 cycles. A run of `pause_tx` to 64 cycles passed in 1,145 s
+(with the CI suite and the release run sharing the machine), too long for CI.
