@@ -282,6 +282,44 @@ fix found L12. The faults found:
      - unit case clock_stop_during_transmit (no wrong outcome for any stop of 2 to 20 cycles, 74 frames failing their check word and taken as cut); top-level case usb_glitch_records_short, which took a record with a hole as whole on the bridge without the check word
      - fixed
 
+A fifth round covered the record check word, the beat check's hold as fixed after
+L9 and the host parsers, again with a reviewer who had no part in them. A copy of
+the unit testbench with records of 1 to 6 words read at their exact budgets under
+long TXE# stalls, and with a link reset after each of the first 40 words of a
+response of short records, passed, and failed on a record cost of 2L + 2 and on a
+check word that leaves out the low body halves. No fault was found in the CRC paths
+of the sequencer, the budget, a record sent again, or the holes that a caught stop
+can leave. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L13
+     - The command-line tool's ``results`` receives frames 5, 6 and 7, and frame 6 fails its check word. The tool stops with a Python traceback and prints neither frame 5 nor the count line. A cut read that timed out did not print the whole records before the cut either.
+     - major
+     - ``results`` prints the whole records that came before the cut and the count line, then the error, and the tool exits with status 1 and no traceback.
+     - host test ``CheckWordCliTest`` (fails on the tool before the fix)
+     - fixed
+   * - L14
+     - An FT600 clock stop of one cycle, which the beat check does not catch, during a RESULT_READ. The lost word makes a frame fail its check word, no link reset follows, and the host drops the rest of the response, so every later record of it is lost (unit case clock_stop_during_transmit, "got 2 records, expected 4"). The documents said only that the check word shows the lost word.
+     - minor
+     - Host protocol (USB link loss and its table of meeting requests) and the README's known issues give this outcome and ask for the resync after every failed check word.
+     - documents
+     - documented limit
+   * - L15
+     - The user guide said that a cut RESULT_READ ends in a timeout and raises ``TransportError``, and its table of errors had no message for a failed check word.
+     - minor
+     - The guide names both errors and adds the message.
+     - ``make docs-check``
+     - fixed
+
 Score engine over code steps 1 to 4
 -----------------------------------
 

@@ -144,6 +144,7 @@ RESULT_READ with no whole record in the FIFO             r0 and the end word at 
 RESULT_READ with a record still being written            the record is not visible yet, so the case above applies
 core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
 USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one, or sent again whole (see USB link loss). Every other record follows, whatever the cut point
+FT600 clock stop of 1 or 2 cycles that is not caught     in a RESULT_READ, a frame fails its check word and the records after it in that response are lost. In a command, a word can be read twice (see USB link loss)
 TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
 =======================================================  =========================================================================
 
@@ -252,7 +253,11 @@ FT600 cycles is always caught this way. A stop of one cycle gives a gap of 8 to
 stop of two cycles (a gap of 9 to 11) is missed when the synchronizer resolves
 late before it and early after it. A stop that is missed while RD# is low reads
 the frozen word twice, and one while WR# is low loses the word that the frozen
-TXE# appeared to take (Design review, L7). These figures assume that the PLL keeps
+TXE# appeared to take (Design review, L7). In a result frame the lost word makes
+the check word fail, but no link reset follows, so the bridge sends the rest of the
+response, which you drop after the failed check. Every later record of that
+RESULT_READ is then lost, with a sequence gap larger than one. Run the resync after
+every failed check word. These figures assume that the PLL keeps
 its phase through the stop.
 
 Words that the bridge has taken from the result FIFO live in its own registers and

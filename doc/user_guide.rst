@@ -416,10 +416,13 @@ counted as a gap.
 ``resync`` takes back the words that the tool wrote to a ``--write`` pipe and
 that your relay has not yet read. It cannot do that for a regular file, so a relay
 that reads a file must drop its unread words itself when the link is lost. A
-RESULT_READ that the link loss cuts ends in a timeout. The library then raises
-``TransportError`` with the whole records that came before the cut in its
-``records`` attribute, and counts them in the sequence check as usual, so that
-only the cut record is missing.
+RESULT_READ that the link loss cuts ends in a timeout, or in a result frame
+whose check word fails where a short stop of the FT600 clock left a hole in it.
+The library then raises ``TransportError`` or ``ProtocolError`` with the whole
+records that came before the cut in its ``records`` attribute, and counts them in
+the sequence check as usual, so that only the cut record is missing. The
+``results`` command prints those records and the count line before its error
+message. Run ``resync`` after either error.
 
 Errors
 ------
@@ -430,6 +433,7 @@ Message                                        Cause
 ``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
 ``core domain in reset``                       status 2, the access was not attempted
 ``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``. Run ``resync``
+``record 6: check word 0xfae4, expected ...``  a result frame failed its check word, so words of it were lost on the link. Run ``resync``
 ``no answer to FPGA_ID in 10 attempts``        ``resync`` found the link still down
 ``COMMIT still pending``                       a table load found COMMIT at 1 for 1 s, because no frame reached the barrier
 ``give --write and --read``                    no link was given

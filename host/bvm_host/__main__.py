@@ -6,6 +6,7 @@ from typing import List, Optional
 
 from . import contrast, trace
 from .device import Device, DeviceError, MIN_RESULT_WORDS
+from .protocol import ProtocolError
 from .records import RecordError, split_records
 from .transport import FileTransport, Ft600Transport, TransportError
 
@@ -37,12 +38,23 @@ def command_repeat(device: Device, args: argparse.Namespace) -> None:
         print(f"0x{value:08x}")
 
 
-def command_results(device: Device, args: argparse.Namespace) -> None:
-    for record in device.results(limit=args.count, max_words=args.max_words, idle_reads=args.idle_reads):
-        print(record.describe())
+def print_sequence(device: Device) -> None:
     print(f"{device.sequence.records} records, {len(device.sequence.gaps)} sequence gaps")
     for expected, got in device.sequence.gaps:
         print(f"  gap: expected {expected}, got {got}")
+
+
+def command_results(device: Device, args: argparse.Namespace) -> None:
+    # Print the whole records that came before a cut, then report the cut
+    try:
+        for record in device.results(limit=args.count, max_words=args.max_words, idle_reads=args.idle_reads):
+            print(record.describe())
+    except (TransportError, ProtocolError) as error:
+        for record in getattr(error, "records", []):
+            print(record.describe())
+        print_sequence(device)
+        raise
+    print_sequence(device)
 
 
 def command_contrast(device: Device, args: argparse.Namespace) -> None:
@@ -158,7 +170,7 @@ def main(argv: Optional[List[str]] = None) -> int:
                     "contrast-read": command_contrast_read, "trace": command_trace,
                     "resync": command_resync}
         handlers[args.command](device, args)
-    except (DeviceError, TransportError, RecordError, ValueError, TimeoutError, OSError) as error:
+    except (DeviceError, TransportError, ProtocolError, RecordError, ValueError, TimeoutError, OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)
         return 1
     return 0

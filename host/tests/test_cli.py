@@ -101,6 +101,33 @@ def run_contrast(device, args):
     return out.getvalue()
 
 
+class CheckWordCliTest(unittest.TestCase):
+    # A RESULT_READ whose second frame fails its check word: the first frame is kept, the command fails cleanly
+    @staticmethod
+    def frame(sequence, words, bad=False):
+        body = []
+        for word in words:
+            body += [word & 0xFFFF, word >> 16]
+        check = protocol.record_crc([protocol.FRAME_MARK, sequence] + body)
+        return [protocol.FRAME_MARK, sequence] + body + [check ^ (1 if bad else 0)]
+
+    def test_failed_check_word(self):
+        record = frame_record()
+        words = [protocol.OP_RESULT_READ << 12 | 1] + self.frame(5, record) + self.frame(6, record, bad=True)
+        words += self.frame(7, record) + [protocol.END_WORD]
+        with tempfile.TemporaryDirectory() as folder:
+            read_path, write_path = os.path.join(folder, "read.bin"), os.path.join(folder, "write.bin")
+            with open(read_path, "wb") as handle:
+                handle.write(protocol.words_to_bytes(words))
+            code, out, err = run_cli(["--write", write_path, "--read", read_path, "--timeout", "0.2", "results"])
+        self.assertEqual(code, 1)
+        self.assertIn("sequence 5", out)
+        self.assertNotIn("sequence 6", out)
+        self.assertIn("1 records, 0 sequence gaps", out)
+        self.assertIn("check word", err)
+        self.assertNotIn("Traceback", err)
+
+
 class ContrastCliTest(unittest.TestCase):
     def setUp(self):
         self.bridge = SimBridge()

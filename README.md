@@ -128,8 +128,11 @@ Each item gives its reason. A target that is missed stays here until a run meets
    is missed when the beat synchronizer resolves late before it and early after
    it (design review L7, limit of the fix). Such a stop while RD# is low reads the
    frozen word twice, so a register write can take a wrong value, and one while
-   WR# is low loses a response word, which a result frame's check word then shows
-   and which leaves a register response short. In the unit testbench, whose clocks
+   WR# is low loses a response word, which leaves a register response short and
+   makes a result frame fail its check word. No link reset follows, so the host
+   drops the rest of that RESULT_READ and loses every later record in it, with a
+   gap larger than one (seen in the unit case `clock_stop_during_transmit` for
+   stops of one cycle). In the unit testbench, whose clocks
    share their edges, every 1-cycle stop goes undetected and 15 of 24 during a batch
    of writes leave a register with a value never written. The detection figures
    assume that the USB PLL keeps its phase through a stop, which no test models. A
