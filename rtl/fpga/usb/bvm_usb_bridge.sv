@@ -182,13 +182,15 @@ module bvm_usb_bridge (
     logic        record_fits;
 
     assign record_length = held_header[11:0];
-    assign record_words  = {1'b0, record_length, 1'b0} + 14'd3;
+    assign record_words  = {1'b0, record_length, 1'b0} + 14'd2;
 
     // Compare one cycle ahead of the decision to keep the adder off the
-    // enables of the response registers
+    // enables of the response registers. A frame takes 2L + 3 words with its
+    // check word, and 2L + 2 < budget keeps bit 0 of the sum constant, so the
+    // adder and the compare stay short.
     always_ff @(posedge clk_usb) begin
-        record_fits <= {3'b000, record_words} <= budget;
-        record_cost <= record_words;
+        record_fits <= {3'b000, record_words} < budget;
+        record_cost <= {1'b0, record_length, 1'b1} + 14'd2;
     end
 
     // Keep the counter tests off the enables. Each flag is exact by the
