@@ -10,12 +10,13 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 1.1. It builds the whole prototype: capture, the speed bridge in
+This is release 1.2. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
-score engines over code steps 1 to 4, the USB bridge with the registers and the FT600
-clock monitor, and the trace buffer. Every figure of the release comes from one run
-of `make release` on a clean clone of commit 3460862, recorded in
-`runs/release-1.1.md`. Later commits change only documents and run records.
+score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
+clock monitor and its late-beat check, and the trace buffer. Every figure of the
+release comes from one run of `make release` on a clean clone of commit c8af07e,
+recorded in `runs/release-1.2.md`. Later commits change only documents and run
+records.
 
 ## Layout
 
@@ -73,52 +74,52 @@ The full-size runs are outside CI:
 | `make model` | the Murphi frame-store model (needs Debian's rumur) |
 | `make bitstream` | the bitstream of the committed seed (2) |
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
-| `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation (CI runs the bounded checks) |
+| `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation and of the pause harness, about four hours in pairs (CI runs the bounded checks); the pause harness's transmit proof is undecided (known issue 4) |
 | `make release-report` | the table of release figures, which fails on any missing, failed or stale result |
 
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 1.1 is `runs/release-1.1.md`, one `make -j8 release` on a clean clone
-of commit 3460862. CI figures are from `.ci/run` on a fresh clone of the commit
+used. Release 1.2 is `runs/release-1.2.md`, one `make -j8 release` on a clean clone
+of commit c8af07e. CI figures are from `.ci/run` on a fresh clone of the commit
 named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.1.md` | 3460862 |
-| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.1.md` | 3460862 |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.49% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.1.md` | 3460862 |
-| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.1.md` | 3460862 |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.2.md` | c8af07e |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.2.md` | c8af07e |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.48% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.2.md` | c8af07e |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.2.md` | c8af07e |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
-| Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.1.md` | 3460862 |
-| USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md` | working tree on a0efb1c |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.93, 190.08, 186.39, 185.32 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.1.md` | 3460862 |
-| clk_sdram | 133.33 MHz | 177.75, 173.82, 180.80, 184.37 MHz | `runs/release-1.1.md` | 3460862 |
-| clk_core | 50 MHz | 80.93, 71.18, 69.12, 77.14 MHz | `runs/release-1.1.md` | 3460862 |
-| clk_usb | 100 MHz | 144.78, 127.08, 138.48, 125.88 MHz | `runs/release-1.1.md` | 3460862 |
-| clk_ref | 25 MHz | 79.55, 78.49, 76.63, 76.69 MHz | `runs/release-1.1.md` | 3460862 |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 736.38, 667.56, 705.72, 702.25 MHz | `runs/release-1.1.md` | 3460862 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_core, seed 4), 0.359 ns or more on every other clock and seed | `runs/release-1.1.md` | 3460862 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.475 ns of a 10 ns bound | `runs/release-1.1.md` | 3460862 |
-| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-1.1.md` | 3460862 |
-| Bitstream | packs | 1,412,149 bytes from seed 2 | `runs/release-1.1.md` | 3460862 |
+| Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.2.md` | c8af07e |
+| USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-1.2.md` | c8af07e |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.90, 191.94, 188.61, 192.64 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.2.md` | c8af07e |
+| clk_sdram | 133.33 MHz | 180.67, 181.69, 181.59, 175.59 MHz | `runs/release-1.2.md` | c8af07e |
+| clk_core | 50 MHz | 72.74, 69.79, 67.24, 69.76 MHz | `runs/release-1.2.md` | c8af07e |
+| clk_usb | 100 MHz | 129.45, 143.18, 130.45, 133.01 MHz (101.67 to 114.03 MHz on commit a4614c6, before the fit compare was shortened) | `runs/release-1.2.md` | c8af07e |
+| clk_ref | 25 MHz | 83.63, 77.63, 75.59, 85.46 MHz | `runs/release-1.2.md` | c8af07e |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 733.68, 625.39, 766.28, 641.03 MHz | `runs/release-1.2.md` | c8af07e |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_core, seed 4), 0.359 ns or more on every other clock and seed | `runs/release-1.2.md` | c8af07e |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.273 ns of a 10 ns bound | `runs/release-1.2.md` | c8af07e |
+| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-1.2.md` | c8af07e |
+| Bitstream | packs | 1,408,360 bytes from seed 2 | `runs/release-1.2.md` | c8af07e |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.16, 74.13, 83.24, 80.33 MHz on seeds 1 to 4 with the four-step engines | `runs/ooc-block-engine.md` | 3532b24 |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
-| USB bridge alone | 133 MHz | 186.32 to 204.67 MHz on four seeds with the drop after reset and the record check word | `runs/ooc-usb.md` | f08a29c |
+| USB bridge alone | 133 MHz | 188.11 to 207.25 MHz on four seeds with the drop after reset and the record check word | `runs/ooc-usb.md` | c8af07e |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
-| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 3460862 |
-| I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | 3460862 |
+| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | c8af07e |
+| I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
-| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 3460862 |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, six planted model bugs caught | `runs/release-1.1.md` | 3460862 |
-| RTL line coverage | 90% | 97.1% of 2,780 RTL lines (top-level and block testbenches merged) | `runs/release-1.1.md` | 3460862 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-1.1.md` | 3460862 |
-| No unknown control output after reset (Icarus) | none | none at the core level (18 checks) and at the pins of `bvm_top` (42 checks) | `runs/release-1.1.md` | 3460862 |
-| LUTs | about 48,000 (estimate) | 45,729 LUT4 | `runs/release-1.1.md` | 3460862 |
-| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.1.md` | 3460862 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.1.md` | 3460862 |
-| CI time | about 20 minutes | 6 min 39 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while three formal runs shared the machine | `.ci/run` | a4614c6 |
+| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | c8af07e |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, the planted model bugs caught | `runs/release-1.2.md` | c8af07e |
+| RTL line coverage | 90% | 97.2% of 2,816 RTL lines (top-level and block testbenches merged) | `runs/release-1.2.md` | c8af07e |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-1.2.md` | c8af07e |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` (42 checks, and 46 in the link-loss run) | `runs/release-1.2.md` | c8af07e |
+| LUTs | about 48,000 (estimate) | 45,823 LUT4 | `runs/release-1.2.md` | c8af07e |
+| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.2.md` | c8af07e |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.2.md` | c8af07e |
+| CI time | about 20 minutes | 10 min 21 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while the release run shared the machine; 6 min 39 s on commit a4614c6 | `.ci/run` | c8af07e, a4614c6 |
 
 ## Known issues
 
@@ -152,14 +153,19 @@ Each item gives its reason. A target that is missed stays here until a run meets
    after a record's first word, the top-level link-loss check takes the expected
    outcome (lost or sent again) from the bridge's own probe. Only the bounds at 0
    and at 24 or more cycles are independent of the RTL.
-4. The formal check of the word confirmation models the FT600 clock and the
-   monitor's beat in `clk_usb` cycles, with the beat 2 or 3 cycles behind its
-   toggle. The monitor's own divider and synchronizers are outside the harness, and
-   their latency rests on their structure and on the routed bound of the FT600 clock
-   beat crossing. CI runs the checks bounded to 48 cycles (receive) and 32 cycles
-   (transmit) from reset. PDR proves both unbounded outside CI (`make
-   usb-formal-proof`), the transmit property in 7,009 s of the 7,200 s allowed, so a
-   change to the pin engine can leave that proof undecided (`runs/usb-formal.md`).
+4. The formal checks of the USB link model the FT600 clock and the monitor's beat
+   in `clk_usb` cycles, with the beat 2 or 3 cycles behind its toggle, and a pause
+   harness assumes that the PLL keeps its phase and that a pause lasts at least 3
+   cycles. The monitor's own divider and synchronizers, the PLL lock and the
+   `clk_ref` timeout are outside the harnesses. CI runs the checks bounded (48 and
+   32 cycles for the stop, 80 and 60 for the pause, receive and transmit), with a
+   beat hold of 2 instead of 16. `make usb-formal-proof` proves the stop properties
+   and the pause's receive property unbounded (`proof_tx` in 6,106 s of its 7,200
+   s), but left the pause's transmit property undecided at 7,200 s, so that target
+   fails (`runs/usb-formal.md`). The plant that passes the late beat on
+   (`BVM_PLANT_NO_LATE_CHECK`) is caught only by the transmit formal task: in the
+   testbenches the late flag resets the link in the cycle in which it would hold
+   the beat back.
 5. The block testbench checks the decimator against the model with the default
    filter and three other settings (case `decimator_taps`, which catches a reversed
    tap order). Any other setting is checked only by the block smoke test against its
@@ -219,7 +225,7 @@ Each item gives its reason. A target that is missed stays here until a run meets
     that release, and no top-level case tests the margin.
 17. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-18. Against the customer's estimates, which are not targets, the design uses 45,729
+18. Against the customer's estimates, which are not targets, the design uses 45,823
     LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
     Pooling takes 8,237 LUT4 against 3,500, because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the

@@ -124,4 +124,16 @@ Info: 1.97 ns logic, 3.40 ns routing
 Info: Max frequency for clock 'clk_usb': 186.32 MHz (PASS at 150.00 MHz)
 ```
 
+In the whole design the same compare became the limit. The release run of commit a4614c6 met every clock, but
+`clk_usb` reached only 101.67, 105.11, 103.23 and 114.03 MHz on seeds 1 to 4 (125.88 MHz or more in release 1.1),
+and the worst path on seed 1 ran from `held_header` through the sum 2L + 3 and a chain of twelve LUTs into
+`record_fits`, 9.84 ns. With 2L + 2 bit 0 of the sum is constant, and synthesis had kept the compare short. The
+fit is now decided as 2L + 2 < budget, which is the same test, and the cost 2L + 3 for the budget is formed off
+that path (commit c8af07e):
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| Fit compared as 2L + 2 < budget | 200.28 | 188.11 | 207.25 | 206.70 | 753 | 550 |
+
+The worst path of seed 2 now runs from a state flop into the enable of `body_left`, 5.32 ns, 4.20 ns of it routing.
 The beat check is in the FT600 clock monitor and is timed only in the whole design.

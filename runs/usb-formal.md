@@ -83,3 +83,10 @@ rather than about 135. The hold sets only how long the link stays in reset. The 
 the design's 16 beats. The two transmit plants first failed only beyond the 48 cycles that `pause_tx` had, so the
 plants and `pause_tx` now run to 64 and 60 cycles. A run of `pause_tx` to 64 cycles passed in 1,145 s
 (with the CI suite and the release run sharing the machine), too long for CI.
+
+`make usb-formal-proof` ran once more on the working tree between commits a0efb1c and f08a29c, whose pin engine
+is that of f08a29c (the drop after reset added), with the four proofs side by side in pairs. `proof_rx` was proved
+in 41 s and `proof_tx` in 6,106 s of its 7,200 s. `pause_proof_rx` was proved in 100 s, and again in 82 s after
+the beat check's last change (commit f08a29c). `pause_proof_tx` was stopped by its 7,200 s limit undecided, as it
+had been after 4,500 s in an earlier run, so the transmit side of the pause harness rests on the bounded check to
+60 cycles and the run to 64 cycles above. The target therefore fails, and an undecided proof counts as a miss.
