@@ -119,7 +119,7 @@ named.
 | LUTs | about 48,000 (estimate) | 45,823 LUT4 | `runs/release-1.2.md` | c8af07e |
 | Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.2.md` | c8af07e |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.2.md` | c8af07e |
-| CI time | about 20 minutes | 10 min 21 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while the release run shared the machine; 6 min 39 s on commit a4614c6 | `.ci/run` | c8af07e, a4614c6 |
+| CI time | about 20 minutes | 6 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, on a machine without other runs; 10 min 21 s on commit c8af07e while the release run shared the machine | `.ci/run` | 4ccf4bd, c8af07e |
 
 ## Known issues
 
