@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
-.PHONY: all test release model-release release-flow clean planted-bugs docs-check
+.PHONY: all test release release-tools model-release release-flow clean planted-bugs docs-check
 
 all: test
 
@@ -22,11 +22,19 @@ test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal sl
 RELEASE_RUNS := model-release block-test-full top-test-full top-test-clip release-flow coverage gate-smoke \
                 four-state pin-smoke
 
-release:
+release: release-tools
 	-$(MAKE) --no-print-directory -k $(RELEASE_RUNS)
 	$(MAKE) --no-print-directory release-report
 
-model-release:
+# Install what the full-size runs use beyond the chip tools, as .ci/run does
+release-tools:
+	@command -v rumur >/dev/null || { echo "release-tools: installing rumur"; \
+	    apt-get update -qq && apt-get install -y -qq rumur >/dev/null; }
+	@command -v rumur >/dev/null || { echo "release-tools: rumur is missing and could not be installed"; exit 1; }
+	@$(PYTHON) -c "import docutils" 2>/dev/null || $(PYTHON) -m pip install --quiet docutils
+	@echo "release-tools: rumur $$(dpkg-query -W -f='$${Version}' rumur 2>/dev/null || echo unknown)"
+
+model-release: release-tools
 	@mkdir -p $(BUILD)/release
 	@{ $(MAKE) --no-print-directory model; echo $$? > $(BUILD)/release/model.rc; } 2>&1 | tee $(BUILD)/release/model.log
 	@exit $$(cat $(BUILD)/release/model.rc)

@@ -23,6 +23,7 @@ pix_sof      in    1                   first pixel of a frame
 pix_eol      in    1                   last pixel of a line
 pix_abort    in    1                   abort transfer, no pixel
 pix_tag      in    16                  recording attempt [15:8] and slot [7:0], taken with pix_sof
+pix_restart  in    1                   restart the persistence chain, taken with pix_sof
 psel         in    1                   APB3
 penable      in    1                   APB3
 pwrite       in    1                   APB3
@@ -62,31 +63,33 @@ into a shadow copy and takes effect at the next commit (Specification, Frame bar
 and parameter commit). Every other writable register takes effect in the cycle after
 the write.
 
-=======  ================  ======  ==============  ====  =========================================================
-Address  Name              Access  Reset           Sh.   Fields
-=======  ================  ======  ==============  ====  =========================================================
-0x000    BLOCK_ID          RO      0x42564D01      no
-0x004    RECORD_VERSION    RO      1               no    record format version
-0x008    CONTROL           RW      1               no    bit 0 enable. While 0, pix_ready is high and every pixel is dropped
-0x00C    COMMIT            RW      0               no    write 1 to arm. Reads 1 while armed or while the table copy runs
-0x010    STATUS            RO      0               no    [7:0] active generation, [8] in frame, [9] at the frame barrier, [10] table fill after reset
-0x014    FRAME_COUNT       RO      0               no    frames started
-0x018    DROPPED_FRAMES    RO      0               no
-0x01C    DROPPED_RECORDS   RO      0               no
-0x020    DROPPED_PIXELS    RO      0               no
-0x024    FORMAT_ERRORS     RO      0               no
-0x028    FORMAT            RW      0x04380780      yes   [15:0] width, [31:16] height
-0x02C    SCALE_ENABLE      RW      0x1F            yes   bit s enables scale s. A bit of a scale that the build lacks reads 0
-0x030    PERCENTILE        RW      655             yes   q, [15:0]
-0x034    PROBE_SELECT      RW      0               no    probe bus selection
-0x040    GRAD_THRESHOLD0   RW      48              yes   T_0, [12:0]. Scale s at 0x040 + 4s
-0x060    SCALE_WEIGHT0     RW      1               yes   wt_0, [7:0]. Scale s at 0x060 + 4s
-0x080    DECIM_H0          RW      0x01030301      yes   h[0] in [7:0] to h[3] in [31:24], stage 0 to 1. Stage k at 0x080 + 8k
-0x084    DECIM_V0          RW      0x01030301      yes   v[0] to v[3], stage 0 to 1. Stage k at 0x084 + 8k
-0x0A0    DECIM_SHIFT       RW      0x4444          yes   sh of stage k in bits [4k+3:4k]
-0x100    CONTRAST_ADDR     RW      0               no    [9:0] entry v, [11:10] step k - 1, [14:12] scale (7 writes every scale)
-0x104    CONTRAST_DATA     RW      0               yes   [15:0] shadow entry C_s[k][v] at CONTRAST_ADDR, whose bits [11:0] then increment
-=======  ================  ======  ==============  ====  =========================================================
+=======  =================  ======  ==============  ====  =========================================================
+Address  Name               Access  Reset           Sh.   Fields
+=======  =================  ======  ==============  ====  =========================================================
+0x000    BLOCK_ID           RO      0x42564D01      no
+0x004    RECORD_VERSION     RO      2               no    record format version
+0x008    CONTROL            RW      1               no    bit 0 enable. While 0, pix_ready is high and every pixel is dropped
+0x00C    COMMIT             RW      0               no    write 1 to arm. Reads 1 while armed or while the table copy runs
+0x010    STATUS             RO      0               no    [7:0] active generation, [8] in frame, [9] at the frame barrier, [10] table fill after reset
+0x014    FRAME_COUNT        RO      0               no    frames started
+0x018    DROPPED_FRAMES     RO      0               no
+0x01C    DROPPED_RECORDS    RO      0               no
+0x020    DROPPED_PIXELS     RO      0               no
+0x024    FORMAT_ERRORS      RO      0               no
+0x028    FORMAT             RW      0x04380780      yes   [15:0] width, [31:16] height
+0x02C    SCALE_ENABLE       RW      0x1F            yes   bit s enables scale s. A bit of a scale that the build lacks reads 0
+0x030    PERCENTILE         RW      655             yes   q, [15:0]
+0x034    PROBE_SELECT       RW      0               no    probe bus selection
+0x038    PERCENTILE2        RW      6554            yes   q2, [15:0]
+0x03C    PERSIST_THRESHOLD  RW      32              yes   T, [7:0], for every scale
+0x040    GRAD_THRESHOLD0    RW      48              yes   T_0, [12:0]. Scale s at 0x040 + 4s
+0x060    SCALE_WEIGHT0      RW      1               yes   wt_0, [7:0]. Scale s at 0x060 + 4s
+0x080    DECIM_H0           RW      0x01030301      yes   h[0] in [7:0] to h[3] in [31:24], stage 0 to 1. Stage k at 0x080 + 8k
+0x084    DECIM_V0           RW      0x01030301      yes   v[0] to v[3], stage 0 to 1. Stage k at 0x084 + 8k
+0x0A0    DECIM_SHIFT        RW      0x4444          yes   sh of stage k in bits [4k+3:4k]
+0x100    CONTRAST_ADDR      RW      0               no    [9:0] entry v, [11:10] step k - 1, [14:12] scale (7 writes every scale)
+0x104    CONTRAST_DATA      RW      0               yes   [15:0] shadow entry C_s[k][v] at CONTRAST_ADDR, whose bits [11:0] then increment
+=======  =================  ======  ==============  ====  =========================================================
 
 PSLVERR is returned for an address that is not in the table, a write to a read-only
 register, a write to a shadowed register or to CONTRAST_DATA while COMMIT reads 1,
@@ -180,7 +183,8 @@ Status  Meaning
 ======  =====================================================================
 
 A result frame is 0xA55A, sequence[15:0], each word of one whole record, low half
-first, and a CRC-16 check word, 3 + 2L words for a record of L words. The Host
+first, and a CRC-16 check word, 3 + 2L words for a record of L words (35 words for a
+frame record, 1,031 for a map record at 1080p). The Host
 protocol document defines the check word. RESULT_READ sends a record only
 when its frame and the end word still fit in max_words, and sends no part of a
 record that is not yet whole. You parse the frames by their lengths, so a data word
@@ -242,6 +246,11 @@ RESULT_READ with no whole record                                  r0 and the end
 two host commands                                                 served in order; one command at a time
 SOFT_RESET write while a reset of that domain runs                the bit stays 1 and the running reset is not lengthened
 CONTROL write and a pixel transfer in one cycle                   the pixel is handled with the old value of enable
+pix_sof with pix_restart while CONTROL.enable is 0                the start is dropped, and the next frame that the block takes restarts its chain, with or without the bit
+commit and a pix_sof dropped while disabled at one barrier        the commit stays armed and is applied before the next start that the block takes. That frame restarts its chain once and names the new generation
+discard in the middle of a block row drain                        the drain writes its whole row, with counts from the stored entries, and the frame is discarded. The next frame that the block scores restarts its chain, so these counts are never sent
+core-domain reset in the frame barrier                            the records in progress are abandoned as for any core reset, and the first frame after the reset restarts its chain
+record dropped for lack of room                                   the frame was scored and its counts are kept, so the chain goes on
 CONTROL write of 0 and the commit swap                            counted from the cycle in which the swap falls with enable set. Set up in swap - 2 or earlier, the start of frame is dropped and the commit stays armed. Set up in swap - 1, the commit is applied in the swap cycle and the start of frame is dropped in the next. Set up in swap or later, the commit is applied and the frame is taken and then discarded
 TRACE_CONTROL ARM while a trace capture runs                      the running capture is abandoned and a new one starts from the setup cycle of the write
 TRACE_DATA read while DONE is 0                                   refused with PSLVERR, never stale data. The read pointer does not move

@@ -60,7 +60,7 @@ Tag    Meaning                                 Data
 0x1    pixel word, first word of a frame       three samples
 0x2    pixel word, last word of a line         three samples
 0x3    pixel word, last word of the frame      three samples
-0x4    frame information (pixel FIFO only)     attempt[31:24], slot[23:16], frame number[15:0]
+0x4    frame information (pixel FIFO only)     attempt[31:24], restart[23], slot[20:16], frame number[15:0]
 0x8    abort marker                            cause[7:0]
 =====  ======================================  ===========================================
 
@@ -93,8 +93,9 @@ Pixel port behaviour
 The block takes at most one pixel per clk_core cycle. A frame starts with a pixel
 that has pix_sof set. The block checks every line end against the committed width:
 pix_eol must be set on pixel W-1 of each line and on no other pixel. The frame ends
-with the end of line H-1. The value of pix_tag is sampled with pix_sof and carried
-into the frame's records.
+with the end of line H-1. The values of pix_tag and pix_restart are sampled with
+pix_sof. pix_tag is carried into the frame's records, and pix_restart restarts the
+frame's persistence chain (Persistence chain).
 
 ==========================================  ================================================
 Event                                       Outcome
@@ -238,11 +239,70 @@ bits) and counts its masked centres M_s. After the scale's last row:
 q is the 16-bit PERCENTILE register (default 655, about the worst 1%) and wt_s the
 8-bit SCALE_WEIGHT of scale s (default 1).
 
+The same scan gives a second percentile from the 16-bit PERCENTILE2 register q2
+(default 6554, about the worst 10%), and the frame gets a second score.
+
+.. code-block:: text
+
+   K2_s = max(1, (N_s * q2) >> 16)
+   P2_s = the largest t in 0..255 with (number of centres with vis >= t) >= K2_s
+   S2   = sum over enabled scales of wt_s * P2_s
+
+A percentile is 0 when no t qualifies, which happens only when the scale has no
+scored centre. S and S2 are 32-bit sums.
+
 The block map of scale s divides the scale into blocks of B_s = 64 >> s of its own
 pixels, which is 64 x 64 full-resolution pixels. It has nbx_s = ceil(W_s / B_s)
 columns and nby_s = ceil(H_s / B_s) rows (30 x 17 at 1080p for every scale). Each
-entry is the largest vis of the scored centres (cx, cy) with
-(cx >> (6-s), cy >> (6-s)) = (bx, by), or 0 where the block has no scored centre.
+entry holds max_vis, the largest vis of the scored centres (cx, cy) with
+(cx >> (6-s), cy >> (6-s)) = (bx, by), or 0 where the block has no scored centre,
+and the block's persistence count.
+
+Persistence chain
+~~~~~~~~~~~~~~~~~
+
+The persistence count of a block is the number of consecutive scored frames of one
+chain, this frame included, in which the block's max_vis is at least T. T is the
+8-bit PERSIST_THRESHOLD register (default 32), one value for every scale. For every
+frame that is not discarded, every built scale and every block of its map:
+
+.. code-block:: text
+
+   prev  = 0 if the frame restarts the chain, else the block's count of the previous scored frame
+   count = min(255, prev + 1) if max_vis >= T, else 0
+
+With T = 0 every block counts every frame, so the count is the number of scored
+frames since the chain restarted, held at 255. Every entry of every built scale is
+written in every scored frame, blocks with no scored centre included, so no entry
+keeps a count from an older frame. The counts are kept for scales that SCALE_ENABLE
+leaves out of the records too. They are never seen, because enabling a scale takes a
+commit, which restarts the chain.
+
+A frame that the block takes restarts the chain, and every previous count is taken
+as 0, when one of these events lies between the start of the previous frame that the
+block took and its own start.
+
+==============================================  ==========================================================
+Event                                           Cycle of effect
+==============================================  ==========================================================
+block reset                                     the first frame taken after the reset
+discarded frame, any cause                      the next frame taken after the discard
+parameter commit applied                        the frame taken in the cycle after the swap
+pix_sof dropped because CONTROL.enable is 0     the next frame taken, in the cycle after the drop or later
+pix_restart set on the taken pix_sof            that frame
+==============================================  ==========================================================
+
+A discarded frame restarts the chain because the rows that it drained have already
+overwritten counts in place. A dropped start restarts it because the frame that it
+carried was never scored, and its pix_restart bit does not matter. A commit covers
+every change of frame format and scale selection, because both are shadowed. A
+record dropped for lack of room in the result FIFO does not restart the chain,
+because its frame was scored. The speed bridge sets pix_restart on every frame that
+does not follow the last frame that it delivered (Frame store protocol, Chain
+restart). Every record of a frame that restarts its chain has flag bit 5 set.
+
+In continuous mode the count is in scored frames, 20 a second, and in clip replay it
+counts the slots of one pass.
 
 Frame barrier and parameter commit
 ----------------------------------
@@ -285,7 +345,7 @@ All records begin with the same header.
 Word   Bits         Field
 =====  ===========  ===========================================================
 w0     31:24        0xB5
-w0     23:20        record format version, 1
+w0     23:20        record format version, 2
 w0     19:16        type: 1 frame record, 2 map record
 w0     15:12        scale (0 to 4), 0xF in a frame record
 w0     11:0         length in words, header included
@@ -293,18 +353,18 @@ w1     31:0         frame number: frames started since block reset, from 0
 w2     31:24        parameter generation
 w2     23:16        recording attempt (from pix_tag)
 w2     15:8         slot (from pix_tag)
-w2     7:0          flags: bit s set in a frame record when the map record of scale s was dropped
+w2     7:0          flags: bits 4:0, in a frame record, bit s set when the map record of scale s was
+                    dropped. Bit 5, in every record, set when the frame restarts its persistence
+                    chain. Bits 7:6 are 0
 w3     31:16, 15:0  frame record: height, width. Map record: nby, nbx
 =====  ===========  ===========================================================
 
 A map record carries nbx x nby entries in row-major order, each as
-{16'b0, persistence[7:0], max_vis[7:0]}, so its length is 4 + nbx x nby (514 at
-1080p). The persistence field is 0 in this version and is reserved for the
-temporal-persistence count of the later block drop.
+{16'b0, count[7:0], max_vis[7:0]}, so its length is 4 + nbx x nby (514 at 1080p).
 
-A frame record is 15 words long. After the header come two words per scale,
-{P_s[7:0], N_s[23:0]} and {8'b0, M_s[23:0]}, zero for a scale that is disabled, and
-then the frame score S.
+A frame record is 16 words long. After the header come two words per scale,
+{P_s[7:0], N_s[23:0]} and {P2_s[7:0], M_s[23:0]}, zero for a scale that is disabled,
+and then the frame scores S and S2.
 
 Modes, errors and resets
 ------------------------
@@ -349,6 +409,8 @@ to zero outside the window's range, at     outside the window (Score engine).
 11 bits
 pix_tag on the pixel port                  The records must name the recording attempt and the slot, which only
                                            the speed bridge knows.
+The restart flag is set in the map         A host that keeps only the map records must still see that the counts
+records of a restarted frame too           in them start again.
 The block fills both banks of its four     Reset does not clear storage, and silicon RAM powers up random, so a
 step tables with the default tables        block that resumes without host action needs defined tables in every
 after every reset                          bank, and the FPGA and silicon views must agree.

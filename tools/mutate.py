@@ -100,6 +100,18 @@ def tracked_files():
     return output.stdout.split()
 
 
+def changed_lines(base, path):
+    """Return the line numbers (from 1) of path that differ from commit base."""
+    output = subprocess.run(["git", "diff", "--unified=0", base, "--", path], cwd=ROOT,
+                            capture_output=True, text=True, check=True)
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", output.stdout, re.MULTILINE):
+        first = int(match.group(1))
+        count = int(match.group(2)) if match.group(2) is not None else 1
+        numbers.update(range(first, first + count))
+    return numbers
+
+
 def draw(arguments):
     rows = read_table()
     generator = random.Random(arguments.seed)
@@ -108,6 +120,12 @@ def draw(arguments):
                   and (path.endswith(".sv") or path.endswith(".lpf"))]
     if not candidates:
         sys.exit("draw: no files under " + " ".join(arguments.area))
+    changed = {}
+    if arguments.changed_since:
+        changed = {path: changed_lines(arguments.changed_since, path) for path in candidates}
+        candidates = [path for path in candidates if changed[path]]
+        if not candidates:
+            sys.exit("draw: no line under " + " ".join(arguments.area) + " changed since " + arguments.changed_since)
     taken = {(row["file"], row["original"], row["operator"]) for row in rows}
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
     added = 0
@@ -117,6 +135,8 @@ def draw(arguments):
         path = generator.choice(sorted(candidates))
         lines = open(os.path.join(ROOT, path)).read().split("\n")
         index = generator.randrange(len(lines))
+        if arguments.changed_since and index + 1 not in changed[path]:
+            continue
         line = lines[index]
         operators = lpf_operators(line) if path.endswith(".lpf") else rtl_operators(line)
         if not operators or not line.strip() or line.strip().startswith("//"):
@@ -197,6 +217,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--area", nargs="+", required=True)
+    drawing.add_argument("--changed-since", help="draw only lines that differ from this commit")
     drawing.set_defaults(handler=draw)
     running = commands.add_parser("run")
     running.add_argument("--work", default=os.path.join(ROOT, "build", "bugs"))
