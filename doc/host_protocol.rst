@@ -66,9 +66,11 @@ RESULT_READ sends whole records only. Each record travels as a result frame:
    0xA55A, sequence[15:0], w0[15:0], w0[31:16], w1[15:0], ... , w(L-1)[31:16], check
 
 A record of L words takes 3 + 2L words. The record formats are in the
-Specification, Result records, and L is the length field of the header ``w0``. The
-bridge holds the frame word and the header of the next record before it commits to
-a frame, so it knows L in advance.
+Specification, Result records, and L is the length field of the header ``w0``. In
+record format version 2 a frame record is 16 words long, so it travels as 35
+words. The bridge passes records of any version unchanged. It holds the frame word
+and the header of the next record before it commits to a frame, so it knows L in
+advance.
 
 The check word is the CRC-16 of the frame's other words, 0xA55A first, with the
 polynomial 0x1021 and the register preset to 0xFFFF. Each 16-bit word is taken

@@ -16,7 +16,7 @@ from .protocol import (
     ResponseDecoder,
     ResultFrame,
 )
-from .records import Record, RecordError, SequenceTracker, decode_record, split_records
+from .records import Record, RecordError, SequenceTracker, UnknownVersion, decode_record, split_records
 from .transport import FileTransport, MemoryTransport, Transport, TransportError
 from .device import CoreInReset, Device, DeviceError, SlaveError
 
@@ -24,7 +24,7 @@ __all__ = [
     "END_WORD", "FRAME_MARK", "OP_REG_READ", "OP_REG_READ_REPEAT", "OP_REG_WRITE", "OP_RESULT_READ",
     "STATUS_CORE_IN_RESET", "STATUS_OK", "STATUS_SLAVE_ERROR", "STATUS_UNKNOWN_OP",
     "ProtocolError", "Response", "ResponseDecoder", "ResultFrame",
-    "Record", "RecordError", "SequenceTracker", "decode_record", "split_records",
+    "Record", "RecordError", "SequenceTracker", "UnknownVersion", "decode_record", "split_records",
     "FileTransport", "MemoryTransport", "Transport", "TransportError",
     "CoreInReset", "Device", "DeviceError", "SlaveError",
 ]

@@ -49,7 +49,7 @@ def command_results(device: Device, args: argparse.Namespace) -> None:
     try:
         for record in device.results(limit=args.count, max_words=args.max_words, idle_reads=args.idle_reads):
             print(record.describe())
-    except (TransportError, ProtocolError) as error:
+    except (TransportError, ProtocolError, RecordError) as error:
         for record in getattr(error, "records", []):
             print(record.describe())
         print_sequence(device)

@@ -4,7 +4,7 @@ from typing import Iterator, List, Optional
 
 from . import protocol
 from .protocol import Response, ResponseDecoder
-from .records import Record, SequenceTracker, decode_record
+from .records import Record, RecordError, SequenceTracker, decode_record
 from .transport import Transport, TransportError
 
 FPGA_ID_ADDRESS = 0x8000
@@ -121,7 +121,8 @@ class Device:
         A read that the link cuts raises TransportError, or ProtocolError where
         a record fails its check word, with the whole records that came before
         in its records attribute, and they are counted by the sequence check
-        as usual.
+        as usual. A record that arrived whole but cannot be decoded, such as
+        one of an unknown format version, raises RecordError in the same way.
         """
         tag = self._next_tag()
         try:
@@ -140,7 +141,11 @@ class Device:
             if not frame.checked:
                 break
             self.sequence.feed(frame.sequence)
-            records.append(decode_record(frame.words, sequence=frame.sequence))
+            try:
+                records.append(decode_record(frame.words, sequence=frame.sequence))
+            except RecordError as error:
+                error.records = records
+                raise
         return records
 
     def results(self, limit: Optional[int] = None, max_words: int = 0xFFFF,

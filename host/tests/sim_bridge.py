@@ -7,12 +7,24 @@ from bvm_host import protocol
 
 FPGA_ID = 0x42564D46
 BLOCK_ID = 0x42564D01
+RECORD_VERSION = 2
+
+# Shadowed block registers with their reset values and field masks
+SHADOWED = {
+    0x028: (0x04380780, 0xFFFFFFFF),
+    0x02C: (0x1F, 0x1F),
+    0x030: (655, 0xFFFF),
+    0x038: (6554, 0xFFFF),
+    0x03C: (32, 0xFF),
+}
 
 
 class SimBridge:
     def __init__(self) -> None:
-        self.registers: Dict[int, int] = {0x0000: BLOCK_ID, 0x8000: FPGA_ID, 0x8004: 0, 0x0008: 0}
-        self.read_only = {0x0000, 0x8000}
+        self.registers: Dict[int, int] = {0x0000: BLOCK_ID, 0x0004: RECORD_VERSION, 0x8000: FPGA_ID, 0x8004: 0,
+                                          0x0008: 0}
+        self.registers.update({address: reset for address, (reset, _) in SHADOWED.items()})
+        self.read_only = {0x0000, 0x0004, 0x8000}
         self.core_in_reset = False
         self.commit_pending = False
         self.contrast_address = 0
@@ -57,6 +69,10 @@ class SimBridge:
             return protocol.STATUS_OK, result
         if address not in self.registers or (write and address in self.read_only):
             return protocol.STATUS_SLAVE_ERROR, 0
+        if address in SHADOWED and write:
+            if self.commit_pending:
+                return protocol.STATUS_SLAVE_ERROR, 0
+            value &= SHADOWED[address][1]
         if write:
             self.registers[address] = value
             self.writes.append((address, value))

@@ -12,7 +12,7 @@ from bvm_host.__main__ import build_parser, command_contrast, command_contrast_r
 from bvm_host.device import Device
 from bvm_host.transport import MemoryTransport
 
-from .records_data import frame_record, map_record
+from .records_data import FRAME_V1, FRAME_V2, MAP_V2, frame_record, map_record
 from .sim_bridge import FPGA_ID, SimBridge
 
 
@@ -62,6 +62,28 @@ class CliTest(unittest.TestCase):
             self.assertEqual(code, 1)
             self.assertIn("whole number", err)
 
+    def test_decode_versions(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "records.bin")
+            with open(path, "wb") as handle:
+                for word in MAP_V2 + FRAME_V1 + FRAME_V2:
+                    handle.write(word.to_bytes(4, "little"))
+            code, out, err = run_cli(["decode", path])
+            self.assertEqual(code, 0, err)
+            self.assertIn("slot 11, length 10, restarted\n  blocks 3 x 2, max_vis then count\n   18   0 200\n"
+                          "  160  33   0\n    5   0 255\n    1  42   3\n", out)
+            self.assertIn("  scale 1: P 161, scored 11236, masked 3\n  scale 2", out)
+            self.assertIn("  scale 1: P 161, P2 129, scored 11236, masked 3\n", out)
+            self.assertIn("  score 733, score2 4294967294\n3 records", out)
+
+            with open(path, "wb") as handle:
+                for word in [0xB531F010] + FRAME_V2[1:]:
+                    handle.write(word.to_bytes(4, "little"))
+            code, out, err = run_cli(["decode", path])
+            self.assertEqual(code, 1)
+            self.assertEqual(err, "bvm_host: record format version 3 is not read by this tool, "
+                                  "which reads versions 1 and 2\n")
+
     def test_no_transport_says_why(self):
         code, _, err = run_cli(["read", "0x8000"])
         self.assertEqual(code, 1)
@@ -90,6 +112,33 @@ class CliTest(unittest.TestCase):
                 self.assertIn("sequence 5: frame record: frame 3", out)
             finally:
                 os.close(fd_in)
+
+
+class PersistenceRegisterCliTest(unittest.TestCase):
+    # Run the register session of User guide, Second percentile and persistence
+    def test_session(self):
+        bridge = SimBridge()
+        with tempfile.TemporaryDirectory() as folder:
+            commands, responses = os.path.join(folder, "to_device"), os.path.join(folder, "from_device")
+            os.mkfifo(commands)
+            os.mkfifo(responses)
+            PipeRelay(commands, responses, bridge).start()
+            base = ["--write", commands, "--read", responses]
+            fd_in = os.open(responses, os.O_RDONLY | os.O_NONBLOCK)
+            try:
+                self.assertEqual(run_cli(base + ["read", "0x004"])[1], "0x0004: 0x00000002\n")
+                self.assertEqual(run_cli(base + ["write", "0x038", "13107"])[1], "0x0038 <- 0x00003333\n")
+                self.assertEqual(run_cli(base + ["write", "0x03c", "100"])[1], "0x003c <- 0x00000064\n")
+                self.assertEqual(run_cli(base + ["write", "0x00c", "1"])[1], "0x000c <- 0x00000001\n")
+                code, _, err = run_cli(base + ["write", "0x03c", "90"])
+                self.assertEqual((code, err), (1, "bvm_host: write 0x003c: slave error (PSLVERR)\n"))
+                bridge.barrier()
+                self.assertEqual(run_cli(base + ["read", "0x00c"])[1], "0x000c: 0x00000000\n")
+                self.assertEqual(run_cli(base + ["read", "0x03c"])[1], "0x003c: 0x00000064\n")
+                self.assertEqual(run_cli(base + ["read", "0x038"])[1], "0x0038: 0x00003333\n")
+            finally:
+                os.close(fd_in)
+        self.assertEqual(bridge.writes, [(0x038, 13107), (0x03C, 100)])
 
 
 def run_contrast(device, args):
@@ -126,6 +175,30 @@ class CheckWordCliTest(unittest.TestCase):
         self.assertIn("1 records, 0 sequence gaps", out)
         self.assertIn("check word", err)
         self.assertNotIn("Traceback", err)
+
+
+class VersionCliTest(unittest.TestCase):
+    # A RESULT_READ that brings a version-2 record and then a version-3 one
+    def test_results_stop_at_unknown_version(self):
+        frame = CheckWordCliTest.frame
+        words = [protocol.OP_RESULT_READ << 12 | 1] + frame(5, MAP_V2) + frame(6, FRAME_V2)
+        words += frame(7, [0xB531F010] + FRAME_V2[1:]) + [protocol.END_WORD]
+        with tempfile.TemporaryDirectory() as folder:
+            read_path, write_path = os.path.join(folder, "read.bin"), os.path.join(folder, "write.bin")
+            with open(read_path, "wb") as handle:
+                handle.write(protocol.words_to_bytes(words))
+            code, out, err = run_cli(["--write", write_path, "--read", read_path, "--timeout", "0.2", "results"])
+        self.assertEqual(code, 1)
+        self.assertIn("sequence 5: map record scale 2", out)
+        self.assertIn("  160  33   0\n    5   0 255\n    1  42   3\n", out)
+        self.assertIn("sequence 6: frame record: frame 42, generation 7, attempt 3, slot 11, length 16, restarted\n"
+                      "  size 480 x 240, dropped maps 0x5\n", out)
+        self.assertIn("  scale 0: P 188, P2 150, scored 51076, masked 16\n", out)
+        self.assertIn("  score 733, score2 4294967294\n", out)
+        self.assertNotIn("sequence 7", out)
+        self.assertIn("3 records, 0 sequence gaps", out)
+        self.assertEqual(err, "bvm_host: record format version 3 is not read by this tool, "
+                              "which reads versions 1 and 2\n")
 
 
 class ContrastCliTest(unittest.TestCase):

@@ -2,9 +2,10 @@ import unittest
 
 from bvm_host import contrast, trace
 from bvm_host.device import CoreInReset, Device, SlaveError
+from bvm_host.records import UnknownVersion
 from bvm_host.transport import MemoryTransport, TransportError
 
-from .records_data import frame_record, map_record
+from .records_data import FRAME_V2, MAP_V2, frame_record, map_record
 from .sim_bridge import FPGA_ID, SimBridge
 
 
@@ -58,9 +59,28 @@ class ResultTest(unittest.TestCase):
         device, bridge = device_with_bridge()
         bridge.add_record(frame_record())
         bridge.add_record(frame_record())
-        self.assertEqual(len(device.result_read(1 + 33 + 1)), 1)
-        self.assertEqual(len(device.result_read(1 + 33)), 0)
+        self.assertEqual(len(device.result_read(1 + 35 + 1)), 1)
+        self.assertEqual(len(device.result_read(1 + 35)), 0)
         self.assertEqual(len(device.result_read(1000)), 1)
+
+    def test_version_2_records_through_the_bridge(self):
+        device, bridge = device_with_bridge()
+        bridge.add_record(MAP_V2, sequence=20)
+        bridge.add_record(FRAME_V2, sequence=21)
+        records = device.result_read(1 + 23 + 35 + 1)
+        self.assertEqual([r.words for r in records], [MAP_V2, FRAME_V2])
+        self.assertEqual(records[0].persistence, [[5, 0, 255], [1, 42, 3]])
+        self.assertEqual(records[1].score2, 4294967294)
+
+    def test_unknown_version_keeps_the_records_before(self):
+        device, bridge = device_with_bridge()
+        bridge.add_record(FRAME_V2, sequence=30)
+        bridge.add_record([0xB531F010] + FRAME_V2[1:], sequence=31)
+        bridge.add_record(FRAME_V2, sequence=32)
+        with self.assertRaises(UnknownVersion) as caught:
+            device.result_read()
+        self.assertEqual([r.sequence for r in caught.exception.records], [30])
+        self.assertEqual(caught.exception.version, 3)
 
     def test_small_budget_refused_for_streaming(self):
         device, _ = device_with_bridge()

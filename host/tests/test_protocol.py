@@ -3,7 +3,9 @@ import unittest
 from bvm_host import protocol
 from bvm_host.protocol import ProtocolError, ResponseDecoder
 
-from .records_data import map_record
+from bvm_host.records import decode_record
+
+from .records_data import FRAME_V2, map_record
 
 
 def frame_words(sequence, record):
@@ -59,6 +61,32 @@ class DecodeTest(unittest.TestCase):
         self.assertTrue(response.done)
         self.assertEqual([f.sequence for f in response.frames], [41, 42])
         self.assertEqual(response.frames[0].words, record)
+
+    def test_version_2_frame_record(self):
+        # Host protocol, Result frames: 3 + 2L words, 35 for a 16-word frame record
+        framed = frame_words(7, FRAME_V2)
+        self.assertEqual(len(framed), 35)
+        self.assertEqual(framed[:4], [0xA55A, 7, 0xF010, 0xB521])
+        self.assertEqual(framed[-3:-1], [0xFFFE, 0xFFFF])
+        stream = [0x3021] + framed + [protocol.END_WORD]
+        decoder = ResponseDecoder()
+        response = decoder.expect(3, 0x21, max_words=37)
+        self.assertEqual(decoder.feed(stream), [response])
+        self.assertEqual(response.length, 37)
+        self.assertEqual(len(response.frames), 1)
+        self.assertTrue(response.frames[0].checked)
+        self.assertEqual(response.frames[0].words, FRAME_V2)
+        record = decode_record(response.frames[0].words, sequence=response.frames[0].sequence)
+        self.assertEqual((record.sequence, record.score2, record.scales[1].percentile2), (7, 4294967294, 129))
+
+    def test_version_2_frame_record_with_a_bad_check_word(self):
+        framed = frame_words(7, FRAME_V2)
+        framed[-1] ^= 0x0100
+        decoder = ResponseDecoder()
+        response = decoder.expect(3, 0x22, max_words=37)
+        with self.assertRaisesRegex(ProtocolError, "record 7: check word"):
+            decoder.feed([0x3022] + framed + [protocol.END_WORD])
+        self.assertFalse(response.frames[0].checked)
 
     def test_wrong_tag_is_refused(self):
         decoder = ResponseDecoder()

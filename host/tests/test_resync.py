@@ -231,7 +231,7 @@ class ResultCutTest(unittest.TestCase):
 
         def cut(words):
             full.extend(bridge(words))
-            return full[:1 + 2 + 2 * 15 + 1 + 2 + 8]
+            return full[:1 + 2 + 2 * 16 + 1 + 2 + 8]
 
         device.transport = MemoryTransport(cut)
         with self.assertRaises(TransportError):
