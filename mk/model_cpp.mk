@@ -36,13 +36,19 @@ model-tools: $(MODEL_TOOLS)
 model-test: $(MODEL_TEST) $(MODEL_TOOLS)
 	$(MODEL_TEST) --cases tests/cases --tools $(MODEL_BUILD) --build $(MODEL_BUILD) --contrast-script tools/contrast_table.py
 
-# Score-engine mutants: each copy of algorithm.cpp must fail the hand-worked engine tests,
+# Model mutants: each copy of one model source must fail the hand-worked tests below,
 # which must pass on the model as it is
 MODEL_MUTANT_TESTS := four_code_band_edge end_of_range_rule_each_step eleven_bit_limits maximum_over_steps \
-    visibility_rounds_and_saturates folded_count_check_catches_missing_rule end_of_range_frame block_map_partial_last_block
-MODEL_MUTANTS := no-end-rule-step4 sum-of-steps
+    visibility_rounds_and_saturates folded_count_check_catches_missing_rule end_of_range_frame block_map_partial_last_block \
+    count_rule_by_hand restart_on_discard restart_on_dropped_start restart_bit_on_dropped_start \
+    second_percentile_by_hand second_percentile_in_records
+MODEL_MUTANTS := no-end-rule-step4 sum-of-steps count-wraps discard-keeps-chain p2-from-q dropped-start-keeps-chain
 MODEL_MUTANT_RULE_no-end-rule-step4 := s/(n\.(minus|plus)\[k - 1\] = (below < int\(min\)|above > int\(max\))) \?/\1 \&\& k < 4 ?/
 MODEL_MUTANT_RULE_sum-of-steps := s/strongest = std::max\(strongest, product\);/strongest += product;/
+MODEL_MUTANT_RULE_count-wraps := s/return uint8_t\(std::min\(255u, previous \+ 1\)\);/return uint8_t(previous + 1);/
+MODEL_MUTANT_RULE_discard-keeps-chain := /^void Block::discard_frame\(\)/,/^\}/s/restart_pending_ = true;/restart_pending_ = restart_pending_;/
+MODEL_MUTANT_RULE_p2-from-q := s/percentile_rank\(result\.scored, params\.percentile2\)/percentile_rank(result.scored, params.percentile)/
+MODEL_MUTANT_RULE_dropped-start-keeps-chain := s/restart_pending_ = restart_pending_ \|\| sof;/restart_pending_ = restart_pending_;/
 
 $(MODEL_BUILD)/mutants/model_test.o: model/test/model_test.cpp $(MODEL_HEADERS)
 	@mkdir -p $(@D)
@@ -50,22 +56,28 @@ $(MODEL_BUILD)/mutants/model_test.o: model/test/model_test.cpp $(MODEL_HEADERS)
 
 .PHONY: model-test-mutants
 model-test-mutants: $(MODEL_TEST) $(MODEL_LIB) $(MODEL_BUILD)/mutants/model_test.o
-	@echo "model-test-mutants: engine tests on the model"
+	@echo "model-test-mutants: hand-worked tests on the model"
 	@$(MODEL_TEST) --build $(MODEL_BUILD) $(MODEL_MUTANT_TESTS) > $(MODEL_BUILD)/mutant_baseline.log 2>&1 \
-	    || { grep -E "FAIL|passed" $(MODEL_BUILD)/mutant_baseline.log; echo "model-test-mutants: engine tests fail on the model"; exit 1; }
+	    || { grep -E "FAIL|passed" $(MODEL_BUILD)/mutant_baseline.log; echo "model-test-mutants: tests fail on the model"; exit 1; }
 	@tail -1 $(MODEL_BUILD)/mutant_baseline.log
 	@caught=0; missed=0; for mutant in $(MODEL_MUTANTS); do \
 	    dir=$(MODEL_BUILD)/mutants/$$mutant; mkdir -p $$dir; \
 	    case $$mutant in \
-	        no-end-rule-step4) rule='$(MODEL_MUTANT_RULE_no-end-rule-step4)';; \
-	        sum-of-steps) rule='$(MODEL_MUTANT_RULE_sum-of-steps)';; \
+	        no-end-rule-step4) source=algorithm; rule='$(MODEL_MUTANT_RULE_no-end-rule-step4)';; \
+	        sum-of-steps) source=algorithm; rule='$(MODEL_MUTANT_RULE_sum-of-steps)';; \
+	        count-wraps) source=algorithm; rule='$(MODEL_MUTANT_RULE_count-wraps)';; \
+	        discard-keeps-chain) source=block; rule='$(MODEL_MUTANT_RULE_discard-keeps-chain)';; \
+	        p2-from-q) source=algorithm; rule='$(MODEL_MUTANT_RULE_p2-from-q)';; \
+	        dropped-start-keeps-chain) source=block; rule='$(MODEL_MUTANT_RULE_dropped-start-keeps-chain)';; \
+	        *) echo "FAIL $$mutant: no rule"; missed=$$((missed + 1)); continue;; \
 	    esac; \
-	    echo "model-test-mutants: $$mutant"; \
-	    sed -E "$$rule" model/src/algorithm.cpp > $$dir/algorithm.cpp; \
-	    if cmp -s model/src/algorithm.cpp $$dir/algorithm.cpp; then \
+	    echo "model-test-mutants: $$mutant in model/src/$$source.cpp"; \
+	    sed -E "$$rule" model/src/$$source.cpp > $$dir/$$source.cpp; \
+	    if cmp -s model/src/$$source.cpp $$dir/$$source.cpp; then \
 	        echo "FAIL $$mutant: rule did not apply"; missed=$$((missed + 1)); continue; fi; \
-	    if ! $(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_BUILD)/mutants/model_test.o $$dir/algorithm.cpp \
-	        $(filter-out %/algorithm.o,$(MODEL_OBJECTS)) -o $$dir/model_test; then \
+	    others=$$(for object in $(MODEL_OBJECTS); do case $$object in */$$source.o) ;; *) echo $$object;; esac; done); \
+	    if ! $(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_BUILD)/mutants/model_test.o $$dir/$$source.cpp $$others \
+	        -o $$dir/model_test; then \
 	        echo "FAIL $$mutant: does not build"; missed=$$((missed + 1)); continue; fi; \
 	    if $$dir/model_test --build $$dir $(MODEL_MUTANT_TESTS) > $$dir/run.log 2>&1; then \
 	        echo "FAIL $$mutant: not caught"; missed=$$((missed + 1)); continue; fi; \

@@ -1,6 +1,6 @@
 -- Frame-store slot protocol
 
--- SEED 0 is the design. SEED 1 to 6 each plant one known bug, so that the
+-- SEED 0 is the design. SEED 1 to 8 each plant one known bug, so that the
 -- checks can be seen to fail. check.sh rewrites this line for those runs.
 const
   SEED: 0;
@@ -19,6 +19,7 @@ type
   age_t: 0..RING;
   attempt_t: 0..LAST_ATTEMPT;
   count_t: 0..MAX_COUNT;
+  after_t: 0..RING;
   phase_t: 0..2;
   mode_t: enum { M_IDLE, M_CONTINUOUS, M_RECORD, M_REPLAY };
 
@@ -77,6 +78,10 @@ var
   rd_busy: boolean;
   rd_slot: slot_t;
   rd_stale: boolean;
+  chain_ok: boolean;
+  ring_link: boolean;
+  ring_clean: boolean;
+  newest_chained: boolean;
 
   -- ghost state for the checks
   data: array [slot_t] of data_t;
@@ -92,6 +97,9 @@ var
   prev_slot: clip_t;
   prev_attempt: attempt_t;
   prev_aborted: boolean;
+  ring_after: after_t;
+  ring_cut: boolean;
+  cut_before: array [ring_t] of boolean;
   quiet: boolean;
   progressed: boolean;
 
@@ -117,6 +125,24 @@ begin
   return s < CLIP;
 end;
 
+-- A grant continues the chain only when the last grant of this mode and
+-- attempt was read whole and the granted frame was stored next after it,
+-- with no cut between the two stores.
+function next_ring_frame(r: ring_t): boolean;
+begin
+  if !prev_valid then return false; end;
+  if prev_aborted then return false; end;
+  if cut_before[r] then return false; end;
+  return ring_after = age[r] + 1;
+end;
+
+function next_clip_frame(k: clip_t): boolean;
+begin
+  if !prev_valid then return false; end;
+  if prev_aborted | prev_attempt != attempt then return false; end;
+  return k = prev_slot + 1 & chained[k];
+end;
+
 -- The ghost history is dropped whenever the manager itself drops the slots
 -- it covers. Nothing is lost by this, because a later grant of such a slot
 -- then fails the data checks, and it keeps the state count down.
@@ -126,6 +152,7 @@ begin
   undefine prev_slot;
   undefine prev_attempt;
   undefine prev_aborted;
+  undefine ring_after;
 end;
 
 procedure forget_clip();
@@ -148,6 +175,7 @@ begin
       data[CLIP + r] := D_EMPTY;
       age[r] := RING;
       newer[r] := false;
+      undefine cut_before[r];
     end;
   end;
 end;
@@ -156,6 +184,7 @@ end;
 procedure restart_replay();
 begin
   if rd_busy then rd_stale := true; end;
+  chain_ok := false;
   if mode_q = M_RECORD | mode_q = M_REPLAY then
     replay_slot := 0;
     passes := 0;
@@ -204,6 +233,10 @@ begin
   rd_busy := false;
   undefine rd_slot;
   undefine rd_stale;
+  chain_ok := false;
+  undefine ring_link;
+  undefine ring_clean;
+  undefine newest_chained;
 end;
 
 procedure reset_agents();
@@ -231,7 +264,8 @@ procedure reset_ghost();
 begin
   for s: slot_t do data[s] := D_EMPTY; end;
   for k: clip_t do undefine data_attempt[k]; chained[k] := false; end;
-  for r: ring_t do age[r] := RING; newer[r] := false; end;
+  for r: ring_t do age[r] := RING; newer[r] := false; undefine cut_before[r]; end;
+  undefine ring_cut;
   undefine last_clip;
   gap := true;
   blocked := 0;
@@ -253,8 +287,18 @@ begin
   newest_valid := false;
   newest_fresh := false;
   undefine newest;
+  undefine newest_chained;
+  undefine ring_clean;
   forget_ring();
-  if mode_q = M_CONTINUOUS then phase := 0; else undefine phase; end;
+  if mode_q = M_CONTINUOUS then
+    phase := 0;
+    ring_link := false;
+    ring_cut := false;
+  else
+    undefine phase;
+    undefine ring_link;
+    undefine ring_cut;
+  end;
   if mode_q = M_RECORD then new_attempt(); end;
 end;
 
@@ -347,6 +391,7 @@ begin
     else
       age[s - CLIP] := RING;
       newer[s - CLIP] := false;
+      undefine cut_before[s - CLIP];
       gap := true;
     end;
     writer_state := W_WRITING;
@@ -377,6 +422,13 @@ begin
     end;
     age[s - CLIP] := 0;
     newer[s - CLIP] := true;
+    if mode_q = M_CONTINUOUS then
+      cut_before[s - CLIP] := ring_cut;
+      ring_cut := false;
+      if prev_valid then
+        if ring_after < RING then ring_after := ring_after + 1; end;
+      end;
+    end;
   end;
   writer_msg := W_DONE;
   writer_state := W_IDLE;
@@ -388,6 +440,7 @@ rule "writer aborts frame"
   !quiet & writer_state = W_WRITING & writer_msg = W_NONE
 ==>
 begin
+  if mode_q = M_CONTINUOUS then ring_cut := true; end;
   writer_msg := W_ABORT;
   writer_state := W_IDLE;
   undefine writer_slot;
@@ -409,6 +462,7 @@ rule "writer reports lost frame"
 ==>
 begin
   gap := true;
+  if mode_q = M_CONTINUOUS then ring_cut := true; end;
   writer_msg := W_ABORT;
   writer_state := W_IDLE;
 end;
@@ -448,7 +502,7 @@ rule "reader finishes frame"
   reader_state = R_READING & reader_msg = R_NONE
 ==>
 begin
-  if is_clip(reader_slot) & prev_valid then prev_aborted := false; end;
+  if prev_valid then prev_aborted := false; end;
   reader_msg := R_DONE;
   reader_state := R_IDLE;
   undefine reader_slot;
@@ -458,7 +512,7 @@ rule "reader aborts frame"
   !quiet & reader_state = R_READING & reader_msg = R_NONE
 ==>
 begin
-  if is_clip(reader_slot) & prev_valid then prev_aborted := true; end;
+  if prev_valid then prev_aborted := true; end;
   reader_msg := R_ABORT;
   reader_state := R_IDLE;
   undefine reader_slot;
@@ -540,6 +594,9 @@ begin
     newest := wr_slot - CLIP;
     newest_valid := true;
     newest_fresh := true;
+    newest_chained := ring_link;
+    ring_clean := true;
+    if SEED != 7 then ring_link := false; end;
   end;
   wr_busy := false;
   undefine wr_slot;
@@ -552,7 +609,13 @@ rule "manager takes writer abort"
   writer_msg = W_ABORT
 ==>
 begin
-  if mode_q = M_CONTINUOUS then phase := 0; end;
+  if mode_q = M_CONTINUOUS then
+    phase := 0;
+    if SEED != 8 then
+      ring_link := false;
+      if newest_fresh then ring_clean := false; end;
+    end;
+  end;
   if wr_busy then
     -- A grant already on its way may still name the aborted attempt, so
     -- the ghost blocks it only from here on.
@@ -595,6 +658,7 @@ rule "manager takes reader abort"
 ==>
 begin
   assert rd_busy "reader abort without a slot";
+  chain_ok := false;
   rd_busy := false;
   undefine rd_slot;
   undefine rd_stale;
@@ -604,10 +668,23 @@ end;
 rule "manager grants ring slot"
   rd_req & !rd_busy & mode_q = M_CONTINUOUS & newest_valid & newest_fresh
 ==>
-var s: slot_t;
+var s: slot_t; restart: boolean;
 begin
   assert !grant.valid "grant pending while idle";
   s := CLIP + newest;
+  restart := !(chain_ok & newest_chained);
+  if !restart then
+    assert next_ring_frame(newest)
+      "grant without restart not the next stored frame after the last one granted";
+  end;
+  chain_ok := true;
+  ring_link := ring_clean;
+  undefine ring_clean;
+  prev_valid := true;
+  undefine prev_slot;
+  prev_attempt := 0;
+  undefine prev_aborted;
+  ring_after := age[newest];
   assert data[s] = D_WHOLE "ring slot not whole";
   assert age[newest] = 0 | (writer_msg = W_DONE & age[newest] = 1)
     "ring grant not the newest frame";
@@ -631,10 +708,16 @@ rule "manager grants clip slot"
      | (mode_q = M_REPLAY & clip_complete()))
   & !replay_done()
 ==>
-var k: clip_t;
+var k: clip_t; restart: boolean;
 begin
   assert !grant.valid "grant pending while idle";
   k := replay_slot;
+  restart := !(chain_ok & k != 0);
+  if !restart then
+    assert next_clip_frame(k)
+      "grant without restart not the next stored frame after the last one granted";
+  end;
+  chain_ok := true;
   assert data[k] = D_WHOLE "clip slot not whole";
   assert data_attempt[k] = attempt "clip slot from another attempt";
   assert attempt != blocked "replay of an aborted attempt";

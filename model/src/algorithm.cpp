@@ -281,6 +281,13 @@ unsigned percentile_level(const std::array<uint32_t, kVisLevels>& histogram, uin
     return 0;
 }
 
+uint8_t persistence_count(unsigned max_vis, unsigned previous, unsigned threshold)
+{
+    if (max_vis < threshold)
+        return 0;
+    return uint8_t(std::min(255u, previous + 1));
+}
+
 FrameScorer::FrameScorer()
 {
     for (int s = 0; s < kScales; ++s)
@@ -344,6 +351,8 @@ ScaleResult FrameScorer::score_scale(const Image& image, int s, const Params& pa
 
     result.rank = percentile_rank(result.scored, params.percentile);
     result.percentile = percentile_level(result.histogram, result.rank);
+    result.rank2 = percentile_rank(result.scored, params.percentile2);
+    result.percentile2 = percentile_level(result.histogram, result.rank2);
     return result;
 }
 
@@ -362,9 +371,12 @@ FrameScore FrameScorer::score(const Image& frame, const Params& params, uint8_t 
             out.scales[s] = score_scale(images[s], s, params);
 
     out.enabled = enabled_mask & 0x1F;
-    for (int s = 0; s < kScales; ++s)
-        if (out.enabled >> s & 1)
-            out.score += uint32_t(params.scale_weight[s]) * out.scales[s].percentile;
+    for (int s = 0; s < kScales; ++s) {
+        if (!(out.enabled >> s & 1))
+            continue;
+        out.score += uint32_t(params.scale_weight[s]) * out.scales[s].percentile;
+        out.score2 += uint32_t(params.scale_weight[s]) * out.scales[s].percentile2;
+    }
     return out;
 }
 

@@ -60,6 +60,8 @@ std::vector<RegWrite> param_writes(const Params& params, bool tables)
     writes.push_back({reg::kFormat, uint32_t(params.height) << 16 | params.width});
     writes.push_back({reg::kScaleEnable, params.scale_enable});
     writes.push_back({reg::kPercentile, params.percentile});
+    writes.push_back({reg::kPercentile2, params.percentile2});
+    writes.push_back({reg::kPersistThreshold, params.persist_threshold});
     for (int s = 0; s < kScales; ++s) {
         writes.push_back({reg::grad_threshold(s), params.grad_threshold[s]});
         writes.push_back({reg::scale_weight(s), params.scale_weight[s]});
@@ -89,6 +91,9 @@ std::vector<RegWrite> param_writes(const Params& params, bool tables)
 
 std::vector<Record> score_frames(const std::vector<Image>& frames, const Params& params, const RunOptions& options)
 {
+    if (!options.restart.empty() && options.restart.size() != frames.size())
+        throw std::invalid_argument("restart bits given for " + std::to_string(options.restart.size()) + " of " +
+                                    std::to_string(frames.size()) + " frames");
     Block block(options.scales_built);
     block.set_compute_all(options.compute_all);
     block.set_result_port(options.result_space, true);
@@ -104,9 +109,10 @@ std::vector<Record> score_frames(const std::vector<Image>& frames, const Params&
         const Image& frame = frames[f];
         if (frame.width != params.width || frame.height != params.height)
             throw std::invalid_argument("frame " + std::to_string(f) + " does not match the parameter format");
+        const bool restart = !options.restart.empty() && options.restart[f];
         for (unsigned y = 0; y < frame.height; ++y)
             for (unsigned x = 0; x < frame.width; ++x)
-                block.pixel(frame.at(x, y), x == 0 && y == 0, x + 1 == frame.width, false, uint16_t(f));
+                block.pixel(frame.at(x, y), x == 0 && y == 0, x + 1 == frame.width, false, uint16_t(f), restart);
         block.clock(kCopyPendingCycles);
         for (Record& record : block.take_records())
             records.push_back(std::move(record));
@@ -137,10 +143,13 @@ void Block::reset()
     probe_select_ = 0;
     contrast_addr_ = 0;
     refused_start_ = false;
+    restart_pending_ = true;
     counters_ = Counters();
     in_frame_ = false;
     x_ = 0;
     y_ = 0;
+    for (std::vector<uint8_t>& counts : counts_)
+        counts.clear();
 }
 
 void Block::set_result_port(unsigned space, bool ready)
@@ -202,8 +211,8 @@ bool Block::write_shadow(uint16_t addr, uint32_t data)
     const int taps_h = indexed(addr, reg::kDecimH, 8, kScales - 1);
     const int taps_v = indexed(addr, reg::kDecimV, 8, kScales - 1);
     const bool known = addr == reg::kFormat || addr == reg::kScaleEnable || addr == reg::kPercentile ||
-                       addr == reg::kDecimShift || addr == reg::kContrastData || threshold >= 0 || weight >= 0 ||
-                       taps_h >= 0 || taps_v >= 0;
+                       addr == reg::kPercentile2 || addr == reg::kPersistThreshold || addr == reg::kDecimShift ||
+                       addr == reg::kContrastData || threshold >= 0 || weight >= 0 || taps_h >= 0 || taps_v >= 0;
     if (!known || commit_pending())
         return false;
 
@@ -217,6 +226,10 @@ bool Block::write_shadow(uint16_t addr, uint32_t data)
         shadow_.scale_enable = uint8_t(data & 0x1F);
     } else if (addr == reg::kPercentile) {
         shadow_.percentile = uint16_t(data);
+    } else if (addr == reg::kPercentile2) {
+        shadow_.percentile2 = uint16_t(data);
+    } else if (addr == reg::kPersistThreshold) {
+        shadow_.persist_threshold = uint8_t(data);
     } else if (addr == reg::kDecimShift) {
         for (int k = 0; k < kScales - 1; ++k)
             shadow_.decim_shift[k] = uint8_t(data >> (4 * k) & 0xF);
@@ -300,6 +313,10 @@ RegRead Block::read_shadow(uint16_t addr) const
         return {uint32_t(shadow_.scale_enable & scales_built_), false};
     if (addr == reg::kPercentile)
         return {shadow_.percentile, false};
+    if (addr == reg::kPercentile2)
+        return {shadow_.percentile2, false};
+    if (addr == reg::kPersistThreshold)
+        return {shadow_.persist_threshold, false};
     if (addr == reg::kDecimShift)
         return {pack_shifts(shadow_.decim_shift), false};
     if (int s = indexed(addr, reg::kGradThreshold, 4, kScales); s >= 0)
@@ -313,7 +330,7 @@ RegRead Block::read_shadow(uint16_t addr) const
     return {0, true};
 }
 
-void Block::pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag)
+void Block::pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag, bool restart)
 {
     // Hold the transfer until the table fill has finished
     fill_left_ = 0;
@@ -324,13 +341,15 @@ void Block::pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag)
         return;
     }
     if (!enabled()) {
+        // Hold the restart of a dropped start, whatever its restart bit, until a start is taken
         ++counters_.dropped_pixels;
+        restart_pending_ = restart_pending_ || sof;
         return;
     }
     if (sof) {
         if (in_frame_)
             discard_frame();
-        start_frame(tag);
+        start_frame(tag, restart);
     } else if (!in_frame_) {
         ++counters_.dropped_pixels;
         return;
@@ -365,13 +384,18 @@ void Block::apply_commit(uint32_t pending_cycles)
     ++generation_;
     armed_ = false;
     copy_left_ = pending_cycles;
+    restart_pending_ = true;
 }
 
-void Block::start_frame(uint16_t tag)
+void Block::start_frame(uint16_t tag, bool restart)
 {
     // Swap parameters at the barrier
     if (armed_)
         apply_commit(kCopyPendingCycles);
+
+    // Latch the chain restart and clear the sticky cause
+    identity_.restart = restart_pending_ || restart;
+    restart_pending_ = false;
 
     identity_.frame_number = counters_.frames_started++;
     identity_.generation = generation_;
@@ -387,6 +411,8 @@ void Block::start_frame(uint16_t tag)
 
 void Block::discard_frame()
 {
+    // Restart the chain, because the drained rows have already overwritten their counts
+    restart_pending_ = true;
     ++counters_.dropped_frames;
     in_frame_ = false;
     x_ = 0;
@@ -397,9 +423,26 @@ void Block::finish_frame()
 {
     in_frame_ = false;
     const uint8_t enabled_scales = frame_params_.scale_enable & scales_built_;
-    const uint8_t compute = compute_all_ ? 0x1F : enabled_scales;
+    const uint8_t compute = compute_all_ ? 0x1F : scales_built_;
     last_score_ = scorer_.score(frame_, frame_params_, compute, enabled_scales);
     ++frames_finished_;
+
+    // Count persistence on every scale that was pooled, enabled or not
+    for (int s = 0; s < kScales; ++s) {
+        ScaleResult& result = last_score_.scales[s];
+        std::vector<uint8_t>& counts = counts_[s];
+        if (!result.computed) {
+            counts.clear();
+            continue;
+        }
+        if (identity_.restart || counts.empty())
+            counts.assign(result.map.size(), 0);
+        else if (counts.size() != result.map.size())
+            throw std::logic_error("persistence map of scale " + std::to_string(s) + " changed size within a chain");
+        for (size_t i = 0; i < counts.size(); ++i)
+            counts[i] = persistence_count(result.map[i], counts[i], frame_params_.persist_threshold);
+        result.count = counts;
+    }
 
     // Emit maps then the frame record, dropping what does not fit
     auto emit = [&](Record record) {

@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <functional>
 #include <set>
+#include <sstream>
 
 namespace bvm {
 
@@ -182,7 +183,8 @@ CaseSpec read_case(const std::string& path)
     KeyValues expect_min;
     Params params;
     for (const auto& [key, value] : values) {
-        if (key == "generator" || key == "seed" || key == "frames" || key == "width" || key == "height")
+        if (key == "generator" || key == "seed" || key == "frames" || key == "width" || key == "height" ||
+            key == "restart")
             continue;
         if (key.rfind("expect.min.", 0) == 0) {
             expect_min[key.substr(11)] = value;
@@ -201,6 +203,8 @@ CaseSpec read_case(const std::string& path)
     const std::string file = path.substr(path.rfind('/') + 1);
     spec.name = file.substr(0, file.find('.'));
     spec.frames = unsigned(take("frames", 1));
+    if (values.count("restart"))
+        spec.restart = parse_restart_list(path + ": restart", values.at("restart"), spec.frames);
     spec.expect = expect;
     spec.expect_min = expect_min;
     params.width = spec.width;
@@ -209,6 +213,25 @@ CaseSpec read_case(const std::string& path)
     if (!format_is_valid(spec.width, spec.height))
         throw FormatError(path + ": frame size outside the block's formats");
     return spec;
+}
+
+std::vector<bool> parse_restart_list(const std::string& key, const std::string& list, unsigned frames)
+{
+    std::vector<bool> restart(frames, false);
+    std::string item;
+    std::istringstream items(list);
+    while (std::getline(items, item, ',')) {
+        const size_t begin = item.find_first_not_of(" \t");
+        const size_t end = item.find_last_not_of(" \t");
+        if (begin == std::string::npos)
+            continue;
+        const uint64_t index = parse_number(key, item.substr(begin, end - begin + 1));
+        if (index >= frames)
+            throw FormatError(key + ": frame " + std::to_string(index) + " is beyond the " + std::to_string(frames) +
+                              " frame(s)");
+        restart[index] = true;
+    }
+    return restart;
 }
 
 Image generate_frame(const CaseSpec& spec, unsigned index)

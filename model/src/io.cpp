@@ -175,6 +175,10 @@ bool apply_param(Params& params, const std::string& key, const std::string& valu
         params.scale_enable = uint8_t(limited(key, value, 0x1F));
     } else if (key == "percentile") {
         params.percentile = uint16_t(limited(key, value, 0xFFFF));
+    } else if (key == "percentile2") {
+        params.percentile2 = uint16_t(limited(key, value, 0xFFFF));
+    } else if (key == "persist_threshold") {
+        params.persist_threshold = uint8_t(limited(key, value, 0xFF));
     } else if (key == "grad_threshold") {
         params.grad_threshold.fill(uint16_t(limited(key, value, 0x1FFF)));
     } else if (indexed_key(key, "grad_threshold", kScales, &index)) {

@@ -97,7 +97,8 @@ Params::Params()
 bool Params::operator==(const Params& other) const
 {
     return width == other.width && height == other.height && scale_enable == other.scale_enable &&
-           percentile == other.percentile && grad_threshold == other.grad_threshold &&
+           percentile == other.percentile && percentile2 == other.percentile2 &&
+           persist_threshold == other.persist_threshold && grad_threshold == other.grad_threshold &&
            scale_weight == other.scale_weight && decim_h == other.decim_h && decim_v == other.decim_v &&
            decim_shift == other.decim_shift && contrast == other.contrast;
 }

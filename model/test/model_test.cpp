@@ -79,11 +79,13 @@ Image image_from(unsigned width, unsigned height, const std::vector<uint16_t>& c
     return image;
 }
 
-void send_frame(Block& block, const Image& frame, uint16_t tag)
+void send_frame(Block& block, const Image& frame, uint16_t tag, bool restart = false)
 {
     for (unsigned y = 0; y < frame.height; ++y)
-        for (unsigned x = 0; x < frame.width; ++x)
-            block.pixel(frame.at(x, y), x == 0 && y == 0, x + 1 == frame.width, false, tag);
+        for (unsigned x = 0; x < frame.width; ++x) {
+            const bool sof = x == 0 && y == 0;
+            block.pixel(frame.at(x, y), sof, x + 1 == frame.width, false, tag, sof && restart);
+        }
 }
 
 void configure(Block& block, const Params& params)
@@ -723,15 +725,34 @@ TEST(frame_record_bits)
     score.scales[0].percentile = 100;
     score.scales[0].scored = 51076;
     score.scales[0].masked = 452;
+    score.scales[0].percentile2 = 150;
     score.scales[1].percentile = 9;
+    score.scales[1].percentile2 = 7;
     score.scales[1].scored = 777;
     score.score = 100;
+    score.score2 = 150;
     const FrameIdentity id{5, 2, 3, 4};
     const Record record = frame_record(id, 0x02, 240, 240, score);
-    const std::vector<uint32_t> expected = {0xB511F00F, 5, 0x02030402, 0x00F000F0, 0x6400C784, 0x000001C4,
-                                            0, 0, 0, 0, 0, 0, 0, 0, 100};
+    std::vector<uint32_t> expected = {0xB521F010, 5, 0x02030402, 0x00F000F0, 0x6400C784, 0x960001C4,
+                                      0, 0, 0, 0, 0, 0, 0, 0, 100, 150};
     CHECK(record.words == expected);
-    CHECK_EQ(record.header().length, 15u);
+    CHECK_EQ(record.header().length, 16u);
+    CHECK(!record.header().restarted());
+
+    // Set the restart flag from the identity or from the flags, and never bits 7:6
+    FrameIdentity restarted = id;
+    restarted.restart = true;
+    expected[2] = 0x02030422;
+    CHECK(frame_record(restarted, 0x02, 240, 240, score).words == expected);
+    CHECK(frame_record(id, 0x22, 240, 240, score).words == expected);
+    CHECK(frame_record(restarted, 0xE2, 240, 240, score).words == expected);
+    CHECK(frame_record(id, 0x22, 240, 240, score).header().restarted());
+
+    // Give S2 the full 32 bits
+    score.enabled = 0x1F;
+    score.score2 = 0xFEDCBA98;
+    CHECK_EQ(frame_record(id, 0, 240, 240, score).words[15], 0xFEDCBA98u);
+    CHECK_EQ(frame_record(id, 0, 240, 240, score).words[7], 0x07000000u);
 }
 
 TEST(map_record_bits)
@@ -741,18 +762,44 @@ TEST(map_record_bits)
     result.nby = 2;
     result.map = {0, 1, 0, 233};
     const Record record = map_record(FrameIdentity{7, 1, 0xAB, 0xCD}, 3, result);
-    const std::vector<uint32_t> expected = {0xB5123008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233};
+    const std::vector<uint32_t> expected = {0xB5223008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233};
     CHECK(record.words == expected);
 
-    const std::vector<Record> split = split_records({0xB5123008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233});
+    // Put the count in bits 15:8 and the restart in flag bit 5
+    result.count = {0, 3, 255, 1};
+    const Record counted = map_record(FrameIdentity{7, 1, 0xAB, 0xCD, true}, 3, result);
+    const std::vector<uint32_t> with_counts = {0xB5223008, 7, 0x01ABCD20, 0x00020002, 0x000, 0x301, 0xFF00, 0x1E9};
+    CHECK(counted.words == with_counts);
+    CHECK(counted.header().restarted());
+
+    const std::vector<Record> split = split_records({0xB5223008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233});
     CHECK_EQ(split.size(), size_t(1));
-    bool caught = false;
-    try {
-        split_records({0xB5123009, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233});
-    } catch (const RecordError&) {
-        caught = true;
+    CHECK_EQ(split_records(with_counts).size(), size_t(1));
+
+    // Refuse a cut record, version 1, a length that the fields deny, and reserved flags
+    std::vector<uint32_t> frame(16, 0);
+    frame[0] = 0xB521F010;
+    CHECK_EQ(split_records(frame).size(), size_t(1));
+    std::vector<uint32_t> short_frame(15, 0);
+    short_frame[0] = 0xB521F00F;
+    const std::vector<std::vector<uint32_t>> bad = {
+        {0xB5223009, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233},
+        {0xB5123008, 7, 0x01ABCD00, 0x00020002, 0, 1, 0, 233},
+        {0xB5223008, 7, 0x01ABCD00, 0x00030002, 0, 1, 0, 233},
+        {0xB5223008, 7, 0x01ABCD40, 0x00020002, 0, 1, 0, 233},
+        {0xB5223008, 7, 0x01ABCD01, 0x00020002, 0, 1, 0, 233},
+        short_frame,
+    };
+    for (const std::vector<uint32_t>& words : bad) {
+        bool caught = false;
+        try {
+            split_records(words);
+        } catch (const RecordError& error) {
+            caught = true;
+            std::cout << "    expected: " << error.what() << "\n";
+        }
+        CHECK(caught);
     }
-    CHECK(caught);
 }
 
 // Frame-level behaviour
@@ -761,7 +808,7 @@ TEST(block_registers_reset_and_errors)
 {
     Block block(0x01);
     CHECK_EQ(block.reg_read(reg::kBlockId).data, 0x42564D01u);
-    CHECK_EQ(block.reg_read(reg::kRecordVersion).data, 1u);
+    CHECK_EQ(block.reg_read(reg::kRecordVersion).data, 2u);
     CHECK_EQ(block.reg_read(reg::kControl).data, 1u);
     CHECK_EQ(block.reg_read(reg::kFormat).data, (1080u << 16) | 1920u);
     CHECK_EQ(block.reg_read(reg::kScaleEnable).data, 0x01u);
@@ -769,8 +816,10 @@ TEST(block_registers_reset_and_errors)
     CHECK_EQ(block.reg_read(reg::decim_h(2)).data, 0x01030301u);
     CHECK_EQ(block.reg_read(reg::kDecimShift).data, 0x4444u);
     CHECK_EQ(block.reg_read(reg::grad_threshold(4)).data, 48u);
-    CHECK(block.reg_read(0x038).error);
+    CHECK_EQ(block.reg_read(reg::kPercentile2).data, 6554u);
+    CHECK_EQ(block.reg_read(reg::kPersistThreshold).data, 32u);
     CHECK(block.reg_read(0x054).error);
+    CHECK(block.reg_read(0x0A4).error);
     CHECK(!block.reg_write(reg::kFrameCount, 1));
     CHECK(!block.reg_write(0x200, 1));
     CHECK(!block.reg_write(reg::kFormat, (240u << 16) | 250u));
@@ -1006,7 +1055,8 @@ TEST(commit_at_barrier_and_generation)
     FrameScorer reference;
     const FrameScore old_score = reference.score(frame, params, 0x01, 0x01);
     CHECK_EQ(records[1].words[4] >> 24, old_score.scales[0].percentile);
-    CHECK_EQ(records[1].words[5], old_score.scales[0].masked);
+    CHECK_EQ(records[1].words[5] & 0xFFFFFF, old_score.scales[0].masked);
+    CHECK_EQ(records[1].words[5] >> 24, old_score.scales[0].percentile2);
 
     send_frame(block, frame, 0);
     records = block.take_records();
@@ -1016,7 +1066,8 @@ TEST(commit_at_barrier_and_generation)
     params.grad_threshold[0] = 0;
     const FrameScore new_score = reference.score(frame, params, 0x01, 0x01);
     CHECK_EQ(records[1].words[4] >> 24, new_score.scales[0].percentile);
-    CHECK_EQ(records[1].words[5], new_score.scales[0].masked);
+    CHECK_EQ(records[1].words[5] & 0xFFFFFF, new_score.scales[0].masked);
+    CHECK_EQ(records[1].words[5] >> 24, new_score.scales[0].percentile2);
     CHECK(old_score.scales[0].masked != new_score.scales[0].masked);
 }
 
@@ -1151,9 +1202,14 @@ TEST(frame_errors_and_drops)
     CHECK_EQ(records.size(), size_t(2));
     CHECK_EQ(records[1].header().frame_number, 5u);
     FrameScorer reference;
-    const FrameScore expected = reference.score(frame, small_params(), 0x01, 0x01);
-    CHECK(records[0] == map_record(FrameIdentity{5, 1, 0, 0}, 0, expected.scales[0]));
-    CHECK(records[1] == frame_record(FrameIdentity{5, 1, 0, 0}, 0, 240, 240, expected));
+    FrameScore expected = reference.score(frame, small_params(), 0x01, 0x01);
+
+    // Expect a restarted chain after the discards, so a block counts 1 from T = 32 up
+    for (uint8_t max_vis : expected.scales[0].map)
+        expected.scales[0].count.push_back(max_vis >= 32 ? 1 : 0);
+    const FrameIdentity id{5, 1, 0, 0, true};
+    CHECK(records[0] == map_record(id, 0, expected.scales[0]));
+    CHECK(records[1] == frame_record(id, 0, 240, 240, expected));
     CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 0u);
 }
 
@@ -1168,11 +1224,12 @@ TEST(records_dropped_on_short_space)
     std::vector<Record> records = block.take_records();
     CHECK_EQ(records.size(), size_t(1));
     CHECK_EQ(records[0].header().type, kTypeFrame);
-    CHECK_EQ(unsigned(records[0].header().flags), 0x1Fu);
+    CHECK_EQ(unsigned(records[0].header().flags), 0x3Fu);
     CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 5u);
 
     block.set_result_port(20, true);
     send_frame(block, frame, 0);
+    // Drop records without restarting the chain
     records = block.take_records();
     CHECK_EQ(records.size(), size_t(6));
     CHECK_EQ(unsigned(records[5].header().flags), 0u);
@@ -1218,6 +1275,481 @@ TEST(all_scales_on_smallest_frame)
     CHECK_EQ(score.scales[4].rank, 1u);
 }
 
+// Persistence and the second percentile
+
+// A field of 300 with one code of 304 at (100, 100). The 304 centre sees 224 codes of 300 at k = 4,
+// 224 * C[4][304] = 224 * 4244 = 950656, which gives 232. The 224 other windows that hold the 304
+// see it once at k = 4, 1 * C[4][300] = 4274, which gives 1. Every window lies in block (1, 1).
+constexpr unsigned kSpikeVis = 232;
+constexpr uint32_t kSpikeScored = 226 * 226;
+
+Image spike_frame(unsigned width = 240, unsigned height = 240)
+{
+    Image image(width, height, 300);
+    image.at(100, 100) = 304;
+    return image;
+}
+
+// Check the scale-0 map and frame record of a spike frame
+void check_spike(const std::vector<Record>& records, bool restart, unsigned count, unsigned nbx = 4,
+                 unsigned max_vis = kSpikeVis)
+{
+    CHECK_EQ(records.size(), size_t(2));
+    const Record& map = records[0];
+    const Record& frame = records[1];
+    CHECK_EQ(map.header().type, kTypeMap);
+    CHECK_EQ(frame.header().type, kTypeFrame);
+    CHECK_EQ(map.header().restarted(), restart);
+    CHECK_EQ(frame.header().restarted(), restart);
+    CHECK_EQ(unsigned(frame.header().flags), restart ? 0x20u : 0u);
+    const size_t spike = kHeaderWords + nbx + 1;
+    for (size_t w = kHeaderWords; w < map.words.size(); ++w)
+        CHECK_EQ(map.words[w], w == spike ? (count << 8 | max_vis) : 0u);
+}
+
+void spike_step(Block& block, bool restart, unsigned count, bool restart_bit = false)
+{
+    send_frame(block, spike_frame(), 0, restart_bit);
+    check_spike(block.take_records(), restart, count);
+}
+
+// Start a chain of two spike frames, so that the spike block counts 2
+void start_chain(Block& block, Params params = small_params())
+{
+    configure(block, params);
+    spike_step(block, true, 1);
+    spike_step(block, false, 2);
+}
+
+void send_partial(Block& block, unsigned pixels, int eol_at = -1)
+{
+    const Image frame = spike_frame();
+    for (unsigned i = 0; i < pixels; ++i) {
+        const bool eol = eol_at >= 0 ? i == unsigned(eol_at) : i % 240 == 239;
+        block.pixel(frame.pixels[i], i == 0, eol, false, 0);
+    }
+}
+
+TEST(count_rule_by_hand)
+{
+    // Count up from the previous frame at and above T
+    CHECK_EQ(unsigned(persistence_count(231, 0, 232)), 0u);
+    CHECK_EQ(unsigned(persistence_count(232, 0, 232)), 1u);
+    CHECK_EQ(unsigned(persistence_count(233, 6, 232)), 7u);
+    CHECK_EQ(unsigned(persistence_count(231, 6, 232)), 0u);
+    CHECK_EQ(unsigned(persistence_count(255, 0, 255)), 1u);
+    CHECK_EQ(unsigned(persistence_count(254, 9, 255)), 0u);
+    CHECK_EQ(unsigned(persistence_count(255, 40, 255)), 41u);
+
+    // Saturate at 255 and hold
+    CHECK_EQ(unsigned(persistence_count(100, 253, 32)), 254u);
+    CHECK_EQ(unsigned(persistence_count(100, 254, 32)), 255u);
+    CHECK_EQ(unsigned(persistence_count(100, 255, 32)), 255u);
+    CHECK_EQ(unsigned(persistence_count(255, 255, 255)), 255u);
+
+    // Count every block with T = 0, max_vis 0 included
+    CHECK_EQ(unsigned(persistence_count(0, 0, 0)), 1u);
+    CHECK_EQ(unsigned(persistence_count(0, 17, 0)), 18u);
+    CHECK_EQ(unsigned(persistence_count(0, 255, 0)), 255u);
+    CHECK_EQ(unsigned(persistence_count(0, 17, 1)), 0u);
+}
+
+TEST(restart_on_reset)
+{
+    // Run at the reset format, 1920 x 1080, so that no commit comes between the frames
+    Block block(0x01);
+    const Image frame = spike_frame(1920, 1080);
+    auto step = [&](bool restart, unsigned count) {
+        send_frame(block, frame, 0);
+        const std::vector<Record> records = block.take_records();
+        check_spike(records, restart, count, 30);
+        CHECK_EQ(records[0].header().high, 17u);
+        CHECK_EQ(unsigned(records[1].header().generation), 0u);
+    };
+    step(true, 1);
+    step(false, 2);
+    block.reset();
+    CHECK(block.restart_pending());
+    step(true, 1);
+}
+
+TEST(restart_on_discard)
+{
+    struct Cause {
+        const char* name;
+        std::function<void(Block&)> discard;
+    };
+    const std::vector<Cause> causes = {
+        {"abort in a frame", [](Block& b) {
+             send_partial(b, 1000);
+             b.pixel(0, false, false, true, 0);
+         }},
+        {"start inside a frame", [](Block& b) { send_partial(b, 500); }},
+        {"wrong line end", [](Block& b) { send_partial(b, 300, 100); }},
+        {"enable cleared in a frame", [](Block& b) {
+             send_partial(b, 1000);
+             CHECK(b.reg_write(reg::kControl, 0));
+             CHECK(b.reg_write(reg::kControl, 1));
+         }},
+    };
+    for (const Cause& cause : causes) {
+        std::cout << "    " << cause.name << "\n";
+        Block block(0x01);
+        start_chain(block);
+        CHECK(!block.restart_pending());
+        cause.discard(block);
+
+        // An early start discards the frame and is itself restarted
+        spike_step(block, true, 1);
+        CHECK_EQ(block.reg_read(reg::kDroppedFrames).data, 1u);
+        spike_step(block, false, 2);
+        CHECK_EQ(block.reg_read(reg::kFrameCount).data, 5u);
+    }
+}
+
+TEST(restart_on_commit)
+{
+    Block block(0x01);
+    start_chain(block);
+
+    // A COMMIT write of 0 arms nothing
+    CHECK(block.reg_write(reg::kCommit, 0));
+    spike_step(block, false, 3);
+    CHECK_EQ(unsigned(block.generation()), 1u);
+
+    // Restart on the frame that applies the commit, with the same parameters
+    CHECK(block.reg_write(reg::kCommit, 1));
+    spike_step(block, true, 1);
+    CHECK_EQ(unsigned(block.generation()), 2u);
+    spike_step(block, false, 2);
+
+    // Restart after a commit applied by clearing enable in the swap cycle, with no start dropped
+    block.clock(kCopyPendingCycles);
+    CHECK(block.reg_write(reg::kCommit, 1));
+    block.start_refused();
+    CHECK(block.reg_write(reg::kControl, 0));
+    CHECK_EQ(unsigned(block.generation()), 3u);
+    CHECK(block.restart_pending());
+    CHECK(block.reg_write(reg::kControl, 1));
+    spike_step(block, true, 1);
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 0u);
+    spike_step(block, false, 2);
+}
+
+TEST(restart_on_dropped_start)
+{
+    Block block(0x01);
+    start_chain(block);
+
+    // Drop a whole frame while disabled, then score the next one without the restart bit
+    CHECK(block.reg_write(reg::kControl, 0));
+    send_frame(block, spike_frame(), 0);
+    CHECK(block.take_records().empty());
+    CHECK_EQ(block.reg_read(reg::kDroppedPixels).data, 240u * 240u);
+    CHECK(block.reg_write(reg::kControl, 1));
+    spike_step(block, true, 1);
+    spike_step(block, false, 2);
+
+    // Dropped pixels without a start, and an abort with a start, do not restart
+    CHECK(block.reg_write(reg::kControl, 0));
+    for (unsigned i = 0; i < 100; ++i)
+        block.pixel(300, false, i % 240 == 239, false, 0);
+    block.pixel(300, true, false, true, 0, true);
+    CHECK(block.reg_write(reg::kControl, 1));
+    CHECK(!block.restart_pending());
+    spike_step(block, false, 3);
+}
+
+TEST(restart_bit_on_taken_start)
+{
+    Block block(0x01);
+    start_chain(block);
+    spike_step(block, true, 1, true);
+    spike_step(block, false, 2);
+
+    // The bit counts only beside a start of frame
+    const Image frame = spike_frame();
+    for (unsigned i = 0; i < frame.pixels.size(); ++i)
+        block.pixel(frame.pixels[i], i == 0, i % 240 == 239, false, 0, i != 0);
+    check_spike(block.take_records(), false, 3);
+}
+
+TEST(restart_bit_on_dropped_start)
+{
+    // Follow the dropped start with a start that carries the bit and one that does not
+    for (bool next_bit : {false, true}) {
+        Block block(0x01);
+        start_chain(block);
+        CHECK(block.reg_write(reg::kControl, 0));
+        send_frame(block, spike_frame(), 0, true);
+        CHECK(block.reg_write(reg::kControl, 1));
+        spike_step(block, true, 1, next_bit);
+        spike_step(block, false, 2);
+    }
+}
+
+TEST(record_drop_keeps_chain)
+{
+    Block block(0x01);
+    start_chain(block);
+    block.set_result_port(3, true);
+    send_frame(block, spike_frame(), 0);
+    CHECK(block.take_records().empty());
+    CHECK_EQ(block.reg_read(reg::kDroppedRecords).data, 2u);
+    block.set_result_port(0x1FFF, true);
+    spike_step(block, false, 4);
+}
+
+TEST(count_falls_below_threshold)
+{
+    Block block(0x01);
+    start_chain(block);
+
+    // A frame without the spike has max_vis 0 everywhere, so every count falls to 0
+    send_frame(block, Image(240, 240, 300), 0);
+    std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(2));
+    CHECK(!records[0].header().restarted());
+    for (size_t w = kHeaderWords; w < records[0].words.size(); ++w)
+        CHECK_EQ(records[0].words[w], 0u);
+    spike_step(block, false, 1);
+    spike_step(block, false, 2);
+}
+
+TEST(threshold_against_max_vis)
+{
+    // T one below, equal to and one above the spike's 232
+    for (unsigned threshold : {231u, 232u, 233u}) {
+        Block block(0x01);
+        Params params = small_params();
+        params.persist_threshold = uint8_t(threshold);
+        configure(block, params);
+        const bool counts = threshold <= kSpikeVis;
+        spike_step(block, true, counts ? 1 : 0);
+        spike_step(block, false, counts ? 2 : 0);
+    }
+
+    // Saturate the spike with a constant table: 224 * 65535 gives 255, and 1 * 65535 gives 16
+    for (unsigned threshold : {254u, 255u}) {
+        Block block(0x01);
+        Params params = small_params();
+        params.persist_threshold = uint8_t(threshold);
+        for (ContrastSteps& steps : params.contrast)
+            for (ContrastTable& table : steps)
+                table.fill(65535);
+        configure(block, params);
+        for (unsigned frame = 1; frame <= 2; ++frame) {
+            send_frame(block, spike_frame(), 0);
+            const std::vector<Record> records = block.take_records();
+            check_spike(records, frame == 1, frame, 4, 255);
+            CHECK_EQ(block.last_score().scales[0].histogram[16], 224u);
+        }
+    }
+}
+
+TEST(count_saturates_and_holds)
+{
+    Block block(0x01);
+    configure(block, small_params());
+    for (unsigned frame = 1; frame <= 258; ++frame) {
+        send_frame(block, spike_frame(), 0);
+        check_spike(block.take_records(), frame == 1, std::min(frame, 255u));
+        if (frame % 64 == 0 || frame >= 254)
+            std::cout << "    frame " << frame << ": count " << (block.persistence(0)[5] + 0u) << "\n";
+    }
+}
+
+TEST(threshold_zero_every_block_every_scale)
+{
+    // Scale 4 of 240 x 240 is 15 x 15 with its one centre in block (1, 1), so rows 0, 2 and 3 hold none
+    Block block(0x1F);
+    Params params = small_params();
+    params.persist_threshold = 0;
+    configure(block, params);
+    const unsigned sides[kScales] = {4, 4, 4, 4, 4};
+    for (unsigned frame = 1; frame <= 3; ++frame) {
+        send_frame(block, Image(240, 240, 300), 0, frame == 3);
+        const std::vector<Record> records = block.take_records();
+        CHECK_EQ(records.size(), size_t(kScales + 1));
+        const unsigned count = frame == 3 ? 1 : frame;
+        for (int s = 0; s < kScales; ++s) {
+            const Record& map = records[s];
+            CHECK_EQ(map.header().scale, unsigned(s));
+            CHECK_EQ(map.header().low, sides[s]);
+            CHECK_EQ(map.header().high, sides[s]);
+            CHECK_EQ(map.header().restarted(), frame != 2);
+            for (size_t w = kHeaderWords; w < map.words.size(); ++w)
+                CHECK_EQ(map.words[w], count << 8);
+        }
+    }
+    CHECK_EQ(block.last_score().scales[4].scored, 1u);
+}
+
+TEST(counts_kept_for_disabled_scales)
+{
+    // Pool every built scale, although only scale 0 is reported
+    Block block(0x1F);
+    Params params = small_params();
+    params.persist_threshold = 0;
+    params.scale_enable = 0x01;
+    configure(block, params);
+    for (unsigned frame = 1; frame <= 2; ++frame) {
+        send_frame(block, Image(240, 240, 300), 0);
+        CHECK_EQ(block.take_records().size(), size_t(2));
+        for (int s = 0; s < kScales; ++s)
+            CHECK(block.persistence(s) == std::vector<uint8_t>(16, uint8_t(frame)));
+    }
+}
+
+TEST(second_percentile_by_hand)
+{
+    // Take K2 = (N * q2) >> 16 at 40 bits, and at least 1
+    CHECK_EQ(percentile_rank(0xFFFFFF, 65535), 16776959u);
+    CHECK_EQ(percentile_rank(0xFFFFFF, 0), 1u);
+    CHECK_EQ(percentile_rank(kSpikeScored, 65535), 51075u);
+    CHECK_EQ(percentile_rank(kSpikeScored, 289), 225u);
+    CHECK_EQ(percentile_rank(kSpikeScored, 290), 226u);
+
+    // N = 1000 with one 0, 998 of 50 and one 200
+    std::array<uint32_t, kVisLevels> histogram{};
+    histogram[0] = 1;
+    histogram[50] = 998;
+    histogram[200] = 1;
+    CHECK_EQ(percentile_level(histogram, percentile_rank(1000, 65535)), 50u);
+    CHECK_EQ(percentile_level(histogram, percentile_rank(1000, 0)), 200u);
+    CHECK_EQ(percentile_level(histogram, 1000), 0u);
+}
+
+// Columns of 300 and 304 in turn. A centre of 300 sees 120 codes of 304, 120 * C[4][300] = 120 * 4274
+// gives 125, and a centre of 304 sees 120 of 300, 120 * 4244 gives 124. g is 0 everywhere, and the
+// 51076 centres split 25538 and 25538.
+Image column_frame()
+{
+    Image image(240, 240, 300);
+    for (unsigned y = 0; y < 240; ++y)
+        for (unsigned x = 1; x < 240; x += 2)
+            image.at(x, y) = 304;
+    return image;
+}
+
+TEST(second_percentile_in_records)
+{
+    struct Row {
+        const char* content;
+        uint16_t q;
+        uint16_t q2;
+        unsigned p;
+        unsigned p2;
+    };
+    const std::vector<Row> rows = {
+        {"spike", 6554, 289, 0, 1},     // K 5107, K2 225 = centres at 1 or above
+        {"spike", 289, 289, 1, 1},      // q2 equal to q
+        {"spike", 655, 288, 0, 1},      // K2 224
+        {"spike", 655, 290, 0, 0},      // K2 226
+        {"spike", 655, 0, 0, kSpikeVis},  // K2 1
+        {"spike", 655, 65535, 0, 0},    // K2 51075
+        {"columns", 32770, 32769, 124, 125},  // K 25539, K2 25538
+        {"columns", 32769, 32770, 125, 124},
+        {"columns", 655, 65535, 125, 124},    // K2 51075 of 51076
+        {"columns", 655, 0, 125, 125},
+    };
+    for (const Row& row : rows) {
+        Block block(0x01);
+        Params params = small_params();
+        params.percentile = row.q;
+        params.percentile2 = row.q2;
+        params.scale_weight[0] = 3;
+        configure(block, params);
+        send_frame(block, std::string(row.content) == "spike" ? spike_frame() : column_frame(), 0);
+        const std::vector<Record> records = block.take_records();
+        CHECK_EQ(records.size(), size_t(2));
+        const std::vector<uint32_t>& words = records[1].words;
+        std::cout << "    " << row.content << " q " << row.q << " q2 " << row.q2 << ": P " << (words[4] >> 24)
+                  << " P2 " << (words[5] >> 24) << "\n";
+        CHECK_EQ(words[4], uint32_t(row.p) << 24 | kSpikeScored);
+        CHECK_EQ(words[5], uint32_t(row.p2) << 24);
+        CHECK_EQ(words[kFrameScoreWord], 3 * row.p);
+        CHECK_EQ(words[kFrameScore2Word], 3 * row.p2);
+    }
+}
+
+TEST(second_score_over_enabled_scales)
+{
+    Block block(0x1F);
+    Params params = small_params();
+    params.scale_enable = 0x1B;
+    params.percentile2 = 20000;
+    params.scale_weight = {1, 2, 3, 4, 5};
+    configure(block, params);
+    send_frame(block, generate_frame(make_case("mixed", 4, 240, 240), 0), 0);
+    const std::vector<Record> records = block.take_records();
+    CHECK_EQ(records.size(), size_t(5));
+    const std::vector<uint32_t>& words = records.back().words;
+    uint32_t score = 0, score2 = 0;
+    for (int s = 0; s < kScales; ++s) {
+        const uint32_t a = words[kHeaderWords + 2 * s], b = words[kHeaderWords + 2 * s + 1];
+        if (s == 2) {
+            CHECK_EQ(a, 0u);
+            CHECK_EQ(b, 0u);
+            continue;
+        }
+        // q2 above q gives K2 at least K, so P2 at most P
+        CHECK(b >> 24 <= a >> 24);
+        score += params.scale_weight[s] * (a >> 24);
+        score2 += params.scale_weight[s] * (b >> 24);
+    }
+    CHECK_EQ(words[kFrameScoreWord], score);
+    CHECK_EQ(words[kFrameScore2Word], score2);
+    CHECK(score2 != 0);
+    CHECK(score2 != score);
+}
+
+TEST(new_registers_shadowed_like_percentile)
+{
+    Block block(0x01);
+    configure(block, small_params());
+
+    // Refuse both while the commit is pending
+    CHECK(!block.reg_write(reg::kPercentile2, 100));
+    CHECK(!block.reg_write(reg::kPersistThreshold, 5));
+    send_frame(block, spike_frame(), 0);
+    check_spike(block.take_records(), true, 1);
+    CHECK(!block.reg_write(reg::kPersistThreshold, 5));
+    block.clock(kCopyPendingCycles);
+
+    // Keep 16 and 8 bits and read the shadow back
+    CHECK(block.reg_write(reg::kPercentile2, 0x12345));
+    CHECK(block.reg_write(reg::kPersistThreshold, 0x1E9));
+    CHECK_EQ(block.reg_read(reg::kPercentile2).data, 0x2345u);
+    CHECK_EQ(block.reg_read(reg::kPersistThreshold).data, 0xE9u);
+    CHECK_EQ(block.active().percentile2, 6554);
+    CHECK_EQ(unsigned(block.active().persist_threshold), 32u);
+
+    // Score the next frame with the old values, the one after the commit with the new
+    spike_step(block, false, 2);
+    CHECK(block.reg_write(reg::kCommit, 1));
+    CHECK(!block.reg_write(reg::kPercentile2, 7));
+    CHECK_EQ(block.reg_read(reg::kPercentile2).data, 0x2345u);
+    send_frame(block, spike_frame(), 0);
+    CHECK_EQ(block.active().percentile2, 0x2345);
+    CHECK_EQ(unsigned(block.active().persist_threshold), 0xE9u);
+    check_spike(block.take_records(), true, 0);
+
+    // Write both with param_writes after PERCENTILE
+    Params params = small_params();
+    params.percentile2 = 4321;
+    params.persist_threshold = 7;
+    const std::vector<RegWrite> writes = param_writes(params, false);
+    auto at = [&](uint16_t addr) {
+        return std::find_if(writes.begin(), writes.end(), [&](const RegWrite& w) { return w.addr == addr; });
+    };
+    CHECK(at(reg::kPercentile2) != writes.end());
+    CHECK_EQ(at(reg::kPercentile2)->data, 4321u);
+    CHECK_EQ(at(reg::kPersistThreshold)->data, 7u);
+    CHECK(at(reg::kPercentile) + 1 == at(reg::kPercentile2));
+    CHECK(at(reg::kPercentile2) + 1 == at(reg::kPersistThreshold));
+}
+
 // Committed cases
 
 TEST(committed_cases)
@@ -1229,17 +1761,21 @@ TEST(committed_cases)
         configure(block, spec.params);
         unsigned checked = 0;
         for (unsigned f = 0; f < spec.frames; ++f) {
-            send_frame(block, generate_frame(spec, f), uint16_t(f));
+            send_frame(block, generate_frame(spec, f), uint16_t(f), !spec.restart.empty() && spec.restart[f]);
             block.clock(kTableCopyCycles);
             const FrameScore& score = block.last_score();
             auto measure = [&](const std::string& key) -> uint64_t {
                 const int s = key.back() - '0';
                 if (key == "score")
                     return score.score;
+                if (key == "score2")
+                    return score.score2;
                 if (key.rfind("masked", 0) == 0)
                     return score.scales[s].masked;
                 if (key.rfind("scored", 0) == 0)
                     return score.scales[s].scored;
+                if (key.rfind("percentile2_", 0) == 0)
+                    return score.scales[s].percentile2;
                 if (key.rfind("percentile", 0) == 0)
                     return score.scales[s].percentile;
                 if (key.rfind("map_max", 0) == 0)
@@ -1266,7 +1802,14 @@ TEST(committed_cases)
                 checked += score.scales[s].checked_windows > 0;
         }
         const size_t maps = size_t(__builtin_popcount(spec.params.scale_enable & 0x1F));
-        CHECK_EQ(block.take_records().size(), (maps + 1) * spec.frames);
+        const std::vector<Record> records = block.take_records();
+        CHECK_EQ(records.size(), (maps + 1) * spec.frames);
+
+        // Restart the first frame, after the commit, and every frame that the case lists
+        for (size_t i = 0; i < records.size(); ++i) {
+            const size_t f = i / (maps + 1);
+            CHECK_EQ(records[i].header().restarted(), f == 0 || (!spec.restart.empty() && spec.restart[f]));
+        }
         std::cout << "    " << spec.name << ": " << spec.frames << " frame(s), " << checked << " checks\n";
     }
 }
@@ -1311,6 +1854,50 @@ TEST(tools_end_to_end)
                     "/bad.bin 2>&1",
                 &status);
     CHECK(status != 0);
+
+    // Run a chain with the case's restart list, then with one from the command line
+    const std::string chain_case = options.cases + "/persist_restart.case";
+    run_command(options.tools + "/bvm_gen --case " + chain_case + " -o " + work + "/chain.raw", &status);
+    CHECK_EQ(status, 0);
+    auto check_chain = [&](const std::string& extra, const std::vector<bool>& restart,
+                           const std::vector<unsigned>& counts) {
+        run_command(options.tools + "/bvm_model --params " + chain_case + " --frames " + work + "/chain.raw -o " +
+                        work + "/chain.bin " + extra,
+                    &status);
+        CHECK_EQ(status, 0);
+        const std::vector<Record> records = split_records(read_words(work + "/chain.bin"));
+        CHECK_EQ(records.size(), size_t(8));
+        for (size_t f = 0; f < 4; ++f) {
+            const Record& map = records[2 * f];
+            CHECK_EQ(records[2 * f + 1].header().restarted(), bool(restart[f]));
+            CHECK_EQ(map.header().restarted(), bool(restart[f]));
+            for (size_t w = kHeaderWords; w < map.words.size(); ++w)
+                CHECK_EQ(map.words[w] >> 8, counts[f]);
+        }
+    };
+    check_chain("", {true, false, true, false}, {1, 2, 1, 2});
+    check_chain("--restart 1,3", {true, true, false, true}, {1, 1, 2, 1});
+    check_chain("--restart ''", {true, false, false, false}, {1, 2, 3, 4});
+    run_command(options.tools + "/bvm_model --params " + chain_case + " --frames " + work +
+                    "/chain.raw --restart 4 2>&1",
+                &status);
+    CHECK(status != 0);
+    const std::string chain_dump = run_command(options.tools + "/bvm_dump " + work + "/chain.bin", &status);
+    CHECK_EQ(status, 0);
+    CHECK(chain_dump.find("restarted") != std::string::npos);
+    CHECK(chain_dump.find("score2") != std::string::npos);
+
+    // Build a sequence of two contents with --append
+    const std::string gen = options.tools + "/bvm_gen --generator flat --width 240 --height 240 -o " + work +
+                            "/sequence.raw --option code=";
+    run_command(gen + "300 2>&1", &status);
+    CHECK_EQ(status, 0);
+    run_command(gen + "301 --append 2>&1", &status);
+    CHECK_EQ(status, 0);
+    const std::vector<Image> sequence = read_raw_frames(work + "/sequence.raw", 240, 240);
+    CHECK_EQ(sequence.size(), size_t(2));
+    CHECK(sequence[0] == Image(240, 240, 300));
+    CHECK(sequence[1] == Image(240, 240, 301));
 }
 
 }  // namespace

@@ -1,6 +1,7 @@
 // Synthetic frame generator
 
 #include <cstdlib>
+#include <fstream>
 #include <iostream>
 #include <string>
 
@@ -13,9 +14,9 @@ namespace {
 
 void usage()
 {
-    std::cerr << "usage: bvm_gen --case FILE -o FRAMES.raw\n"
+    std::cerr << "usage: bvm_gen --case FILE [--append] -o FRAMES.raw\n"
                  "       bvm_gen --generator NAME [--seed N] [--width W] [--height H] [--frames F]\n"
-                 "               [--option KEY=VALUE]... -o FRAMES.raw\n"
+                 "               [--option KEY=VALUE]... [--append] -o FRAMES.raw\n"
                  "       bvm_gen --list\n";
     std::exit(2);
 }
@@ -26,6 +27,7 @@ int main(int argc, char** argv)
 {
     std::string case_path, generator, output_path;
     uint64_t seed = 1;
+    bool append = false;
     unsigned width = 240, height = 240, frames = 1;
     KeyValues options;
     for (int i = 1; i < argc; ++i) {
@@ -56,6 +58,8 @@ int main(int argc, char** argv)
                 options[pair.substr(0, eq)] = pair.substr(eq + 1);
             } else if (arg == "-o")
                 output_path = value();
+            else if (arg == "--append")
+                append = true;
             else if (arg == "--list") {
                 for (const std::string& name : generator_names())
                     std::cout << name << "\n";
@@ -78,11 +82,16 @@ int main(int argc, char** argv)
             spec = make_case(generator, seed, width, height, options);
             spec.frames = frames;
         }
+        // Keep the frames already in the file when appending
         std::vector<Image> images;
+        if (append && std::ifstream(output_path))
+            images = read_raw_frames(output_path, spec.width, spec.height);
+        const size_t first = images.size();
         for (unsigned f = 0; f < spec.frames; ++f) {
             images.push_back(generate_frame(spec, f));
-            std::cerr << "bvm_gen: " << spec.generator << " frame " << f << " (" << spec.width << " x " << spec.height
-                      << ")\n";
+            std::cerr << "bvm_gen: " << spec.generator << " frame " << f << " as frame " << first + f << " ("
+                      << spec.width << " x " << spec.height << ")"
+                      << (!spec.restart.empty() && spec.restart[f] ? ", restart listed" : "") << "\n";
         }
         write_raw_frames(output_path, images);
     } catch (const std::exception& error) {

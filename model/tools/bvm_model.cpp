@@ -15,7 +15,7 @@ namespace {
 void usage()
 {
     std::cerr << "usage: bvm_model --params FILE --frames FILE.raw [-o RECORDS.bin] [--dump]\n"
-                 "                 [--scales-built MASK] [--compute-all] [--space WORDS]\n";
+                 "                 [--scales-built MASK] [--compute-all] [--space WORDS] [--restart LIST]\n";
     std::exit(2);
 }
 
@@ -23,7 +23,8 @@ void usage()
 
 int main(int argc, char** argv)
 {
-    std::string params_path, frames_path, output_path;
+    std::string params_path, frames_path, output_path, restart_list;
+    bool restart_given = false;
     bool dump = false, compute_all = false;
     unsigned scales_built = 0x01, space = 0x1FFF;
     for (int i = 1; i < argc; ++i) {
@@ -47,6 +48,10 @@ int main(int argc, char** argv)
             scales_built = unsigned(parse_number(arg, value())) & 0x1F;
         else if (arg == "--space")
             space = unsigned(parse_number(arg, value()));
+        else if (arg == "--restart") {
+            restart_list = value();
+            restart_given = true;
+        }
         else
             usage();
     }
@@ -56,13 +61,25 @@ int main(int argc, char** argv)
     try {
         // Read parameters from a parameter or case file
         const KeyValues keys = read_key_values(params_path);
-        const Params params = keys.count("generator") ? read_case(params_path).params : read_params(params_path);
+        const bool is_case = keys.count("generator") != 0;
+        const Params params = is_case ? read_case(params_path).params : read_params(params_path);
         const std::vector<Image> frames = read_raw_frames(frames_path, params.width, params.height);
         std::cerr << "bvm_model: " << frames.size() << " frame(s) of " << params.width << " x " << params.height
                   << "\n";
 
-        // Score every frame
+        // Take the restart bits from the command line, else from a case of the same length
         RunOptions run;
+        if (restart_given) {
+            run.restart = parse_restart_list("--restart", restart_list, unsigned(frames.size()));
+        } else if (is_case) {
+            const CaseSpec spec = read_case(params_path);
+            if (!spec.restart.empty() && spec.frames != frames.size())
+                throw FormatError(params_path + ": restart list is for " + std::to_string(spec.frames) +
+                                  " frames, the file holds " + std::to_string(frames.size()));
+            run.restart = spec.restart;
+        }
+
+        // Score every frame
         run.scales_built = uint8_t(scales_built);
         run.compute_all = compute_all;
         run.result_space = space;
@@ -70,7 +87,8 @@ int main(int argc, char** argv)
         run.scores = &scores;
         const std::vector<Record> records = score_frames(frames, params, run);
         for (size_t f = 0; f < scores.size(); ++f)
-            std::cerr << "frame " << f << ": score " << scores[f].score << "\n";
+            std::cerr << "frame " << f << ": score " << scores[f].score << ", score2 " << scores[f].score2
+                      << (!run.restart.empty() && run.restart[f] ? ", restart bit" : "") << "\n";
 
         std::vector<uint32_t> words;
         for (const Record& record : records) {

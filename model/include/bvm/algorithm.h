@@ -104,20 +104,27 @@ struct ScaleResult {
     uint32_t masked = 0;
     uint32_t rank = 0;
     unsigned percentile = 0;
+    uint32_t rank2 = 0;
+    unsigned percentile2 = 0;
     std::array<uint32_t, kVisLevels> histogram{};
     unsigned nbx = 0;
     unsigned nby = 0;
     std::vector<uint8_t> map;
+    std::vector<uint8_t> count;
     uint64_t checked_windows = 0;
 };
 
 uint32_t percentile_rank(uint32_t scored, uint16_t q);
 unsigned percentile_level(const std::array<uint32_t, kVisLevels>& histogram, uint32_t rank);
 
+// Persistence count of one block, with previous taken as 0 on a restarted frame
+uint8_t persistence_count(unsigned max_vis, unsigned previous, unsigned threshold);
+
 struct FrameScore {
     std::array<ScaleResult, kScales> scales;
     uint8_t enabled = 0;
     uint32_t score = 0;
+    uint32_t score2 = 0;
 };
 
 // Whole-frame scoring

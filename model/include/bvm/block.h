@@ -1,6 +1,7 @@
 // Block transaction model
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <vector>
 
@@ -43,10 +44,13 @@ struct Counters {
 
 std::vector<RegWrite> param_writes(const Params& params, bool tables);
 
+// The frames form one chain. restart holds the pixel port's restart bit of each frame, and
+// left empty it is clear on every frame. The first frame restarts in any case, after the commit.
 struct RunOptions {
     uint8_t scales_built = 0x01;
     bool compute_all = false;
     unsigned result_space = 0x1FFF;
+    std::vector<bool> restart;
     std::vector<FrameScore>* scores = nullptr;
 };
 
@@ -62,7 +66,7 @@ public:
     bool reg_write(uint16_t addr, uint32_t data);
     RegRead reg_read(uint16_t addr);
 
-    void pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag);
+    void pixel(uint16_t code, bool sof, bool eol, bool abort, uint16_t tag, bool restart = false);
     void start_refused();
     void set_result_port(unsigned space, bool ready);
     void clock(uint64_t cycles = 1);
@@ -81,6 +85,9 @@ public:
     bool table_fill_running() const { return fill_left_ > 0; }
     uint32_t fill_cycles_left() const { return fill_left_; }
     bool enabled() const { return control_ & 1; }
+    bool restart_pending() const { return restart_pending_; }
+    bool frame_restarted() const { return identity_.restart; }
+    const std::vector<uint8_t>& persistence(int s) const { return counts_[s]; }
     const Counters& counters() const { return counters_; }
     unsigned column() const { return x_; }
     unsigned row() const { return y_; }
@@ -89,7 +96,7 @@ public:
     const Image& last_frame() const { return frame_; }
 
 private:
-    void start_frame(uint16_t tag);
+    void start_frame(uint16_t tag, bool restart);
     void apply_commit(uint32_t pending_cycles);
     void discard_frame();
     void finish_frame();
@@ -118,6 +125,7 @@ private:
     uint32_t probe_select_ = 0;
     uint32_t contrast_addr_ = 0;
     bool refused_start_ = false;
+    bool restart_pending_ = true;
     Counters counters_;
 
     bool in_frame_ = false;
@@ -128,6 +136,7 @@ private:
     Image frame_;
     FrameScore last_score_;
     uint64_t frames_finished_ = 0;
+    std::array<std::vector<uint8_t>, kScales> counts_;
 
     unsigned result_space_ = 0x1FFF;
     bool result_ready_ = true;

@@ -18,6 +18,7 @@ struct CaseSpec {
     unsigned width = 240;
     unsigned height = 240;
     unsigned frames = 1;
+    std::vector<bool> restart;
     KeyValues options;
     KeyValues expect;
     KeyValues expect_min;
@@ -28,6 +29,9 @@ CaseSpec read_case(const std::string& path);
 CaseSpec make_case(const std::string& generator, uint64_t seed, unsigned width, unsigned height,
                    const KeyValues& options = {});
 Image generate_frame(const CaseSpec& spec, unsigned index);
+
+// Restart bits of a list of frame indices such as "0, 3, 7", one bit per frame
+std::vector<bool> parse_restart_list(const std::string& key, const std::string& list, unsigned frames);
 std::vector<std::string> generator_names();
 
 class Random {

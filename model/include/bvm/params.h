@@ -42,6 +42,8 @@ struct Params {
     unsigned height = kMaxHeight;
     uint8_t scale_enable = 0x1F;
     uint16_t percentile = 655;
+    uint16_t percentile2 = 6554;
+    uint8_t persist_threshold = 32;
     std::array<uint16_t, kScales> grad_threshold{48, 48, 48, 48, 48};
     std::array<uint8_t, kScales> scale_weight{1, 1, 1, 1, 1};
     std::array<Taps, kScales - 1> decim_h{{{1, 3, 3, 1}, {1, 3, 3, 1}, {1, 3, 3, 1}, {1, 3, 3, 1}}};

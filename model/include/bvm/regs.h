@@ -20,6 +20,8 @@ constexpr uint16_t kFormat = 0x028;
 constexpr uint16_t kScaleEnable = 0x02C;
 constexpr uint16_t kPercentile = 0x030;
 constexpr uint16_t kProbeSelect = 0x034;
+constexpr uint16_t kPercentile2 = 0x038;
+constexpr uint16_t kPersistThreshold = 0x03C;
 constexpr uint16_t kGradThreshold = 0x040;
 constexpr uint16_t kScaleWeight = 0x060;
 constexpr uint16_t kDecimH = 0x080;
@@ -29,7 +31,7 @@ constexpr uint16_t kContrastAddr = 0x100;
 constexpr uint16_t kContrastData = 0x104;
 
 constexpr uint32_t kBlockIdValue = 0x42564D01;
-constexpr uint32_t kRecordVersionValue = 1;
+constexpr uint32_t kRecordVersionValue = 2;
 constexpr unsigned kContrastAllScales = 7;
 constexpr uint32_t kContrastAddrMask = 0x7FFF;
 
