@@ -123,18 +123,95 @@ is never replayed.
 Frame information
 -----------------
 
-Every granted frame carries three values, which the reader sends to the block in
-the frame information word.
+Every granted frame carries four values, which the reader sends to the block in
+the frame information word (tag 4). The unpacker presents the attempt and the
+slot as ``pix_tag`` = {attempt, 3'b000, slot} and the restart bit as
+``pix_restart``, both with the frame's first pixel.
 
-==============  ============================================================
-Field           Value
-==============  ============================================================
-attempt         recording attempt, 1 to 255 from the board reset, or 0 for a continuous frame
-slot            the slot the frame is read from
-frame number    number of the frame start, counted from 0 after an SDRAM-domain reset, modulo 65,536
-==============  ============================================================
+=======  ==============  ============================================================
+Bits     Field           Value
+=======  ==============  ============================================================
+31:24    attempt         recording attempt, 1 to 255 from the board reset, or 0 for a continuous frame
+23       restart         1 when the frame does not continue the chain of the frame granted before it (Chain restart)
+22:21    0
+20:16    slot            the slot the frame is read from
+15:0     frame number    number of the frame start, counted from 0 after an SDRAM-domain reset, modulo 65,536
+=======  ==============  ============================================================
 
 The frames of a complete clip have consecutive frame numbers.
+
+Chain restart
+-------------
+
+The block counts, for every map block, the frames of one chain in a row in which
+the block stayed above its persistence threshold. A chain must therefore be a run
+of frames in the order they were stored, with none missing, and the manager marks
+every granted frame that does not continue the chain of the frame granted before
+it. The block restarts its counts on a marked frame.
+
+In normal operation only the first frame after you select a mode is marked. In
+continuous mode every later frame is the ring frame stored next after the one read
+before it, and in the clip modes slot k follows slot k - 1. Slot 0 starts every
+replay pass and every recording attempt, so it is always marked, and the counts of
+a clip cover one pass.
+
+A granted frame carries restart = 1 unless all of these hold:
+
+* a frame was granted earlier since the last SDRAM-domain reset, the last mode
+  change and the last recording restart, and that read ended with ``rd_done``,
+* for a clip grant, the slot is not slot 0,
+* for a ring grant, the frame is the ring frame stored next after the last one
+  granted, and no write cut came between the two stores.
+
+A write cut is a ``wr_abort`` (a stored frame cut short, or a frame lost while no
+slot is held) or a ``wr_start`` while a slot is held. A ring frame replaced by a
+newer one before it was granted (a continuous-mode skip) also breaks the chain.
+
+.. list-table:: Frames that restart
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Frame marked
+   * - SDRAM-domain reset
+     - the first frame granted after it
+   * - mode change
+     - the first frame granted in the new mode
+   * - start of a replay pass, start of a recording attempt (including one started by an abort)
+     - slot 0
+   * - read aborted (pixel FIFO reset, core-domain reset)
+     - the next frame granted, which in the clip modes is the same slot again
+   * - continuous-mode skip
+     - the next frame granted
+   * - write cut in continuous mode
+     - the first frame granted that was stored after the cut
+
+Note that a cut between the store of a ring frame and its grant marks the frame
+stored after the cut, not the one granted, because the granted frame still
+follows the frame granted before it.
+
+The manager keeps the rule in five flags, so that ``rd_restart`` is one LUT from
+registers, chosen by the mode and registered with ``rd_grant``.
+
+=================  =================================================================
+Flag               Set when
+=================  =================================================================
+``chain_open``     a frame was granted since the last rewind and its read was not aborted
+``replay_zero``    the next slot to replay is slot 0
+``ring_linked``    the last ring grant was the newest stored frame, with no write cut since its store
+``newest_clean``   no write cut came since the newest ring frame was stored
+``newest_linked``  the newest ring frame was stored while ``ring_linked`` held
+=================  =================================================================
+
+A ring store copies ``ring_linked`` into ``newest_linked`` and clears it, which is
+how a skip breaks the chain. A grant takes the events of its own cycle after it
+(Timing), so a ring frame stored in the cycle of the grant of the frame before it
+continues the chain, and a cut in the cycle of a grant marks the frame stored
+after the cut.
+
+The block has restart causes of its own (Banding-visibility block prototype:
+specification, Persistence chain), so a read aborted by a core-domain reset
+restarts the chain twice, which is harmless.
 
 Mode changes
 ------------
@@ -225,6 +302,7 @@ Port                   Dir   Width  Meaning
 ``rd_slot``            out   5      with ``rd_grant``
 ``rd_attempt``         out   8      with ``rd_grant``
 ``rd_frame_number``    out   16     with ``rd_grant``
+``rd_restart``         out   1      with ``rd_grant``, the frame does not continue the chain
 ``rd_done``            in    1      pulse, the granted frame is read whole
 ``rd_abort``           in    1      pulse, the granted frame is dropped
 ``status``             out   32     STORE_STATUS
@@ -309,9 +387,9 @@ Model check
 
 The protocol was model-checked in Murphi before the RTL was written, and
 ``make model`` runs the check again outside CI. It needs the Debian package rumur
-(``apt-get install rumur``) and takes three to five minutes on 15 cores. The model
-``model/proto/frame_store.m`` has the writer, the reader and the manager as
-agents that exchange messages over one-place channels, with the host and the
+(``apt-get install rumur``) and takes about three and a half minutes on 15
+cores. The model ``model/proto/frame_store.m`` has the writer, the reader and the
+manager as agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
 fails an assertion. The manager keeps no pipeline. A frame start waits one cycle
 in a register, which the model's one-place writer channel already covers, and
@@ -332,6 +410,12 @@ These properties are checked in every reachable state:
 * the clip is complete only when every slot holds a whole frame of the current
   attempt, each following the one before it with no frame between them,
 * in clip record the replay never passes the recording,
+* a frame is granted without the restart bit only when it is the next stored
+  frame after the last one granted, in one mode and one attempt, and that read
+  ended whole. For the clip the next stored frame is the next slot of the
+  attempt with no frame between the two stores, and for the ring it is the ring
+  frame that the writer finished next after the granted one, with no cut between
+  the two,
 * no deadlock, which means that once the host and the environment go quiet, a
   further grant and a complete recording can still be reached, unless nothing is
   left to do. This is shown as reachability from every quiet state, not for
@@ -367,12 +451,24 @@ The model is smaller than the design in these ways:
    * - channels
      - one message each way
      - nothing, since each agent waits for the answer
+   * - write cuts
+     - writer aborts and frames lost between frames
+     - a ``wr_start`` while a slot is held, which the manager takes as an abort
+   * - events of one cycle
+     - separate steps, taken in any order
+     - the manager's fixed order of a cycle, covered by the testbench
 
 The ghost state that checks the data is dropped whenever the manager drops the
-slots it describes, which keeps the state count near twelve million. The ghost
-that holds the attempt in use at an SDRAM-domain reset equals the attempt until
-the next one starts, and is then cleared, so it adds few states (12,553,308
-against 12,210,612 before it).
+slots it describes. The ghost that holds the attempt in use at an SDRAM-domain
+reset equals the attempt until the next one starts, and is then cleared, so it
+adds few states (12,553,308 against 12,210,612 before it). The ghost of the
+restart check keeps the last grant, the number of ring frames finished since it
+(0 to 2), whether a cut came since the newest ring frame was finished and
+whether one came before it. It forgets the last grant as soon as no frame can
+follow it any more: after an aborted ring read, a cut with no ring frame
+finished since the grant, or a third ring frame finished. With the restart rule
+the model has 22,656,228 states and the check runs for 79 s to 120 s, depending
+on the load of the machine.
 
 Findings
 ~~~~~~~~
@@ -398,6 +494,12 @@ Writing and running the model settled these rules.
    * - a frame is in progress across a mode change, and the first model explored over 264 million states without finishing
      - the frame is not published, the ring is emptied and an unfinished clip is dropped
      - ``mode_change_mid_frame``
+   * - a write cut comes between the store of a ring frame and its grant. A first, smaller ghost of the restart check missed it, and the planted bug that ignores such a cut passed
+     - the cut marks the frame stored after it, which needs ``newest_clean`` beside ``ring_linked``. The ghost now keeps whether a cut came before and since the newest store
+     - ``cex_restart_cut_before_grant``
+   * - the restart rule with a ghost that kept a cut flag for every ring slot explored 101 million states in 150 s and had not proved liveness after 600 s
+     - the ghost forgets the last grant once no frame can follow it, and keeps two cut flags instead of three
+     - none (model size)
 
 Each planted bug gave a counterexample, and each counterexample is a named test.
 
@@ -426,6 +528,15 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
    * - an SDRAM-domain reset sets the attempt back to 0
      - first attempt after the reset has another number
      - ``attempt_survives_sdram_reset``, ``clip_attempt_survives_resets``
+   * - a ring store does not end the link, so a skipped frame keeps the chain
+     - grant without restart only for the next stored frame
+     - ``restart_continuous_skip``
+   * - a write cut after the grant of a ring frame leaves the chain linked
+     - grant without restart only for the next stored frame
+     - ``cex_restart_cut_after_grant``, ``restart_continuous_abort_between``
+   * - a grant links the chain even after a cut since the granted frame's store
+     - grant without restart only for the next stored frame
+     - ``cex_restart_cut_before_grant``
 
 Verification
 ------------
@@ -448,6 +559,17 @@ it (``attempt_survives_sdram_reset``). Before the Verilator run,
 any unknown output after reset, then repeats the run on a copy with one reset
 value removed, which must fail.
 
+The restart bit of every grant is checked twice. The reference derives it from
+serial numbers of the ring stores and a count of write cuts, and the port checks
+derive it again from the frames that the testbench itself stored, cut and read,
+so the bit is also checked with the reference comparison turned off. Thirteen
+named tests state the expected bit of every grant they make. They cover every
+event in the table of Chain restart, including a recording restarted by an abort
+in a frame and by a frame lost between frames, the normal cases without a
+restart (consecutive replay slots and consecutive ring frames), a cut in the
+cycle of a grant and a ring store in the cycle of the grant of the frame before
+it. The random runs mark about one grant in five as restarted.
+
 The top-level case ``clip_attempt_survives_resets`` records a 240 x 240 clip with
 the replay running, resets the SDRAM domain in mid-recording, then the core
 domain alone, then the SDRAM domain again once the clip is complete. After each
@@ -459,7 +581,8 @@ The speed bridge testbench repeats a video loss between two recorded frames with
 the real frame writer, and requires the clip to restart and never to be reported
 complete with a gap (SDRAM controller and speed bridge, Verification).
 
-``make slot-test-mutants`` builds five copies of the manager, each with one rule
+``make slot-test-mutants`` builds seven copies of the manager, each with one rule
 broken, and requires the testbench to fail on each with the reference comparison
 turned off. The fifth resets the attempt with ``rst``, as the design did before
-the attempt was kept.
+the attempt was kept. The sixth keeps the chain across a continuous-mode skip and
+the seventh across an aborted read.

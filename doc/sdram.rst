@@ -126,11 +126,11 @@ Frame reader
 ------------
 
 While it is idle and ``pix_fifo_reset_req`` is low the reader holds ``rd_req``.
-On ``rd_grant`` it sends the frame information word {attempt, slot, frame number}
-with tag 4, then requests the slot's bursts in order as its four-slot burst
-buffer has room, and sends the frame's W/3 x H words with their tags regenerated
-from the format, at most one word in three cycles (44 Mword/s, against the block's
-16.7 Mword/s). ``rd_done`` is pulsed when the tag-3 word has left and every
+On ``rd_grant`` it sends the frame information word {attempt, restart, slot,
+frame number} with tag 4, then requests the slot's bursts in order as its
+four-slot burst buffer has room, and sends the frame's W/3 x H words with their
+tags regenerated from the format, at most one word in three cycles (44 Mword/s,
+against the block's 16.7 Mword/s). ``rd_done`` is pulsed when the tag-3 word has left and every
 requested burst has returned. If ``pix_fifo_reset_req`` rises during a frame, the
 reader empties its output queue at once, withdraws its burst request, waits for
 bursts already granted, pulses ``rd_abort`` and starts again with the next grant,
@@ -350,6 +350,11 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
   stored frame is delivered and the aborted frames are not. The refused frames
   are cut by a tag-8 word, by a reserved tag and by the next tag-1 word,
 * FRAMES_STORED and FRAMES_READ, and at least 128 refreshes in every 1 ms window,
+* the restart bit of every frame information word, against the testbench's own
+  rule: a frame continues the chain only if it is the next stored frame after
+  the one delivered before it, with no frame aborted or lost between them and
+  no reset or flush in between (in the clip modes, the next slot of the same
+  attempt). Bits 22:21 must be 0,
 * a pixel FIFO reset, a capture FIFO reset and an SDRAM-domain reset in
   mid-frame, after which frames resume from a frame start, and no frame stored
   before an SDRAM-domain reset is delivered after it,

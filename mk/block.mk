@@ -8,7 +8,8 @@ BLOCK_WAIVERS := rtl/block/bvm_block.vlt
 BLOCK_WRAP_FPGA := $(wildcard rtl/wrap/fpga/*.sv)
 BLOCK_WRAP_ASIC := $(wildcard rtl/wrap/asic/*.sv)
 
-.PHONY: block-lint block-smoke block-smoke-asic block-smoke-scales block-smoke-planted block-xcheck block-ooc block-area
+.PHONY: block-lint block-smoke block-smoke-asic block-smoke-scales block-smoke-planted block-xcheck block-ooc block-ooc-seeds block-area \
+        block-growth
 
 # Lint in both wrapper views
 block-lint:
@@ -69,10 +70,21 @@ $(BLOCK_OOC)/bvm_block.json: $(BLOCK_RTL) $(BLOCK_WRAP_FPGA)
 	yosys -q -l $(BLOCK_OOC)/yosys.log -p "read_slang $(BLOCK_RTL) $(BLOCK_WRAP_FPGA) --top bvm_block; \
 	  synth_ecp5 -nowidelut -top bvm_block -json $@; tee -o $(BLOCK_OOC)/utilization.txt stat"
 
-block-ooc: $(BLOCK_OOC)/bvm_block.json
-	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 67 --placer static \
-	  --json $< --report $(BLOCK_OOC)/report.json --log $(BLOCK_OOC)/nextpnr.log
-	@grep -E "Max frequency|Total (LUT4|DFF)|DP16KD|MULT18X18D" $(BLOCK_OOC)/nextpnr.log | tail -12
+block-ooc: block-ooc-seed-1
+
+# Run four seeds side by side with make -j4, as nextpnr uses one core
+BLOCK_OOC_SEEDS := 1 2 3 4
+
+block-ooc-seeds: $(addprefix block-ooc-seed-,$(BLOCK_OOC_SEEDS))
+	@for seed in $(BLOCK_OOC_SEEDS); do \
+	  printf "seed %s: " $$seed; grep -E "Max frequency for clock" $(BLOCK_OOC)/seed-$$seed/nextpnr.log | tail -1; \
+	done
+
+block-ooc-seed-%: $(BLOCK_OOC)/bvm_block.json
+	@mkdir -p $(BLOCK_OOC)/seed-$*
+	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 67 --placer static --seed $* \
+	  --json $< --report $(BLOCK_OOC)/seed-$*/report.json --log $(BLOCK_OOC)/seed-$*/nextpnr.log
+	@grep -E "Max frequency|Total (LUT4|DFF)|DP16KD|MULT18X18D" $(BLOCK_OOC)/seed-$*/nextpnr.log | tail -12
 
 # Plant one fault in each copy of the RTL and require a failing check
 BLOCK_PLANTED := $(BLOCK_BUILD)/planted
@@ -122,18 +134,77 @@ block-smoke-planted:
 	    echo "block-smoke-planted: fault nofill was not caught"; exit 1; fi; \
 	  echo "block-smoke-planted: fault nofill caught by the four-state check, $$(grep -E '^[0-9]+ passed' $$dir/run.log)"
 
-# Synthesize each unit alone and count a CCU2C as two LUT4
-BLOCK_UNITS := bvm_decimator bvm_scale_pipe bvm_minmax15 bvm_score_engine bvm_contrast_table bvm_pool bvm_frame_ctrl bvm_block_regs bvm_record_writer
+# Synthesize the block with its hierarchy kept, then sum each unit over its instances
+BLOCK_AREA := $(BLOCK_BUILD)/area
+BLOCK_BASE := $(BLOCK_BUILD)/base-1.2
+BLOCK_BASE_COMMIT := c8af07e
+BLOCK_BASE_FILES = $(shell git ls-tree --name-only $(BLOCK_BASE_COMMIT) rtl/block/ rtl/wrap/fpga/ | grep '\.sv$$')
+GROWTH_LIMIT ?= 10
 
-$(BLOCK_BUILD)/area/%.txt: $(BLOCK_RTL) $(BLOCK_WRAP_FPGA)
+$(BLOCK_AREA)/stat.txt: $(BLOCK_RTL) $(BLOCK_WRAP_FPGA)
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/$*.log -p "read_slang $(BLOCK_RTL) $(BLOCK_WRAP_FPGA) --top $*; \
-	  synth_ecp5 -nowidelut -top $*; tee -o $@ stat"
+	yosys -q -l $(@D)/yosys.log -p "read_slang --keep-hierarchy $(BLOCK_RTL) $(BLOCK_WRAP_FPGA) --top bvm_block; \
+	  synth_ecp5 -nowidelut -noflatten -top bvm_block; tee -q -o $@ stat"
 
-block-area: $(foreach unit,$(BLOCK_UNITS),$(BLOCK_BUILD)/area/$(unit).txt)
-	@printf "%-20s %7s %7s %7s %7s\n" unit LUT4 FF EBR MULT
-	@for unit in $(BLOCK_UNITS); do \
-	  awk -v unit=$$unit '/^=== design hierarchy/{exit} / LUT4$$/{l+=$$1} / CCU2C$$/{c+=$$1} / TRELLIS_FF$$/{f+=$$1} \
-	    / DP16KD$$/{e+=$$1} / MULT18X18D$$/{m+=$$1} \
-	    END{printf "%-20s %7d %7d %7d %7d\n", unit, l+2*c, f, e, m}' $(BLOCK_BUILD)/area/$$unit.txt; \
-	done
+# Take the release 1.2 sources from git into the build folder, never into the tree
+$(BLOCK_BASE)/stat.txt:
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl/block $(@D)/rtl/wrap/fpga
+	@for file in $(BLOCK_BASE_FILES); do git show $(BLOCK_BASE_COMMIT):$$file > $(@D)/$$file || exit 1; done
+	yosys -q -l $(@D)/yosys.log -p "read_slang --keep-hierarchy $(addprefix $(@D)/,$(BLOCK_BASE_FILES)) --top bvm_block; \
+	  synth_ecp5 -nowidelut -noflatten -top bvm_block; tee -q -o $@.part stat"
+	@mv $@.part $@
+
+# Print LUT4 (a CCU2C counts as two), FF, EBR and MULT18X18D of each unit of one synthesis
+BLOCK_UNITS_AWK = \
+  function unit_of(name) { \
+    if (name ~ /u_decim/) return "decimator stages"; \
+    if (name ~ /\.u_pipe/) return "scale pipelines"; \
+    if (name ~ /\.u_engine|\.u_table/) return "score engines"; \
+    if (name ~ /\.u_pool(\.|$$)/) return "pooling units"; \
+    if (name ~ /u_regs/) return "register file"; \
+    if (name ~ /u_frame/) return "frame control"; \
+    if (name ~ /u_writer/) return "record writer"; \
+    return "divider and glue"; } \
+  /^=== design hierarchy/ { done = 1 } \
+  /^=== / && !done { unit = unit_of($$2); sections++; next } \
+  done { next } \
+  $$2 == "LUT4" { figure[unit, 1] += $$1 } \
+  $$2 == "CCU2C" { figure[unit, 1] += 2 * $$1 } \
+  $$2 == "TRELLIS_FF" { figure[unit, 2] += $$1 } \
+  $$2 == "DP16KD" { figure[unit, 3] += $$1 } \
+  $$2 == "MULT18X18D" { figure[unit, 4] += $$1 }
+
+BLOCK_UNIT_LIST := decimator stages|scale pipelines|score engines|pooling units|register file|frame control|record writer|divider and glue
+
+block-area: $(BLOCK_AREA)/stat.txt
+	@awk '$(BLOCK_UNITS_AWK) \
+	  END { if (sections == 0) { print "block-area: no module found in $<"; exit 1 } \
+	    printf "%-18s %7s %7s %5s %5s\n", "unit", "LUT4", "FF", "EBR", "MULT"; \
+	    n = split("$(BLOCK_UNIT_LIST)", units, "|"); \
+	    for (i = 1; i <= n; i++) { \
+	      printf "%-18s %7d %7d %5d %5d\n", units[i], figure[units[i], 1], figure[units[i], 2], \
+	        figure[units[i], 3], figure[units[i], 4]; \
+	      for (k = 1; k <= 4; k++) total[k] += figure[units[i], k] } \
+	    printf "%-18s %7d %7d %5d %5d\n", "block", total[1], total[2], total[3], total[4] }' $<
+
+# Compare every unit with release 1.2: no figure may grow by more than GROWTH_LIMIT percent and the
+# block may gain no EBR. Divider and glue is shown but not judged, as it is no unit of its own.
+block-growth: $(BLOCK_AREA)/stat.txt $(BLOCK_BASE)/stat.txt
+	@awk 'FNR == 1 { if (file == 1) { for (key in figure) before[key] = figure[key]; delete figure; \
+	      before_sections = sections } file++; done = 0; sections = 0 } \
+	  $(BLOCK_UNITS_AWK) \
+	  END { if (before_sections == 0 || sections == 0) { print "block-growth: a synthesis report has no module"; \
+	      print "0 passed, 1 failed"; exit 1 } \
+	    n = split("$(BLOCK_UNIT_LIST)", units, "|"); split("LUT4 FF EBR MULT", names, " "); \
+	    printf "%-18s %-5s %8s %8s %8s\n", "unit", "", "1.2", "2.0", "growth"; \
+	    for (i = 1; i <= n; i++) for (k = 1; k <= 4; k++) { \
+	      old = before[units[i], k]; new = figure[units[i], k]; total_old[k] += old; total_new[k] += new; \
+	      growth = old ? 100 * (new - old) / old : (new ? 100 : 0); \
+	      judged = units[i] != "divider and glue"; \
+	      ok = !judged || growth <= $(GROWTH_LIMIT); \
+	      printf "%-18s %-5s %8d %8d %7.1f%% %s\n", units[i], names[k], old, new, growth, \
+	        judged ? (ok ? "ok" : "OVER") : ""; \
+	      if (judged) { if (ok) passed++; else failed++ } } \
+	    for (k = 1; k <= 4; k++) printf "%-18s %-5s %8d %8d\n", "block", names[k], total_old[k], total_new[k]; \
+	    if (total_new[3] > total_old[3]) { print "block-growth: the block gains EBR"; failed++ } else passed++; \
+	    printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }' $(BLOCK_BASE)/stat.txt $(BLOCK_AREA)/stat.txt

@@ -30,12 +30,14 @@ slot-test: $(SLOT_BIN) slot-4state
 # Each mutant breaks one rule of the manager, and the testbench must catch it
 # from its own checks with the reference comparison turned off.
 SLOT_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
-                attempt-cleared-by-sdram-reset
+                attempt-cleared-by-sdram-reset skip-keeps-chain read-abort-keeps-chain
 SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
 SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/
 SLOT_MUTANT_RULE_lost-frame-kept := s/: recording_n;/: 1'b0;/
 SLOT_MUTANT_RULE_stale-read-advances := s/rd_done && !rd_abort && read_counts && !rewind;/rd_done \&\& !rd_abort \&\& reader_busy \&\& reader_on_clip;/
 SLOT_MUTANT_RULE_attempt-cleared-by-sdram-reset := s/posedge rst_board\)/posedge rst_board or posedge rst)/; s/if \(rst_board\) begin/if (rst_board || rst) begin/
+SLOT_MUTANT_RULE_skip-keeps-chain := s/!mode_change && !ring_stored && !writer_cut/!mode_change \&\& !writer_cut/
+SLOT_MUTANT_RULE_read-abort-keeps-chain := s/!rewind && !\(reader_busy && rd_abort\) && /!rewind \&\& /
 
 .PHONY: slot-test-mutants
 slot-test-mutants:
@@ -47,6 +49,8 @@ slot-test-mutants:
 	        lost-frame-kept) rule="$(SLOT_MUTANT_RULE_lost-frame-kept)";; \
 	        stale-read-advances) rule="$(SLOT_MUTANT_RULE_stale-read-advances)";; \
 	        attempt-cleared-by-sdram-reset) rule="$(SLOT_MUTANT_RULE_attempt-cleared-by-sdram-reset)";; \
+	        skip-keeps-chain) rule="$(SLOT_MUTANT_RULE_skip-keeps-chain)";; \
+	        read-abort-keeps-chain) rule="$(SLOT_MUTANT_RULE_read-abort-keeps-chain)";; \
 	    esac; \
 	    sed -E "$$rule" $(SLOT_RTL) > $$dir/bvm_slot_manager.sv; \
 	    if cmp -s $(SLOT_RTL) $$dir/bvm_slot_manager.sv; then echo "FAIL $$mutant: rule did not apply"; exit 1; fi; \

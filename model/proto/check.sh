@@ -70,6 +70,9 @@ run seed-ring-writer-ignores-reader 3 'invariant "never read while written" fail
 run seed-new-attempt-waits-on-request 4 'liveness property "recording completes" violated'
 run seed-stale-read-advances-replay 5 'invariant "replay never passes the recording" failed'
 run seed-reset-restarts-attempt 6 'attempt in use before an SDRAM-domain reset started again'
+run seed-skip-keeps-chain 7 'grant without restart not the next stored frame after the last one granted'
+run seed-cut-after-grant-keeps-chain 8 'grant without restart not the next stored frame after the last one granted'
+run seed-cut-before-grant-keeps-chain 9 'grant without restart not the next stored frame after the last one granted'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

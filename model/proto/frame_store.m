@@ -1,6 +1,6 @@
 -- Frame-store slot protocol
 
--- SEED 0 is the design. SEED 1 to 8 each plant one known bug, so that the
+-- SEED 0 is the design. SEED 1 to 9 each plant one known bug, so that the
 -- checks can be seen to fail. check.sh rewrites this line for those runs.
 const
   SEED: 0;
@@ -19,7 +19,7 @@ type
   age_t: 0..RING;
   attempt_t: 0..LAST_ATTEMPT;
   count_t: 0..MAX_COUNT;
-  after_t: 0..RING;
+  after_t: 0..2;
   phase_t: 0..2;
   mode_t: enum { M_IDLE, M_CONTINUOUS, M_RECORD, M_REPLAY };
 
@@ -78,10 +78,12 @@ var
   rd_busy: boolean;
   rd_slot: slot_t;
   rd_stale: boolean;
-  chain_ok: boolean;
-  ring_link: boolean;
-  ring_clean: boolean;
-  newest_chained: boolean;
+
+  -- slot manager, chain of granted frames
+  chain_open: boolean;
+  ring_linked: boolean;
+  newest_clean: boolean;
+  newest_linked: boolean;
 
   -- ghost state for the checks
   data: array [slot_t] of data_t;
@@ -99,7 +101,7 @@ var
   prev_aborted: boolean;
   ring_after: after_t;
   ring_cut: boolean;
-  cut_before: array [ring_t] of boolean;
+  cut_before_newest: boolean;
   quiet: boolean;
   progressed: boolean;
 
@@ -131,8 +133,6 @@ end;
 function next_ring_frame(r: ring_t): boolean;
 begin
   if !prev_valid then return false; end;
-  if prev_aborted then return false; end;
-  if cut_before[r] then return false; end;
   return ring_after = age[r] + 1;
 end;
 
@@ -155,6 +155,20 @@ begin
   undefine ring_after;
 end;
 
+-- A ring frame can follow the last one granted only if no cut came between
+-- their stores, so the ghost forgets the grant once no such frame can come:
+-- after a cut with no ring frame finished since the granted one, a third ring
+-- frame finished after it, or an aborted read.
+procedure cut_ring();
+begin
+  if mode_q = M_CONTINUOUS then
+    ring_cut := true;
+    if prev_valid then
+      if ring_after = 0 then forget_replay(); end;
+    end;
+  end;
+end;
+
 procedure forget_clip();
 begin
   for k: clip_t do
@@ -175,7 +189,6 @@ begin
       data[CLIP + r] := D_EMPTY;
       age[r] := RING;
       newer[r] := false;
-      undefine cut_before[r];
     end;
   end;
 end;
@@ -184,7 +197,7 @@ end;
 procedure restart_replay();
 begin
   if rd_busy then rd_stale := true; end;
-  chain_ok := false;
+  chain_open := false;
   if mode_q = M_RECORD | mode_q = M_REPLAY then
     replay_slot := 0;
     passes := 0;
@@ -233,10 +246,10 @@ begin
   rd_busy := false;
   undefine rd_slot;
   undefine rd_stale;
-  chain_ok := false;
-  undefine ring_link;
-  undefine ring_clean;
-  undefine newest_chained;
+  chain_open := false;
+  undefine ring_linked;
+  undefine newest_clean;
+  undefine newest_linked;
 end;
 
 procedure reset_agents();
@@ -264,8 +277,9 @@ procedure reset_ghost();
 begin
   for s: slot_t do data[s] := D_EMPTY; end;
   for k: clip_t do undefine data_attempt[k]; chained[k] := false; end;
-  for r: ring_t do age[r] := RING; newer[r] := false; undefine cut_before[r]; end;
+  for r: ring_t do age[r] := RING; newer[r] := false; end;
   undefine ring_cut;
+  undefine cut_before_newest;
   undefine last_clip;
   gap := true;
   blocked := 0;
@@ -287,17 +301,19 @@ begin
   newest_valid := false;
   newest_fresh := false;
   undefine newest;
-  undefine newest_chained;
-  undefine ring_clean;
+  undefine newest_linked;
+  undefine newest_clean;
   forget_ring();
   if mode_q = M_CONTINUOUS then
     phase := 0;
-    ring_link := false;
+    ring_linked := false;
     ring_cut := false;
+    undefine cut_before_newest;
   else
     undefine phase;
-    undefine ring_link;
+    undefine ring_linked;
     undefine ring_cut;
+    undefine cut_before_newest;
   end;
   if mode_q = M_RECORD then new_attempt(); end;
 end;
@@ -391,7 +407,6 @@ begin
     else
       age[s - CLIP] := RING;
       newer[s - CLIP] := false;
-      undefine cut_before[s - CLIP];
       gap := true;
     end;
     writer_state := W_WRITING;
@@ -423,10 +438,10 @@ begin
     age[s - CLIP] := 0;
     newer[s - CLIP] := true;
     if mode_q = M_CONTINUOUS then
-      cut_before[s - CLIP] := ring_cut;
+      cut_before_newest := ring_cut;
       ring_cut := false;
       if prev_valid then
-        if ring_after < RING then ring_after := ring_after + 1; end;
+        if ring_after = 2 then forget_replay(); else ring_after := ring_after + 1; end;
       end;
     end;
   end;
@@ -440,7 +455,7 @@ rule "writer aborts frame"
   !quiet & writer_state = W_WRITING & writer_msg = W_NONE
 ==>
 begin
-  if mode_q = M_CONTINUOUS then ring_cut := true; end;
+  cut_ring();
   writer_msg := W_ABORT;
   writer_state := W_IDLE;
   undefine writer_slot;
@@ -462,7 +477,7 @@ rule "writer reports lost frame"
 ==>
 begin
   gap := true;
-  if mode_q = M_CONTINUOUS then ring_cut := true; end;
+  cut_ring();
   writer_msg := W_ABORT;
   writer_state := W_IDLE;
 end;
@@ -502,7 +517,7 @@ rule "reader finishes frame"
   reader_state = R_READING & reader_msg = R_NONE
 ==>
 begin
-  if prev_valid then prev_aborted := false; end;
+  if is_clip(reader_slot) & prev_valid then prev_aborted := false; end;
   reader_msg := R_DONE;
   reader_state := R_IDLE;
   undefine reader_slot;
@@ -512,7 +527,9 @@ rule "reader aborts frame"
   !quiet & reader_state = R_READING & reader_msg = R_NONE
 ==>
 begin
-  if prev_valid then prev_aborted := true; end;
+  if prev_valid then
+    if is_clip(reader_slot) then prev_aborted := true; else forget_replay(); end;
+  end;
   reader_msg := R_ABORT;
   reader_state := R_IDLE;
   undefine reader_slot;
@@ -594,9 +611,10 @@ begin
     newest := wr_slot - CLIP;
     newest_valid := true;
     newest_fresh := true;
-    newest_chained := ring_link;
-    ring_clean := true;
-    if SEED != 7 then ring_link := false; end;
+    newest_linked := ring_linked;
+    newest_clean := true;
+    undefine cut_before_newest;
+    if SEED != 7 then ring_linked := false; end;
   end;
   wr_busy := false;
   undefine wr_slot;
@@ -612,8 +630,8 @@ begin
   if mode_q = M_CONTINUOUS then
     phase := 0;
     if SEED != 8 then
-      ring_link := false;
-      if newest_fresh then ring_clean := false; end;
+      ring_linked := false;
+      if newest_fresh then newest_clean := false; end;
     end;
   end;
   if wr_busy then
@@ -658,7 +676,7 @@ rule "manager takes reader abort"
 ==>
 begin
   assert rd_busy "reader abort without a slot";
-  chain_ok := false;
+  chain_open := false;
   rd_busy := false;
   undefine rd_slot;
   undefine rd_stale;
@@ -672,19 +690,25 @@ var s: slot_t; restart: boolean;
 begin
   assert !grant.valid "grant pending while idle";
   s := CLIP + newest;
-  restart := !(chain_ok & newest_chained);
+  restart := !(chain_open & newest_linked);
   if !restart then
     assert next_ring_frame(newest)
       "grant without restart not the next stored frame after the last one granted";
   end;
-  chain_ok := true;
-  ring_link := ring_clean;
-  undefine ring_clean;
+  chain_open := true;
+  ring_linked := newest_clean | SEED = 9;
+  undefine newest_clean;
+  undefine newest_linked;
   prev_valid := true;
   undefine prev_slot;
   prev_attempt := 0;
   undefine prev_aborted;
   ring_after := age[newest];
+  if age[newest] = 0 then
+    if ring_cut then forget_replay(); end;
+  elsif cut_before_newest then
+    forget_replay();
+  end;
   assert data[s] = D_WHOLE "ring slot not whole";
   assert age[newest] = 0 | (writer_msg = W_DONE & age[newest] = 1)
     "ring grant not the newest frame";
@@ -712,12 +736,12 @@ var k: clip_t; restart: boolean;
 begin
   assert !grant.valid "grant pending while idle";
   k := replay_slot;
-  restart := !(chain_ok & k != 0);
+  restart := !(chain_open & k != 0);
   if !restart then
     assert next_clip_frame(k)
       "grant without restart not the next stored frame after the last one granted";
   end;
-  chain_ok := true;
+  chain_open := true;
   assert data[k] = D_WHOLE "clip slot not whole";
   assert data_attempt[k] = attempt "clip slot from another attempt";
   assert attempt != blocked "replay of an aborted attempt";

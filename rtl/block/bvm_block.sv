@@ -14,6 +14,7 @@ module bvm_block #(
   input  wire         pix_eol,
   input  wire         pix_abort,
   input  wire [15:0]  pix_tag,
+  input  wire         pix_restart,
 
   input  wire         psel,
   input  wire         penable,
@@ -56,7 +57,8 @@ module bvm_block #(
   logic [7:0]  generation;
   logic [10:0] width, height;
   logic [4:0]  scale_enable;
-  logic [15:0] quantile;
+  logic [15:0] quantile, quantile2;
+  logic [7:0]  persist_threshold;
   logic [SCALES_BUILT-1:0][12:0] threshold;
   logic [SCALES_BUILT-1:0][7:0]  weight;
   logic [3:0][31:0] decim_h, decim_v;
@@ -80,6 +82,7 @@ module bvm_block #(
     .commit_apply(commit_apply), .commit_armed(commit_armed), .copy_busy(copy_busy), .filling(filling),
     .enable(enable), .probe_select(probe_select), .generation(generation),
     .width(width), .height(height), .scale_enable(scale_enable), .quantile(quantile),
+    .quantile2(quantile2), .persist_threshold(persist_threshold),
     .threshold(threshold), .weight(weight),
     .decim_h(decim_h), .decim_v(decim_v), .decim_shift(decim_shift),
     .table_active(table_active), .table_en(table_en), .table_we(table_we), .table_addr(table_addr),
@@ -94,12 +97,13 @@ module bvm_block #(
   logic        records_start, records_done;
   logic [31:0] frame_number;
   logic [15:0] frame_tag;
+  logic        frame_restart;
   logic [39:0] frame_probe;
 
   bvm_frame_ctrl u_frame (
     .clk(clk), .rst(rst),
     .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_code(pix_code), .pix_sof(pix_sof),
-    .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag),
+    .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag), .pix_restart(pix_restart),
     .enable(enable), .filling(filling), .width(width), .height(height),
     .commit_armed(commit_armed), .copy_busy(copy_busy), .commit_apply(commit_apply),
     .scale_valid(scale_valid), .scale_first(scale_first), .scale_code(scale_code),
@@ -108,7 +112,7 @@ module bvm_block #(
     .records_start(records_start), .records_done(records_done),
     .frame_count(frame_count), .dropped_frames(dropped_frames), .dropped_pixels(dropped_pixels),
     .format_errors(format_errors), .frame_number(frame_number), .frame_tag(frame_tag),
-    .in_frame(in_frame), .at_barrier(at_barrier),
+    .frame_restart(frame_restart), .in_frame(in_frame), .at_barrier(at_barrier),
     .mark(dbg_mark), .probe(frame_probe)
   );
 
@@ -116,7 +120,7 @@ module bvm_block #(
   logic [SCALES_BUILT-1:0]       scale_done, scale_busy, map_ren;
   logic [SCALES_BUILT-1:0]       stream_valid, stream_first;
   logic [SCALES_BUILT-1:0][9:0]  stream_code;
-  logic [SCALES_BUILT-1:0][7:0]  percentile;
+  logic [SCALES_BUILT-1:0][7:0]  percentile, percentile2;
   logic [SCALES_BUILT-1:0][15:0] map_rdata;
   logic [SCALES_BUILT-1:0][23:0] scored, masked;
   logic [SCALES_BUILT-1:0][5:0]  map_columns, map_rows;
@@ -130,13 +134,14 @@ module bvm_block #(
 
   bvm_scale #(.SCALE(0)) u_scale0 (
     .clk(scale_clk[0]), .clk_core(clk), .rst(rst), .phase(phase[0]), .pool_gate(pool_gate),
-    .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[0]),
+    .frame_width(width), .frame_height(height), .quantile(quantile), .quantile2(quantile2),
+    .persist_threshold(persist_threshold), .restart(frame_restart), .threshold(threshold[0]),
     .in_valid(stream_valid[0]), .in_first(stream_first[0]), .in_code(stream_code[0]),
     .table_active(table_active), .table_fill(filling), .table_en(table_en[0]), .table_we(table_we),
     .table_addr(table_addr), .table_wdata(table_wdata), .table_rdata(table_rdata[0]),
     .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
     .finish(pool_finish), .discard(pool_discard), .done(scale_done[0]), .busy(scale_busy[0]),
-    .percentile(percentile[0]), .scored(scored[0]), .masked(masked[0]),
+    .percentile(percentile[0]), .percentile2(percentile2[0]), .scored(scored[0]), .masked(masked[0]),
     .map_columns(map_columns[0]), .map_rows(map_rows[0]),
     .map_ren(map_ren[0]), .map_raddr(map_raddr), .map_rdata(map_rdata[0]),
     .window_probe(window_probe[0]), .score_probe(score_probe[0]), .pool_probe(pool_probe[0])
@@ -160,13 +165,14 @@ module bvm_block #(
 
     bvm_scale #(.SCALE(s)) u_scale (
       .clk(scale_clk[s]), .clk_core(clk), .rst(rst), .phase(phase[s]), .pool_gate(pool_gate),
-      .frame_width(width), .frame_height(height), .quantile(quantile), .threshold(threshold[s]),
+      .frame_width(width), .frame_height(height), .quantile(quantile), .quantile2(quantile2),
+      .persist_threshold(persist_threshold), .restart(frame_restart), .threshold(threshold[s]),
       .in_valid(stream_valid[s]), .in_first(stream_first[s]), .in_code(stream_code[s]),
       .table_active(table_active), .table_fill(filling), .table_en(table_en[s]), .table_we(table_we),
       .table_addr(table_addr), .table_wdata(table_wdata), .table_rdata(table_rdata[s]),
       .copy_read(copy_read), .copy_raddr(copy_raddr), .copy_write(copy_write), .copy_waddr(copy_waddr),
       .finish(pool_finish), .discard(pool_discard), .done(scale_done[s]), .busy(scale_busy[s]),
-      .percentile(percentile[s]), .scored(scored[s]), .masked(masked[s]),
+      .percentile(percentile[s]), .percentile2(percentile2[s]), .scored(scored[s]), .masked(masked[s]),
       .map_columns(map_columns[s]), .map_rows(map_rows[s]),
       .map_ren(map_ren[s]), .map_raddr(map_raddr), .map_rdata(map_rdata[s]),
       .window_probe(window_probe[s]), .score_probe(score_probe[s]), .pool_probe(pool_probe[s])
@@ -183,9 +189,9 @@ module bvm_block #(
   bvm_record_writer #(.SCALES_BUILT(SCALES_BUILT)) u_writer (
     .clk(clk), .rst(rst),
     .start(records_start), .done(records_done),
-    .frame_number(frame_number), .generation(generation), .frame_tag(frame_tag),
+    .frame_number(frame_number), .generation(generation), .frame_tag(frame_tag), .restart(frame_restart),
     .width(width), .height(height), .scale_enable(scale_enable), .phase(phase),
-    .weight(weight), .percentile(percentile), .scored(scored), .masked(masked),
+    .weight(weight), .percentile(percentile), .percentile2(percentile2), .scored(scored), .masked(masked),
     .map_columns(map_columns), .map_rows(map_rows),
     .map_ren(map_ren), .map_raddr(map_raddr), .map_rdata(map_rdata),
     .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),

@@ -36,6 +36,8 @@ module bvm_block_regs #(
   output logic [10:0] height,
   output logic [4:0]  scale_enable,
   output logic [15:0] quantile,
+  output logic [15:0] quantile2,
+  output logic [7:0]  persist_threshold,
   output logic [SCALES_BUILT-1:0][12:0] threshold,
   output logic [SCALES_BUILT-1:0][7:0]  weight,
   output logic [3:0][31:0] decim_h,
@@ -59,7 +61,8 @@ module bvm_block_regs #(
   // Keep the shadow copies, which the host reads back
   logic [15:0] sh_width, sh_height;
   logic [4:0]  sh_scale_enable;
-  logic [15:0] sh_quantile;
+  logic [15:0] sh_quantile, sh_quantile2;
+  logic [7:0]  sh_persist_threshold;
   logic [12:0] sh_threshold [5];
   logic [7:0]  sh_weight [5];
   logic [31:0] sh_decim_h [4];
@@ -94,7 +97,7 @@ module bvm_block_regs #(
     read_value = '0;
     case (offset)
       12'h000: begin read_only = 1'b1; read_value = 32'h4256_4D01; end
-      12'h004: begin read_only = 1'b1; read_value = 32'd1; end
+      12'h004: begin read_only = 1'b1; read_value = 32'd2; end
       12'h008: read_value = {31'd0, enable};
       12'h00C: read_value = {31'd0, pending};
       12'h010: begin read_only = 1'b1; read_value = {21'd0, filling, at_barrier, in_frame, generation}; end
@@ -107,6 +110,8 @@ module bvm_block_regs #(
       12'h02C: begin shadowed = 1'b1; read_value = {27'd0, sh_scale_enable}; end
       12'h030: begin shadowed = 1'b1; read_value = {16'd0, sh_quantile}; end
       12'h034: read_value = probe_select;
+      12'h038: begin shadowed = 1'b1; read_value = {16'd0, sh_quantile2}; end
+      12'h03C: begin shadowed = 1'b1; read_value = {24'd0, sh_persist_threshold}; end
       12'h0A0: begin shadowed = 1'b1; read_value = {16'd0, sh_decim_shift}; end
       12'h100: read_value = {17'd0, contrast_scale, contrast_entry};
       12'h104: shadowed = 1'b1;
@@ -236,6 +241,8 @@ module bvm_block_regs #(
       sh_height <= 16'd1080;
       sh_scale_enable <= BUILT_MASK;
       sh_quantile <= 16'd655;
+      sh_quantile2 <= 16'd6554;
+      sh_persist_threshold <= 8'd32;
       for (int s = 0; s < 5; s++) begin
         sh_threshold[s] <= 13'd48;
         sh_weight[s] <= 8'd1;
@@ -257,6 +264,8 @@ module bvm_block_regs #(
         12'h02C: sh_scale_enable <= pwdata[4:0] & BUILT_MASK;
         12'h030: sh_quantile <= pwdata[15:0];
         12'h034: probe_select <= pwdata;
+        12'h038: sh_quantile2 <= pwdata[15:0];
+        12'h03C: sh_persist_threshold <= pwdata[7:0];
         12'h0A0: sh_decim_shift <= pwdata[15:0];
         12'h100: begin
           contrast_scale <= pwdata[14:12];
@@ -285,6 +294,8 @@ module bvm_block_regs #(
       height <= 11'd1080;
       scale_enable <= BUILT_MASK;
       quantile <= 16'd655;
+      quantile2 <= 16'd6554;
+      persist_threshold <= 8'd32;
       for (int s = 0; s < SCALES_BUILT; s++) begin
         threshold[s] <= 13'd48;
         weight[s] <= 8'd1;
@@ -303,6 +314,8 @@ module bvm_block_regs #(
         height <= sh_height[10:0];
         scale_enable <= sh_scale_enable;
         quantile <= sh_quantile;
+        quantile2 <= sh_quantile2;
+        persist_threshold <= sh_persist_threshold;
         for (int s = 0; s < SCALES_BUILT; s++) begin
           threshold[s] <= sh_threshold[s];
           weight[s] <= sh_weight[s];

@@ -12,6 +12,7 @@ module bvm_frame_ctrl (
   input  wire         pix_eol,
   input  wire         pix_abort,
   input  wire [15:0]  pix_tag,
+  input  wire         pix_restart,
 
   input  wire         enable,
   input  wire         filling,
@@ -41,6 +42,7 @@ module bvm_frame_ctrl (
   output logic [31:0] format_errors,
   output logic [31:0] frame_number,
   output logic [15:0] frame_tag,
+  output logic        frame_restart,
   output logic        in_frame,
   output logic        at_barrier,
 
@@ -53,6 +55,7 @@ module bvm_frame_ctrl (
   logic [10:0] column, row;
   logic        last_column, last_row;
   logic        discard;
+  logic        chain_break;
 
   // Classify the transfer. While disabled every transfer is taken and every pixel dropped.
   wire transfer = pix_valid && pix_ready;
@@ -76,6 +79,7 @@ module bvm_frame_ctrl (
   wire last = accept && line_end && !start && last_row;
   wire abandon = (state == ST_FRAME) && (!enable || (pix_valid && (is_abort || is_start)));
   wire drop = transfer && !is_abort && !take;
+  wire start_dropped = transfer && is_start && !enable;
 
   assign mark = accept ? {last, pix_eol, start} : 3'd0;
 
@@ -95,6 +99,8 @@ module bvm_frame_ctrl (
       format_errors <= '0;
       frame_number <= '0;
       frame_tag <= '0;
+      frame_restart <= 1'b1;
+      chain_break <= 1'b1;
     end else begin
       scale_valid <= accept;
 
@@ -110,7 +116,13 @@ module bvm_frame_ctrl (
         frame_count <= frame_count + 32'd1;
         frame_number <= frame_count;
         frame_tag <= pix_tag;
+        frame_restart <= chain_break || pix_restart;
       end
+
+      // Break the chain on a discard, a swap or a dropped start. A start that is discarded in its own
+      // cycle sets the flag again, so the set wins over the clear.
+      if (format_bad || abandon || commit_apply || start_dropped) chain_break <= 1'b1;
+      else if (start) chain_break <= 1'b0;
 
       if (drop) dropped_pixels <= dropped_pixels + 32'd1;
       if (format_bad) format_errors <= format_errors + 32'd1;

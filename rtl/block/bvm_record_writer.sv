@@ -13,6 +13,7 @@ module bvm_record_writer #(
   input  wire [31:0]  frame_number,
   input  wire [7:0]   generation,
   input  wire [15:0]  frame_tag,
+  input  wire         restart,
   input  wire [10:0]  width,
   input  wire [10:0]  height,
   input  wire [4:0]   scale_enable,
@@ -20,6 +21,7 @@ module bvm_record_writer #(
 
   input  wire [SCALES_BUILT-1:0][7:0]  weight,
   input  wire [SCALES_BUILT-1:0][7:0]  percentile,
+  input  wire [SCALES_BUILT-1:0][7:0]  percentile2,
   input  wire [SCALES_BUILT-1:0][23:0] scored,
   input  wire [SCALES_BUILT-1:0][23:0] masked,
   input  wire [SCALES_BUILT-1:0][5:0]  map_columns,
@@ -50,7 +52,7 @@ module bvm_record_writer #(
   logic [5:0]  columns, rows;
   logic [4:0]  read_column, read_row;
   logic [9:0]  issued, moved, entries;
-  logic        read_full;
+  logic        read_full, second_ready;
   logic [SCALES_BUILT-1:0][15:0] product;
 
   wire out_free = !res_valid || res_ready;
@@ -58,7 +60,8 @@ module bvm_record_writer #(
   wire scale_phase = phase[scale_index];
 
   // Sum the frame score and register it, which keeps the five-way sum out of the result word path.
-  // The weighted percentiles are ready at start, well before the frame record.
+  // The weighted percentiles are ready at start, well before the frame record. The same products then
+  // weight the second percentiles once S has left, and the register holds S2.
   logic [31:0] frame_sum, frame_score;
 
   always_comb begin
@@ -69,20 +72,18 @@ module bvm_record_writer #(
 
   always_ff @(posedge clk) frame_score <= frame_sum;
 
-  wire [31:0] common_w2 = {generation, frame_tag, 8'd0};
-
   logic [31:0] map_head [4];
-  logic [31:0] frame_word [15];
+  logic [31:0] frame_word [16];
 
   always_comb begin
-    map_head[0] = {8'hB5, 4'd1, 4'd2, 1'b0, scale, length};
+    map_head[0] = {8'hB5, 4'd2, 4'd2, 1'b0, scale, length};
     map_head[1] = frame_number;
-    map_head[2] = common_w2;
+    map_head[2] = {generation, frame_tag, 2'd0, restart, 5'd0};
     map_head[3] = {10'd0, rows, 10'd0, columns};
 
-    frame_word[0] = {8'hB5, 4'd1, 4'd1, 4'hF, 12'd15};
+    frame_word[0] = {8'hB5, 4'd2, 4'd1, 4'hF, 12'd16};
     frame_word[1] = frame_number;
-    frame_word[2] = {generation, frame_tag, 3'd0, flags};
+    frame_word[2] = {generation, frame_tag, 2'd0, restart, flags};
     frame_word[3] = {5'd0, height, 5'd0, width};
     for (int s = 0; s < 5; s++) begin
       frame_word[4 + 2*s] = '0;
@@ -91,10 +92,11 @@ module bvm_record_writer #(
     for (int s = 0; s < SCALES_BUILT; s++) begin
       if (scale_enable[s]) begin
         frame_word[4 + 2*s] = {percentile[s], scored[s]};
-        frame_word[5 + 2*s] = {8'd0, masked[s]};
+        frame_word[5 + 2*s] = {percentile2[s], masked[s]};
       end
     end
     frame_word[14] = frame_score;
+    frame_word[15] = frame_score;
   end
 
   // Issue map reads on the scale's phase, move the data out a cycle later
@@ -117,6 +119,7 @@ module bvm_record_writer #(
       res_sor <= 1'b0;
       res_eor <= 1'b0;
       read_full <= 1'b0;
+      second_ready <= 1'b0;
       dropped_records <= '0;
       done <= 1'b0;
       scale <= '0;
@@ -132,6 +135,7 @@ module bvm_record_writer #(
       read_row <= '0;
     end else begin
       done <= 1'b0;
+      second_ready <= (state == W_FRAME) && (word == 4'd15);
       if (res_valid && res_ready) res_valid <= 1'b0;
 
       case (state)
@@ -144,7 +148,7 @@ module bvm_record_writer #(
         W_SELECT: begin
           if (scale == 3'd5) begin
             state <= W_FRAME_START;
-            length <= 12'd15;
+            length <= 12'd16;
           end else if (scale < 3'(SCALES_BUILT) && scale_enable[scale]) begin
             state <= W_MAP_SIZE;
             columns <= map_columns[scale_index];
@@ -223,13 +227,13 @@ module bvm_record_writer #(
           end
         end
 
-        W_FRAME: if (out_free) begin
+        W_FRAME: if (out_free && (word != 4'd15 || second_ready)) begin
           res_valid <= 1'b1;
           res_data <= frame_word[word];
           res_sor <= (word == 4'd0);
-          res_eor <= (word == 4'd14);
+          res_eor <= (word == 4'd15);
           word <= word + 4'd1;
-          if (word == 4'd14) state <= W_DONE;
+          if (word == 4'd15) state <= W_DONE;
         end
 
         W_DONE: if (!res_valid || res_ready) begin
@@ -242,10 +246,15 @@ module bvm_record_writer #(
     end
   end
 
-  // Weight the percentiles before the first record
+  // Weight the percentiles before the first record, and the second percentiles as S leaves. S2 is
+  // registered one cycle later, so word 15 waits one cycle after word 14. The state register selects
+  // the operands, which keeps the start decision out of the multiplier inputs.
+  wire weigh_second = (state == W_FRAME) && out_free && (word == 4'd14);
+  wire [SCALES_BUILT-1:0][7:0] weighed = (state == W_FRAME) ? percentile2 : percentile;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      for (int s = 0; s < SCALES_BUILT; s++) product[s] <= weight[s] * percentile[s];
+    if (start || weigh_second) begin
+      for (int s = 0; s < SCALES_BUILT; s++) product[s] <= weight[s] * weighed[s];
     end
   end
 

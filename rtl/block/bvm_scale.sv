@@ -12,6 +12,9 @@ module bvm_scale #(
   input  wire [10:0]  frame_width,
   input  wire [10:0]  frame_height,
   input  wire [15:0]  quantile,
+  input  wire [15:0]  quantile2,
+  input  wire [7:0]   persist_threshold,
+  input  wire         restart,
   input  wire [12:0]  threshold,
 
   input  wire         in_valid,
@@ -35,6 +38,7 @@ module bvm_scale #(
   output logic        done,
   output logic        busy,
   output logic [7:0]  percentile,
+  output logic [7:0]  percentile2,
   output logic [23:0] scored,
   output logic [23:0] masked,
   output logic [5:0]  map_columns,
@@ -106,10 +110,11 @@ module bvm_scale #(
 
   bvm_pool #(.SCALE(SCALE)) u_pool (
     .clk(pool_clk), .rst(rst), .en(phase && pool_gate),
-    .width(width), .height(height), .quantile(quantile),
+    .width(width), .height(height), .quantile(quantile), .quantile2(quantile2),
+    .persist_threshold(persist_threshold), .restart(restart),
     .in_valid(vis_valid), .in_vis(vis), .in_masked(vis_masked), .in_cx(vis_cx), .in_cy(vis_cy),
     .finish(finish), .discard(discard), .done(done), .busy(pool_busy),
-    .percentile(percentile), .scored(scored), .masked(masked),
+    .percentile(percentile), .percentile2(percentile2), .scored(scored), .masked(masked),
     .map_columns(map_columns), .map_rows(map_rows),
     .map_ren(map_ren), .map_raddr(map_raddr), .map_rdata(map_rdata),
     .probe(pool_probe)

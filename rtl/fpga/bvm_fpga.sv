@@ -469,6 +469,7 @@ module bvm_fpga #(
     logic        pix_eol;
     logic        pix_abort;
     logic [15:0] pix_tag;
+    logic        pix_restart;
 
     bvm_unpacker u_unpacker (
         .clk          (clk_core),
@@ -483,7 +484,8 @@ module bvm_fpga #(
         .pix_sof      (pix_sof),
         .pix_eol      (pix_eol),
         .pix_abort    (pix_abort),
-        .pix_tag      (pix_tag)
+        .pix_tag      (pix_tag),
+        .pix_restart  (pix_restart)
     );
 
     // Register bus
@@ -668,32 +670,33 @@ module bvm_fpga #(
     logic [2:0]  dbg_mark;
 
     bvm_block #(.SCALES_BUILT(5)) u_block (
-        .clk       (clk_core),
-        .rst       (rst_core),
-        .pix_valid (pix_valid),
-        .pix_ready (pix_ready),
-        .pix_code  (pix_code),
-        .pix_sof   (pix_sof),
-        .pix_eol   (pix_eol),
-        .pix_abort (pix_abort),
-        .pix_tag   (pix_tag),
-        .psel      (block_psel),
-        .penable   (penable),
-        .pwrite    (pwrite),
-        .paddr     (paddr),
-        .pwdata    (pwdata),
-        .prdata    (block_prdata),
-        .pready    (block_pready),
-        .pslverr   (block_pslverr),
-        .res_valid (res_valid),
-        .res_ready (res_ready),
-        .res_data  (res_data),
-        .res_sor   (res_sor),
-        .res_eor   (res_eor),
-        .res_space (res_space),
-        .dbg_probe (dbg_probe),
-        .dbg_phase (dbg_phase),
-        .dbg_mark  (dbg_mark)
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .pix_valid   (pix_valid),
+        .pix_ready   (pix_ready),
+        .pix_code    (pix_code),
+        .pix_sof     (pix_sof),
+        .pix_eol     (pix_eol),
+        .pix_abort   (pix_abort),
+        .pix_tag     (pix_tag),
+        .pix_restart (pix_restart),
+        .psel        (block_psel),
+        .penable     (penable),
+        .pwrite      (pwrite),
+        .paddr       (paddr),
+        .pwdata      (pwdata),
+        .prdata      (block_prdata),
+        .pready      (block_pready),
+        .pslverr     (block_pslverr),
+        .res_valid   (res_valid),
+        .res_ready   (res_ready),
+        .res_data    (res_data),
+        .res_sor     (res_sor),
+        .res_eor     (res_eor),
+        .res_space   (res_space),
+        .dbg_probe   (dbg_probe),
+        .dbg_phase   (dbg_phase),
+        .dbg_mark    (dbg_mark)
     );
 
     // Trace buffer

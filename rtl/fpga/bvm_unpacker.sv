@@ -17,7 +17,8 @@ module bvm_unpacker (
     output logic        pix_sof,
     output logic        pix_eol,
     output logic        pix_abort,
-    output logic [15:0] pix_tag
+    output logic [15:0] pix_tag,
+    output logic        pix_restart
 );
 
     localparam logic [3:0] TAG_PIXEL = 4'h0;
@@ -57,6 +58,7 @@ module bvm_unpacker (
             abort_pending  <= 1'b0;
             flush_seen     <= 1'b0;
             pix_tag        <= '0;
+            pix_restart    <= 1'b1;
         end else begin
             flush_seen <= fifo_flushed;
 
@@ -80,7 +82,8 @@ module bvm_unpacker (
                         first_of_frame <= (tag == TAG_SOF);
                         last_of_line   <= (tag == TAG_EOL) || (tag == TAG_EOF);
                     end else if (tag == TAG_INFO) begin
-                        pix_tag <= word_data[31:16];
+                        pix_tag     <= {word_data[31:24], 3'b000, word_data[20:16]};
+                        pix_restart <= word_data[23];
                     end else begin
                         abort_pending <= 1'b1;
                     end

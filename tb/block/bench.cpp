@@ -36,10 +36,12 @@ std::string field_name(const Record& record, size_t index)
         const size_t block = index - kHeaderWords;
         return "block (" + std::to_string(nbx ? block % nbx : 0) + ", " + std::to_string(nbx ? block / nbx : 0) + ")";
     }
-    if (index == kFrameRecordLength - 1)
+    if (index == kFrameScoreWord)
         return "frame score";
+    if (index == kFrameScore2Word)
+        return "second frame score";
     const size_t s = (index - kHeaderWords) / 2;
-    return "scale " + std::to_string(s) + ((index - kHeaderWords) % 2 ? " masked" : " P/scored");
+    return "scale " + std::to_string(s) + ((index - kHeaderWords) % 2 ? " P2/masked" : " P/scored");
 }
 
 std::string describe(const Record& record)
@@ -49,8 +51,15 @@ std::string describe(const Record& record)
     const RecordHeader h = record.header();
     std::ostringstream text;
     text << (h.type == kTypeFrame ? "frame record" : "map record scale " + std::to_string(h.scale)) << " of frame "
-         << h.frame_number << " (generation " << unsigned(h.generation) << ")";
+         << h.frame_number << " (generation " << unsigned(h.generation) << (h.restarted() ? ", restarted" : "")
+         << ")";
     return text.str();
+}
+
+// The frame formats of the Specification
+bool legal_format(unsigned width, unsigned height)
+{
+    return width % 48 == 0 && width >= 240 && width <= 1920 && height >= 240 && height <= 1080;
 }
 
 }  // namespace
@@ -59,6 +68,7 @@ Bench::Bench(const std::string& view, uint64_t seed, std::FILE* transcript)
     : context_(new VerilatedContext), view_(view), random_(seed), transcript_(transcript), model_(kScalesBuilt)
 {
     dut_.reset(new Vbvm_block(context_.get()));
+    last_map_.fill(size_t(-1));
     dut_->clk = 0;
     dut_->rst = 1;
     dut_->eval();
@@ -87,7 +97,7 @@ void Bench::error(const std::string& text)
 
 // Stimulus
 
-void Bench::queue_frame(const Image& frame, uint16_t tag, const ResultPolicy* policy)
+void Bench::queue_frame(const Image& frame, uint16_t tag, const ResultPolicy* policy, bool restart)
 {
     for (unsigned y = 0; y < frame.height; ++y)
         for (unsigned x = 0; x < frame.width; ++x) {
@@ -96,6 +106,7 @@ void Bench::queue_frame(const Image& frame, uint16_t tag, const ResultPolicy* po
             op.sof = x == 0 && y == 0;
             op.eol = x + 1 == frame.width;
             op.tag = tag;
+            op.restart = op.sof && restart;
             if (op.sof && policy) {
                 op.has_policy = true;
                 op.policy = *policy;
@@ -104,7 +115,7 @@ void Bench::queue_frame(const Image& frame, uint16_t tag, const ResultPolicy* po
         }
 }
 
-void Bench::queue_partial(const Image& frame, unsigned count, uint16_t tag)
+void Bench::queue_partial(const Image& frame, unsigned count, uint16_t tag, bool restart)
 {
     for (unsigned i = 0; i < count && i < frame.pixels.size(); ++i) {
         PixelOp op;
@@ -112,6 +123,7 @@ void Bench::queue_partial(const Image& frame, unsigned count, uint16_t tag)
         op.sof = i == 0;
         op.eol = i % frame.width == frame.width - 1;
         op.tag = tag;
+        op.restart = op.sof && restart;
         pixels_.push_back(op);
     }
 }
@@ -273,7 +285,8 @@ void Bench::step()
         const uint64_t finished = model_.frames_finished();
         const bool framed = !op.abort && (op.sof || model_.in_frame());
         const uint32_t format_errors = model_.counters().format_errors;
-        model_.pixel(op.code, op.sof, op.eol, op.abort, op.tag);
+        model_.pixel(op.code, op.sof, op.eol, op.abort, op.tag, op.restart);
+        chain_pixel(op);
         const unsigned want_mark =
             unsigned(model_.frames_finished() != finished) << 2 | unsigned(op.eol) << 1 | unsigned(op.sof);
         // The mark of a pixel that breaks the line format is not specified, so it is not checked
@@ -323,6 +336,7 @@ void Bench::step()
             const bool ok = model_.reg_write(apb_addr_, apb_data_);
             if (got.error == ok)
                 error(what + ": PSLVERR " + std::to_string(got.error) + ", model " + std::to_string(!ok));
+            chain_register_write(apb_addr_, apb_data_);
             if (apb_addr_ == reg::kCommit) {
                 last_commit_cycle_ = cycle_;
                 commit_seen_ = true;
@@ -399,6 +413,9 @@ void Bench::enter_reset()
         note(std::to_string(expected_.size()) + " expected record(s) abandoned by the reset");
     expected_.clear();
     model_.reset();
+    chain_ = Chain();
+    last_map_.fill(size_t(-1));
+    records_at_reset_ = received_.size();
     barrier_left_ = false;
     generations_.clear();
     generations_[0] = Params();
@@ -447,6 +464,10 @@ void Bench::drive()
             current_ = next;
             pixels_.pop_front();
             presenting_ = true;
+
+            // Drive noise on pix_restart wherever pix_sof does not sample it
+            if (!current_.sof)
+                current_.restart = random_.next() & 1;
         }
     }
     dut_->pix_valid = presenting_;
@@ -455,6 +476,7 @@ void Bench::drive()
     dut_->pix_eol = presenting_ && current_.eol;
     dut_->pix_abort = presenting_ && current_.abort;
     dut_->pix_tag = presenting_ ? current_.tag : 0;
+    dut_->pix_restart = presenting_ ? current_.restart : bool(random_.next() & 1);
 
     // Result port
     if (in_record_)
@@ -511,6 +533,8 @@ void Bench::check_registers(bool counters)
     read(reg::kFormat);
     read(reg::kScaleEnable);
     read(reg::kPercentile);
+    read(reg::kPercentile2);
+    read(reg::kPersistThreshold);
     for (int s = 0; s < kScales; ++s) {
         read(reg::grad_threshold(s));
         read(reg::scale_weight(s));
@@ -521,7 +545,7 @@ void Bench::check_registers(bool counters)
     }
     read(reg::kDecimShift);
     read(reg::kContrastAddr);
-    read(0x038);
+    read(0x0FC);
     read(0x200);
 
     read(reg::kCommit);
@@ -558,7 +582,11 @@ void Bench::check_expectations(const CaseSpec& spec, unsigned frames)
         auto field = [&](const std::string& key, uint64_t* got) {
             *got = 0;
             if (key == "score")
-                *got = frame.words[kFrameRecordLength - 1];
+                *got = frame.words[kFrameScoreWord];
+            else if (key == "score2")
+                *got = frame.words[kFrameScore2Word];
+            else if (key == "percentile2_0")
+                *got = frame.words[5] >> 24;
             else if (key == "scored0")
                 *got = frame.words[4] & 0xFFFFFF;
             else if (key == "percentile0")
@@ -604,6 +632,7 @@ void Bench::finish_record()
             std::fprintf(transcript_, " %08x", w);
         std::fprintf(transcript_, "\n");
     }
+    check_record_rules(got);
     if (expected_.empty()) {
         error("unexpected " + describe(got) + ", header " + hex(got.words[0]));
         return;
@@ -651,7 +680,9 @@ void Bench::compare_record(const ExpectedRecord& expected, const Record& got)
     if (want.header().type == kTypeFrame && expected.frame) {
         check_generation(got, expected);
         note("frame " + std::to_string(want.header().frame_number) + ": records match, generation " +
-             std::to_string(want.header().generation) + ", score " + std::to_string(want.words.back()));
+             std::to_string(want.header().generation) + (want.header().restarted() ? ", restarted" : "") +
+             ", scores " + std::to_string(want.words[kFrameScoreWord]) + " and " +
+             std::to_string(want.words[kFrameScore2Word]));
     }
 }
 
@@ -659,17 +690,283 @@ void Bench::check_generation(const Record& got, const ExpectedRecord& expected)
 {
     // Score the frame afresh with the parameters of the generation the record names
     const RecordHeader h = got.header();
-    auto it = generations_.find(h.generation);
-    if (it == generations_.end()) {
+    const Params* params = generation_params(h.generation);
+    if (!params) {
         error("frame record names generation " + std::to_string(h.generation) + ", which was never committed");
         return;
     }
-    const Params& params = it->second;
     FrameScorer scorer;
-    const uint8_t enabled = params.scale_enable & model_.scales_built();
-    const FrameScore score = scorer.score(*expected.frame, params, enabled, enabled);
+    const uint8_t enabled = params->scale_enable & model_.scales_built();
+    const FrameScore score = scorer.score(*expected.frame, *params, enabled, enabled);
+
+    // Leave the restart flag out, because a fresh run cannot know the chain
     const FrameIdentity id{h.frame_number, h.generation, h.attempt, h.slot};
-    if (frame_record(id, h.flags, params.width, params.height, score) != got)
+    Record unflagged = got;
+    unflagged.words[2] &= ~uint32_t(kFlagRestart);
+    if (frame_record(id, uint8_t(h.flags & ~kFlagRestart), params->width, params->height, score) != unflagged)
         error("frame record of frame " + std::to_string(h.frame_number) +
               " does not match a model run with the generation it names (" + std::to_string(h.generation) + ")");
+
+    // Compare the headers and max_vis of the frame's map records with the same run
+    for (int s = 0; s < kScales; ++s) {
+        if (!(enabled >> s & 1))
+            continue;
+        const Record* map = map_of(h.frame_number, unsigned(s));
+        if (!map)
+            continue;
+        const ScaleResult& result = score.scales[s];
+        const std::vector<uint32_t> header{header_word(kTypeMap, unsigned(s), kHeaderWords + unsigned(result.map.size())),
+                                           h.frame_number, identity_word(id, 0),
+                                           uint32_t(result.nby) << 16 | result.nbx};
+        bool same = map->words.size() == kHeaderWords + result.map.size();
+        for (size_t i = 0; same && i < kHeaderWords; ++i)
+            same = (map->words[i] & ~(i == 2 ? uint32_t(kFlagRestart) : 0u)) == header[i];
+        for (size_t i = 0; same && i < result.map.size(); ++i)
+            same = (map->words[kHeaderWords + i] & 0xFFFF00FFu) == result.map[i];
+        if (!same)
+            error("map record of scale " + std::to_string(s) + " of frame " + std::to_string(h.frame_number) +
+                  " does not match a model run with the generation it names in its header or max_vis");
+    }
+}
+
+const Params* Bench::generation_params(uint8_t generation) const
+{
+    auto it = generations_.find(generation);
+    return it == generations_.end() ? nullptr : &it->second;
+}
+
+const Record* Bench::map_of(uint32_t frame_number, unsigned scale) const
+{
+    // Look back only over the records since the last reset, where frame numbers are unique
+    for (size_t i = received_.size(); i-- > records_at_reset_;) {
+        const RecordHeader h = received_[i].header();
+        if (h.type == kTypeMap && h.scale == scale && h.frame_number == frame_number)
+            return &received_[i];
+    }
+    return nullptr;
+}
+
+const Record* Bench::frame_of(uint32_t frame_number) const
+{
+    for (size_t i = received_.size(); i-- > records_at_reset_;) {
+        const RecordHeader h = received_[i].header();
+        if (h.type == kTypeFrame && h.frame_number == frame_number)
+            return &received_[i];
+    }
+    return nullptr;
+}
+
+bool Bench::expected_restart(uint32_t frame_number) const
+{
+    auto it = chain_.restart_of.find(frame_number);
+    return it != chain_.restart_of.end() && it->second;
+}
+
+// Chain restart from the testbench's own stimulus
+
+void Bench::chain_discard()
+{
+    chain_.pending = true;
+    chain_.in_frame = false;
+}
+
+void Bench::chain_pixel(const PixelOp& op)
+{
+    Chain& c = chain_;
+    if (op.abort) {
+        if (c.in_frame)
+            chain_discard();
+        return;
+    }
+
+    // A start dropped while disabled restarts the next frame taken, whatever its restart bit
+    if (!c.enable) {
+        if (op.sof)
+            c.pending = true;
+        return;
+    }
+
+    if (op.sof) {
+        if (c.in_frame)
+            chain_discard();
+        bool restart = c.pending || op.restart;
+        if (c.armed) {
+            restart = true;
+            c.width = c.shadow_width;
+            c.height = c.shadow_height;
+            c.armed = false;
+            c.applied = true;
+            c.applied_cycle = cycle_;
+        }
+        c.pending = false;
+        c.restart_of[c.taken] = restart;
+        if (c.any_scored)
+            c.previous_scored[c.taken] = c.last_scored;
+        ++c.taken;
+        c.in_frame = true;
+        c.x = 0;
+        c.y = 0;
+    } else if (!c.in_frame) {
+        return;
+    }
+
+    // Follow the line format of the frame's generation
+    const bool last_column = c.x + 1 == c.width;
+    if (op.eol != last_column) {
+        chain_discard();
+        return;
+    }
+    if (!last_column) {
+        ++c.x;
+        return;
+    }
+    c.x = 0;
+    if (++c.y == c.height) {
+        c.in_frame = false;
+        c.any_scored = true;
+        c.last_scored = c.taken - 1;
+    }
+}
+
+void Bench::chain_register_write(uint16_t addr, uint32_t data)
+{
+    Chain& c = chain_;
+    if (addr == reg::kControl) {
+        c.enable = data & 1;
+        if (!c.enable && c.in_frame)
+            chain_discard();
+    } else if (addr == reg::kCommit && (data & 1)) {
+        c.armed = true;
+    } else if (addr == reg::kFormat) {
+        // Keep FORMAT writes clear of the end of the table copy, where the outcome turns on one cycle
+        const uint64_t since = cycle_ - c.applied_cycle;
+        if (c.applied && since + 8 > kCopyPendingCycles && since < kCopyPendingCycles + 8)
+            error("testbench: FORMAT write " + std::to_string(since) + " cycles after a commit was applied");
+        const bool pending = c.armed || (c.applied && since < kCopyPendingCycles);
+        const unsigned width = data & 0xFFFF, height = data >> 16;
+        if (!pending && legal_format(width, height)) {
+            c.shadow_width = width;
+            c.shadow_height = height;
+        }
+    }
+}
+
+// Rules that every record must meet, with the restart the testbench expects
+
+void Bench::check_record_rules(const Record& got)
+{
+    if (got.words.size() < kHeaderWords)
+        return;
+    const RecordHeader h = got.header();
+    const std::string what = describe(got);
+    if ((got.words[0] >> 20 & 0xF) != reg::kRecordVersionValue)
+        error(what + ": version field " + std::to_string(got.words[0] >> 20 & 0xF));
+    if (h.flags & 0xC0 || (h.type == kTypeMap && (h.flags & kFlagDroppedMaps)))
+        error(what + ": flags " + hex(h.flags));
+
+    auto known = chain_.restart_of.find(h.frame_number);
+    if (known == chain_.restart_of.end()) {
+        error(what + ": the testbench saw no start taken for frame " + std::to_string(h.frame_number));
+        return;
+    }
+    const bool restarted = known->second;
+    if (h.restarted() != restarted)
+        error(what + ": restart flag " + std::to_string(h.restarted()) + ", the stimulus gives " +
+              std::to_string(restarted));
+
+    const Params* params = generation_params(h.generation);
+    if (!params)
+        return;
+    if (h.type == kTypeMap && h.scale < unsigned(kScales)) {
+        check_count_rule(got, *params, restarted);
+        last_map_[h.scale] = received_.size() - 1;
+    } else if (h.type == kTypeFrame && got.words.size() == kFrameRecordLength) {
+        check_score_rule(got, *params);
+    }
+}
+
+void Bench::check_count_rule(const Record& got, const Params& params, bool restarted)
+{
+    const RecordHeader h = got.header();
+    const unsigned threshold = params.persist_threshold;
+
+    // Find the same scale's map of the previous scored frame, unless the chain restarts here
+    const Record* previous = nullptr;
+    if (!restarted) {
+        auto it = chain_.previous_scored.find(h.frame_number);
+        if (it == chain_.previous_scored.end()) {
+            error(describe(got) + ": no scored frame before it, yet no restart");
+            return;
+        }
+        const size_t at = last_map_[h.scale];
+        if (at < received_.size() && at >= records_at_reset_ && received_[at].header().frame_number == it->second &&
+            received_[at].words.size() == got.words.size())
+            previous = &received_[at];
+    }
+
+    unsigned wrong = 0;
+    std::string first;
+    for (size_t i = kHeaderWords; i < got.words.size(); ++i) {
+        const uint32_t word = got.words[i];
+        const unsigned max_vis = word & 0xFF, count = word >> 8 & 0xFF;
+        bool ok = (word >> 16) == 0;
+        unsigned want = 0;
+        if (max_vis < threshold)
+            want = 0;
+        else if (restarted)
+            want = 1;
+        else if (previous)
+            want = std::min(255u, (previous->words[i] >> 8 & 0xFF) + 1);
+        else
+            want = std::max(1u, count);
+        ok = ok && count == want;
+        if (!ok && wrong++ == 0)
+            first = field_name(got, i) + " " + hex(word) + ", count by rule " + std::to_string(want) +
+                    " (T " + std::to_string(threshold) + (restarted ? ", restarted" : "") +
+                    (previous || restarted ? "" : ", previous map not received") + ")";
+    }
+    if (wrong)
+        error(describe(got) + ": " + std::to_string(wrong) + " entries break the count rule, first " + first);
+}
+
+void Bench::check_score_rule(const Record& got, const Params& params)
+{
+    const RecordHeader h = got.header();
+    const uint8_t enabled = params.scale_enable & kScalesBuilt;
+    uint32_t score = 0, score2 = 0;
+    for (int s = 0; s < kScales; ++s) {
+        const uint32_t first = got.words[kHeaderWords + 2 * s], second = got.words[kHeaderWords + 2 * s + 1];
+        const std::string at = describe(got) + " scale " + std::to_string(s);
+        if (!(enabled >> s & 1)) {
+            if (first || second)
+                error(at + ": words of a disabled scale " + hex(first) + " " + hex(second));
+            continue;
+        }
+        const unsigned p = first >> 24, p2 = second >> 24;
+        score += uint32_t(params.scale_weight[s]) * p;
+        score2 += uint32_t(params.scale_weight[s]) * p2;
+
+        // A larger rank gives a lower or equal percentile
+        const bool ordered = params.percentile2 == params.percentile   ? p2 == p
+                             : params.percentile2 < params.percentile ? p2 >= p
+                                                                      : p2 <= p;
+        if (!ordered)
+            error(at + ": P " + std::to_string(p) + " and P2 " + std::to_string(p2) + " with q " +
+                  std::to_string(params.percentile) + " and q2 " + std::to_string(params.percentile2));
+
+        // A rank of 0 makes the percentile the largest max_vis of the scale's map
+        const Record* map = map_of(h.frame_number, unsigned(s));
+        if (map && (params.percentile == 0 || params.percentile2 == 0)) {
+            unsigned largest = 0;
+            for (size_t i = kHeaderWords; i < map->words.size(); ++i)
+                largest = std::max(largest, unsigned(map->words[i] & 0xFF));
+            if ((params.percentile == 0 && p != largest) || (params.percentile2 == 0 && p2 != largest))
+                error(at + ": P " + std::to_string(p) + ", P2 " + std::to_string(p2) + ", largest max_vis " +
+                      std::to_string(largest));
+        }
+    }
+    if (got.words[kFrameScoreWord] != score || got.words[kFrameScore2Word] != score2)
+        error(describe(got) + ": scores " + std::to_string(got.words[kFrameScoreWord]) + " and " +
+              std::to_string(got.words[kFrameScore2Word]) + ", weighted sums " + std::to_string(score) + " and " +
+              std::to_string(score2));
 }

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <array>
 #include <deque>
 #include <functional>
 #include <map>
@@ -31,6 +32,7 @@ struct PixelOp {
     bool eol = false;
     bool abort = false;
     uint16_t tag = 0;
+    bool restart = false;
     bool has_policy = false;
     ResultPolicy policy;
 };
@@ -51,8 +53,8 @@ public:
     ~Bench();
 
     // Stimulus
-    void queue_frame(const bvm::Image& frame, uint16_t tag, const ResultPolicy* policy = nullptr);
-    void queue_partial(const bvm::Image& frame, unsigned pixels, uint16_t tag);
+    void queue_frame(const bvm::Image& frame, uint16_t tag, const ResultPolicy* policy = nullptr, bool restart = false);
+    void queue_partial(const bvm::Image& frame, unsigned pixels, uint16_t tag, bool restart = false);
     void queue_op(const PixelOp& op) { pixels_.push_back(op); }
     void set_gap(double probability) { gap_probability_ = probability; }
     void set_ready_gap(double probability) { ready_gap_probability_ = probability; }
@@ -89,6 +91,14 @@ public:
     const std::vector<bvm::Record>& received() const { return received_; }
     void note(const std::string& text);
 
+    // Chain restart that the testbench expects of each frame number, from its own stimulus
+    bool restart_known(uint32_t frame_number) const { return chain_.restart_of.count(frame_number) != 0; }
+    bool expected_restart(uint32_t frame_number) const;
+    uint32_t starts_taken() const { return chain_.taken; }
+    const bvm::Record* map_of(uint32_t frame_number, unsigned scale) const;
+    const bvm::Record* frame_of(uint32_t frame_number) const;
+    const bvm::Params* generation_params(uint8_t generation) const;
+
 private:
     void sample_and_update();
     void enter_reset();
@@ -96,6 +106,12 @@ private:
     void finish_record();
     void compare_record(const ExpectedRecord& expected, const bvm::Record& got);
     void check_generation(const bvm::Record& got, const ExpectedRecord& expected);
+    void check_record_rules(const bvm::Record& got);
+    void check_count_rule(const bvm::Record& got, const bvm::Params& params, bool restarted);
+    void check_score_rule(const bvm::Record& got, const bvm::Params& params);
+    void chain_pixel(const PixelOp& op);
+    void chain_register_write(uint16_t addr, uint32_t data);
+    void chain_discard();
 
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vbvm_block> dut_;
@@ -147,4 +163,26 @@ private:
     std::vector<bvm::Record> received_;
     std::map<uint8_t, bvm::Params> generations_;
     uint8_t model_generation_ = 0;
+
+    // Frame and chain state as the testbench's own stimulus gives it
+    struct Chain {
+        bool enable = true;
+        bool armed = false;
+        uint64_t applied_cycle = 0;
+        bool applied = false;
+        unsigned shadow_width = bvm::kMaxWidth, shadow_height = bvm::kMaxHeight;
+        unsigned width = bvm::kMaxWidth, height = bvm::kMaxHeight;
+        bool pending = true;
+        bool in_frame = false;
+        unsigned x = 0, y = 0;
+        uint32_t taken = 0;
+        std::map<uint32_t, bool> restart_of;
+        std::map<uint32_t, uint32_t> previous_scored;
+        bool any_scored = false;
+        uint32_t last_scored = 0;
+    };
+    Chain chain_;
+    // Index in received_ of the last map record of each scale since reset, past the end when none
+    std::array<size_t, bvm::kScales> last_map_{};
+    size_t records_at_reset_ = 0;
 };

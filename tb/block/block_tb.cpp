@@ -1,6 +1,7 @@
 // Block-level testbench
 
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -73,7 +74,8 @@ void run_spec(Bench& bench, const CaseSpec& spec, bool check_expect)
                std::to_string(spec.height));
     bench.configure(spec.params);
     for (unsigned f = 0; f < spec.frames; ++f)
-        bench.queue_frame(generate_frame(spec, f), uint16_t(0x0100 | f));
+        bench.queue_frame(generate_frame(spec, f), uint16_t(0x0100 | f), nullptr,
+                          f < spec.restart.size() && spec.restart[f]);
     bench.wait_idle();
     if (check_expect)
         bench.check_expectations(spec, spec.frames);
@@ -86,10 +88,27 @@ void case_smoke(Bench& bench)
 {
     bench.check_registers();
 
+    // Check the reset values of the release 2.0 registers
+    const uint32_t version = bench.read(reg::kRecordVersion).data;
+    const uint32_t percentile2 = bench.read(reg::kPercentile2).data;
+    const uint32_t threshold = bench.read(reg::kPersistThreshold).data;
+    if (version != 2 || percentile2 != 6554 || threshold != 32)
+        bench.error("RECORD_VERSION " + std::to_string(version) + ", PERCENTILE2 " + std::to_string(percentile2) +
+                    ", PERSIST_THRESHOLD " + std::to_string(threshold) + " after reset, expected 2, 6554 and 32");
+
+    // Write the new fields with bits above their width
+    bench.write(reg::kPercentile2, 0x5A3C1);
+    bench.write(reg::kPersistThreshold, 0x3C7);
+    const uint32_t field2 = bench.read(reg::kPercentile2).data, field_t = bench.read(reg::kPersistThreshold).data;
+    if (field2 != 0xA3C1 || field_t != 0xC7)
+        bench.error("PERCENTILE2 reads " + std::to_string(field2) + " and PERSIST_THRESHOLD " +
+                    std::to_string(field_t) + " after writes with bits above their fields");
+
     // Provoke error responses
     bench.write(reg::kBlockId, 0);
     bench.write(reg::kFrameCount, 5);
-    bench.write(0x03C, 1);
+    bench.write(reg::kRecordVersion, 1);
+    bench.write(0x0A8, 1);
     bench.write(0x0FFC, 1);
     bench.write(reg::kFormat, 250u | 240u << 16);
     bench.write(reg::kFormat, 240u | 1081u << 16);
@@ -418,12 +437,13 @@ void case_record_drop(Bench& bench)
 {
     const CaseSpec spec = load("smoke_mixed");
     bench.configure(spec.params);
-    const ResultPolicy map_short{15, 19, true};
-    const ResultPolicy all_short{0, 14, true};
+    const unsigned frame_length = kFrameRecordLength, map_length = kHeaderWords + 16;
+    const ResultPolicy map_short{frame_length, map_length - 1, true};
+    const ResultPolicy all_short{0, frame_length - 1, true};
     const ResultPolicy not_ready{520, 8191, false};
-    const ResultPolicy ample{20, 8191, true};
-    const ResultPolicy frame_exact{15, 15, true};
-    const ResultPolicy map_exact{20, 20, true};
+    const ResultPolicy ample{map_length, 8191, true};
+    const ResultPolicy frame_exact{frame_length, frame_length, true};
+    const ResultPolicy map_exact{map_length, map_length, true};
     bench.queue_frame(generate_frame(spec, 0), 0, &map_short);
     bench.queue_frame(generate_frame(spec, 1), 1, &all_short);
     bench.queue_frame(generate_frame(spec, 2), 2, &not_ready);
@@ -440,8 +460,10 @@ void case_record_drop(Bench& bench)
     std::string maps_sent;
     for (unsigned s = 0; s < kScalesBuiltCount; ++s)
         maps_sent += "M ";
+    // Only the first frame restarts, after the commit, because a dropped record leaves the chain alone
     const std::string dropped = "F" + std::to_string(kScalesBuilt) + " ";
-    const std::string expected = dropped + maps_sent + "F0 " + dropped + maps_sent + "F0 ";
+    const std::string first = "F" + std::to_string(kScalesBuilt | kFlagRestart) + " ";
+    const std::string expected = first + maps_sent + "F0 " + dropped + maps_sent + "F0 ";
     if (kinds != expected)
         bench.error("records received: " + kinds + ", expected " + expected);
 }
@@ -906,6 +928,553 @@ void case_full_hd(Bench& bench)
     bench.check_registers();
 }
 
+// Persistence and second percentile
+
+unsigned max_vis_of(uint32_t entry)
+{
+    return entry & 0xFF;
+}
+
+unsigned count_of(uint32_t entry)
+{
+    return entry >> 8 & 0xFF;
+}
+
+// Frame number of the frame record received last
+uint32_t last_frame(Bench& bench)
+{
+    for (size_t i = bench.received().size(); i-- > 0;)
+        if (bench.received()[i].header().type == kTypeFrame)
+            return bench.received()[i].header().frame_number;
+    bench.error("no frame record received");
+    return 0;
+}
+
+// Call check(scale, bx, by, max_vis, count) on every map entry of one frame and count the failures
+template <typename Check>
+void check_entries(Bench& bench, uint32_t frame, const std::string& what, Check check)
+{
+    unsigned maps = 0, wrong = 0;
+    std::string first;
+    for (unsigned s = 0; s < kScalesBuiltCount; ++s) {
+        const Record* map = bench.map_of(frame, s);
+        if (!map)
+            continue;
+        ++maps;
+        const unsigned nbx = map->words[3] & 0xFFFF;
+        for (size_t i = kHeaderWords; i < map->words.size(); ++i) {
+            const unsigned block = unsigned(i - kHeaderWords);
+            const unsigned bx = block % nbx, by = block / nbx;
+            const int want = check(s, bx, by, max_vis_of(map->words[i]), count_of(map->words[i]));
+            if (want >= 0 && unsigned(want) != count_of(map->words[i]) && wrong++ == 0)
+                first = "scale " + std::to_string(s) + " block (" + std::to_string(bx) + ", " + std::to_string(by) +
+                        ") max_vis " + std::to_string(max_vis_of(map->words[i])) + " count " +
+                        std::to_string(count_of(map->words[i])) + ", expected " + std::to_string(want);
+        }
+    }
+    if (maps == 0)
+        bench.error(what + ": no map record of frame " + std::to_string(frame));
+    else if (wrong)
+        bench.error(what + ": " + std::to_string(wrong) + " counts differ from the case's expectation, first " + first);
+}
+
+// Insist on the restart flag of a frame and on a count of exactly length wherever max_vis reaches T
+void expect_chain(Bench& bench, uint32_t frame, bool restarted, unsigned length, unsigned threshold,
+                  const std::string& what)
+{
+    const Record* record = bench.frame_of(frame);
+    if (!record) {
+        bench.error(what + ": no frame record of frame " + std::to_string(frame));
+        return;
+    }
+    if (record->header().restarted() != restarted)
+        bench.error(what + ": frame " + std::to_string(frame) + " restart flag " +
+                    std::to_string(record->header().restarted()));
+    check_entries(bench, frame, what, [&](unsigned, unsigned, unsigned, unsigned max_vis, unsigned) {
+        return max_vis >= threshold ? int(std::min(255u, length)) : 0;
+    });
+    bench.note(what + ": frame " + std::to_string(frame) + (restarted ? " restarted" : " continues") +
+               ", counts " + std::to_string(std::min(255u, length)) + " at T " + std::to_string(threshold));
+}
+
+void case_restart_causes(Bench& bench)
+{
+    // Count every block every frame, so that each count is the length of the chain
+    CaseSpec spec = load("smoke_mixed");
+    spec.params.persist_threshold = 0;
+    const unsigned pixels = frame_pixels(spec);
+    bench.configure(spec.params);
+    unsigned index = 0;
+    auto frame = [&](bool restart_bit, bool restarted, unsigned length, const std::string& what) {
+        bench.wait_idle();
+        const uint32_t number = bench.starts_taken();
+        bench.queue_frame(generate_frame(spec, index % spec.frames), uint16_t(0x0700 | index), nullptr, restart_bit);
+        ++index;
+        bench.wait_idle();
+        if (last_frame(bench) != number)
+            bench.error(what + ": frame " + std::to_string(number) + " was not scored");
+        expect_chain(bench, number, restarted, length, 0, what);
+    };
+    PixelOp abort;
+    abort.abort = true;
+
+    frame(false, true, 1, "commit after reset");
+    frame(false, false, 2, "next frame");
+
+    bench.wait_commit_done();
+    bench.write(reg::kCommit, 1);
+    frame(false, true, 1, "commit alone");
+    frame(false, false, 2, "next frame");
+
+    bench.queue_partial(generate_frame(spec, 0), 120 * spec.width + 3, 0x0780);
+    bench.queue_op(abort);
+    frame(false, true, 1, "abort in row 120");
+    frame(false, false, 2, "next frame");
+
+    // Abort while scale 0 drains its first block row, which the centres of input row 70 end
+    for (unsigned offset : {1u, 40u, 160u}) {
+        bench.queue_partial(generate_frame(spec, 1), 71 * spec.width + offset, 0x0781);
+        bench.queue_op(abort);
+        frame(false, true, 1, "abort at pixel " + std::to_string(offset) + " of row 71");
+    }
+    frame(false, false, 2, "next frame");
+
+    bench.queue_partial(generate_frame(spec, 2), 100 * spec.width + 17, 0x0782);
+    frame(false, true, 1, "start of frame in row 100");
+    frame(false, false, 2, "next frame");
+
+    const Image broken = generate_frame(spec, 0);
+    for (unsigned y = 0; y < broken.height; ++y)
+        for (unsigned x = 0; x < broken.width; ++x) {
+            PixelOp op;
+            op.code = broken.at(x, y);
+            op.sof = x == 0 && y == 0;
+            op.eol = x + 1 == broken.width || (y == 5 && x == 100);
+            op.tag = 0x0783;
+            bench.queue_op(op);
+        }
+    frame(false, true, 1, "line end at column 100");
+    frame(false, false, 2, "next frame");
+
+    // Clear enable in the middle of a frame and set it again before the frame would end
+    const uint64_t first = bench.accepted();
+    bench.queue_frame(generate_frame(spec, 1), 0x0784);
+    bench.wait_accepted(first + pixels / 2, "middle of the frame");
+    bench.write(reg::kControl, 0);
+    bench.write(reg::kControl, 1);
+    bench.wait_idle();
+    frame(false, true, 1, "enable cleared inside a frame");
+    frame(false, false, 2, "next frame");
+
+    // Drop whole frames while disabled, with and without the restart bit
+    for (bool restart_bit : {false, true}) {
+        bench.write(reg::kControl, 0);
+        bench.queue_frame(generate_frame(spec, 2), 0x0785, nullptr, restart_bit);
+        bench.wait_idle();
+        bench.write(reg::kControl, 1);
+        frame(false, true, 1, std::string("start dropped while disabled, restart bit ") + (restart_bit ? "1" : "0"));
+        frame(false, false, 2, "next frame");
+    }
+
+    frame(true, true, 1, "restart bit");
+    frame(false, false, 2, "next frame");
+
+    // A start of frame with abort is no start, so its restart bit counts for nothing
+    PixelOp aborted_start;
+    aborted_start.sof = true;
+    aborted_start.abort = true;
+    aborted_start.restart = true;
+    bench.queue_op(aborted_start);
+    frame(false, false, 3, "restart bit on an aborted start of frame");
+
+    // A dropped start leaves an armed commit for the next start taken, which restarts once
+    bench.wait_commit_done();
+    const unsigned generation = bench.read(reg::kStatus, 0).data & 0xFF;
+    bench.write(reg::kPercentile, 1000);
+    bench.write(reg::kCommit, 1);
+    bench.write(reg::kControl, 0);
+    bench.queue_frame(generate_frame(spec, 0), 0x0786);
+    bench.wait_idle();
+    const unsigned after_drop = bench.read(reg::kStatus, 0).data & 0xFF;
+    bench.write(reg::kControl, 1);
+    frame(false, true, 1, "commit armed over a dropped start");
+    const Record* record = bench.frame_of(last_frame(bench));
+    if (after_drop != generation || !record || record->header().generation != ((generation + 1) & 0xFF))
+        bench.error("commit over a dropped start: generation " + std::to_string(generation) + ", " +
+                    std::to_string(after_drop) + " after the drop, record names " +
+                    (record ? std::to_string(record->header().generation) : std::string("none")));
+    frame(false, false, 2, "next frame");
+    bench.check_registers();
+}
+
+void case_dropped_restart_bit(Bench& bench)
+{
+    // Count up banded blocks, then drop a start that carries the restart bit while disabled
+    const CaseSpec spec = load("bands4");
+    bench.configure(spec.params);
+    bench.queue_frame(generate_frame(spec, 1), 0x0800);
+    bench.queue_frame(generate_frame(spec, 1), 0x0801);
+    bench.wait_idle();
+    const uint32_t second = last_frame(bench);
+    unsigned counted = 0;
+    check_entries(bench, second, "before the drop", [&](unsigned, unsigned, unsigned, unsigned, unsigned count) {
+        counted += count == 2;
+        return -1;
+    });
+    if (!counted)
+        bench.error("testbench: no block counted two frames before the drop");
+
+    bench.write(reg::kControl, 0);
+    bench.queue_frame(generate_frame(spec, 1), 0x0802, nullptr, true);
+    bench.wait_idle();
+    bench.write(reg::kControl, 1);
+    bench.queue_frame(generate_frame(spec, 1), 0x0803);
+    bench.wait_idle();
+
+    const uint32_t next = last_frame(bench);
+    const Record* record = bench.frame_of(next);
+    if (next != second + 1 || !record || !record->header().restarted())
+        bench.error("frame after the dropped start is not flagged as restarted");
+    unsigned ones = 0;
+    check_entries(bench, next, "after the dropped start", [&](unsigned, unsigned, unsigned, unsigned, unsigned count) {
+        ones += count == 1;
+        return count <= 1 ? -1 : 1;
+    });
+    bench.note(std::to_string(counted) + " block(s) at count 2 before the drop, " + std::to_string(ones) +
+               " at count 1 after it");
+    bench.check_registers();
+}
+
+// Blocks of a frame that reach T, from a model run chosen to pick the stimulus
+struct Spread {
+    unsigned above = 0;
+    unsigned below = 0;
+};
+
+Spread spread(const FrameScore& score, unsigned threshold)
+{
+    Spread result;
+    for (const ScaleResult& scale : score.scales)
+        for (uint8_t max_vis : scale.map)
+            (max_vis >= threshold ? result.above : result.below)++;
+    return result;
+}
+
+// Score one frame of a case with the model alone, to choose a threshold
+FrameScore model_score(const Image& frame, const Params& params)
+{
+    FrameScorer scorer;
+    return scorer.score(frame, params, kScalesBuilt, params.scale_enable & kScalesBuilt);
+}
+
+// Run identical frames, then one whose left half is flat, then the first content again
+void persistence_run(Bench& bench, unsigned frames)
+{
+    CaseSpec spec = load("smoke_mixed");
+    const Image content = generate_frame(spec, 0);
+
+    // Take T as the median non-zero max_vis of scale 0, so that blocks lie on both sides of it
+    std::vector<unsigned> values;
+    const FrameScore score = model_score(content, spec.params);
+    for (uint8_t max_vis : score.scales[0].map)
+        if (max_vis)
+            values.push_back(max_vis);
+    std::sort(values.begin(), values.end());
+    spec.params.persist_threshold = uint8_t(values.empty() ? 1 : values[values.size() / 2]);
+    const unsigned threshold = spec.params.persist_threshold;
+    const Spread sides = spread(score, threshold);
+    bench.note("T " + std::to_string(threshold) + ", " + std::to_string(sides.above) + " block(s) at or above it, " +
+               std::to_string(sides.below) + " below");
+    if (!sides.above || !sides.below)
+        bench.error("testbench: T leaves every block on one side");
+
+    bench.set_gap(0);
+    bench.configure(spec.params);
+    const uint32_t first = bench.starts_taken();
+    const uint64_t accepted = bench.accepted();
+    for (unsigned f = 0; f < frames; ++f) {
+        // Keep two frames queued at most
+        if (f >= 2)
+            bench.wait_accepted(accepted + uint64_t(f - 1) * content.pixels.size(), "frame " + std::to_string(f - 1));
+        bench.queue_frame(content, uint16_t(0x0900 | (f & 0xFF)));
+    }
+    bench.wait_idle();
+    for (unsigned f = 0; f < frames; ++f)
+        expect_chain(bench, first + f, f == 0, f + 1, threshold, "identical frame " + std::to_string(f));
+
+    // Flatten the left half, so that the blocks there fall below T
+    Image flat_left = content;
+    for (unsigned y = 0; y < flat_left.height; ++y)
+        for (unsigned x = 0; x < 128; ++x)
+            flat_left.at(x, y) = 512;
+    bench.queue_frame(flat_left, 0x09F0);
+    bench.queue_frame(content, 0x09F1);
+    bench.wait_idle();
+    const uint32_t fall = first + frames;
+    std::vector<std::vector<bool>> fell(kScalesBuiltCount);
+    unsigned fallen = 0, held = 0;
+    check_entries(bench, fall, "left half flat", [&](unsigned s, unsigned bx, unsigned by, unsigned max_vis, unsigned) {
+        const unsigned nbx = blocks_across(spec.width, int(s));
+        fell[s].resize(nbx * blocks_down(spec.height, int(s)));
+        const bool before = score.scales[s].map[by * nbx + bx] >= threshold;
+        fell[s][by * nbx + bx] = max_vis < threshold;
+        fallen += before && max_vis < threshold;
+        held += before && max_vis >= threshold;
+        return max_vis < threshold ? 0 : int(before ? std::min(255u, frames + 1) : 1);
+    });
+    check_entries(bench, fall + 1, "content again", [&](unsigned s, unsigned bx, unsigned by, unsigned max_vis, unsigned) {
+        const unsigned nbx = blocks_across(spec.width, int(s));
+        if (max_vis < threshold)
+            return 0;
+        return int(fell[s][by * nbx + bx] ? 1 : std::min(255u, frames + 2));
+    });
+    bench.note(std::to_string(fallen) + " block(s) fell to 0 and " + std::to_string(held) + " held on the flat frame");
+    if (!fallen || !held)
+        bench.error("testbench: the flat half left no block falling or none holding");
+
+    // Insist on saturation where the run is long enough
+    if (frames >= 255) {
+        unsigned saturated = 0;
+        check_entries(bench, fall - 1, "last identical frame", [&](unsigned, unsigned, unsigned, unsigned max_vis,
+                                                                     unsigned count) {
+            saturated += count == 255;
+            return max_vis >= threshold ? 255 : 0;
+        });
+        bench.note(std::to_string(saturated) + " block(s) held at 255");
+        if (!saturated)
+            bench.error("no block held at 255");
+    }
+    bench.set_gap(0.1);
+    bench.check_registers();
+}
+
+void case_persistence_count(Bench& bench)
+{
+    persistence_run(bench, 20);
+}
+
+void case_persistence_saturation(Bench& bench)
+{
+    persistence_run(bench, 260);
+}
+
+void case_persistence_threshold(Bench& bench)
+{
+    // Choose T from the model's max_vis so that blocks sit exactly at T and at T - 1
+    CaseSpec spec = load("smoke_mixed");
+    const Image content = generate_frame(spec, 0);
+    const FrameScore score = model_score(content, spec.params);
+    std::array<bool, 256> present{};
+    for (const ScaleResult& scale : score.scales)
+        for (uint8_t max_vis : scale.map)
+            present[max_vis] = true;
+    unsigned threshold = 0;
+    for (unsigned t = 254; t >= 2 && !threshold; --t)
+        if (present[t] && present[t - 1])
+            threshold = t;
+    if (!threshold) {
+        bench.error("testbench: no pair of max_vis values T - 1 and T in the content");
+        return;
+    }
+
+    // Run three frames at that T
+    spec.params.persist_threshold = uint8_t(threshold);
+    bench.configure(spec.params);
+    const uint32_t first = bench.starts_taken();
+    for (unsigned f = 0; f < 3; ++f)
+        bench.queue_frame(content, uint16_t(0x0A00 | f));
+    bench.wait_idle();
+    unsigned at = 0, below = 0;
+    for (unsigned f = 0; f < 3; ++f)
+        check_entries(bench, first + f, "T " + std::to_string(threshold),
+                      [&](unsigned, unsigned, unsigned, unsigned max_vis, unsigned) {
+                          at += f == 2 && max_vis == threshold;
+                          below += f == 2 && max_vis == threshold - 1;
+                          return max_vis >= threshold ? int(f + 1) : 0;
+                      });
+    bench.note("T " + std::to_string(threshold) + ": " + std::to_string(at) + " block(s) at T, " +
+               std::to_string(below) + " at T - 1");
+    if (!at || !below)
+        bench.error("testbench: no block at T or none at T - 1 in the records");
+
+    // Find a uniform contrast table that puts blocks at 254 and 255, and run it at T = 255
+    Params saturating = spec.params;
+    saturating.persist_threshold = 255;
+    bool found = false;
+    for (unsigned value = 65535; value >= 256 && !found; value = value * 7 / 8) {
+        for (ContrastSteps& steps : saturating.contrast)
+            for (ContrastTable& table : steps)
+                table.fill(uint16_t(value));
+        std::array<bool, 256> seen{};
+        for (const ScaleResult& scale : model_score(content, saturating).scales)
+            for (uint8_t max_vis : scale.map)
+                seen[max_vis] = true;
+        found = seen[254] && seen[255];
+        if (found)
+            bench.note("contrast tables of " + std::to_string(value) + " put blocks at 254 and 255");
+    }
+    if (!found)
+        bench.error("testbench: no uniform contrast table puts blocks at 254 and 255");
+    bench.configure(saturating);
+    const uint32_t top = bench.starts_taken();
+    for (unsigned f = 0; f < 2; ++f)
+        bench.queue_frame(content, uint16_t(0x0A10 | f));
+    bench.wait_idle();
+    unsigned full = 0;
+    for (unsigned f = 0; f < 2; ++f)
+        check_entries(bench, top + f, "T 255", [&](unsigned, unsigned, unsigned, unsigned max_vis, unsigned) {
+            full += f == 1 && max_vis == 255;
+            return max_vis == 255 ? int(f + 1) : 0;
+        });
+    if (!full)
+        bench.error("testbench: no block at 255 in the records");
+    bench.check_registers();
+}
+
+// True when no scored centre of scale s falls in block (bx, by)
+bool block_without_centre(const CaseSpec& spec, unsigned s, unsigned bx, unsigned by)
+{
+    const unsigned size = block_size(int(s));
+    const unsigned width = scale_width(spec.width, int(s)), height = scale_height(spec.height, int(s));
+    auto empty = [&](unsigned b, unsigned extent) {
+        const unsigned low = b * size, high = low + size - 1;
+        return extent < 2 * kHalfWindow + 1 || high < unsigned(kHalfWindow) || low > extent - 1 - kHalfWindow;
+    };
+    return empty(bx, width) || empty(by, height);
+}
+
+void case_persistence_t0(Bench& bench)
+{
+    // Count every block every frame, those without a scored centre too
+    CaseSpec spec = load("smoke_wide");
+    spec.params.persist_threshold = 0;
+    bench.configure(spec.params);
+    const uint32_t first = bench.starts_taken();
+    for (unsigned f = 0; f < 4; ++f)
+        bench.queue_frame(generate_frame(spec, f % spec.frames), uint16_t(0x0B00 | f));
+    bench.wait_idle();
+    unsigned empty = 0;
+    for (unsigned f = 0; f < 4; ++f) {
+        expect_chain(bench, first + f, f == 0, f + 1, 0, "T 0");
+        check_entries(bench, first + f, "T 0, blocks without a centre",
+                      [&](unsigned s, unsigned bx, unsigned by, unsigned max_vis, unsigned) {
+                          if (!block_without_centre(spec, s, bx, by))
+                              return -1;
+                          empty += f == 0 && s == 4;
+                          return max_vis == 0 ? int(f + 1) : 1000;
+                      });
+    }
+    bench.note(std::to_string(empty) + " block(s) of scale 4 without a scored centre");
+    if (!empty)
+        bench.error("testbench: scale 4 has no block without a scored centre");
+
+    // Raise T to 1, so that the blocks without a centre read 0
+    spec.params.persist_threshold = 1;
+    bench.configure(spec.params);
+    const uint32_t next = bench.starts_taken();
+    for (unsigned f = 0; f < 3; ++f)
+        bench.queue_frame(generate_frame(spec, 0), uint16_t(0x0B10 | f));
+    bench.wait_idle();
+    for (unsigned f = 0; f < 3; ++f) {
+        expect_chain(bench, next + f, f == 0, f + 1, 1, "T 1");
+        check_entries(bench, next + f, "T 1, blocks without a centre",
+                      [&](unsigned s, unsigned bx, unsigned by, unsigned max_vis, unsigned) {
+                          if (!block_without_centre(spec, s, bx, by))
+                              return -1;
+                          return max_vis == 0 ? 0 : 1000;
+                      });
+    }
+
+    // Run a chain of four frames with the restart bit on the third, and its case expectations
+    run_spec(bench, load("persist_restart"), true);
+}
+
+void case_second_percentile(Bench& bench)
+{
+    CaseSpec spec = load("smoke_mixed");
+    spec.params.percentile = 3000;
+    struct Rank {
+        uint16_t q2;
+        const char* relation;
+    };
+    const Rank ranks[] = {{3000, "equal"}, {700, "below"}, {0, "zero"}, {65535, "top"}, {9000, "above"}};
+    unsigned differ_below = 0;
+    for (const Rank& rank : ranks) {
+        spec.params.percentile2 = rank.q2;
+        bench.configure(spec.params);
+        const uint32_t first = bench.starts_taken();
+        for (unsigned f = 0; f < 2; ++f)
+            bench.queue_frame(generate_frame(spec, f), uint16_t(0x0C00 | f));
+        bench.wait_idle();
+
+        // Check P2 against P and the maps in each frame record
+        std::string line = "q2 " + std::to_string(rank.q2) + " (" + rank.relation + " q):";
+        for (unsigned f = 0; f < 2; ++f) {
+            const Record* record = bench.frame_of(first + f);
+            if (!record) {
+                bench.error("q2 " + std::to_string(rank.q2) + ": no frame record of frame " +
+                            std::to_string(first + f));
+                continue;
+            }
+            uint32_t score2 = 0;
+            for (unsigned s = 0; s < kScalesBuiltCount; ++s) {
+                const unsigned p = record->words[kHeaderWords + 2 * s] >> 24;
+                const unsigned p2 = record->words[kHeaderWords + 2 * s + 1] >> 24;
+                score2 += spec.params.scale_weight[s] * p2;
+                unsigned largest = 0;
+                if (const Record* map = bench.map_of(first + f, s))
+                    for (size_t i = kHeaderWords; i < map->words.size(); ++i)
+                        largest = std::max(largest, max_vis_of(map->words[i]));
+                const bool ok = rank.q2 == spec.params.percentile ? p2 == p
+                                : rank.q2 == 0                    ? p2 == largest && p2 >= p
+                                : rank.q2 < spec.params.percentile ? p2 >= p
+                                                                   : p2 <= p;
+                if (!ok)
+                    bench.error(line + " scale " + std::to_string(s) + " P " + std::to_string(p) + ", P2 " +
+                                std::to_string(p2) + ", largest max_vis " + std::to_string(largest));
+                differ_below += rank.q2 < spec.params.percentile && rank.q2 != 0 && p2 != p;
+                if (f == 0)
+                    line += " " + std::to_string(p) + "/" + std::to_string(p2);
+            }
+            if (record->words[kFrameScore2Word] != score2 ||
+                (rank.q2 == spec.params.percentile && record->words[kFrameScore2Word] != record->words[kFrameScoreWord]))
+                bench.error(line + " S2 " + std::to_string(record->words[kFrameScore2Word]) + ", expected " +
+                            std::to_string(score2));
+        }
+        bench.note(line + " (P/P2 of scales 0 to 4)");
+    }
+    if (!differ_below)
+        bench.error("testbench: a rank below q left every P2 equal to P");
+    bench.check_registers();
+}
+
+void case_restart_reset(Bench& bench)
+{
+    // Score at the reset values, which only a 1920 x 1080 frame meets, so that the reset is the only cause
+    const CaseSpec spec = make_case("mixed", 5, 1920, 1080);
+    const Image content = generate_frame(spec, 0);
+    const unsigned threshold = Params().persist_threshold;
+    bench.set_gap(0);
+    bench.queue_frame(content, 0x0D00);
+    bench.queue_frame(content, 0x0D01);
+    bench.wait_idle();
+    expect_chain(bench, 0, true, 1, threshold, "first frame after power-on");
+    expect_chain(bench, 1, false, 2, threshold, "second frame");
+
+    // Reset in the barrier of the next frame, which abandons its records
+    const uint64_t start = bench.accepted();
+    bench.queue_frame(content, 0x0D02);
+    bench.wait_accepted(start + content.pixels.size(), "last pixel of the third frame");
+    bench.idle_apb(20);
+    bench.note("reset in the barrier");
+    bench.reset_block(10);
+    bench.set_gap(0);
+    bench.queue_frame(content, 0x0D03);
+    bench.wait_idle();
+    expect_chain(bench, 0, true, 1, threshold, "first frame after the reset");
+    bench.check_registers();
+}
+
 struct Case {
     const char* name;
     bool ci;
@@ -934,6 +1503,14 @@ const Case cases[] = {
     {"contrast_read_swap", true, case_contrast_read_swap},
     {"disable_swap", true, case_disable_swap},
     {"decimator_taps", true, case_decimator_taps},
+    {"restart_causes", true, case_restart_causes},
+    {"dropped_restart_bit", true, case_dropped_restart_bit},
+    {"persistence_count", true, case_persistence_count},
+    {"persistence_threshold", true, case_persistence_threshold},
+    {"persistence_t0", true, case_persistence_t0},
+    {"second_percentile", true, case_second_percentile},
+    {"restart_reset", true, case_restart_reset},
+    {"persistence_saturation", true, case_persistence_saturation},
     {"full_hd", false, case_full_hd},
 };
 
@@ -949,7 +1526,7 @@ uint64_t seed_of(const std::string& name, uint64_t seed)
 int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
-    std::vector<std::string> selected;
+    std::vector<std::string> selected, excepted;
     std::string transcript_path;
     uint64_t seed = 1;
     bool full = false;
@@ -968,6 +1545,8 @@ int main(int argc, char** argv)
             full = true;
         else if (arg == "--fail-fast")
             fail_fast = true;
+        else if (arg == "--except" && i + 1 < argc)
+            excepted.push_back(argv[++i]);
         else if (arg == "--list") {
             for (const Case& c : cases)
                 std::cout << c.name << (c.ci ? "" : " (outside CI)") << "\n";
@@ -988,7 +1567,9 @@ int main(int argc, char** argv)
     }
 
     int passed = 0, failed = 0;
-    for (const std::string& name : selected) {
+    std::vector<std::string> named = selected;
+    named.insert(named.end(), excepted.begin(), excepted.end());
+    for (const std::string& name : named) {
         bool known = false;
         for (const Case& c : cases)
             known = known || name == c.name;
@@ -999,7 +1580,7 @@ int main(int argc, char** argv)
     }
     for (const Case& c : cases) {
         const bool wanted = selected.empty() ? (c.ci || full) : std::find(selected.begin(), selected.end(), c.name) != selected.end();
-        if (!wanted)
+        if (!wanted || std::find(excepted.begin(), excepted.end(), c.name) != excepted.end())
             continue;
         std::cout << "case " << c.name << " (" << view << " view)" << std::endl;
         if (transcript)

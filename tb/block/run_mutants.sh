@@ -42,7 +42,7 @@ run_one() {
         echo "mutant $name: MISSED, every case passed" | tee "$results/$name.missed"
     else
         {
-            echo "mutant $name: caught by $(grep -B 100 -m 1 '  FAIL' "$work/run.log" | grep '^case ' | tail -n 1 | cut -d' ' -f2)"
+            echo "mutant $name: caught by $(awk '/^case /{name = $2} /^  FAIL/{print name; exit}' "$work/run.log")"
             grep -m 2 MISMATCH "$work/run.log"
         } | tee "$results/$name.caught"
     fi

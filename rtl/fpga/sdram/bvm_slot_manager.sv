@@ -25,6 +25,7 @@ module bvm_slot_manager #(
     output logic [4:0]       rd_slot,
     output logic [7:0]       rd_attempt,
     output logic [15:0]      rd_frame_number,
+    output logic             rd_restart,
     input  wire logic        rd_done,
     input  wire logic        rd_abort,
 
@@ -66,6 +67,7 @@ module bvm_slot_manager #(
     logic        clip_full;
     logic [15:0] clip_first;
     logic [4:0]  replay_slot;
+    logic        replay_zero;
     logic        replay_last;
     logic        replay_behind;
     logic [7:0]  passes;
@@ -79,6 +81,12 @@ module bvm_slot_manager #(
     logic        newest_fresh;
     logic [15:0] newest_frame;
     logic [15:0] frame_count;
+
+    // Chain of granted frames
+    logic        chain_open;
+    logic        ring_linked;
+    logic        newest_clean;
+    logic        newest_linked;
 
     // Slots held by the writer and the reader
     logic        writer_busy;
@@ -173,6 +181,7 @@ module bvm_slot_manager #(
     wire       clip_last_n = !clip_cleared && (clip_stored ? recorded == CLIP_FULL - 5'd2 : clip_last);
 
     wire [4:0] replay_slot_n = rewind ? 5'd0 : !advance ? replay_slot : replay_last ? 5'd0 : replay_plus;
+    wire       replay_zero_n = rewind || (advance ? replay_last : replay_zero);
     wire       replay_last_n = !rewind && (advance ? !replay_last && replay_slot == CLIP_FULL - 5'd2
                                                    : replay_last);
 
@@ -201,6 +210,19 @@ module bvm_slot_manager #(
     wire [1:0] newest_n       = ring_stored ? 2'(writer_slot - RING_BASE) : newest;
     wire [1:0] phase_n        = (mode_change || (writer_cut && in_continuous)) ? 2'd0 : phase_started;
 
+    // Next chain state. chain_open holds whether a frame was granted since the
+    // last rewind and its read was not aborted. ring_linked holds whether the
+    // last ring grant was the newest stored frame with no write cut since its
+    // store, and newest_clean whether no write cut came since the newest store.
+    // A store takes ring_linked into newest_linked and ends the link, so a
+    // frame replaced before its grant breaks the chain.
+    wire chain_open_n    = !rewind && !(reader_busy && rd_abort) && (grant || chain_open);
+    wire ring_link_now   = ring_grant ? newest_clean : ring_linked;
+    wire ring_linked_n   = !mode_change && !ring_stored && !writer_cut && ring_link_now;
+    wire newest_linked_n = ring_stored ? ring_link_now : newest_linked;
+    wire newest_clean_n  = ring_stored || (newest_clean && !writer_cut);
+    wire grant_restart   = in_continuous ? !(chain_open && newest_linked) : !(chain_open && !replay_zero);
+
     // Flag protocol errors
     wire error_now = (wr_start && writer_busy && !wr_done && !wr_abort) || (wr_start && start_pending)
                      || (wr_done && !writer_busy)
@@ -225,6 +247,7 @@ module bvm_slot_manager #(
             clip_full       <= 1'b0;
             clip_first      <= '0;
             replay_slot     <= '0;
+            replay_zero     <= 1'b1;
             replay_last     <= 1'b0;
             replay_behind   <= 1'b0;
             passes          <= '0;
@@ -236,6 +259,10 @@ module bvm_slot_manager #(
             newest_fresh    <= 1'b0;
             newest_frame    <= '0;
             frame_count     <= '0;
+            chain_open      <= 1'b0;
+            ring_linked     <= 1'b0;
+            newest_clean    <= 1'b0;
+            newest_linked   <= 1'b0;
             start_pending   <= 1'b0;
             writer_busy     <= 1'b0;
             writer_slot     <= '0;
@@ -256,6 +283,7 @@ module bvm_slot_manager #(
             rd_slot         <= '0;
             rd_attempt      <= '0;
             rd_frame_number <= '0;
+            rd_restart      <= 1'b1;
             frames_stored   <= 1'b0;
             frames_read     <= 1'b0;
         end else begin
@@ -280,6 +308,7 @@ module bvm_slot_manager #(
             clip_last     <= clip_last_n;
             clip_full     <= clip_full_n;
             replay_slot   <= replay_slot_n;
+            replay_zero   <= replay_zero_n;
             replay_last   <= replay_last_n;
             replay_behind <= replay_behind_n;
             if (clip_stored && writer_slot == 5'd0)
@@ -304,6 +333,12 @@ module bvm_slot_manager #(
             newest_fresh <= !mode_change && ((newest_fresh && !ring_grant) || ring_stored);
             if (ring_stored)
                 newest_frame <= wr_frame_number;
+
+            // Follow the chain
+            chain_open    <= chain_open_n;
+            ring_linked   <= ring_linked_n;
+            newest_linked <= newest_linked_n;
+            newest_clean  <= newest_clean_n;
 
             // Track the writer's slot
             start_pending <= wr_start;
@@ -344,6 +379,7 @@ module bvm_slot_manager #(
                 rd_slot         <= grant_slot;
                 rd_attempt      <= ring_grant ? 8'd0 : attempt;
                 rd_frame_number <= ring_grant ? newest_frame : clip_first + {11'd0, replay_slot};
+                rd_restart      <= grant_restart;
             end
 
             frames_stored <= writer_whole;

@@ -106,6 +106,7 @@ module bvm_speed_bridge #(
     logic [4:0]  rd_slot;
     logic [7:0]  rd_attempt;
     logic [15:0] rd_frame_number;
+    logic        rd_restart;
     logic        rd_done;
     logic        rd_abort;
     logic        frame_stored;
@@ -130,6 +131,7 @@ module bvm_speed_bridge #(
         .rd_slot         (rd_slot),
         .rd_attempt      (rd_attempt),
         .rd_frame_number (rd_frame_number),
+        .rd_restart      (rd_restart),
         .rd_done         (rd_done),
         .rd_abort        (rd_abort),
         .status          (store_status),
@@ -187,6 +189,7 @@ module bvm_speed_bridge #(
         .rd_slot            (rd_slot),
         .rd_attempt         (rd_attempt),
         .rd_frame_number    (rd_frame_number),
+        .rd_restart         (rd_restart),
         .rd_done            (rd_done),
         .rd_abort           (rd_abort),
         .burst_valid        (read_valid),

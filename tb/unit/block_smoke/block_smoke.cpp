@@ -9,6 +9,7 @@
 #include <string>
 #include <vector>
 
+#include "pool_reference.h"
 #include "Vbvm_block.h"
 #include "verilated.h"
 
@@ -20,6 +21,7 @@ struct Pixel {
     bool eol = false;
     bool abort = false;
     uint16_t tag = 0;
+    bool restart = false;
 };
 
 struct Word {
@@ -31,9 +33,10 @@ struct Word {
 struct Reference {
     unsigned width = 0, height = 0;
     uint32_t scored = 0, masked = 0;
-    unsigned percentile = 0;
+    unsigned percentile = 0, percentile2 = 0;
     unsigned nbx = 0, nby = 0;
     std::vector<uint8_t> map;
+    std::vector<uint8_t> count;
 };
 
 int passed = 0;
@@ -56,7 +59,7 @@ uint16_t contrast(unsigned k, unsigned v) {
 
 // Direct evaluation of every window, independent of the incremental hardware method
 Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned threshold,
-                      unsigned quantile, unsigned block = 64) {
+                      unsigned quantile, unsigned quantile2 = 6554, unsigned block = 64) {
     Reference ref;
     ref.width = w;
     ref.height = h;
@@ -102,16 +105,8 @@ Reference score_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h
             if (vis > cell) cell = uint8_t(vis);
         }
     }
-    uint64_t k = (uint64_t(ref.scored) * quantile) >> 16;
-    if (k == 0) k = 1;
-    uint64_t sum = 0;
-    for (int t = 255; t >= 0; t--) {
-        sum += hist[t];
-        if (sum >= k) {
-            ref.percentile = unsigned(t);
-            break;
-        }
-    }
+    ref.percentile = rank_level(hist, ref.scored, quantile);
+    ref.percentile2 = rank_level(hist, ref.scored, quantile2);
     return ref;
 }
 
@@ -234,7 +229,8 @@ public:
         return data;
     }
 
-    void queue_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, uint16_t tag, unsigned rows = 0) {
+    void queue_frame(const std::vector<uint16_t>& image, unsigned w, unsigned h, uint16_t tag, unsigned rows = 0,
+                     bool restart = false) {
         unsigned last_row = rows ? rows : h;
         for (unsigned y = 0; y < last_row; y++)
             for (unsigned x = 0; x < w; x++) {
@@ -243,6 +239,7 @@ public:
                 p.sof = (x == 0 && y == 0);
                 p.eol = (x == w - 1);
                 p.tag = tag;
+                p.restart = restart && p.sof;
                 pixels.push_back(p);
             }
     }
@@ -286,6 +283,7 @@ public:
         top_->pix_eol = p.eol;
         top_->pix_abort = p.abort;
         top_->pix_tag = p.tag;
+        top_->pix_restart = p.restart;
     }
 
     std::unique_ptr<VerilatedContext> context_;
@@ -334,12 +332,14 @@ std::vector<uint16_t> decimate(const std::vector<uint16_t>& image, unsigned w, u
 struct Pyramid {
     unsigned mask = 1;
     unsigned width = 0, height = 0;
+    bool restart = true;
+    unsigned weight[5] = {1, 1, 1, 1, 1};
     Reference scale[5];
 };
 
 // Score the enabled scales, threshold0 at scale 0 and the reset threshold elsewhere
 Pyramid score_pyramid(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned threshold0,
-                      unsigned quantile, unsigned mask, const Taps* stages = nullptr) {
+                      unsigned quantile, unsigned mask, const Taps* stages = nullptr, unsigned quantile2 = 6554) {
     Pyramid ref;
     ref.mask = mask;
     ref.width = w;
@@ -347,7 +347,8 @@ Pyramid score_pyramid(const std::vector<uint16_t>& image, unsigned w, unsigned h
     std::vector<uint16_t> level = image;
     unsigned lw = w, lh = h;
     for (unsigned s = 0; s < 5; s++) {
-        if (mask >> s & 1) ref.scale[s] = score_frame(level, lw, lh, s == 0 ? threshold0 : 48, quantile, 64u >> s);
+        if (mask >> s & 1)
+            ref.scale[s] = score_frame(level, lw, lh, s == 0 ? threshold0 : 48, quantile, quantile2, 64u >> s);
         if (s < 4 && (mask >> (s + 1))) {
             level = decimate(level, lw, lh, stages ? stages[s] : Taps());
             lw /= 2;
@@ -356,6 +357,29 @@ Pyramid score_pyramid(const std::vector<uint16_t>& image, unsigned w, unsigned h
     }
     return ref;
 }
+
+// Persistence counts of one chain, kept by the bench from the frames that it knows were scored
+struct Chain {
+    std::vector<uint8_t> count[5];
+
+    // Count each block of a scored frame from the previous frame's count, or from 0 on a restart
+    void score(Pyramid& ref, bool restart, unsigned threshold) {
+        ref.restart = restart;
+        for (unsigned s = 0; s < 5; s++) {
+            Reference& scale = ref.scale[s];
+            if (!(ref.mask >> s & 1)) {
+                count[s].clear();
+                continue;
+            }
+            if (!restart && count[s].size() != scale.map.size())
+                check(false, "bench chain holds no count of scale " + std::to_string(s) + " for a frame without restart");
+            if (restart || count[s].size() != scale.map.size()) count[s].assign(scale.map.size(), 0);
+            for (size_t i = 0; i < scale.map.size(); i++)
+                count[s][i] = scale.map[i] >= threshold ? uint8_t(std::min(255, count[s][i] + 1)) : 0;
+            scale.count = count[s];
+        }
+    }
+};
 
 unsigned records_per_frame(unsigned mask) {
     unsigned count = 1;
@@ -367,6 +391,7 @@ unsigned records_per_frame(unsigned mask) {
 void check_records(const std::vector<std::vector<Word>>& records, size_t first, const Pyramid& ref,
                    uint32_t frame_number, uint8_t generation, uint16_t tag, const std::string& label) {
     const size_t count = records_per_frame(ref.mask);
+    const uint32_t w2 = (uint32_t(generation) << 24) | (uint32_t(tag) << 8) | (ref.restart ? 0x20u : 0u);
     check(records.size() >= first + count, label + ": " + std::to_string(count) + " records present");
     if (records.size() < first + count) return;
     size_t index = first;
@@ -378,43 +403,53 @@ void check_records(const std::vector<std::vector<Word>>& records, size_t first, 
         unsigned map_len = 4 + scale.nbx * scale.nby;
         check(map.size() == map_len, name + ": map record length");
         if (map.size() < 4) continue;
-        check(map[0].data == ((0xB5u << 24) | (1u << 20) | (2u << 16) | (s << 12) | map_len), name + ": map header");
+        check(map[0].data == ((0xB5u << 24) | (2u << 20) | (2u << 16) | (s << 12) | map_len), name + ": map header");
         check(map[1].data == frame_number, name + ": map frame number");
-        check(map[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), name + ": map generation and tag");
+        check(map[2].data == w2, name + ": map generation, tag and restart flag");
         check(map[3].data == ((scale.nby << 16) | scale.nbx), name + ": map size");
         check(map.back().eor, name + ": map end of record");
+        check(scale.count.size() == scale.map.size(), name + ": bench has the persistence counts");
         unsigned map_errors = 0;
-        for (size_t i = 0; i < scale.map.size() && 4 + i < map.size(); i++)
-            if (map[4 + i].data != scale.map[i]) {
+        for (size_t i = 0; i < scale.map.size() && i < scale.count.size() && 4 + i < map.size(); i++) {
+            uint32_t want = (uint32_t(scale.count[i]) << 8) | scale.map[i];
+            if (map[4 + i].data != want) {
                 if (map_errors < 5)
-                    std::printf("  scale %u map[%zu] block got %u want %u\n", s, i, map[4 + i].data, scale.map[i]);
+                    std::printf("  scale %u map[%zu] got count %u max %u want count %u max %u\n", s, i,
+                                (map[4 + i].data >> 8) & 0xFFFFFF, map[4 + i].data & 0xFF, scale.count[i], scale.map[i]);
                 map_errors++;
             }
-        check(map_errors == 0, name + ": map payload equals the reference");
+        }
+        check(map_errors == 0, name + ": map payload (count and max_vis) equals the reference");
     }
     const auto& frame = records[index];
-    check(frame.size() == 15, label + ": frame record length");
-    if (frame.size() != 15) return;
-    check(frame[0].data == 0xB511F00Fu, label + ": frame header");
+    check(frame.size() == 16, label + ": frame record length");
+    if (frame.size() != 16) return;
+    check(frame[0].data == 0xB521F010u, label + ": frame header");
     check(frame[1].data == frame_number, label + ": frame number");
-    check(frame[2].data == ((uint32_t(generation) << 24) | (uint32_t(tag) << 8)), label + ": frame flags");
+    check(frame[2].data == w2, label + ": frame flags and restart");
     check(frame[3].data == ((ref.height << 16) | ref.width), label + ": frame size");
-    uint32_t score = 0;
+    uint32_t score = 0, score2 = 0;
     for (unsigned s = 0; s < 5; s++) {
         const Reference& scale = ref.scale[s];
         const bool on = ref.mask >> s & 1;
         uint32_t want_p = on ? (scale.percentile << 24) | scale.scored : 0;
-        uint32_t want_m = on ? scale.masked : 0;
+        uint32_t want_m = on ? (scale.percentile2 << 24) | scale.masked : 0;
         if (frame[4 + 2 * s].data != want_p || frame[5 + 2 * s].data != want_m)
-            std::printf("  scale %u got P=%u N=%u M=%u want P=%u N=%u M=%u\n", s, frame[4 + 2 * s].data >> 24,
-                        frame[4 + 2 * s].data & 0xFFFFFF, frame[5 + 2 * s].data, want_p >> 24, want_p & 0xFFFFFF,
-                        want_m);
+            std::printf("  scale %u got P=%u N=%u P2=%u M=%u want P=%u N=%u P2=%u M=%u\n", s, frame[4 + 2 * s].data >> 24,
+                        frame[4 + 2 * s].data & 0xFFFFFF, frame[5 + 2 * s].data >> 24, frame[5 + 2 * s].data & 0xFFFFFF,
+                        want_p >> 24, want_p & 0xFFFFFF, want_m >> 24, want_m & 0xFFFFFF);
         check(frame[4 + 2 * s].data == want_p && frame[5 + 2 * s].data == want_m,
-              label + ": scale " + std::to_string(s) + " percentile, scored and masked counts");
-        if (on) score += scale.percentile;
+              label + ": scale " + std::to_string(s) + " percentiles, scored and masked counts");
+        if (on) {
+            score += ref.weight[s] * scale.percentile;
+            score2 += ref.weight[s] * scale.percentile2;
+        }
     }
+    if (frame[14].data != score || frame[15].data != score2)
+        std::printf("  got S=%u S2=%u want S=%u S2=%u\n", frame[14].data, frame[15].data, score, score2);
     check(frame[14].data == score, label + ": frame score");
-    check(frame[14].eor && !frame[13].eor, label + ": frame end of record");
+    check(frame[15].data == score2, label + ": second frame score");
+    check(frame[15].eor && !frame[14].eor, label + ": frame end of record");
 }
 
 }  // namespace
@@ -422,6 +457,14 @@ void check_records(const std::vector<std::vector<Word>>& records, size_t first, 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     Bench bench;
+    Chain chain;
+    unsigned persist = 32;
+
+    // Count a frame that the bench knows was scored, with the restart that the bench expects for it
+    auto chained = [&](Pyramid ref, bool restart) {
+        chain.score(ref, restart, persist);
+        return ref;
+    };
 
     std::printf("reset: ports while in reset\n");
     bench.run(3);
@@ -445,15 +488,17 @@ int main(int argc, char** argv) {
 
     std::printf("registers: identity, defaults and errors\n");
     check(bench.read(0x000) == 0x42564D01u, "BLOCK_ID");
-    check(bench.read(0x004) == 1u, "RECORD_VERSION");
+    check(bench.read(0x004) == 2u, "RECORD_VERSION");
     check(bench.read(0x028) == ((1080u << 16) | 1920u), "FORMAT reset value");
     check(bench.read(0x02C) == 0x1Fu, "SCALE_ENABLE resets to all five scales");
     check(bench.read(0x030) == 655u, "PERCENTILE reset value");
+    check(bench.read(0x038) == 6554u, "PERCENTILE2 reset value");
+    check(bench.read(0x03C) == 32u, "PERSIST_THRESHOLD reset value");
     check(bench.read(0x0A0) == 0x4444u, "DECIM_SHIFT reset value");
     check(bench.read(0x088) == 0x01030301u, "DECIM_H[1] reset value");
     check(bench.read(0x044) == 48u, "GRAD_THRESHOLD[1] reset value");
     check(!bench.write(0x000, 5), "write to BLOCK_ID refused");
-    check(!bench.write(0x038, 5), "unmapped address refused");
+    check(!bench.write(0x0A4, 5), "unmapped address refused");
     bool ok = true;
     bench.read(0x1000, &ok);
     check(!ok, "address above the block range refused");
@@ -503,6 +548,8 @@ int main(int argc, char** argv) {
     check(bench.write(0x00C, 1), "COMMIT arm");
     check(bench.read(0x00C) == 1u, "COMMIT reads pending");
     check(!bench.write(0x030, 100), "shadow write refused while pending");
+    check(!bench.write(0x038, 100) && !bench.write(0x03C, 1), "PERCENTILE2 and PERSIST_THRESHOLD refused while pending");
+    check(bench.read(0x038) == 6554u && bench.read(0x03C) == 32u, "refused PERCENTILE2 and PERSIST_THRESHOLD unchanged");
     check(!bench.write(0x104, 5), "table write refused while pending");
     check(bench.read(0x030) == 655u, "refused shadow write left unchanged");
     check((bench.read(0x010) & 0xFF) == 0, "generation 0 before the commit");
@@ -534,24 +581,38 @@ int main(int argc, char** argv) {
     check((bench.read(0x010) & 0xFF) == 1, "generation 1 after the commit");
     check(bench.read(0x00C) == 0u, "COMMIT clear after the table copy");
     check(bench.read(0x104) == contrast(1, 302), "table copy reached the shadow bank");
-    Pyramid ref0 = score_pyramid(image0, width, height, threshold, 655, 0x01);
+    Pyramid ref0 = chained(score_pyramid(image0, width, height, threshold, 655, 0x01), true);
     auto records = split_records(bench.words);
     check(records.size() == 2, "two records for frame 0");
     check_records(records, 0, ref0, 0, 1, 0x0102, "frame 0");
     std::printf("  reference P=%u N=%u M=%u\n", ref0.scale[0].percentile, ref0.scale[0].scored, ref0.scale[0].masked);
 
-    std::printf("checker: a reference with one map block changed must be rejected\n");
-    {
+    // Count the failures that the checker reports against a planted reference, then forget them
+    auto planted_failures = [&](const Pyramid& wrong) {
         int saved_passed = passed, saved_failed = failed;
-        Pyramid wrong = ref0;
-        wrong.scale[0].map[3] ^= 1;
         planted = true;
         check_records(records, 0, wrong, 0, 1, 0x0102, "planted");
         planted = false;
         int caught = failed - saved_failed;
         passed = saved_passed;
         failed = saved_failed;
-        check(caught == 1, "checker rejects the planted map difference");
+        return caught;
+    };
+
+    std::printf("checker: a reference with one map block changed must be rejected\n");
+    {
+        Pyramid wrong = ref0;
+        wrong.scale[0].map[3] ^= 1;
+        check(planted_failures(wrong) == 1, "checker rejects the planted map difference");
+    }
+
+    std::printf("checker: a wrong count, a wrong restart flag or a wrong second percentile must be rejected\n");
+    for (int fault = 0; fault < 3; fault++) {
+        Pyramid wrong = ref0;
+        if (fault == 0) wrong.scale[0].count[5] ^= 2;
+        if (fault == 1) wrong.restart = false;
+        if (fault == 2) wrong.scale[0].percentile2 ^= 1;
+        check(planted_failures(wrong) >= 1, "checker rejects planted fault " + std::to_string(fault));
     }
 
     std::printf("frame 1: abort after 1000 pixels, then frame 2 whole\n");
@@ -569,7 +630,8 @@ int main(int argc, char** argv) {
     check(bench.read(0x018) == 1u, "DROPPED_FRAMES after abort");
     records = split_records(bench.words);
     check(records.size() == 4, "no records for the aborted frame");
-    check_records(records, 2, score_pyramid(image2, width, height, threshold, 655, 0x01), 2, 1, 0x0304, "frame 2");
+    check_records(records, 2, chained(score_pyramid(image2, width, height, threshold, 655, 0x01), true), 2, 1, 0x0304,
+                  "frame 2 after a discard");
 
     std::printf("frame 3: early start of frame, frame 4: wrong end of line, frame 5 whole at 240x240\n");
     bench.queue_frame(image1, width, height, 0x0405, 3);
@@ -595,7 +657,8 @@ int main(int argc, char** argv) {
     check(bench.read(0x014) == 6u, "FRAME_COUNT counts every start");
     records = split_records(bench.words);
     check(records.size() == 6, "records for frame 5 only");
-    check_records(records, 4, score_pyramid(image5, 240, 240, threshold, 655, 0x01), 5, 2, 0x0607, "frame 5");
+    check_records(records, 4, chained(score_pyramid(image5, 240, 240, threshold, 655, 0x01), true), 5, 2, 0x0607,
+                  "frame 5 after a commit");
 
     std::printf("frame 6: result space too small for the map record\n");
     bench.top().res_space = 14;
@@ -603,6 +666,7 @@ int main(int argc, char** argv) {
     bench.queue_frame(image6, 240, 240, 0x0708);
     check(bench.drain(), "frame 6 finished");
     check(bench.read(0x01C) == 2u, "DROPPED_RECORDS counts the map and the frame record");
+    chained(score_pyramid(image6, 240, 240, threshold, 655, 0x01), false);
     bench.top().res_space = 19;
     auto image7 = make_frame(240, 240, 7);
     bench.queue_frame(image7, 240, 240, 0x0809);
@@ -610,11 +674,15 @@ int main(int argc, char** argv) {
     check(bench.read(0x01C) == 3u, "DROPPED_RECORDS counts the map record");
     records = split_records(bench.words);
     check(records.size() == 7, "frame 7 sends its frame record only");
+    // Dropped records do not restart the chain, so frame 7 counts on from frame 6
+    Pyramid ref7 = chained(score_pyramid(image7, 240, 240, threshold, 655, 0x01), false);
     if (records.size() == 7) {
-        Reference ref7 = score_frame(image7, 240, 240, threshold, 655);
-        check(records[6].size() == 15 && (records[6][2].data & 0xFF) == 0x01, "frame record flags the dropped map");
-        check(records[6].size() == 15 && records[6][4].data == ((ref7.percentile << 24) | ref7.scored),
-              "frame 7 percentile");
+        const Reference& scale7 = ref7.scale[0];
+        check(records[6].size() == 16 && (records[6][2].data & 0xFF) == 0x01,
+              "frame record flags the dropped map and no restart");
+        check(records[6].size() == 16 && records[6][4].data == ((scale7.percentile << 24) | scale7.scored) &&
+                  records[6][5].data == ((scale7.percentile2 << 24) | scale7.masked),
+              "frame 7 percentiles");
     }
     std::printf("frames 8 and 9: all five scales, back to back at 240x240, barrier length\n");
     bench.top().res_space = 4000;
@@ -632,8 +700,10 @@ int main(int argc, char** argv) {
     check(bench.barrier_cycles > 5000 && bench.barrier_cycles < 6000, "barrier length at 240x240");
     records = split_records(bench.words);
     check(records.size() == 19, "records for frames 8 and 9");
-    check_records(records, 7, score_pyramid(image8, 240, 240, threshold, 655, 0x1F), 8, 3, 0x0A0B, "frame 8");
-    check_records(records, 13, score_pyramid(image9, 240, 240, threshold, 655, 0x1F), 9, 3, 0x0B0C, "frame 9");
+    check_records(records, 7, chained(score_pyramid(image8, 240, 240, threshold, 655, 0x1F), true), 8, 3, 0x0A0B,
+                  "frame 8");
+    check_records(records, 13, chained(score_pyramid(image9, 240, 240, threshold, 655, 0x1F), false), 9, 3, 0x0B0C,
+                  "frame 9 of the same chain");
 
     std::printf("frame 10: asymmetric decimator taps, shift 0 and saturation\n");
     const Taps stages[4] = {{0x010D'C807, 0x00FA'0903, 11}, {0xFFFF'FFFF, 0xFFFF'FFFF, 15},
@@ -651,8 +721,8 @@ int main(int argc, char** argv) {
     check(bench.drain(), "frame 10 finished");
     records = split_records(bench.words);
     check(records.size() == 25, "records for frame 10");
-    check_records(records, 19, score_pyramid(image_taps, 240, 240, threshold, 655, 0x1F, stages), 10, 4, 0x0C0D,
-                  "frame 10");
+    check_records(records, 19, chained(score_pyramid(image_taps, 240, 240, threshold, 655, 0x1F, stages), true), 10, 4,
+                  0x0C0D, "frame 10");
     taps_ok = true;
     for (unsigned k = 0; k < 4; k++)
         taps_ok = bench.write(uint16_t(0x080 + 8 * k), 0x01030301) && bench.write(uint16_t(0x084 + 8 * k), 0x01030301) &&
@@ -665,7 +735,7 @@ int main(int argc, char** argv) {
     check(bench.drain(), "frame 11 finished");
     records = split_records(bench.words);
     check(records.size() == 31, "records for frame 11");
-    Pyramid ref_rows = score_pyramid(image_rows, 240, 240, threshold, 655, 0x1F);
+    Pyramid ref_rows = chained(score_pyramid(image_rows, 240, 240, threshold, 655, 0x1F), true);
     check(ref_rows.scale[1].percentile > 0, "reference scores the bottom rows of scale 1");
     check_records(records, 25, ref_rows, 11, 5, 0x0D0E, "frame 11");
 
@@ -700,8 +770,8 @@ int main(int argc, char** argv) {
     check(bench.drain(), "frame after the commit finished");
     records = split_records(bench.words);
     check(records.size() == records_before + 6, "records for the frame after the commit");
-    check_records(records, records_before, score_pyramid(image12, 240, 240, threshold, 655, 0x1F), frame_number,
-                  uint8_t(generation), 0x0E0F, "frame after the commit");
+    check_records(records, records_before, chained(score_pyramid(image12, 240, 240, threshold, 655, 0x1F), true),
+                  frame_number, uint8_t(generation), 0x0E0F, "frame after the commit");
 
     std::printf("CONTROL enable cleared in a frame: the frame is discarded, every pixel dropped\n");
     frame_number = bench.read(0x014);
@@ -733,10 +803,99 @@ int main(int argc, char** argv) {
     check(bench.drain(), "next frame taken after enable");
     records = split_records(bench.words);
     check(records.size() == records_before + 6, "records for the frame after enable");
-    check_records(records, records_before, score_pyramid(image14, 240, 240, threshold, 655, 0x1F), frame_number + 1,
-                  uint8_t(generation), 0x1213, "frame after enable");
+    check_records(records, records_before, chained(score_pyramid(image14, 240, 240, threshold, 655, 0x1F), true),
+                  frame_number + 1, uint8_t(generation), 0x1213, "frame after enable");
+
+    std::printf("persistence: threshold 0, weighted scores, three frames of one chain, then the restart bit\n");
+    const unsigned weights[5] = {3, 5, 7, 11, 13};
+    bool setup_ok = bench.write(0x03C, 0) && bench.write(0x038, 30000);
+    for (unsigned s = 0; s < 5; s++) setup_ok = bench.write(uint16_t(0x060 + 4 * s), weights[s]) && setup_ok;
+    check(setup_ok && bench.write(0x00C, 1), "PERSIST_THRESHOLD 0, PERCENTILE2 30000, WEIGHT and commit");
+    check(bench.read(0x03C) == 0u && bench.read(0x038) == 30000u, "PERSIST_THRESHOLD and PERCENTILE2 read back");
+    persist = 0;
+    frame_number = bench.read(0x014);
+    generation = (bench.read(0x010) & 0xFF) + 1;
+    records_before = split_records(bench.words).size();
+    std::vector<std::vector<uint16_t>> chain_images;
+    for (unsigned i = 0; i < 4; i++) chain_images.push_back(make_frame(240, 240, 20 + i));
+    for (unsigned i = 0; i < 4; i++) bench.queue_frame(chain_images[i], 240, 240, uint16_t(0x2000 + i), 0, i == 3);
+    check(bench.drain(), "four frames finished");
+    records = split_records(bench.words);
+    check(records.size() == records_before + 24, "records for the four frames");
+    for (unsigned i = 0; i < 4; i++) {
+        Pyramid ref = score_pyramid(chain_images[i], 240, 240, threshold, 655, 0x1F, nullptr, 30000);
+        for (unsigned s = 0; s < 5; s++) ref.weight[s] = weights[s];
+        ref = chained(ref, i == 0 || i == 3);
+        if (i == 2)
+            check(std::all_of(ref.scale[4].count.begin(), ref.scale[4].count.end(), [](uint8_t c) { return c == 3; }) &&
+                      ref.scale[4].map[0] == 0 && ref.scale[4].map[15] == 0,
+                  "reference counts 3 in every block of scale 4, unreached rows included");
+        check_records(records, records_before + 6 * i, ref, frame_number + i, uint8_t(generation), uint16_t(0x2000 + i),
+                      "chain frame " + std::to_string(i) + (i == 3 ? " with the restart bit" : ""));
+    }
+
+    std::printf("persistence: threshold 16, a start dropped while disabled restarts the chain\n");
+    setup_ok = bench.write(0x03C, 16) && bench.write(0x038, 6554);
+    for (unsigned s = 0; s < 5; s++) setup_ok = bench.write(uint16_t(0x060 + 4 * s), 1) && setup_ok;
+    check(setup_ok && bench.write(0x00C, 1), "PERSIST_THRESHOLD 16, default PERCENTILE2 and WEIGHT, commit");
+    persist = 16;
+    frame_number = bench.read(0x014);
+    generation = (bench.read(0x010) & 0xFF) + 1;
+    records_before = split_records(bench.words).size();
+    auto image_same = make_frame(240, 240, 30);
+    bench.queue_frame(image_same, 240, 240, 0x3000);
+    bench.queue_frame(image_same, 240, 240, 0x3001);
+    check(bench.drain(), "two frames of one chain finished");
+    check(bench.write(0x008, 0), "CONTROL disable between frames");
+    dropped_frames = bench.read(0x018);
+    bench.queue_frame(image_same, 240, 240, 0x3002);
+    check(bench.drain(), "frame dropped whole while disabled");
+    check(bench.read(0x018) == dropped_frames && bench.read(0x014) == frame_number + 2,
+          "the dropped frame neither started nor counted as discarded");
+    check(bench.write(0x008, 1), "CONTROL enable");
+    bench.queue_frame(image_same, 240, 240, 0x3003);
+    check(bench.drain(), "frame after the dropped start finished");
+    records = split_records(bench.words);
+    check(records.size() == records_before + 18, "records for the three scored frames");
+    Pyramid ref_same = score_pyramid(image_same, 240, 240, threshold, 655, 0x1F);
+    check_records(records, records_before, chained(ref_same, true), frame_number, uint8_t(generation), 0x3000,
+                  "first frame at threshold 16");
+    Pyramid ref_second = chained(ref_same, false);
+    unsigned twos = 0, zeros = 0;
+    for (unsigned s = 0; s < 5; s++)
+        for (uint8_t c : ref_second.scale[s].count) {
+            twos += c == 2;
+            zeros += c == 0;
+        }
+    check(twos > 0 && zeros > 0, "reference has blocks on both sides of the threshold");
+    check_records(records, records_before + 6, ref_second, frame_number + 1, uint8_t(generation), 0x3001,
+                  "second frame counts on");
+    check_records(records, records_before + 12, chained(ref_same, true), frame_number + 2, uint8_t(generation), 0x3003,
+                  "frame after a dropped start restarts");
 
     if (argc > 1 && std::string(argv[1]) == "full") {
+        std::printf("persistence: threshold 0, 256 frames of one chain saturate every count at 255\n");
+        check(bench.write(0x03C, 0) && bench.write(0x00C, 1), "PERSIST_THRESHOLD 0 and commit");
+        persist = 0;
+        frame_number = bench.read(0x014);
+        generation = (bench.read(0x010) & 0xFF) + 1;
+        records_before = split_records(bench.words).size();
+        auto image_long = make_frame(240, 240, 40);
+        const Pyramid ref_long = score_pyramid(image_long, 240, 240, threshold, 655, 0x1F);
+        for (unsigned i = 0; i < 256; i++) bench.queue_frame(image_long, 240, 240, uint16_t(0x4000 + i));
+        check(bench.drain(20000000), "256 frames finished");
+        records = split_records(bench.words);
+        check(records.size() == records_before + 6 * 256, "records for the 256 frames");
+        for (unsigned i = 0; i < 256; i++) {
+            Pyramid ref = chained(ref_long, i == 0);
+            if (i == 254 || i == 255)
+                check(std::all_of(ref.scale[0].count.begin(), ref.scale[0].count.end(), [](uint8_t c) { return c == 255; }),
+                      "reference count saturated at 255");
+            if (i < 3 || i > 252)
+                check_records(records, records_before + 6 * i, ref, frame_number + i, uint8_t(generation),
+                              uint16_t(0x4000 + i), "long chain frame " + std::to_string(i));
+        }
+
         std::printf("table of 7 in both banks, then a new reset\n");
         check(bench.write(0x100, 7u << 12), "CONTRAST_ADDR all scales");
         bool table_ok = true;
@@ -764,7 +923,9 @@ int main(int argc, char** argv) {
         check(bench.fill_cycles == 8450, "fill after the second reset");
         records = split_records(bench.words);
         check(records.size() == records_before + 6, "records for the 1920x1080 frame");
-        check_records(records, records_before, score_pyramid(image10, 1920, 1080, 48, 655, 0x1F), 0, 0, 0x0C0D,
+        persist = 32;
+        check_records(records, records_before, chained(score_pyramid(image10, 1920, 1080, 48, 655, 0x1F), true), 0, 0,
+                      0x0C0D,
                       "1920x1080 frame on the reset table bank");
         bench.pixels.push_back(Pixel{0, false, false, true, 0});
         check(bench.drain(), "frame 1 aborted after its first pixel");

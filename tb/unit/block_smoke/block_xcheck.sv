@@ -5,7 +5,7 @@ module block_xcheck;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic        pix_valid = 1'b0, pix_sof = 1'b0, pix_eol = 1'b0, pix_abort = 1'b0;
+  logic        pix_valid = 1'b0, pix_sof = 1'b0, pix_eol = 1'b0, pix_abort = 1'b0, pix_restart = 1'b0;
   logic [9:0]  pix_code = '0;
   logic [15:0] pix_tag = '0;
   logic        psel = 1'b0, penable = 1'b0, pwrite = 1'b0;
@@ -25,7 +25,7 @@ module block_xcheck;
   bvm_block dut (
     .clk(clk), .rst(rst),
     .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_code(pix_code), .pix_sof(pix_sof),
-    .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag),
+    .pix_eol(pix_eol), .pix_abort(pix_abort), .pix_tag(pix_tag), .pix_restart(pix_restart),
     .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr), .pwdata(pwdata),
     .prdata(prdata), .pready(pready), .pslverr(pslverr),
     .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data), .res_sor(res_sor),
@@ -80,14 +80,24 @@ module block_xcheck;
     penable = 1'b0;
   endtask
 
-  // Count result words and unknown result data
+  // Count result words and unknown result data, keep the flags word of each frame record
   int words = 0;
   int unknown_words = 0;
+  int word_index = 0;
+  int frame_records = 0;
+  logic        frame_record = 1'b0;
+  logic [31:0] frame_flags [2];
 
   always @(posedge clk) begin
     if (res_valid === 1'b1 && res_ready) begin
       words++;
       if ((^res_data) === 1'bx) unknown_words++;
+      word_index = res_sor ? 0 : word_index + 1;
+      if (res_sor) frame_record = (res_data[19:16] == 4'd1);
+      if (frame_record && word_index == 2 && frame_records < 2) begin
+        frame_flags[frame_records] = res_data;
+        frame_records++;
+      end
     end
   end
 
@@ -120,30 +130,46 @@ module block_xcheck;
     while (rdata[10] === 1'b1 && !error) apb(1'b0, 16'h0010, 32'd0, rdata, error);
     check(!error && rdata[10] === 1'b0, "table fill finished");
 
-    $display("format 240x240 and commit, no table load");
+    // A threshold of 0 counts every block, so a map entry that the first frame left unwritten would
+    // come back unknown in the second frame's counts
+    $display("format 240x240, persistence threshold 0 and commit, no table load");
     apb(1'b1, 16'h0028, {16'd240, 16'd240}, rdata, error);
+    check(!error, "FORMAT write accepted");
+    apb(1'b1, 16'h003C, 32'd0, rdata, error);
+    check(!error, "PERSIST_THRESHOLD write accepted");
     apb(1'b1, 16'h000C, 32'd1, rdata, error);
-    check(!error, "setup writes accepted");
+    check(!error, "COMMIT write accepted");
 
-    $display("one 240x240 frame");
-    for (int y = 0; y < 240; y++)
-      for (int x = 0; x < 240; x++) begin
-        @(negedge clk);
-        pix_valid = 1'b1;
-        pix_sof = (x == 0 && y == 0);
-        pix_eol = (x == 239);
-        pix_code = 10'(300 + x / 20 + y / 30);
-        @(posedge clk);
-        while (pix_ready !== 1'b1) @(posedge clk);
-      end
-    @(negedge clk);
-    pix_valid = 1'b0;
-    for (int wait_cycles = 0; wait_cycles < 20000 && words < 115; wait_cycles++) @(posedge clk);
-    repeat (100) @(posedge clk);
-    check(words == 115, "five map records and the frame record sent");
-    check(unknown_words == 0, "record words known");
-    check(unknown == 0, "no unknown control output during the frame");
-    $display("  %0d result words", words);
+    $display("two 240x240 frames of one chain");
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int y = 0; y < 240; y++)
+        for (int x = 0; x < 240; x++) begin
+          @(negedge clk);
+          pix_valid = 1'b1;
+          pix_sof = (x == 0 && y == 0);
+          pix_eol = (x == 239);
+          pix_code = 10'(300 + x / 20 + y / 30 + frame);
+          @(posedge clk);
+          for (int wait_cycles = 0; pix_ready !== 1'b1; wait_cycles++) begin
+            if (wait_cycles == 100000) begin
+              $display("FAIL: pixel (%0d, %0d) of frame %0d not taken", x, y, frame);
+              $display("%0d passed, %0d failed", passed, failed + 1);
+              $fatal(1, "block_xcheck failed");
+            end
+            @(posedge clk);
+          end
+        end
+      @(negedge clk);
+      pix_valid = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 20000 && words < 116 * (frame + 1); wait_cycles++) @(posedge clk);
+      repeat (100) @(posedge clk);
+      check(words == 116 * (frame + 1), "five map records and the frame record sent");
+      check(unknown_words == 0, "record words known");
+      check(unknown == 0, "no unknown control output during the frame");
+      $display("  %0d result words", words);
+    end
+    check(frame_records == 2 && frame_flags[0][5] === 1'b1 && frame_flags[1][5] === 1'b0,
+          "restart flag set in the first frame after reset only");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "block_xcheck failed");

@@ -8,6 +8,7 @@
 #include <string>
 #include <vector>
 
+#include "pool_reference.h"
 #include "Vbvm_scale.h"
 #include "verilated.h"
 
@@ -36,14 +37,14 @@ uint16_t contrast(unsigned k, unsigned v) {
 
 struct Reference {
     uint32_t scored = 0, masked = 0;
-    unsigned percentile = 0;
+    unsigned percentile = 0, percentile2 = 0;
     unsigned nbx = 0, nby = 0;
     std::vector<uint8_t> map;
 };
 
 // Direct evaluation of every window of a scale image
 Reference score(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsigned block, unsigned threshold,
-                unsigned quantile) {
+                unsigned quantile, unsigned quantile2) {
     Reference ref;
     ref.nbx = (w + block - 1) / block;
     ref.nby = (h + block - 1) / block;
@@ -84,15 +85,8 @@ Reference score(const std::vector<uint16_t>& image, unsigned w, unsigned h, unsi
             uint8_t& cell = ref.map[(cy / block) * ref.nbx + cx / block];
             cell = std::max<uint8_t>(cell, uint8_t(vis));
         }
-    uint64_t k = std::max<uint64_t>(1, (uint64_t(ref.scored) * quantile) >> 16);
-    uint64_t sum = 0;
-    for (int t = 255; t >= 0; t--) {
-        sum += hist[t];
-        if (sum >= k) {
-            ref.percentile = unsigned(t);
-            break;
-        }
-    }
+    ref.percentile = rank_level(hist, ref.scored, quantile);
+    ref.percentile2 = rank_level(hist, ref.scored, quantile2);
     return ref;
 }
 
@@ -118,6 +112,9 @@ public:
         top_->rst = 1;
         top_->pool_gate = 1;
         top_->quantile = 655;
+        top_->quantile2 = 6554;
+        top_->persist_threshold = 32;
+        top_->restart = 1;
         top_->threshold = 40;
         for (int i = 0; i < 4; i++) step();
         top_->rst = 0;
@@ -217,33 +214,61 @@ int main(int argc, char** argv) {
     bench.load_table();
     check(bench.barrier(true) && bench.release(), "clearing barrier");
 
-    const unsigned formats[][2] = {{288, 250}, {240, 240}, {240, 1080}, {1920, 1080}};
-    unsigned seed = 1;
+    // Run two frames of one chain in each format, with a threshold of 0 in some so that every block counts
+    struct Format {
+        unsigned width, height, persist, quantile2;
+    };
+    const Format formats[] = {{288, 250, 0, 30000}, {240, 240, 8, 6554}, {240, 1080, 0, 6554}, {1920, 1080, 16, 20000}};
+    unsigned seed = 1, counted_above = 0;
     for (const auto& format : formats) {
-        unsigned w = format[0] >> SCALE, h = format[1] >> SCALE;
-        if (SCALE == 0 && format[0] == 1920) continue;
-        std::printf("scale %d: frame of %ux%u from %ux%u\n", SCALE, w, h, format[0], format[1]);
-        bench.top().frame_width = format[0];
-        bench.top().frame_height = format[1];
-        auto image = make_image(w, h, seed++);
-        bench.frame(image, rng);
-        check(!bench.top().busy, "pipeline drained");
-        check(bench.barrier(false), "barrier done");
-        Reference ref = score(image, w, h, block, 40, 655);
-        std::string label = std::to_string(w) + "x" + std::to_string(h);
-        check(bench.top().scored == ref.scored, label + ": scored count");
-        check(bench.top().masked == ref.masked, label + ": masked count");
-        if (bench.top().percentile != ref.percentile)
-            std::printf("  percentile got %u want %u\n", bench.top().percentile, ref.percentile);
-        check(bench.top().percentile == ref.percentile, label + ": percentile");
-        check(bench.top().map_columns == ref.nbx && bench.top().map_rows == ref.nby, label + ": map size");
-        unsigned errors = 0;
-        for (unsigned by = 0; by < ref.nby; by++)
-            for (unsigned bx = 0; bx < ref.nbx; bx++)
-                errors += bench.map_read(by, bx) != ref.map[by * ref.nbx + bx];
-        check(errors == 0, label + ": map equals the reference");
-        check(bench.release(), "pooling released");
+        unsigned w = format.width >> SCALE, h = format.height >> SCALE;
+        if (SCALE == 0 && format.width == 1920) continue;
+        bench.top().frame_width = format.width;
+        bench.top().frame_height = format.height;
+        bench.top().persist_threshold = format.persist;
+        bench.top().quantile2 = format.quantile2;
+        std::vector<uint8_t> counts;
+        for (unsigned chain = 0; chain < 2; chain++) {
+            std::printf("scale %d: frame %u of a chain, %ux%u from %ux%u, threshold %u\n", SCALE, chain, w, h,
+                        format.width, format.height, format.persist);
+            bench.top().restart = chain == 0;
+            auto image = make_image(w, h, seed++);
+            bench.frame(image, rng);
+            check(!bench.top().busy, "pipeline drained");
+            check(bench.barrier(false), "barrier done");
+            Reference ref = score(image, w, h, block, 40, 655, format.quantile2);
+            std::string label = std::to_string(w) + "x" + std::to_string(h) + " frame " + std::to_string(chain);
+            check(bench.top().scored == ref.scored, label + ": scored count");
+            check(bench.top().masked == ref.masked, label + ": masked count");
+            if (bench.top().percentile != ref.percentile || bench.top().percentile2 != ref.percentile2)
+                std::printf("  percentiles got %u and %u want %u and %u\n", bench.top().percentile,
+                            bench.top().percentile2, ref.percentile, ref.percentile2);
+            check(bench.top().percentile == ref.percentile, label + ": percentile");
+            check(bench.top().percentile2 == ref.percentile2, label + ": second percentile");
+            check(bench.top().map_columns == ref.nbx && bench.top().map_rows == ref.nby, label + ": map size");
+            if (chain == 0) counts.assign(ref.map.size(), 0);
+            unsigned errors = 0, counted = 0;
+            for (unsigned by = 0; by < ref.nby; by++)
+                for (unsigned bx = 0; bx < ref.nbx; bx++) {
+                    unsigned i = by * ref.nbx + bx;
+                    counts[i] = ref.map[i] >= format.persist ? std::min(255, counts[i] + 1) : 0;
+                    counted += counts[i] == 2;
+                    unsigned got = bench.map_read(by, bx);
+                    if (got != ((unsigned(counts[i]) << 8) | ref.map[i])) {
+                        if (errors < 5)
+                            std::printf("  block (%u, %u) got count %u max %u want count %u max %u\n", bx, by, got >> 8,
+                                        got & 0xFF, counts[i], ref.map[i]);
+                        errors++;
+                    }
+                }
+            check(errors == 0, label + ": map counts and maxima equal the reference");
+            if (chain == 1 && format.persist == 0) check(counted == ref.map.size(), label + ": reference counts every block twice");
+            if (chain == 1 && format.persist > 0) counted_above += counted;
+            check(bench.release(), "pooling released");
+        }
     }
+
+    check(counted_above > 0, "reference counts some block twice above a threshold");
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

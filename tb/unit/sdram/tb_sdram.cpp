@@ -160,6 +160,8 @@ public:
     std::vector<uint32_t> delivered;
     std::vector<uint32_t> delivered_slot;
     std::vector<uint32_t> delivered_attempt;
+    std::vector<bool> delivered_restart;
+    std::vector<uint64_t> delivered_epoch;
     std::vector<int64_t> slot_frame = std::vector<int64_t>(24, -1);
     uint64_t errors = 0;
     size_t capture_max = 0;
@@ -172,6 +174,7 @@ public:
 
     void reset(bool on) {
         if (on && !top_->rst) {
+            ++epoch_;
             model_reset_pending_ = true;
             capture_fifo_.clear();
             pixel_fifo_.clear();
@@ -206,6 +209,7 @@ public:
 
     void pixel_fifo_reset(bool on) {
         if (on && !top_->pix_fifo_reset_req) {
+            ++epoch_;
             pixel_fifo_.clear();
             if (check_state_ != EXPECT_INFO && current_ >= 0) frames[current_].lost = true;
             check_state_ = EXPECT_INFO;
@@ -343,6 +347,9 @@ private:
     uint32_t info_slot_ = 0;
     uint32_t info_number_ = 0;
     uint32_t info_attempt_ = 0;
+    bool     info_restart_ = false;
+    uint64_t info_epoch_ = 0;
+    uint64_t epoch_ = 0;
     int      tag1_count_ = 0;
     uint64_t writer_wait_ = 0;
 
@@ -487,9 +494,12 @@ private:
                     error("expected a frame information word, got tag " + std::to_string(tag));
                     return;
                 }
-                info_slot_ = (data >> 16) & 0xFF;
+                info_slot_ = (data >> 16) & 0x1F;
                 info_number_ = data & 0xFFFF;
                 info_attempt_ = data >> 24;
+                info_restart_ = (data >> 23) & 1;
+                info_epoch_ = epoch_;
+                if ((data >> 21) & 3) error("frame information bits 22:21 set");
                 if (attempt >= 0 && info_attempt_ != static_cast<uint32_t>(attempt))
                     error("attempt " + std::to_string(info_attempt_));
                 check_state_ = EXPECT_FIRST;
@@ -536,6 +546,8 @@ private:
             delivered.push_back(current_);
             delivered_slot.push_back(info_slot_);
             delivered_attempt.push_back(info_attempt_);
+            delivered_restart.push_back(info_restart_);
+            delivered_epoch.push_back(info_epoch_);
             check_state_ = EXPECT_INFO;
         }
     }
@@ -602,6 +614,7 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     size_t expected = 0, missing = 0;
     bool third_rule = true;
     int phase = 0;
+    std::vector<bool> stored_by_rule(bench.frames.size(), false);
     for (int id : by_number) {
         if (id < 0) break;
         const FrameRecord& f = bench.frames[id];
@@ -610,6 +623,7 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
         if (f.abort_at >= 0) phase = 0;
         if (f.delivered && !taken) third_rule = false;
         bool complete = f.abort_at < 0 && !f.lost;
+        stored_by_rule[id] = taken && complete;
         if (taken && complete) {
             ++expected;
             if (!f.delivered) {
@@ -624,6 +638,27 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     check(expected >= 4 && missing == 0,
           "every stored frame delivered (" + std::to_string(expected) + " expected)");
     check(!bench.frames[6].delivered && bench.frames[6].manager_number == 6, "aborted frame not delivered");
+
+    // The first delivered frame restarts the chain, and each later one
+    // continues it only if no frame between the two was stored, aborted or lost
+    bool restarts_right = !bench.delivered.empty() && bench.delivered_restart[0];
+    int continued = 0, restarted = 1;
+    for (size_t k = 1; k < bench.delivered.size(); ++k) {
+        bool follows = bench.delivered_epoch[k] == bench.delivered_epoch[k - 1];
+        for (uint32_t id = bench.delivered[k - 1] + 1; id < bench.delivered[k]; ++id) {
+            const FrameRecord& f = bench.frames[id];
+            if (stored_by_rule[id] || f.abort_at >= 0 || f.lost) follows = false;
+        }
+        if (bench.delivered_restart[k] == follows) {
+            restarts_right = false;
+            std::printf("  frame %u delivered with restart %d after frame %u\n", bench.delivered[k],
+                        int(bench.delivered_restart[k]), bench.delivered[k - 1]);
+        }
+        (follows ? continued : restarted)++;
+    }
+    check(restarts_right && continued >= 2 && restarted >= 2,
+          "restart bit of every delivered frame (" + std::to_string(continued) + " continue, " +
+              std::to_string(restarted) + " restart)");
     check(!bench.frames[8].stored && bench.frames[9].stored,
           "the start after a refused frame cut by a tag-8 word is stored");
     check(!bench.frames[10].stored && bench.frames[11].stored,
@@ -660,6 +695,8 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     bench.run(300000);
     check(bench.errors == errors_before && bench.delivered.size() > delivered_before,
           "reader restarts at a frame start after a pixel FIFO reset");
+    check(bench.delivered.size() > delivered_before && bench.delivered_restart[delivered_before],
+          "first frame delivered after a pixel FIFO reset restarts the chain");
 
     // Reset the capture FIFO while the writer is in a frame
     std::printf("continuous: capture FIFO reset in mid-frame\n");
@@ -679,6 +716,14 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     check(cut_frame >= 0 && !bench.frames[cut_frame].delivered && bench.errors == errors_before &&
               bench.delivered.size() > delivered_before,
           "frame cut by a capture FIFO reset is dropped and the next ones delivered");
+    bool cut_restarts = false;
+    for (size_t k = delivered_before; k < bench.delivered.size(); ++k) {
+        if (bench.delivered[k] > cut_frame) {
+            cut_restarts = bench.delivered_restart[k];
+            break;
+        }
+    }
+    check(cut_restarts, "first frame delivered after a capture FIFO reset restarts the chain");
 
     // Reset the capture FIFO while the slot manager decides on three frame starts in a row
     std::printf("continuous: capture FIFO resets during frame decisions\n");
@@ -737,6 +782,8 @@ void continuous_test(uint32_t seed, uint32_t width, uint32_t height) {
     for (size_t k = delivered_before; k < bench.delivered.size(); ++k)
         if (bench.delivered[k] < first_after_reset) only_new = false;
     check(only_new, "no frame stored before the reset is delivered after it");
+    check(bench.delivered.size() > delivered_before && bench.delivered_restart[delivered_before],
+          "first frame delivered after an SDRAM-domain reset restarts the chain");
     check(top->frames_read == bench.delivered.size() - delivered_before, "FRAMES_READ restarts from 0");
     check(!bench.port_in_reset_error, "no port open while in reset");
     check(bench.model().violations() == 0,
@@ -761,6 +808,27 @@ bool clip_consecutive(const Bench& bench, int64_t& first) {
         if (f.lost || f.abort_at >= 0 || !f.stored) return false;
     }
     return true;
+}
+
+// In the clip modes a delivered frame continues the chain only if it is the
+// next slot of the same attempt after the frame delivered before it, with no
+// reset or pixel FIFO flush between them
+bool clip_restarts_right(const Bench& bench, int& continued, int& restarted) {
+    bool right = true;
+    continued = restarted = 0;
+    for (size_t k = 0; k < bench.delivered.size(); ++k) {
+        bool follows = k > 0 && bench.delivered_epoch[k] == bench.delivered_epoch[k - 1] &&
+                       bench.delivered_attempt[k] == bench.delivered_attempt[k - 1] &&
+                       bench.delivered_slot[k] != 0 && bench.delivered_slot[k] == bench.delivered_slot[k - 1] + 1;
+        if (follows && bench.delivered[k] != bench.delivered[k - 1] + 1) right = false;
+        if (bench.delivered_restart[k] == follows) {
+            right = false;
+            std::printf("  frame %u (attempt %u, slot %u) delivered with restart %d\n", bench.delivered[k],
+                        bench.delivered_attempt[k], bench.delivered_slot[k], int(bench.delivered_restart[k]));
+        }
+        (follows ? continued : restarted)++;
+    }
+    return right;
 }
 
 void clip_loss_test(uint32_t seed) {
@@ -839,6 +907,11 @@ void clip_loss_test(uint32_t seed) {
     bench.report_errors();
     check(replayed.size() == 20 && in_order, "replay delivers the 20 consecutive frames in slot order");
     check(bench.errors == 0, "every word and tag matches in clip record");
+    int continued = 0, restarted = 0;
+    bool restarts = clip_restarts_right(bench, continued, restarted);
+    check(restarts && continued >= 19 && restarted >= 2,
+          "restart bit of every replayed frame (" + std::to_string(continued) + " continue, " +
+              std::to_string(restarted) + " restart)");
     check(bench.model().violations() == 0,
           "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
 }
@@ -918,6 +991,11 @@ void board_reset_test(uint32_t seed) {
           "frames resume after a board reset (" + std::to_string(bench.delivered.size() - delivered_before) +
               " delivered)");
     check(only_new, "only frames of attempt 1 recorded after the board reset are delivered");
+    int continued = 0, restarted = 0;
+    bool restarts = clip_restarts_right(bench, continued, restarted);
+    check(restarts && continued >= 2 && restarted >= 1,
+          "restart bit of every replayed frame across the resets (" + std::to_string(continued) +
+              " continue, " + std::to_string(restarted) + " restart)");
 
     // Apply record mode one cycle before rst_board ends, so that the attempt
     // steps in the first cycle after the board reset

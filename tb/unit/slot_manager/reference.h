@@ -33,6 +33,7 @@ struct Outputs {
     int rd_slot = 0;
     int rd_attempt = 0;
     int rd_frame_number = 0;
+    bool rd_restart = false;
     uint32_t status = 0;
     bool frames_stored = false;
     bool frames_read = false;
@@ -79,6 +80,7 @@ public:
                             accepted = true;
                             slot = kRingBase + r;
                             ring_frame_[r] = frame_count_;
+                            ring_serial_[r] = 0;
                         }
                     }
                     phase_ = 1;
@@ -106,9 +108,13 @@ public:
             frame_count_ = (frame_count_ + 1) & 0xFFFF;
         }
 
-        // Grant the reader a slot
+        // Grant the reader a slot. A grant continues the chain of the last one
+        // in this mode and attempt if that read ended whole and the frame is
+        // the next one stored after it: the next clip slot, or the ring frame
+        // stored next with no cut between the two stores.
         if (in.rd_req && !reader_busy_) {
             bool grant = false;
+            bool follows = last_.valid && last_.whole;
             int slot = 0;
             int attempt = 0;
             int frame = 0;
@@ -118,6 +124,9 @@ public:
                     slot = kRingBase + newest_;
                     frame = ring_frame_[newest_];
                     newest_fresh_ = false;
+                    follows = follows && ring_serial_[newest_] == last_.serial + 1
+                              && ring_cuts_[newest_] == last_.cuts;
+                    last_ = Last{true, false, ring_serial_[newest_], ring_cuts_[newest_]};
                 }
             } else if (!replay_done_
                        && ((mode_ == kRecord && replay_slot_ < recorded_)
@@ -126,8 +135,11 @@ public:
                 slot = replay_slot_;
                 attempt = attempt_;
                 frame = (clip_first_ + replay_slot_) & 0xFFFF;
+                follows = follows && replay_slot_ != 0;
+                last_ = Last{true, false, 0, 0};
             }
             if (grant) {
+                next.rd_restart = !follows;
                 reader_busy_ = true;
                 reader_slot_ = slot;
                 reader_stale_ = false;
@@ -156,6 +168,7 @@ public:
                 attempt_ = next_attempt(attempt_);
                 recorded_ = 0;
             }
+            last_ = Last{};
         }
 
         // Close the writer's frame, the one held before this cycle's decision
@@ -165,6 +178,7 @@ public:
         if (in.wr_done && in.wr_abort) error_ = true;
         bool restart = false;
         if (in.wr_abort || (in.wr_start && was_writing && !in.wr_done)) {
+            cuts_++;
             if (mode_ == kContinuous) phase_ = 0;
             if (was_writing) {
                 restart = held_slot < kClipSlots && !held_stale;
@@ -180,6 +194,8 @@ public:
                     newest_ = held_slot - kRingBase;
                     newest_valid_ = true;
                     newest_fresh_ = true;
+                    ring_serial_[newest_] = ++ring_stores_;
+                    ring_cuts_[newest_] = cuts_;
                 }
             }
             if (!accepted) writer_busy_ = false;
@@ -191,6 +207,7 @@ public:
             replay_slot_ = 0;
             passes_ = 0;
             if (reader_busy_) reader_stale_ = true;
+            last_ = Last{};
         }
 
         // Close the reader's frame
@@ -199,6 +216,7 @@ public:
         if (in.rd_abort && was_reading) {
             reader_busy_ = false;
         } else if (in.rd_done && was_reading) {
+            if (!reader_stale_) last_.whole = true;
             if (reader_slot_ < kClipSlots && !reader_stale_) {
                 if (replay_slot_ == kClipSlots - 1) {
                     replay_slot_ = 0;
@@ -221,6 +239,14 @@ public:
 
 private:
     static int next_attempt(int value) { return value == 255 ? 1 : value + 1; }
+
+    // Last grant since the last reset, mode change and recording restart
+    struct Last {
+        bool valid = false;
+        bool whole = false;
+        uint64_t serial = 0;
+        uint64_t cuts = 0;
+    };
 
     uint32_t status() const {
         const uint32_t shown = passes_ > 63 ? 63 : passes_;
@@ -245,6 +271,11 @@ private:
     bool newest_valid_ = false;
     bool newest_fresh_ = false;
     int ring_frame_[3] = {0, 0, 0};
+    uint64_t ring_serial_[3] = {0, 0, 0};
+    uint64_t ring_cuts_[3] = {0, 0, 0};
+    uint64_t ring_stores_ = 0;
+    uint64_t cuts_ = 0;
+    Last last_;
     int frame_count_ = 0;
     bool start_pending_ = false;
     bool writer_busy_ = false;

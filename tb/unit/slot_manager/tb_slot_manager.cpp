@@ -27,6 +27,8 @@ struct Content {
     int attempt = 0;
     uint64_t capture = 0;
     uint64_t breaks = 0;
+    uint64_t serial = 0;
+    uint64_t cuts = 0;
 };
 
 struct Write {
@@ -48,6 +50,9 @@ struct Previous {
     int slot = 0;
     int attempt = 0;
     bool aborted = false;
+    bool ring = false;
+    uint64_t serial = 0;
+    uint64_t cuts = 0;
 };
 
 class Bench {
@@ -123,6 +128,7 @@ public:
     bool replay_finished() const { return out.status & 8; }
     bool protocol_error() const { return out.status & 64; }
     int grants() const { return grants_; }
+    int restarts() const { return restarts_; }
     int accepts() const { return accepts_; }
     int completions() const { return completions_; }
 
@@ -215,6 +221,7 @@ private:
         out.rd_slot = dut_->rd_slot;
         out.rd_attempt = dut_->rd_attempt;
         out.rd_frame_number = dut_->rd_frame_number;
+        out.rd_restart = dut_->rd_restart;
         out.status = dut_->status;
         out.frames_stored = dut_->frames_stored;
         out.frames_read = dut_->frames_read;
@@ -224,13 +231,13 @@ private:
         const Outputs& expect = ref_.outputs();
         char text[256];
         std::snprintf(text, sizeof text,
-                      "dut dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d status %08x, "
-                      "ref dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d status %08x",
+                      "dut dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d rs %d status %08x, "
+                      "ref dec %d/%d slot %d att %d fn %d grant %d slot %d att %d fn %d rs %d status %08x",
                       out.wr_decision, out.wr_accept, out.wr_slot, out.wr_attempt, out.wr_frame_number,
-                      out.rd_grant, out.rd_slot, out.rd_attempt, out.rd_frame_number, out.status,
+                      out.rd_grant, out.rd_slot, out.rd_attempt, out.rd_frame_number, out.rd_restart, out.status,
                       expect.wr_decision, expect.wr_accept, expect.wr_slot, expect.wr_attempt,
                       expect.wr_frame_number, expect.rd_grant, expect.rd_slot, expect.rd_attempt,
-                      expect.rd_frame_number, expect.status);
+                      expect.rd_frame_number, expect.rd_restart, expect.status);
         bool same = out.wr_decision == expect.wr_decision && out.rd_grant == expect.rd_grant
                     && out.status == expect.status && out.frames_stored == expect.frames_stored
                     && out.frames_read == expect.frames_read;
@@ -240,7 +247,7 @@ private:
                        || (out.wr_slot == expect.wr_slot && out.wr_attempt == expect.wr_attempt));
         if (out.rd_grant)
             same = same && out.rd_slot == expect.rd_slot && out.rd_attempt == expect.rd_attempt
-                   && out.rd_frame_number == expect.rd_frame_number;
+                   && out.rd_frame_number == expect.rd_frame_number && out.rd_restart == expect.rd_restart;
         check(same, "outputs match the reference", text);
     }
 
@@ -285,6 +292,7 @@ private:
         // Close the writer's frame, taking a start while a slot is held as an abort
         const bool abort = in.wr_abort || (in.wr_start && write_.slot >= 0 && !in.wr_done);
         if (abort) {
+            cuts_++;
             if (write_.slot >= 0) {
                 if (write_.slot < kClipSlots && !write_.stale) {
                     blocked_ = write_.attempt;
@@ -302,17 +310,19 @@ private:
             c.attempt = write_.attempt;
             c.capture = write_.capture;
             c.breaks = write_.breaks;
+            c.serial = 0;
             if (write_.slot >= kRingBase && !write_.stale) {
                 ring_newest_ = write_.capture;
                 ring_newest_valid_ = true;
+                c.serial = ++ring_stores_;
+                c.cuts = cuts_;
             }
             write_ = Write{};
         }
 
         // Close the reader's frame
         if ((in.rd_done || in.rd_abort) && read_.slot >= 0) {
-            if (read_.slot < kClipSlots && read_.epoch == epoch_ && previous_.valid)
-                previous_.aborted = in.rd_abort;
+            if (read_.epoch == epoch_ && previous_.valid) previous_.aborted = in.rd_abort;
             read_ = Read{};
         }
 
@@ -353,6 +363,12 @@ private:
                 check(c.capture > ring_delivered_, "ring frames delivered in capture order");
                 ring_delivered_ = c.capture;
                 ring_newest_valid_ = false;
+
+                // Continue the chain only on the ring frame stored next, with no cut between the stores
+                const bool follows = previous_.valid && previous_.ring && !previous_.aborted && c.serial != 0
+                                     && c.serial == previous_.serial + 1 && c.cuts == previous_.cuts;
+                check_restart(follows);
+                previous_ = Previous{true, 0, 0, false, true, c.serial, c.cuts};
             } else {
                 check(c.attempt == out.rd_attempt, "granted clip slot is from the named attempt");
                 check(!retired_[out.rd_attempt], "no grant names an attempt from before an SDRAM-domain reset");
@@ -362,10 +378,27 @@ private:
                     expect = previous_.aborted ? previous_.slot : (previous_.slot + 1) % kClipSlots;
                 check(s == expect, "replay order",
                       "slot " + std::to_string(s) + ", expected " + std::to_string(expect));
+
+                // Continue the chain only on the next slot of the same attempt
+                const bool follows = previous_.valid && !previous_.ring && !previous_.aborted
+                                     && previous_.attempt == out.rd_attempt && s != 0 && s == previous_.slot + 1;
+                check_restart(follows);
+                if (follows) {
+                    const Content& before = content_[previous_.slot];
+                    check(c.capture == before.capture + 1 && c.breaks == before.breaks,
+                          "a clip frame that continues the chain was captured next after the last one");
+                }
                 previous_ = Previous{true, s, out.rd_attempt, false};
             }
             read_ = Read{s, epoch_};
         }
+    }
+
+    void check_restart(bool follows) {
+        restarts_ += out.rd_restart;
+        check(out.rd_restart == !follows, "restart unless the grant continues the chain",
+              std::string("slot ") + std::to_string(out.rd_slot) + ", restart " + std::to_string(out.rd_restart)
+                  + ", expected " + std::to_string(!follows));
     }
 
     // Check the decision made at this edge and the state after it
@@ -378,6 +411,7 @@ private:
                 const int s = out.wr_slot;
                 check(s < kRingBase + 3, "slot in range");
                 content_[s].whole = false;
+                content_[s].serial = 0;
                 write_ = Write{s, out.wr_frame_number, out.wr_attempt, pending_capture_, breaks_, false};
                 if (s < kClipSlots) {
                     check(blocked_ == 0 || out.wr_attempt != blocked_, "aborted attempt not continued");
@@ -427,6 +461,8 @@ private:
     uint64_t starts_ = 0;
     uint64_t pending_capture_ = 0;
     uint64_t breaks_ = 0;
+    uint64_t cuts_ = 0;
+    uint64_t ring_stores_ = 0;
     uint64_t ring_newest_ = 0;
     bool ring_newest_valid_ = false;
     uint64_t ring_delivered_ = 0;
@@ -437,6 +473,7 @@ private:
     uint64_t epoch_ = 0;
     bool was_complete_ = false;
     int grants_ = 0;
+    int restarts_ = 0;
     int accepts_ = 0;
     int completions_ = 0;
 };
@@ -514,7 +551,7 @@ public:
         }
         if (out.rd_grant) {
             reader_ = Reader::Reading;
-            read_count_ = pick(2, 24);
+            read_count_ = chance(0.1) ? pick(30, 120) : pick(2, 24);
         }
     }
 
@@ -916,8 +953,301 @@ void random_traffic(Bench& b, uint32_t seed) {
                 "mode " + std::to_string(mode));
         b.check(!b.protocol_error(), "no protocol error from well-behaved agents");
     }
-    std::printf("    seed %u: %d frames stored, %d grants, %d clips completed\n", seed, b.accepts(),
-                b.grants(), b.completions());
+    std::printf("    seed %u: %d frames stored, %d grants (%d restarted), %d clips completed\n", seed,
+                b.accepts(), b.grants(), b.restarts(), b.completions());
+}
+
+// Chain restart. Each case states the restart bit it expects on every grant.
+
+// Store the next ring frame, skipping the starts that continuous mode refuses
+Outputs store_ring(Bench& b) {
+    Outputs decision;
+    for (int i = 0; i < 3; i++) {
+        decision = b.store_frame();
+        if (decision.wr_accept) break;
+    }
+    b.check(decision.wr_accept, "a ring frame stored within three starts");
+    return decision;
+}
+
+// Start the next ring frame and leave it open
+Outputs start_ring(Bench& b) {
+    Outputs decision;
+    for (int i = 0; i < 3; i++) {
+        decision = b.start_frame();
+        if (decision.wr_accept) break;
+    }
+    b.check(decision.wr_accept, "a ring frame accepted within three starts");
+    return decision;
+}
+
+// Read one granted frame and return its grant
+Outputs read_frame(Bench& b, bool abort = false) {
+    Outputs grant = b.request();
+    b.check(grant.rd_grant, "frame granted");
+    b.end_read(abort);
+    return grant;
+}
+
+void expect_restart(Bench& b, const Outputs& grant, bool restart, const char* what) {
+    b.check(grant.rd_grant && grant.rd_restart == restart, what,
+            "slot " + std::to_string(grant.rd_slot) + ", restart " + std::to_string(grant.rd_restart));
+}
+
+void restart_continuous_consecutive(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "first grant after entering continuous mode restarts");
+    for (int i = 0; i < 4; i++) {
+        store_ring(b);
+        expect_restart(b, read_frame(b), false, "the next stored frame continues the chain");
+    }
+}
+
+void restart_first_grant_after_sdram_reset(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    expect_restart(b, read_frame(b), false, "chain runs before the reset");
+    b.sdram_reset();
+    b.run(3);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "first continuous grant after an SDRAM-domain reset restarts");
+    store_ring(b);
+    expect_restart(b, read_frame(b), false, "and the chain runs on");
+
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    b.store_frame();
+    b.sdram_reset();
+    b.run(3);
+    b.store_frame();
+    b.store_frame();
+    expect_restart(b, read_frame(b), true, "first clip grant after an SDRAM-domain reset restarts");
+    expect_restart(b, read_frame(b), false, "slot 1 continues");
+}
+
+// Every change between two modes, including one while a read is in progress
+void restart_after_mode_change(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    expect_restart(b, read_frame(b), true, "record: slot 0 restarts");
+    expect_restart(b, read_frame(b), false, "record: slot 1 continues");
+
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_restart(b, read_frame(b), true, "record to replay: slot 0 restarts");
+    expect_restart(b, read_frame(b), false, "replay: slot 1 continues");
+
+    b.set_mode(kContinuous);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "replay to continuous: first grant restarts");
+    store_ring(b);
+    expect_restart(b, read_frame(b), false, "continuous: next frame continues");
+
+    b.set_mode(kIdle);
+    b.set_mode(kContinuous);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "idle to continuous: first grant restarts");
+
+    // Change the mode while a ring frame is read, then return
+    store_ring(b);
+    Outputs held = b.request();
+    expect_restart(b, held, false, "continuous: next frame continues");
+    b.set_mode(kIdle);
+    b.set_mode(kContinuous);
+    b.end_read(false);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "a read across a mode change does not carry the chain");
+
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_restart(b, read_frame(b), true, "continuous to replay: slot 0 restarts");
+    b.set_mode(kIdle);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_restart(b, read_frame(b), true, "idle to replay: slot 0 restarts");
+
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    b.store_frame();
+    expect_restart(b, read_frame(b), true, "replay to record: slot 0 of the new attempt restarts");
+    expect_restart(b, read_frame(b), false, "record: slot 1 continues");
+
+    b.set_mode(kContinuous);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "record to continuous: first grant restarts");
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    expect_restart(b, read_frame(b), true, "continuous to record: slot 0 restarts");
+}
+
+void restart_every_replay_pass(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    b.set_mode(kReplay, 3);
+    b.run(2);
+    for (int pass = 0; pass < 3; pass++) {
+        for (int k = 0; k < kClipSlots; k++) {
+            Outputs grant = read_frame(b);
+            b.check(grant.rd_slot == k, "replay in slot order");
+            expect_restart(b, grant, k == 0, k == 0 ? "slot 0 restarts every pass" : "the next slot continues");
+        }
+    }
+    b.check(b.replay_finished(), "three passes made");
+}
+
+// A recording restarted by an abort in a frame and by a frame lost between frames
+void restart_every_recording_attempt(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 4; k++) b.store_frame();
+    expect_restart(b, read_frame(b), true, "attempt 1: slot 0 restarts");
+    expect_restart(b, read_frame(b), false, "attempt 1: slot 1 continues");
+
+    b.start_frame();
+    b.run(2);
+    b.end_frame(true);
+    for (int k = 0; k < 3; k++) b.store_frame();
+    Outputs grant = read_frame(b);
+    b.check(grant.rd_slot == 0, "an abort restarts the replay at slot 0");
+    expect_restart(b, grant, true, "attempt 2: slot 0 restarts");
+    expect_restart(b, read_frame(b), false, "attempt 2: slot 1 continues");
+
+    b.lost_frame();
+    for (int k = 0; k < 2; k++) b.store_frame();
+    grant = read_frame(b);
+    b.check(grant.rd_slot == 0, "a lost frame restarts the replay at slot 0");
+    expect_restart(b, grant, true, "attempt 3: slot 0 restarts");
+    expect_restart(b, read_frame(b), false, "attempt 3: slot 1 continues");
+}
+
+// The writer aborts a recorded frame while slot 1 of the same attempt is read
+void restart_abort_during_read(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 3; k++) b.store_frame();
+    read_frame(b);
+    Outputs held = b.request();
+    expect_restart(b, held, false, "slot 1 continues");
+    b.start_frame();
+    b.run(2);
+    b.end_frame(true);
+    b.end_read(false);
+    b.store_frame();
+    Outputs grant = read_frame(b);
+    b.check(grant.rd_slot == 0, "replay restarts at slot 0");
+    expect_restart(b, grant, true, "the first slot of the new attempt restarts");
+}
+
+void restart_after_read_abort(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < 4; k++) b.store_frame();
+    read_frame(b);
+    read_frame(b);
+    Outputs aborted = read_frame(b, true);
+    expect_restart(b, aborted, false, "slot 2 continues");
+    Outputs again = read_frame(b);
+    b.check(again.rd_slot == 2, "the aborted slot is read again");
+    expect_restart(b, again, true, "the slot read again restarts");
+    expect_restart(b, read_frame(b), false, "slot 3 continues");
+}
+
+void restart_continuous_skip(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "a frame after a skipped one restarts");
+    store_ring(b);
+    expect_restart(b, read_frame(b), false, "and the chain runs on");
+}
+
+// A stored ring frame is aborted between two stored frames, then a frame is
+// lost between two stored frames
+void restart_continuous_abort_between(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    start_ring(b);
+    b.run(2);
+    b.end_frame(true);
+    Outputs next = b.store_frame();
+    b.check(next.wr_accept, "the start after an abort is stored");
+    expect_restart(b, read_frame(b), true, "a frame stored after an aborted one restarts");
+
+    store_ring(b);
+    expect_restart(b, read_frame(b), false, "the chain runs on");
+    b.lost_frame();
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "a frame stored after a lost frame restarts");
+}
+
+// The counterexample of the planted bug that dropped a cut between the store
+// and the grant of a frame: the cut restarts the frame stored after it
+void cex_restart_cut_before_grant(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    b.lost_frame();
+    expect_restart(b, read_frame(b), false, "a cut after the store does not restart that frame");
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "it restarts the next one");
+}
+
+// The same with the grant already made when the cut comes
+void cex_restart_cut_after_grant(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    Outputs held = b.request();
+    expect_restart(b, held, false, "chain runs");
+    b.lost_frame();
+    b.end_read(false);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "a frame stored after a cut restarts");
+}
+
+void cex_restart_read_abort_continuous(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    read_frame(b, true);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "a grant after an aborted read restarts");
+}
+
+// The next ring frame ends in the cycle of the grant of the frame before it,
+// and a cut arrives in the cycle of a grant
+void restart_same_cycle_events(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    read_frame(b);
+    store_ring(b);
+    start_ring(b);
+    b.run(2);
+    b.in.rd_req = true;
+    b.in.wr_done = true;
+    b.tick();
+    b.in.rd_req = false;
+    Outputs grant = b.out;
+    expect_restart(b, grant, false, "grant of the frame before the one ending continues");
+    b.end_read(false);
+    expect_restart(b, read_frame(b), false, "the frame that ended with the grant continues");
+
+    store_ring(b);
+    b.in.rd_req = true;
+    b.in.wr_abort = true;
+    b.tick();
+    b.in.rd_req = false;
+    grant = b.out;
+    expect_restart(b, grant, false, "a grant in the cycle of a cut continues");
+    b.end_read(false);
+    store_ring(b);
+    expect_restart(b, read_frame(b), true, "the frame after the cut restarts");
 }
 
 }  // namespace
@@ -950,6 +1280,19 @@ int main(int argc, char** argv) {
         {"bad_input_sets_protocol_error", bad_input_sets_protocol_error},
         {"start_while_holding_aborts_frame", start_while_holding_aborts_frame},
         {"replay_count_lowered", replay_count_lowered},
+        {"restart_continuous_consecutive", restart_continuous_consecutive},
+        {"restart_first_grant_after_sdram_reset", restart_first_grant_after_sdram_reset},
+        {"restart_after_mode_change", restart_after_mode_change},
+        {"restart_every_replay_pass", restart_every_replay_pass},
+        {"restart_every_recording_attempt", restart_every_recording_attempt},
+        {"restart_abort_during_read", restart_abort_during_read},
+        {"restart_after_read_abort", restart_after_read_abort},
+        {"restart_continuous_skip", restart_continuous_skip},
+        {"restart_continuous_abort_between", restart_continuous_abort_between},
+        {"cex_restart_cut_before_grant", cex_restart_cut_before_grant},
+        {"cex_restart_cut_after_grant", cex_restart_cut_after_grant},
+        {"cex_restart_read_abort_continuous", cex_restart_read_abort_continuous},
+        {"restart_same_cycle_events", restart_same_cycle_events},
     };
     for (int seed = 1; seed <= runs; seed++)
         tests.push_back({"random_traffic_seed" + std::to_string(seed),

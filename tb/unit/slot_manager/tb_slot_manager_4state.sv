@@ -24,6 +24,7 @@ module tb_slot_manager_4state;
     logic [4:0]  rd_slot;
     logic [7:0]  rd_attempt;
     logic [15:0] rd_frame_number;
+    logic        rd_restart;
     logic [31:0] status;
     logic        frames_stored;
     logic        frames_read;
@@ -43,7 +44,7 @@ module tb_slot_manager_4state;
         if (!rst) begin
             cycles++;
             if ($isunknown({wr_decision, wr_accept, wr_slot, wr_attempt, wr_frame_number, rd_grant,
-                            rd_slot, rd_attempt, rd_frame_number, status, frames_stored,
+                            rd_slot, rd_attempt, rd_frame_number, rd_restart, status, frames_stored,
                             frames_read})) begin
                 unknown_cycles++;
                 if (unknown_cycles <= 5)
