@@ -373,3 +373,26 @@ only, and rows 10a to 10e are that reviewer's cases.
      - v - k and v + k are compared with the window range at 11 bits.
      - block testbench case code_ends, case files code_ends_low and code_ends_high (codes 993 and 1021 to 1023, centre 1021), model-exact in both views. P_0 and the largest scale-0 map entry must be 28 and 6, where an engine that wraps gives 255 and 68.
      - passes; mutant wrap_at_10_bits, which compares at 10 bits, gives 255 and 68 and is caught (make block-test-mutants, outside CI)
+
+Second percentile and persistence
+---------------------------------
+
+Row 11 is the case worked through the plan of the second percentile and the
+persistence count before that change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 11
+     - In continuous mode the block scores stored frames F0 and F3, and a block above the threshold in both counts 2. CONTROL is written to 0 in F3's barrier, so the block drops F6 whole with no discard and no frame counted, and CONTROL is set again. F9 comes without the restart bit, because it is the next stored frame after F6, and the block counts 3 with no restart flag although F6 was never scored. In clip replay a pass boundary dropped this way joins slot 19 of one pass to slot 1 of the next. The model and the testbench followed the same rule, so all three agreed.
+     - major
+     - A start of frame that the block drops restarts the chain of the next frame that it scores, and the restart bit of a dropped start is held until then (Banding-visibility block prototype: specification, Persistence chain). The model applies the same rule, and the testbench derives each frame's restart from its own register writes, never from the design.
+     - block testbench cases dropped_restart_bit and restart_causes, model-exact in both views; top-level cases finding11_disabled_continuous_frame and finding11_disabled_pass_boundary; model mutant dropped-start-keeps-chain (make model-test-mutants) and top-level design copy block-dropped-start-kept (make top-test-mutants, outside CI)
+     - passes; the model mutant is caught, and the design copy is caught by both finding11 cases

@@ -73,9 +73,11 @@ top-coverage: $(TOP_BUILD)/coverage/top_tb
 # ahead of the RTL folders, so that Verilator takes the broken module from there.
 TOP_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
                new-attempt-waits-on-request stale-frame-counted held-abort-kept writer-loss-unreported \
-               attempt-cleared-by-sdram-reset
+               attempt-cleared-by-sdram-reset skip-continues-chain slot-zero-continues-chain \
+               block-dropped-start-kept block-restart-bit-ignored
 TOP_MANAGER := rtl/fpga/sdram/bvm_slot_manager.sv
 TOP_WRITER := rtl/fpga/sdram/bvm_frame_writer.sv
+TOP_FRAME_CTRL := rtl/block/bvm_frame_ctrl.sv
 
 TOP_MUTANT_RULE_ring-ignores-reader := -e "s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/"
 TOP_MUTANT_RULE_new-attempt-overruns-reader := -e "s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/"
@@ -91,7 +93,11 @@ TOP_MUTANT_RULE_writer-loss-unreported := -e "/^ {16}(IDLE|SKIP): begin/,/^ {16}
     -e "/Report a refused frame/,/wr_abort/ s/(wr_abort +<= 1)(.)b1;/\1\2b0;/"
 TOP_MUTANT_RULE_attempt-cleared-by-sdram-reset := -e "s/posedge rst_board\)/posedge rst_board or posedge rst)/" \
     -e "s/if \(rst_board\) begin/if (rst_board || rst) begin/"
-TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(TOP_MANAGER))
+TOP_MUTANT_RULE_skip-continues-chain := -e "s/in_continuous \? !\(chain_open && newest_linked\)/in_continuous ? !chain_open/"
+TOP_MUTANT_RULE_slot-zero-continues-chain := -e "s/: !\(chain_open && !replay_zero\);/: !chain_open;/"
+TOP_MUTANT_RULE_block-dropped-start-kept := -e "s/ \|\| start_dropped\) chain_break/) chain_break/"
+TOP_MUTANT_RULE_block-restart-bit-ignored := -e "s/frame_restart <= chain_break \|\| pix_restart;/frame_restart <= chain_break;/"
+TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(if $(filter block-%,$(1)),$(TOP_FRAME_CTRL),$(TOP_MANAGER)))
 
 # Each case must fail on the copies named beside it
 TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
@@ -105,7 +111,14 @@ TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
     held-abort-kept:finding8_abort_at_clip_frame_7 \
     writer-loss-unreported:cex_lost_frame_restarts_recording \
     writer-loss-unreported:finding8_video_loss_with_replay \
-    attempt-cleared-by-sdram-reset:clip_attempt_survives_resets
+    attempt-cleared-by-sdram-reset:clip_attempt_survives_resets \
+    skip-continues-chain:restart_continuous_skip \
+    skip-continues-chain:restart_continuous_abort \
+    slot-zero-continues-chain:restart_clip_two_passes \
+    block-dropped-start-kept:finding11_disabled_continuous_frame \
+    block-dropped-start-kept:finding11_disabled_pass_boundary \
+    block-restart-bit-ignored:restart_continuous_skip \
+    block-restart-bit-ignored:restart_new_attempt_after_abort
 
 $(TOP_BUILD)/mutants/%/top_tb: TOP_SEARCH = -y $(@D)/rtl
 $(TOP_BUILD)/mutants/%/top_tb: $(TOP_TB_DEPS)

@@ -32,6 +32,14 @@ constexpr uint8_t kRingFirstSlot = 20;
 constexpr uint8_t kRingSlots = 3;
 constexpr uint8_t kClipSlots = 20;
 
+// The slot manager decides a frame start within this many core cycles of the first active line at the
+// receiver, and takes a MODE or SOFT_RESET write within this many after the host has its answer
+constexpr uint64_t kStoreDecisionCycles = 1000;
+constexpr uint64_t kWriteTakenCycles = 200;
+
+// A frame written whole is published within this many core cycles of its last line at the receiver
+constexpr uint64_t kPublishCycles = 1000;
+
 // Two beats of the FT600 clock, 8 cycles apart and up to 4 cycles late, confirm a word within 24 cycles
 constexpr uint64_t kConfirmCycles = 24;
 
@@ -66,10 +74,24 @@ std::string field_name(const Record& record, size_t index)
         const size_t block = index - kHeaderWords;
         return "block (" + std::to_string(block % nbx) + ", " + std::to_string(block / nbx) + ")";
     }
-    if (index == kFrameRecordLength - 1)
+    if (index == kFrameScoreWord)
         return "frame score";
+    if (index == kFrameScore2Word)
+        return "second frame score";
     const size_t s = (index - kHeaderWords) / 2;
-    return "scale " + std::to_string(s) + ((index - kHeaderWords) % 2 ? " masked count" : " percentile/scored");
+    return "scale " + std::to_string(s) +
+           ((index - kHeaderWords) % 2 ? " second percentile/masked count" : " percentile/scored");
+}
+
+std::string tag_name(uint16_t tag)
+{
+    return "attempt " + std::to_string(tag >> 8) + " slot " + std::to_string(tag & 0xFF);
+}
+
+// Mark every source frame in its first pixel, so that a frame start at the block names its source frame
+uint16_t source_marker(int frame)
+{
+    return uint16_t(8 + frame % 1000);
 }
 
 bool is_block_counter(uint16_t addr)
@@ -473,6 +495,7 @@ std::shared_ptr<Image> Bench::source_frame(int frame)
     auto image = std::make_shared<Image>(generate_frame(spec, unsigned(frame)));
     for (uint16_t& code : image->pixels)
         code = std::clamp<uint16_t>(code, 4, 1019);
+    image->at(0, 0) = source_marker(frame);
     sources_[frame] = image;
     return image;
 }
@@ -525,8 +548,17 @@ void Bench::on_line(int frame, int line, int row)
 
 void Bench::set_btn(bool pressed)
 {
+    const bool was_pressed = btn_;
     btn_ = pressed;
     host_.set_device_reset(pressed);
+
+    // Count a board reset as an SDRAM-domain reset of the frame store
+    if (pressed && !was_pressed)
+        sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
+    if (!pressed)
+        for (Window& reset : sdram_resets_)
+            if (reset.high == UINT64_MAX)
+                reset.high = cycles_[kCore] + kWriteTakenCycles;
 
     // The FT600 is not reset with the board, so it keeps the words of a cut command
     if (pressed) {
@@ -665,14 +697,19 @@ void Bench::change_format(const Geometry& geometry)
 int Bench::issue_read(uint16_t addr)
 {
     const int id = host_.reg_read(addr);
-    accesses_[id] = {false, addr, 0, epoch_, model_counter(addr)};
+    accesses_[id] = {false, addr, 0, epoch_, model_counter(addr), cycles_[kCore], pixels_, frame_starts_};
     return id;
 }
 
 int Bench::issue_write(uint16_t addr, uint32_t data)
 {
     const int id = host_.reg_write(addr, data);
-    accesses_[id] = {true, addr, data, epoch_, 0};
+    const Access access{true, addr, data, epoch_, 0, cycles_[kCore], pixels_, frame_starts_};
+    accesses_[id] = access;
+
+    // Count an SDRAM-domain reset from its issue, so that a frame start after it is never taken as before it
+    if (addr == kSoftReset && (data & kResetSdram))
+        sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
     return id;
 }
 
@@ -686,6 +723,27 @@ RegResult Bench::finish(int id)
 
     if (got.status > kStatusInReset)
         error("register access to " + hex(access.addr, 4) + " answered with status " + std::to_string(got.status));
+    if (access.write && access.addr < 0x1000 && access.epoch == epoch_)
+        block_write_done(access.addr, access.data, got, access.cycle, access.pixels, access.starts);
+    if (access.write && got.status == kStatusOk && access.addr == kMode) {
+        // Note when the slot manager leaves or enters continuous mode
+        const unsigned before = fpga_mirror_[kMode] & 3, after = access.data & 3;
+        const bool plant = options_.plant == "undecidable";
+        const Window taken{access.cycle, cycles_[kCore] + (plant ? 1000000000 : kWriteTakenCycles)};
+        if ((before == 1 && after != 1) || plant)
+            store_events_.push_back({StoreKind::kLeave, taken.low, taken.high, "MODE " + std::to_string(after)});
+        if (after == 1 && before != 1)
+            store_events_.push_back({StoreKind::kEnter, taken.low, taken.high, "MODE 1"});
+    }
+    if (access.write && got.status == kStatusOk && access.addr == kSoftReset) {
+        const uint64_t taken = cycles_[kCore] + kWriteTakenCycles;
+        if (access.data & kResetSdram)
+            for (Window& reset : sdram_resets_)
+                if (reset.high == UINT64_MAX)
+                    reset.high = taken;
+        if (access.data & kResetVideo)
+            store_events_.push_back({StoreKind::kCut, access.cycle, taken, "video-domain reset"});
+    }
     if (access.addr < 0x1000) {
         if (got.status != kStatusInReset && model_ && access.epoch == epoch_) {
             if (access.write) {
@@ -1241,14 +1299,103 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
         return;
     }
     matched_headers_.push_back(got.header());
+    matched_records_.push_back(got);
+    matched_starts_.push_back(want.start);
+    check_restart(got, want);
+    check_persistence(got, want);
     if (want.record.header().type == kTypeFrame) {
         check_generation(got, want);
         const RecordHeader h = got.header();
         last_generation_ = h.generation;
         note("frame " + std::to_string(h.frame_number) + " records match the model (generation " +
              std::to_string(h.generation) + ", slot " + std::to_string(h.slot) + ", score " +
-             std::to_string(got.words.back()) + ")");
+             std::to_string(got.words[kFrameScoreWord]) + ", second score " +
+             std::to_string(got.words[kFrameScore2Word]) + ", restart " + std::to_string(h.restarted()) + ")");
     }
+}
+
+// Compare the record's restart flag with the one derived at its frame start
+void Bench::check_restart(const Record& got, const Expected& want)
+{
+    const RecordHeader h = got.header();
+    if (want.start < 0) {
+        error(describe(got) + " came from no frame start that the testbench saw taken");
+        return;
+    }
+    const FrameStart& start = starts_[size_t(want.start)];
+    if (start.restart < 0)
+        return;
+    bool expect = start.restart == 1;
+    if (options_.plant == "restart")
+        expect = !expect;
+    if (h.restarted() != expect)
+        error(describe(got) + " has the restart flag " + (h.restarted() ? "set" : "clear") + ", but " +
+              describe_start(start));
+    if (h.type == kTypeFrame) {
+        ++frame_records_checked_;
+        ++(expect ? restarts_set_ : restarts_clear_);
+    }
+}
+
+// Check every persistence count of a map record against the rule, from the previous frame's map
+// record where the host has it and from the chain length that the testbench counts
+void Bench::check_persistence(const Record& got, const Expected& want)
+{
+    const RecordHeader h = got.header();
+    if (h.type != kTypeMap || h.scale >= unsigned(kScales) || got.words.size() < kHeaderWords)
+        return;
+    MapMemory& last = last_map_[h.scale];
+    const size_t entries = got.words.size() - kHeaderWords;
+    const bool restarted = h.restarted();
+    const bool follows = !restarted && last.valid && last.epoch == want.epoch && last.frame + 1 == h.frame_number &&
+                         last.counts.size() == entries;
+    const unsigned chain = want.start >= 0 ? std::min(255u, starts_[size_t(want.start)].chain) : 0;
+    const unsigned nbx = std::max(1u, unsigned(h.low));
+    std::vector<uint8_t> counts(entries);
+    for (size_t i = 0; i < entries; ++i) {
+        uint32_t word = got.words[kHeaderWords + i];
+        if (options_.plant == "count" && i == entries / 2 && map_records_checked_ == 7)
+            word += 0x100;
+        const unsigned count = word >> 8 & 0xFF, vis = word & 0xFF;
+        counts[i] = uint8_t(count);
+
+        // Exact where the rule gives the count, else at least one while the block counts
+        int expect = -1;
+        if (vis < want.threshold)
+            expect = 0;
+        else if (restarted)
+            expect = 1;
+        else if (follows)
+            expect = int(std::min(255u, last.counts[i] + 1u));
+        else if (want.threshold == 0 && chain != 0)
+            expect = int(chain);
+        bool good = expect >= 0 ? count == unsigned(expect) : count >= 1;
+        if (chain != 0 && (count > chain || (want.threshold == 0 && count != chain)))
+            good = false;
+        if (!good && persistence_reports_++ < 5)
+            error(describe(got) + ", block (" + std::to_string(i % nbx) + ", " + std::to_string(i / nbx) +
+                  "): persistence count " + std::to_string(count) + " with max_vis " + std::to_string(vis) +
+                  " and threshold " + std::to_string(want.threshold) + ", the rule gives " +
+                  (expect >= 0 ? std::to_string(expect) : std::string("at least 1")) +
+                  (chain != 0 ? " in a chain of " + std::to_string(chain) + " frame(s)" : std::string()) +
+                  (restarted ? " (restarted)" : follows ? " after " + std::to_string(last.counts[i]) : ""));
+        ++entries_checked_;
+        entries_counting_ += count >= 2;
+        largest_count_ = std::max(largest_count_, count);
+    }
+    last = {true, want.epoch, h.frame_number, counts};
+    ++map_records_checked_;
+}
+
+std::string Bench::comparison_summary() const
+{
+    std::ostringstream text;
+    text << matched_records_.size() << " records equal to the model (" << frame_records_checked_ << " frame, "
+         << map_records_checked_ << " map); restart flag as derived in " << frame_records_checked_
+         << " frames (set in " << restarts_set_ << ", clear in " << restarts_clear_ << "); " << entries_checked_
+         << " persistence counts checked by rule, " << entries_counting_ << " of 2 or more, largest "
+         << largest_count_ << "; " << starts_.size() << " frame starts derived, " << undecided_ << " undecidable";
+    return text.str();
 }
 
 // Score the frame again with the parameters of the generation that its record names
@@ -1366,6 +1513,15 @@ void Bench::on_block_reset()
     assembly_.open = false;
     await_first_access_ = false;
 
+    // The block starts a new chain with its registers at their reset values
+    block_restart_ = true;
+    block_reason_ = "block reset";
+    block_enable_ = true;
+    block_open_ = false;
+    commit_armed_ = false;
+    format_shadow_ = format_active_ = 0x04380780;
+    chain_ = 0;
+
     if (model_) {
         model_->reset();
         generations_.clear();
@@ -1380,11 +1536,234 @@ void Bench::on_block_release()
     await_first_access_ = true;
 }
 
-void Bench::take_pixel(const Transfer& t)
+void Bench::take_pixel(Transfer t)
 {
     ++pixels_;
+    if (t.sof && !t.abort)
+        derive_start(t);
+    const size_t whole = processed_.size();
     assemble(t);
+
+    // Follow the block's own frame, which ends at its last pixel or is discarded by an abort or a broken line
+    if (block_open_ && !assembly_.open) {
+        block_open_ = false;
+        if (processed_.size() == whole) {
+            block_restart_ = true;
+            block_reason_ = "discarded frame";
+        }
+    }
     feed_model(t);
+}
+
+int Bench::marked_source(uint16_t code) const
+{
+    for (auto it = sources_.rbegin(); it != sources_.rend(); ++it)
+        if (source_marker(it->first) == code)
+            return it->first + (options_.plant == "marker" ? 1 : 0);
+    return -1;
+}
+
+std::string Bench::describe_start(const FrameStart& start) const
+{
+    std::string text = "source frame " + std::to_string(start.source) + " (" + tag_name(start.tag) + ") at core cycle " +
+                       std::to_string(start.cycle);
+    if (!start.taken)
+        return text + ", dropped while CONTROL.enable is 0";
+    text += ", restart derived as " + (start.restart < 0 ? std::string("undecided") : std::to_string(start.restart));
+    text += " (speed bridge " + (start.bridge < 0 ? std::string("undecided") : std::to_string(start.bridge)) + ": " +
+            start.bridge_rule + "; block " + std::to_string(start.block) + ": " + start.block_rule + ")";
+    return text;
+}
+
+// Derive the restart of a frame start from the frames sent, the host's own writes and the frame-store rules
+void Bench::derive_start(Transfer& t)
+{
+    FrameStart start;
+    start.source = marked_source(t.code);
+    start.tag = t.tag;
+    start.cycle = cycles_[kCore];
+    start.epoch = epoch_;
+    for (const Window& reset : sdram_resets_)
+        start.sdram_resets += reset.low <= cycles_[kCore];
+    start.taken = block_enable_;
+    start.bridge = bridge_restart(start, start.bridge_rule);
+
+    if (!start.taken) {
+        // The restart of a dropped start is held until the next start that the block takes
+        block_restart_ = true;
+        block_reason_ = "frame start dropped while CONTROL.enable is 0";
+    } else {
+        start.block = block_restart_ || commit_armed_;
+        start.block_rule = block_restart_ ? block_reason_ : commit_armed_ ? "commit applied" : "no block event";
+        if (block_restart_ && commit_armed_)
+            start.block_rule += " and commit applied";
+        start.restart = start.block ? 1 : start.bridge;
+        if (start.restart < 0) {
+            ++undecided_;
+            error("undecidable restart: " + describe_start(start));
+        }
+        start.chain = start.restart == 1 ? 1 : start.restart == 0 && chain_ != 0 ? chain_ + 1 : 0;
+        chain_ = start.chain;
+        if (commit_armed_)
+            format_active_ = format_shadow_;
+        block_restart_ = false;
+        commit_armed_ = false;
+        block_open_ = true;
+
+        // A frame of another size than FORMAT is discarded at its first line end
+        if (format_active_ != (geometry_.height << 16 | geometry_.width)) {
+            block_open_ = false;
+            block_restart_ = true;
+            block_reason_ = "discarded frame of another size than FORMAT";
+        }
+        last_taken_ = int(starts_.size());
+    }
+    t.restart = start.bridge == 1;
+    last_start_ = int(starts_.size());
+    starts_.push_back(start);
+}
+
+// Expected restart bit of a grant (1 or 0), or -1 where the frame-store rules leave it open
+int Bench::bridge_restart(const FrameStart& c, std::string& rule) const
+{
+    if (last_start_ < 0) {
+        rule = "first frame start";
+        return 1;
+    }
+    const FrameStart& p = starts_[size_t(last_start_)];
+    if (c.sdram_resets != p.sdram_resets) {
+        rule = "SDRAM-domain reset since the last grant";
+        return 1;
+    }
+    for (const Window& reset : sdram_resets_)
+        if (reset.low <= p.cycle && p.cycle <= reset.high) {
+            rule = "the last grant met an SDRAM-domain reset";
+            return -1;
+        }
+
+    // Clip: slot 0 starts every pass and attempt, and a later slot follows the one before it
+    if ((c.tag >> 8) != 0) {
+        if ((c.tag & 0xFF) == 0) {
+            rule = "clip slot 0";
+            return 1;
+        }
+        if ((p.tag >> 8) == 0 || p.tag + 1 != c.tag) {
+            rule = "last grant was " + tag_name(p.tag);
+            return 1;
+        }
+        rule = "next slot after " + tag_name(p.tag);
+        return 0;
+    }
+
+    // Continuous: the next stored frame, with no cut and no change of mode between the two stores
+    if ((p.tag >> 8) != 0) {
+        rule = "last grant was " + tag_name(p.tag);
+        return 1;
+    }
+    if (c.source < 0 || p.source < 0) {
+        rule = "source frame not named by its first pixel";
+        return -1;
+    }
+    const std::string pair = "source frame " + std::to_string(c.source) + " after " + std::to_string(p.source);
+    if (c.source - p.source != 3) {
+        const bool skip = c.source > p.source && (c.source - p.source) % 3 == 0;
+        rule = pair + (skip ? ", a stored frame skipped" : ", the store count restarted");
+        return 1;
+    }
+    for (int g : cut_frames_)
+        if (g > p.source && g <= c.source) {
+            rule = pair + ", capture cut in source frame " + std::to_string(g);
+            return 1;
+        }
+    const int64_t sp = source_start(p.source), sc = source_start(c.source), ec = source_end(c.source);
+    if (sp < 0 || sc < 0 || ec < 0) {
+        rule = pair + ", capture times not kept";
+        return -1;
+    }
+    const uint64_t decided_p = uint64_t(sp) + kStoreDecisionCycles;
+    const uint64_t decided_c = uint64_t(sc) + kStoreDecisionCycles;
+    const uint64_t published = uint64_t(ec) + kPublishCycles;
+    std::string open;
+    for (const StoreEvent& e : store_events_) {
+        if (e.kind == StoreKind::kEnter || e.high < uint64_t(sp))
+            continue;
+
+        // P was stored whole, so a cut at its start came before its store. A change of mode there
+        // leaves P in a later session only if continuous mode was entered again before P's store.
+        if (e.low <= decided_p) {
+            if (e.kind == StoreKind::kCut)
+                continue;
+            bool entered = false;
+            for (const StoreEvent& other : store_events_)
+                entered = entered || (other.kind == StoreKind::kEnter && other.high >= e.low && other.low <= decided_p);
+            if (!entered) {
+                rule = pair + ", " + e.what + " after the first store";
+                return 1;
+            }
+            open = e.what + " at the store of source frame " + std::to_string(p.source);
+            continue;
+        }
+
+        // C was stored whole and granted, so a cut came before its store or after it was published,
+        // and a change of mode before its store or after its grant
+        if (e.kind == StoreKind::kCut) {
+            if (e.high < published) {
+                rule = pair + ", " + e.what + " between the stores";
+                return 1;
+            }
+            if (e.low > uint64_t(sc))
+                continue;
+        } else {
+            if (e.high < uint64_t(sc)) {
+                rule = pair + ", " + e.what + " between the stores";
+                return 1;
+            }
+            if (e.low > decided_c)
+                continue;
+        }
+        open = e.what + " at the store of source frame " + std::to_string(c.source);
+    }
+    if (!open.empty()) {
+        rule = pair + ", " + open;
+        return -1;
+    }
+    rule = pair + ", the next stored frame";
+    return 0;
+}
+
+// Follow the block registers that decide a restart, in the cycle that the host has the answer
+void Bench::block_write_done(uint16_t addr, uint32_t data, const RegResult& got, uint64_t issued, uint64_t pixels,
+                             uint64_t starts)
+{
+    if (got.status != kStatusOk)
+        return;
+    const std::string window = " between core cycles " + std::to_string(issued) + " and " + std::to_string(cycles_[kCore]);
+    if (addr == reg::kFormat) {
+        format_shadow_ = data;
+    } else if (addr == reg::kCommit && (data & 1)) {
+        if (frame_starts_ != starts) {
+            ++undecided_;
+            error("undecidable restart: a frame start met a COMMIT write" + window);
+        }
+        commit_armed_ = true;
+    } else if (addr == reg::kControl && bool(data & 1) != block_enable_) {
+        const bool enable = data & 1;
+        if (frame_starts_ != starts) {
+            ++undecided_;
+            error(std::string("undecidable restart: a frame start met a CONTROL write that ") +
+                  (enable ? "sets" : "clears") + " enable" + window);
+        }
+        if (!enable && block_open_) {
+            if (pixels_ != pixels) {
+                ++undecided_;
+                error("undecidable restart: pixels of a frame met a CONTROL write that clears enable" + window);
+            }
+            block_open_ = false;
+            block_restart_ = true;
+            block_reason_ = "frame discarded by clearing CONTROL.enable";
+        }
+        block_enable_ = enable;
+    }
 }
 
 void Bench::feed_model(const Transfer& t)
@@ -1394,7 +1773,7 @@ void Bench::feed_model(const Transfer& t)
         return;
     }
     const uint64_t finished = model_->frames_finished();
-    model_->pixel(t.code, t.sof, t.eol, t.abort, t.tag);
+    model_->pixel(t.code, t.sof, t.eol, t.abort, t.tag, t.restart);
     if (model_->generation() != model_generation_) {
         model_generation_ = model_->generation();
         generations_[model_generation_] = model_->active();
@@ -1404,8 +1783,11 @@ void Bench::feed_model(const Transfer& t)
     std::shared_ptr<Image> frame;
     if (model_->frames_finished() != finished)
         frame = std::make_shared<Image>(model_->last_frame());
-    for (Record& record : records)
-        expected_.push_back({std::move(record), epoch_, epoch_emitted_++, cycles_[kCore], frame});
+    for (Record& record : records) {
+        const auto params = generations_.find(record.header().generation);
+        const uint8_t threshold = params == generations_.end() ? 0 : params->second.persist_threshold;
+        expected_.push_back({std::move(record), epoch_, epoch_emitted_++, cycles_[kCore], frame, last_taken_, threshold});
+    }
 }
 
 void Bench::assemble(const Transfer& t)
@@ -1521,6 +1903,9 @@ void Bench::whole_frame(const Assembly& frame)
               (end == source_end_.end() ? std::string() : " (core cycle " + std::to_string(end->second) + ")"));
     if (clip && !clip_)
         error("clip frame from slot " + std::to_string(slot) + " outside the clip modes");
+    if (last_start_ >= 0 && starts_[size_t(last_start_)].source != found)
+        error("the frame start named source frame " + std::to_string(starts_[size_t(last_start_)].source) +
+              " by its first pixel, but the whole frame is source frame " + std::to_string(found));
     processed_.push_back({found, frame.tag, frame.sof_cycle, cycles_[kCore]});
     note("block received source frame " + std::to_string(found) + " whole from attempt " + std::to_string(attempt) +
          " slot " + std::to_string(slot) + " in " + std::to_string(cycles_[kCore] - frame.sof_cycle) + " core cycles");
@@ -1537,6 +1922,9 @@ void Bench::disturb(const std::string& why, int frame)
     if (frame < 0) {
         frame = receiver_.frame();
         disturbed_.insert(frame + 1);
+    } else {
+        // A disturbance planned in a named frame cuts capture in it or in the blanking before it
+        cut_frames_.insert(frame);
     }
     disturbed_.insert(frame);
     note(why + ", source frame " + std::to_string(frame));
@@ -1556,6 +1944,12 @@ int64_t Bench::source_start(int frame) const
 {
     auto it = source_start_.find(frame);
     return it == source_start_.end() ? -1 : int64_t(it->second);
+}
+
+int64_t Bench::source_end(int frame) const
+{
+    auto it = source_end_.find(frame);
+    return it == source_end_.end() ? -1 : int64_t(it->second);
 }
 
 // Compare a slot in the SDRAM model with every source frame still kept
@@ -1629,8 +2023,8 @@ void Bench::check_registers()
     // Every block register against the model
     for (uint16_t addr : {reg::kBlockId, reg::kRecordVersion, reg::kControl, reg::kStatus, reg::kFrameCount,
                           reg::kDroppedFrames, reg::kDroppedRecords, reg::kDroppedPixels, reg::kFormatErrors,
-                          reg::kFormat, reg::kScaleEnable, reg::kPercentile, reg::kProbeSelect, reg::kDecimShift,
-                          reg::kContrastAddr, reg::kCommit})
+                          reg::kFormat, reg::kScaleEnable, reg::kPercentile, reg::kProbeSelect, reg::kPercentile2,
+                          reg::kPersistThreshold, reg::kDecimShift, reg::kContrastAddr, reg::kCommit})
         read(addr);
     for (int s = 0; s < kScales; ++s) {
         read(reg::grad_threshold(s));
@@ -1642,7 +2036,7 @@ void Bench::check_registers()
     }
 
     // Unmapped and read-only addresses
-    read(0x038);
+    read(0x0A4);
     write(reg::kBlockId, 0);
     for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x8034), uint16_t(0x8200)}) {
         const RegResult got = read(addr);
@@ -1679,6 +2073,8 @@ void Bench::check_end()
     }
     if (probe_rst_ && apb_in_reset_ != 0)
         error(std::to_string(apb_in_reset_) + " APB access(es) reached the block while it was in reset");
+    std::printf("    compared: %s\n", comparison_summary().c_str());
+    std::fflush(stdout);
     note("SDRAM: " + std::to_string(sdram_.refreshes()) + " refreshes, " + std::to_string(refreshes_in_frames_) +
          " of them while a frame was read, " + std::to_string(sdram_.violations()) + " violations; host: " +
          std::to_string(records_received_) + " records, " + std::to_string(host_.words_to_host()) + " words");

@@ -76,6 +76,24 @@ struct Expected {
     size_t index = 0;
     uint64_t core_cycle = 0;
     std::shared_ptr<bvm::Image> frame;
+    int start = -1;
+    uint8_t threshold = 0;
+};
+
+// A frame start at the block port, with the chain restart that the testbench derives for it
+struct FrameStart {
+    int source = -1;
+    uint16_t tag = 0;
+    uint64_t cycle = 0;
+    uint64_t epoch = 0;
+    uint64_t sdram_resets = 0;
+    bool taken = false;
+    int bridge = -1;
+    int block = -1;
+    int restart = -1;
+    unsigned chain = 0;
+    std::string bridge_rule;
+    std::string block_rule;
 };
 
 struct Processed {
@@ -163,6 +181,8 @@ public:
     const std::vector<Processed>& processed_frames() const { return processed_; }
     unsigned frame_records() const { return frame_records_; }
     const std::vector<bvm::RecordHeader>& matched_headers() const { return matched_headers_; }
+    const std::vector<bvm::Record>& matched_records() const { return matched_records_; }
+    const std::vector<int>& matched_starts() const { return matched_starts_; }
     void keep_full_size_sources(int frames) { full_size_kept_ = frames; }
     unsigned partly_received_words() const;
     unsigned link_losses() const { return link_losses_; }
@@ -184,8 +204,17 @@ public:
     void disturb(const std::string& why, int frame = -1);
     int next_stored_frame(int after_frames) const;
 
+    // Chain restart derived at every frame start
+    const std::vector<FrameStart>& starts() const { return starts_; }
+    std::string describe_start(const FrameStart& start) const;
+    std::string comparison_summary() const;
+    unsigned restarts_checked(bool set) const { return set ? restarts_set_ : restarts_clear_; }
+    unsigned map_records_checked() const { return map_records_checked_; }
+    unsigned largest_count() const { return largest_count_; }
+
     // Frame store view
     int64_t source_start(int frame) const;
+    int64_t source_end(int frame) const;
     int stored_source(unsigned slot) const;
     unsigned ring_choices_beside_reader() const { return ring_choices_beside_reader_; }
 
@@ -249,11 +278,34 @@ private:
         uint32_t data;
         uint64_t epoch;
         uint32_t low;
+        uint64_t cycle;
+        uint64_t pixels;
+        uint64_t starts;
     };
     struct Transfer {
         uint16_t code;
         bool sof, eol, abort;
         uint16_t tag;
+        bool restart;
+    };
+
+    // A frame-store event, in the core cycles between which the slot manager takes it
+    enum class StoreKind { kCut, kLeave, kEnter };
+    struct StoreEvent {
+        StoreKind kind;
+        uint64_t low;
+        uint64_t high;
+        std::string what;
+    };
+    struct Window {
+        uint64_t low;
+        uint64_t high;
+    };
+    struct MapMemory {
+        bool valid = false;
+        uint64_t epoch = 0;
+        uint32_t frame = 0;
+        std::vector<uint8_t> counts;
     };
 
     void rise(int clock);
@@ -266,8 +318,15 @@ private:
 
     void on_block_reset();
     void on_block_release();
-    void take_pixel(const Transfer& t);
+    void take_pixel(Transfer t);
     void feed_model(const Transfer& t);
+    int marked_source(uint16_t code) const;
+    void derive_start(Transfer& t);
+    int bridge_restart(const FrameStart& start, std::string& rule) const;
+    void block_write_done(uint16_t addr, uint32_t data, const RegResult& got, uint64_t issued, uint64_t pixels,
+                          uint64_t starts);
+    void check_restart(const bvm::Record& got, const Expected& want);
+    void check_persistence(const bvm::Record& got, const Expected& want);
     void assemble(const Transfer& t);
     void whole_frame(const Assembly& frame);
     void create_model(uint8_t scales_built);
@@ -330,6 +389,8 @@ private:
     unsigned frame_records_ = 0;
     unsigned records_received_ = 0;
     std::vector<bvm::RecordHeader> matched_headers_;
+    std::vector<bvm::Record> matched_records_;
+    std::vector<int> matched_starts_;
     int full_size_kept_ = 12;
     bool have_sequence_ = false;
     uint16_t next_sequence_ = 0;
@@ -424,6 +485,34 @@ private:
     unsigned shared_slot_reports_ = 0;
     unsigned ring_choices_beside_reader_ = 0;
 
+    // Chain restart derivation: the frame store side from the frames sent and the host's own
+    // MODE and SOFT_RESET writes, the block side from the port and the CONTROL and COMMIT writes
+    std::vector<FrameStart> starts_;
+    int last_start_ = -1;
+    int last_taken_ = -1;
+    std::vector<StoreEvent> store_events_;
+    std::set<int> cut_frames_;
+    std::vector<Window> sdram_resets_;
+    uint64_t board_reset_cycle_ = 0;
+    bool block_enable_ = true;
+    bool block_restart_ = true;
+    std::string block_reason_ = "block reset";
+    bool block_open_ = false;
+    bool commit_armed_ = false;
+    uint32_t format_shadow_ = 0x04380780;
+    uint32_t format_active_ = 0x04380780;
+    unsigned chain_ = 0;
+    unsigned restarts_set_ = 0;
+    unsigned restarts_clear_ = 0;
+    unsigned undecided_ = 0;
+    MapMemory last_map_[bvm::kScales];
+    unsigned map_records_checked_ = 0;
+    unsigned frame_records_checked_ = 0;
+    uint64_t entries_checked_ = 0;
+    uint64_t entries_counting_ = 0;
+    unsigned largest_count_ = 0;
+    unsigned persistence_reports_ = 0;
+
     // Host side
     bool polling_ = false;
     unsigned result_low_ = 64;
@@ -455,5 +544,9 @@ struct RegisterCase {
 
 // Run until the FT600 edge after which the condition holds
 void run_to_ft600_edge(Bench& bench, const std::function<bool()>& done, const std::string& what);
+
+// Require every replay pass of a clip attempt after the first to send the records of the first pass again,
+// word for word but for the frame number, and return the number of frames compared
+unsigned check_passes_equal(Bench& bench, unsigned attempt, unsigned passes, const std::string& what);
 
 }  // namespace top

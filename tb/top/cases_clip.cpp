@@ -330,6 +330,9 @@ void clip_full_hd(Bench& bench)
                         ", expected attempt " + std::to_string(entered.attempt) + " slot " +
                         std::to_string(i % kClipSlots));
     }
+    // Check that the second pass sent the records of the first again, counts and restart flags included
+    bench.drain("the records of the last clip frame");
+    const unsigned equal = check_passes_equal(bench, entered.attempt, 2, "two replay passes");
     bench.check_end();
 
     // Report the rates
@@ -362,6 +365,11 @@ void clip_full_hd(Bench& bench)
         if (kCoreHz / mean < 20.0)
             bench.error("replay rate " + std::to_string(kCoreHz / mean) + " frames/s at the block, below 20");
     }
+    std::printf("  figure records_compared %zu frame %u map %u\n", bench.matched_records().size(),
+                bench.restarts_checked(true) + bench.restarts_checked(false), bench.map_records_checked());
+    std::printf("  figure restart_flags set %u clear %u\n", bench.restarts_checked(true), bench.restarts_checked(false));
+    std::printf("  figure persistence_largest_count %u\n", bench.largest_count());
+    std::printf("  figure second_pass_frames_equal %u of %u\n", equal, kClipSlots);
     std::printf("  figure simulated %.3f ms wall %.0f s\n", bench.now_ps() / 1e9, wall);
 }
 

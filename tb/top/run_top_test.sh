@@ -24,8 +24,8 @@ mkdir -p "$logs"
 # Planted runs must each fail with their own message. They load the contrast table
 # through the host, so that a block without its reset fill cannot hide the plant.
 if [ "$mode" = planted ]; then
-    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss"
-    expect_record="word 14 (frame score) model"
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss restart:smoke count:smoke marker:smoke undecidable:smoke pass:restart_clip_two_passes"
+    expect_record="word 15 (second frame score) model"
     expect_source="equals no source frame"
     expect_sdram="SDRAM timing violation"
     expect_sequence="sequence gap"
@@ -33,6 +33,11 @@ if [ "$mode" = planted ]; then
     expect_slot="before capture had it whole"
     expect_replay="reached the block first with slot 1"
     expect_link="sequence gap"
+    expect_restart="has the restart flag"
+    expect_count="persistence count"
+    expect_marker="by its first pixel"
+    expect_undecidable="undecidable restart"
+    expect_pass="the first pass sent"
 elif [ "$mode" = mutants ]; then
     # Each design copy breaks one frame-store rule, and every case named with it must fail
     runs=${TOP_MUTANT_RUNS:-}

@@ -1237,6 +1237,11 @@ void full_hd(Bench& bench)
     std::printf("    SDRAM data cycles %llu of %llu clk_sdram cycles between the two frame records, occupancy %.1f%%\n",
                 static_cast<unsigned long long>(data), static_cast<unsigned long long>(edges),
                 100.0 * double(data) / double(edges));
+    std::printf("    records equal to the model: %zu, %u frame records and %u map records\n",
+                bench.matched_records().size(), bench.restarts_checked(true) + bench.restarts_checked(false),
+                bench.map_records_checked());
+    std::printf("    restart flags as derived: set in %u frame(s), clear in %u; largest persistence count %u\n",
+                bench.restarts_checked(true), bench.restarts_checked(false), bench.largest_count());
     std::printf("    simulated %.3f ms, wall time %.0f s\n", bench.now_ps() / 1e9, wall);
 }
 

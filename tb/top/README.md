@@ -2,7 +2,7 @@
 
 The testbench drives `bvm_fpga` in Verilator with the five clocks, the PLL lock inputs and the board reset, and connects the three bus-functional models in `tb/bfm/`: the BT.1120 receiver on the video pins, the SDR SDRAM on the memory pins and the FT600 chip with its host on the USB pins. The host does everything through the FT600. It programs the FPGA and block registers, turns on continuous mode and keeps issuing RESULT_READ while frames run, under random TXE# and RXF# back-pressure.
 
-The fixed-point model in `model/` is linked in and runs beside the design. Every transfer on the block's pixel port, and every block reset, is taken from the `mon_` outputs and fed to the model, so the model sees exactly what the block saw. Each record the host receives must equal the model's next record word for word.
+The fixed-point model in `model/` is linked in and runs beside the design. Every transfer on the block's pixel port, and every block reset, is taken from the `mon_` outputs and fed to the model, so the model sees exactly what the block saw. The one exception is the chain restart bit (`pix_restart`), which the testbench never reads from the design. It derives the bit of every frame start from the frames it sent and the frame-store rules, and gives the model that (see Chain restart). Each record the host receives must equal the model's next record word for word.
 
 ## Scheduler
 
@@ -30,9 +30,21 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is either lost, with a gap of one, or sent again whole as the first record after the link returns (see Link loss). |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
+| Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
+| Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
 
 The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
+
+## Chain restart
+
+Every source frame carries its number, modulo 1,000 and plus 8, in its first pixel, so the testbench names the source frame of every frame start at the block as it arrives, and checks the name against the whole frame at its end. At each frame start it derives two things.
+
+The speed bridge's restart bit follows the restart rule of the slot manager in the Frame store protocol document. A clip frame restarts at slot 0, and a later slot continues only after the slot before it of the same attempt. A continuous frame continues only after the frame three source frames before it, with no capture cut planned in the frames between, no SDRAM-domain or board reset since that frame's start at the block, and no MODE write that left continuous mode between the two stores. The testbench records the core cycles between which it issued each MODE and SOFT_RESET write and had its answer, plus 200, and takes the slot manager's decision on a frame as falling within 1,000 core cycles of the frame's first active line at the receiver. An event whose window overlaps the decision on either frame, where the frame-store rules cannot settle the order, leaves the bit undecided.
+
+The block's own causes come from the port and from the host's CONTROL, COMMIT and FORMAT writes: a block reset, a frame discarded by an abort, a broken line or CONTROL.enable cleared inside it, a start dropped while CONTROL.enable is 0, and an armed commit, which the next frame taken applies. A CONTROL write that changes enable or a COMMIT write with a frame start between its issue and its answer is undecidable, because neither the testbench nor the model then knows which side of the write the start fell on.
+
+The expected flag is set where either side gives 1 and clear where both give 0. Any other frame start that the block takes fails the case with `undecidable restart`, and the cases are built so that none arises. The model gets the derived restart bit with each frame start, or 0 where it is undecided and the block restarts anyway, so that the model's own block-side rule is still compared.
 
 ## Cases
 
@@ -69,7 +81,14 @@ The testbench also watches the block's own reset, APB and result ports, the slot
 | `trace_capture` | three trace captures read through the FT600, each compared word for word with the block's debug port as the testbench recorded it: a level match at a known pixel that wraps the memory, a software trigger before the pre-trigger count fills, and an edge match armed twice (see Trace buffer in the documents) |
 | `full_hd` | 1920 x 1080 in 2200 x 1125, two processed frames, outside CI |
 | `clip_attempt_survives_resets` | clip record, an SDRAM reset in mid-recording, a core reset with the block in row 120, and an SDRAM reset of the complete clip. The records after each SDRAM reset must name attempts above every one before it, and the core reset must leave the attempt as it was (about 21 s of wall time) |
-| `clip_full_hd` | 1920 x 1080 at 60 Hz, a clip recorded with a replay count of 2, so that one pass overlaps the recording and one replays the stored clip, with SDRAM occupancy and replay rate, outside CI (`make top-test-clip`) |
+| `clip_full_hd` | 1920 x 1080 at 60 Hz, a clip recorded with a replay count of 2, so that one pass overlaps the recording and one replays the stored clip, with SDRAM occupancy and replay rate, outside CI (`make top-test-clip`). The second pass must send the records of the first again, word for word but for the frame number |
+| `restart_continuous_skip` | continuous mode with a threshold of 0, `clk_core` at 16.7 MHz until the reader takes a frame six source frames after the last, then at 50 MHz again. The frame after the skip restarts from the speed bridge alone, and the next two count 2 and 3 |
+| `restart_continuous_abort` | a sync error in a stored frame. The next frame start is stored and restarts, and the one three frames later continues the chain |
+| `restart_clip_two_passes` | clip record with a replay count of 2 and a threshold of 0. Slot k counts k + 1 in both passes, and the second pass repeats the records of the first |
+| `restart_new_attempt_after_abort` | a sync error in frame 3 of a recording with the replay running. Slot 0 of the new attempt restarts and slots 1 and 2 continue |
+| `restart_resets_mid_frame` | a core reset and then an SDRAM-domain reset, each with the block in mid-frame. The first frame scored after each restarts, and the next two continue |
+| `finding11_disabled_continuous_frame` | CONTROL.enable cleared between two continuous frames and set again after the next one has passed whole. The speed bridge sends the frame after it as the next stored frame, and the block must restart the chain |
+| `finding11_disabled_pass_boundary` | clip record with a replay count of 1. After the pass, CONTROL.enable is cleared and MODE raises the count to 2, so that slot 0 of the second pass is dropped, and enable is set again in its row 60. Slot 1 comes as the next slot and must restart |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
 
@@ -97,6 +116,8 @@ In `usb_lock_loss_mid_command` the cut write must get no answer. After the resyn
 
 The FT600 model can raise RXF# between any two words, whereas the chip does so only between USB packets, and the host protocol keeps every command within one packet. The testbench therefore switches the model's RXF# gaps off from a link loss, a clock stop or a board reset until FPGA_ID has been answered, so that the bridge's drop after a reset cannot end inside a command. Note also that the host of `usb_glitch_commands` queues six writes and the FT600 model checks every response header against the oldest open command. The Host protocol document allows a response that a stop cut to take its last words from the next one, so a stop in the middle of the responses would fail this case although the design behaves as documented. With seed 1 no write of the batch is answered before the link reset at any of the three stops.
 
+The `restart_` and `finding11_` cases set PERSIST_THRESHOLD to 0 with a commit, so that every count of a frame equals its chain length, and each checks the derived restart, the chain length and the received flag of the frames around its event. Clip frames reach the block about 5,650 core cycles apart, because the next start waits at the block's barrier. Clearing CONTROL.enable there releases the waiting start in the same cycle, since pix_ready is high while the block is disabled, so that start always falls between the write's issue and its answer and cannot be ordered. `finding11_disabled_pass_boundary` therefore ends the first pass with the replay count, clears enable while no start waits, and starts the second pass with a higher count.
+
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
 ## Running
@@ -104,7 +125,7 @@ The `cex_` and `model_` cases repeat, through the whole design, the counterexamp
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | six runs of `smoke`, one of `cex_new_attempt_overruns_reader` and one of `usb_clock_loss` with a planted fault each, which must all be caught by their own check |
+| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss` and one of `restart_clip_two_passes` with a planted fault each, which must all be caught by their own check |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
 | `make top-test-mutants` | builds nine design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
@@ -122,6 +143,11 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `slot` | every source frame taken as sent whole 2 s late | whole-slot rule |
 | `replay` | the first slot of every attempt taken as one higher | replay order |
 | `link` | the first whole record after the link loss is thrown away, so the cut record never comes again, or a second record is lost | sequence gap |
+| `restart` | every derived restart flag inverted | restart flag |
+| `count` | one persistence count of the eighth map record raised by one after the model comparison | persistence rule |
+| `marker` | every frame start named as the source frame after its own | frame name at the start against the whole frame |
+| `undecidable` | every MODE write taken as leaving continuous mode at any time up to 20 s after it | undecidable restart |
+| `pass` | one word of slot 5 of the second pass changed after the model comparison | pass comparison |
 
 The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
 
