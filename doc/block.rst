@@ -20,7 +20,7 @@ coarsest scales with their decimator stages, and ``SCALE_ENABLE`` then reads 0 f
      - Contents
    * - ``bvm_frame_ctrl``
      - ``clk_core``
-     - pixel port, frame position, counters, barrier sequence
+     - pixel port, frame position, counters, chain restart, barrier sequence
    * - ``bvm_decimator``
      - ``clk_scale[s]``, output on ``clk_scale[s+1]``
      - stage s to s+1: 4-tap filters, line buffer, output queue
@@ -38,7 +38,7 @@ coarsest scales with their decimator stages, and ``SCALE_ENABLE`` then reads 0 f
      - one step table, two 1024 x 16 banks (``bvm_sram_2p``), four in each scale
    * - ``bvm_pool``
      - ``clk_scale[s]`` behind a clock gate
-     - visibility histogram, percentile scan, block map
+     - visibility histogram, percentile scan, block map, persistence counts
    * - ``bvm_record_writer``
      - ``clk_core``
      - map and frame records, record drop rule
@@ -320,21 +320,56 @@ Block map
 ~~~~~~~~~
 
 A row of 30 block accumulators (8 bits each) takes the maximum vis of each block in the current
-block row. When the first centre of the next block row arrives, or at the barrier, the accumulators
-are copied into a 30-entry drain register and cleared, and the drain register is written to the
-map RAM at ``{block row, block column}``, one block per cycle. Two drains are at least one block
-row of pixels apart, which is at least 60 pixel cycles (four rows of 15 pixels at scale 4 of the
-smallest frame), while a drain takes at most 30 cycles. A 17-bit mask records which block rows
-were written in the frame, and the record writer reads a block of an unwritten row as 0, so the map
-RAM is never cleared. The map RAM is 1024 x 16 so that a later 8-bit count per block fits beside
-the maximum.
+block row. When the first centre of the next block row arrives, or when the barrier starts, the
+accumulators are copied into a 30-entry drain register and cleared. The drain register is then
+written to the map RAM at ``{block row, block column}``, one block per cycle, as the 16-bit word
+``{count, max_vis}``, and zeros are shifted in behind it. A drain takes ``nbx + 1`` cycles, one to
+start and one for each block. Two drains are at least one block row of pixels apart, which is at
+least 60 pixel cycles (four rows of 15 pixels at scale 4 of the smallest frame), so a drain of at
+most 31 cycles has always ended before the next one starts.
+
+At the barrier the unit writes the last block row (the flush) and then fills every block row that
+no centre reached with max_vis 0. These are the rows below the flushed one and the rows above
+``FIRST_ROW = 7 >> (6 - s)``, the first block row that can hold a centre. The fill starts at the
+row after the flushed one, wraps from row ``nby - 1`` to row 0 and stops at ``FIRST_ROW``, one
+drain for each row. Every entry of the map is therefore written in every scored frame, and the map
+RAM is never cleared. At 1080p scale 4 fills rows 15, 16 and 0, scale 3 fills row 16, and the other
+scales fill none. A discarded frame neither flushes nor fills.
+
+Each write is preceded by a read of the same entry one cycle earlier, which returns the word of the
+previous scored frame. While column c is written, column c + 1 is read, so the read and write
+ports of the map RAM never carry one address in one cycle. In the cycle that starts a drain the
+read address is column 0 of the row to be written. It is taken from registers (the accumulator row
+or the fill row), so the start decision drives only the read enable. The record writer reads the
+map through the same read port, but only after every pooling unit has finished its fill. A
+simulation check in ``bvm_pool``, left out of synthesis, stops the simulation if a record read
+meets a drain, if a drain reads the entry that it writes, or if a drain starts before the previous
+one has ended.
+
+Persistence count
+~~~~~~~~~~~~~~~~~
+
+The count beside max_vis follows the rule of the Specification (Persistence chain). The previous
+count is bits 15:8 of the word read ahead of the write, or 0 when the pool's ``restart`` input is
+set. An entry whose max_vis is below ``PERSIST_THRESHOLD`` is written with count 0, and any other
+entry with the previous count plus one. A previous count of all ones is kept as it is, which gives
+the saturation. With a threshold of 0 the comparison never holds, so every entry counts, the filled
+rows included.
+
+``restart`` is the frame's restart flag from the frame control. It changes only when a frame
+starts, so every drain and fill of one frame, the barrier's included, treats the stored words
+alike. When it is set the stored count is not used, so the random contents of the map RAM after
+power-up never reach a record, because the first frame after a reset restarts its chain.
 
 Percentile
 ~~~~~~~~~~
 
-At the barrier the unit computes ``K = max(1, (N * q) >> 16)`` by shift and add in 16 cycles, from
-its own count of scored centres. It then reads bins 255 down to 0, one per cycle, adds each to a
-running sum, and keeps the first bin at which the sum reaches K. Each bin is written to zero one
+At the barrier the unit forms the ranks K and K2 of the Specification (Pooling) from its own count
+of scored centres, on one 40-bit shift-and-add accumulator in two passes of 16 cycles. The first
+pass multiplies by q and leaves K in a register, and the second multiplies by q2 and leaves K2 in
+the accumulator. The unit then reads bins 255 down to 0, one per cycle, and adds each to a running
+sum. Two comparators with their own found flags keep the first bin at which the sum reaches K (P)
+and the first at which it reaches K2 (P2), so one scan finds both. Each bin is written to zero one
 cycle after its read, so a read and a write never share an address. A discarded frame runs the
 same scan only to clear the histogram. After reset the block runs this clearing scan once before
 it accepts a frame. The scan ends long before the contrast table fill, so it never delays the first
@@ -381,6 +416,14 @@ discards the frame in the next cycle (``DROPPED_FRAMES`` + 1), and the barrier t
 other discard. A pixel taken in the same cycle as the ``CONTROL`` write still sees the old value.
 An armed commit waits until a frame starts after ``enable`` is set again.
 
+The frame control keeps a chain-break flag for the restart rule of the Specification (Persistence
+chain). The flag is set by reset, by every discard (a format error or an abandoned frame), by the
+commit swap and by a ``pix_sof`` dropped while ``CONTROL.enable`` is 0, and it is cleared by a
+taken start. At a taken start the frame's restart flag (``frame_restart``) is loaded with the
+chain-break flag or ``pix_restart`` and then holds until the next taken start. Every pooling unit
+and the record writer read it. A start whose own pixel breaks the line format is discarded in the
+cycle in which it is taken, so a set of the chain-break flag wins over the clear.
+
 After the last pixel of a frame, or after a discard, the barrier runs these steps.
 
 .. list-table:: Barrier sequence
@@ -391,11 +434,13 @@ After the last pixel of a frame, or after a discard, the barrier runs these step
    * - drain
      - wait until no pixel is left in any scale
    * - flush
-     - write the last block row to the map RAM (nbx cycles)
+     - write the last block row to the map RAM (``nbx + 1`` cycles)
+   * - fill
+     - write every block row that no centre reached with max_vis 0 (``nbx + 1`` cycles a row)
    * - quantile
-     - form K from N and q (16 cycles)
+     - form K from N and q, then K2 from N and q2 (32 cycles)
    * - scan
-     - find the percentile and clear the histogram (256 reads)
+     - find both percentiles and clear the histogram (256 reads)
    * - records
      - send the map record of every enabled scale, then the frame record
    * - release
@@ -404,11 +449,14 @@ After the last pixel of a frame, or after a discard, the barrier runs these step
      - swap the shadow registers and tables in the cycle before the ``pix_sof`` is accepted, when armed
 
 The drain waits for every decimator stage, every scale pipeline, every score engine and every
-pooling unit to be empty. Each pooling unit then runs its flush, quantile and scan on its own
-phase, so scale 4 takes 16 core cycles per step and finishes last, about
-``16 * (nbx + 16 + 256)`` cycles after the drain. The record writer reads each map entry on the
-phase of its scale, which costs ``nbx * nby * (1 + 2 + 4 + 8 + 16)`` cycles for the five map
-records.
+pooling unit to be empty. Each pooling unit then runs these steps on its own phase, so scale 4
+takes 16 core cycles per step and finishes last. A unit starts its flush and its quantile in the
+same cycle, and its scan does not end before the last filled row has been written. Scale 4 flushes
+one row and fills at most three at any legal frame, which takes at most 4 x 31 = 124 of its
+cycles, fewer than the 32 + 256 of the quantile and the scan. Scale 4 therefore finishes about
+``16 * (32 + 256)`` cycles after the drain whatever the map size. The record writer reads each map
+entry on the phase of its scale, which costs ``nbx * nby * (1 + 2 + 4 + 8 + 16)`` cycles for the
+five map records.
 
 The smoke test measures the time from the last pixel to the next accepted ``pix_sof`` with
 ``res_ready`` high, no commit armed and every scale enabled.
@@ -422,16 +470,31 @@ The smoke test measures the time from the last pixel to the next accepted ``pix_
      - Share of the frame's pixel cycles
    * - 240 x 240
      - 4 x 4
-     - 5,487
-     - 9.5%
+     - 5,651
+     - 9.8%
    * - 1920 x 1080
      - 30 x 17
-     - 21,217
+     - 20,961
      - 1.0%
 
-At 1920 x 1080 the map reads account for 510 x 31 = 15,810 of the 21,217 cycles. A discarded frame skips the flush,
-the quantile and the records. Every result word waits on ``res_ready``, so a slow sink lengthens
-the records step, and an armed commit adds one cycle.
+At 1920 x 1080 the map reads account for 510 x 31 = 15,810 of the 20,961 cycles, and at
+240 x 240 for 16 x 31 = 496 of the 5,651. The rest, 5,151 and 5,155 cycles, hardly depends on
+the frame size. About 16 x 288 = 4,608 of it is the rank passes and the scan of scale 4, and the
+drain, the record headers and the frame record make up the remainder. A
+discarded frame skips the flush, the fill, the quantile and the records. Every result word waits on
+``res_ready``, so a slow sink lengthens the records step, and an armed commit adds one cycle.
+
+Record writer
+-------------
+
+The record writer sends the map records of the enabled scales and then the frame record, in the
+layouts of the Specification (Result records). Each map entry is read on the phase of its scale
+and sent as ``{16'b0, count, max_vis}``. Bit 5 of word 2 of every record is ``frame_restart``.
+
+The frame record is 16 words long. Five multipliers weight P of every scale when the records
+start, and their sum is registered as S. While S leaves as word 14, the same multipliers weight P2,
+and S2 is registered one cycle later. Word 15 (S2) therefore follows word 14 after one idle cycle,
+also with ``res_ready`` high.
 
 Registers and commit
 --------------------
@@ -527,7 +590,7 @@ read 0. The window, engine and pooling selections show scale 0 only. Every field
 belongs to the centre whose vis is on the bus, because the engine delays the earlier fields to its
 output stage. The step levels are ``min(255, (p[k] + 2048) >> 12)`` before the mask, so vis equals
 the largest of them unless the centre is masked. The pooling states are 0 idle, 1
-flush, 2 flush wait, 3 quantile, 4 scan and 5 done. The record writer states are 0 idle, 1 select, 2
+quantile, 2 scan and 3 done. The record writer states are 0 idle, 1 select, 2
 map size, 3 map start, 4 map header, 5 map payload, 6 frame start, 7 frame record and 8 done.
 
 .. list-table:: Probe selections

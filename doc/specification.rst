@@ -307,13 +307,16 @@ counts the slots of one pass.
 Frame barrier and parameter commit
 ----------------------------------
 
-After the last pixel of a frame the block drains every scale, finds each percentile,
-emits the frame's records and clears its pooling state. A pix_sof that arrives
-before this has finished waits, with pix_ready low, until it has (the frame
-barrier). With five scales the barrier lasts 21,217 core cycles at 1080p, 1.0% of
-the frame's pixel cycles (Block micro-architecture gives the sequence). Most of it
-is the record writer reading each map entry on the phase of its scale and the
-percentile scan of scale 4, which steps once in 16 cycles.
+After the last pixel of a frame the block drains every scale, writes the map rows
+that no centre reached, finds both percentiles of every scale, emits the frame's
+records and clears its pooling state. A pix_sof that arrives before this has
+finished waits, with pix_ready low, until it has (the frame barrier). With five
+scales the block's smoke test measures a barrier of 20,961 core cycles at 1080p,
+1.0% of the frame's 2,073,600 pixel cycles (Block micro-architecture gives the
+sequence). Most of it is the record writer reading each map entry on the phase of
+its scale, and the two rank passes and the percentile scan of scale 4, which steps
+once in 16 cycles. The map rows without a centre are written beside the rank passes
+and the scan and end before them, so they add no cycles.
 
 Parameters are written into shadow copies. A write of 1 to COMMIT arms a swap, which
 is applied at the barrier in the cycle before the next pix_sof is taken: every
@@ -398,9 +401,9 @@ Change                                     Reason
 A parameter commit is applied at the       A swap carried with the frame-start marker through each scale would
 frame barrier, with pix_ready held low     let a scale finish frame N with the parameters of frame N + 1 when
 until the previous frame has emitted its   frames follow without a gap (clip replay). Holding the next frame for
-records                                    the barrier costs 21,217 core cycles at 1080p with five scales, and
-                                           pixel cycles plus barrier still take only 84% of the 2,500,000 cycles
-                                           between every third frame.
+records                                    the barrier costs 20,961 core cycles at 1080p with five scales (block
+                                           smoke test), and pixel cycles plus barrier still take only 84% of the
+                                           2,500,000 cycles between every third frame.
 The window vector is reloaded at column 0  A window vector carried across rows never recovers from a mismatch
 of every row                               with its delay line, after a reset in mid-frame or from random
                                            storage at power-up.
