@@ -19,6 +19,12 @@ HOLD_SLACK = re.compile(r"^(pass|FAIL)\s+\S+\s+(\S+)\s+worst hold slack\s+(-?[0-
 LEFT_OUT = re.compile(r"^gate-smoke: left out in the gate build: (.+)$")
 REPLAY_RATE = re.compile(r"^\s+figure replay_frames_per_s ([0-9.]+)")
 OCCUPANCY = re.compile(r"^\s+figure sdram_data_rate record_with_replay ([0-9.]+) MB/s, ([0-9.]+) % of")
+FULL_RECORDS = re.compile(r"records equal to the model: (\d+), (\d+) frame records and (\d+) map records")
+FULL_RESTARTS = re.compile(r"restart flags as derived: set in (\d+) frame\(s\), clear in (\d+)")
+CLIP_RECORDS = re.compile(r"^\s+figure records_compared (\d+) frame (\d+) map (\d+)")
+CLIP_RESTARTS = re.compile(r"^\s+figure restart_flags set (\d+) clear (\d+)")
+CLIP_PASSES = re.compile(r"^\s+figure second_pass_frames_equal (\d+) of (\d+)")
+CLIP_FRAMES = 40
 
 
 class Table:
@@ -105,6 +111,18 @@ def routed_checks(table, flow, seed):
               and all(match.group(1) == "pass" for match in clocks), figure)
 
 
+def record_check(table, check, records, restarts, frames):
+    """Every frame record matched the model and carried the restart flag that the testbench derived."""
+    if not records or not restarts:
+        table.add(check, False, "no record or restart line in the log")
+        return
+    total, frame, maps = (int(value) for value in records.groups())
+    flagged = int(restarts.group(1)) + int(restarts.group(2))
+    table.add(check, frame == frames and flagged == frame and total == frame + maps,
+              f"{total} records equal to the model ({frame} frame, {maps} map), restart flag as derived in "
+              f"{flagged} frames (set in {restarts.group(1)})")
+
+
 def write_good_run(build):
     """A release run in which every check passed."""
     for seed in range(1, 5):
@@ -123,6 +141,8 @@ def write_good_run(build):
     (build / "flow" / "bvm_top.bit").write_bytes(b"\xff" * 64)
     logs = {
         "top/full.log": "case full_hd (seed 1)\n    implied processed rate at 50 MHz: 23.80 frames/s (target 20)\n"
+                        "    records equal to the model: 12, 2 frame records and 10 map records\n"
+                        "    restart flags as derived: set in 1 frame(s), clear in 1; largest persistence count 2\n"
                         "PASS full_hd\n1 passed, 0 failed\n",
         "model/tb-fpga/run.log": "case full_hd (fpga view)\n  pass\n1 passed, 0 failed\n",
         "model/tb-asic/run.log": "case full_hd (asic view)\n  pass\n1 passed, 0 failed\n",
@@ -132,7 +152,10 @@ def write_good_run(build):
         "release/fourstate/four-state.log": "four-state: reset passed\n1 passed, 0 failed\n",
         "top/clip/clip_full_hd.log": "case clip_full_hd (seed 1)\n"
                                      "  figure sdram_data_rate record_with_replay 231.9 MB/s, 62.3 % of 372 MB/s\n"
-                                     "  figure replay_frames_per_s 23.87 target 20\nPASS clip_full_hd\n"
+                                     "  figure replay_frames_per_s 23.87 target 20\n"
+                                     "  figure records_compared 240 frame 40 map 200\n"
+                                     "  figure restart_flags set 2 clear 38\n"
+                                     "  figure second_pass_frames_equal 20 of 20\nPASS clip_full_hd\n"
                                      "1 passed, 0 failed\n",
         "pins/pin-smoke.log": "pin-smoke: a frame reached the block\n1 passed, 0 failed\n",
         "release/model.log": "check: frame_store.m, no error found\n7 passed, 0 failed\n",
@@ -168,6 +191,12 @@ def selftest():
             "case clip_full_hd\n1 passed, 0 failed\n"),
         "pin-level smoke failed": lambda build: (build / "pins/pin-smoke.log").write_text("0 passed, 1 failed\n"),
         "protocol model log missing": lambda build: (build / "release/model.log").unlink(),
+        "full-size run without its restart line": lambda build: (build / "top/full.log").write_text(
+            (build / "top/full.log").read_text().replace("restart flags as derived", "restart flags")),
+        "clip second pass differs": lambda build: (build / "top/clip/clip_full_hd.log").write_text(
+            (build / "top/clip/clip_full_hd.log").read_text().replace("equal 20 of 20", "equal 19 of 20")),
+        "clip frame without a derived restart": lambda build: (build / "top/clip/clip_full_hd.log").write_text(
+            (build / "top/clip/clip_full_hd.log").read_text().replace("set 2 clear 38", "set 2 clear 37")),
         "hold violated": lambda build: (build / "flow/seed-2/hold.txt").write_text(
             "FAIL  seed-2  clk_core   worst hold slack -0.012 ns\n0 passed, 1 failed\n"),
     }
@@ -227,6 +256,8 @@ def main():
         table.add("processed frame rate", float(rate.group(1)) >= 20.0, f"{rate.group(1)} frames/s at 1920 x 1080")
     else:
         table.add("processed frame rate", False, "no rate line in the full-size log")
+    record_check(table, "full-size records and restart flags", FULL_RECORDS.search(text or ""),
+                 FULL_RESTARTS.search(text or ""), 2)
     for view in ("fpga", "asic"):
         test_log(table, f"full-size block testbench, {view} view", build / "model" / f"tb-{view}" / "run.log",
                  "case full_hd")
@@ -263,6 +294,12 @@ def main():
                   f"{occupancy[0].group(1)} MB/s ({occupancy[0].group(2)}% of 372 MB/s)")
     else:
         table.add("clip replay rate and SDRAM use", False, "no replay rate or occupancy line in the clip log")
+
+    first = lambda pattern: next((match for match in map(pattern.match, lines) if match), None)
+    record_check(table, "clip records and restart flags", first(CLIP_RECORDS), first(CLIP_RESTARTS), CLIP_FRAMES)
+    passes = first(CLIP_PASSES)
+    table.add("clip second pass equal to the first", bool(passes) and passes.group(1) == passes.group(2) == "20",
+              f"{passes.group(1)} of {passes.group(2)} frames" if passes else "no pass comparison line in the clip log")
 
     # Every figure must come from the sources as they are now
     root = Path(__file__).resolve().parent.parent
