@@ -144,8 +144,8 @@ def write_good_run(build):
                         "    records equal to the model: 12, 2 frame records and 10 map records\n"
                         "    restart flags as derived: set in 1 frame(s), clear in 1; largest persistence count 2\n"
                         "PASS full_hd\n1 passed, 0 failed\n",
-        "model/tb-fpga/run.log": "case full_hd (fpga view)\n  pass\n1 passed, 0 failed\n",
-        "model/tb-asic/run.log": "case full_hd (asic view)\n  pass\n1 passed, 0 failed\n",
+        "model/tb-fpga/run-1.log": "case full_hd (fpga view)\n  pass\n1 passed, 0 failed\n",
+        "model/tb-asic/run-1.log": "case full_hd (asic view)\n  pass\n1 passed, 0 failed\n",
         "release/coverage/summary.txt": "total      1000    950   95.0%\ncoverage: total line coverage 95.0% meets 90%\n",
         "release/gate/gate-smoke.log": "gate-smoke: netlist and RTL agree\n"
                                        "gate-smoke: left out in the gate build: slot manager checks\n3 passed, 0 failed\n",
@@ -259,7 +259,7 @@ def main():
     record_check(table, "full-size records and restart flags", FULL_RECORDS.search(text or ""),
                  FULL_RESTARTS.search(text or ""), 2)
     for view in ("fpga", "asic"):
-        test_log(table, f"full-size block testbench, {view} view", build / "model" / f"tb-{view}" / "run.log",
+        test_log(table, f"full-size block testbench, {view} view", build / "model" / f"tb-{view}" / "run-1.log",
                  "case full_hd")
 
     # Release checks of this fragment
@@ -307,8 +307,8 @@ def main():
     newest = max((path.stat().st_mtime for path in sources), default=0.0)
     inputs = [build / "flow" / f"seed-{seed}" / name for seed in seeds
               for name in ("summary.txt", "crossings.txt", "hold.txt")]
-    inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run.log",
-               build / "model" / "tb-asic" / "run.log", build / "release" / "coverage" / "summary.txt",
+    inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run-1.log",
+               build / "model" / "tb-asic" / "run-1.log", build / "release" / "coverage" / "summary.txt",
                build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log",
                build / "top" / "clip" / "clip_full_hd.log", build / "pins" / "pin-smoke.log",
                build / "release" / "model.log"]
