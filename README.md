@@ -10,13 +10,16 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 1.2. It builds the whole prototype: capture, the speed bridge in
+This is release 2.0. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
 score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
-clock monitor and its late-beat check, and the trace buffer. Every figure of the
-release comes from one run of `make release` on a clean clone of commit c8af07e,
-recorded in `runs/release-1.2.md`. Later commits change only documents and run
-records.
+clock monitor and its late-beat check, and the trace buffer. Against release 1.2
+every pooling unit reports a second percentile (P2 per scale and the frame score
+S2) and keeps a temporal persistence count per block, which restarts whenever a
+frame does not follow the last one scored. The records are version 2, and the host
+tool reads versions 1 and 2. Every figure of the release comes from one run of
+`make release` on a clean clone of commit b1bb657, recorded in
+`runs/release-2.0.md`. Later commits change only documents and run records.
 
 ## Layout
 
@@ -74,52 +77,57 @@ The full-size runs are outside CI:
 | `make model` | the Murphi frame-store model (needs Debian's rumur) |
 | `make bitstream` | the bitstream of the committed seed (2) |
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
+| `make block-growth` | the block synthesized with its hierarchy kept, from this tree and from release 1.2, and every unit's growth against the 10% limit |
+| `make -j4 block-ooc-seeds` | the block alone out of context at 67 MHz on seeds 1 to 4 |
 | `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation and of the pause harness, about four hours in pairs (CI runs the bounded checks); the pause harness's transmit proof is undecided (known issue 4) |
 | `make release-report` | the table of release figures, which fails on any missing, failed or stale result |
 
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 1.2 is `runs/release-1.2.md`, one `make -j8 release` on a clean clone
-of commit c8af07e. CI figures are from `.ci/run` on a fresh clone of the commit
+used. Release 2.0 is `runs/release-2.0.md`, one `make -j8 release` on a clean clone
+of commit b1bb657. CI figures are from `.ci/run` on a fresh clone of the commit
 named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,949 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-1.2.md` | c8af07e |
-| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records matched; replay 23.87 frames/s at the block | `runs/release-1.2.md` | c8af07e |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.48% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-1.2.md` | c8af07e |
-| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched | `make top-test` (29 passed), `make block-test` (21 passed a view), `runs/release-1.2.md` | c8af07e |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,693 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-2.0.md` | b1bb657 |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records equal to the model, the second pass equal to the first in 20 of 20 frames; replay 23.87 frames/s at the block | `runs/release-2.0.md` | b1bb657 |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.48% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-2.0.md` | b1bb657 |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched, P2, S2 and the persistence maps included | `make top-test` (41 passed), `make block-test` (59 passed), `runs/release-2.0.md` | b1bb657 |
+| Second percentile and persistence | P2 per scale, S2, a count per block saturating at 255, restarted on every cause | block cases for each restart cause, saturation at 255, thresholds T - 1, T and 255, q2 at q, below it, 0 and 65535, model-exact in both views; top-level cases derive every frame's restart from the bench's own writes and compare it with each record's flag; at full size 40 clip frames and 2 continuous frames carry the derived flag | `make block-test`, `make top-test`, `runs/release-2.0.md` | b1bb657 |
+| Design review finding 11 (start dropped while disabled) | the chain restarts | block case dropped_restart_bit, top-level cases finding11_disabled_continuous_frame and finding11_disabled_pass_boundary pass; design copy block-dropped-start-kept caught by both top-level cases | `make block-test`, `make top-test`, `make top-test-mutants` (19 passed) | 6febd83 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
-| Both wrapper views agree | identical | identical transcripts in every block case (70,835 lines) and at 1920 x 1080 | `make block-test`, `runs/release-1.2.md` | c8af07e |
-| USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-1.2.md` | c8af07e |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.90, 191.94, 188.61, 192.64 MHz on seeds 1 to 4, committed seed 2 | `runs/release-1.2.md` | c8af07e |
-| clk_sdram | 133.33 MHz | 180.67, 181.69, 181.59, 175.59 MHz | `runs/release-1.2.md` | c8af07e |
-| clk_core | 50 MHz | 72.74, 69.79, 67.24, 69.76 MHz | `runs/release-1.2.md` | c8af07e |
-| clk_usb | 100 MHz | 129.45, 143.18, 130.45, 133.01 MHz (101.67 to 114.03 MHz on commit a4614c6, before the fit compare was shortened) | `runs/release-1.2.md` | c8af07e |
-| clk_ref | 25 MHz | 83.63, 77.63, 75.59, 85.46 MHz | `runs/release-1.2.md` | c8af07e |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 733.68, 625.39, 766.28, 641.03 MHz | `runs/release-1.2.md` | c8af07e |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_core, seed 4), 0.359 ns or more on every other clock and seed | `runs/release-1.2.md` | c8af07e |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.273 ns of a 10 ns bound | `runs/release-1.2.md` | c8af07e |
-| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-1.2.md` | c8af07e |
-| Bitstream | packs | 1,408,360 bytes from seed 2 | `runs/release-1.2.md` | c8af07e |
+| Both wrapper views agree | identical | identical transcripts in every block case (74,057 lines) and at 1920 x 1080 | `make block-test`, `runs/release-2.0.md` | b1bb657 |
+| USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 185.49, 191.72, 188.57, 188.25 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.0.md` | b1bb657 |
+| clk_sdram | 133.33 MHz | 178.60, 179.69, 164.07, 180.18 MHz | `runs/release-2.0.md` | b1bb657 |
+| clk_core | 50 MHz | 73.76, 79.17, 76.21, 81.66 MHz | `runs/release-2.0.md` | b1bb657 |
+| clk_usb | 100 MHz | 134.39, 129.72, 133.08, 126.09 MHz | `runs/release-2.0.md` | b1bb657 |
+| clk_ref | 25 MHz | 81.76, 81.02, 79.09, 80.64 MHz | `runs/release-2.0.md` | b1bb657 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 736.92, 700.28, 741.84, 707.21 MHz | `runs/release-2.0.md` | b1bb657 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 1), 0.359 ns or more on every other clock and seed | `runs/release-2.0.md` | b1bb657 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.462 ns of a 10 ns bound | `runs/release-2.0.md` | b1bb657 |
+| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.0.md` | b1bb657 |
+| Bitstream | packs | 1,421,093 bytes from seed 2 | `runs/release-2.0.md` | b1bb657 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
-| Block alone, a third above its clock | 67 MHz | 82.16, 74.13, 83.24, 80.33 MHz on seeds 1 to 4 with the four-step engines | `runs/ooc-block-engine.md` | 3532b24 |
+| Block alone, a third above its clock | 67 MHz | 82.07, 85.26, 84.65, 86.35 MHz on seeds 1 to 4 with the second percentile and the persistence count | `runs/ooc-block-2.0.md` | 452fdba |
+| Growth of every unit against release 1.2 | at most 10% in LUT4, FF, EBR and multipliers, no new block EBR | met: largest growth 7.0% (pooling units, 8,237 to 8,816 LUT4), register file 4.3% in FF, record writer 4.6% in LUT4, EBR 135 before and after, multipliers unchanged | `make block-growth` (29 passed), `runs/growth-2.0.md` | 452fdba |
 | Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
 | USB bridge alone | 133 MHz | 188.11 to 207.25 MHz on four seeds with the drop after reset and the record check word | `runs/ooc-usb.md` | c8af07e |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
-| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | c8af07e |
+| I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 2be693c |
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
-| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | c8af07e |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock | 12,553,308 states, no error, liveness holds, the planted model bugs caught | `runs/release-1.2.md` | c8af07e |
-| RTL line coverage | 90% | 97.2% of 2,816 RTL lines (top-level and block testbenches merged) | `runs/release-1.2.md` | c8af07e |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-1.2.md` | c8af07e |
-| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` (42 checks, and 46 in the link-loss run) | `runs/release-1.2.md` | c8af07e |
-| LUTs | about 48,000 (estimate) | 45,823 LUT4 | `runs/release-1.2.md` | c8af07e |
-| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-1.2.md` | c8af07e |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-1.2.md` | c8af07e |
-| CI time | about 20 minutes | 6 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, on a machine without other runs; 10 min 21 s on commit c8af07e while the release run shared the machine | `.ci/run` | 4ccf4bd, c8af07e |
+| Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 2be693c |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart | 22,656,228 states, no error, liveness holds, the planted model bugs caught (three of the restart rule among them) | `runs/release-2.0.md` | b1bb657 |
+| RTL line coverage | 90% | 97.3% of 2,877 RTL lines (top-level and block testbenches merged) | `runs/release-2.0.md` | b1bb657 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-2.0.md` | b1bb657 |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` (42 checks, and 46 in the link-loss run) | `runs/release-2.0.md` | b1bb657 |
+| LUTs | about 48,000 (estimate) | 46,730 LUT4 | `runs/release-2.0.md` | b1bb657 |
+| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-2.0.md` | b1bb657 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.0.md` | b1bb657 |
+| CI time | about 20 minutes | 3 min 21 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, on a machine without other runs; 6 min 12 s on commit 2be693c while the release run shared the machine | `.ci/run` | 6febd83, 2be693c |
 
 ## Known issues
 
@@ -225,9 +233,10 @@ Each item gives its reason. A target that is missed stays here until a run meets
     that release, and no top-level case tests the margin.
 17. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-18. Against the customer's estimates, which are not targets, the design uses 45,823
+18. Against the customer's estimates, which are not targets, the design uses 46,730
     LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
-    Pooling takes 8,237 LUT4 against 3,500, because of the block-map accumulators, and
+    Pooling takes 8,816 LUT4 against 3,500 (8,237 before the second percentile and
+    the persistence count), because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
     formula needs four products a pixel. The 40 step tables cost 2,480 LUT4 of port
     multiplexers, and the register file's table read multiplexer and fill dividers
@@ -245,7 +254,27 @@ Each item gives its reason. A target that is missed stays here until a run meets
     cycle from an earlier cycle of the barrier. The block testbench therefore clears
     CONTROL.enable beside a waiting start of frame with a commit armed only after a
     STATUS read has shown the block idle, and fails on itself otherwise. The
-    top-level testbench never clears enable.
+    top-level testbench clears enable only where no start of frame can fall between
+    the write's issue and its answer (the two finding11 cases), because a start
+    released by the write cannot be ordered against it.
 23. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
     trace buffer are in no placement region. The host tool's `results --count N` can
     print more than N records, and its sequence-gap check spans one command only.
+24. The top-level testbench derives every frame's restart from its own writes and
+    the frame-store rules, but a MODE, SOFT_RESET, CONTROL or COMMIT write whose
+    window of issue and answer meets a frame start leaves that start undecidable, and
+    the case fails. The cases are built so that none arises, so the ordering of such
+    a write against a start is not tested at top level. The block testbench applies
+    a commit only at a taken start, and where the host lacks the previous frame's
+    map record it only requires a count of at least 1.
+25. A pause of the video between two frames with no frame cut does not restart the
+    chain: the next stored frame follows the last one granted, however long ago.
+    The persistence count is in stored frames, not in time.
+26. Planted-bug row 6, which widens the pool's map read address to 11 bits, is
+    equivalent in simulation, because the RAM port and every use take the low 10
+    bits, and `block-test-smoke` passes on it. `make block-lint`, which CI runs, fails
+    on its width warnings. Row 7 was drawn in the same logic and is caught.
+27. The block smoke test accepts a 240 x 240 barrier of 5,000 to 6,000 cycles, so it
+    would not catch a change of a few hundred cycles. The barrier figures in the
+    documents are measured, but how the row fill overlaps the rank passes is read
+    from the RTL, not from a trace.
