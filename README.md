@@ -247,7 +247,10 @@ Each item gives its reason. A target that is missed stays here until a run meets
 20. In the top-level counterexample cases, a grant and an abort cannot be aimed at
     one cycle, so that case is reached about 13 lines apart, and the source frames
     are alike enough that the data check alone is weak for "read while written"; the
-    slot-manager probe and the SDRAM read-back carry that check.
+    slot-manager probe and the SDRAM read-back carry that check. For the same
+    reason a write cut between a ring frame's store and its grant, one of the three
+    counterexamples of the chain restart rule, is tested only in the slot manager's
+    unit testbench; the skip and the cut after the grant are top-level cases.
 21. Records dropped for lack of room in the result FIFO leave no gap in the sequence
     numbers. They are counted in DROPPED_RECORDS and flagged in the frame record.
 22. The model has no drain time at the frame barrier, so it cannot tell the swap

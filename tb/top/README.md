@@ -118,6 +118,8 @@ The FT600 model can raise RXF# between any two words, whereas the chip does so o
 
 The `restart_` and `finding11_` cases set PERSIST_THRESHOLD to 0 with a commit, so that every count of a frame equals its chain length, and each checks the derived restart, the chain length and the received flag of the frames around its event. Clip frames reach the block about 5,650 core cycles apart, because the next start waits at the block's barrier. Clearing CONTROL.enable there releases the waiting start in the same cycle, since pix_ready is high while the block is disabled, so that start always falls between the write's issue and its answer and cannot be ordered. `finding11_disabled_pass_boundary` therefore ends the first pass with the replay count, clears enable while no start waits, and starts the second pass with a higher count.
 
+The three counterexamples of the chain restart rule that the Murphi model finds on planted bugs are repeated at top level as far as the top level can aim them. A skipped ring frame is `restart_continuous_skip`, and a write cut while the frame before it is under read (the cut after the grant) is `restart_continuous_abort`. A cut between a frame's store and its grant needs the reader to lag by one stored frame at the moment of the cut, which the top level cannot aim, so that order is tested only in the slot manager's unit testbench (`cex_restart_cut_before_grant`, beside `cex_restart_cut_after_grant`).
+
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
 ## Running
