@@ -43,6 +43,18 @@ Crossing table
      - async FIFO, write pointer published at record ends only
      - ``bvm_record_fifo``
      - 13-bit pointer each way, board reset into ``clk_core``
+   * - Clip read-back words
+     - ``clk_sdram``
+     - ``clk_usb``
+     - async FIFO, Gray pointers, emptied on both sides after a cut
+     - ``bvm_async_fifo``
+     - 11-bit pointer each way, 4 handshake flags
+   * - Clip read-back request
+     - ``clk_usb``
+     - ``clk_sdram``
+     - toggle with fields held stable, closed by the read-back FIFO's reset exchange
+     - ``bvm_request_crossing``
+     - 1 toggle, 55 held bits
    * - Register requests and responses
      - ``clk_usb``
      - ``clk_core``
@@ -124,6 +136,16 @@ reset of the other side now closes ``wr_ready`` three write cycles after it
 starts instead of two, and a word taken in the extra cycle is discarded with
 the rest of the FIFO.
 
+Each side also reports whether it is open (``wr_open``, ``rd_open``). A side is
+open when its own reset exchange has ended and it does not see the other
+side's request, which is when its request, echo and acknowledge flops are all
+low. The open flag is loaded from the same next state as ``wr_ready`` and
+``rd_valid``, so it falls in the cycle in which a reset of its side or the
+other side's request first holds the data path, never after the ready or valid
+flag. The formal proof checks that each flag equals the NOR of its side's three
+handshake flops and that ready and valid are raised only while their side is
+open. It fails when the flag is loaded a cycle late (``plant_late_open``).
+
 ``bvm_record_fifo`` publishes its write pointer only when a record ends. The
 published pointer then steps one slot per ``clk_core`` cycle until it reaches
 the record end, so its Gray code also changes by one bit at most, and only the
@@ -142,6 +164,72 @@ request. The source sends again when its input changes, after its own reset,
 and when the destination asks after a reset of its own. A ``bvm_snapshot``
 destination asks for a new snapshot as soon as the last one has arrived, so its
 output is a few cycles old and never waits for a read.
+
+Read-back requests
+------------------
+
+``bvm_request_crossing`` carries a clip read-back request from ``clk_usb`` to
+``clk_sdram`` beside the read-back FIFO, whose open flags it uses. The source
+loads the 55 request bits into an unreset hold register and flips a toggle on
+each send. The destination takes the toggle through a ``bvm_sync`` and two
+more registers, and a mirror flop follows the delayed toggle in every cycle. A
+difference between the two while ``dst_open`` is high raises ``dst_valid`` for
+one cycle and loads ``dst_data`` from the hold register. A request is taken at
+the fifth ``clk_sdram`` edge after the send, or the sixth when the synchronizer
+resolves late. You must send only while ``src_open`` is high, and only after
+the previous request has been taken or cleared by a reset exchange. Reset the
+source with the FIFO's read-side reset and the destination with its write-side
+reset (``rst_usb_link`` and ``rst_sdram`` in ``bvm_fpga``), because a source
+reset that does not also start the FIFO's exchange clears the toggle while the
+destination is open.
+
+A reset of either side must never let an old request through. The mirror
+follows the toggle while the destination is closed, so an edge that arrives
+during the FIFO's reset exchange is dropped. A source reset clears the toggle
+at the moment it raises the FIFO's read-side request, and the cleared toggle
+would look like a new edge. The two extra registers make the toggle's path two
+stages longer than the path from that request to ``wr_open``, so the
+destination has closed before the edge arrives, even when the two synchronizers
+resolve a cycle apart. A request that was already in flight can still be taken
+in the few cycles before the destination closes, and the same exchange then
+discards its answer.
+
+Only the source's own reset clears the toggle. After a destination reset the
+toggle keeps its value, and the mirror copies it for as long as the exchange
+keeps the destination closed, so the two ends agree when it reopens. Neither
+end then holds a request, which is how a reset of either side clears the
+crossing on both sides. An earlier version also cleared the toggle in every
+cycle in which ``src_open`` was low. That clear comes one ``clk_usb`` cycle
+after the source sees the FIFO's request, when the exchange is already under
+way, and with free clocks the formal harness found it arriving one cycle after
+the destination had reopened, as a request taken without a send. It held only
+while ``clk_usb`` was the slower clock, and it was removed.
+
+The formal proof (``make lib-formal``, ``formal/lib/request_crossing.sby``)
+connects the crossing to a real ``bvm_async_fifo``, so that the open flags come
+from the real exchange, and resets each side at any time and with any overlap
+once its previous exchange has ended. Every ``bvm_sync`` is replaced by a model
+whose first stage can take the old value of a changing input for one more
+cycle. Both clocks are free, so any ratio and any drift is covered. The clock rule of
+the earlier version (a ``clk_sdram`` edge strictly between any two ``clk_usb``
+edges, at most two in the closed interval) is kept in the harness under
+``BVM_FORMAL_CLOCK_RATIO`` and is not used by the proof. The proof checks the
+following:
+
+- every request taken has a send behind it that no reset exchange has
+  cancelled, and carries the fields that were sent;
+- the hold register does not change while a request is in flight, and it has
+  been stable for four ``clk_sdram`` edges when it is taken;
+- a send that no reset follows is taken by the sixth ``clk_sdram`` edge.
+
+A cover task reaches a request taken after a reset of each side. Three planted
+faults must fail the proof: the toggle taken straight from the synchronizer
+(``plant_no_delay``), one extra register only (``plant_one_delay``), and a
+mirror that moves only when it takes a request (``plant_no_copy``). The unit
+test (``request_crossing_tb`` in ``lib-test``) resets each side in every phase
+of a request and both sides in either order, and sends in the first cycle after
+each exchange. ``lib-test-planted`` runs it on the first and last of these
+faults.
 
 Routed delay bounds
 -------------------
@@ -166,6 +254,11 @@ ns for ``clk_core``, 10 ns for ``clk_usb`` and 40 ns for ``clk_ref``):
   returns. The destination loads it two destination edges after the request
   first reaches its synchronizer, so the data path is bounded by two
   destination periods, without credit for the request's own delay.
+- The fields of ``bvm_request_crossing`` change only at a send, on the
+  ``clk_usb`` edge that flips the toggle. The destination samples them at the
+  fifth ``clk_sdram`` edge after the toggle first reaches its synchronizer, so
+  they are bounded by four destination periods (30 ns), again without credit
+  for the toggle's own delay.
 - A domain reset is asserted asynchronously and released through a two-flop
   ``bvm_reset_sync``, whose flops both take the release on their LSR input. The
   sequencer reports a reset done 8 ``clk_ref`` cycles (320 ns) after it
@@ -220,6 +313,22 @@ release), or ``any`` for data.
    * - Pixel FIFO read pointer
      - ``u_fpga.u_pixel_fifo.wr_ptr_sync``
      - clk_core
+     - clk_sdram
+     - gray
+     - 11
+     - smaller period
+     - 7.500
+   * - Read-back FIFO write pointer
+     - ``u_fpga.u_readback_fifo.rd_ptr_sync``
+     - clk_sdram
+     - clk_usb
+     - gray
+     - 11
+     - smaller period
+     - 7.500
+   * - Read-back FIFO read pointer
+     - ``u_fpga.u_readback_fifo.wr_ptr_sync``
+     - clk_usb
      - clk_sdram
      - gray
      - 11
@@ -281,6 +390,22 @@ release), or ``any`` for data.
      - 2
      - destination period
      - 7.500
+   * - Read-back FIFO write-side reset flags
+     - ``u_fpga.u_readback_fifo.rd_ack_sync, u_fpga.u_readback_fifo.rd_echo_sync``
+     - clk_sdram
+     - clk_usb
+     - flag
+     - 2
+     - destination period
+     - 10.000
+   * - Read-back FIFO read-side reset flags
+     - ``u_fpga.u_readback_fifo.wr_ack_sync, u_fpga.u_readback_fifo.wr_echo_sync``
+     - clk_usb
+     - clk_sdram
+     - flag
+     - 2
+     - destination period
+     - 7.500
    * - Register request
      - ``u_fpga.u_apb_master.request_sync``
      - clk_usb
@@ -329,6 +454,14 @@ release), or ``any`` for data.
      - 2
      - destination period
      - 20.000
+   * - Read-back request toggle
+     - ``u_fpga.u_readback_request.toggle_sync``
+     - clk_usb
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
    * - Rate bundle request
      - ``u_fpga.u_rate_bundle.req_sync``
      - clk_core
@@ -569,6 +702,14 @@ release), or ``any`` for data.
      - any
      - two destination periods
      - 40.000
+   * - Read-back request fields
+     - ``u_fpga.u_readback_request.held``
+     - clk_usb
+     - clk_sdram
+     - data
+     - any
+     - four destination periods
+     - 30.000
    * - Register request data
      - ``u_fpga.u_usb_bridge.reg_addr, u_fpga.u_usb_bridge.reg_wdata, u_fpga.u_usb_bridge.reg_write``
      - clk_usb

@@ -3,11 +3,12 @@ Frame store protocol
 
 The frame store holds captured frames in the SDRAM between the capture FIFO and
 the pixel FIFO. It is divided into 24 slots of 691,200 words. The frame writer
-stores frames from the capture FIFO into slots, and the frame reader reads stored
-frames back and sends them to the block. Neither of them chooses a slot. The slot
-manager (``bvm_slot_manager``, ``clk_sdram``) decides which frame is stored, in
-which slot, and which stored frame is read next, and it owns every slot rule in
-this document.
+stores frames from the capture FIFO into slots, the frame reader reads stored
+frames back and sends them to the block, and the read-back reader reads a
+recorded clip back for the host. None of them chooses a slot. The slot manager
+(``bvm_slot_manager``, ``clk_sdram``) decides which frame is stored, in which
+slot, which stored frame is read next and whether a read-back may start, and it
+owns every slot rule in this document.
 
 ============  ==========================================================
 Slots         Use
@@ -119,6 +120,65 @@ Clip replay plays a complete clip from slot 0, in order, as many passes as the
 replay count asks. If the clip is not complete nothing is read. Leaving clip
 record before the clip is complete empties the clip, so an unfinished recording
 is never replayed.
+
+Clip read-back
+--------------
+
+You can read a recorded clip back over the USB with CLIP_READ (Host protocol),
+for example to run the model on exactly the frames that the block scored. The
+read-back reader (SDRAM controller and speed bridge, Read-back reader) asks the
+manager for a decision on every request and reads the slot only when it is
+granted. A read-back does not change the clip, the replay or the attempt.
+
+A read-back is granted only for a slot of a complete clip. That is the case in
+clip record once the recording has ended, in clip replay, and in idle or
+continuous mode while the clip recorded before is kept. Any other request is
+refused, with the first of these statuses that applies:
+
+======  ==============  ============================================================
+Status  Meaning         Condition
+======  ==============  ============================================================
+0       granted         the clip is complete, and the slot and the range lie in it
+5       recording       clip record is in force and its clip is not complete, which includes an entry that waits for a read-back
+6       no valid clip   no complete clip is kept
+7       slot beyond     ``rb_slot_beyond``, or ``rb_slot`` at or above the clip size
+8       range beyond    ``rb_range_beyond``
+======  ==============  ============================================================
+
+The decision carries the current attempt, which for a grant is the attempt of
+the clip. A granted read-back holds the clip until the reader pulses ``rb_done``
+or ``rb_abort``, and STORE_STATUS bit 7 is set meanwhile. A refusal holds
+nothing. The block reader may read the slot under read-back at the same time,
+because neither of them writes it.
+
+No clip slot is written while a read-back holds the clip. In clip replay, idle
+and continuous mode the writer never stores into the clip, and in clip record a
+complete clip refuses every frame start. Only a new recording could write it, so
+an entry into clip record waits for the read-back.
+
+Entering clip record during a read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When you enter clip record while a read-back holds the clip, the mode change is
+taken at once with all its effects (Mode changes), and the clip is emptied as on
+every entry into clip record. The new attempt starts in the cycle after the
+read-back ends. Its number steps in that cycle, and the first frame start is
+decided in the cycle after. Every frame start before then is refused. A
+read-back granted in the cycle of the mode change is held, and so is one whose
+``rb_done`` arrives in that cycle, so the entry waits for both.
+
+While the entry waits, STORE_STATUS shows mode 2, the attempt of the clip under
+read-back, no slots recorded, the clip not complete and bit 7 set. Every
+read-back request meanwhile is refused with status 5, so a host that keeps
+asking cannot hold the recording back. Only the read-back granted before the
+entry delays it. A whole slot takes 13.9 ms at the FT600's full rate, so at most
+one frame start at 60 Hz is refused when the host reads at that rate. If the
+host stops reading, the read-back and the wait last until it reads again or the
+USB link is reset, which aborts the read-back.
+
+The clip is emptied at the mode change rather than at the start of the attempt,
+so that STORE_STATUS never reports the old clip as complete in clip record and
+no request is granted from a clip that is about to be overwritten.
 
 Frame information
 -----------------
@@ -236,6 +296,8 @@ slot stays protected until then.
      - kept if complete, emptied if not
    * - replay
      - restarts at slot 0 with no passes made
+   * - read-back
+     - finished, and the clip stays held until then. An entry into clip record waits for it (Clip read-back).
 
 These effects are the same for every change between two modes. The new mode then
 starts as its own section describes, so entering clip record starts a new attempt
@@ -264,8 +326,11 @@ Aborts and resets
    * - pixel FIFO reset, core-domain reset
      - the reader reports ``rd_abort`` and its slot is freed
      - in continuous mode at the next stored frame, in clip modes by reading the same slot again
+   * - USB link reset, or any reset exchange of the read-back FIFO
+     - the read-back reader reports ``rb_abort`` once its granted bursts have returned, and the clip is released
+     - a waiting entry into clip record starts its attempt in the next cycle. The host sends CLIP_READ again.
    * - SDRAM-domain reset
-     - every slot is invalid, the clip too. Frame numbers restart, and the attempt number is kept.
+     - every slot is invalid, the clip too. A read-back and an entry waiting for it are dropped. Frame numbers restart, and the attempt number is kept.
      - in the mode you set, recording a new clip in clip record
 
 After an SDRAM-domain reset the manager starts idle and the bundle sends the mode
@@ -305,6 +370,16 @@ Port                   Dir   Width  Meaning
 ``rd_restart``         out   1      with ``rd_grant``, the frame does not continue the chain
 ``rd_done``            in    1      pulse, the granted frame is read whole
 ``rd_abort``           in    1      pulse, the granted frame is dropped
+``rb_req``             in    1      level, the read-back reader asks for a decision
+``rb_slot``            in    5      with ``rb_req``, bits 4:0 of the command's slot word
+``rb_slot_beyond``     in    1      with ``rb_req``, the command's slot word is above 19
+``rb_range_beyond``    in    1      with ``rb_req``, the requested range does not lie in the slot
+``rb_decision``        out   1      pulse two cycles after ``rb_req`` is taken
+``rb_grant``           out   1      with ``rb_decision``, the read-back is granted
+``rb_status``          out   4      with ``rb_decision``, 0 or the refusal status (Clip read-back)
+``rb_attempt``         out   8      with ``rb_decision``, the current attempt
+``rb_done``            in    1      pulse, the granted read-back has ended whole
+``rb_abort``           in    1      pulse, the granted read-back was cut
 ``status``             out   32     STORE_STATUS
 ``frames_stored``      out   1      pulse per ``wr_done`` of a held slot
 ``frames_read``        out   1      pulse per ``rd_done`` of a held slot
@@ -324,16 +399,29 @@ The reader raises ``rd_req`` while it is idle. A grant can arrive one cycle afte
 ``rd_req`` falls, and the reader must then take it and answer ``rd_abort``. After
 every grant the reader sends exactly one ``rd_done`` or ``rd_abort``.
 
+The read-back reader raises ``rb_req`` with its three fields and holds them until
+``rb_decision``. The manager takes a request in a cycle in which it sees
+``rb_req`` with no request pending, no read-back held and ``rb_decision`` low, so
+``rb_req`` must be low in the cycle after ``rb_decision``. It may fall in the
+cycle of ``rb_decision`` itself. After a grant the read-back reader sends exactly
+one ``rb_done`` or ``rb_abort``, and after a refusal neither.
+
 Timing
 ~~~~~~
 
 The manager registers ``wr_start`` and decides the frame in the next cycle from
 its registers alone, ahead of every other event of that cycle. The decision is
 therefore the one the start would get if it were taken last in its own cycle,
-and ``wr_decision`` follows two cycles after ``wr_start``. The other events of a
-cycle are taken in the order grant, mode change, writer end, reader end, and
-each sees the result of the ones before it. A grant needs only the registered
-state.
+and ``wr_decision`` follows two cycles after ``wr_start``. A read-back request is
+registered and decided the same way, beside the frame start, and
+``rb_decision`` follows two cycles after the request is taken. The two decisions
+never compete for a slot, because a read-back is granted only from a complete
+clip and a clip frame is accepted only into an incomplete one. The other events
+of a cycle are taken in the order grant, mode change, writer end, reader end,
+read-back end, and each sees the result of the ones before it. A grant needs
+only the registered state. The attempt of an entry into clip record that waited
+for a read-back starts at the place of the mode change, in the cycle after the
+read-back end.
 
 =========================  ===================================================
 Input                      Taken by the manager
@@ -344,20 +432,28 @@ Input                      Taken by the manager
 ``wr_done``, ``wr_abort``  in the cycle they arrive
 ``rd_req``                 granted in the cycle it is seen, ``rd_grant`` one cycle later
 ``rd_done``, ``rd_abort``  in the cycle they arrive
+``rb_req``                 decided in the next cycle, ``rb_decision`` one cycle later
+``rb_done``, ``rb_abort``  in the cycle they arrive, last
 =========================  ===================================================
 
 A grant can name the attempt that an abort in the same cycle ends. That frame is
 whole and is delivered, and the replay then restarts with the new attempt. A
 decision is likewise taken before a mode change of the same cycle, so it follows
 the old mode, and a frame accepted that way is stale at once and is never
-published.
+published. A read-back granted in the cycle of an entry into clip record is held
+when the mode change is taken, and a read-back that ends in that cycle is still
+held, so in both cases the entry waits (Entering clip record during a
+read-back).
 
 A ``wr_start`` while a slot is held closes that frame as aborted in the cycle of
 the start, and sets the protocol error flag. A second ``wr_start`` while a
 decision is pending, and a ``wr_done`` or ``rd_done`` without a slot, set it too.
 A ``wr_abort`` while a decision is pending is taken as a lost frame while no slot
 is held. If it restarts the recording in the cycle that the pending frame is
-accepted, that frame is stale at once.
+accepted, that frame is stale at once. An ``rb_req`` while a read-back is held,
+outside the cycle of its ``rb_decision``, sets the flag and is not taken. An
+``rb_done`` or ``rb_abort`` without a held read-back, or both in one cycle, set
+it too.
 
 Status
 ------
@@ -373,7 +469,7 @@ Bits     Field
 4        the writer holds a slot
 5        the reader holds a slot
 6        protocol error seen since the SDRAM-domain reset
-7        0
+7        a read-back holds the clip
 15:8     current attempt
 20:16    slots recorded in the current attempt, 0 to 20
 25:21    next slot to replay
@@ -387,19 +483,27 @@ Model check
 
 The protocol was model-checked in Murphi before the RTL was written, and
 ``make model`` runs the check again outside CI. It needs the Debian package rumur
-(``apt-get install rumur``) and takes about three and a half minutes on 15
-cores. The model ``model/proto/frame_store.m`` has the writer, the reader and the
+(``apt-get install rumur``) and takes about four minutes on 15 cores. The model ``model/proto/frame_store.m`` has the writer, the reader and the
 manager as agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
-fails an assertion. The manager keeps no pipeline. A frame start waits one cycle
+fails an assertion. The read-back client stands for the host's CLIP_READ and the
+read-back reader together. It can ask for a clip slot, or beyond the clip, at
+any time outside the quiet window, and its read can end whole or cut at any
+time. The manager keeps no pipeline. A frame start waits one cycle
 in a register, which the model's one-place writer channel already covers, and
 the registered mode and replay count only lengthen the bundle's delay, so no
 separate pipeline model is needed.
 
 These properties are checked in every reachable state:
 
-* never read while written, counting a decision or grant still in flight,
+* never read while written, counting a decision or grant still in flight and a
+  read-back from its grant to its end,
 * a granted slot holds a whole frame of the attempt that the grant names,
+* a read-back is granted only while every clip slot holds a whole frame of the
+  current attempt in order, and never beyond the clip,
+* a read-back holds its slot until it ends, and no attempt starts meanwhile,
+* no read-back is asked for while one is held, which would mean that the manager
+  kept a hold that its reader has lost,
 * the ring grant is the newest stored frame and newer than the last one granted,
 * the replay grants slot 0 of a new attempt first, then the next slot, or the
   same slot after an aborted read,
@@ -418,8 +522,16 @@ These properties are checked in every reachable state:
   the two,
 * no deadlock, which means that once the host and the environment go quiet, a
   further grant and a complete recording can still be reached, unless nothing is
-  left to do. This is shown as reachability from every quiet state, not for
-  every schedule.
+  left to do, and a granted read-back can still end. This is shown as
+  reachability from every quiet state, not for every schedule.
+
+In the quiet window in clip record, a host that was reading back asks for the
+same slot again at once after each refusal and each end, and its request stays
+pending. The recording must still be able to complete from every such state,
+including an entry into clip record that waits for the read-back. This shows
+that requests cannot keep a recording waiting. A request that only waits for its
+decision changes nothing else, so outside the quiet window the request and its
+decision are one step.
 
 The model is smaller than the design in these ways:
 
@@ -457,6 +569,18 @@ The model is smaller than the design in these ways:
    * - events of one cycle
      - separate steps, taken in any order
      - the manager's fixed order of a cycle, covered by the testbench
+   * - read-back slots
+     - slots 0 and 2, the first and the last that a new attempt writes
+     - slot 1, which no read-back rule treats apart
+   * - read-back beyond the clip
+     - one request that stands for a slot or a range beyond it
+     - the order of statuses 7 and 8, covered by the testbench
+   * - read-back end
+     - one step for ``rb_done`` and ``rb_abort``
+     - nothing, since the manager treats both alike
+   * - read-back in the quiet window
+     - asks again only in clip record
+     - repeated read-backs in the other modes, where no recording can wait
 
 The ghost state that checks the data is dropped whenever the manager drops the
 slots it describes. The ghost that holds the attempt in use at an SDRAM-domain
@@ -468,7 +592,16 @@ whether one came before it. It forgets the last grant as soon as no frame can
 follow it any more: after an aborted ring read, a cut with no ring frame
 finished since the grant, or a third ring frame finished. With the restart rule
 the model has 22,656,228 states and the check runs for 79 s to 120 s, depending
-on the load of the machine.
+on the load of the machine. With the read-back client it has 27,150,264 states.
+Its design run took 181 s and 197 s in two runs with the machine shared. The
+search took 37 s of that on 15 threads, and the rest went to the liveness pass,
+which rumur runs on one thread.
+
+Nearly all states lie in continuous mode. The two planted bugs that only a
+liveness property catches explore every state before they fail, so they run
+with continuous mode left out (``CONTINUOUS_MODE: 0``), in about 350,000 states
+each. Both bugs concern clip record alone. ``make model`` compiles the fifteen
+verifiers four at a time and then runs them one after the other.
 
 Findings
 ~~~~~~~~
@@ -499,6 +632,18 @@ Writing and running the model settled these rules.
      - ``cex_restart_cut_before_grant``
    * - the restart rule with a ghost that kept a cut flag for every ring slot explored 101 million states in 150 s and had not proved liveness after 600 s
      - the ghost forgets the last grant once no frame can follow it, and keeps two cut flags instead of three
+     - none (model size)
+   * - a read-back is granted in the same cycle as an entry into clip record, before the manager sees it held
+     - the read-back decision comes first in the cycle, so the grant is held when the mode change is taken and the entry waits
+     - ``readback_grant_beside_record_entry``
+   * - a read-back ends in the cycle of an entry into clip record
+     - the end is taken last, so the entry waits and starts its attempt in the next cycle, as after any other end
+     - ``readback_end_beside_record_entry``
+   * - an entry that kept the complete clip while it waited would show it as complete in STORE_STATUS and could grant read-backs from it
+     - the entry empties the clip at once and only the attempt waits, so every request during the wait is refused with 5
+     - ``readback_record_entry_status``
+   * - the read-back client as first written asked for any clip slot and kept asking in every mode of the quiet window. The model had 67,256,430 states and its liveness pass took 400 s of 494 s
+     - the client asks for slots 0 and 2 and keeps asking only in clip record, and the liveness runs of planted bugs leave continuous mode out
      - none (model size)
 
 Each planted bug gave a counterexample, and each counterexample is a named test.
@@ -537,27 +682,43 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
    * - a grant links the chain even after a cut since the granted frame's store
      - grant without restart only for the next stored frame
      - ``cex_restart_cut_before_grant``
+   * - a read-back is granted during a recording for a slot that the attempt has already written
+     - read-back granted only from a complete clip
+     - ``cex_readback_granted_while_recording``
+   * - a mode change drops the read-back's hold
+     - read-back holds its slot until it ends
+     - ``cex_readback_hold_across_mode_change``
+   * - an entry into clip record during a read-back accepts frames at once
+     - never read while written
+     - ``cex_readback_record_entry_waits``
+   * - an SDRAM-domain reset keeps the read-back's hold
+     - no read-back asked for while one is held
+     - ``cex_readback_sdram_reset_drops_hold``
+   * - a new attempt also waits while a read-back is only asked for
+     - recording completes (liveness)
+     - ``cex_readback_request_delays_recording``
 
 Verification
 ------------
 
 ``make slot-test`` builds the testbench in Verilator and runs it, in about ten
 seconds together. A reference of these rules, written separately in C++, runs
-beside the RTL, and every output is compared in every cycle. Independent checks
-of the properties above run on the ports at the same time. The named tests cover
-normal operation of each mode, the findings above, an abort at frame 7 of a
-recording, a video loss during recording with the replay running, a mode change
-mid-frame on each side, each reset, a lowered replay count and two protocol
-errors. Six random runs of 84,000 cycles each mix frame starts, ends, aborts,
-mode changes, replay counts, pixel FIFO resets and SDRAM-domain resets, with
-quiet windows in which the recording must complete and the reader must receive
-frames. In every cycle the attempt in STORE_STATUS must equal the one before or
-the next one, and after an SDRAM-domain reset no decision or grant may name an
-attempt used before it until the number has wrapped. A board reset must clear
-it (``attempt_survives_sdram_reset``). Before the Verilator run,
-``make slot-test`` also runs the manager for 600 cycles in Icarus and fails on
-any unknown output after reset, then repeats the run on a copy with one reset
-value removed, which must fail.
+beside the RTL, and every output is compared in every cycle, the read-back
+decision included. Independent checks of the properties above run on the ports at
+the same time. The named tests cover normal operation of each mode, the findings
+above, an abort at frame 7 of a recording, a video loss during recording with the
+replay running, a mode change mid-frame on each side, each reset, a lowered replay
+count and two protocol errors. Six random runs of 84,000 cycles each mix frame
+starts, ends, aborts, mode changes, replay counts, pixel FIFO resets, SDRAM-domain
+resets and read-back requests, with quiet windows in which the recording must
+complete and the reader must receive frames. In every cycle the attempt in
+STORE_STATUS must equal the one before or the next one, and after an SDRAM-domain
+reset no decision or grant may name an attempt used before it until the number has
+wrapped. A board reset must clear it (``attempt_survives_sdram_reset``). Before the
+Verilator run, ``make slot-test`` also runs the manager for 600 cycles in Icarus,
+with read-backs granted in clip record and continuous mode, and fails on any
+unknown output after reset. It then repeats the run on a copy with one reset value
+removed, which must fail.
 
 The restart bit of every grant is checked twice. The reference derives it from
 serial numbers of the ring stores and a count of write cuts, and the port checks
@@ -565,24 +726,68 @@ derive it again from the frames that the testbench itself stored, cut and read,
 so the bit is also checked with the reference comparison turned off. Thirteen
 named tests state the expected bit of every grant they make. They cover every
 event in the table of Chain restart, including a recording restarted by an abort
-in a frame and by a frame lost between frames, the normal cases without a
-restart (consecutive replay slots and consecutive ring frames), a cut in the
-cycle of a grant and a ring store in the cycle of the grant of the frame before
-it. The random runs mark about one grant in five as restarted.
+in a frame and by a frame lost between frames, the normal cases without a restart
+(consecutive replay slots and consecutive ring frames), a cut in the cycle of a
+grant and a ring store in the cycle of the grant of the frame before it. The
+random runs mark about one grant in five as restarted.
+
+The port checks follow every read-back request from ``rb_req`` to its decision,
+and every granted read-back to its ``rb_done`` or ``rb_abort``. They require:
+
+* exactly one decision for each request, with a refusal status of 5 to 8, status
+  7 only for a slot beyond the clip, and status 8 only for a range beyond the slot
+  of a slot inside the clip,
+* a grant only for a slot and range in the clip, while every clip slot holds a
+  whole frame of the current attempt in order, with status 0 and that attempt,
+* STORE_STATUS bit 7 set exactly while a read-back holds the clip,
+* no clip slot given to the writer, and no new attempt, while a read-back holds
+  the clip.
+
+The random runs hold a granted read-back for 1 to 800 cycles and end it with
+``rb_done``, or one time in ten with ``rb_abort``. Each run must reach a grant,
+every refusal status and at least one entry into clip record that waits. They
+granted 55 to 96 read-backs each and waited on 2 to 6 entries.
+
+=========================================  ================================================================
+Test                                       Case
+=========================================  ================================================================
+``readback_no_clip``                       refused 6 in idle, continuous and replay with no clip, and refused 5 while recording, each ahead of slot and range beyond. Refused 6 after an unfinished clip is left
+``readback_every_mode``                    granted in clip record once complete, in replay, in idle and in continuous mode, ended by ``rb_done`` and ``rb_abort``. Refused 5 in the next recording
+``readback_refusal_order``                 refused 7 for slot 20, for slot field 0 with the flag and for slot 20 without it, 7 ahead of 8, then 8
+``readback_beside_block_reader``           a read-back and the block reader on one slot, and the replay moving on while the read-back holds the clip
+``cex_readback_granted_while_recording``   refused 5 with slot 0 written, with 19 slots written and with the last frame in progress, granted once complete
+``cex_readback_record_entry_waits``        entry into clip record during a read-back. Frame starts are refused, the attempt is unchanged and steps in the cycle after ``rb_done``
+``readback_record_entry_waits_abort``      the same, ended by ``rb_abort``
+``readback_record_entry_status``           STORE_STATUS while the entry waits, and 5 for the request after the end
+``readback_grant_beside_record_entry``     a grant in the cycle of the mode change holds the entry back
+``readback_end_beside_record_entry``       an end in the cycle of the mode change holds the entry back a cycle. A frame start decided in the cycle of the step is refused and the next one accepted
+``readback_refused_while_entry_waits``     requests raised 1 to 4 cycles after the end are refused 5
+``readback_entry_withdrawn``               clip record left while the entry waits. No attempt starts, and the emptied clip is refused 6
+``cex_readback_hold_across_mode_change``   the hold survives changes between idle, continuous and replay, and still holds back a later entry
+``cex_readback_request_delays_recording``  a host that asks again in the cycle after each decision holds back neither an entered nor a restarted recording
+``cex_readback_sdram_reset_drops_hold``    an SDRAM-domain reset during a read-back, and during an entry that waits
+``readback_protocol_errors``               a request while a read-back is held, and an end without one
+``readback_refusal_holds_nothing``         clip record starts at once after refusals
+``readback_beside_continuous``             ring frames stored and read beside a read-back
+=========================================  ================================================================
 
 The top-level case ``clip_attempt_survives_resets`` records a 240 x 240 clip with
-the replay running, resets the SDRAM domain in mid-recording, then the core
-domain alone, then the SDRAM domain again once the clip is complete. After each
-SDRAM-domain reset every record that the host receives must name an attempt
-above every attempt in the records before the reset, and the core reset must
-leave the attempt in STORE_STATUS unchanged.
+the replay running, resets the SDRAM domain in mid-recording, then the core domain
+alone, then the SDRAM domain again once the clip is complete. After each
+SDRAM-domain reset every record that the host receives must name an attempt above
+every attempt in the records before the reset, and the core reset must leave the
+attempt in STORE_STATUS unchanged.
 
 The speed bridge testbench repeats a video loss between two recorded frames with
 the real frame writer, and requires the clip to restart and never to be reported
-complete with a gap (SDRAM controller and speed bridge, Verification).
+complete with a gap. It also reads clips back through the real read-back reader
+and checks every word (SDRAM controller and speed bridge, Verification).
 
-``make slot-test-mutants`` builds seven copies of the manager, each with one rule
+``make slot-test-mutants`` builds twelve copies of the manager, each with one rule
 broken, and requires the testbench to fail on each with the reference comparison
 turned off. The fifth resets the attempt with ``rst``, as the design did before
 the attempt was kept. The sixth keeps the chain across a continuous-mode skip and
-the seventh across an aborted read.
+the seventh across an aborted read. The eighth to twelfth break the read-back
+rules. They grant during a recording, take a frame while an entry waits, keep a
+hold through an SDRAM-domain reset, answer 8 ahead of 7, and drop a hold at a mode
+change.

@@ -6,7 +6,8 @@ supplies the 100 MHz clock from which the USB PLL makes ``clk_usb``, and moves
 16-bit words in both directions. The USB
 bridge (``bvm_usb_bridge``) runs on ``clk_usb``. It decodes the host's commands,
 passes register accesses to ``clk_core`` through a four-phase handshake and an APB3
-master (``bvm_apb_master``), and streams result records out of the result FIFO.
+master (``bvm_apb_master``), streams result records out of the result FIFO, and
+streams clip read-back words out of the read-back FIFO from ``clk_sdram``.
 Commands are served one at a time and in the order they arrive, so responses come
 back in command order.
 
@@ -33,19 +34,28 @@ op  Command           Words after c0                     Response               
 2   REG_WRITE         address, data[15:0], data[31:16]   r0                                                    1
 3   RESULT_READ       max_words                          r0, zero or more result frames, end word 0x5AA5       2 to max_words
 4   REG_READ_REPEAT   address, n                         r0, then n pairs data[15:0], data[31:16]              1 + 2n
+5   CLIP_READ         slot, offset[15:0],                granted: r0, n chunks, end word 0x5AA5 (Clip          granted: 2 + 5n + 2 count,
+                      offset[19:16], count[15:0],        read-back). Refused: r0 and a check word              refused: 2
+                      count[19:16]
 ==  ================  =================================  ====================================================  ================
 
-The length of every response except RESULT_READ follows from the command alone. A
-REG_READ that fails still carries its two data words, as zeros.
+The length of every response except RESULT_READ follows from the command alone,
+and for CLIP_READ from the command and its status. A REG_READ that fails still
+carries its two data words, as zeros.
 
-======  ====================  ==================================================================
-Status  Meaning               What was done
-======  ====================  ==================================================================
-0       ok                    the access was made
-1       slave error           PSLVERR on the register bus. A refused write changed nothing
-2       core domain in reset  the access was not attempted (see Resets below for one exception)
-3       unknown op            nothing. Only the command word is dropped, and the next word is read as a new command
-======  ====================  ==================================================================
+======  ======================  ========================================================================================
+Status  Meaning                 What was done
+======  ======================  ========================================================================================
+0       ok                      the access was made
+1       slave error             PSLVERR on the register bus. A refused write changed nothing
+2       core domain in reset    the access was not attempted (see Resets below for one exception)
+3       unknown op              nothing. Only the command word is dropped, and the next word is read as a new command
+4       SDRAM domain in reset   CLIP_READ only. No read-back was made, or the one made was cut before its header arrived
+5       recording               CLIP_READ only. Clip record is in force and the clip of the current attempt is not complete
+6       no valid clip           CLIP_READ only. No complete clip is stored
+7       slot beyond the clip    CLIP_READ only. The slot word is above 19
+8       range beyond the slot   CLIP_READ only. Offset plus count is above 691,200, or a reserved bit is set
+======  ======================  ========================================================================================
 
 REG_READ_REPEAT reads one address n times, which is how you read a data port such
 as the contrast table (``CONTRAST_DATA`` increments its address on each access) or
@@ -95,6 +105,163 @@ discarded a record that a core reset cut short, or that a USB link loss cut
 (see USB link loss below). A record that the block dropped
 because the FIFO was full never entered the FIFO, so it leaves no gap. Such a
 record is counted in ``DROPPED_RECORDS`` and flagged in its frame record.
+
+Clip read-back
+--------------
+
+CLIP_READ reads words of a recorded clip slot back from the SDRAM. You name the
+slot (0 to 19), a word offset in it and a word count, and you get the SDRAM words
+``[offset, offset + count)`` of that slot in order, each as two bus words, low
+half first. A slot holds one frame of 691,200 words, so a CLIP_READ with offset 0
+and count 691,200 reads a whole frame.
+
+The command is six words:
+
+====  ============================================================
+Word  Field
+====  ============================================================
+c0    ``{4'd5, 4'h0, tag[7:0]}``
+a0    slot, the whole 16-bit word
+a1    offset[15:0]
+a2    bits 3:0 offset[19:16], bits 15:4 must be 0
+a3    count[15:0]
+a4    bits 3:0 count[19:16], bits 15:4 must be 0
+====  ============================================================
+
+The bridge checks the request at full width before it sends it on. The slot is
+beyond the clip when a0 is above 19, whatever its upper bits hold, and only
+a0[4:0] is sent. The range is beyond the slot when a2[15:4] or a4[15:4] is not 0,
+or when offset + count, summed at 21 bits, is above 691,200. The slot manager in
+``clk_sdram`` decides the status. It checks for statuses 5, 6, 7 and 8 in that
+order and answers with the first that applies, so a request that is both beyond
+the clip and made during a recording gets status 5.
+
+Granted answer
+~~~~~~~~~~~~~~
+
+A granted answer is r0 with status 0, n = ceil(count / 512) chunks, and the end
+word. Chunk i covers slot words ``offset + 512 i`` up to ``offset + 512 i + L``,
+where L = min(512, count - 512 i):
+
+.. code-block:: text
+
+   0xC33C                                       chunk mark
+   {attempt[7:0], 3'b000, slot[4:0]}
+   chunk_offset[15:0]                           offset + 512 i
+   {2'b00, L[9:0], chunk_offset[19:16]}         L is 1 to 512
+   w0[15:0], w0[31:16], ... , w(L-1)[31:16]     the L SDRAM words
+   check
+
+The check word is the CRC-16 of the chunk's words from the mark to the last data
+word, computed as for result frames (Result frames). The attempt is the recording
+attempt that wrote the clip, as the slot manager reports it in the header of the
+answer. A count of 0 that is granted is answered with r0 and the end word only.
+A granted answer takes 2 + 5n + 2 count words, so a whole slot takes 1,389,152.
+
+As for result frames, you parse the chunks by their lengths, because any data
+half can equal 0xC33C or 0x5AA5. Check each chunk against what you asked for: the
+mark, the attempt you expect, the slot, the offset of the chunk and its length
+must all match, and the check word must pass.
+
+Refused answer
+~~~~~~~~~~~~~~
+
+A refused answer is r0 with status 4 to 8 and one check word, the CRC-16 of r0
+alone with the register preset to 0xFFFF. It is always two words. For example, a
+refusal with status 7 and tag 0x38 is 0x5738 followed by 0x3D7C.
+
+Path through the bridge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The request crosses to ``clk_sdram`` through ``bvm_request_crossing``, and the
+answer comes back through the read-back FIFO, a ``bvm_async_fifo`` of 1,024
+entries of 36 bits. The bridge connects to both with the ports below.
+
+==========================  ====  =====  ===================================================================
+Port                        Dir   Width  Meaning
+==========================  ====  =====  ===================================================================
+``rb_fifo_valid``           in    1      the read-back FIFO offers an entry
+``rb_fifo_ready``           out   1      the bridge takes the entry offered
+``rb_fifo_data``            in    36     ``{kind[3:0], payload[31:0]}``, kind 1 a header, kind 0 a data word
+``rb_fifo_open``            in    1      ``rd_open`` of the FIFO, neither side in its reset exchange
+``rb_fifo_other_in_reset``  in    1      ``rd_other_in_reset`` of the FIFO, the write side is in reset
+``rb_send``                 out   1      one-cycle pulse, send ``rb_send_data``
+``rb_send_data``            out   55     request fields, held until the next command's arguments arrive
+==========================  ====  =====  ===================================================================
+
+The request fields are, from bit 54 down:
+
+======  ================  ===========================================
+Bits    Field             Value
+======  ================  ===========================================
+54:47   tag               c0[7:0]
+46      slot_beyond       a0 > 19
+45      range_beyond      as above
+44:40   slot              a0[4:0]
+39:20   offset            {a2[3:0], a1}
+19:0    count             {a4[3:0], a3}
+======  ================  ===========================================
+
+The sequencer takes the five argument words, then spends two cycles forming
+``slot_beyond`` and ``range_beyond`` in registers, so that no adder drives an
+enable. It then looks at ``rb_fifo_open`` and ``rb_fifo_other_in_reset``. If the
+FIFO is not open, it answers status 4 at once and sends nothing. Otherwise it
+raises ``rb_send`` for one cycle and waits for the header entry
+``{tag, status, 4'h0, attempt, 3'b000, slot}`` whose tag is the command's. The
+header's status decides the answer. While it waits, and whenever no CLIP_READ is
+open, the bridge takes every FIFO entry and drops it, so that a header or data
+left over from an earlier request can never answer a later command.
+
+Once a granted header has arrived, the bridge takes one FIFO entry for every two
+words that it sends. It takes each entry into ``body_low`` and ``body_high``
+before pushing it, as it does for result records, so the FIFO's block RAM output
+never reaches the transmit buffer in the same cycle. The first entry of a chunk
+is taken with the chunk's last head word and each later one with the high half
+of the entry before it, and the next chunk's head is queued with the check word.
+The answer therefore moves one word in every ``clk_usb`` cycle, chunk heads and
+check words included, whenever the FIFO holds an entry and TXE# is low. It waits
+only when the FIFO is empty, which happens when the SDRAM side supplies fewer
+than 50 million entries a second, or while TXE# is high.
+
+Cuts
+~~~~
+
+A CLIP_READ answer is never padded to its length. How it ends depends on what
+cuts it:
+
+========================================  ============================================================================
+Cut                                       Answer
+========================================  ============================================================================
+none                                      whole, with the end word
+SDRAM-domain reset before the header      r0 with status 4 and its check word, then the next command is read
+SDRAM-domain reset after the header       stops, with no end word, then the next command is read
+USB link reset                            stops where it stands, and the bridge is reset (USB link loss)
+board reset                               stops where it stands, as for the link reset
+========================================  ============================================================================
+
+An SDRAM-domain reset reaches the bridge as ``rb_fifo_other_in_reset``, which is
+high for a few cycles during the FIFO's reset exchange. The exchange also empties
+the FIFO, so the bridge keeps a flag that the answer was cut. After the header it
+stops at the next point where it would take a word from the FIFO. The words that
+it already holds still go out: r0 and, for a refusal, its check word, the high
+half of an entry already taken, a chunk's check word once all its data words
+have gone, and the head of at most one more chunk, because the next chunk is
+decided one cycle after the flag. A chunk cut short either fails its check word
+against the words of the next response or leaves you waiting for its last
+words, so only the chunks that pass are kept. After an SDRAM-domain reset the clip
+is no longer valid, and a new CLIP_READ is refused with status 6 until a clip has
+been recorded again.
+
+A link reset or a board reset also resets the read side of the FIFO and the
+source side of the request crossing, so the SDRAM side ends the read-back, and
+both ends of the crossing are cleared before either takes a request again. Until
+that exchange has ended, ``rb_fifo_open`` is low and a CLIP_READ is answered with
+status 4.
+
+After any cut, keep the chunks that passed and run the resync of USB link loss:
+wait until no word has arrived for one timeout, then read ``FPGA_ID``. A cut by
+an SDRAM-domain reset leaves the link up, so that read is answered at once. Then
+send CLIP_READ again from the first offset that you lack.
 
 Register access path
 --------------------
@@ -148,6 +315,11 @@ core reset while a record is being written               the FIFO discards the p
 USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one, or sent again whole (see USB link loss). Every other record follows, whatever the cut point
 FT600 clock stop of 1 or 2 cycles that is not caught     in a RESULT_READ, a frame fails its check word and the records after it in that response are lost. In a command, a word can be read twice (see USB link loss)
 TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
+CLIP_READ and any later command                          the later command is read only after the CLIP_READ answer has ended, with its end word, its refusal or a cut by an SDRAM-domain reset
+CLIP_READ while the read-back FIFO is not open           status 4 at once, and no request is sent
+CLIP_READ whose request meets an SDRAM-domain reset      status 4 if the header has not arrived, else the answer stops without its end word (Cuts)
+read-back words with no CLIP_READ open                   taken and dropped, as is every entry before the header with the command's tag
+two CLIP_READs with the same tag                         each is answered from its own request, because the second request is sent only after the first answer has ended and no entry of the first is left in the FIFO
 =======================================================  =========================================================================
 
 Resets
@@ -221,8 +393,10 @@ link loss or a board reset you therefore:
    then send a REG_READ of ``FPGA_ID``, and repeat both until it is answered. The
    answer shows that the link is back and that the bridge has dropped or served
    what was left;
-#. keep the whole records that an open RESULT_READ carried before the cut, discard
-   the rest of the open response, and issue your commands again.
+#. keep the whole records that an open RESULT_READ carried before the cut, or the
+   chunks of an open CLIP_READ that passed their check, discard the rest of the
+   open response, and issue your commands again. Send CLIP_READ again from the
+   first offset that you lack.
    A REG_WRITE that got no response may or may not have been made, so read the
    register back where it matters.
 
@@ -258,9 +432,10 @@ the frozen word twice, and one while WR# is low loses the word that the frozen
 TXE# appeared to take (Design review, L7). In a result frame the lost word makes
 the check word fail, but no link reset follows, so the bridge sends the rest of the
 response, which you drop after the failed check. Every later record of that
-RESULT_READ is then lost, with a sequence gap larger than one. Run the resync after
-every failed check word. These figures assume that the PLL keeps
-its phase through the stop.
+RESULT_READ is then lost, with a sequence gap larger than one. A chunk of a
+CLIP_READ answer that fails its check is handled the same way, and the rest of
+that answer cannot be framed. Run the resync after every failed check word. These
+figures assume that the PLL keeps its phase through the stop.
 
 Words that the bridge has taken from the result FIFO live in its own registers and
 in the 16-word transmit buffer until the FT600 takes them, and the link reset
@@ -381,11 +556,21 @@ that it holds. After every board or link reset the testbench follows the steps o
 USB link loss. It forgets its open commands but not the FT600's words, and reads
 ``FPGA_ID`` again after each 600-cycle timeout until it is answered.
 
-The last run gave 24 passed, 0 failed. ``make usb-coverage`` runs the same
-testbench with line coverage: 184 of 184 lines of the command sequencer, 99 of 99
-of the pin engine, 25 of 25 of the FT600 clock monitor, 17 of 17 of the beat check,
-30 of 32 of the APB master and 55 of 56 of the FPGA registers are reached, and the
-lines missed are unreachable ``default`` branches.
+The unit testbench also builds the read-back FIFO (``bvm_async_fifo``, 36 x 1024)
+and ``bvm_request_crossing``, with a stand-in for the read-back reader and the slot
+manager on a 133.33 MHz ``clk_sdram`` that can be reset alone. The stand-in
+answers from words that encode their slot and address, with stalls and burst
+gaps, decides refusals in the order 5, 6, 7, 8, and can inject entries that no
+command asked for and headers with another tag.
+
+The last run gave 34 passed, 0 failed. ``make usb-coverage`` runs the same
+testbench with line coverage: 249 of 249 lines of the command sequencer, 99 of 99
+of the pin engine, 78 of 78 of the read-back FIFO and 21 of 21 of the request
+crossing are reached. The input CRC table of the FPGA registers is not written in
+this testbench, so 61 of their 67 lines are reached. These figures are from the
+run with the read-back. The FT600 clock monitor (25 of 25), the beat check (17 of
+17) and the APB master (30 of 32) were last reported before it, and the lines
+missed there are unreachable ``default`` branches.
 
 The testbench emulates a link loss in two ways. A link reset with the FT600 clock
 running, as a lost USB PLL lock gives, is asserted on the edge after the host has
@@ -417,7 +602,7 @@ read_pending_at_reset_release          a command waiting at the end of the board
 fpga_registers                         reset values, outputs, W1C, self-clearing SOFT_RESET, every PSLVERR case
 block_window                           reads and writes through APB wait states, block PSLVERR passed on
 reg_read_repeat                        n reads of a data port, n = 0, refused burst sends zeros
-unknown_op                             ops 0, 5, 9 and 15 give status 3 and drop only c0
+unknown_op                             ops 0, 6, 9 and 15 give status 3 and drop only c0
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
 result_stream_rate                     0.984 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
@@ -436,6 +621,16 @@ board_reset_drops_cut_command          the same 22 cuts with a board reset
 clock_stop_during_receive              stops of 1 to 20 cycles while RD# is low and the bridge reads six queued REG_WRITEs, 24 of each length at all 8 phases of the divider. Every stop of 2 cycles or more raises ``usb_clock_late``, each register keeps its value or takes the new one, and the resync works. Stops of 1 cycle are never caught, and 15 of the 24 leave a register with a value never written
 clock_stop_during_transmit             stops of 1 to 20 cycles during a RESULT_READ of five records, 41 of each length, 25 of them within two words of a record's first word, half under TXE# stalls. Every stop of 2 cycles or more raises ``usb_clock_late``, and each gives an outcome of the USB link loss table, with a record that fails its check word taken as cut
 short_txe_pulse_is_detected            breaking the TXE# rule is caught
+clip_read_framing                      granted answers of 0, 1, 511, 512, 513, 1,024, 2,561 and 3,000 words, offset 691,199, ranges ending at the slot's end and crossing offset 65,536, each followed by a framed REG_READ, every word checked against its slot and address
+clip_read_refusals                     statuses 8 and 7 at full width (21-bit sum, reserved bits of a2 and a4, slots 20, 0x0020, 0x8013 and 0xFFFF), and 5 and 6 from the slot manager, each two words with a good check word
+clip_read_sdram_reset                  status 4 within 42 cycles while the SDRAM side is in reset, the reset released at 48 points around a command (earliest request 1 cycle after the FIFO opened), resets after one and after two read-backs with every answer for its own tag, 4 when the reset precedes the header, and an answer stopped with no end word after it, followed by a served REG_READ
+clip_read_drops_stale_entries          4,302 entries with no command open are drained, and answers behind a header of another tag are correct
+clip_read_link_reset_at_chunk_ends     a link reset after each of the 40 words around the ends of chunks 0 and 1, half under TXE# stalls, keeps exactly the whole chunks, and one reissue from the first missing offset completes the range
+clip_read_clock_stop                   stops of 1 to 20 cycles at 8 points of a 1,300-word answer. Every stop of 2 cycles or more raises ``usb_clock_late``, and every range is read whole after reissues. Stops of 1 cycle are never caught, and each one is recovered through the chunk checks
+clip_read_board_reset_mid_answer       a board reset at 4 points of an answer, then the reissue completes the range
+clip_read_link_reset_in_handshake      18 link resets before the request, after it, after the header and in mid-chunk, each followed by the same and a different CLIP_READ. The SDRAM side never takes a request twice or late
+clip_read_rate                         1.000 words per ``clk_usb`` cycle for 32,930 words with the FT600 never stalling, and 0.241 under 25% TXE# stalls (RESULT_READ 0.244 under the same stalls)
+clip_read_mixed_traffic                109 CLIP_READs among 240 commands under TXE#, RXF# and SDRAM-side stalls
 =====================================  =====================================================================
 
 While the FT600 clock is stopped, the pin engine takes the frozen TXE# as accepting
@@ -451,15 +646,23 @@ the USB link loss table. Stops of 1 cycle, which are never caught here, lose or
 repeat words.
 
 ``make usb-test-plants`` builds the testbench in folders of its own with a planted
-fault and runs only the cases named for it, each of which must fail (4 passed, 0
+fault and runs only the cases named for it, each of which must fail (9 passed, 0
 failed in the last run).
 
-===========================  ===========================================  ==============================================================
-Plant                        Fault                                        Cases that must fail
-===========================  ===========================================  ==============================================================
-``BVM_PLANT_NO_DRAIN``       the pin engine never drops received words    read_pending_at_reset_release, link_reset_drops_cut_command, board_reset_drops_cut_command
-``BVM_PLANT_NO_LATE_RESET``  the late flag does not reset the bridge      clock_stop_during_receive
-===========================  ===========================================  ==============================================================
+================================  ===========================================  ===========================================================================================
+Plant                             Fault                                        Cases that must fail
+================================  ===========================================  ===========================================================================================
+``BVM_PLANT_NO_DRAIN``            the pin engine never drops received words    read_pending_at_reset_release, link_reset_drops_cut_command, board_reset_drops_cut_command
+``BVM_PLANT_NO_LATE_RESET``       the late flag does not reset the bridge      clock_stop_during_receive
+``BVM_PLANT_RB_ANY_TAG``          every header carries the last request's tag  clip_read_drops_stale_entries
+``BVM_PLANT_RB_NO_EXCHANGE``      the bridge does not see the FIFO's exchange  clip_read_sdram_reset
+``BVM_PLANT_RB_LINK_KEEPS_FIFO``  the FIFO's read side ignores the link reset  clip_read_link_reset_at_chunk_ends, clip_read_link_reset_in_handshake, clip_read_clock_stop
+================================  ===========================================  ===========================================================================================
+
+The ``BVM_PLANT_RB_`` plants are planted in the testbench top.
+``BVM_PLANT_RB_ALWAYS_OPEN`` and ``BVM_PLANT_RB_NO_CUT`` hide only one of
+``rd_open`` and ``rd_other_in_reset``. They are equivalent and are not run,
+because the bridge reads the exchange from both.
 
 ``BVM_PLANT_NO_LATE_RESET`` is planted in the testbench top and stands for a reset
 control that ignores ``usb_clock_late``. ``BVM_PLANT_NO_LATE_CHECK``, which passes

@@ -124,26 +124,46 @@ the board reset resets them, so a host reset of the core domain leaves the mode 
 the formats in place. Status that comes from another domain is taken by a snapshot
 handshake, and a read while that domain is in reset returns the last snapshot.
 
-=======  ================  ======  ==========  ==========================================================
-Address  Name              Access  Reset       Fields
-=======  ================  ======  ==========  ==========================================================
-0x8000   FPGA_ID           RO      0x42564D46
-0x8004   MODE              RW      0           [1:0] 0 idle, 1 continuous, 2 clip record, 3 clip replay. [15:8] replay count, 0 repeats without end
-0x8008   SOFT_RESET        RW      0           write 1 to bit 0 video, bit 1 SDRAM, bit 2 core. A bit reads 1 until its reset has finished
-0x800C   VIDEO_FORMAT      RW      0x04380780  [15:0] active width, [31:16] active height
-0x8010   VIDEO_TIMING      RW      0x04650898  [15:0] clocks per line (2200), [31:16] lines per frame (1125)
-0x8014   VIDEO_RATE        RW      1485        clk_video edges expected per 10 us
-0x8018   VIDEO_STATUS      RO/W1C  0           sticky: bit 0 clock unhealthy, 1 line length, 2 line count, 3 sync error, 4 sync time-out, 5 FIFO overflow. Bit 8 (RO) video healthy now
-0x801C   VIDEO_ABORTS      RO      0           frames aborted by capture
-0x8020   FRAMES_CAPTURED   RO      0           whole frames captured
-0x8024   FRAMES_STORED     RO      0           frames written to the SDRAM
-0x8028   FRAMES_READ       RO      0           frames delivered to the block
-0x802C   STORE_STATUS      RO      0           Frame store protocol, Status
-0x8030   DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
-0x8100   TRACE_*           -       -           trace buffer registers, 0x8100 to 0x81FF (Trace buffer below)
-=======  ================  ======  ==========  ==========================================================
+===========  ================  ======  ==========  ==========================================================
+Address      Name              Access  Reset       Fields
+===========  ================  ======  ==========  ==========================================================
+0x8000       FPGA_ID           RO      0x42564D46
+0x8004       MODE              RW      0           [1:0] 0 idle, 1 continuous, 2 clip record, 3 clip replay. [15:8] replay count, 0 repeats without end
+0x8008       SOFT_RESET        RW      0           write 1 to bit 0 video, bit 1 SDRAM, bit 2 core. A bit reads 1 until its reset has finished
+0x800C       VIDEO_FORMAT      RW      0x04380780  [15:0] active width, [31:16] active height
+0x8010       VIDEO_TIMING      RW      0x04650898  [15:0] clocks per line (2200), [31:16] lines per frame (1125)
+0x8014       VIDEO_RATE        RW      1485        clk_video edges expected per 10 us
+0x8018       VIDEO_STATUS      RO/W1C  0           sticky: bit 0 clock unhealthy, 1 line length, 2 line count, 3 sync error, 4 sync time-out, 5 FIFO overflow. Bit 8 (RO) video healthy now
+0x801C       VIDEO_ABORTS      RO      0           frames aborted by capture
+0x8020       FRAMES_CAPTURED   RO      0           whole frames captured
+0x8024       FRAMES_STORED     RO      0           frames written to the SDRAM
+0x8028       FRAMES_READ       RO      0           frames delivered to the block
+0x802C       STORE_STATUS      RO      0           Frame store protocol, Status
+0x8030       DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
+0x8040 + 8k  INPUT_CRC_k       RO      0           CRC-32 of the frame that slot k last passed to the block, k = 0 to 19
+0x8044 + 8k  INPUT_INFO_k      RO      0           [31:24] attempt, [23] valid (written since the board reset), [20:16] slot (k), [15:0] frame number
+0x8100       TRACE_*           -       -           trace buffer registers, 0x8100 to 0x81FF (Trace buffer below)
+===========  ================  ======  ==========  ==========================================================
 
 Any other address in 0x1000 to 0xFFFF returns PSLVERR.
+
+The input CRC table lets you tell a fault in the block's input from a fault in its
+arithmetic. The unpacker computes the CRC-32 of zlib (reflected polynomial
+0xEDB88320, preset and final XOR 0xFFFFFFFF) over the 32-bit data field of every
+pixel word of a frame, from the tag-1 word to the tag-3 word, each word taken as four
+bytes with the least significant byte first. For a frame read without a fault it
+equals ``zlib.crc32(words.astype('<u4').tobytes())`` of the slot's words in address
+order. The attempt and frame number come from the frame's information word
+(Frame store protocol, Frame information).
+
+Entry k is written at the end of the clk_core cycle after the one in which the block
+takes the last pixel of the tag-3 word of a frame read from slot k. A read in the
+cycle of that write returns the old register. A frame cut by an abort or by a
+core-domain reset writes nothing, and frames read from the ring slots (20 to 22)
+never write. Every replay pass writes its entries again, so the table shows the last
+frame read from each slot. Only the board reset clears the table, and an entry reads
+0 until its first write. Because INPUT_CRC_k and INPUT_INFO_k are two reads, read
+INPUT_INFO_k before and after INPUT_CRC_k, and read again if the two differ.
 
 Result records
 --------------
@@ -171,6 +191,8 @@ op  Command           Words after c0                         Response
 2   REG_WRITE         address, data[15:0], data[31:16]       r0
 3   RESULT_READ       max_words                              r0, zero or more result frames, end word 0x5AA5
 4   REG_READ_REPEAT   address, n                             r0, then n times data[15:0], data[31:16]
+5   CLIP_READ         slot, offset[15:0], offset[19:16],     r0, chunks of up to 512 SDRAM words with their check
+                      count[15:0], count[19:16]              words, end word 0x5AA5. Refused: r0 and a check word
 ==  ================  =====================================  =========================================================
 
 ======  =====================================================================
@@ -180,6 +202,11 @@ Status  Meaning
 1       PSLVERR from the register bus. A refused write changed nothing
 2       the core domain was in reset, and the access was not attempted
 3       unknown op. Only the command word is dropped
+4       CLIP_READ only: the SDRAM domain is in reset, and no read-back was made
+5       CLIP_READ only: a recording is in progress
+6       CLIP_READ only: no complete clip is stored
+7       CLIP_READ only: the slot is beyond the clip (above 19)
+8       CLIP_READ only: the range is beyond the slot (offset + count above 691,200)
 ======  =====================================================================
 
 A result frame is 0xA55A, sequence[15:0], each word of one whole record, low half
@@ -257,6 +284,13 @@ TRACE_DATA read while DONE is 0                                   refused with P
 trace trigger before the pre-trigger count has filled             the capture keeps the k samples it has, fills 2047 - k after the trigger and reads k in TRIGGER_INDEX
 trace software trigger and a matching sample                      the earlier sample is the trigger. On the same sample, SOFTWARE reads 1
 trace software trigger while no capture waits for its trigger     ignored
+CLIP_READ and a MODE write                                        a MODE write is served after the read-back's answer has ended, because commands are served one at a time. Clip replay and continuous mode run beside a read-back, and a clip stays readable in idle and continuous mode for as long as it is valid
+CLIP_READ while clip record is in force                           refused with status 5 until the clip of the attempt is complete, then granted
+clip record entered while a read-back holds a slot                the entry waits, frame starts are refused meanwhile, and the new attempt starts in the cycle after the read-back has ended. Any read-back asked for while the entry waits is refused with status 5
+CLIP_READ of the slot that the replay is reading                  both read the slot, and neither changes it
+SDRAM-domain reset and a read-back                                before the header of the answer, the answer is r0 with status 4 and a check word. After it, the answer stops where it stands with no padding and no end word. The clip is invalid afterwards, so a later CLIP_READ is refused with status 6 until a new clip is recorded
+USB link reset or board reset during a read-back                  the answer stops where it stands with no padding. The read-back FIFO is emptied on both sides, the request crossing is cleared on both sides, and the SDRAM side ends its read-back. Send CLIP_READ again from the first offset that you lack
+a read-back answer and a later command's tag                      the bridge drops read-back words until the header with its own command's tag arrives, so an answer is never taken for another command
 trace match, mask or EDGE write during a capture                  applies to the samples compared after the write, within two samples. TRACE_PRETRIGGER applies from the next ARM
 core-domain reset and the trace buffer                            the trace is in the board-reset domain of the register bus, so it keeps capturing and can record the block's reset. Register commands return status 2 until the core reset ends
 ================================================================  ===============================================================

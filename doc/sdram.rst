@@ -5,17 +5,21 @@ The speed bridge (``bvm_speed_bridge``) runs on ``clk_sdram`` at 133.33 MHz. It
 takes whole frames from the read port of the capture FIFO, stores them in frame
 slots of the 512 Mbit x32 SDR SDRAM, and reads stored frames back into the write
 port of the pixel FIFO at the rate the block takes them. The slot manager decides
-which frames are kept and which slot is read next. The bridge contains five units.
+which frames are kept and which slot is read next. For the clip read-back, the
+bridge also reads a range of a recorded clip slot into the write port of the
+read-back FIFO, which carries it to the USB bridge on ``clk_usb``. The bridge
+contains six units.
 
-======================  ============================================================
-Unit                    Job
-======================  ============================================================
-``bvm_frame_writer``    checks each captured frame, asks the slot manager for a slot and writes the frame in 64-word bursts
-``bvm_frame_reader``    asks the slot manager for a stored frame, reads it in bursts and sends it to the pixel FIFO with its tags
-``bvm_slot_manager``    slot ownership, continuous and clip modes (Frame store protocol)
-``bvm_sdram_arbiter``   chooses the next burst, with refresh ahead of the writer and the writer ahead of the reader
-``bvm_sdram_ctrl``      initialization, bank state, command timing and the pin registers
-======================  ============================================================
+=======================  ============================================================
+Unit                     Job
+=======================  ============================================================
+``bvm_frame_writer``     checks each captured frame, asks the slot manager for a slot and writes the frame in 64-word bursts
+``bvm_frame_reader``     asks the slot manager for a stored frame, reads it in bursts and sends it to the pixel FIFO with its tags
+``bvm_readback_reader``  asks the slot manager for a clip slot, reads the requested range in bursts and writes it behind a header into the read-back FIFO
+``bvm_slot_manager``     slot ownership, continuous and clip modes, read-back grants (Frame store protocol)
+``bvm_sdram_arbiter``    chooses the next burst in the order refresh, writer, reader, read-back reader
+``bvm_sdram_ctrl``       initialization, bank state, command timing and the pin registers
+=======================  ============================================================
 
 Ports
 -----
@@ -39,6 +43,13 @@ cap_fifo_reset_req      in      1      level, the capture FIFO is being emptied 
 pix_valid, pix_ready    out,in  1      pixel FIFO write port
 pix_data                out     36     {tag, data}
 pix_fifo_reset_req      in      1      level, the pixel FIFO is being emptied by a reset
+rb_request_valid        in      1      pulse, a CLIP_READ request from the request crossing
+rb_request_data         in      55     the request fields, stable from ``rb_request_valid`` on
+rb_fifo_open            in      1      the read-back FIFO's write side is open (``wr_open``)
+rb_fifo_valid           out     1      read-back FIFO write port
+rb_fifo_ready           in      1      read-back FIFO write port
+rb_fifo_data            out     36     {kind, payload}
+rb_fifo_level           in      11     the read-back FIFO's write-side level (``wr_level``)
 frames_stored           out     32     FRAMES_STORED
 frames_read             out     32     FRAMES_READ
 store_status            out     32     STORE_STATUS, from the slot manager
@@ -48,8 +59,9 @@ sdr_dq_o, sdr_dq_oe     out     32     write data and a per-pin output enable
 sdr_dq_i                in      32     read data from the pad
 ======================  ======  =====  ==================================================
 
-``cap_ready`` is low in reset and in the first cycle after it, and ``pix_valid`` is
-low in reset. Every SDRAM pin is registered in its I/O cell through
+``cap_ready`` is low in reset and in the first cycle after it, ``pix_valid`` is
+low in reset, and ``rb_fifo_valid`` is low in reset and while ``rb_fifo_open`` is
+low. Every SDRAM pin is registered in its I/O cell through
 ``bvm_io_out_reg``, ``bvm_io_oe_reg`` and ``bvm_io_in_reg``. The output enable has
 one register per DQ pin so that each lands in its own I/O cell.
 
@@ -136,6 +148,93 @@ reader empties its output queue at once, withdraws its burst request, waits for
 bursts already granted, pulses ``rd_abort`` and starts again with the next grant,
 which begins with a tag-4 word.
 
+Read-back reader
+----------------
+
+The read-back reader answers one CLIP_READ request at a time. Each request
+arrives from the request crossing as one pulse with these fields, which the USB
+bridge has formed from the command at full width.
+
+==========  ================  =====================================================
+Bits        Field             Meaning
+==========  ================  =====================================================
+54:47       tag               the command's tag, returned in the header
+46          ``slot_beyond``   the command's slot word is above 19
+45          ``range_beyond``  offset + count is above 691,200, or a high word is not 0
+44:40       slot              bits 4:0 of the slot word
+39:20       offset            first word of the range within the slot
+19:0        count             words in the range, 0 allowed
+==========  ================  =====================================================
+
+The reader writes two kinds of entry into the read-back FIFO. Kinds 2 to 15 are
+never written.
+
+======  ========  ==========================================================
+Kind    Entry     Payload
+======  ========  ==========================================================
+0       data      one SDRAM word, in slot order
+1       header    {tag[7:0], status[3:0], 4'h0, attempt[7:0], 3'b000, slot[4:0]}
+======  ========  ==========================================================
+
+An answer runs as follows:
+
+#. While it is idle, the reader takes the request and raises ``rb_req`` with
+   ``rb_slot``, ``rb_slot_beyond`` and ``rb_range_beyond``. ``rb_req`` falls in
+   the cycle in which ``rb_decision`` arrives, so that the slot manager decides
+   each request once, a refused one included.
+#. It writes the header with the decision's status and attempt. The header waits
+   for ``rb_fifo_ready``.
+#. A refused request ends with its header, and the reader pulses neither
+   ``rb_done`` nor ``rb_abort``. A granted request with a count of 0 pulses
+   ``rb_done`` as soon as the header is in the FIFO.
+#. A granted request reads the bursts that cover the range, starting at burst
+   slot x 10,800 + offset / 64, and ceil((offset mod 64 + count) / 64) bursts in
+   all. The reader drops the first offset mod 64 words and every word after the
+   count, and writes each other word as a data entry in the cycle after it
+   returns. The slot manager decides the request from its own registers
+   (Frame store protocol), and the reader forms the addresses while it waits.
+#. ``rb_done`` is pulsed in the cycle after the FIFO has taken the last word.
+
+The words of the last burst that lie past the range still return after
+``rb_done``. The reader takes a new request meanwhile, but starts the bursts of
+the next answer only after they have returned, so that every returned word
+belongs to the answer it is counted in. These reads of a slot that the manager
+has already released are harmless, because the controller runs transfers in the
+order it takes them and a later write to that slot follows them.
+
+Data words are never held back, because the controller delivers one word per
+cycle. The reader therefore asks for a burst only when the FIFO has room for it.
+It registers ``rb_fifo_level`` and asks for another burst only while that level
+plus the words of its granted bursts that have not returned is at most 952. At
+most 1,016 words are then in the FIFO or on their way. The level can lag behind
+the words written by up to two words, and the FIFO keeps one word of its 1,024
+in reserve, so a data word always finds ``rb_fifo_ready`` high. The level
+over-states the FIFO's contents, because its read pointer is synchronized, which
+only delays the next burst. The reader can run up to 952 words ahead of the USB
+bridge, which is 19 us at the FT600's 50 Mword/s and covers every bus denial of
+the higher clients (Arbitration and the capture FIFO).
+
+A reset exchange of the read-back FIFO (``rb_fifo_open`` low) cuts the answer.
+The reader stops asking for bursts, writes nothing more and drops any header that
+has not been taken. A granted request then waits for its bursts already granted,
+one cycle first for a grant still on its way, and pulses ``rb_abort``. The wait
+is at most two transfers. A refused request cut before its header has been taken
+ends without a pulse. A cut is final even if ``rb_fifo_open`` rises again before
+the reader has finished. A data word that the FIFO refuses while
+``rb_fifo_open`` is high can only come as an exchange begins, and is taken as a
+cut too.
+
+The host may send CLIP_READ again as soon as the FIFO's exchange has ended, and
+that can be before the last granted burst of the cut read-back has returned. The
+reader therefore keeps one request that arrives while it waits for those bursts,
+and serves it after ``rb_abort``. A second cut drops the kept request, because the
+bridge has been reset again and sends its request anew.
+
+The reader sets its sticky ``protocol_error`` flag when any other request arrives
+while it is not idle, which drops that request, and when ``rb_decision`` arrives
+while it is not asking. The flag is read by the testbenches and is cleared only
+by the SDRAM-domain reset.
+
 Burst scheme
 ------------
 
@@ -151,7 +250,15 @@ transfer to another row of the same bank first precharges that bank. While a
 transfer runs, the controller looks at the next request from the arbiter and, when
 it is for another bank, precharges and activates that bank in the free slots.
 Because consecutive rows of a frame sit in consecutive banks, the activate for the
-next row is hidden behind the current burst.
+next row is hidden behind the current burst. The arbiter can replace its waiting
+request in any cycle, so a look-ahead PRE or ACT goes to the bank and row for
+which its issue condition was computed, one cycle before the command, and never
+to the request that has replaced it.
+
+A read-back transfer is a read transfer with its own request kind (3). The
+controller marks the words of its READ commands and delivers them with
+``rdata_readback`` instead of ``rdata_valid``, so that each reader sees only its
+own words. Both flags follow the same read data timing.
 
 The controller keeps a count-down timer per bank for activate, column command and
 precharge, and global timers for activate to activate and for the data bus. The
@@ -198,24 +305,32 @@ Arbitration and the capture FIFO
 --------------------------------
 
 The arbiter holds one request in a register. Refresh goes first, then the writer,
-because the capture FIFO must never overflow, then the reader. A waiting request
-is replaced when a higher one arrives. Grants reach the writer and reader one
-cycle after the controller takes the request.
+because the capture FIFO must never overflow, then the reader, then the
+read-back reader. A waiting request is replaced when a higher one arrives, and a
+waiting read or read-back request is withdrawn when its reader drops it. Grants
+reach the units one cycle after the controller takes the request.
 
 The longest time the writer waits, from its request to its first WRITE command,
-is built from one read transfer that has just been taken and one refresh:
+is built from one transfer that has just been taken and one refresh. The longest
+transfer that can be taken ahead of a waiting writer is a read or read-back
+transfer to a bank whose open row was just written:
 
-===================================================  ==========
-Step                                                 Cycle
-===================================================  ==========
-writer request, a read transfer taken                0
-read transfer precharges after an earlier write      10
-ACT, first READ                                      13, 16
-last READ, refresh taken                             72
-PRE all (READ to PRE), REF                           80, 83
-writer request taken                                 84
-ACT after tRFC, first WRITE                          93, 96
-===================================================  ==========
+====================================================  ==========
+Step                                                  Cycle
+====================================================  ==========
+writer request, a read-back transfer taken            0
+read-back transfer precharges after an earlier write  10
+ACT, first READ                                       13, 16
+last READ, refresh taken                              72
+PRE all (READ to PRE), REF                            80, 83
+writer request taken                                  84
+ACT after tRFC, first WRITE                           93, 96
+====================================================  ==========
+
+A read-back transfer has exactly the timing of a read transfer. Once the writer's
+request is in the register, only a refresh can replace it, so neither reader can
+take a second transfer ahead of it. The wait therefore stays one transfer plus one
+refresh.
 
 The worst bus denial is 96 cycles (0.72 us). At the active-line rate of
 49.5 Mword/s, 36 words arrive in that time. The writer requests a burst only when
@@ -321,27 +436,57 @@ bank that was just written costs up to 16 cycles before its first command. Even 
 every burst paid both, the bus would carry 64 words in 84 cycles, 76% of its peak,
 well above the 43.6% that clip record with replay needs.
 
+A read-back runs beside the replay or beside continuous mode. It is refused while
+a clip is being recorded, and clip record writes nothing once its clip is
+complete, so it never meets the writes of clip record. The FT600 moves 200 MB/s,
+two of its words for each SDRAM word and five more for each chunk of 512 SDRAM
+words, so a read-back reaches at most 49.8 Mword/s. The table takes 50 Mword/s.
+
+==============================================  =======  ==========  ===========
+Flow                                            Mword/s  Bus cycles  Of 372 MB/s
+==============================================  =======  ==========  ===========
+read-back at the FT600's 200 MB/s               50.0     37.5%       53.8%
+replay at full rate with a read-back            66.7     50.0%       71.7%
+continuous, full-rate reads and a read-back     80.5     60.4%       86.5%
+==============================================  =======  ==========  ===========
+
+The last column counts the flows in MB/s against 372 MB/s, 70% of the bus, as the
+architecture's read-back budget does. Its 72% beside the replay agrees. Its 86%
+beside continuous mode is the same load, 322.0 MB/s, taken against 373 MB/s
+(86.2%). Against 372 MB/s it is 86.5%. Both loads are below the 76% that the bus carries when every burst pays
+both overheads, so a read-back at the full FT600 rate need not slow the replay or
+continuous mode. If the bus were short, only the read-back would slow, because it
+has the lowest priority. The interleaved read-back makes row changes more
+frequent than a frame alone, which the 84-cycle bound above already covers.
+
 Resets
 ------
 
 =================================  ========================================================
 Event                              Outcome
 =================================  ========================================================
-SDRAM-domain reset                 the controller initializes the SDRAM again, every slot is invalid, the writer waits for the next tag-1 word after ``init_done`` and the reader for the next grant
+SDRAM-domain reset                 the controller initializes the SDRAM again, every slot is invalid, the writer waits for the next tag-1 word after ``init_done``, the reader for the next grant, and the read-back reader drops its request
 ``pix_fifo_reset_req``             the reader drops its frame with ``rd_abort`` and starts again at the next frame
 ``cap_fifo_reset_req``             the writer drops its frame with ``wr_abort`` and waits for the next tag-1 word
+``rb_fifo_open`` low               the read-back reader cuts its answer, waits for its granted bursts and pulses ``rb_abort`` if the request was granted
 =================================  ========================================================
 
 Verification
 ------------
 
 ``make sdram-test`` lints the bridge, runs the SDRAM model's own checks and the
-bridge testbench (``tb/unit/sdram``), and runs the testbench once more on a
-controller with two planted faults and once on a frame writer that reports no
-frame lost while it holds no slot. Both runs must fail. The testbench connects the
-bridge and the slot manager to the C++ SDRAM model in ``tb/bfm/sdram.h``, which
-checks every figure in the table above, the initialization sequence, access to a
-closed row, the CAS latency in the mode register and bus contention. It checks:
+bridge testbench (``tb/unit/sdram``), and runs the testbench once more on each of
+three planted-fault builds, each of which must fail:
+
+* a controller with two planted faults,
+* a frame writer that reports no frame lost while it holds no slot,
+* a read-back reader that sends the words ahead of the offset in its first burst
+  and asks for bursts beyond the FIFO's room.
+
+The testbench connects the bridge and the slot manager to the C++ SDRAM model in
+``tb/bfm/sdram.h``. The model checks every figure in the table above, the
+initialization sequence, access to a closed row, the CAS latency in the mode
+register and bus contention. The testbench checks:
 
 * every word and tag of several 240 x 240 frames with random gaps and random pixel
   back-pressure, in continuous mode,
@@ -359,9 +504,9 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
   mid-frame, after which frames resume from a frame start, and no frame stored
   before an SDRAM-domain reset is delivered after it,
 * a board reset in mid-traffic while recording with the replay running, after
-  which the next recording is attempt 1 and only its frames are delivered, and a
-  record mode that arrives one cycle before the board reset ends, which must
-  start attempt 1 in the first cycle after the release,
+  which the next recording is attempt 1 and only its frames are delivered. A
+  record mode that arrives one cycle before the board reset ends must start
+  attempt 1 in the first cycle after the release,
 * that no port is open in reset and that words offered in the first cycle after
   reset, and during the initialization that follows, are dropped,
 * zero SDRAM timing violations,
@@ -371,26 +516,77 @@ closed row, the CAS latency in the mode register and bus contention. It checks:
 * clip record at the full 1080p line rate with the reader at the block's rate,
   reporting bus occupancy, the capture FIFO peak and the longest writer wait.
 
-The testbench drives the board reset of the slot manager as ``bvm_fpga`` does,
-and ``make sdram-test`` runs it a third time with every flop starting at a random
-value, so that no check depends on Verilator's zero start.
+For the clip read-back the testbench stands in for the request crossing and the
+read-back FIFO. It sends each request as one cycle of ``rb_request_valid`` while
+``rb_fifo_open`` is high. Its FIFO holds 1,024 entries. It registers
+``rb_fifo_ready`` from the level before the cycle's write, keeping one entry in
+reserve, and reports ``rb_fifo_level`` with the host's pops seen four cycles late.
+The host pops 0.375 entries a cycle, the FT600's rate. Every clip slot is filled
+by backdoor with words that encode {slot, address}, and the recorded frames encode
+{frame id, address}, so every word read back is checked against its slot and
+offset. Each answer must begin with a header that carries the request's tag. It
+must then hold exactly the requested count of data words when granted and none
+when refused. A granted answer must end with one ``rb_done`` at the slot manager,
+and a refused one with no end pulse. The cases are:
+
+* refusals 6 with no clip and 5 while recording, each ahead of slot and range
+  beyond, 7 for slot words 20, 32 and 0xFFFF, 7 ahead of 8, and 8 for one word
+  beyond the slot, the largest offset and count and the upper bits of offset or
+  count,
+* offsets 0, 1, 63, 100, 511 and 691,199, offset + count = 691,200, counts 0 and 1
+  (a count of 0 also at offset 691,200), a range across the frame end, and a
+  whole slot,
+* a read-back of the slot that the block reader is replaying, both checked word
+  by word,
+* one word corrupted on the block reader's reads only, which the block reader must
+  see and the read-back must not,
+* a host that stops until the FIFO fills, after which no word may be lost and none
+  may have been offered to a full FIFO,
+* ``rb_fifo_open`` low in mid answer and before the header, which must end a
+  granted request with ``rb_abort`` and a refused one with no pulse, and write no
+  further entry,
+* a request sent as soon as a short exchange has ended, while the cut read-back
+  still waits for its bursts, which must be served after ``rb_abort`` with no
+  protocol error,
+* a request while the reader streams an answer, which must be dropped and set
+  ``protocol_error``,
+* an entry into clip record during a read-back, with no frame accepted and no
+  attempt started until the read-back ends,
+* an SDRAM-domain reset after one and after two read-backs, each followed by a
+  new clip read back slot by slot with its own tags and attempt, and a reset in
+  mid read-back.
+
+The testbench drives the board reset of the slot manager as ``bvm_fpga`` does.
+``make sdram-test`` runs it a third time, with the clip and read-back cases and
+every flop starting at a random value, so that no check depends on Verilator's
+zero start.
 
 The clip record case runs four 1080p frame periods (8,888,888 cycles) with the
-reader draining one word in eight cycles, the block's rate. It gave these
-figures, against the derived ones above.
+reader draining one word in eight cycles, the block's rate. The read-back case
+records a 240 x 240 clip. It then runs the same four periods in continuous mode
+at the 1080p line rate, with the block reader at its rate and whole-slot
+read-backs one after the other at the FT600's rate. Its window holds two stored
+frames and one block read, so its occupancy is close to the table's continuous
+row rather than equal to it. They gave these figures, against the derived ones
+above.
 
-=======================================  ==========  ==========================
-Figure                                   Measured    Derived
-=======================================  ==========  ==========================
-data bus occupancy                       40.6%       43.6% with reads from the start
-capture FIFO peak                        1 word      0 while the writer keeps up
-captured but not yet written, peak       99 words    99 words
-longest wait for a writer grant          77 cycles   85 cycles
-longest interval between REF commands    7.32 us     7.39 us
-=======================================  ==========  ==========================
+=======================================  ===========  ==================  ============================
+Figure                                   Clip record  Read-back beside    Derived
+                                                      continuous mode
+=======================================  ===========  ==================  ============================
+data bus occupancy                       40.6%        61.0%               43.6% and 60.4%
+capture FIFO peak                        1 word       1 word              0 while the writer keeps up
+captured but not yet written, peak       99 words     not measured        99 words
+longest wait for a writer grant          77 cycles    83 cycles           85 cycles
+longest interval between REF commands    7.32 us      7.32 us             7.39 us
+read-back rate                                        200.0 MB/s          200 MB/s (FT600)
+=======================================  ===========  ==================  ============================
 
 The analog margins of the read capture and the figures of the real part are not
-checked by simulation.
+checked by simulation. The read-back cases stand in for the request crossing and
+the FIFO, with a fixed exchange of 8 cycles after an SDRAM-domain reset. The real
+``bvm_async_fifo`` and ``bvm_request_crossing`` are in the loop of the USB unit
+testbench and the top-level testbench.
 
 Full-size clip run
 ------------------

@@ -16,8 +16,8 @@ Host tool
 only. You run it from that folder (or put the folder on ``PYTHONPATH``) with no
 installation step. It speaks the Host protocol: it encodes commands, checks every
 response against the command that caused it, reads the result stream with its
-sequence check, decodes records, loads and reads back contrast tables and reads
-the trace buffer.
+sequence check, decodes records, loads and reads back contrast tables, reads
+the trace buffer, reads recorded clips back and runs the clip sign-off.
 
 The FT600 vendor driver is not available on this machine, so the tool has no
 working FT600 transport. It talks through two files or named pipes instead, one for
@@ -47,6 +47,10 @@ Command                                                                     Does
 ``trace ADDRESS SAMPLES``                                                   reads 72-bit trace samples from a data port, three words each
 ``resync [--attempts N]``                                                   after a link loss or a board reset, brings the host back in step with the bridge
 ``decode FILE``                                                             decodes a file of 32-bit record words without a device
+``clip-read SLOT OFFSET COUNT [--output F] [--retries N]``                  reads words of a recorded clip slot back with CLIP_READ
+``input-crc``                                                               reads the input CRC table of the 20 clip slots
+``signoff FOLDER [--passes N] [--wait S] [--model M] [--no-commit] ...``    records a clip and compares the replay's records with the model
+``replay FOLDER SLOT [--pass P] [--model-only]``                            scores one frame of a sign-off folder again, without a device
 ==========================================================================  ====================================================================
 
 Numbers are decimal, or hex with a ``0x`` prefix. The tool exits with status 0 on
@@ -213,6 +217,255 @@ to replay (Frame store protocol, Status). An abort during the recording starts a
 new attempt from slot 0, so a complete clip always holds 20 frames in a row.
 Leaving clip record before the clip is complete empties it, and an SDRAM-domain
 reset loses it.
+
+Clip read-back and sign-off
+---------------------------
+
+The sign-off checks the block's arithmetic on real content. It records a clip,
+collects the records of its replay, reads the 20 frames back over the USB link and
+runs the C++ model on exactly those frames, with the parameters that scored them.
+Every record must equal the model's bit for bit. A read-back is a second read of
+each slot, so it shows nothing about the read that fed the block. The unpacker
+therefore keeps a CRC-32 of the words that it passed to the block for every clip
+slot, and the sign-off compares each read-back frame with that table before it
+compares records. A frame whose CRC differs is reported as an input mismatch,
+apart from an arithmetic mismatch, where the input agrees and a record does not.
+
+Before you start, set the format and the block parameters, let a frame pass the
+barrier so that COMMIT reads 0, and write no block register until the sign-off has
+ended. The tool runs ``bvm_model`` from ``build/model`` (``make model-tools``), or
+from ``$BVM_MODEL_BUILD`` or ``--model``. ``signoff FOLDER`` then goes through
+these steps:
+
+#. It checks BLOCK_ID, RECORD_VERSION (2), DOMAIN_STATUS and COMMIT, and reads the
+   block registers and the shadow contrast tables of every scale.
+#. It writes 1 to COMMIT. A register read returns the shadow value, and no
+   register shows the value in force, so the commit makes the values read the
+   ones in force from the next frame. The records of the clip then carry a new
+   generation. Give ``--no-commit`` to leave COMMIT alone, and the sign-off then
+   relies on no shadow register having been written since the last commit.
+#. It drops the records that wait in the result FIFO and writes MODE = 2 with
+   ``--passes`` (default 1) as the replay count. In clip record already, it
+   writes MODE = 0 first, so that a new attempt starts.
+#. It reads records and STORE_STATUS until a new attempt is complete and its
+   replay has finished, and then until the records of every pass are in. Each
+   stage may take ``--wait`` seconds (default 120).
+#. It reads the input CRC table and then slots 0 to 19, W/3 x H words each from
+   offset 0.
+#. It reads the parameters again. They must not have changed, and every record
+   must carry the generation that STATUS[7:0] reads.
+#. It runs the model on each pass, frames in slot order, and compares every
+   record.
+
+The session below ran against ``SimBridge`` holding 20 frames of 240 x 240 from the
+``mixed`` generator (one code brighter per frame), with the replay's records
+written by the C++ model. The stand-in cut the answer for slot 0 after 2,000 words,
+as a link loss does. The tool kept the first chunk, which had passed its check,
+ran ``resync`` and asked again from offset 512:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK signoff clip1
+   signoff: reading the block parameters and contrast tables
+   signoff: COMMIT <- 1, so that the parameters read are the ones in force from the next frame
+   signoff: dropped 1 record queued before the recording
+   signoff: MODE <- 0x0102, clip record with 1 replay pass
+   signoff: STORE_STATUS 0x00002902: mode 2, clip not complete, replay running, attempt 41, 0 slots recorded, 0 passes
+   signoff: clip of attempt 41 complete, 1 pass replayed
+   signoff: 120 records read, 1 complete pass of attempt 41
+   signoff: slot  0: 19200 words read back, CRC-32 0x07bc26b7, 1 cut and 2 commands
+   signoff: slot  1: 19200 words read back, CRC-32 0xdfb4f48a
+   ...
+   signoff: slot 19: 19200 words read back, CRC-32 0x95bb84c2
+   signoff: running the model on pass 1 of 1
+   pass  slot       frame  input         records  verdict
+      1     0        1000  agrees        agree    agree
+      1     1        1001  agrees        agree    agree
+   ...
+      1    19        1019  agrees        agree    agree
+   read-back: 384000 words in 2.897 s, 132557 words/s (772811 USB words), clk_usb cycles not known to this transport
+   verdicts: agree 20
+   20 passed, 0 failed
+
+The command exits with status 0 only when every slot of every pass agrees and
+every step could run. A step that could not run is listed on a line starting
+``could not check:`` and counts as failed. The verdicts are these:
+
+============================  ===================================================================================
+Verdict                       Meaning
+============================  ===================================================================================
+agree                         every record equals the model's, and the frame's CRC-32 equals its input CRC entry
+agree with carried counts     the records equal the model's except for persistence counts, and those follow the
+                              count rule from the block's own maps of the frame before. This is accepted only in
+                              the chain of an earlier slot that did not agree, whose maps the counts carry
+input mismatch                the CRC-32 of the read-back frame differs from the input CRC entry, so the block was
+                              given other words than the store now holds
+arithmetic mismatch           the input agrees and a record differs. The detail names the first word that differs
+not checked                   the records agree, but the input CRC entry is not valid or names another attempt,
+                              or the block dropped map records of the frame for lack of result space
+mismatch, input not checked   a record differs, and the input CRC entry is not valid or names another attempt,
+                              or the pass is not the last one
+============================  ===================================================================================
+
+The input CRC table keeps the last frame passed to the block from each slot, so
+it describes the last replay pass only. With ``--passes`` above 1 the earlier
+passes are compared with the model without an input check, and a pass that
+agrees counts as agreement.
+
+The model numbers its frames from 0 and counts its own commits, so the tool
+gives ``bvm_model`` the frame number, generation, attempt, slot and restart flag
+of every frame record (``--identity``), and the model writes the first four into
+its header words. Agreement in those header fields therefore proves nothing. The
+restart flags make the model restart the chain where the block did. The first
+frame of every pass is restarted by the Frame store protocol, Chain restart, and
+the model always restarts its first frame.
+
+The same clip with one word in seven of the block's read of slot 7 replaced gives
+an input mismatch for slot 7. Its spikes raised max_vis in some blocks, so the
+counts of slots 8 to 19 differ from a model run on the stored frames, and they
+follow from the block's own maps:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK signoff clip2
+   ...
+      1     6        1006  agrees        agree    agree
+      1     7        1007  differs       differ   input mismatch (input CRC 0xc7a199f8, read-back CRC 0x371044e8; map record of scale 0, word 4: 0x00000000, the model gives 0x00000822)
+      1     8        1008  agrees        differ   agree with carried counts (counts follow the block's earlier maps)
+   ...
+   verdicts: agree 7, agree with carried counts 12, input mismatch 1
+   19 passed, 1 failed
+
+The folder keeps everything that the comparison used:
+
+=====================  ====================================================================
+File                   Content
+=====================  ====================================================================
+``slotNN.words``       the words read back from slot NN, 32-bit little-endian, whose ``zlib.crc32`` is the CRC compared
+``frames.raw``         the 20 frames as 10-bit codes for ``bvm_model``, slot 0 first
+``signoff.params``     the block registers as a ``bvm_model`` parameter file, with ``contrastS.txt`` beside it
+``input_crc.txt``      the input CRC table as read
+``records-P.bin``      the block's records of pass P, 32-bit little-endian
+``identity-P.txt``     frame number, generation, attempt, slot and restart of each frame of pass P
+``model-P.bin``        the model's records of pass P
+``signoff.txt``        the verdict table and the summary lines
+=====================  ====================================================================
+
+``replay FOLDER SLOT`` runs one kept frame again in the model and in the block
+testbench, together with the frames of its chain from the last restarted slot
+before it. It writes the chain to ``replay-P-SS/frames.raw`` in the sign-off
+folder (P is the pass, SS the slot), and beside it a case file ``replay.case`` that
+names those frames through the model's ``file`` generator and carries the
+parameters of ``signoff.params``. It then runs the ``replay`` case of the block
+testbench on that folder, which feeds the frames to the RTL and compares every
+record with the testbench's own model run, as every case of the testbench does.
+The testbench binary is the FPGA view in ``tb-fpga`` beside ``bvm_model``, which
+``make block-test-build`` builds. The command makes four checks and exits with
+status 0 only when all of them pass:
+
+================================  ================================================================================
+Check                             Passes when
+================================  ================================================================================
+model against kept records        the model's records of the slot equal the kept records
+block testbench                   the testbench run ends with ``1 passed, 0 failed``
+RTL against model                 the RTL's records of the slot, read from the testbench transcript, equal the
+                                  model's
+RTL against kept records          the RTL's records of the slot equal the kept records
+================================  ================================================================================
+
+The testbench numbers its frames from 0, counts its own commits and drives tags
+of its own, so the last two checks leave out the frame number, generation,
+attempt and slot (w1 and bits 31:8 of w2 of every record). The restart and
+dropped-map flags are compared. A line for every slot of the chain says whether
+the kept records equal the RTL's, so that you can see from which frame a
+difference in the counts was carried. Where records differ, the line names the
+first record and block or field that differs, gives both words, and counts the
+differing words of that record. A summary line follows. When the RTL agrees with
+the model and not with the kept records, the simulation does not reproduce what
+the board sent, and the input CRC line and the board are the places to look. When
+the RTL reproduces the kept records, the RTL and the model disagree on that frame.
+
+``--model-only`` leaves the testbench out and makes the first check alone. A
+missing testbench binary, a sign-off made with ``--scales-built`` other than 0x1F
+(the testbench builds all five scales), or a testbench run that sends fewer frame
+records than the chain holds is reported on a ``could not check:`` line, and every
+check that needs the testbench counts as failed.
+
+On the folder of the input fault above, the RTL agrees with the model on the
+frame that was read back, and neither reproduces the kept records of slot 7,
+because the block was given another frame:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host replay clip2 7 --model-only
+   replay: slot 7 of pass 1, chain of slots 0 to 7
+   replay: kept frame CRC-32 0x371044e8, input CRC table 0xc7a199f8, so the block was given another frame
+   replay: model differs from the kept records of slot 7: map record of scale 0, block (0, 0) (word 4): 0x00000000 (count 0, max_vis 0), the model gives 0x00000822 (count 8, max_vis 34); 12 words of this record differ
+   0 passed, 1 failed
+   $ python3 -m bvm_host replay clip2 7
+   ...
+   replay: build/model/tb-fpga/Vbvm_block --view fpga --cases clip2/replay-1-07 --transcript clip2/replay-1-07/transcript.txt replay
+     case replay (fpga view)
+         table fill over 8554 cycles after reset
+         replay: 8 frame(s) of 240 x 240 from file
+         frame 0 of 8 queued at cycle 8645
+         frame 1 of 8 queued at cycle 72567
+         frame 0: records match, generation 1, restarted, scores 125 and 118
+   ...
+         frame 7: records match, generation 1, scores 122 and 116
+       566061 cycles, 48 records compared
+       pass
+     1 passed, 0 failed
+   replay: block testbench passed on 8 frames in 5.0 s
+   replay: slot 0: kept records equal the RTL's
+   ...
+   replay: slot 6: kept records equal the RTL's
+   replay: slot 7: kept records differ from the RTL's: map record of scale 0, block (0, 0) (word 4): 0x00000000 (count 0, max_vis 0), the RTL gives 0x00000822 (count 8, max_vis 34); 12 words of this record differ
+   replay: RTL agrees with the model on slot 7
+   replay: the RTL in the block testbench agrees with the model, so it does not reproduce the kept records of slot 7
+   2 passed, 2 failed
+
+The testbench log and transcript stay in the replay folder as ``bench.log`` and
+``transcript.txt``. The testbench took 5 s for this chain of eight 240 x 240
+frames. At 1920 x 1080 it took 368 s for a chain of 20 frames, and the model run
+and the frame files about 80 s more, so a replay of slot 19 of a full-size clip
+with no restart after slot 0 takes about seven and a half minutes.
+
+The read-back rate line counts the SDRAM words read back per second of wall
+time, which includes the host's own checks, and the USB words that carried them.
+The rate per ``clk_usb`` cycle is printed only when the transport can count
+cycles, which the pipe transport cannot.
+
+``clip-read`` and ``input-crc`` give you the same reads by hand. ``clip-read``
+prints the words one a line, or writes them to ``--output``, and ends with the
+attempt and the CRC-32. A refused CLIP_READ names its status:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK clip-read 7 0 4
+   0x0bb2ecbb
+   0x0bb2ecbb
+   0x0bb2ecbb
+   0x0bb2ecbb
+   slot 7, attempt 41: 4 words from offset 0, CRC-32 0x182a7d58, 1 command
+   $ python3 -m bvm_host $LINK clip-read 25 0 4
+   bvm_host: CLIP_READ of slot 25: refused with status 7, slot beyond the clip
+   $ python3 -m bvm_host $LINK input-crc
+   slot  0: CRC-32 0x07bc26b7, attempt 41, slot field 0, frame 0, valid
+   ...
+   slot 19: CRC-32 0x95bb84c2, attempt 41, slot field 19, frame 19, valid
+
+The frame number of the input CRC table is the store's frame number, not the
+block's frame count that the records carry, so the two are never compared.
+
+A cut answer is read again from the first missing offset. The tool keeps each
+chunk that passes its check word and carries the slot, offset and length expected
+next. After a timeout, a failed check word or a word that does not fit, it runs
+``resync`` and sends CLIP_READ for the rest. It gives up after ``--retries``
+commands in a row (default 5) that bring no new chunk. Status 4 (SDRAM domain in
+reset) is asked again within the same bound, and every other refusal ends the
+read. If a later answer comes from another recording attempt than the chunks
+already kept, the read stops, because the clip changed under it.
 
 Contrast tables and the commit
 ------------------------------
@@ -435,7 +688,7 @@ table.
 Reset                            What you see
 ===============================  ==============================================================================
 video (bit 0)                    the frame in capture is aborted and counted in VIDEO_ABORTS, capture resumes on the next whole frame
-SDRAM (bit 1)                    every slot is invalid, so a recorded clip is lost and must be recorded again
+SDRAM (bit 1)                    every slot is invalid, so a recorded clip is lost and must be recorded again. A clip read-back in progress stops, and CLIP_READ is refused with status 6 until a new clip is complete
 core (bit 2)                     the block abandons its frame, a record in progress is discarded and leaves a sequence gap, and every block register returns to its reset value, so load your contrast tables and other parameters again. The first frame after the reset restarts the persistence chain
 board (``btn_rst_n``)            every register returns to its reset value, the sequence numbers and the attempt number start again, and any trace capture is lost
 USB link                         commands in flight are lost without an answer, and a record that you had partly received is lost with a sequence gap of one, or comes again whole. Run ``resync`` (see `Link loss and board reset`_)
@@ -533,6 +786,10 @@ Errors
 Message                                        Cause
 =============================================  ===================================================================
 ``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
+``refused with status 6, no valid clip ...``   a CLIP_READ refused with one of the statuses 4 to 8 of the Interface document, Host protocol, named after the number
+``no new chunk in 6 commands in a row``        ``--retries`` reissues of a CLIP_READ in a row were cut before a whole chunk arrived
+``the clip changed during the read``           a reissued CLIP_READ was answered from another recording attempt
+``does not serve clip read-back``              the bitstream answered CLIP_READ with status 3, unknown op. The tool has run ``resync``
 ``core domain in reset``                       status 2, the access was not attempted
 ``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``. Run ``resync``
 ``record 6: check word 0xfae4, expected ...``  a result frame failed its check word, so words of it were lost on the link. Run ``resync``
@@ -598,6 +855,10 @@ Library
    capture = trace.read_capture(device)
    print(capture.trigger_index, capture.trigger)
 
+   clip = device.clip_read(slot=7, offset=0, count=640 * 1080)
+   entry = device.read_input_entry(7)
+   print(clip.attempt, len(clip.words), clip.cuts, hex(entry.crc))
+
 ======================================  ===================================================================
 Name                                    Use
 ======================================  ===================================================================
@@ -608,6 +869,12 @@ Name                                    Use
 ``Device.sequence``                     ``SequenceTracker`` with the gaps seen so far, as (expected, received)
 ``Device.resync``                       after a link loss, flushes and reads FPGA_ID until answered, returns the unanswered attempts
 ``Transport.flush``                     drops the words from the bridge that wait on the host side, unread
+``Transport.usb_cycles``                clk_usb cycles counted by the far end, or None where the transport cannot tell
+``Device.clip_read``                    CLIP_READ of a range with reissue after cuts, returns ``ClipData`` (``attempt``, ``words`` as an ``array`` of 32-bit words, ``commands``, ``cuts``), raising ``ClipRefused`` with the status and its name
+``Device.read_input_entry``             one input CRC entry as ``InputEntry`` (``crc``, ``attempt``, ``valid``, ``slot``, ``frame_number``), read INFO, CRC, INFO so that a rewrite is seen
+``Device.read_input_table``             the 20 entries
+``signoff.SignOff``                     the sign-off of ``signoff``, whose ``run()`` returns the verdicts of every slot
+``signoff.replay``                      the model replay of ``replay``
 ``contrast.load_tables``                writes steps from ``step`` on of one scale or every scale, checks the order, arms the commit
 ``contrast.read_tables``                reads shadow tables of one scale back
 ``contrast.read_table_file``            reads a four-step or one-step file
@@ -631,8 +898,28 @@ frame record and a refused version 3 record, each typed in word by word, and pas
 a version 2 frame record through a result frame of 35 words with its check word.
 The other tests run against ``SimBridge`` or its link stand-in, and some of them
 run the command line over named pipes, including the register session of `Second
-percentile and persistence`_. The last run gave 98 passed, 0 failed. That count
-includes the two resync tests of the limits in `Link loss and board reset`_
+percentile and persistence`_.
+
+``SimBridge`` also holds a clip store of 20 slots, serves CLIP_READ with the
+statuses in the order of the Interface document, and has the input CRC table, the
+block's STATUS generation, STORE_STATUS and DOMAIN_STATUS. A slot reads the words
+that a test stored, or else words that encode the slot and the word address. A
+test can cut the next answer before a chosen word (``cut_clip_read``), flip bits
+of one word (``corrupt_clip_read``), or plant an SDRAM-domain reset before or
+after the header (``sdram_reset_in_clip_read``). ``record_clip`` completes a
+recording with 20 frames, the replay's records and, where the block saw other
+words, the frames that it saw.
+
+The clip smoke tests (``test_clip_smoke.py``) cut an answer before every word from
+1,020 to 1,044 around the end of the first chunk, corrupt header, data and check
+words, and require the words read back to equal the slot's. They run the sign-off
+on a 240 x 240 clip whose records the model wrote, clean, with one word in seven of
+the block's read of slot 7 replaced, with one frame record word of slot 12 changed,
+with a wrong count after the input fault, with two passes and with map records
+dropped, and require each verdict of `Clip read-back and sign-off`_. A run
+without the commit, whose records name another generation than the block, must
+fail. They also run ``signoff`` and ``replay`` over named pipes. The last run gave
+122 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
 (``test_output_words_not_yet_taken_dropped`` and
-``test_cut_result_read_loses_only_the_cut_record``), which have passed since
-release 1.2.
+``test_cut_result_read_loses_only_the_cut_record``) among the passes, as in every
+run since release 1.2.

@@ -3,11 +3,12 @@
 BUILD ?= build
 PROTO_BUILD := $(BUILD)/proto
 MODEL_TIMEOUT ?= 300
+MODEL_JOBS ?= 4
 
 .PHONY: model slot-test
 
 model:
-	MODEL_TIMEOUT=$(MODEL_TIMEOUT) model/proto/check.sh model/proto/frame_store.m $(PROTO_BUILD)/model
+	MODEL_TIMEOUT=$(MODEL_TIMEOUT) MODEL_JOBS=$(MODEL_JOBS) model/proto/check.sh model/proto/frame_store.m $(PROTO_BUILD)/model
 
 SLOT_TB_DIR := tb/unit/slot_manager
 SLOT_RTL := rtl/fpga/sdram/bvm_slot_manager.sv
@@ -30,14 +31,21 @@ slot-test: $(SLOT_BIN) slot-4state
 # Each mutant breaks one rule of the manager, and the testbench must catch it
 # from its own checks with the reference comparison turned off.
 SLOT_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
-                attempt-cleared-by-sdram-reset skip-keeps-chain read-abort-keeps-chain
+                attempt-cleared-by-sdram-reset skip-keeps-chain read-abort-keeps-chain \
+                readback-granted-while-recording record-entry-takes-frames readback-kept-by-sdram-reset \
+                readback-range-before-slot readback-dropped-by-mode-change
 SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
-SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/
+SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/ && !\(clip_zero && reader_busy && reader_on_clip\)$$//
 SLOT_MUTANT_RULE_lost-frame-kept := s/: recording_n;/: 1'b0;/
 SLOT_MUTANT_RULE_stale-read-advances := s/rd_done && !rd_abort && read_counts && !rewind;/rd_done \&\& !rd_abort \&\& reader_busy \&\& reader_on_clip;/
 SLOT_MUTANT_RULE_attempt-cleared-by-sdram-reset := s/posedge rst_board\)/posedge rst_board or posedge rst)/; s/if \(rst_board\) begin/if (rst_board || rst) begin/
 SLOT_MUTANT_RULE_skip-keeps-chain := s/!mode_change && !ring_stored && !writer_cut/!mode_change \&\& !writer_cut/
 SLOT_MUTANT_RULE_read-abort-keeps-chain := s/!rewind && !\(reader_busy && rd_abort\) && /!rewind \&\& /
+SLOT_MUTANT_RULE_readback-granted-while-recording := s/readback_pending && clip_full && /readback_pending \&\& (clip_full || in_record) \&\& /
+SLOT_MUTANT_RULE_record-entry-takes-frames := s/^( +)&& !entry_waiting;/\1;/
+SLOT_MUTANT_RULE_readback-kept-by-sdram-reset := s/^ {12}readback_busy +<= 1.b0;//
+SLOT_MUTANT_RULE_readback-range-before-slot := s/readback_slot_beyond( +)\? READBACK_SLOT_BEYOND/readback_range_beyond\1? SWAP/; s/readback_range_beyond( +)\? READBACK_RANGE_BEYOND/readback_slot_beyond\1? READBACK_SLOT_BEYOND/; s/\? SWAP/? READBACK_RANGE_BEYOND/
+SLOT_MUTANT_RULE_readback-dropped-by-mode-change := s/readback_kept   = readback_busy && !rb_done/readback_kept   = readback_busy \&\& !mode_change \&\& !rb_done/
 
 .PHONY: slot-test-mutants
 slot-test-mutants:
@@ -51,6 +59,11 @@ slot-test-mutants:
 	        attempt-cleared-by-sdram-reset) rule="$(SLOT_MUTANT_RULE_attempt-cleared-by-sdram-reset)";; \
 	        skip-keeps-chain) rule="$(SLOT_MUTANT_RULE_skip-keeps-chain)";; \
 	        read-abort-keeps-chain) rule="$(SLOT_MUTANT_RULE_read-abort-keeps-chain)";; \
+	        readback-granted-while-recording) rule="$(SLOT_MUTANT_RULE_readback-granted-while-recording)";; \
+	        record-entry-takes-frames) rule="$(SLOT_MUTANT_RULE_record-entry-takes-frames)";; \
+	        readback-kept-by-sdram-reset) rule="$(SLOT_MUTANT_RULE_readback-kept-by-sdram-reset)";; \
+	        readback-range-before-slot) rule="$(SLOT_MUTANT_RULE_readback-range-before-slot)";; \
+	        readback-dropped-by-mode-change) rule="$(SLOT_MUTANT_RULE_readback-dropped-by-mode-change)";; \
 	    esac; \
 	    sed -E "$$rule" $(SLOT_RTL) > $$dir/bvm_slot_manager.sv; \
 	    if cmp -s $(SLOT_RTL) $$dir/bvm_slot_manager.sv; then echo "FAIL $$mutant: rule did not apply"; exit 1; fi; \

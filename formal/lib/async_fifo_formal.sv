@@ -65,6 +65,7 @@ module async_fifo_formal (
         .wr_data           (wr_data),
         .wr_level          (),
         .wr_other_in_reset (),
+        .wr_open           (),
         .rd_clk            (rd_clk),
         .rd_rst            (rd_rst),
         .rd_flush_req      (rd_flush_req),
@@ -72,7 +73,8 @@ module async_fifo_formal (
         .rd_ready          (rd_ready),
         .rd_data           (),
         .rd_level          (),
-        .rd_other_in_reset ()
+        .rd_other_in_reset (),
+        .rd_open           ()
     );
 
 endmodule

@@ -1,9 +1,14 @@
 -- Frame-store slot protocol
 
--- SEED 0 is the design. SEED 1 to 9 each plant one known bug, so that the
+-- SEED 0 is the design. SEED 1 to 14 each plant one known bug, so that the
 -- checks can be seen to fail. check.sh rewrites this line for those runs.
 const
   SEED: 0;
+
+  -- 0 keeps the host out of continuous mode, which holds nearly all of the
+  -- states. check.sh uses it for planted bugs of the clip modes that only a
+  -- liveness property catches, since those runs explore every state.
+  CONTINUOUS_MODE: 1;
 
   CLIP: 3;
   RING: 3;
@@ -27,6 +32,7 @@ type
   reader_msg_t: enum { R_NONE, R_DONE, R_ABORT };
   writer_state_t: enum { W_IDLE, W_WAIT, W_WRITING, W_SKIPPING };
   reader_state_t: enum { R_IDLE, R_REQUEST, R_READING };
+  readback_state_t: enum { B_IDLE, B_ASKING, B_READING };
   data_t: enum { D_EMPTY, D_PARTIAL, D_WHOLE };
 
   decision_t: record
@@ -61,6 +67,11 @@ var
   reader_state: reader_state_t;
   reader_slot: slot_t;
 
+  -- read-back client, the host command and the read-back reader together
+  readback_state: readback_state_t;
+  readback_slot: clip_t;
+  readback_attempt: attempt_t;
+
   -- slot manager
   mode_q: mode_t;
   attempt: attempt_t;
@@ -78,6 +89,9 @@ var
   rd_busy: boolean;
   rd_slot: slot_t;
   rd_stale: boolean;
+  rb_busy: boolean;
+  rb_slot: clip_t;
+  entry_waiting: boolean;
 
   -- slot manager, chain of granted frames
   chain_open: boolean;
@@ -125,6 +139,13 @@ end;
 function is_clip(s: slot_t): boolean;
 begin
   return s < CLIP;
+end;
+
+-- The read-back asks for the first and the last clip slot only, the one
+-- that a new attempt writes first and the one that it writes last.
+function readback_target(k: clip_t): boolean;
+begin
+  return k = 0 | k = CLIP - 1;
 end;
 
 -- A grant continues the chain only when the last grant of this mode and
@@ -246,6 +267,11 @@ begin
   rd_busy := false;
   undefine rd_slot;
   undefine rd_stale;
+  if SEED != 13 then
+    rb_busy := false;
+    undefine rb_slot;
+  end;
+  entry_waiting := false;
   chain_open := false;
   undefine ring_linked;
   undefine newest_clean;
@@ -269,6 +295,9 @@ begin
   undefine writer_attempt;
   reader_state := R_IDLE;
   undefine reader_slot;
+  readback_state := B_IDLE;
+  undefine readback_slot;
+  undefine readback_attempt;
 end;
 
 -- The SDRAM keeps its contents, but nothing written before a reset may be
@@ -291,6 +320,11 @@ end;
 procedure apply_mode();
 begin
   if wr_busy then wr_stale := true; end;
+  if SEED = 11 then
+    rb_busy := false;
+    undefine rb_slot;
+  end;
+  entry_waiting := false;
   if mode_q = M_RECORD & !clip_complete() then
     recorded := 0;
     forget_clip();
@@ -315,7 +349,42 @@ begin
     undefine ring_cut;
     undefine cut_before_newest;
   end;
-  if mode_q = M_RECORD then new_attempt(); end;
+  -- An entry into clip record during a read-back empties the clip at once,
+  -- but its attempt starts only after the read-back has ended.
+  if mode_q = M_RECORD then
+    if rb_busy then
+      recorded := 0;
+      forget_clip();
+      entry_waiting := true;
+    else
+      new_attempt();
+    end;
+  end;
+end;
+
+-- A read-back is granted only from a complete clip, which rules out clip
+-- record with the recording not finished and an entry into clip record that
+-- waits behind an earlier read-back. A refusal leaves the manager as it was.
+procedure decide_readback(beyond: boolean);
+var grant: boolean;
+begin
+  assert !rb_busy "read-back asked while one is held";
+  grant := !beyond
+           & (clip_complete()
+              | (SEED = 10 & mode_q = M_RECORD & readback_slot < recorded));
+  if grant then
+    assert forall j: clip_t do
+        data[j] = D_WHOLE & data_attempt[j] = attempt & chained[j]
+      end
+      "read-back granted outside a complete clip";
+    rb_busy := true;
+    rb_slot := readback_slot;
+    readback_state := B_READING;
+    readback_attempt := attempt;
+  elsif !quiet | mode_q != M_RECORD then
+    readback_state := B_IDLE;
+    undefine readback_slot;
+  end;
 end;
 
 startstate "power up"
@@ -324,6 +393,8 @@ begin
   replay_count := 0;
   attempt := 0;
   retired := 0;
+  rb_busy := false;
+  undefine rb_slot;
   reset_agents();
   reset_manager();
   reset_ghost();
@@ -336,6 +407,7 @@ end;
 ruleset m: mode_t do
   rule "host writes MODE"
     !quiet & mode_in != m & mode_q = mode_in
+    & (m != M_CONTINUOUS | CONTINUOUS_MODE = 1)
   ==>
   begin
     mode_in := m;
@@ -535,6 +607,62 @@ begin
   undefine reader_slot;
 end;
 
+-- read-back client
+
+-- A read-back is asked for by the host and decided by the manager. Outside
+-- the quiet window the two are one step, because a request that waits for
+-- its decision changes nothing else. In the quiet window in clip record, a
+-- host that was reading back keeps asking for the same slot, again at once
+-- after every refusal and every end, which is the worst case for a
+-- recording that waits behind it. In the other modes it stops after its
+-- read, to keep the state count down.
+ruleset k: clip_t do
+  rule "host asks to read back a clip slot"
+    !quiet & readback_state = B_IDLE & readback_target(k)
+  ==>
+  begin
+    readback_state := B_ASKING;
+    readback_slot := k;
+    decide_readback(false);
+  end;
+end;
+
+-- The slot or the range beyond the clip is one flag here, since both are
+-- refused alike and only after the checks of the clip.
+rule "host asks to read back beyond the clip"
+  !quiet & readback_state = B_IDLE
+==>
+begin
+  readback_state := B_ASKING;
+  readback_slot := 0;
+  decide_readback(true);
+end;
+
+rule "manager decides pending read-back"
+  readback_state = B_ASKING
+==>
+begin
+  decide_readback(false);
+end;
+
+-- The end is a whole read (rb_done) or a cut by the read-back FIFO's reset
+-- exchange after a USB link reset (rb_abort). The manager treats both alike
+-- and takes them in the cycle they arrive.
+rule "read-back ends"
+  readback_state = B_READING
+==>
+begin
+  rb_busy := false;
+  undefine rb_slot;
+  undefine readback_attempt;
+  if quiet & mode_q = M_RECORD then
+    readback_state := B_ASKING;
+  else
+    readback_state := B_IDLE;
+    undefine readback_slot;
+  end;
+end;
+
 -- slot manager
 
 -- The RTL applies a new MODE value one cycle after it arrives. Nothing else
@@ -546,6 +674,16 @@ rule "manager applies mode"
 ==>
 begin
   apply_mode();
+end;
+
+-- The RTL starts the attempt of a waiting entry in the cycle after the
+-- read-back ends, and takes no frame start in that cycle.
+rule "manager starts waiting attempt"
+  entry_waiting & !rb_busy
+==>
+begin
+  entry_waiting := false;
+  new_attempt();
 end;
 
 rule "manager takes writer start"
@@ -580,8 +718,11 @@ begin
   elsif mode_q = M_RECORD & recorded < CLIP then
     -- A new attempt waits for the reader to let go of any clip slot,
     -- because the writer will pass over every slot before the reader does.
+    -- An entry into clip record during a read-back also waits.
     if !(SEED != 1 & recorded = 0 & rd_busy & is_clip(rd_slot))
-       & !(SEED = 4 & recorded = 0 & rd_req) then
+       & !(SEED = 4 & recorded = 0 & rd_req)
+       & !(SEED != 12 & entry_waiting)
+       & !(SEED = 14 & readback_state = B_ASKING) then
       decision.accept := true;
       decision.slot := recorded;
       decision.attempt := attempt;
@@ -772,7 +913,8 @@ invariant "never read while written"
     !(((writer_state = W_WRITING & writer_slot = s)
        | (decision.valid & decision.accept & decision.slot = s))
       & ((reader_state = R_READING & reader_slot = s)
-         | (grant.valid & grant.slot = s)))
+         | (grant.valid & grant.slot = s)
+         | (readback_state = B_READING & readback_slot = s)))
   end;
 
 invariant "clip complete only after consecutive whole frames"
@@ -780,6 +922,12 @@ invariant "clip complete only after consecutive whole frames"
     forall k: clip_t do
       data[k] = D_WHOLE & data_attempt[k] = attempt & chained[k]
     end;
+
+invariant "read-back holds its slot until it ends"
+  readback_state = B_READING -> (rb_busy & rb_slot = readback_slot);
+
+invariant "no attempt starts during a read-back"
+  readback_state = B_READING -> attempt = readback_attempt;
 
 -- The RTL grants in record mode on replay_slot != recorded, which needs this.
 invariant "replay never passes the recording"
@@ -791,3 +939,6 @@ liveness "reader keeps delivering"
 
 liveness "recording completes"
   !quiet | mode_q != M_RECORD | clip_complete();
+
+liveness "read-back ends"
+  readback_state != B_READING;

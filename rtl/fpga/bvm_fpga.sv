@@ -374,6 +374,7 @@ module bvm_fpga #(
         .wr_data           (cap_wr_data),
         .wr_level          (),
         .wr_other_in_reset (cap_wr_other_in_reset),
+        .wr_open           (),
         .rd_clk            (clk_sdram),
         .rd_rst            (rst_sdram),
         .rd_flush_req      (flush_capture_read),
@@ -381,7 +382,8 @@ module bvm_fpga #(
         .rd_ready          (cap_rd_ready),
         .rd_data           (cap_rd_data),
         .rd_level          (),
-        .rd_other_in_reset (cap_rd_other_in_reset)
+        .rd_other_in_reset (cap_rd_other_in_reset),
+        .rd_open           ()
     );
 
     // SDRAM speed bridge
@@ -394,6 +396,14 @@ module bvm_fpga #(
     logic [31:0] store_status;
     logic        sdram_init_done;
     logic        rst_sdram_board;
+
+    logic        readback_request_valid;
+    logic [54:0] readback_request_data;
+    logic        readback_wr_open;
+    logic        readback_wr_valid;
+    logic        readback_wr_ready;
+    logic [35:0] readback_wr_data;
+    logic [10:0] readback_wr_level;
 
     bvm_reset_sync u_sdram_board_reset (
         .clk     (clk_sdram),
@@ -419,6 +429,13 @@ module bvm_fpga #(
         .pix_ready          (pix_wr_ready),
         .pix_data           (pix_wr_data),
         .pix_fifo_reset_req (pix_wr_other_in_reset || flush_pixel_write),
+        .rb_request_valid   (readback_request_valid),
+        .rb_request_data    (readback_request_data),
+        .rb_fifo_open       (readback_wr_open),
+        .rb_fifo_valid      (readback_wr_valid),
+        .rb_fifo_ready      (readback_wr_ready),
+        .rb_fifo_data       (readback_wr_data),
+        .rb_fifo_level      (readback_wr_level),
         .frames_stored      (frames_stored),
         .frames_read        (frames_read),
         .store_status       (store_status),
@@ -451,6 +468,7 @@ module bvm_fpga #(
         .wr_data           (pix_wr_data),
         .wr_level          (),
         .wr_other_in_reset (pix_wr_other_in_reset),
+        .wr_open           (),
         .rd_clk            (clk_core),
         .rd_rst            (rst_core),
         .rd_flush_req      (flush_pixel_read),
@@ -458,7 +476,8 @@ module bvm_fpga #(
         .rd_ready          (pix_rd_ready),
         .rd_data           (pix_rd_data),
         .rd_level          (),
-        .rd_other_in_reset (pix_rd_other_in_reset)
+        .rd_other_in_reset (pix_rd_other_in_reset),
+        .rd_open           ()
     );
 
     // Unpacker
@@ -470,6 +489,9 @@ module bvm_fpga #(
     logic        pix_abort;
     logic [15:0] pix_tag;
     logic        pix_restart;
+    logic        input_crc_write;
+    logic [31:0] input_crc_value;
+    logic [31:0] input_crc_info;
 
     bvm_unpacker u_unpacker (
         .clk          (clk_core),
@@ -485,7 +507,10 @@ module bvm_fpga #(
         .pix_eol      (pix_eol),
         .pix_abort    (pix_abort),
         .pix_tag      (pix_tag),
-        .pix_restart  (pix_restart)
+        .pix_restart  (pix_restart),
+        .crc_write    (input_crc_write),
+        .crc_value    (input_crc_value),
+        .crc_info     (input_crc_info)
     );
 
     // Register bus
@@ -655,7 +680,10 @@ module bvm_fpga #(
         .frames_stored   (sdram_status_core[31:0]),
         .frames_read     (sdram_status_core[63:32]),
         .store_status    (sdram_status_core[95:64]),
-        .domain_status   ({sdram_init_done_core, domain_status_core})
+        .domain_status   ({sdram_init_done_core, domain_status_core}),
+        .crc_write       (input_crc_write),
+        .crc_value       (input_crc_value),
+        .crc_info        (input_crc_info)
     );
 
     // Banding-visibility block
@@ -750,6 +778,50 @@ module bvm_fpga #(
         .rd_eor   (fifo_eor)
     );
 
+    // Clip read-back words, clk_sdram to clk_usb
+    logic        readback_rd_valid;
+    logic        readback_rd_ready;
+    logic [35:0] readback_rd_data;
+    logic        readback_rd_open;
+    logic        readback_rd_other_in_reset;
+    logic        readback_send;
+    logic [54:0] readback_send_data;
+
+    bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) u_readback_fifo (
+        .wr_clk            (clk_sdram),
+        .wr_rst            (rst_sdram),
+        .wr_flush_req      (1'b0),
+        .wr_valid          (readback_wr_valid),
+        .wr_ready          (readback_wr_ready),
+        .wr_data           (readback_wr_data),
+        .wr_level          (readback_wr_level),
+        .wr_other_in_reset (),
+        .wr_open           (readback_wr_open),
+        .rd_clk            (clk_usb),
+        .rd_rst            (rst_usb_link),
+        .rd_flush_req      (1'b0),
+        .rd_valid          (readback_rd_valid),
+        .rd_ready          (readback_rd_ready),
+        .rd_data           (readback_rd_data),
+        .rd_level          (),
+        .rd_other_in_reset (readback_rd_other_in_reset),
+        .rd_open           (readback_rd_open)
+    );
+
+    // Clip read-back request, clk_usb to clk_sdram
+    bvm_request_crossing #(.WIDTH(55)) u_readback_request (
+        .src_clk   (clk_usb),
+        .src_rst   (rst_usb_link),
+        .src_open  (readback_rd_open),
+        .src_send  (readback_send),
+        .src_data  (readback_send_data),
+        .dst_clk   (clk_sdram),
+        .dst_rst   (rst_sdram),
+        .dst_open  (readback_wr_open),
+        .dst_valid (readback_request_valid),
+        .dst_data  (readback_request_data)
+    );
+
     // USB host bridge
     bvm_usb_bridge u_usb_bridge (
         .clk_usb           (clk_usb),
@@ -782,7 +854,14 @@ module bvm_fpga #(
         .fifo_ready        (fifo_ready),
         .fifo_data         (fifo_data),
         .fifo_sor          (fifo_sor),
-        .fifo_eor          (fifo_eor)
+        .fifo_eor          (fifo_eor),
+        .rb_fifo_valid     (readback_rd_valid),
+        .rb_fifo_ready     (readback_rd_ready),
+        .rb_fifo_data      (readback_rd_data),
+        .rb_fifo_open      (readback_rd_open),
+        .rb_fifo_other_in_reset (readback_rd_other_in_reset),
+        .rb_send           (readback_send),
+        .rb_send_data      (readback_send_data)
     );
 
     // Status lights

@@ -14,6 +14,7 @@ module bvm_async_fifo #(
     input  wire [WIDTH-1:0]      wr_data,
     output wire [DEPTH_LOG2:0]   wr_level,
     output wire                  wr_other_in_reset,
+    output wire                  wr_open,
 
     input  wire                  rd_clk,
     input  wire                  rd_rst,
@@ -22,7 +23,8 @@ module bvm_async_fifo #(
     input  wire                  rd_ready,
     output wire [WIDTH-1:0]      rd_data,
     output wire [DEPTH_LOG2:0]   rd_level,
-    output wire                  rd_other_in_reset
+    output wire                  rd_other_in_reset,
+    output wire                  rd_open
 );
 
     localparam int A = DEPTH_LOG2;
@@ -142,6 +144,22 @@ module bvm_async_fifo #(
     assign wr_level = wr_bin - gray_to_bin(wr_rd_gray);
     assign wr_other_in_reset = wr_ack;
 
+    // Register the open flag from the same next state as the ready flop, so
+    // that it falls in the cycle in which the hold first blocks a write
+    logic wr_open_q;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
+            wr_open_q <= 1'b0;
+        else
+`ifdef BVM_PLANT_FIFO_LATE_OPEN
+            wr_open_q <= !(wr_req || wr_echo || wr_ack);
+`else
+            wr_open_q <= !((wr_req && !wr_echo) || wr_echo_early || wr_ack_early);
+`endif
+
+    assign wr_open = wr_open_q;
+
     // read side handshake
     wire rd_ack_early;
     wire rd_echo_early;
@@ -230,10 +248,21 @@ module bvm_async_fifo #(
     assign rd_level = gray_to_bin(rd_wr_gray) - rd_bin + {{A{1'b0}}, out_valid};
     assign rd_other_in_reset = rd_ack;
 
+    // read side open flag
+    logic rd_open_q;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)
+            rd_open_q <= 1'b0;
+        else
+            rd_open_q <= !((rd_req && !rd_echo) || rd_echo_early || rd_ack_early);
+
+    assign rd_open = rd_open_q;
+
 `ifdef FORMAL
     // formal checks: Gray steps, a pointer cleared only while the other
     // side holds, a raised ready always has a free slot, no read of a
-    // slot that is not written
+    // slot that is not written, open flags only outside every exchange
     logic [A:0] f_wr_gray_prev;
     logic [A:0] f_rd_gray_prev;
     logic       f_wr_prev_valid;
@@ -288,6 +317,12 @@ module bvm_async_fifo #(
             assert (out_valid && !rd_hold);
         if (rd_fetch && !wr_req)
             assert (f_distance >= 1 && f_distance <= (A + 1)'(2 ** A));
+        assert (wr_open == !(wr_req || wr_echo || wr_ack));
+        assert (rd_open == !(rd_req || rd_echo || rd_ack));
+        if (wr_ready)
+            assert (wr_open);
+        if (rd_valid)
+            assert (rd_open);
     end
 `endif
 

@@ -32,7 +32,11 @@ module bvm_fpga_regs (
     input  wire logic [31:0] frames_stored,
     input  wire logic [31:0] frames_read,
     input  wire logic [31:0] store_status,
-    input  wire logic [3:0]  domain_status
+    input  wire logic [3:0]  domain_status,
+
+    input  wire logic        crc_write,
+    input  wire logic [31:0] crc_value,
+    input  wire logic [31:0] crc_info
 );
 
     localparam logic [31:0] FPGA_ID = 32'h4256_4D46;
@@ -50,6 +54,9 @@ module bvm_fpga_regs (
     localparam logic [7:0] ADDR_FRAMES_READ     = 8'h28;
     localparam logic [7:0] ADDR_STORE_STATUS    = 8'h2C;
     localparam logic [7:0] ADDR_DOMAIN_STATUS   = 8'h30;
+    localparam logic [7:0] ADDR_INPUT_CRC       = 8'h40;
+
+    localparam int unsigned CLIP_SLOTS = 20;
 
     logic [5:0] video_sticky;
     logic [2:0] done_last;
@@ -58,6 +65,23 @@ module bvm_fpga_regs (
 
     assign offset = paddr[7:0];
     assign access = psel && penable;
+
+    // Input CRC table
+    // The entries sit in LUT RAM, which has no reset, so a valid flop per entry
+    // masks the entry until its first write after the board reset.
+    logic [55:0] crc_table [CLIP_SLOTS];
+    logic [CLIP_SLOTS-1:0] crc_valid;
+    logic [4:0]  crc_read_slot;
+    logic [55:0] crc_entry;
+    logic        crc_hit;
+
+    assign crc_read_slot = offset[7:3] - 5'd8;
+    assign crc_hit = offset >= ADDR_INPUT_CRC && offset < ADDR_INPUT_CRC + 8'(8 * CLIP_SLOTS);
+    assign crc_entry = crc_table[crc_read_slot];
+
+    always_ff @(posedge clk_core)
+        if (crc_write && crc_info[20:16] < 5'(CLIP_SLOTS))
+            crc_table[crc_info[20:16]] <= {crc_info[31:24], crc_info[15:0], crc_value};
 
     // Decode the offset within 0x8000-0x80FF
     always_comb begin
@@ -78,7 +102,15 @@ module bvm_fpga_regs (
             ADDR_FRAMES_READ:     prdata = frames_read;
             ADDR_STORE_STATUS:    prdata = store_status;
             ADDR_DOMAIN_STATUS:   prdata = {28'h0, domain_status};
-            default:              known = 1'b0;
+            default:
+                if (!crc_hit)
+                    known = 1'b0;
+                else if (!crc_valid[crc_read_slot])
+                    prdata = '0;
+                else if (offset[2])
+                    prdata = {crc_entry[55:48], 3'b100, crc_read_slot, crc_entry[47:32]};
+                else
+                    prdata = crc_entry[31:0];
         endcase
         if (!known)
             prdata = '0;
@@ -101,8 +133,12 @@ module bvm_fpga_regs (
             soft_reset_req <= 3'b000;
             video_sticky   <= 6'b000000;
             done_last      <= 3'b000;
+            crc_valid      <= '0;
         end else begin
             done_last <= soft_reset_done;
+
+            if (crc_write && crc_info[20:16] < 5'(CLIP_SLOTS))
+                crc_valid[crc_info[20:16]] <= 1'b1;
 
             // Clear a request on the rising edge of its done flag
             soft_reset_req <= soft_reset_req & ~(soft_reset_done & ~done_last);

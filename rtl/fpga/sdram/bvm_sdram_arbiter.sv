@@ -17,15 +17,20 @@ module bvm_sdram_arbiter #(
     output logic             read_ready,
     input  wire logic [23:6] read_addr,
 
+    input  wire logic        readback_valid,
+    output logic             readback_ready,
+    input  wire logic [23:6] readback_addr,
+
     output logic             req_valid,
     input  wire logic        req_ready,
     output logic [1:0]       req_kind,
     output logic [23:6]      req_addr
 );
 
-    localparam logic [1:0] KIND_READ    = 2'd0;
-    localparam logic [1:0] KIND_WRITE   = 2'd1;
-    localparam logic [1:0] KIND_REFRESH = 2'd2;
+    localparam logic [1:0] KIND_READ     = 2'd0;
+    localparam logic [1:0] KIND_WRITE    = 2'd1;
+    localparam logic [1:0] KIND_REFRESH  = 2'd2;
+    localparam logic [1:0] KIND_READBACK = 2'd3;
 
     logic [10:0] refresh_count;
     logic        refresh_pending;
@@ -45,26 +50,30 @@ module bvm_sdram_arbiter #(
         end
     end
 
-    // Refresh first, then the writer, then the reader. The request is held in
-    // a register, and a waiting one is replaced when a higher one arrives. A
-    // read request is withdrawn when the reader drops it, so that no burst is
-    // read for a frame the reader has abandoned.
+    // Refresh first, then the writer, the reader and the read-back reader.
+    // The request is held in a register, and a waiting one is replaced when a
+    // higher one arrives. A read request is withdrawn when its reader drops
+    // it, so that no burst is read for a frame or read-back that is abandoned.
     wire accept = req_valid && req_ready;
     logic accepted;
-    wire outranked = (req_kind == KIND_READ && (refresh_pending || write_valid || !read_valid)) ||
+    wire outranked = (req_kind == KIND_READBACK &&
+                      (refresh_pending || write_valid || read_valid || !readback_valid)) ||
+                     (req_kind == KIND_READ && (refresh_pending || write_valid || !read_valid)) ||
                      (req_kind == KIND_WRITE && refresh_pending);
 
     // Grants reach the units a cycle late, so the cycle after a grant loads
     // nothing while the granted unit's request is still stale.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            accepted    <= 1'b0;
-            write_ready <= 1'b0;
-            read_ready  <= 1'b0;
+            accepted       <= 1'b0;
+            write_ready    <= 1'b0;
+            read_ready     <= 1'b0;
+            readback_ready <= 1'b0;
         end else begin
-            accepted    <= accept;
-            write_ready <= accept && (req_kind == KIND_WRITE);
-            read_ready  <= accept && (req_kind == KIND_READ);
+            accepted       <= accept;
+            write_ready    <= accept && (req_kind == KIND_WRITE);
+            read_ready     <= accept && (req_kind == KIND_READ);
+            readback_ready <= accept && (req_kind == KIND_READBACK);
         end
     end
 
@@ -78,15 +87,18 @@ module bvm_sdram_arbiter #(
         end else if (accepted) begin
             req_valid <= 1'b0;
         end else if (!req_valid || outranked) begin
-            req_valid <= refresh_pending || write_valid || read_valid;
+            req_valid <= refresh_pending || write_valid || read_valid || readback_valid;
             if (refresh_pending) begin
                 req_kind <= KIND_REFRESH;
             end else if (write_valid) begin
                 req_kind <= KIND_WRITE;
                 req_addr <= write_addr;
-            end else begin
+            end else if (read_valid) begin
                 req_kind <= KIND_READ;
                 req_addr <= read_addr;
+            end else begin
+                req_kind <= KIND_READBACK;
+                req_addr <= readback_addr;
             end
         end
     end

@@ -18,6 +18,7 @@ module bvm_sdram_ctrl #(
     output logic             wdata_req,
     input  wire logic [31:0] wdata,
     output logic             rdata_valid,
+    output logic             rdata_readback,
     output logic [31:0]      rdata,
 
     output logic             sdr_cke,
@@ -33,9 +34,10 @@ module bvm_sdram_ctrl #(
     input  wire logic [31:0] sdr_dq_i
 );
 
-    localparam logic [1:0] KIND_READ    = 2'd0;
-    localparam logic [1:0] KIND_WRITE   = 2'd1;
-    localparam logic [1:0] KIND_REFRESH = 2'd2;
+    localparam logic [1:0] KIND_READ     = 2'd0;
+    localparam logic [1:0] KIND_WRITE    = 2'd1;
+    localparam logic [1:0] KIND_REFRESH  = 2'd2;
+    localparam logic [1:0] KIND_READBACK = 2'd3;
 
     // Timing in clk_sdram cycles (7.5 ns)
     localparam int T_RCD = 3;
@@ -92,10 +94,13 @@ module bvm_sdram_ctrl #(
     logic [2:0]  beat;
     logic [2:0]  beat_timer;
 
-    // Next request, one cycle behind the arbiter
+    // Next request, one cycle behind the arbiter, and the target of the
+    // look-ahead flags one cycle later
     logic        look_valid;
     logic [1:0]  look_bank;
     logic [12:0] look_row;
+    logic [1:0]  fire_look_bank;
+    logic [12:0] fire_look_row;
 
     // Issue conditions, per bank and then per transfer
     logic [3:0] open_a, cur_match_a, look_match_a, act_ok_a, col_ok_a, pre_ok_a;
@@ -175,11 +180,11 @@ module bvm_sdram_ctrl #(
             cmd = CMD_REF;
         end else if (fire_look_pre) begin
             cmd      = CMD_PRE;
-            cmd_bank = look_bank;
+            cmd_bank = fire_look_bank;
         end else if (fire_look_act) begin
             cmd      = CMD_ACT;
-            cmd_bank = look_bank;
-            cmd_addr = look_row;
+            cmd_bank = fire_look_bank;
+            cmd_addr = fire_look_row;
         end
     end
 
@@ -276,6 +281,8 @@ module bvm_sdram_ctrl #(
             look_valid  <= 1'b0;
             look_bank   <= '0;
             look_row    <= '0;
+            fire_look_bank <= '0;
+            fire_look_row  <= '0;
         end else begin
             if (beat_timer != 0)
                 beat_timer <= beat_timer - 3'd1;
@@ -304,6 +311,12 @@ module bvm_sdram_ctrl #(
             look_valid <= req_valid && (req_kind != KIND_REFRESH);
             look_bank  <= req_bank;
             look_row   <= req_row;
+
+            // The arbiter can replace a waiting request in any cycle, so a
+            // look-ahead command goes to the bank and row that its flag was
+            // computed for, never to the request that has just replaced it
+            fire_look_bank <= look_bank;
+            fire_look_row  <= look_row;
         end
     end
 
@@ -468,20 +481,27 @@ module bvm_sdram_ctrl #(
         end
     end
 
-    // Count data words of each column command
+    // Count data words of each column command, and mark the read-back's
     logic [3:0] write_words;
     logic [3:0] read_words;
+    logic       readback_words;
     logic [READ_DELAY-1:0] read_pipe;
+    logic [READ_DELAY-1:0] readback_pipe;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            write_words <= '0;
-            read_words  <= '0;
-            read_pipe   <= '0;
+            write_words    <= '0;
+            read_words     <= '0;
+            readback_words <= 1'b0;
+            read_pipe      <= '0;
+            readback_pipe  <= '0;
         end else begin
             write_words <= (cmd == CMD_WRITE) ? 4'(BL) : count_down(write_words);
             read_words  <= (cmd == CMD_READ)  ? 4'(BL) : count_down(read_words);
-            read_pipe   <= {read_pipe[READ_DELAY-2:0], read_words != 0};
+            if (cmd == CMD_READ)
+                readback_words <= (cur_kind == KIND_READBACK);
+            read_pipe     <= {read_pipe[READ_DELAY-2:0], read_words != 0};
+            readback_pipe <= {readback_pipe[READ_DELAY-2:0], readback_words};
         end
     end
 
@@ -577,10 +597,15 @@ module bvm_sdram_ctrl #(
         .q   (dq_in)
     );
 
-    // Pass read data to the reader
+    // Pass read data to the reader that asked for it
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) rdata_valid <= 1'b0;
-        else     rdata_valid <= read_pipe[READ_DELAY-1];
+        if (rst) begin
+            rdata_valid    <= 1'b0;
+            rdata_readback <= 1'b0;
+        end else begin
+            rdata_valid    <= read_pipe[READ_DELAY-1] && !readback_pipe[READ_DELAY-1];
+            rdata_readback <= read_pipe[READ_DELAY-1] && readback_pipe[READ_DELAY-1];
+        end
     end
 
     always_ff @(posedge clk) rdata <= dq_in;

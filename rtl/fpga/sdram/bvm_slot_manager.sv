@@ -29,6 +29,17 @@ module bvm_slot_manager #(
     input  wire logic        rd_done,
     input  wire logic        rd_abort,
 
+    input  wire logic        rb_req,
+    input  wire logic [4:0]  rb_slot,
+    input  wire logic        rb_slot_beyond,
+    input  wire logic        rb_range_beyond,
+    output logic             rb_decision,
+    output logic             rb_grant,
+    output logic [3:0]       rb_status,
+    output logic [7:0]       rb_attempt,
+    input  wire logic        rb_done,
+    input  wire logic        rb_abort,
+
     output logic [31:0]      status,
     output logic             frames_stored,
     output logic             frames_read
@@ -41,6 +52,12 @@ module bvm_slot_manager #(
 
     localparam logic [4:0] CLIP_FULL = 5'(CLIP_SLOTS);
     localparam logic [4:0] RING_BASE = 5'(CLIP_SLOTS);
+
+    localparam logic [3:0] READBACK_GRANTED     = 4'd0;
+    localparam logic [3:0] READBACK_RECORDING   = 4'd5;
+    localparam logic [3:0] READBACK_NO_CLIP     = 4'd6;
+    localparam logic [3:0] READBACK_SLOT_BEYOND = 4'd7;
+    localparam logic [3:0] READBACK_RANGE_BEYOND = 4'd8;
 
     // Register the quasi-static inputs so that they feed no deep logic. The
     // mode comparison is made a cycle ahead, so a new mode is applied one
@@ -100,6 +117,13 @@ module bvm_slot_manager #(
     logic        read_counts;
     logic        protocol_error;
 
+    // Read-back request taken, its refusal flags, and the hold of a granted one
+    logic        readback_pending;
+    logic        readback_slot_beyond;
+    logic        readback_range_beyond;
+    logic        readback_busy;
+    logic        entry_waiting;
+
     // Attempt numbers wrap from 255 to 1, and 0 marks a continuous frame.
     wire [7:0] held_next    = (attempt_held == 8'hFF) ? 8'd1 : attempt_held + 8'd1;
     wire [7:0] passes_after = (passes_next == 8'hFF) ? passes_next : passes_next + 8'd1;
@@ -119,12 +143,27 @@ module bvm_slot_manager #(
     wire reader_kept = reader_busy && !rd_done && !rd_abort;
     wire [4:0] grant_slot = ring_grant ? RING_BASE + {3'd0, newest} : replay_slot;
 
-    // A frame start is decided in the cycle after it arrives, from registers
-    // only, so the decision is the same as one taken last in the cycle of
-    // the start. The other events of a cycle follow in the order grant, mode
-    // change, writer end, reader end, each seeing the result of the ones
-    // before it. Each is decoded straight from the inputs and registered
-    // flags, so that no event waits on the next-state value of another.
+    // Decide a read-back from registers, in the cycle after its request is
+    // taken. Only a complete clip is granted. During a recording, and while an
+    // entry into clip record waits for an earlier read-back, the clip of the
+    // current attempt is incomplete, so such a request is refused and can
+    // never hold a recording back.
+    wire readback_take   = rb_req && !readback_pending && !rb_decision && !readback_busy;
+    wire readback_accept = readback_pending && clip_full && !readback_slot_beyond && !readback_range_beyond;
+    wire [3:0] readback_code = (in_record && !clip_full) ? READBACK_RECORDING
+                             : !clip_full                ? READBACK_NO_CLIP
+                             : readback_slot_beyond      ? READBACK_SLOT_BEYOND
+                             : readback_range_beyond     ? READBACK_RANGE_BEYOND
+                             : READBACK_GRANTED;
+    wire readback_kept   = readback_busy && !rb_done && !rb_abort;
+
+    // A frame start and a read-back request are decided in the cycle after
+    // they arrive, from registers only, so each decision is the same as one
+    // taken last in the cycle of its request. The other events of a cycle
+    // follow in the order grant, mode change, writer end, reader end,
+    // read-back end, each seeing the result of the ones before it. Each is
+    // decoded straight from the inputs and registered flags, so that no event
+    // waits on the next-state value of another.
     logic start_pending;
 
     // Decide the pending frame start
@@ -144,9 +183,11 @@ module bvm_slot_manager #(
     end
 
     // A new attempt waits until the reader lets go of every clip slot,
-    // because the writer then overtakes the reader.
+    // because the writer then overtakes the reader. An entry into clip record
+    // that waits for a read-back takes no frame either.
     wire ring_accept = in_continuous && phase == 2'd0 && ring_found;
-    wire clip_accept = in_record && !clip_full && !(clip_zero && reader_busy && reader_on_clip);
+    wire clip_accept = in_record && !clip_full && !(clip_zero && reader_busy && reader_on_clip)
+                       && !entry_waiting;
     wire accept      = start_pending && (ring_accept || clip_accept);
     wire [4:0] accept_slot    = in_continuous ? RING_BASE + {3'd0, ring_pick} : recorded;
     wire [7:0] accept_attempt = in_continuous ? 8'd0 : attempt;
@@ -165,10 +206,16 @@ module bvm_slot_manager #(
     wire clip_stored  = writer_whole && writer_valid && writer_on_clip;
     wire ring_stored  = writer_whole && writer_valid && !writer_on_clip;
 
-    // Rewind the replay and empty the clip
-    wire rewind       = mode_change || restart;
-    wire clip_cleared = restart || (mode_change && (new_record || (in_record && !clip_full)));
-    wire step_attempt = restart || (mode_change && new_record);
+    // Rewind the replay and empty the clip. An entry into clip record while a
+    // read-back holds a slot, or is granted in this cycle, empties the clip at
+    // once but steps the attempt only in the cycle after the read-back ends,
+    // and a frame start is taken from the cycle after that.
+    wire rewind        = mode_change || restart;
+    wire clip_cleared  = restart || (mode_change && (new_record || (in_record && !clip_full)));
+    wire readback_held = readback_busy || readback_accept;
+    wire entry_start   = entry_waiting && !readback_busy && !mode_change;
+    wire step_attempt  = restart || (mode_change && new_record && !readback_held) || entry_start;
+    wire entry_waiting_n = mode_change ? new_record && readback_held : entry_waiting && readback_busy;
 
     // Move the replay on at the end of a current clip read
     wire advance    = rd_done && !rd_abort && read_counts && !rewind;
@@ -227,7 +274,9 @@ module bvm_slot_manager #(
     wire error_now = (wr_start && writer_busy && !wr_done && !wr_abort) || (wr_start && start_pending)
                      || (wr_done && !writer_busy)
                      || (wr_done && wr_abort) || ((rd_done || rd_abort) && !reader_busy)
-                     || (rd_done && rd_abort);
+                     || (rd_done && rd_abort)
+                     || (rb_req && readback_busy && !rb_decision)
+                     || ((rb_done || rb_abort) && !readback_busy) || (rb_done && rb_abort);
 
     // Register state and outputs
     always_ff @(posedge clk or posedge rst) begin
@@ -274,6 +323,11 @@ module bvm_slot_manager #(
             reader_on_clip  <= 1'b0;
             read_counts     <= 1'b0;
             protocol_error  <= 1'b0;
+            readback_pending      <= 1'b0;
+            readback_slot_beyond  <= 1'b0;
+            readback_range_beyond <= 1'b0;
+            readback_busy         <= 1'b0;
+            entry_waiting         <= 1'b0;
             wr_decision     <= 1'b0;
             wr_accept       <= 1'b0;
             wr_slot         <= '0;
@@ -284,6 +338,10 @@ module bvm_slot_manager #(
             rd_attempt      <= '0;
             rd_frame_number <= '0;
             rd_restart      <= 1'b1;
+            rb_decision     <= 1'b0;
+            rb_grant        <= 1'b0;
+            rb_status       <= '0;
+            rb_attempt      <= '0;
             frames_stored   <= 1'b0;
             frames_read     <= 1'b0;
         end else begin
@@ -361,6 +419,17 @@ module bvm_slot_manager #(
                 reader_on_clip <= clip_grant;
             end
 
+            // Take a read-back request and hold a granted slot until its end.
+            // The slot number is checked against the clip as well as the
+            // bridge's flag, so that a smaller clip refuses its missing slots.
+            readback_pending <= readback_take;
+            if (readback_take) begin
+                readback_slot_beyond  <= rb_slot_beyond || rb_slot >= CLIP_FULL;
+                readback_range_beyond <= rb_range_beyond;
+            end
+            readback_busy <= readback_accept || readback_kept;
+            entry_waiting <= entry_waiting_n;
+
             protocol_error <= protocol_error || error_now;
 
             // Answer the writer
@@ -380,6 +449,14 @@ module bvm_slot_manager #(
                 rd_attempt      <= ring_grant ? 8'd0 : attempt;
                 rd_frame_number <= ring_grant ? newest_frame : clip_first + {11'd0, replay_slot};
                 rd_restart      <= grant_restart;
+            end
+
+            // Answer the read-back reader
+            rb_decision <= readback_pending;
+            if (readback_pending) begin
+                rb_grant   <= readback_accept;
+                rb_status  <= readback_code;
+                rb_attempt <= attempt;
             end
 
             frames_stored <= writer_whole;
@@ -407,7 +484,7 @@ module bvm_slot_manager #(
     // Pack STORE_STATUS
     wire [5:0] passes_shown = (passes > 8'd63) ? 6'd63 : passes[5:0];
 
-    assign status = {passes_shown, replay_slot, recorded, attempt, 1'b0, protocol_error,
+    assign status = {passes_shown, replay_slot, recorded, attempt, readback_busy, protocol_error,
                      reader_busy, writer_busy, replay_done, clip_full, mode_q};
 
 endmodule

@@ -26,6 +26,14 @@ module bvm_speed_bridge #(
     output logic [35:0]      pix_data,
     input  wire logic        pix_fifo_reset_req,
 
+    input  wire logic        rb_request_valid,
+    input  wire logic [54:0] rb_request_data,
+    input  wire logic        rb_fifo_open,
+    output logic             rb_fifo_valid,
+    input  wire logic        rb_fifo_ready,
+    output logic [35:0]      rb_fifo_data,
+    input  wire logic [10:0] rb_fifo_level,
+
     output logic [31:0]      frames_stored,
     output logic [31:0]      frames_read,
     output logic [31:0]      store_status,
@@ -109,6 +117,17 @@ module bvm_speed_bridge #(
     logic        rd_restart;
     logic        rd_done;
     logic        rd_abort;
+    logic        rb_req;
+    logic [4:0]  rb_slot;
+    logic        rb_slot_beyond;
+    logic        rb_range_beyond;
+    logic        rb_decision;
+    logic        rb_grant;
+    logic [3:0]  rb_status;
+    logic [7:0]  rb_attempt;
+    logic        rb_done;
+    logic        rb_abort;
+    logic        readback_error;
     logic        frame_stored;
     logic        frame_read;
 
@@ -134,12 +153,22 @@ module bvm_speed_bridge #(
         .rd_restart      (rd_restart),
         .rd_done         (rd_done),
         .rd_abort        (rd_abort),
+        .rb_req          (rb_req),
+        .rb_slot         (rb_slot),
+        .rb_slot_beyond  (rb_slot_beyond),
+        .rb_range_beyond (rb_range_beyond),
+        .rb_decision     (rb_decision),
+        .rb_grant        (rb_grant),
+        .rb_status       (rb_status),
+        .rb_attempt      (rb_attempt),
+        .rb_done         (rb_done),
+        .rb_abort        (rb_abort),
         .status          (store_status),
         .frames_stored   (frame_stored),
         .frames_read     (frame_read)
     );
 
-    // Writer and reader
+    // Writer, reader and read-back reader
     logic        write_valid;
     logic        write_ready;
     logic [23:6] write_addr;
@@ -148,7 +177,11 @@ module bvm_speed_bridge #(
     logic [23:6] read_addr;
     logic        wdata_req;
     logic [31:0] wdata;
+    logic        readback_valid;
+    logic        readback_ready;
+    logic [23:6] readback_addr;
     logic        rdata_valid;
+    logic        rdata_readback;
     logic [31:0] rdata;
 
     bvm_frame_writer u_writer (
@@ -199,6 +232,34 @@ module bvm_speed_bridge #(
         .rdata              (rdata)
     );
 
+    bvm_readback_reader u_readback (
+        .clk             (clk),
+        .rst             (rst),
+        .request_valid   (rb_request_valid),
+        .request_data    (rb_request_data),
+        .rb_req          (rb_req),
+        .rb_slot         (rb_slot),
+        .rb_slot_beyond  (rb_slot_beyond),
+        .rb_range_beyond (rb_range_beyond),
+        .rb_decision     (rb_decision),
+        .rb_grant        (rb_grant),
+        .rb_status       (rb_status),
+        .rb_attempt      (rb_attempt),
+        .rb_done         (rb_done),
+        .rb_abort        (rb_abort),
+        .fifo_open       (rb_fifo_open),
+        .fifo_valid      (rb_fifo_valid),
+        .fifo_ready      (rb_fifo_ready),
+        .fifo_data       (rb_fifo_data),
+        .fifo_level      (rb_fifo_level),
+        .burst_valid     (readback_valid),
+        .burst_ready     (readback_ready),
+        .burst_addr      (readback_addr),
+        .rdata_valid     (rdata_readback),
+        .rdata           (rdata),
+        .protocol_error  (readback_error)
+    );
+
     // Arbiter and controller
     logic        req_valid;
     logic        req_ready;
@@ -215,6 +276,9 @@ module bvm_speed_bridge #(
         .read_valid      (read_valid),
         .read_ready      (read_ready),
         .read_addr       (read_addr),
+        .readback_valid  (readback_valid),
+        .readback_ready  (readback_ready),
+        .readback_addr   (readback_addr),
         .req_valid       (req_valid),
         .req_ready       (req_ready),
         .req_kind        (req_kind),
@@ -222,33 +286,34 @@ module bvm_speed_bridge #(
     );
 
     bvm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .CAPTURE_EDGE(CAPTURE_EDGE)) u_ctrl (
-        .clk         (clk),
-        .rst         (rst),
-        .req_valid   (req_valid),
-        .req_ready   (req_ready),
-        .req_kind    (req_kind),
-        .req_addr    (req_addr),
-        .init_done   (init_done),
-        .wdata_req   (wdata_req),
-        .wdata       (wdata),
-        .rdata_valid (rdata_valid),
-        .rdata       (rdata),
-        .sdr_cke     (sdr_cke),
-        .sdr_cs_n    (sdr_cs_n),
-        .sdr_ras_n   (sdr_ras_n),
-        .sdr_cas_n   (sdr_cas_n),
-        .sdr_we_n    (sdr_we_n),
-        .sdr_ba      (sdr_ba),
-        .sdr_a       (sdr_a),
-        .sdr_dqm     (sdr_dqm),
-        .sdr_dq_o    (sdr_dq_o),
-        .sdr_dq_oe   (sdr_dq_oe),
-        .sdr_dq_i    (sdr_dq_i)
+        .clk            (clk),
+        .rst            (rst),
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_kind       (req_kind),
+        .req_addr       (req_addr),
+        .init_done      (init_done),
+        .wdata_req      (wdata_req),
+        .wdata          (wdata),
+        .rdata_valid    (rdata_valid),
+        .rdata_readback (rdata_readback),
+        .rdata          (rdata),
+        .sdr_cke        (sdr_cke),
+        .sdr_cs_n       (sdr_cs_n),
+        .sdr_ras_n      (sdr_ras_n),
+        .sdr_cas_n      (sdr_cas_n),
+        .sdr_we_n       (sdr_we_n),
+        .sdr_ba         (sdr_ba),
+        .sdr_a          (sdr_a),
+        .sdr_dqm        (sdr_dqm),
+        .sdr_dq_o       (sdr_dq_o),
+        .sdr_dq_oe      (sdr_dq_oe),
+        .sdr_dq_i       (sdr_dq_i)
     );
 
     wire unused_inputs = &{1'b0, width[3:0], height[15:11], scaled[19:15], scaled[8:0],
                            frame_words_padded[20], frame_words_padded[5:0],
-                           wr_attempt, wr_frame_number};
+                           wr_attempt, wr_frame_number, readback_error};
 
     // Frame counters
     always_ff @(posedge clk or posedge rst) begin

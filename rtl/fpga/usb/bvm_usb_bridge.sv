@@ -36,20 +36,34 @@ module bvm_usb_bridge (
     output logic             fifo_ready,
     input  wire logic [31:0] fifo_data,
     input  wire logic        fifo_sor,
-    input  wire logic        fifo_eor
+    input  wire logic        fifo_eor,
+
+    input  wire logic        rb_fifo_valid,
+    output logic             rb_fifo_ready,
+    input  wire logic [35:0] rb_fifo_data,
+    input  wire logic        rb_fifo_open,
+    input  wire logic        rb_fifo_other_in_reset,
+    output logic             rb_send,
+    output logic      [54:0] rb_send_data
 );
 
     localparam logic [3:0]  OP_REG_READ        = 4'd1;
     localparam logic [3:0]  OP_REG_WRITE       = 4'd2;
     localparam logic [3:0]  OP_RESULT_READ     = 4'd3;
     localparam logic [3:0]  OP_REG_READ_REPEAT = 4'd4;
+    localparam logic [3:0]  OP_CLIP_READ       = 4'd5;
 
     localparam logic [3:0]  STATUS_OK          = 4'd0;
     localparam logic [3:0]  STATUS_SLAVE_ERROR = 4'd1;
     localparam logic [3:0]  STATUS_IN_RESET    = 4'd2;
     localparam logic [3:0]  STATUS_UNKNOWN_OP  = 4'd3;
+    localparam logic [3:0]  STATUS_SDRAM_RESET = 4'd4;
 
     localparam logic [15:0] END_WORD           = 16'h5AA5;
+    localparam logic [15:0] CHUNK_MARK         = 16'hC33C;
+    localparam logic [3:0]  ENTRY_HEADER       = 4'h1;
+    localparam logic [15:0] LAST_CLIP_SLOT     = 16'd19;
+    localparam logic [20:0] SLOT_WORDS         = 21'd691200;
 
     // Move words at the pins
 
@@ -154,15 +168,25 @@ module bvm_usb_bridge (
     localparam int CMD_BODY_HIGH   = 13;
     localparam int CMD_END         = 14;
     localparam int CMD_CHECK       = 15;
-    localparam int CMD_STATES      = 16;
+    localparam int CMD_CLIP_SUM    = 16;
+    localparam int CMD_CLIP_RANGE  = 17;
+    localparam int CMD_CLIP_SEND   = 18;
+    localparam int CMD_CLIP_WAIT   = 19;
+    localparam int CMD_CLIP_STATUS = 20;
+    localparam int CMD_CLIP_CHUNK  = 21;
+    localparam int CMD_CLIP_FETCH  = 22;
+    localparam int CMD_CLIP_LOW    = 23;
+    localparam int CMD_CLIP_HIGH   = 24;
+    localparam int CMD_CLIP_CHECK  = 25;
+    localparam int CMD_STATES      = 26;
 
     logic [CMD_STATES-1:0] state, state_next, after_send;
 
     logic [3:0]  op;
     logic [7:0]  tag;
-    logic        op_read, op_write, op_result, op_repeat;
-    logic [15:0] argument [3];
-    logic [1:0]  argument_index, argument_last;
+    logic        op_read, op_write, op_result, op_repeat, op_clip;
+    logic [15:0] argument [5];
+    logic [2:0]  argument_index, argument_last;
     logic        count_zero;
     logic [3:0]  access_status;
     logic [31:0] access_data;
@@ -173,7 +197,7 @@ module bvm_usb_bridge (
     logic [11:0] body_left;
     logic        body_more;
     logic [15:0] body_low, body_high;
-    logic [15:0] record_check;
+    logic [15:0] frame_check;
     logic [15:0] out_word [4];
     logic [3:0]  out_mask;
 
@@ -205,7 +229,7 @@ module bvm_usb_bridge (
     logic send_done, zero_done, access_end, request_end;
     logic result_ready, result_empty, body_fetch;
 
-    assign known_op        = rx_word[15:12] != 4'd0 && rx_word[15:12] <= OP_REG_READ_REPEAT;
+    assign known_op        = rx_word[15:12] != 4'd0 && rx_word[15:12] <= OP_CLIP_READ;
     assign last_argument   = rx_valid && argument_index == argument_last;
     assign execute_send    = op_result || (op_repeat && (count_zero || core_in_reset));
     assign execute_refuse  = !op_result && !op_repeat && core_in_reset;
@@ -217,6 +241,115 @@ module bvm_usb_bridge (
     assign result_ready    = held_frame_valid && held_header_valid;
     assign result_empty    = !held_frame_valid && !fifo_valid;
     assign take_record     = state[CMD_RESULT_FIT] && record_fits;
+
+    // Check the read-back range at full width
+    logic [19:0] request_offset, request_count;
+    logic [20:0] range_sum;
+    logic        slot_beyond, range_beyond;
+
+    assign request_offset = {argument[2][3:0], argument[1]};
+    assign request_count  = {argument[4][3:0], argument[3]};
+
+    // Form the flags in two register steps while the sequencer waits, so that
+    // neither the 21-bit sum nor its compare reaches an enable
+    always_ff @(posedge clk_usb) begin
+        slot_beyond  <= argument[0] > LAST_CLIP_SLOT;
+        range_sum    <= {1'b0, request_offset} + {1'b0, request_count};
+        range_beyond <= argument[2][15:4] != '0 || argument[4][15:4] != '0 || range_sum > SLOT_WORDS;
+    end
+
+    assign rb_send_data = {tag, slot_beyond, range_beyond, argument[0][4:0], request_offset, request_count};
+
+    // Send the request only while the read-back FIFO is open. rd_open falls
+    // one cycle after the other side's reset shows, so both are checked.
+    logic send_open;
+
+    assign send_open = rb_fifo_open && !rb_fifo_other_in_reset;
+    assign rb_send   = state[CMD_CLIP_SEND] && send_open;
+
+    // Remember a reset exchange of the read-back FIFO since the request
+    // went out. It shows for a few cycles only, and it empties the FIFO, so
+    // the answer can never complete after it.
+    logic clip_cut;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb)
+            clip_cut <= 1'b0;
+        else if (!send_open)
+            clip_cut <= 1'b1;
+        else if (rb_send)
+            clip_cut <= 1'b0;
+    end
+
+    // Take the header with the command's tag and drop every other entry
+    logic        header_take, header_taken, header_granted;
+    logic [3:0]  clip_status;
+    logic [7:0]  clip_attempt;
+    logic [4:0]  clip_slot;
+    logic        clip_granted;
+    logic [15:0] clip_r0;
+
+    assign header_take = state[CMD_CLIP_WAIT] && !header_taken && !clip_cut && rb_fifo_valid
+                      && rb_fifo_data[35:32] == ENTRY_HEADER && rb_fifo_data[31:24] == tag;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb)
+            header_taken <= 1'b0;
+        else if (state[CMD_OPCODE])
+            header_taken <= 1'b0;
+        else if (header_take)
+            header_taken <= 1'b1;
+    end
+
+    // Load the header fields from every entry until one is taken, so that
+    // the tag compare drives only header_taken
+    always_ff @(posedge clk_usb) begin
+        if (!header_taken) begin
+            clip_status    <= rb_fifo_data[23:20];
+            header_granted <= rb_fifo_data[23:20] == STATUS_OK;
+            clip_attempt   <= rb_fifo_data[15:8];
+            clip_slot      <= rb_fifo_data[4:0];
+        end
+    end
+
+    assign clip_granted = header_taken && header_granted;
+    assign clip_r0      = {OP_CLIP_READ, header_taken ? clip_status : STATUS_SDRAM_RESET, tag};
+
+    // Cut the answer into chunks of 512 entries
+    logic [19:0] clip_offset, clip_left;
+    logic [9:0]  chunk_length;
+    logic        clip_more, chunk_follows;
+    logic        clip_data, clip_pop, chunk_sent, chunk_load;
+
+    // The next chunk's length and the test for one more chunk are exact when
+    // read, because a chunk takes at least seven cycles. chunk_follows sees
+    // a cut one cycle late, which at worst lets one more chunk header out.
+    always_ff @(posedge clk_usb) begin
+        clip_more     <= clip_left != '0;
+        chunk_follows <= clip_more && !clip_cut;
+        chunk_length  <= clip_left[19:9] != '0 ? 10'd512 : {1'b0, clip_left[8:0]};
+
+        if (state[CMD_CLIP_SUM]) begin
+            clip_offset <= request_offset;
+            clip_left   <= request_count;
+        end
+
+        if (chunk_load) begin
+            clip_offset[19:9] <= clip_offset[19:9] + 1'b1;
+            clip_left         <= clip_left - 20'(chunk_length);
+        end
+    end
+
+    // Pop the first entry of a chunk with its last header word, and each
+    // later one with the high half before it
+    assign clip_data  = rb_fifo_valid && !clip_cut;
+    assign chunk_sent = state[CMD_SEND] && send_done && after_send[CMD_CLIP_FETCH];
+    assign clip_pop   = clip_data && (chunk_sent || state[CMD_CLIP_FETCH]
+                                      || (state[CMD_CLIP_HIGH] && tx_room && body_more));
+    assign chunk_load = chunk_follows && (state[CMD_CLIP_CHUNK] || (state[CMD_CLIP_CHECK] && tx_room));
+
+    // Drop entries until the header is taken, then take only answer words
+    assign rb_fifo_ready = !rst_usb && (!header_taken || clip_pop);
 
     assign rx_pop   = (state[CMD_OPCODE] || state[CMD_ARGUMENT]) && rx_valid;
 
@@ -233,14 +366,17 @@ module bvm_usb_bridge (
         state_next[CMD_OPCODE] = (state[CMD_OPCODE] && !rx_valid)
                               || (state[CMD_SEND] && send_done && after_send[CMD_OPCODE])
                               || (state[CMD_ZERO_FILL] && zero_done)
-                              || (state[CMD_END] && tx_room);
+                              || (state[CMD_END] && tx_room)
+                              || (state[CMD_CLIP_FETCH] && clip_cut)
+                              || (state[CMD_CLIP_CHUNK] && !chunk_follows)
+                              || (state[CMD_CLIP_CHECK] && tx_room && !chunk_follows && clip_cut);
 
         state_next[CMD_ARGUMENT] = (state[CMD_OPCODE] && rx_valid && known_op)
                                 || (state[CMD_ARGUMENT] && !last_argument);
 
         state_next[CMD_REJECT] = state[CMD_OPCODE] && rx_valid && !known_op;
 
-        state_next[CMD_EXECUTE] = state[CMD_ARGUMENT] && last_argument;
+        state_next[CMD_EXECUTE] = state[CMD_ARGUMENT] && last_argument && !op_clip;
 
         state_next[CMD_REQUEST] = (state[CMD_EXECUTE] && execute_request)
                                || (state[CMD_REQUEST] && !request_end)
@@ -257,6 +393,8 @@ module bvm_usb_bridge (
                             || (state[CMD_EXECUTE] && execute_send)
                             || state[CMD_ACCESS_DONE]
                             || take_record
+                            || state[CMD_CLIP_STATUS]
+                            || chunk_load
                             || (state[CMD_SEND] && !send_done);
 
         state_next[CMD_ZERO_FILL] = (state[CMD_SEND] && send_done && after_send[CMD_ZERO_FILL])
@@ -282,7 +420,34 @@ module bvm_usb_bridge (
 
         state_next[CMD_END] = (state[CMD_RESULT] && !result_ready && result_empty)
                            || (state[CMD_RESULT_FIT] && !record_fits)
+                           || (state[CMD_SEND] && send_done && after_send[CMD_END])
+                           || (state[CMD_CLIP_CHECK] && tx_room && !chunk_follows && !clip_cut)
                            || (state[CMD_END] && !tx_room);
+
+        state_next[CMD_CLIP_SUM] = state[CMD_ARGUMENT] && last_argument && op_clip;
+
+        state_next[CMD_CLIP_RANGE] = state[CMD_CLIP_SUM];
+
+        state_next[CMD_CLIP_SEND] = state[CMD_CLIP_RANGE];
+
+        state_next[CMD_CLIP_WAIT] = (state[CMD_CLIP_SEND] && send_open)
+                                 || (state[CMD_CLIP_WAIT] && !header_taken && !clip_cut);
+
+        state_next[CMD_CLIP_STATUS] = (state[CMD_CLIP_SEND] && !send_open)
+                                   || (state[CMD_CLIP_WAIT] && (header_taken || clip_cut));
+
+        state_next[CMD_CLIP_CHUNK] = state[CMD_SEND] && send_done && after_send[CMD_CLIP_CHUNK];
+
+        state_next[CMD_CLIP_FETCH] = (chunk_sent && !clip_data)
+                                  || (state[CMD_CLIP_FETCH] && !rb_fifo_valid && !clip_cut)
+                                  || (state[CMD_CLIP_HIGH] && tx_room && body_more && !clip_data);
+
+        state_next[CMD_CLIP_LOW] = clip_pop || (state[CMD_CLIP_LOW] && !tx_room);
+
+        state_next[CMD_CLIP_HIGH] = (state[CMD_CLIP_LOW] && tx_room) || (state[CMD_CLIP_HIGH] && !tx_room);
+
+        state_next[CMD_CLIP_CHECK] = (state[CMD_CLIP_HIGH] && tx_room && !body_more)
+                                  || (state[CMD_CLIP_CHECK] && !tx_room);
     end
 
     always_ff @(posedge clk_usb) begin
@@ -296,28 +461,30 @@ module bvm_usb_bridge (
 
     // Push response words
     assign tx_push = tx_room && (state[CMD_SEND] || state[CMD_ZERO_FILL] || state[CMD_BODY_LOW]
-                                 || state[CMD_BODY_HIGH] || state[CMD_CHECK] || state[CMD_END]);
+                                 || state[CMD_BODY_HIGH] || state[CMD_CHECK] || state[CMD_END]
+                                 || state[CMD_CLIP_LOW] || state[CMD_CLIP_HIGH] || state[CMD_CLIP_CHECK]);
 
-    // Mark a record's first word, which only a taken record's four-word mask leads
-    assign tx_first = state[CMD_SEND] && out_mask[3];
+    // Mark a record's first word, which only a taken record's four-word mask
+    // leads. A chunk's mark is not a record's first word.
+    assign tx_first = state[CMD_SEND] && out_mask[3] && !op_clip;
 
     always_comb begin
         tx_push_word = out_word[0];
-        if (state[CMD_ZERO_FILL]) tx_push_word = 16'h0000;
-        if (state[CMD_BODY_LOW])  tx_push_word = body_low;
-        if (state[CMD_BODY_HIGH]) tx_push_word = body_high;
-        if (state[CMD_CHECK])     tx_push_word = record_check;
-        if (state[CMD_END])       tx_push_word = END_WORD;
+        if (state[CMD_ZERO_FILL])                        tx_push_word = 16'h0000;
+        if (state[CMD_BODY_LOW] || state[CMD_CLIP_LOW])   tx_push_word = body_low;
+        if (state[CMD_BODY_HIGH] || state[CMD_CLIP_HIGH]) tx_push_word = body_high;
+        if (state[CMD_CHECK] || state[CMD_CLIP_CHECK])   tx_push_word = frame_check;
+        if (state[CMD_END])                              tx_push_word = END_WORD;
     end
 
-    // Close each record with a CRC-16 of its words
+    // Close each record and each read-back chunk with a CRC-16 of its words
     //
     // A short stop of the FT600 clock can drop words that the frozen TXE#
     // appeared to take, while the FT600 takes the words after them once its
     // clock returns and before the link reset follows. The check word lets
-    // the host tell such a record from a whole one. The CRC is CCITT
-    // (0x1021, preset 0xFFFF), one 16-bit word a step, from the frame mark to
-    // the last body word.
+    // the host tell such a frame from a whole one. The CRC is CCITT
+    // (0x1021, preset 0xFFFF), one 16-bit word a step, from the frame or
+    // chunk mark to the last body word.
     function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [15:0] word);
         logic [15:0] value;
         value = crc ^ word;
@@ -326,16 +493,24 @@ module bvm_usb_bridge (
         return value;
     endfunction
 
-    logic record_word_push;
+    logic        record_word_push;
+    logic [15:0] check_word;
 
-    assign record_word_push = tx_push && ((state[CMD_SEND] && after_send[CMD_BODY_FETCH])
-                                          || state[CMD_BODY_LOW] || state[CMD_BODY_HIGH]);
+    assign record_word_push = tx_push && ((state[CMD_SEND] && (after_send[CMD_BODY_FETCH] || after_send[CMD_CLIP_FETCH]))
+                                          || state[CMD_BODY_LOW] || state[CMD_BODY_HIGH]
+                                          || state[CMD_CLIP_LOW] || state[CMD_CLIP_HIGH]);
+
+    // Feed the CRC from the three registers that carry frame words, not from
+    // the whole push multiplexer, to keep the step short
+    assign check_word = ({16{state[CMD_SEND]}} & out_word[0])
+                      | ({16{state[CMD_BODY_LOW] || state[CMD_CLIP_LOW]}} & body_low)
+                      | ({16{state[CMD_BODY_HIGH] || state[CMD_CLIP_HIGH]}} & body_high);
 
     always_ff @(posedge clk_usb) begin
-        if (take_record)
-            record_check <= 16'hFFFF;
+        if (take_record || chunk_load)
+            frame_check <= 16'hFFFF;
         else if (record_word_push)
-            record_check <= crc_step(record_check, tx_push_word);
+            frame_check <= crc_step(frame_check, check_word);
     end
 
     // Take the command words
@@ -349,10 +524,12 @@ module bvm_usb_bridge (
                 op_write       <= rx_word[15:12] == OP_REG_WRITE;
                 op_result      <= rx_word[15:12] == OP_RESULT_READ;
                 op_repeat      <= rx_word[15:12] == OP_REG_READ_REPEAT;
+                op_clip        <= rx_word[15:12] == OP_CLIP_READ;
                 tag            <= rx_word[7:0];
                 argument_index <= '0;
-                argument_last  <= rx_word[15:12] == OP_REG_WRITE ? 2'd2
-                                : rx_word[15:12] == OP_REG_READ_REPEAT ? 2'd1 : 2'd0;
+                argument_last  <= rx_word[15:12] == OP_CLIP_READ ? 3'd4
+                                : rx_word[15:12] == OP_REG_WRITE ? 3'd2
+                                : rx_word[15:12] == OP_REG_READ_REPEAT ? 3'd1 : 3'd0;
             end
 
             if (state[CMD_ARGUMENT] && rx_valid) begin
@@ -427,6 +604,12 @@ module bvm_usb_bridge (
 
         if (state[CMD_RESULT_FIT])
             after_send <= CMD_STATES'(1) << CMD_BODY_FETCH;
+
+        if (state[CMD_CLIP_STATUS])
+            after_send <= CMD_STATES'(1) << (!clip_granted ? CMD_OPCODE : clip_more ? CMD_CLIP_CHUNK : CMD_END);
+
+        if (chunk_load)
+            after_send <= CMD_STATES'(1) << CMD_CLIP_FETCH;
     end
 
     // Queue the response words
@@ -436,45 +619,64 @@ module bvm_usb_bridge (
                          : state[CMD_EXECUTE] ? (op_repeat && core_in_reset ? STATUS_IN_RESET : STATUS_OK)
                          : access_status;
 
+    // Each load below belongs to its own state, so the sources are merged as
+    // an AND-OR. A priority chain put the response words six LUTs behind
+    // tx_room. Words beyond the mask are loaded as zero.
+    logic        load_command, load_access, load_shift, load_clip, load_any;
+    logic        access_r0, access_read;
+    logic [15:0] command_r0;
+    logic [15:0] out_next [4];
+    logic [3:0]  mask_next;
+
+    assign load_command = state[CMD_REJECT] || (state[CMD_EXECUTE] && execute_send);
+    assign load_access  = state[CMD_ACCESS_DONE];
+    assign load_shift   = state[CMD_SEND] && tx_room;
+    assign load_clip    = state[CMD_CLIP_STATUS];
+    assign load_any     = load_command || load_access || load_shift || take_record || load_clip || chunk_load;
+
+    assign command_r0   = {op, header_status, tag};
+    assign access_r0    = op_write || op_read || repeat_first;
+    assign access_read  = !op_write && (op_read || repeat_first);
+
+    always_comb begin
+        out_next[0] = ({16{load_command || (load_access && access_r0)}} & command_r0)
+                    | ({16{load_access && !access_r0}} & access_data[15:0])
+                    | ({16{load_shift}} & out_word[1])
+                    | ({16{take_record}} & held_frame[15:0])
+                    | ({16{load_clip}} & clip_r0)
+                    | ({16{chunk_load}} & CHUNK_MARK);
+
+        out_next[1] = ({16{load_access && access_read}} & access_data[15:0])
+                    | ({16{load_access && !access_r0}} & access_data[31:16])
+                    | ({16{load_shift}} & out_word[2])
+                    | ({16{take_record}} & held_frame[31:16])
+                    | ({16{load_clip}} & crc_step(16'hFFFF, clip_r0))
+                    | ({16{chunk_load}} & {clip_attempt, 3'b000, clip_slot});
+
+        out_next[2] = ({16{load_access && access_read}} & access_data[31:16])
+                    | ({16{load_shift}} & out_word[3])
+                    | ({16{take_record}} & held_header[15:0])
+                    | ({16{chunk_load}} & clip_offset[15:0]);
+
+        out_next[3] = ({16{take_record}} & held_header[31:16])
+                    | ({16{chunk_load}} & {2'b00, chunk_length, clip_offset[19:16]});
+
+        // A refused read-back is answered with r0 and its check word
+        mask_next = ({4{load_command || (load_access && op_write)}} & 4'b0001)
+                  | ({4{load_access && access_read}} & 4'b0111)
+                  | ({4{load_access && !access_r0}} & 4'b0011)
+                  | ({4{load_shift}} & (out_mask >> 1))
+                  | ({4{take_record || chunk_load}} & 4'b1111)
+                  | ({4{load_clip}} & (clip_granted ? 4'b0001 : 4'b0011));
+    end
+
     always_ff @(posedge clk_usb) begin
         if (rst_usb) begin
             out_mask <= '0;
-        end else begin
-            if (state[CMD_REJECT] || (state[CMD_EXECUTE] && execute_send)) begin
-                out_word[0] <= {op, header_status, tag};
-                out_mask    <= 4'b0001;
-            end
-
-            if (state[CMD_ACCESS_DONE]) begin
-                if (op_write) begin
-                    out_word[0] <= {op, header_status, tag};
-                    out_mask    <= 4'b0001;
-                end else if (op_read || repeat_first) begin
-                    out_word[0] <= {op, header_status, tag};
-                    out_word[1] <= access_data[15:0];
-                    out_word[2] <= access_data[31:16];
-                    out_mask    <= 4'b0111;
-                end else begin
-                    out_word[0] <= access_data[15:0];
-                    out_word[1] <= access_data[31:16];
-                    out_mask    <= 4'b0011;
-                end
-            end
-
-            if (state[CMD_SEND] && tx_room) begin
-                out_word[0] <= out_word[1];
-                out_word[1] <= out_word[2];
-                out_word[2] <= out_word[3];
-                out_mask    <= out_mask >> 1;
-            end
-
-            if (take_record) begin
-                out_word[0] <= held_frame[15:0];
-                out_word[1] <= held_frame[31:16];
-                out_word[2] <= held_header[15:0];
-                out_word[3] <= held_header[31:16];
-                out_mask    <= 4'b1111;
-            end
+        end else if (load_any) begin
+            for (int index = 0; index < 4; index++)
+                out_word[index] <= out_next[index];
+            out_mask <= mask_next;
         end
     end
 
@@ -495,9 +697,14 @@ module bvm_usb_bridge (
             if ((body_fetch || (state[CMD_BODY_HIGH] && tx_room)) && !body_more)
                 streaming <= 1'b0;
 
-            if (body_pop) begin
-                body_low  <= fifo_data[15:0];
-                body_high <= fifo_data[31:16];
+            if (chunk_load)
+                body_left <= 12'(chunk_length);
+
+            // Select the source by op, which is steady, so that the pop
+            // decision only enables the load
+            if (body_pop || clip_pop) begin
+                body_low  <= op_clip ? rb_fifo_data[15:0] : fifo_data[15:0];
+                body_high <= op_clip ? rb_fifo_data[31:16] : fifo_data[31:16];
                 body_left <= body_left - 1'b1;
             end
         end

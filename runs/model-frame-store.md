@@ -188,3 +188,118 @@ manager in a scratch folder and passed (19 passed, 0 failed).
 * The four-state run in Icarus covers one recording, its replay and a switch
   to continuous mode (600 cycles), not the random traffic.
 * `make model` is not part of CI and needs the rumur package installed.
+
+## Read-back client (release 2.1)
+
+The model gained the clip read-back client, five planted bugs of its rules
+(seeds 10 to 14) and the constant `CONTINUOUS_MODE`. `check.sh` now compiles the
+verifiers four at a time and then runs them one after the other. Other builds
+shared the machine during every run below.
+
+The first version let the host ask for any clip slot and, in the quiet window,
+ask again at once in every mode. It passed, but ran far past the limit:
+
+```
+	67256430 states, 373936434 rules fired in 494s.
+```
+
+The search itself took 91 s on 15 threads. The other 400 s went to rumur's final
+liveness pass, which runs on one thread and sweeps the whole state set until no
+state learns anything new. The read-back now asks for slots 0 and 2 only, and the
+host asks again at once only in clip record, where a recording can wait for it.
+
+| Model version | States | Design run | Result |
+|---|---|---|---|
+| release 2.0, no read-back | 22,656,228 | 95 s (search 26 s) | pass |
+| read-back of any clip slot, asking again in every mode | 67,256,430 | 494 s (search 91 s) | pass, over the limit |
+| read-back of slots 0 and 2 | 29,576,310 | 172 s (search 36 s) | pass |
+| asking again only in clip record | 27,352,836 | 151 s (search 39 s) | pass |
+| the attempt of a waiting entry starts after the read-back (final) | 27,150,264 | 181 s (search 37 s) | pass |
+
+Of the liveness pass, "reader keeps delivering" costs the most. Without it the
+pass took 50 s, and without "read-back ends" or "recording completes" it took
+106 s and 120 s, in runs beside each other.
+
+The planted bugs of seeds 4 and 14 are caught only by a liveness property, so
+their verifiers explore every state first. In an earlier version of the model,
+run beside the design run, each took 275 s on 29.6 million states. Nearly all
+states lie in continuous mode, and without it the design has 347,070 states, so
+both seeds now run with `CONTINUOUS_MODE: 0`. Their bugs concern clip record
+alone.
+
+| `make model` | Verifiers | Design run | Wall time |
+|---|---|---|---|
+| release 2.0 | 10, compiled one at a time | 95 s | 3 min 59 s |
+| final, first run | 15, compiled four at a time | 181 s | 3 min 29 s |
+| final, second run (load average 4.4 at the start) | 15, compiled four at a time | 197 s | 3 min 53 s |
+
+The design run stays within the 300 s limit of each verifier, but with about
+100 s to spare on a shared machine, and the liveness pass takes four fifths of
+it.
+
+```
+== design: running (limit 300 s)
+   exit 0 after 181 s: 27150264 states, 188653110 rules fired in 181s.
+PASS design
+...
+== seed-readback-request-delays-recording: running (limit 300 s)
+   exit 1 after 1 s: 344982 states, 2242503 rules fired in 1s.
+PASS seed-readback-request-delays-recording: caught by "liveness property "recording completes" violated"
+15 passed, 0 failed
+```
+
+| Run | States | Property that failed |
+|---|---|---|
+| seed 10, a read-back granted during a recording for a slot already written | 1,870 | read-back granted outside a complete clip |
+| seed 11, a mode change drops the read-back's hold | 210,277 | read-back holds its slot until it ends |
+| seed 12, an entry into clip record during a read-back accepts frames | 439,299 | never read while written |
+| seed 13, an SDRAM-domain reset keeps the read-back's hold | 221,795 | read-back asked while one is held |
+| seed 14, a new attempt also waits while a read-back is asked for, without continuous mode | 344,982 | liveness "recording completes" |
+
+The counterexample of seed 12 from a single-threaded verifier, without the
+writer's steps of the three recorded frames:
+
+```
+	invariant "never read while written" failed
+Rule "host writes MODE", m: M_RECORD
+Rule "host writes MODE", m: M_IDLE
+Rule "writer sees a frame start"
+Rule "host asks to read back a clip slot", k: 0
+Rule "host writes MODE", m: M_RECORD
+Rule "manager takes writer start"
+```
+
+The clip is recorded and kept in idle mode, slot 0 is granted to the read-back,
+and the frame start that was already waiting is given slot 0 of the new
+recording. The unit testbench repeats it as `cex_readback_record_entry_waits`.
+
+The version in the fourth row of the first table stepped the attempt at the mode
+change and only refused frames until the read-back ended. In the final version
+the attempt steps in the cycle after the end, while the clip is still emptied at
+the mode change, and the invariant "no attempt starts during a read-back" was
+added for it.
+
+`make slot-ooc` on the manager with the read-back ports, 303 TRELLIS_COMB and
+215 TRELLIS_FF:
+
+| Manager | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| release 2.0 | 250.56 MHz | 248.08 MHz | 249.75 MHz | 254.32 MHz |
+| with the read-back | 241.84 MHz | 244.14 MHz | 243.72 MHz | 249.38 MHz |
+
+`verilator --lint-only -Wall` is clean on the manager alone and in `make
+sdram-lint`. A directed Icarus run of 49 checks in a scratch folder (grant and
+refusal codes, the two-cycle decision, the wait of clip record, a grant in the
+cycle of the mode change, the SDRAM-domain reset) passed, and failed on two
+copies of the manager, one without the frame refusal during the wait and one
+that steps the attempt at the mode change.
+
+`make slot-test` passed on this manager, the four-state run (1 passed, 0
+failed, and the copy without a reset value caught) and the unit testbench with
+its read-back cases (56 passed, 0 failed). `make slot-test-mutants` caught all
+twelve mutants, five of them in the read-back rules. The rule of
+`new-attempt-overruns-reader` was moved to follow its line, which the wait of
+clip record split in two.
+
+The five counterexamples run as `cex_readback_*` cases of the unit testbench.
+Their top-level cases were not written at this run.
