@@ -49,7 +49,16 @@ $(LIB_BUILD)/divider_verilator$(LIB_VARIANT)/divider_tb: rtl/wrap/asic/bvm_clock
 	verilator --binary --timing -j 8 --quiet -Wno-fatal -DASIC_VIEW $(LIB_DEFINES) --top-module divider_tb \
 	  -Mdir $(@D) $(LIB_TB)/divider_tb.sv rtl/wrap/asic/*.sv -o divider_tb >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-LIB_VERILATOR_TESTS := async_fifo/async_fifo_tb record_fifo/record_fifo_tb divider_verilator/divider_tb
+$(LIB_BUILD)/request_crossing$(LIB_VARIANT)/request_crossing_tb: rtl/lib/bvm_request_crossing.sv rtl/lib/bvm_async_fifo.sv $(LIB_WRAP_FPGA) \
+    $(LIB_TB)/request_crossing_top.sv $(LIB_TB)/request_crossing_tb.cpp $(LIB_TB)/lib_clocks.h
+	@mkdir -p $(@D)
+	verilator --cc --exe --build -j 4 --quiet -Wno-fatal $(LIB_DEFINES) --top-module request_crossing_top \
+	  -Mdir $(@D) -CFLAGS "$(LIB_CFLAGS)" $(LIB_TB)/request_crossing_top.sv rtl/lib/bvm_request_crossing.sv \
+	  rtl/lib/bvm_async_fifo.sv rtl/wrap/fpga/bvm_sync.sv $(abspath $(LIB_TB)/request_crossing_tb.cpp) \
+	  -o request_crossing_tb >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+LIB_VERILATOR_TESTS := async_fifo/async_fifo_tb record_fifo/record_fifo_tb divider_verilator/divider_tb \
+  request_crossing/request_crossing_tb
 
 # Icarus tests: name, top module, sources, defines
 define lib_icarus
@@ -67,6 +76,8 @@ lib-test: $(addprefix $(LIB_BUILD)/,$(LIB_VERILATOR_TESTS))
 	@timeout 120 $(LIB_BUILD)/async_fifo/async_fifo_tb
 	@echo "lib-test: record FIFO (Verilator)"
 	@timeout 120 $(LIB_BUILD)/record_fifo/record_fifo_tb
+	@echo "lib-test: read-back request crossing (Verilator)"
+	@timeout 120 $(LIB_BUILD)/request_crossing/request_crossing_tb
 	@echo "lib-test: clock divider, ASIC view (Verilator)"
 	@timeout 120 $(LIB_BUILD)/divider_verilator/divider_tb >$(LIB_BUILD)/divider_verilator/run.log 2>&1; \
 	  status=$$?; grep -v '^- \|^case' $(LIB_BUILD)/divider_verilator/run.log; test $$status -eq 0
@@ -80,9 +91,12 @@ lib-test: $(addprefix $(LIB_BUILD)/,$(LIB_VERILATOR_TESTS))
 # Each planted fault must make its test fail
 LIB_PLANTS := \
   async_fifo:async_fifo_tb:BVM_PLANT_FIFO_NO_READ_ECHO \
+  async_fifo:async_fifo_tb:BVM_PLANT_FIFO_LATE_OPEN \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_JUMP \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_EARLY_PUBLISH \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_SHORT_SPACE \
+  request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_DELAY \
+  request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_COPY \
   divider_verilator:divider_tb:BVM_PLANT_DIVIDER_FLOP
 
 lib-test-planted:
@@ -117,7 +131,7 @@ lib-test-planted:
 # Formal proofs with PDR, one target each so that make -j runs them side by
 # side; planted tasks expect a failure, and sby returns non-zero for any
 # other outcome, an undecided proof included
-LIB_PROOFS := async_fifo record_fifo
+LIB_PROOFS := async_fifo record_fifo request_crossing
 
 lib-formal: $(addprefix lib-formal-,$(LIB_PROOFS))
 

@@ -6,7 +6,7 @@ SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_IO_RTL := rtl/fpga/io/bvm_io_in_reg.sv rtl/fpga/io/bvm_io_out_reg.sv rtl/fpga/io/bvm_io_oe_reg.sv
 SDRAM_RTL := rtl/fpga/sdram/bvm_sdram_ctrl.sv rtl/fpga/sdram/bvm_sdram_arbiter.sv \
              rtl/fpga/sdram/bvm_frame_writer.sv rtl/fpga/sdram/bvm_frame_reader.sv \
-             rtl/fpga/sdram/bvm_speed_bridge.sv
+             rtl/fpga/sdram/bvm_readback_reader.sv rtl/fpga/sdram/bvm_speed_bridge.sv
 
 # Another slot manager can be given for timing runs
 SDRAM_MANAGER ?= rtl/fpga/sdram/bvm_slot_manager.sv
@@ -14,7 +14,7 @@ SDRAM_MANAGER ?= rtl/fpga/sdram/bvm_slot_manager.sv
 SDRAM_TB_DIR := tb/unit/sdram
 SDRAM_TB_BIN := $(SDRAM_BUILD)/obj/Vbvm_speed_bridge
 
-.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-negative-writer sdram-ooc
+.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-negative-writer sdram-negative-readback sdram-ooc
 
 sdram-lint:
 	@test -f $(SDRAM_MANAGER) || { echo "sdram-lint: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
@@ -89,13 +89,42 @@ sdram-negative-writer: $(SDRAM_BUILD)/obj_writer_bad/Vbvm_speed_bridge
 	    || { echo "sdram-negative-writer: an expected check did not fail"; exit 1; }
 	@echo "sdram-negative-writer: ignored loss caught"
 
-sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer
+# Same testbench on a read-back reader that sends the words ahead of the offset
+# within its first burst and asks for bursts beyond the FIFO's room
+SDRAM_READBACK := rtl/fpga/sdram/bvm_readback_reader.sv
+SDRAM_READBACK_BAD := $(SDRAM_BUILD)/readback_bad/bvm_readback_reader.sv
+SDRAM_READBACK_BAD_RULE := -e "s/skip_zero( +)<= \(offset\[5:0\] == 6'd0\);/skip_zero\1<= 1'b1;/" \
+                           -e "s/12'd1024 - 12'd64 - 12'd8/12'd1024 + 12'd64/"
+
+$(SDRAM_BUILD)/obj_readback_bad/Vbvm_speed_bridge: $(SDRAM_TB_DEPS)
+	@echo "sdram-test: building the testbench on a read-back reader with two planted faults"
+	@mkdir -p $(dir $(SDRAM_READBACK_BAD))
+	sed -E $(SDRAM_READBACK_BAD_RULE) $(SDRAM_READBACK) > $(SDRAM_READBACK_BAD)
+	@test $$(diff $(SDRAM_READBACK) $(SDRAM_READBACK_BAD) | grep -c '^>') = 2 \
+	    || { echo "sdram-negative-readback: a rule did not apply"; exit 1; }
+	$(SDRAM_VERILATOR_BASE) $(filter-out $(SDRAM_READBACK),$(SDRAM_RTL)) $(SDRAM_READBACK_BAD) \
+	    --Mdir $(SDRAM_BUILD)/obj_readback_bad > $(SDRAM_BUILD)/verilator_readback_bad.log 2>&1 \
+	    || { tail -40 $(SDRAM_BUILD)/verilator_readback_bad.log; exit 1; }
+
+sdram-negative-readback: $(SDRAM_BUILD)/obj_readback_bad/Vbvm_speed_bridge
+	@echo "sdram-test: read-back reader with planted faults, the run must fail"
+	@if $(SDRAM_BUILD)/obj_readback_bad/Vbvm_speed_bridge --readback-only > $(SDRAM_BUILD)/negative_readback.log 2>&1; then \
+	    echo "sdram-negative-readback: the planted faults were not caught"; exit 1; fi
+	@grep -E "FAIL|passed" $(SDRAM_BUILD)/negative_readback.log | head -12
+	@grep -q "FAIL  offset 1, count 1" $(SDRAM_BUILD)/negative_readback.log \
+	    && grep -q "FAIL  no word offered to a full FIFO" $(SDRAM_BUILD)/negative_readback.log \
+	    || { echo "sdram-negative-readback: an expected check did not fail"; exit 1; }
+	@echo "sdram-negative-readback: planted faults caught"
+
+sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer sdram-negative-readback
 	@echo "sdram-test: running 288x241 frames, whose last burst is partial"
 	$(SDRAM_TB_BIN) --width=288 --height=241 --seed=3
-	@echo "sdram-test: running 240x240 frames, a clip with a video loss, mid-traffic resets and the 1080p bandwidth case"
-	$(SDRAM_TB_BIN) --clip --bandwidth --frames=4
-	@echo "sdram-test: running 240x240 frames and the clip cases with every flop and input starting at a random value"
-	$(SDRAM_TB_BIN) --clip --seed=5 +verilator+rand+reset+2 +verilator+seed+5
+	@echo "sdram-test: running 240x240 frames, a clip with a video loss, mid-traffic resets, the clip read-back and the 1080p bandwidth case"
+	$(SDRAM_TB_BIN) --clip --readback --bandwidth --frames=4
+	@echo "sdram-test: running 240x240 frames, the clip and the read-back cases with every flop and input starting at a random value"
+	$(SDRAM_TB_BIN) --clip --readback --seed=5 +verilator+rand+reset+2 +verilator+seed+5
+	@echo "sdram-test: running continuous mode at the 1080p line rate with a read-back beside it"
+	$(SDRAM_TB_BIN) --readback-bandwidth --frames=4
 
 # Out-of-context timing of the controller and bridge. The pin registers are
 # built as fabric flops here (SYNTHESIS undefined), because I/O cell flops

@@ -16,15 +16,17 @@ TOP_TB_DEPS := $(TOP_TB_SOURCES) tb/top/bench.h tb/top/probe.vlt tb/bfm/bt1120_r
 # The board's SDRAM wait, video hold and reset hold, which cost little simulated time
 TOP_PARAMS ?= -GSDRAM_INIT_CYCLES=26667 -GVIDEO_HOLD_CYCLES=2500 -GRESET_HOLD_CYCLES=16
 TOP_JOBS ?= 8
+TOP_BUILD_JOBS ?= 4
 
-TOP_VERILATE = verilator --cc --exe --build -j 8 -Wno-fatal --top-module bvm_fpga \
+TOP_VERILATE = verilator --cc --exe --build -j $(TOP_BUILD_JOBS) -Wno-fatal --top-module bvm_fpga \
     --x-assign unique --x-initial 0 \
     $(TOP_SEARCH) $(addprefix -y ,$(TOP_RTL_DIRS)) \
     -CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath tb/bfm) -I$(abspath tb/top)" \
     -LDFLAGS "$(abspath $(TOP_MODEL_LIB))" \
     tb/top/probe.vlt $(TOP_WAIVERS) rtl/fpga/bvm_fpga.sv $(abspath $(TOP_TB_SOURCES)) -o top_tb
 
-.PHONY: top-lint top-build top-test top-test-full top-selftest top-coverage top-test-mutants
+.PHONY: top-lint top-build top-test top-test-full top-selftest top-coverage top-test-mutants top-test-signoff \
+        top-test-signoff-full
 
 top-lint:
 	@test -f rtl/fpga/bvm_fpga.sv || { echo "top-lint: rtl/fpga/bvm_fpga.sv missing"; exit 1; }
@@ -58,6 +60,19 @@ top-selftest: $(TOP_BUILD)/sim/top_tb
 top-test-full: $(TOP_BUILD)/full/top_tb
 	{ $(TOP_BUILD)/full/top_tb full_hd; echo $$? > $(TOP_BUILD)/full.rc; } | tee $(TOP_BUILD)/full.log; \
 	exit $$(cat $(TOP_BUILD)/full.rc)
+
+# Clip sign-off of the host tool against the testbench through two named pipes, once as it is and once with
+# one word of slot 7 corrupted on the block reader's reads only
+TOP_SIGNOFF_RUNS := agree:signoff_pipe:agree block-read-fault:signoff_pipe:input-mismatch:7
+
+top-test-signoff: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
+	sh tb/top/run_signoff.sh $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/signoff $(TOP_SIGNOFF_RUNS)
+
+top-test-signoff-full: $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model
+	{ SIGNOFF_TIMEOUT=30000 sh tb/top/run_signoff.sh $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model \
+	    $(TOP_BUILD)/signoff-full full:signoff_pipe_full:agree; echo $$? > $(TOP_BUILD)/signoff-full.rc; } \
+	    | tee $(TOP_BUILD)/signoff-full.log; \
+	exit $$(cat $(TOP_BUILD)/signoff-full.rc)
 
 top-coverage: $(TOP_BUILD)/coverage/top_tb
 	sh tb/top/run_top_test.sh $(TOP_BUILD)/coverage/top_tb $(TOP_BUILD)/coverage/logs $(TOP_JOBS) coverage; \

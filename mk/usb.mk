@@ -19,6 +19,9 @@ USB_RECORD_FIFO := $(if $(wildcard rtl/lib/bvm_record_fifo.sv),,tb/unit/usb/reco
 USB_TB_SOURCES := tb/unit/usb/usb_unit_top.sv $(USB_RECORD_FIFO)
 USB_TB := $(USB_BUILD)/obj/tb_usb
 
+# Library units that the testbench top takes through the search path
+USB_TB_LIB := rtl/lib/bvm_async_fifo.sv rtl/lib/bvm_request_crossing.sv rtl/lib/bvm_reset_sync.sv
+
 .PHONY: usb-lint usb-test usb-tb usb-coverage host-test usb-xcheck usb-ooc usb-formal usb-formal-proof usb-test-plants
 
 # Formal check of the pin engine's word confirmation, one target a task so
@@ -61,7 +64,7 @@ usb-lint:
 	verilator --lint-only -Wall $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
 	    --top-module usb_unit_top
 
-$(USB_TB): $(USB_RTL) $(USB_TB_SOURCES) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
+$(USB_TB): $(USB_RTL) $(USB_TB_SOURCES) $(USB_TB_LIB) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
 	@mkdir -p $(USB_BUILD)/obj
 	verilator --cc --exe --build -Wall -j 4 $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
 	    --top-module usb_unit_top -Mdir $(USB_BUILD)/obj -o tb_usb \
@@ -82,19 +85,28 @@ usb-coverage:
 	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 \
 	    $(USB_BUILD)/coverage/coverage.dat
 
-# Planted faults of the link-loss fixes, each built in a folder of its own. A
-# plant passes only if every case named after it fails. BVM_PLANT_NO_LATE_RESET
-# is planted in the testbench top and stands for a reset control that ignores
-# the late flag. The transmit case is not named, because it fails on the design.
+# Planted faults of the link-loss fixes and of the read-back, each built in a
+# folder of its own. A plant passes only if every case named after it fails.
+# BVM_PLANT_NO_LATE_RESET is planted in the testbench top and stands for a
+# reset control that ignores the late flag. The transmit case is not named,
+# because it fails on the design. The BVM_PLANT_RB_ plants are also in the
+# testbench top: ANY_TAG gives every header the tag of the last request,
+# NO_EXCHANGE hides the read-back FIFO's reset exchange from the bridge, and
+# LINK_KEEPS_FIFO resets the FIFO's read side with the board reset only.
 USB_PLANTS := BVM_PLANT_NO_DRAIN:read_pending_at_reset_release,link_reset_drops_cut_command,board_reset_drops_cut_command \
-              BVM_PLANT_NO_LATE_RESET:clock_stop_during_receive
+              BVM_PLANT_NO_LATE_RESET:clock_stop_during_receive \
+              BVM_PLANT_RB_ANY_TAG:clip_read_drops_stale_entries \
+              BVM_PLANT_RB_NO_EXCHANGE:clip_read_sdram_reset \
+              BVM_PLANT_RB_LINK_KEEPS_FIFO:clip_read_link_reset_at_chunk_ends,clip_read_link_reset_in_handshake,clip_read_clock_stop
 
 # Passing beats on while the late flag is high changes nothing at the bridge,
 # because the flag holds the bridge in reset through the same cycles and the
 # pin engine's reset wins over a beat. This plant is equivalent and is not run.
-USB_PLANTS_EQUIVALENT := BVM_PLANT_NO_LATE_CHECK
+# The bridge reads the read-back FIFO's reset exchange from both rd_open and
+# rd_other_in_reset, so hiding either one alone is equivalent as well.
+USB_PLANTS_EQUIVALENT := BVM_PLANT_NO_LATE_CHECK BVM_PLANT_RB_ALWAYS_OPEN BVM_PLANT_RB_NO_CUT
 
-$(USB_BUILD)/plant-%/obj/tb_usb: $(USB_RTL) $(USB_TB_SOURCES) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
+$(USB_BUILD)/plant-%/obj/tb_usb: $(USB_RTL) $(USB_TB_SOURCES) $(USB_TB_LIB) $(USB_WAIVERS) tb/unit/usb/tb_usb.cpp tb/bfm/ft600_host.h
 	@mkdir -p $(@D)
 	@verilator --cc --exe --build -Wall -Wno-fatal -j 4 -D$* $(USB_SEARCH) $(USB_WAIVERS) $(USB_RTL) $(USB_TB_SOURCES) \
 	    --top-module usb_unit_top -Mdir $(@D) -o tb_usb \
@@ -129,7 +141,7 @@ usb-xcheck:
 # The host tests decode records that the model tools write
 MODEL_BUILD ?= $(BUILD)/model
 
-host-test: $(MODEL_BUILD)/bvm_gen $(MODEL_BUILD)/bvm_model
+host-test: $(MODEL_BUILD)/bvm_gen $(MODEL_BUILD)/bvm_model block-test-build
 	cd host && PYTHONDONTWRITEBYTECODE=1 BVM_MODEL_BUILD=$(abspath $(MODEL_BUILD)) python3 -m tests
 
 # Time the bridge alone, half again above its 100 MHz clock. The I/O flops stay

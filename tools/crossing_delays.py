@@ -106,6 +106,7 @@ def rule_bound(rule, source_period, destination_period, reference_period):
         "smaller period": min(source_period, destination_period),
         "destination period": destination_period,
         "two destination periods": 2 * destination_period,
+        "four destination periods": 4 * destination_period,
         "settle window": SETTLE_CYCLES * reference_period - 2 * destination_period,
     }
     if rule not in rules:
@@ -422,7 +423,7 @@ def check_design(seed_dir, bounds, verbose=False, label=None, plant=None):
 # Planted faults
 
 def synthetic_design(folder, doc_bound="6.734", rows=None):
-    """A small routed design with one Gray pointer, one flag and one data word."""
+    """A small routed design with one Gray pointer, one flag and two data words."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     bit = iter(range(100, 1000))
@@ -467,6 +468,10 @@ def synthetic_design(folder, doc_bound="6.734", rows=None):
     held = flop("bundle.held_TRELLIS_FF_Q", "clk_sdram", next(bit), "bundle.held[0]")
     flop("capture.width_TRELLIS_FF_Q", "clk_video", held, "capture.width[0]", src="rtl/lib/bvm_toggle_bundle.sv:1.1")
     timing("capture.width_TRELLIS_FF_Q", "M", 2.5, "clk_video")
+    fields = flop("request.held_TRELLIS_FF_Q", "clk_sdram", next(bit), "request.held[0]")
+    flop("reader.fields_TRELLIS_FF_Q", "clk_video", fields, "reader.fields[0]",
+         src="rtl/lib/bvm_request_crossing.sv:1.1")
+    timing("reader.fields_TRELLIS_FF_Q", "M", 9.0, "clk_video")
 
     design = {"modules": {"top": {"cells": cells, "netnames": netnames}}}
     (folder / "routed.json").write_text(json.dumps(design))
@@ -481,6 +486,8 @@ def synthetic_design(folder, doc_bound="6.734", rows=None):
         ("Bundle request", "bundle.req_sync", "clk_sdram", "clk_video", "flag", "1", "destination period", "6.734"),
         ("Bundle data", "bundle.held", "clk_sdram", "clk_video", "data", "any", "two destination periods",
          "13.468"),
+        ("Request fields", "request.held", "clk_sdram", "clk_video", "data", "any", "four destination periods",
+         "26.936"),
     ]
     table = ["Routed delay bounds", "-------------------", "", ".. list-table::", "   :header-rows: 1", "",
              "   * - Crossing", "     - Netlist names", "     - From", "     - To", "     - Kind", "     - Bits",
@@ -547,6 +554,10 @@ def selftest(seed_dirs):
         ("crossing missing from the table", "routed.json", add_unlisted, "crossing not in the bound table"),
         ("long route on handshake data", "report.json", set_delay("capture.width_TRELLIS_FF_Q", [14.0, 14.2]),
          "Bundle data: worst 14.200 ns exceeds"),
+        ("long route on held request fields", "report.json",
+         set_delay("reader.fields_TRELLIS_FF_Q", [27.0, 27.2]), "Request fields: worst 27.200 ns exceeds"),
+        ("listed crossing missing from the netlist", "routed.json", drop_cell("reader.fields_TRELLIS_FF_Q"),
+         "Request fields: not found in the routed netlist"),
     ]
     passed = failed = 0
     for name, target, change, expected in plants:

@@ -25,6 +25,10 @@ CLIP_RECORDS = re.compile(r"^\s+figure records_compared (\d+) frame (\d+) map (\
 CLIP_RESTARTS = re.compile(r"^\s+figure restart_flags set (\d+) clear (\d+)")
 CLIP_PASSES = re.compile(r"^\s+figure second_pass_frames_equal (\d+) of (\d+)")
 CLIP_FRAMES = 40
+SIGNOFF_VERDICTS = re.compile(r"^\s+verdicts: (.+)$")
+SIGNOFF_RATE = re.compile(r"^\s+figure readback_rate words (\d+) .* words_per_usb_cycle ([0-9.]+)")
+SIGNOFF_BESIDE = re.compile(r"^\s+figure readback_beside_replay words (\d+) .*words_per_usb_cycle ([0-9.]+) "
+                            r"data_occupancy ([0-9.]+) %")
 
 
 class Table:
@@ -158,6 +162,13 @@ def write_good_run(build):
                                      "  figure second_pass_frames_equal 20 of 20\nPASS clip_full_hd\n"
                                      "1 passed, 0 failed\n",
         "pins/pin-smoke.log": "pin-smoke: a frame reached the block\n1 passed, 0 failed\n",
+        "top/signoff-full.log": "run_signoff: full, testbench exit 0, sign-off exit 0\n"
+                                "    figure readback_rate words 13824000 usb_words 27695520 usb_cycles 28000000 "
+                                "words_per_usb_cycle 0.494 usb_words_per_usb_cycle 0.989\n"
+                                "    figure readback_beside_replay words 691200 usb_cycles 1400000 "
+                                "words_per_usb_cycle 0.494 data_occupancy 31.20 % busy_occupancy 35.00 % "
+                                "frames_replayed 0\n"
+                                "    verdicts: agree 20\n    20 passed, 0 failed\n3 passed, 0 failed\n",
         "release/model.log": "check: frame_store.m, no error found\n7 passed, 0 failed\n",
     }
     for name, text in logs.items():
@@ -197,6 +208,12 @@ def selftest():
             (build / "top/clip/clip_full_hd.log").read_text().replace("equal 20 of 20", "equal 19 of 20")),
         "clip frame without a derived restart": lambda build: (build / "top/clip/clip_full_hd.log").write_text(
             (build / "top/clip/clip_full_hd.log").read_text().replace("set 2 clear 38", "set 2 clear 37")),
+        "sign-off with a slot in disagreement": lambda build: (build / "top/signoff-full.log").write_text(
+            (build / "top/signoff-full.log").read_text().replace("agree 20", "agree 19, input mismatch 1")),
+        "sign-off without its read-back rate": lambda build: (build / "top/signoff-full.log").write_text(
+            (build / "top/signoff-full.log").read_text().replace("figure readback_rate", "figure rate")),
+        "sign-off without the SDRAM use beside the replay": lambda build: (build / "top/signoff-full.log").write_text(
+            (build / "top/signoff-full.log").read_text().replace("data_occupancy 31.20 %", "")),
         "hold violated": lambda build: (build / "flow/seed-2/hold.txt").write_text(
             "FAIL  seed-2  clk_core   worst hold slack -0.012 ns\n0 passed, 1 failed\n"),
     }
@@ -301,6 +318,18 @@ def main():
     table.add("clip second pass equal to the first", bool(passes) and passes.group(1) == passes.group(2) == "20",
               f"{passes.group(1)} of {passes.group(2)} frames" if passes else "no pass comparison line in the clip log")
 
+    # Clip sign-off at full size through the pipe transport
+    signoff = test_log(table, "full-size clip sign-off", build / "top" / "signoff-full.log", "run_signoff: full")
+    lines = (signoff or "").splitlines()
+    verdicts = first(SIGNOFF_VERDICTS)
+    table.add("sign-off records matched", bool(verdicts) and verdicts.group(1) == "agree 20",
+              f"verdicts {verdicts.group(1)}" if verdicts else "no verdicts line in the sign-off log")
+    rate, beside = first(SIGNOFF_RATE), first(SIGNOFF_BESIDE)
+    table.add("read-back rate and SDRAM use beside the replay", bool(rate and beside),
+              f"{rate.group(2)} words per clk_usb cycle over {rate.group(1)} words; beside the replay "
+              f"{beside.group(2)} words per cycle, SDRAM data occupancy {beside.group(3)}%" if rate and beside
+              else "no read-back rate or SDRAM occupancy line in the sign-off log")
+
     # Every figure must come from the sources as they are now
     root = Path(__file__).resolve().parent.parent
     sources = [path for folder in ("rtl", "constr") for path in (root / folder).rglob("*") if path.is_file()]
@@ -310,7 +339,8 @@ def main():
     inputs += [bitstream, build / "top" / "full.log", build / "model" / "tb-fpga" / "run-1.log",
                build / "model" / "tb-asic" / "run-1.log", build / "release" / "coverage" / "summary.txt",
                build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log",
-               build / "top" / "clip" / "clip_full_hd.log", build / "pins" / "pin-smoke.log",
+               build / "top" / "clip" / "clip_full_hd.log", build / "top" / "signoff-full.log",
+               build / "pins" / "pin-smoke.log",
                build / "release" / "model.log"]
     stale = [str(path) for path in inputs if path.is_file() and path.stat().st_mtime < newest]
     table.add("results newer than rtl/ and constr/", not stale,

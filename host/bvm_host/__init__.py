@@ -1,8 +1,10 @@
 """Host library for the banding-visibility prototype's USB link."""
 
 from .protocol import (
+    CHUNK_MARK,
     END_WORD,
     FRAME_MARK,
+    OP_CLIP_READ,
     OP_REG_READ,
     OP_REG_READ_REPEAT,
     OP_REG_WRITE,
@@ -11,6 +13,7 @@ from .protocol import (
     STATUS_OK,
     STATUS_SLAVE_ERROR,
     STATUS_UNKNOWN_OP,
+    ClipChunk,
     ProtocolError,
     Response,
     ResponseDecoder,
@@ -18,13 +21,13 @@ from .protocol import (
 )
 from .records import Record, RecordError, SequenceTracker, UnknownVersion, decode_record, split_records
 from .transport import FileTransport, MemoryTransport, Transport, TransportError
-from .device import CoreInReset, Device, DeviceError, SlaveError
+from .device import ClipChanged, ClipData, ClipRefused, CoreInReset, Device, DeviceError, InputEntry, SlaveError
 
 __all__ = [
-    "END_WORD", "FRAME_MARK", "OP_REG_READ", "OP_REG_READ_REPEAT", "OP_REG_WRITE", "OP_RESULT_READ",
-    "STATUS_CORE_IN_RESET", "STATUS_OK", "STATUS_SLAVE_ERROR", "STATUS_UNKNOWN_OP",
-    "ProtocolError", "Response", "ResponseDecoder", "ResultFrame",
+    "CHUNK_MARK", "END_WORD", "FRAME_MARK", "OP_CLIP_READ", "OP_REG_READ", "OP_REG_READ_REPEAT", "OP_REG_WRITE",
+    "OP_RESULT_READ", "STATUS_CORE_IN_RESET", "STATUS_OK", "STATUS_SLAVE_ERROR", "STATUS_UNKNOWN_OP",
+    "ClipChunk", "ProtocolError", "Response", "ResponseDecoder", "ResultFrame",
     "Record", "RecordError", "SequenceTracker", "UnknownVersion", "decode_record", "split_records",
     "FileTransport", "MemoryTransport", "Transport", "TransportError",
-    "CoreInReset", "Device", "DeviceError", "SlaveError",
+    "ClipChanged", "ClipData", "ClipRefused", "CoreInReset", "Device", "DeviceError", "InputEntry", "SlaveError",
 ]

@@ -2,9 +2,10 @@
 
 import argparse
 import sys
+import zlib
 from typing import List, Optional
 
-from . import contrast, trace
+from . import contrast, signoff, trace
 from .device import Device, DeviceError, MIN_RESULT_WORDS
 from .protocol import ProtocolError
 from .records import RecordError, split_records
@@ -98,6 +99,41 @@ def command_resync(device: Device, args: argparse.Namespace) -> None:
     print(f"FPGA_ID answered after {missed} unanswered attempts")
 
 
+def command_clip_read(device: Device, args: argparse.Namespace) -> None:
+    data = device.clip_read(args.slot, args.offset, args.count, retries=args.retries)
+    raw = signoff.word_bytes(data.words)
+    if args.output:
+        with open(args.output, "wb") as handle:
+            handle.write(raw)
+    else:
+        for word in data.words:
+            print(f"0x{word:08x}")
+    attempt = "no chunk" if data.attempt is None else f"attempt {data.attempt}"
+    cuts = f", {signoff.plural(data.cuts, 'cut')}" if data.cuts else ""
+    print(f"slot {args.slot}, {attempt}: {len(data.words)} words from offset {args.offset}, CRC-32 "
+          f"0x{zlib.crc32(raw):08x}, {signoff.plural(data.commands, 'command')}{cuts}" +
+          (f", written to {args.output}" if args.output else ""))
+
+
+def command_input_crc(device: Device, args: argparse.Namespace) -> None:
+    for entry in device.read_input_table():
+        state = "valid" if entry.valid else "not written"
+        print(f"slot {entry.index:2d}: CRC-32 0x{entry.crc:08x}, attempt {entry.attempt}, slot field {entry.slot}, "
+              f"frame {entry.frame_number}, {state}")
+
+
+def command_signoff(device: Device, args: argparse.Namespace) -> int:
+    run = signoff.SignOff(device, args.folder, passes=args.passes, wait=args.wait, poll=args.poll, model=args.model,
+                          scales_built=args.scales_built, retries=args.retries, commit=not args.no_commit)
+    return 0 if run.run().passed else 1
+
+
+def command_replay(args: argparse.Namespace) -> int:
+    agree = signoff.replay(args.folder, args.slot, pass_number=args.pass_number, model=args.model,
+                           scales_built=args.scales_built, model_only=args.model_only)
+    return 0 if agree else 1
+
+
 def command_decode(args: argparse.Namespace) -> None:
     with open(args.file, "rb") as handle:
         data = handle.read()
@@ -149,6 +185,30 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("--attempts", type=int, default=10, help="FPGA_ID reads before giving up (default 10)")
     p = sub.add_parser("decode", help="decode a file of 32-bit record words, no device needed")
     p.add_argument("file")
+    p = sub.add_parser("clip-read", help="read words of a recorded clip slot back")
+    p.add_argument("slot", type=number)
+    p.add_argument("offset", type=number)
+    p.add_argument("count", type=number)
+    p.add_argument("--output", help="file for the words, 32-bit little-endian (default: one a line)")
+    p.add_argument("--retries", type=int, default=5, help="commands in a row without a new chunk before giving up")
+    p = sub.add_parser("input-crc", help="read the input CRC table of the 20 clip slots")
+    p = sub.add_parser("signoff", help="record a clip, read it back and compare the replay's records with the model")
+    p.add_argument("folder", help="folder for the frames, records and reports")
+    p.add_argument("--passes", type=int, default=1, help="replay passes, 1 to 63 (default 1)")
+    p.add_argument("--wait", type=float, default=120.0, help="seconds to wait for each stage (default 120)")
+    p.add_argument("--poll", type=float, default=0.05, help="seconds between status reads (default 0.05)")
+    p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
+    p.add_argument("--scales-built", type=number, default=0x1F, help="scales of the block build (default 0x1F)")
+    p.add_argument("--retries", type=int, default=5, help="CLIP_READ commands in a row without a new chunk")
+    p.add_argument("--no-commit", action="store_true", help="leave COMMIT alone and take the shadow values as the "
+                                                            "ones in force")
+    p = sub.add_parser("replay", help="score one kept frame of a sign-off again, no device needed")
+    p.add_argument("folder")
+    p.add_argument("slot", type=number)
+    p.add_argument("--pass", dest="pass_number", type=int, default=1, help="replay pass (default 1)")
+    p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
+    p.add_argument("--scales-built", type=number, default=0x1F)
+    p.add_argument("--model-only", action="store_true", help="run the model only, not the block testbench")
 
     return parser
 
@@ -160,17 +220,24 @@ def main(argv: Optional[List[str]] = None) -> int:
         parser.error(f"--max-words must be at least {MIN_RESULT_WORDS}")
     if getattr(args, "attempts", 1) < 1:
         parser.error("--attempts must be at least 1")
+    if getattr(args, "retries", 0) < 0:
+        parser.error("--retries must not be negative")
     try:
         if args.command == "decode":
             command_decode(args)
             return 0
+        if args.command == "replay":
+            return command_replay(args)
         device = open_device(args)
+        if args.command == "signoff":
+            return command_signoff(device, args)
         handlers = {"read": command_read, "write": command_write, "repeat": command_repeat,
                     "results": command_results, "contrast": command_contrast,
                     "contrast-read": command_contrast_read, "trace": command_trace,
-                    "resync": command_resync}
+                    "resync": command_resync, "clip-read": command_clip_read, "input-crc": command_input_crc}
         handlers[args.command](device, args)
-    except (DeviceError, TransportError, ProtocolError, RecordError, ValueError, TimeoutError, OSError) as error:
+    except (DeviceError, TransportError, ProtocolError, RecordError, signoff.SignOffError, ValueError, TimeoutError,
+            OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)
         return 1
     return 0

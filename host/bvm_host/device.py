@@ -1,5 +1,8 @@
 """Register and result access through the bridge."""
 
+import time
+from array import array
+from dataclasses import dataclass
 from typing import Iterator, List, Optional
 
 from . import protocol
@@ -8,6 +11,12 @@ from .records import Record, RecordError, SequenceTracker, decode_record
 from .transport import Transport, TransportError
 
 FPGA_ID_ADDRESS = 0x8000
+INPUT_CRC_BASE = 0x8040
+INPUT_INFO_BASE = 0x8044
+INPUT_ENTRY_STRIDE = 8
+
+# Words asked of the transport at a time while a CLIP_READ answer streams
+CLIP_READ_BLOCK = 1 << 16
 
 # The largest record (514 words) framed with its check word, plus r0 and the end word
 MIN_RESULT_WORDS = 2 + 2 * 514 + 3
@@ -27,6 +36,53 @@ class CoreInReset(DeviceError):
     """The core domain was in reset and the access was not attempted."""
 
 
+class ClipRefused(DeviceError):
+    """CLIP_READ refused by the bridge or the slot manager."""
+
+    def __init__(self, slot: int, status: int) -> None:
+        name = protocol.CLIP_STATUS_TEXT.get(status, "unknown status")
+        super().__init__(f"CLIP_READ of slot {slot}: refused with status {status}, {name}", status)
+        self.slot = slot
+        self.name = name
+
+
+class ClipChanged(DeviceError):
+    """Chunks of one range came from two recording attempts."""
+
+    def __init__(self, slot: int, offset: int, first: int, later: int) -> None:
+        super().__init__(f"CLIP_READ of slot {slot}: the chunk at offset {offset} is of attempt {later}, the chunks "
+                         f"before it of attempt {first}, so the clip changed during the read", 0)
+
+
+@dataclass
+class ClipData:
+    slot: int
+    offset: int
+    attempt: Optional[int]
+    words: array
+    commands: int
+    cuts: int
+    usb_words: int
+    seconds: float
+
+
+@dataclass
+class InputEntry:
+    """One entry of the unpacker's input CRC table."""
+
+    index: int
+    crc: int
+    attempt: int
+    valid: bool
+    slot: int
+    frame_number: int
+
+    @classmethod
+    def decode(cls, index: int, crc: int, info: int) -> "InputEntry":
+        return cls(index=index, crc=crc, attempt=info >> 24, valid=bool(info >> 23 & 1), slot=info >> 16 & 0x1F,
+                   frame_number=info & 0xFFFF)
+
+
 class Device:
     def __init__(self, transport: Transport, timeout: float = 1.0) -> None:
         self.transport = transport
@@ -39,11 +95,12 @@ class Device:
         self._tag = (self._tag + 1) & 0xFF
         return self._tag
 
-    def _run(self, words: List[int], op: int, tag: int, count: int = 0, max_words: int = 0) -> Response:
-        response = self.decoder.expect(op, tag, count=count, max_words=max_words)
+    def _run(self, words: List[int], op: int, tag: int, count: int = 0, max_words: int = 0, slot: int = 0,
+             offset: int = 0, block: int = 256) -> Response:
+        response = self.decoder.expect(op, tag, count=count, max_words=max_words, slot=slot, offset=offset)
         self.transport.write_words(words)
         while not response.done:
-            got = self.transport.read_words(256, self.timeout)
+            got = self.transport.read_words(block, self.timeout)
             if not got:
                 error = TransportError(f"no answer to op {op} tag 0x{tag:02x} within {self.timeout} s")
                 error.response = response
@@ -147,6 +204,85 @@ class Device:
                 error.records = records
                 raise
         return records
+
+    def clip_read(self, slot: int, offset: int, count: int, retries: int = 5) -> ClipData:
+        """Read count SDRAM words of a clip slot from a word offset.
+
+        The chunks that pass their check are kept. After a cut (a timeout, a
+        failed check word or a word that does not fit) the link is resynced and
+        CLIP_READ is sent again from the first missing offset. The read gives up
+        after retries commands in a row that bring no new chunk. A refusal
+        raises ClipRefused, except status 4, which is asked again within the
+        same bound.
+        """
+        data = ClipData(slot=slot, offset=offset, attempt=None, words=array("I"), commands=0, cuts=0, usb_words=0,
+                        seconds=0.0)
+        start = time.monotonic()
+        left = count
+        fruitless = 0
+        while True:
+            at = offset + count - left
+            tag = self._next_tag()
+            data.commands += 1
+            error: Optional[Exception] = None
+            try:
+                response = self._run(protocol.encode_clip_read(tag, slot, at, left), protocol.OP_CLIP_READ, tag,
+                                     count=left, slot=slot, offset=at, block=CLIP_READ_BLOCK)
+            except (TransportError, protocol.ProtocolError) as caught:
+                error = caught
+                response = getattr(caught, "response", None)
+
+            # The bridge reads the rest of the command as commands of its own, whose answers follow r0
+            if response is not None and response.done and response.status == protocol.STATUS_UNKNOWN_OP:
+                self.resync()
+                raise DeviceError("CLIP_READ: unknown op, this bitstream does not serve clip read-back",
+                                  response.status)
+
+            # Keep the chunks that passed, all of one attempt
+            chunks = response.chunks if response is not None else []
+            data.usb_words += response.length if response is not None else 0
+            for chunk in chunks:
+                if data.attempt is None:
+                    data.attempt = chunk.attempt
+                elif chunk.attempt != data.attempt:
+                    raise ClipChanged(slot, chunk.offset, data.attempt, chunk.attempt)
+                data.words.extend(chunk.words)
+                left -= chunk.length
+            fruitless = 0 if chunks else fruitless + 1
+
+            if error is None:
+                if response.status == protocol.CLIP_GRANTED:
+                    break
+                if response.status != protocol.CLIP_SDRAM_IN_RESET or fruitless > retries:
+                    raise ClipRefused(slot, response.status)
+
+                # Give the read-back FIFO's reset exchange time to end
+                time.sleep(self.timeout)
+            else:
+                data.cuts += 1
+                self.resync()
+                if left == 0:
+                    break
+            if fruitless > retries:
+                raise TransportError(f"CLIP_READ of slot {slot}: no new chunk in {fruitless} commands in a row, "
+                                     f"{count - left} of {count} words read; last: {error}")
+        data.seconds = time.monotonic() - start
+        return data
+
+    def read_input_entry(self, index: int, attempts: int = 3) -> InputEntry:
+        """One entry of the input CRC table, read as INFO, CRC, INFO so that a rewrite in between is seen."""
+        if not 0 <= index < protocol.CLIP_SLOTS:
+            raise ValueError(f"input CRC entry {index} outside 0..{protocol.CLIP_SLOTS - 1}")
+        base = INPUT_ENTRY_STRIDE * index
+        for _ in range(attempts):
+            info = self.read(INPUT_INFO_BASE + base)
+            crc = self.read(INPUT_CRC_BASE + base)
+            if self.read(INPUT_INFO_BASE + base) == info:
+                return InputEntry.decode(index, crc, info)
+        raise DeviceError(f"INPUT_INFO_{index} changed in each of {attempts} reads; is a replay still running?", 0)
+
+    def read_input_table(self) -> List[InputEntry]:
+        return [self.read_input_entry(index) for index in range(protocol.CLIP_SLOTS)]
 
     def results(self, limit: Optional[int] = None, max_words: int = 0xFFFF,
                 idle_reads: int = 1) -> Iterator[Record]:

@@ -1,13 +1,17 @@
 """Wire protocol of the USB bridge: command encoding and response decoding."""
 
+import binascii
+import sys
+from array import array
 from collections import deque
 from dataclasses import dataclass, field
-from typing import Deque, List, Optional
+from typing import Deque, List, Optional, Sequence
 
 OP_REG_READ = 1
 OP_REG_WRITE = 2
 OP_RESULT_READ = 3
 OP_REG_READ_REPEAT = 4
+OP_CLIP_READ = 5
 
 STATUS_OK = 0
 STATUS_SLAVE_ERROR = 1
@@ -21,22 +25,62 @@ STATUS_TEXT = {
     STATUS_UNKNOWN_OP: "unknown op",
 }
 
+# CLIP_READ statuses
+CLIP_GRANTED = 0
+CLIP_SDRAM_IN_RESET = 4
+CLIP_RECORDING = 5
+CLIP_NO_CLIP = 6
+CLIP_SLOT_BEYOND = 7
+CLIP_RANGE_BEYOND = 8
+
+CLIP_STATUS_TEXT = {
+    CLIP_GRANTED: "granted",
+    CLIP_SDRAM_IN_RESET: "SDRAM domain in reset",
+    CLIP_RECORDING: "recording, the clip of the current attempt is not complete",
+    CLIP_NO_CLIP: "no valid clip in the store",
+    CLIP_SLOT_BEYOND: "slot beyond the clip",
+    CLIP_RANGE_BEYOND: "range beyond the slot",
+}
+
 FRAME_MARK = 0xA55A
 END_WORD = 0x5AA5
+CHUNK_MARK = 0xC33C
 RECORD_MAGIC = 0xB5
+
+CHUNK_WORDS = 512
+CLIP_SLOTS = 20
+SLOT_WORDS = 691200
+CLIP_FIELD_LIMIT = 1 << 20
 
 
 class ProtocolError(Exception):
     """A response word that does not fit the protocol."""
 
 
-def record_crc(words: List[int], crc: int = 0xFFFF) -> int:
-    """CRC-16 CCITT (0x1021) over 16-bit words, as the bridge closes each record."""
-    for word in words:
-        crc ^= word
-        for _ in range(16):
-            crc = (crc << 1 ^ 0x1021 if crc & 0x8000 else crc << 1) & 0xFFFF
-    return crc
+def _big_endian(words: Sequence[int]) -> bytes:
+    halves = array("H", words)
+    if sys.byteorder == "little":
+        halves.byteswap()
+    return halves.tobytes()
+
+
+def record_crc(words: Sequence[int], crc: int = 0xFFFF) -> int:
+    """CRC-16 CCITT (0x1021) over 16-bit words, each taken whole and MSB first, as the bridge closes each record."""
+    return binascii.crc_hqx(_big_endian(words), crc)
+
+
+def halves_to_words(halves: Sequence[int]) -> array:
+    """32-bit words from 16-bit halves sent low half first."""
+    if len(halves) % 2:
+        raise ValueError("odd number of halves")
+    little = array("H", halves)
+    if sys.byteorder == "big":
+        little.byteswap()
+    words = array("I")
+    words.frombytes(little.tobytes())
+    if sys.byteorder == "big":
+        words.byteswap()
+    return words
 
 
 def _word(value: int, name: str) -> int:
@@ -71,6 +115,24 @@ def encode_reg_read_repeat(tag: int, address: int, count: int) -> List[int]:
     return [command_word(OP_REG_READ_REPEAT, tag), _word(address, "address"), _word(count, "count")]
 
 
+def encode_clip_read(tag: int, slot: int, offset: int, count: int) -> List[int]:
+    """CLIP_READ of count SDRAM words of a slot from a word offset. The bridge checks the range, not the host."""
+    for value, name in ((offset, "offset"), (count, "count")):
+        if not 0 <= value < CLIP_FIELD_LIMIT:
+            raise ValueError(f"{name} {value} does not fit 20 bits")
+    return [command_word(OP_CLIP_READ, tag), _word(slot, "slot"), offset & 0xFFFF, offset >> 16,
+            count & 0xFFFF, count >> 16]
+
+
+def clip_chunks(offset: int, count: int) -> List[tuple]:
+    """(offset, length) of every chunk of a granted answer."""
+    return [(offset + start, min(CHUNK_WORDS, count - start)) for start in range(0, count, CHUNK_WORDS)]
+
+
+def clip_answer_length(count: int) -> int:
+    return 2 + 5 * len(clip_chunks(0, count)) + 2 * count
+
+
 def words_to_bytes(words: List[int]) -> bytes:
     return b"".join(_word(w, "word").to_bytes(2, "little") for w in words)
 
@@ -89,16 +151,32 @@ class ResultFrame:
 
 
 @dataclass
+class ClipChunk:
+    attempt: int
+    slot: int
+    offset: int
+    length: int
+    words: array
+
+
+@dataclass
 class Response:
     op: int
     tag: int
     status: int = 0
     count: int = 0
     max_words: int = 0
+    slot: int = 0
+    offset: int = 0
     values: List[int] = field(default_factory=list)
     frames: List[ResultFrame] = field(default_factory=list)
+    chunks: List[ClipChunk] = field(default_factory=list)
     length: int = 0
     done: bool = False
+
+    @property
+    def clip_words(self) -> int:
+        return sum(chunk.length for chunk in self.chunks)
 
 
 class ResponseDecoder:
@@ -114,9 +192,12 @@ class ResponseDecoder:
         self._left = 0
         self._partial = 0
         self._crc = 0xFFFF
+        self._chunk: Optional[ClipChunk] = None
+        self._halves = array("H")
 
-    def expect(self, op: int, tag: int, count: int = 0, max_words: int = 0) -> Response:
-        response = Response(op=op, tag=tag, count=count, max_words=max_words)
+    def expect(self, op: int, tag: int, count: int = 0, max_words: int = 0, slot: int = 0,
+               offset: int = 0) -> Response:
+        response = Response(op=op, tag=tag, count=count, max_words=max_words, slot=slot, offset=offset)
         self._open.append(response)
         return response
 
@@ -124,13 +205,93 @@ class ResponseDecoder:
     def pending(self) -> int:
         return len(self._open)
 
-    def feed(self, words: List[int]) -> List[Response]:
+    def feed(self, words: Sequence[int]) -> List[Response]:
         finished = []
-        for word in words:
-            done = self._feed_word(word)
+        index = 0
+        while index < len(words):
+            # Take a run of chunk data at once
+            if self._state == "clip_data":
+                index += self._take_clip_data(words, index)
+                continue
+            done = self._feed_word(words[index])
+            index += 1
             if done is not None:
                 finished.append(done)
         return finished
+
+    def _take_clip_data(self, words: Sequence[int], index: int) -> int:
+        run = words[index:index + self._left]
+        self._open[0].length += len(run)
+        self._crc = record_crc(run, self._crc)
+        self._halves.extend(run)
+        self._left -= len(run)
+        if self._left == 0:
+            self._state = "clip_check"
+        return len(run)
+
+    def _next_chunk(self, response: Response) -> Optional[tuple]:
+        """(offset, length) of the chunk expected next, None once the range is complete."""
+        done = response.clip_words
+        if done >= response.count:
+            return None
+        return response.offset + done, min(CHUNK_WORDS, response.count - done)
+
+    def _feed_clip(self, response: Response, word: int) -> Optional[Response]:
+        if self._state == "clip_mark":
+            expected = self._next_chunk(response)
+            if expected is None:
+                if word != END_WORD:
+                    raise ProtocolError(f"CLIP_READ: word 0x{word:04x} where the end word belongs")
+                return self._finish()
+            if word != CHUNK_MARK:
+                raise ProtocolError(f"CLIP_READ framing lost at word 0x{word:04x}, expected the chunk mark "
+                                    f"for offset {expected[0]}")
+            self._crc = record_crc([word])
+            self._state = "clip_slot"
+            return None
+
+        if self._state == "clip_refusal_check":
+            expected = record_crc([response.op << 12 | response.status << 8 | response.tag])
+            if word != expected:
+                raise ProtocolError(f"CLIP_READ refusal: check word 0x{word:04x}, expected 0x{expected:04x}")
+            return self._finish()
+
+        if self._state == "clip_check":
+            chunk = self._chunk
+            if word != self._crc:
+                raise ProtocolError(f"CLIP_READ chunk at offset {chunk.offset}: check word 0x{word:04x}, "
+                                    f"expected 0x{self._crc:04x}")
+            chunk.words = halves_to_words(self._halves)
+            response.chunks.append(chunk)
+            self._chunk = None
+            self._state = "clip_mark"
+            return None
+
+        self._crc = record_crc([word], self._crc)
+        if self._state == "clip_slot":
+            attempt, slot = word >> 8, word & 0xFF
+            if slot != response.slot:
+                raise ProtocolError(f"CLIP_READ chunk of slot field 0x{slot:02x} answers slot {response.slot}")
+            self._chunk = ClipChunk(attempt=attempt, slot=slot, offset=0, length=0, words=array("I"))
+            self._state = "clip_offset"
+            return None
+
+        if self._state == "clip_offset":
+            self._partial = word
+            self._state = "clip_length"
+            return None
+
+        # clip_length: {2'b00, L[9:0], offset[19:16]}
+        offset, length = self._partial | (word & 0xF) << 16, word >> 4 & 0x3FF
+        expected_offset, expected_length = self._next_chunk(response)
+        if word >> 14 or (offset, length) != (expected_offset, expected_length):
+            raise ProtocolError(f"CLIP_READ chunk of offset {offset} and length word 0x{word:04x}, expected "
+                                f"offset {expected_offset} and length {expected_length}")
+        self._chunk.offset, self._chunk.length = offset, length
+        self._halves = array("H")
+        self._left = 2 * length
+        self._state = "clip_data"
+        return None
 
     def _finish(self) -> Response:
         response = self._open.popleft()
@@ -150,6 +311,17 @@ class ResponseDecoder:
                 raise ProtocolError(
                     f"header 0x{word:04x} does not answer op {response.op} tag 0x{response.tag:02x}")
             response.status = status
+            if response.op == OP_CLIP_READ:
+                # A bitstream without CLIP_READ answers status 3 and reads a1 on as a command
+                if status == STATUS_UNKNOWN_OP:
+                    return self._finish()
+                if status == CLIP_GRANTED:
+                    self._state = "clip_mark"
+                elif status in CLIP_STATUS_TEXT:
+                    self._state = "clip_refusal_check"
+                else:
+                    raise ProtocolError(f"CLIP_READ answered with status {status}")
+                return None
             if response.op not in (OP_REG_READ, OP_REG_WRITE, OP_RESULT_READ, OP_REG_READ_REPEAT):
                 if status != STATUS_UNKNOWN_OP:
                     raise ProtocolError(f"op {response.op} answered with status {status}")
@@ -164,6 +336,9 @@ class ResponseDecoder:
                 return self._finish()
             self._state = "low"
             return None
+
+        if self._state.startswith("clip_"):
+            return self._feed_clip(response, word)
 
         if self._state in ("low", "high"):
             if self._state == "low":

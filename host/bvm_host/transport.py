@@ -24,6 +24,10 @@ class Transport:
     def flush(self) -> None:
         """Drop every word waiting in either direction on the host side."""
 
+    def usb_cycles(self) -> Optional[int]:
+        """clk_usb cycles that the far end has counted, or None where the transport cannot tell."""
+        return None
+
     def close(self) -> None:
         pass
 

@@ -1,13 +1,21 @@
-"""Protocol-level stand-in for the bridge, the register bus and the result FIFO."""
+"""Protocol-level stand-in for the bridge, the register bus, the result FIFO and the clip store."""
 
+import zlib
+from array import array
 from collections import deque
-from typing import Deque, Dict, List, Optional, Tuple
+from typing import Callable, Deque, Dict, List, Optional, Sequence, Tuple
 
 from bvm_host import protocol
 
 FPGA_ID = 0x42564D46
 BLOCK_ID = 0x42564D01
 RECORD_VERSION = 2
+
+MODE = 0x8004
+STORE_STATUS = 0x802C
+DOMAIN_STATUS = 0x8030
+BLOCK_STATUS = 0x010
+INPUT_TABLE = range(0x8040, 0x80E0, 4)
 
 # Shadowed block registers with their reset values and field masks
 SHADOWED = {
@@ -16,7 +24,21 @@ SHADOWED = {
     0x030: (655, 0xFFFF),
     0x038: (6554, 0xFFFF),
     0x03C: (32, 0xFF),
+    0x0A0: (0x4444, 0xFFFF),
 }
+SHADOWED.update({0x040 + 4 * s: (48, 0x1FFF) for s in range(5)})
+SHADOWED.update({0x060 + 4 * s: (1, 0xFF) for s in range(5)})
+SHADOWED.update({base + 8 * k: (0x01030301, 0xFFFFFFFF) for k in range(4) for base in (0x080, 0x084)})
+
+
+def encoded_word(frame_id: int, address: int) -> int:
+    """A store word that carries {frame id[6:0], word address[19:0]} in three codes, each 64 plus 9 bits of it."""
+    payload = (frame_id & 0x7F) << 20 | (address & 0xFFFFF)
+    return sum((64 + (payload >> 9 * i & 0x1FF)) << 10 * i for i in range(3))
+
+
+def input_info(attempt: int, slot: int, frame_number: int) -> int:
+    return (attempt & 0xFF) << 24 | 1 << 23 | (slot & 0x1F) << 16 | (frame_number & 0xFFFF)
 
 
 class SimBridge:
@@ -34,6 +56,29 @@ class SimBridge:
         self.writes: List[Tuple[int, int]] = []
         self._words: List[int] = []
 
+        # Block status and the frame store. STATUS is plain storage, because the resync tests write 0x010
+        self.registers[BLOCK_STATUS] = 0
+        self.registers[MODE] = 0
+        self.domain_status = 0x8
+        self.store: Dict[int, array] = {}
+        self.clip_complete = False
+        self.attempt = 0
+        self.passes = 0
+        self.frame_number = 0
+        self.input_table = [(0, 0)] * protocol.CLIP_SLOTS
+
+        # Recording scripted by a test, applied after some STORE_STATUS reads
+        self.on_record: Optional[Callable[["SimBridge"], None]] = None
+        self._recording: Optional[Callable[[], None]] = None
+        self._recording_reads = 0
+
+        # Faults planted in the next CLIP_READ answers, and every CLIP_READ served
+        self.clip_faults: Deque[Tuple[str, int, int]] = deque()
+        self.clip_reads: List[Tuple[int, int, int, int]] = []
+
+        # A bitstream of release 2.0 reads CLIP_READ as an unknown op and its fields as commands
+        self.clip_read_served = True
+
     # Result FIFO side
     def add_record(self, words: List[int], sequence: Optional[int] = None) -> None:
         if sequence is None:
@@ -41,11 +86,133 @@ class SimBridge:
         self.fifo.append((sequence & 0xFFFF, list(words)))
         self.sequence = sequence + 1
 
+    @property
+    def generation(self) -> int:
+        return self.registers[BLOCK_STATUS] & 0xFF
+
+    @generation.setter
+    def generation(self, value: int) -> None:
+        self.registers[BLOCK_STATUS] = self.registers[BLOCK_STATUS] & ~0xFF | value & 0xFF
+
     def barrier(self) -> None:
+        if self.commit_pending:
+            self.generation = self.generation + 1
         self.commit_pending = False
+
+    # Frame store
+    @property
+    def mode(self) -> int:
+        return self.registers[MODE] & 3
+
+    @property
+    def replay_count(self) -> int:
+        return self.registers[MODE] >> 8 & 0xFF
+
+    def store_status(self) -> int:
+        finished = self.replay_count != 0 and self.passes >= self.replay_count
+        recorded = protocol.CLIP_SLOTS if self.clip_complete else 0
+        return (self.mode | int(self.clip_complete) << 2 | int(finished) << 3 | (self.attempt & 0xFF) << 8 |
+                recorded << 16 | min(self.passes, 63) << 26)
+
+    def slot_word(self, slot: int, address: int) -> int:
+        words = self.store.get(slot)
+        if words is not None and address < len(words):
+            return words[address]
+        return encoded_word(slot, address)
+
+    def set_input_entry(self, slot: int, words: Sequence[int], attempt: int, frame_number: int) -> None:
+        """Write the table entry that the unpacker writes after passing words of slot to the block."""
+        crc = zlib.crc32(array("I", words).tobytes())
+        self.input_table[slot] = (crc, input_info(attempt, slot, frame_number))
+
+    def record_clip(self, frames: Sequence[Sequence[int]], records: Sequence[Sequence[int]] = (),
+                    block_frames: Optional[Sequence[Sequence[int]]] = None, passes: Optional[int] = None,
+                    after_status_reads: int = 0) -> None:
+        """Complete the recording of the current attempt with 20 frames of store words.
+
+        A frame passes the barrier first, which applies a pending commit. The
+        replay is taken as done for the replay count (or passes), the records
+        queue in the result FIFO, and the input table takes the words that the
+        block was given (block_frames, default frames). With after_status_reads
+        the whole recording lands only after that many STORE_STATUS reads.
+        """
+        if len(frames) != protocol.CLIP_SLOTS:
+            raise ValueError(f"a clip holds {protocol.CLIP_SLOTS} frames, not {len(frames)}")
+        block_frames = frames if block_frames is None else block_frames
+
+        def land() -> None:
+            self.barrier()
+            for slot, words in enumerate(frames):
+                self.store[slot] = array("I", words)
+                self.set_input_entry(slot, block_frames[slot], self.attempt, self.frame_number + slot)
+            self.frame_number += protocol.CLIP_SLOTS
+            self.clip_complete = True
+            self.passes = self.replay_count if passes is None else passes
+            for record in records:
+                self.add_record(record)
+
+        self._recording = land
+        self._recording_reads = after_status_reads
+        if after_status_reads == 0:
+            self._land_recording()
+
+    def _land_recording(self) -> None:
+        land, self._recording = self._recording, None
+        if land is not None:
+            land()
+
+    def sdram_reset(self) -> None:
+        self.clip_complete = False
+        self.store.clear()
+
+    def _write_mode(self, value: int) -> None:
+        entering = value & 3 == 2 and self.mode != 2
+        if self.mode == 2 and not self.clip_complete and value & 3 != 2:
+            self.store.clear()
+        self.registers[MODE] = value & 0xFF03
+        if entering:
+            self.attempt = self.attempt % 255 + 1
+            self.clip_complete = False
+            self.passes = 0
+            self._recording = None
+            if self.on_record is not None:
+                self.on_record(self)
+
+    # Faults of the next CLIP_READ answers
+    def cut_clip_read(self, at_word: int) -> None:
+        """Cut the next answer before word at_word, as a link reset does."""
+        self.clip_faults.append(("cut", at_word, 0))
+
+    def corrupt_clip_read(self, at_word: int, mask: int = 0x0001) -> None:
+        """XOR mask into word at_word of the next answer and send the rest unchanged."""
+        self.clip_faults.append(("corrupt", at_word, mask))
+
+    def sdram_reset_in_clip_read(self, at_word: int) -> None:
+        """An SDRAM-domain reset: before word 1 (the header not yet there) the answer is refused with
+        status 4, from word 1 on it stops before word at_word. The clip is lost either way."""
+        self.clip_faults.append(("sdram_reset", at_word, 0))
 
     # Register bus
     def _access(self, address: int, write: bool, value: int = 0) -> Tuple[int, int]:
+        if address in INPUT_TABLE:
+            if write:
+                return protocol.STATUS_SLAVE_ERROR, 0
+            crc, info = self.input_table[(address - 0x8040) // 8]
+            return protocol.STATUS_OK, info if address & 4 else crc
+        if address in (STORE_STATUS, DOMAIN_STATUS):
+            if write:
+                return protocol.STATUS_SLAVE_ERROR, 0
+            if address == DOMAIN_STATUS:
+                return protocol.STATUS_OK, self.domain_status
+            if self._recording is not None:
+                self._recording_reads -= 1
+                if self._recording_reads <= 0:
+                    self._land_recording()
+            return protocol.STATUS_OK, self.store_status()
+        if address == MODE and write:
+            self._write_mode(value)
+            self.writes.append((address, value))
+            return protocol.STATUS_OK, 0
         if address == 0x00C:
             if write:
                 self.commit_pending = self.commit_pending or bool(value & 1)
@@ -85,7 +252,7 @@ class SimBridge:
         while self._words:
             c0 = self._words[0]
             op, tag = c0 >> 12, c0 & 0xFF
-            need = {1: 2, 2: 4, 3: 2, 4: 3}.get(op, 1)
+            need = {1: 2, 2: 4, 3: 2, 4: 3, 5: 6 if self.clip_read_served else 1}.get(op, 1)
             if len(self._words) < need:
                 break
             command, self._words = self._words[:need], self._words[need:]
@@ -132,4 +299,55 @@ class SimBridge:
                     framed += [word & 0xFFFF, word >> 16]
                 out += framed + [protocol.record_crc(framed)]
             return out + [protocol.END_WORD]
+        if op == protocol.OP_CLIP_READ and self.clip_read_served:
+            return self._clip_read(tag, command)
         return [self._header(op, protocol.STATUS_UNKNOWN_OP, tag)]
+
+    def _clip_status(self, command: List[int]) -> Tuple[int, int, int]:
+        slot, offset, count = command[1], command[2] | (command[3] & 0xF) << 16, command[4] | (command[5] & 0xF) << 16
+        range_beyond = command[3] >> 4 or command[5] >> 4 or offset + count > protocol.SLOT_WORDS
+        if self.domain_status & 2:
+            status = protocol.CLIP_SDRAM_IN_RESET
+        elif self.mode == 2 and not self.clip_complete:
+            status = protocol.CLIP_RECORDING
+        elif not self.clip_complete:
+            status = protocol.CLIP_NO_CLIP
+        elif slot > 19:
+            status = protocol.CLIP_SLOT_BEYOND
+        elif range_beyond:
+            status = protocol.CLIP_RANGE_BEYOND
+        else:
+            status = protocol.CLIP_GRANTED
+        return status, offset, count
+
+    def _clip_read(self, tag: int, command: List[int]) -> List[int]:
+        status, offset, count = self._clip_status(command)
+        slot = command[1]
+        self.clip_reads.append((tag, slot, offset, count))
+        fault = self.clip_faults.popleft() if self.clip_faults else None
+        if fault is not None and fault[0] == "sdram_reset":
+            self.sdram_reset()
+            if fault[1] < 1:
+                status = protocol.CLIP_SDRAM_IN_RESET
+        if status != protocol.CLIP_GRANTED:
+            r0 = self._header(protocol.OP_CLIP_READ, status, tag)
+            return [r0, protocol.record_crc([r0])]
+
+        # Build the granted answer chunk by chunk
+        out = [self._header(protocol.OP_CLIP_READ, 0, tag)]
+        for chunk_offset, length in protocol.clip_chunks(offset, count):
+            chunk = [protocol.CHUNK_MARK, (self.attempt & 0xFF) << 8 | (slot & 0x1F), chunk_offset & 0xFFFF,
+                     length << 4 | chunk_offset >> 16]
+            for address in range(chunk_offset, chunk_offset + length):
+                word = self.slot_word(slot, address)
+                chunk += [word & 0xFFFF, word >> 16]
+            out += chunk + [protocol.record_crc(chunk)]
+        out.append(protocol.END_WORD)
+
+        if fault is None:
+            return out
+        kind, at_word, mask = fault
+        if kind == "corrupt":
+            out[at_word] ^= mask
+            return out
+        return out[:at_word]

@@ -3,6 +3,7 @@
 #include "bvm/generate.h"
 
 #include <algorithm>
+#include <fstream>
 #include <functional>
 #include <set>
 #include <sstream>
@@ -15,6 +16,7 @@ struct Generator {
     const char* name;
     std::set<std::string> options;
     std::function<uint16_t(const CaseSpec&, Random&, unsigned x, unsigned y)> code;
+    std::function<Image(const CaseSpec&, unsigned index)> frame = nullptr;
 };
 
 unsigned option(const CaseSpec& spec, const std::string& key, unsigned fallback)
@@ -26,6 +28,46 @@ unsigned option(const CaseSpec& spec, const std::string& key, unsigned fallback)
     if (value > 0xFFFF)
         throw FormatError("generator option " + key + " = " + it->second + " is too large");
     return unsigned(value);
+}
+
+std::string text_option(const CaseSpec& spec, const std::string& key)
+{
+    auto it = spec.options.find(key);
+    if (it == spec.options.end() || it->second.empty())
+        throw FormatError("generator " + spec.generator + " needs option " + key);
+    return it->second;
+}
+
+// Read frame first + index of a raw frame file
+Image read_file_frame(const CaseSpec& spec, unsigned index)
+{
+    const std::string path = text_option(spec, "path");
+    std::ifstream in(path, std::ios::binary | std::ios::ate);
+    if (!in)
+        throw FormatError("cannot open " + path);
+    const uint64_t bytes = uint64_t(in.tellg());
+    const uint64_t frame_bytes = uint64_t(spec.width) * spec.height * 2;
+    if (bytes == 0 || bytes % frame_bytes != 0)
+        throw FormatError(path + ": " + std::to_string(bytes) + " bytes is not a whole number of " +
+                          std::to_string(spec.width) + " x " + std::to_string(spec.height) + " frames");
+    const uint64_t frame = uint64_t(option(spec, "first", 0)) + index;
+    if (frame >= bytes / frame_bytes)
+        throw FormatError(path + ": frame " + std::to_string(frame) + " asked, the file holds " +
+                          std::to_string(bytes / frame_bytes));
+
+    std::vector<unsigned char> data(frame_bytes);
+    in.seekg(std::streamoff(frame * frame_bytes));
+    if (!in.read(reinterpret_cast<char*>(data.data()), std::streamsize(frame_bytes)))
+        throw FormatError(path + ": read of frame " + std::to_string(frame) + " failed");
+    Image image(spec.width, spec.height);
+    for (size_t i = 0; i < image.pixels.size(); ++i) {
+        const uint16_t code = uint16_t(data[2 * i] | data[2 * i + 1] << 8);
+        if (code > kCodeMax)
+            throw FormatError(path + ": sample " + std::to_string(i) + " of frame " + std::to_string(frame) +
+                              " is above 1023");
+        image.pixels[i] = code;
+    }
+    return image;
 }
 
 // Return a ramp position in 1/65536 steps of code
@@ -114,6 +156,9 @@ const std::vector<Generator>& generators()
              const bool inside = x > s.width * 5 / 8 && x < s.width * 7 / 8 && y > s.height * 5 / 8 && y < s.height * 7 / 8;
              return uint16_t(inside ? 900 : 600 - 40 + int(random.below(81)));
          }},
+
+        // Frames of a raw frame file, such as the frames that a clip sign-off keeps
+        {"file", {"path", "first"}, {}, read_file_frame},
     };
     return table;
 }
@@ -198,6 +243,11 @@ CaseSpec read_case(const std::string& path)
             options[key] = value;
     }
 
+    // Take a relative path option from the case file's folder, as a contrast table file is taken
+    auto frames_file = options.find("path");
+    if (frames_file != options.end() && !frames_file->second.empty() && frames_file->second[0] != '/')
+        frames_file->second = folder + "/" + frames_file->second;
+
     CaseSpec spec = make_case(values.at("generator"), take("seed", 1), unsigned(take("width", 240)),
                               unsigned(take("height", 240)), options);
     const std::string file = path.substr(path.rfind('/') + 1);
@@ -239,6 +289,12 @@ Image generate_frame(const CaseSpec& spec, unsigned index)
     const Generator& g = find_generator(spec.generator);
     Random random(spec.seed * 0x100000001B3ull + index);
     const unsigned step = option(spec, "step", 0);
+    if (g.frame) {
+        Image image = g.frame(spec, index);
+        for (uint16_t& code : image.pixels)
+            code = uint16_t(std::min<unsigned>(kCodeMax, code + index * step));
+        return image;
+    }
     Image image(spec.width, spec.height);
     for (unsigned y = 0; y < spec.height; ++y)
         for (unsigned x = 0; x < spec.width; ++x)

@@ -1814,6 +1814,79 @@ TEST(committed_cases)
     }
 }
 
+// Frames from a raw file
+
+// Return the message of the FormatError that body throws, or an empty string
+std::string format_error_of(const std::function<void()>& body)
+{
+    try {
+        body();
+    } catch (const FormatError& error) {
+        return error.what();
+    }
+    return "";
+}
+
+TEST(file_generator_reads_frames)
+{
+    const std::string folder = options.build + "/file_generator";
+    int status = 0;
+    run_command("mkdir -p " + folder, &status);
+    CHECK_EQ(status, 0);
+
+    // Write four frames that differ from one another
+    const CaseSpec source = make_case("mixed", 7, 288, 264, {{"step", "3"}});
+    std::vector<Image> frames;
+    for (unsigned f = 0; f < 4; ++f)
+        frames.push_back(generate_frame(source, f));
+    CHECK(!(frames[1] == frames[2]));
+    write_raw_frames(folder + "/kept.raw", frames);
+
+    // Name frames 1 and 2 by a path relative to the case file, with parameters beside them
+    std::ofstream(folder + "/replay.case") << "generator = file\npath = kept.raw\nfirst = 1\nframes = 2\n"
+                                              "width = 288\nheight = 264\nrestart = 0\npersist_threshold = 5\n";
+    const CaseSpec spec = read_case(folder + "/replay.case");
+    CHECK_EQ(spec.options.at("path"), folder + "/kept.raw");
+    CHECK_EQ(spec.frames, 2u);
+    CHECK_EQ(unsigned(spec.params.persist_threshold), 5u);
+    CHECK(spec.restart == std::vector<bool>({true, false}));
+    CHECK(generate_frame(spec, 0) == frames[1]);
+    CHECK(generate_frame(spec, 1) == frames[2]);
+
+    // Take an absolute path, frame 0 by default, and the step of every generator
+    const CaseSpec direct = make_case("file", 1, 288, 264, {{"path", folder + "/kept.raw"}, {"step", "2"}});
+    CHECK(generate_frame(direct, 0) == frames[0]);
+    Image stepped = frames[3];
+    for (uint16_t& code : stepped.pixels)
+        code = uint16_t(std::min(1023, code + 6));
+    CHECK(generate_frame(direct, 3) == stepped);
+
+    // Refuse a frame beyond the file, a missing path, a code above 1023, a size mismatch and a numeric option
+    std::string text = format_error_of([&] { generate_frame(spec, 3); });
+    std::cout << "    expected: " << text << "\n";
+    CHECK(text.find("frame 4 asked, the file holds 4") != std::string::npos);
+    CHECK(!format_error_of([&] { generate_frame(make_case("file", 1, 288, 264), 0); }).empty());
+    CHECK(!format_error_of([&] { generate_frame(make_case("file", 1, 288, 264, {{"path", folder + "/none.raw"}}), 0); })
+               .empty());
+    CHECK(!format_error_of([&] { generate_frame(make_case("file", 1, 240, 240, {{"path", folder + "/kept.raw"}}), 0); })
+               .empty());
+    CHECK(!format_error_of([&] { make_case("file", 1, 288, 264, {{"code", "5"}}); }).empty());
+    Image high = frames[0];
+    high.pixels[1000] = 1024;
+    write_raw_frames(folder + "/high.raw", {high});
+    text = format_error_of([&] { generate_frame(make_case("file", 1, 288, 264, {{"path", folder + "/high.raw"}}), 0); });
+    CHECK(text.find("sample 1000 of frame 0 is above 1023") != std::string::npos);
+
+    // Copy the named frames with bvm_gen
+    if (options.tools.empty())
+        throw Failure{"no --tools folder given"};
+    run_command(options.tools + "/bvm_gen --case " + folder + "/replay.case -o " + folder + "/copy.raw 2>&1", &status);
+    CHECK_EQ(status, 0);
+    const std::vector<Image> copy = read_raw_frames(folder + "/copy.raw", 288, 264);
+    CHECK_EQ(copy.size(), size_t(2));
+    CHECK(copy[0] == frames[1] && copy[1] == frames[2]);
+}
+
 // Command-line tools
 
 TEST(tools_end_to_end)

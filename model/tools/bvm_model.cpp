@@ -1,8 +1,11 @@
 // Model command line
 
 #include <cstdlib>
+#include <fstream>
 #include <iostream>
+#include <sstream>
 #include <string>
+#include <vector>
 
 #include "bvm/block.h"
 #include "bvm/generate.h"
@@ -15,15 +18,69 @@ namespace {
 void usage()
 {
     std::cerr << "usage: bvm_model --params FILE --frames FILE.raw [-o RECORDS.bin] [--dump]\n"
-                 "                 [--scales-built MASK] [--compute-all] [--space WORDS] [--restart LIST]\n";
+                 "                 [--scales-built MASK] [--compute-all] [--space WORDS]\n"
+                 "                 [--restart LIST | --identity FILE]\n";
     std::exit(2);
+}
+
+struct Identity {
+    uint32_t frame_number = 0;
+    uint32_t generation = 0;
+    uint32_t attempt = 0;
+    uint32_t slot = 0;
+    bool restart = false;
+};
+
+// One line a frame: frame number, generation, attempt, slot and restart bit, as the records name them
+std::vector<Identity> read_identities(const std::string& path)
+{
+    std::ifstream in(path);
+    if (!in)
+        throw FormatError("cannot open " + path);
+    std::vector<Identity> identities;
+    std::string line;
+    for (int number = 1; std::getline(in, line); ++number) {
+        std::istringstream fields(line.substr(0, line.find('#')));
+        std::vector<std::string> values;
+        for (std::string value; fields >> value;)
+            values.push_back(value);
+        if (values.empty())
+            continue;
+        const std::string where = path + ":" + std::to_string(number);
+        if (values.size() != 5)
+            throw FormatError(where + ": expected frame number, generation, attempt, slot and restart");
+        const uint64_t limits[5] = {0xFFFFFFFF, 0xFF, 0xFF, 0xFF, 1};
+        uint64_t parsed[5];
+        for (int i = 0; i < 5; ++i) {
+            parsed[i] = parse_number(where, values[i]);
+            if (parsed[i] > limits[i])
+                throw FormatError(where + ": '" + values[i] + "' is above " + std::to_string(limits[i]));
+        }
+        identities.push_back({uint32_t(parsed[0]), uint32_t(parsed[1]), uint32_t(parsed[2]), uint32_t(parsed[3]),
+                              parsed[4] != 0});
+    }
+    return identities;
+}
+
+// Write the identity of each frame into its records. The run numbers its frames 0, 1, ... and the
+// arithmetic reads none of these fields, so only the header words change.
+void apply_identities(std::vector<Record>& records, const std::vector<Identity>& identities)
+{
+    for (Record& record : records) {
+        const uint32_t index = record.words[1];
+        if (index >= identities.size())
+            throw FormatError("record of frame " + std::to_string(index) + " has no identity line");
+        const Identity& id = identities[index];
+        record.words[1] = id.frame_number;
+        record.words[2] = id.generation << 24 | id.attempt << 16 | id.slot << 8 | (record.words[2] & 0xFF);
+    }
 }
 
 }  // namespace
 
 int main(int argc, char** argv)
 {
-    std::string params_path, frames_path, output_path, restart_list;
+    std::string params_path, frames_path, output_path, restart_list, identity_path;
     bool restart_given = false;
     bool dump = false, compute_all = false;
     unsigned scales_built = 0x01, space = 0x1FFF;
@@ -52,10 +109,12 @@ int main(int argc, char** argv)
             restart_list = value();
             restart_given = true;
         }
+        else if (arg == "--identity")
+            identity_path = value();
         else
             usage();
     }
-    if (params_path.empty() || frames_path.empty())
+    if (params_path.empty() || frames_path.empty() || (restart_given && !identity_path.empty()))
         usage();
 
     try {
@@ -69,7 +128,15 @@ int main(int argc, char** argv)
 
         // Take the restart bits from the command line, else from a case of the same length
         RunOptions run;
-        if (restart_given) {
+        std::vector<Identity> identities;
+        if (!identity_path.empty()) {
+            identities = read_identities(identity_path);
+            if (identities.size() != frames.size())
+                throw FormatError(identity_path + ": " + std::to_string(identities.size()) + " identity line(s) for " +
+                                  std::to_string(frames.size()) + " frame(s)");
+            for (const Identity& id : identities)
+                run.restart.push_back(id.restart);
+        } else if (restart_given) {
             run.restart = parse_restart_list("--restart", restart_list, unsigned(frames.size()));
         } else if (is_case) {
             const CaseSpec spec = read_case(params_path);
@@ -85,7 +152,9 @@ int main(int argc, char** argv)
         run.result_space = space;
         std::vector<FrameScore> scores;
         run.scores = &scores;
-        const std::vector<Record> records = score_frames(frames, params, run);
+        std::vector<Record> records = score_frames(frames, params, run);
+        if (!identities.empty())
+            apply_identities(records, identities);
         for (size_t f = 0; f < scores.size(); ++f)
             std::cerr << "frame " << f << ": score " << scores[f].score << ", score2 " << scores[f].score2
                       << (!run.restart.empty() && run.restart[f] ? ", restart bit" : "") << "\n";

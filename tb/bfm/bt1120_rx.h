@@ -9,6 +9,17 @@
 
 namespace bvm {
 
+// Self-addressed frames carry in every 32-bit word a 27-bit payload {frame id[6:0], word
+// address[19:0]} as three 9-bit fields, each as the legal luma code 64 + field, sample 0
+// holding bits 8:0. The id is the frame number modulo 128.
+inline uint32_t self_addressed_id(int frame) { return uint32_t(frame) & 0x7Fu; }
+
+inline uint16_t self_addressed_luma(int frame, int row, int column, int width) {
+    const uint32_t address = uint32_t(row) * uint32_t(width / 3) + uint32_t(column / 3);
+    const uint32_t payload = self_addressed_id(frame) << 20 | (address & 0xFFFFFu);
+    return uint16_t(64 + ((payload >> (9 * (column % 3))) & 0x1FFu));
+}
+
 struct Bt1120Format {
     int active_width = 1920;
     int active_height = 1080;

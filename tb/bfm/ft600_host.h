@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <deque>
+#include <functional>
 #include <random>
 #include <string>
 #include <utility>
@@ -30,6 +31,18 @@ struct ResultRecord {
     bool check_ok = false;  // and matched the words
 };
 
+// One chunk of a CLIP_READ answer
+struct ClipChunk {
+    uint8_t attempt = 0;
+    uint8_t slot = 0;
+    uint32_t offset = 0;
+    unsigned length = 0;
+    std::vector<uint32_t> words;
+    bool complete = false;   // the check word arrived
+    bool check_ok = false;   // and matched the words
+    bool fields_ok = false;  // slot, offset and length are the ones expected next
+};
+
 // CRC-16 CCITT (0x1021) of one 16-bit word, as the bridge closes a record
 inline uint16_t record_crc_step(uint16_t crc, uint16_t word) {
     uint16_t value = crc ^ word;
@@ -46,6 +59,11 @@ struct Response {
     uint16_t count = 0;
     std::vector<uint32_t> data;
     std::vector<ResultRecord> records;
+    uint16_t clip_slot = 0;
+    uint32_t clip_offset = 0;
+    uint32_t clip_count = 0;
+    std::vector<ClipChunk> chunks;
+    bool refusal_check_ok = false;
     unsigned words = 0;
     bool done = false;
     uint64_t issue_cycle = 0;
@@ -79,6 +97,8 @@ class Ft600Host {
   public:
     static constexpr uint16_t kFrameMark = 0xA55A;
     static constexpr uint16_t kEndWord = 0x5AA5;
+    static constexpr uint16_t kChunkMark = 0xC33C;
+    static constexpr unsigned kChunkWords = 512;
 
     explicit Ft600Host(const Ft600Config& config = Ft600Config())
         : config_(config), random_(config.seed) {
@@ -159,6 +179,7 @@ class Ft600Host {
         } else {
             txe_n_ = false;
         }
+        if (!txe_n_) ++txe_low_cycles_;
 
         bool gap = percent(config_.rxf_gap_percent);
         if (gap && config_.rxf_gaps_between_commands && !to_device_.empty() && !command_starts_.front())
@@ -235,6 +256,45 @@ class Ft600Host {
         return id;
     }
 
+    // CLIP_READ of count words of a slot from a word offset. Bits 31:20 of
+    // offset and count go into the reserved bits of a2 and a4.
+    int clip_read(uint16_t slot, uint32_t offset, uint32_t count) {
+        int id = open(5);
+        Response& response = responses_[id];
+        response.clip_slot = slot;
+        response.clip_offset = offset;
+        response.clip_count = count;
+        send({command_word(5, id), slot, low(offset), high(offset), low(count), high(count)});
+        return id;
+    }
+
+    // Pass on a whole command that another host wrote, keeping its own tag,
+    // so that its answer is parsed and checked like one of ours
+    int relay(const std::vector<uint16_t>& words) {
+        uint8_t op = static_cast<uint8_t>(words.at(0) >> 12);
+        int id = open(op, static_cast<uint8_t>(words[0]));
+        Response& response = responses_[id];
+        if (op == 3 && words.size() > 1) response.max_words = words[1];
+        if (op == 4 && words.size() > 2) response.count = words[2];
+        if (op == 5 && words.size() > 5) {
+            response.clip_slot = words[1];
+            response.clip_offset = words[2] | static_cast<uint32_t>(words[3]) << 16;
+            response.clip_count = words[4] | static_cast<uint32_t>(words[5]) << 16;
+        }
+        send(words);
+        return id;
+    }
+
+    // Words of a command by its op, one for an op that the bridge does not know
+    static unsigned command_words(uint16_t first) {
+        static const unsigned words[] = {1, 2, 4, 2, 3, 6};
+        unsigned op = first >> 12;
+        return op < 6 ? words[op] : 1;
+    }
+
+    // Hand every word from the FPGA to a listener as well, before it is parsed
+    void on_word(std::function<void(uint16_t)> listener) { listener_ = std::move(listener); }
+
     // A command word with an op that the bridge does not know
     int unknown_op(uint8_t op) {
         int id = open(op);
@@ -287,6 +347,7 @@ class Ft600Host {
     const std::vector<std::pair<uint16_t, uint16_t>>& gaps() const { return gaps_; }
     void clear_gaps() { gaps_.clear(); }
     uint64_t words_to_host() const { return words_to_host_; }
+    uint64_t txe_low_cycles() const { return txe_low_cycles_; }
 
     // A record whose check word fails, or framing lost after it, is expected
     // where a short clock stop cuts a response. The parser then drops the rest.
@@ -300,7 +361,10 @@ class Ft600Host {
     }
 
   private:
-    enum class Parse { Header, Fixed, Mark, Sequence, RecordLow, RecordHigh, Check, Broken };
+    enum class Parse {
+        Header, Fixed, Mark, Sequence, RecordLow, RecordHigh, Check,
+        ClipRefusal, ClipMark, ClipSlot, ClipOffset, ClipLength, ClipLow, ClipHigh, ClipCheck, Broken
+    };
 
     static uint16_t low(uint32_t value) { return static_cast<uint16_t>(value); }
     static uint16_t high(uint32_t value) { return static_cast<uint16_t>(value >> 16); }
@@ -309,10 +373,12 @@ class Ft600Host {
         return static_cast<uint16_t>((op & 0xF) << 12 | (responses_[id].tag));
     }
 
-    int open(uint8_t op) {
+    int open(uint8_t op) { return open(op, next_tag_++); }
+
+    int open(uint8_t op, uint8_t tag) {
         Response response;
         response.op = op;
-        response.tag = next_tag_++;
+        response.tag = tag;
         response.issue_cycle = cycle_;
         responses_.push_back(response);
         int id = static_cast<int>(responses_.size() - 1);
@@ -344,6 +410,7 @@ class Ft600Host {
     // Parse one word from the FPGA against the oldest open command
     void receive(uint16_t word) {
         ++words_to_host_;
+        if (listener_) listener_(word);
         if (pending_.empty()) {
             char text[64];
             std::snprintf(text, sizeof text, "word 0x%04x with no command open", word);
@@ -365,9 +432,12 @@ class Ft600Host {
                                   response.op, response.tag);
                     fail(text);
                 }
-                if (response.op < 1 || response.op > 4) {
+                if (response.op < 1 || response.op > 5) {
                     if (response.status != 3) fail("unknown op not answered with status 3");
                     finish(response);
+                } else if (response.op == 5) {
+                    clip_crc_ = record_crc_step(0xFFFF, word);
+                    parse_ = response.status == 0 ? Parse::ClipMark : Parse::ClipRefusal;
                 } else if (response.op == 2) {
                     finish(response);
                 } else if (response.op == 3) {
@@ -451,9 +521,125 @@ class Ft600Host {
                 }
                 break;
             }
+            case Parse::ClipRefusal:
+                response.refusal_check_ok = word == clip_crc_;
+                if (!response.refusal_check_ok) {
+                    ++check_failures_;
+                    if (!allow_check_failures_) {
+                        char text[96];
+                        std::snprintf(text, sizeof text, "CLIP_READ refusal: check word 0x%04x, expected 0x%04x",
+                                      word, clip_crc_);
+                        fail(text);
+                    }
+                }
+                finish(response);
+                break;
+            case Parse::ClipMark: {
+                unsigned chunks = clip_chunks(response);
+                size_t index = response.chunks.size();
+                if (index == chunks && word == kEndWord) {
+                    unsigned expected = 2 + 5 * chunks + 2 * (response.clip_count & 0xFFFFF);
+                    if (response.words != expected) {
+                        char text[96];
+                        std::snprintf(text, sizeof text, "CLIP_READ answer of %u words, expected %u",
+                                      response.words, expected);
+                        fail(text);
+                    }
+                    finish(response);
+                } else if (index < chunks && word == kChunkMark) {
+                    clip_crc_ = record_crc_step(0xFFFF, word);
+                    response.chunks.push_back(ClipChunk());
+                    parse_ = Parse::ClipSlot;
+                } else {
+                    ++check_failures_;
+                    parse_ = Parse::Broken;
+                    if (!allow_check_failures_) {
+                        char text[96];
+                        std::snprintf(text, sizeof text, "CLIP_READ framing lost at word 0x%04x after %zu of %u chunks",
+                                      word, index, chunks);
+                        fail(text);
+                    }
+                }
+                break;
+            }
+            case Parse::ClipSlot: {
+                ClipChunk& chunk = response.chunks.back();
+                clip_crc_ = record_crc_step(clip_crc_, word);
+                chunk.attempt = static_cast<uint8_t>(word >> 8);
+                chunk.slot = static_cast<uint8_t>(word & 0xFF);
+                parse_ = Parse::ClipOffset;
+                break;
+            }
+            case Parse::ClipOffset:
+                clip_crc_ = record_crc_step(clip_crc_, word);
+                response.chunks.back().offset = word;
+                parse_ = Parse::ClipLength;
+                break;
+            case Parse::ClipLength: {
+                ClipChunk& chunk = response.chunks.back();
+                clip_crc_ = record_crc_step(clip_crc_, word);
+                chunk.offset |= static_cast<uint32_t>(word & 0xF) << 16;
+                chunk.length = word >> 4;
+                // Frame the data by the length that the command asked for, so
+                // that a damaged length word costs this chunk only
+                clip_left_ = 2 * clip_length(response, response.chunks.size() - 1);
+                parse_ = Parse::ClipLow;
+                break;
+            }
+            case Parse::ClipLow:
+                clip_crc_ = record_crc_step(clip_crc_, word);
+                response.chunks.back().words.push_back(word);
+                parse_ = --clip_left_ == 0 ? Parse::ClipCheck : Parse::ClipHigh;
+                break;
+            case Parse::ClipHigh:
+                clip_crc_ = record_crc_step(clip_crc_, word);
+                response.chunks.back().words.back() |= static_cast<uint32_t>(word) << 16;
+                parse_ = --clip_left_ == 0 ? Parse::ClipCheck : Parse::ClipLow;
+                break;
+            case Parse::ClipCheck: {
+                size_t index = response.chunks.size() - 1;
+                ClipChunk& chunk = response.chunks.back();
+                chunk.complete = true;
+                chunk.check_ok = word == clip_crc_;
+                uint32_t offset = (response.clip_offset & 0xFFFFF) + static_cast<uint32_t>(kChunkWords * index);
+                chunk.fields_ok = chunk.slot == (response.clip_slot & 0x1F) && chunk.offset == offset &&
+                                  chunk.length == clip_length(response, index) &&
+                                  (index == 0 || chunk.attempt == response.chunks[0].attempt);
+                parse_ = Parse::ClipMark;
+                if (!chunk.check_ok) {
+                    ++check_failures_;
+                    parse_ = Parse::Broken;
+                    if (!allow_check_failures_) {
+                        char text[96];
+                        std::snprintf(text, sizeof text, "CLIP_READ chunk %zu: check word 0x%04x, expected 0x%04x",
+                                      index, word, clip_crc_);
+                        fail(text);
+                    }
+                } else if (!chunk.fields_ok) {
+                    // A chunk that passes its check but names the wrong words is never a cut
+                    char text[128];
+                    std::snprintf(text, sizeof text,
+                                  "CLIP_READ chunk %zu: attempt 0x%02x slot 0x%02x offset %u length %u, expected "
+                                  "slot %u offset %u length %u",
+                                  index, chunk.attempt, chunk.slot, chunk.offset, chunk.length,
+                                  response.clip_slot & 0x1F, offset, clip_length(response, index));
+                    fail(text);
+                    parse_ = Parse::Broken;
+                }
+                break;
+            }
             case Parse::Broken:
                 break;
         }
+    }
+
+    static unsigned clip_chunks(const Response& response) {
+        return ((response.clip_count & 0xFFFFF) + kChunkWords - 1) / kChunkWords;
+    }
+
+    static unsigned clip_length(const Response& response, size_t index) {
+        uint32_t left = (response.clip_count & 0xFFFFF) - static_cast<uint32_t>(kChunkWords * index);
+        return left < kChunkWords ? left : kChunkWords;
     }
 
     void check_sequence(uint16_t sequence) {
@@ -463,6 +649,8 @@ class Ft600Host {
     }
 
     uint16_t record_crc_ = 0xFFFF;
+    uint16_t clip_crc_ = 0xFFFF;
+    unsigned clip_left_ = 0;
     unsigned check_failures_ = 0;
     bool allow_check_failures_ = false;
 
@@ -492,9 +680,75 @@ class Ft600Host {
     uint16_t next_sequence_ = 0;
     std::vector<std::pair<uint16_t, uint16_t>> gaps_;
 
+    std::function<void(uint16_t)> listener_;
     uint64_t cycle_ = 0;
     uint64_t words_to_host_ = 0;
+    uint64_t txe_low_cycles_ = 0;
     std::vector<std::string> errors_;
+};
+
+// Words of one slot range gathered over one or more CLIP_READ answers. The
+// host keeps every chunk that passed its check with the expected fields, and
+// after a cut asks again from the first missing offset to the end.
+class ClipTransfer {
+  public:
+    ClipTransfer(uint16_t slot, uint32_t offset, uint32_t count)
+        : slot_(slot), offset_(offset), count_(count), words_(count), have_(count, false), missing_(count) {}
+
+    uint16_t slot() const { return slot_; }
+    bool complete() const { return missing_ == 0; }
+    uint32_t missing() const { return missing_; }
+
+    uint32_t next_offset() const {
+        for (uint32_t index = 0; index < count_; ++index)
+            if (!have_[index]) return offset_ + index;
+        return offset_ + count_;
+    }
+
+    uint32_t next_count() const { return offset_ + count_ - next_offset(); }
+
+    // Keep the good chunks of an answer, which may be cut; returns how many
+    unsigned keep(const Response& response) {
+        unsigned kept = 0;
+        for (const ClipChunk& chunk : response.chunks) {
+            if (!chunk.complete || !chunk.check_ok || !chunk.fields_ok) break;
+            if (chunk.offset < offset_ || chunk.offset + chunk.length > offset_ + count_) break;
+            if (!have_attempt_) {
+                attempt_ = chunk.attempt;
+                have_attempt_ = true;
+            } else if (chunk.attempt != attempt_) {
+                ++attempt_changes_;
+                break;
+            }
+            for (unsigned index = 0; index < chunk.length; ++index) {
+                uint32_t position = chunk.offset - offset_ + index;
+                words_[position] = chunk.words[index];
+                if (!have_[position]) --missing_;
+                have_[position] = true;
+            }
+            ++kept;
+        }
+        chunks_kept_ += kept;
+        return kept;
+    }
+
+    bool have(uint32_t offset) const { return have_.at(offset - offset_); }
+    uint32_t word(uint32_t offset) const { return words_.at(offset - offset_); }
+    uint8_t attempt() const { return attempt_; }
+    unsigned attempt_changes() const { return attempt_changes_; }
+    unsigned chunks_kept() const { return chunks_kept_; }
+
+  private:
+    uint16_t slot_;
+    uint32_t offset_;
+    uint32_t count_;
+    std::vector<uint32_t> words_;
+    std::vector<bool> have_;
+    uint32_t missing_;
+    bool have_attempt_ = false;
+    uint8_t attempt_ = 0;
+    unsigned attempt_changes_ = 0;
+    unsigned chunks_kept_ = 0;
 };
 
 }  // namespace bvm_tb

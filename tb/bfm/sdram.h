@@ -59,6 +59,31 @@ struct SdramPins {
     uint32_t dq_oe = 0;
 };
 
+// Frame store words that name their own slot and address. The 27-bit payload
+// {id[6:0], address[19:0]} is split into three 9-bit fields, and each field is
+// carried as a legal luma code of 64 + field, sample 0 in bits 9:0.
+constexpr uint32_t SLOT_WORDS = 691200;
+
+inline uint32_t encoded_word(uint32_t id, uint32_t address) {
+    const uint32_t payload = (id & 0x7Fu) << 20 | (address & 0xFFFFFu);
+    return (64 + (payload & 0x1FFu)) | (64 + ((payload >> 9) & 0x1FFu)) << 10 |
+           (64 + ((payload >> 18) & 0x1FFu)) << 20;
+}
+
+// Give back {id, address} of an encoded word, or false for any other word
+inline bool decode_word(uint32_t word, uint32_t& id, uint32_t& address) {
+    uint32_t payload = 0;
+    for (int i = 0; i < 3; ++i) {
+        const uint32_t sample = (word >> (10 * i)) & 0x3FFu;
+        if (sample < 64 || sample > 575) return false;
+        payload |= (sample - 64) << (9 * i);
+    }
+    if (word >> 30) return false;
+    id = payload >> 20;
+    address = payload & 0xFFFFFu;
+    return true;
+}
+
 // Read the pins of any Verilated top with the sdr_* port names
 template <class Top>
 SdramPins sdram_pins(const Top* top) {
@@ -145,6 +170,32 @@ public:
     // Direct access for testbench checks
     uint32_t peek(uint32_t word_address) const { return memory_[word_address & (WORDS - 1)]; }
 
+    // Fill the first words of a slot by backdoor with encoded {slot, address} words
+    void fill_slot(uint32_t slot, uint32_t words = SLOT_WORDS) {
+        const uint32_t base = slot * SLOT_WORDS;
+        for (uint32_t a = 0; a < words && base + a < WORDS; ++a) memory_[base + a] = encoded_word(slot, a);
+    }
+
+    // Name the client of a READ that the controller issues now. The READ
+    // reaches the pins a few edges later, and the model pairs the two in order.
+    void note_read(bool for_block_reader) { read_notes_.push_back({edge_, for_block_reader}); }
+
+    // Without notes, a READ is taken as the block reader's while this window is open
+    bool block_read_window = false;
+
+    // Flip bits of one word on the block reader's reads only. Other clients,
+    // and the memory itself, see the stored value.
+    void corrupt_block_reads(uint32_t word_address, uint32_t flip) {
+        fault_address_ = word_address & (WORDS - 1);
+        fault_flip_ = flip;
+    }
+    void clear_corruption() { fault_flip_ = 0; }
+    uint64_t corrupted_reads() const { return corrupted_reads_; }
+    uint64_t block_reads() const { return block_reads_; }
+    uint64_t other_reads() const { return other_reads_; }
+    // READs that found no note although notes are in use
+    uint64_t unnoted_reads() const { return unnoted_reads_; }
+
     uint64_t violations() const { return violation_count_; }
     const std::map<std::string, uint64_t>& violation_kinds() const { return kinds_; }
     uint64_t refreshes() const { return refresh_count_; }
@@ -180,11 +231,29 @@ private:
         uint32_t value;
     };
 
+    struct ReadNote {
+        uint64_t edge;
+        bool     block;
+    };
+
+    // A READ reaches the pins a few edges after the controller issues it (five
+    // in the speed bridge testbench), and READs are eight edges apart, so a
+    // note older than six edges is stale
+    static constexpr uint64_t NOTE_AGE_MAX = 6;
+
     SdramTiming t_;
     std::vector<uint32_t> memory_;
     uint32_t random_;
     std::array<Bank, BANKS> bank_{};
     std::map<uint64_t, ReadWord> read_out_;
+    std::deque<ReadNote> read_notes_;
+    bool notes_in_use_ = false;
+    uint32_t fault_address_ = 0;
+    uint32_t fault_flip_ = 0;
+    uint64_t corrupted_reads_ = 0;
+    uint64_t block_reads_ = 0;
+    uint64_t other_reads_ = 0;
+    uint64_t unnoted_reads_ = 0;
 
     uint64_t now_ = 0;
     uint64_t edge_ = 0;
@@ -368,15 +437,35 @@ private:
         return true;
     }
 
+    // Pair a READ on the pins with the oldest note that is not stale
+    bool read_for_block() {
+        if (!read_notes_.empty()) notes_in_use_ = true;
+        while (!read_notes_.empty() && edge_ - read_notes_.front().edge > NOTE_AGE_MAX) read_notes_.pop_front();
+        if (read_notes_.empty()) {
+            if (notes_in_use_) ++unnoted_reads_;
+            return block_read_window;
+        }
+        const bool block = read_notes_.front().block;
+        read_notes_.pop_front();
+        return block;
+    }
+
     void command_read(const SdramPins& p) {
         if (!column_checks(p, "READ")) return;
         Bank& k = bank_[p.ba];
         uint32_t col = p.a & 0x1FF;
+        const bool block = read_for_block();
+        ++(block ? block_reads_ : other_reads_);
         for (int i = 0; i < burst_length_; ++i) {
             uint32_t c = (col & ~7u) | ((col + i) & 7u);
             uint32_t address = (k.row << 11) | (p.ba << 9) | c;
             uint64_t at = edge_ + t_.cas + i;
-            read_out_[at] = ReadWord{memory_[address]};
+            uint32_t value = memory_[address];
+            if (block && fault_flip_ != 0 && address == fault_address_) {
+                value ^= fault_flip_;
+                ++corrupted_reads_;
+            }
+            read_out_[at] = ReadWord{value};
             ++read_words_;
             ++data_edges_;
             mark_busy(at, 1);

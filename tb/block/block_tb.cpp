@@ -1475,10 +1475,33 @@ void case_restart_reset(Bench& bench)
     bench.check_registers();
 }
 
+// Frames named by replay.case in the case folder, such as a chain of frames kept by a clip sign-off
+void case_replay(Bench& bench)
+{
+    const CaseSpec spec = load("replay");
+    bench.note(spec.name + ": " + std::to_string(spec.frames) + " frame(s) of " + std::to_string(spec.width) + " x " +
+               std::to_string(spec.height) + " from " + spec.generator);
+    bench.configure(spec.params);
+
+    // Queue each frame once the one before has been taken, so that a 1920 x 1080 chain is not held whole
+    for (unsigned f = 0; f < spec.frames; ++f) {
+        const uint64_t start = bench.queued_total();
+        bench.queue_frame(generate_frame(spec, f), uint16_t(0x0E00 | f), nullptr,
+                          f < spec.restart.size() && spec.restart[f]);
+        bench.note("frame " + std::to_string(f) + " of " + std::to_string(spec.frames) + " queued at cycle " +
+                   std::to_string(bench.cycle()));
+        if (!bench.wait_accepted(start + frame_pixels(spec), "last pixel of frame " + std::to_string(f)))
+            return;
+    }
+    bench.wait_idle();
+    bench.check_registers();
+}
+
 struct Case {
     const char* name;
     bool ci;
     void (*body)(Bench&);
+    bool named_only = false;
 };
 
 const Case cases[] = {
@@ -1512,6 +1535,7 @@ const Case cases[] = {
     {"restart_reset", true, case_restart_reset},
     {"persistence_saturation", true, case_persistence_saturation},
     {"full_hd", false, case_full_hd},
+    {"replay", false, case_replay, true},
 };
 
 uint64_t seed_of(const std::string& name, uint64_t seed)
@@ -1549,7 +1573,7 @@ int main(int argc, char** argv)
             excepted.push_back(argv[++i]);
         else if (arg == "--list") {
             for (const Case& c : cases)
-                std::cout << c.name << (c.ci ? "" : " (outside CI)") << "\n";
+                std::cout << c.name << (c.named_only ? " (only when named)" : c.ci ? "" : " (outside CI)") << "\n";
             return 0;
         } else if (arg[0] == '+')
             continue;
@@ -1579,7 +1603,8 @@ int main(int argc, char** argv)
         }
     }
     for (const Case& c : cases) {
-        const bool wanted = selected.empty() ? (c.ci || full) : std::find(selected.begin(), selected.end(), c.name) != selected.end();
+        const bool wanted = selected.empty() ? (c.ci || (full && !c.named_only))
+                                             : std::find(selected.begin(), selected.end(), c.name) != selected.end();
         if (!wanted || std::find(excepted.begin(), excepted.end(), c.name) != excepted.end())
             continue;
         std::cout << "case " << c.name << " (" << view << " view)" << std::endl;

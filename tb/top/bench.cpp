@@ -157,7 +157,10 @@ Bench::Bench(const Options& options)
     find_probe();
     find_manager();
     find_bridge();
+    find_controller();
     reset_fpga_mirror();
+    if (options.block_read_fault_slot >= 0)
+        corrupt_block_read(unsigned(options.block_read_fault_slot), 1000, 0x1);
 }
 
 void Bench::reset_fpga_mirror()
@@ -252,6 +255,33 @@ void Bench::find_bridge()
         bridge_rst_ = static_cast<const uint8_t*>(rst->datap());
         return;
     }
+}
+
+// Find the SDRAM controller's command and transfer kind, which name the client of every READ
+void Bench::find_controller()
+{
+    const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
+    if (!scopes)
+        return;
+    for (const auto& entry : *scopes) {
+        const VerilatedScope* scope = entry.second;
+        VerilatedVar* cmd = scope->varFind("cmd");
+        VerilatedVar* kind = scope->varFind("cur_kind");
+        if (!cmd || !kind)
+            continue;
+        ctrl_cmd_ = static_cast<const uint8_t*>(cmd->datap());
+        ctrl_kind_ = static_cast<const uint8_t*>(kind->datap());
+        return;
+    }
+}
+
+void Bench::corrupt_block_read(unsigned slot, uint32_t word, uint32_t flip)
+{
+    constexpr uint32_t kSlotWords = 691200;
+    fault_slot_ = int(slot);
+    fault_word_ = word;
+    fault_flip_ = flip;
+    sdram_.corrupt_block_reads(slot * kSlotWords + word, flip);
 }
 
 // Sample the manager before a clk_sdram edge
@@ -375,6 +405,10 @@ void Bench::rise(int clock)
         }
         cke_seen_ = pins.cke;
         check_manager();
+
+        // Tell the model which client each READ belongs to, so that a block-read fault hits the block reader only
+        if (ctrl_cmd_ && (*ctrl_cmd_ & 0xF) == 0x5)
+            sdram_.note_read((*ctrl_kind_ & 3) == 0);
         const uint64_t violations = sdram_.violations();
         sdram_.sample(pins, uint64_t(now_));
         if (sdram_.violations() != violations)
@@ -491,6 +525,14 @@ std::shared_ptr<Image> Bench::source_frame(int frame)
     if (it != sources_.end())
         return it->second;
     const Bt1120Format& format = receiver_.format();
+    if (self_addressed_) {
+        auto image = std::make_shared<Image>(unsigned(format.active_width), unsigned(format.active_height));
+        for (int row = 0; row < format.active_height; ++row)
+            for (int column = 0; column < format.active_width; ++column)
+                image->at(unsigned(column), unsigned(row)) = self_addressed_luma(frame, row, column, format.active_width);
+        sources_[frame] = image;
+        return image;
+    }
     CaseSpec spec = make_case("mixed", options_.seed, unsigned(format.active_width), unsigned(format.active_height));
     auto image = std::make_shared<Image>(generate_frame(spec, unsigned(frame)));
     for (uint16_t& code : image->pixels)
@@ -516,8 +558,10 @@ void Bench::on_line(int frame, int line, int row)
     if (line == 0) {
         source_frame(frame);
         // Keep enough frames for a whole clip to be replayed
-        const int kept =
-            receiver_.format().active_width * receiver_.format().active_height > 1000000 ? full_size_kept_ : 160;
+        // Self-addressed frames repeat every 128 frames, so fewer are kept to leave each one a name of its own
+        const int kept = receiver_.format().active_width * receiver_.format().active_height > 1000000 ? full_size_kept_
+                         : self_addressed_                                                          ? 120
+                                                                                                    : 160;
         while (!sources_.empty() && sources_.begin()->first < frame - kept)
             sources_.erase(sources_.begin());
         while (!source_end_.empty() && source_end_.begin()->first < frame - kept)
@@ -716,6 +760,11 @@ int Bench::issue_write(uint16_t addr, uint32_t data)
 RegResult Bench::finish(int id)
 {
     run_until([&] { return host_.done(id); }, kRegisterTimeout, "register access response");
+    return complete(id);
+}
+
+RegResult Bench::complete(int id)
+{
     const bvm_tb::Response& response = host_.response(id);
     RegResult got{response.status, response.data.empty() ? 0u : response.data[0]};
     const Access access = accesses_[id];
@@ -944,6 +993,76 @@ void Bench::soft_reset(unsigned mask, bool wait_done)
          (seen_domain ? ", reset seen in DOMAIN_STATUS or as status 2" : ", too short to be seen in DOMAIN_STATUS"));
 }
 
+// Relayed commands
+
+namespace {
+
+bool timed_write(const std::vector<uint16_t>& words)
+{
+    return (words[0] >> 12) == 2 && words.size() == 4 && (words[1] == reg::kCommit || words[1] == reg::kControl);
+}
+
+}  // namespace
+
+int Bench::relay(const std::vector<uint16_t>& words)
+{
+    // Hold a COMMIT or CONTROL write, and every command behind it, until the block is inside a frame, as
+    // commit_mid_frame does, so that the frame that it applies to is known
+    if (timed_write(words) || !held_relays_.empty()) {
+        held_relays_.push_back(words);
+        release_relays();
+        return -1;
+    }
+    return send_relay(words);
+}
+
+int Bench::send_relay(const std::vector<uint16_t>& words)
+{
+    const unsigned op = words[0] >> 12;
+    const int id = host_.relay(words);
+    if ((op == 1 && words.size() == 2) || (op == 2 && words.size() == 4)) {
+        const bool write = op == 2;
+        const uint16_t addr = words[1];
+        const uint32_t data = write ? uint32_t(words[2]) | uint32_t(words[3]) << 16 : 0;
+        accesses_[id] = {write, addr, data, epoch_, model_counter(addr), cycles_[kCore], pixels_, frame_starts_};
+        if (write && addr == kSoftReset && (data & kResetSdram))
+            sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
+    }
+    relayed_.push_back(id);
+    return id;
+}
+
+void Bench::release_relays()
+{
+    const unsigned latest = geometry_.height > 60 ? geometry_.height - 60 : 1;
+    while (!held_relays_.empty()) {
+        const bool quiet = cycles_[kCore] - last_transfer_cycle_ > 100000;
+        if (timed_write(held_relays_.front()) && !quiet && !(assembly_.open && assembly_.y >= 2 && assembly_.y < latest))
+            return;
+        const std::vector<uint16_t> words = held_relays_.front();
+        held_relays_.pop_front();
+        send_relay(words);
+    }
+}
+
+// Check the answers to relayed commands as they end, in the order that the bridge sends them
+void Bench::settle_relays()
+{
+    if (!held_relays_.empty())
+        release_relays();
+    while (!relayed_.empty() && host_.done(relayed_.front())) {
+        const int id = relayed_.front();
+        relayed_.pop_front();
+        const bvm_tb::Response& response = host_.response(id);
+        if (accesses_.count(id))
+            complete(id);
+        else if (response.op == 3)
+            process_result(response);
+        else if (response.op == 5)
+            clip_answers_.push_back(id);
+    }
+}
+
 // Result stream
 
 void Bench::usb_after_edge()
@@ -977,6 +1096,8 @@ void Bench::usb_after_edge()
         process_result(host_.response(result_reads_.front()));
         result_reads_.pop_front();
     }
+    if (!relayed_.empty() || !held_relays_.empty())
+        settle_relays();
     if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_ && !host_waits_) {
         const unsigned span = result_high_ - result_low_ + 1;
         const unsigned words = result_low_ + unsigned(cycles_[kUsb] * 2654435761u % span);
@@ -1579,7 +1700,17 @@ std::string Bench::describe_start(const FrameStart& start) const
 void Bench::derive_start(Transfer& t)
 {
     FrameStart start;
-    start.source = marked_source(t.code);
+    if (self_addressed_) {
+        // The first pixel of a self-addressed frame is always 64, so name it by the id in the slot under read
+        constexpr uint32_t kSlotWords = 691200;
+        uint32_t id = 0, address = 0;
+        if (bfm::decode_word(sdram_.peek(uint32_t(t.tag & 0xFF) * kSlotWords), id, address) && address == 0)
+            for (auto it = sources_.rbegin(); it != sources_.rend() && start.source < 0; ++it)
+                if (self_addressed_id(it->first) == id)
+                    start.source = it->first + (options_.plant == "marker" ? 1 : 0);
+    } else {
+        start.source = marked_source(t.code);
+    }
     start.tag = t.tag;
     start.cycle = cycles_[kCore];
     start.epoch = epoch_;
@@ -1838,10 +1969,23 @@ void Bench::whole_frame(const Assembly& frame)
     // A clip replays older frames, so search every frame still kept
     const uint8_t slot = uint8_t(frame.tag), attempt = uint8_t(frame.tag >> 8);
     const bool clip = slot < kRingFirstSlot;
+
+    // Undo a planted block-read fault, which the block must have seen, before the frame is named
+    Image corrected;
+    const Image* delivered = &frame.image;
+    if (fault_flip_ != 0 && clip && slot == fault_slot_ && 3 * size_t(fault_word_) + 2 < frame.image.pixels.size()) {
+        corrected = frame.image;
+        for (unsigned k = 0; k < 3; ++k)
+            corrected.pixels[3 * size_t(fault_word_) + k] ^= uint16_t(fault_flip_ >> (10 * k) & 0x3FF);
+        delivered = &corrected;
+        ++faulty_frames_seen_;
+        note("slot " + std::to_string(slot) + " reached the block with word " + std::to_string(fault_word_) +
+             " changed by the planted block-read fault");
+    }
     int found = -1;
     const int after = clip ? INT32_MIN : last_source_;
     for (auto it = sources_.upper_bound(after); it != sources_.end(); ++it)
-        if (*it->second == frame.image) {
+        if (*it->second == *delivered) {
             found = it->first;
             break;
         }
@@ -1850,18 +1994,18 @@ void Bench::whole_frame(const Assembly& frame)
         std::string nearest;
         size_t best = SIZE_MAX;
         for (auto it = sources_.upper_bound(after); it != sources_.end(); ++it) {
-            if (it->second->pixels.size() != frame.image.pixels.size())
+            if (it->second->pixels.size() != delivered->pixels.size())
                 continue;
             size_t differ = 0, first = 0;
-            for (size_t i = 0; i < frame.image.pixels.size(); ++i)
-                if (frame.image.pixels[i] != it->second->pixels[i] && differ++ == 0)
+            for (size_t i = 0; i < delivered->pixels.size(); ++i)
+                if (delivered->pixels[i] != it->second->pixels[i] && differ++ == 0)
                     first = i;
             if (differ < best) {
                 best = differ;
                 nearest = "nearest is source frame " + std::to_string(it->first) + " with " + std::to_string(differ) +
-                          " pixel(s) different, first at (" + std::to_string(first % frame.image.width) + ", " +
-                          std::to_string(first / frame.image.width) + ") design " +
-                          std::to_string(frame.image.pixels[first]) + " source " +
+                          " pixel(s) different, first at (" + std::to_string(first % delivered->width) + ", " +
+                          std::to_string(first / delivered->width) + ") design " +
+                          std::to_string(delivered->pixels[first]) + " source " +
                           std::to_string(it->second->pixels[first]);
             }
         }

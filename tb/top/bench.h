@@ -57,6 +57,10 @@ struct Options {
     std::string coverage_file;
     bool quiet = false;
     bool load_tables = false;
+    std::string pipe_in;
+    std::string pipe_out;
+    uint64_t usb_cycle_limit = 0;
+    int block_read_fault_slot = -1;
 };
 
 // Thrown when a case cannot go on
@@ -160,12 +164,27 @@ public:
     int issue_read(uint16_t addr);
     int issue_write(uint16_t addr, uint32_t data);
     RegResult finish(int id);
+    RegResult complete(int id);
     void program_block(const bvm::Params& params, bool tables);
     void commit_mid_frame();
     void wait_commit_idle();
     void soft_reset(unsigned mask, bool wait_done = true);
     void wait_domains(const std::string& after);
     void check_table_fill(const std::string& when);
+
+    // Commands of another host, passed through the FT600 model and checked like the testbench's own
+    int relay(const std::vector<uint16_t>& words);
+    bool relayed_idle() const { return relayed_.empty() && held_relays_.empty(); }
+    const std::vector<int>& clip_answers() const { return clip_answers_; }
+    bool relayed_clip_open() const { return !relayed_.empty() && host_.response(relayed_.front()).op == 5; }
+
+    // Source frames whose every word carries {frame id, word address}
+    void use_self_addressed(bool on) { self_addressed_ = on; }
+    bool self_addressed() const { return self_addressed_; }
+
+    // Flip bits of one word of a slot on the block reader's reads only
+    void corrupt_block_read(unsigned slot, uint32_t word, uint32_t flip);
+    uint64_t faulty_frames_seen() const { return faulty_frames_seen_; }
 
     // Result stream
     void set_polling(bool on) { polling_ = on; }
@@ -341,7 +360,11 @@ private:
     void find_probe();
     void find_manager();
     void find_bridge();
+    void find_controller();
     void check_manager();
+    void release_relays();
+    int send_relay(const std::vector<uint16_t>& words);
+    void settle_relays();
     void reset_fpga_mirror();
     void quiet_host();
 
@@ -512,6 +535,22 @@ private:
     uint64_t entries_counting_ = 0;
     unsigned largest_count_ = 0;
     unsigned persistence_reports_ = 0;
+
+    // SDRAM controller probe, which names the client of every READ
+    const uint8_t* ctrl_cmd_ = nullptr;
+    const uint8_t* ctrl_kind_ = nullptr;
+
+    // Self-addressed sources and the block-read fault
+    bool self_addressed_ = false;
+    int fault_slot_ = -1;
+    uint32_t fault_word_ = 0;
+    uint32_t fault_flip_ = 0;
+    uint64_t faulty_frames_seen_ = 0;
+
+    // Relayed commands, in the order of their answers
+    std::deque<int> relayed_;
+    std::deque<std::vector<uint16_t>> held_relays_;
+    std::vector<int> clip_answers_;
 
     // Host side
     bool polling_ = false;

@@ -43,3 +43,11 @@ public_flat_rd -module "bvm_usb_bridge" -var "rst_board"
 public_flat_rd -module "bvm_usb_bridge" -var "reg_req"
 public_flat_rd -module "bvm_usb_clock_monitor" -var "usb_clock_running"
 public_flat_rd -module "bvm_usb_clock_monitor" -var "divider"
+
+// Let the testbench name the client of every SDRAM READ, so that a planted block-read fault spares the read-back
+public_flat_rd -module "bvm_sdram_ctrl" -var "cmd"
+public_flat_rd -module "bvm_sdram_ctrl" -var "cur_kind"
+
+// Let the read-back cases aim a link reset at each phase of the request handshake
+public_flat_rd -module "bvm_request_crossing" -var "toggle"
+public_flat_rd -module "bvm_request_crossing" -var "mirror"

@@ -24,7 +24,7 @@ mkdir -p "$logs"
 # Planted runs must each fail with their own message. They load the contrast table
 # through the host, so that a block without its reset fill cannot hide the plant.
 if [ "$mode" = planted ]; then
-    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss restart:smoke count:smoke marker:smoke undecidable:smoke pass:restart_clip_two_passes"
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss restart:smoke count:smoke marker:smoke undecidable:smoke pass:restart_clip_two_passes readback:readback_limits"
     expect_record="word 15 (second frame score) model"
     expect_source="equals no source frame"
     expect_sdram="SDRAM timing violation"
@@ -38,6 +38,7 @@ if [ "$mode" = planted ]; then
     expect_marker="by its first pixel"
     expect_undecidable="undecidable restart"
     expect_pass="the first pass sent"
+    expect_readback="expected 0x[0-9a-f]* of source frame"
 elif [ "$mode" = mutants ]; then
     # Each design copy breaks one frame-store rule, and every case named with it must fail
     runs=${TOP_MUTANT_RUNS:-}

@@ -1306,6 +1306,14 @@ int main(int argc, char** argv)
             options.plant = argv[++i];
         } else if (arg == "--coverage" && i + 1 < argc) {
             options.coverage_file = argv[++i];
+        } else if (arg == "--pipe-in" && i + 1 < argc) {
+            options.pipe_in = argv[++i];
+        } else if (arg == "--pipe-out" && i + 1 < argc) {
+            options.pipe_out = argv[++i];
+        } else if (arg == "--usb-cycle-limit" && i + 1 < argc) {
+            options.usb_cycle_limit = std::strtoull(argv[++i], nullptr, 0);
+        } else if (arg == "--block-read-fault" && i + 1 < argc) {
+            options.block_read_fault_slot = int(std::strtol(argv[++i], nullptr, 0));
         } else if (arg == "--load-tables") {
             options.load_tables = true;
         } else if (arg == "--quiet") {

@@ -28,6 +28,7 @@ struct CaseSpec {
 CaseSpec read_case(const std::string& path);
 CaseSpec make_case(const std::string& generator, uint64_t seed, unsigned width, unsigned height,
                    const KeyValues& options = {});
+// Frame index of a case. The file generator reads frame first + index of the raw frame file at its path.
 Image generate_frame(const CaseSpec& spec, unsigned index);
 
 // Restart bits of a list of frame indices such as "0, 3, 7", one bit per frame

@@ -100,6 +100,14 @@ struct Bench {
             tally.fail("wr_ready high while the read side is in reset", sched.now());
         if (wr_first && dut->wr_ready)
             tally.fail("write accepted in the first cycle after reset", sched.now());
+        if (dut->wr_ready && !dut->wr_open)
+            tally.fail("wr_ready high while wr_open is low", sched.now());
+        if (dut->wr_rst && dut->wr_open)
+            tally.fail("wr_open high in write reset", sched.now());
+        if (wr_rd_rst_cycles > 4 && dut->wr_open)
+            tally.fail("wr_open high while the read side is in reset", sched.now());
+        if (wr_first && dut->wr_open)
+            tally.fail("wr_open high in the first cycle after reset", sched.now());
         wr_first = false;
         if (dut->wr_valid && dut->wr_ready) {
             on_accept(dut->wr_data);
@@ -131,6 +139,14 @@ struct Bench {
             tally.fail("rd_valid high while the write side is in reset", sched.now());
         if (rd_first && dut->rd_valid)
             tally.fail("read offered in the first cycle after reset", sched.now());
+        if (dut->rd_valid && !dut->rd_open)
+            tally.fail("rd_valid high while rd_open is low", sched.now());
+        if (dut->rd_rst && dut->rd_open)
+            tally.fail("rd_open high in read reset", sched.now());
+        if (rd_wr_rst_cycles > 4 && dut->rd_open)
+            tally.fail("rd_open high while the write side is in reset", sched.now());
+        if (rd_first && dut->rd_open)
+            tally.fail("rd_open high in the first cycle after reset", sched.now());
         rd_first = false;
         if (dut->rd_valid && dut->rd_ready)
             on_deliver(dut->rd_data);
@@ -235,6 +251,8 @@ struct Bench {
         if (!accepted.empty() && last_index != static_cast<long>(accepted.size()) - 1 &&
             !lost_in_reset(static_cast<size_t>(last_index + 1), sched.now()))
             tally.fail("written words not delivered after drain", sched.now());
+        if (!dut->wr_open || !dut->rd_open)
+            tally.fail("a side is not open after the drain", sched.now());
         char detail[96];
         std::snprintf(detail, sizeof detail, "(%s, %llu words delivered)", label,
                       static_cast<unsigned long long>(delivered));

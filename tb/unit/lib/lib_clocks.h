@@ -95,6 +95,7 @@ private:
 class Tally {
 public:
     void begin(const char *name) {
+        settle_outside();
         name_ = name;
         errors_ = 0;
         std::printf("case %s ...\n", name);
@@ -113,14 +114,26 @@ public:
             ++failed_;
             std::printf("  FAIL %s (%d errors) %s\n", name_, errors_, detail);
         }
+        errors_ = 0;
+        name_ = "";
         std::fflush(stdout);
     }
-    int finish() const {
+    int finish() {
+        settle_outside();
         std::printf("%d passed, %d failed\n", passed_, failed_);
         return failed_ ? 1 : 0;
     }
 
 private:
+    // count checks that failed outside a case, during setup for example
+    void settle_outside() {
+        if (errors_ == 0)
+            return;
+        ++failed_;
+        std::printf("  FAIL outside a case (%d errors)\n", errors_);
+        errors_ = 0;
+    }
+
     const char *name_ = "";
     int errors_ = 0;
     int passed_ = 0;

@@ -179,11 +179,94 @@ void bad_sequences() {
     check(skipped.has("initialization"), "missing refreshes in initialization reported");
 }
 
+// Read the BL=8 burst that holds a word address and return its words
+std::vector<uint32_t> read_burst(Driver& d, uint32_t word_address) {
+    const uint32_t bank = (word_address >> 9) & 3;
+    d.command("ACT", bank, word_address >> 11);
+    d.nop(2);
+    d.command("READ", bank, word_address & 0x1F8);
+    std::vector<uint32_t> words;
+    for (int i = 0; i < 11; ++i) {
+        d.command("NOP");
+        if (i >= 1 && i < 9) words.push_back(d.last_drive);
+    }
+    d.command("PRE", bank);
+    d.nop(2);
+    return words;
+}
+
+void backdoor_and_corruption() {
+    std::printf("backdoor fill and block-read corruption\n");
+
+    // Check the word encoding on its limits
+    bool round_trip = true;
+    for (uint32_t id : {0u, 1u, 19u, 127u}) {
+        for (uint32_t address : {0u, 1u, 511u, 512u, 691199u, 0xFFFFFu}) {
+            uint32_t word = bfm::encoded_word(id, address), back_id = 0, back_address = 0;
+            round_trip &= bfm::decode_word(word, back_id, back_address) && back_id == id && back_address == address;
+            for (int i = 0; i < 3; ++i) {
+                uint32_t sample = (word >> (10 * i)) & 0x3FF;
+                round_trip &= sample >= 64 && sample <= 575;
+            }
+        }
+    }
+    check(round_trip, "encoded words decode to their id and address, samples 64 to 575");
+    check((bfm::encoded_word(0, 0) & 0x3FF) == 64 && ((bfm::encoded_word(127, 0xFFFFF) >> 20) & 0x3FF) == 575,
+          "sample 0 carries payload bits 8:0, sample 2 bits 26:18");
+    uint32_t id = 0, address = 0;
+    check(!bfm::decode_word(0, id, address) && !bfm::decode_word(0xC0000000u | bfm::encoded_word(1, 1), id, address),
+          "words outside the encoding are not decoded");
+
+    Driver d;
+    d.initialize();
+    d.model.fill_slot(1, 1024);
+    const uint32_t base = bfm::SLOT_WORDS;
+    check(d.model.peek(base) == bfm::encoded_word(1, 0) && d.model.peek(base + 1023) == bfm::encoded_word(1, 1023) &&
+              d.model.peek(base + 1024) == 0,
+          "fill_slot writes the chosen words of the slot only");
+
+    check(((base >> 9) & 3) == 2, "slot 1 starts in bank 2");
+    d.model.corrupt_block_reads(base + 3, 0x100);
+    d.model.block_read_window = true;
+    std::vector<uint32_t> window_words = read_burst(d, base);
+    d.model.block_read_window = false;
+    std::vector<uint32_t> other_words = read_burst(d, base);
+    check(window_words.size() == 8 && window_words[3] == (bfm::encoded_word(1, 3) ^ 0x100) &&
+              window_words[2] == bfm::encoded_word(1, 2),
+          "a read in the block window returns the chosen word corrupted");
+    check(other_words.size() == 8 && other_words[3] == bfm::encoded_word(1, 3), "a read outside the window does not");
+
+    // Notes name the client of each READ and take precedence over the window
+    d.model.block_read_window = true;
+    d.model.note_read(false);
+    std::vector<uint32_t> noted_other = read_burst(d, base);
+    d.model.block_read_window = false;
+    d.model.note_read(true);
+    std::vector<uint32_t> noted_block = read_burst(d, base);
+    check(noted_other[3] == bfm::encoded_word(1, 3) && noted_block[3] == (bfm::encoded_word(1, 3) ^ 0x100),
+          "only a READ noted for the block reader is corrupted");
+    check(d.model.peek(base + 3) == bfm::encoded_word(1, 3), "the memory keeps the stored word");
+    check(d.model.corrupted_reads() == 2,
+          "corrupted reads counted (" + std::to_string(d.model.corrupted_reads()) + ")");
+    d.nop(10);
+    d.model.note_read(true);
+    d.nop(10);
+    std::vector<uint32_t> stale = read_burst(d, base);
+    check(stale[3] == bfm::encoded_word(1, 3) && d.model.unnoted_reads() == 1,
+          "a stale note is dropped and the READ counted as unnoted");
+    d.model.clear_corruption();
+    d.model.note_read(true);
+    check(read_burst(d, base)[3] == bfm::encoded_word(1, 3), "corruption can be cleared");
+    check(d.model.block_reads() == 3 && d.model.other_reads() == 3, "READs counted by client");
+    check(d.model.violations() == 0, "no violations in the fill and corruption checks");
+}
+
 }  // namespace
 
 int main() {
     legal_sequence();
     bad_sequences();
+    backdoor_and_corruption();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -50,9 +50,20 @@ uint32_t mix(uint32_t i) {
     return x;
 }
 
+// Frames that must be checked after a read-back carry {frame id, address} in
+// legal luma codes, and their ids are then 7 bits wide
+bool encoded_frames = false;
+
 // Make pixel word i of a frame whose id can be read back from word 0
-uint32_t pixel_data(uint32_t id, uint32_t i) { return ((id & 0xFFF) << 20 | i) ^ mix(i); }
-uint32_t frame_id_of(uint32_t word0) { return ((word0 ^ mix(0)) >> 20) & 0xFFF; }
+uint32_t pixel_data(uint32_t id, uint32_t i) {
+    if (encoded_frames) return bfm::encoded_word(id, i);
+    return ((id & 0xFFF) << 20 | i) ^ mix(i);
+}
+uint32_t frame_id_of(uint32_t word0) {
+    uint32_t id = 0, address = 0;
+    if (encoded_frames) return bfm::decode_word(word0, id, address) ? id : 0xFFFFFFFFu;
+    return ((word0 ^ mix(0)) >> 20) & 0xFFF;
+}
 
 uint32_t position_tag(uint32_t i, uint32_t words_per_line, uint32_t lines) {
     uint32_t total = words_per_line * lines;
@@ -74,6 +85,45 @@ struct FrameRecord {
 };
 
 enum class Pace { RANDOM, LINE_RATE };
+
+// Read-back FIFO entry kinds and refusal statuses
+constexpr uint32_t KIND_DATA = 0x0, KIND_HEADER = 0x1;
+constexpr uint32_t STATUS_GRANTED = 0, STATUS_RECORDING = 5, STATUS_NO_CLIP = 6, STATUS_SLOT_BEYOND = 7,
+                   STATUS_RANGE_BEYOND = 8;
+constexpr uint32_t CLIP_SLOTS = 20;
+constexpr size_t READBACK_DEPTH = 1024;
+
+// A CLIP_READ as the USB bridge forwards it, with both flags formed at full width
+struct ReadbackRequest {
+    uint32_t tag = 0;
+    uint32_t slot_word = 0;
+    uint32_t offset = 0;
+    uint32_t count = 0;
+    bool upper_bits = false;
+
+    bool slot_beyond() const { return slot_word > 19; }
+    bool range_beyond() const { return upper_bits || offset + count > bfm::SLOT_WORDS; }
+    uint32_t slot() const { return slot_word & 0x1F; }
+
+    // {tag, slot_beyond, range_beyond, slot, offset, count}
+    uint64_t data() const {
+        return uint64_t(tag & 0xFF) << 47 | uint64_t(slot_beyond()) << 46 | uint64_t(range_beyond()) << 45 |
+               uint64_t(slot()) << 40 | uint64_t(offset & 0xFFFFF) << 20 | (count & 0xFFFFF);
+    }
+};
+
+struct ReadbackAnswer {
+    ReadbackRequest request;
+    bool header = false;
+    bool header_right = true;
+    uint32_t status = 0;
+    uint32_t attempt = 0;
+    uint32_t slot = 0;
+    uint32_t words = 0;
+    uint32_t bad_words = 0;
+    bool complete = false;
+    bool cut = false;
+};
 
 class Bench {
 public:
@@ -101,6 +151,11 @@ public:
         top_->cap_fifo_reset_req = 0;
         top_->pix_ready = 0;
         top_->pix_fifo_reset_req = 0;
+        top_->rb_request_valid = 0;
+        top_->rb_request_data = 0;
+        top_->rb_fifo_open = 0;
+        top_->rb_fifo_ready = 0;
+        top_->rb_fifo_level = 0;
         top_->sdr_dq_i = 0;
         top_->eval();
 
@@ -134,6 +189,9 @@ public:
     double ready_chance = 0.75;
     int drain_period = 0;
 
+    // Frames are delivered in capture order, unless a replay repeats them
+    bool ordered = true;
+
     // Start the source only once the SDRAM is ready
     bool hold_until_init = true;
 
@@ -154,6 +212,26 @@ public:
     // Slots and attempt the frame information word must carry (attempt -1 takes any)
     uint32_t slot_low = 20, slot_high = 22;
     int attempt = 0;
+
+    // Read-back side. The host pops one entry per two FT600 words, which is
+    // 0.375 entries per clk_sdram cycle.
+    double readback_drain = 0.375;
+    bool readback_stalled = false;
+    int readback_exchange = 8;
+    std::vector<bool> slot_filled = std::vector<bool>(24, false);
+
+    // Read-back results
+    std::deque<ReadbackAnswer> answers;
+    std::vector<ReadbackAnswer> answered;
+    uint64_t readback_errors = 0;
+    uint64_t readback_words = 0;
+    uint64_t readback_offered_full = 0;
+    uint64_t readback_offered_closed = 0;
+    uint64_t readback_decisions = 0;
+    uint64_t readback_grants = 0;
+    uint64_t readback_done = 0;
+    uint64_t readback_abort = 0;
+    size_t readback_peak = 0;
 
     // Results
     std::vector<FrameRecord> frames;
@@ -184,8 +262,12 @@ public:
             tag1_count_ = 0;
             for (auto& f : frames)
                 if (!f.delivered) f.lost = true;
+            readback_cut();
         }
-        if (!on && top_->rst) mode_wait_ = sdram_mode_lag;
+        if (!on && top_->rst) {
+            mode_wait_ = sdram_mode_lag;
+            exchange_wait_ = readback_exchange;
+        }
         top_->rst = on;
         top_->eval();
     }
@@ -244,6 +326,61 @@ public:
     }
 
     int64_t source_frame() const { return source_frame_; }
+    bool reading_frame() const { return check_state_ == IN_FRAME; }
+    uint32_t reading_slot() const { return info_slot_; }
+    size_t readback_fifo_size() const { return readback_fifo_.size(); }
+    uint64_t last_done_cycle() const { return done_cycle_; }
+    uint64_t last_attempt_cycle() const { return attempt_cycle_; }
+    bool protocol_error() const { return top_->rootp->bvm_speed_bridge__DOT__u_readback__DOT__protocol_error; }
+
+    // Queue a request for the next cycle; a request the reader must drop gets no answer
+    void send_readback(const ReadbackRequest& request, bool answered = true) {
+        request_pending_ = true;
+        request_ = request;
+        if (answered) {
+            ReadbackAnswer a;
+            a.request = request;
+            answers.push_back(a);
+        }
+    }
+
+    // Empty the FIFO and cut the answers still owed, as the reset exchange does
+    void readback_cut() {
+        readback_fifo_.clear();
+        pop_history_.clear();
+        readback_pushed_ = readback_popped_ = 0;
+        while (!answers.empty()) {
+            answers.front().cut = true;
+            answered.push_back(answers.front());
+            answers.pop_front();
+        }
+    }
+
+    // Run the FIFO's reset exchange for some cycles, as a reset of the USB side does
+    void readback_exchange_for(uint64_t cycles) {
+        readback_cut();
+        exchange_wait_ = cycles;
+        top_->rb_fifo_open = 0;
+        top_->rb_fifo_ready = 0;
+        top_->eval();
+    }
+
+    // Give the word a slot holds: the frame written there, or the backdoor fill beyond it
+    bool expected_slot_word(uint32_t slot, uint32_t address, uint32_t& value) const {
+        const int64_t id = slot < slot_frame.size() ? slot_frame[slot] : -1;
+        if (id >= 0 && id < static_cast<int64_t>(frames.size())) {
+            const FrameRecord& f = frames[id];
+            if (address < f.width / 3 * f.height) {
+                value = bfm::encoded_word(static_cast<uint32_t>(id), address);
+                return true;
+            }
+        }
+        if (slot < slot_filled.size() && slot_filled[slot]) {
+            value = bfm::encoded_word(slot, address);
+            return true;
+        }
+        return false;
+    }
 
     void run(uint64_t cycles) {
         for (uint64_t n = 0; n < cycles; ++n) step();
@@ -260,8 +397,14 @@ public:
         bool frame_asked = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__wr_start;
         uint32_t asked_word = t->rootp->bvm_speed_bridge__DOT__u_writer__DOT__head_data;
         track_slots();
-        if (t->rst && (t->cap_ready || t->pix_valid)) port_in_reset_error = true;
+        if (t->rst && (t->cap_ready || t->pix_valid || t->rb_fifo_valid)) port_in_reset_error = true;
         track_writer_wait();
+        bool rb_taken = t->rb_fifo_valid && t->rb_fifo_ready;
+        uint64_t rb_entry = t->rb_fifo_data;
+        if (t->rb_fifo_valid && !t->rb_fifo_ready && t->rb_fifo_open) ++readback_offered_full;
+        if (t->rb_fifo_valid && !t->rb_fifo_open) ++readback_offered_closed;
+        track_manager();
+        note_reads();
 
         model_.sample(pins, cycle_ * PERIOD_PS);
 
@@ -275,6 +418,7 @@ public:
         ++cycle_;
 
         if (cap_taken) take_capture();
+        if (rb_taken) push_readback(rb_entry);
         if (frame_asked) number_frame(asked_word);
         if (pix_taken) {
             if (drain_period > 0) {
@@ -301,6 +445,7 @@ public:
         else
             t->pix_ready = uniform_() < ready_chance && !t->pix_fifo_reset_req;
         t->sdr_dq_i = model_.drive();
+        drive_readback();
 
         // Deliver the mode and replay count as the SDRAM bundle does
         if (mode_wait_ > 0) --mode_wait_;
@@ -353,7 +498,150 @@ private:
     int      tag1_count_ = 0;
     uint64_t writer_wait_ = 0;
 
+    // Read-back state
+    uint64_t done_cycle_ = 0;
+    uint64_t attempt_cycle_ = 0;
+    uint32_t status_attempt_ = 0;
+    std::deque<uint64_t> readback_fifo_;
+    std::deque<uint64_t> pop_history_;
+    uint64_t readback_pushed_ = 0;
+    uint64_t readback_popped_ = 0;
+    uint64_t exchange_wait_ = 0;
+    bool pushed_now_ = false;
+    bool request_pending_ = false;
+    ReadbackRequest request_;
+
     double uniform_() { return uniform_dist_(random_); }
+
+    void readback_error(const std::string& text) {
+        if (++readback_errors <= 10)
+            std::printf("  read-back error at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
+    }
+
+    // Count the manager's read-back events at its ports
+    void track_manager() {
+        auto* root = top_->rootp;
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_decision) {
+            ++readback_decisions;
+            if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_grant) ++readback_grants;
+        }
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_done) {
+            ++readback_done;
+            done_cycle_ = cycle_;
+        }
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_abort) ++readback_abort;
+        const uint32_t attempt = (top_->store_status >> 8) & 0xFF;
+        if (attempt != status_attempt_) attempt_cycle_ = cycle_;
+        status_attempt_ = attempt;
+    }
+
+    // Tell the model which client each READ that the controller issues belongs to
+    void note_reads() {
+        auto* root = top_->rootp;
+        if (root->bvm_speed_bridge__DOT__u_ctrl__DOT__cmd == 0x5)
+            model_.note_read(root->bvm_speed_bridge__DOT__u_ctrl__DOT__cur_kind == 0);
+    }
+
+    void push_readback(uint64_t entry) {
+        if (readback_fifo_.size() >= READBACK_DEPTH) {
+            readback_error("entry written into a full FIFO");
+            return;
+        }
+        readback_fifo_.push_back(entry);
+        ++readback_pushed_;
+        pushed_now_ = true;
+        readback_peak = std::max(readback_peak, readback_fifo_.size());
+    }
+
+    // Check one entry against the answer the request is owed
+    void check_entry(uint64_t entry) {
+        const uint32_t kind = entry >> 32;
+        const uint32_t payload = static_cast<uint32_t>(entry);
+        if (answers.empty()) {
+            readback_error("entry kind " + std::to_string(kind) + " with no request open");
+            return;
+        }
+        ReadbackAnswer& a = answers.front();
+        char text[200];
+        if (!a.header) {
+            if (kind != KIND_HEADER) {
+                std::snprintf(text, sizeof text, "tag %02x: entry kind %u ahead of the header", a.request.tag, kind);
+                readback_error(text);
+                return;
+            }
+            a.header = true;
+            a.status = (payload >> 20) & 0xF;
+            a.attempt = (payload >> 8) & 0xFF;
+            a.slot = payload & 0x1F;
+            if ((payload >> 24) != a.request.tag || ((payload >> 16) & 0xF) != 0 || ((payload >> 5) & 7) != 0) {
+                std::snprintf(text, sizeof text, "tag %02x: header %08x", a.request.tag, payload);
+                readback_error(text);
+                a.header_right = false;
+            }
+            if (a.status == STATUS_GRANTED && a.slot != a.request.slot()) {
+                std::snprintf(text, sizeof text, "tag %02x: granted header names slot %u", a.request.tag, a.slot);
+                readback_error(text);
+                a.header_right = false;
+            }
+            if (a.status != STATUS_GRANTED || a.request.count == 0) a.complete = true;
+        } else if (kind != KIND_DATA) {
+            std::snprintf(text, sizeof text, "tag %02x: entry kind %u after %u data words", a.request.tag, kind,
+                          a.words);
+            readback_error(text);
+            return;
+        } else {
+            const uint32_t address = a.request.offset + a.words;
+            uint32_t expected = 0;
+            if (!expected_slot_word(a.request.slot(), address, expected) || payload != expected) {
+                uint32_t id = 0, at = 0;
+                const bool decoded = bfm::decode_word(payload, id, at);
+                std::snprintf(text, sizeof text, "tag %02x slot %u word %u: %08x (%s id %u address %u), expected %08x",
+                              a.request.tag, a.request.slot(), address, payload, decoded ? "" : "not encoded,",
+                              id, at, expected);
+                if (++a.bad_words <= 3) readback_error(text);
+            }
+            ++readback_words;
+            if (++a.words == a.request.count) a.complete = true;
+        }
+        if (a.complete) {
+            answered.push_back(a);
+            answers.pop_front();
+        }
+    }
+
+    // Pop entries as the host does, then drive the write side of the FIFO
+    void drive_readback() {
+        auto* t = top_.get();
+        bool popped = false;
+        if (!readback_stalled && !readback_fifo_.empty() && uniform_() < readback_drain) {
+            check_entry(readback_fifo_.front());
+            readback_fifo_.pop_front();
+            popped = true;
+        }
+
+        // The write side sees the read pointer through its synchronizer, so its level lags the pops
+        pop_history_.push_back(popped);
+        if (pop_history_.size() > 4) {
+            readback_popped_ += pop_history_.front();
+            pop_history_.pop_front();
+        }
+
+        // Register ready from the level before this cycle's write, keeping one word in reserve
+        if (exchange_wait_ > 0 && !t->rst) --exchange_wait_;
+        const bool open = !t->rst && exchange_wait_ == 0;
+        const uint64_t level = readback_pushed_ - readback_popped_;
+        t->rb_fifo_open = open;
+        t->rb_fifo_ready = open && level - pushed_now_ < READBACK_DEPTH - 1;
+        t->rb_fifo_level = open ? static_cast<uint32_t>(level) : 0;
+        pushed_now_ = false;
+
+        t->rb_request_valid = 0;
+        if (request_pending_ && open) {
+            t->rb_request_valid = 1;
+            t->rb_request_data = request_.data();
+            request_pending_ = false;
+        }
+    }
 
     void error(const std::string& text) {
         if (++errors <= 10) std::printf("  error at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
@@ -477,9 +765,17 @@ private:
 
     void take_capture() { capture_fifo_.pop_front(); }
 
+    // Take a 7-bit id of an encoded frame as the latest frame that carries it
+    uint32_t resolve_id(uint32_t id) const {
+        if (!encoded_frames || id > 0x7F || frames.empty()) return id;
+        uint32_t last = static_cast<uint32_t>(frames.size() - 1);
+        uint32_t candidate = (last & ~0x7Fu) | id;
+        return candidate > last ? candidate - 0x80 : candidate;
+    }
+
     // The slot manager numbers every frame the writer asks about
     void number_frame(uint32_t first_word) {
-        uint32_t id = frame_id_of(first_word);
+        uint32_t id = resolve_id(frame_id_of(first_word));
         if (id < frames.size()) frames[id].manager_number = tag1_count_;
         asked_id_ = id;
         ++tag1_count_;
@@ -510,7 +806,7 @@ private:
                     check_state_ = EXPECT_INFO;
                     return;
                 }
-                uint32_t id = frame_id_of(data);
+                uint32_t id = resolve_id(frame_id_of(data));
                 if (id >= frames.size()) {
                     error("unknown frame id " + std::to_string(id));
                     check_state_ = EXPECT_INFO;
@@ -521,7 +817,7 @@ private:
                 if (f.manager_number < 0 || static_cast<uint32_t>(f.manager_number) != info_number_)
                     error("frame number " + std::to_string(info_number_) + " for frame " + std::to_string(id));
                 if (info_slot_ < slot_low || info_slot_ > slot_high) error("slot " + std::to_string(info_slot_));
-                if (!delivered.empty() && delivered.back() >= id) error("frames out of order");
+                if (ordered && !delivered.empty() && delivered.back() >= id) error("frames out of order");
                 current_ = id;
                 check_index_ = 0;
                 check_state_ = IN_FRAME;
@@ -1071,6 +1367,531 @@ void bandwidth_test(int frames_wanted) {
           "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
 }
 
+// Read-back through the whole speed bridge
+
+bool status_reading_back(uint32_t status) { return status & 0x80; }
+
+struct Outcome {
+    ReadbackAnswer answer;
+    bool ended = false;
+    uint64_t decisions = 0, grants = 0, done = 0, abort = 0;
+    bool holding_after = false;
+};
+
+// Send one request and run until its answer has ended and the reader has let the slot go
+Outcome read_back(Bench& bench, const ReadbackRequest& request, uint64_t limit = 3000000) {
+    const uint64_t decisions = bench.readback_decisions, grants = bench.readback_grants;
+    const uint64_t done = bench.readback_done, abort = bench.readback_abort;
+    const size_t before = bench.answered.size();
+    bench.send_readback(request);
+    const uint64_t end = bench.cycle() + limit;
+    while (bench.cycle() < end && bench.answered.size() == before && bench.readback_abort == abort) bench.step();
+
+    // Give up on an answer that the reader has cut, so that the next request lines up
+    if (bench.answered.size() == before && bench.readback_abort != abort) {
+        bench.run(2000);
+        bench.readback_cut();
+    }
+    bench.run(16);
+    Outcome o;
+    o.ended = bench.answered.size() > before;
+    o.answer.request = request;
+    if (o.ended) o.answer = bench.answered[before];
+    o.decisions = bench.readback_decisions - decisions;
+    o.grants = bench.readback_grants - grants;
+    o.done = bench.readback_done - done;
+    o.abort = bench.readback_abort - abort;
+    o.holding_after = status_reading_back(bench.top()->store_status);
+    return o;
+}
+
+// Check an answer: the header with the tag first, then exactly count words if granted
+void expect_answer(const Outcome& o, uint32_t status, int attempt, const std::string& name) {
+    const ReadbackAnswer& a = o.answer;
+    const bool granted = status == STATUS_GRANTED;
+    bool ok = o.ended && a.header && a.header_right && !a.cut && a.status == status && a.bad_words == 0 &&
+              a.words == (granted ? a.request.count : 0) && o.decisions == 1 && o.grants == (granted ? 1u : 0u) &&
+              o.done == (granted ? 1u : 0u) && o.abort == 0 && !o.holding_after;
+    if (granted && attempt >= 0) ok = ok && a.attempt == static_cast<uint32_t>(attempt);
+    char text[240];
+    std::snprintf(text, sizeof text,
+                  "%s (slot %u, offset %u, count %u: status %u, %u words, attempt %u, %llu decisions, %llu done, "
+                  "%llu aborts)",
+                  name.c_str(), a.request.slot_word, a.request.offset, a.request.count, a.status, a.words, a.attempt,
+                  (unsigned long long)o.decisions, (unsigned long long)o.done, (unsigned long long)o.abort);
+    check(ok, text);
+}
+
+ReadbackRequest request(uint32_t tag, uint32_t slot_word, uint32_t offset, uint32_t count, bool upper_bits = false) {
+    ReadbackRequest r;
+    r.tag = tag & 0xFF;
+    r.slot_word = slot_word;
+    r.offset = offset & 0xFFFFF;
+    r.count = count & 0xFFFFF;
+    r.upper_bits = upper_bits;
+    return r;
+}
+
+// Record until the clip is complete, and give its attempt or -1
+int record_clip(Bench& bench, uint64_t cycles) {
+    const uint64_t limit = bench.cycle() + cycles;
+    while (bench.cycle() < limit && !status_complete(bench.top()->store_status)) bench.step();
+    if (!status_complete(bench.top()->store_status)) return -1;
+    return static_cast<int>(status_attempt(bench.top()->store_status));
+}
+
+void readback_test(uint32_t seed) {
+    std::printf("clip read-back through the speed bridge\n");
+    encoded_frames = true;
+    Bench bench(seed, "readback");
+    auto* top = bench.top();
+    bench.mode = 0;
+    bench.replay_count = 1;
+    bench.slot_low = 0;
+    bench.slot_high = 19;
+    bench.attempt = -1;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.ready_chance = 1.0;
+    const uint32_t frame_words = 240 / 3 * 240;
+
+    // Fill every clip slot by backdoor, so that words past a frame name their slot
+    for (uint32_t k = 0; k < CLIP_SLOTS; ++k) {
+        bench.model().fill_slot(k);
+        bench.slot_filled[k] = true;
+    }
+
+    bench.board_reset(true);
+    bench.run(20);
+    check(!top->rb_fifo_valid, "read-back FIFO port closed in reset");
+    bench.board_reset(false);
+    wait_for_init(bench, "readback");
+    uint32_t tag = 1;
+
+    // Refuse everything while no clip is stored, ahead of the slot and range checks
+    std::printf("readback: refusals with no clip\n");
+    expect_answer(read_back(bench, request(tag++, 3, 0, 16)), STATUS_NO_CLIP, -1, "idle, no clip: refused 6");
+    expect_answer(read_back(bench, request(tag++, 25, 0, 16)), STATUS_NO_CLIP, -1,
+                  "idle, no clip, slot beyond: refused 6");
+    expect_answer(read_back(bench, request(tag++, 3, 691199, 2)), STATUS_NO_CLIP, -1,
+                  "idle, no clip, range beyond: refused 6");
+    bench.mode = 3;
+    bench.run(10);
+    expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_NO_CLIP, -1, "replay, no clip: refused 6");
+
+    // Refuse while recording, ahead of every other check
+    std::printf("readback: refusals while recording\n");
+    bench.mode = 2;
+    uint64_t limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && status_recorded(top->store_status) < 3) bench.step();
+    expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_RECORDING, -1,
+                  "clip record, slot 0 recorded: refused 5");
+    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_RECORDING, -1,
+                  "clip record, slot beyond: refused 5");
+    expect_answer(read_back(bench, request(tag++, 1, 0, 0, true)), STATUS_RECORDING, -1,
+                  "clip record, range beyond: refused 5");
+
+    std::printf("readback: recording the clip\n");
+    int attempt = record_clip(bench, 2000000);
+    int64_t first = -1;
+    check(attempt > 0 && clip_consecutive(bench, first), "clip of 20 consecutive frames recorded (attempt " +
+                                                              std::to_string(attempt) + ")");
+
+    // Grant once the recording has ended, with the replay still running
+    std::printf("readback: clip record after the recording\n");
+    expect_answer(read_back(bench, request(0x00, 0, 0, frame_words)), STATUS_GRANTED, attempt,
+                  "clip record, clip complete: slot 0 frame granted, tag 0x00");
+    expect_answer(read_back(bench, request(0xFF, 19, frame_words - 10, 100)), STATUS_GRANTED, attempt,
+                  "slot 19 across the frame end, tag 0xFF");
+    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_SLOT_BEYOND, -1, "slot word 20: refused 7");
+    expect_answer(read_back(bench, request(tag++, 32, 0, 16)), STATUS_SLOT_BEYOND, -1,
+                  "slot word 32, slot field 0: refused 7");
+    expect_answer(read_back(bench, request(tag++, 0xFFFF, 0, 16)), STATUS_SLOT_BEYOND, -1,
+                  "slot word 0xFFFF: refused 7");
+    expect_answer(read_back(bench, request(tag++, 23, 691199, 2)), STATUS_SLOT_BEYOND, -1,
+                  "slot and range beyond: refused 7");
+    expect_answer(read_back(bench, request(tag++, 4, 691199, 2)), STATUS_RANGE_BEYOND, -1,
+                  "last word and one beyond: refused 8");
+    expect_answer(read_back(bench, request(tag++, 4, 1, 691200)), STATUS_RANGE_BEYOND, -1,
+                  "offset 1, whole-slot count: refused 8");
+    expect_answer(read_back(bench, request(tag++, 4, 0, 691201)), STATUS_RANGE_BEYOND, -1,
+                  "count one beyond the slot: refused 8");
+    expect_answer(read_back(bench, request(tag++, 4, 0xFFFFF, 0xFFFFF)), STATUS_RANGE_BEYOND, -1,
+                  "largest offset and count: refused 8");
+    expect_answer(read_back(bench, request(tag++, 4, 0, 1, true)), STATUS_RANGE_BEYOND, -1,
+                  "upper bits of offset or count set: refused 8");
+
+    // Limits in clip replay, with the block reader running
+    std::printf("readback: limits in clip replay\n");
+    limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit && !status_replay_finished(top->store_status)) bench.step();
+    bench.mode = 3;
+    bench.replay_count = 0;
+    bench.ready_chance = 0.75;
+    bench.ordered = false;
+    bench.run(10);
+    expect_answer(read_back(bench, request(tag++, 1, 0, 1)), STATUS_GRANTED, attempt, "offset 0, count 1");
+    expect_answer(read_back(bench, request(tag++, 2, 1, 1)), STATUS_GRANTED, attempt, "offset 1, count 1");
+    expect_answer(read_back(bench, request(tag++, 19, 691199, 1)), STATUS_GRANTED, attempt,
+                  "the last word of the last slot");
+    expect_answer(read_back(bench, request(tag++, 5, 691100, 100)), STATUS_GRANTED, attempt,
+                  "offset + count = 691,200");
+    expect_answer(read_back(bench, request(tag++, 6, 0, 0)), STATUS_GRANTED, attempt, "count 0: header only");
+    expect_answer(read_back(bench, request(tag++, 6, 691200, 0)), STATUS_GRANTED, attempt,
+                  "offset 691,200, count 0: header only");
+    expect_answer(read_back(bench, request(tag++, 7, 100, 1000)), STATUS_GRANTED, attempt, "offset 100, count 1000");
+    expect_answer(read_back(bench, request(tag++, 8, 63, 2)), STATUS_GRANTED, attempt, "two words across a burst");
+    expect_answer(read_back(bench, request(tag++, 9, 511, 1026)), STATUS_GRANTED, attempt,
+                  "offset 511, across two rows");
+    expect_answer(read_back(bench, request(tag++, 10, 12345, 54321)), STATUS_GRANTED, attempt,
+                  "offset 12,345, count 54,321");
+
+    // Read back the slot that the block reader is replaying
+    std::printf("readback: the slot under replay\n");
+    limit = bench.cycle() + 400000;
+    while (bench.cycle() < limit &&
+           !(bench.reading_frame() && !status_reading_back(top->store_status) && (top->store_status & 0x20)))
+        bench.step();
+    const uint32_t replayed = bench.reading_slot();
+    const size_t delivered_before = bench.delivered.size();
+    const uint64_t errors_before = bench.errors;
+    bench.send_readback(request(tag++, replayed, 0, frame_words));
+    bool overlap = false;
+    limit = bench.cycle() + 2000000;
+    const size_t answered_before = bench.answered.size();
+    while (bench.cycle() < limit && bench.answered.size() == answered_before) {
+        bench.step();
+        if (status_reading_back(top->store_status) && bench.reading_frame() && bench.reading_slot() == replayed)
+            overlap = true;
+    }
+    bench.run(200000);
+    const ReadbackAnswer shared = bench.answered.size() > answered_before ? bench.answered[answered_before]
+                                                                          : ReadbackAnswer();
+    check(overlap && shared.header && shared.header_right && shared.status == STATUS_GRANTED &&
+              shared.words == frame_words && shared.bad_words == 0 && bench.errors == errors_before &&
+              bench.delivered.size() > delivered_before,
+          "slot " + std::to_string(replayed) + " read back while the block reader replays it");
+
+    // Corrupt one word on the block reader's reads only, then read the slot both ways
+    std::printf("readback: one word corrupted on block reads, so one block reader error follows\n");
+    const uint32_t corrupted_slot = (replayed + 2) % CLIP_SLOTS;
+    const uint64_t errors_clean = bench.errors;
+    bench.model().corrupt_block_reads(corrupted_slot * bfm::SLOT_WORDS + 1234, 0x4);
+    Outcome clean = read_back(bench, request(tag++, corrupted_slot, 0, frame_words));
+    limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && bench.model().corrupted_reads() == 0) bench.step();
+    bench.run(20000);
+    bench.model().clear_corruption();
+    expect_answer(clean, STATUS_GRANTED, attempt, "a read-back of the slot is not corrupted");
+    check(bench.model().corrupted_reads() == 1 && bench.errors == errors_clean + 1,
+          "the block reader alone sees the corrupted word (" + std::to_string(bench.errors - errors_clean) +
+              " block reader errors)");
+
+    // Stop the host so that the FIFO fills, and check the reader waits for room
+    std::printf("readback: host stalled\n");
+    bench.readback_stalled = true;
+    bench.send_readback(request(tag++, 11, 0, 60000));
+    bench.run(30000);
+    const size_t filled = bench.readback_fifo_size();
+    bench.readback_stalled = false;
+    limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && !bench.answers.empty()) bench.step();
+    bench.run(100);
+    Outcome stalled = read_back(bench, request(tag++, 11, 60000, 10));
+    check(filled >= 900 && bench.answered.size() >= 2 && bench.answered[bench.answered.size() - 2].words == 60000 &&
+              bench.answered[bench.answered.size() - 2].bad_words == 0,
+          "a stalled host fills the FIFO (" + std::to_string(filled) + " entries) and no word is lost");
+    expect_answer(stalled, STATUS_GRANTED, attempt, "the next request after a stall");
+    check(bench.readback_offered_full == 0 && bench.readback_peak <= READBACK_DEPTH,
+          "no word offered to a full FIFO (" + std::to_string(bench.readback_offered_full) + ", peak " +
+              std::to_string(bench.readback_peak) + ")");
+
+    // Read a whole slot with a fast host
+    std::printf("readback: whole slot\n");
+    bench.readback_drain = 1.0;
+    uint64_t start = bench.cycle();
+    expect_answer(read_back(bench, request(tag++, 19, 0, bfm::SLOT_WORDS)), STATUS_GRANTED, attempt,
+                  "whole slot 19");
+    std::printf("readback: whole slot in %llu cycles\n", (unsigned long long)(bench.cycle() - start));
+    bench.readback_drain = 0.375;
+    check(!bench.protocol_error(), "no protocol error from one request at a time");
+
+    // Cut a read-back by the FIFO's reset exchange
+    std::printf("readback: FIFO reset exchange in mid read-back\n");
+    uint64_t aborts = bench.readback_abort, dones = bench.readback_done;
+    bench.send_readback(request(tag++, 13, 0, 200000));
+    const uint64_t words_before = bench.readback_words;
+    limit = bench.cycle() + 200000;
+    while (bench.cycle() < limit && bench.readback_words < words_before + 5000) bench.step();
+    bench.readback_exchange_for(40);
+    uint64_t abort_at = 0;
+    limit = bench.cycle() + 2000;
+    while (bench.cycle() < limit) {
+        bench.step();
+        if (!abort_at && bench.readback_abort > aborts) abort_at = bench.cycle();
+    }
+    bool released = !status_reading_back(top->store_status);
+    bench.run(5000);
+    check(abort_at > 0 && bench.readback_abort == aborts + 1 && bench.readback_done == dones && released,
+          "the exchange ends the read-back with rb_abort and releases the slot");
+    check(bench.readback_fifo_size() == 0 && bench.answers.empty(), "no word written after the cut");
+    expect_answer(read_back(bench, request(tag++, 13, 0, 1000)), STATUS_GRANTED, attempt,
+                  "the next request after the exchange");
+
+    // Send again as soon as a short exchange ends, while the cut read-back
+    // still waits for its bursts, as the host does after a link reset
+    std::printf("readback: request while a cut read-back drains\n");
+    aborts = bench.readback_abort;
+    bench.send_readback(request(tag++, 13, 0, 200000));
+    limit = bench.cycle() + 200000;
+    const uint64_t words_drain = bench.readback_words;
+    while (bench.cycle() < limit && bench.readback_words < words_drain + 3000) bench.step();
+    bench.readback_exchange_for(2);
+    const uint64_t cut_at = bench.cycle();
+    bench.send_readback(request(tag++, 13, 64, 700));
+    limit = bench.cycle() + 20000;
+    while (bench.cycle() < limit && bench.readback_abort == aborts) bench.step();
+    const uint64_t drained_at = bench.cycle();
+    limit = bench.cycle() + 200000;
+    while (bench.cycle() < limit && !bench.answers.empty()) bench.step();
+    bench.run(2000);
+    std::printf("readback: cut drained %llu cycles after the exchange began\n",
+                (unsigned long long)(drained_at - cut_at));
+    check(bench.readback_abort == aborts + 1 && bench.answers.empty() && !bench.protocol_error() &&
+              bench.answered.back().words == 700 && bench.answered.back().bad_words == 0,
+          "a request sent while a cut read-back drains is served after rb_abort");
+
+    // Cut a granted and a refused request before their header is taken
+    for (const bool granted : {true, false}) {
+        aborts = bench.readback_abort;
+        dones = bench.readback_done;
+        const uint64_t decisions = bench.readback_decisions;
+        bench.send_readback(request(tag++, granted ? 14 : 21, 0, 5000));
+        bench.run(3);
+        bench.readback_exchange_for(40);
+        bench.run(3000);
+        const bool ended = bench.readback_decisions == decisions + 1 && bench.readback_done == dones &&
+                           bench.readback_abort == aborts + (granted ? 1 : 0);
+        check(ended && bench.readback_fifo_size() == 0 && bench.answers.empty() &&
+                  !status_reading_back(top->store_status),
+              granted ? "an exchange before the header of a granted request ends it with rb_abort and no entry"
+                      : "an exchange before the header of a refused request ends it with no pulse and no entry");
+    }
+    expect_answer(read_back(bench, request(tag++, 14, 0, 100)), STATUS_GRANTED, attempt,
+                  "the next request after the cut headers");
+
+    // A request while the reader is busy is dropped and flagged
+    std::printf("readback: request while busy\n");
+    bench.send_readback(request(tag++, 12, 0, 30000));
+    limit = bench.cycle() + 20000;
+    while (bench.cycle() < limit && !status_reading_back(top->store_status)) bench.step();
+    bench.run(100);
+    const size_t answered_busy = bench.answered.size();
+    const uint64_t decisions_busy = bench.readback_decisions;
+    bench.send_readback(request(tag++, 14, 0, 100), false);
+    limit = bench.cycle() + 2000000;
+    while (bench.cycle() < limit && bench.answered.size() == answered_busy) bench.step();
+    bench.run(3000);
+    check(bench.protocol_error() && bench.answered.size() == answered_busy + 1 && bench.answers.empty() &&
+              bench.answered.back().words == 30000 && bench.answered.back().bad_words == 0 &&
+              bench.readback_decisions == decisions_busy && bench.readback_fifo_size() == 0,
+          "a request while busy is dropped, sets protocol_error, and the first answer completes");
+
+    // Enter clip record while a read-back holds a slot
+    std::printf("readback: clip record waits for the read-back\n");
+    bench.send_readback(request(tag++, 0, 0, 150000));
+    limit = bench.cycle() + 20000;
+    while (bench.cycle() < limit && !status_reading_back(top->store_status)) bench.step();
+    bench.mode = 2;
+    bench.replay_count = 1;
+    bool waited = true;
+    uint64_t clip_accepts = 0;
+    const size_t answered_wait = bench.answered.size();
+    limit = bench.cycle() + 2000000;
+    while (bench.cycle() < limit && bench.answered.size() == answered_wait) {
+        bench.step();
+        auto* root = top->rootp;
+        if (status_reading_back(top->store_status)) {
+            if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_decision &&
+                root->bvm_speed_bridge__DOT__u_writer__DOT__wr_accept)
+                ++clip_accepts;
+            if (status_attempt(top->store_status) != static_cast<uint32_t>(attempt)) waited = false;
+        }
+    }
+    bench.run(20);
+    const ReadbackAnswer& held = bench.answered.back();
+    check(waited && clip_accepts == 0 && (top->store_status & 3) == 2,
+          "no frame accepted and no attempt started while the read-back holds slot 0");
+    check(held.words == 150000 && held.bad_words == 0, "the read-back words are intact across the mode change");
+    check(status_attempt(top->store_status) == static_cast<uint32_t>(attempt + 1) &&
+              bench.last_attempt_cycle() >= bench.last_done_cycle() &&
+              bench.last_attempt_cycle() <= bench.last_done_cycle() + 2,
+          "the new attempt starts with the end of the read-back (done at " + std::to_string(bench.last_done_cycle()) +
+              ", attempt at " + std::to_string(bench.last_attempt_cycle()) + ")");
+    expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_RECORDING, -1,
+                  "a request during the new recording: refused 5");
+    attempt = record_clip(bench, 2000000);
+    check(attempt > 0 && clip_consecutive(bench, first), "second clip recorded");
+
+    // Reset the SDRAM domain after one and after two read-backs, then read the next clip back slot by slot
+    for (int reads = 1; reads <= 2; ++reads) {
+        std::printf("readback: SDRAM-domain reset after %d read-back%s\n", reads, reads > 1 ? "s" : "");
+        for (int r = 0; r < reads; ++r)
+            expect_answer(read_back(bench, request(tag++, 4 + r, 0, 1000)), STATUS_GRANTED, attempt,
+                          "read-back before the reset");
+        bench.reset(true);
+        bench.run(30);
+        bench.reset(false);
+        wait_for_init(bench, "readback");
+        expect_answer(read_back(bench, request(tag++, 4, 0, 16)), STATUS_RECORDING, -1,
+                      "clip record again after the reset: refused 5");
+        const int next = record_clip(bench, 2000000);
+        check(next == attempt + 1 && clip_consecutive(bench, first),
+              "a new clip recorded after the reset (attempt " + std::to_string(next) + ")");
+        attempt = next;
+        bench.readback_drain = 1.0;
+        bool every = true;
+        for (uint32_t k = 0; k < CLIP_SLOTS; ++k) {
+            Outcome o = read_back(bench, request(tag++, k, 0, frame_words));
+            const ReadbackAnswer& a = o.answer;
+            every = every && o.ended && a.header_right && a.status == STATUS_GRANTED && a.words == frame_words &&
+                    a.bad_words == 0 && a.attempt == static_cast<uint32_t>(attempt) && o.done == 1 &&
+                    !o.holding_after;
+        }
+        bench.readback_drain = 0.375;
+        check(every, "every slot of the new clip read back whole, with its own tag and attempt");
+    }
+
+    // SDRAM-domain reset in mid read-back
+    std::printf("readback: SDRAM-domain reset in mid read-back\n");
+    bench.mode = 0;
+    bench.run(10);
+    bench.send_readback(request(tag++, 15, 0, 100000));
+    limit = bench.cycle() + 100000;
+    const uint64_t words_mid = bench.readback_words;
+    while (bench.cycle() < limit && bench.readback_words < words_mid + 3000) bench.step();
+    const bool midway = status_reading_back(top->store_status);
+    bench.reset(true);
+    bench.run(30);
+    bench.reset(false);
+    wait_for_init(bench, "readback");
+    check(midway && !status_reading_back(top->store_status) && bench.readback_fifo_size() == 0 &&
+              bench.answers.empty(),
+          "the reset cuts the read-back and drops its slot");
+    expect_answer(read_back(bench, request(tag++, 15, 0, 16)), STATUS_NO_CLIP, -1,
+                  "after the reset the clip is gone: refused 6");
+
+    bench.report_errors();
+    check(bench.errors == 1, "every block reader word and tag matches, but the corrupted one");
+    check(bench.readback_errors == 0, "every read-back entry matches (" + std::to_string(bench.readback_words) +
+                                          " words checked)");
+    check(!bench.port_in_reset_error, "no port open while in reset");
+    check(bench.readback_offered_closed == 0, "no entry offered while the FIFO is not open");
+    check(bench.model().unnoted_reads() == 0,
+          "every READ paired with its client (" + std::to_string(bench.model().unnoted_reads()) + " not)");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    encoded_frames = false;
+}
+
+// Continuous mode at the 1080p line rate with the block reader at its rate and
+// a read-back at the FT600 rate beside it
+void readback_bandwidth_test(int frames_wanted) {
+    std::printf("continuous mode at 1080p line rate with a read-back running\n");
+    encoded_frames = true;
+    Bench bench(13, "readback_bandwidth");
+    auto* top = bench.top();
+    bench.mode = 2;
+    bench.replay_count = 1;
+    bench.slot_low = 0;
+    bench.slot_high = 22;
+    bench.attempt = -1;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.ready_chance = 1.0;
+    for (uint32_t k = 0; k < CLIP_SLOTS; ++k) {
+        bench.model().fill_slot(k);
+        bench.slot_filled[k] = true;
+    }
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+    wait_for_init(bench, "readback_bandwidth");
+
+    // Record a small clip to read back, then let its replay end
+    std::printf("readback_bandwidth: recording a 240x240 clip\n");
+    const int attempt = record_clip(bench, 2000000);
+    uint64_t limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit && !status_replay_finished(top->store_status)) bench.step();
+    bench.max_frames = bench.frames.size();
+    while (bench.source_frame() >= 0) bench.step();
+    bench.run(1000);
+    check(attempt > 0, "clip recorded");
+
+    // Switch to continuous 1080p at line rate
+    const size_t first_hd = bench.frames.size();
+    top->width = 1920;
+    top->height = 1080;
+    bench.width = 1920;
+    bench.height = 1080;
+    bench.pace = Pace::LINE_RATE;
+    bench.drain_period = 8;
+    bench.max_frames = SIZE_MAX;
+    bench.mode = 1;
+    bench.run(20);
+    const size_t delivered_small = bench.delivered.size();
+    bench.capture_max = 0;
+    bench.writer_wait_max = 0;
+
+    const uint64_t start = bench.cycle();
+    const uint64_t edges_start = bench.model().data_edges();
+    const uint64_t words_start = bench.readback_words;
+    const uint64_t cycles = static_cast<uint64_t>(frames_wanted) * 2200 * 1125 * 800 / 891;
+    std::printf("readback_bandwidth: running %llu cycles\n", (unsigned long long)cycles);
+    uint32_t tag = 0, slot = 0;
+    uint64_t requests = 0;
+    for (uint64_t n = 0; n < cycles; ++n) {
+        if (bench.answers.empty() && !status_reading_back(top->store_status)) {
+            bench.send_readback(request(tag++, slot, 0, bfm::SLOT_WORDS));
+            slot = (slot + 1) % CLIP_SLOTS;
+            ++requests;
+        }
+        bench.step();
+        if (n % 2000000 == 0 && n)
+            std::printf("readback_bandwidth: %llu cycles, %zu frames delivered, %llu words read back\n",
+                        (unsigned long long)n, bench.delivered.size(),
+                        (unsigned long long)(bench.readback_words - words_start));
+    }
+    const uint64_t span = bench.cycle() - start;
+    const double occupancy = double(bench.model().data_edges() - edges_start) / span;
+    const double rate = double(bench.readback_words - words_start) * 4 / (span * 7.5e-9) / 1e6;
+    std::printf("readback_bandwidth: %zu frames captured, %zu delivered, %llu stored\n", bench.frames.size(),
+                bench.delivered.size(), (unsigned long long)top->frames_stored);
+    std::printf("readback_bandwidth: %llu read-backs started, %llu words read back, %.1f MB/s\n",
+                (unsigned long long)requests, (unsigned long long)(bench.readback_words - words_start), rate);
+    std::printf("readback_bandwidth: data bus occupancy %.1f%% of %llu cycles\n", occupancy * 100,
+                (unsigned long long)span);
+    std::printf("readback_bandwidth: peak words in the capture FIFO %zu\n", bench.capture_max);
+    std::printf("readback_bandwidth: longest writer burst wait %llu cycles (%.2f us)\n",
+                (unsigned long long)bench.writer_wait_max, bench.writer_wait_max * 7.5e-3);
+    std::printf("readback_bandwidth: %llu refreshes, longest gap %.3f us\n",
+                (unsigned long long)bench.model().refreshes(), bench.model().longest_refresh_gap_ps() / 1e6);
+    bench.report_errors();
+    check(!bench.capture_overflow, "capture FIFO never overflows beside a read-back");
+    check(bench.writer_wait_max <= 85, "writer granted within one transfer and one refresh (85 cycles)");
+    bool whole_hd = false;
+    for (size_t k = delivered_small; k < bench.delivered.size(); ++k) whole_hd |= bench.delivered[k] >= first_hd;
+    check(bench.errors == 0 && whole_hd, "a whole 1080p frame delivered beside a read-back, every word and tag");
+    check(top->frames_stored >= 1, "a 1080p frame stored beside a read-back");
+    check(bench.readback_errors == 0 && bench.readback_words - words_start > 1000000,
+          "every read-back word matches at 1080p");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    encoded_frames = false;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1080,6 +1901,8 @@ int main(int argc, char** argv) {
     bool bandwidth = false;
     bool clip = false;
     bool continuous = true;
+    bool readback = false;
+    bool readback_bandwidth = false;
     int frames = 3;
     uint32_t seed = 7;
     uint32_t width = 240, height = 240;
@@ -1091,6 +1914,9 @@ int main(int argc, char** argv) {
         if (!std::strcmp(argv[i], "--clip")) clip = true;
         if (!std::strcmp(argv[i], "--clip-only")) clip = true, continuous = false;
         if (!std::strncmp(argv[i], "--frames=", 9)) frames = std::atoi(argv[i] + 9);
+        if (!std::strcmp(argv[i], "--readback")) readback = true;
+        if (!std::strcmp(argv[i], "--readback-only")) readback = true, continuous = false;
+        if (!std::strcmp(argv[i], "--readback-bandwidth")) readback_bandwidth = true, continuous = false;
     }
 
     if (continuous) continuous_test(seed, width, height);
@@ -1099,6 +1925,8 @@ int main(int argc, char** argv) {
         board_reset_test(seed);
     }
     if (bandwidth) bandwidth_test(frames);
+    if (readback) readback_test(seed);
+    if (readback_bandwidth) readback_bandwidth_test(frames);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -21,6 +21,12 @@ struct Inputs {
     bool rd_req = false;
     bool rd_done = false;
     bool rd_abort = false;
+    bool rb_req = false;
+    int rb_slot = 0;
+    bool rb_slot_beyond = false;
+    bool rb_range_beyond = false;
+    bool rb_done = false;
+    bool rb_abort = false;
 };
 
 struct Outputs {
@@ -34,6 +40,10 @@ struct Outputs {
     int rd_attempt = 0;
     int rd_frame_number = 0;
     bool rd_restart = false;
+    bool rb_decision = false;
+    bool rb_grant = false;
+    int rb_status = 0;
+    int rb_attempt = 0;
     uint32_t status = 0;
     bool frames_stored = false;
     bool frames_read = false;
@@ -59,6 +69,7 @@ public:
         Outputs next = out_;
         next.wr_decision = false;
         next.rd_grant = false;
+        next.rb_decision = false;
         const bool was_reading = reader_busy_;
         const bool was_writing = writer_busy_;
         const int held_slot = writer_slot_;
@@ -87,7 +98,7 @@ public:
                 } else {
                     phase_ = (phase_ + 1) % 3;
                 }
-            } else if (mode_ == kRecord && recorded_ != kClipSlots) {
+            } else if (mode_ == kRecord && recorded_ != kClipSlots && !entry_waiting_) {
                 if (!(recorded_ == 0 && reader_busy_ && reader_slot_ < kClipSlots)) {
                     accepted = true;
                     slot = recorded_;
@@ -107,6 +118,30 @@ public:
             next.wr_frame_number = frame_count_;
             frame_count_ = (frame_count_ + 1) & 0xFFFF;
         }
+
+        // Decide the read-back request taken in the previous cycle, from
+        // registers like a frame start. A recording, or an entry into clip
+        // record that waits, refuses it first.
+        const bool held_before = readback_busy_;
+        const bool decision_out = out_.rb_decision;
+        if (readback_pending_) {
+            int status = 0;
+            if (mode_ == kRecord && (recorded_ != kClipSlots || entry_waiting_)) status = 5;
+            else if (recorded_ != kClipSlots) status = 6;
+            else if (readback_request_.rb_slot_beyond || readback_request_.rb_slot >= kClipSlots) status = 7;
+            else if (readback_request_.rb_range_beyond) status = 8;
+            next.rb_decision = true;
+            next.rb_grant = status == 0;
+            next.rb_status = status;
+            next.rb_attempt = attempt_;
+            if (status == 0) readback_busy_ = true;
+        }
+
+        // Take a new request only with none pending, none held and no decision out
+        if (in.rb_req && held_before && !decision_out) error_ = true;
+        const bool take = in.rb_req && !readback_pending_ && !held_before && !decision_out;
+        readback_pending_ = take;
+        if (take) readback_request_ = in;
 
         // Grant the reader a slot. A grant continues the chain of the last one
         // in this mode and attempt if that read ended whole and the frame is
@@ -164,11 +199,19 @@ public:
             phase_ = 0;
             newest_valid_ = false;
             newest_fresh_ = false;
+            // Empty the clip at once on entering clip record, but start the
+            // attempt only when no read-back holds the clip
+            entry_waiting_ = false;
             if (mode_ == kRecord) {
-                attempt_ = next_attempt(attempt_);
                 recorded_ = 0;
+                if (readback_busy_) entry_waiting_ = true;
+                else attempt_ = next_attempt(attempt_);
             }
             last_ = Last{};
+        } else if (entry_waiting_ && !readback_busy_) {
+            // Start the attempt that waited, in the cycle after the read-back ended
+            entry_waiting_ = false;
+            attempt_ = next_attempt(attempt_);
         }
 
         // Close the writer's frame, the one held before this cycle's decision
@@ -228,6 +271,11 @@ public:
             reader_busy_ = false;
         }
 
+        // Close the read-back, last of the events of a cycle
+        if ((in.rb_done || in.rb_abort) && !readback_busy_) error_ = true;
+        if (in.rb_done && in.rb_abort) error_ = true;
+        if (in.rb_done || in.rb_abort) readback_busy_ = false;
+
         next.frames_stored = in.wr_done && was_writing && !in.wr_abort;
         next.frames_read = in.rd_done && was_reading && !in.rd_abort;
         // Compare a new replay count two cycles after it arrives
@@ -252,7 +300,7 @@ private:
         const uint32_t shown = passes_ > 63 ? 63 : passes_;
         return uint32_t(mode_) | uint32_t(recorded_ == kClipSlots) << 2
                | uint32_t(replay_done_) << 3 | uint32_t(writer_busy_) << 4
-               | uint32_t(reader_busy_) << 5 | uint32_t(error_) << 6
+               | uint32_t(reader_busy_) << 5 | uint32_t(error_) << 6 | uint32_t(readback_busy_) << 7
                | uint32_t(attempt_) << 8 | uint32_t(recorded_) << 16
                | uint32_t(replay_slot_) << 21 | shown << 26;
     }
@@ -285,6 +333,10 @@ private:
     int reader_slot_ = 0;
     bool reader_stale_ = false;
     bool error_ = false;
+    bool readback_pending_ = false;
+    Inputs readback_request_;
+    bool readback_busy_ = false;
+    bool entry_waiting_ = false;
     Outputs out_;
 };
 

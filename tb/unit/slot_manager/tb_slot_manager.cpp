@@ -94,6 +94,12 @@ public:
         dut_->rd_req = in.rd_req;
         dut_->rd_done = in.rd_done;
         dut_->rd_abort = in.rd_abort;
+        dut_->rb_req = in.rb_req;
+        dut_->rb_slot = in.rb_slot;
+        dut_->rb_slot_beyond = in.rb_slot_beyond;
+        dut_->rb_range_beyond = in.rb_range_beyond;
+        dut_->rb_done = in.rb_done;
+        dut_->rb_abort = in.rb_abort;
         dut_->rst = in.rst;
         dut_->rst_board = in.rst_board;
         dut_->clk = 0;
@@ -108,12 +114,15 @@ public:
         const bool reset = in.rst || in.rst_board;
         if (!reset) observe_attempt();
         if (!reset) observe_grant();
+        if (!reset) observe_readback_decision();
         observe_inputs();
         if (!reset) observe_decision();
+        if (!reset) observe_readback_state();
         if (use_reference && !reset) compare();
 
         in.wr_start = in.wr_done = in.wr_abort = false;
         in.rd_done = in.rd_abort = false;
+        in.rb_done = in.rb_abort = false;
         dut_->clk = 0;
         dut_->eval();
     }
@@ -127,10 +136,16 @@ public:
     bool clip_complete() const { return out.status & 4; }
     bool replay_finished() const { return out.status & 8; }
     bool protocol_error() const { return out.status & 64; }
+    bool reading_back() const { return out.status & 128; }
+    int mode_in_force() const { return out.status & 3; }
     int grants() const { return grants_; }
     int restarts() const { return restarts_; }
     int accepts() const { return accepts_; }
     int completions() const { return completions_; }
+    int readback_grants() const { return readback_grants_; }
+    int readback_refusals() const { return readback_refusals_; }
+    int refusals(int status) const { return refusals_by_status_[status & 15]; }
+    int entry_waits() const { return entry_waits_; }
 
     // Writer and reader steps for directed tests
     Outputs start_frame() {
@@ -178,6 +193,28 @@ public:
         tick();
     }
 
+    // Ask for a read-back as the reader does: the request stays up until the decision
+    Outputs readback(int slot, bool slot_beyond = false, bool range_beyond = false, int limit = 10) {
+        in.rb_req = true;
+        in.rb_slot = slot & 0x1F;
+        in.rb_slot_beyond = slot_beyond;
+        in.rb_range_beyond = range_beyond;
+        for (int i = 0; i < limit; i++) {
+            tick();
+            if (out.rb_decision) break;
+        }
+        in.rb_req = false;
+        check(out.rb_decision, "read-back decided", "slot " + std::to_string(slot));
+        Outputs decision = out;
+        tick();
+        return decision;
+    }
+
+    void end_readback(bool abort) {
+        (abort ? in.rb_abort : in.rb_done) = true;
+        tick();
+    }
+
     void set_mode(int mode, int count = 0) {
         in.mode = mode;
         in.replay_count = count;
@@ -205,9 +242,10 @@ private:
         for (uint64_t i = cycle - depth; i < cycle; i++) {
             const Inputs& h = history_[i % history_.size()];
             std::printf("    edge %llu: rst %d mode %d count %d start %d done %d abort %d req %d "
-                        "rd_done %d rd_abort %d\n",
+                        "rd_done %d rd_abort %d rb_req %d slot %d flags %d%d rb_done %d rb_abort %d\n",
                         (unsigned long long)(i + 1), h.rst, h.mode, h.replay_count, h.wr_start,
-                        h.wr_done, h.wr_abort, h.rd_req, h.rd_done, h.rd_abort);
+                        h.wr_done, h.wr_abort, h.rd_req, h.rd_done, h.rd_abort, h.rb_req, h.rb_slot,
+                        h.rb_slot_beyond, h.rb_range_beyond, h.rb_done, h.rb_abort);
         }
     }
 
@@ -225,6 +263,10 @@ private:
         out.status = dut_->status;
         out.frames_stored = dut_->frames_stored;
         out.frames_read = dut_->frames_read;
+        out.rb_decision = dut_->rb_decision;
+        out.rb_grant = dut_->rb_grant;
+        out.rb_status = dut_->rb_status;
+        out.rb_attempt = dut_->rb_attempt;
     }
 
     void compare() {
@@ -238,7 +280,12 @@ private:
                       expect.wr_decision, expect.wr_accept, expect.wr_slot, expect.wr_attempt,
                       expect.wr_frame_number, expect.rd_grant, expect.rd_slot, expect.rd_attempt,
                       expect.rd_frame_number, expect.rd_restart, expect.status);
+        char more[160];
+        std::snprintf(more, sizeof more, ", dut rb %d/%d status %d att %d, ref rb %d/%d status %d att %d",
+                      out.rb_decision, out.rb_grant, out.rb_status, out.rb_attempt, expect.rb_decision,
+                      expect.rb_grant, expect.rb_status, expect.rb_attempt);
         bool same = out.wr_decision == expect.wr_decision && out.rd_grant == expect.rd_grant
+                    && out.rb_decision == expect.rb_decision
                     && out.status == expect.status && out.frames_stored == expect.frames_stored
                     && out.frames_read == expect.frames_read;
         if (out.wr_decision)
@@ -248,7 +295,10 @@ private:
         if (out.rd_grant)
             same = same && out.rd_slot == expect.rd_slot && out.rd_attempt == expect.rd_attempt
                    && out.rd_frame_number == expect.rd_frame_number && out.rd_restart == expect.rd_restart;
-        check(same, "outputs match the reference", text);
+        if (out.rb_decision)
+            same = same && out.rb_grant == expect.rb_grant && out.rb_status == expect.rb_status
+                   && (!out.rb_grant || out.rb_attempt == expect.rb_attempt);
+        check(same, "outputs match the reference", std::string(text) + more);
     }
 
     // Track what the inputs do at this edge
@@ -274,6 +324,9 @@ private:
             blocked_ = 0;
             previous_ = Previous{};
             epoch_++;
+            readback_slot_ = -1;
+            readback_open_ = false;
+            readback_was_req_ = false;
             return;
         }
 
@@ -331,6 +384,66 @@ private:
             starts_++;
             pending_capture_ = captures_;
         }
+
+        // Follow the read-back request and its end
+        if ((in.rb_done || in.rb_abort) && readback_slot_ >= 0) readback_slot_ = -1;
+        if (in.rb_req && !readback_was_req_) {
+            readback_open_ = true;
+            readback_fields_ = in;
+        }
+        readback_was_req_ = in.rb_req;
+    }
+
+    // Check a read-back decision made at this edge against the state before it
+    void observe_readback_decision() {
+        if (!out.rb_decision) return;
+        const Inputs& asked = readback_fields_;
+        check(readback_open_, "read-back decision only for an open request");
+        readback_open_ = false;
+        if (!out.rb_grant) {
+            readback_refusals_++;
+            const int status = out.rb_status;
+            refusals_by_status_[status & 15]++;
+            check(status == 5 || status == 6 || status == 7 || status == 8, "refusal status is 5 to 8",
+                  std::to_string(status));
+            check(status != 7 || asked.rb_slot_beyond || asked.rb_slot >= kClipSlots,
+                  "refused 7 only for a slot beyond the clip");
+            check(status != 8 || (asked.rb_range_beyond && !asked.rb_slot_beyond),
+                  "refused 8 only for a range beyond the slot, after the slot check");
+            return;
+        }
+        readback_grants_++;
+        const int s = asked.rb_slot;
+        check(out.rb_status == 0, "granted status is 0");
+        check(!asked.rb_slot_beyond && !asked.rb_range_beyond && s < kClipSlots,
+              "read-back granted only for a slot and range in the clip");
+        check(readback_slot_ < 0, "read-back granted a second slot");
+        check(write_.slot != s, "never read back while written", "slot " + std::to_string(s));
+        check(out.rb_attempt == status_attempt(), "read-back names the current attempt");
+        const Content& first = content_[0];
+        bool clip = true;
+        for (int k = 0; k < kClipSlots; k++) {
+            const Content& c = content_[k];
+            clip = clip && c.whole && c.attempt == out.rb_attempt && c.capture == first.capture + k
+                   && c.breaks == first.breaks;
+        }
+        check(clip, "read-back granted only on a complete clip of the named attempt");
+        readback_slot_ = s;
+        readback_attempt_ = out.rb_attempt;
+    }
+
+    // Check the state after this edge while a read-back holds a slot
+    void observe_readback_state() {
+        check(reading_back() == (readback_slot_ >= 0), "STORE_STATUS bit 7 while a read-back holds a slot");
+        const bool waiting = mode_in_force() == kRecord && reading_back() && status_recorded() == 0;
+        if (waiting && !was_waiting_) entry_waits_++;
+        was_waiting_ = waiting;
+        if (readback_slot_ < 0) return;
+        check(write_.slot != readback_slot_, "no slot under read-back given to the writer",
+              "slot " + std::to_string(readback_slot_));
+        check(write_.slot < 0 || write_.slot >= kClipSlots, "no clip slot given to the writer during a read-back",
+              "slot " + std::to_string(write_.slot));
+        check(status_attempt() == readback_attempt_, "no recording attempt starts while a read-back holds a slot");
     }
 
     // Follow the attempt in STORE_STATUS, which steps by one and survives an SDRAM-domain reset
@@ -472,6 +585,16 @@ private:
     std::array<bool, 256> retired_{};
     uint64_t epoch_ = 0;
     bool was_complete_ = false;
+    int readback_slot_ = -1;
+    int readback_attempt_ = 0;
+    bool readback_open_ = false;
+    bool readback_was_req_ = false;
+    Inputs readback_fields_;
+    int readback_grants_ = 0;
+    int readback_refusals_ = 0;
+    std::array<int, 16> refusals_by_status_{};
+    int entry_waits_ = 0;
+    bool was_waiting_ = false;
     int grants_ = 0;
     int restarts_ = 0;
     int accepts_ = 0;
@@ -498,6 +621,8 @@ public:
             bench_.sdram_reset(pick(1, 4));
             writer_ = Writer::Idle;
             reader_ = Reader::Idle;
+            readback_ = Readback::Idle;
+            in.rb_req = false;
             count_ = pick(0, 3);
             read_count_ = 0;
             return;
@@ -542,6 +667,28 @@ public:
         }
         in.rd_req = reader_ == Reader::Idle && fifo_reset_ == 0 && !in.rd_done && !in.rd_abort;
 
+        // Drive the read-back reader: one request at a time, held until its decision
+        switch (readback_) {
+        case Readback::Idle:
+            if (readback_count_-- <= 0 && chance(0.01)) {
+                readback_ = Readback::Asking;
+                in.rb_req = true;
+                in.rb_slot_beyond = chance(0.1);
+                in.rb_slot = in.rb_slot_beyond ? pick(0, 31) : pick(0, kClipSlots - 1);
+                in.rb_range_beyond = chance(0.1);
+            }
+            break;
+        case Readback::Asking:
+            break;
+        case Readback::Holding:
+            if (readback_count_-- <= 0) {
+                (chance(0.1) ? in.rb_abort : in.rb_done) = true;
+                readback_ = Readback::Idle;
+                readback_count_ = 2;
+            }
+            break;
+        }
+
         bench_.tick();
 
         // Take decisions and grants seen after the edge
@@ -553,11 +700,19 @@ public:
             reader_ = Reader::Reading;
             read_count_ = chance(0.1) ? pick(30, 120) : pick(2, 24);
         }
+        // Drop the request in the cycle of its decision, as the reader does, and
+        // leave it low for the reader's header cycles at least
+        if (readback_ == Readback::Asking && out.rb_decision) {
+            in.rb_req = false;
+            readback_ = out.rb_grant ? Readback::Holding : Readback::Idle;
+            readback_count_ = out.rb_grant ? (chance(0.4) ? pick(100, 800) : pick(1, 40)) : 2;
+        }
     }
 
 private:
     enum class Writer { Idle, Wait, Writing, Skipping };
     enum class Reader { Idle, Reading };
+    enum class Readback { Idle, Asking, Holding };
 
     bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
     int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random_); }
@@ -566,6 +721,8 @@ private:
     std::mt19937 random_;
     Writer writer_ = Writer::Idle;
     Reader reader_ = Reader::Idle;
+    Readback readback_ = Readback::Idle;
+    int readback_count_ = 0;
     int count_ = 0;
     int read_count_ = 0;
     int fifo_reset_ = 0;
@@ -953,8 +1110,13 @@ void random_traffic(Bench& b, uint32_t seed) {
                 "mode " + std::to_string(mode));
         b.check(!b.protocol_error(), "no protocol error from well-behaved agents");
     }
-    std::printf("    seed %u: %d frames stored, %d grants (%d restarted), %d clips completed\n", seed,
-                b.accepts(), b.grants(), b.restarts(), b.completions());
+    std::printf("    seed %u: %d frames stored, %d grants (%d restarted), %d clips completed, "
+                "%d read-backs granted, refused %d/%d/%d/%d with 5/6/7/8, %d entries into clip record waited\n",
+                seed, b.accepts(), b.grants(), b.restarts(), b.completions(), b.readback_grants(), b.refusals(5),
+                b.refusals(6), b.refusals(7), b.refusals(8), b.entry_waits());
+    b.check(b.readback_grants() > 0 && b.refusals(5) > 0 && b.refusals(6) > 0 && b.refusals(7) > 0
+                && b.refusals(8) > 0 && b.entry_waits() > 0,
+            "random read-backs reach every decision and an entry that waits");
 }
 
 // Chain restart. Each case states the restart bit it expects on every grant.
@@ -1250,6 +1412,426 @@ void restart_same_cycle_events(Bench& b) {
     expect_restart(b, read_frame(b), true, "the frame after the cut restarts");
 }
 
+// Clip read-back. Each case states the decision it expects on every request.
+
+void expect_refusal(Bench& b, const Outputs& decision, int status, const char* what) {
+    b.check(decision.rb_decision && !decision.rb_grant && decision.rb_status == status, what,
+            "grant " + std::to_string(decision.rb_grant) + ", status " + std::to_string(decision.rb_status));
+}
+
+void expect_readback_grant(Bench& b, const Outputs& decision, int attempt, const char* what) {
+    b.check(decision.rb_decision && decision.rb_grant && decision.rb_status == 0 && decision.rb_attempt == attempt,
+            what,
+            "grant " + std::to_string(decision.rb_grant) + ", status " + std::to_string(decision.rb_status)
+                + ", attempt " + std::to_string(decision.rb_attempt) + ", expected " + std::to_string(attempt));
+}
+
+// Record a whole clip and give its attempt
+int record_clip(Bench& b) {
+    b.set_mode(kRecord, 0);
+    for (int k = 0; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete(), "clip complete");
+    return b.status_attempt();
+}
+
+// Grant a read-back of one slot and end it, checking bit 7 on the way
+void read_back_slot(Bench& b, int slot, int attempt, const char* what, bool abort = false) {
+    Outputs decision = b.readback(slot);
+    expect_readback_grant(b, decision, attempt, what);
+    b.check(b.reading_back(), "STORE_STATUS bit 7 set from the grant");
+    b.run(5);
+    b.end_readback(abort);
+    b.check(!b.reading_back(), "STORE_STATUS bit 7 clear after the read-back ends");
+}
+
+void readback_no_clip(Bench& b) {
+    expect_refusal(b, b.readback(0), 6, "idle after reset: no clip, refused 6");
+    expect_refusal(b, b.readback(20, true, true), 6, "no clip comes ahead of slot and range beyond");
+    b.set_mode(kContinuous);
+    store_ring(b);
+    expect_refusal(b, b.readback(3), 6, "continuous, no clip: refused 6");
+    b.set_mode(kReplay, 0);
+    expect_refusal(b, b.readback(3, false, true), 6, "replay, no clip: refused 6");
+    b.set_mode(kRecord, 0);
+    expect_refusal(b, b.readback(0), 5, "clip record, nothing recorded: refused 5");
+    for (int k = 0; k < kClipSlots - 1; k++) b.store_frame();
+    expect_refusal(b, b.readback(0), 5, "clip record, 19 of 20 slots recorded: refused 5");
+    expect_refusal(b, b.readback(25 & 0x1F, true, true), 5, "recording comes ahead of slot and range beyond");
+
+    // Leave clip record before the clip is complete, which drops it
+    b.set_mode(kIdle);
+    b.run(2);
+    expect_refusal(b, b.readback(0), 6, "an unfinished clip left behind: refused 6");
+    b.check(b.readback_grants() == 0, "nothing granted");
+}
+
+void readback_every_mode(Bench& b) {
+    const int attempt = record_clip(b);
+    read_back_slot(b, 0, attempt, "clip record after completion: granted");
+    read_back_slot(b, 19, attempt, "clip record after completion, slot 19: granted");
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    read_back_slot(b, 7, attempt, "clip replay: granted");
+    b.set_mode(kIdle);
+    b.run(2);
+    read_back_slot(b, 12, attempt, "idle with a valid clip: granted");
+    b.set_mode(kContinuous);
+    b.run(2);
+    store_ring(b);
+    read_back_slot(b, 3, attempt, "continuous with a valid clip: granted");
+    read_frame(b);
+    read_back_slot(b, 4, attempt, "continuous, aborted by the reader: granted", true);
+
+    // Enter clip record with no read-back held, which starts the new attempt at once
+    b.set_mode(kRecord, 0);
+    b.run(2);
+    b.check(b.status_attempt() == attempt + 1, "new attempt at once with no read-back held");
+    expect_refusal(b, b.readback(3), 5, "the new recording: refused 5");
+    b.store_frame();
+    expect_refusal(b, b.readback(0), 5, "the new recording, slot 0 written: refused 5");
+}
+
+void readback_refusal_order(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_refusal(b, b.readback(20, true, false), 7, "slot 20: refused 7");
+    expect_refusal(b, b.readback(0, true, false), 7, "slot field 0 with slot beyond (slot word 32): refused 7");
+    expect_refusal(b, b.readback(31, true, true), 7, "slot beyond comes ahead of range beyond");
+    expect_refusal(b, b.readback(20, false, false), 7, "slot field 20 without the flag: refused 7");
+    expect_refusal(b, b.readback(5, false, true), 8, "range beyond: refused 8");
+    expect_refusal(b, b.readback(19, false, true), 8, "range beyond in slot 19: refused 8");
+    read_back_slot(b, 5, attempt, "the same slot in range: granted");
+    b.check(b.readback_refusals() == 6, "every refusal counted");
+}
+
+// A read-back and the block reader on one slot at once
+void readback_beside_block_reader(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    read_frame(b);
+    read_frame(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == 2, "block reader on slot 2");
+    Outputs decision = b.readback(2);
+    expect_readback_grant(b, decision, attempt, "read-back of the slot under replay: granted");
+    b.check((b.out.status & 0xA0) == 0xA0, "both hold slot 2 (STORE_STATUS bits 5 and 7)");
+    b.end_read(false);
+    b.check(b.reading_back(), "read-back still held after the block reader ends");
+    grant = b.request();
+    b.check(grant.rd_slot == 3, "replay moves on while the read-back holds slot 2");
+    b.end_readback(false);
+    b.end_read(false);
+    decision = b.readback(3);
+    expect_readback_grant(b, decision, attempt, "read-back granted again");
+    grant = b.request();
+    b.check(grant.rd_slot == 4, "block reader granted while a read-back holds another slot");
+    b.end_read(false);
+    b.end_readback(false);
+}
+
+// Enter clip record while a read-back holds the clip, ending it with done or abort
+void readback_record_entry_waits(Bench& b, bool abort) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_readback_grant(b, b.readback(0), attempt, "read-back of slot 0 granted");
+    b.set_mode(kRecord, 0);
+    b.run(3);
+    b.check(b.mode_in_force() == kRecord, "the mode change is taken at once");
+    b.check(b.status_attempt() == attempt, "the new attempt waits for the read-back");
+    for (int i = 0; i < 3; i++) {
+        Outputs refused = b.start_frame();
+        b.check(refused.wr_decision && !refused.wr_accept, "frame starts refused while the entry waits");
+        b.run(3);
+    }
+    b.check(b.status_attempt() == attempt, "still waiting after three refused starts");
+    b.end_readback(abort);
+    b.check(b.status_attempt() == attempt, "the read-back ends at this edge and the attempt is unchanged");
+    b.tick();
+    b.check(b.status_attempt() == attempt + 1, "the new attempt starts in the cycle after the read-back ends",
+            std::to_string(b.status_attempt()));
+    Outputs first = b.store_frame();
+    b.check(first.wr_accept && first.wr_slot == 0 && first.wr_attempt == attempt + 1,
+            "the first frame of the new attempt goes to slot 0");
+    for (int k = 1; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete() && b.status_attempt() == attempt + 1, "the new clip completes");
+}
+
+void cex_readback_record_entry_waits(Bench& b) { readback_record_entry_waits(b, false); }
+void readback_record_entry_waits_abort(Bench& b) { readback_record_entry_waits(b, true); }
+
+// STORE_STATUS while the entry waits: mode 2, the clip's attempt, nothing
+// recorded, the clip not complete and bit 7 set
+void readback_record_entry_status(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kIdle);
+    b.run(2);
+    expect_readback_grant(b, b.readback(4), attempt, "read-back granted in idle mode");
+    b.set_mode(kRecord, 0);
+    b.run(3);
+    const uint32_t status = b.out.status;
+    b.check((status & 3) == kRecord && b.status_attempt() == attempt && b.status_recorded() == 0
+                && !b.clip_complete() && b.reading_back(),
+            "STORE_STATUS while the entry waits", "status " + std::to_string(status));
+    b.run(50);
+    b.check(b.out.status == status, "STORE_STATUS holds while the entry waits");
+    b.end_readback(false);
+    expect_refusal(b, b.readback(4), 5, "a request after the end meets the recording: refused 5");
+    b.check(b.status_attempt() == attempt + 1, "new attempt started");
+}
+
+// The mode change into clip record is taken in the cycle that a read-back is
+// granted, so the grant is held when the change is taken and the entry waits
+void readback_grant_beside_record_entry(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(3);
+    b.in.rb_req = true;
+    b.in.rb_slot = 3;
+    b.in.rb_slot_beyond = b.in.rb_range_beyond = false;
+    b.in.mode = kRecord;
+    b.tick();
+    b.tick();
+    b.in.rb_req = false;
+    expect_readback_grant(b, b.out, attempt, "granted in the cycle that clip record is entered");
+    b.check(b.mode_in_force() == kRecord && b.reading_back() && b.status_attempt() == attempt
+                && b.status_recorded() == 0,
+            "the mode change is taken, and the entry waits for the grant of its own cycle");
+    b.run(10);
+    b.check(b.status_attempt() == attempt, "still waiting");
+    b.end_readback(false);
+    b.tick();
+    b.check(b.status_attempt() == attempt + 1, "the attempt starts in the cycle after the end");
+}
+
+// The read-back ends in the cycle that the mode change into clip record is
+// taken, so it is still held then and the attempt starts a cycle later. A frame
+// start decided in that cycle is refused, and one decided in the next accepted.
+void readback_end_beside_record_entry(Bench& b) {
+    for (int late = 0; late < 2; late++) {
+        const int attempt = record_clip(b);
+        b.set_mode(kReplay, 0);
+        b.run(3);
+        expect_readback_grant(b, b.readback(5), attempt, "read-back granted");
+        b.in.mode = kRecord;
+        b.tick();
+        b.in.rb_done = true;
+        b.in.wr_start = late == 0;
+        b.tick();
+        b.check(b.mode_in_force() == kRecord && !b.reading_back() && b.status_attempt() == attempt,
+                "the end in the cycle of the mode change still holds the entry back");
+        b.in.wr_start = late == 1;
+        b.tick();
+        b.check(b.status_attempt() == attempt + 1, "the attempt steps in the cycle after the end");
+        if (late == 0) {
+            b.check(b.out.wr_decision && !b.out.wr_accept, "a frame start decided in that cycle is refused");
+            b.run(2);
+            continue;
+        }
+        b.tick();
+        b.check(b.out.wr_decision && b.out.wr_accept && b.out.wr_slot == 0 && b.out.wr_attempt == attempt + 1,
+                "a frame start decided in the next cycle is the first of the new attempt");
+        b.run(3);
+        b.end_frame(false);
+    }
+}
+
+// A request raised just after the end of the read-back meets the waiting entry
+// or the new recording and is refused 5
+void readback_refused_while_entry_waits(Bench& b) {
+    int attempt = record_clip(b);
+    for (int lag = 1; lag <= 4; lag++) {
+        b.set_mode(kReplay, 0);
+        b.run(3);
+        expect_readback_grant(b, b.readback(lag), attempt, "read-back granted in replay");
+        b.set_mode(kRecord, 0);
+        b.run(3);
+        b.end_readback(false);
+        b.run(lag - 1);
+        Outputs decision = b.readback(1);
+        const std::string what = "a request " + std::to_string(lag) + " cycles after the end: refused 5";
+        expect_refusal(b, decision, 5, what.c_str());
+        b.check(b.status_attempt() == attempt + 1, "the new attempt started");
+        for (int k = 0; k < kClipSlots; k++) b.store_frame();
+        attempt = b.status_attempt();
+        b.check(b.clip_complete(), "clip complete again");
+    }
+}
+
+// The mode leaves clip record again while the entry waits. The clip was
+// emptied by the entry, and no attempt starts.
+void readback_entry_withdrawn(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_readback_grant(b, b.readback(9), attempt, "read-back granted");
+    b.set_mode(kRecord, 0);
+    b.run(3);
+    b.set_mode(kReplay, 0);
+    b.run(3);
+    b.check(b.reading_back(), "the read-back stays held");
+    b.end_readback(false);
+    b.run(3);
+    b.check(b.status_attempt() == attempt, "no attempt starts once clip record is left");
+    expect_refusal(b, b.readback(9), 6, "the entry emptied the clip: refused 6");
+    b.set_mode(kRecord, 0);
+    b.run(2);
+    b.check(b.status_attempt() == attempt + 1, "entering clip record later starts the attempt at once");
+}
+
+// Mode changes other than into clip record leave the hold in place
+void cex_readback_hold_across_mode_change(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_readback_grant(b, b.readback(2), attempt, "read-back granted");
+    for (int mode : {kIdle, kContinuous, kReplay, kIdle}) {
+        b.set_mode(mode, 0);
+        b.run(3);
+        b.check(b.reading_back(), "the hold survives a mode change", "mode " + std::to_string(mode));
+    }
+    b.set_mode(kRecord, 0);
+    b.run(3);
+    b.check(b.status_attempt() == attempt, "and an entry into clip record still waits for it");
+    b.end_readback(false);
+    b.tick();
+    b.check(b.status_attempt() == attempt + 1, "the attempt starts after the end");
+}
+
+// A host that asks again after every refusal and every end does not hold a
+// recording back, whether the recording was entered or restarted by an abort
+void cex_readback_request_delays_recording(Bench& b) {
+    for (int restart = 0; restart < 2; restart++) {
+        b.set_mode(kIdle);
+        b.set_mode(kRecord, 0);
+        b.run(2);
+        if (restart) {
+            b.store_frame();
+            b.lost_frame();
+        }
+        const int attempt = b.status_attempt();
+        bool refused = true;
+        int decisions = 0;
+        int frame_step = 0;
+        for (int i = 0; i < 2000 && !b.clip_complete(); i++) {
+            // Drop the request in the cycle of each decision and raise it again in the next
+            b.in.rb_req = !b.out.rb_decision;
+            b.in.rb_slot = i % kClipSlots;
+
+            // Start a frame every 8 cycles and end it 6 cycles later if it was accepted
+            b.in.wr_start = frame_step == 0;
+            b.in.wr_done = frame_step == 6 && (b.out.status & 16);
+            frame_step = (frame_step + 1) % 8;
+            b.tick();
+            if (b.out.rb_decision) {
+                decisions++;
+                refused = refused && !b.out.rb_grant && b.out.rb_status == 5;
+            }
+        }
+        b.in.rb_req = false;
+        b.run(3);
+        b.check(b.clip_complete() && b.status_attempt() == attempt,
+                restart ? "a restarted recording completes while the host keeps asking"
+                        : "a recording completes while the host keeps asking");
+        b.check(refused && decisions > 20, "every request during the recording refused 5",
+                std::to_string(decisions) + " decisions");
+    }
+}
+
+// A recording that has written slot 0 still refuses a read-back of it
+void cex_readback_granted_while_recording(Bench& b) {
+    b.set_mode(kRecord, 0);
+    b.store_frame();
+    expect_refusal(b, b.readback(0), 5, "slot 0 written, recording: refused 5");
+    for (int k = 1; k < kClipSlots - 1; k++) b.store_frame();
+    expect_refusal(b, b.readback(5), 5, "19 slots written: refused 5");
+    b.start_frame();
+    b.run(2);
+    expect_refusal(b, b.readback(5), 5, "the last frame in progress: refused 5");
+    b.end_frame(false);
+    b.run(2);
+    expect_readback_grant(b, b.readback(5), b.status_attempt(), "complete: granted");
+    b.end_readback(false);
+}
+
+// Requests outside the protocol set the protocol error flag
+void readback_protocol_errors(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kIdle);
+    b.run(2);
+    expect_readback_grant(b, b.readback(1), attempt, "read-back granted");
+    b.check(!b.protocol_error(), "no protocol error yet");
+    b.in.rb_req = true;
+    b.tick();
+    b.in.rb_req = false;
+    b.run(4);
+    b.check(b.protocol_error() && !b.out.rb_decision, "a request while a read-back is held is flagged and not taken");
+    b.end_readback(false);
+    b.sdram_reset();
+    b.run(3);
+    b.check(!b.protocol_error(), "the SDRAM-domain reset clears the flag");
+    b.end_readback(false);
+    b.tick();
+    b.check(b.protocol_error(), "an end without a held read-back is flagged");
+}
+
+void cex_readback_sdram_reset_drops_hold(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kIdle);
+    b.run(2);
+    expect_readback_grant(b, b.readback(6), attempt, "read-back granted");
+    b.sdram_reset();
+    b.run(3);
+    b.check(!b.reading_back(), "an SDRAM-domain reset drops the read-back");
+    expect_refusal(b, b.readback(6), 6, "and the clip: refused 6");
+    b.check(!b.protocol_error(), "a request after the reset is taken, not flagged as one during a hold");
+
+    // A reset while an entry into clip record waits drops both, and the mode enters afresh
+    const int second = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_readback_grant(b, b.readback(1), second, "read-back granted");
+    b.set_mode(kRecord, 0);
+    b.run(3);
+    b.check(b.status_attempt() == second, "entry waits");
+    b.sdram_reset();
+    b.run(3);
+    b.check(!b.reading_back() && b.status_attempt() == second + 1,
+            "after the reset clip record is entered at once with the next attempt",
+            std::to_string(b.status_attempt()));
+    b.check(b.store_frame().wr_slot == 0, "recording starts at slot 0");
+}
+
+// A refused request holds nothing, so clip record starts at once
+void readback_refusal_holds_nothing(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    expect_refusal(b, b.readback(20, true, false), 7, "refused 7");
+    expect_refusal(b, b.readback(2, false, true), 8, "refused 8");
+    b.check(!b.reading_back(), "nothing held after a refusal");
+    b.set_mode(kRecord, 0);
+    b.run(2);
+    b.check(b.status_attempt() == attempt + 1, "clip record starts at once after refusals");
+}
+
+// Ring frames are written beside a read-back in continuous mode
+void readback_beside_continuous(Bench& b) {
+    const int attempt = record_clip(b);
+    b.set_mode(kContinuous);
+    b.run(2);
+    expect_readback_grant(b, b.readback(0), attempt, "read-back granted in continuous mode");
+    for (int i = 0; i < 6; i++) {
+        Outputs stored = store_ring(b);
+        b.check(stored.wr_slot >= kRingBase, "ring frames written beside the read-back");
+        read_frame(b);
+    }
+    b.end_readback(false);
+    b.check(!b.reading_back(), "read-back ended");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1293,6 +1875,24 @@ int main(int argc, char** argv) {
         {"cex_restart_cut_after_grant", cex_restart_cut_after_grant},
         {"cex_restart_read_abort_continuous", cex_restart_read_abort_continuous},
         {"restart_same_cycle_events", restart_same_cycle_events},
+        {"readback_no_clip", readback_no_clip},
+        {"readback_every_mode", readback_every_mode},
+        {"readback_refusal_order", readback_refusal_order},
+        {"readback_beside_block_reader", readback_beside_block_reader},
+        {"cex_readback_granted_while_recording", cex_readback_granted_while_recording},
+        {"cex_readback_record_entry_waits", cex_readback_record_entry_waits},
+        {"readback_record_entry_waits_abort", readback_record_entry_waits_abort},
+        {"readback_record_entry_status", readback_record_entry_status},
+        {"readback_grant_beside_record_entry", readback_grant_beside_record_entry},
+        {"readback_end_beside_record_entry", readback_end_beside_record_entry},
+        {"readback_refused_while_entry_waits", readback_refused_while_entry_waits},
+        {"readback_entry_withdrawn", readback_entry_withdrawn},
+        {"cex_readback_hold_across_mode_change", cex_readback_hold_across_mode_change},
+        {"cex_readback_request_delays_recording", cex_readback_request_delays_recording},
+        {"cex_readback_sdram_reset_drops_hold", cex_readback_sdram_reset_drops_hold},
+        {"readback_protocol_errors", readback_protocol_errors},
+        {"readback_refusal_holds_nothing", readback_refusal_holds_nothing},
+        {"readback_beside_continuous", readback_beside_continuous},
     };
     for (int seed = 1; seed <= runs; seed++)
         tests.push_back({"random_traffic_seed" + std::to_string(seed),

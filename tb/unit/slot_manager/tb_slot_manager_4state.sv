@@ -14,6 +14,12 @@ module tb_slot_manager_4state;
     logic        rd_req = 1'b0;
     logic        rd_done = 1'b0;
     logic        rd_abort = 1'b0;
+    logic        rb_req = 1'b0;
+    logic [4:0]  rb_slot = 5'd0;
+    logic        rb_slot_beyond = 1'b0;
+    logic        rb_range_beyond = 1'b0;
+    logic        rb_done = 1'b0;
+    logic        rb_abort = 1'b0;
 
     logic        wr_decision;
     logic        wr_accept;
@@ -25,6 +31,10 @@ module tb_slot_manager_4state;
     logic [7:0]  rd_attempt;
     logic [15:0] rd_frame_number;
     logic        rd_restart;
+    logic        rb_decision;
+    logic        rb_grant;
+    logic [3:0]  rb_status;
+    logic [7:0]  rb_attempt;
     logic [31:0] status;
     logic        frames_stored;
     logic        frames_read;
@@ -37,6 +47,8 @@ module tb_slot_manager_4state;
     int cycles = 0;
     bit writing = 1'b0;
     bit reading = 1'b0;
+    bit reading_back = 1'b0;
+    int grants = 0;
 
     // Check every output after each edge
     always @(posedge clk) begin
@@ -45,7 +57,7 @@ module tb_slot_manager_4state;
             cycles++;
             if ($isunknown({wr_decision, wr_accept, wr_slot, wr_attempt, wr_frame_number, rd_grant,
                             rd_slot, rd_attempt, rd_frame_number, rd_restart, status, frames_stored,
-                            frames_read})) begin
+                            frames_read}) || $isunknown({rb_decision, rb_grant, rb_status, rb_attempt})) begin
                 unknown_cycles++;
                 if (unknown_cycles <= 5)
                     $display("    cycle %0d: unknown output", cycles);
@@ -60,7 +72,7 @@ module tb_slot_manager_4state;
         rst = 1'b0;
         rst_board = 1'b0;
         @(negedge clk);
-        if ($isunknown({wr_decision, rd_grant, status}))
+        if ($isunknown({wr_decision, rd_grant, rb_decision, status}))
             unknown_cycles++;
 
         mode = 2'd2;
@@ -71,6 +83,14 @@ module tb_slot_manager_4state;
             wr_done  = (i % 8 == 5) && writing;
             rd_req   = !reading;
             rd_done  = reading && (i % 6 == 0);
+            rb_req   = !reading_back && !rb_decision && (i % 20 < 4);
+            rb_slot  = 5'(i % 20);
+            rb_done  = reading_back && (i % 20 == 15);
+            if (rb_decision && rb_grant) begin
+                reading_back = 1'b1;
+                grants++;
+            end
+            if (rb_done) reading_back = 1'b0;
             if (wr_decision && wr_accept) writing = 1'b1;
             if (wr_done) writing = 1'b0;
             if (rd_grant) reading = 1'b1;
@@ -81,11 +101,15 @@ module tb_slot_manager_4state;
         wr_start = 1'b0;
         wr_done  = 1'b0;
         rd_done  = 1'b0;
+        rb_req   = 1'b0;
+        rb_done  = 1'b0;
 
-        $display("    %0d cycles, recorded %0d, attempt %0d", cycles, status[20:16], status[15:8]);
-        if (unknown_cycles == 0) $display("1 passed, 0 failed");
+        $display("    %0d cycles, recorded %0d, attempt %0d, %0d read-backs granted", cycles, status[20:16],
+                 status[15:8], grants);
+        if (unknown_cycles == 0 && grants != 0) $display("1 passed, 0 failed");
         else $display("0 passed, 1 failed");
         if (unknown_cycles != 0) $fatal(1, "unknown outputs after reset");
+        if (grants == 0) $fatal(1, "no read-back granted, so its outputs went unchecked");
         $finish;
     end
 

@@ -17,6 +17,8 @@
 
 namespace {
 
+using bvm_tb::ClipChunk;
+using bvm_tb::ClipTransfer;
 using bvm_tb::Ft600Config;
 using bvm_tb::Ft600Host;
 using bvm_tb::ResultRecord;
@@ -24,6 +26,7 @@ using bvm_tb::Response;
 
 constexpr uint64_t kUsbHalfPeriod = 5000;
 constexpr uint64_t kCoreHalfPeriod = 10000;
+constexpr uint64_t kSdramHalfPeriod = 3750;
 
 constexpr uint32_t kFpgaId = 0x42564D46;
 constexpr uint32_t kBlockId = 0x42564D01;
@@ -33,12 +36,232 @@ struct ExpectedRecord {
     std::vector<uint32_t> words;
 };
 
+// Read-back requests, as the bridge sends them and as the SDRAM side takes them
+constexpr uint32_t kSlotWords = 691200;
+
+struct ReadbackRequest {
+    uint8_t tag = 0;
+    bool slot_beyond = false;
+    bool range_beyond = false;
+    uint8_t slot = 0;
+    uint32_t offset = 0;
+    uint32_t count = 0;
+    uint8_t status = 0;
+    uint64_t time = 0;        // ps
+    uint64_t cleared = 0;     // ps at which a reset or a closed FIFO cleared it at the source, 0 if never
+    uint64_t cycle = 0;       // host cycle at which the bridge sent it
+    uint64_t after_open = 0;  // clk_usb cycles from the FIFO opening to the send
+};
+
+ReadbackRequest decode_request(uint64_t fields, uint64_t time) {
+    ReadbackRequest request;
+    request.count = static_cast<uint32_t>(fields & 0xFFFFF);
+    request.offset = static_cast<uint32_t>(fields >> 20 & 0xFFFFF);
+    request.slot = static_cast<uint8_t>(fields >> 40 & 0x1F);
+    request.range_beyond = fields >> 45 & 1;
+    request.slot_beyond = fields >> 46 & 1;
+    request.tag = static_cast<uint8_t>(fields >> 47 & 0xFF);
+    request.time = time;
+    return request;
+}
+
+bool same_fields(const ReadbackRequest& a, const ReadbackRequest& b) {
+    return a.tag == b.tag && a.slot_beyond == b.slot_beyond && a.range_beyond == b.range_beyond &&
+           a.slot == b.slot && a.offset == b.offset && a.count == b.count;
+}
+
+// Word of a slot as the frame store holds it at unit level: the three luma
+// samples carry {frame id, address} in 9-bit fields, each as 64 + field
+uint32_t slot_word(unsigned frame, uint32_t address) {
+    uint32_t payload = (frame & 0x7F) << 20 | (address & 0xFFFFF);
+    uint32_t sample0 = 64 + (payload & 0x1FF);
+    uint32_t sample1 = 64 + (payload >> 9 & 0x1FF);
+    uint32_t sample2 = 64 + (payload >> 18 & 0x1FF);
+    return sample0 | sample1 << 10 | sample2 << 20;
+}
+
+uint64_t header_entry(uint8_t tag, uint8_t status, uint8_t attempt, uint8_t slot) {
+    return 1ull << 32 | static_cast<uint64_t>(tag) << 24 | static_cast<uint64_t>(status & 0xF) << 20 |
+           static_cast<uint64_t>(attempt) << 8 | (slot & 0x1F);
+}
+
+struct StandinConfig {
+    uint32_t seed = 1;
+    unsigned header_delay = 3;     // clk_sdram cycles from the request to the header
+    unsigned data_delay = 10;      // from the header to the first word
+    unsigned stall_percent = 10;   // cycles in which no word is offered
+    unsigned burst_gap_max = 16;   // extra cycles after each 64-word burst
+    uint8_t forced_status = 0;     // 5 plays a recording, 6 a store without a clip
+    uint8_t attempt = 0x3C;
+    bool invalidate_on_reset = false;
+    unsigned foreign_words = 0;    // with foreign, a header of another tag and this many words go first
+    bool foreign = false;
+    uint8_t foreign_status = 0;
+};
+
+// Read-back reader and slot manager stand-in on clk_sdram. It takes requests
+// from the crossing, decides them in the order 5, 6, 7, 8, writes the header
+// and then the slot's words, and stops an answer when the FIFO's reset
+// exchange closes its write side.
+class ReadbackStandin {
+  public:
+    void configure(const StandinConfig& config) {
+        config_ = config;
+        random_.seed(config.seed);
+    }
+    const StandinConfig& config() const { return config_; }
+
+    void set_clip_valid(bool valid) { clip_valid_ = valid; }
+    bool busy() const { return offer_ || !plan_.empty(); }
+
+    // Write an answer that no request asked for
+    void inject(uint8_t tag, uint8_t status, unsigned frame, unsigned words) {
+        plan_.push_back(Segment{Kind::Header, header_entry(tag, status, config_.attempt, frame), 0, 0, 0});
+        if (words) plan_.push_back(Segment{Kind::Words, 0, frame, 0, words});
+    }
+
+    void edge(bool in_reset, bool taken, bool request, uint64_t fields, bool open, uint64_t time) {
+        if (in_reset) {
+            if (busy()) ++resets_in_answer_;
+            plan_.clear();
+            offer_ = false;
+            gap_left_ = 0;
+            if (config_.invalidate_on_reset) clip_valid_ = false;
+            return;
+        }
+
+        if (taken) {
+            offer_ = false;
+            Segment& segment = plan_.front();
+            if (segment.kind == Kind::Header) {
+                ++headers_written_;
+                plan_.pop_front();
+            } else {
+                ++words_written_;
+                ++segment.address;
+                if (segment.address % 64 == 0 && config_.burst_gap_max)
+                    gap_left_ = random_() % (config_.burst_gap_max + 1);
+                if (--segment.left == 0) plan_.pop_front();
+            }
+        }
+
+        if (request) {
+            // A request that finds the reader busy is dropped, as the reader's protocol_error flag records
+            ReadbackRequest taken_request = decode_request(fields, time);
+            if (busy()) {
+                ++protocol_errors_;
+                taken_request.status = 0xFF;
+            } else {
+                start(taken_request);
+            }
+            requests_.push_back(taken_request);
+        }
+
+        if (busy() && !open) {
+            ++aborts_;
+            plan_.clear();
+            offer_ = false;
+            gap_left_ = 0;
+        }
+
+        choose();
+    }
+
+    bool offer() const { return offer_; }
+    uint64_t offer_data() const { return offer_data_; }
+
+    std::vector<ReadbackRequest>& requests() { return requests_; }
+    unsigned protocol_errors() const { return protocol_errors_; }
+    void clear_protocol_errors() { protocol_errors_ = 0; }
+    unsigned aborts() const { return aborts_; }
+    unsigned resets_in_answer() const { return resets_in_answer_; }
+    uint64_t headers_written() const { return headers_written_; }
+    uint64_t words_written() const { return words_written_; }
+
+  private:
+    enum class Kind { Delay, Header, Words };
+
+    struct Segment {
+        Kind kind;
+        uint64_t entry;
+        unsigned frame;
+        uint32_t address;
+        uint32_t left;
+    };
+
+    void start(ReadbackRequest& request) {
+        uint8_t status = config_.forced_status ? config_.forced_status
+                       : !clip_valid_          ? 6
+                       : request.slot_beyond   ? 7
+                       : request.range_beyond  ? 8
+                                               : 0;
+        request.status = status;
+        plan_.push_back(Segment{Kind::Delay, 0, 0, 0, config_.header_delay});
+        if (config_.foreign) {
+            uint8_t tag = request.tag ^ 0x80;
+            plan_.push_back(Segment{Kind::Header, header_entry(tag, config_.foreign_status, config_.attempt ^ 0x11,
+                                                                request.slot), 0, 0, 0});
+            if (config_.foreign_words)
+                plan_.push_back(Segment{Kind::Words, 0, 64u + request.slot, request.offset, config_.foreign_words});
+        }
+        plan_.push_back(Segment{Kind::Header, header_entry(request.tag, status, config_.attempt, request.slot), 0, 0, 0});
+        if (status == 0 && request.count) {
+            plan_.push_back(Segment{Kind::Delay, 0, 0, 0, config_.data_delay});
+            plan_.push_back(Segment{Kind::Words, 0, request.slot, request.offset, request.count});
+        }
+    }
+
+    void choose() {
+        while (!offer_ && !plan_.empty()) {
+            Segment& segment = plan_.front();
+            if (segment.kind == Kind::Delay) {
+                if (segment.left == 0) {
+                    plan_.pop_front();
+                    continue;
+                }
+                --segment.left;
+                return;
+            }
+            if (segment.kind == Kind::Header) {
+                offer_ = true;
+                offer_data_ = segment.entry;
+                return;
+            }
+            if (gap_left_ > 0) {
+                --gap_left_;
+                return;
+            }
+            if (config_.stall_percent && random_() % 100 < config_.stall_percent) return;
+            offer_ = true;
+            offer_data_ = slot_word(segment.frame, segment.address);
+            return;
+        }
+    }
+
+    StandinConfig config_;
+    std::mt19937 random_{1};
+    std::deque<Segment> plan_;
+    bool offer_ = false;
+    uint64_t offer_data_ = 0;
+    unsigned gap_left_ = 0;
+    bool clip_valid_ = true;
+
+    std::vector<ReadbackRequest> requests_;
+    unsigned protocol_errors_ = 0;
+    unsigned aborts_ = 0;
+    unsigned resets_in_answer_ = 0;
+    uint64_t headers_written_ = 0;
+    uint64_t words_written_ = 0;
+};
+
 class Bench {
   public:
     Bench() : top_(std::make_unique<Vusb_unit_top>(&context_)), random_(7) {
         top_->clk_usb = 0;
         top_->usb_clk = 0;
         top_->clk_core = 0;
+        top_->clk_sdram = 0;
+        top_->rst_sdram_in = 1;
         top_->rst_usb = 1;
         top_->rst_core = 1;
         top_->rst_board_core = 1;
@@ -64,6 +287,7 @@ class Bench {
     // Advance to the next clock edge of either domain
     void step() {
         uint64_t next = usb_next_ < core_next_ ? usb_next_ : core_next_;
+        if (sdram_next_ < next) next = sdram_next_;
         now_ = next;
         if (usb_next_ == next) {
             if (!top_->clk_usb) {
@@ -84,6 +308,14 @@ class Bench {
             }
             // Let clk_core drift around its nominal period
             core_next_ += kCoreHalfPeriod + (drift_(random_) ? 7 : 0);
+        }
+        if (sdram_next_ == next) {
+            if (!top_->clk_sdram) sdram_rise();
+            else {
+                top_->clk_sdram = 0;
+                top_->eval();
+            }
+            sdram_next_ += kSdramHalfPeriod + (drift_(random_) ? 5 : 0);
         }
     }
 
@@ -127,8 +359,20 @@ class Bench {
     void set_core_reset(bool value) { top_->rst_core = value; }
     void set_board_core_reset(bool value) { top_->rst_board_core = value; }
     void set_core_in_reset(bool value) { top_->core_bus_in_reset = value; }
+    void set_sdram_reset(bool value) { top_->rst_sdram_in = value; }
+    bool sdram_in_reset() const { return top_->rst_sdram; }
+
+    // Board reset of every domain, the SDRAM side included
+    void set_board_reset(bool value) {
+        set_usb_reset(value);
+        set_core_reset(value);
+        set_board_core_reset(value);
+        set_core_in_reset(value);
+        set_sdram_reset(value);
+    }
 
     void release_all_resets() {
+        set_sdram_reset(false);
         set_usb_reset(false);
         set_core_reset(false);
         set_board_core_reset(false);
@@ -157,6 +401,12 @@ class Bench {
     void enable_soft_core_reset(bool enable) { soft_core_reset_ = enable; }
     unsigned soft_core_resets() const { return soft_core_resets_done_; }
 
+    // SDRAM side of the read-back
+    ReadbackStandin& standin() { return standin_; }
+    uint64_t sdram_cycle() const { return sdram_cycle_; }
+    std::vector<ReadbackRequest>& sent() { return sent_; }
+    uint64_t rb_level() const { return top_->rb_wr_level; }
+
     // Cycle at which an event was last seen
     uint64_t core_release_cycle() const { return core_release_cycle_; }
     bool request_at_core_release() const { return request_at_core_release_; }
@@ -169,6 +419,7 @@ class Bench {
         if (top_->monitor_reg_req && bus != request_bus_last_) host_.fail("request bus changed while reg_req was high");
         request_bus_last_ = bus;
 
+        watch_readback();
         host_.set_device_reset(top_->monitor_bridge_reset);
         host_.sample(top_.get());
         top_->clk_usb = 1;
@@ -190,6 +441,47 @@ class Bench {
         top_->eval();
         count_late();
         ++usb_cycle_;
+    }
+
+    // A request goes out only while the FIFO is open and after the last one
+    // was answered by its header or cleared by a reset
+    void watch_readback() {
+        if (top_->monitor_rb_send) {
+            if (!top_->monitor_rb_open) host_.fail("read-back request sent while the read-back FIFO was not open");
+            if (request_open_) host_.fail("read-back request sent before the last one was answered or cleared");
+            sent_.push_back(decode_request(top_->monitor_rb_send_data, now_));
+            sent_.back().cycle = host_.cycle();
+            sent_.back().after_open = usb_cycle_ - open_since_;
+            request_open_ = true;
+            open_tag_ = sent_.back().tag;
+        }
+        uint64_t entry = top_->monitor_rb_pop_data;
+        if (top_->monitor_rb_pop && (entry >> 32 & 0xF) == 1 && (entry >> 24 & 0xFF) == open_tag_)
+            request_open_ = false;
+        if (top_->monitor_rb_open && !open_last_) open_since_ = usb_cycle_;
+        open_last_ = top_->monitor_rb_open;
+        if (top_->monitor_bridge_reset || !top_->monitor_rb_open) {
+            request_open_ = false;
+            for (ReadbackRequest& request : sent_)
+                if (request.cleared == 0) request.cleared = now_;
+        }
+    }
+
+    void sdram_rise() {
+        bool in_reset = top_->rst_sdram;
+        bool taken = top_->rb_wr_valid && top_->rb_wr_ready;
+        bool request = top_->rb_request_valid;
+        uint64_t fields = top_->rb_request_data;
+        bool open = top_->rb_wr_open;
+
+        top_->clk_sdram = 1;
+        top_->eval();
+        ++sdram_cycle_;
+
+        standin_.edge(in_reset, taken, request, fields, open, now_);
+        top_->rb_wr_valid = standin_.offer();
+        top_->rb_wr_data = standin_.offer_data();
+        top_->eval();
     }
 
     void count_late() {
@@ -310,6 +602,15 @@ class Bench {
     uint64_t now_ = 0;
     uint64_t usb_next_ = kUsbHalfPeriod;
     uint64_t core_next_ = kCoreHalfPeriod + 1300;
+    uint64_t sdram_next_ = kSdramHalfPeriod + 900;
+    uint64_t sdram_cycle_ = 0;
+
+    ReadbackStandin standin_;
+    std::vector<ReadbackRequest> sent_;
+    bool request_open_ = false;
+    uint8_t open_tag_ = 0;
+    bool open_last_ = false;
+    uint64_t open_since_ = 0;
     uint64_t usb_cycle_ = 0;
     uint64_t core_cycle_ = 0;
 
@@ -585,6 +886,89 @@ void test_model_checks() {
         }
     }, "framing");
 
+    // CLIP_READ answers fed straight to the parser, for the first tag (0x10)
+    auto feed = [&](Ft600Host& host, const std::vector<uint16_t>& words) {
+        bvm_tb::Ft600Pins pins = idle;
+        pins.data_oe = 0xFFFF;
+        pins.be_oe = 0x3;
+        pins.be_o = 0x3;
+        for (int i = 0; i < 4; ++i) host.drive(pins);
+        pins.wr_n = false;
+        for (uint16_t word : words) {
+            pins.data_o = word;
+            host.sample(pins);
+        }
+    };
+    auto chunk = [](uint8_t slot, uint32_t offset, unsigned length, uint16_t check_flip) {
+        std::vector<uint16_t> words = {0xC33C, static_cast<uint16_t>(0x3C00 | slot), static_cast<uint16_t>(offset),
+                                       static_cast<uint16_t>(length << 4 | offset >> 16)};
+        for (unsigned i = 0; i < length; ++i) {
+            uint32_t word = slot_word(slot, offset + i);
+            words.push_back(static_cast<uint16_t>(word));
+            words.push_back(static_cast<uint16_t>(word >> 16));
+        }
+        uint16_t crc = 0xFFFF;
+        for (uint16_t word : words) crc = bvm_tb::record_crc_step(crc, word);
+        words.push_back(crc ^ check_flip);
+        return words;
+    };
+    auto answer = [](std::vector<std::vector<uint16_t>> chunks, bool end) {
+        std::vector<uint16_t> words = {0x5010};
+        for (const auto& part : chunks) words.insert(words.end(), part.begin(), part.end());
+        if (end) words.push_back(0x5AA5);
+        return words;
+    };
+
+    expect_error("clip_check_word", [&](Ft600Host& host) {
+        host.clip_read(2, 70000, 3);
+        feed(host, answer({chunk(2, 70000, 3, 0x0100)}, true));
+    }, "CLIP_READ chunk 0: check word");
+
+    expect_error("clip_chunk_offset", [&](Ft600Host& host) {
+        host.clip_read(2, 70000, 3);
+        feed(host, answer({chunk(2, 70001, 3, 0)}, true));
+    }, "CLIP_READ chunk 0: attempt");
+
+    expect_error("clip_chunk_slot", [&](Ft600Host& host) {
+        host.clip_read(2, 70000, 3);
+        feed(host, answer({chunk(3, 70000, 3, 0)}, true));
+    }, "CLIP_READ chunk 0: attempt");
+
+    expect_error("clip_early_end", [&](Ft600Host& host) {
+        host.clip_read(2, 0, 513);
+        feed(host, answer({chunk(2, 0, 512, 0)}, true));
+    }, "CLIP_READ framing lost");
+
+    expect_error("clip_refusal_check", [&](Ft600Host& host) {
+        host.clip_read(20, 0, 1);
+        uint16_t r0 = 0x5710;
+        feed(host, {r0, static_cast<uint16_t>(bvm_tb::record_crc_step(0xFFFF, r0) ^ 1)});
+    }, "refusal: check word");
+
+    // A whole answer passes, and after a chunk that fails its check only the chunks before it are kept
+    {
+        Ft600Host host;
+        int id = host.clip_read(2, 1000, 1030);
+        feed(host, answer({chunk(2, 1000, 512, 0), chunk(2, 1512, 512, 0), chunk(2, 2024, 6, 0)}, true));
+        ClipTransfer whole(2, 1000, 1030);
+        whole.keep(host.response(id));
+        check.expectf(host.errors().empty() && host.done(id) && whole.complete(),
+                      "a good answer: %zu errors, done %d, %u words missing", host.errors().size(), host.done(id),
+                      whole.missing());
+
+        Ft600Host cut;
+        cut.allow_check_failures(true);
+        id = cut.clip_read(2, 1000, 1030);
+        feed(cut, answer({chunk(2, 1000, 512, 0), chunk(2, 1512, 512, 0x8000), chunk(2, 2024, 6, 0)}, true));
+        ClipTransfer transfer(2, 1000, 1030);
+        unsigned kept = transfer.keep(cut.response(id));
+        check.expectf(kept == 1 && transfer.next_offset() == 1512 && transfer.next_count() == 518,
+                      "after a failed check: %u chunks kept, next CLIP_READ at %u for %u words", kept,
+                      transfer.next_offset(), transfer.next_count());
+        std::printf("  bad input %-22s -> %u chunk kept, next CLIP_READ at %u for %u words\n", "clip_failed_chunk",
+                    kept, transfer.next_offset(), transfer.next_count());
+    }
+
     check.finish();
 }
 
@@ -759,7 +1143,7 @@ void test_read_repeat(Bench& bench) {
 void test_unknown_op(Bench& bench) {
     Check check("unknown_op");
     std::vector<int> unknown, reads;
-    for (uint8_t op : {0, 5, 9, 15}) {
+    for (uint8_t op : {0, 6, 9, 15}) {
         unknown.push_back(bench.host().unknown_op(op));
         reads.push_back(bench.host().reg_read(0x8000));
     }
@@ -1378,6 +1762,11 @@ void test_short_txe_detected(Bench& bench) {
     bench.host().clear_errors();
     bench.host().allow_short_txe(false);
     bench.host().configure(Ft600Config());
+
+    // Drop the broken response so that the cases after this one start framed
+    Check settle("");
+    resync(bench, settle, "after the broken stream");
+    bench.host().clear_errors();
     check.finish();
 }
 
@@ -1709,6 +2098,848 @@ void test_clock_stop_transmit(Bench& bench) {
     check.finish();
 }
 
+// CLIP_READ helpers
+
+// Words of an answer with n chunks: r0, the end word, five framing words a chunk and two a data word
+unsigned clip_answer_words(uint32_t count) { return 2 + 5 * ((count + 511) / 512) + 2 * count; }
+
+// Flags that the bridge must form from the command words at full width
+bool expect_slot_beyond(uint16_t slot) { return slot > 19; }
+
+bool expect_range_beyond(uint32_t offset, uint32_t count) {
+    if ((offset >> 20) != 0 || (count >> 20) != 0) return true;
+    return offset + count > kSlotWords;
+}
+
+// Wait until the answer ends, or until no word has come for the host's time-out
+constexpr uint64_t kClipQuiet = 2000;
+
+bool wait_clip(Bench& bench, int id, uint64_t limit = 400000) {
+    uint64_t words = bench.host().words_to_host();
+    uint64_t last = bench.usb_cycle();
+    bench.run_until([&] {
+        if (bench.host().done(id)) return true;
+        if (bench.host().words_to_host() != words) {
+            words = bench.host().words_to_host();
+            last = bench.usb_cycle();
+        }
+        return bench.usb_cycle() - last > kClipQuiet;
+    }, limit);
+    return bench.host().done(id);
+}
+
+struct ClipTally {
+    unsigned commands = 0;
+    unsigned cuts = 0;
+    unsigned refused = 0;
+    unsigned kept = 0;
+};
+
+// Take what an answer carried. A cut answer is followed by the resync of USB
+// link loss; a refusal with status 4 is asked again after a pause.
+bool take_answer(Bench& bench, Check& check, ClipTransfer& transfer, int id, bool done, ClipTally& tally) {
+    const Response& response = bench.host().response(id);
+    if (done && response.status == 4) {
+        ++tally.refused;
+        bench.run_usb(300);
+        return true;
+    }
+    if (done && response.status != 0) {
+        check.expectf(false, "CLIP_READ of slot %u at %u, %u words: status %u", response.clip_slot,
+                      response.clip_offset, response.clip_count, response.status);
+        return false;
+    }
+    tally.kept += transfer.keep(response);
+    if (!done) {
+        ++tally.cuts;
+        resync(bench, check, "after a cut CLIP_READ");
+    }
+    return true;
+}
+
+// Ask for the rest of a transfer until it is whole
+bool finish_clip(Bench& bench, Check& check, ClipTransfer& transfer, ClipTally& tally, unsigned limit = 16) {
+    while (!transfer.complete()) {
+        if (tally.commands >= limit) {
+            check.expectf(false, "slot %u: %u words still missing after %u commands", transfer.slot(),
+                          transfer.missing(), tally.commands);
+            return false;
+        }
+        int id = bench.host().clip_read(transfer.slot(), transfer.next_offset(), transfer.next_count());
+        ++tally.commands;
+        bool done = wait_clip(bench, id);
+        if (!take_answer(bench, check, transfer, id, done, tally)) return false;
+    }
+    return true;
+}
+
+// Compare every word of a transfer with the slot's contents
+unsigned compare_clip(const ClipTransfer& transfer, uint32_t offset, uint32_t count, Check& check,
+                      const std::string& what) {
+    unsigned wrong = 0;
+    for (uint32_t address = offset; address < offset + count; ++address) {
+        uint32_t expected = slot_word(transfer.slot(), address);
+        if (transfer.have(address) && transfer.word(address) == expected) continue;
+        if (wrong++ < 3)
+            check.expectf(false, "%s: slot %u word %u is %s0x%08x, expected 0x%08x", what.c_str(), transfer.slot(),
+                          address, transfer.have(address) ? "" : "missing, ", transfer.word(address), expected);
+    }
+    if (wrong > 3) check.expectf(false, "%s: %u words wrong in all", what.c_str(), wrong);
+    return wrong;
+}
+
+// Every request that the SDRAM side took must be one that the bridge sent,
+// in order and once, and none may find the reader busy. A request cleared at
+// the source may still be taken while the FIFO's reset exchange is on its
+// way, which takes far less than kStaleAfter, but never later.
+constexpr uint64_t kStaleAfter = 300000;
+
+void check_requests(Bench& bench, Check& check, const char* where) {
+    auto& sent = bench.sent();
+    auto& taken = bench.standin().requests();
+    size_t next = 0;
+    for (const ReadbackRequest& request : taken) {
+        size_t match = next;
+        while (match < sent.size() && !same_fields(sent[match], request)) ++match;
+        if (match == sent.size() || sent[match].time > request.time) {
+            check.expectf(false, "%s: the SDRAM side took a request with tag 0x%02x (slot %u at %u, %u words) "
+                          "that the bridge had not sent since the last one taken", where, request.tag, request.slot,
+                          request.offset, request.count);
+            continue;
+        }
+        if (sent[match].cleared != 0 && request.time > sent[match].cleared + kStaleAfter)
+            check.expectf(false, "%s: the SDRAM side took the request with tag 0x%02x %.0f ns after a reset had "
+                          "cleared it", where, request.tag, (request.time - sent[match].cleared) / 1000.0);
+        next = match + 1;
+    }
+    check.expectf(bench.standin().protocol_errors() == 0, "%s: %u requests found the reader busy", where,
+                  bench.standin().protocol_errors());
+    sent.erase(sent.begin(), sent.begin() + static_cast<long>(next));
+    taken.clear();
+    bench.standin().clear_protocol_errors();
+}
+
+// The request that the bridge sent for a command
+const ReadbackRequest* sent_for(Bench& bench, const Response& response) {
+    for (const ReadbackRequest& request : bench.sent())
+        if (request.tag == response.tag && request.cycle >= response.issue_cycle) return &request;
+    return nullptr;
+}
+
+// One CLIP_READ with a REG_READ queued behind it. The answer must be whole,
+// have the expected status, and the REG_READ must be framed after it.
+void clip_and_next(Bench& bench, Check& check, uint16_t slot, uint32_t offset, uint32_t count, uint8_t status,
+                   const char* what) {
+    int id = bench.host().clip_read(slot, offset, count);
+    int next = bench.host().reg_read(0x8000);
+    bool done = wait_clip(bench, id);
+    bench.run_until([&] { return bench.host().done(next); }, 20000);
+    const Response& response = bench.host().response(id);
+    check.expectf(done, "%s: CLIP_READ of slot 0x%04x at 0x%x, 0x%x words unanswered after %u words", what, slot,
+                  offset, count, response.words);
+    if (!done) {
+        resync(bench, check, what);
+        return;
+    }
+    check.expectf(response.status == status, "%s: slot 0x%04x at 0x%x, 0x%x words: status %u, expected %u", what,
+                  slot, offset, count, response.status, status);
+    if (status == 0 && response.status == 0) {
+        ClipTransfer transfer(slot, offset, count);
+        transfer.keep(response);
+        check.expectf(transfer.complete(), "%s: %u words missing", what, transfer.missing());
+        compare_clip(transfer, offset, count, check, what);
+        check.expectf(response.words == clip_answer_words(count), "%s: %u words, expected %u", what, response.words,
+                      clip_answer_words(count));
+    } else if (status != 0) {
+        check.expectf(response.words == 2 && response.refusal_check_ok, "%s: refusal of %u words, check %s", what,
+                      response.words, response.refusal_check_ok ? "good" : "bad");
+    }
+
+    // The request carries the fields and both flags at full width, unless the FIFO was closed
+    const ReadbackRequest* request = sent_for(bench, response);
+    if (status == 4) {
+        check.expectf(request == nullptr, "%s: a request was sent while the SDRAM side was in reset", what);
+    } else if (request == nullptr) {
+        check.expectf(false, "%s: no request sent", what);
+    } else {
+        check.expectf(request->slot == (slot & 0x1F) && request->offset == (offset & 0xFFFFF) &&
+                          request->count == (count & 0xFFFFF),
+                      "%s: request slot %u offset 0x%x count 0x%x", what, request->slot, request->offset,
+                      request->count);
+        check.expectf(request->slot_beyond == expect_slot_beyond(slot) &&
+                          request->range_beyond == expect_range_beyond(offset, count),
+                      "%s: request flags slot_beyond %d range_beyond %d, expected %d %d", what, request->slot_beyond,
+                      request->range_beyond, expect_slot_beyond(slot), expect_range_beyond(offset, count));
+    }
+
+    const Response& after = bench.host().response(next);
+    check.expectf(after.done && after.status == 0 && first(after) == kFpgaId,
+                  "%s: the REG_READ after it gave 0x%08x status %u", what, first(after), after.status);
+}
+
+// Granted answers of every size class, each followed by a REG_READ
+void test_clip_framing(Bench& bench) {
+    Check check("clip_read_framing");
+    StandinConfig config;
+    config.seed = 501;
+    bench.standin().configure(config);
+    struct Range {
+        uint16_t slot;
+        uint32_t offset;
+        uint32_t count;
+    };
+    // The last range ends exactly at the slot's end with a count of 0, which the sum rule grants
+    const Range ranges[] = {
+        {3, 0, 0},        {3, 0, 1},       {3, 0, 511},         {3, 0, 512},
+        {3, 0, 513},      {3, 0, 1024},    {5, 0, 3000},        {0, 1, 1},
+        {19, kSlotWords - 1, 1},           {19, kSlotWords - 1500, 1500},
+        {12, kSlotWords - 512, 512},       {7, 65500, 600},     {11, 300001, 2561},
+        {2, kSlotWords, 0},
+    };
+    uint64_t words = 0;
+    for (const Range& range : ranges) {
+        char what[64];
+        std::snprintf(what, sizeof what, "slot %u at %u, %u words", range.slot, range.offset, range.count);
+        clip_and_next(bench, check, range.slot, range.offset, range.count, 0, what);
+        words += clip_answer_words(range.count);
+    }
+    std::printf("  %zu granted answers of %llu words in all, each followed by a framed REG_READ\n",
+                sizeof ranges / sizeof ranges[0], (unsigned long long)words);
+    check_requests(bench, check, "framing");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Refusals by the range and slot checks of the bridge and by the slot manager
+void test_clip_refusals(Bench& bench) {
+    Check check("clip_read_refusals");
+    StandinConfig config;
+    config.seed = 511;
+    bench.standin().configure(config);
+    struct Refusal {
+        uint16_t slot;
+        uint32_t offset;
+        uint32_t count;
+        uint8_t status;
+        const char* what;
+    };
+    const Refusal refusals[] = {
+        {4, kSlotWords - 100, 101, 8, "offset + count one beyond the slot"},
+        {4, 0, kSlotWords + 1, 8, "count one beyond the slot"},
+        {4, kSlotWords, 1, 8, "offset at the slot's end"},
+        {4, 0xFFFFF, 1, 8, "largest 20-bit offset"},
+        {4, 0xF0000, 0x10000, 8, "sum of 2^20, which is 0 at 20 bits"},
+        {4, 0xFFFFF, 0xFFFFF, 8, "largest offset and count"},
+        {4, 1u << 20, 1, 8, "a2 bit 4 set"},
+        {4, 0x80000000u, 1, 8, "a2 bit 15 set"},
+        {4, 1u << 20 | 1, 0, 8, "a2 bit 4 set, count 0"},
+        {4, 0, 1u << 20 | 1, 8, "a4 bit 4 set"},
+        {4, 0, 0x80000000u | 16, 8, "a4 bit 15 set"},
+        {20, 0, 16, 7, "slot 20"},
+        {0x0020, 0, 16, 7, "slot 32, which is 0 at five bits"},
+        {0x8013, 0, 16, 7, "slot 19 with bit 15 set"},
+        {0xFFFF, 0, 16, 7, "slot 0xFFFF"},
+        {20, kSlotWords, 1, 7, "slot and range beyond"},
+        {19, 0, 16, 0, "slot 19"},
+    };
+    for (const Refusal& refusal : refusals)
+        clip_and_next(bench, check, refusal.slot, refusal.offset, refusal.count, refusal.status, refusal.what);
+
+    // Recording in force and no valid clip
+    config.forced_status = 5;
+    bench.standin().configure(config);
+    clip_and_next(bench, check, 3, 0, 16, 5, "recording");
+    clip_and_next(bench, check, 20, kSlotWords, 1, 5, "recording, slot and range beyond");
+    config.forced_status = 6;
+    bench.standin().configure(config);
+    clip_and_next(bench, check, 3, 0, 16, 6, "no valid clip");
+    config.forced_status = 0;
+    bench.standin().configure(config);
+    clip_and_next(bench, check, 3, 0, 16, 0, "clip valid again");
+    std::printf("  %zu refusals by range and slot, 5 and 6 from the slot manager, each followed by a framed REG_READ\n",
+                sizeof refusals / sizeof refusals[0] - 1);
+    check_requests(bench, check, "refusals");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Reset the SDRAM side alone, through its reset synchronizer
+void pulse_sdram_reset(Bench& bench, unsigned cycles = 40) {
+    bench.set_sdram_reset(true);
+    bench.run_usb(cycles);
+    bench.set_sdram_reset(false);
+}
+
+// SDRAM-side resets: status 4 while in reset, a command around the end of
+// the reset, resets after one and after two read-backs, and resets that cut
+// an answer before and after its header
+void test_clip_sdram_reset(Bench& bench) {
+    Check check("clip_read_sdram_reset");
+    StandinConfig config;
+    config.seed = 521;
+    bench.standin().configure(config);
+
+    // Status 4 at once while the SDRAM side is held in reset
+    bench.set_sdram_reset(true);
+    bench.run_usb(50);
+    uint64_t slowest = 0;
+    for (unsigned i = 0; i < 3; ++i) {
+        int id = bench.host().clip_read(3, 0, 16);
+        bench.run_until([&] { return bench.host().done(id); }, 3000);
+        const Response& response = bench.host().response(id);
+        check.expectf(response.done && response.status == 4 && response.words == 2 && response.refusal_check_ok,
+                      "in reset: status %u, %u words", response.status, response.words);
+        if (response.done && response.done_cycle - response.issue_cycle > slowest)
+            slowest = response.done_cycle - response.issue_cycle;
+    }
+    clip_and_next(bench, check, 3, 0, 16, 4, "in reset");
+    check.expect(bench.sdram_in_reset(), "the SDRAM side left its reset during the refusals");
+    check.expectf(slowest < 200, "status 4 took %llu cycles", (unsigned long long)slowest);
+    std::printf("  status 4 within %llu clk_usb cycles of the command while the SDRAM side is in reset\n",
+                (unsigned long long)slowest);
+    bench.set_sdram_reset(false);
+    bench.run_usb(200);
+
+    // Release the reset at every cycle around the command's decision
+    unsigned granted = 0, refused = 0;
+    uint64_t earliest = ~0ull;
+    for (unsigned delay = 0; delay < 48; ++delay) {
+        bench.set_sdram_reset(true);
+        bench.run_usb(40);
+        bench.run_until([&] { return bench.top()->monitor_clock_beat; }, 20);
+        size_t sent_before = bench.sent().size();
+        int id = bench.host().clip_read(6, 100 + delay, 40);
+        int next = bench.host().reg_read(0x8000);
+        bench.run_usb(delay);
+        bench.set_sdram_reset(false);
+        bench.run_until([&] { return bench.host().done(id); }, 20000);
+        bench.run_until([&] { return bench.host().done(next); }, 5000);
+        const Response& response = bench.host().response(id);
+        if (response.done && response.status == 0) {
+            ++granted;
+            ClipTransfer transfer(6, 100 + delay, 40);
+            transfer.keep(response);
+            compare_clip(transfer, 100 + delay, 40, check, "granted after the reset");
+            if (bench.sent().size() > sent_before && bench.sent()[sent_before].after_open < earliest)
+                earliest = bench.sent()[sent_before].after_open;
+        } else {
+            ++refused;
+            check.expectf(response.done && response.status == 4 && response.words == 2,
+                          "release at %u: status %u, %u words", delay, response.status, response.words);
+        }
+        check.expectf(bench.host().response(next).done && first(bench.host().response(next)) == kFpgaId,
+                      "release at %u: the REG_READ after it", delay);
+    }
+    if (granted)
+        std::printf("  reset released at 48 points: %u refused with 4, %u granted, the earliest request %llu cycles "
+                    "after the FIFO opened\n", refused, granted, (unsigned long long)earliest);
+    else
+        std::printf("  reset released at 48 points: none granted\n");
+    check.expect(granted > 0 && refused > 0, "the sweep did not cross the end of the reset");
+    check.expectf(earliest <= 2, "earliest request %llu cycles after the FIFO opened", (unsigned long long)earliest);
+    check_requests(bench, check, "around the end of the reset");
+
+    // A reset after one and after two read-backs; the store loses its clip
+    config.invalidate_on_reset = true;
+    bench.standin().configure(config);
+    for (unsigned before = 1; before <= 2; ++before) {
+        for (unsigned i = 0; i < before; ++i)
+            clip_and_next(bench, check, static_cast<uint16_t>(8 + i), 1000, 700, 0, "before the reset");
+        pulse_sdram_reset(bench);
+        bench.run_usb(300);
+        check_requests(bench, check, "across the reset");
+        clip_and_next(bench, check, 8, 1000, 700, 6, "first read-back after the reset");
+        bench.standin().set_clip_valid(true);
+        for (unsigned i = 0; i < 3; ++i)
+            clip_and_next(bench, check, static_cast<uint16_t>(10 + i), 2000 + i, 600, 0, "after the reset");
+        check_requests(bench, check, before == 1 ? "after one read-back and a reset" : "after two and a reset");
+    }
+    config.invalidate_on_reset = false;
+
+    // A reset before the header has arrived gives status 4 for the open command
+    config.header_delay = 2000;
+    bench.standin().configure(config);
+    for (unsigned wait = 0; wait < 3; ++wait) {
+        size_t taken = bench.standin().requests().size();
+        int id = bench.host().clip_read(4, 0, 600);
+        bench.run_until([&] { return bench.standin().requests().size() > taken; }, 5000);
+        bench.run_usb(wait * 100);
+        pulse_sdram_reset(bench);
+        bench.run_until([&] { return bench.host().done(id); }, 5000);
+        const Response& response = bench.host().response(id);
+        check.expectf(response.done && response.status == 4 && response.words == 2 && response.refusal_check_ok,
+                      "reset %u cycles before the header: status %u, %u words", wait * 100, response.status,
+                      response.words);
+        bench.run_usb(300);
+        clip_and_next(bench, check, 4, 0, 600, 0, "after a reset before the header");
+    }
+    config.header_delay = 3;
+
+    // A reset after the header stops the answer, and the next command is read
+    config.stall_percent = 70;
+    config.burst_gap_max = 8;
+    bench.standin().configure(config);
+    unsigned resets_before = bench.standin().resets_in_answer();
+    unsigned points[] = {1, 300, 1030, 1400};
+    for (unsigned point : points) {
+        ClipTransfer transfer(15, 50000, 1300);
+        ClipTally tally;
+        int id = bench.host().clip_read(15, 50000, 1300);
+        ++tally.commands;
+        bench.run_until([&] { return bench.host().response(id).words >= point; }, 20000);
+        pulse_sdram_reset(bench);
+        bool done = wait_clip(bench, id);
+        const Response& response = bench.host().response(id);
+        check.expectf(!done && response.words < clip_answer_words(1300),
+                      "reset after %u words: the answer went on to %u words", point, response.words);
+        unsigned received = response.words;
+        unsigned kept = transfer.keep(response);
+        bench.host().forget(id);
+        uint8_t status;
+        uint32_t value = read_register(bench, 0x8000, &status);
+        check.expectf(status == 0 && value == kFpgaId, "reset after %u words: the next REG_READ gave 0x%08x", point,
+                      value);
+        finish_clip(bench, check, transfer, tally);
+        compare_clip(transfer, 50000, 1300, check, "after a reset in the answer");
+        std::printf("  SDRAM reset after %4u words: the answer stopped at %4u words with %u chunks kept, then "
+                    "whole after %u more commands\n", point, received, kept, tally.commands - 1);
+    }
+    check.expectf(bench.standin().resets_in_answer() - resets_before == 4, "%u of 4 resets met an answer in progress",
+                  bench.standin().resets_in_answer() - resets_before);
+    bench.standin().configure(StandinConfig());
+    check_requests(bench, check, "resets in an answer");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Finding 12: link resets after every word around the ends of chunks 0 and 1
+void test_clip_link_reset_chunk_ends(Bench& bench) {
+    Check check("clip_read_link_reset_at_chunk_ends");
+    const uint16_t slot = 9;
+    const uint32_t offset = 100, count = 1300;
+    // Chunk 0 ends with word 1030 of the answer, r0 included, and chunk 1 with word 2059
+    std::vector<unsigned> cuts;
+    for (unsigned cut = 1011; cut <= 1050; ++cut) cuts.push_back(cut);
+    for (unsigned cut = 2040; cut <= 2079; ++cut) cuts.push_back(cut);
+    unsigned kept_count[3] = {0, 0, 0};
+    unsigned reissues = 0;
+    for (size_t index = 0; index < cuts.size(); ++index) {
+        unsigned cut = cuts[index];
+        Ft600Config config;
+        config.seed = 600 + static_cast<uint32_t>(index);
+        config.txe_busy_percent = index % 2 ? 25 : 0;
+        bench.host().configure(config);
+        StandinConfig standin;
+        standin.seed = 700 + static_cast<uint32_t>(index);
+        bench.standin().configure(standin);
+
+        ClipTransfer transfer(slot, offset, count);
+        ClipTally tally;
+        int id = bench.host().clip_read(slot, offset, count);
+        ++tally.commands;
+        bench.run_until([&] { return bench.host().response(id).words >= cut || bench.host().done(id); }, 20000);
+        bench.set_link_reset(true);
+        bench.run_usb(20);
+        bench.set_link_reset(false);
+        bool done = bench.host().done(id);
+        unsigned received = bench.host().response(id).words;
+        check.expectf(!done, "cut after %u words: the answer ended first", cut);
+        take_answer(bench, check, transfer, id, done, tally);
+
+        // Every chunk received whole is kept, and nothing else
+        unsigned whole = received >= 1 ? (received - 1) / 1029 : 0;
+        check.expectf(tally.kept == whole, "cut after %u words (%u received): %u chunks kept, expected %u", cut,
+                      received, tally.kept, whole);
+        if (tally.kept < 3) ++kept_count[tally.kept];
+        finish_clip(bench, check, transfer, tally);
+        reissues += tally.commands - 1;
+        compare_clip(transfer, offset, count, check, "cut at a chunk end");
+        check_requests(bench, check, "cut at a chunk end");
+        size_t problems = check.problems.size();
+        check.host_clean(bench.host());
+        if (check.problems.size() != problems) check.expectf(false, "cut after %u words: host errors above", cut);
+    }
+    std::printf("  %zu link resets: 0 chunks kept %u times, 1 kept %u times, 2 kept %u times; every word read "
+                "after %u reissues\n", cuts.size(), kept_count[0], kept_count[1], kept_count[2], reissues);
+    bench.host().configure(Ft600Config());
+    bench.standin().configure(StandinConfig());
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Finding 12: FT600 clock stops of 1 to 20 cycles in a CLIP_READ answer
+void test_clip_clock_stop(Bench& bench) {
+    Check check("clip_read_clock_stop");
+    bench.host().allow_check_failures(true);
+    unsigned failures_before = bench.host().check_failures();
+    const uint16_t slot = 14;
+    const uint32_t offset = 4000, count = 1300;
+    // Words received before the stop: r0, the first mark, inside chunk 0, its last data word, its check word,
+    // the next mark, chunk 1's check word, and the last check word
+    const unsigned points[] = {1, 2, 600, 1029, 1030, 1031, 2059, 2616};
+    std::set<uint64_t> phases;
+    for (unsigned stop = 1; stop <= 20; ++stop) {
+        StopTally tally;
+        unsigned reissues = 0, recovered = 0;
+        for (size_t index = 0; index < sizeof points / sizeof points[0]; ++index) {
+            unsigned point = points[index];
+            Check trial("");
+            Ft600Config config;
+            config.seed = 800 + stop * 16 + static_cast<uint32_t>(index);
+            config.txe_busy_percent = index % 2 ? 25 : 0;
+            bench.host().configure(config);
+            StandinConfig standin;
+            standin.seed = config.seed;
+            bench.standin().configure(standin);
+
+            ClipTransfer transfer(slot, offset, count);
+            ClipTally clip;
+            int id = bench.host().clip_read(slot, offset, count);
+            ++clip.commands;
+            bench.run_until([&] { return bench.host().response(id).words >= point || bench.host().done(id); },
+                            20000);
+            unsigned late_before = bench.late_rises();
+            tally.phases.insert(bench.since_beat() % 8);
+            bench.stop_ft600(stop);
+            bench.run_until([&] { return !bench.ft600_stopped(); }, 100);
+            bench.run_usb(12);
+            bool caught = bench.late_rises() != late_before;
+            ++tally.trials;
+            if (caught) {
+                ++tally.caught;
+                bench.run_until([&] { return !bench.clock_late() && !bench.bridge_in_reset(); }, 1000);
+            }
+
+            // The host drops a chunk that fails its check and the rest of the answer, then resyncs and asks again
+            bool done = wait_clip(bench, id);
+            take_answer(bench, trial, transfer, id, done, clip);
+            finish_clip(bench, trial, transfer, clip);
+            reissues += clip.commands - 1;
+            unsigned wrong = compare_clip(transfer, offset, count, trial, "after the stop");
+            check.expectf(wrong == 0, "stop %u after %u words: %u words wrong in the end", stop, point, wrong);
+            check_requests(bench, trial, "stop");
+            unsigned errors = static_cast<unsigned>(bench.host().errors().size());
+            trial.host_clean(bench.host());
+            bool faulty = !caught || !trial.problems.empty();
+            if (faulty) ++tally.faulty;
+            if (!caught && trial.problems.empty()) ++recovered;
+            if (stop >= 3) {
+                check.expectf(caught, "stop %u after %u words not caught", stop, point);
+                for (const std::string& problem : trial.problems)
+                    check.problems.push_back("stop " + std::to_string(stop) + " after " + std::to_string(point) +
+                                             " words: " + problem);
+            } else if (faulty && tally.faulty <= 2) {
+                std::printf("  stop %u after %u words %s: %u host errors, %zu problems%s\n", stop, point,
+                            caught ? "caught" : "missed", errors, trial.problems.size(),
+                            trial.problems.empty() ? "" : (": " + trial.problems[0]).c_str());
+            }
+        }
+        print_tally("CLIP_READ", stop, tally);
+        std::printf("    %u reissues, %u stops missed and the answer read whole through the chunk checks\n", reissues,
+                    recovered);
+        if (stop >= 3) phases.insert(tally.phases.begin(), tally.phases.end());
+    }
+    check.expectf(phases.size() == 8, "stops of 3 cycles or more met %zu phases", phases.size());
+    std::printf("  %u chunks failed their check word and were dropped\n",
+                bench.host().check_failures() - failures_before);
+    bench.host().allow_check_failures(false);
+    bench.host().configure(Ft600Config());
+    bench.standin().configure(StandinConfig());
+    check.finish();
+}
+
+// Finding 12: a board reset in mid-answer
+void test_clip_board_reset(Bench& bench) {
+    Check check("clip_read_board_reset_mid_answer");
+    const unsigned points[] = {1, 300, 1031, 1700};
+    for (unsigned point : points) {
+        ClipTransfer transfer(16, 123456, 1300);
+        ClipTally tally;
+        int id = bench.host().clip_read(16, 123456, 1300);
+        ++tally.commands;
+        bench.run_until([&] { return bench.host().response(id).words >= point; }, 20000);
+        bench.set_board_reset(true);
+        bench.run_usb(40);
+        bench.board_reset_writer();
+        bench.release_all_resets();
+        unsigned received = bench.host().response(id).words;
+        check.expect(!bench.host().done(id), "the answer ended before the board reset");
+        take_answer(bench, check, transfer, id, bench.host().done(id), tally);
+        unsigned kept = tally.kept;
+        finish_clip(bench, check, transfer, tally);
+        compare_clip(transfer, 123456, 1300, check, "after a board reset");
+        std::printf("  board reset after %4u words: %u chunks kept, whole after %u more commands\n", received, kept,
+                    tally.commands - 1);
+        check_requests(bench, check, "board reset");
+    }
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Finding 13: a link reset in each phase of the request handshake, then the
+// same and a different CLIP_READ
+void test_clip_link_reset_handshake(Bench& bench) {
+    Check check("clip_read_link_reset_in_handshake");
+    StandinConfig config;
+    config.header_delay = 40;
+    config.data_delay = 200;
+    const char* phase_names[] = {"before the toggle", "after the toggle", "after the header", "mid-chunk"};
+    const std::vector<unsigned> delays[4] = {{0, 3, 6, 9, 12}, {0, 1, 2, 4, 8}, {0, 2, 10, 40, 120}, {0, 97, 400}};
+    unsigned seen[5] = {0, 0, 0, 0, 0};
+    const char* seen_names[] = {"no request sent", "request sent, not taken", "taken, no header",
+                                "header, no word at the host", "words at the host"};
+    unsigned trial = 0;
+    for (unsigned phase = 0; phase < 4; ++phase) {
+        for (unsigned delay : delays[phase]) {
+            config.seed = 900 + trial;
+            bench.standin().configure(config);
+            uint16_t slot = static_cast<uint16_t>(trial % 20);
+            uint32_t offset = 1000 * trial;
+            size_t sent_before = bench.sent().size();
+            size_t taken_before = bench.standin().requests().size();
+            uint64_t headers_before = bench.standin().headers_written();
+            int id = bench.host().clip_read(slot, offset, 900);
+            if (phase == 0) {
+                bench.run_until([&] { return bench.host().queued_words() == 0; }, 2000);
+            } else if (phase == 1) {
+                bench.run_until([&] { return bench.sent().size() > sent_before; }, 2000);
+            } else if (phase == 2) {
+                bench.run_until([&] { return bench.standin().headers_written() > headers_before; }, 4000);
+            } else {
+                bench.run_until([&] { return bench.host().response(id).words >= 300 + delay; }, 20000);
+            }
+            if (phase < 3) bench.run_usb(delay);
+
+            // Name what had happened when the reset came
+            unsigned where = bench.sent().size() == sent_before                          ? 0
+                           : bench.standin().requests().size() == taken_before            ? 1
+                           : bench.standin().headers_written() == headers_before          ? 2
+                           : bench.host().response(id).words <= 1                         ? 3
+                                                                                          : 4;
+            ++seen[where];
+            bench.set_link_reset(true);
+            bench.run_usb(20);
+            bench.set_link_reset(false);
+            bench.host().forget(id);
+            resync(bench, check, phase_names[phase]);
+            check.expectf(!bench.standin().busy(), "%s, %u cycles: the SDRAM side still answers the cut request",
+                          phase_names[phase], delay);
+
+            std::string what = std::string(phase_names[phase]) + ", " + std::to_string(delay) + " cycles";
+            clip_and_next(bench, check, slot, offset, 900, 0, (what + ", same command").c_str());
+            clip_and_next(bench, check, static_cast<uint16_t>(19 - slot), offset + 7, 530, 0,
+                          (what + ", another command").c_str());
+            check_requests(bench, check, what.c_str());
+            ++trial;
+        }
+    }
+    std::printf("  %u link resets:", trial);
+    for (unsigned i = 0; i < 5; ++i) std::printf(" %s %u%s", seen_names[i], seen[i], i < 4 ? "," : "\n");
+    for (unsigned i = 0; i < 5; ++i) check.expectf(seen[i] > 0, "no link reset came with %s", seen_names[i]);
+    bench.standin().configure(StandinConfig());
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Entries with no CLIP_READ open, and headers of other tags, are dropped
+void test_clip_drops_stale_entries(Bench& bench) {
+    Check check("clip_read_drops_stale_entries");
+    StandinConfig config;
+    config.seed = 531;
+    bench.standin().configure(config);
+
+    for (unsigned words : {300u, 3000u}) {
+        bench.standin().inject(0x33, 0, 9, words);
+        bool drained = bench.run_until([&] { return !bench.standin().busy(); }, 40000);
+        bench.run_usb(300);
+        check.expectf(drained && bench.rb_level() == 0,
+                      "%u entries with no command open: %s, %llu left in the FIFO", words + 1,
+                      drained ? "all written" : "not all written", (unsigned long long)bench.rb_level());
+    }
+    clip_and_next(bench, check, 9, 0, 700, 0, "after entries with no command open");
+
+    config.foreign = true;
+    config.foreign_words = 40;
+    bench.standin().configure(config);
+    clip_and_next(bench, check, 9, 1000, 700, 0, "behind a granted header of another tag");
+    clip_and_next(bench, check, 9, 5000, 0, 0, "count 0 behind a granted header of another tag");
+    clip_and_next(bench, check, 20, 0, 16, 7, "refusal behind a granted header of another tag");
+    config.foreign_status = 6;
+    config.foreign_words = 0;
+    bench.standin().configure(config);
+    clip_and_next(bench, check, 9, 2000, 513, 0, "behind a refusal of another tag");
+    std::printf("  4,302 entries dropped with no command open, four answers behind headers of other tags\n");
+    bench.standin().configure(StandinConfig());
+    check_requests(bench, check, "stale entries");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// Words per clk_usb cycle of a long answer
+void test_clip_rate(Bench& bench) {
+    Check check("clip_read_rate");
+    struct Setting {
+        unsigned txe_busy;
+        unsigned stall;
+        unsigned gap;
+        const char* what;
+    };
+    const Setting settings[] = {{0, 0, 0, "FT600 never stalling, SDRAM side at full rate"},
+                                {0, 10, 16, "FT600 never stalling, SDRAM side with stalls"},
+                                {25, 0, 0, "TXE# stalls, SDRAM side at full rate"}};
+    const uint32_t count = 16384;
+    for (const Setting& setting : settings) {
+        Ft600Config config;
+        config.seed = 17;
+        config.txe_busy_percent = setting.txe_busy;
+        bench.host().configure(config);
+        StandinConfig standin;
+        standin.stall_percent = setting.stall;
+        standin.burst_gap_max = setting.gap;
+        bench.standin().configure(standin);
+        uint64_t words_before = bench.host().words_to_host();
+        uint64_t ready_before = bench.host().txe_low_cycles();
+        int id = bench.host().clip_read(17, 20000, count);
+        bool done = wait_clip(bench, id);
+        const Response& response = bench.host().response(id);
+        check.expectf(done, "%s: unanswered", setting.what);
+        ClipTransfer transfer(17, 20000, count);
+        transfer.keep(response);
+        compare_clip(transfer, 20000, count, check, setting.what);
+        uint64_t words = bench.host().words_to_host() - words_before;
+        uint64_t cycles = response.done_cycle - response.header_cycle + 1;
+        uint64_t ready = bench.host().txe_low_cycles() - ready_before;
+        double rate = static_cast<double>(words - 1) / static_cast<double>(cycles);
+        std::printf("  %s: %llu words in %llu cycles after r0, %.3f words per clk_usb cycle, %.3f per cycle with "
+                    "TXE# low\n", setting.what, (unsigned long long)words, (unsigned long long)cycles, rate,
+                    static_cast<double>(words) / static_cast<double>(ready));
+        if (setting.txe_busy == 0 && setting.stall == 0)
+            check.expectf(rate > 0.95, "rate %.3f with no stalls", rate);
+    }
+
+    // Compare a RESULT_READ of six 514-word map records under the same TXE# stalls
+    Ft600Config stalled;
+    stalled.seed = 17;
+    stalled.txe_busy_percent = 25;
+    bench.host().configure(stalled);
+    std::mt19937 random(63);
+    for (uint32_t frame = 0; frame < 6; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
+    bench.run_usb(200);
+    uint64_t words_before = bench.host().words_to_host();
+    uint64_t ready_before = bench.host().txe_low_cycles();
+    int id = bench.host().result_read(65535);
+    bench.run_until([&] { return bench.host().done(id); }, 400000);
+    const Response& response = bench.host().response(id);
+    uint64_t words = bench.host().words_to_host() - words_before;
+    uint64_t cycles = response.done_cycle - response.header_cycle + 1;
+    std::printf("  RESULT_READ under the same TXE# stalls: %llu words in %llu cycles, %.3f words per clk_usb cycle, "
+                "%.3f per cycle with TXE# low\n", (unsigned long long)words, (unsigned long long)cycles,
+                static_cast<double>(words - 1) / static_cast<double>(cycles),
+                static_cast<double>(words) / static_cast<double>(bench.host().txe_low_cycles() - ready_before));
+    compare_records(bench, response.records, check);
+    bench.host().configure(Ft600Config());
+    bench.standin().configure(StandinConfig());
+    check_requests(bench, check, "rate");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
+// CLIP_READ among every other command, under TXE#, RXF# and SDRAM-side stalls
+void test_clip_mixed_traffic(Bench& bench) {
+    Check check("clip_read_mixed_traffic");
+    Ft600Config config;
+    config.seed = 541;
+    config.txe_busy_percent = 30;
+    config.txe_busy_max = 9;
+    config.rxf_gap_percent = 30;
+    bench.host().configure(config);
+    StandinConfig standin;
+    standin.seed = 542;
+    standin.stall_percent = 40;
+    standin.burst_gap_max = 30;
+    bench.standin().configure(standin);
+    bench.set_writer_stall(30);
+
+    struct Clip {
+        int id;
+        uint16_t slot;
+        uint32_t offset;
+        uint32_t count;
+    };
+    std::mt19937 random(543);
+    std::vector<Clip> clips;
+    std::map<uint16_t, uint32_t> memory;
+    std::vector<std::pair<int, uint32_t>> reads;
+    std::vector<int> results;
+    uint32_t frame = 500;
+    for (int i = 0; i < 240; ++i) {
+        unsigned pick = random() % 10;
+        uint16_t address = static_cast<uint16_t>(0x200 + 4 * (random() % 16));
+        if (pick < 4) {
+            uint16_t slot = static_cast<uint16_t>(random() % 22);
+            uint32_t count = random() % 4 == 0 ? random() % 3 : random() % 1400;
+            uint32_t offset = random() % (kSlotWords + 200 - count);
+            clips.push_back({bench.host().clip_read(slot, offset, count), slot, offset, count});
+        } else if (pick < 6) {
+            uint32_t value = random();
+            memory[address] = value;
+            bench.host().reg_write(address, value);
+        } else if (pick < 8) {
+            auto known = memory.find(address);
+            reads.push_back({bench.host().reg_read(address), known == memory.end() ? 0xFFFFFFFF : known->second});
+        } else {
+            bench.queue_record(frame_record(random, frame++));
+            results.push_back(bench.host().result_read(static_cast<uint16_t>(40 + random() % 200)));
+        }
+        if (random() % 4 == 0) bench.run_usb(random() % 60);
+    }
+    check.expect(bench.wait_idle(3000000), "traffic did not finish");
+
+    unsigned granted = 0, refused = 0;
+    uint64_t words = 0;
+    for (const Clip& clip : clips) {
+        const Response& response = bench.host().response(clip.id);
+        uint8_t status = expect_slot_beyond(clip.slot) ? 7 : expect_range_beyond(clip.offset, clip.count) ? 8 : 0;
+        check.expectf(response.done, "slot %u at %u, %u words: unanswered after %u words", clip.slot, clip.offset,
+                      clip.count, response.words);
+        check.expectf(!response.done || response.status == status, "slot %u at %u, %u words: status %u, expected %u",
+                      clip.slot, clip.offset, clip.count, response.status, status);
+        if (!response.done || response.status != 0) {
+            ++refused;
+            continue;
+        }
+        ++granted;
+        words += clip.count;
+        ClipTransfer transfer(clip.slot, clip.offset, clip.count);
+        transfer.keep(response);
+        compare_clip(transfer, clip.offset, clip.count, check, "mixed traffic");
+    }
+    for (auto& item : reads) {
+        if (item.second == 0xFFFFFFFF) continue;
+        const Response& response = bench.host().response(item.first);
+        check.expectf(response.status == 0 && first(response) == item.second, "read got 0x%08x, expected 0x%08x",
+                      first(response), item.second);
+    }
+    std::vector<ResultRecord> got;
+    for (int id : results)
+        for (const ResultRecord& record : bench.host().response(id).records) got.push_back(record);
+    bench.set_writer_stall(0);
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 50000);
+    if (got.size() < bench.expected().size()) {
+        std::vector<ResultRecord> more = read_results(bench, bench.expected().size() - got.size(), 8192, check);
+        got.insert(got.end(), more.begin(), more.end());
+    }
+    compare_records(bench, got, check);
+    std::printf("  %zu CLIP_READs among 240 commands: %u granted with %llu words, %u refused\n", clips.size(),
+                granted, (unsigned long long)words, refused);
+    bench.host().configure(Ft600Config());
+    bench.standin().configure(StandinConfig());
+    check_requests(bench, check, "mixed traffic");
+    check.host_clean(bench.host());
+    check.finish();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1746,6 +2977,16 @@ int main(int argc, char** argv) {
         {"clock_stop_during_receive", test_clock_stop_receive},
         {"clock_stop_during_transmit", test_clock_stop_transmit},
         {"short_txe_pulse_is_detected", test_short_txe_detected},
+        {"clip_read_framing", test_clip_framing},
+        {"clip_read_refusals", test_clip_refusals},
+        {"clip_read_sdram_reset", test_clip_sdram_reset},
+        {"clip_read_drops_stale_entries", test_clip_drops_stale_entries},
+        {"clip_read_link_reset_at_chunk_ends", test_clip_link_reset_chunk_ends},
+        {"clip_read_clock_stop", test_clip_clock_stop},
+        {"clip_read_board_reset_mid_answer", test_clip_board_reset},
+        {"clip_read_link_reset_in_handshake", test_clip_link_reset_handshake},
+        {"clip_read_rate", test_clip_rate},
+        {"clip_read_mixed_traffic", test_clip_mixed_traffic},
     };
     for (const std::string& name : only) {
         bool known = name == "model_checks" || name == "read_pending_at_reset_release";

@@ -6,6 +6,7 @@ module usb_unit_top (
     input  wire logic        clk_usb,
     input  wire logic        usb_clk,
     input  wire logic        clk_core,
+    input  wire logic        clk_sdram,
     input  wire logic        rst_usb,
     input  wire logic        rst_link,
     input  wire logic        rst_core,
@@ -57,7 +58,24 @@ module usb_unit_top (
     output logic             monitor_usb_clock_running,
     output logic             monitor_clock_beat,
     output logic             monitor_usb_clock_late,
-    output logic             monitor_bridge_reset
+    output logic             monitor_bridge_reset,
+
+    // SDRAM side of the read-back, driven by the testbench's reader stand-in
+    input  wire logic        rst_sdram_in,
+    output logic             rst_sdram,
+    output logic             rb_request_valid,
+    output logic      [54:0] rb_request_data,
+    input  wire logic        rb_wr_valid,
+    output logic             rb_wr_ready,
+    input  wire logic [35:0] rb_wr_data,
+    output logic      [10:0] rb_wr_level,
+    output logic             rb_wr_open,
+
+    output logic             monitor_rb_send,
+    output logic      [54:0] monitor_rb_send_data,
+    output logic             monitor_rb_open,
+    output logic             monitor_rb_pop,
+    output logic      [35:0] monitor_rb_pop_data
 );
 
     logic        reg_req, reg_write, reg_ack, reg_err;
@@ -117,6 +135,114 @@ module usb_unit_top (
         .usb_clock_late    (clock_late)
     );
 
+    // Read-back FIFO and request crossing
+    logic        rb_fifo_valid, rb_fifo_ready, rb_fifo_open, rb_fifo_other_in_reset;
+    logic [35:0] rb_fifo_data;
+    logic        rb_send;
+    logic [54:0] rb_send_data;
+    logic        bridge_rb_open, bridge_rb_other_in_reset;
+    logic [35:0] bridge_rb_data;
+
+    bvm_reset_sync sdram_sync (
+        .clk     (clk_sdram),
+        .arst_in (rst_sdram_in),
+        .rst_out (rst_sdram)
+    );
+
+    // BVM_PLANT_RB_LINK_KEEPS_FIFO resets the FIFO's read side with the board
+    // reset only, so that a link reset leaves the answer in flight
+    logic rb_read_reset;
+
+`ifdef BVM_PLANT_RB_LINK_KEEPS_FIFO
+    assign rb_read_reset = rst_usb;
+`else
+    assign rb_read_reset = rst_bridge;
+`endif
+
+    bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) readback_fifo (
+        .wr_clk            (clk_sdram),
+        .wr_rst            (rst_sdram),
+        .wr_flush_req      (1'b0),
+        .wr_valid          (rb_wr_valid),
+        .wr_ready          (rb_wr_ready),
+        .wr_data           (rb_wr_data),
+        .wr_level          (rb_wr_level),
+        .wr_other_in_reset (),
+        .wr_open           (rb_wr_open),
+        .rd_clk            (clk_usb),
+        .rd_rst            (rb_read_reset),
+        .rd_flush_req      (1'b0),
+        .rd_valid          (rb_fifo_valid),
+        .rd_ready          (rb_fifo_ready),
+        .rd_data           (rb_fifo_data),
+        .rd_level          (),
+        .rd_other_in_reset (rb_fifo_other_in_reset),
+        .rd_open           (rb_fifo_open)
+    );
+
+    bvm_request_crossing #(.WIDTH(55)) readback_request (
+        .src_clk   (clk_usb),
+        .src_rst   (rst_bridge),
+        .src_open  (rb_fifo_open),
+        .src_send  (rb_send),
+        .src_data  (rb_send_data),
+        .dst_clk   (clk_sdram),
+        .dst_rst   (rst_sdram),
+        .dst_open  (rb_wr_open),
+        .dst_valid (rb_request_valid),
+        .dst_data  (rb_request_data)
+    );
+
+    // Planted faults of the read-back, each standing for a bridge or a
+    // connection that ignores one input. BVM_PLANT_RB_ANY_TAG gives every
+    // header the tag of the last request, as a bridge that takes the first
+    // header whatever its tag would see it. The bridge reads the reset
+    // exchange from rd_open and from rd_other_in_reset, so a plant that hides
+    // only one of them changes nothing, and BVM_PLANT_RB_NO_EXCHANGE hides
+    // both.
+`ifdef BVM_PLANT_RB_ANY_TAG
+    logic [7:0] sent_tag;
+
+    always_ff @(posedge clk_usb)
+        if (rb_send)
+            sent_tag <= rb_send_data[54:47];
+
+    assign bridge_rb_data = rb_fifo_data[35:32] == 4'h1 ? {rb_fifo_data[35:32], sent_tag, rb_fifo_data[23:0]}
+                                                        : rb_fifo_data;
+`else
+    assign bridge_rb_data = rb_fifo_data;
+`endif
+
+`ifdef BVM_PLANT_RB_ALWAYS_OPEN
+    `define BVM_PLANT_RB_OPEN_HIGH
+`elsif BVM_PLANT_RB_NO_EXCHANGE
+    `define BVM_PLANT_RB_OPEN_HIGH
+`endif
+
+`ifdef BVM_PLANT_RB_OPEN_HIGH
+    assign bridge_rb_open = 1'b1;
+`else
+    assign bridge_rb_open = rb_fifo_open;
+`endif
+
+`ifdef BVM_PLANT_RB_NO_CUT
+    `define BVM_PLANT_RB_NO_OTHER_RESET
+`elsif BVM_PLANT_RB_NO_EXCHANGE
+    `define BVM_PLANT_RB_NO_OTHER_RESET
+`endif
+
+`ifdef BVM_PLANT_RB_NO_OTHER_RESET
+    assign bridge_rb_other_in_reset = 1'b0;
+`else
+    assign bridge_rb_other_in_reset = rb_fifo_other_in_reset;
+`endif
+
+    assign monitor_rb_send      = rb_send;
+    assign monitor_rb_send_data = rb_send_data;
+    assign monitor_rb_open      = rb_fifo_open;
+    assign monitor_rb_pop       = rb_fifo_valid && rb_fifo_ready;
+    assign monitor_rb_pop_data  = rb_fifo_data;
+
     bvm_usb_bridge bridge (
         .clk_usb, .rst_usb (rst_bridge), .rst_board (rst_usb), .clock_beat,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
@@ -124,7 +250,10 @@ module usb_unit_top (
         .usb_wakeup_n, .usb_gpio,
         .core_bus_in_reset,
         .reg_req, .reg_addr, .reg_wdata, .reg_write, .reg_ack, .reg_rdata, .reg_err,
-        .fifo_valid, .fifo_ready, .fifo_data, .fifo_sor, .fifo_eor
+        .fifo_valid, .fifo_ready, .fifo_data, .fifo_sor, .fifo_eor,
+        .rb_fifo_valid, .rb_fifo_ready, .rb_fifo_data (bridge_rb_data),
+        .rb_fifo_open (bridge_rb_open), .rb_fifo_other_in_reset (bridge_rb_other_in_reset),
+        .rb_send, .rb_send_data
     );
 
     bvm_apb_master master (
@@ -152,7 +281,8 @@ module usb_unit_top (
         .frames_stored   (counter_base + 32'd2),
         .frames_read     (counter_base + 32'd3),
         .store_status    (counter_base + 32'd4),
-        .domain_status
+        .domain_status,
+        .crc_write (1'b0), .crc_value (32'h0), .crc_info (32'h0)
     );
 
     block_apb_model block_model (

@@ -55,7 +55,7 @@ The rules are in `mk/model_cpp.mk` and use `g++ -std=c++17 -O2 -Wall -Wextra -We
 
 The unit tests compare each stage with values worked out by hand: decimation at the frame edges and at the rounding point, the row-0 overwrite and row-15 subtract of a column histogram, the window reload at column 0, sliding minimum and maximum, the range guard at spans 31 and 32, the end-of-range rule, Sobel, visibility rounding and saturation, the percentile on a hand-made histogram, a block map with a partial last block, both record formats word for word, the commit at the frame barrier, frame errors and drops, clearing `CONTROL.enable` inside a frame and from two cycles before to two cycles after the commit swap, the table fill and `STATUS` bit 10, table reads of missing scales, and record drops on a short `res_space`. For release 2.0 they cover each restart cause alone, the restart bit on a taken and on a dropped start, a count that saturates at 255 and holds, a count that falls to 0 on a frame below T, max_vis at T - 1, T and 255, T = 0 on every block of every scale (rows of scale 4 with no centre included), counts of scales that are built but not enabled, P2 with q2 equal to q, below q, 0 and 65,535, S2 over the enabled scales, and `PERCENTILE2` and `PERSIST_THRESHOLD` as shadowed registers. Their expected values come from two hand-worked frames. One is a field of 300 with a single 304, whose block has max_vis 232 and whose histogram holds 1 centre at 232 and 224 at 1. The other has columns of 300 and 304 in turn, which split the centres equally between 125 and 124.
 
-The tests also expand every case in `tests/cases/`, check its expectations, compare `tools/contrast_table.py` and the stepped table with the model's default table in all 1024 entries, check the fill length, and run the three tools end to end.
+The tests also expand every case in `tests/cases/`, check its expectations, read frames back through the `file` generator from a case file beside them and through `bvm_gen`, compare `tools/contrast_table.py` and the stepped table with the model's default table in all 1024 entries, check the fill length, and run the three tools end to end.
 
 `make model-test-mutants` plants six faults, one at a time, in a copy of `algorithm.cpp` or `block.cpp`: no end-of-range rule for k = 4, the sum of the steps in place of their maximum, a count that wraps instead of saturating, a discard that keeps the chain, P2 taken at q instead of q2, and a dropped start that keeps the chain. It ends with `N passed, M failed`, where a mutant passes when the tests catch it.
 
@@ -83,6 +83,8 @@ build/model/bvm_model --params frame.params --frames chain.raw --restart 2 -o re
 build/model/bvm_dump records.bin
 ```
 
+`--identity FILE` takes, in place of `--restart`, one line a frame with the frame number, generation, attempt, slot and restart bit of a frame record the block sent. The model writes the first four into the header words of that frame's records instead of its own frame count and generation, and takes the restart bit as the pixel port's, so the clip sign-off can compare its records with the block's word for word. The arithmetic reads none of these fields, so their agreement proves nothing.
+
 In a program, `score_frames(frames, params, options)` does the same, with `RunOptions::restart` holding one restart bit per frame or left empty.
 
 | Generator | Options | Content |
@@ -97,8 +99,9 @@ In a program, `score_frames(frames, params, options)` does the same, with `RunOp
 | `mixed` | `low`, `high` | banded ramp, dithered ramp, noise and a sharp-edged box |
 | `bands` | `low`, `codes`, `band`, `strips`, `vertical` | bands `codes` apart and `band` pixels wide from `low`; with `strips` four strips with steps of 1 to 4 codes |
 | `tiles` | `low`, `span`, `c0` to `c8` | 15 x 15 tiles of nine 5 x 5 blocks, so every window holds each block once; the blocks default to the four lowest and four highest codes of a window spanning `span` codes from `low` |
+| `file` | `path`, `first` | frame `first` + k of a raw frame file as frame k of the case, with `first` 0 by default; a relative `path` is taken from the case file's folder |
 
-Every generator also takes `step`, which adds `step` codes per frame index. Random content comes from a SplitMix64 generator seeded from the case, so a case gives the same frames on every machine.
+Every generator also takes `step`, which adds `step` codes per frame index. The `file` generator lets a case replay frames that were not generated, such as the frames that a clip sign-off keeps, and its `path` is the only option that is not a number. A frame beyond the end of the file, a file that is not a whole number of frames of the case's size and a code above 1023 are errors. Random content comes from a SplitMix64 generator seeded from the case, so a case gives the same frames on every machine.
 
 ## File formats
 

@@ -10,7 +10,7 @@ The block testbench drives `bvm_block` directly on one clock and checks every re
 | `make block-test-full` | one 1920 x 1080 frame in both views, outside CI |
 | `make block-test-mutants` | planted faults in copies of the block RTL (`tb/block/mutants.txt`), each of which must fail a case (outside CI) |
 
-To run single cases, call the binary with their names, for example `build/model/tb-fpga/Vbvm_block --view fpga range_guard abort`. `--list` prints the cases, `--except NAME` leaves a case out of the CI set, and `--fail-fast` stops at the first failing case. Each run ends with `N passed, N failed`, and a case that cannot run (a missing build, a time-out or an exception) counts as failed. `make block-test` runs the two views side by side.
+To run single cases, call the binary with their names, for example `build/model/tb-fpga/Vbvm_block --view fpga range_guard abort`. `--list` prints the cases, `--full` adds every case outside CI except `replay`, `--except NAME` leaves a case out of the CI set, and `--fail-fast` stops at the first failing case. Each run ends with `N passed, N failed`, and a case that cannot run (a missing build, a time-out or an exception) counts as failed. `make block-test` runs the two views side by side.
 
 The mutant runner plants each fault with its sed expression, builds the FPGA view and runs every CI case with `--fail-fast`, three mutants at a time. A mutant whose expression no longer changes its file counts as missed, as does one that does not build, so a line rewritten in the RTL must have its mutant carried to the new line.
 
@@ -87,3 +87,4 @@ Each map record is also checked against the count rule on its own. The count of 
 | `second_percentile` | q = 3000 with q2 equal to q, below it, 0, 65535 and above it, two frames each |
 | `restart_reset` | two 1920 x 1080 frames straight after power-on with no register write, the first restarted by the reset alone and the second continuing its chain, then `rst` in the barrier of a third frame and a fourth frame, restarted again |
 | `full_hd` | one 1920 x 1080 frame straight after reset with no register write, so that it uses the table bank that is active at reset (outside CI) |
+| `replay` | the frames and parameters of `replay.case` in the case folder, each frame queued once the one before has been taken, then a register check. It runs only when named, and the clip sign-off's `replay` command writes the case file (outside CI) |

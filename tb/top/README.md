@@ -92,6 +92,32 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
 
+## Clip read-back
+
+The read-back cases record a clip of self-addressed frames, in which every 32-bit word carries {frame id, word address} as three luma codes (Clip read-back, Word encoding of test frames). The frame id is the source frame number modulo 128, so in these cases the testbench keeps only the last 120 source frames, and it names a frame start by the id in word 0 of the slot under read, because the first pixel of every self-addressed frame is 64. When the clip is complete, the testbench takes the source frame of every slot from the SDRAM model and requires 20 consecutive frames. Every word that a CLIP_READ answer brings is then checked against the word that its source frame and address give, and words beyond the frame against the SDRAM model. The FT600 model checks the framing, the chunk fields and every check word, and the host keeps chunks as the Host protocol document describes (`ClipTransfer` in `tb/bfm/ft600_host.h`).
+
+| Case | What happens |
+|---|---|
+| `readback_whole_and_partial` | the whole frames of slots 0 and 19, 700 words of slot 7 across a chunk end, 2 words across a chunk end, and all 691,200 words of slot 3 |
+| `readback_limits` | counts of 0 and 1, the last word, a range that ends at the slot end, count 0 at offset 691,200, count 513, then status 8 for one word beyond the end, a count of 691,201, an offset at the end, offset and count of 0xFFFFF, and a reserved bit in a2 and in a4. A read of one word and FPGA_ID must follow correctly |
+| `readback_refusals` | status 6 with no clip (also with the slot and range beyond), status 5 during the recording (also with the slot or range beyond), status 7 for slots 20, 0x20, 0x100 and 0xFFFF and for a slot and range beyond, status 8 for a range beyond slot 19, then grants in idle and continuous mode |
+| `readback_during_replay` | a whole frame of slot 4 read back while the replay sends slot 4 to the block |
+| `cex_readback_granted_while_recording` | during a second recording, slots 0, 1 and 19 are refused with 5 once the new attempt has written slots 0 and 1 |
+| `cex_readback_request_delays_recording` | the host sends CLIP_READ without a pause during clip record. Every request is refused with 5 until the clip is complete, which must happen within 40 frames |
+| `cex_readback_record_entry_waits` | in continuous mode, a whole-frame CLIP_READ, a MODE write to clip record and another CLIP_READ in one packet. The second read-back must be refused with 5, and the new attempt must complete |
+| `finding13_sdram_reset_after_one`, `finding13_sdram_reset_after_two` | one or two read-backs in continuous mode, an SDRAM-domain reset, two requests that must each get status 6 with their own tag, then a new clip read back slot by slot |
+| `finding13_link_reset_phases` | a USB PLL lock loss of 2 us with the CLIP_READ half read, with the request toggle in flight, with the request taken but no header at the host, and with the answer streaming. After each, the same and a different read-back, and at the end clip record must complete a new attempt |
+| `finding12_usb_clock_loss_mid_answer` | the FT600 clock and `clk_usb` stop for 100 us inside a chunk and again right after a chunk's check word. The host keeps the good chunks, asks again from the first missing offset and must get every word of the frame |
+| `finding12_board_reset_mid_answer` | the board reset button is pressed 7,000 words into an answer. The chunks kept must be correct, and the request from the first missing offset must be refused with 6, because the reset drops the clip |
+
+The bridge serves one command at a time, so the host cannot write MODE, or read STORE_STATUS, while a read-back holds the clip. Every command queued behind a CLIP_READ is read only after the end word, by which time the reader has put its last word in the read-back FIFO and let go. An entry into clip record that waits for a read-back, the state that `readback_record_entry_status` of the Frame store protocol document describes, therefore cannot be reached at top level, and the same holds for `cex_readback_hold_across_mode_change`, `readback_grant_beside_record_entry` and `readback_end_beside_record_entry`. These are covered in the slot manager's unit testbench. `cex_readback_sdram_reset_drops_hold` is the pair of `finding13_sdram_reset_` cases at top level, where the reset also comes after the answer has ended.
+
+### Pipe transport and sign-off
+
+In the pipe cases the FT600 model serves another host through two named pipes, with 16-bit words in little-endian order as the host tool's `FileTransport` expects. The testbench reads the host's pipe every 32 `clk_usb` cycles, passes every whole command to the FT600 model with its own tag, and writes every word that the bridge sends into the other pipe. The model parses and checks the answers as for its own commands, so register accesses are compared with the model, records with the model's records and read-back words with the SDRAM model. A COMMIT or CONTROL write, and every command behind it, is held until the block is inside a frame, so that the frame it applies to is known. The case ends when the host closes its pipe or after `--usb-cycle-limit` cycles. It then prints a `figure clip_read` line for every CLIP_READ answer with its `clk_usb` cycles, and `figure readback_rate`, because the host tool cannot count cycles through a pipe. Afterwards the testbench itself reads slot 5 back beside an endless replay and prints `figure readback_beside_replay` with the SDRAM occupancy.
+
+`tb/top/run_signoff.sh` starts the testbench case and `python3 -m bvm_host signoff` side by side. A run passes only if the testbench passes and the sign-off reports `verdicts: agree 20`. The run with `--block-read-fault 7` corrupts bit 0 of word 1000 of slot 7 on the block reader's reads only, as the SDRAM model tells from the controller's command and transfer kind (`tb/top/probe.vlt`). The testbench takes that frame at the block as its source with that word changed, and the sign-off must report `agree 19, input mismatch 1` with the mismatch in slot 7.
+
 ### Link loss
 
 When the FT600 clock stops, the host gives up the RESULT_READ in flight. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came. The first record after the link returns must then be either that record again, whole and with the same sequence number, or the record after it, with a gap of one. Any other missing, extra or repeated record fails the record or sequence check.
@@ -127,13 +153,15 @@ The `cex_` and `model_` cases repeat, through the whole design, the counterexamp
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss` and one of `restart_clip_two_passes` with a planted fault each, which must all be caught by their own check |
+| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss`, one of `restart_clip_two_passes` and one of `readback_limits` with a planted fault each, which must all be caught by their own check |
+| `make top-test-signoff` | the sign-off at 240 x 240 through the pipe transport, once as it is and once with the block-read fault in slot 7, in CI |
+| `make top-test-signoff-full` | the sign-off at 1920 x 1080 with the full-size testbench (`signoff_pipe_full`), outside CI, logged to `build/top/signoff-full.log` for the release report |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
 | `make top-test-mutants` | builds nine design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
 | `make top-lint` | Verilator `-Wall` lint of `bvm_fpga` |
 
-You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test.
+You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test. The pipe cases take `--pipe-in PATH`, `--pipe-out PATH`, `--usb-cycle-limit N` and `--block-read-fault SLOT`, and are listed as outside CI because only `run_signoff.sh` can run them.
 
 | Plant | Fault | Caught by |
 |---|---|---|
@@ -150,6 +178,7 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `marker` | every frame start named as the source frame after its own | frame name at the start against the whole frame |
 | `undecidable` | every MODE write taken as leaving continuous mode at any time up to 20 s after it | undecidable restart |
 | `pass` | one word of slot 5 of the second pass changed after the model comparison | pass comparison |
+| `readback` | every read-back word expected from the source frame after the slot's own | read-back word check |
 
 The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
 

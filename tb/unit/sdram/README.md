@@ -1,6 +1,6 @@
 # SDRAM unit testbench
 
-The testbench drives `bvm_speed_bridge` with the slot manager in Verilator, one `clk_sdram` cycle of 7.5 ns a step, and connects the SDRAM model in `tb/bfm/sdram.h`. `make sdram-test` builds it under `build/sdram/` and runs it three times: 288 x 241 frames in continuous mode, then 240 x 240 frames with the clip, mid-traffic reset and 1080p bandwidth cases, and then 240 x 240 frames and the clip cases once more with every flop and input starting at a random value.
+The testbench drives `bvm_speed_bridge` with the slot manager in Verilator, one `clk_sdram` cycle of 7.5 ns a step, and connects the SDRAM model in `tb/bfm/sdram.h`. `make sdram-test` builds it under `build/sdram/` and runs it four times: 288 x 241 frames in continuous mode, then 240 x 240 frames with the clip, mid-traffic reset, clip read-back and 1080p bandwidth cases, then 240 x 240 frames with the clip and read-back cases once more with every flop and input starting at a random value, and last continuous mode at the 1080p line rate with a read-back beside it.
 
 ## Resets
 
@@ -34,3 +34,28 @@ build/sdram/obj/Vbvm_speed_bridge --clip --bandwidth --frames=4 +verilator+rand+
 ```
 
 Without driving `rst_board` the testbench fails with random initial values, because the attempt counter then starts at its initial value or is held at zero.
+
+## Clip read-back
+
+The option `--readback` runs `readback_test`, and `--readback-only` runs it alone. The testbench stands in for the request crossing and the read-back FIFO. A request is one cycle of `rb_request_valid`, sent only while `rb_fifo_open` is high. The FIFO holds 1024 entries, registers `rb_fifo_ready` from the level before the cycle's write with one entry in reserve, and reports `rb_fifo_level` with the pops seen four cycles late, as the write side of `bvm_async_fifo` does. The host pops 0.375 entries a cycle, the FT600's rate, unless a case stalls it or drains at one a cycle.
+
+Every clip slot is first filled by backdoor with words that encode {slot, address}, and the source frames of the read-back cases encode {frame id, address} the same way, so every read-back word is checked against its slot and offset. Each answer must start with a header that carries the request's tag, hold exactly `count` data words when granted and none when refused, and end with one `rb_done` (granted) or no end pulse (refused) at the slot manager.
+
+| Case | Check |
+|---|---|
+| no clip, recording | refused 6 in idle and replay, refused 5 while recording, ahead of slot and range |
+| limits | offsets 0, 1, 63, 100, 511 and 691,199, offset + count = 691,200, counts 0 and 1, a whole slot |
+| refusals | slot words 20, 32 and 0xFFFF (7), one word beyond the slot, the largest fields and the upper bits (8), slot and range beyond (7) |
+| shared slot | a read-back of the slot that the block reader replays, both checked word by word |
+| corrupted block read | one word flipped on block reads only, which the block reader sees and the read-back does not |
+| host stalled | the FIFO fills, no word is offered while it is full, none is lost |
+| FIFO exchange | `rb_fifo_open` low in mid answer, or before the header, gives `rb_abort` for a granted request, no pulse for a refused one, and no further entry |
+| request while busy | dropped, sets `protocol_error`, the first answer completes |
+| entry into clip record | no frame taken and no attempt started while the read-back runs, the attempt starts with its end |
+| SDRAM-domain resets | after one and after two read-backs, then a new clip read back slot by slot; in mid read-back |
+
+`--readback-bandwidth --frames=4` records a 240 x 240 clip, then switches to continuous mode at the 1080p line rate with the block reader at its rate and whole-slot read-backs at the FT600 rate, and reports bus occupancy, the capture FIFO peak and the longest writer wait.
+
+## SDRAM model additions
+
+`fill_slot` fills a slot by backdoor with `encoded_word(slot, address)`. `corrupt_block_reads(address, flip)` flips bits of one word on the reads that belong to the block reader only. The testbench names the client of each READ with `note_read` as the controller issues it (from `u_ctrl.cmd` and `u_ctrl.cur_kind`), and the model pairs notes with READs in order. A testbench that cannot see the controller sets `block_read_window` instead, and every READ without a note is then taken as the block reader's while the window is open.
