@@ -396,3 +396,38 @@ persistence count before that change was built.
      - A start of frame that the block drops restarts the chain of the next frame that it scores, and the restart bit of a dropped start is held until then (Banding-visibility block prototype: specification, Persistence chain). The model applies the same rule, and the testbench derives each frame's restart from its own register writes, never from the design.
      - block testbench cases dropped_restart_bit and restart_causes, model-exact in both views; top-level cases finding11_disabled_continuous_frame and finding11_disabled_pass_boundary; model mutant dropped-start-keeps-chain (make model-test-mutants) and top-level design copy block-dropped-start-kept (make top-test-mutants, outside CI)
      - passes; the model mutant is caught, and the design copy is caught by both finding11 cases
+
+Clip read-back
+--------------
+
+Rows 12 to 14 are the cases worked through the plan of the clip read-back before it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 12
+     - A CLIP_READ of a whole slot sends 1,382,400 data words. A 3-cycle FT600 clock stop at word 400,000 resets the USB link, and the pins confirm a word only 9 to 20 cycles after it leaves, so the bridge cannot tell where the host's copy ends. Padding from either count misframes the response, a board reset loses the command, and a 16-bit status cannot carry a cut offset, so every real cut loses the whole slot. A refused command answered at full length blocks the sequencer for seconds.
+     - major
+     - The answer travels in chunks of 512 SDRAM words, each with its attempt, slot and offset and its own CRC-16 check word. A cut ends the answer with no padding, the host keeps the chunks that pass and sends CLIP_READ again from the first missing offset, and a refused command is answered with r0 and a check word (Host protocol, Clip read-back).
+     - USB unit cases clip_read_link_reset_at_chunk_ends (a link reset after each of the 40 words around two chunk ends), clip_read_clock_stop (stops of 1 to 20 cycles), clip_read_board_reset_mid_answer and clip_read_refusals; host tests in test_clip_read (a cut at every word of a window around a chunk end, and the reissue); top-level cases finding12_usb_clock_loss_mid_answer and finding12_board_reset_mid_answer
+     - passes; plant BVM_PLANT_RB_LINK_KEEPS_FIFO is caught by the link-reset and clock-stop cases (make usb-test-plants). Stops of 1 cycle are never detected (known issue 1), and every one of them was recovered through the chunk checks
+   * - 13
+     - After one CLIP_READ both ends of the request toggle read 1. An SDRAM-domain reset clears the SDRAM end, which then sees a new request with the old fields. The clip is gone, so a refusal waits at the head of the read-back FIFO with no command open, the next CLIP_READ takes it as its answer, and every later read-back is one request behind under good check words. After a USB link reset the mirror case grants a read with no consumer and makes a later change to clip record wait for ever.
+     - major
+     - The request carries the command's tag, and the read-back reader writes a header with that tag ahead of its answer. A reset of either side starts the read-back FIFO's reset exchange, which empties it, and the request crossing's destination copies the source's toggle for as long as the exchange runs, so neither end holds a request when it ends. The bridge drops read-back words while no CLIP_READ is open and until its own tag arrives (Clock crossings, Read-back requests).
+     - formal proof request_crossing (make lib-formal, free clocks, synchronizers that resolve late) and the crossing unit test; USB unit cases clip_read_sdram_reset, clip_read_link_reset_in_handshake and clip_read_drops_stale_entries; speed bridge read-back cases (make sdram-test); top-level cases finding13_sdram_reset_after_one, finding13_sdram_reset_after_two and finding13_link_reset_phases
+     - passes; the three planted crossings (no delay, one register of delay, no copy) fail the proof, and plant BVM_PLANT_RB_ANY_TAG is caught by clip_read_drops_stale_entries. The first crossing also cleared the source toggle while the FIFO was closed, which the free-clock proof showed to give a request without a send when clk_usb runs faster than clk_sdram, so that clear was removed
+   * - 14
+     - The block's input was one SDRAM read through the frame reader, the pixel FIFO and the unpacker, and the sign-off's frame is a later read through another path. If one word of the block's read of slot 7 is wrong, the sign-off reports an arithmetic mismatch, and a simulation of the kept frame matches the model, so the fault can never be reproduced.
+     - major
+     - The unpacker computes a CRC-32 over the words that it passes to the block in each clip frame and keeps it with the attempt, slot and frame number in a 20-entry FPGA register table (INPUT_CRC_k, INPUT_INFO_k). The sign-off compares each read-back frame's CRC with that table before it runs the model and reports an input mismatch apart from an arithmetic one.
+     - make unpacker-test (the table against the testbench's own CRC-32, cut frames, resets); host test test_signoff; make top-test-signoff, whose second run corrupts word 1000 of slot 7 on the block reader's reads only
+     - passes; the sign-off reports agree 19, input mismatch 1, with the mismatch in slot 7. The table keeps the last pass of each slot only, so the sign-off uses a replay count of 1 (known issues)

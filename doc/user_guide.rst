@@ -257,35 +257,56 @@ these steps:
 #. It runs the model on each pass, frames in slot order, and compares every
    record.
 
-The session below ran against ``SimBridge`` holding 20 frames of 240 x 240 from the
-``mixed`` generator (one code brighter per frame), with the replay's records
-written by the C++ model. The stand-in cut the answer for slot 0 after 2,000 words,
-as a link loss does. The tool kept the first chunk, which had passed its check,
-ran ``resync`` and asked again from offset 512:
+The session below is the sign-off of ``make top-test-signoff``, run through the
+pipe transport of the top-level testbench on the design's RTL, with 240 x 240
+frames (``tb/top/run_signoff.sh`` starts the testbench and the tool side by side).
+The STORE_STATUS lines that the tool prints while it waits are shortened:
 
 .. code-block:: text
 
-   $ python3 -m bvm_host $LINK signoff clip1
+   $ python3 -m bvm_host --write to_device --read to_host --timeout 120 signoff signoff \
+         --model build/model/bvm_model --wait 1500 --poll 0.2
    signoff: reading the block parameters and contrast tables
    signoff: COMMIT <- 1, so that the parameters read are the ones in force from the next frame
-   signoff: dropped 1 record queued before the recording
+   signoff: dropped 18 records queued before the recording
    signoff: MODE <- 0x0102, clip record with 1 replay pass
-   signoff: STORE_STATUS 0x00002902: mode 2, clip not complete, replay running, attempt 41, 0 slots recorded, 0 passes
-   signoff: clip of attempt 41 complete, 1 pass replayed
-   signoff: 120 records read, 1 complete pass of attempt 41
-   signoff: slot  0: 19200 words read back, CRC-32 0x07bc26b7, 1 cut and 2 commands
-   signoff: slot  1: 19200 words read back, CRC-32 0xdfb4f48a
+   signoff: STORE_STATUS 0x00000122: mode 2, clip not complete, replay running, attempt 1, 0 slots recorded, 0 passes
    ...
-   signoff: slot 19: 19200 words read back, CRC-32 0x95bb84c2
+   signoff: STORE_STATUS 0x00f40126: mode 2, clip complete, replay running, attempt 1, 20 slots recorded, 0 passes
+   ...
+   signoff: clip of attempt 1 complete, 1 pass replayed
+   signoff: 126 records read, 1 complete pass of attempt 1
+   signoff: slot  0: 19200 words read back, CRC-32 0xd4e36e7e
+   signoff: slot  1: 19200 words read back, CRC-32 0x91d82ab9
+   ...
+   signoff: slot 19: 19200 words read back, CRC-32 0xe4e507d6
    signoff: running the model on pass 1 of 1
    pass  slot       frame  input         records  verdict
-      1     0        1000  agrees        agree    agree
-      1     1        1001  agrees        agree    agree
+      1     0           5  agrees        agree    agree
+      1     1           6  agrees        agree    agree
    ...
-      1    19        1019  agrees        agree    agree
-   read-back: 384000 words in 2.897 s, 132557 words/s (772811 USB words), clk_usb cycles not known to this transport
+      1    19          24  agrees        agree    agree
+   read-back: 384000 words in 10.501 s, 36567 words/s (771840 USB words), clk_usb cycles not known to this transport
    verdicts: agree 20
    20 passed, 0 failed
+
+The words per second are those of the simulation. The testbench prints the
+``clk_usb`` cycles of every answer itself, because a pipe cannot carry them. The
+second run of ``make top-test-signoff`` corrupts bit 0 of word 1000 of slot 7 on
+the block reader's reads only, and the same sign-off then ends:
+
+.. code-block:: text
+
+      1     7          12  differs       differ   input mismatch (input CRC 0x37e73ef2, read-back CRC 0xe701342d; map record of scale 0, word 5: 0x00000849, the model gives 0x00000823)
+   ...
+   verdicts: agree 19, input mismatch 1
+   19 passed, 1 failed
+
+A cut answer is taken up where it stopped. Against the ``SimBridge`` stand-in of
+the host tests, with the answer for slot 0 cut after 2,000 words as a link loss
+does, the tool kept the first chunk, which had passed its check, ran ``resync``
+and asked again from offset 512, and printed
+``slot  0: 19200 words read back, CRC-32 0x07bc26b7, 1 cut and 2 commands``.
 
 The command exits with status 0 only when every slot of every pass agrees and
 every step could run. A step that could not run is listed on a line starting

@@ -206,9 +206,12 @@ module bvm_readback_reader (
                 end
 
                 HEADER: begin
-                    if (cut) begin
+                    if (cut && granted) begin
                         entry_valid <= 1'b0;
-                        state       <= granted ? DRAIN : IDLE;
+                        state       <= DRAIN;
+                    end else if (cut) begin
+                        entry_valid <= 1'b0;
+                        state       <= IDLE;
                     end else if (take) begin
                         entry_valid <= 1'b0;
                         if (!granted) begin
