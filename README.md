@@ -281,3 +281,55 @@ Each item gives its reason. A target that is missed stays here until a run meets
     would not catch a change of a few hundred cycles. The barrier figures in the
     documents are measured, but how the row fill overlaps the rank passes is read
     from the RTL, not from a trace.
+28. The wait of an entry into clip record behind a read-back cannot be reached from
+    the host. The bridge serves one command at a time, so a MODE write queued
+    behind a CLIP_READ is read only after the end word, when the reader has already
+    put its last word in the read-back FIFO and let the slot go. The wait, and the
+    model's counterexamples `cex_readback_hold_across_mode_change` and the
+    same-cycle cases of the Frame store protocol, are tested in the slot manager's
+    and the speed bridge's unit testbenches only. The top-level case
+    `cex_readback_record_entry_waits` sends the MODE write right behind a read-back.
+29. The input CRC table keeps the last frame that the block took from each slot, so
+    it describes the last replay pass only, and records carry no pass number. The
+    sign-off therefore records with a replay count of 1, and with more passes it
+    compares the earlier ones without an input check. INPUT_CRC_k and INPUT_INFO_k
+    are two reads, so the tool reads INFO, CRC and INFO again, which does not see a
+    rewrite of the same frame with another CRC. The table's frame number is the
+    frame store's count, not the block's, and the sign-off matches entries to
+    records by attempt and slot only. Ring frames of continuous mode get no input
+    check. A flush in the cycle in which the block takes a frame's last pixel still
+    writes the entry, and a core reset in the cycle after it loses the write.
+30. The read-back streams one USB word per `clk_usb` cycle while the FT600 never
+    stalls (1.000 in the unit case `clip_read_rate`). Under TXE# back-pressure the
+    pin engine's confirmation after each stall sets the rate, as for RESULT_READ:
+    0.241 words per cycle under 25% TXE# stalls in the unit testbench and 0.561
+    under the top-level testbench's 10%.
+31. The read side of the read-back FIFO takes the USB link reset, which the FT600
+    clock monitor can assert again about 10 `clk_usb` cycles after releasing it,
+    against an exchange that ends about 6 cycles after the release. This margin is
+    derived in the Reset plan, Rules for users of the library, and is not proved.
+    The request crossing's proof and the FIFO's assume that a side is not reset
+    again before its exchange has ended.
+32. If the SDRAM side took a request and never wrote its header without a reset
+    exchange, the bridge would wait for ever, because CLIP_READ has no time-out. A
+    link reset frees it. Status 4 means either that the read-back FIFO's exchange
+    after a link reset has not ended or that the SDRAM domain was reset, which has
+    lost the clip. The host tool retries status 4 within its bound, and a lost clip
+    then answers 6.
+33. A board reset in the middle of a read-back answer also resets the SDRAM domain
+    and loses the clip, so the host keeps the chunks it has and its reissue is
+    refused with status 6 (`finding12_board_reset_mid_answer`).
+34. The read-back reader has no formal proof, and it pulses `rb_done` when its last
+    word is in the FIFO, before the tail of its last burst has returned. That is safe
+    only because the controller runs transfers in order, which the frame-store
+    model does not check. The speed bridge's unit testbench stands in for the
+    request crossing and the read-back FIFO with a fixed exchange of 8 cycles; the
+    real ones are in the loop of the USB unit testbench and the top-level testbench.
+35. `replay` runs a kept frame in the block testbench's FPGA view on the read-back
+    frame, so an input fault is seen only in the CRC line, and board conditions
+    (stalls, register writes, resets, records dropped for lack of room) are not
+    replayed. The frame number, generation, attempt and slot are not compared
+    between the block testbench and the board.
+36. The testbenches of the read-back repeat much of their set-up from case to case
+    (`duplicates` lists runs of 6 to 13 lines within `tb/unit/usb/tb_usb.cpp` and
+    `tb/unit/sdram/tb_sdram.cpp`).
