@@ -22,8 +22,11 @@ test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal sl
 RELEASE_RUNS := model-release block-test-full top-test-full top-test-clip top-test-signoff-full release-flow coverage \
                 gate-smoke four-state pin-smoke
 
+# The model check runs first and alone, because its five-minute limit is wall
+# time and the other runs would slow it down.
 release: release-tools
-	-$(MAKE) --no-print-directory -k $(RELEASE_RUNS)
+	-$(MAKE) --no-print-directory model-release
+	-$(MAKE) --no-print-directory -k $(filter-out model-release,$(RELEASE_RUNS))
 	$(MAKE) --no-print-directory release-report
 
 # Install what the full-size runs use beyond the chip tools, as .ci/run does

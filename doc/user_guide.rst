@@ -939,8 +939,15 @@ the block's read of slot 7 replaced, with one frame record word of slot 12 chang
 with a wrong count after the input fault, with two passes and with map records
 dropped, and require each verdict of `Clip read-back and sign-off`_. A run
 without the commit, whose records name another generation than the block, must
-fail. They also run ``signoff`` and ``replay`` over named pipes. The last run gave
-122 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
+fail. They also run ``signoff`` and ``replay`` over named pipes, and ``replay``
+runs the block testbench. The tests of ``test_clip_read.py`` and
+``test_signoff.py`` were written from the Host protocol and the Interface
+documents. They build their expected answers with their own CRC-16 and test-word
+code, cover counts of 0, 1, 511, 512, 513, 1,024 and 1,025, every refusal status,
+a bad word in each part of a chunk, a cut at every word of a window around the
+first and the last chunk end, refusals during a reissue, and the sign-off's
+verdicts with an input and an arithmetic fault apart and together. The last run
+gave 158 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
 (``test_output_words_not_yet_taken_dropped`` and
 ``test_cut_result_read_loses_only_the_cut_record``) among the passes, as in every
 run since release 1.2.

@@ -204,7 +204,9 @@ void readback_beside_replay(Bench& bench, unsigned slot, uint32_t count)
     const uint64_t edges = bench.cycles(kSdram), data = bench.sdram().data_edges(), busy = bench.sdram().busy_edges();
     const uint64_t frames = bench.processed();
     const int id = bench.host().clip_read(uint16_t(slot), 0, count);
-    bench.run_until([&] { return bench.host().done(id); }, 2.0 * count * 1e4 + 2000 * kUs, "the CLIP_READ answer");
+    // Allow 50 ns a word, which is 0.2 words per clk_usb cycle, below the
+    // rate under the host's TXE# back-pressure
+    bench.run_until([&] { return bench.host().done(id); }, 5.0 * count * 1e4 + 2000 * kUs, "the CLIP_READ answer");
     const uint64_t span = bench.cycles(kSdram) - edges;
     const bvm_tb::Response& r = bench.host().response(id);
     const uint64_t answer = r.done_cycle - r.header_cycle + 1;
@@ -252,7 +254,11 @@ Geometry full_size()
 
 RegisterCase signoff_small("signoff_pipe", [](Bench& b) { signoff_pipe(b, Geometry(), 19200); }, false);
 RegisterCase signoff_full("signoff_pipe_full", [](Bench& b) {
-    b.keep_full_size_sources(24);
+    // Keep every source frame that a replayed slot can still hold. The replay
+    // falls two source frames behind per slot, and the read-back of the whole
+    // clip takes about 30 more, so the endless replay after it reads slot 0
+    // about 95 source frames after it was recorded.
+    b.keep_full_size_sources(128);
     signoff_pipe(b, full_size(), kSlotWords);
 }, false);
 
