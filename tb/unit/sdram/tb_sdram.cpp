@@ -1378,8 +1378,19 @@ struct Outcome {
     bool holding_after = false;
 };
 
+// Once one answer has neither ended nor been cut, every later request would
+// wait out its own limit behind it, so the run gives them up at once
+bool readback_stalled = false;
+
 // Send one request and run until its answer has ended and the reader has let the slot go
+
 Outcome read_back(Bench& bench, const ReadbackRequest& request, uint64_t limit = 3000000) {
+    if (readback_stalled) {
+        Outcome o;
+        o.ended = false;
+        o.answer.request = request;
+        return o;
+    }
     const uint64_t decisions = bench.readback_decisions, grants = bench.readback_grants;
     const uint64_t done = bench.readback_done, abort = bench.readback_abort;
     const size_t before = bench.answered.size();
@@ -1402,6 +1413,11 @@ Outcome read_back(Bench& bench, const ReadbackRequest& request, uint64_t limit =
     o.done = bench.readback_done - done;
     o.abort = bench.readback_abort - abort;
     o.holding_after = status_reading_back(bench.top()->store_status);
+    if (!o.ended && o.abort == 0) {
+        readback_stalled = true;
+        std::printf("readback: no end to the answer within %llu cycles, later requests are not sent\n",
+                    (unsigned long long)limit);
+    }
     return o;
 }
 

@@ -54,9 +54,11 @@ the lines of each target together. A plain `make test` runs the same checks one
 after another.
 
 The suite lints the design, runs the model's unit tests and its mutants, the library,
-capture, slot manager, SDRAM and USB unit tests, the formal checks of the library
-FIFOs and of the USB word confirmation, the host tool's tests, the block
-testbench in both wrapper views, the top-level testbench on short frames, the
+capture, slot manager, SDRAM, USB and unpacker unit tests, the formal checks of the
+library FIFOs, of the read-back request crossing and of the USB word confirmation,
+the host tool's tests, the block testbench in both wrapper views, the top-level
+testbench on short frames, the clip sign-off at 240 x 240 through the top-level
+testbench (`make top-test-signoff`), the
 planted-fault selftests of the routed-design checks and of the I/O budget script,
 synthesizes the whole design, packs it for the device, checks the constraints and
 runs the planted-bug table. Outputs go under `build/`.
@@ -68,6 +70,7 @@ The full-size runs are outside CI:
 | `make release` | every full-size run below, from a clean checkout, then the release report (`make -j8 release` runs them side by side) |
 | `make top-test-full` | 1920 x 1080 through capture, SDRAM and block, two processed frames, bit-exact |
 | `make top-test-clip` | a 20-frame 1080p60 clip recorded with the replay running and replayed twice, bit-exact, with SDRAM occupancy and replay rate |
+| `make top-test-signoff-full` | the host tool's clip sign-off at 1920 x 1080 through the top-level testbench's pipe transport: a 20-frame clip recorded, replayed, read back and compared with the model, with the read-back rate and the SDRAM occupancy beside the replay |
 | `make block-test-full` | a 1920 x 1080 frame through the block in both wrapper views |
 | `make pnr-seeds` | place and route on seeds 1 to 4 (`make -j4` runs them side by side); `make pnr-release` runs them all and stops only on the committed seed |
 | `make crossing-check`, `make hold-report` | routed delay of every clock crossing against its bound, and the worst hold slack per clock, from each seed's routed design |
@@ -212,7 +215,11 @@ Each item gives its reason. A target that is missed stays here until a run meets
     not checked against a datasheet. No FT600 driver exists on this machine, so the
     host tool runs over files or pipes.
 13. The frame-store model is reduced (a clip of 3 slots, attempts 1 to 3, replay
-    counts 0 to 2) and leaves out frame numbers and SDRAM timing. The 8-bit
+    counts 0 to 2) and leaves out frame numbers and SDRAM timing. Its read-back
+    client reads slots 0 and 2 only, takes a slot or range beyond the clip as one
+    flag, takes a request and its decision as one step, and its persistent host
+    asks again only in clip record. Its largest run took 217 s of the 300 s limit
+    when it ran alone in the release, so it has little room left to grow. The 8-bit
     recording attempt survives SDRAM-domain and core resets but wraps from 255 to 1,
     so records of two clips can carry the same attempt after 255 attempts.
 14. Verilator is two-state, so unknown values are checked only in the short Icarus
