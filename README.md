@@ -10,16 +10,21 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 2.0. It builds the whole prototype: capture, the speed bridge in
+This is release 2.1. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
 score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
-clock monitor and its late-beat check, and the trace buffer. Against release 1.2
-every pooling unit reports a second percentile (P2 per scale and the frame score
-S2) and keeps a temporal persistence count per block, which restarts whenever a
-frame does not follow the last one scored. The records are version 2, and the host
-tool reads versions 1 and 2. Every figure of the release comes from one run of
-`make release` on a clean clone of commit b1bb657, recorded in
-`runs/release-2.0.md`. Later commits change only documents and run records.
+clock monitor and its late-beat check, and the trace buffer. Every pooling unit
+reports a second percentile and keeps a temporal persistence count per block
+(release 2.0). Against release 2.0 the host can read a recorded clip back over the
+USB in chunks of 512 SDRAM words with their own check words, the unpacker keeps a
+CRC-32 of every clip frame that it passed to the block, and the host tool signs a
+clip off: it records a clip, reads the replay's records and the 20 frames, runs
+the model on exactly those frames and reports input and arithmetic mismatches
+apart. Every release figure comes from one run of `make release` on a clean clone
+of commit 0a60ad9, recorded in `runs/release-2.1.md`. Later commits change
+documents, run records and the speed bridge's unit testbench, which now gives up
+the later read-backs of a run once one answer has not ended, so that a planted
+fault fails in minutes.
 
 ## Layout
 
@@ -88,49 +93,54 @@ The full-size runs are outside CI:
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 2.0 is `runs/release-2.0.md`, one `make -j8 release` on a clean clone
-of commit b1bb657. CI figures are from `.ci/run` on a fresh clone of the commit
-named.
+used. Release 2.1 is `runs/release-2.1.md`, one `make -j8 release` on a clean clone
+of commit 0a60ad9. Figures that release 2.1 did not measure again name the earlier
+run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 2,078,693 core cycles from first pixel to first record, 24.05 frames/s of capacity at 50 MHz | `runs/release-2.0.md` | b1bb657 |
-| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records equal to the model, the second pass equal to the first in 20 of 20 frames; replay 23.87 frames/s at the block | `runs/release-2.0.md` | b1bb657 |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%), 43.48% of bus cycles with data; the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-2.0.md` | b1bb657 |
-| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs and of the 1080p clip matched, P2, S2 and the persistence maps included | `make top-test` (41 passed), `make block-test` (59 passed), `runs/release-2.0.md` | b1bb657 |
-| Second percentile and persistence | P2 per scale, S2, a count per block saturating at 255, restarted on every cause | block cases for each restart cause, saturation at 255, thresholds T - 1, T and 255, q2 at q, below it, 0 and 65535, model-exact in both views; top-level cases derive every frame's restart from the bench's own writes and compare it with each record's flag; at full size 40 clip frames and 2 continuous frames carry the derived flag | `make block-test`, `make top-test`, `runs/release-2.0.md` | b1bb657 |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 24.05 frames/s of capacity at 50 MHz | `runs/release-2.1.md` | 0a60ad9 |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records equal to the model, the second pass equal to the first in 20 of 20 frames; replay 23.87 frames/s at the block | `runs/release-2.1.md` | 0a60ad9 |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%); the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-2.1.md` | 0a60ad9 |
+| Clip sign-off on the board's data path | every record of a 20-frame 1080p clip matched against the model run on the frames read back, input and arithmetic faults told apart | met in simulation: the host tool's sign-off through the top-level testbench's pipe transport reported `verdicts: agree 20` at 1920 x 1080 (13,824,000 words read back) and at 240 x 240; with one word corrupted on the block's read of slot 7 only it reported `agree 19, input mismatch 1` with the mismatch in slot 7 | `make top-test-signoff-full`, `runs/release-2.1.md`; `make top-test-signoff` | 0a60ad9 |
+| Read-back rate and SDRAM use | the FT600's 200 MB/s beside the replay, 72% of 372 MB/s | 1.000 USB words per `clk_usb` cycle with the FT600 never stalling (unit case `clip_read_rate`), 200.0 MB/s beside continuous mode with 61.0% of bus cycles (speed bridge unit testbench); at top level 0.279 SDRAM words per cycle under the host's 10% TXE# back-pressure, and 33.46% data occupancy beside the replay at that rate (known issue 30) | `make usb-test`, `make sdram-test`, `runs/release-2.1.md` | 6d73917, 0a60ad9 |
+| Read-back cut and reset cases (design review 12 and 13) | no padding, reissue from the first missing offset, no answer taken for another command | met: 80 link resets around chunk ends, 160 clock stops of 1 to 20 cycles, board resets, SDRAM-side resets in every phase of the request and 18 link resets in the request handshake at unit level; `finding12_` and `finding13_` cases at top level; the request crossing proved with free clocks | `make usb-test` (34 passed), `make lib-formal`, `make top-test` | 6d73917 |
+| Capture writer's longest wait beside a read-back | one transfer plus one refresh (85 cycles derived) | 83 cycles measured beside continuous mode and whole-slot read-backs at the 1080p line rate | `make sdram-test`, `doc/sdram.rst` | 6d73917 |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs, of the 1080p clip and of the 1080p sign-off matched, P2, S2 and the persistence maps included | `make top-test` (53 passed), `make block-test` (59 passed), `runs/release-2.1.md` | 6d73917, 0a60ad9 |
+| Second percentile and persistence | P2 per scale, S2, a count per block saturating at 255, restarted on every cause | block cases for each restart cause, saturation at 255, thresholds T - 1, T and 255, q2 at q, below it, 0 and 65535, model-exact in both views; top-level cases derive every frame's restart from the bench's own writes and compare it with each record's flag; at full size 40 clip frames, 21 sign-off frames and 2 continuous frames carry the derived flag | `make block-test`, `make top-test`, `runs/release-2.1.md` | 0a60ad9 |
 | Design review finding 11 (start dropped while disabled) | the chain restarts | block case dropped_restart_bit, top-level cases finding11_disabled_continuous_frame and finding11_disabled_pass_boundary pass; design copy block-dropped-start-kept caught by both top-level cases | `make block-test`, `make top-test`, `make top-test-mutants` (19 passed) | 6febd83 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
-| Both wrapper views agree | identical | identical transcripts in every block case (74,057 lines) and at 1920 x 1080 | `make block-test`, `runs/release-2.0.md` | b1bb657 |
+| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.1.md` | 0a60ad9 |
 | USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 185.49, 191.72, 188.57, 188.25 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.0.md` | b1bb657 |
-| clk_sdram | 133.33 MHz | 178.60, 179.69, 164.07, 180.18 MHz | `runs/release-2.0.md` | b1bb657 |
-| clk_core | 50 MHz | 73.76, 79.17, 76.21, 81.66 MHz | `runs/release-2.0.md` | b1bb657 |
-| clk_usb | 100 MHz | 134.39, 129.72, 133.08, 126.09 MHz | `runs/release-2.0.md` | b1bb657 |
-| clk_ref | 25 MHz | 81.76, 81.02, 79.09, 80.64 MHz | `runs/release-2.0.md` | b1bb657 |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 736.92, 700.28, 741.84, 707.21 MHz | `runs/release-2.0.md` | b1bb657 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 1), 0.359 ns or more on every other clock and seed | `runs/release-2.0.md` | b1bb657 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 52 of 52 crossings on every seed; largest share 3.462 ns of a 10 ns bound | `runs/release-2.0.md` | b1bb657 |
-| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.0.md` | b1bb657 |
-| Bitstream | packs | 1,421,093 bytes from seed 2 | `runs/release-2.0.md` | b1bb657 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 190.55, 192.90, 198.49, 192.20 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.1.md` | 0a60ad9 |
+| clk_sdram | 133.33 MHz | 155.04, 161.68, 146.69, 158.30 MHz | `runs/release-2.1.md` | 0a60ad9 |
+| clk_core | 50 MHz | 80.50, 71.43, 76.08, 71.10 MHz | `runs/release-2.1.md` | 0a60ad9 |
+| clk_usb | 100 MHz | 108.60, 117.26, 126.52, 121.85 MHz (known issue 37) | `runs/release-2.1.md` | 0a60ad9 |
+| clk_ref | 25 MHz | 80.72, 77.23, 76.14, 78.44 MHz | `runs/release-2.1.md` | 0a60ad9 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 688.23, 739.10, 711.24, 707.71 MHz | `runs/release-2.1.md` | 0a60ad9 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 3), 0.359 ns or more on every other clock and seed | `runs/release-2.1.md` | 0a60ad9 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed, the read-back FIFO and the read-back request among them (request fields at most 1.257 ns of a 30 ns bound) | `runs/release-2.1.md` | 0a60ad9 |
+| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.1.md` | 0a60ad9 |
+| Bitstream | packs | 1,459,207 bytes from seed 2 | `runs/release-2.1.md` | 0a60ad9 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.07, 85.26, 84.65, 86.35 MHz on seeds 1 to 4 with the second percentile and the persistence count | `runs/ooc-block-2.0.md` | 452fdba |
 | Growth of every unit against release 1.2 | at most 10% in LUT4, FF, EBR and multipliers, no new block EBR | met: largest growth 7.0% (pooling units, 8,237 to 8,816 LUT4), register file 4.3% in FF, record writer 4.6% in LUT4, EBR 135 before and after, multipliers unchanged | `make block-growth` (29 passed), `runs/growth-2.0.md` | 452fdba |
-| Speed bridge alone | 177 MHz | 192.60 to 195.69 MHz on four seeds | `runs/ooc-sdram.md` | 1b04eb6 |
-| USB bridge alone | 133 MHz | 188.11 to 207.25 MHz on four seeds with the drop after reset and the record check word | `runs/ooc-usb.md` | c8af07e |
+| Speed bridge alone | 178 MHz | 194.44 MHz on seed 1; 188.15 to 196.46 MHz on seeds 1 to 4 of the tree before the reader kept a request cut by a drain | `runs/ooc-readback.md` | c4e89fc |
+| USB bridge alone | 133 MHz | 191.94 to 204.50 MHz on four seeds with CLIP_READ | `runs/ooc-readback.md` | c4e89fc |
+| FPGA registers and unpacker alone | 67 MHz | 609 and 153 MHz on seed 1 with the input CRC table and the CRC-32, on the tree before the unpacker's ready was gated with its reset | `runs/ooc-readback.md` | c4e89fc |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
 | I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 2be693c |
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 2be693c |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart | 22,656,228 states, no error, liveness holds, the planted model bugs caught (three of the restart rule among them) | `runs/release-2.0.md` | b1bb657 |
-| RTL line coverage | 90% | 97.3% of 2,877 RTL lines (top-level and block testbenches merged) | `runs/release-2.0.md` | b1bb657 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-2.0.md` | b1bb657 |
-| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` (42 checks, and 46 in the link-loss run) | `runs/release-2.0.md` | b1bb657 |
-| LUTs | about 48,000 (estimate) | 46,730 LUT4 | `runs/release-2.0.md` | b1bb657 |
-| Block RAM | about 137 (estimate) | 157 DP16KD | `runs/release-2.0.md` | b1bb657 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.0.md` | b1bb657 |
-| CI time | about 20 minutes | 3 min 21 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, on a machine without other runs; 6 min 12 s on commit 2be693c while the release run shared the machine | `.ci/run` | 6febd83, 2be693c |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client | 27,150,264 states in 217 s, no error, liveness holds, the planted model bugs caught (five of the read-back client among them) | `runs/release-2.1.md` | 0a60ad9 |
+| RTL line coverage | 90% | 97.2% of 3,176 RTL lines (top-level and block testbenches merged) | `runs/release-2.1.md` | 0a60ad9 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-2.1.md` | 0a60ad9 |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` | `runs/release-2.1.md` | 0a60ad9 |
+| LUTs | about 48,000 (estimate) | 48,261 LUT4 | `runs/release-2.1.md` | 0a60ad9 |
+| Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.1.md` | 0a60ad9 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.1.md` | 0a60ad9 |
+| CI time | about 20 minutes | 7 min 19 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 11 min 27 s on commit 041284f while a full-size sign-off run shared the machine | `.ci/run` | 6d73917, 041284f |
 
 ## Known issues
 
@@ -240,8 +250,9 @@ Each item gives its reason. A target that is missed stays here until a run meets
     that release, and no top-level case tests the margin.
 17. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-18. Against the customer's estimates, which are not targets, the design uses 46,730
-    LUT4 (about 48,000 estimated), 157 block RAMs (137) and 60 multipliers (92).
+18. Against the customer's estimates, which are not targets, the design uses 48,261
+    LUT4 (about 48,000 estimated), 159 block RAMs (137) and 60 multipliers (92).
+    The clip read-back added 1,531 LUT4 and the 2 block RAMs of its FIFO.
     Pooling takes 8,816 LUT4 against 3,500 (8,237 before the second percentile and
     the persistence count), because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
@@ -340,3 +351,9 @@ Each item gives its reason. A target that is missed stays here until a run meets
 36. The testbenches of the read-back repeat much of their set-up from case to case
     (`duplicates` lists runs of 6 to 13 lines within `tb/unit/usb/tb_usb.cpp` and
     `tb/unit/sdram/tb_sdram.cpp`).
+37. The margin of `clk_usb` fell from 26.1% in release 2.0 to 8.6% (seed 1), and
+    that of `clk_sdram` from 23.1% to 10.0% (seed 3). Every clock still met its
+    target on every seed. The worst `clk_usb` path starts at the read-back FIFO's
+    block RAM, which the placer put halfway across the die, and runs through the
+    header's tag compare into an enable. The FIFO is in no placement region, and the
+    compare is not registered. The worst `clk_sdram` path of seed 3 was not read.

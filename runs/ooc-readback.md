@@ -26,7 +26,7 @@ Post-route fmax in MHz. Hold was clean on every run.
 
 LUT4 and FF are nextpnr's counts. The speed bridge grew from 1,936 LUT4 and 1,175 flip-flops, and still uses 2 EBR. The USB bridge grew from 831 LUT4 and 550 flip-flops. The FPGA registers grew from 314 LUT4 and 102 flip-flops, because the input CRC table is 20 entries of 56 bits in LUT RAM with 20 valid flops (flops alone gave 1,923 LUT4 and 1,902 FF in synthesis). The unpacker grew from 74 LUT4 and 50 flip-flops for the CRC-32 step.
 
-The second row of the speed bridge is the final version, in which the read-back reader keeps one request that arrives while a cut read-back drains. Only seed 1 was run on it.
+The second row of the speed bridge is the version of commit c4e89fc, in which the read-back reader keeps one request that arrives while a cut read-back drains. Only seed 1 was run on it. The first row and the other units ran on the working tree before that commit. The unpacker was timed before its `word_ready` was gated with its reset, which adds one input to that output.
 
 ## Paths
 
