@@ -17,7 +17,8 @@ only. You run it from that folder (or put the folder on ``PYTHONPATH``) with no
 installation step. It speaks the Host protocol: it encodes commands, checks every
 response against the command that caused it, reads the result stream with its
 sequence check, decodes records, loads and reads back contrast tables, reads
-the trace buffer, reads recorded clips back and runs the clip sign-off.
+the trace buffer, reads recorded clips back, runs the clip sign-off and runs a
+continuous session with held frames.
 
 The FT600 vendor driver is not available on this machine, so the tool has no
 working FT600 transport. It talks through two files or named pipes instead, one for
@@ -50,7 +51,8 @@ Command                                                                     Does
 ``clip-read SLOT OFFSET COUNT [--output F] [--retries N]``                  reads words of a recorded clip slot back with CLIP_READ
 ``input-crc``                                                               reads the input CRC table of the 20 clip slots
 ``signoff FOLDER [--passes N] [--wait S] [--model M] [--no-commit] ...``    records a clip and compares the replay's records with the model
-``replay FOLDER SLOT [--pass P] [--model-only]``                            scores one frame of a sign-off folder again, without a device
+``session FOLDER [--seconds S] [--frames N] [--holds N] ...``                runs continuous mode, holds frames at an interval and compares their records with the model
+``replay FOLDER [SLOT] [--pass P] [--model-only]``                          scores one frame of a sign-off folder, or a kept held frame, again without a device
 ==========================================================================  ====================================================================
 
 Numbers are decimal, or hex with a ``0x`` prefix. The tool exits with status 0 on
@@ -488,6 +490,227 @@ reset) is asked again within the same bound, and every other refusal ends the
 read. If a later answer comes from another recording attempt than the chunks
 already kept, the read stops, because the clip changed under it.
 
+Continuous session with held frames
+-----------------------------------
+
+The clip sign-off checks 20 frames in a row. A continuous session checks a long
+run of continuous mode by sampling it, while the scoring goes on. Now and then the
+host asks the slot manager to hold the next frame that it grants to the block. A
+held frame leaves the ring of slots 20 to 23 and is never written again until you
+release it, so the host can read it back with CLIP_READ, run the model on it with
+the parameters that scored it, and compare the block's records of that frame with
+the model's. The ring keeps three slots, so holding a frame never stops the
+storing or the scoring.
+
+Four FPGA registers serve the hold. The Interface document gives their fields.
+
+=======  ============  ===================================================================
+Address  Name          Use in a session
+=======  ============  ===================================================================
+0x8034   HOLD_REQUEST  the hold number, 1 to 3, that marks the next frame granted. 0 releases the held frame. Every write clears HOLD_INFO valid
+0x8038   HOLD_STATUS   the slot manager's side: the number served, armed, in flight, held or lost, and the held slot and store frame number
+0x80E0   HOLD_CRC      CRC-32 of the words that the block was given for the marked frame
+0x80E4   HOLD_INFO     valid, hold number, slot and store frame number of that frame, set once its frame record has ended
+=======  ============  ===================================================================
+
+``session FOLDER`` runs the whole sequence. Before you start, set the format and
+the block parameters as for the sign-off and write no block register while the
+session runs. The tool reads the parameters and the contrast tables, writes 1 to
+COMMIT (unless you give ``--no-commit``), writes MODE = 1 if the mode is not
+continuous already, and waits until the new generation is in force. From then on
+it reads the result stream without a break and appends every record to
+``FOLDER/records.bin`` as it arrives. At each interval it takes one hold through
+these steps:
+
+#. It writes the next hold number to HOLD_REQUEST, cycling 1, 2, 3. The number
+   differs from the one served before, so the manager releases the frame held
+   before and marks the next frame granted.
+#. It polls HOLD_STATUS until the frame is held under that number, and then
+   HOLD_INFO until it is valid with the same number and store frame number.
+#. It takes the frame's records, which are those received after the write whose
+   w2 bits 14:13 carry the number, and requires every enabled scale's map record.
+#. It reads the held slot back in requests of at most ``--read-words`` words
+   (65,536 by default) with RESULT_READ between them. A cut request is sent again
+   from the first missing offset, as ``clip-read`` does.
+#. It compares the CRC-32 of the words read back with HOLD_CRC, runs the model on
+   the frame with the parameters of the records' generation and the records'
+   frame number, attempt, slot and hold number, and compares the records.
+
+The model runs in the background while the records keep coming and the next
+hold goes ahead, so a hold's verdict line can come after lines of the next hold.
+At the end the tool writes 0 to HOLD_REQUEST, which releases the last held frame,
+and leaves the mode as it is. ``results`` and ``decode`` print ``hold N`` on the
+first line of every record of a marked frame.
+
+At 1920 x 1080 a frame's records take 2,592 words of the result FIFO with their
+frame words, and the FIFO holds 4,096, so it fills in 1.6 frame times (80 ms).
+The block drops a record that does not fit. A whole held frame is 1,382,400 data
+words on the link, and the bridge serves one command at a time, so no RESULT_READ
+could pass while the tool takes them in. The tool therefore reads in requests of
+at most 65,536 SDRAM words and empties the FIFO between them. A smaller
+``--read-words`` only costs more commands.
+
+=====================================  ========================================================================
+Option                                 Does
+=====================================  ========================================================================
+``--seconds S``                        stops after S seconds from the moment the generation is in force
+``--frames N``                         stops after N scored frames (frame records received)
+``--holds N``                          stops after N holds. Give at least one of the three limits
+``--interval-frames N``                requests a hold every N scored frames after the last request (default 100)
+``--interval-seconds S``               requests a hold every S seconds instead
+``--hold-frames N``                    scored frames to wait at each step of a hold before it counts as not scored (default 6)
+``--wait S``                           time limit of each of those waits and of the commit (default 60 s)
+``--poll S``                           time between status reads (default 0.05 s)
+``--read-words N``                     SDRAM words a CLIP_READ request, 1 to 65,536 (default 65,536)
+``--report S``                         time between progress lines, 0 for none (default 10 s)
+``--model``, ``--scales-built``,       as for ``signoff``
+``--retries``, ``--no-commit``
+=====================================  ========================================================================
+
+The session below ran against ``ContinuousBridge``, the continuous-mode stand-in
+of the host tests (see `Tests`_), through named pipes. It held four frames of a
+240 x 240 chain, and the stand-in raised one persistence count in the records of
+the third. The times are those of the stand-in, and some progress lines are cut:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK session run1 --holds 4 --interval-frames 3 --report 5
+   session: reading the block parameters and contrast tables
+   session: COMMIT <- 1, so that the parameters read are in force from the next frame
+   session: MODE <- 0x0001, continuous mode
+   session: generation 7 in force, records kept in run1/records.bin
+   session: 5.0 s, 0 frames scored, 0 records, 0 lost, 0 holds (agree 0, input mismatch 0, arithmetic mismatch 0, not scored 0, being checked 0)
+   ...
+   session: hold 1: HOLD_REQUEST <- 1
+   session: hold 1: held in slot 20, frame 15 of the store
+   session: hold 1: scored, HOLD_CRC 0xda1477f9, block frame 4, generation 7
+   session: hold 1: 19200 words read back from slot 20 in 1 request, CRC-32 0xda1477f9
+   session: 30.6 s, 7 frames scored, 42 records, 0 lost, 1 hold (agree 0, input mismatch 0, arithmetic mismatch 0, not scored 0, being checked 1)
+   session: hold 2: HOLD_REQUEST <- 2
+   session: hold 1: agree (counts by the chain rule from frame 3)
+   ...
+   session: hold 3: HOLD_REQUEST <- 3
+   session: hold 2: agree (restarted, counts compared whole)
+   session: hold 3: held in slot 21, frame 39 of the store
+   session: hold 3: scored, HOLD_CRC 0xda1477f9, block frame 12, generation 7
+   session: hold 3: 19200 words read back from slot 21 in 1 request, CRC-32 0xda1477f9
+   ...
+   session: hold 3: arithmetic mismatch (map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5; kept in run1/hold-0003)
+   ...
+   session: HOLD_REQUEST <- 0, the last held frame released
+   session: hold 4: agree (restarted, counts compared whole)
+   hold  number  slot       frame  input    records  verdict
+      1       1    20           4  agrees   agree    agree (counts by the chain rule from frame 3)
+      2       2    22           8  agrees   agree    agree (restarted, counts compared whole)
+      3       3    21          12  agrees   differ   arithmetic mismatch (map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5; kept in run1/hold-0003)
+      4       1    22          16  agrees   agree    agree (restarted, counts compared whole)
+   records: 114 received in run1/records.bin, 0 lost in 0 sequence gaps, 0 dropped (DROPPED_RECORDS)
+   frames: 19 scored in 45.8 s, 0 discarded (DROPPED_FRAMES), 3 restarted their chain, 0 with map records dropped
+   holds: agree 3, input mismatch 0, arithmetic mismatch 1, not scored 0
+   3 passed, 1 failed
+
+The frame column is the block's frame number from the records, and the store frame
+number of HOLD_STATUS is the one on the ``held`` line. The summary counts the
+records received, the records lost in sequence gaps (on the link or cut by a core
+reset), and the records that the block dropped for lack of room, read from
+DROPPED_RECORDS at the start and at the end. It counts the frames scored, those
+that the block discarded (DROPPED_FRAMES), those that restarted their persistence
+chain, and those whose frame record flags dropped map records. A counter that goes
+back because the block was reset is counted from the reset. The command exits with
+status 0 only when at least one hold was scored, no hold disagrees and every step
+could run. A step that could not run is listed on a line starting
+``could not check:`` and counts as failed, and so does a session in which no hold
+was scored. ``session.txt`` in the folder keeps the summary.
+
+==========================  ================================================================================
+Verdict                     Meaning
+==========================  ================================================================================
+agree                       the read-back CRC equals HOLD_CRC and the records pass the comparison below
+input mismatch              the read-back CRC differs from HOLD_CRC, so the block was given other words than
+                            the slot holds. The detail adds the first record difference, if any
+arithmetic mismatch         the input agrees and a record differs. The detail names the first word that differs
+not scored                  the hold gave no frame to check. The detail says why: lost, not held or HOLD_INFO
+                            not valid within ``--hold-frames`` frames, the frame record or a map record lost on
+                            the link, map records dropped by the block, a generation whose parameters were not
+                            read, or the hold lost during its read-back (CLIP_READ status 9)
+==========================  ================================================================================
+
+The model scores the held frame alone, so it restarts its chain there. A held
+frame whose records carry the restart flag is compared bit for bit, persistence
+counts included. For a frame that continues its chain, every word is compared bit
+for bit except the restart flag and the counts, and each count is checked against
+the chain rule applied to the count of the same block in the map record of the
+block's frame before (frame number one less), as received from the board:
+``min(255, previous + 1)`` where max_vis is at least PERSIST_THRESHOLD, else 0.
+Where that map record did not arrive whole, only the count's lower bound is
+checked: 0 where max_vis is below the threshold and at least 1 elsewhere. The
+detail of each verdict says which rule was applied. The model's run of one frame
+always flags a restart, so the flag of a frame that continues its chain is not
+compared, and a restart that the board missed is not seen by the session.
+
+A hold is lost when an SDRAM-domain reset drops the held frame. HOLD_STATUS then
+shows it as lost, and a CLIP_READ of its slot is refused with status 9 (slot not
+held), also in the middle of the read-back. The resent request level names the
+number already served, so it holds nothing, and the session goes on with the next
+number. A frame that a core reset cut, or whose frame record the block dropped for
+lack of room, never shows in HOLD_INFO and is reported as not scored. After a link
+loss the tool runs ``resync`` by itself, keeps the records that came whole and
+counts the rest as lost.
+
+The tool keeps the parameters of the generation that it committed. When a held
+frame names another generation that is still in force (STATUS[7:0] reads it and
+COMMIT reads 0), the tool reads the parameters and the contrast tables again and
+takes the shadow values as the ones in force, as ``--no-commit`` does. This covers
+a commit made by another program and the reset values after a core reset, which
+the tool sees as the block's frame number going back. It is right only when no
+shadow register was written after that commit. A held frame whose generation has
+already passed is not scored.
+
+Every hold that disagrees leaves a folder ``hold-KKKK`` (KKKK is the hold's
+index) in the session folder. A hold that agrees or was not scored leaves none.
+
+========================  =========================================================================
+File                      Content
+========================  =========================================================================
+``frame.words``           the words read back, 32-bit little-endian, whose ``zlib.crc32`` was compared with HOLD_CRC
+``frames.raw``            the frame as 10-bit codes for ``bvm_model``
+``records.bin``           the block's records of the frame
+``previous.bin``          the map records of the block's frame before, which the chain rule used (may be empty)
+``hold.txt``              hold number, slot, store and block frame numbers, generation, restart, threshold, both CRCs, verdict
+``signoff.params``        the parameters of the frame's generation, with ``contrastS.txt`` beside it
+``model-hold.bin``        the model's records, with ``identity-hold.txt``
+========================  =========================================================================
+
+``replay FOLDER`` with a hold folder and no slot runs that frame again in the model
+and in the block testbench, applies the same comparison, and makes the four checks
+of `Clip read-back and sign-off`_. The chain of a held frame is not kept, so the
+testbench and the model both score the frame alone, and the kept records are
+compared with the RTL's under the count rule above. For hold 3 of the session
+above:
+
+.. code-block:: text
+
+   $ python3 -m bvm_host replay run1/hold-0003
+   replay: hold 3 in slot 21, block frame 12, continuing its chain
+   replay: kept frame CRC-32 0xda1477f9, HOLD_CRC 0xda1477f9
+   replay: model differs from the kept records: map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5
+   replay: build/model/tb-fpga/Vbvm_block --view fpga --cases run1/hold-0003/replay --transcript run1/hold-0003/replay/transcript.txt replay
+     case replay (fpga view)
+   ...
+         frame 0: records match, generation 1, restarted, scores 122 and 116
+       78410 cycles, 6 records compared
+       pass
+     1 passed, 0 failed
+   replay: block testbench passed in 0.8 s
+   replay: RTL agrees with the model
+   replay: kept records differ from the RTL: map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5
+   replay: the RTL in the block testbench agrees with the model, so it does not reproduce the kept records
+   2 passed, 2 failed
+
+The RTL and the model agree on the frame and neither gives the kept count, so the
+count came from the board, and the records of frame 11 in ``records.bin`` of the
+session folder show the count it followed. ``decode`` prints them.
+
 Contrast tables and the commit
 ------------------------------
 
@@ -807,7 +1030,7 @@ Errors
 Message                                        Cause
 =============================================  ===================================================================
 ``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
-``refused with status 6, no valid clip ...``   a CLIP_READ refused with one of the statuses 4 to 8 of the Interface document, Host protocol, named after the number
+``refused with status 6, no valid clip ...``   a CLIP_READ refused with one of the statuses 4 to 9 of the Interface document, Host protocol, named after the number
 ``no new chunk in 6 commands in a row``        ``--retries`` reissues of a CLIP_READ in a row were cut before a whole chunk arrived
 ``the clip changed during the read``           a reissued CLIP_READ was answered from another recording attempt
 ``does not serve clip read-back``              the bitstream answered CLIP_READ with status 3, unknown op. The tool has run ``resync``
@@ -896,6 +1119,11 @@ Name                                    Use
 ``Device.read_input_table``             the 20 entries
 ``signoff.SignOff``                     the sign-off of ``signoff``, whose ``run()`` returns the verdicts of every slot
 ``signoff.replay``                      the model replay of ``replay``
+``session.Session``                     the continuous session of ``session``, whose ``run()`` returns the verdict of every hold and the session's counts
+``session.replay_hold``                 the replay of a kept held frame
+``session.compare_hold``                the comparison of a held frame's records with a run of that frame alone, with the count rules of `Continuous session with held frames`_
+``Device.read_hold_info``               HOLD_CRC and HOLD_INFO as ``HoldInfo`` (``crc``, ``valid``, ``number``, ``slot``, ``frame_number``), read INFO, CRC, INFO
+``HoldStatus``                          the fields of HOLD_STATUS (``served``, ``armed``, ``in_flight``, ``held``, ``lost``, ``slot``, ``frame_number``, ``out_slot``)
 ``contrast.load_tables``                writes steps from ``step`` on of one scale or every scale, checks the order, arms the commit
 ``contrast.read_tables``                reads shadow tables of one scale back
 ``contrast.read_table_file``            reads a four-step or one-step file
@@ -903,7 +1131,7 @@ Name                                    Use
 ``trace.read_capture``                  reads a finished capture from sample 0, with its trigger index
 ``trace.software_trigger``              TRIGGER write that keeps the current EDGE bit
 ``decode_record``, ``split_records``    decode one record of version 1 or 2, or split a word list into records by their lengths, raising ``UnknownVersion`` (a ``RecordError``) for any other version
-``Record``                              the header fields, ``version``, ``restarted`` (None in version 1), ``scales`` with ``percentile`` and ``percentile2``, ``score`` and ``score2``, and ``blocks`` and ``persistence`` grids of a map record
+``Record``                              the header fields (``slot`` is w2 bits 12:8, ``hold`` bits 14:13), ``version``, ``restarted`` (None in version 1), ``scales`` with ``percentile`` and ``percentile2``, ``score`` and ``score2``, and ``blocks`` and ``persistence`` grids of a map record
 ``MemoryTransport``                     answers commands with a Python function, for tests and replays
 ======================================  ===================================================================
 
@@ -946,8 +1174,42 @@ documents. They build their expected answers with their own CRC-16 and test-word
 code, cover counts of 0, 1, 511, 512, 513, 1,024 and 1,025, every refusal status,
 a bad word in each part of a chunk, a cut at every word of a window around the
 first and the last chunk end, refusals during a reissue, and the sign-off's
-verdicts with an input and an arithmetic fault apart and together. The last run
-gave 158 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
+verdicts with an input and an arithmetic fault apart and together.
+
+``ContinuousBridge`` in ``sim_bridge.py`` adds continuous mode on slots 20 to 23
+to ``SimBridge``, with the hold registers, the out slot, the served number that
+an SDRAM-domain reset keeps, status 9 for a ring slot that is not held,
+DROPPED_RECORDS, DROPPED_FRAMES and a result FIFO of a chosen size that drops a
+record that does not fit. Its time runs in answer words, at least 100 a command,
+so that frames pass while the host polls and while a long answer streams. The
+frames follow a chain whose records the model wrote, which starts again after a
+commit, a mode change, an SDRAM-domain reset and at the end of the chain. A test
+can change the words that the block was given for a marked frame (only HOLD_CRC
+shows them), change a word of a marked frame's records, keep HOLD_INFO from
+becoming valid or from being cleared by a write, and reset the SDRAM domain as a
+frame is held.
+
+The session tests (``test_session.py``) run at 240 x 240 with a result FIFO of
+183 words, which is 1.5 frames of records as 4,096 words are at 1080p. They
+require every hold of a clean chain to agree with no record dropped and with
+counts checked by the chain rule, records dropped when a held frame is read in
+one request, an input mismatch for a corrupted word of the block's read, and an
+arithmetic mismatch for a changed score and for a count raised by one in a frame
+that continues its chain. A hold must be not scored when HOLD_INFO never becomes
+valid, when it still shows the hold before, when the SDRAM domain is reset as the
+frame is held, and when it is reset during the read-back, whose reissue is refused
+with status 9, when a map record of the held frame is lost on the link, and when
+the records name a generation that has passed. A commit made during the session
+must be followed by a new read of the parameters, a link cut inside a request
+must be taken up from offset 5,120, and a record lost in a sequence gap must be
+counted. A held frame must be read back whole during a recording, a ring slot that
+is not held must be refused with status 9, and writing 0 must release the frame.
+One test runs two holds at
+1920 x 1080 with a FIFO of 4,096 words and requires 11 requests a frame and no
+record dropped. The count rules are also checked on hand-made maps, and one test
+runs ``session`` and ``replay`` over named pipes with the block testbench.
+
+The last run gave 183 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
 (``test_output_words_not_yet_taken_dropped`` and
 ``test_cut_result_read_loses_only_the_cut_record``) among the passes, as in every
 run since release 1.2.

@@ -21,7 +21,8 @@ from .protocol import (
 )
 from .records import Record, RecordError, SequenceTracker, UnknownVersion, decode_record, split_records
 from .transport import FileTransport, MemoryTransport, Transport, TransportError
-from .device import ClipChanged, ClipData, ClipRefused, CoreInReset, Device, DeviceError, InputEntry, SlaveError
+from .device import (ClipChanged, ClipData, ClipRefused, CoreInReset, Device, DeviceError, HoldInfo, HoldStatus, InputEntry,
+                     SlaveError)
 
 __all__ = [
     "CHUNK_MARK", "END_WORD", "FRAME_MARK", "OP_CLIP_READ", "OP_REG_READ", "OP_REG_READ_REPEAT", "OP_REG_WRITE",
@@ -29,5 +30,6 @@ __all__ = [
     "ClipChunk", "ProtocolError", "Response", "ResponseDecoder", "ResultFrame",
     "Record", "RecordError", "SequenceTracker", "UnknownVersion", "decode_record", "split_records",
     "FileTransport", "MemoryTransport", "Transport", "TransportError",
-    "ClipChanged", "ClipData", "ClipRefused", "CoreInReset", "Device", "DeviceError", "InputEntry", "SlaveError",
+    "ClipChanged", "ClipData", "ClipRefused", "CoreInReset", "Device", "DeviceError", "HoldInfo", "HoldStatus",
+    "InputEntry", "SlaveError",
 ]

@@ -5,7 +5,7 @@ import sys
 import zlib
 from typing import List, Optional
 
-from . import contrast, signoff, trace
+from . import contrast, session, signoff, trace
 from .device import Device, DeviceError, MIN_RESULT_WORDS
 from .protocol import ProtocolError
 from .records import RecordError, split_records
@@ -128,7 +128,20 @@ def command_signoff(device: Device, args: argparse.Namespace) -> int:
     return 0 if run.run().passed else 1
 
 
+def command_session(device: Device, args: argparse.Namespace) -> int:
+    run = session.Session(device, args.folder, seconds=args.seconds, frames=args.frames, holds=args.holds,
+                          interval_frames=args.interval_frames, interval_seconds=args.interval_seconds,
+                          hold_frames=args.hold_frames, wait=args.wait, poll=args.poll, read_words=args.read_words,
+                          model=args.model, scales_built=args.scales_built, retries=args.retries,
+                          commit=not args.no_commit, report=args.report)
+    return 0 if run.run().passed else 1
+
+
 def command_replay(args: argparse.Namespace) -> int:
+    if args.slot is None:
+        agree = session.replay_hold(args.folder, model=args.model, scales_built=args.scales_built,
+                                    model_only=args.model_only)
+        return 0 if agree else 1
     agree = signoff.replay(args.folder, args.slot, pass_number=args.pass_number, model=args.model,
                            scales_built=args.scales_built, model_only=args.model_only)
     return 0 if agree else 1
@@ -202,9 +215,30 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("--retries", type=int, default=5, help="CLIP_READ commands in a row without a new chunk")
     p.add_argument("--no-commit", action="store_true", help="leave COMMIT alone and take the shadow values as the "
                                                             "ones in force")
-    p = sub.add_parser("replay", help="score one kept frame of a sign-off again, no device needed")
-    p.add_argument("folder")
-    p.add_argument("slot", type=number)
+    p = sub.add_parser("session", help="run continuous mode, hold frames at an interval and compare their records "
+                                       "with the model")
+    p.add_argument("folder", help="folder for the records, the kept frames and the report")
+    p.add_argument("--seconds", type=float, help="run time in seconds")
+    p.add_argument("--frames", type=int, help="scored frames to run for")
+    p.add_argument("--holds", type=int, help="holds to request")
+    interval = p.add_mutually_exclusive_group()
+    interval.add_argument("--interval-frames", type=int, help="scored frames between hold requests (default 100)")
+    interval.add_argument("--interval-seconds", type=float, help="seconds between hold requests")
+    p.add_argument("--hold-frames", type=int, default=6, help="scored frames to wait for each stage of a hold "
+                                                              "before it counts as not scored (default 6)")
+    p.add_argument("--wait", type=float, default=60.0, help="seconds to wait for each stage (default 60)")
+    p.add_argument("--poll", type=float, default=0.05, help="seconds between status reads (default 0.05)")
+    p.add_argument("--read-words", type=number, default=session.MAX_READ_WORDS,
+                   help="SDRAM words a CLIP_READ request, 1 to 65536 (default 65536)")
+    p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
+    p.add_argument("--scales-built", type=number, default=0x1F, help="scales of the block build (default 0x1F)")
+    p.add_argument("--retries", type=int, default=5, help="CLIP_READ commands in a row without a new chunk")
+    p.add_argument("--no-commit", action="store_true", help="leave COMMIT alone and take the shadow values as the "
+                                                            "ones in force")
+    p.add_argument("--report", type=float, default=10.0, help="seconds between progress lines (default 10)")
+    p = sub.add_parser("replay", help="score a kept frame of a sign-off or a session again, no device needed")
+    p.add_argument("folder", help="sign-off folder, or a kept hold folder of a session")
+    p.add_argument("slot", type=number, nargs="?", help="slot of a sign-off; none for a kept hold")
     p.add_argument("--pass", dest="pass_number", type=int, default=1, help="replay pass (default 1)")
     p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
     p.add_argument("--scales-built", type=number, default=0x1F)
@@ -222,6 +256,10 @@ def main(argv: Optional[List[str]] = None) -> int:
         parser.error("--attempts must be at least 1")
     if getattr(args, "retries", 0) < 0:
         parser.error("--retries must not be negative")
+    if args.command == "session" and args.seconds is None and args.frames is None and args.holds is None:
+        parser.error("session needs a run limit: --seconds, --frames or --holds")
+    if args.command == "session" and not 1 <= args.read_words <= session.MAX_READ_WORDS:
+        parser.error(f"--read-words must be 1 to {session.MAX_READ_WORDS}")
     try:
         if args.command == "decode":
             command_decode(args)
@@ -231,13 +269,15 @@ def main(argv: Optional[List[str]] = None) -> int:
         device = open_device(args)
         if args.command == "signoff":
             return command_signoff(device, args)
+        if args.command == "session":
+            return command_session(device, args)
         handlers = {"read": command_read, "write": command_write, "repeat": command_repeat,
                     "results": command_results, "contrast": command_contrast,
                     "contrast-read": command_contrast_read, "trace": command_trace,
                     "resync": command_resync, "clip-read": command_clip_read, "input-crc": command_input_crc}
         handlers[args.command](device, args)
-    except (DeviceError, TransportError, ProtocolError, RecordError, signoff.SignOffError, ValueError, TimeoutError,
-            OSError) as error:
+    except (DeviceError, TransportError, ProtocolError, RecordError, signoff.SignOffError, session.SessionError,
+            ValueError, TimeoutError, OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)
         return 1
     return 0

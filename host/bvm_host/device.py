@@ -14,6 +14,10 @@ FPGA_ID_ADDRESS = 0x8000
 INPUT_CRC_BASE = 0x8040
 INPUT_INFO_BASE = 0x8044
 INPUT_ENTRY_STRIDE = 8
+HOLD_REQUEST = 0x8034
+HOLD_STATUS = 0x8038
+HOLD_CRC = 0x80E0
+HOLD_INFO = 0x80E4
 
 # Words asked of the transport at a time while a CLIP_READ answer streams
 CLIP_READ_BLOCK = 1 << 16
@@ -80,6 +84,76 @@ class InputEntry:
     @classmethod
     def decode(cls, index: int, crc: int, info: int) -> "InputEntry":
         return cls(index=index, crc=crc, attempt=info >> 24, valid=bool(info >> 23 & 1), slot=info >> 16 & 0x1F,
+                   frame_number=info & 0xFFFF)
+
+
+@dataclass
+class HoldStatus:
+    """HOLD_STATUS, the slot manager's side of the hold."""
+
+    value: int
+
+    @property
+    def frame_number(self) -> int:
+        return self.value & 0xFFFF
+
+    @property
+    def slot(self) -> int:
+        return self.value >> 16 & 0x1F
+
+    @property
+    def served(self) -> int:
+        return self.value >> 21 & 3
+
+    @property
+    def armed(self) -> bool:
+        return bool(self.value >> 24 & 1)
+
+    @property
+    def in_flight(self) -> bool:
+        return bool(self.value >> 25 & 1)
+
+    @property
+    def held(self) -> bool:
+        return bool(self.value >> 26 & 1)
+
+    @property
+    def lost(self) -> bool:
+        return bool(self.value >> 27 & 1)
+
+    @property
+    def reading_back(self) -> bool:
+        return bool(self.value >> 28 & 1)
+
+    @property
+    def waiting(self) -> bool:
+        return bool(self.value >> 29 & 1)
+
+    @property
+    def out_slot(self) -> int:
+        return protocol.RING_BASE + (self.value >> 30)
+
+    def describe(self) -> str:
+        states = [name for name, on in (("armed", self.armed), ("in flight", self.in_flight), ("held", self.held),
+                                        ("lost", self.lost), ("read-back", self.reading_back),
+                                        ("level waiting", self.waiting)) if on]
+        return (f"served {self.served}, {', '.join(states) or 'idle'}, slot {self.slot}, frame {self.frame_number}, "
+                f"out slot {self.out_slot}")
+
+
+@dataclass
+class HoldInfo:
+    """HOLD_CRC and HOLD_INFO, the core side of the last marked frame scored."""
+
+    crc: int
+    valid: bool
+    number: int
+    slot: int
+    frame_number: int
+
+    @classmethod
+    def decode(cls, crc: int, info: int) -> "HoldInfo":
+        return cls(crc=crc, valid=bool(info >> 31), number=info >> 21 & 3, slot=info >> 16 & 0x1F,
                    frame_number=info & 0xFFFF)
 
 
@@ -280,6 +354,15 @@ class Device:
             if self.read(INPUT_INFO_BASE + base) == info:
                 return InputEntry.decode(index, crc, info)
         raise DeviceError(f"INPUT_INFO_{index} changed in each of {attempts} reads; is a replay still running?", 0)
+
+    def read_hold_info(self, attempts: int = 3) -> HoldInfo:
+        """HOLD_CRC with HOLD_INFO, read as INFO, CRC, INFO so that a frame scored in between is seen."""
+        for _ in range(attempts):
+            info = self.read(HOLD_INFO)
+            crc = self.read(HOLD_CRC)
+            if self.read(HOLD_INFO) == info:
+                return HoldInfo.decode(crc, info)
+        raise DeviceError(f"HOLD_INFO changed in each of {attempts} reads", 0)
 
     def read_input_table(self) -> List[InputEntry]:
         return [self.read_input_entry(index) for index in range(protocol.CLIP_SLOTS)]

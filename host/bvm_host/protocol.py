@@ -32,6 +32,7 @@ CLIP_RECORDING = 5
 CLIP_NO_CLIP = 6
 CLIP_SLOT_BEYOND = 7
 CLIP_RANGE_BEYOND = 8
+CLIP_NOT_HELD = 9
 
 CLIP_STATUS_TEXT = {
     CLIP_GRANTED: "granted",
@@ -40,6 +41,7 @@ CLIP_STATUS_TEXT = {
     CLIP_NO_CLIP: "no valid clip in the store",
     CLIP_SLOT_BEYOND: "slot beyond the clip",
     CLIP_RANGE_BEYOND: "range beyond the slot",
+    CLIP_NOT_HELD: "slot not held",
 }
 
 FRAME_MARK = 0xA55A
@@ -49,6 +51,8 @@ RECORD_MAGIC = 0xB5
 
 CHUNK_WORDS = 512
 CLIP_SLOTS = 20
+RING_BASE = 20
+RING_SLOTS = 4
 SLOT_WORDS = 691200
 CLIP_FIELD_LIMIT = 1 << 20
 

@@ -15,6 +15,8 @@ FRAME_RECORD_LENGTH = FRAME_RECORD_LENGTHS[VERSION]
 MAP_RECORD_MAX_LENGTH = 514
 FLAG_DROPPED_MAPS = 0x1F
 FLAG_RESTART = 0x20
+SLOT_MASK = 0x1F
+HOLD_SHIFT = 5
 
 
 class RecordError(Exception):
@@ -49,6 +51,7 @@ class Record:
     generation: int
     attempt: int
     slot: int
+    hold: int
     flags: int
     high: int
     low: int
@@ -72,6 +75,11 @@ class Record:
         return self.high
 
     @property
+    def slot_field(self) -> int:
+        """w2 bits 15:8 as pix_tag carried them, the hold number above the slot."""
+        return self.hold << HOLD_SHIFT | self.slot
+
+    @property
     def dropped_maps(self) -> List[int]:
         return [s for s in range(SCALES) if self.flags >> s & 1]
 
@@ -83,6 +91,8 @@ class Record:
     def describe(self) -> str:
         head = (f"frame {self.frame_number}, generation {self.generation}, attempt {self.attempt}, "
                 f"slot {self.slot}, length {self.length}")
+        if self.hold:
+            head += f", hold {self.hold}"
         if self.restarted:
             head += ", restarted"
         prefix = "" if self.sequence is None else f"sequence {self.sequence}: "
@@ -124,7 +134,8 @@ def decode_record(words: List[int], sequence: Optional[int] = None) -> Record:
 
     record = Record(
         words=list(words), version=version, type=w0 >> 16 & 0xF, scale=w0 >> 12 & 0xF, length=length,
-        frame_number=w1, generation=w2 >> 24, attempt=w2 >> 16 & 0xFF, slot=w2 >> 8 & 0xFF,
+        frame_number=w1, generation=w2 >> 24, attempt=w2 >> 16 & 0xFF, slot=w2 >> 8 & SLOT_MASK,
+        hold=w2 >> 13 & 3,
         flags=flags, high=w3 >> 16, low=w3 & 0xFFFF, sequence=sequence)
 
     if record.type == TYPE_FRAME:

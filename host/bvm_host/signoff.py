@@ -137,6 +137,18 @@ class Parameters:
         return path
 
 
+
+def check_block(read: Callable[[int], int], error: type) -> None:
+    """Raise error unless the block answers, writes format 2 and no domain is in reset."""
+    if read(BLOCK_ID) != BLOCK_ID_VALUE:
+        raise error("BLOCK_ID does not read 0x42564d01")
+    version = read(RECORD_VERSION)
+    if version != 2:
+        raise error(f"RECORD_VERSION reads {version}; the model writes version 2")
+    domains = read(DOMAIN_STATUS)
+    if domains & 7 or not domains & 8:
+        raise error(f"DOMAIN_STATUS reads 0x{domains:x}: a domain is in reset or the SDRAM is not initialized")
+
 def read_parameters(device: Device) -> Parameters:
     registers = {address: device.read(address) for address in PARAMETER_REGISTERS}
     tables = [sum(contrast.read_tables(device, s), []) for s in range(SCALES)]
@@ -163,7 +175,7 @@ class FrameRecords:
 
     def identity(self) -> str:
         frame = self.frame
-        return f"{frame.frame_number} {frame.generation} {frame.attempt} {frame.slot} {int(self.restarted)}"
+        return f"{frame.frame_number} {frame.generation} {frame.attempt} {frame.slot_field} {int(self.restarted)}"
 
 
 def group_frames(records: Sequence[Record]) -> List[FrameRecords]:
@@ -439,16 +451,7 @@ class SignOff:
     def _run(self, result: SignOffResult) -> None:
         device = self.device
 
-        # Check the block and the domains
-        if device.read(BLOCK_ID) != BLOCK_ID_VALUE:
-            raise SignOffError("BLOCK_ID does not read 0x42564d01")
-        version = device.read(RECORD_VERSION)
-        if version != 2:
-            raise SignOffError(f"RECORD_VERSION reads {version}; the model writes version 2")
-        domains = device.read(DOMAIN_STATUS)
-        if domains & 7 or not domains & 8:
-            raise SignOffError(f"DOMAIN_STATUS reads 0x{domains:x}: a domain is in reset or the SDRAM is not "
-                               f"initialized")
+        check_block(device.read, SignOffError)
 
         # Read the parameters, which must not change until the clip is read back
         self._step("reading the block parameters and contrast tables")

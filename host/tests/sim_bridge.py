@@ -3,6 +3,7 @@
 import zlib
 from array import array
 from collections import deque
+from dataclasses import dataclass
 from typing import Callable, Deque, Dict, List, Optional, Sequence, Tuple
 
 from bvm_host import protocol
@@ -187,6 +188,10 @@ class SimBridge:
         """XOR mask into word at_word of the next answer and send the rest unchanged."""
         self.clip_faults.append(("corrupt", at_word, mask))
 
+    def pass_clip_read(self) -> None:
+        """Send the next answer whole, so that the fault planted after it meets a later answer."""
+        self.clip_faults.append(("pass", 0, 0))
+
     def sdram_reset_in_clip_read(self, at_word: int) -> None:
         """An SDRAM-domain reset: before word 1 (the header not yet there) the answer is refused with
         status 4, from word 1 on it stops before word at_word. The clip is lost either way."""
@@ -308,6 +313,10 @@ class SimBridge:
         range_beyond = command[3] >> 4 or command[5] >> 4 or offset + count > protocol.SLOT_WORDS
         if self.domain_status & 2:
             status = protocol.CLIP_SDRAM_IN_RESET
+        elif protocol.RING_BASE <= slot < protocol.RING_BASE + protocol.RING_SLOTS:
+            held = slot == self.held_slot()
+            status = (protocol.CLIP_NOT_HELD if not held else protocol.CLIP_RANGE_BEYOND if range_beyond else
+                      protocol.CLIP_GRANTED)
         elif self.mode == 2 and not self.clip_complete:
             status = protocol.CLIP_RECORDING
         elif not self.clip_complete:
@@ -319,6 +328,9 @@ class SimBridge:
         else:
             status = protocol.CLIP_GRANTED
         return status, offset, count
+
+    def held_slot(self) -> Optional[int]:
+        return None
 
     def _clip_read(self, tag: int, command: List[int]) -> List[int]:
         status, offset, count = self._clip_status(command)
@@ -333,10 +345,11 @@ class SimBridge:
             r0 = self._header(protocol.OP_CLIP_READ, status, tag)
             return [r0, protocol.record_crc([r0])]
 
-        # Build the granted answer chunk by chunk
+        # Build the granted answer chunk by chunk, with attempt 0 for a held frame
         out = [self._header(protocol.OP_CLIP_READ, 0, tag)]
+        attempt = 0 if slot >= protocol.RING_BASE else self.attempt & 0xFF
         for chunk_offset, length in protocol.clip_chunks(offset, count):
-            chunk = [protocol.CHUNK_MARK, (self.attempt & 0xFF) << 8 | (slot & 0x1F), chunk_offset & 0xFFFF,
+            chunk = [protocol.CHUNK_MARK, attempt << 8 | (slot & 0x1F), chunk_offset & 0xFFFF,
                      length << 4 | chunk_offset >> 16]
             for address in range(chunk_offset, chunk_offset + length):
                 word = self.slot_word(slot, address)
@@ -347,7 +360,224 @@ class SimBridge:
         if fault is None:
             return out
         kind, at_word, mask = fault
+        if kind == "pass":
+            return out
         if kind == "corrupt":
             out[at_word] ^= mask
             return out
         return out[:at_word]
+
+
+HOLD_REQUEST = 0x8034
+HOLD_STATUS = 0x8038
+HOLD_CRC = 0x80E0
+HOLD_INFO = 0x80E4
+SOFT_RESET = 0x8008
+DROPPED_FRAMES = 0x018
+DROPPED_RECORDS = 0x01C
+
+# Answer words that a command costs at least, so that register polls let frames pass
+COMMAND_COST = 100
+
+
+@dataclass
+class Grant:
+    """A ring frame granted to the block reader."""
+
+    chain: int
+    slot: int
+    number: int
+    store_frame: int
+    block_frame: int
+    words: Sequence[int]
+    restart: bool
+
+
+class ContinuousBridge(SimBridge):
+    """SimBridge with continuous mode on the ring slots 20 to 23, the hold and its registers.
+
+    Time runs in answer words, at least COMMAND_COST a command. Every half of
+    frame_words one step happens: a grant of the newest stored frame, marked
+    when a hold is armed, then its rd_done. The records of a granted frame
+    queue at the next grant, because the block ends a frame after the reader.
+    The frames follow one chain of the given frames, whose records the model
+    wrote with a restart on the first. A commit, a change into continuous mode,
+    an SDRAM-domain reset and the end of the list start the chain again.
+    """
+
+    def __init__(self, frames: Sequence[Sequence[int]], records: Sequence[Sequence[Sequence[int]]],
+                 frame_words: int = 16000, fifo_words: Optional[int] = None) -> None:
+        super().__init__()
+        self.frames = frames
+        self.chain_records = records
+        self.frame_words = frame_words
+        self.fifo_words = fifo_words
+        self.time = 0
+        self.next_step = frame_words // 2
+        self.reading = False
+        self.chain = 0
+        self.restart_next = True
+        self.store_frame = 0
+        self.block_frame = 0
+        self.newest: Optional[int] = None
+        self.pending: Optional[Grant] = None
+        self.grants = 0
+        self.dropped_records = 0
+        self.dropped_frames = 0
+
+        # Manager state, with served kept through an SDRAM-domain reset
+        self.level = 0
+        self.served = 0
+        self.armed = False
+        self.in_flight: Optional[Grant] = None
+        self.held: Optional[Grant] = None
+        self.out_index = 3
+        self.hold_crc = 0
+        self.hold_info = 0
+
+        # Faults planted by a test
+        self.block_fault: Optional[Callable[[Grant], Sequence[int]]] = None
+        self.record_fault: Optional[Callable[[Grant, List[List[int]]], None]] = None
+        self.hold_info_stuck = False
+        self.hold_info_kept = False
+        self.on_held: Optional[Callable[["ContinuousBridge"], None]] = None
+
+    def held_slot(self) -> Optional[int]:
+        return self.held.slot if self.held is not None else None
+
+    def hold_status(self) -> int:
+        shown = self.held or self.in_flight
+        frame, slot = (shown.store_frame & 0xFFFF, shown.slot) if shown is not None else (0, 0)
+        lost = self.served != 0 and not (self.armed or self.in_flight or self.held)
+        return (frame | slot << 16 | self.served << 21 | int(self.armed) << 24 | int(self.in_flight is not None) << 25 |
+                int(self.held is not None) << 26 | int(lost) << 27 | int(self.level != self.served) << 29 |
+                self.out_index << 30)
+
+    # Registers
+    def _access(self, address: int, write: bool, value: int = 0) -> Tuple[int, int]:
+        if address == HOLD_REQUEST:
+            if write:
+                self.level = value & 3
+                if not self.hold_info_kept:
+                    self.hold_info &= ~(1 << 31)
+                self._serve()
+            return protocol.STATUS_OK, self.level
+        reads = {HOLD_STATUS: self.hold_status, HOLD_CRC: lambda: self.hold_crc, HOLD_INFO: lambda: self.hold_info,
+                 DROPPED_RECORDS: lambda: self.dropped_records, DROPPED_FRAMES: lambda: self.dropped_frames}
+        if address in reads:
+            return (protocol.STATUS_SLAVE_ERROR, 0) if write else (protocol.STATUS_OK, reads[address]())
+        if address == SOFT_RESET:
+            if write and value & 2:
+                self.sdram_reset()
+            return protocol.STATUS_OK, 0
+        return super()._access(address, write, value)
+
+    def _write_mode(self, value: int) -> None:
+        if value & 3 != self.mode:
+            self.restart_next = True
+        super()._write_mode(value)
+
+    def barrier(self) -> None:
+        if self.commit_pending:
+            self.restart_next = True
+        super().barrier()
+
+    def sdram_reset(self) -> None:
+        super().sdram_reset()
+        if self.reading:
+            self.pending = None
+            self.dropped_frames += 1
+            self.block_frame += 1
+        self.reading = False
+        self.armed = False
+        self.in_flight = None
+        self.held = None
+        self.out_index = 3
+        self.newest = None
+        self.store_frame = 0
+        self.restart_next = True
+
+    # Time
+    def _execute(self, op: int, tag: int, command: List[int]) -> List[int]:
+        answer = super()._execute(op, tag, command)
+        self.time += max(len(answer), COMMAND_COST)
+        while self.time >= self.next_step:
+            self.next_step += self.frame_words // 2
+            if self.reading:
+                self._read_done()
+            else:
+                self._grant()
+        return answer
+
+    def _serve(self) -> None:
+        if self.level != self.served and self.in_flight is None:
+            self.held = None
+            self.served = self.level
+            self.armed = self.level != 0
+
+    def _grant(self) -> None:
+        if self.pending is not None:
+            self._score(self.pending)
+            self.pending = None
+        if self.mode != 1:
+            return
+        self.barrier()
+        if self.restart_next:
+            self.chain = 0
+        ring = [protocol.RING_BASE + i for i in range(protocol.RING_SLOTS) if i != self.out_index]
+        slot = min(s for s in ring if s != self.newest)
+        words = self.frames[self.chain]
+        self.store[slot] = array("I", words)
+        self.newest = slot
+        self.store_frame += 3
+        number = self.served if self.armed else 0
+        grant = Grant(chain=self.chain, slot=slot, number=number, store_frame=self.store_frame,
+                      block_frame=self.block_frame, words=words, restart=self.restart_next)
+        self.armed = False
+        if number:
+            self.in_flight = grant
+        self.pending = grant
+        self.block_frame += 1
+        self.grants += 1
+        self.chain += 1
+        self.restart_next = self.chain == len(self.frames)
+        self.reading = True
+
+    def _read_done(self) -> None:
+        self.reading = False
+        grant, self.in_flight = self.in_flight, None
+        if grant is not None and grant.number == self.level:
+            self.held = grant
+            self.out_index = grant.slot - protocol.RING_BASE
+            if self.on_held is not None:
+                self.on_held(self)
+        self._serve()
+
+    def _fifo_used(self) -> int:
+        return sum(len(words) + 1 for _, words in self.fifo)
+
+    def _score(self, grant: Grant) -> None:
+        """Queue the frame's records as the block sends them, dropping those that do not fit."""
+        records = [list(words) for words in self.chain_records[grant.chain]]
+        for words in records:
+            words[1] = grant.block_frame
+            words[2] = self.generation << 24 | (grant.number << 5 | grant.slot) << 8 | words[2] & 0xFF
+        if grant.number and self.record_fault is not None:
+            self.record_fault(grant, records)
+        frame_record = records[-1]
+        for words in records:
+            if words is frame_record:
+                continue
+            if self.fifo_words is not None and self._fifo_used() + len(words) + 1 > self.fifo_words:
+                self.dropped_records += 1
+                frame_record[2] |= 1 << (words[0] >> 12 & 0xF)
+                continue
+            self.add_record(words)
+        if self.fifo_words is not None and self._fifo_used() + len(frame_record) + 1 > self.fifo_words:
+            self.dropped_records += 1
+            return
+        self.add_record(frame_record)
+        if grant.number and not self.hold_info_stuck:
+            seen = grant.words if self.block_fault is None else self.block_fault(grant)
+            self.hold_crc = zlib.crc32(array("I", seen).tobytes())
+            self.hold_info = 1 << 31 | grant.number << 21 | grant.slot << 16 | grant.store_frame & 0xFFFF

@@ -292,10 +292,18 @@ class RefusalTest(ClipReadBase):
 
     def test_slot_checked_at_full_width(self):
         self.bridge.clip_complete = True
-        for slot in (20, 31, 0x20, 0x40, 0x100, 0x8000, 0xFFFF):
+        for slot in (24, 31, 0x20, 0x40, 0x100, 0x8000, 0xFFFF):
             with self.subTest(slot=slot):
                 self.assertEqual(self.bridge(command(3, slot, 0, 1)), refused(3, 7))
         self.assertEqual(self.bridge(command(3, 19, 0, 1))[0], 0x5003)
+
+    def test_ring_slot_not_held_ahead_of_the_clip_statuses(self):
+        # Slots 20 to 23 hold no frame here, with a clip kept, with none and during a recording
+        for mode, complete in ((0, True), (0, False), (2, False), (1, True)):
+            self.prepare(dict(mode=mode, complete=complete))
+            for slot in (20, 21, 22, 23):
+                with self.subTest(mode=mode, complete=complete, slot=slot):
+                    self.assertEqual(self.bridge(command(3, slot, 691000, 201)), refused(3, 9))
 
     def test_range_checked_at_full_width(self):
         self.bridge.clip_complete = True

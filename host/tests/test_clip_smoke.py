@@ -98,7 +98,8 @@ class ClipReadTest(unittest.TestCase):
 
     def test_refusals_in_order(self):
         cases = [(dict(domain_status=2), 0, 4), (dict(registers={0x8004: 2}, clip_complete=False), 0, 5),
-                 (dict(clip_complete=False), 25, 6), (dict(), 20, 7), (dict(), 0, 8)]
+                 (dict(clip_complete=False), 25, 6), (dict(), 24, 7), (dict(), 0, 8),
+                 (dict(), 20, 9), (dict(registers={0x8004: 2}, clip_complete=False), 23, 9)]
         for settings, slot, status in cases:
             with self.subTest(status=status):
                 bridge = SimBridge()
