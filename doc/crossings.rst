@@ -61,7 +61,7 @@ Crossing table
      - four-phase handshake, data held stable
      - USB bridge and APB master, with ``bvm_sync``
      - request and acknowledge flags
-   * - Mode and format controls
+   * - Mode, format and hold request controls
      - ``clk_core``
      - ``clk_video``, ``clk_sdram``
      - quasi-static bundle, handshake

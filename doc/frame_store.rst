@@ -14,11 +14,11 @@ owns every slot rule in this document.
 Slots         Use
 ============  ==========================================================
 0 to 19       the clip, slot k holding frame k of a recording
-20 to 22      the continuous-mode ring
-23            not used
+20 to 23      three form the continuous-mode ring, and the fourth is held or spare
 ============  ==========================================================
 
-A recorded clip survives continuous mode, because the two never share a slot.
+A recorded clip survives continuous mode, and a held frame survives the clip
+modes, because none of them share a slot.
 
 Modes
 -----
@@ -47,8 +47,8 @@ Continuous
 
 The manager counts frame starts and stores the first frame start after entering
 the mode, then every third one. A frame is stored in a ring slot that is neither
-under read nor the newest stored frame, and the lowest such slot is used. With
-three slots one is always free. The reader is granted the newest stored frame if
+under read nor the newest stored frame, and the lowest such slot is used. The ring
+is always three of slots 20 to 23 (Held frames), so one is always free. The reader is granted the newest stored frame if
 it has not been granted before, so a frame is delivered at most once and frames
 are delivered in capture order. A frame that the reader does not reach before a
 newer one is stored is skipped.
@@ -130,10 +130,11 @@ read-back reader (SDRAM controller and speed bridge, Read-back reader) asks the
 manager for a decision on every request and reads the slot only when it is
 granted. A read-back does not change the clip, the replay or the attempt.
 
-A read-back is granted only for a slot of a complete clip. That is the case in
-clip record once the recording has ended, in clip replay, and in idle or
-continuous mode while the clip recorded before is kept. Any other request is
-refused, with the first of these statuses that applies:
+A read-back of a clip slot is granted only from a complete clip. That is the case
+in clip record once the recording has ended, in clip replay, and in idle or
+continuous mode while the clip recorded before is kept. A request for slot 20 to
+23 is decided ahead of the clip statuses, as Held frames describes. Any other
+request is refused, with the first of these statuses that applies:
 
 ======  ==============  ============================================================
 Status  Meaning         Condition
@@ -141,7 +142,7 @@ Status  Meaning         Condition
 0       granted         the clip is complete, and the slot and the range lie in it
 5       recording       clip record is in force and its clip is not complete, which includes an entry that waits for a read-back
 6       no valid clip   no complete clip is kept
-7       slot beyond     ``rb_slot_beyond``, or ``rb_slot`` at or above the clip size
+7       slot beyond     ``rb_slot_beyond``, which the bridge sets for a slot above 23
 8       range beyond    ``rb_range_beyond``
 ======  ==============  ============================================================
 
@@ -180,12 +181,98 @@ The clip is emptied at the mode change rather than at the start of the attempt,
 so that STORE_STATUS never reports the old clip as complete in clip record and
 no request is granted from a clip that is about to be overwritten.
 
+Held frames
+-----------
+
+In continuous mode you can keep one scored frame in the SDRAM and read it back
+with CLIP_READ while the ring runs on, so that a long session can be signed off
+by sampling without stopping the scoring.
+
+At any time exactly three of slots 20 to 23 form the ring, and the fourth, the
+out slot, is either held or spare. The writer and the block reader use only the
+ring, so the ring keeps the three slots and every rule of Continuous and Chain
+restart, and a hold never changes a restart flag. When a frame is held its slot
+leaves the ring and the spare, which holds nothing, joins it. When the held frame
+is released its slot becomes the spare. After the board reset and after an
+SDRAM-domain reset the out slot is slot 23, and it is spare.
+
+Hold numbers
+~~~~~~~~~~~~
+
+You ask for a hold with a number from 1 to 3 in HOLD_REQUEST (Interface, Held
+frames). The value reaches ``clk_sdram`` as a level in the mode bundle, so no
+request can be lost or repeated. The manager keeps the last number that it served
+in a register that only the board reset clears, as it keeps the attempt. It acts
+on the level only once the bundle has delivered it after an SDRAM-domain reset.
+
+When the level differs from the number served, no marked grant is in flight and
+no read-back of the held slot runs or is granted in that cycle, the manager serves
+the level. It releases the held frame, if any, takes the level as served and,
+unless the level is 0, arms the number. The next ring grant is then marked with
+it, and the marked frame carries the number in its frame information word. Clip
+grants are never marked, so an armed number waits through idle and the clip modes
+for the next ring grant.
+
+When a marked grant ends, with ``rd_done`` or with ``rd_abort``, the manager
+compares its number with the level in that cycle.
+
+.. list-table:: End of a marked grant
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - ``rd_done``
+     - ``rd_abort``
+   * - equal to the number
+     - the slot is held with the number and the frame number of the grant
+     - the next ring grant is marked again with the same number
+   * - different
+     - the slot stays in the ring, and the level is served in the same cycle
+     - the level is served in the same cycle
+
+A new number that arrives while a marked frame is read therefore waits for the
+end of that read, so at most one slot is ever held and a number never names two
+frames unless you write it again. The compare and the serve at the end of the read
+see the level of one cycle. With the serve a cycle later, a level that returned to
+the marked number in between would be taken as served and never armed again.
+
+An SDRAM-domain reset drops the held frame, the armed number and any marked
+grant. The number served is kept, so HOLD_STATUS shows the hold as lost. The
+level that the bundle delivers again after the reset equals the number served and
+arms nothing, and a different number written during the reset is served as soon
+as it arrives. Frame numbers restart after the reset, so without this rule a
+frame stored after the reset would be held under the old number. A mode change
+does not touch the hold, and a marked read in progress is finished and judged at
+its end as above.
+
+Reading a held frame back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CLIP_READ of slot 20 to 23 is decided ahead of the clip statuses. It is granted,
+with attempt 0, when that slot is held and the range lies in it, refused with
+status 8 when the range does not, and refused with status 9 otherwise, whether or
+not a clip is kept or being recorded. The chunks, check words and reissue rules of
+Clip read-back apply unchanged.
+
+A read-back of the held slot holds that slot until ``rb_done`` or ``rb_abort``.
+It does not set STORE_STATUS bit 7, because it holds no clip slot, so it never
+delays an entry into clip record. A new number that arrives meanwhile waits until
+the read-back has ended, so the answer is always whole.
+
+Status
+~~~~~~
+
+HOLD_STATUS (Interface, Held frames) is read from ``hold_status``, through the
+same snapshot as STORE_STATUS. At most one of armed, in flight, held and lost is
+set. Lost can only follow an SDRAM-domain reset, and it is clear while a new
+number waits to be served.
+
 Frame information
 -----------------
 
 Every granted frame carries four values, which the reader sends to the block in
 the frame information word (tag 4). The unpacker presents the attempt and the
-slot as ``pix_tag`` = {attempt, 3'b000, slot} and the restart bit as
+slot as ``pix_tag`` = {attempt, 1'b0, hold number, slot} and the restart bit as
 ``pix_restart``, both with the frame's first pixel.
 
 =======  ==============  ============================================================
@@ -193,7 +280,7 @@ Bits     Field           Value
 =======  ==============  ============================================================
 31:24    attempt         recording attempt, 1 to 255 from the board reset, or 0 for a continuous frame
 23       restart         1 when the frame does not continue the chain of the frame granted before it (Chain restart)
-22:21    0
+22:21    hold number     the number of a marked ring grant (Held frames), 0 for every other frame
 20:16    slot            the slot the frame is read from
 15:0     frame number    number of the frame start, counted from 0 after an SDRAM-domain reset, modulo 65,536
 =======  ==============  ============================================================
@@ -298,6 +385,8 @@ slot stays protected until then.
      - restarts at slot 0 with no passes made
    * - read-back
      - finished, and the clip stays held until then. An entry into clip record waits for it (Clip read-back).
+   * - hold
+     - unchanged. A held frame stays held, an armed number waits for the next ring grant, and a marked read is judged at its end (Held frames).
 
 These effects are the same for every change between two modes. The new mode then
 starts as its own section describes, so entering clip record starts a new attempt
@@ -330,7 +419,7 @@ Aborts and resets
      - the read-back reader reports ``rb_abort`` once its granted bursts have returned, and the clip is released
      - a waiting entry into clip record starts its attempt in the next cycle. The host sends CLIP_READ again.
    * - SDRAM-domain reset
-     - every slot is invalid, the clip too. A read-back and an entry waiting for it are dropped. Frame numbers restart, and the attempt number is kept.
+     - every slot is invalid, the clip and the held frame too. A read-back and an entry waiting for it are dropped, and so are an armed number and a marked grant. Frame numbers restart, and the attempt number and the number served are kept.
      - in the mode you set, recording a new clip in clip record
 
 After an SDRAM-domain reset the manager starts idle and the bundle sends the mode
@@ -351,9 +440,11 @@ Writer and reader interface
 Port                   Dir   Width  Meaning
 =====================  ====  =====  ============================================================
 ``clk``, ``rst``       in    1      ``clk_sdram`` and its reset
-``rst_board``          in    1      board reset in ``clk_sdram``, clears only the attempt
+``rst_board``          in    1      board reset in ``clk_sdram``, clears only the attempt and the number served
 ``mode``               in    2      MODE[1:0], valid at any time
 ``replay_count``       in    8      MODE[15:8], valid at any time
+``hold_level``         in    2      HOLD_REQUEST[1:0], valid while ``hold_valid`` is high
+``hold_valid``         in    1      the mode bundle has delivered its value since the SDRAM-domain reset
 ``wr_start``           in    1      pulse, a tag-1 word is at the capture FIFO head
 ``wr_decision``        out   1      pulse two cycles after ``wr_start``
 ``wr_accept``          out   1      with ``wr_decision``, the frame is to be stored
@@ -368,19 +459,21 @@ Port                   Dir   Width  Meaning
 ``rd_attempt``         out   8      with ``rd_grant``
 ``rd_frame_number``    out   16     with ``rd_grant``
 ``rd_restart``         out   1      with ``rd_grant``, the frame does not continue the chain
+``rd_hold``            out   2      with ``rd_grant``, the number of a marked grant, else 0
 ``rd_done``            in    1      pulse, the granted frame is read whole
 ``rd_abort``           in    1      pulse, the granted frame is dropped
 ``rb_req``             in    1      level, the read-back reader asks for a decision
 ``rb_slot``            in    5      with ``rb_req``, bits 4:0 of the command's slot word
-``rb_slot_beyond``     in    1      with ``rb_req``, the command's slot word is above 19
+``rb_slot_beyond``     in    1      with ``rb_req``, the command's slot word is above 23
 ``rb_range_beyond``    in    1      with ``rb_req``, the requested range does not lie in the slot
 ``rb_decision``        out   1      pulse two cycles after ``rb_req`` is taken
 ``rb_grant``           out   1      with ``rb_decision``, the read-back is granted
 ``rb_status``          out   4      with ``rb_decision``, 0 or the refusal status (Clip read-back)
-``rb_attempt``         out   8      with ``rb_decision``, the current attempt
+``rb_attempt``         out   8      with ``rb_decision``, the current attempt, or 0 for slot 20 to 23
 ``rb_done``            in    1      pulse, the granted read-back has ended whole
 ``rb_abort``           in    1      pulse, the granted read-back was cut
 ``status``             out   32     STORE_STATUS
+``hold_status``        out   32     HOLD_STATUS
 ``frames_stored``      out   1      pulse per ``wr_done`` of a held slot
 ``frames_read``        out   1      pulse per ``rd_done`` of a held slot
 =====================  ====  =====  ============================================================
@@ -417,8 +510,8 @@ registered and decided the same way, beside the frame start, and
 ``rb_decision`` follows two cycles after the request is taken. The two decisions
 never compete for a slot, because a read-back is granted only from a complete
 clip and a clip frame is accepted only into an incomplete one. The other events
-of a cycle are taken in the order grant, mode change, writer end, reader end,
-read-back end, and each sees the result of the ones before it. A grant needs
+of a cycle are taken in the order grant, hold serve, mode change, writer end,
+reader end, read-back end, and each sees the result of the ones before it. A grant needs
 only the registered state. The attempt of an entry into clip record that waited
 for a read-back starts at the place of the mode change, in the cycle after the
 read-back end.
@@ -428,6 +521,7 @@ Input                      Taken by the manager
 =========================  ===================================================
 ``mode``                   one cycle after it changes
 ``replay_count``           two cycles after it changes
+``hold_level``             one cycle after it changes, like ``mode``
 ``wr_start``               decided in the next cycle, ``wr_decision`` one cycle later
 ``wr_done``, ``wr_abort``  in the cycle they arrive
 ``rd_req``                 granted in the cycle it is seen, ``rd_grant`` one cycle later
@@ -444,6 +538,18 @@ published. A read-back granted in the cycle of an entry into clip record is held
 when the mode change is taken, and a read-back that ends in that cycle is still
 held, so in both cases the entry waits (Entering clip record during a
 read-back).
+
+A ring grant takes the armed number of its own cycle, so a level that arrives in
+the cycle of a marked grant is served only at the grant's end. A serve is taken
+after the grant and before the ends of reads, and it never meets the end of a
+marked grant or of a read-back of the held slot, because both hold it back until
+the cycle of their end. The end of a marked grant compares the number with the
+level registered in that cycle and, if they differ, serves the level in the same
+cycle. A read-back request for a ring slot is decided from the registers of its
+decision cycle, so a frame held in that cycle is not yet seen and is refused with
+status 9, and a release in that cycle is held back by the grant. The number
+served moves through a step flop like the attempt, so the rules see it in the
+cycle after the serve.
 
 A ``wr_start`` while a slot is held closes that frame as aborted in the cycle of
 the start, and sets the protocol error flag. A second ``wr_start`` while a
@@ -483,7 +589,7 @@ Model check
 
 The protocol was model-checked in Murphi before the RTL was written, and
 ``make model`` runs the check again outside CI. It needs the Debian package rumur
-(``apt-get install rumur``) and takes about four minutes on 15 cores. The model ``model/proto/frame_store.m`` has the writer, the reader and the
+(``apt-get install rumur``) and takes five to eight minutes on 15 cores with the machine shared. The model ``model/proto/frame_store.m`` has the writer, the reader and the
 manager as agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
 fails an assertion. The read-back client stands for the host's CLIP_READ and the
@@ -600,8 +706,9 @@ which rumur runs on one thread.
 Nearly all states lie in continuous mode. The two planted bugs that only a
 liveness property catches explore every state before they fail, so they run
 with continuous mode left out (``CONTINUOUS_MODE: 0``), in about 350,000 states
-each. Both bugs concern clip record alone. ``make model`` compiles the fifteen
-verifiers four at a time and then runs them one after the other.
+each. Both bugs concern clip record alone. ``make model`` compiles the
+verifiers of both models, 28 in all, four at a time and then runs them one after
+the other, each within five minutes.
 
 Findings
 ~~~~~~~~
@@ -698,6 +805,168 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
      - recording completes (liveness)
      - ``cex_readback_request_delays_recording``
 
+Hold model
+~~~~~~~~~~
+
+The frame-store model has no room for a fourth ring slot, so the hold is checked
+in a second model, ``model/proto/hold.m``, of continuous mode alone. It has the
+same agents, channels and quiet window as the frame-store model. The writer takes
+frame starts, stores and write cuts, and the block reader takes ring grants and
+ends them with ``rd_done`` or ``rd_abort``. The ring has three slots and the out
+slot is held or spare. At any step the host can write HOLD_REQUEST with a level
+of 0 to 2, so a write can fall between a marked grant and its end or beside
+either. The host can also leave continuous mode and enter it again, and ask for a
+read-back of any of slots 20 to 23. An SDRAM-domain reset clears the manager,
+except the number served, and marks the manager's copy of the bundle invalid. The
+bundle then delivers the level again in a later step.
+
+These properties are checked in every reachable state:
+
+* at most one slot is held, and the held slot is the out slot,
+* the number of the held frame and of a marked grant in flight is the number
+  served, so the manager needs no register of its own for either,
+* an armed number, a marked grant in flight and a held frame exclude one another,
+* a held slot is never written and never granted to the block reader,
+* the writer always finds a free ring slot, and neither the writer nor the block
+  reader is given the out slot,
+* never read while written, and never read back while written,
+* a read-back is granted only for the held slot,
+* a ring grant is a whole frame, the newest stored, and newer than the last one
+  granted,
+* a frame is held only under the current level. Once a frame is held under a
+  number, no other frame is held under it until the level has left that number
+  and come back,
+* once the host and the environment go quiet in continuous mode, the level is
+  served and a frame is held under it, unless an SDRAM-domain reset dropped the
+  number served, and the block reader is still granted frames.
+
+The check of hold numbers keeps one ghost bit, which is set when a frame is held
+and cleared by every write that changes the level. It follows the host, so an
+SDRAM-domain reset leaves it set. The model has 2,860,060 states. Its design run
+took 18 s to 27 s on 15 threads in five runs with the machine shared, and 80 s
+on one thread. In the run of 24 s the search took 15 s and the liveness pass
+9 s.
+
+.. list-table:: Hold model sizes
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Model
+     - Left out
+   * - modes
+     - continuous, and a mode change that leaves it and enters it again
+     - clip record and replay, clip slots, clip grants and clip read-backs
+   * - hold levels
+     - 0, 1 and 2
+     - level 3, which no rule treats apart
+   * - frames
+     - every frame start in continuous mode is stored
+     - the frame rate phase, frames lost between frames, frame numbers
+   * - chain
+     - not modelled
+     - the restart flag, which a hold never changes and the frame-store model checks
+   * - read-back
+     - a request for slot 20 to 23 decided in the same step, one step for ``rb_done`` and ``rb_abort``
+     - the range, the chunks, and status 8
+   * - status
+     - not modelled
+     - HOLD_STATUS, HOLD_INFO, HOLD_CRC and the scoring of a marked frame
+   * - number served
+     - one step for a serve
+     - the metastable step flop, since a reset before or after the serve gives its two outcomes
+   * - events of one cycle
+     - separate steps, taken in any order
+     - the manager's fixed order of a cycle, covered by the testbench
+
+Writing and running the model settled one rule.
+
+.. list-table:: Hold model findings
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case found
+     - Rule
+     - Test
+   * - a marked grant ends with another level and the level comes back to the number served in the next cycle, before the serve. Nothing is armed again and HOLD_STATUS shows lost with no reset (3,250,348 states)
+     - a level that differs at the end of a marked grant is served in the cycle of the end
+     - ``cex_hold_level_back_after_marked_end``
+
+Each planted bug gave a counterexample, and each counterexample is a named test.
+
+.. list-table:: Planted bugs of the hold model
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Bug
+     - Caught by
+     - Test
+   * - a level is served while a marked grant is read
+     - held and marked numbers are the number served
+     - ``cex_hold_serve_waits_for_marked_end``
+   * - an SDRAM-domain reset clears the number served
+     - a number names one frame
+     - ``cex_hold_served_survives_sdram_reset``
+   * - a release does not wait for the read-back of the held slot
+     - never read back while written
+     - ``cex_hold_release_waits_for_readback``
+   * - a release puts the out slot back to 23
+     - ring grant of the out slot
+     - ``cex_hold_release_keeps_out_slot``
+   * - an aborted marked grant with the level unchanged is not armed again
+     - hold request served (liveness)
+     - ``cex_hold_abort_rearms``
+   * - a read-back of the spare is granted
+     - read-back granted only for the held slot
+     - ``cex_hold_readback_of_spare_refused``
+   * - the writer's choice ignores the out slot
+     - writer never given the out slot
+     - ``cex_hold_writer_skips_out_slot``
+   * - a level that differs at the end of a marked grant is served a cycle later
+     - hold request served (liveness)
+     - ``cex_hold_level_back_after_marked_end``
+   * - a hold leaves the out slot where it was
+     - held slot is the out slot
+     - ``cex_hold_moves_out_slot``
+   * - ring grants stop while a frame is held
+     - reader keeps delivering (liveness)
+     - ``cex_hold_ring_runs_while_held``
+   * - the writer never takes slot 23
+     - no free ring slot
+     - ``cex_hold_writer_takes_slot_23``
+   * - the writer's choice ignores the slot under read
+     - never read while written
+     - ``cex_hold_writer_avoids_reader``
+
+.. list-table:: Model runs of ``make model``
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - States
+     - Seconds
+   * - frame-store model, design
+     - 27,150,264
+     - 180 to 290
+   * - frame-store model, each planted bug
+     - 109 to 542,999
+     - 0 to 2
+   * - hold model, design
+     - 2,860,060
+     - 18 to 27
+   * - hold model, planted bugs caught by an invariant or assertion
+     - 9 to 473,130
+     - 0 to 2
+   * - hold model, planted bugs caught by liveness
+     - 1,519,132 to 3,250,348
+     - 10 to 35
+
+The frame-store design run took 181 s and 197 s when the read-back client was
+added. With the machine shared by other builds it now takes 180 s to 290 s, which
+leaves little of the five minutes. The search takes 100 s to 150 s of this on 15
+threads and the liveness pass the rest on one thread. A larger initial state set
+(``--set-capacity``) did not shorten it (240 s and 257 s).
+
 Verification
 ------------
 
@@ -746,7 +1015,29 @@ and every granted read-back to its ``rb_done`` or ``rb_abort``. They require:
 The random runs hold a granted read-back for 1 to 800 cycles and end it with
 ``rb_done``, or one time in ten with ``rb_abort``. Each run must reach a grant,
 every refusal status and at least one entry into clip record that waits. They
-granted 55 to 96 read-backs each and waited on 2 to 6 entries.
+granted 32 to 75 clip read-backs each and waited on 1 to 9 entries.
+
+The reference also keeps the hold rules, and ``rd_hold``, HOLD_STATUS and the
+decisions for slots 20 to 23 are compared in every cycle. Port checks that do not
+use the reference require that a held slot and the out slot are never given to
+the writer or the block reader, that every ring frame start that the phase takes
+is accepted, that at most one slot is held and the out slot moves only to a newly
+held slot, that a number is marked again only after the level has left it or
+after an aborted marked read, that the number served changes only to the level
+and survives an SDRAM-domain reset, that a release comes only with a new level and
+waits for the read-back of the held slot, and that lost shows only after an
+SDRAM-domain reset. Every seed runs twice on the same random stream, the second
+time with the level kept at 0, and every grant must match one to one in cycle,
+frame number, attempt and restart flag. Nineteen named ``hold_`` tests cover the
+level changed in the cycle of a marked grant, in mid-read, in the cycle of
+``rd_done`` and of an abort and written to 0 during the read, a release during a
+read-back of the held slot, an SDRAM-domain reset while armed, in flight, held, in
+mid read-back, beside a serve and with a number written during it, mode changes
+with a frame held, the decisions for slots 20 to 23 with and without a clip, and
+the board reset. Each counterexample of the hold model is a ``cex_hold_`` test.
+The six random runs of 84,000 cycles made 8,575 grants, 489 of them marked, 290
+holds, 264 releases, 211 held read-backs, 1,165 refusals with status 9 and 98
+SDRAM-domain resets with a number armed, in flight or held.
 
 =========================================  ================================================================
 Test                                       Case
@@ -783,11 +1074,13 @@ the real frame writer, and requires the clip to restart and never to be reported
 complete with a gap. It also reads clips back through the real read-back reader
 and checks every word (SDRAM controller and speed bridge, Verification).
 
-``make slot-test-mutants`` builds twelve copies of the manager, each with one rule
+``make slot-test-mutants`` builds 26 copies of the manager, each with one rule
 broken, and requires the testbench to fail on each with the reference comparison
 turned off. The fifth resets the attempt with ``rst``, as the design did before
 the attempt was kept. The sixth keeps the chain across a continuous-mode skip and
 the seventh across an aborted read. The eighth to twelfth break the read-back
 rules. They grant during a recording, take a frame while an entry waits, keep a
 hold through an SDRAM-domain reset, answer 8 ahead of 7, and drop a hold at a mode
-change.
+change. The other fourteen break the hold rules, each as a planted bug of the hold
+model or a finding of the design review does. A mutant counts as caught only by a
+test that passes on the design.

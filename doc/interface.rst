@@ -22,7 +22,7 @@ pix_code     in    10                  luma code
 pix_sof      in    1                   first pixel of a frame
 pix_eol      in    1                   last pixel of a line
 pix_abort    in    1                   abort transfer, no pixel
-pix_tag      in    16                  recording attempt [15:8] and slot [7:0], taken with pix_sof
+pix_tag      in    16                  recording attempt [15:8] and slot [7:0], taken with pix_sof. The FPGA puts the hold number in bits 6:5 and the slot in bits 4:0
 pix_restart  in    1                   restart the persistence chain, taken with pix_sof
 psel         in    1                   APB3
 penable      in    1                   APB3
@@ -140,8 +140,12 @@ Address      Name              Access  Reset       Fields
 0x8028       FRAMES_READ       RO      0           frames delivered to the block
 0x802C       STORE_STATUS      RO      0           Frame store protocol, Status
 0x8030       DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
+0x8034       HOLD_REQUEST      RW      0           [1:0] hold number, 0 none. Every write clears HOLD_INFO valid
+0x8038       HOLD_STATUS       RO      0           the slot manager's side of the hold (Held frames below)
 0x8040 + 8k  INPUT_CRC_k       RO      0           CRC-32 of the frame that slot k last passed to the block, k = 0 to 19
 0x8044 + 8k  INPUT_INFO_k      RO      0           [31:24] attempt, [23] valid (written since the board reset), [20:16] slot (k), [15:0] frame number
+0x80E0       HOLD_CRC          RO      0           CRC-32 of the last marked frame whose frame record has ended
+0x80E4       HOLD_INFO         RO      0           [31] valid, [22:21] hold number, [20:16] slot, [15:0] frame number of that frame
 0x8100       TRACE_*           -       -           trace buffer registers, 0x8100 to 0x81FF (Trace buffer below)
 ===========  ================  ======  ==========  ==========================================================
 
@@ -164,6 +168,47 @@ never write. Every replay pass writes its entries again, so the table shows the 
 frame read from each slot. Only the board reset clears the table, and an entry reads
 0 until its first write. Because INPUT_CRC_k and INPUT_INFO_k are two reads, read
 INPUT_INFO_k before and after INPUT_CRC_k, and read again if the two differ.
+
+Held frames
+~~~~~~~~~~~
+
+In continuous mode you can keep one scored frame in the SDRAM and read it back
+while the ring runs on (Frame store protocol, Held frames). You ask for a hold by
+writing a number from 1 to 3 to HOLD_REQUEST that differs from the number in
+force. The slot manager marks the next frame granted to the block with it and
+holds that frame once it has been read whole. Writing another number releases the
+held frame and asks for a new one, and writing 0 releases it and asks for nothing.
+HOLD_STATUS is a snapshot of the manager's state in ``clk_sdram``.
+
+=======  ===============  ===========================================================
+Bits     Field            Meaning
+=======  ===============  ===========================================================
+15:0     frame number     of the held frame or of the marked frame under read, else 0
+20:16    slot             of the held frame or of the marked frame under read, else 0
+22:21    number           the last number served, which only the board reset clears
+24       armed            the number waits for the next frame granted in continuous mode
+25       in flight        the marked frame is being read by the block
+26       held             the frame is held in the slot of bits 20:16
+27       lost             an SDRAM-domain reset dropped the hold of the number in force
+28       read-back        a CLIP_READ of the held slot runs
+29       waiting          a new number has arrived and waits for the marked read or the read-back to end
+31:30    out slot         the slot outside the ring, 20 plus this value, held or spare
+=======  ===============  ===========================================================
+
+HOLD_CRC and HOLD_INFO show the core side. The unpacker computes the CRC-32 of a
+marked frame as it does for the INPUT_CRC table, and HOLD_CRC and HOLD_INFO take it,
+with the frame's hold number, slot and frame number, in the cycle in which the
+block's frame record of that frame ends on the result port. That sets the valid
+bit. Every HOLD_REQUEST write clears it, and a write in the same cycle as the
+record's end wins. A core-domain reset between the frame's last pixel and the end
+of its frame record drops the pending values, so a frame whose records were cut or
+abandoned never shows as valid.
+
+A hold counts as scored when HOLD_STATUS shows held and HOLD_INFO is valid with the
+same number and frame number. A held frame that does not meet this was not scored,
+and you move on by writing the next number. If the block drops the marked frame's
+frame record for lack of room in the result FIFO, the hold also reads as not
+scored, so keep reading results while you read a held frame back.
 
 Result records
 --------------
@@ -205,8 +250,9 @@ Status  Meaning
 4       CLIP_READ only: the SDRAM domain is in reset, and no read-back was made
 5       CLIP_READ only: a recording is in progress
 6       CLIP_READ only: no complete clip is stored
-7       CLIP_READ only: the slot is beyond the clip (above 19)
+7       CLIP_READ only: the slot is above 23
 8       CLIP_READ only: the range is beyond the slot (offset + count above 691,200)
+9       CLIP_READ only: the slot is one of 20 to 23 and holds no held frame
 ======  =====================================================================
 
 A result frame is 0xA55A, sequence[15:0], each word of one whole record, low half
@@ -293,6 +339,20 @@ USB link reset or board reset during a read-back                  the answer sto
 a read-back answer and a later command's tag                      the bridge drops read-back words until the header with its own command's tag arrives, so an answer is never taken for another command
 trace match, mask or EDGE write during a capture                  applies to the samples compared after the write, within two samples. TRACE_PRETRIGGER applies from the next ARM
 core-domain reset and the trace buffer                            the trace is in the board-reset domain of the register bus, so it keeps capturing and can record the block's reset. Register commands return status 2 until the core reset ends
+HOLD_REQUEST write and a ring grant in the same cycle             the grant is taken first. If the number was armed before that cycle, the grant carries it and the new number waits for the grant's end
+HOLD_REQUEST write while the marked frame is read                 the new number waits. At the end of the read the manager compares the marked number with the number in force
+marked read ends whole, number unchanged                          the frame is held, its slot leaves the ring and the spare slot joins it
+marked read ends whole after a new number                         nothing is held, and the new number is served in the same cycle: armed if 1 to 3, nothing if 0
+marked read aborted, number unchanged                             the next ring grant is marked again with the same number. A pixel FIFO reset and a core-domain reset abort the read
+marked read aborted after a new number                            the new number is served as after a whole read
+HOLD_REQUEST write while a CLIP_READ of the held slot runs        the release waits until the read-back has ended, and the answer is whole
+CLIP_READ of slot 20 to 23                                        decided ahead of the clip statuses. Granted with attempt 0 when the slot is held, status 8 if the range is beyond it, status 9 otherwise, with or without a clip and during a recording
+CLIP_READ of the held slot and clip record                        the read-back of a held slot holds no clip slot, so it never delays an entry into clip record, and a clip read-back never delays a hold
+mode change while a frame is held, armed or marked                nothing changes for the hold. A held frame survives idle, clip record and clip replay, an armed number waits for the next ring grant in continuous mode, and a marked read is finished and judged at its end
+SDRAM-domain reset and the hold                                   the held frame, the armed number and any marked read are dropped, and HOLD_STATUS shows lost. The number in force arms nothing when the bundle delivers it again, so write a new number to hold a new frame. A new number written during the reset is served after it. A CLIP_READ of the dropped slot is refused with status 9
+core-domain reset and the hold                                    an aborted marked read is marked again as above. A frame whose frame record the reset cut or abandoned never sets HOLD_INFO valid
+board reset and the hold                                          clears HOLD_REQUEST, the number served, HOLD_CRC and HOLD_INFO, so the next write of 1 to 3 arms
+USB link reset during a CLIP_READ of the held slot                the answer stops with no padding, the read-back ends and the frame stays held. Send CLIP_READ again from the first offset that you lack
 ================================================================  ===============================================================
 
 FPGA ports

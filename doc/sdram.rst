@@ -88,8 +88,8 @@ k x 10,800. Its first row is in bank 0 for even k and in bank 2 for odd k.
 Slots       Words                       Use
 ==========  ==========================  ==========================
 0 to 19     0 to 13,823,999             clip
-20 to 22    13,824,000 to 16,588,799    continuous-mode ring
-23          16,588,800 onwards          not used (188,416 words)
+20 to 23    13,824,000 to 16,588,799    continuous-mode ring of three and the held or spare slot
+none        16,588,800 onwards          not used (188,416 words)
 ==========  ==========================  ==========================
 
 A smaller format uses the first W/3 x H words of its slot. When W/3 x H is not a
@@ -138,8 +138,8 @@ Frame reader
 ------------
 
 While it is idle and ``pix_fifo_reset_req`` is low the reader holds ``rd_req``.
-On ``rd_grant`` it sends the frame information word {attempt, restart, slot,
-frame number} with tag 4, then requests the slot's bursts in order as its
+On ``rd_grant`` it sends the frame information word {attempt, restart, hold
+number, slot, frame number} with tag 4, then requests the slot's bursts in order as its
 four-slot burst buffer has room, and sends the frame's W/3 x H words with their
 tags regenerated from the format, at most one word in three cycles (44 Mword/s,
 against the block's 16.7 Mword/s). ``rd_done`` is pulsed when the tag-3 word has left and every
@@ -209,8 +209,10 @@ plus the words of its granted bursts that have not returned is at most 952. At
 most 1,016 words are then in the FIFO or on their way. The level can lag behind
 the words written by up to two words, and the FIFO keeps one word of its 1,024
 in reserve, so a data word always finds ``rb_fifo_ready`` high. The level
-over-states the FIFO's contents, because its read pointer is synchronized, which
-only delays the next burst. The reader can run up to 952 words ahead of the USB
+over-states the FIFO's contents, because its read pointer is synchronized and
+then decoded into a register a cycle later, which only delays the next burst.
+Taking the level from that register keeps the Gray decode out of the path into
+the reader's level register. The reader can run up to 952 words ahead of the USB
 bridge, which is 19 us at the FT600's 50 Mword/s and covers every bus denial of
 the higher clients (Arbitration and the capture FIFO).
 
@@ -459,6 +461,19 @@ continuous mode. If the bus were short, only the read-back would slow, because i
 has the lowest priority. The interleaved read-back makes row changes more
 frequent than a frame alone, which the 84-cycle bound above already covers.
 
+A read-back of a held frame (Frame store protocol, Held frames) is the same load
+as a clip read-back beside continuous mode, because the held slot is read by the
+read-back reader alone and the ring goes on as before. Averaged over frames,
+continuous mode moves 55 MB/s of capture and 55 MB/s to the block, and with the
+read-back at 200 MB/s that is 310 MB/s, 83.3% of 372 MB/s. While the block reads a
+frame at its full rate the load is the 86.5% of the table. A held 1080p frame of
+691,200 words takes 13.9 ms at the FT600's full rate. The capture writer keeps its
+bound, because the read-back has the lowest priority: a writer request waits at
+most for one transfer already taken and one refresh, 85 cycles
+(Arbitration and the capture FIFO). The speed bridge testbench measures
+the longest wait with a held-frame read-back running beside continuous mode
+(Verification).
+
 Resets
 ------
 
@@ -581,6 +596,20 @@ longest wait for a writer grant          77 cycles    83 cycles           85 cyc
 longest interval between REF commands    7.32 us      7.32 us             7.39 us
 read-back rate                                        200.0 MB/s          200 MB/s (FT600)
 =======================================  ===========  ==================  ============================
+
+``make sdram-test`` also runs the held frames (``--hold``). The testbench writes
+the hold level into the bundle as the host does and derives every hold's outcome,
+the mark of every frame information word and the whole of HOLD_STATUS from the
+levels it delivered and the grants and read ends at the manager's ports. It holds
+three frames in a row and reads each back whole through the real read-back
+reader, releases a frame during its read-back, resets the SDRAM domain while a
+number is armed, in flight, held and in mid read-back, and moves through clip
+record, clip replay and back with a frame held. The same stimulus run without and
+with holds gave the same 31 frames with the same restart flags. With a held 1080p
+frame read back at the FT600's rate beside continuous mode at the 1080p line rate,
+the longest writer wait was 78 cycles (85 derived), the bus occupancy 55.9% and
+the read-back rate 200.0 MB/s. ``make sdram-negative-hold`` builds ten copies
+with one hold rule broken and requires each run to fail.
 
 The analog margins of the read capture and the figures of the real part are not
 checked by simulation. The read-back cases stand in for the request crossing and

@@ -362,6 +362,11 @@ w2     7:0          flags: bits 4:0, in a frame record, bit s set when the map r
 w3     31:16, 15:0  frame record: height, width. Map record: nby, nbx
 =====  ===========  ===========================================================
 
+The block copies pix_tag[7:0] into w2 bits 15:8 without looking at it. On the
+FPGA, bits 12:8 carry the slot and bits 14:13 the hold number of a frame marked
+for a hold in continuous mode, 0 for every other frame (Frame store protocol,
+Held frames).
+
 A map record carries nbx x nby entries in row-major order, each as
 {16'b0, count[7:0], max_vis[7:0]}, so its length is 4 + nbx x nby (514 at 1080p).
 

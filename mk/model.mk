@@ -8,7 +8,7 @@ MODEL_JOBS ?= 4
 .PHONY: model slot-test
 
 model:
-	MODEL_TIMEOUT=$(MODEL_TIMEOUT) MODEL_JOBS=$(MODEL_JOBS) model/proto/check.sh model/proto/frame_store.m $(PROTO_BUILD)/model
+	MODEL_TIMEOUT=$(MODEL_TIMEOUT) MODEL_JOBS=$(MODEL_JOBS) model/proto/check.sh model/proto $(PROTO_BUILD)/model
 
 SLOT_TB_DIR := tb/unit/slot_manager
 SLOT_RTL := rtl/fpga/sdram/bvm_slot_manager.sv
@@ -29,11 +29,17 @@ slot-test: $(SLOT_BIN) slot-4state
 	$(SLOT_BIN)
 
 # Each mutant breaks one rule of the manager, and the testbench must catch it
-# from its own checks with the reference comparison turned off.
+# from its own checks with the reference comparison turned off. A mutant counts
+# as caught only by a test that passes on the design as written.
 SLOT_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
                 attempt-cleared-by-sdram-reset skip-keeps-chain read-abort-keeps-chain \
                 readback-granted-while-recording record-entry-takes-frames readback-kept-by-sdram-reset \
-                readback-range-before-slot readback-dropped-by-mode-change
+                readback-range-before-slot readback-dropped-by-mode-change \
+                hold-served-in-flight hold-served-cleared-by-sdram-reset hold-abort-not-armed-again \
+                hold-release-ignores-readback hold-readback-sets-bit-7 hold-readback-delays-record-entry \
+                hold-writer-takes-out-slot hold-end-serves-late hold-clip-grant-marked \
+                hold-release-resets-out-slot hold-readback-of-spare-granted hold-keeps-out-index \
+                hold-ring-stops-while-held hold-writer-never-takes-23
 SLOT_MUTANT_RULE_ring-ignores-reader := s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/
 SLOT_MUTANT_RULE_new-attempt-overruns-reader := s/ && !\(clip_zero && reader_busy && reader_on_clip\)$$//
 SLOT_MUTANT_RULE_lost-frame-kept := s/: recording_n;/: 1'b0;/
@@ -46,10 +52,32 @@ SLOT_MUTANT_RULE_record-entry-takes-frames := s/^( +)&& !entry_waiting;/\1;/
 SLOT_MUTANT_RULE_readback-kept-by-sdram-reset := s/^ {12}readback_busy +<= 1.b0;//
 SLOT_MUTANT_RULE_readback-range-before-slot := s/readback_slot_beyond( +)\? READBACK_SLOT_BEYOND/readback_range_beyond\1? SWAP/; s/readback_range_beyond( +)\? READBACK_RANGE_BEYOND/readback_slot_beyond\1? READBACK_SLOT_BEYOND/; s/\? SWAP/? READBACK_RANGE_BEYOND/
 SLOT_MUTANT_RULE_readback-dropped-by-mode-change := s/readback_kept   = readback_busy && !rb_done/readback_kept   = readback_busy \&\& !mode_change \&\& !rb_done/
+SLOT_MUTANT_RULE_hold-served-in-flight := s/\(in_flight \? mark_end$$/(in_flight ? 1'b1/
+SLOT_MUTANT_RULE_hold-served-cleared-by-sdram-reset := s/served_held     <= served;/served_held     <= rst ? 2'd0 : served;/
+SLOT_MUTANT_RULE_hold-abort-not-armed-again := s/\(armed \|\| mark_again\)/(armed)/
+SLOT_MUTANT_RULE_hold-release-ignores-readback := s/!\(held && \(hold_readback \|\| hold_readback_accept\)\)/1'b1/
+SLOT_MUTANT_RULE_hold-readback-sets-bit-7 := s/attempt, readback_busy, protocol_error/attempt, readback_busy || hold_readback, protocol_error/
+SLOT_MUTANT_RULE_hold-readback-delays-record-entry := s/readback_held = readback_busy \|\| readback_accept;/readback_held = readback_busy || readback_accept || hold_readback || hold_readback_accept;/; s/entry_start   = entry_waiting && !readback_busy/entry_start   = entry_waiting \&\& !readback_busy \&\& !hold_readback/; s/: entry_waiting && readback_busy;/: entry_waiting \&\& (readback_busy || hold_readback);/
+SLOT_MUTANT_RULE_hold-writer-takes-out-slot := s/ && out_index != 2'\(r\)\) begin/) begin/
+SLOT_MUTANT_RULE_hold-end-serves-late := s/\(in_flight \? mark_end$$/(in_flight ? 1'b0/
+SLOT_MUTANT_RULE_hold-clip-grant-marked := s/wire hold_grant    = ring_grant && armed;/wire hold_grant    = grant \&\& armed;/
+SLOT_MUTANT_RULE_hold-release-resets-out-slot := s/if \(mark_held\)$$/if (mark_held || serve)/; s/out_index <= mark_index;/out_index <= mark_held ? mark_index : 2'd3;/
+SLOT_MUTANT_RULE_hold-readback-of-spare-granted := s/readback_ring && held && readback_index == out_index/readback_ring \&\& readback_index == out_index/
+SLOT_MUTANT_RULE_hold-keeps-out-index := s/out_index <= mark_index;/out_index <= out_index;/
+SLOT_MUTANT_RULE_hold-ring-stops-while-held := s/in_continuous && newest_valid && newest_fresh;/in_continuous \&\& newest_valid \&\& newest_fresh \&\& !held;/
+SLOT_MUTANT_RULE_hold-writer-never-takes-23 := s/for \(int r = 3; r >= 0; r--\)/for (int r = 2; r >= 0; r--)/
 
 .PHONY: slot-test-mutants
-slot-test-mutants:
-	@set -e; for mutant in $(SLOT_MUTANTS); do \
+slot-test-mutants: $(SLOT_BIN)
+	@mkdir -p $(PROTO_BUILD)/mutants
+	@echo "slot-test-mutants: the design as written, reference comparison off"
+	@$(SLOT_BIN) --no-reference > $(PROTO_BUILD)/mutants/design.log 2>&1 || true
+	@grep -qE "^[0-9]+ passed, [0-9]+ failed" $(PROTO_BUILD)/mutants/design.log \
+	    || { echo "FAIL slot-test-mutants: the run of the design did not finish"; exit 1; }
+	@sed -nE 's/^FAIL ([^ ]+) .*/\1/p' $(PROTO_BUILD)/mutants/design.log | sort > $(PROTO_BUILD)/mutants/design.fail
+	@if [ -s $(PROTO_BUILD)/mutants/design.fail ]; then \
+	    echo "slot-test-mutants: failing on the design, so they catch no mutant:"; sed 's/^/    /' $(PROTO_BUILD)/mutants/design.fail; fi
+	@set -e; caught=0; for mutant in $(SLOT_MUTANTS); do \
 	    dir=$(PROTO_BUILD)/mutants/$$mutant; mkdir -p $$dir; \
 	    case $$mutant in \
 	        ring-ignores-reader) rule="$(SLOT_MUTANT_RULE_ring-ignores-reader)";; \
@@ -64,16 +92,33 @@ slot-test-mutants:
 	        readback-kept-by-sdram-reset) rule="$(SLOT_MUTANT_RULE_readback-kept-by-sdram-reset)";; \
 	        readback-range-before-slot) rule="$(SLOT_MUTANT_RULE_readback-range-before-slot)";; \
 	        readback-dropped-by-mode-change) rule="$(SLOT_MUTANT_RULE_readback-dropped-by-mode-change)";; \
+	        hold-served-in-flight) rule="$(SLOT_MUTANT_RULE_hold-served-in-flight)";; \
+	        hold-served-cleared-by-sdram-reset) rule="$(SLOT_MUTANT_RULE_hold-served-cleared-by-sdram-reset)";; \
+	        hold-abort-not-armed-again) rule="$(SLOT_MUTANT_RULE_hold-abort-not-armed-again)";; \
+	        hold-release-ignores-readback) rule="$(SLOT_MUTANT_RULE_hold-release-ignores-readback)";; \
+	        hold-readback-sets-bit-7) rule="$(SLOT_MUTANT_RULE_hold-readback-sets-bit-7)";; \
+	        hold-readback-delays-record-entry) rule="$(SLOT_MUTANT_RULE_hold-readback-delays-record-entry)";; \
+	        hold-writer-takes-out-slot) rule="$(SLOT_MUTANT_RULE_hold-writer-takes-out-slot)";; \
+	        hold-end-serves-late) rule="$(SLOT_MUTANT_RULE_hold-end-serves-late)";; \
+	        hold-clip-grant-marked) rule="$(SLOT_MUTANT_RULE_hold-clip-grant-marked)";; \
+	        hold-release-resets-out-slot) rule="$(SLOT_MUTANT_RULE_hold-release-resets-out-slot)";; \
+	        hold-readback-of-spare-granted) rule="$(SLOT_MUTANT_RULE_hold-readback-of-spare-granted)";; \
+	        hold-keeps-out-index) rule="$(SLOT_MUTANT_RULE_hold-keeps-out-index)";; \
+	        hold-ring-stops-while-held) rule="$(SLOT_MUTANT_RULE_hold-ring-stops-while-held)";; \
+	        hold-writer-never-takes-23) rule="$(SLOT_MUTANT_RULE_hold-writer-never-takes-23)";; \
 	    esac; \
 	    sed -E "$$rule" $(SLOT_RTL) > $$dir/bvm_slot_manager.sv; \
 	    if cmp -s $(SLOT_RTL) $$dir/bvm_slot_manager.sv; then echo "FAIL $$mutant: rule did not apply"; exit 1; fi; \
 	    echo "slot-test-mutants: $$mutant"; \
 	    $(SLOT_VERILATOR) -Wno-fatal --Mdir $$dir/obj $$dir/bvm_slot_manager.sv $(CURDIR)/$(SLOT_TB_DIR)/tb_slot_manager.cpp \
 	        > $$dir/verilator.log 2>&1 || { tail -20 $$dir/verilator.log; exit 1; }; \
-	    if $$dir/obj/Vbvm_slot_manager --no-reference > $$dir/run.log 2>&1; then \
-	        echo "FAIL $$mutant: not caught"; exit 1; fi; \
-	    grep -E "^FAIL|^    cycle" $$dir/run.log | head -4; \
-	done; echo "slot-test-mutants: every mutant caught"
+	    $$dir/obj/Vbvm_slot_manager --no-reference > $$dir/run.log 2>&1 || true; \
+	    sed -nE 's/^FAIL ([^ ]+) .*/\1/p' $$dir/run.log | sort | comm -23 - $(PROTO_BUILD)/mutants/design.fail > $$dir/caught; \
+	    if [ ! -s $$dir/caught ]; then echo "FAIL $$mutant: not caught"; exit 1; fi; \
+	    echo "    caught by $$(wc -l < $$dir/caught) tests, first $$(head -1 $$dir/caught)"; \
+	    grep -E "^    cycle" $$dir/run.log | head -2; \
+	    caught=$$((caught + 1)); \
+	done; echo "slot-test-mutants: $$caught of $(words $(SLOT_MUTANTS)) mutants caught"
 
 # Out-of-context timing of the slot manager, synthesized as in the whole-design flow
 SLOT_OOC := $(PROTO_BUILD)/ooc

@@ -14,7 +14,8 @@ SDRAM_MANAGER ?= rtl/fpga/sdram/bvm_slot_manager.sv
 SDRAM_TB_DIR := tb/unit/sdram
 SDRAM_TB_BIN := $(SDRAM_BUILD)/obj/Vbvm_speed_bridge
 
-.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-negative-writer sdram-negative-readback sdram-ooc
+.PHONY: sdram-test sdram-lint sdram-model-test sdram-negative sdram-negative-writer sdram-negative-readback \
+        sdram-negative-hold sdram-ooc
 
 sdram-lint:
 	@test -f $(SDRAM_MANAGER) || { echo "sdram-lint: no slot manager source ($(SDRAM_MANAGER))"; exit 1; }
@@ -116,7 +117,68 @@ sdram-negative-readback: $(SDRAM_BUILD)/obj_readback_bad/Vbvm_speed_bridge
 	    || { echo "sdram-negative-readback: an expected check did not fail"; exit 1; }
 	@echo "sdram-negative-readback: planted faults caught"
 
-sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer sdram-negative-readback
+# Same testbench on copies with one hold rule broken each, a sed rule on the
+# slot manager (m) or the arbiter (a). Each plant names a check that must fail.
+SDRAM_HOLD_PLANTS := levelvalid clipfirst anyring releasenow outslot nomark restartmark attempt entrywait writerwait
+SDRAM_ARBITER := rtl/fpga/sdram/bvm_sdram_arbiter.sv
+
+SDRAM_HOLD_PLANT_levelvalid := m:s/level_valid    <= hold_valid;/level_valid    <= 1'b1;/
+SDRAM_HOLD_FAILS_levelvalid := the hold shows lost and the resent level arms nothing
+SDRAM_HOLD_PLANT_clipfirst := m:s/readback_index == out_index;/readback_index == out_index \&\& clip_full;/
+SDRAM_HOLD_FAILS_clipfirst := held slot read back during a recording
+SDRAM_HOLD_PLANT_anyring := m:s/readback_ring \&\& held \&\& readback_index == out_index;/readback_ring \&\& held;/
+SDRAM_HOLD_FAILS_anyring := the other ring slots refused 9
+SDRAM_HOLD_PLANT_releasenow := m:s/ \&\& !(held \&\& (hold_readback || hold_readback_accept))//
+SDRAM_HOLD_FAILS_releasenow := a release waits while the held slot is read back
+SDRAM_HOLD_PLANT_outslot := m:s/ \&\& out_index != 2'(r)) begin/) begin/
+SDRAM_HOLD_FAILS_outslot := the out slot is never written or granted
+SDRAM_HOLD_PLANT_nomark := m:s/rd_hold         <= hold_grant ? served : 2'd0;/rd_hold         <= 2'd0;/
+SDRAM_HOLD_FAILS_nomark := bits 22:21 equal to the mark of each frame
+SDRAM_HOLD_PLANT_restartmark := m:s/rd_restart      <= grant_restart;/rd_restart      <= grant_restart || hold_grant;/
+SDRAM_HOLD_FAILS_restartmark := the same frames with the same restart flags with and without holds
+SDRAM_HOLD_PLANT_attempt := m:s/rb_attempt <= readback_ring ? 8'd0 : attempt;/rb_attempt <= attempt;/
+SDRAM_HOLD_FAILS_attempt := held slot read back during a recording
+SDRAM_HOLD_PLANT_entrywait := m:s/wire readback_held = readback_busy || readback_accept;/wire readback_held = readback_busy || readback_accept || hold_readback;/; s/wire entry_start   = entry_waiting \&\& !readback_busy/wire entry_start   = entry_waiting \&\& !readback_busy \&\& !hold_readback/
+SDRAM_HOLD_FAILS_entrywait := starts its attempt as fast as a plain entry
+SDRAM_HOLD_PLANT_writerwait := a:s/(refresh_pending || write_valid || read_valid || !readback_valid)/(refresh_pending || !readback_valid)/
+SDRAM_HOLD_FAILS_writerwait := writer granted within one transfer and one refresh beside a held read-back
+SDRAM_HOLD_ARGS_writerwait := --hold-bandwidth --frames=7
+
+sdram-negative-hold:
+	@rm -f $(SDRAM_BUILD)/hold-plant-*/result
+	-@$(MAKE) --no-print-directory -k $(addprefix sdram-hold-plant-,$(SDRAM_HOLD_PLANTS))
+	@caught=$$(cat $(addsuffix /result,$(addprefix $(SDRAM_BUILD)/hold-plant-,$(SDRAM_HOLD_PLANTS))) 2>/dev/null \
+	    | grep -c '^caught$$'); \
+	echo "sdram-negative-hold: $$caught of $(words $(SDRAM_HOLD_PLANTS)) plants caught"; \
+	test $$caught -eq $(words $(SDRAM_HOLD_PLANTS))
+
+# The plant and its check travel in the environment, because they hold quotes and spaces
+sdram-hold-plant-%: export SDRAM_HOLD_PLANT = $(SDRAM_HOLD_PLANT_$*)
+sdram-hold-plant-%: export SDRAM_HOLD_FAILS = $(SDRAM_HOLD_FAILS_$*)
+sdram-hold-plant-%: $(SDRAM_TB_DEPS)
+	@dir=$(SDRAM_BUILD)/hold-plant-$*; rm -f $$dir/result; mkdir -p $$dir; \
+	test -n "$$SDRAM_HOLD_PLANT" || { echo "sdram-negative-hold: no plant named $*"; exit 1; }; \
+	kind=$${SDRAM_HOLD_PLANT%%:*}; body=$${SDRAM_HOLD_PLANT#*:}; \
+	case $$kind in \
+	  m) original=$(SDRAM_MANAGER) ;; \
+	  a) original=$(SDRAM_ARBITER) ;; \
+	  *) echo "sdram-negative-hold: $* has no kind"; exit 1 ;; \
+	esac; \
+	copy=$$dir/$$(basename $$original); sed -e "$$body" $$original > $$copy; \
+	if cmp -s $$original $$copy; then echo "sdram-negative-hold: $* matched no line of $$original"; exit 1; fi; \
+	echo "sdram-negative-hold: $* ($$body)"; \
+	$(subst $(SDRAM_MANAGER) ,,$(SDRAM_VERILATOR_BASE)) $$(echo "$(SDRAM_MANAGER) $(SDRAM_RTL)" | sed "s|$$original|$$copy|") \
+	    --Mdir $$dir/obj > $$dir/verilator.log 2>&1 || { tail -20 $$dir/verilator.log; exit 1; }; \
+	if $$dir/obj/Vbvm_speed_bridge $(or $(SDRAM_HOLD_ARGS_$*),--hold-only --seed=9) > $$dir/run.log 2>&1; then \
+	  echo "  $* was not caught, the run passed"; exit 1; fi; \
+	grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $$dir/run.log || { echo "  $* ended without a result line"; exit 1; }; \
+	if grep -F "FAIL  " $$dir/run.log | grep -qF "$$SDRAM_HOLD_FAILS"; then \
+	  echo "  fails as required: $$(grep -F "FAIL  " $$dir/run.log | grep -F "$$SDRAM_HOLD_FAILS" | head -1 | sed 's/^ *FAIL  //')"; \
+	  echo "  $$(tail -1 $$dir/run.log)"; echo caught > $$dir/result; \
+	else echo "  the check \"$$SDRAM_HOLD_FAILS\" did not fail"; grep -F "FAIL  " $$dir/run.log | head -5; exit 1; fi
+
+sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-negative-writer sdram-negative-readback \
+            sdram-negative-hold
 	@echo "sdram-test: running 288x241 frames, whose last burst is partial"
 	$(SDRAM_TB_BIN) --width=288 --height=241 --seed=3
 	@echo "sdram-test: running 240x240 frames, a clip with a video loss, mid-traffic resets, the clip read-back and the 1080p bandwidth case"
@@ -125,6 +187,12 @@ sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-neg
 	$(SDRAM_TB_BIN) --clip --readback --seed=5 +verilator+rand+reset+2 +verilator+seed+5
 	@echo "sdram-test: running continuous mode at the 1080p line rate with a read-back beside it"
 	$(SDRAM_TB_BIN) --readback-bandwidth --frames=4
+	@echo "sdram-test: running 240x240 frames with held frames, their read-backs, resets and mode changes"
+	$(SDRAM_TB_BIN) --hold-only --seed=9
+	@echo "sdram-test: running the held-frame cases with every flop and input starting at a random value"
+	$(SDRAM_TB_BIN) --hold-only --seed=10 +verilator+rand+reset+2 +verilator+seed+10
+	@echo "sdram-test: running continuous mode at the 1080p line rate with the held frame read back beside it"
+	$(SDRAM_TB_BIN) --hold-bandwidth --frames=7
 
 # Out-of-context timing of the controller and bridge. The pin registers are
 # built as fabric flops here (SYNTHESIS undefined), because I/O cell flops

@@ -30,13 +30,13 @@ unpacker-test: $(UNPACKER_BUILD)/obj/tb_unpacker
 # or of the testbench itself (t). The top's defines stand for a reset control
 # that gets the reset of one unit wrong.
 UNPACKER_PLANTS := preset finalxor slotfield noflush abortwrite keepwrite framenumber validbit noboardclear writable \
-                   validbypass lateregs latecore coreclears tbpreset
+                   validbypass lateregs latecore coreclears tbpreset holdtag holdring holdinfo holdcrc holdall
 
 UNPACKER_PLANT_preset := u:s/first_of_frame ? 32'hFFFF_FFFF : crc/first_of_frame ? 32'h0 : crc/
 UNPACKER_CASES_preset := random_frames
 UNPACKER_PLANT_finalxor := u:s/assign crc_value = ~crc;/assign crc_value = crc;/
 UNPACKER_CASES_finalxor := random_frames
-UNPACKER_PLANT_slotfield := u:s/3'b000, word_data\[20:16\]/4'b0000, word_data[19:16]/
+UNPACKER_PLANT_slotfield := u:s/1'b0, word_data\[22:16\]/1'b0, word_data[22:21], 1'b0, word_data[19:16]/
 UNPACKER_CASES_slotfield := ring_slots_write_nothing
 UNPACKER_PLANT_noflush := u:s/wire flush_start = fifo_flushed \&\& !flush_seen;/wire flush_start = 1'b0;/
 UNPACKER_CASES_noflush := cut_frames_write_nothing
@@ -62,6 +62,16 @@ UNPACKER_PLANT_coreclears := d:BVM_PLANT_CORE_CLEARS_TABLE
 UNPACKER_CASES_coreclears := core_resets_keep_entries core_reset_register_access
 UNPACKER_PLANT_tbpreset := t:BVM_PLANT_TB_PRESET
 UNPACKER_CASES_tbpreset := crc32_reference
+UNPACKER_PLANT_holdtag := u:s/1'b0, word_data\[22:16\]/3'b000, word_data[20:16]/
+UNPACKER_CASES_holdtag := marked_frames
+UNPACKER_PLANT_holdring := u:s/(pix_tag\[6:5\] != 2'd0)/(pix_tag[6:5] != 2'd0) \&\& (pix_tag[4:0] < 5'(CLIP_SLOTS))/
+UNPACKER_CASES_holdring := marked_frames
+UNPACKER_PLANT_holdinfo := u:s/hold_info <= {9'd0, pix_tag\[6:0\], frame_number};/hold_info <= {9'd0, pix_tag[6:5], 5'd0, frame_number};/
+UNPACKER_CASES_holdinfo := marked_frames
+UNPACKER_PLANT_holdcrc := u:s/assign hold_crc  = ~crc;/assign hold_crc  = crc;/
+UNPACKER_CASES_holdcrc := marked_frames
+UNPACKER_PLANT_holdall := u:s/(pix_tag\[6:5\] != 2'd0)/1'b1/
+UNPACKER_CASES_holdall := random_frames marked_frames
 
 # Run every plant, then count them. A plant that leaves no result counts as missed.
 unpacker-test-planted:

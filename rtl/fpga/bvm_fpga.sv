@@ -181,6 +181,7 @@ module bvm_fpga #(
     // Controls from the FPGA registers
     logic [1:0]  mode_core;
     logic [7:0]  replay_count_core;
+    logic [1:0]  hold_request_core;
     logic [15:0] video_width_core;
     logic [15:0] video_height_core;
     logic [15:0] line_clocks_core;
@@ -202,19 +203,24 @@ module bvm_fpga #(
         .dst_valid (video_cfg_valid)
     );
 
+    logic [1:0]  hold_level_sdram;
+    logic        hold_valid_sdram;
     logic [1:0]  mode_sdram;
     logic [7:0]  replay_count_sdram;
     logic [15:0] width_sdram;
     logic [15:0] height_sdram;
 
-    bvm_toggle_bundle #(.WIDTH(42)) u_sdram_bundle (
+    // The manager ignores the hold level until the bundle has delivered it.
+    // Serving the reset value 0 would let the level sent again after an
+    // SDRAM-domain reset hold a new frame under the old number.
+    bvm_toggle_bundle #(.WIDTH(44)) u_sdram_bundle (
         .src_clk   (clk_core),
         .src_rst   (rst_core_board),
-        .src_data  ({mode_core, replay_count_core, video_height_core, video_width_core}),
+        .src_data  ({hold_request_core, mode_core, replay_count_core, video_height_core, video_width_core}),
         .dst_clk   (clk_sdram),
         .dst_rst   (rst_sdram),
-        .dst_data  ({mode_sdram, replay_count_sdram, height_sdram, width_sdram}),
-        .dst_valid ()
+        .dst_data  ({hold_level_sdram, mode_sdram, replay_count_sdram, height_sdram, width_sdram}),
+        .dst_valid (hold_valid_sdram)
     );
 
     // Video capture
@@ -394,6 +400,7 @@ module bvm_fpga #(
     logic [31:0] frames_stored;
     logic [31:0] frames_read;
     logic [31:0] store_status;
+    logic [31:0] hold_status;
     logic        sdram_init_done;
     logic        rst_sdram_board;
 
@@ -421,6 +428,8 @@ module bvm_fpga #(
         .replay_count       (replay_count_sdram),
         .width              (width_sdram),
         .height             (height_sdram),
+        .hold_level         (hold_level_sdram),
+        .hold_valid         (hold_valid_sdram),
         .cap_valid          (cap_rd_valid),
         .cap_ready          (cap_rd_ready),
         .cap_data           (cap_rd_data),
@@ -439,6 +448,7 @@ module bvm_fpga #(
         .frames_stored      (frames_stored),
         .frames_read        (frames_read),
         .store_status       (store_status),
+        .hold_status        (hold_status),
         .init_done          (sdram_init_done),
         .sdr_cke            (sdr_cke),
         .sdr_cs_n           (sdr_cs_n),
@@ -492,6 +502,12 @@ module bvm_fpga #(
     logic        input_crc_write;
     logic [31:0] input_crc_value;
     logic [31:0] input_crc_info;
+    logic        hold_crc_write;
+    logic [31:0] hold_crc_value;
+    logic [31:0] hold_crc_info;
+    logic        hold_scored;
+    logic [31:0] scored_crc;
+    logic [31:0] scored_info;
 
     bvm_unpacker u_unpacker (
         .clk          (clk_core),
@@ -510,7 +526,10 @@ module bvm_fpga #(
         .pix_restart  (pix_restart),
         .crc_write    (input_crc_write),
         .crc_value    (input_crc_value),
-        .crc_info     (input_crc_info)
+        .crc_info     (input_crc_info),
+        .hold_write   (hold_crc_write),
+        .hold_crc     (hold_crc_value),
+        .hold_info    (hold_crc_info)
     );
 
     // Register bus
@@ -587,7 +606,7 @@ module bvm_fpga #(
 
     // Status into clk_core
     logic [63:0] video_counts_core;
-    logic [95:0] sdram_status_core;
+    logic [127:0] sdram_status_core;
     logic [5:0]  video_event_sync;
     logic [5:0]  video_event_seen;
     logic [5:0]  video_event_core;
@@ -604,10 +623,10 @@ module bvm_fpga #(
         .dst_data (video_counts_core)
     );
 
-    bvm_snapshot #(.WIDTH(96)) u_sdram_snapshot (
+    bvm_snapshot #(.WIDTH(128)) u_sdram_snapshot (
         .src_clk  (clk_sdram),
         .src_rst  (rst_sdram),
-        .src_data ({store_status, frames_read, frames_stored}),
+        .src_data ({hold_status, store_status, frames_read, frames_stored}),
         .dst_clk  (clk_core),
         .dst_rst  (rst_core_board),
         .dst_data (sdram_status_core)
@@ -673,6 +692,7 @@ module bvm_fpga #(
         .video_rate      (video_rate_core),
         .soft_reset_req  (soft_reset_req_core),
         .soft_reset_done (soft_reset_done_core),
+        .hold_request    (hold_request_core),
         .video_events    (video_event_core),
         .video_healthy   (video_healthy_core),
         .video_aborts    (video_counts_core[31:0]),
@@ -680,10 +700,14 @@ module bvm_fpga #(
         .frames_stored   (sdram_status_core[31:0]),
         .frames_read     (sdram_status_core[63:32]),
         .store_status    (sdram_status_core[95:64]),
+        .hold_status     (sdram_status_core[127:96]),
         .domain_status   ({sdram_init_done_core, domain_status_core}),
         .crc_write       (input_crc_write),
         .crc_value       (input_crc_value),
-        .crc_info        (input_crc_info)
+        .crc_info        (input_crc_info),
+        .hold_scored     (hold_scored),
+        .scored_crc      (scored_crc),
+        .scored_info     (scored_info)
     );
 
     // Banding-visibility block
@@ -725,6 +749,23 @@ module bvm_fpga #(
         .dbg_probe   (dbg_probe),
         .dbg_phase   (dbg_phase),
         .dbg_mark    (dbg_mark)
+    );
+
+    // Hold scoring on the result port
+    bvm_hold_monitor u_hold_monitor (
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .hold_write  (hold_crc_write),
+        .hold_crc    (hold_crc_value),
+        .hold_info   (hold_crc_info),
+        .res_valid   (res_valid),
+        .res_ready   (res_ready),
+        .res_data    (res_data),
+        .res_sor     (res_sor),
+        .res_eor     (res_eor),
+        .hold_scored (hold_scored),
+        .scored_crc  (scored_crc),
+        .scored_info (scored_info)
     );
 
     // Trace buffer

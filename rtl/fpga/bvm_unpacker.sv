@@ -22,7 +22,11 @@ module bvm_unpacker (
 
     output logic        crc_write,
     output logic [31:0] crc_value,
-    output logic [31:0] crc_info
+    output logic [31:0] crc_info,
+
+    output logic        hold_write,
+    output logic [31:0] hold_crc,
+    output logic [31:0] hold_info
 );
 
     localparam logic [3:0] TAG_PIXEL = 4'h0;
@@ -94,7 +98,7 @@ module bvm_unpacker (
                         last_of_line   <= (tag == TAG_EOL) || (tag == TAG_EOF);
                         last_of_frame  <= (tag == TAG_EOF);
                     end else if (tag == TAG_INFO) begin
-                        pix_tag     <= {word_data[31:24], 3'b000, word_data[20:16]};
+                        pix_tag     <= {word_data[31:24], 1'b0, word_data[22:16]};
                         pix_restart <= word_data[23];
                     end else begin
                         abort_pending <= 1'b1;
@@ -132,6 +136,8 @@ module bvm_unpacker (
             frame_number <= '0;
             crc_write    <= 1'b0;
             crc_info     <= '0;
+            hold_write   <= 1'b0;
+            hold_info    <= '0;
         end else begin
             hash_pending <= word_load && pixel_word;
 
@@ -143,6 +149,11 @@ module bvm_unpacker (
             crc_write <= frame_done && frame_open && (pix_tag[4:0] < 5'(CLIP_SLOTS));
             if (frame_done)
                 crc_info <= {pix_tag[15:8], 1'b1, 2'b00, pix_tag[4:0], frame_number};
+
+            // Write a marked frame's entry at the same point, whatever its slot
+            hold_write <= frame_done && frame_open && (pix_tag[6:5] != 2'd0);
+            if (frame_done)
+                hold_info <= {9'd0, pix_tag[6:0], frame_number};
 
             // Open a frame only on a start word right behind its information word
             if (frame_cut) begin
@@ -167,6 +178,7 @@ module bvm_unpacker (
 
     // Hold the result until the next frame's first word is hashed
     assign crc_value = ~crc;
+    assign hold_crc  = ~crc;
 
 endmodule
 

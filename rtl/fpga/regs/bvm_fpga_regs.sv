@@ -23,6 +23,7 @@ module bvm_fpga_regs (
     output logic      [15:0] frame_lines,
     output logic      [15:0] video_rate,
     output logic      [2:0]  soft_reset_req,
+    output logic      [1:0]  hold_request,
     input  wire logic [2:0]  soft_reset_done,
 
     input  wire logic [5:0]  video_events,
@@ -32,11 +33,16 @@ module bvm_fpga_regs (
     input  wire logic [31:0] frames_stored,
     input  wire logic [31:0] frames_read,
     input  wire logic [31:0] store_status,
+    input  wire logic [31:0] hold_status,
     input  wire logic [3:0]  domain_status,
 
     input  wire logic        crc_write,
     input  wire logic [31:0] crc_value,
-    input  wire logic [31:0] crc_info
+    input  wire logic [31:0] crc_info,
+
+    input  wire logic        hold_scored,
+    input  wire logic [31:0] scored_crc,
+    input  wire logic [31:0] scored_info
 );
 
     localparam logic [31:0] FPGA_ID = 32'h4256_4D46;
@@ -54,7 +60,11 @@ module bvm_fpga_regs (
     localparam logic [7:0] ADDR_FRAMES_READ     = 8'h28;
     localparam logic [7:0] ADDR_STORE_STATUS    = 8'h2C;
     localparam logic [7:0] ADDR_DOMAIN_STATUS   = 8'h30;
+    localparam logic [7:0] ADDR_HOLD_REQUEST    = 8'h34;
+    localparam logic [7:0] ADDR_HOLD_STATUS     = 8'h38;
     localparam logic [7:0] ADDR_INPUT_CRC       = 8'h40;
+    localparam logic [7:0] ADDR_HOLD_CRC        = 8'hE0;
+    localparam logic [7:0] ADDR_HOLD_INFO       = 8'hE4;
 
     localparam int unsigned CLIP_SLOTS = 20;
 
@@ -62,6 +72,11 @@ module bvm_fpga_regs (
     logic [2:0] done_last;
     logic       access, write, known, writable;
     logic [7:0] offset;
+
+    // Last scored hold
+    logic [31:0] hold_crc;
+    logic [22:0] hold_info;
+    logic        hold_valid;
 
     assign offset = paddr[7:0];
     assign access = psel && penable;
@@ -102,6 +117,10 @@ module bvm_fpga_regs (
             ADDR_FRAMES_READ:     prdata = frames_read;
             ADDR_STORE_STATUS:    prdata = store_status;
             ADDR_DOMAIN_STATUS:   prdata = {28'h0, domain_status};
+            ADDR_HOLD_REQUEST:    begin prdata = {30'h0, hold_request};             writable = 1'b1; end
+            ADDR_HOLD_STATUS:     prdata = hold_status;
+            ADDR_HOLD_CRC:        prdata = hold_crc;
+            ADDR_HOLD_INFO:       prdata = {hold_valid, 8'h0, hold_info};
             default:
                 if (!crc_hit)
                     known = 1'b0;
@@ -131,9 +150,13 @@ module bvm_fpga_regs (
             frame_lines    <= 16'd1125;
             video_rate     <= 16'd1485;
             soft_reset_req <= 3'b000;
+            hold_request   <= 2'd0;
             video_sticky   <= 6'b000000;
             done_last      <= 3'b000;
             crc_valid      <= '0;
+            hold_crc       <= '0;
+            hold_info      <= '0;
+            hold_valid     <= 1'b0;
         end else begin
             done_last <= soft_reset_done;
 
@@ -142,6 +165,14 @@ module bvm_fpga_regs (
 
             // Clear a request on the rising edge of its done flag
             soft_reset_req <= soft_reset_req & ~(soft_reset_done & ~done_last);
+
+            // Keep the scored hold. A request written in the same cycle
+            // clears the valid bit, because the entry belongs to the old number.
+            if (hold_scored) begin
+                hold_crc   <= scored_crc;
+                hold_info  <= scored_info[22:0];
+                hold_valid <= 1'b1;
+            end
 
             // Keep events sticky, set winning over a clear in the same cycle
             video_sticky <= video_sticky | video_events;
@@ -165,6 +196,10 @@ module bvm_fpga_regs (
                     end
                     ADDR_VIDEO_RATE:
                         video_rate <= pwdata[15:0];
+                    ADDR_HOLD_REQUEST: begin
+                        hold_request <= pwdata[1:0];
+                        hold_valid   <= 1'b0;
+                    end
                     ADDR_VIDEO_STATUS:
                         video_sticky <= (video_sticky & ~pwdata[5:0]) | video_events;
                     default: ;

@@ -9,3 +9,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/fpga/regs/bvm_apb_master.sv" -match "*rs
 
 // The table keeps its own valid flags, so the valid bit and zero field of crc_info are not stored
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fpga/regs/bvm_fpga_regs.sv" -match "*'crc_info'[23:21]*"
+
+// HOLD_INFO keeps only the hold number, slot and frame number of scored_info
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fpga/regs/bvm_fpga_regs.sv" -match "*'scored_info'[31:23]*"

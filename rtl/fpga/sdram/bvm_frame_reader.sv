@@ -21,6 +21,7 @@ module bvm_frame_reader (
     input  wire logic [7:0]  rd_attempt,
     input  wire logic [15:0] rd_frame_number,
     input  wire logic        rd_restart,
+    input  wire logic [1:0]  rd_hold,
     output logic             rd_done,
     output logic             rd_abort,
 
@@ -159,7 +160,7 @@ module bvm_frame_reader (
                     if (rd_grant) begin
                         if (pix_fifo_reset_req) state <= DROP;
                         else                    state <= INFO;
-                        info_word    <= {rd_attempt, rd_restart, 2'b00, rd_slot, rd_frame_number};
+                        info_word    <= {rd_attempt, rd_restart, rd_hold, rd_slot, rd_frame_number};
                         bursts_left  <= frame_bursts;
                         burst_addr   <= slot_base;
                         first_word   <= 1'b1;

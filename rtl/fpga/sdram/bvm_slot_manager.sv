@@ -10,6 +10,8 @@ module bvm_slot_manager #(
 
     input  wire logic [1:0]  mode,
     input  wire logic [7:0]  replay_count,
+    input  wire logic [1:0]  hold_level,
+    input  wire logic        hold_valid,
 
     input  wire logic        wr_start,
     output logic             wr_decision,
@@ -26,6 +28,7 @@ module bvm_slot_manager #(
     output logic [7:0]       rd_attempt,
     output logic [15:0]      rd_frame_number,
     output logic             rd_restart,
+    output logic [1:0]       rd_hold,
     input  wire logic        rd_done,
     input  wire logic        rd_abort,
 
@@ -41,6 +44,7 @@ module bvm_slot_manager #(
     input  wire logic        rb_abort,
 
     output logic [31:0]      status,
+    output logic [31:0]      hold_status,
     output logic             frames_stored,
     output logic             frames_read
 );
@@ -58,6 +62,7 @@ module bvm_slot_manager #(
     localparam logic [3:0] READBACK_NO_CLIP     = 4'd6;
     localparam logic [3:0] READBACK_SLOT_BEYOND = 4'd7;
     localparam logic [3:0] READBACK_RANGE_BEYOND = 4'd8;
+    localparam logic [3:0] READBACK_NOT_HELD    = 4'd9;
 
     // Register the quasi-static inputs so that they feed no deep logic. The
     // mode comparison is made a cycle ahead, so a new mode is applied one
@@ -124,6 +129,26 @@ module bvm_slot_manager #(
     logic        readback_busy;
     logic        entry_waiting;
 
+    // Hold level, the last number served, and the marked grant or held frame.
+    // The slot of either is RING_BASE + mark_index, and its number is served.
+    logic [1:0]  level;
+    logic        level_valid;
+    logic [1:0]  served;
+    logic [1:0]  served_held;
+    logic [1:0]  serve_number;
+    logic        serve_stepped;
+    logic        armed;
+    logic        in_flight;
+    logic        held;
+    logic [1:0]  out_index;
+    logic [1:0]  mark_index;
+    logic [15:0] mark_frame;
+
+    // Read-back of a ring slot
+    logic        readback_ring;
+    logic [1:0]  readback_index;
+    logic        hold_readback;
+
     // Attempt numbers wrap from 255 to 1, and 0 marks a continuous frame.
     wire [7:0] held_next    = (attempt_held == 8'hFF) ? 8'd1 : attempt_held + 8'd1;
     wire [7:0] passes_after = (passes_next == 8'hFF) ? passes_next : passes_next + 8'd1;
@@ -148,9 +173,22 @@ module bvm_slot_manager #(
     // entry into clip record waits for an earlier read-back, the clip of the
     // current attempt is incomplete, so such a request is refused and can
     // never hold a recording back.
-    wire readback_take   = rb_req && !readback_pending && !rb_decision && !readback_busy;
-    wire readback_accept = readback_pending && clip_full && !readback_slot_beyond && !readback_range_beyond;
-    wire [3:0] readback_code = (in_record && !clip_full) ? READBACK_RECORDING
+    wire readback_take   = rb_req && !readback_pending && !rb_decision && !readback_busy && !hold_readback;
+    wire readback_accept = readback_pending && clip_full && !readback_ring && !readback_slot_beyond
+                           && !readback_range_beyond;
+
+    // Decide a ring slot ahead of the clip. Only the held slot is granted, and
+    // its read-back holds neither the clip nor an entry into clip record.
+    wire [4:0] ring_offset = rb_slot - RING_BASE;
+    wire       ring_asked  = !rb_slot_beyond && rb_slot >= RING_BASE && ring_offset < 5'd4;
+    wire hold_match           = readback_ring && held && readback_index == out_index;
+    wire hold_readback_accept = readback_pending && hold_match && !readback_range_beyond;
+    wire hold_readback_kept   = hold_readback && !rb_done && !rb_abort;
+    wire [3:0] hold_code      = !hold_match ? READBACK_NOT_HELD
+                              : !readback_range_beyond ? READBACK_GRANTED : READBACK_RANGE_BEYOND;
+
+    wire [3:0] readback_code = readback_ring             ? hold_code
+                             : (in_record && !clip_full) ? READBACK_RECORDING
                              : !clip_full                ? READBACK_NO_CLIP
                              : readback_slot_beyond      ? READBACK_SLOT_BEYOND
                              : readback_range_beyond     ? READBACK_RANGE_BEYOND
@@ -160,8 +198,8 @@ module bvm_slot_manager #(
     // A frame start and a read-back request are decided in the cycle after
     // they arrive, from registers only, so each decision is the same as one
     // taken last in the cycle of its request. The other events of a cycle
-    // follow in the order grant, mode change, writer end, reader end,
-    // read-back end, each seeing the result of the ones before it. Each is
+    // follow in the order grant, hold serve, mode change, writer end, reader
+    // end, read-back end, each seeing the result of the ones before it. Each is
     // decoded straight from the inputs and registered flags, so that no event
     // waits on the next-state value of another.
     logic start_pending;
@@ -173,9 +211,9 @@ module bvm_slot_manager #(
     always_comb begin
         ring_found = 1'b0;
         ring_pick  = 2'd0;
-        for (int r = 2; r >= 0; r--) begin
+        for (int r = 3; r >= 0; r--) begin
             if (!(reader_busy && reader_slot == RING_BASE + 5'(r))
-                && !(newest_valid && newest == 2'(r))) begin
+                && !(newest_valid && newest == 2'(r)) && out_index != 2'(r)) begin
                 ring_found = 1'b1;
                 ring_pick  = 2'(r);
             end
@@ -270,13 +308,29 @@ module bvm_slot_manager #(
     wire newest_clean_n  = ring_stored || (newest_clean && !writer_cut);
     wire grant_restart   = in_continuous ? !(chain_open && newest_linked) : !(chain_open && !replay_zero);
 
+    // Serve a new hold level after this cycle's grant and before the ends of
+    // reads. A release waits while the held slot is read back. A marked grant
+    // in flight holds the level back until the cycle of its end, which serves
+    // a level that differs at once. A level that came back to the old number
+    // a cycle later would otherwise never be armed.
+    wire hold_grant    = ring_grant && armed;
+    wire level_waiting = level_valid && level != served;
+    wire mark_end      = in_flight && (rd_done || rd_abort);
+    wire serve         = level_waiting && (in_flight ? mark_end
+                         : !hold_grant && !(held && (hold_readback || hold_readback_accept)));
+
+    // Judge the end of a marked grant by the level of its cycle
+    wire mark_same  = mark_end && level_valid && level == served;
+    wire mark_held  = mark_same && !rd_abort;
+    wire mark_again = mark_same && rd_abort;
+
     // Flag protocol errors
     wire error_now = (wr_start && writer_busy && !wr_done && !wr_abort) || (wr_start && start_pending)
                      || (wr_done && !writer_busy)
                      || (wr_done && wr_abort) || ((rd_done || rd_abort) && !reader_busy)
                      || (rd_done && rd_abort)
-                     || (rb_req && readback_busy && !rb_decision)
-                     || ((rb_done || rb_abort) && !readback_busy) || (rb_done && rb_abort);
+                     || (rb_req && (readback_busy || hold_readback) && !rb_decision)
+                     || ((rb_done || rb_abort) && !readback_busy && !hold_readback) || (rb_done && rb_abort);
 
     // Register state and outputs
     always_ff @(posedge clk or posedge rst) begin
@@ -328,6 +382,16 @@ module bvm_slot_manager #(
             readback_range_beyond <= 1'b0;
             readback_busy         <= 1'b0;
             entry_waiting         <= 1'b0;
+            level_valid     <= 1'b0;
+            armed           <= 1'b0;
+            in_flight       <= 1'b0;
+            held            <= 1'b0;
+            out_index       <= 2'd3;
+            mark_index      <= '0;
+            mark_frame      <= '0;
+            readback_ring   <= 1'b0;
+            readback_index  <= '0;
+            hold_readback   <= 1'b0;
             wr_decision     <= 1'b0;
             wr_accept       <= 1'b0;
             wr_slot         <= '0;
@@ -338,6 +402,7 @@ module bvm_slot_manager #(
             rd_attempt      <= '0;
             rd_frame_number <= '0;
             rd_restart      <= 1'b1;
+            rd_hold         <= '0;
             rb_decision     <= 1'b0;
             rb_grant        <= 1'b0;
             rb_status       <= '0;
@@ -351,6 +416,7 @@ module bvm_slot_manager #(
             new_record     <= mode == MODE_RECORD;
             mode_change    <= mode != (mode_change ? mode_new : mode_q);
             count          <= replay_count;
+            level_valid    <= hold_valid;
 
             // Apply a new mode
             if (mode_change) begin
@@ -429,6 +495,23 @@ module bvm_slot_manager #(
             end
             readback_busy <= readback_accept || readback_kept;
             entry_waiting <= entry_waiting_n;
+            if (readback_take) begin
+                readback_ring  <= ring_asked;
+                readback_index <= ring_offset[1:0];
+            end
+
+            // Mark a ring grant, hold or release its slot, and follow the
+            // read-back of the held slot
+            armed         <= serve ? level != 2'd0 : !hold_grant && (armed || mark_again);
+            in_flight     <= hold_grant || (in_flight && !rd_done && !rd_abort);
+            held          <= mark_held || (held && !serve);
+            hold_readback <= hold_readback_accept || hold_readback_kept;
+            if (hold_grant) begin
+                mark_index <= newest;
+                mark_frame <= newest_frame;
+            end
+            if (mark_held)
+                out_index <= mark_index;
 
             protocol_error <= protocol_error || error_now;
 
@@ -449,14 +532,15 @@ module bvm_slot_manager #(
                 rd_attempt      <= ring_grant ? 8'd0 : attempt;
                 rd_frame_number <= ring_grant ? newest_frame : clip_first + {11'd0, replay_slot};
                 rd_restart      <= grant_restart;
+                rd_hold         <= hold_grant ? served : 2'd0;
             end
 
             // Answer the read-back reader
             rb_decision <= readback_pending;
             if (readback_pending) begin
-                rb_grant   <= readback_accept;
+                rb_grant   <= readback_accept || hold_readback_accept;
                 rb_status  <= readback_code;
-                rb_attempt <= attempt;
+                rb_attempt <= readback_ring ? 8'd0 : attempt;
             end
 
             frames_stored <= writer_whole;
@@ -464,28 +548,47 @@ module bvm_slot_manager #(
         end
     end
 
-    // Keep the attempt through SDRAM-domain and core resets, so that no two
-    // recordings before a board reset share a number. rst asserts
-    // asynchronously and can drop step_attempt close to an edge, so the step
-    // is first taken into one flop and the count moves a cycle later. attempt
-    // adds that pending step back, so the rules see no extra cycle.
+    // Keep the attempt and the served hold number through SDRAM-domain and
+    // core resets, so that no two recordings before a board reset share a
+    // number and a level sent again after an SDRAM-domain reset holds nothing.
+    // rst asserts asynchronously and can drop step_attempt or serve close to
+    // an edge, so each step is first taken into one flop and the count moves
+    // a cycle later. The served number comes from level, a copy kept in this
+    // domain, so only the step flop can see the reset. attempt and served add
+    // the pending step back, so the rules see no extra cycle.
     always_ff @(posedge clk or posedge rst_board) begin
         if (rst_board) begin
             attempt_held    <= '0;
             attempt_stepped <= 1'b0;
+            level           <= '0;
+            serve_number    <= '0;
+            served_held     <= '0;
+            serve_stepped   <= 1'b0;
         end else begin
             attempt_held    <= attempt;
             attempt_stepped <= step_attempt;
+            level           <= hold_level;
+            serve_number    <= level;
+            served_held     <= served;
+            serve_stepped   <= serve;
         end
     end
 
     assign attempt = attempt_stepped ? held_next : attempt_held;
+    assign served  = serve_stepped ? serve_number : served_held;
 
     // Pack STORE_STATUS
     wire [5:0] passes_shown = (passes > 8'd63) ? 6'd63 : passes[5:0];
 
     assign status = {passes_shown, replay_slot, recorded, attempt, readback_busy, protocol_error,
                      reader_busy, writer_busy, replay_done, clip_full, mode_q};
+
+    // Pack HOLD_STATUS
+    wire hold_shown = held || in_flight;
+    wire hold_lost  = served != 2'd0 && !armed && !in_flight && !held && !level_waiting;
+
+    assign hold_status = {out_index, level_waiting, hold_readback, hold_lost, held, in_flight, armed, 1'b0, served,
+                          hold_shown ? RING_BASE + {3'd0, mark_index} : 5'd0, hold_shown ? mark_frame : 16'd0};
 
 endmodule
 

@@ -15,6 +15,8 @@ module bvm_speed_bridge #(
     input  wire logic [7:0]  replay_count,
     input  wire logic [15:0] width,
     input  wire logic [15:0] height,
+    input  wire logic [1:0]  hold_level,
+    input  wire logic        hold_valid,
 
     input  wire logic        cap_valid,
     output logic             cap_ready,
@@ -37,6 +39,7 @@ module bvm_speed_bridge #(
     output logic [31:0]      frames_stored,
     output logic [31:0]      frames_read,
     output logic [31:0]      store_status,
+    output logic [31:0]      hold_status,
     output logic             init_done,
 
     output logic             sdr_cke,
@@ -115,6 +118,7 @@ module bvm_speed_bridge #(
     logic [7:0]  rd_attempt;
     logic [15:0] rd_frame_number;
     logic        rd_restart;
+    logic [1:0]  rd_hold;
     logic        rd_done;
     logic        rd_abort;
     logic        rb_req;
@@ -137,6 +141,8 @@ module bvm_speed_bridge #(
         .rst_board       (rst_board),
         .mode            (mode),
         .replay_count    (replay_count),
+        .hold_level      (hold_level),
+        .hold_valid      (hold_valid),
         .wr_start        (wr_start),
         .wr_decision     (wr_decision),
         .wr_accept       (wr_accept),
@@ -151,6 +157,7 @@ module bvm_speed_bridge #(
         .rd_attempt      (rd_attempt),
         .rd_frame_number (rd_frame_number),
         .rd_restart      (rd_restart),
+        .rd_hold         (rd_hold),
         .rd_done         (rd_done),
         .rd_abort        (rd_abort),
         .rb_req          (rb_req),
@@ -164,6 +171,7 @@ module bvm_speed_bridge #(
         .rb_done         (rb_done),
         .rb_abort        (rb_abort),
         .status          (store_status),
+        .hold_status     (hold_status),
         .frames_stored   (frame_stored),
         .frames_read     (frame_read)
     );
@@ -223,6 +231,7 @@ module bvm_speed_bridge #(
         .rd_attempt         (rd_attempt),
         .rd_frame_number    (rd_frame_number),
         .rd_restart         (rd_restart),
+        .rd_hold            (rd_hold),
         .rd_done            (rd_done),
         .rd_abort           (rd_abort),
         .burst_valid        (read_valid),

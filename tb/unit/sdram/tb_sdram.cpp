@@ -89,8 +89,9 @@ enum class Pace { RANDOM, LINE_RATE };
 // Read-back FIFO entry kinds and refusal statuses
 constexpr uint32_t KIND_DATA = 0x0, KIND_HEADER = 0x1;
 constexpr uint32_t STATUS_GRANTED = 0, STATUS_RECORDING = 5, STATUS_NO_CLIP = 6, STATUS_SLOT_BEYOND = 7,
-                   STATUS_RANGE_BEYOND = 8;
+                   STATUS_RANGE_BEYOND = 8, STATUS_NOT_HELD = 9;
 constexpr uint32_t CLIP_SLOTS = 20;
+constexpr uint32_t RING_BASE = 20;
 constexpr size_t READBACK_DEPTH = 1024;
 
 // A CLIP_READ as the USB bridge forwards it, with both flags formed at full width
@@ -100,8 +101,10 @@ struct ReadbackRequest {
     uint32_t offset = 0;
     uint32_t count = 0;
     bool upper_bits = false;
+    // Source frame that a held slot must give back, or -1 for the slot's own contents
+    int64_t held_frame = -1;
 
-    bool slot_beyond() const { return slot_word > 19; }
+    bool slot_beyond() const { return slot_word > 23; }
     bool range_beyond() const { return upper_bits || offset + count > bfm::SLOT_WORDS; }
     uint32_t slot() const { return slot_word & 0x1F; }
 
@@ -124,6 +127,63 @@ struct ReadbackAnswer {
     bool complete = false;
     bool cut = false;
 };
+
+// Hold state as the frame-store rules give it, kept from the level the bench
+// delivers and the grants and read ends at the manager's ports
+struct HoldModel {
+    uint32_t served = 0;
+    bool armed = false;
+    bool in_flight = false;
+    bool held = false;
+    bool readback = false;
+    uint32_t out = 3;
+
+    // Marked grant in flight, filled in from its frame information word
+    uint32_t flight_number = 0;
+    bool flight_seen = false;
+    uint32_t flight_slot = 0;
+    uint32_t flight_frame_number = 0;
+    int64_t flight_id = -1;
+
+    uint32_t held_number = 0;
+    uint32_t held_slot = 0;
+    uint32_t held_frame_number = 0;
+    int64_t held_id = -1;
+
+    // Counts for the report
+    uint64_t marks = 0;
+    uint64_t holds_made = 0;
+    uint64_t rearms = 0;
+    uint64_t serves = 0;
+
+    bool lost() const { return served != 0 && !armed && !in_flight && !held; }
+    uint32_t out_slot() const { return RING_BASE + out; }
+
+    uint32_t status(bool level_waiting) const {
+        uint32_t number = 0, slot = 0;
+        if (held) number = held_frame_number, slot = held_slot;
+        else if (in_flight) number = flight_frame_number, slot = flight_slot;
+        return number | slot << 16 | served << 21 | uint32_t(armed) << 24 | uint32_t(in_flight) << 25 |
+               uint32_t(held) << 26 | uint32_t(lost()) << 27 | uint32_t(held && readback) << 28 |
+               uint32_t(level_waiting) << 29 | out << 30;
+    }
+
+    void sdram_reset() {
+        armed = in_flight = held = readback = false;
+        out = 3;
+        flight_id = held_id = -1;
+        flight_seen = false;
+    }
+};
+
+std::string status_text(uint32_t s) {
+    char text[160];
+    std::snprintf(text, sizeof text,
+                  "frame %u slot %u served %u armed %u flight %u held %u lost %u readback %u waiting %u out %u",
+                  s & 0xFFFF, (s >> 16) & 0x1F, (s >> 21) & 3, (s >> 24) & 1, (s >> 25) & 1, (s >> 26) & 1,
+                  (s >> 27) & 1, (s >> 28) & 1, (s >> 29) & 1, s >> 30);
+    return text;
+}
 
 class Bench {
 public:
@@ -210,8 +270,21 @@ public:
     int sdram_mode_lag = 3;
 
     // Slots and attempt the frame information word must carry (attempt -1 takes any)
-    uint32_t slot_low = 20, slot_high = 22;
+    uint32_t slot_low = 20, slot_high = 23;
     int attempt = 0;
+
+    // HOLD_REQUEST as programmed. It travels in the SDRAM bundle with the mode.
+    uint32_t hold = 0;
+    HoldModel holds;
+    bool check_hold_status = true;
+    uint64_t hold_errors = 0;
+    uint64_t hold_status_checks = 0;
+    uint64_t hold_too_close = 0;
+    std::vector<uint32_t> delivered_hold;
+
+    // Writer wait inside a window that a case opens
+    bool wait_window = false;
+    uint64_t writer_wait_window_max = 0;
 
     // Read-back side. The host pops one entry per two FT600 words, which is
     // 0.375 entries per clk_sdram cycle.
@@ -263,10 +336,13 @@ public:
             for (auto& f : frames)
                 if (!f.delivered) f.lost = true;
             readback_cut();
+            holds.sdram_reset();
+            expected_marks_.clear();
         }
         if (!on && top_->rst) {
             mode_wait_ = sdram_mode_lag;
             exchange_wait_ = readback_exchange;
+            release_cycle_ = cycle_;
         }
         top_->rst = on;
         top_->eval();
@@ -276,6 +352,7 @@ public:
     void board_reset(bool on) {
         if (on) {
             reset(true);
+            holds.served = 0;
             top_->rst_board = 1;
             top_->eval();
             return;
@@ -295,6 +372,7 @@ public:
             pixel_fifo_.clear();
             if (check_state_ != EXPECT_INFO && current_ >= 0) frames[current_].lost = true;
             check_state_ = EXPECT_INFO;
+            expected_marks_.clear();
         }
         top_->pix_fifo_reset_req = on;
         top_->pix_ready = 0;
@@ -326,6 +404,11 @@ public:
     }
 
     int64_t source_frame() const { return source_frame_; }
+    uint64_t source_left() const {
+        if (source_frame_ < 0) return 0;
+        const FrameRecord& f = frames[source_frame_];
+        return f.width / 3 * f.height - source_index_;
+    }
     bool reading_frame() const { return check_state_ == IN_FRAME; }
     uint32_t reading_slot() const { return info_slot_; }
     size_t readback_fifo_size() const { return readback_fifo_.size(); }
@@ -337,6 +420,7 @@ public:
     void send_readback(const ReadbackRequest& request, bool answered = true) {
         request_pending_ = true;
         request_ = request;
+        request_slot_ = request.slot_word;
         if (answered) {
             ReadbackAnswer a;
             a.request = request;
@@ -404,6 +488,7 @@ public:
         if (t->rb_fifo_valid && !t->rb_fifo_ready && t->rb_fifo_open) ++readback_offered_full;
         if (t->rb_fifo_valid && !t->rb_fifo_open) ++readback_offered_closed;
         track_manager();
+        track_holds();
         note_reads();
 
         model_.sample(pins, cycle_ * PERIOD_PS);
@@ -452,6 +537,8 @@ public:
         bool bundle_valid = !t->rst && mode_wait_ == 0;
         t->mode = bundle_valid ? mode : 0;
         t->replay_count = bundle_valid ? replay_count : 0;
+        t->hold_level = bundle_valid ? hold : 0;
+        t->hold_valid = bundle_valid;
         t->eval();
 
         t->clk = 0;
@@ -461,6 +548,12 @@ public:
     void report_errors() const {
         if (errors) std::printf("  %llu data or tag errors\n", (unsigned long long)errors);
     }
+
+    uint32_t hold_status() const { return top_->hold_status; }
+
+    // A change of the level so close to a grant or a read end that the rules
+    // do not say which comes first
+    bool near(uint64_t then) const { return cycle_ >= then && cycle_ - then < 4; }
 
 private:
     enum CheckState { EXPECT_INFO, EXPECT_FIRST, IN_FRAME };
@@ -493,6 +586,7 @@ private:
     uint32_t info_number_ = 0;
     uint32_t info_attempt_ = 0;
     bool     info_restart_ = false;
+    uint32_t info_hold_ = 0;
     uint64_t info_epoch_ = 0;
     uint64_t epoch_ = 0;
     int      tag1_count_ = 0;
@@ -510,6 +604,19 @@ private:
     bool pushed_now_ = false;
     bool request_pending_ = false;
     ReadbackRequest request_;
+    uint32_t request_slot_ = 0;
+
+    // Hold tracking
+    std::deque<uint32_t> expected_marks_;
+    uint64_t release_cycle_ = 0;
+    uint64_t hold_event_ = 0;
+    uint64_t level_change_ = 0;
+    uint64_t ring_grant_ = ~0ull;
+    uint64_t serve_cycle_ = ~0ull;
+    uint64_t marked_end_ = ~0ull;
+    uint32_t level_seen_ = 0;
+    bool level_valid_seen_ = false;
+    bool flight_id_due_ = false;
 
     double uniform_() { return uniform_dist_(random_); }
 
@@ -533,6 +640,124 @@ private:
         const uint32_t attempt = (top_->store_status >> 8) & 0xFF;
         if (attempt != status_attempt_) attempt_cycle_ = cycle_;
         status_attempt_ = attempt;
+    }
+
+    void hold_error(const std::string& text) {
+        if (++hold_errors <= 12) std::printf("  hold error at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
+    }
+
+    void too_close(const std::string& text) {
+        if (++hold_too_close <= 5)
+            std::printf("  stimulus too close to call at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
+    }
+
+    // Apply the hold rules to this cycle's events: a grant first, then a read
+    // end, the read-back of the held slot, and last the level
+    void track_holds() {
+        auto* t = top_.get();
+        auto* root = t->rootp;
+        if (t->rst) {
+            hold_event_ = cycle_;
+            return;
+        }
+        const bool level_valid = t->hold_valid;
+        const uint32_t level = t->hold_level;
+        if (level_valid != level_valid_seen_ || level != level_seen_) {
+            level_change_ = hold_event_ = cycle_;
+            if (near(marked_end_)) too_close("level changed beside the end of a marked read");
+        }
+        level_valid_seen_ = level_valid;
+        level_seen_ = level;
+
+        // Mark a ring grant while armed
+        const bool grant = root->bvm_speed_bridge__DOT__u_manager__DOT__rd_grant;
+        const uint32_t slot = root->bvm_speed_bridge__DOT__u_manager__DOT__rd_slot;
+        bool marked_now = false;
+        if (grant) {
+            uint32_t mark = 0;
+            if (slot >= RING_BASE) {
+                ring_grant_ = cycle_;
+                if (near(serve_cycle_)) too_close("ring grant beside a serve");
+                if (holds.armed) {
+                    mark = holds.served;
+                    holds.armed = false;
+                    holds.in_flight = true;
+                    holds.flight_number = mark;
+                    holds.flight_seen = false;
+                    holds.flight_id = -1;
+                    ++holds.marks;
+                    marked_now = true;
+                    hold_event_ = cycle_;
+                }
+            }
+            expected_marks_.push_back(mark);
+        }
+
+        // Judge the end of a marked read against the level
+        const bool done = root->bvm_speed_bridge__DOT__u_manager__DOT__rd_done;
+        const bool abort = root->bvm_speed_bridge__DOT__u_manager__DOT__rd_abort;
+        if ((done || abort) && holds.in_flight && !marked_now) {
+            marked_end_ = hold_event_ = cycle_;
+            if (near(level_change_)) too_close("end of a marked read beside a level change");
+            const bool equal = level_valid && level == holds.flight_number;
+            if (equal && done && !abort) {
+                if (!holds.flight_seen) hold_error("marked read ended whole before its information word");
+                if (holds.flight_id < 0 || slot_frame.at(holds.flight_slot) != holds.flight_id)
+                    hold_error("marked frame " + std::to_string(holds.flight_id) + " was not stored in slot " +
+                               std::to_string(holds.flight_slot));
+                holds.held = true;
+                holds.held_number = holds.flight_number;
+                holds.held_slot = holds.flight_slot;
+                holds.held_frame_number = holds.flight_frame_number;
+                holds.held_id = holds.flight_id;
+                holds.out = holds.flight_slot - RING_BASE;
+                ++holds.holds_made;
+            } else if (equal) {
+                holds.armed = true;
+                ++holds.rearms;
+            }
+            holds.in_flight = false;
+        }
+
+        // Follow a read-back of the held slot
+        const bool decided = root->bvm_speed_bridge__DOT__u_manager__DOT__rb_decision;
+        const bool readback_granted = root->bvm_speed_bridge__DOT__u_manager__DOT__rb_grant;
+        bool readback_now = false;
+        if (decided && readback_granted && holds.held && request_slot_ == holds.out_slot()) {
+            holds.readback = true;
+            readback_now = true;
+            hold_event_ = cycle_;
+        }
+        if ((root->bvm_speed_bridge__DOT__u_manager__DOT__rb_done ||
+             root->bvm_speed_bridge__DOT__u_manager__DOT__rb_abort) && holds.readback) {
+            holds.readback = false;
+            hold_event_ = cycle_;
+        }
+
+        // Serve a new level
+        if (level_valid && level != holds.served && !holds.in_flight && !marked_now &&
+            !(holds.held && (holds.readback || readback_now))) {
+            if (near(ring_grant_)) too_close("serve beside a ring grant");
+            holds.held = false;
+            holds.held_id = -1;
+            holds.served = level;
+            holds.armed = level != 0;
+            ++holds.serves;
+            serve_cycle_ = hold_event_ = cycle_;
+        }
+
+        // Compare HOLD_STATUS once the rules have settled
+        const bool settled = cycle_ - hold_event_ >= 8 && cycle_ - release_cycle_ >= 8 &&
+                             (!holds.in_flight || holds.flight_seen);
+        if (check_hold_status && settled) {
+            ++hold_status_checks;
+            const uint32_t want = holds.status(level_valid && level != holds.served);
+            const uint32_t got = t->hold_status;
+            if (got != want) {
+                hold_error("HOLD_STATUS " + status_text(got) + ", expected " + status_text(want));
+                hold_event_ = cycle_;
+            }
+        }
     }
 
     // Tell the model which client each READ that the controller issues belongs to
@@ -592,7 +817,13 @@ private:
         } else {
             const uint32_t address = a.request.offset + a.words;
             uint32_t expected = 0;
-            if (!expected_slot_word(a.request.slot(), address, expected) || payload != expected) {
+            bool known = expected_slot_word(a.request.slot(), address, expected);
+            if (a.request.held_frame >= 0) {
+                const FrameRecord& f = frames.at(a.request.held_frame);
+                known = address < f.width / 3 * f.height;
+                expected = bfm::encoded_word(static_cast<uint32_t>(a.request.held_frame), address);
+            }
+            if (!known || payload != expected) {
                 uint32_t id = 0, at = 0;
                 const bool decoded = bfm::decode_word(payload, id, at);
                 std::snprintf(text, sizeof text, "tag %02x slot %u word %u: %08x (%s id %u address %u), expected %08x",
@@ -654,6 +885,7 @@ private:
         if (valid && !ready) {
             ++writer_wait_;
             if (writer_wait_ > writer_wait_max) writer_wait_max = writer_wait_;
+            if (wait_window && writer_wait_ > writer_wait_window_max) writer_wait_window_max = writer_wait_;
         } else {
             writer_wait_ = 0;
         }
@@ -671,6 +903,9 @@ private:
             writing_id_ = asked_id_;
             writing_slot_ = root->bvm_speed_bridge__DOT__u_writer__DOT__wr_slot;
             slot_frame.at(writing_slot_) = -1;
+            if (writing_slot_ >= RING_BASE && writing_slot_ == holds.out_slot())
+                hold_error("writer given slot " + std::to_string(writing_slot_) + ", the out slot" +
+                           (holds.held ? " (held)" : " (spare)"));
         }
         if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_done && writing_id_ >= 0) {
             if (writing_id_ < static_cast<int64_t>(frames.size())) frames[writing_id_].stored = true;
@@ -795,7 +1030,25 @@ private:
                 info_attempt_ = data >> 24;
                 info_restart_ = (data >> 23) & 1;
                 info_epoch_ = epoch_;
-                if ((data >> 21) & 3) error("frame information bits 22:21 set");
+                info_hold_ = (data >> 21) & 3;
+                {
+                    uint32_t want = 0;
+                    if (!expected_marks_.empty()) {
+                        want = expected_marks_.front();
+                        expected_marks_.pop_front();
+                    }
+                    if (info_hold_ != want)
+                        error("frame information bits 22:21 read " + std::to_string(info_hold_) + ", expected " +
+                              std::to_string(want));
+                    if (want && holds.in_flight && !holds.flight_seen) {
+                        holds.flight_seen = true;
+                        holds.flight_slot = info_slot_;
+                        holds.flight_frame_number = info_number_;
+                        flight_id_due_ = true;
+                    }
+                    if (info_slot_ >= RING_BASE && info_slot_ == holds.out_slot())
+                        hold_error("slot " + std::to_string(info_slot_) + " granted while it is the out slot");
+                }
                 if (attempt >= 0 && info_attempt_ != static_cast<uint32_t>(attempt))
                     error("attempt " + std::to_string(info_attempt_));
                 check_state_ = EXPECT_FIRST;
@@ -813,6 +1066,8 @@ private:
                     return;
                 }
                 FrameRecord& f = frames[id];
+                if (flight_id_due_) holds.flight_id = id;
+                flight_id_due_ = false;
                 if (f.abort_at >= 0) error("aborted frame " + std::to_string(id) + " delivered");
                 if (f.manager_number < 0 || static_cast<uint32_t>(f.manager_number) != info_number_)
                     error("frame number " + std::to_string(info_number_) + " for frame " + std::to_string(id));
@@ -843,6 +1098,7 @@ private:
             delivered_slot.push_back(info_slot_);
             delivered_attempt.push_back(info_attempt_);
             delivered_restart.push_back(info_restart_);
+            delivered_hold.push_back(info_hold_);
             delivered_epoch.push_back(info_epoch_);
             check_state_ = EXPECT_INFO;
         }
@@ -1503,7 +1759,9 @@ void readback_test(uint32_t seed) {
     while (bench.cycle() < limit && status_recorded(top->store_status) < 3) bench.step();
     expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_RECORDING, -1,
                   "clip record, slot 0 recorded: refused 5");
-    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_RECORDING, -1,
+    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_NOT_HELD, -1,
+                  "clip record, ring slot 20 not held: refused 9");
+    expect_answer(read_back(bench, request(tag++, 24, 0, 16)), STATUS_RECORDING, -1,
                   "clip record, slot beyond: refused 5");
     expect_answer(read_back(bench, request(tag++, 1, 0, 0, true)), STATUS_RECORDING, -1,
                   "clip record, range beyond: refused 5");
@@ -1520,13 +1778,18 @@ void readback_test(uint32_t seed) {
                   "clip record, clip complete: slot 0 frame granted, tag 0x00");
     expect_answer(read_back(bench, request(0xFF, 19, frame_words - 10, 100)), STATUS_GRANTED, attempt,
                   "slot 19 across the frame end, tag 0xFF");
-    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_SLOT_BEYOND, -1, "slot word 20: refused 7");
+    expect_answer(read_back(bench, request(tag++, 20, 0, 16)), STATUS_NOT_HELD, -1, "slot 20 not held: refused 9");
+    expect_answer(read_back(bench, request(tag++, 23, 0, 16)), STATUS_NOT_HELD, -1,
+                  "slot 23, the spare: refused 9");
+    expect_answer(read_back(bench, request(tag++, 24, 0, 16)), STATUS_SLOT_BEYOND, -1, "slot word 24: refused 7");
     expect_answer(read_back(bench, request(tag++, 32, 0, 16)), STATUS_SLOT_BEYOND, -1,
                   "slot word 32, slot field 0: refused 7");
     expect_answer(read_back(bench, request(tag++, 0xFFFF, 0, 16)), STATUS_SLOT_BEYOND, -1,
                   "slot word 0xFFFF: refused 7");
-    expect_answer(read_back(bench, request(tag++, 23, 691199, 2)), STATUS_SLOT_BEYOND, -1,
+    expect_answer(read_back(bench, request(tag++, 31, 691199, 2)), STATUS_SLOT_BEYOND, -1,
                   "slot and range beyond: refused 7");
+    expect_answer(read_back(bench, request(tag++, 22, 691199, 2)), STATUS_NOT_HELD, -1,
+                  "ring slot not held, range beyond: refused 9");
     expect_answer(read_back(bench, request(tag++, 4, 691199, 2)), STATUS_RANGE_BEYOND, -1,
                   "last word and one beyond: refused 8");
     expect_answer(read_back(bench, request(tag++, 4, 1, 691200)), STATUS_RANGE_BEYOND, -1,
@@ -1908,6 +2171,695 @@ void readback_bandwidth_test(int frames_wanted) {
     encoded_frames = false;
 }
 
+
+// Held frames in continuous mode
+
+// Wait until a level written now can meet no grant and no read end: the
+// reader is well inside a frame, or no frame can be granted soon
+void reach_quiet(Bench& bench, uint64_t cycles = 1500000) {
+    auto* root = bench.top()->rootp;
+    const uint64_t limit = bench.cycle() + cycles;
+    uint64_t idle = 0;
+    while (bench.cycle() < limit) {
+        const uint32_t reader = root->bvm_speed_bridge__DOT__u_reader__DOT__state;
+        const uint32_t writer = root->bvm_speed_bridge__DOT__u_writer__DOT__state;
+        idle = reader == 0 ? idle + 1 : 0;
+        if (reader == 2 && root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left >= 30) return;
+        const bool storing = writer == 1 || writer == 3 || (writer == 2 && bench.source_left() < 3000);
+        if (idle >= 16 && (bench.mode != 1 || !storing)) return;
+        bench.step();
+    }
+    std::printf("hold: no quiet moment within %llu cycles\n", (unsigned long long)cycles);
+}
+
+// Write HOLD_REQUEST at a quiet moment, as the host does
+void write_hold(Bench& bench, uint32_t number) {
+    reach_quiet(bench);
+    bench.hold = number;
+    bench.run(8);
+}
+
+// Run until the derived model holds a frame under this number
+bool wait_held(Bench& bench, uint32_t number, uint64_t cycles = 1500000) {
+    const uint64_t limit = bench.cycle() + cycles;
+    while (bench.cycle() < limit && !(bench.holds.held && bench.holds.held_number == number)) bench.step();
+    bench.run(20);
+    return bench.holds.held && bench.holds.held_number == number;
+}
+
+uint32_t next_number(uint32_t number) { return number % 3 + 1; }
+
+// Read the held frame back in requests of at most piece words, each checked
+// word for word against the source frame that the marked grant delivered
+bool read_held(Bench& bench, uint32_t& tag, const std::string& name, uint32_t piece = 65536) {
+    if (!bench.holds.held || bench.holds.held_id < 0) {
+        check(false, name + ": no frame held");
+        return false;
+    }
+    const int64_t id = bench.holds.held_id;
+    const uint32_t slot = bench.holds.out_slot();
+    const FrameRecord& f = bench.frames.at(id);
+    const uint32_t words = f.width / 3 * f.height;
+    bool ok = true;
+    uint32_t requests = 0, read = 0;
+    for (uint32_t offset = 0; offset < words; offset += piece) {
+        ReadbackRequest r = request(tag++, slot, offset, std::min(piece, words - offset));
+        r.held_frame = id;
+        const Outcome o = read_back(bench, r);
+        const ReadbackAnswer& a = o.answer;
+        ++requests;
+        read += a.words;
+        ok = ok && o.ended && a.header_right && !a.cut && a.status == STATUS_GRANTED && a.attempt == 0 &&
+             a.words == r.count && a.bad_words == 0 && o.done == 1 && o.abort == 0 && !o.holding_after;
+    }
+    check(ok, name + " (slot " + std::to_string(slot) + ", frame " + std::to_string(id) + ", " +
+                  std::to_string(read) + " of " + std::to_string(words) + " words in " + std::to_string(requests) +
+                  " requests)");
+    return ok;
+}
+
+// Expect every ring slot but the held one to be refused with status 9
+void expect_ring_refusals(Bench& bench, uint32_t& tag, const std::string& name) {
+    bool ok = true;
+    std::string statuses;
+    for (uint32_t slot = RING_BASE; slot < RING_BASE + 4; ++slot) {
+        if (bench.holds.held && slot == bench.holds.out_slot()) continue;
+        const Outcome o = read_back(bench, request(tag++, slot, 0, 16));
+        statuses += " " + std::to_string(slot) + ":" + std::to_string(o.answer.status);
+        ok = ok && o.ended && o.answer.header_right && o.answer.status == STATUS_NOT_HELD && o.answer.words == 0 &&
+             o.decisions == 1 && o.grants == 0 && o.done == 0;
+    }
+    check(ok, name + " (slot:status" + statuses + ")");
+}
+
+// Count the marked frames delivered from a point on
+size_t marked_since(const Bench& bench, size_t from) {
+    size_t marked = 0;
+    for (size_t k = from; k < bench.delivered_hold.size(); ++k) marked += bench.delivered_hold[k] != 0;
+    return marked;
+}
+
+bool wait_delivered(Bench& bench, size_t count, uint64_t cycles = 1500000) {
+    const uint64_t limit = bench.cycle() + cycles;
+    while (bench.cycle() < limit && bench.delivered.size() < count) bench.step();
+    return bench.delivered.size() >= count;
+}
+
+void hold_report(const Bench& bench, const char* label) {
+    std::printf("%s: %llu marks, %llu holds, %llu re-arms, %llu serves, %llu HOLD_STATUS comparisons\n", label,
+                (unsigned long long)bench.holds.marks, (unsigned long long)bench.holds.holds_made,
+                (unsigned long long)bench.holds.rearms, (unsigned long long)bench.holds.serves,
+                (unsigned long long)bench.hold_status_checks);
+}
+
+// Enter clip record and count the cycles until the attempt steps
+uint64_t record_entry_delay(Bench& bench) {
+    const uint32_t before = status_attempt(bench.top()->store_status);
+    const uint64_t start = bench.cycle();
+    bench.mode = 2;
+    while (bench.cycle() < start + 400000 && status_attempt(bench.top()->store_status) == before) bench.step();
+    return bench.cycle() - start;
+}
+
+void hold_test(uint32_t seed) {
+    std::printf("held frames in continuous mode\n");
+    encoded_frames = true;
+    Bench bench(seed, "hold");
+    auto* top = bench.top();
+    bench.mode = 1;
+    bench.replay_count = 1;
+    bench.slot_low = 0;
+    bench.slot_high = 23;
+    bench.attempt = -1;
+    bench.ordered = false;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.ready_chance = 1.0;
+    bench.readback_drain = 1.0;
+    const uint32_t frame_words = 240 / 3 * 240;
+    uint32_t tag = 1;
+
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+    wait_for_init(bench, "hold");
+    wait_delivered(bench, 1);
+    check(bench.hold_status() == 3u << 30, "HOLD_STATUS after the board reset: out slot 23, nothing held (" +
+                                               status_text(bench.hold_status()) + ")");
+    expect_ring_refusals(bench, tag, "nothing held: slots 20 to 23 refused 9");
+    expect_answer(read_back(bench, request(tag++, 24, 0, 16)), STATUS_NO_CLIP, -1, "slot 24, no clip: refused 6");
+
+    // Hold three frames in a row and read each back whole
+    std::printf("hold: three holds in a row\n");
+    uint32_t number = 0;
+    std::set<uint32_t> held_slots;
+    for (int round = 0; round < 3; ++round) {
+        number = next_number(number);
+        const size_t delivered_before = bench.delivered.size();
+        const uint32_t previous_out = bench.holds.out_slot();
+        write_hold(bench, number);
+        const bool held = wait_held(bench, number);
+        const uint32_t slot = bench.holds.out_slot();
+        held_slots.insert(slot);
+        check(held && marked_since(bench, delivered_before) == 1 && slot != previous_out &&
+                  bench.holds.held_id >= 0 && bench.frames[bench.holds.held_id].delivered,
+              "hold " + std::to_string(number) + ": the next ring frame is marked and held in slot " +
+                  std::to_string(slot) + " (out slot was " + std::to_string(previous_out) + ")");
+        read_held(bench, tag, "hold " + std::to_string(number) + " read back whole", round == 1 ? 8192 : 65536);
+        expect_ring_refusals(bench, tag, "hold " + std::to_string(number) + ": the other ring slots refused 9");
+        ReadbackRequest beyond = request(tag++, slot, 691199, 2);
+        expect_answer(read_back(bench, beyond), STATUS_RANGE_BEYOND, -1, "held slot, range beyond: refused 8");
+        expect_answer(read_back(bench, request(tag++, 19, 0, 16)), STATUS_NO_CLIP, -1,
+                      "clip slot with a frame held and no clip: refused 6");
+    }
+
+    // Keep storing with the held slot out of the ring
+    size_t before_ring = bench.delivered.size();
+    wait_delivered(bench, before_ring + 3);
+    std::set<uint32_t> ring_used;
+    for (size_t k = before_ring; k < bench.delivered.size(); ++k) ring_used.insert(bench.delivered_slot[k]);
+    check(bench.delivered.size() >= before_ring + 3 && !ring_used.count(bench.holds.out_slot()) &&
+              held_slots.size() >= 2,
+          "ring frames keep flowing beside the held slot (" + std::to_string(ring_used.size()) +
+              " ring slots used, " + std::to_string(held_slots.size()) + " slots held in turn)");
+
+    // Release the hold while its slot is read back, which the serve must wait for
+    std::printf("hold: release during a read-back of the held slot\n");
+    {
+        const int64_t id = bench.holds.held_id;
+        const uint32_t slot = bench.holds.out_slot();
+        const uint32_t old_number = number;
+        number = next_number(number);
+        bench.readback_drain = 0.05;
+        ReadbackRequest r = request(tag++, slot, 0, frame_words);
+        r.held_frame = id;
+        const size_t answered_before = bench.answered.size();
+        const size_t delivered_before = bench.delivered.size();
+        bench.send_readback(r);
+        uint64_t limit = bench.cycle() + 20000;
+        while (bench.cycle() < limit && !bench.holds.readback) bench.step();
+        bench.run(100);
+        bench.hold = number;
+        bench.run(16);
+        bool waited = true;
+        uint64_t waiting_cycles = 0;
+        limit = bench.cycle() + 1000000;
+        while (bench.cycle() < limit && bench.answered.size() == answered_before) {
+            bench.step();
+            const uint32_t s = bench.hold_status();
+            if (bench.holds.readback) {
+                ++waiting_cycles;
+                if (!(s & (1u << 26)) || !(s & (1u << 28)) || !(s & (1u << 29)) || ((s >> 21) & 3) != old_number)
+                    waited = false;
+            }
+        }
+        bench.readback_drain = 1.0;
+        const ReadbackAnswer a = bench.answered.size() > answered_before ? bench.answered[answered_before]
+                                                                         : ReadbackAnswer();
+        check(waited && waiting_cycles > 100000 && marked_since(bench, delivered_before) == 0,
+              "a release waits while the held slot is read back (" + std::to_string(waiting_cycles) +
+                  " cycles held with the level waiting, " +
+                  std::to_string(bench.delivered.size() - delivered_before) + " frames delivered, none marked)");
+        check(a.status == STATUS_GRANTED && a.words == frame_words && a.bad_words == 0 && !a.cut,
+              "the read-back during the release is whole and intact");
+        const bool held = wait_held(bench, number);
+        check(held && bench.holds.held_id != id, "after the read-back the level is served and a new frame held");
+        read_held(bench, tag, "the new held frame read back whole");
+    }
+
+    // Change the level during a marked read, or abort the read with a pixel FIFO reset
+    std::printf("hold: level changed during a marked read, and a marked read aborted\n");
+    for (int variant = 0; variant < 3; ++variant) {
+        const uint32_t first = next_number(number);
+        const uint32_t second = variant == 0 ? 0 : next_number(first);
+        write_hold(bench, first);
+        uint64_t limit = bench.cycle() + 1000000;
+        while (bench.cycle() < limit && !(bench.holds.in_flight && bench.holds.flight_seen)) bench.step();
+        bench.run(2000);
+        const bool in_flight = bench.holds.in_flight;
+        const size_t delivered_before = bench.delivered.size();
+        if (variant < 2) {
+            reach_quiet(bench);
+            bench.hold = second;
+            number = second == 0 ? first : second;
+        } else {
+            bench.pixel_fifo_reset(true);
+            bench.run(40);
+            bench.pixel_fifo_reset(false);
+            number = first;
+        }
+        limit = bench.cycle() + 1000000;
+        while (bench.cycle() < limit && bench.holds.in_flight) bench.step();
+        bench.run(50);
+        if (variant == 0) {
+            const uint32_t s = bench.hold_status();
+            check(in_flight && !bench.holds.held && ((s >> 21) & 3) == 0 && !(s & (7u << 24)),
+                  "level 0 written during a marked read: nothing held, nothing armed (" + status_text(s) + ")");
+            bench.hold = next_number(number);
+            number = next_number(number);
+        }
+        const bool held = wait_held(bench, number);
+        check(in_flight && held && marked_since(bench, delivered_before) == (variant == 2 ? 1u : 2u),
+              variant == 0 ? "the next number after it holds the next marked frame"
+              : variant == 1 ? "level changed during a marked read: the frame is not held, the new number holds the next"
+                             : "a marked read aborted by a pixel FIFO reset: the number marks the next grant and holds it");
+        read_held(bench, tag, "that held frame read back whole");
+    }
+
+    // Reset the SDRAM domain with the hold in each state
+    enum Where { ARMED, IN_FLIGHT, HELD, READING, WRITTEN };
+    const char* where_name[] = {"armed", "a marked grant in flight", "held", "in mid read-back of the held frame",
+                                "held, with a new number written during the reset"};
+    for (int where = ARMED; where <= WRITTEN; ++where) {
+        std::printf("hold: SDRAM-domain reset while %s\n", where_name[where]);
+        bool placed = false;
+        uint32_t lost_number = number;
+        uint32_t read_from = 0, read_slot = 0;
+        if (where == ARMED || where == IN_FLIGHT) {
+            number = next_number(number);
+            lost_number = number;
+            write_hold(bench, number);
+            if (where == ARMED) {
+                placed = bench.holds.armed;
+            } else {
+                const uint64_t limit = bench.cycle() + 1000000;
+                while (bench.cycle() < limit && !(bench.holds.in_flight && bench.holds.flight_seen)) bench.step();
+                bench.run(3000);
+                placed = bench.holds.in_flight;
+            }
+        } else if (where == HELD || where == WRITTEN) {
+            placed = bench.holds.held;
+        } else {
+            read_slot = bench.holds.out_slot();
+            ReadbackRequest r = request(tag++, read_slot, 0, frame_words);
+            r.held_frame = bench.holds.held_id;
+            const uint64_t words = bench.readback_words;
+            bench.send_readback(r);
+            const uint64_t limit = bench.cycle() + 200000;
+            while (bench.cycle() < limit && bench.readback_words < words + 3000) bench.step();
+            read_from = static_cast<uint32_t>(bench.readback_words - words);
+            placed = bench.holds.readback;
+        }
+
+        // Write a number during one of the resets, which must still be served
+        const bool write_in_reset = where == WRITTEN;
+        const size_t delivered_before = bench.delivered.size();
+        const size_t frames_at_reset = bench.frames.size();
+        bench.reset(true);
+        bench.run(30);
+        if (write_in_reset) bench.hold = next_number(number);
+        bench.reset(false);
+        wait_for_init(bench, "hold");
+        bench.run(50);
+        const uint32_t s = bench.hold_status();
+        if (write_in_reset) {
+            check(placed && ((s >> 21) & 3) == next_number(number) && (s & (1u << 24)) && !(s & (1u << 26)),
+                  "reset while " + std::string(where_name[where]) + ", a number written during it is armed (" +
+                      status_text(s) + ")");
+            number = next_number(number);
+        } else {
+            check(placed && ((s >> 21) & 3) == lost_number && (s & (1u << 27)) && !(s & (7u << 24)) &&
+                      (s >> 30) == 3,
+                  "reset while " + std::string(where_name[where]) + ": the hold shows lost and the resent level arms nothing (" +
+                      status_text(s) + ")");
+        }
+        if (where == READING) {
+            ReadbackRequest again = request(tag++, read_slot, read_from, frame_words - read_from);
+            expect_answer(read_back(bench, again), STATUS_NOT_HELD, -1,
+                          "the read-back reissued after the reset: refused 9");
+        }
+        expect_ring_refusals(bench, tag, "after the reset every ring slot is refused 9");
+
+        // Expect no mark after the reset until a new number is written
+        if (!write_in_reset) {
+            wait_delivered(bench, delivered_before + 2);
+            check(bench.delivered.size() >= delivered_before + 2 && marked_since(bench, delivered_before) == 0 &&
+                      !bench.holds.held,
+                  "frames after the reset are not marked under the old number");
+            number = next_number(number);
+            write_hold(bench, number);
+        }
+        const bool held = wait_held(bench, number);
+        const int64_t id = bench.holds.held_id;
+        check(held && id >= static_cast<int64_t>(frames_at_reset),
+              "the next number holds a new frame after the reset (frame number " +
+                  std::to_string(bench.holds.held_frame_number) + ")");
+        read_held(bench, tag, "the new frame read back whole after the reset", where == READING ? 10000 : 65536);
+    }
+
+    // Change modes with a frame held, and read the held slot back in each
+    std::printf("hold: continuous, clip record, clip replay and continuous with a frame held\n");
+    const int64_t kept_id = bench.holds.held_id;
+    uint64_t entry_delay_beside = 0;
+    const uint32_t kept_slot = bench.holds.out_slot();
+    {
+        // Enter clip record while the held slot is read back, which must not wait
+        bench.readback_drain = 0.1;
+        ReadbackRequest r = request(tag++, kept_slot, 0, frame_words);
+        r.held_frame = kept_id;
+        const size_t answered_before = bench.answered.size();
+        bench.send_readback(r);
+        uint64_t limit = bench.cycle() + 20000;
+        while (bench.cycle() < limit && !bench.holds.readback) bench.step();
+        reach_quiet(bench);
+        const uint32_t attempt_before = status_attempt(top->store_status);
+        const bool reading = bench.holds.readback;
+        const uint64_t delay = record_entry_delay(bench);
+        const uint32_t attempt_after = status_attempt(top->store_status);
+        entry_delay_beside = delay;
+        check(reading && bench.holds.readback && attempt_after == attempt_before + 1 &&
+                  !status_reading_back(top->store_status),
+              "clip record starts beside a read-back of the held slot (attempt " + std::to_string(attempt_before) +
+                  " to " + std::to_string(attempt_after) + " after " + std::to_string(delay) + " cycles)");
+        limit = bench.cycle() + 1000000;
+        while (bench.cycle() < limit && bench.answered.size() == answered_before) bench.step();
+        const ReadbackAnswer a = bench.answered.size() > answered_before ? bench.answered[answered_before]
+                                                                         : ReadbackAnswer();
+        check(a.status == STATUS_GRANTED && a.words == frame_words && a.bad_words == 0,
+              "the held slot read back whole across the entry into clip record");
+        bench.readback_drain = 1.0;
+    }
+    uint64_t limit = bench.cycle() + 1000000;
+    while (bench.cycle() < limit && status_recorded(top->store_status) < 3) bench.step();
+    read_held(bench, tag, "held slot read back during a recording");
+    expect_ring_refusals(bench, tag, "ring slots not held during a recording: refused 9");
+    expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_RECORDING, -1,
+                  "clip slot during the recording: refused 5");
+    const int attempt = record_clip(bench, 2000000);
+    int64_t first = -1;
+    check(attempt > 0 && clip_consecutive(bench, first), "clip recorded beside the held frame");
+    read_held(bench, tag, "held slot read back with a clip kept");
+    bench.mode = 3;
+    bench.run(50000);
+    read_held(bench, tag, "held slot read back in clip replay");
+    reach_quiet(bench);
+    const size_t delivered_before = bench.delivered.size();
+    bench.mode = 1;
+    wait_delivered(bench, delivered_before + 3);
+    bool ring_only = bench.delivered.size() >= delivered_before + 3;
+    for (size_t k = delivered_before + 1; k < bench.delivered.size(); ++k)
+        ring_only = ring_only && bench.delivered_slot[k] >= RING_BASE && bench.delivered_slot[k] != kept_slot;
+    check(ring_only && bench.holds.held && bench.holds.held_id == kept_id && bench.holds.out_slot() == kept_slot,
+          "back in continuous mode the frame is still held and the ring runs on beside it");
+    read_held(bench, tag, "held frame read back whole after the mode changes");
+    bool clip_whole = true;
+    for (uint32_t k = 0; k < CLIP_SLOTS; ++k) {
+        const Outcome o = read_back(bench, request(tag++, k, 0, frame_words));
+        clip_whole = clip_whole && o.ended && o.answer.status == STATUS_GRANTED && o.answer.words == frame_words &&
+                     o.answer.bad_words == 0 && o.answer.attempt == static_cast<uint32_t>(attempt);
+    }
+    check(clip_whole, "the clip read back whole after the mode changes");
+
+    // Arm a number in idle, where it waits for a ring grant in continuous mode
+    std::printf("hold: a number armed in idle, kept through clip replay\n");
+    reach_quiet(bench);
+    bench.mode = 0;
+    bench.run(100000);
+    number = next_number(number);
+    const size_t delivered_idle = bench.delivered.size();
+    write_hold(bench, number);
+    bench.run(200000);
+    const bool waited = bench.holds.armed && (bench.hold_status() & (1u << 24)) && !(bench.hold_status() & (1u << 26));
+    bench.mode = 3;
+    wait_delivered(bench, delivered_idle + 3);
+    size_t clip_frames = 0;
+    for (size_t k = delivered_idle; k < bench.delivered.size(); ++k) clip_frames += bench.delivered_slot[k] < RING_BASE;
+    const bool kept = bench.holds.armed && (bench.hold_status() & (1u << 24));
+    reach_quiet(bench);
+    bench.mode = 1;
+    const bool held = wait_held(bench, number);
+    check(waited && kept && clip_frames >= 3 && held && marked_since(bench, delivered_idle) == 1,
+          "a number written in idle releases the held frame, stays armed through " + std::to_string(clip_frames) +
+              " replayed clip frames and marks the first ring grant");
+    read_held(bench, tag, "that frame read back whole");
+
+    // Enter clip record with no read-back, for the delay of a plain entry
+    reach_quiet(bench);
+    const uint64_t plain_delay = record_entry_delay(bench);
+    check(entry_delay_beside == plain_delay,
+          "the entry beside a read-back of the held slot starts its attempt as fast as a plain entry (" +
+              std::to_string(entry_delay_beside) + " and " + std::to_string(plain_delay) + " cycles)");
+    bench.mode = 1;
+    bench.run(1000);
+
+    // Leave continuous mode while a marked grant is in flight, which the reader finishes
+    std::printf("hold: mode change with a marked grant in flight\n");
+    number = next_number(number);
+    write_hold(bench, number);
+    uint64_t flight_limit = bench.cycle() + 1000000;
+    while (bench.cycle() < flight_limit && !(bench.holds.in_flight && bench.holds.flight_seen)) bench.step();
+    bench.run(2000);
+    const int64_t flight_id = bench.holds.flight_id;
+    const bool flying = bench.holds.in_flight;
+    reach_quiet(bench);
+    bench.mode = 0;
+    const bool held_after = wait_held(bench, number);
+    check(flying && held_after && bench.holds.held_id == flight_id,
+          "a marked grant in flight across a change to idle ends whole and holds its frame");
+    read_held(bench, tag, "that frame read back whole in idle");
+    bench.mode = 1;
+    bench.run(1000);
+
+    hold_report(bench, "hold");
+    bench.report_errors();
+    check(bench.errors == 0, "every delivered word and tag matches, bits 22:21 equal to the mark of each frame");
+    check(bench.hold_errors == 0, "HOLD_STATUS equals the derived hold state, and the out slot is never written or granted (" +
+                                      std::to_string(bench.hold_errors) + " errors)");
+    check(bench.hold_too_close == 0, "no level change fell beside a grant or read end");
+    check(bench.readback_errors == 0,
+          "every read-back entry matches (" + std::to_string(bench.readback_words) + " words checked)");
+    check(!bench.port_in_reset_error, "no port open while in reset");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    encoded_frames = false;
+}
+
+// Apply the restart rule of continuous mode to the frames the bench sent. A
+// frame continues the chain only if no frame between it and the one delivered
+// before was stored, aborted or lost, and no flush or reset came between them.
+bool continuous_restarts_right(const Bench& bench, int& continued, int& restarted) {
+    std::vector<int> by_number(bench.frames.size() + 1, -1);
+    for (size_t id = 0; id < bench.frames.size(); ++id)
+        if (bench.frames[id].manager_number >= 0 && bench.frames[id].manager_number < (int)by_number.size())
+            by_number[bench.frames[id].manager_number] = id;
+    std::vector<bool> stored_by_rule(bench.frames.size(), false);
+    int phase = 0;
+    for (int id : by_number) {
+        if (id < 0) break;
+        const FrameRecord& f = bench.frames[id];
+        const bool taken = phase == 0;
+        phase = taken ? 1 : (phase == 2 ? 0 : phase + 1);
+        if (f.abort_at >= 0) phase = 0;
+        stored_by_rule[id] = taken && f.abort_at < 0 && !f.lost;
+    }
+    bool right = !bench.delivered.empty() && bench.delivered_restart[0];
+    continued = 0;
+    restarted = 1;
+    for (size_t k = 1; k < bench.delivered.size(); ++k) {
+        bool follows = bench.delivered_epoch[k] == bench.delivered_epoch[k - 1];
+        for (uint32_t id = bench.delivered[k - 1] + 1; id < bench.delivered[k]; ++id) {
+            const FrameRecord& f = bench.frames[id];
+            if (stored_by_rule[id] || f.abort_at >= 0 || f.lost) follows = false;
+        }
+        if (bench.delivered_restart[k] == follows) {
+            right = false;
+            std::printf("  frame %u delivered with restart %d after frame %u\n", bench.delivered[k],
+                        int(bench.delivered_restart[k]), bench.delivered[k - 1]);
+        }
+        (follows ? continued : restarted)++;
+    }
+    return right;
+}
+
+struct RestartRun {
+    std::vector<uint32_t> delivered;
+    std::vector<bool> restart;
+    std::vector<uint32_t> hold;
+    std::vector<uint64_t> quiet;
+    bool rule = false;
+    int continued = 0, restarted = 0;
+    uint64_t holds_made = 0;
+    uint64_t hold_errors = 0, too_close = 0, errors = 0;
+};
+
+// Run continuous mode with aborted frames, skips from a slow pixel side and a
+// pixel FIFO reset. The levels are written at fixed cycles, so that both runs
+// see the same stimulus apart from the holds.
+RestartRun restart_run(uint32_t seed, const std::vector<uint64_t>& hold_writes, uint64_t cycles) {
+    const bool with_holds = !hold_writes.empty();
+    Bench bench(seed, with_holds ? "restart_holds" : "restart_plain");
+    bench.abort_frames = {7, 16};
+    bench.unmarked_frames = {24};
+    bench.abort_word = 9000;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.ready_chance = 0.3;
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+
+    RestartRun result;
+    auto* root = bench.top()->rootp;
+    const uint64_t start = bench.cycle();
+    const uint64_t flush_at = start + cycles / 2 + 12345;
+    const uint32_t numbers[] = {1, 2, 0, 3, 1, 2, 3, 0};
+    size_t next_write = 0;
+    uint64_t last_quiet = 0;
+    while (bench.cycle() < start + cycles) {
+        const uint64_t now = bench.cycle() - start;
+        if (next_write < hold_writes.size() && now == hold_writes[next_write]) {
+            bench.hold = numbers[next_write % 8];
+            ++next_write;
+        }
+        if (bench.cycle() == flush_at) {
+            bench.pixel_fifo_reset(true);
+            bench.run(40);
+            bench.pixel_fifo_reset(false);
+        }
+        const uint32_t lines = root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left;
+        if (root->bvm_speed_bridge__DOT__u_reader__DOT__state == 2 && lines >= 100 && lines <= 200 &&
+            now > last_quiet + 300000) {
+            result.quiet.push_back(now);
+            last_quiet = now;
+        }
+        bench.step();
+    }
+    result.delivered = bench.delivered;
+    result.restart = bench.delivered_restart;
+    result.hold = bench.delivered_hold;
+    result.rule = continuous_restarts_right(bench, result.continued, result.restarted);
+    result.holds_made = bench.holds.holds_made;
+    result.hold_errors = bench.hold_errors;
+    result.too_close = bench.hold_too_close;
+    result.errors = bench.errors;
+    hold_report(bench, with_holds ? "restart_holds" : "restart_plain");
+    return result;
+}
+
+void restart_with_holds_test(uint32_t seed) {
+    std::printf("restart flags of continuous mode with and without holds, same stimulus\n");
+    const uint64_t cycles = 4000000;
+    const RestartRun plain = restart_run(seed, {}, cycles);
+    const RestartRun holding = restart_run(seed, plain.quiet, cycles);
+    size_t same = 0, differ = 0;
+    for (size_t k = 0; k < std::min(plain.delivered.size(), holding.delivered.size()); ++k) {
+        if (plain.delivered[k] != holding.delivered[k]) break;
+        (plain.restart[k] == holding.restart[k] ? same : differ)++;
+        if (plain.restart[k] != holding.restart[k])
+            std::printf("  frame %u: restart %d without holds, %d with\n", plain.delivered[k], int(plain.restart[k]),
+                        int(holding.restart[k]));
+    }
+    size_t marked = 0;
+    for (uint32_t h : holding.hold) marked += h != 0;
+    std::printf("restart: %zu frames without holds, %zu with, %zu holds made, %zu frames marked, %zu levels written\n",
+                plain.delivered.size(), holding.delivered.size(), (size_t)holding.holds_made, marked,
+                plain.quiet.size());
+    check(plain.errors == 0 && holding.errors == 0, "every word and tag matches in both runs");
+    check(plain.rule && holding.rule && plain.continued >= 2 && plain.restarted >= 3,
+          "restart bit of every frame by the bench's rule in both runs (" + std::to_string(plain.continued) +
+              " continue, " + std::to_string(plain.restarted) + " restart)");
+    check(plain.delivered == holding.delivered && differ == 0 && same == plain.delivered.size() &&
+              holding.holds_made >= 3,
+          "the same frames with the same restart flags with and without holds (" + std::to_string(same) +
+              " frames, " + std::to_string(holding.holds_made) + " holds)");
+    check(holding.hold_errors == 0 && holding.too_close == 0, "holds follow the derived rules in the run with holds");
+}
+
+// Run continuous mode at the 1080p line rate with the block reader at its rate
+// and the held frame read back at the FT600 rate beside it
+void hold_bandwidth_test(int frames_wanted) {
+    std::printf("continuous mode at 1080p line rate with the held frame read back beside it\n");
+    encoded_frames = true;
+    Bench bench(17, "hold_bandwidth");
+    auto* top = bench.top();
+    auto* root = top->rootp;
+    bench.mode = 1;
+    bench.slot_low = 20;
+    bench.slot_high = 23;
+    bench.attempt = 0;
+    top->width = 1920;
+    top->height = 1080;
+    bench.width = 1920;
+    bench.height = 1080;
+    bench.pace = Pace::LINE_RATE;
+    bench.drain_period = 3;
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+    wait_for_init(bench, "hold_bandwidth");
+
+    // Hold the first frame, read by the block at its fastest
+    const uint64_t start = bench.cycle();
+    const uint64_t cycles = static_cast<uint64_t>(frames_wanted) * 2200 * 1125 * 800 / 891;
+    bench.hold = 1;
+    while (bench.cycle() < start + cycles && !bench.holds.held) bench.step();
+    const bool held = bench.holds.held;
+    std::printf("hold_bandwidth: frame held in slot %u after %llu cycles\n", bench.holds.out_slot(),
+                (unsigned long long)(bench.cycle() - start));
+
+    // Read it back in 65,536-word requests while the ring runs at the block rate
+    bench.drain_period = 8;
+    bench.capture_max = 0;
+    const uint64_t window_start = bench.cycle();
+    const uint64_t edges_start = bench.model().data_edges();
+    const uint64_t words_start = bench.readback_words;
+    const uint32_t frame_words = 691200;
+    uint32_t tag = 0, offset = 0;
+    uint64_t requests = 0, whole = 0, all_three = 0;
+    bool answers_right = true;
+    size_t checked = bench.answered.size();
+    while (held && bench.cycle() < start + cycles) {
+        if (bench.answers.empty() && !bench.holds.readback) {
+            ReadbackRequest r = request(tag++, bench.holds.out_slot(), offset, std::min(65536u, frame_words - offset));
+            r.held_frame = bench.holds.held_id;
+            bench.send_readback(r);
+            offset += r.count;
+            if (offset == frame_words) offset = 0, ++whole;
+            ++requests;
+        }
+        bench.wait_window = bench.holds.readback;
+        if (bench.holds.readback && root->bvm_speed_bridge__DOT__u_writer__DOT__state == 2 &&
+            root->bvm_speed_bridge__DOT__u_reader__DOT__state == 2)
+            ++all_three;
+        bench.step();
+        for (; checked < bench.answered.size(); ++checked) {
+            const ReadbackAnswer& a = bench.answered[checked];
+            answers_right = answers_right && a.status == STATUS_GRANTED && a.attempt == 0 && !a.cut &&
+                            a.words == a.request.count && a.bad_words == 0;
+        }
+    }
+    const uint64_t span = bench.cycle() - window_start;
+    const double occupancy = span ? double(bench.model().data_edges() - edges_start) / span : 0;
+    const double rate = span ? double(bench.readback_words - words_start) * 4 / (span * 7.5e-9) / 1e6 : 0;
+    std::printf("hold_bandwidth: %zu frames captured, %zu delivered, %llu stored\n", bench.frames.size(),
+                bench.delivered.size(), (unsigned long long)top->frames_stored);
+    std::printf("hold_bandwidth: %llu requests, %llu whole read-backs of the held frame, %.1f MB/s\n",
+                (unsigned long long)requests, (unsigned long long)whole, rate);
+    std::printf("hold_bandwidth: writer, block reader and read-back all busy for %llu cycles (%.2f ms)\n",
+                (unsigned long long)all_three, all_three * 7.5e-6);
+    std::printf("hold_bandwidth: data bus occupancy %.1f%% of %llu cycles\n", occupancy * 100,
+                (unsigned long long)span);
+    std::printf("hold_bandwidth: peak words in the capture FIFO %zu\n", bench.capture_max);
+    std::printf("hold_bandwidth: longest writer burst wait beside the read-back %llu cycles (%.2f us), %llu in the whole run\n",
+                (unsigned long long)bench.writer_wait_window_max, bench.writer_wait_window_max * 7.5e-3,
+                (unsigned long long)bench.writer_wait_max);
+    bench.report_errors();
+    check(held, "the first 1080p frame held");
+    check(!bench.capture_overflow, "capture FIFO never overflows beside a held read-back");
+    check(all_three > 500000 && bench.writer_wait_window_max <= 85,
+          "writer granted within one transfer and one refresh beside a held read-back (" +
+              std::to_string(bench.writer_wait_window_max) + " of 85 cycles)");
+    check(answers_right && whole >= 2 && bench.readback_errors == 0,
+          "every held read-back word matches (" + std::to_string(bench.readback_words - words_start) + " words)");
+    check(bench.errors == 0, "every delivered word and tag matches at 1080p");
+    check(bench.hold_errors == 0 && bench.hold_too_close == 0, "holds follow the derived rules at 1080p");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    encoded_frames = false;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1919,6 +2871,8 @@ int main(int argc, char** argv) {
     bool continuous = true;
     bool readback = false;
     bool readback_bandwidth = false;
+    bool hold = false;
+    bool hold_bandwidth = false;
     int frames = 3;
     uint32_t seed = 7;
     uint32_t width = 240, height = 240;
@@ -1933,6 +2887,9 @@ int main(int argc, char** argv) {
         if (!std::strcmp(argv[i], "--readback")) readback = true;
         if (!std::strcmp(argv[i], "--readback-only")) readback = true, continuous = false;
         if (!std::strcmp(argv[i], "--readback-bandwidth")) readback_bandwidth = true, continuous = false;
+        if (!std::strcmp(argv[i], "--hold")) hold = true;
+        if (!std::strcmp(argv[i], "--hold-only")) hold = true, continuous = false;
+        if (!std::strcmp(argv[i], "--hold-bandwidth")) hold_bandwidth = true, continuous = false;
     }
 
     if (continuous) continuous_test(seed, width, height);
@@ -1943,6 +2900,11 @@ int main(int argc, char** argv) {
     if (bandwidth) bandwidth_test(frames);
     if (readback) readback_test(seed);
     if (readback_bandwidth) readback_bandwidth_test(frames);
+    if (hold) {
+        hold_test(seed);
+        restart_with_holds_test(seed);
+    }
+    if (hold_bandwidth) hold_bandwidth_test(frames);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

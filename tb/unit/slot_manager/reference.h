@@ -7,6 +7,7 @@ namespace slot_test {
 
 constexpr int kClipSlots = 20;
 constexpr int kRingBase = 20;
+constexpr int kRingSlots = 4;
 
 enum Mode { kIdle = 0, kContinuous = 1, kRecord = 2, kReplay = 3 };
 
@@ -27,6 +28,8 @@ struct Inputs {
     bool rb_range_beyond = false;
     bool rb_done = false;
     bool rb_abort = false;
+    int hold_level = 0;
+    bool hold_valid = false;
 };
 
 struct Outputs {
@@ -40,11 +43,13 @@ struct Outputs {
     int rd_attempt = 0;
     int rd_frame_number = 0;
     bool rd_restart = false;
+    int rd_hold = 0;
     bool rb_decision = false;
     bool rb_grant = false;
     int rb_status = 0;
     int rb_attempt = 0;
     uint32_t status = 0;
+    uint32_t hold_status = 0;
     bool frames_stored = false;
     bool frames_read = false;
 };
@@ -52,11 +57,16 @@ struct Outputs {
 // Step the frame store rules once per clk_sdram cycle
 class Reference {
 public:
-    // Keep the attempt unless the board is reset
+    // Keep the attempt and the number served unless the board is reset
     void reset(bool board) {
         const int attempt = attempt_;
+        const int served = served_;
         *this = Reference();
-        if (!board) attempt_ = attempt;
+        if (!board) {
+            attempt_ = attempt;
+            served_ = served;
+        }
+        out_.hold_status = hold_status();
     }
 
     const Outputs& outputs() const { return out_; }
@@ -74,6 +84,9 @@ public:
         const bool was_writing = writer_busy_;
         const int held_slot = writer_slot_;
         bool held_stale = writer_stale_;
+        const bool was_in_flight = in_flight_;
+        const bool was_held = held_;
+        const bool was_hold_readback = hold_readback_;
 
         // Decide the frame start of the previous cycle, ahead of every other event
         const bool start = start_pending_;
@@ -84,7 +97,8 @@ public:
             int attempt = 0;
             if (mode_ == kContinuous) {
                 if (phase_ == 0) {
-                    for (int r = 0; r < 3 && !accepted; r++) {
+                    for (int r = 0; r < kRingSlots && !accepted; r++) {
+                        if (r == out_slot_) continue;
                         const bool read = reader_busy_ && reader_slot_ == kRingBase + r;
                         const bool newest = newest_valid_ && newest_ == r;
                         if (!read && !newest) {
@@ -120,21 +134,39 @@ public:
         }
 
         // Decide the read-back request taken in the previous cycle, from
-        // registers like a frame start. A recording, or an entry into clip
-        // record that waits, refuses it first.
-        const bool held_before = readback_busy_;
+        // registers like a frame start. Slots 20 to 23 are decided on the hold
+        // alone. For any other slot a recording, or an entry into clip record
+        // that waits, refuses it first.
+        const bool held_before = readback_busy_ || hold_readback_;
         const bool decision_out = out_.rb_decision;
+        bool hold_readback_granted = false;
         if (readback_pending_) {
+            const Inputs& asked = readback_request_;
+            const bool ring = !asked.rb_slot_beyond && asked.rb_slot >= kRingBase
+                              && asked.rb_slot < kRingBase + kRingSlots;
             int status = 0;
-            if (mode_ == kRecord && (recorded_ != kClipSlots || entry_waiting_)) status = 5;
-            else if (recorded_ != kClipSlots) status = 6;
-            else if (readback_request_.rb_slot_beyond || readback_request_.rb_slot >= kClipSlots) status = 7;
-            else if (readback_request_.rb_range_beyond) status = 8;
+            if (ring) {
+                if (!held_ || held_slot_ != asked.rb_slot) status = 9;
+                else if (asked.rb_range_beyond) status = 8;
+            } else if (mode_ == kRecord && (recorded_ != kClipSlots || entry_waiting_)) {
+                status = 5;
+            } else if (recorded_ != kClipSlots) {
+                status = 6;
+            } else if (asked.rb_slot_beyond || asked.rb_slot >= kClipSlots) {
+                status = 7;
+            } else if (asked.rb_range_beyond) {
+                status = 8;
+            }
             next.rb_decision = true;
             next.rb_grant = status == 0;
             next.rb_status = status;
-            next.rb_attempt = attempt_;
-            if (status == 0) readback_busy_ = true;
+            next.rb_attempt = ring ? 0 : attempt_;
+            if (status == 0 && ring) {
+                hold_readback_ = true;
+                hold_readback_granted = true;
+            } else if (status == 0) {
+                readback_busy_ = true;
+            }
         }
 
         // Take a new request only with none pending, none held and no decision out
@@ -153,11 +185,20 @@ public:
             int slot = 0;
             int attempt = 0;
             int frame = 0;
+            int hold = 0;
             if (mode_ == kContinuous) {
                 if (newest_valid_ && newest_fresh_) {
                     grant = true;
                     slot = kRingBase + newest_;
                     frame = ring_frame_[newest_];
+                    if (armed_) {
+                        hold = served_;
+                        armed_ = false;
+                        in_flight_ = true;
+                        flight_slot_ = slot;
+                        flight_frame_ = frame;
+                        flight_number_ = served_;
+                    }
                     newest_fresh_ = false;
                     follows = follows && ring_serial_[newest_] == last_.serial + 1
                               && ring_cuts_[newest_] == last_.cuts;
@@ -182,7 +223,20 @@ public:
                 next.rd_slot = slot;
                 next.rd_attempt = attempt;
                 next.rd_frame_number = frame;
+                next.rd_hold = hold;
             }
+        }
+
+        // Serve a new level from registers, after the grant of this cycle. A
+        // marked grant in flight or in this cycle, or a read-back of the held
+        // slot that runs or is granted now, holds it back. The end of a marked
+        // grant serves a different level itself.
+        const bool marked_now = in_flight_ && !was_in_flight;
+        if (level_valid_ && level_ != served_ && !was_in_flight && !marked_now
+            && !(was_held && (was_hold_readback || hold_readback_granted))) {
+            held_ = false;
+            served_ = level_;
+            armed_ = level_ != 0;
         }
 
         // Apply a new mode, taken one cycle after it arrives
@@ -256,6 +310,24 @@ public:
         // Close the reader's frame
         if ((in.rd_done || in.rd_abort) && !was_reading) error_ = true;
         if (in.rd_done && in.rd_abort) error_ = true;
+        if ((in.rd_done || in.rd_abort) && was_reading && was_in_flight) {
+            // Judge the end of a marked grant against the level of this cycle
+            const bool equal = level_valid_ && level_ == flight_number_;
+            if (equal && in.rd_abort) {
+                armed_ = true;
+            } else if (equal) {
+                held_ = true;
+                held_slot_ = flight_slot_;
+                held_frame_ = flight_frame_;
+                out_slot_ = flight_slot_ - kRingBase;
+            } else if (level_valid_) {
+                // Serve a different level at once, so that a level back to
+                // the number in the next cycle is armed again
+                served_ = level_;
+                armed_ = level_ != 0;
+            }
+            in_flight_ = false;
+        }
         if (in.rd_abort && was_reading) {
             reader_busy_ = false;
         } else if (in.rd_done && was_reading) {
@@ -272,9 +344,16 @@ public:
         }
 
         // Close the read-back, last of the events of a cycle
-        if ((in.rb_done || in.rb_abort) && !readback_busy_) error_ = true;
+        if ((in.rb_done || in.rb_abort) && !readback_busy_ && !hold_readback_) error_ = true;
         if (in.rb_done && in.rb_abort) error_ = true;
-        if (in.rb_done || in.rb_abort) readback_busy_ = false;
+        if (in.rb_done || in.rb_abort) {
+            readback_busy_ = false;
+            hold_readback_ = false;
+        }
+
+        // Register the level for the next cycle
+        level_ = in.hold_level & 3;
+        level_valid_ = in.hold_valid;
 
         next.frames_stored = in.wr_done && was_writing && !in.wr_abort;
         next.frames_read = in.rd_done && was_reading && !in.rd_abort;
@@ -283,9 +362,21 @@ public:
         count_input_ = in.replay_count;
         out_ = next;
         out_.status = status();
+        out_.hold_status = hold_status();
     }
 
 private:
+    uint32_t hold_status() const {
+        const bool shown = held_ || in_flight_;
+        const uint32_t frame = held_ ? held_frame_ : in_flight_ ? flight_frame_ : 0;
+        const uint32_t slot = held_ ? held_slot_ : in_flight_ ? flight_slot_ : 0;
+        const bool waiting = level_valid_ && level_ != served_;
+        const bool lost = served_ != 0 && !armed_ && !in_flight_ && !held_ && !waiting;
+        return (shown ? frame : 0) | (shown ? slot : 0) << 16 | uint32_t(served_) << 21 | uint32_t(armed_) << 24
+               | uint32_t(in_flight_) << 25 | uint32_t(held_) << 26 | uint32_t(lost) << 27
+               | uint32_t(hold_readback_) << 28 | uint32_t(waiting) << 29 | uint32_t(out_slot_) << 30;
+    }
+
     static int next_attempt(int value) { return value == 255 ? 1 : value + 1; }
 
     // Last grant since the last reset, mode change and recording restart
@@ -318,9 +409,9 @@ private:
     int newest_ = 0;
     bool newest_valid_ = false;
     bool newest_fresh_ = false;
-    int ring_frame_[3] = {0, 0, 0};
-    uint64_t ring_serial_[3] = {0, 0, 0};
-    uint64_t ring_cuts_[3] = {0, 0, 0};
+    int ring_frame_[kRingSlots] = {};
+    uint64_t ring_serial_[kRingSlots] = {};
+    uint64_t ring_cuts_[kRingSlots] = {};
     uint64_t ring_stores_ = 0;
     uint64_t cuts_ = 0;
     Last last_;
@@ -337,6 +428,21 @@ private:
     Inputs readback_request_;
     bool readback_busy_ = false;
     bool entry_waiting_ = false;
+
+    // Hold state. Only the board reset clears served_.
+    int level_ = 0;
+    bool level_valid_ = false;
+    int served_ = 0;
+    bool armed_ = false;
+    bool in_flight_ = false;
+    int flight_slot_ = 0;
+    int flight_frame_ = 0;
+    int flight_number_ = 0;
+    bool held_ = false;
+    int held_slot_ = 0;
+    int held_frame_ = 0;
+    int out_slot_ = kRingSlots - 1;
+    bool hold_readback_ = false;
     Outputs out_;
 };
 

@@ -45,6 +45,25 @@ struct Read {
     uint64_t epoch = 0;
 };
 
+struct Hold {
+    int slot = -1;
+    int number = 0;
+    int frame = 0;
+    uint64_t capture = 0;
+};
+
+struct GrantRecord {
+    uint64_t cycle = 0;
+    int frame = 0;
+    int clip_slot = -1;
+    int attempt = 0;
+    bool restart = false;
+    bool operator==(const GrantRecord& other) const {
+        return cycle == other.cycle && frame == other.frame && clip_slot == other.clip_slot
+               && attempt == other.attempt && restart == other.restart;
+    }
+};
+
 struct Previous {
     bool valid = false;
     int slot = 0;
@@ -73,6 +92,10 @@ public:
     uint64_t cycle = 0;
     int failures = 0;
 
+    // Cycles after a reset before the bundle delivers the hold level
+    int delivery = 2;
+    std::vector<GrantRecord> grant_log;
+
     // Fail the test with a message, printing only the first few
     void check(bool condition, const char* rule, const std::string& detail = "") {
         if (condition) return;
@@ -84,7 +107,18 @@ public:
     }
 
     void tick() {
+        // Hold the level invalid from a reset until the bundle delivers it
+        if (in.rst || in.rst_board) {
+            bundle_wait_ = delivery;
+            in.hold_valid = false;
+        } else if (bundle_wait_ > 0) {
+            bundle_wait_--;
+            in.hold_valid = false;
+        } else {
+            in.hold_valid = true;
+        }
         history_[cycle % history_.size()] = in;
+        hold_status_before_ = out.hold_status;
         ref_.step(in);
         dut_->mode = in.mode;
         dut_->replay_count = in.replay_count;
@@ -100,6 +134,8 @@ public:
         dut_->rb_range_beyond = in.rb_range_beyond;
         dut_->rb_done = in.rb_done;
         dut_->rb_abort = in.rb_abort;
+        dut_->hold_level = in.hold_level & 3;
+        dut_->hold_valid = in.hold_valid;
         dut_->rst = in.rst;
         dut_->rst_board = in.rst_board;
         dut_->clk = 0;
@@ -115,9 +151,12 @@ public:
         if (!reset) observe_attempt();
         if (!reset) observe_grant();
         if (!reset) observe_readback_decision();
+        if (!reset) observe_ring_phase();
+        out_before_ = out_index_;
         observe_inputs();
         if (!reset) observe_decision();
         if (!reset) observe_readback_state();
+        if (!reset) observe_hold_state();
         if (use_reference && !reset) compare();
 
         in.wr_start = in.wr_done = in.wr_abort = false;
@@ -146,6 +185,28 @@ public:
     int readback_refusals() const { return readback_refusals_; }
     int refusals(int status) const { return refusals_by_status_[status & 15]; }
     int entry_waits() const { return entry_waits_; }
+    int holds() const { return holds_; }
+    int marked() const { return marked_; }
+    int releases() const { return releases_; }
+    int hold_readbacks() const { return hold_readbacks_; }
+    int ring_accepts() const { return ring_accepts_; }
+    int marked_beside_level() const { return marked_beside_level_; }
+    int ends_beside_level() const { return ends_beside_level_; }
+    int ends_other_level() const { return ends_other_level_; }
+    int ends_armed_again() const { return ends_armed_again_; }
+    int resets_with_hold() const { return resets_with_hold_; }
+
+    // HOLD_STATUS fields
+    int hold_frame() const { return out.hold_status & 0xFFFF; }
+    int hold_slot() const { return (out.hold_status >> 16) & 0x1F; }
+    int served() const { return (out.hold_status >> 21) & 3; }
+    bool armed() const { return out.hold_status >> 24 & 1; }
+    bool in_flight() const { return out.hold_status >> 25 & 1; }
+    bool held() const { return out.hold_status >> 26 & 1; }
+    bool lost() const { return out.hold_status >> 27 & 1; }
+    bool hold_reading_back() const { return out.hold_status >> 28 & 1; }
+    bool level_waiting() const { return out.hold_status >> 29 & 1; }
+    int out_slot() const { return kRingBase + int(out.hold_status >> 30); }
 
     // Writer and reader steps for directed tests
     Outputs start_frame() {
@@ -230,6 +291,7 @@ public:
     void board_reset(int cycles = 3) {
         in.rst = true;
         in.rst_board = true;
+        in.hold_level = 0;
         run(cycles);
         in.rst = false;
         in.rst_board = false;
@@ -242,10 +304,10 @@ private:
         for (uint64_t i = cycle - depth; i < cycle; i++) {
             const Inputs& h = history_[i % history_.size()];
             std::printf("    edge %llu: rst %d mode %d count %d start %d done %d abort %d req %d "
-                        "rd_done %d rd_abort %d rb_req %d slot %d flags %d%d rb_done %d rb_abort %d\n",
+                        "rd_done %d rd_abort %d rb_req %d slot %d flags %d%d rb_done %d rb_abort %d level %d/%d\n",
                         (unsigned long long)(i + 1), h.rst, h.mode, h.replay_count, h.wr_start,
                         h.wr_done, h.wr_abort, h.rd_req, h.rd_done, h.rd_abort, h.rb_req, h.rb_slot,
-                        h.rb_slot_beyond, h.rb_range_beyond, h.rb_done, h.rb_abort);
+                        h.rb_slot_beyond, h.rb_range_beyond, h.rb_done, h.rb_abort, h.hold_level, h.hold_valid);
         }
     }
 
@@ -267,6 +329,8 @@ private:
         out.rb_grant = dut_->rb_grant;
         out.rb_status = dut_->rb_status;
         out.rb_attempt = dut_->rb_attempt;
+        out.rd_hold = dut_->rd_hold;
+        out.hold_status = dut_->hold_status;
     }
 
     void compare() {
@@ -280,12 +344,14 @@ private:
                       expect.wr_decision, expect.wr_accept, expect.wr_slot, expect.wr_attempt,
                       expect.wr_frame_number, expect.rd_grant, expect.rd_slot, expect.rd_attempt,
                       expect.rd_frame_number, expect.rd_restart, expect.status);
-        char more[160];
-        std::snprintf(more, sizeof more, ", dut rb %d/%d status %d att %d, ref rb %d/%d status %d att %d",
-                      out.rb_decision, out.rb_grant, out.rb_status, out.rb_attempt, expect.rb_decision,
-                      expect.rb_grant, expect.rb_status, expect.rb_attempt);
+        char more[256];
+        std::snprintf(more, sizeof more,
+                      ", dut rb %d/%d status %d att %d hold %d hs %08x, ref rb %d/%d status %d att %d hold %d hs %08x",
+                      out.rb_decision, out.rb_grant, out.rb_status, out.rb_attempt, out.rd_hold, out.hold_status,
+                      expect.rb_decision, expect.rb_grant, expect.rb_status, expect.rb_attempt, expect.rd_hold,
+                      expect.hold_status);
         bool same = out.wr_decision == expect.wr_decision && out.rd_grant == expect.rd_grant
-                    && out.rb_decision == expect.rb_decision
+                    && out.rb_decision == expect.rb_decision && out.hold_status == expect.hold_status
                     && out.status == expect.status && out.frames_stored == expect.frames_stored
                     && out.frames_read == expect.frames_read;
         if (out.wr_decision)
@@ -294,7 +360,8 @@ private:
                        || (out.wr_slot == expect.wr_slot && out.wr_attempt == expect.wr_attempt));
         if (out.rd_grant)
             same = same && out.rd_slot == expect.rd_slot && out.rd_attempt == expect.rd_attempt
-                   && out.rd_frame_number == expect.rd_frame_number && out.rd_restart == expect.rd_restart;
+                   && out.rd_frame_number == expect.rd_frame_number && out.rd_restart == expect.rd_restart
+                   && out.rd_hold == expect.rd_hold;
         if (out.rb_decision)
             same = same && out.rb_grant == expect.rb_grant && out.rb_status == expect.rb_status
                    && (!out.rb_grant || out.rb_attempt == expect.rb_attempt);
@@ -327,8 +394,33 @@ private:
             readback_slot_ = -1;
             readback_open_ = false;
             readback_was_req_ = false;
+
+            // Drop every hold, and keep the number served unless the board is reset
+            if (held_.slot >= 0 || flight_.slot >= 0 || (hold_status_before_ >> 24 & 1)) resets_with_hold_++;
+            flight_ = Hold{};
+            held_ = Hold{};
+            hold_readback_slot_ = -1;
+            out_index_ = kRingSlots - 1;
+            rearm_.fill(false);
+            level_seen_valid_ = false;
+            flight_before_ = false;
+            hold_readback_busy_ = false;
+            held_before_ = false;
+            dropped_by_reset_ = true;
+            was_lost_ = false;
+            phase_ = 0;
+            if (in.rst_board) {
+                left_.fill(true);
+                served_seen_ = 0;
+            }
             return;
         }
+
+        // Let a level away from a number count as leaving it when a serve could take it
+        level_before_ = level_seen_;
+        level_before_valid_ = level_seen_valid_;
+        if (level_seen_valid_ && flight_.slot < 0 && hold_readback_slot_ < 0)
+            for (int n = 1; n < 4; n++) left_[n] = left_[n] || level_seen_ != n;
 
         // Follow a mode change, which the manager applies one edge after it arrives
         const int mode = arriving_mode_;
@@ -336,6 +428,7 @@ private:
         if (mode != applied_mode_) {
             applied_mode_ = mode;
             if (write_.slot >= 0) write_.stale = true;
+            phase_ = 0;
             ring_newest_valid_ = false;
             blocked_ = 0;
             previous_ = Previous{};
@@ -346,6 +439,7 @@ private:
         const bool abort = in.wr_abort || (in.wr_start && write_.slot >= 0 && !in.wr_done);
         if (abort) {
             cuts_++;
+            phase_ = 0;
             if (write_.slot >= 0) {
                 if (write_.slot < kClipSlots && !write_.stale) {
                     blocked_ = write_.attempt;
@@ -373,10 +467,30 @@ private:
             write_ = Write{};
         }
 
-        // Close the reader's frame
+        // Close the reader's frame, and judge a marked one against the level of this cycle
         if ((in.rd_done || in.rd_abort) && read_.slot >= 0) {
             if (read_.epoch == epoch_ && previous_.valid) previous_.aborted = in.rd_abort;
             read_ = Read{};
+            if (flight_.slot >= 0) {
+                const int n = flight_.number;
+                const bool equal = level_seen_valid_ && level_seen_ == n;
+                if (in.hold_level != level_seen_ || level_seen_ != level_older_) ends_beside_level_++;
+                if (!equal) ends_other_level_++;
+                if (equal && in.rd_abort) ends_armed_again_++;
+                if (equal && !in.rd_abort) {
+                    check(held_.slot < 0, "at most one slot held", "slot " + std::to_string(held_.slot));
+                    held_ = flight_;
+                    out_index_ = flight_.slot - kRingBase;
+                    hold_due_ = true;
+                    holds_++;
+                } else if (equal) {
+                    rearm_[n] = true;
+                } else {
+                    left_[n] = true;
+                    end_serve_ = level_seen_valid_;
+                }
+                flight_ = Hold{};
+            }
         }
 
         if (in.wr_start) {
@@ -387,6 +501,10 @@ private:
 
         // Follow the read-back request and its end
         if ((in.rb_done || in.rb_abort) && readback_slot_ >= 0) readback_slot_ = -1;
+        if ((in.rb_done || in.rb_abort) && hold_readback_slot_ >= 0) hold_readback_slot_ = -1;
+        level_older_ = level_seen_;
+        level_seen_ = in.hold_level & 3;
+        level_seen_valid_ = in.hold_valid;
         if (in.rb_req && !readback_was_req_) {
             readback_open_ = true;
             readback_fields_ = in;
@@ -400,12 +518,35 @@ private:
         const Inputs& asked = readback_fields_;
         check(readback_open_, "read-back decision only for an open request");
         readback_open_ = false;
+
+        // Decide slots 20 to 23 on the hold alone, ahead of the clip
+        const bool ring = !asked.rb_slot_beyond && asked.rb_slot >= kRingBase && asked.rb_slot < kRingBase + kRingSlots;
+        if (ring) {
+            const int expect = held_.slot != asked.rb_slot ? 9 : asked.rb_range_beyond ? 8 : 0;
+            check(out.rb_grant == (expect == 0) && out.rb_status == expect, "slots 20 to 23 decided on the hold alone",
+                  "slot " + std::to_string(asked.rb_slot) + ", status " + std::to_string(out.rb_status) + ", expected "
+                      + std::to_string(expect));
+            if (!out.rb_grant) {
+                readback_refusals_++;
+                refusals_by_status_[out.rb_status & 15]++;
+                return;
+            }
+            hold_readbacks_++;
+            hold_readback_granted_ = true;
+            check(out.rb_attempt == 0, "a held frame is read back with attempt 0");
+            check(readback_slot_ < 0 && hold_readback_slot_ < 0, "read-back granted a second slot");
+            const Content& c = content_[asked.rb_slot];
+            check(c.whole && c.frame == held_.frame && c.capture == held_.capture,
+                  "a held read-back reads the held frame");
+            hold_readback_slot_ = asked.rb_slot;
+            return;
+        }
         if (!out.rb_grant) {
             readback_refusals_++;
             const int status = out.rb_status;
             refusals_by_status_[status & 15]++;
-            check(status == 5 || status == 6 || status == 7 || status == 8, "refusal status is 5 to 8",
-                  std::to_string(status));
+            check(status == 5 || status == 6 || status == 7 || status == 8,
+                  "refusal status is 5 to 8 outside slots 20 to 23", std::to_string(status));
             check(status != 7 || asked.rb_slot_beyond || asked.rb_slot >= kClipSlots,
                   "refused 7 only for a slot beyond the clip");
             check(status != 8 || (asked.rb_range_beyond && !asked.rb_slot_beyond),
@@ -417,7 +558,7 @@ private:
         check(out.rb_status == 0, "granted status is 0");
         check(!asked.rb_slot_beyond && !asked.rb_range_beyond && s < kClipSlots,
               "read-back granted only for a slot and range in the clip");
-        check(readback_slot_ < 0, "read-back granted a second slot");
+        check(readback_slot_ < 0 && hold_readback_slot_ < 0, "read-back granted a second slot");
         check(write_.slot != s, "never read back while written", "slot " + std::to_string(s));
         check(out.rb_attempt == status_attempt(), "read-back names the current attempt");
         const Content& first = content_[0];
@@ -438,6 +579,11 @@ private:
         const bool waiting = mode_in_force() == kRecord && reading_back() && status_recorded() == 0;
         if (waiting && !was_waiting_) entry_waits_++;
         was_waiting_ = waiting;
+        check(write_.slot < 0 || write_.slot != held_.slot, "a held slot is never written",
+              "slot " + std::to_string(held_.slot));
+        check(write_.slot < 0 || write_.slot != hold_readback_slot_, "no slot under read-back given to the writer",
+              "slot " + std::to_string(hold_readback_slot_));
+        check(hold_readback_slot_ < 0 || hold_readback_slot_ == held_.slot, "a held slot stays held while it is read back");
         if (readback_slot_ < 0) return;
         check(write_.slot != readback_slot_, "no slot under read-back given to the writer",
               "slot " + std::to_string(readback_slot_));
@@ -465,12 +611,18 @@ private:
             const int s = out.rd_slot;
             grants_++;
             check(read_.slot < 0, "reader granted a second slot");
-            check(s < kRingBase + 3, "slot in range");
+            check(s < kRingBase + kRingSlots, "slot in range");
+            grant_log.push_back(GrantRecord{cycle, out.rd_frame_number, s < kRingBase ? s : -1, out.rd_attempt,
+                                            out.rd_restart});
             const Content& c = content_[s];
             check(c.whole, "granted slot holds a whole frame", "slot " + std::to_string(s));
             check(c.frame == out.rd_frame_number, "granted frame number is the one stored",
                   std::to_string(c.frame) + " stored, " + std::to_string(out.rd_frame_number) + " granted");
             if (s >= kRingBase) {
+                check(s - kRingBase != out_index_, "the block reader is never granted the out slot",
+                      "slot " + std::to_string(s));
+                check(s != held_.slot, "a held slot is never granted to the block reader");
+                observe_mark(s, c);
                 check(out.rd_attempt == 0, "ring frames carry attempt 0");
                 check(ring_newest_valid_ && c.capture == ring_newest_, "ring grant is the newest frame");
                 check(c.capture > ring_delivered_, "ring frames delivered in capture order");
@@ -483,6 +635,7 @@ private:
                 check_restart(follows);
                 previous_ = Previous{true, 0, 0, false, true, c.serial, c.cuts};
             } else {
+                check(out.rd_hold == 0, "clip grants are never marked");
                 check(c.attempt == out.rd_attempt, "granted clip slot is from the named attempt");
                 check(!retired_[out.rd_attempt], "no grant names an attempt from before an SDRAM-domain reset");
                 check(blocked_ == 0 || out.rd_attempt != blocked_, "no replay of an aborted attempt");
@@ -507,6 +660,104 @@ private:
         }
     }
 
+    // Check a marked ring grant. A number is marked again only after the level
+    // left it while a serve could take it, or after an aborted marked read
+    // that kept it.
+    void observe_mark(int slot, const Content& c) {
+        const int n = out.rd_hold;
+        check((n != 0) == bool(hold_status_before_ >> 24 & 1), "a ring grant is marked exactly while a number is armed",
+              "mark " + std::to_string(n));
+        if (n == 0) return;
+        marked_++;
+        check(flight_.slot < 0, "one marked grant at a time");
+        check(held_.slot < 0, "a grant is marked only while nothing is held");
+        check(n == int((hold_status_before_ >> 21) & 3), "a grant is marked with the number served",
+              "mark " + std::to_string(n) + ", served " + std::to_string((hold_status_before_ >> 21) & 3));
+        check(left_[n] || rearm_[n], "a number names one frame until the level leaves it",
+              "number " + std::to_string(n));
+        left_[n] = false;
+        rearm_.fill(false);
+        flight_ = Hold{slot, n, out.rd_frame_number, c.capture};
+        if (in.hold_level != level_seen_ || level_seen_ != level_older_) marked_beside_level_++;
+        marked_now_ = true;
+    }
+
+    // Check the decision of a ring frame start against the phase of release
+    // 2.0, from the state before this edge: with the ring always three slots,
+    // every start that the phase takes finds a free slot
+    void observe_ring_phase() {
+        if (!out.wr_decision || applied_mode_ != kContinuous) return;
+        if (phase_ == 0) {
+            ring_accepts_++;
+            check(out.wr_accept, "the writer always finds a free ring slot",
+                  "held " + std::to_string(held_.slot) + ", out " + std::to_string(kRingBase + out_index_));
+        } else {
+            check(!out.wr_accept, "only one ring frame start in three is stored");
+        }
+        phase_ = (phase_ + 1) % 3;
+    }
+
+    // Check HOLD_STATUS after this edge against the holds that the testbench follows
+    void observe_hold_state() {
+        const uint32_t hs = out.hold_status;
+        const int number = (hs >> 21) & 3;
+        const bool is_armed = hs >> 24 & 1;
+        const bool is_flying = hs >> 25 & 1;
+        const bool is_held = hs >> 26 & 1;
+        const bool is_lost = hs >> 27 & 1;
+
+        // Follow a release, which needs a new level and no read-back of the held slot
+        const bool readback_blocks = hold_readback_busy_ || hold_readback_granted_;
+        if (held_.slot >= 0 && !is_held && !hold_due_) {
+            check(level_before_valid_ && level_before_ != held_.number, "a held frame is released only for a new level");
+            check(!readback_blocks, "a release waits for the read-back of the held slot");
+            releases_++;
+            held_ = Hold{};
+        }
+        if (end_serve_)
+            check(number == level_before_, "a marked grant that ends under another level serves the level at once",
+                  "served " + std::to_string(number) + ", level " + std::to_string(level_before_));
+        if (number != served_seen_) {
+            check(level_before_valid_ && number == level_before_,
+                  "the number served changes only to the level, and survives an SDRAM-domain reset",
+                  std::to_string(served_seen_) + " to " + std::to_string(number));
+            check((!flight_before_ || end_serve_) && !marked_now_,
+                  "no level is served while a marked grant is in flight, until its end");
+            check(!(held_before_ && readback_blocks), "no level is served while the held slot is read back");
+        }
+        served_seen_ = number;
+        hold_due_ = false;
+        end_serve_ = false;
+        marked_now_ = false;
+        hold_readback_granted_ = false;
+
+        check(is_held == (held_.slot >= 0), "HOLD_STATUS held as followed by the testbench",
+              "held " + std::to_string(is_held) + ", slot " + std::to_string(held_.slot));
+        check(is_flying == (flight_.slot >= 0), "HOLD_STATUS in flight for a marked grant until its end");
+        check(int(hs >> 30) == out_index_, "the out slot changes only to a newly held slot",
+              std::to_string(kRingBase + int(hs >> 30)) + ", expected " + std::to_string(kRingBase + out_index_));
+        check(bool(hs >> 28 & 1) == (hold_readback_slot_ >= 0), "HOLD_STATUS read-back of the held slot");
+        const Hold& shown = held_.slot >= 0 ? held_ : flight_;
+        const uint32_t fields = shown.slot >= 0 ? uint32_t(shown.frame) | uint32_t(shown.slot) << 16 : 0;
+        check((hs & 0x1FFFFF) == fields, "HOLD_STATUS slot and frame number of the held or marked frame");
+        check(shown.slot < 0 || shown.number == number, "the held or marked number is the number served");
+        const bool waiting = hs >> 29 & 1;
+        check(waiting == (level_seen_valid_ && level_seen_ != number), "HOLD_STATUS level waiting");
+        check(is_lost == (number != 0 && !is_armed && !is_flying && !is_held && !waiting), "HOLD_STATUS lost");
+        check(number == 0 ? !(is_armed || is_flying || is_held)
+                          : int(is_armed) + int(is_flying) + int(is_held) + int(is_lost) + int(waiting && !is_armed && !is_flying && !is_held) == 1,
+              "exactly one of armed, in flight, held, lost and waiting while a number is served");
+
+        // Show lost only after an SDRAM-domain reset dropped the number served
+        if (is_lost && !was_lost_) check(dropped_by_reset_, "lost shows only after an SDRAM-domain reset");
+        was_lost_ = is_lost;
+        if (!is_lost) dropped_by_reset_ = false;
+        check(!(hs >> 23 & 1), "HOLD_STATUS bit 23 is 0");
+        flight_before_ = flight_.slot >= 0;
+        hold_readback_busy_ = hold_readback_slot_ >= 0;
+        held_before_ = held_.slot >= 0;
+    }
+
     void check_restart(bool follows) {
         restarts_ += out.rd_restart;
         check(out.rd_restart == !follows, "restart unless the grant continues the chain",
@@ -522,7 +773,9 @@ private:
                 accepts_++;
                 check(write_.slot < 0, "writer granted a second slot");
                 const int s = out.wr_slot;
-                check(s < kRingBase + 3, "slot in range");
+                check(s < kRingBase + kRingSlots, "slot in range");
+                check(s < kRingBase || (s - kRingBase != out_before_ && s != held_.slot),
+                      "the writer is never given the out slot or a held slot", "slot " + std::to_string(s));
                 content_[s].whole = false;
                 content_[s].serial = 0;
                 write_ = Write{s, out.wr_frame_number, out.wr_attempt, pending_capture_, breaks_, false};
@@ -564,7 +817,7 @@ private:
     std::unique_ptr<Vbvm_slot_manager> dut_;
     Reference ref_;
 
-    std::array<Content, kRingBase + 3> content_{};
+    std::array<Content, kRingBase + kRingSlots> content_{};
     Write write_;
     Read read_;
     Previous previous_;
@@ -595,35 +848,86 @@ private:
     std::array<int, 16> refusals_by_status_{};
     int entry_waits_ = 0;
     bool was_waiting_ = false;
+    int bundle_wait_ = 0;
+    uint32_t hold_status_before_ = 0;
+    Hold flight_;
+    Hold held_;
+    int out_index_ = kRingSlots - 1;
+    int out_before_ = kRingSlots - 1;
+    int level_seen_ = 0;
+    bool level_seen_valid_ = false;
+    int level_before_ = 0;
+    bool level_before_valid_ = false;
+    std::array<bool, 4> left_{true, true, true, true};
+    std::array<bool, 4> rearm_{};
+    int served_seen_ = 0;
+    bool hold_due_ = false;
+    bool flight_before_ = false;
+    bool hold_readback_busy_ = false;
+    bool hold_readback_granted_ = false;
+    bool marked_now_ = false;
+    bool held_before_ = false;
+    bool dropped_by_reset_ = false;
+    bool end_serve_ = false;
+    bool was_lost_ = false;
+    int hold_readback_slot_ = -1;
+    int phase_ = 0;
+    int holds_ = 0;
+    int marked_ = 0;
+    int releases_ = 0;
+    int hold_readbacks_ = 0;
+    int ring_accepts_ = 0;
+    int level_older_ = 0;
+    int marked_beside_level_ = 0;
+    int ends_beside_level_ = 0;
+    int ends_other_level_ = 0;
+    int ends_armed_again_ = 0;
+    int resets_with_hold_ = 0;
     int grants_ = 0;
     int restarts_ = 0;
     int accepts_ = 0;
     int completions_ = 0;
 };
 
-// Random traffic
+// Random traffic. Every cycle draws the same number of random values, so that
+// two runs of one seed see the same stimulus as long as the manager answers
+// them alike.
 class Traffic {
 public:
-    Traffic(Bench& bench, uint32_t seed) : bench_(bench), random_(seed) {}
+    Traffic(Bench& bench, uint32_t seed, bool holds) : bench_(bench), random_(seed), holds_(holds) {}
 
     bool quiet = false;
+
+    void set_level(int level) {
+        if (holds_) bench_.in.hold_level = level & 3;
+    }
 
     void cycle() {
         Inputs& in = bench_.in;
         const Outputs& out = bench_.out;
+        for (double& r : roll_) r = std::uniform_real_distribution<double>(0, 1)(random_);
 
         // Drive the host and resets
-        if (!quiet && chance(0.004)) {
-            in.mode = pick(0, 3);
-            in.replay_count = pick(0, 3);
+        if (!quiet && chance(0, 0.004)) {
+            in.mode = pick(1, 0, 3);
+            in.replay_count = pick(2, 0, 3);
         }
-        if (!quiet && chance(0.0005)) {
-            bench_.sdram_reset(pick(1, 4));
+        if (!quiet && chance(3, 0.002)) set_level(pick(4, 0, 3));
+        if (!quiet && chance(5, 0.0005)) {
+            // Write a new level during some resets, before the bundle delivers again
+            bench_.delivery = pick(6, 0, 4);
+            const int cycles = pick(7, 1, 4);
+            in.rst = true;
+            for (int i = 0; i < cycles; i++) {
+                if (i == cycles / 2 && chance(8, 0.3)) set_level(pick(9, 0, 3));
+                bench_.tick();
+            }
+            in.rst = false;
             writer_ = Writer::Idle;
             reader_ = Reader::Idle;
             readback_ = Readback::Idle;
             in.rb_req = false;
-            count_ = pick(0, 3);
+            count_ = pick(10, 0, 3);
             read_count_ = 0;
             return;
         }
@@ -631,7 +935,7 @@ public:
         // Drive the writer
         switch (writer_) {
         case Writer::Idle:
-            if (!quiet && chance(0.01)) {
+            if (!quiet && chance(11, 0.01)) {
                 in.wr_abort = true;
             } else if (count_-- <= 0) {
                 in.wr_start = true;
@@ -642,47 +946,66 @@ public:
             break;
         case Writer::Writing:
             if (count_-- <= 0) {
-                (!quiet && chance(0.08) ? in.wr_abort : in.wr_done) = true;
+                (!quiet && chance(12, 0.08) ? in.wr_abort : in.wr_done) = true;
                 writer_ = Writer::Idle;
-                count_ = pick(0, 3);
+                count_ = pick(13, 0, 3);
             }
             break;
         case Writer::Skipping:
             if (count_-- <= 0) {
-                if (!quiet && chance(0.05)) in.wr_abort = true;
+                if (!quiet && chance(12, 0.05)) in.wr_abort = true;
                 writer_ = Writer::Idle;
-                count_ = pick(0, 3);
+                count_ = pick(13, 0, 3);
             }
             break;
         }
 
-        // Drive the reader
-        if (!quiet && fifo_reset_ == 0 && chance(0.003)) fifo_reset_ = pick(1, 20);
+        // Drive the reader, and change the level now and then in the cycle of an end or a grant
+        if (!quiet && fifo_reset_ == 0 && chance(14, 0.003)) fifo_reset_ = pick(15, 1, 20);
         if (fifo_reset_ > 0) fifo_reset_--;
+        const bool armed = out.hold_status >> 24 & 1;
+        const bool flying = out.hold_status >> 25 & 1;
         if (reader_ == Reader::Reading) {
             if (fifo_reset_ > 0 || read_count_-- <= 0) {
-                (fifo_reset_ > 0 || (!quiet && chance(0.05)) ? in.rd_abort : in.rd_done) = true;
+                (fifo_reset_ > 0 || (!quiet && chance(16, 0.08)) ? in.rd_abort : in.rd_done) = true;
                 reader_ = Reader::Idle;
+                if (!quiet && chance(17, flying ? 0.3 : 0.05)) set_level(pick(18, 0, 3));
+            } else if (!quiet && chance(17, flying ? 0.02 : 0.003)) {
+                set_level(pick(18, 0, 3));
             }
+        } else if (!quiet && chance(17, armed && out.frames_stored ? 0.3 : 0.003)) {
+            set_level(pick(18, 0, 3));
         }
         in.rd_req = reader_ == Reader::Idle && fifo_reset_ == 0 && !in.rd_done && !in.rd_abort;
 
-        // Drive the read-back reader: one request at a time, held until its decision
+        // Drive the read-back reader: one request at a time, held until its
+        // decision. A request for slot 20 to 23 names the held slot more often
+        // than not, and a slot word above 23 comes with the bridge's flag.
         switch (readback_) {
         case Readback::Idle:
-            if (readback_count_-- <= 0 && chance(0.01)) {
+            if (readback_count_-- <= 0 && chance(19, 0.015)) {
                 readback_ = Readback::Asking;
                 in.rb_req = true;
-                in.rb_slot_beyond = chance(0.1);
-                in.rb_slot = in.rb_slot_beyond ? pick(0, 31) : pick(0, kClipSlots - 1);
-                in.rb_range_beyond = chance(0.1);
+                in.rb_range_beyond = chance(20, 0.1);
+                if (chance(21, 0.3)) {
+                    const bool held = bench_.out.hold_status >> 26 & 1;
+                    in.rb_slot = held && chance(22, 0.7) ? bench_.out_slot() : kRingBase + pick(23, 0, 3);
+                    in.rb_slot_beyond = false;
+                } else if (chance(22, 0.1)) {
+                    const int word = pick(23, kRingBase + kRingSlots, 63);
+                    in.rb_slot = word & 0x1F;
+                    in.rb_slot_beyond = true;
+                } else {
+                    in.rb_slot = pick(23, 0, kClipSlots - 1);
+                    in.rb_slot_beyond = false;
+                }
             }
             break;
         case Readback::Asking:
             break;
         case Readback::Holding:
             if (readback_count_-- <= 0) {
-                (chance(0.1) ? in.rb_abort : in.rb_done) = true;
+                if (readback_granted_) (chance(24, 0.1) ? in.rb_abort : in.rb_done) = true;
                 readback_ = Readback::Idle;
                 readback_count_ = 2;
             }
@@ -694,18 +1017,23 @@ public:
         // Take decisions and grants seen after the edge
         if (writer_ == Writer::Wait && out.wr_decision) {
             writer_ = out.wr_accept ? Writer::Writing : Writer::Skipping;
-            count_ = pick(2, 12);
+            count_ = pick(25, 2, 12);
         }
         if (out.rd_grant) {
             reader_ = Reader::Reading;
-            read_count_ = chance(0.1) ? pick(30, 120) : pick(2, 24);
+            read_count_ = chance(26, 0.1) ? pick(27, 30, 120) : pick(27, 2, 24);
         }
+
         // Drop the request in the cycle of its decision, as the reader does, and
-        // leave it low for the reader's header cycles at least
+        // leave it low for the reader's header cycles at least. A request for
+        // slot 20 to 23 keeps the reader busy as long whether or not it is
+        // granted, so that a run without holds sees the same clip traffic.
         if (readback_ == Readback::Asking && out.rb_decision) {
             in.rb_req = false;
-            readback_ = out.rb_grant ? Readback::Holding : Readback::Idle;
-            readback_count_ = out.rb_grant ? (chance(0.4) ? pick(100, 800) : pick(1, 40)) : 2;
+            const bool ring = !in.rb_slot_beyond && in.rb_slot >= kRingBase;
+            readback_granted_ = out.rb_grant;
+            readback_ = out.rb_grant || ring ? Readback::Holding : Readback::Idle;
+            readback_count_ = !out.rb_grant && !ring ? 2 : chance(28, ring ? 0.15 : 0.4) ? pick(29, 100, 800) : pick(29, 1, 40);
         }
     }
 
@@ -714,14 +1042,17 @@ private:
     enum class Reader { Idle, Reading };
     enum class Readback { Idle, Asking, Holding };
 
-    bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
-    int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random_); }
+    bool chance(int index, double p) const { return roll_[index] < p; }
+    int pick(int index, int low, int high) const { return low + int(roll_[index] * (high - low + 1)); }
 
     Bench& bench_;
     std::mt19937 random_;
+    bool holds_;
+    std::array<double, 30> roll_{};
     Writer writer_ = Writer::Idle;
     Reader reader_ = Reader::Idle;
     Readback readback_ = Readback::Idle;
+    bool readback_granted_ = false;
     int readback_count_ = 0;
     int count_ = 0;
     int read_count_ = 0;
@@ -1092,15 +1423,18 @@ void replay_count_lowered(Bench& b) {
     b.check(b.request(20).rd_slot < 0, "nothing more is read");
 }
 
-void random_traffic(Bench& b, uint32_t seed) {
-    Traffic traffic(b, seed);
+// Run one seed's rounds of traffic, each followed by a quiet window in which
+// work must progress. A quiet window in continuous mode with holds asks for a
+// new number, which must be held by its end.
+void traffic_rounds(Bench& b, Traffic& traffic, bool holds) {
     for (int round = 0; round < 12; round++) {
         traffic.quiet = false;
         for (int i = 0; i < 4000; i++) traffic.cycle();
 
-        // Run a quiet window with no host writes, aborts or resets, in which work must progress.
         traffic.quiet = true;
         const int grants = b.grants();
+        const int number = b.served() % 3 + 1;
+        traffic.set_level(number);
         for (int i = 0; i < 3000; i++) traffic.cycle();
         const int mode = b.out.status & 3;
         if (mode == kRecord) b.check(b.clip_complete(), "recording completes when left alone");
@@ -1109,14 +1443,58 @@ void random_traffic(Bench& b, uint32_t seed) {
         b.check(idle || b.grants() > grants, "reader keeps delivering when left alone",
                 "mode " + std::to_string(mode));
         b.check(!b.protocol_error(), "no protocol error from well-behaved agents");
+        if (holds) {
+            b.check(b.served() == number, "a new number is served when left alone", std::to_string(b.served()));
+            b.check(mode != kContinuous || b.held(),
+                    "a new number holds a frame in continuous mode when left alone");
+        }
     }
-    std::printf("    seed %u: %d frames stored, %d grants (%d restarted), %d clips completed, "
+}
+
+void random_traffic(Bench& b, uint32_t seed) {
+    Traffic traffic(b, seed, true);
+    traffic_rounds(b, traffic, true);
+    std::printf("    seed %u: %llu cycles, %d frames stored, %d grants (%d restarted), %d clips completed, "
                 "%d read-backs granted, refused %d/%d/%d/%d with 5/6/7/8, %d entries into clip record waited\n",
-                seed, b.accepts(), b.grants(), b.restarts(), b.completions(), b.readback_grants(), b.refusals(5),
-                b.refusals(6), b.refusals(7), b.refusals(8), b.entry_waits());
+                seed, (unsigned long long)b.cycle, b.accepts(), b.grants(), b.restarts(), b.completions(),
+                b.readback_grants(), b.refusals(5), b.refusals(6), b.refusals(7), b.refusals(8), b.entry_waits());
+    std::printf("    seed %u: %d marked grants, %d holds, %d releases, %d held read-backs, %d refused 9, "
+                "%d ring starts due all accepted\n",
+                seed, b.marked(), b.holds(), b.releases(), b.hold_readbacks(), b.refusals(9), b.ring_accepts());
+    std::printf("    seed %u: level changed within a cycle of %d marked grants and %d marked ends, "
+                "%d ends under another level, %d aborts armed again, %d resets with a number armed, "
+                "in flight or held\n",
+                seed, b.marked_beside_level(), b.ends_beside_level(), b.ends_other_level(), b.ends_armed_again(),
+                b.resets_with_hold());
     b.check(b.readback_grants() > 0 && b.refusals(5) > 0 && b.refusals(6) > 0 && b.refusals(7) > 0
                 && b.refusals(8) > 0 && b.entry_waits() > 0,
             "random read-backs reach every decision and an entry that waits");
+    b.check(b.holds() > 0 && b.releases() > 0 && b.hold_readbacks() > 0 && b.refusals(9) > 0
+                && b.marked_beside_level() > 0 && b.ends_beside_level() > 0 && b.ends_other_level() > 0
+                && b.ends_armed_again() > 0,
+            "random holds reach a hold, a release, a held read-back, a refusal 9, level changes beside marked "
+            "grants and ends, and an abort armed again");
+
+    // Run the same stimulus with the level left at 0 and compare the grants one to one
+    Bench plain;
+    Traffic twin(plain, seed, false);
+    traffic_rounds(plain, twin, false);
+    b.failures += plain.failures;
+    b.check(plain.marked() == 0 && plain.holds() == 0, "nothing marked with the level left at 0");
+    const auto& with = b.grant_log;
+    const auto& without = plain.grant_log;
+    size_t same = 0;
+    while (same < with.size() && same < without.size() && with[same] == without[same]) same++;
+    std::string detail = std::to_string(with.size()) + " and " + std::to_string(without.size()) + " grants";
+    if (same < with.size() && same < without.size())
+        detail += ", first differing at cycle " + std::to_string(with[same].cycle) + " frame "
+                  + std::to_string(with[same].frame) + " restart " + std::to_string(with[same].restart) + " against cycle "
+                  + std::to_string(without[same].cycle) + " frame " + std::to_string(without[same].frame) + " restart "
+                  + std::to_string(without[same].restart);
+    b.check(same == with.size() && same == without.size(),
+            "grants and restart flags the same with and without holds", detail);
+    std::printf("    seed %u: %zu grants the same with the level left at 0 (%llu cycles)\n", seed, same,
+                (unsigned long long)plain.cycle);
 }
 
 // Chain restart. Each case states the restart bit it expects on every grant.
@@ -1498,7 +1876,7 @@ void readback_refusal_order(Bench& b) {
     expect_refusal(b, b.readback(20, true, false), 7, "slot 20: refused 7");
     expect_refusal(b, b.readback(0, true, false), 7, "slot field 0 with slot beyond (slot word 32): refused 7");
     expect_refusal(b, b.readback(31, true, true), 7, "slot beyond comes ahead of range beyond");
-    expect_refusal(b, b.readback(20, false, false), 7, "slot field 20 without the flag: refused 7");
+    expect_refusal(b, b.readback(20, false, false), 9, "slot field 20 without the flag is a ring slot: refused 9");
     expect_refusal(b, b.readback(5, false, true), 8, "range beyond: refused 8");
     expect_refusal(b, b.readback(19, false, true), 8, "range beyond in slot 19: refused 8");
     read_back_slot(b, 5, attempt, "the same slot in range: granted");
@@ -1832,6 +2210,937 @@ void readback_beside_continuous(Bench& b) {
     b.check(!b.reading_back(), "read-back ended");
 }
 
+
+// Held frames. Each case states the hold, mark and decision it expects.
+
+std::string hold_text(Bench& b) {
+    char text[160];
+    std::snprintf(text, sizeof text, "served %d, armed %d, in flight %d, held %d, lost %d, slot %d, out %d",
+                  b.served(), b.armed(), b.in_flight(), b.held(), b.lost(), b.hold_slot(), b.out_slot());
+    return text;
+}
+
+// Store a ring frame and return its decision, with the reader idle
+Outputs ring_frame_stored(Bench& b) {
+    Outputs stored = store_ring(b);
+    b.check(stored.wr_slot != b.out_slot(), "a ring frame is never stored in the out slot",
+            "slot " + std::to_string(stored.wr_slot));
+    return stored;
+}
+
+// Write a number and read ring frames until a frame is held under it
+int hold_number(Bench& b, int number) {
+    b.in.hold_level = number;
+    b.run(3);
+    for (int i = 0; i < 3 && !(b.held() && b.served() == number); i++) {
+        ring_frame_stored(b);
+        read_frame(b);
+    }
+    b.check(b.held() && b.served() == number, "a frame is held under the number written", hold_text(b));
+    return b.hold_slot();
+}
+
+// Check the end of a case: the held frame, if any, is under the level, and
+// the ring of three stores a frame beside one under read and the newest
+void expect_settled(Bench& b, int level, const char* what, bool hold = true) {
+    b.run(4);
+    if (level == 0 || !hold)
+        b.check(!b.held() && !b.armed() && b.served() == level, what,
+                "nothing held under level " + std::to_string(level) + ": " + hold_text(b));
+    else
+        b.check(b.held() && b.served() == level, what, "held under level " + std::to_string(level) + ": " + hold_text(b));
+    const int out = b.out_slot();
+    const int held = b.held() ? b.hold_slot() : -1;
+    Outputs first = ring_frame_stored(b);
+    Outputs reading = b.request();
+    b.check(reading.rd_grant && reading.rd_slot == first.wr_slot && reading.rd_hold == 0,
+            "the newest frame is granted unmarked");
+    Outputs second = ring_frame_stored(b);
+    Outputs third = ring_frame_stored(b);
+    b.check(third.wr_slot != reading.rd_slot && third.wr_slot != second.wr_slot && third.wr_slot != out,
+            "the ring of three stores beside the frame under read and the newest",
+            std::to_string(reading.rd_slot) + ", " + std::to_string(second.wr_slot) + ", "
+                + std::to_string(third.wr_slot) + " with out slot " + std::to_string(out));
+    b.end_read(false);
+    Outputs next = read_frame(b);
+    b.check(next.rd_slot == third.wr_slot && next.rd_hold == 0, "and the reader takes the newest");
+    b.check(b.out_slot() == out && (held < 0 ? !b.held() : b.held() && b.hold_slot() == held),
+            "the hold stands while the ring runs on", hold_text(b));
+}
+
+// A grant is made at the edge where rd_req is first raised with a fresh frame.
+// The level reaches its register one edge after it is written.
+Outputs grant_with_level(Bench& b, int level, int offset) {
+    const int lead = offset < 0 ? -offset : 0;
+    for (int i = 0; i < lead; i++) {
+        if (i == 0) b.in.hold_level = level;
+        b.tick();
+    }
+    if (offset >= 0) b.in.hold_level = level;
+    Outputs grant = b.request();
+    return grant;
+}
+
+// The level changes two cycles before, one cycle before and in the cycle of a
+// marked grant. Only the change two cycles before is served ahead of the
+// grant. Otherwise the grant carries the old number and the new one is served
+// at its end.
+void hold_level_in_grant_cycle(Bench& b) {
+    b.set_mode(kContinuous);
+    for (int offset : {-2, -1, 0}) {
+        const int before = b.served() % 3 + 1;
+        const int after = before % 3 + 1;
+        b.in.hold_level = before;
+        b.run(3);
+        b.check(b.armed() && b.served() == before, "the first number is armed", hold_text(b));
+        ring_frame_stored(b);
+        Outputs grant = grant_with_level(b, after, offset);
+        const int expect = offset == -2 ? after : before;
+        b.check(grant.rd_grant && grant.rd_hold == expect, "the grant carries the number armed in its cycle",
+                "offset " + std::to_string(offset) + ", mark " + std::to_string(grant.rd_hold));
+        b.check(b.in_flight() && b.served() == expect, "the new number waits for the marked grant", hold_text(b));
+        b.run(3);
+        b.end_read(false);
+        b.check(b.held() == (offset == -2), "held only when the level at the end equals the mark", hold_text(b));
+        b.check(offset == -2 ? b.held() : b.armed() && b.served() == after,
+                "the new number is armed in the cycle of the end", hold_text(b));
+        if (offset != -2) {
+            ring_frame_stored(b);
+            b.check(read_frame(b).rd_hold == after, "the next ring grant carries the new number");
+        }
+        expect_settled(b, after, "level changed in the cycle of a marked grant");
+        b.in.hold_level = 0;
+        b.run(3);
+    }
+}
+
+// The level changes in mid-read. It waits for the end, and a change back
+// before the end holds the frame under the first number.
+void hold_level_mid_read(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_hold == 1, "marked 1");
+    b.run(5);
+    b.in.hold_level = 2;
+    b.run(5);
+    b.check(b.in_flight() && !b.armed() && b.served() == 1 && b.level_waiting(),
+            "a new number waits while the marked frame is read", hold_text(b));
+    b.end_read(false);
+    b.check(!b.held(), "the frame read under 1 is not held under 2", hold_text(b));
+    b.check(b.armed() && b.served() == 2, "2 is armed in the cycle of the end", hold_text(b));
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 2, "the next ring grant carries 2");
+    expect_settled(b, 2, "level changed in mid-read");
+
+    // Write 3 and back to 2 in mid-read of the frame marked 3
+    b.in.hold_level = 3;
+    b.run(3);
+    ring_frame_stored(b);
+    grant = b.request();
+    b.check(grant.rd_hold == 3, "marked 3");
+    b.in.hold_level = 1;
+    b.run(4);
+    b.in.hold_level = 3;
+    b.run(4);
+    b.end_read(false);
+    b.check(b.held() && b.served() == 3 && b.hold_frame() == grant.rd_frame_number,
+            "a level changed and back before the end holds the marked frame", hold_text(b));
+    b.run(3);
+    b.check(!b.armed() && b.served() == 3, "and 1 was never served", hold_text(b));
+    expect_settled(b, 3, "level changed and back in mid-read");
+
+    // A core reset aborts the read of the frame marked 1 while the level is already 2
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    grant = b.request();
+    b.check(grant.rd_hold == 1, "marked 1");
+    b.in.hold_level = 2;
+    b.run(3);
+    b.end_read(true);
+    b.run(2);
+    b.check(b.armed() && b.served() == 2, "an aborted marked read gives way to the new number", hold_text(b));
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 2, "the next ring grant carries 2, not 1");
+    expect_settled(b, 2, "marked read aborted after a new number");
+}
+
+// The level changes one cycle before and in the cycle of rd_done or rd_abort
+void hold_level_at_end(Bench& b, bool abort) {
+    b.set_mode(kContinuous);
+    for (int offset : {-1, 0}) {
+        const int before = b.served() % 3 + 1;
+        const int after = before % 3 + 1;
+        b.in.hold_level = before;
+        b.run(3);
+        ring_frame_stored(b);
+        Outputs grant = b.request();
+        b.check(grant.rd_hold == before, "marked with the first number");
+        b.run(3);
+        if (offset == -1) {
+            b.in.hold_level = after;
+            b.tick();
+        }
+        b.in.hold_level = after;
+        b.end_read(abort);
+        const bool equal = offset == 0;
+        if (!equal) {
+            b.check(!b.held() && b.armed() && b.served() == after,
+                    abort ? "an abort after a new number serves it at once" : "rd_done after a new number serves it at once",
+                    hold_text(b));
+        } else if (abort) {
+            b.check(b.armed() && b.served() == before && !b.held(),
+                    "an abort with the level equal arms the number again", hold_text(b));
+        } else {
+            b.check(b.held() && b.served() == before, "rd_done with the level equal holds the frame", hold_text(b));
+        }
+        b.tick();
+        b.check(!b.held() && b.armed() && b.served() == after, "the new number is served by the next cycle",
+                hold_text(b));
+        ring_frame_stored(b);
+        b.check(read_frame(b).rd_hold == after, "the next ring grant carries the new number");
+        expect_settled(b, after, abort ? "level changed at an abort" : "level changed at rd_done");
+    }
+
+    // An abort with the level unchanged marks the next ring grant again
+    const int number = b.served() % 3 + 1;
+    b.in.hold_level = number;
+    b.run(3);
+    ring_frame_stored(b);
+    b.request();
+    b.end_read(true);
+    b.check(b.armed() && b.served() == number && !b.held(), "an abort with the level equal arms the number again",
+            hold_text(b));
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == number, "the next ring grant is marked again");
+    expect_settled(b, number, "marked read aborted with the level unchanged");
+}
+
+void hold_level_in_done_cycle(Bench& b) { hold_level_at_end(b, false); }
+void hold_level_in_abort_cycle(Bench& b) { hold_level_at_end(b, true); }
+
+// Level 0 during the marked read releases nothing and arms nothing
+void hold_level_zero_during_read(Bench& b) {
+    b.set_mode(kContinuous);
+    hold_number(b, 1);
+    b.in.hold_level = 2;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_hold == 2, "marked 2");
+    b.in.hold_level = 0;
+    b.run(4);
+    b.end_read(false);
+    b.run(2);
+    b.check(!b.held() && !b.armed() && !b.lost() && b.served() == 0, "nothing held or armed under level 0",
+            hold_text(b));
+    expect_settled(b, 0, "level written to 0 during the read");
+    hold_number(b, 2);
+    b.in.hold_level = 0;
+    b.run(3);
+    b.check(!b.held() && b.served() == 0, "level 0 releases a held frame", hold_text(b));
+    expect_settled(b, 0, "level 0 after a hold");
+}
+
+// A new level waits for the read-back of the held slot, ended by rb_done or rb_abort
+void hold_release_waits_for_readback(Bench& b) {
+    b.set_mode(kContinuous);
+    for (int abort = 0; abort < 2; abort++) {
+        const int number = b.served() % 3 + 1;
+        const int slot = hold_number(b, number);
+        Outputs decision = b.readback(slot);
+        expect_readback_grant(b, decision, 0, "the held slot is read back with attempt 0");
+        b.check(b.hold_reading_back() && !b.reading_back(), "HOLD_STATUS bit 28 set, STORE_STATUS bit 7 clear");
+        b.in.hold_level = number % 3 + 1;
+        b.run(30);
+        b.check(b.held() && b.hold_slot() == slot && b.served() == number && b.level_waiting(),
+                "the release waits for the read-back", hold_text(b));
+        ring_frame_stored(b);
+        b.check(read_frame(b).rd_hold == 0, "nothing is armed meanwhile");
+        b.end_readback(abort);
+        b.check(b.held() && !b.hold_reading_back(), "still held in the cycle of the end", hold_text(b));
+        b.tick();
+        b.check(!b.held() && b.armed() && b.served() == number % 3 + 1 && b.out_slot() == slot,
+                "released in the next cycle, and the slot stays out as the spare", hold_text(b));
+        expect_refusal(b, b.readback(slot), 9, "the released slot: refused 9");
+        const int next = hold_number(b, number % 3 + 1);
+        b.check(next != slot, "the next frame is held in another slot", std::to_string(next));
+        expect_settled(b, number % 3 + 1, "release after a read-back");
+    }
+
+    // A level that reaches its register as the request is taken is served in
+    // the cycle of the grant, and waits
+    const int number = b.served();
+    const int slot = b.hold_slot();
+    b.in.rb_req = true;
+    b.in.rb_slot = slot;
+    b.in.rb_slot_beyond = b.in.rb_range_beyond = false;
+    b.in.hold_level = number % 3 + 1;
+    b.tick();
+    b.tick();
+    b.in.rb_req = false;
+    expect_readback_grant(b, b.out, 0, "granted in the cycle that the new level would be served");
+    b.check(b.held() && b.served() == number, "the release waits for the grant of its own cycle", hold_text(b));
+    b.run(5);
+    b.end_readback(false);
+    b.tick();
+    b.check(!b.held() && b.served() == number % 3 + 1, "released after the end", hold_text(b));
+
+    // A request taken in the cycle of a release is refused 9
+    hold_number(b, (number + 1) % 3 + 1);
+    const int held = b.hold_slot();
+    b.in.hold_level = 0;
+    b.tick();
+    b.in.rb_req = true;
+    b.in.rb_slot = held;
+    b.tick();
+    b.tick();
+    b.in.rb_req = false;
+    expect_refusal(b, b.out, 9, "a request taken as the held frame is released: refused 9");
+    b.tick();
+}
+
+// Run one SDRAM-domain reset in the given hold state, with a level written
+// during the reset when asked
+void hold_reset_case(Bench& b, int state, int written) {
+    b.board_reset();
+    b.run(3);
+    b.set_mode(kContinuous);
+    b.delivery = 3;
+    int slot = -1;
+    int frame = -1;
+    if (state == 0) {
+        b.in.hold_level = 1;
+        b.run(3);
+        b.check(b.armed(), "armed before the reset", hold_text(b));
+    } else if (state == 1) {
+        b.in.hold_level = 1;
+        b.run(3);
+        ring_frame_stored(b);
+        Outputs grant = b.request();
+        b.check(grant.rd_hold == 1 && b.in_flight(), "marked grant in flight before the reset", hold_text(b));
+    } else {
+        slot = hold_number(b, 1);
+        frame = b.hold_frame();
+        if (state == 3) {
+            expect_readback_grant(b, b.readback(slot), 0, "held frame read back before the reset");
+            b.run(10);
+        }
+    }
+
+    b.in.rst = true;
+    b.tick();
+    if (written) b.in.hold_level = written;
+    b.run(2);
+    b.in.rst = false;
+    b.tick();
+    b.check(!b.level_waiting() && b.served() == 1, "the number served is kept and the level ignored until delivered",
+            hold_text(b));
+    b.check(b.lost() && !b.held() && !b.armed() && !b.in_flight() && b.out_slot() == kRingBase + 3,
+            "the reset drops the hold, shows it lost and puts the out slot back to 23", hold_text(b));
+    b.run(5);
+    if (slot >= 0) {
+        expect_refusal(b, b.readback(slot), 9, "the read-back reissued after the reset: refused 9");
+        b.check(!b.protocol_error(), "the reissue is taken, not flagged");
+    }
+    if (written) {
+        b.check(b.armed() && b.served() == written, "a number written during the reset is served", hold_text(b));
+        ring_frame_stored(b);
+        b.check(read_frame(b).rd_hold == written, "and marks the next ring grant");
+        expect_settled(b, written, "number written during the reset");
+        return;
+    }
+    b.check(b.lost() && !b.armed(), "the level delivered again arms nothing", hold_text(b));
+    for (int i = 0; i < 3; i++) {
+        ring_frame_stored(b);
+        Outputs grant = read_frame(b);
+        b.check(grant.rd_hold == 0, "no ring grant is marked under the old number");
+    }
+    b.check(b.lost() && !b.held(), "still lost", hold_text(b));
+    const int next = hold_number(b, 2);
+    b.check(!b.lost() && (frame < 0 || next != slot || b.hold_frame() != frame), "the next number holds a new frame",
+            hold_text(b));
+    expect_readback_grant(b, b.readback(next), 0, "and its read-back is granted");
+    b.run(10);
+    b.end_readback(false);
+    expect_settled(b, 2, "next number after the reset");
+}
+
+void hold_sdram_reset_while_armed(Bench& b) { hold_reset_case(b, 0, 0); }
+void hold_sdram_reset_in_flight(Bench& b) { hold_reset_case(b, 1, 0); }
+void hold_sdram_reset_while_held(Bench& b) { hold_reset_case(b, 2, 0); }
+void hold_sdram_reset_in_readback(Bench& b) { hold_reset_case(b, 3, 0); }
+void hold_sdram_reset_number_written(Bench& b) {
+    hold_reset_case(b, 2, 2);
+    hold_reset_case(b, 1, 3);
+}
+
+// A held frame survives clip record, replay and the return to continuous mode
+void hold_across_mode_changes(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    const int frame = b.hold_frame();
+    const int attempt = record_clip(b);
+    b.check(b.held() && b.hold_slot() == slot && b.hold_frame() == frame, "held through clip record", hold_text(b));
+    expect_readback_grant(b, b.readback(slot), 0, "the held slot read back in clip record");
+    b.run(5);
+    b.end_readback(false);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    for (int k = 0; k < 3; k++) b.check(read_frame(b).rd_hold == 0, "clip grants are not marked");
+    expect_readback_grant(b, b.readback(slot), 0, "the held slot read back in replay");
+    b.end_readback(true);
+    expect_readback_grant(b, b.readback(4), attempt, "the clip read back beside the hold");
+    b.end_readback(false);
+    b.set_mode(kContinuous);
+    b.run(2);
+    b.check(b.held() && b.hold_slot() == slot && b.hold_frame() == frame, "held back in continuous mode",
+            hold_text(b));
+    expect_settled(b, 1, "hold across mode changes");
+    expect_readback_grant(b, b.readback(slot), 0, "the held slot read back in continuous mode");
+    b.end_readback(false);
+
+    // An armed number waits through idle and replay for a ring grant
+    b.set_mode(kReplay, 0);
+    b.in.hold_level = 2;
+    b.run(3);
+    b.check(!b.held() && b.armed() && b.served() == 2, "released and armed in replay", hold_text(b));
+    for (int k = 0; k < 2; k++) b.check(read_frame(b).rd_hold == 0, "clip grants are not marked");
+    b.set_mode(kIdle);
+    b.run(5);
+    b.set_mode(kContinuous);
+    b.check(b.armed(), "still armed", hold_text(b));
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_hold == 2, "the first ring grant in continuous mode is marked");
+
+    // A marked read in flight across a mode change is judged at its end
+    b.set_mode(kIdle);
+    b.run(3);
+    b.end_read(false);
+    b.check(b.held() && b.hold_frame() == grant.rd_frame_number, "a marked read finished in idle mode is held",
+            hold_text(b));
+    b.set_mode(kContinuous);
+    expect_settled(b, 2, "marked read across a mode change");
+}
+
+// CLIP_READ of slots 20 to 23 with no clip, with a clip kept and during a
+// recording, and the release 2.1 order for the other slots
+void hold_readback_decisions(Bench& b) {
+    for (int s = kRingBase; s < kRingBase + kRingSlots; s++)
+        expect_refusal(b, b.readback(s), 9, "nothing held: slots 20 to 23 refused 9");
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+
+    for (int phase = 0; phase < 3; phase++) {
+        const char* where = phase == 0 ? "no clip" : phase == 1 ? "clip kept" : "recording";
+        if (phase == 1) {
+            record_clip(b);
+            b.set_mode(kIdle);
+            b.run(2);
+        } else if (phase == 2) {
+            b.set_mode(kRecord, 0);
+            b.run(2);
+            b.store_frame();
+        }
+        expect_readback_grant(b, b.readback(slot), 0, (std::string("held slot granted, ") + where).c_str());
+        b.check(!b.reading_back(), "STORE_STATUS bit 7 clear during a held read-back");
+        b.run(3);
+        b.end_readback(false);
+        expect_refusal(b, b.readback(slot, false, true), 8, (std::string("range beyond the held slot: 8, ") + where).c_str());
+        for (int s = kRingBase; s < kRingBase + kRingSlots; s++) {
+            if (s == slot) continue;
+            expect_refusal(b, b.readback(s), 9, (std::string("slot not held: 9, ") + where).c_str());
+            expect_refusal(b, b.readback(s, false, true), 9, (std::string("slot not held, range beyond: 9, ") + where).c_str());
+        }
+        const int clip_status = phase == 0 ? 6 : phase == 1 ? 7 : 5;
+        expect_refusal(b, b.readback(24, true), clip_status, (std::string("slot 24: release 2.1 order, ") + where).c_str());
+        expect_refusal(b, b.readback(52, true), clip_status,
+                       (std::string("slot word 52, low bits 20, with the flag: release 2.1 order, ") + where).c_str());
+        expect_refusal(b, b.readback(31, true, true), clip_status,
+                       (std::string("slot 31 and range beyond: release 2.1 order, ") + where).c_str());
+        if (phase == 1) {
+            expect_refusal(b, b.readback(3, false, true), 8, "slot 3, range beyond: 8");
+            expect_readback_grant(b, b.readback(19), b.status_attempt(), "slot 19 of the clip: granted");
+            b.end_readback(false);
+        } else {
+            expect_refusal(b, b.readback(3), clip_status, (std::string("slot 3: release 2.1 order, ") + where).c_str());
+        }
+    }
+}
+
+// A held read-back sets no STORE_STATUS bit 7 and does not delay an entry into clip record
+void hold_readback_beside_record_entry(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    const int attempt = b.status_attempt();
+    expect_readback_grant(b, b.readback(slot), 0, "held slot read back");
+    b.check(!b.reading_back() && b.hold_reading_back(), "STORE_STATUS bit 7 clear, HOLD_STATUS bit 28 set");
+    b.set_mode(kRecord, 0);
+    b.run(2);
+    b.check(b.status_attempt() == attempt + 1, "clip record starts its attempt at once",
+            std::to_string(b.status_attempt()));
+    Outputs first = b.store_frame();
+    b.check(first.wr_accept && first.wr_slot == 0, "the first frame is taken at once");
+    b.check(b.hold_reading_back() && b.held(), "the held read-back still runs", hold_text(b));
+    for (int k = 1; k < kClipSlots; k++) b.store_frame();
+    b.check(b.clip_complete(), "the clip completes beside the held read-back");
+    b.end_readback(false);
+    b.check(!b.protocol_error(), "no protocol error");
+}
+
+// Only the board reset clears the number served
+void hold_board_reset_clears_served(Bench& b) {
+    b.set_mode(kContinuous);
+    hold_number(b, 1);
+    b.sdram_reset();
+    b.run(5);
+    b.check(b.served() == 1 && b.lost(), "an SDRAM-domain reset keeps the number served", hold_text(b));
+    b.board_reset();
+    b.run(5);
+    b.check(b.served() == 0 && !b.lost() && !b.held() && b.out_slot() == kRingBase + 3,
+            "a board reset clears the number served", hold_text(b));
+    b.set_mode(kContinuous);
+    hold_number(b, 1);
+    expect_settled(b, 1, "first number after a board reset");
+}
+
+// The spare joins the ring when a frame is held, and a released slot becomes the spare
+void hold_ring_of_three(Bench& b) {
+    b.set_mode(kContinuous);
+    b.check(b.out_slot() == kRingBase + 3 && !b.held(), "slot 23 is the spare after reset");
+    for (int i = 0; i < 4; i++) {
+        const int spare = b.out_slot();
+        const int slot = hold_number(b, i % 3 + 1);
+        b.check(slot != spare && b.out_slot() == slot, "the held slot leaves the ring", hold_text(b));
+        expect_settled(b, i % 3 + 1, "ring of three with a held frame");
+        b.in.hold_level = 0;
+        b.run(3);
+        b.check(!b.held() && b.out_slot() == slot, "a released slot becomes the spare", hold_text(b));
+        expect_settled(b, 0, "ring of three with a spare");
+    }
+}
+
+// An SDRAM-domain reset in the cycles around a serve leaves the old number or
+// the new one, never another. The new number arms after the reset only if it
+// was not served before it.
+void hold_sdram_reset_beside_serve(Bench& b) {
+    b.set_mode(kContinuous);
+    for (int lag = 0; lag < 4; lag++) {
+        hold_number(b, b.served() % 3 + 1);
+        const int before = b.served();
+        const int after = before % 3 + 1;
+        b.delivery = 2;
+        b.in.hold_level = after;
+        b.run(lag);
+        b.in.rst = true;
+        b.run(2);
+        b.in.rst = false;
+        b.tick();
+        const int expect = lag >= 2 ? after : before;
+        b.check(b.served() == expect, "the number served at the reset is the old or the new one, as the serve went",
+                "lag " + std::to_string(lag) + ", " + hold_text(b));
+        b.run(4);
+        b.check(b.served() == after && b.armed() == (lag < 2) && b.lost() == (lag >= 2),
+                "the level delivered after the reset arms only if it was not served before", hold_text(b));
+        if (lag >= 2) {
+            b.in.hold_level = 0;
+            b.run(3);
+        }
+        hold_number(b, after);
+        expect_settled(b, after, "reset beside a serve");
+    }
+}
+
+// Requests outside the protocol while the held slot is read back
+void hold_readback_protocol_errors(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    expect_readback_grant(b, b.readback(slot), 0, "held slot read back");
+    b.check(!b.protocol_error(), "no protocol error yet");
+    b.in.rb_req = true;
+    b.in.rb_slot = slot;
+    b.tick();
+    b.in.rb_req = false;
+    b.run(4);
+    b.check(b.protocol_error() && !b.out.rb_decision && b.hold_reading_back(),
+            "a request while the held slot is read back is flagged and not taken");
+    b.end_readback(false);
+    b.sdram_reset();
+    b.run(3);
+    b.check(!b.protocol_error(), "the SDRAM-domain reset clears the flag");
+    b.end_readback(true);
+    b.tick();
+    b.check(b.protocol_error(), "an end with no read-back running is flagged");
+}
+
+// A request decided in the cycle of the rd_done that holds the frame sees no
+// hold yet and is refused 9. The next request is granted.
+void hold_readback_beside_hold(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 2;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_hold == 2, "marked 2");
+    b.run(3);
+    b.in.rb_req = true;
+    b.in.rb_slot = grant.rd_slot;
+    b.in.rb_slot_beyond = b.in.rb_range_beyond = false;
+    b.tick();
+    b.in.rd_done = true;
+    b.tick();
+    b.in.rb_req = false;
+    b.check(b.held() && b.hold_slot() == grant.rd_slot, "held at the rd_done", hold_text(b));
+    expect_refusal(b, b.out, 9, "decided in the cycle of the rd_done: refused 9");
+    b.tick();
+    expect_readback_grant(b, b.readback(grant.rd_slot), 0, "asked again: granted");
+    b.end_readback(false);
+    expect_settled(b, 2, "read-back beside a hold");
+}
+
+// Counterexamples of the hold model
+
+// The level leaves the marked number during the read and comes back in the
+// cycle after the end. The end serves the other level at once, so the number
+// is armed again, holds a frame and never shows as lost without a reset.
+void cex_hold_level_back_after_marked_end(Bench& b) {
+    b.set_mode(kContinuous);
+    for (int step = 0; step < 4; step++) {
+        const bool abort = step & 1;
+        const bool early = step & 2;
+        const int number = b.served() % 3 + 1;
+        b.in.hold_level = number;
+        b.run(3);
+        b.check(b.armed() && b.served() == number, "the number is armed", hold_text(b));
+        ring_frame_stored(b);
+        b.in.hold_level = 0;
+        Outputs grant = b.request();
+        b.check(grant.rd_hold == number, "the grant in the cycle of the new level carries the armed number");
+        b.run(3);
+
+        // Bring the level back one cycle before the end, or in the cycle of the end
+        b.in.hold_level = number;
+        if (early) b.tick();
+        b.end_read(abort);
+        if (early) {
+            b.check(abort ? b.armed() && !b.held() : b.held() && b.hold_frame() == grant.rd_frame_number,
+                    abort ? "the end that sees the number again arms it again" : "the end that sees the number again holds the frame",
+                    hold_text(b));
+        } else {
+            b.check(b.served() == 0 && !b.armed(), "the end serves level 0 at once", hold_text(b));
+            b.tick();
+            b.check(b.armed() && b.served() == number && !b.lost(), "the level back in the next cycle is armed again",
+                    hold_text(b));
+        }
+        for (int i = 0; i < 3 && !b.held(); i++) {
+            ring_frame_stored(b);
+            read_frame(b);
+        }
+        b.check(b.held() && b.served() == number && !b.lost(),
+                abort ? "the level back after an aborted marked read still holds a frame"
+                      : "the level back after a marked read still holds a frame",
+                hold_text(b));
+        expect_settled(b, number, "level back after a marked end");
+        b.in.hold_level = 0;
+        b.run(3);
+    }
+}
+
+// A level that leaves the armed number and comes back during the marked read
+// changes nothing: the marked frame is held and nothing more is armed
+void cex_hold_serve_waits_for_marked_end(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    Outputs first = ring_frame_stored(b);
+    Outputs second = start_ring(b);
+    b.check(first.wr_slot == kRingBase && second.wr_slot == kRingBase + 1, "frames in slots 20 and 21");
+    b.in.hold_level = 0;
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    b.end_frame(false);
+    bool steady = true;
+    for (int i = 0; i < 6; i++) {
+        if (i == 3) b.in.hold_level = 1;
+        b.tick();
+        steady = steady && b.in_flight() && b.served() == 1;
+    }
+    b.check(steady, "no serve while the marked grant is in flight", hold_text(b));
+    b.end_read(false);
+    b.check(b.held() && b.hold_slot() == kRingBase && b.out_slot() == kRingBase && !b.armed(),
+            "slot 20 held under 1 and nothing armed", hold_text(b));
+    Outputs next = read_frame(b);
+    b.check(next.rd_slot == kRingBase + 1 && next.rd_hold == 0, "the grant of slot 21 is not marked");
+    b.check(b.held() && b.hold_slot() == kRingBase, "nothing more is held", hold_text(b));
+    expect_settled(b, 1, "serve waits for the marked end");
+}
+
+// The number served survives an SDRAM-domain reset, so the level sent again holds nothing
+void cex_hold_served_survives_sdram_reset(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    b.check(slot == kRingBase, "slot 20 held under 1", hold_text(b));
+    b.sdram_reset();
+    b.run(4);
+    Outputs stored = ring_frame_stored(b);
+    Outputs grant = read_frame(b);
+    b.check(stored.wr_slot == kRingBase && grant.rd_slot == kRingBase && grant.rd_hold == 0,
+            "a new frame in slot 20 is granted unmarked");
+    b.check(b.served() == 1 && b.lost() && !b.held() && !b.armed() && b.out_slot() == kRingBase + 3,
+            "served 1 kept, nothing armed or held, lost, out slot 23", hold_text(b));
+    expect_settled(b, 1, "level sent again after the reset", false);
+}
+
+// A new level and a read-back of the held slot in one cycle: the release waits
+// for the read-back, and the writer never gets the slot
+void cex_hold_release_waits_for_readback(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    Outputs open = start_ring(b);
+    b.check(open.wr_slot == kRingBase + 1, "a frame open in slot 21");
+    b.end_read(false);
+    b.check(b.held() && b.hold_slot() == kRingBase, "slot 20 held", hold_text(b));
+    b.in.rb_req = true;
+    b.in.rb_slot = kRingBase;
+    b.in.rb_slot_beyond = b.in.rb_range_beyond = false;
+    b.in.hold_level = 2;
+    b.tick();
+    b.tick();
+    b.in.rb_req = false;
+    expect_readback_grant(b, b.out, 0, "slot 20 read back in the cycle that 2 arrives");
+    b.end_frame(false);
+    Outputs next = read_frame(b);
+    b.check(next.rd_slot == kRingBase + 1 && next.rd_hold == 0, "the grant of slot 21 is not marked");
+    for (int i = 0; i < 3; i++) {
+        Outputs stored = ring_frame_stored(b);
+        b.check(stored.wr_slot != kRingBase, "the writer never gets slot 20 while it is read back");
+        read_frame(b);
+    }
+    b.check(b.held() && b.hold_reading_back() && b.level_waiting() && b.served() == 1,
+            "no release while the read-back runs", hold_text(b));
+    b.end_readback(false);
+    b.tick();
+    b.check(!b.held() && b.armed() && b.served() == 2 && b.out_slot() == kRingBase, "slot 20 spare and 2 armed",
+            hold_text(b));
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 2, "the next ring grant carries 2");
+    expect_settled(b, 2, "release after the read-back");
+}
+
+// A release leaves the out index, so the released slot stays out of the ring
+void cex_hold_release_keeps_out_slot(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    Outputs stored = ring_frame_stored(b);
+    Outputs open = start_ring(b);
+    b.check(stored.wr_slot == kRingBase + 1 && open.wr_slot == kRingBase + 2, "slot 21 stored, a frame open in 22");
+    b.end_read(false);
+    b.check(b.held() && b.out_slot() == kRingBase, "slot 20 held and out, slot 23 in the ring", hold_text(b));
+    b.in.hold_level = 0;
+    b.run(2);
+    b.check(!b.held() && b.out_slot() == kRingBase, "released, and the out index stays 0", hold_text(b));
+    grant = b.request();
+    b.check(grant.rd_slot == kRingBase + 1 && grant.rd_hold == 0, "slot 21 granted unmarked");
+    b.end_frame(false);
+    stored = ring_frame_stored(b);
+    b.check(stored.wr_slot == kRingBase + 3, "the next frame goes to slot 23", std::to_string(stored.wr_slot));
+    b.end_read(false);
+    grant = read_frame(b);
+    b.check(grant.rd_slot == kRingBase + 3, "and slot 23 is granted", std::to_string(grant.rd_slot));
+    expect_settled(b, 0, "release keeps the out slot");
+}
+
+// An abort of a marked grant with the level unchanged arms the number again
+void cex_hold_abort_rearms(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 2;
+    b.run(3);
+    ring_frame_stored(b);
+    ring_frame_stored(b);
+    Outputs open = start_ring(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase + 1 && grant.rd_hold == 2 && open.wr_slot == kRingBase,
+            "slot 21 granted marked 2 with a frame open in 20");
+    b.run(2);
+    b.end_read(true);
+    b.check(b.armed() && b.served() == 2, "armed again after the abort", hold_text(b));
+    b.end_frame(true);
+    ring_frame_stored(b);
+    grant = read_frame(b);
+    b.check(grant.rd_hold == 2 && b.held() && b.hold_slot() == grant.rd_slot, "the next ring grant is held under 2",
+            hold_text(b));
+    expect_settled(b, 2, "abort arms again");
+}
+
+// A read-back of the spare slot is refused
+void cex_hold_readback_of_spare_refused(Bench& b) {
+    expect_refusal(b, b.readback(kRingBase + 3), 9, "slot 23 spare after the board reset: refused 9");
+    b.check(!b.hold_reading_back() && !b.reading_back(), "nothing held by the refusal");
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    b.in.hold_level = 0;
+    b.run(3);
+    expect_refusal(b, b.readback(slot), 9, "the released slot, now spare: refused 9");
+    b.check(!b.hold_reading_back(), "nothing held by the refusal");
+    expect_settled(b, 0, "spare refused");
+}
+
+// A frame start decided after a hold skips the held slot, with the ring
+// emptied by a mode change during the marked read
+void cex_hold_writer_skips_out_slot(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    b.set_mode(kIdle);
+    b.set_mode(kContinuous);
+    b.run(2);
+    b.in.wr_start = true;
+    b.in.rd_done = true;
+    b.tick();
+    b.check(b.held() && b.out_slot() == kRingBase, "slot 20 held", hold_text(b));
+    b.tick();
+    b.check(b.out.wr_decision && b.out.wr_accept && b.out.wr_slot == kRingBase + 1, "the frame goes to slot 21",
+            std::to_string(b.out.wr_slot));
+    b.run(3);
+    b.end_frame(false);
+    expect_settled(b, 1, "writer skips the out slot");
+}
+
+// A hold moves the out index to the held slot, and slot 23 joins the ring
+void cex_hold_moves_out_slot(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    b.end_read(false);
+    b.check(b.held() && b.out_slot() == kRingBase && b.hold_slot() == kRingBase,
+            "held, out index 0 and slot 20 in the cycle after rd_done", hold_text(b));
+    Outputs first = ring_frame_stored(b);
+    Outputs reading = b.request();
+    Outputs second = ring_frame_stored(b);
+    Outputs third = ring_frame_stored(b);
+    b.check(first.wr_slot == kRingBase + 1 && reading.rd_slot == kRingBase + 1 && second.wr_slot == kRingBase + 2
+                && third.wr_slot == kRingBase + 3,
+            "with 21 under read and 22 newest, slot 23 takes the next frame", std::to_string(third.wr_slot));
+    b.end_read(false);
+    expect_settled(b, 1, "hold moves the out slot");
+}
+
+// The ring stores and the reader is granted while a frame is held and read back
+void cex_hold_ring_runs_while_held(Bench& b) {
+    b.set_mode(kContinuous);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 0, "slot 20 granted unmarked");
+    ring_frame_stored(b);
+    b.end_read(false);
+    b.in.hold_level = 2;
+    b.run(3);
+    ring_frame_stored(b);
+    grant = read_frame(b);
+    b.check(grant.rd_hold == 2 && b.held(), "a frame held under 2", hold_text(b));
+    const int held = b.hold_slot();
+    expect_readback_grant(b, b.readback(held), 0, "the held slot read back");
+    std::array<bool, kRingSlots> used{};
+    int grants = 0;
+    for (int i = 0; i < 6; i++) {
+        Outputs stored = ring_frame_stored(b);
+        Outputs reading = b.request();
+        Outputs next = ring_frame_stored(b);
+        Outputs last = ring_frame_stored(b);
+        b.end_read(false);
+        grants += reading.rd_grant + read_frame(b).rd_grant;
+        for (const Outputs* o : {&stored, &next, &last}) used[o->wr_slot - kRingBase] = true;
+    }
+    b.check(grants == 12, "the reader is granted every newest frame while a frame is held and read back",
+            std::to_string(grants) + " grants");
+    b.check(!used[held - kRingBase] && int(std::count(used.begin(), used.end(), true)) == 3,
+            "the ring stores in the three other slots");
+    b.check(b.held() && b.hold_slot() == held && b.hold_reading_back(), "still held and read back", hold_text(b));
+    b.end_readback(false);
+    expect_settled(b, 2, "ring runs while held");
+}
+
+// Slot 23 takes a frame once another slot is held
+void cex_hold_writer_takes_slot_23(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase && grant.rd_hold == 1, "slot 20 granted marked 1");
+    Outputs stored = ring_frame_stored(b);
+    Outputs open = start_ring(b);
+    b.check(stored.wr_slot == kRingBase + 1 && open.wr_slot == kRingBase + 2, "21 stored and 22 open while 20 is read");
+    b.end_read(false);
+    b.check(b.held() && b.hold_slot() == kRingBase, "slot 20 held", hold_text(b));
+    grant = b.request();
+    b.check(grant.rd_slot == kRingBase + 1 && grant.rd_hold == 0, "slot 21 granted unmarked");
+    b.end_frame(false);
+    Outputs next = start_ring(b);
+    b.check(next.wr_slot == kRingBase + 3, "the next frame goes to slot 23", std::to_string(next.wr_slot));
+    b.run(3);
+    b.end_frame(false);
+    b.end_read(false);
+    expect_settled(b, 1, "writer takes slot 23");
+}
+
+// The writer avoids the slot under read after the ring is emptied, with four ring slots
+void cex_hold_writer_avoids_reader(Bench& b) {
+    b.set_mode(kContinuous);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_slot == kRingBase, "slot 20 granted");
+    b.set_mode(kIdle);
+    b.set_mode(kContinuous);
+    b.run(2);
+    Outputs next = start_ring(b);
+    b.check(next.wr_slot == kRingBase + 1, "the frame goes to slot 21 while 20 is read", std::to_string(next.wr_slot));
+    b.run(3);
+    b.end_frame(false);
+    b.end_read(false);
+    expect_settled(b, 0, "writer avoids the reader");
+}
+
+// A level written before an SDRAM-domain reset and delivered after it shows
+// as waiting, not lost, for the one cycle before it is served
+void cex_hold_status_waiting_after_reset(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    b.check(b.armed() && b.served() == 1, "1 armed", hold_text(b));
+    b.delivery = 2;
+    b.in.hold_level = 0;
+    b.in.rst = true;
+    b.run(2);
+    b.in.rst = false;
+    b.run(2);
+    b.check(b.lost() && b.served() == 1 && !b.level_waiting(), "lost until the bundle delivers", hold_text(b));
+    b.tick();
+    b.check(b.served() == 1 && !b.armed() && !b.in_flight() && !b.held() && !b.lost() && b.level_waiting(),
+            "in the cycle after the delivery bits 24 to 27 are clear and bit 29 is set", hold_text(b));
+    b.tick();
+    b.check(b.served() == 0 && !b.level_waiting() && !b.lost(), "0 served a cycle later", hold_text(b));
+    expect_settled(b, 0, "level delivered after a reset");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1893,6 +3202,38 @@ int main(int argc, char** argv) {
         {"readback_protocol_errors", readback_protocol_errors},
         {"readback_refusal_holds_nothing", readback_refusal_holds_nothing},
         {"readback_beside_continuous", readback_beside_continuous},
+        {"hold_ring_of_three", hold_ring_of_three},
+        {"hold_level_in_grant_cycle", hold_level_in_grant_cycle},
+        {"hold_level_mid_read", hold_level_mid_read},
+        {"hold_level_in_done_cycle", hold_level_in_done_cycle},
+        {"hold_level_in_abort_cycle", hold_level_in_abort_cycle},
+        {"hold_level_zero_during_read", hold_level_zero_during_read},
+        {"hold_release_waits_for_readback", hold_release_waits_for_readback},
+        {"hold_sdram_reset_while_armed", hold_sdram_reset_while_armed},
+        {"hold_sdram_reset_in_flight", hold_sdram_reset_in_flight},
+        {"hold_sdram_reset_while_held", hold_sdram_reset_while_held},
+        {"hold_sdram_reset_in_readback", hold_sdram_reset_in_readback},
+        {"hold_sdram_reset_number_written", hold_sdram_reset_number_written},
+        {"hold_across_mode_changes", hold_across_mode_changes},
+        {"hold_readback_decisions", hold_readback_decisions},
+        {"hold_readback_beside_record_entry", hold_readback_beside_record_entry},
+        {"hold_board_reset_clears_served", hold_board_reset_clears_served},
+        {"hold_sdram_reset_beside_serve", hold_sdram_reset_beside_serve},
+        {"hold_readback_protocol_errors", hold_readback_protocol_errors},
+        {"hold_readback_beside_hold", hold_readback_beside_hold},
+        {"cex_hold_level_back_after_marked_end", cex_hold_level_back_after_marked_end},
+        {"cex_hold_serve_waits_for_marked_end", cex_hold_serve_waits_for_marked_end},
+        {"cex_hold_served_survives_sdram_reset", cex_hold_served_survives_sdram_reset},
+        {"cex_hold_release_waits_for_readback", cex_hold_release_waits_for_readback},
+        {"cex_hold_release_keeps_out_slot", cex_hold_release_keeps_out_slot},
+        {"cex_hold_abort_rearms", cex_hold_abort_rearms},
+        {"cex_hold_readback_of_spare_refused", cex_hold_readback_of_spare_refused},
+        {"cex_hold_writer_skips_out_slot", cex_hold_writer_skips_out_slot},
+        {"cex_hold_moves_out_slot", cex_hold_moves_out_slot},
+        {"cex_hold_ring_runs_while_held", cex_hold_ring_runs_while_held},
+        {"cex_hold_writer_takes_slot_23", cex_hold_writer_takes_slot_23},
+        {"cex_hold_writer_avoids_reader", cex_hold_writer_avoids_reader},
+        {"cex_hold_status_waiting_after_reset", cex_hold_status_waiting_after_reset},
     };
     for (int seed = 1; seed <= runs; seed++)
         tests.push_back({"random_traffic_seed" + std::to_string(seed),

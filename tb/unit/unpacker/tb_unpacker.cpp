@@ -75,6 +75,7 @@ std::string describe(const Entry& entry) { return "{" + hex(entry.crc) + ", " + 
 struct Frame {
     unsigned slot = 0;
     unsigned attempt = 0;
+    unsigned hold = 0;
     unsigned number = 0;
     bool restart = false;
     std::vector<uint32_t> words;
@@ -86,8 +87,9 @@ struct Frame {
     bool cut = false;
 
     uint32_t info_word() const {
-        return attempt << 24 | static_cast<uint32_t>(restart) << 23 | slot << 16 | (number & 0xFFFF);
+        return attempt << 24 | static_cast<uint32_t>(restart) << 23 | hold << 21 | slot << 16 | (number & 0xFFFF);
     }
+    uint32_t hold_info() const { return hold << 21 | slot << 16 | (number & 0xFFFF); }
     Entry entry() const { return Entry{crc, attempt << 24 | 1u << 23 | slot << 16 | (number & 0xFFFF)}; }
     unsigned pixels() const { return 3 * static_cast<unsigned>(words.size()); }
 };
@@ -107,6 +109,7 @@ struct Mix {
     unsigned max_words = 200;
     double long_frame = 0.03;
     double ring = 0.0;
+    double marked = 0.0;
     double flush = 0.0;
     double marker = 0.0;
     double early_start = 0.0;
@@ -204,10 +207,20 @@ class Bench {
     unsigned frames_written = 0;
     unsigned ring_frames = 0;
     unsigned writes_met_by_reset = 0;
+    unsigned marked_frames = 0;
+    unsigned hold_writes = 0;
+    unsigned hold_writes_met_by_reset = 0;
+    unsigned marked_cut = 0;
 
     unsigned frames_cut() const {
         unsigned count = 0;
         for (const Frame& frame : frames_) count += !frame.complete;
+        return count;
+    }
+
+    unsigned marked_frames_cut() const {
+        unsigned count = 0;
+        for (const Frame& frame : frames_) count += frame.hold && (!frame.complete || frame.cut);
         return count;
     }
 
@@ -304,6 +317,7 @@ class Bench {
         drive_apb();
         top_->eval();
 
+        observe_hold();
         observe_word();
         observe_pixel();
         observe_flush();
@@ -342,6 +356,7 @@ class Bench {
             frame.slot = pick(0, mix.slots - 1);
         }
         frame.attempt = pick(0, 255);
+        if (ring && uniform() < mix.marked) frame.hold = pick(1, 3);
         frame.number = next_number_++ & 0xFFFF;
         frame.restart = uniform() < 0.5;
         unsigned count = uniform() < mix.long_frame ? pick(mix.max_words, 4 * mix.max_words) : pick(mix.min_words, mix.max_words);
@@ -381,6 +396,7 @@ class Bench {
         int index = static_cast<int>(frames_.size());
         frames_.push_back(frame);
         if (frame.slot >= kClipSlots) ++ring_frames;
+        if (frame.hold) ++marked_frames;
 
         source_.push_back(SourceWord{static_cast<uint64_t>(kTagInfo) << 32 | frame.info_word(), index});
         unsigned sent = (plan.cut == Cut::marker || plan.cut == Cut::early_start) ? plan.at : count;
@@ -468,7 +484,7 @@ class Bench {
         uint8_t tag = static_cast<uint8_t>(word.bits >> 32);
         uint32_t data = static_cast<uint32_t>(word.bits);
         if (tag == kTagInfo) {
-            info_tag_ = static_cast<uint16_t>((data >> 24) << 8 | ((data >> 16) & 0x1F));
+            info_tag_ = static_cast<uint16_t>((data >> 24) << 8 | ((data >> 21) & 3) << 5 | ((data >> 16) & 0x1F));
             info_restart_ = (data >> 23) & 1;
             return;
         }
@@ -525,6 +541,10 @@ class Bench {
 
         // The block has the last pixel of the tag-3 word
         frame.complete = true;
+        if (frame.hold && !frame.cut) {
+            hold_due_ = cycle_ + 1;
+            hold_want_ = Entry{frame.crc, frame.hold_info()};
+        }
         if (frame.slot < kClipSlots && !frame.cut) {
             TableSlot& slot = table_[frame.slot];
             settle(slot, cycle_);
@@ -532,6 +552,31 @@ class Bench {
             slot.visible_from = cycle_ + 2;
             ++frames_written;
         }
+    }
+
+    // Expect the hold write in the cycle after the last pixel of a marked frame,
+    // and never otherwise. A core reset in that cycle may drop it.
+    void observe_hold() {
+        const bool due = hold_due_ == cycle_;
+        const bool written = top_->monitor_hold_write;
+        if (due && top_->rst_core) {
+            ++hold_writes_met_by_reset;
+            return;
+        }
+        if (due && !written) {
+            fail("no hold write for a marked frame, expected " + describe(hold_want_), "hold write");
+            return;
+        }
+        if (!due && written) {
+            fail("hold write " + describe(Entry{top_->monitor_hold_crc, top_->monitor_hold_info}) +
+                 " with no marked frame ended", "hold write");
+            return;
+        }
+        if (!written) return;
+        ++hold_writes;
+        if (top_->monitor_hold_crc != hold_want_.crc || top_->monitor_hold_info != hold_want_.info)
+            fail("hold write " + describe(Entry{top_->monitor_hold_crc, top_->monitor_hold_info}) + ", expected " +
+                     describe(hold_want_), "hold write");
     }
 
     void observe_flush() {
@@ -734,6 +779,8 @@ class Bench {
     bool release_cycle_ = false;
 
     std::array<TableSlot, kClipSlots> table_{};
+    uint64_t hold_due_ = ~0ull;
+    Entry hold_want_;
 
     ApbState apb_state_ = ApbState::idle;
     Access current_;
@@ -928,7 +975,7 @@ void test_writes_refused(Bench& bench) {
     bench.scan_table();
 
     // Addresses next to the table and inside it off the word grid
-    for (uint16_t address : {0x03C, 0x0E0, 0x041, 0x046, 0x0DE})
+    for (uint16_t address : {0x03C, 0x0E8, 0x041, 0x046, 0x0DE})
         bench.expect(bench.access(Access{false, address, 0, true}), "read of " + hex(0x8000 + address) + " was not refused", "register port");
 
     bench.background_reads = true;
@@ -968,6 +1015,32 @@ void test_word_port_in_reset(Bench& bench) {
     }
 }
 
+// Send marked ring frames, whole and cut, beside clip frames
+void test_marked_frames(Bench& bench) {
+    bench.mix.max_words = 80;
+    bench.mix.ring = 0.6;
+    bench.mix.marked = 0.7;
+    bench.run_frames(400);
+    bench.mix.flush = 0.1;
+    bench.mix.marker = 0.1;
+    bench.mix.early_start = 0.1;
+    bench.mix.core_reset = 0.1;
+    bench.run_frames(400);
+    bench.mix.near_end = true;
+    bench.mix.marker = 0.0;
+    bench.mix.early_start = 0.0;
+    bench.mix.flush = 0.3;
+    bench.mix.core_reset = 0.3;
+    bench.run_frames(400);
+    std::printf("    %u marked frames, %u hold writes, %u marked frames cut, %u hold writes met by a core reset, "
+                "%u clip frames written\n",
+                bench.marked_frames, bench.hold_writes, bench.marked_frames_cut(), bench.hold_writes_met_by_reset,
+                bench.frames_written);
+    bench.expect(bench.hold_writes > 300 && bench.marked_frames_cut() > 100 && bench.hold_writes_met_by_reset > 3 &&
+                     bench.frames_written > 250,
+                 "too few marked frames written, cut or met by a reset", "coverage");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -990,6 +1063,7 @@ int main(int argc, char** argv) {
     run_case(only, "writes_refused", 10, test_writes_refused);
     run_case(only, "read_in_write_cycle", 11, test_read_in_write_cycle);
     run_case(only, "word_port_in_reset", 12, test_word_port_in_reset);
+    run_case(only, "marked_frames", 13, test_marked_frames);
 
     std::printf("%u passed, %u failed\n", cases_passed, cases_failed);
     return cases_failed == 0 ? 0 : 1;

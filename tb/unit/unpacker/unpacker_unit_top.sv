@@ -30,7 +30,10 @@ module unpacker_unit_top (
     output logic             pready,
     output logic             pslverr,
 
-    output logic             monitor_crc_write
+    output logic             monitor_crc_write,
+    output logic             monitor_hold_write,
+    output logic      [31:0] monitor_hold_crc,
+    output logic      [31:0] monitor_hold_info
 );
 
     logic        crc_write;
@@ -77,7 +80,10 @@ module unpacker_unit_top (
         .pix_restart  (pix_restart),
         .crc_write    (crc_write),
         .crc_value    (crc_value),
-        .crc_info     (crc_info)
+        .crc_info     (crc_info),
+        .hold_write   (monitor_hold_write),
+        .hold_crc     (monitor_hold_crc),
+        .hold_info    (monitor_hold_info)
     );
 
     bvm_fpga_regs u_regs (
@@ -99,6 +105,7 @@ module unpacker_unit_top (
         .frame_lines     (),
         .video_rate      (),
         .soft_reset_req  (),
+        .hold_request    (),
         .soft_reset_done (3'b000),
         .video_events    (6'b000000),
         .video_healthy   (1'b0),
@@ -107,10 +114,14 @@ module unpacker_unit_top (
         .frames_stored   (32'h0),
         .frames_read     (32'h0),
         .store_status    (32'h0),
+        .hold_status     (32'h0),
         .domain_status   (4'h0),
         .crc_write       (crc_write),
         .crc_value       (crc_value),
-        .crc_info        (crc_info)
+        .crc_info        (crc_info),
+        .hold_scored     (1'b0),
+        .scored_crc      (32'h0),
+        .scored_info     (32'h0)
     );
 
 endmodule
