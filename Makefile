@@ -12,15 +12,15 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames. Synthesis is the longest step, so it comes first
 # and starts at once under make -j.
-test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal slot-test capture-test sdram-test unpacker-test \
+test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal slot-test capture-test sdram-test unpacker-test hold-test \
       usb-test usb-test-plants host-test trace-lint trace-test trace-synth block-test top-test top-test-signoff four-state \
       flow-test routed-selftest docs-check pack planted-bugs
 	@echo "CI suite finished"
 
 # Full-size runs, outside CI. Every run goes ahead when another fails, and the
 # release report then reads each run's log and fails on any miss.
-RELEASE_RUNS := model-release block-test-full top-test-full top-test-clip top-test-signoff-full release-flow coverage \
-                gate-smoke four-state pin-smoke
+RELEASE_RUNS := model-release block-test-full top-test-full top-test-clip top-test-signoff-full top-test-session-full \
+                top-test-long release-flow coverage gate-smoke four-state pin-smoke
 
 # The model check runs first and alone, because its five-minute limit is wall
 # time and the other runs would slow it down.

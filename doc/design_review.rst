@@ -431,3 +431,50 @@ was built.
      - The unpacker computes a CRC-32 over the words that it passes to the block in each clip frame and keeps it with the attempt, slot and frame number in a 20-entry FPGA register table (INPUT_CRC_k, INPUT_INFO_k). The sign-off compares each read-back frame's CRC with that table before it runs the model and reports an input mismatch apart from an arithmetic one.
      - make unpacker-test (the table against the testbench's own CRC-32, cut frames, resets); host test test_signoff; make top-test-signoff, whose second run corrupts word 1000 of slot 7 on the block reader's reads only
      - passes; the sign-off reports agree 19, input mismatch 1, with the mismatch in slot 7. The table keeps the last pass of each slot only, so the sign-off uses a replay count of 1 (known issues)
+
+Held frames
+-----------
+
+Rows 15 to 19 are the cases worked through the plan of the held frames of
+continuous mode before they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 15
+     - After a board reset no clip is kept. A frame is held in slot 20 and the host sends CLIP_READ for slot 20. A manager that answers with the first status that applies returns 6 (no valid clip) before it looks at the slot, 7 with a clip kept (every slot above 19 is beyond the clip) and 5 during a recording, so a held frame could only be read while a clip was kept.
+     - major
+     - A request for slot 20 to 23 is decided ahead of the clip statuses. It is granted with attempt 0 when that slot is held, refused with the new status 9 otherwise, and a slot is beyond range only above 23 (Frame store protocol, Held frames).
+     - top-level case finding15_readback_modes (the held slot read back whole with no clip, with a clip kept and during a recording, and 9 for a ring slot not held) and readback_refusals; slot manager case hold_readback_decisions; speed bridge case "mode changes" of the hold run (make sdram-test); hold model planted bug ``cex_hold_readback_of_spare_refused``
+     - passes; design copy ring-readback-after-clip fails finding15_readback_modes with status 6 (make top-test-mutants, outside CI), and the speed bridge plant that grants the held slot only with a clip kept is caught (make sdram-test)
+   * - 16
+     - At 1080p the host writes HOLD_REQUEST = 1 and the next ring grant, slot 21, is read for about 42 ms. At 30 ms the host writes 2. A manager that serves at once holds nothing yet, so it releases nothing and arms 2. At ``rd_done`` slot 21 is held under 1 and the next marked grant under 2, so two slots are held and after a second such race the ring has too few slots. In the mirror case a core reset aborts the read of the frame marked 1, the next grant is marked 1 again and 2 counts as served but is never armed.
+     - critical
+     - A new level is served only when no marked grant is in flight. At the end of a marked grant its number is compared with the level of that cycle. Equal, ``rd_done`` holds the slot and an abort marks the next grant again. Different, the slot stays in the ring and the level is served in the same cycle. The ring is always three slots with the fourth held or spare. HOLD_STATUS shows a marked grant in flight.
+     - slot manager cases hold_level_in_grant_cycle, hold_level_mid_read, hold_level_in_done_cycle, hold_level_in_abort_cycle, hold_level_zero_during_read and hold_ring_of_three, with the random runs (make slot-test); top-level case finding16_level_changed_in_marked_read; hold model (make model), which changes the level between a marked grant and its end
+     - passes; the hold model found that a serve one cycle after the end lost a level that returned to the old number in that cycle, so the serve moved into the cycle of the end (``cex_hold_level_back_after_marked_end``). Its planted bug that serves during a marked grant is caught, and so is the slot manager mutant of it (make slot-test-mutants)
+   * - 17
+     - Hold 1 is scored as frame 812, so HOLD_INFO reads {1, 812}. The host writes 0 and then 1 again. HOLD_INFO already shows 1 before the new frame is granted, and if a core reset cuts the new frame it keeps showing it, so the host compares the new held frame with the CRC of frame 812 and reports an input mismatch instead of not scored. A CRC latched at the last pixel also shows a frame whose records a core reset in the barrier abandoned.
+     - major
+     - Every HOLD_REQUEST write clears a valid bit in HOLD_INFO. The hold monitor keeps the marked frame's CRC from the last pixel and sets the valid bit only when that frame's frame record has ended on the result port. A core reset drops the pending CRC. A hold counts as scored when HOLD_INFO is valid with the number and frame number of HOLD_STATUS.
+     - top-level cases finding17_core_reset_cuts_marked_frame (1, 0, 1 with the second marked frame cut) and finding17_core_reset_in_barrier (the reset 2,543 core cycles after the marked frame's last pixel), both not scored with no record; hold monitor cases request_clears, core_reset_cuts and request_again (make hold-test)
+     - passes; design copy monitor-scores-at-last-pixel fails finding17_core_reset_in_barrier (make top-test-mutants, outside CI), and the eight plants of make hold-test are caught
+   * - 18
+     - Hold 1 is frame 812 in slot 20 and half of it has been read back when the SDRAM domain is reset. A manager that leaves reset with its copy of the bundle at the reset value takes 0 as served, sees the resent level 1 and arms it. Frame numbers restart, so frame 0 is held in slot 20 under 1 and HOLD_STATUS shows held, not lost. The host reissues CLIP_READ from its first missing offset and splices two frames.
+     - major
+     - The last number served is kept in a register that only the board reset clears, and the manager ignores the bundle until it has delivered the level after the reset. The resent level then arms nothing, HOLD_STATUS shows lost, the reissue is refused with status 9, and a number written during the reset still arms.
+     - top-level case finding18_sdram_reset_mid_readback; slot manager cases hold_sdram_reset_while_armed, hold_sdram_reset_in_flight, hold_sdram_reset_while_held, hold_sdram_reset_in_readback, hold_sdram_reset_number_written and hold_sdram_reset_beside_serve; speed bridge case "SDRAM-domain reset" of the hold run (make sdram-test); hold model, whose reset clears the manager's copy of the bundle and delivers the level in a later step
+     - passes; design copy attempt-cleared-by-sdram-reset, which now also clears the number served, fails finding18_sdram_reset_mid_readback (make top-test-mutants, outside CI); the hold model's planted bug ``cex_hold_served_survives_sdram_reset`` and the speed bridge plant that ignores the bundle's valid are caught
+   * - 19
+     - The release 2.1 model has 27,150,264 states in about 200 s, so five minutes allows about 41 to 45 million. A fourth ring slot, held or spare, multiplies the states by at least four, about 108 million and 725 s before the hold numbers and the level are counted.
+     - minor
+     - The release 2.1 model keeps its ring of three, because the ring rules do not change. The hold is checked in a second model of continuous mode alone, and each model states what it leaves out (Frame store protocol, Hold model).
+     - make model, both models, each within five minutes
+     - STATUS_19

@@ -25,8 +25,8 @@ TOP_VERILATE = verilator --cc --exe --build -j $(TOP_BUILD_JOBS) -Wno-fatal --to
     -LDFLAGS "$(abspath $(TOP_MODEL_LIB))" \
     tb/top/probe.vlt $(TOP_WAIVERS) rtl/fpga/bvm_fpga.sv $(abspath $(TOP_TB_SOURCES)) -o top_tb
 
-.PHONY: top-lint top-build top-test top-test-full top-selftest top-coverage top-test-mutants top-test-signoff \
-        top-test-signoff-full
+.PHONY: top-lint top-build top-test top-test-full top-test-long top-selftest top-coverage top-test-mutants \
+        top-test-signoff top-test-signoff-full top-test-session top-test-session-full
 
 top-lint:
 	@test -f rtl/fpga/bvm_fpga.sv || { echo "top-lint: rtl/fpga/bvm_fpga.sv missing"; exit 1; }
@@ -61,18 +61,46 @@ top-test-full: $(TOP_BUILD)/full/top_tb
 	{ $(TOP_BUILD)/full/top_tb full_hd; echo $$? > $(TOP_BUILD)/full.rc; } | tee $(TOP_BUILD)/full.log; \
 	exit $$(cat $(TOP_BUILD)/full.rc)
 
+# Long continuous run at 240 x 240 with random holds, read-backs and faults, logged for the release report
+top-test-long: $(TOP_BUILD)/sim/top_tb
+	{ $(TOP_BUILD)/sim/top_tb hold_long_continuous --quiet; echo $$? > $(TOP_BUILD)/long.rc; } | tee $(TOP_BUILD)/long.log; \
+	exit $$(cat $(TOP_BUILD)/long.rc)
+
 # Clip sign-off of the host tool against the testbench through two named pipes, once as it is and once with
 # one word of slot 7 corrupted on the block reader's reads only
 TOP_SIGNOFF_RUNS := agree:signoff_pipe:agree block-read-fault:signoff_pipe:input-mismatch:7
 
+# Continuous sessions of the host tool, three holds each, once as they are and once with one word of the second
+# marked frame corrupted on the block reader's reads only. They run in CI as part of the sign-off target.
+TOP_SESSION_RUNS := agree:session_pipe:agree block-read-fault:session_pipe:input-mismatch:2
+
+TOP_SESSION := SESSION_TIMEOUT=600 SESSION_HOLDS=3 SESSION_FRAMES=9 \
+    SESSION_ARGS="--holds 3 --interval-frames 3 --read-words 4096 --wait 600 --timeout 300" \
+    sh tb/top/run_session.sh $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/session $(TOP_SESSION_RUNS)
+
 top-test-signoff: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
-	sh tb/top/run_signoff.sh $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/signoff $(TOP_SIGNOFF_RUNS)
+	sh tb/top/run_signoff.sh $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/signoff $(TOP_SIGNOFF_RUNS); \
+	signoff=$$?; \
+	$(TOP_SESSION); \
+	session=$$?; \
+	[ $$signoff = 0 ] && [ $$session = 0 ]
+
+top-test-session: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
+	$(TOP_SESSION)
 
 top-test-signoff-full: $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model
 	{ SIGNOFF_TIMEOUT=30000 sh tb/top/run_signoff.sh $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model \
 	    $(TOP_BUILD)/signoff-full full:signoff_pipe_full:agree; echo $$? > $(TOP_BUILD)/signoff-full.rc; } \
 	    | tee $(TOP_BUILD)/signoff-full.log; \
 	exit $$(cat $(TOP_BUILD)/signoff-full.rc)
+
+# Continuous session at 1920 x 1080 with three holds, each read back in requests of 65,536 words, outside CI
+top-test-session-full: $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model
+	{ SESSION_TIMEOUT=7200 SESSION_HOLDS=3 SESSION_FRAMES=9 \
+	    SESSION_ARGS="--holds 3 --interval-frames 3 --read-words 65536 --wait 3600 --timeout 1200 --report 120" \
+	    sh tb/top/run_session.sh $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/session-full \
+	    full:session_pipe_full:agree; echo $$? > $(TOP_BUILD)/session-full.rc; } | tee $(TOP_BUILD)/session-full.log; \
+	exit $$(cat $(TOP_BUILD)/session-full.rc)
 
 top-coverage: $(TOP_BUILD)/coverage/top_tb
 	sh tb/top/run_top_test.sh $(TOP_BUILD)/coverage/top_tb $(TOP_BUILD)/coverage/logs $(TOP_JOBS) coverage; \
@@ -89,10 +117,12 @@ top-coverage: $(TOP_BUILD)/coverage/top_tb
 TOP_MUTANTS := ring-ignores-reader new-attempt-overruns-reader lost-frame-kept stale-read-advances \
                new-attempt-waits-on-request stale-frame-counted held-abort-kept writer-loss-unreported \
                attempt-cleared-by-sdram-reset skip-continues-chain slot-zero-continues-chain \
-               block-dropped-start-kept block-restart-bit-ignored
+               block-dropped-start-kept block-restart-bit-ignored ring-takes-out-slot ring-readback-after-clip \
+               monitor-scores-at-last-pixel
 TOP_MANAGER := rtl/fpga/sdram/bvm_slot_manager.sv
 TOP_WRITER := rtl/fpga/sdram/bvm_frame_writer.sv
 TOP_FRAME_CTRL := rtl/block/bvm_frame_ctrl.sv
+TOP_MONITOR := rtl/fpga/bvm_hold_monitor.sv
 
 TOP_MUTANT_RULE_ring-ignores-reader := -e "s/if \(!\(reader_busy && reader_slot == RING_BASE \+ 5'\(r\)\)/if (1'b1/"
 TOP_MUTANT_RULE_new-attempt-overruns-reader := -e "s/ && !\(clip_zero && reader_busy && reader_on_clip\);/;/"
@@ -112,7 +142,13 @@ TOP_MUTANT_RULE_skip-continues-chain := -e "s/in_continuous \? !\(chain_open && 
 TOP_MUTANT_RULE_slot-zero-continues-chain := -e "s/: !\(chain_open && !replay_zero\);/: !chain_open;/"
 TOP_MUTANT_RULE_block-dropped-start-kept := -e "s/ \|\| start_dropped\) chain_break/) chain_break/"
 TOP_MUTANT_RULE_block-restart-bit-ignored := -e "s/frame_restart <= chain_break \|\| pix_restart;/frame_restart <= chain_break;/"
-TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(if $(filter block-%,$(1)),$(TOP_FRAME_CTRL),$(TOP_MANAGER)))
+TOP_MUTANT_RULE_ring-takes-out-slot := -e "s/ && out_index != 2'\(r\)\) begin/) begin/"
+TOP_MUTANT_RULE_ring-readback-after-clip := -e "s/readback_code = readback_ring( +)\?/readback_code = readback_ring \&\& clip_full \&\& !in_record ?/"
+TOP_MUTANT_RULE_monitor-scores-at-last-pixel := -e "s/assign hold_scored = beat/assign hold_scored = hold_write \&\& hold_info[22:21] != 2'd0 || beat/" \
+    -e "s/assign scored_crc  = pending_crc;/assign scored_crc = hold_write ? hold_crc : pending_crc;/" \
+    -e "s/assign scored_info = pending_info;/assign scored_info = hold_write ? hold_info : pending_info;/"
+TOP_MUTANT_SOURCE = $(if $(filter writer-%,$(1)),$(TOP_WRITER),$(if $(filter block-%,$(1)),$(TOP_FRAME_CTRL),$(if \
+    $(filter monitor-%,$(1)),$(TOP_MONITOR),$(TOP_MANAGER))))
 
 # Each case must fail on the copies named beside it
 TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
@@ -133,7 +169,11 @@ TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
     block-dropped-start-kept:finding11_disabled_continuous_frame \
     block-dropped-start-kept:finding11_disabled_pass_boundary \
     block-restart-bit-ignored:restart_continuous_skip \
-    block-restart-bit-ignored:restart_new_attempt_after_abort
+    block-restart-bit-ignored:restart_new_attempt_after_abort \
+    attempt-cleared-by-sdram-reset:finding18_sdram_reset_mid_readback \
+    ring-takes-out-slot:hold_three_in_a_row \
+    ring-readback-after-clip:finding15_readback_modes \
+    monitor-scores-at-last-pixel:finding17_core_reset_in_barrier
 
 $(TOP_BUILD)/mutants/%/top_tb: TOP_SEARCH = -y $(@D)/rtl
 $(TOP_BUILD)/mutants/%/top_tb: $(TOP_TB_DEPS)

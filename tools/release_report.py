@@ -27,6 +27,16 @@ CLIP_PASSES = re.compile(r"^\s+figure second_pass_frames_equal (\d+) of (\d+)")
 CLIP_FRAMES = 40
 SIGNOFF_VERDICTS = re.compile(r"^\s+verdicts: (.+)$")
 SIGNOFF_RATE = re.compile(r"^\s+figure readback_rate words (\d+) .* words_per_usb_cycle ([0-9.]+)")
+SESSION_HOLDS = re.compile(r"^\s+holds: agree (\d+), input mismatch (\d+), arithmetic mismatch (\d+), not scored (\d+)$")
+SESSION_CHECKED = re.compile(r"^\s+figure session frames_whole (\d+) frame_records (\d+) map_records (\d+) records (\d+) "
+                             r"records_through_pipe (\d+) unchecked_frames (\d+)")
+SESSION_DROPS = re.compile(r"^\s+figure session_drops dropped_records (\d+) dropped_frames (\d+)")
+LONG_FRAMES = re.compile(r"^\s+frame records (\d+), restarts (\d+), largest persistence count (\d+)")
+LONG_HOLDS = re.compile(r"^\s+holds (\d+): agree (\d+), input mismatch (\d+), arithmetic mismatch (\d+), "
+                        r"not scored (\d+), lost (\d+)")
+MODEL_RUN = re.compile(r"^== (\S+): running .*\n\s+exit \d+ after (\d+) s: (.*)\nPASS \1$", re.M)
+SESSION_FRAMES = 9
+LONG_MIN_FRAMES = 300
 SIGNOFF_BESIDE = re.compile(r"^\s+figure readback_beside_replay words (\d+) .*words_per_usb_cycle ([0-9.]+) "
                             r"data_occupancy ([0-9.]+) %")
 
@@ -169,7 +179,21 @@ def write_good_run(build):
                                 "words_per_usb_cycle 0.494 data_occupancy 31.20 % busy_occupancy 35.00 % "
                                 "frames_replayed 0\n"
                                 "    verdicts: agree 20\n    20 passed, 0 failed\n3 passed, 0 failed\n",
-        "release/model.log": "check: frame_store.m, no error found\n7 passed, 0 failed\n",
+        "release/model.log": "== design: running (limit 300 s)\n   exit 0 after 181 s: 27150264 states\nPASS design\n"
+                             "== hold-design: running (limit 300 s)\n   exit 0 after 18 s: 2860060 states\n"
+                             "PASS hold-design\n28 passed, 0 failed\n",
+        "top/session-full.log": "run_session: full, testbench exit 0, session exit 0\n"
+                                "    figure readback_rate words 2073600 usb_words 4167516 usb_cycles 7430649 "
+                                "words_per_usb_cycle 0.279 usb_words_per_usb_cycle 0.561\n"
+                                "    figure session_drops dropped_records 0 dropped_frames 0\n"
+                                "    figure session frames_whole 11 frame_records 11 map_records 55 records 66 "
+                                "records_through_pipe 66 unchecked_frames 0\n"
+                                "    holds: agree 3, input mismatch 0, arithmetic mismatch 0, not scored 0\n"
+                                "    3 passed, 0 failed\n9 passed, 0 failed\n",
+        "top/long.log": "case hold_long_continuous (seed 1)\n  long run figures\n"
+                        "    frame records 412, restarts 17, largest persistence count 255\n"
+                        "    holds 22: agree 15, input mismatch 0, arithmetic mismatch 0, not scored 5, lost 2\n"
+                        "PASS hold_long_continuous\n1 passed, 0 failed\n",
     }
     for name, text in logs.items():
         (build / name).parent.mkdir(parents=True, exist_ok=True)
@@ -214,6 +238,19 @@ def selftest():
             (build / "top/signoff-full.log").read_text().replace("figure readback_rate", "figure rate")),
         "sign-off without the SDRAM use beside the replay": lambda build: (build / "top/signoff-full.log").write_text(
             (build / "top/signoff-full.log").read_text().replace("data_occupancy 31.20 %", "")),
+        "hold model missing from the model log": lambda build: (build / "release/model.log").write_text(
+            (build / "release/model.log").read_text().replace("PASS hold-design", "FAIL hold-design: time-out")),
+        "session with a hold in disagreement": lambda build: (build / "top/session-full.log").write_text(
+            (build / "top/session-full.log").read_text().replace("agree 3, input mismatch 0", "agree 2, input mismatch 1")),
+        "session that dropped records": lambda build: (build / "top/session-full.log").write_text(
+            (build / "top/session-full.log").read_text().replace("dropped_records 0", "dropped_records 4")),
+        "session with an unchecked frame": lambda build: (build / "top/session-full.log").write_text(
+            (build / "top/session-full.log").read_text().replace("unchecked_frames 0", "unchecked_frames 1")),
+        "session log missing": lambda build: (build / "top/session-full.log").unlink(),
+        "long run short of 300 frames": lambda build: (build / "top/long.log").write_text(
+            (build / "top/long.log").read_text().replace("frame records 412", "frame records 299")),
+        "long run without saturation": lambda build: (build / "top/long.log").write_text(
+            (build / "top/long.log").read_text().replace("persistence count 255", "persistence count 200")),
         "hold violated": lambda build: (build / "flow/seed-2/hold.txt").write_text(
             "FAIL  seed-2  clk_core   worst hold slack -0.012 ns\n0 passed, 1 failed\n"),
     }
@@ -297,7 +334,12 @@ def main():
                   "; ".join(left_out) if left_out else "gate-smoke log does not name them")
     test_log(table, "four-state run", build / "release" / "fourstate" / "four-state.log")
     test_log(table, "pin-level smoke test", build / "pins" / "pin-smoke.log")
-    test_log(table, "frame-store protocol model", build / "release" / "model.log")
+    model = test_log(table, "frame-store protocol models", build / "release" / "model.log")
+    runs = {match.group(1): match for match in MODEL_RUN.finditer(model or "")}
+    for name, title in (("design", "frame-store model"), ("hold-design", "hold model")):
+        run = runs.get(name)
+        table.add(f"{title}, design run", bool(run),
+                  f"{run.group(3)} in {run.group(2)} s" if run else f"no passing run of {name} in the model log")
 
     # Clip mode at full size
     clip = test_log(table, "full-size clip record and replay", build / "top" / "clip" / "clip_full_hd.log",
@@ -330,6 +372,36 @@ def main():
               f"{beside.group(2)} words per cycle, SDRAM data occupancy {beside.group(3)}%" if rate and beside
               else "no read-back rate or SDRAM occupancy line in the sign-off log")
 
+    # Continuous session at full size through the pipe transport
+    session = test_log(table, "full-size continuous session", build / "top" / "session-full.log", "run_session: full")
+    lines = (session or "").splitlines()
+    holds, checked, drops = first(SESSION_HOLDS), first(SESSION_CHECKED), first(SESSION_DROPS)
+    table.add("session holds", bool(holds) and int(holds.group(1)) >= 3 and holds.group(2) == holds.group(3) == "0",
+              f"agree {holds.group(1)}, input mismatch {holds.group(2)}, arithmetic mismatch {holds.group(3)}, "
+              f"not scored {holds.group(4)}" if holds else "no holds line in the session log")
+    table.add("session records checked by the testbench",
+              bool(checked) and int(checked.group(2)) >= SESSION_FRAMES and checked.group(6) == "0",
+              f"{checked.group(4)} records of {checked.group(2)} scored frames equal to the model, "
+              f"{checked.group(6)} frames unchecked" if checked else "no session figure in the session log")
+    table.add("session records dropped", bool(drops) and drops.group(1) == "0",
+              f"{drops.group(1)} records dropped" if drops else "no drop figure in the session log")
+    rate = first(SIGNOFF_RATE)
+    table.add("session read-back rate", bool(rate),
+              f"{rate.group(2)} words per clk_usb cycle over {rate.group(1)} words" if rate
+              else "no read-back rate in the session log")
+
+    # Long continuous run at 240 x 240
+    long_run = test_log(table, "long continuous run", build / "top" / "long.log", "hold_long_continuous")
+    lines = (long_run or "").splitlines()
+    frames, holds = first(LONG_FRAMES), first(LONG_HOLDS)
+    table.add("long run frames and saturation",
+              bool(frames) and int(frames.group(1)) >= LONG_MIN_FRAMES and frames.group(3) == "255",
+              f"{frames.group(1)} frame records, {frames.group(2)} restarts, largest count {frames.group(3)}"
+              if frames else "no frame line in the long-run log")
+    table.add("long run holds", bool(holds) and holds.group(3) == holds.group(4) == "0" and int(holds.group(2)) > 0,
+              f"{holds.group(1)} holds: agree {holds.group(2)}, not scored {holds.group(5)}, lost {holds.group(6)}"
+              if holds else "no holds line in the long-run log")
+
     # Every figure must come from the sources as they are now
     root = Path(__file__).resolve().parent.parent
     sources = [path for folder in ("rtl", "constr") for path in (root / folder).rglob("*") if path.is_file()]
@@ -340,7 +412,7 @@ def main():
                build / "model" / "tb-asic" / "run-1.log", build / "release" / "coverage" / "summary.txt",
                build / "release" / "gate" / "gate-smoke.log", build / "release" / "fourstate" / "four-state.log",
                build / "top" / "clip" / "clip_full_hd.log", build / "top" / "signoff-full.log",
-               build / "pins" / "pin-smoke.log",
+               build / "pins" / "pin-smoke.log", build / "top" / "session-full.log", build / "top" / "long.log",
                build / "release" / "model.log"]
     stale = [str(path) for path in inputs if path.is_file() and path.stat().st_mtime < newest]
     table.add("results newer than rtl/ and constr/", not stale,

@@ -28,8 +28,6 @@ constexpr double kCorePs = 20000.0;
 constexpr double kUsbPs = 10000.0;
 constexpr double kRegisterTimeout = 3000 * kUs;
 constexpr int kReportLimit = 25;
-constexpr uint8_t kRingFirstSlot = 20;
-constexpr uint8_t kRingSlots = 3;
 constexpr uint8_t kClipSlots = 20;
 
 // The slot manager decides a frame start within this many core cycles of the first active line at the
@@ -42,6 +40,19 @@ constexpr uint64_t kPublishCycles = 1000;
 
 // Two beats of the FT600 clock, 8 cycles apart and up to 4 cycles late, confirm a word within 24 cycles
 constexpr uint64_t kConfirmCycles = 24;
+
+// The reader cannot have sent a frame's last word before the block has taken all but 4,096 of its pixels,
+// because the pixel FIFO holds 3,072 pixels and the unpacker a few words more
+constexpr uint64_t kReadLowPixels = 4096;
+
+// The reader has sent a frame's last word by the time the block takes the frame's last 1,024 pixels. It
+// fills the FIFO 2.6 times as fast as the block empties it, so only a stall of some 40 us could keep it behind.
+constexpr uint64_t kReadDonePixels = 1024;
+
+// HOLD_STATUS is a snapshot, which may be this many core cycles old when the read is issued
+constexpr uint64_t kSnapshotCycles = 200;
+constexpr size_t kHoldStepsKept = 256;
+constexpr uint32_t kSlotWords = 691200;
 
 std::string hex(uint32_t value, int digits = 8)
 {
@@ -85,7 +96,9 @@ std::string field_name(const Record& record, size_t index)
 
 std::string tag_name(uint16_t tag)
 {
-    return "attempt " + std::to_string(tag >> 8) + " slot " + std::to_string(tag & 0xFF);
+    const unsigned hold = tag >> 5 & 3;
+    return "attempt " + std::to_string(tag >> 8) + " slot " + std::to_string(tag & 0x1F) +
+           (hold != 0 ? " hold " + std::to_string(hold) : std::string()) + (tag & 0x80 ? " bit 7 set" : "");
 }
 
 // Mark every source frame in its first pixel, so that a frame start at the block names its source frame
@@ -101,6 +114,18 @@ bool is_block_counter(uint16_t addr)
 }
 
 }  // namespace
+
+const char* verdict_name(Verdict verdict)
+{
+    switch (verdict) {
+    case Verdict::kAgree: return "agree";
+    case Verdict::kInputMismatch: return "input mismatch";
+    case Verdict::kArithmeticMismatch: return "arithmetic mismatch";
+    case Verdict::kNotScored: return "not scored";
+    case Verdict::kLost: return "lost";
+    }
+    return "unknown";
+}
 
 Bench::Bench(const Options& options)
     : options_(options),
@@ -159,6 +184,9 @@ Bench::Bench(const Options& options)
     find_bridge();
     find_controller();
     reset_fpga_mirror();
+    hold_steps_.push_back({hold_side_, 0, 0, "board reset"});
+    core_steps_.push_back({core_side_, 0, 0, "board reset"});
+    level_writes_.push_back({0, 0, 0});
     if (options.block_read_fault_slot >= 0)
         corrupt_block_read(unsigned(options.block_read_fault_slot), 1000, 0x1);
 }
@@ -169,6 +197,7 @@ void Bench::reset_fpga_mirror()
     fpga_mirror_[kVideoFormat] = 0x04380780;
     fpga_mirror_[kVideoTiming] = 0x04650898;
     fpga_mirror_[kVideoRate] = 1485;
+    fpga_mirror_[kHoldRequest] = 0;
 }
 
 Bench::~Bench()
@@ -231,9 +260,11 @@ void Bench::find_manager()
         manager_wr_decision_ = bits("wr_decision");
         manager_wr_accept_ = bits("wr_accept");
         manager_wr_slot_ = bits("wr_slot");
+        manager_out_index_ = bits("out_index");
         manager_found_ = manager_writer_busy_ && manager_writer_slot_ && manager_reader_busy_ &&
                          manager_reader_slot_ && manager_newest_ && manager_newest_valid_ &&
-                         manager_in_continuous_ && manager_wr_decision_ && manager_wr_accept_ && manager_wr_slot_;
+                         manager_in_continuous_ && manager_wr_decision_ && manager_wr_accept_ && manager_wr_slot_ &&
+                         manager_out_index_;
         return;
     }
 }
@@ -277,7 +308,6 @@ void Bench::find_controller()
 
 void Bench::corrupt_block_read(unsigned slot, uint32_t word, uint32_t flip)
 {
-    constexpr uint32_t kSlotWords = 691200;
     fault_slot_ = int(slot);
     fault_word_ = word;
     fault_flip_ = flip;
@@ -293,10 +323,17 @@ void Bench::check_manager()
     if (writer && reader && *manager_writer_slot_ == *manager_reader_slot_ && shared_slot_reports_++ < 3)
         error("slot manager: slot " + std::to_string(*manager_writer_slot_) + " held by the writer and the reader");
 
+    // The slot out of the ring, held or spare, is never written or read for the block
+    const unsigned out = kRingBase + (*manager_out_index_ & 3);
+    if (writer && *manager_writer_slot_ == out && out_slot_reports_++ < 3)
+        error("slot manager: the writer holds slot " + std::to_string(out) + ", which is out of the ring");
+    if (reader && *manager_reader_slot_ == out && out_slot_reports_++ < 3)
+        error("slot manager: the block reader holds slot " + std::to_string(out) + ", which is out of the ring");
+
     // Count ring choices made while the reader holds a ring slot other than the newest
     if (*manager_wr_decision_ && *manager_wr_accept_ && *manager_in_continuous_ && reader &&
-        *manager_reader_slot_ >= kRingFirstSlot && *manager_newest_valid_ &&
-        *manager_newest_ + kRingFirstSlot != *manager_reader_slot_) {
+        *manager_reader_slot_ >= kRingBase && *manager_newest_valid_ &&
+        *manager_newest_ + kRingBase != *manager_reader_slot_) {
         ++ring_choices_beside_reader_;
         if (*manager_wr_slot_ == *manager_reader_slot_)
             error("slot manager: ring slot " + std::to_string(*manager_wr_slot_) + " given to the writer under read");
@@ -596,9 +633,11 @@ void Bench::set_btn(bool pressed)
     btn_ = pressed;
     host_.set_device_reset(pressed);
 
-    // Count a board reset as an SDRAM-domain reset of the frame store
-    if (pressed && !was_pressed)
+    // Count a board reset as an SDRAM-domain reset of the frame store, and clear the hold with it
+    if (pressed && !was_pressed) {
         sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
+        hold_board_reset();
+    }
     if (!pressed)
         for (Window& reset : sdram_resets_)
             if (reset.high == UINT64_MAX)
@@ -786,10 +825,12 @@ RegResult Bench::complete(int id)
     }
     if (access.write && got.status == kStatusOk && access.addr == kSoftReset) {
         const uint64_t taken = cycles_[kCore] + kWriteTakenCycles;
-        if (access.data & kResetSdram)
+        if (access.data & kResetSdram) {
             for (Window& reset : sdram_resets_)
                 if (reset.high == UINT64_MAX)
                     reset.high = taken;
+            hold_sdram_reset(access.cycle, taken);
+        }
         if (access.data & kResetVideo)
             store_events_.push_back({StoreKind::kCut, access.cycle, taken, "video-domain reset"});
     }
@@ -825,7 +866,24 @@ RegResult Bench::complete(int id)
             note("access to " + hex(access.addr, 4) + " met a block reset and is not compared");
         }
     } else if (access.write && got.status == kStatusOk && fpga_mirror_.count(access.addr)) {
-        fpga_mirror_[access.addr] = access.addr == kMode ? access.data & 0xFF03 : access.data;
+        fpga_mirror_[access.addr] = access.addr == kMode           ? access.data & 0xFF03
+                                    : access.addr == kHoldRequest ? access.data & 3
+                                                                  : access.data;
+    }
+
+    // Follow every HOLD_REQUEST write, and check every read of the hold registers against the derivation
+    const bool hold_register = access.addr == kHoldStatus || access.addr == kHoldInfo || access.addr == kHoldCrc;
+    if (access.write && access.addr == kHoldRequest) {
+        if (got.status == kStatusOk)
+            hold_level_write(access.data & 3, access.cycle, cycles_[kCore]);
+        else
+            error("HOLD_REQUEST write answered with status " + std::to_string(got.status));
+    } else if (!access.write && (hold_register || access.addr == kHoldRequest) && got.status != kStatusOk) {
+        error("read of " + hex(access.addr, 4) + " answered with status " + std::to_string(got.status));
+    } else if (!access.write && access.addr == kHoldStatus) {
+        check_hold_status(got.data, access.cycle);
+    } else if (!access.write && (access.addr == kHoldInfo || access.addr == kHoldCrc)) {
+        check_hold_core(access.addr, got.data, access.cycle);
     }
     return got;
 }
@@ -957,6 +1015,7 @@ void Bench::commit_mid_frame()
 void Bench::soft_reset(unsigned mask, bool wait_done)
 {
     const uint64_t epoch = epoch_;
+    const uint64_t issued = cycles_[kCore];
     write_ok(kSoftReset, mask);
     if (mask & (kResetVideo | kResetSdram))
         disturb(mask & kResetVideo ? "video reset" : "SDRAM reset");
@@ -986,9 +1045,12 @@ void Bench::soft_reset(unsigned mask, bool wait_done)
     if ((mask & kResetCore) && epoch_ == epoch)
         error("SOFT_RESET core finished without a block reset on the monitor");
 
-    // The SDRAM must be initialized again before the domain counts as running
-    if (mask & kResetSdram)
+    // The SDRAM must be initialized again before the domain counts as running. The mode bundle has
+    // delivered the hold level again by then.
+    if (mask & kResetSdram) {
         wait_domains("the SDRAM reset");
+        hold_sdram_back(issued, cycles_[kCore] + kWriteTakenCycles);
+    }
     note("SOFT_RESET " + hex(mask, 1) + " finished" +
          (seen_domain ? ", reset seen in DOMAIN_STATUS or as status 2" : ", too short to be seen in DOMAIN_STATUS"));
 }
@@ -999,15 +1061,16 @@ namespace {
 
 bool timed_write(const std::vector<uint16_t>& words)
 {
-    return (words[0] >> 12) == 2 && words.size() == 4 && (words[1] == reg::kCommit || words[1] == reg::kControl);
+    return (words[0] >> 12) == 2 && words.size() == 4 &&
+           (words[1] == reg::kCommit || words[1] == reg::kControl || words[1] == kHoldRequest);
 }
 
 }  // namespace
 
 int Bench::relay(const std::vector<uint16_t>& words)
 {
-    // Hold a COMMIT or CONTROL write, and every command behind it, until the block is inside a frame, as
-    // commit_mid_frame does, so that the frame that it applies to is known
+    // Hold a COMMIT, CONTROL or HOLD_REQUEST write, and every command behind it, until the block is inside a
+    // frame, as commit_mid_frame does, so that the frame that it applies to is known
     if (timed_write(words) || !held_relays_.empty()) {
         held_relays_.push_back(words);
         release_relays();
@@ -1028,6 +1091,9 @@ int Bench::send_relay(const std::vector<uint16_t>& words)
         if (write && addr == kSoftReset && (data & kResetSdram))
             sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
     }
+    if (op == 5 && words.size() == 6)
+        hold_read_begin(id, words[1], uint32_t(words[2]) | uint32_t(words[3]) << 16,
+                        uint32_t(words[4]) | uint32_t(words[5]) << 16);
     relayed_.push_back(id);
     return id;
 }
@@ -1058,8 +1124,10 @@ void Bench::settle_relays()
             complete(id);
         else if (response.op == 3)
             process_result(response);
-        else if (response.op == 5)
+        else if (response.op == 5) {
+            clip_read_done(id);
             clip_answers_.push_back(id);
+        }
     }
 }
 
@@ -1203,6 +1271,12 @@ unsigned Bench::resync(const std::string& after)
     words_at_link_reset_ = -1;
     cut_at_link_reset_ = false;
     host_.abandon();
+
+    // The link reset cuts a read-back of the held slot, which then no longer holds back a new number
+    for (const auto& [id, read] : hold_reads_)
+        if (read.status == kReadGranted)
+            hold_readback_end(read.issued, cycles_[kCore], "the link reset before " + after);
+    hold_reads_.clear();
 
     // Send FPGA_ID reads until one is answered
     unsigned missed = 0;
@@ -1422,6 +1496,7 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
     matched_headers_.push_back(got.header());
     matched_records_.push_back(got);
     matched_starts_.push_back(want.start);
+    hold_record(got, want);
     check_restart(got, want);
     check_persistence(got, want);
     if (want.record.header().type == kTypeFrame) {
@@ -1610,6 +1685,7 @@ void Bench::core_sample()
 
 void Bench::on_block_reset()
 {
+    hold_block_reset();
     last_reset_cycle_ = cycles_[kCore];
     last_reset_usb_cycle_ = host_.cycle();
 
@@ -1660,10 +1736,17 @@ void Bench::on_block_release()
 void Bench::take_pixel(Transfer t)
 {
     ++pixels_;
-    if (t.sof && !t.abort)
+    if (t.sof && !t.abort) {
         derive_start(t);
+        pixels_in_frame_ = 0;
+        hold_grant(size_t(last_start_));
+    }
     const size_t whole = processed_.size();
     assemble(t);
+    if (!t.abort) {
+        ++pixels_in_frame_;
+        hold_pixel_milestones();
+    }
 
     // Follow the block's own frame, which ends at its last pixel or is discarded by an abort or a broken line
     if (block_open_ && !assembly_.open) {
@@ -1702,9 +1785,8 @@ void Bench::derive_start(Transfer& t)
     FrameStart start;
     if (self_addressed_) {
         // The first pixel of a self-addressed frame is always 64, so name it by the id in the slot under read
-        constexpr uint32_t kSlotWords = 691200;
         uint32_t id = 0, address = 0;
-        if (bfm::decode_word(sdram_.peek(uint32_t(t.tag & 0xFF) * kSlotWords), id, address) && address == 0)
+        if (bfm::decode_word(sdram_.peek(uint32_t(t.tag & 0x1F) * kSlotWords), id, address) && address == 0)
             for (auto it = sources_.rbegin(); it != sources_.rend() && start.source < 0; ++it)
                 if (self_addressed_id(it->first) == id)
                     start.source = it->first + (options_.plant == "marker" ? 1 : 0);
@@ -1714,6 +1796,7 @@ void Bench::derive_start(Transfer& t)
     start.tag = t.tag;
     start.cycle = cycles_[kCore];
     start.epoch = epoch_;
+    start.numbering = numbering_;
     for (const Window& reset : sdram_resets_)
         start.sdram_resets += reset.low <= cycles_[kCore];
     start.taken = block_enable_;
@@ -1967,18 +2050,22 @@ void Bench::assemble(const Transfer& t)
 void Bench::whole_frame(const Assembly& frame)
 {
     // A clip replays older frames, so search every frame still kept
-    const uint8_t slot = uint8_t(frame.tag), attempt = uint8_t(frame.tag >> 8);
-    const bool clip = slot < kRingFirstSlot;
+    const uint8_t slot = uint8_t(frame.tag & 0x1F), attempt = uint8_t(frame.tag >> 8);
+    const bool clip = slot < kRingBase;
 
     // Undo a planted block-read fault, which the block must have seen, before the frame is named
     Image corrected;
     const Image* delivered = &frame.image;
-    if (fault_flip_ != 0 && clip && slot == fault_slot_ && 3 * size_t(fault_word_) + 2 < frame.image.pixels.size()) {
+    if (fault_flip_ != 0 && slot == fault_slot_ && 3 * size_t(fault_word_) + 2 < frame.image.pixels.size()) {
         corrected = frame.image;
         for (unsigned k = 0; k < 3; ++k)
             corrected.pixels[3 * size_t(fault_word_) + k] ^= uint16_t(fault_flip_ >> (10 * k) & 0x3FF);
         delivered = &corrected;
         ++faulty_frames_seen_;
+        if (last_start_ >= 0) {
+            starts_[size_t(last_start_)].fault_word = fault_word_;
+            starts_[size_t(last_start_)].fault_flip = fault_flip_;
+        }
         note("slot " + std::to_string(slot) + " reached the block with word " + std::to_string(fault_word_) +
              " changed by the planted block-read fault");
     }
@@ -2017,8 +2104,8 @@ void Bench::whole_frame(const Assembly& frame)
 
     if (clip) {
         // Slots of one attempt hold consecutive source frames
-        if (slot >= kClipSlots || attempt == 0)
-            error("clip frame tagged attempt " + std::to_string(attempt) + " slot " + std::to_string(slot));
+        if (slot >= kClipSlots || attempt == 0 || (frame.tag & 0xE0) != 0)
+            error("clip frame tagged " + tag_name(frame.tag));
         std::map<uint8_t, int>& slots = clip_sources_[attempt];
         for (const auto& [other, source] : slots)
             if (found - source != int(slot) - int(other))
@@ -2036,8 +2123,8 @@ void Bench::whole_frame(const Assembly& frame)
                 error("block received source frame " + std::to_string(found) + " after frame " +
                       std::to_string(last_source_) + " with no disturbance between, which breaks every third frame");
         }
-        if (attempt != 0 || slot < kRingFirstSlot || slot >= kRingFirstSlot + kRingSlots)
-            error("continuous-mode frame tagged attempt " + std::to_string(attempt) + " slot " + std::to_string(slot));
+        if (attempt != 0 || slot < kRingBase || slot >= kRingBase + kRingArea || (frame.tag & 0x80) != 0)
+            error("continuous-mode frame tagged " + tag_name(frame.tag));
     }
     // A slot is read only once it holds a whole frame
     auto end = source_end_.find(found);
@@ -2063,6 +2150,7 @@ void Bench::wait_block_row(unsigned row, const std::string& what)
 
 void Bench::disturb(const std::string& why, int frame)
 {
+    renumber(false);
     if (frame < 0) {
         frame = receiver_.frame();
         disturbed_.insert(frame + 1);
@@ -2099,7 +2187,6 @@ int64_t Bench::source_end(int frame) const
 // Compare a slot in the SDRAM model with every source frame still kept
 int Bench::stored_source(unsigned slot) const
 {
-    constexpr uint32_t kSlotWords = 691200;
     const unsigned width = geometry_.width, height = geometry_.height;
     std::vector<uint32_t> words(width / 3 * height);
     for (size_t i = 0; i < words.size(); ++i)
@@ -2182,14 +2269,19 @@ void Bench::check_registers()
     // Unmapped and read-only addresses
     read(0x0A4);
     write(reg::kBlockId, 0);
-    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x8034), uint16_t(0x8200)}) {
+    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x803C), uint16_t(0x8200)}) {
         const RegResult got = read(addr);
         if (got.status != kStatusSlaveError)
             error("read of unmapped address " + hex(addr, 4) + " answered with status " + std::to_string(got.status));
     }
-    const RegResult ro = write(kFpgaId, 0);
-    if (ro.status != kStatusSlaveError)
-        error("write to FPGA_ID answered with status " + std::to_string(ro.status));
+    for (uint16_t addr : {kFpgaId, kHoldStatus, kHoldCrc, kHoldInfo}) {
+        const RegResult ro = write(addr, 0);
+        if (ro.status != kStatusSlaveError)
+            error("write to read-only " + hex(addr, 4) + " answered with status " + std::to_string(ro.status));
+    }
+    read(kHoldStatus);
+    read(kHoldInfo);
+    read(kHoldCrc);
 
     // An unknown op is answered with status 3, and the next command is served as usual
     const int unknown = host_.unknown_op(7);
@@ -2230,6 +2322,616 @@ void Bench::finish_coverage()
     if (!options_.coverage_file.empty())
         context_->coveragep()->write(options_.coverage_file.c_str());
 #endif
+}
+
+// Held frames
+
+std::vector<uint32_t> Bench::packed_words(const Image& image)
+{
+    std::vector<uint32_t> words(image.pixels.size() / 3);
+    for (size_t i = 0; i < words.size(); ++i)
+        words[i] = uint32_t(image.pixels[3 * i]) | uint32_t(image.pixels[3 * i + 1]) << 10 |
+                   uint32_t(image.pixels[3 * i + 2]) << 20;
+    return words;
+}
+
+uint32_t Bench::crc32(const std::vector<uint32_t>& words)
+{
+    static const std::vector<uint32_t> table = [] {
+        std::vector<uint32_t> t(256);
+        for (uint32_t n = 0; n < 256; ++n) {
+            uint32_t c = n;
+            for (int k = 0; k < 8; ++k)
+                c = c & 1 ? 0xEDB88320u ^ (c >> 1) : c >> 1;
+            t[n] = c;
+        }
+        return t;
+    }();
+    uint32_t crc = 0xFFFFFFFFu;
+    for (uint32_t word : words)
+        for (int byte = 0; byte < 4; ++byte)
+            crc = table[(crc ^ (word >> (8 * byte))) & 0xFF] ^ (crc >> 8);
+    return crc ^ 0xFFFFFFFFu;
+}
+
+std::shared_ptr<Image> Bench::source_image(int frame) const
+{
+    auto it = sources_.find(frame);
+    return it == sources_.end() ? nullptr : it->second;
+}
+
+const Params* Bench::generation(uint8_t number) const
+{
+    auto it = generations_.find(number);
+    return it == generations_.end() ? nullptr : &it->second;
+}
+
+bool Bench::slot_holds(unsigned slot, const Image& image) const
+{
+    const std::vector<uint32_t> words = packed_words(image);
+    for (size_t i = 0; i < words.size(); ++i)
+        if (sdram_.peek(uint32_t(slot * kSlotWords + i)) != words[i])
+            return false;
+    return true;
+}
+
+int Bench::hold_of_start(int start) const
+{
+    for (size_t k = holds_.size(); k-- > 0;)
+        if (holds_[k].start == start)
+            return int(k);
+    return -1;
+}
+
+bool Bench::record_pending(int start) const
+{
+    for (const Expected& e : expected_)
+        if (e.start == start && e.record.header().type == kTypeFrame)
+            return true;
+    return false;
+}
+
+// Frame numbers run on from the source frames within one run of frames, which an SDRAM-domain reset, a board
+// reset or any planned disturbance starts afresh. The first number read in a run sets its base.
+void Bench::renumber(bool from_reset)
+{
+    // Causes with no frame start between them open one run
+    if (numbering_ == 0 || starts_.size() != numbering_starts_) {
+        ++numbering_;
+        numbering_first_[numbering_] = receiver_.frame();
+        numbering_starts_ = starts_.size();
+    }
+    if (from_reset)
+        numbering_after_reset_.insert(numbering_);
+}
+
+int Bench::frame_number(int start) const
+{
+    if (start < 0)
+        return -1;
+    const FrameStart& s = starts_[size_t(start)];
+    auto it = numbering_base_.find(s.numbering);
+    if (it == numbering_base_.end() || s.source < 0)
+        return -1;
+    return int((it->second.second + uint32_t(s.source - it->second.first)) & 0xFFFF);
+}
+
+void Bench::calibrate(int start, uint32_t number)
+{
+    const FrameStart& s = starts_[size_t(start)];
+    if (s.source < 0 || numbering_base_.count(s.numbering))
+        return;
+    numbering_base_[s.numbering] = {s.source, number};
+
+    // After a reset the count starts again at 0, so it cannot exceed the frames sent since
+    if (numbering_after_reset_.count(s.numbering)) {
+        const int first = numbering_first_[s.numbering] + (options_.plant == "hold_numbering" ? 8 : 0);
+        const int since = s.source - first;
+        if (int(number) > since + 1)
+            error("frame number " + std::to_string(number) + " of source frame " + std::to_string(s.source) +
+                  ", but only " + std::to_string(since) + " frame(s) began since the reset before it");
+    }
+    note("frame numbers: source frame " + std::to_string(s.source) + " is frame " + std::to_string(number));
+}
+
+void Bench::hold_push(uint64_t low, uint64_t high, const std::string& what)
+{
+    const HoldSide& before = hold_steps_.back().state;
+    if (before.armed != hold_side_.armed)
+        armed_changed_high_ = std::max(armed_changed_high_, high);
+    if (before.out != hold_side_.out)
+        out_changed_high_ = std::max(out_changed_high_, high);
+    hold_steps_.push_back({hold_side_, low, high, what});
+    if (hold_steps_.size() > kHoldStepsKept)
+        hold_steps_.erase(hold_steps_.begin());
+}
+
+void Bench::core_push(uint64_t low, uint64_t high, const std::string& what)
+{
+    core_steps_.push_back({core_side_, low, high, what});
+    if (core_steps_.size() > kHoldStepsKept)
+        core_steps_.erase(core_steps_.begin());
+}
+
+// The level in force between two core cycles, or -1 when a write of another value may fall between them
+int Bench::level_at(uint64_t low, uint64_t high) const
+{
+    int level = 0;
+    for (const LevelWrite& w : level_writes_) {
+        if (w.high < low)
+            level = int(w.level);
+        else if (w.low <= high && int(w.level) != level)
+            return -1;
+    }
+    return level;
+}
+
+// Serve the level when nothing holds it back: release the held frame, take the level and arm it
+void Bench::hold_serve(uint64_t low, uint64_t high, const std::string& why)
+{
+    HoldSide& h = hold_side_;
+    if (!h.delivered || h.level == h.served)
+        return;
+    if (h.in_flight || (h.held && h.readback)) {
+        hold_push(low, high, "level " + std::to_string(h.level) + " waits (" + why + ")");
+        return;
+    }
+    if (h.held) {
+        const int k = hold_of_start(h.start);
+        if (k >= 0) {
+            Hold& old = holds_[size_t(k)];
+            old.released = true;
+            if (old.frame && !slot_holds(kRingBase + h.out, *old.frame))
+                error("slot " + std::to_string(kRingBase + h.out) + " no longer holds source frame " +
+                      std::to_string(old.source) + " when hold " + std::to_string(old.number) + " is released");
+        }
+        h.held = false;
+    }
+    for (Hold& hold : holds_)
+        if (!hold.released && !hold.lost && !hold.not_held && !hold.held && hold.start < 0)
+            hold.released = true;
+    h.start = -1;
+    h.served = h.level;
+    h.armed = h.level != 0;
+    if (h.armed) {
+        Hold hold;
+        hold.number = h.level;
+        holds_.push_back(hold);
+    }
+    hold_push(low, high, "serve " + std::to_string(h.level) + " (" + why + ")");
+}
+
+void Bench::hold_level_write(unsigned level, uint64_t issued, uint64_t answered)
+{
+    const uint64_t high = answered + kWriteTakenCycles;
+    level_writes_.push_back({level, issued, high});
+    if (level_writes_.size() > kHoldStepsKept)
+        level_writes_.erase(level_writes_.begin());
+
+    // Every write clears HOLD_INFO valid. A frame record that may have ended inside the write leaves the order open.
+    core_known_ = core_known_ || issued > core_steps_.back().high;
+    core_side_.valid = false;
+    core_push(issued, answered, "HOLD_REQUEST " + std::to_string(level));
+    core_last_write_high_ = answered;
+
+    HoldSide& h = hold_side_;
+    h.level = level;
+    if (!h.delivered)
+        return;
+    hold_serve(issued, high, "HOLD_REQUEST " + std::to_string(level));
+}
+
+// A ring grant, marked when a number is armed
+void Bench::hold_grant(size_t index)
+{
+    FrameStart& c = starts_[index];
+    c.hold = 0;
+    if ((c.tag >> 8) != 0)
+        return;
+    const unsigned slot = c.tag & 0x1F;
+    HoldSide& h = hold_side_;
+
+    // The grant falls after the frame was whole at the receiver and after the previous read was nearly over
+    uint64_t low = 0;
+    if (c.source >= 0 && source_end(c.source) >= 0)
+        low = uint64_t(source_end(c.source));
+    if (index > 0) {
+        const FrameStart& p = starts_[index - 1];
+        low = std::max(low, p.read_low != 0 ? p.read_low : p.cycle);
+
+        // A read cut by a core reset ends before the reader can be granted again
+        if (last_reset_cycle_ > p.cycle)
+            low = std::max(low, last_reset_cycle_ + 1);
+    }
+    low = std::min(low, c.cycle);
+    if (!h.delivered)
+        hold_sdram_back(sdram_reset_low_, low);
+
+    // The slot is in the ring and holds the frame
+    if (slot < kRingBase || slot >= kRingBase + kRingArea) {
+        error("ring grant of " + tag_name(c.tag));
+        return;
+    }
+    if (out_changed_high_ < low && slot == kRingBase + h.out)
+        error("source frame " + std::to_string(c.source) + " granted from slot " + std::to_string(slot) +
+              ", which the hold keeps out of the ring (" + (h.held ? "held" : "spare") + ")");
+    const std::shared_ptr<Image> image = c.source >= 0 ? source_image(c.source) : nullptr;
+    if (image && image->width == geometry_.width && image->height == geometry_.height && !slot_holds(slot, *image))
+        error("slot " + std::to_string(slot) + " does not hold source frame " + std::to_string(c.source) +
+              " when the block starts it");
+
+    if (armed_changed_high_ >= low) {
+        c.hold = -1;
+        ++undecided_;
+        error("undecidable hold: the hold was armed or disarmed between core cycles " + std::to_string(low) + " and " +
+              std::to_string(armed_changed_high_) + ", which overlaps the grant of source frame " +
+              std::to_string(c.source) + " (block start at core cycle " + std::to_string(c.cycle) + ")");
+        return;
+    }
+    if (!h.armed)
+        return;
+    h.armed = false;
+    h.in_flight = true;
+    h.start = int(index);
+    c.hold = int(h.served);
+    for (size_t k = holds_.size(); k-- > 0;)
+        if (holds_[k].number == h.served && holds_[k].start < 0 && !holds_[k].released && !holds_[k].lost) {
+            Hold& hold = holds_[k];
+            hold.start = int(index);
+            hold.source = c.source;
+            hold.slot = slot;
+            hold.frame = image;
+            break;
+        }
+    hold_push(low, c.cycle, "marked grant of source frame " + std::to_string(c.source) + " from slot " +
+                                std::to_string(slot) + " under " + std::to_string(h.served));
+    note("hold " + std::to_string(h.served) + " marks source frame " + std::to_string(c.source) + " in slot " +
+         std::to_string(slot));
+}
+
+// Note the core cycles around the end of the read of the frame at the block
+void Bench::hold_pixel_milestones()
+{
+    if (last_start_ < 0)
+        return;
+    FrameStart& s = starts_[size_t(last_start_)];
+    const uint64_t pixels = uint64_t(geometry_.width) * geometry_.height;
+    if (pixels_in_frame_ == (pixels > kReadLowPixels ? pixels - kReadLowPixels : 1))
+        s.read_low = cycles_[kCore];
+    if (pixels_in_frame_ == (pixels > kReadDonePixels ? pixels - kReadDonePixels : pixels) && !s.read_settled) {
+        s.read_settled = true;
+        if (hold_side_.in_flight && hold_side_.start == last_start_)
+            hold_read_end(size_t(last_start_), true, s.read_low, cycles_[kCore]);
+    }
+}
+
+// A core reset makes the reader abort the frame it is still reading
+void Bench::hold_block_reset()
+{
+    const HoldSide& h = hold_side_;
+    if (!h.in_flight || h.start != last_start_ || last_start_ < 0)
+        return;
+    FrameStart& s = starts_[size_t(last_start_)];
+    if (s.read_settled)
+        return;
+    s.read_settled = true;
+    const uint64_t pixels = uint64_t(geometry_.width) * geometry_.height;
+    // The reader aborts as the reset request rises and is granted again only after the pixel FIFO has left
+    // reset, so the abort counts as taken at the reset
+    if (pixels_in_frame_ + kReadLowPixels < pixels) {
+        hold_read_end(size_t(last_start_), false, cycles_[kCore], cycles_[kCore]);
+        return;
+    }
+    ++undecided_;
+    error("undecidable hold: a core reset " + std::to_string(pixels - pixels_in_frame_) +
+          " pixels before the end of the marked frame, where the reader may or may not have read it whole");
+}
+
+void Bench::hold_read_end(size_t index, bool done, uint64_t low, uint64_t high)
+{
+    HoldSide& h = hold_side_;
+    if (!h.in_flight || h.start != int(index))
+        return;
+    const FrameStart& s = starts_[index];
+    const int k = hold_of_start(int(index));
+    const int level = level_at(low, high);
+    if (level < 0) {
+        ++undecided_;
+        error("undecidable hold: a HOLD_REQUEST write meets the end of the marked read of source frame " +
+              std::to_string(s.source) + " between core cycles " + std::to_string(low) + " and " + std::to_string(high));
+    }
+    h.in_flight = false;
+    if (level == int(h.served) && done) {
+        h.held = true;
+        h.out = (s.tag & 0x1F) - kRingBase;
+        if (k >= 0)
+            holds_[size_t(k)].held = true;
+        hold_push(low, high, "source frame " + std::to_string(s.source) + " held under " + std::to_string(h.served));
+        note("hold " + std::to_string(h.served) + ": source frame " + std::to_string(s.source) + " held in slot " +
+             std::to_string(s.tag & 0x1F));
+        return;
+    }
+    if (level == int(h.served)) {
+        h.armed = true;
+        h.start = -1;
+        if (k >= 0)
+            holds_[size_t(k)].start = -1;
+        hold_push(low, high, "marked read aborted, " + std::to_string(h.served) + " armed again");
+        note("hold " + std::to_string(h.served) + ": marked read of source frame " + std::to_string(s.source) +
+             " aborted, the next grant is marked again");
+        return;
+    }
+    h.start = -1;
+    if (k >= 0)
+        holds_[size_t(k)].not_held = true;
+    hold_push(low, high, "marked read ended under another level");
+    hold_serve(low, high, "the end of the marked read");
+}
+
+void Bench::hold_sdram_reset(uint64_t low, uint64_t high)
+{
+    HoldSide& h = hold_side_;
+    for (Hold& hold : holds_)
+        if (!hold.released && !hold.lost && !hold.not_held && (h.armed || h.in_flight || h.held) &&
+            hold.number == h.served)
+            hold.lost = true;
+    h.held = h.in_flight = h.armed = h.readback = false;
+    h.start = -1;
+    h.out = kRingArea - 1;
+    h.delivered = false;
+    sdram_reset_low_ = low;
+    hold_push(low, high, "SDRAM-domain reset");
+    renumber(true);
+}
+
+void Bench::hold_sdram_back(uint64_t low, uint64_t high)
+{
+    HoldSide& h = hold_side_;
+    if (h.delivered)
+        return;
+    h.delivered = true;
+    hold_push(low, high, "mode bundle delivers the level after the SDRAM-domain reset");
+    hold_serve(low, high, "the level delivered after the reset");
+}
+
+void Bench::hold_board_reset()
+{
+    const uint64_t now = cycles_[kCore];
+    for (Hold& hold : holds_)
+        if (!hold.lost && !hold.released)
+            hold.released = true;
+    hold_side_ = HoldSide();
+    hold_push(now, now, "board reset");
+    level_writes_.push_back({0, now, now});
+    core_side_ = HoldCore();
+    core_known_ = true;
+    core_push(now, now, "board reset");
+    hold_reads_.clear();
+    renumber(true);
+}
+
+// CLIP_READ of slots 20 to 23 is decided by the hold alone
+int Bench::clip_read(uint16_t slot, uint32_t offset, uint32_t count)
+{
+    const int id = host_.clip_read(slot, offset, count);
+    hold_read_begin(id, slot, offset, count);
+    return id;
+}
+
+void Bench::hold_read_begin(int id, uint16_t slot, uint32_t offset, uint32_t count)
+{
+    if (slot < kRingBase || slot >= kRingBase + kRingArea)
+        return;
+    HoldSide& h = hold_side_;
+    const bool held = h.held && slot == kRingBase + h.out;
+    const bool inside = offset < (1u << 20) && count < (1u << 20) && offset + count <= kSlotWords;
+    const uint8_t not_held = options_.plant == "hold_refusal" ? 7 : kReadNotHeld;
+    const uint8_t status = !held ? not_held : inside ? kReadGranted : kReadRangeBeyond;
+    hold_reads_[id] = {slot, status, cycles_[kCore]};
+    if (status == kReadGranted) {
+        h.readback = true;
+        hold_push(cycles_[kCore], cycles_[kCore], "read-back of slot " + std::to_string(slot));
+    }
+}
+
+void Bench::clip_read_done(int id)
+{
+    auto it = hold_reads_.find(id);
+    if (it == hold_reads_.end())
+        return;
+    const HoldRead read = it->second;
+    hold_reads_.erase(it);
+    const bvm_tb::Response& r = host_.response(id);
+    if (r.status != read.status)
+        error("CLIP_READ of slot " + std::to_string(read.slot) + " answered with status " + std::to_string(r.status) +
+              ", the derived hold gives " + std::to_string(read.status) +
+              (hold_side_.held ? " (slot " + std::to_string(kRingBase + hold_side_.out) + " held)" : " (none held)"));
+    if (read.status == kReadGranted)
+        hold_readback_end(read.issued, cycles_[kCore], "the end of the read-back");
+}
+
+void Bench::hold_readback_end(uint64_t low, uint64_t high, const std::string& why)
+{
+    HoldSide& h = hold_side_;
+    if (!h.readback)
+        return;
+    h.readback = false;
+    hold_push(low, high, why);
+    hold_serve(low, high, why);
+}
+
+// The frame record of a marked frame ends on the result port: HOLD_INFO takes it
+void Bench::hold_record(const Record& got, const Expected& want)
+{
+    if (want.start < 0 || got.words.size() < kHeaderWords)
+        return;
+    const FrameStart& s = starts_[size_t(want.start)];
+    const uint32_t w2 = got.words[2];
+    const unsigned hold = w2 >> 13 & 3, slot = w2 >> 8 & 0x1F;
+    if (w2 & 0x8000)
+        error(describe(got) + " has w2 bit 15 set (" + hex(w2) + ")");
+    int expect = s.hold;
+    if (options_.plant == "hold_mark" && expect > 0)
+        expect = expect % 3 + 1;
+    if (expect >= 0 && hold != unsigned(expect))
+        error(describe(got) + " carries hold number " + std::to_string(hold) + " in w2 bits 14:13, but its grant of " +
+              "source frame " + std::to_string(s.source) + " is derived as " +
+              (expect == 0 ? std::string("not marked") : "marked " + std::to_string(expect)));
+    if (slot != (s.tag & 0x1Fu))
+        error(describe(got) + " names slot " + std::to_string(slot) + " in w2 bits 12:8, but the frame came from " +
+              tag_name(s.tag));
+    if (got.header().type != kTypeFrame || s.hold <= 0)
+        return;
+
+    const int k = hold_of_start(want.start);
+    if (k >= 0)
+        holds_[size_t(k)].scored = true;
+    core_side_.valid = true;
+    core_side_.start = want.start;
+    core_side_.number = unsigned(s.hold);
+    core_side_.crc_start = want.start;
+    if (core_last_write_high_ >= want.core_cycle) {
+        core_known_ = false;
+        core_unknown_why_ = "a HOLD_REQUEST write met the frame record of source frame " + std::to_string(s.source);
+    }
+    core_push(want.core_cycle, cycles_[kCore], "frame record of source frame " + std::to_string(s.source));
+}
+
+uint32_t Bench::expected_hold_status(const HoldSide& side, uint32_t& mask) const
+{
+    mask = 0xFFFFFFFFu;
+    uint32_t value = 0;
+    if ((side.held || side.in_flight) && side.start >= 0) {
+        const int number = frame_number(side.start);
+        if (number < 0)
+            mask &= ~0xFFFFu;
+        else
+            value |= uint32_t(number);
+        value |= uint32_t(starts_[size_t(side.start)].tag & 0x1F) << 16;
+    }
+    const bool lost = side.served != 0 && !side.armed && !side.in_flight && !side.held;
+    const bool waiting = side.delivered && side.level != side.served;
+    value |= side.served << 21 | uint32_t(side.armed) << 24 | uint32_t(side.in_flight) << 25 |
+             uint32_t(side.held) << 26 | uint32_t(lost) << 27 | uint32_t(side.readback) << 28 |
+             uint32_t(waiting) << 29 | side.out << 30;
+    if (options_.plant == "hold_status")
+        value ^= 1u << 30;
+    return value;
+}
+
+namespace {
+
+// Derived states that a read between two core cycles may have seen
+template <typename State>
+std::vector<const HoldStep<State>*> seen(const std::vector<HoldStep<State>>& steps, uint64_t low, uint64_t high)
+{
+    std::vector<const HoldStep<State>*> found;
+    for (size_t i = 0; i < steps.size(); ++i)
+        if (steps[i].low <= high && (i + 1 == steps.size() || steps[i + 1].high >= low))
+            found.push_back(&steps[i]);
+    return found;
+}
+
+}  // namespace
+
+void Bench::check_hold_status(uint32_t value, uint64_t issued)
+{
+    ++hold_checks_;
+    const uint64_t low = issued > kSnapshotCycles ? issued - kSnapshotCycles : 0;
+    std::vector<HoldStep<HoldSide>> candidates;
+    for (const HoldStep<HoldSide>* step : seen(hold_steps_, low, cycles_[kCore]))
+        candidates.push_back(*step);
+
+    // The reader may have read the marked frame whole before the testbench settles the end of its read
+    const HoldSide& h = hold_side_;
+    const int level = h.in_flight && h.start >= 0 ? level_at(starts_[size_t(h.start)].read_low, cycles_[kCore]) : -1;
+    if (h.in_flight && h.start >= 0 && starts_[size_t(h.start)].read_low != 0 &&
+        !starts_[size_t(h.start)].read_settled && level >= 0) {
+        HoldSide ended = h;
+        ended.in_flight = false;
+        if (level == int(h.served)) {
+            ended.held = true;
+            ended.out = (starts_[size_t(h.start)].tag & 0x1F) - kRingBase;
+        } else {
+            ended.start = -1;
+            ended.served = ended.level;
+            ended.armed = ended.level != 0;
+        }
+        candidates.push_back({ended, starts_[size_t(h.start)].read_low, cycles_[kCore], "the marked read, if over"});
+    }
+
+    // While a number is armed, the reader may have been granted a ring frame that has not yet reached the block
+    if (h.armed) {
+        HoldSide granted = h;
+        granted.armed = false;
+        granted.in_flight = true;
+        granted.start = -1;
+        candidates.push_back({granted, cycles_[kCore], cycles_[kCore], "a marked grant not yet at the block"});
+    }
+    std::string derived;
+    for (const HoldStep<HoldSide>& step : candidates) {
+        uint32_t mask = 0;
+        const uint32_t want = expected_hold_status(step.state, mask);
+        if (step.state.in_flight && step.state.start < 0)
+            mask &= ~0x1FFFFFu;
+        if ((value & mask) == (want & mask)) {
+            if (mask != 0xFFFFFFFFu && candidates.size() == 1)
+                calibrate(step.state.start, value & 0xFFFF);
+            return;
+        }
+        derived += " " + hex(want) + (mask != 0xFFFFFFFFu ? " (frame number open)" : "") + " after " + step.what + ";";
+    }
+    if (hold_reports_++ < 8)
+        error("HOLD_STATUS reads " + hex(value) + ", derived" + derived);
+}
+
+void Bench::check_hold_core(uint16_t addr, uint32_t value, uint64_t issued)
+{
+    ++hold_checks_;
+    const std::string name = addr == kHoldInfo ? "HOLD_INFO" : "HOLD_CRC";
+    if (!core_known_) {
+        note(name + " " + hex(value) + " not compared: " + core_unknown_why_);
+        return;
+    }
+    const auto candidates = seen(core_steps_, issued, cycles_[kCore]);
+    std::string derived;
+    for (const HoldStep<HoldCore>* step : candidates) {
+        const HoldCore& c = step->state;
+        uint32_t want = 0, mask = 0xFFFFFFFFu;
+        if (addr == kHoldInfo) {
+            if (!c.valid) {
+                mask = 0x80000000u;
+            } else {
+                const int number = frame_number(c.start);
+                want = 0x80000000u | c.number << 21 | uint32_t(starts_[size_t(c.start)].tag & 0x1F) << 16 |
+                       uint32_t(std::max(number, 0));
+                if (number < 0)
+                    mask &= ~0xFFFFu;
+            }
+        } else if (c.crc_start >= 0) {
+            const std::shared_ptr<Image> image = source_image(starts_[size_t(c.crc_start)].source);
+            const int k = hold_of_start(c.crc_start);
+            const std::shared_ptr<Image> kept = k >= 0 && holds_[size_t(k)].frame ? holds_[size_t(k)].frame : image;
+            if (!kept) {
+                note("HOLD_CRC " + hex(value) + " not compared: the source frame is no longer kept");
+                return;
+            }
+            // The CRC covers the words as the block received them, with a planted block-read fault
+            std::vector<uint32_t> words = packed_words(*kept);
+            const FrameStart& s = starts_[size_t(c.crc_start)];
+            if (s.fault_flip != 0 && s.fault_word < words.size())
+                words[s.fault_word] ^= s.fault_flip;
+            want = crc32(words) ^ (options_.plant == "hold_crc" ? 1u : 0u);
+        }
+        if ((value & mask) == (want & mask)) {
+            if (addr == kHoldInfo && c.valid && mask != 0xFFFFFFFFu && candidates.size() == 1)
+                calibrate(c.start, value & 0xFFFF);
+            return;
+        }
+        derived += " " + hex(want) + (mask != 0xFFFFFFFFu ? " in mask " + hex(mask) : "") + " after " + step->what + ";";
+    }
+    if (hold_reports_++ < 8)
+        error(name + " reads " + hex(value) + ", derived" + derived);
 }
 
 std::vector<CaseEntry>& registered_cases()

@@ -38,10 +38,21 @@ constexpr uint16_t kFramesStored = 0x8024;
 constexpr uint16_t kFramesRead = 0x8028;
 constexpr uint16_t kStoreStatus = 0x802C;
 constexpr uint16_t kDomainStatus = 0x8030;
+constexpr uint16_t kHoldRequest = 0x8034;
+constexpr uint16_t kHoldStatus = 0x8038;
+constexpr uint16_t kHoldCrc = 0x80E0;
+constexpr uint16_t kHoldInfo = 0x80E4;
 
 constexpr uint32_t kFpgaIdValue = 0x42564D46;
 constexpr unsigned kResetVideo = 1, kResetSdram = 2, kResetCore = 4;
 constexpr uint8_t kStatusOk = 0, kStatusSlaveError = 1, kStatusInReset = 2;
+
+// Ring slots 20 to 23, of which three form the ring and the fourth is held or spare
+constexpr uint8_t kRingBase = 20;
+constexpr uint8_t kRingArea = 4;
+
+// CLIP_READ statuses
+constexpr uint8_t kReadGranted = 0, kReadRangeBeyond = 8, kReadNotHeld = 9;
 
 struct Geometry {
     unsigned width = 240;
@@ -98,7 +109,67 @@ struct FrameStart {
     unsigned chain = 0;
     std::string bridge_rule;
     std::string block_rule;
+
+    // Hold number derived for the grant (-1 undecided), the frame-number run it belongs to, and the
+    // core cycle by which the reader cannot yet have read the frame whole
+    int hold = 0;
+    unsigned numbering = 0;
+    uint64_t read_low = 0;
+    bool read_settled = false;
+
+    // A planted block-read fault that the frame met at the block
+    uint32_t fault_word = 0;
+    uint32_t fault_flip = 0;
 };
+
+// The slot manager's side of the hold, as the testbench derives it from its own writes, the frames it
+// sent and the frame-store rules
+struct HoldSide {
+    unsigned level = 0;
+    bool delivered = true;
+    unsigned served = 0;
+    bool armed = false;
+    bool in_flight = false;
+    bool held = false;
+    bool readback = false;
+    unsigned out = 3;
+    int start = -1;
+};
+
+// The core side: HOLD_INFO and HOLD_CRC
+struct HoldCore {
+    bool valid = false;
+    int start = -1;
+    unsigned number = 0;
+    int crc_start = -1;
+};
+
+// A derived state that begins somewhere between two core cycles
+template <typename State>
+struct HoldStep {
+    State state;
+    uint64_t low = 0;
+    uint64_t high = 0;
+    std::string what;
+};
+
+// One number served by the manager, with the outcome that the testbench derives for it
+struct Hold {
+    unsigned number = 0;
+    int start = -1;
+    int source = -1;
+    unsigned slot = 0;
+    bool held = false;
+    bool released = false;
+    bool lost = false;
+    bool scored = false;
+    bool not_held = false;
+    std::shared_ptr<bvm::Image> frame;
+};
+
+// Outcome of a hold as the host sees it
+enum class Verdict { kAgree, kInputMismatch, kArithmeticMismatch, kNotScored, kLost };
+const char* verdict_name(Verdict verdict);
 
 struct Processed {
     int source = -1;
@@ -237,6 +308,22 @@ public:
     int stored_source(unsigned slot) const;
     unsigned ring_choices_beside_reader() const { return ring_choices_beside_reader_; }
 
+    // Held frames: every read of HOLD_STATUS, HOLD_INFO and HOLD_CRC, from any path, is checked in complete()
+    const HoldSide& hold_side() const { return hold_side_; }
+    uint8_t scales_built() const { return scales_built_; }
+    const std::vector<Hold>& holds() const { return holds_; }
+    int hold_of_start(int start) const;
+    uint32_t expected_hold_status(const HoldSide& side, uint32_t& mask) const;
+    int frame_number(int start) const;
+    unsigned hold_checks() const { return hold_checks_; }
+    int clip_read(uint16_t slot, uint32_t offset, uint32_t count);
+    void clip_read_done(int id);
+    bool record_pending(int start) const;
+    const bvm::Params* generation(uint8_t number) const;
+    std::shared_ptr<bvm::Image> source_image(int frame) const;
+    static std::vector<uint32_t> packed_words(const bvm::Image& image);
+    static uint32_t crc32(const std::vector<uint32_t>& words);
+
     // Checks
     void error(const std::string& text);
     void note(const std::string& text) const;
@@ -367,6 +454,28 @@ private:
     void settle_relays();
     void reset_fpga_mirror();
     void quiet_host();
+
+    // Hold derivation
+    void hold_push(uint64_t low, uint64_t high, const std::string& what);
+    void core_push(uint64_t low, uint64_t high, const std::string& what);
+    void hold_serve(uint64_t low, uint64_t high, const std::string& why);
+    void hold_level_write(unsigned level, uint64_t issued, uint64_t answered);
+    int level_at(uint64_t low, uint64_t high) const;
+    void hold_grant(size_t index);
+    void hold_read_end(size_t index, bool done, uint64_t low, uint64_t high);
+    void hold_sdram_reset(uint64_t low, uint64_t high);
+    void hold_sdram_back(uint64_t low, uint64_t high);
+    void hold_board_reset();
+    void hold_pixel_milestones();
+    void hold_block_reset();
+    void hold_record(const bvm::Record& got, const Expected& want);
+    void hold_read_begin(int id, uint16_t slot, uint32_t offset, uint32_t count);
+    void hold_readback_end(uint64_t low, uint64_t high, const std::string& why);
+    bool slot_holds(unsigned slot, const bvm::Image& image) const;
+    void check_hold_status(uint32_t value, uint64_t issued);
+    void check_hold_core(uint16_t addr, uint32_t value, uint64_t issued);
+    void calibrate(int start, uint32_t frame_number);
+    void renumber(bool from_reset);
 
     Options options_;
     std::unique_ptr<VerilatedContext> context_;
@@ -504,6 +613,8 @@ private:
     const uint8_t* manager_wr_decision_ = nullptr;
     const uint8_t* manager_wr_accept_ = nullptr;
     const uint8_t* manager_wr_slot_ = nullptr;
+    const uint8_t* manager_out_index_ = nullptr;
+    unsigned out_slot_reports_ = 0;
     bool manager_found_ = false;
     unsigned shared_slot_reports_ = 0;
     unsigned ring_choices_beside_reader_ = 0;
@@ -546,6 +657,39 @@ private:
     uint32_t fault_word_ = 0;
     uint32_t fault_flip_ = 0;
     uint64_t faulty_frames_seen_ = 0;
+
+    // Held frames
+    HoldSide hold_side_;
+    std::vector<HoldStep<HoldSide>> hold_steps_;
+    uint64_t armed_changed_high_ = 0;
+    uint64_t out_changed_high_ = 0;
+    uint64_t sdram_reset_low_ = 0;
+    std::vector<Hold> holds_;
+    struct LevelWrite {
+        unsigned level;
+        uint64_t low;
+        uint64_t high;
+    };
+    std::vector<LevelWrite> level_writes_;
+    HoldCore core_side_;
+    std::vector<HoldStep<HoldCore>> core_steps_;
+    bool core_known_ = true;
+    std::string core_unknown_why_;
+    uint64_t core_last_write_high_ = 0;
+    unsigned numbering_ = 0;
+    std::map<unsigned, std::pair<int, uint32_t>> numbering_base_;
+    std::map<unsigned, int> numbering_first_;
+    std::set<unsigned> numbering_after_reset_;
+    size_t numbering_starts_ = 0;
+    uint64_t pixels_in_frame_ = 0;
+    struct HoldRead {
+        uint16_t slot;
+        uint8_t status;
+        uint64_t issued;
+    };
+    std::map<int, HoldRead> hold_reads_;
+    unsigned hold_checks_ = 0;
+    unsigned hold_reports_ = 0;
 
     // Relayed commands, in the order of their answers
     std::deque<int> relayed_;

@@ -15,7 +15,8 @@ constexpr double kUs = 1e6;
 constexpr uint32_t kSlotWords = 691200;
 constexpr unsigned kClipSlots = 20;
 constexpr double kFramePs = 1e12 / 148.5e6 * 276 * 252;
-constexpr uint8_t kGranted = 0, kInReset = 4, kRecording = 5, kNoClip = 6, kSlotBeyond = 7, kRangeBeyond = 8;
+constexpr uint8_t kGranted = 0, kInReset = 4, kRecording = 5, kNoClip = 6, kSlotBeyond = 7, kRangeBeyond = 8,
+                  kNotHeld = 9;
 
 std::string hex(uint32_t value)
 {
@@ -204,7 +205,7 @@ void readback_limits(Bench& bench)
     bench.check_end();
 }
 
-// Refusals in the order 5, 6, 7, 8
+// Refusals in the order 5, 6, 7, 8, with slots 20 to 23 decided ahead of them
 
 void readback_refusals(Bench& bench)
 {
@@ -212,8 +213,9 @@ void readback_refusals(Bench& bench)
     bench.bring_up(Geometry());
     bench.wait_records(1, "the first continuous-mode frame record");
     expect_status(bench, 0, 0, 16, kNoClip, "no clip yet");
-    expect_status(bench, 20, 0, 16, kNoClip, "no clip yet, slot beyond");
-    expect_status(bench, 20, kSlotWords, 16, kNoClip, "no clip yet, slot and range beyond");
+    expect_status(bench, 24, 0, 16, kNoClip, "no clip yet, slot beyond");
+    expect_status(bench, 24, kSlotWords, 16, kNoClip, "no clip yet, slot and range beyond");
+    expect_status(bench, 20, 0, 16, kNotHeld, "no clip yet, ring slot 20 not held");
 
     // During the recording
     bench.set_clip(true);
@@ -223,15 +225,18 @@ void readback_refusals(Bench& bench)
     expect_status(bench, 0, 0, 16, kRecording, "recording, a slot already written");
     expect_status(bench, 0xFFFF, 0, 16, kRecording, "recording, slot beyond");
     expect_status(bench, 1, kSlotWords, 16, kRecording, "recording, range beyond");
+    expect_status(bench, 23, 0, 16, kNotHeld, "recording, slot 23 not held");
     const Store done = wait_store(bench, [](const Store& s) { return s.complete(); }, 40 * kFramePs, "a complete clip");
     Clip clip{done.attempt(), bench.stored_source(0)};
 
     // Slots beyond the clip, checked at full width
-    expect_status(bench, 20, 0, 16, kSlotBeyond, "slot 20");
+    expect_status(bench, 24, 0, 16, kSlotBeyond, "slot 24");
+    expect_status(bench, 20, 0, 16, kNotHeld, "slot 20, a ring slot not held");
     expect_status(bench, 0x20, 0, 16, kSlotBeyond, "slot 0x20, whose low five bits are 0");
     expect_status(bench, 0x100, 0, 16, kSlotBeyond, "slot 0x100");
     expect_status(bench, 0xFFFF, 0, 16, kSlotBeyond, "slot 0xffff");
-    expect_status(bench, 20, kSlotWords, 16, kSlotBeyond, "slot and range beyond");
+    expect_status(bench, 24, kSlotWords, 16, kSlotBeyond, "slot and range beyond");
+    expect_status(bench, 22, kSlotWords, 16, kNotHeld, "ring slot 22 and range beyond");
     expect_status(bench, 19, kSlotWords - 8, 16, kRangeBeyond, "range beyond slot 19");
     read_back(bench, clip, 19, kSlotWords - 16, 16, "the end of slot 19 after the refusals");
 

@@ -1,4 +1,4 @@
-// Pipe transport and clip sign-off runs
+// Pipe transport, clip sign-off and continuous session runs
 
 #include <fcntl.h>
 #include <unistd.h>
@@ -6,10 +6,14 @@
 #include <cerrno>
 #include <cstdio>
 #include <cstring>
+#include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
 #include "bench.h"
+#include "bvm/record.h"
+#include "bvm/regs.h"
 
 namespace top {
 namespace {
@@ -52,7 +56,6 @@ void print_answers(Bench& bench)
                     (unsigned long long)(r.done_cycle - r.issue_cycle));
         if (r.status != 0)
             continue;
-        check_against_memory(bench, r);
         words += r.clip_count;
         answer_words += r.words;
         cycles += answer;
@@ -68,7 +71,7 @@ void print_answers(Bench& bench)
 }
 
 // Serve the host of the other end of two named pipes until it closes its end
-void serve_pipe(Bench& bench)
+void serve_pipe(Bench& bench, bool clip)
 {
     const Options& options = bench.options();
     if (options.pipe_in.empty() || options.pipe_out.empty()) {
@@ -80,7 +83,7 @@ void serve_pipe(Bench& bench)
     bench.set_polling(false);
     bench.run_until([&] { return bench.host().idle(); }, 2000 * kUs, "the testbench's own commands to end");
     bench.run_for(20 * kUs);
-    bench.set_clip(true);
+    bench.set_clip(clip);
 
     // Open the host's pipe first, which releases the host's own open of it
     const int in = open(options.pipe_in.c_str(), O_RDONLY | O_NONBLOCK);
@@ -111,6 +114,7 @@ void serve_pipe(Bench& bench)
     std::vector<uint8_t> from_host;
     std::vector<uint16_t> words;
     uint64_t commands = 0;
+    size_t compared = bench.clip_answers().size();
     const uint64_t start = bench.cycles(kUsb);
     uint64_t polled = start;
     bool closed = false;
@@ -167,6 +171,13 @@ void serve_pipe(Bench& bench)
             readback.busy_edges += bench.sdram().busy_edges() - busy_at;
         }
         answering = open_now;
+
+        // Compare each granted answer with the SDRAM model while its slot still holds the frame
+        for (; compared < bench.clip_answers().size(); ++compared) {
+            const bvm_tb::Response& r = bench.host().response(bench.clip_answers()[compared]);
+            if (r.status == 0)
+                check_against_memory(bench, r);
+        }
 
         if (options.usb_cycle_limit != 0 && bench.cycles(kUsb) - start > options.usb_cycle_limit) {
             bench.error("the host did not close its pipe within " + std::to_string(options.usb_cycle_limit) +
@@ -228,7 +239,7 @@ void signoff_pipe(Bench& bench, const Geometry& geometry, uint32_t beside_count)
 {
     bench.bring_up(geometry);
     bench.wait_records(1, "the first continuous-mode frame record");
-    serve_pipe(bench);
+    serve_pipe(bench, true);
     bench.set_polling(true);
     readback_beside_replay(bench, 5, beside_count);
     if (bench.options().block_read_fault_slot >= 0 && bench.faulty_frames_seen() == 0)
@@ -239,6 +250,131 @@ void signoff_pipe(Bench& bench, const Geometry& geometry, uint32_t beside_count)
                 (unsigned long long)bench.sdram().block_reads(), (unsigned long long)bench.sdram().other_reads(),
                 (unsigned long long)bench.sdram().corrupted_reads());
     bench.check_end();
+}
+
+// Corrupt one word of the n-th marked frame, counted from 1, on the block reader's reads only. The word lies in
+// the middle of the frame, which the reader cannot have reached when the frame starts at the block, because it
+// runs ahead of the block by no more than the pixel FIFO.
+class MarkedFault {
+public:
+    MarkedFault(Bench& bench, unsigned target) : bench_(bench), target_(target) {}
+
+    void watch()
+    {
+        if (bench_.frame_starts() != starts_) {
+            starts_ = bench_.frame_starts();
+            const uint16_t tag = bench_.block_tag();
+            if ((tag >> 5 & 3) != 0 && ++marked_ == target_ && bench_.block_in_frame()) {
+                slot_ = tag & 0x1F;
+                word_ = bench_.geometry().width / 3 * bench_.geometry().height / 2;
+                bench_.corrupt_block_read(slot_, word_, 0x1);
+                armed_ = true;
+                bench_.note("block-read fault armed on word " + std::to_string(word_) + " of slot " +
+                            std::to_string(slot_) + " for marked frame " + std::to_string(marked_));
+            }
+        }
+
+        // Take the fault out once the frame has left the block, so that the next frame of the slot reads clean
+        if (armed_ && !bench_.block_in_frame()) {
+            bench_.corrupt_block_read(slot_, word_, 0);
+            armed_ = false;
+        }
+    }
+
+    unsigned target() const { return target_; }
+    unsigned slot() const { return slot_; }
+    uint32_t word() const { return word_; }
+
+private:
+    Bench& bench_;
+    unsigned target_;
+    uint64_t starts_ = 0;
+    unsigned marked_ = 0;
+    unsigned slot_ = 0;
+    uint32_t word_ = 0;
+    bool armed_ = false;
+};
+
+// Print what the testbench compared in a session, for the run script
+void print_session_counts(Bench& bench, size_t through_pipe)
+{
+    const std::vector<bvm::Record>& records = bench.matched_records();
+    const std::vector<int>& starts = bench.matched_starts();
+    unsigned frame_records = 0;
+    std::set<int> sources;
+    for (size_t i = 0; i < records.size(); ++i)
+        if (records[i].header().type == bvm::kTypeFrame) {
+            ++frame_records;
+            if (starts[i] >= 0)
+                sources.insert(bench.starts()[size_t(starts[i])].source);
+        }
+
+    // Require a compared frame record for every frame that reached the block whole
+    unsigned unchecked = 0;
+    for (const Processed& frame : bench.processed_frames())
+        if (!sources.count(frame.source) && unchecked++ < 4)
+            bench.error("source frame " + std::to_string(frame.source) +
+                        " reached the block whole, and no frame record of it was compared with the model");
+
+    // Count the marked grants and the holds
+    unsigned marked = 0;
+    for (const FrameStart& start : bench.starts())
+        marked += start.hold > 0;
+    unsigned held = 0, scored = 0, lost = 0;
+    for (const Hold& hold : bench.holds()) {
+        held += hold.held;
+        scored += hold.held && hold.scored;
+        lost += hold.lost;
+    }
+    std::printf("  figure session frames_whole %u frame_records %u map_records %zu records %zu "
+                "records_through_pipe %zu unchecked_frames %u\n",
+                bench.processed(), frame_records, records.size() - frame_records, records.size(), through_pipe,
+                unchecked);
+    std::printf("  figure session_holds marked %u held %u scored %u lost %u faulty_frames %llu\n", marked, held,
+                scored, lost, (unsigned long long)bench.faulty_frames_seen());
+}
+
+// Continuous session of the host tool through the pipe transport
+void session_pipe(Bench& bench, const Geometry& geometry)
+{
+    // Take out the fault that the option armed on a slot, and aim it at a marked frame instead
+    std::unique_ptr<MarkedFault> fault;
+    const int target = bench.options().block_read_fault_slot;
+    if (target >= 0) {
+        bench.corrupt_block_read(unsigned(target), 1000, 0);
+        if (target == 0)
+            bench.error("--block-read-fault names the marked frame from 1 in the session cases");
+        fault.reset(new MarkedFault(bench, unsigned(target)));
+        bench.on_core_edge([&] { fault->watch(); });
+    }
+
+    bench.bring_up(geometry);
+    bench.wait_records(1, "the first continuous-mode frame record");
+    const size_t before = bench.matched_records().size();
+    serve_pipe(bench, false);
+    const size_t through_pipe = bench.matched_records().size() - before;
+
+    // Read the block's drop counters past the host, then the rest of the records
+    bench.set_polling(true);
+    const uint32_t dropped_records = bench.read(bvm::reg::kDroppedRecords).data;
+    const uint32_t dropped_frames = bench.read(bvm::reg::kDroppedFrames).data;
+    std::printf("  figure session_drops dropped_records %u dropped_frames %u\n", dropped_records, dropped_frames);
+    if (dropped_records != 0)
+        bench.error("DROPPED_RECORDS reads " + std::to_string(dropped_records) + " after the session");
+    bench.check_end();
+    bench.drain("the records of the frame that ended last");
+    bench.on_core_edge(nullptr);
+
+    if (fault) {
+        if (bench.faulty_frames_seen() != 1)
+            bench.error("the planted block-read fault reached the block in " +
+                        std::to_string(bench.faulty_frames_seen()) + " frames, expected 1");
+        std::printf("  figure session_fault marked_frame %u slot %u word %u\n", fault->target(), fault->slot(),
+                    fault->word());
+    }
+    if (bench.sdram().unnoted_reads() != 0)
+        bench.error(std::to_string(bench.sdram().unnoted_reads()) + " SDRAM READs were not named by the controller");
+    print_session_counts(bench, through_pipe);
 }
 
 Geometry full_size()
@@ -260,6 +396,11 @@ RegisterCase signoff_full("signoff_pipe_full", [](Bench& b) {
     // about 95 source frames after it was recorded.
     b.keep_full_size_sources(128);
     signoff_pipe(b, full_size(), kSlotWords);
+}, false);
+RegisterCase session_small("session_pipe", [](Bench& b) { session_pipe(b, Geometry()); }, false);
+RegisterCase session_full("session_pipe_full", [](Bench& b) {
+    b.keep_full_size_sources(24);
+    session_pipe(b, full_size());
 }, false);
 
 }  // namespace

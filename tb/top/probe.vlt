@@ -22,7 +22,8 @@ public_flat_rd -module "bvm_trace" -var "pwrite"
 public_flat_rd -module "bvm_trace" -var "paddr"
 public_flat_rd -module "bvm_trace" -var "pwdata"
 
-// Let it watch the slot manager's held slots, so that a slot held by the writer and the reader at once fails the case
+// Let it watch the slot manager's held slots, so that a slot held by the writer and the reader at once, or the
+// slot out of the ring held by either, fails the case
 public_flat_rd -module "bvm_slot_manager" -var "writer_busy"
 public_flat_rd -module "bvm_slot_manager" -var "writer_slot"
 public_flat_rd -module "bvm_slot_manager" -var "reader_busy"
@@ -33,6 +34,7 @@ public_flat_rd -module "bvm_slot_manager" -var "in_continuous"
 public_flat_rd -module "bvm_slot_manager" -var "wr_decision"
 public_flat_rd -module "bvm_slot_manager" -var "wr_accept"
 public_flat_rd -module "bvm_slot_manager" -var "wr_slot"
+public_flat_rd -module "bvm_slot_manager" -var "out_index"
 
 // Let the link-loss checks see the USB bridge confirm a record's first word, its resets and its register
 // requests, and the FT600 clock monitor's verdict

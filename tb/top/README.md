@@ -26,15 +26,16 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Check | Rule |
 |---|---|
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
-| Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 22, and clip frames an attempt from 1 and a slot below 20, where slots of one attempt hold consecutive source frames. |
+| Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
 | Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is either lost, with a gap of one, or sent again whole as the first record after the link returns (see Link loss). |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
+| Held frames | See Held frames below. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
 
-The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
+The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
 
 ## Chain restart
 
@@ -100,7 +101,7 @@ The read-back cases record a clip of self-addressed frames, in which every 32-bi
 |---|---|
 | `readback_whole_and_partial` | the whole frames of slots 0 and 19, 700 words of slot 7 across a chunk end, 2 words across a chunk end, and all 691,200 words of slot 3 |
 | `readback_limits` | counts of 0 and 1, the last word, a range that ends at the slot end, count 0 at offset 691,200, count 513, then status 8 for one word beyond the end, a count of 691,201, an offset at the end, offset and count of 0xFFFFF, and a reserved bit in a2 and in a4. A read of one word and FPGA_ID must follow correctly |
-| `readback_refusals` | status 6 with no clip (also with the slot and range beyond), status 5 during the recording (also with the slot or range beyond), status 7 for slots 20, 0x20, 0x100 and 0xFFFF and for a slot and range beyond, status 8 for a range beyond slot 19, then grants in idle and continuous mode |
+| `readback_refusals` | status 6 with no clip (also with the slot and range beyond), status 5 during the recording (also with the slot or range beyond), status 7 for slots 24, 0x20, 0x100 and 0xFFFF and for a slot and range beyond, status 8 for a range beyond slot 19, status 9 for ring slots 20, 22 and 23 with nothing held (before the clip, during the recording and after it, also with the range beyond), then grants in idle and continuous mode |
 | `readback_during_replay` | a whole frame of slot 4 read back while the replay sends slot 4 to the block |
 | `cex_readback_granted_while_recording` | during a second recording, slots 0, 1 and 19 are refused with 5 once the new attempt has written slots 0 and 1 |
 | `cex_readback_request_delays_recording` | the host sends CLIP_READ without a pause during clip record. Every request is refused with 5 until the clip is complete, which must happen within 40 frames |
@@ -117,6 +118,8 @@ The bridge serves one command at a time, so the host cannot write MODE, or read 
 In the pipe cases the FT600 model serves another host through two named pipes, with 16-bit words in little-endian order as the host tool's `FileTransport` expects. The testbench reads the host's pipe every 32 `clk_usb` cycles, passes every whole command to the FT600 model with its own tag, and writes every word that the bridge sends into the other pipe. The model parses and checks the answers as for its own commands, so register accesses are compared with the model, records with the model's records and read-back words with the SDRAM model. A COMMIT or CONTROL write, and every command behind it, is held until the block is inside a frame, so that the frame it applies to is known. The case ends when the host closes its pipe or after `--usb-cycle-limit` cycles. It then prints a `figure clip_read` line for every CLIP_READ answer with its `clk_usb` cycles, and `figure readback_rate`, because the host tool cannot count cycles through a pipe. Afterwards the testbench itself reads slot 5 back beside an endless replay and prints `figure readback_beside_replay` with the SDRAM occupancy.
 
 `tb/top/run_signoff.sh` starts the testbench case and `python3 -m bvm_host signoff` side by side. A run passes only if the testbench passes and the sign-off reports `verdicts: agree 20`. The run with `--block-read-fault 7` corrupts bit 0 of word 1000 of slot 7 on the block reader's reads only, as the SDRAM model tells from the controller's command and transfer kind (`tb/top/probe.vlt`). The testbench takes that frame at the block as its source with that word changed, and the sign-off must report `agree 19, input mismatch 1` with the mismatch in slot 7.
+
+`tb/top/run_session.sh` runs the `session_pipe` case beside `python3 -m bvm_host session`, which holds frames in continuous mode, reads each held slot back and checks its records with the model. The testbench checks every record that the host receives, as in the other cases, and every CLIP_READ answer against the SDRAM model as the answer ends, while the slot is still held. After the host has closed its pipe, the testbench reads DROPPED_RECORDS and DROPPED_FRAMES, reads the remaining records itself, and prints `figure session` (frames whole at the block, frame and map records compared, frames with no compared frame record), `figure session_holds` (marked grants, holds held, scored and lost) and `figure session_drops`. In the session cases `--block-read-fault N` names the marked frame, counted from 1, rather than a slot. Bit 0 of the word in the middle of that frame is flipped on the block reader's reads only, from the frame's start at the block until it has left the block, because the reader runs ahead of the block by no more than the pixel FIFO. A run passes only if the testbench passes, at least three holds were marked and scored over at least nine frames, no record was lost or dropped, and the session reports every hold in agreement, or exactly one input mismatch on hold N with the fault.
 
 ### Link loss
 
@@ -148,17 +151,59 @@ The three counterexamples of the chain restart rule that the Murphi model finds 
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
 
+## Held frames
+
+The testbench derives the outcome of every hold from its own HOLD_REQUEST writes, the frames it sent and the rules of Held frames in the Frame store protocol document, never from HOLD_STATUS, HOLD_INFO or a probe. It follows the manager's side (level, number served, armed number, marked grant, held frame, read-back of the held slot and out slot) and the core side (HOLD_INFO and the frame behind HOLD_CRC) as two lists of states, each of which begins somewhere between two known core cycles.
+
+| Event | Core cycles in which the testbench places it |
+|---|---|
+| HOLD_REQUEST write | from its issue to 200 cycles after its answer |
+| Ring grant | from the later of the frame's end at the receiver and the point at which the block reached the last 4,096 pixels of the frame before it (or a core reset after that frame's start), to the frame's first pixel at the block |
+| End of a marked read (`rd_done`) | from the block's pixel N - 4,096 of the marked frame to its pixel N - 1,024 |
+| Marked read cut by a core reset | at the reset, when the block has taken fewer than N - 4,096 pixels of the frame |
+| SDRAM-domain reset | from the SOFT_RESET write's issue to 200 cycles after its answer. The level counts as delivered again once DOMAIN_STATUS shows the SDRAM initialized |
+| Read-back of the held slot | from the CLIP_READ's issue to its last word, or to the resync after a link loss |
+| Frame record of a marked frame | from the model's record to its arrival at the host |
+
+The bound of 1,024 pixels assumes that the reader, which fills the 3,072-pixel FIFO 2.6 times as fast as the block empties it, has sent the frame's last word by then. A write or a reset that falls where the order of two events is open fails the case with `undecidable hold`, and the cases are built so that none does. Their HOLD_REQUEST writes are made with the block between row 20 and the row 60 before the end of a continuous frame, as COMMIT writes are, and each waits until the number is held or lost before the next.
+
+| Check | Rule |
+|---|---|
+| Mark | w2 bits 14:13 of every record carry the derived number of its grant, and 0 for every other frame. Bits 12:8 carry the slot and bit 15 is 0. When the block starts a continuous frame, its slot must hold that source frame in the SDRAM model, and it must not be the derived out slot. |
+| HOLD_STATUS | Every read equals a derived state that the read may have seen, with the snapshot up to 200 core cycles old. While a number is armed, a marked grant that has not yet reached the block is also accepted with its frame number and slot left open, and within the end of a marked read so is the held state. |
+| HOLD_INFO, HOLD_CRC | Valid bit, number, slot and frame number as derived (the fields only when valid), and HOLD_CRC equal to the CRC-32 of the source frame's words. A write whose window meets that of a frame record leaves both uncompared until a later write, and the log says so. |
+| Frame numbers | Frame numbers run on with the source frames within one run, which an SDRAM-domain reset, a board reset or a planned disturbance starts afresh. The first number read in a run sets its base, and after a reset it must not exceed the frames begun since. |
+| CLIP_READ of slots 20 to 23 | Status 0 for the derived held slot with its range inside, 8 with the range beyond, and 9 for every other slot of the four. |
+| Verdict | The host works out each hold as the Interface document describes it (held or lost, HOLD_INFO valid with the same number and frame number, read-back CRC against HOLD_CRC, a model run on the read-back frame against the frame record and the max_vis of its map records), and its verdict must equal the derived one: agree for a frame held whose frame record reached the host, lost after an SDRAM-domain reset, and not scored otherwise. Every held frame that is read back must equal its source frame word for word. |
+| Slot manager | The writer and the block reader never hold the out slot (`out_index`, sampled at every `clk_sdram` edge). |
+
+| Case | What happens |
+|---|---|
+| `hold_three_in_a_row` | holds 1, 2 and 3 in continuous mode, each read back whole, signed off and released by the next |
+| `finding15_readback_modes` | slots 23 and 20 refused with 9 before any hold, then the held slot read back whole with no clip, during a recording (after three slots) and with a clip kept. A ring slot not held is refused with 9 and a range beyond the held slot with 8. Hold 2 is written in clip replay and must stay armed until continuous mode returns |
+| `finding16_level_changed_in_marked_read` | 2 written with the frame marked 1 in row 100: HOLD_STATUS must show the marked grant in flight with the level waiting, nothing is held under 1, and 2 marks and holds a later frame. Then 0 written while the frame marked 3 is read: nothing held or armed, and the slot of hold 2 stays spare |
+| `finding17_core_reset_cuts_marked_frame` | holds 1, 0 and 1, with a core reset in row 236 of the second marked frame, after the reader has read it whole. It must be held, not scored and read back whole, no record of it may reach the host, and hold 2 must then agree |
+| `finding17_core_reset_in_barrier` | a core reset aimed at the middle of the barrier of a marked frame, between its last pixel and its first record (2,543 core cycles after the last pixel with seed 1). Not scored, no record, then hold 2 agrees |
+| `finding18_sdram_reset_mid_readback` | an SDRAM-domain reset after half of a held frame has been read back. The rest is refused with 9, HOLD_STATUS shows hold 1 lost with the out slot back at 23, and hold 2 holds a frame stored after the reset, read back whole |
+| `hold_link_cut_mid_readback` | the FT600 clock and `clk_usb` stop for 100 us 9,000 words into the read-back of a held frame. The rest is asked for from the first missing offset, and the frame must then be whole and agree |
+| `hold_long_continuous` | outside CI (`make top-test-long`). PERSIST_THRESHOLD 33, a clean stretch of 320 frame records with a hold every 25 in which the counts of the ramp blocks reach 255 and stay there, then random holds (plain, with a link cut in the read-back, with a core reset in the marked read, with an SDRAM-domain reset halfway through the read-back), sync errors, core and video resets and link cuts with a record on its way to the host, until 380 frame records and every kind of event. It prints the frames, restarts, holds and verdicts. With seed 1 it ends after 412 frame records with 17 restarts and 22 holds (agree 15, not scored 5, lost 2), in about 9 minutes |
+
+The two `finding17_` cases and `hold_long_continuous` place their core resets by the block's rows, which the testbench watches on the pixel port.
+
 ## Running
 
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss`, one of `restart_clip_two_passes` and one of `readback_limits` with a planted fault each, which must all be caught by their own check |
-| `make top-test-signoff` | the sign-off at 240 x 240 through the pipe transport, once as it is and once with the block-read fault in slot 7, in CI |
+| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss`, one of `restart_clip_two_passes`, one of `readback_limits`, five of `hold_three_in_a_row`, one of `finding15_readback_modes` and one of `finding18_sdram_reset_mid_readback` with a planted fault each, which must all be caught by their own check |
+| `make top-test-long` | the `hold_long_continuous` case, outside CI, logged to `build/top/long.log` for the release report |
+| `make top-test-signoff` | the clip sign-off at 240 x 240 through the pipe transport, once as it is and once with the block-read fault in slot 7, then two continuous sessions of three holds, once as they are and once with the fault on the second marked frame, in CI |
+| `make top-test-session` | the two continuous sessions alone |
 | `make top-test-signoff-full` | the sign-off at 1920 x 1080 with the full-size testbench (`signoff_pipe_full`), outside CI, logged to `build/top/signoff-full.log` for the release report |
+| `make top-test-session-full` | a continuous session at 1920 x 1080 with three holds, each read back in requests of 65,536 words (`session_pipe_full`), outside CI, logged to `build/top/session-full.log` for the release report |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
-| `make top-test-mutants` | builds nine design copies, each with one frame-store rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
+| `make top-test-mutants` | builds sixteen design copies, each with one frame-store or hold rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
 | `make top-lint` | Verilator `-Wall` lint of `bvm_fpga` |
 
 You can run one case with `build/top/sim/top_tb CASE`, and list them with `--list`. The options are `--seed N` (source content, the first edge of each clock and the host's back-pressure), `--quiet`, `--load-tables` (load the default contrast table through the host at bring-up) and `--plant NAME`, which plants one fault for the self-test. The pipe cases take `--pipe-in PATH`, `--pipe-out PATH`, `--usb-cycle-limit N` and `--block-read-fault SLOT`, and are listed as outside CI because only `run_signoff.sh` can run them.
@@ -179,8 +224,15 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `undecidable` | every MODE write taken as leaving continuous mode at any time up to 20 s after it | undecidable restart |
 | `pass` | one word of slot 5 of the second pass changed after the model comparison | pass comparison |
 | `readback` | every read-back word expected from the source frame after the slot's own | read-back word check |
+| `hold_mark` | the derived number of every marked grant taken as the next one | hold mark in w2 |
+| `hold_status` | bit 30 of every derived HOLD_STATUS inverted | HOLD_STATUS |
+| `hold_crc` | bit 0 of the derived HOLD_CRC inverted | HOLD_CRC |
+| `hold_refusal` | a CLIP_READ of a ring slot not held expected with status 7, as in release 2.1 | CLIP_READ of slots 20 to 23 |
+| `hold_words` | the held frame's words expected from the source frame three after it | held frame word check |
+| `hold_verdict` | the derived verdict of every hold turned between agree and not scored | verdict |
+| `hold_numbering` | the run of frame numbers after a reset taken to start 8 frames later | frame numbers after a reset |
 
-The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manager.sv`, or from `bvm_frame_writer.sv` for the last one, into `build/top/mutants/`. A first run with `make -j3` takes about three minutes, most of it building.
+The copies for `make top-test-mutants` are made with `sed` into `build/top/mutants/`, from `bvm_frame_writer.sv` for the `writer-` copy, `bvm_frame_ctrl.sv` for the `block-` copies, `bvm_hold_monitor.sv` for the `monitor-` copy and `bvm_slot_manager.sv` for the others. A first run with `make -j3` takes about three minutes, most of it building.
 
 | Copy | Broken rule | Cases that must fail |
 |---|---|---|
@@ -192,7 +244,14 @@ The copies for `make top-test-mutants` are made with `sed` from `bvm_slot_manage
 | `stale-frame-counted` | a frame written across a mode change counts in the new attempt | `model_attempt_wrap_stale_done` |
 | `held-abort-kept` | an abort of a held clip frame does not restart the recording | `finding8_abort_at_clip_frame_7` |
 | `writer-loss-unreported` | the frame writer reports no frame lost while it holds no slot | `cex_lost_frame_restarts_recording`, `finding8_video_loss_with_replay` |
-| `attempt-cleared-by-sdram-reset` | an SDRAM-domain reset sets the recording attempt back to 0 | `clip_attempt_survives_resets` |
+| `attempt-cleared-by-sdram-reset` | an SDRAM-domain reset sets the recording attempt and the number served back to 0, because both are kept in one process | `clip_attempt_survives_resets`, `finding18_sdram_reset_mid_readback` |
+| `skip-continues-chain` | a continuous frame after a skipped ring frame continues the chain | `restart_continuous_skip`, `restart_continuous_abort` |
+| `slot-zero-continues-chain` | clip slot 0 continues the chain | `restart_clip_two_passes` |
+| `block-dropped-start-kept` | a start dropped while CONTROL.enable is 0 does not restart the block's chain | `finding11_disabled_continuous_frame`, `finding11_disabled_pass_boundary` |
+| `block-restart-bit-ignored` | the block ignores the restart bit of the pixel port | `restart_continuous_skip`, `restart_new_attempt_after_abort` |
+| `ring-takes-out-slot` | the writer may take the out slot, held or spare | `hold_three_in_a_row` |
+| `ring-readback-after-clip` | a CLIP_READ of slots 20 to 23 is decided after the clip statuses while no clip is complete | `finding15_readback_modes` |
+| `monitor-scores-at-last-pixel` | HOLD_INFO takes a marked frame at its last pixel rather than at the end of its frame record | `finding17_core_reset_in_barrier` |
 
 A copy of `bvm_reset_ctrl.sv` in which the USB PLL lock is part of the board reset again can be built and run the same way, although it is not in the `make top-test-mutants` list:
 
