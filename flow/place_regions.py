@@ -1,8 +1,8 @@
 # Placement regions for nextpnr (--pre-place)
 
 # Each interface unit is kept beside its bank and PLL, and the block takes the
-# columns left of the SDRAM and USB strip. A cell is held in the first region
-# whose prefix matches its name. The derivation of each rectangle is in the floorplan
+# columns left of the control strip and of the SDRAM and USB strip. A cell is
+# held in the first region whose prefix matches its name. The derivation of each rectangle is in the floorplan
 # document. Coordinates are nextpnr tiles (X 0 to 126, Y 0 to 95).
 REGIONS = [
     ("capture_left", (1, 66, 12, 93), (
@@ -19,12 +19,24 @@ REGIONS = [
     )),
     ("capture_mid", (56, 70, 64, 93), (
         "u_fpga.u_capture_stage_mid.",
+        # These two flops drive both edges of the die, so they sit halfway
+        "u_fpga.rst_video_TRELLIS_FF_Q",
+        "u_fpga.capture_flush_TRELLIS_FF_Q",
     )),
     ("sdram_right", (106, 47, 124, 93), (
         "u_fpga.u_capture_stage_far.",
         "u_fpga.u_capture_fifo.",
         "u_fpga.u_speed_bridge.",
-        "u_fpga.u_pixel_fifo.",
+        "u_fpga.u_pixel_fifo.wr_",
+        "u_fpga.u_pixel_fifo.mem",
+        "u_fpga.u_readback_fifo.wr_",
+        "u_fpga.u_readback_request.dst_",
+        "u_fpga.u_readback_request.toggle_sync",
+        "u_fpga.u_readback_request.toggle_seen",
+        "u_fpga.u_readback_request.toggle_delay",
+        "u_fpga.u_readback_request.toggle_late",
+        "u_fpga.u_readback_request.mirror",
+        "u_fpga.u_readback_request.take",
         "u_fpga.u_sdram_bundle.",
         "u_fpga.u_sdram_snapshot.",
         "u_fpga.flush_capture_read",
@@ -33,8 +45,18 @@ REGIONS = [
     ("usb_right", (106, 2, 124, 46), (
         "u_fpga.u_usb_bridge.",
         "u_fpga.u_result_fifo.",
+        "u_fpga.u_readback_fifo.",
+        "u_fpga.u_readback_request.",
     )),
-    ("block_middle", (2, 2, 104, 93), (
+    ("control", (96, 2, 105, 93), (
+        "u_fpga.u_apb_master.",
+        "u_fpga.u_apb_decoder.",
+        "u_fpga.u_fpga_regs.",
+        "u_fpga.u_trace.",
+        "u_fpga.u_unpacker.",
+        "u_fpga.u_pixel_fifo.",
+    )),
+    ("block_middle", (2, 2, 95, 93), (
         "u_fpga.u_block.",
     )),
 ]
@@ -59,10 +81,10 @@ for bel in ctx.getBels():
 for name, (x0, y0, x1, y1), _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# Synthesis names a flop or LUT after the net it drives. Where that net had no
-# name of its own, the cell's name is pieced together from a chain of other
-# cells and may start with another unit's prefix, so such cells are left to
-# the placer. Block RAMs and multipliers keep their instance names.
+# Synthesis names a flop, LUT or multiplier after the net it drives. Where
+# that net had no name of its own, the cell's name is pieced together from a
+# chain of other cells and may start with another unit's prefix, so such cells
+# are left to the placer. Block RAMs keep their instance names.
 MARKERS = ("_LUT4_", "_CCU2C_", "_TRELLIS_FF_", "_TRELLIS_DPR16X4_", "_DP16KD_", "_MULT18X18D_")
 
 
@@ -71,17 +93,64 @@ def named_by_its_own_net(cell_name):
     return sum(last.count(marker) for marker in MARKERS) <= 1
 
 
+# Hold every cell of the read-back FIFO, because its sides lie in two regions
+# and a level LUT left to the placer drifts toward the other side. A pieced name
+# starting with a side's prefix belongs to that side's clock.
+WHOLE_UNITS = ("u_fpga.u_readback_fifo.",)
+
+
 # Choose each cell's region by its name
 chosen = {}
 for cell_name, cell in ctx.cells:
     if str(cell.type) not in PLACED_TYPES:
         continue
-    if str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF") and not named_by_its_own_net(cell_name):
+    if (str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "MULT18X18D") and not named_by_its_own_net(cell_name)
+            and not cell_name.startswith(WHOLE_UNITS)):
         continue
     for name, _, prefixes in REGIONS:
         if cell_name.startswith(prefixes):
             chosen[cell_name] = name
             break
+
+# Give every cell of a carry chain one region, because the placer moves a
+# chain whole. The packer's feed-in cells carry no unit name. The region of
+# most held cells wins, and a chain with no held cell takes the region that
+# most of its cell names match.
+chain_next = {}
+for cell_name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
+        continue
+    for user in cell.ports["FCO"].net.users:
+        if str(user.port) == "FCI" and str(user.cell.type) == "TRELLIS_COMB":
+            chain_next[cell_name] = str(user.cell.name)
+chain_head = set(chain_next) - set(chain_next.values())
+
+chained = 0
+split_chains = 0
+for head in chain_head:
+    members = [head]
+    while members[-1] in chain_next:
+        members.append(chain_next[members[-1]])
+    votes = {}
+    for member in members:
+        if member in chosen:
+            votes[chosen[member]] = votes.get(chosen[member], 0) + 1
+    if not votes:
+        for member in members:
+            for name, _, prefixes in REGIONS:
+                if member.startswith(prefixes):
+                    votes[name] = votes.get(name, 0) + 1
+                    break
+    if not votes:
+        continue
+    if len(votes) > 1:
+        split_chains += 1
+    winner = max(votes, key=votes.get)
+    for member in members:
+        if chosen.get(member) != winner:
+            chosen[member] = winner
+            chained += 1
+print(f"place_regions: {chained} carry cells given the region of their chain, {split_chains} chains held in two regions")
 
 # A flop and the LUT on its data input share a slice, and the placer cannot
 # legalise the pair if they are held in two regions. A flop is named after its
@@ -123,6 +192,11 @@ for cell_name, name in chosen.items():
     ctx.constrainCellToRegion(cell_name, name)
     placed[name][str(ctx.cells[cell_name].type)] += 1
 print(f"place_regions: {moved} flop and LUT pairs brought into one region")
+free = 0
+for cell_name, cell in ctx.cells:
+    if str(cell.type) in PLACED_TYPES and cell_name not in chosen:
+        free += 1
+print(f"place_regions: {len(chosen)} cells held, {free} left to the placer")
 
 # Report each region's fill, and stop on an empty or overfull one
 print(f"place_regions: {'region':<13} {'X':>7} {'Y':>7} {'LUT4':>13} {'FF':>13} {'EBR':>7} {'MULT':>7}")

@@ -141,7 +141,7 @@ module bvm_async_fifo #(
         if (wr_take)
             mem[wr_bin[A-1:0]] <= wr_data;
 
-    assign wr_level = wr_bin - gray_to_bin(wr_rd_gray);
+    assign wr_level = wr_bin - wr_rd_bin;
     assign wr_other_in_reset = wr_ack;
 
     // Register the open flag from the same next state as the ready flop, so

@@ -62,7 +62,7 @@ module bvm_usb_bridge (
     localparam logic [15:0] END_WORD           = 16'h5AA5;
     localparam logic [15:0] CHUNK_MARK         = 16'hC33C;
     localparam logic [3:0]  ENTRY_HEADER       = 4'h1;
-    localparam logic [15:0] LAST_CLIP_SLOT     = 16'd19;
+    localparam logic [15:0] LAST_SLOT          = 16'd23;
     localparam logic [20:0] SLOT_WORDS         = 21'd691200;
 
     // Move words at the pins
@@ -137,14 +137,30 @@ module bvm_usb_bridge (
             held_header_valid <= 1'b0;
         end else if (prefetch_pop) begin
             if (fifo_sor) begin
-                held_frame        <= fifo_data;
                 held_frame_valid  <= 1'b1;
                 held_header_valid <= 1'b0;
             end else if (held_frame_valid) begin
-                held_header       <= fifo_data;
                 held_header_valid <= 1'b1;
             end
         end
+    end
+
+    // Copy a popped word into the held words one cycle later, so that the
+    // FIFO's block RAM output reaches only the valid flags. A record is taken
+    // two cycles after its header at the earliest, and the length read in
+    // between comes from the copy's source.
+    logic [31:0] popped_word;
+    logic        frame_pending, header_pending;
+
+    always_ff @(posedge clk_usb) begin
+        popped_word    <= fifo_data;
+        frame_pending  <= !rst_board && !first_taken && prefetch_pop && fifo_sor;
+        header_pending <= !rst_board && !first_taken && prefetch_pop && !fifo_sor && held_frame_valid;
+
+        if (frame_pending)
+            held_frame <= popped_word;
+        if (header_pending)
+            held_header <= popped_word;
     end
 
     // Sequence the commands
@@ -205,7 +221,7 @@ module bvm_usb_bridge (
     logic [13:0] record_words, record_cost;
     logic        record_fits;
 
-    assign record_length = held_header[11:0];
+    assign record_length = header_pending ? popped_word[11:0] : held_header[11:0];
     assign record_words  = {1'b0, record_length, 1'b0} + 14'd2;
 
     // Compare one cycle ahead of the decision to keep the adder off the
@@ -253,7 +269,7 @@ module bvm_usb_bridge (
     // Form the flags in two register steps while the sequencer waits, so that
     // neither the 21-bit sum nor its compare reaches an enable
     always_ff @(posedge clk_usb) begin
-        slot_beyond  <= argument[0] > LAST_CLIP_SLOT;
+        slot_beyond  <= argument[0] > LAST_SLOT;
         range_sum    <= {1'b0, request_offset} + {1'b0, request_count};
         range_beyond <= argument[2][15:4] != '0 || argument[4][15:4] != '0 || range_sum > SLOT_WORDS;
     end
@@ -281,6 +297,28 @@ module bvm_usb_bridge (
             clip_cut <= 1'b0;
     end
 
+    // Stage each read-back entry
+    //
+    // The FIFO's block RAM output reaches only these flops. The stage drops
+    // its entry whenever the FIFO is not open, as the FIFO itself does in its
+    // reset exchange.
+    logic        entry_loaded, entry_valid, entry_pop;
+    logic [35:0] entry;
+
+    assign entry_valid   = entry_loaded && send_open;
+    assign rb_fifo_ready = !rst_usb && (!entry_loaded || entry_pop);
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb || !send_open)
+            entry_loaded <= 1'b0;
+        else if (rb_fifo_ready)
+            entry_loaded <= rb_fifo_valid;
+    end
+
+    always_ff @(posedge clk_usb)
+        if (rb_fifo_ready)
+            entry <= rb_fifo_data;
+
     // Take the header with the command's tag and drop every other entry
     logic        header_take, header_taken, header_granted;
     logic [3:0]  clip_status;
@@ -289,8 +327,8 @@ module bvm_usb_bridge (
     logic        clip_granted;
     logic [15:0] clip_r0;
 
-    assign header_take = state[CMD_CLIP_WAIT] && !header_taken && !clip_cut && rb_fifo_valid
-                      && rb_fifo_data[35:32] == ENTRY_HEADER && rb_fifo_data[31:24] == tag;
+    assign header_take = state[CMD_CLIP_WAIT] && !header_taken && !clip_cut && entry_valid
+                      && entry[35:32] == ENTRY_HEADER && entry[31:24] == tag;
 
     always_ff @(posedge clk_usb) begin
         if (rst_usb)
@@ -305,10 +343,10 @@ module bvm_usb_bridge (
     // the tag compare drives only header_taken
     always_ff @(posedge clk_usb) begin
         if (!header_taken) begin
-            clip_status    <= rb_fifo_data[23:20];
-            header_granted <= rb_fifo_data[23:20] == STATUS_OK;
-            clip_attempt   <= rb_fifo_data[15:8];
-            clip_slot      <= rb_fifo_data[4:0];
+            clip_status    <= entry[23:20];
+            header_granted <= entry[23:20] == STATUS_OK;
+            clip_attempt   <= entry[15:8];
+            clip_slot      <= entry[4:0];
         end
     end
 
@@ -342,14 +380,14 @@ module bvm_usb_bridge (
 
     // Pop the first entry of a chunk with its last header word, and each
     // later one with the high half before it
-    assign clip_data  = rb_fifo_valid && !clip_cut;
+    assign clip_data  = entry_valid && !clip_cut;
     assign chunk_sent = state[CMD_SEND] && send_done && after_send[CMD_CLIP_FETCH];
     assign clip_pop   = clip_data && (chunk_sent || state[CMD_CLIP_FETCH]
                                       || (state[CMD_CLIP_HIGH] && tx_room && body_more));
     assign chunk_load = chunk_follows && (state[CMD_CLIP_CHUNK] || (state[CMD_CLIP_CHECK] && tx_room));
 
     // Drop entries until the header is taken, then take only answer words
-    assign rb_fifo_ready = !rst_usb && (!header_taken || clip_pop);
+    assign entry_pop = !header_taken || clip_pop;
 
     assign rx_pop   = (state[CMD_OPCODE] || state[CMD_ARGUMENT]) && rx_valid;
 
@@ -439,7 +477,7 @@ module bvm_usb_bridge (
         state_next[CMD_CLIP_CHUNK] = state[CMD_SEND] && send_done && after_send[CMD_CLIP_CHUNK];
 
         state_next[CMD_CLIP_FETCH] = (chunk_sent && !clip_data)
-                                  || (state[CMD_CLIP_FETCH] && !rb_fifo_valid && !clip_cut)
+                                  || (state[CMD_CLIP_FETCH] && !entry_valid && !clip_cut)
                                   || (state[CMD_CLIP_HIGH] && tx_room && body_more && !clip_data);
 
         state_next[CMD_CLIP_LOW] = clip_pop || (state[CMD_CLIP_LOW] && !tx_room);
@@ -703,8 +741,8 @@ module bvm_usb_bridge (
             // Select the source by op, which is steady, so that the pop
             // decision only enables the load
             if (body_pop || clip_pop) begin
-                body_low  <= op_clip ? rb_fifo_data[15:0] : fifo_data[15:0];
-                body_high <= op_clip ? rb_fifo_data[31:16] : fifo_data[31:16];
+                body_low  <= op_clip ? entry[15:0] : fifo_data[15:0];
+                body_high <= op_clip ? entry[31:16] : fifo_data[31:16];
                 body_left <= body_left - 1'b1;
             end
         end

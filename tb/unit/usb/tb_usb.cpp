@@ -93,6 +93,7 @@ struct StandinConfig {
     unsigned burst_gap_max = 16;   // extra cycles after each 64-word burst
     uint8_t forced_status = 0;     // 5 plays a recording, 6 a store without a clip
     uint8_t attempt = 0x3C;
+    int held_slot = -1;            // the ring slot 20 to 23 that holds a frame, -1 for none
     bool invalidate_on_reset = false;
     unsigned foreign_words = 0;    // with foreign, a header of another tag and this many words go first
     bool foreign = false;
@@ -100,9 +101,10 @@ struct StandinConfig {
 };
 
 // Read-back reader and slot manager stand-in on clk_sdram. It takes requests
-// from the crossing, decides them in the order 5, 6, 7, 8, writes the header
-// and then the slot's words, and stops an answer when the FIFO's reset
-// exchange closes its write side.
+// from the crossing, decides slots 20 to 23 first (held, 8 or 9) and every
+// other slot in the order 5, 6, 7, 8, writes the header and then the slot's
+// words, and stops an answer when the FIFO's reset exchange closes its write
+// side.
 class ReadbackStandin {
   public:
     void configure(const StandinConfig& config) {
@@ -190,11 +192,14 @@ class ReadbackStandin {
     };
 
     void start(ReadbackRequest& request) {
-        uint8_t status = config_.forced_status ? config_.forced_status
+        bool ring_slot = !request.slot_beyond && request.slot >= 20;
+        uint8_t status = ring_slot ? (request.slot != config_.held_slot ? 9 : request.range_beyond ? 8 : 0)
+                       : config_.forced_status ? config_.forced_status
                        : !clip_valid_          ? 6
                        : request.slot_beyond   ? 7
                        : request.range_beyond  ? 8
                                                : 0;
+        uint8_t attempt = ring_slot ? 0 : config_.attempt;
         request.status = status;
         plan_.push_back(Segment{Kind::Delay, 0, 0, 0, config_.header_delay});
         if (config_.foreign) {
@@ -204,7 +209,7 @@ class ReadbackStandin {
             if (config_.foreign_words)
                 plan_.push_back(Segment{Kind::Words, 0, 64u + request.slot, request.offset, config_.foreign_words});
         }
-        plan_.push_back(Segment{Kind::Header, header_entry(request.tag, status, config_.attempt, request.slot), 0, 0, 0});
+        plan_.push_back(Segment{Kind::Header, header_entry(request.tag, status, attempt, request.slot), 0, 0, 0});
         if (status == 0 && request.count) {
             plan_.push_back(Segment{Kind::Delay, 0, 0, 0, config_.data_delay});
             plan_.push_back(Segment{Kind::Words, 0, request.slot, request.offset, request.count});
@@ -1064,8 +1069,8 @@ void test_fpga_registers(Bench& bench) {
 
     // Errors
     struct Bad { uint16_t address; bool write; };
-    for (Bad item : {Bad{0x8000, true}, Bad{0x801C, true}, Bad{0x8034, false}, Bad{0x80FC, false},
-                     Bad{0x8200, false}, Bad{0x8FFC, true}, Bad{0x9000, false}, Bad{0x1000, false},
+    for (Bad item : {Bad{0x8000, true}, Bad{0x801C, true}, Bad{0x803C, false}, Bad{0x8038, true},
+                     Bad{0x80E0, true}, Bad{0x80FC, false}, Bad{0x8200, false}, Bad{0x8FFC, true}, Bad{0x9000, false}, Bad{0x1000, false},
                      Bad{0x4000, true}, Bad{0x8002, false}, Bad{0x0006, true}, Bad{0xFFFC, false}}) {
         uint8_t got = 0xFF;
         if (item.write) got = write_register(bench, item.address, 0x12345678);
@@ -1763,9 +1768,17 @@ void test_short_txe_detected(Bench& bench) {
     bench.host().allow_short_txe(false);
     bench.host().configure(Ft600Config());
 
-    // Drop the broken response so that the cases after this one start framed
+    // Drop the broken response so that the cases after this one start framed.
+    // A pulse can also hide the first word's confirmation, and the bridge then
+    // waits for it until a link reset.
     Check settle("");
-    resync(bench, settle, "after the broken stream");
+    if (resync(bench, settle, "after the broken stream") < 0) {
+        std::printf("  bridge still waiting for a first-word confirmation, link reset\n");
+        bench.set_link_reset(true);
+        bench.run_usb(40);
+        bench.set_link_reset(false);
+        check.expect(resync(bench, settle, "after the link reset") >= 0, "FPGA_ID unanswered after the link reset");
+    }
     bench.host().clear_errors();
     check.finish();
 }
@@ -2104,11 +2117,19 @@ void test_clock_stop_transmit(Bench& bench) {
 unsigned clip_answer_words(uint32_t count) { return 2 + 5 * ((count + 511) / 512) + 2 * count; }
 
 // Flags that the bridge must form from the command words at full width
-bool expect_slot_beyond(uint16_t slot) { return slot > 19; }
+bool expect_slot_beyond(uint16_t slot) { return slot > 23; }
 
 bool expect_range_beyond(uint32_t offset, uint32_t count) {
     if ((offset >> 20) != 0 || (count >> 20) != 0) return true;
     return offset + count > kSlotWords;
+}
+
+// Status of a CLIP_READ with a valid clip and no recording. Slots 20 to 23 are
+// decided first, by the held slot.
+uint8_t expect_status(uint16_t slot, uint32_t offset, uint32_t count, int held_slot = -1) {
+    if (expect_slot_beyond(slot)) return 7;
+    if (slot >= 20 && slot != held_slot) return 9;
+    return expect_range_beyond(offset, count) ? 8 : 0;
 }
 
 // Wait until the answer ends, or until no word has come for the host's time-out
@@ -2335,28 +2356,54 @@ void test_clip_refusals(Bench& bench) {
         {4, 1u << 20 | 1, 0, 8, "a2 bit 4 set, count 0"},
         {4, 0, 1u << 20 | 1, 8, "a4 bit 4 set"},
         {4, 0, 0x80000000u | 16, 8, "a4 bit 15 set"},
-        {20, 0, 16, 7, "slot 20"},
+        {24, 0, 16, 7, "slot 24"},
         {0x0020, 0, 16, 7, "slot 32, which is 0 at five bits"},
         {0x8013, 0, 16, 7, "slot 19 with bit 15 set"},
+        {0x8014, 0, 16, 7, "slot 20 with bit 15 set"},
         {0xFFFF, 0, 16, 7, "slot 0xFFFF"},
-        {20, kSlotWords, 1, 7, "slot and range beyond"},
+        {24, kSlotWords, 1, 7, "slot and range beyond"},
+        {20, 0, 16, 9, "slot 20, none held"},
+        {23, kSlotWords, 1, 9, "slot 23, none held, range beyond"},
         {19, 0, 16, 0, "slot 19"},
     };
     for (const Refusal& refusal : refusals)
         clip_and_next(bench, check, refusal.slot, refusal.offset, refusal.count, refusal.status, refusal.what);
 
-    // Recording in force and no valid clip
+    // Recording in force and no valid clip. The slot manager decides slots 20
+    // to 23 ahead of both.
     config.forced_status = 5;
     bench.standin().configure(config);
     clip_and_next(bench, check, 3, 0, 16, 5, "recording");
-    clip_and_next(bench, check, 20, kSlotWords, 1, 5, "recording, slot and range beyond");
+    clip_and_next(bench, check, 24, kSlotWords, 1, 5, "recording, slot and range beyond");
+    clip_and_next(bench, check, 22, 0, 16, 9, "recording, slot 22, none held");
     config.forced_status = 6;
     bench.standin().configure(config);
     clip_and_next(bench, check, 3, 0, 16, 6, "no valid clip");
     config.forced_status = 0;
     bench.standin().configure(config);
     clip_and_next(bench, check, 3, 0, 16, 0, "clip valid again");
-    std::printf("  %zu refusals by range and slot, 5 and 6 from the slot manager, each followed by a framed REG_READ\n",
+
+    // A held ring slot is granted whatever the clip state
+    config.held_slot = 21;
+    const Refusal held[] = {
+        {21, 1000, 600, 0, "held slot 21"},
+        {21, kSlotWords - 100, 101, 8, "held slot 21, range beyond"},
+        {20, 0, 16, 9, "slot 20 beside held 21"},
+        {23, 0, 16, 9, "slot 23 beside held 21"},
+    };
+    for (uint8_t forced : {uint8_t(0), uint8_t(5), uint8_t(6)}) {
+        config.forced_status = forced;
+        bench.standin().configure(config);
+        for (const Refusal& refusal : held) {
+            std::string what = std::string(refusal.what) + (forced == 5 ? ", recording" : forced == 6 ? ", no clip" : "");
+            clip_and_next(bench, check, refusal.slot, refusal.offset, refusal.count, refusal.status, what.c_str());
+        }
+    }
+    config.forced_status = 0;
+    config.held_slot = -1;
+    bench.standin().configure(config);
+    std::printf("  %zu refusals by range and slot, 5 and 6 from the slot manager, slots 20 to 23 with and "
+                "without a held slot, each followed by a framed REG_READ\n",
                 sizeof refusals / sizeof refusals[0] - 1);
     check_requests(bench, check, "refusals");
     check.host_clean(bench.host());
@@ -2763,7 +2810,7 @@ void test_clip_drops_stale_entries(Bench& bench) {
     bench.standin().configure(config);
     clip_and_next(bench, check, 9, 1000, 700, 0, "behind a granted header of another tag");
     clip_and_next(bench, check, 9, 5000, 0, 0, "count 0 behind a granted header of another tag");
-    clip_and_next(bench, check, 20, 0, 16, 7, "refusal behind a granted header of another tag");
+    clip_and_next(bench, check, 24, 0, 16, 7, "refusal behind a granted header of another tag");
     config.foreign_status = 6;
     config.foreign_words = 0;
     bench.standin().configure(config);
@@ -2900,7 +2947,7 @@ void test_clip_mixed_traffic(Bench& bench) {
     uint64_t words = 0;
     for (const Clip& clip : clips) {
         const Response& response = bench.host().response(clip.id);
-        uint8_t status = expect_slot_beyond(clip.slot) ? 7 : expect_range_beyond(clip.offset, clip.count) ? 8 : 0;
+        uint8_t status = expect_status(clip.slot, clip.offset, clip.count);
         check.expectf(response.done, "slot %u at %u, %u words: unanswered after %u words", clip.slot, clip.offset,
                       clip.count, response.words);
         check.expectf(!response.done || response.status == status, "slot %u at %u, %u words: status %u, expected %u",

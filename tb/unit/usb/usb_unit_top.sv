@@ -282,7 +282,9 @@ module usb_unit_top (
         .frames_read     (counter_base + 32'd3),
         .store_status    (counter_base + 32'd4),
         .domain_status,
-        .crc_write (1'b0), .crc_value (32'h0), .crc_info (32'h0)
+        .crc_write (1'b0), .crc_value (32'h0), .crc_info (32'h0),
+        .hold_request (), .hold_status (counter_base + 32'd5),
+        .hold_scored (1'b0), .scored_crc (32'h0), .scored_info (32'h0)
     );
 
     block_apb_model block_model (
