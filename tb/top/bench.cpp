@@ -2895,8 +2895,7 @@ void Bench::check_hold_core(uint16_t addr, uint32_t value, uint64_t issued)
     }
     const auto candidates = seen(core_steps_, issued, cycles_[kCore]);
     std::string derived;
-    for (const HoldStep<HoldCore>* step : candidates) {
-        const HoldCore& c = step->state;
+    auto matches = [&](const HoldCore& c, const std::string& what, bool single) {
         uint32_t want = 0, mask = 0xFFFFFFFFu;
         if (addr == kHoldInfo) {
             if (!c.valid) {
@@ -2911,10 +2910,10 @@ void Bench::check_hold_core(uint16_t addr, uint32_t value, uint64_t issued)
         } else if (c.crc_start >= 0) {
             const std::shared_ptr<Image> image = source_image(starts_[size_t(c.crc_start)].source);
             const int k = hold_of_start(c.crc_start);
-            const std::shared_ptr<Image> kept = k >= 0 && holds_[size_t(k)].frame ? holds_[size_t(k)].frame : image;
+            std::shared_ptr<Image> kept = k >= 0 && holds_[size_t(k)].frame ? holds_[size_t(k)].frame : image;
             if (!kept) {
                 note("HOLD_CRC " + hex(value) + " not compared: the source frame is no longer kept");
-                return;
+                return true;
             }
             // The CRC covers the words as the block received them, with a planted block-read fault
             std::vector<uint32_t> words = packed_words(*kept);
@@ -2924,11 +2923,31 @@ void Bench::check_hold_core(uint16_t addr, uint32_t value, uint64_t issued)
             want = crc32(words) ^ (options_.plant == "hold_crc" ? 1u : 0u);
         }
         if ((value & mask) == (want & mask)) {
-            if (addr == kHoldInfo && c.valid && mask != 0xFFFFFFFFu && candidates.size() == 1)
+            if (addr == kHoldInfo && c.valid && mask != 0xFFFFFFFFu && single)
                 calibrate(c.start, value & 0xFFFF);
-            return;
+            return true;
         }
-        derived += " " + hex(want) + (mask != 0xFFFFFFFFu ? " in mask " + hex(mask) : "") + " after " + step->what + ";";
+        derived += " " + hex(want) + (mask != 0xFFFFFFFFu ? " in mask " + hex(mask) : "") + " after " + what + ";";
+        return false;
+    };
+    for (const HoldStep<HoldCore>* step : candidates)
+        if (matches(step->state, step->what, candidates.size() == 1))
+            return;
+
+    // The frame record of a marked frame can have ended on the result port before the host has received it. The
+    // model sends its records before the design does, so such a record is still waiting among the expected ones.
+    for (const Expected& e : expected_) {
+        if (e.start < 0 || e.record.header().type != kTypeFrame || starts_[size_t(e.start)].hold <= 0 ||
+            core_last_write_high_ >= e.core_cycle)
+            continue;
+        HoldCore c = core_side_;
+        c.valid = true;
+        c.start = e.start;
+        c.number = unsigned(starts_[size_t(e.start)].hold);
+        c.crc_start = e.start;
+        if (matches(c, "frame record of source frame " + std::to_string(starts_[size_t(e.start)].source) +
+                           " on its way to the host", false))
+            return;
     }
     if (hold_reports_++ < 8)
         error(name + " reads " + hex(value) + ", derived" + derived);
