@@ -477,4 +477,4 @@ continuous mode before they were built.
      - minor
      - The release 2.1 model keeps its ring of three, because the ring rules do not change. The hold is checked in a second model of continuous mode alone, and each model states what it leaves out (Frame store protocol, Hold model).
      - make model, both models, each within five minutes
-     - STATUS_19
+     - passes in the release 2.2 run (Release 2.2 run record): the frame-store model 27,150,264 states in 198 s and the hold model 2,860,060 states in 16 s, run alone, with every planted bug of both caught (28 verifiers). With the machine shared the frame-store model took 180 s to 290 s, so it has little room left

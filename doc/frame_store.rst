@@ -961,8 +961,9 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
      - 1,519,132 to 3,250,348
      - 10 to 35
 
-The frame-store design run took 181 s and 197 s when the read-back client was
-added. With the machine shared by other builds it now takes 180 s to 290 s, which
+In the release 2.2 run, with the models run alone, the frame-store design run
+took 198 s and the hold design run 16 s. The frame-store design run took 181 s
+and 197 s when the read-back client was added. With the machine shared by other builds it now takes 180 s to 290 s, which
 leaves little of the five minutes. The search takes 100 s to 150 s of this on 15
 threads and the liveness pass the rest on one thread. A larger initial state set
 (``--set-capacity``) did not shorten it (240 s and 257 s).

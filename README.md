@@ -10,21 +10,21 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 2.1. It builds the whole prototype: capture, the speed bridge in
+This is release 2.2. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
 score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
 clock monitor and its late-beat check, and the trace buffer. Every pooling unit
 reports a second percentile and keeps a temporal persistence count per block
-(release 2.0). Against release 2.0 the host can read a recorded clip back over the
-USB in chunks of 512 SDRAM words with their own check words, the unpacker keeps a
-CRC-32 of every clip frame that it passed to the block, and the host tool signs a
-clip off: it records a clip, reads the replay's records and the 20 frames, runs
-the model on exactly those frames and reports input and arithmetic mismatches
-apart. Every release figure comes from one run of `make release` on a clean clone
-of commit 0a60ad9, recorded in `runs/release-2.1.md`. Later commits change
-documents, run records and the speed bridge's unit testbench, which now gives up
-the later read-backs of a run once one answer has not ended, so that a planted
-fault fails in minutes.
+(release 2.0), and the host can read a recorded clip back and sign it off against
+the model (release 2.1). Against release 2.1 the host can hold one scored frame of
+continuous mode at a time in a fourth ring slot, read it back while the ring runs
+on and check its records against the model, so that a long continuous session is
+signed off by sampling without stopping the scoring. The host tool's `session`
+command does this, and a second Murphi model checks the hold. The USB bridge and
+the placement regions were reworked to take back the clock margins. The block RTL
+did not change. Every release figure comes from one run of `make release` on a
+clean clone of commit 2f2bfe4, recorded in `runs/release-2.2.md`. Later commits
+change documents and run records only.
 
 ## Layout
 
@@ -59,11 +59,11 @@ the lines of each target together. A plain `make test` runs the same checks one
 after another.
 
 The suite lints the design, runs the model's unit tests and its mutants, the library,
-capture, slot manager, SDRAM, USB and unpacker unit tests, the formal checks of the
+capture, slot manager, SDRAM, USB, unpacker and hold monitor unit tests, the formal checks of the
 library FIFOs, of the read-back request crossing and of the USB word confirmation,
 the host tool's tests, the block testbench in both wrapper views, the top-level
-testbench on short frames, the clip sign-off at 240 x 240 through the top-level
-testbench (`make top-test-signoff`), the
+testbench on short frames, the clip sign-off and two continuous sessions with held
+frames at 240 x 240 through the top-level testbench (`make top-test-signoff`), the
 planted-fault selftests of the routed-design checks and of the I/O budget script,
 synthesizes the whole design, packs it for the device, checks the constraints and
 runs the planted-bug table. Outputs go under `build/`.
@@ -76,13 +76,15 @@ The full-size runs are outside CI:
 | `make top-test-full` | 1920 x 1080 through capture, SDRAM and block, two processed frames, bit-exact |
 | `make top-test-clip` | a 20-frame 1080p60 clip recorded with the replay running and replayed twice, bit-exact, with SDRAM occupancy and replay rate |
 | `make top-test-signoff-full` | the host tool's clip sign-off at 1920 x 1080 through the top-level testbench's pipe transport: a 20-frame clip recorded, replayed, read back and compared with the model, with the read-back rate and the SDRAM occupancy beside the replay |
+| `make top-test-session-full` | the host tool's continuous session at 1920 x 1080 through the pipe transport: three holds over at least nine scored frames, each held frame read back in requests of 65,536 words, every record checked by the testbench against the model |
+| `make top-test-long` | a long continuous run at 240 x 240: a clean stretch in which persistence counts reach and hold 255, then random holds, read-backs, link cuts, video faults and domain resets, every record compared with the model |
 | `make block-test-full` | a 1920 x 1080 frame through the block in both wrapper views |
 | `make pnr-seeds` | place and route on seeds 1 to 4 (`make -j4` runs them side by side); `make pnr-release` runs them all and stops only on the committed seed |
 | `make crossing-check`, `make hold-report` | routed delay of every clock crossing against its bound, and the worst hold slack per clock, from each seed's routed design |
 | `make coverage` | line coverage of the top-level and block testbenches, merged |
 | `make gate-smoke` | the top-level smoke case on the synthesized netlist, compared with the RTL |
 | `make four-state`, `make pin-smoke` | four-state Icarus runs after reset: the core level, and `bvm_top` with its PLLs and I/O cells |
-| `make model` | the Murphi frame-store model (needs Debian's rumur) |
+| `make model` | the two Murphi models, of the frame store and of the hold in continuous mode, each with its planted bugs (needs Debian's rumur) |
 | `make bitstream` | the bitstream of the committed seed (2) |
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
 | `make block-growth` | the block synthesized with its hierarchy kept, from this tree and from release 1.2, and every unit's growth against the 10% limit |
@@ -93,58 +95,65 @@ The full-size runs are outside CI:
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 2.1 is `runs/release-2.1.md`, one `make -j8 release` on a clean clone
-of commit 0a60ad9. Figures that release 2.1 did not measure again name the earlier
+used. Release 2.2 is `runs/release-2.2.md`, one `make -j8 release` on a clean clone
+of commit 2f2bfe4. Figures that release 2.1 did not measure again name the earlier
 run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 
 | Target | Required | Figure | Run | Commit |
 |---|---|---|---|---|
-| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 24.05 frames/s of capacity at 50 MHz | `runs/release-2.1.md` | 0a60ad9 |
-| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records equal to the model, the second pass equal to the first in 20 of 20 frames; replay 23.87 frames/s at the block | `runs/release-2.1.md` | 0a60ad9 |
-| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%); the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-2.1.md` | 0a60ad9 |
-| Clip sign-off on the board's data path | every record of a 20-frame 1080p clip matched against the model run on the frames read back, input and arithmetic faults told apart | met in simulation: the host tool's sign-off through the top-level testbench's pipe transport reported `verdicts: agree 20` at 1920 x 1080 (13,824,000 words read back) and at 240 x 240; with one word corrupted on the block's read of slot 7 only it reported `agree 19, input mismatch 1` with the mismatch in slot 7 | `make top-test-signoff-full`, `runs/release-2.1.md`; `make top-test-signoff` | 0a60ad9 |
-| Read-back rate and SDRAM use | the FT600's 200 MB/s beside the replay, 72% of 372 MB/s | 1.000 USB words per `clk_usb` cycle with the FT600 never stalling (unit case `clip_read_rate`), 200.0 MB/s beside continuous mode with 61.0% of bus cycles (speed bridge unit testbench); at top level 0.279 SDRAM words per cycle under the host's 10% TXE# back-pressure, and 33.46% data occupancy beside the replay at that rate (known issue 30) | `make usb-test`, `make sdram-test`, `runs/release-2.1.md` | 6d73917, 0a60ad9 |
+| Scored rate at 1080p60 | 20 frames/s, every third frame | 20 frames/s scored with five scales, bit-exact; 24.05 frames/s of capacity at 50 MHz | `runs/release-2.2.md` | 2f2bfe4 |
+| Clip mode at full size | 20 consecutive frames recorded and replayed, no frame lost | 20 frames in one attempt with the replay running, replayed twice, 240 records equal to the model, the second pass equal to the first in 20 of 20 frames; replay 23.87 frames/s at the block | `runs/release-2.2.md` | 2f2bfe4 |
+| SDRAM bandwidth, clip record with replay | about 60% of 372 MB/s | 231.9 MB/s (62.3%); the reader ran at the block's full rate, where the specification's 221 MB/s assumes every third frame | `runs/release-2.2.md` | 2f2bfe4 |
+| Clip sign-off on the board's data path | every record of a 20-frame 1080p clip matched against the model run on the frames read back, input and arithmetic faults told apart | met in simulation: `verdicts: agree 20` at 1920 x 1080 (13,824,000 words read back) and at 240 x 240; with one word corrupted on the block's read of slot 7 only, `agree 19, input mismatch 1` with the mismatch in slot 7 | `make top-test-signoff-full`, `runs/release-2.2.md`; `make top-test-signoff`, `runs/ci-hold.md` | 2f2bfe4, 45a6b8f |
+| Sampled sign-off of continuous mode | a held frame read back while the ring runs on, its records checked against the model, no record dropped, at least three holds over nine scored frames at 1080p | met in simulation: the host tool's `session` through the pipe transport reported `holds: agree 3, input mismatch 0, arithmetic mismatch 0, not scored 0` at 1920 x 1080 over 10 scored frames, every held frame read back in requests of 65,536 words, the testbench comparing 66 records of 11 frames with the model and 0 records dropped; at 240 x 240 three holds agree, and one word corrupted on the block's read of the second marked frame gives `agree 2, input mismatch 1` | `make top-test-session-full`, `runs/release-2.2.md`; `make top-test-signoff`, `runs/ci-hold.md` | 2f2bfe4, 45a6b8f |
+| Long continuous run | at least 300 scored frames at 240 x 240, persistence counts reaching and holding 255, random holds, read-backs, link cuts, video faults and domain resets, every record compared with the model | 412 frame records, 17 restarts, 8 blocks at 255 from the 270th frame record of the clean stretch; 22 holds: agree 15, not scored 5, lost 2, no mismatch | `make top-test-long`, `runs/release-2.2.md` | 2f2bfe4 |
+| Held frames, design review 15 to 18 | the held slot read back with and without a clip, a level changed during a marked read, a cut marked frame not scored, the number served kept over an SDRAM-domain reset | met: top-level cases `finding15_readback_modes`, `finding16_level_changed_in_marked_read`, `finding17_core_reset_cuts_marked_frame`, `finding17_core_reset_in_barrier`, `finding18_sdram_reset_mid_readback`, `hold_three_in_a_row`, `hold_link_cut_mid_readback`; 19 slot manager `hold_` cases with 504,194 random cycles and 12 `cex_hold_` cases; the speed bridge hold run; 14 slot manager mutants, 10 speed bridge and 8 hold monitor plants caught | `make top-test` (60 passed), `make slot-test` (88 passed), `make slot-test-mutants` (26 of 26), `make sdram-test`, `make hold-test`, `runs/ci-hold.md` | 45a6b8f |
+| Read-back rate and SDRAM use | the FT600's 200 MB/s beside the replay, 72% of 372 MB/s | 1.000 USB words per `clk_usb` cycle with the FT600 never stalling (unit case `clip_read_rate`), 200.0 MB/s beside continuous mode with 61.0% of bus cycles, and 200.0 MB/s with 55.9% beside continuous mode for a held frame (speed bridge unit testbench); at top level 0.279 SDRAM words per cycle under the host's 10% TXE# back-pressure, and 33.45% data occupancy beside the replay at that rate (known issue 30) | `make usb-test`, `make sdram-test`, `runs/release-2.2.md` | 6d73917, 45a6b8f, 2f2bfe4 |
 | Read-back cut and reset cases (design review 12 and 13) | no padding, reissue from the first missing offset, no answer taken for another command | met: 80 link resets around chunk ends, 160 clock stops of 1 to 20 cycles, board resets, SDRAM-side resets in every phase of the request and 18 link resets in the request handshake at unit level; `finding12_` and `finding13_` cases at top level; the request crossing proved with free clocks | `make usb-test` (34 passed), `make lib-formal`, `make top-test` | 6d73917 |
-| Capture writer's longest wait beside a read-back | one transfer plus one refresh (85 cycles derived) | 83 cycles measured beside continuous mode and whole-slot read-backs at the 1080p line rate | `make sdram-test`, `doc/sdram.rst` | 6d73917 |
-| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs, of the 1080p clip and of the 1080p sign-off matched, P2, S2 and the persistence maps included | `make top-test` (53 passed), `make block-test` (59 passed), `runs/release-2.1.md` | 6d73917, 0a60ad9 |
-| Second percentile and persistence | P2 per scale, S2, a count per block saturating at 255, restarted on every cause | block cases for each restart cause, saturation at 255, thresholds T - 1, T and 255, q2 at q, below it, 0 and 65535, model-exact in both views; top-level cases derive every frame's restart from the bench's own writes and compare it with each record's flag; at full size 40 clip frames, 21 sign-off frames and 2 continuous frames carry the derived flag | `make block-test`, `make top-test`, `runs/release-2.1.md` | 0a60ad9 |
+| Capture writer's longest wait beside a read-back | one transfer plus one refresh (85 cycles derived) | 83 cycles beside continuous mode and whole-slot clip read-backs, 78 cycles beside a held 1080p frame read back at the FT600's rate | `make sdram-test`, `doc/sdram.rst`, `runs/ci-hold.md` | 6d73917, 45a6b8f |
+| Scores and maps bit for bit with the model | every record | every record of every CI case, of the two 1080p frames, of the 1080p block runs, of the 1080p clip, of the 1080p clip sign-off and session and of the long continuous run matched, P2, S2 and the persistence maps included | `make top-test` (60 passed), `make block-test` (59 passed), `runs/release-2.2.md` | 45a6b8f, 2f2bfe4 |
+| Second percentile and persistence | P2 per scale, S2, a count per block saturating at 255, restarted on every cause | block cases for each restart cause, saturation at 255, thresholds T - 1, T and 255, q2 at q, below it, 0 and 65535, model-exact in both views; top-level cases derive every frame's restart from the bench's own writes and compare it with each record's flag; at full size 40 clip frames and 2 continuous frames carry the derived flag; in the long continuous run counts reach 255 at top level and hold it | `make block-test`, `make top-test`, `runs/release-2.2.md` | 2f2bfe4 |
 | Design review finding 11 (start dropped while disabled) | the chain restarts | block case dropped_restart_bit, top-level cases finding11_disabled_continuous_frame and finding11_disabled_pass_boundary pass; design copy block-dropped-start-kept caught by both top-level cases | `make block-test`, `make top-test`, `make top-test-mutants` (19 passed) | 6febd83 |
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
-| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.1.md` | 0a60ad9 |
+| Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.2.md` | 2f2bfe4 |
 | USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 190.55, 192.90, 198.49, 192.20 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.1.md` | 0a60ad9 |
-| clk_sdram | 133.33 MHz | 155.04, 161.68, 146.69, 158.30 MHz | `runs/release-2.1.md` | 0a60ad9 |
-| clk_core | 50 MHz | 80.50, 71.43, 76.08, 71.10 MHz | `runs/release-2.1.md` | 0a60ad9 |
-| clk_usb | 100 MHz | 108.60, 117.26, 126.52, 121.85 MHz (known issue 37) | `runs/release-2.1.md` | 0a60ad9 |
-| clk_ref | 25 MHz | 80.72, 77.23, 76.14, 78.44 MHz | `runs/release-2.1.md` | 0a60ad9 |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 688.23, 739.10, 711.24, 707.71 MHz | `runs/release-2.1.md` | 0a60ad9 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (clk_sdram, seed 3), 0.359 ns or more on every other clock and seed | `runs/release-2.1.md` | 0a60ad9 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed, the read-back FIFO and the read-back request among them (request fields at most 1.257 ns of a 30 ns bound) | `runs/release-2.1.md` | 0a60ad9 |
-| Global clock networks | every clock on one | seven clocks on globals 0 to 6 on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.1.md` | 0a60ad9 |
-| Bitstream | packs | 1,459,207 bytes from seed 2 | `runs/release-2.1.md` | 0a60ad9 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.77, 211.33, 208.64, 200.84 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.2.md` | 2f2bfe4 |
+| clk_sdram | 133.33 MHz | 174.52, 166.42, 177.97, 174.09 MHz, 24.8% at worst (10.0% in release 2.1, 23.1% in release 2.0) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md` | 2f2bfe4 |
+| clk_core | 50 MHz | 71.80, 79.43, 80.19, 81.87 MHz | `runs/release-2.2.md` | 2f2bfe4 |
+| clk_usb | 100 MHz | 149.63, 146.01, 147.38, 147.08 MHz, 46.0% at worst (8.6% in release 2.1, 26.1% in release 2.0) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md` | 2f2bfe4 |
+| clk_ref | 25 MHz | 73.66, 75.36, 73.34, 74.42 MHz | `runs/release-2.2.md` | 2f2bfe4 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 702.25, 737.46, 741.84, 711.24 MHz | `runs/release-2.2.md` | 2f2bfe4 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core` and `clk_usb`, seeds 2 and 4), 0.359 ns or more elsewhere | `runs/release-2.2.md` | 2f2bfe4 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed (read-back request fields at most 1.379 ns of a 30 ns bound) | `runs/release-2.2.md` | 2f2bfe4 |
+| Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.2.md` | 2f2bfe4 |
+| Bitstream | packs | 1,449,775 bytes from seed 2 | `runs/release-2.2.md` | 2f2bfe4 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.07, 85.26, 84.65, 86.35 MHz on seeds 1 to 4 with the second percentile and the persistence count | `runs/ooc-block-2.0.md` | 452fdba |
 | Growth of every unit against release 1.2 | at most 10% in LUT4, FF, EBR and multipliers, no new block EBR | met: largest growth 7.0% (pooling units, 8,237 to 8,816 LUT4), register file 4.3% in FF, record writer 4.6% in LUT4, EBR 135 before and after, multipliers unchanged | `make block-growth` (29 passed), `runs/growth-2.0.md` | 452fdba |
-| Speed bridge alone | 178 MHz | 194.44 MHz on seed 1; 188.15 to 196.46 MHz on seeds 1 to 4 of the tree before the reader kept a request cut by a drain | `runs/ooc-readback.md` | c4e89fc |
-| USB bridge alone | 133 MHz | 191.94 to 204.50 MHz on four seeds with CLIP_READ | `runs/ooc-readback.md` | c4e89fc |
-| FPGA registers and unpacker alone | 67 MHz | 609 and 153 MHz on seed 1 with the input CRC table and the CRC-32, on the tree before the unpacker's ready was gated with its reset | `runs/ooc-readback.md` | c4e89fc |
+| Speed bridge alone | 178 MHz | 194.86 MHz on seed 1 with the held frames (189.29 before); the slot manager alone 234.96 to 242.84 MHz on four seeds | `runs/ooc-hold.md` | working tree before 45a6b8f |
+| USB bridge alone | 133 MHz | 164 to 186 MHz on four seeds with the staged read-back entries (192 to 205 before) | `runs/clock-margins-2.2.md` | working tree before 45a6b8f |
+| FPGA registers, unpacker and hold monitor alone | 67 MHz | 595, 144.1 and 422 MHz on seed 1 with the hold registers, the hold CRC and the monitor | `runs/ooc-hold.md` | working tree before 45a6b8f |
 | Trace buffer alone | 67 MHz | 204.58 to 233.37 MHz on four seeds | `runs/ooc-trace.md` | cd79d79 |
 | I/O | about 115, video on 1.8 V banks, SDRAM and USB on the right | 114 ports; the constraints check passes against the pin table and the Trellis database | `make constraints-check` | 2be693c |
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 2be693c |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client | 27,150,264 states in 217 s, no error, liveness holds, the planted model bugs caught (five of the read-back client among them) | `runs/release-2.1.md` | 0a60ad9 |
-| RTL line coverage | 90% | 97.2% of 3,176 RTL lines (top-level and block testbenches merged) | `runs/release-2.1.md` | 0a60ad9 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks are left out in the gate build | `runs/release-2.1.md` | 0a60ad9 |
-| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` | `runs/release-2.1.md` | 0a60ad9 |
-| LUTs | about 48,000 (estimate) | 48,261 LUT4 | `runs/release-2.1.md` | 0a60ad9 |
-| Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.1.md` | 0a60ad9 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.1.md` | 0a60ad9 |
-| CI time | about 20 minutes | 7 min 19 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 11 min 27 s on commit 041284f while a full-size sign-off run shared the machine | `.ci/run` | 6d73917, 041284f |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client, hold | frame-store model 27,150,264 states in 198 s and hold model 2,860,060 states in 16 s, each within 300 s, no error, liveness holds, the 14 and 12 planted model bugs caught | `runs/release-2.2.md` | 2f2bfe4 |
+| RTL line coverage | 90% | 97.2% of 3,270 RTL lines (top-level and block testbenches merged) | `runs/release-2.2.md` | 2f2bfe4 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-2.2.md` | 2f2bfe4 |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` | `runs/release-2.2.md` | 2f2bfe4 |
+| LUTs | about 48,000 (estimate) | 48,421 LUT4 | `runs/release-2.2.md` | 2f2bfe4 |
+| Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.2.md` | 2f2bfe4 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.2.md` | 2f2bfe4 |
+| CI time | about 20 minutes | 20 min 31 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while a release run shared the machine; 7 min 19 s on commit 6d73917 with the machine to itself, before the hold tests | `runs/ci-hold.md`, `.ci/run` | 45a6b8f, 6d73917 |
 
 ## Known issues
 
 Each item gives its reason. A target that is missed stays here until a run meets it.
+Release 2.2 (`runs/release-2.2.md`) closed two items of release 2.1: the units
+without a placement region (item 23), which the control region and the split
+read-back FIFO now hold, and the low `clk_usb` and `clk_sdram` margins (item 37).
+Item 37 now records what limits the margins instead.
 
 1. A stop of the FT600 clock of one cycle is never detected, and one of two cycles
    is missed when the beat synchronizer resolves late before it and early after
@@ -228,8 +237,15 @@ Each item gives its reason. A target that is missed stays here until a run meets
     counts 0 to 2) and leaves out frame numbers and SDRAM timing. Its read-back
     client reads slots 0 and 2 only, takes a slot or range beyond the clip as one
     flag, takes a request and its decision as one step, and its persistent host
-    asks again only in clip record. Its largest run took 217 s of the 300 s limit
-    when it ran alone in the release, so it has little room left to grow. The 8-bit
+    asks again only in clip record. Its design run took 198 s of the 300 s limit
+    when it ran alone in the release 2.2 run, and 180 s to 290 s with the machine
+    shared, so it has little room left to grow and could time out under heavy load.
+    The hold model covers continuous mode alone, with hold levels 0 to 2, one step
+    for each event of a cycle and no HOLD_STATUS or scoring (Frame store protocol,
+    Hold model). Its invariants that at most one slot is held and that a held slot is
+    never written or granted to the block reader back up checks that fire earlier,
+    and have not been seen to fail on their own. Its liveness is reachability from
+    every quiet state, not a property of every schedule. The 8-bit
     recording attempt survives SDRAM-domain and core resets but wraps from 255 to 1,
     so records of two clips can carry the same attempt after 255 attempts.
 14. Verilator is two-state, so unknown values are checked only in the short Icarus
@@ -250,9 +266,10 @@ Each item gives its reason. A target that is missed stays here until a run meets
     that release, and no top-level case tests the margin.
 17. Capture raises no flag for an error outside a frame and does not check the
     chroma channel's timing codes.
-18. Against the customer's estimates, which are not targets, the design uses 48,261
+18. Against the customer's estimates, which are not targets, the design uses 48,421
     LUT4 (about 48,000 estimated), 159 block RAMs (137) and 60 multipliers (92).
-    The clip read-back added 1,531 LUT4 and the 2 block RAMs of its FIFO.
+    The clip read-back added 1,531 LUT4 and the 2 block RAMs of its FIFO, and the
+    held frames and the registers of the clock margins 160 LUT4 and 299 FF.
     Pooling takes 8,816 LUT4 against 3,500 (8,237 before the second percentile and
     the persistence count), because of the block-map accumulators, and
     the score engines 3,290 LUT4 and 20 multipliers against 16,500 and 60, because the
@@ -278,9 +295,8 @@ Each item gives its reason. A target that is missed stays here until a run meets
     top-level testbench clears enable only where no start of frame can fall between
     the write's issue and its answer (the two finding11 cases), because a start
     released by the write cannot be ordered against it.
-23. The pixel FIFO, the unpacker, the register master, the FPGA registers and the
-    trace buffer are in no placement region. The host tool's `results --count N` can
-    print more than N records, and its sequence-gap check spans one command only.
+23. The host tool's `results --count N` can print more than N records, and its
+    sequence-gap check spans one command only.
 24. The top-level testbench derives every frame's restart from its own writes and
     the frame-store rules, but a MODE, SOFT_RESET, CONTROL or COMMIT write whose
     window of issue and answer meets a frame start leaves that start undecidable, and
@@ -314,8 +330,8 @@ Each item gives its reason. A target that is missed stays here until a run meets
     are two reads, so the tool reads INFO, CRC and INFO again, which does not see a
     rewrite of the same frame with another CRC. The table's frame number is the
     frame store's count, not the block's, and the sign-off matches entries to
-    records by attempt and slot only. Ring frames of continuous mode get no input
-    check. A flush in the cycle in which the block takes a frame's last pixel still
+    records by attempt and slot only. A ring frame of continuous mode gets an
+    input check only when it is held (HOLD_CRC). A flush in the cycle in which the block takes a frame's last pixel still
     writes the entry, and a core reset in the cycle after it loses the write.
 30. The read-back streams one USB word per `clk_usb` cycle while the FT600 never
     stalls (1.000 in the unit case `clip_read_rate`). Under TXE# back-pressure the
@@ -348,12 +364,52 @@ Each item gives its reason. A target that is missed stays here until a run meets
     (stalls, register writes, resets, records dropped for lack of room) are not
     replayed. The frame number, generation, attempt and slot are not compared
     between the block testbench and the board.
-36. The testbenches of the read-back repeat much of their set-up from case to case
-    (`duplicates` lists runs of 6 to 13 lines within `tb/unit/usb/tb_usb.cpp` and
-    `tb/unit/sdram/tb_sdram.cpp`).
-37. The margin of `clk_usb` fell from 26.1% in release 2.0 to 8.6% (seed 1), and
-    that of `clk_sdram` from 23.1% to 10.0% (seed 3). Every clock still met its
-    target on every seed. The worst `clk_usb` path starts at the read-back FIFO's
-    block RAM, which the placer put halfway across the die, and runs through the
-    header's tag compare into an enable. The FIFO is in no placement region, and the
-    compare is not registered. The worst `clk_sdram` path of seed 3 was not read.
+36. The testbenches of the read-back and of the hold repeat much of their set-up
+    from case to case (`duplicates` lists runs of 6 to 16 lines within
+    `tb/unit/usb/tb_usb.cpp`, `tb/unit/sdram/tb_sdram.cpp`,
+    `tb/unit/slot_manager/tb_slot_manager.cpp` and `tb/top/cases_hold.cpp`, and between
+    the hold monitor's and the unpacker's unit benches). The two Murphi models share
+    their writer and reader rules as copied text, because each must stand alone.
+37. `clk_sdram` and `clk_usb` are back above their release 2.0 margins on every
+    seed (24.8% and 46.0% at worst), so the item of release 2.1 is closed. The
+    worst `clk_sdram` path now runs inside the SDRAM arbiter, from `write_ready` to
+    the enable of its request address (seed 2, 1.65 ns of logic and 4.35 ns of
+    routing), and the USB bridge alone fell from 192 to 205 MHz to 164 to 186 MHz
+    out of context, its worst path the record-length select into the record-fit
+    compare. About 23,300 cells whose names the tools piece together are still left
+    to the placer.
+38. A hold is asked for by a level, not an event. If the host writes a new number
+    and then the old one again while the held slot is read back, the manager sees no
+    change, the old frame stands for the new write, and HOLD_INFO, cleared by the
+    writes, reads as not scored. The host tool writes each number once and cycles 1,
+    2 and 3. A hold whose frame record the block dropped for lack of room in the
+    result FIFO also reads as not scored.
+39. The continuous session reports records dropped by the block in its counts but
+    still passes when every hold agrees. The top-level session runs fail on any drop
+    through their own check. On a link cut the tool resyncs for up to one time-out
+    with no RESULT_READ, so at 1080p the block can drop records meanwhile. The model
+    always flags a restart on the one-frame run of a held frame, so the restart flag
+    of a held frame that continues its chain is not compared. Its counts are checked
+    against the chain rule from the previous frame's map record instead.
+40. One-cycle TXE# pulses, which the design does not allow (issue 19), can hide a
+    record's first-word confirmation in the USB bridge, which then waits until a
+    link reset. The unit case `short_txe_pulse_is_detected` shows it and resets the
+    link afterwards so that the later cases start framed.
+41. The top-level testbench takes the frame-number base of each stretch between
+    resets from its first HOLD_STATUS or HOLD_INFO read, places the end of a marked
+    read at most 1,024 pixels before the frame's end from the reader's speed, and
+    while a number is armed accepts "in flight" without checking its frame number
+    until the frame reaches the block. A level written in the exact cycle of a grant,
+    `rd_done` or an abort, and a number written during an SDRAM-domain reset, are
+    tested in the slot manager's and the speed bridge's unit testbenches only. The
+    read-back bit of HOLD_STATUS cannot be seen from the host, because commands are
+    served one at a time.
+42. The step flop of the number served, which can go metastable when the SDRAM-domain
+    reset asserts, is not exercised by any testbench or model. Its two outcomes are
+    each tested by a reset 0 to 3 cycles around a serve. The slot manager's tests do
+    not cover a slot field of 24 to 31 without the bridge's beyond flag, a clip size
+    other than 20, or `rd_done` and `rd_abort` together on a marked grant.
+43. The speed bridge testbench's stand-in of the read-back FIFO reports the level
+    with the host's pops seen four cycles late, one cycle earlier than the real FIFO
+    since its level comes from the registered read pointer. The real FIFO is in the
+    loop of the USB unit testbench and the top-level testbench.
