@@ -356,6 +356,11 @@ how a skip breaks the chain. A grant takes the events of its own cycle after it
 continues the chain, and a cut in the cycle of a grant marks the frame stored
 after the cut.
 
+A hold does not break the chain. A marked grant is judged like any other grant,
+and holding or releasing a frame moves only the out slot, which the writer and the
+reader never use, so the ring frames carry the same restart flags with and
+without holds.
+
 The block has restart causes of its own (Banding-visibility block prototype:
 specification, Persistence chain), so a read aborted by a core-domain reset
 restarts the chain twice, which is harmless.

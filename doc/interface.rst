@@ -350,6 +350,7 @@ CLIP_READ of slot 20 to 23                                        decided ahead 
 CLIP_READ of the held slot and clip record                        the read-back of a held slot holds no clip slot, so it never delays an entry into clip record, and a clip read-back never delays a hold
 mode change while a frame is held, armed or marked                nothing changes for the hold. A held frame survives idle, clip record and clip replay, an armed number waits for the next ring grant in continuous mode, and a marked read is finished and judged at its end
 SDRAM-domain reset and the hold                                   the held frame, the armed number and any marked read are dropped, and HOLD_STATUS shows lost. The number in force arms nothing when the bundle delivers it again, so write a new number to hold a new frame. A new number written during the reset is served after it. A CLIP_READ of the dropped slot is refused with status 9
+video-domain reset and the hold                                   the capture cut is a write cut in the ring like any other. A held frame, an armed number and a marked read are unchanged
 core-domain reset and the hold                                    an aborted marked read is marked again as above. A frame whose frame record the reset cut or abandoned never sets HOLD_INFO valid
 board reset and the hold                                          clears HOLD_REQUEST, the number served, HOLD_CRC and HOLD_INFO, so the next write of 1 to 3 arms
 USB link reset during a CLIP_READ of the held slot                the answer stops with no padding, the read-back ends and the frame stays held. Send CLIP_READ again from the first offset that you lack
