@@ -145,7 +145,7 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | LUTs | about 48,000 (estimate) | 48,421 LUT4 | `runs/release-2.2.md` | 2f2bfe4 |
 | Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.2.md` | 2f2bfe4 |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.2.md` | 2f2bfe4 |
-| CI time | about 20 minutes | 20 min 31 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, while a release run shared the machine; 7 min 19 s on commit 6d73917 with the machine to itself, before the hold tests | `runs/ci-hold.md`, `.ci/run` | 45a6b8f, 6d73917 |
+| CI time | about 20 minutes | 10 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 20 min 31 s on commit 45a6b8f while a release run shared the machine | `runs/ci-hold.md`, `.ci/run` | 9b1e76f, 45a6b8f |
 
 ## Known issues
 

@@ -28,4 +28,7 @@ marked frame whose frame record the model has sent and the host has yet to
 receive, unless a HOLD_REQUEST write came after it. On that commit `make
 top-test` (60 passed), `make top-test-signoff`, `make top-selftest` (21 of 21 planted faults caught)
 and `make top-test-session-full` passed in a build folder of the working tree.
-`.ci/run` was not repeated on commit 2f2bfe4 before it landed.
+`.ci/run` then ran on a fresh clone of commit 9b1e76f, which holds the release
+commit 2f2bfe4 and the release records, with an empty HOME, 15 jobs and no other
+run on the machine. It passed in 10 min 16 s (`CI suite finished`, exit 0), with
+`planted-bugs: 8 of 8 rows caught` and `top-test` at 60 passed, 0 failed.
