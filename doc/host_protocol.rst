@@ -18,26 +18,42 @@ the pins and the FIFOs under TXE# and RXF#. The command sequencer in
 the transmit FIFO. Every flag that one part reads from the other (words waiting,
 room left) is registered, so no combinational path runs between the two.
 
+This document describes version 2 of the protocol. The FPGA register
+``PROTOCOL_VERSION`` (0x803C) reads 2. Version 1, the protocol of release 2.2, has
+no such register, and a read of 0x803C there is answered with status 1. Version 2
+adds a check word to every command and to every register response, answers a
+resent register command from a copy, and keeps every record in the result FIFO
+until you acknowledge it, so that a cut link loses no record.
+
 Commands and responses
 ----------------------
 
-A command starts with ``c0 = {op[3:0], 4'h0, tag[7:0]}``. The bridge ignores bits
-11:8. Every response starts with ``r0 = {op[3:0], status[3:0], tag[7:0]}``, which
-repeats the command's op and tag. A 32-bit value travels as two words, low half
-first. On the USB the low byte of each word is assumed to come first, which is
-how the FT600 is taken to order the two bytes of a 16-bit bus word.
+A command starts with ``c0 = {op[3:0], 4'h0, tag[7:0]}`` and ends with a check
+word k. Every response starts with ``r0 = {op[3:0], status[3:0], tag[7:0]}``, which
+repeats the command's op and tag. The bridge ignores bits 11:8 of c0 when it
+decodes the op, but compares them with the copy (Command copy). A 32-bit value
+travels as two words, low half first. On the USB the low byte of each word is
+assumed to come first, which is how the FT600 is taken to order the two bytes of a
+16-bit bus word.
 
-==  ================  =================================  ====================================================  ================
-op  Command           Words after c0                     Response                                              Response words
-==  ================  =================================  ====================================================  ================
-1   REG_READ          address                            r0, data[15:0], data[31:16]                           3
-2   REG_WRITE         address, data[15:0], data[31:16]   r0                                                    1
-3   RESULT_READ       max_words                          r0, zero or more result frames, end word 0x5AA5       2 to max_words
-4   REG_READ_REPEAT   address, n                         r0, then n pairs data[15:0], data[31:16]              1 + 2n
-5   CLIP_READ         slot, offset[15:0],                granted: r0, n chunks, end word 0x5AA5 (Clip          granted: 2 + 5n + 2 count,
-                      offset[19:16], count[15:0],        read-back). Refused: r0 and a check word              refused: 2
-                      count[19:16]
-==  ================  =================================  ====================================================  ================
+==  ================  =======================================  =====  ====================================================  ================
+op  Command           Words                                    Words  Response                                              Response words
+==  ================  =======================================  =====  ====================================================  ================
+1   REG_READ          c0, address, k                           3      r0, data[15:0], data[31:16], k                        4
+2   REG_WRITE         c0, address, data[15:0], data[31:16], k  5      r0, k                                                 2
+3   RESULT_READ       c0, max_words, ack_seq, ack_flags, k     5      r0, e, zero or more result frames, end word 0x5AA5    3 to max_words
+4   REG_READ_REPEAT   c0, address, n, k                        4      r0, n pairs data[15:0], data[31:16], k                2 + 2n
+5   CLIP_READ         c0, a0 to a4 (Clip read-back), k         7      granted: r0, n chunks, end word 0x5AA5. Refused: r0,  granted: 2 + 5n + 2 count,
+                                                                      k                                                     refused: 2
+==  ================  =======================================  =====  ====================================================  ================
+
+The command's k is the CRC-16 of all its earlier words, c0 first. The k of a
+register response, of a refused CLIP_READ and of a status 3 or 10 answer is the
+CRC-16 of all its earlier words, r0 first. The CRC is the one of result frames
+(Result frames). RESULT_READ responses and granted CLIP_READ answers have no k of
+their own, because their frames and chunks carry one each. For example, a
+REG_READ of ``FPGA_ID`` with tag 0x01 is 0x1001, 0x8000, 0xB3CF, and its response is
+0x1001, 0x4D46, 0x4256, 0x174F.
 
 The length of every response except RESULT_READ follows from the command alone,
 and for CLIP_READ from the command and its status. A REG_READ that fails still
@@ -49,12 +65,15 @@ Status  Meaning                 What was done
 0       ok                      the access was made
 1       slave error             PSLVERR on the register bus. A refused write changed nothing
 2       core domain in reset    the access was not attempted (see Resets below for one exception)
-3       unknown op              nothing. Only the command word is dropped, and the next word is read as a new command
+3       unknown op              nothing. Answered with r0 and k, then words are dropped until RXF# is high (Command check)
 4       SDRAM domain in reset   CLIP_READ only. No read-back was made, or the one made was cut before its header arrived
 5       recording               CLIP_READ only. Clip record is in force and the clip of the current attempt is not complete
 6       no valid clip           CLIP_READ only. No complete clip is stored
-7       slot beyond the clip    CLIP_READ only. The slot word is above 19
+7       slot beyond the clip    CLIP_READ only. The slot word is above 23
 8       range beyond the slot   CLIP_READ only. Offset plus count is above 691,200, or a reserved bit is set
+9       slot not held           CLIP_READ only. The slot is one of 20 to 23 and holds no held frame
+10      check failed            nothing. The command's k did not match. Answered with r0 and k, then words are dropped as for status 3
+11      not acknowledged        RESULT_READ only. ack_valid was 1 but the acknowledgement was not honoured, so nothing was freed. Records follow as usual
 ======  ======================  ========================================================================================
 
 REG_READ_REPEAT reads one address n times, which is how you read a data port such
@@ -64,7 +83,64 @@ the status of the first read. If the first read fails, no further reads are made
 the n pairs are sent as zeros. If a later read fails (only a core reset can cause
 that after a good first read), that pair and all following pairs are zeros. Read
 ``DOMAIN_STATUS`` afterwards when a burst may have met a core reset. With n = 0 the
-response is r0 alone and no read is made.
+response is r0 and k, and no read is made.
+
+Command check
+~~~~~~~~~~~~~
+
+The bridge decodes the op from c0, takes as many words as that op has, check word
+included, and only then acts. It runs the CRC over every word as it takes it, k
+included, and the check passes when the result is 0, which holds exactly when k
+equals the CRC of the earlier words. A command whose check fails is answered with
+status 10 in an r0 that carries the op and tag of the word taken as c0, and
+nothing is executed. The copy is left alone, and a RESULT_READ neither frees nor
+rewinds anything. An unknown op (0 or 6 to 15) is answered with status 3 as soon as
+c0 has been taken, because its length is unknown.
+
+After a status 3 or 10 answer the bridge drops received words until it has seen
+RXF# high, which means that the FT600 holds no word, and takes the next word after
+that as c0. This is the drop that follows a link reset (USB link loss). A command
+whose words were lost, repeated or misread on the link is therefore never read
+from its middle, and its words cannot merge with the next command. Treat status 10
+as a lost response: run the resync and send the command again.
+
+Command copy
+~~~~~~~~~~~~
+
+The bridge keeps a copy of the last REG_READ or REG_WRITE that passed its check and
+was executed, whatever its status (0, 1 or 2). The copy holds the command's c0 and
+argument words, the status and the read data, and a valid bit. It takes the words
+when the register request is raised and the outcome when the handshake ends, so a
+link reset between the two still leaves a whole copy (Register access path). Only the board
+reset clears the valid bit. A link reset, an expired wait (Bounded waits) and a
+core reset leave the copy as it is.
+
+A REG_READ or REG_WRITE that passes its check, and whose c0 and argument words all
+equal those of the valid copy, is answered with the copy's response, its status
+included, and is not executed. The copy stays as it is. So when you lose the response of a REG_WRITE,
+send the same words again, tag included: the write is made exactly once, a write
+to ``SOFT_RESET``, ``CONTRAST_DATA``, ``HOLD_REQUEST`` or ``TRACE_CONTROL``
+included, and the response that you get is the one that you lost. RESULT_READ,
+REG_READ_REPEAT, CLIP_READ, unknown ops and commands that fail their check never
+use and never change the copy. REG_READ_REPEAT is never answered from the copy,
+because its response is too long to keep, so set up again any read pointer that it
+advances (``CONTRAST_ADDR`` and so on) before you send one again.
+
+Because the copy matches on the tag as well, a new command must carry a new tag.
+Step the tag by one (mod 256) for every command, and start each host process at a
+random tag, so that the first command of a new process is not taken for the
+resend of the last command of the one before it.
+
+Opening the link
+~~~~~~~~~~~~~~~~
+
+A new host process opens the link with a REG_READ_REPEAT of ``PROTOCOL_VERSION``
+with n = 1, which the copy never answers, and refuses a device whose version is not
+2. A device of version 1 answers it with status 1 and no valid check
+word, and takes the command's k as a further command, so send it nothing else. The next
+command is a REG_READ of ``FPGA_ID``. It may be answered from the copy of an older
+process when its tag happens to match, which is harmless because the register is
+constant, and it leaves a copy of a constant read for the resends that follow.
 
 Result frames
 -------------
@@ -89,33 +165,173 @@ register left 16 times, XORing in 0x1021 whenever the bit shifted out is 1. A
 frame whose check word differs is not a record that you can use (see USB link
 loss). Treat it as cut, and drop the rest of that response.
 
-``max_words`` counts every word of the response, r0 and the end word included. A
-record is sent only if its frame and the end word still fit, and the response is
-never shorter than r0 and the end word, so a ``max_words`` below 2 acts as 2. The
-largest record is a scale-0 map record of 514 words (1,031 words framed), so pass at
-least 1,033 when you want every record to be able to pass. A record that does not
-fit stays in the FIFO for the next RESULT_READ.
+The word after r0 is ``e = {8'h00, board_epoch[7:0]}``. The bridge steps its board
+epoch by one at the end of every board reset and keeps it in a register that only
+configuration initializes, so a new epoch tells you that the board was reset.
+
+``max_words`` counts every word of the response, r0, e and the end word included.
+A record is sent only if its frame and the end word still fit, and the response is
+never shorter than r0, e and the end word, so a ``max_words`` below 3 acts as 3.
+The largest record is a scale-0 map record of 514 words (1,031 words framed), so
+pass at least 1,034 when you want every record to be able to pass, and at least
+4,096 when you poll (Acknowledgement delay). A record that does not fit stays in the
+FIFO for the next RESULT_READ.
 
 You must parse the frames by their lengths. A data half equal to 0x5AA5 or 0xA55A
 is common, and only its position tells it apart from the end word or a frame mark.
 
 The sequence number counts records as they enter the result FIFO and wraps at
-65,536. Only the board reset clears it. Check it for gaps: a gap means the FIFO
-discarded a record that a core reset cut short, or that a USB link loss cut
-(see USB link loss below). A record that the block dropped
-because the FIFO was full never entered the FIFO, so it leaves no gap. Such a
-record is counted in ``DROPPED_RECORDS`` and flagged in its frame record.
+65,536. Only the board reset clears it. A gap means that the FIFO discarded a
+record that a core reset cut short. A record that the block dropped because the
+FIFO was full never entered the FIFO, so it leaves no gap. Such a record is counted
+in ``DROPPED_RECORDS`` and flagged in its frame record.
+
+Acknowledged result stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result FIFO keeps every record until you acknowledge it. It holds 8,192 words
+(``bvm_record_fifo`` with ``DEPTH_LOG2`` = 13, two banks of 4,096 x 34 bits in 16
+EBR), and each record takes one word more than its length, for its frame word. It
+has three pointers. The write pointer is in ``clk_core``. The read pointer and the
+acknowledged pointer are in ``clk_usb``, and only the acknowledged pointer crosses
+to ``clk_core``, in Gray code, for the room check, so a record is overwritten only
+after it has been freed. The bridge moves the read pointer back to the
+acknowledged pointer at the start of every RESULT_READ, so every RESULT_READ sends
+from the oldest record not yet freed, and a record that was sent but not
+acknowledged is sent again.
+
+A RESULT_READ acknowledges with its second and third argument words:
+
+==============  =========  ==================================================================
+Word            Bits       Field
+==============  =========  ==================================================================
+``ack_seq``     15:0       sequence number of the last record that you received whole
+``ack_flags``   15:8       epoch of the e word of the last response that you parsed
+``ack_flags``   7:1        0
+``ack_flags``   0          ack_valid: 1 when ack_seq names a record, 0 while you have none
+==============  =========  ==================================================================
+
+The bridge keeps the state below in registers that only the board reset clears,
+except the epoch, which configuration alone initializes.
+
+================  ======================================================================================
+Register          Holds
+================  ======================================================================================
+``board_epoch``   8 bits, stepped by one at the end of every board reset, sent in every e word
+``sent_any``      a record has been sent since the board reset
+``sent_last``     sequence of the last record whose whole frame, check word included, went to the
+                  transmit buffer since the board reset
+``freed_last``    sequence of the last record freed, 0xFFFF after the board reset
+================  ======================================================================================
+
+The acknowledgement is honoured when ack_valid is 1, the epoch of ``ack_flags``
+equals ``board_epoch``, ``sent_any`` is 1, and d = (ack_seq - ``freed_last``) mod
+65,536 satisfies 1 <= d <= (``sent_last`` - ``freed_last``) mod 65,536. Every record
+up to and including ack_seq is then freed, which moves the acknowledged pointer
+past it, and ``freed_last`` follows the last record freed. Otherwise nothing is
+freed, and r0 carries status 11 when ack_valid is 1. The records follow in either
+case. The rule means that an acknowledgement frees only records that the bridge
+has sent since the board reset and not yet freed. A number that you hold from
+before a board reset carries the old epoch, so it can never free the records that
+follow the reset before you have received them. An acknowledgement of the record
+that the last RESULT_READ already freed (d = 0), which you send again after a lost
+response, also gets status 11, and this is harmless.
+
+The bridge drives the read side of the FIFO with the ports below, beside the
+``fifo_valid``, ``fifo_ready``, ``fifo_data``, ``fifo_sor`` and ``fifo_eor`` of
+release 2.2. They connect to ``rd_rewind`` and ``rd_free`` of ``bvm_record_fifo``.
+
+===============  ====  =====  ==================================================================================
+Port             Dir   Width  Meaning
+===============  ====  =====  ==================================================================================
+``fifo_rewind``  out   1      one-cycle pulse at the start of every RESULT_READ. The read pointer returns to the
+                              acknowledged pointer, and the word on the FIFO's output is dropped, not taken
+``fifo_free``    out   1      one-cycle pulse in the cycle after the last word of a freed record was taken. The
+                              acknowledged pointer moves past every word taken before that cycle
+===============  ====  =====  ==================================================================================
+
+The acknowledged pointer then steps one word a cycle towards its new end, so that
+its Gray code never changes by more than one bit on its way to ``clk_core``, as the
+published pointer does in the other direction.
+
+The bridge frees at the start of the response, after r0 and e. It reads the FIFO
+from the acknowledged pointer, passes over each record whose sequence number is
+not beyond ack_seq at one FIFO word a cycle, moves the acknowledged pointer to the
+end of that record, and then sends from the first record beyond ack_seq. A link
+reset or an expired wait during the walk leaves the records not yet passed in the
+FIFO, and ``freed_last`` names the last record passed, so the next acknowledgement
+frees the rest. ``sent_last`` follows the records as they are sent, so after a
+RESULT_READ that sends fewer records than the one before, an acknowledgement beyond
+its last record gets status 11 until those records have been sent again.
+
+Keep the following on the host side:
+
+* ``last_seq``, the sequence number of the last record received whole, or none.
+* For every record received whole, d = (seq - ``last_seq``) mod 65,536. A record
+  with d = 0 or d >= 32,768 is a copy of one that you hold, and you drop it. A
+  record with d > 1 follows a gap of d - 1 records. Then set ``last_seq`` to seq.
+* Acknowledge ``last_seq`` in every RESULT_READ, with ack_valid 0 while it is none,
+  and the epoch of the e word of the last response that you parsed.
+* When e shows a new epoch, the board was reset. Set ``last_seq`` to none before you
+  take the records of that response, take them as new, and count a board reset.
+
+Acknowledgement delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The block writes a frame's records in one burst at the end of the frame, within its
+barrier (Block, Barrier length), which lasts 20,961 core cycles (0.42 ms) at 1920 x
+1080. There the burst is the five map records and the frame record, 2,586 words,
+which take 2,592 FIFO words with their frame words. The block drops a record that
+finds less room than its length plus six words. The FIFO holds three bursts (7,776
+words) with that margin but not four, so the records of frame n must be freed
+before the records of frame n + 3 start, which is about 3T after they ended, where
+T is the frame period. Freeing a burst takes 2,592 ``clk_usb`` cycles for the
+acknowledged pointer to step over it and a few more for the synchronizer, about
+26 us. The delay D from a record's end to its acknowledgement must therefore stay
+below D_max = 3T - 0.42 ms - 0.03 ms.
+
+=============  ================================================  =========
+Mode           Frame period T                                    D_max
+=============  ================================================  =========
+continuous     50.0 ms (every third frame at 60 Hz)              149.5 ms
+clip replay    41.5 ms at the least (2,073,600 pixels, 50 MHz)   124.0 ms
+=============  ================================================  =========
+
+A RESULT_READ acknowledges only records that an earlier RESULT_READ carried. When
+your RESULT_READs start at most P apart and each one can carry every waiting
+record, a record that ends just after one starts waits up to P for the next, which
+sends it, and up to P more for the one that acknowledges it, so D <= 2P. A 1080p
+burst is 5,190 words framed, so with ``max_words`` = 4,096 it takes two
+RESULT_READs, and D <= 3P.
+
+=================================  ============================  ==================  ==================
+max_words                          RESULT_READs a record waits   P, clip replay      P, continuous
+=================================  ============================  ==================  ==================
+4,096 to 5,192                     3                             below 41.3 ms       below 49.8 ms
+5,193 or more                      2                             below 62.0 ms       below 74.7 ms
+=================================  ============================  ==================  ==================
+
+Poll with RESULT_READ at least once every 20 ms (the POLL interval) and with
+``max_words`` at least 4,096, also while you read a held frame or a clip back in
+requests of at most 65,536 words. Then D <= 60 ms, and 64 ms of the clip replay
+budget remain for one lost RESULT_READ response. A lost response delays the
+acknowledgement of its records by one more poll (20 ms), by the resync, which takes
+about two time-outs (one to see the loss, one of silence), and, when an expired
+wait cut it, by the wait bound (10.49 ms). With a time-out of 15 ms this comes to
+60.5 ms, so ``DROPPED_RECORDS`` stays at 0 as long as no record meets more than one
+lost response.
 
 Clip read-back
 --------------
 
-CLIP_READ reads words of a recorded clip slot back from the SDRAM. You name the
-slot (0 to 19), a word offset in it and a word count, and you get the SDRAM words
+CLIP_READ reads words of a recorded clip slot, or of a held frame, back from the
+SDRAM. You name the slot (0 to 19 for the clip, 20 to 23 for a held frame, as in
+Frame store protocol, Held frames), a word offset in it and a word count, and you get the SDRAM words
 ``[offset, offset + count)`` of that slot in order, each as two bus words, low
 half first. A slot holds one frame of 691,200 words, so a CLIP_READ with offset 0
 and count 691,200 reads a whole frame.
 
-The command is six words:
+The command is seven words:
 
 ====  ============================================================
 Word  Field
@@ -126,15 +342,18 @@ a1    offset[15:0]
 a2    bits 3:0 offset[19:16], bits 15:4 must be 0
 a3    count[15:0]
 a4    bits 3:0 count[19:16], bits 15:4 must be 0
+k     CRC-16 of c0 to a4 (Command check)
 ====  ============================================================
 
-The bridge checks the request at full width before it sends it on. The slot is
-beyond the clip when a0 is above 19, whatever its upper bits hold, and only
+The bridge checks k and then the request at full width before it sends it on. The
+slot is beyond range when a0 is above 23, whatever its upper bits hold, and only
 a0[4:0] is sent. The range is beyond the slot when a2[15:4] or a4[15:4] is not 0,
 or when offset + count, summed at 21 bits, is above 691,200. The slot manager in
-``clk_sdram`` decides the status. It checks for statuses 5, 6, 7 and 8 in that
-order and answers with the first that applies, so a request that is both beyond
-the clip and made during a recording gets status 5.
+``clk_sdram`` decides the status. A slot of 20 to 23 is granted when it is held
+and refused with status 9 otherwise, ahead of the clip statuses. For the other
+slots it checks for statuses 5, 6, 7 and 8 in that order and answers with the
+first that applies, so a request that is both beyond range and made during a
+recording gets status 5.
 
 Granted answer
 ~~~~~~~~~~~~~~
@@ -187,6 +406,7 @@ Port                        Dir   Width  Meaning
 ``rb_fifo_other_in_reset``  in    1      ``rd_other_in_reset`` of the FIFO, the write side is in reset
 ``rb_send``                 out   1      one-cycle pulse, send ``rb_send_data``
 ``rb_send_data``            out   55     request fields, held until the next command's arguments arrive
+``rb_cut``                  out   1      one-cycle pulse after a wait of an open CLIP_READ expired, ORed into the resets of the FIFO's read side and the crossing's source
 ==========================  ====  =====  ===================================================================
 
 The request fields are, from bit 54 down:
@@ -195,16 +415,16 @@ The request fields are, from bit 54 down:
 Bits    Field             Value
 ======  ================  ===========================================
 54:47   tag               c0[7:0]
-46      slot_beyond       a0 > 19
+46      slot_beyond       a0 > 23
 45      range_beyond      as above
 44:40   slot              a0[4:0]
 39:20   offset            {a2[3:0], a1}
 19:0    count             {a4[3:0], a3}
 ======  ================  ===========================================
 
-The sequencer takes the five argument words, then spends two cycles forming
-``slot_beyond`` and ``range_beyond`` in registers, so that no adder drives an
-enable. It then looks at ``rb_fifo_open`` and ``rb_fifo_other_in_reset``. If the
+The sequencer takes the five argument words and k, checks k, then spends two
+cycles forming ``slot_beyond`` and ``range_beyond`` in registers, so that no adder
+drives an enable. It then looks at ``rb_fifo_open`` and ``rb_fifo_other_in_reset``. If the
 FIFO is not open, it answers status 4 at once and sends nothing. Otherwise it
 raises ``rb_send`` for one cycle and waits for the header entry
 ``{tag, status, 4'h0, attempt, 3'b000, slot}`` whose tag is the command's. The
@@ -236,6 +456,7 @@ none                                      whole, with the end word
 SDRAM-domain reset before the header      r0 with status 4 and its check word, then the next command is read
 SDRAM-domain reset after the header       stops, with no end word, then the next command is read
 USB link reset                            stops where it stands, and the bridge is reset (USB link loss)
+expired wait of the bridge                stops where it stands, as for the link reset (Bounded waits)
 board reset                               stops where it stands, as for the link reset
 ========================================  ============================================================================
 
@@ -253,15 +474,16 @@ is no longer valid, and a new CLIP_READ is refused with status 6 until a clip ha
 been recorded again.
 
 A link reset or a board reset also resets the read side of the FIFO and the
-source side of the request crossing, so the SDRAM side ends the read-back, and
+source side of the request crossing, and so does ``rb_cut`` after an expired wait, so the SDRAM side ends the read-back, and
 both ends of the crossing are cleared before either takes a request again. Until
 that exchange has ended, ``rb_fifo_open`` is low and a CLIP_READ is answered with
 status 4.
 
-After any cut, keep the chunks that passed and run the resync of USB link loss:
-wait until no word has arrived for one timeout, then read ``FPGA_ID``. A cut by
-an SDRAM-domain reset leaves the link up, so that read is answered at once. Then
-send CLIP_READ again from the first offset that you lack.
+After any cut, keep the chunks that passed and run the resync of USB link loss.
+A cut by an SDRAM-domain reset leaves the link up, so the probe is answered at
+once. Then send CLIP_READ again, with a new tag, from the first offset that you
+lack.
+
 
 Register access path
 --------------------
@@ -275,6 +497,14 @@ starts only after ``reg_ack`` has been seen low. The held buses cross without a
 synchronizer, which is safe because they are stable for at least two ``clk_core``
 cycles before they are sampled. The testbench asserts that they never change while
 ``reg_req`` is high.
+
+Only the board reset clears ``reg_req`` and the synchronizer of ``reg_ack``. A
+link reset or an expired wait that cuts a REG_READ or REG_WRITE after its request
+was raised leaves the handshake to run to its end, and the outcome goes into the
+copy, which took the command's words when the request rose (Command copy). The
+access is therefore made exactly once, and the resend is answered from the copy.
+A resend that arrives while that access is still open waits for its end, and any
+other register command waits with its own request until the handshake has closed.
 
 The APB decoder (``bvm_apb_decoder``) splits the 16-bit address space as follows.
 
@@ -292,11 +522,14 @@ An address with bit 1 or bit 0 set is refused with PSLVERR wherever it points. T
 FPGA registers answer without wait states. While their own reset is asserted they
 answer every access with PSLVERR and change nothing.
 
-A REG_READ of an FPGA register takes 47 ``clk_usb`` cycles in the unit testbench,
-from the command being offered to the last response word, with the FT600 never
-stalling. Registering the flags between the pin engine and the command sequencer
-added four cycles, and counting each command word only once it is confirmed (USB
-link loss) adds 9 to 20 cycles to each.
+In protocol version 1 a REG_READ of an FPGA register took 47 ``clk_usb`` cycles in
+the unit testbench, from the command being offered to the last response word, with
+the FT600 never stalling. Registering the flags between the pin engine and the
+command sequencer added four cycles, and counting each command word only once it is
+confirmed (USB link loss) adds 9 to 20 cycles to each. Version 2 adds the check
+word to the command and to the response, and one cycle for the check, and its
+figure has not been measured yet.
+
 
 Ordering and limits
 -------------------
@@ -308,14 +541,26 @@ two commands                                             served one at a time, a
 register write and the frame-start commit                each write is one APB transfer, and the block decides. A write to a shadowed register before the COMMIT write takes effect with that commit. A write while the commit is pending returns status 1 and changes nothing
 access while the core domain is in reset                 status 2 at once, nothing attempted, and the bridge never waits for the reset to end
 core reset that begins while an access is in flight      status 2 at once, but the access may already have been made (see Resets)
+command whose check word fails                           status 10 with r0 and k, nothing done, the copy and the result FIFO untouched, then words dropped until RXF# is high
+unknown op                                               status 3 with r0 and k after c0 alone, then words dropped until RXF# is high
+REG_READ or REG_WRITE equal to the copy                  answered from the copy with its status, not executed, the copy kept
+REG_READ or REG_WRITE that differs from the copy         executed, and it becomes the copy, whatever its status
+the same REG_WRITE words with a new tag                  executed again, because c0 differs from the copy's
+link reset while a REG_WRITE waits for ``reg_ack``       the access runs to its end and its outcome goes into the copy. The resend is answered from the copy, after the access has ended
+REG_READ_REPEAT, RESULT_READ, CLIP_READ                  never answered from the copy and never change it
 result FIFO full                                         the block drops whole records and counts them, with no sequence gap
-RESULT_READ with no whole record in the FIFO             r0 and the end word at once, without waiting for a record
+RESULT_READ with no whole record in the FIFO             r0, e and the end word at once, without waiting for a record
 RESULT_READ with a record still being written            the record is not visible yet, so the case above applies
 core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
-USB link loss during a RESULT_READ                       the record you had partly received is lost, with a gap of one, or sent again whole (see USB link loss). Every other record follows, whatever the cut point
-FT600 clock stop of 1 or 2 cycles that is not caught     in a RESULT_READ, a frame fails its check word and the records after it in that response are lost. In a command, a word can be read twice (see USB link loss)
-TXE# high (the host is not reading)                      responses wait in the bridge. The bridge keeps reading commands into its 16-word buffer, then stops
-CLIP_READ and any later command                          the later command is read only after the CLIP_READ answer has ended, with its end word, its refusal or a cut by an SDRAM-domain reset
+RESULT_READ whose response is cut                        whatever cuts it (a link reset, an expired wait or a check word that fails at the host), every record that it carried and that you do not acknowledge is sent again by the next RESULT_READ, and you drop the copies that you hold
+board reset during a RESULT_READ                         the response stops. The records restart at sequence 0 under a new epoch
+two RESULT_READs with the same acknowledgement           the first frees, the second gets status 11 and frees nothing. Both send from the oldest record not freed
+acknowledgement from before a board reset                status 11, nothing freed, the records from sequence 0 follow under the new epoch
+acknowledgement of a record not yet sent                 status 11, nothing freed
+FT600 clock stop of 1 or 2 cycles that is not caught     in a RESULT_READ, a frame fails its check word, and the records from it on come again in the next RESULT_READ. In a command, a word read twice makes the check word fail (status 10), unless the shifted words happen to carry a matching check word
+TXE# high (the host is not reading)                      responses wait in the bridge, each for up to the wait bound, then the response ends (Bounded waits). The bridge keeps reading commands into its 16-word buffer, then stops
+RXF# high in the middle of a command                     the bridge waits up to the wait bound for the rest, then drops the command with no answer
+CLIP_READ and any later command                          the later command is read only after the CLIP_READ answer has ended, with its end word, its refusal or a cut
 CLIP_READ while the read-back FIFO is not open           status 4 at once, and no request is sent
 CLIP_READ whose request meets an SDRAM-domain reset      status 4 if the header has not arrived, else the answer stops without its end word (Cuts)
 read-back words with no CLIP_READ open                   taken and dropped, as is every entry before the header with the command's tag
@@ -327,24 +572,48 @@ Resets
 
 The read side of the result FIFO is reset by the board reset only. The bridge is
 reset by the USB link reset (``rst_usb_link``), which the board reset, a lost
-USB PLL lock and the FT600 clock monitor assert (USB link loss), and takes the board reset (``rst_board``) as well for the
-record it holds. A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from
-the reset control, does not touch the bridge. The input ``core_bus_in_reset``
-tells the bridge that the register bus is in reset, and the bridge answers every
-register command with status 2 while it is high. Until its synchronizer has seen
-the real value after a board reset, the bridge treats the core as in reset, so the
-first command after a board reset can be answered with status 2.
+USB PLL lock and the FT600 clock monitor assert (USB link loss), and by its own
+expired waits (Bounded waits). It takes the board reset (``rst_board``) as well for
+the state that only the board reset clears: the copy and its valid bit, the
+register handshake and its synchronizer, ``sent_any``, ``sent_last`` and
+``freed_last``. The board epoch has no reset at all.
+A core-domain reset, whether from ``SOFT_RESET`` bit 2 or from the reset control,
+does not touch the bridge. The input ``core_bus_in_reset`` tells the bridge that
+the register bus is in reset, and the bridge answers every register command with
+status 2 while it is high. Until its synchronizer has seen the real value after a
+board reset, the bridge treats the core as in reset, so the first command after a
+board reset can be answered with status 2.
+
+==============================================  ==========  ============  ===========  ===========
+State                                           Link reset  Expired wait  Core reset   Board reset
+==============================================  ==========  ============  ===========  ===========
+command state, both word buffers                cleared     cleared       kept         cleared
+copy and its valid bit                          kept        kept          kept         cleared
+register handshake that has begun               kept        kept          ended        cleared
+``sent_any``, ``sent_last``, ``freed_last``     kept        kept          kept         cleared
+board epoch                                     kept        kept          kept         stepped
+result FIFO acknowledged pointer                kept        kept          kept         cleared
+result FIFO read pointer                        kept        kept          kept         cleared
+result FIFO write side                          kept        kept          rewound      cleared
+read-back FIFO read side, crossing source       reset       reset         kept         reset
+==============================================  ==========  ============  ===========  ===========
+
+The read pointer is moved back to the acknowledged pointer by the next RESULT_READ
+whatever happened to it, and a core reset rewinds the write side to the end of the
+last whole record. An expired wait resets the read-back FIFO's read side and the
+crossing's source only when a CLIP_READ is open.
 
 An access that is waiting for ``reg_ack`` when the core reset begins is answered
 with status 2 as soon as the bridge sees ``core_bus_in_reset``. The access may have
 been made just before the reset, which is the normal case for a write of 1 to
 ``SOFT_RESET`` bit 2: the write takes effect and starts the very reset that may cut
 its own response. Read back any register whose write was answered with status 2
-if you need to know the outcome.
+if you need to know the outcome. The copy keeps status 2 for such a write, so a
+resend of it with the same tag gets status 2 again and is not made.
 
 A board reset cuts any response in progress. After one, discard what you have
-received of the open response, start your parser afresh and expect the sequence
-numbers to restart at 0.
+received of the open response and start your parser afresh. The next e word shows
+the new epoch, and the records restart at sequence 0.
 
 The bridge synchronizes ``core_bus_in_reset`` itself, so you connect the
 register-bus reset (or a level that covers it) directly. It must rise no later
@@ -374,7 +643,8 @@ reset through the reset control at once, and lowers it after 16 beats in a row
 that came in time, not counting the late one.
 
 The link reset clears the bridge, its receive and transmit buffers and every
-command in flight, but not the result FIFO or the record that the bridge holds.
+command in flight, but not the copy, the acknowledgement state, the result FIFO or
+a register handshake that has begun (Register access path).
 The FT600 keeps the words of a command that the bridge had not yet read. After
 every link reset and every board reset the pin engine therefore reads words and
 drops them until it has seen RXF# high, which means that the FT600 holds no word,
@@ -384,29 +654,44 @@ to it. Note that the FT600 can raise RXF# for a few cycles between two USB packe
 while it holds more words, so the drop can end at a packet boundary, and the
 commands after that boundary are then served and answered in order. Keep every
 command within one USB packet, as the host tool does by sending each command in a
-write of its own, so that such a boundary is also a command boundary. After a
-link loss or a board reset you therefore:
+write of its own, so that such a boundary is also a command boundary.
+
+Resync
+~~~~~~
+
+A response is lost when it does not come whole within your time-out, when its k
+or a frame's check word fails, or when it carries status 10. Then:
 
 #. stop sending, and flush the host side of the FT600's OUT pipe, so that no old
    word reaches the FT600 later;
-#. wait until no word has arrived for one timeout, discarding what does arrive,
-   then send a REG_READ of ``FPGA_ID``, and repeat both until it is answered. The
-   answer shows that the link is back and that the bridge has dropped or served
-   what was left;
-#. keep the whole records that an open RESULT_READ carried before the cut, or the
-   chunks of an open CLIP_READ that passed their check, discard the rest of the
-   open response, and issue your commands again. Send CLIP_READ again from the
-   first offset that you lack.
-   A REG_WRITE that got no response may or may not have been made, so read the
-   register back where it matters.
+#. wait until no word has arrived for one time-out, discarding what does arrive;
+#. send the probe. When the lost command was a REG_READ or a REG_WRITE, the probe
+   is that command again, with the same tag and words. Otherwise it is a
+   REG_READ_REPEAT of ``FPGA_ID`` with n = 1 and a new tag, which leaves the copy
+   alone;
+#. repeat the last two steps until a whole response with a good check word
+   arrives. For a resent REG_READ or REG_WRITE that response is the answer of the
+   lost command, and a write was made exactly once;
+#. keep the whole records of a RESULT_READ that was cut, or the chunks of a
+   CLIP_READ that passed their check, and issue your commands again. A RESULT_READ
+   sends again every record that you have not acknowledged. Send CLIP_READ again
+   from the first offset that you lack, and set up any read pointer again before
+   you send a REG_READ_REPEAT again.
 
-The host tool does the first two steps in ``Device.resync`` (User guide).
+The time-out must be longer than the bridge's wait bound (Bounded waits), so that a
+command that a cut left open in the bridge has been dropped before the probe
+arrives. Otherwise the probe's words complete that command, which then fails its
+check, and the resync takes one more round.
+
+Word confirmation
+~~~~~~~~~~~~~~~~~
 
 In ``clk_usb`` the monitor gives a beat for every edge of the divided clock, one
 every 8 FT600 cycles and at most 4 ``clk_usb`` cycles late. The pin engine counts
-a word as moved only at the second beat after it, which proves an FT600 clock edge
-after the word. A received word reaches the command sequencer only then, so a
-command word frozen on the pins after the clock has stopped is not executed.
+a received word as moved only at the second beat after it, which proves an FT600
+clock edge after the word. A received word reaches the command sequencer only
+then, so a command word frozen on the pins after the clock has stopped is not
+executed.
 
 ``clk_usb`` and the FT600 clock have one frequency, so the beats come 8 cycles
 apart, or 7 or 9 when the synchronizer takes one toggle a cycle later than the one
@@ -418,54 +703,96 @@ therefore never counted, and the link reset clears it. On the transmit side the
 words that the frozen TXE# appeared to take during the stop are lost, and when the
 clock returns before the link reset the FT600 takes the words after them, so the
 response that you receive has a hole and then ends. A hole in a result frame makes
-its check word fail, and you treat that frame as cut. A hole in a register
-response leaves it short, so it ends in a timeout as long as you wait for each
-response before you send the next command, as the host tool does. If you queue
-several commands, a response can instead take its last words from the next one,
-so discard the register responses that came in the last 16 words before a
-timeout. A stop of three or more
+its check word fail, and a hole in a register response makes its k fail or leaves
+it short, so that it ends in a time-out as long as you wait for each response
+before you send the next command, as the host tool does. A stop of three or more
 FT600 cycles is always caught this way. A stop of one cycle gives a gap of 8 to
 10 cycles and is caught only when the synchronizer resolves late after it, and a
 stop of two cycles (a gap of 9 to 11) is missed when the synchronizer resolves
 late before it and early after it. A stop that is missed while RD# is low reads
 the frozen word twice, and one while WR# is low loses the word that the frozen
-TXE# appeared to take (Design review, L7). In a result frame the lost word makes
-the check word fail, but no link reset follows, so the bridge sends the rest of the
-response, which you drop after the failed check. Every later record of that
-RESULT_READ is then lost, with a sequence gap larger than one. A chunk of a
-CLIP_READ answer that fails its check is handled the same way, and the rest of
-that answer cannot be framed. Run the resync after every failed check word. These
-figures assume that the PLL keeps its phase through the stop.
+TXE# appeared to take (Design review, L7). In a command the repeated word makes
+the check word fail. In a response the lost word makes a check word fail, but no
+link reset follows, so the bridge sends the rest of the response, which you drop
+after the failed check. These figures assume that the PLL keeps its phase through
+the stop.
 
-Words that the bridge has taken from the result FIFO live in its own registers and
-in the 16-word transmit buffer until the FT600 takes them, and the link reset
-clears those. The bridge therefore keeps two rules, so that only the record that
-you had partly received can be among them:
-
-* The frame word and the header of the next record are held in registers that
-  only the board reset clears. They are given up when the FT600 has taken the
-  record's first word (the low half of the frame word) and the pins have counted
-  it as moved.
-* No body word of a record leaves the result FIFO before then.
-
-After the reset, the bridge sends the held record whole and otherwise discards
-result FIFO words up to the next record start, which are the rest of the record
-that was cut.
+The pin engine can also confirm a marked transmit word at the second beat after
+the FT600 took it (``tx_first`` and ``tx_first_taken``). Protocol version 1 used
+that to hold a record until its first word was confirmed. Version 2 needs no such
+hold, because a record stays in the result FIFO until you acknowledge it, so the
+bridge marks no word and the confirmation is idle.
 
 =======================================================  ===================================================================
 Where the link is lost                                   What you see after the link returns
 =======================================================  ===================================================================
 no RESULT_READ open, or between two records              nothing lost, the sequence numbers run on
-after the first word of a record, before it is counted   that record again, whole, as the first record of the next RESULT_READ
-after the first word of a record is counted, up to the   that record lost, a sequence gap of one
-end of the record
+anywhere inside a RESULT_READ response                   every record that you did not receive whole comes again in the next
+                                                         RESULT_READ, after the ones that you did receive, which come again as
+                                                         copies unless your acknowledgement freed them
 =======================================================  ===================================================================
 
-Whichever applies, a record that you have received only in part is never
-completed later, so you discard it and keep whole records only. A whole record
-is never sent twice. Counting the first word takes 9 to 20 cycles, in which the
-frame word and header go out and the body waits, so a RESULT_READ streams fewer
-words per cycle than the pins allow (see the unit tests below).
+A record that you have received only in part is never completed later, so you
+discard it and keep whole records only. Whatever the cut point, no record is lost
+and none is sent twice after it has been freed.
+
+Bounded waits
+-------------
+
+Every wait of the bridge on the FT600 is bounded by ``WAIT_BOUND_CYCLES``, a
+parameter of ``bvm_usb_bridge``, except the wait for the next command. A command is
+open from the cycle after its c0 has been taken until its last response word has
+gone into the transmit buffer, and its response is open until the FT600 has taken
+that word.
+
+=====================================================  ==================================================  ========
+Wait                                                   Where                                               Bounded
+=====================================================  ==================================================  ========
+the next word of a command (RXF#, beats that confirm   after c0, up to and including k                     yes
+received words)
+room in the transmit buffer (TXE#, the FT600 taking    every word of every response                        yes
+words)
+the FT600 taking the words in the transmit buffer      whenever the buffer holds a word, also after the    yes
+(TXE#)                                                 response's last word
+the next command                                       no command open                                     no
+the register bus (``reg_ack``)                         REG_READ, REG_WRITE, REG_READ_REPEAT                no
+the result FIFO and the read-back FIFO                 RESULT_READ, CLIP_READ                              no
+=====================================================  ==================================================  ========
+
+A counter counts the cycles in which the sequencer waits for a command word or for
+transmit room, or in which the transmit buffer holds words and the FT600 takes none
+(``tx_stuck`` of the pin engine, a register), and starts again from 0 in any other
+cycle. The waits on the register bus and on the two FIFOs are not on the FT600. The
+core reset ends a wait on the register bus (Resets), the result FIFO holds only
+whole records, and the read-back FIFO is fed by the SDRAM side at its own rate, so
+none of them needs the bound.
+
+When the count reaches ``WAIT_BOUND_CYCLES`` the wait expires, and the bridge ends
+the command or the response as a link reset of the bridge alone would. For one
+cycle it resets its command state and the pin engine, which clears both word
+buffers, raises WR#, RD# and OE#, releases the data bus, and then drops received
+words until it has seen RXF# high. The copy, the board epoch, the acknowledgement
+state, a register handshake that has begun and the result FIFO pointers other than
+the read pointer are kept. The read pointer is moved back at the next RESULT_READ,
+so every record that the cut response carried is sent again.
+Nothing outside the bridge is reset, except that an open CLIP_READ is ended as a
+link reset ends it. For that the bridge raises ``rb_cut`` in the same cycle, which
+resets the read side of the read-back FIFO and the source side of the request
+crossing, so the SDRAM side ends the read-back (Cuts). ``rb_cut`` is raised only
+while the read-back FIFO is open, so it never resets a side again before that
+side's reset exchange has finished.
+
+``WAIT_BOUND_CYCLES`` is 1,048,576 (2^20), 10.49 ms at 100 MHz, the largest bound
+that the specification allows. A working link never comes near it inside a command,
+because the host writes each command in one USB packet, so its words follow each
+other as soon as RXF# falls, and a received word is confirmed within 20 cycles. A
+response waits while TXE# is high, which means that the FT600 cannot pass words to
+the host, and a host that is slow to read, for example because its process is not
+scheduled, causes such waits. The bound is therefore as long as allowed. It
+still ends within the acknowledgement budget: an expiry costs at most one lost
+RESULT_READ response (Acknowledgement delay). Keep reading while a response is
+open. A pause of more than 10.49 ms in which the FT600 can pass you no word ends
+the response, and you then run the resync.
 
 FT600 interface
 ---------------
@@ -563,7 +890,12 @@ answers from words that encode their slot and address, with stalls and burst
 gaps, decides refusals in the order 5, 6, 7, 8, and can inject entries that no
 command asked for and headers with another tag.
 
-The last run gave 34 passed, 0 failed. ``make usb-coverage`` runs the same
+The figures and the case table of this section come from the bridge of protocol
+version 1 (release 2.2), whose last run gave 34 passed, 0 failed. Version 2 changes
+every command and every register response, replaces the held record by the
+acknowledged result stream and adds the copy, the reframing and the wait bound, so
+the testbench must follow it, and no version 2 result is recorded here yet.
+``make usb-coverage`` runs the same
 testbench with line coverage: 249 of 249 lines of the command sequencer, 99 of 99
 of the pin engine, 78 of 78 of the read-back FIFO and 21 of 21 of the request
 crossing are reached. The input CRC table of the FPGA registers is not written in
@@ -582,7 +914,7 @@ synchronizer never resolves late and every stop adds exactly its length to the g
 between beats. A stop of one cycle is therefore never caught here, and a stop of two
 always is.
 
-In the last run of ``link_reset_loses_only_cut_record`` 19 of the 140 link resets
+In the last version 1 run of ``link_reset_loses_only_cut_record`` 19 of the 140 link resets
 inside a record came before the record's first word was counted, and that record
 was sent again whole, and the case requires both outcomes to occur. On the bridge
 as it was before the rules of USB link loss the case failed (36 of its 141 cuts
@@ -675,7 +1007,10 @@ Formal check
 ~~~~~~~~~~~~
 
 ``make usb-formal`` checks the pin engine's word confirmation with sby, in
-``formal/usb``. The first harness (``usb_confirm_formal.sv``) runs the pin engine
+``formal/usb``. The harnesses leave the pin engine's ``rx_flush`` input, which
+starts the drop after a status 3 or 10 answer, at its default of 0, so the flush
+is not in the proofs. It clears the same receive registers as the reset and sets
+the drop flag, as the reset does. The first harness (``usb_confirm_formal.sv``) runs the pin engine
 on ``clk_usb`` and models the FT600 clock in ``clk_usb`` cycles: one FT600 edge a
 cycle until the clock stops for good, TXE# and RXF# frozen from then on, the
 divider's top bit toggling on every eighth edge, and the beat reaching the pins 2

@@ -95,6 +95,7 @@ LIB_PLANTS := \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_JUMP \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_EARLY_PUBLISH \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_SHORT_SPACE \
+  record_fifo:record_fifo_tb:BVM_PLANT_RECORD_ROOM_READ \
   request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_DELAY \
   request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_COPY \
   divider_verilator:divider_tb:BVM_PLANT_DIVIDER_FLOP
@@ -151,7 +152,7 @@ LIB_EBR_CASES := \
   bvm_sram_1r1w:rtl/wrap/fpga/bvm_sram_1r1w.sv:-GWIDTH=128,-GDEPTH=960:8 \
   bvm_sram_2p:rtl/wrap/fpga/bvm_sram_2p.sv:-GWIDTH=36,-GDEPTH=1024:2 \
   bvm_async_fifo:rtl/lib/bvm_async_fifo.sv,rtl/wrap/fpga/bvm_sync.sv:-GWIDTH=36,-GDEPTH_LOG2=10:2 \
-  bvm_record_fifo:rtl/lib/bvm_record_fifo.sv,rtl/lib/bvm_reset_sync.sv,rtl/wrap/fpga/bvm_sync.sv:-GDEPTH_LOG2=12:8
+  bvm_record_fifo:rtl/lib/bvm_record_fifo.sv,rtl/lib/bvm_reset_sync.sv,rtl/wrap/fpga/bvm_sync.sv:-GDEPTH_LOG2=13:16
 
 lib-synth:
 	@mkdir -p $(LIB_BUILD)/synth

@@ -85,19 +85,41 @@ usb-coverage:
 	verilator_coverage --annotate $(USB_BUILD)/coverage/annotated --annotate-all --annotate-min 1 \
 	    $(USB_BUILD)/coverage/coverage.dat
 
-# Planted faults of the link-loss fixes and of the read-back, each built in a
-# folder of its own. A plant passes only if every case named after it fails.
-# BVM_PLANT_NO_LATE_RESET is planted in the testbench top and stands for a
-# reset control that ignores the late flag. The transmit case is not named,
-# because it fails on the design. The BVM_PLANT_RB_ plants are also in the
-# testbench top: ANY_TAG gives every header the tag of the last request,
-# NO_EXCHANGE hides the read-back FIFO's reset exchange from the bridge, and
-# LINK_KEEPS_FIFO resets the FIFO's read side with the board reset only.
+# Planted faults of the link-loss fixes, the read-back and host protocol
+# version 2, each built in a folder of its own. A plant passes only if every
+# case named after it fails. BVM_PLANT_NO_LATE_RESET is planted in the
+# testbench top and stands for a reset control that ignores the late flag.
+# The transmit case is not named, because it fails on the design. The
+# BVM_PLANT_RB_ plants are also in the testbench top: ANY_TAG gives every
+# header the tag of the last request, NO_EXCHANGE hides the read-back FIFO's
+# reset exchange from the bridge, and LINK_KEEPS_FIFO resets the FIFO's read
+# side with the board reset only. Four more sit in the testbench top:
+# UNBOUNDED_WAIT gives the bridge the largest wait bound, ACK_FOLLOWS_READ
+# frees every word that the bridge takes from the result FIFO, NO_REWIND never
+# returns the read pointer to the acknowledged one, and
+# BOARD_STATE_ON_LINK_RESET clears the bridge's board-reset state with the link
+# reset. BVM_PLANT_RECORD_ROOM_READ, in the result FIFO, checks room against
+# the read pointer. The bridge plants COPY_IGNORES_ARGS (the copy matches on
+# c0 alone), NO_COMMAND_CHECK (a failed check word is ignored),
+# NO_REFUSAL_DROP (no drop after status 3 or 10), ACK_NO_EPOCH, ACK_NO_RANGE
+# (the acknowledgement rule without its epoch or without its range) and
+# EPOCH_FIXED (the board epoch never steps) are planted in bvm_usb_bridge.
 USB_PLANTS := BVM_PLANT_NO_DRAIN:read_pending_at_reset_release,link_reset_drops_cut_command,board_reset_drops_cut_command \
               BVM_PLANT_NO_LATE_RESET:clock_stop_during_receive \
               BVM_PLANT_RB_ANY_TAG:clip_read_drops_stale_entries \
               BVM_PLANT_RB_NO_EXCHANGE:clip_read_sdram_reset \
-              BVM_PLANT_RB_LINK_KEEPS_FIFO:clip_read_link_reset_at_chunk_ends,clip_read_link_reset_in_handshake,clip_read_clock_stop
+              BVM_PLANT_RB_LINK_KEEPS_FIFO:clip_read_link_reset_at_chunk_ends,clip_read_link_reset_in_handshake,clip_read_clock_stop \
+              BVM_PLANT_UNBOUNDED_WAIT:bounded_wait_ends_stalled_response \
+              BVM_PLANT_ACK_FOLLOWS_READ:link_reset_loses_only_cut_record,acknowledged_stream_cuts,result_fifo_full_drops_whole_records \
+              BVM_PLANT_NO_REWIND:link_reset_loses_only_cut_record,acknowledged_stream_cuts,board_reset_at_acknowledged_numbers \
+              BVM_PLANT_RECORD_ROOM_READ:result_fifo_full_drops_whole_records \
+              BVM_PLANT_BOARD_STATE_ON_LINK_RESET:copy_cleared_by_board_reset_only \
+              BVM_PLANT_COPY_IGNORES_ARGS:new_process_after_last_tag \
+              BVM_PLANT_NO_COMMAND_CHECK:corrupted_command_not_executed,check_failure_then_good_command \
+              BVM_PLANT_NO_REFUSAL_DROP:unknown_op \
+              BVM_PLANT_ACK_NO_EPOCH:board_reset_at_acknowledged_numbers \
+              BVM_PLANT_ACK_NO_RANGE:board_reset_at_acknowledged_numbers \
+              BVM_PLANT_EPOCH_FIXED:board_reset_at_acknowledged_numbers,board_reset_mid_stream
 
 # Passing beats on while the late flag is high changes nothing at the bridge,
 # because the flag holds the bridge in reset through the same cycles and the

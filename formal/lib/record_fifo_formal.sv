@@ -11,7 +11,9 @@ module record_fifo_formal (
     input wire [3:0] wr_data,
     input wire       wr_sor,
     input wire       wr_eor,
-    input wire       rd_ready
+    input wire       rd_ready,
+    input wire       rd_rewind,
+    input wire       rd_free
 );
 
     // hold the board reset until the first read clock edge
@@ -27,21 +29,23 @@ module record_fifo_formal (
     bvm_reset_sync core_reset  (.clk(wr_clk), .arst_in(start || board_arst || core_arst), .rst_out(wr_rst));
 
     bvm_record_fifo #(.DEPTH_LOG2(2)) fifo (
-        .wr_clk   (wr_clk),
-        .wr_rst   (wr_rst),
-        .wr_valid (wr_valid),
-        .wr_ready (),
-        .wr_data  ({28'd0, wr_data}),
-        .wr_sor   (wr_sor),
-        .wr_eor   (wr_eor),
-        .wr_space (),
-        .rd_clk   (rd_clk),
-        .rd_rst   (rd_rst),
-        .rd_valid (),
-        .rd_ready (rd_ready),
-        .rd_data  (),
-        .rd_sor   (),
-        .rd_eor   ()
+        .wr_clk    (wr_clk),
+        .wr_rst    (wr_rst),
+        .wr_valid  (wr_valid),
+        .wr_ready  (),
+        .wr_data   ({28'd0, wr_data}),
+        .wr_sor    (wr_sor),
+        .wr_eor    (wr_eor),
+        .wr_space  (),
+        .rd_clk    (rd_clk),
+        .rd_rst    (rd_rst),
+        .rd_valid  (),
+        .rd_ready  (rd_ready),
+        .rd_data   (),
+        .rd_sor    (),
+        .rd_eor    (),
+        .rd_rewind (rd_rewind),
+        .rd_free   (rd_free)
     );
 
 endmodule

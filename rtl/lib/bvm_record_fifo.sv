@@ -3,7 +3,7 @@
 `default_nettype none
 
 module bvm_record_fifo #(
-    parameter int DEPTH_LOG2 = 12
+    parameter int DEPTH_LOG2 = 13
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -12,7 +12,7 @@ module bvm_record_fifo #(
     input  wire [31:0]           wr_data,
     input  wire                  wr_sor,
     input  wire                  wr_eor,
-    output wire [DEPTH_LOG2:0]   wr_space,
+    output wire [DEPTH_LOG2-1:0] wr_space,
 
     input  wire                  rd_clk,
     input  wire                  rd_rst,
@@ -20,7 +20,9 @@ module bvm_record_fifo #(
     input  wire                  rd_ready,
     output wire [31:0]           rd_data,
     output wire                  rd_sor,
-    output wire                  rd_eor
+    output wire                  rd_eor,
+    input  wire                  rd_rewind,
+    input  wire                  rd_free
 );
 
     localparam int A = DEPTH_LOG2;
@@ -41,6 +43,7 @@ module bvm_record_fifo #(
     logic [33:0] bank1 [BANK_DEPTH];
 
     logic [A:0] pub_gray;
+    logic [A:0] ack_gray;
     logic [A:0] rd_gray;
 
     // Board reset in clk_core. The read side reset is the board reset, so
@@ -49,10 +52,14 @@ module bvm_record_fifo #(
 
     bvm_reset_sync board_rst_sync (.clk(wr_clk), .arst_in(rd_rst), .rst_out(board_rst));
 
-    // read pointer seen from the write side
-    wire [A:0] wr_rd_gray;
+    // acknowledged pointer seen from the write side
+    wire [A:0] wr_ack_gray;
 
-    bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(board_rst), .d(rd_gray), .q(wr_rd_gray));
+`ifdef BVM_PLANT_RECORD_ROOM_READ
+    bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(board_rst), .d(rd_gray), .q(wr_ack_gray));
+`else
+    bvm_sync #(.WIDTH(A + 1)) wr_ptr_sync (.clk(wr_clk), .rst(board_rst), .d(ack_gray), .q(wr_ack_gray));
+`endif
 
     // write side state
     logic [A:0]  wr_ptr;
@@ -61,15 +68,15 @@ module bvm_record_fifo #(
     logic [15:0] sequence_count;
     logic        in_record;
 
-    logic [A:0] wr_rd_ptr;
+    logic [A:0] wr_ack_ptr;
 
     always_ff @(posedge wr_clk or posedge board_rst)
         if (board_rst)
-            wr_rd_ptr <= '0;
+            wr_ack_ptr <= '0;
         else
-            wr_rd_ptr <= gray_to_bin(wr_rd_gray);
+            wr_ack_ptr <= gray_to_bin(wr_ack_gray);
 
-    wire [A:0] used = wr_ptr - wr_rd_ptr;
+    wire [A:0] used = wr_ptr - wr_ack_ptr;
     wire [A:0] free = (A + 1)'(2 ** A) - used;
 
     // Register the core reset before the rewind uses it. wr_rst also resets
@@ -82,13 +89,13 @@ module bvm_record_fifo #(
         else
             core_reset <= 1'b0;
 
-    // Register ready and space, so that the synchronized read pointer never
+    // Register ready and space, so that the synchronized pointer never
     // reaches the block through gates. Both come from the cycle before, in
     // which a record start can take two slots, so ready keeps four slots in
     // reserve and space another two. A record that fits the space then
     // never sees ready fall.
-    logic       ready_q;
-    logic [A:0] space_q;
+    logic         ready_q;
+    logic [A-1:0] space_q;
 
     always_ff @(posedge wr_clk or posedge board_rst)
         if (board_rst) begin
@@ -101,9 +108,9 @@ module bvm_record_fifo #(
             ready_q <= free >= (A + 1)'(4);
 `endif
 `ifdef BVM_PLANT_RECORD_SHORT_SPACE
-            space_q <= free >= (A + 1)'(1) ? free - (A + 1)'(1) : '0;
+            space_q <= free >= (A + 1)'(1) ? A'(free - (A + 1)'(1)) : '0;
 `else
-            space_q <= free >= (A + 1)'(6) ? free - (A + 1)'(6) : '0;
+            space_q <= free >= (A + 1)'(6) ? A'(free - (A + 1)'(6)) : '0;
 `endif
         end
 
@@ -201,6 +208,9 @@ module bvm_record_fifo #(
     bvm_sync #(.WIDTH(A + 1)) rd_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(pub_gray), .q(rd_pub_gray));
 
     logic [A:0]  rd_ptr;
+    logic [A:0]  rd_taken;
+    logic [A:0]  ack_end;
+    logic [A:0]  ack_ptr;
     logic        out_valid;
     logic        out_bank;
     logic [33:0] bank0_q;
@@ -212,29 +222,72 @@ module bvm_record_fifo #(
 `else
     wire rd_empty = rd_gray == rd_pub_gray;
 `endif
-    wire rd_fetch = !rd_empty && (!out_valid || rd_ready);
+    wire rd_fetch = !rd_rewind && !rd_empty && (!out_valid || rd_ready);
+    wire rd_take  = !rd_rewind && out_valid && rd_ready;
+
+    // Free every word taken before this cycle, and rewind to the new end if
+    // both come together
+    wire [A:0] ack_end_next = rd_free ? rd_taken : ack_end;
 
     always_ff @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
             rd_ptr    <= '0;
             rd_gray   <= '0;
+            rd_taken  <= '0;
+            ack_end   <= '0;
             out_valid <= 1'b0;
             out_bank  <= 1'b0;
         end else begin
-            if (rd_fetch) begin
-                rd_ptr   <= rd_ptr_next;
-`ifdef BVM_PLANT_RECORD_READ_BINARY
-                rd_gray  <= rd_ptr_next;
-`else
-                rd_gray  <= rd_ptr_next ^ (rd_ptr_next >> 1);
-`endif
-                out_bank <= rd_ptr[0];
+            ack_end <= ack_end_next;
+
+            // The word on the output is dropped and fetched again later
+            if (rd_rewind) begin
+                rd_ptr   <= ack_end_next;
+                rd_gray  <= ack_end_next ^ (ack_end_next >> 1);
+                rd_taken <= ack_end_next;
+            end else begin
+                if (rd_fetch) begin
+                    rd_ptr   <= rd_ptr_next;
+                    rd_gray  <= rd_ptr_next ^ (rd_ptr_next >> 1);
+                    out_bank <= rd_ptr[0];
+                end
+                if (rd_take)
+                    rd_taken <= rd_taken + 1'b1;
             end
-            if (rd_fetch)
+
+            if (rd_rewind)
+                out_valid <= 1'b0;
+            else if (rd_fetch)
                 out_valid <= 1'b1;
             else if (rd_ready)
                 out_valid <= 1'b0;
         end
+
+    // Step the acknowledged pointer one slot per cycle up to the freed end,
+    // so that its Gray code never changes more than one bit
+    wire [A:0] ack_next = (ack_ptr != ack_end) ? ack_ptr + 1'b1 : ack_ptr;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
+            ack_ptr  <= '0;
+            ack_gray <= '0;
+        end else begin
+            ack_ptr  <= ack_next;
+`ifdef BVM_PLANT_RECORD_ACK_BINARY
+            ack_gray <= ack_next;
+`else
+            ack_gray <= ack_next ^ (ack_next >> 1);
+`endif
+        end
+
+`ifndef SYNTHESIS
+    // check the acknowledged Gray pointer
+    wire [A:0] ack_gray_step = ack_gray ^ (ack_next ^ (ack_next >> 1));
+
+    always @(posedge rd_clk)
+        if ($countones(ack_gray_step) > 1)
+            $error("bvm_record_fifo: acknowledged Gray pointer changes %0d bits", $countones(ack_gray_step));
+`endif
 
     always_ff @(posedge rd_clk) begin
         if (rd_fetch && !rd_ptr[0])
@@ -251,12 +304,13 @@ module bvm_record_fifo #(
     assign rd_eor   = out_entry[33];
 
 `ifdef FORMAL
-    // formal checks: Gray steps, no overflow, no read beyond the published
-    // pointer, and every slot read belongs to a record that was completed
+    // formal checks: Gray steps of both crossing pointers, no write over a
+    // slot not yet freed, no read beyond the published pointer or of a freed
+    // slot, and every slot read belongs to a record that was completed
     localparam int SLOTS = 2 ** A;
 
     logic [A:0]       f_pub_gray_prev;
-    logic [A:0]       f_rd_gray_prev;
+    logic [A:0]       f_ack_gray_prev;
     logic             f_wr_prev_valid;
     logic             f_rd_prev_valid;
     logic [A-1:0]     f_record_start;
@@ -291,21 +345,27 @@ module bvm_record_fifo #(
             f_rd_prev_valid <= 1'b0;
         end else begin
             f_rd_prev_valid <= 1'b1;
-            f_rd_gray_prev  <= rd_gray;
+            f_ack_gray_prev <= ack_gray;
         end
 
     wire [A:0] f_published = pub_ptr - rd_ptr;
-    wire [A:0] f_written   = after_data - rd_ptr;
+    wire [A:0] f_written   = after_data - ack_ptr;
+    wire [A:0] f_unfreed   = rd_ptr - ack_ptr;
+    wire [A:0] f_freed     = ack_end - ack_ptr;
+    wire [A:0] f_taken     = rd_taken - ack_ptr;
 
     always_comb begin
         if (f_wr_prev_valid)
             assert ($countones(pub_gray ^ f_pub_gray_prev) <= 1);
         if (f_rd_prev_valid)
-            assert ($countones(rd_gray ^ f_rd_gray_prev) <= 1);
+            assert ($countones(ack_gray ^ f_ack_gray_prev) <= 1);
         if (!board_rst && !rd_rst && write_data)
             assert (f_written <= (A + 1)'(SLOTS));
+        if (!rd_rst)
+            assert (f_freed <= f_taken && f_taken <= f_unfreed && f_unfreed <= (A + 1)'(SLOTS));
         if (rd_fetch) begin
             assert (f_published >= 1 && f_published <= (A + 1)'(SLOTS));
+            assert (f_unfreed < (A + 1)'(SLOTS));
             assert (f_complete[rd_ptr[A-1:0]]);
         end
     end

@@ -55,7 +55,11 @@ struct Response {
     uint8_t op = 0;
     uint8_t status = 0;
     uint8_t tag = 0;
+    uint16_t header = 0;
+    std::vector<uint16_t> command;  // the words sent, check word last
     uint16_t max_words = 0;
+    uint16_t ack_seq = 0;
+    uint16_t ack_flags = 0;
     uint16_t count = 0;
     std::vector<uint32_t> data;
     std::vector<ResultRecord> records;
@@ -64,11 +68,23 @@ struct Response {
     uint32_t clip_count = 0;
     std::vector<ClipChunk> chunks;
     bool refusal_check_ok = false;
+    bool check_ok = false;  // the response's own check word arrived and matched
+    bool has_epoch = false;
+    uint8_t epoch = 0;      // from the e word of a RESULT_READ
+    unsigned copies = 0;    // records dropped as copies of ones received before
     unsigned words = 0;
     bool done = false;
     uint64_t issue_cycle = 0;
     uint64_t header_cycle = 0;
     uint64_t done_cycle = 0;
+
+    // Ended, checked and not refused, so that it answers its command
+    bool whole() const {
+        if (!done || status == 10) return false;
+        if (op == 3) return true;
+        if (op == 5 && status == 0) return true;
+        return check_ok;
+    }
 };
 
 struct Ft600Pins {
@@ -229,30 +245,42 @@ class Ft600Host {
         return pins;
     }
 
-    // Host side commands; each returns a handle for response()
+    // Host side commands; each returns a handle for response(). Every
+    // command gets the next tag and its check word.
     int reg_read(uint16_t address) {
         int id = open(1);
-        send({command_word(1, id), address});
+        send(id, {command_word(1, id), address});
         return id;
     }
 
     int reg_write(uint16_t address, uint32_t value) {
         int id = open(2);
-        send({command_word(2, id), address, low(value), high(value)});
+        send(id, {command_word(2, id), address, low(value), high(value)});
         return id;
     }
 
+    // RESULT_READ that acknowledges the last record received whole, with the
+    // epoch of the last e word parsed
     int result_read(uint16_t max_words) {
+        uint16_t flags = static_cast<uint16_t>(epoch_ << 8 | (have_last_ ? 1 : 0));
+        return result_read_ack(max_words, have_last_ ? last_seq_ : 0, flags);
+    }
+
+    // RESULT_READ with an acknowledgement of the caller's choice
+    int result_read_ack(uint16_t max_words, uint16_t ack_seq, uint16_t ack_flags) {
         int id = open(3);
-        responses_[id].max_words = max_words;
-        send({command_word(3, id), max_words});
+        Response& response = responses_[id];
+        response.max_words = max_words;
+        response.ack_seq = ack_seq;
+        response.ack_flags = ack_flags;
+        send(id, {command_word(3, id), max_words, ack_seq, ack_flags});
         return id;
     }
 
     int reg_read_repeat(uint16_t address, uint16_t count) {
         int id = open(4);
         responses_[id].count = count;
-        send({command_word(4, id), address, count});
+        send(id, {command_word(4, id), address, count});
         return id;
     }
 
@@ -264,62 +292,107 @@ class Ft600Host {
         response.clip_slot = slot;
         response.clip_offset = offset;
         response.clip_count = count;
-        send({command_word(5, id), slot, low(offset), high(offset), low(count), high(count)});
+        send(id, {command_word(5, id), slot, low(offset), high(offset), low(count), high(count)});
         return id;
     }
 
-    // Pass on a whole command that another host wrote, keeping its own tag,
-    // so that its answer is parsed and checked like one of ours
+    // Probe of the resync when no register command was lost. It is never
+    // answered from the bridge's copy and leaves the copy alone.
+    int probe() { return reg_read_repeat(kFpgaIdAddress, 1); }
+
+    // Send a command again with its own tag and words, as the resync does
+    // for a REG_READ or REG_WRITE whose response was lost
+    int resend(int id) {
+        Response copy = responses_.at(static_cast<size_t>(id));
+        int again = open(copy.op, copy.tag);
+        Response& response = responses_[again];
+        response.max_words = copy.max_words;
+        response.ack_seq = copy.ack_seq;
+        response.ack_flags = copy.ack_flags;
+        response.count = copy.count;
+        response.clip_slot = copy.clip_slot;
+        response.clip_offset = copy.clip_offset;
+        response.clip_count = copy.clip_count;
+        response.command = copy.command;
+        queue(copy.command);
+        return again;
+    }
+
+    // Pass on a whole command that another host wrote, check word included,
+    // keeping its tag, so that its answer is parsed and checked like one of ours
     int relay(const std::vector<uint16_t>& words) {
         uint8_t op = static_cast<uint8_t>(words.at(0) >> 12);
         int id = open(op, static_cast<uint8_t>(words[0]));
         Response& response = responses_[id];
-        if (op == 3 && words.size() > 1) response.max_words = words[1];
+        if (op == 3 && words.size() > 3) {
+            response.max_words = words[1];
+            response.ack_seq = words[2];
+            response.ack_flags = words[3];
+        }
         if (op == 4 && words.size() > 2) response.count = words[2];
         if (op == 5 && words.size() > 5) {
             response.clip_slot = words[1];
             response.clip_offset = words[2] | static_cast<uint32_t>(words[3]) << 16;
             response.clip_count = words[4] | static_cast<uint32_t>(words[5]) << 16;
         }
-        send(words);
+        response.command = words;
+        queue(words);
         return id;
     }
 
-    // Words of a command by its op, one for an op that the bridge does not know
+    // Words of a command by its op, check word included, one for an op that
+    // the bridge does not know
     static unsigned command_words(uint16_t first) {
-        static const unsigned words[] = {1, 2, 4, 2, 3, 6};
+        static const unsigned words[] = {1, 3, 5, 5, 4, 7};
         unsigned op = first >> 12;
         return op < 6 ? words[op] : 1;
+    }
+
+    // Words of a command with its check word appended
+    static std::vector<uint16_t> with_check(std::vector<uint16_t> words) {
+        uint16_t crc = 0xFFFF;
+        for (uint16_t word : words) crc = record_crc_step(crc, word);
+        words.push_back(crc);
+        return words;
     }
 
     // Hand every word from the FPGA to a listener as well, before it is parsed
     void on_word(std::function<void(uint16_t)> listener) { listener_ = std::move(listener); }
 
-    // A command word with an op that the bridge does not know
+    // A command word with an op that the bridge does not know, and its check word
     int unknown_op(uint8_t op) {
         int id = open(op);
-        send({command_word(op, id)});
+        send(id, {command_word(op, id)});
         return id;
     }
 
     // Words that are not a command, for checking the parser
-    void send_raw(const std::vector<uint16_t>& words) { send(words); }
+    void send_raw(const std::vector<uint16_t>& words) { queue(words); }
 
     const Response& response(int id) const { return responses_.at(static_cast<size_t>(id)); }
     bool done(int id) const { return responses_.at(static_cast<size_t>(id)).done; }
     bool idle() const { return pending_.empty() && to_device_.empty(); }
     size_t queued_words() const { return to_device_.size(); }
+    int oldest_open() const { return pending_.empty() ? -1 : pending_.front(); }
 
     void hold_commands(bool hold) { hold_commands_ = hold; }
     void hold_responses(bool hold) { hold_responses_ = hold; }
 
     // Forget the open commands and responses but leave the words that the FT600
-    // already holds, as a host that flushes its own side of the pipe does
+    // already holds, as a host that flushes its own side of the pipe does. The
+    // acknowledgement state is kept.
     void abandon() {
         pending_.clear();
         parse_ = Parse::Header;
-        have_sequence_ = false;
     }
+
+    // Abandon, and take every word that arrives before the next command as
+    // one to discard, as the resync does while it waits for a quiet link
+    void discard() {
+        abandon();
+        discarding_ = true;
+    }
+    uint64_t discarded_words() const { return discarded_words_; }
 
     // Give up one open command, as a host that matches responses by tag does
     // when a link loss has dropped it
@@ -332,14 +405,36 @@ class Ft600Host {
         }
     }
 
-    // Forget everything in flight, as after a board reset
+    // Forget everything in flight, the FT600's words included
     void flush() {
         to_device_.clear();
         command_starts_.clear();
         pending_.clear();
         parse_ = Parse::Header;
-        have_sequence_ = false;
     }
+
+    // Start a new host process on the same FT600: its first tag, and no
+    // record or epoch known yet
+    void start_process(uint8_t first_tag) {
+        abandon();
+        next_tag_ = first_tag;
+        have_last_ = false;
+        have_epoch_ = false;
+        epoch_ = 0;
+    }
+
+    uint8_t next_tag() const { return next_tag_; }
+
+    // Take the next tag for a command that is built outside the model and relayed
+    uint8_t take_tag() { return next_tag_++; }
+
+    // Acknowledgement state of the result stream
+    bool has_last_seq() const { return have_last_; }
+    uint16_t last_seq() const { return last_seq_; }
+    bool has_epoch() const { return have_epoch_; }
+    uint8_t epoch() const { return epoch_; }
+    unsigned board_resets_seen() const { return board_resets_seen_; }
+    unsigned copies_dropped() const { return copies_dropped_; }
 
     uint64_t cycle() const { return cycle_; }
     const std::vector<std::string>& errors() const { return errors_; }
@@ -347,10 +442,12 @@ class Ft600Host {
     const std::vector<std::pair<uint16_t, uint16_t>>& gaps() const { return gaps_; }
     void clear_gaps() { gaps_.clear(); }
     uint64_t words_to_host() const { return words_to_host_; }
+    uint64_t last_word_cycle() const { return last_word_cycle_; }
     uint64_t txe_low_cycles() const { return txe_low_cycles_; }
 
-    // A record whose check word fails, or framing lost after it, is expected
-    // where a short clock stop cuts a response. The parser then drops the rest.
+    // A record or response whose check word fails, or framing lost after it,
+    // is expected where a short clock stop cuts a response. The parser then
+    // drops the rest.
     void allow_check_failures(bool allow) { allow_check_failures_ = allow; }
     unsigned check_failures() const { return check_failures_; }
 
@@ -360,10 +457,16 @@ class Ft600Host {
         errors_.push_back(where + what);
     }
 
+    static constexpr uint16_t kFpgaIdAddress = 0x8000;
+    static constexpr uint16_t kProtocolVersionAddress = 0x803C;
+    static constexpr uint8_t kStatusUnknownOp = 3;
+    static constexpr uint8_t kStatusCheckFailed = 10;
+    static constexpr uint8_t kStatusAckRefused = 11;
+
   private:
     enum class Parse {
-        Header, Fixed, Mark, Sequence, RecordLow, RecordHigh, Check,
-        ClipRefusal, ClipMark, ClipSlot, ClipOffset, ClipLength, ClipLow, ClipHigh, ClipCheck, Broken
+        Header, Fixed, ResponseCheck, Epoch, Mark, Sequence, RecordLow, RecordHigh, Check,
+        ClipMark, ClipSlot, ClipOffset, ClipLength, ClipLow, ClipHigh, ClipCheck, Broken
     };
 
     static uint16_t low(uint32_t value) { return static_cast<uint16_t>(value); }
@@ -376,6 +479,7 @@ class Ft600Host {
     int open(uint8_t op) { return open(op, next_tag_++); }
 
     int open(uint8_t op, uint8_t tag) {
+        discarding_ = false;
         Response response;
         response.op = op;
         response.tag = tag;
@@ -386,7 +490,13 @@ class Ft600Host {
         return id;
     }
 
-    void send(const std::vector<uint16_t>& words) {
+    void send(int id, const std::vector<uint16_t>& words) {
+        Response& response = responses_[id];
+        response.command = with_check(words);
+        queue(response.command);
+    }
+
+    void queue(const std::vector<uint16_t>& words) {
         bool start = true;
         for (uint16_t word : words) {
             to_device_.push_back(word);
@@ -407,10 +517,32 @@ class Ft600Host {
         parse_ = Parse::Header;
     }
 
+    void check_failed(const char* what, uint16_t word, uint16_t expected) {
+        ++check_failures_;
+        if (allow_check_failures_) return;
+        char text[128];
+        std::snprintf(text, sizeof text, "%s: check word 0x%04x, expected 0x%04x", what, word, expected);
+        fail(text);
+    }
+
+    // Record being parsed: the last of the response, or a copy that is dropped
+    ResultRecord& record_in(Response& response) { return copy_ ? copy_record_ : response.records.back(); }
+
     // Parse one word from the FPGA against the oldest open command
     void receive(uint16_t word) {
         ++words_to_host_;
+        last_word_cycle_ = cycle_;
         if (listener_) listener_(word);
+        if (pending_.empty() && discarding_) {
+            ++discarded_words_;
+            return;
+        }
+        // A missed clock stop can leave an answer to a word taken as a command
+        if (pending_.empty() && allow_check_failures_) {
+            ++check_failures_;
+            ++discarded_words_;
+            return;
+        }
         if (pending_.empty()) {
             char text[64];
             std::snprintf(text, sizeof text, "word 0x%04x with no command open", word);
@@ -424,39 +556,81 @@ class Ft600Host {
             case Parse::Header: {
                 uint8_t op = word >> 12;
                 uint8_t tag = word & 0xFF;
+                response.header = word;
                 response.status = (word >> 8) & 0xF;
                 response.header_cycle = cycle_;
+                response_crc_ = record_crc_step(0xFFFF, word);
                 if (op != response.op || tag != response.tag) {
+                    // A missed clock stop can lose r0 or put a stray word in its place
+                    if (allow_check_failures_) {
+                        ++check_failures_;
+                        parse_ = Parse::Broken;
+                        break;
+                    }
                     char text[96];
                     std::snprintf(text, sizeof text, "header 0x%04x, expected op %u tag 0x%02x", word,
                                   response.op, response.tag);
                     fail(text);
                 }
-                if (response.op < 1 || response.op > 5) {
-                    if (response.status != 3) fail("unknown op not answered with status 3");
-                    finish(response);
+                bool known = response.op >= 1 && response.op <= 5;
+                if (!known && response.status != kStatusUnknownOp) fail("unknown op not answered with status 3");
+                if (known && response.status == kStatusUnknownOp) fail("known op answered with status 3");
+                if (response.status == kStatusAckRefused && response.op != 3)
+                    fail("status 11 on a command other than RESULT_READ");
+                if (!known || response.status == kStatusCheckFailed) {
+                    parse_ = Parse::ResponseCheck;
                 } else if (response.op == 5) {
-                    clip_crc_ = record_crc_step(0xFFFF, word);
-                    parse_ = response.status == 0 ? Parse::ClipMark : Parse::ClipRefusal;
-                } else if (response.op == 2) {
-                    finish(response);
+                    clip_crc_ = response_crc_;
+                    parse_ = response.status == 0 ? Parse::ClipMark : Parse::ResponseCheck;
                 } else if (response.op == 3) {
-                    parse_ = Parse::Mark;
+                    parse_ = Parse::Epoch;
                 } else {
-                    fixed_left_ = response.op == 1 ? 2u : 2u * response.count;
-                    if (fixed_left_ == 0) finish(response);
-                    else parse_ = Parse::Fixed;
+                    fixed_left_ = response.op == 1 ? 2u : response.op == 4 ? 2u * response.count : 0u;
+                    parse_ = fixed_left_ == 0 ? Parse::ResponseCheck : Parse::Fixed;
                 }
                 break;
             }
             case Parse::Fixed:
+                response_crc_ = record_crc_step(response_crc_, word);
                 if (fixed_left_ % 2 == 0) response.data.push_back(word);
                 else response.data.back() |= static_cast<uint32_t>(word) << 16;
-                if (--fixed_left_ == 0) finish(response);
+                if (--fixed_left_ == 0) parse_ = Parse::ResponseCheck;
                 break;
+            case Parse::ResponseCheck:
+                response.check_ok = word == response_crc_;
+                if (response.op == 5) response.refusal_check_ok = response.check_ok;
+                if (!response.check_ok) {
+                    char what[48];
+                    std::snprintf(what, sizeof what, "response 0x%04x", response.header);
+                    check_failed(what, word, response_crc_);
+                }
+                finish(response);
+                break;
+            case Parse::Epoch: {
+                uint8_t epoch = static_cast<uint8_t>(word);
+                if ((word >> 8) != 0) {
+                    if (allow_check_failures_) {
+                        ++check_failures_;
+                        parse_ = Parse::Broken;
+                        break;
+                    }
+                    fail("e word with bits 15:8 set");
+                }
+                response.has_epoch = true;
+                response.epoch = epoch;
+                // A new epoch means a board reset, after which no record is known
+                if (have_epoch_ && epoch != epoch_) {
+                    ++board_resets_seen_;
+                    have_last_ = false;
+                }
+                have_epoch_ = true;
+                epoch_ = epoch;
+                parse_ = Parse::Mark;
+                break;
+            }
             case Parse::Mark:
                 if (word == kEndWord) {
-                    unsigned limit = response.max_words < 2 ? 2u : response.max_words;
+                    unsigned limit = response.max_words < 3 ? 3u : response.max_words;
                     if (response.words > limit) fail("RESULT_READ response longer than max_words");
                     finish(response);
                 } else if (word == kFrameMark) {
@@ -474,17 +648,18 @@ class Ft600Host {
             case Parse::Sequence:
                 record_crc_ = record_crc_step(record_crc_, word);
                 check_sequence(word);
-                response.records.push_back(ResultRecord{word, {}});
+                if (copy_) copy_record_ = ResultRecord{word, {}};
+                else response.records.push_back(ResultRecord{word, {}});
                 record_left_ = 1;
                 parse_ = Parse::RecordLow;
                 break;
             case Parse::RecordLow:
                 record_crc_ = record_crc_step(record_crc_, word);
-                response.records.back().words.push_back(word);
+                record_in(response).words.push_back(word);
                 parse_ = Parse::RecordHigh;
                 break;
             case Parse::RecordHigh: {
-                ResultRecord& record = response.records.back();
+                ResultRecord& record = record_in(response);
                 record_crc_ = record_crc_step(record_crc_, word);
                 record.words.back() |= static_cast<uint32_t>(word) << 16;
                 if (record.words.size() == 1) {
@@ -504,36 +679,26 @@ class Ft600Host {
                 break;
             }
             case Parse::Check: {
-                ResultRecord& record = response.records.back();
+                ResultRecord& record = record_in(response);
                 record.complete = true;
                 record.check_ok = word == record_crc_;
                 parse_ = Parse::Mark;
                 if (!record.check_ok) {
                     // The words after a failed check cannot be framed until the command is abandoned
-                    ++check_failures_;
                     parse_ = Parse::Broken;
-                    if (!allow_check_failures_) {
-                        char text[96];
-                        std::snprintf(text, sizeof text, "record %u: check word 0x%04x, expected 0x%04x",
-                                      record.sequence, word, record_crc_);
-                        fail(text);
-                    }
+                    char what[48];
+                    std::snprintf(what, sizeof what, "record %u", record.sequence);
+                    check_failed(what, word, record_crc_);
+                } else if (copy_) {
+                    ++response.copies;
+                    ++copies_dropped_;
+                } else {
+                    if (gap_) gaps_.push_back({static_cast<uint16_t>(last_seq_ + 1), record.sequence});
+                    last_seq_ = record.sequence;
+                    have_last_ = true;
                 }
                 break;
             }
-            case Parse::ClipRefusal:
-                response.refusal_check_ok = word == clip_crc_;
-                if (!response.refusal_check_ok) {
-                    ++check_failures_;
-                    if (!allow_check_failures_) {
-                        char text[96];
-                        std::snprintf(text, sizeof text, "CLIP_READ refusal: check word 0x%04x, expected 0x%04x",
-                                      word, clip_crc_);
-                        fail(text);
-                    }
-                }
-                finish(response);
-                break;
             case Parse::ClipMark: {
                 unsigned chunks = clip_chunks(response);
                 size_t index = response.chunks.size();
@@ -607,14 +772,10 @@ class Ft600Host {
                                   (index == 0 || chunk.attempt == response.chunks[0].attempt);
                 parse_ = Parse::ClipMark;
                 if (!chunk.check_ok) {
-                    ++check_failures_;
                     parse_ = Parse::Broken;
-                    if (!allow_check_failures_) {
-                        char text[96];
-                        std::snprintf(text, sizeof text, "CLIP_READ chunk %zu: check word 0x%04x, expected 0x%04x",
-                                      index, word, clip_crc_);
-                        fail(text);
-                    }
+                    char what[48];
+                    std::snprintf(what, sizeof what, "CLIP_READ chunk %zu", index);
+                    check_failed(what, word, clip_crc_);
                 } else if (!chunk.fields_ok) {
                     // A chunk that passes its check but names the wrong words is never a cut
                     char text[128];
@@ -642,13 +803,20 @@ class Ft600Host {
         return left < kChunkWords ? left : kChunkWords;
     }
 
+    // Judge a record's sequence number against the last one received whole.
+    // A distance of 0 or of half the range and more is a copy. The gap counts
+    // only once the record's check word has passed.
     void check_sequence(uint16_t sequence) {
-        if (have_sequence_ && sequence != next_sequence_) gaps_.push_back({next_sequence_, sequence});
-        have_sequence_ = true;
-        next_sequence_ = static_cast<uint16_t>(sequence + 1);
+        copy_ = false;
+        gap_ = false;
+        if (!have_last_) return;
+        uint16_t distance = static_cast<uint16_t>(sequence - last_seq_);
+        copy_ = distance == 0 || distance >= 32768;
+        gap_ = !copy_ && distance > 1;
     }
 
     uint16_t record_crc_ = 0xFFFF;
+    uint16_t response_crc_ = 0xFFFF;
     uint16_t clip_crc_ = 0xFFFF;
     unsigned clip_left_ = 0;
     unsigned check_failures_ = 0;
@@ -676,13 +844,26 @@ class Ft600Host {
     Parse parse_ = Parse::Header;
     unsigned fixed_left_ = 0;
     unsigned record_left_ = 0;
-    bool have_sequence_ = false;
-    uint16_t next_sequence_ = 0;
+
+    // Acknowledged result stream
+    bool have_last_ = false;
+    uint16_t last_seq_ = 0;
+    bool have_epoch_ = false;
+    uint8_t epoch_ = 0;
+    bool copy_ = false;
+    bool gap_ = false;
+    ResultRecord copy_record_;
+    unsigned board_resets_seen_ = 0;
+    unsigned copies_dropped_ = 0;
     std::vector<std::pair<uint16_t, uint16_t>> gaps_;
+
+    bool discarding_ = false;
+    uint64_t discarded_words_ = 0;
 
     std::function<void(uint16_t)> listener_;
     uint64_t cycle_ = 0;
     uint64_t words_to_host_ = 0;
+    uint64_t last_word_cycle_ = 0;
     uint64_t txe_low_cycles_ = 0;
     std::vector<std::string> errors_;
 };

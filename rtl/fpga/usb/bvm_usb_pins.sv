@@ -22,12 +22,14 @@ module bvm_usb_pins (
     output logic             rx_valid,
     output logic      [15:0] rx_word,
     input  wire logic        rx_pop,
+    input  wire logic        rx_flush = 1'b0,
 
     output logic             tx_room,
     input  wire logic        tx_push,
     input  wire logic [15:0] tx_word,
     input  wire logic        tx_first,
-    output logic             tx_first_taken
+    output logic             tx_first_taken,
+    output logic             tx_stuck
 );
 
     localparam int DEPTH_LOG2 = 4;
@@ -118,11 +120,16 @@ module bvm_usb_pins (
     // A link or board reset can cut a command that the FT600 has only partly
     // given. The rest of it stays in the FT600 and would read as a new
     // command, so after a reset the pins read and drop words until they have
-    // seen RXF# high, which means that the FT600 has no word left.
+    // seen RXF# high, which means that the FT600 has no word left. A flush
+    // from the command sequencer empties the receive buffer and starts the
+    // same drop, while the transmit side runs on.
     logic rx_drain;
+    logic rx_clear;
+
+    assign rx_clear = rst_usb || rx_flush;
 
     always_ff @(posedge clk_usb) begin
-        if (rst_usb)
+        if (rx_clear)
             rx_drain <= 1'b1;
         else if (rxf_in_n)
             rx_drain <= 1'b0;
@@ -147,7 +154,7 @@ module bvm_usb_pins (
     // ignores this cycle's confirmation, so it can only be late. rx_room is
     // one cycle old, which RX_LIMIT allows for.
     always_ff @(posedge clk_usb) begin
-        if (rst_usb) begin
+        if (rx_clear) begin
             rx_wr_ptr   <= '0;
             rx_rd_ptr   <= '0;
             rx_rd_next  <= (DEPTH_LOG2 + 1)'(1);
@@ -271,6 +278,15 @@ module bvm_usb_pins (
             tx_unsent <= txe_in_n ? unsent_if_busy : unsent_if_ready;
             tx_room   <= tx_wr_ptr - tx_commit_ptr < (DEPTH_LOG2 + 1)'(TX_LIMIT);
         end
+    end
+
+    // Flag a cycle in which words wait and the FT600 took none, for the
+    // bridge's wait bound
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb)
+            tx_stuck <= 1'b0;
+        else
+            tx_stuck <= tx_wr_ptr != tx_commit_ptr && !tx_accepted;
     end
 
     // Choose the bus direction

@@ -44,6 +44,7 @@ struct Bench {
     bool core_rst_release = false;
     uint64_t first_cycle_starts = 0;
     bool forced = false;
+    bool forced_short = false;
     uint64_t dropped = 0;
     std::deque<Record> completed;
     std::set<uint32_t> cut;
@@ -52,8 +53,19 @@ struct Bench {
     bool expect_frame = true;
     Record receiving;
     long last_sequence = -1;
+    long freed_sequence = -1;
+    long newest_sequence = -1;
     uint64_t records_read = 0;
     uint64_t gaps = 0;
+
+    // acknowledgement: records read since the last free, and the pulses
+    double free_chance = 1.0;
+    double rewind_chance = 0.0;
+    size_t read_index = 0;
+    bool free_next = false;
+    uint64_t rewinds = 0;
+    uint64_t frees = 0;
+    uint64_t records_read_again = 0;
 
     bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng) < p; }
     bool assertion_seen = false;
@@ -71,7 +83,8 @@ struct Bench {
     void wr_sample() {
         if (!dut->wr_valid)
             return;
-        if (in_record && !dut->wr_ready && !dut->wr_rst && !(forced && position == 0))
+        // A record forced in without room may wait for records to be freed
+        if (in_record && !dut->wr_ready && !dut->wr_rst && !(forced && position == 0) && !forced_short)
             tally.fail("record stalled although wr_space allowed it", sched.now());
         if (!dut->wr_ready)
             return;
@@ -102,6 +115,7 @@ struct Bench {
         if (!in_record && (first || chance(valid_chance * 0.3))) {
             int length = std::uniform_int_distribution<int>(1, max_length)(rng);
             forced = first;
+            forced_short = first && dut->wr_space < static_cast<uint32_t>(length);
             if (!first && (dut->wr_space < static_cast<uint32_t>(length) || !dut->wr_ready)) {
                 ++dropped;
             } else {
@@ -124,7 +138,34 @@ struct Bench {
         }
     }
 
+    // Free every record read so far. The FIFO frees the words taken before
+    // this cycle, which are exactly the records read, because a free is
+    // only sent in the cycle after a record's last word.
+    void apply_free() {
+        for (size_t i = 0; i < read_index; ++i) {
+            freed_sequence = completed.front().sequence;
+            completed.pop_front();
+        }
+        read_index = 0;
+        ++frees;
+    }
+
+    // Read again from the oldest record not freed. A word offered in the
+    // cycle of the rewind is not taken.
+    void apply_rewind() {
+        read_index = 0;
+        expect_frame = true;
+        last_sequence = freed_sequence;
+        ++rewinds;
+    }
+
     void rd_sample() {
+        if (dut->rd_free)
+            apply_free();
+        if (dut->rd_rewind) {
+            apply_rewind();
+            return;
+        }
         if (!(dut->rd_valid && dut->rd_ready))
             return;
         uint32_t data = dut->rd_data;
@@ -146,16 +187,17 @@ struct Bench {
         if (dut->rd_eor) {
             expect_frame = true;
             check_record();
+            free_next = chance(free_chance);
         }
     }
 
     void check_record() {
-        if (completed.empty()) {
+        if (read_index >= completed.size()) {
             tally.fail("record read that was never completed", sched.now());
             return;
         }
-        Record expected = completed.front();
-        completed.pop_front();
+        Record expected = completed[read_index];
+        ++read_index;
         if (receiving.sequence != (expected.sequence & 0xFFFF) || receiving.words != expected.words) {
             tally.fail("record differs from the one written", sched.now());
             return;
@@ -163,13 +205,24 @@ struct Bench {
         for (long s = last_sequence + 1; s < static_cast<long>(expected.sequence); ++s) {
             if (!cut.count(static_cast<uint32_t>(s)))
                 tally.fail("sequence gap without a cut record", sched.now());
-            ++gaps;
+            if (s > newest_sequence)
+                ++gaps;
         }
         last_sequence = expected.sequence;
-        ++records_read;
+        if (last_sequence > newest_sequence) {
+            newest_sequence = last_sequence;
+            ++records_read;
+        } else {
+            ++records_read_again;
+        }
     }
 
-    void rd_drive() { dut->rd_ready = chance(ready_chance); }
+    void rd_drive() {
+        dut->rd_ready = chance(ready_chance);
+        dut->rd_free = free_next;
+        free_next = false;
+        dut->rd_rewind = chance(rewind_chance);
+    }
 
     void setup() {
         auto &w = sched.add("clk_core", 20000.0, 0.03, 0.0);
@@ -208,6 +261,10 @@ struct Bench {
 
     void drain(const char *label) {
         double saved = valid_chance;
+        double saved_free = free_chance;
+        double saved_rewind = rewind_chance;
+        free_chance = 1.0;
+        rewind_chance = 0.0;
         valid_chance = 0.0;
         ready_chance = 1.0;
         while (in_record)
@@ -222,6 +279,8 @@ struct Bench {
                       static_cast<unsigned long long>(gaps), static_cast<unsigned long long>(dropped));
         tally.end(detail);
         valid_chance = saved;
+        free_chance = saved_free;
+        rewind_chance = saved_rewind;
         ready_chance = 0.6;
     }
 };
@@ -267,6 +326,26 @@ int main(int argc, char **argv) {
         b.core_reset(length(b.rng));
     }
     b.drain("reset while the published pointer steps");
+
+    b.tally.begin("rewind_to_acknowledged");
+    b.max_length = 20;
+    b.free_chance = 0.3;
+    b.rewind_chance = 0.01;
+    for (int i = 0; i < 40; ++i) {
+        b.run(WR, std::uniform_int_distribution<int>(200, 600)(b.rng));
+        if (b.in_record && b.position > 0)
+            ++cuts;
+        b.core_reset(length(b.rng));
+    }
+    b.run(WR, 20000);
+    std::printf("  %llu rewinds, %llu frees, %llu records read again\n",
+                static_cast<unsigned long long>(b.rewinds), static_cast<unsigned long long>(b.frees),
+                static_cast<unsigned long long>(b.records_read_again));
+    if (b.rewinds == 0 || b.records_read_again == 0)
+        b.tally.fail("no record was read again after a rewind", b.sched.now());
+    b.drain("records freed at three ends in ten, rewinds and core resets");
+    b.free_chance = 1.0;
+    b.rewind_chance = 0.0;
 
     b.tally.begin("long_records_reader_fast");
     b.max_length = 60;

@@ -30,6 +30,12 @@ constexpr uint64_t kSdramHalfPeriod = 3750;
 
 constexpr uint32_t kFpgaId = 0x42564D46;
 constexpr uint32_t kBlockId = 0x42564D01;
+constexpr uint32_t kProtocolVersion = 2;
+constexpr uint16_t kFpgaIdAddress = 0x8000;
+constexpr uint16_t kProtocolVersionAddress = 0x803C;
+constexpr uint16_t kSoftReset = 0x8008;
+constexpr uint16_t kContrastAddr = 0x0100;
+constexpr uint16_t kContrastData = 0x0104;
 
 struct ExpectedRecord {
     uint16_t sequence;
@@ -352,8 +358,9 @@ class Bench {
     void stop_ft600(unsigned cycles) { stop_left_ = cycles; }
     bool ft600_stopped() const { return stop_left_ > 0; }
 
-    // Rising edges of the late flag seen so far
+    // Rising edges of the late flag and of the bridge's link reset seen so far
     unsigned late_rises() const { return late_rises_; }
+    unsigned bridge_resets() const { return bridge_resets_; }
     bool bridge_in_reset() const { return top_->monitor_bridge_reset; }
     bool clock_late() const { return top_->monitor_usb_clock_late; }
     uint64_t since_beat() const { return usb_cycle_ - last_beat_; }
@@ -388,6 +395,7 @@ class Bench {
     void queue_record(const std::vector<uint32_t>& words) { to_write_.push_back(words); }
     size_t records_waiting() const { return to_write_.size() + (writing_ ? 1 : 0); }
     std::deque<ExpectedRecord>& expected() { return expected_; }
+    unsigned records_written() const { return sequence_; }
     unsigned dropped_records() const { return dropped_; }
     unsigned cut_records() const { return cut_; }
     void set_writer_stall(unsigned percent) { writer_stall_ = percent; }
@@ -411,6 +419,18 @@ class Bench {
     uint64_t sdram_cycle() const { return sdram_cycle_; }
     std::vector<ReadbackRequest>& sent() { return sent_; }
     uint64_t rb_level() const { return top_->rb_wr_level; }
+
+    // APB transfers that completed, by address
+    unsigned apb_writes(uint16_t address) const { return count_at(apb_writes_, address); }
+    unsigned apb_reads(uint16_t address) const { return count_at(apb_reads_, address); }
+    uint64_t apb_transfers() const { return apb_transfers_; }
+
+    // Bound of every bridge wait on the FT600, as the testbench top sets it
+    uint64_t wait_bound() const { return top_->monitor_wait_bound; }
+
+    // Keep FT600 clock beats from the bridge while the clock monitor still
+    // sees them, so that a confirmation waits without a late flag
+    void hide_beats(bool hide) { top_->hide_beat = hide; }
 
     // Cycle at which an event was last seen
     uint64_t core_release_cycle() const { return core_release_cycle_; }
@@ -490,6 +510,9 @@ class Bench {
     }
 
     void count_late() {
+        bool bridge_reset = top_->monitor_bridge_reset;
+        if (bridge_reset && !bridge_reset_last_) ++bridge_resets_;
+        bridge_reset_last_ = bridge_reset;
         if (top_->monitor_clock_beat) last_beat_ = usb_cycle_;
         bool late = top_->monitor_usb_clock_late;
         if (late && !late_last_) ++late_rises_;
@@ -503,6 +526,10 @@ class Bench {
         bool board_core_reset = top_->rst_board_core;
         bool request = top_->monitor_reg_req;
         bool fpga_setup = top_->monitor_fpga_setup;
+        if (top_->monitor_apb_done) {
+            ++apb_transfers_;
+            ++(top_->monitor_apb_write ? apb_writes_ : apb_reads_)[top_->monitor_apb_addr];
+        }
 
         if (board_core_reset_last_ && !board_core_reset && fpga_setup) fpga_setup_after_release_ = true;
         if (core_reset_last_ && !core_reset) {
@@ -598,6 +625,11 @@ class Bench {
         }
     }
 
+    static unsigned count_at(const std::map<uint16_t, unsigned>& counts, uint16_t address) {
+        auto found = counts.find(address);
+        return found == counts.end() ? 0 : found->second;
+    }
+
     VerilatedContext context_;
     std::unique_ptr<Vusb_unit_top> top_;
     Ft600Host host_;
@@ -638,8 +670,14 @@ class Bench {
 
     unsigned stop_left_ = 0;
     unsigned late_rises_ = 0;
+    unsigned bridge_resets_ = 0;
+    bool bridge_reset_last_ = true;
     bool late_last_ = true;
     uint64_t last_beat_ = 0;
+
+    std::map<uint16_t, unsigned> apb_writes_;
+    std::map<uint16_t, unsigned> apb_reads_;
+    uint64_t apb_transfers_ = 0;
 
     uint64_t request_bus_last_ = 0;
     bool core_reset_last_ = true;
@@ -727,7 +765,46 @@ std::vector<uint32_t> map_record(std::mt19937& random, uint32_t frame, unsigned 
     return words;
 }
 
-// Drain the FIFO into the host with RESULT_READ until every expected record arrived
+// Host procedures of host protocol version 2
+
+// Wait until no word has come for one time-out, as the resync does
+constexpr uint64_t kResyncTimeout = 600;
+constexpr int kResyncAttempts = 12;
+
+bool wait_quiet(Bench& bench, uint64_t quiet = kResyncTimeout) {
+    Ft600Host& host = bench.host();
+    uint64_t start = host.cycle();
+    return bench.run_until([&] {
+        uint64_t since = host.last_word_cycle() > start ? host.last_word_cycle() : start;
+        return host.cycle() - since >= quiet;
+    }, 40 * quiet);
+}
+
+// Wait for a response to end, or until no word has come for one time-out
+bool await(Bench& bench, int id, uint64_t quiet = kResyncTimeout) {
+    Ft600Host& host = bench.host();
+    uint64_t start = host.cycle();
+    bench.run_until([&] {
+        if (host.done(id)) return true;
+        uint64_t since = host.last_word_cycle() > start ? host.last_word_cycle() : start;
+        return host.cycle() - since > quiet;
+    }, 400000);
+    return host.done(id);
+}
+
+// A RESULT_READ answers 0 or 11: 0 when it acknowledges nothing, and 11 when
+// it acknowledges a record of another epoch than its e word shows. A valid
+// acknowledgement of the current epoch can also get 11, when it repeats one
+// that an earlier RESULT_READ honoured or names a record beyond those that
+// the last rewind has sent again, so either status passes then.
+bool result_status_ok(const Response& response) {
+    if (!(response.ack_flags & 1)) return response.status == 0;
+    if ((response.ack_flags >> 8) != response.epoch) return response.status == 11;
+    return response.status == 0 || response.status == 11;
+}
+
+// Drain the FIFO into the host with RESULT_READ until every expected record
+// arrived, each acknowledging the last record received whole
 std::vector<ResultRecord> read_results(Bench& bench, size_t count, uint16_t max_words, Check& check) {
     std::vector<ResultRecord> got;
     for (int attempt = 0; attempt < 400 && got.size() < count; ++attempt) {
@@ -737,11 +814,19 @@ std::vector<ResultRecord> read_results(Bench& bench, size_t count, uint16_t max_
             break;
         }
         const Response& response = bench.host().response(id);
-        check.expectf(response.status == 0, "RESULT_READ status %u", response.status);
+        check.expectf(result_status_ok(response), "RESULT_READ status %u with acknowledgement 0x%04x 0x%04x, epoch %u",
+                      response.status, response.ack_seq, response.ack_flags, response.epoch);
         for (const ResultRecord& record : response.records) got.push_back(record);
         if (response.records.empty()) bench.run_core(50);
     }
     return got;
+}
+
+// One RESULT_READ with an acknowledgement of the test's choice
+const Response& result_read_with(Bench& bench, uint16_t max_words, uint16_t ack_seq, uint16_t ack_flags) {
+    int id = bench.host().result_read_ack(max_words, ack_seq, ack_flags);
+    bench.run_until([&] { return bench.host().done(id); }, 20000);
+    return bench.host().response(id);
 }
 
 void compare_records(Bench& bench, const std::vector<ResultRecord>& got, Check& check) {
@@ -758,43 +843,133 @@ void compare_records(Bench& bench, const std::vector<ResultRecord>& got, Check& 
     expected.clear();
 }
 
+// Take the records of a cut response that passed their check word
+void keep_whole_records(const Response& response, std::vector<ResultRecord>& got) {
+    for (const ResultRecord& record : response.records) {
+        if (!record.complete || !record.check_ok) break;
+        got.push_back(record);
+    }
+}
+
+// Words of a cut RESULT_READ that belong to the record partly received
+unsigned partial_words(const Response& response) {
+    unsigned consumed = response.has_epoch ? 2 : 1;
+    for (const ResultRecord& record : response.records) {
+        if (!record.complete || !record.check_ok) break;
+        consumed += 3 + 2 * (record.words[0] & 0xFFF);
+    }
+    return response.words > consumed ? response.words - consumed : 0;
+}
+
+// Read on after a cut until a RESULT_READ brings nothing, then require every
+// record that the bench wrote exactly once, in order, with no gap. Returns
+// whether it found nothing wrong.
+bool finish_stream(Bench& bench, Check& check, std::vector<ResultRecord>& got) {
+    size_t problems = check.problems.size();
+    for (int attempt = 0; attempt < 60; ++attempt) {
+        int id = bench.host().result_read(4096);
+        if (!bench.run_until([&] { return bench.host().done(id); }, 100000)) {
+            check.expect(false, "RESULT_READ did not finish");
+            break;
+        }
+        const Response& response = bench.host().response(id);
+        check.expectf(result_status_ok(response), "RESULT_READ status %u with acknowledgement 0x%04x 0x%04x, epoch %u",
+                      response.status, response.ack_seq, response.ack_flags, response.epoch);
+        for (const ResultRecord& record : response.records) got.push_back(record);
+        if (response.records.empty() && response.copies == 0 && bench.records_waiting() == 0) break;
+        if (response.records.empty()) bench.run_core(50);
+    }
+    compare_records(bench, got, check);
+    for (const auto& gap : bench.host().gaps())
+        check.expectf(false, "sequence gap: %u expected, %u received", gap.first, gap.second);
+    bench.host().clear_gaps();
+    return check.problems.size() == problems;
+}
+
 // First data value of a response, or a marker when there is none
 uint32_t first(const Response& response) { return response.data.empty() ? 0xDEADBEEF : response.data[0]; }
+
+// Status of a whole response, or 0xFF when it did not end with a good check word
+uint8_t status_of(const Response& response) { return response.whole() ? response.status : 0xFF; }
+
+// Name the oldest command still open, for a case that did not finish
+void report_open(Bench& bench, Check& check) {
+    int id = bench.host().oldest_open();
+    if (id < 0) {
+        check.expectf(false, "%zu words still in the FT600, no command open", bench.host().queued_words());
+        return;
+    }
+    const Response& response = bench.host().response(id);
+    check.expectf(false, "oldest open command: op %u tag 0x%02x status %u, %u response words, sent at cycle %llu, "
+                  "%zu words in the FT600", response.op, response.tag, response.status, response.words,
+                  (unsigned long long)response.issue_cycle, bench.host().queued_words());
+    if (response.op == 3)
+        check.expectf(false, "  RESULT_READ of max_words %u, acknowledgement 0x%04x 0x%04x: %zu records, %u copies, "
+                      "last word at cycle %llu", response.max_words, response.ack_seq, response.ack_flags,
+                      response.records.size(), response.copies,
+                      (unsigned long long)bench.host().last_word_cycle());
+}
 
 uint32_t read_register(Bench& bench, uint16_t address, uint8_t* status = nullptr) {
     int id = bench.host().reg_read(address);
     bench.run_until([&] { return bench.host().done(id); }, 20000);
     const Response& response = bench.host().response(id);
-    if (status) *status = response.done ? response.status : 0xFF;
+    if (status) *status = status_of(response);
     return first(response);
 }
 
 uint8_t write_register(Bench& bench, uint16_t address, uint32_t value) {
     int id = bench.host().reg_write(address, value);
     bench.run_until([&] { return bench.host().done(id); }, 20000);
-    const Response& response = bench.host().response(id);
-    return response.done ? response.status : 0xFF;
+    return status_of(bench.host().response(id));
 }
 
-// Follow the host procedure after a board or link reset: forget the open
-// commands, leave the words that the FT600 already holds, and read FPGA_ID
-// again after each timeout until it is answered. Returns the attempts missed.
-constexpr uint64_t kResyncTimeout = 600;
-constexpr int kResyncAttempts = 12;
-
-int resync(Bench& bench, Check& check, const char* where) {
+// Follow the resync of host protocol version 2 after a board or link reset
+// or a lost response: forget the open commands, leave the words that the
+// FT600 already holds, wait until no word has come for one time-out, then
+// probe. The probe resends the lost command when it was a REG_READ or a
+// REG_WRITE, else it is a REG_READ_REPEAT of FPGA_ID. Returns the attempts
+// missed, or -1, and the handle of the response that ended it.
+int resync(Bench& bench, Check& check, const char* where, int lost = -1, int* answer = nullptr) {
+    Ft600Host& host = bench.host();
+    bool resend = lost >= 0 && (host.response(lost).op == 1 || host.response(lost).op == 2);
     for (int attempt = 0; attempt < kResyncAttempts; ++attempt) {
-        bench.host().abandon();
-        int id = bench.host().reg_read(0x8000);
-        if (!bench.run_until([&] { return bench.host().done(id); }, kResyncTimeout)) continue;
-        const Response& response = bench.host().response(id);
-        check.expectf(response.status == 2 || (response.status == 0 && first(response) == kFpgaId),
-                      "%s: FPGA_ID read 0x%08x status %u", where, first(response), response.status);
+        host.discard();
+        wait_quiet(bench);
+        int id = resend ? host.resend(lost) : host.probe();
+        if (!await(bench, id) || !host.response(id).whole()) continue;
+        const Response& response = host.response(id);
+        if (!resend)
+            check.expectf(response.status == 2 || (response.status == 0 && first(response) == kFpgaId),
+                          "%s: FPGA_ID probe read 0x%08x status %u", where, first(response), response.status);
+        if (answer) *answer = id;
         return attempt;
     }
-    check.expectf(false, "%s: FPGA_ID unanswered after %d attempts", where, kResyncAttempts);
-    bench.host().abandon();
+    check.expectf(false, "%s: %s unanswered after %d attempts", where, resend ? "resend" : "probe",
+                  kResyncAttempts);
+    host.abandon();
     return -1;
+}
+
+// Open the link as a new host process does: PROTOCOL_VERSION through
+// REG_READ_REPEAT, which the copy never answers, then FPGA_ID
+bool open_link(Bench& bench, Check& check, const char* where) {
+    // Ask again while the bridge still takes the core as in reset
+    int version = -1;
+    for (int attempt = 0; attempt < 4; ++attempt) {
+        version = bench.host().reg_read_repeat(kProtocolVersionAddress, 1);
+        bench.run_until([&] { return bench.host().done(version); }, 20000);
+        if (status_of(bench.host().response(version)) != 2) break;
+        bench.run_usb(100);
+    }
+    const Response& response = bench.host().response(version);
+    bool good = response.whole() && response.status == 0 && first(response) == kProtocolVersion;
+    check.expectf(good, "%s: PROTOCOL_VERSION read 0x%08x status %u", where, first(response), status_of(response));
+    if (!good) return false;
+    uint8_t status;
+    uint32_t value = read_register(bench, kFpgaIdAddress, &status);
+    check.expectf(status == 0 && value == kFpgaId, "%s: FPGA_ID 0x%08x status %u", where, value, status);
+    return status == 0 && value == kFpgaId;
 }
 
 // Tests
@@ -860,7 +1035,7 @@ void test_model_checks() {
         pins.be_o = 0x3;
         for (int i = 0; i < 4; ++i) host.drive(pins);
         pins.wr_n = false;
-        std::vector<uint16_t> words = {0x3010};
+        std::vector<uint16_t> words = {0x3010, 0x0001};
         for (uint16_t sequence : {7, 9}) {
             uint16_t crc = 0xFFFF;
             for (uint16_t word : {uint16_t(0xA55A), sequence, uint16_t(0x0001), uint16_t(0xB510)}) {
@@ -885,13 +1060,13 @@ void test_model_checks() {
         pins.be_o = 0x3;
         for (int i = 0; i < 4; ++i) host.drive(pins);
         pins.wr_n = false;
-        for (uint16_t word : {0x3010, 0x1234}) {
+        for (uint16_t word : {0x3010, 0x0001, 0x1234}) {
             pins.data_o = word;
             host.sample(pins);
         }
     }, "framing");
 
-    // CLIP_READ answers fed straight to the parser, for the first tag (0x10)
+    // Answers fed straight to the parser, for the first tag (0x10)
     auto feed = [&](Ft600Host& host, const std::vector<uint16_t>& words) {
         bvm_tb::Ft600Pins pins = idle;
         pins.data_oe = 0xFFFF;
@@ -904,6 +1079,108 @@ void test_model_checks() {
             host.sample(pins);
         }
     };
+    auto checked = [](std::vector<uint16_t> words) { return Ft600Host::with_check(std::move(words)); };
+
+    // Response check words, the e word and the statuses of version 2
+    expect_error("response_check_word", [&](Ft600Host& host) {
+        host.reg_write(0x8004, 1);
+        std::vector<uint16_t> words = checked({0x2010});
+        words.back() ^= 0x0400;
+        feed(host, words);
+    }, "response 0x2010: check word");
+
+    expect_error("read_check_word", [&](Ft600Host& host) {
+        host.reg_read(0x8000);
+        std::vector<uint16_t> words = checked({0x1010, 0x4D46, 0x4256});
+        words[1] ^= 1;
+        feed(host, words);
+    }, "response 0x1010: check word");
+
+    expect_error("e_word", [&](Ft600Host& host) {
+        host.result_read(100);
+        feed(host, {0x3010, 0x0101, 0x5AA5});
+    }, "e word");
+
+    expect_error("status_11_on_a_read", [&](Ft600Host& host) {
+        host.reg_read(0x8000);
+        feed(host, checked({0x1B10, 0, 0}));
+    }, "status 11");
+
+    expect_error("status_3_on_a_known_op", [&](Ft600Host& host) {
+        host.reg_read(0x8000);
+        feed(host, checked({0x1310}));
+    }, "known op answered with status 3");
+
+    // Command and response check words of the host protocol's examples
+    {
+        Ft600Host host;
+        host.start_process(0x01);
+        int id = host.reg_read(0x8000);
+        std::vector<uint16_t> words = host.response(id).command;
+        check.expectf(words == std::vector<uint16_t>{0x1001, 0x8000, 0xB3CF},
+                      "REG_READ of FPGA_ID with tag 0x01: %zu words, check word 0x%04x", words.size(), words.back());
+        feed(host, {0x1001, 0x4D46, 0x4256, 0x174F});
+        check.expectf(host.response(id).whole() && first(host.response(id)) == kFpgaId && host.errors().empty(),
+                      "the example response of FPGA_ID was not taken whole");
+        check.expectf(bvm_tb::record_crc_step(0xFFFF, 0x5738) == 0x3D7C, "CRC-16 of 0x5738 is 0x%04x",
+                      bvm_tb::record_crc_step(0xFFFF, 0x5738));
+        for (uint16_t first : {0x1000, 0x2000, 0x3000, 0x4000, 0x5000})
+            check.expectf(Ft600Host::command_words(first) == std::vector<unsigned>{3, 5, 5, 4, 7}[(first >> 12) - 1],
+                          "op %u takes %u words", first >> 12, Ft600Host::command_words(first));
+    }
+
+    // Acknowledgements, copies dropped by sequence number, gaps and a new epoch
+    {
+        Ft600Host host;
+        auto frame = [](uint16_t sequence) {
+            std::vector<uint16_t> words = {0xA55A, sequence, 0x0001, 0xB510};
+            uint16_t crc = 0xFFFF;
+            for (uint16_t word : words) crc = bvm_tb::record_crc_step(crc, word);
+            words.push_back(crc);
+            return words;
+        };
+        auto response = [&](uint8_t tag, uint16_t e, std::vector<uint16_t> sequences) {
+            std::vector<uint16_t> words = {static_cast<uint16_t>(0x3000 | tag), e};
+            for (uint16_t sequence : sequences) {
+                std::vector<uint16_t> part = frame(sequence);
+                words.insert(words.end(), part.begin(), part.end());
+            }
+            words.push_back(0x5AA5);
+            return words;
+        };
+        int first_read = host.result_read(100);
+        feed(host, response(0x10, 0x0007, {7, 8}));
+        int second = host.result_read(100);
+        Response sent = host.response(second);
+        check.expectf(host.response(first_read).ack_flags == 0, "first RESULT_READ acknowledges with flags 0x%04x",
+                      host.response(first_read).ack_flags);
+        check.expectf(sent.command.size() == 5 && sent.command[2] == 8 && sent.command[3] == 0x0701,
+                      "RESULT_READ after record 8 of epoch 7 sends ack 0x%04x flags 0x%04x", sent.command[2],
+                      sent.command[3]);
+        feed(host, response(0x11, 0x0007, {7, 8, 9}));
+        check.expectf(host.response(second).records.size() == 1 && host.response(second).copies == 2 &&
+                          host.last_seq() == 9,
+                      "records 7, 8, 9 after 8: %zu kept, %u copies, last %u", host.response(second).records.size(),
+                      host.response(second).copies, host.last_seq());
+        host.result_read(100);
+        feed(host, response(0x12, 0x0007, {static_cast<uint16_t>(9 + 32768), 11}));
+        check.expectf(host.gaps().size() == 1 && host.copies_dropped() == 3 && host.last_seq() == 11,
+                      "record 32777 after 9 taken as a copy and 11 as a gap: %zu gaps, %u copies, last %u",
+                      host.gaps().size(), host.copies_dropped(), host.last_seq());
+        host.result_read(100);
+        feed(host, response(0x13, 0x0008, {0}));
+        check.expectf(host.board_resets_seen() == 1 && host.last_seq() == 0 && host.gaps().size() == 1,
+                      "new epoch: %u board resets, last %u, %zu gaps", host.board_resets_seen(), host.last_seq(),
+                      host.gaps().size());
+        check.expectf(host.errors().empty(), "acknowledgement feed: %s",
+                      host.errors().empty() ? "" : host.errors()[0].c_str());
+        int again = host.resend(second);
+        check.expectf(host.response(again).tag == 0x11 && host.response(again).command == sent.command &&
+                          host.next_tag() == 0x14,
+                      "resend of tag 0x11 went out with tag 0x%02x", host.response(again).tag);
+        std::printf("  acknowledgement state: copies %u, gaps %zu, board resets %u, last %u\n",
+                    host.copies_dropped(), host.gaps().size(), host.board_resets_seen(), host.last_seq());
+    }
     auto chunk = [](uint8_t slot, uint32_t offset, unsigned length, uint16_t check_flip) {
         std::vector<uint16_t> words = {0xC33C, static_cast<uint16_t>(0x3C00 | slot), static_cast<uint16_t>(offset),
                                        static_cast<uint16_t>(length << 4 | offset >> 16)};
@@ -948,7 +1225,7 @@ void test_model_checks() {
         host.clip_read(20, 0, 1);
         uint16_t r0 = 0x5710;
         feed(host, {r0, static_cast<uint16_t>(bvm_tb::record_crc_step(0xFFFF, r0) ^ 1)});
-    }, "refusal: check word");
+    }, "response 0x5710: check word");
 
     // A whole answer passes, and after a chunk that fails its check only the chunks before it are kept
     {
@@ -993,13 +1270,11 @@ void test_read_after_reset(Bench& bench) {
     check.expectf(bench.host().queued_words() == 0, "%zu words left in the FT600", bench.host().queued_words());
 
     int missed = resync(bench, check, "after the board reset");
-    std::printf("  waiting command dropped without a response, FPGA_ID answered after %d missed attempts\n",
+    std::printf("  waiting command dropped without a response, the probe answered after %d missed attempts\n",
                 missed);
 
-    // The bridge treats the core as in reset until its synchronizer has settled
-    uint8_t status;
-    uint32_t value = read_register(bench, 0x8000, &status);
-    check.expectf(status == 0 && value == kFpgaId, "FPGA_ID 0x%08x status %u", value, status);
+    // Open the link as a host process does, once the core is out of reset
+    check.expect(open_link(bench, check, "after the board reset"), "the link did not open");
     check.host_clean(bench.host());
     check.finish();
 }
@@ -1010,7 +1285,7 @@ void test_fpga_registers(Bench& bench) {
     uint8_t status = 0;
 
     struct Reset { uint16_t address; uint32_t value; };
-    for (Reset item : {Reset{0x8000, kFpgaId}, Reset{0x8004, 0}, Reset{0x8008, 0},
+    for (Reset item : {Reset{0x8000, kFpgaId}, Reset{kProtocolVersionAddress, kProtocolVersion}, Reset{0x8004, 0}, Reset{0x8008, 0},
                        Reset{0x800C, 0x04380780}, Reset{0x8010, 0x04650898}, Reset{0x8014, 1485},
                        Reset{0x8018, 0}, Reset{0x801C, 0x1000}, Reset{0x8020, 0x1001},
                        Reset{0x8024, 0x1002}, Reset{0x8028, 0x1003}, Reset{0x802C, 0x1004}}) {
@@ -1019,7 +1294,8 @@ void test_fpga_registers(Bench& bench) {
                       item.address, value, status, item.value);
     }
 
-    check.expect(write_register(bench, 0x8004, 0xFFFFFFFF) == 0, "MODE write");
+    check.expect(write_register(bench, 0x8004, 0xFFFFFFFF) == 1, "MODE write of memory test with [1:0] = 3 refused");
+    check.expect(write_register(bench, 0x8004, 0x0000FF03) == 0, "MODE write");
     uint32_t mode = read_register(bench, 0x8004, &status);
     check.expectf(mode == 0x0000FF03, "MODE reads 0x%08x", mode);
     check.expect(top->mode == 3 && top->replay_count == 0xFF, "MODE outputs");
@@ -1069,8 +1345,8 @@ void test_fpga_registers(Bench& bench) {
 
     // Errors
     struct Bad { uint16_t address; bool write; };
-    for (Bad item : {Bad{0x8000, true}, Bad{0x801C, true}, Bad{0x803C, false}, Bad{0x8038, true},
-                     Bad{0x80E0, true}, Bad{0x80FC, false}, Bad{0x8200, false}, Bad{0x8FFC, true}, Bad{0x9000, false}, Bad{0x1000, false},
+    for (Bad item : {Bad{0x8000, true}, Bad{0x801C, true}, Bad{kProtocolVersionAddress, true}, Bad{0x8038, true},
+                     Bad{0x80E0, true}, Bad{0x80FC, false}, Bad{0x8FF0, false}, Bad{0x8FFC, true}, Bad{0x9000, false}, Bad{0x1000, false},
                      Bad{0x4000, true}, Bad{0x8002, false}, Bad{0x0006, true}, Bad{0xFFFC, false}}) {
         uint8_t got = 0xFF;
         if (item.write) got = write_register(bench, item.address, 0x12345678);
@@ -1091,6 +1367,7 @@ void test_block_window(Bench& bench) {
     for (int i = 0; i < 24; ++i) {
         uint16_t address = static_cast<uint16_t>(4 + 4 * (random() % 255));
         uint32_t value = random();
+        if (address == kContrastAddr || address == kContrastData) continue;
         written[address] = value;
         check.expectf(write_register(bench, address, value) == 0, "write 0x%04x", address);
     }
@@ -1131,8 +1408,8 @@ void test_read_repeat(Bench& bench) {
 
     int none = bench.host().reg_read_repeat(0x8104, 0);
     bench.run_until([&] { return bench.host().done(none); }, 5000);
-    check.expect(bench.host().response(none).done && bench.host().response(none).words == 1,
-                 "n = 0 gives r0 only");
+    check.expect(bench.host().response(none).whole() && bench.host().response(none).words == 2,
+                 "n = 0 gives r0 and the check word only");
     check.expect(read_register(bench, 0x8104) == 0x00050000u + 0x00010001u * 40, "no read for n = 0");
 
     int bad = bench.host().reg_read_repeat(0x8108, 3);
@@ -1145,24 +1422,30 @@ void test_read_repeat(Bench& bench) {
     check.finish();
 }
 
+// An unknown op is answered with status 3, and the bridge then drops words
+// until RXF# has been high, so a command queued right behind it is dropped
+// and one sent after the answer is served
 void test_unknown_op(Bench& bench) {
     Check check("unknown_op");
-    std::vector<int> unknown, reads;
+    unsigned dropped = 0;
     for (uint8_t op : {0, 6, 9, 15}) {
-        unknown.push_back(bench.host().unknown_op(op));
-        reads.push_back(bench.host().reg_read(0x8000));
+        int unknown = bench.host().unknown_op(op);
+        int behind = bench.host().reg_read(kFpgaIdAddress);
+        await(bench, unknown);
+        const Response& response = bench.host().response(unknown);
+        check.expectf(response.whole() && response.status == 3 && response.words == 2,
+                      "op %u: status %u, %u words, check word %s", op, response.status, response.words,
+                      response.check_ok ? "good" : "bad");
+        bench.run_until([&] { return bench.host().done(behind); }, kResyncTimeout);
+        if (!bench.host().done(behind)) ++dropped;
+        check.expectf(!bench.host().done(behind), "op %u: the REG_READ queued behind it was answered", op);
+        resync(bench, check, "after an unknown op");
+        uint8_t status;
+        uint32_t value = read_register(bench, kFpgaIdAddress, &status);
+        check.expectf(status == 0 && value == kFpgaId, "op %u: the next command gave 0x%08x status %u", op, value,
+                      status);
     }
-    bench.wait_idle();
-    for (int id : unknown) {
-        const Response& response = bench.host().response(id);
-        check.expectf(response.done && response.status == 3 && response.words == 1,
-                      "op %u: status %u, %u words", response.op, response.status, response.words);
-    }
-    for (int id : reads) {
-        const Response& response = bench.host().response(id);
-        check.expect(response.done && response.status == 0 && first(response) == kFpgaId,
-                     "command after an unknown op");
-    }
+    std::printf("  ops 0, 6, 9 and 15 answered with status 3, %u commands queued behind them dropped\n", dropped);
     check.host_clean(bench.host());
     check.finish();
 }
@@ -1373,7 +1656,7 @@ void test_results(Bench& bench) {
     std::mt19937 random(21);
     int empty = bench.host().result_read(4096);
     bench.run_until([&] { return bench.host().done(empty); }, 5000);
-    check.expect(bench.host().response(empty).words == 2, "empty FIFO gives r0 and the end word");
+    check.expect(bench.host().response(empty).words == 3, "empty FIFO gives r0, e and the end word");
 
     for (uint32_t frame = 0; frame < 3; ++frame) {
         bench.queue_record(map_record(random, frame, 3, 8, 5));
@@ -1385,24 +1668,38 @@ void test_results(Bench& bench) {
     std::vector<ResultRecord> got = read_results(bench, 9, 4096, check);
     compare_records(bench, got, check);
 
-    // Budget exactly one frame record, then one word short
+    // Budget exactly one frame record with r0, e and the end word, then one
+    // word short. The four commands are queued together, so all of them
+    // acknowledge the same record, and the last one sends the first record
+    // again before the second.
     bench.queue_record(frame_record(random, 7));
     bench.queue_record(frame_record(random, 8));
     bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
     bench.run_usb(100);
-    int exact = bench.host().result_read(1 + 33 + 1);
-    int short_budget = bench.host().result_read(1 + 33);
+    int exact = bench.host().result_read(1 + 1 + 33 + 1);
+    int short_budget = bench.host().result_read(1 + 1 + 33);
     int tiny = bench.host().result_read(0);
     int rest = bench.host().result_read(1000);
     bench.wait_idle();
     check.expectf(bench.host().response(exact).records.size() == 1, "exact budget gave %zu records",
                   bench.host().response(exact).records.size());
-    check.expect(bench.host().response(short_budget).records.empty(), "short budget sent a record");
-    check.expect(bench.host().response(tiny).words == 2, "max_words 0 gives r0 and the end word");
-    check.expect(bench.host().response(rest).records.size() == 1, "held record sent on the next read");
+    check.expect(bench.host().response(short_budget).records.empty() && bench.host().response(short_budget).copies == 0,
+                 "short budget sent a record");
+    check.expectf(bench.host().response(tiny).words == 3, "max_words 0 gave %u words, expected r0, e and the end word",
+                  bench.host().response(tiny).words);
+    check.expectf(bench.host().response(rest).records.size() == 1 && bench.host().response(rest).copies == 1,
+                  "the next read gave %zu new records and %u copies, expected the unacknowledged record again and "
+                  "the one that did not fit", bench.host().response(rest).records.size(),
+                  bench.host().response(rest).copies);
     std::vector<ResultRecord> both = bench.host().response(exact).records;
     for (const ResultRecord& record : bench.host().response(rest).records) both.push_back(record);
     compare_records(bench, both, check);
+
+    // The acknowledgement of the last record frees it
+    int after = bench.host().result_read(1000);
+    bench.run_until([&] { return bench.host().done(after); }, 5000);
+    check.expectf(bench.host().response(after).words == 3, "read after the acknowledgement gave %u words",
+                  bench.host().response(after).words);
     check.expect(bench.host().gaps().empty(), "sequence gap without a reset");
     check.host_clean(bench.host());
     check.finish();
@@ -1411,16 +1708,37 @@ void test_results(Bench& bench) {
 void test_result_fifo_full(Bench& bench) {
     Check check("result_fifo_full_drops_whole_records");
     std::mt19937 random(31);
+    std::vector<ResultRecord> before;
+    check.expect(finish_stream(bench, check, before), "records left by the cases before");
     unsigned dropped_before = bench.dropped_records();
-    for (uint32_t frame = 0; frame < 12; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
-    bench.run_until([&] { return bench.records_waiting() == 0; }, 200000);
+    for (uint32_t frame = 0; frame < 20; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 400000);
     unsigned dropped = bench.dropped_records() - dropped_before;
-    std::printf("  %u of 12 map records of 514 words dropped at the full FIFO\n", dropped);
-    check.expect(dropped > 0, "FIFO never filled");
     size_t kept = bench.expected().size();
-    std::vector<ResultRecord> got = read_results(bench, kept, 8192, check);
+    std::printf("  %u of 20 map records of 514 words dropped at the full FIFO, %zu kept\n", dropped, kept);
+    check.expect(dropped > 0, "FIFO never filled");
+    // A FIFO of 8,192 words holds 15 records of 514 words and not 16
+    check.expectf(kept == 15, "%zu records of 514 words fitted, expected 15 in 8,192 words", kept);
+    std::vector<ResultRecord> got = read_results(bench, kept, 16384, check);
     compare_records(bench, got, check);
     check.expect(bench.host().gaps().empty(), "dropped records must leave no sequence gap");
+
+    // Records sent in one response but not yet acknowledged keep their room
+    dropped_before = bench.dropped_records();
+    for (uint32_t frame = 20; frame < 24; ++frame) bench.queue_record(map_record(random, frame, 0, 30, 17));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 400000);
+    unsigned unacknowledged = bench.dropped_records() - dropped_before;
+    check.expectf(unacknowledged == 4, "%u of 4 records dropped while 15 waited for their acknowledgement",
+                  unacknowledged);
+    const Response& again = result_read_with(bench, 16384, 0, static_cast<uint16_t>(bench.host().epoch() << 8));
+    check.expectf(again.whole() && again.copies == kept, "%u of %zu unacknowledged records sent again", again.copies,
+                  kept);
+    std::printf("  %u of 4 records dropped while the 15 sent waited for their acknowledgement, %u sent again\n",
+                unacknowledged, again.copies);
+    int ack = bench.host().result_read(8192);
+    bench.run_until([&] { return bench.host().done(ack); }, 20000);
+    check.expect(bench.host().response(ack).whole() && bench.host().response(ack).records.empty(),
+                 "the acknowledgement of the 15 records");
     check.host_clean(bench.host());
     check.finish();
 }
@@ -1508,7 +1826,7 @@ void test_back_pressure(Bench& bench) {
 
     for (int i = 0; i < 1500; ++i) {
         unsigned pick = random() % 10;
-        uint16_t address = static_cast<uint16_t>(0x100 + 4 * (random() % 32));
+        uint16_t address = static_cast<uint16_t>(0x180 + 4 * (random() % 32));
         if (pick < 3) {
             uint32_t value = random();
             memory[address] = value;
@@ -1519,7 +1837,11 @@ void test_back_pressure(Bench& bench) {
         } else if (pick < 8) {
             if (random() % 2) bench.queue_record(frame_record(random, frame++));
             else bench.queue_record(map_record(random, frame++, 2, 1 + random() % 8, 1 + random() % 5));
-            results.push_back(bench.host().result_read(static_cast<uint16_t>(40 + random() % 300)));
+            // Keep one RESULT_READ open at a time, as a poller does. Queued
+            // ones would all carry the same acknowledgement, and each would
+            // send every record not yet freed again.
+            if (results.empty() || bench.host().done(results.back()))
+                results.push_back(bench.host().result_read(static_cast<uint16_t>(40 + random() % 300)));
         } else {
             uint16_t count = static_cast<uint16_t>(1 + random() % 12);
             bursts.push_back({bench.host().reg_read_repeat(0x8104, count), sample_value});
@@ -1529,6 +1851,10 @@ void test_back_pressure(Bench& bench) {
     }
     bool finished = bench.wait_idle(400000);
     check.expect(finished, "traffic did not finish");
+    if (!finished) {
+        check.host_clean(bench.host());
+        report_open(bench, check);
+    }
 
     for (auto& item : reads) {
         const Response& response = bench.host().response(item.first);
@@ -1609,11 +1935,14 @@ void test_board_reset_mid_traffic(Bench& bench) {
     uint32_t value = read_register(bench, 0x8000, &status);
     check.expectf(status == 0 && value == kFpgaId, "FPGA_ID 0x%08x status %u after board reset", value, status);
     check.expect(read_register(bench, 0x8004) == 0, "MODE back to 0");
+    unsigned resets_seen = bench.host().board_resets_seen();
     bench.queue_record(frame_record(random, 9));
     bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
     bench.run_usb(100);
     std::vector<ResultRecord> got = read_results(bench, 1, 4096, check);
     check.expect(got.size() == 1 && got[0].sequence == 0, "sequence restarts at 0 after a board reset");
+    check.expectf(bench.host().board_resets_seen() == resets_seen + 1, "the host saw %u new epochs, expected 1",
+                  bench.host().board_resets_seen() - resets_seen);
     compare_records(bench, got, check);
     check.host_clean(bench.host());
     check.finish();
@@ -1630,24 +1959,14 @@ void queue_five_records(Bench& bench, std::mt19937& random, uint32_t frame) {
     bench.run_usb(50);
 }
 
-// Take the records of a cut response that passed their check word, and count the words they used with r0
-unsigned keep_whole_records(const Response& response, std::vector<ResultRecord>& got) {
-    unsigned consumed = 1;
-    for (const ResultRecord& record : response.records) {
-        if (!record.complete || !record.check_ok) break;
-        consumed += 3 + 2 * (record.words[0] & 0xFFF);
-        got.push_back(record);
-    }
-    return consumed;
-}
-
-// Cut the link after every word of a response, as a stopped clk_usb does, and
-// require that the record the host had partly received is either lost alone or
-// sent again whole as the first record after the cut
+// Cut the link after every word of a response, as a lost USB PLL lock does.
+// The records that the host had not received whole are sent again by the
+// next RESULT_READ, because they were never acknowledged, so none is lost.
 void test_link_reset_loses_cut_record(Bench& bench) {
     Check check("link_reset_loses_only_cut_record");
     std::mt19937 random(91);
-    unsigned cuts = 0, partial_cuts = 0, resent = 0;
+    unsigned cuts = 0, partial_cuts = 0;
+    unsigned copies_before = bench.host().copies_dropped();
     std::string failing;
     for (unsigned cut = 0; cut <= 145; ++cut) {
         Ft600Config config;
@@ -1657,57 +1976,36 @@ void test_link_reset_loses_cut_record(Bench& bench) {
 
         queue_five_records(bench, random, cut);
 
-        // Cut the response once the host has the chosen number of words, or before any read
+        // Cut the response once the host has r0, e and the chosen number of words, or before any read
         std::vector<ResultRecord> got;
         unsigned partial = 0;
         if (cut > 0) {
             int id = bench.host().result_read(65535);
-            bench.run_until([&] { return bench.host().response(id).words >= cut + 1 || bench.host().done(id); },
+            bench.run_until([&] { return bench.host().response(id).words >= cut + 2 || bench.host().done(id); },
                             20000);
             const Response& response = bench.host().response(id);
             if (response.done) {
                 check.expectf(false, "cut %u: the response ended at %u words before the cut", cut, response.words);
                 break;
             }
-            partial = response.words - keep_whole_records(response, got);
+            keep_whole_records(response, got);
+            partial = partial_words(response);
         }
         bench.set_link_reset(true);
         bench.run_usb(20);
-        bench.host().abandon();
         bench.set_link_reset(false);
         resync(bench, check, "after the link reset");
-
-        // Take the partly received record as sent again if it comes first, else write it off
-        auto& expected = bench.expected();
-        const size_t cut_index = got.size();
-        const bool inside = partial != 0 && cut_index < expected.size();
-        std::vector<ResultRecord> rest =
-            read_results(bench, expected.size() - cut_index - (inside ? 1 : 0), 4096, check);
-        int last = bench.host().result_read(4096);
-        bench.run_until([&] { return bench.host().done(last); }, 20000);
-        for (const ResultRecord& record : bench.host().response(last).records) rest.push_back(record);
-        if (inside) {
-            ++partial_cuts;
-            if (!rest.empty() && rest[0].sequence == expected[cut_index].sequence)
-                ++resent;
-            else
-                expected.erase(expected.begin() + static_cast<long>(cut_index));
-        }
-        got.insert(got.end(), rest.begin(), rest.end());
-        size_t problems = check.problems.size();
-        compare_records(bench, got, check);
-        if (check.problems.size() != problems) {
+        if (partial) ++partial_cuts;
+        if (!finish_stream(bench, check, got)) {
             check.expectf(false, "cut %u after %u words of a record", cut, partial);
             failing += " " + std::to_string(cut);
         }
-        bench.host().clear_gaps();
         ++cuts;
     }
-    std::printf("  %u cuts, %u of them inside a record, which alone was lost or, %u times, sent again whole\n",
-                cuts, partial_cuts, resent);
-    if (!failing.empty()) std::printf("  cuts that lost more:%s\n", failing.c_str());
+    std::printf("  %u cuts, %u of them inside a record, every record received once, %u copies dropped\n", cuts,
+                partial_cuts, bench.host().copies_dropped() - copies_before);
+    if (!failing.empty()) std::printf("  cuts that lost or repeated a record:%s\n", failing.c_str());
     check.expect(partial_cuts > 100, "too few cuts inside a record");
-    check.expect(resent > 0 && resent < partial_cuts, "cuts did not give both outcomes");
     bench.host().configure(Ft600Config());
     check.host_clean(bench.host());
     check.finish();
@@ -1731,55 +2029,73 @@ void test_board_reset_drops_held_record(Bench& bench) {
     bench.release_all_resets();
     resync(bench, check, "after the board reset");
 
+    unsigned resets_seen = bench.host().board_resets_seen();
     bench.queue_record(frame_record(random, 2));
     bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
     bench.run_usb(100);
     std::vector<ResultRecord> got = read_results(bench, 1, 4096, check);
     check.expect(got.size() == 1 && got[0].sequence == 0, "one record with sequence 0 after the board reset");
+    check.expectf(bench.host().board_resets_seen() == resets_seen + 1, "the host saw %u new epochs, expected 1",
+                  bench.host().board_resets_seen() - resets_seen);
     compare_records(bench, got, check);
     check.host_clean(bench.host());
     check.finish();
 }
 
-// Break the modelled TXE# timing on purpose and require the checks to notice
+// Break the modelled TXE# timing with one-cycle pulses. The host must notice
+// the broken response, and its resync and the next RESULT_READ must bring
+// every record once, within the bridge's wait bound and with no link reset.
 void test_short_txe_detected(Bench& bench) {
     Check check("short_txe_pulse_is_detected");
-    Ft600Config config;
-    config.seed = 9;
-    config.txe_busy_percent = 30;
-    config.txe_busy_max = 3;
-    bench.host().configure(config);
-    bench.host().allow_short_txe(true);
     std::mt19937 random(81);
-    for (uint32_t frame = 0; frame < 4; ++frame) bench.queue_record(map_record(random, frame, 1, 15, 9));
-    bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
-    bench.run_usb(100);
-    int id = bench.host().result_read(8192);
-    bench.run_until([&] { return bench.host().done(id); }, 50000);
-    const std::vector<ResultRecord>& got = bench.host().response(id).records;
-    bool noticed = !bench.host().done(id) || !bench.host().errors().empty() || got.size() != bench.expected().size();
-    size_t count = got.size() < bench.expected().size() ? got.size() : bench.expected().size();
-    for (size_t i = 0; i < count; ++i)
-        if (got[i].words != bench.expected()[i].words) noticed = true;
-    std::printf("  %zu host errors, %zu of %zu records received\n", bench.host().errors().size(), got.size(),
-                bench.expected().size());
-    check.expect(noticed, "one-cycle TXE# pulses went unnoticed");
-    bench.host().clear_errors();
-    bench.host().allow_short_txe(false);
-    bench.host().configure(Ft600Config());
+    unsigned broken = 0;
+    uint64_t slowest = 0;
+    unsigned resets_before = bench.bridge_resets();
+    bench.host().allow_check_failures(true);
+    for (uint32_t round = 0; round < 6; ++round) {
+        Ft600Config config;
+        config.seed = 9 + round;
+        config.txe_busy_percent = 30;
+        config.txe_busy_max = 3;
+        bench.host().configure(config);
+        bench.host().allow_short_txe(true);
+        for (uint32_t frame = 0; frame < 4; ++frame) bench.queue_record(map_record(random, 4 * round + frame, 1, 15, 9));
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 100000);
+        bench.run_usb(100);
 
-    // Drop the broken response so that the cases after this one start framed.
-    // A pulse can also hide the first word's confirmation, and the bridge then
-    // waits for it until a link reset.
-    Check settle("");
-    if (resync(bench, settle, "after the broken stream") < 0) {
-        std::printf("  bridge still waiting for a first-word confirmation, link reset\n");
-        bench.set_link_reset(true);
-        bench.run_usb(40);
-        bench.set_link_reset(false);
-        check.expect(resync(bench, settle, "after the link reset") >= 0, "FPGA_ID unanswered after the link reset");
+        int id = bench.host().result_read(8192);
+        await(bench, id);
+        const Response& response = bench.host().response(id);
+        std::vector<ResultRecord> got;
+        keep_whole_records(response, got);
+        bool noticed = !response.whole();
+        bench.host().allow_short_txe(false);
+        bench.host().configure(Ft600Config());
+        if (!noticed) {
+            check.expect(finish_stream(bench, check, got), "a whole response under short pulses");
+            continue;
+        }
+
+        // Resync and read on, with no link reset from the bench
+        ++broken;
+        uint64_t start = bench.host().last_word_cycle();
+        int answer = -1;
+        resync(bench, check, "after the broken stream", -1, &answer);
+        if (answer >= 0) {
+            uint64_t took = bench.host().response(answer).done_cycle - start;
+            if (took > slowest) slowest = took;
+        }
+        check.expectf(finish_stream(bench, check, got), "round %u: records lost or repeated", round);
     }
-    bench.host().clear_errors();
+    bench.host().allow_check_failures(false);
+    std::printf("  %u of 6 responses broken by one-cycle TXE# pulses, every record received once, the probe "
+                "answered within %llu clk_usb cycles of the last word (bound %llu)\n",
+                broken, (unsigned long long)slowest, (unsigned long long)bench.wait_bound());
+    check.expect(broken > 0, "one-cycle TXE# pulses went unnoticed");
+    check.expectf(slowest <= bench.wait_bound() + 4 * kResyncTimeout + 400,
+                  "recovery took %llu cycles", (unsigned long long)slowest);
+    check.expectf(bench.bridge_resets() == resets_before, "%u link resets", bench.bridge_resets() - resets_before);
+    check.host_clean(bench.host());
     check.finish();
 }
 
@@ -1824,10 +2140,10 @@ void test_cut_command(Bench& bench, bool board) {
     write_known(bench, check, written, 0x0020, 0x0A0A0020);
 
     std::vector<CutCommand> commands = {
-        {"REG_WRITE", 4, [](Ft600Host& host) { return host.reg_write(0x0020, 0x00102001); }},
-        {"REG_READ", 2, [](Ft600Host& host) { return host.reg_read(0x0020); }},
-        {"REG_READ_REPEAT", 3, [](Ft600Host& host) { return host.reg_read_repeat(0x0020, 2); }},
-        {"RESULT_READ", 2, [](Ft600Host& host) { return host.result_read(0x1000); }},
+        {"REG_WRITE", 5, [](Ft600Host& host) { return host.reg_write(0x0020, 0x00102001); }},
+        {"REG_READ", 3, [](Ft600Host& host) { return host.reg_read(0x0020); }},
+        {"REG_READ_REPEAT", 4, [](Ft600Host& host) { return host.reg_read_repeat(0x0020, 2); }},
+        {"RESULT_READ", 5, [](Ft600Host& host) { return host.result_read(0x1000); }},
     };
     written[0x0020].insert(0x00102001);
 
@@ -1848,6 +2164,8 @@ void test_cut_command(Bench& bench, bool board) {
                 }
 
                 // Cut once the bridge has taken the chosen number of words
+                unsigned writes_before = bench.apb_writes(0x0020);
+                unsigned reads_before = bench.apb_reads(0x0020);
                 int cut = command.send(bench.host());
                 int next = bench.host().reg_read(0x0010);
                 size_t queued = bench.host().queued_words();
@@ -1886,9 +2204,30 @@ void test_cut_command(Bench& bench, bool board) {
                 if (std::string(command.name) == "REG_WRITE" && taken == 2 && gaps == 0)
                     std::printf("  REG_WRITE 0x0020 cut after c0 and the address, %zu words left: the next "
                                 "REG_READ was %s\n", left, answer.done ? "served" : "dropped");
-                resync(bench, check, command.name);
+                // Resend a lost REG_READ or REG_WRITE, and send it afresh after
+                // status 2, which the copy would give again to a resend
+                int resent = -1;
+                resync(bench, check, command.name, cut, &resent);
+                bool register_command = bench.host().response(cut).op <= 2;
+                for (int retry = 0; register_command && resent >= 0 && retry < 4; ++retry) {
+                    if (bench.host().response(resent).status != 2) break;
+                    resent = command.send(bench.host());
+                    await(bench, resent);
+                }
                 check.expectf(bench.host().queued_words() == 0, "%s: %zu words left in the FT600", command.name,
                               bench.host().queued_words());
+                unsigned writes = bench.apb_writes(0x0020) - writes_before;
+                unsigned reads = bench.apb_reads(0x0020) - reads_before;
+                bool is_write = std::string(command.name) == "REG_WRITE";
+                bool is_read = std::string(command.name) == "REG_READ";
+                check.expectf(writes == (is_write ? 1u : 0u) && reads == (is_read ? 1u : 0u),
+                              "%s cut after %u words: %u writes and %u reads of 0x0020 on the register bus",
+                              command.name, taken, writes, reads);
+                if (register_command && resent >= 0)
+                    check.expectf(bench.host().response(resent).status == 0 &&
+                                      (!is_read || first(bench.host().response(resent)) == 0x00102001),
+                                  "%s cut after %u words: the resend gave status %u, 0x%08x", command.name, taken,
+                                  bench.host().response(resent).status, first(bench.host().response(resent)));
                 check_registers(bench, check, written, std::string(command.name) + " cut");
                 if (results) {
                     std::vector<ResultRecord> got = read_results(bench, bench.expected().size(), 4096, check);
@@ -1921,8 +2260,8 @@ struct StopTally {
 };
 
 // Stop the FT600 clock, then wait for the link reset that the late flag
-// asserts. A stop that goes unnoticed gets a link reset from the testbench, so
-// that the next trial starts clean. Returns whether the flag rose.
+// asserts. A stop that goes unnoticed is left to the check words and the
+// host's resync. Returns whether the flag rose.
 bool stop_and_recover(Bench& bench, unsigned cycles, StopTally& tally) {
     unsigned late_before = bench.late_rises();
     tally.phases.insert(bench.since_beat() % 8);
@@ -1934,11 +2273,6 @@ bool stop_and_recover(Bench& bench, unsigned cycles, StopTally& tally) {
     if (caught) {
         ++tally.caught;
         bench.run_until([&] { return !bench.clock_late() && !bench.bridge_in_reset(); }, 1000);
-    } else {
-        bench.run_usb(400);
-        bench.set_link_reset(true);
-        bench.run_usb(20);
-        bench.set_link_reset(false);
     }
     return caught;
 }
@@ -1948,12 +2282,38 @@ void print_tally(const char* what, unsigned stop, const StopTally& tally) {
                 what, stop, tally.trials, tally.caught, tally.faulty, tally.phases.size());
 }
 
-// Stop the FT600 clock while the bridge reads six queued REG_WRITEs
+// Complete queued register commands after a fault. Once one response is lost
+// or refused the later ones cannot be framed, so each command from there on
+// is sent again through the resync, in order. Returns the handle that
+// answered each command, or -1.
+std::vector<int> complete_commands(Bench& bench, Check& check, const std::vector<int>& ids, const char* where) {
+    Ft600Host& host = bench.host();
+    bench.run_until([&] { return host.done(ids.back()); }, 4000);
+    wait_quiet(bench);
+    std::vector<int> answers;
+    bool broken = false;
+    for (int id : ids) {
+        if (!broken && host.response(id).whole()) {
+            answers.push_back(id);
+            continue;
+        }
+        broken = true;
+        int answer = -1;
+        resync(bench, check, where, id, &answer);
+        answers.push_back(answer);
+    }
+    return answers;
+}
+
+// Stop the FT600 clock while the bridge reads six queued REG_WRITEs and six
+// REG_READs of the same registers. A stop that the late flag misses can read
+// a word twice, and the check word must then refuse the command.
 void test_clock_stop_receive(Bench& bench) {
     Check check("clock_stop_during_receive");
     Ft600Config config;
     config.seed = 301;
     bench.host().configure(config);
+    bench.host().allow_check_failures(true);
     WrittenValues written;
     std::map<uint16_t, uint32_t> current;
     for (unsigned i = 0; i < 6; ++i) {
@@ -1962,84 +2322,101 @@ void test_clock_stop_receive(Bench& bench) {
         write_known(bench, check, written, address, current[address]);
     }
 
+    unsigned refused = 0, resent = 0;
     for (unsigned stop = 1; stop <= 20; ++stop) {
         StopTally tally;
         for (unsigned offset = 0; offset < 24; ++offset) {
             Check trial("");
             std::map<uint16_t, uint32_t> values;
+            std::vector<int> ids;
+            std::vector<uint16_t> addresses;
             for (auto& item : current) {
                 values[item.first] = 0xC0000000u | stop << 16 | offset << 8 | item.first;
                 written[item.first].insert(values[item.first]);
-                bench.host().reg_write(item.first, values[item.first]);
+                ids.push_back(bench.host().reg_write(item.first, values[item.first]));
+                addresses.push_back(item.first);
+            }
+            for (auto& item : current) {
+                ids.push_back(bench.host().reg_read(item.first));
+                addresses.push_back(item.first);
             }
 
-            // Stop in a cycle where RD# is low, at every phase of the divider
-            bench.run_until([&] { return !bench.top()->usb_rd_n; }, 500);
-            bench.run_usb(offset / 8 * 5);
+            // Stop in a cycle where RD# is low, after 2 x offset of the 48 words, at every phase of the divider
+            size_t total = bench.host().queued_words();
+            bench.run_until([&] { return bench.host().queued_words() + 2 * offset <= total; }, 2000);
             bench.run_until([&] { return !bench.top()->usb_rd_n && bench.since_beat() % 8 == offset % 8; }, 200);
             bool caught = stop_and_recover(bench, stop, tally);
             unsigned errors = static_cast<unsigned>(bench.host().errors().size());
-            int missed = resync(bench, trial, "after the stop");
+            std::vector<int> answers = complete_commands(bench, trial, ids, "after the stop");
+            for (int id : ids)
+                if (bench.host().response(id).done && bench.host().response(id).status == 10) ++refused;
 
-            // Every register holds its value from before or the new one
+            // Every read gives the value before its write or the new one, and a resent read the new one
+            for (size_t index = 0; index < ids.size(); ++index) {
+                if (answers[index] != ids[index]) ++resent;
+                if (answers[index] < 0) continue;
+                const Response& answer = bench.host().response(answers[index]);
+                trial.expectf(answer.status == 0, "stop %u offset %u: command %zu status %u", stop, offset, index,
+                              answer.status);
+                if (answer.op != 1) continue;
+                uint16_t address = addresses[index];
+                bool fresh = answers[index] != ids[index];
+                trial.expectf(first(answer) == values[address] || (!fresh && first(answer) == current[address]),
+                              "stop %u offset %u: read of 0x%04x gave 0x%08x", stop, offset, address, first(answer));
+            }
+
+            // Every register holds the new value, which the resends completed
             unsigned foreign = 0;
             for (auto& item : current) {
                 uint8_t status;
                 uint32_t value = read_register(bench, item.first, &status);
-                if (status == 0 && (value == item.second || value == values[item.first])) {
-                    item.second = value;
-                    continue;
-                }
-                ++foreign;
-                trial.expectf(false, "stop %u offset %u: 0x%04x reads 0x%08x", stop, offset, item.first, value);
+                if (status != 0 || !written[item.first].count(value)) ++foreign;
+                trial.expectf(status == 0 && value == values[item.first], "stop %u offset %u: 0x%04x reads 0x%08x",
+                              stop, offset, item.first, value);
+                item.second = value;
             }
             trial.host_clean(bench.host());
-            bool wrong = !caught || !trial.problems.empty() || missed < 0;
+            bool wrong = !trial.problems.empty() || (stop >= 3 && !caught);
             if (wrong) ++tally.faulty;
             if (foreign) ++tally.foreign;
-            if (stop >= 3) {
-                check.expectf(caught, "stop %u offset %u not caught", stop, offset);
-                for (const std::string& problem : trial.problems) check.problems.push_back(problem);
-            } else if (wrong && tally.faulty <= 2) {
-                std::printf("  stop %u offset %u %s: %u host errors, %u registers with a value never written%s\n",
-                            stop, offset, caught ? "caught" : "missed", errors, foreign,
-                            missed < 0 ? ", resync failed" : "");
-            }
-
-            // Write known values again after a missed stop
-            if (foreign) {
-                for (auto& item : current) {
-                    item.second = 0x0D0D0000u | stop << 8 | offset;
-                    write_known(bench, trial, written, item.first, item.second);
-                }
-                bench.host().clear_errors();
-            }
+            if (stop >= 3) check.expectf(caught, "stop %u offset %u not caught", stop, offset);
+            for (const std::string& problem : trial.problems) check.problems.push_back(problem);
+            if (wrong && tally.faulty <= 2)
+                std::printf("  stop %u offset %u %s: %u host errors, %u registers with a value never written, %zu "
+                            "problems%s\n", stop, offset, caught ? "caught" : "missed", errors, foreign,
+                            trial.problems.size(), trial.problems.empty() ? "" : (": " + trial.problems[0]).c_str());
         }
         print_tally("receive", stop, tally);
         if (tally.foreign) std::printf("    %u trials left a register with a value never written\n", tally.foreign);
         if (stop >= 3) check.expectf(tally.phases.size() == 8, "stop %u met %zu phases", stop, tally.phases.size());
     }
+    std::printf("  %u commands refused with status 10, %u sent again by the resync\n", refused, resent);
+    bench.host().allow_check_failures(false);
     bench.host().configure(Ft600Config());
     check.finish();
 }
 
 // Stop the FT600 clock while records of a RESULT_READ go out, around every
-// record's first word and elsewhere, with TXE# low and with TXE# stalls
+// record's first word and elsewhere, with TXE# low and with TXE# stalls. A
+// caught stop resets the link, and a missed one leaves a frame that fails its
+// check word. Either way the host resyncs, and the next RESULT_READ sends
+// again every record that was not received whole.
 void test_clock_stop_transmit(Bench& bench) {
     Check check("clock_stop_during_transmit");
     std::mt19937 random(311);
     bench.host().allow_check_failures(true);
-    // Words received before the stop: r0, then records of 43, 13, 33, 43 and 13 words framed
+    unsigned failures_before = bench.host().check_failures();
+    // Words received before the stop: r0, e, then records of 43, 13, 33, 43 and 13 words framed
     std::vector<unsigned> cuts;
-    for (unsigned start : {2u, 45u, 58u, 91u, 134u})
+    for (unsigned start : {3u, 46u, 59u, 92u, 135u})
         for (unsigned near = start - 2; near <= start + 2; ++near) cuts.push_back(near);
-    for (unsigned cut = 6; cut < 145; cut += 9) cuts.push_back(cut);
+    for (unsigned cut = 7; cut < 146; cut += 9) cuts.push_back(cut);
 
     // The cut points leave the divider phase to chance, so every phase must be met over the stops that count
     std::set<uint64_t> phases;
     for (unsigned stop = 1; stop <= 20; ++stop) {
         StopTally tally;
-        unsigned resent = 0, lost = 0;
+        unsigned partial_cuts = 0;
         for (size_t index = 0; index < cuts.size(); ++index) {
             unsigned cut = cuts[index];
             Check trial("");
@@ -2053,59 +2430,38 @@ void test_clock_stop_transmit(Bench& bench) {
             bench.run_until([&] { return bench.host().response(id).words >= cut || bench.host().done(id); },
                             20000);
             bool caught = stop_and_recover(bench, stop, tally);
+            await(bench, id);
 
-            // Keep the whole records of the cut response
+            // Keep the whole records of the response, and resync when it did not end
             const Response& response = bench.host().response(id);
             std::vector<ResultRecord> got;
-            unsigned consumed = keep_whole_records(response, got);
-            unsigned partial = response.words > consumed ? response.words - consumed : 0;
-            bool finished = response.done;
+            keep_whole_records(response, got);
+            unsigned partial = response.done ? 0 : partial_words(response);
+            if (partial) ++partial_cuts;
             unsigned errors = static_cast<unsigned>(bench.host().errors().size());
+            int missed = response.done ? 0 : resync(bench, trial, "after the stop");
+            finish_stream(bench, trial, got);
             trial.host_clean(bench.host());
-            int missed = resync(bench, trial, "after the stop");
 
-            // A record partly received comes again whole first, or is lost with a gap of one
-            auto& expected = bench.expected();
-            const size_t cut_index = got.size();
-            const bool inside = !finished && partial != 0 && cut_index < expected.size();
-            std::vector<ResultRecord> rest = read_results(
-                bench, expected.size() > cut_index ? expected.size() - cut_index - (inside ? 1 : 0) : 0, 4096, trial);
-            int last = bench.host().result_read(4096);
-            bench.run_until([&] { return bench.host().done(last); }, 20000);
-            for (const ResultRecord& record : bench.host().response(last).records) rest.push_back(record);
-            if (inside) {
-                if (!rest.empty() && rest[0].sequence == expected[cut_index].sequence) {
-                    ++resent;
-                } else {
-                    ++lost;
-                    expected.erase(expected.begin() + static_cast<long>(cut_index));
-                }
-            }
-            got.insert(got.end(), rest.begin(), rest.end());
-            compare_records(bench, got, trial);
-            trial.host_clean(bench.host());
-            bench.host().clear_gaps();
-
-            bool wrong = !caught || !trial.problems.empty() || missed < 0;
+            bool wrong = (stop >= 3 && !caught) || !trial.problems.empty() || missed < 0;
             if (wrong) ++tally.faulty;
-            if (stop >= 3) {
-                check.expectf(caught, "stop %u after %u words not caught", stop, cut);
-                if (!trial.problems.empty())
-                    check.expectf(false, "stop %u after %u words (%u into a record, TXE# stalls %s):", stop, cut,
-                                  partial, index % 2 ? "on" : "off");
-                for (const std::string& problem : trial.problems) check.problems.push_back("  " + problem);
-            } else if (wrong && tally.faulty <= 2) {
+            if (stop >= 3) check.expectf(caught, "stop %u after %u words not caught", stop, cut);
+            if (!trial.problems.empty())
+                check.expectf(false, "stop %u after %u words (%u into a record, TXE# stalls %s, %s):", stop, cut,
+                              partial, index % 2 ? "on" : "off", caught ? "caught" : "missed");
+            for (const std::string& problem : trial.problems) check.problems.push_back("  " + problem);
+            if (wrong && tally.faulty <= 2)
                 std::printf("  stop %u after %u words %s: %u host errors before the resync, %zu problems%s\n", stop,
                             cut, caught ? "caught" : "missed", errors, trial.problems.size(),
                             trial.problems.empty() ? "" : (": " + trial.problems[0]).c_str());
-            }
         }
         print_tally("transmit", stop, tally);
-        std::printf("    cut records sent again whole %u, lost with a gap %u\n", resent, lost);
+        std::printf("    %u responses cut inside a record, every record received once\n", partial_cuts);
         if (stop >= 3) phases.insert(tally.phases.begin(), tally.phases.end());
     }
     check.expectf(phases.size() == 8, "stops of 3 cycles or more met %zu phases", phases.size());
-    std::printf("  %u records failed their check word and were taken as cut\n", bench.host().check_failures());
+    std::printf("  %u records or responses failed their check and were taken as cut\n",
+                bench.host().check_failures() - failures_before);
     bench.host().allow_check_failures(false);
     bench.host().configure(Ft600Config());
     check.finish();
@@ -2987,6 +3343,721 @@ void test_clip_mixed_traffic(Bench& bench) {
     check.finish();
 }
 
+// Cases of host protocol version 2
+
+// Board reset of every domain, then the resync
+void board_reset(Bench& bench, Check& check) {
+    bench.set_board_reset(true);
+    bench.run_usb(40);
+    bench.board_reset_writer();
+    bench.release_all_resets();
+    resync(bench, check, "after the board reset");
+}
+
+// Wait for the emulated core reset of a SOFT_RESET bit 2 write to end
+void settle_soft_reset(Bench& bench, Check& check) {
+    uint8_t status = 0xFF;
+    uint32_t soft = 0xFFFFFFFF;
+    for (int poll = 0; poll < 50; ++poll) {
+        soft = read_register(bench, kSoftReset, &status);
+        if (status == 0 && soft == 0) break;
+        bench.run_usb(100);
+    }
+    check.expectf(status == 0 && soft == 0, "SOFT_RESET reads 0x%x status %u", soft, status);
+}
+
+// Finding 21: the responses of CONTRAST_DATA and SOFT_RESET writes cut before
+// their first word and after it, by a link reset and by TXE# held high past
+// the wait bound. The resend is answered from the copy, so each write
+// reaches the register bus exactly once.
+void test_cut_write_resent_once(Bench& bench) {
+    Check check("cut_write_resent_once");
+    Ft600Host& host = bench.host();
+    bench.enable_soft_core_reset(true);
+    const char* method_names[] = {"link reset", "TXE# stall"};
+    unsigned cut_at[2][2] = {{0, 0}, {0, 0}};
+    unsigned whole = 0;
+    uint16_t entry = 0;
+    for (unsigned method = 0; method < 2; ++method) {
+        for (unsigned words = 0; words <= 1; ++words) {
+            for (unsigned round = 0; round < 6; ++round) {
+                bool contrast = round % 2 == 0;
+                uint16_t address = contrast ? kContrastData : kSoftReset;
+                uint32_t value = contrast ? 0xA000u + entry : 0x4u;
+                if (contrast) check.expect(write_register(bench, kContrastAddr, entry) == 0, "CONTRAST_ADDR write");
+                unsigned writes_before = bench.apb_writes(address);
+                unsigned resets_before = bench.soft_core_resets();
+
+                // Cut once the write is made and the host holds the chosen words of its response
+                if (method == 1 && words == 0) host.hold_responses(true);
+                int id = host.reg_write(address, value);
+                bench.run_until([&] { return bench.apb_writes(address) != writes_before; }, 5000);
+                // Raise TXE# while the pins write r0, so that the FT600 takes r0 and refuses k
+                uint16_t header = static_cast<uint16_t>(0x2000 | host.response(id).tag);
+                if (words == 1 && method == 1) {
+                    bench.run_until([&] {
+                        return !bench.top()->usb_wr_n && (bench.top()->usb_data_o & 0xF0FF) == header;
+                    }, 5000);
+                    host.hold_responses(true);
+                } else if (words == 1) {
+                    bench.run_until([&] { return host.response(id).words >= 1; }, 5000);
+                }
+                if (method == 0) {
+                    bench.set_link_reset(true);
+                    bench.run_usb(20);
+                    bench.set_link_reset(false);
+                } else {
+                    bench.run_usb(bench.wait_bound() + 200);
+                    host.hold_responses(false);
+                }
+                bench.run_usb(100);
+                unsigned received = host.response(id).words;
+                bool cut = !host.response(id).done;
+                if (cut && received <= 1) ++cut_at[method][received];
+                if (!cut) ++whole;
+
+                // Resend through the resync and require the write made once
+                int answer = id;
+                if (cut) resync(bench, check, "after the cut response", id, &answer);
+                if (!contrast) settle_soft_reset(bench, check);
+                unsigned writes = bench.apb_writes(address) - writes_before;
+                check.expectf(writes == 1, "%s %s after %u words: %u writes on the register bus", method_names[method],
+                              contrast ? "CONTRAST_DATA" : "SOFT_RESET", received, writes);
+                if (answer >= 0) {
+                    uint8_t status = host.response(answer).status;
+                    check.expectf(status == 0 || (!contrast && status == 2), "%s: the resend gave status %u",
+                                  method_names[method], status);
+                }
+                if (contrast) {
+                    uint32_t pointer = read_register(bench, kContrastAddr);
+                    check.expectf(pointer == entry + 1u, "%s after %u words: CONTRAST_ADDR %u, expected %u",
+                                  method_names[method], received, pointer, entry + 1u);
+                    ++entry;
+                } else {
+                    check.expectf(bench.soft_core_resets() - resets_before == 1, "%s after %u words: %u core resets",
+                                  method_names[method], received, bench.soft_core_resets() - resets_before);
+                }
+            }
+        }
+    }
+
+    // Read the table back through the data port
+    check.expect(write_register(bench, kContrastAddr, 0) == 0, "CONTRAST_ADDR write");
+    int table = host.reg_read_repeat(kContrastData, entry);
+    bench.run_until([&] { return host.done(table); }, 20000);
+    const Response& entries = host.response(table);
+    check.expectf(entries.whole() && entries.data.size() == entry, "table read of %zu entries", entries.data.size());
+    for (size_t index = 0; index < entries.data.size(); ++index)
+        check.expectf(entries.data[index] == 0xA000u + index, "table entry %zu is 0x%04x", index, entries.data[index]);
+    bench.enable_soft_core_reset(false);
+    std::printf("  cut before r0: %u by a link reset, %u by a TXE# stall; after r0: %u and %u; %u responses ended "
+                "whole first\n", cut_at[0][0], cut_at[1][0], cut_at[0][1], cut_at[1][1], whole);
+    for (unsigned method = 0; method < 2; ++method)
+        for (unsigned words = 0; words <= 1; ++words)
+            check.expectf(cut_at[method][words] > 0, "no %s cut after %u words", method_names[method], words);
+    check.host_clean(host);
+    check.finish();
+}
+
+// Finding 21: a new host process whose first tag is the last tag of the
+// process before it. A process that sent that command again first would be
+// answered from the copy. One that opens the link with REG_READ_REPEAT of
+// PROTOCOL_VERSION has every command executed.
+void test_new_process_last_tag(Bench& bench) {
+    Check check("new_process_after_last_tag");
+    Ft600Host& host = bench.host();
+    check.expect(write_register(bench, kContrastAddr, 40) == 0, "CONTRAST_ADDR write");
+    int last = host.reg_write(kContrastData, 0xB000);
+    await(bench, last);
+    Response previous = host.response(last);
+    check.expect(previous.whole() && previous.status == 0, "last write of the first process");
+
+    // A process that breaks the opening rule
+    unsigned writes = bench.apb_writes(kContrastData);
+    host.start_process(previous.tag);
+    int stale = host.relay(previous.command);
+    await(bench, stale);
+    check.expectf(host.response(stale).whole() && bench.apb_writes(kContrastData) == writes,
+                  "the previous command with its tag: %u writes on the register bus, expected the copy's answer",
+                  bench.apb_writes(kContrastData) - writes);
+    std::printf("  the previous process's last command with its tag 0x%02x was answered from the copy\n",
+                previous.tag);
+
+    // The copy's c0 with other data is a command of its own
+    std::vector<uint16_t> other = previous.command;
+    other[2] ^= 0x0F00;
+    other.pop_back();
+    int differs = host.relay(Ft600Host::with_check(other));
+    await(bench, differs);
+    check.expectf(host.response(differs).whole() && bench.apb_writes(kContrastData) == writes + 1,
+                  "the copy's c0 with other data: %u writes, expected 1", bench.apb_writes(kContrastData) - writes);
+    writes = bench.apb_writes(kContrastData);
+
+    // A process that keeps it
+    host.start_process(previous.tag);
+    unsigned version_reads = bench.apb_reads(kProtocolVersionAddress);
+    unsigned id_reads = bench.apb_reads(kFpgaIdAddress);
+    check.expect(open_link(bench, check, "new process"), "the link did not open");
+    check.expectf(bench.apb_reads(kProtocolVersionAddress) == version_reads + 1 &&
+                      bench.apb_reads(kFpgaIdAddress) == id_reads + 1,
+                  "the opening made %u PROTOCOL_VERSION and %u FPGA_ID reads",
+                  bench.apb_reads(kProtocolVersionAddress) - version_reads, bench.apb_reads(kFpgaIdAddress) - id_reads);
+    int again = host.reg_write(kContrastData, 0xB000);
+    await(bench, again);
+    check.expectf(host.response(again).whole() && bench.apb_writes(kContrastData) == writes + 1,
+                  "the same write from the new process: %u writes", bench.apb_writes(kContrastData) - writes);
+    uint32_t pointer = read_register(bench, kContrastAddr);
+    check.expectf(pointer == 43, "CONTRAST_ADDR %u, expected 43", pointer);
+    check.host_clean(host);
+    check.finish();
+}
+
+// Stall the bridge past its wait bound and for less than it: TXE# held high
+// in a response, the confirmations of a command's words hidden, and RXF#
+// high in the middle of a command. A stall past the bound ends the command
+// without a link reset, and the resend completes it. A shorter stall does not
+// end it.
+void test_bounded_waits(Bench& bench) {
+    Check check("bounded_wait_ends_stalled_response");
+    Ft600Host& host = bench.host();
+    std::mt19937 random(1201);
+    const uint64_t bound = bench.wait_bound();
+    unsigned resets_before = bench.bridge_resets();
+    check.expectf(kResyncTimeout > bound, "the host time-out of %llu cycles is not above the bound of %llu",
+                  (unsigned long long)kResyncTimeout, (unsigned long long)bound);
+    unsigned ended = 0, completed = 0;
+    for (unsigned longer = 0; longer < 2; ++longer) {
+        uint64_t length = longer ? bound + 200 : bound * 3 / 4;
+        for (unsigned kind = 0; kind < 3; ++kind) {
+            unsigned writes_before = bench.apb_writes(0x0060);
+            int id;
+            if (kind == 2) {
+                queue_five_records(bench, random, 1200 + kind);
+                id = host.result_read(65535);
+            } else if (kind == 1) {
+                id = host.reg_write(0x0060, 0x6000u + 2 * longer);
+            } else {
+                id = host.reg_read(0x0060);
+            }
+
+            // Stall a register response before its first word, and a RESULT_READ inside its second record
+            if (kind == 2) bench.run_until([&] { return host.response(id).words >= 50u || host.done(id); }, 20000);
+            host.hold_responses(true);
+            bench.run_usb(length);
+            host.hold_responses(false);
+            await(bench, id);
+            bool whole = host.response(id).whole();
+            const char* what = kind == 2 ? "RESULT_READ" : kind == 1 ? "REG_WRITE" : "REG_READ";
+            check.expectf(whole != (longer == 1), "%s with TXE# high for %llu cycles: the response %s", what,
+                          (unsigned long long)length, whole ? "ended whole" : "was cut");
+            if (whole) ++completed;
+            else ++ended;
+
+            // Resend, and require the stream and the write complete
+            std::vector<ResultRecord> got;
+            if (kind == 2) keep_whole_records(host.response(id), got);
+            if (!whole) resync(bench, check, "after the stall", id);
+            if (kind == 2) finish_stream(bench, check, got);
+            if (kind == 1)
+                check.expectf(bench.apb_writes(0x0060) - writes_before == 1, "%s: %u writes", what,
+                              bench.apb_writes(0x0060) - writes_before);
+        }
+    }
+
+    // Confirmations of a command's words hidden from the bridge, from a few
+    // cycles after its last word left the FT600, so that some words are
+    // taken and the rest wait
+    unsigned commands_ended = 0;
+    for (unsigned longer = 0; longer < 2; ++longer) {
+        uint64_t length = longer ? bound + 200 : bound * 3 / 4;
+        for (unsigned delay = 0; delay < 16; ++delay) {
+            unsigned writes_before = bench.apb_writes(0x0068);
+            int id = host.reg_write(0x0068, 0x6800u + 16 * longer + delay);
+            bench.run_until([&] { return host.queued_words() == 0; }, 2000);
+            bench.run_usb(delay);
+            bench.hide_beats(true);
+            bench.run_usb(length);
+            unsigned writes_hidden = bench.apb_writes(0x0068) - writes_before;
+            bench.hide_beats(false);
+            await(bench, id);
+            bool whole = host.response(id).whole();
+            if (!longer) check.expectf(whole, "confirmations hidden %u cycles after the command: the command ended",
+                                       delay);
+            if (!whole) {
+                ++commands_ended;
+                check.expectf(writes_hidden == 0, "confirmations hidden %u cycles after: the ended command was made",
+                              delay);
+                resync(bench, check, "after hidden confirmations", id);
+            }
+            check.expectf(bench.apb_writes(0x0068) - writes_before == 1, "confirmations hidden %u cycles after: %u writes",
+                          delay, bench.apb_writes(0x0068) - writes_before);
+        }
+    }
+    check.expectf(commands_ended > 0, "no command ended while its confirmations were hidden past the bound");
+
+    // A command whose words stop for longer than the bound. The FT600 gives
+    // one more word after RXF# is held, so the words taken are counted then.
+    for (unsigned taken = 1; taken < 5; ++taken) {
+        unsigned writes_before = bench.apb_writes(0x0064);
+        size_t queued = host.queued_words();
+        int id = host.reg_write(0x0064, 0x6400u + taken);
+        bench.run_until([&] { return host.queued_words() + taken <= queued + 5; }, 2000);
+        host.hold_commands(true);
+        bench.run_usb(bound + 200);
+        size_t left = host.queued_words() - queued;
+        unsigned writes_cut = bench.apb_writes(0x0064) - writes_before;
+        host.hold_commands(false);
+        host.allow_check_failures(true);
+        await(bench, id);
+        int answer = -1;
+        resync(bench, check, "after the stopped command", id, &answer);
+        host.allow_check_failures(false);
+        check.expectf(writes_cut == (left == 0 ? 1u : 0u), "REG_WRITE stopped with %zu of 5 words left: %u writes",
+                      left, writes_cut);
+        check.expectf(bench.apb_writes(0x0064) - writes_before == 1 && answer >= 0,
+                      "REG_WRITE stopped after %u words: %u writes after the resend", taken,
+                      bench.apb_writes(0x0064) - writes_before);
+        host.clear_errors();
+    }
+    std::printf("  %u stalled responses ended and resent, %u shorter stalls ended whole, %u of 16 commands ended "
+                "while their confirmations were hidden, bound %llu cycles\n", ended, completed, commands_ended,
+                (unsigned long long)bound);
+    check.expectf(bench.bridge_resets() == resets_before, "%u link resets", bench.bridge_resets() - resets_before);
+    check.host_clean(host);
+    check.finish();
+}
+
+// The copy survives a link reset, an expired wait and a core reset, and
+// only the board reset clears it. RESULT_READ, REG_READ_REPEAT, CLIP_READ,
+// an unknown op and a failed check leave it alone.
+void test_copy_lifetime(Bench& bench) {
+    Check check("copy_cleared_by_board_reset_only");
+    Ft600Host& host = bench.host();
+    const char* events[] = {"other commands", "a link reset", "an expired command wait", "a core reset",
+                            "a board reset"};
+    for (unsigned event = 0; event < 5; ++event) {
+        int write = host.reg_write(0x007C, 0x7C00u + event);
+        await(bench, write);
+        check.expectf(host.response(write).whole(), "the write before %s", events[event]);
+        if (event == 0) {
+            for (int id : {host.probe(), host.result_read(4096), host.clip_read(24, 0, 16)}) await(bench, id);
+            std::vector<uint16_t> bad = Ft600Host::with_check({uint16_t(0x2000 | host.take_tag()), 0x007C, 1, 0});
+            bad.back() ^= 1;
+            await(bench, host.relay(bad));
+            await(bench, host.unknown_op(7));
+        } else if (event == 1) {
+            bench.set_link_reset(true);
+            bench.run_usb(20);
+            bench.set_link_reset(false);
+        } else if (event == 2) {
+            // Hold a probe's last two words back for longer than the bound.
+            // They then come as a command of their own and are refused.
+            size_t queued = host.queued_words();
+            int held = host.probe();
+            bench.run_until([&] { return host.queued_words() <= queued + 2; }, 2000);
+            host.hold_commands(true);
+            bench.run_usb(bench.wait_bound() + 200);
+            host.hold_commands(false);
+            host.allow_check_failures(true);
+            await(bench, held);
+            check.expect(!host.done(held), "the stopped probe was answered");
+            host.discard();
+            wait_quiet(bench);
+            host.allow_check_failures(false);
+        } else if (event == 3) {
+            bench.set_core_in_reset(true);
+            bench.set_core_reset(true);
+            bench.run_core(30);
+            bench.set_core_reset(false);
+            bench.set_core_in_reset(false);
+            bench.run_usb(20);
+        } else {
+            // Probe until the bridge takes the core as running, so that the resend is executed and not refused
+            board_reset(bench, check);
+            for (int poll = 0; poll < 10; ++poll) {
+                int probe = host.probe();
+                await(bench, probe);
+                if (status_of(host.response(probe)) == 0) break;
+                bench.run_usb(100);
+            }
+        }
+
+        // Send the write again with its tag
+        host.discard();
+        wait_quiet(bench);
+        unsigned writes = bench.apb_writes(0x007C);
+        int again = host.resend(write);
+        await(bench, again);
+        unsigned made = bench.apb_writes(0x007C) - writes;
+        bool cleared = event == 4;
+        check.expectf(host.response(again).whole() && made == (cleared ? 1u : 0u),
+                      "resend after %s: %u writes, expected %u", events[event], made, cleared ? 1u : 0u);
+        std::printf("  resend after %s: %s\n", events[event], made ? "executed" : "answered from the copy");
+    }
+    check.host_clean(host);
+    check.finish();
+}
+
+// A record of two words, framed in seven
+std::vector<uint32_t> short_record(uint32_t count) { return {0xB5000000u | 1u << 20 | 3u << 16 | 2u, count}; }
+
+// Stream short records until the host has received the given sequence number
+// whole and acknowledged it. The bench's writer numbers the records as the
+// FIFO does, from 0 after the board reset.
+void stream_until(Bench& bench, Check& check, unsigned last) {
+    unsigned queued = bench.records_written(), dropped_before = bench.dropped_records();
+    while (queued <= last) {
+        unsigned batch = last + 1 - queued < 800 ? last + 1 - queued : 800;
+        for (unsigned index = 0; index < batch; ++index) bench.queue_record(short_record(queued + index));
+        queued += batch;
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 200000);
+        std::vector<ResultRecord> got = read_results(bench, bench.expected().size(), 8192, check);
+        compare_records(bench, got, check);
+    }
+    int ack = bench.host().result_read(8192);
+    bench.run_until([&] { return bench.host().done(ack); }, 20000);
+    check.expectf(bench.host().response(ack).whole() && bench.host().response(ack).status == 0 &&
+                      bench.host().response(ack).records.empty(),
+                  "acknowledgement of %u: status %u", last, bench.host().response(ack).status);
+    check.expectf(bench.host().has_last_seq() && bench.host().last_seq() == last, "last record %u, expected %u",
+                  bench.host().last_seq(), last);
+    check.expectf(bench.dropped_records() == dropped_before, "%u records dropped",
+                  bench.dropped_records() - dropped_before);
+}
+
+// Finding 22: board resets when the host has acknowledged 1,000, 32,767 and
+// 40,000. Neither the host's stale acknowledgement nor one with the new
+// epoch frees a record, the next record received is sequence 0, and an
+// acknowledgement of a record not yet sent frees nothing.
+void test_board_reset_acknowledged(Bench& bench) {
+    Check check("board_reset_at_acknowledged_numbers");
+    Ft600Host& host = bench.host();
+    board_reset(bench, check);
+    for (unsigned acknowledged : {1000u, 32767u, 40000u}) {
+        stream_until(bench, check, acknowledged);
+        uint8_t old_epoch = host.epoch();
+        unsigned resets_seen = host.board_resets_seen();
+        std::printf("  %u acknowledged in epoch %u, board reset\n", acknowledged, old_epoch);
+        for (unsigned index = 0; index < 10; ++index) bench.queue_record(short_record(90000 + index));
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+        board_reset(bench, check);
+
+        // New records, then the host's own RESULT_READ with the stale acknowledgement
+        for (unsigned index = 0; index < 20; ++index) bench.queue_record(short_record(index));
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+        bench.run_usb(100);
+        const uint16_t none = 1 + 1 + 1;
+        const uint16_t three = 1 + 1 + 3 * 7 + 1;
+        int stale = host.result_read(none);
+        bench.run_until([&] { return host.done(stale); }, 20000);
+        const Response& first_read = host.response(stale);
+        check.expectf(first_read.whole() && first_read.status == 11 && first_read.epoch != old_epoch &&
+                          host.board_resets_seen() == resets_seen + 1 && !host.has_last_seq(),
+                      "%u: stale RESULT_READ status %u, epoch %u after %u", acknowledged, first_read.status,
+                      first_read.epoch, old_epoch);
+        uint16_t epoch = static_cast<uint16_t>(host.epoch() << 8);
+
+        // The old number with the new epoch, before any record was sent
+        const Response& early = result_read_with(bench, none, static_cast<uint16_t>(acknowledged), epoch | 1);
+        check.expectf(early.whole() && early.status == 11, "%u with the new epoch before a record was sent: status %u",
+                      acknowledged, early.status);
+
+        // Three records from sequence 0, then an acknowledgement of one not yet sent
+        std::vector<ResultRecord> got;
+        int part = host.result_read(three);
+        bench.run_until([&] { return host.done(part); }, 20000);
+        const Response& part_read = host.response(part);
+        check.expectf(part_read.whole() && part_read.status == 0 && part_read.records.size() == 3 &&
+                          part_read.records[0].sequence == 0,
+                      "%u: first read after the reset: status %u, %zu records from %d", acknowledged, part_read.status,
+                      part_read.records.size(), part_read.records.empty() ? -1 : part_read.records[0].sequence);
+        for (const ResultRecord& record : part_read.records) got.push_back(record);
+        const Response& old = result_read_with(bench, three, 1, static_cast<uint16_t>(old_epoch << 8 | 1));
+        check.expectf(old.whole() && old.status == 11 && old.copies == 3,
+                      "%u: acknowledgement of 1 with the old epoch after 0 to 2 were sent: status %u, %u copies",
+                      acknowledged, old.status, old.copies);
+        const Response& ahead = result_read_with(bench, three, 7, epoch | 1);
+        check.expectf(ahead.whole() && ahead.status == 11 && ahead.copies == 3 && ahead.records.empty(),
+                      "%u: acknowledgement of 7 after 0 to 2 were sent: status %u, %u copies, %zu new", acknowledged,
+                      ahead.status, ahead.copies, ahead.records.size());
+        check.expect(finish_stream(bench, check, got), "records after the reset lost or repeated");
+    }
+    check.host_clean(host);
+    check.finish();
+}
+
+// Acknowledged stream under cuts: a link reset after each word of two
+// RESULT_READs queued together (the second one sends the first one's records
+// again, and the host drops them as copies), half under TXE# stalls, and FT600
+// clock stops that the monitor misses inside result frames. Core and board
+// resets keep their rules: a core reset costs the record it cuts, with a gap,
+// and a board reset the records that the host had not received.
+void test_acknowledged_stream(Bench& bench) {
+    Check check("acknowledged_stream_cuts");
+    Ft600Host& host = bench.host();
+    std::mt19937 random(1301);
+    unsigned copies_before = host.copies_dropped();
+    unsigned cuts = 0;
+    std::string failing;
+
+    // Link resets in two queued responses of 148 words each
+    for (unsigned cut = 1; cut < 296; cut += 3) {
+        Ft600Config config;
+        config.seed = 1300 + cut;
+        config.txe_busy_percent = cut % 2 ? 25 : 0;
+        host.configure(config);
+        queue_five_records(bench, random, cut);
+        int first_read = host.result_read(65535);
+        int second_read = host.result_read(65535);
+        bench.run_until([&] {
+            return host.response(first_read).words + host.response(second_read).words >= cut || host.done(second_read);
+        }, 20000);
+        std::vector<ResultRecord> got;
+        bool ended = host.done(second_read);
+        bench.set_link_reset(true);
+        bench.run_usb(20);
+        bench.set_link_reset(false);
+        keep_whole_records(host.response(first_read), got);
+        if (host.done(first_read)) keep_whole_records(host.response(second_read), got);
+        if (!ended) resync(bench, check, "after the link reset");
+        if (!finish_stream(bench, check, got)) failing += " " + std::to_string(cut);
+        ++cuts;
+    }
+    host.configure(Ft600Config());
+    unsigned copies = host.copies_dropped() - copies_before;
+    std::printf("  %u link resets in two queued responses, %u copies dropped%s%s\n", cuts, copies,
+                failing.empty() ? "" : ", records lost or repeated at cuts", failing.c_str());
+    check.expect(copies > 0, "no copy was sent");
+
+    // Missed stops of one cycle inside each frame, half under TXE# stalls
+    unsigned missed = 0, stops = 0;
+    for (unsigned start : {3u, 46u, 59u, 92u, 135u}) {
+        for (unsigned into : {1u, 5u, 11u}) {
+            Ft600Config config;
+            config.seed = 1400 + start + into;
+            config.txe_busy_percent = into == 5 ? 25 : 0;
+            host.configure(config);
+            host.allow_check_failures(true);
+            queue_five_records(bench, random, start + into);
+            int id = host.result_read(65535);
+            bench.run_until([&] { return host.response(id).words >= start + into || host.done(id); }, 20000);
+            StopTally tally;
+            if (!stop_and_recover(bench, 1, tally)) ++missed;
+            ++stops;
+            await(bench, id);
+            std::vector<ResultRecord> got;
+            keep_whole_records(host.response(id), got);
+            if (!host.done(id)) resync(bench, check, "after the missed stop");
+            check.expectf(finish_stream(bench, check, got), "stop %u words into the frame at word %u", into, start);
+            host.allow_check_failures(false);
+        }
+    }
+    host.configure(Ft600Config());
+    std::printf("  %u one-cycle stops inside frames, %u missed by the monitor, every record received once\n", stops,
+                missed);
+    check.expect(missed > 0, "no stop was missed");
+
+    // Core resets while a record is written and a RESULT_READ is open
+    unsigned cut_total = 0;
+    for (unsigned trial = 0; trial < 4; ++trial) {
+        unsigned cut_before = bench.cut_records();
+        bench.set_writer_stall(60);
+        bench.queue_record(map_record(random, 1500 + trial, 0, 30, 17));
+        bench.run_until([&] { return bench.records_waiting() == 0; }, 50000);
+        int reading = host.result_read(8192);
+        bench.queue_record(map_record(random, 1510 + trial, 0, 30, 17));
+        bench.run_core(100 + 150 * trial);
+        bench.set_core_in_reset(true);
+        bench.set_core_reset(true);
+        bench.run_core(20);
+        bench.set_core_reset(false);
+        bench.set_core_in_reset(false);
+        bench.queue_record(frame_record(random, 1520 + trial));
+        bench.run_until([&] { return bench.records_waiting() == 0 && host.done(reading); }, 100000);
+        bench.set_writer_stall(0);
+        std::vector<ResultRecord> got = host.response(reading).records;
+        unsigned cut = bench.cut_records() - cut_before;
+        for (int attempt = 0; attempt < 20 && got.size() < bench.expected().size(); ++attempt) {
+            int id = host.result_read(8192);
+            bench.run_until([&] { return host.done(id); }, 20000);
+            for (const ResultRecord& record : host.response(id).records) got.push_back(record);
+        }
+        size_t gaps = host.gaps().size();
+        compare_records(bench, got, check);
+        check.expectf(gaps == cut, "core reset %u: %zu gaps for %u records cut", trial, gaps, cut);
+        cut_total += cut;
+        host.clear_gaps();
+    }
+    std::printf("  4 core resets while a record was written: %u records cut, each a gap of one\n", cut_total);
+    check.expect(cut_total > 0, "no core reset cut a record");
+
+    // A board reset in mid-stream: the records received before it are a
+    // prefix of those written, the rest are gone, and the stream restarts at 0
+    queue_five_records(bench, random, 1600);
+    int open_read = host.result_read(65535);
+    bench.run_until([&] { return host.response(open_read).words >= 70; }, 20000);
+    std::vector<ResultRecord> before;
+    keep_whole_records(host.response(open_read), before);
+    auto& expected = bench.expected();
+    bool prefix = before.size() <= expected.size();
+    for (size_t index = 0; prefix && index < before.size(); ++index)
+        prefix = before[index].sequence == expected[index].sequence && before[index].words == expected[index].words;
+    check.expectf(prefix, "%zu records before the board reset are not the first written", before.size());
+    board_reset(bench, check);
+    queue_five_records(bench, random, 1601);
+    std::vector<ResultRecord> after;
+    check.expect(finish_stream(bench, check, after), "records after the board reset lost or repeated");
+    check.expect(!after.empty() && after[0].sequence == 0, "the stream did not restart at 0");
+    std::printf("  board reset in a response: %zu records received before it, %zu after it from sequence %d\n",
+                before.size(), after.size(), after.empty() ? -1 : after[0].sequence);
+    check.host_clean(host);
+    check.finish();
+}
+
+// Commands with one corrupted word in each position
+struct CommandShape {
+    const char* name;
+    std::function<std::vector<uint16_t>(uint8_t tag)> words;
+};
+
+std::vector<CommandShape> command_shapes(Bench& bench) {
+    Ft600Host& host = bench.host();
+    return {
+        {"REG_READ", [](uint8_t tag) { return std::vector<uint16_t>{uint16_t(0x1000 | tag), 0x0070}; }},
+        {"REG_WRITE", [](uint8_t tag) { return std::vector<uint16_t>{uint16_t(0x2000 | tag), 0x0070, 0x7777, 0x0700}; }},
+        {"RESULT_READ", [&host](uint8_t tag) {
+             uint16_t flags = static_cast<uint16_t>(host.epoch() << 8 | (host.has_last_seq() ? 1 : 0));
+             return std::vector<uint16_t>{uint16_t(0x3000 | tag), 8192, host.last_seq(), flags};
+         }},
+        {"REG_READ_REPEAT", [](uint8_t tag) { return std::vector<uint16_t>{uint16_t(0x4000 | tag), 0x8104, 2}; }},
+        {"CLIP_READ", [](uint8_t tag) { return std::vector<uint16_t>{uint16_t(0x5000 | tag), 3, 0, 0, 16, 0}; }},
+    };
+}
+
+// What a corrupted command left behind
+struct Refusal {
+    bool answered = false;
+    bool refused = false;    // status 10, or 3 for an op made unknown, in two words with a good check word
+    bool executed = false;   // a register transfer, a read-back request, a record or a freed record
+};
+
+// Send a command with one word corrupted and judge the outcome. Two records
+// wait in the FIFO, received but not yet acknowledged, so that a RESULT_READ
+// that was executed either sends them or frees them. A write made before it
+// must still be answered from the copy.
+Refusal send_corrupted(Bench& bench, Check& check, const CommandShape& shape, size_t position, uint16_t flip,
+                       std::mt19937& random, bool resync_after) {
+    Ft600Host& host = bench.host();
+    Refusal outcome;
+    int copy = host.reg_write(0x0074, random());
+    await(bench, copy);
+    bench.queue_record(frame_record(random, 1700));
+    bench.queue_record(frame_record(random, 1701));
+    bench.run_until([&] { return bench.records_waiting() == 0; }, 20000);
+    bench.run_usb(100);
+    std::vector<ResultRecord> got = read_results(bench, 2, 8192, check);
+    compare_records(bench, got, check);
+
+    uint64_t transfers = bench.apb_transfers();
+    size_t requests = bench.sent().size();
+    std::vector<uint16_t> words = Ft600Host::with_check(shape.words(host.take_tag()));
+    words[position] ^= flip;
+    int id = host.relay(words);
+    await(bench, id);
+    const Response& response = host.response(id);
+    outcome.answered = response.done;
+    outcome.refused = response.done && response.check_ok && response.words == 2 &&
+                      (response.status == 10 || (response.status == 3 && Ft600Host::command_words(words[0]) == 1));
+    outcome.executed = bench.apb_transfers() != transfers || bench.sent().size() != requests ||
+                       !response.records.empty() || response.copies != 0;
+    if (resync_after && !outcome.answered) resync(bench, check, "after a corrupted command");
+
+    // The records are still there, and the copy still answers
+    const Response& again = result_read_with(bench, 8192, 0, static_cast<uint16_t>(host.epoch() << 8));
+    if (again.copies != 2) outcome.executed = true;
+    unsigned writes = bench.apb_writes(0x0074);
+    int resent = host.resend(copy);
+    await(bench, resent);
+    if (!host.response(resent).whole() || bench.apb_writes(0x0074) != writes) outcome.executed = true;
+    int ack = host.result_read(8192);
+    bench.run_until([&] { return host.done(ack); }, 20000);
+    return outcome;
+}
+
+// Every command with one corrupted word, in each position, is refused with
+// status 10 or gets no valid response, and is not executed. A flip that
+// leaves the op alone must be refused with status 10.
+void test_corrupted_command(Bench& bench) {
+    Check check("corrupted_command_not_executed");
+    Ft600Host& host = bench.host();
+    std::mt19937 random(1801);
+    unsigned trials = 0, refused = 0, silent = 0;
+    for (const CommandShape& shape : command_shapes(bench)) {
+        size_t length = shape.words(0).size() + 1;
+        for (size_t position = 0; position < length; ++position) {
+            std::vector<uint16_t> flips = {0x0001, 0x8000, 0x0420};
+            if (position == 0) flips = {0x0001, 0x0080, 0x0100, 0x0800, 0x1000, 0x2000, 0x4000, 0x8000};
+            for (uint16_t flip : flips) {
+                host.allow_check_failures(true);
+                Refusal outcome = send_corrupted(bench, check, shape, position, flip, random, true);
+                host.allow_check_failures(false);
+                ++trials;
+                if (outcome.refused) ++refused;
+                else if (!outcome.answered) ++silent;
+                bool op_kept = position != 0 || (flip & 0xF000) == 0;
+                check.expectf(!outcome.executed, "%s with word %zu flipped by 0x%04x was executed", shape.name,
+                              position, flip);
+                check.expectf(outcome.refused || (!outcome.answered && !op_kept),
+                              "%s with word %zu flipped by 0x%04x: %s", shape.name, position, flip,
+                              outcome.answered ? "answered but not refused" : "no response");
+                host.clear_errors();
+            }
+        }
+    }
+    std::printf("  %u corrupted commands: %u refused, %u with no response (op changed to a longer command)\n",
+                trials, refused, silent);
+    check.host_clean(host);
+    check.finish();
+}
+
+// A check failure in each word position, followed in the cycle of the
+// refusal by a good command, which is served
+void test_check_failure_then_good(Bench& bench) {
+    Check check("check_failure_then_good_command");
+    Ft600Host& host = bench.host();
+    unsigned served = 0, trials = 0;
+    for (const CommandShape& shape : command_shapes(bench)) {
+        size_t length = shape.words(0).size() + 1;
+        for (size_t position = 0; position < length; ++position) {
+            // Flip bits that keep the op and the tag, so that the command keeps its length
+            uint16_t flip = position == 0 ? 0x0400 : 0x4000;
+            uint64_t transfers = bench.apb_transfers();
+            unsigned writes = bench.apb_writes(0x0078);
+            std::vector<uint16_t> words = Ft600Host::with_check(shape.words(host.take_tag()));
+            words[position] ^= flip;
+            int id = host.relay(words);
+            bench.run_until([&] { return host.done(id); }, 5000);
+            uint32_t value = 0x7800u + static_cast<uint32_t>(trials);
+            int good = host.reg_write(0x0078, value);
+            const Response& refusal = host.response(id);
+            check.expectf(refusal.done && refusal.status == 10 && refusal.check_ok &&
+                              refusal.words == 2,
+                          "%s word %zu: status %u in %u words", shape.name, position, refusal.status, refusal.words);
+            check.expectf(bench.apb_transfers() == transfers, "%s word %zu: executed", shape.name, position);
+            bench.run_until([&] { return host.done(good); }, 5000);
+            bool ok = host.response(good).whole() && host.response(good).status == 0 &&
+                      bench.apb_writes(0x0078) == writes + 1;
+            check.expectf(ok, "%s word %zu: the next command was not served", shape.name, position);
+            if (ok) ++served;
+            else resync(bench, check, "after an unserved command");
+            ++trials;
+        }
+    }
+    std::printf("  %u check failures, the good command after each served %u times\n", trials, served);
+    check.host_clean(host);
+    check.finish();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -3034,6 +4105,14 @@ int main(int argc, char** argv) {
         {"clip_read_link_reset_in_handshake", test_clip_link_reset_handshake},
         {"clip_read_rate", test_clip_rate},
         {"clip_read_mixed_traffic", test_clip_mixed_traffic},
+        {"cut_write_resent_once", test_cut_write_resent_once},
+        {"new_process_after_last_tag", test_new_process_last_tag},
+        {"copy_cleared_by_board_reset_only", test_copy_lifetime},
+        {"board_reset_at_acknowledged_numbers", test_board_reset_acknowledged},
+        {"acknowledged_stream_cuts", test_acknowledged_stream},
+        {"bounded_wait_ends_stalled_response", test_bounded_waits},
+        {"corrupted_command_not_executed", test_corrupted_command},
+        {"check_failure_then_good_command", test_check_failure_then_good},
     };
     for (const std::string& name : only) {
         bool known = name == "model_checks" || name == "read_pending_at_reset_release";

@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module usb_unit_top (
+module usb_unit_top #(
+    parameter int WAIT_BOUND_CYCLES = 512
+) (
     input  wire logic        clk_usb,
     input  wire logic        usb_clk,
     input  wire logic        clk_core,
@@ -13,6 +15,7 @@ module usb_unit_top (
     input  wire logic        rst_board_core,
     input  wire logic        core_bus_in_reset,
     input  wire logic        block_stall,
+    input  wire logic        hide_beat,
 
     input  wire logic [15:0] usb_data_i,
     output logic      [15:0] usb_data_o,
@@ -36,7 +39,7 @@ module usb_unit_top (
     input  wire logic        res_eor,
     output logic      [12:0] res_space,
 
-    output logic      [1:0]  mode,
+    output logic      [2:0]  mode,
     output logic      [7:0]  replay_count,
     output logic      [15:0] video_width,
     output logic      [15:0] video_height,
@@ -45,7 +48,7 @@ module usb_unit_top (
     output logic      [15:0] video_rate,
     output logic      [2:0]  soft_reset_req,
     input  wire logic [2:0]  soft_reset_done,
-    input  wire logic [5:0]  video_events,
+    input  wire logic [6:0]  video_events,
     input  wire logic        video_healthy,
     input  wire logic [31:0] counter_base,
     input  wire logic [3:0]  domain_status,
@@ -59,6 +62,10 @@ module usb_unit_top (
     output logic             monitor_clock_beat,
     output logic             monitor_usb_clock_late,
     output logic             monitor_bridge_reset,
+    output logic             monitor_apb_done,
+    output logic             monitor_apb_write,
+    output logic      [15:0] monitor_apb_addr,
+    output logic      [20:0] monitor_wait_bound,
 
     // SDRAM side of the read-back, driven by the testbench's reader stand-in
     input  wire logic        rst_sdram_in,
@@ -84,6 +91,8 @@ module usb_unit_top (
 
     logic        fifo_valid, fifo_ready, fifo_sor, fifo_eor;
     logic [31:0] fifo_data;
+    logic        fifo_rewind, fifo_free;
+    logic        result_rewind, result_free;
 
     logic        psel, penable, pwrite, pready, pslverr;
     logic [15:0] paddr;
@@ -150,13 +159,16 @@ module usb_unit_top (
     );
 
     // BVM_PLANT_RB_LINK_KEEPS_FIFO resets the FIFO's read side with the board
-    // reset only, so that a link reset leaves the answer in flight
+    // reset only, so that a link reset leaves the answer in flight. An expired
+    // wait of the bridge resets it as well, and the crossing's source, through
+    // rb_cut.
     logic rb_read_reset;
+    logic rb_cut;
 
 `ifdef BVM_PLANT_RB_LINK_KEEPS_FIFO
-    assign rb_read_reset = rst_usb;
+    assign rb_read_reset = rst_usb || rb_cut;
 `else
-    assign rb_read_reset = rst_bridge;
+    assign rb_read_reset = rst_bridge || rb_cut;
 `endif
 
     bvm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) readback_fifo (
@@ -182,7 +194,7 @@ module usb_unit_top (
 
     bvm_request_crossing #(.WIDTH(55)) readback_request (
         .src_clk   (clk_usb),
-        .src_rst   (rst_bridge),
+        .src_rst   (rst_bridge || rb_cut),
         .src_open  (rb_fifo_open),
         .src_send  (rb_send),
         .src_data  (rb_send_data),
@@ -243,17 +255,55 @@ module usb_unit_top (
     assign monitor_rb_pop       = rb_fifo_valid && rb_fifo_ready;
     assign monitor_rb_pop_data  = rb_fifo_data;
 
-    bvm_usb_bridge bridge (
-        .clk_usb, .rst_usb (rst_bridge), .rst_board (rst_usb), .clock_beat,
+    // Hide beats from the bridge alone, so that its confirmations wait while
+    // the clock monitor raises no late flag
+    logic bridge_beat;
+
+    assign bridge_beat = clock_beat && !hide_beat;
+
+    // Planted faults of host protocol version 2. BVM_PLANT_UNBOUNDED_WAIT
+    // gives the bridge a wait bound that no case reaches, ACK_FOLLOWS_READ
+    // frees every word as soon as the bridge takes it from the result FIFO,
+    // NO_REWIND never moves the read pointer back to the acknowledged one, and
+    // BOARD_STATE_ON_LINK_RESET clears the copy and the acknowledgement state
+    // with the link reset.
+`ifdef BVM_PLANT_UNBOUNDED_WAIT
+    localparam int BRIDGE_WAIT_BOUND = 2 ** 20;
+`else
+    localparam int BRIDGE_WAIT_BOUND = WAIT_BOUND_CYCLES;
+`endif
+
+`ifdef BVM_PLANT_ACK_FOLLOWS_READ
+    assign result_free = 1'b1;
+`else
+    assign result_free = fifo_free;
+`endif
+
+`ifdef BVM_PLANT_NO_REWIND
+    assign result_rewind = 1'b0;
+`else
+    assign result_rewind = fifo_rewind;
+`endif
+
+    logic bridge_board_reset;
+
+`ifdef BVM_PLANT_BOARD_STATE_ON_LINK_RESET
+    assign bridge_board_reset = rst_bridge;
+`else
+    assign bridge_board_reset = rst_usb;
+`endif
+
+    bvm_usb_bridge #(.WAIT_BOUND_CYCLES (BRIDGE_WAIT_BOUND)) bridge (
+        .clk_usb, .rst_usb (rst_bridge), .rst_board (bridge_board_reset), .clock_beat (bridge_beat),
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n, .usb_gpio,
         .core_bus_in_reset,
         .reg_req, .reg_addr, .reg_wdata, .reg_write, .reg_ack, .reg_rdata, .reg_err,
-        .fifo_valid, .fifo_ready, .fifo_data, .fifo_sor, .fifo_eor,
+        .fifo_valid, .fifo_ready, .fifo_data, .fifo_sor, .fifo_eor, .fifo_rewind, .fifo_free,
         .rb_fifo_valid, .rb_fifo_ready, .rb_fifo_data (bridge_rb_data),
         .rb_fifo_open (bridge_rb_open), .rb_fifo_other_in_reset (bridge_rb_other_in_reset),
-        .rb_send, .rb_send_data
+        .rb_send, .rb_send_data, .rb_cut
     );
 
     bvm_apb_master master (
@@ -270,7 +320,7 @@ module usb_unit_top (
     );
 
     bvm_fpga_regs fpga_regs (
-        .clk_core, .rst_board (rst_board_core),
+        .clk_core, .rst_board (rst_board_core), .rst_core,
         .psel (fpga_psel), .penable, .pwrite, .paddr (paddr[11:0]), .pwdata,
         .prdata (fpga_prdata), .pready (fpga_pready), .pslverr (fpga_pslverr),
         .mode, .replay_count, .video_width, .video_height, .line_clocks, .frame_lines,
@@ -284,7 +334,12 @@ module usb_unit_top (
         .domain_status,
         .crc_write (1'b0), .crc_value (32'h0), .crc_info (32'h0),
         .hold_request (), .hold_status (counter_base + 32'd5),
-        .hold_scored (1'b0), .scored_crc (32'h0), .scored_info (32'h0)
+        .hold_scored (1'b0), .scored_crc (32'h0), .scored_info (32'h0),
+        .phase_video_write (), .phase_sdram_write (), .phase_target (),
+        .phase_video_state (13'h0), .phase_sdram_state (13'h0),
+        .code_window (), .code_window_count (), .code_window_seen (2'b00), .code_counts (192'h0),
+        .memtest_start (), .memtest_tests (), .memtest_base (), .memtest_count (), .memtest_seed (),
+        .memtest_report (256'h0)
     );
 
     block_apb_model block_model (
@@ -305,8 +360,15 @@ module usb_unit_top (
         .wr_sor (res_sor), .wr_eor (res_eor), .wr_space (res_space),
         .rd_clk (clk_usb), .rd_rst (rst_usb),
         .rd_valid (fifo_valid), .rd_ready (fifo_ready), .rd_data (fifo_data),
-        .rd_sor (fifo_sor), .rd_eor (fifo_eor)
+        .rd_sor (fifo_sor), .rd_eor (fifo_eor),
+        .rd_rewind (result_rewind), .rd_free (result_free)
     );
+
+    // Count completed register bus transfers in the testbench
+    assign monitor_apb_done   = psel && penable && pready;
+    assign monitor_apb_write  = pwrite;
+    assign monitor_apb_addr   = paddr;
+    assign monitor_wait_bound = 21'(WAIT_BOUND_CYCLES);
 
     assign monitor_reg_req     = reg_req;
     assign monitor_reg_ack     = reg_ack;
@@ -336,8 +398,16 @@ module block_apb_model (
     logic [1:0]  wait_left;
     logic        mapped, read_only;
 
-    assign mapped    = paddr[11:10] == 2'b00;
-    assign read_only = paddr[9:2] == 8'h00;
+    // CONTRAST_DATA reaches the table entry at CONTRAST_ADDR and steps it on
+    // every access, so a write made twice lands one entry high
+    logic [15:0] contrast_table [64];
+    logic [11:0] contrast_addr;
+    logic        contrast_port, contrast_pointer;
+
+    assign mapped           = paddr[11:10] == 2'b00;
+    assign read_only        = paddr[9:2] == 8'h00;
+    assign contrast_pointer = paddr[9:2] == 8'h40;
+    assign contrast_port    = paddr[9:2] == 8'h41;
 
     always_comb begin
         prdata  = '0;
@@ -348,15 +418,20 @@ module block_apb_model (
         end else if (psel && penable) begin
             pready  = wait_left == 2'd0 && !stall;
             pslverr = pready && (!mapped || (pwrite && read_only));
-            prdata  = !pready || !mapped ? 32'h0 : read_only ? 32'h4256_4D01 : memory[paddr[9:2]];
+            prdata  = !pready || !mapped ? 32'h0
+                    : read_only          ? 32'h4256_4D01
+                    : contrast_pointer   ? {20'h0, contrast_addr}
+                    : contrast_port      ? {16'h0, contrast_table[contrast_addr[5:0]]}
+                                         : memory[paddr[9:2]];
         end
     end
 
     // Draw a new wait count in each setup phase
     always_ff @(posedge clk) begin
         if (rst) begin
-            lfsr      <= 8'hA5;
-            wait_left <= 2'd0;
+            lfsr          <= 8'hA5;
+            wait_left     <= 2'd0;
+            contrast_addr <= '0;
         end else begin
             lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
             if (psel && !penable)
@@ -365,6 +440,13 @@ module block_apb_model (
                 wait_left <= wait_left - 1'b1;
             if (psel && penable && pready && pwrite && mapped && !read_only)
                 memory[paddr[9:2]] <= pwdata;
+            if (psel && penable && pready && mapped && contrast_pointer && pwrite)
+                contrast_addr <= pwdata[11:0];
+            if (psel && penable && pready && mapped && contrast_port) begin
+                if (pwrite)
+                    contrast_table[contrast_addr[5:0]] <= pwdata[15:0];
+                contrast_addr <= contrast_addr + 12'd1;
+            end
         end
     end
 

@@ -13,7 +13,7 @@ module usb_xcheck;
     logic        res_ready, monitor_reg_req, monitor_reg_ack, monitor_fpga_setup, monitor_block_setup;
     logic [12:0] res_space;
     logic [48:0] monitor_reg_bus;
-    logic [1:0]  mode;
+    logic [2:0]  mode;
     logic [7:0]  replay_count;
     logic [15:0] video_width, video_height, line_clocks, frame_lines, video_rate;
     logic [2:0]  soft_reset_req;
@@ -25,12 +25,13 @@ module usb_xcheck;
 
     usb_unit_top dut (
         .clk_usb, .usb_clk (clk_usb), .clk_core, .clk_sdram, .rst_usb, .rst_link (1'b0), .rst_core, .rst_board_core, .core_bus_in_reset, .block_stall (1'b0),
+        .hide_beat (1'b0),
         .usb_data_i (16'h0000), .usb_data_o, .usb_data_oe, .usb_be_i (2'b00), .usb_be_o, .usb_be_oe,
         .usb_txe_n (1'b1), .usb_rxf_n (1'b1), .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n (1'b1), .usb_gpio (2'b00),
         .res_valid (1'b0), .res_ready, .res_data (32'h0), .res_sor (1'b0), .res_eor (1'b0), .res_space,
         .mode, .replay_count, .video_width, .video_height, .line_clocks, .frame_lines, .video_rate,
-        .soft_reset_req, .soft_reset_done (3'b000), .video_events (6'b000000), .video_healthy (1'b0),
+        .soft_reset_req, .soft_reset_done (3'b000), .video_events (7'b0000000), .video_healthy (1'b0),
         .counter_base (32'h0), .domain_status (4'h0),
         .monitor_reg_req, .monitor_reg_ack, .monitor_reg_bus, .monitor_fpga_setup, .monitor_block_setup,
         .monitor_usb_clock_running (), .monitor_clock_beat (),
@@ -45,7 +46,7 @@ module usb_xcheck;
 
     // Check every control output for X or Z
     task automatic check(input string phase);
-        logic [43:0] control;
+        logic [44:0] control;
         logic [79:0] formats;
         control = {usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_data_oe, usb_be_oe, res_ready,
                    monitor_reg_req, monitor_reg_ack, mode, replay_count, soft_reset_req,
