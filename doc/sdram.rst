@@ -7,8 +7,10 @@ slots of the 512 Mbit x32 SDR SDRAM, and reads stored frames back into the write
 port of the pixel FIFO at the rate the block takes them. The slot manager decides
 which frames are kept and which slot is read next. For the clip read-back, the
 bridge also reads a range of a recorded clip slot into the write port of the
-read-back FIFO, which carries it to the USB bridge on ``clk_usb``. The bridge
-contains six units.
+read-back FIFO, which carries it to the USB bridge on ``clk_usb``. For board
+bring-up, the bridge puts the SDRAM in self-refresh around every step of the
+SDRAM pin clock, and in the memory test mode it tests the SDRAM array and its
+pins. The bridge contains seven units.
 
 =======================  ============================================================
 Unit                     Job
@@ -16,9 +18,10 @@ Unit                     Job
 ``bvm_frame_writer``     checks each captured frame, asks the slot manager for a slot and writes the frame in 64-word bursts
 ``bvm_frame_reader``     asks the slot manager for a stored frame, reads it in bursts and sends it to the pixel FIFO with its tags
 ``bvm_readback_reader``  asks the slot manager for a clip slot, reads the requested range in bursts and writes it behind a header into the read-back FIFO
-``bvm_slot_manager``     slot ownership, continuous and clip modes, read-back grants (Frame store protocol)
-``bvm_sdram_arbiter``    chooses the next burst in the order refresh, writer, reader, read-back reader
-``bvm_sdram_ctrl``       initialization, bank state, command timing and the pin registers
+``bvm_slot_manager``     slot ownership, continuous and clip modes, read-back grants, the memory test mode's waits (Frame store protocol)
+``bvm_memtest``          runs the memory test in the memory test mode and keeps its report
+``bvm_sdram_arbiter``    chooses the next burst in the order refresh, writer, reader, read-back reader, memory test
+``bvm_sdram_ctrl``       initialization, bank state, command timing, self-refresh, the mode register reload and the pin registers
 =======================  ============================================================
 
 Ports
@@ -33,7 +36,7 @@ Port                    Dir     Width  Meaning
 clk                     in      1      ``clk_sdram``
 rst                     in      1      SDRAM-domain reset, asynchronous assert
 rst_board               in      1      board reset in ``clk_sdram``, for the slot manager's attempt number only
-mode                    in      2      MODE[1:0]: 0 idle, 1 continuous, 2 clip record, 3 clip replay
+mode                    in      3      MODE[2:0]: 0 idle, 1 continuous, 2 clip record, 3 clip replay, 4 memory test
 replay_count            in      8      MODE[15:8], 0 replays for ever
 width                   in      16     active samples per line, a legal format
 height                  in      16     active lines per frame
@@ -54,6 +57,21 @@ frames_stored           out     32     FRAMES_STORED
 frames_read             out     32     FRAMES_READ
 store_status            out     32     STORE_STATUS, from the slot manager
 init_done               out     1      DOMAIN_STATUS bit 3
+mt_start                in      1      pulse, MEMTEST_CONTROL written with bit 8 set
+mt_tests                in      4      MEMTEST_CONTROL[3:0]
+mt_base                 in      24     MEMTEST_BASE[23:0]
+mt_count                in      25     MEMTEST_COUNT[24:0]
+mt_seed                 in      32     MEMTEST_SEED
+mt_status               out     32     MEMTEST_STATUS
+mt_errors               out     32     MEMTEST_ERRORS
+mt_first_address        out     24     MEMTEST_FIRST_ADDRESS
+mt_first_expected       out     32     MEMTEST_FIRST_EXPECTED
+mt_first_read           out     32     MEMTEST_FIRST_READ
+mt_dq_lanes             out     32     MEMTEST_DQ_LANES
+mt_address_lanes        out     24     MEMTEST_ADDRESS_LANES
+mt_dqm_lanes            out     4      MEMTEST_DQM_LANES
+pin_step_req            in      1      level from the SDRAM phase stepper in ``clk_ref``, asynchronous
+pin_step_ack            out     1      level, a ``clk_sdram`` register, the SDRAM is in self-refresh
 sdr_cke .. sdr_dqm      out            SDRAM command, address and mask pins
 sdr_dq_o, sdr_dq_oe     out     32     write data and a per-pin output enable
 sdr_dq_i                in      32     read data from the pad
@@ -61,7 +79,11 @@ sdr_dq_i                in      32     read data from the pad
 
 ``cap_ready`` is low in reset and in the first cycle after it, ``pix_valid`` is
 low in reset, and ``rb_fifo_valid`` is low in reset and while ``rb_fifo_open`` is
-low. Every SDRAM pin is registered in its I/O cell through
+low. The ``mt_`` inputs come from the register bundle and must stay stable from
+``mt_start`` until the run ends. The bridge copies them at the start all the same.
+``pin_step_req`` passes a two-flop synchronizer (``bvm_sync``) before the
+controller sees it, and ``pin_step_ack`` is low in reset. Every SDRAM pin is
+registered in its I/O cell through
 ``bvm_io_out_reg``, ``bvm_io_oe_reg`` and ``bvm_io_in_reg``. The output enable has
 one register per DQ pin so that each lands in its own I/O cell.
 
@@ -303,14 +325,118 @@ taken, and PRE all and REF follow 13 cycles later, so REF is issued at most 85
 cycles after the request. The longest interval between two REF commands is
 therefore 985 cycles (7.39 us), within the 7.8125 us of 8192 refreshes per 64 ms.
 
+Pin clock steps
+---------------
+
+You can move the phase of ``clk_sdram_pin`` at run time with PHASE_SDRAM
+(Interface, Bring-up registers) to find the read capture window on the board.
+A step of the PLL output can shorten or stretch one cycle of the SDRAM clock,
+which the SDRAM must never see while it runs a command. The SDRAM phase stepper
+therefore asks the controller for self-refresh around every step with a
+four-phase handshake, and the SDRAM keeps its own array refreshed while the clock
+moves. A step changes nothing that the array holds, so the frame store and a
+memory test run keep their data across it.
+
+#. The stepper raises ``pin_step_req``. The controller takes no new transfer,
+   lets the current one finish and issues PRE all once every bank's precharge
+   spacing has passed.
+#. After tRP it issues SELF REFRESH, a REF with CKE taken low at the same edge,
+   and keeps CKE low.
+#. It raises ``pin_step_ack`` 10 cycles after the SELF REFRESH command has
+   reached the pins, so the part has been in self-refresh for longer than its
+   minimum time of tRAS by the time the stepper can step. The stepper steps the
+   PLL while ``pin_step_ack`` is high.
+#. The stepper lowers ``pin_step_req``. The controller keeps CKE low for 16 more
+   cycles so that the new clock has settled, raises CKE and issues NOP for at
+   least tXSR.
+#. It issues PRE all and then the mode register set with the mode word 0x033
+   (Mode register reload), and lowers ``pin_step_ack`` once the mode register set
+   has reached the pins and tMRD has passed. Transfers resume from then on.
+
+The request is taken through the bridge's synchronizer in two cycles and
+registered once more in the controller. Counted in ``clk_sdram`` cycles from the
+first edge at which the synchronizer sees the new level, the pins and
+``pin_step_ack`` move as follows. The entry waits for the transfer that the
+controller has taken, which in idle and in the memory test mode between runs can
+still be a refresh. The refresh column is the longest case of those, a refresh
+taken just before the request with rows open, so that PRE all, REF and tRFC come
+first. The last column is the longest burst of Initialization and refresh, whose
+PRE all comes 80 cycles after the burst was taken, and is derived, not measured.
+
+======================================  ===========  ==================  ===============
+Event                                   No transfer  A refresh taken     Longest burst
+======================================  ===========  ==================  ===============
+PRE all at the pins                     9            16                  about 87
+SELF REFRESH at the pins, CKE low       12           23                  about 90
+``pin_step_ack`` high                   22           33                  about 100
+======================================  ===========  ==================  ===============
+
+The entry therefore takes at most about 100 cycles (0.75 us), and at most 33
+cycles (0.25 us) while the frame store and the memory test engine move nothing.
+The exit takes a fixed time from the fall of ``pin_step_req``.
+
+======================================  =====
+Event                                   Cycle
+======================================  =====
+CKE high at the pins                    24
+PRE all at the pins                     36
+mode register set at the pins           39
+``pin_step_ack`` low                    42
+======================================  =====
+
+CKE is high for 12 cycles (90 ns) of NOP before PRE all, against the 75 ns of
+tXSR. No REF is needed in self-refresh, and the part counts the self-refresh
+entry as a refresh. The arbiter's refresh count runs on, so a refresh that falls
+due during the entry or the step waits and is the first transfer after the exit.
+The time from the last REF to SELF REFRESH is at most one refresh period plus
+the worst entry, about 1,000 cycles (7.5 us), and the first REF after the exit
+follows the reload within a few cycles. Both stay within the 7.8125 us of 8192
+refreshes per 64 ms.
+
+An SDRAM-domain reset can come while the part is in self-refresh. The pin
+registers then drive CKE low and CS# high (deselect) for as long as the reset
+lasts, so the part stays in self-refresh. After the reset CKE rises with NOP on
+the bus, which is a legal self-refresh exit, and the initialization waits
+26,667 cycles before its PRE all, far beyond tXSR. The full initialization of
+Initialization and refresh then runs as after power-up. ``pin_step_ack`` is low
+in reset and during the initialization, and a request that is high when
+``init_done`` rises is answered then.
+
+Mode register reload
+--------------------
+
+With ``clk_sdram_pin`` outside the command window, the SDRAM can sample RAS# from
+one command and CAS# and WE# from the next, and take a PRE and a WRITE as a mode
+register set with a mixed address. A wrong CAS latency or burst length would then
+stay until the next initialization and make every later step fail. The
+controller therefore loads the mode register again at three points:
+
+* at the end of every self-refresh exit, as above,
+* at the start of every memory test run, before the engine's first transfer,
+* when you leave the memory test mode, before any later transfer of the frame
+  writer, reader or read-back reader.
+
+A reload is asked for with a one-cycle pulse. The controller takes no new
+transfer from then on, lets the current one finish, issues PRE all, issues the
+mode register set after tRP and answers with a pulse once the command has been
+chosen. The spacings of the timers cover tMRD before the next command. A request
+that arrives while a reload or a self-refresh exit is running is served by that
+sequence only if the request came before its mode register set, and by a second
+sequence otherwise, so the mode register is always loaded after the request.
+
 Arbitration and the capture FIFO
 --------------------------------
 
 The arbiter holds one request in a register. Refresh goes first, then the writer,
 because the capture FIFO must never overflow, then the reader, then the
-read-back reader. A waiting request is replaced when a higher one arrives, and a
-waiting read or read-back request is withdrawn when its reader drops it. Grants
-reach the units one cycle after the controller takes the request.
+read-back reader, then the memory test engine. A waiting request is replaced when
+a higher one arrives, and a waiting read, read-back or memory test request is
+withdrawn when its unit drops it. Grants reach the units one cycle after the
+controller takes the request. The engine moves data only in the memory test mode,
+after every other client has ended, so in practice it shares the bus with refresh
+alone, and only a refresh replaces its waiting request. Its transfers are ordinary reads and writes that carry an engine flag
+through the controller, so its read data and its write data requests reach the
+engine and never the frame writer or reader.
 
 The longest time the writer waits, from its request to its first WRITE command,
 is built from one transfer that has just been taken and one refresh. The longest
@@ -413,6 +539,8 @@ tRFC        70 ns           REF to ACT or REF
 tMRD        2 tCK           MRS to next command
 tREFI       7.8125 us       8192 REF per 64 ms
 power-up    100 us          stable clock and CKE before PRE all
+tXSR        75 ns           CKE high at a self-refresh exit to the first command other than NOP
+tSR         45 ns (tRAS)    shortest time in self-refresh
 ==========  ==============  ===============================================
 
 Bandwidth
@@ -474,13 +602,155 @@ most for one transfer already taken and one refresh, 85 cycles
 the longest wait with a held-frame read-back running beside continuous mode
 (Verification).
 
+Memory test
+-----------
+
+In the memory test mode (Frame store protocol, Memory test mode) the memory test
+engine (``bvm_memtest``) tests the SDRAM array, its data lines, its address lines
+and its byte masks with patterns that name a faulty line. You select the tests in
+MEMTEST_CONTROL, set the range of the pseudo-random test in MEMTEST_BASE and
+MEMTEST_COUNT, and start a run by writing MEMTEST_CONTROL with bit 8 set
+(Interface, Bring-up registers). The engine is the arbiter's lowest client, and
+refresh goes on at its normal rate throughout.
+
+The engine uses its own word address, {bank[1:0], row[12:0], column[8:0]}, so
+that a range of the pseudo-random test covers whole rows of one bank before it
+moves to the next bank. It converts each burst to the controller's order of
+Address and slot map. Every transfer is a 64-word burst, and a single word is
+written by masking the other 63 with DQM. The engine runs each test as a series
+of phases, each a set of bursts that are all writes or all reads, and starts a
+phase when every word of the phase before has been written or has returned.
+
+A run goes as follows:
+
+#. The start is taken only while the bridge is in the memory test mode, and
+   MEMTEST_STATUS shows running from the cycle after it. The mode and the start
+   reach ``clk_sdram`` by separate crossings, so write the start once
+   MEMTEST_STATUS shows waiting or ready. A start that arrives before the mode,
+   or while a run is under way, is ignored.
+#. If the base plus the count is above 2**24, the run ends at once with done,
+   range error and no pass, and moves nothing on the bus.
+#. The run waits until the memory test mode is ready, which is after the frame
+   store has ended its transfers (Frame store protocol, Memory test mode).
+#. The controller precharges every bank and loads the mode register (Mode
+   register reload).
+#. The selected tests run in the order of the table below.
+#. Done is set, and pass when no word failed.
+
+If you leave the memory test mode during a run, including while it waits, the
+run stops at once and shows aborted, and neither done nor pass is set. Bursts
+that the arbiter or the controller has already taken still complete, and a write
+among them is masked whole. The report registers are cleared at every start.
+
+Tests
+~~~~~
+
+=====  ===============  ===========================================================================
+Code   Test             Patterns
+=====  ===============  ===========================================================================
+1      DQ walks         in each bank, the first 64 words of row 0: word w < 32 holds 1 << w, word w >= 32 holds NOT (1 << (w - 32)). One burst per bank is written, then read back
+2      address walk     25 walk addresses, 0 and 2**n for n = 0 to 23. The background 0x55555555 is written alone at each. Then for each walk address W in that order: 0xAAAAAAAA is written at W, every walk address is read back, and the background is written at W again
+3      DQM byte lanes   in each bank, words 64 to 127 of row 0, in two rounds. Round 0 writes the background 0x00000000, then 0xFFFFFFFF with DQM = w[3:0] for word w, so the sixteen words of a group mask every combination of byte lanes, and reads back. Round 1 does the same with 0xFFFFFFFF and 0x00000000
+4      random           the 64-word blocks that cover [MEMTEST_BASE, MEMTEST_BASE + MEMTEST_COUNT) are written with a pseudo-random sequence, then read back
+5      complement       the same blocks written with the complement of the same sequence, then read back
+=====  ===============  ===========================================================================
+
+MEMTEST_CONTROL bit 3 selects codes 4 and 5 together, and a count of 0 skips
+both. The sequence is that of a 32-bit Galois LFSR with the polynomial x^32 +
+x^22 + x^2 + x + 1, which steps as L' = (L >> 1) XOR (0x80200003 if bit 0 of L
+is 1). It starts from MEMTEST_SEED at the first word of the first block of each
+pass, with 0 taken as 1, and steps once for every word of every block. Word
+address a of the range therefore expects L(a - (MEMTEST_BASE AND NOT 63)) in
+pass 4 and its complement in pass 5. The words of the first and the last block
+outside the range are masked on write and are not checked on read.
+
+A read word of a test is checked only where the test wrote it, which is every
+word except in the address walk (only the walk address of the burst) and the
+random passes (only the range).
+
+Report
+~~~~~~
+
+=========================  ====================================================================
+Register                   Content after a run
+=========================  ====================================================================
+MEMTEST_ERRORS             words that failed a check, saturating at 2**32 - 1
+MEMTEST_FIRST_ADDRESS      the engine's word address of the first failing word
+MEMTEST_FIRST_EXPECTED     the data that word should have held
+MEMTEST_FIRST_READ         the data read from it
+MEMTEST_STATUS [11:8]      the code of the test of the first failing word, or while running the test that runs
+MEMTEST_DQ_LANES           OR over every failing word of expected XOR read
+MEMTEST_ADDRESS_LANES      in the address walk, for every failing word that read back as the other pattern of the walk, the walk address read XOR the walk address written, or the written address when the two are equal
+MEMTEST_DQM_LANES          in the DQM test, the byte lanes in which any failing word differs
+=========================  ====================================================================
+
+A faulty line is named as follows.
+
+=============================================  ==============================================================
+Fault                                          Shown as
+=============================================  ==============================================================
+DQ line n stuck at 0 or at 1                   the DQ walks fail, MEMTEST_DQ_LANES bit n
+DQ lines n and m shorted                       the DQ walks fail, MEMTEST_DQ_LANES bits n and m
+row address line An stuck or shorted           MEMTEST_ADDRESS_LANES bit 9 + n, beside bit n for n = 3 to 8
+column address line An, n = 3 to 8             MEMTEST_ADDRESS_LANES bit n, beside bit 9 + n
+bank address line BAn                          MEMTEST_ADDRESS_LANES bit 22 + n
+DQM line of byte lane k that masks nothing     MEMTEST_DQM_LANES bit k, with the DQ walks passing on lines 8k to 8k + 7
+DQM line of byte lane k that masks always      MEMTEST_DQM_LANES bit k, and the DQ walks fail on all of lines 8k to 8k + 7, because a masked read leaves the byte undriven
+=============================================  ==============================================================
+
+Every column command of the controller drives A0 to A2 low, because bursts start
+on a multiple of 8 words. A0 to A2 therefore carry only row bits, and a fault on
+one of them is named by bit 9, 10 or 11 alone. Column bits 0 to 2 of the walk
+reach the SDRAM's burst counter and not the pins. The address walk names only
+words that read back as the other pattern, so a DQ fault, which changes a few
+bits, names no address line. Two address lines shorted together show both bits,
+and a bank line stuck or shorted can show other bits beside its own, because the
+collapsed bank opens a row under another bank's access. A DQ fault also fails the
+DQM test in its byte lane, and the engine sets that lane's bit too. The host
+tool therefore names a DQM lane alone only when the DQ walks pass on its byte,
+and reports a byte whose eight DQ lanes and DQM lane all fail as a DQM line that
+masks always or all eight DQ lines (User guide, Memory test). A single weak cell fails only the random passes, and
+MEMTEST_FIRST_ADDRESS gives its address.
+
+Rates
+~~~~~
+
+Within a row the engine moves one word per cycle, 133 Mword/s. Consecutive blocks
+of a range lie in the same bank, so every eighth burst changes the row of the
+same bank. That costs 8 cycles after writes (WRITE to PRE 10 cycles, PRE to ACT
+3, ACT to WRITE 3, against 8 between back-to-back bursts) and 6 after reads, and
+each refresh costs about 19 cycles every 900. A random pass therefore takes about
+1.03 cycles a word, and the four passes over the whole array of 16,777,216 words
+take
+
+  4 x 16,777,216 x 1.03 = 69.3 M cycles, or 520 ms at 133.33 MHz.
+
+The other tests are short. Their bursts are few and each waits for the phase
+before it, so the address walk takes about 70 cycles a burst.
+
+==============================================  ==========  ========
+Run                                             Cycles      Time
+==============================================  ==========  ========
+DQ walks                                        555         4.2 us
+address walk                                    48,754      0.37 ms
+DQM byte lanes                                  1,656       12 us
+random and complement over 65,536 words         270,633     2.0 ms
+every test, random range the whole array        69,314,701  520 ms
+==============================================  ==========  ========
+
+The last row is the speed bridge testbench's ``--full-array`` case, 1.032 cycles
+a word against the 1.03 derived. The other rows were counted from the start
+pulse to done in a simulation of the bridge alone, with reads that return no
+data, which changes no timing. These figures are of the design in this document
+and must be taken again if the controller's timing changes.
+
 Resets
 ------
 
 =================================  ========================================================
 Event                              Outcome
 =================================  ========================================================
-SDRAM-domain reset                 the controller initializes the SDRAM again, every slot is invalid, the writer waits for the next tag-1 word after ``init_done``, the reader for the next grant, and the read-back reader drops its request
+SDRAM-domain reset                 the controller initializes the SDRAM again, every slot is invalid, the writer waits for the next tag-1 word after ``init_done``, the reader for the next grant, and the read-back reader drops its request. A memory test run in progress ends, and MEMTEST_STATUS and the report registers are cleared. In self-refresh the part stays there until the initialization raises CKE (Pin clock steps)
 ``pix_fifo_reset_req``             the reader drops its frame with ``rd_abort`` and starts again at the next frame
 ``cap_fifo_reset_req``             the writer drops its frame with ``wr_abort`` and waits for the next tag-1 word
 ``rb_fifo_open`` low               the read-back reader cuts its answer, waits for its granted bursts and pulses ``rb_abort`` if the request was granted
@@ -610,6 +880,13 @@ frame read back at the FT600's rate beside continuous mode at the 1080p line rat
 the longest writer wait was 78 cycles (85 derived), the bus occupancy 55.9% and
 the read-back rate 200.0 MB/s. ``make sdram-negative-hold`` builds ten copies
 with one hold rule broken and requires each run to fail.
+
+The testbench also has cases for the memory test and the pin clock steps:
+``--memtest`` runs every test on a clean array and then on the SDRAM model with
+one planted fault at a time on every DQ, address and DQM line, ``--memtest-entry``
+enters the memory test mode while the frame store is busy, and ``--pin-steps``
+steps the pin clock in self-refresh. ``make sdram-test`` runs them, and
+``make sdram-test-full-array`` runs every test over the whole array outside it.
 
 The analog margins of the read capture and the figures of the real part are not
 checked by simulation. The read-back cases stand in for the request crossing and

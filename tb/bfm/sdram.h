@@ -28,6 +28,7 @@ namespace bfm {
 // | tWR    | 15 ns      | last write data to PRE                 |
 // | tRFC   | 70 ns      | REF to ACT or REF                      |
 // | tMRD   | 2 tCK      | MRS to next command                    |
+// | tXSR   | 75 ns      | self-refresh exit to first command     |
 // | tREFI  | 7.8125 us  | REF to REF (8192 per 64 ms)            |
 // | tINIT  | 100 us     | stable clock and CKE before PRE all    |
 struct SdramTiming {
@@ -42,6 +43,7 @@ struct SdramTiming {
     uint64_t twr_ps     = 15000;
     uint64_t trfc_ps    = 70000;
     int      tmrd_ck    = 2;
+    uint64_t txsr_ps    = 75000;
     uint64_t trefi_ps   = 7812500;
     uint64_t tinit_ps   = 100000000;
 };
@@ -58,6 +60,44 @@ struct SdramPins {
     uint32_t dq    = 0;
     uint32_t dq_oe = 0;
 };
+
+// Board and array faults, planted one at a time. Address lines 0 to 12 are
+// A0 to A12 and lines 13 and 14 are BA0 and BA1. Two shorted lines both carry
+// the AND of what is driven on them. A flipped cell stores the inverse of the
+// bit written to it.
+enum class FaultLines { NONE, DQ, ADDRESS, DQM, CELL };
+enum class FaultKind { STUCK_LOW, STUCK_HIGH, SHORT, FLIP };
+
+struct SdramFault {
+    FaultLines lines = FaultLines::NONE;
+    FaultKind kind = FaultKind::STUCK_LOW;
+    int      line = 0;
+    int      other = 0;
+    // Word address of a flipped cell, in the model's {row, bank, column} order
+    uint32_t address = 0;
+
+    std::string name() const {
+        static const char* const group[] = {"no fault", "DQ", "address line", "DQM", "cell"};
+        std::string text = group[static_cast<int>(lines)];
+        if (lines == FaultLines::NONE) return text;
+        if (lines == FaultLines::CELL) {
+            char at[16];
+            std::snprintf(at, sizeof at, " %06x", address);
+            return text + at + " bit " + std::to_string(line) + " flipped";
+        }
+        text += " " + std::to_string(line);
+        if (kind == FaultKind::SHORT) return text + " shorted to " + std::to_string(other);
+        return text + (kind == FaultKind::STUCK_LOW ? " stuck at 0" : " stuck at 1");
+    }
+};
+
+constexpr int ADDRESS_LINES = 15;
+constexpr int BANK_LINE_0 = 13;
+
+// The SELF REFRESH command is a REF with CKE taken low in the same edge
+inline bool self_refresh_command(const SdramPins& p) {
+    return !p.cke && !p.cs_n && !p.ras_n && !p.cas_n && p.we_n;
+}
 
 // Frame store words that name their own slot and address. The 27-bit payload
 // {id[6:0], address[19:0]} is split into three 9-bit fields, and each field is
@@ -112,15 +152,28 @@ public:
     }
 
     // Take the pins as the DUT drives them, at step 1 of a rising edge
-    void sample(const SdramPins& p, uint64_t now_ps) {
+    void sample(const SdramPins& pins, uint64_t now_ps) {
         close_edge();
         now_ = now_ps;
         ++edge_;
 
+        SdramPins p = pins;
+        p.dqm = faulted_dqm(p.dqm);
+        const bool cke_before = cke_prev_;
+        cke_prev_ = p.cke;
+
         if (!p.cke) {
+            if (cke_before && self_refresh_command(p) && !self_refresh_) {
+                enter_self_refresh();
+            } else if (!self_refresh_ && init_step_ != INIT_WAIT && !cke_flagged_) {
+                cke_flagged_ = true;
+                violation("CKE", "CKE low outside self-refresh");
+            }
             cke_since_ = UNSET;
             return;
         }
+        cke_flagged_ = false;
+        if (self_refresh_) leave_self_refresh();
         if (cke_since_ == UNSET) cke_since_ = now_;
         dqm_prev_ = dqm_now_;
         dqm_now_ = p.dqm;
@@ -132,13 +185,16 @@ public:
 
         if (p.cs_n) return;
         unsigned cmd = (p.ras_n << 2) | (p.cas_n << 1) | p.we_n;
-        if (cmd != 0b111) mark_busy(edge_, 1);
+        if (cmd != 0b111) {
+            mark_busy(edge_, 1);
+            check_min(exit_, t_.txsr_ps, "tXSR");
+        }
         switch (cmd) {
             case 0b111: break;
-            case 0b011: command_activate(p); break;
-            case 0b101: command_read(p); break;
-            case 0b100: command_write(p); break;
-            case 0b010: command_precharge(p); break;
+            case 0b011: command_activate(faulted_address(p)); break;
+            case 0b101: command_read(faulted_address(p)); break;
+            case 0b100: command_write(faulted_address(p)); break;
+            case 0b010: command_precharge(faulted_address(p)); break;
             case 0b001: command_refresh(); break;
             case 0b000: command_mode(p); break;
             default:    violation("burst terminate", "not supported by this controller"); break;
@@ -157,18 +213,47 @@ public:
             uint32_t keep = 0;
             for (int i = 0; i < 4; ++i)
                 if (!(dqm_prev_ & (1u << i))) keep |= 0xFFu << (8 * i);
-            bus_ = (it->second.value & keep) | (bus_ & ~keep);
+            if (!capture_fails) bus_ = (it->second.value & keep) | (bus_ & ~keep);
             driving_now_ = (keep != 0);
             read_out_.erase(it);
         }
+        bus_ = faulted_dq(bus_);
         return bus_;
     }
 
-    // Check the initialization again after a controller reset, which loses the contents
+    // Check the initialization again after a controller reset, which loses the
+    // contents. A part in self-refresh stays there until CKE rises.
     void controller_reset() { restart(now_); }
+
+    // Step the pin clock between two edges. The part must be in self-refresh.
+    void clock_step() {
+        ++clock_steps_;
+        if (!self_refresh_) {
+            violation("clock step", "pin clock stepped outside self-refresh");
+            return;
+        }
+        step_edge_ = edge_;
+    }
+
+    // Take a mode register set that no command asked for, as a part does when
+    // it samples the command pins in mid-transition. Only the CAS latency is
+    // taken from the value.
+    void take_stray_mode_register(uint32_t value) {
+        ++stray_modes_;
+        cas_ = static_cast<int>((value >> 4) & 7);
+    }
+
+    // Read data outside the capture window, as at a failing pin clock phase
+    bool capture_fails = false;
+
+    // Plant one fault, replacing any other
+    void plant(const SdramFault& fault) { fault_ = fault; }
+    void clear_fault() { fault_ = SdramFault(); }
+    const SdramFault& fault() const { return fault_; }
 
     // Direct access for testbench checks
     uint32_t peek(uint32_t word_address) const { return memory_[word_address & (WORDS - 1)]; }
+    void poke(uint32_t word_address, uint32_t value) { memory_[word_address & (WORDS - 1)] = value; }
 
     // Fill the first words of a slot by backdoor with encoded {slot, address} words
     void fill_slot(uint32_t slot, uint32_t words = SLOT_WORDS) {
@@ -204,12 +289,20 @@ public:
     uint64_t write_words() const { return write_words_; }
     uint64_t activates() const { return activate_count_; }
     uint64_t precharges() const { return precharge_count_; }
+    uint64_t mode_sets() const { return mode_count_; }
     uint64_t edges() const { return edge_; }
     // Edges with data on DQ, a command, or an activate, precharge or refresh not yet complete
     uint64_t busy_edges() const { return busy_edges_; }
     bool initialized() const { return init_step_ == INIT_DONE; }
+    int cas_latency() const { return cas_; }
+    // Longest time without a REF, with self-refresh counted as refreshing
     uint64_t longest_refresh_gap_ps() const { return longest_gap_; }
     const std::vector<uint64_t>& refresh_times() const { return refresh_times_; }
+
+    bool in_self_refresh() const { return self_refresh_; }
+    uint64_t self_refreshes() const { return self_refresh_count_; }
+    uint64_t clock_steps() const { return clock_steps_; }
+    uint64_t stray_mode_sets() const { return stray_modes_; }
 
     // Print the first few violations as they happen
     int verbose_limit = 10;
@@ -254,19 +347,32 @@ private:
     uint64_t block_reads_ = 0;
     uint64_t other_reads_ = 0;
     uint64_t unnoted_reads_ = 0;
+    SdramFault fault_;
 
     uint64_t now_ = 0;
     uint64_t edge_ = 0;
     uint64_t cke_since_ = UNSET;
+    bool     cke_prev_ = false;
+    bool     cke_flagged_ = false;
     uint64_t wait_from_ = 0;
     InitStep init_step_ = INIT_WAIT;
     int      init_refreshes_ = 0;
     int      burst_length_ = 0;
+    int      cas_ = 0;
 
     uint64_t t_act_any_ = UNSET;
     uint64_t t_ref_ = UNSET;
     uint64_t t_mrs_edge_ = UNSET;
     bool     gap_flagged_ = false;
+
+    // Self-refresh
+    bool     self_refresh_ = false;
+    uint64_t entry_ = UNSET;
+    uint64_t exit_ = UNSET;
+    uint64_t step_edge_ = UNSET;
+    uint64_t self_refresh_count_ = 0;
+    uint64_t clock_steps_ = 0;
+    uint64_t stray_modes_ = 0;
 
     // Bursts in progress
     int      write_left_ = 0;
@@ -291,6 +397,7 @@ private:
     uint64_t write_words_ = 0;
     uint64_t activate_count_ = 0;
     uint64_t precharge_count_ = 0;
+    uint64_t mode_count_ = 0;
     uint64_t busy_edges_ = 0;
     std::array<bool, 32> busy_mark_{};
     uint64_t longest_gap_ = 0;
@@ -326,6 +433,44 @@ private:
         gap_flagged_ = false;
         write_left_ = 0;
         read_active_ = false;
+    }
+
+    // Apply a stuck or shorted line of one group to the value on its lines
+    uint32_t faulted_lines(FaultLines lines, uint32_t value) const {
+        if (fault_.lines != lines) return value;
+        const uint32_t bit = 1u << fault_.line;
+        const uint32_t pair = bit | 1u << fault_.other;
+        switch (fault_.kind) {
+            case FaultKind::STUCK_LOW: return value & ~bit;
+            case FaultKind::STUCK_HIGH: return value | bit;
+            case FaultKind::SHORT: return (value & pair) == pair ? value : value & ~pair;
+            case FaultKind::FLIP: break;
+        }
+        return value;
+    }
+
+    uint32_t faulted_dq(uint32_t value) const { return faulted_lines(FaultLines::DQ, value); }
+    uint32_t faulted_dqm(uint32_t value) const { return faulted_lines(FaultLines::DQM, value) & 0xF; }
+
+    // Address faults reach the row of an activate, the column of a READ or
+    // WRITE and the bank of every bank command. The mode register and the
+    // precharge-all bit are taken as driven, so that the part stays in its
+    // BL=8 CL=3 mode and a fault shows as a wrong location.
+    SdramPins faulted_address(const SdramPins& pins) const {
+        SdramPins p = pins;
+        const uint32_t lines = (p.a & 0x1FFFu) | (p.ba & 3u) << BANK_LINE_0;
+        const uint32_t faulted = faulted_lines(FaultLines::ADDRESS, lines);
+        p.ba = faulted >> BANK_LINE_0 & 3u;
+        const bool activate = !p.ras_n && p.cas_n && p.we_n;
+        const uint32_t reach = activate ? 0x1FFFu : !p.cas_n ? 0x1FFu : 0u;
+        p.a = (p.a & ~reach) | (faulted & reach);
+        return p;
+    }
+
+    uint32_t stored_value(uint32_t address, uint32_t value) const {
+        if (fault_.lines == FaultLines::CELL && address == (fault_.address & (WORDS - 1)))
+            return value ^ (1u << fault_.line);
+        return value;
     }
 
     void violation(const std::string& kind, const std::string& detail) {
@@ -374,6 +519,17 @@ private:
         }
     }
 
+    // Count a refresh, or the start of self-refresh, and the gap before it
+    void note_refresh() {
+        if (init_step_ == INIT_DONE) {
+            ++refresh_count_;
+            refresh_times_.push_back(now_);
+            if (t_ref_ != UNSET && now_ - t_ref_ > longest_gap_) longest_gap_ = now_ - t_ref_;
+        }
+        t_ref_ = now_;
+        gap_flagged_ = false;
+    }
+
     void check_contention(const SdramPins& p) {
         if (p.dq_oe != 0 && (driving_now_ || driving_prev_))
             violation("bus contention", "DQ driven while read data is on the bus");
@@ -386,7 +542,7 @@ private:
         for (int i = 0; i < 4; ++i)
             if (p.dqm & (1u << i)) keep |= 0xFFu << (8 * i);
         if ((p.dq_oe | keep) != 0xFFFFFFFFu) violation("write data", "DQ not driven during a write burst");
-        memory_[address] = (memory_[address] & keep) | (p.dq & ~keep);
+        memory_[address] = (memory_[address] & keep) | (stored_value(address, faulted_dq(p.dq)) & ~keep);
         ++write_words_;
         ++data_edges_;
         mark_busy(edge_, 1);
@@ -394,15 +550,48 @@ private:
         if (--write_left_ == 0) bank_[write_bank_].t_write_end = now_;
     }
 
+    bool read_running() const { return read_active_ && read_end_edge_ > edge_ + cas_ - 1; }
+
     void end_bursts(const char* by) {
         if (write_left_ != 0) {
             violation("burst interrupted", std::string("write burst cut by ") + by);
             bank_[write_bank_].t_write_end = now_ - t_.tck_ps;
             write_left_ = 0;
         }
-        if (read_active_ && read_end_edge_ > edge_ + t_.cas - 1) {
-            violation("burst interrupted", std::string("read burst cut by ") + by);
+        if (read_running()) violation("burst interrupted", std::string("read burst cut by ") + by);
+    }
+
+    // Enter self-refresh: every bank idle and every burst over
+    void enter_self_refresh() {
+        if (init_step_ != INIT_DONE) violation("self-refresh", "entered before the initialization has ended");
+        check_mrd();
+        for (int b = 0; b < BANKS; ++b) {
+            if (bank_[b].open) violation("self-refresh", "entered with bank " + std::to_string(b) + " open");
+            check_min(bank_[b].t_pre, t_.trp_ps, "tRP");
         }
+        check_min(t_ref_, t_.trfc_ps, "tRFC");
+        check_min(exit_, t_.txsr_ps, "tXSR");
+        if (write_left_ != 0 || read_running()) violation("self-refresh", "entered during a burst");
+        write_left_ = 0;
+        read_active_ = false;
+        mark_busy(edge_, 1);
+        note_refresh();
+        self_refresh_ = true;
+        entry_ = now_;
+        step_edge_ = UNSET;
+        ++self_refresh_count_;
+    }
+
+    // Leave self-refresh on the edge that takes CKE high. The part refreshed
+    // itself until now, so the refresh interval runs from here.
+    void leave_self_refresh() {
+        self_refresh_ = false;
+        check_min(entry_, t_.tras_ps, "self-refresh tRAS");
+        if (step_edge_ != UNSET && step_edge_ + 1 == edge_)
+            violation("clock step", "CKE high on the first edge after a pin clock step");
+        exit_ = now_;
+        if (t_ref_ != UNSET) t_ref_ = now_;
+        gap_flagged_ = false;
     }
 
     void command_activate(const SdramPins& p) {
@@ -459,7 +648,7 @@ private:
         for (int i = 0; i < burst_length_; ++i) {
             uint32_t c = (col & ~7u) | ((col + i) & 7u);
             uint32_t address = (k.row << 11) | (p.ba << 9) | c;
-            uint64_t at = edge_ + t_.cas + i;
+            uint64_t at = edge_ + cas_ + i;
             uint32_t value = memory_[address];
             if (block && fault_flip_ != 0 && address == fault_address_) {
                 value ^= fault_flip_;
@@ -472,7 +661,7 @@ private:
         }
         read_active_ = true;
         read_bank_ = p.ba;
-        read_end_edge_ = edge_ + t_.cas + burst_length_ - 1;
+        read_end_edge_ = edge_ + cas_ + burst_length_ - 1;
     }
 
     void command_write(const SdramPins& p) {
@@ -492,7 +681,7 @@ private:
         }
         if (write_left_ != 0 && static_cast<int>(write_bank_) == b)
             violation("burst interrupted", "write burst cut by PRE");
-        if (read_active_ && static_cast<int>(read_bank_) == b && read_end_edge_ > edge_ + t_.cas - 1)
+        if (read_running() && static_cast<int>(read_bank_) == b)
             violation("burst interrupted", "read burst cut by PRE");
         k.open = false;
         k.t_pre = now_;
@@ -526,13 +715,7 @@ private:
         check_min(t_ref_, t_.trfc_ps, "tRFC");
         if (init_step_ == INIT_WAIT) violation("initialization", "REF before PRE all");
         if (init_step_ == INIT_PRECHARGED && ++init_refreshes_ >= 2) init_step_ = INIT_REFRESHED;
-        if (init_step_ == INIT_DONE) {
-            ++refresh_count_;
-            refresh_times_.push_back(now_);
-            if (t_ref_ != UNSET && now_ - t_ref_ > longest_gap_) longest_gap_ = now_ - t_ref_;
-        }
-        t_ref_ = now_;
-        gap_flagged_ = false;
+        note_refresh();
         mark_busy(edge_, window(t_.trfc_ps));
     }
 
@@ -552,6 +735,8 @@ private:
         if (length != 3 || type != 0 || write_mode != 0 || ((p.a >> 7) & 3) != 0)
             violation("mode register", "only sequential BL 8 with burst writes is modelled");
         burst_length_ = 8;
+        cas_ = static_cast<int>(latency);
+        ++mode_count_;
         t_mrs_edge_ = edge_;
         mark_busy(edge_, t_.tmrd_ck);
         if (init_step_ == INIT_REFRESHED) init_step_ = INIT_DONE;

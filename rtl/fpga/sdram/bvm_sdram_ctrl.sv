@@ -13,12 +13,21 @@ module bvm_sdram_ctrl #(
     output logic             req_ready,
     input  wire logic [1:0]  req_kind,
     input  wire logic [23:6] req_addr,
+    input  wire logic        req_engine,
     output logic             init_done,
 
+    input  wire logic        sleep_req,
+    output logic             sleep_ack,
+    input  wire logic        reload_start,
+    output logic             reload_done,
+
     output logic             wdata_req,
+    output logic             wdata_req_engine,
     input  wire logic [31:0] wdata,
+    input  wire logic [3:0]  wmask,
     output logic             rdata_valid,
     output logic             rdata_readback,
+    output logic             rdata_engine,
     output logic [31:0]      rdata,
 
     output logic             sdr_cke,
@@ -50,6 +59,16 @@ module bvm_sdram_ctrl #(
     localparam int T_MRD = 2;
     localparam int CL    = 3;
     localparam int BL    = 8;
+    localparam int T_XSR = 10;
+
+    // Self-refresh hold before the acknowledgement, and the CKE-low wait
+    // after the request falls, both counted at the command stage
+    localparam int SLEEP_HOLD = 12;
+    localparam int WAKE_LOW   = 16;
+
+    // The acknowledgement falls once the mode register set has reached the
+    // pins through the three command stages and tMRD has passed
+    localparam int WAKE_DONE = 3 + 1 + T_MRD;
 
     // Command encodings {cs_n, ras_n, cas_n, we_n}
     localparam logic [3:0] CMD_NOP   = 4'b0111;
@@ -74,6 +93,20 @@ module bvm_sdram_ctrl #(
     init_state_t  init_state;
     logic [15:0]  init_count;
 
+    // Self-refresh and mode register reload, taken between transfers
+    typedef enum logic [2:0] {
+        MAINT_RUN, MAINT_CLOSE, MAINT_ENTER, MAINT_ASLEEP, MAINT_WAKE, MAINT_PRECHARGE, MAINT_MODE
+    } maint_state_t;
+
+    maint_state_t maint;
+    logic [4:0]   maint_count;
+    logic [2:0]   ack_count;
+    logic         sleep_want;
+    logic         reload_pending;
+    logic         take_ok;
+    logic         fire_close;
+    logic         fire_quiet;
+
     // Bank state, updated from the registered command
     logic [3:0]  bank_open;
     logic [12:0] bank_row [4];
@@ -87,6 +120,7 @@ module bvm_sdram_ctrl #(
     // Current transfer
     logic        cur_valid;
     logic [1:0]  cur_kind;
+    logic        cur_engine;
     logic [1:0]  cur_bank;
     logic [12:0] cur_row;
     logic [2:0]  cur_col;
@@ -138,10 +172,10 @@ module bvm_sdram_ctrl #(
     // either.
     wire guard = issued || issued_before || accepted || accepted_before;
 
-    wire look_allowed = look_valid && init_done &&
+    wire look_allowed = look_valid && take_ok &&
                         (!cur_valid || ((cur_kind != KIND_REFRESH) && (look_bank != cur_bank)));
 
-    assign req_ready = init_done &&
+    assign req_ready = take_ok &&
                        (!cur_valid || ((cur_kind != KIND_REFRESH) && beat_due && (beat == 3'd7)));
 
     // Pick one command per cycle
@@ -178,6 +212,12 @@ module bvm_sdram_ctrl #(
             cmd_addr[10] = 1'b1;
         end else if (fire_refresh) begin
             cmd = CMD_REF;
+        end else if (fire_close) begin
+            cmd          = CMD_PRE;
+            cmd_addr[10] = 1'b1;
+        end else if (fire_quiet) begin
+            cmd      = (maint == MAINT_MODE) ? CMD_MRS : CMD_REF;
+            cmd_addr = (maint == MAINT_MODE) ? MODE_WORD : 13'd0;
         end else if (fire_look_pre) begin
             cmd      = CMD_PRE;
             cmd_bank = fire_look_bank;
@@ -234,6 +274,93 @@ module bvm_sdram_ctrl #(
         end
     end
 
+    // Stop taking transfers a cycle after a sleep or reload is wanted. The
+    // state leaves MAINT_RUN only in a cycle with no transfer current or taken.
+    wire stop_now = sleep_want || reload_pending || (maint != MAINT_RUN);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            take_ok <= 1'b0;
+        else
+            take_ok <= init_done && !stop_now;
+    end
+
+    // Sleep and reload between transfers. A self-refresh exit always ends
+    // with PRE all and the mode register set, which also serves a reload.
+    // fire_close and fire_quiet are set only with no transfer in the cycle
+    // before, so no other command flag is set beside them and each issues
+    // whenever the guard lets it.
+    wire maint_command = init_done && !guard;
+    wire mode_loaded   = maint_command && fire_quiet && (maint == MAINT_MODE);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            maint          <= MAINT_RUN;
+            maint_count    <= '0;
+            ack_count      <= '0;
+            sleep_want     <= 1'b0;
+            sleep_ack      <= 1'b0;
+            reload_pending <= 1'b0;
+            reload_done    <= 1'b0;
+        end else begin
+            sleep_want     <= sleep_req && init_done;
+            reload_pending <= reload_start || (reload_pending && !mode_loaded);
+            reload_done    <= mode_loaded && reload_pending && !reload_start;
+            if (maint_count != 0)
+                maint_count <= maint_count - 5'd1;
+            if (ack_count != 0)
+                ack_count <= ack_count - 3'd1;
+            if (ack_count == 3'd1)
+                sleep_ack <= 1'b0;
+
+            case (maint)
+                MAINT_RUN: begin
+                    if (stop_now && !cur_valid && !accept)
+                        maint <= sleep_want ? MAINT_CLOSE : MAINT_PRECHARGE;
+                end
+                MAINT_CLOSE: begin
+                    if (maint_command && fire_close)
+                        maint <= MAINT_ENTER;
+                end
+                MAINT_ENTER: begin
+                    if (maint_command && fire_quiet) begin
+                        maint       <= MAINT_ASLEEP;
+                        maint_count <= 5'(SLEEP_HOLD);
+                    end
+                end
+                MAINT_ASLEEP: begin
+                    if (maint_count == 0)
+                        sleep_ack <= 1'b1;
+                    if (sleep_ack && !sleep_want) begin
+                        maint       <= MAINT_WAKE;
+                        maint_count <= 5'(WAKE_LOW + T_XSR);
+                    end
+                end
+                MAINT_WAKE: begin
+                    if (maint_count == 0)
+                        maint <= MAINT_PRECHARGE;
+                end
+                MAINT_PRECHARGE: begin
+                    if (maint_command && fire_close)
+                        maint <= MAINT_MODE;
+                end
+                default: begin
+                    if (mode_loaded) begin
+                        maint <= MAINT_RUN;
+                        if (sleep_ack)
+                            ack_count <= 3'(WAKE_DONE);
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Hold CKE low from the self-refresh command until WAKE_LOW cycles after
+    // the request falls, so that the pin clock has settled before CKE rises
+    wire sleep_entry = (maint == MAINT_ENTER) && maint_command && fire_quiet;
+    wire cke_now     = !(sleep_entry || (maint == MAINT_ASLEEP) ||
+                         ((maint == MAINT_WAKE) && (maint_count > 5'(T_XSR))));
+
     // Register the issue conditions and beat timing
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -242,6 +369,8 @@ module bvm_sdram_ctrl #(
             fire_act      <= 1'b0;
             fire_all      <= 1'b0;
             fire_refresh  <= 1'b0;
+            fire_close    <= 1'b0;
+            fire_quiet    <= 1'b0;
             fire_look_pre <= 1'b0;
             fire_look_act <= 1'b0;
             beat_due      <= 1'b0;
@@ -257,6 +386,10 @@ module bvm_sdram_ctrl #(
             fire_act      <= cur_burst && !cur_started && !open_a[cur_bank] && act_ok_a[cur_bank] && rrd_ok_a;
             fire_all      <= cur_refresh && (open_a != 4'b0) && (pre_ok_a == 4'b1111);
             fire_refresh  <= cur_refresh && (open_a == 4'b0) && (act_ok_a == 4'b1111);
+            fire_close    <= !cur_valid && (maint == MAINT_CLOSE || maint == MAINT_PRECHARGE) &&
+                             (pre_ok_a == 4'b1111);
+            fire_quiet    <= !cur_valid && (maint == MAINT_ENTER || maint == MAINT_MODE) &&
+                             (open_a == 4'b0) && (act_ok_a == 4'b1111);
             fire_look_pre <= look_allowed && open_a[look_bank] && !look_match_a[look_bank] && pre_ok_a[look_bank];
             fire_look_act <= look_allowed && !open_a[look_bank] && act_ok_a[look_bank] && rrd_ok_a;
             beat_due      <= cur_valid && cur_started && (beat_timer == 3'd1) && !accept;
@@ -272,6 +405,7 @@ module bvm_sdram_ctrl #(
         if (rst) begin
             cur_valid   <= 1'b0;
             cur_kind    <= KIND_READ;
+            cur_engine  <= 1'b0;
             cur_bank    <= '0;
             cur_row     <= '0;
             cur_col     <= '0;
@@ -301,6 +435,7 @@ module bvm_sdram_ctrl #(
             if (accept) begin
                 cur_valid   <= 1'b1;
                 cur_kind    <= req_kind;
+                cur_engine  <= req_engine;
                 cur_bank    <= req_bank;
                 cur_row     <= req_row;
                 cur_col     <= req_addr[8:6];
@@ -481,38 +616,51 @@ module bvm_sdram_ctrl #(
         end
     end
 
-    // Count data words of each column command, and mark the read-back's
+    // Count data words of each column command, and mark the read-back's and
+    // the memory test's
     logic [3:0] write_words;
     logic [3:0] read_words;
     logic       readback_words;
+    logic       engine_reads;
+    logic       engine_writes;
     logic [READ_DELAY-1:0] read_pipe;
     logic [READ_DELAY-1:0] readback_pipe;
+    logic [READ_DELAY-1:0] engine_pipe;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_words    <= '0;
             read_words     <= '0;
             readback_words <= 1'b0;
+            engine_reads   <= 1'b0;
+            engine_writes  <= 1'b0;
             read_pipe      <= '0;
             readback_pipe  <= '0;
+            engine_pipe    <= '0;
         end else begin
             write_words <= (cmd == CMD_WRITE) ? 4'(BL) : count_down(write_words);
             read_words  <= (cmd == CMD_READ)  ? 4'(BL) : count_down(read_words);
-            if (cmd == CMD_READ)
+            if (cmd == CMD_READ) begin
                 readback_words <= (cur_kind == KIND_READBACK);
+                engine_reads   <= cur_engine;
+            end
+            if (cmd == CMD_WRITE)
+                engine_writes <= cur_engine;
             read_pipe     <= {read_pipe[READ_DELAY-2:0], read_words != 0};
             readback_pipe <= {readback_pipe[READ_DELAY-2:0], readback_words};
+            engine_pipe   <= {engine_pipe[READ_DELAY-2:0], engine_reads};
         end
     end
 
-    assign wdata_req = (write_words != 0);
+    assign wdata_req        = (write_words != 0) && !engine_writes;
+    assign wdata_req_engine = (write_words != 0) && engine_writes;
 
     // Delay the command to meet the write data
     logic [3:0]  cmd_p1, cmd_p2;
     logic [1:0]  ba_p1,  ba_p2;
     logic [12:0] a_p1,   a_p2;
     logic        oe_p1,  oe_p2;
-    logic        cke_q;
+    logic        cke_q,  cke_p1, cke_p2;
     logic [3:0]  dqm_q;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -523,15 +671,19 @@ module bvm_sdram_ctrl #(
             oe_p1  <= 1'b0;
             oe_p2  <= 1'b0;
             cke_q  <= 1'b0;
+            cke_p1 <= 1'b0;
+            cke_p2 <= 1'b0;
             dqm_q  <= 4'hF;
         end else begin
             cmd_q  <= cmd;
             cmd_p1 <= cmd_q;
             cmd_p2 <= cmd_p1;
-            oe_p1  <= wdata_req;
+            oe_p1  <= wdata_req || wdata_req_engine;
             oe_p2  <= oe_p1;
-            cke_q  <= 1'b1;
-            dqm_q  <= init_done ? 4'h0 : 4'hF;
+            cke_q  <= cke_now;
+            cke_p1 <= cke_q;
+            cke_p2 <= cke_p1;
+            dqm_q  <= init_done ? wmask : 4'hF;
         end
     end
 
@@ -557,7 +709,7 @@ module bvm_sdram_ctrl #(
     bvm_io_out_reg #(.WIDTH(5), .RESET_VALUE(5'b01111)) u_cmd_pins (
         .clk (clk),
         .rst (rst),
-        .d   ({cke_q, cmd_p2}),
+        .d   ({cke_p2, cmd_p2}),
         .pad ({sdr_cke, sdr_cs_n, sdr_ras_n, sdr_cas_n, sdr_we_n})
     );
 
@@ -602,9 +754,12 @@ module bvm_sdram_ctrl #(
         if (rst) begin
             rdata_valid    <= 1'b0;
             rdata_readback <= 1'b0;
+            rdata_engine   <= 1'b0;
         end else begin
-            rdata_valid    <= read_pipe[READ_DELAY-1] && !readback_pipe[READ_DELAY-1];
+            rdata_valid    <= read_pipe[READ_DELAY-1] && !readback_pipe[READ_DELAY-1] &&
+                              !engine_pipe[READ_DELAY-1];
             rdata_readback <= read_pipe[READ_DELAY-1] && readback_pipe[READ_DELAY-1];
+            rdata_engine   <= read_pipe[READ_DELAY-1] && engine_pipe[READ_DELAY-1];
         end
     end
 

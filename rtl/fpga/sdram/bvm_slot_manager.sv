@@ -8,7 +8,7 @@ module bvm_slot_manager #(
     input  wire logic        rst,
     input  wire logic        rst_board,
 
-    input  wire logic [1:0]  mode,
+    input  wire logic [2:0]  mode,
     input  wire logic [7:0]  replay_count,
     input  wire logic [1:0]  hold_level,
     input  wire logic        hold_valid,
@@ -64,20 +64,28 @@ module bvm_slot_manager #(
     localparam logic [3:0] READBACK_RANGE_BEYOND = 4'd8;
     localparam logic [3:0] READBACK_NOT_HELD    = 4'd9;
 
+    // STORE_STATUS shows the memory test as idle with this next-slot code
+    localparam logic [4:0] MEMTEST_CODE = 5'd31;
+
     // Register the quasi-static inputs so that they feed no deep logic. The
     // mode comparison is made a cycle ahead, so a new mode is applied one
     // cycle after it arrives and a new replay count counts two cycles after.
-    logic [1:0] mode_new;
+    logic [2:0] mode_new;
     logic       new_continuous;
     logic       new_record;
+    logic       new_memtest;
     logic       mode_change;
     logic [7:0] count;
+
+    // Take MODE[2] as the memory test whatever MODE[1:0] holds
+    wire [2:0] mode_in = mode[2] ? 3'b100 : mode;
 
     // Mode in force, decoded
     logic [1:0] mode_q;
     logic       in_continuous;
     logic       in_record;
     logic       in_replay;
+    logic       in_memtest;
 
     // Clip and replay state, with flags kept beside each count
     logic [7:0]  attempt;
@@ -148,6 +156,11 @@ module bvm_slot_manager #(
     logic        readback_ring;
     logic [1:0]  readback_index;
     logic        hold_readback;
+
+    // Hold lost by an entry into the memory test, and the marked grant that
+    // the entry crossed
+    logic        drop_waiting;
+    logic        mark_dropped;
 
     // Attempt numbers wrap from 255 to 1, and 0 marks a continuous frame.
     wire [7:0] held_next    = (attempt_held == 8'hFF) ? 8'd1 : attempt_held + 8'd1;
@@ -249,7 +262,8 @@ module bvm_slot_manager #(
     // once but steps the attempt only in the cycle after the read-back ends,
     // and a frame start is taken from the cycle after that.
     wire rewind        = mode_change || restart;
-    wire clip_cleared  = restart || (mode_change && (new_record || (in_record && !clip_full)));
+    wire memtest_entry = mode_change && new_memtest && !in_memtest;
+    wire clip_cleared  = restart || (mode_change && (new_record || (in_record && !clip_full))) || memtest_entry;
     wire readback_held = readback_busy || readback_accept;
     wire entry_start   = entry_waiting && !readback_busy && !mode_change;
     wire step_attempt  = restart || (mode_change && new_record && !readback_held) || entry_start;
@@ -321,8 +335,14 @@ module bvm_slot_manager #(
 
     // Judge the end of a marked grant by the level of its cycle
     wire mark_same  = mark_end && level_valid && level == served;
-    wire mark_held  = mark_same && !rd_abort;
-    wire mark_again = mark_same && rd_abort;
+    wire mark_release = mark_dropped || memtest_entry;
+    wire mark_held    = mark_same && !rd_abort && !mark_release;
+    wire mark_again   = mark_same && rd_abort && !mark_release;
+
+    // Drop the held frame on entry into the memory test, once no read-back
+    // of it runs or is granted in this cycle. A serve releases it as well.
+    wire drop_asked = memtest_entry || drop_waiting;
+    wire hold_drop  = drop_asked && held && !hold_readback && !hold_readback_accept;
 
     // Flag protocol errors
     wire error_now = (wr_start && writer_busy && !wr_done && !wr_abort) || (wr_start && start_pending)
@@ -335,15 +355,19 @@ module bvm_slot_manager #(
     // Register state and outputs
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            mode_new        <= MODE_IDLE;
+            mode_new        <= {1'b0, MODE_IDLE};
             new_continuous  <= 1'b0;
             new_record      <= 1'b0;
+            new_memtest     <= 1'b0;
             mode_change     <= 1'b0;
             count           <= '0;
             mode_q          <= MODE_IDLE;
             in_continuous   <= 1'b0;
             in_record       <= 1'b0;
             in_replay       <= 1'b0;
+            in_memtest      <= 1'b0;
+            drop_waiting    <= 1'b0;
+            mark_dropped    <= 1'b0;
             recorded        <= '0;
             clip_zero       <= 1'b1;
             clip_last       <= 1'b0;
@@ -411,19 +435,21 @@ module bvm_slot_manager #(
             frames_read     <= 1'b0;
         end else begin
             // Take the inputs
-            mode_new       <= mode;
-            new_continuous <= mode == MODE_CONTINUOUS;
-            new_record     <= mode == MODE_RECORD;
-            mode_change    <= mode != (mode_change ? mode_new : mode_q);
+            mode_new       <= mode_in;
+            new_continuous <= mode_in == {1'b0, MODE_CONTINUOUS};
+            new_record     <= mode_in == {1'b0, MODE_RECORD};
+            new_memtest    <= mode_in[2];
+            mode_change    <= mode_in != (mode_change ? mode_new : {in_memtest, mode_q});
             count          <= replay_count;
             level_valid    <= hold_valid;
 
             // Apply a new mode
             if (mode_change) begin
-                mode_q        <= mode_new;
+                mode_q        <= mode_new[2] ? MODE_IDLE : mode_new[1:0];
                 in_continuous <= new_continuous;
                 in_record     <= new_record;
-                in_replay     <= mode_new == MODE_REPLAY;
+                in_replay     <= mode_new == {1'b0, MODE_REPLAY};
+                in_memtest    <= new_memtest;
             end
 
             // Step the clip and the replay
@@ -504,7 +530,9 @@ module bvm_slot_manager #(
             // read-back of the held slot
             armed         <= serve ? level != 2'd0 : !hold_grant && (armed || mark_again);
             in_flight     <= hold_grant || (in_flight && !rd_done && !rd_abort);
-            held          <= mark_held || (held && !serve);
+            held          <= mark_held || (held && !serve && !hold_drop);
+            drop_waiting  <= drop_asked && held && !hold_drop && !serve;
+            mark_dropped  <= (mark_release && (in_flight || hold_grant)) && !mark_end;
             hold_readback <= hold_readback_accept || hold_readback_kept;
             if (hold_grant) begin
                 mark_index <= newest;
@@ -580,7 +608,9 @@ module bvm_slot_manager #(
     // Pack STORE_STATUS
     wire [5:0] passes_shown = (passes > 8'd63) ? 6'd63 : passes[5:0];
 
-    assign status = {passes_shown, replay_slot, recorded, attempt, readback_busy, protocol_error,
+    wire [4:0] replay_shown = in_memtest ? MEMTEST_CODE : replay_slot;
+
+    assign status = {passes_shown, replay_shown, recorded, attempt, readback_busy, protocol_error,
                      reader_busy, writer_busy, replay_done, clip_full, mode_q};
 
     // Pack HOLD_STATUS

@@ -11,7 +11,7 @@ module bvm_speed_bridge #(
     input  wire logic        rst,
     input  wire logic        rst_board,
 
-    input  wire logic [1:0]  mode,
+    input  wire logic [2:0]  mode,
     input  wire logic [7:0]  replay_count,
     input  wire logic [15:0] width,
     input  wire logic [15:0] height,
@@ -41,6 +41,23 @@ module bvm_speed_bridge #(
     output logic [31:0]      store_status,
     output logic [31:0]      hold_status,
     output logic             init_done,
+
+    input  wire logic        mt_start,
+    input  wire logic [3:0]  mt_tests,
+    input  wire logic [23:0] mt_base,
+    input  wire logic [24:0] mt_count,
+    input  wire logic [31:0] mt_seed,
+    output logic [31:0]      mt_status,
+    output logic [31:0]      mt_errors,
+    output logic [23:0]      mt_first_address,
+    output logic [31:0]      mt_first_expected,
+    output logic [31:0]      mt_first_read,
+    output logic [31:0]      mt_dq_lanes,
+    output logic [23:0]      mt_address_lanes,
+    output logic [3:0]       mt_dqm_lanes,
+
+    input  wire logic        pin_step_req,
+    output logic             pin_step_ack,
 
     output logic             sdr_cke,
     output logic             sdr_cs_n,
@@ -191,6 +208,7 @@ module bvm_speed_bridge #(
     logic        rdata_valid;
     logic        rdata_readback;
     logic [31:0] rdata;
+    logic [31:0] writer_wdata;
 
     bvm_frame_writer u_writer (
         .clk                (clk),
@@ -212,7 +230,7 @@ module bvm_speed_bridge #(
         .burst_ready        (write_ready),
         .burst_addr         (write_addr),
         .wdata_req          (wdata_req),
-        .wdata              (wdata)
+        .wdata              (writer_wdata)
     );
 
     bvm_frame_reader u_reader (
@@ -269,11 +287,87 @@ module bvm_speed_bridge #(
         .protocol_error  (readback_error)
     );
 
+    // Memory test engine. The manager shows the memory test in STORE_STATUS,
+    // and its waits are over once the writer, the reader, a read-back and a
+    // marked grant have all ended.
+    wire store_memtest = (store_status[25:21] == 5'd31);
+    wire store_quiet   = !store_status[4] && !store_status[5] && !store_status[7] &&
+                         !hold_status[28] && !hold_status[25];
+
+    logic        memtest_mode;
+    logic        memtest_ready;
+    logic        engine_valid;
+    logic        engine_ready;
+    logic        engine_write;
+    logic [23:6] engine_addr;
+    logic        wdata_req_engine;
+    logic [31:0] engine_wdata;
+    logic        engine_wdata_valid;
+    logic [3:0]  wmask;
+    logic        rdata_engine;
+    logic        reload_start;
+    logic        reload_done;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            memtest_mode  <= 1'b0;
+            memtest_ready <= 1'b0;
+        end else begin
+            memtest_mode  <= store_memtest;
+            memtest_ready <= store_memtest && store_quiet;
+        end
+    end
+
+    bvm_memtest u_memtest (
+        .clk            (clk),
+        .rst            (rst),
+        .memtest_mode   (memtest_mode),
+        .memtest_ready  (memtest_ready),
+        .start          (mt_start),
+        .tests          (mt_tests),
+        .base           (mt_base),
+        .count          (mt_count),
+        .seed           (mt_seed),
+        .burst_valid    (engine_valid),
+        .burst_ready    (engine_ready),
+        .burst_write    (engine_write),
+        .burst_addr     (engine_addr),
+        .wdata_req      (wdata_req_engine),
+        .wdata          (engine_wdata),
+        .wdata_valid    (engine_wdata_valid),
+        .wmask          (wmask),
+        .rdata_valid    (rdata_engine),
+        .rdata          (rdata),
+        .reload_start   (reload_start),
+        .reload_done    (reload_done),
+        .status         (mt_status),
+        .errors         (mt_errors),
+        .first_address  (mt_first_address),
+        .first_expected (mt_first_expected),
+        .first_read     (mt_first_read),
+        .dq_lanes       (mt_dq_lanes),
+        .address_lanes  (mt_address_lanes),
+        .dqm_lanes      (mt_dqm_lanes)
+    );
+
+    assign wdata = engine_wdata_valid ? engine_wdata : writer_wdata;
+
+    // Synchronize the pin clock step request from clk_ref
+    logic pin_step_sync;
+
+    bvm_sync u_pin_step_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (pin_step_req),
+        .q   (pin_step_sync)
+    );
+
     // Arbiter and controller
     logic        req_valid;
     logic        req_ready;
     logic [1:0]  req_kind;
     logic [23:6] req_addr;
+    logic        req_engine;
 
     bvm_sdram_arbiter #(.REFRESH_CYCLES(REFRESH_CYCLES)) u_arbiter (
         .clk             (clk),
@@ -288,10 +382,15 @@ module bvm_speed_bridge #(
         .readback_valid  (readback_valid),
         .readback_ready  (readback_ready),
         .readback_addr   (readback_addr),
+        .engine_valid    (engine_valid),
+        .engine_ready    (engine_ready),
+        .engine_write    (engine_write),
+        .engine_addr     (engine_addr),
         .req_valid       (req_valid),
         .req_ready       (req_ready),
         .req_kind        (req_kind),
-        .req_addr        (req_addr)
+        .req_addr        (req_addr),
+        .req_engine      (req_engine)
     );
 
     bvm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .CAPTURE_EDGE(CAPTURE_EDGE)) u_ctrl (
@@ -301,11 +400,19 @@ module bvm_speed_bridge #(
         .req_ready      (req_ready),
         .req_kind       (req_kind),
         .req_addr       (req_addr),
+        .req_engine     (req_engine),
         .init_done      (init_done),
+        .sleep_req      (pin_step_sync),
+        .sleep_ack      (pin_step_ack),
+        .reload_start   (reload_start),
+        .reload_done    (reload_done),
         .wdata_req      (wdata_req),
+        .wdata_req_engine (wdata_req_engine),
         .wdata          (wdata),
+        .wmask          (wmask),
         .rdata_valid    (rdata_valid),
         .rdata_readback (rdata_readback),
+        .rdata_engine   (rdata_engine),
         .rdata          (rdata),
         .sdr_cke        (sdr_cke),
         .sdr_cs_n       (sdr_cs_n),

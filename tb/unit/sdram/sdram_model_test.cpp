@@ -29,12 +29,16 @@ public:
     bfm::SdramModel model;
     uint64_t edge = 0;
     uint32_t last_drive = 0;
+    uint32_t dqm = 0;
+
+    // CKE as driven with the next command
+    bool cke = true;
 
     Driver() { model.verbose_limit = 0; }
 
     void command(const char* name, uint32_t ba = 0, uint32_t a = 0, bool drive_dq = false, uint32_t dq = 0) {
         bfm::SdramPins p;
-        p.cke = true;
+        p.cke = cke;
         std::string n = name;
         unsigned bits = 0b0111;
         if (n == "INHIBIT") bits = 0b1111;
@@ -50,7 +54,7 @@ public:
         p.we_n = bits & 1;
         p.ba = ba;
         p.a = a;
-        p.dqm = 0;
+        p.dqm = dqm;
         p.dq = dq;
         p.dq_oe = drive_dq ? 0xFFFFFFFFu : 0;
         model.sample(p, edge * 7500);
@@ -126,11 +130,11 @@ void legal_sequence() {
     check(d.model.refreshes() == 2, "refreshes counted");
 }
 
-void bad_case(const char* kind, const std::function<void(Driver&)>& body) {
+void bad_case(const char* kind, const std::function<void(Driver&)>& body, const std::string& label = "") {
     Driver d;
     d.initialize();
     body(d);
-    check(d.has(kind), std::string(kind) + " reported");
+    check(d.has(kind), std::string(kind) + " reported" + (label.empty() ? "" : " " + label));
 }
 
 void bad_sequences() {
@@ -261,12 +265,226 @@ void backdoor_and_corruption() {
     check(d.model.violations() == 0, "no violations in the fill and corruption checks");
 }
 
+
+// Write one BL=8 burst of consecutive words at a word address, then close the row
+void write_burst(Driver& d, uint32_t word_address, uint32_t first) {
+    const uint32_t bank = (word_address >> 9) & 3;
+    d.command("ACT", bank, word_address >> 11);
+    d.nop(2);
+    d.command("WRITE", bank, word_address & 0x1F8, true, first);
+    d.write_data(first, 8);
+    d.nop(1);
+    d.command("PRE", bank);
+    d.nop(2);
+}
+
+bool burst_is(const std::vector<uint32_t>& words, uint32_t first) {
+    if (words.size() != 8) return false;
+    for (uint32_t i = 0; i < 8; ++i)
+        if (words[i] != first + i) return false;
+    return true;
+}
+
+// Close every bank and enter self-refresh after tRP
+void enter_self_refresh(Driver& d) {
+    d.command("PRE", 0, 1u << 10);
+    d.nop(2);
+    d.cke = false;
+    d.command("REF");
+}
+
+void leave_self_refresh(Driver& d, int wait = 10) {
+    d.cke = true;
+    d.nop(wait);
+}
+
+void self_refresh_sequences() {
+    std::printf("self-refresh and pin clock steps\n");
+    const uint32_t address = (0x0456u << 11) | (3u << 9) | 0x100;
+    {
+        Driver d;
+        d.initialize();
+        write_burst(d, address, 0x5A000000u);
+        enter_self_refresh(d);
+        d.nop(10);
+        d.model.clock_step();
+        d.nop(3);
+        d.model.clock_step();
+        d.nop(2);
+        check(d.model.in_self_refresh(), "CKE low with REF enters self-refresh");
+        leave_self_refresh(d);
+        d.command("REF");
+        d.nop(9);
+        check(burst_is(read_burst(d, address), 0x5A000000u), "contents survive two pin clock steps");
+        check(d.model.violations() == 0 && d.model.self_refreshes() == 1 && d.model.clock_steps() == 2,
+              "legal entry, steps and exit give no violation (" + std::to_string(d.model.violations()) + ")");
+    }
+    {
+        // Self-refresh of 20 us counts as refreshing, and the interval restarts at the exit
+        Driver d;
+        d.initialize();
+        enter_self_refresh(d);
+        d.nop(2667);
+        leave_self_refresh(d);
+        d.nop(1000);
+        d.command("REF");
+        d.nop(9);
+        check(d.model.violations() == 0 && d.model.longest_refresh_gap_ps() < 7812500,
+              "a long self-refresh is no refresh gap (longest " +
+                  std::to_string(d.model.longest_refresh_gap_ps() / 1000) + " ns)");
+    }
+
+    bad_case("self-refresh", [](Driver& d) {
+        d.command("ACT", 0, 5);
+        d.nop(6);
+        d.cke = false;
+        d.command("REF");
+    });
+    bad_case("tRP", [](Driver& d) {
+        d.command("ACT", 0, 5);
+        d.nop(5);
+        d.command("PRE", 0);
+        d.cke = false;
+        d.command("REF");
+    });
+    bad_case("self-refresh tRAS", [](Driver& d) {
+        enter_self_refresh(d);
+        d.nop(2);
+        leave_self_refresh(d);
+    });
+    bad_case("tXSR", [](Driver& d) {
+        enter_self_refresh(d);
+        d.nop(10);
+        leave_self_refresh(d, 3);
+        d.command("ACT", 0, 1);
+    });
+    bad_case("clock step", [](Driver& d) {
+        d.nop(10);
+        d.model.clock_step();
+    }, "for a step outside self-refresh");
+    bad_case("clock step", [](Driver& d) {
+        enter_self_refresh(d);
+        d.nop(10);
+        d.model.clock_step();
+        leave_self_refresh(d, 1);
+    }, "for CKE high on the first edge after a step");
+    bad_case("CKE", [](Driver& d) {
+        d.cke = false;
+        d.nop(5);
+    });
+    bad_case("refresh interval", [](Driver& d) {
+        enter_self_refresh(d);
+        d.nop(10);
+        leave_self_refresh(d, 1100);
+    });
+    Driver early;
+    early.nop(13334);
+    early.cke = false;
+    early.command("REF");
+    check(early.has("self-refresh"), "self-refresh before the initialization reported");
+}
+
+struct PlantCase {
+    bfm::SdramFault fault;
+    uint32_t written_at;
+    uint32_t write;
+    uint32_t dqm;
+    uint32_t stored_at;
+    uint32_t stored;
+};
+
+// Write a burst with each fault planted and look at where and how it lands
+void planted_faults() {
+    std::printf("planted faults\n");
+    using bfm::FaultKind;
+    using bfm::FaultLines;
+    const uint32_t row = 0x0101, base = row << 11;
+    const std::vector<PlantCase> cases = {
+        {{FaultLines::DQ, FaultKind::STUCK_LOW, 5}, base, 0xFFFFFFE0u, 0, base, 0xFFFFFFC0u},
+        {{FaultLines::DQ, FaultKind::STUCK_HIGH, 31}, base, 0x00000100u, 0, base, 0x80000100u},
+        {{FaultLines::DQ, FaultKind::SHORT, 3, 4}, base, 0x00000108u, 0, base, 0x00000100u},
+        {{FaultLines::DQ, FaultKind::SHORT, 3, 4}, base, 0x00000118u, 0, base, 0x00000118u},
+        {{FaultLines::ADDRESS, FaultKind::STUCK_LOW, 3}, base | 8, 0x100u, 0, base, 0x100u},
+        {{FaultLines::ADDRESS, FaultKind::STUCK_HIGH, 12}, base, 0x200u, 0, base | 4096u << 11, 0x200u},
+        {{FaultLines::ADDRESS, FaultKind::STUCK_HIGH, 10}, base, 0x300u, 0, base | 1024u << 11, 0x300u},
+        {{FaultLines::ADDRESS, FaultKind::SHORT, 0, 1}, base, 0x400u, 0, (row & ~1u) << 11, 0x400u},
+        {{FaultLines::ADDRESS, FaultKind::STUCK_HIGH, 13}, base, 0x500u, 0, base | 1u << 9, 0x500u},
+        {{FaultLines::ADDRESS, FaultKind::STUCK_LOW, 14}, base | 2u << 9, 0x600u, 0, base, 0x600u},
+        {{FaultLines::ADDRESS, FaultKind::SHORT, 13, 14}, base | 1u << 9, 0x700u, 0, base, 0x700u},
+        {{FaultLines::DQM, FaultKind::STUCK_LOW, 2}, base, 0x00AB0000u, 0x4, base, 0x00AB0000u},
+        {{FaultLines::DQM, FaultKind::STUCK_HIGH, 1}, base, 0x0000CD00u, 0, base, 0x00000000u},
+        {{FaultLines::CELL, FaultKind::FLIP, 7, 0, base | 3}, base, 0x00000000u, 0, base | 3, 0x80u},
+    };
+    for (const PlantCase& c : cases) {
+        Driver d;
+        d.initialize();
+        d.model.plant(c.fault);
+        d.dqm = c.dqm;
+        // The cell flip case writes zeros, so that the flipped bit is the only one set
+        const uint32_t step = c.fault.lines == FaultLines::CELL ? 0 : 1;
+        const uint32_t bank = (c.written_at >> 9) & 3;
+        d.command("ACT", bank, c.written_at >> 11);
+        d.nop(2);
+        d.command("WRITE", bank, c.written_at & 0x1F8, true, c.write);
+        for (uint32_t i = 1; i < 8; ++i) d.command("NOP", 0, 0, true, c.write + i * step);
+        d.dqm = 0;
+        d.nop(1);
+        d.command("PRE", bank);
+        d.nop(2);
+        const uint32_t found = d.model.peek(c.stored_at);
+        char text[160];
+        std::snprintf(text, sizeof text, "%s: word %08x written at %06x is %08x at %06x", c.fault.name().c_str(),
+                      c.write, c.written_at, found, c.stored_at);
+        check(found == c.stored, text);
+    }
+
+    Driver d;
+    d.initialize();
+    write_burst(d, base, 0x0F0F0000u);
+    d.model.plant({FaultLines::DQ, FaultKind::STUCK_HIGH, 0});
+    const std::vector<uint32_t> stuck = read_burst(d, base);
+    d.model.clear_fault();
+    check(stuck.size() == 8 && stuck[0] == 0x0F0F0001u && stuck[1] == 0x0F0F0001u && stuck[2] == 0x0F0F0003u,
+          "a stuck DQ line reaches the read data");
+    check(burst_is(read_burst(d, base), 0x0F0F0000u), "a cleared fault leaves the reads as stored");
+    check(d.model.violations() == 0, "no violations in the fault cases");
+}
+
+void stray_mode_register() {
+    std::printf("stray mode register and a failing capture\n");
+    const uint32_t address = (0x0077u << 11) | (1u << 9) | 0x040;
+    Driver d;
+    d.initialize();
+    write_burst(d, address, 0x3C000000u);
+    d.model.take_stray_mode_register(0x023);
+    const std::vector<uint32_t> early = read_burst(d, address);
+    bool shifted = early.size() == 8;
+    for (uint32_t i = 0; shifted && i < 7; ++i) shifted = early[i] == 0x3C000001u + i;
+    check(d.model.cas_latency() == 2 && shifted, "a stray CL 2 mode register brings read data one edge early");
+    d.command("PRE", 0, 1u << 10);
+    d.nop(2);
+    d.command("MRS", 0, 0x033);
+    d.nop(1);
+    check(d.model.cas_latency() == 3 && burst_is(read_burst(d, address), 0x3C000000u),
+          "the mode register set again restores CL 3");
+    d.model.capture_fails = true;
+    const std::vector<uint32_t> noise = read_burst(d, address);
+    d.model.capture_fails = false;
+    check(!burst_is(noise, 0x3C000000u) && burst_is(read_burst(d, address), 0x3C000000u),
+          "a failing capture returns noise and leaves the contents");
+    check(d.model.violations() == 0 && d.model.stray_mode_sets() == 1,
+          "a stray mode register set is no controller violation");
+}
+
 }  // namespace
 
 int main() {
     legal_sequence();
     bad_sequences();
     backdoor_and_corruption();
+    self_refresh_sequences();
+    planted_faults();
+    stray_mode_register();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -1,10 +1,14 @@
 // Speed bridge testbench
 
+#include <algorithm>
+#include <array>
+#include <chrono>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -92,6 +96,19 @@ constexpr uint32_t STATUS_GRANTED = 0, STATUS_RECORDING = 5, STATUS_NO_CLIP = 6,
                    STATUS_RANGE_BEYOND = 8, STATUS_NOT_HELD = 9;
 constexpr uint32_t CLIP_SLOTS = 20;
 constexpr uint32_t RING_BASE = 20;
+
+// Memory test mode, MEMTEST_CONTROL tests and MEMTEST_STATUS bits
+constexpr uint32_t MODE_MEMTEST = 4;
+constexpr uint32_t TEST_DQ = 1, TEST_ADDRESS = 2, TEST_DQM = 4, TEST_RANDOM = 8, TESTS_ALL = 0xF;
+constexpr uint32_t MT_WAITING = 1, MT_READY = 2, MT_RUNNING = 4, MT_DONE = 8, MT_PASS = 16, MT_RANGE = 32,
+                   MT_ABORTED = 64;
+
+// A command at the SDRAM pins, with the word address in the model's order
+struct PinCommand {
+    uint64_t cycle;
+    uint32_t command;
+    uint32_t address;
+};
 constexpr size_t READBACK_DEPTH = 1024;
 
 // A CLIP_READ as the USB bridge forwards it, with both flags formed at full width
@@ -216,6 +233,12 @@ public:
         top_->rb_fifo_open = 0;
         top_->rb_fifo_ready = 0;
         top_->rb_fifo_level = 0;
+        top_->mt_start = 0;
+        top_->mt_tests = 0;
+        top_->mt_base = 0;
+        top_->mt_count = 0;
+        top_->mt_seed = 0;
+        top_->pin_step_req = 0;
         top_->sdr_dq_i = 0;
         top_->eval();
 
@@ -230,6 +253,7 @@ public:
 
     Vbvm_speed_bridge* top() { return top_.get(); }
     bfm::SdramModel& model() { return model_; }
+    const bfm::SdramModel& model() const { return model_; }
     uint64_t cycle() const { return cycle_; }
 
     // Capture side settings
@@ -281,6 +305,26 @@ public:
     uint64_t hold_status_checks = 0;
     uint64_t hold_too_close = 0;
     std::vector<uint32_t> delivered_hold;
+
+    // Memory test inputs, held from the start pulse to the end of the run as
+    // the register bundle holds them
+    uint32_t memtest_tests = TESTS_ALL;
+    uint32_t memtest_base = 0;
+    uint32_t memtest_count = 0;
+    uint32_t memtest_seed = 1;
+    void start_memtest() { memtest_start_ = true; }
+
+    // Pin clock step request, a level from the phase stepper
+    bool step_request = false;
+
+    // Frame store clients at the manager's ports, and the cycle each last ended
+    bool writer_busy = false, reader_busy = false, readback_busy = false;
+    uint64_t writer_end = 0, reader_end = 0, readback_end = 0;
+    uint64_t mode_cycle = 0;
+
+    // Commands at the pins, kept while a case asks for them
+    bool log_commands = false;
+    std::vector<PinCommand> commands;
 
     // Writer wait inside a window that a case opens
     bool wait_window = false;
@@ -411,6 +455,7 @@ public:
     }
     bool reading_frame() const { return check_state_ == IN_FRAME; }
     uint32_t reading_slot() const { return info_slot_; }
+    uint32_t writer_slot() const { return writing_slot_; }
     size_t readback_fifo_size() const { return readback_fifo_.size(); }
     uint64_t last_done_cycle() const { return done_cycle_; }
     uint64_t last_attempt_cycle() const { return attempt_cycle_; }
@@ -488,8 +533,10 @@ public:
         if (t->rb_fifo_valid && !t->rb_fifo_ready && t->rb_fifo_open) ++readback_offered_full;
         if (t->rb_fifo_valid && !t->rb_fifo_open) ++readback_offered_closed;
         track_manager();
+        track_clients();
         track_holds();
         note_reads();
+        watch_pins(pins);
 
         model_.sample(pins, cycle_ * PERIOD_PS);
 
@@ -539,6 +586,15 @@ public:
         t->replay_count = bundle_valid ? replay_count : 0;
         t->hold_level = bundle_valid ? hold : 0;
         t->hold_valid = bundle_valid;
+        if (t->mode != delivered_mode_) mode_cycle = cycle_;
+        delivered_mode_ = t->mode;
+        t->mt_start = memtest_start_;
+        memtest_start_ = false;
+        t->mt_tests = memtest_tests;
+        t->mt_base = memtest_base;
+        t->mt_count = memtest_count;
+        t->mt_seed = memtest_seed;
+        t->pin_step_req = step_request;
         t->eval();
 
         t->clk = 0;
@@ -566,6 +622,9 @@ private:
     uint64_t cycle_ = 0;
     bool model_reset_pending_ = false;
     int mode_wait_ = 0;
+    uint32_t delivered_mode_ = 0;
+    bool memtest_start_ = false;
+    std::array<uint32_t, 4> open_row_{};
 
     std::deque<uint64_t> capture_fifo_;
     std::deque<uint64_t> pixel_fifo_;
@@ -616,6 +675,7 @@ private:
     uint64_t marked_end_ = ~0ull;
     uint32_t level_seen_ = 0;
     bool level_valid_seen_ = false;
+    bool memtest_seen_ = false;
     bool flight_id_due_ = false;
 
     double uniform_() { return uniform_dist_(random_); }
@@ -642,6 +702,44 @@ private:
         status_attempt_ = attempt;
     }
 
+    // Follow which frame store client holds a slot, from the manager's ports
+    void track_clients() {
+        auto* root = top_->rootp;
+        if (top_->rst) {
+            writer_busy = reader_busy = readback_busy = false;
+            return;
+        }
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_decision &&
+            root->bvm_speed_bridge__DOT__u_writer__DOT__wr_accept)
+            writer_busy = true;
+        if (root->bvm_speed_bridge__DOT__u_writer__DOT__wr_done || root->bvm_speed_bridge__DOT__u_writer__DOT__wr_abort) {
+            if (writer_busy) writer_end = cycle_;
+            writer_busy = false;
+        }
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rd_grant) reader_busy = true;
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rd_done || root->bvm_speed_bridge__DOT__u_manager__DOT__rd_abort) {
+            reader_end = cycle_;
+            reader_busy = false;
+        }
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_decision &&
+            root->bvm_speed_bridge__DOT__u_manager__DOT__rb_grant)
+            readback_busy = true;
+        if (root->bvm_speed_bridge__DOT__u_manager__DOT__rb_done || root->bvm_speed_bridge__DOT__u_manager__DOT__rb_abort) {
+            readback_end = cycle_;
+            readback_busy = false;
+        }
+    }
+
+    // Follow the row each bank has open, and keep each command while a case asks
+    void watch_pins(const bfm::SdramPins& p) {
+        if (!p.cke || p.cs_n) return;
+        const uint32_t command = (p.ras_n << 2) | (p.cas_n << 1) | p.we_n;
+        if (command == 0b111) return;
+        if (command == 0b011) open_row_[p.ba & 3] = p.a & 0x1FFF;
+        const uint32_t address = open_row_[p.ba & 3] << 11 | (p.ba & 3) << 9 | (p.a & 0x1FF);
+        if (log_commands) commands.push_back({cycle_, command, address});
+    }
+
     void hold_error(const std::string& text) {
         if (++hold_errors <= 12) std::printf("  hold error at cycle %llu: %s\n", (unsigned long long)cycle_, text.c_str());
     }
@@ -662,6 +760,15 @@ private:
         }
         const bool level_valid = t->hold_valid;
         const uint32_t level = t->hold_level;
+
+        // Entering the memory test loses the held frame and the armed number
+        const bool memtest = t->mode == MODE_MEMTEST;
+        if (memtest && !memtest_seen_) {
+            holds.held = holds.armed = false;
+            holds.held_id = -1;
+            hold_event_ = cycle_;
+        }
+        memtest_seen_ = memtest;
         if (level_valid != level_valid_seen_ || level != level_seen_) {
             level_change_ = hold_event_ = cycle_;
             if (near(marked_end_)) too_close("level changed beside the end of a marked read");
@@ -700,7 +807,7 @@ private:
             marked_end_ = hold_event_ = cycle_;
             if (near(level_change_)) too_close("end of a marked read beside a level change");
             const bool equal = level_valid && level == holds.flight_number;
-            if (equal && done && !abort) {
+            if (equal && done && !abort && !memtest) {
                 if (!holds.flight_seen) hold_error("marked read ended whole before its information word");
                 if (holds.flight_id < 0 || slot_frame.at(holds.flight_slot) != holds.flight_id)
                     hold_error("marked frame " + std::to_string(holds.flight_id) + " was not stored in slot " +
@@ -712,7 +819,7 @@ private:
                 holds.held_id = holds.flight_id;
                 holds.out = holds.flight_slot - RING_BASE;
                 ++holds.holds_made;
-            } else if (equal) {
+            } else if (equal && !memtest) {
                 holds.armed = true;
                 ++holds.rearms;
             }
@@ -2860,6 +2967,843 @@ void hold_bandwidth_test(int frames_wanted) {
     encoded_frames = false;
 }
 
+// Memory test engine
+
+struct MemtestResult {
+    bool finished = false;
+    bool running_seen = false;
+    uint32_t status = 0;
+    uint32_t errors = 0;
+    uint32_t first_address = 0;
+    uint32_t first_expected = 0;
+    uint32_t first_read = 0;
+    uint32_t dq_lanes = 0;
+    uint32_t address_lanes = 0;
+    uint32_t dqm_lanes = 0;
+    uint64_t cycles = 0;
+    uint64_t mode_sets = 0;
+    uint64_t refreshes = 0;
+    uint64_t violations = 0;
+
+    bool pass() const { return finished && (status & MT_PASS); }
+    bool failed() const { return finished && !(status & MT_PASS); }
+    uint32_t first_test() const { return (status >> 8) & 0xF; }
+
+    std::string text() const {
+        char line[240];
+        std::snprintf(line, sizeof line,
+                      "status %03x, %u errors, first %06x read %08x expected %08x, DQ %08x, address %06x, DQM %x, "
+                      "%llu cycles",
+                      status, errors, first_address, first_read, first_expected, dq_lanes, address_lanes, dqm_lanes,
+                      (unsigned long long)cycles);
+        return line;
+    }
+};
+
+// Model word address of a memory test word address {bank, row, column}
+uint32_t model_address(uint32_t word) {
+    const uint32_t bank = (word >> 22) & 3, row = (word >> 9) & 0x1FFF, column = word & 0x1FF;
+    return row << 11 | bank << 9 | column;
+}
+
+// Memory test address bits carried by one address line. A3 to A8 carry a
+// column bit and a row bit, A0 to A2 and A9 to A12 a row bit, BA0 and BA1 a
+// bank bit. Every BL=8 column command starts on a multiple of eight, so a
+// fault on A0 to A2 only turns the burst order within the same eight words,
+// which the reads turn back.
+uint32_t address_lanes_of(int line) {
+    if (line >= bfm::BANK_LINE_0) return 1u << (22 + line - bfm::BANK_LINE_0);
+    uint32_t lanes = 1u << (9 + line);
+    if (line >= 3 && line <= 8) lanes |= 1u << line;
+    return lanes;
+}
+
+// Start a run and wait for its end. The run must go through running unless
+// it ends at once with a range error.
+MemtestResult run_memtest(Bench& bench, uint32_t tests, uint32_t base, uint32_t count, uint64_t limit = 2000000) {
+    auto* top = bench.top();
+    bench.memtest_tests = tests;
+    bench.memtest_base = base;
+    bench.memtest_count = count;
+    const uint64_t start = bench.cycle();
+    const uint64_t mode_sets = bench.model().mode_sets(), refreshes = bench.model().refreshes();
+    const uint64_t violations = bench.model().violations();
+    bench.start_memtest();
+    MemtestResult r;
+    bench.run(3);
+    while (bench.cycle() - start < limit) {
+        const uint32_t status = top->mt_status;
+        if (status & MT_RUNNING) r.running_seen = true;
+        if (!(status & MT_RUNNING) && (status & MT_DONE) && (r.running_seen || (status & MT_RANGE))) {
+            r.finished = true;
+            break;
+        }
+        bench.step();
+    }
+    r.status = top->mt_status;
+    r.errors = top->mt_errors;
+    r.first_address = top->mt_first_address;
+    r.first_expected = top->mt_first_expected;
+    r.first_read = top->mt_first_read;
+    r.dq_lanes = top->mt_dq_lanes;
+    r.address_lanes = top->mt_address_lanes;
+    r.dqm_lanes = top->mt_dqm_lanes;
+    r.cycles = bench.cycle() - start;
+    r.mode_sets = bench.model().mode_sets() - mode_sets;
+    r.refreshes = bench.model().refreshes() - refreshes;
+    r.violations = bench.model().violations() - violations;
+    if (!r.finished) std::printf("  memory test: no end within %llu cycles\n", (unsigned long long)limit);
+    return r;
+}
+
+// Enter the memory test mode and wait until the engine is ready
+bool enter_memtest(Bench& bench, uint64_t limit = 3000000) {
+    bench.mode = MODE_MEMTEST;
+    const uint64_t end = bench.cycle() + limit;
+    while (bench.cycle() < end && !(bench.top()->mt_status & MT_READY)) bench.step();
+    return bench.top()->mt_status & MT_READY;
+}
+
+uint64_t refresh_interval_violations(const Bench& bench) {
+    const auto& kinds = bench.model().violation_kinds();
+    const auto it = kinds.find("refresh interval");
+    return it == kinds.end() ? 0 : it->second;
+}
+
+// Run the board reset and wait for the SDRAM initialization
+void power_up(Bench& bench, const char* label) {
+    bench.board_reset(true);
+    bench.run(20);
+    bench.board_reset(false);
+    wait_for_init(bench, label);
+}
+
+// Record a 240 x 240 clip with the replay running, for the cases that start from one
+void clip_settings(Bench& bench) {
+    bench.mode = 2;
+    bench.replay_count = 1;
+    bench.slot_low = 0;
+    bench.slot_high = 19;
+    bench.attempt = -1;
+    bench.ordered = false;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.check_hold_status = false;
+}
+
+Bench* memtest_bench(uint32_t seed, const char* name) {
+    Bench* bench = new Bench(seed, name);
+    bench->mode = 0;
+    bench->max_frames = 0;
+    power_up(*bench, name);
+    return bench;
+}
+
+// A range that crosses the boundary of banks 0 and 1
+constexpr uint32_t SHORT_BASE = (1u << 22) - 1536;
+constexpr uint32_t SHORT_COUNT = 4096;
+
+struct FaultCase {
+    bfm::SdramFault fault;
+    // Expected lanes of the report that names the fault
+    uint32_t dq = 0;
+    uint32_t address = 0;
+    uint32_t dqm = 0;
+    // Bank lines name their lane, but a collapsed bank can open a row under
+    // the other bank's access, so other lanes are allowed beside it
+    bool address_at_least = false;
+};
+
+std::vector<FaultCase> fault_cases() {
+    using bfm::FaultKind;
+    using bfm::FaultLines;
+    std::vector<FaultCase> cases;
+    for (FaultKind kind : {FaultKind::STUCK_LOW, FaultKind::STUCK_HIGH}) {
+        for (int line = 0; line < 32; ++line) cases.push_back({{FaultLines::DQ, kind, line}, 1u << line});
+        for (int line = 0; line < bfm::ADDRESS_LINES; ++line)
+            cases.push_back({{FaultLines::ADDRESS, kind, line}, 0, address_lanes_of(line), 0,
+                             line >= bfm::BANK_LINE_0});
+        for (int lane = 0; lane < 4; ++lane) cases.push_back({{FaultLines::DQM, kind, lane}, 0, 0, 1u << lane});
+    }
+    for (auto pair : {std::pair<int, int>{0, 1}, {7, 8}, {15, 16}, {30, 31}})
+        cases.push_back({{FaultLines::DQ, FaultKind::SHORT, pair.first, pair.second},
+                         1u << pair.first | 1u << pair.second});
+    for (auto pair : {std::pair<int, int>{0, 1}, {8, 9}, {11, 12}, {12, 13}, {13, 14}})
+        cases.push_back({{FaultLines::ADDRESS, FaultKind::SHORT, pair.first, pair.second}, 0,
+                         address_lanes_of(pair.first) | address_lanes_of(pair.second), 0,
+                         pair.second >= bfm::BANK_LINE_0});
+    return cases;
+}
+
+// Judge a failing run by the report field that must name the fault
+bool fault_named(const FaultCase& c, const MemtestResult& r, std::string& why) {
+    using bfm::FaultLines;
+    if (!r.failed() || r.errors == 0) {
+        why = "the run did not fail";
+        return false;
+    }
+    switch (c.fault.lines) {
+        case FaultLines::DQ:
+            why = "MEMTEST_DQ_LANES";
+            return r.dq_lanes == c.dq && r.first_test() == 1 && r.address_lanes == 0;
+        case FaultLines::ADDRESS:
+            why = "MEMTEST_ADDRESS_LANES";
+            if (c.address_at_least) return (r.address_lanes & c.address) == c.address;
+            return r.address_lanes == c.address;
+        case FaultLines::DQM: {
+            why = "MEMTEST_DQM_LANES";
+            const uint32_t byte = 0xFFu << (8 * c.fault.line);
+            const bool masks_nothing = c.fault.kind == bfm::FaultKind::STUCK_LOW;
+            return r.dqm_lanes == c.dqm && (r.dq_lanes & ~byte) == 0 && r.address_lanes == 0 &&
+                   (!masks_nothing || r.first_test() != 1);
+        }
+        default:
+            return false;
+    }
+}
+
+// Report the refresh of a whole case, with self-refresh counted as refreshing
+void expect_refresh(const Bench& bench, const std::string& label) {
+    std::printf("%s: %llu refreshes, longest gap %.3f us, %llu violations in all\n", label.c_str(),
+                (unsigned long long)bench.model().refreshes(), bench.model().longest_refresh_gap_ps() / 1e6,
+                (unsigned long long)bench.model().violations());
+    for (const auto& kind : bench.model().violation_kinds())
+        std::printf("  %s: %llu\n", kind.first.c_str(), (unsigned long long)kind.second);
+    check(refresh_interval_violations(bench) == 0 && bench.model().longest_refresh_gap_ps() <= 7812500,
+          label + ": refresh intervals hold through every run");
+}
+
+void memtest_faults_test(uint32_t seed) {
+    std::printf("memory test engine against planted faults\n");
+    std::unique_ptr<Bench> bench(memtest_bench(seed, "memtest"));
+    auto* top = bench->top();
+    bench->model().verbose_limit = 0;
+
+    const bool ready = enter_memtest(*bench);
+    check(ready, "memory test mode entered from idle reaches ready");
+    check(ready && !(top->mt_status & MT_WAITING), "ready in idle without a wait");
+    if (!ready) {
+        check(false, "memory test engine cases not run, because the engine never became ready");
+        return;
+    }
+
+    // Clean array over a range across two banks
+    std::printf("memtest: clean array, every test, %u words from %06x\n", SHORT_COUNT * 4, SHORT_BASE);
+    MemtestResult clean = run_memtest(*bench, TESTS_ALL, SHORT_BASE, SHORT_COUNT * 4);
+    std::printf("memtest: %s\n", clean.text().c_str());
+    if (!clean.finished) {
+        check(false, "memory test fault cases not run, because the clean run did not end");
+        expect_refresh(*bench, "memtest");
+        return;
+    }
+    check(clean.pass() && clean.errors == 0 && clean.dq_lanes == 0 && clean.address_lanes == 0 && clean.dqm_lanes == 0,
+          "a clean array passes every test");
+    check(clean.mode_sets >= 1, "the run loads the mode register (" + std::to_string(clean.mode_sets) + " sets)");
+    check(clean.violations == 0, "no SDRAM timing violations in the clean run");
+
+    // A second start during a run is ignored
+    bench->memtest_tests = TESTS_ALL;
+    bench->memtest_base = SHORT_BASE;
+    bench->memtest_count = SHORT_COUNT;
+    const uint64_t mode_sets = bench->model().mode_sets();
+    bench->start_memtest();
+    bench->run(5000);
+    bench->start_memtest();
+    uint64_t limit = bench->cycle() + 2000000;
+    while (bench->cycle() < limit && (top->mt_status & MT_RUNNING)) bench->step();
+    bench->run(2000);
+    check((top->mt_status & (MT_DONE | MT_PASS | MT_RUNNING)) == (MT_DONE | MT_PASS) &&
+              bench->model().mode_sets() == mode_sets + 1,
+          "a start during a run is ignored, and the run ends once with one mode register set");
+
+    // Range limits
+    MemtestResult beyond = run_memtest(*bench, TEST_RANDOM, (1u << 24) - 16, 17);
+    check(beyond.finished && (beyond.status & MT_RANGE) && !(beyond.status & MT_PASS) && beyond.errors == 0,
+          "base + count above 2**24 ends at once with a range error (" + beyond.text() + ")");
+    MemtestResult top_word = run_memtest(*bench, TEST_RANDOM, (1u << 24) - 16, 16);
+    check(top_word.pass() && !(top_word.status & MT_RANGE), "a range that ends at the last word passes");
+    bench->memtest_seed = 0;
+    MemtestResult seed_zero = run_memtest(*bench, TEST_RANDOM, SHORT_BASE, SHORT_COUNT);
+    bench->memtest_seed = 1;
+    check(seed_zero.pass(), "a run with seed 0 passes");
+
+    // Every fault alone
+    const std::vector<FaultCase> cases = fault_cases();
+    std::printf("memtest: %zu faults, one at a time, every test over %u words\n", cases.size(), SHORT_COUNT);
+    int named = 0;
+    int walks_pass_masking_always = 0;
+    uint64_t violating = 0;
+    for (const FaultCase& c : cases) {
+        bench->model().plant(c.fault);
+        const uint64_t before = bench->model().violations();
+        MemtestResult r = run_memtest(*bench, TESTS_ALL, SHORT_BASE, SHORT_COUNT);
+        bench->model().clear_fault();
+        std::string why;
+        const bool ok = fault_named(c, r, why);
+        if (c.fault.lines == bfm::FaultLines::DQM && c.fault.kind == bfm::FaultKind::STUCK_HIGH && r.first_test() != 1)
+            ++walks_pass_masking_always;
+        named += ok;
+        if (c.fault.lines != bfm::FaultLines::ADDRESS && bench->model().violations() != before) ++violating;
+        check(ok, c.fault.name() + " found and named by " + why + " (" + r.text() + ")");
+    }
+    std::printf("memtest: %d of %zu faults named\n", named, cases.size());
+    check(walks_pass_masking_always == 4,
+          "a DQM line that masks always leaves the DQ walks passing on its byte (" +
+              std::to_string(walks_pass_masking_always) + " of 4 lanes)");
+    check(violating == 0, "no SDRAM timing violations with a data or mask fault (" + std::to_string(violating) +
+                              " runs violated)");
+
+    // One flipped cell inside the range
+    const uint32_t cell = SHORT_BASE + 1234;
+    bench->model().plant({bfm::FaultLines::CELL, bfm::FaultKind::FLIP, 13, 0, model_address(cell)});
+    MemtestResult flip = run_memtest(*bench, TESTS_ALL, SHORT_BASE, SHORT_COUNT);
+    bench->model().clear_fault();
+    char text[96];
+    std::snprintf(text, sizeof text, "one flipped cell at %06x bit 13 named by MEMTEST_FIRST_ADDRESS", cell);
+    check(flip.failed() && flip.first_address == cell && (flip.first_expected ^ flip.first_read) == 1u << 13 &&
+              flip.dq_lanes == 1u << 13 && flip.errors == 2 && flip.first_test() == 4,
+          std::string(text) + " (" + flip.text() + ")");
+
+    // A clean run again after the faults
+    MemtestResult after = run_memtest(*bench, TESTS_ALL, SHORT_BASE, SHORT_COUNT);
+    check(after.pass(), "the array passes again once the faults are cleared");
+
+    // Leave the mode in mid-run
+    bench->memtest_tests = TESTS_ALL;
+    bench->memtest_base = 0;
+    bench->memtest_count = 1u << 20;
+    bench->start_memtest();
+    bench->run(20000);
+    const bool was_running = top->mt_status & MT_RUNNING;
+    bench->mode = 0;
+    bench->run(2000);
+    check(was_running && (top->mt_status & MT_ABORTED) && !(top->mt_status & (MT_RUNNING | MT_DONE | MT_PASS)),
+          "leaving the mode during a run shows aborted, and neither done nor pass (status " +
+              std::to_string(top->mt_status) + ")");
+
+    // An SDRAM-domain reset during a run clears the status and the report
+    check(enter_memtest(*bench), "memory test mode ready again");
+    bench->model().plant({bfm::FaultLines::DQ, bfm::FaultKind::STUCK_LOW, 9});
+    MemtestResult before_reset = run_memtest(*bench, TEST_DQ, 0, 0);
+    bench->model().clear_fault();
+    bench->memtest_tests = TESTS_ALL;
+    bench->memtest_base = 0;
+    bench->memtest_count = 1u << 20;
+    bench->start_memtest();
+    bench->run(5000);
+    bench->reset(true);
+    bench->run(30);
+    bench->reset(false);
+    wait_for_init(*bench, "memtest");
+    const bool cleared = (top->mt_status & ~(MT_WAITING | MT_READY)) == 0 && top->mt_errors == 0 &&
+                         top->mt_first_address == 0 && top->mt_first_expected == 0 && top->mt_first_read == 0 &&
+                         top->mt_dq_lanes == 0 && top->mt_address_lanes == 0 && top->mt_dqm_lanes == 0;
+    check(before_reset.failed() && before_reset.dq_lanes == 1u << 9 && cleared,
+          "an SDRAM-domain reset in a run clears MEMTEST_STATUS and the report");
+
+    expect_refresh(*bench, "memtest, faults included");
+}
+
+// The whole array, outside CI
+void memtest_full_array_test(uint32_t seed) {
+    std::printf("memory test of the whole array\n");
+    std::unique_ptr<Bench> bench(memtest_bench(seed, "memtest-full"));
+    check(enter_memtest(*bench), "memory test mode reaches ready");
+    const auto wall = std::chrono::steady_clock::now();
+    MemtestResult r = run_memtest(*bench, TESTS_ALL, 0, 1u << 24, 400000000);
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+    std::printf("memtest-full: %s\n", r.text().c_str());
+    std::printf("memtest-full: %llu cycles, %.1f ms simulated, %.0f s wall, %llu refreshes, longest gap %.3f us\n",
+                (unsigned long long)r.cycles, r.cycles * PERIOD_PS / 1e9, seconds, (unsigned long long)r.refreshes,
+                bench->model().longest_refresh_gap_ps() / 1e6);
+    check(r.pass() && r.errors == 0, "the whole 64 MB array passes every test");
+    check(bench->model().violations() == 0, "no SDRAM timing violations over the whole array");
+    check(refresh_interval_violations(*bench) == 0, "refresh intervals hold over the whole array");
+}
+
+// Memory test mode entered while the frame store still works
+
+struct EntryOutcome {
+    bool writer = false;
+    bool reader = false;
+    bool readback = false;
+    uint64_t entry = 0;
+    uint64_t last_end = 0;
+    uint64_t ready_at = 0;
+    uint64_t first_mode_set = ~0ull;
+    uint64_t stray_writes = 0;
+    uint64_t stray_reads = 0;
+    bool ended = false;
+    bool waiting_seen = false;
+    bool ready_early = false;
+    bool running_in_wait = false;
+    bool first_start_kept = false;
+    bool restarted = false;
+    MemtestResult run;
+};
+
+// Enter the memory test mode now and start a run in the cycle after and again
+// 20 cycles later, as an eager host does. Until the last client has ended,
+// every WRITE must land in the writer's slot, every READ in the reader's or
+// the read-back's, and no mode register set may come.
+EntryOutcome enter_while_busy(Bench& bench, const char* label, uint64_t limit = 3000000) {
+    auto* top = bench.top();
+    EntryOutcome o;
+    std::set<uint32_t> write_slots, read_slots;
+    o.writer = bench.writer_busy;
+    o.reader = bench.reader_busy;
+    o.readback = bench.readback_busy;
+    if (bench.writer_busy) write_slots.insert(bench.writer_slot());
+    if (bench.reader_busy) read_slots.insert(bench.reading_slot());
+    if (bench.readback_busy && !bench.answers.empty()) read_slots.insert(bench.answers.front().request.slot());
+    std::printf("%s: entering with the writer %s, the reader %s and a read-back %s\n", label,
+                bench.writer_busy ? "busy" : "idle", bench.reader_busy ? "busy" : "idle",
+                bench.readback_busy ? "running" : "idle");
+
+    bench.memtest_tests = TESTS_ALL;
+    bench.memtest_base = SHORT_BASE;
+    bench.memtest_count = SHORT_COUNT;
+    bench.commands.clear();
+    bench.log_commands = true;
+    bench.mode = MODE_MEMTEST;
+    while (top->mode != MODE_MEMTEST) bench.step();
+    o.entry = bench.cycle();
+    bench.start_memtest();
+
+    const uint64_t end = bench.cycle() + limit;
+    while (bench.cycle() < end) {
+        const uint32_t status = top->mt_status;
+        const bool busy = bench.writer_busy || bench.reader_busy || bench.readback_busy;
+        if (bench.cycle() == o.entry + 20) {
+            o.first_start_kept = status & MT_RUNNING;
+            bench.start_memtest();
+        }
+        if (status & MT_WAITING) o.waiting_seen = true;
+        if (busy && (status & MT_READY)) o.ready_early = true;
+        if (busy && (status & MT_RUNNING)) o.running_in_wait = true;
+        if (!busy && (status & MT_READY)) {
+            o.ended = true;
+            break;
+        }
+        bench.step();
+    }
+    o.ready_at = bench.cycle();
+    o.last_end = std::max({bench.writer_end, bench.reader_end, bench.readback_end, o.entry});
+
+    // Start the run again if the engine dropped the starts of the wait
+    bool running = false;
+    for (int n = 0; n < 8 && !running; ++n) {
+        running = top->mt_status & MT_RUNNING;
+        bench.step();
+    }
+    if (!running) o.restarted = true;
+    if (!running) {
+        o.run = run_memtest(bench, TESTS_ALL, SHORT_BASE, SHORT_COUNT);
+    } else {
+        const uint64_t stop = bench.cycle() + 4000000;
+        while (bench.cycle() < stop && (top->mt_status & MT_RUNNING)) bench.step();
+        o.run.finished = !(top->mt_status & MT_RUNNING);
+        o.run.status = top->mt_status;
+        o.run.errors = top->mt_errors;
+    }
+    bench.log_commands = false;
+
+    for (const PinCommand& c : bench.commands) {
+        const uint32_t slot = c.address / bfm::SLOT_WORDS;
+        if (c.command == 0b000 && o.first_mode_set == ~0ull) o.first_mode_set = c.cycle;
+        if (c.cycle >= o.last_end) continue;
+        if (c.command == 0b100 && !write_slots.count(slot)) ++o.stray_writes;
+        if (c.command == 0b101 && !read_slots.count(slot)) ++o.stray_reads;
+    }
+    std::printf("%s: entry at cycle %llu, last end %llu, ready %llu, first mode register set %llu, %s\n", label,
+                (unsigned long long)o.entry, (unsigned long long)o.last_end, (unsigned long long)o.ready_at,
+                (unsigned long long)o.first_mode_set,
+                o.restarted         ? "the starts of the wait were dropped and the run started once ready"
+                : o.first_start_kept ? "the first start was kept"
+                                     : "the start in the cycle after the mode was dropped, the one 20 cycles later kept");
+    return o;
+}
+
+void expect_entry(const EntryOutcome& o, const std::string& label) {
+    check(o.ended && o.waiting_seen && !o.ready_early,
+          label + ": MEMTEST_STATUS waits until the last client has ended");
+    check(o.ready_at - o.last_end <= 2, label + ": ready one cycle after STORE_STATUS shows the last end (" +
+                                            std::to_string(o.ready_at - o.last_end) + " cycles after the end pulse)");
+    check(!o.restarted, label + ": a start given while the entry waits runs once the waits are over");
+    check(o.stray_writes == 0 && o.stray_reads == 0 && o.first_mode_set >= o.last_end,
+          label + ": no engine command before the last end (" + std::to_string(o.stray_writes) + " writes, " +
+              std::to_string(o.stray_reads) + " reads outside the clients' slots)");
+    check(o.run.finished && (o.run.status & MT_PASS) && o.run.errors == 0, label + ": the run then passes");
+}
+
+// Leave the memory test mode for continuous mode. The mode register must be
+// loaded before any transfer of the frame store taken after the change, so
+// only the commands of a transfer taken before it, at most 96 cycles, may come
+// ahead of it. The next frame granted must arrive whole with the restart bit,
+// after the one under read, if any.
+void leave_to_continuous(Bench& bench, const std::string& label) {
+    auto* top = bench.top();
+    bench.commands.clear();
+    bench.log_commands = true;
+    const size_t delivered = bench.delivered.size() + (bench.reader_busy ? 1 : 0);
+    const uint64_t errors = bench.errors;
+    bench.mode = 1;
+    while (top->mode != 1) bench.step();
+    const uint64_t left = bench.cycle();
+    const bool arrived = wait_delivered(bench, delivered + 1);
+    bench.log_commands = false;
+    uint64_t mode_set = ~0ull, first_transfer = ~0ull;
+    for (const PinCommand& c : bench.commands) {
+        if (c.command == 0b000 && mode_set == ~0ull) mode_set = c.cycle;
+        if ((c.command == 0b100 || c.command == 0b101) && c.cycle > left + 96 && first_transfer == ~0ull)
+            first_transfer = c.cycle;
+    }
+    check(mode_set < first_transfer,
+          label + ": the mode register is loaded before the first transfer taken after the mode is left");
+    check(arrived && bench.errors == errors && bench.delivered_restart[delivered],
+          label + ": the next frame is delivered whole and restarts the chain");
+}
+
+bool hold_lost(uint32_t status) { return ((status >> 24) & 0xF) == 0x8; }
+
+void memtest_entry_test(uint32_t seed) {
+    std::printf("memory test mode entered from continuous mode\n");
+    encoded_frames = true;
+    Bench bench(seed, "memtest-entry");
+    auto* top = bench.top();
+    auto* root = top->rootp;
+    bench.mode = 1;
+    bench.word_chance = 0.45;
+    bench.gap_min = 200;
+    bench.gap_max = 400;
+    bench.ready_chance = 0.3;
+    bench.check_hold_status = false;
+    power_up(bench, "memtest-entry");
+    check(wait_delivered(bench, 2), "frames delivered in continuous mode");
+
+    // Hold a frame and read it back, and enter in mid read-back
+    write_hold(bench, 1);
+    check(wait_held(bench, 1), "a frame held before the entry");
+    const uint32_t words = 240 / 3 * 240;
+    ReadbackRequest held = request(0x21, bench.holds.out_slot(), 0, words);
+    held.held_frame = bench.holds.held_id;
+    const size_t answered = bench.answered.size();
+    bench.send_readback(held);
+    uint64_t limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit && !(bench.readback_busy && !bench.answers.empty() && bench.answers.front().words > 2000))
+        bench.step();
+    EntryOutcome readback = enter_while_busy(bench, "held read-back");
+    check(readback.readback, "held read-back: the entry comes during the read-back");
+    expect_entry(readback, "held read-back");
+    check(bench.answered.size() == answered + 1 && bench.answered.back().words == words &&
+              bench.answered.back().bad_words == 0 && !bench.answered.back().cut,
+          "held read-back: the read-back of the held frame ends whole");
+    check(hold_lost(top->hold_status), "held read-back: HOLD_STATUS shows the hold lost (" +
+                                           status_text(top->hold_status) + ")");
+    leave_to_continuous(bench, "held read-back");
+
+    // Mid-write, with the reader idle
+    limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit && !(bench.writer_busy && !bench.reader_busy && bench.source_left() > 4000))
+        bench.step();
+    size_t delivered = bench.delivered.size();
+    EntryOutcome write = enter_while_busy(bench, "mid-write");
+    check(write.writer, "mid-write: the entry comes with the writer in a frame");
+    expect_entry(write, "mid-write");
+    check(hold_lost(top->hold_status), "mid-write: HOLD_STATUS shows the hold lost (" +
+                                           status_text(top->hold_status) + ")");
+    check(bench.delivered.size() == delivered, "mid-write: no frame delivered in the memory test mode");
+    leave_to_continuous(bench, "mid-write");
+
+    // Mid-read, with the writer idle
+    limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit &&
+           !(bench.reader_busy && !bench.writer_busy && bench.reading_frame() &&
+             root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left > 100))
+        bench.step();
+    delivered = bench.delivered.size();
+    const uint64_t errors = bench.errors;
+    EntryOutcome read = enter_while_busy(bench, "mid-read");
+    check(read.reader, "mid-read: the entry comes with the reader in a frame");
+    expect_entry(read, "mid-read");
+    check(bench.delivered.size() == delivered + 1 && bench.errors == errors,
+          "mid-read: the frame in progress is delivered whole, and no other");
+    leave_to_continuous(bench, "mid-read");
+
+    // A marked grant in flight, ended after the entry
+    write_hold(bench, 2);
+    limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit &&
+           !(bench.holds.in_flight && bench.reading_frame() &&
+             root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left > 100))
+        bench.step();
+    const bool in_flight = bench.holds.in_flight;
+    delivered = bench.delivered.size();
+    EntryOutcome marked = enter_while_busy(bench, "marked grant");
+    check(in_flight, "marked grant: the entry comes with a marked grant in flight");
+    expect_entry(marked, "marked grant");
+    const uint32_t hold_status = top->hold_status;
+    check(bench.delivered.size() == delivered + 1 && bench.delivered_hold.back() == 2,
+          "marked grant: the marked frame is delivered whole with its mark");
+    check(hold_lost(hold_status) && ((hold_status >> 21) & 3) == 2,
+          "marked grant: the marked read that ends after entry releases its slot, HOLD_STATUS lost (" +
+              status_text(hold_status) + ")");
+    leave_to_continuous(bench, "marked grant");
+    check(marked_since(bench, delivered + 1) == 0, "marked grant: no frame marked after the mode is left");
+
+    // Leave the mode while a started run waits for the reader
+    limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit &&
+           !(bench.reader_busy && bench.reading_frame() && root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left > 100))
+        bench.step();
+    bench.commands.clear();
+    bench.log_commands = true;
+    bench.mode = MODE_MEMTEST;
+    bench.run(20);
+    bench.start_memtest();
+    bench.run(200);
+    const bool waiting = (top->mt_status & (MT_WAITING | MT_RUNNING)) == (MT_WAITING | MT_RUNNING) && bench.reader_busy;
+    bench.log_commands = false;
+    bool engine_quiet = true;
+    for (const PinCommand& c : bench.commands) engine_quiet &= c.command != 0b000 && c.command != 0b100;
+    leave_to_continuous(bench, "left while waiting");
+    check(waiting && engine_quiet && (top->mt_status & MT_ABORTED) && !(top->mt_status & (MT_DONE | MT_PASS)),
+          "left while waiting: a run that waits stops with aborted, and moved nothing on the bus");
+
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+    check(refresh_interval_violations(bench) == 0 && bench.model().longest_refresh_gap_ps() <= 7812500,
+          "refresh intervals hold through the entries");
+}
+
+void memtest_entry_replay_test(uint32_t seed) {
+    std::printf("memory test mode entered from clip replay with a read-back running\n");
+    encoded_frames = true;
+    Bench bench(seed, "memtest-replay");
+    auto* top = bench.top();
+    auto* root = top->rootp;
+    clip_settings(bench);
+    bench.ready_chance = 0.5;
+    power_up(bench, "memtest-replay");
+    const int attempt = record_clip(bench, 4000000);
+    check(attempt > 0, "a clip recorded");
+    bench.max_frames = bench.frames.size() + 2;
+
+    // Replay without end, and read slot 4 back beside it
+    bench.mode = 3;
+    bench.replay_count = 0;
+    bench.run(1000);
+    const uint32_t words = 240 / 3 * 240;
+    bench.send_readback(request(0x31, 4, 0, words));
+    uint64_t limit = bench.cycle() + 3000000;
+    while (bench.cycle() < limit &&
+           !(bench.readback_busy && !bench.answers.empty() && bench.answers.front().words > 2000 &&
+             bench.reader_busy && bench.reading_frame() &&
+             root->bvm_speed_bridge__DOT__u_reader__DOT__lines_left > 100))
+        bench.step();
+    const size_t answered = bench.answered.size();
+    const uint64_t errors = bench.errors;
+    EntryOutcome o = enter_while_busy(bench, "clip replay");
+    check(o.reader && o.readback, "clip replay: the entry comes with a replay frame and a read-back running");
+    expect_entry(o, "clip replay");
+    check(bench.answered.size() == answered + 1 && bench.answered.back().words == words &&
+              bench.answered.back().bad_words == 0 && !bench.answered.back().cut,
+          "clip replay: the read-back in progress ends whole");
+    check(bench.errors == errors, "clip replay: the frame being replayed is delivered whole");
+    check(!status_complete(top->store_status), "clip replay: the clip is no longer valid");
+
+    // Leave for clip replay, which now has nothing to play
+    const size_t delivered = bench.delivered.size();
+    bench.mode = 3;
+    bench.run(300000);
+    check(bench.delivered.size() == delivered, "clip replay: nothing is replayed after the mode is left");
+    uint32_t tag = 0x40;
+    expect_answer(read_back(bench, request(tag++, 0, 0, 16)), STATUS_NO_CLIP, -1,
+                  "clip replay: a read-back of the lost clip is refused");
+    check(bench.model().violations() == 0,
+          "no SDRAM timing violations (" + std::to_string(bench.model().violations()) + ")");
+}
+
+// Pin clock steps
+
+// Longest handshake times seen, in cycles from the change of pin_step_req
+uint64_t step_entry_longest = 0;
+uint64_t step_exit_longest = 0;
+
+// Step the pin clock once through the handshake of the phase stepper
+bool pin_step(Bench& bench, const std::function<void()>& while_stepped = nullptr, uint64_t limit = 20000) {
+    auto* top = bench.top();
+    bench.step_request = true;
+    uint64_t start = bench.cycle();
+    uint64_t end = start + limit;
+    while (bench.cycle() < end && !top->pin_step_ack) bench.step();
+    step_entry_longest = std::max(step_entry_longest, bench.cycle() - start);
+    const bool acknowledged = top->pin_step_ack;
+    const bool in_self_refresh = bench.model().in_self_refresh();
+    if (acknowledged) bench.model().clock_step();
+    if (while_stepped) while_stepped();
+    bench.run(4);
+    bench.step_request = false;
+    const uint64_t mode_sets = bench.model().mode_sets();
+    start = bench.cycle();
+    end = start + limit;
+    while (bench.cycle() < end && top->pin_step_ack) bench.step();
+    step_exit_longest = std::max(step_exit_longest, bench.cycle() - start);
+    const bool released = !top->pin_step_ack && !bench.model().in_self_refresh();
+    const bool reloaded = bench.model().mode_sets() > mode_sets && bench.model().cas_latency() == 3;
+    if (!acknowledged || !in_self_refresh || !released || !reloaded)
+        std::printf("  pin step: ack %d, self-refresh at ack %d, released %d, mode register loaded again %d\n",
+                    acknowledged, in_self_refresh, released, reloaded);
+    return acknowledged && in_self_refresh && released && reloaded;
+}
+
+// Centre of the widest circular run of passing steps, or -1
+int widest_centre(const std::vector<bool>& pass) {
+    const int n = static_cast<int>(pass.size());
+    int best = 0, centre = -1;
+    for (int from = 0; from < n; ++from) {
+        if (!pass[from] || (pass[(from + n - 1) % n] && std::count(pass.begin(), pass.end(), true) < n)) continue;
+        int length = 0;
+        while (length < n && pass[(from + length) % n]) ++length;
+        if (length > best) best = length, centre = (from + (length - 1) / 2) % n;
+    }
+    return centre;
+}
+
+struct SweepResult {
+    std::vector<bool> pass;
+    int centre = -1;
+    bool steps_right = true;
+    bool stray_repaired_at_exit = false;
+};
+
+// Sweep the pin clock over a few steps, of which pass_from to pass_to lie in
+// the read window. A stray CL 2 mode register set is taken in self-refresh at
+// one failing step and again before its run, and after the exit of one
+// passing step.
+SweepResult sweep(Bench& bench, int steps, int pass_from, int pass_to, int stray_failing, int stray_passing) {
+    SweepResult s;
+    std::string table;
+    for (int k = 0; k < steps; ++k) {
+        const bool stray_here = k == stray_failing;
+        s.steps_right &= pin_step(bench, [&] {
+            if (stray_here) bench.model().take_stray_mode_register(0x023);
+        });
+        if (stray_here) s.stray_repaired_at_exit = bench.model().cas_latency() == 3;
+        if (stray_here || k == stray_passing) bench.model().take_stray_mode_register(0x023);
+        bench.model().capture_fails = k < pass_from || k > pass_to;
+        const MemtestResult r = run_memtest(bench, TEST_DQ | TEST_ADDRESS | TEST_RANDOM, SHORT_BASE, 1024);
+        bench.model().capture_fails = false;
+        s.pass.push_back(r.pass());
+        table += r.pass() ? '+' : '-';
+        if (!r.finished) {
+            std::printf("sweep: stopped at step %d, whose run did not end\n", k);
+            s.steps_right = false;
+            break;
+        }
+    }
+    s.centre = widest_centre(s.pass);
+    std::printf("sweep: %s, centre %d\n", table.c_str(), s.centre);
+    return s;
+}
+
+void pin_step_test(uint32_t seed) {
+    std::printf("pin clock steps in self-refresh\n");
+    encoded_frames = true;
+    Bench bench(seed, "pin-step");
+    auto* top = bench.top();
+    clip_settings(bench);
+    bench.ready_chance = 1.0;
+    power_up(bench, "pin-step");
+    const int attempt = record_clip(bench, 4000000);
+    check(attempt > 0, "a clip recorded");
+
+    // Step in idle, once for 20 us, and replay the clip
+    bench.mode = 0;
+    bench.max_frames = bench.frames.size();
+    bench.run(200000);
+    bool steps = true;
+    for (int k = 0; k < 4; ++k) steps &= pin_step(bench);
+    steps &= pin_step(bench, [&] { bench.run(2667); });
+    check(steps, "five steps in idle, each in self-refresh with the mode register loaded again at its exit");
+    std::printf("pin-step: pin_step_ack rose %llu cycles after the request and fell %llu cycles after its end\n",
+                (unsigned long long)step_entry_longest, (unsigned long long)step_exit_longest);
+    check(step_entry_longest <= 100 && step_exit_longest <= 43,
+          "the handshake takes at most 99 cycles to enter and 42 to leave, each after the synchronizer");
+    check(bench.model().self_refreshes() == 5, "one self-refresh for each step (" +
+                                                   std::to_string(bench.model().self_refreshes()) + ")");
+    const auto& kinds = bench.model().violation_kinds();
+    const uint64_t before = bench.model().violations();
+    bench.model().clock_step();
+    const auto planted = kinds.find("clock step");
+    check(bench.model().violations() == before + 1 && planted != kinds.end() && planted->second == 1,
+          "a step outside self-refresh is seen to fail");
+
+    const size_t delivered = bench.delivered.size();
+    const uint64_t errors = bench.errors;
+    bench.mode = 3;
+    bench.replay_count = 1;
+    wait_delivered(bench, delivered + 20, 3000000);
+    bool in_order = bench.delivered.size() >= delivered + 20;
+    for (size_t k = 0; in_order && k < 20; ++k) in_order = bench.delivered_slot[delivered + k] == k;
+    check(in_order && bench.errors == errors, "the clip replays whole after the steps, slots 0 to 19 in order");
+
+    // A reset of the SDRAM domain in self-refresh
+    bench.mode = MODE_MEMTEST;
+    bench.run(100000);
+    bench.step_request = true;
+    uint64_t limit = bench.cycle() + 20000;
+    while (bench.cycle() < limit && !top->pin_step_ack) bench.step();
+    const bool entered = bench.model().in_self_refresh();
+    bench.reset(true);
+    if (entered) bench.model().clock_step();
+    bench.run(30);
+    bench.step_request = false;
+    bench.run(10);
+    bench.reset(false);
+    wait_for_init(bench, "pin-step");
+    check(entered && top->init_done && !top->pin_step_ack, "an SDRAM-domain reset in self-refresh initializes again");
+    check(bench.model().violations() == before + 1, "the initialization from self-refresh is legal");
+
+    // A request still high when the initialization ends is answered then
+    bench.step_request = true;
+    limit = bench.cycle() + 20000;
+    while (bench.cycle() < limit && !top->pin_step_ack) bench.step();
+    bench.reset(true);
+    bench.run(30);
+    bench.reset(false);
+    limit = bench.cycle() + 40000;
+    while (bench.cycle() < limit && !top->pin_step_ack) bench.step();
+    const bool answered = top->pin_step_ack && top->init_done && bench.model().in_self_refresh();
+    if (answered) bench.model().clock_step();
+    bench.run(4);
+    bench.step_request = false;
+    limit = bench.cycle() + 2000;
+    while (bench.cycle() < limit && top->pin_step_ack) bench.step();
+    check(answered && !top->pin_step_ack && bench.model().violations() == before + 1,
+          "a request held across an SDRAM-domain reset is answered after the initialization, in self-refresh");
+    check(enter_memtest(bench), "memory test mode ready after the reset");
+
+    // Sweep without and with a stray mode register
+    SweepResult clean = sweep(bench, 12, 3, 8, -1, -1);
+    SweepResult stray = sweep(bench, 12, 3, 8, 1, 6);
+    std::vector<bool> window(12, false);
+    for (int k = 3; k <= 8; ++k) window[k] = true;
+    check(clean.steps_right && stray.steps_right, "every sweep step runs in self-refresh");
+    check(clean.pass == window, "the clean sweep passes exactly the steps in the read window");
+    check(stray.stray_repaired_at_exit, "a stray mode register taken in self-refresh is set right at the exit");
+    check(stray.pass == window, "with a stray CL 2 mode register the later passing steps still pass");
+    check(stray.centre == clean.centre && clean.centre == 5,
+          "the chosen step equals that of the clean sweep (" + std::to_string(stray.centre) + ")");
+    check(bench.model().stray_mode_sets() == 3, "three stray mode register sets taken");
+    check(bench.model().violations() == before + 1,
+          "no SDRAM timing violation but the planted step (" + std::to_string(bench.model().violations()) + ")");
+    check(refresh_interval_violations(bench) == 0 && bench.model().longest_refresh_gap_ps() <= 7812500,
+          "refresh intervals hold with self-refresh counted as refreshing (longest gap " +
+              std::to_string(bench.model().longest_refresh_gap_ps() / 1000) + " ns)");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2873,6 +3817,10 @@ int main(int argc, char** argv) {
     bool readback_bandwidth = false;
     bool hold = false;
     bool hold_bandwidth = false;
+    bool memtest = false;
+    bool memtest_entry = false;
+    bool pin_steps = false;
+    bool full_array = false;
     int frames = 3;
     uint32_t seed = 7;
     uint32_t width = 240, height = 240;
@@ -2890,6 +3838,10 @@ int main(int argc, char** argv) {
         if (!std::strcmp(argv[i], "--hold")) hold = true;
         if (!std::strcmp(argv[i], "--hold-only")) hold = true, continuous = false;
         if (!std::strcmp(argv[i], "--hold-bandwidth")) hold_bandwidth = true, continuous = false;
+        if (!std::strcmp(argv[i], "--memtest")) memtest = true, continuous = false;
+        if (!std::strcmp(argv[i], "--memtest-entry")) memtest_entry = true, continuous = false;
+        if (!std::strcmp(argv[i], "--pin-steps")) pin_steps = true, continuous = false;
+        if (!std::strcmp(argv[i], "--full-array")) full_array = true, continuous = false;
     }
 
     if (continuous) continuous_test(seed, width, height);
@@ -2905,6 +3857,13 @@ int main(int argc, char** argv) {
         restart_with_holds_test(seed);
     }
     if (hold_bandwidth) hold_bandwidth_test(frames);
+    if (memtest) memtest_faults_test(seed);
+    if (memtest_entry) {
+        memtest_entry_test(seed);
+        memtest_entry_replay_test(seed);
+    }
+    if (pin_steps) pin_step_test(seed);
+    if (full_array) memtest_full_array_test(seed);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -9,7 +9,13 @@ constexpr int kClipSlots = 20;
 constexpr int kRingBase = 20;
 constexpr int kRingSlots = 4;
 
-enum Mode { kIdle = 0, kContinuous = 1, kRecord = 2, kReplay = 3 };
+enum Mode { kIdle = 0, kContinuous = 1, kRecord = 2, kReplay = 3, kMemtest = 4 };
+
+// STORE_STATUS shows the memory test as mode 0 with this next-slot code
+constexpr int kMemtestCode = 31;
+
+// MODE[2] selects the memory test
+inline int mode_of(int mode) { return (mode & 4) ? kMemtest : mode & 3; }
 
 struct Inputs {
     bool rst = false;
@@ -241,12 +247,21 @@ public:
 
         // Apply a new mode, taken one cycle after it arrives
         const int mode = mode_input_;
-        mode_input_ = in.mode;
+        mode_input_ = mode_of(in.mode);
+        bool drop = false;
         if (mode != mode_) {
             if (writer_busy_) writer_stale_ = true;
             held_stale = true;
             if (reader_busy_) reader_stale_ = true;
             if (mode_ == kRecord && recorded_ != kClipSlots) recorded_ = 0;
+
+            // Entering the memory test loses the clip and the held frame, and
+            // a marked read that ends after it releases its slot
+            if (mode == kMemtest) {
+                recorded_ = 0;
+                drop = true;
+                if (in_flight_) mark_release_ = true;
+            }
             mode_ = mode;
             replay_slot_ = 0;
             passes_ = 0;
@@ -266,6 +281,14 @@ public:
             // Start the attempt that waited, in the cycle after the read-back ended
             entry_waiting_ = false;
             attempt_ = next_attempt(attempt_);
+        }
+
+        // Drop the held frame once no read-back of it runs or is granted now
+        if ((drop || drop_waiting_) && held_) {
+            drop_waiting_ = was_hold_readback || hold_readback_granted;
+            if (!drop_waiting_) held_ = false;
+        } else {
+            drop_waiting_ = false;
         }
 
         // Close the writer's frame, the one held before this cycle's decision
@@ -313,7 +336,9 @@ public:
         if ((in.rd_done || in.rd_abort) && was_reading && was_in_flight) {
             // Judge the end of a marked grant against the level of this cycle
             const bool equal = level_valid_ && level_ == flight_number_;
-            if (equal && in.rd_abort) {
+            if (equal && mark_release_) {
+                // Released by an entry into the memory test: neither held nor armed again
+            } else if (equal && in.rd_abort) {
                 armed_ = true;
             } else if (equal) {
                 held_ = true;
@@ -327,6 +352,7 @@ public:
                 armed_ = level_ != 0;
             }
             in_flight_ = false;
+            mark_release_ = false;
         }
         if (in.rd_abort && was_reading) {
             reader_busy_ = false;
@@ -389,11 +415,13 @@ private:
 
     uint32_t status() const {
         const uint32_t shown = passes_ > 63 ? 63 : passes_;
-        return uint32_t(mode_) | uint32_t(recorded_ == kClipSlots) << 2
+        const bool memtest = mode_ == kMemtest;
+        const uint32_t next_slot = memtest ? kMemtestCode : replay_slot_;
+        return uint32_t(memtest ? kIdle : mode_) | uint32_t(recorded_ == kClipSlots) << 2
                | uint32_t(replay_done_) << 3 | uint32_t(writer_busy_) << 4
                | uint32_t(reader_busy_) << 5 | uint32_t(error_) << 6 | uint32_t(readback_busy_) << 7
                | uint32_t(attempt_) << 8 | uint32_t(recorded_) << 16
-               | uint32_t(replay_slot_) << 21 | shown << 26;
+               | next_slot << 21 | shown << 26;
     }
 
     int mode_input_ = kIdle;
@@ -443,6 +471,8 @@ private:
     int held_frame_ = 0;
     int out_slot_ = kRingSlots - 1;
     bool hold_readback_ = false;
+    bool drop_waiting_ = false;
+    bool mark_release_ = false;
     Outputs out_;
 };
 

@@ -195,6 +195,9 @@ public:
     int ends_other_level() const { return ends_other_level_; }
     int ends_armed_again() const { return ends_armed_again_; }
     int resets_with_hold() const { return resets_with_hold_; }
+    int memtest_entries() const { return memtest_entries_; }
+    int memtest_busy_entries() const { return memtest_busy_entries_; }
+    int marked_released() const { return marked_released_; }
 
     // HOLD_STATUS fields
     int hold_frame() const { return out.hold_status & 0xFFFF; }
@@ -408,6 +411,9 @@ private:
             held_before_ = false;
             dropped_by_reset_ = true;
             was_lost_ = false;
+            memtest_drop_ = false;
+            flight_released_ = false;
+            memtest_loss_ = false;
             phase_ = 0;
             if (in.rst_board) {
                 left_.fill(true);
@@ -424,8 +430,17 @@ private:
 
         // Follow a mode change, which the manager applies one edge after it arrives
         const int mode = arriving_mode_;
-        arriving_mode_ = in.mode;
+        arriving_mode_ = mode_of(in.mode);
         if (mode != applied_mode_) {
+            // Entering the memory test loses the held frame and the marked grant in flight
+            if (mode == kMemtest) {
+                memtest_entries_++;
+                if (write_.slot >= 0 || read_.slot >= 0 || readback_slot_ >= 0 || hold_readback_slot_ >= 0)
+                    memtest_busy_entries_++;
+                if (held_.slot >= 0) memtest_drop_ = true;
+                if (flight_.slot >= 0 || marked_now_) flight_released_ = true;
+                if (held_.slot >= 0 || flight_.slot >= 0 || marked_now_) memtest_loss_ = true;
+            }
             applied_mode_ = mode;
             if (write_.slot >= 0) write_.stale = true;
             phase_ = 0;
@@ -476,8 +491,10 @@ private:
                 const bool equal = level_seen_valid_ && level_seen_ == n;
                 if (in.hold_level != level_seen_ || level_seen_ != level_older_) ends_beside_level_++;
                 if (!equal) ends_other_level_++;
-                if (equal && in.rd_abort) ends_armed_again_++;
-                if (equal && !in.rd_abort) {
+                if (equal && in.rd_abort && !flight_released_) ends_armed_again_++;
+                if (equal && flight_released_) {
+                    marked_released_++;
+                } else if (equal && !in.rd_abort) {
                     check(held_.slot < 0, "at most one slot held", "slot " + std::to_string(held_.slot));
                     held_ = flight_;
                     out_index_ = flight_.slot - kRingBase;
@@ -490,6 +507,7 @@ private:
                     end_serve_ = level_seen_valid_;
                 }
                 flight_ = Hold{};
+                flight_released_ = false;
             }
         }
 
@@ -709,10 +727,12 @@ private:
         // Follow a release, which needs a new level and no read-back of the held slot
         const bool readback_blocks = hold_readback_busy_ || hold_readback_granted_;
         if (held_.slot >= 0 && !is_held && !hold_due_) {
-            check(level_before_valid_ && level_before_ != held_.number, "a held frame is released only for a new level");
+            check(memtest_drop_ || (level_before_valid_ && level_before_ != held_.number),
+                  "a held frame is released only for a new level or an entry into the memory test");
             check(!readback_blocks, "a release waits for the read-back of the held slot");
             releases_++;
             held_ = Hold{};
+            memtest_drop_ = false;
         }
         if (end_serve_)
             check(number == level_before_, "a marked grant that ends under another level serves the level at once",
@@ -748,10 +768,15 @@ private:
                           : int(is_armed) + int(is_flying) + int(is_held) + int(is_lost) + int(waiting && !is_armed && !is_flying && !is_held) == 1,
               "exactly one of armed, in flight, held, lost and waiting while a number is served");
 
-        // Show lost only after an SDRAM-domain reset dropped the number served
-        if (is_lost && !was_lost_) check(dropped_by_reset_, "lost shows only after an SDRAM-domain reset");
+        // Show lost only after an SDRAM-domain reset, or an entry into the
+        // memory test, dropped what the number served named
+        if (is_lost && !was_lost_)
+            check(dropped_by_reset_ || memtest_loss_,
+                  "lost shows only after an SDRAM-domain reset or an entry into the memory test");
         was_lost_ = is_lost;
         if (!is_lost) dropped_by_reset_ = false;
+        if (is_lost || number != served_before_) memtest_loss_ = false;
+        served_before_ = number;
         check(!(hs >> 23 & 1), "HOLD_STATUS bit 23 is 0");
         flight_before_ = flight_.slot >= 0;
         hold_readback_busy_ = hold_readback_slot_ >= 0;
@@ -868,6 +893,13 @@ private:
     bool marked_now_ = false;
     bool held_before_ = false;
     bool dropped_by_reset_ = false;
+    bool memtest_drop_ = false;
+    bool flight_released_ = false;
+    bool memtest_loss_ = false;
+    int served_before_ = 0;
+    int memtest_entries_ = 0;
+    int memtest_busy_entries_ = 0;
+    int marked_released_ = 0;
     bool end_serve_ = false;
     bool was_lost_ = false;
     int hold_readback_slot_ = -1;
@@ -894,7 +926,8 @@ private:
 // them alike.
 class Traffic {
 public:
-    Traffic(Bench& bench, uint32_t seed, bool holds) : bench_(bench), random_(seed), holds_(holds) {}
+    Traffic(Bench& bench, uint32_t seed, bool holds, bool memtest)
+        : bench_(bench), random_(seed), memtest_random_(seed + 1000), holds_(holds), memtest_(memtest) {}
 
     bool quiet = false;
 
@@ -909,7 +942,11 @@ public:
 
         // Drive the host and resets
         if (!quiet && chance(0, 0.004)) {
+            // Take the memory test in place of most changes to idle, from a
+            // stream of its own so that the other draws stay as they were
             in.mode = pick(1, 0, 3);
+            if (memtest_ && in.mode == kIdle && std::uniform_real_distribution<double>(0, 1)(memtest_random_) < 0.8)
+                in.mode = kMemtest;
             in.replay_count = pick(2, 0, 3);
         }
         if (!quiet && chance(3, 0.002)) set_level(pick(4, 0, 3));
@@ -1047,7 +1084,9 @@ private:
 
     Bench& bench_;
     std::mt19937 random_;
+    std::mt19937 memtest_random_;
     bool holds_;
+    bool memtest_;
     std::array<double, 30> roll_{};
     Writer writer_ = Writer::Idle;
     Reader reader_ = Reader::Idle;
@@ -1451,8 +1490,8 @@ void traffic_rounds(Bench& b, Traffic& traffic, bool holds) {
     }
 }
 
-void random_traffic(Bench& b, uint32_t seed) {
-    Traffic traffic(b, seed, true);
+void random_traffic(Bench& b, uint32_t seed, bool memtest) {
+    Traffic traffic(b, seed, true, memtest);
     traffic_rounds(b, traffic, true);
     std::printf("    seed %u: %llu cycles, %d frames stored, %d grants (%d restarted), %d clips completed, "
                 "%d read-backs granted, refused %d/%d/%d/%d with 5/6/7/8, %d entries into clip record waited\n",
@@ -1466,9 +1505,15 @@ void random_traffic(Bench& b, uint32_t seed) {
                 "in flight or held\n",
                 seed, b.marked_beside_level(), b.ends_beside_level(), b.ends_other_level(), b.ends_armed_again(),
                 b.resets_with_hold());
-    b.check(b.readback_grants() > 0 && b.refusals(5) > 0 && b.refusals(6) > 0 && b.refusals(7) > 0
-                && b.refusals(8) > 0 && b.entry_waits() > 0,
-            "random read-backs reach every decision and an entry that waits");
+    std::printf("    seed %u: %d entries into the memory test, %d of them with a client busy, "
+                "%d marked reads released by one\n",
+                seed, b.memtest_entries(), b.memtest_busy_entries(), b.marked_released());
+    if (memtest)
+        b.check(b.memtest_busy_entries() > 0, "random mode changes enter the memory test with a client busy");
+    else
+        b.check(b.readback_grants() > 0 && b.refusals(5) > 0 && b.refusals(6) > 0 && b.refusals(7) > 0
+                    && b.refusals(8) > 0 && b.entry_waits() > 0,
+                "random read-backs reach every decision and an entry that waits");
     b.check(b.holds() > 0 && b.releases() > 0 && b.hold_readbacks() > 0 && b.refusals(9) > 0
                 && b.marked_beside_level() > 0 && b.ends_beside_level() > 0 && b.ends_other_level() > 0
                 && b.ends_armed_again() > 0,
@@ -1477,7 +1522,7 @@ void random_traffic(Bench& b, uint32_t seed) {
 
     // Run the same stimulus with the level left at 0 and compare the grants one to one
     Bench plain;
-    Traffic twin(plain, seed, false);
+    Traffic twin(plain, seed, false, memtest);
     traffic_rounds(plain, twin, false);
     b.failures += plain.failures;
     b.check(plain.marked() == 0 && plain.holds() == 0, "nothing marked with the level left at 0");
@@ -3141,6 +3186,239 @@ void cex_hold_status_waiting_after_reset(Bench& b) {
     expect_settled(b, 0, "level delivered after a reset");
 }
 
+// Memory test mode. Each case states what the entry waits for and what it loses.
+
+int next_slot_shown(Bench& b) { return (b.out.status >> 21) & 0x1F; }
+
+void expect_memtest_status(Bench& b, const char* what) {
+    b.check(b.mode_in_force() == kIdle && next_slot_shown(b) == kMemtestCode, what,
+            "mode " + std::to_string(b.mode_in_force()) + ", next slot " + std::to_string(next_slot_shown(b)));
+}
+
+// The writer and the reader finish their frames after the entry, and
+// STORE_STATUS shows each until its end. Nothing is stored or granted meanwhile.
+void memtest_entry_waits_for_clients(Bench& b) {
+    b.set_mode(kContinuous);
+    store_ring(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_grant, "a ring frame under read");
+    start_ring(b);
+    b.set_mode(kMemtest);
+    b.run(2);
+    expect_memtest_status(b, "STORE_STATUS shows the memory test as idle with next slot 31");
+    b.check(b.out.status & 0x30, "the writer and the reader still hold their slots",
+            "status " + std::to_string(b.out.status));
+    b.end_frame(false);
+    b.check(!(b.out.status & 0x10) && (b.out.status & 0x20), "the writer's end clears bit 4 alone");
+    b.check(b.start_frame().wr_accept == false, "a frame start in the memory test mode is refused");
+    b.check(b.request(40).rd_slot < 0, "the reader is granted nothing while it holds its frame");
+    b.end_read(false);
+    b.check(!(b.out.status & 0x30), "the reader's end clears bit 5");
+    b.check(b.request(40).rd_slot < 0, "no frame granted in the memory test mode");
+    b.check(!b.out.frames_stored, "the frame written across the entry is not published");
+
+    // Leaving restarts the chain, and only frames stored after it are read
+    b.set_mode(kContinuous);
+    b.run(2);
+    b.check(b.request(20).rd_slot < 0, "the ring is empty after the mode is left");
+    Outputs stored = store_ring(b);
+    Outputs next = b.request();
+    b.check(next.rd_grant && next.rd_slot == stored.wr_slot && next.rd_restart,
+            "the first frame after leaving restarts the chain");
+    b.end_read(false);
+}
+
+// A complete clip is lost at the entry, and clip replay has nothing to play
+void memtest_entry_drops_clip(Bench& b) {
+    record_clip(b);
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    Outputs replay = read_frame(b);
+    b.check(replay.rd_grant && replay.rd_slot == 0, "the clip replays before the entry");
+    b.set_mode(kMemtest);
+    b.run(2);
+    b.check(!b.clip_complete() && b.status_recorded() == 0, "the entry empties the clip at once");
+    expect_refusal(b, b.readback(3), 6, "a read-back in the memory test mode: refused 6");
+    b.set_mode(kReplay, 0);
+    b.run(2);
+    b.check(b.request(40).rd_slot < 0, "clip replay after the memory test has nothing to play");
+    expect_refusal(b, b.readback(0), 6, "clip replay after the memory test: refused 6");
+}
+
+// A clip read-back running at the entry keeps bit 7 until its end, with the
+// clip already emptied
+void memtest_entry_during_clip_readback(Bench& b, bool abort) {
+    const int attempt = record_clip(b);
+    b.set_mode(kIdle);
+    b.run(2);
+    expect_readback_grant(b, b.readback(5), attempt, "a clip read-back granted before the entry");
+    b.set_mode(kMemtest);
+    b.run(20);
+    b.check(b.reading_back() && !b.clip_complete(), "bit 7 stays set while the read-back runs, the clip is emptied");
+    b.end_readback(abort);
+    b.check(!b.reading_back(), "bit 7 clears with the end of the read-back");
+    expect_refusal(b, b.readback(5), 6, "the next request: refused 6");
+    b.check(b.status_attempt() == attempt, "the memory test starts no attempt");
+}
+
+void memtest_entry_during_clip_readback_done(Bench& b) { memtest_entry_during_clip_readback(b, false); }
+void memtest_entry_during_clip_readback_abort(Bench& b) { memtest_entry_during_clip_readback(b, true); }
+
+// A marked read that ends after the entry releases its slot, whether it ends
+// whole or aborted, and HOLD_STATUS shows the hold as lost
+void memtest_marked_end_releases(Bench& b, bool abort) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 2;
+    b.run(3);
+    const int out = b.out_slot();
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_grant && grant.rd_hold == 2 && b.in_flight(), "a marked grant in flight", hold_text(b));
+    b.set_mode(kMemtest);
+    b.run(10);
+    b.check(b.in_flight(), "the marked grant stays in flight after the entry", hold_text(b));
+    b.end_read(abort);
+    b.run(2);
+    b.check(!b.held() && !b.armed() && !b.in_flight() && b.lost() && b.served() == 2 && b.out_slot() == out,
+            "the marked read ending after the entry releases its slot and shows lost", hold_text(b));
+    b.set_mode(kContinuous);
+    b.run(2);
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 0, "nothing is marked after the mode is left");
+    hold_number(b, 3);
+}
+
+void memtest_marked_done_releases(Bench& b) { memtest_marked_end_releases(b, false); }
+void memtest_marked_abort_releases(Bench& b) { memtest_marked_end_releases(b, true); }
+
+// A marked read that ends in the cycle that the entry is applied is released too
+void memtest_marked_end_in_entry_cycle(Bench& b) {
+    b.set_mode(kContinuous);
+    b.in.hold_level = 1;
+    b.run(3);
+    ring_frame_stored(b);
+    b.check(b.request().rd_hold == 1, "a marked grant");
+    b.run(5);
+    b.in.mode = kMemtest;
+    b.tick();
+    b.in.rd_done = true;
+    b.tick();
+    b.run(2);
+    b.check(!b.held() && b.lost() && b.served() == 1, "an end in the cycle of the entry releases the slot", hold_text(b));
+}
+
+// A held frame is lost at the entry, and its slot is refused 9
+void memtest_entry_drops_held(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 1);
+    b.set_mode(kMemtest);
+    b.run(2);
+    b.check(!b.held() && b.lost() && b.served() == 1 && b.out_slot() == slot,
+            "the held frame is lost at the entry, and its slot stays out as the spare", hold_text(b));
+    expect_refusal(b, b.readback(slot), 9, "the slot that was held: refused 9");
+    b.set_mode(kContinuous);
+    b.run(2);
+    expect_settled(b, 1, "the ring runs on after the memory test", false);
+}
+
+// A read-back of the held frame running at the entry ends whole first
+void memtest_held_drop_waits_for_readback(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 3);
+    expect_readback_grant(b, b.readback(slot), 0, "the held frame read back before the entry");
+    b.set_mode(kMemtest);
+    b.run(30);
+    b.check(b.held() && b.hold_reading_back(), "the held frame stays held while it is read back", hold_text(b));
+    b.end_readback(false);
+    b.check(b.held(), "still held in the cycle of the end", hold_text(b));
+    b.tick();
+    b.check(!b.held() && b.lost() && b.served() == 3, "dropped in the cycle after the end", hold_text(b));
+}
+
+// A read-back of the held frame granted in the cycle of the entry holds the drop back
+void memtest_readback_granted_in_entry_cycle(Bench& b) {
+    b.set_mode(kContinuous);
+    const int slot = hold_number(b, 2);
+    b.in.rb_req = true;
+    b.in.rb_slot = slot;
+    b.in.rb_slot_beyond = b.in.rb_range_beyond = false;
+    b.in.mode = kMemtest;
+    b.tick();
+    b.tick();
+    b.in.rb_req = false;
+    expect_readback_grant(b, b.out, 0, "the held frame granted for read-back in the cycle of the entry");
+    b.check(b.held() && b.hold_reading_back(), "the drop waits for the read-back granted with the entry", hold_text(b));
+    b.run(6);
+    b.end_readback(false);
+    b.tick();
+    b.check(!b.held() && b.lost(), "dropped in the cycle after the end", hold_text(b));
+}
+
+// A serve in the cycle of the entry comes first, and its number stays armed
+void memtest_serve_in_entry_cycle(Bench& b) {
+    b.set_mode(kContinuous);
+    hold_number(b, 1);
+    b.in.hold_level = 2;
+    b.in.mode = kMemtest;
+    b.tick();
+    b.run(3);
+    b.check(!b.held() && b.armed() && b.served() == 2 && !b.lost(),
+            "a serve in the cycle of the entry releases the held frame and stays armed", hold_text(b));
+    b.set_mode(kContinuous);
+    b.run(2);
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 2, "and marks the first ring grant after the mode is left");
+}
+
+// An armed number waits through the memory test as through idle, and marks
+// the first ring grant after it
+void memtest_armed_number_waits(Bench& b) {
+    b.set_mode(kIdle);
+    b.in.hold_level = 2;
+    b.run(3);
+    b.check(b.armed() && b.served() == 2, "a number armed in idle", hold_text(b));
+    b.set_mode(kMemtest);
+    b.run(20);
+    b.check(b.armed() && !b.lost(), "the armed number stays armed in the memory test mode", hold_text(b));
+    b.set_mode(kContinuous);
+    b.run(2);
+    ring_frame_stored(b);
+    Outputs grant = b.request();
+    b.check(grant.rd_hold == 2, "the first ring grant after the memory test is marked");
+    b.end_read(false);
+    b.check(b.held() && b.served() == 2, "and its frame is held", hold_text(b));
+}
+
+// A level written in the memory test mode is served and arms its number
+void memtest_level_served(Bench& b) {
+    b.set_mode(kContinuous);
+    hold_number(b, 1);
+    b.set_mode(kMemtest);
+    b.run(4);
+    b.in.hold_level = 3;
+    b.run(4);
+    b.check(b.armed() && b.served() == 3 && !b.lost(), "a level written in the memory test is served", hold_text(b));
+    b.set_mode(kContinuous);
+    b.run(2);
+    ring_frame_stored(b);
+    b.check(read_frame(b).rd_hold == 3, "it marks the first ring grant after the mode is left");
+    b.check(b.held() && b.served() == 3, "and holds its frame", hold_text(b));
+}
+
+// An SDRAM-domain reset in the memory test mode brings the mode back with no
+// client, and a new clip can be recorded after it
+void memtest_sdram_reset(Bench& b) {
+    b.set_mode(kMemtest);
+    b.run(4);
+    b.sdram_reset();
+    b.run(4);
+    expect_memtest_status(b, "the memory test mode is entered again after the reset");
+    b.check(!(b.out.status & 0xB0), "no client holds a slot after the reset");
+    const int before = b.status_attempt();
+    record_clip(b);
+    b.check(b.status_attempt() == before + 1, "clip record after the memory test starts the next attempt");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -3234,10 +3512,27 @@ int main(int argc, char** argv) {
         {"cex_hold_writer_takes_slot_23", cex_hold_writer_takes_slot_23},
         {"cex_hold_writer_avoids_reader", cex_hold_writer_avoids_reader},
         {"cex_hold_status_waiting_after_reset", cex_hold_status_waiting_after_reset},
+        {"memtest_entry_waits_for_clients", memtest_entry_waits_for_clients},
+        {"memtest_entry_drops_clip", memtest_entry_drops_clip},
+        {"memtest_entry_during_clip_readback_done", memtest_entry_during_clip_readback_done},
+        {"memtest_entry_during_clip_readback_abort", memtest_entry_during_clip_readback_abort},
+        {"memtest_marked_done_releases", memtest_marked_done_releases},
+        {"memtest_marked_abort_releases", memtest_marked_abort_releases},
+        {"memtest_marked_end_in_entry_cycle", memtest_marked_end_in_entry_cycle},
+        {"memtest_entry_drops_held", memtest_entry_drops_held},
+        {"memtest_held_drop_waits_for_readback", memtest_held_drop_waits_for_readback},
+        {"memtest_readback_granted_in_entry_cycle", memtest_readback_granted_in_entry_cycle},
+        {"memtest_serve_in_entry_cycle", memtest_serve_in_entry_cycle},
+        {"memtest_armed_number_waits", memtest_armed_number_waits},
+        {"memtest_level_served", memtest_level_served},
+        {"memtest_sdram_reset", memtest_sdram_reset},
     };
     for (int seed = 1; seed <= runs; seed++)
         tests.push_back({"random_traffic_seed" + std::to_string(seed),
-                         [seed](Bench& b) { random_traffic(b, seed); }});
+                         [seed](Bench& b) { random_traffic(b, seed, false); }});
+    for (int seed = runs + 1; seed <= runs + 2; seed++)
+        tests.push_back({"random_memtest_seed" + std::to_string(seed),
+                         [seed](Bench& b) { random_traffic(b, seed, true); }});
 
     int passed = 0;
     int failed = 0;

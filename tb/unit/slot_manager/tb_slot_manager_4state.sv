@@ -6,7 +6,7 @@ module tb_slot_manager_4state;
     logic        clk = 1'b0;
     logic        rst = 1'b1;
     logic        rst_board = 1'b1;
-    logic [1:0]  mode = 2'd0;
+    logic [2:0]  mode = 3'd0;
     logic [7:0]  replay_count = 8'd0;
     logic        wr_start = 1'b0;
     logic        wr_done = 1'b0;
@@ -72,7 +72,7 @@ module tb_slot_manager_4state;
         end
     end
 
-    // Drive a recording with replay, then continuous mode
+    // Drive a recording with replay, then continuous mode and the memory test
     initial begin
         $display("slot manager four-state run");
         repeat (3) @(negedge clk);
@@ -84,9 +84,9 @@ module tb_slot_manager_4state;
         repeat (2) @(negedge clk);
         hold_valid = 1'b1;
 
-        mode = 2'd2;
+        mode = 3'd2;
         replay_count = 8'd1;
-        for (int i = 0; i < 600; i++) begin
+        for (int i = 0; i < 700; i++) begin
             @(negedge clk);
             wr_start = (i % 8 == 0) && !writing;
             wr_done  = (i % 8 == 5) && writing;
@@ -106,7 +106,9 @@ module tb_slot_manager_4state;
             if (rd_done) reading = 1'b0;
             if (hold_status[26] === 1'b1 && !was_held) holds++;
             was_held = hold_status[26] === 1'b1;
-            if (i == 400) mode = 2'd1;
+            if (i == 400) mode = 3'd1;
+            if (i == 600) mode = 3'd4;
+            if (i == 640) mode = 3'd1;
         end
         @(negedge clk);
         wr_start = 1'b0;
