@@ -3232,7 +3232,7 @@ void memtest_faults_test(uint32_t seed) {
     const std::vector<FaultCase> cases = fault_cases();
     std::printf("memtest: %zu faults, one at a time, every test over %u words\n", cases.size(), SHORT_COUNT);
     int named = 0;
-    int walks_pass_masking_always = 0;
+    int walks_fail_masking_always = 0;
     uint64_t violating = 0;
     for (const FaultCase& c : cases) {
         bench->model().plant(c.fault);
@@ -3241,16 +3241,20 @@ void memtest_faults_test(uint32_t seed) {
         bench->model().clear_fault();
         std::string why;
         const bool ok = fault_named(c, r, why);
-        if (c.fault.lines == bfm::FaultLines::DQM && c.fault.kind == bfm::FaultKind::STUCK_HIGH && r.first_test() != 1)
-            ++walks_pass_masking_always;
+        // A masked read leaves its byte undriven, so a DQM line that masks
+        // always fails the DQ walks on all eight lines of its byte
+        if (c.fault.lines == bfm::FaultLines::DQM && c.fault.kind == bfm::FaultKind::STUCK_HIGH &&
+            r.first_test() == 1 && ((r.dq_lanes >> (8 * c.fault.line)) & 0xFFu) == 0xFFu &&
+            (r.dqm_lanes >> c.fault.line & 1u))
+            ++walks_fail_masking_always;
         named += ok;
         if (c.fault.lines != bfm::FaultLines::ADDRESS && bench->model().violations() != before) ++violating;
         check(ok, c.fault.name() + " found and named by " + why + " (" + r.text() + ")");
     }
     std::printf("memtest: %d of %zu faults named\n", named, cases.size());
-    check(walks_pass_masking_always == 4,
-          "a DQM line that masks always leaves the DQ walks passing on its byte (" +
-              std::to_string(walks_pass_masking_always) + " of 4 lanes)");
+    check(walks_fail_masking_always == 4,
+          "a DQM line that masks always fails the DQ walks on its whole byte and names its DQM lane (" +
+              std::to_string(walks_fail_masking_always) + " of 4 lanes)");
     check(violating == 0, "no SDRAM timing violations with a data or mask fault (" + std::to_string(violating) +
                               " runs violated)");
 
