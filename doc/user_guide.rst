@@ -14,11 +14,17 @@ Host tool
 
 ``bvm_host`` is a Python 3 package in ``host/`` that uses the standard library
 only. You run it from that folder (or put the folder on ``PYTHONPATH``) with no
-installation step. It speaks the Host protocol: it encodes commands, checks every
-response against the command that caused it, reads the result stream with its
-sequence check, decodes records, loads and reads back contrast tables, reads
-the trace buffer, reads recorded clips back, runs the clip sign-off and runs a
-continuous session with held frames.
+installation step. It speaks version 2 of the Host protocol: it encodes commands
+with their check words, checks every response against the command that caused it,
+resends a register command whose response was lost, reads and acknowledges the
+result stream with its sequence check, decodes records, loads and reads back
+contrast tables, reads the trace buffer, reads recorded clips back, runs the clip
+sign-off and runs continuous sessions with held frames for as long as you let them.
+
+Each run of the tool opens the link afresh. It reads PROTOCOL_VERSION (0x803C) with
+REG_READ_REPEAT and refuses a device whose version is not 2, so a bitstream of
+release 2.2 or older is refused with a one-line message, and then reads FPGA_ID
+(Host protocol, Opening the link). Its first tag is drawn at random.
 
 The FT600 vendor driver is not available on this machine, so the tool has no
 working FT600 transport. It talks through two files or named pipes instead, one for
@@ -26,7 +32,8 @@ words to the FPGA (``--write``) and one for words from it (``--read``), with the
 byte of each 16-bit word first. A relay program on a machine with the driver, or a
 simulation, sits at the other end. ``--ft600`` exists only to say that the driver
 is missing. ``--timeout`` sets how long the tool waits for each response (default
-1 s).
+1 s), and ``--attempts`` how many times it sends a register command, or probes the
+link in a resync, before it gives up (default 10).
 
 The examples below set the link once:
 
@@ -46,12 +53,12 @@ Command                                                                     Does
 ``contrast [--scale S] [--step K] [--file F] [--no-commit] [--any-order]``  loads contrast tables into the shadow bank and arms the commit
 ``contrast-read [--scale S] [--step K] [--output F]``                       reads shadow contrast tables back in the table file format
 ``trace ADDRESS SAMPLES``                                                   reads 72-bit trace samples from a data port, three words each
-``resync [--attempts N]``                                                   after a link loss or a board reset, brings the host back in step with the bridge
+``resync [--attempts N]``                                                   after a link loss or a board reset, opens the link afresh
 ``decode FILE``                                                             decodes a file of 32-bit record words without a device
 ``clip-read SLOT OFFSET COUNT [--output F] [--retries N]``                  reads words of a recorded clip slot back with CLIP_READ
 ``input-crc``                                                               reads the input CRC table of the 20 clip slots
-``signoff FOLDER [--passes N] [--wait S] [--model M] [--no-commit] ...``    records a clip and compares the replay's records with the model
-``session FOLDER [--seconds S] [--frames N] [--holds N] ...``                runs continuous mode, holds frames at an interval and compares their records with the model
+``signoff FOLDER [--passes N] [--calibration F] [--model M] ...``           records a clip and compares the replay's records with the model
+``session FOLDER [--duration S] [--hold-every N] ...``                      runs continuous mode for a time or until stopped, holds frames and compares their records with the model
 ``replay FOLDER [SLOT] [--pass P] [--model-only]``                          scores one frame of a sign-off folder, or a kept held frame, again without a device
 ==========================================================================  ====================================================================
 
@@ -107,6 +114,121 @@ size within the Specification's frame formats, write VIDEO_FORMAT as the Video
 capture document describes, write the block's FORMAT with the same value, write 1
 to COMMIT, and let a frame pass so that the block takes it.
 
+Board bring-up: memory test and calibration
+-------------------------------------------
+
+Every I/O timing budget of the prototype rests on assumed figures for the video
+receiver, the SDRAM and the FT600 (I/O timing). On a new board you therefore test
+the SDRAM and find the capture and SDRAM clock phases from the host before you
+score anything. Both clocks can be stepped at run time, one VCO phase a step:
+``clk_video`` in 32 steps of about 210 ps over its period and ``clk_sdram_pin`` in
+48 steps of about 156 ps (Clock and reset plan, Run-time clock phases). Offsets are
+counted from the build-time phases, so offset 0 is the image as built.
+
+Memory test
+~~~~~~~~~~~
+
+``memtest`` puts the frame store in the memory test mode, runs the engine and
+prints its report. Entering the mode loses a recorded clip and any held frame, and
+the engine starts only after the frame store has ended its transfers.
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK memtest --tests all --base 0 --count 16777216
+   memtest: pass, tests 0xf, range 0x000000 + 16777216 words, 0 errors, 0.7 s
+
+=====================  ======================================================================
+Option                 Does
+=====================  ======================================================================
+``--tests LIST``       any of ``dq``, ``address``, ``dqm``, ``random``, comma separated, or ``all`` (the default)
+``--base N``           first word address of the pseudo-random range (default 0)
+``--count N``          words of the pseudo-random range, at most 16,777,216 (default the whole array)
+``--seed N``           seed of the pseudo-random sequence
+``--keep-mode``        stay in the memory test mode afterwards
+=====================  ======================================================================
+
+The DQ walks write a walking one and a walking zero over the 32 DQ lines in each
+bank, the address walk sets one address bit at a time over an inverted background,
+the DQM test writes each byte lane alone, and the random test fills the range from
+the seed, checks it, and repeats with the complement. On a failure the report names
+the failing DQ lanes, the address bits that the address walk found failing
+(``BA0``, ``A3 (row)`` and so on) and the DQM lanes, with the first failing address,
+the data expected and the data read. The word address is {bank, row, column}, so
+bits 23:22 are the bank, 21:9 the row and 8:0 the column. A line stuck at 0 or 1
+shows one lane, two shorted lines show both, and a single bad cell shows as one
+error in the random test only. A failing DQ line also fails the DQM test of its
+byte, so the tool names a DQM lane alone only when the DQ walks pass on its byte.
+A DQM line stuck high blanks its whole byte, which the tool reports as a whole
+byte failing, that DQM line or all eight DQ lines of the byte. The tool exits with status 1 on a failing run.
+
+Calibration
+~~~~~~~~~~~
+
+``calibrate`` finds both phases and writes a calibration file. Connect the video
+source first, because the capture phase is judged on the running feed.
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK calibrate --output board7.json
+   calibrate: memory test mode
+   calibrate: clk_sdram_pin step  0 fail errors 32 DQ 0xffffffff
+   ...
+   calibrate: clk_sdram_pin window 11 steps from 15, chosen step 20
+   calibrate: memtest: pass, tests 0x8, range 0x000000 + 16777216 words, 0 errors, 0.7 s
+   calibrate: clk_video step  0 pass luma errors 0 chroma errors 0 codes 4500
+   ...
+   calibrate: clk_video window 14 steps from 25, chosen step 0
+   calibrate: pass, table written to board7.json
+
+The lines above are an illustration of the format. The SDRAM sweep runs in the
+memory test mode. At each of the 48 steps it runs the DQ walks, the address walk,
+the DQM test and a short random check of 4,096 words in every bank, and records
+pass with the failing lanes. It takes the widest run of passing steps, counted round
+the period, and chooses its centre. If that run is narrower than
+``--min-sdram-width`` steps (default 4) it restores the build-time phases and fails.
+It then tests the whole array at the chosen step (``--full-count`` sets a smaller
+range). The video sweep runs in idle mode. At each of the 32 steps it opens the code
+counters, waits for the timing codes of at least two frames (``--frames``), and
+passes the step when no timing code failed its protection bits on either channel,
+no line had the wrong length, and both channels saw the timing codes of those
+frames, within two of each other. A step at which capture finds too few codes
+fails after ``--code-wait`` seconds (default 1). It chooses the centre of the
+widest error-free run in the same way, with ``--min-video-width`` (default 4).
+Of two windows of one width the one that starts first after step 0 is taken. A
+full-array test that fails also fails the calibration and restores the
+build-time phases.
+
+The memory test engine precharges every bank and loads the SDRAM's mode register
+at the start of every run, so a step that corrupts a command and loads a wrong mode
+register does not spoil the steps after it.
+
+The calibration file is JSON with ``"format": "bvm-calibration"`` and
+``"version": 1``, ``"passed"``, ``"fpga_id"`` and ``"protocol"``. Its objects
+``"sdram"`` and ``"video"`` hold ``"table"`` (one entry a step with ``"step"``,
+``"pass"`` and the lanes or counts of that step), ``"start"`` and ``"width"`` of
+the widest window, ``"minimum"`` and ``"chosen"``, and ``"full_array"`` holds the
+report of the full-array test. Only a file whose calibration passed
+can be applied.
+
+Applying a calibration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phases survive a board reset but not a new configuration of the device. Apply
+the file after every configuration, or let ``session`` and ``signoff`` do it with
+``--calibration FILE`` before they start. You can also set a phase by hand in idle
+mode, for example ``write 0x8204 20``, and read the register until the target and
+the applied offset both read 20 with busy clear.
+
+What calibration settles and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweeps measure the width and position of the passing windows on your board,
+which replaces the assumed receiver and SDRAM figures of the I/O timing budgets
+at the temperature and supply of the bench. They do not measure the FT600
+interface, which has no run-time phase, and a window measured at one temperature
+can move at another, so re-run ``calibrate`` when the conditions change and keep
+the margins in mind: a window of only a few steps leaves little room.
+
 Continuous mode
 ---------------
 
@@ -133,7 +255,20 @@ a line with the number of records and sequence gaps. It stops after
 records have arrived. One read can bring several records, and all of them are
 printed, so ``--count 6`` can print more than six. ``--max-words`` is the word
 budget of each RESULT_READ (default 65,535), and the tool refuses a budget below
-1,033, because a smaller one could hold back the largest record for good.
+4,096, the least that the Host protocol allows for polling (Acknowledgement delay).
+
+The result FIFO keeps every record until a RESULT_READ acknowledges it, and every
+RESULT_READ acknowledges the last record that the tool received whole. A response
+that the link cuts therefore loses nothing, because the records after the cut come
+again in the next read. A record that comes twice is dropped by its sequence number
+and counted as a copy on the count line. Before it exits, ``results`` sends one more
+RESULT_READ with room for no record, which frees the records that it printed, so
+the next command does not receive them again. A sequence gap means that a core
+reset cut a record in the block. The tool takes a new board epoch from the e word
+of the responses as a board reset and starts its sequence check again (Host
+protocol, Acknowledged result stream). Because the e word has no check word of its
+own, the tool takes a new epoch only when two responses in a row carry it, and the
+first read of every run is sent twice for the same reason.
 
 The block writes records in format version 2 (RECORD_VERSION reads 2). A map
 record prints two grids in the block layout, first the block maximum of ``vis``
@@ -543,24 +678,28 @@ and leaves the mode as it is. ``results`` and ``decode`` print ``hold N`` on the
 first line of every record of a marked frame.
 
 At 1920 x 1080 a frame's records take 2,592 words of the result FIFO with their
-frame words, and the FIFO holds 4,096, so it fills in 1.6 frame times (80 ms).
-The block drops a record that does not fit. A whole held frame is 1,382,400 data
-words on the link, and the bridge serves one command at a time, so no RESULT_READ
-could pass while the tool takes them in. The tool therefore reads in requests of
-at most 65,536 SDRAM words and empties the FIFO between them. A smaller
-``--read-words`` only costs more commands.
+frame words. The FIFO holds 8,192 words, and a record stays in it until the
+RESULT_READ after the one that carried it, so the records must be read at least
+once every POLL interval (20 ms, Host protocol, Acknowledgement delay). The block
+drops a record that does not fit. A whole held frame is 1,382,400 data words on the
+link, and the bridge serves one command at a time, so no RESULT_READ could pass
+while the tool takes them in. The tool therefore reads in requests of at most
+65,536 SDRAM words and reads the result stream between them, and between register
+accesses whenever the POLL interval has passed. A smaller ``--read-words`` only
+costs more commands.
 
 =====================================  ========================================================================
 Option                                 Does
 =====================================  ========================================================================
-``--seconds S``                        stops after S seconds from the moment the generation is in force
+``--duration S``                       stops after S seconds from the moment the generation is in force (``--seconds`` is the same)
 ``--frames N``                         stops after N scored frames (frame records received)
-``--holds N``                          stops after N holds. Give at least one of the three limits
-``--interval-frames N``                requests a hold every N scored frames after the last request (default 100)
+``--holds N``                          stops after N holds. Without any of the three limits the session runs until it is stopped (`Long sessions`_)
+``--hold-every N``                     requests a hold every N scored frames after the last request (default 100, ``--interval-frames`` is the same)
 ``--interval-seconds S``               requests a hold every S seconds instead
 ``--hold-frames N``                    scored frames to wait at each step of a hold before it counts as not scored (default 6)
 ``--wait S``                           time limit of each of those waits and of the commit (default 60 s)
-``--poll S``                           time between status reads (default 0.05 s)
+``--poll S``                           time between status reads, at most the POLL interval in effect (default 0.01 s)
+``--calibration F``                    applies the calibration file F before the session starts (`Long sessions`_)
 ``--read-words N``                     SDRAM words a CLIP_READ request, 1 to 65,536 (default 65,536)
 ``--report S``                         time between progress lines, 0 for none (default 10 s)
 ``--model``, ``--scales-built``,       as for ``signoff``
@@ -570,22 +709,21 @@ Option                                 Does
 The session below ran against ``ContinuousBridge``, the continuous-mode stand-in
 of the host tests (see `Tests`_), through named pipes. It held four frames of a
 240 x 240 chain, and the stand-in raised one persistence count in the records of
-the third. The times are those of the stand-in, and some progress lines are cut:
+the third. The stand-in's time runs in answer words, so it asks for short
+read-back requests, and some lines are cut:
 
 .. code-block:: text
 
-   $ python3 -m bvm_host $LINK session run1 --holds 4 --interval-frames 3 --report 5
+   $ python3 -m bvm_host $LINK --timeout 0.5 session run1 --holds 4 --hold-every 3 --read-words 4096
+   session: note: the time-out of 0.5 s is longer than the POLL interval of 20 ms, so a lost response can hold records past their acknowledgement budget
    session: reading the block parameters and contrast tables
    session: COMMIT <- 1, so that the parameters read are in force from the next frame
    session: MODE <- 0x0001, continuous mode
-   session: generation 7 in force, records kept in run1/records.bin
-   session: 5.0 s, 0 frames scored, 0 records, 0 lost, 0 holds (agree 0, input mismatch 0, arithmetic mismatch 0, not scored 0, being checked 0)
-   ...
+   session: generation 7 in force, records kept in run1/records.bin and run1/session.jsonl
    session: hold 1: HOLD_REQUEST <- 1
    session: hold 1: held in slot 20, frame 15 of the store
    session: hold 1: scored, HOLD_CRC 0xda1477f9, block frame 4, generation 7
-   session: hold 1: 19200 words read back from slot 20 in 1 request, CRC-32 0xda1477f9
-   session: 30.6 s, 7 frames scored, 42 records, 0 lost, 1 hold (agree 0, input mismatch 0, arithmetic mismatch 0, not scored 0, being checked 1)
+   session: hold 1: 19200 words read back from slot 20 in 5 requests, CRC-32 0xda1477f9
    session: hold 2: HOLD_REQUEST <- 2
    session: hold 1: agree (counts by the chain rule from frame 3)
    ...
@@ -593,10 +731,11 @@ the third. The times are those of the stand-in, and some progress lines are cut:
    session: hold 2: agree (restarted, counts compared whole)
    session: hold 3: held in slot 21, frame 39 of the store
    session: hold 3: scored, HOLD_CRC 0xda1477f9, block frame 12, generation 7
-   session: hold 3: 19200 words read back from slot 21 in 1 request, CRC-32 0xda1477f9
-   ...
+   session: hold 3: 19200 words read back from slot 21 in 5 requests, CRC-32 0xda1477f9
+   session: hold 4: HOLD_REQUEST <- 1
    session: hold 3: arithmetic mismatch (map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5; kept in run1/hold-0003)
    ...
+   session: ended: 4 holds requested
    session: HOLD_REQUEST <- 0, the last held frame released
    session: hold 4: agree (restarted, counts compared whole)
    hold  number  slot       frame  input    records  verdict
@@ -605,22 +744,26 @@ the third. The times are those of the stand-in, and some progress lines are cut:
       3       3    21          12  agrees   differ   arithmetic mismatch (map record of scale 2, block (1, 1): count 6 with max_vis 49, the chain rule from frame 11 gives 5; kept in run1/hold-0003)
       4       1    22          16  agrees   agree    agree (restarted, counts compared whole)
    records: 114 received in run1/records.bin, 0 lost in 0 sequence gaps, 0 dropped (DROPPED_RECORDS)
-   frames: 19 scored in 45.8 s, 0 discarded (DROPPED_FRAMES), 3 restarted their chain, 0 with map records dropped
+   frames: 19 scored in 6.6 s, 0 discarded (DROPPED_FRAMES), 3 restarted their chain, 0 with map records dropped
    holds: agree 3, input mismatch 0, arithmetic mismatch 1, not scored 0
+   link: 0 resyncs, 0 copies dropped, 0 board resets, 0 core resets
+   ended: 4 holds requested, log in run1/session.jsonl (bvm-session-log version 1)
    3 passed, 1 failed
 
 The frame column is the block's frame number from the records, and the store frame
 number of HOLD_STATUS is the one on the ``held`` line. The summary counts the
-records received, the records lost in sequence gaps (on the link or cut by a core
-reset), and the records that the block dropped for lack of room, read from
-DROPPED_RECORDS at the start and at the end. It counts the frames scored, those
-that the block discarded (DROPPED_FRAMES), those that restarted their persistence
-chain, and those whose frame record flags dropped map records. A counter that goes
-back because the block was reset is counted from the reset. The command exits with
-status 0 only when at least one hold was scored, no hold disagrees and every step
-could run. A step that could not run is listed on a line starting
-``could not check:`` and counts as failed, and so does a session in which no hold
-was scored. ``session.txt`` in the folder keeps the summary.
+records received, the records lost in sequence gaps (cut by a core reset), and the
+records that the block dropped for lack of room, read from DROPPED_RECORDS at every
+turn of the session's loop. It counts the frames scored, those that the block
+discarded (DROPPED_FRAMES), those that restarted their persistence chain, and
+those whose frame record flags dropped map records. A counter that goes back
+because the block was reset is counted from the reset. The ``link`` line counts
+the resyncs, the copies dropped by sequence number and the resets seen. The
+command exits with status 0 only when at least one hold was scored, no hold
+disagrees, no fault was seen and every step could run (`Long sessions`_). A fault
+is listed on a line starting ``fault:`` and a step that could not run on one
+starting ``could not check:``. Each counts as failed, and so does a session in
+which no hold was scored. ``session.txt`` in the folder keeps the summary.
 
 ==========================  ================================================================================
 Verdict                     Meaning
@@ -654,17 +797,17 @@ held), also in the middle of the read-back. The resent request level names the
 number already served, so it holds nothing, and the session goes on with the next
 number. A frame that a core reset cut, or whose frame record the block dropped for
 lack of room, never shows in HOLD_INFO and is reported as not scored. After a link
-loss the tool runs ``resync`` by itself, keeps the records that came whole and
-counts the rest as lost.
+loss the tool resyncs by itself, and the acknowledged result stream brings the
+records that were cut again, so a link loss costs no record.
 
 The tool keeps the parameters of the generation that it committed. When a held
 frame names another generation that is still in force (STATUS[7:0] reads it and
 COMMIT reads 0), the tool reads the parameters and the contrast tables again and
 takes the shadow values as the ones in force, as ``--no-commit`` does. This covers
-a commit made by another program and the reset values after a core reset, which
-the tool sees as the block's frame number going back. It is right only when no
-shadow register was written after that commit. A held frame whose generation has
-already passed is not scored.
+a commit made by another program and the reset values in the frames between a
+core reset and the tool's own load after it (`Long sessions`_). It is right only
+when no shadow register was written after that commit. A held frame whose
+generation has already passed is not scored.
 
 Every hold that disagrees leaves a folder ``hold-KKKK`` (KKKK is the hold's
 index) in the session folder. A hold that agrees or was not scored leaves none.
@@ -710,6 +853,134 @@ above:
 The RTL and the model agree on the frame and neither gives the kept count, so the
 count came from the board, and the records of frame 11 in ``records.bin`` of the
 session folder show the count it followed. ``decode`` prints them.
+
+Long sessions
+-------------
+
+``session`` is meant to run unattended for hours. Give it ``--duration`` in
+seconds, or no limit at all, and it runs until you stop it with SIGINT (Ctrl-C) or
+SIGTERM. Either signal ends the session cleanly: the hold in progress is reported
+as not scored, the checks already started finish, the last held frame is released,
+the records received are acknowledged, and the summary is printed and written. A
+second signal stops the tool with Python's KeyboardInterrupt, without the summary.
+
+.. code-block:: text
+
+   $ python3 -m bvm_host $LINK --timeout 0.02 session run7 --duration 28800 --hold-every 200 --calibration board7.json
+
+The session passes, and exits with status 0, only when all of these hold:
+
+* no sequence gap was seen,
+* no record was dropped by the block, which the tool reads from DROPPED_RECORDS at
+  every turn of its loop and from the dropped-map flags of every frame record,
+* no hold disagrees and at least one hold was scored,
+* no read-back of the parameters after a reset differed from what was written,
+* no acknowledgement of a new record was refused (status 11),
+* every step could run.
+
+No option turns a drop into a pass. Each fault is printed at once on a
+``session: fault:`` line, listed again in the summary and written to the log.
+
+Polling and the time-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record stays in the result FIFO until a RESULT_READ acknowledges it, so the
+session reads the result stream at least once every POLL interval of 20 ms, with a
+budget of 65,535 words (Host protocol, Acknowledgement delay). It reads it in its
+own loop, between the requests of a read-back, and before a register access
+whenever the interval has passed, which covers the loads of the contrast tables
+after a reset. A lost response costs about two time-outs, so on the board give ``--timeout 0.02``, which
+is longer than the bridge's wait bound and within the budget. The session prints a
+note at the start when the time-out is longer than the POLL interval.
+
+Resets in a session
+~~~~~~~~~~~~~~~~~~~
+
+The session reads RESET_COUNTS (0x80E8) at every turn of its loop and compares it
+with its last read. A change of the board count is a board reset, and a change of
+the core count alone is a core-domain reset (Interface, FPGA registers). A board
+reset is also seen in the result stream as a new board epoch, and the session then
+ends the hold in progress at once.
+
+======================  ==============================================================================
+Reset                   What the session does
+======================  ==============================================================================
+core                    writes the block parameters and the contrast tables that it read at the start, reads them back, writes COMMIT, and takes the new generation as its own
+board                   writes VIDEO_FORMAT, VIDEO_TIMING and VIDEO_RATE as it read them at the start, then does the same as for a core reset, writes MODE = 1, and starts the hold numbers again at 1
+======================  ==============================================================================
+
+A read-back that differs from what was written is a fault. When RESET_COUNTS has
+changed again by the end of the load, the load is not judged and is made again for
+the new reset. The records of the frames scored between the reset and the new
+generation carry the reset values,
+and a hold among them is not scored. The phases set by a calibration survive a
+board reset, so the session does not apply the file again. DROPPED_RECORDS and
+DROPPED_FRAMES return to 0 with a core reset and are counted from there, so a drop
+between the last read and the reset is not seen in the counter, but the frame
+record flags still show a dropped map record.
+
+Calibration
+~~~~~~~~~~~
+
+``--calibration FILE`` applies a calibration file of ``calibrate`` (`Board
+bring-up: memory test and calibration`_) before the session reads the block, and
+``signoff`` takes the same option. The phases can only be set in idle mode, so the
+file is applied in idle mode and the session enters continuous mode afterwards. A
+file that is missing or that the bring-up commands refuse stops the session with a
+``could not check:`` line before its phases are written.
+
+Session log
+~~~~~~~~~~~
+
+The session writes ``session.jsonl`` in its folder beside ``records.bin`` and
+``session.txt``. The format is ``bvm-session-log``, version 1: one JSON object a
+line, in the order of events, flushed line by line, so that a session that is
+killed still leaves a log that you can read up to its last line. The first line is
+the header. Every later line has a ``type`` and a ``time`` in seconds since the
+session started, to the millisecond. Numbers are JSON numbers, register values and
+record words included. A reader must skip types and fields that it does not know.
+A change that alters the meaning of a field will get a new version number.
+
+==================  ==================================================================================================
+Type                Fields
+==================  ==================================================================================================
+``header``          ``format``, ``version``, ``started`` (UTC, ISO 8601), ``folder``, ``protocol_version``, ``fpga_id``, ``options`` (the run limits, ``hold_every``, ``read_words``, ``calibration``, ``timeout`` and the others)
+``start``           ``generation``, ``mode``, ``reset_counts``, ``epoch``: the generation read is in force and the scoring counts from here
+``calibration``     ``file``: the calibration file was applied
+``record``          ``sequence``, ``epoch``, ``kind`` (``frame`` or ``map``), ``scale`` (null for a frame record), ``frame``, ``generation``, ``attempt``, ``slot``, ``hold``, ``flags``, ``words`` (every 32-bit word of the record). One line for every new record received whole
+``copy``            ``sequence``, ``detail``: a record received again and dropped
+``gap``             ``expected``, ``received``, ``missing``: written before the record that follows the gap
+``resync``          ``reason``, ``probe`` (``FPGA_ID`` or the resend of a register command), ``unanswered``, ``detail``
+``epoch``           ``old``, ``new``, ``detail``: a new board epoch taken from the result stream
+``ack_refused``     ``sequence``, ``epoch``, ``detail``: status 11 for a record not acknowledged before
+``board_reset``     ``reset_counts_before``, ``reset_counts``, ``epoch``
+``core_reset``      ``reset_counts_before``, ``reset_counts``, ``epoch``
+``reload``          ``cause``, ``generation``, ``equal``, ``differences`` (text, empty when the read-back equals what was written)
+``hold_request``    ``index``, ``number``
+``hold``            ``index``, ``number``, ``slot``, ``store_frame``, ``frame``, ``input``, ``records``, ``verdict``, ``detail``, as in the hold table of the summary
+``fault``           ``text``
+``progress``        ``frames``, ``records``, ``lost``, ``holds``, ``faults``, ``resyncs``, every ``--report`` seconds
+``summary``         ``records``, ``lost``, ``gaps``, ``copies``, ``dropped_records``, ``frames``, ``discarded``, ``restarts``, ``dropped_map_frames``, ``resyncs``, ``board_resets``, ``core_resets``, ``holds`` (a count for each verdict), ``faults``, ``problems``, ``ended``, ``seconds``, ``passed``, ``failed``. The last line
+==================  ==================================================================================================
+
+The lines below are from a session against ``ContinuousBridge`` through named
+pipes, in which the stand-in made a board reset as the first frame was held (the
+words of the record are cut):
+
+.. code-block:: text
+
+   {"type":"header","format":"bvm-session-log","version":1,"started":"2026-12-23T06:35:25+00:00","folder":"run1","protocol_version":2,"fpga_id":1112952134,"options":{"duration":6.0,"frames":null,"holds":null,"hold_every":10,"interval_seconds":null,"hold_frames":6,"read_words":4096,"commit":true,"calibration":null,"result_interval":0.02,"timeout":0.5}}
+   {"type":"start","time":0.242,"generation":7,"mode":1,"reset_counts":257,"epoch":1}
+   {"type":"record","time":0.262,"sequence":0,"epoch":1,"kind":"map","scale":0,"frame":0,"generation":7,"attempt":0,"slot":20,"hold":0,"flags":32,"words":[3038904340,0,117445664,262148,291,291,290,290, ...
+   ...
+   {"type":"epoch","time":0.534,"detail":"epoch 1 became 2: a board reset, so the records that follow are new","old":1,"new":2}
+   {"type":"board_reset","time":0.534,"reset_counts_before":257,"reset_counts":514,"epoch":2}
+   {"type":"reload","time":2.701,"cause":"board reset","generation":1,"equal":true,"differences":[]}
+   ...
+   {"type":"summary","time":6.572,"records":744,"lost":0,"gaps":0,"copies":0,"dropped_records":0,"frames":124,"discarded":0,"restarts":17,"dropped_map_frames":0,"resyncs":0,"board_resets":1,"core_resets":0,"holds":{"agree":11,"input mismatch":0,"arithmetic mismatch":0,"not scored":1},"faults":[],"problems":[],"ended":"duration of 6 s reached","seconds":6.572,"passed":11,"failed":0}
+
+The words of a record line are those that ``records.bin`` keeps, so ``decode``
+can print the same records from either.
 
 Contrast tables and the commit
 ------------------------------
@@ -934,8 +1205,8 @@ Reset                            What you see
 video (bit 0)                    the frame in capture is aborted and counted in VIDEO_ABORTS, capture resumes on the next whole frame
 SDRAM (bit 1)                    every slot is invalid, so a recorded clip is lost and must be recorded again. A clip read-back in progress stops, and CLIP_READ is refused with status 6 until a new clip is complete
 core (bit 2)                     the block abandons its frame, a record in progress is discarded and leaves a sequence gap, and every block register returns to its reset value, so load your contrast tables and other parameters again. The first frame after the reset restarts the persistence chain
-board (``btn_rst_n``)            every register returns to its reset value, the sequence numbers and the attempt number start again, and any trace capture is lost
-USB link                         commands in flight are lost without an answer, and a record that you had partly received is lost with a sequence gap of one, or comes again whole. Run ``resync`` (see `Link loss and board reset`_)
+board (``btn_rst_n``)            every register returns to its reset value, the sequence numbers and the attempt number start again, the board epoch of the result stream steps, and any trace capture is lost
+USB link                         commands in flight are lost without an answer. The tool resends a register command and resyncs by itself, and every record that you had not received whole comes again (see `Link loss and board reset`_)
 ===============================  ==============================================================================
 
 The FPGA registers and the trace buffer are reset only by the board reset, so MODE,
@@ -962,66 +1233,64 @@ Link loss and board reset
 The USB link reset clears the USB bridge and every command in flight. It is
 asserted by a board reset, by a lost USB PLL lock and by the FT600 clock monitor
 when the FT600 clock stops (Reset plan, USB link reset). A link reset alone keeps
-the clip, the frame in the block and the registers, and the result stream goes on
-with at most the record that was cut missing (Host protocol, USB link loss). You
-notice it as a timeout (``no answer to op ...``) or as a response that does not
-fit its command.
+the clip, the frame in the block, the registers, the bridge's command copy and the
+result FIFO with its acknowledgement state (Host protocol, USB link loss). The tool
+notices a loss as a time-out, a check word that fails or a status 10 answer, and
+recovers by itself, as the Host protocol's Resync gives it:
 
-After every link reset and every board reset the bridge reads the words that the
-FT600 still holds and drops them until the FT600 is empty. This keeps the rest of
-a cut command from being read as a new command, but a command that you send while
-the bridge is still dropping is lost whole and never answered. The tool sends each
-command in a write of its own, so that the drop always ends at a command boundary.
-After a link loss or a board reset you therefore:
+#. It flushes the host side and drops words until none has arrived for one
+   ``--timeout``.
+#. When the lost command was a REG_READ or a REG_WRITE, it sends the same command
+   again, tag and words included. The bridge answers it from its copy if it had
+   made it, so a write is made exactly once, a write to ``SOFT_RESET``,
+   ``CONTRAST_DATA`` or ``HOLD_REQUEST`` included. Any other command is followed by
+   a REG_READ_REPEAT of FPGA_ID with n = 1, which leaves the copy alone.
+#. It repeats both steps until a whole response with a good check word arrives, at
+   most ``--attempts`` times, and then goes on. A RESULT_READ sends again every
+   record not acknowledged, and a CLIP_READ is sent again from the first missing
+   offset. A REG_READ_REPEAT may have advanced a read pointer, so the library
+   raises ``ResponseLost`` after the resync unless you give it a way to set the
+   pointer up again (`Library`_).
 
-#. stop every program that sends commands on the link;
-#. run ``resync``, which drops the words waiting on ``--read`` until none has
-   arrived for one ``--timeout``, sends a REG_READ of FPGA_ID, and repeats both
-   until one is answered;
-#. issue your commands again. A REG_WRITE that got no answer may or may not have
-   been made, so read the register back where the outcome matters.
-
-An answer of any status ends ``resync``, because the first command after a board
-reset can be answered with status 2. An answer that arrives late, after its own
-attempt has timed out, counts as unanswered. ``resync`` gives up after
-``--attempts`` reads (default 10) of ``--timeout`` each and exits with status 1,
-which means that the link has not come back. In Python, ``Device.resync`` does the
-same, returns the number of unanswered attempts and raises ``TransportError`` when
-none was answered.
-
-The session below was run against the link stand-in of the resync tests
-(``LinkBridge`` in ``host/tests/test_resync.py``, a ``SimBridge`` whose link can
-be cut). It made the write but lost its answer, then lost the next two commands as
-a bridge that is still dropping words does. The last ``resync`` met a link that
-did not come back within three attempts:
+Each recovery prints a line on the standard error. Because the copy matches on the
+tag as well, the tool steps its tag by one for every command, and reads FPGA_ID
+first where a command would meet the copy of an identical command 256 tags before
+it. The session below was run against the link stand-in of the resync tests
+(``LinkBridge`` in ``host/tests/test_resync.py``, a ``SimBridge`` whose link can be
+cut). It lost the answer of the write, then two commands as a bridge that is still
+dropping words does, and the last ``resync`` met a link that did not come back:
 
 .. code-block:: text
 
    $ python3 -m bvm_host $LINK write 0x8004 0x0302
-   bvm_host: no answer to op 2 tag 0x01 within 1.0 s
+   bvm_host: resync: no answer to op 2 tag 0x48 within 1.0 s; resent, answered after 0 unanswered resends
+   0x8004 <- 0x00000302
    $ python3 -m bvm_host $LINK resync
-   FPGA_ID answered after 2 unanswered attempts
+   link open after 2 unanswered attempts, protocol version 2
    $ python3 -m bvm_host $LINK read 0x8004
    0x8004: 0x00000302
    $ python3 -m bvm_host $LINK resync --attempts 3
-   bvm_host: no answer to FPGA_ID in 3 attempts of 1.0 s
+   bvm_host: no answer to the PROTOCOL_VERSION read in 3 attempts of 1.0 s
 
-Here the write had been made. After a board reset MODE would read 0 instead,
-because the board reset returns every register to its reset value, and the
-sequence numbers start again at 0. With the library, call
-``device.sequence.reset()`` after a board reset so that the restart is not
-counted as a gap.
+The stand-in made the write once. ``resync`` is only needed when another program
+may have left the link in a cut state, and it opens the link as every run does,
+after it has dropped whatever waited on ``--read``. It gives up after
+``--attempts`` reads of ``--timeout`` each and exits with status 1, which means
+that the link has not come back. The opening waits while the core domain is in
+reset, because PROTOCOL_VERSION sits on the register bus.
 
-``resync`` takes back the words that the tool wrote to a ``--write`` pipe and
-that your relay has not yet read. It cannot do that for a regular file, so a relay
-that reads a file must drop its unread words itself when the link is lost. A
-RESULT_READ that the link loss cuts ends in a timeout, or in a result frame
-whose check word fails where a short stop of the FT600 clock left a hole in it.
-The library then raises ``TransportError`` or ``ProtocolError`` with the whole
-records that came before the cut in its ``records`` attribute, and counts them in
-the sequence check as usual, so that only the cut record is missing. The
-``results`` command prints those records and the count line before its error
-message. Run ``resync`` after either error.
+After a board reset every register returns to its reset value and the sequence
+numbers start again at 0. The tool sees the new board epoch in the e word of the
+result stream and starts its sequence check again, so the restart is not counted
+as a gap, and a number acknowledged before the reset frees nothing (Design review,
+finding 22). ``session`` also loads its parameters again (`Long sessions`_).
+
+``resync`` takes back the words that the tool wrote to a ``--write`` pipe and that
+your relay has not yet read. It cannot do that for a regular file, so a relay that
+reads a file must drop its unread words itself when the link is lost. On the board,
+keep ``--timeout`` above the bridge's wait bound of 10.49 ms and, for a session,
+at most the POLL interval of 20 ms (Host protocol, Bounded waits and
+Acknowledgement delay), for example ``--timeout 0.02``.
 
 Errors
 ------
@@ -1033,11 +1302,16 @@ Message                                        Cause
 ``refused with status 6, no valid clip ...``   a CLIP_READ refused with one of the statuses 4 to 9 of the Interface document, Host protocol, named after the number
 ``no new chunk in 6 commands in a row``        ``--retries`` reissues of a CLIP_READ in a row were cut before a whole chunk arrived
 ``the clip changed during the read``           a reissued CLIP_READ was answered from another recording attempt
-``does not serve clip read-back``              the bitstream answered CLIP_READ with status 3, unknown op. The tool has run ``resync``
+``does not serve clip read-back``              the bitstream answered CLIP_READ with status 3, unknown op
 ``core domain in reset``                       status 2, the access was not attempted
-``no answer to op 1 tag 0x01 within 1.0 s``    nothing answered on ``--read`` within ``--timeout``. Run ``resync``
-``record 6: check word 0xfae4, expected ...``  a result frame failed its check word, so words of it were lost on the link. Run ``resync``
-``no answer to FPGA_ID in 10 attempts``        ``resync`` found the link still down
+``speaks host protocol version 1``             the device answers PSLVERR at PROTOCOL_VERSION (0x803C), so it is a bitstream of release 2.2 or older. Nothing else was sent
+``speaks host protocol version 3 ...``         PROTOCOL_VERSION reads a version other than 2
+``FPGA_ID reads 0x12345678 ...``               the device is not this prototype
+``no whole response to op 2 tag 0x48 ...``     ``--attempts`` sends of a register command brought no whole response with a good check word. Whether a write was made is not known
+``no answer to FPGA_ID in 10 attempts``        a resync found the link still down
+``no answer to the PROTOCOL_VERSION ...``      the link could not be opened, or the core domain stayed in reset
+``response lost ...; set up the read ...``     a REG_READ_REPEAT lost its response and was not sent again, because it may have advanced a read pointer (``repeat`` and ``trace``). Run the command again
+``bvm_host: resync: ...``                      a note on the standard error that a response was lost and recovered, with its cause (``no answer to op 1 tag 0x01 within 1.0 s``, ``record 6: check word ...``, ``answered with status 10``)
 ``COMMIT still pending``                       a table load found COMMIT at 1 for 1 s, because no frame reached the barrier
 ``record format version 3 is not read ...``    a record of a version other than 1 or 2, from a bitstream that this tool does not know
 ``give --write and --read``                    no link was given
@@ -1058,7 +1332,7 @@ For example:
    bvm_host: COMMIT still pending; is a frame passing through the block?
    $ python3 -m bvm_host $LINK results --max-words 512
    ...
-   python3 -m bvm_host: error: --max-words must be at least 1033
+   python3 -m bvm_host: error: --max-words must be at least 4096
    $ python3 -m bvm_host read 0x8000
    bvm_host: give --write and --read, because the FT600 driver is not available on this machine
    $ python3 -m bvm_host decode version3.bin
@@ -1092,7 +1366,8 @@ Library
    contrast.load_tables(device, contrast.default_tables(), scale=7)
    for record in device.results(max_words=4096):
        print(record.describe())
-   print(device.sequence.gaps)
+   device.acknowledge()
+   print(device.sequence.gaps, device.sequence.copies)
 
    trace.arm(device, value=0xBEEF, mask=0xFFFF, pretrigger=1024, edge=True)
    trace.wait_done(device, timeout=5.0)
@@ -1106,12 +1381,17 @@ Library
 ======================================  ===================================================================
 Name                                    Use
 ======================================  ===================================================================
-``Device.read``, ``write``              one register access, raising ``SlaveError`` (status 1) or ``CoreInReset`` (status 2)
-``Device.read_repeat``                  n reads of one address, split into commands of at most 65,535
-``Device.result_read``                  one RESULT_READ, returns decoded ``Record`` objects
+``Device``                              ``Device(transport, timeout, attempts=10, first_tag=None)``, a random first tag unless one is given. The first command opens the link
+``Device.open``                         opens the link (PROTOCOL_VERSION, then FPGA_ID), raising ``VersionError`` for a device of another version
+``Device.read``, ``write``              one register access, resent after a loss, raising ``SlaveError`` (status 1) or ``CoreInReset`` (status 2)
+``Device.read_repeat``                  n reads of one address, split into commands of at most 65,535. After a loss it calls ``rewind(values read)`` and reads on, or raises ``ResponseLost`` when no ``rewind`` is given
+``Device.result_read``                  one RESULT_READ that acknowledges the last record received, returns the new decoded ``Record`` objects
 ``Device.results``                      iterates over records until the FIFO is empty
-``Device.sequence``                     ``SequenceTracker`` with the gaps seen so far, as (expected, received)
-``Device.resync``                       after a link loss, flushes and reads FPGA_ID until answered, returns the unanswered attempts
+``Device.acknowledge``                  frees the records received, with a RESULT_READ that takes no more
+``Device.sequence``                     ``SequenceTracker`` with ``last``, the gaps seen so far as (expected, received), ``missing`` and ``copies``
+``Device.epoch``, ``board_resets``      the board epoch in force and the board resets seen from it
+``Device.events``, ``on_event``         every ``LinkEvent`` (``kind`` resync, board reset, copy or ack refused, ``detail``, ``data``), and a function called with each
+``Device.resync``                       flushes, drops words for one time-out and probes with FPGA_ID until answered, returns the unanswered probes
 ``Transport.flush``                     drops the words from the bridge that wait on the host side, unread
 ``Transport.usb_cycles``                clk_usb cycles counted by the far end, or None where the transport cannot tell
 ``Device.clip_read``                    CLIP_READ of a range with reissue after cuts, returns ``ClipData`` (``attempt``, ``words`` as an ``array`` of 32-bit words, ``commands``, ``cuts``), raising ``ClipRefused`` with the status and its name
@@ -1148,6 +1428,28 @@ a version 2 frame record through a result frame of 35 words with its check word.
 The other tests run against ``SimBridge`` or its link stand-in, and some of them
 run the command line over named pipes, including the register session of `Second
 percentile and persistence`_.
+
+``SimBridge`` follows version 2 of the Host protocol as that document gives it,
+and was written from it, not from the RTL. It checks the check word of every
+command and answers a failed one with status 10, answers an unknown op with status
+3, drops the rest of the write after either, keeps the command copy, and keeps the
+result FIFO with the board epoch and the acknowledgement rule. It has
+PROTOCOL_VERSION, RESET_COUNTS, and a board reset and a core reset of its own. The
+link tests (``test_link.py`` and ``test_resync.py``) flip a bit of every word of
+REG_WRITE, REG_READ and RESULT_READ commands on the way to the stand-in and of
+their responses on the way back, lose answers and commands, and cut a RESULT_READ
+answer of four records at every one of its words. They require a write to be made
+exactly once (CONTRAST_DATA steps its address on each write, so a second one would
+show), every record to arrive once with no gap, and a REG_READ_REPEAT to be raised
+as lost rather than sent again. They start a new process with the tag that meets
+the copy of the last command of the process before, bring a tag round to an
+identical command after 255 others, refuse a release 2.2 bridge with 40 random
+first tags and a version 3 device, and reset the board while the host holds
+sequence 1,000, 32,767 or 40,000. Planted faults show that these tests can fail: an
+opening without the FPGA_ID read and a host without the tag guard each lose a
+write to the copy, a bridge that refuses one acknowledgement makes the host drop
+two copies, and a host that ignores the epoch drops the records after the board
+reset as copies, or counts a gap of 25,535.
 
 ``SimBridge`` also holds a clip store of 20 slots, serves CLIP_READ with the
 statuses in the order of the Interface document, and has the input CRC table, the
@@ -1190,9 +1492,10 @@ becoming valid or from being cleared by a write, and reset the SDRAM domain as a
 frame is held.
 
 The session tests (``test_session.py``) run at 240 x 240 with a result FIFO of
-183 words, which is 1.5 frames of records as 4,096 words are at 1080p. They
-require every hold of a clean chain to agree with no record dropped and with
-counts checked by the chain rule, records dropped when a held frame is read in
+183 words, which is 1.5 frames of records as the 4,096 words of release 2.2 are at
+1080p, so it is tighter than the 8,192 words of the board. They require every hold
+of a clean chain to agree with no record dropped and with counts checked by the
+chain rule, records dropped and the session failed when a held frame is read in
 one request, an input mismatch for a corrupted word of the block's read, and an
 arithmetic mismatch for a changed score and for a count raised by one in a frame
 that continues its chain. A hold must be not scored when HOLD_INFO never becomes
@@ -1202,14 +1505,42 @@ with status 9, when a map record of the held frame is lost on the link, and when
 the records name a generation that has passed. A commit made during the session
 must be followed by a new read of the parameters, a link cut inside a request
 must be taken up from offset 5,120, and a record lost in a sequence gap must be
-counted. A held frame must be read back whole during a recording, a ring slot that
+counted and fail the session. After a core reset the parameters and tables must be
+loaded again and read back equal. A held frame must be read back whole during a recording, a ring slot that
 is not held must be refused with status 9, and writing 0 must release the frame.
 One test runs two holds at
 1920 x 1080 with a FIFO of 4,096 words and requires 11 requests a frame and no
 record dropped. The count rules are also checked on hand-made maps, and one test
 runs ``session`` and ``replay`` over named pipes with the block testbench.
 
-The last run gave 183 passed, 0 failed, with the two resync tests of the limits in `Link loss and board reset`_
-(``test_output_words_not_yet_taken_dropped`` and
-``test_cut_result_read_loses_only_the_cut_record``) among the passes, as in every
-run since release 1.2.
+The long session tests (``test_long_session.py``) read every line of the log of a
+clean session back and require the header, a record line for every record of
+``records.bin`` with the same words, a request and a verdict line for every hold,
+and the summary last. Each of these plants must fail the session, with a fault
+line and a fault in the log: DROPPED_RECORDS rising by one, a frame record that
+flags a dropped map record, a sequence gap, and a changed score. Through the
+command line the drop, the gap and the mismatch each exit with status 1 and the
+clean run with 0. A board reset as a frame is held must be followed by the video
+registers, the parameters and MODE written again, a read-back that agrees, and
+records from sequence 0 with no gap or copy. A second core reset in the middle of
+the table load must make the load start again with no fault, which fails when the
+load does not look at RESET_COUNTS again, and a block that keeps PERCENTILE at its
+reset value after a core reset must fail the read-back. ``--duration 1.5`` must end
+the session after 1.5 s with holds that agree, SIGTERM and SIGINT must each end a
+session without a limit with its summary, and a calibration file must be applied
+before the parameters are read, through a stand-in of the bring-up module, while a
+missing file, a file that the bring-up module refuses and a bring-up module without
+``apply_calibration`` must each fail. With every command taking 0.2 ms and a core
+reset that makes the session load 20,480 table entries, no more than 0.5 s may pass
+between two RESULT_READs (the wall-clock allowance covers a loaded machine and the
+model runs beside the session), and a session that reads the result stream only
+in its own loop must miss that bound.
+
+The last run gave 241 passed, 0 failed, with the flush test of the limits in `Link
+loss and board reset`_ (``test_output_words_not_yet_taken_dropped``) and the cut
+record that comes again (``test_cut_record_is_sent_again``) among the passes.
+
+The session also ran through the pipe transport of the top-level testbench against
+the RTL (``make top-test-session``), with three holds in agreement and, with one
+word of the second marked frame corrupted on the block reader's reads, an input
+mismatch in that hold alone (18 passed, 0 failed in the last run).

@@ -5,8 +5,8 @@ import sys
 import zlib
 from typing import List, Optional
 
-from . import contrast, session, signoff, trace
-from .device import Device, DeviceError, MIN_RESULT_WORDS
+from . import bringup, contrast, session, signoff, trace
+from .device import Device, DeviceError, LinkEvent, MIN_RESULT_WORDS
 from .protocol import ProtocolError
 from .records import RecordError, split_records
 from .transport import FileTransport, Ft600Transport, TransportError
@@ -16,13 +16,20 @@ def number(text: str) -> int:
     return int(text, 0)
 
 
+def report_link(event: LinkEvent) -> None:
+    if event.kind != "copy":
+        print(f"bvm_host: {event.kind}: {event.detail}", file=sys.stderr)
+
+
 def open_device(args: argparse.Namespace) -> Device:
     if args.ft600:
         Ft600Transport()
     if not (args.write and args.read):
         raise TransportError("give --write and --read, because the FT600 driver is not available "
                              "on this machine")
-    return Device(FileTransport(args.write, args.read), timeout=args.timeout)
+    device = Device(FileTransport(args.write, args.read), timeout=args.timeout, attempts=args.attempts)
+    device.on_event = report_link
+    return device
 
 
 def command_read(device: Device, args: argparse.Namespace) -> None:
@@ -40,21 +47,24 @@ def command_repeat(device: Device, args: argparse.Namespace) -> None:
 
 
 def print_sequence(device: Device) -> None:
-    print(f"{device.sequence.records} records, {len(device.sequence.gaps)} sequence gaps")
+    copies = f", {device.sequence.copies} copies dropped" if device.sequence.copies else ""
+    print(f"{device.sequence.records} records, {len(device.sequence.gaps)} sequence gaps{copies}")
     for expected, got in device.sequence.gaps:
         print(f"  gap: expected {expected}, got {got}")
 
 
 def command_results(device: Device, args: argparse.Namespace) -> None:
-    # Print the whole records that came before a cut, then report the cut
+    # Print the whole records that came before an unknown one, then report it
     try:
         for record in device.results(limit=args.count, max_words=args.max_words, idle_reads=args.idle_reads):
             print(record.describe())
-    except (TransportError, ProtocolError, RecordError) as error:
+    except RecordError as error:
         for record in getattr(error, "records", []):
             print(record.describe())
         print_sequence(device)
+        device.acknowledge()
         raise
+    device.acknowledge()
     print_sequence(device)
 
 
@@ -95,8 +105,8 @@ def command_trace(device: Device, args: argparse.Namespace) -> None:
 
 
 def command_resync(device: Device, args: argparse.Namespace) -> None:
-    missed = device.resync(attempts=args.attempts)
-    print(f"FPGA_ID answered after {missed} unanswered attempts")
+    missed = device.resync()
+    print(f"link open after {missed} unanswered attempts, protocol version {device.version}")
 
 
 def command_clip_read(device: Device, args: argparse.Namespace) -> None:
@@ -124,7 +134,8 @@ def command_input_crc(device: Device, args: argparse.Namespace) -> None:
 
 def command_signoff(device: Device, args: argparse.Namespace) -> int:
     run = signoff.SignOff(device, args.folder, passes=args.passes, wait=args.wait, poll=args.poll, model=args.model,
-                          scales_built=args.scales_built, retries=args.retries, commit=not args.no_commit)
+                          scales_built=args.scales_built, retries=args.retries, commit=not args.no_commit,
+                          calibration=args.calibration)
     return 0 if run.run().passed else 1
 
 
@@ -133,7 +144,7 @@ def command_session(device: Device, args: argparse.Namespace) -> int:
                           interval_frames=args.interval_frames, interval_seconds=args.interval_seconds,
                           hold_frames=args.hold_frames, wait=args.wait, poll=args.poll, read_words=args.read_words,
                           model=args.model, scales_built=args.scales_built, retries=args.retries,
-                          commit=not args.no_commit, report=args.report)
+                          commit=not args.no_commit, report=args.report, calibration=args.calibration)
     return 0 if run.run().passed else 1
 
 
@@ -164,7 +175,9 @@ def build_parser() -> argparse.ArgumentParser:
     parser.add_argument("--write", help="file or pipe that carries words to the device")
     parser.add_argument("--read", help="file or pipe that carries words from the device")
     parser.add_argument("--ft600", action="store_true", help="use the FT600 driver (not available here)")
-    parser.add_argument("--timeout", type=float, default=1.0)
+    parser.add_argument("--timeout", type=float, default=1.0, help="seconds to wait for each response (default 1)")
+    parser.add_argument("--attempts", type=int, default=10, help="sends of a command, or probes of a resync, "
+                                                                 "before the link counts as lost (default 10)")
     sub = parser.add_subparsers(dest="command", required=True)
 
     p = sub.add_parser("read", help="read one register")
@@ -195,7 +208,7 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("samples", type=number)
     p = sub.add_parser("resync", help="after a link loss or a board reset, flush the link and read FPGA_ID "
                                       "until it answers")
-    p.add_argument("--attempts", type=int, default=10, help="FPGA_ID reads before giving up (default 10)")
+    p.add_argument("--attempts", type=int, default=argparse.SUPPRESS, help="probes before giving up (default 10)")
     p = sub.add_parser("decode", help="decode a file of 32-bit record words, no device needed")
     p.add_argument("file")
     p = sub.add_parser("clip-read", help="read words of a recorded clip slot back")
@@ -215,19 +228,24 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("--retries", type=int, default=5, help="CLIP_READ commands in a row without a new chunk")
     p.add_argument("--no-commit", action="store_true", help="leave COMMIT alone and take the shadow values as the "
                                                             "ones in force")
+    p.add_argument("--calibration", help="calibration file of the bring-up commands to apply first")
+    p.add_argument("--attempts", type=int, default=argparse.SUPPRESS, help="as the option before the command")
     p = sub.add_parser("session", help="run continuous mode, hold frames at an interval and compare their records "
                                        "with the model")
-    p.add_argument("folder", help="folder for the records, the kept frames and the report")
-    p.add_argument("--seconds", type=float, help="run time in seconds")
+    p.add_argument("folder", help="folder for the records, the log, the kept frames and the report")
+    p.add_argument("--duration", "--seconds", dest="seconds", type=float,
+                   help="run time in seconds (default: until SIGINT or SIGTERM)")
     p.add_argument("--frames", type=int, help="scored frames to run for")
     p.add_argument("--holds", type=int, help="holds to request")
     interval = p.add_mutually_exclusive_group()
-    interval.add_argument("--interval-frames", type=int, help="scored frames between hold requests (default 100)")
+    interval.add_argument("--hold-every", "--interval-frames", dest="interval_frames", type=int,
+                          help="scored frames between hold requests (default 100)")
     interval.add_argument("--interval-seconds", type=float, help="seconds between hold requests")
     p.add_argument("--hold-frames", type=int, default=6, help="scored frames to wait for each stage of a hold "
                                                               "before it counts as not scored (default 6)")
     p.add_argument("--wait", type=float, default=60.0, help="seconds to wait for each stage (default 60)")
-    p.add_argument("--poll", type=float, default=0.05, help="seconds between status reads (default 0.05)")
+    p.add_argument("--poll", type=float, default=0.01, help="seconds between status reads (default 0.01)")
+    p.add_argument("--calibration", help="calibration file of the bring-up commands to apply first")
     p.add_argument("--read-words", type=number, default=session.MAX_READ_WORDS,
                    help="SDRAM words a CLIP_READ request, 1 to 65536 (default 65536)")
     p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
@@ -236,6 +254,7 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("--no-commit", action="store_true", help="leave COMMIT alone and take the shadow values as the "
                                                             "ones in force")
     p.add_argument("--report", type=float, default=10.0, help="seconds between progress lines (default 10)")
+    p.add_argument("--attempts", type=int, default=argparse.SUPPRESS, help="as the option before the command")
     p = sub.add_parser("replay", help="score a kept frame of a sign-off or a session again, no device needed")
     p.add_argument("folder", help="sign-off folder, or a kept hold folder of a session")
     p.add_argument("slot", type=number, nargs="?", help="slot of a sign-off; none for a kept hold")
@@ -243,6 +262,7 @@ def build_parser() -> argparse.ArgumentParser:
     p.add_argument("--model", help="bvm_model to run (default: build/model/bvm_model)")
     p.add_argument("--scales-built", type=number, default=0x1F)
     p.add_argument("--model-only", action="store_true", help="run the model only, not the block testbench")
+    bringup.add_parsers(sub)
 
     return parser
 
@@ -256,8 +276,6 @@ def main(argv: Optional[List[str]] = None) -> int:
         parser.error("--attempts must be at least 1")
     if getattr(args, "retries", 0) < 0:
         parser.error("--retries must not be negative")
-    if args.command == "session" and args.seconds is None and args.frames is None and args.holds is None:
-        parser.error("session needs a run limit: --seconds, --frames or --holds")
     if args.command == "session" and not 1 <= args.read_words <= session.MAX_READ_WORDS:
         parser.error(f"--read-words must be 1 to {session.MAX_READ_WORDS}")
     try:
@@ -266,21 +284,22 @@ def main(argv: Optional[List[str]] = None) -> int:
             return 0
         if args.command == "replay":
             return command_replay(args)
-        device = open_device(args)
-        if args.command == "signoff":
-            return command_signoff(device, args)
-        if args.command == "session":
-            return command_session(device, args)
+        # Commands on the link, each returning its exit status or None for 0
         handlers = {"read": command_read, "write": command_write, "repeat": command_repeat,
                     "results": command_results, "contrast": command_contrast,
                     "contrast-read": command_contrast_read, "trace": command_trace,
-                    "resync": command_resync, "clip-read": command_clip_read, "input-crc": command_input_crc}
-        handlers[args.command](device, args)
+                    "resync": command_resync, "clip-read": command_clip_read, "input-crc": command_input_crc,
+                    "signoff": command_signoff, "session": command_session,
+                    "memtest": bringup.run_command, "calibrate": bringup.run_command}
+        device = open_device(args)
+        return handlers[args.command](device, args) or 0
     except (DeviceError, TransportError, ProtocolError, RecordError, signoff.SignOffError, session.SessionError,
-            ValueError, TimeoutError, OSError) as error:
+            bringup.BringupError, ValueError, TimeoutError, OSError) as error:
         print(f"bvm_host: {error}", file=sys.stderr)
         return 1
-    return 0
+    except KeyboardInterrupt:
+        print("bvm_host: stopped", file=sys.stderr)
+        return 130
 
 
 if __name__ == "__main__":

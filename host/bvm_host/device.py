@@ -1,9 +1,10 @@
 """Register and result access through the bridge."""
 
+import secrets
 import time
 from array import array
-from dataclasses import dataclass
-from typing import Iterator, List, Optional
+from dataclasses import dataclass, field
+from typing import Any, Callable, Dict, Iterator, List, Optional
 
 from . import protocol
 from .protocol import Response, ResponseDecoder
@@ -11,6 +12,9 @@ from .records import Record, RecordError, SequenceTracker, decode_record
 from .transport import Transport, TransportError
 
 FPGA_ID_ADDRESS = 0x8000
+FPGA_ID_VALUE = 0x42564D46
+PROTOCOL_VERSION_ADDRESS = 0x803C
+RESET_COUNTS = 0x80E8
 INPUT_CRC_BASE = 0x8040
 INPUT_INFO_BASE = 0x8044
 INPUT_ENTRY_STRIDE = 8
@@ -22,8 +26,9 @@ HOLD_INFO = 0x80E4
 # Words asked of the transport at a time while a CLIP_READ answer streams
 CLIP_READ_BLOCK = 1 << 16
 
-# The largest record (514 words) framed with its check word, plus r0 and the end word
-MIN_RESULT_WORDS = 2 + 2 * 514 + 3
+# Longest time between two RESULT_READs, and the least budget of each (Host protocol, Acknowledged result stream)
+POLL_INTERVAL = 0.020
+MIN_RESULT_WORDS = 4096
 
 
 class DeviceError(Exception):
@@ -38,6 +43,14 @@ class SlaveError(DeviceError):
 
 class CoreInReset(DeviceError):
     """The core domain was in reset and the access was not attempted."""
+
+
+class VersionError(DeviceError):
+    """The device speaks a host protocol version other than the one of this tool."""
+
+
+class ResponseLost(TransportError):
+    """A response lost on the link. The link is back, and the command must be set up and sent again."""
 
 
 class ClipRefused(DeviceError):
@@ -157,17 +170,62 @@ class HoldInfo:
                    frame_number=info & 0xFFFF)
 
 
+@dataclass
+class LinkEvent:
+    """A resync, a board reset seen from the epoch, a copy dropped or an acknowledgement not honoured."""
+
+    kind: str
+    detail: str
+    data: Dict[str, Any] = field(default_factory=dict)
+
+
+def random_tag() -> int:
+    """A first tag for a new process.
+
+    A version 1 bridge reads the check word of the opening command as a
+    command of its own, so the tag is drawn among those whose opening check
+    word carries an op that such a bridge does not know. It then answers and
+    drops that one word, and the refusal leaves it ready for the next process.
+    """
+    safe = [tag for tag in range(256)
+            if not 1 <= protocol.encode_reg_read_repeat(tag, PROTOCOL_VERSION_ADDRESS, 1)[-1] >> 12 <= 5]
+    return secrets.choice(safe)
+
+
 class Device:
-    def __init__(self, transport: Transport, timeout: float = 1.0) -> None:
+    def __init__(self, transport: Transport, timeout: float = 1.0, attempts: int = 10,
+                 first_tag: Optional[int] = None) -> None:
+        if attempts < 1:
+            raise ValueError("attempts must be at least 1")
         self.transport = transport
         self.timeout = timeout
+        self.attempts = attempts
         self.decoder = ResponseDecoder()
         self.sequence = SequenceTracker()
-        self._tag = 0
+        self._tag = ((random_tag() if first_tag is None else first_tag) - 1) & 0xFF
+        self.opened = False
+        self.version: Optional[int] = None
+        self.epoch: Optional[int] = None
+        self.board_resets = 0
+        self.ack_refusals = 0
+        self._ack_sent: Optional[tuple] = None
+        self._epoch_seen: Optional[int] = None
+        self.last_poll: Optional[float] = None
+        self.events: List[LinkEvent] = []
+        self.on_event: Optional[Callable[[LinkEvent], None]] = None
+
+        # Words of the register command that the bridge's copy may hold, None when unknown
+        self._copy_words: Optional[List[int]] = None
 
     def _next_tag(self) -> int:
         self._tag = (self._tag + 1) & 0xFF
         return self._tag
+
+    def _event(self, kind: str, detail: str, **data: Any) -> None:
+        event = LinkEvent(kind=kind, detail=detail, data=data)
+        self.events.append(event)
+        if self.on_event is not None:
+            self.on_event(event)
 
     def _run(self, words: List[int], op: int, tag: int, count: int = 0, max_words: int = 0, slot: int = 0,
              offset: int = 0, block: int = 256) -> Response:
@@ -184,6 +242,11 @@ class Device:
             except protocol.ProtocolError as error:
                 error.response = response
                 raise
+        if response.status == protocol.STATUS_CHECK_FAILED:
+            error = protocol.ProtocolError(f"op {op} tag 0x{tag:02x} answered with status 10, the bridge found its "
+                                           f"check word wrong")
+            error.response = response
+            raise error
         return response
 
     @staticmethod
@@ -197,87 +260,249 @@ class Device:
             raise CoreInReset(f"{what}: {text}", response.status)
         raise DeviceError(f"{what}: {text}", response.status)
 
-    def resync(self, attempts: int = 10) -> int:
-        """Bring the host back in step with the bridge after a link loss or a board reset.
-
-        The bridge drops whatever the FT600 held when its reset ended, so a
-        command can vanish without an answer, while a late answer to an older
-        command can still arrive. Each attempt therefore flushes the host side,
-        drops words until one timeout passes without any, and reads FPGA_ID.
-        The first answer of any status ends the wait. Returns the number of
-        attempts that went unanswered.
-        """
-        for missed in range(attempts):
-            self._settle()
-            tag = self._next_tag()
-            try:
-                self._run(protocol.encode_reg_read(tag, FPGA_ID_ADDRESS), protocol.OP_REG_READ, tag)
-            except (TransportError, protocol.ProtocolError):
-                continue
-            return missed
-        raise TransportError(f"no answer to FPGA_ID in {attempts} attempts of {self.timeout} s")
-
     def _settle(self) -> None:
+        """Flush the host side and drop words until one timeout passes without any."""
         self.transport.flush()
         while self.transport.read_words(256, self.timeout):
             pass
         self.decoder = ResponseDecoder()
 
-    def read(self, address: int) -> int:
+    # Link
+    def open(self, settle: bool = False) -> int:
+        """Open the link as a new process must, and return the attempts that went unanswered.
+
+        PROTOCOL_VERSION is read with REG_READ_REPEAT, which the bridge never
+        answers from its copy, and a device of another version is refused.
+        FPGA_ID is read next, which leaves the copy on a constant read.
+        """
+        self.transport.flush()
+        if settle:
+            self._settle()
+        missed = 0
+        while True:
+            if missed >= self.attempts:
+                raise TransportError(f"no answer to the PROTOCOL_VERSION read in {self.attempts} attempts of "
+                                     f"{self.timeout} s")
+            tag = self._next_tag()
+            try:
+                response = self._run(protocol.encode_reg_read_repeat(tag, PROTOCOL_VERSION_ADDRESS, 1),
+                                     protocol.OP_REG_READ_REPEAT, tag, count=1)
+            except (TransportError, protocol.ProtocolError) as error:
+                # A version 1 bridge answers PSLVERR there, one word short of a version 2 response
+                partial = getattr(error, "response", None)
+                if partial is not None and partial.length >= 3 and partial.status == protocol.STATUS_SLAVE_ERROR:
+                    break
+                missed += 1
+                self._settle()
+                continue
+            if response.status == protocol.STATUS_CORE_IN_RESET:
+                missed += 1
+                time.sleep(self.timeout)
+                continue
+            if response.status != protocol.STATUS_OK:
+                break
+            self.version = response.values[0]
+            if self.version != protocol.PROTOCOL_VERSION:
+                raise VersionError(f"the device speaks host protocol version {self.version} (PROTOCOL_VERSION "
+                                   f"0x{PROTOCOL_VERSION_ADDRESS:04x}), and this tool speaks version "
+                                   f"{protocol.PROTOCOL_VERSION} only", response.status)
+            self.opened = True
+            fpga_id = self.read(FPGA_ID_ADDRESS)
+            if fpga_id != FPGA_ID_VALUE:
+                raise DeviceError(f"FPGA_ID reads 0x{fpga_id:08x}, not 0x{FPGA_ID_VALUE:08x}", 0)
+            return missed
+        raise VersionError(f"the device answers PSLVERR at PROTOCOL_VERSION (0x{PROTOCOL_VERSION_ADDRESS:04x}), so "
+                           f"it speaks host protocol version 1 (release 2.2 or older), and this tool speaks version "
+                           f"{protocol.PROTOCOL_VERSION} only", protocol.STATUS_SLAVE_ERROR)
+
+    def _ensure_open(self) -> None:
+        if not self.opened:
+            self.open()
+
+    def resync(self, reason: str = "requested", attempts: Optional[int] = None) -> int:
+        """Bring the host back in step with the bridge after a lost response, and return the probes unanswered.
+
+        Each attempt flushes the host side, drops words until one timeout
+        passes without any, and reads FPGA_ID with REG_READ_REPEAT, which
+        leaves the bridge's copy alone. A link that was never opened is opened.
+        """
+        if not self.opened:
+            return self.open(settle=True)
+        attempts = self.attempts if attempts is None else attempts
+        for missed in range(attempts):
+            self._settle()
+            tag = self._next_tag()
+            try:
+                self._run(protocol.encode_reg_read_repeat(tag, FPGA_ID_ADDRESS, 1), protocol.OP_REG_READ_REPEAT, tag,
+                          count=1)
+            except (TransportError, protocol.ProtocolError):
+                continue
+            self._event("resync", f"{reason}; FPGA_ID probe answered after {missed} unanswered", reason=reason,
+                        probe="FPGA_ID", unanswered=missed)
+            return missed
+        raise TransportError(f"no answer to FPGA_ID in {attempts} attempts of {self.timeout} s")
+
+    def _register(self, op: int, build: Callable[[int], List[int]], what: str) -> Response:
+        """One REG_READ or REG_WRITE, resent with its own tag and words until a whole response arrives.
+
+        The bridge answers a resend from its copy when it had executed the
+        command, so a write is made once. Before a command whose words equal
+        those the copy may hold (its tag comes round every 256 commands), a
+        read of FPGA_ID replaces the copy.
+        """
+        self._ensure_open()
+        words = self._clear_of_copy(op, build)
         tag = self._next_tag()
-        response = self._run(protocol.encode_reg_read(tag, address), protocol.OP_REG_READ, tag)
+
+        first: Optional[str] = None
+        for attempt in range(self.attempts):
+            if attempt:
+                self._settle()
+            try:
+                response = self._run(words, op, tag)
+            except (TransportError, protocol.ProtocolError) as error:
+                first = first or str(error)
+                continue
+            self._copy_words = words[:-1]
+            if attempt:
+                self._event("resync", f"{first}; resent, answered after {attempt - 1} unanswered resends",
+                            reason=first, probe=f"resend of op {op} tag 0x{tag:02x}", unanswered=attempt - 1)
+            return response
+        self._copy_words = None
+        raise TransportError(f"{what}: no whole response to op {op} tag 0x{tag:02x} in {self.attempts} attempts of "
+                             f"{self.timeout} s; first loss: {first}")
+
+    def _clear_of_copy(self, op: int, build: Callable[[int], List[int]]) -> List[int]:
+        """The words of the next register command, after a read of FPGA_ID where the copy could answer them."""
+        words = build((self._tag + 1) & 0xFF)
+        constant = op == protocol.OP_REG_READ and words[1] == FPGA_ID_ADDRESS
+        if not constant and (self._copy_words is None or self._copy_words == words[:-1]):
+            self._register(protocol.OP_REG_READ, lambda tag: protocol.encode_reg_read(tag, FPGA_ID_ADDRESS),
+                           "read FPGA_ID")
+            words = build((self._tag + 1) & 0xFF)
+        return words
+
+    def read(self, address: int) -> int:
+        response = self._register(protocol.OP_REG_READ, lambda tag: protocol.encode_reg_read(tag, address),
+                                  f"read 0x{address:04x}")
         self._check(response, f"read 0x{address:04x}")
         return response.values[0]
 
     def write(self, address: int, value: int) -> None:
-        tag = self._next_tag()
-        response = self._run(protocol.encode_reg_write(tag, address, value), protocol.OP_REG_WRITE, tag)
+        response = self._register(protocol.OP_REG_WRITE, lambda tag: protocol.encode_reg_write(tag, address, value),
+                                  f"write 0x{address:04x}")
         self._check(response, f"write 0x{address:04x}")
 
-    def read_repeat(self, address: int, count: int) -> List[int]:
+    def read_repeat(self, address: int, count: int, rewind: Optional[Callable[[int], None]] = None) -> List[int]:
+        """n reads of one address, in commands of at most 65,535.
+
+        A lost response is never resent as it stands, because the reads may
+        have advanced a read pointer. With rewind, the link is resynced,
+        rewind(values read so far) sets the pointer up again and the command
+        is sent again. Without it ResponseLost is raised after the resync.
+        """
+        self._ensure_open()
         values: List[int] = []
+        losses = 0
         while count > 0:
             chunk = min(count, 0xFFFF)
             tag = self._next_tag()
-            response = self._run(protocol.encode_reg_read_repeat(tag, address, chunk),
-                                 protocol.OP_REG_READ_REPEAT, tag, count=chunk)
+            try:
+                response = self._run(protocol.encode_reg_read_repeat(tag, address, chunk),
+                                     protocol.OP_REG_READ_REPEAT, tag, count=chunk)
+            except (TransportError, protocol.ProtocolError) as error:
+                losses += 1
+                self.resync(str(error))
+                if rewind is None or losses >= self.attempts:
+                    raise ResponseLost(f"repeated read of 0x{address:04x}: response lost ({error}); the link is "
+                                       f"back, so set up the read pointer again and read again") from error
+                rewind(len(values))
+                continue
             self._check(response, f"repeated read of 0x{address:04x}")
             values.extend(response.values)
             count -= chunk
         return values
 
+    # Result stream
     def result_read(self, max_words: int = 0xFFFF) -> List[Record]:
-        """One RESULT_READ. Returns the whole records it carried.
+        """One RESULT_READ that acknowledges the last record received. Returns the new whole records it carried.
 
-        A read that the link cuts raises TransportError, or ProtocolError where
-        a record fails its check word, with the whole records that came before
-        in its records attribute, and they are counted by the sequence check
-        as usual. A record that arrived whole but cannot be decoded, such as
-        one of an unknown format version, raises RecordError in the same way.
+        A response lost on the link keeps its whole records, and the link is
+        resynced. The records after them come again in the next RESULT_READ,
+        because none was acknowledged. A record that arrived whole but cannot
+        be decoded, such as one of an unknown format version, raises
+        RecordError with the records before it in its records attribute.
         """
-        tag = self._next_tag()
-        try:
-            response = self._run(protocol.encode_result_read(tag, max_words), protocol.OP_RESULT_READ, tag,
-                                 max_words=max_words)
-        except (TransportError, protocol.ProtocolError) as error:
-            cut = getattr(error, "response", None)
-            error.records = self._whole_records(cut.frames) if cut is not None else []
-            raise
-        self._check(response, "result read")
-        return self._whole_records(response.frames)
+        records = self._result_read(max_words)
+        if records is None:
+            records = self._result_read(max_words) or []
+        return records
 
-    def _whole_records(self, frames: List[protocol.ResultFrame]) -> List[Record]:
+    def _result_read(self, max_words: int) -> Optional[List[Record]]:
+        self._ensure_open()
+        tag = self._next_tag()
+        last = self.sequence.last
+        flags = protocol.ack_flags(self.epoch or 0, last is not None)
+        previous, self._ack_sent = self._ack_sent, (self.epoch, last)
+        self.last_poll = time.monotonic()
+        try:
+            response = self._run(protocol.encode_result_read(tag, max_words, last or 0, flags),
+                                 protocol.OP_RESULT_READ, tag, max_words=max_words)
+        except (TransportError, protocol.ProtocolError) as error:
+            self.resync(f"RESULT_READ tag 0x{tag:02x}: {error}")
+            cut = getattr(error, "response", None)
+            return self._whole_records(cut) if cut is not None else []
+        if response.status not in (protocol.STATUS_OK, protocol.STATUS_ACK_REFUSED):
+            self._check(response, "result read")
+        epoch = self.epoch
+        records = self._whole_records(response)
+
+        # The bridge refuses an acknowledgement of the record that it freed last (d = 0), which every poll
+        # without a new record repeats, so only a refusal of a newly acknowledged record is reported
+        repeated = previous == (epoch, last)
+        if response.status == protocol.STATUS_ACK_REFUSED and epoch == response.epoch and not repeated:
+            self.ack_refusals += 1
+            self._event("ack refused", f"RESULT_READ tag 0x{tag:02x}: the acknowledgement of record {last} in epoch "
+                                       f"{epoch} was not honoured (status 11)", sequence=last, epoch=epoch)
+        return records
+
+    def _whole_records(self, response: Response) -> Optional[List[Record]]:
+        """The new whole records of a response, or None when its epoch word is taken as not yet confirmed.
+
+        The e word carries no check word of its own, so a new epoch is taken
+        only when two responses in a row carry it. The records of the first
+        one are not taken, and come again because none is acknowledged.
+        """
+        if response.epoch is not None and response.epoch != self.epoch:
+            if self._epoch_seen != response.epoch:
+                self._epoch_seen = response.epoch
+                return None
+            if self.epoch is not None:
+                self.board_resets += 1
+                self.sequence.reset()
+                self._event("board reset", f"epoch {self.epoch} became {response.epoch}: a board reset, so the "
+                                           f"records that follow are new", old=self.epoch, new=response.epoch)
+            self.epoch = response.epoch
+        if response.epoch is not None:
+            self._epoch_seen = response.epoch
         records = []
-        for frame in frames:
+        for frame in response.frames:
             if not frame.checked:
                 break
-            self.sequence.feed(frame.sequence)
+            if self.sequence.feed(frame.sequence) is None:
+                self._event("copy", f"record {frame.sequence} received again and dropped", sequence=frame.sequence)
+                continue
             try:
                 records.append(decode_record(frame.words, sequence=frame.sequence))
             except RecordError as error:
                 error.records = records
                 raise
         return records
+
+    def acknowledge(self) -> None:
+        """Free the records received so far and take no more, so that a later process does not receive them."""
+        if self.sequence.last is not None:
+            self.result_read(protocol.RESULT_READ_EMPTY)
 
     def clip_read(self, slot: int, offset: int, count: int, retries: int = 5) -> ClipData:
         """Read count SDRAM words of a clip slot from a word offset.
@@ -289,6 +514,7 @@ class Device:
         raises ClipRefused, except status 4, which is asked again within the
         same bound.
         """
+        self._ensure_open()
         data = ClipData(slot=slot, offset=offset, attempt=None, words=array("I"), commands=0, cuts=0, usb_words=0,
                         seconds=0.0)
         start = time.monotonic()
@@ -306,9 +532,7 @@ class Device:
                 error = caught
                 response = getattr(caught, "response", None)
 
-            # The bridge reads the rest of the command as commands of its own, whose answers follow r0
             if response is not None and response.done and response.status == protocol.STATUS_UNKNOWN_OP:
-                self.resync()
                 raise DeviceError("CLIP_READ: unknown op, this bitstream does not serve clip read-back",
                                   response.status)
 
@@ -334,7 +558,7 @@ class Device:
                 time.sleep(self.timeout)
             else:
                 data.cuts += 1
-                self.resync()
+                self.resync(f"CLIP_READ of slot {slot} at offset {at}: {error}")
                 if left == 0:
                     break
             if fruitless > retries:
@@ -371,7 +595,7 @@ class Device:
                 idle_reads: int = 1) -> Iterator[Record]:
         """Records as they arrive. Stops after idle_reads empty reads in a row."""
         if max_words < MIN_RESULT_WORDS:
-            raise ValueError(f"max_words must be at least {MIN_RESULT_WORDS} to pass every record")
+            raise ValueError(f"max_words must be at least {MIN_RESULT_WORDS}, the least budget of a poll")
         taken = 0
         idle = 0
         while limit is None or taken < limit:

@@ -13,17 +13,26 @@ OP_RESULT_READ = 3
 OP_REG_READ_REPEAT = 4
 OP_CLIP_READ = 5
 
+PROTOCOL_VERSION = 2
+
 STATUS_OK = 0
 STATUS_SLAVE_ERROR = 1
 STATUS_CORE_IN_RESET = 2
 STATUS_UNKNOWN_OP = 3
+STATUS_CHECK_FAILED = 10
+STATUS_ACK_REFUSED = 11
 
 STATUS_TEXT = {
     STATUS_OK: "ok",
     STATUS_SLAVE_ERROR: "slave error (PSLVERR)",
     STATUS_CORE_IN_RESET: "core domain in reset",
     STATUS_UNKNOWN_OP: "unknown op",
+    STATUS_CHECK_FAILED: "check word of the command failed",
+    STATUS_ACK_REFUSED: "acknowledgement not honoured",
 }
+
+# Statuses answered with r0 and a check word alone, whatever the op
+SHORT_STATUSES = (STATUS_UNKNOWN_OP, STATUS_CHECK_FAILED)
 
 # CLIP_READ statuses
 CLIP_GRANTED = 0
@@ -43,6 +52,12 @@ CLIP_STATUS_TEXT = {
     CLIP_RANGE_BEYOND: "range beyond the slot",
     CLIP_NOT_HELD: "slot not held",
 }
+
+# Words of each command, its check word included
+COMMAND_WORDS = {OP_REG_READ: 3, OP_REG_WRITE: 5, OP_RESULT_READ: 5, OP_REG_READ_REPEAT: 4, OP_CLIP_READ: 7}
+
+# Response of RESULT_READ without a record: r0, e and the end word
+RESULT_READ_EMPTY = 3
 
 FRAME_MARK = 0xA55A
 END_WORD = 0x5AA5
@@ -71,6 +86,11 @@ def _big_endian(words: Sequence[int]) -> bytes:
 def record_crc(words: Sequence[int], crc: int = 0xFFFF) -> int:
     """CRC-16 CCITT (0x1021) over 16-bit words, each taken whole and MSB first, as the bridge closes each record."""
     return binascii.crc_hqx(_big_endian(words), crc)
+
+
+def with_check(words: List[int]) -> List[int]:
+    """The words followed by their check word, the CRC-16 of result frames over all of them."""
+    return words + [record_crc(words)]
 
 
 def halves_to_words(halves: Sequence[int]) -> array:
@@ -102,21 +122,29 @@ def command_word(op: int, tag: int) -> int:
 
 
 def encode_reg_read(tag: int, address: int) -> List[int]:
-    return [command_word(OP_REG_READ, tag), _word(address, "address")]
+    return with_check([command_word(OP_REG_READ, tag), _word(address, "address")])
 
 
 def encode_reg_write(tag: int, address: int, value: int) -> List[int]:
     if not 0 <= value <= 0xFFFFFFFF:
         raise ValueError(f"value 0x{value:x} does not fit 32 bits")
-    return [command_word(OP_REG_WRITE, tag), _word(address, "address"), value & 0xFFFF, value >> 16]
+    return with_check([command_word(OP_REG_WRITE, tag), _word(address, "address"), value & 0xFFFF, value >> 16])
 
 
-def encode_result_read(tag: int, max_words: int) -> List[int]:
-    return [command_word(OP_RESULT_READ, tag), _word(max_words, "max_words")]
+def ack_flags(epoch: int, valid: bool) -> int:
+    """The ack_flags word of RESULT_READ: {board_epoch[7:0], 7'b0, ack_valid}."""
+    if not 0 <= epoch <= 0xFF:
+        raise ValueError(f"epoch {epoch} does not fit 8 bits")
+    return epoch << 8 | int(valid)
+
+
+def encode_result_read(tag: int, max_words: int, ack_seq: int = 0, flags: int = 0) -> List[int]:
+    return with_check([command_word(OP_RESULT_READ, tag), _word(max_words, "max_words"), _word(ack_seq, "ack_seq"),
+                       _word(flags, "ack_flags")])
 
 
 def encode_reg_read_repeat(tag: int, address: int, count: int) -> List[int]:
-    return [command_word(OP_REG_READ_REPEAT, tag), _word(address, "address"), _word(count, "count")]
+    return with_check([command_word(OP_REG_READ_REPEAT, tag), _word(address, "address"), _word(count, "count")])
 
 
 def encode_clip_read(tag: int, slot: int, offset: int, count: int) -> List[int]:
@@ -124,8 +152,8 @@ def encode_clip_read(tag: int, slot: int, offset: int, count: int) -> List[int]:
     for value, name in ((offset, "offset"), (count, "count")):
         if not 0 <= value < CLIP_FIELD_LIMIT:
             raise ValueError(f"{name} {value} does not fit 20 bits")
-    return [command_word(OP_CLIP_READ, tag), _word(slot, "slot"), offset & 0xFFFF, offset >> 16,
-            count & 0xFFFF, count >> 16]
+    return with_check([command_word(OP_CLIP_READ, tag), _word(slot, "slot"), offset & 0xFFFF, offset >> 16,
+                       count & 0xFFFF, count >> 16])
 
 
 def clip_chunks(offset: int, count: int) -> List[tuple]:
@@ -175,6 +203,7 @@ class Response:
     values: List[int] = field(default_factory=list)
     frames: List[ResultFrame] = field(default_factory=list)
     chunks: List[ClipChunk] = field(default_factory=list)
+    epoch: Optional[int] = None
     length: int = 0
     done: bool = False
 
@@ -213,15 +242,42 @@ class ResponseDecoder:
         finished = []
         index = 0
         while index < len(words):
-            # Take a run of chunk data at once
+            # Take a run of chunk data, register values or record words at once
             if self._state == "clip_data":
                 index += self._take_clip_data(words, index)
+                continue
+            taken = self._take_pairs(words, index)
+            if taken:
+                index += taken
                 continue
             done = self._feed_word(words[index])
             index += 1
             if done is not None:
                 finished.append(done)
         return finished
+
+    def _take_pairs(self, words: Sequence[int], index: int) -> int:
+        """Whole 32-bit values of a register response or of a record body, short of the last one."""
+        if self._state == "low":
+            left = self._left
+        elif self._state == "record_low" and self._open[0].frames[-1].words:
+            left = 2 * self._left
+        else:
+            return 0
+        run = words[index:index + min(left - 2, len(words) - index) // 2 * 2]
+        if not run:
+            return 0
+        response = self._open[0]
+        response.length += len(run)
+        self._crc = record_crc(run, self._crc)
+        values = halves_to_words(run).tolist()
+        if self._state == "low":
+            response.values.extend(values)
+            self._left -= len(run)
+        else:
+            response.frames[-1].words.extend(values)
+            self._left -= len(values)
+        return len(run)
 
     def _take_clip_data(self, words: Sequence[int], index: int) -> int:
         run = words[index:index + self._left]
@@ -253,12 +309,6 @@ class ResponseDecoder:
             self._crc = record_crc([word])
             self._state = "clip_slot"
             return None
-
-        if self._state == "clip_refusal_check":
-            expected = record_crc([response.op << 12 | response.status << 8 | response.tag])
-            if word != expected:
-                raise ProtocolError(f"CLIP_READ refusal: check word 0x{word:04x}, expected 0x{expected:04x}")
-            return self._finish()
 
         if self._state == "clip_check":
             chunk = self._chunk
@@ -315,36 +365,36 @@ class ResponseDecoder:
                 raise ProtocolError(
                     f"header 0x{word:04x} does not answer op {response.op} tag 0x{response.tag:02x}")
             response.status = status
+            self._crc = record_crc([word])
+            if status in SHORT_STATUSES or response.op not in COMMAND_WORDS:
+                self._state = "final_check"
+                return None
             if response.op == OP_CLIP_READ:
-                # A bitstream without CLIP_READ answers status 3 and reads a1 on as a command
-                if status == STATUS_UNKNOWN_OP:
-                    return self._finish()
                 if status == CLIP_GRANTED:
                     self._state = "clip_mark"
                 elif status in CLIP_STATUS_TEXT:
-                    self._state = "clip_refusal_check"
+                    self._state = "final_check"
                 else:
                     raise ProtocolError(f"CLIP_READ answered with status {status}")
                 return None
-            if response.op not in (OP_REG_READ, OP_REG_WRITE, OP_RESULT_READ, OP_REG_READ_REPEAT):
-                if status != STATUS_UNKNOWN_OP:
-                    raise ProtocolError(f"op {response.op} answered with status {status}")
-                return self._finish()
-            if response.op == OP_REG_WRITE:
-                return self._finish()
             if response.op == OP_RESULT_READ:
-                self._state = "mark"
+                self._state = "epoch"
                 return None
-            self._left = 2 if response.op == OP_REG_READ else 2 * response.count
-            if self._left == 0:
-                return self._finish()
-            self._state = "low"
+            self._left = {OP_REG_READ: 2, OP_REG_WRITE: 0}.get(response.op, 2 * response.count)
+            self._state = "low" if self._left else "final_check"
             return None
+
+        if self._state == "final_check":
+            if word != self._crc:
+                raise ProtocolError(f"response to op {response.op} tag 0x{response.tag:02x}: check word "
+                                    f"0x{word:04x}, expected 0x{self._crc:04x}")
+            return self._finish()
 
         if self._state.startswith("clip_"):
             return self._feed_clip(response, word)
 
         if self._state in ("low", "high"):
+            self._crc = record_crc([word], self._crc)
             if self._state == "low":
                 self._partial = word
                 self._state = "high"
@@ -352,11 +402,20 @@ class ResponseDecoder:
                 response.values.append(self._partial | word << 16)
                 self._state = "low"
             self._left -= 1
-            return self._finish() if self._left == 0 else None
+            if self._left == 0:
+                self._state = "final_check"
+            return None
+
+        if self._state == "epoch":
+            if word >> 8:
+                raise ProtocolError(f"RESULT_READ epoch word 0x{word:04x} has bits 15:8 set")
+            response.epoch = word
+            self._state = "mark"
+            return None
 
         if self._state == "mark":
             if word == END_WORD:
-                if response.length > max(response.max_words, 2):
+                if response.length > max(response.max_words, RESULT_READ_EMPTY):
                     raise ProtocolError(
                         f"RESULT_READ sent {response.length} words, max_words was {response.max_words}")
                 return self._finish()

@@ -183,21 +183,37 @@ def split_records(words: List[int]) -> List[Record]:
 
 
 class SequenceTracker:
-    """Checks that record sequence numbers follow on without gaps."""
+    """Sequence numbers of the acknowledged stream: the last record received whole, copies and gaps.
+
+    A record whose distance d from the last one received is 0 or at least
+    32,768 (mod 65,536) is a copy sent again before its acknowledgement
+    arrived. A distance above 1 is a gap of d - 1 records.
+    """
 
     def __init__(self) -> None:
-        self.next: Optional[int] = None
+        self.last: Optional[int] = None
         self.gaps: List[Tuple[int, int]] = []
         self.records = 0
+        self.copies = 0
 
-    def feed(self, sequence: int) -> int:
+    def feed(self, sequence: int) -> Optional[int]:
+        """The records missing before this one, or None for a copy, which is not counted."""
         missing = 0
-        if self.next is not None and sequence != self.next:
-            missing = (sequence - self.next) & 0xFFFF
-            self.gaps.append((self.next, sequence))
-        self.next = (sequence + 1) & 0xFFFF
+        if self.last is not None:
+            distance = (sequence - self.last) & 0xFFFF
+            if distance == 0 or distance >= 0x8000:
+                self.copies += 1
+                return None
+            missing = distance - 1
+            if missing:
+                self.gaps.append(((self.last + 1) & 0xFFFF, sequence))
+        self.last = sequence
         self.records += 1
         return missing
 
+    @property
+    def missing(self) -> int:
+        return sum((got - expected) & 0xFFFF for expected, got in self.gaps)
+
     def reset(self) -> None:
-        self.next = None
+        self.last = None

@@ -1,6 +1,9 @@
 """Continuous session with sampled sign-off."""
 
+import datetime
+import json
 import shutil
+import signal
 import sys
 import threading
 import time
@@ -13,17 +16,28 @@ from pathlib import Path
 from typing import Any, Callable, Deque, Dict, List, Optional, Sequence, Tuple
 
 from . import contrast, protocol
-from .device import (HOLD_REQUEST, HOLD_STATUS, ClipRefused, CoreInReset, Device, DeviceError, HoldInfo,
-                     HoldStatus)
+from .device import (FPGA_ID_VALUE, HOLD_REQUEST, HOLD_STATUS, POLL_INTERVAL, RESET_COUNTS, ClipRefused, CoreInReset,
+                     Device, DeviceError, HoldInfo, HoldStatus, LinkEvent)
 from .records import FLAG_DROPPED_MAPS, FLAG_RESTART, TYPE_MAP, Record, RecordError, split_records
-from .signoff import (COMMIT, MODE, PARAMETER_REGISTERS, STATUS, Parameters, SignOffError, array_from_le, check_block, default_bench, default_model, plural,
-                      record_difference, records_bytes, replay_case_text, run_bench, run_model, without_identity,
-                      word_bytes, word_name, words_to_codes)
+from .signoff import (COMMIT, MODE, PARAMETER_REGISTERS, STATUS, Parameters, SignOffError, apply_calibration,
+                      array_from_le, check_block, default_bench, default_model, plural, record_difference,
+                      records_bytes, replay_case_text, run_bench, run_model, without_identity, word_bytes, word_name,
+                      words_to_codes)
 from .transport import TransportError
 
 DROPPED_FRAMES = 0x018
 DROPPED_RECORDS = 0x01C
 SCALE_ENABLE = 0x02C
+
+# VIDEO_FORMAT, VIDEO_TIMING and VIDEO_RATE, which a board reset returns to 1080p60
+VIDEO_REGISTERS = (0x800C, 0x8010, 0x8014)
+
+# Log entries of the device's link events
+LINK_ENTRIES = {"resync": "resync", "copy": "copy", "board reset": "epoch", "ack refused": "ack_refused"}
+
+LOG_NAME = "session.jsonl"
+LOG_FORMAT = "bvm-session-log"
+LOG_VERSION = 1
 
 MAX_READ_WORDS = 1 << 16
 HOLD_NUMBERS = 3
@@ -67,20 +81,57 @@ class SessionResult:
     folder: Path
     holds: List[HoldResult] = field(default_factory=list)
     problems: List[str] = field(default_factory=list)
+    faults: List[str] = field(default_factory=list)
     records: int = 0
     frames: int = 0
     restarts: int = 0
     dropped_map_frames: int = 0
     lost: int = 0
     gaps: int = 0
+    copies: int = 0
+    resyncs: int = 0
+    board_resets: int = 0
+    core_resets: int = 0
     dropped_records: Optional[int] = None
     discarded: Optional[int] = None
     seconds: float = 0.0
+    ended: str = "not started"
 
     @property
     def passed(self) -> bool:
-        return (not self.problems and any(h.scored for h in self.holds) and
+        return (not self.problems and not self.faults and any(h.scored for h in self.holds) and
                 not any(h.disagrees for h in self.holds))
+
+
+class SessionLog:
+    """The session log, one JSON object a line, the header first."""
+
+    def __init__(self, path: Path, started: float) -> None:
+        self.path = path
+        self._started = started
+        self._lock = threading.Lock()
+        self._file = open(path, "w")
+
+    def header(self, **fields: Any) -> None:
+        self._line(dict(type="header", format=LOG_FORMAT, version=LOG_VERSION), fields)
+
+    def write(self, name: str, /, **fields: Any) -> None:
+        self._line(dict(type=name), fields, stamped=True)
+
+    def _line(self, entry: Dict[str, Any], fields: Dict[str, Any], stamped: bool = False) -> None:
+        # Take the time under the lock, so that the lines of the check workers keep their order
+        with self._lock:
+            if self._file.closed:
+                return
+            if stamped:
+                entry["time"] = round(time.monotonic() - self._started, 3)
+            entry.update(fields)
+            self._file.write(json.dumps(entry, separators=(",", ":")) + "\n")
+            self._file.flush()
+
+    def close(self) -> None:
+        with self._lock:
+            self._file.close()
 
 
 def masked_words(record: Record, restarted: bool) -> List[int]:
@@ -167,21 +218,24 @@ class Session:
     def __init__(self, device: Device, folder: str, seconds: Optional[float] = None, frames: Optional[int] = None,
                  holds: Optional[int] = None, interval_frames: Optional[int] = None,
                  interval_seconds: Optional[float] = None, hold_frames: int = 6, wait: float = 60.0,
-                 poll: float = 0.05, read_words: int = MAX_READ_WORDS, model: Optional[str] = None,
+                 poll: float = 0.01, read_words: int = MAX_READ_WORDS, model: Optional[str] = None,
                  scales_built: int = 0x1F, retries: int = 5, commit: bool = True, report: float = 10.0,
-                 log: Callable[[str], None] = print) -> None:
-        if seconds is None and frames is None and holds is None:
-            raise ValueError("give a run limit: seconds, frames or holds")
+                 calibration: Optional[str] = None, result_interval: float = POLL_INTERVAL,
+                 signals: bool = True, log: Callable[[str], None] = print) -> None:
         if interval_frames is not None and interval_seconds is not None:
             raise ValueError("give the hold interval in frames or in seconds, not both")
         if interval_frames is None and interval_seconds is None:
             interval_frames = 100
         if interval_frames is not None and interval_frames < 1:
             raise ValueError("the hold interval must be at least one frame")
+        if seconds is not None and seconds <= 0:
+            raise ValueError("the duration must be above 0 s")
         if not 1 <= read_words <= MAX_READ_WORDS:
             raise ValueError(f"words per read-back request must be 1 to {MAX_READ_WORDS}")
         if not 1 <= hold_frames <= RECENT_FRAMES // 2:
             raise ValueError(f"hold frames must be 1 to {RECENT_FRAMES // 2}")
+        if not 0 <= result_interval <= POLL_INTERVAL:
+            raise ValueError(f"the result stream must be read at least every {POLL_INTERVAL} s")
         self.device = device
         self.folder = Path(folder)
         self.seconds = seconds
@@ -198,17 +252,29 @@ class Session:
         self.retries = retries
         self.commit = commit
         self.report = report
+        self.calibration = calibration
+        self.result_interval = result_interval
+        self.signals = signals
         self._log = log
         self._log_lock = threading.Lock()
 
         self.parameters: Dict[int, Parameters] = {}
+        self.loaded: Optional[Parameters] = None
+        self.video: Dict[int, int] = {}
         self.recent: Deque[Tuple[int, Record]] = deque(maxlen=RECENT_FRAMES * 6)
         self.arrived = 0
         self.number = 0
         self.jobs: List[Future] = []
         self.result = SessionResult(folder=self.folder)
+        self.journal: Optional[SessionLog] = None
+        self.stop: Optional[str] = None
         self._records_file = None
-        self._last_frame_number: Optional[int] = None
+        self._started = 0.0
+        self._gaps_logged = 0
+        self._reset_counts = 0
+        self._board_reset_seen = False
+        self._dropped_last = 0
+        self._discarded_last = 0
 
     def log(self, text: str) -> None:
         with self._log_lock:
@@ -217,28 +283,75 @@ class Session:
     def _step(self, text: str) -> None:
         self.log(f"session: {text}")
 
+    def _journal(self, name: str, /, **fields: Any) -> None:
+        if self.journal is not None:
+            self.journal.write(name, **fields)
+
+    def _fault(self, text: str) -> None:
+        self.result.faults.append(text)
+        self._journal("fault", text=text)
+        self._step(f"fault: {text}")
+
     # Run
     def run(self) -> SessionResult:
         self.folder.mkdir(parents=True, exist_ok=True)
         result = self.result
-        started = time.monotonic()
+        self._started = started = time.monotonic()
         executor = ThreadPoolExecutor(max_workers=2)
+        handlers = self._catch_signals()
         try:
             self._records_file = open(self.folder / "records.bin", "wb")
+            self.journal = SessionLog(self.folder / LOG_NAME, started)
             self._run(executor)
         except (SessionError, SignOffError, DeviceError, TransportError, protocol.ProtocolError, RecordError,
                 OSError) as error:
             result.problems.append(str(error))
+            result.ended = f"stopped by an error after {time.monotonic() - started:.1f} s"
         finally:
             self._finish_jobs(executor)
+            self.device.on_event = None
+            for number, handler in handlers.items():
+                signal.signal(number, handler)
             if self._records_file is not None:
                 self._records_file.close()
         result.seconds = time.monotonic() - started
         self._report()
+        if self.journal is not None:
+            self.journal.close()
         return result
+
+    def _catch_signals(self) -> Dict[int, Any]:
+        """End the session cleanly on the first SIGINT or SIGTERM, and at once on a second one."""
+        if not self.signals or threading.current_thread() is not threading.main_thread():
+            return {}
+        return {number: signal.signal(number, self._on_signal) for number in (signal.SIGINT, signal.SIGTERM)}
+
+    def _on_signal(self, number: int, frame: Any) -> None:
+        if self.stop is not None:
+            raise KeyboardInterrupt
+        self.stop = signal.Signals(number).name
 
     def _run(self, executor: ThreadPoolExecutor) -> None:
         device = self.device
+
+        # Open the link and start the log, ahead of any read of the result stream
+        if not device.opened:
+            device.open()
+        self.journal.header(started=datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
+                            folder=str(self.folder), protocol_version=device.version, fpga_id=FPGA_ID_VALUE,
+                            options=self._options())
+        device.on_event = self._link_event
+        self._reset_counts = self._read(RESET_COUNTS)
+        if device.timeout > POLL_INTERVAL:
+            self._step(f"note: the time-out of {device.timeout:g} s is longer than the POLL interval of "
+                       f"{POLL_INTERVAL * 1000:g} ms, so a lost response can hold records past their "
+                       f"acknowledgement budget")
+
+        # Apply the calibration before anything else
+        if self.calibration is not None:
+            apply_calibration(device, self.calibration, SessionError)
+            self._step(f"calibration {self.calibration} applied")
+            self._journal("calibration", file=str(self.calibration))
 
         # Check the block and the domains
         check_block(self._read, SessionError)
@@ -250,18 +363,21 @@ class Session:
         parameters = self._read_parameters()
         if parameters.width % 3 or parameters.width * parameters.height // 3 > protocol.SLOT_WORDS:
             raise SessionError(f"FORMAT {parameters.width} x {parameters.height} does not fit a slot")
+        self.loaded = parameters
+        self.video = {address: self._read(address) for address in VIDEO_REGISTERS}
         generation = self._read(STATUS) & 0xFF
         if self.commit:
-            device.write(COMMIT, 1)
+            self._write(COMMIT, 1)
             generation = (generation + 1) & 0xFF
             self._step("COMMIT <- 1, so that the parameters read are in force from the next frame")
         self.parameters[generation] = parameters
-        dropped_records, dropped_frames = self._read(DROPPED_RECORDS), self._read(DROPPED_FRAMES)
+        self._dropped_last, self._discarded_last = self._read(DROPPED_RECORDS), self._read(DROPPED_FRAMES)
+        self.result.dropped_records = self.result.discarded = 0
         self.number = self._read(HOLD_REQUEST) & 3
 
         # Enter continuous mode and wait for the generation read
         if self._read(MODE) & 3 != 1:
-            device.write(MODE, 1)
+            self._write(MODE, 1)
             self._step("MODE <- 0x0001, continuous mode")
         deadline = time.monotonic() + self.wait
         while self._read(COMMIT) & 1 or self._read(STATUS) & 0xFF != generation:
@@ -269,15 +385,18 @@ class Session:
             if time.monotonic() > deadline:
                 raise SessionError(f"waited {self.wait} s for generation {generation} to be in force; is video "
                                    f"arriving?")
-            time.sleep(self.poll)
-        self._step(f"generation {generation} in force, records kept in {self.folder / 'records.bin'}")
+            self._pause()
+        self._step(f"generation {generation} in force, records kept in {self.folder / 'records.bin'} and "
+                   f"{self.folder / LOG_NAME}")
+        self._journal("start", generation=generation, mode=1, reset_counts=self._reset_counts, epoch=device.epoch)
 
-        # Score and hold until a limit is reached
+        # Score and hold until a limit is reached or the session is stopped
         started = time.monotonic()
         last_report = started
         self._hold_frames_mark, self._hold_time_mark = self.result.frames, started
         while not self._limit_reached(started):
             self._collect()
+            self._watch()
             now = time.monotonic()
             if self.report and now - last_report >= self.report:
                 self._progress(now - started)
@@ -285,29 +404,41 @@ class Session:
             if self._hold_due(now):
                 self._hold(executor)
                 continue
-            time.sleep(self.poll)
+            self._pause()
+        self.result.ended = self._ending(started)
+        self._step(f"ended: {self.result.ended}")
 
-        # Release the last hold and read the counters
+        # Release the last hold, read the counters and free the records received
         self._collect()
         self._write(HOLD_REQUEST, 0)
         self._step("HOLD_REQUEST <- 0, the last held frame released")
-        self.result.dropped_records = self._counter_delta(DROPPED_RECORDS, dropped_records)
-        self.result.discarded = self._counter_delta(DROPPED_FRAMES, dropped_frames)
+        self._watch()
+        device.acknowledge()
 
-    def _counter_delta(self, address: int, before: int) -> int:
-        after = self._read(address)
-        if after < before:
-            self._step(f"counter 0x{address:03x} went back from {before} to {after}, so the block was reset; "
-                       f"its value since the reset is counted")
-            return after
-        return after - before
+    def _options(self) -> Dict[str, Any]:
+        return dict(duration=self.seconds, frames=self.frame_limit, holds=self.hold_limit,
+                    hold_every=self.interval_frames, interval_seconds=self.interval_seconds,
+                    hold_frames=self.hold_frames, read_words=self.read_words, commit=self.commit,
+                    calibration=self.calibration, result_interval=self.result_interval, timeout=self.device.timeout)
 
     def _limit_reached(self, started: float) -> bool:
+        if self.stop is not None:
+            return True
         if self.seconds is not None and time.monotonic() - started >= self.seconds:
             return True
         if self.frame_limit is not None and self.result.frames >= self.frame_limit:
             return True
         return self.hold_limit is not None and len(self.result.holds) >= self.hold_limit
+
+    def _ending(self, started: float) -> str:
+        seconds = time.monotonic() - started
+        if self.stop is not None:
+            return f"stopped by {self.stop} after {seconds:.1f} s"
+        if self.seconds is not None and seconds >= self.seconds:
+            return f"duration of {self.seconds:g} s reached"
+        if self.frame_limit is not None and self.result.frames >= self.frame_limit:
+            return f"{plural(self.frame_limit, 'frame')} scored"
+        return f"{plural(len(self.result.holds), 'hold')} requested"
 
     def _hold_due(self, now: float) -> bool:
         if self.hold_limit is not None and len(self.result.holds) >= self.hold_limit:
@@ -323,32 +454,147 @@ class Session:
         self._step(f"{seconds:.1f} s, {plural(result.frames, 'frame')} scored, {plural(result.records, 'record')}, "
                    f"{self._lost()} lost, {plural(len(result.holds), 'hold')} (" +
                    ", ".join(f"{name} {count}" for name, count in verdicts.items()) + ")")
+        self._journal("progress", frames=result.frames, records=result.records, lost=self._lost(),
+                      holds=len(result.holds), faults=len(result.faults), resyncs=result.resyncs)
+
+    def _pause(self) -> None:
+        time.sleep(min(self.poll, self.result_interval))
+
+    def _stopping(self) -> None:
+        if self.stop is not None:
+            raise NotScored(f"the session was stopped by {self.stop}")
+        if self._board_reset_seen:
+            raise NotScored("a board reset was seen in the result stream")
 
     # Link
-    def _recover(self, error: Exception) -> None:
-        self._step(f"link: {error}; resync")
-        self.device.resync()
+    def _link_event(self, event: LinkEvent) -> None:
+        self._journal(LINK_ENTRIES[event.kind], detail=event.detail, **event.data)
+        if event.kind == "resync":
+            self.result.resyncs += 1
+            self._step(f"link: {event.detail}")
+        elif event.kind == "copy":
+            self.result.copies += 1
+        elif event.kind == "board reset":
+            self._board_reset_seen = True
+            self._step(f"link: {event.detail}")
+        elif event.kind == "ack refused":
+            self._fault(event.detail)
 
     def _retrying(self, action: Callable[[], Any], what: str) -> Any:
-        """Run one register access again after a link error or while the core domain is in reset."""
+        """Run one register access, reading the result stream first when it is due, and again while the core
+        domain is in reset.
+
+        The device resends a lost register command by itself. A read that
+        could not be resent (ResponseLost) is made again whole.
+        """
         deadline = time.monotonic() + self.wait
         while True:
+            if self.device.last_poll is None or time.monotonic() - self.device.last_poll >= self.result_interval:
+                self._collect()
             try:
                 return action()
             except CoreInReset:
                 pass
             except (TransportError, protocol.ProtocolError) as error:
-                self._recover(error)
+                self._step(f"link: {what}: {error}")
             if time.monotonic() > deadline:
                 raise SessionError(f"{what}: no answer within {self.wait} s")
-            self._collect()
-            time.sleep(self.poll)
+            self._pause()
 
     def _read(self, address: int) -> int:
         return self._retrying(lambda: self.device.read(address), f"read 0x{address:04x}")
 
     def _write(self, address: int, value: int) -> None:
         self._retrying(lambda: self.device.write(address, value) or 0, f"write 0x{address:04x}")
+
+    # Resets
+    def _watch(self) -> None:
+        """Tell a board reset from a core reset by RESET_COUNTS, load the parameters again, and count drops."""
+        while True:
+            counts = self._read(RESET_COUNTS)
+            before = self._reset_counts
+            board = (counts - before) & 0xFF
+            core = (counts >> 8) - (before >> 8) & 0xFF
+            if not board and not core:
+                break
+            self._reset_counts = counts
+            kind = "board" if board else "core"
+            if board:
+                self.result.board_resets += board
+            else:
+                self.result.core_resets += core
+            self._journal(f"{kind}_reset", reset_counts_before=before, reset_counts=counts, epoch=self.device.epoch)
+            self._step(f"{kind} reset seen, RESET_COUNTS 0x{before:04x} -> 0x{counts:04x}; loading the parameters "
+                       f"and contrast tables again")
+            self._dropped_last = self._discarded_last = 0
+            self._after_reset(kind == "board")
+
+        # Count the drops since the last read, from 0 after a reset
+        dropped = self._read(DROPPED_RECORDS)
+        more = dropped - self._dropped_last if dropped >= self._dropped_last else dropped
+        if more:
+            self.result.dropped_records = (self.result.dropped_records or 0) + more
+            self._fault(f"the block dropped {plural(more, 'record')} for lack of room (DROPPED_RECORDS "
+                        f"{self._dropped_last} -> {dropped})")
+        self._dropped_last = dropped
+        discarded = self._read(DROPPED_FRAMES)
+        self.result.discarded = (self.result.discarded or 0) + (discarded - self._discarded_last
+                                                                if discarded >= self._discarded_last else discarded)
+        self._discarded_last = discarded
+
+        # A new epoch only ends a hold early, because RESET_COUNTS tells which reset it was
+        self._board_reset_seen = False
+
+    def _after_reset(self, board: bool) -> None:
+        self.parameters.clear()
+        if board:
+            self.number = 0
+            for address, value in self.video.items():
+                self._write(address, value)
+        self._reload("board reset" if board else "core reset")
+        if self._read(MODE) & 3 != 1:
+            self._write(MODE, 1)
+            self._step("MODE <- 0x0001, continuous mode again")
+
+    def _reload(self, cause: str) -> None:
+        """Write the parameters and tables of the session again, read them back and commit them."""
+        loaded = self.loaded
+        deadline = time.monotonic() + self.wait
+        while self._read(COMMIT) & 1:
+            if time.monotonic() > deadline:
+                raise SessionError(f"COMMIT still reads 1 {self.wait} s after the {cause}")
+            self._pause()
+        for address, value in loaded.registers.items():
+            self._write(address, value)
+        for scale, table in enumerate(loaded.tables):
+            self._write(contrast.CONTRAST_ADDR, contrast.address(scale))
+            for value in table:
+                self._write(contrast.CONTRAST_DATA, value)
+
+        # Read back the shadow values, then arm the commit
+        back = self._read_parameters()
+        differences = [f"0x{address:03x} reads 0x{back.registers[address]:x}, 0x{value:x} written"
+                       for address, value in loaded.registers.items() if back.registers[address] != value]
+        for scale, (written, read) in enumerate(zip(loaded.tables, back.tables)):
+            wrong = [index for index, (a, b) in enumerate(zip(written, read)) if a != b]
+            if wrong:
+                differences.append(f"contrast table of scale {scale}: {len(wrong)} of 4096 entries differ, the "
+                                   f"first at step {wrong[0] // contrast.TABLE_SIZE + 1} entry "
+                                   f"{wrong[0] % contrast.TABLE_SIZE}")
+        if self._read(RESET_COUNTS) != self._reset_counts:
+            self._journal("reload", cause=cause, generation=None, equal=None, differences=[], interrupted=True)
+            self._step(f"another reset came during the load after the {cause}, so the load is made again")
+            return
+        generation = (self._read(STATUS) + 1) & 0xFF
+        self._write(COMMIT, 1)
+        self.parameters[generation] = loaded
+        self._journal("reload", cause=cause, generation=generation, equal=not differences, differences=differences)
+        if differences:
+            self._fault(f"after the {cause} the parameters read back differ from those written: " +
+                        "; ".join(differences))
+        else:
+            self._step(f"parameters and contrast tables loaded again after the {cause} and read back equal, "
+                       f"generation {generation} armed")
 
     # Records
     def _collect(self) -> int:
@@ -358,22 +604,36 @@ class Session:
         while True:
             try:
                 records = self.device.result_read()
-            except (TransportError, protocol.ProtocolError) as error:
-                self._take(getattr(error, "records", []))
+            except TransportError as error:
                 failures += 1
                 if failures > self.retries:
                     raise SessionError(f"RESULT_READ failed {failures} times in a row; last: {error}") from error
-                self._recover(error)
+                self._step(f"link: RESULT_READ: {error}")
                 continue
+            except RecordError as error:
+                self._take(getattr(error, "records", []))
+                raise
+            self._take(records)
             if not records:
                 return taken
-            self._take(records)
             taken += len(records)
 
     def _take(self, records: Sequence[Record]) -> None:
         result = self.result
+        gaps = self.device.sequence.gaps
+        ends = {got: expected for expected, got in gaps[self._gaps_logged:]}
+        self._gaps_logged = len(gaps)
         for record in records:
+            if record.sequence in ends:
+                expected = ends.pop(record.sequence)
+                missing = (record.sequence - expected) & 0xFFFF
+                self._journal("gap", expected=expected, received=record.sequence, missing=missing)
+                self._fault(f"sequence gap: {plural(missing, 'record')} lost before record {record.sequence}")
             self._records_file.write(word_bytes(array("I", record.words)))
+            self._journal("record", sequence=record.sequence, epoch=self.device.epoch,
+                          kind="frame" if record.is_frame else "map", scale=None if record.is_frame else record.scale,
+                          frame=record.frame_number, generation=record.generation, attempt=record.attempt,
+                          slot=record.slot, hold=record.hold, flags=record.flags, words=record.words)
             self.arrived += 1
             self.recent.append((self.arrived, record))
             result.records += 1
@@ -381,19 +641,14 @@ class Session:
                 continue
             result.frames += 1
             result.restarts += bool(record.flags & FLAG_RESTART)
-            result.dropped_map_frames += bool(record.flags & FLAG_DROPPED_MAPS)
-
-            # Forget the parameters read once the frame count goes back, because a block reset restores every register
-            if self._last_frame_number is not None and record.frame_number < self._last_frame_number:
-                if self.parameters:
-                    self._step(f"block frame number went back from {self._last_frame_number} to "
-                               f"{record.frame_number}: the block was reset, so the parameters read no longer apply")
-                self.parameters.clear()
-            self._last_frame_number = record.frame_number
+            if record.flags & FLAG_DROPPED_MAPS:
+                result.dropped_map_frames += 1
+                self._fault(f"frame {record.frame_number} (record {record.sequence}): the block dropped its map "
+                            f"records of scale mask 0x{record.flags & FLAG_DROPPED_MAPS:02x}")
         self._records_file.flush()
 
     def _lost(self) -> int:
-        return sum((got - expected) & 0xFFFF for expected, got in self.device.sequence.gaps)
+        return self.device.sequence.missing
 
     # Hold
     def _hold(self, executor: ThreadPoolExecutor) -> None:
@@ -407,11 +662,13 @@ class Session:
         self._write(HOLD_REQUEST, hold.number)
         self._hold_frames_mark, self._hold_time_mark = self.result.frames, time.monotonic()
         self._step(f"hold {index}: HOLD_REQUEST <- {hold.number}")
+        self._journal("hold_request", index=index, number=hold.number)
         try:
             job = self._hold_steps(hold, mark)
         except NotScored as reason:
             hold.verdict, hold.detail = "not scored", str(reason)
             self._step(f"hold {index}: not scored ({reason})")
+            self._journal_hold(hold)
             return
         self.jobs.append(executor.submit(self._check, *job))
 
@@ -420,6 +677,7 @@ class Session:
         frames = self.result.frames
         while True:
             self._collect()
+            self._stopping()
             status = HoldStatus(self._read(HOLD_STATUS))
             if status.served == hold.number and status.lost:
                 raise NotScored(f"lost, HOLD_STATUS 0x{status.value:08x}: {status.describe()}")
@@ -428,7 +686,7 @@ class Session:
             if self.result.frames - frames >= self.hold_frames or time.monotonic() > deadline:
                 raise NotScored(f"not {what} after {plural(self.result.frames - frames, 'scored frame')}, "
                                 f"HOLD_STATUS 0x{status.value:08x}: {status.describe()}")
-            time.sleep(self.poll)
+            self._pause()
 
     def _hold_steps(self, hold: HoldResult, mark: int) -> tuple:
         # Wait for the slot manager to hold a frame under this number
@@ -453,7 +711,7 @@ class Session:
                                 f"{plural(self.result.frames - frames, 'scored frame')}, HOLD_INFO "
                                 f"{'valid' if info.valid else 'not valid'} with number {info.number} and frame "
                                 f"{info.frame_number}")
-            time.sleep(self.poll)
+            self._pause()
         if info.slot != status.slot:
             self.result.problems.append(f"hold {hold.index}: HOLD_INFO names slot {info.slot}, HOLD_STATUS slot "
                                         f"{status.slot}")
@@ -491,13 +749,25 @@ class Session:
         return hold, words, crc, info, held, previous, parameters
 
     def _read_parameters(self) -> Parameters:
-        """The block registers and shadow contrast tables, with the records read after every scale's tables."""
+        """The block registers and shadow contrast tables.
+
+        Each scale's 4,096 entries are read in four parts, each from its own
+        CONTRAST_ADDR write, so that the result stream is read between them
+        and a part whose response is lost is read again from its start.
+        """
         registers = {address: self._read(address) for address in PARAMETER_REGISTERS}
         tables = []
         for scale in range(5):
-            steps = self._retrying(lambda: contrast.read_tables(self.device, scale), "read the contrast tables")
-            tables.append(sum(steps, []))
-            self._collect()
+            table: List[int] = []
+            for start in range(0, contrast.STEPS * contrast.TABLE_SIZE, contrast.TABLE_SIZE):
+                address = contrast.address(scale) + start
+
+                def part(address: int = address) -> List[int]:
+                    self.device.write(contrast.CONTRAST_ADDR, address)
+                    return self.device.read_repeat(contrast.CONTRAST_DATA, contrast.TABLE_SIZE)
+
+                table += [value & 0xFFFF for value in self._retrying(part, "read the contrast tables")]
+            tables.append(table)
         return Parameters(registers=registers, tables=tables)
 
     def _in_force(self, generation: int) -> bool:
@@ -534,8 +804,9 @@ class Session:
             if self.result.frames - frames >= self.hold_frames or time.monotonic() > deadline:
                 raise NotScored("HOLD_INFO valid, and no frame record of this hold number arrived, so it was lost "
                                 "on the link")
-            time.sleep(self.poll)
+            self._pause()
             self._collect()
+            self._stopping()
 
     def _previous_maps(self, frame: Record) -> Dict[int, Record]:
         """The map records of the block's frame before the held one, by scale."""
@@ -571,6 +842,7 @@ class Session:
             cuts += data.cuts
             requests += 1
             self._collect()
+            self._stopping()
         crc = zlib.crc32(word_bytes(words))
         cut_text = f", {plural(cuts, 'cut')} and {plural(commands, 'command')}" if cuts else ""
         self._step(f"hold {hold.index}: {count} words read back from slot {hold.slot} in "
@@ -603,6 +875,7 @@ class Session:
             hold.verdict, hold.detail = "not scored", f"could not check: {error}"
             self.result.problems.append(f"hold {hold.index}: {error}")
             self._step(f"hold {hold.index}: not scored ({hold.detail})")
+            self._journal_hold(hold)
             return
         hold.records = "agree" if agree else "differ"
         if hold.input == "differs":
@@ -623,6 +896,7 @@ class Session:
         else:
             hold.detail += f"; kept in {folder}"
         self._step(f"hold {hold.index}: {hold.verdict} ({hold.detail})")
+        self._journal_hold(hold)
 
     def _finish_jobs(self, executor: ThreadPoolExecutor) -> None:
         """Wait for the checks, reading records meanwhile so that none is dropped."""
@@ -641,6 +915,11 @@ class Session:
                 self.result.problems.append(f"a check stopped: {error!r}")
 
     # Report
+    def _journal_hold(self, hold: HoldResult) -> None:
+        self._journal("hold", index=hold.index, number=hold.number, slot=hold.slot, store_frame=hold.store_frame,
+                      frame=hold.frame_number, input=hold.input, records=hold.records, verdict=hold.verdict,
+                      detail=hold.detail)
+
     def _verdict_counts(self) -> Dict[str, int]:
         return {name: sum(h.verdict == name for h in self.result.holds) for name in VERDICTS}
 
@@ -649,6 +928,7 @@ class Session:
         for hold in result.holds:
             if hold.verdict == "being checked":
                 hold.verdict, hold.detail = "not scored", hold.detail or "the check did not finish"
+                self._journal_hold(hold)
         result.lost = self._lost()
         result.gaps = len(self.device.sequence.gaps)
         lines = []
@@ -667,15 +947,26 @@ class Session:
                      f"(DROPPED_FRAMES), {result.restarts} restarted their chain, {result.dropped_map_frames} with "
                      f"map records dropped")
         lines.append("holds: " + ", ".join(f"{name} {count}" for name, count in self._verdict_counts().items()))
+        copies = f"{result.copies} {'copy' if result.copies == 1 else 'copies'}"
+        lines.append(f"link: {plural(result.resyncs, 'resync')}, {copies} dropped, "
+                     f"{plural(result.board_resets, 'board reset')}, {plural(result.core_resets, 'core reset')}")
+        lines.append(f"ended: {result.ended}, log in {self.folder / LOG_NAME} ({LOG_FORMAT} version {LOG_VERSION})")
+        lines += [f"fault: {fault}" for fault in result.faults]
         lines += [f"could not check: {problem}" for problem in result.problems]
         good = sum(h.verdict == "agree" for h in result.holds)
-        bad = sum(h.disagrees for h in result.holds) + len(result.problems)
+        bad = sum(h.disagrees for h in result.holds) + len(result.problems) + len(result.faults)
         if not any(h.scored for h in result.holds):
             lines.append("could not check: no hold was scored")
             bad += 1
         lines.append(f"{good} passed, {bad} failed")
         for line in lines:
             self.log(line)
+        self._journal("summary", records=result.records, lost=result.lost, gaps=result.gaps, copies=result.copies,
+                      dropped_records=result.dropped_records, frames=result.frames, discarded=result.discarded,
+                      restarts=result.restarts, dropped_map_frames=result.dropped_map_frames,
+                      resyncs=result.resyncs, board_resets=result.board_resets, core_resets=result.core_resets,
+                      holds=self._verdict_counts(), faults=result.faults, problems=result.problems,
+                      ended=result.ended, seconds=round(result.seconds, 3), passed=good, failed=bad)
         try:
             (self.folder / "session.txt").write_text("\n".join(lines) + "\n")
         except OSError as error:

@@ -138,6 +138,24 @@ class Parameters:
 
 
 
+def apply_calibration(device: Device, path: str, error: type) -> None:
+    """Apply a calibration file of the bring-up commands, raising error where the tool cannot."""
+    if not Path(path).is_file():
+        raise error(f"calibration file {path} does not exist")
+    try:
+        from . import bringup
+    except ImportError as missing:
+        raise error(f"--calibration needs bvm_host.bringup, which this tool does not have ({missing})") from missing
+    apply = getattr(bringup, "apply_calibration", None)
+    if apply is None:
+        raise error("--calibration needs bringup.apply_calibration, which this tool does not have")
+    failures = tuple(kind for kind in (getattr(bringup, "BringupError", None), ValueError, OSError) if kind)
+    try:
+        apply(device, path)
+    except failures as failure:
+        raise error(f"calibration {path}: {failure}") from failure
+
+
 def check_block(read: Callable[[int], int], error: type) -> None:
     """Raise error unless the block answers, writes format 2 and no domain is in reset."""
     if read(BLOCK_ID) != BLOCK_ID_VALUE:
@@ -410,7 +428,7 @@ class SignOff:
 
     def __init__(self, device: Device, folder: str, passes: int = 1, wait: float = 120.0, poll: float = 0.05,
                  model: Optional[str] = None, scales_built: int = 0x1F, retries: int = 5, commit: bool = True,
-                 log: Callable[[str], None] = print) -> None:
+                 calibration: Optional[str] = None, log: Callable[[str], None] = print) -> None:
         if not 1 <= passes <= 63:
             raise ValueError(f"passes {passes} outside 1..63")
         self.device = device
@@ -422,6 +440,7 @@ class SignOff:
         self.scales_built = scales_built
         self.retries = retries
         self.commit = commit
+        self.calibration = calibration
         self.log = log
         self.records: List[Record] = []
 
@@ -430,6 +449,7 @@ class SignOff:
         result = SignOffResult(folder=self.folder)
         try:
             self._run(result)
+            self.device.acknowledge()
         except (SignOffError, DeviceError, TransportError, protocol.ProtocolError, RecordError, OSError) as error:
             result.problems.append(str(error))
         self._report(result)
@@ -450,6 +470,9 @@ class SignOff:
 
     def _run(self, result: SignOffResult) -> None:
         device = self.device
+        if self.calibration is not None:
+            apply_calibration(device, self.calibration, SignOffError)
+            self._step(f"calibration {self.calibration} applied")
 
         check_block(device.read, SignOffError)
 

@@ -12,6 +12,9 @@ FPGA_ID = 0x42564D46
 BLOCK_ID = 0x42564D01
 RECORD_VERSION = 2
 
+PROTOCOL_VERSION = 0x803C
+RESET_COUNTS = 0x80E8
+
 MODE = 0x8004
 STORE_STATUS = 0x802C
 DOMAIN_STATUS = 0x8030
@@ -31,6 +34,9 @@ SHADOWED.update({0x040 + 4 * s: (48, 0x1FFF) for s in range(5)})
 SHADOWED.update({0x060 + 4 * s: (1, 0xFF) for s in range(5)})
 SHADOWED.update({base + 8 * k: (0x01030301, 0xFFFFFFFF) for k in range(4) for base in (0x080, 0x084)})
 
+# VIDEO_FORMAT, VIDEO_TIMING and VIDEO_RATE with their reset values, plain storage here
+VIDEO = {0x800C: 0x04380780, 0x8010: 0x04650898, 0x8014: 1485}
+
 
 def encoded_word(frame_id: int, address: int) -> int:
     """A store word that carries {frame id[6:0], word address[19:0]} in three codes, each 64 plus 9 bits of it."""
@@ -43,19 +49,44 @@ def input_info(attempt: int, slot: int, frame_number: int) -> int:
 
 
 class SimBridge:
-    def __init__(self) -> None:
+    """The bridge of host protocol version 2 as the Host protocol document gives it, with the registers behind it.
+
+    Commands end in a check word, and every response but RESULT_READ and a
+    granted CLIP_READ ends in one. The bridge keeps a copy of the last
+    REG_READ or REG_WRITE that it executed, and the result FIFO frees records
+    only when an acknowledgement names them. Each call stands for one USB
+    write of the host, so the words that a status 3 or 10 leaves are dropped
+    at the end of the call, where RXF# rises.
+    """
+
+    def __init__(self, version: int = 2) -> None:
         self.registers: Dict[int, int] = {0x0000: BLOCK_ID, 0x0004: RECORD_VERSION, 0x8000: FPGA_ID, 0x8004: 0,
-                                          0x0008: 0}
+                                          0x0008: 0, PROTOCOL_VERSION: version}
         self.registers.update({address: reset for address, (reset, _) in SHADOWED.items()})
-        self.read_only = {0x0000, 0x0004, 0x8000}
+        self.registers.update(VIDEO)
+        self.read_only = {0x0000, 0x0004, 0x8000, PROTOCOL_VERSION}
         self.core_in_reset = False
         self.commit_pending = False
         self.contrast_address = 0
         self.shadow = [[0] * 4096 for _ in range(5)]
-        self.fifo: Deque[Tuple[int, List[int]]] = deque()
         self.sequence = 0
         self.writes: List[Tuple[int, int]] = []
         self._words: List[int] = []
+        self.reset_counts = 0x0101
+
+        # Result FIFO: every record not yet freed, oldest first, and the acknowledgement state
+        self.fifo: Deque[Tuple[int, List[int]]] = deque()
+        self.epoch = 1
+        self.sent_any = False
+        self.sent_last = 0
+        self.freed_last = 0xFFFF
+        self.acks: List[Tuple[int, int, int, bool]] = []
+
+        # Copy of the last register command executed, and what the bridge answered
+        self.copy: Optional[Tuple[Tuple[int, ...], List[int]]] = None
+        self.copy_answers = 0
+        self.check_failures = 0
+        self.executed: List[List[int]] = []
 
         # Block status and the frame store. STATUS is plain storage, because the resync tests write 0x010
         self.registers[BLOCK_STATUS] = 0
@@ -77,7 +108,7 @@ class SimBridge:
         self.clip_faults: Deque[Tuple[str, int, int]] = deque()
         self.clip_reads: List[Tuple[int, int, int, int]] = []
 
-        # A bitstream of release 2.0 reads CLIP_READ as an unknown op and its fields as commands
+        # A bridge without clip read-back answers CLIP_READ as an unknown op
         self.clip_read_served = True
 
     # Result FIFO side
@@ -86,6 +117,43 @@ class SimBridge:
             sequence = self.sequence
         self.fifo.append((sequence & 0xFFFF, list(words)))
         self.sequence = sequence + 1
+
+    def discard_record(self) -> None:
+        """A record cut by a core reset, discarded with its sequence number."""
+        self.sequence += 1
+
+    # Resets
+    def _reset_block(self) -> None:
+        self.registers.update({address: reset for address, (reset, _) in SHADOWED.items()})
+        self.registers[BLOCK_STATUS] = 0
+        self.registers[0x0008] = 0
+        self.commit_pending = False
+        self.contrast_address = 0
+        self.shadow = [[0] * 4096 for _ in range(5)]
+
+    def core_reset(self, cut_record: bool = False) -> None:
+        """A core-domain reset alone: the block's registers return to their reset values."""
+        self._reset_block()
+        self.reset_counts += 0x0100
+        if cut_record:
+            self.discard_record()
+
+    def board_reset(self) -> None:
+        """A board reset: every register, the result FIFO, the copy and the sequence start again, the epoch steps."""
+        self._reset_block()
+        self.registers[MODE] = 0
+        self.registers.update(VIDEO)
+        self.reset_counts = (self.reset_counts + 0x0100) & 0xFF00 | (self.reset_counts + 1) & 0xFF
+        self.epoch = (self.epoch + 1) & 0xFF
+        self.sequence = 0
+        self.fifo.clear()
+        self.sent_any = False
+        self.freed_last = 0xFFFF
+        self.copy = None
+        self._words = []
+        self.sdram_reset()
+        self.attempt = 0
+        self.input_table = [(0, 0)] * protocol.CLIP_SLOTS
 
     @property
     def generation(self) -> int:
@@ -199,6 +267,8 @@ class SimBridge:
 
     # Register bus
     def _access(self, address: int, write: bool, value: int = 0) -> Tuple[int, int]:
+        if address == RESET_COUNTS:
+            return (protocol.STATUS_SLAVE_ERROR, 0) if write else (protocol.STATUS_OK, self.reset_counts)
         if address in INPUT_TABLE:
             if write:
                 return protocol.STATUS_SLAVE_ERROR, 0
@@ -257,56 +327,102 @@ class SimBridge:
         while self._words:
             c0 = self._words[0]
             op, tag = c0 >> 12, c0 & 0xFF
-            need = {1: 2, 2: 4, 3: 2, 4: 3, 5: 6 if self.clip_read_served else 1}.get(op, 1)
+            need = protocol.COMMAND_WORDS.get(op, 1)
+            if op == protocol.OP_CLIP_READ and not self.clip_read_served:
+                need = 1
             if len(self._words) < need:
                 break
             command, self._words = self._words[:need], self._words[need:]
-            out.extend(self._execute(op, tag, command))
+            if need == 1:
+                out.extend(self._short(op, protocol.STATUS_UNKNOWN_OP, tag))
+            elif command[-1] != protocol.record_crc(command[:-1]):
+                self.check_failures += 1
+                out.extend(self._short(op, protocol.STATUS_CHECK_FAILED, tag))
+            else:
+                out.extend(self._execute(op, tag, command[:-1]))
         return out
 
     def _header(self, op: int, status: int, tag: int) -> int:
         return op << 12 | status << 8 | tag
 
+    def _short(self, op: int, status: int, tag: int) -> List[int]:
+        """r0 and its check word, after which the words left in this write are dropped."""
+        self._words = []
+        return protocol.with_check([self._header(op, status, tag)])
+
     def _execute(self, op: int, tag: int, command: List[int]) -> List[int]:
+        if op in (protocol.OP_REG_READ, protocol.OP_REG_WRITE):
+            key = tuple(command)
+            if self.copy is not None and self.copy[0] == key:
+                self.copy_answers += 1
+                return list(self.copy[1])
+            self.executed.append(list(command))
+            answer = protocol.with_check(self._register(op, tag, command))
+            self.copy = (key, answer)
+            return answer
+        if op == protocol.OP_REG_READ_REPEAT:
+            return protocol.with_check(self._repeat(op, tag, command[1], command[2]))
+        if op == protocol.OP_RESULT_READ:
+            return self._result_read(tag, command)
+        if op == protocol.OP_CLIP_READ and self.clip_read_served:
+            return self._clip_read(tag, command)
+        return self._short(op, protocol.STATUS_UNKNOWN_OP, tag)
+
+    def _register(self, op: int, tag: int, command: List[int]) -> List[int]:
         if op == protocol.OP_REG_READ:
             if self.core_in_reset:
                 return [self._header(op, 2, tag), 0, 0]
             status, value = self._access(command[1], False)
             return [self._header(op, status, tag), value & 0xFFFF, value >> 16]
-        if op == protocol.OP_REG_WRITE:
-            if self.core_in_reset:
-                return [self._header(op, 2, tag)]
-            status, _ = self._access(command[1], True, command[2] | command[3] << 16)
-            return [self._header(op, status, tag)]
-        if op == protocol.OP_REG_READ_REPEAT:
-            address, count = command[1], command[2]
-            if count == 0:
-                return [self._header(op, 2 if self.core_in_reset else 0, tag)]
-            if self.core_in_reset:
-                return [self._header(op, 2, tag)] + [0] * (2 * count)
-            status, value = self._access(address, False)
-            out = [self._header(op, status, tag), value & 0xFFFF, value >> 16]
-            for _ in range(count - 1):
-                value = self._access(address, False)[1] if status == 0 else 0
-                out += [value & 0xFFFF, value >> 16]
-            return out
-        if op == protocol.OP_RESULT_READ:
-            budget = max(command[1], 2) - 2
-            out = [self._header(op, 0, tag)]
-            while self.fifo:
-                sequence, record = self.fifo[0]
-                if 3 + 2 * len(record) > budget:
-                    break
-                self.fifo.popleft()
-                budget -= 3 + 2 * len(record)
-                framed = [protocol.FRAME_MARK, sequence]
-                for word in record:
-                    framed += [word & 0xFFFF, word >> 16]
-                out += framed + [protocol.record_crc(framed)]
-            return out + [protocol.END_WORD]
-        if op == protocol.OP_CLIP_READ and self.clip_read_served:
-            return self._clip_read(tag, command)
-        return [self._header(op, protocol.STATUS_UNKNOWN_OP, tag)]
+        if self.core_in_reset:
+            return [self._header(op, 2, tag)]
+        status, _ = self._access(command[1], True, command[2] | command[3] << 16)
+        return [self._header(op, status, tag)]
+
+    def _repeat(self, op: int, tag: int, address: int, count: int) -> List[int]:
+        if count == 0:
+            return [self._header(op, 2 if self.core_in_reset else 0, tag)]
+        if self.core_in_reset:
+            return [self._header(op, 2, tag)] + [0] * (2 * count)
+        status, value = self._access(address, False)
+        out = [self._header(op, status, tag), value & 0xFFFF, value >> 16]
+        for _ in range(count - 1):
+            value = self._access(address, False)[1] if status == 0 else 0
+            out += [value & 0xFFFF, value >> 16]
+        return out
+
+    def _honoured(self, ack_seq: int, flags: int) -> bool:
+        distance = (ack_seq - self.freed_last) & 0xFFFF
+        return (flags >> 8 == self.epoch and self.sent_any and
+                1 <= distance <= (self.sent_last - self.freed_last) & 0xFFFF)
+
+    def _result_read(self, tag: int, command: List[int]) -> List[int]:
+        max_words, ack_seq, flags = command[1], command[2], command[3]
+        status = 0
+        if flags & 1:
+            honoured = self._honoured(ack_seq, flags)
+            self.acks.append((ack_seq, flags >> 8, self.epoch, honoured))
+            if honoured:
+                distance = (ack_seq - self.freed_last) & 0xFFFF
+                while self.fifo and 1 <= (self.fifo[0][0] - self.freed_last) & 0xFFFF <= distance:
+                    self.fifo.popleft()
+                self.freed_last = ack_seq
+            else:
+                status = protocol.STATUS_ACK_REFUSED
+
+        # Send from the oldest record not freed
+        budget = max(max_words, protocol.RESULT_READ_EMPTY) - protocol.RESULT_READ_EMPTY
+        out = [self._header(protocol.OP_RESULT_READ, status, tag), self.epoch]
+        for sequence, record in self.fifo:
+            if 3 + 2 * len(record) > budget:
+                break
+            budget -= 3 + 2 * len(record)
+            framed = [protocol.FRAME_MARK, sequence]
+            for word in record:
+                framed += [word & 0xFFFF, word >> 16]
+            out += protocol.with_check(framed)
+            self.sent_any, self.sent_last = True, sequence
+        return out + [protocol.END_WORD]
 
     def _clip_status(self, command: List[int]) -> Tuple[int, int, int]:
         slot, offset, count = command[1], command[2] | (command[3] & 0xF) << 16, command[4] | (command[5] & 0xF) << 16
@@ -342,8 +458,7 @@ class SimBridge:
             if fault[1] < 1:
                 status = protocol.CLIP_SDRAM_IN_RESET
         if status != protocol.CLIP_GRANTED:
-            r0 = self._header(protocol.OP_CLIP_READ, status, tag)
-            return [r0, protocol.record_crc([r0])]
+            return protocol.with_check([self._header(protocol.OP_CLIP_READ, status, tag)])
 
         # Build the granted answer chunk by chunk, with attempt 0 for a held frame
         out = [self._header(protocol.OP_CLIP_READ, 0, tag)]
@@ -481,6 +596,23 @@ class ContinuousBridge(SimBridge):
         if self.commit_pending:
             self.restart_next = True
         super().barrier()
+
+    def core_reset(self, cut_record: bool = False) -> None:
+        """The block abandons its frame, whose records are lost, and its frame numbers start again."""
+        super().core_reset(cut_record)
+        self.pending = None
+        self.block_frame = 0
+        self.restart_next = True
+        self.dropped_records = 0
+        self.dropped_frames = 0
+
+    def board_reset(self) -> None:
+        super().board_reset()
+        self.level = self.served = 0
+        self.hold_crc = self.hold_info = 0
+        self.pending = None
+        self.block_frame = 0
+        self.dropped_records = self.dropped_frames = 0
 
     def sdram_reset(self) -> None:
         super().sdram_reset()

@@ -5,6 +5,7 @@ import sys
 import tempfile
 import threading
 import unittest
+from collections import deque
 from contextlib import redirect_stderr, redirect_stdout
 
 from bvm_host import contrast, protocol
@@ -150,44 +151,62 @@ def run_contrast(device, args):
     return out.getvalue()
 
 
-class CheckWordCliTest(unittest.TestCase):
-    # A RESULT_READ whose second frame fails its check word: the first frame is kept, the command fails cleanly
-    @staticmethod
-    def frame(sequence, words, bad=False):
-        body = []
-        for word in words:
-            body += [word & 0xFFFF, word >> 16]
-        check = protocol.record_crc([protocol.FRAME_MARK, sequence] + body)
-        return [protocol.FRAME_MARK, sequence] + body + [check ^ (1 if bad else 0)]
+class FlippingBridge(SimBridge):
+    """SimBridge that flips one word of a RESULT_READ answer, by default the second, as the first opens the epoch."""
 
+    def __init__(self, index=None, mask=1, after=1):
+        super().__init__()
+        self.flip = index, mask
+        self.after = after
+
+    def _result_read(self, tag, command):
+        answer = super()._result_read(tag, command)
+        index, mask = self.flip
+        if index is not None and self.after == 0:
+            answer[index] ^= mask
+            self.flip = None, 0
+        self.after -= 1
+        return answer
+
+
+def run_over_pipes(bridge, args):
+    with tempfile.TemporaryDirectory() as folder:
+        commands, responses = os.path.join(folder, "to_device"), os.path.join(folder, "from_device")
+        os.mkfifo(commands)
+        os.mkfifo(responses)
+        PipeRelay(commands, responses, bridge).start()
+        fd_in = os.open(responses, os.O_RDONLY | os.O_NONBLOCK)
+        try:
+            return run_cli(["--write", commands, "--read", responses] + args)
+        finally:
+            os.close(fd_in)
+
+
+class CheckWordCliTest(unittest.TestCase):
+    # A RESULT_READ whose second frame fails its check word: the tool resyncs and the next read brings it again
     def test_failed_check_word(self):
         record = frame_record()
-        words = [protocol.OP_RESULT_READ << 12 | 1] + self.frame(5, record) + self.frame(6, record, bad=True)
-        words += self.frame(7, record) + [protocol.END_WORD]
-        with tempfile.TemporaryDirectory() as folder:
-            read_path, write_path = os.path.join(folder, "read.bin"), os.path.join(folder, "write.bin")
-            with open(read_path, "wb") as handle:
-                handle.write(protocol.words_to_bytes(words))
-            code, out, err = run_cli(["--write", write_path, "--read", read_path, "--timeout", "0.2", "results"])
-        self.assertEqual(code, 1)
-        self.assertIn("sequence 5", out)
-        self.assertNotIn("sequence 6", out)
-        self.assertIn("1 records, 0 sequence gaps", out)
-        self.assertIn("check word", err)
+        bridge = FlippingBridge(index=2 + 35 + 34)
+        for sequence in (5, 6, 7):
+            bridge.add_record(record, sequence=sequence)
+        code, out, err = run_over_pipes(bridge, ["--timeout", "0.2", "results"])
+        self.assertEqual(code, 0, err)
+        self.assertEqual([line.split(":")[0] for line in out.splitlines() if line.startswith("sequence")],
+                         ["sequence 5", "sequence 6", "sequence 7"])
+        self.assertIn("3 records, 0 sequence gaps\n", out)
+        self.assertRegex(err, r"bvm_host: resync: RESULT_READ tag 0x..: record 6: check word")
         self.assertNotIn("Traceback", err)
+        self.assertEqual(bridge.fifo, deque(), "the last records were not acknowledged")
 
 
 class VersionCliTest(unittest.TestCase):
     # A RESULT_READ that brings a version-2 record and then a version-3 one
     def test_results_stop_at_unknown_version(self):
-        frame = CheckWordCliTest.frame
-        words = [protocol.OP_RESULT_READ << 12 | 1] + frame(5, MAP_V2) + frame(6, FRAME_V2)
-        words += frame(7, [0xB531F010] + FRAME_V2[1:]) + [protocol.END_WORD]
-        with tempfile.TemporaryDirectory() as folder:
-            read_path, write_path = os.path.join(folder, "read.bin"), os.path.join(folder, "write.bin")
-            with open(read_path, "wb") as handle:
-                handle.write(protocol.words_to_bytes(words))
-            code, out, err = run_cli(["--write", write_path, "--read", read_path, "--timeout", "0.2", "results"])
+        bridge = SimBridge()
+        bridge.add_record(MAP_V2, sequence=5)
+        bridge.add_record(FRAME_V2, sequence=6)
+        bridge.add_record([0xB531F010] + FRAME_V2[1:], sequence=7)
+        code, out, err = run_over_pipes(bridge, ["--timeout", "0.2", "results"])
         self.assertEqual(code, 1)
         self.assertIn("sequence 5: map record scale 2", out)
         self.assertIn("  160  33   0\n    5   0 255\n    1  42   3\n", out)

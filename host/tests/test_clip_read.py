@@ -34,8 +34,13 @@ def store_word(slot: int, address: int) -> int:
     return sum((64 + (payload >> 9 * i & 0x1FF)) << 10 * i for i in range(3))
 
 
+def checked(words: List[int]) -> List[int]:
+    """A command of host protocol version 2, which ends in the CRC-16 of its other words."""
+    return words + [crc16(words)]
+
+
 def command(tag: int, slot: int, offset: int, count: int) -> List[int]:
-    return [5 << 12 | tag, slot, offset & 0xFFFF, offset >> 16, count & 0xFFFF, count >> 16]
+    return checked([5 << 12 | tag, slot, offset & 0xFFFF, offset >> 16, count & 0xFFFF, count >> 16])
 
 
 def chunk_layout(count: int) -> List[Tuple[int, int]]:
@@ -132,7 +137,7 @@ class FaultBridge(SimBridge):
         self.clip_commands: List[List[int]] = []
 
     def __call__(self, words: List[int]) -> List[int]:
-        if len(words) != 6 or words[0] >> 12 != protocol.OP_CLIP_READ:
+        if len(words) != 7 or words[0] >> 12 != protocol.OP_CLIP_READ:
             return super().__call__(words)
         self.clip_commands.append(list(words))
         fault = self.faults.popleft() if self.faults else None
@@ -199,6 +204,8 @@ class EncodingTest(ClipReadBase):
     def test_device_sends_these_words(self):
         transport = Recorder(self.bridge)
         device = Device(transport, timeout=0.01)
+        device.open()
+        transport.sent.clear()
         device.clip_read(3, 70000, 10)
         self.assertEqual(len(transport.sent), 1)
         sent = transport.sent[0]
@@ -308,9 +315,9 @@ class RefusalTest(ClipReadBase):
     def test_range_checked_at_full_width(self):
         self.bridge.clip_complete = True
         beyond = [
-            [0x5004, 2, 0, 0x10, 1, 0],
-            [0x5004, 2, 0, 0, 1, 0x10],
-            [0x5004, 2, 0, 0x8000, 0, 0],
+            checked([0x5004, 2, 0, 0x10, 1, 0]),
+            checked([0x5004, 2, 0, 0, 1, 0x10]),
+            checked([0x5004, 2, 0, 0x8000, 0, 0]),
             command(4, 2, 0xFFFFF, 0xFFFFF),
             command(4, 2, 0xFFFFF, 1),
             command(4, 2, 0x80000, 0x80000),

@@ -72,8 +72,8 @@ class ClipReadTest(unittest.TestCase):
         self.assertEqual(protocol.record_crc([0x5300]), bitwise_crc([0x5300]))
 
     def test_encoding(self):
-        self.assertEqual(protocol.encode_clip_read(0x21, 3, 0x12345, 0xFFFFF),
-                         [0x5021, 3, 0x2345, 0x1, 0xFFFF, 0xF])
+        words = [0x5021, 3, 0x2345, 0x1, 0xFFFF, 0xF]
+        self.assertEqual(protocol.encode_clip_read(0x21, 3, 0x12345, 0xFFFFF), words + [bitwise_crc(words)])
         with self.assertRaises(ValueError):
             protocol.encode_clip_read(1, 0, 1 << 20, 0)
 
@@ -118,9 +118,9 @@ class ClipReadTest(unittest.TestCase):
     def test_range_checked_at_full_width(self):
         # Bits 15:4 of a2 set, with a small offset in bits 3:0
         tag = 0x31
-        answer = self.bridge([0x5000 | tag, 1, 0, 0x10, 4, 0])
+        answer = self.bridge(protocol.with_check([0x5000 | tag, 1, 0, 0x10, 4, 0]))
         self.assertEqual(answer, [0x5831, protocol.record_crc([0x5831])])
-        answer = self.bridge([0x5000 | tag, 0x0101, 0, 0, 4, 0])
+        answer = self.bridge(protocol.with_check([0x5000 | tag, 0x0101, 0, 0, 4, 0]))
         self.assertEqual(answer[0], 0x5731)
 
     def test_cut_after_every_word_around_a_chunk_end(self):

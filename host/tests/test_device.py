@@ -59,15 +59,15 @@ class ResultTest(unittest.TestCase):
         device, bridge = device_with_bridge()
         bridge.add_record(frame_record())
         bridge.add_record(frame_record())
-        self.assertEqual(len(device.result_read(1 + 35 + 1)), 1)
-        self.assertEqual(len(device.result_read(1 + 35)), 0)
+        self.assertEqual(len(device.result_read(2 + 35 + 1)), 1)
+        self.assertEqual(len(device.result_read(2 + 35)), 0)
         self.assertEqual(len(device.result_read(1000)), 1)
 
     def test_version_2_records_through_the_bridge(self):
         device, bridge = device_with_bridge()
         bridge.add_record(MAP_V2, sequence=20)
         bridge.add_record(FRAME_V2, sequence=21)
-        records = device.result_read(1 + 23 + 35 + 1)
+        records = device.result_read(2 + 23 + 35 + 1)
         self.assertEqual([r.words for r in records], [MAP_V2, FRAME_V2])
         self.assertEqual(records[0].persistence, [[5, 0, 255], [1, 42, 3]])
         self.assertEqual(records[1].score2, 4294967294)

@@ -59,6 +59,6 @@ class ModelRecordTest(unittest.TestCase):
         for record in records:
             bridge.add_record(record.words)
         device = Device(MemoryTransport(bridge), timeout=0.01)
-        received = list(device.results(max_words=1100))
+        received = list(device.results(max_words=4096))
         self.assertEqual([r.words for r in received], [r.words for r in records])
         self.assertEqual(device.sequence.gaps, [])

@@ -12,7 +12,7 @@ from bvm_host.transport import FileTransport, MemoryTransport, Transport, Transp
 
 from .records_data import frame_record, map_record
 from .sim_bridge import FPGA_ID, SimBridge
-from .test_cli import PipeRelay, run_cli
+from .test_cli import run_cli, run_over_pipes
 
 
 class LinkBridge(SimBridge):
@@ -81,30 +81,49 @@ class LateLink(Transport):
         self.arrived.clear()
 
 
-def device_on(bridge, timeout: float = 0.01) -> Device:
-    return Device(MemoryTransport(bridge), timeout=timeout)
+def device_on(bridge, timeout: float = 0.01, first_tag: int = 1) -> Device:
+    return Device(MemoryTransport(bridge), timeout=timeout, first_tag=first_tag)
+
+
+def opened(bridge, timeout: float = 0.01) -> Device:
+    device = device_on(bridge, timeout)
+    device.open()
+    bridge.commands.clear()
+    return device
+
+
+def probe(tag: int) -> List[int]:
+    return protocol.encode_reg_read_repeat(tag, 0x8000, 1)
 
 
 class ResyncTest(unittest.TestCase):
-    def test_answered_at_once(self):
+    def test_link_opened_at_once(self):
         bridge = LinkBridge()
         device = device_on(bridge)
         self.assertEqual(device.resync(), 0)
-        self.assertEqual(bridge.commands, [protocol.encode_reg_read(1, 0x8000)])
+        self.assertEqual(bridge.commands, [protocol.encode_reg_read_repeat(1, 0x803C, 1),
+                                           protocol.encode_reg_read(2, 0x8000)])
+
+    def test_probe_of_an_open_link(self):
+        bridge = LinkBridge()
+        device = opened(bridge)
+        self.assertEqual(device.resync(), 0)
+        self.assertEqual(bridge.commands, [probe(3)])
+        self.assertEqual([e.kind for e in device.events], ["resync"])
 
     def test_commands_lost_after_reset(self):
         for lost in (1, 3, 9):
             with self.subTest(lost=lost):
                 bridge = LinkBridge()
-                device = device_on(bridge)
+                device = opened(bridge)
                 bridge.link_reset(lost_writes=lost)
-                self.assertEqual(device.resync(attempts=10), lost)
+                self.assertEqual(device.resync(), lost)
                 self.assertEqual(len(bridge.commands), lost + 1)
                 self.assertEqual(device.read(0x8000), FPGA_ID)
 
     def test_raises_when_every_attempt_is_lost(self):
         bridge = LinkBridge()
-        device = device_on(bridge)
+        device = opened(bridge)
         bridge.link_reset(lost_writes=4)
         with self.assertRaisesRegex(TransportError, "no answer to FPGA_ID in 4 attempts"):
             device.resync(attempts=4)
@@ -112,11 +131,12 @@ class ResyncTest(unittest.TestCase):
 
     def test_raises_when_nothing_answers(self):
         sent = []
-        device = Device(MemoryTransport(lambda words: sent.append(words) or []), timeout=0.01)
-        with self.assertRaises(TransportError):
-            device.resync(attempts=3)
+        device = Device(MemoryTransport(lambda words: sent.append(words) or []), timeout=0.01, attempts=3)
+        with self.assertRaisesRegex(TransportError, "PROTOCOL_VERSION"):
+            device.resync()
         self.assertEqual(len(sent), 3)
-        self.assertTrue(all(words[1] == 0x8000 and words[0] >> 12 == protocol.OP_REG_READ for words in sent))
+        self.assertTrue(all(words[:3] == [words[0], 0x803C, 1] and words[0] >> 12 == protocol.OP_REG_READ_REPEAT
+                            for words in sent))
 
     def test_late_answer_is_not_taken_for_a_new_one(self):
         for late in (1, 2, 5):
@@ -124,127 +144,152 @@ class ResyncTest(unittest.TestCase):
                 bridge = LinkBridge()
                 bridge.registers[0x8004] = 0x0301
                 device = Device(LateLink(bridge, late), timeout=0.01)
-                missed = device.resync(attempts=10)
+                missed = device.resync()
                 self.assertGreaterEqual(missed, late)
                 self.assertEqual(device.read(0x8004), 0x0301)
                 self.assertEqual(device.read(0x8000), FPGA_ID)
 
     def test_always_late_never_succeeds(self):
-        device = Device(LateLink(LinkBridge(), late=1000), timeout=0.01)
+        device = Device(LateLink(LinkBridge(), late=1000), timeout=0.01, attempts=6)
         with self.assertRaises(TransportError):
-            device.resync(attempts=6)
+            device.resync()
 
     def test_core_in_reset_counts_as_answer(self):
         bridge = LinkBridge()
+        device = opened(bridge)
         bridge.core_in_reset = True
-        device = device_on(bridge)
         self.assertEqual(device.resync(), 0)
+
+    def test_link_not_opened_while_the_core_is_in_reset(self):
+        # PROTOCOL_VERSION is an FPGA register, so its read waits for the register bus
+        bridge = LinkBridge()
+        bridge.core_in_reset = True
+        device = Device(MemoryTransport(bridge), timeout=0.01, attempts=3)
+        with self.assertRaisesRegex(TransportError, "PROTOCOL_VERSION"):
+            device.open()
 
     def test_unread_response_is_dropped(self):
         bridge = LinkBridge()
-        device = device_on(bridge)
+        device = opened(bridge)
         device.transport.write_words(protocol.encode_reg_read_repeat(0x40, 0x8000, 50))
         self.assertEqual(device.resync(), 0)
         self.assertEqual(device.read(0x8000), FPGA_ID)
 
-    def test_read_after_timeout_needs_resync(self):
+    def test_read_is_resent_after_a_lost_command(self):
         bridge = LinkBridge()
-        device = device_on(bridge)
-        bridge.link_reset(lost_writes=1)
-        with self.assertRaises(TransportError):
-            device.read(0x8004)
-        self.assertEqual(device.resync(), 0)
-        self.assertEqual(device.read(0x8000), FPGA_ID)
+        device = opened(bridge)
+        bridge.link_reset(lost_writes=2)
+        self.assertEqual(device.read(0x8004), 0)
+        self.assertEqual(len(bridge.commands), 3)
+        self.assertEqual(bridge.commands[0], bridge.commands[2], "the resend is the lost command, tag and words")
+        self.assertEqual(device.events[-1].data["unanswered"], 1)
 
     def test_each_command_in_one_write(self):
         bridge = LinkBridge()
-        device = device_on(bridge)
+        device = opened(bridge)
         bridge.add_record(frame_record())
-        device.resync()
         device.read(0x8000)
         device.write(0x8004, 5)
         device.read_repeat(0x8004, 3)
         device.result_read()
-        lengths = {protocol.OP_REG_READ: 2, protocol.OP_REG_WRITE: 4, protocol.OP_RESULT_READ: 2,
-                   protocol.OP_REG_READ_REPEAT: 3}
-        self.assertEqual(len(bridge.commands), 5)
+        self.assertEqual(len(bridge.commands), 5, "the first RESULT_READ is sent twice to take the epoch")
         for words in bridge.commands:
-            self.assertEqual(len(words), lengths[words[0] >> 12], words)
+            self.assertEqual(len(words), protocol.COMMAND_WORDS[words[0] >> 12], words)
+            self.assertEqual(words[-1], protocol.record_crc(words[:-1]))
+
+    def test_tags_step_by_one(self):
+        bridge = LinkBridge()
+        device = device_on(bridge, first_tag=0xFE)
+        device.read(0x8004)
+        bridge.link_reset(lost_writes=1)
+        device.result_read()
+        device.write(0x8004, 1)
+        tags = [words[0] & 0xFF for words in bridge.commands]
+        self.assertEqual(tags, [0xFE, 0xFF, 0x00, 0x01, 0x02, 0x03])
 
 
 class LostWriteTest(unittest.TestCase):
     def test_write_made_answer_lost(self):
+        # The resend is answered from the copy, so the write is made once
         bridge = LinkBridge()
-        device = device_on(bridge)
+        device = opened(bridge)
         bridge.lost_answers = 1
-        with self.assertRaises(TransportError):
-            device.write(0x8004, 0x0302)
-        device.resync()
+        device.write(0x8004, 0x0302)
         self.assertEqual(device.read(0x8004), 0x0302)
         self.assertEqual(bridge.writes, [(0x8004, 0x0302)])
+        self.assertEqual(bridge.copy_answers, 1)
+        self.assertEqual(bridge.commands[0], bridge.commands[1])
+
+    def test_contrast_data_write_answer_lost_steps_once(self):
+        # Design review, finding 21: CONTRAST_DATA steps its address on each write
+        bridge = LinkBridge()
+        device = opened(bridge)
+        device.write(0x100, 0x2000)
+        for value in (11, 22, 33):
+            bridge.lost_answers = 1 if value == 22 else 0
+            device.write(0x104, value)
+        self.assertEqual(bridge.shadow[2][:4], [11, 22, 33, 0])
+        self.assertEqual(bridge.contrast_address, 0x2003)
 
     @staticmethod
     def cut_write(drain: bool):
         # Cut a REG_WRITE of 0x00102001 to 0x0020 after the bridge took c0 and the address
         bridge = LinkBridge(drain=drain)
         bridge.registers.update({0x0010: 0, 0x0020: 0})
-        device = device_on(bridge)
-        bridge.link_reset(lost_writes=1)
-        try:
-            device.write(0x0020, 0x00102001)
-        except TransportError:
-            pass
-        bridge.link_reset(held=[0x2001, 0x0010])
-        missed = device.resync()
-        return device, bridge, missed
+        device = opened(bridge)
+        first: List[List[int]] = []
+
+        def link(sent):
+            if first:
+                return bridge(sent)
+            first.append(sent)
+            bridge.link_reset(held=sent[:2])
+            return []
+
+        device.transport = MemoryTransport(link)
+        device.write(0x0020, 0x00102001)
+        return device, bridge
 
     def test_write_cut_in_the_bridge(self):
-        device, bridge, missed = self.cut_write(drain=True)
-        self.assertEqual(missed, 0)
-        self.assertEqual(device.read(0x0020), 0)
+        device, bridge = self.cut_write(drain=True)
+        self.assertEqual(device.read(0x0020), 0x00102001)
         self.assertEqual(device.read(0x0010), 0)
-        self.assertEqual(bridge.writes, [])
+        self.assertEqual(bridge.writes, [(0x0020, 0x00102001)])
 
-        # Write it again and read it back
-        device.write(0x0020, 0x00102001)
+    def test_write_cut_without_drain_fails_its_check(self):
+        # The bridge of Design review L6 reads the held words and the resend as one command, whose check fails
+        device, bridge = self.cut_write(drain=False)
+        self.assertEqual(bridge.check_failures, 1)
+        self.assertEqual(device.read(0x0010), 0)
         self.assertEqual(device.read(0x0020), 0x00102001)
         self.assertEqual(bridge.writes, [(0x0020, 0x00102001)])
 
-    def test_write_cut_without_drain_is_seen(self):
-        # The bridge of Design review L6 turns the resync read into write data for 0x0010
-        device, bridge, missed = self.cut_write(drain=False)
-        self.assertEqual(missed, 1)
-        self.assertEqual(len(bridge.writes), 1)
-        self.assertEqual(bridge.writes[0][0], 0x0010)
-        self.assertEqual(bridge.writes[0][1] >> 16, 0x8000)
-        self.assertEqual(device.read(0x0010), bridge.writes[0][1])
-
 
 class ResultCutTest(unittest.TestCase):
-    def test_cut_result_read_loses_only_the_cut_record(self):
-        # Cut the answer in the middle of record 11, which the link reset discards
+    def test_cut_record_is_sent_again(self):
+        # Cut the answer in the middle of record 11, which the next RESULT_READ sends again
         bridge = LinkBridge()
-        device = device_on(bridge)
+        device = opened(bridge)
+        device.result_read()
         bridge.add_record(frame_record(frame=1), sequence=10)
         bridge.add_record(map_record(0, 4, 3, frame=2), sequence=11)
-        full = []
+        cuts = []
 
         def cut(words):
-            full.extend(bridge(words))
-            return full[:1 + 2 + 2 * 16 + 1 + 2 + 8]
+            answer = bridge(words)
+            if cuts:
+                return answer
+            cuts.append(answer)
+            return answer[:2 + 2 + 2 * 16 + 1 + 2 + 8]
 
         device.transport = MemoryTransport(cut)
-        with self.assertRaises(TransportError):
-            device.result_read()
-        device.transport = MemoryTransport(bridge)
+        first = device.result_read()
+        self.assertEqual([r.sequence for r in first], [10])
         bridge.add_record(frame_record(frame=2), sequence=12)
-        device.resync()
         records = list(device.results())
-        self.assertEqual([r.sequence for r in records], [12])
-
-        # Host protocol, USB link loss: every record but the cut one follows
-        self.assertEqual(device.sequence.records, 2, "record 10 came whole before the cut and was dropped")
-        self.assertEqual(device.sequence.gaps, [(11, 12)])
+        self.assertEqual([r.sequence for r in records], [11, 12])
+        self.assertEqual((device.sequence.records, device.sequence.gaps, device.sequence.copies), (3, [], 0))
+        self.assertEqual([e.kind for e in device.events], ["resync"])
 
 
 class FlushTest(unittest.TestCase):
@@ -315,36 +360,28 @@ class FlushTest(unittest.TestCase):
             answer_pending()
 
         self.transport.write_words = write_and_answer
+        device = Device(self.transport, timeout=0.05, first_tag=1)
         self.assertEqual(device.resync(), 0)
-        self.assertEqual(written, [protocol.encode_reg_read(1, 0x8000)])
+        self.assertEqual(written, [protocol.encode_reg_read_repeat(1, 0x803C, 1), protocol.encode_reg_read(2, 0x8000)])
 
 
 class ResyncCliTest(unittest.TestCase):
     def run_with_relay(self, bridge, args):
-        with tempfile.TemporaryDirectory() as folder:
-            commands, responses = os.path.join(folder, "to_device"), os.path.join(folder, "from_device")
-            os.mkfifo(commands)
-            os.mkfifo(responses)
-            PipeRelay(commands, responses, bridge).start()
-            fd_in = os.open(responses, os.O_RDONLY | os.O_NONBLOCK)
-            try:
-                return run_cli(["--write", commands, "--read", responses, "--timeout", "0.1"] + args)
-            finally:
-                os.close(fd_in)
+        return run_over_pipes(bridge, ["--timeout", "0.1"] + args)
 
     def test_resync_after_lost_commands(self):
         bridge = LinkBridge()
         bridge.link_reset(lost_writes=2)
         code, out, err = self.run_with_relay(bridge, ["resync"])
         self.assertEqual(code, 0, err)
-        self.assertEqual(out, "FPGA_ID answered after 2 unanswered attempts\n")
-        self.assertEqual(len(bridge.commands), 3)
+        self.assertEqual(out, "link open after 2 unanswered attempts, protocol version 2\n")
+        self.assertEqual(len(bridge.commands), 4)
 
     def test_resync_gives_up(self):
         code, out, err = self.run_with_relay(lambda words: [], ["resync", "--attempts", "3"])
         self.assertEqual(code, 1)
         self.assertEqual(out, "")
-        self.assertIn("bvm_host: no answer to FPGA_ID in 3 attempts", err)
+        self.assertIn("bvm_host: no answer to the PROTOCOL_VERSION read in 3 attempts", err)
 
     def test_attempts_must_be_positive(self):
         with self.assertRaises(SystemExit) as raised:

@@ -75,7 +75,11 @@ class ContinuousScene:
         return bridge
 
 
-class SessionTest(unittest.TestCase):
+class SessionCase(unittest.TestCase):
+    """A session against ContinuousBridge in a scratch folder, with its lines kept."""
+
+    default_holds = 3
+
     def setUp(self):
         scratch = tempfile.TemporaryDirectory()
         self.addCleanup(scratch.cleanup)
@@ -84,9 +88,9 @@ class SessionTest(unittest.TestCase):
         self.bridge = self.scene.bridge()
         self.lines = []
 
-    def run_session(self, holds=3, **options):
-        settings = dict(holds=holds, interval_frames=3, hold_frames=6, wait=20.0, poll=0.0, read_words=4096,
-                        model=str(self.scene.model), report=0)
+    def run_session(self, **options):
+        settings = dict(holds=self.default_holds, interval_frames=3, hold_frames=6, wait=20.0, poll=0.0,
+                        read_words=4096, model=str(self.scene.model), report=0)
         settings.update(options)
         device = Device(MemoryTransport(self.bridge), timeout=0.01)
         return Session(device, str(self.folder / "out"), log=self.lines.append, **settings).run()
@@ -94,6 +98,16 @@ class SessionTest(unittest.TestCase):
     def text(self):
         return "\n".join(self.lines)
 
+    def when_first_held(self, action):
+        """Run action on the stand-in once, as the first marked frame is held."""
+        def once(bridge):
+            bridge.on_held = None
+            action(bridge)
+
+        self.bridge.on_held = once
+
+
+class SessionTest(SessionCase):
     def verdicts(self, result):
         return [hold.verdict for hold in result.holds]
 
@@ -130,6 +144,8 @@ class SessionTest(unittest.TestCase):
         result = self.run_session(holds=2, read_words=65536)
         self.assertGreater(result.dropped_records, 0, self.text())
         self.assertIn(f"{result.dropped_records} dropped (DROPPED_RECORDS)", self.text())
+        self.assertIn("fault: the block dropped", self.text())
+        self.assertFalse(result.passed)
 
     def test_input_mismatch(self):
         # The block reads one corrupted word of every marked frame
@@ -213,19 +229,18 @@ class SessionTest(unittest.TestCase):
         self.assertIn("session: generation 8: parameters and contrast tables read, the shadow values taken as the ones "
                       "in force", self.text())
 
-    def test_block_reset_during_the_session(self):
-        # A core reset as the first frame is held: frame numbers and the generation start again from 0
-        def reset_once(bridge):
-            bridge.on_held = None
-            bridge.block_frame = 0
-            bridge.generation = 0
-            bridge.restart_next = True
-
-        self.bridge.on_held = reset_once
-        result = self.run_session(holds=3)
-        self.assertEqual(self.verdicts(result), ["agree"] * 3, self.text())
-        self.assertIn("the block was reset, so the parameters read no longer apply", self.text())
-        self.assertIn("session: generation 0: parameters and contrast tables read", self.text())
+    def test_core_reset_during_the_session(self):
+        # A core reset as the first frame is held: the session loads its parameters again and reads them back.
+        # The results are read before every register access, because time runs in answer words in the stand-in
+        self.when_first_held(lambda bridge: bridge.core_reset())
+        result = self.run_session(holds=3, result_interval=0.0)
+        self.assertEqual(result.core_resets, 1, self.text())
+        self.assertIn("core reset seen, RESET_COUNTS 0x0101 -> 0x0201", self.text())
+        self.assertIn("loaded again after the core reset and read back equal", self.text())
+        self.assertEqual(self.bridge.registers[0x028], HEIGHT << 16 | WIDTH)
+        self.assertEqual(self.bridge.shadow[4], sum(contrast.default_tables(), []))
+        self.assertEqual(self.verdicts(result)[1:], ["agree"] * 2, self.text())
+        self.assertEqual(result.faults, [], self.text())
 
     def test_generation_no_longer_in_force(self):
         # A commit in the barrier after every marked frame, so that from the second hold on the held frame's
@@ -285,6 +300,7 @@ class SessionTest(unittest.TestCase):
         self.assertEqual(self.verdicts(result), ["not scored"] * 2, self.text())
         self.assertIn("map records of scales [0, 2, 3, 4] received with scales 0x1f enabled", result.holds[0].detail)
         self.assertEqual((result.lost, result.gaps), (2, 2))
+        self.assertFalse(result.passed)
 
     def test_records_of_the_session_are_counted(self):
         # A sequence gap and a map record lost on the link
@@ -299,7 +315,9 @@ class SessionTest(unittest.TestCase):
         result = self.run_session(holds=2)
         self.assertEqual((result.lost, result.gaps), (1, 1), self.text())
         self.assertIn("1 lost in 1 sequence gap", self.text())
+        self.assertIn("fault: sequence gap: 1 record lost before record 40", self.text())
         self.assertGreaterEqual(result.restarts, 1)
+        self.assertFalse(result.passed)
 
 
 class HeldSlotTest(unittest.TestCase):

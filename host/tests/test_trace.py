@@ -137,7 +137,10 @@ def make_samples(count: int, seed: int, pattern: Optional[int] = None, at: Optio
 
 def device_with_trace():
     bridge = TraceBridge()
-    return Device(MemoryTransport(bridge), timeout=0.01), bridge
+    device = Device(MemoryTransport(bridge), timeout=0.01)
+    device.open()
+    bridge.repeats.clear()
+    return device, bridge
 
 
 class LayoutTest(unittest.TestCase):
