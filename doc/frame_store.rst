@@ -34,6 +34,7 @@ MODE   Mode             Operation
 1      continuous       every third frame is stored in the ring, and the reader takes the newest one it has not taken yet
 2      clip record      20 consecutive frames are recorded into slots 0 to 19, and the replay follows the recording
 3      clip replay      a complete clip is replayed, and nothing is stored
+4      memory test      nothing is stored or read, and the memory test engine may use the whole SDRAM (Memory test mode)
 =====  ===============  =============================================================
 
 MODE[15:8] is the replay count, the number of passes over the clip in modes 2
@@ -120,6 +121,53 @@ Clip replay plays a complete clip from slot 0, in order, as many passes as the
 replay count asks. If the clip is not complete nothing is read. Leaving clip
 record before the clip is complete empties the clip, so an unfinished recording
 is never replayed.
+
+Memory test mode
+~~~~~~~~~~~~~~~~
+
+MODE bit 2 with MODE[1:0] = 0 selects the memory test mode, in which the memory
+test engine writes its patterns over the SDRAM (SDRAM controller and speed
+bridge, Memory test). To the manager the mode is idle with these additions, because
+the patterns overwrite every slot:
+
+* the clip is emptied at entry, even when it is complete, so a later CLIP_READ of
+  a clip slot is refused with status 6,
+* the held frame is dropped, at entry, or at the end of a read-back of the held
+  slot that runs or is granted in the cycle of the entry,
+* a marked grant in flight is finished as in any mode change, but its end
+  releases the slot instead of holding it, and an aborted one is not marked
+  again.
+
+Every other effect is that of a change to idle (Mode changes). A frame being
+written is finished and not published, a frame being read is finished and
+delivered, a read-back of the clip is finished and holds the clip until its end,
+and the ring is emptied. An armed number stays armed, because it names no frame
+yet, and it marks the first ring grant after you leave the mode. HOLD_STATUS
+shows the hold as lost once nothing is held, armed or in flight, as after an
+SDRAM-domain reset, and the number served is kept, so the level that the bundle
+delivers again arms nothing.
+
+The engine starts only after the frame writer, the frame reader, any read-back
+and any marked grant have reported their ends. The bridge takes this from the
+manager's status: the mode is in force (STORE_STATUS bits 25:21 read 31), no slot
+is held by the writer or the reader (bits 4 and 5), no read-back holds the clip
+(bit 7), no read-back of the held slot runs (HOLD_STATUS bit 28) and no marked
+grant is in flight (HOLD_STATUS bit 25). It registers the result, so MEMTEST_STATUS
+shows ready one cycle after the last of these ends and waiting until then. A
+start written while the mode waits is kept and runs once it is ready. The wait
+lasts at most one frame read at the block's rate, 41.5 ms at 1080p, unless a
+read-back runs, which lasts until the host has read it or the USB link is reset.
+
+Leaving the mode is a change from idle to the mode you write. The first frame
+granted after it restarts its chain, entering clip record starts a new attempt,
+and entering continuous mode stores the next frame start. The controller loads
+the SDRAM mode register again before any later transfer of the frame store
+(SDRAM controller and speed bridge, Mode register reload). An SDRAM-domain reset
+in the memory test mode leaves the manager idle until the bundle delivers the
+mode again, which enters the memory test mode again.
+
+The memory test mode is checked in the Memory test model and, beside the hold,
+in the Hold model. The frame-store model of Model check leaves it out.
 
 Clip read-back
 --------------
@@ -446,7 +494,7 @@ Port                   Dir   Width  Meaning
 =====================  ====  =====  ============================================================
 ``clk``, ``rst``       in    1      ``clk_sdram`` and its reset
 ``rst_board``          in    1      board reset in ``clk_sdram``, clears only the attempt and the number served
-``mode``               in    2      MODE[1:0], valid at any time
+``mode``               in    3      MODE[2:0], valid at any time. Bit 2 selects the memory test mode whatever bits 1:0 hold
 ``replay_count``       in    8      MODE[15:8], valid at any time
 ``hold_level``         in    2      HOLD_REQUEST[1:0], valid while ``hold_valid`` is high
 ``hold_valid``         in    1      the mode bundle has delivered its value since the SDRAM-domain reset
@@ -556,6 +604,12 @@ status 9, and a release in that cycle is held back by the grant. The number
 served moves through a step flop like the attempt, so the rules see it in the
 cycle after the serve.
 
+An entry into the memory test mode is a mode change in this order. A serve in its
+cycle comes first and stays armed, a held frame is dropped in the cycle of the
+entry unless a read-back of it runs or is granted in that cycle, and a marked
+grant that ends in that cycle, after the mode change, is released. A drop that
+waited for a read-back is taken in the cycle after the read-back end.
+
 A ``wr_start`` while a slot is held closes that frame as aborted in the cycle of
 the start, and sets the protocol error flag. A second ``wr_start`` while a
 decision is pending, and a ``wr_done`` or ``rd_done`` without a slot, set it too.
@@ -574,7 +628,7 @@ STORE_STATUS is read from ``status``.
 =======  ====================================================================
 Bits     Field
 =======  ====================================================================
-1:0      mode in force
+1:0      mode in force, 0 in the memory test mode
 2        clip complete
 3        replay finished (the replay count is not 0 and the passes reached it)
 4        the writer holds a slot
@@ -583,7 +637,7 @@ Bits     Field
 7        a read-back holds the clip
 15:8     current attempt
 20:16    slots recorded in the current attempt, 0 to 20
-25:21    next slot to replay
+25:21    next slot to replay, or 31 in the memory test mode
 31:26    passes made, held at 63
 =======  ====================================================================
 
@@ -594,7 +648,7 @@ Model check
 
 The protocol was model-checked in Murphi before the RTL was written, and
 ``make model`` runs the check again outside CI. It needs the Debian package rumur
-(``apt-get install rumur``) and takes five to eight minutes on 15 cores with the machine shared. The model ``model/proto/frame_store.m`` has the writer, the reader and the
+(``apt-get install rumur``) and takes five to nine minutes on 15 cores with the machine shared. The model ``model/proto/frame_store.m`` has the writer, the reader and the
 manager as agents that exchange messages over one-place channels, with the host and the
 resets acting at any time. A message that the receiving state does not expect
 fails an assertion. The read-back client stands for the host's CLIP_READ and the
@@ -660,10 +714,10 @@ The model is smaller than the design in these ways:
      - 3 slots
      - nothing
    * - attempt numbers
-     - 1 to 3
+     - 1 to 3, the current attempt numbered 1
      - the wrap after 255, covered by a named test
    * - replay count
-     - 0, 1 and 2
+     - 0, 1 and 2, chosen with each entry into a clip mode
      - counts above 2
    * - frame numbers
      - not modelled
@@ -695,25 +749,38 @@ The model is smaller than the design in these ways:
 
 The ghost state that checks the data is dropped whenever the manager drops the
 slots it describes. The ghost that holds the attempt in use at an SDRAM-domain
-reset equals the attempt until the next one starts, and is then cleared, so it
-adds few states (12,553,308 against 12,210,612 before it). The ghost of the
-restart check keeps the last grant, the number of ring frames finished since it
-(0 to 2), whether a cut came since the newest ring frame was finished and
-whether one came before it. It forgets the last grant as soon as no frame can
-follow it any more: after an aborted ring read, a cut with no ring frame
-finished since the grant, or a third ring frame finished. With the restart rule
-the model has 22,656,228 states and the check runs for 79 s to 120 s, depending
-on the load of the machine. With the read-back client it has 27,150,264 states.
-Its design run took 181 s and 197 s in two runs with the machine shared. The
-search took 37 s of that on 15 threads, and the rest went to the liveness pass,
-which rumur runs on one thread.
+reset equals the attempt until the next one starts, and is then cleared. The
+ghost of the restart check keeps the last grant, the number of ring frames
+finished since it (0 to 2), whether a cut came since the newest ring frame was
+finished and whether one came before it. It forgets the last grant as soon as no
+frame can follow it any more: after an aborted ring read, a cut with no ring
+frame finished since the grant, or a third ring frame finished.
+
+Two values are kept in one form only, because no rule can tell their forms
+apart:
+
+* Attempt numbers are only compared for equality, and each new attempt takes the
+  next number of 1 to 3. The current attempt is therefore always numbered 1, and
+  a new attempt renumbers every older attempt that a slot, a channel or the ghost
+  still holds (1 becomes 3, 2 becomes 1 and 3 becomes 2). Until the first attempt
+  after power-up the attempt is 0, as in the design.
+* Only the clip modes read the replay count. It is undefined in idle and
+  continuous mode, and the host chooses it in the same step as the MODE write
+  that enters a clip mode and can change it while a clip mode is in force.
+
+Both give the same reachable behaviour as a model that keeps every number, with
+far fewer states (Model run times). The property "reader keeps delivering" asks
+for a grant that can be reached from every quiet state, a grant on its way to the
+reader counting as one. Up to release 2.2 a ghost flag marked the first grant of
+the quiet window, which kept a second copy of every quiet state reached after it
+and asked for one grant only.
 
 Nearly all states lie in continuous mode. The two planted bugs that only a
 liveness property catches explore every state before they fail, so they run
-with continuous mode left out (``CONTINUOUS_MODE: 0``), in about 350,000 states
+with continuous mode left out (``CONTINUOUS_MODE: 0``), in about 92,000 states
 each. Both bugs concern clip record alone. ``make model`` compiles the
-verifiers of both models, 28 in all, four at a time and then runs them one after
-the other, each within five minutes.
+verifiers of the three models, 42 in all, four at a time and then runs them one
+after the other, each within five minutes.
 
 Findings
 ~~~~~~~~
@@ -756,6 +823,9 @@ Writing and running the model settled these rules.
      - ``readback_record_entry_status``
    * - the read-back client as first written asked for any clip slot and kept asking in every mode of the quiet window. The model had 67,256,430 states and its liveness pass took 400 s of 494 s
      - the client asks for slots 0 and 2 and keeps asking only in clip record, and the liveness runs of planted bugs leave continuous mode out
+     - none (model size)
+   * - the design run took 198 s of its 300 s in release 2.2 and up to 290 s with the machine shared, 27,150,264 states, and the liveness pass on one thread took more than half of it
+     - the current attempt is always numbered 1, the replay count is undefined outside the clip modes, and "reader keeps delivering" needs no ghost flag
      - none (model size)
 
 Each planted bug gave a counterexample, and each counterexample is a named test.
@@ -814,14 +884,18 @@ Hold model
 ~~~~~~~~~~
 
 The frame-store model has no room for a fourth ring slot, so the hold is checked
-in a second model, ``model/proto/hold.m``, of continuous mode alone. It has the
+in a second model, ``model/proto/hold.m``, of continuous mode and the memory test
+mode. It has the
 same agents, channels and quiet window as the frame-store model. The writer takes
 frame starts, stores and write cuts, and the block reader takes ring grants and
 ends them with ``rd_done`` or ``rd_abort``. The ring has three slots and the out
 slot is held or spare. At any step the host can write HOLD_REQUEST with a level
 of 0 to 2, so a write can fall between a marked grant and its end or beside
-either. The host can also leave continuous mode and enter it again, and ask for a
-read-back of any of slots 20 to 23. An SDRAM-domain reset clears the manager,
+either. The host can also change the mode between continuous mode, the memory
+test mode and a third mode that stands for idle and the clip modes, and ask for
+a read-back of any of slots 20 to 23. An entry into the memory test mode drops the
+held frame, at once or at the end of a read-back of it, and releases a marked
+grant in flight at its end. An SDRAM-domain reset clears the manager,
 except the number served, and marks the manager's copy of the bundle invalid. The
 bundle then delivers the level again in a later step.
 
@@ -842,15 +916,17 @@ These properties are checked in every reachable state:
   number, no other frame is held under it until the level has left that number
   and come back,
 * once the host and the environment go quiet in continuous mode, the level is
-  served and a frame is held under it, unless an SDRAM-domain reset dropped the
-  number served, and the block reader is still granted frames.
+  served and a frame is held under it, unless an SDRAM-domain reset or an entry
+  into the memory test dropped the number served, and the block reader is still
+  granted frames.
 
 The check of hold numbers keeps one ghost bit, which is set when a frame is held
 and cleared by every write that changes the level. It follows the host, so an
-SDRAM-domain reset leaves it set. The model has 2,860,060 states. Its design run
-took 18 s to 27 s on 15 threads in five runs with the machine shared, and 80 s
-on one thread. In the run of 24 s the search took 15 s and the liveness pass
-9 s.
+SDRAM-domain reset leaves it set. An entry into the memory test also sets it when
+a marked grant of the current level is in flight, because that number has named
+the frame that the entry loses. The model has 4,289,288 states, against
+2,860,060 without the memory test mode. Its design run took 88 s on 15 threads
+with the machine shared (load average 26 to 29), of which the search took 73 s.
 
 .. list-table:: Hold model sizes
    :header-rows: 1
@@ -860,8 +936,8 @@ on one thread. In the run of 24 s the search took 15 s and the liveness pass
      - Model
      - Left out
    * - modes
-     - continuous, and a mode change that leaves it and enters it again
-     - clip record and replay, clip slots, clip grants and clip read-backs
+     - continuous, the memory test, and one mode for idle and the clip modes
+     - clip slots, clip grants and clip read-backs, and the memory test engine and its waits (Memory test model)
    * - hold levels
      - 0, 1 and 2
      - level 3, which no rule treats apart
@@ -884,7 +960,7 @@ on one thread. In the run of 24 s the search took 15 s and the liveness pass
      - separate steps, taken in any order
      - the manager's fixed order of a cycle, covered by the testbench
 
-Writing and running the model settled one rule.
+Writing and running the model settled these cases.
 
 .. list-table:: Hold model findings
    :header-rows: 1
@@ -896,6 +972,9 @@ Writing and running the model settled one rule.
    * - a marked grant ends with another level and the level comes back to the number served in the next cycle, before the serve. Nothing is armed again and HOLD_STATUS shows lost with no reset (3,250,348 states)
      - a level that differs at the end of a marked grant is served in the cycle of the end
      - ``cex_hold_level_back_after_marked_end``
+   * - the first run with the memory test mode failed on "a number names one frame". A marked grant of number 1 was in flight at the entry with the level already at 2, its end served 2, and the ghost had counted the frame held under 2 as named
+     - the entry counts the number of a marked grant as named only while it is the level. The rule of the manager was right and is unchanged
+     - none (ghost)
 
 Each planted bug gave a counterexample, and each counterexample is a named test.
 
@@ -942,8 +1021,257 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
    * - the writer's choice ignores the slot under read
      - never read while written
      - ``cex_hold_writer_avoids_reader``
+   * - an entry into the memory test drops the held frame while a read-back of it runs
+     - never read back while written
+     - ``cex_hold_test_entry_waits_for_readback`` (not yet written)
+   * - the end of a marked grant that an entry into the memory test crossed holds its slot
+     - a number names one frame
+     - ``cex_hold_test_entry_releases_marked`` (not yet written)
 
-.. list-table:: Model runs of ``make model``
+Memory test model
+~~~~~~~~~~~~~~~~~
+
+The memory test mode is checked in a third model, ``model/proto/memtest.m``,
+because its rules concern the ends of every client of the frame store and not the
+choice of slots. It has the frame writer, the block reader, the read-back reader,
+the manager and the memory test engine, with the same one-place channels and
+quiet window as the frame-store model, and no slot numbers. The writer stores a
+ring frame in continuous mode and is refused in every other mode. The reader is
+granted the newest ring frame in continuous mode and the clip in clip replay, and
+a ring grant is marked when a number is armed. The read-back reader reads the
+clip while one is kept, or the held frame. A complete clip is kept from power-up.
+
+At any step the host can write MODE with idle, continuous, clip replay or the
+memory test, write HOLD_REQUEST with 0 or 1, ask for a read-back, and start a run
+while the memory test mode is in force. The writer and the reader can abort, and
+the SDRAM-domain reset can come, at any step. The engine starts a waiting run once
+the manager's state shows the waits over, as the bridge reads them from
+STORE_STATUS and HOLD_STATUS, and stops it in the step that leaves the mode. The
+entry is thus reached from continuous mode with a decision accepted, a frame
+being written, a grant on its way or a frame being read, with a marked grant in
+flight or a frame held, and from clip replay with the clip under read and with a
+read-back of the clip or of the held frame running, in every order of these
+events.
+
+These properties are checked in every reachable state:
+
+* the engine never runs while the writer has a decision accepted or a frame in
+  progress, the reader has a grant or a frame, a read-back runs or a marked grant
+  is in flight,
+* no frame is held in the memory test mode, except while a read-back of it holds
+  back its drop,
+* no frame that was stored when a run started, whether a ring frame, the clip or
+  the held frame, is delivered or read back later,
+* a number whose frame an entry or an SDRAM-domain reset lost, armed, in flight
+  or held, holds no other frame until a new level has been served,
+* the first grant after a mode change, an SDRAM-domain reset or an aborted read
+  restarts its chain,
+* once the host and the environment go quiet, a waiting run starts, the reader
+  is still granted frames in continuous mode and in clip replay with a clip, and
+  every read-back ends.
+
+The design run has 49,180 states and takes under a second.
+
+.. list-table:: Memory test model sizes
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Model
+     - Left out
+   * - modes
+     - idle, continuous, clip replay and the memory test
+     - clip record, whose entry into and exit from the memory test act as those of the other modes
+   * - slots
+     - not numbered
+     - the ring, the out slot and the clip slots, which the other two models check
+   * - clip
+     - one complete clip, kept from power-up until the memory test empties it
+     - a new recording after the memory test
+   * - hold levels
+     - 0 and 1
+     - numbers 2 and 3
+   * - engine
+     - a run that waits, runs and ends
+     - the tests, patterns, range and report registers
+   * - start
+     - taken only while the mode is in force and no run waits or runs
+     - the separate crossings of MODE and of the start
+   * - status
+     - not modelled
+     - MEMTEST_STATUS, the lost state of HOLD_STATUS and code 31 in STORE_STATUS
+   * - wait of the bridge
+     - read from the manager's state in the step of the start
+     - the register that shows ready one cycle after the last end
+   * - exit
+     - the run stops in the step of the mode change
+     - bursts already taken by the arbiter or the controller, the cycle in which the bridge still sees the mode, and the reload of the mode register
+   * - drop after a read-back
+     - in the step of the read-back end
+     - the cycle between the end and the drop, in which the manager takes no read-back request
+   * - chain
+     - a mode change, a reset and an aborted read end it
+     - write cuts and skips, which the frame-store model checks
+   * - events of one cycle
+     - separate steps, taken in any order
+     - the manager's fixed order of a cycle
+
+Writing the model settled two points. A marked grant in flight always has the
+reader busy, so the wait for HOLD_STATUS bit 25 adds nothing to the wait for
+STORE_STATUS bit 5, and a planted bug that drops it alone would not be
+caught. When the level has changed before the end of a marked grant that an
+entry crossed, the end serves the new level as usual. That number names no frame
+yet, so it stays armed through the mode and marks the first ring grant after you
+leave it.
+
+Each planted bug gave a counterexample. Each counterexample is named below for
+the speed bridge and slot manager testbenches, which do not yet run these cases.
+
+.. list-table:: Planted bugs of the memory test model
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Bug
+     - Caught by
+     - Case
+   * - the engine starts at entry
+     - engine never runs beside a frame-store client
+     - ``cex_memtest_waits_for_readback``
+   * - the end of a marked grant that an entry crossed holds its slot
+     - a lost number holds no other frame
+     - ``cex_memtest_marked_end_releases``
+   * - an aborted marked grant that an entry crossed is armed again
+     - a lost number holds no other frame
+     - ``cex_memtest_marked_abort_not_armed``
+   * - an entry from idle keeps the clip
+     - no clip read back after a run
+     - ``cex_memtest_idle_entry_empties_clip``
+   * - the engine also waits for an armed number
+     - memory test run starts (liveness)
+     - ``cex_memtest_armed_number_waits``
+   * - the engine ignores a read-back of the clip
+     - engine never runs beside a frame-store client
+     - ``cex_memtest_waits_for_readback``
+   * - leaving the mode does not stop a run
+     - engine never runs beside a frame-store client
+     - ``cex_memtest_exit_stops_run``
+   * - leaving the mode cancels the release of a marked grant
+     - a lost number holds no other frame
+     - ``cex_memtest_release_after_exit``
+   * - a mode change into or out of the memory test keeps the chain
+     - the first grant after a mode change restarts its chain
+     - ``cex_memtest_exit_restarts_chain``
+   * - the engine ignores the writer
+     - engine never runs beside a frame-store client
+     - ``cex_memtest_waits_for_writer``
+   * - the engine ignores the reader
+     - engine never runs beside a frame-store client
+     - ``cex_memtest_waits_for_reader``
+
+.. list-table:: Counterexamples of the memory test model
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Sequence
+   * - ``cex_memtest_waits_for_writer``
+     - in continuous mode a frame start is accepted, the memory test mode is entered and a run started. No test transfer comes before ``wr_done`` of that frame, which is not published
+   * - ``cex_memtest_waits_for_reader``
+     - in clip replay slot 0 is granted, the mode is entered and a run started. No test transfer comes before ``rd_done``
+   * - ``cex_memtest_waits_for_readback``
+     - in idle mode with a clip kept a CLIP_READ is granted, the mode is entered and a run started. MEMTEST_STATUS shows waiting until ``rb_done``, and a later CLIP_READ of the clip is refused with status 6
+   * - ``cex_memtest_marked_end_releases``
+     - in continuous mode hold 1 is armed and its ring grant made, the mode is entered, and the marked read ends with ``rd_done``. Nothing is held, HOLD_STATUS shows lost, and a read-back of slot 20 to 23 is refused with status 9
+   * - ``cex_memtest_marked_abort_not_armed``
+     - as above, the mode is left to continuous before the marked read ends with ``rd_abort``. The next ring grants are not marked and nothing is held
+   * - ``cex_memtest_release_after_exit``
+     - as above, the mode is left to idle and the marked read then ends with ``rd_done``. The slot is released
+   * - ``cex_memtest_idle_entry_empties_clip``
+     - in idle mode with a clip kept the mode is entered and a run made. CLIP_READ of a clip slot is refused with status 6
+   * - ``cex_memtest_armed_number_waits``
+     - hold 1 is written in continuous mode, the mode is entered from clip replay with a clip grant on its way to the reader, a run is started and the number is armed in the memory test mode. The run starts once the reader has ended, and the number marks the first ring grant after you leave
+   * - ``cex_memtest_exit_stops_run``
+     - a run starts, and the mode is left to continuous. The run shows aborted before the first frame start of continuous mode is accepted
+   * - ``cex_memtest_exit_restarts_chain``
+     - in clip replay slot 0 is granted, the mode is entered and left to continuous. The first ring grant carries restart
+
+Model run times
+~~~~~~~~~~~~~~~
+
+Each verifier of ``make model`` must end within five minutes. The verifier
+searches on 15 threads and then proves the liveness properties that the search
+left open in a final pass on one thread, so on a shared machine the final pass
+and the search both grow with the load. In release 2.2 the frame-store design run
+took 198 s with the models run alone and up to 290 s with the machine shared,
+and a repeat of that model beside other builds (load average 19 to 27 on 15
+cores) took 328 s, over the limit. The search explored 27,150,264 states and left
+14.8 million liveness constraints for the final pass, which took more than half
+of every run. Most of the states were copies that no rule tells apart: the number of the current
+attempt (1 to 3) with every older attempt held against it, the replay count in
+the modes that never read it, and the quiet copy of every state with and without
+the ghost flag of the first grant. None of the rumur options that were tried
+changed the run by more than the load does.
+
+.. list-table:: Frame-store design run, one change after the other
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Model
+     - States
+     - Run
+     - Search
+     - Load average
+   * - release 2.2
+     - 27,150,264
+     - 272 s, 328 s
+     - 75 s, 151 s
+     - 13 to 18, 19 to 27
+   * - release 2.2 with ``--pack-state off``
+     - 27,150,264
+     - 266 s
+     - 114 s
+     - 9 to 22
+   * - current attempt always numbered 1
+     - 9,196,816
+     - 111 s
+     - 58 s
+     - 19
+   * - no ghost flag for "reader keeps delivering"
+     - 8,152,560
+     - 121 s
+     - 79 s
+     - 24 to 34
+   * - replay count chosen with the entry into a clip mode
+     - 3,288,908
+     - 64 s
+     - 35 s
+     - 24 to 31
+   * - the same with ``--set-capacity`` of 256 MB
+     - 3,288,908
+     - 63 s
+     - 43 s
+     - 25 to 27
+   * - the same on 8 threads
+     - 3,288,908
+     - 38 s
+     - 20 s
+     - 20 to 25
+   * - final, alone, twice
+     - 3,288,908
+     - 44 s, 44 s
+     - 22 s, 25 s
+     - 16 to 25
+   * - final, in ``make model``, twice
+     - 3,288,908
+     - 52 s, 30 s
+     - 33 s, 10 s
+     - 26 to 29, 8 to 29
+
+The final pass now starts with 1.7 million constraints open instead of 14.8
+million. The second and third runs shared the machine with each other. Every planted bug of the release 2.2 model is still caught, on the
+property it was caught by before. The verifiers keep rumur's defaults.
+
+.. list-table:: Model runs of ``make model``, two runs
    :header-rows: 1
    :widths: 50 25 25
 
@@ -951,27 +1279,32 @@ Each planted bug gave a counterexample, and each counterexample is a named test.
      - States
      - Seconds
    * - frame-store model, design
-     - 27,150,264
-     - 180 to 290
+     - 3,288,908
+     - 52, 30
    * - frame-store model, each planted bug
-     - 109 to 542,999
+     - 40 to 151,184
      - 0 to 2
    * - hold model, design
-     - 2,860,060
-     - 18 to 27
+     - 4,289,288
+     - 88, 33
    * - hold model, planted bugs caught by an invariant or assertion
-     - 9 to 473,130
-     - 0 to 2
+     - 10 to 812,166
+     - 0 to 12
    * - hold model, planted bugs caught by liveness
-     - 1,519,132 to 3,250,348
-     - 10 to 35
+     - 2,430,408 to 4,725,848
+     - 31 to 83
+   * - memory test model, design
+     - 49,180
+     - 0
+   * - memory test model, each planted bug
+     - 115 to 49,180
+     - 0 to 1
 
-In the release 2.2 run, with the models run alone, the frame-store design run
-took 198 s and the hold design run 16 s. The frame-store design run took 181 s
-and 197 s when the read-back client was added. With the machine shared by other builds it now takes 180 s to 290 s, which
-leaves little of the five minutes. The search takes 100 s to 150 s of this on 15
-threads and the liveness pass the rest on one thread. A larger initial state set
-(``--set-capacity``) did not shorten it (240 s and 257 s).
+The whole target took 8 min 38 s in the first run (load average 26 to 29 on 15
+cores) and 5 min 19 s in the second (8 at the start, 29 at the end). The
+memory test model of the first run was an earlier version with 74,148 states.
+The hold model's two runs caught by "hold request served" explore every state
+before they fail, so they take about as long as its design run.
 
 Verification
 ------------

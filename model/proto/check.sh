@@ -43,6 +43,20 @@ variants=(
     "hold.m hold-seed-ring-stops-while-held SEED=10 liveness property \"reader keeps delivering\" violated"
     "hold.m hold-seed-writer-never-takes-slot-23 SEED=11 no free ring slot"
     "hold.m hold-seed-writer-ignores-reader SEED=12 invariant \"never read while written\" failed"
+    "hold.m hold-seed-test-entry-drops-read-back-slot SEED=13 invariant \"never read back while written\" failed"
+    "hold.m hold-seed-test-entry-holds-marked-frame SEED=14 a number names one frame"
+    "memtest.m memtest-design SEED=0 -"
+    "memtest.m memtest-seed-engine-starts-at-entry SEED=1 invariant \"engine never runs beside a frame-store client\" failed"
+    "memtest.m memtest-seed-marked-end-holds SEED=2 number lost by an entry into the memory test holds a frame|invariant \"nothing held in the memory test mode once the waits are over\" failed"
+    "memtest.m memtest-seed-marked-abort-armed-again SEED=3 number lost by an entry into the memory test holds a frame"
+    "memtest.m memtest-seed-idle-entry-keeps-clip SEED=4 clip read back after the memory test overwrote it|frame delivered after the memory test overwrote it"
+    "memtest.m memtest-seed-engine-waits-for-armed SEED=5 liveness property \"memory test run starts\" violated"
+    "memtest.m memtest-seed-engine-ignores-readback SEED=6 invariant \"engine never runs beside a frame-store client\" failed"
+    "memtest.m memtest-seed-exit-keeps-run SEED=7 invariant \"engine never runs beside a frame-store client\" failed"
+    "memtest.m memtest-seed-exit-forgets-release SEED=8 number lost by an entry into the memory test holds a frame"
+    "memtest.m memtest-seed-test-mode-keeps-chain SEED=9 grant continues a chain that a mode change or an abort ended"
+    "memtest.m memtest-seed-engine-ignores-writer SEED=10 invariant \"engine never runs beside a frame-store client\" failed"
+    "memtest.m memtest-seed-engine-ignores-reader SEED=11 invariant \"engine never runs beside a frame-store client\" failed"
 )
 
 # Write one variant of a model and compile its verifier.

@@ -117,13 +117,12 @@ var
   ring_cut: boolean;
   cut_before_newest: boolean;
   quiet: boolean;
-  progressed: boolean;
 
 -- helpers
 
-function next_attempt(a: attempt_t): attempt_t;
+function clip_mode(m: mode_t): boolean;
 begin
-  if a = LAST_ATTEMPT then return 1; else return a + 1; end;
+  return m = M_RECORD | m = M_REPLAY;
 end;
 
 function replay_done(): boolean;
@@ -229,12 +228,41 @@ begin
   forget_replay();
 end;
 
+-- Renumber every attempt held anywhere one step back, so that the current
+-- attempt keeps number 1. Attempts are only compared for equality and wrap
+-- over 1 to 3, so this is the same protocol with a third of the states.
+function earlier(a: attempt_t): attempt_t;
+begin
+  if a = 0 then return 0; end;
+  if a = 1 then return LAST_ATTEMPT; end;
+  return a - 1;
+end;
+
+procedure renumber_attempts();
+begin
+  if !isundefined(decision.attempt) then decision.attempt := earlier(decision.attempt); end;
+  if !isundefined(grant.attempt) then grant.attempt := earlier(grant.attempt); end;
+  if !isundefined(writer_attempt) then writer_attempt := earlier(writer_attempt); end;
+  if !isundefined(readback_attempt) then readback_attempt := earlier(readback_attempt); end;
+  if !isundefined(wr_attempt) then wr_attempt := earlier(wr_attempt); end;
+  if !isundefined(prev_attempt) then prev_attempt := earlier(prev_attempt); end;
+  for k: clip_t do
+    if !isundefined(data_attempt[k]) then data_attempt[k] := earlier(data_attempt[k]); end;
+  end;
+  blocked := earlier(blocked);
+  retired := earlier(retired);
+end;
+
 -- Attempt numbers wrap, so the ghost forgets a blocked attempt once its
 -- number is handed out again.
 procedure new_attempt();
 begin
   if wr_busy then wr_stale := true; end;
-  attempt := next_attempt(attempt);
+  if attempt = 0 then
+    attempt := 1;
+  else
+    renumber_attempts();
+  end;
   assert attempt != retired "attempt in use before an SDRAM-domain reset started again";
   retired := 0;
   recorded := 0;
@@ -390,7 +418,7 @@ end;
 startstate "power up"
 begin
   mode_in := M_IDLE;
-  replay_count := 0;
+  undefine replay_count;
   attempt := 0;
   retired := 0;
   rb_busy := false;
@@ -399,25 +427,29 @@ begin
   reset_manager();
   reset_ghost();
   quiet := false;
-  progressed := false;
 end;
 
 -- host
 
-ruleset m: mode_t do
+-- Only the clip modes read the replay count, so it is undefined in the other
+-- modes and chosen with each entry into a clip mode. That is the same as a
+-- count written at any time, with a third of the states in continuous mode.
+ruleset m: mode_t; c: count_t do
   rule "host writes MODE"
     !quiet & mode_in != m & mode_q = mode_in
     & (m != M_CONTINUOUS | CONTINUOUS_MODE = 1)
+    & (clip_mode(m) | c = 0)
   ==>
   begin
     mode_in := m;
+    if clip_mode(m) then replay_count := c; else undefine replay_count; end;
     apply_mode();
   end;
 end;
 
 ruleset c: count_t do
   rule "host writes replay count"
-    !quiet & replay_count != c
+    !quiet & clip_mode(mode_in) & replay_count != c
   ==>
   begin
     replay_count := c;
@@ -431,7 +463,6 @@ rule "environment goes quiet"
 ==>
 begin
   quiet := true;
-  progressed := false;
 end;
 
 -- The attempt in use is retired until the next one starts, which must have
@@ -864,7 +895,6 @@ begin
   grant.valid := true;
   grant.slot := s;
   grant.attempt := 0;
-  if quiet then progressed := true; end;
 end;
 
 rule "manager grants clip slot"
@@ -903,7 +933,6 @@ begin
   grant.valid := true;
   grant.slot := k;
   grant.attempt := attempt;
-  if quiet then progressed := true; end;
 end;
 
 -- properties
@@ -934,7 +963,7 @@ invariant "replay never passes the recording"
   mode_q = M_RECORD -> replay_slot <= recorded;
 
 liveness "reader keeps delivering"
-  !quiet | progressed | mode_q = M_IDLE
+  !quiet | grant.valid | mode_q = M_IDLE
   | (mode_q = M_REPLAY & !clip_complete()) | (mode_q != M_CONTINUOUS & replay_done());
 
 liveness "recording completes"

@@ -1,9 +1,10 @@
 -- Held frames in continuous mode
 
--- The model covers continuous mode alone, and leaves out:
+-- The model covers continuous mode and the memory test mode, and leaves out:
 --   clip record and clip replay, clip slots, clip grants and the clip
---   read-back, since a mode change only leaves continuous mode and enters
---   it again,
+--   read-back, since a mode change to one of them acts on the hold as a change
+--   to idle does,
+--   the memory test engine and its waits, which the memory test model checks,
 --   the frame rate phase, so every frame start in continuous mode is stored,
 --   frames lost between frames, the restart flag and the chain, which the
 --   frame-store model checks and which a hold never changes,
@@ -15,7 +16,7 @@
 --   a metastable step flop of the served number, since the reset then leaves
 --   the old or the new number, which a reset before or after the serve gives.
 
--- SEED 0 is the design, and SEED 1 to 12 each plant one bug so that the checks
+-- SEED 0 is the design, and SEED 1 to 14 each plant one bug so that the checks
 -- can be seen to fail. check.sh rewrites this line for those runs.
 const
   SEED: 0;
@@ -28,6 +29,7 @@ type
   slot_t: 0..SLOTS-1;
   level_t: 0..TOP_LEVEL;
   age_t: 0..2;
+  mode_t: enum { M_OTHER, M_CONTINUOUS, M_MEMTEST };
 
   writer_msg_t: enum { W_NONE, W_START, W_DONE, W_ABORT };
   reader_msg_t: enum { R_NONE, R_DONE, R_ABORT };
@@ -49,7 +51,7 @@ type
 
 var
   -- host, HOLD_REQUEST and MODE
-  mode_in: boolean;
+  mode_in: mode_t;
   level: level_t;
 
   -- channels
@@ -68,7 +70,7 @@ var
   readback_slot: slot_t;
 
   -- slot manager, SDRAM-domain reset
-  mode_q: boolean;
+  mode_q: mode_t;
   level_valid: boolean;
   newest: slot_t;
   newest_valid: boolean;
@@ -85,6 +87,8 @@ var
   held_number: level_t;
   out: slot_t;
   hold_readback: boolean;
+  drop_waiting: boolean;
+  mark_dropped: boolean;
 
   -- slot manager, board reset only
   served: level_t;
@@ -97,7 +101,6 @@ var
   named: boolean;
   dropped: boolean;
   quiet: boolean;
-  progressed: boolean;
 
 -- helpers
 
@@ -130,7 +133,7 @@ end;
 -- The bundle's copy of the level is invalid until its next delivery.
 procedure reset_manager();
 begin
-  mode_q := false;
+  mode_q := M_OTHER;
   level_valid := false;
   undefine newest;
   newest_valid := false;
@@ -147,6 +150,8 @@ begin
   undefine held_number;
   out := SPARE_AT_RESET;
   hold_readback := false;
+  drop_waiting := false;
+  mark_dropped := false;
   if SEED = 2 then served := 0; end;
 end;
 
@@ -161,11 +166,36 @@ begin
   dropped := true;
 end;
 
+-- Release the held frame, its slot becoming the spare.
+procedure release_held();
+begin
+  kept[out] := false;
+  forget_slot(out);
+  held := false;
+  undefine held_number;
+  drop_waiting := false;
+end;
+
 -- A frame in progress is finished but never published, and the ring is
--- emptied. The held frame, armed and a marked grant in flight stay.
+-- emptied. The held frame, armed and a marked grant in flight stay, except
+-- that an entry into the memory test drops the held frame once no read-back
+-- of it runs and releases a marked grant in flight at its end. The ghost
+-- then counts the number of that grant as named, if it is still the level,
+-- and the hold as dropped.
 procedure apply_mode();
 begin
   if wr_busy then wr_stale := true; end;
+  if mode_in = M_MEMTEST & mode_q != M_MEMTEST then
+    if in_flight then
+      mark_dropped := true;
+      if flight_number = level then named := true; end;
+      dropped := true;
+    end;
+    if held then
+      dropped := true;
+      if hold_readback & SEED != 13 then drop_waiting := true; else release_held(); end;
+    end;
+  end;
   mode_q := mode_in;
   undefine newest;
   newest_valid := false;
@@ -181,10 +211,7 @@ end;
 procedure serve();
 begin
   if held then
-    kept[out] := false;
-    forget_slot(out);
-    held := false;
-    undefine held_number;
+    release_held();
     if SEED = 4 then out := SPARE_AT_RESET; end;
   end;
   served := level;
@@ -207,7 +234,7 @@ end;
 
 startstate "power up"
 begin
-  mode_in := false;
+  mode_in := M_OTHER;
   level := 0;
   served := 0;
   reset_agents();
@@ -219,17 +246,18 @@ begin
   named := false;
   dropped := false;
   quiet := false;
-  progressed := false;
 end;
 
 -- host
 
-rule "host enters or leaves continuous mode"
-  !quiet & mode_q = mode_in
-==>
-begin
-  mode_in := !mode_in;
-  apply_mode();
+ruleset m: mode_t do
+  rule "host writes MODE"
+    !quiet & mode_q = mode_in & mode_in != m
+  ==>
+  begin
+    mode_in := m;
+    apply_mode();
+  end;
 end;
 
 -- A write that leaves the number clears the ghost's mark, because the host
@@ -251,7 +279,6 @@ rule "environment goes quiet"
 ==>
 begin
   quiet := true;
-  progressed := false;
 end;
 
 rule "SDRAM-domain reset"
@@ -394,6 +421,7 @@ rule "read-back ends"
 ==>
 begin
   hold_readback := false;
+  if drop_waiting then release_held(); end;
   readback_state := B_IDLE;
   undefine readback_slot;
 end;
@@ -419,7 +447,7 @@ begin
   assert !decision.valid "start with a decision pending";
   decision.valid := true;
   decision.accept := false;
-  if mode_q then
+  if mode_q = M_CONTINUOUS then
     found := false;
     for s: slot_t do
       if !found
@@ -474,7 +502,7 @@ end;
 
 -- The ring grant takes the newest fresh frame, marked if armed.
 rule "manager grants ring slot"
-  rd_req & !rd_busy & mode_q & newest_valid & newest_fresh
+  rd_req & !rd_busy & mode_q = M_CONTINUOUS & newest_valid & newest_fresh
   & !(SEED = 10 & held)
 ==>
 begin
@@ -497,7 +525,6 @@ begin
   rd_slot := newest;
   grant.valid := true;
   grant.slot := newest;
-  if quiet then progressed := true; end;
 end;
 
 -- The end of a marked grant is judged against the level seen at that moment.
@@ -510,13 +537,14 @@ begin
   assert rd_busy "reader done without a slot";
   if in_flight then
     assert level_valid "marked grant ends with the level invalid";
-    if flight_number = level then
+    if flight_number != level then
+      if SEED != 8 then serve(); end;
+    elsif !mark_dropped | SEED = 14 then
       hold_slot(rd_slot);
-    elsif SEED != 8 then
-      serve();
     end;
     in_flight := false;
     undefine flight_number;
+    mark_dropped := false;
   end;
   rd_busy := false;
   undefine rd_slot;
@@ -532,11 +560,12 @@ begin
     assert level_valid "marked grant ends with the level invalid";
     if flight_number != level then
       if SEED != 8 then serve(); end;
-    elsif SEED != 5 then
+    elsif SEED != 5 & !mark_dropped then
       armed := true;
     end;
     in_flight := false;
     undefine flight_number;
+    mark_dropped := false;
   end;
   rd_busy := false;
   undefine rd_slot;
@@ -605,9 +634,9 @@ invariant "never read back while written"
 -- With the level left alone and frames flowing, the level is served and its
 -- frame held, unless an SDRAM-domain reset dropped the number served.
 liveness "hold request served"
-  !quiet | !mode_in
+  !quiet | mode_in != M_CONTINUOUS
   | (level_valid & served = level
      & (level = 0 | (held & held_number = level) | dropped));
 
 liveness "reader keeps delivering"
-  !quiet | !mode_in | progressed;
+  !quiet | mode_in != M_CONTINUOUS | grant.valid;
