@@ -4,10 +4,13 @@ Video capture
 The capture unit (``bvm_capture``) runs on ``clk_video``. It takes the 20-bit
 BT.1120 output of the video receiver, finds the timing reference codes in the luma
 stream, keeps the active luma samples of each progressive frame and packs them
-three to a word into the capture FIFO. Chroma passes through the pin registers but
-is not used, so synthesis removes its registers. A separate clock monitor (``bvm_video_monitor``) on ``clk_ref``
-decides whether ``clk_video`` can be trusted, and the reset control holds the video
-domain in reset while it cannot.
+three to a word into the capture FIFO. The chroma stream is searched for timing
+codes too, but only to count them, so chroma never changes what is captured. While a
+window that the host opens is open, the unit counts timing codes and their errors on
+both channels, lines of the wrong length and discarded frames, which is how you find
+the capture clock phase on the bench. A separate clock monitor (``bvm_video_monitor``)
+on ``clk_ref`` decides whether ``clk_video`` can be trusted, and the reset control
+holds the video domain in reset while it cannot.
 
 Ports
 -----
@@ -27,6 +30,8 @@ wr_valid               out   1      capture FIFO write
 wr_ready               in    1      capture FIFO not full
 wr_data                out   36     {tag[3:0], data[31:0]}
 wr_other_in_reset      in    1      FIFO read side in reset (FIFO status output)
+phase_step_notice      in    1      the video phase stepper is stepping, asynchronous
+count_window           in    1      counting window open, level in ``clk_video``
 in_frame               out   1      level, a frame is being written
 frame_captured         out   1      pulse, a tag-3 word was written (FRAMES_CAPTURED)
 frame_aborted          out   1      pulse, a frame was aborted (VIDEO_ABORTS)
@@ -35,12 +40,20 @@ err_line_count         out   1      pulse, VIDEO_STATUS bit 2
 err_sync               out   1      pulse, VIDEO_STATUS bit 3
 err_timeout            out   1      pulse, VIDEO_STATUS bit 4
 err_overflow           out   1      pulse, VIDEO_STATUS bit 5
+err_phase_step         out   1      pulse, VIDEO_STATUS bit 6
+luma_code_errors       out   32     LUMA_CODE_ERRORS
+chroma_code_errors     out   32     CHROMA_CODE_ERRORS
+luma_codes             out   32     LUMA_CODES
+chroma_codes           out   32     CHROMA_CODES
+line_length_errors     out   32     LINE_LENGTH_ERRORS
+frames_discarded       out   32     FRAMES_DISCARDED
 =====================  ====  =====  ====================================================
 
-The format inputs, ``cfg_valid`` and ``capture_enable`` are quasi-static and must
-already be in ``clk_video``. Every pulse lasts one ``clk_video`` cycle, so you count
-them in the video domain and pass the counts and sticky bits to ``clk_core``
-through a snapshot crossing.
+The format inputs, ``cfg_valid``, ``capture_enable`` and ``count_window`` are
+quasi-static and must already be in ``clk_video``. Every pulse lasts one
+``clk_video`` cycle, so you count them in the video domain and pass the counts and
+sticky bits to ``clk_core`` through a snapshot crossing. The six counters are
+registers in ``clk_video`` for the same snapshot.
 
 Timing reference decode
 -----------------------
@@ -66,8 +79,9 @@ any other                  uncorrectable, sync error
 =========================  ==========================================
 
 A decoded code with H = 1 is an EAV and one with H = 0 is an SAV. The chroma
-stream carries its own codes at the same positions, but they are not checked.
-Bits 1:0 of XYZ and its bit 9 are ignored.
+stream carries its own codes at the same positions. They are matched and their
+syndrome is formed in the same way, but they only feed the code counters. Bits 1:0
+of XYZ and its bit 9 are ignored on both channels.
 
 Detection is pipelined. The reserved codes are flagged one stage after the pins,
 the preamble is matched in the next, the protection bits are decoded in the stage
@@ -129,11 +143,13 @@ sync error         3      uncorrectable XYZ, F = 1, an SAV in place of the     b
 sync time-out      4      2 x ``line_total`` cycles without a decoded EAV      bit 4
 FIFO overflow      7      see Packing and the write port                       bit 5
 mode change        10     ``capture_enable`` or ``cfg_valid`` low               none
+clock step         11     ``phase_step_notice`` high (Capture clock steps)      bit 6
 =================  =====  ===================================================  ===============
 
 When two errors meet, the first one seen wins, so every aborted frame has
 exactly one marker and one status pulse. Within one cycle the order is FIFO
-overflow, mode change, sync time-out, line length, line count and sync error. Errors outside a frame are not reported,
+overflow, mode change, clock step, sync time-out, line length, line count and sync
+error. Errors outside a frame are not reported,
 because nothing is lost. The next frame is still taken only at a real frame start,
 so a stream that has just recovered is never captured from mid-frame.
 
@@ -147,6 +163,26 @@ is reset (``wr_other_in_reset`` high), the FIFO is emptied as well. The unit the
 drops the frame without a marker or a status pulse, stops driving ``wr_valid`` and
 waits for the next frame start. The FIFO must raise ``wr_other_in_reset`` no later
 than it drops ``wr_ready``, or an overflow is reported first.
+
+Capture clock steps
+~~~~~~~~~~~~~~~~~~~
+
+A run-time step of ``clk_video`` (Clock plan, Capture clock steps) can take a
+sample outside the data window, so capture treats the step as a fault of the frame
+in progress. ``phase_step_notice`` comes from the video phase stepper, which raises
+it 160 ns before each PHASESTEP pulse and lowers it 2.56 us after the pulse, and it
+passes a two-stage ``bvm_sync`` in ``clk_video``. While the synchronized notice is high:
+
+* a frame in progress is aborted with cause 11 and ``err_phase_step``, like any
+  other error, so it ends in one abort marker and one ``frame_aborted`` pulse,
+* no frame starts.
+
+Once the notice has fallen, the next frame start is taken as usual and that frame
+is captured whole. A step between frames discards nothing and raises no pulse, and
+a move of several steps keeps the notice high throughout, so it discards at most the
+one frame in progress when it began. Downstream the marker ends the frame in the
+SDRAM like any abort, and the block restarts its persistence chain on the next
+frame that it scores.
 
 Expected symptoms
 ~~~~~~~~~~~~~~~~~
@@ -162,6 +198,50 @@ timing codes stop in horizontal blanking   4
 timing codes stop inside an active line    1
 one line without timing codes              2
 =========================================  ==============================
+
+Code counters
+-------------
+
+The counters tell you whether the capture clock samples the pins inside the data
+eye. The timing reference 3FF 000 000 XYZ drives every data line to both levels
+once per code on each channel, and there are two codes on every line, so a phase
+outside the eye shows as codes whose protection bits fail, as codes missing from
+the count and as lines of the wrong length. The counters run in any mode,
+including idle, because the phase registers accept a write only in idle or memory
+test mode.
+
+=====================  ==================================================================
+Counter                Counts, while the window is open
+=====================  ==================================================================
+luma_code_errors       luma timing codes whose syndrome s3..s0 is not 0000, correctable
+                       or not
+chroma_code_errors     the same on the chroma channel
+luma_codes             luma timing codes matched (3FF 000 000 followed by any word)
+chroma_codes           the same on the chroma channel
+line_length_errors     lines of the wrong length, as defined below
+frames_discarded       frames that capture discarded: every abort marker, whatever its
+                       cause, and every frame dropped without a marker because the FIFO
+                       read side was reset
+=====================  ==================================================================
+
+A line runs from one decoded EAV to the next. It has the right length when it is
+exactly ``line_total`` clocks long and its last decoded SAV lies exactly ``width``
++ 4 clocks before its closing EAV, that is, ``width`` samples follow the SAV. A line
+with no SAV, or whose EAV was not decoded (the next line is then twice as long), is
+of the wrong length. Every line counts, blanking lines and lines outside a frame
+included. The first EAV after a reset only starts a line, and lines are judged only
+while ``cfg_valid`` is high. A code whose preamble is hit is not matched at all, so
+it lowers ``luma_codes`` or ``chroma_codes`` rather than raising an error count. At
+1080p a clean feed gives 2 x 1125 = 2250 codes a frame on each channel and no error.
+
+The window is the level ``count_window`` (CODE_COUNT_CONTROL bit 0 through the mode
+bundle). Its rising edge clears all six counters, and they count only while it stays
+high. After it falls they keep their values. Each counter stops at 2**32 - 1 instead
+of wrapping. A video-domain reset clears them, and a step of the capture clock
+during the window is counted like any other fault, so open the window only after
+PHASE_VIDEO reads back with busy low. The events are registered once before they
+reach the counters, so an event is counted when it lies inside the window by one
+cycle on each side.
 
 Clock monitor
 -------------
@@ -233,7 +313,10 @@ clock stopped, 2% fast, receiver lock, PLL lock         unhealthy, reset, restar
 clock stopped with VIDEO_RATE 0                         unhealthy
 ======================================================  ==========================
 
-After every error case the next whole frame must be captured. ``make
+After every error case the next whole frame must be captured. The bench leaves
+``phase_step_notice`` and ``count_window`` low and the counter outputs open, so the
+clock step discard and the counters are not tested by it yet. The waiver
+``rtl/fpga/capture/bvm_capture.vlt`` lets the bench build with these ports open. ``make
 capture-selftest`` runs the testbench four more times with a corrupted data bit,
 a lost tag, a wrong expected cause and a wrong VIDEO_RATE, and fails unless each
 run fails. ``make capture-full`` runs three 1920 x 1080 frames in 2200 x 1125

@@ -40,9 +40,9 @@ Crossing table
    * - Result records
      - ``clk_core``
      - ``clk_usb``
-     - async FIFO, write pointer published at record ends only
+     - async FIFO, write pointer published at record ends only, room counted from the acknowledged pointer
      - ``bvm_record_fifo``
-     - 13-bit pointer each way, board reset into ``clk_core``
+     - 14-bit pointer each way, board reset into ``clk_core``
    * - Clip read-back words
      - ``clk_sdram``
      - ``clk_usb``
@@ -109,6 +109,48 @@ Crossing table
      - level through ``bvm_sync``
      - ``bvm_reset_ctrl``
      - 3 requests, 6 status bits
+   * - Phase targets
+     - ``clk_core``
+     - ``clk_ref``
+     - toggle with fields held stable
+     - ``bvm_request_crossing``
+     - 1 toggle, 6 held bits, per clock
+   * - Phase stepper state
+     - ``clk_ref``
+     - ``clk_core``
+     - snapshot handshake
+     - ``bvm_snapshot``
+     - 2 flags
+   * - Capture code counts and window echo
+     - ``clk_video``
+     - ``clk_core``
+     - snapshot handshake
+     - ``bvm_snapshot``
+     - 2 flags
+   * - Memory test start and fields
+     - ``clk_core``
+     - ``clk_sdram``
+     - toggle with fields held stable
+     - ``bvm_request_crossing``
+     - 1 toggle, 85 held bits
+   * - Memory test report
+     - ``clk_sdram``
+     - ``clk_core``
+     - snapshot handshake
+     - ``bvm_snapshot``
+     - 2 flags
+   * - Capture clock step notice
+     - ``clk_ref``
+     - ``clk_video``
+     - level through ``bvm_sync``
+     - phase stepper and capture
+     - 1 flag
+   * - Pin clock step handshake
+     - ``clk_ref``
+     - ``clk_sdram`` and back
+     - four-phase handshake, levels through ``bvm_sync``
+     - phase stepper and speed bridge
+     - 1 request, 1 acknowledge
 
 Methods
 -------
@@ -155,8 +197,20 @@ take two slots. Ready therefore needs four free slots and space reports the
 free slots less six, so a record that fits the reported space never sees ready
 fall. The unit test fails when the space reserve is planted down to one slot
 (``BVM_PLANT_RECORD_SHORT_SPACE`` in ``lib-test-planted``). The memory is split into even and odd slots, so that the
-frame word and the first record word are written in one cycle (eight EBR for
-4096 x 34).
+frame word and the first record word are written in one cycle (16 EBR for
+8192 x 34).
+
+The read side of ``bvm_record_fifo`` keeps two pointers. The read pointer moves
+as the bridge sends words and returns to the acknowledged pointer at the start
+of every RESULT_READ, and the acknowledged pointer moves only when the bridge
+frees the records that the host has acknowledged (Host protocol, Acknowledged
+result stream). Only the acknowledged pointer crosses to ``clk_core``, through
+the synchronizer that carried the read pointer before, so the write side counts
+every record that was sent but not yet acknowledged as used. The acknowledged
+pointer steps one slot per ``clk_usb`` cycle while it frees, so its Gray code
+changes by one bit at most, and the formal proof checks that step, that no
+write lands on a slot that has not been freed and that no read takes a freed
+slot (``plant_ack_binary`` and ``plant_room_read`` fail it).
 
 A ``bvm_toggle_bundle`` source holds its value in a register while a four-phase
 request is up, and the destination takes the whole value when it sees the
@@ -231,6 +285,24 @@ of a request and both sides in either order, and sends in the first cycle after
 each exchange. ``lib-test-planted`` runs it on the first and last of these
 faults.
 
+Phase targets and memory test starts
+------------------------------------
+
+A PHASE_VIDEO or PHASE_SDRAM write and a memory test start each cross as a
+request of ``bvm_request_crossing``, one instance for each. Both sides of the
+phase crossings are always open. A board reset clears the source toggle, and the
+destination can then take one request that was never sent, with the held target
+of the last write. The phase stepper already has that target, because it keeps
+its state over the board reset, so the replayed request moves no phase. The
+memory test crossing closes its destination while the SDRAM domain is in reset, as
+the read-back request does, and the engine ignores a start outside the memory test
+mode, which a board reset leaves.
+
+The stepper state, the code counts and the memory test report return by snapshot.
+The code count snapshot also carries a two-bit count of CODE_COUNT_CONTROL writes,
+taken two ``clk_video`` cycles after capture has the window, so the settled bit of
+CODE_COUNT_CONTROL shows counts that capture took after the last write.
+
 Routed delay bounds
 -------------------
 
@@ -255,10 +327,10 @@ ns for ``clk_core``, 10 ns for ``clk_usb`` and 40 ns for ``clk_ref``):
   first reaches its synchronizer, so the data path is bounded by two
   destination periods, without credit for the request's own delay.
 - The fields of ``bvm_request_crossing`` change only at a send, on the
-  ``clk_usb`` edge that flips the toggle. The destination samples them at the
-  fifth ``clk_sdram`` edge after the toggle first reaches its synchronizer, so
-  they are bounded by four destination periods (30 ns), again without credit
-  for the toggle's own delay.
+  source edge that flips the toggle. The destination samples them at the
+  fifth destination edge after the toggle first reaches its synchronizer, so
+  they are bounded by four destination periods (30 ns into ``clk_sdram``, 160
+  ns into ``clk_ref``), again without credit for the toggle's own delay.
 - A domain reset is asserted asynchronously and released through a two-flop
   ``bvm_reset_sync``, whose flops both take the release on their LSR input. The
   sequencer reports a reset done 8 ``clk_ref`` cycles (320 ns) after it
@@ -339,15 +411,15 @@ release), or ``any`` for data.
      - clk_core
      - clk_usb
      - gray
-     - 13
+     - 14
      - smaller period
      - 10.000
-   * - Result FIFO read pointer
+   * - Result FIFO acknowledged pointer
      - ``u_fpga.u_result_fifo.wr_ptr_sync``
      - clk_usb
      - clk_core
      - gray
-     - 13
+     - 14
      - smaller period
      - 10.000
    * - Video clock edge count
@@ -510,6 +582,102 @@ release), or ``any`` for data.
      - 1
      - destination period
      - 20.000
+   * - Video phase target toggle
+     - ``u_fpga.u_phase_video_request.toggle_sync``
+     - clk_core
+     - clk_ref
+     - flag
+     - 1
+     - destination period
+     - 40.000
+   * - SDRAM phase target toggle
+     - ``u_fpga.u_phase_sdram_request.toggle_sync``
+     - clk_core
+     - clk_ref
+     - flag
+     - 1
+     - destination period
+     - 40.000
+   * - Phase snapshot request
+     - ``u_fpga.u_phase_snapshot.req_sync``
+     - clk_core
+     - clk_ref
+     - flag
+     - 1
+     - destination period
+     - 40.000
+   * - Phase snapshot acknowledge
+     - ``u_fpga.u_phase_snapshot.ack_sync``
+     - clk_ref
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Code count snapshot request
+     - ``u_fpga.u_code_snapshot.req_sync``
+     - clk_core
+     - clk_video
+     - flag
+     - 1
+     - destination period
+     - 6.734
+   * - Code count snapshot acknowledge
+     - ``u_fpga.u_code_snapshot.ack_sync``
+     - clk_video
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Memory test start toggle
+     - ``u_fpga.u_memtest_request.toggle_sync``
+     - clk_core
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
+   * - Memory test snapshot request
+     - ``u_fpga.u_memtest_snapshot.req_sync``
+     - clk_core
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
+   * - Memory test snapshot acknowledge
+     - ``u_fpga.u_memtest_snapshot.ack_sync``
+     - clk_sdram
+     - clk_core
+     - flag
+     - 1
+     - destination period
+     - 20.000
+   * - Capture clock step notice
+     - ``u_fpga.u_capture.u_step_sync``
+     - clk_ref
+     - clk_video
+     - flag
+     - 1
+     - destination period
+     - 6.734
+   * - Pin clock step request
+     - ``u_fpga.u_speed_bridge.u_pin_step_sync``
+     - clk_ref
+     - clk_sdram
+     - flag
+     - 1
+     - destination period
+     - 7.500
+   * - Pin clock step acknowledge
+     - ``u_fpga.u_sdram_stepper.g_ack.u_ack_sync``
+     - clk_sdram
+     - clk_ref
+     - flag
+     - 1
+     - destination period
+     - 40.000
    * - Reset warnings into clk_sdram
      - ``u_fpga.u_reset_ctrl.warn0_sync, u_fpga.u_reset_ctrl.warn3_sync``
      - clk_ref
@@ -587,7 +755,7 @@ release), or ``any`` for data.
      - clk_video
      - clk_core
      - flag
-     - 5
+     - 6
      - destination period
      - 20.000
    * - Video domain reset
@@ -710,6 +878,54 @@ release), or ``any`` for data.
      - any
      - four destination periods
      - 30.000
+   * - Video phase target fields
+     - ``u_fpga.u_phase_video_request.held``
+     - clk_core
+     - clk_ref
+     - data
+     - any
+     - four destination periods
+     - 160.000
+   * - SDRAM phase target fields
+     - ``u_fpga.u_phase_sdram_request.held``
+     - clk_core
+     - clk_ref
+     - data
+     - any
+     - four destination periods
+     - 160.000
+   * - Phase snapshot data
+     - ``u_fpga.u_phase_snapshot.held``
+     - clk_ref
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
+   * - Code count snapshot data
+     - ``u_fpga.u_code_snapshot.held``
+     - clk_video
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
+   * - Memory test fields
+     - ``u_fpga.u_memtest_request.held``
+     - clk_core
+     - clk_sdram
+     - data
+     - any
+     - four destination periods
+     - 30.000
+   * - Memory test snapshot data
+     - ``u_fpga.u_memtest_snapshot.held``
+     - clk_sdram
+     - clk_core
+     - data
+     - any
+     - two destination periods
+     - 40.000
    * - Register request data
      - ``u_fpga.u_usb_bridge.reg_addr, u_fpga.u_usb_bridge.reg_wdata, u_fpga.u_usb_bridge.reg_write``
      - clk_usb
@@ -762,8 +978,8 @@ That input starts and ends in ``clk_usb``, so it is not a crossing. Its release
 is synchronized like the others, and its assertion is asynchronous as for every
 source of a domain reset.
 
-One of the six capture event toggles is never raised, so synthesis removes
-its synchronizer flops and the table counts five. The lock inputs of the video
+One of the seven capture event toggles is never raised, so synthesis removes
+its synchronizer flops and the table counts six. The lock inputs of the video
 clock monitor (PLL lock and the receiver's lock pin) and the board reset button
 also pass through synchronizers, but they come from pins, not from a clock of
 the design, so they have no routed bound. The ``clk_video`` level of

@@ -478,3 +478,51 @@ continuous mode before they were built.
      - The release 2.1 model keeps its ring of three, because the ring rules do not change. The hold is checked in a second model of continuous mode alone, and each model states what it leaves out (Frame store protocol, Hold model).
      - make model, both models, each within five minutes
      - passes in the release 2.2 run (Release 2.2 run record): the frame-store model 27,150,264 states in 198 s and the hold model 2,860,060 states in 16 s, run alone, with every planted bug of both caught (28 verifiers). With the machine shared the frame-store model took 180 s to 290 s, so it has little room left
+
+Board bring-up and link integrity
+---------------------------------
+
+Rows 20 to 24 are the cases worked through the plan of release 2.3, which makes
+the clock phases adjustable and the SDRAM testable from the host and the host link
+lossless.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 20
+     - At 1080p a frame's records take 2,592 words of a 4,096-word result FIFO. An acknowledgement travels in the RESULT_READ after the one that carried its record, so with a poll every 40 ms a record that ends just after a poll is freed about 80 ms later, while the next frame's records end 50 ms (continuous) or 41.6 ms (replay) after the first. Three map records of the next frame are dropped in most frames.
+     - critical
+     - The result FIFO holds 8,192 words, three 1080p frames of records. The Host protocol derives the longest time from a record's end to its acknowledgement (149.5 ms in continuous mode, 124.0 ms in clip replay) and the poll interval that keeps it (20 ms with max_words of at least 4,096), and the host tool polls within it.
+     - top-level runs at 1920 x 1080 in continuous mode and in clip replay with the host polling at the documented interval just after each record burst and 65,536-word read-backs between polls (outside CI), and a host that stalls past the bound at 240 x 240; USB unit case acknowledged_stream_cuts
+     - see the run record of the release
+   * - 21
+     - A link reset cuts the response of a CONTRAST_DATA write, tag 0x41, after the write was made. The resync reads FPGA_ID with tag 0x42, which becomes the last tag, so the resend of 0x41 no longer matches, the write is made again and every later table entry lands one address high. A new host process that starts its tags at 1 meets the previous process's last tag about once in 256 starts.
+     - major
+     - The bridge keeps a copy of the last REG_READ or REG_WRITE with its words and response and a valid bit that only the board reset clears, and answers only an exact resend from it. The resync probe is the resend of the lost command or a REG_READ_REPEAT, which never touches the copy, and a new process opens the link with a REG_READ_REPEAT of PROTOCOL_VERSION and then reads FPGA_ID. A link reset no longer withdraws a register access that has started (Host protocol, Command copy).
+     - USB unit cases cut_write_resent_once (CONTRAST_DATA and SOFT_RESET responses cut after each word, each write counted on the register bus), new_process_after_last_tag and copy_cleared_by_board_reset_only (make usb-test); host tests of the resend and the opening (make host-test)
+     - passes (42 of 42 USB unit cases); the plant BVM_PLANT_COPY_IGNORES_ARGS is caught (make usb-test-plants). The test bench first found that a link reset while the bridge waited for the register acknowledge left the copy unset, so the resend wrote twice; the handshake is now reset by the board reset only
+   * - 22
+     - The host has acknowledged sequence 1,000 when the board is reset. The counter restarts at 0 and the next RESULT_READ still carries 1,000, so records 0 to 1,000 are freed unsent as they end and the host sees 1,001 follow 1,000 with no gap.
+     - major
+     - An acknowledgement is honoured only when it carries the bridge's board epoch, which steps at every board reset, and names a record sent since the board reset and not yet freed. Otherwise nothing is freed and the response carries status 11.
+     - USB unit case board_reset_at_acknowledged_numbers (board resets at acknowledged numbers 1,000, 32,767 and 40,000); host tests of the epoch
+     - passes; the plants BVM_PLANT_ACK_NO_EPOCH, BVM_PLANT_ACK_NO_RANGE and BVM_PLANT_EPOCH_FIXED are caught (make usb-test-plants)
+   * - 23
+     - In continuous mode the frame reader is 10 ms into a frame and the writer is storing the next when the host sets the memory test mode. If the engine starts at once, the block scores test patterns and the writer's last bursts show as failing lanes. If the writer and reader are stopped instead, a marked read that ends after entry is held although the entry loses every held frame.
+     - major
+     - The engine starts only after the writer, the frame reader, any read-back and any marked read have ended, and MEMTEST_STATUS shows the wait. A marked read that ends after entry releases its slot (Frame store protocol, Memory test mode).
+     - speed bridge cases of --memtest-entry (entry in mid-write, in mid-read, with a marked grant in flight and from clip replay with a read-back running) and the plants of sdram-negative-memtest (make sdram-test); slot manager memory test cases (make slot-test)
+     - passes (78 of 78 entry cases; 9 of 9 memory test plants caught, among them an engine that does not wait and a marked read held after entry)
+   * - 24
+     - By the assumed budget about 9 of the 48 steps of ``clk_sdram_pin`` pass. At a step that samples the command pins in mid-transition the SDRAM can take a mode register set with a mixed address. The mode register is loaded only at initialization, so a wrong CAS latency stays, every later step fails and the widest passing run is cut short.
+     - major
+     - Every run of the memory test engine begins by precharging every bank and loading the mode register again, and leaving the memory test mode does the same before the writer starts (SDRAM, Mode register reload).
+     - speed bridge memory test case with a model that takes a CAS-latency-2 mode register set at one failing step (make sdram-test); host test of the calibration with a wrong mode register loaded at one step (make host-test)
+     - passes; the plant that removes the reload at run start is caught (sdram-negative-memtest)

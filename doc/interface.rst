@@ -128,12 +128,12 @@ handshake, and a read while that domain is in reset returns the last snapshot.
 Address      Name              Access  Reset       Fields
 ===========  ================  ======  ==========  ==========================================================
 0x8000       FPGA_ID           RO      0x42564D46
-0x8004       MODE              RW      0           [1:0] 0 idle, 1 continuous, 2 clip record, 3 clip replay. [15:8] replay count, 0 repeats without end
+0x8004       MODE              RW      0           [1:0] 0 idle, 1 continuous, 2 clip record, 3 clip replay. [2] memory test, only with [1:0] = 0 (a write with [2] set and [1:0] not 0 is refused with PSLVERR). [15:8] replay count, 0 repeats without end
 0x8008       SOFT_RESET        RW      0           write 1 to bit 0 video, bit 1 SDRAM, bit 2 core. A bit reads 1 until its reset has finished
 0x800C       VIDEO_FORMAT      RW      0x04380780  [15:0] active width, [31:16] active height
 0x8010       VIDEO_TIMING      RW      0x04650898  [15:0] clocks per line (2200), [31:16] lines per frame (1125)
 0x8014       VIDEO_RATE        RW      1485        clk_video edges expected per 10 us
-0x8018       VIDEO_STATUS      RO/W1C  0           sticky: bit 0 clock unhealthy, 1 line length, 2 line count, 3 sync error, 4 sync time-out, 5 FIFO overflow. Bit 8 (RO) video healthy now
+0x8018       VIDEO_STATUS      RO/W1C  0           sticky: bit 0 clock unhealthy, 1 line length, 2 line count, 3 sync error, 4 sync time-out, 5 FIFO overflow, 6 capture clock step. Bit 8 (RO) video healthy now
 0x801C       VIDEO_ABORTS      RO      0           frames aborted by capture
 0x8020       FRAMES_CAPTURED   RO      0           whole frames captured
 0x8024       FRAMES_STORED     RO      0           frames written to the SDRAM
@@ -142,14 +142,24 @@ Address      Name              Access  Reset       Fields
 0x8030       DOMAIN_STATUS     RO      0           bit 0 video in reset, 1 SDRAM in reset, 2 core in reset, 3 SDRAM initialized
 0x8034       HOLD_REQUEST      RW      0           [1:0] hold number, 0 none. Every write clears HOLD_INFO valid
 0x8038       HOLD_STATUS       RO      0           the slot manager's side of the hold (Held frames below)
+0x803C       PROTOCOL_VERSION  RO      2           version of the host protocol (Host protocol)
 0x8040 + 8k  INPUT_CRC_k       RO      0           CRC-32 of the frame that slot k last passed to the block, k = 0 to 19
 0x8044 + 8k  INPUT_INFO_k      RO      0           [31:24] attempt, [23] valid (written since the board reset), [20:16] slot (k), [15:0] frame number
 0x80E0       HOLD_CRC          RO      0           CRC-32 of the last marked frame whose frame record has ended
 0x80E4       HOLD_INFO         RO      0           [31] valid, [22:21] hold number, [20:16] slot, [15:0] frame number of that frame
+0x80E8       RESET_COUNTS      RO      see text    [7:0] board resets, [15:8] core-domain resets, each modulo 256
+0x8200       bring-up          -       -           phase, code counter and memory test registers, 0x8200 to 0x82FF (Bring-up registers below)
 0x8100       TRACE_*           -       -           trace buffer registers, 0x8100 to 0x81FF (Trace buffer below)
 ===========  ================  ======  ==========  ==========================================================
 
 Any other address in 0x1000 to 0xFFFF returns PSLVERR.
+
+RESET_COUNTS counts the ends of the board reset and of the core-domain reset since
+the device was configured, the end after configuration included, so it reads 0x0101
+after power-up. Its registers are set by configuration alone and no reset clears
+them. A board reset also resets the core domain, so it steps both counts. Compare
+the register with your last read to tell what happened: the board count changed
+after a board reset, and only the core count after a core-domain reset alone.
 
 The input CRC table lets you tell a fault in the block's input from a fault in its
 arithmetic. The unpacker computes the CRC-32 of zlib (reflected polynomial
@@ -168,6 +178,58 @@ never write. Every replay pass writes its entries again, so the table shows the 
 frame read from each slot. Only the board reset clears the table, and an entry reads
 0 until its first write. Because INPUT_CRC_k and INPUT_INFO_k are two reads, read
 INPUT_INFO_k before and after INPUT_CRC_k, and read again if the two differ.
+
+Bring-up registers
+~~~~~~~~~~~~~~~~~~
+
+These registers let you find the capture and SDRAM clock phases and test the SDRAM
+from the host (User guide, Board bring-up). They sit in clk_core like the other FPGA
+registers. The phase state comes from the phase steppers in clk_ref, the code counts
+from capture in clk_video and the memory test report from the SDRAM domain, each by
+a snapshot, so a read shows a state a few cycles old.
+
+=======  ======================  ======  =====  ===================================================================
+Address  Name                    Access  Reset  Fields
+=======  ======================  ======  =====  ===================================================================
+0x8200   PHASE_VIDEO             RW      conf.  write [5:0] target offset of ``clk_video``, 0 to 31 steps. Read [5:0] target, [13:8] applied offset, [16] busy
+0x8204   PHASE_SDRAM             RW      conf.  write [5:0] target offset of ``clk_sdram_pin``, 0 to 47 steps. Read as for PHASE_VIDEO
+0x8208   CODE_COUNT_CONTROL      RW      0      [0] window open. Writing 1 clears the counts below and opens the window, writing 0 closes it. [1] (RO) settled: capture has taken the last write and the counts shown were taken after it
+0x820C   LUMA_CODE_ERRORS        RO      0      timing codes on the luma channel whose protection bits fail
+0x8210   CHROMA_CODE_ERRORS      RO      0      timing codes on the chroma channel whose protection bits fail
+0x8214   LUMA_CODES              RO      0      timing codes seen on the luma channel
+0x8218   CHROMA_CODES            RO      0      timing codes seen on the chroma channel
+0x821C   LINE_LENGTH_ERRORS      RO      0      lines of the wrong length
+0x8220   FRAMES_DISCARDED        RO      0      frames that capture discarded, for any cause
+0x8240   MEMTEST_CONTROL         RW      0      [3:0] tests: bit 0 DQ walks, bit 1 address walk, bit 2 DQM byte lanes, bit 3 pseudo-random fill and check. Write [8] = 1 to start a run of the selected tests. [8] reads 0
+0x8244   MEMTEST_BASE            RW      0      [23:0] first word address of the pseudo-random range
+0x8248   MEMTEST_COUNT           RW      0      [24:0] words in the pseudo-random range, at most 16,777,216
+0x824C   MEMTEST_SEED            RW      0      seed of the pseudo-random sequence, 0 taken as a fixed non-zero seed
+0x8250   MEMTEST_STATUS          RO      0      [0] waiting for the frame store to end its transfers, [1] ready, [2] running, [3] done, [4] pass, [5] range error, [6] aborted, [11:8] test running or, after a failing run, the test of the first error: 1 DQ walks, 2 address walk, 3 DQM, 4 random fill, 5 its complement. [15:12] runs started since the SDRAM-domain reset, modulo 16, so that you can tell the end of your run from that of the last one
+0x8254   MEMTEST_ERRORS          RO      0      words that failed in the last run, saturating
+0x8258   MEMTEST_FIRST_ADDRESS   RO      0      [23:0] word address of the first error
+0x825C   MEMTEST_FIRST_EXPECTED  RO      0      data expected at the first error
+0x8260   MEMTEST_FIRST_READ      RO      0      data read at the first error
+0x8264   MEMTEST_DQ_LANES        RO      0      OR over every error of the expected data XOR the data read
+0x8268   MEMTEST_ADDRESS_LANES   RO      0      [23:0] address bits that the address walk found failing
+0x826C   MEMTEST_DQM_LANES       RO      0      [3:0] byte lanes whose DQM test failed
+=======  ======================  ======  =====  ===================================================================
+
+The memory test's word address is {bank[1:0], row[12:0], column[8:0]}. A phase
+write is refused with PSLVERR unless MODE is idle or memory test, and so is a value
+above 31 for ``clk_video``, above 47 for ``clk_sdram_pin`` or with a reserved bit
+set. A MEMTEST_CONTROL write with bit 8 set is refused unless MODE is memory test.
+A run whose base plus count is above 2**24 ends at once with done, range error and
+no pass.
+
+The phase registers read the phase steppers' own state, which only configuration
+initializes (conf. in the table: 0 after configuration, never reset). A board reset therefore leaves the phases, the targets and their
+read-back as they were, and only a new configuration returns both clocks to their
+build-time phases. After a write, wait until the target reads back as written with
+busy low before you rely on the new phase. A ``clk_sdram_pin`` step puts the SDRAM
+in self-refresh around each step (SDRAM, Pin clock steps), and a ``clk_video`` step
+discards the frame that capture is taking and sets VIDEO_STATUS bit 6 (Capture,
+Capture clock steps). The memory test mode is described in the Frame store
+protocol, Memory test mode, and the engine in the SDRAM document, Memory test.
 
 Held frames
 ~~~~~~~~~~~
@@ -214,31 +276,48 @@ Result records
 --------------
 
 The record formats are in the Specification, Result records. The result FIFO between
-clk_core and clk_usb holds 4,096 words. Ahead of each record it stores one frame
+clk_core and clk_usb holds 8,192 words. Ahead of each record it stores one frame
 word, {sequence[15:0], 0xA55A}, where the sequence numbers records as they enter the
 FIFO. Only the board reset clears the sequence counter. The FIFO makes a record
 visible to the USB side only once its last word is written, and a core reset
 discards the unfinished record while keeping its sequence number, so the host sees
 only whole records and a gap where one was cut.
 
+A record leaves the FIFO only when you acknowledge it. Every RESULT_READ names the
+last record that you received whole, frees the records up to it and then sends
+again from the oldest record not yet freed, so a record that a link fault cut is
+sent again by the next RESULT_READ and you drop the copies by their sequence
+numbers. The block's room check counts the records sent but not yet acknowledged as
+used. Poll within the interval that the Host protocol derives, or the block drops
+records for lack of room, counts them in DROPPED_RECORDS and flags them in the frame
+record.
+
 Host protocol
 -------------
 
 The host talks to the FPGA in 16-bit words over the FT600-style synchronous FIFO at
-100 MHz. A command starts with c0 = {op[3:0], 0000, tag[7:0]}. Every response starts
-with r0 = {op[3:0], status[3:0], tag[7:0]} and carries the command's tag. 32-bit
-values travel low half first.
+100 MHz. This is version 2 of the protocol, which PROTOCOL_VERSION reads. A command
+starts with c0 = {op[3:0], 0000, tag[7:0]} and ends with a check word k, the CRC-16
+of all its earlier words. Every response starts with r0 = {op[3:0], status[3:0],
+tag[7:0]} and carries the command's tag. 32-bit values travel low half first.
 
-==  ================  =====================================  =========================================================
-op  Command           Words after c0                         Response
-==  ================  =====================================  =========================================================
-1   REG_READ          address                                r0, data[15:0], data[31:16]
-2   REG_WRITE         address, data[15:0], data[31:16]       r0
-3   RESULT_READ       max_words                              r0, zero or more result frames, end word 0x5AA5
-4   REG_READ_REPEAT   address, n                             r0, then n times data[15:0], data[31:16]
-5   CLIP_READ         slot, offset[15:0], offset[19:16],     r0, chunks of up to 512 SDRAM words with their check
-                      count[15:0], count[19:16]              words, end word 0x5AA5. Refused: r0 and a check word
-==  ================  =====================================  =========================================================
+==  ================  ============================================  ================================================================
+op  Command           Words after c0                                Response
+==  ================  ============================================  ================================================================
+1   REG_READ          address, k                                    r0, data[15:0], data[31:16], k
+2   REG_WRITE         address, data[15:0], data[31:16], k           r0, k
+3   RESULT_READ       max_words, ack_seq, ack_flags, k              r0, e, zero or more result frames, end word 0x5AA5
+4   REG_READ_REPEAT   address, n, k                                 r0, then n times data[15:0], data[31:16], then k
+5   CLIP_READ         slot, offset[15:0], offset[19:16],            r0, chunks of up to 512 SDRAM words with their check
+                      count[15:0], count[19:16], k                  words, end word 0x5AA5. Refused: r0 and a check word
+==  ================  ============================================  ================================================================
+
+In RESULT_READ, ack_seq is the sequence number of the last record that you received
+whole and ack_flags is {epoch[7:0], 0000000, valid}, where the epoch is the one of
+the e word of the last response that you parsed, e = {0x00, epoch[7:0]}. The bridge
+steps its epoch at every board reset, so an acknowledgement from before a board
+reset never frees a record. The check word of a response is the CRC-16 of all its
+earlier words.
 
 ======  =====================================================================
 Status  Meaning
@@ -246,14 +325,24 @@ Status  Meaning
 0       done
 1       PSLVERR from the register bus. A refused write changed nothing
 2       the core domain was in reset, and the access was not attempted
-3       unknown op. Only the command word is dropped
+3       unknown op. Answered with r0 and k, then words are dropped until the FT600 holds none
 4       CLIP_READ only: the SDRAM domain is in reset, and no read-back was made
 5       CLIP_READ only: a recording is in progress
 6       CLIP_READ only: no complete clip is stored
 7       CLIP_READ only: the slot is above 23
 8       CLIP_READ only: the range is beyond the slot (offset + count above 691,200)
 9       CLIP_READ only: the slot is one of 20 to 23 and holds no held frame
+10      the command's check word failed. Nothing was done. Answered with r0 and k, then words are dropped as for status 3
+11      RESULT_READ only: the acknowledgement named no record that was sent and not yet freed, so nothing was freed
 ======  =====================================================================
+
+The bridge keeps a copy of the last REG_READ or REG_WRITE that it executed, with its
+response. A REG_READ or REG_WRITE whose tag and words all equal the copy's is
+answered from the copy and not executed again, so you can resend a command whose
+response you lost, a write with side effects included, and it is made exactly once.
+Only the board reset clears the copy. The other commands never use or change it.
+Use a new tag for every command, open the link with a REG_READ_REPEAT of
+PROTOCOL_VERSION, and follow the resync of the Host protocol.
 
 A result frame is 0xA55A, sequence[15:0], each word of one whole record, low half
 first, and a CRC-16 check word, 3 + 2L words for a record of L words (35 words for a
@@ -262,7 +351,7 @@ protocol document defines the check word. RESULT_READ sends a record only
 when its frame and the end word still fit in max_words, and sends no part of a
 record that is not yet whole. You parse the frames by their lengths, so a data word
 of 0x5AA5 is never taken for the end word. The Host protocol document gives the bus
-timing of the FT600 interface.
+timing of the FT600 interface and the bound of every wait of the bridge.
 
 Trace buffer
 ------------
@@ -354,6 +443,16 @@ video-domain reset and the hold                                   the capture cu
 core-domain reset and the hold                                    an aborted marked read is marked again as above. A frame whose frame record the reset cut or abandoned never sets HOLD_INFO valid
 board reset and the hold                                          clears HOLD_REQUEST, the number served, HOLD_CRC and HOLD_INFO, so the next write of 1 to 3 arms
 USB link reset during a CLIP_READ of the held slot                the answer stops with no padding, the read-back ends and the frame stays held. Send CLIP_READ again from the first offset that you lack
+memory test mode entered while the frame store runs               the entry is a change to idle. A read-back in progress ends first, the clip and any held frame are lost, and the engine starts only after the writer, the frame reader, any read-back and any marked read have ended (MEMTEST_STATUS bit 0 meanwhile)
+memory test start during a run or while the entry waits           a start while a run is going is ignored. A start while the entry waits runs once the waits are over
+memory test mode left during a run                                the run stops with aborted set, every bank is precharged and the mode register loaded again before the writer starts, and the chain restarts as for any mode change
+phase write while a step of that clock runs                       the new target replaces the old one, and the stepper goes on one step at a time towards it
+phase write outside idle and memory test                          refused with PSLVERR, nothing changed
+board reset during a phase step                                   the step completes, and the applied offset keeps equal to the PLL's phase
+RESULT_READ whose response is cut                                 the records that it sent stay in the FIFO and are sent again by the next RESULT_READ
+RESULT_READ acknowledging a record from before a board reset      status 11, nothing freed, the records from sequence 0 follow
+REG_READ or REG_WRITE resent with its tag and words               answered from the copy, not executed again
+USB link reset during a register access                           the access that has started is finished and kept in the copy, so the resend after the resync is answered from the copy and the access is made once
 ================================================================  ===============================================================
 
 FPGA ports

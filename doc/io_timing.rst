@@ -268,8 +268,8 @@ the earliest capture edge (smallest clock buffer delay and D\ :sub:`net`), and
 the hold check the reverse. The window between the two requirements is
 2.133 ns wide, against a spread of 1.592 ns in the capture edge. The budget
 holds for a D\ :sub:`net` up to 0.102 ns above the assumed range or 0.439 ns
-below it. Because that is the smallest margin of the design, sweep
-``VIDEO_PHASE_STEPS`` on the bench (see `Bench adjustment`_).
+below it. Because that is the smallest margin of the design, calibrate the
+capture phase on the board (see `Calibration`_).
 
 SDRAM at 133 MHz, CAS latency 3
 -------------------------------
@@ -403,18 +403,73 @@ IREG entry for DI removed from the database, ``USB_PHASE_STEPS`` changed to 45,
 a wrong device figure in the document and a stale margin in the document) and
 passes only if each run fails.
 
-Bench adjustment
-----------------
+Calibration
+-----------
 
-The three phase parameters of ``bvm_top`` exist because D\ :sub:`net` and the
-external figures are assumed. On the bench you can sweep each one over a full
-period (32 steps for ``VIDEO_PHASE_STEPS``, 48 for
-``SDRAM_PIN_PHASE_STEPS``, 64 for ``USB_PHASE_STEPS``), note the range of
-settings that runs without errors, and rebuild with the middle of that range.
-For the video input the errors are the line-length, line-count and sync
-errors in ``VIDEO_STATUS``. For the SDRAM and the FT600 they are data
-mismatches in a memory or loopback test. Record the sweep and the chosen
-setting in a run record.
+The budgets above place the capture and SDRAM clock edges by assumed figures.
+On the board you measure instead where each edge works. ``clk_video`` and
+``clk_sdram_pin`` can be stepped at run time from their build-time phases
+(Clock plan, Run-time phase steps), and the host tool's ``calibrate`` command
+sweeps each of them over one whole period and keeps the centre of the widest
+run of passing steps (User guide, Board bring-up). The FT600 phase has no
+run-time step, so ``USB_PHASE_STEPS`` is still set at build time.
+
+.. list-table:: What calibration measures
+   :header-rows: 1
+   :widths: 16 10 12 62
+
+   * - Clock
+     - Steps
+     - Step (ns)
+     - A step passes when
+   * - clk_sdram_pin
+     - 48
+     - 0.156
+     - the DQ walks, the address walk and a short pseudo-random check spread
+       over every bank pass in memory test mode (Interface, Bring-up registers)
+   * - clk_video
+     - 32
+     - 0.210
+     - no luma code error, no chroma code error and no line of the wrong length
+       is counted over at least two frames of a running feed, and the code
+       counts are those of the format (Video capture, Code counters)
+
+A passing run of n steps spans about n steps of the clock edge, so its width is
+the data window seen at the flops less the spread of the edge, in steps of 0.210
+or 0.156 ns. The receiver budget predicts 2.133 ns of window against 1.592 ns of
+spread. On the board the spread is the real one rather than the assumed range
+of D\ :sub:`net`, so the run is expected to be wider than the 0.541 ns (two to
+three steps) that the budget leaves. The SDRAM budget predicts a passing run
+between the read data setup and the write setup limits. Its centre is chosen for
+both directions at once, because the memory test writes and reads at every
+step. The chosen steps are applied through the phase registers, so the
+calibration file stores offsets from the build-time phases and is read again by
+``session`` and the sign-off commands after a reconfiguration.
+
+A sweep measures the window of the whole path on one board, at one temperature
+and supply, with the receiver and the SDRAM that are fitted. It replaces the
+assumed D\ :sub:`net`, board skews and part figures for the chosen phase only.
+It does not tell setup from hold, so the margin on each side of the chosen step
+is half the run width, and it does not show how the window moves with
+temperature. A run narrower than the tool's minimum is refused and the
+build-time phase is restored, because the centre of a short run may sit on a
+marginal edge.
+
+Several figures stay assumed after calibration:
+
+* the step size, an eighth of the VCO period, and the direction of PHASEDIR
+  (Clock plan, Dynamic phase assumptions). A wrong step size scales every run
+  width, and a reversed direction mirrors the offsets, so the total phase of a
+  chosen offset is ``VIDEO_PHASE_STEPS`` plus the offset, or minus it if the
+  direction is reversed. Confirm the direction before you carry a calibrated
+  offset into a rebuild,
+* that a code count with no error means that every data line was sampled
+  correctly. The timing codes drive each line to both levels, but only at two
+  places a line, and samples with long runs of equal bits can still fail where
+  the codes pass,
+* the FT600 budget, which is not swept.
+
+Record each sweep, its table and the chosen steps in a run record.
 
 What was not checked
 --------------------
@@ -423,5 +478,5 @@ nextpnr times the paths between flops inside the device only, and the LPF
 carries no input or output delay, so no tool here checks these budgets
 against a routed design. The script checks the arithmetic against the
 database and the assumptions, not against silicon. D\ :sub:`net`, the PIO to
-IOLOGIC wires and every external figure are assumed, and the phase settings
-have not been swept on a board.
+IOLOGIC wires and every external figure are assumed, and no calibration has
+been run on a board.

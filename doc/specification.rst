@@ -82,6 +82,7 @@ FIFO overflow     7      capture FIFO full when a word must be written
 SDRAM reset       8      SDRAM-domain reset
 core reset        9      core-domain reset or pixel FIFO reset
 mode change       10     host mode change in mid-frame
+capture step      11     capture: a step of the ``clk_video`` phase during the frame
 ================  =====  ==================================================
 
 The block

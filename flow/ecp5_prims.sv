@@ -8,6 +8,7 @@ module EHXPLLL #(
     parameter CLKI_DIV      = 1,
     parameter CLKFB_DIV     = 1,
     parameter FEEDBK_PATH   = "CLKOP",
+    parameter DPHASE_SOURCE = "DISABLED",
     parameter CLKOP_ENABLE  = "ENABLED",
     parameter CLKOP_DIV     = 8,
     parameter CLKOP_CPHASE  = 0,

@@ -42,6 +42,12 @@ REGIONS = [
         "u_fpga.flush_capture_read",
         "u_fpga.flush_pixel_write",
     )),
+    # The result FIFO's 16 RAMs need more than the 14 RAM sites of the USB
+    # strip, so they may also take the five RAM columns of the control strip
+    # in the same two rows
+    ("usb_ram", (96, 2, 124, 46), (
+        "u_fpga.u_result_fifo.bank",
+    )),
     ("usb_right", (106, 2, 124, 46), (
         "u_fpga.u_usb_bridge.",
         "u_fpga.u_result_fifo.",
@@ -135,8 +141,12 @@ for head in chain_head:
     for member in members:
         if member in chosen:
             votes[chosen[member]] = votes.get(chosen[member], 0) + 1
+    # A pieced name can start with the prefix of a unit that the chain does
+    # not belong to, so only names of a chain's own nets vote here
     if not votes:
         for member in members:
+            if not named_by_its_own_net(member):
+                continue
             for name, _, prefixes in REGIONS:
                 if member.startswith(prefixes):
                     votes[name] = votes.get(name, 0) + 1

@@ -19,6 +19,13 @@ module bvm_fpga #(
     input  wire logic        pll_usb_lock,
     input  wire logic        btn_rst_n,
 
+    output logic      [1:0]  pll_video_phase_sel,
+    output logic             pll_video_phase_dir,
+    output logic             pll_video_phase_step,
+    output logic      [1:0]  pll_sys_phase_sel,
+    output logic             pll_sys_phase_dir,
+    output logic             pll_sys_phase_step,
+
     input  wire logic [9:0]  vid_y,
     input  wire logic [9:0]  vid_c,
     input  wire logic        vid_lock,
@@ -179,13 +186,32 @@ module bvm_fpga #(
     );
 
     // Controls from the FPGA registers
-    logic [1:0]  mode_core;
+    logic [2:0]  mode_core;
     logic [7:0]  replay_count_core;
     logic [1:0]  hold_request_core;
     logic [15:0] video_width_core;
     logic [15:0] video_height_core;
     logic [15:0] line_clocks_core;
     logic [15:0] frame_lines_core;
+    logic         memtest_start_sdram;
+    logic [84:0]  memtest_fields_sdram;
+    logic [211:0] memtest_report_sdram;
+    logic         pin_step_req;
+    logic         pin_step_ack;
+    logic         phase_video_write_core;
+    logic         phase_sdram_write_core;
+    logic [5:0]   phase_target_core;
+    logic [25:0]  phase_state_core;
+    logic         code_window_core;
+    logic [1:0]   code_window_count_core;
+    logic [1:0]   code_window_seen_core;
+    logic [191:0] code_counts_core;
+    logic         memtest_start_core;
+    logic [3:0]   memtest_tests_core;
+    logic [23:0]  memtest_base_core;
+    logic [24:0]  memtest_count_core;
+    logic [31:0]  memtest_seed_core;
+    logic [255:0] memtest_report_core;
 
     logic [15:0] video_width;
     logic [15:0] video_height;
@@ -193,19 +219,37 @@ module bvm_fpga #(
     logic        capture_enable;
     logic        video_cfg_valid;
 
-    bvm_toggle_bundle #(.WIDTH(49)) u_video_bundle (
+    logic        code_window_video;
+    logic [1:0]  code_window_count_video;
+
+    bvm_toggle_bundle #(.WIDTH(52)) u_video_bundle (
         .src_clk   (clk_core),
         .src_rst   (rst_core_board),
-        .src_data  ({mode_core != 2'd0, line_clocks_core, video_height_core, video_width_core}),
+        .src_data  ({code_window_core, code_window_count_core, mode_core[1:0] != 2'd0,
+                     line_clocks_core, video_height_core, video_width_core}),
         .dst_clk   (clk_video),
         .dst_rst   (rst_video),
-        .dst_data  ({capture_enable, line_clocks, video_height, video_width}),
+        .dst_data  ({code_window_video, code_window_count_video, capture_enable,
+                     line_clocks, video_height, video_width}),
         .dst_valid (video_cfg_valid)
     );
 
+    // Echo the window count two cycles after capture has the window, so
+    // that a snapshot showing it was taken after the counters cleared
+    logic [1:0] code_window_echo [2];
+
+    always_ff @(posedge clk_video or posedge rst_video)
+        if (rst_video) begin
+            code_window_echo[0] <= 2'd0;
+            code_window_echo[1] <= 2'd0;
+        end else begin
+            code_window_echo[0] <= code_window_count_video;
+            code_window_echo[1] <= code_window_echo[0];
+        end
+
     logic [1:0]  hold_level_sdram;
     logic        hold_valid_sdram;
-    logic [1:0]  mode_sdram;
+    logic [2:0]  mode_sdram;
     logic [7:0]  replay_count_sdram;
     logic [15:0] width_sdram;
     logic [15:0] height_sdram;
@@ -213,7 +257,7 @@ module bvm_fpga #(
     // The manager ignores the hold level until the bundle has delivered it.
     // Serving the reset value 0 would let the level sent again after an
     // SDRAM-domain reset hold a new frame under the old number.
-    bvm_toggle_bundle #(.WIDTH(44)) u_sdram_bundle (
+    bvm_toggle_bundle #(.WIDTH(45)) u_sdram_bundle (
         .src_clk   (clk_core),
         .src_rst   (rst_core_board),
         .src_data  ({hold_request_core, mode_core, replay_count_core, video_height_core, video_width_core}),
@@ -238,7 +282,9 @@ module bvm_fpga #(
     logic        frame_captured;
     logic        capture_in_frame;
     logic        frame_aborted;
-    logic [5:0]  video_event;
+    logic [6:0]  video_event;
+    logic        video_step_notice;
+    logic [191:0] code_counts_video;
 
     bvm_capture u_capture (
         .clk_video         (clk_video),
@@ -261,7 +307,16 @@ module bvm_fpga #(
         .err_line_count    (video_event[2]),
         .err_sync          (video_event[3]),
         .err_timeout       (video_event[4]),
-        .err_overflow      (video_event[5])
+        .err_overflow      (video_event[5]),
+        .err_phase_step    (video_event[6]),
+        .phase_step_notice (video_step_notice),
+        .count_window      (code_window_video),
+        .luma_code_errors  (code_counts_video[31:0]),
+        .chroma_code_errors (code_counts_video[63:32]),
+        .luma_codes        (code_counts_video[95:64]),
+        .chroma_codes      (code_counts_video[127:96]),
+        .line_length_errors (code_counts_video[159:128]),
+        .frames_discarded  (code_counts_video[191:160])
     );
 
     assign video_event[0] = 1'b0;
@@ -320,7 +375,7 @@ module bvm_fpga #(
     logic        abort_seen;
     logic [31:0] video_aborts;
     logic [31:0] frames_captured;
-    logic [5:0]  video_event_toggle;
+    logic [6:0]  video_event_toggle;
 
     bvm_reset_sync u_video_board_reset (
         .clk     (clk_video),
@@ -450,6 +505,21 @@ module bvm_fpga #(
         .store_status       (store_status),
         .hold_status        (hold_status),
         .init_done          (sdram_init_done),
+        .mt_start           (memtest_start_sdram),
+        .mt_tests           (memtest_fields_sdram[84:81]),
+        .mt_base            (memtest_fields_sdram[80:57]),
+        .mt_count           (memtest_fields_sdram[56:32]),
+        .mt_seed            (memtest_fields_sdram[31:0]),
+        .mt_status          (memtest_report_sdram[31:0]),
+        .mt_errors          (memtest_report_sdram[63:32]),
+        .mt_first_address   (memtest_report_sdram[87:64]),
+        .mt_first_expected  (memtest_report_sdram[119:88]),
+        .mt_first_read      (memtest_report_sdram[151:120]),
+        .mt_dq_lanes        (memtest_report_sdram[183:152]),
+        .mt_address_lanes   (memtest_report_sdram[207:184]),
+        .mt_dqm_lanes       (memtest_report_sdram[211:208]),
+        .pin_step_req       (pin_step_req),
+        .pin_step_ack       (pin_step_ack),
         .sdr_cke            (sdr_cke),
         .sdr_cs_n           (sdr_cs_n),
         .sdr_ras_n          (sdr_ras_n),
@@ -607,9 +677,9 @@ module bvm_fpga #(
     // Status into clk_core
     logic [63:0] video_counts_core;
     logic [127:0] sdram_status_core;
-    logic [5:0]  video_event_sync;
-    logic [5:0]  video_event_seen;
-    logic [5:0]  video_event_core;
+    logic [6:0]  video_event_sync;
+    logic [6:0]  video_event_seen;
+    logic [6:0]  video_event_core;
     logic        video_healthy_core;
     logic        video_healthy_seen;
     logic        video_unhealthy_core_pulse;
@@ -632,7 +702,7 @@ module bvm_fpga #(
         .dst_data (sdram_status_core)
     );
 
-    bvm_sync #(.WIDTH(6)) u_video_event_sync (
+    bvm_sync #(.WIDTH(7)) u_video_event_sync (
         .clk (clk_core),
         .rst (rst_core_board),
         .d   (video_event_toggle),
@@ -647,7 +717,7 @@ module bvm_fpga #(
             video_event_seen <= video_event_sync;
     end
 
-    assign video_event_core = (video_event_sync ^ video_event_seen) | {5'd0, video_unhealthy_core_pulse};
+    assign video_event_core = (video_event_sync ^ video_event_seen) | {6'd0, video_unhealthy_core_pulse};
 
     bvm_sync u_healthy_sync (
         .clk (clk_core),
@@ -671,6 +741,129 @@ module bvm_fpga #(
         .d   (sdram_init_done),
         .q   (sdram_init_done_core)
     );
+
+    // Bring-up crossings
+
+    // Phase targets, clk_core to clk_ref. A request that a reset replays
+    // carries the last target again, so it never moves a phase.
+    logic        phase_video_write_ref;
+    logic        phase_sdram_write_ref;
+    logic [5:0]  phase_video_target_ref;
+    logic [5:0]  phase_sdram_target_ref;
+    logic [25:0] phase_state_ref;
+
+    bvm_request_crossing #(.WIDTH(6)) u_phase_video_request (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_open  (1'b1),
+        .src_send  (phase_video_write_core),
+        .src_data  (phase_target_core),
+        .dst_clk   (clk_ref),
+        .dst_rst   (rst_ref),
+        .dst_open  (1'b1),
+        .dst_valid (phase_video_write_ref),
+        .dst_data  (phase_video_target_ref)
+    );
+
+    bvm_request_crossing #(.WIDTH(6)) u_phase_sdram_request (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_open  (1'b1),
+        .src_send  (phase_sdram_write_core),
+        .src_data  (phase_target_core),
+        .dst_clk   (clk_ref),
+        .dst_rst   (rst_ref),
+        .dst_open  (1'b1),
+        .dst_valid (phase_sdram_write_ref),
+        .dst_data  (phase_sdram_target_ref)
+    );
+
+    bvm_snapshot #(.WIDTH(26)) u_phase_snapshot (
+        .src_clk  (clk_ref),
+        .src_rst  (rst_ref),
+        .src_data (phase_state_ref),
+        .dst_clk  (clk_core),
+        .dst_rst  (rst_core_board),
+        .dst_data (phase_state_core)
+    );
+
+    // Code counts, clk_video to clk_core, with the window count that capture has taken
+    logic [193:0] code_report_video;
+
+    bvm_snapshot #(.WIDTH(194)) u_code_snapshot (
+        .src_clk  (clk_video),
+        .src_rst  (rst_video_board),
+        .src_data (code_report_video),
+        .dst_clk  (clk_core),
+        .dst_rst  (rst_core_board),
+        .dst_data ({code_window_seen_core, code_counts_core})
+    );
+
+    // Memory test start, clk_core to clk_sdram, and its report back
+    logic [211:0] memtest_report_seen;
+
+    bvm_request_crossing #(.WIDTH(85)) u_memtest_request (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core_board),
+        .src_open  (1'b1),
+        .src_send  (memtest_start_core),
+        .src_data  ({memtest_tests_core, memtest_base_core, memtest_count_core, memtest_seed_core}),
+        .dst_clk   (clk_sdram),
+        .dst_rst   (rst_sdram),
+        .dst_open  (!rst_sdram),
+        .dst_valid (memtest_start_sdram),
+        .dst_data  (memtest_fields_sdram)
+    );
+
+    bvm_snapshot #(.WIDTH(212)) u_memtest_snapshot (
+        .src_clk  (clk_sdram),
+        .src_rst  (rst_sdram),
+        .src_data (memtest_report_sdram),
+        .dst_clk  (clk_core),
+        .dst_rst  (rst_core_board),
+        .dst_data (memtest_report_seen)
+    );
+
+    assign code_report_video = {code_window_echo[1], code_counts_video};
+
+    // Phase steppers in clk_ref. They have no reset, so a board reset never
+    // cuts a step and the applied offsets stay equal to the PLLs' phases.
+    bvm_phase_stepper #(.PERIOD_STEPS(32)) u_video_stepper (
+        .clk          (clk_ref),
+        .write_valid  (phase_video_write_ref),
+        .write_target (phase_video_target_ref),
+        .target       (phase_state_ref[5:0]),
+        .applied      (phase_state_ref[11:6]),
+        .busy         (phase_state_ref[12]),
+        .phase_sel    (pll_video_phase_sel),
+        .phase_dir    (pll_video_phase_dir),
+        .phase_step   (pll_video_phase_step),
+        .step_notice  (video_step_notice),
+        .pin_step_req (),
+        .pin_step_ack (1'b0)
+    );
+
+    bvm_phase_stepper #(.PERIOD_STEPS(48), .SELF_REFRESH(1)) u_sdram_stepper (
+        .clk          (clk_ref),
+        .write_valid  (phase_sdram_write_ref),
+        .write_target (phase_sdram_target_ref),
+        .target       (phase_state_ref[18:13]),
+        .applied      (phase_state_ref[24:19]),
+        .busy         (phase_state_ref[25]),
+        .phase_sel    (pll_sys_phase_sel),
+        .phase_dir    (pll_sys_phase_dir),
+        .phase_step   (pll_sys_phase_step),
+        .step_notice  (),
+        .pin_step_req (pin_step_req),
+        .pin_step_ack (pin_step_ack)
+    );
+
+    // status, errors, first address, expected, read, DQ lanes, address lanes, DQM lanes
+    assign memtest_report_core = {28'h0, memtest_report_seen[211:208],
+                                  8'h0, memtest_report_seen[207:184],
+                                  memtest_report_seen[183:88],
+                                  8'h0, memtest_report_seen[87:64],
+                                  memtest_report_seen[63:0]};
 
     bvm_fpga_regs u_fpga_regs (
         .clk_core        (clk_core),
@@ -707,7 +900,23 @@ module bvm_fpga #(
         .crc_info        (input_crc_info),
         .hold_scored     (hold_scored),
         .scored_crc      (scored_crc),
-        .scored_info     (scored_info)
+        .scored_info     (scored_info),
+        .rst_core        (rst_core),
+        .phase_video_write (phase_video_write_core),
+        .phase_sdram_write (phase_sdram_write_core),
+        .phase_target    (phase_target_core),
+        .phase_video_state (phase_state_core[12:0]),
+        .phase_sdram_state (phase_state_core[25:13]),
+        .code_window     (code_window_core),
+        .code_window_count (code_window_count_core),
+        .code_window_seen (code_window_seen_core),
+        .code_counts     (code_counts_core),
+        .memtest_start   (memtest_start_core),
+        .memtest_tests   (memtest_tests_core),
+        .memtest_base    (memtest_base_core),
+        .memtest_count   (memtest_count_core),
+        .memtest_seed    (memtest_seed_core),
+        .memtest_report  (memtest_report_core)
     );
 
     // Banding-visibility block
@@ -800,6 +1009,8 @@ module bvm_fpga #(
     logic [31:0] fifo_data;
     logic        fifo_sor;
     logic        fifo_eor;
+    logic        fifo_rewind;
+    logic        fifo_free;
 
     bvm_record_fifo u_result_fifo (
         .wr_clk   (clk_core),
@@ -816,8 +1027,20 @@ module bvm_fpga #(
         .rd_ready (fifo_ready),
         .rd_data  (fifo_data),
         .rd_sor   (fifo_sor),
-        .rd_eor   (fifo_eor)
+        .rd_eor   (fifo_eor),
+        .rd_rewind (fifo_rewind),
+        .rd_free  (fifo_free)
     );
+
+    // Reset of the read-back FIFO's read side and the request source. A
+    // bridge wait that expires in a CLIP_READ resets them as the link reset
+    // does, through one flop so that the reset net cannot glitch.
+    logic readback_cut;
+    logic rst_readback_usb;
+
+    always_ff @(posedge clk_usb or posedge rst_usb_link)
+        if (rst_usb_link) rst_readback_usb <= 1'b1;
+        else              rst_readback_usb <= readback_cut;
 
     // Clip read-back words, clk_sdram to clk_usb
     logic        readback_rd_valid;
@@ -839,7 +1062,7 @@ module bvm_fpga #(
         .wr_other_in_reset (),
         .wr_open           (readback_wr_open),
         .rd_clk            (clk_usb),
-        .rd_rst            (rst_usb_link),
+        .rd_rst            (rst_readback_usb),
         .rd_flush_req      (1'b0),
         .rd_valid          (readback_rd_valid),
         .rd_ready          (readback_rd_ready),
@@ -852,7 +1075,7 @@ module bvm_fpga #(
     // Clip read-back request, clk_usb to clk_sdram
     bvm_request_crossing #(.WIDTH(55)) u_readback_request (
         .src_clk   (clk_usb),
-        .src_rst   (rst_usb_link),
+        .src_rst   (rst_readback_usb),
         .src_open  (readback_rd_open),
         .src_send  (readback_send),
         .src_data  (readback_send_data),
@@ -896,13 +1119,16 @@ module bvm_fpga #(
         .fifo_data         (fifo_data),
         .fifo_sor          (fifo_sor),
         .fifo_eor          (fifo_eor),
+        .fifo_rewind       (fifo_rewind),
+        .fifo_free         (fifo_free),
         .rb_fifo_valid     (readback_rd_valid),
         .rb_fifo_ready     (readback_rd_ready),
         .rb_fifo_data      (readback_rd_data),
         .rb_fifo_open      (readback_rd_open),
         .rb_fifo_other_in_reset (readback_rd_other_in_reset),
         .rb_send           (readback_send),
-        .rb_send_data      (readback_send_data)
+        .rb_send_data      (readback_send_data),
+        .rb_cut            (readback_cut)
     );
 
     // Status lights

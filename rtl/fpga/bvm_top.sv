@@ -59,12 +59,20 @@ module bvm_top #(
     logic video_feedback;
     logic usb_feedback;
 
+    // Run-time phase steps of clk_video and clk_sdram_pin from the phase steppers
+    logic [1:0] pll_video_phase_sel;
+    logic       pll_video_phase_dir;
+    logic       pll_video_phase_step;
+    logic [1:0] pll_sys_phase_sel;
+    logic       pll_sys_phase_dir;
+    logic       pll_sys_phase_step;
+
     // Video PLL, 148.5 MHz in and out, VCO 594 MHz
     (* BEL = "X2/Y94/EHXPLL_LL" *)
     (* FREQUENCY_PIN_CLKI = "148.5", FREQUENCY_PIN_CLKOP = "148.5", FREQUENCY_PIN_CLKOS = "148.5" *)
     (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+        .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4),
         .CLKOS_CPHASE(1 + VIDEO_PHASE_STEPS / 8), .CLKOS_FPHASE(VIDEO_PHASE_STEPS % 8)
@@ -73,7 +81,8 @@ module bvm_top #(
         .CLKOP(video_feedback), .CLKOS(clk_video), .CLKOS2(), .CLKOS3(),
         .LOCK(pll_video_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(),
         .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
-        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
+        .PHASESEL0(pll_video_phase_sel[0]), .PHASESEL1(pll_video_phase_sel[1]),
+        .PHASEDIR(pll_video_phase_dir), .PHASESTEP(pll_video_phase_step), .PHASELOADREG(1'b1),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
     );
 
@@ -83,7 +92,7 @@ module bvm_top #(
     (* FREQUENCY_PIN_CLKOS = "133.333333", FREQUENCY_PIN_CLKOS2 = "133.333333", FREQUENCY_PIN_CLKOS3 = "25" *)
     (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
+        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(16), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
         .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6),
@@ -94,7 +103,8 @@ module bvm_top #(
         .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(clk_ref),
         .LOCK(pll_sys_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(),
         .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
-        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
+        .PHASESEL0(pll_sys_phase_sel[0]), .PHASESEL1(pll_sys_phase_sel[1]),
+        .PHASEDIR(pll_sys_phase_dir), .PHASESTEP(pll_sys_phase_step), .PHASELOADREG(1'b1),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
     );
 
@@ -154,6 +164,13 @@ module bvm_top #(
         .pll_video_lock (pll_video_lock),
         .pll_sys_lock   (pll_sys_lock),
         .pll_usb_lock   (pll_usb_lock),
+
+        .pll_video_phase_sel  (pll_video_phase_sel),
+        .pll_video_phase_dir  (pll_video_phase_dir),
+        .pll_video_phase_step (pll_video_phase_step),
+        .pll_sys_phase_sel    (pll_sys_phase_sel),
+        .pll_sys_phase_dir    (pll_sys_phase_dir),
+        .pll_sys_phase_step   (pll_sys_phase_step),
 
         .vid_y          (vid_y),
         .vid_c          (vid_c),

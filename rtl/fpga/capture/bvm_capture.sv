@@ -20,6 +20,9 @@ module bvm_capture (
     output logic [35:0] wr_data,
     input  logic        wr_other_in_reset,
 
+    input  logic        phase_step_notice,
+    input  logic        count_window,
+
     output logic        in_frame,
     output logic        frame_captured,
     output logic        frame_aborted,
@@ -27,7 +30,15 @@ module bvm_capture (
     output logic        err_line_count,
     output logic        err_sync,
     output logic        err_timeout,
-    output logic        err_overflow
+    output logic        err_overflow,
+    output logic        err_phase_step,
+
+    output logic [31:0] luma_code_errors,
+    output logic [31:0] chroma_code_errors,
+    output logic [31:0] luma_codes,
+    output logic [31:0] chroma_codes,
+    output logic [31:0] line_length_errors,
+    output logic [31:0] frames_discarded
 );
 
     localparam logic [3:0] TAG_PIXEL     = 4'h0;
@@ -42,6 +53,7 @@ module bvm_capture (
     localparam logic [7:0] CAUSE_TIMEOUT     = 8'd4;
     localparam logic [7:0] CAUSE_OVERFLOW    = 8'd7;
     localparam logic [7:0] CAUSE_MODE        = 8'd10;
+    localparam logic [7:0] CAUSE_PHASE_STEP  = 8'd11;
 
     // Register the pins
 
@@ -53,59 +65,58 @@ module bvm_capture (
         .q   (pin_q)
     );
 
-    // Drop chroma
-    logic [9:0] chroma_unused;
-    assign chroma_unused = pin_q[19:10];
-
     // Delay luma to the line logic
 
-    logic [9:0] luma;
+    logic [9:0] luma, chroma;
     logic [9:0] y_s3, y_s4, y_s5, y_s6, y_s7, y_s8;
-    logic       ones_s3, ones_s4, ones_s5, ones_s6;
-    logic       zeros_s3, zeros_s4, zeros_s5;
-    logic       trs_s7;
-    logic [6:0] xyz_s7;
 
     always_ff @(posedge clk_video) begin
-        luma <= pin_q[9:0];
-        y_s3 <= luma;
-        y_s4 <= y_s3;
-        y_s5 <= y_s4;
-        y_s6 <= y_s5;
-        y_s7 <= y_s6;
-        y_s8 <= y_s7;
-        xyz_s7 <= y_s3[8:2];
+        luma   <= pin_q[9:0];
+        chroma <= pin_q[19:10];
+        y_s3   <= luma;
+        y_s4   <= y_s3;
+        y_s5   <= y_s4;
+        y_s6   <= y_s5;
+        y_s7   <= y_s6;
+        y_s8   <= y_s7;
     end
 
-    // Flag reserved codes, then match 3FF 000 000 with XYZ three samples later
-    always_ff @(posedge clk_video or posedge rst_video) begin
-        if (rst_video) begin
-            {ones_s3, ones_s4, ones_s5, ones_s6} <= '0;
-            {zeros_s3, zeros_s4, zeros_s5} <= '0;
-            trs_s7 <= 1'b0;
-        end else begin
-            ones_s3  <= &luma;
-            zeros_s3 <= ~|luma;
-            ones_s4  <= ones_s3;
-            zeros_s4 <= zeros_s3;
-            ones_s5  <= ones_s4;
-            zeros_s5 <= zeros_s4;
-            ones_s6  <= ones_s5;
-            trs_s7   <= ones_s6 & zeros_s5 & zeros_s4;
-        end
-    end
+    // Find timing references on both channels. Chroma codes are only counted.
+    logic       trs_s7, chroma_trs_s7;
+    logic [6:0] xyz_s7, chroma_xyz_s7;
+
+    bvm_trs_match u_luma_trs (
+        .clk_video (clk_video),
+        .rst_video (rst_video),
+        .sample    (luma),
+        .trs       (trs_s7),
+        .xyz       (xyz_s7)
+    );
+
+    bvm_trs_match u_chroma_trs (
+        .clk_video (clk_video),
+        .rst_video (rst_video),
+        .sample    (chroma),
+        .trs       (chroma_trs_s7),
+        .xyz       (chroma_xyz_s7)
+    );
 
     // Check the protection bits
 
+    function automatic logic [3:0] syndrome_of(input logic [6:0] xyz);
+        return {xyz[3] ^ xyz[5] ^ xyz[4],
+                xyz[2] ^ xyz[6] ^ xyz[4],
+                xyz[1] ^ xyz[6] ^ xyz[5],
+                xyz[0] ^ xyz[6] ^ xyz[5] ^ xyz[4]};
+    endfunction
+
     logic       xyz_f, xyz_v, xyz_h;
-    logic [3:0] syndrome;
+    logic [3:0] syndrome, chroma_syndrome;
     logic       flip_f, flip_v, flip_h, parity_only, xyz_ok;
 
     assign {xyz_f, xyz_v, xyz_h} = xyz_s7[6:4];
-    assign syndrome = {xyz_s7[3] ^ xyz_v ^ xyz_h,
-                       xyz_s7[2] ^ xyz_f ^ xyz_h,
-                       xyz_s7[1] ^ xyz_f ^ xyz_v,
-                       xyz_s7[0] ^ xyz_f ^ xyz_v ^ xyz_h};
+    assign syndrome        = syndrome_of(xyz_s7);
+    assign chroma_syndrome = syndrome_of(chroma_xyz_s7);
 
     assign flip_f = (syndrome == 4'b0111);
     assign flip_v = (syndrome == 4'b1011);
@@ -154,6 +165,16 @@ module bvm_capture (
         end
     end
 
+    // Take the phase step notice
+    logic stepping;
+
+    bvm_sync u_step_sync (
+        .clk (clk_video),
+        .rst (rst_video),
+        .d   (phase_step_notice),
+        .q   (stepping)
+    );
+
     // Count down to the sync time-out
 
     logic signed [17:0] timeout_count;
@@ -187,7 +208,7 @@ module bvm_capture (
     logic               abort_now;
     logic [7:0]         abort_now_cause, abort_cause;
 
-    assign frame_start = !in_frame && !abort_pending && !overflow_q && !flush && enabled
+    assign frame_start = !in_frame && !abort_pending && !overflow_q && !flush && enabled && !stepping
                       && sav_s8 && !vblank_s8 && !field_s8 && expect_sav && !line_blank && prev_blank;
     assign line_start  = in_frame && !active && !after_last && sav_s8 && expect_sav
                       && !vblank_s8 && !field_s8;
@@ -203,6 +224,8 @@ module bvm_capture (
         frame_cause = CAUSE_SYNC;
         if (!enabled)
             frame_cause = CAUSE_MODE;
+        else if (stepping)
+            frame_cause = CAUSE_PHASE_STEP;
         else if (timed_out)
             frame_cause = CAUSE_TIMEOUT;
         else if (active && trs_s8)
@@ -387,6 +410,7 @@ module bvm_capture (
             err_sync        <= 1'b0;
             err_timeout     <= 1'b0;
             err_overflow    <= 1'b0;
+            err_phase_step  <= 1'b0;
         end else begin
             frame_captured  <= push_end_s9 && !overflow && !flush;
             frame_aborted   <= abort_now;
@@ -395,8 +419,100 @@ module bvm_capture (
             err_sync        <= abort_now && abort_now_cause == CAUSE_SYNC;
             err_timeout     <= abort_now && abort_now_cause == CAUSE_TIMEOUT;
             err_overflow    <= abort_now && abort_now_cause == CAUSE_OVERFLOW;
+            err_phase_step  <= abort_now && abort_now_cause == CAUSE_PHASE_STEP;
         end
     end
+
+    // Measure every line, in a frame or not, from EAV to EAV and from SAV to EAV
+
+    logic [15:0] line_expected, active_expected;
+    logic [15:0] since_eav, since_sav;
+    logic        have_eav, have_sav, line_wrong;
+
+    always_ff @(posedge clk_video) begin
+        line_expected   <= line_total;
+        active_expected <= width + 16'd4;
+    end
+
+    always_ff @(posedge clk_video or posedge rst_video) begin
+        if (rst_video) begin
+            since_eav  <= '1;
+            since_sav  <= '1;
+            have_eav   <= 1'b0;
+            have_sav   <= 1'b0;
+            line_wrong <= 1'b0;
+        end else begin
+            line_wrong <= eav_s8 && have_eav && cfg_valid
+                       && (since_eav != line_expected || !have_sav || since_sav != active_expected);
+
+            if (eav_s8)
+                since_eav <= 16'd1;
+            else if (since_eav != '1)
+                since_eav <= since_eav + 16'd1;
+
+            if (sav_s8)
+                since_sav <= 16'd1;
+            else if (since_sav != '1)
+                since_sav <= since_sav + 16'd1;
+
+            if (eav_s8)
+                have_eav <= 1'b1;
+
+            if (eav_s8)
+                have_sav <= 1'b0;
+            else if (sav_s8)
+                have_sav <= 1'b1;
+        end
+    end
+
+    // Count codes, lines and discards while the window is open
+
+    logic        chroma_code_s8, chroma_bad_s8, luma_bad_s8;
+    logic        window_q, window_start;
+    logic [5:0]  count_event;
+    logic [31:0] count [6];
+
+    always_ff @(posedge clk_video or posedge rst_video) begin
+        if (rst_video) begin
+            luma_bad_s8    <= 1'b0;
+            chroma_code_s8 <= 1'b0;
+            chroma_bad_s8  <= 1'b0;
+            window_q       <= 1'b0;
+            count_event    <= '0;
+        end else begin
+            luma_bad_s8    <= trs_s7 && syndrome != 4'b0000;
+            chroma_code_s8 <= chroma_trs_s7;
+            chroma_bad_s8  <= chroma_trs_s7 && chroma_syndrome != 4'b0000;
+            window_q       <= count_window;
+            count_event    <= {abort_now || (in_frame && flush), line_wrong,
+                               chroma_code_s8, trs_s8, chroma_bad_s8, luma_bad_s8};
+        end
+    end
+
+    assign window_start = count_window && !window_q;
+
+    for (genvar i = 0; i < 6; i++) begin : g_count
+        logic [32:0] incremented;
+
+        assign incremented = {1'b0, count[i]} + 33'd1;
+
+        // Hold at the top instead of wrapping
+        always_ff @(posedge clk_video or posedge rst_video) begin
+            if (rst_video)
+                count[i] <= '0;
+            else if (window_start)
+                count[i] <= '0;
+            else if (window_q && count_event[i] && !incremented[32])
+                count[i] <= incremented[31:0];
+        end
+    end
+
+    assign luma_code_errors   = count[0];
+    assign chroma_code_errors = count[1];
+    assign luma_codes         = count[2];
+    assign chroma_codes       = count[3];
+    assign line_length_errors = count[4];
+    assign frames_discarded   = count[5];
 
 endmodule
 
