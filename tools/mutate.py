@@ -23,6 +23,7 @@ CHECKS = [
     ("rtl/fpga/capture/", "capture-test"),
     ("rtl/fpga/sdram/", "sdram-test"),
     ("rtl/fpga/usb/", "usb-test"),
+    ("rtl/fpga/bvm_phase_stepper.sv", "phase-test"),
     ("rtl/fpga/regs/", "usb-test"),
     ("rtl/fpga/", "top-test"),
     ("constr/", "constraints-check"),
@@ -112,6 +113,13 @@ def changed_lines(base, path):
     return numbers
 
 
+def line_range(text):
+    first, _, last = text.partition("-")
+    if not first.isdigit() or not last.isdigit() or int(first) > int(last):
+        raise argparse.ArgumentTypeError(f"line range {text!r} is not FIRST-LAST")
+    return int(first), int(last)
+
+
 def draw(arguments):
     rows = read_table()
     generator = random.Random(arguments.seed)
@@ -136,6 +144,8 @@ def draw(arguments):
         lines = open(os.path.join(ROOT, path)).read().split("\n")
         index = generator.randrange(len(lines))
         if arguments.changed_since and index + 1 not in changed[path]:
+            continue
+        if arguments.lines and not arguments.lines[0] <= index + 1 <= arguments.lines[1]:
             continue
         line = lines[index]
         operators = lpf_operators(line) if path.endswith(".lpf") else rtl_operators(line)
@@ -217,6 +227,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--area", nargs="+", required=True)
+    drawing.add_argument("--lines", type=line_range, help="FIRST-LAST, draw only lines in this range of each file")
     drawing.add_argument("--changed-since", help="draw only lines that differ from this commit")
     drawing.set_defaults(handler=draw)
     running = commands.add_parser("run")
