@@ -313,12 +313,17 @@ clock stopped, 2% fast, receiver lock, PLL lock         unhealthy, reset, restar
 clock stopped with VIDEO_RATE 0                         unhealthy
 ======================================================  ==========================
 
-After every error case the next whole frame must be captured. The bench leaves
-``phase_step_notice`` and ``count_window`` low and the counter outputs open, so the
-clock step discard and the counters are not tested by it yet. The waiver
-``rtl/fpga/capture/bvm_capture.vlt`` lets the bench build with these ports open. ``make
-capture-selftest`` runs the testbench four more times with a corrupted data bit,
-a lost tag, a wrong expected cause and a wrong VIDEO_RATE, and fails unless each
-run fails. ``make capture-full`` runs three 1920 x 1080 frames in 2200 x 1125
+After every error case the next whole frame must be captured. The bench also
+plants protection-bit errors on the luma and on the chroma channel and counts
+them, with the codes seen, the wrong-length lines and the discarded frames, over
+windows that it opens and closes away from any timing code, and checks that a
+chroma error never discards. It raises ``phase_step_notice`` in mid-frame and
+expects that frame aborted with cause 11 and one status pulse, and the next frame
+captured bit-exact. The bench drives the notice itself and does not move the
+capture clock edge. ``make capture-selftest`` runs the testbench six more times
+with a corrupted data bit, a lost tag, a wrong expected cause, a wrong
+VIDEO_RATE, a wrong expected count and a notice that is never raised while its
+discard is still expected, and fails
+unless each run fails. ``make capture-full`` runs three 1920 x 1080 frames in 2200 x 1125
 and expects all three whole, because at that size the reset ends inside the first
 frame's vertical blanking.

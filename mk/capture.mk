@@ -4,14 +4,14 @@ BUILD ?= build
 CAPTURE_BUILD := $(BUILD)/capture
 CAPTURE_VERILATOR ?= verilator
 
-CAPTURE_RTL := rtl/fpga/capture/bvm_capture.sv rtl/fpga/capture/bvm_video_monitor.sv
+CAPTURE_RTL := rtl/fpga/capture/bvm_trs_match.sv rtl/fpga/capture/bvm_capture.sv rtl/fpga/capture/bvm_video_monitor.sv
 CAPTURE_RESET_SYNC := $(firstword $(wildcard rtl/lib/bvm_reset_sync.sv rtl/wrap/fpga/bvm_reset_sync.sv) \
 	tb/unit/capture/standin/bvm_reset_sync.sv)
 CAPTURE_LIB := rtl/fpga/io/bvm_io_in_reg.sv rtl/wrap/fpga/bvm_sync.sv $(CAPTURE_RESET_SYNC)
 CAPTURE_TB_SV := tb/unit/capture/tb_capture.sv
 CAPTURE_TB_CPP := tb/unit/capture/tb_capture.cpp
 CAPTURE_SIM := $(CAPTURE_BUILD)/sim/Vtb_capture
-CAPTURE_MUTATIONS := data tag cause rate
+CAPTURE_MUTATIONS := data tag cause rate counts notice
 
 .PHONY: capture-lint capture-test capture-selftest capture-full capture-ooc
 
@@ -37,6 +37,7 @@ capture-full: $(CAPTURE_SIM)
 capture-selftest: $(CAPTURE_SIM)
 	@for mutation in $(CAPTURE_MUTATIONS); do \
 		frames=12; [ $$mutation = rate ] && frames=3; \
+		case $$mutation in counts|notice) frames=53;; esac; \
 		log=$(CAPTURE_BUILD)/mutate_$$mutation.log; \
 		if $(CAPTURE_SIM) +mutate=$$mutation +frames=$$frames >$$log; then \
 			echo "capture-selftest: +mutate=$$mutation not caught"; exit 1; \
@@ -49,7 +50,8 @@ capture-selftest: $(CAPTURE_SIM)
 # that the pin registers become fabric flops, because there are no I/O cells out of context.
 CAPTURE_SEED ?= 1
 CAPTURE_FREQ ?= 198
-CAPTURE_OOC_SOURCES := flow/ecp5_prims.sv rtl/fpga/io/bvm_io_in_reg.sv rtl/fpga/capture/bvm_capture.sv
+CAPTURE_OOC_SOURCES := flow/ecp5_prims.sv rtl/fpga/io/bvm_io_in_reg.sv rtl/wrap/fpga/bvm_sync.sv \
+	rtl/fpga/capture/bvm_trs_match.sv rtl/fpga/capture/bvm_capture.sv
 
 capture-ooc: $(CAPTURE_OOC_SOURCES)
 	@mkdir -p $(CAPTURE_BUILD)/ooc

@@ -70,6 +70,19 @@ public:
     // the EAV of row r, so that row and the next lines - 1 have no SAV.
     void corrupt_eav(int frame, int row, uint16_t xyz_xor) { faults_.push_back({kEavXor, frame, row, xyz_xor}); }
     void corrupt_sav(int frame, int row, uint16_t xyz_xor) { faults_.push_back({kSavXor, frame, row, xyz_xor}); }
+    // The same on one channel only, the other keeping its code
+    void corrupt_luma_eav(int frame, int row, uint16_t xyz_xor) {
+        faults_.push_back({kLumaEavXor, frame, row, xyz_xor});
+    }
+    void corrupt_luma_sav(int frame, int row, uint16_t xyz_xor) {
+        faults_.push_back({kLumaSavXor, frame, row, xyz_xor});
+    }
+    void corrupt_chroma_eav(int frame, int row, uint16_t xyz_xor) {
+        faults_.push_back({kChromaEavXor, frame, row, xyz_xor});
+    }
+    void corrupt_chroma_sav(int frame, int row, uint16_t xyz_xor) {
+        faults_.push_back({kChromaSavXor, frame, row, xyz_xor});
+    }
     void line_length(int frame, int row, int delta) { faults_.push_back({kLength, frame, row, delta}); }
     void missing_lines(int frame, int row, int count) { faults_.push_back({kMissing, frame, row, count}); }
     void extra_lines(int frame, int row, int count) { faults_.push_back({kExtra, frame, row, count}); }
@@ -109,7 +122,10 @@ public:
     uint16_t c() const { return c_; }
 
 private:
-    enum Kind { kEavXor, kSavXor, kLength, kMissing, kExtra, kEarly, kSyncLoss };
+    enum Kind {
+        kEavXor, kSavXor, kLength, kMissing, kExtra, kEarly, kSyncLoss,
+        kLumaEavXor, kLumaSavXor, kChromaEavXor, kChromaSavXor
+    };
     struct Fault { Kind kind; int frame; int row; int value; };
     struct Line {
         bool vblank = true;
@@ -120,6 +136,10 @@ private:
         bool no_sav = false;
         uint16_t eav_xor = 0;
         uint16_t sav_xor = 0;
+        uint16_t eav_xor_y = 0;
+        uint16_t sav_xor_y = 0;
+        uint16_t eav_xor_c = 0;
+        uint16_t sav_xor_c = 0;
     };
 
     void begin_frame() {
@@ -174,6 +194,14 @@ private:
                     lines_[i].eav_xor = uint16_t(fault.value);
                 else if (fault.kind == kSavXor)
                     lines_[i].sav_xor = uint16_t(fault.value);
+                else if (fault.kind == kLumaEavXor)
+                    lines_[i].eav_xor_y = uint16_t(fault.value);
+                else if (fault.kind == kLumaSavXor)
+                    lines_[i].sav_xor_y = uint16_t(fault.value);
+                else if (fault.kind == kChromaEavXor)
+                    lines_[i].eav_xor_c = uint16_t(fault.value);
+                else if (fault.kind == kChromaSavXor)
+                    lines_[i].sav_xor_c = uint16_t(fault.value);
                 else if (fault.kind == kLength)
                     lines_[i].width_delta = fault.value;
                 else if (fault.kind == kSyncLoss)
@@ -248,7 +276,7 @@ private:
         crc_words(crc_c, cr0c, cr1c);
         int p = 0;
         if (!line.no_eav)
-            put_trs(p, uint16_t(xyz(false, v, true) ^ (line.eav_xor << 2)));
+            put_trs(p, uint16_t(xyz(false, v, true) ^ (line.eav_xor << 2)), line.eav_xor_y, line.eav_xor_c);
         p += 4;
         line_y_[p] = ln0; line_c_[p++] = ln0;
         line_y_[p] = ln1; line_c_[p++] = ln1;
@@ -258,7 +286,7 @@ private:
         // Horizontal blanking, SAV
         p = 4 + blank;
         if (!line.no_sav)
-            put_trs(p, uint16_t(xyz(false, v, false) ^ (line.sav_xor << 2)));
+            put_trs(p, uint16_t(xyz(false, v, false) ^ (line.sav_xor << 2)), line.sav_xor_y, line.sav_xor_c);
         p += 4;
 
         // Active samples
@@ -277,12 +305,14 @@ private:
         }
     }
 
-    void put_trs(int p, uint16_t code) {
+    void put_trs(int p, uint16_t code, uint16_t luma_xor, uint16_t chroma_xor) {
         const uint16_t words[4] = {0x3ff, 0x000, 0x000, code};
         for (int i = 0; i < 4; ++i) {
             line_y_[size_t(p + i)] = words[i];
             line_c_[size_t(p + i)] = words[i];
         }
+        line_y_[size_t(p + 3)] ^= uint16_t(luma_xor << 2);
+        line_c_[size_t(p + 3)] ^= uint16_t(chroma_xor << 2);
     }
 
     Bt1120Format format_;

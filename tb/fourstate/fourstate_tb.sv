@@ -261,6 +261,42 @@ module fourstate_tb;
         return count;
     endfunction
 
+    // CRC-16 of Host protocol, Result frames: 0x1021, preset 0xFFFF, words MSB first
+    function automatic logic [15:0] crc16(input logic [15:0] words [], input int count);
+        logic [15:0] crc;
+        crc = 16'hFFFF;
+        for (int w = 0; w < count; w++) begin
+            crc = crc ^ words[w];
+            for (int b = 0; b < 16; b++)
+                crc = crc[15] ? (crc << 1) ^ 16'h1021 : crc << 1;
+        end
+        return crc;
+    endfunction
+
+    // Queue a REG_READ of version 2, with its check word
+    task automatic send_read(input logic [7:0] tag, input logic [15:0] address);
+        logic [15:0] words [];
+        words = new[2];
+        words[0] = {4'd1, 4'd0, tag};
+        words[1] = address;
+        to_device.push_back(words[0]);
+        to_device.push_back(words[1]);
+        to_device.push_back(crc16(words, 2));
+    endtask
+
+    // Each response of four words ends in the CRC-16 of its first three
+    function automatic bit responses_checked();
+        logic [15:0] words [];
+        words = new[3];
+        for (int r = 0; r < 3; r++) begin
+            for (int w = 0; w < 3; w++)
+                words[w] = from_device[4 * r + w];
+            if (crc16(words, 3) != from_device[4 * r + 3])
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     // Bring-up and run
     int unsigned failures = 0;
     int unsigned passes = 0;
@@ -285,12 +321,9 @@ module fourstate_tb;
         // Read BLOCK_ID, FPGA_ID and the block STATUS once the domains are up
         #(40000000);
         $display("fourstate: host reads BLOCK_ID, FPGA_ID and STATUS at %0t ps", $time);
-        to_device.push_back(16'h1001);
-        to_device.push_back(16'h0000);
-        to_device.push_back(16'h1002);
-        to_device.push_back(16'h8000);
-        to_device.push_back(16'h1003);
-        to_device.push_back(16'h0010);
+        send_read(8'h01, 16'h0000);
+        send_read(8'h02, 16'h8000);
+        send_read(8'h03, 16'h0010);
         if (plant == "rxf") begin
             $display("fourstate: planted fault, RXF# unknown from now on");
             plant_rxf = 1'b1;
@@ -314,19 +347,20 @@ module fourstate_tb;
             end
         end
 
-        // Expect three whole responses with known data
-        if (from_device.size() != 9) begin
-            $display("fourstate: FAIL host received %0d words, expected 9", from_device.size());
+        // Expect three whole responses with known data and good check words
+        if (from_device.size() != 12) begin
+            $display("fourstate: FAIL host received %0d words, expected 12", from_device.size());
             failures++;
         end else if (unknown_words() != 0 || from_device[1] != 16'h4D01 || from_device[2] != 16'h4256 ||
-                     from_device[4] != 16'h4D46 || from_device[5] != 16'h4256) begin
-            $display("fourstate: FAIL register reads returned %h %h %h, %h %h %h, %h %h %h",
+                     from_device[5] != 16'h4D46 || from_device[6] != 16'h4256 || !responses_checked()) begin
+            $display("fourstate: FAIL register reads returned %h %h %h %h, %h %h %h %h, %h %h %h %h",
                      from_device[0], from_device[1], from_device[2], from_device[3], from_device[4],
-                     from_device[5], from_device[6], from_device[7], from_device[8]);
+                     from_device[5], from_device[6], from_device[7], from_device[8], from_device[9],
+                     from_device[10], from_device[11]);
             failures++;
         end else begin
             $display("fourstate: pass register reads, BLOCK_ID %h%h, FPGA_ID %h%h, STATUS %h%h",
-                     from_device[2], from_device[1], from_device[5], from_device[4], from_device[8], from_device[7]);
+                     from_device[2], from_device[1], from_device[6], from_device[5], from_device[10], from_device[9]);
             passes++;
         end
 

@@ -16,13 +16,14 @@
 // Left out: the device's lock time (far longer than the default), loop
 // dynamics, jitter and frequency overshoot while locking, the global clock
 // insertion delay (outputs change at zero delay), outputs before lock (held
-// low), the dynamic phase ports (PHASESEL, PHASEDIR, PHASESTEP, PHASELOADREG),
-// the ENCLKOx enables, STDBY power-down timing, duty cycle other than 50%, and
-// the VCO and PFD range checks. FEEDBK_PATH must name an output, and CLKFB is
-// checked only for following that output once locked.
+// low), PHASELOADREG, the ENCLKOx enables, STDBY power-down timing, duty
+// cycles other than 50%, and the VCO and PFD range checks. FEEDBK_PATH must
+// name an output, and CLKFB is checked only for following that output once
+// locked. The dynamic phase ports are described where they are modelled.
 //
-// Plants for the pin smoke selftest: +pll_never_lock=NAME keeps LOCK low in the
-// instance whose name ends in NAME.
+// Plants for the selftests: +pll_never_lock=NAME keeps LOCK low in the instance
+// whose name ends in NAME, and +pll_frozen_phase counts dynamic phase steps
+// without moving any edge.
 
 `default_nettype none
 
@@ -30,6 +31,7 @@ module EHXPLLL #(
     parameter CLKI_DIV      = 1,
     parameter CLKFB_DIV     = 1,
     parameter FEEDBK_PATH   = "CLKOP",
+    parameter DPHASE_SOURCE = "DISABLED",
     parameter CLKOP_ENABLE  = "ENABLED",
     parameter CLKOP_DIV     = 8,
     parameter CLKOP_CPHASE  = 0,
@@ -225,6 +227,144 @@ module EHXPLLL #(
         end
     end
 
+    // Dynamic phase. The port meanings are those that the Project Trellis tool ecppll gives
+    // for "ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide", Dynamic Phase
+    // Adjustment. PHASESEL1:0 selects CLKOS (00), CLKOS2 (01), CLKOS3 (10) or CLKOP (11), and
+    // the falling edge of PHASESTEP moves that output by one VCO phase (an eighth of the VCO
+    // period), later with PHASEDIR 0 and earlier with PHASEDIR 1, if DPHASE_SOURCE is
+    // "ENABLED". PHASESTEP must be high for 5 ns and PHASESEL and PHASEDIR stable for 5 ns
+    // before its falling edge, figures from ecppll that were not checked against the note.
+    // Assumed, because neither states it: a step moves the output from its next rising edge,
+    // each step must reach its output before the next falling edge, PHASELOADREG is held
+    // high, and RST and a loss of lock keep the steps. Each breach counts in phase_errors. A
+    // step of the feedback output would unlock the real PLL, so PHASESEL naming it at any time
+    // counts in feedback_selects.
+    localparam real STEP_HIGH_PS = 5000.0;
+    localparam real STEP_SETUP_PS = 5000.0;
+
+    int     phase_steps [4];
+    bit     step_pending [4];
+    int     steps_made [4];
+    integer phase_errors = 0;
+    integer feedback_selects = 0;
+    real    step_rise = -1.0;
+    real    select_change = 0.0;
+    real    direction_change = 0.0;
+
+    localparam int FEEDBACK_INDEX = FEEDBK_PATH == "CLKOS" ? 1 : FEEDBK_PATH == "CLKOS2" ? 2 :
+                                    FEEDBK_PATH == "CLKOS3" ? 3 : 0;
+
+    initial
+        for (int i = 0; i < 4; i++) begin
+            phase_steps[i] = 0;
+            step_pending[i] = 1'b0;
+            steps_made[i] = 0;
+        end
+
+    // Steps that move the edges, none with the planted +pll_frozen_phase
+    bit frozen_phase = 1'b0;
+    initial frozen_phase = $test$plusargs("pll_frozen_phase");
+
+    function automatic int edge_steps(input int index);
+        return frozen_phase ? 0 : phase_steps[index];
+    endfunction
+
+    function automatic int selected_output(input logic [1:0] select);
+        return select == 2'b11 ? 0 : int'(select) + 1;
+    endfunction
+
+    function automatic void phase_error(input string text);
+        phase_errors = phase_errors + 1;
+        if (phase_errors <= 10)
+            $display("EHXPLLL %s: ERROR at %0t ps: %s", instance_name, $time, text);
+    endfunction
+
+    // Phase of one output in steps, 0 up to a whole output period
+    function automatic int phase_offset(input int index);
+        int period_steps;
+        period_steps = 8 * (index == 0 ? CLKOP_DIV : index == 1 ? CLKOS_DIV : index == 2 ? CLKOS2_DIV : CLKOS3_DIV);
+        return ((phase_steps[index] % period_steps) + period_steps) % period_steps;
+    endfunction
+
+    // Check the levels after configuration
+    initial begin
+        #2;
+        if ((^{PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG}) === 1'bx)
+            phase_error($sformatf("dynamic phase inputs unknown after configuration (%b)",
+                                  {PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG}));
+        if (PHASESEL1 === 1'b1 && PHASESEL0 === 1'b1 && FEEDBACK_INDEX == 0) begin
+            feedback_selects = feedback_selects + 1;
+            phase_error("PHASESEL selects the feedback output after configuration");
+        end
+    end
+
+    always @(PHASESEL1 or PHASESEL0) begin
+        select_change = $realtime;
+        if ($realtime > 1.0 && (^{PHASESEL1, PHASESEL0}) === 1'bx)
+            phase_error("PHASESEL unknown");
+        else if ($realtime > 1.0 && selected_output({PHASESEL1, PHASESEL0}) == FEEDBACK_INDEX) begin
+            feedback_selects = feedback_selects + 1;
+            phase_error($sformatf("PHASESEL selects the feedback output %s", FEEDBK_PATH));
+        end
+    end
+
+    always @(PHASEDIR) begin
+        direction_change = $realtime;
+        if ($realtime > 1.0 && $isunknown(PHASEDIR))
+            phase_error("PHASEDIR unknown");
+    end
+
+    always @(PHASELOADREG)
+        if ($realtime > 1.0 && PHASELOADREG !== 1'b1)
+            phase_error($sformatf("PHASELOADREG %b, only a constant high is modelled", PHASELOADREG));
+
+    // Take the step 1 ps after the falling edge, so that a PHASESEL or PHASEDIR change in the
+    // same time step is seen as a setup breach whatever the event order
+    always @(PHASESTEP) begin
+        real fall;
+        if ($realtime > 1.0 && $isunknown(PHASESTEP)) begin
+            phase_error("PHASESTEP unknown");
+        end else if (PHASESTEP === 1'b1) begin
+            step_rise = $realtime;
+        end else if (PHASESTEP === 1'b0 && step_rise >= 0.0) begin
+            fall = $realtime;
+            #1 take_step(fall);
+        end
+    end
+
+    task automatic take_step(input real fall);
+        int index;
+        real last_change;
+        index = selected_output({PHASESEL1, PHASESEL0});
+        last_change = select_change > direction_change ? select_change : direction_change;
+        if (fall - step_rise < STEP_HIGH_PS)
+            phase_error($sformatf("PHASESTEP high for %0.1f ns", (fall - step_rise) / 1000.0));
+        if (fall - last_change < STEP_SETUP_PS)
+            phase_error($sformatf("PHASESEL or PHASEDIR changed %0.1f ns before the step",
+                                  (fall - last_change) / 1000.0));
+        if (DPHASE_SOURCE != "ENABLED") begin
+            phase_error("step with DPHASE_SOURCE not ENABLED, ignored");
+            return;
+        end
+        if ((^{PHASESEL1, PHASESEL0, PHASEDIR}) === 1'bx) begin
+            phase_error("step with PHASESEL or PHASEDIR unknown");
+            return;
+        end
+        if (index == FEEDBACK_INDEX) begin
+            feedback_selects = feedback_selects + 1;
+            phase_error($sformatf("step of the feedback output %s", FEEDBK_PATH));
+        end
+        if (!(index == 0 ? CLKOP_ENABLE == "ENABLED" : index == 1 ? CLKOS_ENABLE == "ENABLED" :
+              index == 2 ? CLKOS2_ENABLE == "ENABLED" : CLKOS3_ENABLE == "ENABLED"))
+            phase_error($sformatf("step of output %0d, which is disabled", index));
+        for (int i = 0; i < 4; i++)
+            if (step_pending[i])
+                phase_error($sformatf("step before the previous step of output %0d reached it", i));
+        phase_steps[index] = phase_steps[index] + (PHASEDIR ? -1 : 1);
+        steps_made[index] = steps_made[index] + 1;
+        step_pending[index] = 1'b1;
+    endtask
+
     // Run one output on the grid of the current anchor, so that tracking moves its edges
     task automatic run_output(input int index, input int divider, input int cphase, input int fphase);
         int   this_epoch;
@@ -232,7 +372,7 @@ module EHXPLLL #(
         forever begin
             wait (running && epoch != 0);
             this_epoch = epoch;
-            offset = (cphase - FEEDBACK_CPHASE) + (fphase - FEEDBACK_FPHASE) / 8.0;
+            offset = (cphase - FEEDBACK_CPHASE) + (fphase - FEEDBACK_FPHASE + edge_steps(index)) / 8.0;
             rise = anchor + vco_period * offset;
             while (running && epoch == this_epoch) begin
                 if (rise > $realtime)
@@ -243,6 +383,8 @@ module EHXPLLL #(
                 period = vco_period * divider;
                 #(rise + period / 2.0 - $realtime);
                 set_output(index, 1'b0);
+                offset = (cphase - FEEDBACK_CPHASE) + (fphase - FEEDBACK_FPHASE + edge_steps(index)) / 8.0;
+                step_pending[index] = 1'b0;
                 rise = anchor + vco_period * offset;
                 rise = rise + period * $ceil(($realtime + period / 4.0 - rise) / period);
             end

@@ -2,8 +2,9 @@
 //
 // The chip drives the bus from the cycle after it samples OE# low, never
 // stalls TXE#, and sends the words of its queue under RXF#. Its clock can be
-// stopped. Left out: the USB side, BE other than 11, TXE# busy periods and
-// the wakeup and GPIO pins.
+// stopped. The host tasks speak version 2 of the host protocol, with a check
+// word at the end of every command and register response. Left out: the USB
+// side, BE other than 11, TXE# busy periods and the wakeup and GPIO pins.
 
 `default_nettype none
 
@@ -30,7 +31,10 @@ module ft600_model #(
     bit          oe_before = 1'b1;
     bit          chip_drove = 1'b0;
     integer      errors = 0;
-    logic [7:0]  tag = 8'h10;
+    logic [7:0]  tag;
+
+    // A process starts its tags at a random value
+    initial tag = 8'($urandom);
 
     // Set stopped to hold the clock low, as the chip does in suspend. Its outputs then keep their levels.
     bit stopped = 1'b0;
@@ -120,50 +124,97 @@ module ft600_model #(
         from_device.delete();
     endtask
 
-    // Send one command and wait for a response of known length
+    // CRC-16 of the host protocol, each word taken whole, MSB first
+    function automatic [15:0] crc_word(input [15:0] crc, input [15:0] word);
+        logic [15:0] value;
+        value = crc ^ word;
+        for (int i = 0; i < 16; i++)
+            value = value[15] ? {value[14:0], 1'b0} ^ 16'h1021 : {value[14:0], 1'b0};
+        return value;
+    endfunction
+
+    // Arguments of the next command, and the last response
+    logic [15:0] words [$];
     logic [15:0] response [$];
 
-    task automatic command(input int count, input [15:0] w0, w1, w2, w3, input int length);
+    // Queue a command of the arguments in words, with a new tag and its check word
+    task automatic queue_command(input [3:0] op);
+        logic [15:0] check;
+        tag = tag + 1;
+        words.push_front({op, 4'h0, tag});
+        check = 16'hFFFF;
+        foreach (words[i])
+            check = crc_word(check, words[i]);
+        words.push_back(check);
+        foreach (words[i])
+            to_device.push_back(words[i]);
+        words.delete();
+    endtask
+
+    // Send one command and wait for a response of known length
+    task automatic command(input [3:0] op, input int length);
         real deadline;
         deadline = $realtime + 20.0e6;
         from_device.delete();
-        to_device.push_back(w0);
-        if (count > 1) to_device.push_back(w1);
-        if (count > 2) to_device.push_back(w2);
-        if (count > 3) to_device.push_back(w3);
+        queue_command(op);
         while (from_device.size() < length && $realtime < deadline)
             @(posedge clk);
         response = from_device;
         from_device.delete();
     endtask
 
+    // Status of a register response: -1 cut short, -2 another op or tag, -3 a failed check word
+    function automatic int response_status(input [3:0] op, input int length);
+        logic [15:0] check, head;
+        if (response.size() < length)
+            return -1;
+        head = response[0];
+        if (head[15:12] != op || head[7:0] != tag)
+            return -2;
+        check = 16'hFFFF;
+        for (int i = 0; i < length - 1; i++)
+            check = crc_word(check, response[i]);
+        if (check != response[length - 1])
+            return -3;
+        return head[11:8];
+    endfunction
+
     task automatic reg_write(input [15:0] address, input [31:0] value, output int status);
-        logic [15:0] head;
-        tag = tag + 1;
-        command(4, {4'h2, 4'h0, tag}, address, value[15:0], value[31:16], 1);
-        head = response.size() != 0 ? response[0] : 16'h0000;
-        if (response.size() < 1)
-            status = -1;
-        else if (head[15:12] != 4'h2 || head[7:0] != tag)
-            status = -2;
-        else
-            status = head[11:8];
+        words.push_back(address);
+        words.push_back(value[15:0]);
+        words.push_back(value[31:16]);
+        command(4'h2, 2);
+        status = response_status(4'h2, 2);
     endtask
 
     task automatic reg_read(input [15:0] address, output [31:0] value, output int status);
-        logic [15:0] head;
-        tag = tag + 1;
-        command(2, {4'h1, 4'h0, tag}, address, 16'h0, 16'h0, 3);
-        value = 'x;
-        head = response.size() != 0 ? response[0] : 16'h0000;
-        if (response.size() < 3)
-            status = -1;
-        else if (head[15:12] != 4'h1 || head[7:0] != tag)
-            status = -2;
-        else begin
-            status = head[11:8];
-            value = {response[2], response[1]};
-        end
+        words.push_back(address);
+        command(4'h1, 4);
+        status = response_status(4'h1, 4);
+        value = status >= 0 ? {response[2], response[1]} : 'x;
+    endtask
+
+    // One read of REG_READ_REPEAT, which is never answered from the bridge's copy
+    task automatic reg_read_repeat(input [15:0] address, output [31:0] value, output int status);
+        words.push_back(address);
+        words.push_back(16'd1);
+        command(4'h4, 4);
+        status = response_status(4'h4, 4);
+        value = status >= 0 ? {response[2], response[1]} : 'x;
+    endtask
+
+    // Open the link as a new host process does, and return the protocol version
+    task automatic open_link(output [31:0] version, output int status);
+        reg_read_repeat(16'h803C, version, status);
+    endtask
+
+    // Queue a RESULT_READ and return at once, because its response length is not known
+    task automatic send_result_read(input [15:0] max_words, input [15:0] ack_seq, input bit ack_valid,
+                                    input [7:0] epoch);
+        words.push_back(max_words);
+        words.push_back(ack_seq);
+        words.push_back({epoch, 7'h00, ack_valid});
+        queue_command(4'h3);
     endtask
 
 endmodule

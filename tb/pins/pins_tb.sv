@@ -267,6 +267,8 @@ module pins_tb;
     clock_probe probe_sdram_pin (.clk(dut.clk_sdram_pin), .reference(dut.clk_sdram));
     clock_probe probe_video (.clk(dut.clk_video), .reference(vid_clk));
     clock_probe probe_usb (.clk(dut.clk_usb), .reference(usb_clk));
+    lag_probe video_lag (.reference(dut.video_feedback), .clk(dut.clk_video));
+    lag_probe sdram_pin_lag (.reference(dut.clk_sdram), .clk(dut.clk_sdram_pin));
 
     task automatic check_clock(input string name, input real period, input real lag, input real want_period,
                                input real want_lag);
@@ -340,10 +342,10 @@ module pins_tb;
         while ($realtime < deadline) begin
             @(posedge usb_clk);
             #1;
-            header = host.received_word(3);
-            if (host.received() >= 5)
+            header = host.received_word(4);
+            if (host.received() >= 6)
                 words = 3 + 2 * header[11:0];
-            if (words != 0 && host.received() >= 1 + words)
+            if (words != 0 && host.received() >= 2 + words)
                 return;
         end
         words = 0;
@@ -354,7 +356,7 @@ module pins_tb;
         real deadline;
         int words, attempts, status;
         logic [31:0] value;
-        logic [15:0] mark, first_sequence, next_sequence, high;
+        logic [15:0] mark, first_sequence, next_sequence, high, head, epoch;
 
         deadline = $realtime + RECORD_TIMEOUT;
         while (records_written < 3 && $realtime < deadline)
@@ -366,49 +368,87 @@ module pins_tb;
 
         // Stop the clock on the edge that took the first record's last word
         host.clear_received();
-        host.send({4'h3, 4'h0, 8'h40});
-        host.send(16'd4096);
+        host.send_result_read(16'd4096, 16'h0000, 1'b0, 8'h00);
         wait_record(200.0e6, words);
-        first_sequence = host.received_word(2);
+        epoch = host.received_word(1);
+        first_sequence = host.received_word(3);
         host.stopped = 1'b1;
-        judge(words != 0 && host.received() == 1 + words && host.received_word(1) == 16'hA55A && !usb_txe_n,
+        judge(words != 0 && host.received() == 2 + words && host.received_word(2) == 16'hA55A && !usb_txe_n,
               $sformatf("FT600 clock stopped at %0.1f us after record %0d (%0d words), TXE# %b", $realtime / 1.0e6,
                         first_sequence, words, usb_txe_n));
         #(USB_OUTAGE);
         host.stopped = 1'b0;
         $display("pins: FT600 clock restarts at %0.1f us", $realtime / 1.0e6);
 
-        // Follow the host procedure of a link loss: after a quiet wait, read FPGA_ID until it is answered
+        // Follow the host procedure of a link loss: after a quiet wait, probe with a read of
+        // FPGA_ID that the bridge never answers from its copy, because the lost command was a
+        // RESULT_READ
         attempts = 0;
         status = -1;
         while (status < 0 && attempts < 20) begin
             #20000000;
             host.clear_received();
-            host.reg_read(16'h8000, value, status);
+            host.reg_read_repeat(16'h8000, value, status);
             attempts++;
         end
         judge(status >= 0 && value == 32'h42564d46,
               $sformatf("FPGA_ID 0x%08h read back after the link loss, %0d unanswered attempt(s) before it",
                         value, attempts - 1));
 
-        // Read one record, which must be the next one, whole
+        // Acknowledge the record received whole, and read one more, which must be the next one, whole
         host.clear_received();
-        host.send({4'h3, 4'h0, 8'h41});
-        host.send(16'd45);
+        host.send_result_read(16'd46, first_sequence, 1'b1, epoch[7:0]);
         wait_record(400.0e6, words);
-        mark = host.received_word(1);
-        next_sequence = host.received_word(2);
-        high = host.received_word(4);
+        head = host.received_word(0);
+        mark = host.received_word(2);
+        next_sequence = host.received_word(3);
+        high = host.received_word(5);
         deadline = $realtime + 1.0e6;
-        while (words != 0 && host.received() < 2 + words && $realtime < deadline)
+        while (words != 0 && host.received() < 3 + words && $realtime < deadline)
             @(posedge usb_clk);
         repeat (4) @(posedge usb_clk);
-        judge(words != 0 && host.received_word(0) == 16'h3041 && mark == 16'hA55A && high[15:8] == 8'hB5 &&
-              next_sequence == first_sequence + 16'd1 && host.received() == 2 + words &&
-              host.received_word(1 + words) == 16'h5AA5,
+        judge(words != 0 && head[15:12] == 4'h3 && head[11:8] == 4'h0 && head[7:0] == host.tag && mark == 16'hA55A &&
+              high[15:8] == 8'hB5 && next_sequence == first_sequence + 16'd1 && host.received() == 3 + words &&
+              host.received_word(2 + words) == 16'h5AA5,
               $sformatf("after the link loss the host received record %0d whole (%0d words, %0d in the response) at %0.1f us",
                         next_sequence, words, host.received(), $realtime / 1.0e6));
         host.clear_received();
+    endtask
+
+    // Step both clock phases in idle mode to a target and wait until both read back idle
+    localparam int  VIDEO_PHASE_STEPS = 27;
+    localparam int  SDRAM_PIN_PHASE_STEPS = 20;
+    localparam real VIDEO_STEP_PS = 1.0e6 / 594.0 / 8.0;
+    localparam real SDRAM_STEP_PS = 1.0e6 / 800.0 / 8.0;
+    localparam real PHASE_TIMEOUT = 400.0e6;
+
+    task automatic step_phases(input int video_target, input int sdram_target);
+        real deadline, video_miss, sdram_miss;
+        logic [31:0] video_state, sdram_state;
+        int status_video, status_sdram, steps_before;
+        steps_before = sdram.clock_steps;
+        write_register(16'h8200, video_target, "PHASE_VIDEO");
+        write_register(16'h8204, sdram_target, "PHASE_SDRAM");
+        deadline = $realtime + PHASE_TIMEOUT;
+        do begin
+            #2000000;
+            read_register(16'h8200, video_state, status_video);
+            read_register(16'h8204, sdram_state, status_sdram);
+        end while ((status_video != 0 || status_sdram != 0 || video_state[16] || sdram_state[16]) &&
+                   $realtime < deadline);
+        #1000000;
+        video_miss = video_lag.miss(VIDEO_PHASE_STEPS + int'(video_state[12:8]), VIDEO_STEP_PS, 32);
+        sdram_miss = sdram_pin_lag.miss(SDRAM_PIN_PHASE_STEPS + int'(sdram_state[13:8]), SDRAM_STEP_PS, 48);
+        judge(status_video == 0 && !video_state[16] && video_state[4:0] == video_target &&
+              video_state[12:8] == video_target && dut.pll_video.phase_offset(1) == video_target &&
+              video_miss > -5.0 && video_miss < 5.0,
+              $sformatf("PHASE_VIDEO 0x%05h at %0.1f us, CLKOS %0d steps, clk_video %0.1f ps from the offset",
+                        video_state, $realtime / 1.0e6, dut.pll_video.phase_offset(1), video_miss));
+        judge(status_sdram == 0 && !sdram_state[16] && sdram_state[5:0] == sdram_target &&
+              sdram_state[13:8] == sdram_target && dut.pll_sys.phase_offset(2) == sdram_target &&
+              sdram_miss > -5.0 && sdram_miss < 5.0,
+              $sformatf("PHASE_SDRAM 0x%05h, CLKOS2 %0d steps, clk_sdram_pin %0.1f ps from the offset, %0d steps in SR",
+                        sdram_state, dut.pll_sys.phase_offset(2), sdram_miss, sdram.clock_steps - steps_before));
     endtask
 
     // Host register access with a check of the status
@@ -473,8 +513,10 @@ module pins_tb;
             check_clock("clk_ref", probe_ref.period, probe_ref.lag, 40000.0, 0.0);
             check_clock("clk_core", probe_core.period, probe_core.lag, 20000.0, 0.0);
             check_clock("clk_sdram", probe_sdram.period, probe_sdram.lag, 7500.0, 0.0);
-            check_clock("clk_sdram_pin", probe_sdram_pin.period, probe_sdram_pin.lag, 7500.0, 20 * 1250.0 / 8.0);
-            check_clock("clk_video", probe_video.period, probe_video.lag, 1.0e6 / 148.5, 27 * 1.0e6 / 594.0 / 8.0);
+            check_clock("clk_sdram_pin", probe_sdram_pin.period, probe_sdram_pin.lag, 7500.0,
+                        SDRAM_PIN_PHASE_STEPS * SDRAM_STEP_PS);
+            check_clock("clk_video", probe_video.period, probe_video.lag, 1.0e6 / 148.5,
+                        VIDEO_PHASE_STEPS * VIDEO_STEP_PS);
             check_clock("clk_usb", probe_usb.period, probe_usb.lag, 10000.0, 53 * 1250.0 / 8.0);
         end
 
@@ -484,6 +526,14 @@ module pins_tb;
             #1000000;
         if (locked)
             $display("pins: USB link out of reset at %0.1f us", $realtime / 1.0e6);
+
+        // Open the link as a new host process does
+        if (locked) begin
+            host.open_link(value, status);
+            judge(status == 0 && value == 32'd2, $sformatf("PROTOCOL_VERSION %0d, status %0d", value, status));
+            read_register(16'h8000, value, status);
+            judge(status == 0 && value == 32'h42564D46, $sformatf("FPGA_ID 0x%08h on opening the link", value));
+        end
 
         // Wait for every domain out of reset and the SDRAM initialized
         value = 'x;
@@ -535,6 +585,23 @@ module pins_tb;
         if (usb_cut && sof_seen)
             cut_at_record_end();
 
+        // Clock phases in idle mode, out and back across the ends of their ranges
+        if (!usb_cut && sof_seen) begin
+            int refreshes_before;
+            refreshes_before = sdram.self_refreshes;
+            write_register(16'h8004, 0, "MODE");
+            if (plant == "step_ack") begin
+                $display("pins: planted fault, the pin clock step request is lost and acknowledged at once");
+                force dut.u_fpga.pin_step_req = 1'b0;
+                force dut.u_fpga.pin_step_ack = 1'b1;
+            end
+            step_phases(5, 45);
+            step_phases(0, 0);
+            judge(sdram.self_refreshes - refreshes_before >= 2 && sdram.clock_steps == 6,
+                  $sformatf("%0d SDRAM self-refreshes for the steps, %0d clock steps seen by the SDRAM in them",
+                            sdram.self_refreshes - refreshes_before, sdram.clock_steps));
+        end
+
         // Counters of the FPGA
         if (locked) begin
             read_register(16'h8020, value, status);
@@ -551,6 +618,13 @@ module pins_tb;
 
         // Models
         // The USB PLL loses its lock once in the link-loss run, when its input stops
+        judge(dut.pll_video.phase_errors + dut.pll_sys.phase_errors + dut.pll_usb.phase_errors == 0 &&
+              dut.pll_video.feedback_selects + dut.pll_sys.feedback_selects + dut.pll_usb.feedback_selects == 0 &&
+              dut.pll_usb.steps_made[1] == 0,
+              $sformatf("PLL dynamic phase ports, %0d errors, %0d selections of CLKOP, %0d and %0d steps made",
+                        dut.pll_video.phase_errors + dut.pll_sys.phase_errors + dut.pll_usb.phase_errors,
+                        dut.pll_video.feedback_selects + dut.pll_sys.feedback_selects + dut.pll_usb.feedback_selects,
+                        dut.pll_video.steps_made[1], dut.pll_sys.steps_made[2]));
         judge(dut.pll_video.errors + dut.pll_sys.errors + dut.pll_usb.errors == 0 &&
               dut.pll_video.lock_losses + dut.pll_sys.lock_losses == 0 && dut.pll_usb.lock_losses == int'(usb_cut),
               $sformatf("PLL models, %0d CLKFB errors, %0d losses of lock",

@@ -87,6 +87,8 @@ run() {
 if [ "$mode" = selftest ]; then
     run never-lock fail '^pins: FAIL system PLL locked' +pll_never_lock=pll_sys
     run wr-unknown fail '^pins: FAIL usb_wr_n .*unknown' +plant=wr_n
+    run step-ack fail '^pins: FAIL SDRAM protocol' +rows=8 +plant=step_ack
+    run frozen-phase fail '^pins: FAIL PHASE_VIDEO' +rows=8 +pll_frozen_phase
 else
     run smoke pass '' +rows=8
     run usb-cut pass '' +rows=8 +usb_cut +pll_unlock_periods=2000

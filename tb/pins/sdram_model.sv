@@ -6,9 +6,14 @@
 // unknown data between the two. Only rows that were written are stored (PAGES
 // rows at most), and a read of a word that was never written returns X.
 //
+// Self-refresh is entered by REFRESH with CKE falling on the same edge and left
+// by CKE rising, after which only NOP or DESELECT may come for tXSR. The clock
+// may change its period only while the SDRAM is in self-refresh. Outside it, a
+// period more than 1% from the one measured after power-up is an error.
+//
 // Left out: interleaved burst order, full-page bursts and burst terminate,
 // auto precharge, DQM on reads, clock suspend and power-down (CKE low only blocks commands),
-// self refresh, the refresh interval, data loss without refresh, and the
+// the refresh interval, data loss without refresh, and the
 // setup and hold checks of the inputs (the testbench's board delays set them).
 
 `default_nettype none
@@ -24,6 +29,7 @@ module sdram_model #(
     parameter real T_RRD = 15000.0,
     parameter real T_WR  = 15000.0,
     parameter real T_RFC = 70000.0,
+    parameter real T_XSR = 70000.0,
     parameter real T_POWER_UP = 100000000.0
 ) (
     input  wire        clk,
@@ -78,6 +84,15 @@ module sdram_model #(
     integer writes = 0;
     integer refreshes = 0;
     integer unwritten_reads = 0;
+    integer self_refreshes = 0;
+    integer clock_steps = 0;
+
+    // Self-refresh and the clock period
+    bit         in_self_refresh = 1'b0;
+    bit         cke_before = 1'b0;
+    real        self_refresh_exit = -1.0e12;
+    real        nominal_period = 0.0;
+    longint     clock_edges = 0;
 
     initial begin
         for (int i = 0; i < 32768; i++)
@@ -120,6 +135,16 @@ module sdram_model #(
                 words[page * 512 + i] = 'x;
         end
         return page < 0 ? -1 : page * 512 + column;
+    endfunction
+
+    // Check that every bank is precharged and the last refresh has ended
+    function automatic void check_refresh(input string command);
+        for (int b = 0; b < 4; b++) begin
+            if (open_row_valid[b])
+                fail($sformatf("%s with a bank open", command));
+            after(last_precharge[b], T_RP, $sformatf("tRP before %s", command));
+        end
+        after(last_refresh, T_RFC, "tRFC");
     endfunction
 
     // Store one word under its byte masks
@@ -176,6 +201,37 @@ module sdram_model #(
             clock_period = $realtime - last_clock;
         last_clock = $realtime;
         s = int'(cycle % SLOTS);
+
+        // Clock period against the one measured at power-up
+        clock_edges = clock_edges + 1;
+        if (clock_edges == 64)
+            nominal_period = clock_period;
+        if (clock_edges > 64 && (clock_period > nominal_period * 1.01 || clock_period < nominal_period * 0.99)) begin
+            if (in_self_refresh)
+                clock_steps = clock_steps + 1;
+            else
+                fail($sformatf("clock period %0.1f ps outside self-refresh, %0.1f ps at power-up", clock_period,
+                               nominal_period));
+        end
+
+        // Enter and leave self-refresh
+        if (in_self_refresh) begin
+            if (cke === 1'b1) begin
+                in_self_refresh = 1'b0;
+                self_refresh_exit = $realtime;
+                $display("sdram: self-refresh left at %0t ps", $time);
+            end else if (cke !== 1'b0) begin
+                fail("unknown CKE in self-refresh");
+            end
+        end else if (cke_before && cke === 1'b0 && cs_n === 1'b0 && {ras_n, cas_n, we_n} === 3'b001) begin
+            check_refresh("SELF REFRESH");
+            in_self_refresh = 1'b1;
+            self_refreshes = self_refreshes + 1;
+            $display("sdram: self-refresh entered at %0t ps", $time);
+        end
+        cke_before = cke === 1'b1;
+        if (cke === 1'b1 && cs_n === 1'b0 && {ras_n, cas_n, we_n} !== 3'b111)
+            after(self_refresh_exit, T_XSR, "tXSR");
 
         // Take write data
         if (write_pending[s]) begin
@@ -246,12 +302,7 @@ module sdram_model #(
                         end
                     end
                     3'b001: begin
-                        for (int b = 0; b < 4; b++) begin
-                            if (open_row_valid[b])
-                                fail("REFRESH with a bank open");
-                            after(last_precharge[b], T_RP, "tRP before REFRESH");
-                        end
-                        after(last_refresh, T_RFC, "tRFC");
+                        check_refresh("REFRESH");
                         last_refresh = $realtime;
                         refreshes = refreshes + 1;
                     end

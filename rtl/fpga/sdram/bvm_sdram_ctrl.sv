@@ -315,8 +315,10 @@ module bvm_sdram_ctrl #(
 
             case (maint)
                 MAINT_RUN: begin
-                    if (stop_now && !cur_valid && !accept)
-                        maint <= sleep_want ? MAINT_CLOSE : MAINT_PRECHARGE;
+                    if (stop_now && !cur_valid && !accept && sleep_want)
+                        maint <= MAINT_CLOSE;
+                    else if (stop_now && !cur_valid && !accept)
+                        maint <= MAINT_PRECHARGE;
                 end
                 MAINT_CLOSE: begin
                     if (maint_command && fire_close)
@@ -617,7 +619,9 @@ module bvm_sdram_ctrl #(
     end
 
     // Count data words of each column command, and mark the read-back's and
-    // the memory test's
+    // the memory test's. A column command is a scheduled beat, so the marks
+    // are taken from issue_beat and the direction rather than from cmd, and
+    // the write data requests come from registers.
     logic [3:0] write_words;
     logic [3:0] read_words;
     logic       readback_words;
@@ -627,33 +631,38 @@ module bvm_sdram_ctrl #(
     logic [READ_DELAY-1:0] readback_pipe;
     logic [READ_DELAY-1:0] engine_pipe;
 
+    wire read_command  = issue_beat && !cur_write;
+    wire write_command = issue_beat && cur_write;
+    wire writes_next   = write_command || (write_words > 4'd1);
+    wire engine_next   = write_command ? cur_engine : engine_writes;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            write_words    <= '0;
-            read_words     <= '0;
-            readback_words <= 1'b0;
-            engine_reads   <= 1'b0;
-            engine_writes  <= 1'b0;
-            read_pipe      <= '0;
-            readback_pipe  <= '0;
-            engine_pipe    <= '0;
+            write_words      <= '0;
+            read_words       <= '0;
+            readback_words   <= 1'b0;
+            engine_reads     <= 1'b0;
+            engine_writes    <= 1'b0;
+            wdata_req        <= 1'b0;
+            wdata_req_engine <= 1'b0;
+            read_pipe        <= '0;
+            readback_pipe    <= '0;
+            engine_pipe      <= '0;
         end else begin
             write_words <= (cmd == CMD_WRITE) ? 4'(BL) : count_down(write_words);
             read_words  <= (cmd == CMD_READ)  ? 4'(BL) : count_down(read_words);
-            if (cmd == CMD_READ) begin
+            if (read_command) begin
                 readback_words <= (cur_kind == KIND_READBACK);
                 engine_reads   <= cur_engine;
             end
-            if (cmd == CMD_WRITE)
-                engine_writes <= cur_engine;
+            engine_writes    <= engine_next;
+            wdata_req        <= writes_next && !engine_next;
+            wdata_req_engine <= writes_next && engine_next;
             read_pipe     <= {read_pipe[READ_DELAY-2:0], read_words != 0};
             readback_pipe <= {readback_pipe[READ_DELAY-2:0], readback_words};
             engine_pipe   <= {engine_pipe[READ_DELAY-2:0], engine_reads};
         end
     end
-
-    assign wdata_req        = (write_words != 0) && !engine_writes;
-    assign wdata_req_engine = (write_words != 0) && engine_writes;
 
     // Delay the command to meet the write data
     logic [3:0]  cmd_p1, cmd_p2;

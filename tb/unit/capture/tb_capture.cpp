@@ -62,6 +62,7 @@ class StreamChecker {
 public:
     std::deque<Expect> expected;
     int tag_counts[16] = {};
+    int aborts = 0;
     std::string mutate;
 
     void word(uint64_t data) {
@@ -94,6 +95,7 @@ public:
 
         if (tag == 8) {
             unsigned cause = payload & 0xff;
+            ++aborts;
             if (!in_frame_) {
                 result(false, "abort marker (cause %u) outside a frame", cause);
                 return;
@@ -195,6 +197,100 @@ private:
     long words_ = 0;
 };
 
+// Code counters of the stream driven to the pins, the reference for the capture counters
+class CodeReference {
+public:
+    struct Counts {
+        uint32_t luma_errors = 0, chroma_errors = 0, luma_codes = 0, chroma_codes = 0, line_length = 0,
+                 discarded = 0;
+    };
+
+    bool window = false;
+    Counts counts;
+
+    void open() {
+        window = true;
+        counts = Counts();
+    }
+
+    // Take the word pair that the pins carry in this cycle
+    void word(uint16_t y, uint16_t c, int width, int line_total) {
+        ++cycle_;
+        bool luma_code = false, chroma_code = false;
+        unsigned luma_syndrome = 0, chroma_syndrome = 0;
+        match(luma_, y, luma_code, luma_syndrome);
+        match(chroma_, c, chroma_code, chroma_syndrome);
+        if (window) {
+            counts.luma_codes += luma_code;
+            counts.chroma_codes += chroma_code;
+            counts.luma_errors += luma_code && luma_syndrome != 0;
+            counts.chroma_errors += chroma_code && chroma_syndrome != 0;
+        }
+        if (!luma_code)
+            return;
+
+        // Lines run from one decoded EAV to the next, on luma
+        bool f, v, h;
+        if (!decode(y, f, v, h))
+            return;
+        if (!h) {
+            last_sav_ = cycle_;
+            return;
+        }
+        if (last_eav_ >= 0) {
+            bool good = cycle_ - last_eav_ == line_total && last_sav_ > last_eav_ && cycle_ - last_sav_ == width + 4;
+            if (window && !good)
+                ++counts.line_length;
+        }
+        last_eav_ = cycle_;
+    }
+
+    // The first EAV after a video-domain reset only starts a line
+    void reset() {
+        last_eav_ = -1;
+        last_sav_ = -1;
+        luma_.clear();
+        chroma_.clear();
+    }
+
+    static unsigned syndrome(uint16_t xyz) {
+        unsigned f = xyz >> 8 & 1, v = xyz >> 7 & 1, h = xyz >> 6 & 1;
+        unsigned p3 = xyz >> 5 & 1, p2 = xyz >> 4 & 1, p1 = xyz >> 3 & 1, p0 = xyz >> 2 & 1;
+        return (p3 ^ v ^ h) << 3 | (p2 ^ f ^ h) << 2 | (p1 ^ f ^ v) << 1 | (p0 ^ f ^ v ^ h);
+    }
+
+private:
+    static void match(std::deque<uint16_t>& history, uint16_t word, bool& code, unsigned& result) {
+        code = history.size() == 3 && history[0] == 0x3ff && history[1] == 0 && history[2] == 0;
+        if (code)
+            result = syndrome(word);
+        history.push_back(word);
+        if (history.size() > 3)
+            history.pop_front();
+    }
+
+    static bool decode(uint16_t xyz, bool& f, bool& v, bool& h) {
+        unsigned s = syndrome(xyz);
+        f = xyz >> 8 & 1;
+        v = xyz >> 7 & 1;
+        h = xyz >> 6 & 1;
+        if (s == 0x7)
+            f = !f;
+        else if (s == 0xb)
+            v = !v;
+        else if (s == 0xd)
+            h = !h;
+        else if (s != 0 && s != 8 && s != 4 && s != 2 && s != 1)
+            return false;
+        return true;
+    }
+
+    std::deque<uint16_t> luma_, chroma_;
+    long cycle_ = 0;
+    long last_eav_ = -1;
+    long last_sav_ = -1;
+};
+
 // One clock-health fault and what the monitor showed during it
 struct HealthFault {
     const char* name;
@@ -217,7 +313,7 @@ int main(int argc, char** argv) {
     auto dut = std::make_unique<Vtb_capture>(context.get());
 
     std::string mutate;
-    int last_frame = 42;
+    int last_frame = 53;
     bool full_size = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strncmp(argv[i], "+mutate=", 8))
@@ -335,6 +431,36 @@ int main(int argc, char** argv) {
     rx.sync_loss(40, 170, 1);
     expect_gap(40, 2, 170, 1);
     expect(Outcome::kFrame, 41);
+
+    // Code counter window A, frame 42 to 46: correctable luma codes, chroma codes of every
+    // kind, a short line and an uncorrectable luma SAV
+    rx.corrupt_luma_eav(42, 10, 0x40);
+    rx.corrupt_luma_eav(42, 11, 0x08);
+    rx.corrupt_luma_eav(42, 12, 0x10);
+    rx.corrupt_luma_sav(42, 20, 0x20);
+    rx.corrupt_luma_sav(42, 21, 0x01);
+    expect(Outcome::kFrame, 42);
+    rx.corrupt_chroma_eav(43, 30, 0x04);
+    rx.corrupt_chroma_sav(43, 31, 0x02);
+    rx.corrupt_chroma_sav(43, 60, 0x41);
+    rx.corrupt_chroma_eav(43, 70, 0x30);
+    rx.corrupt_chroma_eav(43, 200, 0x7f);
+    expect(Outcome::kFrame, 43);
+    rx.line_length(44, 50, -3);
+    expect(Outcome::kAbort, 44, 1);
+    rx.corrupt_luma_sav(45, 30, 0x30);
+    expect(Outcome::kAbort, 45, 3);
+    expect(Outcome::kFrame, 46);
+
+    // A luma error between the windows, then window B over a capture clock step in mid-frame
+    rx.corrupt_luma_eav(46, 50, 0x02);
+    expect(Outcome::kAbort, 47, 11);
+    expect(Outcome::kFrame, 48);
+
+    // Steps in the vertical blanking, and over a frame start, which is then not taken
+    expect(Outcome::kFrame, 49);
+    expect(Outcome::kFrame, 51);
+    expect(Outcome::kFrame, 52);
     int planned_frames = 0, planned_aborts = 0;
     int planned_causes[16] = {};
     for (const Expect& e : checker.expected) {
@@ -360,6 +486,22 @@ int main(int argc, char** argv) {
         {"PLL lock dropped", kNever, kNever, kNever, kNever, false, 1 << 30, -1, 1483, 1487},
     };
     double fault_end_at[4] = {kNever, kNever, kNever, kNever};
+
+    // Counter windows and clock step notices, from line hooks
+    enum WindowAction { kNoAction, kOpenA, kCloseA, kOpenB, kCloseB };
+    int window_delay = -1;
+    WindowAction window_action = kNoAction;
+    double notice_on_ps = kNever, notice_off_ps = kNever;
+    auto window_at = [&](WindowAction action) {
+        window_delay = 150;
+        window_action = action;
+    };
+    auto notice_for = [&](double length_ps) {
+        if (mutate == "notice")
+            return;
+        notice_on_ps = now;
+        notice_off_ps = now + length_ps;
+    };
 
     rx.on_line([&](int frame, int line, int row) {
         if (line == 0)
@@ -409,6 +551,24 @@ int main(int argc, char** argv) {
             faults[3].start_ps = now;
             fault_end_at[3] = now + 30e6;
         }
+
+        // Windows open and close in the middle of an active line, far from any code
+        if (frame == 42 && line == 1)
+            window_at(kOpenA);
+        if (frame == 46 && line == 20)
+            window_at(kCloseA);
+        if (frame == 46 && line == 100)
+            window_at(kOpenB);
+        if (frame == 48 && line == 30)
+            window_at(kCloseB);
+
+        // One step of the stepper keeps the notice up for 2.88 us, a long move for longer
+        if (frame == 47 && row == 100)
+            notice_for(2.88e6);
+        if (frame == 49 && line == 2)
+            notice_for(2.88e6);
+        if (frame == 50 && line == 3)
+            notice_for(20e6);
     });
 
     // Inputs at time zero
@@ -428,6 +588,8 @@ int main(int argc, char** argv) {
     dut->video_rate = uint16_t(mutate == "rate" ? 1530 : kVideoRate);
     dut->wr_ready = 1;
     dut->wr_other_in_reset = 0;
+    dut->phase_step_notice = 0;
+    dut->count_window = 0;
     dut->eval();
 
     std::mt19937 random(1);
@@ -438,7 +600,28 @@ int main(int argc, char** argv) {
     bool ever_released = false;
     double video_rise = 0.0, video_fall = kNever, ref_rise = kRefPeriodPs / 2, ref_fall = kNever;
     int pulses_captured = 0, pulses_aborted = 0;
-    int pulses_error[8] = {};
+    int pulses_error[16] = {};
+    CodeReference reference;
+    CodeReference::Counts window_a;
+    int aborts_at_open = 0;
+    long compare_at = -1, cleared_at = -1;
+    WindowAction compare_window = kNoAction;
+    int counter_checks = 0;
+
+    // Compare the six counters with the reference
+    auto compare_counters = [&](const char* name, const CodeReference::Counts& want) {
+        struct Row { const char* field; uint32_t got, want; } rows[] = {
+            {"luma code errors", dut->luma_code_errors, want.luma_errors},
+            {"chroma code errors", dut->chroma_code_errors, want.chroma_errors},
+            {"luma codes", dut->luma_codes, want.luma_codes},
+            {"chroma codes", dut->chroma_codes, want.chroma_codes},
+            {"line length errors", dut->line_length_errors, want.line_length},
+            {"frames discarded", dut->frames_discarded, want.discarded},
+        };
+        for (const Row& r : rows)
+            result(r.got == r.want, "%s: %s %u, expected %u", name, r.field, r.got, r.want);
+        ++counter_checks;
+    };
     double unexpected_low_ps = kNever;
     bool healthy_before = false;
     long video_cycles = 0;
@@ -492,6 +675,7 @@ int main(int argc, char** argv) {
             hold = healthy ? std::min(hold + 1, kResetHoldRefCycles) : 0;
             bool request = hold < kResetHoldRefCycles || now < soft_reset_until_ps;
             if (request && !reset_request) {
+                reference.reset();
                 dut->rst_video = 1;
                 std::printf("video domain reset at %.1f us (source frame %d row %d)\n", now / 1e6,
                             rx.frame(), rx.row());
@@ -514,6 +698,13 @@ int main(int argc, char** argv) {
             }
             dut->pll_video_lock = pll_lock;
             dut->vid_lock = rx.lock();
+
+            // The stepper drives the notice from clk_ref
+            bool notice = now >= notice_on_ps && now < notice_off_ps;
+            if (notice != bool(dut->phase_step_notice))
+                std::printf("phase step notice %s at %.1f us (source frame %d line %d)\n",
+                            notice ? "raised" : "lowered", now / 1e6, rx.frame(), rx.line());
+            dut->phase_step_notice = notice;
             dut->eval();
             ref_rise = kNever;
             ref_fall = now + kRefPeriodPs / 2;
@@ -539,6 +730,40 @@ int main(int argc, char** argv) {
             pulses_error[3] += dut->err_sync;
             pulses_error[4] += dut->err_timeout;
             pulses_error[7] += dut->err_overflow;
+            pulses_error[11] += dut->err_phase_step;
+
+            // Counter windows
+            if (window_delay > 0 && --window_delay == 0) {
+                if (window_action == kOpenA || window_action == kOpenB) {
+                    if (window_action == kOpenB)
+                        compare_counters("window A held through a planted error", window_a);
+                    reference.open();
+                    aborts_at_open = checker.aborts;
+                    dut->count_window = 1;
+                    cleared_at = video_cycles + 40;
+                    std::printf("count window opened at %.1f us (source frame %d row %d)\n", now / 1e6, rx.frame(),
+                                rx.row());
+                } else {
+                    reference.window = false;
+                    reference.counts.discarded = uint32_t(checker.aborts - aborts_at_open);
+                    dut->count_window = 0;
+                    compare_at = video_cycles + 40;
+                    compare_window = window_action;
+                    std::printf("count window closed at %.1f us (source frame %d row %d)\n", now / 1e6, rx.frame(),
+                                rx.row());
+                }
+            }
+            if (video_cycles == cleared_at)
+                compare_counters("window opened", CodeReference::Counts());
+            if (video_cycles == compare_at) {
+                CodeReference::Counts want = reference.counts;
+                if (compare_window == kCloseA) {
+                    window_a = want;
+                    if (mutate == "counts")
+                        ++want.luma_errors;
+                }
+                compare_counters(compare_window == kCloseA ? "window A" : "window B", want);
+            }
 
             dut->clk_video = 1;
             dut->eval();
@@ -547,6 +772,7 @@ int main(int argc, char** argv) {
             rx.step();
             dut->vid_y = rx.y();
             dut->vid_c = rx.c();
+            reference.word(rx.y(), rx.c(), cfg.active_width, cfg.total_width);
             dut->capture_enable = capture_enable;
             if (!dut->in_frame) {
                 dut->width = uint16_t(cfg.active_width);
@@ -609,14 +835,17 @@ int main(int argc, char** argv) {
         result(!healthy_seen, "stopped clock with VIDEO_RATE 0 reads unhealthy");
     }
     checker.finish();
+    if (last_frame > 48)
+        result(counter_checks == 5, "%d of 5 counter checks made", counter_checks);
 
     // Status pulses
     result(pulses_captured == planned_frames, "frames captured pulses %d, expected %d", pulses_captured,
            planned_frames);
     result(pulses_aborted == planned_aborts, "frame aborted pulses %d, expected %d", pulses_aborted,
            planned_aborts);
-    const char* error_names[8] = {"", "line length", "line count", "sync", "sync timeout", "", "", "FIFO overflow"};
-    for (int cause : {1, 2, 3, 4, 7})
+    const char* error_names[16] = {"", "line length", "line count", "sync", "sync timeout", "", "", "FIFO overflow",
+                                   "", "", "", "clock step"};
+    for (int cause : {1, 2, 3, 4, 7, 11})
         result(pulses_error[cause] == planned_causes[cause], "%s status pulses %d, expected %d",
                error_names[cause], pulses_error[cause], planned_causes[cause]);
 

@@ -25,6 +25,9 @@ module tb_capture (
     output logic [35:0]      wr_data,
     input  wire logic        wr_other_in_reset,
 
+    input  wire logic        phase_step_notice,
+    input  wire logic        count_window,
+
     output logic             in_frame,
     output logic             frame_captured,
     output logic             frame_aborted,
@@ -33,6 +36,14 @@ module tb_capture (
     output logic             err_sync,
     output logic             err_timeout,
     output logic             err_overflow,
+    output logic             err_phase_step,
+
+    output logic [31:0]      luma_code_errors,
+    output logic [31:0]      chroma_code_errors,
+    output logic [31:0]      luma_codes,
+    output logic [31:0]      chroma_codes,
+    output logic [31:0]      line_length_errors,
+    output logic [31:0]      frames_discarded,
 
     output logic             video_healthy,
     output logic [15:0]      window_count
@@ -43,8 +54,10 @@ module tb_capture (
         .vid_y, .vid_c,
         .width, .height, .line_total, .cfg_valid, .capture_enable,
         .wr_valid, .wr_ready, .wr_data, .wr_other_in_reset,
+        .phase_step_notice, .count_window,
         .in_frame, .frame_captured, .frame_aborted,
-        .err_line_length, .err_line_count, .err_sync, .err_timeout, .err_overflow
+        .err_line_length, .err_line_count, .err_sync, .err_timeout, .err_overflow, .err_phase_step,
+        .luma_code_errors, .chroma_code_errors, .luma_codes, .chroma_codes, .line_length_errors, .frames_discarded
     );
 
     bvm_video_monitor u_monitor (

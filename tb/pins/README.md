@@ -15,7 +15,7 @@ You run it with
 
 ```
 make pin-smoke              # about 18 minutes, two runs
-make pin-smoke-selftest     # under a minute
+make pin-smoke-selftest     # about 20 minutes, four runs
 ```
 
 Outputs go to `$(BUILD)/pins`. The smoke run takes about 220 s, almost all of it
@@ -35,25 +35,35 @@ after the FT600 clock starts, because register reads sent earlier would time
 out in the host model and their late answers would be taken for the next read.
 The receiver sends 240 x 240 active samples in 276 x 252 clocks with embedded
 sync, a luma ramp that moves with the frame number, and starts in the middle of
-a frame so that the first whole frame begins shortly after the SDRAM is ready. The host polls
+a frame so that the first whole frame begins shortly after the SDRAM is ready. The host
+speaks version 2 of the host protocol (Host protocol), with a check word on every
+command and register response. It opens the link with a REG_READ_REPEAT of
+`PROTOCOL_VERSION` and a read of `FPGA_ID`, polls
 `DOMAIN_STATUS` over the FT600 pins until every domain runs and the SDRAM is
 initialized, reads `FPGA_ID` and `BLOCK_ID`, writes `VIDEO_FORMAT`,
 `VIDEO_TIMING`, the block's `FORMAT` and `COMMIT`, and sets `MODE` to continuous.
 The testbench then watches the block's pixel port (`dut.u_fpga.u_block`) for the
 first accepted start of frame and compares the first 8 rows with the source
-(`+rows=N` changes the count).
+(`+rows=N` changes the count). The smoke run then sets `MODE` to idle and steps
+both run-time clock phases through the PLL models, `PHASE_VIDEO` to 5 and
+`PHASE_SDRAM` to 45, then both back to 0, so that each move crosses the end of its
+range once.
 
 | Check | Passes when |
 |---|---|
 | PLL lock | each of the three PLLs locks within 200 us |
 | PLL outputs | `clk_ref`, `clk_core`, `clk_sdram`, `clk_sdram_pin`, `clk_video` and `clk_usb` are within 0.1% of their planned frequency, and each rising edge is within 5 ps of its planned lag behind its reference |
 | Domains | `DOMAIN_STATUS` reads 0x8 within 1.5 ms |
+| Link | `PROTOCOL_VERSION` reads 2, and every register response carries a good check word |
 | Registers | `FPGA_ID` and `BLOCK_ID` read their values, and every write returns status 0 |
 | Frame at the block | a pixel with start of frame is accepted, its code identifies a source frame, and the first rows match that frame pixel for pixel with end of line on the last column |
 | Capture | `VIDEO_STATUS` shows the video healthy and no sticky capture error |
 | PLL models | no CLKFB mismatch and no loss of lock after the first lock, except exactly one of the USB PLL in the link-loss run |
-| Link loss (`+usb_cut` only) | once the block has written three records, the FT600 clock stops on the edge that took the first record's last word, with TXE# low. After 50 us it restarts, and a RESULT_READ of at most 44 words returns the record with the next sequence number whole, followed by the end word |
-| SDRAM | the model saw BL=8 and CAS latency 3, no protocol or timing error, no unknown byte in a write burst, and no read of an unwritten word |
+| Clock phases (smoke run only) | after each move `PHASE_VIDEO` and `PHASE_SDRAM` read the target as target and applied with busy low, the PLL model's phase of CLKOS and CLKOS2 equals it, and the rising edges of `clk_video` and `clk_sdram_pin` lie within 5 ps of the build-time phase plus the applied offset, behind CLKOP of the video PLL and `clk_sdram` |
+| Dynamic phase ports | the PLL models saw no unknown level on PHASESEL, PHASEDIR, PHASESTEP or PHASELOADREG after configuration, no PHASESEL naming CLKOP, no step of the USB PLL and no breach of the assumed step timing |
+| Self-refresh (smoke run only) | the SDRAM model entered self-refresh at least once a move, and saw exactly the six steps of `clk_sdram_pin` as changes of its clock period, each while in self-refresh |
+| Link loss (`+usb_cut` only) | once the block has written three records, the FT600 clock stops on the edge that took the first record's last word, with TXE# low. After 50 us it restarts, the host probes with REG_READ_REPEAT of `FPGA_ID`, and a RESULT_READ of at most 46 words that acknowledges the first record returns the record with the next sequence number whole, followed by the end word |
+| SDRAM | the model saw BL=8 and CAS latency 3, no protocol or timing error (tXSR after self-refresh and a clock period off by more than 1% outside it included), no unknown byte in a write burst, and no read of an unwritten word |
 | DQ bus | the FPGA and the SDRAM never drive DQ at the same time at the balls |
 | FT600 | the model saw no protocol error and no unknown word written |
 | Control outputs | `vid_rst_n`, `sdr_clk`, `sdr_cke`, `sdr_cs_n`, `sdr_ras_n`, `sdr_cas_n`, `sdr_we_n`, `sdr_ba`, `sdr_a`, `sdr_dqm`, the DQ enables, `usb_wr_n`, `usb_rd_n`, `usb_oe_n`, `usb_reset_n`, the FT600 data and BE enables and `led` are neither X nor Z at any rising edge of the five internal clocks from 2 us after the system PLL locks |
@@ -61,13 +71,15 @@ first accepted start of frame and compares the first 8 rows with the source
 Data buses are checked where the far end takes a word, by the SDRAM and FT600
 models, because the FPGA may drive stale data while no write strobe is asserted.
 
-The selftest runs the same image twice with a planted fault and passes only if
+The selftest runs the same image four times, each with a planted fault, and passes only if
 each run fails on its own check:
 
 | Plant | Expected failure |
 |---|---|
 | `+pll_never_lock=pll_sys`, the system PLL never locks | `system PLL locked` |
 | `+plant=wr_n`, the D input of the `usb_wr_n` output flop is forced to X | `usb_wr_n` unknown at the pins |
+| `+plant=step_ack`, the request to the SDRAM controller is forced low and its acknowledge high, so the pin clock steps while the SDRAM runs | `SDRAM protocol`, because the SDRAM model sees the clock period change outside self-refresh |
+| `+pll_frozen_phase`, the PLL models count the steps without moving any edge | `PHASE_VIDEO`, because `clk_video` stays at its build-time phase |
 
 ## Board delays
 
@@ -97,9 +109,9 @@ removed.
 
 | Model | Leaves out |
 |---|---|
-| EHXPLLL (`ehxplll_model.sv`) | the device's lock time (10 us here, `+pll_lock_ps=N`) and the time to lose the lock (4 input periods here, `+pll_unlock_periods=N`), loop dynamics, jitter, the global clock insertion delay, outputs before lock (held low), the dynamic phase ports, the ENCLKOx enables, STDBY timing, duty cycles other than 50%, and the VCO and PFD range checks. CLKFB is only checked to follow the feedback output |
+| EHXPLLL (`ehxplll_model.sv`) | the device's lock time (10 us here, `+pll_lock_ps=N`) and the time to lose the lock (4 input periods here, `+pll_unlock_periods=N`), loop dynamics, jitter, the global clock insertion delay, outputs before lock (held low), PHASELOADREG, the ENCLKOx enables, STDBY timing, duty cycles other than 50%, and the VCO and PFD range checks. CLKFB is only checked to follow the feedback output. The timing of the dynamic phase ports is assumed, as the model says where it honours them |
 | ODDRX1F (`oddrx1f_model.sv`) | the cell delay (added by the board model) and GSR |
-| SDRAM (`sdram_model.sv`) | interleaved bursts, full-page bursts and burst terminate, auto precharge, DQM on reads, clock suspend and power-down, self refresh, the refresh interval and data loss, and input setup and hold checks. It stores at most 512 rows |
+| SDRAM (`sdram_model.sv`) | interleaved bursts, full-page bursts and burst terminate, auto precharge, DQM on reads, clock suspend and power-down, the refresh interval and data loss, and input setup and hold checks. Self-refresh is modelled for its entry, tXSR and the clock. It stores at most 512 rows |
 | FT600 (`ft600_model.sv`) | the USB side, BE other than 11, TXE# busy periods, and the wakeup and GPIO pins. Its clock can be stopped, and its outputs then keep their levels |
 | BT.1120 source (`bt1120_source.sv`) | chroma content, interlace, and clock drift or loss |
 
