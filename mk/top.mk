@@ -26,7 +26,8 @@ TOP_VERILATE = verilator --cc --exe --build -j $(TOP_BUILD_JOBS) -Wno-fatal --to
     tb/top/probe.vlt $(TOP_WAIVERS) rtl/fpga/bvm_fpga.sv $(abspath $(TOP_TB_SOURCES)) -o top_tb
 
 .PHONY: top-lint top-build top-test top-test-full top-test-long top-selftest top-coverage top-test-mutants \
-        top-test-signoff top-test-signoff-full top-test-session top-test-session-full
+        top-test-signoff top-test-signoff-full top-test-session top-test-session-full \
+        top-test-finding20-continuous top-test-finding20-replay top-test-soak top-test-soak-release
 
 top-lint:
 	@test -f rtl/fpga/bvm_fpga.sv || { echo "top-lint: rtl/fpga/bvm_fpga.sv missing"; exit 1; }
@@ -88,6 +89,24 @@ top-test-signoff: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
 top-test-session: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
 	$(TOP_SESSION)
 
+# The session under random link, domain and video faults for 60 scored frames in CI and 300 for the release, and
+# one of 120 frames with the acknowledgements stripped for 150 ms, so that the block drops records and the session
+# must fail. The frames take 1.4 ms each, and the FIFO fills in about 100 ms.
+TOP_SOAK_ARGS = --frames $(1) --hold-every 10 --wait 600 --timeout 1 --attempts 30 --read-words 4096
+TOP_SOAK = SESSION_TIMEOUT=$(3) SESSION_HOLDS=1 SESSION_FRAMES=$(1) SESSION_ARGS="$(call TOP_SOAK_ARGS,$(1))" \
+    sh tb/top/run_session.sh $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/$(2)
+
+top-test-soak: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
+	$(call TOP_SOAK,60,soak,1800) soak:session_soak:soak & soak=$$!; \
+	$(call TOP_SOAK,120,soak-drop,1800) drop:session_soak:drop; drop=$$?; \
+	wait $$soak; soak=$$?; \
+	[ $$soak = 0 ] && [ $$drop = 0 ]
+
+top-test-soak-release: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
+	{ $(call TOP_SOAK,300,soak-release,9000) soak:session_soak:soak; echo $$? > $(TOP_BUILD)/soak-release.rc; } \
+	    | tee $(TOP_BUILD)/soak-release.log; \
+	exit $$(cat $(TOP_BUILD)/soak-release.rc)
+
 top-test-signoff-full: $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model
 	{ SIGNOFF_TIMEOUT=30000 sh tb/top/run_signoff.sh $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model \
 	    $(TOP_BUILD)/signoff-full full:signoff_pipe_full:agree; echo $$? > $(TOP_BUILD)/signoff-full.rc; } \
@@ -101,6 +120,20 @@ top-test-session-full: $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model
 	    sh tb/top/run_session.sh $(TOP_BUILD)/full/top_tb $(BUILD)/model/bvm_model $(TOP_BUILD)/session-full \
 	    full:session_pipe_full:agree; echo $$? > $(TOP_BUILD)/session-full.rc; } | tee $(TOP_BUILD)/session-full.log; \
 	exit $$(cat $(TOP_BUILD)/session-full.rc)
+
+# Polls at the POLL interval of Host protocol, Acknowledgement delay, at 1920 x 1080 in continuous mode and in
+# clip replay, with read-backs of 65,536 words between them, outside CI
+TOP_POLL_US ?= 20000
+
+top-test-finding20-continuous: $(TOP_BUILD)/full/top_tb
+	{ $(TOP_BUILD)/full/top_tb finding20_continuous_full --poll-us $(TOP_POLL_US); \
+	    echo $$? > $(TOP_BUILD)/finding20-continuous.rc; } | tee $(TOP_BUILD)/finding20-continuous.log; \
+	exit $$(cat $(TOP_BUILD)/finding20-continuous.rc)
+
+top-test-finding20-replay: $(TOP_BUILD)/full/top_tb
+	{ $(TOP_BUILD)/full/top_tb finding20_replay_full --poll-us $(TOP_POLL_US); \
+	    echo $$? > $(TOP_BUILD)/finding20-replay.rc; } | tee $(TOP_BUILD)/finding20-replay.log; \
+	exit $$(cat $(TOP_BUILD)/finding20-replay.rc)
 
 top-coverage: $(TOP_BUILD)/coverage/top_tb
 	sh tb/top/run_top_test.sh $(TOP_BUILD)/coverage/top_tb $(TOP_BUILD)/coverage/logs $(TOP_JOBS) coverage; \
@@ -173,7 +206,8 @@ TOP_MUTANT_RUNS := ring-ignores-reader:cex_ring_writer_avoids_reader \
     attempt-cleared-by-sdram-reset:finding18_sdram_reset_mid_readback \
     ring-takes-out-slot:hold_three_in_a_row \
     ring-readback-after-clip:finding15_readback_modes \
-    monitor-scores-at-last-pixel:finding17_core_reset_in_barrier
+    monitor-scores-at-last-pixel:finding17_core_reset_in_barrier \
+    monitor-scores-at-last-pixel:hold_three_in_a_row
 
 $(TOP_BUILD)/mutants/%/top_tb: TOP_SEARCH = -y $(@D)/rtl
 $(TOP_BUILD)/mutants/%/top_tb: $(TOP_TB_DEPS)

@@ -38,9 +38,6 @@ constexpr uint64_t kWriteTakenCycles = 200;
 // A frame written whole is published within this many core cycles of its last line at the receiver
 constexpr uint64_t kPublishCycles = 1000;
 
-// Two beats of the FT600 clock, 8 cycles apart and up to 4 cycles late, confirm a word within 24 cycles
-constexpr uint64_t kConfirmCycles = 24;
-
 // The reader cannot have sent a frame's last word before the block has taken all but 4,096 of its pixels,
 // because the pixel FIFO holds 3,072 pixels and the unpacker a few words more
 constexpr uint64_t kReadLowPixels = 4096;
@@ -114,6 +111,11 @@ bool is_block_counter(uint16_t addr)
 }
 
 }  // namespace
+
+std::string hex_word(uint32_t value)
+{
+    return hex(value);
+}
 
 const char* verdict_name(Verdict verdict)
 {
@@ -229,8 +231,11 @@ void Bench::find_probe()
         probe_res_ready_ = bit("res_ready");
         probe_res_sor_ = bit("res_sor");
         probe_res_eor_ = bit("res_eor");
+        VerilatedVar* res_data = scope->varFind("res_data");
+        probe_res_data_ = res_data ? static_cast<const uint32_t*>(res_data->datap()) : nullptr;
+        probe_res_space_ = static_cast<const uint16_t*>(res_space->datap());
         if (probe_rst_ && probe_psel_ && probe_penable_ && probe_pready_ && probe_res_valid_ && probe_res_ready_ &&
-            probe_res_sor_ && probe_res_eor_)
+            probe_res_sor_ && probe_res_eor_ && probe_res_data_ && probe_res_space_)
             return;
     }
     probe_rst_ = nullptr;
@@ -269,7 +274,7 @@ void Bench::find_manager()
     }
 }
 
-// Find the USB bridge's confirmation of a record's first word and its link reset
+// Find the USB bridge's link reset
 void Bench::find_bridge()
 {
     const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
@@ -277,18 +282,16 @@ void Bench::find_bridge()
         return;
     for (const auto& entry : *scopes) {
         const VerilatedScope* scope = entry.second;
-        VerilatedVar* first_taken = scope->varFind("first_taken");
-        VerilatedVar* held_sent = scope->varFind("held_sent");
         VerilatedVar* rst = scope->varFind("rst_usb");
-        if (!first_taken || !held_sent || !rst)
+        if (!rst || !scope->varFind("rst_board") || !scope->varFind("reg_req"))
             continue;
-        bridge_first_taken_ = static_cast<const uint8_t*>(first_taken->datap());
         bridge_rst_ = static_cast<const uint8_t*>(rst->datap());
         return;
     }
 }
 
-// Find the SDRAM controller's command and transfer kind, which name the client of every READ
+// Find the SDRAM controller's command and transfer kind, which name the client of every READ, and the
+// SDRAM-domain reset
 void Bench::find_controller()
 {
     const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
@@ -296,13 +299,15 @@ void Bench::find_controller()
         return;
     for (const auto& entry : *scopes) {
         const VerilatedScope* scope = entry.second;
+        VerilatedVar* rst = scope->varFind("rst_sdram");
+        if (rst)
+            sdram_rst_ = static_cast<const uint8_t*>(rst->datap());
         VerilatedVar* cmd = scope->varFind("cmd");
         VerilatedVar* kind = scope->varFind("cur_kind");
-        if (!cmd || !kind)
-            continue;
-        ctrl_cmd_ = static_cast<const uint8_t*>(cmd->datap());
-        ctrl_kind_ = static_cast<const uint8_t*>(kind->datap());
-        return;
+        if (cmd && kind) {
+            ctrl_cmd_ = static_cast<const uint8_t*>(cmd->datap());
+            ctrl_kind_ = static_cast<const uint8_t*>(kind->datap());
+        }
     }
 }
 
@@ -435,12 +440,23 @@ void Bench::rise(int clock)
 
     case kSdram: {
         const bfm::SdramPins pins = bfm::sdram_pins(top_.get());
-        // A controller reset drops CKE, and the part must then be initialized again
-        if (cke_seen_ && !pins.cke) {
+
+        // Start the model's initialization check again at every SDRAM-domain reset. Without the probe, take a
+        // drop of CKE that does not enter self-refresh as the reset.
+        const bool reset = sdram_rst_ ? *sdram_rst_ && !sdram_rst_last_
+                                      : cke_seen_ && !pins.cke && !bfm::self_refresh_command(pins);
+        if (reset) {
             sdram_.controller_reset();
             ++sdram_restarts_;
         }
+        if (sdram_rst_)
+            sdram_rst_last_ = *sdram_rst_;
         cke_seen_ = pins.cke;
+
+        // Step the model's pin clock where the system PLL's PHASESTEP falls
+        if (sys_phase_step_ && !top_->pll_sys_phase_step)
+            sdram_.clock_step();
+        sys_phase_step_ = top_->pll_sys_phase_step;
         check_manager();
 
         // Tell the model which client each READ belongs to, so that a block-read fault hits the block reader only
@@ -473,10 +489,6 @@ void Bench::rise(int clock)
         break;
 
     case kUsb:
-        // Count confirmations, and settle a cut record's outcome at the first edge of the link reset
-        if (bridge_first_taken_ && *bridge_first_taken_)
-            ++first_taken_count_;
-
         // Count link resets, and mark the first edge of one that the host did not stop for
         if (bridge_rst_) {
             if (*bridge_rst_ && !bridge_rst_last_) {
@@ -486,8 +498,6 @@ void Bench::rise(int clock)
             }
             bridge_rst_last_ = *bridge_rst_;
         }
-        if (link_cut_open_ && link_cut_confirmed_ < 0 && bridge_rst_ && *bridge_rst_)
-            link_cut_confirmed_ = first_taken_count_ > link_cut_taken_before_;
 
         // A stopped FT600 clock freezes the chip's pins while clk_usb runs on from the PLL
         const bool ft600 = ft600_running_ && ft600_skip_ == 0;
@@ -633,8 +643,10 @@ void Bench::set_btn(bool pressed)
     btn_ = pressed;
     host_.set_device_reset(pressed);
 
-    // Count a board reset as an SDRAM-domain reset of the frame store, and clear the hold with it
+    // Count a board reset as an SDRAM-domain reset of the frame store, and clear the hold and the copy with it
     if (pressed && !was_pressed) {
+        copy_words_.clear();
+        lost_accesses_.clear();
         sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
         hold_board_reset();
     }
@@ -645,6 +657,7 @@ void Bench::set_btn(bool pressed)
 
     // The FT600 is not reset with the board, so it keeps the words of a cut command
     if (pressed) {
+        cut_relays("the board reset");
         host_.abandon();
         result_reads_.clear();
         host_waits_ = true;
@@ -656,9 +669,9 @@ void Bench::set_btn(bool pressed)
     // Start the record and register view afresh, because the board reset clears the result FIFO and the FPGA registers
     if (powered_) {
         expected_.clear();
+        port_ends_.clear();
         have_sequence_ = false;
         pending_cuts_ = 0;
-        pending_link_gaps_ = 0;
         link_cut_open_ = false;
         last_source_ = -1;
         reset_fpga_mirror();
@@ -676,7 +689,7 @@ void Bench::power_up()
     pll_video_lock_ = true;
     run_for(3 * kUs);
     set_btn(false);
-    resync("power-up");
+    open_link("power-up");
 }
 
 void Bench::create_model(uint8_t scales_built)
@@ -726,13 +739,12 @@ void Bench::bring_up(const Geometry& geometry)
     if (!manager_found_)
         std::printf("    left out: slot manager checks (slot held by the writer and the reader at once, "
                     "ring slot given to the writer under read), no slot manager scope in the netlist\n");
-    if (!bridge_first_taken_)
-        std::printf("    left out: outcome of a record cut by a link loss against the bridge's confirmation, "
-                    "no bridge scope in the netlist\n");
+    if (!bridge_rst_)
+        std::printf("    left out: link reset count, no bridge scope in the netlist\n");
 #else
     if (!manager_found_)
         error("slot manager probe not found: build with tb/top/probe.vlt");
-    if (!bridge_first_taken_)
+    if (!bridge_rst_)
         error("USB bridge probe not found: build with tb/top/probe.vlt");
 #endif
 
@@ -806,8 +818,18 @@ RegResult Bench::complete(int id)
 {
     const bvm_tb::Response& response = host_.response(id);
     RegResult got{response.status, response.data.empty() ? 0u : response.data[0]};
+
+    // A response that fails its check word, or status 10, is lost. Its access is kept for a resend.
+    if (!response.whole()) {
+        note("response to " + hex(response.header, 4) + " lost (status " + std::to_string(response.status) +
+             (response.check_ok ? "" : ", check word failed") + ")");
+        if (accesses_.count(id))
+            lost_accesses_[response.command] = accesses_[id];
+        return {kStatusLost, 0};
+    }
     const Access access = accesses_[id];
     accesses_.erase(id);
+    copy_words_ = response.command;
 
     if (got.status > kStatusInReset)
         error("register access to " + hex(access.addr, 4) + " answered with status " + std::to_string(got.status));
@@ -841,6 +863,9 @@ RegResult Bench::complete(int id)
                 if (accepted != (got.status == kStatusOk))
                     error("write of " + hex(access.data) + " to block register " + hex(access.addr, 4) +
                           ": status " + std::to_string(got.status) + ", model " + (accepted ? "accepts" : "refuses"));
+            } else if (drops_allowed_ && access.addr == reg::kDroppedRecords) {
+                note("block register " + hex(access.addr, 4) + " reads " + hex(got.data) +
+                     ", not compared while the block may drop records");
             } else if (is_block_counter(access.addr)) {
                 const uint32_t high = model_counter(access.addr);
                 const uint32_t value = access.addr == reg::kStatus ? got.data & 0xFF : got.data;
@@ -1061,7 +1086,7 @@ namespace {
 
 bool timed_write(const std::vector<uint16_t>& words)
 {
-    return (words[0] >> 12) == 2 && words.size() == 4 &&
+    return (words[0] >> 12) == 2 && words.size() == 5 &&
            (words[1] == reg::kCommit || words[1] == reg::kControl || words[1] == kHoldRequest);
 }
 
@@ -1079,23 +1104,137 @@ int Bench::relay(const std::vector<uint16_t>& words)
     return send_relay(words);
 }
 
-int Bench::send_relay(const std::vector<uint16_t>& words)
+int Bench::send_relay(const std::vector<uint16_t>& given)
 {
+    std::vector<uint16_t> words = given;
     const unsigned op = words[0] >> 12;
+
+    // A probe comes only after the host has waited out its time-out, so every command before it has ended or is cut
+    const bool probe =
+        op == 4 && words.size() == 4 && words[2] == 1 && (words[1] == kFpgaId || words[1] == kProtocolVersion);
+    bool resend = false;
+    for (const auto& [id, relayed] : issued_order_)
+        resend = resend || (relayed && host_.response(id).command == words && !host_.done(id));
+    if (probe || resend) {
+        cut_relays(probe ? "the host's resync probe" : "the host's resend of a lost command");
+        words_at_link_reset_ = -1;
+    }
+
+    // Plant an acknowledgement that frees nothing, so that the result FIFO fills
+    if (strip_acks_ && op == 3 && words.size() == 5) {
+        words.pop_back();
+        words[3] = uint16_t(words[3] & ~1u);
+        words = bvm_tb::Ft600Host::with_check(words);
+    }
     const int id = host_.relay(words);
-    if ((op == 1 && words.size() == 2) || (op == 2 && words.size() == 4)) {
+    issued_order_.push_back({id, true});
+
+    // A command equal to the bridge's copy is answered from it, so it is not made again
+    const bool register_command = (op == 1 && words.size() == 3) || (op == 2 && words.size() == 5);
+    if (register_command && words == copy_words_) {
+        ++copy_answers_;
+        note("relayed " + hex(words[0], 4) + " equals the last register command made, answered from the copy");
+    } else if (register_command) {
         const bool write = op == 2;
         const uint16_t addr = words[1];
         const uint32_t data = write ? uint32_t(words[2]) | uint32_t(words[3]) << 16 : 0;
         accesses_[id] = {write, addr, data, epoch_, model_counter(addr), cycles_[kCore], pixels_, frame_starts_};
+
+        // The resend of a lost command may be answered from the copy, made when the first send was
+        const auto lost = lost_accesses_.find(words);
+        if (lost != lost_accesses_.end()) {
+            accesses_[id] = lost->second;
+            lost_accesses_.erase(lost);
+        }
         if (write && addr == kSoftReset && (data & kResetSdram))
             sdram_resets_.push_back({cycles_[kCore], UINT64_MAX});
     }
-    if (op == 5 && words.size() == 6)
+    if (op == 4 && words.size() == 4 && words[1] < 0x1000)
+        repeats_[id] = {words[1], words[2], epoch_};
+    if (op == 5 && words.size() == 7)
         hold_read_begin(id, words[1], uint32_t(words[2]) | uint32_t(words[3]) << 16,
                         uint32_t(words[4]) | uint32_t(words[5]) << 16);
     relayed_.push_back(id);
     return id;
+}
+
+// A REG_READ_REPEAT of a block register reads it n times, which steps a data port such as CONTRAST_DATA, so
+// the model reads it as often and every pair is compared
+void Bench::complete_repeat(int id)
+{
+    const Repeat repeat = repeats_[id];
+    repeats_.erase(id);
+    const bvm_tb::Response& response = host_.response(id);
+    if (!response.whole() || response.status != kStatusOk || !model_ || repeat.epoch != epoch_)
+        return;
+    for (size_t i = 0; i < repeat.count && i < response.data.size(); ++i) {
+        const RegRead want = model_->reg_read(repeat.addr);
+        if (!want.error && response.data[i] != want.data && repeat_reports_++ < 5)
+            error("REG_READ_REPEAT of block register " + hex(repeat.addr, 4) + ": read " + std::to_string(i) +
+                  " gives " + hex(response.data[i]) + ", model " + hex(want.data));
+    }
+}
+
+int Bench::hidden_write(uint16_t addr, uint32_t data)
+{
+    const int id = issue_write(addr, data);
+    hidden_.push_back(id);
+    issued_order_.push_back({id, false});
+    return id;
+}
+
+bool Bench::relay_word()
+{
+    while (!issued_order_.empty() && host_.done(issued_order_.front().first))
+        issued_order_.pop_front();
+    return issued_order_.empty() || issued_order_.front().second;
+}
+
+// Give up every command still open, as the host does at its resync. Whole records of a cut RESULT_READ are
+// checked, and the record that it had only in part must come again.
+void Bench::cut_relays(const std::string& why)
+{
+    bool cut = false;
+    for (const auto& [id, relayed] : issued_order_) {
+        if (host_.done(id))
+            continue;
+        const bvm_tb::Response& r = host_.response(id);
+        if (r.op == 3)
+            cut_result_read(r, !btn_);
+        if (accesses_.count(id))
+            lost_accesses_[r.command] = accesses_[id];
+        accesses_.erase(id);
+        ++relays_cut_;
+        cut = true;
+    }
+    if (!cut)
+        return;
+    note(std::to_string(issued_order_.size()) + " command(s) in flight given up at " + why);
+    for (const auto& [id, read] : hold_reads_)
+        if (read.status == kReadGranted && !host_.done(id))
+            hold_readback_end(read.issued, cycles_[kCore], why);
+    issued_order_.clear();
+    std::deque<int> kept;
+    for (int id : relayed_)
+        if (host_.done(id))
+            kept.push_back(id);
+    relayed_ = kept;
+    hidden_.clear();
+    host_.abandon();
+}
+
+// Take a failed check word, lost framing or a cut record's words as the outcome of a fault, because the faults of a
+// soak come at random and the host is not told of them
+void Bench::tolerate_link_faults(bool on)
+{
+    link_faults_ = on;
+    host_.allow_check_failures(on);
+}
+
+void Bench::glitch_ft600_clock(unsigned cycles)
+{
+    note("FT600 clock stops for " + std::to_string(cycles) + " cycles, unknown to the host");
+    ft600_skip_ = cycles;
 }
 
 void Bench::release_relays()
@@ -1116,14 +1255,22 @@ void Bench::settle_relays()
 {
     if (!held_relays_.empty())
         release_relays();
+    while (!hidden_.empty() && host_.done(hidden_.front())) {
+        complete(hidden_.front());
+        hidden_.pop_front();
+    }
     while (!relayed_.empty() && host_.done(relayed_.front())) {
         const int id = relayed_.front();
         relayed_.pop_front();
         const bvm_tb::Response& response = host_.response(id);
         if (accesses_.count(id))
             complete(id);
-        else if (response.op == 3)
+        else if (repeats_.count(id))
+            complete_repeat(id);
+        else if (response.op == 3) {
+            ++relayed_result_reads_;
             process_result(response);
+        }
         else if (response.op == 5) {
             clip_read_done(id);
             clip_answers_.push_back(id);
@@ -1144,10 +1291,8 @@ void Bench::usb_after_edge()
     // Note the FT600 cycle of each record's first word, for the link-loss check
     if (host_.words_to_host() != words_seen_) {
         words_seen_ = host_.words_to_host();
-        if (partly_received_words() == 1) {
+        if (partly_received_words() == 1)
             first_word_cycle_ = host_.cycle();
-            first_word_taken_before_ = first_taken_count_;
-        }
     }
 
     // Give up the open response after the FT600 has taken the word that the bridge drove into the reset edge
@@ -1156,21 +1301,41 @@ void Bench::usb_after_edge()
         cut_result_reads();
         result_reads_.clear();
         words_at_link_reset_ = int64_t(host_.words_to_host());
-        if (link_cut_open_ && link_cut_confirmed_ < 0)
-            link_cut_confirmed_ = first_taken_count_ > link_cut_taken_before_;
     }
 
     while (!result_reads_.empty() && host_.done(result_reads_.front())) {
         process_result(host_.response(result_reads_.front()));
         result_reads_.pop_front();
     }
-    if (!relayed_.empty() || !held_relays_.empty())
+    if (!relayed_.empty() || !held_relays_.empty() || !hidden_.empty())
         settle_relays();
-    if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_ && !host_waits_) {
+    if (poll_interval_ps_ > 0) {
+        if (polling_ && now_ >= next_poll_ps_ && !btn_ && !link_down_ && !host_waits_) {
+            result_reads_.push_back(host_.result_read(poll_words_));
+            if (last_poll_ps_ >= 0)
+                largest_poll_gap_ps_ = std::max(largest_poll_gap_ps_, now_ - last_poll_ps_);
+            last_poll_ps_ = now_;
+            next_poll_ps_ = now_ + poll_interval_ps_;
+            ++polls_;
+        }
+    } else if (polling_ && result_reads_.empty() && host_.queued_words() == 0 && !btn_ && !link_down_ &&
+               !host_waits_) {
         const unsigned span = result_high_ - result_low_ + 1;
         const unsigned words = result_low_ + unsigned(cycles_[kUsb] * 2654435761u % span);
         result_reads_.push_back(host_.result_read(uint16_t(words)));
     }
+}
+
+void Bench::set_poll_interval(double ps, uint16_t words, bool after_bursts)
+{
+    poll_interval_ps_ = ps;
+    poll_words_ = words;
+    poll_after_bursts_ = after_bursts;
+    least_result_space_ = 0x1FFF;
+    next_poll_ps_ = now_;
+    last_poll_ps_ = -1;
+    largest_poll_gap_ps_ = 0;
+    polls_ = 0;
 }
 
 // USB link loss
@@ -1254,9 +1419,11 @@ void Bench::start_usb_link()
     });
 }
 
-// Follow the host procedure of a link loss: flush the host side only, so that the FT600 keeps
-// whatever it holds, then read FPGA_ID, again after every time-out, until it is answered
-unsigned Bench::resync(const std::string& after)
+// Follow the host procedure of a link loss: flush the host side only, so that the FT600 keeps whatever it holds,
+// then probe, again after every time-out, until a whole response with a good check word arrives. The probe is
+// the resend of a REG_READ or REG_WRITE whose response was lost, or otherwise a REG_READ_REPEAT of FPGA_ID, which
+// the bridge never answers from its copy.
+unsigned Bench::resync(const std::string& after, int lost, uint16_t probe_address)
 {
     constexpr double kAttemptPs = 20 * kUs;
     constexpr unsigned kAttempts = 40;
@@ -1265,7 +1432,8 @@ unsigned Bench::resync(const std::string& after)
         cut_result_reads();
         result_reads_.clear();
     }
-    if (words_at_link_reset_ >= 0 && host_.words_to_host() != uint64_t(words_at_link_reset_))
+    // Another host served through the pipes goes on after a reset as it sees fit
+    if (words_at_link_reset_ >= 0 && host_.words_to_host() != uint64_t(words_at_link_reset_) && !link_faults_)
         error(std::to_string(host_.words_to_host() - uint64_t(words_at_link_reset_)) +
               " word(s) reached the host after the reset cut its open commands, before " + after);
     words_at_link_reset_ = -1;
@@ -1278,36 +1446,66 @@ unsigned Bench::resync(const std::string& after)
             hold_readback_end(read.issued, cycles_[kCore], "the link reset before " + after);
     hold_reads_.clear();
 
-    // Send FPGA_ID reads until one is answered
+    const bool resend = lost >= 0 && (host_.response(lost).op == 1 || host_.response(lost).op == 2);
     unsigned missed = 0;
+    int id = -1;
     for (;;) {
         // Time out only an attempt of which no word has come back, and let a slow answer finish
-        const int id = host_.reg_read(kFpgaId);
+        if (resend) {
+            id = host_.resend(lost);
+            if (accesses_.count(lost))
+                accesses_[id] = accesses_[lost];
+        } else {
+            id = host_.reg_read_repeat(probe_address, 1);
+        }
         const double deadline = now_ + kAttemptPs;
         while (!host_.done(id) && (now_ < deadline || (host_.response(id).words != 0 && now_ < deadline + kAttemptPs)))
             step();
-        if (host_.done(id)) {
-            const bvm_tb::Response& response = host_.response(id);
-            if (response.status == kStatusOk && (response.data.empty() || response.data[0] != kFpgaIdValue))
-                error("FPGA_ID reads " + hex(response.data.empty() ? 0 : response.data[0]) + " in the resync after " +
-                      after);
-            else if (response.status != kStatusOk && response.status != kStatusInReset)
-                error("FPGA_ID answered with status " + std::to_string(response.status) + " in the resync after " +
-                      after);
+        // The bridge takes the core as in reset until its synchronizer has seen the real level
+        const bool in_reset = host_.response(id).status == kStatusInReset && probe_address == kProtocolVersion;
+        if (host_.response(id).whole() && !in_reset)
             break;
-        }
+        accesses_.erase(id);
+        if (in_reset)
+            run_for(5 * kUs);
         if (++missed == kAttempts) {
-            error("no answer to FPGA_ID in " + std::to_string(kAttempts) + " attempts after " + after);
+            error("no whole answer to the resync probe in " + std::to_string(kAttempts) + " attempts after " + after);
             throw CaseStop("host never back in step after " + after);
         }
         host_.abandon();
     }
     host_waits_ = false;
     paused_cut_ = false;
-    host_.allow_check_failures(false);
+    host_.allow_check_failures(link_faults_);
     host_.configure(host_config_);
-    note("host back in step after " + after + ", " + std::to_string(missed) + " FPGA_ID read(s) unanswered");
+
+    // The answer to a resend is the answer of the lost command, made exactly once
+    const bvm_tb::Response& response = host_.response(id);
+    if (resend) {
+        accesses_.erase(lost);
+        if (accesses_.count(id))
+            complete(id);
+    } else {
+        const std::string name = probe_address == kProtocolVersion ? "PROTOCOL_VERSION" : "FPGA_ID";
+        const uint32_t want = probe_address == kProtocolVersion ? kProtocolVersionValue : kFpgaIdValue;
+        const uint32_t got = response.data.empty() ? 0 : response.data[0];
+        if (response.status == kStatusOk && got != want)
+            error(name + " reads " + hex(got) + " in the resync after " + after + ", expected " + hex(want));
+        else if (response.status != kStatusOk && response.status != kStatusInReset)
+            error(name + " answered with status " + std::to_string(response.status) + " in the resync after " + after);
+        if (probe_address == kProtocolVersion && got != want)
+            throw CaseStop("a device of another protocol version");
+    }
+    note("host back in step after " + after + ", " + std::to_string(missed) + " probe(s) unanswered" +
+         (resend ? ", the lost command sent again" : ""));
     return missed;
+}
+
+// Open the link as a new host process does, with PROTOCOL_VERSION as the probe and then FPGA_ID
+void Bench::open_link(const std::string& after)
+{
+    resync(after, -1, kProtocolVersion);
+    read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after " + after);
 }
 
 void Bench::configure_host(const bvm_tb::Ft600Config& config)
@@ -1337,23 +1535,35 @@ unsigned Bench::partly_received_words() const
     const bvm_tb::Response& r = host_.response(result_reads_.front());
     if (r.done || r.words == 0)
         return 0;
-    unsigned consumed = 1;
+    unsigned consumed = 2;
     for (const bvm_tb::ResultRecord& record : r.records) {
         if (!record.complete || !record.check_ok)
-            return r.words - consumed;
+            break;
         consumed += 3 + 2 * (record.words[0] & 0xFFF);
     }
-    return r.words - consumed;
+    return r.words > consumed ? r.words - consumed : 0;
 }
 
 // Check the whole records of a RESULT_READ cut by the link loss. The record that the host had
 // only partly received must be the model's next record, and it is either lost or sent again.
 void Bench::cut_result_reads()
 {
-    if (result_reads_.empty())
-        return;
-    const bvm_tb::Response& r = host_.response(result_reads_.front());
-    const unsigned partial = partly_received_words();
+    if (!result_reads_.empty())
+        cut_result_read(host_.response(result_reads_.front()));
+}
+
+void Bench::cut_result_read(const bvm_tb::Response& r, bool resent)
+{
+    unsigned partial = 0;
+    if (!r.done && r.words != 0) {
+        unsigned consumed = 2;
+        for (const bvm_tb::ResultRecord& record : r.records) {
+            if (!record.complete || !record.check_ok)
+                break;
+            consumed += 3 + 2 * (record.words[0] & 0xFFF);
+        }
+        partial = r.words > consumed ? r.words - consumed : 0;
+    }
 
     // A hole left by a short clock stop can follow a whole record without a frame mark, so count the records
     // that passed their check word rather than assume that the last one is the cut one
@@ -1362,26 +1572,30 @@ void Bench::cut_result_reads()
         ++whole;
     for (size_t i = 0; i < whole; ++i)
         check_record(r.records[i]);
-    if (partial != 0) {
+
+    // A board reset loses the record for good, under the old epoch
+    if (partial != 0 && !resent) {
+        note("the board reset cut a record that the host had in part");
+    } else if (partial != 0) {
+        // Copies of records that the host already has leave no trace in the response but its word count, so a
+        // part of a record with nothing new to come from the model is taken as a copy
         if (expected_.empty()) {
-            error("the host had part of a record when the link dropped, but the model sent none");
+            note("the host had part of a record when the link dropped, a copy, because the model has sent no other");
         } else {
             const Record& want = expected_.front().record;
             if (whole < r.records.size()) {
                 // A short clock stop leaves a hole in the words, so compare only those that came before it
                 const std::vector<uint32_t>& got = r.records[whole].words;
                 for (size_t i = 0; i + 1 < got.size() && i < want.words.size(); ++i)
-                    if (got[i] != want.words[i] && (!paused_cut_ || 4 + 2 * i <= partial_at_pause_))
+                    if (got[i] != want.words[i] && !link_faults_ && (!paused_cut_ || 4 + 2 * i <= partial_at_pause_))
                         error("word " + std::to_string(i) + " of the record cut by the link loss is " + hex(got[i]) +
                               ", the model's next record has " + hex(want.words[i]));
             }
             link_cut_open_ = true;
-            const bool sequence_known =
-                whole < r.records.size() && partial >= 2 && (!paused_cut_ || partial_at_pause_ >= 2);
+            const bool sequence_known = whole < r.records.size() && partial >= 2 && !link_faults_ &&
+                                        (!paused_cut_ || partial_at_pause_ >= 2);
             link_cut_sequence_ = sequence_known ? r.records[whole].sequence : next_sequence_;
             link_cut_after_ = host_.cycle() - first_word_cycle_;
-            link_cut_taken_before_ = first_word_taken_before_;
-            link_cut_confirmed_ = -1;
             note("link dropped after " + std::to_string(partial) + " words of " + describe(want) + " (sequence " +
                  std::to_string(link_cut_sequence_) + "), " + std::to_string(link_cut_after_) +
                  " FT600 cycles after its first word, which the host gives up");
@@ -1394,7 +1608,9 @@ void Bench::cut_result_reads()
 
 void Bench::process_result(const bvm_tb::Response& response)
 {
-    if (response.status != kStatusOk)
+    if (response.status == kStatusAckRefused)
+        ++refused_acks_;
+    else if (response.status != kStatusOk)
         error("RESULT_READ answered with status " + std::to_string(response.status));
     for (const bvm_tb::ResultRecord& record : response.records)
         check_record(record);
@@ -1411,29 +1627,17 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
     }
     const Record got{record.words};
 
-    // After a link loss in a record, that record comes again whole or is lost with a gap of one
+    // After a link loss in a record, the next RESULT_READ sends that record again, and the host keeps it once
     if (link_cut_open_) {
         link_cut_open_ = false;
-        const bool again = record.sequence == link_cut_sequence_;
-        const bool lost = record.sequence == uint16_t(link_cut_sequence_ + 1);
         const std::string cut = "record " + std::to_string(link_cut_sequence_) + " cut by the link loss " +
                                 std::to_string(link_cut_after_) + " FT600 cycles after its first word";
-        if (!again && !lost)
-            error("sequence gap " + std::to_string(link_cut_sequence_) + " to " + std::to_string(record.sequence) +
-                  " after the " + cut + ", expected that record again or the one after it");
-        else if (link_cut_confirmed_ >= 0 && lost != (link_cut_confirmed_ != 0))
-            error("sequence gap " + std::to_string(link_cut_sequence_) + " to " + std::to_string(record.sequence) +
-                  " after the " + cut + ", but the bridge " + (lost ? "never confirmed" : "had confirmed") +
-                  " its first word");
-        else if (lost && link_cut_after_ == 0)
-            error(cut + " was lost, although the FT600 clock stopped at its first word");
-        else if (again && link_cut_after_ >= kConfirmCycles)
-            error(cut + " was sent again, although the FT600 clock ran long enough to confirm its first word");
-        if (lost && !expected_.empty()) {
-            expected_.pop_front();
-            ++pending_link_gaps_;
-            ++link_records_lost_;
-        } else if (again) {
+        if (record.sequence != link_cut_sequence_) {
+            error("sequence " + std::to_string(record.sequence) + " after the " + cut +
+                  ", expected that record again");
+            if (uint16_t(record.sequence - link_cut_sequence_) < 32768)
+                ++link_records_lost_;
+        } else {
             ++link_resends_;
             note(cut + " comes again whole");
         }
@@ -1445,11 +1649,7 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
             error("first record after power-up has sequence " + std::to_string(record.sequence) + ", expected 0");
     } else if (record.sequence != next_sequence_) {
         const unsigned gap = uint16_t(record.sequence - next_sequence_);
-        if (gap <= pending_link_gaps_) {
-            pending_link_gaps_ -= gap;
-            note("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
-                 ", where the link loss cut a record");
-        } else if (gap <= pending_cuts_) {
+        if (gap <= pending_cuts_) {
             pending_cuts_ -= gap;
             cuts_seen_ += gap;
             note("sequence gap " + std::to_string(next_sequence_) + " to " + std::to_string(record.sequence) +
@@ -1468,10 +1668,27 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
               "), which the model never sent");
         return;
     }
+    if (drops_allowed_)
+        skip_dropped(got);
+    if (expected_.empty()) {
+        error("host received " + describe(got) + " (sequence " + std::to_string(record.sequence) +
+              "), which the model never sent or the block dropped");
+        return;
+    }
     Expected want = expected_.front();
     expected_.pop_front();
     if (options_.plant == "record" && want.record.header().type == kTypeFrame)
         want.record.words.back() ^= 1;
+
+    // A frame record flags the map records of its frame that the block dropped
+    if (drops_allowed_ && want.record.header().type == kTypeFrame) {
+        const auto dropped = dropped_maps_.find(want.record.words[1]);
+        if (dropped != dropped_maps_.end()) {
+            want.record.words[2] |= dropped->second;
+            ++flagged_frames_;
+            dropped_maps_.erase(dropped);
+        }
+    }
 
     if (want.record.header().type == kTypeFrame)
         ++frame_records_;
@@ -1496,6 +1713,7 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
     matched_headers_.push_back(got.header());
     matched_records_.push_back(got);
     matched_starts_.push_back(want.start);
+    matched_sequences_.push_back(record.sequence);
     hold_record(got, want);
     check_restart(got, want);
     check_persistence(got, want);
@@ -1507,6 +1725,29 @@ void Bench::check_record(const bvm_tb::ResultRecord& record)
              std::to_string(h.generation) + ", slot " + std::to_string(h.slot) + ", score " +
              std::to_string(got.words[kFrameScoreWord]) + ", second score " +
              std::to_string(got.words[kFrameScore2Word]) + ", restart " + std::to_string(h.restarted()) + ")");
+    }
+}
+
+// Take the model's records that come before the one received, of its own frame or of an earlier one, as dropped
+void Bench::skip_dropped(const Record& got)
+{
+    if (got.words.size() < kHeaderWords)
+        return;
+    const RecordHeader h = got.header();
+    while (!expected_.empty()) {
+        const Expected& front = expected_.front();
+        const RecordHeader w = front.record.header();
+        if (w.type == h.type && w.scale == h.scale && w.frame_number == h.frame_number)
+            return;
+        if (front.epoch != epoch_ || w.frame_number > h.frame_number)
+            return;
+        if (w.type == kTypeMap && w.scale < unsigned(kScales))
+            dropped_maps_[w.frame_number] |= uint8_t(1u << w.scale);
+        else
+            dropped_maps_.erase(w.frame_number);
+        ++drops_seen_;
+        note("the block dropped " + describe(front.record) + ", as the host sees it");
+        expected_.pop_front();
     }
 }
 
@@ -1676,11 +1917,29 @@ void Bench::core_sample()
             record_open_cycle_ = cycles_[kCore];
             last_sor_cycle_ = cycles_[kCore];
         }
+
+        // Name each record by its header and frame number, so that a frame record's end is the design's own
+        if (*probe_res_sor_)
+            port_word_ = 0;
+        if (port_word_ == 0)
+            port_type_ = *probe_res_data_ >> 16 & 0xF;
+        else if (port_word_ == 1)
+            port_frame_ = *probe_res_data_;
+        ++port_word_;
         if (*probe_res_eor_) {
             record_open_ = false;
             ++records_done_;
+            if (port_type_ == kTypeFrame && port_word_ > 2)
+                hold_port_end(port_frame_, cycles_[kCore]);
+
+            // Poll just after the first record of a burst, so that the rest of the burst waits a whole interval
+            if (poll_after_bursts_ && cycles_[kCore] - last_port_eor_cycle_ > 50000)
+                next_poll_ps_ = std::min(next_poll_ps_, now_ + 1 * kUs);
+            last_port_eor_cycle_ = cycles_[kCore];
         }
     }
+    if (!probe_rst)
+        least_result_space_ = std::min(least_result_space_, unsigned(*probe_res_space_ & 0x1FFF));
 }
 
 void Bench::on_block_reset()
@@ -2002,6 +2261,8 @@ void Bench::feed_model(const Transfer& t)
         const uint8_t threshold = params == generations_.end() ? 0 : params->second.persist_threshold;
         expected_.push_back({std::move(record), epoch_, epoch_emitted_++, cycles_[kCore], frame, last_taken_, threshold});
     }
+    if (!records.empty() && !port_ends_.empty())
+        resolve_port_ends();
 }
 
 void Bench::assemble(const Transfer& t)
@@ -2269,12 +2530,14 @@ void Bench::check_registers()
     // Unmapped and read-only addresses
     read(0x0A4);
     write(reg::kBlockId, 0);
-    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x803C), uint16_t(0x8200)}) {
+    for (uint16_t addr : {uint16_t(0x1000), uint16_t(0x80EC), uint16_t(0x8270), uint16_t(0x8300)}) {
         const RegResult got = read(addr);
         if (got.status != kStatusSlaveError)
             error("read of unmapped address " + hex(addr, 4) + " answered with status " + std::to_string(got.status));
     }
-    for (uint16_t addr : {kFpgaId, kHoldStatus, kHoldCrc, kHoldInfo}) {
+    read_expect(kProtocolVersion, kProtocolVersionValue, "PROTOCOL_VERSION");
+    read(kResetCounts);
+    for (uint16_t addr : {kFpgaId, kHoldStatus, kHoldCrc, kHoldInfo, kProtocolVersion, kResetCounts}) {
         const RegResult ro = write(addr, 0);
         if (ro.status != kStatusSlaveError)
             error("write to read-only " + hex(addr, 4) + " answered with status " + std::to_string(ro.status));
@@ -2283,12 +2546,19 @@ void Bench::check_registers()
     read(kHoldInfo);
     read(kHoldCrc);
 
-    // An unknown op is answered with status 3, and the next command is served as usual
+    // An unknown op is answered with status 3, after which the bridge drops words until it has seen RXF# high. The
+    // host therefore sends it alone, and the next command once RXF# has been high.
+    const bool polling = polling_;
+    polling_ = false;
+    run_until([&] { return host_.idle() && result_reads_.empty(); }, kRegisterTimeout, "the host idle");
     const int unknown = host_.unknown_op(7);
     run_until([&] { return host_.done(unknown); }, kRegisterTimeout, "the answer to an unknown op");
-    if (host_.response(unknown).status != 3)
-        error("unknown op 7 answered with status " + std::to_string(host_.response(unknown).status));
+    if (host_.response(unknown).status != 3 || !host_.response(unknown).check_ok)
+        error("unknown op 7 answered with status " + std::to_string(host_.response(unknown).status) +
+              (host_.response(unknown).check_ok ? "" : " and a failed check word"));
+    run_for(1 * kUs);
     read_expect(kFpgaId, kFpgaIdValue, "FPGA_ID after an unknown op");
+    polling_ = polling;
 }
 
 void Bench::check_end()
@@ -2297,8 +2567,6 @@ void Bench::check_end()
     run_for(100 * kUs);
     if (pending_cuts_ != 0)
         error(std::to_string(pending_cuts_) + " record(s) cut by a core reset but no sequence gap seen");
-    if (pending_link_gaps_ != 0)
-        error(std::to_string(pending_link_gaps_) + " record(s) cut by the link loss but no sequence gap seen");
     if (link_cut_open_)
         error("no record reached the host after the link loss that cut record " + std::to_string(link_cut_sequence_));
     if (sdram_.violations() != 0) {
@@ -2313,7 +2581,8 @@ void Bench::check_end()
     std::fflush(stdout);
     note("SDRAM: " + std::to_string(sdram_.refreshes()) + " refreshes, " + std::to_string(refreshes_in_frames_) +
          " of them while a frame was read, " + std::to_string(sdram_.violations()) + " violations; host: " +
-         std::to_string(records_received_) + " records, " + std::to_string(host_.words_to_host()) + " words");
+         std::to_string(records_received_) + " records, " + std::to_string(host_.words_to_host()) + " words, " +
+         std::to_string(refused_acks_) + " RESULT_READs with status 11");
 }
 
 void Bench::finish_coverage()
@@ -2508,11 +2777,14 @@ void Bench::hold_level_write(unsigned level, uint64_t issued, uint64_t answered)
     if (level_writes_.size() > kHoldStepsKept)
         level_writes_.erase(level_writes_.begin());
 
-    // Every write clears HOLD_INFO valid. A frame record that may have ended inside the write leaves the order open.
+    // Every write clears HOLD_INFO valid. A frame record that ended inside the write leaves the order open.
     core_known_ = core_known_ || issued > core_steps_.back().high;
+    if (last_port_end_cycle_ >= issued) {
+        core_known_ = false;
+        core_unknown_why_ = "a HOLD_REQUEST write met the end of a marked frame record on the result port";
+    }
     core_side_.valid = false;
     core_push(issued, answered, "HOLD_REQUEST " + std::to_string(level));
-    core_last_write_high_ = answered;
 
     HoldSide& h = hold_side_;
     h.level = level;
@@ -2786,15 +3058,60 @@ void Bench::hold_record(const Record& got, const Expected& want)
     const int k = hold_of_start(want.start);
     if (k >= 0)
         holds_[size_t(k)].scored = true;
-    core_side_.valid = true;
-    core_side_.start = want.start;
-    core_side_.number = unsigned(s.hold);
-    core_side_.crc_start = want.start;
-    if (core_last_write_high_ >= want.core_cycle) {
-        core_known_ = false;
-        core_unknown_why_ = "a HOLD_REQUEST write met the frame record of source frame " + std::to_string(s.source);
+}
+
+// The block's frame record of a frame ends on its result port, which is where HOLD_INFO takes a marked one
+void Bench::hold_port_end(uint32_t frame_number, uint64_t cycle)
+{
+    port_ends_.push_back({epoch_, frame_number, cycle});
+    resolve_port_ends();
+}
+
+void Bench::resolve_port_ends()
+{
+    for (auto end = port_ends_.begin(); end != port_ends_.end();) {
+        auto want = std::find_if(expected_.begin(), expected_.end(), [&](const Expected& e) {
+            return e.epoch == end->epoch && e.record.header().type == kTypeFrame && e.record.words.size() > 1 &&
+                   e.record.words[1] == end->frame_number;
+        });
+        if (want == expected_.end()) {
+            if (end->epoch == epoch_) {
+                ++end;
+                continue;
+            }
+            error("frame record of frame " + std::to_string(end->frame_number) + " ended on the result port at core " +
+                  "cycle " + std::to_string(end->cycle) + ", and the model sent none before the block reset");
+            end = port_ends_.erase(end);
+            continue;
+        }
+        const int start = want->start;
+        const uint64_t cycle = end->cycle;
+        end = port_ends_.erase(end);
+        if (start < 0 || starts_[size_t(start)].hold <= 0)
+            continue;
+
+        // Plant a derived end 10,000 core cycles after the port's own, so that HOLD_INFO is seen valid before it
+        if (options_.plant == "hold_end_late") {
+            const uint64_t epoch = epoch_;
+            after(10000 * kCorePs, [this, start, cycle, epoch] {
+                if (epoch == epoch_)
+                    hold_frame_end(start, cycle + 10000);
+            });
+            continue;
+        }
+        hold_frame_end(start, cycle);
     }
-    core_push(want.core_cycle, cycles_[kCore], "frame record of source frame " + std::to_string(s.source));
+}
+
+void Bench::hold_frame_end(int start, uint64_t cycle)
+{
+    const FrameStart& s = starts_[size_t(start)];
+    core_side_.valid = true;
+    core_side_.start = start;
+    core_side_.number = unsigned(s.hold);
+    core_side_.crc_start = start;
+    last_port_end_cycle_ = cycle;
+    core_push(cycle, cycle, "frame record of source frame " + std::to_string(s.source) + " on the result port");
 }
 
 uint32_t Bench::expected_hold_status(const HoldSide& side, uint32_t& mask) const
@@ -2933,22 +3250,6 @@ void Bench::check_hold_core(uint16_t addr, uint32_t value, uint64_t issued)
     for (const HoldStep<HoldCore>* step : candidates)
         if (matches(step->state, step->what, candidates.size() == 1))
             return;
-
-    // The frame record of a marked frame can have ended on the result port before the host has received it. The
-    // model sends its records before the design does, so such a record is still waiting among the expected ones.
-    for (const Expected& e : expected_) {
-        if (e.start < 0 || e.record.header().type != kTypeFrame || starts_[size_t(e.start)].hold <= 0 ||
-            core_last_write_high_ >= e.core_cycle)
-            continue;
-        HoldCore c = core_side_;
-        c.valid = true;
-        c.start = e.start;
-        c.number = unsigned(starts_[size_t(e.start)].hold);
-        c.crc_start = e.start;
-        if (matches(c, "frame record of source frame " + std::to_string(starts_[size_t(e.start)].source) +
-                           " on its way to the host", false))
-            return;
-    }
     if (hold_reports_++ < 8)
         error(name + " reads " + hex(value) + ", derived" + derived);
 }

@@ -42,10 +42,18 @@ constexpr uint16_t kHoldRequest = 0x8034;
 constexpr uint16_t kHoldStatus = 0x8038;
 constexpr uint16_t kHoldCrc = 0x80E0;
 constexpr uint16_t kHoldInfo = 0x80E4;
+constexpr uint16_t kProtocolVersion = 0x803C;
+constexpr uint16_t kResetCounts = 0x80E8;
 
 constexpr uint32_t kFpgaIdValue = 0x42564D46;
+constexpr uint32_t kProtocolVersionValue = 2;
 constexpr unsigned kResetVideo = 1, kResetSdram = 2, kResetCore = 4;
 constexpr uint8_t kStatusOk = 0, kStatusSlaveError = 1, kStatusInReset = 2;
+
+constexpr uint8_t kStatusAckRefused = 11;
+
+// Not a status of the bridge: the response failed its check word or was refused with status 10
+constexpr uint8_t kStatusLost = 0xFF;
 
 // Ring slots 20 to 23, of which three form the ring and the fourth is held or spare
 constexpr uint8_t kRingBase = 20;
@@ -60,7 +68,24 @@ struct Geometry {
     unsigned line_total = 276;
     unsigned frame_lines = 252;
     unsigned vblank_top = 6;
+
+    double frame_ps() const { return 1e12 / 148.5e6 * line_total * frame_lines; }
 };
+
+// A 32-bit value as eight hex digits
+std::string hex_word(uint32_t value);
+
+// 1920 x 1080 in 2200 x 1125
+inline Geometry full_size()
+{
+    Geometry g;
+    g.width = 1920;
+    g.height = 1080;
+    g.line_total = 2200;
+    g.frame_lines = 1125;
+    g.vblank_top = 41;
+    return g;
+}
 
 struct Options {
     uint64_t seed = 1;
@@ -72,6 +97,8 @@ struct Options {
     std::string pipe_out;
     uint64_t usb_cycle_limit = 0;
     int block_read_fault_slot = -1;
+    double poll_us = 20000;
+    std::string records_out;
 };
 
 // Thrown when a case cannot go on
@@ -213,7 +240,8 @@ public:
     void stop_usb_pll();
     void set_pll_usb_lock(bool lock);
     bool usb_link_up() const { return !link_down_; }
-    unsigned resync(const std::string& after);
+    unsigned resync(const std::string& after, int lost = -1, uint16_t probe_address = kFpgaId);
+    void open_link(const std::string& after);
     uint64_t link_resets() const { return link_resets_; }
     void configure_host(const bvm_tb::Ft600Config& config);
     Vbvm_fpga* design() const { return top_.get(); }
@@ -249,6 +277,19 @@ public:
     const std::vector<int>& clip_answers() const { return clip_answers_; }
     bool relayed_clip_open() const { return !relayed_.empty() && host_.response(relayed_.front()).op == 5; }
 
+    // Faults and commands of the testbench itself while another host is served. The words of a hidden command's
+    // response are not passed on, and relay_word() tells the listener whether the next word is another host's.
+    int hidden_write(uint16_t addr, uint32_t data);
+    bool hidden_idle() const { return hidden_.empty(); }
+    bool relay_word();
+    void cut_relays(const std::string& why);
+    void glitch_ft600_clock(unsigned cycles);
+    void tolerate_link_faults(bool on);
+    void strip_acknowledgements(bool on) { strip_acks_ = on; }
+    unsigned relays_cut() const { return relays_cut_; }
+    unsigned relayed_result_reads() const { return relayed_result_reads_; }
+    const std::vector<uint16_t>& matched_sequences() const { return matched_sequences_; }
+
     // Source frames whose every word carries {frame id, word address}
     void use_self_addressed(bool on) { self_addressed_ = on; }
     bool self_addressed() const { return self_addressed_; }
@@ -267,6 +308,19 @@ public:
         return id;
     }
     void set_result_words(unsigned low, unsigned high) { result_low_ = low; result_high_ = high; }
+
+    // Poll at a fixed interval instead of whenever the link is idle. With after_bursts, the first poll after a
+    // record burst is issued just after the burst's first record has ended on the result port.
+    void set_poll_interval(double ps, uint16_t words = 0xFFFF, bool after_bursts = false);
+    double poll_interval_ps() const { return poll_interval_ps_; }
+    uint64_t polls() const { return polls_; }
+    double largest_poll_gap_ps() const { return largest_poll_gap_ps_; }
+    unsigned least_result_space() const { return least_result_space_; }
+
+    // Records that the block drops for lack of room in the result FIFO leave the model's stream
+    void allow_drops(bool on) { drops_allowed_ = on; }
+    unsigned drops_seen() const { return drops_seen_; }
+    unsigned flagged_frames() const { return flagged_frames_; }
     unsigned processed() const { return unsigned(processed_.size()); }
     const std::vector<Processed>& processed_frames() const { return processed_; }
     unsigned frame_records() const { return frame_records_; }
@@ -439,7 +493,9 @@ private:
 
     void process_result(const bvm_tb::Response& response);
     void cut_result_reads();
+    void cut_result_read(const bvm_tb::Response& response, bool resent = true);
     void check_record(const bvm_tb::ResultRecord& record);
+    void skip_dropped(const bvm::Record& got);
     void check_generation(const bvm::Record& got, const Expected& expected);
     void mirror_block_access(bool write, uint16_t addr, uint32_t data, const RegResult& got, uint64_t issue_epoch);
     uint32_t model_counter(uint16_t addr) const;
@@ -452,6 +508,7 @@ private:
     void release_relays();
     int send_relay(const std::vector<uint16_t>& words);
     void settle_relays();
+    void complete_repeat(int id);
     void reset_fpga_mirror();
     void quiet_host();
 
@@ -469,6 +526,9 @@ private:
     void hold_pixel_milestones();
     void hold_block_reset();
     void hold_record(const bvm::Record& got, const Expected& want);
+    void hold_port_end(uint32_t frame_number, uint64_t cycle);
+    void resolve_port_ends();
+    void hold_frame_end(int start, uint64_t cycle);
     void hold_read_begin(int id, uint16_t slot, uint32_t offset, uint32_t count);
     void hold_readback_end(uint64_t low, uint64_t high, const std::string& why);
     bool slot_holds(unsigned slot, const bvm::Image& image) const;
@@ -506,6 +566,9 @@ private:
     bvm::Bt1120Rx receiver_;
     bfm::SdramModel sdram_;
     bool cke_seen_ = false;
+    const uint8_t* sdram_rst_ = nullptr;
+    bool sdram_rst_last_ = false;
+    bool sys_phase_step_ = false;
     uint64_t sdram_restarts_ = 0;
     bvm_tb::Ft600Host host_;
 
@@ -531,7 +594,6 @@ private:
     unsigned cuts_seen_ = 0;
     unsigned cut_at_reset_ = 0;
     unsigned link_losses_ = 0;
-    unsigned pending_link_gaps_ = 0;
     bool link_plant_used_ = false;
     bool ft600_running_ = true;
     unsigned ft600_skip_ = 0;
@@ -552,15 +614,10 @@ private:
     bool link_cut_open_ = false;
     uint16_t link_cut_sequence_ = 0;
     uint64_t link_cut_after_ = 0;
-    uint64_t link_cut_taken_before_ = 0;
-    int link_cut_confirmed_ = -1;
     unsigned link_resends_ = 0;
     unsigned link_records_lost_ = 0;
     uint64_t words_seen_ = 0;
     uint64_t first_word_cycle_ = 0;
-    uint64_t first_word_taken_before_ = 0;
-    uint64_t first_taken_count_ = 0;
-    const uint8_t* bridge_first_taken_ = nullptr;
     const uint8_t* bridge_rst_ = nullptr;
 
     // Pixel port
@@ -590,7 +647,14 @@ private:
     const uint8_t* probe_res_ready_ = nullptr;
     const uint8_t* probe_res_sor_ = nullptr;
     const uint8_t* probe_res_eor_ = nullptr;
+    const uint32_t* probe_res_data_ = nullptr;
+    const uint16_t* probe_res_space_ = nullptr;
+    unsigned least_result_space_ = 0x1FFF;
+    uint64_t last_port_eor_cycle_ = 0;
     bool record_open_ = false;
+    unsigned port_word_ = 0;
+    uint32_t port_type_ = 0;
+    uint32_t port_frame_ = 0;
     uint64_t record_open_cycle_ = 0;
     uint64_t records_done_ = 0;
     uint64_t last_sor_cycle_ = 0;
@@ -672,10 +736,16 @@ private:
     };
     std::vector<LevelWrite> level_writes_;
     HoldCore core_side_;
+    struct PortEnd {
+        uint64_t epoch;
+        uint32_t frame_number;
+        uint64_t cycle;
+    };
+    std::vector<PortEnd> port_ends_;
+    uint64_t last_port_end_cycle_ = 0;
     std::vector<HoldStep<HoldCore>> core_steps_;
     bool core_known_ = true;
     std::string core_unknown_why_;
-    uint64_t core_last_write_high_ = 0;
     unsigned numbering_ = 0;
     std::map<unsigned, std::pair<int, uint32_t>> numbering_base_;
     std::map<unsigned, int> numbering_first_;
@@ -693,11 +763,40 @@ private:
 
     // Relayed commands, in the order of their answers
     std::deque<int> relayed_;
+    std::vector<uint16_t> copy_words_;
+    std::map<std::vector<uint16_t>, Access> lost_accesses_;
+    unsigned copy_answers_ = 0;
+    std::deque<int> hidden_;
+    std::deque<std::pair<int, bool>> issued_order_;
+    bool strip_acks_ = false;
+    bool link_faults_ = false;
+    unsigned relays_cut_ = 0;
+    unsigned relayed_result_reads_ = 0;
+    unsigned refused_acks_ = 0;
+    struct Repeat {
+        uint16_t addr;
+        uint16_t count;
+        uint64_t epoch;
+    };
+    std::map<int, Repeat> repeats_;
+    unsigned repeat_reports_ = 0;
+    std::vector<uint16_t> matched_sequences_;
     std::deque<std::vector<uint16_t>> held_relays_;
     std::vector<int> clip_answers_;
 
     // Host side
     bool polling_ = false;
+    double poll_interval_ps_ = 0;
+    bool poll_after_bursts_ = false;
+    uint16_t poll_words_ = 0xFFFF;
+    double next_poll_ps_ = 0;
+    double last_poll_ps_ = -1;
+    double largest_poll_gap_ps_ = 0;
+    uint64_t polls_ = 0;
+    bool drops_allowed_ = false;
+    unsigned drops_seen_ = 0;
+    unsigned flagged_frames_ = 0;
+    std::map<uint32_t, uint8_t> dropped_maps_;
     unsigned result_low_ = 64;
     unsigned result_high_ = 4096;
     std::deque<int> result_reads_;
@@ -724,6 +823,13 @@ struct RegisterCase {
         registered_cases().push_back({name, std::move(run), ci});
     }
 };
+
+// Serve another host through the pipes of the options until it closes its end, calling tick every 32 clk_usb
+// cycles
+void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick = {});
+
+// Wait until the block is well inside a continuous frame, so that a HOLD_REQUEST write falls between two grants
+void aim_between_grants(Bench& bench);
 
 // Run until the FT600 edge after which the condition holds
 void run_to_ft600_edge(Bench& bench, const std::function<bool()>& done, const std::string& what);

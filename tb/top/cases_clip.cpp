@@ -252,12 +252,7 @@ void print_bus(Bench& bench, const char* window, const BusCount& from, const Bus
 // Record 20 frames at 1080p60 with two replay passes, the first overlapping the recording
 void clip_full_hd(Bench& bench)
 {
-    Geometry g;
-    g.width = 1920;
-    g.height = 1080;
-    g.line_total = 2200;
-    g.frame_lines = 1125;
-    g.vblank_top = 41;
+    const Geometry g = full_size();
     const auto start = std::chrono::steady_clock::now();
 
     // Keep every source frame that a second pass can still replay

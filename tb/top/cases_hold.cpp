@@ -66,17 +66,6 @@ struct HoldRun {
     Verdict verdict = Verdict::kNotScored;
 };
 
-// Wait until the block is well inside a continuous frame, so that the write falls between two ring grants
-void aim_between_grants(Bench& bench)
-{
-    const Geometry& g = bench.geometry();
-    const unsigned last = g.height > 60 ? g.height - 60 : 1;
-    bench.run_until(
-        [&] { return bench.block_in_frame() && (bench.block_tag() >> 8) == 0 && bench.block_row() >= 20 &&
-                     bench.block_row() < last; },
-        20 * frame_ps(g), "a continuous frame in the block for a HOLD_REQUEST write");
-}
-
 HoldRun request(Bench& bench, unsigned number, bool aimed = true)
 {
     if (aimed)
@@ -950,4 +939,15 @@ RegisterCase reg_link("hold_link_cut_mid_readback", hold_link_cut_mid_readback, 
 RegisterCase reg_long("hold_long_continuous", hold_long_continuous, false);
 
 }  // namespace
+
+void aim_between_grants(Bench& bench)
+{
+    const Geometry& g = bench.geometry();
+    const unsigned last = g.height > 60 ? g.height - 60 : 1;
+    bench.run_until(
+        [&] { return bench.block_in_frame() && (bench.block_tag() >> 8) == 0 && bench.block_row() >= 20 &&
+                     bench.block_row() < last; },
+        20 * frame_ps(g), "a continuous frame in the block for a HOLD_REQUEST write");
+}
+
 }  // namespace top

@@ -6,6 +6,7 @@
 #include <cerrno>
 #include <cstdio>
 #include <cstring>
+#include <functional>
 #include <memory>
 #include <set>
 #include <string>
@@ -68,139 +69,6 @@ void print_answers(Bench& bench)
                 "usb_words_per_usb_cycle %.3f\n",
                 (unsigned long long)words, (unsigned long long)answer_words, (unsigned long long)cycles,
                 double(words) / double(cycles), double(answer_words) / double(cycles));
-}
-
-// Serve the host of the other end of two named pipes until it closes its end
-void serve_pipe(Bench& bench, bool clip)
-{
-    const Options& options = bench.options();
-    if (options.pipe_in.empty() || options.pipe_out.empty()) {
-        bench.error("the pipe cases need --pipe-in and --pipe-out");
-        throw CaseStop("no pipes named");
-    }
-
-    // Let the testbench's own commands end
-    bench.set_polling(false);
-    bench.run_until([&] { return bench.host().idle(); }, 2000 * kUs, "the testbench's own commands to end");
-    bench.run_for(20 * kUs);
-    bench.set_clip(clip);
-
-    // Open the host's pipe first, which releases the host's own open of it
-    const int in = open(options.pipe_in.c_str(), O_RDONLY | O_NONBLOCK);
-    if (in < 0) {
-        bench.error("cannot open " + options.pipe_in + ": " + std::strerror(errno));
-        throw CaseStop("pipe");
-    }
-    bench.note("waiting for the host to open " + options.pipe_out);
-    const int out = open(options.pipe_out.c_str(), O_WRONLY);
-    if (out < 0) {
-        close(in);
-        bench.error("cannot open " + options.pipe_out + ": " + std::strerror(errno));
-        throw CaseStop("pipe");
-    }
-    bench.note("pipe transport open, serving the host");
-
-    std::vector<uint8_t> to_host;
-    bench.host().on_word([&](uint16_t word) {
-        to_host.push_back(uint8_t(word));
-        to_host.push_back(uint8_t(word >> 8));
-    });
-
-    // Count SDRAM use while a relayed CLIP_READ is open
-    Window readback;
-    bool answering = false;
-    uint64_t edges_at = 0, data_at = 0, busy_at = 0;
-
-    std::vector<uint8_t> from_host;
-    std::vector<uint16_t> words;
-    uint64_t commands = 0;
-    size_t compared = bench.clip_answers().size();
-    const uint64_t start = bench.cycles(kUsb);
-    uint64_t polled = start;
-    bool closed = false;
-    while (!closed) {
-        bench.step();
-        if (bench.cycles(kUsb) - polled < 32)
-            continue;
-        polled = bench.cycles(kUsb);
-
-        // Send the bridge's words
-        size_t sent = 0;
-        while (sent < to_host.size()) {
-            const ssize_t n = write(out, to_host.data() + sent, to_host.size() - sent);
-            if (n < 0 && errno != EINTR) {
-                bench.error(std::string("write to the host pipe failed: ") + std::strerror(errno));
-                closed = true;
-                break;
-            }
-            sent += n > 0 ? size_t(n) : 0;
-        }
-        to_host.clear();
-
-        // Take the host's words and relay every whole command
-        uint8_t buffer[4096];
-        const ssize_t n = read(in, buffer, sizeof buffer);
-        if (n == 0) {
-            closed = true;
-        } else if (n > 0) {
-            from_host.insert(from_host.end(), buffer, buffer + n);
-            size_t whole = from_host.size() & ~size_t(1);
-            for (size_t i = 0; i < whole; i += 2)
-                words.push_back(uint16_t(from_host[i] | from_host[i + 1] << 8));
-            from_host.erase(from_host.begin(), from_host.begin() + long(whole));
-            while (!words.empty() && words.size() >= bvm_tb::Ft600Host::command_words(words[0])) {
-                const size_t length = bvm_tb::Ft600Host::command_words(words[0]);
-                bench.relay(std::vector<uint16_t>(words.begin(), words.begin() + long(length)));
-                words.erase(words.begin(), words.begin() + long(length));
-                ++commands;
-            }
-        } else if (errno != EAGAIN && errno != EINTR) {
-            bench.error(std::string("read from the host pipe failed: ") + std::strerror(errno));
-            closed = true;
-        }
-
-        // Count the SDRAM edges of every CLIP_READ in flight
-        const bool open_now = bench.relayed_clip_open();
-        if (open_now && !answering) {
-            edges_at = bench.cycles(kSdram);
-            data_at = bench.sdram().data_edges();
-            busy_at = bench.sdram().busy_edges();
-        } else if (!open_now && answering) {
-            readback.sdram_edges += bench.cycles(kSdram) - edges_at;
-            readback.data_edges += bench.sdram().data_edges() - data_at;
-            readback.busy_edges += bench.sdram().busy_edges() - busy_at;
-        }
-        answering = open_now;
-
-        // Compare each granted answer with the SDRAM model while its slot still holds the frame
-        for (; compared < bench.clip_answers().size(); ++compared) {
-            const bvm_tb::Response& r = bench.host().response(bench.clip_answers()[compared]);
-            if (r.status == 0)
-                check_against_memory(bench, r);
-        }
-
-        if (options.usb_cycle_limit != 0 && bench.cycles(kUsb) - start > options.usb_cycle_limit) {
-            bench.error("the host did not close its pipe within " + std::to_string(options.usb_cycle_limit) +
-                        " clk_usb cycles");
-            closed = true;
-        }
-    }
-    close(in);
-    close(out);
-    bench.host().on_word(nullptr);
-    if (!words.empty() || !from_host.empty())
-        bench.error("the host closed its pipe inside a command");
-    if (!bench.relayed_idle())
-        bench.error("the host closed its pipe with a command unanswered");
-    bench.note("host closed its pipe after " + std::to_string(commands) + " commands, " +
-               std::to_string(bench.cycles(kUsb) - start) + " clk_usb cycles");
-
-    print_answers(bench);
-    if (readback.sdram_edges != 0)
-        std::printf("  figure sdram_during_readback data_occupancy %.2f %% busy_occupancy %.2f %% over %llu edges\n",
-                    100.0 * double(readback.data_edges) / double(readback.sdram_edges),
-                    100.0 * double(readback.busy_edges) / double(readback.sdram_edges),
-                    (unsigned long long)readback.sdram_edges);
 }
 
 // Read one slot back with the testbench's own host while the replay runs, and measure the SDRAM and the link
@@ -377,17 +245,6 @@ void session_pipe(Bench& bench, const Geometry& geometry)
     print_session_counts(bench, through_pipe);
 }
 
-Geometry full_size()
-{
-    Geometry g;
-    g.width = 1920;
-    g.height = 1080;
-    g.line_total = 2200;
-    g.frame_lines = 1125;
-    g.vblank_top = 41;
-    return g;
-}
-
 RegisterCase signoff_small("signoff_pipe", [](Bench& b) { signoff_pipe(b, Geometry(), 19200); }, false);
 RegisterCase signoff_full("signoff_pipe_full", [](Bench& b) {
     // Keep every source frame that a replayed slot can still hold. The replay
@@ -404,4 +261,142 @@ RegisterCase session_full("session_pipe_full", [](Bench& b) {
 }, false);
 
 }  // namespace
+
+// Serve the host of the other end of two named pipes until it closes its end
+void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick)
+{
+    const Options& options = bench.options();
+    if (options.pipe_in.empty() || options.pipe_out.empty()) {
+        bench.error("the pipe cases need --pipe-in and --pipe-out");
+        throw CaseStop("no pipes named");
+    }
+
+    // Let the testbench's own commands end
+    bench.set_polling(false);
+    bench.run_until([&] { return bench.host().idle(); }, 2000 * kUs, "the testbench's own commands to end");
+    bench.run_for(20 * kUs);
+    bench.set_clip(clip);
+
+    // Open the host's pipe first, which releases the host's own open of it
+    const int in = open(options.pipe_in.c_str(), O_RDONLY | O_NONBLOCK);
+    if (in < 0) {
+        bench.error("cannot open " + options.pipe_in + ": " + std::strerror(errno));
+        throw CaseStop("pipe");
+    }
+    bench.note("waiting for the host to open " + options.pipe_out);
+    const int out = open(options.pipe_out.c_str(), O_WRONLY);
+    if (out < 0) {
+        close(in);
+        bench.error("cannot open " + options.pipe_out + ": " + std::strerror(errno));
+        throw CaseStop("pipe");
+    }
+    bench.note("pipe transport open, serving the host");
+
+    std::vector<uint8_t> to_host;
+    bench.host().on_word([&](uint16_t word) {
+        if (!bench.relay_word())
+            return;
+        to_host.push_back(uint8_t(word));
+        to_host.push_back(uint8_t(word >> 8));
+    });
+
+    // Count SDRAM use while a relayed CLIP_READ is open
+    Window readback;
+    bool answering = false;
+    uint64_t edges_at = 0, data_at = 0, busy_at = 0;
+
+    std::vector<uint8_t> from_host;
+    std::vector<uint16_t> words;
+    uint64_t commands = 0;
+    size_t compared = bench.clip_answers().size();
+    const uint64_t start = bench.cycles(kUsb);
+    uint64_t polled = start;
+    bool closed = false;
+    while (!closed) {
+        bench.step();
+        if (bench.cycles(kUsb) - polled < 32)
+            continue;
+        polled = bench.cycles(kUsb);
+
+        // Send the bridge's words
+        size_t sent = 0;
+        while (sent < to_host.size()) {
+            const ssize_t n = write(out, to_host.data() + sent, to_host.size() - sent);
+            if (n < 0 && errno != EINTR) {
+                bench.error(std::string("write to the host pipe failed: ") + std::strerror(errno));
+                closed = true;
+                break;
+            }
+            sent += n > 0 ? size_t(n) : 0;
+        }
+        to_host.clear();
+
+        // Take the host's words and relay every whole command
+        uint8_t buffer[4096];
+        const ssize_t n = read(in, buffer, sizeof buffer);
+        if (n == 0) {
+            closed = true;
+        } else if (n > 0) {
+            from_host.insert(from_host.end(), buffer, buffer + n);
+            size_t whole = from_host.size() & ~size_t(1);
+            for (size_t i = 0; i < whole; i += 2)
+                words.push_back(uint16_t(from_host[i] | from_host[i + 1] << 8));
+            from_host.erase(from_host.begin(), from_host.begin() + long(whole));
+            while (!words.empty() && words.size() >= bvm_tb::Ft600Host::command_words(words[0])) {
+                const size_t length = bvm_tb::Ft600Host::command_words(words[0]);
+                bench.relay(std::vector<uint16_t>(words.begin(), words.begin() + long(length)));
+                words.erase(words.begin(), words.begin() + long(length));
+                ++commands;
+            }
+        } else if (errno != EAGAIN && errno != EINTR) {
+            bench.error(std::string("read from the host pipe failed: ") + std::strerror(errno));
+            closed = true;
+        }
+
+        // Count the SDRAM edges of every CLIP_READ in flight
+        const bool open_now = bench.relayed_clip_open();
+        if (open_now && !answering) {
+            edges_at = bench.cycles(kSdram);
+            data_at = bench.sdram().data_edges();
+            busy_at = bench.sdram().busy_edges();
+        } else if (!open_now && answering) {
+            readback.sdram_edges += bench.cycles(kSdram) - edges_at;
+            readback.data_edges += bench.sdram().data_edges() - data_at;
+            readback.busy_edges += bench.sdram().busy_edges() - busy_at;
+        }
+        answering = open_now;
+
+        // Compare each granted answer with the SDRAM model while its slot still holds the frame
+        for (; compared < bench.clip_answers().size(); ++compared) {
+            const bvm_tb::Response& r = bench.host().response(bench.clip_answers()[compared]);
+            if (r.status == 0)
+                check_against_memory(bench, r);
+        }
+
+        if (tick)
+            tick();
+        if (options.usb_cycle_limit != 0 && bench.cycles(kUsb) - start > options.usb_cycle_limit) {
+            bench.error("the host did not close its pipe within " + std::to_string(options.usb_cycle_limit) +
+                        " clk_usb cycles");
+            closed = true;
+        }
+    }
+    close(in);
+    close(out);
+    bench.host().on_word(nullptr);
+    if (!words.empty() || !from_host.empty())
+        bench.error("the host closed its pipe inside a command");
+    if (!bench.relayed_idle())
+        bench.error("the host closed its pipe with a command unanswered");
+    bench.note("host closed its pipe after " + std::to_string(commands) + " commands, " +
+               std::to_string(bench.cycles(kUsb) - start) + " clk_usb cycles");
+
+    print_answers(bench);
+    if (readback.sdram_edges != 0)
+        std::printf("  figure sdram_during_readback data_occupancy %.2f %% busy_occupancy %.2f %% over %llu edges\n",
+                    100.0 * double(readback.data_edges) / double(readback.sdram_edges),
+                    100.0 * double(readback.busy_edges) / double(readback.sdram_edges),
+                    (unsigned long long)readback.sdram_edges);
+}
+
 }  // namespace top

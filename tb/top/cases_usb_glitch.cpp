@@ -152,8 +152,8 @@ void queue_records(Bench& bench)
 }
 
 // Stop the FT600 clock for a few cycles around a record's first word, in its body and near its end,
-// while the bridge sends a RESULT_READ. The record cut at its first word must come again whole, one
-// cut later must be lost with a gap of one, and every later record must match the model.
+// while the bridge sends a RESULT_READ. The next RESULT_READ must send the cut record again whole, the
+// host must keep it once, and every later record must match the model.
 void usb_glitch_records(Bench& bench, const std::vector<unsigned>& stops)
 {
     struct Cut {
@@ -165,7 +165,7 @@ void usb_glitch_records(Bench& bench, const std::vector<unsigned>& stops)
 
     bench.bring_up(Geometry());
     bench.wait_records(1, "the first frame record");
-    unsigned expect_again = 0, expect_lost = 0, inside = 0;
+    unsigned inside = 0;
 
     for (unsigned stop : stops) {
         for (const Cut& cut : cuts) {
@@ -201,7 +201,6 @@ void usb_glitch_records(Bench& bench, const std::vector<unsigned>& stops)
             const uint64_t resets = bench.link_resets();
             const unsigned losses = bench.link_losses();
             const unsigned resends = bench.link_resends();
-            const unsigned lost = bench.link_records_lost();
             bench.pause_ft600_clock(stop);
             bench.run_for(kHostTimeoutPs);
             if (bench.link_resets() == resets)
@@ -213,13 +212,8 @@ void usb_glitch_records(Bench& bench, const std::vector<unsigned>& stops)
             bench.wait_records(records + 2, "two frame records after " + name);
             if (bench.link_losses() != losses) {
                 ++inside;
-                const bool again = bench.link_resends() != resends, gone = bench.link_records_lost() != lost;
-                if (cut.point == CutPoint::FirstWord && !again)
-                    bench.error("the record cut at its first word by " + name + " did not come again whole");
-                if ((cut.point == CutPoint::Body || cut.point == CutPoint::Tail) && !gone)
-                    bench.error("the record cut in its body by " + name + " was not lost with a gap of one");
-                expect_again += cut.point == CutPoint::FirstWord;
-                expect_lost += cut.point == CutPoint::Body || cut.point == CutPoint::Tail;
+                if (bench.link_resends() == resends)
+                    bench.error("the record cut by " + name + " did not come again whole");
             } else if (cut.point != CutPoint::RecordEnd) {
                 bench.error(name + " cut no record");
             }
@@ -227,16 +221,14 @@ void usb_glitch_records(Bench& bench, const std::vector<unsigned>& stops)
     }
 
     bench.note(std::to_string(inside) + " record(s) cut: " + std::to_string(bench.link_resends()) +
-               " sent again whole, " + std::to_string(bench.link_records_lost()) + " lost with a gap of one");
-    if (bench.link_resends() + bench.link_records_lost() != inside)
-        bench.error("the cut records were neither sent again nor lost with a gap of one");
-    if (bench.link_resends() < expect_again || bench.link_records_lost() < expect_lost)
-        bench.error("fewer records sent again or lost than the cuts at a first word and in a body require");
+               " sent again whole, " + std::to_string(bench.link_records_lost()) + " lost");
+    if (bench.link_resends() != inside || bench.link_records_lost() != 0)
+        bench.error("not every cut record was sent again whole and received once");
     bench.check_registers();
     bench.check_end();
 }
 
-// Send a REG_WRITE and cut it once the FT600 has given the bridge two of its four words
+// Send a REG_WRITE and cut it once the FT600 has given the bridge two of its five words, check word included
 int cut_write(Bench& bench, uint16_t addr, uint32_t value, bool by_button, const std::string& name)
 {
     wait_host_idle(bench, "before " + name);
@@ -246,18 +238,18 @@ int cut_write(Bench& bench, uint16_t addr, uint32_t value, bool by_button, const
     // The button stops the FT600 model at once, while the bridge's registered RD# still takes a word
     // in the edge after a lock drop
     if (by_button) {
-        run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 2; }, "two words read before " + name);
+        run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 3; }, "two words read before " + name);
         bench.set_btn(true);
     } else {
         run_to_ft600_edge(
-            bench, [&] { return bench.host().queued_words() == 3 && design->usb_rd_n == 0 && design->usb_rxf_n == 0; },
+            bench, [&] { return bench.host().queued_words() == 4 && design->usb_rd_n == 0 && design->usb_rxf_n == 0; },
             "one word read and RD# low before " + name);
         bench.set_pll_usb_lock(false);
     }
     bench.run_for(2 * kUs);
-    if (bench.host().queued_words() != 2)
+    if (bench.host().queued_words() != 3)
         bench.error("testbench: " + name + " left " + std::to_string(bench.host().queued_words()) +
-                    " words of the write in the FT600, expected 2");
+                    " words of the write in the FT600, expected 3");
     return id;
 }
 
@@ -290,12 +282,14 @@ void usb_lock_loss_mid_command(Bench& bench)
             bench.error("no USB link reset at " + name);
         if (bench.host().done(id))
             bench.error("the write cut by " + name + " was answered");
-        bench.resync(name);
+        bench.resync(name, id);
 
-        // Check the register the write named, and the one that its data words name
+        // Check the register the write named, and the one that its data words name. The resync's probe sent the
+        // cut write again, so PROBE_SELECT must hold it.
         const uint32_t now = raw_read(bench, write.addr, "register " + hex(write.addr) + " after " + name);
-        if (write.addr == bvm::reg::kProbeSelect && now != old && now != write.value)
-            bench.error("PROBE_SELECT reads " + hex(now) + " after " + name + ", which the host never wrote");
+        if (write.addr == bvm::reg::kProbeSelect && now != write.value)
+            bench.error("PROBE_SELECT reads " + hex(now) + " after " + name + " and the resend of the write, expected " +
+                        hex(write.value));
         if (now == write.value)
             bench.write_ok(write.addr, write.value);
         bench.read(write.then_read);
@@ -320,17 +314,20 @@ void usb_board_reset_mid_command(Bench& bench)
     const unsigned records = bench.frame_records();
 
     const std::string name = "the board reset in a write to PROBE_SELECT";
-    cut_write(bench, bvm::reg::kProbeSelect, 0x00342001, true, name);
+    const int id = cut_write(bench, bvm::reg::kProbeSelect, 0x00342001, true, name);
     bench.run_for(10 * kUs);
     bench.set_btn(false);
     bench.disturb("board reset");
-    bench.resync(name);
+    bench.resync(name, id);
 
-    // Check that nothing of the cut write ran after the reset, then start afresh
+    // Check that nothing of the cut write ran after the reset but its resend, which the board reset's clear copy
+    // lets the bridge make, then start afresh
     bench.wait_domains(name);
     const uint32_t now = raw_read(bench, bvm::reg::kProbeSelect, "PROBE_SELECT after " + name);
-    if (now != 0)
-        bench.error("PROBE_SELECT reads " + hex(now) + " after " + name + ", expected its reset value 0");
+    if (now != 0x00342001)
+        bench.error("PROBE_SELECT reads " + hex(now) + " after " + name + " and the resend of the write, expected " +
+                    "0x00342001");
+    bench.write_ok(bvm::reg::kProbeSelect, 0x00342001);
     bench.read_expect(kMode, 0, "MODE after " + name);
     bench.write_ok(kVideoFormat, geometry.height << 16 | geometry.width);
     bench.write_ok(kVideoTiming, geometry.frame_lines << 16 | geometry.line_total);

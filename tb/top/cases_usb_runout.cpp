@@ -55,7 +55,7 @@ LinkProbe find_link_probe(Bench& bench)
     };
     for (const auto& entry : *scopes) {
         const VerilatedScope* scope = entry.second;
-        if (scope->varFind("held_sent") && scope->varFind("rst_board")) {
+        if (scope->varFind("rst_usb") && scope->varFind("rst_board") && scope->varFind("reg_req")) {
             probe.link_reset = bit(scope, "rst_usb");
             probe.board_reset = bit(scope, "rst_board");
             probe.request = bit(scope, "reg_req");
@@ -143,7 +143,7 @@ uint32_t run_to_command_cut(Bench& bench, uint32_t& written)
     bench.run_until(
         [&] {
             return design->usb_rxf_n == 0 && design->usb_oe_n == 0 && design->usb_data_i == command &&
-                   bench.host().queued_words() == 4;
+                   bench.host().queued_words() == 5;
         },
         400 * kUs, "the command word on the data pins with RXF# low");
     bench.note("FT600 clock stops with RXF# low and command word " + hex(command) + " on the data pins");
@@ -293,9 +293,9 @@ void usb_clock_runout(Bench& bench)
     }
 
     bench.note(std::to_string(cut_records) + " record(s) cut: " + std::to_string(bench.link_resends()) +
-               " sent again whole, " + std::to_string(bench.link_records_lost()) + " lost with a gap of one");
-    if (bench.link_resends() + bench.link_records_lost() != cut_records)
-        bench.error("the cut records were neither sent again nor lost with a gap of one");
+               " sent again whole, " + std::to_string(bench.link_records_lost()) + " lost");
+    if (bench.link_resends() != cut_records || bench.link_records_lost() != 0)
+        bench.error("not every cut record was sent again whole and received once");
     bench.check_video(before, 0, 0, "FT600 clock run-out");
     bench.check_registers();
     bench.check_end();

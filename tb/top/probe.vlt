@@ -10,6 +10,7 @@ public_flat_rd -module "bvm_block" -var "res_valid"
 public_flat_rd -module "bvm_block" -var "res_ready"
 public_flat_rd -module "bvm_block" -var "res_sor"
 public_flat_rd -module "bvm_block" -var "res_eor"
+public_flat_rd -module "bvm_block" -var "res_data"
 public_flat_rd -module "bvm_block" -var "res_space"
 
 // Let the trace case record the debug port and the setup cycles of trace register writes
@@ -36,15 +37,16 @@ public_flat_rd -module "bvm_slot_manager" -var "wr_accept"
 public_flat_rd -module "bvm_slot_manager" -var "wr_slot"
 public_flat_rd -module "bvm_slot_manager" -var "out_index"
 
-// Let the link-loss checks see the USB bridge confirm a record's first word, its resets and its register
-// requests, and the FT600 clock monitor's verdict
-public_flat_rd -module "bvm_usb_bridge" -var "first_taken"
-public_flat_rd -module "bvm_usb_bridge" -var "held_sent"
+// Let the link-loss checks see the USB bridge's resets and its register requests, and the FT600 clock monitor's
+// verdict
 public_flat_rd -module "bvm_usb_bridge" -var "rst_usb"
 public_flat_rd -module "bvm_usb_bridge" -var "rst_board"
 public_flat_rd -module "bvm_usb_bridge" -var "reg_req"
 public_flat_rd -module "bvm_usb_clock_monitor" -var "usb_clock_running"
 public_flat_rd -module "bvm_usb_clock_monitor" -var "divider"
+
+// Let the SDRAM model start its initialization check at the SDRAM-domain reset itself
+public_flat_rd -module "bvm_fpga" -var "rst_sdram"
 
 // Let the testbench name the client of every SDRAM READ, so that a planted block-read fault spares the read-back
 public_flat_rd -module "bvm_sdram_ctrl" -var "cmd"

@@ -2,7 +2,8 @@
 # Continuous session through the pipe transport
 #
 # usage: run_session.sh TESTBENCH MODEL WORK_DIR RUN...
-#        RUN is NAME:CASE:agree or NAME:CASE:input-mismatch:N, the latter with the block-read fault on marked frame N
+#        RUN is NAME:CASE:agree, NAME:CASE:input-mismatch:N with the block-read fault on marked frame N,
+#        NAME:CASE:soak for a run under faults, or NAME:CASE:drop for one with a planted drop
 
 set -u
 bench=$1
@@ -30,7 +31,7 @@ for word in $session_args; do
     if [ "$set_link" = 1 ]; then
         link_args="$link_args $word"
         set_link=0
-    elif [ "$word" = "--timeout" ]; then
+    elif [ "$word" = "--timeout" ] || [ "$word" = "--attempts" ]; then
         link_args="$link_args $word"
         set_link=1
     else
@@ -49,6 +50,8 @@ for run in "$@"; do
     fault=""
     case "$rest" in
         *:input-mismatch:*) fault="--block-read-fault ${rest##*:}" ;;
+        *:soak) fault="--records-out $dir/bench_records.jsonl" ;;
+        *:drop) fault="--records-out $dir/bench_records.jsonl --plant soak_drop" ;;
     esac
     echo "run_session: $name, testbench case $case_name $fault, session$link_args$command_args, folder $dir"
     (
@@ -120,6 +123,29 @@ for run in "$@"; do
     check "$name: the testbench did not pass" $?
     grep -q "^  figure readback_rate .* words_per_usb_cycle" "$dir/bench.log"
     check "$name: no read-back rate from the testbench" $?
+
+    # A soak is judged by its exit status, its log against the testbench's records and its frame count
+    case "$expect" in
+        soak|drop)
+            python3 "$here/tb/top/compare_session_log.py" "$dir/session/session.jsonl" "$dir/bench_records.jsonl" \
+                > "$dir/compare.log" 2>&1
+            check "$name: $(tail -1 "$dir/compare.log")" $?
+            grep -E "^  figure soak" "$dir/bench.log" | sed 's/^  figure/    figure/'
+            grep -E "^(records:|frames:|holds:|link:|fault:)" "$dir/session.log" | sed 's/^/    /'
+            session_frames=$(sed -n 's/^frames: \([0-9]*\) scored .*/\1/p' "$dir/session.log")
+            at_least "$session_frames" "$frames"
+            check "$name: the session scored ${session_frames:-no} frames, at least $frames needed" $?
+            if [ "$expect" = soak ]; then
+                [ "$session_rc" = 0 ]
+                check "$name: the session failed with no fault planted" $?
+            else
+                [ "$session_rc" = 1 ] && grep -Eq "^records: .*, [1-9][0-9]* dropped \(DROPPED_RECORDS\)$" \
+                    "$dir/session.log"
+                check "$name: the session did not fail on the planted drop" $?
+            fi
+            continue
+            ;;
+    esac
 
     # Check the testbench's own counts
     whole=$(figure session frames_whole "$dir/bench.log")

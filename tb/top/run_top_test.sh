@@ -24,7 +24,7 @@ mkdir -p "$logs"
 # Planted runs must each fail with their own message. They load the contrast table
 # through the host, so that a block without its reset fill cannot hide the plant.
 if [ "$mode" = planted ]; then
-    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss restart:smoke count:smoke marker:smoke undecidable:smoke pass:restart_clip_two_passes readback:readback_limits hold_mark:hold_three_in_a_row hold_status:hold_three_in_a_row hold_crc:hold_three_in_a_row hold_refusal:finding15_readback_modes hold_words:hold_three_in_a_row hold_verdict:hold_three_in_a_row hold_numbering:finding18_sdram_reset_mid_readback"
+    runs="record:smoke source:smoke sdram:smoke sequence:smoke status:smoke slot:smoke replay:cex_new_attempt_overruns_reader link:usb_clock_loss restart:smoke count:smoke marker:smoke undecidable:smoke pass:restart_clip_two_passes readback:readback_limits hold_mark:hold_three_in_a_row hold_status:hold_three_in_a_row hold_crc:hold_three_in_a_row hold_refusal:finding15_readback_modes hold_words:hold_three_in_a_row hold_verdict:hold_three_in_a_row hold_numbering:finding18_sdram_reset_mid_readback hold_end_late:hold_three_in_a_row poll_slow:finding20_polls_small"
     expect_record="word 15 (second frame score) model"
     expect_source="equals no source frame"
     expect_sdram="SDRAM timing violation"
@@ -46,6 +46,8 @@ if [ "$mode" = planted ]; then
     expect_hold_words="source frame [0-9]* has 0x"
     expect_hold_verdict="the host's verdict is"
     expect_hold_numbering="frame(s) began since the reset"
+    expect_hold_end_late="HOLD_INFO reads"
+    expect_poll_slow="DROPPED_RECORDS reads [1-9]"
 elif [ "$mode" = mutants ]; then
     # Each design copy breaks one frame-store rule, and every case named with it must fail
     runs=${TOP_MUTANT_RUNS:-}

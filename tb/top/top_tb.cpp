@@ -1198,12 +1198,7 @@ void usb_clock_loss_record_tail(Bench& bench)
 
 void full_hd(Bench& bench)
 {
-    Geometry g;
-    g.width = 1920;
-    g.height = 1080;
-    g.line_total = 2200;
-    g.frame_lines = 1125;
-    g.vblank_top = 41;
+    const Geometry g = full_size();
     const auto start = std::chrono::steady_clock::now();
     bench.bring_up(g);
     bench.wait_records(1, "the first 1920 x 1080 frame record");
@@ -1314,6 +1309,10 @@ int main(int argc, char** argv)
             options.usb_cycle_limit = std::strtoull(argv[++i], nullptr, 0);
         } else if (arg == "--block-read-fault" && i + 1 < argc) {
             options.block_read_fault_slot = int(std::strtol(argv[++i], nullptr, 0));
+        } else if (arg == "--records-out" && i + 1 < argc) {
+            options.records_out = argv[++i];
+        } else if (arg == "--poll-us" && i + 1 < argc) {
+            options.poll_us = std::strtod(argv[++i], nullptr);
         } else if (arg == "--load-tables") {
             options.load_tables = true;
         } else if (arg == "--quiet") {

@@ -27,13 +27,13 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 |---|---|
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
-| Host view | The FT600 model checks the bus protocol, tags and framing. Sequence numbers start at 0 and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is either lost, with a gap of one, or sent again whole as the first record after the link returns (see Link loss). |
-| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. A drop of CKE restarts the model's initialization check. |
+| Host view | The FT600 model speaks host protocol version 2: a check word on every command, the response check words, the e word and the acknowledgement of the last record received whole, with copies dropped by their sequence numbers. Sequence numbers start at 0 under every board epoch and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is sent again whole as the first record after the link returns and kept once (see Link loss). |
+| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
 | Held frames | See Held frames below. |
-| Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. Unmapped addresses and read-only registers must answer with status 1, and an unknown op with status 3. |
+| Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. PROTOCOL_VERSION must read 2. Unmapped addresses and read-only registers must answer with status 1, and an unknown op, sent alone, with status 3 and a good check word, after which the next command is served once RXF# has been high. |
 
 The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
 
@@ -123,33 +123,52 @@ In the pipe cases the FT600 model serves another host through two named pipes, w
 
 ### Link loss
 
-When the FT600 clock stops, the host gives up the RESULT_READ in flight. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came. The first record after the link returns must then be either that record again, whole and with the same sequence number, or the record after it, with a gap of one. Any other missing, extra or repeated record fails the record or sequence check.
+When the FT600 clock stops, the host gives up the RESULT_READ in flight. Its whole records are checked against the model as usual. The record that the host had only partly received, counting a lone frame mark, must match the model's next record as far as it came. The next RESULT_READ starts from the oldest record that no acknowledgement has freed, so the first record that the host keeps after the link returns must be that record, whole and with the same sequence number. The records that the host already had come again too and are dropped as copies by the FT600 model. Any missing, extra or repeated record fails the record or sequence check. A board reset is the only link fault that loses records, and the host then sees a new epoch and sequence numbers from 0.
 
-Which of the two outcomes is right depends on whether the bridge had confirmed the cut record's first word before the link reset. The testbench watches that confirmation (`first_taken` of the bridge, made public by `tb/top/probe.vlt`) up to the first `clk_usb` edge of the link reset, and the outcome must agree with it. It also holds the outcome to the FT600 cycles that the host saw after the record's first word. A record cut with no FT600 edge after its first word must come again, and one whose first word was followed by 24 or more FT600 cycles must be lost, because two beats of the clock monitor confirm a word within that time. The gate-level build has no bridge scope, so it checks the FT600 cycles only and says so.
+The host starts again 1 us after the lock has returned, with no command open, and follows the resync of the Host protocol document (`Bench::resync`). The same procedure runs after every board reset. The host forgets its open commands and its response parser (`abandon()` of the FT600 model, which keeps the acknowledgement state) but leaves the words that the FT600 already holds. It then sends the probe again after every 20 us without a whole answer, up to 40 times. The probe is the resend of the REG_READ or REG_WRITE whose response was lost, when the case names one, and otherwise a REG_READ_REPEAT of FPGA_ID with n = 1. At power-up the probe is a REG_READ_REPEAT of PROTOCOL_VERSION, which must read 2, followed by a REG_READ of FPGA_ID. The link reset is released only once the FT600 clock has run for 2,500 `clk_ref` cycles (100 us), and the bridge then drops whatever the FT600 holds, so 5 or 6 probes go unanswered at power-up and after a stopped FT600 clock. The host sends no RESULT_READ from the link loss until the probe is answered, and no word may reach it between the reset that cut its commands and the resync. `usb_clock_loss` then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
 
-The host starts again 1 us after the lock has returned, with no command open, and follows the procedure of USB link loss in the Host protocol document (`Bench::resync`). The same procedure runs after every board reset, power-up included. The host forgets its open commands and its response parser (`abandon()` of the FT600 model) but leaves the words that the FT600 already holds, then sends a REG_READ of FPGA_ID, again after every 20 us without an answer, up to 40 times. The link reset is released only once the FT600 clock has run for 2,500 `clk_ref` cycles (100 us), and the bridge then drops whatever the FT600 holds, so 5 or 6 of these reads go unanswered at power-up and after a stopped FT600 clock. The host sends no RESULT_READ from the link loss until FPGA_ID is answered, and no word may reach it between the reset that cut its commands and the resync. `usb_clock_loss` then checks that a register read works, that DOMAIN_STATUS reads 0x8, that VIDEO_STATUS, VIDEO_ABORTS and the recording attempt are unchanged, that the frame in the block finished during the outage, and that the clip completes in the same attempt. Because the host cannot read DOMAIN_STATUS while the link is down, the testbench watches the resets themselves for the whole outage: the block reset (`mon_block_rst`), a CKE drop of the SDRAM controller and `vid_rst_n`, which follows the board reset. FT600 RESET# must stay high while the link is down.
+`usb_clock_loss_record_tail` cuts the link four times in one run, 1, 21 and 41 words into a 42-word record and 2 words into the record after a whole one. Every cut record must come again.
 
-`usb_clock_loss_record_tail` cuts the link four times in one run. With seed 1 the record cut after 1 word comes again and the records cut after 21 and 41 words are lost. With the bridge as it was before the link-loss rules of the Host protocol document, it fails at the cut after 41 words: by then the bridge had taken the next record (frame word, header and four body words) into its transmit buffer, and the link reset lost it as well.
+`usb_clock_runout` stops the FT600 clock while `clk_usb` runs on, so that the bridge sees frozen TXE# and RXF# levels, which look like a bus that takes and gives a word in every cycle. After each cut the bridge's link reset must be seen within the 20 us run-out, and no register request may leave the bridge between the cut and the host's restart. The link must then return with no host action beyond starting again. FPGA_ID and DOMAIN_STATUS (0x8) must read correctly, and the block, the SDRAM controller and the board reset must be untouched. After each of the two register writes, PROBE_SELECT must still hold its old value, and in the cut with the lock kept the FT600 clock monitor must have reported the stopped clock. Two frame records must arrive between cuts, and every record cut must come again whole. The case takes about 27 s of wall time for 25 ms of simulated time.
 
-`usb_clock_runout` stops the FT600 clock while `clk_usb` runs on, so that the bridge sees frozen TXE# and RXF# levels, which look like a bus that takes and gives a word in every cycle. After each cut the bridge's link reset must be seen within the 20 us run-out, and no register request may leave the bridge between the cut and the host's restart. The link must then return with no host action beyond starting again. FPGA_ID and DOMAIN_STATUS (0x8) must read correctly, and the block, the SDRAM controller and the board reset must be untouched. After each of the two register writes, PROBE_SELECT must still hold its old value, and in the cut with the lock kept the FT600 clock monitor must have reported the stopped clock. Two frame records must arrive between cuts. The case takes about 27 s of wall time for 25 ms of simulated time. With seed 1 it cuts four records, of which the ones cut at the first word and at the frame word come again whole and the two others are lost.
-
-A beat of the clock monitor reaches `clk_usb` up to 4 cycles after the divider steps, so a beat can still be on its way when the FT600 clock stops. The cuts at a first word, at a record end and on the taken register write are therefore aimed at a divider step, which the testbench reads from the monitor (`divider`). A bridge that takes the first beat after a word as its confirmation then fails these cuts. The write is aimed by timing a write of the unchanged value first, with RXF# gaps switched off.
+A beat of the clock monitor reaches `clk_usb` up to 4 cycles after the divider steps, so a beat can still be on its way when the FT600 clock stops. The cuts at a first word, at a record end and on the taken register write are therefore aimed at a divider step, which the testbench reads from the monitor (`divider`). The write is aimed by timing a write of the unchanged value first, with RXF# gaps switched off.
 
 ### Short clock stops and resets in a command
 
 The glitch cases stop the FT600 clock for a few cycles (`Bench::pause_ft600_clock`) while `clk_usb` runs on and the lock stays high, as a PLL that rides through a short stop does. The FT600 model is neither sampled nor driven in those cycles, so the bridge sees frozen TXE#, RXF# and data. Neither the host nor the FT600 model is told of the stop. The testbench gives up the open RESULT_READ at the first `clk_usb` edge of the link reset that follows, after the FT600 has taken the word that the bridge drove into that edge, and the host waits 30 us, its time-out, before the resync. Words that the frozen TXE# appeared to take are lost, so the frame that the host was receiving can have a hole and fail its check word. From the stop to the resync the FT600 model accepts a failed check, and the testbench compares the cut record with the model only in the words that came before the stop.
 
-Every stop must be followed by a link reset within the 30 us. In `usb_glitch_commands` the writes that were answered must be the first ones of the batch, and PROBE_SELECT must then read a value of the batch no older than the last write answered, or its old value when none was answered. The testbench reads it past the model and then writes the last value again through the model, as a host that issues its commands again. In the record cases the cut record must follow the table of USB link loss in the Host protocol document. A record cut after its first word must come again whole, one cut 21 or 38 words in must be lost with a gap of one, and every record after it must match the model.
+Every stop must be followed by a link reset within the 30 us. In `usb_glitch_commands` the writes that were answered must be the first ones of the batch, and PROBE_SELECT must then read a value of the batch no older than the last write answered, or its old value when none was answered. The testbench reads it past the model and then writes the last value again through the model, as a host that issues its commands again. In the record cases every record cut, after its first word, 21 words in or 38 words in, must come again whole and be kept once, and every record after it must match the model.
 
-In `usb_lock_loss_mid_command` the cut write must get no answer. After the resync the register that it named must read its old value or the value written, the read that follows must match the model, and the FT600 model must see no header that it did not expect. `usb_board_reset_mid_command` requires PROBE_SELECT to read its reset value 0 after the resync, and the records to start again at sequence 0 once the host has programmed the design again. The board reset clears the result FIFO and the FPGA registers, so the testbench drops the records it still expected and starts its register mirror afresh when the button is released.
+In `usb_lock_loss_mid_command` the cut write must get no answer. The resync's probe is the resend of the cut write, so PROBE_SELECT must then hold the value written, the read that follows must match the model, and the FT600 model must see no header that it did not expect. `usb_board_reset_mid_command` resends the cut write after the board reset, which clears the bridge's copy, so PROBE_SELECT must hold the value written once. The records must start again at sequence 0 once the host has programmed the design again. The board reset clears the result FIFO and the FPGA registers, so the testbench drops the records it still expected and starts its register mirror afresh when the button is released.
 
-The FT600 model can raise RXF# between any two words, whereas the chip does so only between USB packets, and the host protocol keeps every command within one packet. The testbench therefore switches the model's RXF# gaps off from a link loss, a clock stop or a board reset until FPGA_ID has been answered, so that the bridge's drop after a reset cannot end inside a command. Note also that the host of `usb_glitch_commands` queues six writes and the FT600 model checks every response header against the oldest open command. The Host protocol document allows a response that a stop cut to take its last words from the next one, so a stop in the middle of the responses would fail this case although the design behaves as documented. With seed 1 no write of the batch is answered before the link reset at any of the three stops.
+The FT600 model can raise RXF# between any two words, whereas the chip does so only between USB packets, and the host protocol keeps every command within one packet. The testbench therefore switches the model's RXF# gaps off from a link loss, a clock stop or a board reset until the probe has been answered, so that the bridge's drop after a reset cannot end inside a command. Note also that the host of `usb_glitch_commands` queues six writes and the FT600 model checks every response header against the oldest open command. The Host protocol document allows a response that a stop cut to take its last words from the next one, so a stop in the middle of the responses would fail this case although the design behaves as documented. With seed 1 no write of the batch is answered before the link reset at any of the three stops.
 
 The `restart_` and `finding11_` cases set PERSIST_THRESHOLD to 0 with a commit, so that every count of a frame equals its chain length, and each checks the derived restart, the chain length and the received flag of the frames around its event. Clip frames reach the block about 5,650 core cycles apart, because the next start waits at the block's barrier. Clearing CONTROL.enable there releases the waiting start in the same cycle, since pix_ready is high while the block is disabled, so that start always falls between the write's issue and its answer and cannot be ordered. `finding11_disabled_pass_boundary` therefore ends the first pass with the replay count, clears enable while no start waits, and starts the second pass with a higher count.
 
 The three counterexamples of the chain restart rule that the Murphi model finds on planted bugs are repeated at top level as far as the top level can aim them. A skipped ring frame is `restart_continuous_skip`, and a write cut while the frame before it is under read (the cut after the grant) is `restart_continuous_abort`. A cut between a frame's store and its grant needs the reader to lag by one stored frame at the moment of the cut, which the top level cannot aim, so that order is tested only in the slot manager's unit testbench (`cex_restart_cut_before_grant`, beside `cex_restart_cut_after_grant`).
 
 The `cex_` and `model_` cases repeat, through the whole design, the counterexamples that the Murphi model of the frame store found and the cases named after them in the slot manager's unit testbench. The two `finding8_` cases are the tests of finding 8 of the design review. The clip cases record with a replay count of 0, so the replay keeps running. Each case takes 3 to 16 s of wall time, so all of them run in CI. Note that MODE 0 stops capture and aborts the frame in progress (cause 10), so the wrap case steps the attempt by changes between clip replay and clip record instead. The top level cannot aim a grant at the cycle of an abort, so `model_grant_crosses_abort` places the abort as close to the grant as the writer allows, in the second row of the next frame.
+
+## Result polls and the room of the result FIFO
+
+`Bench::set_poll_interval` makes the host poll with RESULT_READ at a fixed interval instead of whenever the link is idle. At full size the first poll after each burst of records is issued 1 us after the burst's first record has ended on the block's result port, so that the rest of the burst waits a whole interval to be sent and another to be acknowledged, which is the worst case of Host protocol, Acknowledgement delay. Each poll asks for 4,096 words, the least that the document allows, so a 1080p burst takes two of them. Between polls the host reads slots back in requests of 65,536 words, one at a time, and every word is compared with the SDRAM model. A poll is queued behind the read-back in flight.
+
+| Case | What happens |
+|---|---|
+| `finding20_continuous_full` | 1920 x 1080 in continuous mode, a held frame read back over and over between polls, for 8 frame records. DROPPED_RECORDS must read 0, and the `figure finding20` line gives the polls, the largest interval, the read-back words and the least room (`res_space`) seen |
+| `finding20_replay_full` | the same in clip record and then endless clip replay, with the 20 clip slots read back in turn |
+| `finding20_polls_small` | the continuous case at 240 x 240 in CI, 40 frame records with polls every 20 ms and no alignment to the bursts, because the CI frames come every 1.4 ms |
+| `finding20_stalled_host` | the host stops polling for 130 ms, past the room of the FIFO, then reads 150 words a millisecond for 25 ms and then as usual. DROPPED_RECORDS must equal the records of the model's stream that the host never saw, with no sequence gap, and at least one frame record must flag dropped map records |
+
+While drops are allowed (`Bench::allow_drops`), a record that the host receives is matched with the model's stream by its type, scale and frame number. The model's records before it, of its own frame or of an earlier one, are taken as dropped by the block, and a frame record is compared with the model's after the map scales dropped from its frame have been set in its flags (w2 bits 4:0). DROPPED_RECORDS is then not compared with the model's counter.
+
+## Unattended session
+
+`session_soak` runs the host tool's `session` through the pipe transport, at 240 x 240, while the testbench draws faults at random, 3 to 9 ms apart, in rounds that hold three FT600 clock stops of 1 to 20 cycles and one each of 50 us of one-cycle TXE# pulses, a USB PLL lock drop of 2 us, a core reset, a board reset of 10 us and a sync error in a stored frame. They begin once the session has sent its first RESULT_READ. The core reset is a SOFT_RESET write of the testbench itself, sent while the host has no command open and the block is inside a frame, and the words of its response are not passed on. None of the faults is told to the host, which must find each one from its check words, time-outs, epochs and RESET_COUNTS.
+
+The FT600 model parses every relayed command and response as for the testbench's own, so records are compared with the model, register reads with the model and the register mirror, and read-back words with the SDRAM model. It takes a failed check word or lost framing as the outcome of a fault. A resync probe or a resend from the host means that every earlier command has ended or was cut, so the testbench then gives up the commands still open, checks the whole records of a cut RESULT_READ and requires the record that it had in part to come again. A relayed REG_READ or REG_WRITE equal to the last one made is answered from the bridge's copy and is not applied to the model again. The resend of a command whose response was lost is checked over the window from its first send, because the bridge may answer it from the copy that the first send made.
+
+`--records-out PATH` writes the records that the host received through the pipe, one JSON object a line, and `compare_session_log.py` requires the session log to hold exactly these records, in order. `run_session.sh` passes a `soak` run only if the testbench passes, the log matches, the session scored the frames asked for and it exited with 0, and a `drop` run (`--plant soak_drop`) only if the session exited with 1 and reported the dropped records. In the `drop` run the testbench draws no fault and, 20 ms into the session, takes the acknowledgement out of every RESULT_READ of the host for 150 ms, so that nothing is freed and the block drops records. A board reset in that time would empty the result FIFO and hide the drop.
 
 ## Held frames
 
@@ -163,7 +182,7 @@ The testbench derives the outcome of every hold from its own HOLD_REQUEST writes
 | Marked read cut by a core reset | at the reset, when the block has taken fewer than N - 4,096 pixels of the frame |
 | SDRAM-domain reset | from the SOFT_RESET write's issue to 200 cycles after its answer. The level counts as delivered again once DOMAIN_STATUS shows the SDRAM initialized |
 | Read-back of the held slot | from the CLIP_READ's issue to its last word, or to the resync after a link loss |
-| Frame record of a marked frame | from the model's record to its arrival at the host |
+| Frame record of a marked frame | at the cycle in which the block's own result port ends it (`res_valid`, `res_ready` and `res_eor`), named by the frame number in its word 1 |
 
 The bound of 1,024 pixels assumes that the reader, which fills the 3,072-pixel FIFO 2.6 times as fast as the block empties it, has sent the frame's last word by then. A write or a reset that falls where the order of two events is open fails the case with `undecidable hold`, and the cases are built so that none does. Their HOLD_REQUEST writes are made with the block between row 20 and the row 60 before the end of a continuous frame, as COMMIT writes are, and each waits until the number is held or lost before the next.
 
@@ -171,7 +190,7 @@ The bound of 1,024 pixels assumes that the reader, which fills the 3,072-pixel F
 |---|---|
 | Mark | w2 bits 14:13 of every record carry the derived number of its grant, and 0 for every other frame. Bits 12:8 carry the slot and bit 15 is 0. When the block starts a continuous frame, its slot must hold that source frame in the SDRAM model, and it must not be the derived out slot. |
 | HOLD_STATUS | Every read equals a derived state that the read may have seen, with the snapshot up to 200 core cycles old. While a number is armed, a marked grant that has not yet reached the block is also accepted with its frame number and slot left open, and within the end of a marked read so is the held state. |
-| HOLD_INFO, HOLD_CRC | Valid bit, number, slot and frame number as derived (the fields only when valid), and HOLD_CRC equal to the CRC-32 of the source frame's words. A write whose window meets that of a frame record leaves both uncompared until a later write, and the log says so. |
+| HOLD_INFO, HOLD_CRC | Valid bit, number, slot and frame number as derived (the fields only when valid), and HOLD_CRC equal to the CRC-32 of the source frame's words. A valid bit seen before the port has ended the marked frame's record fails. A write whose window contains that end leaves both uncompared until a later write, and the log says so. |
 | Frame numbers | Frame numbers run on with the source frames within one run, which an SDRAM-domain reset, a board reset or a planned disturbance starts afresh. The first number read in a run sets its base, and after a reset it must not exceed the frames begun since. |
 | CLIP_READ of slots 20 to 23 | Status 0 for the derived held slot with its range inside, 8 with the range beyond, and 9 for every other slot of the four. |
 | Verdict | The host works out each hold as the Interface document describes it (held or lost, HOLD_INFO valid with the same number and frame number, read-back CRC against HOLD_CRC, a model run on the read-back frame against the frame record and the max_vis of its map records), and its verdict must equal the derived one: agree for a frame held whose frame record reached the host, lost after an SDRAM-domain reset, and not scored otherwise. Every held frame that is read back must equal its source frame word for word. |
@@ -195,12 +214,15 @@ The two `finding17_` cases and `hold_long_continuous` place their core resets by
 | Target | Result |
 |---|---|
 | `make top-test` | every CI case in its own process, ends with `N passed, N failed` |
-| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss`, one of `restart_clip_two_passes`, one of `readback_limits`, five of `hold_three_in_a_row`, one of `finding15_readback_modes` and one of `finding18_sdram_reset_mid_readback` with a planted fault each, which must all be caught by their own check |
+| `make top-selftest` | ten runs of `smoke`, one of `cex_new_attempt_overruns_reader`, one of `usb_clock_loss`, one of `restart_clip_two_passes`, one of `readback_limits`, six of `hold_three_in_a_row`, one of `finding15_readback_modes`, one of `finding18_sdram_reset_mid_readback` and one of `finding20_polls_small` with a planted fault each, which must all be caught by their own check |
 | `make top-test-long` | the `hold_long_continuous` case, outside CI, logged to `build/top/long.log` for the release report |
 | `make top-test-signoff` | the clip sign-off at 240 x 240 through the pipe transport, once as it is and once with the block-read fault in slot 7, then two continuous sessions of three holds, once as they are and once with the fault on the second marked frame, in CI |
 | `make top-test-session` | the two continuous sessions alone |
 | `make top-test-signoff-full` | the sign-off at 1920 x 1080 with the full-size testbench (`signoff_pipe_full`), outside CI, logged to `build/top/signoff-full.log` for the release report |
 | `make top-test-session-full` | a continuous session at 1920 x 1080 with three holds, each read back in requests of 65,536 words (`session_pipe_full`), outside CI, logged to `build/top/session-full.log` for the release report |
+| `make top-test-finding20-continuous`, `make top-test-finding20-replay` | the `finding20_continuous_full` and `finding20_replay_full` cases with polls every `TOP_POLL_US` (20,000 us, the POLL interval of Host protocol), outside CI, logged to `build/top/finding20-continuous.log` and `build/top/finding20-replay.log` |
+| `make top-test-soak` | `session_soak` through the pipe transport for 60 scored frames, once as it is and once with the `soak_drop` plant, in CI |
+| `make top-test-soak-release` | `session_soak` for 300 scored frames, outside CI, logged to `build/top/soak-release.log` |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
 | `make top-test-mutants` | builds sixteen design copies, each with one frame-store or hold rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
@@ -231,6 +253,9 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `hold_words` | the held frame's words expected from the source frame three after it | held frame word check |
 | `hold_verdict` | the derived verdict of every hold turned between agree and not scored | verdict |
 | `hold_numbering` | the run of frame numbers after a reset taken to start 8 frames later | frame numbers after a reset |
+| `hold_end_late` | the end of every marked frame record taken 10,000 core cycles after the result port shows it | HOLD_INFO valid before the end |
+| `poll_slow` | the polls of `finding20_polls_small` four times as far apart, with the drops followed | DROPPED_RECORDS |
+| `soak_drop` | the acknowledgement taken out of every RESULT_READ of the host tool for 150 ms of `session_soak`, with no other fault drawn | the session's exit status and its DROPPED_RECORDS line (`run_session.sh`) |
 
 The copies for `make top-test-mutants` are made with `sed` into `build/top/mutants/`, from `bvm_frame_writer.sv` for the `writer-` copy, `bvm_frame_ctrl.sv` for the `block-` copies, `bvm_hold_monitor.sv` for the `monitor-` copy and `bvm_slot_manager.sv` for the others. A first run with `make -j3` takes about three minutes, most of it building.
 
@@ -251,7 +276,9 @@ The copies for `make top-test-mutants` are made with `sed` into `build/top/mutan
 | `block-restart-bit-ignored` | the block ignores the restart bit of the pixel port | `restart_continuous_skip`, `restart_new_attempt_after_abort` |
 | `ring-takes-out-slot` | the writer may take the out slot, held or spare | `hold_three_in_a_row` |
 | `ring-readback-after-clip` | a CLIP_READ of slots 20 to 23 is decided after the clip statuses while no clip is complete | `finding15_readback_modes` |
-| `monitor-scores-at-last-pixel` | HOLD_INFO takes a marked frame at its last pixel rather than at the end of its frame record | `finding17_core_reset_in_barrier` |
+| `monitor-scores-at-last-pixel` | HOLD_INFO takes a marked frame at its last pixel rather than at the end of its frame record | `finding17_core_reset_in_barrier`, `hold_three_in_a_row` |
+
+The copies of `bvm_usb_pins.sv` and `bvm_reset_ctrl.sv` below, and the bridge's own plants, were run on release 2.2, where a record cut after its first word was lost. Their rules have not been run on the bridge of host protocol version 2, where the outcomes in the tables no longer apply as written.
 
 A copy of `bvm_reset_ctrl.sv` in which the USB PLL lock is part of the board reset again can be built and run the same way, although it is not in the `make top-test-mutants` list:
 
