@@ -63,7 +63,9 @@ module bvm_memtest (
     logic [24:0] run_count;
     logic [31:0] run_seed;
     logic [5:0]  last_word;
+    logic [17:0] random_span;
     logic [18:0] random_bursts;
+    logic        random_single;
     logic        random_range;
 
     // Phase: a test, its step and the walk address or DQM round, with the
@@ -76,29 +78,46 @@ module bvm_memtest (
     logic        on_walk;
     logic        on_dqm;
     logic        on_random;
+    logic        on_pattern;
     logic        walk_single;
     logic        walk_read_back;
     logic        dqm_masked;
     logic        dqm_read_back;
     logic        complement;
     logic [23:0] walk_written;
+    logic        walk_none;
+    logic        index_last;
+    logic [4:0]  index_after;
+    logic [4:0]  index_before;
+    logic [18:0] phase_bursts;
+    logic        phase_single;
+    logic [23:6] phase_block;
 
     // Command side
     logic [4:0]  command_index;
     logic [18:0] command_left;
     logic        command_more;
+    logic        command_final;
     logic [23:6] command_block;
     logic [23:0] command_walk;
+    logic        command_walk_zero;
 
     // Data side
     logic [4:0]  data_index;
     logic [5:0]  data_word;
+    logic [5:0]  data_word_after;
+    logic [31:0] data_word_one;
     logic [18:0] data_left;
     logic        data_first;
     logic        data_final;
+    logic        data_last;
+    logic        data_done;
     logic        data_on_written;
     logic [23:6] data_block;
     logic [23:0] data_walk;
+    logic        data_walk_zero;
+    logic        data_outside;
+    logic        data_on_walk;
     logic [31:0] lfsr;
 
     // Status
@@ -110,9 +129,10 @@ module bvm_memtest (
     logic        errors_seen;
     logic [2:0]  first_test;
 
-    // Step a walk address: 0, then 2^0 to 2^23
-    function automatic logic [23:0] walk_next(input logic [23:0] address);
-        return (address == 24'd0) ? 24'd1 : address << 1;
+    // Step a walk address: 0, then 2^0 to 2^23. A walk address holds one bit
+    // at most, so a flag kept beside it stands for its zero test.
+    function automatic logic [23:0] walk_next(input logic [22:0] address, input logic zero);
+        return {address, zero};
     endfunction
 
     // Block of burst n of the DQ walk and the DQM test, one in each bank
@@ -130,13 +150,18 @@ module bvm_memtest (
 
     function automatic logic [2:0] test_after(input logic [2:0] last, input logic [3:0] selected,
                                               input logic random_selected);
-        if (last < TEST_DQ && selected[0])
+        logic before_dq, before_address, before_dqm, before_random;
+        before_dq      = (last == TEST_NONE);
+        before_address = before_dq || (last == TEST_DQ);
+        before_dqm     = before_address || (last == TEST_ADDRESS);
+        before_random  = before_dqm || (last == TEST_DQM);
+        if (before_dq && selected[0])
             return TEST_DQ;
-        if (last < TEST_ADDRESS && selected[1])
+        if (before_address && selected[1])
             return TEST_ADDRESS;
-        if (last < TEST_DQM && selected[2])
+        if (before_dqm && selected[2])
             return TEST_DQM;
-        if (last < TEST_RANDOM && selected[3] && random_selected)
+        if (before_random && selected[3] && random_selected)
             return TEST_RANDOM;
         return TEST_NONE;
     endfunction
@@ -144,16 +169,19 @@ module bvm_memtest (
     // Find the next phase in two register steps. The phase changes only in
     // S_NEXT, which comes back no sooner than four cycles later.
     logic [2:0] later_test;
+    logic       following_none;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             later_test      <= TEST_NONE;
             following_test  <= TEST_NONE;
+            following_none  <= 1'b1;
             following_step  <= '0;
             following_index <= '0;
         end else begin
             later_test      <= test_after(test, run_tests, random_range);
             following_test  <= next_test;
+            following_none  <= next_test == TEST_NONE;
             following_step  <= next_step;
             following_index <= next_index;
         end
@@ -177,8 +205,8 @@ module bvm_memtest (
             TEST_ADDRESS: begin
                 if (step == 2'd3) begin
                     next_step  = 2'd1;
-                    next_index = index + 5'd1;
-                    if (index == WALK_LAST) begin
+                    next_index = index_after;
+                    if (index_last) begin
                         next_test  = later_test;
                         next_step  = 2'd0;
                         next_index = 5'd0;
@@ -203,141 +231,180 @@ module bvm_memtest (
         endcase
     end
 
-    // Bursts of the phase in force
-    wire [18:0] phase_bursts = on_random ? random_bursts
-                             : on_walk   ? (walk_single ? 19'd1 : 19'(WALK_LAST) + 19'd1)
-                             : 19'd4;
-
     // Word of the data side: value, write mask and whether a read checks it
     logic [31:0] word_value;
     logic [3:0]  word_mask;
     logic        word_checked;
+    logic [31:0] word_pattern;
 
-    wire [31:0] walk_one       = 32'd1 << data_word[4:0];
-    wire [5:0]  walk_word      = walk_single ? walk_written[5:0] : data_walk[5:0];
     wire [31:0] dqm_background = {32{index[0]}};
-    wire        random_out     = (data_first && data_word < run_base[5:0]) || (data_final && data_word > last_word);
     wire [23:0] word_lanes     = data_on_written ? walk_written : data_walk ^ walk_written;
 
+    // Pattern of the DQ walks, the address walk and the DQM test for a word
+    // number given as its one-hot low bits and its bit 5
+    function automatic logic [31:0] pattern_of(input logic [31:0] one, input logic [5:0] word,
+                                               input logic on_written);
+        logic [31:0] pattern;
+        pattern = word[5] ? ~one : one;
+        if (on_walk)
+            pattern = (step == 2'd1 || (walk_read_back && on_written)) ? ~WALK_BACKGROUND : WALK_BACKGROUND;
+        if (on_dqm)
+            for (int lane = 0; lane < 4; lane++)
+                pattern[8*lane +: 8] = (step == 2'd0 || (dqm_read_back && word[lane]))
+                                       ? dqm_background[8*lane +: 8] : ~dqm_background[8*lane +: 8];
+        return pattern;
+    endfunction
+
     always_comb begin
-        word_value   = (complement ? ~lfsr : lfsr);
-        word_mask    = random_out ? 4'hF : 4'h0;
-        word_checked = !random_out;
+        word_value   = on_pattern ? word_pattern : (complement ? ~lfsr : lfsr);
+        word_mask    = data_outside ? 4'hF : 4'h0;
+        word_checked = !data_outside;
         if (on_dq) begin
-            word_value   = data_word[5] ? ~walk_one : walk_one;
             word_mask    = 4'h0;
             word_checked = 1'b1;
         end else if (on_walk) begin
-            word_value   = (step == 2'd1 || (walk_read_back && data_on_written)) ? ~WALK_BACKGROUND
-                                                                              : WALK_BACKGROUND;
-            word_checked = (data_word == walk_word);
+            word_checked = data_on_walk;
             word_mask    = word_checked ? 4'h0 : 4'hF;
         end else if (on_dqm) begin
-            for (int lane = 0; lane < 4; lane++)
-                word_value[8*lane +: 8] = (step == 2'd0 || (dqm_read_back && data_word[lane]))
-                                          ? dqm_background[8*lane +: 8] : ~dqm_background[8*lane +: 8];
             word_mask    = dqm_masked ? data_word[3:0] : 4'h0;
             word_checked = 1'b1;
         end
     end
 
-    // First block of the phase, and the block after a given one
-    wire [23:6] phase_block = on_random ? run_base[23:6]
-                            : on_walk   ? (walk_single ? walk_written[23:6] : 18'd0)
-                            : bank_block(on_dqm, 2'd0);
-
-    function automatic logic [23:6] block_after(input logic [23:6] block, input logic [23:0] walk,
+    // Block after a given one. The next walk address above bit 5 is the
+    // walk address shifted, whatever its zero flag.
+    function automatic logic [23:6] block_after(input logic [23:6] block, input logic [22:5] walk,
                                                 input logic [1:0] bank);
         if (on_random)
             return block + 18'd1;
         if (on_walk)
-            return walk_single ? block : 18'(walk_next(walk) >> 6);
+            return walk_single ? block : walk;
         return bank_block(on_dqm, bank);
     endfunction
 
     // Take the controller's data strobes into registers first. A write word
     // is then valued in the cycle after its request and leaves a cycle later.
+    // The strobe of the phase is chosen before the register, because the
+    // phase changes in S_DECODE, two cycles ahead of any data event.
     logic        write_word;
-    logic        read_word;
+    logic        data_strobe;
     logic [31:0] read_data;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            write_word <= 1'b0;
-            read_word  <= 1'b0;
+            write_word  <= 1'b0;
+            data_strobe <= 1'b0;
         end else begin
-            write_word <= wdata_req;
-            read_word  <= rdata_valid;
+            write_word  <= wdata_req;
+            data_strobe <= phase_write ? wdata_req : rdata_valid;
         end
     end
 
     always_ff @(posedge clk) read_data <= rdata;
 
-    wire data_event = (state == S_ISSUE || state == S_DRAIN) && (phase_write ? write_word : read_word);
-    wire burst_end  = data_event && (data_word == 6'd63);
+    wire data_event = (state == S_ISSUE || state == S_DRAIN) && data_strobe;
+    wire burst_end  = data_event && data_last;
     wire leaving    = mode_seen && !memtest_mode;
+    wire granted    = burst_ready && state == S_ISSUE;
+
+    // Written-word flag of a phase's first burst and of the burst after this one
+    logic phase_on_written;
+    logic next_on_written;
 
     logic range_over;
+    logic [25:0] range_end;
     logic [24:0] last_address;
 
     // Step the run
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            state           <= S_IDLE;
-            run_tests       <= '0;
-            run_base        <= '0;
-            run_count       <= '0;
-            run_seed        <= SEED_FOR_ZERO;
-            last_word       <= '0;
-            random_bursts   <= '0;
-            random_range    <= 1'b0;
-            last_address    <= '0;
-            range_over      <= 1'b0;
-            test            <= TEST_NONE;
-            step            <= '0;
-            index           <= '0;
-            phase_write     <= 1'b0;
-            on_dq           <= 1'b0;
-            on_walk         <= 1'b0;
-            on_dqm          <= 1'b0;
-            on_random       <= 1'b0;
-            walk_single     <= 1'b0;
-            walk_read_back  <= 1'b0;
-            dqm_masked      <= 1'b0;
-            dqm_read_back   <= 1'b0;
-            complement      <= 1'b0;
-            walk_written    <= '0;
-            command_index   <= '0;
-            command_left    <= '0;
-            command_more    <= 1'b0;
-            command_block   <= '0;
-            command_walk    <= '0;
-            data_index      <= '0;
-            data_word       <= '0;
-            data_left       <= '0;
-            data_first      <= 1'b0;
-            data_final      <= 1'b0;
-            data_on_written <= 1'b0;
-            data_block      <= '0;
-            data_walk       <= '0;
-            lfsr            <= SEED_FOR_ZERO;
-            mode_seen       <= 1'b0;
-            running         <= 1'b0;
-            done            <= 1'b0;
-            range_error     <= 1'b0;
-            aborted         <= 1'b0;
-            reload_start    <= 1'b0;
+            state             <= S_IDLE;
+            run_tests         <= '0;
+            run_base          <= '0;
+            run_count         <= '0;
+            run_seed          <= SEED_FOR_ZERO;
+            last_word         <= '0;
+            random_span       <= '0;
+            random_bursts     <= '0;
+            random_single     <= 1'b0;
+            random_range      <= 1'b0;
+            range_end         <= '0;
+            last_address      <= '0;
+            range_over        <= 1'b0;
+            test              <= TEST_NONE;
+            step              <= '0;
+            index             <= '0;
+            index_last        <= 1'b0;
+            index_after       <= 5'd1;
+            phase_write       <= 1'b0;
+            on_dq             <= 1'b0;
+            on_walk           <= 1'b0;
+            on_dqm            <= 1'b0;
+            on_random         <= 1'b0;
+            on_pattern        <= 1'b0;
+            walk_single       <= 1'b0;
+            walk_read_back    <= 1'b0;
+            dqm_masked        <= 1'b0;
+            dqm_read_back     <= 1'b0;
+            complement        <= 1'b0;
+            walk_written      <= '0;
+            walk_none         <= 1'b1;
+            phase_on_written  <= 1'b1;
+            next_on_written   <= 1'b0;
+            index_before      <= '1;
+            phase_bursts      <= '0;
+            phase_single      <= 1'b0;
+            phase_block       <= '0;
+            command_index     <= '0;
+            command_left      <= '0;
+            command_more      <= 1'b0;
+            command_final     <= 1'b0;
+            command_block     <= '0;
+            command_walk      <= '0;
+            command_walk_zero <= 1'b1;
+            burst_valid       <= 1'b0;
+            data_index        <= '0;
+            data_word         <= '0;
+            data_word_after   <= 6'd1;
+            data_word_one     <= 32'd1;
+            data_left         <= '0;
+            data_first        <= 1'b0;
+            data_final        <= 1'b0;
+            data_last         <= 1'b0;
+            data_done         <= 1'b1;
+            data_on_written   <= 1'b0;
+            data_block        <= '0;
+            data_walk         <= '0;
+            data_walk_zero    <= 1'b1;
+            lfsr              <= SEED_FOR_ZERO;
+            mode_seen         <= 1'b0;
+            running           <= 1'b0;
+            done              <= 1'b0;
+            range_error       <= 1'b0;
+            aborted           <= 1'b0;
+            reload_start      <= 1'b0;
         end else begin
             mode_seen    <= memtest_mode;
             reload_start <= 1'b0;
 
-            // Derive the random range from the parameters taken, in two
-            // steps. The reload after the start gives them time to settle.
-            last_address  <= {1'b0, run_base} + run_count - 25'd1;
-            range_over    <= ({2'b00, run_base} + {1'b0, run_count}) > 26'h100_0000;
+            // Derive the random range from the parameters taken, one carry
+            // chain a step. The reload after the start gives them time to settle.
+            range_over    <= range_end[25] || (range_end[24] && range_end[23:0] != 24'd0);
+            last_address  <= range_end[24:0] - 25'd1;
             last_word     <= last_address[5:0];
-            random_bursts <= 19'(last_address[23:6] - run_base[23:6]) + 19'd1;
+            random_span   <= last_address[23:6] - run_base[23:6];
+            random_bursts <= 19'(random_span) + 19'd1;
+            random_single <= random_span == 18'd0;
             random_range  <= run_count != 25'd0;
+
+            // Sample the next burst's written-word flag. Its inputs change only
+            // in S_DECODE, in S_SETUP and at a burst end, and the burst end
+            // that takes it comes at least 63 data events later.
+            next_on_written <= walk_single || data_index == index_before;
+
+            // Offer a burst from the cycle after S_SETUP until the last grant
+            burst_valid <= !leaving && (state == S_SETUP ||
+                           (state == S_ISSUE && command_more && !(burst_ready && command_final)));
 
             case (state)
                 S_IDLE: begin
@@ -345,6 +412,7 @@ module bvm_memtest (
                         run_tests   <= tests;
                         run_base    <= base;
                         run_count   <= count;
+                        range_end   <= {2'b00, base} + {1'b0, count};
                         run_seed    <= (seed == 32'd0) ? SEED_FOR_ZERO : seed;
                         done        <= 1'b0;
                         aborted     <= 1'b0;
@@ -377,10 +445,12 @@ module bvm_memtest (
                         state <= S_NEXT;
                 end
                 S_NEXT: begin
-                    test  <= following_test;
-                    step  <= following_step;
-                    index <= following_index;
-                    if (following_test == TEST_NONE) begin
+                    test        <= following_test;
+                    step        <= following_step;
+                    index       <= following_index;
+                    index_last  <= following_index == WALK_LAST;
+                    index_after <= following_index + 5'd1;
+                    if (following_none) begin
                         running <= 1'b0;
                         done    <= 1'b1;
                         state   <= S_IDLE;
@@ -393,6 +463,7 @@ module bvm_memtest (
                     on_walk        <= test == TEST_ADDRESS;
                     on_dqm         <= test == TEST_DQM;
                     on_random      <= test == TEST_RANDOM || test == TEST_COMPLEMENT;
+                    on_pattern     <= test == TEST_DQ || test == TEST_ADDRESS || test == TEST_DQM;
                     complement     <= test == TEST_COMPLEMENT;
                     walk_single    <= test == TEST_ADDRESS && step[0];
                     walk_read_back <= step == 2'd2;
@@ -401,59 +472,98 @@ module bvm_memtest (
                     phase_write    <= (test == TEST_ADDRESS || test == TEST_DQM) ? step != 2'd2 : step == 2'd0;
                     for (int bit_index = 0; bit_index < 24; bit_index++)
                         walk_written[bit_index] <= index == 5'(bit_index + 1);
+
+                    // Walk flags of the phase's first burst
+                    walk_none        <= index == 5'd0 || index > WALK_LAST;
+                    phase_on_written <= (test == TEST_ADDRESS && step[0]) || index == 5'd0;
+                    index_before     <= index - 5'd1;
+
+                    // Size and first block of the phase
+                    if (test == TEST_RANDOM || test == TEST_COMPLEMENT) begin
+                        phase_bursts <= random_bursts;
+                        phase_single <= random_single;
+                        phase_block  <= run_base[23:6];
+                    end else if (test == TEST_ADDRESS) begin
+                        phase_bursts <= step[0] ? 19'd1 : 19'(WALK_LAST) + 19'd1;
+                        phase_single <= step[0];
+                        for (int bit_index = 6; bit_index < 24; bit_index++)
+                            phase_block[bit_index] <= step[0] && index == 5'(bit_index + 1);
+                    end else begin
+                        phase_bursts <= 19'd4;
+                        phase_single <= 1'b0;
+                        phase_block  <= bank_block(test == TEST_DQM, 2'd0);
+                    end
                     state <= S_SETUP;
                 end
                 S_SETUP: begin
-                    command_index   <= '0;
-                    command_left    <= phase_bursts;
-                    command_more    <= 1'b1;
-                    command_walk    <= walk_single ? walk_written : 24'd0;
-                    command_block   <= phase_block;
-                    data_index      <= '0;
-                    data_word       <= '0;
-                    data_left       <= phase_bursts;
-                    data_first      <= 1'b1;
-                    data_final      <= phase_bursts == 19'd1;
-                    data_on_written <= walk_single || index == 5'd0;
-                    data_walk       <= 24'd0;
-                    data_block      <= phase_block;
-                    lfsr            <= run_seed;
-                    state           <= S_ISSUE;
+                    command_index     <= '0;
+                    command_left      <= phase_bursts;
+                    command_more      <= 1'b1;
+                    command_final     <= phase_single;
+                    command_walk      <= walk_single ? walk_written : 24'd0;
+                    command_walk_zero <= !walk_single || walk_none;
+                    command_block     <= phase_block;
+                    data_index        <= '0;
+                    data_word         <= '0;
+                    data_word_after   <= 6'd1;
+                    data_word_one     <= 32'd1;
+                    data_left         <= phase_bursts;
+                    data_first        <= 1'b1;
+                    data_final        <= phase_single;
+                    data_last         <= 1'b0;
+                    data_done         <= phase_bursts == 19'd0;
+                    data_on_written   <= phase_on_written;
+                    data_walk         <= 24'd0;
+                    data_walk_zero    <= 1'b1;
+                    data_block        <= phase_block;
+                    lfsr              <= run_seed;
+                    state             <= S_ISSUE;
                 end
                 S_ISSUE: begin
                     if (!command_more)
                         state <= S_DRAIN;
                 end
                 default: begin
-                    if (data_left == 19'd0)
+                    if (data_done)
                         state <= S_NEXT;
                 end
             endcase
 
             // Move the command side on at each grant
-            if (burst_ready && state == S_ISSUE) begin
+            if (granted) begin
                 command_index <= command_index + 5'd1;
                 command_left  <= command_left - 19'd1;
-                command_more  <= command_left != 19'd1;
-                if (!walk_single)
-                    command_walk <= walk_next(command_walk);
-                command_block <= block_after(command_block, command_walk, command_index[1:0] + 2'd1);
+                command_more  <= !command_final;
+                command_final <= command_left == 19'd2;
+                if (!walk_single) begin
+                    command_walk      <= walk_next(command_walk[22:0], command_walk_zero);
+                    command_walk_zero <= command_walk[23];
+                end
+                command_block <= block_after(command_block, command_walk[22:5], command_index[1:0] + 2'd1);
             end
 
-            // Move the data side on at each word
+            // Move the data side on at each word. The word number, its one-hot
+            // form and the flags of the word are set a word ahead, from the
+            // word number that follows.
             if (data_event) begin
-                data_word <= data_word + 6'd1;
-                lfsr      <= (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'd0);
+                data_word       <= data_word_after;
+                data_word_after <= data_word_after + 6'd1;
+                data_word_one   <= {data_word_one[30:0], data_word_one[31]};
+                data_last       <= data_word == 6'd62;
+                lfsr            <= (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'd0);
             end
             if (burst_end) begin
-                data_index <= data_index + 5'd1;
-                data_left  <= data_left - 19'd1;
-                data_first <= 1'b0;
-                data_final <= data_left == 19'd2;
-                data_on_written <= walk_single || (data_index + 5'd1 == index);
-                if (!walk_single)
-                    data_walk <= walk_next(data_walk);
-                data_block <= block_after(data_block, data_walk, data_index[1:0] + 2'd1);
+                data_index      <= data_index + 5'd1;
+                data_left       <= data_left - 19'd1;
+                data_first      <= 1'b0;
+                data_final      <= data_left == 19'd2;
+                data_done       <= data_final;
+                data_on_written <= next_on_written;
+                if (!walk_single) begin
+                    data_walk      <= walk_next(data_walk[22:0], data_walk_zero);
+                    data_walk_zero <= data_walk[23];
+                end
+                data_block <= block_after(data_block, data_walk[22:5], data_index[1:0] + 2'd1);
             end
 
             // Abandon the run when the mode is left, and reload the mode
@@ -469,10 +579,38 @@ module bvm_memtest (
         end
     end
 
+    // Set the pattern and the flags of the word a word ahead. Only a data
+    // event moves them on outside S_SETUP, so the choice between the next
+    // word and the next burst's first word takes data_last alone and stays
+    // off the strobe's path.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            word_pattern <= 32'd1;
+            data_outside <= 1'b0;
+            data_on_walk <= 1'b1;
+        end else if (state == S_SETUP) begin
+            word_pattern <= pattern_of(32'd1, 6'd0, phase_on_written);
+            data_outside <= run_base[5:0] != 6'd0;
+            data_on_walk <= !walk_single || walk_written[5:0] == 6'd0;
+        end else if (data_event) begin
+            if (data_last) begin
+                word_pattern <= pattern_of(32'd1, 6'd0, next_on_written);
+                data_outside <= 1'b0;
+                data_on_walk <= walk_single ? walk_written[5:0] == 6'd0
+                                            : data_walk[4:0] == 5'd0 && !data_walk_zero;
+            end else begin
+                word_pattern <= pattern_of({data_word_one[30:0], data_word_one[31]}, data_word_after,
+                                           data_on_written);
+                data_outside <= (data_first && data_word_after < run_base[5:0]) ||
+                                (data_final && data_word_after > last_word);
+                data_on_walk <= data_word_after == (walk_single ? walk_written[5:0] : data_walk[5:0]);
+            end
+        end
+    end
+
     wire unused_data = &{1'b0, last_address[24], command_index[4:2]};
 
     // Issue the phase's bursts, converted to the controller's row-bank-column order
-    assign burst_valid = (state == S_ISSUE) && command_more;
     assign burst_write = phase_write;
     assign burst_addr  = {command_block[21:9], command_block[23:22], command_block[8:6]};
 
