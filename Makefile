@@ -20,7 +20,9 @@ test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal sl
 # Full-size runs, outside CI. Every run goes ahead when another fails, and the
 # release report then reads each run's log and fails on any miss.
 RELEASE_RUNS := model-release block-test-full top-test-full top-test-clip top-test-signoff-full top-test-session-full \
-                top-test-long release-flow coverage gate-smoke four-state pin-smoke
+                top-test-long release-flow coverage gate-smoke four-state pin-smoke \
+                top-test-finding20-continuous top-test-finding20-replay top-test-soak-release \
+                top-test-calibrate-full sdram-test-full-array
 
 # The model check runs first and alone, because its five-minute limit is wall
 # time and the other runs would slow it down.

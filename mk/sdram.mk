@@ -250,7 +250,8 @@ sdram-test: sdram-lint sdram-model-test $(SDRAM_TB_BIN) sdram-negative sdram-neg
 # The whole 64 MB array, outside CI
 sdram-test-full-array: $(SDRAM_TB_BIN)
 	@echo "sdram-test-full-array: every test over all 16,777,216 words"
-	$(SDRAM_TB_BIN) --full-array
+	{ $(SDRAM_TB_BIN) --full-array; echo $$? > $(SDRAM_BUILD)/full-array.rc; } | tee $(SDRAM_BUILD)/full-array.log; \
+	exit $$(cat $(SDRAM_BUILD)/full-array.rc)
 
 # Out-of-context timing of the controller and bridge. The pin registers are
 # built as fabric flops here (SYNTHESIS undefined), because I/O cell flops
