@@ -110,7 +110,7 @@ module hold_unit_top (
         .soft_reset_req  (),
         .hold_request    (hold_request),
         .soft_reset_done (3'b000),
-        .video_events    (6'b000000),
+        .video_events    (7'b0000000),
         .video_healthy   (1'b0),
         .video_aborts    (32'h0),
         .frames_captured (32'h0),
@@ -124,7 +124,23 @@ module hold_unit_top (
         .crc_info        (crc_info),
         .hold_scored     (monitor_hold_scored),
         .scored_crc      (monitor_scored_crc),
-        .scored_info     (monitor_scored_info)
+        .scored_info     (monitor_scored_info),
+        .rst_core          (1'b0),
+        .phase_video_write (),
+        .phase_sdram_write (),
+        .phase_target      (),
+        .phase_video_state (13'h0),
+        .phase_sdram_state (13'h0),
+        .code_window       (),
+        .code_window_count (),
+        .code_window_seen  (2'b00),
+        .code_counts       (192'h0),
+        .memtest_start     (),
+        .memtest_tests     (),
+        .memtest_base      (),
+        .memtest_count     (),
+        .memtest_seed      (),
+        .memtest_report    (256'h0)
     );
 
 endmodule

@@ -664,7 +664,9 @@ void test_registers(Bench& bench) {
         bench.access(Access{true, offset, 0xFFFFFFFF}, &error);
         bench.expect(error, "write of " + hex(0x8000 + offset) + " not refused", "registers");
     }
-    for (uint16_t offset : {0x03C, 0x0E8, 0x0E2}) {
+    // PROTOCOL_VERSION (0x03C) and RESET_COUNTS (0x0E8) now sit beside the
+    // hold registers, so the unmapped neighbours are further out
+    for (uint16_t offset : {0x0EC, 0x0F0, 0x0E2}) {
         bench.access(Access{false, offset}, &error);
         bench.expect(error, "read of " + hex(0x8000 + offset) + " not refused", "registers");
     }

@@ -974,8 +974,10 @@ void test_writes_refused(Bench& bench) {
     }
     bench.scan_table();
 
-    // Addresses next to the table and inside it off the word grid
-    for (uint16_t address : {0x03C, 0x0E8, 0x041, 0x046, 0x0DE})
+    // Unmapped addresses above the table and its neighbours, and addresses
+    // inside it off the word grid. PROTOCOL_VERSION (0x03C) and RESET_COUNTS
+    // (0x0E8) now sit right beside it.
+    for (uint16_t address : {0x0EC, 0x0F0, 0x041, 0x046, 0x0DE})
         bench.expect(bench.access(Access{false, address, 0, true}), "read of " + hex(0x8000 + address) + " was not refused", "register port");
 
     bench.background_reads = true;
