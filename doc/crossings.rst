@@ -1051,16 +1051,21 @@ use in the design.
      - 133.3
      - 248.8
      - 200
-   * - ``bvm_record_fifo`` 4096 x 34
+   * - ``bvm_record_fifo`` 8192 x 34
      - ``wr_clk``
      - 50
-     - 87.2
+     - 217.4
      - 67
-   * - ``bvm_record_fifo`` 4096 x 34
+   * - ``bvm_record_fifo`` 8192 x 34
      - ``rd_clk``
      - 100
-     - 186.1
+     - 251.7
      - 133
+
+The 8,192-word record FIFO figures are from one ``make lib-ooc`` run on the tree
+of commit 6cf0127, before its read data was registered beside the RAMs (Release
+2.3 units out of context). With the registered read, the bridge and the FIFO
+together reached 155.01 to 165.07 MHz on seeds 1 to 4 at a target of 133 MHz.
 
 You can repeat these runs with ``make lib-ooc``, which is not part of CI.
 

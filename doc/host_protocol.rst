@@ -73,7 +73,7 @@ Status  Meaning                 What was done
 8       range beyond the slot   CLIP_READ only. Offset plus count is above 691,200, or a reserved bit is set
 9       slot not held           CLIP_READ only. The slot is one of 20 to 23 and holds no held frame
 10      check failed            nothing. The command's k did not match. Answered with r0 and k, then words are dropped as for status 3
-11      not acknowledged        RESULT_READ only. ack_valid was 1 but the acknowledgement was not honoured, so nothing was freed. Records follow as usual
+11      not acknowledged        RESULT_READ only. ack_valid was 1 but the acknowledgement named neither a record sent and not yet freed nor the last record freed, so nothing was freed. Records follow as usual
 ======  ======================  ========================================================================================
 
 REG_READ_REPEAT reads one address n times, which is how you read a data port such
@@ -219,7 +219,7 @@ Register          Holds
 ================  ======================================================================================
 ``board_epoch``   8 bits, stepped by one at the end of every board reset, sent in every e word
 ``sent_any``      a record has been sent since the board reset
-``sent_last``     sequence of the last record whose whole frame, check word included, went to the
+``sent_last``     sequence of the furthest record whose whole frame, check word included, went to the
                   transmit buffer since the board reset
 ``freed_last``    sequence of the last record freed, 0xFFFF after the board reset
 ================  ======================================================================================
@@ -234,8 +234,8 @@ case. The rule means that an acknowledgement frees only records that the bridge
 has sent since the board reset and not yet freed. A number that you hold from
 before a board reset carries the old epoch, so it can never free the records that
 follow the reset before you have received them. An acknowledgement of the record
-that the last RESULT_READ already freed (d = 0), which you send again after a lost
-response, also gets status 11, and this is harmless.
+that the last RESULT_READ already freed (d = 0), which every poll that finds no new
+record sends again, frees nothing and gets status 0.
 
 The bridge drives the read side of the FIFO with the ports below, beside the
 ``fifo_valid``, ``fifo_ready``, ``fifo_data``, ``fifo_sor`` and ``fifo_eor`` of
@@ -260,9 +260,9 @@ not beyond ack_seq at one FIFO word a cycle, moves the acknowledged pointer to t
 end of that record, and then sends from the first record beyond ack_seq. A link
 reset or an expired wait during the walk leaves the records not yet passed in the
 FIFO, and ``freed_last`` names the last record passed, so the next acknowledgement
-frees the rest. ``sent_last`` follows the records as they are sent, so after a
-RESULT_READ that sends fewer records than the one before, an acknowledgement beyond
-its last record gets status 11 until those records have been sent again.
+frees the rest. ``sent_last`` keeps the furthest record sent, so a RESULT_READ that
+sends fewer records than the one before never narrows the records that can be
+acknowledged.
 
 Keep the following on the host side:
 
@@ -554,7 +554,7 @@ RESULT_READ with a record still being written            the record is not visib
 core reset while a record is being written               the FIFO discards the partial record, which keeps its sequence number, so you see a gap of one
 RESULT_READ whose response is cut                        whatever cuts it (a link reset, an expired wait or a check word that fails at the host), every record that it carried and that you do not acknowledge is sent again by the next RESULT_READ, and you drop the copies that you hold
 board reset during a RESULT_READ                         the response stops. The records restart at sequence 0 under a new epoch
-two RESULT_READs with the same acknowledgement           the first frees, the second gets status 11 and frees nothing. Both send from the oldest record not freed
+two RESULT_READs with the same acknowledgement           the first frees, the second frees nothing with status 0. Both send from the oldest record not freed
 acknowledgement from before a board reset                status 11, nothing freed, the records from sequence 0 follow under the new epoch
 acknowledgement of a record not yet sent                 status 11, nothing freed
 FT600 clock stop of 1 or 2 cycles that is not caught     in a RESULT_READ, a frame fails its check word, and the records from it on come again in the next RESULT_READ. In a command, a word read twice makes the check word fail (status 10), unless the shifted words happen to carry a matching check word

@@ -333,7 +333,7 @@ Status  Meaning
 8       CLIP_READ only: the range is beyond the slot (offset + count above 691,200)
 9       CLIP_READ only: the slot is one of 20 to 23 and holds no held frame
 10      the command's check word failed. Nothing was done. Answered with r0 and k, then words are dropped as for status 3
-11      RESULT_READ only: the acknowledgement named no record that was sent and not yet freed, so nothing was freed
+11      RESULT_READ only: the acknowledgement named neither a record sent and not yet freed nor the last record freed, so nothing was freed
 ======  =====================================================================
 
 The bridge keeps a copy of the last REG_READ or REG_WRITE that it executed, with its

@@ -96,6 +96,7 @@ LIB_PLANTS := \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_EARLY_PUBLISH \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_SHORT_SPACE \
   record_fifo:record_fifo_tb:BVM_PLANT_RECORD_ROOM_READ \
+  record_fifo:record_fifo_tb:BVM_PLANT_RECORD_SLOW_READ \
   request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_DELAY \
   request_crossing:request_crossing_tb:BVM_PLANT_REQUEST_NO_COPY \
   divider_verilator:divider_tb:BVM_PLANT_DIVIDER_FLOP
@@ -139,7 +140,7 @@ lib-formal: $(addprefix lib-formal-,$(LIB_PROOFS))
 lib-formal-%:
 	@mkdir -p $(LIB_BUILD)/formal
 	@echo "lib-formal: $*"
-	@(cd formal/lib && timeout 1500 sby -f --prefix $(abspath $(LIB_BUILD))/formal/$* $*.sby \
+	@(cd formal/lib && timeout 1500 sby -f -j 4 --prefix $(abspath $(LIB_BUILD))/formal/$* $*.sby \
 	    >$(abspath $(LIB_BUILD))/formal/$*.log 2>&1); status=$$?; \
 	  grep -E "DONE \(" $(LIB_BUILD)/formal/$*.log | sed 's/.*formal\//  /'; \
 	  test $$status -eq 0 || { echo "lib-formal: $* failed (status $$status)"; exit 1; }

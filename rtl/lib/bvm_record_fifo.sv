@@ -211,10 +211,16 @@ module bvm_record_fifo #(
     logic [A:0]  rd_taken;
     logic [A:0]  ack_end;
     logic [A:0]  ack_ptr;
-    logic        out_valid;
-    logic        out_bank;
+    logic        ram_valid;
+    logic        ram_bank;
+    logic        stage_valid;
+    logic        stage_bank;
+    logic        skid_valid;
     logic [33:0] bank0_q;
     logic [33:0] bank1_q;
+    logic [33:0] bank0_stage;
+    logic [33:0] bank1_stage;
+    logic [33:0] skid_entry;
 
     wire [A:0] rd_ptr_next = rd_ptr + 1'b1;
 `ifdef BVM_PLANT_RECORD_READ_EMPTY
@@ -222,8 +228,26 @@ module bvm_record_fifo #(
 `else
     wire rd_empty = rd_gray == rd_pub_gray;
 `endif
-    wire rd_fetch = !rd_rewind && !rd_empty && (!out_valid || rd_ready);
-    wire rd_take  = !rd_rewind && out_valid && rd_ready;
+
+    // Read in three stages: the RAM's read register, a register per bank
+    // beside the RAMs, and a skid register that takes the staged word when
+    // the reader does not. The first two advance on the skid register's
+    // flag alone, so that rd_ready never reaches the RAM enables. The first
+    // word after a rewind is offered in the third cycle, which the USB
+    // bridge relies on, so add no stage here.
+`ifdef BVM_PLANT_RECORD_STAGE_OVERRUN
+    wire rd_advance = 1'b1;
+`else
+    wire rd_advance = !skid_valid;
+`endif
+`ifdef BVM_PLANT_RECORD_SLOW_READ
+    wire rd_fetch = !rd_rewind && !rd_empty && !ram_valid;
+`else
+    wire rd_fetch = !rd_rewind && !rd_empty && (!ram_valid || rd_advance);
+`endif
+    wire out_valid = skid_valid || stage_valid;
+    wire rd_take   = !rd_rewind && out_valid && rd_ready;
+    wire skid_load = !rd_rewind && !skid_valid && stage_valid && !rd_ready;
 
     // Free every word taken before this cycle, and rewind to the new end if
     // both come together
@@ -231,16 +255,19 @@ module bvm_record_fifo #(
 
     always_ff @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
-            rd_ptr    <= '0;
-            rd_gray   <= '0;
-            rd_taken  <= '0;
-            ack_end   <= '0;
-            out_valid <= 1'b0;
-            out_bank  <= 1'b0;
+            rd_ptr      <= '0;
+            rd_gray     <= '0;
+            rd_taken    <= '0;
+            ack_end     <= '0;
+            ram_valid   <= 1'b0;
+            ram_bank    <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_bank  <= 1'b0;
+            skid_valid  <= 1'b0;
         end else begin
             ack_end <= ack_end_next;
 
-            // The word on the output is dropped and fetched again later
+            // The words in every stage are dropped and fetched again later
             if (rd_rewind) begin
                 rd_ptr   <= ack_end_next;
                 rd_gray  <= ack_end_next ^ (ack_end_next >> 1);
@@ -249,18 +276,32 @@ module bvm_record_fifo #(
                 if (rd_fetch) begin
                     rd_ptr   <= rd_ptr_next;
                     rd_gray  <= rd_ptr_next ^ (rd_ptr_next >> 1);
-                    out_bank <= rd_ptr[0];
+                    ram_bank <= rd_ptr[0];
                 end
+                if (rd_advance)
+                    stage_bank <= ram_bank;
                 if (rd_take)
                     rd_taken <= rd_taken + 1'b1;
             end
 
             if (rd_rewind)
-                out_valid <= 1'b0;
+                ram_valid <= 1'b0;
             else if (rd_fetch)
-                out_valid <= 1'b1;
+                ram_valid <= 1'b1;
+            else if (rd_advance)
+                ram_valid <= 1'b0;
+
+            if (rd_rewind)
+                stage_valid <= 1'b0;
+            else if (rd_advance)
+                stage_valid <= ram_valid;
+
+            if (rd_rewind)
+                skid_valid <= 1'b0;
+            else if (skid_load)
+                skid_valid <= 1'b1;
             else if (rd_ready)
-                out_valid <= 1'b0;
+                skid_valid <= 1'b0;
         end
 
     // Step the acknowledged pointer one slot per cycle up to the freed end,
@@ -296,7 +337,23 @@ module bvm_record_fifo #(
             bank1_q <= bank1[rd_ptr[A-1:1]];
     end
 
-    wire [33:0] out_entry = out_bank ? bank1_q : bank0_q;
+    // Register each bank's read data beside its RAMs before any logic uses
+    // it. A read without the RAM's output register takes 4.26 ns from the
+    // clock, and the two banks can be placed rows apart, so the bank select
+    // comes after these flops.
+    always_ff @(posedge rd_clk)
+        if (rd_advance) begin
+            bank0_stage <= bank0_q;
+            bank1_stage <= bank1_q;
+        end
+
+    wire [33:0] stage_entry = stage_bank ? bank1_stage : bank0_stage;
+
+    always_ff @(posedge rd_clk)
+        if (skid_load)
+            skid_entry <= stage_entry;
+
+    wire [33:0] out_entry = skid_valid ? skid_entry : stage_entry;
 
     assign rd_valid = out_valid;
     assign rd_data  = out_entry[31:0];
@@ -306,7 +363,8 @@ module bvm_record_fifo #(
 `ifdef FORMAL
     // formal checks: Gray steps of both crossing pointers, no write over a
     // slot not yet freed, no read beyond the published pointer or of a freed
-    // slot, and every slot read belongs to a record that was completed
+    // slot, every slot read belongs to a record that was completed, and every
+    // word fetched and not yet taken is held in one of the three read stages
     localparam int SLOTS = 2 ** A;
 
     logic [A:0]       f_pub_gray_prev;
@@ -353,6 +411,7 @@ module bvm_record_fifo #(
     wire [A:0] f_unfreed   = rd_ptr - ack_ptr;
     wire [A:0] f_freed     = ack_end - ack_ptr;
     wire [A:0] f_taken     = rd_taken - ack_ptr;
+    wire [A:0] f_in_flight = rd_ptr - rd_taken;
 
     always_comb begin
         if (f_wr_prev_valid)
@@ -363,6 +422,8 @@ module bvm_record_fifo #(
             assert (f_written <= (A + 1)'(SLOTS));
         if (!rd_rst)
             assert (f_freed <= f_taken && f_taken <= f_unfreed && f_unfreed <= (A + 1)'(SLOTS));
+        if (!rd_rst)
+            assert (f_in_flight == (A + 1)'(ram_valid) + (A + 1)'(stage_valid) + (A + 1)'(skid_valid));
         if (rd_fetch) begin
             assert (f_published >= 1 && f_published <= (A + 1)'(SLOTS));
             assert (f_unfreed < (A + 1)'(SLOTS));

@@ -155,7 +155,7 @@ module bvm_usb_bridge #(
             held_header_eor <= fifo_eor;
 
     // Copy a popped word into the held words one cycle later, so that the
-    // FIFO's block RAM output reaches only the valid flags. A record is taken
+    // FIFO's output multiplexer reaches only the valid flags. A record is taken
     // two cycles after its header at the earliest, and the length read in
     // between comes from the copy's source.
     logic [31:0] popped_word;
@@ -267,6 +267,7 @@ module bvm_usb_bridge #(
     logic        board_reset_last;
     logic        sent_any;
     logic [15:0] sent_last, freed_last;
+    logic        freed_any;
     logic [15:0] record_sequence;
 
     initial begin
@@ -282,18 +283,25 @@ module bvm_usb_bridge #(
 `endif
     end
 
+    // Compare in two register steps. The record's number is set at its frame
+    // word and the freed and sent numbers change only at a free or at a
+    // record's check word, each at least five cycles before the next check
+    // word, so both steps have settled when the check word uses them.
     logic [15:0] sent_distance, sent_reach;
     logic        sent_beyond;
 
-    assign sent_distance = record_sequence - freed_last;
-    assign sent_reach    = sent_last - freed_last;
-    assign sent_beyond   = sent_distance > sent_reach;
+    always_ff @(posedge clk_usb) begin
+        sent_distance <= record_sequence - freed_last;
+        sent_reach    <= sent_last - freed_last;
+        sent_beyond   <= sent_distance > sent_reach;
+    end
 
     always_ff @(posedge clk_usb) begin
         if (rst_board) begin
             sent_any   <= 1'b0;
             sent_last  <= '0;
             freed_last <= 16'hFFFF;
+            freed_any  <= 1'b0;
         end else begin
             // Keep the furthest record sent, so that a resend after a rewind
             // never narrows the window of records that can be acknowledged
@@ -301,8 +309,10 @@ module bvm_usb_bridge #(
                 sent_any  <= 1'b1;
                 sent_last <= record_sequence;
             end
-            if (state[CMD_FREE])
+            if (state[CMD_FREE]) begin
                 freed_last <= held_frame[31:16];
+                freed_any  <= 1'b1;
+            end
         end
     end
 
@@ -312,6 +322,7 @@ module bvm_usb_bridge #(
     logic        ack_valid;
     logic [15:0] ack_distance, ack_window;
     logic        ack_honoured;
+    logic        ack_repeated;
     logic [3:0]  result_status;
 
     assign ack_valid = argument[2][0];
@@ -327,7 +338,10 @@ module bvm_usb_bridge #(
         ack_honoured <= ack_valid && argument[2][15:8] == board_epoch && sent_any
                      && ack_distance != '0 && ack_distance <= ack_window;
 `endif
-        result_status <= ack_honoured || !ack_valid ? STATUS_OK : STATUS_NOT_ACKED;
+        // Naming the last record freed again frees nothing and is no fault,
+        // because every poll that finds no new record does it
+        ack_repeated <= ack_valid && argument[2][15:8] == board_epoch && freed_any && ack_distance == '0;
+        result_status <= ack_honoured || ack_repeated || !ack_valid ? STATUS_OK : STATUS_NOT_ACKED;
     end
 
     // Free the records up to the acknowledged one, a strict prefix of the
@@ -443,6 +457,9 @@ module bvm_usb_bridge #(
     assign zero_done       = tx_room && zero_left[17];
     assign access_end      = ack_seen || core_in_reset;
     assign result_ready    = held_frame_valid && held_header_valid;
+    // The FIFO offers its first word in the third cycle after the rewind,
+    // and the two response words put the first empty test there too, so a
+    // slower FIFO would end every response before its records
     assign result_empty    = !held_frame_valid && !fifo_valid;
     assign take_record     = state[CMD_RESULT_FIT] && !record_freed && record_fits;
     assign skip_end        = skip_pop && fifo_eor;
@@ -586,8 +603,8 @@ module bvm_usb_bridge #(
 `endif
 
     // Take record words into body_low and body_high before pushing them, so
-    // that the result FIFO's block RAM output never reaches the transmit FIFO
-    // in the same cycle. A freed record is passed over a word a cycle up to
+    // that the result FIFO's output never reaches the transmit FIFO in the
+    // same cycle. A freed record is passed over a word a cycle up to
     // its end of record flag.
     assign body_fetch = state[CMD_BODY_FETCH];
     assign body_pop   = fifo_valid && body_more && (body_fetch || (state[CMD_BODY_HIGH] && tx_room));

@@ -67,6 +67,15 @@ struct Bench {
     uint64_t frees = 0;
     uint64_t records_read_again = 0;
 
+    // read rate: one rewind, then the cycles to the first word and the
+    // words taken back to back from it
+    bool rewind_once = false;
+    bool measuring = false;
+    int cycles_after_rewind = 0;
+    int first_word_cycle = 0;
+    uint64_t streak = 0;
+    bool streak_ended = false;
+
     bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng) < p; }
     bool assertion_seen = false;
 
@@ -159,6 +168,19 @@ struct Bench {
         ++rewinds;
     }
 
+    void measure() {
+        if (!measuring)
+            return;
+        ++cycles_after_rewind;
+        if (dut->rd_valid && dut->rd_ready && !streak_ended) {
+            if (streak == 0)
+                first_word_cycle = cycles_after_rewind;
+            ++streak;
+        } else if (streak > 0) {
+            streak_ended = true;
+        }
+    }
+
     void rd_sample() {
         if (dut->rd_free)
             apply_free();
@@ -166,6 +188,7 @@ struct Bench {
             apply_rewind();
             return;
         }
+        measure();
         if (!(dut->rd_valid && dut->rd_ready))
             return;
         uint32_t data = dut->rd_data;
@@ -221,7 +244,12 @@ struct Bench {
         dut->rd_ready = chance(ready_chance);
         dut->rd_free = free_next;
         free_next = false;
-        dut->rd_rewind = chance(rewind_chance);
+        dut->rd_rewind = chance(rewind_chance) || rewind_once;
+        if (rewind_once) {
+            measuring = true;
+            cycles_after_rewind = 0;
+        }
+        rewind_once = false;
     }
 
     void setup() {
@@ -259,6 +287,17 @@ struct Bench {
         run(WR, 1);
     }
 
+    // End the record in progress. A FIFO that never frees would hold the
+    // writer for ever, so give up after a bound.
+    void finish_record() {
+        valid_chance = 0.0;
+        for (int cycle = 0; in_record && cycle < 100000; ++cycle)
+            run(WR, 1), valid_chance = 1.0;
+        if (in_record)
+            tally.fail("record in progress never ended", sched.now());
+        valid_chance = 0.0;
+    }
+
     void drain(const char *label) {
         double saved = valid_chance;
         double saved_free = free_chance;
@@ -267,9 +306,7 @@ struct Bench {
         rewind_chance = 0.0;
         valid_chance = 0.0;
         ready_chance = 1.0;
-        while (in_record)
-            run(WR, 1), valid_chance = 1.0;
-        valid_chance = 0.0;
+        finish_record();
         run(RD, 400);
         if (!completed.empty())
             tally.fail("completed records not delivered", sched.now());
@@ -353,6 +390,33 @@ int main(int argc, char **argv) {
     b.sched.set_nominal(RD, 7000.0);
     b.run(WR, 20000);
     b.drain("records up to 60 words");
+
+    // The bridge looks for the first word in the third cycle after the
+    // rewind, and streams the body at one word a cycle
+    b.tally.begin("read_rate_after_rewind");
+    b.ready_chance = 0.0;
+    b.max_length = 20;
+    b.run(WR, 2000);
+    b.finish_record();
+    b.run(RD, 200);
+    uint64_t waiting = 0;
+    for (const Record &record : b.completed)
+        waiting += record.words.size() + 1;
+    b.rewind_once = true;
+    b.ready_chance = 1.0;
+    b.run(RD, static_cast<uint64_t>(waiting) + 20);
+    b.measuring = false;
+    std::printf("  %llu words waiting, first word %d cycles after the rewind, %llu taken back to back\n",
+                static_cast<unsigned long long>(waiting), b.first_word_cycle,
+                static_cast<unsigned long long>(b.streak));
+    if (waiting < 40)
+        b.tally.fail("too few words waiting to measure the rate", b.sched.now());
+    if (b.first_word_cycle == 0 || b.first_word_cycle > 3)
+        b.tally.fail("first word later than the third cycle after the rewind", b.sched.now());
+    if (b.streak != waiting)
+        b.tally.fail("words not offered one a cycle", b.sched.now());
+    b.drain("records read at one word a cycle");
+    b.valid_chance = 0.8;
 
     b.dut->final();
     return b.tally.finish();
