@@ -679,6 +679,7 @@ MEMTEST_FIRST_ADDRESS      the engine's word address of the first failing word
 MEMTEST_FIRST_EXPECTED     the data that word should have held
 MEMTEST_FIRST_READ         the data read from it
 MEMTEST_STATUS [11:8]      the code of the test of the first failing word, or while running the test that runs
+MEMTEST_STATUS [15:12]     runs started since the SDRAM-domain reset, modulo 16, stepped when a start is taken, a run that ends at once with a range error included
 MEMTEST_DQ_LANES           OR over every failing word of expected XOR read
 MEMTEST_ADDRESS_LANES      in the address walk, for every failing word that read back as the other pattern of the walk, the walk address read XOR the walk address written, or the written address when the two are equal
 MEMTEST_DQM_LANES          in the DQM test, the byte lanes in which any failing word differs

@@ -169,7 +169,17 @@ module bvm_fpga_regs (
     logic [2:0]  count_index;
     logic [2:0]  report_index;
 
-    assign idle_or_memtest = mode == 3'd0 || mode == MODE_MEMTEST;
+    // Judge the phase and start refusals on registered copies of the mode, so
+    // that the mode's decode, which the video bundle shares at the far edge of
+    // the die, stays off the register bus path. The copies lag a MODE write by
+    // one cycle, and APB puts a setup cycle before the next access phase.
+    logic memtest_mode;
+
+    always_ff @(posedge clk_core) begin
+        idle_or_memtest <= mode == 3'd0 || mode == MODE_MEMTEST;
+        memtest_mode    <= mode == MODE_MEMTEST;
+    end
+
     assign mode_refused    = pwdata[2] && pwdata[1:0] != 2'd0;
     // Decode the counter and report blocks by their bits, so that no adder
     // sits on the register bus path
@@ -194,7 +204,7 @@ module bvm_fpga_regs (
             default:          phase_refused = 1'b0;
         endcase
 
-    assign start_refused = pwdata[8] && mode != MODE_MEMTEST;
+    assign start_refused = pwdata[8] && !memtest_mode;
 
     always_comb begin
         bringup_known    = 1'b1;

@@ -121,6 +121,7 @@ module bvm_memtest (
     logic [31:0] lfsr;
 
     // Status
+    logic [3:0]  runs_started;
     logic        mode_seen;
     logic        running;
     logic        done;
@@ -322,6 +323,7 @@ module bvm_memtest (
             run_tests         <= '0;
             run_base          <= '0;
             run_count         <= '0;
+            runs_started      <= '0;
             run_seed          <= SEED_FOR_ZERO;
             last_word         <= '0;
             random_span       <= '0;
@@ -412,6 +414,7 @@ module bvm_memtest (
                         run_tests   <= tests;
                         run_base    <= base;
                         run_count   <= count;
+                        runs_started <= runs_started + 4'd1;
                         range_end   <= {2'b00, base} + {1'b0, count};
                         run_seed    <= (seed == 32'd0) ? SEED_FOR_ZERO : seed;
                         done        <= 1'b0;
@@ -720,7 +723,7 @@ module bvm_memtest (
     wire        passed     = done && !range_error && !errors_seen;
     wire [2:0]  test_shown = running ? test : (done && !passed) ? first_test : TEST_NONE;
 
-    assign status = {20'd0, 1'b0, test_shown, 1'b0, aborted, range_error, passed, done, running,
+    assign status = {16'd0, runs_started, 1'b0, test_shown, 1'b0, aborted, range_error, passed, done, running,
                      memtest_mode && memtest_ready, memtest_mode && !memtest_ready};
 
 endmodule
