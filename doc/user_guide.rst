@@ -187,7 +187,7 @@ pass with the failing lanes. It takes the widest run of passing steps, counted r
 the period, and chooses its centre. If that run is narrower than
 ``--min-sdram-width`` steps (default 4) it restores the build-time phases and fails.
 It then tests the whole array at the chosen step (``--full-count`` sets a smaller
-range). The video sweep runs in idle mode. At each of the 32 steps it opens the code
+range, and ``--full-wait`` how long to wait for it, default 600 s). The video sweep runs in idle mode. At each of the 32 steps it opens the code
 counters, waits for the timing codes of at least two frames (``--frames``), and
 passes the step when no timing code failed its protection bits on either channel,
 no line had the wrong length, and both channels saw the timing codes of those

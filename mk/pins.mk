@@ -12,6 +12,7 @@ pin-smoke:
 	    | tee $(PINS_BUILD)/pin-smoke.log
 	@exit $$(cat $(PINS_BUILD)/smoke/status)
 
-# A system PLL that never locks, and an unknown WR# at the pins
+# A system PLL that never locks, an unknown WR# at the pins, a pin clock step outside
+# self-refresh, and PLL models whose steps move no edge
 pin-smoke-selftest:
 	tb/pins/run_pin_smoke.sh $(PINS_BUILD)/selftest selftest

@@ -9,7 +9,7 @@ TOP_RTL_DIRS := rtl/fpga rtl/fpga/capture rtl/fpga/sdram rtl/fpga/usb rtl/fpga/r
 TOP_RTL := $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv))
 TOP_WAIVERS := $(wildcard rtl/block/*.vlt rtl/fpga/*.vlt rtl/fpga/*/*.vlt rtl/lib/*.vlt)
 TOP_TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp $(sort $(wildcard tb/top/cases_*.cpp))
-TOP_TB_DEPS := $(TOP_TB_SOURCES) tb/top/bench.h tb/top/probe.vlt tb/bfm/bt1120_rx.h tb/bfm/sdram.h \
+TOP_TB_DEPS := $(TOP_TB_SOURCES) tb/top/bench.h tb/top/windows.h tb/top/probe.vlt tb/bfm/bt1120_rx.h tb/bfm/sdram.h \
                tb/bfm/ft600_host.h mk/top.mk $(wildcard model/include/bvm/*.h) $(TOP_RTL) $(TOP_WAIVERS) \
                $(TOP_MODEL_LIB)
 
@@ -27,7 +27,8 @@ TOP_VERILATE = verilator --cc --exe --build -j $(TOP_BUILD_JOBS) -Wno-fatal --to
 
 .PHONY: top-lint top-build top-test top-test-full top-test-long top-selftest top-coverage top-test-mutants \
         top-test-signoff top-test-signoff-full top-test-session top-test-session-full \
-        top-test-finding20-continuous top-test-finding20-replay top-test-soak top-test-soak-release
+        top-test-finding20-continuous top-test-finding20-replay top-test-soak top-test-soak-release \
+        top-test-calibrate top-test-calibrate-full top-selftest-bringup
 
 top-lint:
 	@test -f rtl/fpga/bvm_fpga.sv || { echo "top-lint: rtl/fpga/bvm_fpga.sv missing"; exit 1; }
@@ -56,7 +57,41 @@ top-test: $(TOP_BUILD)/sim/top_tb
 	sh tb/top/run_top_test.sh $(TOP_BUILD)/sim/top_tb $(TOP_BUILD)/logs $(TOP_JOBS)
 
 top-selftest: $(TOP_BUILD)/sim/top_tb
-	sh tb/top/run_top_test.sh $(TOP_BUILD)/sim/top_tb $(TOP_BUILD)/selftest $(TOP_JOBS) planted
+	sh tb/top/run_top_test.sh $(TOP_BUILD)/sim/top_tb $(TOP_BUILD)/selftest $(TOP_JOBS) planted; \
+	planted=$$?; \
+	$(MAKE) --no-print-directory top-selftest-bringup; \
+	bringup=$$?; \
+	[ $$planted = 0 ] && [ $$bringup = 0 ]
+
+# Planted faults of the bring-up cases, each of which must fail its case with the message given (+ for a space)
+TOP_BRINGUP_PLANTS := engine_early:memtest_entry_mid_write:while+the+frame+store+still+holds+a+slot \
+    memtest_hold_kept:memtest_entry_marked_grant:expected+the+hold+of+number+1+lost \
+    memtest_clip_kept:memtest_entry_replay_readback:CLIP_READ+of+slot+0+answered+with+status+6 \
+    pin_step_awake:memtest_entry_mid_read:pin+clock+stepped+outside+self-refresh \
+    step_flag:capture_step_mode_entry:expected+no+frame+discarded+by+the+move \
+    phase_select:capture_step_mode_entry:PHASESTEP+rises+with+PHASESEL+0 \
+    phase_direction:capture_step_mode_entry:the+PLL+model+is+at+20
+
+top-selftest-bringup: $(TOP_BUILD)/sim/top_tb
+	@rm -rf $(TOP_BUILD)/selftest-bringup && mkdir -p $(TOP_BUILD)/selftest-bringup
+	@echo "top-selftest-bringup: $(words $(TOP_BRINGUP_PLANTS)) planted runs, logs in $(TOP_BUILD)/selftest-bringup"
+	@for run in $(TOP_BRINGUP_PLANTS); do \
+	    plant=$${run%%:*}; rest=$${run#*:}; \
+	    timeout 1200 $(TOP_BUILD)/sim/top_tb $${rest%%:*} --plant $$plant > $(TOP_BUILD)/selftest-bringup/$$plant.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for run in $(TOP_BRINGUP_PLANTS); do \
+	    plant=$${run%%:*}; rest=$${run#*:}; text=$$(echo "$${rest#*:}" | tr + ' '); \
+	    log=$(TOP_BUILD)/selftest-bringup/$$plant.log; \
+	    if grep -q "^FAIL $${rest%%:*}:" $$log && grep -qF -- "$$text" $$log; then \
+	        echo "  caught $$plant in $${rest%%:*}: $$text"; \
+	    else \
+	        echo "  MISSED $$plant in $${rest%%:*}"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$(($(words $(TOP_BRINGUP_PLANTS)) - failed)) passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 top-test-full: $(TOP_BUILD)/full/top_tb
 	{ $(TOP_BUILD)/full/top_tb full_hd; echo $$? > $(TOP_BUILD)/full.rc; } | tee $(TOP_BUILD)/full.log; \
@@ -84,7 +119,28 @@ top-test-signoff: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
 	signoff=$$?; \
 	$(TOP_SESSION); \
 	session=$$?; \
-	[ $$signoff = 0 ] && [ $$session = 0 ]
+	$(TOP_CALIBRATE); \
+	calibrate=$$?; \
+	[ $$signoff = 0 ] && [ $$session = 0 ] && [ $$calibrate = 0 ]
+
+# The host tool's calibrate command through the pipe transport, against SDRAM and capture windows that only the
+# testbench knows: once as it is, once with a capture window narrower than the minimum, which must fail and restore
+# the build-time phases, and once with the stray mode register set kept after every reload, which the testbench
+# must catch. In CI the test at the chosen step covers 16,384 words instead of the whole array.
+TOP_CALIBRATE_RUNS := agree:calibrate_pipe:pass narrow:calibrate_pipe_narrow:refuse \
+    stray-kept:calibrate_pipe:caught:stray_kept
+TOP_CALIBRATE := CALIBRATE_ARGS="--full-count 16384 --check-words 256 --code-wait 30" \
+    sh tb/top/run_calibrate.sh $(TOP_BUILD)/sim/top_tb $(TOP_BUILD)/calibrate $(TOP_CALIBRATE_RUNS)
+
+top-test-calibrate: $(TOP_BUILD)/sim/top_tb
+	$(TOP_CALIBRATE)
+
+# Calibration at 1920 x 1080 with the test of the whole array at the chosen step, outside CI
+top-test-calibrate-full: $(TOP_BUILD)/full/top_tb
+	{ CALIBRATE_TIMEOUT=14400 CALIBRATE_LINK="--timeout 600" CALIBRATE_ARGS="--code-wait 600 --full-wait 7200" \
+	    sh tb/top/run_calibrate.sh $(TOP_BUILD)/full/top_tb $(TOP_BUILD)/calibrate-full full:calibrate_pipe_full:pass; \
+	    echo $$? > $(TOP_BUILD)/calibrate-full.rc; } | tee $(TOP_BUILD)/calibrate-full.log; \
+	exit $$(cat $(TOP_BUILD)/calibrate-full.rc)
 
 top-test-session: $(TOP_BUILD)/sim/top_tb $(BUILD)/model/bvm_model
 	$(TOP_SESSION)

@@ -265,12 +265,13 @@ class Sweep:
 class Calibration:
     def __init__(self, bringup: Bringup, min_sdram: int = 4, min_video: int = 4, frames: int = 2,
                  check_words: int = 4096, full_count: int = ARRAY_WORDS, seed: int = 0x1D2C3B4A,
-                 code_wait: float = 1.0) -> None:
+                 code_wait: float = 1.0, full_wait: float = 600.0) -> None:
         self.bringup = bringup
         self.device = bringup.device
         self.log = bringup.log
         self.frames = frames
         self.code_wait = code_wait
+        self.full_wait = full_wait
         self.check_words = check_words
         self.full_count = full_count
         self.seed = seed
@@ -325,7 +326,8 @@ class Calibration:
             bringup.set_phase(PHASE_SDRAM, self.sdram.chosen)
             self.log(f"calibrate: clk_sdram_pin window {self.sdram.width} steps from {self.sdram.start}, "
                      f"chosen step {self.sdram.chosen}")
-            self.full_array = bringup.memtest(TEST_RANDOM, 0, self.full_count, self.seed, wait=max(bringup.wait, 600))
+            self.full_array = bringup.memtest(TEST_RANDOM, 0, self.full_count, self.seed,
+                                              wait=max(bringup.wait, self.full_wait))
             for line in self.full_array.lines():
                 self.log("calibrate: " + line)
             if not self.full_array.passed:
@@ -449,6 +451,8 @@ def add_parsers(sub) -> None:
                    help="words of the test at the chosen SDRAM step (default the whole array)")
     p.add_argument("--code-wait", type=float, default=1.0,
                    help="seconds to wait for the timing codes of a capture step (default 1)")
+    p.add_argument("--full-wait", type=float, default=600.0,
+                   help="seconds to wait for the test at the chosen SDRAM step (default 600)")
 
 
 def run_command(device: Device, args) -> int:
@@ -460,5 +464,5 @@ def run_command(device: Device, args) -> int:
         return 0 if report.passed else 1
     passed = run_calibrate(device, Path(args.output), min_sdram=args.min_sdram_width,
                            min_video=args.min_video_width, frames=args.frames, check_words=args.check_words,
-                           full_count=args.full_count, code_wait=args.code_wait)
+                           full_count=args.full_count, code_wait=args.code_wait, full_wait=args.full_wait)
     return 0 if passed else 1

@@ -423,6 +423,15 @@ void Bench::rise(int clock)
         if (vid_rst_n_ && !top_->vid_rst_n)
             ++ref_resets_;
         vid_rst_n_ = top_->vid_rst_n;
+
+        // Follow both steppable outputs
+        video_phase_.sample(top_->pll_video_phase_sel, top_->pll_video_phase_dir, top_->pll_video_phase_step);
+        sdram_phase_.sample(top_->pll_sys_phase_sel, top_->pll_sys_phase_dir, top_->pll_sys_phase_step);
+        for (PhaseTrack* track : {&video_phase_, &sdram_phase_}) {
+            const std::string fault = track->take_fault();
+            if (!fault.empty())
+                error(fault);
+        }
         if (link_down_ && !top_->usb_reset_n && !usb_reset_low_seen_) {
             usb_reset_low_seen_ = true;
             error("FT600 RESET# driven low while the USB link is down");
@@ -435,6 +444,12 @@ void Bench::rise(int clock)
         receiver_.step();
         top_->vid_y = receiver_.y();
         top_->vid_c = receiver_.c();
+        if (video_filter_) {
+            uint16_t luma = receiver_.y(), chroma = receiver_.c();
+            video_filter_(luma, chroma);
+            top_->vid_y = luma;
+            top_->vid_c = chroma;
+        }
         top_->eval();
         break;
 
@@ -463,7 +478,10 @@ void Bench::rise(int clock)
         if (ctrl_cmd_ && (*ctrl_cmd_ & 0xF) == 0x5)
             sdram_.note_read((*ctrl_kind_ & 3) == 0);
         const uint64_t violations = sdram_.violations();
-        sdram_.sample(pins, uint64_t(now_));
+        bfm::SdramPins sampled = pins;
+        if (sdram_filter_)
+            sdram_filter_(sampled);
+        sdram_.sample(sampled, uint64_t(now_));
         if (sdram_.violations() != violations)
             error("SDRAM timing violation (see the model's line above)");
         if (sdram_.refreshes() != refreshes_seen_) {
@@ -844,6 +862,8 @@ RegResult Bench::complete(int id)
             store_events_.push_back({StoreKind::kLeave, taken.low, taken.high, "MODE " + std::to_string(after)});
         if (after == 1 && before != 1)
             store_events_.push_back({StoreKind::kEnter, taken.low, taken.high, "MODE 1"});
+        if ((access.data & 4) && !(fpga_mirror_[kMode] & 4))
+            hold_memtest_entry(access.cycle, taken.high);
     }
     if (access.write && got.status == kStatusOk && access.addr == kSoftReset) {
         const uint64_t taken = cycles_[kCore] + kWriteTakenCycles;
@@ -891,7 +911,7 @@ RegResult Bench::complete(int id)
             note("access to " + hex(access.addr, 4) + " met a block reset and is not compared");
         }
     } else if (access.write && got.status == kStatusOk && fpga_mirror_.count(access.addr)) {
-        fpga_mirror_[access.addr] = access.addr == kMode           ? access.data & 0xFF03
+        fpga_mirror_[access.addr] = access.addr == kMode           ? access.data & 0xFF07
                                     : access.addr == kHoldRequest ? access.data & 3
                                                                   : access.data;
     }
@@ -2913,6 +2933,16 @@ void Bench::hold_read_end(size_t index, bool done, uint64_t low, uint64_t high)
               std::to_string(s.source) + " between core cycles " + std::to_string(low) + " and " + std::to_string(high));
     }
     h.in_flight = false;
+    if (h.releasing) {
+        h.releasing = false;
+        h.start = -1;
+        if (k >= 0)
+            holds_[size_t(k)].not_held = true;
+        hold_push(low, high, "marked read ended in the memory test mode, slot released");
+        if (level != int(h.served))
+            hold_serve(low, high, "the end of the marked read");
+        return;
+    }
     if (level == int(h.served) && done) {
         h.held = true;
         h.out = (s.tag & 0x1F) - kRingBase;
@@ -2954,6 +2984,22 @@ void Bench::hold_sdram_reset(uint64_t low, uint64_t high)
     sdram_reset_low_ = low;
     hold_push(low, high, "SDRAM-domain reset");
     renumber(true);
+}
+
+// The memory test mode drops the held frame and lets a marked grant in flight end without holding its slot. An
+// armed number stays armed, and the out slot stays where it is.
+void Bench::hold_memtest_entry(uint64_t low, uint64_t high)
+{
+    HoldSide& h = hold_side_;
+    if (h.held) {
+        for (Hold& hold : holds_)
+            if (hold.held && !hold.released && !hold.lost && hold.number == h.served)
+                hold.lost = true;
+        h.held = false;
+        h.start = -1;
+    }
+    h.releasing = h.in_flight;
+    hold_push(low, high, "entry into the memory test mode");
 }
 
 void Bench::hold_sdram_back(uint64_t low, uint64_t high)

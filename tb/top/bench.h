@@ -17,6 +17,7 @@
 #include "bvm/generate.h"
 #include "ft600_host.h"
 #include "sdram.h"
+#include "windows.h"
 
 class Vbvm_fpga;
 class VerilatedContext;
@@ -161,6 +162,9 @@ struct HoldSide {
     bool readback = false;
     unsigned out = 3;
     int start = -1;
+
+    // The marked grant in flight met an entry into the memory test mode, so its end releases the slot
+    bool releasing = false;
 };
 
 // The core side: HOLD_INFO and HOLD_CRC
@@ -252,6 +256,15 @@ public:
 
     // Watch public signals just before every clk_core edge
     void on_core_edge(std::function<void()> watcher) { core_watcher_ = std::move(watcher); }
+
+    // Change the SDRAM pins that the model samples at every clk_sdram edge, and the video words after the receiver
+    // drives them, to model sampling windows
+    void on_sdram_edge(std::function<void(bfm::SdramPins&)> filter) { sdram_filter_ = std::move(filter); }
+    void on_video_edge(std::function<void(uint16_t&, uint16_t&)> filter) { video_filter_ = std::move(filter); }
+
+    // Run-time phases of clk_video and clk_sdram_pin, followed from the PLL dynamic phase ports at every clk_ref edge
+    const PhaseTrack& video_phase() const { return video_phase_; }
+    const PhaseTrack& sdram_phase() const { return sdram_phase_; }
     const Geometry& geometry() const { return geometry_; }
     void change_format(const Geometry& geometry);
 
@@ -523,6 +536,7 @@ private:
     void hold_sdram_reset(uint64_t low, uint64_t high);
     void hold_sdram_back(uint64_t low, uint64_t high);
     void hold_board_reset();
+    void hold_memtest_entry(uint64_t low, uint64_t high);
     void hold_pixel_milestones();
     void hold_block_reset();
     void hold_record(const bvm::Record& got, const Expected& want);
@@ -541,6 +555,10 @@ private:
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vbvm_fpga> top_;
     std::function<void()> core_watcher_;
+    std::function<void(bfm::SdramPins&)> sdram_filter_;
+    std::function<void(uint16_t&, uint16_t&)> video_filter_;
+    PhaseTrack video_phase_{"clk_video", 32, 0};
+    PhaseTrack sdram_phase_{"clk_sdram_pin", 48, 1};
     Clock clocks_[kClockCount];
     uint64_t cycles_[kClockCount] = {};
     double now_ = 0;
@@ -825,8 +843,8 @@ struct RegisterCase {
 };
 
 // Serve another host through the pipes of the options until it closes its end, calling tick every 32 clk_usb
-// cycles
-void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick = {});
+// cycles. With readbacks, at least one CLIP_READ must have been granted.
+void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick = {}, bool readbacks = true);
 
 // Wait until the block is well inside a continuous frame, so that a HOLD_REQUEST write falls between two grants
 void aim_between_grants(Bench& bench);

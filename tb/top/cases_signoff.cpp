@@ -263,7 +263,7 @@ RegisterCase session_full("session_pipe_full", [](Bench& b) {
 }  // namespace
 
 // Serve the host of the other end of two named pipes until it closes its end
-void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick)
+void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick, bool readbacks)
 {
     const Options& options = bench.options();
     if (options.pipe_in.empty() || options.pipe_out.empty()) {
@@ -391,7 +391,8 @@ void serve_pipe(Bench& bench, bool clip, const std::function<void()>& tick)
     bench.note("host closed its pipe after " + std::to_string(commands) + " commands, " +
                std::to_string(bench.cycles(kUsb) - start) + " clk_usb cycles");
 
-    print_answers(bench);
+    if (readbacks)
+        print_answers(bench);
     if (readback.sdram_edges != 0)
         std::printf("  figure sdram_during_readback data_occupancy %.2f %% busy_occupancy %.2f %% over %llu edges\n",
                     100.0 * double(readback.data_edges) / double(readback.sdram_edges),

@@ -55,3 +55,7 @@ public_flat_rd -module "bvm_sdram_ctrl" -var "cur_kind"
 // Let the read-back cases aim a link reset at each phase of the request handshake
 public_flat_rd -module "bvm_request_crossing" -var "toggle"
 public_flat_rd -module "bvm_request_crossing" -var "mirror"
+
+// Let the memory test cases see the engine's commands and the frame store's read-back
+public_flat_rd -module "bvm_sdram_ctrl" -var "cur_engine"
+public_flat_rd -module "bvm_slot_manager" -var "readback_busy"

@@ -209,6 +209,29 @@ The bound of 1,024 pixels assumes that the reader, which fills the 3,072-pixel F
 
 The two `finding17_` cases and `hold_long_continuous` place their core resets by the block's rows, which the testbench watches on the pixel port.
 
+## Memory test mode and clock phases
+
+The testbench follows the dynamic phase ports of both PLLs (`pll_video_phase_*` and `pll_sys_phase_*`) at every `clk_ref` edge, under the assumptions of the Clock and reset plan, Run-time phase steps. A step is taken on the falling edge of PHASESTEP, PHASEDIR 0 moves the output one VCO phase later, and the offset counts modulo 32 for `clk_video` (PHASESEL 00) and modulo 48 for `clk_sdram_pin` (PHASESEL 01). A pulse with any other select, or a PHASESEL or PHASEDIR change while PHASESTEP is high, fails the case, and so does a step of `clk_sdram_pin` that does not find the SDRAM model in self-refresh. The cases compare PHASE_VIDEO and PHASE_SDRAM with this model.
+
+The calibration cases place three windows from the seed, which the testbench prints only at the end. The SDRAM command lines, the bank address and A10 are never changed, because a mis-sampled command would stop the SDRAM model's protocol checks from judging the rest of the run.
+
+| Window | Clock | Width | Outside it |
+|---|---|---|---|
+| SDRAM read | `clk_sdram_pin` | 7 to 13 steps | the model's read data is noise |
+| SDRAM command | `clk_sdram_pin` | the read window and 2 steps on each side | the part takes row address bits 0, 2, 5 and 7 of every ACT and column bits 3 and 5 of every READ and WRITE inverted. At one step that the sweep meets before a passing one, it also takes a mode register set with CAS latency 2 (design review finding 24) |
+| capture | `clk_video` | 8 to 16 steps, placed round the end of the period | bit 2 (P0) of the XYZ word of every timing code is inverted on both channels |
+
+The memory test cases watch the controller's command and engine flag and the slot manager's writer, reader and read-back through `tb/top/probe.vlt`.
+
+| Case | What happens |
+|---|---|
+| `memtest_entry_mid_write`, `memtest_entry_mid_read` | MODE 4 is written in continuous mode with the writer in row 100 or later of a frame, or with the reader in block row 60 to 149 and the writer idle, and a memory test run is started at once. No ACT, READ or WRITE of the engine may reach the controller while the writer, the reader or a read-back holds a slot, MEMTEST_STATUS must show waiting while they do, and the run must pass. The frame under read is scored, and after MODE 1 the first frame restarts its chain and two frames are scored. In `memtest_entry_mid_read` the SDRAM pin clock also moves 3 steps and back in the mode, with a run at step 3, and the model must count 6 steps, all in self-refresh |
+| `memtest_entry_marked_grant` | the same with hold 1 marked on the frame under read. That frame is not held, HOLD_STATUS shows number 1 lost, and hold 2 written after the mode holds a frame |
+| `memtest_entry_replay_readback` | clip replay with slot 4 under read and MODE 4 queued right behind a CLIP_READ of slot 9. The answer is whole and equals the slot, a CLIP_READ of slot 0 is then refused with status 6, STORE_STATUS shows no clip, and continuous mode scores two frames after the run. The bridge serves one command at a time, so the MODE write is taken only after the answer has ended, and the read-back reader has ended before that (34 us before with seed 1). A read-back that still runs at the entry is therefore left to the speed bridge unit bench |
+| `capture_step_mode_entry` | PHASE_VIDEO is refused in continuous mode. In idle mode, from row 100 of a frame, `clk_video` moves 12 steps and MODE 1 is written during the move. The frame under way never reaches the block, FRAMES_DISCARDED reads 0, VIDEO_STATUS bit 6 stays clear, and the next frame restarts its chain. Phase writes are taken only while capture is disabled, so at the top level a step cannot reach a frame in capture, and the discard of such a frame is left to the capture unit bench |
+| `calibrate_pipe`, `calibrate_pipe_narrow` | the host tool's `calibrate` through the pipe transport (`run_calibrate.sh`) against the windows above. Each step chosen must lie within one step of its window's centre, both phase registers must agree with the PLL model, the SDRAM model must end with CAS latency 3, and two frames are then scored at the chosen phases. With a capture window of 3 steps, below the minimum of 4, the calibration must fail, and both phase registers and the PLL model must be back at offset 0 |
+| `calibrate_pipe_full` | `calibrate_pipe` at 1920 x 1080 with the test of the whole array at the chosen step, outside CI (`make top-test-calibrate-full`) |
+
 ## Running
 
 | Target | Result |
@@ -223,6 +246,9 @@ The two `finding17_` cases and `hold_long_continuous` place their core resets by
 | `make top-test-finding20-continuous`, `make top-test-finding20-replay` | the `finding20_continuous_full` and `finding20_replay_full` cases with polls every `TOP_POLL_US` (20,000 us, the POLL interval of Host protocol), outside CI, logged to `build/top/finding20-continuous.log` and `build/top/finding20-replay.log` |
 | `make top-test-soak` | `session_soak` through the pipe transport for 60 scored frames, once as it is and once with the `soak_drop` plant, in CI |
 | `make top-test-soak-release` | `session_soak` for 300 scored frames, outside CI, logged to `build/top/soak-release.log` |
+| `make top-test-calibrate` | `calibrate_pipe` through the pipe transport as it is and with the `stray_kept` plant, and `calibrate_pipe_narrow`, with the test at the chosen step over 16,384 words instead of the whole array. `make top-test-signoff` runs it, so it is in CI |
+| `make top-test-calibrate-full` | `calibrate_pipe_full` with the whole array, outside CI, logged to `build/top/calibrate-full.log` |
+| `make top-selftest-bringup` | the planted runs of the memory test and phase cases, each of which must fail with its own message. `make top-selftest` runs it after its own list |
 | `make top-test-full` | the `full_hd` case, with its figures |
 | `make top-coverage` | the CI cases with line coverage, merged into `build/top/coverage.dat`, with a table of the points hit in each file under `rtl/`. It fails below 90% or when a case fails. |
 | `make top-test-mutants` | builds sixteen design copies, each with one frame-store or hold rule broken, and runs the cases below on them. Every run must fail. Outside CI. |
@@ -256,6 +282,14 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `hold_end_late` | the end of every marked frame record taken 10,000 core cycles after the result port shows it | HOLD_INFO valid before the end |
 | `poll_slow` | the polls of `finding20_polls_small` four times as far apart, with the drops followed | DROPPED_RECORDS |
 | `soak_drop` | the acknowledgement taken out of every RESULT_READ of the host tool for 150 ms of `session_soak`, with no other fault drawn | the session's exit status and its DROPPED_RECORDS line (`run_session.sh`) |
+| `engine_early` | every transfer of the frame store taken as lasting 100 us longer | engine command while the frame store holds a slot |
+| `memtest_hold_kept` | HOLD_STATUS expected without the lost bit after the entry | hold lost in the memory test mode |
+| `memtest_clip_kept` | the CLIP_READ of slot 0 after the entry expected to be granted | clip invalid in the memory test mode |
+| `pin_step_awake` | one more pin clock step given to the SDRAM model on its first edge out of self-refresh after a move | step outside self-refresh |
+| `step_flag` | VIDEO_STATUS bit 6 expected set after the move | no frame discarded by the move |
+| `phase_select` | a second PLL model of `clk_video` that accepts PHASESEL 11 only | step of another output |
+| `phase_direction` | the PLL model's offset counted the other way round | phase register against the PLL model |
+| `stray_kept` | the stray mode register set taken again after every mode register set, as if the controller never loaded it again | step chosen against the window centre (`run_calibrate.sh` requires the testbench to fail) |
 
 The copies for `make top-test-mutants` are made with `sed` into `build/top/mutants/`, from `bvm_frame_writer.sv` for the `writer-` copy, `bvm_frame_ctrl.sv` for the `block-` copies, `bvm_hold_monitor.sv` for the `monitor-` copy and `bvm_slot_manager.sv` for the others. A first run with `make -j3` takes about three minutes, most of it building.
 
