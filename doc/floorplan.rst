@@ -263,9 +263,21 @@ its data in nextpnr's model of this speed grade, which is 43% of a ``clk_usb``
 period. The USB bridge therefore takes the read-back FIFO's output straight
 into a register stage and decides on the staged entry, and it copies a result
 FIFO word into its held frame and header one cycle after the pop, so that the
-RAM output of either FIFO reaches only flop inputs and the valid flags. Keep
-the same rule for any new block RAM whose data reaches a decision at 100 MHz or
-more.
+RAM output of either FIFO reaches only flop inputs and the valid flags. The
+8,192-word result FIFO of release 2.3 registers each bank's read data beside its
+RAMs, after the RAM's own read register, and offers the selected word through a
+skid register, so its RAMs may sit in the control strip's RAM columns of rows 22
+and 46 (region ``usb_ram``, X 96 to 124, Y 2 to 46), which they share with the
+USB strip. Keep the same rule for any new block RAM whose data reaches a decision
+at 100 MHz or more.
+
+A carry chain that holds no cell named by its own net takes the region of the
+held cells that drive it or take its outputs, and only when it has no held
+neighbour the region that its pieced names match. Release 2.3 added this rule
+after the register bus's address and data compares, whose cells synthesis had
+named after the video bundle, were placed beside capture at the other edge of the
+die and cut ``clk_core`` to 51.7 MHz (Whole-design place and route for release
+2.3).
 
 Viewing a placement
 -------------------

@@ -131,6 +131,8 @@ for cell_name, cell in ctx.cells:
             chain_next[cell_name] = str(user.cell.name)
 chain_head = set(chain_next) - set(chain_next.values())
 
+NEIGHBOUR_FANOUT = 32
+
 chained = 0
 split_chains = 0
 for head in chain_head:
@@ -141,12 +143,27 @@ for head in chain_head:
     for member in members:
         if member in chosen:
             votes[chosen[member]] = votes.get(chosen[member], 0) + 1
-    # A pieced name can start with the prefix of a unit that the chain does
-    # not belong to, so only names of a chain's own nets vote here
+    # A chain with no held cell goes where the held cells that drive it or
+    # take its outputs are. Its cells' names are pieced together from other
+    # nets and can name a unit at the far edge of the die, so they vote only
+    # when no neighbour is held.
     if not votes:
         for member in members:
-            if not named_by_its_own_net(member):
-                continue
+            for _, port in ctx.cells[member].ports:
+                net = port.net
+                if net is None or len(net.users) > NEIGHBOUR_FANOUT:
+                    continue
+                neighbours = []
+                for user in net.users:
+                    neighbours.append(user.cell)
+                if net.driver.cell is not None:
+                    neighbours.append(net.driver.cell)
+                for neighbour in neighbours:
+                    region = chosen.get(str(neighbour.name))
+                    if region is not None and str(neighbour.name) not in members:
+                        votes[region] = votes.get(region, 0) + 1
+    if not votes:
+        for member in members:
             for name, _, prefixes in REGIONS:
                 if member.startswith(prefixes):
                     votes[name] = votes.get(name, 0) + 1
