@@ -23,8 +23,21 @@ signed off by sampling without stopping the scoring. The host tool's `session`
 command does this, and a second Murphi model checks the hold. The USB bridge and
 the placement regions were reworked to take back the clock margins. The block RTL
 did not change. Every release figure comes from one run of `make release` on a
-clean clone of commit 2f2bfe4, recorded in `runs/release-2.2.md`. Later commits
-change documents and run records only.
+clean clone of commit 2f2bfe4, recorded in `runs/release-2.2.md`.
+
+Since release 2.2 the tree also carries the work of release 2.3, which has not yet
+been through a release run. The capture clock and the SDRAM pin clock can be
+stepped at run time through the PLLs' dynamic phase ports, capture counts timing
+codes that fail their protection bits on both channels, and the SDRAM can be tested
+from the host in a memory test mode. The host tool's `memtest` and `calibrate`
+commands use them to find both phases on a new board and write a calibration file.
+The host link is version 2 of the Host protocol: every command and register
+response carries a check word, a resent register command is answered from a copy
+and made once, the result stream is acknowledged so that no record is lost to a
+link fault, and every wait of the bridge on the FT600 is bounded. `session` runs
+for hours with a versioned log and fails on any gap, drop or mismatch. The figures
+of that work name their own runs and commits below, and the release report will
+judge them again.
 
 ## Layout
 
@@ -84,7 +97,11 @@ The full-size runs are outside CI:
 | `make coverage` | line coverage of the top-level and block testbenches, merged |
 | `make gate-smoke` | the top-level smoke case on the synthesized netlist, compared with the RTL |
 | `make four-state`, `make pin-smoke` | four-state Icarus runs after reset: the core level, and `bvm_top` with its PLLs and I/O cells |
-| `make model` | the two Murphi models, of the frame store and of the hold in continuous mode, each with its planted bugs (needs Debian's rumur) |
+| `make model` | the three Murphi models, of the frame store, of the hold in continuous mode and of the memory test mode, each with its planted bugs (needs Debian's rumur) |
+| `make top-test-finding20-continuous`, `make top-test-finding20-replay` | 1920 x 1080 in continuous mode and in clip replay with the host polling every 20 ms and 65,536-word read-backs between polls; no record may be dropped |
+| `make top-test-soak-release` | the host tool's `session` for 300 scored frames at 240 x 240 under random FT600 clock stops, one-cycle TXE# pulses, link, core and board resets and video faults, its log compared with every record the block finished |
+| `make top-test-calibrate-full` | the host tool's `calibrate` at 1920 x 1080 against SDRAM and capture windows that only the testbench knows, with the whole array tested at the chosen step |
+| `make sdram-test-full-array` | the memory test engine over the whole 64 MB array in the speed bridge's unit testbench |
 | `make bitstream` | the bitstream of the committed seed (2) |
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
 | `make block-growth` | the block synthesized with its hierarchy kept, from this tree and from release 1.2, and every unit's growth against the 10% limit |
@@ -145,6 +162,16 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | LUTs | about 48,000 (estimate) | 48,421 LUT4 | `runs/release-2.2.md` | 2f2bfe4 |
 | Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.2.md` | 2f2bfe4 |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.2.md` | 2f2bfe4 |
+| Run-time clock phases (release 2.3) | `clk_video` and `clk_sdram_pin` stepped from the host, a feedback output never stepped, the applied offset equal to the PLL's phase after any writes and board resets, SDRAM pin clock steps only in self-refresh | met in simulation: `phase-test` 24 passed (976 video and 1,225 SDRAM steps against the PLL model, writes while busy, board resets in mid-step), 13 of 13 plants caught; pin-level run steps both phases across their wrap with no unknown at the pins, the SDRAM stepped 6 times, all in self-refresh | `make phase-test`, `make pin-smoke` | 1e25b82 |
+| Capture code counters and clock-step discard (release 2.3) | protection-bit errors counted exactly on both channels, chroma never discarding, a frame touched by a capture clock step discarded and flagged | met at unit level: `capture-test` 109 passed, 6 of 6 mutations caught; at top level a step across a mode change discards nothing and the next frame is scored with its chain restarted | `make capture-test`, `make top-test` | 1e25b82, e1af684 |
+| SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated, 128 s wall) | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md` | 0359c3c, working tree before 440b880 |
+| Memory test mode entry (design review 23, 24) | no test command before the writer's and reader's ends, hold lost, clip invalid, chain restarted on leaving; a stray mode register set at a failing step not spoiling later steps | met: speed bridge entry cases 78 passed, top-level cases `memtest_entry_mid_write`, `memtest_entry_mid_read`, `memtest_entry_marked_grant`, `memtest_entry_replay_readback`; memory test model 49,180 states with 11 planted bugs caught | `make sdram-test`, `make top-test`, `make model`, `runs/model-2.3.md` | 440b880, e1af684, da45998 |
+| Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/full-size-2.3.md` | working tree before e1af684, e1af684 |
+| Lossless host link (release 2.3) | every response whole and checked or refused and resent, a resent write made once, every cut record received once, one-cycle TXE# pulses without a link reset | met at unit level except one case: USB unit bench 41 of 42 (the new cases `cut_write_resent_once`, `new_process_after_last_tag`, `board_reset_at_acknowledged_numbers`, `acknowledged_stream_cuts`, `bounded_wait_ends_stalled_response`, `corrupted_command_not_executed` pass; `clock_stop_during_receive` fails on bus contention, known issue 44), 26 of 26 plants caught; top-level link cases pass | `make usb-test`, `make usb-test-plants`, `make top-test` | 69c6a07, ec8cb4f |
+| No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
+| Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults, 29 resyncs, 25 holds agree; a run with the acknowledgements stripped drops records and the session fails | `make top-test-soak-release`, `make top-test-soak`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
+| Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/model-2.3.md` | da45998 |
+| Units of release 2.3 alone, a third above their clocks | USB bridge 133, speed bridge 178, capture 198, steppers 33, FPGA registers 67 MHz | USB bridge 161.08 to 166.22 (with the registered FIFO read, bridge and FIFO 155.01 to 165.07), speed bridge 185.63 to 193.76, capture 223.06 to 235.85, steppers 243.31 and 244.86, FPGA registers 172.00 MHz | `runs/ooc-2.3.md` | 6cf0127, e0910bc, 69c6a07, c096b83 |
 | CI time | about 20 minutes | 10 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 20 min 31 s on commit 45a6b8f while a release run shared the machine | `runs/ci-hold.md`, `.ci/run` | 9b1e76f, 45a6b8f |
 
 ## Known issues
@@ -154,22 +181,20 @@ Release 2.2 (`runs/release-2.2.md`) closed two items of release 2.1: the units
 without a placement region (item 23), which the control region and the split
 read-back FIFO now hold, and the low `clk_usb` and `clk_sdram` margins (item 37).
 Item 37 now records what limits the margins instead.
+The release 2.3 work rewrote items 1, 13, 39 and 40, whose limits version 2 of the
+Host protocol and the smaller frame-store model have removed or narrowed, and added
+items 44 to 51.
 
 1. A stop of the FT600 clock of one cycle is never detected, and one of two cycles
    is missed when the beat synchronizer resolves late before it and early after
-   it (design review L7, limit of the fix). Such a stop while RD# is low reads the
-   frozen word twice, so a register write can take a wrong value, and one while
-   WR# is low loses a response word, which leaves a register response short and
-   makes a result frame fail its check word. No link reset follows, so the host
-   drops the rest of that RESULT_READ and loses every later record in it, with a
-   gap larger than one (seen in the unit case `clock_stop_during_transmit` for
-   stops of one cycle). In the unit testbench, whose clocks
-   share their edges, every 1-cycle stop goes undetected and 15 of 24 during a batch
-   of writes leave a register with a value never written. The detection figures
-   assume that the USB PLL keeps its phase through a stop, which no test models. A
-   host that queues several commands can receive a register response completed with
-   words of the next one after a caught stop, and must discard the responses of the
-   last 16 words before a timeout; the host tool sends one command at a time.
+   it (design review L7, limit of the fix). With host protocol version 2 such a stop
+   no longer leaves a register with a value never written: a command whose words
+   were read twice fails its check word and is refused with status 10, a response
+   that lost a word fails its check word, and the host resends, answered from the
+   command copy where the command was made (unit case `clock_stop_during_receive`,
+   stops of 1 and 2 cycles in every phase). The detection figures assume that the
+   USB PLL keeps its phase through a stop, which no test models. The turnaround of
+   the FT600 data bus is still counted in `clk_usb` cycles (known issue 44).
 2. After every link or board reset the bridge drops the words that the FT600 holds
    until it sees RXF# high, so a command sent while the link was down is lost and
    the host must resync (`Device.resync`, the `resync` command). The drop can end
@@ -237,9 +262,11 @@ Item 37 now records what limits the margins instead.
     counts 0 to 2) and leaves out frame numbers and SDRAM timing. Its read-back
     client reads slots 0 and 2 only, takes a slot or range beyond the clip as one
     flag, takes a request and its decision as one step, and its persistent host
-    asks again only in clip record. Its design run took 198 s of the 300 s limit
-    when it ran alone in the release 2.2 run, and 180 s to 290 s with the machine
-    shared, so it has little room left to grow and could time out under heavy load.
+    asks again only in clip record. Its design run now takes 30 to 52 s of the 300 s limit
+    with the machine loaded, with 3,288,908 states (`runs/model-2.3.md`). The
+    memory test mode is checked in a third model of 49,180 states, which leaves out
+    clip record, hold levels 2 and 3, slot numbers and the status registers, and whose
+    counterexamples no testbench yet runs by name.
     The hold model covers continuous mode alone, with hold levels 0 to 2, one step
     for each event of a cycle and no HOLD_STATUS or scoring (Frame store protocol,
     Hold model). Its invariants that at most one slot is held and that a held slot is
@@ -384,17 +411,18 @@ Item 37 now records what limits the margins instead.
     writes, reads as not scored. The host tool writes each number once and cycles 1,
     2 and 3. A hold whose frame record the block dropped for lack of room in the
     result FIFO also reads as not scored.
-39. The continuous session reports records dropped by the block in its counts but
-    still passes when every hold agrees. The top-level session runs fail on any drop
-    through their own check. On a link cut the tool resyncs for up to one time-out
-    with no RESULT_READ, so at 1080p the block can drop records meanwhile. The model
-    always flags a restart on the one-frame run of a held frame, so the restart flag
-    of a held frame that continues its chain is not compared. Its counts are checked
-    against the chain rule from the previous frame's map record instead.
-40. One-cycle TXE# pulses, which the design does not allow (issue 19), can hide a
-    record's first-word confirmation in the USB bridge, which then waits until a
-    link reset. The unit case `short_txe_pulse_is_detected` shows it and resets the
-    link afterwards so that the later cases start framed.
+39. The continuous session of the host tool now fails on any sequence gap and any
+    record dropped by the block, with no option that passes a drop, so the item of
+    release 2.2 is closed for the tool (`top-test-soak` with the acknowledgements
+    stripped must fail, and does). The model always flags a restart on the
+    one-frame run of a held frame, so the restart flag of a held frame that
+    continues its chain is still not compared; its counts are checked against the
+    chain rule from the previous frame's map record instead.
+40. One-cycle TXE# pulses no longer stall the bridge until a link reset. A hidden
+    confirmation ends at the bridge's wait bound (2^20 `clk_usb` cycles, 10.49 ms)
+    and the host's resend completes the response (unit case
+    `short_txe_pulse_is_detected`, now without a link reset). The bench checks the
+    bound at 512 cycles, not at the design's 2^20.
 41. The top-level testbench takes the frame-number base of each stretch between
     resets from its first HOLD_STATUS or HOLD_INFO read, places the end of a marked
     read at most 1,024 pixels before the frame's end from the reader's speed, and
@@ -413,3 +441,62 @@ Item 37 now records what limits the margins instead.
     with the host's pops seen four cycles late, one cycle earlier than the real FIFO
     since its level comes from the registered read pointer. The real FIFO is in the
     loop of the USB unit testbench and the top-level testbench.
+44. The USB unit case `clock_stop_during_receive` fails, so `make usb-test` and CI fail.
+    During a stop of the FT600 clock of 3 to 9 cycles, which the late-beat check has
+    not yet turned into a link reset, the pin engine counts the turnaround from a
+    read to a write in `clk_usb` cycles. The FT600 keeps driving DATA until an edge of
+    its own clock sees OE# high, so the FPGA can drive DATA while the FT600 still
+    does (seen for a stop of 10 cycles at offset 15), and in another phase RD# can
+    fall in the first cycle in which the FT600 sees OE# low. The words are protected
+    by the check words, so no register takes a wrong value, but the contention is
+    electrical. The fault was in release 2.2 as well; the result FIFO's registered
+    read moved the case into a phase that shows it (8 of 12 runs showed it with the
+    release FIFO when idle cycles were added). A fix that waits for the second beat
+    of the FT600 clock after OE# rises was tried and removed again, because it put
+    RD# low in the first OE# cycle of another stop. Not fixed.
+45. Release 2.3 has not been recorded. The bring-up and link-integrity work has
+    landed with its unit, top-level and full-size runs (`runs/full-size-2.3.md`,
+    `runs/ooc-2.3.md`, `runs/model-2.3.md`), but no `make release` has run on a clean
+    clone of it, so coverage, the gate-level smoke test, the long continuous run and
+    the 1080p clip sign-off and session on protocol version 2 have not been run, and
+    the release report has not judged the new rows.
+46. Calibration on the board will still have to settle what the simulation assumes:
+    the step size, direction and PHASESTEP timing of the PLLs' dynamic phase ports,
+    taken from the port comments of Project Trellis's `ecppll` because "ECP5 and
+    ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide" was not at hand; that a step
+    disturbs only one output cycle and that the phases survive a loss of lock; the
+    real widths and positions of the SDRAM read, command and video sampling windows,
+    which the testbench sets at random; that the SDRAM takes self-refresh with the
+    assumed tXSR of 75 ns; and the 2 us for which the controller must keep CKE low
+    after a reset during a step, which no bench checks. The FT600 interface has no
+    run-time phase and stays on its assumed budget, and a window measured at one
+    temperature may move at another.
+47. A `clk_video` step in mid-frame cannot be made at top level, because a phase
+    write is refused outside idle and the memory test mode, where capture is off.
+    The discard of a frame that a capture clock step touches is tested in the
+    capture unit bench only, with the notice driven by the bench and the clock edge
+    not moved. A read-back still running at the entry into the memory test mode is
+    tested in the speed bridge's unit bench only, because the host's MODE write is
+    served after the read-back's answer has ended.
+48. The speed bridge now uses 3,951 LUT4, against the customer's estimate of 2,800
+    for the SDRAM controller and speed bridge, because of the memory test engine
+    (about 1,000 LUT4 and 870 flip-flops). Capture and its monitor take about 1,049
+    LUT4 against 1,200. The estimates are not targets, and no unit was padded or cut.
+49. An armed hold number that has not yet marked a frame stays armed across the
+    entry into the memory test mode, so HOLD_STATUS shows armed rather than lost, and
+    the number marks the first ring grant after the mode. A held frame or a marked
+    read in flight is lost as the Frame store protocol says. The engine's start and
+    the MODE write cross in separate bundles, so a start that arrives before the mode
+    is ignored; the host tool waits for MEMTEST_STATUS ready before it starts.
+50. The bridge's wait bound is 2^20 `clk_usb` cycles (10.49 ms), so the host's
+    time-out must exceed it (the Host protocol recommends 15 ms). The unit bench
+    checks the bound at 512 cycles. The pin engine's first-word confirmation of
+    release 2.2 is idle logic under version 2, kept so that the formal harnesses of
+    the pin engine stay unchanged; those harnesses leave the new receive flush at 0.
+    The record FIFO's proof takes about 14.5 minutes, so the library proofs run their
+    tasks side by side in CI.
+51. After a reset, `session` reloads the 20,480 contrast table entries one write each,
+    which took 85 s of wall time in the simulated soak. A second reset during that
+    reload is reported as read-back differences against values written before it.
+    The host counts copies of records it already holds but cannot tell how much of a
+    record cut by a reset arrived.
