@@ -134,14 +134,14 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
 | Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.2.md` | 2f2bfe4 |
 | USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.77, 211.33, 208.64, 200.84 MHz on seeds 1 to 4, committed seed 2 | `runs/release-2.2.md` | 2f2bfe4 |
-| clk_sdram | 133.33 MHz | 174.52, 166.42, 177.97, 174.09 MHz, 24.8% at worst (10.0% in release 2.1, 23.1% in release 2.0) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md` | 2f2bfe4 |
-| clk_core | 50 MHz | 71.80, 79.43, 80.19, 81.87 MHz | `runs/release-2.2.md` | 2f2bfe4 |
-| clk_usb | 100 MHz | 149.63, 146.01, 147.38, 147.08 MHz, 46.0% at worst (8.6% in release 2.1, 26.1% in release 2.0) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md` | 2f2bfe4 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.77, 211.33, 208.64, 200.84 MHz on seeds 1 to 4, committed seed 2; with the release 2.3 work 204.54, 184.06, 206.61, 177.75 MHz | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
+| clk_sdram | 133.33 MHz | 174.52, 166.42, 177.97, 174.09 MHz, 24.8% at worst (10.0% in release 2.1, 23.1% in release 2.0); with the release 2.3 work 172.27, 158.86, 145.88, 161.19 MHz, 9.4% at worst (known issue 52) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
+| clk_core | 50 MHz | 71.80, 79.43, 80.19, 81.87 MHz; with the release 2.3 work 73.15, 72.31, 67.73, 68.90 MHz | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
+| clk_usb | 100 MHz | 149.63, 146.01, 147.38, 147.08 MHz, 46.0% at worst (8.6% in release 2.1, 26.1% in release 2.0); with the release 2.3 work 153.63, 155.35, 140.71, 149.63 MHz, 40.7% at worst | `runs/release-2.2.md`, `runs/clock-margins-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
 | clk_ref | 25 MHz | 73.66, 75.36, 73.34, 74.42 MHz | `runs/release-2.2.md` | 2f2bfe4 |
 | usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 702.25, 737.46, 741.84, 711.24 MHz | `runs/release-2.2.md` | 2f2bfe4 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core` and `clk_usb`, seeds 2 and 4), 0.359 ns or more elsewhere | `runs/release-2.2.md` | 2f2bfe4 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed (read-back request fields at most 1.379 ns of a 30 ns bound) | `runs/release-2.2.md` | 2f2bfe4 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core` and `clk_usb`, seeds 2 and 4), 0.359 ns or more elsewhere; with the release 2.3 work worst 0.317 ns, no violation on any seed | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed (read-back request fields at most 1.379 ns of a 30 ns bound); with the release 2.3 work 76 of 76 on every seed | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
 | Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.2.md` | 2f2bfe4 |
 | Bitstream | packs | 1,449,775 bytes from seed 2 | `runs/release-2.2.md` | 2f2bfe4 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
@@ -159,8 +159,8 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | RTL line coverage | 90% | 97.2% of 3,270 RTL lines (top-level and block testbenches merged) | `runs/release-2.2.md` | 2f2bfe4 |
 | Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-2.2.md` | 2f2bfe4 |
 | No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` | `runs/release-2.2.md` | 2f2bfe4 |
-| LUTs | about 48,000 (estimate) | 48,421 LUT4 | `runs/release-2.2.md` | 2f2bfe4 |
-| Block RAM | about 137 (estimate) | 159 DP16KD | `runs/release-2.2.md` | 2f2bfe4 |
+| LUTs | about 48,000 (estimate) | 48,421 LUT4; with the release 2.3 work 51,818 LUT4 | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
+| Block RAM | about 137 (estimate) | 159 DP16KD; with the release 2.3 work 167 DP16KD | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
 | Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.2.md` | 2f2bfe4 |
 | Run-time clock phases (release 2.3) | `clk_video` and `clk_sdram_pin` stepped from the host, a feedback output never stepped, the applied offset equal to the PLL's phase after any writes and board resets, SDRAM pin clock steps only in self-refresh | met in simulation: `phase-test` 24 passed (976 video and 1,225 SDRAM steps against the PLL model, writes while busy, board resets in mid-step), 13 of 13 plants caught; pin-level run steps both phases across their wrap with no unknown at the pins, the SDRAM stepped 6 times, all in self-refresh | `make phase-test`, `make pin-smoke` | 1e25b82 |
 | Capture code counters and clock-step discard (release 2.3) | protection-bit errors counted exactly on both channels, chroma never discarding, a frame touched by a capture clock step discarded and flagged | met at unit level: `capture-test` 109 passed, 6 of 6 mutations caught; at top level a step across a mode change discards nothing and the next frame is scored with its chain restarted | `make capture-test`, `make top-test` | 1e25b82, e1af684 |
@@ -172,7 +172,7 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults, 29 resyncs, 25 holds agree; a run with the acknowledgements stripped drops records and the session fails | `make top-test-soak-release`, `make top-test-soak`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
 | Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/model-2.3.md` | da45998 |
 | Units of release 2.3 alone, a third above their clocks | USB bridge 133, speed bridge 178, capture 198, steppers 33, FPGA registers 67 MHz | USB bridge 161.08 to 166.22 (with the registered FIFO read, bridge and FIFO 155.01 to 165.07), speed bridge 185.63 to 193.76, capture 223.06 to 235.85, steppers 243.31 and 244.86, FPGA registers 172.00 MHz | `runs/ooc-2.3.md` | 6cf0127, e0910bc, 69c6a07, c096b83 |
-| CI time | about 20 minutes | 10 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 20 min 31 s on commit 45a6b8f while a release run shared the machine | `runs/ci-hold.md`, `.ci/run` | 9b1e76f, 45a6b8f |
+| CI time | about 20 minutes | 10 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 20 min 31 s on commit 45a6b8f while a release run shared the machine. On ca4d270 `.ci/run` stopped at `usb-test` (known issue 44) after 18 min 56 s beside a four-seed place and route, and the rest of the suite, run on with `make -k`, passed in 16 min 10 s more, the planted-bug table 10 of 10 rows caught | `runs/ci-hold.md`, `runs/ci-2.3.md`, `.ci/run` | 9b1e76f, 45a6b8f, ca4d270 |
 
 ## Known issues
 
@@ -500,3 +500,9 @@ items 44 to 51.
     reload is reported as read-back differences against values written before it.
     The host counts copies of records it already holds but cannot tell how much of a
     record cut by a reset arrived.
+52. With the release 2.3 work every clock meets on every seed, but `clk_sdram` is only
+    9.4% above its clock on seed 3 (19.1% to 29.2% on the others, 24.8% at worst in
+    release 2.2), its worst path the slot manager's held flag through the read-back
+    decode, and `clk_video` 19.7% at worst against 32.5% (`runs/pnr-2.3.md`). The
+    speed bridge alone stays a third above its clock on every seed (185.63 to 193.76
+    MHz against 178), so the loss comes from placement in the whole design.

@@ -1,0 +1,15 @@
+# CI on the release 2.3 work
+
+`.ci/run` ran on a fresh clone of commit ca4d270 with an empty HOME and 15 jobs, while a four-seed place and route (`runs/pnr-2.3.md`) shared the machine. It stopped after 18 min 56 s on `usb-test`, whose case `clock_stop_during_receive` fails on bus contention during a 10-cycle FT600 clock stop (README known issue 44):
+
+```
+  stop 10 offset 15 caught: 1 host errors, 0 registers with a value never written, 1 problems: host: cycle 3108622: bus contention: FPGA and FT600 both drive DATA
+41 passed, 1 failed
+make: *** [mk/usb.mk:76: usb-test] Error 1
+```
+
+So that the rest of the suite was judged too, the same `test` target was run on in that clone with `make -k -j15`. It took 16 min 10 s more, and `usb-test` was its only failing target. Among the rest: `usb-test-plants` 26 passed, `phase-test` 24 passed, `phase-test-plants` 14 passed, `capture-test` 109 passed, `sdram-test` and `slot-test` passed, `lib-formal` passed with its tasks side by side, `top-test`, `top-test-signoff` (sign-off, sessions and the three calibration runs) and `top-test-soak` passed, and `planted-bugs` caught 10 of 10 rows (rows 10 and 11 of this release among them; row 6 is equivalent and not run).
+
+An earlier clone of 500e5ae ended on `lib-formal-record_fifo` at its 1,500 s limit with the machine loaded, because the record FIFO's proof then ran its seven tasks one after another; the tasks now run side by side. A clone of ec8cb4f failed the unpacker and hold monitor benches, which still instantiated the register file with its release 2.2 ports; they were brought up to date in 500e5ae.
+
+CI is red on this commit because of `usb-test`, and its time alone on an idle machine was not measured.
