@@ -8,7 +8,7 @@
 make: *** [mk/usb.mk:76: usb-test] Error 1
 ```
 
-So that the rest of the suite was judged too, the same `test` target was run on in that clone with `make -k -j15`. It took 16 min 10 s more, and `usb-test` was its only failing target. Among the rest: `usb-test-plants` 26 passed, `phase-test` 24 passed, `phase-test-plants` 14 passed, `capture-test` 109 passed, `sdram-test` and `slot-test` passed, `lib-formal` passed with its tasks side by side, `top-test`, `top-test-signoff` (sign-off, sessions and the three calibration runs) and `top-test-soak` passed, and `planted-bugs` caught 10 of 10 rows (rows 10 and 11 of this release among them; row 6 is equivalent and not run).
+So that the rest of the suite was judged too, the same `test` target was run on in that clone with `make -k -j15`. It took 16 min 10 s more, and make reported `usb-test` as the only failing target, so every other prerequisite of `test` passed, the new ones among them: `phase-test` and `phase-test-plants` (13 plants caught), `usb-test-plants`, the calibration runs inside `top-test-signoff`, `top-test-soak`, and `planted-bugs` with 10 of 10 rows caught (rows 10 and 11 of this release among them; row 6 is equivalent and not run). The counts of each target are in its own log and were not copied here.
 
 An earlier clone of 500e5ae ended on `lib-formal-record_fifo` at its 1,500 s limit with the machine loaded, because the record FIFO's proof then ran its seven tasks one after another; the tasks now run side by side. A clone of ec8cb4f failed the unpacker and hold monitor benches, which still instantiated the register file with its release 2.2 ports; they were brought up to date in 500e5ae.
 
