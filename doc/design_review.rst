@@ -501,7 +501,7 @@ lossless.
      - critical
      - The result FIFO holds 8,192 words, three 1080p frames of records. The Host protocol derives the longest time from a record's end to its acknowledgement (149.5 ms in continuous mode, 124.0 ms in clip replay) and the poll interval that keeps it (20 ms with max_words of at least 4,096), and the host tool polls within it.
      - top-level runs at 1920 x 1080 in continuous mode and in clip replay with the host polling at the documented interval just after each record burst and 65,536-word read-backs between polls (outside CI), and a host that stalls past the bound at 240 x 240; USB unit case acknowledged_stream_cuts
-     - see the run record of the release
+     - passes at full size before the release run (Full-size runs of the release 2.3 work): 0 records dropped in both modes, least FIFO room 5,594 and 5,062 of 8,191 words; the stalled host's 186 drops are all counted and flagged, and the plant that polls every 80 ms drops 526 records (make top-test). Not yet run in a release
    * - 21
      - A link reset cuts the response of a CONTRAST_DATA write, tag 0x41, after the write was made. The resync reads FPGA_ID with tag 0x42, which becomes the last tag, so the resend of 0x41 no longer matches, the write is made again and every later table entry lands one address high. A new host process that starts its tags at 1 meets the previous process's last tag about once in 256 starts.
      - major
@@ -518,11 +518,11 @@ lossless.
      - In continuous mode the frame reader is 10 ms into a frame and the writer is storing the next when the host sets the memory test mode. If the engine starts at once, the block scores test patterns and the writer's last bursts show as failing lanes. If the writer and reader are stopped instead, a marked read that ends after entry is held although the entry loses every held frame.
      - major
      - The engine starts only after the writer, the frame reader, any read-back and any marked read have ended, and MEMTEST_STATUS shows the wait. A marked read that ends after entry releases its slot (Frame store protocol, Memory test mode).
-     - speed bridge cases of --memtest-entry (entry in mid-write, in mid-read, with a marked grant in flight and from clip replay with a read-back running) and the plants of sdram-negative-memtest (make sdram-test); slot manager memory test cases (make slot-test)
-     - passes (78 of 78 entry cases; 9 of 9 memory test plants caught, among them an engine that does not wait and a marked read held after entry)
+     - speed bridge cases of --memtest-entry (entry in mid-write, in mid-read, with a marked grant in flight and from clip replay with a read-back running) and the plants of sdram-negative-memtest (make sdram-test); slot manager memory test cases (make slot-test); top-level cases memtest_entry_mid_write, memtest_entry_mid_read, memtest_entry_marked_grant and memtest_entry_replay_readback (make top-test); memory test model (make model)
+     - passes (78 of 78 entry cases; 9 of 9 memory test plants caught, among them an engine that does not wait and a marked read held after entry; the top-level plants engine_early, memtest_hold_kept and memtest_clip_kept are caught; the model's 11 planted bugs are caught). At top level a read-back cannot still be running at the entry, because the MODE write is served after its answer
    * - 24
      - By the assumed budget about 9 of the 48 steps of ``clk_sdram_pin`` pass. At a step that samples the command pins in mid-transition the SDRAM can take a mode register set with a mixed address. The mode register is loaded only at initialization, so a wrong CAS latency stays, every later step fails and the widest passing run is cut short.
      - major
      - Every run of the memory test engine begins by precharging every bank and loading the mode register again, and leaving the memory test mode does the same before the writer starts (SDRAM, Mode register reload).
-     - speed bridge memory test case with a model that takes a CAS-latency-2 mode register set at one failing step (make sdram-test); host test of the calibration with a wrong mode register loaded at one step (make host-test)
-     - passes; the plant that removes the reload at run start is caught (sdram-negative-memtest)
+     - speed bridge memory test case with a model that takes a CAS-latency-2 mode register set at one failing step (make sdram-test); host test of the calibration with a wrong mode register loaded at one step (make host-test); calibrate through the pipe transport with a stray mode register set at one failing step, at 240 x 240 and at 1920 x 1080 (make top-test-signoff, make top-test-calibrate-full)
+     - passes; the plant that removes the reload at run start is caught (sdram-negative-memtest), and the bench plant that keeps the stray mode register after every reload is caught in the calibration runs. At 1920 x 1080 the chosen steps were 15 and 30 at the windows' centres, on a working tree before the engine's run count landed (Full-size runs of the release 2.3 work)
