@@ -451,9 +451,15 @@ items 44 to 51.
     by the check words, so no register takes a wrong value, but the contention is
     electrical. The fault was in release 2.2 as well; the result FIFO's registered
     read moved the case into a phase that shows it (8 of 12 runs showed it with the
-    release FIFO when idle cycles were added). A fix that waits for the second beat
-    of the FT600 clock after OE# rises was tried and removed again, because it put
-    RD# low in the first OE# cycle of another stop. Not fixed.
+    release FIFO when idle cycles were added). Two fixes were tried and removed. Waiting
+    for the second beat of the FT600 clock after OE# rises put RD# low in the first
+    OE# cycle of another stop. Waiting for it after every change of OE#, before the
+    write and before RD#, cleared the stop cases but failed seven others
+    (`access_first_cycle_after_core_reset`, `fpga_regs_first_cycle_after_reset`,
+    `heavy_back_pressure_mixed_traffic`, `clip_read_mixed_traffic`,
+    `link_reset_loses_only_cut_record`, `cut_write_resent_once`,
+    `bounded_wait_ends_stalled_response`), whose latency bounds and timing assume
+    the turnaround of release 2.2. A fix needs those bounds derived again. Not fixed.
 45. Release 2.3 has not been recorded. The bring-up and link-integrity work has
     landed with its unit, top-level and full-size runs (`runs/full-size-2.3.md`,
     `runs/ooc-2.3.md`, `runs/model-2.3.md`), but no `make release` has run on a clean
