@@ -228,7 +228,7 @@ in them. Three faults were found.
      - The FT600 clock stops while RD# is low for 1 to 20 cycles, shorter than the monitor's timeout, and the PLL keeps its lock. The frozen word is read again in every stopped cycle, and the beats after the clock returns count the copies. Of six queued REG_WRITEs, register 0x0014 is written with 0x00140014 and the host sees 5 to 13 errors. On the transmit side, words that the frozen TXE# appears to take are dropped without a gap, and a record's first word among them releases the held words.
      - major
      - ``bvm_usb_beat_check`` raises ``usb_clock_late`` in ``clk_usb`` when 9 cycles pass without a beat (normally 8), which asserts the link reset and passes no beat to the pin engine until 16 beats in a row have come in time, so a word moved during the stop is never counted. A stop of three or more FT600 cycles is always caught. One of one cycle, and one of two when the synchronizer resolves unfavourably, is not (Host protocol, USB link loss). The transmit side needed the record check word of L12 as well.
-     - unit cases clock_stop_during_receive and clock_stop_during_transmit (stops of 1 to 20 cycles at every divider phase, six queued REG_WRITEs and five records around their first words); top-level cases usb_glitch_commands, usb_glitch_records_short and usb_glitch_records_long; reset control case usb_clock_late; formal tasks of the pause harness (Formal check). The unit receive case fails when the flag does not reset the bridge, and the top-level cases fail on a reset control without the flag.
+     - unit cases clock_stop_during_receive and clock_stop_during_transmit (stops of 1 to 20 cycles at every divider phase, six queued REG_WRITEs and five records around their first words); top-level cases usb_glitch_commands, usb_glitch_records_short and usb_glitch_records_long; reset control case usb_clock_late; formal tasks of the pause harness (Formal check). The unit transmit case fails when the flag does not reset the bridge, and the top-level cases fail on a reset control without the flag. The unit receive case failed on it too before host protocol version 2; it no longer does, because a command read with a copied word fails its check word and the resend completes it.
      - fixed for stops of three cycles or more; a stop of one or two cycles is a listed limit
    * - L8
      - Host protocol gave 33 ``clk_usb`` cycles for a REG_READ of an FPGA register and 46 cycles for four commands during a core reset, but the confirmation wait makes them 47 and 60. The test checks the second figure against 200 only.

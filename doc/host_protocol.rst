@@ -527,8 +527,11 @@ the unit testbench, from the command being offered to the last response word, wi
 the FT600 never stalling. Registering the flags between the pin engine and the
 command sequencer added four cycles, and counting each command word only once it is
 confirmed (USB link loss) adds 9 to 20 cycles to each. Version 2 adds the check
-word to the command and to the response, and one cycle for the check, and its
-figure has not been measured yet.
+word to the command and to the response, and one cycle for the check. The bus
+turnaround, which waits for two beats of the FT600 clock after each change of OE#
+(FT600 interface), adds 10 to 17 cycles each way. The unit case ``block_window``
+measured 79 cycles for a version 2 REG_READ of an FPGA register with that
+turnaround.
 
 
 Ordering and limits
@@ -838,7 +841,8 @@ usb_data holds the next word to be read while RXF# is low                       
 ==============================================================================  ========
 
 Reading works as follows. When RXF# is low and the receive buffer has room, the
-bridge drives OE# low for one cycle, then RD# low as well. A received word is one
+bridge drives OE# low, waits until the FT600 has surely seen it (see the turnaround
+below), then drives RD# low as well. A received word is one
 sampled on an edge where the bridge had RD# low and RXF# was low. Because of the
 register at each end, up to three words can still arrive after the bridge decides to
 stop. The room flag is registered, so it is one cycle old when RD# is decided, and
@@ -853,11 +857,33 @@ and a refused word is sent again, followed by the ones after it. The two-edge ru
 for TXE# is what keeps the order: the word behind a refused one is always refused
 too. The testbench shows that one-cycle TXE# pulses corrupt the stream.
 
-Between reading and writing, the bridge leaves two cycles after OE# rises before it
-drives usb_data, and one cycle after it stops driving before OE# falls. It turns
-around only when nothing is in flight. It reads while it has nothing to send, and
-writes as soon as it has a response and TXE# is low. While TXE# stays high it
-returns to reading whenever commands are waiting.
+Between reading and writing, the bridge counts the turnaround in edges of the FT600
+clock, not in ``clk_usb`` cycles. ``clk_usb`` comes from the USB PLL, which runs on
+for a while when the FT600 stops its clock, and the FT600 sees a change of OE# only
+at an edge of its own clock. A turnaround counted in ``clk_usb`` cycles would
+therefore drive usb_data while the FT600 still drives it, or drop RD# before the
+FT600 has seen OE# low, whenever the FT600 clock stops in the turnaround. After
+every change of OE# at the pin, the bridge waits for two beats of the FT600 clock
+monitor. The first may come from a divider step before the change, but the second
+comes from a step eight FT600 edges later and reaches ``clk_usb`` at most four
+cycles late, so at least five FT600 edges have seen the new OE#. Only then does it
+drive usb_data (OE# high) or drop RD# (OE# low). A beat in the cycle of the change
+does not count. Each turnaround therefore takes 10 to 17 cycles while the clock
+runs, where it took 2 (to writing) or 1 (to reading) before, and it never ends
+while the clock is stopped. Stopping the drive before OE# falls needs no wait,
+because the FT600 drives only after an edge that has seen OE# low.
+
+Because a turnaround is this long, the bridge turns only on conditions that last.
+Reading comes first while the command sequencer reads the rest of a started
+command and RXF# has not stayed high for 16 cycles, so that the command's wait
+ends in time. Otherwise words to send come first: the bridge writes while it has
+words to send, and leaves writing for reading only when nothing is left to send,
+or when the sequencer waits for a new command and TXE# has stayed high for 16
+cycles. While the sequencer waits for transmit room, reading could not help it, so
+the bridge keeps writing through TXE# stalls of any length. From reading it turns to
+writing as soon as it has a word, TXE# is low and reading does not come first. A
+turnaround once begun is always finished. The bridge turns only when nothing is in
+flight.
 
 WR# and RD# depend only on the registered bus mode and on TXE# and RXF# as sampled
 at the last edge, so each is one LUT away from its I/O register. A change of bus
@@ -938,8 +964,8 @@ unknown_op                             ops 0, 6, 9 and 15 give status 3 and drop
 result_read_whole_records              framing, exact and short budgets, max_words 0, empty FIFO
 result_stream_rate                     0.984 words per clk_usb cycle for six 514-word records
 result_fifo_full_drops_whole_records   records dropped at a full FIFO leave no gap
-core_reset_answers_status_2            four commands answered within 62 cycles during a core reset, and the write was not made
-access_first_cycle_after_core_reset    commands around the end of a core reset, including the first cycle, are served correctly
+core_reset_answers_status_2            four commands answered within 96 cycles during a core reset, and the write was not made
+access_first_cycle_after_core_reset    commands around the end of a core reset, swept over 48 release points, including the first cycle, are served correctly
 core_reset_during_access               a stalled APB write hit by a core reset gets status 2 at once and is not made, and a burst cut by a reset ends in zeros
 core_reset_mid_record_gap              a record cut by a core reset gives a gap of one
 soft_core_reset_round_trip             SOFT_RESET bit 2 write, reset and self-clear, with MODE kept
@@ -950,12 +976,12 @@ board_reset_drops_held_record          a board reset drops the record that the b
 board_reset_mid_stream                 a board reset in mid-stream, then normal service from sequence 0
 link_reset_drops_cut_command           a link reset after each word of REG_WRITE (0x00102001 to 0x0020), REG_READ, REG_READ_REPEAT and RESULT_READ, each followed by REG_READ 0x0010, with RXF# never high and with RXF# high only between commands (22 cuts). The cut command is never answered, no register takes a value that the host did not write, the host sees no unexpected header, and the next command is answered only when RXF# rose in front of it
 board_reset_drops_cut_command          the same 22 cuts with a board reset
-clock_stop_during_receive              stops of 1 to 20 cycles while RD# is low and the bridge reads six queued REG_WRITEs, 24 of each length at all 8 phases of the divider. Every stop of 2 cycles or more raises ``usb_clock_late``, each register keeps its value or takes the new one, and the resync works. Stops of 1 cycle are never caught, and 15 of the 24 leave a register with a value never written
+clock_stop_during_receive              stops of 1 to 20 cycles while RD# is low and the bridge reads six queued REG_WRITEs and six REG_READs, 24 of each length at all 8 phases of the divider. Every stop of 2 cycles or more raises ``usb_clock_late``, no register takes a value never written, every command is answered whole or refused and resent, and the FT600 model sees no bus contention and no RD# before the FT600 has seen OE# low (last run: 18 commands refused with status 10, 3,731 sent again by the resync). Stops of 1 cycle are never caught
 clock_stop_during_transmit             stops of 1 to 20 cycles during a RESULT_READ of five records, 41 of each length, 25 of them within two words of a record's first word, half under TXE# stalls. Every stop of 2 cycles or more raises ``usb_clock_late``, and each gives an outcome of the USB link loss table, with a record that fails its check word taken as cut
 short_txe_pulse_is_detected            breaking the TXE# rule is caught
 clip_read_framing                      granted answers of 0, 1, 511, 512, 513, 1,024, 2,561 and 3,000 words, offset 691,199, ranges ending at the slot's end and crossing offset 65,536, each followed by a framed REG_READ, every word checked against its slot and address
 clip_read_refusals                     statuses 8 and 7 at full width (21-bit sum, reserved bits of a2 and a4, slots 20, 0x0020, 0x8013 and 0xFFFF), and 5 and 6 from the slot manager, each two words with a good check word
-clip_read_sdram_reset                  status 4 within 42 cycles while the SDRAM side is in reset, the reset released at 48 points around a command (earliest request 1 cycle after the FIFO opened), resets after one and after two read-backs with every answer for its own tag, 4 when the reset precedes the header, and an answer stopped with no end word after it, followed by a served REG_READ
+clip_read_sdram_reset                  status 4 within 71 cycles while the SDRAM side is in reset, the reset released at 48 points around a command (earliest request 1 cycle after the FIFO opened), resets after one and after two read-backs with every answer for its own tag, 4 when the reset precedes the header, and an answer stopped with no end word after it, followed by a served REG_READ
 clip_read_drops_stale_entries          4,302 entries with no command open are drained, and answers behind a header of another tag are correct
 clip_read_link_reset_at_chunk_ends     a link reset after each of the 40 words around the ends of chunks 0 and 1, half under TXE# stalls, keeps exactly the whole chunks, and one reissue from the first missing offset completes the range
 clip_read_clock_stop                   stops of 1 to 20 cycles at 8 points of a 1,300-word answer. Every stop of 2 cycles or more raises ``usb_clock_late``, and every range is read whole after reissues. Stops of 1 cycle are never caught, and each one is recovered through the chunk checks
@@ -985,7 +1011,8 @@ failed in the last run).
 Plant                             Fault                                        Cases that must fail
 ================================  ===========================================  ===========================================================================================
 ``BVM_PLANT_NO_DRAIN``            the pin engine never drops received words    read_pending_at_reset_release, link_reset_drops_cut_command, board_reset_drops_cut_command
-``BVM_PLANT_NO_LATE_RESET``       the late flag does not reset the bridge      clock_stop_during_receive
+``BVM_PLANT_NO_LATE_RESET``       the late flag does not reset the bridge      clock_stop_during_transmit
+``BVM_PLANT_TURN_IN_CYCLES``      turnarounds counted in ``clk_usb`` cycles    clock_stop_during_receive
 ``BVM_PLANT_RB_ANY_TAG``          every header carries the last request's tag  clip_read_drops_stale_entries
 ``BVM_PLANT_RB_NO_EXCHANGE``      the bridge does not see the FIFO's exchange  clip_read_sdram_reset
 ``BVM_PLANT_RB_LINK_KEEPS_FIFO``  the FIFO's read side ignores the link reset  clip_read_link_reset_at_chunk_ends, clip_read_link_reset_in_handshake, clip_read_clock_stop
@@ -1026,7 +1053,7 @@ taken while no FT600 edge has followed it.
 Task               Result
 =================  =================================================================================
 bounded_rx         no failure within 48 cycles of reset (six beats)
-bounded_tx         no failure within 32 cycles of reset (four beats)
+bounded_tx         no failure within 48 cycles of reset (six beats)
 reach_rx           covers reached: three words counted, and eight words held back after a stop
 reach_tx           covers reached: two first words confirmed, and one waiting after a stop
 plant_rx_one_beat  fails as required: received words counted at the first beat (``BVM_PLANT_RX_ONE_BEAT``)
@@ -1067,17 +1094,33 @@ leaves that reset in the same state whatever its length. The unbounded proofs an
 Task                    Result
 ======================  ======================================================================================
 pause_rx                no failure within 80 cycles of reset (receive and drain properties)
-pause_tx                no failure within 60 cycles of reset (about 6 minutes), past the steps at which the transmit plants fail
-pause_reach_rx          covers reached: a pause caught with a copy in the receive buffer (step 30), and two words counted after the link came back (step 72)
-pause_reach_tx          covers reached: a pause caught after a copied first word (step 30), and a first word confirmed after the link came back (step 73)
+pause_tx                no failure within 68 cycles of reset, past the steps at which the transmit plants fail
+pause_reach_rx          covers reached: a pause caught with a copy in the receive buffer (step 54), and two words counted after the link came back (step 104)
+pause_reach_tx          covers reached: a pause caught after a copied first word (step 54), and a first word confirmed after the link came back (step 104)
 beat_rules              proved unbounded with PDR in about 20 s
-plant_tx_no_late_check  fails as required at step 55: the late beat confirms a copied first word in the cycle in which the link reset asserts (``BVM_PLANT_NO_LATE_CHECK``)
-plant_rx_no_late_reset  fails as required at step 48: ``usb_clock_late`` left out of the link reset in the harness (``BVM_PLANT_NO_LATE_RESET``)
-plant_no_drain          fails as required at step 28: a word pushed before RXF# was seen high (``BVM_PLANT_NO_DRAIN``)
-plant_rx_pause_2        fails at step 39, as USB link loss predicts: a pause of 2 cycles between a beat 3 cycles behind its toggle and one 2 cycles behind gives a gap of 9, and the copy is counted
-plant_tx_pause_2        fails at step 54: the same for a copied first word
+plant_tx_no_late_check  fails as required at step 63: the late beat confirms a copied first word in the cycle in which the link reset asserts (``BVM_PLANT_NO_LATE_CHECK``)
+plant_rx_no_late_reset  fails as required at step 88: ``usb_clock_late`` left out of the link reset in the harness (``BVM_PLANT_NO_LATE_RESET``)
+plant_no_drain          fails as required at step 48: a word pushed before RXF# was seen high (``BVM_PLANT_NO_DRAIN``)
+plant_rx_pause_2        fails at step 63, as USB link loss predicts: a pause of 2 cycles between a beat 3 cycles behind its toggle and one 2 cycles behind gives a gap of 9, and the copy is counted
+plant_tx_pause_2        fails at step 62: the same for a copied first word
 plant_beat_rules        fails as required at step 12: a beat passed on while the flag is high (``BVM_PLANT_NO_LATE_CHECK``)
+turn_rules              no failure within 96 cycles of reset (turnaround rules, pauses of any length)
+turn_proof              proved unbounded with PDR in about 2 s (turnaround rules)
+turn_reach              covers reached: a word written after a word was read, and a word read after a word was written (both step 63)
+plant_turn_in_cycles    fails as required at step 36: usb_data driven while the FT600 may still drive it (``BVM_PLANT_TURN_IN_CYCLES``)
 ======================  ======================================================================================
+
+The ``turn_`` tasks run the pause harness with both directions live, pauses of any
+length (``-G MIN_PAUSE=1``, since the turnaround rule does not rest on the late
+check) and the command sequencer's two hints to the pin engine free. They model the
+FT600's view of OE# as the FT600 model does: an edge at the end of every cycle in
+which the clock runs samples OE#, the FT600 drives usb_data after an edge that saw
+OE# low and releases it only after an edge that saw OE# high, and it is taken to
+have driven the bus before its first edge. Two properties are checked in every
+cycle after the board reset: usb_data is driven only when the FT600's last two
+edges both saw OE# high, and RD# is low only with OE# low and an FT600 edge before
+that saw OE# low. ``turn_rules`` and ``turn_reach`` use a beat hold of 2, and
+``turn_proof`` the 16 of the design.
 
 ``beat_rules`` first failed at step 133, because ``bvm_usb_beat_check`` counted
 the beat that ends a late gap, and the first beat after a reset, as the first of
@@ -1092,8 +1135,9 @@ pin engine in the cycle in which it rises, and ``rx_sure_ptr`` is a register tha
 this reset clears, so the late beat that the plant passes on is lost. On the
 transmit side ``tx_first_taken`` is combinational, and the plant fails.
 
-The checks in CI are bounded. ``make usb-formal-proof`` runs the unbounded proofs
-with PDR, outside CI, each allowed 7,200 s. The lemmas of the first harness on the
+The checks in CI are bounded, except ``turn_proof``, which takes seconds.
+``make usb-formal-proof`` runs the other unbounded proofs with PDR, outside CI,
+each allowed 7,200 s. The lemmas of the first harness on the
 beat timing are proved with it. The tasks below are run one at a time with
 ``make usb-formal-<task>``.
 

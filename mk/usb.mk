@@ -26,12 +26,14 @@ USB_TB_LIB := rtl/lib/bvm_async_fifo.sv rtl/lib/bvm_request_crossing.sv rtl/lib/
 
 # Formal check of the pin engine's word confirmation, one target a task so
 # that make -j runs them side by side. The planted tasks expect a failure, and
-# sby returns non-zero for any other outcome. The unbounded proofs run
-# outside CI.
+# sby returns non-zero for any other outcome. The unbounded proofs of the
+# word confirmation run outside CI; that of the turnaround rules (turn_proof)
+# takes seconds and runs in CI.
 USB_FORMAL_TASKS := bounded_rx bounded_tx reach_rx reach_tx plant_rx_one_beat plant_tx_one_beat \
                     pause_rx pause_tx pause_reach_rx pause_reach_tx beat_rules \
                     plant_tx_no_late_check plant_rx_no_late_reset plant_no_drain \
-                    plant_rx_pause_2 plant_tx_pause_2 plant_beat_rules
+                    plant_rx_pause_2 plant_tx_pause_2 plant_beat_rules \
+                    turn_rules turn_reach plant_turn_in_cycles turn_proof
 
 USB_FORMAL_RESULTS = $(addprefix $(USB_BUILD)/formal/,$(addsuffix .result,$(USB_FORMAL_TASKS)))
 
@@ -89,7 +91,9 @@ usb-coverage:
 # version 2, each built in a folder of its own. A plant passes only if every
 # case named after it fails. BVM_PLANT_NO_LATE_RESET is planted in the
 # testbench top and stands for a reset control that ignores the late flag.
-# The transmit case is not named, because it fails on the design. The
+# The transmit case catches it. The receive case no longer does, because the
+# check words refuse a command with a frozen word read twice, and the resend
+# completes it. The
 # BVM_PLANT_RB_ plants are also in the testbench top: ANY_TAG gives every
 # header the tag of the last request, NO_EXCHANGE hides the read-back FIFO's
 # reset exchange from the bridge, and LINK_KEEPS_FIFO resets the FIFO's read
@@ -104,8 +108,11 @@ usb-coverage:
 # NO_REFUSAL_DROP (no drop after status 3 or 10), ACK_NO_EPOCH, ACK_NO_RANGE
 # (the acknowledgement rule without its epoch or without its range) and
 # EPOCH_FIXED (the board epoch never steps) are planted in bvm_usb_bridge.
-USB_PLANTS := BVM_PLANT_NO_DRAIN:read_pending_at_reset_release,link_reset_drops_cut_command,board_reset_drops_cut_command \
-              BVM_PLANT_NO_LATE_RESET:clock_stop_during_receive \
+# TURN_IN_CYCLES, in the pin engine, counts each turnaround of the bus in
+# clk_usb cycles instead of waiting for two beats after OE# changes.
+USB_PLANTS := BVM_PLANT_TURN_IN_CYCLES:clock_stop_during_receive \
+              BVM_PLANT_NO_DRAIN:read_pending_at_reset_release,link_reset_drops_cut_command,board_reset_drops_cut_command \
+              BVM_PLANT_NO_LATE_RESET:clock_stop_during_transmit \
               BVM_PLANT_RB_ANY_TAG:clip_read_drops_stale_entries \
               BVM_PLANT_RB_NO_EXCHANGE:clip_read_sdram_reset \
               BVM_PLANT_RB_LINK_KEEPS_FIFO:clip_read_link_reset_at_chunk_ends,clip_read_link_reset_in_handshake,clip_read_clock_stop \

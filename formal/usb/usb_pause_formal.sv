@@ -13,7 +13,9 @@ module usb_pause_formal #(
     input wire rxf_in_n,
     input wire rx_pop_in,
     input wire tx_push_in,
-    input wire tx_first_in
+    input wire tx_first_in,
+    input wire cmd_open_in,
+    input wire cmd_idle_in
 );
 
     // Hold the board reset for three cycles
@@ -90,11 +92,22 @@ module usb_pause_formal #(
         .rst_out (link_rst)
     );
 
-    // Prove each direction with the other one idle, which keeps the state small
-`ifdef USB_CONFIRM_RX
-    wire rxf_n   = rxf_in_n;
-    wire push_in = 1'b0;
+    // Prove each direction with the other one idle, which keeps the state small.
+    // The turnaround rules need both directions, and the command sequencer's
+    // hints to the pin engine then take any value.
+`ifdef USB_TURN_RULES
+    wire rxf_n    = rxf_in_n;
+    wire push_in  = tx_push_in;
+    wire cmd_open = cmd_open_in;
+    wire cmd_idle = cmd_idle_in;
+`elsif USB_CONFIRM_RX
+    wire rxf_n    = rxf_in_n;
+    wire push_in  = 1'b0;
+    wire cmd_open = 1'b0;
+    wire cmd_idle = 1'b1;
 `else
+    wire cmd_open = 1'b0;
+    wire cmd_idle = 1'b1;
     wire rxf_n   = 1'b1;
     wire push_in = tx_push_in;
 `endif
@@ -116,6 +129,8 @@ module usb_pause_formal #(
     // Design under proof, reset by the link reset as in the bridge
     logic rx_valid, tx_room, tx_first_taken;
     logic in_flight = 1'b0;
+    logic [15:0] data_oe;
+    logic        wr_n, rd_n, oe_n;
     wire  tx_push  = push_in && tx_room && !link_rst;
     wire  tx_first = tx_first_in && !in_flight;
 
@@ -125,18 +140,20 @@ module usb_pause_formal #(
         .clock_beat     (beat),
         .usb_data_i     (16'd0),
         .usb_data_o     (),
-        .usb_data_oe    (),
+        .usb_data_oe    (data_oe),
         .usb_be_o       (),
         .usb_be_oe      (),
         .usb_txe_n      (ft_txe_n),
         .usb_rxf_n      (ft_rxf_n),
-        .usb_wr_n       (),
-        .usb_rd_n       (),
-        .usb_oe_n       (),
+        .usb_wr_n       (wr_n),
+        .usb_rd_n       (rd_n),
+        .usb_oe_n       (oe_n),
         .usb_reset_n    (),
         .rx_valid       (rx_valid),
         .rx_word        (),
         .rx_pop         (rx_pop_in && rx_valid && !link_rst),
+        .cmd_open       (cmd_open),
+        .cmd_idle       (cmd_idle),
         .tx_room        (tx_room),
         .tx_push        (tx_push),
         .tx_word        (16'd0),
@@ -185,15 +202,46 @@ module usb_pause_formal #(
         else if (rxf_sampled_n) rxf_seen_high <= 1'b1;
     end
 
-`ifndef USB_BEAT_RULES
-    // Check that no copy counts and that the drain holds
+`ifdef USB_TURN_RULES
+    // Check the turnaround against the FT600's view of OE#
+    //
+    // The FT600 drives usb_data in the cycle after an edge that saw OE# low
+    // and releases it only in the cycle after an edge that saw OE# high, and
+    // it takes a word on an edge that sees RD# low only if its edge before
+    // saw OE# low. An edge comes at the end of every cycle in which its clock
+    // runs. The FT600 is taken to have driven the bus before the first edge.
+    logic ft_oe_last_n = 1'b0, ft_oe_before_n = 1'b0;
+
+    always_ff @(posedge clk_usb)
+        if (running) begin
+            ft_oe_before_n <= ft_oe_last_n;
+            ft_oe_last_n   <= oe_n;
+        end
+
     always_comb
         if (!rst) begin
-            assert (!copy_held || 5'(sampled - pins.rx_sure_ptr) >= 5'(sampled - copy_ptr));
-            assert (!first_copy || !tx_first_taken);
-            assert (!pins.rx_push || rxf_seen_high);
+            assert (data_oe == '0 || (ft_oe_last_n && ft_oe_before_n));
+            assert (rd_n || (!oe_n && !ft_oe_last_n));
         end
-`else
+
+    // Show both turnarounds made
+    logic wrote_once, read_once;
+
+    always_ff @(posedge clk_usb)
+        if (rst) begin
+            wrote_once <= 1'b0;
+            read_once  <= 1'b0;
+        end else begin
+            if (!wr_n && running && !ft_txe_n) wrote_once <= 1'b1;
+            if (!rd_n && running && !ft_rxf_n) read_once  <= 1'b1;
+        end
+
+    always_comb
+        if (!rst) begin
+            cover (read_once && !wr_n && running && !ft_txe_n);
+            cover (wrote_once && !rd_n && running && !ft_rxf_n);
+        end
+`elsif USB_BEAT_RULES
     // Check the beat check against its stated rules
     //
     // The flag rises in the cycle after the ninth without a beat and only
@@ -226,6 +274,14 @@ module usb_pause_formal #(
             assert (in_time < 5'(HOLD_BEATS) || !clock_late);
             assert (!beat || (beat_raw && !clock_late));
         end
+`else
+    // Check that no copy counts and that the drain holds
+    always_comb
+        if (!rst) begin
+            assert (!copy_held || 5'(sampled - pins.rx_sure_ptr) >= 5'(sampled - copy_ptr));
+            assert (!first_copy || !tx_first_taken);
+            assert (!pins.rx_push || rxf_seen_high);
+        end
 `endif
 
     // Show a pause caught and the link counting again
@@ -246,6 +302,7 @@ module usb_pause_formal #(
                 counted_after <= counted_after + 2'd1;
         end
 
+`ifndef USB_TURN_RULES
     always_comb
         if (!rst) begin
 `ifdef USB_CONFIRM_RX
@@ -256,6 +313,7 @@ module usb_pause_formal #(
             cover (caught_copy && counted_after == 2'd1);
 `endif
         end
+`endif
 
 endmodule
 

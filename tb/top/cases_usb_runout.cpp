@@ -164,16 +164,27 @@ uint32_t run_to_taken_command(Bench& bench, const LinkProbe& probe, uint32_t& wr
     const RegResult before = bench.read(bvm::reg::kProbeSelect);
     written = before.data ^ 1;
 
-    // Time a write of the same value from a divider step to the edge that takes its last word
-    run_to_ft600_edge(bench, [&] { return (*probe.divider & 7) == 0; }, "a divider step");
+    // Time a write of the same value from the release of its last word at a divider step to
+    // the edge that takes that word. The bridge starts to read only two beats after OE# falls,
+    // so the start of a command is tied to the beats and cannot be timed by its issue. The
+    // FT600 model therefore holds the last word back (RXF# high) while the bridge stays in
+    // reading, and releases it at the chosen divider phase.
+    run_to_ft600_edge(bench, [&] { return bench.host().idle(); }, "the host idle");
     const int trial = bench.issue_write(bvm::reg::kProbeSelect, before.data);
+    run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 1; }, "the trial write's last word");
+    bench.host().hold_commands(true);
+    run_to_ft600_edge(bench, [&] { return (*probe.divider & 7) == 0; }, "a divider step");
+    bench.host().hold_commands(false);
     run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 0; }, "the trial write taken");
     const unsigned taken = *probe.divider & 7;
     bench.finish(trial);
 
     // Send the real write so that its last word is taken at a divider step
-    run_to_ft600_edge(bench, [&] { return (*probe.divider & 7) == (8 - taken) % 8; }, "the divider phase");
     bench.host().reg_write(bvm::reg::kProbeSelect, written);
+    run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 1; }, "the write's last word");
+    bench.host().hold_commands(true);
+    run_to_ft600_edge(bench, [&] { return (*probe.divider & 7) == (8 - taken) % 8; }, "the divider phase");
+    bench.host().hold_commands(false);
     run_to_ft600_edge(bench, [&] { return bench.host().queued_words() == 0; }, "the write taken");
     if ((*probe.divider & 7) != 0)
         bench.error("testbench: the write's last word was taken at divider phase " +

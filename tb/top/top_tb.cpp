@@ -961,11 +961,22 @@ void model_attempt_wrap_stale_done(Bench& bench)
     const Store holding = read_store(bench);
     if (!holding.writer || holding.recorded != 0)
         bench.error("STORE_STATUS reads " + describe(holding) + " in row 5 of the first recorded frame");
-    for (int k = 0; k < 255; ++k) {
-        bench.write_ok(kMode, 3);
-        bench.write_ok(kMode, 2);
-        if (k % 64 == 63)
-            bench.note(std::to_string(k + 1) + " mode changes, capture in row " + std::to_string(bench.receiver().row()));
+    // Queue five pairs at a time, so that the bridge reads several commands for each turn
+    // of the FT600 bus, which waits for two beats of the FT600 clock. One pair at a time
+    // takes about a line each, longer than the held frame.
+    for (int k = 0; k < 255; k += 5) {
+        std::vector<int> ids;
+        for (int j = 0; j < 5; ++j) {
+            ids.push_back(bench.issue_write(kMode, 3));
+            ids.push_back(bench.issue_write(kMode, 2));
+        }
+        for (int id : ids) {
+            const RegResult got = bench.finish(id);
+            if (got.status != kStatusOk)
+                bench.error("MODE write answered with status " + std::to_string(got.status));
+        }
+        if (k % 64 >= 59)
+            bench.note(std::to_string(k + 5) + " mode changes, capture in row " + std::to_string(bench.receiver().row()));
     }
     const int64_t last_write = int64_t(bench.core_cycle());
     bench.disturb("255 mode changes", held);

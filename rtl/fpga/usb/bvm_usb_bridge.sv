@@ -74,7 +74,7 @@ module bvm_usb_bridge #(
 
     // Move words at the pins
 
-    logic        rx_valid, rx_pop;
+    logic        rx_valid, rx_pop, cmd_open, cmd_idle;
     logic [15:0] rx_word;
     logic        tx_room, tx_push;
     logic [15:0] tx_push_word;
@@ -93,7 +93,7 @@ module bvm_usb_bridge #(
         .clk_usb, .rst_usb (rst_bridge), .clock_beat,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
-        .rx_valid, .rx_word, .rx_pop, .rx_flush,
+        .rx_valid, .rx_word, .rx_pop, .rx_flush, .cmd_open, .cmd_idle,
         .tx_room, .tx_push, .tx_word (tx_push_word), .tx_first (1'b0), .tx_first_taken, .tx_stuck
     );
 
@@ -596,6 +596,12 @@ module bvm_usb_bridge #(
     assign entry_pop = !header_taken || clip_pop;
 
     assign rx_pop   = (state[CMD_OPCODE] || state[CMD_ARGUMENT]) && rx_valid;
+
+    // Tell the pin engine whether the sequencer reads the rest of a started
+    // command, when reading comes before words still to send, or waits for a
+    // new one, when it may read once the FT600 has long refused words
+    assign cmd_open = state[CMD_ARGUMENT];
+    assign cmd_idle = state[CMD_OPCODE] && !rx_valid;
 `ifdef BVM_PLANT_NO_REFUSAL_DROP
     assign rx_flush = 1'b0;
 `else

@@ -23,6 +23,8 @@ module bvm_usb_pins (
     output logic      [15:0] rx_word,
     input  wire logic        rx_pop,
     input  wire logic        rx_flush = 1'b0,
+    input  wire logic        cmd_open = 1'b0,
+    input  wire logic        cmd_idle = 1'b1,
 
     output logic             tx_room,
     input  wire logic        tx_push,
@@ -289,19 +291,103 @@ module bvm_usb_pins (
             tx_stuck <= tx_wr_ptr != tx_commit_ptr && !tx_accepted;
     end
 
+    // Prove that the FT600 has seen each change of OE#
+    //
+    // The FT600 drives usb_data from the cycle after an edge of its own clock
+    // that saw OE# low, and releases it only in the cycle after an edge that
+    // saw OE# high. While the FT600 clock stops and the PLL runs on, those
+    // edges do not come, so a turnaround counted in clk_usb cycles could drive
+    // usb_data against the FT600, or give RD# before the FT600 has seen OE#
+    // low. The engine therefore waits for two beats after OE# changes at the
+    // pin. The first beat may come from a divider step before the change, but
+    // the second comes from a step 8 FT600 cycles later, and a beat reaches
+    // clk_usb at most 4 cycles late, so at least 5 FT600 edges followed the
+    // change. A beat in the cycle of the change does not count.
+    logic       oe_n_pin;
+    logic [1:0] oe_beats;
+    logic       oe_low_seen, oe_high_seen;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            oe_n_pin <= 1'b1;
+            oe_beats <= 2'd0;
+        end else begin
+            oe_n_pin <= oe_n_next;
+`ifdef BVM_PLANT_TURN_IN_CYCLES
+            oe_beats <= 2'd2;
+`else
+            if (oe_n_next != oe_n_pin)
+                oe_beats <= 2'd0;
+            else if (clock_beat && !oe_beats[1])
+                oe_beats <= oe_beats + 2'd1;
+`endif
+        end
+    end
+
+    assign oe_low_seen  = oe_beats[1] && !oe_n_pin;
+    assign oe_high_seen = oe_beats[1] && oe_n_pin;
+
+    // Count how long TXE# and RXF# have stayed high
+    //
+    // A turnaround takes 10 to 17 cycles each way, so the engine turns only
+    // on conditions that last, never on a single-cycle TXE# stall or RXF#
+    // gap. With words still to send, it stops writing to read only while the
+    // command sequencer reads the rest of a started command (cmd_open) and
+    // RXF# has not stayed high for LONG_CYCLES, or while the sequencer waits
+    // for a new command (cmd_idle) and TXE# has stayed high that long. While
+    // the sequencer waits for transmit room, reading could not help it.
+    localparam int LONG_CYCLES = 16;
+
+    logic [4:0] txe_high_cycles, rxf_high_cycles;
+    logic       txe_long, rxf_long;
+
+    always_ff @(posedge clk_usb) begin
+        if (rst_usb) begin
+            txe_high_cycles <= '0;
+            rxf_high_cycles <= '0;
+            txe_long        <= 1'b0;
+            rxf_long        <= 1'b0;
+        end else begin
+            if (!txe_in_n)
+                txe_high_cycles <= '0;
+            else if (!txe_long)
+                txe_high_cycles <= txe_high_cycles + 5'd1;
+            if (!rxf_in_n)
+                rxf_high_cycles <= '0;
+            else if (!rxf_long)
+                rxf_high_cycles <= rxf_high_cycles + 5'd1;
+            txe_long <= txe_in_n && (txe_long || txe_high_cycles == 5'(LONG_CYCLES - 1));
+            rxf_long <= rxf_in_n && (rxf_long || rxf_high_cycles == 5'(LONG_CYCLES - 1));
+        end
+    end
+
     // Choose the bus direction
     //
     // The strobes follow the registered mode and the sampled TXE# and RXF#
     // only, so every pin decision is one LUT deep. A mode change therefore
     // reaches the pins one cycle after it is decided. Each mode has its own
     // flop to keep the next-state logic shallow.
+    //
+    // Reading comes first while the command sequencer reads a started
+    // command and RXF# has not stayed high long. Otherwise words to send come
+    // first, unless the sequencer waits for a new command and TXE# has stayed
+    // high long. To write, the
+    // bus waits in idle, OE# high, until the FT600 has seen OE# high. It
+    // leaves writing once no word is in flight, a word waits to be read and
+    // writing no longer comes first. To read, it waits in bus_read_oe, OE#
+    // low, until the FT600 has seen OE# low, and only then lets RD# fall. It
+    // leaves reading as soon as a word can be written and reading does not
+    // come first. A turnaround once begun is always finished.
 
     logic bus_idle, bus_turn, bus_read_oe;
-    logic want_write, want_read, leave_write;
+    logic want_write, want_read, read_first, write_pending, write_now, leave_write;
 
-    assign want_write  = tx_unsent && !txe_in_n;
-    assign want_read   = !rxf_in_n && rx_room;
-    assign leave_write = wr_n_pin && wr_n_last && want_read && (!tx_unsent || txe_in_n);
+    assign want_read     = !rxf_in_n && rx_room;
+    assign read_first    = cmd_open && !rxf_long;
+    assign want_write    = tx_unsent && !txe_in_n;
+    assign write_now     = want_write && !read_first;
+    assign write_pending = tx_unsent && !(txe_long && cmd_idle) && !read_first;
+    assign leave_write   = wr_n_pin && wr_n_last && want_read && !write_pending;
 
     always_ff @(posedge clk_usb) begin
         if (rst_usb) begin
@@ -312,12 +398,13 @@ module bvm_usb_pins (
             write_mode  <= 1'b0;
             oe_mode     <= 1'b0;
         end else begin
-            bus_idle    <= (bus_idle && !want_write && !want_read) || bus_turn || (write_mode && leave_write);
-            bus_turn    <= read_mode && want_write;
-            bus_read_oe <= bus_idle && !want_write && want_read;
-            read_mode   <= bus_read_oe || (read_mode && !want_write);
-            write_mode  <= (bus_idle && want_write) || (write_mode && !leave_write);
-            oe_mode     <= (bus_idle && !want_write && want_read) || bus_read_oe || (read_mode && !want_write);
+            bus_idle    <= (bus_idle && (write_pending ? !oe_high_seen : !want_read)) || bus_turn
+                           || (write_mode && leave_write);
+            bus_turn    <= read_mode && write_now;
+            bus_read_oe <= (bus_idle && !write_pending && want_read) || (bus_read_oe && !oe_low_seen);
+            read_mode   <= (bus_read_oe && oe_low_seen) || (read_mode && !write_now);
+            write_mode  <= (bus_idle && write_pending && oe_high_seen) || (write_mode && !leave_write);
+            oe_mode     <= (bus_idle && !write_pending && want_read) || bus_read_oe || (read_mode && !write_now);
         end
     end
 

@@ -1557,8 +1557,9 @@ void test_access_after_core_reset(Bench& bench) {
     unsigned served = 0, refused = 0;
     uint64_t quickest = ~0ull;
     // Received words reach the decoder only at a beat of the FT600 clock, 8 to 20 cycles after the pins,
-    // so the commands start at a beat and the release sweeps a wider window
-    for (unsigned offset = 0; offset < 28; ++offset) {
+    // and RD# falls only two beats after OE#, 10 to 17 cycles after the bus turns to reading, so the
+    // commands start at a beat and the release sweeps a wider window
+    for (unsigned offset = 0; offset < 48; ++offset) {
         uint32_t value = 0x3000 + offset;
         bench.set_core_in_reset(true);
         bench.set_core_reset(true);
@@ -1566,7 +1567,7 @@ void test_access_after_core_reset(Bench& bench) {
         bench.run_until([&] { return bench.top()->monitor_clock_beat; }, 20);
         int write = bench.host().reg_write(0x0020, value);
         int read = bench.host().reg_read(0x0020);
-        bench.run_usb(33 - offset);
+        bench.run_usb(53 - offset);
         bench.set_core_reset(false);
         bench.set_core_in_reset(false);
         uint64_t release = bench.usb_cycle();

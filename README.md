@@ -183,7 +183,7 @@ read-back FIFO now hold, and the low `clk_usb` and `clk_sdram` margins (item 37)
 Item 37 now records what limits the margins instead.
 The release 2.3 work rewrote items 1, 13, 39 and 40, whose limits version 2 of the
 Host protocol and the smaller frame-store model have removed or narrowed, and added
-items 44 to 51.
+items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
 
 1. A stop of the FT600 clock of one cycle is never detected, and one of two cycles
    is missed when the beat synchronizer resolves late before it and early after
@@ -194,7 +194,8 @@ items 44 to 51.
    command copy where the command was made (unit case `clock_stop_during_receive`,
    stops of 1 and 2 cycles in every phase). The detection figures assume that the
    USB PLL keeps its phase through a stop, which no test models. The turnaround of
-   the FT600 data bus is still counted in `clk_usb` cycles (known issue 44).
+   the FT600 data bus waits for FT600 clock beats and does not rest on the detection
+   (closed item 44).
 2. After every link or board reset the bridge drops the words that the FT600 holds
    until it sees RXF# high, so a command sent while the link was down is lost and
    the host must resync (`Device.resync`, the `resync` command). The drop can end
@@ -441,25 +442,21 @@ items 44 to 51.
     with the host's pops seen four cycles late, one cycle earlier than the real FIFO
     since its level comes from the registered read pointer. The real FIFO is in the
     loop of the USB unit testbench and the top-level testbench.
-44. The USB unit case `clock_stop_during_receive` fails, so `make usb-test` and CI fail.
-    During a stop of the FT600 clock of 3 to 9 cycles, which the late-beat check has
-    not yet turned into a link reset, the pin engine counts the turnaround from a
-    read to a write in `clk_usb` cycles. The FT600 keeps driving DATA until an edge of
-    its own clock sees OE# high, so the FPGA can drive DATA while the FT600 still
-    does (seen for a stop of 10 cycles at offset 15), and in another phase RD# can
-    fall in the first cycle in which the FT600 sees OE# low. The words are protected
-    by the check words, so no register takes a wrong value, but the contention is
-    electrical. The fault was in release 2.2 as well; the result FIFO's registered
-    read moved the case into a phase that shows it (8 of 12 runs showed it with the
-    release FIFO when idle cycles were added). Two fixes were tried and removed. Waiting
-    for the second beat of the FT600 clock after OE# rises put RD# low in the first
-    OE# cycle of another stop. Waiting for it after every change of OE#, before the
-    write and before RD#, cleared the stop cases but failed seven others
-    (`access_first_cycle_after_core_reset`, `fpga_regs_first_cycle_after_reset`,
-    `heavy_back_pressure_mixed_traffic`, `clip_read_mixed_traffic`,
-    `link_reset_loses_only_cut_record`, `cut_write_resent_once`,
-    `bounded_wait_ends_stalled_response`), whose latency bounds and timing assume
-    the turnaround of release 2.2. A fix needs those bounds derived again. Not fixed.
+44. Closed. The USB unit case `clock_stop_during_receive` failed on bus contention
+    during an FT600 clock stop, because the pin engine counted the turnaround
+    between reading and writing in `clk_usb` cycles while the FT600 sees OE# only at
+    edges of its own clock. The pin engine now waits for two beats of the FT600
+    clock after every change of OE# before it drives DATA or drops RD#, and turns
+    only on conditions that last. The case passes at every stop length and divider
+    phase, the new formal tasks `turn_rules` and `turn_proof` check the turnaround
+    against the FT600's view of OE# with pauses of any length, and the plant that
+    counts the turnaround in cycles fails both (`runs/usb-turnaround.md`). What it
+    costs: each turnaround takes 10 to 17 `clk_usb` cycles instead of 1 or 2, so a
+    single register access takes about 25 cycles (250 ns) longer, and the engine
+    no longer reads commands during TXE# stalls shorter than 16 cycles while it
+    has words to send. Three testbenches that had timed commands by the old
+    turnaround were changed (`runs/usb-turnaround.md` names them); none of their
+    checks changed.
 45. Release 2.3 has not been recorded. The bring-up and link-integrity work has
     landed with its unit, top-level and full-size runs (`runs/full-size-2.3.md`,
     `runs/ooc-2.3.md`, `runs/model-2.3.md`), but no `make release` has run on a clean
