@@ -1144,11 +1144,11 @@ beat timing are proved with it. The tasks below are run one at a time with
 ======================  ===============================================================================
 Task                    Result
 ======================  ===============================================================================
-proof_rx                proved in 41 s (``runs/usb-formal.md``)
-proof_tx                proved in 6,106 s of the 7,200 s allowed (``runs/usb-formal.md``)
-pause_proof_rx          proved in 82 s: receive and drain properties, hold of 16 beats, without lemmas
+proof_rx                proved in 52 s on the pin engine whose turnaround waits for beats (41 s before it, ``runs/usb-formal.md``)
+proof_tx                proved in 6,106 s of the 7,200 s allowed (``runs/usb-formal.md``), on the pin engine before its turnaround waited for beats; not run again since
+pause_proof_rx          proved in 88 s: receive and drain properties, hold of 16 beats, without lemmas
 pause_proof_tx          not decided: stopped at the 7,200 s limit, and earlier after 4,500 s with a hold of 16 beats and with one of 2, so the transmit side rests on the bounded tasks and ``make usb-formal-proof`` fails
-equiv_rx_no_late_check  proved in 100 s with ``BVM_PLANT_NO_LATE_CHECK`` and a hold of 16 beats, so the plant is equivalent on the receive side
+equiv_rx_no_late_check  proved in 55 s with ``BVM_PLANT_NO_LATE_CHECK`` and a hold of 16 beats, so the plant is equivalent on the receive side
 plant_tx_no_late_reset  fails as required at step 39, the transmit side of ``BVM_PLANT_NO_LATE_RESET``, after 821 s of ``abc bmc3``, which is too long for CI
 ======================  ===============================================================================
 

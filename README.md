@@ -106,7 +106,7 @@ The full-size runs are outside CI:
 | `make block-test-mutants` | planted faults in copies of the block RTL, each caught by a block case |
 | `make block-growth` | the block synthesized with its hierarchy kept, from this tree and from release 1.2, and every unit's growth against the 10% limit |
 | `make -j4 block-ooc-seeds` | the block alone out of context at 67 MHz on seeds 1 to 4 |
-| `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation and of the pause harness, about four hours in pairs (CI runs the bounded checks); the pause harness's transmit proof is undecided (known issue 4) |
+| `make usb-formal-proof` | unbounded PDR proofs of the USB word confirmation and of the pause harness, about four hours in pairs (CI runs the bounded checks and the seconds-long proof of the bus turnaround rules); the pause harness's transmit proof is undecided (known issue 4) |
 | `make release-report` | the table of release figures, which fails on any missing, failed or stale result |
 
 ## Targets
@@ -167,7 +167,7 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated, 128 s wall) | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md` | 0359c3c, working tree before 440b880 |
 | Memory test mode entry (design review 23, 24) | no test command before the writer's and reader's ends, hold lost, clip invalid, chain restarted on leaving; a stray mode register set at a failing step not spoiling later steps | met: speed bridge entry cases 78 passed, top-level cases `memtest_entry_mid_write`, `memtest_entry_mid_read`, `memtest_entry_marked_grant`, `memtest_entry_replay_readback`; memory test model 49,180 states with 11 planted bugs caught | `make sdram-test`, `make top-test`, `make model`, `runs/model-2.3.md` | 440b880, e1af684, da45998 |
 | Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/full-size-2.3.md` | working tree before e1af684, e1af684 |
-| Lossless host link (release 2.3) | every response whole and checked or refused and resent, a resent write made once, every cut record received once, one-cycle TXE# pulses without a link reset | met at unit level except one case: USB unit bench 41 of 42 (the new cases `cut_write_resent_once`, `new_process_after_last_tag`, `board_reset_at_acknowledged_numbers`, `acknowledged_stream_cuts`, `bounded_wait_ends_stalled_response`, `corrupted_command_not_executed` pass; `clock_stop_during_receive` fails on bus contention, known issue 44), 26 of 26 plants caught; top-level link cases pass | `make usb-test`, `make usb-test-plants`, `make top-test` | 69c6a07, ec8cb4f |
+| Lossless host link (release 2.3) | every response whole and checked or refused and resent, a resent write made once, every cut record received once, one-cycle TXE# pulses without a link reset | met at unit level: USB unit bench 42 of 42 (the new cases `cut_write_resent_once`, `new_process_after_last_tag`, `board_reset_at_acknowledged_numbers`, `acknowledged_stream_cuts`, `bounded_wait_ends_stalled_response`, `corrupted_command_not_executed` pass, and `clock_stop_during_receive` passes since the turnaround waits for FT600 clock beats), 27 of 27 plants caught, `make usb-formal` 21 of 21 with the turnaround rules proved unbounded; top-level link cases pass (67 of 67) | `make usb-test`, `make usb-test-plants`, `make usb-formal`, `make top-test`, `runs/usb-turnaround.md` | 69c6a07, ec8cb4f, 33d927e |
 | No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
 | Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults, 29 resyncs, 25 holds agree; a run with the acknowledgements stripped drops records and the session fails | `make top-test-soak-release`, `make top-test-soak`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
 | Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/model-2.3.md` | da45998 |
@@ -212,13 +212,17 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
 4. The formal checks of the USB link model the FT600 clock and the monitor's beat
    in `clk_usb` cycles, with the beat 2 or 3 cycles behind its toggle, and a pause
    harness assumes that the PLL keeps its phase and that a pause lasts at least 3
-   cycles. The monitor's own divider and synchronizers, the PLL lock and the
-   `clk_ref` timeout are outside the harnesses. CI runs the checks bounded (48 and
-   32 cycles for the stop, 80 and 60 for the pause, receive and transmit), with a
-   beat hold of 2 instead of 16. `make usb-formal-proof` proves the stop properties
-   and the pause's receive property unbounded (`proof_tx` in 6,106 s of its 7,200
-   s), but left the pause's transmit property undecided at 7,200 s, so that target
-   fails (`runs/usb-formal.md`). The plant that passes the late beat on
+   cycles (the turnaround tasks allow pauses of any length). The monitor's own
+   divider and synchronizers, the PLL lock and the `clk_ref` timeout are outside
+   the harnesses. CI runs the checks bounded (48 and 48 cycles for the stop, 80 and
+   68 for the pause, receive and transmit, 96 for the turnaround), with a beat hold
+   of 2 instead of 16, and proves the turnaround rules unbounded. `make
+   usb-formal-proof` proves the stop properties and the pause's receive property
+   unbounded (`proof_tx` in 6,106 s of its 7,200 s, on the pin engine before its
+   turnaround waited for beats and not run again since; `proof_rx` and the pause's
+   receive proof were run again on it, `runs/usb-turnaround.md`), but left the
+   pause's transmit property undecided at 7,200 s, so that target fails
+   (`runs/usb-formal.md`). The plant that passes the late beat on
    (`BVM_PLANT_NO_LATE_CHECK`) is caught only by the transmit formal task: in the
    testbenches the late flag resets the link in the cycle in which it would hold
    the beat back.

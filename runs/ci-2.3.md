@@ -13,3 +13,18 @@ So that the rest of the suite was judged too, the same `test` target was run on 
 An earlier clone of 500e5ae ended on `lib-formal-record_fifo` at its 1,500 s limit with the machine loaded, because the record FIFO's proof then ran its seven tasks one after another; the tasks now run side by side. A clone of ec8cb4f failed the unpacker and hold monitor benches, which still instantiated the register file with its release 2.2 ports; they were brought up to date in 500e5ae.
 
 CI is red on this commit because of `usb-test`, and its time alone on an idle machine was not measured.
+
+## CI on 33d927e
+
+After the bus turnaround fix (`runs/usb-turnaround.md`), `.ci/run` ran on a fresh clone of commit 33d927e with an empty HOME and 15 jobs, while `make -j8 release` ran on another clone of the same commit. It passed in 32 min 22 s (exit status 0, `CI suite finished`), above the twenty minutes that CI aims at, with the release run sharing the machine. Among its counts:
+
+```
+usb-formal: 21 passed, 0 failed
+42 passed, 0 failed          (usb-test)
+27 passed, 0 failed          (usb-test-plants)
+67 passed, 0 failed          (top-test)
+planted-bugs: 10 of 10 rows caught
+CI suite finished
+```
+
+Its time alone on an idle machine was not measured on this commit.
