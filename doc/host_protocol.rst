@@ -1037,7 +1037,10 @@ Formal check
 ``formal/usb``. The harnesses leave the pin engine's ``rx_flush`` input, which
 starts the drop after a status 3 or 10 answer, at its default of 0, so the flush
 is not in the proofs. It clears the same receive registers as the reset and sets
-the drop flag, as the reset does. The first harness (``usb_confirm_formal.sv``) runs the pin engine
+the drop flag, as the reset does. All tasks but the ``turn_`` ones also leave the command
+sequencer's hints ``cmd_open`` and ``cmd_idle`` at their defaults (0 and 1), under
+which the pin engine reads only when it has nothing to send or TXE# has stayed high
+for 16 cycles. The first harness (``usb_confirm_formal.sv``) runs the pin engine
 on ``clk_usb`` and models the FT600 clock in ``clk_usb`` cycles: one FT600 edge a
 cycle until the clock stops for good, TXE# and RXF# frozen from then on, the
 divider's top bit toggling on every eighth edge, and the beat reaching the pins 2

@@ -14,6 +14,13 @@ module bvm_fpga (
     input  wire logic        pll_usb_lock,
     input  wire logic        btn_rst_n,
 
+    output logic      [1:0]  pll_video_phase_sel,
+    output logic             pll_video_phase_dir,
+    output logic             pll_video_phase_step,
+    output logic      [1:0]  pll_sys_phase_sel,
+    output logic             pll_sys_phase_dir,
+    output logic             pll_sys_phase_step,
+
     input  wire logic [9:0]  vid_y,
     input  wire logic [9:0]  vid_c,
     input  wire logic        vid_lock,

@@ -456,14 +456,12 @@ void Bench::rise(int clock)
     case kSdram: {
         const bfm::SdramPins pins = bfm::sdram_pins(top_.get());
 
-        // Start the model's initialization check again at every SDRAM-domain reset. Without the probe, take a
-        // drop of CKE that does not enter self-refresh as the reset.
+        // Start the model's initialization check again at every SDRAM-domain reset, once the model has taken
+        // this edge's command: the pins at the first edge of the reset still show the command registered before
+        // it, which the part, initialized long before, takes as usual. Without the probe, take a drop of CKE that
+        // does not enter self-refresh as the reset.
         const bool reset = sdram_rst_ ? *sdram_rst_ && !sdram_rst_last_
                                       : cke_seen_ && !pins.cke && !bfm::self_refresh_command(pins);
-        if (reset) {
-            sdram_.controller_reset();
-            ++sdram_restarts_;
-        }
         if (sdram_rst_)
             sdram_rst_last_ = *sdram_rst_;
         cke_seen_ = pins.cke;
@@ -484,6 +482,10 @@ void Bench::rise(int clock)
         sdram_.sample(sampled, uint64_t(now_));
         if (sdram_.violations() != violations)
             error("SDRAM timing violation (see the model's line above)");
+        if (reset) {
+            sdram_.controller_reset();
+            ++sdram_restarts_;
+        }
         if (sdram_.refreshes() != refreshes_seen_) {
             refreshes_seen_ = sdram_.refreshes();
             if (assembly_.open)

@@ -499,7 +499,9 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     time-out must exceed it (the Host protocol recommends 15 ms). The unit bench
     checks the bound at 512 cycles. The pin engine's first-word confirmation of
     release 2.2 is idle logic under version 2, kept so that the formal harnesses of
-    the pin engine stay unchanged; those harnesses leave the new receive flush at 0.
+    the pin engine stay unchanged; those harnesses leave the new receive flush at 0,
+    and all but the turnaround tasks leave the command sequencer's two hints to the
+    pin engine (`cmd_open`, `cmd_idle`) at their defaults.
     The record FIFO's proof takes about 14.5 minutes, so the library proofs run their
     tasks side by side in CI.
 51. After a reset, `session` reloads the 20,480 contrast table entries one write each,
