@@ -79,6 +79,7 @@ module bvm_fpga (
         .res_ready (netlist.res_ready),
         .res_sor   (netlist.res_sor),
         .res_eor   (netlist.res_eor),
+        .res_data  (netlist.res_data),
         .res_space (netlist.res_space)
     );
 
@@ -94,6 +95,7 @@ module bvm_block (
     input wire logic        res_ready,
     input wire logic        res_sor,
     input wire logic        res_eor,
+    input wire logic [31:0] res_data,
     input wire logic [12:0] res_space
 );
 endmodule
