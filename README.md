@@ -10,7 +10,7 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 2.2. It builds the whole prototype: capture, the speed bridge in
+This is release 2.3. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
 score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
 clock monitor and its late-beat check, and the trace buffer. Every pooling unit
@@ -21,12 +21,9 @@ continuous mode at a time in a fourth ring slot, read it back while the ring run
 on and check its records against the model, so that a long continuous session is
 signed off by sampling without stopping the scoring. The host tool's `session`
 command does this, and a second Murphi model checks the hold. The USB bridge and
-the placement regions were reworked to take back the clock margins. The block RTL
-did not change. Every release figure comes from one run of `make release` on a
-clean clone of commit 2f2bfe4, recorded in `runs/release-2.2.md`.
+the placement regions were reworked to take back the clock margins (release 2.2).
 
-Since release 2.2 the tree also carries the work of release 2.3, which has not yet
-been through a release run. The capture clock and the SDRAM pin clock can be
+Against release 2.2, release 2.3 adds board bring-up and link integrity. The capture clock and the SDRAM pin clock can be
 stepped at run time through the PLLs' dynamic phase ports, capture counts timing
 codes that fail their protection bits on both channels, and the SDRAM can be tested
 from the host in a memory test mode. The host tool's `memtest` and `calibrate`
@@ -35,9 +32,9 @@ The host link is version 2 of the Host protocol: every command and register
 response carries a check word, a resent register command is answered from a copy
 and made once, the result stream is acknowledged so that no record is lost to a
 link fault, and every wait of the bridge on the FT600 is bounded. `session` runs
-for hours with a versioned log and fails on any gap, drop or mismatch. The figures
-of that work name their own runs and commits below, and the release report will
-judge them again.
+for hours with a versioned log and fails on any gap, drop or mismatch. The block RTL
+did not change. Every release figure comes from one run of `make release` on a clean
+clone of commit a8b46e8, recorded in `runs/release-2.3.md`.
 
 ## Layout
 
@@ -112,8 +109,8 @@ The full-size runs are outside CI:
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 2.2 is `runs/release-2.2.md`, one `make -j8 release` on a clean clone
-of commit 2f2bfe4. Figures that release 2.1 did not measure again name the earlier
+used. Release 2.3 is `runs/release-2.3.md`, one `make -j8 release` on a clean clone
+of commit a8b46e8, and release 2.2 is `runs/release-2.2.md` (commit 2f2bfe4). Figures that release 2.1 did not measure again name the earlier
 run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 
 | Target | Required | Figure | Run | Commit |
@@ -134,16 +131,16 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
 | Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.2.md` | 2f2bfe4 |
 | USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 196.77, 211.33, 208.64, 200.84 MHz on seeds 1 to 4, committed seed 2; with the release 2.3 work 204.54, 184.06, 206.61, 177.75 MHz | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| clk_sdram | 133.33 MHz | 174.52, 166.42, 177.97, 174.09 MHz, 24.8% at worst (10.0% in release 2.1, 23.1% in release 2.0); with the release 2.3 work 172.27, 158.86, 145.88, 161.19 MHz, 9.4% at worst (known issue 52) | `runs/release-2.2.md`, `runs/clock-margins-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| clk_core | 50 MHz | 71.80, 79.43, 80.19, 81.87 MHz; with the release 2.3 work 73.15, 72.31, 67.73, 68.90 MHz | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| clk_usb | 100 MHz | 149.63, 146.01, 147.38, 147.08 MHz, 46.0% at worst (8.6% in release 2.1, 26.1% in release 2.0); with the release 2.3 work 153.63, 155.35, 140.71, 149.63 MHz, 40.7% at worst | `runs/release-2.2.md`, `runs/clock-margins-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| clk_ref | 25 MHz | 73.66, 75.36, 73.34, 74.42 MHz | `runs/release-2.2.md` | 2f2bfe4 |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 702.25, 737.46, 741.84, 711.24 MHz | `runs/release-2.2.md` | 2f2bfe4 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core` and `clk_usb`, seeds 2 and 4), 0.359 ns or more elsewhere; with the release 2.3 work worst 0.317 ns, no violation on any seed | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 58 of 58 crossings on every seed (read-back request fields at most 1.379 ns of a 30 ns bound); with the release 2.3 work 76 of 76 on every seed | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.2.md` | 2f2bfe4 |
-| Bitstream | packs | 1,449,775 bytes from seed 2 | `runs/release-2.2.md` | 2f2bfe4 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.98, 180.15, 190.26, 201.01 MHz on seeds 1 to 4, committed seed 2, 21.3% at worst (196.77 to 211.33 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
+| clk_sdram | 133.33 MHz | 152.70, 155.40, 157.68, 151.17 MHz, 13.4% at worst (24.8% in release 2.2, 10.0% in release 2.1; known issue 52) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
+| clk_core | 50 MHz | 65.84, 66.96, 63.78, 60.00 MHz, 20.0% at worst (71.80 to 81.87 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
+| clk_usb | 100 MHz | 154.73, 151.26, 148.21, 153.19 MHz, 48.2% at worst (46.0% in release 2.2, 8.6% in release 2.1) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
+| clk_ref | 25 MHz | 71.22, 75.75, 75.49, 59.40 MHz | `runs/release-2.3.md` | a8b46e8 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 707.21, 736.38, 611.62, 741.84 MHz | `runs/release-2.3.md` | a8b46e8 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core`, seeds 1 and 3), 0.359 ns or more elsewhere | `runs/release-2.3.md` | a8b46e8 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 76 of 76 crossings on every seed, the new ones of release 2.3 among them | `runs/release-2.3.md` | a8b46e8 |
+| Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.3.md` | a8b46e8 |
+| Bitstream | packs | 1,527,481 bytes from seed 2 | `runs/release-2.3.md` | a8b46e8 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.07, 85.26, 84.65, 86.35 MHz on seeds 1 to 4 with the second percentile and the persistence count | `runs/ooc-block-2.0.md` | 452fdba |
 | Growth of every unit against release 1.2 | at most 10% in LUT4, FF, EBR and multipliers, no new block EBR | met: largest growth 7.0% (pooling units, 8,237 to 8,816 LUT4), register file 4.3% in FF, record writer 4.6% in LUT4, EBR 135 before and after, multipliers unchanged | `make block-growth` (29 passed), `runs/growth-2.0.md` | 452fdba |
@@ -155,24 +152,24 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 2be693c |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client, hold | frame-store model 27,150,264 states in 198 s and hold model 2,860,060 states in 16 s, each within 300 s, no error, liveness holds, the 14 and 12 planted model bugs caught | `runs/release-2.2.md` | 2f2bfe4 |
-| RTL line coverage | 90% | 97.2% of 3,270 RTL lines (top-level and block testbenches merged) | `runs/release-2.2.md` | 2f2bfe4 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link-loss outcome check are left out in the gate build | `runs/release-2.2.md` | 2f2bfe4 |
-| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top` | `runs/release-2.2.md` | 2f2bfe4 |
-| LUTs | about 48,000 (estimate) | 48,421 LUT4; with the release 2.3 work 51,818 LUT4 | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| Block RAM | about 137 (estimate) | 159 DP16KD; with the release 2.3 work 167 DP16KD | `runs/release-2.2.md`, `runs/pnr-2.3.md` | 2f2bfe4, ca4d270 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.2.md` | 2f2bfe4 |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client, hold, memory test mode | frame-store model 3,288,908 states in 34 s, hold model 4,289,288 states in 38 s and memory test model 49,180 states, each within 300 s, no error, the 14, 14 and 11 planted model bugs caught | `runs/release-2.3.md` | a8b46e8 |
+| RTL line coverage | 90% | 96.6% of 4,194 RTL lines (top-level and block testbenches merged) | `runs/release-2.3.md` | a8b46e8 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link reset count are left out in the gate build | `runs/release-2.3.md` | a8b46e8 |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top`, with both PLL phases stepped | `runs/release-2.3.md` | a8b46e8 |
+| LUTs | about 48,000 (estimate) | 51,855 LUT4 (48,421 in release 2.2) | `runs/release-2.3.md` | a8b46e8 |
+| Block RAM | about 137 (estimate) | 167 DP16KD (159 in release 2.2) | `runs/release-2.3.md` | a8b46e8 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.3.md` | a8b46e8 |
 | Run-time clock phases (release 2.3) | `clk_video` and `clk_sdram_pin` stepped from the host, a feedback output never stepped, the applied offset equal to the PLL's phase after any writes and board resets, SDRAM pin clock steps only in self-refresh | met in simulation: `phase-test` 24 passed (976 video and 1,225 SDRAM steps against the PLL model, writes while busy, board resets in mid-step), 13 of 13 plants caught; pin-level run steps both phases across their wrap with no unknown at the pins, the SDRAM stepped 6 times, all in self-refresh | `make phase-test`, `make pin-smoke` | 1e25b82 |
 | Capture code counters and clock-step discard (release 2.3) | protection-bit errors counted exactly on both channels, chroma never discarding, a frame touched by a capture clock step discarded and flagged | met at unit level: `capture-test` 109 passed, 6 of 6 mutations caught; at top level a step across a mode change discards nothing and the next frame is scored with its chain restarted | `make capture-test`, `make top-test` | 1e25b82, e1af684 |
-| SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated, 128 s wall) | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md` | 0359c3c, working tree before 440b880 |
+| SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated), in the release run 0 errors, 519.9 ms simulated, 241 s wall | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md`, `runs/release-2.3.md` | 0359c3c, working tree before 440b880, a8b46e8 |
 | Memory test mode entry (design review 23, 24) | no test command before the writer's and reader's ends, hold lost, clip invalid, chain restarted on leaving; a stray mode register set at a failing step not spoiling later steps | met: speed bridge entry cases 78 passed, top-level cases `memtest_entry_mid_write`, `memtest_entry_mid_read`, `memtest_entry_marked_grant`, `memtest_entry_replay_readback`; memory test model 49,180 states with 11 planted bugs caught | `make sdram-test`, `make top-test`, `make model`, `runs/model-2.3.md` | 440b880, e1af684, da45998 |
-| Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/full-size-2.3.md` | working tree before e1af684, e1af684 |
+| Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: in the release run at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/release-2.3.md` | a8b46e8, e1af684 |
 | Lossless host link (release 2.3) | every response whole and checked or refused and resent, a resent write made once, every cut record received once, one-cycle TXE# pulses without a link reset | met at unit level: USB unit bench 42 of 42 (the new cases `cut_write_resent_once`, `new_process_after_last_tag`, `board_reset_at_acknowledged_numbers`, `acknowledged_stream_cuts`, `bounded_wait_ends_stalled_response`, `corrupted_command_not_executed` pass, and `clock_stop_during_receive` passes since the turnaround waits for FT600 clock beats), 27 of 27 plants caught, `make usb-formal` 21 of 21 with the turnaround rules proved unbounded; top-level link cases pass (67 of 67) | `make usb-test`, `make usb-test-plants`, `make usb-formal`, `make top-test`, `runs/usb-turnaround.md` | 69c6a07, ec8cb4f, 33d927e |
-| No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
-| Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults, 29 resyncs, 25 holds agree; a run with the acknowledgements stripped drops records and the session fails | `make top-test-soak-release`, `make top-test-soak`, `runs/full-size-2.3.md` | working tree before ec8cb4f |
+| No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation, in the release run: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/release-2.3.md` | a8b46e8 |
+| Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation, in the release run: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults (24 FT600 clock stops, 8 one-cycle TXE# pulses, 8 link resets, 8 core resets, 8 board resets, 9 video faults), 35 resyncs, 25 holds agree and 3 not scored; a run with the acknowledgements stripped drops records and the session fails (`make top-test-soak`) | `make top-test-soak-release`, `make top-test-soak`, `runs/release-2.3.md` | a8b46e8 |
 | Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/model-2.3.md` | da45998 |
 | Units of release 2.3 alone, a third above their clocks | USB bridge 133, speed bridge 178, capture 198, steppers 33, FPGA registers 67 MHz | USB bridge 161.08 to 166.22 (with the registered FIFO read, bridge and FIFO 155.01 to 165.07), speed bridge 185.63 to 193.76, capture 223.06 to 235.85, steppers 243.31 and 244.86, FPGA registers 172.00 MHz | `runs/ooc-2.3.md` | 6cf0127, e0910bc, 69c6a07, c096b83 |
-| CI time | about 20 minutes | 10 min 16 s for `.ci/run` on a fresh clone with an empty HOME, 15 jobs, passed, with no other run on the machine; 20 min 31 s on commit 45a6b8f while a release run shared the machine. On ca4d270 `.ci/run` stopped at `usb-test` (known issue 44) after 18 min 56 s beside a four-seed place and route, and the rest of the suite, run on with `make -k`, passed in 16 min 10 s more, the planted-bug table 10 of 10 rows caught | `runs/ci-hold.md`, `runs/ci-2.3.md`, `.ci/run` | 9b1e76f, 45a6b8f, ca4d270 |
+| CI time | about 20 minutes | 32 min 22 s for `.ci/run` on a fresh clone of 33d927e with an empty HOME, 15 jobs, passed, while a release run shared the machine (10 min 16 s on 9b1e76f with no other run on the machine). On a8b46e8 and e0642dd `.ci/run` beside a release run stopped at the record FIFO's proof, which reached its 1,500 s limit (known issue 50); its time alone on this tree was not measured | `runs/ci-2.3.md`, `runs/ci-hold.md`, `.ci/run` | 33d927e, e0642dd, a8b46e8, 9b1e76f |
 
 ## Known issues
 
@@ -461,12 +458,10 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     has words to send. Three testbenches that had timed commands by the old
     turnaround were changed (`runs/usb-turnaround.md` names them); none of their
     checks changed.
-45. Release 2.3 has not been recorded. The bring-up and link-integrity work has
-    landed with its unit, top-level and full-size runs (`runs/full-size-2.3.md`,
-    `runs/ooc-2.3.md`, `runs/model-2.3.md`), but no `make release` has run on a clean
-    clone of it, so coverage, the gate-level smoke test, the long continuous run and
-    the 1080p clip sign-off and session on protocol version 2 have not been run, and
-    the release report has not judged the new rows.
+45. Closed. Release 2.3 is recorded from one `make -j8 release` on a clean clone of
+    a8b46e8 (`runs/release-2.3.md`). Two earlier release runs, on 33d927e and
+    e0642dd, failed on testbench faults that the record names; the three commits
+    have the same RTL.
 46. Calibration on the board will still have to settle what the simulation assumes:
     the step size, direction and PHASESTEP timing of the PLLs' dynamic phase ports,
     taken from the port comments of Project Trellis's `ecppll` because "ECP5 and
@@ -503,15 +498,19 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     and all but the turnaround tasks leave the command sequencer's two hints to the
     pin engine (`cmd_open`, `cmd_idle`) at their defaults.
     The record FIFO's proof takes about 14.5 minutes, so the library proofs run their
-    tasks side by side in CI.
+    tasks side by side in CI. When `.ci/run` shared the machine with a release run and
+    with other jobs, the proof took 833 s once and twice reached its 1,500 s limit, and
+    CI failed there (`runs/ci-2.3.md`).
 51. After a reset, `session` reloads the 20,480 contrast table entries one write each,
     which took 85 s of wall time in the simulated soak. A second reset during that
     reload is reported as read-back differences against values written before it.
     The host counts copies of records it already holds but cannot tell how much of a
     record cut by a reset arrived.
-52. With the release 2.3 work every clock meets on every seed, but `clk_sdram` is only
-    9.4% above its clock on seed 3 (19.1% to 29.2% on the others, 24.8% at worst in
-    release 2.2), its worst path the slot manager's held flag through the read-back
-    decode, and `clk_video` 19.7% at worst against 32.5% (`runs/pnr-2.3.md`). The
-    speed bridge alone stays a third above its clock on every seed (185.63 to 193.76
-    MHz against 178), so the loss comes from placement in the whole design.
+52. In the release run every clock meets on every seed, but `clk_sdram` is only 13.4%
+    to 18.3% above its clock (24.8% at worst in release 2.2, 9.4% on one seed of the
+    earlier whole-design runs of the release 2.3 work, `runs/pnr-2.3.md`),
+    `clk_video` is 21.3% at worst against 32.5%, and
+    `clk_core` 20.0% at worst against 43.6% (`runs/release-2.3.md`). The speed bridge
+    alone stays a third above its clock on every seed (185.63 to 193.76 MHz against
+    178), so the loss comes from placement in the whole design, which grew by 3,434
+    LUT4 in this release.

@@ -28,3 +28,7 @@ CI suite finished
 ```
 
 Its time alone on an idle machine was not measured on this commit.
+
+## CI on e0642dd and a8b46e8
+
+`.ci/run` on fresh clones of e0642dd (29 min, beside a release run and a gate-level build) and of a8b46e8 (31 min, beside the release run of `runs/release-2.3.md`) failed at `lib-formal-record_fifo`, whose proof reached its 1,500 s limit (`lib-formal: record_fifo failed (status 124)`); the same proof took 833 s in the run on 33d927e above. Make stopped there, so the later targets of those runs were not judged. The two commits change only testbenches and documents against 33d927e. CI alone on an idle machine was not run on these commits (README known issue 50).
