@@ -39,7 +39,7 @@ res_sor      out   1      0            first word of a record
 res_eor      out   1      0            last word of a record
 res_space    in    13                  free words in the sink, never more than the truth
 dbg_probe    out   64     0            probe bus chosen by PROBE_SELECT
-dbg_phase    out   5      0            bit s high in a cycle that is an edge of clk_scale[s]
+dbg_phase    out   5      0x1F         bit s high in a cycle that is an edge of clk_scale[s]
 dbg_mark     out   3      0            end of frame, end of line, start of frame of a pixel taken into a frame this cycle (0 for a dropped pixel or one that breaks the line format)
 ===========  ====  =====  ===========  ==========================================================
 
@@ -50,10 +50,13 @@ PSLVERR. In the first cycle after the reset ends, the APB port answers normally.
 After the reset the block fills both banks of every contrast table (four steps in
 each scale) with the default tables, because reset does not clear storage, and
 pix_ready stays low until the fill has finished (STATUS bit 10). The four steps are
-filled side by side, and the fill takes 8,450 cycles in every build. A CONTRAST_DATA
-read or write during the fill is held with PREADY low until the fill has finished
-and then completes normally. A reset returns every block register to
-its reset value.
+filled side by side, and the fill takes 8,450 cycles in every build. The block also
+leaves reset in the barrier of a discarded frame and clears its pooling state during
+the first part of the fill, so STATUS bit 9 reads 1 for the first 4,178 cycles after
+the reset ends with five scales, and for the first 264 with one scale, about twice
+as long for each scale added. A CONTRAST_DATA read or write during the fill is held
+with PREADY low until the fill has finished and then completes normally. A reset
+returns every block register to its reset value.
 
 Block registers
 ---------------
@@ -70,7 +73,7 @@ Address  Name               Access  Reset           Sh.   Fields
 0x004    RECORD_VERSION     RO      2               no    record format version
 0x008    CONTROL            RW      1               no    bit 0 enable. While 0, pix_ready is high and every pixel is dropped
 0x00C    COMMIT             RW      0               no    write 1 to arm. Reads 1 while armed or while the table copy runs
-0x010    STATUS             RO      0               no    [7:0] active generation, [8] in frame, [9] at the frame barrier, [10] table fill after reset
+0x010    STATUS             RO      0x600           no    [7:0] active generation, [8] in frame, [9] at the frame barrier or in the barrier after reset, [10] table fill after reset
 0x014    FRAME_COUNT        RO      0               no    frames started
 0x018    DROPPED_FRAMES     RO      0               no
 0x01C    DROPPED_RECORDS    RO      0               no
@@ -97,7 +100,11 @@ and a FORMAT value outside the Specification's frame formats. A refused write
 changes nothing and completes at once, and a refused CONTRAST_DATA write leaves
 CONTRAST_ADDR where it was. A read of a shadowed register returns the shadow value,
 and a read of CONTRAST_DATA returns the shadow table entry. It returns 0 for a scale
-that the build lacks, and scales 5 to 7 read scale 0.
+that the build lacks, and scales 5 to 7 read scale 0. Bits outside a register's
+fields read 0, and PROBE_SELECT keeps and returns all 32 bits written. In a build
+with fewer than five scales, the GRAD_THRESHOLD and SCALE_WEIGHT registers of the
+missing scales, and the DECIM_H and DECIM_V registers and DECIM_SHIFT fields of the
+missing decimator stages, take writes and read back as written, but have no effect.
 
 The entry address in CONTRAST_ADDR bits [11:0] counts through the four step tables
 of a scale, entries 0 to 1023 of step 1 first, then steps 2, 3 and 4, and wraps from
@@ -193,7 +200,7 @@ Address  Name                    Access  Reset  Fields
 =======  ======================  ======  =====  ===================================================================
 0x8200   PHASE_VIDEO             RW      conf.  write [5:0] target offset of ``clk_video``, 0 to 31 steps. Read [5:0] target, [13:8] applied offset, [16] busy
 0x8204   PHASE_SDRAM             RW      conf.  write [5:0] target offset of ``clk_sdram_pin``, 0 to 47 steps. Read as for PHASE_VIDEO
-0x8208   CODE_COUNT_CONTROL      RW      0      [0] window open. Writing 1 clears the counts below and opens the window, writing 0 closes it. [1] (RO) settled: capture has taken the last write and the counts shown were taken after it
+0x8208   CODE_COUNT_CONTROL      RW      0x2    [0] window open. Writing 1 clears the counts below and opens the window, writing 0 closes it. [1] (RO) settled: capture has taken the last write and the counts shown were taken after it
 0x820C   LUMA_CODE_ERRORS        RO      0      timing codes on the luma channel whose protection bits fail
 0x8210   CHROMA_CODE_ERRORS      RO      0      timing codes on the chroma channel whose protection bits fail
 0x8214   LUMA_CODES              RO      0      timing codes seen on the luma channel
@@ -404,7 +411,7 @@ COMMIT and a discarded frame                                      the swap still
 register access while the core domain is in reset                 status 2 at once, nothing attempted, except an access already in flight when the reset began, which may have been made
 register access while the video or SDRAM domain is in reset       served; status of that domain reads its last snapshot
 result FIFO full                                                  the block drops the whole record that does not fit and counts it; records already in the FIFO are kept
-RESULT_READ with no whole record                                  r0 and the end word only
+RESULT_READ with no whole record                                  r0, e and the end word
 two host commands                                                 served in order; one command at a time
 SOFT_RESET write while a reset of that domain runs                the bit stays 1 and the running reset is not lengthened
 CONTROL write and a pixel transfer in one cycle                   the pixel is handled with the old value of enable
