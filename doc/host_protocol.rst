@@ -514,7 +514,7 @@ Address          Target                                Notes
 0x0000-0x0FFF    block register port (``bvm_block``)   the block answers PSLVERR while in reset
 0x8000-0x80FF    FPGA registers (``bvm_fpga_regs``)    board reset only
 0x8100-0x81FF    trace buffer APB port                 passed on unchanged
-0x8200-0x8FFF    FPGA registers                        PSLVERR, no register is mapped here
+0x8200-0x8FFF    FPGA registers (``bvm_fpga_regs``)    bring-up registers at 0x8200-0x8220 and 0x8240-0x826C (Interface, Bring-up registers), PSLVERR elsewhere
 any other        none                                  PSLVERR at once
 ===============  ====================================  ========================================
 
