@@ -460,7 +460,7 @@ Aborts and resets
      - Outcome
      - Resumes without host action
    * - capture abort (tag 8) or capture FIFO reset
-     - the writer reports ``wr_abort`` and its slot is freed. In clip record the recording restarts.
+     - the writer reports ``wr_abort`` and its slot is freed. In clip record the recording restarts unless the clip is complete.
      - at the next frame start
    * - video-domain reset, lost video clock
      - the same, through the capture FIFO reset
