@@ -102,7 +102,7 @@ Crossing table
      - neighbour domains and back
      - level through ``bvm_sync``
      - ``bvm_reset_ctrl``
-     - 5 warnings, 5 echoes
+     - 6 warnings, 6 echoes
    * - Host reset requests, done flags, domain status
      - ``clk_core``
      - ``clk_ref`` and back
@@ -694,12 +694,12 @@ release), or ``any`` for data.
      - 1
      - destination period
      - 6.734
-   * - Reset warning into clk_core
-     - ``u_fpga.u_reset_ctrl.warn2_sync``
+   * - Reset warnings into clk_core
+     - ``u_fpga.u_reset_ctrl.warn2_sync, u_fpga.u_reset_ctrl.warn5_sync``
      - clk_ref
      - clk_core
      - flag
-     - 1
+     - 2
      - destination period
      - 20.000
    * - Reset warning into clk_usb
@@ -715,7 +715,7 @@ release), or ``any`` for data.
      - clk_video, clk_sdram, clk_core, clk_usb
      - clk_ref
      - flag
-     - 5
+     - 6
      - destination period
      - 40.000
    * - Host reset requests
@@ -984,7 +984,9 @@ clock monitor (PLL lock and the receiver's lock pin) and the board reset button
 also pass through synchronizers, but they come from pins, not from a clock of
 the design, so they have no routed bound. The ``clk_video`` level of
 ``u_video_reset_sync`` is synchronized into its own clock and is not a
-crossing either.
+crossing either, and neither is ``rst_core`` in ``u_core_reset_sync``, which
+comes from the last flop of the core's ``bvm_reset_sync`` in ``clk_core`` and is
+synchronized only because it asserts between edges.
 
 Routed check
 ------------

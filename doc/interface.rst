@@ -408,7 +408,7 @@ CONTRAST_DATA read in the cycle of the commit swap                 the read is h
 register access at the end of the table copy                      decided in its setup cycle, as given under Block registers
 COMMIT written twice before the barrier                           the second write is accepted and changes nothing, one swap
 COMMIT and a discarded frame                                      the swap still happens at the next barrier
-register access while the core domain is in reset                 status 2 at once, nothing attempted, except an access already in flight when the reset began, which may have been made
+register access while the core domain is in reset                 status 2 at once, nothing attempted. An access already in flight when the reset began is finished. One to the FPGA registers or the trace buffer is made. One to the block is made only if the block completed it before the core's reset warning reached the APB master, otherwise it is answered with status 1 or 2 and never reaches the block
 register access while the video or SDRAM domain is in reset       served; status of that domain reads its last snapshot
 result FIFO full                                                  the block drops the whole record that does not fit and counts it; records already in the FIFO are kept
 RESULT_READ with no whole record                                  r0, e and the end word

@@ -28,7 +28,12 @@ Ports
 -----
 
 Every port is on ``clk_sdram``. The mode and format inputs are quasi-static and
-come from the register bundle.
+come from the register bundle. The bridge turns the format into the words per
+line, the lines and the bursts of a frame, and publishes the three together
+once every 13 cycles, so a unit never sees them from two formats. The writer
+and the reader take them at each frame's start and keep them to its end, so a
+VIDEO_FORMAT write in mid-frame applies from the next frame, as it does in
+capture.
 
 ======================  ======  =====  ==================================================
 Port                    Dir     Width  Meaning
@@ -310,9 +315,10 @@ READ to WRITE               12      read data and a turnaround cycle clear the b
 Initialization and refresh
 --------------------------
 
-After reset the controller raises CKE, keeps DQM high and issues only NOP for
-26,667 cycles (200 us). It then issues PRE all, two REF and the mode register
-set, with the spacings above, and raises ``init_done``. The same sequence runs
+After reset the controller keeps CKE low for 300 cycles (2.25 us), then raises
+CKE, keeps DQM high and issues only NOP for 26,667 cycles (200 us). It then
+issues PRE all, two REF and the mode register set, with the spacings above, and
+raises ``init_done``. The same sequence runs
 after every SDRAM-domain reset. A reset stops the refresh, so the contents of the
 SDRAM are lost. This is consistent with the slot manager, which invalidates every
 slot on the same reset.
@@ -395,9 +401,12 @@ refreshes per 64 ms.
 
 An SDRAM-domain reset can come while the part is in self-refresh. The pin
 registers then drive CKE low and CS# high (deselect) for as long as the reset
-lasts, so the part stays in self-refresh. After the reset CKE rises with NOP on
-the bus, which is a legal self-refresh exit, and the initialization waits
-26,667 cycles before its PRE all, far beyond tXSR. The full initialization of
+lasts, so the part stays in self-refresh. CKE stays low for 300 cycles (2.25 us)
+after the end of the reset, because a PHASESTEP pulse that the reset cut can
+still move ``clk_sdram_pin`` up to 280 ns after the acknowledge fell, and the
+clock must have settled before CKE rises (Clock and reset plan, SDRAM pin clock
+steps). CKE then rises with NOP on the bus, which is a legal self-refresh exit,
+and the initialization waits 26,667 cycles before its PRE all, far beyond tXSR. The full initialization of
 Initialization and refresh then runs as after power-up. ``pin_step_ack`` is low
 in reset and during the initialization, and a request that is high when
 ``init_done`` rises is answered then.

@@ -36,6 +36,7 @@ module record_fifo_formal (
         .wr_data   ({28'd0, wr_data}),
         .wr_sor    (wr_sor),
         .wr_eor    (wr_eor),
+        .wr_block  (1'b0),
         .wr_space  (),
         .rd_clk    (rd_clk),
         .rd_rst    (rd_rst),

@@ -90,6 +90,8 @@ module bvm_fpga #(
     logic       warn_sdram_video;
     logic       warn_sdram_core;
     logic       warn_core_sdram;
+    logic       warn_core_core;
+    logic       core_warned;
     logic       flush_video;
     logic       flush_capture_read;
     logic       flush_pixel_write;
@@ -126,7 +128,8 @@ module bvm_fpga #(
         .warn_sdram_video (warn_sdram_video),
         .warn_sdram_core  (warn_sdram_core),
         .warn_core_sdram  (warn_core_sdram),
-        .warn_core_usb    ()
+        .warn_core_usb    (),
+        .warn_core_core   (warn_core_core)
     );
 
     assign vid_rst_n = !rst_ref;
@@ -150,6 +153,27 @@ module bvm_fpga #(
     always_ff @(posedge clk_core or posedge rst_core)
         if (rst_core) flush_pixel_read <= 1'b1;
         else          flush_pixel_read <= warn_sdram_core;
+
+    // Close the core registers that survive a core reset while it is announced.
+    // The result FIFO's write side, the input CRC table, the hold registers and
+    // the APB master take enables and data from logic that rst_core clears
+    // asynchronously, so they stop taking them before it asserts. Once rst_core
+    // has come through a synchronizer the logic behind them is settled in
+    // reset, so they open again and the block answers its first access after
+    // the release.
+    logic core_reset_seen;
+    logic core_reset_taken;
+
+    bvm_sync u_core_reset_sync (.clk(clk_core), .rst(rst_core_board), .d(rst_core), .q(core_reset_seen));
+
+    always_ff @(posedge clk_core or posedge rst_core_board)
+        if (rst_core_board) begin
+            core_reset_taken <= 1'b0;
+            core_warned      <= 1'b1;
+        end else begin
+            core_reset_taken <= warn_core_core && (core_reset_taken || core_reset_seen);
+            core_warned      <= warn_core_core && !core_reset_taken && !core_reset_seen;
+        end
 
     // FT600 clock health
     bvm_usb_clock_monitor #(.HOLD_CYCLES(USB_HOLD_CYCLES)) u_usb_monitor (
@@ -390,6 +414,29 @@ module bvm_fpga #(
         .q   (video_in_reset)
     );
 
+    // Take the capture unit's flags into one flop each before any count or
+    // state uses them. A video-domain reset clears them between two edges,
+    // and a single flop then takes the old or the new value whole, where a
+    // counter could take some of its bits from each.
+    logic       in_frame_taken;
+    logic       aborted_taken;
+    logic       captured_taken;
+    logic [6:0] event_taken;
+
+    always_ff @(posedge clk_video or posedge rst_video_board) begin
+        if (rst_video_board) begin
+            in_frame_taken <= 1'b0;
+            aborted_taken  <= 1'b0;
+            captured_taken <= 1'b0;
+            event_taken    <= '0;
+        end else begin
+            in_frame_taken <= capture_in_frame;
+            aborted_taken  <= frame_aborted;
+            captured_taken <= frame_captured;
+            event_taken    <= video_event;
+        end
+    end
+
     // Count a frame cut by a video-domain reset once. The capture unit clears
     // in_frame at once, so a frame is held open for three idle cycles, which
     // covers the two-cycle delay of the reset synchronizer.
@@ -402,21 +449,21 @@ module bvm_fpga #(
             frames_captured    <= '0;
             video_event_toggle <= '0;
         end else begin
-            idle_cycles <= capture_in_frame ? 2'd0 : (idle_cycles == 2'd3 ? idle_cycles : idle_cycles + 2'd1);
+            idle_cycles <= in_frame_taken ? 2'd0 : (idle_cycles == 2'd3 ? idle_cycles : idle_cycles + 2'd1);
 
             if (video_in_reset && frame_open)
                 frame_open <= 1'b0;
-            else if (capture_in_frame)
+            else if (in_frame_taken)
                 frame_open <= 1'b1;
             else if (idle_cycles == 2'd3)
                 frame_open <= 1'b0;
 
             // Register the abort before the counter, so the reset synchronizer
             // drives one flop and not the carry chain
-            abort_seen         <= frame_aborted || (video_in_reset && frame_open);
+            abort_seen         <= aborted_taken || (video_in_reset && frame_open);
             video_aborts       <= video_aborts + {31'd0, abort_seen};
-            frames_captured    <= frames_captured + {31'd0, frame_captured};
-            video_event_toggle <= video_event_toggle ^ video_event;
+            frames_captured    <= frames_captured + {31'd0, captured_taken};
+            video_event_toggle <= video_event_toggle ^ event_taken;
         end
     end
 
@@ -640,6 +687,7 @@ module bvm_fpga #(
         .pslverr   (pslverr)
     );
 
+    logic        block_select;
     logic        block_psel;
     logic [31:0] block_prdata;
     logic        block_pready;
@@ -653,6 +701,10 @@ module bvm_fpga #(
     logic        trace_pready;
     logic        trace_pslverr;
 
+    // Keep accesses off the block while a core reset is announced, and answer
+    // them as the block does in reset, from a flop rather than from rst_core
+    assign block_psel = block_select && !core_warned;
+
     bvm_apb_decoder u_apb_decoder (
         .psel          (psel),
         .penable       (penable),
@@ -660,10 +712,10 @@ module bvm_fpga #(
         .prdata        (prdata),
         .pready        (pready),
         .pslverr       (pslverr),
-        .block_psel    (block_psel),
-        .block_prdata  (block_prdata),
-        .block_pready  (block_pready),
-        .block_pslverr (block_pslverr),
+        .block_psel    (block_select),
+        .block_prdata  (core_warned ? 32'd0 : block_prdata),
+        .block_pready  (core_warned || block_pready),
+        .block_pslverr (core_warned || block_pslverr),
         .fpga_psel     (fpga_psel),
         .fpga_prdata   (fpga_prdata),
         .fpga_pready   (fpga_pready),
@@ -895,10 +947,10 @@ module bvm_fpga #(
         .store_status    (sdram_status_core[95:64]),
         .hold_status     (sdram_status_core[127:96]),
         .domain_status   ({sdram_init_done_core, domain_status_core}),
-        .crc_write       (input_crc_write),
+        .crc_write       (input_crc_write && !core_warned),
         .crc_value       (input_crc_value),
         .crc_info        (input_crc_info),
-        .hold_scored     (hold_scored),
+        .hold_scored     (hold_scored && !core_warned),
         .scored_crc      (scored_crc),
         .scored_info     (scored_info),
         .rst_core        (rst_core),
@@ -1020,6 +1072,7 @@ module bvm_fpga #(
         .wr_data  (res_data),
         .wr_sor   (res_sor),
         .wr_eor   (res_eor),
+        .wr_block (core_warned),
         .wr_space (res_space),
         .rd_clk   (clk_usb),
         .rd_rst   (rst_usb),

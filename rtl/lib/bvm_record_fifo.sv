@@ -12,6 +12,7 @@ module bvm_record_fifo #(
     input  wire [31:0]           wr_data,
     input  wire                  wr_sor,
     input  wire                  wr_eor,
+    input  wire                  wr_block,
     output wire [DEPTH_LOG2-1:0] wr_space,
 
     input  wire                  rd_clk,
@@ -114,9 +115,12 @@ module bvm_record_fifo #(
 `endif
         end
 
-    // core_reset is set at once by wr_rst, so it also closes the port in reset
-    assign wr_ready = ready_q && !core_reset;
-    assign wr_space = core_reset ? '0 : space_q;
+    // core_reset is set at once by wr_rst, so it also closes the port in reset.
+    // wr_block comes from a flop that rises cycles before wr_rst asserts, so
+    // no write enable of the pointers, the count or the banks can change as
+    // the reset arrives between two edges.
+    assign wr_ready = ready_q && !core_reset && !wr_block;
+    assign wr_space = (core_reset || wr_block) ? '0 : space_q;
 
     wire wr_take  = wr_valid && wr_ready;
     wire start    = wr_take && wr_sor;

@@ -37,7 +37,8 @@ module bvm_reset_ctrl #(
     output wire        warn_sdram_video,
     output wire        warn_sdram_core,
     output wire        warn_core_sdram,
-    output wire        warn_core_usb
+    output wire        warn_core_usb,
+    output wire        warn_core_core
 );
 
     localparam int VIDEO = 0;
@@ -110,7 +111,7 @@ module bvm_reset_ctrl #(
     logic [2:0] warning;
     logic [2:0] in_reset;
     logic [2:0] done;
-    wire  [4:0] echo;
+    wire  [5:0] echo;
 
     bvm_sync warn0_sync (.clk(clk_sdram), .rst(global_arst), .d(warning[VIDEO]), .q(warn_video_sdram));
     bvm_sync warn1_sync (.clk(clk_video), .rst(global_arst), .d(warning[SDRAM]), .q(warn_sdram_video));
@@ -118,19 +119,30 @@ module bvm_reset_ctrl #(
     bvm_sync warn3_sync (.clk(clk_sdram), .rst(global_arst), .d(warning[CORE]),  .q(warn_core_sdram));
     bvm_sync warn4_sync (.clk(clk_usb),   .rst(global_arst), .d(warning[CORE]),  .q(warn_core_usb));
 
-    bvm_sync #(.WIDTH(5)) echo_sync (
+    // Warn the core domain itself, so that its registers that survive a core
+    // reset stop taking writes before the reset asserts asynchronously
+    bvm_sync warn5_sync (.clk(clk_core),  .rst(global_arst), .d(warning[CORE]),  .q(warn_core_core));
+
+    bvm_sync #(.WIDTH(6)) echo_sync (
         .clk (clk_ref),
         .rst (rst_ref),
-        .d   ({warn_core_usb, warn_core_sdram, warn_sdram_core, warn_sdram_video, warn_video_sdram}),
+        .d   ({warn_core_core, warn_core_usb, warn_core_sdram, warn_sdram_core, warn_sdram_video, warn_video_sdram}),
         .q   (echo)
     );
 
-    // A neighbour already in reset counts as having answered.
+    // A neighbour already in reset counts as having answered. The core's
+    // own echo is never timed out, because clk_core runs whenever the system
+    // PLL is locked.
     wire [2:0] acknowledged;
+    wire [2:0] own_echo;
 
     assign acknowledged[VIDEO] = echo[0] || in_reset[SDRAM];
     assign acknowledged[SDRAM] = (echo[1] || in_reset[VIDEO]) && (echo[2] || in_reset[CORE]);
-    assign acknowledged[CORE]  = (echo[3] || in_reset[SDRAM]) && echo[4];
+    assign acknowledged[CORE]  = (echo[3] || in_reset[SDRAM]) && echo[4] && echo[5];
+
+    assign own_echo[VIDEO] = 1'b1;
+    assign own_echo[SDRAM] = 1'b1;
+    assign own_echo[CORE]  = echo[5];
 
     // one sequencer per target domain
     for (genvar t = 0; t < 3; t++) begin : gen_target
@@ -147,7 +159,8 @@ module bvm_reset_ctrl #(
 `else
                 IDLE:    if (start) state_next[t] = WARN;
 `endif
-                WARN:    if (acknowledged[t] || count == 16'(WARN_TIMEOUT_CYCLES)) state_next[t] = HOLD;
+                WARN:    if (acknowledged[t] || (count >= 16'(WARN_TIMEOUT_CYCLES) && own_echo[t]))
+                             state_next[t] = HOLD;
                 HOLD:    if (release_ok) state_next[t] = SETTLE;
                 SETTLE:  if (count == 16'(SETTLE_CYCLES)) state_next[t] = DONE;
                 default: if (!host_request[t]) state_next[t] = IDLE;

@@ -65,6 +65,7 @@ module bvm_frame_reader (
 
     // Position in the frame
     logic        first_word;
+    logic [9:0]  line_words;
     logic [9:0]  columns_left;
     logic [10:0] lines_left;
 
@@ -113,6 +114,7 @@ module bvm_frame_reader (
             fill_ptr          <= '0;
             out_ptr           <= '0;
             first_word        <= 1'b0;
+            line_words        <= '0;
             columns_left      <= '0;
             lines_left        <= '0;
             end_of_line       <= 1'b0;
@@ -145,7 +147,7 @@ module bvm_frame_reader (
                 else
                     out_ptr <= out_ptr + 9'd1;
                 if (end_of_line) begin
-                    columns_left <= words_per_line - 10'd1;
+                    columns_left <= line_words - 10'd1;
                     lines_left   <= lines_left - 11'd1;
                     end_of_line  <= 1'b0;
                     on_last_line <= (lines_left == 11'd1);
@@ -164,6 +166,7 @@ module bvm_frame_reader (
                         bursts_left  <= frame_bursts;
                         burst_addr   <= slot_base;
                         first_word   <= 1'b1;
+                        line_words   <= words_per_line;
                         columns_left <= words_per_line - 10'd1;
                         lines_left   <= frame_lines - 11'd1;
                         end_of_line  <= 1'b0;

@@ -90,6 +90,7 @@ module bvm_frame_writer (
     logic [3:0]  expect_class;
     logic        at_line_end;
     logic        on_last_line;
+    logic [9:0]  line_words;
     logic [9:0]  columns_left;
     logic [10:0] lines_left;
 
@@ -195,6 +196,7 @@ module bvm_frame_writer (
             loss_pending <= 1'b0;
             at_line_end  <= 1'b0;
             on_last_line <= 1'b0;
+            line_words   <= '0;
             columns_left <= '0;
             lines_left   <= '0;
             fill_slot    <= '0;
@@ -238,6 +240,7 @@ module bvm_frame_writer (
                         expect_class <= 4'b0001;
                         at_line_end  <= 1'b0;
                         on_last_line <= 1'b0;
+                        line_words   <= words_per_line;
                         columns_left <= words_per_line - 10'd1;
                         lines_left   <= frame_lines - 11'd1;
                         fill_addr    <= slot_base;
@@ -252,7 +255,7 @@ module bvm_frame_writer (
                     end else if (store) begin
                         fill_index   <= fill_index + 6'd1;
                         if (at_line_end) begin
-                            columns_left <= words_per_line - 10'd1;
+                            columns_left <= line_words - 10'd1;
                             lines_left   <= lines_left - 11'd1;
                             at_line_end  <= 1'b0;
                             on_last_line <= (lines_left == 11'd1);

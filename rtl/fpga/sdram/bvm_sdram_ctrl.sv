@@ -70,6 +70,11 @@ module bvm_sdram_ctrl #(
     // pins through the three command stages and tMRD has passed
     localparam int WAKE_DONE = 3 + 1 + T_MRD;
 
+    // Keep CKE low for 2.25 us after every reset. A PHASESTEP pulse that the
+    // reset cut can still move the pin clock for 280 ns, and the part must
+    // see a settled clock before CKE rises at a self-refresh exit.
+    localparam int CKE_LOW_CYCLES = 300;
+
     // Command encodings {cs_n, ras_n, cas_n, we_n}
     localparam logic [3:0] CMD_NOP   = 4'b0111;
     localparam logic [3:0] CMD_ACT   = 4'b0011;
@@ -87,11 +92,12 @@ module bvm_sdram_ctrl #(
     localparam int READ_DELAY = 3 + CAPTURE_EDGE;
 
     typedef enum logic [2:0] {
-        INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH1, INIT_REFRESH2, INIT_MODE, RUN
+        INIT_CKE_LOW, INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH1, INIT_REFRESH2, INIT_MODE, RUN
     } init_state_t;
 
     init_state_t  init_state;
     logic [15:0]  init_count;
+    logic         cke_released;
 
     // Self-refresh and mode register reload, taken between transfers
     typedef enum logic [2:0] {
@@ -231,11 +237,12 @@ module bvm_sdram_ctrl #(
     // Run the initialization sequence
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            init_state <= INIT_WAIT;
-            init_count <= 16'(INIT_CYCLES);
-            init_done  <= 1'b0;
-            init_cmd   <= CMD_NOP;
-            init_addr  <= '0;
+            init_state   <= INIT_CKE_LOW;
+            init_count   <= 16'(CKE_LOW_CYCLES);
+            init_done    <= 1'b0;
+            init_cmd     <= CMD_NOP;
+            init_addr    <= '0;
+            cke_released <= 1'b0;
         end else begin
             init_cmd  <= CMD_NOP;
             init_addr <= '0;
@@ -245,6 +252,11 @@ module bvm_sdram_ctrl #(
                 init_count <= init_count - 16'd1;
             end else begin
                 case (init_state)
+                    INIT_CKE_LOW: begin
+                        cke_released <= 1'b1;
+                        init_state   <= INIT_WAIT;
+                        init_count   <= 16'(INIT_CYCLES);
+                    end
                     INIT_WAIT: begin
                         init_state <= INIT_PRECHARGE;
                     end
@@ -360,7 +372,7 @@ module bvm_sdram_ctrl #(
     // Hold CKE low from the self-refresh command until WAKE_LOW cycles after
     // the request falls, so that the pin clock has settled before CKE rises
     wire sleep_entry = (maint == MAINT_ENTER) && maint_command && fire_quiet;
-    wire cke_now     = !(sleep_entry || (maint == MAINT_ASLEEP) ||
+    wire cke_now     = cke_released && !(sleep_entry || (maint == MAINT_ASLEEP) ||
                          ((maint == MAINT_WAKE) && (maint_count > 5'(T_XSR))));
 
     // Register the issue conditions and beat timing

@@ -73,6 +73,8 @@ module bvm_speed_bridge #(
 );
 
     // Format words from the quasi-static width and height
+    logic [9:0]  width_words;
+    logic [10:0] height_lines;
     logic [9:0]  words_per_line;
     logic [10:0] frame_lines;
     logic [13:0] frame_bursts;
@@ -84,33 +86,45 @@ module bvm_speed_bridge #(
                          {8'd0, sixteenths};
 
     always_ff @(posedge clk) begin
-        words_per_line <= {scaled[14:9], 4'b0000};
-        frame_lines    <= height[10:0];
+        width_words  <= {scaled[14:9], 4'b0000};
+        height_lines <= height[10:0];
     end
 
-    // Multiply words per line by lines, one bit per cycle
+    // Multiply words per line by lines, one bit per cycle. The line, the
+    // line count and the burst count are published together, because a unit
+    // that takes them at a frame start must see one format, never a mix.
     logic [3:0]  multiply_step;
     logic [20:0] multiply_sum;
     logic [20:0] multiply_term;
     logic [10:0] multiply_bits;
+    logic [9:0]  multiply_words;
+    logic [10:0] multiply_lines;
     wire  [20:0] frame_words_padded = multiply_sum + 21'd63;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            multiply_step <= '0;
-            multiply_sum  <= '0;
-            multiply_term <= '0;
-            multiply_bits <= '0;
-            frame_bursts  <= '0;
+            multiply_step  <= '0;
+            multiply_sum   <= '0;
+            multiply_term  <= '0;
+            multiply_bits  <= '0;
+            multiply_words <= '0;
+            multiply_lines <= '0;
+            words_per_line <= '0;
+            frame_lines    <= '0;
+            frame_bursts   <= '0;
         end else if (multiply_step == 4'd0) begin
-            multiply_step <= 4'd1;
-            multiply_sum  <= '0;
-            multiply_term <= {11'd0, words_per_line};
-            multiply_bits <= frame_lines;
+            multiply_step  <= 4'd1;
+            multiply_sum   <= '0;
+            multiply_term  <= {11'd0, width_words};
+            multiply_bits  <= height_lines;
+            multiply_words <= width_words;
+            multiply_lines <= height_lines;
         end else begin
             multiply_step <= (multiply_step == 4'd12) ? 4'd0 : multiply_step + 4'd1;
             if (multiply_step == 4'd12) begin
-                frame_bursts <= frame_words_padded[19:6];
+                words_per_line <= multiply_words;
+                frame_lines    <= multiply_lines;
+                frame_bursts   <= frame_words_padded[19:6];
             end else begin
                 if (multiply_bits[0])
                     multiply_sum <= multiply_sum + multiply_term;

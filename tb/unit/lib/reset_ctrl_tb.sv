@@ -54,7 +54,7 @@ module reset_ctrl_tb;
     wire  [2:0] soft_reset_done;
     wire  [2:0] domain_status;
     wire        rst_ref, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb, rst_usb_link;
-    wire        warn_video_sdram, warn_sdram_video, warn_sdram_core, warn_core_sdram, warn_core_usb;
+    wire        warn_video_sdram, warn_sdram_video, warn_sdram_core, warn_core_sdram, warn_core_usb, warn_core_core;
 
     bvm_reset_ctrl #(
         .RESET_HOLD_CYCLES   (HOLD),
@@ -64,18 +64,18 @@ module reset_ctrl_tb;
     ) dut (.*);
 
     // edge times of every output
-    wire [13:0] watched = {rst_usb_link, soft_reset_done, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb,
+    wire [14:0] watched = {warn_core_core, rst_usb_link, soft_reset_done, rst_video, rst_sdram, rst_core, rst_core_board, rst_usb,
                            warn_video_sdram, warn_sdram_video, warn_sdram_core, warn_core_sdram, warn_core_usb};
-    time rise [14];
-    time fall [14];
-    int  rises [14];
+    time rise [15];
+    time fall [15];
+    int  rises [15];
     int  usb_edges;
 
     localparam int W_USB = 0, W_CORE_SDRAM = 1, W_SDRAM_CORE = 2, W_SDRAM_VIDEO = 3, W_VIDEO_SDRAM = 4;
     localparam int R_USB = 5, R_BOARD = 6, R_CORE = 7, R_SDRAM = 8, R_VIDEO = 9;
-    localparam int D_FIRST = 10, R_LINK = 13;
+    localparam int D_FIRST = 10, R_LINK = 13, W_CORE_CORE = 14;
 
-    for (genvar i = 0; i < 14; i++) begin : gen_watch
+    for (genvar i = 0; i < 15; i++) begin : gen_watch
         always @(posedge watched[i]) begin rise[i] = $time; rises[i]++; end
         always @(negedge watched[i]) fall[i] = $time;
     end
@@ -87,7 +87,7 @@ module reset_ctrl_tb;
     endfunction
 
     task automatic clear_counts();
-        for (int i = 0; i < 14; i++) rises[i] = 0;
+        for (int i = 0; i < 15; i++) rises[i] = 0;
     endtask
 
     // Run one host reset and check its order against the neighbours.
@@ -108,6 +108,11 @@ module reset_ctrl_tb;
         check(rise[warn_a] < rise[reset_index], "first neighbour warned before the reset");
         check(warn_b < 0 || rise[warn_b] < rise[reset_index], "second neighbour warned before the reset");
         check(fall[reset_index] - rise[reset_index] >= HOLD * REF_PERIOD, "reset held long enough");
+        check(target != 2 || (rises[W_CORE_CORE] == 1 && rise[W_CORE_CORE] > t0 &&
+                              rise[W_CORE_CORE] + 3 * 20000 <= rise[reset_index]),
+              "core warned in clk_core three cycles before its reset");
+        check(target != 2 || fall[W_CORE_CORE] > fall[reset_index], "core warning dropped after the release");
+        check(target == 2 || rises[W_CORE_CORE] == 0, "core not warned");
         check(fall[warn_a] > fall[reset_index], "warning dropped after the release");
         check(warn_b < 0 || fall[warn_b] > fall[reset_index], "second warning dropped after the release");
         check(rises[D_FIRST + target] == 1, "done reported once");
@@ -137,7 +142,8 @@ module reset_ctrl_tb;
         repeat (20) @(posedge clk_ref);
         check(!rst_sdram && !rst_core && !rst_core_board && !rst_usb && !rst_usb_link, "every domain released");
         check(fall[R_VIDEO] - t0 >= VIDEO_HOLD * REF_PERIOD, "video held until health has lasted");
-        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb &&
+              !warn_core_core,
               "warnings dropped after start-up");
         $display("  button release to core %0.1f, to video %0.1f clk_ref cycles",
                  ref_cycles(fall[R_CORE] - t0), ref_cycles(fall[R_VIDEO] - t0));
@@ -186,6 +192,25 @@ module reset_ctrl_tb;
         $display("  reset after %0.1f clk_ref cycles with clk_sdram stopped", ref_cycles(rise[R_VIDEO] - t0));
         finish_case("warning_timeout");
 
+        $display("case core_warning_timeout ...");
+        clear_counts();
+        usb_running = 0;
+        @(posedge clk_core);
+        #1 soft_reset_req[2] = 1;
+        t0 = $time;
+        wait (rst_core);
+        check($time - t0 >= TIMEOUT * REF_PERIOD, "core reset waits for the time-out with clk_usb stopped");
+        check(rises[W_CORE_CORE] == 1 && rise[W_CORE_CORE] > t0 && rise[W_CORE_CORE] + 3 * 20000 <= $time,
+              "core warned in clk_core three cycles before its reset");
+        wait (soft_reset_done[2]);
+        @(posedge clk_core);
+        #1 soft_reset_req[2] = 0;
+        usb_running = 1;
+        wait (!soft_reset_done[2]);
+        $display("  reset after %0.1f clk_ref cycles with clk_usb stopped, core warned %0.1f clk_ref cycles before",
+                 ref_cycles(rise[R_CORE] - t0), ref_cycles(rise[R_CORE] - rise[W_CORE_CORE]));
+        finish_case("core_warning_timeout");
+
         $display("case two_host_resets ...");
         clear_counts();
         @(posedge clk_core);
@@ -219,7 +244,8 @@ module reset_ctrl_tb;
             check(rises[r] == 0, "no domain reset other than the USB link");
         check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
               "every domain running after the USB lock returns");
-        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb &&
+              !warn_core_core,
               "no warning raised");
         check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
         check(rises[R_LINK] == 1, "USB link reset asserted once");
@@ -243,7 +269,8 @@ module reset_ctrl_tb;
             check(rises[r] == 0, "no domain reset other than the USB link");
         check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
               "every domain running after the FT600 clock returns");
-        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb &&
+              !warn_core_core,
               "no warning raised");
         check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
         check(rises[R_LINK] == 1, "USB link reset asserted once");
@@ -268,7 +295,8 @@ module reset_ctrl_tb;
             check(rises[r] == 0, "no domain reset other than the USB link");
         check(!rst_usb && !rst_core && !rst_core_board && !rst_sdram && !rst_video && !rst_ref,
               "every domain running through the late flag");
-        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb,
+        check(!warn_video_sdram && !warn_sdram_video && !warn_sdram_core && !warn_core_sdram && !warn_core_usb &&
+              !warn_core_core,
               "no warning raised");
         check(domain_status == 0 && soft_reset_done == 0, "domain status clear");
         check(rises[R_LINK] == 1, "USB link reset asserted once");

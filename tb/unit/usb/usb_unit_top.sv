@@ -357,7 +357,7 @@ module usb_unit_top #(
     bvm_record_fifo result_fifo (
         .wr_clk (clk_core), .wr_rst (rst_core),
         .wr_valid (res_valid), .wr_ready (res_ready), .wr_data (res_data),
-        .wr_sor (res_sor), .wr_eor (res_eor), .wr_space (res_space),
+        .wr_sor (res_sor), .wr_eor (res_eor), .wr_block (1'b0), .wr_space (res_space),
         .rd_clk (clk_usb), .rd_rst (rst_usb),
         .rd_valid (fifo_valid), .rd_ready (fifo_ready), .rd_data (fifo_data),
         .rd_sor (fifo_sor), .rd_eor (fifo_eor),
