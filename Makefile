@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI suite, short frames. Synthesis is the longest step, so it comes first
 # and starts at once under make -j.
-test: synth lint model-test model-test-mutants lib-test lib-formal usb-formal slot-test capture-test sdram-test unpacker-test hold-test \
+test: synth lint reset-survivors model-test model-test-mutants lib-test lib-formal usb-formal slot-test capture-test sdram-test unpacker-test hold-test \
       usb-test usb-test-plants phase-test phase-test-plants host-test trace-lint trace-test trace-synth block-test top-test top-test-signoff top-test-soak four-state \
       flow-test routed-selftest docs-check pack planted-bugs
 	@echo "CI suite finished"
