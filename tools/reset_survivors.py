@@ -656,7 +656,7 @@ def compare(rows, table):
                             f"but takes an input from {', '.join(sources)}, which it clears asynchronously")
     for (event, register), (guard, reason, number) in sorted(entries.items(), key=lambda item: item[1][2]):
         if (event, register) not in flagged:
-            failures.append(f"{table}:{number}: stale entry, {event} {register} is no longer flagged")
+            failures.append(f"{table}:{number}: stale entry, {event} {register} is not flagged")
     for failure in failures:
         print(f"  FAIL      {failure}")
     log(f"{accepted} flags accepted, {len(failures)} failures")

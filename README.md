@@ -75,7 +75,8 @@ the host tool's tests, the block testbench in both wrapper views, the top-level
 testbench on short frames, the clip sign-off and two continuous sessions with held
 frames at 240 x 240 through the top-level testbench (`make top-test-signoff`), the
 planted-fault selftests of the routed-design checks and of the I/O budget script,
-synthesizes the whole design, packs it for the device, checks the constraints and
+synthesizes the whole design, checks the registers that survive a domain
+reset against their accepted list (Reset plan, Reset survivor check), packs it for the device, checks the constraints and
 runs the planted-bug table. Outputs go under `build/`.
 
 The full-size runs are outside CI:
