@@ -426,7 +426,7 @@ def reset_value(netlist, name, index):
 
 
 # Flops whose next value is known while the reset of these roots holds. A flop
-# found in one pass is held in the next, up to HOLD_CYCLES passes.
+# found in one cycle is held in the next, over HOLD_CYCLES cycles.
 def held_state(netlist, flops, cleared_by, roots):
     held = {}
     for name in flops:
@@ -435,7 +435,7 @@ def held_state(netlist, flops, cleared_by, roots):
                 value = reset_value(netlist, name, index)
                 if isinstance(bit, int) and value is not None:
                     held[bit] = value
-    for _ in range(HOLD_CYCLES):
+    for _ in range(HOLD_CYCLES - 1):
         sim = Ternary(netlist, held)
         found = {}
         for name in flops:
