@@ -51,6 +51,21 @@ constexpr uint64_t kSnapshotCycles = 200;
 constexpr size_t kHoldStepsKept = 256;
 constexpr uint32_t kSlotWords = 691200;
 
+// Write enables of the registers that a core reset leaves alone: instance, net (public through
+// tb/top/probe.vlt) and what the net writes
+struct SurvivorProbe {
+    const char* instance;
+    const char* net;
+    const char* writes;
+};
+
+const SurvivorProbe kSurvivorProbes[] = {
+    {"u_result_fifo", "start", "wr_ptr, sequence_count and the frame word"},
+    {"u_result_fifo", "write_data", "wr_ptr, pub_end and the bank RAMs"},
+    {"u_fpga_regs", "crc_write", "the input CRC table and its valid bits"},
+    {"u_fpga_regs", "hold_scored", "HOLD_CRC, HOLD_INFO and the hold valid bit"},
+};
+
 std::string hex(uint32_t value, int digits = 8)
 {
     char text[16];
@@ -185,6 +200,7 @@ Bench::Bench(const Options& options)
     find_manager();
     find_bridge();
     find_controller();
+    find_survivors();
     reset_fpga_mirror();
     hold_steps_.push_back({hold_side_, 0, 0, "board reset"});
     core_steps_.push_back({core_side_, 0, 0, "board reset"});
@@ -311,6 +327,56 @@ void Bench::find_controller()
     }
 }
 
+// Find the write enable of every register that survives a core reset
+void Bench::find_survivors()
+{
+    for (const SurvivorProbe& probe : kSurvivorProbes)
+        survivors_.push_back({probe.instance, probe.net, probe.writes});
+    const VerilatedScopeNameMap* scopes = context_->scopeNameMap();
+    if (!scopes)
+        return;
+    for (const auto& entry : *scopes) {
+        const std::string scope = entry.second->name();
+        for (SurvivorEnable& enable : survivors_) {
+            const std::string suffix = "." + enable.instance;
+            const bool match = scope.size() > suffix.size() &&
+                               scope.compare(scope.size() - suffix.size(), suffix.size(), suffix) == 0;
+            VerilatedVar* var = match ? entry.second->varFind(enable.net.c_str()) : nullptr;
+            if (var)
+                enable.value = static_cast<const uint8_t*>(var->datap());
+        }
+    }
+}
+
+// Keep the enables of this clk_core cycle and the one before
+void Bench::sample_survivors()
+{
+    for (SurvivorEnable& enable : survivors_) {
+        enable.before = enable.now;
+        enable.now = enable.value && *enable.value;
+        enable.cycles_high += enable.now;
+    }
+}
+
+// A core reset asserts asynchronously, so the routed delays alone place it in the clk_core cycle. Every register
+// that outlives it must already have its enable low in the cycle in which it asserts and in the one before, or an
+// edge next to the assertion can take some bits of a new value and keep the others.
+void Bench::check_survivors()
+{
+    ++core_resets_checked_;
+    core_reset_judged_ = true;
+    const uint64_t cycle = cycles_[kCore];
+    for (const SurvivorEnable& enable : survivors_) {
+        const std::string name = enable.instance + "." + enable.net;
+        if (enable.before)
+            error(name + " (writes " + enable.writes + ") high in core cycle " + std::to_string(cycle - 1) +
+                  ", the cycle before the core reset asserted");
+        if (enable.now)
+            error(name + " (writes " + enable.writes + ") high in core cycle " + std::to_string(cycle) +
+                  ", in which the core reset asserted");
+    }
+}
+
 void Bench::corrupt_block_read(unsigned slot, uint32_t word, uint32_t flip)
 {
     fault_slot_ = int(slot);
@@ -417,9 +483,14 @@ void Bench::rise(int clock)
 {
     ++cycles_[clock];
     switch (clock) {
-    case kRef:
+    case kRef: {
+        // Check a core reset that the sequencer asserts, but not one that comes with the board reset, which also
+        // clears the registers that a core reset leaves alone
+        const bool core_reset = top_->mon_block_rst;
         top_->clk_ref = 1;
         top_->eval();
+        if (!core_reset && top_->mon_block_rst && top_->btn_rst_n && top_->pll_sys_lock)
+            check_survivors();
         if (vid_rst_n_ && !top_->vid_rst_n)
             ++ref_resets_;
         vid_rst_n_ = top_->vid_rst_n;
@@ -437,6 +508,7 @@ void Bench::rise(int clock)
             error("FT600 RESET# driven low while the USB link is down");
         }
         break;
+    }
 
     case kVideo:
         top_->clk_video = 1;
@@ -504,6 +576,7 @@ void Bench::rise(int clock)
         core_sample();
         top_->clk_core = 1;
         top_->eval();
+        sample_survivors();
         if (model_)
             model_->clock(1);
         break;
@@ -761,11 +834,18 @@ void Bench::bring_up(const Geometry& geometry)
                     "ring slot given to the writer under read), no slot manager scope in the netlist\n");
     if (!bridge_rst_)
         std::printf("    left out: link reset count, no bridge scope in the netlist\n");
+    for (const SurvivorEnable& enable : survivors_)
+        if (!enable.value)
+            std::printf("    left out: %s.%s at every core reset, no such net in the netlist\n",
+                        enable.instance.c_str(), enable.net.c_str());
 #else
     if (!manager_found_)
         error("slot manager probe not found: build with tb/top/probe.vlt");
     if (!bridge_rst_)
         error("USB bridge probe not found: build with tb/top/probe.vlt");
+    for (const SurvivorEnable& enable : survivors_)
+        if (!enable.value)
+            error("probe " + enable.instance + "." + enable.net + " not found: build with tb/top/probe.vlt");
 #endif
 
     // Program capture and the block, then start continuous mode
@@ -1903,8 +1983,13 @@ void Bench::drain(const std::string& what)
 void Bench::core_sample()
 {
     const bool rst = top_->mon_block_rst;
-    if (rst && !block_rst_)
+    if (rst && !block_rst_) {
+        if (!core_reset_judged_ && top_->btn_rst_n && top_->pll_sys_lock)
+            error("core reset asserted away from a clk_ref edge, so the enables of the registers that outlive it "
+                  "were not judged");
+        core_reset_judged_ = false;
         on_block_reset();
+    }
     if (!rst && block_rst_)
         on_block_release();
     block_rst_ = rst;
@@ -2599,6 +2684,11 @@ void Bench::check_end()
     }
     if (probe_rst_ && apb_in_reset_ != 0)
         error(std::to_string(apb_in_reset_) + " APB access(es) reached the block while it was in reset");
+    std::string enables;
+    for (const SurvivorEnable& enable : survivors_)
+        enables += (enables.empty() ? "" : ", ") + enable.net + " " + std::to_string(enable.cycles_high);
+    note(std::to_string(core_resets_checked_) + " core reset(s) checked against the enables of the registers that " +
+         "outlive them (cycles high: " + enables + ")");
     std::printf("    compared: %s\n", comparison_summary().c_str());
     std::fflush(stdout);
     note("SDRAM: " + std::to_string(sdram_.refreshes()) + " refreshes, " + std::to_string(refreshes_in_frames_) +

@@ -518,6 +518,9 @@ private:
     void find_bridge();
     void find_controller();
     void check_manager();
+    void find_survivors();
+    void sample_survivors();
+    void check_survivors();
     void release_relays();
     int send_relay(const std::vector<uint16_t>& words);
     void settle_relays();
@@ -683,6 +686,20 @@ private:
     uint64_t apb_in_reset_ = 0;
     bool await_first_access_ = false;
     std::vector<uint64_t> first_access_gaps_;
+
+    // Write enables of the registers that a core reset leaves alone, sampled after every clk_core edge
+    struct SurvivorEnable {
+        std::string instance;
+        std::string net;
+        std::string writes;
+        const uint8_t* value = nullptr;
+        bool now = false;
+        bool before = false;
+        uint64_t cycles_high = 0;
+    };
+    std::vector<SurvivorEnable> survivors_;
+    unsigned core_resets_checked_ = 0;
+    bool core_reset_judged_ = false;
 
     // Slot manager probe
     const uint8_t* manager_writer_busy_ = nullptr;

@@ -59,3 +59,9 @@ public_flat_rd -module "bvm_request_crossing" -var "mirror"
 // Let the memory test cases see the engine's commands and the frame store's read-back
 public_flat_rd -module "bvm_sdram_ctrl" -var "cur_engine"
 public_flat_rd -module "bvm_slot_manager" -var "readback_busy"
+
+// Let every core reset be checked against the write enables of the registers that outlive it
+public_flat_rd -module "bvm_record_fifo" -var "start"
+public_flat_rd -module "bvm_record_fifo" -var "write_data"
+public_flat_rd -module "bvm_fpga_regs" -var "crc_write"
+public_flat_rd -module "bvm_fpga_regs" -var "hold_scored"

@@ -33,9 +33,10 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
 | Held frames | See Held frames below. |
+| Surviving registers | A core reset that the reset sequencer asserts must find the write enable of every register that outlives it already low, both in the `clk_core` cycle in which `rst_core` asserts and in the cycle before it, so that no edge next to the assertion can take a torn value. The enables are sampled after every `clk_core` edge and compared at the `clk_ref` edge that asserts `rst_core`. They are `start` and `write_data` of the result FIFO, which write `wr_ptr`, `pub_end`, `sequence_count` and the bank RAMs, and the `crc_write` and `hold_scored` inputs of the FPGA registers, which write the input CRC table, HOLD_CRC, HOLD_INFO and their valid bits. A core reset that comes with the board reset is not checked, because the board reset clears these registers too. A core reset that asserts at any other edge fails the case, because the enables cannot then be judged. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. PROTOCOL_VERSION must read 2. Unmapped addresses and read-only registers must answer with status 1, and an unknown op, sent alone, with status 3 and a good check word, after which the next command is served once RXF# has been high. |
 
-The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
+The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, the FT600 clock monitor's verdict and the write enables of the registers that survive a core reset through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
 
 ## Chain restart
 
