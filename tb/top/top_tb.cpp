@@ -237,7 +237,8 @@ void sdram_reset_mid_frame(Bench& bench)
     bench.check_end();
 }
 
-void core_reset_mid_record(Bench& bench)
+// Light TXE# back-pressure, so that the host keeps up with the records
+void light_back_pressure(Bench& bench)
 {
     bvm_tb::Ft600Config config;
     config.seed = uint32_t(bench.options().seed * 13 + 5);
@@ -245,28 +246,54 @@ void core_reset_mid_record(Bench& bench)
     config.txe_busy_min = 2;
     config.txe_busy_max = 6;
     bench.configure_host(config);
+}
+
+// Poll again, wait for the reset to end, program the block and wait for its next frame record
+void resume_after_core_reset(Bench& bench, const std::string& reset)
+{
+    bench.set_polling(true);
+    wait_soft_reset_clear(bench, 500 * kUs, reset + " to end");
+    reprogram(bench);
+    bench.wait_records(bench.frame_records() + 1, "a frame record after " + reset);
+}
+
+// Measure the core cycles from a released SOFT_RESET write to the block reset
+int64_t measure_reset_latency(Bench& bench)
+{
+    bench.set_polling(false);
+    bench.run_until([&] { return bench.host().idle(); }, 5000 * kUs, "the host to go idle");
+    bench.host().hold_commands(true);
+    const int id = bench.issue_write(kSoftReset, kResetCore);
+    const uint64_t resets = bench.block_resets();
+    const uint64_t released = bench.core_cycle();
+    bench.host().hold_commands(false);
+    bench.run_until([&] { return bench.block_resets() > resets; }, 200 * kUs, "the calibration core reset");
+    const int64_t latency = int64_t(bench.core_cycle() - released);
+    bench.finish(id);
+    bench.note("SOFT_RESET write released to block reset: " + std::to_string(latency) + " core cycles");
+    resume_after_core_reset(bench, "the calibration reset");
+    return latency;
+}
+
+// Every record that a core reset cut must show as one sequence gap
+void check_cut_gaps(Bench& bench)
+{
+    if (bench.cuts_seen() != bench.cut_at_reset())
+        bench.error(std::to_string(bench.cut_at_reset()) + " record(s) cut but " + std::to_string(bench.cuts_seen()) +
+                    " sequence gap(s) seen");
+    else
+        bench.note(std::to_string(bench.cuts_seen()) + " cut record(s), each seen by the host as a sequence gap");
+}
+
+void core_reset_mid_record(Bench& bench)
+{
+    light_back_pressure(bench);
     const Geometry g = small_format();
     bench.bring_up(g);
     bench.wait_records(2, "two frame records");
     const uint64_t delay = bench.record_delay();
     bench.note("records start " + std::to_string(delay) + " core cycles after the last pixel");
-
-    // Measure the time from a released SOFT_RESET write to the block reset
-    bench.set_polling(false);
-    bench.run_until([&] { return bench.host().idle(); }, 5000 * kUs, "the host to go idle");
-    bench.host().hold_commands(true);
-    int id = bench.issue_write(kSoftReset, kResetCore);
-    uint64_t resets = bench.block_resets();
-    uint64_t released = bench.core_cycle();
-    bench.host().hold_commands(false);
-    bench.run_until([&] { return bench.block_resets() > resets; }, 200 * kUs, "the calibration core reset");
-    int64_t latency = int64_t(bench.core_cycle() - released);
-    bench.finish(id);
-    bench.note("SOFT_RESET write released to block reset: " + std::to_string(latency) + " core cycles");
-    bench.set_polling(true);
-    wait_soft_reset_clear(bench, 500 * kUs, "the calibration reset to end");
-    reprogram(bench);
-    bench.wait_records(bench.frame_records() + 1, "a frame record after the calibration reset");
+    int64_t latency = measure_reset_latency(bench);
 
     // Aim the reset at the middle of the first record of a frame
     const unsigned first_length = 10;
@@ -280,13 +307,13 @@ void core_reset_mid_record(Bench& bench)
         bench.run_until([&] { return bench.block_in_frame() && bench.block_row() == 2; }, 20000 * kUs,
                         "the start of the next frame");
         bench.host().hold_commands(true);
-        id = bench.issue_write(kSoftReset, kResetCore);
+        const int id = bench.issue_write(kSoftReset, kResetCore);
         const int reading = bench.queue_result_read(4000);
         const uint64_t eof = bench.last_eof_cycle();
         bench.run_until([&] { return bench.last_eof_cycle() != eof; }, 20000 * kUs, "the end of the frame");
         const int64_t target = int64_t(bench.last_eof_cycle() + delay + first_length) - latency;
         bench.run_until([&] { return int64_t(bench.core_cycle()) >= target; }, 200 * kUs, "the release time");
-        resets = bench.block_resets();
+        const uint64_t resets = bench.block_resets();
         const unsigned cuts = bench.cut_at_reset();
         const uint64_t done = bench.block_records_done();
         bench.host().hold_commands(false);
@@ -310,20 +337,13 @@ void core_reset_mid_record(Bench& bench)
                    std::to_string(done) + " records written before");
         if (!opened)
             latency += too_early ? -4 : 4;
-        bench.set_polling(true);
-        wait_soft_reset_clear(bench, 500 * kUs, "the core reset to end");
-        reprogram(bench);
-        bench.wait_records(bench.frame_records() + 1, "a frame record after the core reset");
+        resume_after_core_reset(bench, "the core reset");
     }
     if (!cut)
         bench.error("no core reset landed inside a record in six attempts");
     bench.wait_records(bench.frame_records() + 1, "another frame record");
     bench.check_end();
-    if (bench.cuts_seen() != bench.cut_at_reset())
-        bench.error(std::to_string(bench.cut_at_reset()) + " record(s) cut but " + std::to_string(bench.cuts_seen()) +
-                    " sequence gap(s) seen");
-    else
-        bench.note(std::to_string(bench.cuts_seen()) + " cut record(s), each seen by the host as a sequence gap");
+    check_cut_gaps(bench);
 }
 
 void sdram_reset_keeps_mode(Bench& bench)
