@@ -2028,14 +2028,18 @@ void Bench::core_sample()
         // Name each record by its header and frame number, so that a frame record's end is the design's own
         if (*probe_res_sor_)
             port_word_ = 0;
-        if (port_word_ == 0)
+        if (port_word_ == 0) {
             port_type_ = *probe_res_data_ >> 16 & 0xF;
-        else if (port_word_ == 1)
+            if (port_type_ == kTypeFrame)
+                frame_record_start_cycle_ = cycles_[kCore];
+        } else if (port_word_ == 1)
             port_frame_ = *probe_res_data_;
         ++port_word_;
         if (*probe_res_eor_) {
             record_open_ = false;
             ++records_done_;
+            if (port_type_ == kTypeFrame)
+                frame_record_end_cycle_ = cycles_[kCore];
             if (port_type_ == kTypeFrame && port_word_ > 2)
                 hold_port_end(port_frame_, cycles_[kCore]);
 

@@ -406,6 +406,8 @@ public:
     uint64_t block_records_done() const { return records_done_; }
     uint64_t last_eof_cycle() const { return last_eof_cycle_; }
     uint64_t last_record_start_cycle() const { return last_sor_cycle_; }
+    uint64_t frame_record_start_cycle() const { return frame_record_start_cycle_; }
+    uint64_t frame_record_end_cycle() const { return frame_record_end_cycle_; }
     uint64_t record_delay() const { return record_delay_; }
     uint64_t last_select_cycle() const { return last_select_cycle_; }
     uint8_t last_generation() const { return last_generation_; }
@@ -672,6 +674,8 @@ private:
     const uint16_t* probe_res_space_ = nullptr;
     unsigned least_result_space_ = 0x1FFF;
     uint64_t last_port_eor_cycle_ = 0;
+    uint64_t frame_record_start_cycle_ = 0;
+    uint64_t frame_record_end_cycle_ = 0;
     bool record_open_ = false;
     unsigned port_word_ = 0;
     uint32_t port_type_ = 0;

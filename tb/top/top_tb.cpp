@@ -1,5 +1,6 @@
 // Top-level testbench cases
 
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -341,6 +342,120 @@ void core_reset_mid_record(Bench& bench)
     }
     if (!cut)
         bench.error("no core reset landed inside a record in six attempts");
+    bench.wait_records(bench.frame_records() + 1, "another frame record");
+    bench.check_end();
+    check_cut_gaps(bench);
+}
+
+// Aim core resets at the cycle in which the block offers the first word of a frame record, or its last word, and
+// at the cycles around it. An offset counts from that cycle to the one in which the reset asserts.
+void core_reset_at_record_edge(Bench& bench, bool at_end)
+{
+    const std::string word = std::string(at_end ? "last" : "first") + " word of the frame record";
+    light_back_pressure(bench);
+    const Geometry g = small_format();
+    bench.bring_up(g);
+    bench.wait_records(2, "two frame records");
+
+    // Time the frame record from the first record of its frame. The records start on a phase of the scale clocks,
+    // so they keep their distances however late the first one comes after the last pixel.
+    const auto first_record = [&] {
+        const uint64_t eof = bench.last_eof_cycle();
+        bench.run_until([&] { return bench.last_eof_cycle() != eof; }, 20000 * kUs, "the end of a frame");
+        bench.run_until([&] { return bench.last_record_start_cycle() > bench.last_eof_cycle(); }, 20000 * kUs,
+                        "the first record of the frame");
+        return bench.last_record_start_cycle();
+    };
+    std::vector<int64_t> distances;
+    for (int frame = 0; frame < 2; ++frame) {
+        const uint64_t first = first_record();
+        bench.run_until([&] { return bench.frame_record_end_cycle() > first; }, 200 * kUs, "the frame record");
+        distances.push_back(int64_t(at_end ? bench.frame_record_end_cycle() : bench.frame_record_start_cycle()) -
+                            int64_t(first));
+    }
+    const int64_t distance = distances.back();
+    if (distances.front() != distance)
+        bench.error("the " + word + " came " + std::to_string(distances.front()) + " and then " +
+                    std::to_string(distance) + " core cycles after the first record of its frame");
+    bench.note("the " + word + " is offered " + std::to_string(distance) +
+               " core cycles after the first record of the frame starts");
+
+    // With clk_ref at two clk_core periods, a released SOFT_RESET write asserts the reset only every fourth core
+    // cycle, at the first such cycle that is at least a fixed latency after the release. Learn the grid and the
+    // bounds of that latency from every reset, and slow clk_core a little before each aimed reset so that the grid
+    // meets the target.
+    const int64_t grid = 4;
+    const auto phase_of = [&](int64_t cycle) { return (cycle % grid + grid) % grid; };
+    const int64_t measured = measure_reset_latency(bench);
+    int64_t grid_phase = phase_of(int64_t(bench.last_reset_cycle()));
+    int64_t latency_low = measured - grid + 1, latency_high = measured;
+
+    const std::vector<int64_t> offsets = {-1, 0, 1, 2};
+    std::set<int64_t> landed;
+    const int attempts = 2 * int(offsets.size());
+    for (int attempt = 0; attempt < attempts && landed.size() < offsets.size(); ++attempt) {
+        const int64_t offset =
+            *std::find_if(offsets.begin(), offsets.end(), [&](int64_t o) { return !landed.count(o); });
+        bench.run_until([&] { return bench.block_in_frame() && bench.block_row() == g.height - 2; }, 20000 * kUs,
+                        "the end of a frame");
+        bench.set_polling(false);
+        bench.run_until([&] { return bench.host().idle(); }, 5000 * kUs, "the host to go idle");
+        bench.host().hold_commands(true);
+        const int id = bench.issue_write(kSoftReset, kResetCore);
+        const int64_t offered = int64_t(first_record()) + distance;
+        const int64_t target = offered + offset;
+
+        // Delay clk_core by whole cycles against the other clocks, spread over 400 cycles or fewer before the
+        // release. The spread divides 20 ns, so that the edges stay on whole picoseconds.
+        const int64_t release = target - latency_high;
+        const int64_t shift = phase_of(grid_phase - target);
+        const int64_t room = release - int64_t(bench.core_cycle()) - 10;
+        int64_t spread = 400;
+        while (spread > 50 && spread > room)
+            spread /= 2;
+        if (shift != 0 && spread > room)
+            bench.error("only " + std::to_string(room) + " core cycles left to shift clk_core before the release");
+        else if (shift != 0) {
+            const uint64_t from = bench.core_cycle();
+            bench.set_period(kCore, 20000.0 + 20000.0 * double(shift) / double(spread));
+            bench.run_until([&] { return bench.core_cycle() >= from + uint64_t(spread); }, 200 * kUs,
+                            "the clock shift");
+            bench.set_period(kCore, 20000.0);
+        }
+
+        bench.run_until([&] { return int64_t(bench.core_cycle()) >= release; }, 200 * kUs, "the release time");
+        const uint64_t resets = bench.block_resets();
+        const unsigned cuts = bench.cut_at_reset();
+        const int64_t released = int64_t(bench.core_cycle());
+        bench.host().hold_commands(false);
+        bench.run_until([&] { return bench.block_resets() > resets; }, 200 * kUs, "the aimed core reset");
+        bench.finish(id);
+
+        // Narrow the latency, or start again from this reset where it disagrees with the bounds
+        const int64_t reset_cycle = int64_t(bench.last_reset_cycle());
+        const int64_t low = reset_cycle - released - grid + 1, high = reset_cycle - released;
+        if (std::max(low, latency_low) <= std::min(high, latency_high)) {
+            latency_low = std::max(low, latency_low);
+            latency_high = std::min(high, latency_high);
+        } else {
+            latency_low = low;
+            latency_high = high;
+        }
+        grid_phase = phase_of(reset_cycle);
+
+        const int64_t landing = reset_cycle - offered;
+        if (std::find(offsets.begin(), offsets.end(), landing) != offsets.end())
+            landed.insert(landing);
+        bench.note("attempt " + std::to_string(attempt + 1) + ": aimed at offset " + std::to_string(offset) +
+                   " of the " + word + " with clk_core delayed " + std::to_string(shift) + " cycle(s), asserted " +
+                   "at offset " + std::to_string(landing) + ", " +
+                   (bench.cut_at_reset() > cuts ? "record cut" : "no record open"));
+        resume_after_core_reset(bench, "the core reset");
+    }
+    for (int64_t offset : offsets)
+        if (!landed.count(offset))
+            bench.error("no core reset asserted at offset " + std::to_string(offset) + " of the " + word + " in " +
+                        std::to_string(attempts) + " attempts");
     bench.wait_records(bench.frame_records() + 1, "another frame record");
     bench.check_end();
     check_cut_gaps(bench);
@@ -1287,6 +1402,8 @@ const std::vector<Case>& cases()
         {"core_reset_mid_frame", core_reset_mid_frame, true},
         {"sdram_reset_mid_frame", sdram_reset_mid_frame, true},
         {"core_reset_mid_record", core_reset_mid_record, true},
+        {"core_reset_at_record_start", [](Bench& b) { core_reset_at_record_edge(b, false); }, true},
+        {"core_reset_at_record_end", [](Bench& b) { core_reset_at_record_edge(b, true); }, true},
         {"sdram_reset_keeps_mode", sdram_reset_keeps_mode, true},
         {"table_load_spans_frame", table_load_spans_frame, true},
         {"first_cycle_access", first_cycle_access, true},

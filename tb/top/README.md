@@ -60,6 +60,7 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `core_reset_mid_frame` | SOFT_RESET of the core domain while the block is in row 120 |
 | `sdram_reset_mid_frame` | SOFT_RESET of the SDRAM domain while the block reads a frame and capture writes one, both between rows 60 and 180 |
 | `core_reset_mid_record` | a core reset aimed at the middle of a record, with a RESULT_READ right behind it |
+| `core_reset_at_record_start`, `core_reset_at_record_end` | core resets aimed at the cycle in which the block offers the first or the last word of a frame record, asserted one cycle before that cycle, in it, and one and two cycles after it (see Aimed core resets) |
 | `sdram_reset_keeps_mode` | change to 288 x 240, then an SDRAM reset and a video reset alone |
 | `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
 | `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
@@ -93,6 +94,12 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `finding11_disabled_pass_boundary` | clip record with a replay count of 1. After the pass, CONTROL.enable is cleared and MODE raises the count to 2, so that slot 0 of the second pass is dropped, and enable is set again in its row 60. Slot 1 comes as the next slot and must restart |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
+
+### Aimed core resets
+
+Zero-delay simulation never shows a torn register, so the Surviving registers check judges the enables instead, and the `core_reset_at_record_` cases place the reset where those enables are busy. The records of a frame start once every scale has ended its pooling, on a phase of the scale clocks, so the first record does not keep a fixed distance from the frame's last pixel. The frame record does follow the frame's first record at a fixed distance, 527 core cycles to its first word and 543 to its last at 240 x 240. Each case measures that distance on two frames, and the time from a released SOFT_RESET write to the block reset on a calibration reset.
+
+At the testbench's clock ratio, with `clk_ref` at exactly two `clk_core` periods, a SOFT_RESET write asserts `rst_core` only in every fourth core cycle, so a reset cannot meet every cycle of a record unaided. Before each aimed reset the case therefore slows `clk_core` by up to three whole cycles against the other clocks, spread over at most 400 cycles, so that one of those cycles falls on the target. It learns from every reset which cycles the reset can assert in and the bounds of the latency. Each offset must be met within eight attempts, and with seeds 1, 2 and 3 every one is met at the first try. Note that an offset is counted from the cycle in which the block offers the word, whether or not the design then takes it.
 
 ## Clip read-back
 
