@@ -406,6 +406,8 @@ public:
     uint64_t block_records_done() const { return records_done_; }
     uint64_t last_eof_cycle() const { return last_eof_cycle_; }
     uint64_t last_record_start_cycle() const { return last_sor_cycle_; }
+    uint64_t frame_record_start_cycle() const { return frame_record_start_cycle_; }
+    uint64_t frame_record_end_cycle() const { return frame_record_end_cycle_; }
     uint64_t record_delay() const { return record_delay_; }
     uint64_t last_select_cycle() const { return last_select_cycle_; }
     uint8_t last_generation() const { return last_generation_; }
@@ -518,6 +520,9 @@ private:
     void find_bridge();
     void find_controller();
     void check_manager();
+    void find_survivors();
+    void sample_survivors();
+    void check_survivors();
     void release_relays();
     int send_relay(const std::vector<uint16_t>& words);
     void settle_relays();
@@ -669,6 +674,8 @@ private:
     const uint16_t* probe_res_space_ = nullptr;
     unsigned least_result_space_ = 0x1FFF;
     uint64_t last_port_eor_cycle_ = 0;
+    uint64_t frame_record_start_cycle_ = 0;
+    uint64_t frame_record_end_cycle_ = 0;
     bool record_open_ = false;
     unsigned port_word_ = 0;
     uint32_t port_type_ = 0;
@@ -683,6 +690,20 @@ private:
     uint64_t apb_in_reset_ = 0;
     bool await_first_access_ = false;
     std::vector<uint64_t> first_access_gaps_;
+
+    // Write enables of the registers that a core reset leaves alone, sampled after every clk_core edge
+    struct SurvivorEnable {
+        std::string instance;
+        std::string net;
+        std::string writes;
+        const uint8_t* value = nullptr;
+        bool now = false;
+        bool before = false;
+        uint64_t cycles_high = 0;
+    };
+    std::vector<SurvivorEnable> survivors_;
+    unsigned core_resets_checked_ = 0;
+    bool core_reset_judged_ = false;
 
     // Slot manager probe
     const uint8_t* manager_writer_busy_ = nullptr;

@@ -33,9 +33,10 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
 | Held frames | See Held frames below. |
+| Surviving registers | A core reset that the reset sequencer asserts must find the write enable of every register that outlives it already low, both in the `clk_core` cycle in which `rst_core` asserts and in the cycle before it, so that no edge next to the assertion can take a torn value. The enables are sampled after every `clk_core` edge and compared at the `clk_ref` edge that asserts `rst_core`. They are `start` and `write_data` of the result FIFO, which write `wr_ptr`, `pub_end`, `sequence_count` and the bank RAMs, and the `crc_write` and `hold_scored` inputs of the FPGA registers, which write the input CRC table, HOLD_CRC, HOLD_INFO and their valid bits. A core reset that comes with the board reset is not checked, because the board reset clears these registers too. A core reset that asserts at any other edge fails the case, because the enables cannot then be judged. |
 | Registers | Block registers are compared with the model. A counter must lie between the model's values at the start and at the end of the access. STATUS bit 10 must be set in the first 10,000 cycles after a block reset, while the block fills its contrast tables. FPGA registers must read back what was written, DOMAIN_STATUS must read 0x8 and SOFT_RESET 0 when idle, and VIDEO_STATUS and VIDEO_ABORTS must show the faults of the case. PROTOCOL_VERSION must read 2. Unmapped addresses and read-only registers must answer with status 1, and an unknown op, sent alone, with status 3 and a good check word, after which the next command is served once RXF# has been high. |
 
-The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, and the FT600 clock monitor's verdict through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
+The testbench also watches the block's own reset, APB and result ports, the slot manager's held slots and its out slot, the USB bridge's resets, register requests and first-word confirmation, the FT600 clock monitor's verdict and the write enables of the registers that survive a core reset through public signals (`tb/top/probe.vlt`). It uses them to count whole records written before a core reset, to find a record cut by the reset, to check that no APB access reaches the block in reset, to aim accesses and resets in time, and to judge the link-loss cases.
 
 ## Chain restart
 
@@ -59,6 +60,7 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `core_reset_mid_frame` | SOFT_RESET of the core domain while the block is in row 120 |
 | `sdram_reset_mid_frame` | SOFT_RESET of the SDRAM domain while the block reads a frame and capture writes one, both between rows 60 and 180 |
 | `core_reset_mid_record` | a core reset aimed at the middle of a record, with a RESULT_READ right behind it |
+| `core_reset_at_record_start`, `core_reset_at_record_end` | core resets aimed at the cycle in which the block offers the first or the last word of a frame record, asserted one cycle before that cycle, in it, and one and two cycles after it (see Aimed core resets) |
 | `sdram_reset_keeps_mode` | change to 288 x 240, then an SDRAM reset and a video reset alone |
 | `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
 | `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
@@ -92,6 +94,12 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `finding11_disabled_pass_boundary` | clip record with a replay count of 1. After the pass, CONTROL.enable is cleared and MODE raises the count to 2, so that slot 0 of the second pass is dropped, and enable is set again in its row 60. Slot 1 comes as the next slot and must restart |
 
 In the fault cases the fault is placed in a frame that continuous mode will store, and that frame must never reach the block. During a clock fault VIDEO_STATUS must show bit 0 with bit 8 clear, and DOMAIN_STATUS must show the video domain in reset. After a core reset the host writes CONTROL and FORMAT again and commits, because the reset returns the block's FORMAT to 1920 x 1080.
+
+### Aimed core resets
+
+Zero-delay simulation never shows a torn register, so the Surviving registers check judges the enables instead, and the `core_reset_at_record_` cases place the reset where those enables are busy. The records of a frame start once every scale has ended its pooling, on a phase of the scale clocks, so the first record does not keep a fixed distance from the frame's last pixel. The frame record does follow the frame's first record at a fixed distance, 527 core cycles to its first word and 543 to its last at 240 x 240. Each case measures that distance on two frames, and the time from a released SOFT_RESET write to the block reset on a calibration reset.
+
+At the testbench's clock ratio, with `clk_ref` at exactly two `clk_core` periods, a SOFT_RESET write asserts `rst_core` only in every fourth core cycle, so a reset cannot meet every cycle of a record unaided. Before each aimed reset the case therefore slows `clk_core` by up to three whole cycles against the other clocks, spread over at most 400 cycles, so that one of those cycles falls on the target. It learns from every reset which cycles the reset can assert in and the bounds of the latency. Each offset must be met within eight attempts, and with seeds 1, 2 and 3 every one is met at the first try. Note that an offset is counted from the cycle in which the block offers the word, whether or not the design then takes it.
 
 ## Clip read-back
 
