@@ -986,7 +986,8 @@ the design, so they have no routed bound. The ``clk_video`` level of
 ``u_video_reset_sync`` is synchronized into its own clock and is not a
 crossing either, and neither is ``rst_core`` in ``u_core_reset_sync``, which
 comes from the last flop of the core's ``bvm_reset_sync`` in ``clk_core`` and is
-synchronized only because it asserts between edges.
+synchronized only because it asserts between edges. The same holds for
+``rst_usb_link`` in the two ``link_reset_stages`` flops in ``clk_usb``.
 
 Routed check
 ------------

@@ -83,6 +83,7 @@ module usb_confirm_formal (
     bvm_usb_pins pins (
         .clk_usb        (clk_usb),
         .rst_usb        (rst),
+        .rst_pins       (rst),
         .clock_beat     (beat),
         .usb_data_i     (16'd0),
         .usb_data_o     (),

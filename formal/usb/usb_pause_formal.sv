@@ -137,6 +137,7 @@ module usb_pause_formal #(
     bvm_usb_pins pins (
         .clk_usb        (clk_usb),
         .rst_usb        (link_rst),
+        .rst_pins       (link_rst),
         .clock_beat     (beat),
         .usb_data_i     (16'd0),
         .usb_data_o     (),

@@ -1139,10 +1139,26 @@ module bvm_fpga #(
         .dst_data  (readback_request_data)
     );
 
+    // Assert the link reset of the bridge's logic at clk_usb edges. The link
+    // reset comes from the FT600 clock monitor or the USB PLL lock between two
+    // edges, and the bridge drives the result FIFO's read side, the command
+    // copy and the register handshake, which survive it. Only the pin
+    // registers take it at once, so that the pins are safe while clk_usb is
+    // stopped.
+    logic [1:0] link_reset_stages;
+    logic       rst_usb_bridge;
+
+    always_ff @(posedge clk_usb or posedge rst_usb)
+        if (rst_usb) link_reset_stages <= 2'b11;
+        else         link_reset_stages <= {link_reset_stages[0], rst_usb_link};
+
+    assign rst_usb_bridge = link_reset_stages[1];
+
     // USB host bridge
     bvm_usb_bridge u_usb_bridge (
         .clk_usb           (clk_usb),
-        .rst_usb           (rst_usb_link),
+        .rst_usb           (rst_usb_bridge),
+        .rst_pins          (rst_usb_link),
         .rst_board         (rst_usb),
         .clock_beat        (usb_clock_beat),
         .usb_data_i        (usb_data_i),

@@ -7,6 +7,7 @@ module bvm_usb_bridge #(
 ) (
     input  wire logic        clk_usb,
     input  wire logic        rst_usb,
+    input  wire logic        rst_pins,
     input  wire logic        rst_board,
     input  wire logic        clock_beat,
 
@@ -90,7 +91,7 @@ module bvm_usb_bridge #(
     // Mark no transmit word. Every record stays in the result FIFO until the
     // host acknowledges it, so the pin engine's first-word confirmation is idle.
     bvm_usb_pins pins (
-        .clk_usb, .rst_usb (rst_bridge), .clock_beat,
+        .clk_usb, .rst_usb (rst_bridge), .rst_pins (rst_pins || restart), .clock_beat,
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .rx_valid, .rx_word, .rx_pop, .rx_flush, .cmd_open, .cmd_idle,

@@ -5,6 +5,7 @@
 module bvm_usb_pins (
     input  wire logic        clk_usb,
     input  wire logic        rst_usb,
+    input  wire logic        rst_pins,
     input  wire logic        clock_beat,
 
     input  wire logic [15:0] usb_data_i,
@@ -63,21 +64,21 @@ module bvm_usb_pins (
     // resetting it would stop the clock that this logic runs on.
     bvm_io_out_reg #(.WIDTH(4), .RESET_VALUE(4'b1111)) pins_control (
         .clk (clk_usb),
-        .rst (rst_usb),
+        .rst (rst_pins),
         .d   ({wr_n_next, rd_n_next, oe_n_next, 1'b1}),
         .pad ({usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n})
     );
 
     bvm_io_out_reg #(.WIDTH(18)) pins_data (
         .clk (clk_usb),
-        .rst (rst_usb),
+        .rst (rst_pins),
         .d   ({2'b11, data_next}),
         .pad ({usb_be_o, usb_data_o})
     );
 
     bvm_io_oe_reg #(.WIDTH(18)) pins_enable (
         .clk    (clk_usb),
-        .rst    (rst_usb),
+        .rst    (rst_pins),
         .oe     (drive_next),
         .pad_oe ({usb_be_oe, usb_data_oe})
     );

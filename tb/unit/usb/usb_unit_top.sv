@@ -125,6 +125,17 @@ module usb_unit_top #(
         .rst_out (rst_bridge)
     );
 
+    // Take the link reset into the bridge's logic at clk_usb edges, as the
+    // core level does, and into its pin registers at once
+    logic [1:0] link_reset_stages;
+    logic       rst_bridge_logic;
+
+    always_ff @(posedge clk_usb or posedge rst_usb)
+        if (rst_usb) link_reset_stages <= 2'b11;
+        else         link_reset_stages <= {link_reset_stages[0], rst_bridge};
+
+    assign rst_bridge_logic = link_reset_stages[1];
+
     assign monitor_usb_clock_late = clock_late;
     assign monitor_bridge_reset   = rst_bridge;
 
@@ -294,7 +305,8 @@ module usb_unit_top #(
 `endif
 
     bvm_usb_bridge #(.WAIT_BOUND_CYCLES (BRIDGE_WAIT_BOUND)) bridge (
-        .clk_usb, .rst_usb (rst_bridge), .rst_board (bridge_board_reset), .clock_beat (bridge_beat),
+        .clk_usb, .rst_usb (rst_bridge_logic), .rst_pins (rst_bridge), .rst_board (bridge_board_reset),
+        .clock_beat (bridge_beat),
         .usb_data_i, .usb_data_o, .usb_data_oe, .usb_be_i, .usb_be_o, .usb_be_oe,
         .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n, .usb_reset_n,
         .usb_wakeup_n, .usb_gpio,
