@@ -43,7 +43,7 @@ EVENT_NETS = {
 }
 BOARD_NET = "u_reset_ctrl.rst_core_board"
 
-GUARDS = ("warning", "repair", "discard", "synchronizer")
+GUARDS = ("warning", "repair", "rewrite", "discard", "synchronizer")
 
 # Cycles of a held reset that the synchronous clear search may assume
 HOLD_CYCLES = 4
@@ -758,7 +758,7 @@ endmodule
 SELFTEST_FLAGS = {("core", "survivor"), ("core", "sync_survivor"), ("core", "table_mem")}
 
 SELFTEST_COMPLETE = ["core survivor warning planted guard", "core sync_survivor warning planted guard",
-                     "core table_mem repair planted guard"]
+                     "core table_mem rewrite planted guard"]
 
 SELFTEST_TABLES = {
     "complete": ("pass", SELFTEST_COMPLETE),
