@@ -515,3 +515,11 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     alone stays a third above its clock on every seed (185.63 to 193.76 MHz against
     178), so the loss comes from placement in the whole design, which grew by 3,434
     LUT4 in this release.
+53. `make reset-survivors`, and so `make test`, fails on one flag, the result FIFO's
+    `rd_taken` under a USB link reset. A link reset that lands on the edge at which
+    the bridge passes the last word of a freed record can set `CMD_FREE` for one
+    cycle beside a torn `rd_taken`, and the FIFO's acknowledged end then takes the
+    torn value (Reset plan, Reset survivor check). The other 153 flags are accepted
+    with a guard each. The check counts a register that an event clears
+    synchronously as cleared, so a torn value that such a register holds for one
+    cycle after the assertion is not followed into the registers that it feeds.
