@@ -515,11 +515,18 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     alone stays a third above its clock on every seed (185.63 to 193.76 MHz against
     178), so the loss comes from placement in the whole design, which grew by 3,434
     LUT4 in this release.
-53. `make reset-survivors`, and so `make test`, fails on one flag, the result FIFO's
-    `rd_taken` under a USB link reset. A link reset that lands on the edge at which
-    the bridge passes the last word of a freed record can set `CMD_FREE` for one
-    cycle beside a torn `rd_taken`, and the FIFO's acknowledged end then takes the
-    torn value (Reset plan, Reset survivor check). The other 153 flags are accepted
-    with a guard each. The check counts a register that an event clears
-    synchronously as cleared, so a torn value that such a register holds for one
-    cycle after the assertion is not followed into the registers that it feeds.
+53. The reset survivor check (Reset plan, Reset survivor check) accepts its 150
+    flags with a guard each, but it cannot verify a guard. Only the enables that
+    the core's reset warning closes are checked in simulation, by the top-level
+    check at every core reset. The other reasons rest on reading the RTL. The
+    check also counts a register that an event clears synchronously as cleared,
+    so a torn value that such a register holds for one cycle after the assertion
+    is not followed into the registers that it feeds. A trial that followed it
+    found 26 more pairs, most through one-bit flops that take a single flag, which
+    were judged safe on reading, and the rest in the USB bridge, which the link
+    reset now reaches at clock edges.
+54. The USB bridge's logic enters and leaves the link reset two `clk_usb` cycles after its
+    pin registers. While the FT600 clock runs through a USB PLL lock loss, the
+    pin engine can count a word on a beat in those cycles that the forced pins
+    did not move. Such a word can complete a command only if it matches the
+    command's check word. No test aims at these two cycles.
