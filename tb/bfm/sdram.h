@@ -154,6 +154,10 @@ public:
     // Take the pins as the DUT drives them, at step 1 of a rising edge
     void sample(const SdramPins& pins, uint64_t now_ps) {
         close_edge();
+
+        // Start the power-up wait again after a gap of more than two clock periods, a stopped clock
+        if (edge_ != 0 && now_ps - now_ > 2 * t_.tck_ps) clock_since_ = now_ps;
+
         now_ = now_ps;
         ++edge_;
 
@@ -352,6 +356,7 @@ private:
     uint64_t now_ = 0;
     uint64_t edge_ = 0;
     uint64_t cke_since_ = UNSET;
+    uint64_t clock_since_ = 0;
     bool     cke_prev_ = false;
     bool     cke_flagged_ = false;
     uint64_t wait_from_ = 0;
@@ -695,8 +700,14 @@ private:
         mark_busy(edge_, window(t_.trp_ps));
         if (init_step_ == INIT_WAIT) {
             if (!all) violation("initialization", "first command is not PRE all");
-            if (cke_since_ == UNSET || now_ - std::max(cke_since_, wait_from_) < t_.tinit_ps)
-                violation("initialization", "PRE all before the power-up wait");
+            const uint64_t from = cke_since_ == UNSET ? now_ : std::max({cke_since_, wait_from_, clock_since_});
+            if (now_ - from < t_.tinit_ps) {
+                char text[112];
+                std::snprintf(text, sizeof text,
+                              "PRE all before the power-up wait, %.3f us of CKE high and a running clock, needs %.0f us",
+                              (now_ - from) / 1e6, t_.tinit_ps / 1e6);
+                violation("initialization", text);
+            }
             init_step_ = INIT_PRECHARGED;
         }
         if (all) {

@@ -384,6 +384,42 @@ void self_refresh_sequences() {
     check(early.has("self-refresh"), "self-refresh before the initialization reported");
 }
 
+// The power-up wait counts from the rise of CKE and from the last stop of the clock
+void power_up_wait() {
+    std::printf("power-up wait\n");
+    Driver low_first;
+    low_first.cke = false;
+    low_first.nop(13334);
+    low_first.cke = true;
+    low_first.nop(6667);
+    low_first.command("PRE", 0, 1u << 10);
+    check(low_first.has("initialization"), "PRE all 50 us after CKE rose reported, after 100 us of CKE low");
+
+    Driver stopped;
+    stopped.nop(1334);
+    stopped.edge += 13334;
+    stopped.nop(2667);
+    stopped.command("PRE", 0, 1u << 10);
+    check(stopped.has("initialization"), "PRE all 20 us after the clock stopped for 100 us reported");
+
+    // A controller reset in self-refresh, with CKE held low for 2 us after it
+    for (int wait : {13334, 13000}) {
+        Driver d;
+        d.initialize();
+        enter_self_refresh(d);
+        d.nop(10);
+        d.model.controller_reset();
+        d.nop(267);
+        d.cke = true;
+        d.nop(wait);
+        d.command("PRE", 0, 1u << 10);
+        if (wait == 13334)
+            check(d.model.violations() == 0, "PRE all 100 us after CKE rose from self-refresh accepted");
+        else
+            check(d.has("initialization"), "PRE all 97.5 us after CKE rose from self-refresh reported");
+    }
+}
+
 struct PlantCase {
     bfm::SdramFault fault;
     uint32_t written_at;
@@ -483,6 +519,7 @@ int main() {
     bad_sequences();
     backdoor_and_corruption();
     self_refresh_sequences();
+    power_up_wait();
     planted_faults();
     stray_mode_register();
     std::printf("%d passed, %d failed\n", passed, failed);

@@ -106,7 +106,7 @@ A3 to A8 carry a column and a row bit, and A0 to A2 only a row bit, because ever
 
 ## SDRAM model: self-refresh, steps and faults
 
-The model enters self-refresh on a REF with CKE taken low, and checks every bank idle after tRP, tRFC since the last REF and no burst in progress. CKE must stay low for tRAS, and only NOP or DESELECT may follow CKE high for tXSR (75 ns, assumed). Self-refresh counts as refreshing, so the refresh interval runs from the exit. CKE low outside self-refresh after the initialization is a violation. `clock_step()` is a violation outside self-refresh, and so is CKE high on the first edge after a step. A controller reset in self-refresh leaves the part there until CKE rises, so that the initialization from self-refresh is checked too.
+The model enters self-refresh on a REF with CKE taken low, and checks every bank idle after tRP, tRFC since the last REF and no burst in progress. CKE must stay low for tRAS, and only NOP or DESELECT may follow CKE high for tXSR (75 ns, assumed). Self-refresh counts as refreshing, so the refresh interval runs from the exit. CKE low outside self-refresh after the initialization is a violation. `clock_step()` is a violation outside self-refresh, and so is CKE high on the first edge after a step. A controller reset in self-refresh leaves the part there until CKE rises, so that the initialization from self-refresh is checked too. The power-up wait before the first PRE all of an initialization runs from the later of that rise, the controller reset and the last stop of the clock, where a gap of more than two clock periods between edges counts as a stop. `sdram_model_test` requires a PRE all to be reported after 50 us of CKE high that followed 100 us of CKE low, 20 us after a clock stop of 100 us, and 97.5 us after CKE rose from self-refresh, and to be accepted after 100 us.
 
 `plant()` sets one fault, `clear_fault()` removes it, and `SdramFault::name()` prints it. Address faults reach the row of an ACT, the column of a READ or WRITE and the bank of every bank command. The mode register set and the precharge-all bit are taken as driven, so that the part stays in its BL=8 CL=3 mode. On a board a stuck A0 to A9 would also change the mode register. `take_stray_mode_register()` loads the CAS latency of a value as a mode register set that no command asked for, and `capture_fails` returns noise on every read.
 
