@@ -30,6 +30,10 @@ constexpr double kRegisterTimeout = 3000 * kUs;
 constexpr int kReportLimit = 25;
 constexpr uint8_t kClipSlots = 20;
 
+// CKE must stay low this long after the end of every SDRAM-domain reset and of the board reset, because a PHASESTEP
+// pulse in flight can still move clk_sdram_pin after the reset (Clock plan, SDRAM pin clock steps)
+constexpr double kCkeLowPs = 2 * kUs;
+
 // The slot manager decides a frame start within this many core cycles of the first active line at the
 // receiver, and takes a MODE or SOFT_RESET write within this many after the host has its answer
 constexpr uint64_t kStoreDecisionCycles = 1000;
@@ -345,6 +349,55 @@ void Bench::check_manager()
     }
 }
 
+// Follow CKE at the pins after a clk_sdram edge, which is where the SDRAM-domain reset ends and CKE rises
+void Bench::watch_cke()
+{
+    const bool cke = top_->sdr_cke;
+    const bool in_reset = sdram_rst_ && *sdram_rst_;
+    if (!in_reset && sdram_rst_pin_ && !cke_wakes_.empty())
+        cke_wakes_.back().release_ps = now_;
+    sdram_rst_pin_ = in_reset;
+
+    if (!in_reset)
+        cke_in_reset_reported_ = false;
+    else if (cke && !cke_in_reset_reported_) {
+        cke_in_reset_reported_ = true;
+        error("SDRAM: CKE high during the SDRAM-domain reset");
+    }
+
+    // Time the rise from the end of each reset
+    if (cke && !cke_pin_) {
+        if (!cke_wakes_.empty() && cke_wakes_.back().release_ps >= 0 && cke_wakes_.back().rise_ps < 0) {
+            cke_wakes_.back().rise_ps = now_;
+            check_cke_low(cke_wakes_.back().release_ps, "the SDRAM-domain reset");
+        }
+        if (board_release_ps_ > last_cke_rise_ps_)
+            check_cke_low(board_release_ps_, "the board reset");
+        last_cke_rise_ps_ = now_;
+    }
+    cke_pin_ = cke;
+
+    // Note the first PRE all after the rise
+    if (!cke_wakes_.empty()) {
+        CkeWake& wake = cke_wakes_.back();
+        const bool precharge_all = !top_->sdr_cs_n && !top_->sdr_ras_n && top_->sdr_cas_n && !top_->sdr_we_n &&
+                                   (top_->sdr_a >> 10 & 1);
+        if (wake.rise_ps >= 0 && wake.precharge_ps < 0 && cke && precharge_all)
+            wake.precharge_ps = now_;
+    }
+}
+
+void Bench::check_cke_low(double from_ps, const std::string& end)
+{
+    char text[160];
+    std::snprintf(text, sizeof text, "SDRAM: CKE rose %.3f us after the end of %s at %.3f us", (now_ - from_ps) / kUs,
+                  end.c_str(), from_ps / kUs);
+    if (now_ - from_ps < kCkeLowPs)
+        error(std::string(text) + ", expected at least 2 us");
+    else
+        note(text);
+}
+
 void Bench::note(const std::string& text) const
 {
     if (!options_.quiet)
@@ -400,6 +453,13 @@ void Bench::step()
     Clock& clock = clocks_[next];
     now_ = clock.next_ps;
     context_->time(uint64_t(now_));
+
+    // Note the end of the board reset for the CKE check
+    const bool board_reset = btn_ || !pll_sys_lock_;
+    if (board_reset_ && !board_reset)
+        board_release_ps_ = now_;
+    board_reset_ = board_reset;
+
     top_->pll_video_lock = pll_video_lock_;
     top_->pll_sys_lock = pll_sys_lock_;
     top_->pll_usb_lock = pll_usb_lock_;
@@ -485,6 +545,8 @@ void Bench::rise(int clock)
         if (reset) {
             sdram_.controller_reset();
             ++sdram_restarts_;
+            if (sdram_rst_)
+                cke_wakes_.push_back({now_, sdram_.in_self_refresh()});
         }
         if (sdram_.refreshes() != refreshes_seen_) {
             refreshes_seen_ = sdram_.refreshes();
@@ -495,6 +557,7 @@ void Bench::rise(int clock)
         top_->eval();
         top_->sdr_dq_i = sdram_.drive();
         top_->eval();
+        watch_cke();
         break;
     }
 
@@ -761,11 +824,16 @@ void Bench::bring_up(const Geometry& geometry)
                     "ring slot given to the writer under read), no slot manager scope in the netlist\n");
     if (!bridge_rst_)
         std::printf("    left out: link reset count, no bridge scope in the netlist\n");
+    if (!sdram_rst_)
+        std::printf("    left out: CKE low for 2 us after an SDRAM-domain reset, no rst_sdram in the netlist "
+                    "(the board reset is still checked)\n");
 #else
     if (!manager_found_)
         error("slot manager probe not found: build with tb/top/probe.vlt");
     if (!bridge_rst_)
         error("USB bridge probe not found: build with tb/top/probe.vlt");
+    if (!sdram_rst_)
+        error("SDRAM-domain reset probe not found: build with tb/top/probe.vlt");
 #endif
 
     // Program capture and the block, then start continuous mode

@@ -209,6 +209,15 @@ struct Processed {
     uint64_t last_cycle = 0;
 };
 
+// CKE at the SDRAM pins around one SDRAM-domain reset, in simulated time (-1 where not yet seen)
+struct CkeWake {
+    double assert_ps = -1;
+    bool in_self_refresh = false;
+    double release_ps = -1;
+    double rise_ps = -1;
+    double precharge_ps = -1;
+};
+
 struct Counts {
     uint32_t aborts = 0;
     uint32_t captured = 0;
@@ -414,6 +423,7 @@ public:
     uint64_t last_release_cycle() const { return last_release_cycle_; }
     uint64_t refreshes_in_frames() const { return refreshes_in_frames_; }
     uint64_t sdram_restarts() const { return sdram_restarts_; }
+    const std::vector<CkeWake>& cke_wakes() const { return cke_wakes_; }
     uint64_t ref_resets() const { return ref_resets_; }
     const Options& options() const { return options_; }
     void finish_coverage();
@@ -518,6 +528,8 @@ private:
     void find_bridge();
     void find_controller();
     void check_manager();
+    void watch_cke();
+    void check_cke_low(double from_ps, const std::string& end);
     void release_relays();
     int send_relay(const std::vector<uint16_t>& words);
     void settle_relays();
@@ -588,6 +600,15 @@ private:
     bool sdram_rst_last_ = false;
     bool sys_phase_step_ = false;
     uint64_t sdram_restarts_ = 0;
+
+    // CKE after the SDRAM-domain and board resets
+    std::vector<CkeWake> cke_wakes_;
+    bool cke_pin_ = false;
+    bool sdram_rst_pin_ = false;
+    bool cke_in_reset_reported_ = false;
+    bool board_reset_ = true;
+    double board_release_ps_ = -1;
+    double last_cke_rise_ps_ = -1;
     bvm_tb::Ft600Host host_;
 
     // Model and expected records
