@@ -70,7 +70,8 @@ TOP_BRINGUP_PLANTS := engine_early:memtest_entry_mid_write:while+the+frame+store
     pin_step_awake:memtest_entry_mid_read:pin+clock+stepped+outside+self-refresh \
     step_flag:capture_step_mode_entry:expected+no+frame+discarded+by+the+move \
     phase_select:capture_step_mode_entry:PHASESTEP+rises+with+PHASESEL+0 \
-    phase_direction:capture_step_mode_entry:the+PLL+model+is+at+20
+    phase_direction:capture_step_mode_entry:the+PLL+model+is+at+20 \
+    reset_after_move:sdram_reset_cuts_pin_step:so+it+cut+no+move
 
 top-selftest-bringup: $(TOP_BUILD)/sim/top_tb
 	@rm -rf $(TOP_BUILD)/selftest-bringup && mkdir -p $(TOP_BUILD)/selftest-bringup

@@ -16,6 +16,11 @@ namespace {
 constexpr double kUs = 1e6;
 constexpr uint32_t kSlotWords = 691200;
 constexpr uint32_t kModeMemtest = 4;
+constexpr double kSdramPs = 7500.0;
+
+// Cycles of CKE high and NOP before the PRE all of the initialization (SDRAM controller and speed bridge,
+// Initialization and refresh)
+constexpr double kInitCycles = 26667;
 
 constexpr uint16_t kPhaseVideo = 0x8200;
 constexpr uint16_t kPhaseSdram = 0x8204;
@@ -500,6 +505,83 @@ void capture_step_mode_entry(Bench& bench)
     bench.check_end();
 }
 
+// An SDRAM-domain reset that cuts a move of the SDRAM pin clock. The bench requires CKE low for 2 us after the end of
+// every SDRAM-domain reset, and this case makes sure that the reset met the part in self-refresh in mid-move, that
+// the initialization ran again in full and that the memory then works at the new phase.
+void sdram_reset_cuts_pin_step(Bench& bench)
+{
+    const std::string what = "SDRAM reset in a pin clock move";
+    bench.bring_up(Geometry());
+    go_idle(bench);
+    check_phase(bench, kPhaseSdram, bench.sdram_phase(), 0, what + ", at rest");
+
+    // Watch for SELF REFRESH, and for the state of the move when the reset asserts
+    const size_t wakes = bench.cke_wakes().size();
+    const uint64_t restarts = bench.sdram_restarts();
+    bool asleep = false;
+    int offset_at_reset = -1;
+    bench.on_sdram_edge([&](bfm::SdramPins& pins) {
+        asleep = asleep || bfm::self_refresh_command(pins);
+        if (offset_at_reset < 0 && bench.cke_wakes().size() > wakes)
+            offset_at_reset = int(bench.sdram_phase().offset());
+    });
+
+    // Start the move of 20 steps and reset the SDRAM domain once the part is in self-refresh
+    bench.write_ok(kPhaseSdram, 20);
+    bench.run_until([&] { return asleep; }, 200 * kUs, "SELF REFRESH at the pins after the PHASE_SDRAM write");
+
+    // Let the move end first under the plant, so that the reset cuts nothing
+    if (plant(bench) == "reset_after_move")
+        wait_phase(bench, kPhaseSdram, 20, what + ", planted wait");
+    const unsigned offset_at_write = bench.sdram_phase().offset();
+    bench.note(what + ": SELF REFRESH at the pins with clk_sdram_pin at step " + std::to_string(offset_at_write) +
+               ", writing SOFT_RESET 0x2");
+    bench.soft_reset(kResetSdram);
+    bench.on_sdram_edge(nullptr);
+
+    // The reset must have cut the move with the part in self-refresh
+    if (bench.cke_wakes().size() != wakes + 1 || bench.sdram_restarts() != restarts + 1) {
+        bench.error(what + ": " + std::to_string(bench.cke_wakes().size() - wakes) +
+                    " SDRAM-domain resets seen at the pins, expected 1");
+        throw CaseStop("SDRAM-domain reset");
+    }
+    const CkeWake wake = bench.cke_wakes()[wakes];
+    char at[32];
+    std::snprintf(at, sizeof at, "%.3f us", wake.assert_ps / kUs);
+    if (!wake.in_self_refresh || offset_at_reset < 0 || offset_at_reset >= 20)
+        bench.error(what + ": the reset asserted at " + at + " with the part " +
+                    (wake.in_self_refresh ? "in" : "outside") + " self-refresh and clk_sdram_pin at step " +
+                    std::to_string(offset_at_reset) + ", so it cut no move");
+    else
+        bench.note(what + ": the reset asserted at " + at + " in self-refresh, clk_sdram_pin at step " +
+                   std::to_string(offset_at_reset));
+
+    // The initialization runs again in full from the rise of CKE
+    if (wake.release_ps < 0 || wake.rise_ps < 0 || wake.precharge_ps < 0 || !bench.sdram().initialized()) {
+        bench.error(what + ": no initialization seen after the reset");
+        throw CaseStop("SDRAM initialization");
+    }
+    const double low_us = (wake.rise_ps - wake.release_ps) / kUs;
+    const double high_cycles = (wake.precharge_ps - wake.rise_ps) / kSdramPs;
+    if (high_cycles < kInitCycles)
+        bench.error(what + ": CKE high for " + std::to_string(int(high_cycles)) +
+                    " clk_sdram cycles before PRE all, expected at least " + std::to_string(int(kInitCycles)));
+    std::printf("  figure sdram_reset_cuts_pin_step offset_at_reset %d cke_low_after_release_us %.3f "
+                "cke_high_before_precharge_cycles %.0f\n",
+                offset_at_reset, low_us, high_cycles);
+
+    // The move ends after the initialization, and the memory works at the new phase
+    wait_phase(bench, kPhaseSdram, 20, what);
+    check_phase(bench, kPhaseSdram, bench.sdram_phase(), 20, what);
+    bench.write_ok(kMode, kModeMemtest);
+    bench.disturb("memory test mode");
+    wait_ready(bench, what);
+    run_memtest(bench, 0x2FF000, 4096, what + " at SDRAM pin clock step 20");
+    leave_memtest(bench, what);
+    bench.check_registers();
+    bench.check_end();
+}
+
 // Windows at random positions, the video window round the period, and a stray mode register set at a failing
 // step that the sweep meets before a passing one
 SdramWindows draw_sdram(bvm::Random& random, bool stray_kept)
@@ -599,6 +681,7 @@ RegisterCase mid_read("memtest_entry_mid_read", [](Bench& b) { memtest_entry(b, 
 RegisterCase marked("memtest_entry_marked_grant", [](Bench& b) { memtest_entry(b, Entry::kMarkedGrant); }, true);
 RegisterCase replay("memtest_entry_replay_readback", memtest_entry_replay_readback, true);
 RegisterCase move("capture_step_mode_entry", capture_step_mode_entry, true);
+RegisterCase cut_step("sdram_reset_cuts_pin_step", sdram_reset_cuts_pin_step, true);
 RegisterCase calibrate_small("calibrate_pipe", [](Bench& b) { calibrate_pipe(b, Geometry(), false); }, false);
 RegisterCase calibrate_narrow("calibrate_pipe_narrow", [](Bench& b) { calibrate_pipe(b, Geometry(), true); }, false);
 RegisterCase calibrate_full("calibrate_pipe_full", [](Bench& b) {

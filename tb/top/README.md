@@ -229,6 +229,7 @@ The memory test cases watch the controller's command and engine flag and the slo
 | `memtest_entry_marked_grant` | the same with hold 1 marked on the frame under read. That frame is not held, HOLD_STATUS shows number 1 lost, and hold 2 written after the mode holds a frame |
 | `memtest_entry_replay_readback` | clip replay with slot 4 under read and MODE 4 queued right behind a CLIP_READ of slot 9. The answer is whole and equals the slot, a CLIP_READ of slot 0 is then refused with status 6, STORE_STATUS shows no clip, and continuous mode scores two frames after the run. The bridge serves one command at a time, so the MODE write is taken only after the answer has ended, and the read-back reader has ended before that (34 us before with seed 1). A read-back that still runs at the entry is therefore left to the speed bridge unit bench |
 | `capture_step_mode_entry` | PHASE_VIDEO is refused in continuous mode. In idle mode, from row 100 of a frame, `clk_video` moves 12 steps and MODE 1 is written during the move. The frame under way never reaches the block, FRAMES_DISCARDED reads 0, VIDEO_STATUS bit 6 stays clear, and the next frame restarts its chain. Phase writes are taken only while capture is disabled, so at the top level a step cannot reach a frame in capture, and the discard of such a frame is left to the capture unit bench |
+| `sdram_reset_cuts_pin_step` | in idle mode, PHASE_SDRAM is written from 0 to 20, and SOFT_RESET 0x2 follows as soon as the SELF REFRESH command is at the pins. The reset must meet the part in self-refresh before the move has ended. CKE must then stay low for at least 2 us after the release and be high for at least 26,667 cycles before the PRE all of the new initialization. The move must end at step 20, a memory test run at that step must pass, and two frames are then scored in continuous mode, the first with its chain restarted. The `figure sdram_reset_cuts_pin_step` line gives both CKE times |
 | `calibrate_pipe`, `calibrate_pipe_narrow` | the host tool's `calibrate` through the pipe transport (`run_calibrate.sh`) against the windows above. Each step chosen must lie within one step of its window's centre, both phase registers must agree with the PLL model, the SDRAM model must end with CAS latency 3, and two frames are then scored at the chosen phases. With a capture window of 3 steps, below the minimum of 4, the calibration must fail, and both phase registers and the PLL model must be back at offset 0 |
 | `calibrate_pipe_full` | `calibrate_pipe` at 1920 x 1080 with the test of the whole array at the chosen step, outside CI (`make top-test-calibrate-full`) |
 
@@ -289,6 +290,7 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `step_flag` | VIDEO_STATUS bit 6 expected set after the move | no frame discarded by the move |
 | `phase_select` | a second PLL model of `clk_video` that accepts PHASESEL 11 only | step of another output |
 | `phase_direction` | the PLL model's offset counted the other way round | phase register against the PLL model |
+| `reset_after_move` | SOFT_RESET 0x2 of `sdram_reset_cuts_pin_step` written only once the move has ended | reset in self-refresh in mid-move |
 | `stray_kept` | the stray mode register set taken again after every mode register set, as if the controller never loaded it again | step chosen against the window centre (`run_calibrate.sh` requires the testbench to fail) |
 
 The copies for `make top-test-mutants` are made with `sed` into `build/top/mutants/`, from `bvm_frame_writer.sv` for the `writer-` copy, `bvm_frame_ctrl.sv` for the `block-` copies, `bvm_hold_monitor.sv` for the `monitor-` copy and `bvm_slot_manager.sv` for the others. A first run with `make -j3` takes about three minutes, most of it building.
