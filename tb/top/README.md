@@ -28,7 +28,7 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
 | Host view | The FT600 model speaks host protocol version 2: a check word on every command, the response check words, the e word and the acknowledgement of the last record received whole, with copies dropped by their sequence numbers. Sequence numbers start at 0 under every board epoch and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is sent again whole as the first record after the link returns and kept once (see Link loss). |
-| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. |
+| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. The model's power-up wait before the first PRE all runs from the rise of CKE and starts again after a stopped clock. CKE must be low at the pins during every SDRAM-domain reset and must stay low for at least 2 us after the end of it and after the end of the board reset (Clock plan, SDRAM pin clock steps). A rise that comes sooner fails the case with the time measured from the end of the reset. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
@@ -237,6 +237,7 @@ The memory test cases watch the controller's command and engine flag and the slo
 | `memtest_entry_marked_grant` | the same with hold 1 marked on the frame under read. That frame is not held, HOLD_STATUS shows number 1 lost, and hold 2 written after the mode holds a frame |
 | `memtest_entry_replay_readback` | clip replay with slot 4 under read and MODE 4 queued right behind a CLIP_READ of slot 9. The answer is whole and equals the slot, a CLIP_READ of slot 0 is then refused with status 6, STORE_STATUS shows no clip, and continuous mode scores two frames after the run. The bridge serves one command at a time, so the MODE write is taken only after the answer has ended, and the read-back reader has ended before that (34 us before with seed 1). A read-back that still runs at the entry is therefore left to the speed bridge unit bench |
 | `capture_step_mode_entry` | PHASE_VIDEO is refused in continuous mode. In idle mode, from row 100 of a frame, `clk_video` moves 12 steps and MODE 1 is written during the move. The frame under way never reaches the block, FRAMES_DISCARDED reads 0, VIDEO_STATUS bit 6 stays clear, and the next frame restarts its chain. Phase writes are taken only while capture is disabled, so at the top level a step cannot reach a frame in capture, and the discard of such a frame is left to the capture unit bench |
+| `sdram_reset_cuts_pin_step` | in idle mode, PHASE_SDRAM is written from 0 to 20, and SOFT_RESET 0x2 follows as soon as the SELF REFRESH command is at the pins. The reset must meet the part in self-refresh before the move has ended. CKE must then stay low for at least 2 us after the release and be high for at least 26,667 cycles before the PRE all of the new initialization. The move must end at step 20, a memory test run at that step must pass, and two frames are then scored in continuous mode, the first with its chain restarted. The `figure sdram_reset_cuts_pin_step` line gives both CKE times |
 | `calibrate_pipe`, `calibrate_pipe_narrow` | the host tool's `calibrate` through the pipe transport (`run_calibrate.sh`) against the windows above. Each step chosen must lie within one step of its window's centre, both phase registers must agree with the PLL model, the SDRAM model must end with CAS latency 3, and two frames are then scored at the chosen phases. With a capture window of 3 steps, below the minimum of 4, the calibration must fail, and both phase registers and the PLL model must be back at offset 0 |
 | `calibrate_pipe_full` | `calibrate_pipe` at 1920 x 1080 with the test of the whole array at the chosen step, outside CI (`make top-test-calibrate-full`) |
 
@@ -297,6 +298,7 @@ You can run one case with `build/top/sim/top_tb CASE`, and list them with `--lis
 | `step_flag` | VIDEO_STATUS bit 6 expected set after the move | no frame discarded by the move |
 | `phase_select` | a second PLL model of `clk_video` that accepts PHASESEL 11 only | step of another output |
 | `phase_direction` | the PLL model's offset counted the other way round | phase register against the PLL model |
+| `reset_after_move` | SOFT_RESET 0x2 of `sdram_reset_cuts_pin_step` written only once the move has ended | reset in self-refresh in mid-move |
 | `stray_kept` | the stray mode register set taken again after every mode register set, as if the controller never loaded it again | step chosen against the window centre (`run_calibrate.sh` requires the testbench to fail) |
 
 The copies for `make top-test-mutants` are made with `sed` into `build/top/mutants/`, from `bvm_frame_writer.sv` for the `writer-` copy, `bvm_frame_ctrl.sv` for the `block-` copies, `bvm_hold_monitor.sv` for the `monitor-` copy and `bvm_slot_manager.sv` for the others. A first run with `make -j3` takes about three minutes, most of it building.
