@@ -28,12 +28,12 @@ Ports
 -----
 
 Every port is on ``clk_sdram``. The mode and format inputs are quasi-static and
-come from the register bundle. The bridge turns the format into the words per
-line, the lines and the bursts of a frame, and publishes the three together
-once every 13 cycles, so a unit never sees them from two formats. The writer
-and the reader take them at each frame's start and keep them to its end, so a
-VIDEO_FORMAT write in mid-frame applies from the next frame, as it does in
-capture.
+come from the register bundle. The writer takes the format at each frame's
+start and keeps it to the frame's end, and for every frame that it stores whole
+it records the words per line, the lines and the bursts in a table of the slots.
+The reader takes the format of the slot that it is granted, so a frame is read
+in the format that it was written in, and a VIDEO_FORMAT write in mid-frame
+applies from the next frame, as it does in capture.
 
 ======================  ======  =====  ==================================================
 Port                    Dir     Width  Meaning

@@ -21,6 +21,9 @@ module bvm_frame_writer (
     input  wire logic [4:0]  wr_slot,
     output logic             wr_done,
     output logic             wr_abort,
+    output logic [9:0]       wr_words,
+    output logic [10:0]      wr_lines,
+    output logic [13:0]      wr_bursts,
 
     output logic             burst_valid,
     input  wire logic        burst_ready,
@@ -91,6 +94,8 @@ module bvm_frame_writer (
     logic        at_line_end;
     logic        on_last_line;
     logic [9:0]  line_words;
+    logic [10:0] frame_height;
+    logic [13:0] bursts_stored;
     logic [9:0]  columns_left;
     logic [10:0] lines_left;
 
@@ -197,6 +202,8 @@ module bvm_frame_writer (
             at_line_end  <= 1'b0;
             on_last_line <= 1'b0;
             line_words   <= '0;
+            frame_height <= '0;
+            bursts_stored <= '0;
             columns_left <= '0;
             lines_left   <= '0;
             fill_slot    <= '0;
@@ -210,8 +217,9 @@ module bvm_frame_writer (
             flush_seen <= cap_fifo_reset_req;
 
             if (closed) begin
-                fill_addr   <= fill_addr + 18'd1;
-                closed_slot <= closed_slot + 2'd1;
+                fill_addr     <= fill_addr + 18'd1;
+                closed_slot   <= closed_slot + 2'd1;
+                bursts_stored <= bursts_stored + 14'd1;
             end
 
             case (state)
@@ -241,6 +249,8 @@ module bvm_frame_writer (
                         at_line_end  <= 1'b0;
                         on_last_line <= 1'b0;
                         line_words   <= words_per_line;
+                        frame_height <= frame_lines;
+                        bursts_stored <= '0;
                         columns_left <= words_per_line - 10'd1;
                         lines_left   <= frame_lines - 11'd1;
                         fill_addr    <= slot_base;
@@ -334,6 +344,11 @@ module bvm_frame_writer (
 
     assign burst_valid = (slots_pending != 0);
     assign burst_addr  = slot_addr[request_slot];
+
+    // Report the format and the bursts of the frame, valid with wr_done
+    assign wr_words  = line_words;
+    assign wr_lines  = frame_height;
+    assign wr_bursts = bursts_stored;
 
     // Buffer ports
     logic [31:0] buffer_q;

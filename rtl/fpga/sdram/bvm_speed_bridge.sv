@@ -73,11 +73,8 @@ module bvm_speed_bridge #(
 );
 
     // Format words from the quasi-static width and height
-    logic [9:0]  width_words;
-    logic [10:0] height_lines;
     logic [9:0]  words_per_line;
     logic [10:0] frame_lines;
-    logic [13:0] frame_bursts;
 
     // Divide width by 48 as (width / 16) * 171 >> 9, exact for legal widths
     wire [11:0] sixteenths = width[15:4];
@@ -86,52 +83,8 @@ module bvm_speed_bridge #(
                          {8'd0, sixteenths};
 
     always_ff @(posedge clk) begin
-        width_words  <= {scaled[14:9], 4'b0000};
-        height_lines <= height[10:0];
-    end
-
-    // Multiply words per line by lines, one bit per cycle. The line, the
-    // line count and the burst count are published together, because a unit
-    // that takes them at a frame start must see one format, never a mix.
-    logic [3:0]  multiply_step;
-    logic [20:0] multiply_sum;
-    logic [20:0] multiply_term;
-    logic [10:0] multiply_bits;
-    logic [9:0]  multiply_words;
-    logic [10:0] multiply_lines;
-    wire  [20:0] frame_words_padded = multiply_sum + 21'd63;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            multiply_step  <= '0;
-            multiply_sum   <= '0;
-            multiply_term  <= '0;
-            multiply_bits  <= '0;
-            multiply_words <= '0;
-            multiply_lines <= '0;
-            words_per_line <= '0;
-            frame_lines    <= '0;
-            frame_bursts   <= '0;
-        end else if (multiply_step == 4'd0) begin
-            multiply_step  <= 4'd1;
-            multiply_sum   <= '0;
-            multiply_term  <= {11'd0, width_words};
-            multiply_bits  <= height_lines;
-            multiply_words <= width_words;
-            multiply_lines <= height_lines;
-        end else begin
-            multiply_step <= (multiply_step == 4'd12) ? 4'd0 : multiply_step + 4'd1;
-            if (multiply_step == 4'd12) begin
-                words_per_line <= multiply_words;
-                frame_lines    <= multiply_lines;
-                frame_bursts   <= frame_words_padded[19:6];
-            end else begin
-                if (multiply_bits[0])
-                    multiply_sum <= multiply_sum + multiply_term;
-                multiply_term <= multiply_term << 1;
-                multiply_bits <= multiply_bits >> 1;
-            end
-        end
+        words_per_line <= {scaled[14:9], 4'b0000};
+        frame_lines    <= height[10:0];
     end
 
     // Slot manager
@@ -223,6 +176,9 @@ module bvm_speed_bridge #(
     logic        rdata_readback;
     logic [31:0] rdata;
     logic [31:0] writer_wdata;
+    logic [9:0]  stored_words;
+    logic [10:0] stored_lines;
+    logic [13:0] stored_bursts;
 
     bvm_frame_writer u_writer (
         .clk                (clk),
@@ -240,6 +196,9 @@ module bvm_speed_bridge #(
         .wr_slot            (wr_slot),
         .wr_done            (wr_done),
         .wr_abort           (wr_abort),
+        .wr_words           (stored_words),
+        .wr_lines           (stored_lines),
+        .wr_bursts          (stored_bursts),
         .burst_valid        (write_valid),
         .burst_ready        (write_ready),
         .burst_addr         (write_addr),
@@ -247,12 +206,25 @@ module bvm_speed_bridge #(
         .wdata              (writer_wdata)
     );
 
+    // Keep the format of the frame in each slot, written when the frame is
+    // stored whole. A frame is read with the format that it was written in,
+    // whatever VIDEO_FORMAT holds by the time it is granted. The table has no
+    // reset, because the slot manager grants only slots stored since its own.
+    logic [34:0] slot_format [32];
+    logic [34:0] grant_format;
+
+    always_ff @(posedge clk)
+        if (wr_done)
+            slot_format[wr_slot] <= {stored_bursts, stored_lines, stored_words};
+
+    assign grant_format = slot_format[rd_slot];
+
     bvm_frame_reader u_reader (
         .clk                (clk),
         .rst                (rst),
-        .words_per_line     (words_per_line),
-        .frame_lines        (frame_lines),
-        .frame_bursts       (frame_bursts),
+        .words_per_line     (grant_format[9:0]),
+        .frame_lines        (grant_format[20:10]),
+        .frame_bursts       (grant_format[34:21]),
         .pix_valid          (pix_valid),
         .pix_ready          (pix_ready),
         .pix_data           (pix_data),
@@ -442,7 +414,6 @@ module bvm_speed_bridge #(
     );
 
     wire unused_inputs = &{1'b0, width[3:0], height[15:11], scaled[19:15], scaled[8:0],
-                           frame_words_padded[20], frame_words_padded[5:0],
                            wr_attempt, wr_frame_number, readback_error};
 
     // Frame counters
