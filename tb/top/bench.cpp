@@ -726,15 +726,7 @@ void Bench::create_model(uint8_t scales_built)
 
 void Bench::bring_up(const Geometry& geometry)
 {
-    geometry_ = geometry;
-    Bt1120Format format;
-    format.active_width = int(geometry.width);
-    format.active_height = int(geometry.height);
-    format.total_width = int(geometry.line_total);
-    format.total_lines = int(geometry.frame_lines);
-    format.vblank_top = int(geometry.vblank_top);
-    receiver_.set_format(format);
-
+    switch_feed(geometry);
     power_up();
 
     // Wait for every domain, including the SDRAM initialization
@@ -789,14 +781,7 @@ void Bench::change_format(const Geometry& geometry)
     const uint64_t quiet = uint64_t(2 * 1e12 / 148.5e6 * geometry_.line_total * geometry_.frame_lines / kCorePs);
     run_until([&] { return cycles_[kCore] - last_transfer_cycle_ > quiet; }, 20000 * kUs, "a quiet pixel port");
     drain("records before the format change");
-    geometry_ = geometry;
-    Bt1120Format format = receiver_.format();
-    format.active_width = int(geometry.width);
-    format.active_height = int(geometry.height);
-    format.total_width = int(geometry.line_total);
-    format.total_lines = int(geometry.frame_lines);
-    format.vblank_top = int(geometry.vblank_top);
-    receiver_.set_format(format);
+    switch_feed(geometry);
     write_ok(kVideoFormat, geometry.height << 16 | geometry.width);
     write_ok(kVideoTiming, geometry.frame_lines << 16 | geometry.line_total);
     wait_commit_idle();
@@ -805,6 +790,19 @@ void Bench::change_format(const Geometry& geometry)
     last_source_ = -1;
     write_ok(kMode, 1);
     disturb("mode change");
+}
+
+// The receiver takes the new format at its next frame boundary
+void Bench::switch_feed(const Geometry& geometry)
+{
+    geometry_ = geometry;
+    Bt1120Format format = receiver_.format();
+    format.active_width = int(geometry.width);
+    format.active_height = int(geometry.height);
+    format.total_width = int(geometry.line_total);
+    format.total_lines = int(geometry.frame_lines);
+    format.vblank_top = int(geometry.vblank_top);
+    receiver_.set_format(format);
 }
 
 // Register access
@@ -2106,7 +2104,7 @@ void Bench::derive_start(Transfer& t)
         block_open_ = true;
 
         // A frame of another size than FORMAT is discarded at its first line end
-        if (format_active_ != (geometry_.height << 16 | geometry_.width)) {
+        if (format_active_ != frame_format(start.source)) {
             block_open_ = false;
             block_restart_ = true;
             block_reason_ = "discarded frame of another size than FORMAT";
@@ -2287,9 +2285,23 @@ void Bench::feed_model(const Transfer& t)
         resolve_port_ends();
 }
 
+// Size of a source frame as FORMAT holds it, or of the current format for a frame not named
+uint32_t Bench::frame_format(int source) const
+{
+    const std::shared_ptr<Image> image = source >= 0 ? source_image(source) : nullptr;
+    return image ? image->height << 16 | image->width : geometry_.height << 16 | geometry_.width;
+}
+
 void Bench::assemble(const Transfer& t)
 {
     Assembly& a = assembly_;
+    const int source = last_start_ >= 0 ? starts_[size_t(last_start_)].source : -1;
+
+    // Report a run of pixels outside a frame once, with its length when it ends
+    if ((t.abort || t.sof) && stray_pixels_ != 0) {
+        note(std::to_string(stray_pixels_) + " pixel(s) outside a frame");
+        stray_pixels_ = 0;
+    }
     if (t.abort) {
         if (a.open)
             note("abort on the pixel port in row " + std::to_string(a.y) + ", frame discarded");
@@ -2299,21 +2311,28 @@ void Bench::assemble(const Transfer& t)
     if (t.sof) {
         if (a.open)
             error("frame start in row " + std::to_string(a.y) + " of an open frame, with no abort before it");
+
+        // Take the size of the source frame that the start names, because the feed can change size between frames
+        const uint32_t format = frame_format(source);
         a.open = true;
         a.x = 0;
         a.y = 0;
+        a.width = format & 0xFFFF;
+        a.height = format >> 16;
         a.tag = t.tag;
         a.sof_cycle = cycles_[kCore];
-        a.image = Image(geometry_.width, geometry_.height);
+        a.image = Image(a.width, a.height);
         ++frame_starts_;
     } else if (!a.open) {
-        error("pixel outside a frame on the pixel port");
+        if (stray_pixels_++ == 0)
+            error("pixel outside a frame on the pixel port");
         return;
     }
-    const bool last_column = a.x + 1 == geometry_.width;
+    const bool last_column = a.x + 1 == a.width;
     if (t.eol != last_column) {
         error("line end flag " + std::to_string(t.eol) + " at column " + std::to_string(a.x) + " of row " +
-              std::to_string(a.y) + ", width " + std::to_string(geometry_.width));
+              std::to_string(a.y) + " of source frame " + std::to_string(source) + ", width " +
+              std::to_string(a.width));
         a.open = false;
         return;
     }
@@ -2323,7 +2342,7 @@ void Bench::assemble(const Transfer& t)
         return;
     }
     a.x = 0;
-    if (++a.y == geometry_.height) {
+    if (++a.y == a.height) {
         a.open = false;
         last_eof_cycle_ = cycles_[kCore];
         whole_frame(a);
@@ -2889,7 +2908,7 @@ void Bench::hold_pixel_milestones()
     if (last_start_ < 0)
         return;
     FrameStart& s = starts_[size_t(last_start_)];
-    const uint64_t pixels = uint64_t(geometry_.width) * geometry_.height;
+    const uint64_t pixels = uint64_t(assembly_.width) * assembly_.height;
     if (pixels_in_frame_ == (pixels > kReadLowPixels ? pixels - kReadLowPixels : 1))
         s.read_low = cycles_[kCore];
     if (pixels_in_frame_ == (pixels > kReadDonePixels ? pixels - kReadDonePixels : pixels) && !s.read_settled) {
@@ -2909,7 +2928,7 @@ void Bench::hold_block_reset()
     if (s.read_settled)
         return;
     s.read_settled = true;
-    const uint64_t pixels = uint64_t(geometry_.width) * geometry_.height;
+    const uint64_t pixels = uint64_t(assembly_.width) * assembly_.height;
     // The reader aborts as the reset request rises and is granted again only after the pixel FIFO has left
     // reset, so the abort counts as taken at the reset
     if (pixels_in_frame_ + kReadLowPixels < pixels) {

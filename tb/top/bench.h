@@ -268,6 +268,9 @@ public:
     const Geometry& geometry() const { return geometry_; }
     void change_format(const Geometry& geometry);
 
+    // Send the next frame of the receiver at another size, with no mode change
+    void switch_feed(const Geometry& geometry);
+
     // Host register access, waiting for the response
     RegResult read(uint16_t addr);
     RegResult write(uint16_t addr, uint32_t data);
@@ -374,6 +377,8 @@ public:
     int64_t source_end(int frame) const;
     int stored_source(unsigned slot) const;
     unsigned ring_choices_beside_reader() const { return ring_choices_beside_reader_; }
+    bool writer_holds_slot() const { return manager_found_ && *manager_writer_busy_; }
+    bool reader_holds_slot() const { return manager_found_ && *manager_reader_busy_; }
 
     // Held frames: every read of HOLD_STATUS, HOLD_INFO and HOLD_CRC, from any path, is checked in complete()
     const HoldSide& hold_side() const { return hold_side_; }
@@ -441,6 +446,8 @@ private:
         bool open = false;
         unsigned x = 0;
         unsigned y = 0;
+        unsigned width = 0;
+        unsigned height = 0;
         uint16_t tag = 0;
         uint64_t sof_cycle = 0;
         bvm::Image image;
@@ -501,6 +508,7 @@ private:
     void check_restart(const bvm::Record& got, const Expected& want);
     void check_persistence(const bvm::Record& got, const Expected& want);
     void assemble(const Transfer& t);
+    uint32_t frame_format(int source) const;
     void whole_frame(const Assembly& frame);
     void create_model(uint8_t scales_built);
 
@@ -641,6 +649,7 @@ private:
     // Pixel port
     bool block_rst_ = true;
     Assembly assembly_;
+    uint64_t stray_pixels_ = 0;
     std::vector<Processed> processed_;
     int last_source_ = -1;
     uint64_t frame_starts_ = 0;
