@@ -60,6 +60,8 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `sdram_reset_mid_frame` | SOFT_RESET of the SDRAM domain while the block reads a frame and capture writes one, both between rows 60 and 180 |
 | `core_reset_mid_record` | a core reset aimed at the middle of a record, with a RESULT_READ right behind it |
 | `sdram_reset_keeps_mode` | change to 288 x 240, then an SDRAM reset and a video reset alone |
+| `video_format_mid_read` | 240 x 240 in 260 x 250 clocks. VIDEO_FORMAT is written to 288 x 256 with the block in row 30 and the feed kept at 240 x 240, written back 1 ms later, and followed by MODE 0 and, 300 us later, MODE 1. The frame under read must end at its own size or be cut by an abort. At least three frames must be scored in the next 6 ms, with FRAMES_READ advancing and STORE_STATUS showing the reader idle between frames |
+| `format_change_mid_frame` | 240 x 240 in 260 x 250 clocks. VIDEO_FORMAT, VIDEO_TIMING, FORMAT and COMMIT for 288 x 256 in 310 x 262 are written with capture in row 60 or later of a stored frame and the reader still in the frame before it, and the feed changes at the next frame boundary. The stored frame must reach the block whole at 240 x 240 and be discarded there (FORMAT_ERRORS + 1). The first frame record at 288 x 256 must arrive within 3.87 ms of the writes, and the next one three frames later |
 | `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
 | `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
 | `clip_record_replay` | clip record with a replay count of 1, until all 20 slots have reached the block |
