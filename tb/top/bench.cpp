@@ -638,9 +638,12 @@ void Bench::on_line(int frame, int line, int row)
     }
     if (row == 0)
         source_start_[frame] = cycles_[kCore];
-    // Note when each frame has been sent whole
-    if (row < 0 && last_row_ >= 0 && last_row_ + 1 == receiver_.format().active_height)
-        source_end_[frame] = cycles_[kCore] + (options_.plant == "slot" ? 100000000 : 0);
+    // Note when each frame has been sent whole. A frame with no blanking line below it ends on the next frame's
+    // first line, which may already carry another format.
+    const int ended = line == 0 ? frame - 1 : frame;
+    const auto sent = sources_.find(ended);
+    if (row < 0 && last_row_ >= 0 && sent != sources_.end() && last_row_ + 1 == int(sent->second->height))
+        source_end_[ended] = cycles_[kCore] + (options_.plant == "slot" ? 100000000 : 0);
     last_row_ = row;
     if (row < 0)
         return;
