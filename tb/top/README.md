@@ -26,7 +26,7 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Check | Rule |
 |---|---|
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
-| Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
+| Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. Each frame is taken at the size of the source frame that its first pixel names, so that the feed can change size between frames. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
 | Host view | The FT600 model speaks host protocol version 2: a check word on every command, the response check words, the e word and the acknowledgement of the last record received whole, with copies dropped by their sequence numbers. Sequence numbers start at 0 under every board epoch and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is sent again whole as the first record after the link returns and kept once (see Link loss). |
 | SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. The model's power-up wait before the first PRE all runs from the rise of CKE and starts again after a stopped clock. CKE must be low at the pins during every SDRAM-domain reset and must stay low for at least 2 us after the end of it and after the end of the board reset (Clock plan, SDRAM pin clock steps). A rise that comes sooner fails the case with the time measured from the end of the reset. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
@@ -62,6 +62,8 @@ The expected flag is set where either side gives 1 and clear where both give 0. 
 | `core_reset_mid_record` | a core reset aimed at the middle of a record, with a RESULT_READ right behind it |
 | `core_reset_at_record_start`, `core_reset_at_record_end` | core resets aimed at the cycle in which the block offers the first or the last word of a frame record, asserted one cycle before that cycle, in it, and one and two cycles after it (see Aimed core resets) |
 | `sdram_reset_keeps_mode` | change to 288 x 240, then an SDRAM reset and a video reset alone |
+| `video_format_mid_read` | 240 x 240 in 260 x 250 clocks. VIDEO_FORMAT is written to 288 x 256 with the block in row 30 and the feed kept at 240 x 240, written back 1 ms later, and followed by MODE 0 and, 300 us later, MODE 1. The frame under read must end at its own size or be cut by an abort. At least three frames must be scored in the next 6 ms, with FRAMES_READ advancing and STORE_STATUS showing the reader idle between frames |
+| `format_change_mid_frame` | 240 x 240 in 260 x 250 clocks. VIDEO_FORMAT, VIDEO_TIMING, FORMAT and COMMIT for 288 x 256 in 310 x 262 are written with capture in row 60 or later of a stored frame and the reader still in the frame before it, and the feed changes at the next frame boundary. The stored frame must reach the block whole at 240 x 240 and be discarded there (FORMAT_ERRORS + 1). The first frame record at 288 x 256 must arrive within 3.87 ms of the writes, and the next one three frames later |
 | `table_load_spans_frame` | a contrast table load of 1,024 single writes across a frame start, then COMMIT and a refused write while it is pending |
 | `first_cycle_access` | a read during a core reset (status 2), and held reads released so that they reach the block as soon as possible after the reset |
 | `clip_record_replay` | clip record with a replay count of 1, until all 20 slots have reached the block |
