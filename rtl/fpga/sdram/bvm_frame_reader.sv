@@ -163,18 +163,19 @@ module bvm_frame_reader (
                         if (pix_fifo_reset_req) state <= DROP;
                         else                    state <= INFO;
                         info_word    <= {rd_attempt, rd_restart, rd_hold, rd_slot, rd_frame_number};
-                        bursts_left  <= frame_bursts;
                         burst_addr   <= slot_base;
                         first_word   <= 1'b1;
-                        line_words   <= words_per_line;
-                        columns_left <= words_per_line - 10'd1;
-                        lines_left   <= frame_lines - 11'd1;
                         end_of_line  <= 1'b0;
                         on_last_line <= 1'b0;
                     end
                 end
 
+                // Take the slot's format, which arrives a cycle after the grant
                 INFO: begin
+                    bursts_left  <= frame_bursts;
+                    line_words   <= words_per_line;
+                    columns_left <= words_per_line - 10'd1;
+                    lines_left   <= frame_lines - 11'd1;
                     if (push_info)
                         state <= READ;
                 end

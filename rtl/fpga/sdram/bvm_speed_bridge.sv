@@ -210,6 +210,7 @@ module bvm_speed_bridge #(
     // stored whole. A frame is read with the format that it was written in,
     // whatever VIDEO_FORMAT holds by the time it is granted. The table has no
     // reset, because the slot manager grants only slots stored since its own.
+    // The reader takes the entry a cycle after its grant.
     logic [34:0] slot_format [32];
     logic [34:0] grant_format;
 
@@ -217,7 +218,8 @@ module bvm_speed_bridge #(
         if (wr_done)
             slot_format[wr_slot] <= {stored_bursts, stored_lines, stored_words};
 
-    assign grant_format = slot_format[rd_slot];
+    always_ff @(posedge clk)
+        grant_format <= slot_format[rd_slot];
 
     bvm_frame_reader u_reader (
         .clk                (clk),
