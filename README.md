@@ -10,7 +10,7 @@ and is the silicon source. Its SRAMs, clock gates, clock divider and synchronize
 behind technology wrappers, with an FPGA view in `rtl/wrap/fpga/` and a silicon view
 in `rtl/wrap/asic/`.
 
-This is release 2.3. It builds the whole prototype: capture, the speed bridge in
+This is release 2.4. It builds the whole prototype: capture, the speed bridge in
 continuous and clip modes, the block with all five scales, their decimators and the
 score engines over code steps 1 to 4, the USB bridge with the registers, the FT600
 clock monitor and its late-beat check, and the trace buffer. Every pooling unit
@@ -32,9 +32,20 @@ The host link is version 2 of the Host protocol: every command and register
 response carries a check word, a resent register command is answered from a copy
 and made once, the result stream is acknowledged so that no record is lost to a
 link fault, and every wait of the bridge on the FT600 is bounded. `session` runs
-for hours with a versioned log and fails on any gap, drop or mismatch. The block RTL
-did not change. Every release figure comes from one run of `make release` on a clean
-clone of commit a8b46e8, recorded in `runs/release-2.3.md`.
+for hours with a versioned log and fails on any gap, drop or mismatch.
+
+Release 2.4 mends three faults of the FPGA side and adds no feature. A frame is
+read with the format that it was stored in, so a VIDEO_FORMAT write while the
+frame store works no longer stops the frame reader. CKE stays low for 2.25 us
+after every SDRAM-domain reset, so that a pin clock step cut by the reset has
+settled before the SDRAM leaves self-refresh. The core domain is warned of its
+own reset, and the registers that survive a domain reset no longer take a torn
+value when the reset asserts between two clock edges; `make reset-survivors`
+finds every such register from the structure of the design and checks it against
+an accepted list. The block RTL did not change. No netlist patch or ECO script
+exists in the tree; every figure comes from a full place and route. Release
+figures come from one run of `make release` on a clean clone of commit 9abd26e,
+recorded in `runs/release-2.4.md`, where they were measured again.
 
 ## Layout
 
@@ -132,6 +143,10 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | Banding of 1 to 4 codes scores | non-zero percentile for 4-code bands at every level | `step_bands` and `code_ends` model-exact in both views, P_0 at least 1 for 4-code bands at codes 64, 488 and 912; mutants of the end-of-range rule for k = 4 and of the maximum caught | `make block-test`, `make block-test-mutants`, `make model-test-mutants` | 8adc785 |
 | Both wrapper views agree | identical | identical transcripts in every block case and at 1920 x 1080 | `make block-test`, `runs/release-2.2.md` | 2f2bfe4 |
 | USB link loss | only the record that was cut is lost, whatever the cut point | met: `usb_clock_runout` (the FT600 clock stopped while `clk_usb` runs on, eight cuts), `usb_clock_loss_record_tail`, `usb_glitch_records_short` and `usb_glitch_records_long` (stops of 3, 5 and 20 cycles around records), the unit cases over 146 link-reset cuts and 1,300 clock stops of 1 to 20 cycles, and the pin-level run lose only the cut record or send it again whole; a cut command is dropped and never misread (`usb_lock_loss_mid_command`, `usb_board_reset_mid_command`); stops of one or two FT600 cycles are a listed limit (known issue 1) | `make top-test`, `make usb-test`, `make usb-formal`, `runs/usb-link-glitch.md`, `runs/release-2.0.md` | 2be693c, b1bb657 |
+| Format change while the frame store works (release 2.4) | the frame under read finished with its format or discarded, the next frames scored | met in simulation: `video_format_mid_read` scored 4 frames in the 6 ms after MODE 1; in `format_change_mid_frame` the frame stored across the writes reached the block whole at 240 x 240 and the first 288 x 256 record came 3,555 us after the writes (bound 3,869 us). Both failed on the RTL of release 2.3 | `make top-test` (72 passed), `runs/format-cke-reset-mends.md` | 9abd26e |
+| CKE after an SDRAM-domain reset (release 2.4) | low for at least 2 us after the end of the reset | 2.288 us after a reset that cut a pin clock step (`sdram_reset_cuts_pin_step`), CKE then high for 26,669 cycles before PRE all; the 2 us are checked after every SDRAM-domain and board reset of every top-level case, which all failed on the RTL of release 2.3 (0.030 us) | `make top-test`, `runs/format-cke-reset-mends.md` | 9abd26e |
+| Registers that survive a domain reset (release 2.4) | none loaded torn by a reset that asserts between two edges | `make reset-survivors` accepts each of its 151 flags with a guard (known issue 53); at every core reset of every top-level case the enables that the core's warning closes were low in the cycle of the assertion and the one before; `core_reset_at_record_start`, `core_reset_at_record_end` and `core_reset_mid_record` failed on the RTL of release 2.3 | `make reset-survivors`, `make top-test`, `runs/format-cke-reset-mends.md` | 9abd26e |
+| Units of release 2.4 alone, a third above their clocks | USB bridge 133, speed bridge 178 MHz | USB bridge 170.47 MHz, 1,611 LUT4; speed bridge 189.97 MHz, 4,061 LUT4 (seed 1 each) | `runs/format-cke-reset-mends.md` | 9abd26e |
 | clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.98, 180.15, 190.26, 201.01 MHz on seeds 1 to 4, committed seed 2, 21.3% at worst (196.77 to 211.33 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
 | clk_sdram | 133.33 MHz | 152.70, 155.40, 157.68, 151.17 MHz, 13.4% at worst (24.8% in release 2.2, 10.0% in release 2.1; known issue 52) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
 | clk_core | 50 MHz | 65.84, 66.96, 63.78, 60.00 MHz, 20.0% at worst (71.80 to 81.87 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
@@ -530,3 +545,23 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     pin engine can count a word on a beat in those cycles that the forced pins
     did not move. Such a word can complete a command only if it matches the
     command's check word. No test aims at these two cycles.
+55. The aims of the format and core reset cases are narrow. `format_change_mid_frame`
+    needs the capture in rows 60 to about 87 of a stored frame while the block is
+    still in the frame before it, which exists with lines of 260 clocks and 250
+    lines, not with the CI timing of 276 x 252. `video_format_mid_read` writes MODE
+    at fixed times that could one day meet a store decision. The
+    `core_reset_at_record_` cases slow `clk_core` by up to three cycles before each
+    aimed reset to reach every offset, a measure of the bench only. Each case fails
+    rather than passing when its aim is missed.
+56. No committed case raises the input CRC write or the hold score at a core reset,
+    so the check of those two enables was seen to fail only in temporary builds.
+    Map-record boundaries are not aimed at.
+57. The 26,667 cycles of CKE high before PRE all are checked only in
+    `sdram_reset_cuts_pin_step`; the SDRAM model checks the data sheet's 100 us.
+    The gate-level bench checks CKE only after the board reset, because the
+    netlist keeps no `rst_sdram`. A PHASESTEP pulse that ends after the reset's
+    release cannot be aimed at from the top level.
+58. The reset values that the Interface document gives for `dbg_phase` (0x1F),
+    STATUS (0x600) and CODE_COUNT_CONTROL (0x2), and the read-back of the registers
+    of missing scales, were confirmed by reading the RTL and by short simulations
+    outside the suite. No test checks them.
