@@ -424,9 +424,12 @@ void Bench::watch_cke()
         cke_wakes_.back().release_ps = now_;
     sdram_rst_pin_ = in_reset;
 
+    // The pin register clears at the first clk_sdram edge that sees the reset, so a reset that asserts in the
+    // eval of an edge leaves CKE high until the next one
+    cke_reset_edges_ = in_reset ? cke_reset_edges_ + 1 : 0;
     if (!in_reset)
         cke_in_reset_reported_ = false;
-    else if (cke && !cke_in_reset_reported_) {
+    else if (cke && cke_reset_edges_ > 1 && !cke_in_reset_reported_) {
         cke_in_reset_reported_ = true;
         error("SDRAM: CKE high during the SDRAM-domain reset");
     }

@@ -619,6 +619,7 @@ private:
     bool cke_pin_ = false;
     bool sdram_rst_pin_ = false;
     bool cke_in_reset_reported_ = false;
+    unsigned cke_reset_edges_ = 0;
     bool board_reset_ = true;
     double board_release_ps_ = -1;
     double last_cke_rise_ps_ = -1;

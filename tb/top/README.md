@@ -28,7 +28,7 @@ The CI frames are 240 x 240 in 276 x 252 clocks (468 us a frame), so the block p
 | Records | Every record the host receives equals the model's next record. A record is missing only where a core reset cut it or stopped it before it started. A frame record must also match a fresh model run with the parameters of the generation it names. |
 | Data path | Every frame that reaches the block whole equals a frame that the receiver sent, in capture order. Two frames with no fault, reset or mode change between them are a multiple of three source frames apart. No pixel may arrive outside a frame, and a frame is cut only by an abort or a core reset. Each frame is taken at the size of the source frame that its first pixel names, so that the feed can change size between frames. A frame reaches the block only after the receiver has sent all of it. Continuous-mode frames carry attempt 0 and a slot from 20 to 23, and clip frames an attempt from 1, hold number 0 and a slot below 20, where slots of one attempt hold consecutive source frames. |
 | Host view | The FT600 model speaks host protocol version 2: a check word on every command, the response check words, the e word and the acknowledgement of the last record received whole, with copies dropped by their sequence numbers. Sequence numbers start at 0 under every board epoch and run on, except for one gap for each record that a core reset cut while the block was writing it. A record that a USB link loss cut is sent again whole as the first record after the link returns and kept once (see Link loss). |
-| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. The model's power-up wait before the first PRE all runs from the rise of CKE and starts again after a stopped clock. CKE must be low at the pins during every SDRAM-domain reset and must stay low for at least 2 us after the end of it and after the end of the board reset (Clock plan, SDRAM pin clock steps). A rise that comes sooner fails the case with the time measured from the end of the reset. |
+| SDRAM | The model reports every timing, initialization and bus violation, and any one fails the case. Every SDRAM-domain reset (`rst_sdram` of `bvm_fpga`, made public by `tb/top/probe.vlt`) restarts the model's initialization check, and a falling edge of `pll_sys_phase_step` steps the model's pin clock, which the part must be in self-refresh for. The model's power-up wait before the first PRE all runs from the rise of CKE and starts again after a stopped clock. CKE must be low at the pins from the second `clk_sdram` edge of every SDRAM-domain reset, because the pin register clears synchronously at the first edge that sees the reset, and must stay low for at least 2 us after the end of it and after the end of the board reset (Clock plan, SDRAM pin clock steps). A rise that comes sooner fails the case with the time measured from the end of the reset. |
 | Frame store | The slot manager's writer and reader must never hold the same slot, sampled at every `clk_sdram` edge. When STORE_STATUS first shows a complete clip, slots 0 to 19 in the SDRAM model must hold 20 consecutive whole source frames, all captured after the last fault. Clip frames reach the block in slot order, every attempt starting at slot 0, and slot 0 again after a MODE write. An attempt never reaches the block after a newer one. The first frame of a new attempt must begin at the receiver no earlier than 4,500 core cycles before the last pixel of the old slot that was under read, which allows for the pixel FIFO (3,072 pixels) and a backlog in the capture FIFO. |
 | Chain restart | The restart flag (w2 bit 5) of every record equals the one derived at its frame start, and no frame start may be undecidable (see Chain restart). |
 | Persistence | Every count of every map record follows the rule of the Persistence chain section of the specification: 0 where max_vis is below PERSIST_THRESHOLD, otherwise 1 on a restarted frame and the previous frame's count plus one (held at 255) when the host has that frame's map record. No count exceeds the chain length that the testbench counts, and with a threshold of 0 every count equals it. |
