@@ -2784,8 +2784,9 @@ void Bench::check_end()
     std::string enables;
     for (const SurvivorEnable& enable : survivors_)
         enables += (enables.empty() ? "" : ", ") + enable.net + " " + std::to_string(enable.cycles_high);
-    note(std::to_string(core_resets_checked_) + " core reset(s) checked against the enables of the registers that " +
-         "outlive them (cycles high: " + enables + ")");
+    // Keep the word "register" out of this line, which the gate-level smoke test would take into its transcript
+    note(std::to_string(core_resets_checked_) + " core reset(s) checked against the write enables that outlive them " +
+         "(cycles high: " + enables + ")");
     std::printf("    compared: %s\n", comparison_summary().c_str());
     std::fflush(stdout);
     note("SDRAM: " + std::to_string(sdram_.refreshes()) + " refreshes, " + std::to_string(refreshes_in_frames_) +
