@@ -44,7 +44,7 @@ value when the reset asserts between two clock edges; `make reset-survivors`
 finds every such register from the structure of the design and checks it against
 an accepted list. The block RTL did not change. No netlist patch or ECO script
 exists in the tree; every figure comes from a full place and route. Release
-figures come from one run of `make release` on a clean clone of commit 9abd26e,
+figures come from one run of `make release` on a clean clone of commit 0667675,
 recorded in `runs/release-2.4.md`, where they were measured again.
 
 ## Layout
@@ -121,8 +121,8 @@ The full-size runs are outside CI:
 ## Targets
 
 Each figure names the run record that holds it and the commit whose tree the run
-used. Release 2.3 is `runs/release-2.3.md`, one `make -j8 release` on a clean clone
-of commit a8b46e8, and release 2.2 is `runs/release-2.2.md` (commit 2f2bfe4). Figures that release 2.1 did not measure again name the earlier
+used. Release 2.4 is `runs/release-2.4.md`, one `make -j8 release` on a clean clone
+of commit 0667675, release 2.3 is `runs/release-2.3.md` (commit a8b46e8), and release 2.2 is `runs/release-2.2.md` (commit 2f2bfe4). Figures that release 2.1 did not measure again name the earlier
 run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 
 | Target | Required | Figure | Run | Commit |
@@ -147,16 +147,16 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | CKE after an SDRAM-domain reset (release 2.4) | low for at least 2 us after the end of the reset | 2.288 us after a reset that cut a pin clock step (`sdram_reset_cuts_pin_step`), CKE then high for 26,669 cycles before PRE all; the 2 us are checked after every SDRAM-domain and board reset of every top-level case, which all failed on the RTL of release 2.3 (0.030 us) | `make top-test`, `runs/format-cke-reset-mends.md` | 9abd26e |
 | Registers that survive a domain reset (release 2.4) | none loaded torn by a reset that asserts between two edges | `make reset-survivors` accepts each of its 151 flags with a guard (known issue 53); at every core reset of every top-level case the enables that the core's warning closes were low in the cycle of the assertion and the one before; `core_reset_at_record_start`, `core_reset_at_record_end` and `core_reset_mid_record` failed on the RTL of release 2.3 | `make reset-survivors`, `make top-test`, `runs/format-cke-reset-mends.md` | 9abd26e |
 | Units of release 2.4 alone, a third above their clocks | USB bridge 133, speed bridge 178 MHz | USB bridge 170.47 MHz, 1,611 LUT4; speed bridge 189.97 MHz, 4,061 LUT4 (seed 1 each) | `runs/format-cke-reset-mends.md` | 9abd26e |
-| clk_video | 148.5 MHz on the committed seed and one other, hold met | 191.98, 180.15, 190.26, 201.01 MHz on seeds 1 to 4, committed seed 2, 21.3% at worst (196.77 to 211.33 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
-| clk_sdram | 133.33 MHz | 152.70, 155.40, 157.68, 151.17 MHz, 13.4% at worst (24.8% in release 2.2, 10.0% in release 2.1; known issue 52) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
-| clk_core | 50 MHz | 65.84, 66.96, 63.78, 60.00 MHz, 20.0% at worst (71.80 to 81.87 MHz in release 2.2) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
-| clk_usb | 100 MHz | 154.73, 151.26, 148.21, 153.19 MHz, 48.2% at worst (46.0% in release 2.2, 8.6% in release 2.1) | `runs/release-2.3.md`, `runs/release-2.2.md` | a8b46e8, 2f2bfe4 |
-| clk_ref | 25 MHz | 71.22, 75.75, 75.49, 59.40 MHz | `runs/release-2.3.md` | a8b46e8 |
-| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 707.21, 736.38, 611.62, 741.84 MHz | `runs/release-2.3.md` | a8b46e8 |
-| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_core`, seeds 1 and 3), 0.359 ns or more elsewhere | `runs/release-2.3.md` | a8b46e8 |
-| Clock crossings bounded in the routed delays | every crossing within its bound | 76 of 76 crossings on every seed, the new ones of release 2.3 among them | `runs/release-2.3.md` | a8b46e8 |
-| Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.3.md` | a8b46e8 |
-| Bitstream | packs | 1,527,481 bytes from seed 2 | `runs/release-2.3.md` | a8b46e8 |
+| clk_video | 148.5 MHz on the committed seed and one other, hold met | 200.60, 197.94, 208.46, 186.12 MHz on seeds 1 to 4, committed seed 2, 25.3% at worst (21.3% in release 2.3) | `runs/release-2.4.md`, `runs/release-2.3.md` | 0667675, a8b46e8 |
+| clk_sdram | 133.33 MHz | 169.06, 166.28, 172.68, 163.93 MHz, 22.9% at worst (13.4% in release 2.3, 24.8% in release 2.2) | `runs/release-2.4.md`, `runs/release-2.3.md` | 0667675, a8b46e8 |
+| clk_core | 50 MHz | 62.08, 63.44, 64.80, 65.01 MHz, 24.2% at worst (20.0% in release 2.3, 43.6% in release 2.2) | `runs/release-2.4.md`, `runs/release-2.3.md` | 0667675, a8b46e8 |
+| clk_usb | 100 MHz | 138.26, 144.45, 146.78, 150.78 MHz, 38.3% at worst (48.2% in release 2.3) | `runs/release-2.4.md`, `runs/release-2.3.md` | 0667675, a8b46e8 |
+| clk_ref | 25 MHz | 68.02, 70.99, 64.20, 71.26 MHz | `runs/release-2.4.md` | 0667675 |
+| usb_clk_monitor (FT600 clock through a DCCA, monitor divider) | 100 MHz | 728.86, 632.11, 702.25, 740.74 MHz | `runs/release-2.4.md` | 0667675 |
+| Hold | met on every clock | no violation on any seed; worst hold slack 0.317 ns (`clk_sdram` seed 1, `clk_usb` seeds 1 and 3), 0.359 ns or more elsewhere | `runs/release-2.4.md` | 0667675 |
+| Clock crossings bounded in the routed delays | every crossing within its bound | 76 of 76 crossings on every seed, the core reset warning into `clk_core` among them | `runs/release-2.4.md` | 0667675 |
+| Global clock networks | every clock on one | seven clocks on global networks on every seed; the FT600 clock pin `usb_clk` feeds only the USB PLL and the monitor's DCCA and stays off the global network | `runs/release-2.4.md` | 0667675 |
+| Bitstream | packs | 1,532,205 bytes from seed 2 | `runs/release-2.4.md` | 0667675 |
 | Capture alone, a third above its clock | 198 MHz | 242.42 to 255.56 MHz on four seeds | `runs/ooc-capture.md` | 0097798 |
 | Block alone, a third above its clock | 67 MHz | 82.07, 85.26, 84.65, 86.35 MHz on seeds 1 to 4 with the second percentile and the persistence count | `runs/ooc-block-2.0.md` | 452fdba |
 | Growth of every unit against release 1.2 | at most 10% in LUT4, FF, EBR and multipliers, no new block EBR | met: largest growth 7.0% (pooling units, 8,237 to 8,816 LUT4), register file 4.3% in FF, record writer 4.6% in LUT4, EBR 135 before and after, multipliers unchanged | `make block-growth` (29 passed), `runs/growth-2.0.md` | 452fdba |
@@ -168,22 +168,22 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | I/O timing budgets | every interface budgeted, assumed figures marked | video, SDRAM and FT600 budgets recomputed from the database and the PLL settings, smallest margin 0.102 ns (video input hold), on assumed external figures | `make io-budget` (64 passed) | c8af07e |
 | Capture FIFO against the longest bus denial | about 35 words | 96 cycles (36 words) derived, 1 word peak measured behind the writer's buffer | `doc/sdram.rst`, `runs/ooc-sdram.md` | df08249 |
 | Lost clock or pulled cable | frame discarded and flagged, resume without host action | passes: clock_stop, clock_wrong_rate, receiver_lock_drop, sync_error, line_length | `make top-test` | 2be693c |
-| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client, hold, memory test mode | frame-store model 3,288,908 states in 34 s, hold model 4,289,288 states in 38 s and memory test model 49,180 states, each within 300 s, no error, the 14, 14 and 11 planted model bugs caught | `runs/release-2.3.md` | a8b46e8 |
-| RTL line coverage | 90% | 96.6% of 4,194 RTL lines (top-level and block testbenches merged) | `runs/release-2.3.md` | a8b46e8 |
-| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks and the link reset count are left out in the gate build | `runs/release-2.3.md` | a8b46e8 |
-| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top`, with both PLL phases stepped | `runs/release-2.3.md` | a8b46e8 |
-| LUTs | about 48,000 (estimate) | 51,855 LUT4 (48,421 in release 2.2) | `runs/release-2.3.md` | a8b46e8 |
-| Block RAM | about 137 (estimate) | 167 DP16KD (159 in release 2.2) | `runs/release-2.3.md` | a8b46e8 |
-| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.3.md` | a8b46e8 |
+| Frame-store protocol checked | ownership, order, clip rules, deadlock, chain restart, read-back client, hold, memory test mode | frame-store model 3,288,908 states in 18 s, hold model 4,289,288 states in 18 s and memory test model 49,180 states, each within 300 s, no error, the 14, 14 and 11 planted model bugs caught | `runs/release-2.4.md` | 0667675 |
+| RTL line coverage | 90% | 96.6% of 4,214 RTL lines (top-level and block testbenches merged) | `runs/release-2.4.md` | 0667675 |
+| Smoke test on the synthesized netlist | passes | passes, netlist and RTL transcripts agree; the slot manager checks, the link reset count, the surviving write enables and the CKE check after an SDRAM-domain reset are left out in the gate build, whose netlist keeps none of their nets | `runs/release-2.4.md` | 0667675 |
+| No unknown control output after reset (Icarus) | none | none at the core level and at the pins of `bvm_top`, with both PLL phases stepped | `runs/release-2.4.md` | 0667675 |
+| LUTs | about 48,000 (estimate) | 51,950 LUT4 (51,855 in release 2.3) | `runs/release-2.4.md` | 0667675 |
+| Block RAM | about 137 (estimate) | 167 DP16KD | `runs/release-2.4.md` | 0667675 |
+| Multipliers | about 92 (estimate) | 60 MULT18X18D | `runs/release-2.4.md` | 0667675 |
 | Run-time clock phases (release 2.3) | `clk_video` and `clk_sdram_pin` stepped from the host, a feedback output never stepped, the applied offset equal to the PLL's phase after any writes and board resets, SDRAM pin clock steps only in self-refresh | met in simulation: `phase-test` 24 passed (976 video and 1,225 SDRAM steps against the PLL model, writes while busy, board resets in mid-step), 13 of 13 plants caught; pin-level run steps both phases across their wrap with no unknown at the pins, the SDRAM stepped 6 times, all in self-refresh | `make phase-test`, `make pin-smoke` | 1e25b82 |
 | Capture code counters and clock-step discard (release 2.3) | protection-bit errors counted exactly on both channels, chroma never discarding, a frame touched by a capture clock step discarded and flagged | met at unit level: `capture-test` 109 passed, 6 of 6 mutations caught; at top level a step across a mode change discards nothing and the next frame is scored with its chain restarted | `make capture-test`, `make top-test` | 1e25b82, e1af684 |
-| SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated), in the release run 0 errors, 519.9 ms simulated, 241 s wall | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md`, `runs/release-2.3.md` | 0359c3c, working tree before 440b880, a8b46e8 |
+| SDRAM memory test (release 2.3) | every planted DQ, address, bank, DQM and cell fault found and named, a clean array passing, refresh intervals held, the full 64 MB array once at full size | met in simulation: 111 faults planted one at a time all named (128 checks passed), 9 of 9 memory test plants caught; full array 0 errors in 69,314,705 cycles (520 ms simulated), in the release run 0 errors, 519.9 ms simulated, 53 s wall | `make sdram-test`, `make sdram-test-full-array`, `runs/full-size-2.3.md`, `runs/release-2.4.md` | 0359c3c, working tree before 440b880, 0667675 |
 | Memory test mode entry (design review 23, 24) | no test command before the writer's and reader's ends, hold lost, clip invalid, chain restarted on leaving; a stray mode register set at a failing step not spoiling later steps | met: speed bridge entry cases 78 passed, top-level cases `memtest_entry_mid_write`, `memtest_entry_mid_read`, `memtest_entry_marked_grant`, `memtest_entry_replay_readback`; memory test model 49,180 states with 11 planted bugs caught | `make sdram-test`, `make top-test`, `make model`, `runs/model-2.3.md` | 440b880, e1af684, da45998 |
-| Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: in the release run at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/release-2.3.md` | a8b46e8, e1af684 |
+| Calibration (release 2.3) | a step within one step of each window's centre, at 240 x 240 in CI and at 1920 x 1080; a window narrower than the minimum failing and restoring the build-time phases | met in simulation: in the release run at 1920 x 1080 SDRAM step 15 and video step 30 at centres 15 and 30 (windows of 13 and 14 steps), with a stray CAS-latency-2 mode register taken at one failing step; at 240 x 240 both at their centres, and a 3-step window refused with both phases back at 0; host tests 34 passed over 20 random window pairs | `make top-test-calibrate-full`, `make top-test-signoff`, `make host-test`, `runs/release-2.4.md` | 0667675, e1af684 |
 | Lossless host link (release 2.3) | every response whole and checked or refused and resent, a resent write made once, every cut record received once, one-cycle TXE# pulses without a link reset | met at unit level: USB unit bench 42 of 42 (the new cases `cut_write_resent_once`, `new_process_after_last_tag`, `board_reset_at_acknowledged_numbers`, `acknowledged_stream_cuts`, `bounded_wait_ends_stalled_response`, `corrupted_command_not_executed` pass, and `clock_stop_during_receive` passes since the turnaround waits for FT600 clock beats), 27 of 27 plants caught, `make usb-formal` 21 of 21 with the turnaround rules proved unbounded; top-level link cases pass (67 of 67) | `make usb-test`, `make usb-test-plants`, `make usb-formal`, `make top-test`, `runs/usb-turnaround.md` | 69c6a07, ec8cb4f, 33d927e |
-| No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation, in the release run: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/release-2.3.md` | a8b46e8 |
-| Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation, in the release run: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 65 faults (24 FT600 clock stops, 8 one-cycle TXE# pulses, 8 link resets, 8 core resets, 8 board resets, 9 video faults), 35 resyncs, 25 holds agree and 3 not scored; a run with the acknowledgements stripped drops records and the session fails (`make top-test-soak`) | `make top-test-soak-release`, `make top-test-soak`, `runs/release-2.3.md` | a8b46e8 |
-| Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/model-2.3.md` | da45998 |
+| No record dropped at 1080p (design review 20) | DROPPED_RECORDS 0 in continuous mode and clip replay with the documented polls and 65,536-word read-backs between them | met in simulation, in the release run: 0 dropped in both, least FIFO room 5,594 and 5,062 of 8,191 words; a host that stalls past the bound sees its drops counted and flagged | `make top-test-finding20-continuous`, `make top-test-finding20-replay`, `make top-test`, `runs/release-2.4.md` | 0667675 |
+| Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation, in the release run: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 62 faults (23 FT600 clock stops, 8 one-cycle TXE# pulses, 7 link resets, 8 core resets, 8 board resets, 8 video faults), 22 holds agree and 6 not scored; a run with the acknowledgements stripped drops records and the session fails (`make top-test-soak`) | `make top-test-soak-release`, `make top-test-soak`, `runs/release-2.4.md` | 0667675 |
+| Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 18 s in the release run, 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/release-2.4.md`, `runs/model-2.3.md` | 0667675, da45998 |
 | Units of release 2.3 alone, a third above their clocks | USB bridge 133, speed bridge 178, capture 198, steppers 33, FPGA registers 67 MHz | USB bridge 161.08 to 166.22 (with the registered FIFO read, bridge and FIFO 155.01 to 165.07), speed bridge 185.63 to 193.76, capture 223.06 to 235.85, steppers 243.31 and 244.86, FPGA registers 172.00 MHz | `runs/ooc-2.3.md` | 6cf0127, e0910bc, 69c6a07, c096b83 |
 | CI time | about 20 minutes | 32 min 22 s for `.ci/run` on a fresh clone of 33d927e with an empty HOME, 15 jobs, passed, while a release run shared the machine (10 min 16 s on 9b1e76f with no other run on the machine). On a8b46e8 and e0642dd `.ci/run` beside a release run stopped at the record FIFO's proof, which reached its 1,500 s limit (known issue 50); its time alone on this tree was not measured | `runs/ci-2.3.md`, `runs/ci-hold.md`, `.ci/run` | 33d927e, e0642dd, a8b46e8, 9b1e76f |
 
@@ -496,7 +496,7 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     not moved. A read-back still running at the entry into the memory test mode is
     tested in the speed bridge's unit bench only, because the host's MODE write is
     served after the read-back's answer has ended.
-48. The speed bridge now uses 3,951 LUT4, against the customer's estimate of 2,800
+48. The speed bridge now uses 4,061 LUT4 alone (`runs/format-cke-reset-mends.md`), against the customer's estimate of 2,800
     for the SDRAM controller and speed bridge, because of the memory test engine
     (about 1,000 LUT4 and 870 flip-flops). Capture and its monitor take about 1,049
     LUT4 against 1,200. The estimates are not targets, and no unit was padded or cut.
@@ -522,14 +522,10 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     reload is reported as read-back differences against values written before it.
     The host counts copies of records it already holds but cannot tell how much of a
     record cut by a reset arrived.
-52. In the release run every clock meets on every seed, but `clk_sdram` is only 13.4%
-    to 18.3% above its clock (24.8% at worst in release 2.2, 9.4% on one seed of the
-    earlier whole-design runs of the release 2.3 work, `runs/pnr-2.3.md`),
-    `clk_video` is 21.3% at worst against 32.5%, and
-    `clk_core` 20.0% at worst against 43.6% (`runs/release-2.3.md`). The speed bridge
-    alone stays a third above its clock on every seed (185.63 to 193.76 MHz against
-    178), so the loss comes from placement in the whole design, which grew by 3,434
-    LUT4 in this release.
+52. Closed. In release 2.3 `clk_sdram` was only 13.4% above its clock. In release 2.4,
+    whose speed bridge lost its burst multiplier, it is 22.9% at worst, `clk_video`
+    25.3% and `clk_core` 24.2% (`runs/release-2.4.md`). These stay below a third,
+    which only the units alone are held to.
 53. The reset survivor check (Reset plan, Reset survivor check) accepts its 150
     flags with a guard each, but it cannot verify a guard. Only the enables that
     the core's reset warning closes are checked in simulation, by the top-level
