@@ -185,7 +185,7 @@ run. CI figures are from `.ci/run` on a fresh clone of the commit named.
 | Unattended session (release 2.3) | at least 300 scored frames under link, reset and video faults, every finished record logged once and equal to the model, failing exactly on a planted drop, gap or mismatch | met in simulation, in the release run: 300 scored frames, 1,800 records, 0 lost, 0 dropped, 62 faults (23 FT600 clock stops, 8 one-cycle TXE# pulses, 7 link resets, 8 core resets, 8 board resets, 8 video faults), 22 holds agree and 6 not scored; a run with the acknowledgements stripped drops records and the session fails (`make top-test-soak`) | `make top-test-soak-release`, `make top-test-soak`, `runs/release-2.4.md` | 0667675 |
 | Frame-store model within half its limit | at most 150 s of 300 s, no rule dropped | 3,288,908 states in 18 s in the release run, 30 to 52 s with the machine loaded (27,150,264 states and 198 s in release 2.2) | `make model`, `runs/release-2.4.md`, `runs/model-2.3.md` | 0667675, da45998 |
 | Units of release 2.3 alone, a third above their clocks | USB bridge 133, speed bridge 178, capture 198, steppers 33, FPGA registers 67 MHz | USB bridge 161.08 to 166.22 (with the registered FIFO read, bridge and FIFO 155.01 to 165.07), speed bridge 185.63 to 193.76, capture 223.06 to 235.85, steppers 243.31 and 244.86, FPGA registers 172.00 MHz | `runs/ooc-2.3.md` | 6cf0127, e0910bc, 69c6a07, c096b83 |
-| CI time | about 20 minutes | 32 min 22 s for `.ci/run` on a fresh clone of 33d927e with an empty HOME, 15 jobs, passed, while a release run shared the machine (10 min 16 s on 9b1e76f with no other run on the machine). On a8b46e8 and e0642dd `.ci/run` beside a release run stopped at the record FIFO's proof, which reached its 1,500 s limit (known issue 50); its time alone on this tree was not measured | `runs/ci-2.3.md`, `runs/ci-hold.md`, `.ci/run` | 33d927e, e0642dd, a8b46e8, 9b1e76f |
+| CI time | about 20 minutes | 8 min 4 s for `.ci/run` on a fresh clone of 0667675 with an empty HOME, 15 jobs, passed, with no other run on the machine; 32 min 22 s on 33d927e beside a release run, and on a8b46e8 and e0642dd beside release runs the record FIFO proof reached its 1,500 s limit (known issue 50) | `runs/ci-2.4.md`, `runs/ci-2.3.md` | 0667675, 33d927e, a8b46e8, e0642dd |
 
 ## Known issues
 
@@ -513,10 +513,11 @@ items 44 to 52. Item 44 is closed (`runs/usb-turnaround.md`).
     the pin engine stay unchanged; those harnesses leave the new receive flush at 0,
     and all but the turnaround tasks leave the command sequencer's two hints to the
     pin engine (`cmd_open`, `cmd_idle`) at their defaults.
-    The record FIFO's proof takes about 14.5 minutes, so the library proofs run their
-    tasks side by side in CI. When `.ci/run` shared the machine with a release run and
-    with other jobs, the proof took 833 s once and twice reached its 1,500 s limit, and
-    CI failed there (`runs/ci-2.3.md`).
+    The record FIFO's proof took 318 s in CI alone on an idle machine
+    (`runs/ci-2.4.md`), and the library proofs run their tasks side by side. When
+    `.ci/run` shared the machine with a release run and with other jobs, the proof
+    took 833 s once and twice reached its 1,500 s limit, and CI failed there
+    (`runs/ci-2.3.md`).
 51. After a reset, `session` reloads the 20,480 contrast table entries one write each,
     which took 85 s of wall time in the simulated soak. A second reset during that
     reload is reported as read-back differences against values written before it.
