@@ -63,7 +63,7 @@ carries its two data words, as zeros.
 Status  Meaning                 What was done
 ======  ======================  ========================================================================================
 0       ok                      the access was made
-1       slave error             PSLVERR on the register bus. A refused write changed nothing
+1       slave error             PSLVERR on the register bus. A refused write changed nothing. A block access during the warning before a core reset was not made (Resets)
 2       core domain in reset    the access was not attempted (see Resets below for one exception)
 3       unknown op              nothing. Answered with r0 and k, then words are dropped until RXF# is high (Command check)
 4       SDRAM domain in reset   CLIP_READ only. No read-back was made, or the one made was cut before its header arrived
@@ -543,6 +543,7 @@ Case                                                     Outcome
 two commands                                             served one at a time, and answered, in the order sent
 register write and the frame-start commit                each write is one APB transfer, and the block decides. A write to a shadowed register before the COMMIT write takes effect with that commit. A write while the commit is pending returns status 1 and changes nothing
 access while the core domain is in reset                 status 2 at once, nothing attempted, and the bridge never waits for the reset to end
+block access during the warning before a core reset      status 1, or 2 if the bridge sees the reset first, and not made, for example a read queued behind the ``SOFT_RESET`` write of bit 2 (see Resets)
 core reset that begins while an access is in flight      status 2 at once, but the access may already have been made (see Resets)
 command whose check word fails                           status 10 with r0 and k, nothing done, the copy and the result FIFO untouched, then words dropped until RXF# is high
 unknown op                                               status 3 with r0 and k after c0 alone, then words dropped until RXF# is high
@@ -613,6 +614,13 @@ been made just before the reset, which is the normal case for a write of 1 to
 its own response. Read back any register whose write was answered with status 2
 if you need to know the outcome. The copy keeps status 2 for such a write, so a
 resend of it with the same tag gets status 2 again and is not made.
+
+The core domain warns itself at least three ``clk_core`` cycles before
+``rst_core`` asserts (Reset plan, Warnings to the neighbours of each target).
+A block access that the register bus starts from then until ``rst_core`` has
+come through its synchronizer, for example a read queued behind the write of 1
+to ``SOFT_RESET`` bit 2, is answered with PSLVERR and never reaches the block,
+so its status is 1, or 2 if the bridge sees the reset first.
 
 A board reset cuts any response in progress. After one, discard what you have
 received of the open response and start your parser afresh. The next e word shows

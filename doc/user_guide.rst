@@ -1225,7 +1225,10 @@ every register access with status 2 and attempts nothing:
 
 A refused write was not made, except when the core reset began while the write was
 in flight (for example the SOFT_RESET write itself), so read the register back when
-the outcome matters.
+the outcome matters. A block access during the warning just before a core reset,
+for example a read queued behind your write of ``SOFT_RESET`` bit 2, is not made
+either and gets ``slave error (PSLVERR)``, or ``core domain in reset`` when the
+bridge sees the reset first.
 
 Link loss and board reset
 -------------------------
@@ -1298,7 +1301,7 @@ Errors
 =============================================  ===================================================================
 Message                                        Cause
 =============================================  ===================================================================
-``slave error (PSLVERR)``                      unmapped address, read-only register, refused write or a TRACE_DATA read before DONE. A refused write changed nothing
+``slave error (PSLVERR)``                      unmapped address, read-only register, refused write, a TRACE_DATA read before DONE, or a block access during the warning before a core reset. A refused write changed nothing, and the block access was not made
 ``refused with status 6, no valid clip ...``   a CLIP_READ refused with one of the statuses 4 to 9 of the Interface document, Host protocol, named after the number
 ``no new chunk in 6 commands in a row``        ``--retries`` reissues of a CLIP_READ in a row were cut before a whole chunk arrived
 ``the clip changed during the read``           a reissued CLIP_READ was answered from another recording attempt
